@@ -87,4 +87,44 @@ package figurehead_pkg;
 
   localparam int FRAME_STATUS_BITS = $bits(frame_status_t);
 
+  // ---------------------------------------------------------------------------
+  // statistics event of one output frame, dec to sys
+  // ---------------------------------------------------------------------------
+  typedef struct packed {
+    logic [2:0] outcome;
+    logic       decoded;
+    logic [7:0] iterations;
+    logic       syndrome_a_valid;
+    logic [8:0] syndrome_a;
+    logic       syndrome_b_valid;
+    logic [8:0] syndrome_b;
+    logic       capture_dropped;
+  } stats_event_t;
+
+  localparam int STATS_EVENT_BITS = $bits(stats_event_t);
+
+  localparam logic [2:0] OUTCOME_FIRST  = 3'd0;
+  localparam logic [2:0] OUTCOME_SUMMED = 3'd1;
+  localparam logic [2:0] OUTCOME_OTHER  = 3'd2;
+  localparam logic [2:0] OUTCOME_FAILED = 3'd3;
+  localparam logic [2:0] OUTCOME_EMPTY  = 3'd4;
+
+  // ---------------------------------------------------------------------------
+  // host register map, byte addresses
+  // ---------------------------------------------------------------------------
+  localparam logic [15:0] DEVICE_BLOCK_BASE = 16'h0000;
+  localparam logic [15:0] STATS_BLOCK_BASE  = 16'h0100;
+  localparam logic [15:0] HRAM_BUFFER_BASE  = 16'h0200;
+  localparam int          HRAM_BUFFER_WORDS = 64;
+
+  // ---------------------------------------------------------------------------
+  // HyperRAM map, byte addresses
+  // ---------------------------------------------------------------------------
+  localparam int HISTOGRAMS      = 5;
+  localparam int CAPTURE_RECORDS = 2048;
+  localparam int RECORD_STRIDE   = 'hC00;
+  localparam int RECORD_WORDS    = 736;
+  localparam int TOTALS_BASE     = 'h600000;
+  localparam int TOTALS_STRIDE   = 'h100;
+
 endpackage
