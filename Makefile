@@ -20,6 +20,7 @@ include tb/top/tb.mk
 include tb/unit/unit.mk
 include flow/flow.mk
 include tb/gate/gate.mk
+include tb/icarus/icarus.mk
 
 .PHONY: test lint synth pack check-pins full results
 

@@ -263,13 +263,15 @@ def row_lists(shift):
     return columns, shifts
 
 
-def sv_array(rows, indent):
+def sv_table(rows, indent):
+    # Entry (r, k) lies at bits 8 (r * len(row) + k) upwards, so the listing
+    # runs from the last entry to the first.
     lines = []
-    for n, row in enumerate(rows):
-        body = ", ".join(f"{v:3d}" for v in row)
-        tail = "," if n + 1 < len(rows) else ""
-        lines.append(f"{indent}'{{{body}}}{tail}")
-    return "'{\n" + "\n".join(lines) + "\n" + indent[:-2] + "}"
+    for r in reversed(range(len(rows))):
+        body = ", ".join(f"8'd{v & 0xFF:<3d}" for v in reversed(rows[r]))
+        tail = "," if r > 0 else ""
+        lines.append(f"{indent}{body.rstrip()}{tail}")
+    return "{\n" + "\n".join(lines) + "\n" + indent[:-2] + "}"
 
 
 def write_header(path, shift, x, girth, six):
@@ -317,12 +319,27 @@ package code_r56_pkg;
   localparam int X_SHIFT = {x};
   localparam int ROW_WEIGHT = {ROW_WEIGHT};
 
-  // SHIFT[r][c], -1 for the zero block
-  localparam int SHIFT [0:{ROWS - 1}][0:{COLS - 1}] = {sv_array(shift, '    ')};
+  // The tables are packed vectors of 8-bit entries read through functions,
+  // because Icarus rejects unpacked array parameters.
+
+  // shift(r, c), 8'd255 (-1) for the zero block
+  localparam logic [8*ROWS*COLS-1:0] SHIFT_TABLE = {sv_table(shift, '    ')};
 
   // per row, the columns in ascending order and their shifts
-  localparam int ROW_COLUMN [0:{ROWS - 1}][0:{ROW_WEIGHT - 1}] = {sv_array(columns, '    ')};
-  localparam int ROW_SHIFT  [0:{ROWS - 1}][0:{ROW_WEIGHT - 1}] = {sv_array(shifts, '    ')};
+  localparam logic [8*ROWS*ROW_WEIGHT-1:0] ROW_COLUMN_TABLE = {sv_table(columns, '    ')};
+  localparam logic [8*ROWS*ROW_WEIGHT-1:0] ROW_SHIFT_TABLE = {sv_table(shifts, '    ')};
+
+  function automatic int shift(input int row, input int column);
+    return int'($signed(SHIFT_TABLE[8*(row*COLS + column) +: 8]));
+  endfunction
+
+  function automatic int row_column(input int row, input int position);
+    return int'(ROW_COLUMN_TABLE[8*(row*ROW_WEIGHT + position) +: 8]);
+  endfunction
+
+  function automatic int row_shift(input int row, input int position);
+    return int'(ROW_SHIFT_TABLE[8*(row*ROW_WEIGHT + position) +: 8]);
+  endfunction
 
 endpackage
 """

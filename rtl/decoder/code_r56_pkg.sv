@@ -11,26 +11,41 @@ package code_r56_pkg;
   localparam int X_SHIFT = 47;
   localparam int ROW_WEIGHT = 20;
 
-  // SHIFT[r][c], -1 for the zero block
-  localparam int SHIFT [0:3][0:23] = '{
-    '{ 27,   6,  82,  50,  34,   1,  55,  34,   5,  65,  89,  -1,  -1,  12,  80,  58,  65,  91,  78,  21,  47,   0,  -1,  -1},
-    '{ 68,  27,  32,  33,  41,  91,  71,  62,   9,  16,  73,  83,  41,  -1,  -1,   5,   1,   9,  15,   3,  -1,   0,   0,  -1},
-    '{ 86,  60,  38,  95,  27,  89,  16,  77,  80,  50,  56,  67,   9,   7,  26,  -1,  -1,  -1,  52,  81,   0,  -1,   0,   0},
-    '{ 89,  26,  27,  44,  90,  61,  10,  67,   6,  30,  15,  85,  44,  86,  50,  48,  33,   0,  -1,  -1,  47,  -1,  -1,   0}
+  // The tables are packed vectors of 8-bit entries read through functions,
+  // because Icarus rejects unpacked array parameters.
+
+  // shift(r, c), 8'd255 (-1) for the zero block
+  localparam logic [8*ROWS*COLS-1:0] SHIFT_TABLE = {
+    8'd0  , 8'd255, 8'd255, 8'd47 , 8'd255, 8'd255, 8'd0  , 8'd33 , 8'd48 , 8'd50 , 8'd86 , 8'd44 , 8'd85 , 8'd15 , 8'd30 , 8'd6  , 8'd67 , 8'd10 , 8'd61 , 8'd90 , 8'd44 , 8'd27 , 8'd26 , 8'd89,
+    8'd0  , 8'd0  , 8'd255, 8'd0  , 8'd81 , 8'd52 , 8'd255, 8'd255, 8'd255, 8'd26 , 8'd7  , 8'd9  , 8'd67 , 8'd56 , 8'd50 , 8'd80 , 8'd77 , 8'd16 , 8'd89 , 8'd27 , 8'd95 , 8'd38 , 8'd60 , 8'd86,
+    8'd255, 8'd0  , 8'd0  , 8'd255, 8'd3  , 8'd15 , 8'd9  , 8'd1  , 8'd5  , 8'd255, 8'd255, 8'd41 , 8'd83 , 8'd73 , 8'd16 , 8'd9  , 8'd62 , 8'd71 , 8'd91 , 8'd41 , 8'd33 , 8'd32 , 8'd27 , 8'd68,
+    8'd255, 8'd255, 8'd0  , 8'd47 , 8'd21 , 8'd78 , 8'd91 , 8'd65 , 8'd58 , 8'd80 , 8'd12 , 8'd255, 8'd255, 8'd89 , 8'd65 , 8'd5  , 8'd34 , 8'd55 , 8'd1  , 8'd34 , 8'd50 , 8'd82 , 8'd6  , 8'd27
   };
 
   // per row, the columns in ascending order and their shifts
-  localparam int ROW_COLUMN [0:3][0:19] = '{
-    '{  0,   1,   2,   3,   4,   5,   6,   7,   8,   9,  10,  13,  14,  15,  16,  17,  18,  19,  20,  21},
-    '{  0,   1,   2,   3,   4,   5,   6,   7,   8,   9,  10,  11,  12,  15,  16,  17,  18,  19,  21,  22},
-    '{  0,   1,   2,   3,   4,   5,   6,   7,   8,   9,  10,  11,  12,  13,  14,  18,  19,  20,  22,  23},
-    '{  0,   1,   2,   3,   4,   5,   6,   7,   8,   9,  10,  11,  12,  13,  14,  15,  16,  17,  20,  23}
+  localparam logic [8*ROWS*ROW_WEIGHT-1:0] ROW_COLUMN_TABLE = {
+    8'd23 , 8'd20 , 8'd17 , 8'd16 , 8'd15 , 8'd14 , 8'd13 , 8'd12 , 8'd11 , 8'd10 , 8'd9  , 8'd8  , 8'd7  , 8'd6  , 8'd5  , 8'd4  , 8'd3  , 8'd2  , 8'd1  , 8'd0,
+    8'd23 , 8'd22 , 8'd20 , 8'd19 , 8'd18 , 8'd14 , 8'd13 , 8'd12 , 8'd11 , 8'd10 , 8'd9  , 8'd8  , 8'd7  , 8'd6  , 8'd5  , 8'd4  , 8'd3  , 8'd2  , 8'd1  , 8'd0,
+    8'd22 , 8'd21 , 8'd19 , 8'd18 , 8'd17 , 8'd16 , 8'd15 , 8'd12 , 8'd11 , 8'd10 , 8'd9  , 8'd8  , 8'd7  , 8'd6  , 8'd5  , 8'd4  , 8'd3  , 8'd2  , 8'd1  , 8'd0,
+    8'd21 , 8'd20 , 8'd19 , 8'd18 , 8'd17 , 8'd16 , 8'd15 , 8'd14 , 8'd13 , 8'd10 , 8'd9  , 8'd8  , 8'd7  , 8'd6  , 8'd5  , 8'd4  , 8'd3  , 8'd2  , 8'd1  , 8'd0
   };
-  localparam int ROW_SHIFT  [0:3][0:19] = '{
-    '{ 27,   6,  82,  50,  34,   1,  55,  34,   5,  65,  89,  12,  80,  58,  65,  91,  78,  21,  47,   0},
-    '{ 68,  27,  32,  33,  41,  91,  71,  62,   9,  16,  73,  83,  41,   5,   1,   9,  15,   3,   0,   0},
-    '{ 86,  60,  38,  95,  27,  89,  16,  77,  80,  50,  56,  67,   9,   7,  26,  52,  81,   0,   0,   0},
-    '{ 89,  26,  27,  44,  90,  61,  10,  67,   6,  30,  15,  85,  44,  86,  50,  48,  33,   0,  47,   0}
+  localparam logic [8*ROWS*ROW_WEIGHT-1:0] ROW_SHIFT_TABLE = {
+    8'd0  , 8'd47 , 8'd0  , 8'd33 , 8'd48 , 8'd50 , 8'd86 , 8'd44 , 8'd85 , 8'd15 , 8'd30 , 8'd6  , 8'd67 , 8'd10 , 8'd61 , 8'd90 , 8'd44 , 8'd27 , 8'd26 , 8'd89,
+    8'd0  , 8'd0  , 8'd0  , 8'd81 , 8'd52 , 8'd26 , 8'd7  , 8'd9  , 8'd67 , 8'd56 , 8'd50 , 8'd80 , 8'd77 , 8'd16 , 8'd89 , 8'd27 , 8'd95 , 8'd38 , 8'd60 , 8'd86,
+    8'd0  , 8'd0  , 8'd3  , 8'd15 , 8'd9  , 8'd1  , 8'd5  , 8'd41 , 8'd83 , 8'd73 , 8'd16 , 8'd9  , 8'd62 , 8'd71 , 8'd91 , 8'd41 , 8'd33 , 8'd32 , 8'd27 , 8'd68,
+    8'd0  , 8'd47 , 8'd21 , 8'd78 , 8'd91 , 8'd65 , 8'd58 , 8'd80 , 8'd12 , 8'd89 , 8'd65 , 8'd5  , 8'd34 , 8'd55 , 8'd1  , 8'd34 , 8'd50 , 8'd82 , 8'd6  , 8'd27
   };
+
+  function automatic int shift(input int row, input int column);
+    return int'($signed(SHIFT_TABLE[8*(row*COLS + column) +: 8]));
+  endfunction
+
+  function automatic int row_column(input int row, input int position);
+    return int'(ROW_COLUMN_TABLE[8*(row*ROW_WEIGHT + position) +: 8]);
+  endfunction
+
+  function automatic int row_shift(input int row, input int position);
+    return int'(ROW_SHIFT_TABLE[8*(row*ROW_WEIGHT + position) +: 8]);
+  endfunction
 
 endpackage

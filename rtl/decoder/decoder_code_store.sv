@@ -49,14 +49,14 @@ module decoder_code_store
   // integer arguments index small tables, so their upper bits go unused
   function automatic int position_in(int row, int col);
     for (int p = 0; p < ROW_WEIGHT; p++)
-      if (ROW_COLUMN[row][p] == col) return p;
+      if (row_column(row, p) == col) return p;
     return -1;
   endfunction
 
   // nearest earlier layer, cyclically, that holds the column
   function automatic int writer_distance(int row, int col);
     for (int k = 1; k <= ROWS; k++)
-      if (SHIFT[(row - k + ROWS) % ROWS][col] >= 0) return k;
+      if (shift((row - k + ROWS) % ROWS, col) >= 0) return k;
     return 0;
   endfunction
 
@@ -64,7 +64,7 @@ module decoder_code_store
     logic [EDGES*5-1:0] t = '0;
     for (int r = 0; r < ROWS; r++)
       for (int p = 0; p < ROW_WEIGHT; p++)
-        t[(r * 32 + p) * 5 +: 5] = 5'(ROW_COLUMN[r][p]);
+        t[(r * 32 + p) * 5 +: 5] = 5'(row_column(r, p));
     return t;
   endfunction
 
@@ -74,7 +74,7 @@ module decoder_code_store
       for (int p = 0; p < ROW_WEIGHT; p++) begin
         t[r * 32 + p] = 1'b1;
         for (int earlier = 0; earlier < r; earlier++)
-          if (SHIFT[earlier][ROW_COLUMN[r][p]] >= 0) t[r * 32 + p] = 1'b0;
+          if (shift(earlier, row_column(r, p)) >= 0) t[r * 32 + p] = 1'b0;
       end
     return t;
   endfunction
@@ -83,7 +83,7 @@ module decoder_code_store
     logic [EDGES*7-1:0] t = '0;
     for (int r = 0; r < ROWS; r++)
       for (int p = 0; p < ROW_WEIGHT; p++)
-        t[(r * 32 + p) * 7 +: 7] = 7'(ROW_SHIFT[r][p]);
+        t[(r * 32 + p) * 7 +: 7] = 7'(row_shift(r, p));
     return t;
   endfunction
 
@@ -91,9 +91,9 @@ module decoder_code_store
     logic [EDGES*7-1:0] t = '0;
     for (int r = 0; r < ROWS; r++)
       for (int p = 0; p < ROW_WEIGHT; p++) begin
-        int col    = ROW_COLUMN[r][p];
+        int col    = row_column(r, p);
         int writer = (r - writer_distance(r, col) + ROWS) % ROWS;
-        t[(r * 32 + p) * 7 +: 7] = 7'((ROW_SHIFT[r][p] - SHIFT[writer][col] + Z) % Z);
+        t[(r * 32 + p) * 7 +: 7] = 7'((row_shift(r, p) - shift(writer, col) + Z) % Z);
       end
     return t;
   endfunction
@@ -106,7 +106,7 @@ module decoder_code_store
       int next  = (r + 1) % ROWS;
       int worst = 0;
       for (int p = 0; p < ROW_WEIGHT; p++) begin
-        int col    = ROW_COLUMN[next][p];
+        int col    = row_column(next, p);
         int k      = writer_distance(next, col);
         int writer = (next - k + ROWS) % ROWS;
         int need   = LOOP_LATENCY + position_in(writer, col) - p - (k - 1) * ROW_WEIGHT;
@@ -122,7 +122,7 @@ module decoder_code_store
     logic [COLS*7-1:0] t = '0;
     for (int c = 0; c < COLS; c++)
       for (int r = 0; r < ROWS; r++)
-        if (SHIFT[r][c] >= 0) t[c * 7 +: 7] = 7'((Z - SHIFT[r][c]) % Z);
+        if (shift(r, c) >= 0) t[c * 7 +: 7] = 7'((Z - shift(r, c)) % Z);
     return t;
   endfunction
 

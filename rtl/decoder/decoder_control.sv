@@ -293,38 +293,48 @@ module decoder_control
     logic [6:0] rotation;
   } read_stage_t;
 
-  read_stage_t read_stage [2:8];
+  // One register per stage rather than an array, because Icarus cannot
+  // select a member of an element of an unpacked struct array.
+  read_stage_t read_s2, read_s3, read_s4, read_s5, read_s6, read_s7, read_s8;
 
   always_ff @(posedge clk) begin
-    read_stage[2].valid           <= valid_s1 && !reset;
-    read_stage[2].first           <= first_s1;
-    read_stage[2].last            <= last_s1;
-    read_stage[2].first_iteration <= first_iteration_s1;
-    read_stage[2].channel_select  <= channel_select_s1;
-    read_stage[2].context_id      <= context_s1;
-    read_stage[2].layer           <= layer_s1;
-    read_stage[2].position        <= position_s1;
-    read_stage[2].column          <= column_s1;
-    read_stage[2].iteration       <= iteration_s1;
-    read_stage[2].generation      <= generation_s1;
-    read_stage[2].rotation        <= rotation_s1;
-    for (int k = 3; k <= 8; k++) begin
-      read_stage[k]       <= read_stage[k-1];
-      read_stage[k].valid <= read_stage[k-1].valid && !reset;
-    end
+    read_s2.valid           <= valid_s1 && !reset;
+    read_s2.first           <= first_s1;
+    read_s2.last            <= last_s1;
+    read_s2.first_iteration <= first_iteration_s1;
+    read_s2.channel_select  <= channel_select_s1;
+    read_s2.context_id      <= context_s1;
+    read_s2.layer           <= layer_s1;
+    read_s2.position        <= position_s1;
+    read_s2.column          <= column_s1;
+    read_s2.iteration       <= iteration_s1;
+    read_s2.generation      <= generation_s1;
+    read_s2.rotation        <= rotation_s1;
+    read_s3       <= read_s2;
+    read_s3.valid <= read_s2.valid && !reset;
+    read_s4       <= read_s3;
+    read_s4.valid <= read_s3.valid && !reset;
+    read_s5       <= read_s4;
+    read_s5.valid <= read_s4.valid && !reset;
+    read_s6       <= read_s5;
+    read_s6.valid <= read_s5.valid && !reset;
+    read_s7       <= read_s6;
+    read_s7.valid <= read_s6.valid && !reset;
+    read_s8       <= read_s7;
+    read_s8.valid <= read_s7.valid && !reset;
   end
 
-  assign posterior_read_address_s2 = {2'b00, read_stage[2].context_id, read_stage[2].column};
-  assign channel_select_s3         = read_stage[3].channel_select;
-  assign rotation_s4               = read_stage[4].rotation;
-  assign sign_read_address_s4      = {read_stage[4].context_id, read_stage[4].layer, read_stage[4].position};
-  assign state_load_s4             = read_stage[4].valid && read_stage[4].first;
-  assign state_clear_s4            = read_stage[4].valid && read_stage[4].first && read_stage[4].first_iteration;
-  assign state_read_address_s4     = {read_stage[4].context_id, read_stage[4].layer};
-  assign position_s5               = read_stage[5].position;
-  assign first_s8                  = read_stage[8].first;
-  assign last_s8                   = read_stage[8].valid && read_stage[8].last;
-  assign position_s8               = read_stage[8].position;
+  assign posterior_read_address_s2 = {2'b00, read_s2.context_id, read_s2.column};
+  assign channel_select_s3         = read_s3.channel_select;
+  assign rotation_s4               = read_s4.rotation;
+  assign sign_read_address_s4      = {read_s4.context_id, read_s4.layer, read_s4.position};
+  assign state_load_s4             = read_s4.valid && read_s4.first;
+  assign state_clear_s4            = read_s4.valid && read_s4.first && read_s4.first_iteration;
+  assign state_read_address_s4     = {read_s4.context_id, read_s4.layer};
+  assign position_s5               = read_s5.position;
+  assign first_s8                  = read_s8.first;
+  assign last_s8                   = read_s8.valid && read_s8.last;
+  assign position_s8               = read_s8.position;
 
   // ---------------------------------------------------------------------------
   // commit and write-back run
@@ -339,19 +349,19 @@ module decoder_control
   logic [3:0] run_iteration_wm1;
   logic       run_generation_wm1;
 
-  assign commit_s8 = last_s8 && state[read_stage[8].context_id] == CONTEXT_RUN &&
-                     generation[read_stage[8].context_id] == read_stage[8].generation;
+  assign commit_s8 = last_s8 && state[read_s8.context_id] == CONTEXT_RUN &&
+                     generation[read_s8.context_id] == read_s8.generation;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       run_valid_wm1 <= 1'b0;
     end else if (commit_s8) begin
       run_valid_wm1      <= 1'b1;
-      run_context_wm1    <= read_stage[8].context_id;
-      run_layer_wm1      <= read_stage[8].layer;
+      run_context_wm1    <= read_s8.context_id;
+      run_layer_wm1      <= read_s8.layer;
       run_position_wm1   <= '0;
-      run_iteration_wm1  <= read_stage[8].iteration;
-      run_generation_wm1 <= read_stage[8].generation;
+      run_iteration_wm1  <= read_s8.iteration;
+      run_generation_wm1 <= read_s8.generation;
     end else if (run_valid_wm1 && run_position_wm1 != 5'(LAST_POSITION)) begin
       run_position_wm1 <= run_position_wm1 + 5'd1;
     end else begin
@@ -381,30 +391,34 @@ module decoder_control
     logic       generation;
   } write_stage_t;
 
-  write_stage_t write_stage [0:4];
+  write_stage_t write_w0, write_w1, write_w2, write_w3, write_w4;
 
   always_ff @(posedge clk) begin
-    write_stage[0].valid      <= run_valid_wm1 && !reset;
-    write_stage[0].first      <= run_position_wm1 == 5'd0;
-    write_stage[0].last       <= run_position_wm1 == 5'(LAST_POSITION);
-    write_stage[0].context_id <= run_context_wm1;
-    write_stage[0].layer      <= run_layer_wm1;
-    write_stage[0].position   <= run_position_wm1;
-    write_stage[0].column     <= run_column_wm1;
-    write_stage[0].iteration  <= run_iteration_wm1;
-    write_stage[0].generation <= run_generation_wm1;
-    for (int k = 1; k <= 4; k++) begin
-      write_stage[k]       <= write_stage[k-1];
-      write_stage[k].valid <= write_stage[k-1].valid && !reset;
-    end
+    write_w0.valid      <= run_valid_wm1 && !reset;
+    write_w0.first      <= run_position_wm1 == 5'd0;
+    write_w0.last       <= run_position_wm1 == 5'(LAST_POSITION);
+    write_w0.context_id <= run_context_wm1;
+    write_w0.layer      <= run_layer_wm1;
+    write_w0.position   <= run_position_wm1;
+    write_w0.column     <= run_column_wm1;
+    write_w0.iteration  <= run_iteration_wm1;
+    write_w0.generation <= run_generation_wm1;
+    write_w1       <= write_w0;
+    write_w1.valid <= write_w0.valid && !reset;
+    write_w2       <= write_w1;
+    write_w2.valid <= write_w1.valid && !reset;
+    write_w3       <= write_w2;
+    write_w3.valid <= write_w2.valid && !reset;
+    write_w4       <= write_w3;
+    write_w4.valid <= write_w3.valid && !reset;
   end
 
-  assign posterior_write_w2             = write_stage[2].valid;
-  assign posterior_write_address_w2     = {2'b00, write_stage[2].context_id, write_stage[2].column};
-  assign sign_write_w2                  = write_stage[2].valid;
-  assign sign_write_address_w2          = {write_stage[2].context_id, write_stage[2].layer, write_stage[2].position};
-  assign hard_decision_write_w2         = write_stage[2].valid && write_stage[2].column < 5'd20;
-  assign hard_decision_write_address_w2 = {2'b00, write_stage[2].context_id, write_stage[2].column};
+  assign posterior_write_w2             = write_w2.valid;
+  assign posterior_write_address_w2     = {2'b00, write_w2.context_id, write_w2.column};
+  assign sign_write_w2                  = write_w2.valid;
+  assign sign_write_address_w2          = {write_w2.context_id, write_w2.layer, write_w2.position};
+  assign hard_decision_write_w2         = write_w2.valid && write_w2.column < 5'd20;
+  assign hard_decision_write_address_w2 = {2'b00, write_w2.context_id, write_w2.column};
 
   // ---------------------------------------------------------------------------
   // phase result and stop decision
@@ -417,16 +431,16 @@ module decoder_control
   logic [3:0] event_iteration;
   logic       event_generation;
 
-  assign run_fail_next = (write_stage[4].first ? check_fail_w4 : run_fail) | sign_change_w4;
+  assign run_fail_next = (write_w4.first ? check_fail_w4 : run_fail) | sign_change_w4;
 
   always_ff @(posedge clk) begin
-    if (write_stage[4].valid) run_fail <= run_fail_next;
-    event_valid      <= !reset && write_stage[4].valid && write_stage[4].last;
+    if (write_w4.valid) run_fail <= run_fail_next;
+    event_valid      <= !reset && write_w4.valid && write_w4.last;
     event_ok         <= !run_fail_next;
-    event_context    <= write_stage[4].context_id;
-    event_layer      <= write_stage[4].layer;
-    event_iteration  <= write_stage[4].iteration;
-    event_generation <= write_stage[4].generation;
+    event_context    <= write_w4.context_id;
+    event_layer      <= write_w4.layer;
+    event_iteration  <= write_w4.iteration;
+    event_generation <= write_w4.generation;
   end
 
   // ---------------------------------------------------------------------------

@@ -62,41 +62,46 @@ module decoder_output (
   // ---------------------------------------------------------------------------
   // readout sequencer, one column per cycle and a gap between jobs
   // ---------------------------------------------------------------------------
-  read_stage_t read_stage [0:3];
+  // One register per stage rather than an array, because Icarus cannot
+  // select a member of an element of an unpacked struct array.
+  read_stage_t read_s0, read_s1, read_s2, read_s3;
   logic        busy;
 
   assign finish_take     = finish_valid && !busy && !reset;
-  assign release_valid   = read_stage[0].valid && read_stage[0].column == 5'(INFO_COLUMNS - 1);
-  assign release_context = read_stage[0].context_id;
+  assign release_valid   = read_s0.valid && read_s0.column == 5'(INFO_COLUMNS - 1);
+  assign release_context = read_s0.context_id;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       busy                 <= 1'b0;
-      read_stage[0].valid  <= 1'b0;
+      read_s0.valid  <= 1'b0;
     end else if (finish_take) begin
       busy                 <= 1'b1;
-      read_stage[0].valid      <= 1'b1;
-      read_stage[0].first      <= 1'b1;
-      read_stage[0].context_id <= finish_context;
-      read_stage[0].column     <= '0;
-      read_stage[0].tag        <= finish_tag;
-      read_stage[0].success    <= finish_success;
-      read_stage[0].aborted    <= finish_aborted;
-      read_stage[0].iterations <= finish_iterations;
-    end else if (read_stage[0].valid && read_stage[0].column != 5'(INFO_COLUMNS - 1)) begin
-      read_stage[0].first  <= 1'b0;
-      read_stage[0].column <= read_stage[0].column + 5'd1;
+      read_s0.valid      <= 1'b1;
+      read_s0.first      <= 1'b1;
+      read_s0.context_id <= finish_context;
+      read_s0.column     <= '0;
+      read_s0.tag        <= finish_tag;
+      read_s0.success    <= finish_success;
+      read_s0.aborted    <= finish_aborted;
+      read_s0.iterations <= finish_iterations;
+    end else if (read_s0.valid && read_s0.column != 5'(INFO_COLUMNS - 1)) begin
+      read_s0.first  <= 1'b0;
+      read_s0.column <= read_s0.column + 5'd1;
     end else begin
       busy                 <= 1'b0;
-      read_stage[0].valid  <= 1'b0;
+      read_s0.valid  <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk)
-    for (int k = 1; k <= 3; k++) begin
-      read_stage[k]       <= read_stage[k-1];
-      read_stage[k].valid <= read_stage[k-1].valid && !reset;
-    end
+  always_ff @(posedge clk) begin
+    read_s1       <= read_s0;
+    read_s1.valid <= read_s0.valid && !reset;
+    read_s2       <= read_s1;
+    read_s2.valid <= read_s1.valid && !reset;
+    read_s3       <= read_s2;
+    read_s3.valid <= read_s2.valid && !reset;
+  end
 
   // ---------------------------------------------------------------------------
   // hard-decision memory, 96 bits per context and information column
@@ -108,7 +113,7 @@ module decoder_output (
     .write_enable  (hard_decision_write_w2),
     .write_address (hard_decision_write_address_w2),
     .write_data    (hard_decision_w2),
-    .read_address  ({2'b00, read_stage[0].context_id, read_stage[0].column}),
+    .read_address  ({2'b00, read_s0.context_id, read_s0.column}),
     .read_data     (stored_s2)
   );
 
@@ -124,7 +129,7 @@ module decoder_output (
   logic [95:0]               half_rotated_s3;
   logic [95:0]               rotated;
 
-  assign output_column = read_stage[0].column;
+  assign output_column = read_s0.column;
   assign rotation_s0   = output_rotation;
 
   always_ff @(posedge clk) rotation_s1 <= rotation_s0;
@@ -156,8 +161,8 @@ module decoder_output (
   // ---------------------------------------------------------------------------
   // result ports
   // ---------------------------------------------------------------------------
-  assign done_sent         = read_stage[2].valid && read_stage[2].first;
-  assign done_sent_context = read_stage[2].context_id;
+  assign done_sent         = read_s2.valid && read_s2.first;
+  assign done_sent_context = read_s2.context_id;
 
   // Result fields are zero outside their valid cycles.
   always_ff @(posedge clk) begin
@@ -167,20 +172,20 @@ module decoder_output (
     done_aborted    <= 1'b0;
     done_iterations <= '0;
     if (done_sent && !reset) begin
-      done_tag        <= read_stage[2].tag;
-      done_success    <= read_stage[2].success;
-      done_aborted    <= read_stage[2].aborted;
-      done_iterations <= read_stage[2].iterations;
+      done_tag        <= read_s2.tag;
+      done_success    <= read_s2.success;
+      done_aborted    <= read_s2.aborted;
+      done_iterations <= read_s2.iterations;
     end
 
-    hd_valid  <= read_stage[3].valid && !reset;
+    hd_valid  <= read_s3.valid && !reset;
     hd_tag    <= '0;
     hd_column <= '0;
     hd_bits   <= '0;
-    if (read_stage[3].valid && !reset) begin
-      hd_tag    <= read_stage[3].tag;
-      hd_column <= read_stage[3].column;
-      if (!read_stage[3].aborted) hd_bits <= rotated;
+    if (read_s3.valid && !reset) begin
+      hd_tag    <= read_s3.tag;
+      hd_column <= read_s3.column;
+      if (!read_s3.aborted) hd_bits <= rotated;
     end
   end
 

@@ -5,7 +5,7 @@
 
 module branch_rank
   import figurehead_pkg::*;
-  import code_r56_pkg::SHIFT;
+  import code_r56_pkg::shift;
 (
   input  logic        clk,
   input  logic        reset,
@@ -91,11 +91,11 @@ module branch_rank
         toggles[row][position] = 1'b0;
         erases[row][position]  = 1'b0;
         for (int column = 0; column < BLOCK_COLUMNS; column++)
-          if (SHIFT[row][column] >= 0 && (position + SHIFT[row][column]) % Z < 8) begin
+          if (shift(row, column) >= 0 && (position + shift(row, column)) % Z < 8) begin
             toggles[row][position] = toggles[row][position] |
-              (column_select[column] & hard[(position + SHIFT[row][column]) % Z]);
+              (column_select[column] & hard[(position + shift(row, column)) % Z]);
             erases[row][position] = erases[row][position] |
-              (column_select[column] & zero[(position + SHIFT[row][column]) % Z]);
+              (column_select[column] & zero[(position + shift(row, column)) % Z]);
           end
       end
     end

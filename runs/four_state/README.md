@@ -1,0 +1,30 @@
+# Four-state run
+
+`make four-state` compiles the whole image with Icarus 13 (tb/icarus) and runs
+60 µs from power-up: the 25 MHz reference, a 1 µs board reset, both forwarded
+clocks at 100 MHz ±100 ppm and the idle pattern on every lane. From 5 µs on,
+every clk_sys cycle checks the image's outputs and the main control nets of
+the top level (domain resets, announce push and pop) for x, and every clk_dec
+cycle the decoder job handshake, the channel read, the descriptor pops and the
+output buffer writes. A released tristate pin may be z but never x.
+
+## Run 1, commit after 5ae92d1 (image without statistics, HyperRAM controller and registers)
+
+Icarus had rejected the image for two reasons: the unpacked array parameters
+of the generated code package, and a member select of an element of an
+unpacked struct array (the decoder's stage registers). The generator now
+writes packed tables read through functions, and the stage registers are
+separate variables. Yosys and Verilator build the same logic from both forms.
+
+    four-state: 5500 clk_sys cycles checked, 0 unknown values
+    four-state: pass
+
+The check was seen to fail once: `+plant_x` forces txo_data_p[0] to x for
+100 ns at 6 µs.
+
+    FAIL 6040000 ps: txo_data_p = 0000000000000000000000000000000x
+    four-state: 5500 clk_sys cycles checked, 10 unknown values
+
+Not covered: the link does not lock within 60 µs, so no frame is decoded in
+this run (Icarus simulates the image at about 0.3 µs per second, and a locked
+link needs about 150 µs), and internal data paths are not checked.
