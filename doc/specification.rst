@@ -1422,6 +1422,46 @@ Bit  Condition
 7    hard decisions outside the job that was last reported done
 ===  ======================================================================
 
+8.23 Output link timing budget
+------------------------------
+
+The output link is source-synchronous. Each data lane and the forwarded clock
+leave through the same cells, an ODDRX1F and a true LVDS output buffer in
+bank 6, so their cell delays cancel. The data is launched by clk_sys and the
+clock by clk_sys90, so the clock's edges lie a quarter period (2.5 ns) into
+each 5 ns bit. The budget below gives the errors that move a clock edge
+against its data at the receiver's pins. Figures marked assumed are not given
+by the Trellis database or by nextpnr's timing model and must be confirmed
+against the device datasheet and the board.
+
+=============================================  ================  ===========================
+Item                                           Value             Source
+=============================================  ================  ===========================
+Unit interval                                  5.000 ns          100 MHz, double data rate
+Nominal clock edge in the bit                  2.500 ns          clk_sys90
+ODDRX1F clock to output, grade 8 (grade 7)     0.739 to 0.743    Trellis database
+                                               (0.861 to 0.865)
+                                               ns
+LVDS output buffer, grade 8 (grade 7)          0.957 to 0.959    Trellis database
+                                               (1.011 to 1.013)
+                                               ns
+Cell delay mismatch, clock against data        +/-0.006 ns       spread of the entries above
+PLL phase error, CLKOS against CLKOP           +/-0.150 ns       assumed
+Global clock skew, clk_sys90 against clk_sys   +/-0.200 ns       assumed (nextpnr takes zero)
+PLL jitter not common to clock and data        +/-0.050 ns       assumed
+Clock duty-cycle distortion                    +/-0.100 ns       assumed
+Output skew between pins of bank 6             +/-0.100 ns       assumed
+Board length mismatch (7 mm)                   +/-0.050 ns       assumed
+Sum of the errors                              +/-0.656 ns
+Receiver setup and hold time                   0.500 ns each     assumed
+Setup margin                                   1.344 ns          2.500 - 0.656 - 0.500
+Hold margin                                    1.344 ns          2.500 - 0.656 - 0.500
+=============================================  ================  ===========================
+
+Both margins exceed a quarter of the bit, so the link needs no training at
+the receiver. The budget does not depend on the grade, because the grade-7
+cells are slower for clock and data alike.
+
 9. Statistics
 =============
 

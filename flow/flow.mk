@@ -36,19 +36,20 @@ check-pins: synth
 	python3 tools/pinplan.py netlist --netlist $(NETLIST)
 
 # ----------------------------------------------------------------------------
-# full-size place and route, grade 8 on four seeds, grade 7 beside it
+# full-size place and route, grades 8 and 7 on four seeds each
 # ----------------------------------------------------------------------------
-full: full-pnr full-report
+full: full-pnr synth-units full-report
 
 full-pnr: synth
-	printf '%s\n' $(foreach s,$(SEEDS),"8 $(s)") "7 $(SEED)" | \
-	  xargs -P 5 -L 1 sh -c 'flow/stage.sh $(FULL_DIR)/s$$0_seed$$1 "$(NETLIST) $(LPF) $(FLOW_FILES)" \
+	printf '%s\n' $(foreach s,$(SEEDS),"8 $(s)") $(foreach s,$(SEEDS),"7 $(s)") | \
+	  xargs -P 8 -L 1 sh -c 'flow/stage.sh $(FULL_DIR)/s$$0_seed$$1 "$(NETLIST) $(LPF) $(FLOW_FILES)" \
 	    flow/pnr.sh $(NETLIST) $(LPF) $$0 $$1 $(FULL_DIR)/s$$0_seed$$1 || echo "pnr s$$0 seed $$1 failed"'
 
 RUN ?= latest
 
 full-report:
 	python3 flow/full_report.py --runs $(FULL_DIR) --synth $(SYNTH_DIR) --seed $(SEED) --out runs/full/$(RUN)
+	python3 flow/unit_utilization.py $(SYNTH_DIR)/units/units.txt > runs/full/$(RUN)/units.md
 	python3 flow/crossings.py $(FULL_DIR)/s8_seed$(SEED)/report.json --out runs/full/$(RUN)/crossings.md
 
 # ----------------------------------------------------------------------------
@@ -63,3 +64,13 @@ ooc:
 .PHONY: mutants
 mutants:
 	python3 tools/mutants.py run
+
+# ----------------------------------------------------------------------------
+# utilization of each unit, from a synthesis that keeps the hierarchy
+# ----------------------------------------------------------------------------
+.PHONY: synth-units
+synth-units:
+	TOP=$(TOP) FILELIST=$(FILELIST) OUTDIR=$(SYNTH_DIR)/units \
+	  flow/stage.sh $(SYNTH_DIR)/units "$(FILELIST) $(RTL) flow/synth_units.tcl" \
+	  yosys -q -l $(SYNTH_DIR)/units/yosys.log -c flow/synth_units.tcl
+	@test -s $(SYNTH_DIR)/units/units.txt || { echo "synth-units: no report"; exit 1; }

@@ -38,3 +38,14 @@ bind ldpc_decoder tb_job_observer tb_job (
   .hd_tag          (hd_tag),
   .hd_column       (hd_column)
 );
+
+bind link_framer tb_frame_observer tb_frame (
+  .clk         (clk),
+  .frame_begin (frame_begin),
+  .frame_seq   (frame_seq)
+);
+
+bind soft_demapper tb_llr_observer tb_llr (
+  .clk       (clk),
+  .llr_valid (llr_valid)
+);

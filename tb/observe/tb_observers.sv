@@ -88,3 +88,33 @@ module tb_job_observer (
   end
 
 endmodule
+
+// ----------------------------------------------------------------------------
+// frames whose LLRs enter the statistics
+// ----------------------------------------------------------------------------
+module tb_frame_observer (
+  input logic        clk,
+  input logic        frame_begin,
+  input logic [15:0] frame_seq
+);
+
+  import "DPI-C" function void tb_llr_frame(input string path, input int seq);
+
+  always @(posedge clk)
+    if (frame_begin)
+      tb_llr_frame($sformatf("%m"), int'(frame_seq));
+
+endmodule
+
+module tb_llr_observer (
+  input logic clk,
+  input logic llr_valid
+);
+
+  import "DPI-C" function void tb_llr_symbol(input string path);
+
+  always @(posedge clk)
+    if (llr_valid)
+      tb_llr_symbol($sformatf("%m"));
+
+endmodule

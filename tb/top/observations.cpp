@@ -30,6 +30,8 @@ int branch_of(const std::string& path) {
   Observations& obs = g_observations;
   for (int b = 0; b < 2; ++b)
     if (!obs.branch_key[b].empty() && path.find(obs.branch_key[b]) != std::string::npos) return b;
+  if (path.find(".branch_a.") != std::string::npos) return 0;
+  if (path.find(".branch_b.") != std::string::npos) return 1;
   std::string name = path;
   size_t last = name.rfind('.');
   if (last != std::string::npos) name = name.substr(0, last);
@@ -90,6 +92,33 @@ extern "C" void tb_desc_push(const char* path, int seq, int slot, int code, int 
   int latest = g_observations.latest_seq;
   if (latest < 0 || (((seq - latest) & 0xffff) != 0 && ((seq - latest) & 0xffff) < 32768))
     g_observations.latest_seq = seq & 0xffff;
+}
+
+extern "C" void tb_llr_frame(const char* path, int seq) {
+  tb::LlrFrame frame;
+  frame.time_ps = tb::now_ps();
+  frame.branch = tb::branch_of(path);
+  frame.seq = uint16_t(seq);
+  if (frame.branch < 0) {
+    g_observations.errors.push_back(std::string("frame from ") + path + " cannot be given a branch");
+    return;
+  }
+  g_observations.llr_frames.push_back(frame);
+  g_observations.open_llr_frame[frame.branch] = g_observations.llr_frames.size() - 1;
+}
+
+extern "C" void tb_llr_symbol(const char* path) {
+  int branch = tb::branch_of(path);
+  if (branch < 0) {
+    g_observations.errors.push_back(std::string("LLRs from ") + path + " cannot be given a branch");
+    return;
+  }
+  long open = g_observations.open_llr_frame[branch];
+  if (open < 0) {
+    g_observations.errors.push_back(std::string("LLRs from ") + path + " before any frame began");
+    return;
+  }
+  g_observations.llr_frames[size_t(open)].llrs += 8;
 }
 
 extern "C" void tb_job_accept(int tag, int source, int slot_a, int slot_b, int limit, int code) {

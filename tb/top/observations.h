@@ -43,6 +43,14 @@ struct JobEvent {
   int attempt = 0;
 };
 
+// LLRs of one frame that reached the demapper output
+struct LlrFrame {
+  int64_t time_ps = 0;
+  int branch = -1;
+  uint16_t seq = 0;
+  int llrs = 0;
+};
+
 struct TimeMark {
   int64_t time_ps;  // clk_sys edge at which value starts
   uint32_t value;
@@ -58,6 +66,8 @@ struct Observations {
   std::vector<DescEvent> descs;
   std::vector<JobEvent> jobs;
   std::map<int, size_t> open_jobs;  // tag to index in jobs
+  std::vector<LlrFrame> llr_frames;
+  long open_llr_frame[2] = {-1, -1};
   std::vector<TimeMark> marks;
   std::vector<ResetPulse> resets;
   std::vector<std::string> errors;

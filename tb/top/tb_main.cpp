@@ -101,6 +101,8 @@ void write_observations(const std::string& path, const Observations& obs, const 
     if (job.done_ps >= 0)
       out << "job " << job.seq << ' ' << job.attempt << ' ' << job.source << ' ' << job.limit << ' ' << job.iterations
           << ' ' << int(job.success) << '\n';
+  for (const LlrFrame& frame : obs.llr_frames)
+    out << "llrframe " << (frame.branch == 1 ? 'B' : 'A') << ' ' << frame.seq << ' ' << frame.llrs << '\n';
   for (const OutputFrame& frame : output.frames)
     out << "frame " << frame.seq << ' ' << int(frame.empty) << ' ' << frame.source << ' ' << int(frame.success) << ' '
         << frame.iterations << ' ' << frame.attempts << ' ' << frame.code << ' '
@@ -165,55 +167,68 @@ int main(int argc, char** argv) {
   context->time(0);
   top->eval();
 
-  // main loop
+  // main loop, run in steps up to each host action and the end
   auto wall_start = std::chrono::steady_clock::now();
   double refill_at = -1;
   int64_t next_progress = 100000000;
   int64_t now = 0;
-  while (true) {
-    if (now >= refill_at) {
-      for (LinkSource& source : link) {
-        source.prepare(double(now) + kPrepareAheadPs);
-        source.emit(double(now) + kEmitAheadPs, queue);
+  bool finished = false;
+
+  auto run_until = [&](int64_t until_ps) {
+    while (!finished) {
+      if (now >= refill_at) {
+        for (LinkSource& source : link) {
+          source.prepare(double(now) + kPrepareAheadPs);
+          source.emit(double(now) + kEmitAheadPs, queue);
+        }
+        reference.emit(double(now) + kEmitAheadPs, queue);
+        refill_at = double(now) + kRefillStepPs;
       }
-      reference.emit(double(now) + kEmitAheadPs, queue);
-      refill_at = double(now) + kRefillStepPs;
-    }
 
-    int64_t next = queue.empty() ? INT64_MAX : queue.top().time_ps;
-    if (top->eventsPending()) next = std::min<int64_t>(next, int64_t(top->nextTimeSlot()));
-    if (next == INT64_MAX || next > end_ps) break;
-    if (next < now) next = now;
-    now = next;
-    context->time(uint64_t(now));
+      int64_t next = queue.empty() ? INT64_MAX : queue.top().time_ps;
+      if (top->eventsPending()) next = std::min<int64_t>(next, int64_t(top->nextTimeSlot()));
+      if (next == INT64_MAX) {
+        finished = true;
+        break;
+      }
+      if (next > until_ps) break;
+      if (next < now) next = now;
+      now = next;
+      context->time(uint64_t(now));
 
-    while (!queue.empty() && queue.top().time_ps <= now) {
-      PinEvent event = queue.top();
-      queue.pop();
-      if (event.pin == kPinRefClk) top->ref_clk = event.value;
-      else if (event.pin == kPinResetN) top->reset_n = event.value;
-      else if (event.pin == kPinClockA) top->rxa_clk_p = event.value;
-      else if (event.pin == kPinClockB) top->rxb_clk_p = event.value;
-      else if (event.pin >= kPinDataA && event.pin < kPinDataA + 4) {
-        int bit = 1 << (event.pin - kPinDataA);
-        top->rxa_data_p = event.value ? (top->rxa_data_p | bit) : (top->rxa_data_p & ~bit);
-      } else if (event.pin >= kPinDataB && event.pin < kPinDataB + 4) {
-        int bit = 1 << (event.pin - kPinDataB);
-        top->rxb_data_p = event.value ? (top->rxb_data_p | bit) : (top->rxb_data_p & ~bit);
+      while (!queue.empty() && queue.top().time_ps <= now) {
+        PinEvent event = queue.top();
+        queue.pop();
+        if (event.pin == kPinRefClk) top->ref_clk = event.value;
+        else if (event.pin == kPinResetN) top->reset_n = event.value;
+        else if (event.pin == kPinClockA) top->rxa_clk_p = event.value;
+        else if (event.pin == kPinClockB) top->rxb_clk_p = event.value;
+        else if (event.pin >= kPinDataA && event.pin < kPinDataA + 4) {
+          int bit = 1 << (event.pin - kPinDataA);
+          top->rxa_data_p = event.value ? (top->rxa_data_p | bit) : (top->rxa_data_p & ~bit);
+        } else if (event.pin >= kPinDataB && event.pin < kPinDataB + 4) {
+          int bit = 1 << (event.pin - kPinDataB);
+          top->rxb_data_p = event.value ? (top->rxb_data_p | bit) : (top->rxb_data_p & ~bit);
+        }
+      }
+      top->eval();
+      output.sample(now, top->txo_clk_p, top->txo_data_p & 1, (top->txo_data_p >> 1) & 1);
+      if (context->gotFinish()) {
+        finished = true;
+        break;
+      }
+
+      if (options.progress && now >= next_progress) {
+        double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
+        std::printf("%8.1f us simulated, %6.1f s, %zu descriptors, %zu jobs, %zu frames\n", now / 1e6, wall,
+                    obs.descs.size(), obs.jobs.size(), output.frames.size());
+        std::fflush(stdout);
+        next_progress += 100000000;
       }
     }
-    top->eval();
-    output.sample(now, top->txo_clk_p, top->txo_data_p & 1, (top->txo_data_p >> 1) & 1);
-    if (context->gotFinish()) break;
+  };
 
-    if (options.progress && now >= next_progress) {
-      double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
-      std::printf("%8.1f us simulated, %6.1f s, %zu descriptors, %zu jobs, %zu frames\n", now / 1e6, wall,
-                  obs.descs.size(), obs.jobs.size(), output.frames.size());
-      std::fflush(stdout);
-      next_progress += 100000000;
-    }
-  }
+  run_until(end_ps);
   top->final();
   double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
   std::printf("trace %s: %.1f us simulated in %.1f s, %zu descriptors, %zu jobs, %zu frames\n", trace.name.c_str(),
