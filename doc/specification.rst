@@ -445,8 +445,9 @@ are always addressed separately.
 A slot is first written when the first symbol of its frame arrives, 8.7 µs
 before the last symbol, and is last read by the capture of a failed codeword
 after its decode cutoff, 118 µs after the last symbol plus up to 4 µs of
-inter-branch skew. That is 130.7 µs, or 11.35 periods, so a slot must live
-12 codewords and the 21-slot bank leaves nine codewords of margin.
+inter-branch skew and the 5.0 µs of the staging load (section 10.3). That is
+135.7 µs, or 11.78 periods, so a slot must live 12 codewords and the 21-slot
+bank leaves nine codewords of margin.
 
 5.4 Combiner
 ------------
@@ -1362,7 +1363,22 @@ announce_full          in   1      announce FIFO full
 cutoff_miss_count      out  16     attempts aborted or dropped at the cutoff
 error_flags            out  8      sticky until reset, section 8.22
 ready_queue_fill       out  4      first decodes waiting for the decoder
+stats_event_valid      out  1      push one statistics event, section 8.23
+stats_event            out  33     stats_event_t
+capture_enable         in   1      CAPTURE_CONTROL.ENABLE, synchronized to clk_dec
+stage_busy             in   1      staging buffer busy, section 11.4
+capture_offer_valid    out  1      failed codeword offered for capture, section 8.24
+capture_offer          out  202    capture_offer_t
+timeline_offset_a, _b  out  24     O_A and O_B, two's complement in 1/256 tick
+timeline_valid         out  2      offset-valid flags, bit 0 A and bit 1 B
+timeline_reference     out  1      branch of the last reference time (0 A, 1 B)
+timeline_outage        out  1      outage state of section 8.13
 =====================  ===  =====  ==================================================
+
+The timeline outputs are registered copies taken when the timeline of
+section 8.7 finishes a codeword, except the valid flags, which also fall
+with branch_alive and with reset. A snapshot by the host block therefore
+never sees an update half done.
 
 The output buffer's ports are listed below.
 
@@ -1422,6 +1438,132 @@ Bit  Condition
 7    hard decisions outside the job that was last reported done
 ===  ======================================================================
 
+Bit 3 also covers an overflow of the cutoff queue of section 8.23, which
+holds the same codewords as the ledger queue for longer.
+
+8.23 Statistics events
+----------------------
+
+The scheduler pushes one statistics event (stats_event_t) for every codeword
+that it announces to the output side, with data or empty. stats_event_valid
+is high for one cycle per event and never while reset is high, and the
+statistics event FIFO takes it without back-pressure.
+
+The attempts of a codeword are ordered first decode, retry from the summed
+LLRs, retry from the other branch, as in section 8.5. An attempt has finished
+when the decoder has reported its done_valid, aborted or not, and it has
+succeeded when done_success is 1 and done_aborted is 0. The kept attempt is
+the earliest successful attempt in that order, which is also the attempt
+whose result the output frame carries.
+
+The event of a codeword with data is pushed when its result is final, which
+is at the first of these two points:
+
+1. the done of an attempt after which some attempt has succeeded and every
+   attempt before the earliest successful one has finished,
+2. the decode cutoff RT(n) + 11,800 ticks.
+
+A first decode or a summed retry that succeeds therefore makes the result
+final at its own done. A retry from the other branch that succeeds while the
+summed retry still runs makes it final at the summed retry's done. A codeword
+without a success is final at its cutoff. The event leaves two cycles after
+the done, or a few cycles after the cutoff. The fields are listed below.
+
+=================  ====  ====================================================
+Field              Bits  Value for a codeword with data
+=================  ====  ====================================================
+outcome            3     the kept attempt (0 first decode, 1 summed LLRs,
+                         2 other branch), or 3 when no finished attempt has
+                         succeeded
+decoded            1     1 when at least one attempt has finished
+iterations         8     sum of the iterations reported by the finished
+                         attempts up to and including the kept one, or by
+                         every finished attempt for outcome 3
+syndrome_a_valid   1     copy A present (section 8.2)
+syndrome_a         9     syndrome_weight of copy A's descriptor, 0 when the
+                         copy is absent
+syndrome_b_valid   1     copy B present
+syndrome_b         9     syndrome_weight of copy B's descriptor, 0 when the
+                         copy is absent
+capture_dropped    1     1 when the outcome is 3 and both capture_enable and
+                         stage_busy are high in the cycle of the capture
+                         offer (section 8.24)
+=================  ====  ====================================================
+
+In normal operation every attempt finishes before its cutoff, so the fields
+follow from codeword-level facts alone. For a kept attempt k the iterations
+are those of attempts 0 to k, and for a failed codeword those of every
+attempt granted by section 8.5. A retry granted after the result became final
+still runs, and its iterations are not counted. A first decode dropped at its
+cutoff (section 8.15) has not run, so that codeword has decoded 0 and
+iterations 0, although the ledger counts it as eight failed iterations. An
+attempt that finishes after its codeword's event, which only a cutoff miss
+allows, changes neither the event nor the capture offer.
+
+The event of an empty frame has outcome 4 and every other field 0. It is owed
+from the cycle in which the frame is pushed into the announce FIFO and is
+pushed in the next cycle without a data event, so it can trail that push by
+a few cycles. A held empty frame that is discarded (section 8.14) is never
+announced and has no event. An empty frame that the framer drops later
+(section 8.18) has its event.
+
+Events are pushed in the order in which the results become final, not in
+sequence order, so a codeword that succeeds can pass a failed one that waits
+for its cutoff. The cutoffs are taken from a 16-entry cutoff queue in the
+order in which the codewords were created in the table, and only the head is
+compared with the time base. A reset of clk_dec discards the events of
+codewords that were not yet final and the owed events of empty frames, so a
+codeword announced before the reset can lack its event.
+
+8.24 Capture offer
+------------------
+
+In the cycle in which the event of a codeword with outcome 3 is formed at its
+cutoff, the scheduler raises capture_offer_valid for one cycle with the
+fields of capture_offer_t. capture_stage takes the offer when capture_enable
+is high and stage_busy is low in that cycle (section 10.3). The scheduler
+sets the event's capture_dropped from the same two signals in the same
+cycle, so the two units never disagree. While capture_enable is low an offer
+is ignored and counted nowhere. A codeword whose outcome is 0, 1 or 2 at its
+cutoff, which a cutoff miss allows, is not offered.
+
+The fields of the offer are listed below with the record header field that
+each one fills (section 10.2). The fields of an absent copy are zero,
+whatever its descriptor held.
+
+===================  ====  =============================================  ======================
+Field                Bits  Contents                                       Header field
+===================  ====  =============================================  ======================
+seq                  16    sequence number                                SEQUENCE
+code                 4     code identifier                                CODE_ID
+present              2     copies present, bit 0 A and bit 1 B            SOURCES
+first_source         1     branch of the first decode (0 A, 1 B)          FIRST_SOURCE
+retries              2     retries finished by the cutoff, bit 0 summed   RETRIES
+                           and bit 1 other branch
+reference_branch     1     0 when RT(n) came from copy A, 1 from copy B   REFERENCE_BRANCH
+first_iterations     4     iterations of the first decode, 0 when it      FIRST_ITERATIONS
+                           has not finished
+summed_iterations    4     iterations of the summed retry, 0 when it has  SUMMED_ITERATIONS
+                           not finished
+other_iterations     4     iterations of the other-branch retry, 0 when   OTHER_ITERATIONS
+                           it has not finished
+syndrome_weight_a    9     ranking figure 1 of copy A                     SYNDROME_WEIGHT_A
+magnitude_sum_a      16    ranking figure 2 of copy A                     LLR_MAGNITUDE_SUM_A
+syndrome_weight_b    9     ranking figure 1 of copy B                     SYNDROME_WEIGHT_B
+magnitude_sum_b      16    ranking figure 2 of copy B                     LLR_MAGNITUDE_SUM_B
+noise_weight_a       16    W of copy A                                    NOISE_WEIGHT_A
+noise_weight_b       16    W of copy B                                    NOISE_WEIGHT_B
+stamp_a              24    last-symbol stamp of copy A                    LAST_SYMBOL_TIME_A
+stamp_b              24    last-symbol stamp of copy B                    LAST_SYMBOL_TIME_B
+reference_time       24    RT(n)                                          REFERENCE_TIME
+slot_a               5     bank slot of copy A                            body, branch A
+slot_b               5     bank slot of copy B                            body, branch B
+===================  ====  =============================================  ======================
+
+The per-copy fields are written into the codeword table when the codeword is
+decided as data, because the descriptor heads move on before the entry is
+created.
+
 9. Statistics
 =============
 
@@ -1450,8 +1592,9 @@ Index  Histogram           Domain      Value bits   Bins  Reset shift
 
 The iteration value is the total number of iterations spent on a decoded
 codeword, first decode and retries together. The outcome codes are given in
-the following table, and every codeword sent on the output link produces
-exactly one outcome event.
+the following table, and every codeword announced to the output side produces
+exactly one outcome event. Section 8.23 gives the exact rule for every field
+of the event and the moment at which it is pushed.
 
 ====  ==========================================
 Code  Outcome
@@ -1695,23 +1838,66 @@ Word   Bits     Field                        Contents
 7      23:0     LAST_SYMBOL_TIME_A           time base, 10 ns ticks
 8      23:0     LAST_SYMBOL_TIME_B           time base, 10 ns ticks
 9      23:0     REFERENCE_TIME               output timeline reference time
-10     9:0      FINAL_SYNDROME_WEIGHT        syndrome weight of the best decode
-11-15           reserved                     zero
+10-15           reserved                     zero
 =====  =======  ===========================  ==============================================
+
+Words 0 and 2 to 9 are filled from the capture offer of section 8.24, where
+each field's exact value is defined, and every bit not listed is zero. The
+loader writes VALID and RECORD_NUMBER as zero, and the capture writer sets
+them in the header transaction.
 
 10.3 Capture and drop rule
 --------------------------
 
-A codeword that has failed at its decode cutoff is offered for capture. When
-CAPTURE_CONTROL.ENABLE is set and the staging buffer is free, the dec side
-loads the buffer with the header fields and both bank slots and hands it to
-the capture writer. Otherwise the codeword is dropped, and its statistics
-event carries a flag that increments CAPTURE_DROPPED_BUSY. The capture writer
-writes the record at slot CAPTURE_WRITE_INDEX mod 2,048. When the ring is full
+A codeword whose statistics event has outcome 3 is offered for capture at its
+decode cutoff (section 8.24). When CAPTURE_CONTROL.ENABLE is set and the
+staging buffer is free, capture_stage takes the offer and loads the record
+into the staging RAM. When ENABLE is set and the buffer is busy, the codeword
+is dropped, and its statistics event carries capture_dropped, which
+increments CAPTURE_DROPPED_BUSY. The capture writer writes a record handed
+to it at slot CAPTURE_WRITE_INDEX mod 2,048. When the ring is full
 (CAPTURE_WRITE_INDEX - CAPTURE_READ_INDEX = 2,048) it discards the record
-instead and increments CAPTURE_DROPPED_FULL. The staging buffer is free again
-when the header transaction ends or the record is discarded. Both counters
-saturate at 2^32 - 1.
+instead and increments CAPTURE_DROPPED_FULL. Both counters saturate at
+2^32 - 1.
+
+The staging RAM holds one record of 736 words of 32 bits. Word i holds record
+bytes 4i to 4i + 3, with byte 4i in bits 7 to 0. Words 0 to 15 are the
+header, words 16 to 375 branch A's area and words 376 to 735 branch B's. Block
+column c of a branch fills its words 15c to 15c + 14 within the area, with
+bits 32w + 31 to 32w of the bank word in word 15c + w, which gives the LLR
+order of section 10.2. A branch whose copy was absent is written as zeros.
+
+The loader writes the 16 header words and then one word of each branch per
+cycle, so a load takes 376 clk_dec cycles (5.0 µs) when its bank reads are
+granted at once. Each cycle in which chan_rd_en holds back a capture read
+that is due adds at most one cycle. The load reads the banks through the
+capture port of section 11.2, so the decoder's reads are never delayed.
+
+The buffer passes between the two domains by two toggles, neither of which
+is reset. The loader toggles stage_handover in clk_dec when the whole record
+is in the RAM. The writer synchronizes it through two flip-flops, writes or
+discards the record, and toggles stage_release in clk_sys when the record's
+header transaction has ended or the record was discarded. The loader
+synchronizes stage_release through two flip-flops. stage_busy is high from
+the cycle after the loader takes an offer until the synchronized
+stage_release equals stage_handover again, so the loader never loads while a
+handover is pending. Both toggles start at 0 after configuration.
+
+The resets of the two domains affect the buffer as listed below.
+
+=========  =================================================================
+Reset      Effect on the staging buffer
+=========  =================================================================
+clk_dec    A load in progress is abandoned and stage_handover is not
+           toggled, so the writer never reads the partial record. The
+           buffer is free after the reset unless a handover was already
+           pending, which the writer still completes and releases.
+clk_sys    The writer toggles stage_release once for a handover that it has
+           seen and not released, which frees the buffer. The state that
+           records the handovers it has seen is kept out of the reset. A
+           handover that it sees after the reset is a new record, which is
+           discarded while the sweep of section 10.8 runs.
+=========  =================================================================
 
 10.4 Transactions and timing
 ----------------------------
@@ -1955,6 +2141,67 @@ later, one read per cycle with no back-pressure. The two banks are read at
 their own slots in the same cycle, and the combiner forms the word as in
 section 5.4.
 
+The combiner also has a capture port, which has a lower priority than
+chan_rd_en. capture_rd_grant is capture_rd_request while chan_rd_en is low,
+in the same cycle, and a granted read enables both banks at
+capture_rd_slot_a, capture_rd_slot_b and capture_rd_column. Three cycles
+after the grant capture_rd_valid is high for one cycle, and
+capture_rd_data_a and capture_rd_data_b hold the raw 480-bit words of banks
+A and B. They keep them until the next capture read arrives. A capture read
+changes neither the latency nor the data of a decoder read, because a bank's
+output depends only on its own enable two cycles before, and the decoder
+takes chan_rd_llr only three cycles after each of its reads. The ports are
+listed below.
+
+===================  ===  =====  ==================================================
+Port                 Dir  Bits   Meaning
+===================  ===  =====  ==================================================
+capture_rd_request   in   1      read of one block column of both banks
+capture_rd_slot_a    in   5      bank slot of branch A
+capture_rd_slot_b    in   5      bank slot of branch B
+capture_rd_column    in   5      block column 0 to 23
+capture_rd_grant     out  1      the read is taken in this cycle
+capture_rd_valid     out  1      data of the read granted three cycles before
+capture_rd_data_a    out  480    bank A word, position j in bits 5j + 4 to 5j
+capture_rd_data_b    out  480    bank B word
+===================  ===  =====  ==================================================
+
+11.4 Capture staging
+--------------------
+
+capture_stage holds the staging RAM of section 10.3 in two EBR with the write
+port in clk_dec and the read port in clk_sys. Words 0 to 375 lie in the first
+block at their own address, and words 376 to 735 in the second block at
+address i - 360, so that both branches' words of a column are written in the
+same cycle at the same address. Its ports are listed below.
+
+=====================  ===  =====  ==========  ==========================================
+Port                   Dir  Bits   Clock       Meaning
+=====================  ===  =====  ==========  ==========================================
+dec_reset              in   1      clk_dec     abandons a load in progress
+capture_offer_valid    in   1      clk_dec     offer from the scheduler, section 8.24
+capture_offer          in   202    clk_dec     capture_offer_t
+capture_enable         in   1      clk_dec     CAPTURE_CONTROL.ENABLE, synchronized
+stage_busy             out  1      clk_dec     a load or a handover is in progress
+capture_rd_request     out  1      clk_dec     to the combiner's capture port
+capture_rd_slot_a, _b  out  5      clk_dec     the offer's bank slots
+capture_rd_column      out  5      clk_dec     block column 0 to 23
+capture_rd_grant       in   1      clk_dec     from the combiner's capture port
+capture_rd_valid       in   1      clk_dec     from the combiner's capture port
+capture_rd_data_a, _b  in   480    clk_dec     from the combiner's capture port
+stage_handover         out  1      clk_dec     toggle, the record is loaded
+stage_release          in   1      clk_sys     toggle, the record is written or discarded
+stage_read_enable      in   1      clk_sys     read of one word
+stage_read_address     in   10     clk_sys     word 0 to 735
+stage_read_data        out  32     clk_sys     the word, valid the cycle after the read
+=====================  ===  =====  ==========  ==========================================
+
+An offer is taken in a cycle with capture_offer_valid and capture_enable high
+and stage_busy low. stage_read_data holds the last word read until the next
+read, and a read of an address from 736 to 1,023 returns zero. The RAM is
+read without synchronization, because the writer reads it only between a
+handover and its release, while the loader does not write.
+
 12. Clocks, time base and resets
 ================================
 
@@ -2082,8 +2329,8 @@ histogram window                                           is held from request 
 dec to sys,          async_fifo, Gray pointers, one EBR    pointer bits within one         dec reset gates pushes, sys reset stops pops, and
 statistics events                                          clk_sys period (10 ns)          the pointers are kept
 dec to sys, capture  dual-clock EBR holding one record,    not timed, because the writer   dec reset abandons a load before its handover, and
-staging              handed over by request and            reads only after the handover   sys reset frees the buffer (section 10.8)
-                     acknowledge                           has crossed
+staging              handed over by two toggles, each      reads only after the handover   sys reset frees the buffer (section 10.3)
+                     through two flip-flops                has crossed
 ===================  ====================================  ==============================  ===================================================
 
 The bounds on routed delay are checked on the routed design against the
