@@ -20,7 +20,12 @@ module sched_timeline
   input  logic [15:0] skipped,
 
   output logic        done,
-  output logic [23:0] reference_time
+  output logic [23:0] reference_time,
+
+  output logic [23:0] held_offset_a,
+  output logic [23:0] held_offset_b,
+  output logic [1:0]  offset_valid,
+  output logic        reference_branch
 );
 
   // Offsets are ticks with OFFSET_FRACTION fractional bits and 16 integer
@@ -201,9 +206,12 @@ module sched_timeline
         op      <= OP_ROUND;
       end
       OP_ROUND: begin
-        reference_time <= sum;
-        done           <= 1'b1;
-        op             <= OP_IDLE;
+        reference_time   <= sum;
+        done             <= 1'b1;
+        held_offset_a    <= offset_a;
+        held_offset_b    <= offset_b;
+        reference_branch <= !present_a_held;
+        op               <= OP_IDLE;
       end
 
       default: op <= OP_IDLE;
@@ -216,15 +224,20 @@ module sched_timeline
       valid_b <= 1'b0;
 
     if (reset) begin
-      op       <= OP_IDLE;
-      done     <= 1'b0;
-      offset_a <= '0;
-      offset_b <= '0;
-      valid_a  <= 1'b0;
-      valid_b  <= 1'b0;
-      misses_a <= 4'(MISS_LIMIT);
-      misses_b <= 4'(MISS_LIMIT);
+      op               <= OP_IDLE;
+      done             <= 1'b0;
+      offset_a         <= '0;
+      offset_b         <= '0;
+      valid_a          <= 1'b0;
+      valid_b          <= 1'b0;
+      misses_a         <= 4'(MISS_LIMIT);
+      misses_b         <= 4'(MISS_LIMIT);
+      held_offset_a    <= '0;
+      held_offset_b    <= '0;
+      reference_branch <= 1'b0;
     end
   end
+
+  assign offset_valid = {valid_b, valid_a};
 
 endmodule

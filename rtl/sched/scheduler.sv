@@ -5,6 +5,7 @@
 
 module scheduler
   import figurehead_pkg::*;
+  import capture_pkg::*;
 #(
   parameter int RETRY_CAPACITY    = 10,
   parameter int READY_QUEUE_BOUND = 2,
@@ -59,7 +60,20 @@ module scheduler
 
   output logic [15:0]   cutoff_miss_count,
   output logic [7:0]    error_flags,
-  output logic [3:0]    ready_queue_fill
+  output logic [3:0]    ready_queue_fill,
+
+  output logic           stats_event_valid,
+  output stats_event_t   stats_event,
+  input  logic           capture_enable,
+  input  logic           stage_busy,
+  output logic           capture_offer_valid,
+  output capture_offer_t capture_offer,
+
+  output logic [23:0]   timeline_offset_a,
+  output logic [23:0]   timeline_offset_b,
+  output logic [1:0]    timeline_valid,
+  output logic          timeline_reference,
+  output logic          timeline_outage
 );
 
   // ===========================================================================
@@ -120,11 +134,24 @@ module scheduler
   // result to be sent, read and written by the completion path
   typedef struct packed {
     logic [2:0] success_mask;
+    logic [2:0] finished_mask;
+    logic [3:0] first_iterations;
+    logic [3:0] summed_iterations;
+    logic [3:0] other_iterations;
     logic [1:0] attempts;
     logic [1:0] source;
     logic       success;
     logic [3:0] iterations;
   } result_t;
+
+  // one branch's copy, kept for the statistics event and the capture offer
+  typedef struct packed {
+    logic        present;
+    logic [8:0]  syndrome_weight;
+    logic [15:0] magnitude_sum;
+    logic [15:0] noise_weight;
+    logic [23:0] stamp;
+  } copy_t;
 
   function automatic logic [1:0] other_branch(input logic [1:0] source);
     return (source == SOURCE_A) ? SOURCE_B : SOURCE_A;
@@ -169,10 +196,6 @@ module scheduler
   logic        held_b;
   logic        consume_a;
   logic        consume_b;
-  logic        unused_noise_weight;
-
-  // The noise weight is for the statistics and capture units.
-  assign unused_noise_weight = ^{head_a.noise_weight, head_b.noise_weight};
 
   assign desc_pop_a = desc_valid_a && !held_a && !reset;
   assign desc_pop_b = desc_valid_b && !held_b && !reset;
@@ -441,8 +464,14 @@ module scheduler
     .stamp_difference (stamp_difference[15:0]),
     .skipped          (act_skipped),
     .done             (timeline_done),
-    .reference_time   (timeline_time)
+    .reference_time   (timeline_time),
+    .held_offset_a    (timeline_offset_a),
+    .held_offset_b    (timeline_offset_b),
+    .offset_valid     (timeline_valid),
+    .reference_branch (timeline_reference)
   );
+
+  assign timeline_outage = outage;
 
   // ===========================================================================
   // Announcements
@@ -543,8 +572,14 @@ module scheduler
       default: done_source = other_branch(done_static.first_source);
     endcase
 
-    done_update          = done_result;
-    done_update.attempts = done_result.attempts + 2'd1;
+    done_update               = done_result;
+    done_update.attempts      = done_result.attempts + 2'd1;
+    done_update.finished_mask = done_result.finished_mask | (3'b001 << done_attempt);
+    case (done_attempt)
+      2'd0:    done_update.first_iterations  = done_iterations;
+      2'd1:    done_update.summed_iterations = done_iterations;
+      default: done_update.other_iterations  = done_iterations;
+    endcase
     if (done_clean)
       done_update.success_mask = done_result.success_mask | (3'b001 << done_attempt);
     if (done_take) begin
@@ -1173,6 +1208,196 @@ module scheduler
   end
 
   // ===========================================================================
+  // Copies of each codeword, for the statistics event and capture
+  // ===========================================================================
+  // Written when the codeword is decided, because the heads move on before
+  // its entry is created. The entry's previous codeword is past its cutoff.
+  copy_t copy_a_memory [ENTRIES];
+  copy_t copy_b_memory [ENTRIES];
+
+  always_ff @(posedge clk_dec)
+    if (do_data) begin
+      copy_a_memory[head_seq[3:0]] <= act_use_a ? {1'b1, head_a.syndrome_weight, head_a.magnitude_sum,
+                                                   head_a.noise_weight, head_a.stamp} : '0;
+      copy_b_memory[head_seq[3:0]] <= act_use_b ? {1'b1, head_b.syndrome_weight, head_b.magnitude_sum,
+                                                   head_b.noise_weight, head_b.stamp} : '0;
+    end
+
+  // ===========================================================================
+  // Final result of each codeword
+  // ===========================================================================
+  // A codeword is final at the done after which its earliest success can no
+  // longer be beaten, or at its cutoff. Each entry is finalized once.
+  logic [ENTRIES-1:0] entry_final;
+  logic               done_final;
+
+  assign done_final = done_known && !entry_final[done_index]
+                      && (done_update.success_mask[0]
+                          || (done_update.success_mask[1] && done_update.finished_mask[0])
+                          || (done_update.success_mask[2] && &done_update.finished_mask[1:0]));
+
+  // ---------------------------------------------------------------------------
+  // cutoff queue, codewords in creation order
+  // ---------------------------------------------------------------------------
+  typedef struct packed {
+    logic [3:0]  index;
+    logic [23:0] reference_time;
+  } cutoff_t;
+
+  cutoff_t     cutoff_head;
+  cutoff_t     cutoff_push_data;
+  logic        cutoff_not_empty;
+  logic        cutoff_full;
+  logic [4:0]  unused_cutoff_fill;
+  logic        cutoff_pop;
+  logic [23:0] cutoff_elapsed;
+  logic        cutoff_settled;
+  logic        cutoff_due;
+  logic        cutoff_take;
+
+  assign cutoff_push_data.index          = create_index;
+  assign cutoff_push_data.reference_time = word_time;
+
+  sched_fifo #(.WIDTH($bits(cutoff_t)), .DEPTH_LOG2(4)) cutoff_queue (
+    .clk       (clk_dec),
+    .reset     (reset),
+    .push      (create),
+    .push_data (cutoff_push_data),
+    .pop       (cutoff_pop),
+    .head      (cutoff_head),
+    .not_empty (cutoff_not_empty),
+    .full      (cutoff_full),
+    .fill      (unused_cutoff_fill)
+  );
+
+  // The elapsed time is registered, so it belongs to the head of the cycle
+  // before and is used only when the head did not change.
+  always_ff @(posedge clk_dec) begin
+    cutoff_elapsed <= time_now - cutoff_head.reference_time;
+    cutoff_settled <= !cutoff_pop && !(create && !cutoff_not_empty) && !reset;
+  end
+
+  assign cutoff_due  = cutoff_settled && cutoff_not_empty && !cutoff_elapsed[23]
+                       && !below(cutoff_elapsed, 24'(CUTOFF_TICKS));
+  assign cutoff_take = cutoff_due && !entry_final[cutoff_head.index] && !done_final;
+  assign cutoff_pop  = cutoff_due && (entry_final[cutoff_head.index] || cutoff_take) && !reset;
+
+  // ---------------------------------------------------------------------------
+  // finalization, one entry per cycle
+  // ---------------------------------------------------------------------------
+  logic        final_valid;
+  logic        final_at_cutoff;
+  logic [3:0]  final_index;
+
+  always_ff @(posedge clk_dec) begin
+    final_valid     <= (done_final || cutoff_take) && !reset;
+    final_at_cutoff <= !done_final;
+    final_index     <= done_final ? done_index : cutoff_head.index;
+
+    if (done_final)
+      entry_final[done_index] <= 1'b1;
+    if (cutoff_take)
+      entry_final[cutoff_head.index] <= 1'b1;
+    if (create)
+      entry_final[create_index] <= 1'b0;
+    if (reset)
+      entry_final <= '0;
+  end
+
+  static_t    final_static;
+  placement_t final_placement;
+  result_t    final_result;
+  copy_t      final_copy_a;
+  copy_t      final_copy_b;
+  logic [1:0] final_kept;
+  logic [7:0] final_iterations;
+  logic       final_failed;
+  logic       unused_final;
+
+  assign final_static    = static_memory[final_index];
+  assign final_placement = placement_memory[final_index];
+  assign final_result    = result_memory[final_index];
+  assign final_copy_a    = copy_a_memory[final_index];
+  assign final_copy_b    = copy_b_memory[final_index];
+  assign unused_final    = ^{final_static.has_retries, final_result.attempts, final_result.source,
+                             final_result.success, final_result.iterations};
+
+  // kept attempt, 3 for none; iterations up to and including it
+  always_comb begin
+    if (final_result.success_mask[0])
+      final_kept = 2'd0;
+    else if (final_result.success_mask[1])
+      final_kept = 2'd1;
+    else if (final_result.success_mask[2])
+      final_kept = 2'd2;
+    else
+      final_kept = 2'd3;
+    final_iterations = 8'(final_result.first_iterations)
+                       + (final_kept != 2'd0 ? 8'(final_result.summed_iterations) : 8'd0)
+                       + (final_kept[1] ? 8'(final_result.other_iterations) : 8'd0);
+    final_failed = final_kept == 2'd3;
+  end
+
+  // ---------------------------------------------------------------------------
+  // capture offer, in the cycle of a failed codeword's event
+  // ---------------------------------------------------------------------------
+  assign capture_offer_valid = final_valid && final_at_cutoff && final_failed && !reset;
+
+  always_comb begin
+    capture_offer.seq               = final_static.seq;
+    capture_offer.code              = final_static.code;
+    capture_offer.present           = {final_copy_b.present, final_copy_a.present};
+    capture_offer.first_source      = final_static.first_source == SOURCE_B;
+    capture_offer.retries           = final_result.finished_mask[2:1];
+    capture_offer.reference_branch  = !final_copy_a.present;
+    capture_offer.first_iterations  = final_result.first_iterations;
+    capture_offer.summed_iterations = final_result.summed_iterations;
+    capture_offer.other_iterations  = final_result.other_iterations;
+    capture_offer.syndrome_weight_a = final_copy_a.syndrome_weight;
+    capture_offer.magnitude_sum_a   = final_copy_a.magnitude_sum;
+    capture_offer.syndrome_weight_b = final_copy_b.syndrome_weight;
+    capture_offer.magnitude_sum_b   = final_copy_b.magnitude_sum;
+    capture_offer.noise_weight_a    = final_copy_a.noise_weight;
+    capture_offer.noise_weight_b    = final_copy_b.noise_weight;
+    capture_offer.stamp_a           = final_copy_a.stamp;
+    capture_offer.stamp_b           = final_copy_b.stamp;
+    capture_offer.reference_time    = final_placement.reference_time;
+    capture_offer.slot_a            = final_copy_a.present ? final_placement.slot_a : 5'd0;
+    capture_offer.slot_b            = final_copy_b.present ? final_placement.slot_b : 5'd0;
+  end
+
+  // ---------------------------------------------------------------------------
+  // statistics events
+  // ---------------------------------------------------------------------------
+  // Every empty event is alike, so an announced empty frame only adds to a
+  // count that drains in cycles without a data event.
+  logic [4:0] empty_owed;
+  logic       empty_event;
+
+  assign empty_event = empty_owed != '0 && !final_valid;
+
+  always_ff @(posedge clk_dec) begin
+    if (reset)
+      empty_owed <= '0;
+    else
+      empty_owed <= empty_owed + 5'(push_pending) - 5'(empty_event);
+
+    stats_event_valid <= (final_valid || empty_event) && !reset;
+    stats_event       <= '0;
+    if (final_valid) begin
+      stats_event.outcome          <= final_failed ? OUTCOME_FAILED : {1'b0, final_kept};
+      stats_event.decoded          <= |final_result.finished_mask;
+      stats_event.iterations       <= final_iterations;
+      stats_event.syndrome_a_valid <= final_copy_a.present;
+      stats_event.syndrome_a       <= final_copy_a.syndrome_weight;
+      stats_event.syndrome_b_valid <= final_copy_b.present;
+      stats_event.syndrome_b       <= final_copy_b.syndrome_weight;
+      stats_event.capture_dropped  <= capture_offer_valid && capture_enable && stage_busy;
+    end else
+      stats_event.outcome <= OUTCOME_EMPTY;
+  end
+
+  // ===========================================================================
   // Error flags
   // ===========================================================================
   logic hd_stray;
@@ -1185,7 +1410,7 @@ module scheduler
       errors[ERROR_READY_BOUND] <= 1'b1;
     if ((state == S_DISPATCH && !word_job_pushed && queue_full) || (ledger_state == L_GRANT && queue_full))
       errors[ERROR_JOB_QUEUE] <= 1'b1;
-    if ((create && ledger_full) || ledger_orphan)
+    if ((create && (ledger_full || cutoff_full)) || ledger_orphan)
       errors[ERROR_LEDGER] <= 1'b1;
     if (done_valid && !done_known)
       errors[ERROR_UNKNOWN_TAG] <= 1'b1;
@@ -1233,6 +1458,10 @@ module scheduler
         else $error("scheduler: done for unknown tag %02h", done_tag);
       assert (!hd_stray)
         else $error("scheduler: hard decisions of tag %02h outside its job", hd_tag);
+      assert (!(create && (cutoff_full || (entry_valid[create_index] && !entry_final[create_index]))))
+        else $error("scheduler: entry %0d reused before its statistics event", create_index);
+      assert (!(push_pending && &empty_owed))
+        else $error("scheduler: owed empty events overflow");
     end
   end
 `endif

@@ -5,11 +5,15 @@
 
 `verilator_config
 
-// the common package carries constants for units outside the output path
+// the packages carry constants for units outside the output path
 lint_off -rule UNUSEDPARAM -file "*rtl/common/figurehead_pkg.sv"
+lint_off -rule UNUSEDPARAM -file "*rtl/capture/capture_pkg.sv"
 
 // the crossing cells of rtl/common set their power-up state in the declaration
 lint_off -rule PROCASSINIT -file "*rtl/common/*.sv"
 
 // the framer's held frame is kept out of the clk_sys reset on purpose
 lint_off -rule PROCASSINIT -file "*rtl/output/output_framer.sv" -match "*frame_held*"
+
+// the staging handover toggle is kept out of the clk_dec reset on purpose
+lint_off -rule PROCASSINIT -file "*rtl/capture/capture_stage.sv" -match "*handover_toggle*"

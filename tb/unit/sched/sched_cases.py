@@ -22,6 +22,15 @@ FRACTION   = 8
 MISS_LIMIT = 8
 CAPACITY   = 10
 RX_DELAY   = 12
+CUTOFF     = 11800
+NOISE      = 0x1000
+
+# capture bench timing, in ticks: the staging load (376 clk_dec cycles) plus
+# the writer stand-in's hold and read-out, and the margin around its edges
+CAPTURE_BUSY   = 3950
+CAPTURE_MARGIN = 150
+LOAD_TICKS     = 510
+LOAD_MARGIN    = 60
 
 SOURCE_A, SOURCE_B, SOURCE_SUMMED, SOURCE_NONE = 0, 1, 2, 3
 
@@ -53,6 +62,8 @@ class Case:
         self.slowdown = 0
         self.expect_cutoff = False
         self.expect_ready_peak = None
+        self.capture_enable = True
+        self.expect_abandon = False
         air = start_tick + 3000
         for index in range(count):
             word = Codeword(index, (first_seq + index) & SEQ_MASK, air)
@@ -89,8 +100,13 @@ class Case:
     def end_tick(self):
         return self.codewords[-1].air + self.latency[0] + LATENCY + 3000
 
+    def reset_tick(self, domain, index):
+        offset = -60 if domain == "dec" else LATENCY + 700
+        return self.codewords[index].air + offset
+
     def stimulus(self):
-        lines = [f"# case {self.name}", f"time_base {self.start_tick}", f"slowdown {self.slowdown}"]
+        lines = [f"# case {self.name}", f"time_base {self.start_tick}", f"slowdown {self.slowdown}",
+                 f"capture_enable {int(self.capture_enable)}"]
         slots = self.slots()
         events = []
         for word in self.codewords:
@@ -111,8 +127,7 @@ class Case:
             events.append((high, f"alive {branch} {high:.1f} 1"))
         for domain, index in self.resets:
             # clk_dec just before the codeword's first copy, clk_sys between two frames
-            offset = -60 if domain == "dec" else LATENCY + 700
-            at = (self.codewords[index].air + offset - self.start_tick) * 10.0
+            at = (self.reset_tick(domain, index) - self.start_tick) * 10.0
             events.append((at, f"reset {domain} {at:.1f} 1000.0"))
         events.sort(key=lambda event: event[0])
         lines += [text for _, text in events]
@@ -159,6 +174,12 @@ class Expectation:
         self.frames = []
         self.announced = []
         self.partial_seqs = set()
+        self.events = {}
+        self.failures = []
+        self.records = {}
+        self.optional_records = set()
+        self.uncertain_drops = set()
+        self.abandoned = set()
 
 
 def expect(case):
@@ -182,7 +203,74 @@ def expect(case):
                 result.jobs.append(job)
         result.frames += part.frames
         result.announced += part.announced
+        for seq, event in part.events.items():
+            if limit is None or event["index"] < limit:
+                result.events[seq] = event
+        # a failure whose cutoff falls after the next clk_dec reset is never offered
+        reset = None if last else case.reset_tick("dec", bounds[number + 1])
+        result.failures += [failure for failure in part.failures if reset is None or failure["cutoff"] < reset]
+    capture_schedule(case, result)
     return result
+
+
+# staging buffer occupancy as the bench's writer stand-in gives it
+def capture_schedule(case, result):
+    dec_resets = [case.reset_tick(d, i) for d, i in case.resets if d == "dec"]
+    sys_resets = [case.reset_tick(d, i) for d, i in case.resets if d == "sys"]
+    state = dict(busy_until=None, taken_at=None, taken_seq=None, unknown_until=None)
+
+    # a clk_sys reset releases the record, a clk_dec reset abandons a load
+    def settle(limit):
+        if state["busy_until"] is None:
+            return
+        for reset in sorted(dec_resets + sys_resets):
+            if not state["taken_at"] < reset < min(state["busy_until"], limit):
+                continue
+            seq = state["taken_seq"]
+            if reset in sys_resets:
+                result.optional_records.add(seq)
+                state["busy_until"] = reset
+            elif reset < state["taken_at"] + LOAD_TICKS - LOAD_MARGIN:
+                result.records.pop(seq, None)
+                result.optional_records.discard(seq)
+                result.abandoned.add(seq)
+                state["busy_until"] = reset
+            elif reset < state["taken_at"] + LOAD_TICKS + LOAD_MARGIN:
+                result.optional_records.add(seq)
+                state["unknown_until"] = state["taken_at"] + CAPTURE_BUSY + CAPTURE_MARGIN
+                state["busy_until"] = None
+            else:
+                continue
+            return
+
+    for failure in sorted(result.failures, key=lambda item: item["cutoff"]):
+        cutoff = failure["cutoff"]
+        seq = failure["seq"]
+        settle(cutoff)
+        if not case.capture_enable:
+            if seq in result.events:
+                result.events[seq]["dropped"] = 0
+            continue
+        if state["unknown_until"] is not None:
+            if cutoff < state["unknown_until"]:
+                result.uncertain_drops.add(seq)
+                result.optional_records.add(seq)
+                continue
+            state["unknown_until"] = None
+        busy_until = state["busy_until"]
+        if busy_until is not None and abs(cutoff - busy_until) < CAPTURE_MARGIN:
+            result.uncertain_drops.add(seq)
+            result.optional_records.add(seq)
+            state["unknown_until"] = cutoff + CAPTURE_BUSY + CAPTURE_MARGIN
+            state["busy_until"] = None
+            continue
+        taken = busy_until is None or cutoff >= busy_until
+        if seq in result.events:
+            result.events[seq]["dropped"] = 0 if taken else 1
+        if taken:
+            result.records[seq] = failure["record"]
+            state.update(busy_until=cutoff + CAPTURE_BUSY, taken_at=cutoff, taken_seq=seq)
+    settle(float("inf"))
 
 
 def expect_segment(case, words, trailing):
@@ -280,6 +368,23 @@ def expect_segment(case, words, trailing):
         for attempt, (source, limit, iterations, success) in enumerate(own["attempts"]):
             result.jobs.append((own["word"].seq, attempt, source, limit, iterations, int(success)))
 
+    # statistics events and capture records of the codewords with data
+    slots = case.slots()
+    for word, present in data:
+        own = info[word.index]
+        attempts = own["attempts"]
+        kept = next((number for number, attempt in enumerate(attempts) if attempt[3]), None)
+        counted = attempts if kept is None else attempts[:kept + 1]
+        result.events[word.seq] = dict(
+            index=word.index, outcome=3 if kept is None else kept, decoded=1,
+            iterations=sum(attempt[2] for attempt in counted),
+            syndrome=[(int(present[b]), word.syndrome[b] if present[b] else 0) for b in (0, 1)],
+            dropped=None)
+        if kept is None:
+            result.failures.append(dict(seq=word.seq, cutoff=reference[word.index] + CUTOFF,
+                                        record=expected_record(case, word, present, own, reference[word.index],
+                                                               slots)))
+
     # frames with data
     for word, _ in data:
         own = info[word.index]
@@ -313,6 +418,33 @@ def expect_segment(case, words, trailing):
             gap += 1
     result.frames.sort(key=lambda frame: frame["index"])
     return result
+
+
+def bank_word32(branch, slot, column, word):
+    return (((branch + 1) * 0x01000193) ^ (slot << 16) ^ (column << 8) ^ (word * 0x9E3779B1)) & 0xFFFFFFFF
+
+
+def expected_record(case, word, present, own, reference_time, slots):
+    attempts = own["attempts"]
+    iterations = [attempts[number][2] if number < len(attempts) else 0 for number in range(3)]
+    stamps = [case.stamp(word, b) & TIME_MASK if present[b] else 0 for b in (0, 1)]
+    header = [0] * 16
+    header[0] = word.seq
+    header[2] = (int(present[0]) | int(present[1]) << 1 | int(own["first"] == SOURCE_B) << 2
+                 | int(len(attempts) >= 2) << 4 | int(len(attempts) >= 3) << 5 | 3 << 8 | int(not present[0]) << 16)
+    header[3] = iterations[0] | iterations[1] << 8 | iterations[2] << 16
+    for branch in (0, 1):
+        if present[branch]:
+            header[4 + branch] = word.syndrome[branch] | word.magnitude[branch] << 16
+            header[6] |= NOISE << (16 * branch)
+    header[7], header[8] = stamps
+    header[9] = reference_time & TIME_MASK
+    body = []
+    for branch in (0, 1):
+        for column in range(24):
+            for number in range(15):
+                body.append(bank_word32(branch, slots[(word.index, branch)], column, number) if present[branch] else 0)
+    return header + body
 
 
 def decode(word, source, limit):
@@ -397,6 +529,7 @@ def build_cases():
 
     case = Case("wrap", 60, first_seq=65510, start_tick=(1 << 24) - 40000, seed=13)
     random_outcomes(case, first_failure=0.4)
+    case.capture_enable = False
     for word in case.codewords:
         if word.index in (24, 27, 28):
             word.copy = [None, None]
@@ -419,6 +552,15 @@ def build_cases():
     case.expect_ready_peak = 2
     cases.append(case)
 
+    # every codeword fails, and a clk_dec reset lands in the staging load of
+    # the codeword eleven before it
+    case = Case("capture_abandon", 50, first_seq=5000, seed=29, latency=(420, 500))
+    for word in case.codewords:
+        word.converge = {SOURCE_A: 0, SOURCE_B: 0, SOURCE_SUMMED: 0}
+    case.resets.append(("dec", 31))
+    case.expect_abandon = True
+    cases.append(case)
+
     case = Case("cutoff_miss", 24, first_seq=300, seed=17)
     for word in case.codewords:
         word.converge = {SOURCE_A: 0, SOURCE_B: 0, SOURCE_SUMMED: 0}
@@ -433,7 +575,8 @@ def build_cases():
 # comparison
 # ----------------------------------------------------------------------------
 def parse_log(path):
-    log = dict(jobs=[], frames=[], announced=[], dropped=[], late=[], summary=None)
+    log = dict(jobs=[], frames=[], announced=[], dropped=[], late=[], summary=None, events=[], offers=[],
+               records=[], capture=None)
     with open(path) as handle:
         for line in handle:
             fields = line.split()
@@ -454,6 +597,15 @@ def parse_log(path):
                 log["dropped"].append(tuple(map(int, fields[1:3])))
             elif kind == "late":
                 log["late"].append(tuple(map(int, fields[1:3])))
+            elif kind == "event":
+                log["events"].append(tuple(map(int, fields[1:10])))
+            elif kind == "offer":
+                log["offers"].append(tuple(map(int, fields[1:5])))
+            elif kind == "record":
+                log["records"].append([int(value, 16) for value in fields[1:]])
+            elif kind == "capture":
+                values = fields[1:]
+                log["capture"] = {values[i]: int(values[i + 1]) for i in range(0, len(values), 2)}
             elif kind == "summary":
                 values = fields[1:]
                 log["summary"] = {values[i]: int(values[i + 1]) for i in range(0, len(values), 2)}
@@ -530,13 +682,77 @@ def compare(case, expected, log):
     want_announced = [(seq, rt) for seq, rt, _ in expected.announced]
     if [(seq, rt) for seq, rt, _ in data_announced] != want_announced:
         problems.append("announcements with data differ from the expected sequence and reference times")
+    problems += compare_capture(case, expected, log)
+    return problems
+
+
+# statistics events, capture offers and staged records
+def compare_capture(case, expected, log):
+    problems = []
+    if log["capture"] is None:
+        return ["no capture summary line"]
+    empty_announced = sum(1 for entry in log["announced"] if entry[2] == 1)
+    empty_events = [event for event in log["events"] if event[0] < 0]
+    if len(empty_events) != empty_announced:
+        problems.append(f"{len(empty_events)} empty-frame events for {empty_announced} empty announcements")
+    if any(event[1:] != (4, 0, 0, 0, 0, 0, 0, 0) for event in empty_events):
+        problems.append(f"empty-frame event with fields set: {empty_events[:2]}")
+
+    data_events = {}
+    for event in log["events"]:
+        if event[0] >= 0:
+            data_events.setdefault(event[0], []).append(event)
+    for seq, want in expected.events.items():
+        got = data_events.get(seq, [])
+        if len(got) != 1:
+            problems.append(f"codeword {seq}: {len(got)} statistics events")
+            continue
+        _, outcome, decoded, iterations, a_valid, a_weight, b_valid, b_weight, dropped = got[0]
+        fields = (outcome, decoded, iterations, a_valid, a_weight, b_valid, b_weight)
+        wanted = (want["outcome"], want["decoded"], want["iterations"]) + want["syndrome"][0] + want["syndrome"][1]
+        if fields != wanted:
+            problems.append(f"codeword {seq}: event {fields}, expected {wanted}")
+        elif seq not in expected.uncertain_drops and want["dropped"] is not None and dropped != want["dropped"]:
+            problems.append(f"codeword {seq}: capture_dropped {dropped}, expected {want['dropped']}")
+        elif want["outcome"] != 3 and dropped:
+            problems.append(f"codeword {seq}: capture_dropped set on a decoded codeword")
+        if len(problems) > 12:
+            return problems
+
+    failed = {seq for seq, want in expected.events.items() if want["outcome"] == 3}
+    offered = [offer[0] for offer in log["offers"]]
+    for seq in failed:
+        if offered.count(seq) != 1:
+            problems.append(f"codeword {seq}: offered {offered.count(seq)} times, expected once")
+    for seq in offered:
+        if seq in expected.events and seq not in failed:
+            problems.append(f"codeword {seq}: offered for capture but decoded")
+
+    got_records = {}
+    for record in log["records"]:
+        got_records.setdefault(record[0] & 0xFFFF, []).append(record)
+    for seq, records in got_records.items():
+        want = expected.records.get(seq)
+        if want is None or len(records) != 1:
+            problems.append(f"record of codeword {seq} written {len(records)} times, expected "
+                            f"{0 if want is None else 1}")
+            continue
+        if records[0] != want:
+            wrong = [number for number in range(736) if records[0][number] != want[number]]
+            problems.append(f"record of codeword {seq}: {len(wrong)} words differ, first word {wrong[0]} "
+                            f"{records[0][wrong[0]]:08x}, expected {want[wrong[0]]:08x}")
+    for seq in expected.records:
+        if seq not in got_records and seq not in expected.optional_records:
+            problems.append(f"record of codeword {seq} missing")
+    if case.expect_abandon and not expected.abandoned:
+        problems.append("no staging load was abandoned, so the case tests nothing")
     return problems
 
 
 # ----------------------------------------------------------------------------
 # driver
 # ----------------------------------------------------------------------------
-def run_case(case, binary, workdir, corrupt=False):
+def run_case(case, binary, workdir, corrupt=False, corrupt_capture=False):
     folder = os.path.join(workdir, case.name)
     os.makedirs(folder, exist_ok=True)
     stimulus = os.path.join(folder, "stimulus.txt")
@@ -565,8 +781,21 @@ def run_case(case, binary, workdir, corrupt=False):
     log = parse_log(log_path)
     if corrupt:
         corrupt_log(log)
+    if corrupt_capture:
+        corrupt_capture_log(log)
     problems += compare(case, expect(case), log)
     return problems
+
+
+def corrupt_capture_log(log):
+    # one event's iteration count and one body word of one record
+    data = [number for number, event in enumerate(log["events"]) if event[0] >= 0]
+    if data:
+        event = list(log["events"][data[len(data) // 2]])
+        event[3] += 1
+        log["events"][data[len(data) // 2]] = tuple(event)
+    if log["records"]:
+        log["records"][0][400] ^= 1 << 7
 
 
 def corrupt_log(log):
@@ -590,19 +819,23 @@ def main():
     parser.add_argument("--only", default=None)
     parser.add_argument("--corrupt", action="store_true",
                         help="damage each log before comparison; every case must then fail")
+    parser.add_argument("--corrupt-capture", action="store_true",
+                        help="damage one statistics event and one record; every case must then fail")
     arguments = parser.parse_args()
+    damaged = arguments.corrupt or arguments.corrupt_capture
 
     passed = failed = 0
     for case in build_cases():
         if arguments.only and case.name != arguments.only:
             continue
-        if arguments.corrupt and case.expect_cutoff:
+        if damaged and case.expect_cutoff:
             continue
-        problems = run_case(case, arguments.binary, arguments.workdir, arguments.corrupt)
-        if arguments.corrupt:
+        problems = run_case(case, arguments.binary, arguments.workdir, arguments.corrupt,
+                            arguments.corrupt_capture)
+        if damaged:
             if problems:
                 passed += 1
-                print(f"rejected {case.name}: {problems[0]}")
+                print(f"rejected {case.name}: {'; '.join(problems[:3])}")
             else:
                 failed += 1
                 print(f"FAIL {case.name}: the damaged log was accepted")

@@ -7,6 +7,7 @@
 
 module tb_sched;
   import figurehead_pkg::*;
+  import capture_pkg::*;
 
   // ===========================================================================
   // Clocks, time base and resets
@@ -138,6 +139,18 @@ module tb_sched;
   logic          late_dropped;
   logic [15:0]   late_count;
 
+  logic           stats_event_valid;
+  stats_event_t   stats_event;
+  logic           capture_enable = 1'b1;
+  logic           stage_busy;
+  logic           capture_offer_valid;
+  capture_offer_t capture_offer;
+  logic [23:0]    timeline_offset_a;
+  logic [23:0]    timeline_offset_b;
+  logic [1:0]     timeline_valid;
+  logic           timeline_reference;
+  logic           timeline_outage;
+
   scheduler #(.RETRY_CAPACITY(10)) dut_scheduler (
     .clk_dec (clk_dec), .reset (dec_reset),
     .desc_valid_a (desc_valid_a), .desc_pop_a (desc_pop_a), .desc_data_a (desc_data_a),
@@ -155,7 +168,13 @@ module tb_sched;
     .status_write_data (status_write_data),
     .announce_push (announce_push), .announce_data (announce_write), .announce_full (announce_full),
     .cutoff_miss_count (cutoff_miss_count), .error_flags (error_flags),
-    .ready_queue_fill (ready_queue_fill)
+    .ready_queue_fill (ready_queue_fill),
+    .stats_event_valid (stats_event_valid), .stats_event (stats_event),
+    .capture_enable (capture_enable), .stage_busy (stage_busy),
+    .capture_offer_valid (capture_offer_valid), .capture_offer (capture_offer),
+    .timeline_offset_a (timeline_offset_a), .timeline_offset_b (timeline_offset_b),
+    .timeline_valid (timeline_valid), .timeline_reference (timeline_reference),
+    .timeline_outage (timeline_outage)
   );
 
   async_fifo #(.WIDTH(ANNOUNCE_BITS), .DEPTH_LOG2(4)) announce_fifo (
@@ -201,6 +220,197 @@ module tb_sched;
     .hd_valid (hd_valid), .hd_tag (hd_tag), .hd_column (hd_column), .hd_bits (hd_bits),
     .sequence_of_tag (sequence_of_tag), .slowdown (slowdown)
   );
+
+  // ===========================================================================
+  // Capture path: banks, combiner, staging buffer and a writer stand-in
+  // ===========================================================================
+  // Bank words follow a pattern of branch, slot and column, and random
+  // decoder-side reads compete with the capture reads for the banks.
+  function automatic logic [31:0] bank_word32(input int branch, input logic [4:0] slot,
+                                              input logic [4:0] column, input int word);
+    return 32'((branch + 1) * 32'h01000193) ^ {11'd0, slot, 16'd0} ^ {19'd0, column, 8'd0}
+           ^ 32'(word * 32'h9E3779B1);
+  endfunction
+
+  function automatic logic [BANK_WORD_BITS-1:0] bank_word(input int branch, input logic [4:0] slot,
+                                                          input logic [4:0] column);
+    logic [BANK_WORD_BITS-1:0] value;
+    for (int word = 0; word < 15; word++)
+      value[32*word +: 32] = bank_word32(branch, slot, column, word);
+    return value;
+  endfunction
+
+  logic                      chan_rd_en = 1'b0;
+  logic [1:0]                chan_rd_source = '0;
+  logic [4:0]                chan_rd_slot_a = '0;
+  logic [4:0]                chan_rd_slot_b = '0;
+  logic [4:0]                chan_rd_column = '0;
+  logic [CHAN_WORD_BITS-1:0] chan_rd_llr;
+  logic                      bank_rd_en     [2];
+  logic [4:0]                bank_rd_slot   [2];
+  logic [4:0]                bank_rd_column [2];
+  logic [BANK_WORD_BITS-1:0] bank_rd_data   [2];
+  logic [BANK_WORD_BITS-1:0] bank_word_read [2];
+  logic                      bank_read_done [2];
+
+  logic                      capture_rd_request;
+  logic [4:0]                capture_rd_slot_a;
+  logic [4:0]                capture_rd_slot_b;
+  logic [4:0]                capture_rd_column;
+  logic                      capture_rd_grant;
+  logic                      capture_rd_valid;
+  logic [BANK_WORD_BITS-1:0] capture_rd_data_a;
+  logic [BANK_WORD_BITS-1:0] capture_rd_data_b;
+  logic                      stage_handover;
+  logic                      stage_release = 1'b0;
+  logic                      stage_read_enable = 1'b0;
+  logic [9:0]                stage_read_address = '0;
+  logic [31:0]               stage_read_data;
+
+  // read timing of the soft-bit bank
+  for (genvar branch = 0; branch < 2; branch++) begin : bank_models
+    always @(posedge clk_dec) begin
+      if (bank_rd_en[branch])
+        bank_word_read[branch] <= bank_word(branch, bank_rd_slot[branch], bank_rd_column[branch]);
+      bank_read_done[branch] <= bank_rd_en[branch];
+      bank_rd_data[branch]   <= bank_read_done[branch] ? bank_word_read[branch] : '0;
+    end
+  end
+
+  combiner dut_combiner (
+    .dec_clk (clk_dec),
+    .chan_rd_en (chan_rd_en), .chan_rd_source (chan_rd_source), .chan_rd_slot_a (chan_rd_slot_a),
+    .chan_rd_slot_b (chan_rd_slot_b), .chan_rd_column (chan_rd_column), .chan_rd_llr (chan_rd_llr),
+    .bank_a_rd_en (bank_rd_en[0]), .bank_a_rd_slot (bank_rd_slot[0]),
+    .bank_a_rd_column (bank_rd_column[0]), .bank_a_rd_data (bank_rd_data[0]),
+    .bank_b_rd_en (bank_rd_en[1]), .bank_b_rd_slot (bank_rd_slot[1]),
+    .bank_b_rd_column (bank_rd_column[1]), .bank_b_rd_data (bank_rd_data[1]),
+    .capture_rd_request (capture_rd_request), .capture_rd_slot_a (capture_rd_slot_a),
+    .capture_rd_slot_b (capture_rd_slot_b), .capture_rd_column (capture_rd_column),
+    .capture_rd_grant (capture_rd_grant), .capture_rd_valid (capture_rd_valid),
+    .capture_rd_data_a (capture_rd_data_a), .capture_rd_data_b (capture_rd_data_b)
+  );
+
+  capture_stage dut_stage (
+    .clk_dec (clk_dec), .dec_reset (dec_reset),
+    .capture_offer_valid (capture_offer_valid), .capture_offer (capture_offer),
+    .capture_enable (capture_enable), .stage_busy (stage_busy),
+    .capture_rd_request (capture_rd_request), .capture_rd_slot_a (capture_rd_slot_a),
+    .capture_rd_slot_b (capture_rd_slot_b), .capture_rd_column (capture_rd_column),
+    .capture_rd_grant (capture_rd_grant), .capture_rd_valid (capture_rd_valid),
+    .capture_rd_data_a (capture_rd_data_a), .capture_rd_data_b (capture_rd_data_b),
+    .stage_handover (stage_handover),
+    .clk_sys (clk_sys), .stage_release (stage_release), .stage_read_enable (stage_read_enable),
+    .stage_read_address (stage_read_address), .stage_read_data (stage_read_data)
+  );
+
+  // decoder-side reads in bursts, checked three cycles later
+  int          chan_burst = 0;
+  logic [1:0]  chan_expect_source [3];
+  logic [4:0]  chan_expect_slot_a [3];
+  logic [4:0]  chan_expect_slot_b [3];
+  logic [4:0]  chan_expect_column [3];
+  logic [2:0]  chan_expect_valid = '0;
+  int          chan_checked = 0;
+  int          capture_read_waits = 0;
+
+  always @(posedge clk_dec) begin
+    logic [CHAN_WORD_BITS-1:0] want;
+    if (chan_burst == 0 && $urandom_range(0, 99) == 0)
+      chan_burst = $urandom_range(1, 24);
+    chan_rd_en     <= chan_burst > 0;
+    chan_rd_source <= 2'($urandom_range(0, 2));
+    chan_rd_slot_a <= 5'($urandom_range(0, 20));
+    chan_rd_slot_b <= 5'($urandom_range(0, 20));
+    chan_rd_column <= 5'($urandom_range(0, 23));
+    if (chan_burst > 0)
+      chan_burst--;
+
+    chan_expect_valid     <= {chan_expect_valid[1:0], chan_rd_en};
+    chan_expect_source[0] <= chan_rd_source;
+    chan_expect_slot_a[0] <= chan_rd_slot_a;
+    chan_expect_slot_b[0] <= chan_rd_slot_b;
+    chan_expect_column[0] <= chan_rd_column;
+    for (int stage = 1; stage < 3; stage++) begin
+      chan_expect_source[stage] <= chan_expect_source[stage-1];
+      chan_expect_slot_a[stage] <= chan_expect_slot_a[stage-1];
+      chan_expect_slot_b[stage] <= chan_expect_slot_b[stage-1];
+      chan_expect_column[stage] <= chan_expect_column[stage-1];
+    end
+    if (chan_expect_valid[2]) begin
+      for (int position = 0; position < Z; position++) begin
+        logic [5:0] sum;
+        logic [BANK_WORD_BITS-1:0] word_a;
+        logic [BANK_WORD_BITS-1:0] word_b;
+        word_a = bank_word(0, chan_expect_slot_a[2], chan_expect_column[2]);
+        word_b = bank_word(1, chan_expect_slot_b[2], chan_expect_column[2]);
+        sum = 6'd0;
+        if (chan_expect_source[2] != SOURCE_B)
+          sum += 6'(signed'(word_a[5*position +: 5]));
+        if (chan_expect_source[2] != SOURCE_A)
+          sum += 6'(signed'(word_b[5*position +: 5]));
+        want[6*position +: 6] = sum;
+      end
+      chan_checked++;
+      if (chan_rd_llr !== want)
+        $error("tb_sched: decoder-side channel read corrupted next to capture reads");
+    end
+    if (capture_rd_request && !capture_rd_grant)
+      capture_read_waits++;
+  end
+
+  // The writer stand-in holds each record for WRITER_HOLD ticks and reads it
+  // out. A clk_sys reset releases a record that it has seen, as the writer
+  // must.
+  localparam int WRITER_HOLD = 2700;
+
+  logic        handover_sync1 = 1'b0;
+  logic        handover_sync2 = 1'b0;
+  logic        handover_seen  = 1'b0;
+  int          writer_wait = -1;
+  int          writer_word = -1;
+  logic [31:0] record_words [736];
+
+  always @(posedge clk_sys) begin
+    handover_sync1 <= stage_handover;
+    handover_sync2 <= handover_sync1;
+    stage_read_enable <= 1'b0;
+    if (sys_reset) begin
+      if (handover_seen != stage_release)
+        stage_release <= handover_seen;
+      writer_wait = -1;
+      writer_word = -1;
+    end else if (handover_sync2 != handover_seen && writer_wait < 0 && writer_word < 0) begin
+      handover_seen <= handover_sync2;
+      writer_wait = WRITER_HOLD;
+    end else if (writer_wait > 0)
+      writer_wait--;
+    else if (writer_wait == 0) begin
+      writer_wait = -1;
+      writer_word = 0;
+    end
+    // The enable is registered here and the word one cycle later, so the
+    // word read for address k is sampled two cycles after it was requested.
+    if (writer_word >= 0 && writer_word <= 738) begin
+      if (writer_word >= 2 && writer_word <= 737)
+        record_words[writer_word - 2] = stage_read_data;
+      if (writer_word == 738 && stage_read_data != '0)
+        $error("tb_sched: staging read beyond the record returned %08h", stage_read_data);
+      if (writer_word <= 736) begin
+        stage_read_enable  <= 1'b1;
+        stage_read_address <= writer_word < 736 ? 10'(writer_word) : 10'd1000;
+      end
+      writer_word++;
+    end else if (writer_word > 738) begin
+      string text;
+      text = "";
+      for (int word = 0; word < 736; word++)
+        text = {text, $sformatf(" %08h", record_words[word])};
+      $fdisplay(log_file, "record%s", text);
+      stage_release <= handover_seen;
+      writer_word = -1;
+    end
+  end
 
   // ===========================================================================
   // Stimulus
@@ -276,6 +486,11 @@ module tb_sched;
           fields = $sscanf(line, "%s %d", kind, slowdown);
         "end":
           fields = $sscanf(line, "%s %f", kind, end_time);
+        "capture_enable": begin
+          int level;
+          fields = $sscanf(line, "%s %d", kind, level);
+          capture_enable = 1'(level);
+        end
         "desc": begin
           fields = $sscanf(line, "%s %d %f %d %d %d %d %d %d %d", kind, branch, at, seq, slot, code,
                            payload_ok, stamp, syndrome, magnitude);
@@ -411,6 +626,51 @@ module tb_sched;
                 done_success, done_aborted);
   end
 
+  // exactly one statistics event per announced codeword
+  logic [15:0] event_seq;
+  int          event_expected [int];
+  int          empty_expected = 0;
+  int          event_count = 0;
+
+  always @(posedge clk_dec) begin
+    if (dut_scheduler.final_valid)
+      event_seq <= dut_scheduler.final_static.seq;
+    if (dec_reset) begin
+      event_expected.delete();
+      empty_expected = 0;
+    end
+    if (announce_push && !announce_full) begin
+      if (announce_write.empty)
+        empty_expected++;
+      else
+        event_expected[int'(announce_write.seq)] = 1;
+    end
+    if (stats_event_valid) begin
+      event_count++;
+      if (stats_event.outcome == OUTCOME_EMPTY) begin
+        $fdisplay(log_file, "event -1 %0d %0d %0d %0d %0d %0d %0d %0d", stats_event.outcome,
+                  stats_event.decoded, stats_event.iterations, stats_event.syndrome_a_valid,
+                  stats_event.syndrome_a, stats_event.syndrome_b_valid, stats_event.syndrome_b,
+                  stats_event.capture_dropped);
+        empty_expected--;
+        if (empty_expected < 0)
+          $error("tb_sched: empty-frame event without an announced empty frame");
+      end else begin
+        $fdisplay(log_file, "event %0d %0d %0d %0d %0d %0d %0d %0d %0d", event_seq, stats_event.outcome,
+                  stats_event.decoded, stats_event.iterations, stats_event.syndrome_a_valid,
+                  stats_event.syndrome_a, stats_event.syndrome_b_valid, stats_event.syndrome_b,
+                  stats_event.capture_dropped);
+        if (!event_expected.exists(int'(event_seq)))
+          $error("tb_sched: event for codeword %0d, which is not announced or has its event", event_seq);
+        else
+          event_expected.delete(int'(event_seq));
+      end
+    end
+    if (capture_offer_valid)
+      $fdisplay(log_file, "offer %0d %0d %0d %0d", capture_offer.seq, capture_enable, stage_busy,
+                time_dec);
+  end
+
   always @(posedge clk_sys) begin
     if (empty_dropped)
       $fdisplay(log_file, "dropped %0d %0d", dut_framer.frame.seq, dut_framer.frame.reference_time);
@@ -463,8 +723,13 @@ module tb_sched;
     #1;
     wait (end_time > 0);
     #(end_time - $realtime);
+    if (event_expected.size() != 0 || empty_expected != 0)
+      $error("tb_sched: %0d codewords and %0d empty frames announced without their event",
+             event_expected.size(), empty_expected);
     $fdisplay(log_file, "summary errors %0d cutoff %0d late %0d overflow %0d ready_peak %0d", error_flags,
               cutoff_miss_count, late_count, buffer_overflow, ready_peak);
+    $fdisplay(log_file, "capture events %0d channel_reads %0d capture_read_waits %0d", event_count,
+              chan_checked, capture_read_waits);
     $fclose(log_file);
     $finish;
   end

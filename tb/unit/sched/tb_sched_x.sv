@@ -7,6 +7,7 @@
 
 module tb_sched_x;
   import figurehead_pkg::*;
+  import capture_pkg::*;
 
   logic clk_dec   = 1'b0;
   logic clk_sys   = 1'b0;
@@ -71,6 +72,35 @@ module tb_sched_x;
   logic          late_dropped;
   logic [15:0]   late_count;
 
+  logic           stats_event_valid;
+  stats_event_t   stats_event;
+  logic           stage_busy;
+  logic           capture_offer_valid;
+  capture_offer_t capture_offer;
+  logic [23:0]    timeline_offset_a;
+  logic [23:0]    timeline_offset_b;
+  logic [1:0]     timeline_valid;
+  logic           timeline_reference;
+  logic           timeline_outage;
+
+  logic           capture_rd_request;
+  logic [4:0]     capture_rd_slot_a;
+  logic [4:0]     capture_rd_slot_b;
+  logic [4:0]     capture_rd_column;
+  logic           capture_rd_grant;
+  logic           capture_rd_valid;
+  logic [479:0]   capture_rd_data_a;
+  logic [479:0]   capture_rd_data_b;
+  logic           stage_handover;
+  logic [31:0]    stage_read_data;
+  logic [575:0]   chan_rd_llr;
+  logic           bank_a_rd_en;
+  logic           bank_b_rd_en;
+  logic [4:0]     bank_a_rd_slot;
+  logic [4:0]     bank_b_rd_slot;
+  logic [4:0]     bank_a_rd_column;
+  logic [4:0]     bank_b_rd_column;
+
   scheduler dut_scheduler (
     .clk_dec (clk_dec), .reset (reset_dec),
     .desc_valid_a (desc_valid), .desc_pop_a (desc_pop_a), .desc_data_a (descriptor),
@@ -88,7 +118,41 @@ module tb_sched_x;
     .status_write_data (status_write_data),
     .announce_push (announce_push), .announce_data (announce_data), .announce_full (1'b0),
     .cutoff_miss_count (cutoff_miss_count), .error_flags (error_flags),
-    .ready_queue_fill (ready_queue_fill)
+    .ready_queue_fill (ready_queue_fill),
+    .stats_event_valid (stats_event_valid), .stats_event (stats_event),
+    .capture_enable (1'b1), .stage_busy (stage_busy),
+    .capture_offer_valid (capture_offer_valid), .capture_offer (capture_offer),
+    .timeline_offset_a (timeline_offset_a), .timeline_offset_b (timeline_offset_b),
+    .timeline_valid (timeline_valid), .timeline_reference (timeline_reference),
+    .timeline_outage (timeline_outage)
+  );
+
+  // banks return zero words
+  combiner dut_combiner (
+    .dec_clk (clk_dec),
+    .chan_rd_en (1'b0), .chan_rd_source (2'd0), .chan_rd_slot_a (5'd0), .chan_rd_slot_b (5'd0),
+    .chan_rd_column (5'd0), .chan_rd_llr (chan_rd_llr),
+    .bank_a_rd_en (bank_a_rd_en), .bank_a_rd_slot (bank_a_rd_slot),
+    .bank_a_rd_column (bank_a_rd_column), .bank_a_rd_data (480'd0),
+    .bank_b_rd_en (bank_b_rd_en), .bank_b_rd_slot (bank_b_rd_slot),
+    .bank_b_rd_column (bank_b_rd_column), .bank_b_rd_data (480'd0),
+    .capture_rd_request (capture_rd_request), .capture_rd_slot_a (capture_rd_slot_a),
+    .capture_rd_slot_b (capture_rd_slot_b), .capture_rd_column (capture_rd_column),
+    .capture_rd_grant (capture_rd_grant), .capture_rd_valid (capture_rd_valid),
+    .capture_rd_data_a (capture_rd_data_a), .capture_rd_data_b (capture_rd_data_b)
+  );
+
+  capture_stage dut_stage (
+    .clk_dec (clk_dec), .dec_reset (reset_dec),
+    .capture_offer_valid (capture_offer_valid), .capture_offer (capture_offer),
+    .capture_enable (1'b1), .stage_busy (stage_busy),
+    .capture_rd_request (capture_rd_request), .capture_rd_slot_a (capture_rd_slot_a),
+    .capture_rd_slot_b (capture_rd_slot_b), .capture_rd_column (capture_rd_column),
+    .capture_rd_grant (capture_rd_grant), .capture_rd_valid (capture_rd_valid),
+    .capture_rd_data_a (capture_rd_data_a), .capture_rd_data_b (capture_rd_data_b),
+    .stage_handover (stage_handover),
+    .clk_sys (clk_sys), .stage_release (1'b0), .stage_read_enable (1'b0),
+    .stage_read_address (10'd0), .stage_read_data (stage_read_data)
   );
 
   output_buffer dut_buffer (
@@ -117,11 +181,13 @@ module tb_sched_x;
   );
 
   // control outputs that must be known in every cycle after reset
-  logic [31:0] dec_controls;
+  logic [39:0] dec_controls;
   logic [23:0] sys_controls;
   assign dec_controls = {desc_pop_a, desc_pop_b, job_valid, abort_valid, payload_write_valid,
                          status_write_enable, announce_push, error_flags, ready_queue_fill,
-                         overflow, cutoff_miss_count[8:0]};
+                         overflow, cutoff_miss_count[8:0], stats_event_valid, capture_offer_valid,
+                         stage_busy, capture_rd_request, stage_handover, timeline_valid,
+                         timeline_outage};
   assign sys_controls = {announce_pop, status_read_enable, payload_read_enable, txo_clk, txo_data,
                          frame_started, empty_dropped, late_dropped, late_count[14:0]};
 
