@@ -1528,8 +1528,9 @@ is ignored and counted nowhere. A codeword whose outcome is 0, 1 or 2 at its
 cutoff, which a cutoff miss allows, is not offered.
 
 The fields of the offer are listed below with the record header field that
-each one fills (section 10.2). The fields of an absent copy are zero,
-whatever its descriptor held.
+each one fills (section 10.2). The per-copy fields of an absent copy carry
+whatever its descriptor held, or stale values when it had none, and the
+loader writes that copy's header fields and area as zero.
 
 ===================  ====  =============================================  ======================
 Field                Bits  Contents                                       Header field
@@ -1562,7 +1563,8 @@ slot_b               5     bank slot of copy B                            body, 
 
 The per-copy fields are written into the codeword table when the codeword is
 decided as data, because the descriptor heads move on before the entry is
-created.
+created. Zeroing an absent copy in the loader rather than in the table saves
+about 130 LUT4 in the scheduler.
 
 9. Statistics
 =============
@@ -1843,8 +1845,10 @@ Word   Bits     Field                        Contents
 
 Words 0 and 2 to 9 are filled from the capture offer of section 8.24, where
 each field's exact value is defined, and every bit not listed is zero. The
-loader writes VALID and RECORD_NUMBER as zero, and the capture writer sets
-them in the header transaction.
+fields of a branch whose copy was absent (its syndrome weight, magnitude sum,
+noise weight and last-symbol time) are zero. The loader writes VALID and
+RECORD_NUMBER as zero, and the capture writer sets them in the header
+transaction.
 
 10.3 Capture and drop rule
 --------------------------

@@ -8,9 +8,10 @@ set -eu
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$(realpath -m "${1:-$root/build/sched/ooc}")
 seed=${SEED:-1}
+speed=${SPEED:-8}
 mkdir -p "$out"
 
-common="$root/rtl/common/figurehead_pkg.sv"
+common="$root/rtl/common/figurehead_pkg.sv $root/rtl/capture/capture_pkg.sv"
 
 # ----------------------------------------------------------------------------
 # scheduler, clk_dec
@@ -22,7 +23,7 @@ yosys -q -l "$out/scheduler_synth.log" \
   -p "synth_ecp5 -top scheduler -nowidelut -json $out/scheduler.json" \
   -p "tee -o $out/scheduler_utilization.txt stat"
 
-nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
+nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --out-of-context --placer static \
   --seed "$seed" --json "$out/scheduler.json" --pre-pack "$root/flow/ooc/sched.py" \
   --report "$out/scheduler_report.json" --log "$out/scheduler_pnr.log"
 
@@ -36,6 +37,6 @@ yosys -q -l "$out/output_synth.log" \
   -p "synth_ecp5 -top sched_output_ooc -nowidelut -json $out/output.json" \
   -p "tee -o $out/output_utilization.txt stat"
 
-nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
+nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --out-of-context --placer static \
   --seed "$seed" --json "$out/output.json" --pre-pack "$root/flow/ooc/sched.py" \
   --report "$out/output_report.json" --log "$out/output_pnr.log"

@@ -8,7 +8,8 @@ package capture_pkg;
   // ---------------------------------------------------------------------------
   // failed codeword offered at its decode cutoff
   // ---------------------------------------------------------------------------
-  // The per-copy fields of an absent copy are zero.
+  // The per-copy fields of an absent copy are undefined, and the loader
+  // writes them as zero.
   typedef struct packed {
     logic [15:0] seq;
     logic [3:0]  code;

@@ -151,10 +151,15 @@ module capture_stage
   // ---------------------------------------------------------------------------
   // header words
   // ---------------------------------------------------------------------------
-  // VALID and RECORD_NUMBER are left zero for the writer.
+  // VALID and RECORD_NUMBER are left zero for the writer, and the fields of
+  // an absent copy are zeroed here.
   logic [31:0] header_data;
 
   always_comb begin
+    logic present_a;
+    logic present_b;
+    present_a   = record.present[0];
+    present_b   = record.present[1];
     header_data = '0;
     case (header_word)
       4'd0: begin
@@ -173,17 +178,22 @@ module capture_stage
         header_data[15:8]  = 8'(record.summed_iterations);
         header_data[23:16] = 8'(record.other_iterations);
       end
-      4'd4: begin
+      4'd4: if (present_a) begin
         header_data[9:0]   = 10'(record.syndrome_weight_a);
         header_data[31:16] = record.magnitude_sum_a;
       end
-      4'd5: begin
+      4'd5: if (present_b) begin
         header_data[9:0]   = 10'(record.syndrome_weight_b);
         header_data[31:16] = record.magnitude_sum_b;
       end
-      4'd6:    header_data = {record.noise_weight_b, record.noise_weight_a};
-      4'd7:    header_data[23:0] = record.stamp_a;
-      4'd8:    header_data[23:0] = record.stamp_b;
+      4'd6: begin
+        if (present_a)
+          header_data[15:0] = record.noise_weight_a;
+        if (present_b)
+          header_data[31:16] = record.noise_weight_b;
+      end
+      4'd7:    if (present_a) header_data[23:0] = record.stamp_a;
+      4'd8:    if (present_b) header_data[23:0] = record.stamp_b;
       4'd9:    header_data[23:0] = record.reference_time;
       default: ;
     endcase

@@ -147,6 +147,7 @@ module scheduler
   // one branch's copy, kept for the statistics event and the capture offer
   typedef struct packed {
     logic        present;
+    logic [4:0]  slot;
     logic [8:0]  syndrome_weight;
     logic [15:0] magnitude_sum;
     logic [15:0] noise_weight;
@@ -1212,15 +1213,16 @@ module scheduler
   // ===========================================================================
   // Written when the codeword is decided, because the heads move on before
   // its entry is created. The entry's previous codeword is past its cutoff.
+  // An absent copy keeps its descriptor's fields, which the loader zeroes.
   copy_t copy_a_memory [ENTRIES];
   copy_t copy_b_memory [ENTRIES];
 
   always_ff @(posedge clk_dec)
     if (do_data) begin
-      copy_a_memory[head_seq[3:0]] <= act_use_a ? {1'b1, head_a.syndrome_weight, head_a.magnitude_sum,
-                                                   head_a.noise_weight, head_a.stamp} : '0;
-      copy_b_memory[head_seq[3:0]] <= act_use_b ? {1'b1, head_b.syndrome_weight, head_b.magnitude_sum,
-                                                   head_b.noise_weight, head_b.stamp} : '0;
+      copy_a_memory[head_seq[3:0]] <= {act_use_a, head_a.slot, head_a.syndrome_weight, head_a.magnitude_sum,
+                                       head_a.noise_weight, head_a.stamp};
+      copy_b_memory[head_seq[3:0]] <= {act_use_b, head_b.slot, head_b.syndrome_weight, head_b.magnitude_sum,
+                                       head_b.noise_weight, head_b.stamp};
     end
 
   // ===========================================================================
@@ -1288,11 +1290,13 @@ module scheduler
   logic        final_valid;
   logic        final_at_cutoff;
   logic [3:0]  final_index;
+  logic [23:0] final_time;
 
   always_ff @(posedge clk_dec) begin
     final_valid     <= (done_final || cutoff_take) && !reset;
     final_at_cutoff <= !done_final;
     final_index     <= done_final ? done_index : cutoff_head.index;
+    final_time      <= cutoff_head.reference_time;
 
     if (done_final)
       entry_final[done_index] <= 1'b1;
@@ -1305,7 +1309,6 @@ module scheduler
   end
 
   static_t    final_static;
-  placement_t final_placement;
   result_t    final_result;
   copy_t      final_copy_a;
   copy_t      final_copy_b;
@@ -1315,7 +1318,6 @@ module scheduler
   logic       unused_final;
 
   assign final_static    = static_memory[final_index];
-  assign final_placement = placement_memory[final_index];
   assign final_result    = result_memory[final_index];
   assign final_copy_a    = copy_a_memory[final_index];
   assign final_copy_b    = copy_b_memory[final_index];
@@ -1361,9 +1363,9 @@ module scheduler
     capture_offer.noise_weight_b    = final_copy_b.noise_weight;
     capture_offer.stamp_a           = final_copy_a.stamp;
     capture_offer.stamp_b           = final_copy_b.stamp;
-    capture_offer.reference_time    = final_placement.reference_time;
-    capture_offer.slot_a            = final_copy_a.present ? final_placement.slot_a : 5'd0;
-    capture_offer.slot_b            = final_copy_b.present ? final_placement.slot_b : 5'd0;
+    capture_offer.reference_time    = final_time;
+    capture_offer.slot_a            = final_copy_a.slot;
+    capture_offer.slot_b            = final_copy_b.slot;
   end
 
   // ---------------------------------------------------------------------------
@@ -1389,9 +1391,9 @@ module scheduler
       stats_event.decoded          <= |final_result.finished_mask;
       stats_event.iterations       <= final_iterations;
       stats_event.syndrome_a_valid <= final_copy_a.present;
-      stats_event.syndrome_a       <= final_copy_a.syndrome_weight;
+      stats_event.syndrome_a       <= final_copy_a.present ? final_copy_a.syndrome_weight : 9'd0;
       stats_event.syndrome_b_valid <= final_copy_b.present;
-      stats_event.syndrome_b       <= final_copy_b.syndrome_weight;
+      stats_event.syndrome_b       <= final_copy_b.present ? final_copy_b.syndrome_weight : 9'd0;
       stats_event.capture_dropped  <= capture_offer_valid && capture_enable && stage_busy;
     end else
       stats_event.outcome <= OUTCOME_EMPTY;
