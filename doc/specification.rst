@@ -2027,7 +2027,11 @@ clk_dec    The scheduler, the decoder and the output buffer's write side
            restart empty, and the timeline is re-anchored on the next
            codeword delivered. Codewords in flight are lost, and frames
            already announced to the output side are sent with the status
-           last written (section 8.20). A capture load in progress is
+           last written (section 8.20). The descriptors that the scheduler
+           had taken for codewords not yet announced are lost, and those
+           still in the descriptor FIFOs are decoded after the reset from
+           the first present one on. Statistics events of codewords whose
+           result was not final are lost, and a capture load in progress is
            abandoned (section 10.8). The receive domains and the output link
            continue.
 clk_sys    The output framer, the clock monitors, the statistics flush, and
@@ -2035,9 +2039,10 @@ clk_sys    The output framer, the clock monitors, the statistics flush, and
            A frame whose launch time has passed during the reset is dropped
            as late, so the output link resumes with the next frame that can
            leave on time (section 8.20). The HyperRAM totals and capture
-           indexes are cleared (sections 9.7 and 10.8). The clock monitors
-           restart, so both receive domains are held in reset until their
-           clocks pass the release count of section 12.3 again.
+           indexes are cleared (sections 9.7 and 10.8), and the codeword
+           events binned before the reset are lost with the bins. The clock
+           monitors restart, so both receive domains are held in reset until
+           their clocks pass the release count of section 12.3 again.
 =========  =================================================================
 
 .. include:: pinplan.rst
@@ -2111,7 +2116,7 @@ then one codeword record per line, in sequence order.
    clock REF <ppm at t=0> <ppm per second>
    latency A <ns>
    latency B <ns>
-   event <time ns> <kind> <argument>
+   event <time ns> <kind> <arguments>
    ...
    cw <seq> <t_air ns> <info hex> <A record> <B record>
 
@@ -2125,25 +2130,106 @@ hexadecimal digits, each the three link bytes of a symbol. The pin time
 where the jitter is up to the front-end's latency variation.
 
 The events are clock_stop and clock_start with argument A or B (the forwarded
-clock of that branch stops or starts) and reset with argument rx_a, rx_b, dec
-or sys (a reset request of that domain alone, held for 1 µs).
+clock of that branch stops or starts), reset with argument rx_a, rx_b, dec
+or sys (a reset request of that domain alone, held for 1 µs), window with the
+arguments h, offset and shift (the host writes HIST_OFFSET(h) and
+HIST_SHIFT(h)), and drain with no argument (the host writes DRAIN).
 
 15.2 Observation and expectation files
 --------------------------------------
 
-The top-level testbench writes what it sees at the receive descriptors, the
-decoder's job results and the output pins. The model reads the trace and the
-receive descriptors, and writes the expected job results and frames in the
-same line formats, so a comparison is a line-by-line match.
+The top-level testbench writes what it sees into an observation file, and
+fhmodel writes what it expects into an expectation file. Both hold one record
+per line with fields separated by spaces, and lines starting with # are
+comments. Times are whole nanoseconds of simulation time, on the scale of the
+trace's event times. A figure written as ``*`` is not compared.
+
+Four line kinds appear in both files.
 
 ::
 
-   desc <branch A|B> <seq> <slot> <payload_ok> <stamp> <syndrome_weight> <magnitude_sum> <W>
-   job <seq> <attempt 0..2> <source> <limit> <iterations> <success>
-   frame <seq> <empty> <source> <success> <iterations> <attempts> <code> <payload hex>
+   desc     <A|B> <seq> <slot> <payload_ok> <stamp> <syndrome_weight> <magnitude_sum> <W>
+   job      <seq> <attempt 0..2> <source> <limit> <iterations> <success>
+   frame    <seq> <empty> <source> <success> <iterations> <attempts> <code> <payload hex>
+   event    <seq> <outcome> <decoded> <iterations> <syndrome A> <syndrome B> <capture_dropped> <time>
 
-The expectation also carries the free lines of section 16.2, and the
-comparison follows the rules of section 16.3.
+An event line holds the fields of one statistics event (stats_event_t). A
+syndrome weight whose valid bit is clear is written as ``-``, and the time is
+that of the push.
+
+The observation also carries the lines below. The first group records the
+host's actions and the timing of the scheduler, which the model uses only to
+partition (section 16.2). The second group is read over QSPI at the end of
+the run.
+
+::
+
+   reset    <time> <rx_a|rx_b|dec|sys>
+   window   <time> <histogram> <offset> <shift>
+   drain    <time>
+   ready    <time>
+   pop      <time> <A|B> <seq>
+   announce <time> <seq> <empty>
+   done     <time> <seq> <attempt>
+   llrframe <A|B> <seq> <count> <first time> <last time>
+
+   total    <histogram> <bin> <value>
+   register <name> <value>
+   record   <slot> <words>
+
+Each observation line is written as listed below.
+
+==========  ===================================================================
+Line        Written
+==========  ===================================================================
+reset       when the testbench starts the request of a domain reset
+window      when the testbench has written HIST_OFFSET(h) and HIST_SHIFT(h),
+            at the later of the two writes
+drain       at the write of STATS_CONTROL with DRAIN set
+ready       when hram_ready rises
+pop         per descriptor taken by the scheduler (desc_pop_a or desc_pop_b)
+announce    per announce_push of the scheduler
+done        per done_valid of the decoder, for the job line of that attempt
+event       per stats_event_valid of the scheduler
+llrframe    per frame whose LLRs reach the llr_a or llr_b port of the
+            statistics unit, with the sequence number of the frame's header,
+            the number of LLRs and the times of the first and last llr_valid
+total       per bin of every histogram, the total of section 10.1 in decimal
+register    per register of sections 9.2 and 10.6, named as there with its
+            index in parentheses (HIST_SHIFT(4)), the value as 0x and eight
+            hexadecimal digits
+record      per capture slot from 0 to CAPTURE_WRITE_INDEX - 1, the 736
+            words of section 10.2 as 5,888 hexadecimal digits, word 0 first
+            and each word most significant digit first
+==========  ===================================================================
+
+At the end of the run the testbench waits until STATUS shows hram_ready,
+writes DRAIN, waits until DRAIN_BUSY clears, and then reads the totals, the
+registers and the records. The drain of the readout is logged like any other.
+
+The expectation carries the following lines besides the four shared kinds,
+with total and register lines in the observation's format and llrframe lines
+with their times written as ``*``.
+
+::
+
+   maybe    <frame|event|llrA|llrB> <seq>
+   capture  <seq> <must|may> <words>
+   loss     <histogram> <events>
+
+==========  ===================================================================
+Line        Meaning
+==========  ===================================================================
+maybe       the observation may lack that frame, event or llrframe line, and
+            a line that is present is compared
+capture     the record expected for a failed codeword, with VALID set and
+            RECORD_NUMBER zero, in the format of a record line; must when the
+            codeword has to be stored unless its event reports the staging
+            buffer busy, may when a reset or the HyperRAM's readiness leaves
+            its capture open
+loss        the totals of an LLR histogram may lack up to this many events
+            in all, and never exceed the expectation
+==========  ===================================================================
 
 16. Reference model
 ===================
@@ -2169,11 +2255,14 @@ Tool         Function
 fhtrace      Writes a trace (section 15.1) from a settings file in
              tests/cases/.
 fhmodel      Expect mode (``--trace T --observed O --out E``) recomputes the
-             observed descriptors and writes the expected job and frame
-             lines. Standalone mode (``--trace T --out E``) first makes its
-             own descriptors with ideal stamps. ``--capacity R`` sets the
-             ledger capacity (default 10) and ``--fer F`` writes frame error
-             counts against the trace's information bits.
+             observed descriptors and writes the expected job, frame,
+             statistics and capture lines. Standalone mode (``--trace T
+             --out E``) first makes its own descriptors with ideal stamps,
+             and ``--observe O`` then also writes the observation of an
+             ideal image with nominal times, which the model's self-check
+             reads back. ``--capacity R`` sets the ledger capacity (default
+             10) and ``--fer F`` writes frame error counts against the
+             trace's information bits.
 fhcompare    Compares an observation with an expectation by the rules of
              section 16.3, prints each mismatch and a final line
              ``N passed, N failed``, and exits non-zero on any mismatch or
@@ -2217,24 +2306,47 @@ after the event. Because the offset table reads a branch's flag only when that
 branch delivers, this gives the same reference times as an immediate
 invalidation.
 
-A reset of clk_dec or clk_sys loses codewords and frames that depend on the
-reset's phase against the traffic (section 12.4), which the model cannot see.
-For these, the expectation carries a ``free`` line, which names a range of
-codewords whose lines are not compared, as follows.
+A domain reset is placed at the time of its reset line. Around a reset of
+clk_dec or clk_sys, section 12.4 allows more than one outcome, depending on
+the reset's phase against the traffic. The model then uses the observed
+times below to decide which of those outcomes applies, and never takes an
+expected figure from the observation. It converts a reference time into
+simulation time through the pin time of the branch that gave it, as
+t(RT) = pin time - 10 ns x (stamp - RT), and an empty frame's from the last
+data frame at 11,520 ns per codeword. A codeword's cutoff then lies at
+t(RT) + 118 µs and its launch at t(RT) + 120 µs.
 
-::
+A reset of clk_dec at time t divides the codewords as listed below.
 
-   free <first seq> <count> <dec|sys>
+==========================================  ===================================================
+Codewords                                   Expectation
+==========================================  ===================================================
+announced before t                          the attempts with a done line before t, and every
+                                            attempt when the cutoff lies before t; the frame
+                                            with the status that those attempts leave (section
+                                            8.15), its payload compared only when the kept
+                                            attempt was done at least 2 µs before t; an event
+                                            only when the result was final before t
+with a descriptor popped before t and not   lost, with no job, frame or event
+announced before t, and any later one
+before s0
+from s0, the first data codeword            as at power-up, from the descriptors popped after
+announced after t                           t, with both offsets invalid and an empty ledger
+==========================================  ===================================================
 
-=========  ==================================================  ==================
-Reset      Codewords freed (last symbol at the pins)            Lines not compared
-=========  ==================================================  ==================
-dec at t   from t - 118 µs - 2 T to t + 1 µs + 3 T              job and frame
-sys at t   send time from t - 4.96 µs - T to t + 1 µs + T       frame
-=========  ==================================================  ==================
+The result of a codeword is final at the done of its first successful
+attempt when every earlier attempt is done, and at its cutoff otherwise. s0
+must be the sequence number of the first present descriptor popped after t
+on branch A or on branch B, and any other value fails. Empty frames held in
+the scheduler at t are lost, and those announced before t are sent.
 
-After a dec window the model restarts with both offsets invalid and an empty
-ledger.
+A reset of clk_sys at time t leaves the jobs and events unchanged. A frame
+whose launch lies from t - 5.06 µs to t + 1.1 µs may be cut or dropped as
+late and is given as maybe. Every other frame is expected as usual.
+
+Wherever an outcome turns on a time within 0.5 µs of a boundary above, the
+item is given as maybe. The statistics and capture expectation of section
+16.7 follows the same partition.
 
 16.3 Comparison rules
 ---------------------
@@ -2242,7 +2354,9 @@ ledger.
 Descriptor lines are matched by branch and sequence number, job lines by
 sequence number and attempt, in any order. Data frames are matched in output
 order and must agree in every field and payload bit. Frames must leave in
-increasing sequence order (signed 16-bit difference).
+increasing sequence order (signed 16-bit difference). An expected frame or
+event that is not observed fails unless a maybe line names it, and an
+observed one that is not expected fails.
 
 An observed empty frame must be blank (source 3, success 0, iterations 0,
 attempts 0, zero payload) and must lie in a sequence gap between two expected
@@ -2250,7 +2364,49 @@ data frames or after the last one. In a gap of fewer than eight codewords the
 empty frames must match the expectation exactly, because both offsets stay
 valid and the prediction cannot drift. In a longer gap any subset of the gap's
 sequence numbers is accepted, because their number depends on the board
-oscillator. A comparison that checks nothing fails.
+oscillator, and the events of the gap's empty frames are maybe.
+
+Event lines are matched by sequence number and must agree in every field but
+the time. llrframe lines are matched by branch and sequence number, and their
+counts must agree.
+
+Every expected total must be observed with the same value. Under a loss line
+each total of that histogram must be at most the expected value, and the
+shortfalls added over its bins must be at most the line's figure. An LLR
+enters the statistics unit, is registered with its symbol, reaches its
+copy's stage W one or two cycles later and is written at the end of stage U
+(section 9.3), so it is in flight for at most five rx cycles. Symbols arrive
+at most every third cycle, so a reset finds at most two symbols, 16 LLRs, in
+flight. The loss figure is therefore 16 events per reset of the branch's
+statistics. A take in flight would lose a whole bin, so the figure holds only
+when no drain line lies within the 2 ms before the reset and the model counts
+no bin copy at 2^17 or above. Otherwise the figure is 2^32 - 1 and only the
+upper bound is checked.
+
+Every expected register must be observed with the same value. In addition,
+CAPTURE_WRITE_INDEX must equal the number of record lines, and
+CAPTURE_DROPPED_BUSY the number of observed events with capture_dropped set
+after the last clk_sys reset.
+
+Each record line must have VALID set, RECORD_NUMBER equal to its slot modulo
+2,048 and below CAPTURE_WRITE_INDEX, and a SEQUENCE that a capture line
+names. All its other bits, words 10 to 15 included, must equal that capture
+line. No sequence number may be stored twice, and the sequence numbers must
+increase with the slot. Every failed codeword is stored, dropped as busy, or
+dropped as full, so failed = stored + CAPTURE_DROPPED_BUSY +
+CAPTURE_DROPPED_FULL. This is checked per codeword, as follows.
+
+1. An event with capture_dropped set must have outcome 3.
+2. A must capture whose event has capture_dropped clear must be stored,
+   unless CAPTURE_DROPPED_FULL is not zero.
+3. A must capture whose event has capture_dropped set must follow a stored
+   record of a codeword 1 to 3 sequence numbers earlier, because the writer
+   keeps up with one failure in four codewords on an idle bus (section
+   10.7). The distance may be 4 when a drain line lies within the 200 µs
+   before the event, because the drain's flushes share the bus.
+4. No codeword may be both stored and reported busy.
+
+A comparison that checks nothing fails.
 
 16.4 Trace generator
 --------------------
@@ -2302,7 +2458,9 @@ dead_a/b                          codeword ranges with no frame
 herr_a/b, perr_a/b                codewords with a header or payload CRC error
 herr_probability_a/b,             the same errors drawn per frame
 perr_probability_a/b
-event                             ``<time> <kind> <argument>``, the time in ns
+fade_a/b                          codeword ranges in a deep fade of
+                                  deep_fade_db
+event                             ``<time> <kind> <arguments>``, the time in ns
                                   or as cw<N>+<ns> from t_air of codeword N
 ================================  ===============================================
 
@@ -2321,6 +2479,9 @@ drift       48         opposite clock drift, reference frames dropped
 resets      60         rx_a, rx_b, sys and dec reset alone in mid-traffic
 outage      48         both links dead for 14 codewords, far end returns
                        7 µs early
+capture     56         starts after the HyperRAM is ready, six failures in a
+                       row, then one in four, windows set at the start and
+                       changed in a 14-codeword outage
 ==========  =========  =======================================================
 
 ``make traces-long`` writes fading_long (3,000 codewords) and events_long
@@ -2366,6 +2527,78 @@ SNR (dB)    Codewords    A alone               Better-ranked         Summed LLRs
 36          300,000      4.31e-02              1.86e-03              9.83e-04              1.03e-03              0
 38          300,000      2.68e-02              6.17e-04              3.30e-04              3.57e-04              0
 ==========  ===========  ====================  ====================  ====================  ====================  ==========
+
+16.7 Statistics and capture expectation
+---------------------------------------
+
+In expect mode fhmodel derives one statistics event per announced codeword
+from its own decisions, as listed below.
+
+===============  ==============================================================
+Field            Expected value
+===============  ==============================================================
+outcome          0 when the first decode passed, 1 or 2 when the kept retry
+                 came from the summed LLRs or the other branch, 3 when every
+                 attempt failed, 4 for an empty frame
+decoded          1 when at least one attempt ran
+iterations       the iterations of every attempt done when the result became
+                 final, that is every attempt up to the kept one in the order
+                 of section 8.5, every attempt done before it by the done
+                 lines, and every attempt of a failed codeword
+syndrome A, B    the ranking syndrome weight of each present copy, ``-`` for
+                 an absent one
+capture_dropped  0, or ``*`` for outcome 3
+===============  ==============================================================
+
+Each event of the observation is binned with the model's own fields in the
+window in force when it is binned, 0 to 0.5 µs after its push. The window of
+each histogram starts at the reset values of section 9.1, changes at every
+window line, and returns to the reset values at every clk_sys reset. Totals
+count the events binned after the last clk_sys reset. An event that can fall
+into either of two windows, or on either side of a clk_sys reset, is open.
+The model tries every combination of the open events' alternatives and
+writes the totals of the first one that equals the observed totals, or of
+the first combination when none does. More than 12 open events fail the
+run.
+
+An LLR frame is binned with the first count LLRs of the frame demapped by the
+model, in the window in force from its first to its last time. A window line
+within 0.2 µs of those times fails the run, because the split of the frame
+cannot be known. LLR events binned before a drain that is followed by a
+clk_sys reset are left out, and a drain line that falls within an LLR frame
+in that case fails the run. Every observed descriptor gives an expected
+llrframe line with a count of 2,304. A frame that overlaps a clock or reset
+event of its branch and has no descriptor gives a maybe line and may show
+any count.
+
+A reset of a receive domain, a clk_sys reset (through the clock monitors)
+and a stop of the branch's forwarded clock for 1 µs or longer each reset the
+branch's statistics logic. The expected STATS_STATUS has RX_RESET_LOSS of a
+branch set when at least one of these occurred after power-up, and every
+other bit clear. Each of them adds to the branch's loss line (section 16.3).
+The other expected registers are listed below.
+
+=========================  ====================================================
+Register                   Expected value
+=========================  ====================================================
+HIST_OFFSET(h),            the window of h at the end of the run
+HIST_SHIFT(h)
+HIST_BINS(h)               16, 16, 16, 8 and 64
+STATS_CONTROL              0x00000001
+CAPTURE_CONTROL            0x00000001
+CAPTURE_DROPPED_FULL       0
+CAPTURE_STATUS             0
+=========================  ====================================================
+
+Every codeword with outcome 3 gives a capture line. It is must when its
+cutoff lies at least 2 µs after the last ready line, is not within 2 µs of a
+clk_dec reset, and its event is expected. Otherwise it is may. The record
+follows section 10.2 from the model's decisions: SOURCES from the present
+copies, FIRST_SOURCE and RETRIES from the attempts, OUTCOME 3,
+REFERENCE_BRANCH 0 when branch A is present, the iteration fields of the
+attempts, the ranking figures, noise weights and stamps of the present
+copies, REFERENCE_TIME = RT(n), and the channel LLRs of the present copies.
+Every field of an absent copy is zero, and words 10 to 15 are zero.
 
 17. Verification
 ================
@@ -2512,11 +2745,18 @@ ticks of clk_sys. The reference oscillator's offset therefore adds up to
 1.2 ns per 10 ppm to the measured error.
 
 A codeword whose time from its pin time to the end of its output frame
-overlaps a dec or sys reset pulse (plus 2 µs) is reset-affected, because
-section 12.4 lets such a codeword be lost or leave with a stale status. A
-reset-affected codeword may have no frame, its frame is not held to the field
-rules, and a job lost to the reset is not counted as unfinished. A frame that
-overlaps a sys reset pulse is not checked at all.
+overlaps a dec or sys reset pulse (plus 2 µs) is reset-affected for the
+testbench's own checks. It may have no frame, its frame may show the status
+left by a clk_dec reset (attempts 0 and success 0 when no attempt was done),
+and a job lost to the reset is not counted as unfinished. A frame that
+overlaps a sys reset pulse is cut and not checked. The model comparison
+holds every reset-affected codeword to the outcome that section 16.2 selects,
+so a wrong status, a lost or repeated sequence number, or a frame dropped as
+late outside the sys reset's window fails there.
+
+The end-of-run readout of section 15.2 is a check of its own. It fails when
+hram_ready does not rise, when DRAIN_BUSY does not clear within 2 ms, or when
+a QSPI read does not complete.
 
 17.4 Test plan
 --------------
