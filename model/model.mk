@@ -13,7 +13,7 @@ TRACE_BUILD := $(ROOT)/build/traces
 CXX         ?= g++
 MODEL_FLAGS := -std=c++17 -O2 -Wall -Wextra -Werror -I$(MODEL_SRC)
 
-MODEL_LIB_SRC := code demapper ranking decoder trace lines scheduler compare settings generator fer
+MODEL_LIB_SRC := code demapper ranking decoder trace lines scheduler statistics compare settings generator fer
 MODEL_OBJ     := $(MODEL_LIB_SRC:%=$(MODEL_BUILD)/obj/%.o)
 MODEL_LIB     := $(MODEL_BUILD)/libfhmodel.a
 MODEL_BINS    := $(MODEL_BUILD)/bin/fhmodel $(MODEL_BUILD)/bin/fhtrace $(MODEL_BUILD)/bin/fhcompare

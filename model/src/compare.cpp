@@ -16,6 +16,10 @@ namespace fh {
 
 namespace {
 
+constexpr int kRing = 2048;
+constexpr int kCaptureReach = 3;
+constexpr int64_t kDrainShareNs = 200000;
+
 struct Checker {
     CompareReport report;
     void pass() { ++report.passed; }
@@ -59,18 +63,13 @@ CompareReport compare(const LineFile& observed, const LineFile& expected) {
     Checker check;
     for (const auto& error : observed.errors) check.fail("observed: " + error);
     for (const auto& error : expected.errors) check.fail("expected: " + error);
-    if (!observed.frees.empty()) check.fail("observed: free lines belong to the expectation only");
+    for (const auto& error : expected.model_errors) check.fail("model: " + error);
+    if (!observed.maybes.empty() || !observed.losses.empty() || !observed.model_errors.empty())
+        check.fail("observed: maybe, loss and error lines belong to the expectation only");
 
-    // ------------------------------------------------------------------------
-    // free windows
-    // ------------------------------------------------------------------------
-    std::set<uint16_t> job_free, frame_free;
-    for (const auto& free : expected.frees)
-        for (int k = 0; k < free.count; ++k) {
-            const uint16_t seq = uint16_t(free.seq + k);
-            frame_free.insert(seq);
-            if (free.reason == "dec") job_free.insert(seq);
-        }
+    std::set<uint16_t> frame_maybe;
+    for (const auto& maybe : expected.maybes)
+        if (maybe.kind == "frame") frame_maybe.insert(maybe.seq);
 
     // ------------------------------------------------------------------------
     // descriptors, matched per branch and sequence number
@@ -124,10 +123,6 @@ CompareReport compare(const LineFile& observed, const LineFile& expected) {
     for (const auto& expect : expected.jobs) {
         const int k = occurrence[{expect.seq, expect.attempt}]++;
         const auto found = seen_job.find({expect.seq, expect.attempt, k});
-        if (job_free.count(expect.seq)) {
-            if (found != seen_job.end()) matched_job.insert(found->second);
-            continue;
-        }
         if (found == seen_job.end()) {
             check.fail("missing: " + format(expect));
             continue;
@@ -146,7 +141,7 @@ CompareReport compare(const LineFile& observed, const LineFile& expected) {
                        field_list(diffs));
     }
     for (size_t j = 0; j < observed.jobs.size(); ++j)
-        if (!matched_job.count(j) && !job_free.count(observed.jobs[j].seq))
+        if (!matched_job.count(j))
             check.fail("unexpected: " + format(observed.jobs[j]));
 
     // ------------------------------------------------------------------------
@@ -159,9 +154,9 @@ CompareReport compare(const LineFile& observed, const LineFile& expected) {
 
     std::vector<const FrameLine*> seen_data, expect_data;
     for (const auto& frame : observed.frames)
-        if (!frame.empty && !frame_free.count(frame.seq)) seen_data.push_back(&frame);
+        if (!frame.empty) seen_data.push_back(&frame);
     for (const auto& frame : expected.frames)
-        if (!frame.empty && !frame_free.count(frame.seq)) expect_data.push_back(&frame);
+        if (!frame.empty) expect_data.push_back(&frame);
 
     size_t s = 0, e = 0;
     while (s < seen_data.size() || e < expect_data.size()) {
@@ -170,7 +165,8 @@ CompareReport compare(const LineFile& observed, const LineFile& expected) {
             continue;
         }
         if (s == seen_data.size()) {
-            check.fail("missing: " + format(*expect_data[e++]).substr(0, 60));
+            if (!frame_maybe.count(expect_data[e]->seq)) check.fail("missing: " + format(*expect_data[e]).substr(0, 60));
+            ++e;
             continue;
         }
         const FrameLine& seen = *seen_data[s];
@@ -181,7 +177,7 @@ CompareReport compare(const LineFile& observed, const LineFile& expected) {
                 check.fail("unexpected: " + format(seen).substr(0, 60));
                 ++s;
             } else {
-                check.fail("missing: " + format(expect).substr(0, 60));
+                if (!frame_maybe.count(expect.seq)) check.fail("missing: " + format(expect).substr(0, 60));
                 ++e;
             }
             continue;
@@ -192,7 +188,7 @@ CompareReport compare(const LineFile& observed, const LineFile& expected) {
         compare_field(diffs, "iterations", seen.iterations, expect.iterations);
         compare_field(diffs, "attempts", seen.attempts, expect.attempts);
         compare_field(diffs, "code", seen.code, expect.code);
-        const int bits = payload_differences(seen, expect);
+        const int bits = expect.payload_checked ? payload_differences(seen, expect) : 0;
         if (bits) diffs.push_back(std::to_string(bits) + " payload bits differ");
         if (diffs.empty())
             check.pass();
@@ -210,7 +206,7 @@ CompareReport compare(const LineFile& observed, const LineFile& expected) {
         if (!frame.empty) data_seqs.push_back(frame.seq);
     std::set<uint16_t> seen_empty;
     for (const auto& frame : observed.frames) {
-        if (!frame.empty || frame_free.count(frame.seq)) continue;
+        if (!frame.empty) continue;
         seen_empty.insert(frame.seq);
         if (!is_blank_empty(frame)) {
             check.fail("empty frame " + std::to_string(frame.seq) + " is not blank");
@@ -240,7 +236,7 @@ CompareReport compare(const LineFile& observed, const LineFile& expected) {
         const int gap = sequence_difference(data_seqs[d], data_seqs[d - 1]) - 1;
         if (gap <= 0 || gap >= kLongGap) continue;
         for (const auto& expect : expected.frames) {
-            if (!expect.empty || frame_free.count(expect.seq)) continue;
+            if (!expect.empty || frame_maybe.count(expect.seq)) continue;
             const bool inside = sequence_difference(expect.seq, data_seqs[d - 1]) > 0 &&
                                 sequence_difference(data_seqs[d], expect.seq) > 0;
             if (!inside) continue;
@@ -249,6 +245,226 @@ CompareReport compare(const LineFile& observed, const LineFile& expected) {
             else
                 check.fail("missing empty frame " + std::to_string(expect.seq));
         }
+    }
+
+    // ------------------------------------------------------------------------
+    // statistics events, matched per sequence number
+    // ------------------------------------------------------------------------
+    std::set<uint16_t> maybe_event;
+    std::set<std::pair<int, uint16_t>> maybe_llr;
+    for (const auto& maybe : expected.maybes) {
+        if (maybe.kind == "event") maybe_event.insert(maybe.seq);
+        if (maybe.kind == "llrA" || maybe.kind == "llrB") maybe_llr.insert({maybe.kind == "llrA" ? 0 : 1, maybe.seq});
+    }
+    std::map<std::pair<int, int>, size_t> seen_event;
+    occurrence.clear();
+    for (size_t v = 0; v < observed.events.size(); ++v)
+        seen_event[{observed.events[v].seq, occurrence[{observed.events[v].seq, 0}]++}] = v;
+    occurrence.clear();
+    std::set<size_t> matched_event;
+    for (const auto& expect : expected.events) {
+        const int k = occurrence[{expect.seq, 0}]++;
+        const auto found = seen_event.find({expect.seq, k});
+        if (found == seen_event.end()) {
+            if (!maybe_event.count(expect.seq)) check.fail("missing: " + format(expect));
+            continue;
+        }
+        matched_event.insert(found->second);
+        const EventLine& seen = observed.events[found->second];
+        std::vector<std::string> diffs;
+        compare_field(diffs, "outcome", seen.outcome, expect.outcome);
+        compare_field(diffs, "decoded", seen.decoded, expect.decoded);
+        compare_field(diffs, "iterations", seen.iterations, expect.iterations);
+        compare_field(diffs, "syndrome A", seen.syndrome[0], expect.syndrome[0]);
+        compare_field(diffs, "syndrome B", seen.syndrome[1], expect.syndrome[1]);
+        compare_field(diffs, "capture_dropped", seen.capture_dropped, expect.capture_dropped);
+        if (diffs.empty())
+            check.pass();
+        else
+            check.fail("event " + std::to_string(expect.seq) + ": " + field_list(diffs));
+    }
+    for (size_t v = 0; v < observed.events.size(); ++v)
+        if (!matched_event.count(v)) check.fail("unexpected: " + format(observed.events[v]));
+
+    // ------------------------------------------------------------------------
+    // LLR frames, matched per branch and sequence number
+    // ------------------------------------------------------------------------
+    std::map<std::pair<int, int>, std::vector<size_t>> seen_llr;
+    for (size_t f = 0; f < observed.llr_frames.size(); ++f)
+        seen_llr[{observed.llr_frames[f].branch, observed.llr_frames[f].seq}].push_back(f);
+    for (const auto& expect : expected.llr_frames) {
+        auto& list = seen_llr[{expect.branch, expect.seq}];
+        if (list.empty()) {
+            if (!maybe_llr.count({expect.branch, expect.seq})) check.fail("missing: " + format(expect));
+            continue;
+        }
+        const LlrFrameLine& seen = observed.llr_frames[list.front()];
+        list.erase(list.begin());
+        if (expect.count != kUnchecked && seen.count != expect.count)
+            check.fail(format(seen) + ": count " + std::to_string(seen.count) + " (expected " +
+                       std::to_string(expect.count) + ")");
+        else
+            check.pass();
+    }
+    for (const auto& entry : seen_llr)
+        for (size_t f : entry.second) check.fail("unexpected: " + format(observed.llr_frames[f]));
+
+    // ------------------------------------------------------------------------
+    // totals, exact or under a loss bound
+    // ------------------------------------------------------------------------
+    std::map<int, int64_t> loss;
+    for (const auto& line : expected.losses) loss[line.histogram] = line.events;
+    std::map<std::pair<int, int>, int64_t> seen_total;
+    for (const auto& line : observed.totals)
+        if (!seen_total.emplace(std::make_pair(line.histogram, line.bin), line.value).second)
+            check.fail("total " + std::to_string(line.histogram) + " " + std::to_string(line.bin) + " read twice");
+    std::map<int, int64_t> shortfall;
+    std::set<std::pair<int, int>> expected_bins;
+    for (const auto& expect : expected.totals) {
+        expected_bins.insert({expect.histogram, expect.bin});
+        const auto found = seen_total.find({expect.histogram, expect.bin});
+        if (found == seen_total.end()) {
+            check.fail("missing: " + format(expect));
+            continue;
+        }
+        const bool bounded = loss.count(expect.histogram) != 0;
+        const int64_t seen = found->second;
+        if (seen == expect.value || (bounded && seen < expect.value)) {
+            if (bounded) shortfall[expect.histogram] += expect.value - seen;
+            check.pass();
+        } else {
+            check.fail("total " + std::to_string(expect.histogram) + " " + std::to_string(expect.bin) + ": " +
+                       std::to_string(seen) + " (expected " + (bounded ? "at most " : "") +
+                       std::to_string(expect.value) + ")");
+        }
+    }
+    for (const auto& entry : seen_total)
+        if (!expected_bins.count(entry.first))
+            check.fail("unexpected: total " + std::to_string(entry.first.first) + " " +
+                       std::to_string(entry.first.second));
+    for (const auto& entry : shortfall) {
+        if (entry.second > loss[entry.first])
+            check.fail("histogram " + std::to_string(entry.first) + " lacks " + std::to_string(entry.second) +
+                       " events, more than the bound of " + std::to_string(loss[entry.first]));
+        else
+            check.pass();
+    }
+
+    // ------------------------------------------------------------------------
+    // registers
+    // ------------------------------------------------------------------------
+    std::map<std::string, int64_t> reg;
+    for (const auto& line : observed.registers) reg[line.name] = line.value;
+    for (const auto& expect : expected.registers) {
+        const auto found = reg.find(expect.name);
+        if (found == reg.end())
+            check.fail("missing: " + format(expect));
+        else if (expect.value != kUnchecked && found->second != expect.value)
+            check.fail(format(RegisterLine{expect.name, found->second}) + " (expected " +
+                       format(expect).substr(10 + expect.name.size()) + ")");
+        else
+            check.pass();
+    }
+
+    // ------------------------------------------------------------------------
+    // capture records against the expected captures
+    // ------------------------------------------------------------------------
+    std::vector<const RecordLine*> stored, captures;
+    for (const auto& line : observed.records) (line.capture ? captures : stored).push_back(&line);
+    if (!captures.empty()) check.fail("observed: capture lines belong to the expectation only");
+    captures.clear();
+    for (const auto& line : expected.records)
+        if (line.capture) captures.push_back(&line);
+    std::map<uint16_t, const RecordLine*> capture_of;
+    for (const RecordLine* line : captures) capture_of[line->seq] = line;
+
+    const bool readout = !expected.registers.empty() || !captures.empty();
+    const auto write_index = reg.find("CAPTURE_WRITE_INDEX");
+    if (readout && write_index != reg.end()) {
+        if (write_index->second != int64_t(stored.size()))
+            check.fail("CAPTURE_WRITE_INDEX " + std::to_string(write_index->second) + " but " +
+                       std::to_string(stored.size()) + " record lines");
+        else
+            check.pass();
+    }
+
+    std::map<uint16_t, int> stored_slot;
+    for (size_t r = 0; r < stored.size(); ++r) {
+        const RecordLine& record = *stored[r];
+        const uint16_t seq = uint16_t(record.words[0] & 0xFFFF);
+        const std::string where = "record " + std::to_string(record.slot) + " (codeword " + std::to_string(seq) + ")";
+        std::vector<std::string> diffs;
+        if (!(record.words[0] >> 31)) diffs.push_back("VALID clear");
+        if (int(record.words[1] % kRing) != record.slot) diffs.push_back("RECORD_NUMBER " + std::to_string(record.words[1]));
+        if (write_index != reg.end() && int64_t(record.words[1]) >= write_index->second)
+            diffs.push_back("RECORD_NUMBER not below CAPTURE_WRITE_INDEX");
+        if (r > 0 && sequence_difference(seq, uint16_t(stored[r - 1]->words[0] & 0xFFFF)) <= 0)
+            diffs.push_back("sequence number does not increase with the slot");
+        if (!stored_slot.emplace(seq, record.slot).second) diffs.push_back("codeword stored twice");
+        const auto found = capture_of.find(seq);
+        if (found == capture_of.end()) {
+            diffs.push_back("no failed codeword of this sequence number is expected");
+        } else {
+            int words = 0;
+            for (int w = 0; w < kRecordWords; ++w)
+                if (w != 1 && record.words[size_t(w)] != found->second->words[size_t(w)]) ++words;
+            if (words) diffs.push_back(std::to_string(words) + " words differ");
+        }
+        if (diffs.empty())
+            check.pass();
+        else
+            check.fail(where + ": " + field_list(diffs));
+    }
+
+    // failed = stored + CAPTURE_DROPPED_BUSY + CAPTURE_DROPPED_FULL, per codeword
+    std::map<uint16_t, const EventLine*> event_of;
+    for (const auto& event : observed.events) event_of[event.seq] = &event;
+    int64_t last_sys = kNoTime;
+    for (const TimedLine* line : observed.timed_of("reset"))
+        if (line->domain == "sys") last_sys = std::max(last_sys, line->time);
+    std::vector<int64_t> drains;
+    for (const TimedLine* line : observed.timed_of("drain")) drains.push_back(line->time);
+    const auto full = reg.find("CAPTURE_DROPPED_FULL");
+    const bool ring_full = full != reg.end() && full->second != 0;
+    int64_t busy = 0;
+    for (const auto& event : observed.events)
+        if (event.capture_dropped == 1 && (last_sys == kNoTime || event.time > last_sys)) ++busy;
+    const auto busy_register = reg.find("CAPTURE_DROPPED_BUSY");
+    if (readout && busy_register != reg.end()) {
+        if (busy_register->second != busy)
+            check.fail("CAPTURE_DROPPED_BUSY " + std::to_string(busy_register->second) + " but " +
+                       std::to_string(busy) + " events report the staging buffer busy");
+        else
+            check.pass();
+    }
+    for (const RecordLine* capture : captures) {
+        const auto event = event_of.find(capture->seq);
+        const bool dropped = event != event_of.end() && event->second->capture_dropped == 1;
+        const bool kept = stored_slot.count(capture->seq) != 0;
+        const std::string where = "capture of codeword " + std::to_string(capture->seq);
+        if (dropped && kept) {
+            check.fail(where + ": stored and reported busy");
+            continue;
+        }
+        if (!capture->must) continue;
+        if (event == event_of.end()) continue;
+        if (!dropped) {
+            if (kept || ring_full)
+                check.pass();
+            else
+                check.fail(where + ": neither stored nor dropped");
+            continue;
+        }
+        int reach = kCaptureReach;
+        for (int64_t drain : drains)
+            if (drain <= event->second->time && drain >= event->second->time - kDrainShareNs) reach = kCaptureReach + 1;
+        bool behind = false;
+        for (int d = 1; d <= reach; ++d) behind = behind || stored_slot.count(uint16_t(capture->seq - d)) != 0;
+        if (behind)
+            check.pass();
+        else
+            check.fail(where + ": dropped as busy with no record stored in the " + std::to_string(reach) +
+                       " codewords before it");
     }
 
     if (check.report.passed + check.report.failed == 0) check.fail("nothing was compared");

@@ -118,6 +118,7 @@ Trace generate_trace(const Settings& s, const std::string& source) {
         TraceEvent event;
         event.kind = e.kind;
         event.argument = e.argument;
+        event.values = e.values;
         if (e.codeword >= 0) {
             if (e.codeword >= s.codewords) throw std::runtime_error("event refers to codeword past the end");
             event.time_ns = t_air[e.codeword] + e.time_ns;
@@ -173,9 +174,13 @@ Trace generate_trace(const Settings& s, const std::string& source) {
             }
             const bool fade_start = frames[b].uniform() < s.deep_fade_probability;
             if (fade_left[b] == 0 && fade_start) fade_left[b] = s.deep_fade_length;
+            bool forced_fade = false;
+            for (const auto& range : branch.fades) forced_fade = forced_fade || range.contains(n);
             if (fade_left[b] > 0) {
                 power *= std::pow(10.0, -s.deep_fade_db / 10.0);
                 --fade_left[b];
+            } else if (forced_fade) {
+                power *= std::pow(10.0, -s.deep_fade_db / 10.0);
             }
             power = std::max(power, 1e-9);
             const double sigma2_eff = sigma2 / std::pow(10.0, branch.snr_offset_db / 10.0) / power;

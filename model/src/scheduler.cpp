@@ -8,6 +8,7 @@
 #include <algorithm>
 #include <cmath>
 #include <limits>
+#include <map>
 #include <stdexcept>
 
 namespace fh {
@@ -148,12 +149,19 @@ namespace {
 
 constexpr int64_t kFrameNs = 8740;
 constexpr int64_t kPeriodNs = 11520;
-constexpr int64_t kResetHoldNs = 1000;
 constexpr int64_t kClockDeadNs = 1000;
 constexpr int64_t kMonitorNs = 2560;
-constexpr int64_t kLatencyNs = 120000;
 constexpr int64_t kOutputFrameNs = 4960;
-constexpr int64_t kCutoffNs = 118000;
+constexpr int64_t kSysCutNs = 5060;
+constexpr int64_t kSysLateNs = 1100;
+constexpr int64_t kReadyBoundNs = 5000;
+
+// Nominal times of a standalone run
+constexpr int64_t kPushNs = 300;
+constexpr int64_t kBothKnownNs = 500;
+constexpr int64_t kTimeoutNs = 4500;
+constexpr int64_t kDecodeStartNs = 1000;
+constexpr int64_t kIterationNs = 2200;
 
 struct Interval {
     int64_t begin, end;
@@ -168,7 +176,7 @@ struct EventPlan {
     std::vector<int64_t> dec_resets, sys_resets;
 };
 
-EventPlan plan_events(const Trace& trace) {
+EventPlan plan_events(const Trace& trace, const std::vector<DomainReset>& resets) {
     EventPlan plan;
     for (size_t e = 0; e < trace.events.size(); ++e) {
         const TraceEvent& event = trace.events[e];
@@ -188,14 +196,18 @@ EventPlan plan_events(const Trace& trace) {
         } else if (event.kind == "clock_start") {
             const int b = event.argument == "A" ? 0 : 1;
             plan.exposure[b].push_back({t, t + kResetHoldNs});
-        } else if (event.argument == "rx_a" || event.argument == "rx_b") {
-            const int b = event.argument == "rx_a" ? 0 : 1;
+        }
+    }
+    for (const DomainReset& reset : resets) {
+        const int64_t t = reset.time_ns;
+        if (reset.domain == "rx_a" || reset.domain == "rx_b") {
+            const int b = reset.domain == "rx_a" ? 0 : 1;
             plan.invalidate[b].push_back(t);
             plan.loss[b].push_back({t, t + kResetHoldNs + 2 * kPeriodNs});
             plan.exposure[b].push_back({t, t + kResetHoldNs});
-        } else if (event.argument == "dec") {
+        } else if (reset.domain == "dec") {
             plan.dec_resets.push_back(t);
-        } else if (event.argument == "sys") {
+        } else if (reset.domain == "sys") {
             // The clock monitors restart with clk_sys and hold both receive
             // domains in reset until 256 clean edges, so both offsets drop.
             plan.sys_resets.push_back(t);
@@ -206,6 +218,9 @@ EventPlan plan_events(const Trace& trace) {
             }
         }
     }
+    for (int b = 0; b < 2; ++b) std::sort(plan.invalidate[b].begin(), plan.invalidate[b].end());
+    std::sort(plan.dec_resets.begin(), plan.dec_resets.end());
+    std::sort(plan.sys_resets.begin(), plan.sys_resets.end());
     return plan;
 }
 
@@ -215,15 +230,28 @@ bool frame_overlaps(const std::vector<Interval>& intervals, int64_t pin_ns) {
     return false;
 }
 
-struct IndexedDesc {
-    DescLine line;
-    int64_t index;
-};
+bool near(int64_t time, int64_t boundary) { return time >= boundary - kBoundaryNs && time < boundary + kBoundaryNs; }
 
 }  // namespace
 
+std::vector<DomainReset> domain_resets(const Trace& trace, const LineFile* observed) {
+    std::vector<DomainReset> out;
+    if (observed) {
+        for (const TimedLine* line : observed->timed_of("reset")) out.push_back({line->time, line->domain});
+        if (!out.empty()) return out;
+    }
+    for (const TraceEvent& event : trace.events)
+        if (event.kind == "reset") out.push_back({event.time_ns, event.argument});
+    return out;
+}
+
+bool frame_exposed(const Trace& trace, const std::vector<DomainReset>& resets, size_t n, int b) {
+    const EventPlan plan = plan_events(trace, resets);
+    return frame_overlaps(plan.exposure[b], trace.pin_time_ns(n, b));
+}
+
 std::vector<DescLine> ideal_descriptors(const Trace& trace) {
-    const EventPlan plan = plan_events(trace);
+    const EventPlan plan = plan_events(trace, domain_resets(trace, nullptr));
     std::vector<std::pair<int64_t, DescLine>> timed;
     for (size_t n = 0; n < trace.records.size(); ++n) {
         for (int b = 0; b < 2; ++b) {
@@ -250,6 +278,43 @@ std::vector<DescLine> ideal_descriptors(const Trace& trace) {
 }
 
 // ============================================================================
+// Statistics event
+// ============================================================================
+
+EventLine codeword_event(const CodewordOutcome& here, const std::vector<DescLine>& descs) {
+    EventLine event;
+    event.seq = here.seq;
+    if (here.empty) {
+        event.outcome = 4;
+        return event;
+    }
+    event.decoded = here.attempts.empty() ? 0 : 1;
+    for (int b = 0; b < 2; ++b)
+        if (here.present[b] && here.desc[b] >= 0) event.syndrome[b] = descs[size_t(here.desc[b])].syndrome_weight;
+
+    int kept = -1;
+    for (size_t a = 0; a < here.attempts.size() && kept < 0; ++a)
+        if (here.attempts[a].result.converged) kept = int(a);
+    if (kept < 0) {
+        event.outcome = 3;
+        event.capture_dropped = kUnchecked;
+        for (const Attempt& attempt : here.attempts) event.iterations += attempt.result.iterations;
+        return event;
+    }
+
+    // every attempt done when the kept one made the result final
+    const Attempt& final_attempt = here.attempts[size_t(kept)];
+    event.outcome = kept == 0 ? 0 : final_attempt.source == kSourceSummed ? 1 : 2;
+    for (size_t a = 0; a < here.attempts.size(); ++a) {
+        const Attempt& attempt = here.attempts[a];
+        const bool before = int(a) <= kept || (attempt.done_ns != kNoTime && final_attempt.done_ns != kNoTime &&
+                                               attempt.done_ns < final_attempt.done_ns);
+        if (before) event.iterations += attempt.result.iterations;
+    }
+    return event;
+}
+
+// ============================================================================
 // Scheduler
 // ============================================================================
 
@@ -257,18 +322,42 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
                           const SchedulerOptions& options) {
     Expectation out;
     const int64_t count = int64_t(trace.records.size());
-    const EventPlan plan = plan_events(trace);
+    const LineFile* seen = options.observed;
+    out.resets = domain_resets(trace, seen);
+    if (seen && seen->timed_of("reset").empty())
+        for (const TraceEvent& event : trace.events)
+            if (event.kind == "reset") {
+                out.errors.push_back("the trace resets " + event.argument +
+                                     " but the observation has no reset line, so its time is taken from the trace");
+                break;
+            }
+    const EventPlan plan = plan_events(trace, out.resets);
+    auto index_of = [&](uint16_t seq) { return int64_t(uint16_t(seq - uint16_t(trace.first_seq))); };
+
+    // ------------------------------------------------------------------------
+    // observed timing
+    // ------------------------------------------------------------------------
+    std::map<uint16_t, int64_t> announce_seen;
+    std::vector<const TimedLine*> announces;
+    std::map<std::pair<uint16_t, int>, int64_t> done_seen;
+    std::map<std::pair<int, uint16_t>, int64_t> pop_seen;
+    if (seen) {
+        announces = seen->timed_of("announce");
+        for (const TimedLine* line : announces) announce_seen.emplace(line->seq, line->time);
+        for (const TimedLine* line : seen->timed_of("done")) done_seen.emplace(std::make_pair(line->seq, line->value[0]), line->time);
+        for (const TimedLine* line : seen->timed_of("pop")) pop_seen.emplace(std::make_pair(line->branch, line->seq), line->time);
+    }
 
     // ------------------------------------------------------------------------
     // descriptors to trace indices
     // ------------------------------------------------------------------------
-    std::vector<IndexedDesc> descs;
+    std::vector<ModelDesc>& descs = out.model_descs;
     int64_t previous[2] = {-1, -1};
     for (const DescLine& line : observed) {
         const int b = line.branch;
         int64_t n;
         if (previous[b] < 0)
-            n = uint16_t(line.seq - uint16_t(trace.first_seq));
+            n = index_of(line.seq);
         else
             n = previous[b] + sequence_difference(line.seq, trace.records[previous[b]].seq);
         if (n < 0 || n >= count || trace.records[n].seq != line.seq)
@@ -278,7 +367,19 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
         if (!trace.records[n].branch[b].sent())
             throw std::runtime_error("desc " + format(line) + ": the trace sends no frame for it");
         previous[b] = n;
-        descs.push_back({line, n});
+        ModelDesc desc;
+        desc.line = line;
+        desc.index = n;
+        desc.push_ns = trace.pin_time_ns(size_t(n), b) + kPushNs;
+        if (seen) {
+            const auto found = pop_seen.find({b, line.seq});
+            desc.pop_ns = found == pop_seen.end() ? kNoTime : found->second;
+        } else {
+            desc.pop_ns = desc.push_ns;
+            for (int64_t t : plan.dec_resets)
+                if (desc.pop_ns >= t && desc.pop_ns < t + kResetHoldNs) desc.pop_ns = t + kResetHoldNs;
+        }
+        descs.push_back(desc);
     }
 
     // ------------------------------------------------------------------------
@@ -298,17 +399,17 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
     copy[1].assign(count, -1);
     std::vector<Ranking> rankings(descs.size());
     for (size_t d = 0; d < descs.size(); ++d) {
-        const DescLine& seen = descs[d].line;
+        const DescLine& line = descs[d].line;
         const int64_t n = descs[d].index;
-        const int b = seen.branch;
+        const int b = line.branch;
         const BranchRecord& record = trace.records[n].branch[b];
-        DescLine expect = seen;
-        expect.slot = slots[b].advance(seen.seq);
+        DescLine expect = line;
+        expect.slot = slots[b].advance(line.seq);
         expect.weight = int(record.weight);
         const bool exposed = frame_overlaps(plan.exposure[b], trace.pin_time_ns(n, b));
         if (!exposed) expect.payload_ok = record.status == FrameStatus::kOk;
         rankings[d] = rank_branch(channel(n, b));
-        if (exposed && !seen.payload_ok) {
+        if (exposed && !line.payload_ok) {
             expect.syndrome_weight = kUnchecked;
             expect.magnitude_sum = kUnchecked;
         } else {
@@ -320,23 +421,22 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
     }
 
     // ------------------------------------------------------------------------
-    // presence and the skew window
+    // presence and the skew window, over the descriptors not lost
     // ------------------------------------------------------------------------
-    std::vector<uint8_t> present[2];
-    present[0].assign(count, 0);
-    present[1].assign(count, 0);
-    int64_t first = -1, last = -1;
-    for (int64_t n = 0; n < count; ++n) {
+    auto presence = [&](int64_t n, bool& pa, bool& pb) {
         const int da = copy[0][n], db = copy[1][n];
-        bool pa = da >= 0 && descs[da].line.payload_ok;
-        bool pb = db >= 0 && descs[db].line.payload_ok;
+        pa = da >= 0 && !descs[da].removed && descs[da].line.payload_ok;
+        pb = db >= 0 && !descs[db].removed && descs[db].line.payload_ok;
         if (pa && pb) {
             const int64_t d = time_difference(descs[db].line.stamp, descs[da].line.stamp);
             if (d > kSkewWindowTicks) pb = false;
             if (-d > kSkewWindowTicks) pa = false;
         }
-        present[0][n] = pa;
-        present[1][n] = pb;
+    };
+    int64_t first = -1, last = -1;
+    for (int64_t n = 0; n < count; ++n) {
+        bool pa, pb;
+        presence(n, pa, pb);
         if (pa || pb) {
             if (first < 0) first = n;
             last = n;
@@ -344,40 +444,12 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
     }
     if (first < 0) return out;
 
-    // ------------------------------------------------------------------------
-    // free windows of domain resets
-    // ------------------------------------------------------------------------
-    std::vector<int64_t> restart_at;
-    auto pin_range = [&](int64_t n) {
+    // nominal decision time of a standalone run
+    auto decision_ns = [&](int64_t n, bool pa, bool pb) {
         const int64_t a = trace.pin_time_ns(size_t(n), 0), b = trace.pin_time_ns(size_t(n), 1);
-        return std::make_pair(std::min(a, b), std::max(a, b));
+        if (pa && pb) return std::max(a, b) + kBothKnownNs;
+        return (pa ? a : b) + kTimeoutNs;
     };
-    for (int64_t t : plan.dec_resets) {
-        int64_t lo = -1, hi = -1;
-        for (int64_t n = 0; n < count; ++n) {
-            const auto [early, late] = pin_range(n);
-            if (late >= t - kCutoffNs - 2 * kPeriodNs && early <= t + kResetHoldNs + 3 * kPeriodNs) {
-                if (lo < 0) lo = n;
-                hi = n;
-            }
-        }
-        if (lo < 0) continue;
-        restart_at.push_back(hi + 1);
-        out.frees.push_back({trace.records[lo].seq, int(hi - lo + 1), "dec"});
-    }
-    for (int64_t t : plan.sys_resets) {
-        int64_t lo = -1, hi = -1;
-        for (int64_t n = 0; n < count; ++n) {
-            const auto [early, late] = pin_range(n);
-            if (late + kLatencyNs + kOutputFrameNs >= t - kPeriodNs &&
-                early + kLatencyNs <= t + kResetHoldNs + kPeriodNs) {
-                if (lo < 0) lo = n;
-                hi = n;
-            }
-        }
-        if (lo < 0) continue;
-        out.frees.push_back({trace.records[lo].seq, int(hi - lo + 1), "sys"});
-    }
 
     // ------------------------------------------------------------------------
     // codewords in sequence order
@@ -387,9 +459,14 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
     int64_t previous_pin[2] = {std::numeric_limits<int64_t>::min(), std::numeric_limits<int64_t>::min()};
     int64_t last_data = -1;
     uint32_t last_reference = 0;
+    int64_t last_reference_ns = 0;
     std::vector<int64_t> gap;
 
     out.codewords.resize(size_t(last - first + 1));
+    for (int64_t n = first; n <= last; ++n) {
+        out.codewords[size_t(n - first)].index = n;
+        out.codewords[size_t(n - first)].seq = trace.records[n].seq;
+    }
     auto outcome = [&](int64_t n) -> CodewordOutcome& { return out.codewords[size_t(n - first)]; };
 
     auto decode_source = [&](int64_t n, int source, int limit) {
@@ -401,25 +478,146 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
         attempt.result = decode(combine(Source(source), a, b), limit);
         return attempt;
     };
+    auto observed_done = [&](int64_t n, int attempt) {
+        const auto found = done_seen.find({trace.records[n].seq, attempt});
+        return found == done_seen.end() ? kNoTime : found->second;
+    };
 
-    for (int64_t n = first; n <= last; ++n) {
-        if (std::find(restart_at.begin(), restart_at.end(), n) != restart_at.end()) {
-            timeline.restart();
-            ledger.clear();
+    // last codeword announced before each clk_dec reset, from the observation
+    auto announced_before = [&](int64_t t, int64_t floor) {
+        int64_t best = floor - 1;
+        for (const TimedLine* line : announces)
+            if (line->time < t) {
+                const int64_t k = index_of(line->seq);
+                if (k >= floor && k > best && k <= last) best = k;
+            }
+        return best;
+    };
+
+    size_t next_dec = 0;
+    int64_t segment_start = first;
+    int64_t boundary = seen && !plan.dec_resets.empty() ? announced_before(plan.dec_resets[0], first) : -1;
+
+    int64_t n = first;
+    while (n <= last) {
+        bool pa, pb;
+        presence(n, pa, pb);
+
+        // --------------------------------------------------------------------
+        // clk_dec reset: announced codewords keep their status, the rest of
+        // the scheduler's codewords are lost, and s0 restarts the timeline
+        // --------------------------------------------------------------------
+        if (next_dec < plan.dec_resets.size()) {
+            const int64_t t = plan.dec_resets[next_dec];
+            const bool past = seen ? n > boundary : ((pa || pb) && decision_ns(n, pa, pb) >= t);
+            if (past) {
+                const int64_t b_last = n - 1;
+
+                // held empty frames at the reset
+                for (int64_t k : gap) {
+                    CodewordOutcome& hole = outcome(k);
+                    hole.reference_time = uint32_t((int64_t(last_reference) + (k - last_data) * kPeriodTicks) & kTimeMask);
+                    hole.reference_ns = last_reference_ns + (k - last_data) * kPeriodNs;
+                    if (!seen) hole.announce_ns = hole.cutoff_ns();
+                    else if (announce_seen.count(hole.seq)) hole.announce_ns = announce_seen[hole.seq];
+                    const bool announced = hole.announce_ns != kNoTime && hole.announce_ns < t;
+                    hole.kept = announced;
+                    hole.lost = !announced;
+                    hole.frame_maybe = true;
+                    hole.event_maybe = near(hole.announce_ns, t);
+                    hole.dec_reset_ns = t;
+                }
+                gap.clear();
+                for (int64_t k = segment_start; k <= b_last; ++k)
+                    if (!outcome(k).lost && outcome(k).dec_reset_ns == kNoTime) outcome(k).dec_reset_ns = t;
+
+                // codewords that should have been announced
+                if (seen)
+                    for (int64_t k = n; k <= last; ++k) {
+                        bool qa, qb;
+                        presence(k, qa, qb);
+                        if (!qa && !qb) continue;
+                        const int64_t early = std::min(qa ? trace.pin_time_ns(size_t(k), 0) : INT64_MAX,
+                                                       qb ? trace.pin_time_ns(size_t(k), 1) : INT64_MAX);
+                        if (early + kReadyBoundNs + kBoundaryNs < t)
+                            out.errors.push_back("codeword " + std::to_string(trace.records[k].seq) +
+                                                 " was ready well before the clk_dec reset at " + std::to_string(t) +
+                                                 " ns but was not announced before it");
+                    }
+
+                // descriptors taken before the reset are lost with the scheduler
+                for (ModelDesc& desc : descs)
+                    if (desc.index >= n && desc.pop_ns != kNoTime && desc.pop_ns < t) desc.removed = true;
+
+                // s0, the first present copy taken after the reset
+                int candidate[2] = {-1, -1};
+                for (int b = 0; b < 2; ++b)
+                    for (size_t d = 0; d < descs.size(); ++d) {
+                        const ModelDesc& desc = descs[d];
+                        if (desc.line.branch != b || desc.removed || !desc.line.payload_ok) continue;
+                        if (desc.pop_ns == kNoTime || desc.pop_ns < t) continue;
+                        if (candidate[b] < 0 || desc.pop_ns < descs[candidate[b]].pop_ns) candidate[b] = int(d);
+                    }
+                int64_t s0 = last + 1;
+                if (seen) {
+                    int64_t first_after = -1;
+                    for (const TimedLine* line : announces)
+                        if (line->time >= t && !line->value[0] && (first_after < 0 || line->time < first_after)) {
+                            first_after = line->time;
+                            s0 = index_of(line->seq);
+                        }
+                    if (first_after >= 0) {
+                        bool match = false;
+                        for (int b = 0; b < 2; ++b) match = match || (candidate[b] >= 0 && descs[candidate[b]].index == s0);
+                        if (!match)
+                            out.errors.push_back("codeword " + std::to_string(trace.records[s0 % count].seq) +
+                                                 " restarts the scheduler after the clk_dec reset at " +
+                                                 std::to_string(t) + " ns, but it is not the first present copy "
+                                                 "taken after it on either branch");
+                        if (s0 <= b_last) {
+                            out.errors.push_back("codeword " + std::to_string(trace.records[s0 % count].seq) +
+                                                 " is announced again after the clk_dec reset at " + std::to_string(t) +
+                                                 " ns");
+                            s0 = n;
+                        }
+                    }
+                } else {
+                    int pick = -1;
+                    for (int b = 0; b < 2; ++b)
+                        if (candidate[b] >= 0 && (pick < 0 || descs[candidate[b]].pop_ns < descs[pick].pop_ns))
+                            pick = candidate[b];
+                    if (pick >= 0) s0 = descs[pick].index;
+                    if (s0 < n) s0 = n;
+                }
+                if (s0 > last) s0 = last + 1;
+
+                // descriptors behind s0 are dropped, and the codewords up to it are lost
+                for (ModelDesc& desc : descs)
+                    if (desc.index >= n && desc.index < s0) desc.removed = true;
+                for (int64_t k = n; k < s0; ++k) outcome(k).lost = true;
+
+                timeline.restart();
+                ledger.clear();
+                last_data = -1;
+                segment_start = s0;
+                ++next_dec;
+                if (seen && next_dec < plan.dec_resets.size())
+                    boundary = announced_before(plan.dec_resets[next_dec], s0);
+                n = s0;
+                continue;
+            }
         }
 
         CodewordOutcome& here = outcome(n);
-        here.index = n;
-        here.seq = trace.records[n].seq;
-        const bool pa = present[0][n], pb = present[1][n];
         here.present[0] = pa;
         here.present[1] = pb;
 
         // receive-domain resets between two copies of a branch
         uint32_t stamp[2] = {0, 0};
         for (int b = 0; b < 2; ++b) {
-            if (!present[b][n]) continue;
+            if (!here.present[b]) continue;
             stamp[b] = descs[copy[b][n]].line.stamp;
+            here.desc[b] = copy[b][n];
             const int64_t pin = trace.pin_time_ns(size_t(n), b);
             for (int64_t t : plan.invalidate[b])
                 if (t > previous_pin[b] && t <= pin) timeline.invalidate(b);
@@ -429,20 +627,36 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
         const std::optional<uint32_t> reference = timeline.update(pa, stamp[0], pb, stamp[1]);
         if (!reference) {
             gap.push_back(n);
+            ++n;
             continue;
         }
         here.empty = false;
         here.reference_time = *reference;
+        here.reference_branch = pa ? 0 : 1;
+        here.reference_ns = trace.pin_time_ns(size_t(n), here.reference_branch) -
+                            10 * time_difference(stamp[here.reference_branch], *reference);
+        const int64_t decided_ns = decision_ns(n, pa, pb);
+        if (seen)
+            here.announce_ns = announce_seen.count(here.seq) ? announce_seen[here.seq] : kNoTime;
+        else
+            here.announce_ns = decided_ns;
 
         // empty frames of the gap behind this codeword
         for (int64_t k : gap) {
             CodewordOutcome& hole = outcome(k);
             hole.reference_time = uint32_t((int64_t(last_reference) + (k - last_data) * kPeriodTicks) & kTimeMask);
+            hole.reference_ns = last_reference_ns + (k - last_data) * kPeriodNs;
             hole.kept = time_difference(*reference, hole.reference_time) >= kFrameTicks + kFrameGapTicks;
+            hole.long_gap = gap.size() >= size_t(kMissLimit);
+            if (seen)
+                hole.announce_ns = announce_seen.count(hole.seq) ? announce_seen[hole.seq] : kNoTime;
+            else if (hole.kept)
+                hole.announce_ns = std::min(hole.cutoff_ns(), decided_ns);
         }
         gap.clear();
         last_data = n;
         last_reference = *reference;
+        last_reference_ns = here.reference_ns;
 
         // first decode
         int source;
@@ -452,6 +666,8 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
             source = pa ? kSourceA : kSourceB;
         here.attempts.push_back(decode_source(n, source, kIterationLimit));
         const DecodeResult& result = here.attempts[0].result;
+        here.attempts[0].done_ns =
+            seen ? observed_done(n, 0) : decided_ns + kDecodeStartNs + kIterationNs * result.iterations;
         ledger.first_decode(n, !result.converged, pa && pb ? 2 : 0);
 
         // ledger event of this codeword
@@ -460,35 +676,106 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
             const int first_source = target.attempts[0].source;
             const int retry_source = grant->retry == 1 ? kSourceSummed : (first_source == kSourceA ? kSourceB : kSourceA);
             target.attempts.push_back(decode_source(grant->index, retry_source, grant->limit));
+            Attempt& retry = target.attempts.back();
+            retry.done_ns = seen ? observed_done(grant->index, int(target.attempts.size()) - 1)
+                                 : here.attempts[0].done_ns + kDecodeStartNs + kIterationNs * retry.result.iterations;
         }
+        ++n;
     }
 
+    // a clk_dec reset after the last codeword leaves the tail announced
+    for (; next_dec < plan.dec_resets.size(); ++next_dec)
+        for (int64_t k = segment_start; k <= last; ++k)
+            if (!outcome(k).lost && outcome(k).dec_reset_ns == kNoTime) outcome(k).dec_reset_ns = plan.dec_resets[next_dec];
+
     // ------------------------------------------------------------------------
-    // job and frame lines
+    // job, frame and event lines
     // ------------------------------------------------------------------------
     for (CodewordOutcome& here : out.codewords) {
+        if (here.lost) continue;
+        for (int64_t t : plan.sys_resets)
+            if (here.launch_ns() >= t - kSysCutNs - kBoundaryNs && here.launch_ns() < t + kSysLateNs + kBoundaryNs)
+                here.frame_maybe = true;
+
         FrameLine frame;
         frame.seq = here.seq;
         frame.code = trace.code;
         if (here.empty) {
             frame.empty = true;
-            if (here.kept) out.frames.push_back(frame);
+            if (here.kept) {
+                out.frames.push_back(frame);
+                if (here.frame_maybe) out.maybes.push_back({"frame", here.seq});
+            }
+            if (here.kept || here.long_gap) {
+                here.event_expected = true;
+                here.event_maybe = here.event_maybe || here.long_gap;
+                here.event_ns = here.announce_ns;
+                EventLine event = codeword_event(here, out.descs);
+                event.time = kNoTime;
+                out.events.push_back(event);
+                if (here.event_maybe) out.maybes.push_back({"event", here.seq});
+            }
             continue;
         }
-        here.sent = 0;
-        for (size_t a = 0; a < here.attempts.size(); ++a) {
-            const Attempt& attempt = here.attempts[a];
-            out.jobs.push_back({here.seq, int(a), attempt.source, attempt.limit, attempt.result.iterations,
+
+        // attempts done before a clk_dec reset that the codeword did not outlive
+        const int64_t t = here.dec_reset_ns;
+        const bool affected = t != kNoTime && here.cutoff_ns() >= t - kBoundaryNs;
+        std::vector<size_t> counted;
+        for (size_t a = 0; a < here.attempts.size(); ++a)
+            if (!affected || (here.attempts[a].done_ns != kNoTime && here.attempts[a].done_ns < t)) counted.push_back(a);
+
+        int sent = -1;
+        for (size_t c = 0; c < counted.size(); ++c) {
+            const Attempt& attempt = here.attempts[counted[c]];
+            out.jobs.push_back({here.seq, int(counted[c]), attempt.source, attempt.limit, attempt.result.iterations,
                                 attempt.result.converged});
-            if (attempt.result.converged && !here.attempts[here.sent].result.converged) here.sent = int(a);
+            if (sent < 0 || (attempt.result.converged && !here.attempts[counted[size_t(sent)]].result.converged))
+                sent = int(c);
         }
-        const Attempt& sent = here.attempts[here.sent];
-        frame.source = sent.source;
-        frame.success = sent.result.converged;
-        frame.iterations = sent.result.iterations;
-        frame.attempts = int(here.attempts.size());
-        std::copy(sent.result.hard.begin(), sent.result.hard.begin() + kInfoBits, frame.payload.begin());
+        here.sent = sent < 0 ? -1 : int(counted[size_t(sent)]);
+        if (sent < 0) {
+            // status written at readiness only
+            frame.source = here.attempts[0].source;
+            frame.payload_checked = false;
+        } else {
+            const Attempt& kept = here.attempts[size_t(here.sent)];
+            frame.source = kept.source;
+            frame.success = kept.result.converged;
+            frame.iterations = kept.result.iterations;
+            frame.attempts = int(counted.size());
+            std::copy(kept.result.hard.begin(), kept.result.hard.begin() + kInfoBits, frame.payload.begin());
+            frame.payload_checked = !affected || kept.done_ns < t - kPayloadMarginNs;
+        }
         out.frames.push_back(frame);
+        if (here.frame_maybe) out.maybes.push_back({"frame", here.seq});
+
+        // statistics event when the result was final
+        int success = -1;
+        for (size_t a = 0; a < here.attempts.size() && success < 0; ++a)
+            if (here.attempts[a].result.converged) success = int(a);
+        here.event_ns = success >= 0 ? here.attempts[size_t(success)].done_ns : here.cutoff_ns();
+        if (!affected) {
+            here.event_expected = true;
+        } else {
+            bool final_before = success >= 0;
+            for (int a = 0; a <= success; ++a)
+                final_before = final_before && std::count(counted.begin(), counted.end(), size_t(a));
+            if (final_before) {
+                here.event_expected = true;
+                here.event_maybe = here.event_ns >= t - kBoundaryNs;
+            } else if (here.cutoff_ns() < t + kBoundaryNs) {
+                here.event_expected = true;
+                here.event_maybe = true;
+                here.event_ns = here.cutoff_ns();
+            }
+        }
+        if (here.event_expected) {
+            EventLine event = codeword_event(here, out.descs);
+            event.time = kNoTime;
+            out.events.push_back(event);
+            if (here.event_maybe) out.maybes.push_back({"event", here.seq});
+        }
     }
 
     return out;

@@ -102,14 +102,30 @@ class Ledger {
 // Scheduler
 // ----------------------------------------------------------------------------
 
+// Times in ns of simulation time that section 16.2 uses to partition
+constexpr int64_t kCutoffNs = 118000;
+constexpr int64_t kLaunchNs = 120000;
+constexpr int64_t kResetHoldNs = 1000;
+constexpr int64_t kBoundaryNs = 500;
+constexpr int64_t kPayloadMarginNs = 2000;
+
 struct SchedulerOptions {
     int capacity = kDefaultCapacity;
+    // The observation, whose timing lines partition the resets; the model
+    // makes nominal times of its own when it is null.
+    const LineFile* observed = nullptr;
 };
 
 struct Attempt {
     int source = kSourceNone;
     int limit = 0;
     DecodeResult result;
+    int64_t done_ns = kNoTime;
+};
+
+struct DomainReset {
+    int64_t time_ns = 0;
+    std::string domain;
 };
 
 struct CodewordOutcome {
@@ -118,17 +134,48 @@ struct CodewordOutcome {
     bool present[2] = {false, false};
     bool empty = true;
     bool kept = true;  // false for an empty frame dropped by the timing rule
+    bool lost = false;  // lost to a clk_dec reset
+    bool long_gap = false;  // an empty frame in a gap of eight or more
     uint32_t reference_time = 0;
     std::vector<Attempt> attempts;
     int sent = -1;  // attempt whose result is sent
+
+    // copies and timing
+    int desc[2] = {-1, -1};  // index into Expectation::descs of each present copy
+    int reference_branch = 0;
+    int64_t reference_ns = 0;  // RT in simulation time
+    int64_t announce_ns = kNoTime;
+    int64_t dec_reset_ns = kNoTime;  // announced before this clk_dec reset, whose end it did not see
+    bool frame_maybe = false;
+    bool event_expected = false;
+    bool event_maybe = false;
+    int64_t event_ns = kNoTime;
+
+    int64_t cutoff_ns() const { return reference_ns + kCutoffNs; }
+    int64_t launch_ns() const { return reference_ns + kLaunchNs; }
+};
+
+// A descriptor as the model sees it, with its codeword and nominal times
+struct ModelDesc {
+    DescLine line;
+    int64_t index = 0;
+    int64_t push_ns = 0;
+    int64_t pop_ns = kNoTime;
+    bool removed = false;  // taken by the scheduler and lost to a clk_dec reset
 };
 
 struct Expectation {
     std::vector<DescLine> descs;
+    std::vector<ModelDesc> model_descs;
     std::vector<JobLine> jobs;
     std::vector<FrameLine> frames;
-    std::vector<FreeLine> frees;
+    std::vector<EventLine> events;
+    std::vector<MaybeLine> maybes;
+    std::vector<std::string> errors;
     std::vector<CodewordOutcome> codewords;
+    std::vector<DomainReset> resets;
+    // nominal timing lines of a standalone run
+    std::vector<TimedLine> timing;
 };
 
 // Channel LLRs of codeword n on branch b, demapped from the trace
@@ -136,6 +183,15 @@ ChannelLlr trace_llr(const Trace& trace, size_t n, int b);
 
 // Descriptors with ideal stamps, for standalone runs
 std::vector<DescLine> ideal_descriptors(const Trace& trace);
+
+// Domain resets from the observation's reset lines, or from the trace
+std::vector<DomainReset> domain_resets(const Trace& trace, const LineFile* observed);
+
+// Frames of branch b whose LLRs may be cut by a clock or reset event
+bool frame_exposed(const Trace& trace, const std::vector<DomainReset>& resets, size_t n, int b);
+
+// Statistics event of one codeword from the model's decisions
+EventLine codeword_event(const CodewordOutcome& here, const std::vector<DescLine>& descs);
 
 // Recomputes the observed descriptors and derives every job and frame
 Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& observed,

@@ -9,6 +9,8 @@
 #include <sstream>
 #include <stdexcept>
 
+#include "trace.h"
+
 namespace fh {
 
 namespace {
@@ -74,7 +76,7 @@ void pair(const std::string& text, double& first, double& second) {
 
 EventSetting event(const std::string& text) {
     const auto list = words(text);
-    if (list.size() != 3) throw std::invalid_argument("event needs a time, a kind and an argument");
+    if (list.size() < 2) throw std::invalid_argument("event needs a time and a kind");
     EventSetting out;
     const std::string& time = list[0];
     if (time.rfind("cw", 0) == 0) {
@@ -85,13 +87,12 @@ EventSetting event(const std::string& text) {
     } else {
         out.time_ns = to_int(time);
     }
-    out.kind = list[1];
-    out.argument = list[2];
-    const bool clock = (out.kind == "clock_stop" || out.kind == "clock_start") &&
-                       (out.argument == "A" || out.argument == "B");
-    const bool reset = out.kind == "reset" && (out.argument == "rx_a" || out.argument == "rx_b" ||
-                                              out.argument == "dec" || out.argument == "sys");
-    if (!clock && !reset) throw std::invalid_argument("unknown event " + out.kind + " " + out.argument);
+    TraceEvent checked;
+    const std::string problem = check_event(list[1], std::vector<std::string>(list.begin() + 2, list.end()), checked);
+    if (!problem.empty()) throw std::invalid_argument(problem);
+    out.kind = checked.kind;
+    out.argument = checked.argument;
+    out.values = checked.values;
     return out;
 }
 
@@ -103,6 +104,7 @@ void apply(Settings& s, const std::string& key, const std::string& value) {
         const std::string base = key.substr(0, key.size() - 2);
         if (base == "snr_offset_db") b.snr_offset_db = to_double(value);
         else if (base == "dead") b.dead = ranges(value);
+        else if (base == "fade") b.fades = ranges(value);
         else if (base == "herr") b.header_errors = indices(value);
         else if (base == "perr") b.payload_errors = indices(value);
         else if (base == "herr_probability") b.header_error_probability = to_double(value);

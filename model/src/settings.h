@@ -27,11 +27,12 @@ struct EventSetting {
     int64_t codeword = -1;  // -1 when the time is absolute
     int64_t time_ns = 0;    // absolute, or relative to t_air of codeword
     std::string kind, argument;
+    std::vector<int> values;
 };
 
 struct BranchSetting {
     double snr_offset_db = 0.0;
-    std::vector<IndexRange> dead;
+    std::vector<IndexRange> dead, fades;
     std::vector<int64_t> header_errors, payload_errors;
     double header_error_probability = 0.0;
     double payload_error_probability = 0.0;

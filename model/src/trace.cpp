@@ -93,6 +93,40 @@ int branch_index(const std::string& name, const std::string& where, int line) {
 
 }  // namespace
 
+std::string check_event(const std::string& kind, const std::vector<std::string>& arguments, TraceEvent& event) {
+    event.kind = kind;
+    event.argument.clear();
+    event.values.clear();
+    if (kind == "clock_stop" || kind == "clock_start") {
+        if (arguments.size() != 1 || (arguments[0] != "A" && arguments[0] != "B")) return "bad clock event";
+        event.argument = arguments[0];
+    } else if (kind == "reset") {
+        if (arguments.size() != 1) return "bad reset event";
+        const std::string& domain = arguments[0];
+        if (domain != "rx_a" && domain != "rx_b" && domain != "dec" && domain != "sys") return "bad reset event";
+        event.argument = domain;
+    } else if (kind == "window") {
+        const long high[3] = {4, 65535, 15};
+        if (arguments.size() != 3) return "window needs a histogram, an offset and a shift";
+        for (size_t k = 0; k < 3; ++k) {
+            size_t used = 0;
+            long value = -1;
+            try {
+                value = std::stol(arguments[k], &used, 10);
+            } catch (const std::exception&) {
+                used = 0;
+            }
+            if (used != arguments[k].size() || value < 0 || value > high[k]) return "bad window event";
+            event.values.push_back(int(value));
+        }
+    } else if (kind == "drain") {
+        if (!arguments.empty()) return "drain takes no argument";
+    } else {
+        return "unknown event '" + kind + "'";
+    }
+    return "";
+}
+
 std::string info_to_hex(const uint8_t* bits, int count) {
     std::string text(size_t(count / 4), '0');
     for (int d = 0; d < count / 4; ++d) {
@@ -174,14 +208,12 @@ Trace read_trace(std::istream& in, const std::string& where) {
             trace.latency_ns[b] = value;
         } else if (key == "event") {
             TraceEvent event;
-            if (!(fields >> event.time_ns >> event.kind >> event.argument)) fail(where, line, "bad event line");
-            const bool clock = event.kind == "clock_stop" || event.kind == "clock_start";
-            const bool reset = event.kind == "reset";
-            if (clock && event.argument != "A" && event.argument != "B") fail(where, line, "bad clock event");
-            if (reset && event.argument != "rx_a" && event.argument != "rx_b" && event.argument != "dec" &&
-                event.argument != "sys")
-                fail(where, line, "bad reset event");
-            if (!clock && !reset) fail(where, line, "unknown event '" + event.kind + "'");
+            std::string kind, word;
+            std::vector<std::string> arguments;
+            if (!(fields >> event.time_ns >> kind)) fail(where, line, "bad event line");
+            while (fields >> word) arguments.push_back(word);
+            const std::string problem = check_event(kind, arguments, event);
+            if (!problem.empty()) fail(where, line, problem);
             trace.events.push_back(event);
         } else {
             fail(where, line, "unknown line '" + key + "'");
@@ -210,8 +242,12 @@ void write_trace(std::ostream& out, const Trace& trace) {
         out << "clock " << names[c] << ' ' << trace.clock[c].ppm << ' ' << trace.clock[c].ppm_per_second << '\n';
     out << "latency A " << trace.latency_ns[0] << '\n';
     out << "latency B " << trace.latency_ns[1] << '\n';
-    for (const auto& event : trace.events)
-        out << "event " << event.time_ns << ' ' << event.kind << ' ' << event.argument << '\n';
+    for (const auto& event : trace.events) {
+        out << "event " << event.time_ns << ' ' << event.kind;
+        if (!event.argument.empty()) out << ' ' << event.argument;
+        for (int value : event.values) out << ' ' << value;
+        out << '\n';
+    }
     for (const auto& record : trace.records) {
         out << "cw " << record.seq << ' ' << record.t_air_ns << ' ' << info_to_hex(record.info.data(), kInfoBits)
             << ' ';

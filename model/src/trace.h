@@ -38,9 +38,13 @@ struct ClockSetting {
 
 struct TraceEvent {
     int64_t time_ns = 0;
-    std::string kind;      // clock_stop, clock_start, reset
-    std::string argument;  // A, B, rx_a, rx_b, dec, sys
+    std::string kind;         // clock_stop, clock_start, reset, window, drain
+    std::string argument;     // A, B, rx_a, rx_b, dec, sys
+    std::vector<int> values;  // window: histogram, offset, shift
 };
+
+// Checks the arguments of an event kind, returns an empty string when valid
+std::string check_event(const std::string& kind, const std::vector<std::string>& arguments, TraceEvent& event);
 
 struct Trace {
     std::string name;

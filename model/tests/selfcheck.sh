@@ -17,7 +17,7 @@ pass() { passed=$((passed + 1)); echo "pass $1"; }
 fail() { failed=$((failed + 1)); echo "FAIL $1"; }
 
 # ----------------------------------------------------------------------------
-# round trip: a standalone expectation read back as an observation
+# round trip: the observation of an ideal image read back in expect mode
 # ----------------------------------------------------------------------------
 count=0
 for trace in "$TRACES"/*.trace; do
@@ -25,8 +25,7 @@ for trace in "$TRACES"/*.trace; do
     name=$(basename "$trace" .trace)
     case $name in *_long) continue ;; esac
     count=$((count + 1))
-    if "$BIN/fhmodel" --trace "$trace" --out "$WORK/$name.standalone" &&
-        grep -v '^free ' "$WORK/$name.standalone" > "$WORK/$name.obs" &&
+    if "$BIN/fhmodel" --trace "$trace" --out "$WORK/$name.standalone" --observe "$WORK/$name.obs" &&
         "$BIN/fhmodel" --trace "$trace" --observed "$WORK/$name.obs" --out "$WORK/$name.exp" &&
         "$BIN/fhcompare" --observed "$WORK/$name.obs" --expected "$WORK/$name.exp" > "$WORK/$name.cmp"; then
         pass "round trip $name ($(tail -n 1 "$WORK/$name.cmp"))"
@@ -57,6 +56,29 @@ plant() {
     fi
 }
 
+# A host action or a partition time is planted before fhmodel runs, because
+# the model reads them from the observation.
+plant_model() {
+    base=$WORK/$1
+    trace=$TRACES/$1.trace
+    label=$2
+    shift 2
+    if [ ! -s "$base.obs" ]; then
+        fail "planted $label (no round trip to plant into)"
+        return
+    fi
+    "$@" < "$base.obs" > "$WORK/planted.obs"
+    if cmp -s "$WORK/planted.obs" "$base.obs"; then
+        fail "planted $label (edit did not apply)"
+    elif ! "$BIN/fhmodel" --trace "$trace" --observed "$WORK/planted.obs" --out "$WORK/planted.exp"; then
+        fail "planted $label (fhmodel failed)"
+    elif "$BIN/fhcompare" --observed "$WORK/planted.obs" --expected "$WORK/planted.exp" > "$WORK/planted.cmp"; then
+        fail "planted $label (not caught)"
+    else
+        pass "planted $label caught ($(tail -n 1 "$WORK/planted.cmp"))"
+    fi
+}
+
 plant fading "payload bit" awk '!done && /^frame [0-9]+ 0 / { n = length($9); c = substr($9, n, 1); \
     $9 = substr($9, 1, n - 1) (c == "0" ? "1" : "0"); done = 1 } { print }'
 plant fading "job iterations" awk '!done && /^job / { $6 = ($6 == 8 ? 7 : $6 + 1); done = 1 } { print }'
@@ -66,6 +88,33 @@ plant fading "ranking figure" awk '!done && /^desc / { $7 = ($7 == 0 ? 1 : $7 - 
 plant fading "slot" awk '!done && /^desc B/ && $4 > 0 { $4 = ($4 + 1) % 21; done = 1 } { print }'
 plant crc "missing empty frame" awk '!done && /^frame [0-9]+ 1 / { done = 1; next } { print }'
 plant crc "unparsed line" sed '3s/^/x/'
+
+# statistics and capture
+plant fading "event iterations" awk '!done && /^event [0-9]+ 0 / { $5 = $5 + 1; done = 1 } { print }'
+plant fading "event outcome" awk '!done && /^event [0-9]+ 3 / { $3 = 2; done = 1 } { print }'
+plant fading "event syndrome" awk '!done && /^event / && $6 != "-" { $6 = $6 + 1; done = 1 } { print }'
+plant fading "missing event" awk '!done && /^event / { done = 1; next } { print }'
+plant fading "LLR count" awk '!done && /^llrframe / { $4 = $4 - 8; done = 1 } { print }'
+plant fading "LLR total" awk '!done && /^total 0 / && $4 > 0 { $4 = $4 - 1; done = 1 } { print }'
+plant fading "codeword total" awk '!done && /^total 2 / && $4 > 0 { $4 = $4 + 1; done = 1 } { print }'
+plant fading "window register" awk '/^register HIST_SHIFT\(4\)/ { $3 = "0x00000002" } { print }'
+plant dead_a "loss flag" awk '/^register STATS_STATUS/ { $3 = "0x00000000" } { print }'
+plant dead_a "LLR loss beyond the bound" awk '!done && /^total 0 / && $4 > 20 { $4 = $4 - 17; done = 1 } { print }'
+plant dead_a "LLR total above the count" awk '!done && /^total 0 / { $4 = $4 + 1; done = 1 } { print }'
+plant capture "record word" awk '!done && /^record / { c = substr($3, 200, 1); $3 = substr($3, 1, 199) (c == "0" ? "1" : "0") substr($3, 201); done = 1 } { print }'
+plant capture "record number" awk '!done && /^record 1 / { $3 = substr($3, 1, 15) "5" substr($3, 17); done = 1 } { print }'
+plant capture "record not stored" awk '/^record 7 / { next } /^register CAPTURE_WRITE_INDEX/ { $3 = "0x00000007" } { print }'
+plant capture "busy with the writer idle" awk '/^record 2 / { next } /^register CAPTURE_WRITE_INDEX/ { $3 = "0x00000007" } \
+    /^event 12016 / { $8 = 1 } /^register CAPTURE_DROPPED_BUSY/ { $3 = "0x00000004" } { print }'
+plant capture "busy count" awk '/^register CAPTURE_DROPPED_BUSY/ { $3 = "0x00000002" } { print }'
+plant_model capture "window of the image unchanged" awk '/^window 1606920 4 / { $5 = 3 } { print }'
+plant_model capture "window change within an LLR frame" awk '/^window 1572360 1 / { $2 = 1420000 } { print }'
+plant_model resets "first decode done after the clk_dec reset" awk '/^done 555080 9044 0/ { $2 = 570000 } { print }'
+plant_model resets "codeword announced late" awk '/^announce 563400 9045 / { $2 = 570000 } { print }'
+plant resets "stale status" awk '/^frame 9045 / { $7 = 1 } { print }'
+plant resets "repeated sequence number" awk '{ print } /^frame 9046 / { print }'
+plant resets "frame after a clk_dec reset" awk '!done && /^frame 9046 / { done = 1; next } { print }'
+plant resets "frame outside the clk_sys window" awk '!done && /^frame 9015 / { done = 1; next } { print }'
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -133,15 +133,42 @@ TEST(compare_long_gap_empties_are_optional) {
     CHECK(compare(parse(wrong), parse(expect)).failed >= 1);
 }
 
-TEST(compare_free_windows) {
-    std::string expect = std::string(kExpected) + "free 11 2 dec\n" + data_frames();
-    std::string seen = "desc A 10 3 1 5000 12 30000 8000\ndesc B 10 4 1 5100 0 0 8000\njob 10 0 0 8 3 1\n" +
-                       frame(10, 0, 0, 1, 3, 1, "a" + zeros().substr(1)) + frame(13, 0, 0, 1, 1, 1, zeros());
+TEST(compare_maybe_frames) {
+    std::string expect = std::string(kExpected) + "maybe frame 11\n" + data_frames();
+    std::string seen = std::string(kExpected) + frame(10, 0, 0, 1, 3, 1, "a" + zeros().substr(1)) +
+                       frame(12, 1, 3, 0, 0, 0, zeros()) + frame(13, 0, 0, 1, 1, 1, zeros());
     CHECK_EQ(compare(parse(seen), parse(expect)).failed, 0);
 
-    // a sys window frees frames but not jobs
-    expect = std::string(kExpected) + "free 11 2 sys\n" + data_frames();
-    CHECK_EQ(compare(parse(seen), parse(expect)).failed, 2);
+    // a frame that is present must still match
+    seen = std::string(kExpected) + frame(10, 0, 0, 1, 3, 1, "a" + zeros().substr(1)) +
+           frame(11, 0, 2, 1, 3, 2, zeros()) + frame(12, 1, 3, 0, 0, 0, zeros()) + frame(13, 0, 0, 1, 1, 1, zeros());
+    CHECK_EQ(compare(parse(seen), parse(expect)).failed, 1);
+
+    // without the maybe line the lost frame fails
+    expect = std::string(kExpected) + data_frames();
+    seen = std::string(kExpected) + frame(10, 0, 0, 1, 3, 1, "a" + zeros().substr(1)) +
+           frame(12, 1, 3, 0, 0, 0, zeros()) + frame(13, 0, 0, 1, 1, 1, zeros());
+    CHECK_EQ(compare(parse(seen), parse(expect)).failed, 1);
+}
+
+TEST(compare_unchecked_payload_and_stale_status) {
+    // a frame left with the status of readiness by a clk_dec reset
+    const std::string expect = std::string(kExpected) + frame(10, 0, 0, 1, 3, 1, "a" + zeros().substr(1)) +
+                               frame(11, 0, 1, 0, 0, 0, "*");
+    std::string seen = std::string(kExpected) + frame(10, 0, 0, 1, 3, 1, "a" + zeros().substr(1)) +
+                       frame(11, 0, 1, 0, 0, 0, std::string(480, 'f'));
+    CHECK_EQ(compare(parse(seen), parse(expect)).failed, 0);
+    seen = std::string(kExpected) + frame(10, 0, 0, 1, 3, 1, "a" + zeros().substr(1)) +
+           frame(11, 0, 1, 1, 3, 1, std::string(480, 'f'));
+    CHECK_EQ(compare(parse(seen), parse(expect)).failed, 1);
+}
+
+TEST(compare_model_errors_fail) {
+    const std::string expect = std::string(kExpected) + data_frames() + "error codeword 11 was lost\n";
+    const std::string seen = std::string(kExpected) + data_frames();
+    const CompareReport r = compare(parse(seen), parse(expect));
+    CHECK_EQ(r.failed, 1);
+    CHECK(!r.messages.empty() && r.messages[0].find("model: codeword 11 was lost") != std::string::npos);
 }
 
 TEST(compare_nothing_is_a_failure) {

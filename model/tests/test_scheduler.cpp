@@ -205,22 +205,80 @@ TEST(scheduler_receive_reset_invalidates_offset) {
     for (const auto& c : e.codewords) CHECK_EQ(c.reference_time, descs[0].stamp + uint32_t(c.index) * 1152u);
 }
 
-TEST(scheduler_dec_reset_free_window) {
+TEST(scheduler_dec_reset_partition) {
     Settings s = clean_settings(40);
     EventSetting reset;
     reset.codeword = 20;
-    reset.time_ns = 500;
+    reset.time_ns = 3500;
     reset.kind = "reset";
     reset.argument = "dec";
     s.events.push_back(reset);
     const Trace trace = generate_trace(s, "unit");
+    const int64_t t = trace.records[20].t_air_ns + 3500;
+
+    // standalone: 19 is done before the reset; A's copy of 20 was taken before
+    // it and is lost, B's arrives during it and restarts the scheduler
     const Expectation e = run_scheduler(trace, ideal_descriptors(trace), {});
-    CHECK_EQ(e.frees.size(), size_t(1));
-    if (!e.frees.empty()) {
-        const FreeLine& free = e.frees[0];
-        CHECK_EQ(free.reason, std::string("dec"));
-        // from the last codeword whose cutoff window reaches the reset to three periods after it
-        CHECK_EQ(int(free.seq), 1008);
-        CHECK_EQ(free.count, 15);
+    const FrameLine* f19 = frame_of(e, 1019);
+    CHECK(f19 && f19->success && f19->payload_checked);
+    const FrameLine* f20 = frame_of(e, 1020);
+    CHECK(f20 && f20->success && f20->source == kSourceB);
+    CHECK(e.codewords[20].present[1] && !e.codewords[20].present[0]);
+    for (const auto& d : e.model_descs) CHECK_EQ(d.removed, d.index == 20 && d.line.branch == 0);
+
+    // expect mode: the observation says 19 was announced but its first decode
+    // had not finished, so it leaves with the status written at readiness
+    LineFile seen;
+    seen.descs = ideal_descriptors(trace);
+    auto timed = [&](const std::string& kind, int64_t time, int branch, uint16_t seq, int value) {
+        TimedLine line;
+        line.kind = kind;
+        line.time = time;
+        line.branch = branch;
+        line.seq = seq;
+        line.value[0] = value;
+        line.domain = "dec";
+        seen.timed.push_back(line);
+    };
+    timed("reset", t, 0, 0, 0);
+    for (const auto& d : seen.descs)
+        timed("pop", trace.pin_time_ns(uint16_t(d.seq - 1000), d.branch) + 300, d.branch, d.seq, 0);
+    for (int n = 0; n < 40; ++n) {
+        const int64_t decided = trace.pin_time_ns(size_t(n), 1) + 500;
+        timed("announce", decided, 0, uint16_t(1000 + n), 0);
+        if (n != 19) timed("done", decided + 3000, 0, uint16_t(1000 + n), 0);
     }
+    SchedulerOptions options;
+    options.observed = &seen;
+    const Expectation x = run_scheduler(trace, seen.descs, options);
+    const FrameLine* g19 = frame_of(x, 1019);
+    CHECK(g19 && !g19->success && g19->attempts == 0 && g19->iterations == 0 && !g19->payload_checked);
+    CHECK(jobs_of(x, 1019).empty());
+    CHECK(frame_of(x, 1020) && frame_of(x, 1020)->source == kSourceB);
+    CHECK(x.errors.empty());
+    for (const auto& event : x.events) CHECK(event.seq != 1019);
+
+    // a restart on a codeword that is not the first copy taken is an error
+    for (auto& line : seen.timed)
+        if (line.kind == "announce" && line.seq == 1020) line.seq = 1022;
+    const Expectation y = run_scheduler(trace, seen.descs, options);
+    CHECK_EQ(y.errors.size(), size_t(1));
+}
+
+TEST(scheduler_sys_reset_frames_may_be_lost) {
+    Settings s = clean_settings(30);
+    EventSetting reset;
+    reset.codeword = 4;
+    reset.time_ns = 122500;
+    reset.kind = "reset";
+    reset.argument = "sys";
+    s.events.push_back(reset);
+    const Trace trace = generate_trace(s, "unit");
+    const Expectation e = run_scheduler(trace, ideal_descriptors(trace), {});
+    // codeword 4 launches 120 us after its stamp, inside the reset; jobs stay
+    int maybes = 0;
+    for (const auto& m : e.maybes) maybes += m.kind == "frame";
+    CHECK_EQ(maybes, 1);
+    CHECK(!e.maybes.empty() && e.maybes[0].seq == 1004);
+    CHECK_EQ(jobs_of(e, 1004).size(), size_t(1));
 }

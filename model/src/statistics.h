@@ -1,0 +1,76 @@
+// ============================================================================
+// statistics.h
+// Histogram totals, registers and capture records
+// ============================================================================
+
+#pragma once
+
+#include <cstdint>
+#include <string>
+#include <vector>
+
+#include "lines.h"
+#include "scheduler.h"
+#include "trace.h"
+
+namespace fh {
+
+constexpr int kHistograms = 5;
+constexpr int kHistogramBins[kHistograms] = {16, 16, 16, 8, 64};
+constexpr int kResetShift[kHistograms] = {0, 0, 0, 0, 3};
+constexpr int kLlrCopies = 4;
+constexpr int64_t kHalfScale = int64_t(1) << 17;
+constexpr int64_t kLossPerReset = 16;
+constexpr int64_t kTotalMax = 0xFFFFFFFFLL;
+constexpr int kMaxOpenEvents = 12;
+constexpr int kCaptureRing = 2048;
+
+struct Window {
+    int offset = 0;
+    int shift = 0;
+    bool operator==(const Window& other) const { return offset == other.offset && shift == other.shift; }
+    bool operator!=(const Window& other) const { return !(*this == other); }
+};
+
+// bin = clamp((value - offset) >> shift, 0, bins - 1), signed subtraction
+int histogram_bin(int histogram, int value, const Window& window);
+
+// Windows in force over time, from window lines and clk_sys resets
+class WindowPlan {
+  public:
+    WindowPlan(const LineFile& observed, const std::vector<DomainReset>& resets);
+    Window at(int histogram, int64_t time) const;
+
+  private:
+    struct Change {
+        int64_t time;
+        int histogram;  // -1 for every histogram back to its reset value
+        Window window;
+    };
+    std::vector<Change> changes_;
+};
+
+// Record words of a failed codeword, VALID set and RECORD_NUMBER zero
+std::vector<uint32_t> capture_record(const Trace& trace, const Expectation& expect, const CodewordOutcome& here);
+
+struct StatisticsExpectation {
+    std::vector<LlrFrameLine> llr_frames;
+    std::vector<MaybeLine> maybes;
+    std::vector<TotalLine> totals;
+    std::vector<LossLine> losses;
+    std::vector<RegisterLine> registers;
+    std::vector<RecordLine> captures;
+    std::vector<std::string> errors;
+    std::vector<std::string> notes;
+};
+
+// Expected statistics of a run, partitioned by the observation's times
+StatisticsExpectation expect_statistics(const Trace& trace, const Expectation& expect, const LineFile& observed);
+
+// The observation that an ideal image gives, with nominal times
+LineFile ideal_observation(const Trace& trace, const Expectation& expect);
+
+// Writes every line of a file, in the order of section 15.2
+void write_lines(std::ostream& out, const LineFile& file);
+
+}  // namespace fh
