@@ -2284,7 +2284,17 @@ Ledger credit below one    When min(8, R - f_m) is less than 1 the credit is
 Reference time rounding    section 8.7, floor(x + 1/2)
 Empty frame timing         section 8.8
 Empty frame fields         section 8.10
+Histogram bin              section 9.1, a value below the offset in bin 0
+Event iterations           section 16.7, the attempts done when the result
+                           became final
+Record layout              section 10.2, LLR k at bit 5k of its branch's area
+clk_dec reset partition    section 16.2, the descriptors taken before the
+                           reset and the restart on a first present copy
 =========================  =====================================================
+
+``make model-plant`` plants one fault in a copy of the model for each of
+these rules and for the window, loss and capture rules of section 16.7, and
+fails unless a unit test catches every one. It runs outside CI.
 
 16.2 Decisions taken from the observation
 -----------------------------------------

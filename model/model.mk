@@ -23,7 +23,7 @@ MODEL_TEST_BIN := $(MODEL_BUILD)/bin/model_tests
 CI_CASES   := $(filter-out %_long,$(basename $(notdir $(wildcard $(CASES)/*.cfg))))
 LONG_CASES := $(filter %_long,$(basename $(notdir $(wildcard $(CASES)/*.cfg))))
 
-.PHONY: code refmodel model-test traces traces-long fer
+.PHONY: code refmodel model-test model-plant traces traces-long fer
 
 # ----------------------------------------------------------------------------
 # code tables
@@ -64,6 +64,10 @@ model-test: $(MODEL_TEST_BIN) $(MODEL_BINS) traces
 	$(MODEL_TEST_BIN)
 	ROOT=$(ROOT) $(MODEL_TESTS)/selfcheck.sh
 	python3 $(ROOT)/tools/gen_code.py --check $(MODEL_SRC)/code_r56.h
+
+# planted faults in the model's rules, outside CI (about one minute)
+model-plant:
+	ROOT=$(ROOT) python3 $(MODEL_TESTS)/plant_rules.py
 
 # ----------------------------------------------------------------------------
 # traces

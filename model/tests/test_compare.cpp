@@ -3,7 +3,9 @@
 // Comparison rules of fhcompare
 // ============================================================================
 
+#include <cstdio>
 #include <sstream>
+#include <vector>
 
 #include "compare.h"
 #include "runner.h"
@@ -173,4 +175,141 @@ TEST(compare_model_errors_fail) {
 
 TEST(compare_nothing_is_a_failure) {
     CHECK_EQ(compare(parse(""), parse("")).failed, 1);
+}
+
+namespace {
+
+std::string words_hex(const std::vector<uint32_t>& words) {
+    std::string out;
+    char word[16];
+    for (uint32_t value : words) {
+        std::snprintf(word, sizeof word, "%08x", value);
+        out += word;
+    }
+    return out;
+}
+
+std::vector<uint32_t> record_words(uint16_t seq, uint32_t number) {
+    std::vector<uint32_t> words(736, 0);
+    words[0] = 1u << 31 | seq;
+    words[1] = number;
+    words[2] = 3u | 3u << 8;
+    words[100] = 0x1234u + seq;
+    return words;
+}
+
+std::string capture_line(uint16_t seq, const char* kind) {
+    return "capture " + std::to_string(seq) + " " + kind + " " + words_hex(record_words(seq, 0)) + "\n";
+}
+
+std::string record_line(int slot, uint16_t seq) {
+    return "record " + std::to_string(slot) + " " + words_hex(record_words(seq, uint32_t(slot))) + "\n";
+}
+
+std::string event(uint16_t seq, int outcome, const char* dropped, int64_t time) {
+    return "event " + std::to_string(seq) + " " + std::to_string(outcome) + " 1 8 12 - " + dropped + " " +
+           (time < 0 ? std::string("*") : std::to_string(time)) + "\n";
+}
+
+std::string registers(int write_index, int busy) {
+    char text[256];
+    std::snprintf(text, sizeof text,
+                  "register CAPTURE_WRITE_INDEX 0x%08x\nregister CAPTURE_DROPPED_BUSY 0x%08x\n"
+                  "register CAPTURE_DROPPED_FULL 0x00000000\n",
+                  write_index, busy);
+    return text;
+}
+
+const char* kExpectedRegisters =
+    "register CAPTURE_WRITE_INDEX *\nregister CAPTURE_DROPPED_BUSY *\nregister CAPTURE_DROPPED_FULL 0x00000000\n";
+
+}  // namespace
+
+TEST(compare_events) {
+    const std::string expect = event(10, 0, "0", -1) + event(11, 3, "*", -1) + event(12, 4, "0", -1) + "maybe event 12\n";
+    std::string seen = event(11, 3, "1", 900) + event(10, 0, "0", 500);
+    CHECK_EQ(compare(parse(seen), parse(expect)).failed, 0);
+    // a wrong field, a missing event and a repeated one
+    CHECK_EQ(compare(parse(event(11, 3, "1", 900) + event(10, 1, "0", 500)), parse(expect)).failed, 1);
+    CHECK_EQ(compare(parse(event(11, 3, "1", 900)), parse(expect)).failed, 1);
+    CHECK_EQ(compare(parse(seen + event(10, 0, "0", 700)), parse(expect)).failed, 1);
+    // busy reported on a codeword that passed
+    CHECK_EQ(compare(parse(event(11, 3, "0", 900) + event(10, 0, "1", 500)), parse(expect)).failed, 1);
+}
+
+TEST(compare_llr_frames) {
+    const std::string expect = "llrframe A 10 2304 * *\nllrframe B 10 2304 * *\nllrframe A 11 * * *\nmaybe llrA 11\n";
+    CHECK_EQ(compare(parse("llrframe B 10 2304 5 9\nllrframe A 10 2304 1 4\n"), parse(expect)).failed, 0);
+    CHECK_EQ(compare(parse("llrframe B 10 2304 5 9\nllrframe A 10 2304 1 4\nllrframe A 11 800 20 30\n"), parse(expect)).failed, 0);
+    CHECK_EQ(compare(parse("llrframe B 10 2296 5 9\nllrframe A 10 2304 1 4\n"), parse(expect)).failed, 1);
+    CHECK_EQ(compare(parse("llrframe A 10 2304 1 4\n"), parse(expect)).failed, 1);
+    CHECK_EQ(compare(parse("llrframe B 10 2304 5 9\nllrframe A 10 2304 1 4\nllrframe B 12 2304 40 49\n"), parse(expect)).failed, 1);
+}
+
+TEST(compare_totals_exact_and_under_a_loss_bound) {
+    const std::string expect = "total 0 0 100\ntotal 0 1 50\ntotal 2 0 7\nloss 0 16\n";
+    CHECK_EQ(compare(parse("total 0 0 100\ntotal 0 1 50\ntotal 2 0 7\n"), parse(expect)).failed, 0);
+    CHECK_EQ(compare(parse("total 0 0 90\ntotal 0 1 44\ntotal 2 0 7\n"), parse(expect)).failed, 0);
+    // beyond the bound, above the count, and a codeword total off by one
+    CHECK_EQ(compare(parse("total 0 0 90\ntotal 0 1 43\ntotal 2 0 7\n"), parse(expect)).failed, 1);
+    CHECK_EQ(compare(parse("total 0 0 101\ntotal 0 1 50\ntotal 2 0 7\n"), parse(expect)).failed, 1);
+    CHECK_EQ(compare(parse("total 0 0 100\ntotal 0 1 50\ntotal 2 0 6\n"), parse(expect)).failed, 1);
+    CHECK_EQ(compare(parse("total 0 0 100\ntotal 0 1 50\n"), parse(expect)).failed, 1);
+}
+
+TEST(compare_registers) {
+    const std::string expect = "register STATS_STATUS 0x01000000\nregister CAPTURE_READ_INDEX *\n";
+    CHECK_EQ(compare(parse("register STATS_STATUS 0x01000000\nregister CAPTURE_READ_INDEX 0x00000003\n"),
+                     parse(expect)).failed, 0);
+    CHECK_EQ(compare(parse("register STATS_STATUS 0x03000000\nregister CAPTURE_READ_INDEX 0x00000003\n"),
+                     parse(expect)).failed, 1);
+    CHECK_EQ(compare(parse("register STATS_STATUS 0x01000000\n"), parse(expect)).failed, 1);
+}
+
+TEST(compare_capture_records) {
+    // failures 20 to 24: 20 stored, 21 and 22 busy, 23 stored, 24 may be lost
+    const std::string expect = std::string(kExpectedRegisters) + capture_line(20, "must") + capture_line(21, "must") +
+                               capture_line(22, "must") + capture_line(23, "must") + capture_line(24, "may") +
+                               event(20, 3, "*", -1) + event(21, 3, "*", -1) + event(22, 3, "*", -1) +
+                               event(23, 3, "*", -1) + event(24, 3, "*", -1);
+    const std::string events = event(20, 3, "0", 1000) + event(21, 3, "1", 2000) + event(22, 3, "1", 3000) +
+                               event(23, 3, "0", 4000) + event(24, 3, "0", 5000);
+    const std::string good = registers(2, 2) + record_line(0, 20) + record_line(1, 23) + events;
+    CHECK_EQ(compare(parse(good), parse(expect)).failed, 0);
+
+    // a word, the record number, VALID, a repeated record and the order
+    std::string seen = good;
+    seen[seen.find("record 1 ") + 9 + 8 * 100 + 7] = 'f';
+    CHECK_EQ(compare(parse(seen), parse(expect)).failed, 1);
+    std::vector<uint32_t> words = record_words(23, 5);
+    CHECK_EQ(compare(parse(registers(2, 2) + record_line(0, 20) + "record 1 " + words_hex(words) + "\n" + events),
+                     parse(expect)).failed, 1);
+    words = record_words(23, 1);
+    words[0] &= 0x7FFFFFFFu;
+    CHECK_EQ(compare(parse(registers(2, 2) + record_line(0, 20) + "record 1 " + words_hex(words) + "\n" + events),
+                     parse(expect)).failed, 1);
+    CHECK(compare(parse(registers(3, 2) + record_line(0, 20) + record_line(1, 23) + record_line(2, 20) + events),
+                  parse(expect)).failed >= 1);
+    CHECK(compare(parse(registers(2, 2) + record_line(0, 23) + record_line(1, 20) + events), parse(expect)).failed >= 1);
+
+    // a must capture neither stored nor dropped
+    CHECK_EQ(compare(parse(registers(1, 2) + record_line(0, 20) + events), parse(expect)).failed, 1);
+
+    // busy with no stored record in the three codewords before it
+    const std::string late = event(20, 3, "0", 1000) + event(21, 3, "1", 2000) + event(22, 3, "1", 3000) +
+                             event(23, 3, "1", 4000) + event(24, 3, "1", 5000);
+    std::string strict = expect;
+    strict.replace(strict.find("capture 24 may"), 14, "capture 24 must");
+    CHECK_EQ(compare(parse(registers(1, 4) + record_line(0, 20) + late), parse(strict)).failed, 1);
+    // a drain within 200 us before it stretches the reach to four
+    CHECK_EQ(compare(parse(registers(1, 4) + record_line(0, 20) + late + "drain 4900\n"), parse(strict)).failed, 0);
+
+    // the busy counter and the write index must agree with the lines
+    CHECK_EQ(compare(parse(registers(2, 3) + record_line(0, 20) + record_line(1, 23) + events), parse(expect)).failed, 1);
+    CHECK_EQ(compare(parse(registers(3, 2) + record_line(0, 20) + record_line(1, 23) + events), parse(expect)).failed, 1);
+
+    // stored and reported busy
+    const std::string both = event(20, 3, "0", 1000) + event(21, 3, "1", 2000) + event(22, 3, "1", 3000) +
+                             event(23, 3, "1", 4000) + event(24, 3, "0", 5000);
+    CHECK(compare(parse(registers(2, 3) + record_line(0, 20) + record_line(1, 23) + both), parse(expect)).failed >= 1);
 }
