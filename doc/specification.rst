@@ -2285,8 +2285,7 @@ Reference time rounding    section 8.7, floor(x + 1/2)
 Empty frame timing         section 8.8
 Empty frame fields         section 8.10
 Histogram bin              section 9.1, a value below the offset in bin 0
-Event iterations           section 16.7, the attempts done when the result
-                           became final
+Event iterations           section 16.7, the attempts up to the kept one
 Record layout              section 10.2, LLR k at bit 5k of its branch's area
 clk_dec reset partition    section 16.2, the descriptors taken before the
                            reset and the restart on a first present copy
@@ -2344,8 +2343,8 @@ from s0, the first data codeword            as at power-up, from the descriptors
 announced after t                           t, with both offsets invalid and an empty ledger
 ==========================================  ===================================================
 
-The result of a codeword is final at the done of its first successful
-attempt when every earlier attempt is done, and at its cutoff otherwise. s0
+The result of a codeword is final at the last done of the attempts up to its
+first successful one, and at its cutoff when none succeeded. s0
 must be the sequence number of the first present descriptor popped after t
 on branch A or on branch B, and any other value fails. Empty frames held in
 the scheduler at t are lost, and those announced before t are sent.
@@ -2402,9 +2401,11 @@ Each record line must have VALID set, RECORD_NUMBER equal to its slot modulo
 2,048 and below CAPTURE_WRITE_INDEX, and a SEQUENCE that a capture line
 names. All its other bits, words 10 to 15 included, must equal that capture
 line. No sequence number may be stored twice, and the sequence numbers must
-increase with the slot. Every failed codeword is stored, dropped as busy, or
-dropped as full, so failed = stored + CAPTURE_DROPPED_BUSY +
-CAPTURE_DROPPED_FULL. This is checked per codeword, as follows.
+increase with the slot. A failed codeword offered after the last ready line
+is stored, dropped as busy or dropped as full, so for these codewords
+failed = stored + CAPTURE_DROPPED_BUSY + CAPTURE_DROPPED_FULL. One offered
+during the power-up wait or the clear sweep of section 10.8 may be
+discarded and counted nowhere. The rule is checked per codeword, as follows.
 
 1. An event with capture_dropped set must have outcome 3.
 2. A must capture whose event has capture_dropped clear must be stored,
@@ -2551,10 +2552,9 @@ outcome          0 when the first decode passed, 1 or 2 when the kept retry
                  came from the summed LLRs or the other branch, 3 when every
                  attempt failed, 4 for an empty frame
 decoded          1 when at least one attempt ran
-iterations       the iterations of every attempt done when the result became
-                 final, that is every attempt up to the kept one in the order
-                 of section 8.5, every attempt done before it by the done
-                 lines, and every attempt of a failed codeword
+iterations       the iterations of the attempts up to and including the kept
+                 one in the order of section 8.5, or of every attempt of a
+                 failed codeword
 syndrome A, B    the ranking syndrome weight of each present copy, ``-`` for
                  an absent one
 capture_dropped  0, or ``*`` for outcome 3

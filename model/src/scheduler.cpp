@@ -302,15 +302,9 @@ EventLine codeword_event(const CodewordOutcome& here, const std::vector<DescLine
         return event;
     }
 
-    // every attempt done when the kept one made the result final
-    const Attempt& final_attempt = here.attempts[size_t(kept)];
-    event.outcome = kept == 0 ? 0 : final_attempt.source == kSourceSummed ? 1 : 2;
-    for (size_t a = 0; a < here.attempts.size(); ++a) {
-        const Attempt& attempt = here.attempts[a];
-        const bool before = int(a) <= kept || (attempt.done_ns != kNoTime && final_attempt.done_ns != kNoTime &&
-                                               attempt.done_ns < final_attempt.done_ns);
-        if (before) event.iterations += attempt.result.iterations;
-    }
+    // the attempts up to the kept one, in the order of section 8.5
+    event.outcome = kept == 0 ? 0 : here.attempts[size_t(kept)].source == kSourceSummed ? 1 : 2;
+    for (int a = 0; a <= kept; ++a) event.iterations += here.attempts[size_t(a)].result.iterations;
     return event;
 }
 
@@ -750,11 +744,17 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
         out.frames.push_back(frame);
         if (here.frame_maybe) out.maybes.push_back({"frame", here.seq});
 
-        // statistics event when the result was final
+        // statistics event when the result was final, at the last done up to
+        // the kept attempt
         int success = -1;
         for (size_t a = 0; a < here.attempts.size() && success < 0; ++a)
             if (here.attempts[a].result.converged) success = int(a);
-        here.event_ns = success >= 0 ? here.attempts[size_t(success)].done_ns : here.cutoff_ns();
+        here.event_ns = success >= 0 ? kNoTime : here.cutoff_ns();
+        for (int a = 0; a <= success; ++a) {
+            const int64_t done = here.attempts[size_t(a)].done_ns;
+            here.event_ns = done == kNoTime || here.event_ns == kNoTime ? (a == 0 ? done : kNoTime)
+                                                                        : std::max(here.event_ns, done);
+        }
         if (!affected) {
             here.event_expected = true;
         } else {

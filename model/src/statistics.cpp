@@ -27,7 +27,7 @@ constexpr int64_t kDrainBusNs = 200000;
 // Nominal HyperRAM figures of a standalone run
 constexpr int64_t kPowerUpReadyNs = 1060000;
 constexpr int64_t kSweepReadyNs = 910000;
-constexpr int64_t kRecordNs = 35240;
+constexpr int64_t kRecordNs = 39400;
 constexpr int64_t kFrameStartNs = 8700;
 constexpr int64_t kFrameEndNs = 40;
 constexpr int64_t kReadoutNs = 200000;

@@ -113,11 +113,12 @@ TEST(statistics_event_fields) {
     CHECK_EQ(e.outcome, 1);
     CHECK_EQ(e.iterations, 10);
 
-    // the other branch's retry finished first, so it counts as well
+    // the other branch's retry finished first, and still only the attempts up
+    // to the kept one count
     here.attempts[2].done_ns = 150;
     e = codeword_event(here, descs);
     CHECK_EQ(e.outcome, 1);
-    CHECK_EQ(e.iterations, 12);
+    CHECK_EQ(e.iterations, 10);
 
     // only the other branch passed
     here.attempts = {attempt(kSourceB, false, 8, 100), attempt(kSourceSummed, false, 2, 200),
