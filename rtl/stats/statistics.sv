@@ -1,0 +1,535 @@
+// ============================================================================
+// statistics.sv
+// Histograms, flush to HyperRAM totals and registers
+// ============================================================================
+
+module statistics
+  import figurehead_pkg::*;
+#(
+  parameter int BIN_WIDTH = 18
+) (
+  input  logic         clk_rx_a,
+  input  logic         rx_a_reset,
+  input  logic         llr_a_valid,
+  input  logic [39:0]  llr_a,
+
+  input  logic         clk_rx_b,
+  input  logic         rx_b_reset,
+  input  logic         llr_b_valid,
+  input  logic [39:0]  llr_b,
+
+  input  logic         clk_dec,
+  input  logic         dec_reset,
+  input  logic         event_valid,
+  input  stats_event_t event_data,
+  output logic         event_lost,
+
+  input  logic         clk_sys,
+  input  logic         sys_reset,
+  output logic         rmw_valid,
+  input  logic         rmw_ready,
+  output logic [20:0]  rmw_address,
+  output logic [31:0]  rmw_addend,
+  input  logic         rmw_done,
+  input  logic         rmw_saturated,
+
+  input  logic         reg_write,
+  input  logic         reg_read,
+  input  logic [15:0]  reg_address,
+  input  logic [31:0]  reg_write_data,
+  output logic [31:0]  reg_read_data,
+
+  output logic         capture_dropped_busy,
+  input  logic         hram_ready,
+  input  logic         rx_a_alive,
+  input  logic         rx_b_alive,
+  output logic         irq_saturated
+);
+
+  localparam int LLR_ENTRY_WIDTH      = 6 + BIN_WIDTH;
+  localparam int CODEWORD_ENTRY_WIDTH = 9 + BIN_WIDTH;
+  localparam int FIFO_LOG2            = 9;
+
+  localparam logic [20:0] TOTALS_WORD  = 21'(TOTALS_BASE / 4);
+  localparam int          STRIDE_WORDS = TOTALS_STRIDE / 4;
+
+  localparam logic [3:0]  RESET_SHIFT [HISTOGRAMS] = '{4'd0, 4'd0, 4'd0, 4'd0, 4'd3};
+  localparam logic [7:0]  BIN_COUNT  [HISTOGRAMS] = '{8'd16, 8'd16, 8'd16, 8'd8, 8'd64};
+
+  localparam logic [7:0] CONTROL_OFFSET = 8'h80;
+  localparam logic [7:0] STATUS_OFFSET  = 8'h84;
+
+  // ===========================================================================
+  // Registers
+  // ===========================================================================
+  logic [15:0] offset [HISTOGRAMS];
+  logic [3:0]  shift  [HISTOGRAMS];
+  logic        enable;
+  logic [4:0]  total_saturated;
+  logic [4:0]  bin_overflow;
+  logic [1:0]  rx_reset_loss;
+  logic        drain_busy;
+
+  logic        block_hit;
+  logic [7:0]  register_offset;
+  logic        write_hit;
+  logic        drain_write;
+  logic [4:0]  saturated_set;
+  logic [4:0]  overflow_set;
+  logic [1:0]  loss_set;
+  logic [1:0]  window_write;
+
+  assign block_hit       = reg_address[15:8] == STATS_BLOCK_BASE[15:8] && reg_address[7:0] < 8'h90;
+  assign register_offset = {reg_address[7:2], 2'b00};
+  assign write_hit       = reg_write && block_hit;
+  assign drain_write     = write_hit && register_offset == CONTROL_OFFSET && reg_write_data[1];
+
+  always_comb
+    for (int branch = 0; branch < 2; branch++)
+      window_write[branch] = write_hit
+                          && (register_offset == 8'(16 * branch)
+                              || register_offset == 8'(16 * branch + 4)
+                              || register_offset == CONTROL_OFFSET);
+
+  always_ff @(posedge clk_sys) begin
+    if (sys_reset) begin
+      for (int histogram = 0; histogram < HISTOGRAMS; histogram++) begin
+        offset[histogram] <= '0;
+        shift[histogram]  <= RESET_SHIFT[histogram];
+      end
+      enable          <= 1'b1;
+      total_saturated <= '0;
+      bin_overflow    <= '0;
+      rx_reset_loss   <= '0;
+    end else begin
+      if (write_hit) begin
+        for (int histogram = 0; histogram < HISTOGRAMS; histogram++) begin
+          if (register_offset == 8'(16 * histogram))
+            offset[histogram] <= reg_write_data[15:0];
+          if (register_offset == 8'(16 * histogram + 4))
+            shift[histogram] <= reg_write_data[3:0];
+        end
+        if (register_offset == CONTROL_OFFSET)
+          enable <= reg_write_data[0];
+      end
+
+      // a hardware set wins over a host clear in the same cycle
+      if (write_hit && register_offset == STATUS_OFFSET) begin
+        total_saturated <= (total_saturated & ~reg_write_data[12:8]) | saturated_set;
+        bin_overflow    <= (bin_overflow & ~reg_write_data[20:16]) | overflow_set;
+        rx_reset_loss   <= (rx_reset_loss & ~reg_write_data[25:24]) | loss_set;
+      end else begin
+        total_saturated <= total_saturated | saturated_set;
+        bin_overflow    <= bin_overflow | overflow_set;
+        rx_reset_loss   <= rx_reset_loss | loss_set;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_sys) begin
+    reg_read_data <= '0;
+    if (reg_read && block_hit) begin
+      for (int histogram = 0; histogram < HISTOGRAMS; histogram++) begin
+        if (register_offset == 8'(16 * histogram))
+          reg_read_data <= {16'd0, offset[histogram]};
+        if (register_offset == 8'(16 * histogram + 4))
+          reg_read_data <= {28'd0, shift[histogram]};
+        if (register_offset == 8'(16 * histogram + 8))
+          reg_read_data <= {24'd0, BIN_COUNT[histogram]};
+      end
+      if (register_offset == CONTROL_OFFSET)
+        reg_read_data <= {31'd0, enable};
+      if (register_offset == STATUS_OFFSET)
+        reg_read_data <= {6'd0, rx_reset_loss, 3'd0, bin_overflow, 3'd0, total_saturated,
+                          7'd0, drain_busy};
+    end
+  end
+
+  assign irq_saturated = (|total_saturated) || (|bin_overflow);
+
+  logic unused_write_bits;
+  assign unused_write_bits = ^{reg_write_data[31:26], reg_write_data[23:21]};
+
+  // ===========================================================================
+  // Window requests to the receive domains
+  // ===========================================================================
+  // The held copy changes only while no request is outstanding, because the
+  // receive side samples it without synchronization. A request outstanding
+  // to a stopped clock stays pending and never blocks anything here.
+  logic [1:0]  window_request = '0;
+  logic [1:0]  window_acknowledge;
+  logic [1:0]  window_acknowledge_seen;
+  logic [1:0]  window_pending;
+  logic [15:0] window_offset [2];
+  logic [3:0]  window_shift  [2];
+  logic [1:0]  window_enable;
+
+  initial
+    for (int branch = 0; branch < 2; branch++) begin
+      window_offset[branch] = '0;
+      window_shift[branch]  = '0;
+      window_enable[branch] = 1'b1;
+    end
+
+  sync_bits #(.WIDTH(2)) window_acknowledge_synchronizer (
+    .clk      (clk_sys),
+    .async_in (window_acknowledge),
+    .sync_out (window_acknowledge_seen)
+  );
+
+  always_ff @(posedge clk_sys)
+    for (int branch = 0; branch < 2; branch++) begin
+      if (sys_reset)
+        window_pending[branch] <= 1'b1;
+      else if (window_write[branch])
+        window_pending[branch] <= 1'b1;
+      else if (window_pending[branch]
+               && window_request[branch] == window_acknowledge_seen[branch]) begin
+        window_pending[branch] <= 1'b0;
+        window_offset[branch]  <= offset[branch];
+        window_shift[branch]   <= shift[branch];
+        window_enable[branch]  <= enable;
+        window_request[branch] <= ~window_request[branch];
+      end
+    end
+
+  // ===========================================================================
+  // Receive side histograms and flush FIFOs
+  // ===========================================================================
+  logic [1:0]                 drain_request = '0;
+  logic [1:0]                 drain_acknowledge;
+  logic [1:0]                 drain_acknowledge_seen;
+  logic [1:0]                 flush_push;
+  logic [LLR_ENTRY_WIDTH-1:0] flush_entry [2];
+  logic [FIFO_LOG2:0]         flush_fill [2];
+  logic [1:0]                 loss_event;
+  logic [1:0]                 overflow_event;
+  logic [1:0]                 llr_head_valid;
+  logic [LLR_ENTRY_WIDTH-1:0] llr_head [2];
+  logic [1:0]                 llr_pop;
+  logic [FIFO_LOG2:0]         llr_written [2];
+  logic [FIFO_LOG2:0]         llr_taken [2];
+
+  logic        clk_rx [2];
+  logic        rx_reset [2];
+  logic        llr_valid [2];
+  logic [39:0] llr [2];
+
+  assign clk_rx    = '{clk_rx_a, clk_rx_b};
+  assign rx_reset  = '{rx_a_reset, rx_b_reset};
+  assign llr_valid = '{llr_a_valid, llr_b_valid};
+  assign llr       = '{llr_a, llr_b};
+
+  sync_bits #(.WIDTH(2)) drain_acknowledge_synchronizer (
+    .clk      (clk_sys),
+    .async_in (drain_acknowledge),
+    .sync_out (drain_acknowledge_seen)
+  );
+
+  for (genvar branch = 0; branch < 2; branch++) begin : branches
+    logic loss_pulse;
+    logic overflow_pulse;
+
+    stats_llr_histogram #(.BIN_WIDTH(BIN_WIDTH)) histogram (
+      .clk_rx             (clk_rx[branch]),
+      .rx_reset           (rx_reset[branch]),
+      .llr_valid          (llr_valid[branch]),
+      .llr                (llr[branch]),
+      .window_request     (window_request[branch]),
+      .window_offset      (window_offset[branch]),
+      .window_shift       (window_shift[branch]),
+      .window_enable      (window_enable[branch]),
+      .window_acknowledge (window_acknowledge[branch]),
+      .drain_request      (drain_request[branch]),
+      .drain_acknowledge  (drain_acknowledge[branch]),
+      .flush_push         (flush_push[branch]),
+      .flush_entry        (flush_entry[branch]),
+      .flush_fill         (flush_fill[branch]),
+      .loss               (loss_pulse),
+      .overflow           (overflow_pulse)
+    );
+
+    stats_dual_clock_fifo #(.WIDTH(LLR_ENTRY_WIDTH), .DEPTH_LOG2(FIFO_LOG2)) flush_fifo (
+      .write_clk    (clk_rx[branch]),
+      .write_reset  (rx_reset[branch]),
+      .write_enable (flush_push[branch]),
+      .write_data   (flush_entry[branch]),
+      .write_full   (),
+      .write_fill   (flush_fill[branch]),
+      .read_clk     (clk_sys),
+      .read_reset   (sys_reset),
+      .read_enable  (llr_pop[branch]),
+      .read_valid   (llr_head_valid[branch]),
+      .read_data    (llr_head[branch]),
+      .read_written (llr_written[branch]),
+      .read_taken   (llr_taken[branch])
+    );
+
+    stats_flag_sync loss_sync (
+      .source_clk        (clk_rx[branch]),
+      .source_event      (loss_pulse),
+      .destination_clk   (clk_sys),
+      .destination_event (loss_event[branch])
+    );
+
+    stats_flag_sync overflow_sync (
+      .source_clk        (clk_rx[branch]),
+      .source_event      (overflow_pulse),
+      .destination_clk   (clk_sys),
+      .destination_event (overflow_event[branch])
+    );
+  end
+
+  assign loss_set = loss_event;
+
+  // ===========================================================================
+  // Statistics events and codeword histograms
+  // ===========================================================================
+  logic                            event_head_valid;
+  stats_event_t                    event_head;
+  logic                            event_pop;
+  logic                            event_full;
+  logic                            queue_valid;
+  logic [CODEWORD_ENTRY_WIDTH-1:0] queue_entry;
+  logic                            queue_pop;
+  logic [2:0]                      codeword_overflow;
+  logic                            codeword_drain_start;
+  logic                            codeword_sweeping;
+
+  stats_dual_clock_fifo #(.WIDTH(STATS_EVENT_BITS), .DEPTH_LOG2(FIFO_LOG2)) event_fifo (
+    .write_clk    (clk_dec),
+    .write_reset  (dec_reset),
+    .write_enable (event_valid),
+    .write_data   (event_data),
+    .write_full   (event_full),
+    .write_fill   (),
+    .read_clk     (clk_sys),
+    .read_reset   (sys_reset),
+    .read_enable  (event_pop),
+    .read_valid   (event_head_valid),
+    .read_data    (event_head),
+    .read_written (),
+    .read_taken   ()
+  );
+
+  always_ff @(posedge clk_dec)
+    if (dec_reset)
+      event_lost <= 1'b0;
+    else if (event_valid && event_full)
+      event_lost <= 1'b1;
+
+  stats_codeword #(.BIN_WIDTH(BIN_WIDTH)) codeword (
+    .clk_sys              (clk_sys),
+    .sys_reset            (sys_reset),
+    .event_valid          (event_head_valid),
+    .event_data           (event_head),
+    .event_pop            (event_pop),
+    .capture_dropped_busy (capture_dropped_busy),
+    .enable               (enable),
+    .offset               (offset[2:4]),
+    .shift                (shift[2:4]),
+    .drain_start          (codeword_drain_start),
+    .drain_sweeping       (codeword_sweeping),
+    .queue_valid          (queue_valid),
+    .queue_entry          (queue_entry),
+    .queue_pop            (queue_pop),
+    .overflow             (codeword_overflow)
+  );
+
+  assign overflow_set = {codeword_overflow, overflow_event};
+
+  // ===========================================================================
+  // Flush engine
+  // ===========================================================================
+  // Sources are taken in turn (FIFO A, FIFO B, codeword queue), one RMW at a
+  // time from request to done.
+  typedef enum logic [1:0] {ENGINE_IDLE, ENGINE_REQUEST, ENGINE_WAIT} engine_state_t;
+
+  engine_state_t engine_state;
+  logic [1:0]    engine_source;
+  logic [1:0]    last_source;
+  logic [2:0]    source_ready;
+  logic [1:0]    chosen_source;
+  logic          engine_start;
+  logic [2:0]    engine_histogram;
+  logic [2:0]    entry_histogram;
+  logic [5:0]    entry_bin;
+  logic [BIN_WIDTH-1:0] entry_amount;
+
+  assign source_ready = {queue_valid, llr_head_valid};
+
+  always_comb begin
+    chosen_source = last_source;
+    for (int step = 3; step >= 1; step--) begin
+      logic [1:0] candidate;
+      candidate = 2'((int'(last_source) + step) % 3);
+      if (source_ready[candidate])
+        chosen_source = candidate;
+    end
+  end
+
+  assign engine_start = engine_state == ENGINE_IDLE && !sys_reset && hram_ready
+                     && source_ready != '0;
+  assign llr_pop[0]   = engine_start && chosen_source == 2'd0;
+  assign llr_pop[1]   = engine_start && chosen_source == 2'd1;
+  assign queue_pop    = engine_start && chosen_source == 2'd2;
+
+  always_comb begin
+    entry_histogram = {2'd0, chosen_source[0]};
+    entry_bin       = {2'd0, llr_head[chosen_source[0]][BIN_WIDTH +: 4]};
+    entry_amount    = llr_head[chosen_source[0]][BIN_WIDTH-1:0];
+    if (chosen_source == 2'd2) begin
+      entry_histogram = queue_entry[BIN_WIDTH + 6 +: 3];
+      entry_bin       = queue_entry[BIN_WIDTH +: 6];
+      entry_amount    = queue_entry[BIN_WIDTH-1:0];
+    end
+  end
+
+  always_ff @(posedge clk_sys) begin
+    if (sys_reset) begin
+      engine_state <= ENGINE_IDLE;
+      last_source  <= 2'd2;
+    end else
+      case (engine_state)
+        ENGINE_IDLE:
+          if (engine_start) begin
+            engine_state <= ENGINE_REQUEST;
+            last_source  <= chosen_source;
+          end
+        ENGINE_REQUEST:
+          if (rmw_ready)
+            engine_state <= ENGINE_WAIT;
+        default:
+          if (rmw_done)
+            engine_state <= ENGINE_IDLE;
+      endcase
+
+    if (engine_start) begin
+      engine_source    <= chosen_source;
+      engine_histogram <= entry_histogram;
+      rmw_address      <= TOTALS_WORD + 21'(STRIDE_WORDS) * 21'(entry_histogram) + 21'(entry_bin);
+      rmw_addend       <= 32'(entry_amount);
+    end
+  end
+
+  assign rmw_valid = engine_state == ENGINE_REQUEST && !sys_reset;
+
+  always_comb begin
+    saturated_set = '0;
+    if (engine_state == ENGINE_WAIT && rmw_done && rmw_saturated && !sys_reset)
+      saturated_set[engine_histogram] = 1'b1;
+  end
+
+  // ===========================================================================
+  // Drain
+  // ===========================================================================
+  // Each branch's sweep is acknowledged once its last entry is in the FIFO.
+  // The write pointer crosses on its own synchronizer, so it is sampled a
+  // few cycles after the acknowledge, and the drain of that branch ends when
+  // every entry up to that point has had its RMW done. A branch whose clock
+  // monitor reports it dead is not waited for.
+  typedef enum logic [2:0] {
+    BRANCH_IDLE, BRANCH_REQUEST, BRANCH_WAIT, BRANCH_SETTLE, BRANCH_FLUSH
+  } branch_drain_t;
+
+  branch_drain_t      branch_drain [2];
+  logic [1:0]         settle_count [2];
+  logic [FIFO_LOG2:0] remaining [2];
+  logic               drain_again;
+  logic               codeword_draining;
+  logic               drain_launch;
+  logic [1:0]         alive;
+  logic [1:0]         branch_idle;
+  logic               codeword_idle;
+
+  assign alive         = {rx_b_alive, rx_a_alive};
+  assign drain_launch  = !sys_reset && ((drain_write && !drain_busy) || (drain_again && !drain_busy));
+  assign codeword_drain_start = drain_launch;
+  assign codeword_idle = !codeword_draining;
+
+  always_comb
+    for (int branch = 0; branch < 2; branch++)
+      branch_idle[branch] = branch_drain[branch] == BRANCH_IDLE;
+
+  always_ff @(posedge clk_sys) begin
+    if (sys_reset) begin
+      drain_busy        <= 1'b0;
+      drain_again       <= 1'b0;
+      codeword_draining <= 1'b0;
+      for (int branch = 0; branch < 2; branch++)
+        branch_drain[branch] <= BRANCH_IDLE;
+    end else begin
+      if (drain_launch) begin
+        drain_busy        <= 1'b1;
+        drain_again       <= 1'b0;
+        codeword_draining <= 1'b1;
+        for (int branch = 0; branch < 2; branch++)
+          branch_drain[branch] <= BRANCH_REQUEST;
+      end else if (drain_busy) begin
+        if (drain_write)
+          drain_again <= 1'b1;
+        if (branch_idle == 2'b11 && codeword_idle)
+          drain_busy <= 1'b0;
+      end
+
+      if (codeword_draining && !codeword_sweeping && !drain_launch && !queue_valid
+          && !(engine_state != ENGINE_IDLE && engine_source == 2'd2))
+        codeword_draining <= 1'b0;
+
+      for (int branch = 0; branch < 2; branch++)
+        if (!drain_launch)
+          case (branch_drain[branch])
+            BRANCH_REQUEST:
+              if (!alive[branch])
+                branch_drain[branch] <= BRANCH_IDLE;
+              else if (drain_request[branch] == drain_acknowledge_seen[branch]) begin
+                drain_request[branch] <= ~drain_request[branch];
+                branch_drain[branch]  <= BRANCH_WAIT;
+              end
+            BRANCH_WAIT:
+              if (!alive[branch])
+                branch_drain[branch] <= BRANCH_IDLE;
+              else if (drain_request[branch] == drain_acknowledge_seen[branch]) begin
+                settle_count[branch] <= 2'd3;
+                branch_drain[branch] <= BRANCH_SETTLE;
+              end
+            BRANCH_SETTLE:
+              if (settle_count[branch] != 2'd0)
+                settle_count[branch] <= settle_count[branch] - 1'b1;
+              else begin
+                remaining[branch]    <= llr_written[branch] - llr_taken[branch] - {9'd0, llr_pop[branch]};
+                branch_drain[branch] <= BRANCH_FLUSH;
+              end
+            BRANCH_FLUSH: begin
+              if (llr_pop[branch])
+                remaining[branch] <= remaining[branch] - 1'b1;
+              if (remaining[branch] == '0
+                  && !(engine_state != ENGINE_IDLE && engine_source == 2'(branch)))
+                branch_drain[branch] <= BRANCH_IDLE;
+            end
+            default: ;
+          endcase
+    end
+  end
+
+`ifndef SYNTHESIS
+  // ===========================================================================
+  // Checks
+  // ===========================================================================
+  // The window copy must hold from request to acknowledge.
+  logic [1:0]  check_outstanding;
+  logic [20:0] check_window [2];
+
+  always @(posedge clk_sys)
+    for (int branch = 0; branch < 2; branch++) begin
+      if (check_outstanding[branch])
+        assert ({window_offset[branch], window_shift[branch], window_enable[branch]}
+                == check_window[branch])
+          else $error("statistics: window %0d changed while its request was outstanding", branch);
+      check_outstanding[branch] <= window_request[branch] != window_acknowledge_seen[branch];
+      check_window[branch]      <= {window_offset[branch], window_shift[branch],
+                                    window_enable[branch]};
+    end
+`endif
+
+endmodule
