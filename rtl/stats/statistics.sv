@@ -50,8 +50,12 @@ module statistics
   localparam int CODEWORD_ENTRY_WIDTH = 9 + BIN_WIDTH;
   localparam int FIFO_LOG2            = 9;
 
-  localparam logic [20:0] TOTALS_WORD  = 21'(TOTALS_BASE / 4);
-  localparam int          STRIDE_WORDS = TOTALS_STRIDE / 4;
+  // The totals' word address is {TOTALS_BASE / 4 above bit 8, histogram, bin}.
+  localparam logic [11:0] TOTALS_PAGE = 12'(TOTALS_BASE / 4 / 512);
+
+  if (TOTALS_BASE % 2048 != 0 || TOTALS_STRIDE != 256) begin : totals_check
+    $error("statistics: totals map does not allow the concatenated address");
+  end
 
   localparam logic [3:0]  RESET_SHIFT [HISTOGRAMS] = '{4'd0, 4'd0, 4'd0, 4'd0, 4'd3};
   localparam logic [7:0]  BIN_COUNT  [HISTOGRAMS] = '{8'd16, 8'd16, 8'd16, 8'd8, 8'd64};
@@ -200,6 +204,7 @@ module statistics
   logic [1:0]                 drain_acknowledge;
   logic [1:0]                 drain_acknowledge_seen;
   logic [1:0]                 flush_push;
+  logic [1:0]                 flush_reset;
   logic [LLR_ENTRY_WIDTH-1:0] flush_entry [2];
   logic [FIFO_LOG2:0]         flush_fill [2];
   logic [1:0]                 loss_event;
@@ -244,6 +249,7 @@ module statistics
       .drain_acknowledge  (drain_acknowledge[branch]),
       .flush_push         (flush_push[branch]),
       .flush_entry        (flush_entry[branch]),
+      .flush_reset        (flush_reset[branch]),
       .flush_fill         (flush_fill[branch]),
       .loss               (loss_pulse),
       .overflow           (overflow_pulse)
@@ -251,7 +257,7 @@ module statistics
 
     stats_dual_clock_fifo #(.WIDTH(LLR_ENTRY_WIDTH), .DEPTH_LOG2(FIFO_LOG2)) flush_fifo (
       .write_clk    (clk_rx[branch]),
-      .write_reset  (rx_reset[branch]),
+      .write_reset  (flush_reset[branch]),
       .write_enable (flush_push[branch]),
       .write_data   (flush_entry[branch]),
       .write_full   (),
@@ -407,7 +413,7 @@ module statistics
     if (engine_start) begin
       engine_source    <= chosen_source;
       engine_histogram <= entry_histogram;
-      rmw_address      <= TOTALS_WORD + 21'(STRIDE_WORDS) * 21'(entry_histogram) + 21'(entry_bin);
+      rmw_address      <= {TOTALS_PAGE, entry_histogram, entry_bin};
       rmw_addend       <= 32'(entry_amount);
     end
   end
@@ -426,15 +432,17 @@ module statistics
   // Each branch's sweep is acknowledged once its last entry is in the FIFO.
   // The write pointer crosses on its own synchronizer, so it is sampled a
   // few cycles after the acknowledge, and the drain of that branch ends when
-  // every entry up to that point has had its RMW done. A branch whose clock
-  // monitor reports it dead is not waited for.
+  // every entry up to that point has had its RMW done. The count of entries
+  // handed to the engine moves by one per RMW and the engine is idle for at
+  // least a cycle between RMWs, so the comparison below cannot step over the
+  // target. A branch whose clock monitor reports it dead is not waited for.
   typedef enum logic [2:0] {
     BRANCH_IDLE, BRANCH_REQUEST, BRANCH_WAIT, BRANCH_SETTLE, BRANCH_FLUSH
   } branch_drain_t;
 
   branch_drain_t      branch_drain [2];
-  logic [1:0]         settle_count [2];
-  logic [FIFO_LOG2:0] remaining [2];
+  logic [2:0]         settle_count [2];
+  logic [FIFO_LOG2:0] drain_target [2];
   logic               drain_again;
   logic               codeword_draining;
   logic               drain_launch;
@@ -490,23 +498,20 @@ module statistics
               if (!alive[branch])
                 branch_drain[branch] <= BRANCH_IDLE;
               else if (drain_request[branch] == drain_acknowledge_seen[branch]) begin
-                settle_count[branch] <= 2'd3;
+                settle_count[branch] <= 3'd4;
                 branch_drain[branch] <= BRANCH_SETTLE;
               end
             BRANCH_SETTLE:
-              if (settle_count[branch] != 2'd0)
+              if (settle_count[branch] != 3'd0)
                 settle_count[branch] <= settle_count[branch] - 1'b1;
               else begin
-                remaining[branch]    <= llr_written[branch] - llr_taken[branch] - {9'd0, llr_pop[branch]};
+                drain_target[branch] <= llr_written[branch];
                 branch_drain[branch] <= BRANCH_FLUSH;
               end
-            BRANCH_FLUSH: begin
-              if (llr_pop[branch])
-                remaining[branch] <= remaining[branch] - 1'b1;
-              if (remaining[branch] == '0
+            BRANCH_FLUSH:
+              if (llr_taken[branch] == drain_target[branch]
                   && !(engine_state != ENGINE_IDLE && engine_source == 2'(branch)))
                 branch_drain[branch] <= BRANCH_IDLE;
-            end
             default: ;
           endcase
     end

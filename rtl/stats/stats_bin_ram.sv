@@ -3,9 +3,15 @@
 // Histogram bin copy with its update pipeline
 // ============================================================================
 
+// With BLOCK_RAM = 0 the bins sit in distributed RAM and the pipeline is W, R
+// and U, with the bypass register for the write of the previous cycle. With
+// BLOCK_RAM = 1 they sit in one EBR whose output is registered once more
+// (stage R2), and the user must issue at most one operation every three
+// cycles, so every read follows the previous write and no bypass is needed.
 module stats_bin_ram #(
   parameter int BINS       = 16,
   parameter int BIN_WIDTH  = 18,
+  parameter bit BLOCK_RAM  = 1'b0,
   parameter int INDEX_BITS = $clog2(BINS)
 ) (
   input  logic                  clk,
@@ -40,79 +46,142 @@ module stats_bin_ram #(
   stage_t read_stage;
   stage_t update_stage;
 
-  (* syn_ramstyle = "block_ram", no_rw_check *) logic [BIN_WIDTH-1:0] bin_memory [BINS];
-  logic [BIN_WIDTH-1:0] read_data;
-
-  initial
-    for (int bin = 0; bin < BINS; bin++)
-      bin_memory[bin] = '0;
-
-  logic                  bypass_valid;
-  logic [INDEX_BITS-1:0] bypass_bin;
+  logic [BIN_WIDTH-1:0]  read_data;
+  logic                  bypass_hit;
   logic [BIN_WIDTH-1:0]  bypass_value;
-
   logic [BIN_WIDTH-1:0]  operand;
+  logic [BIN_WIDTH:0]    ram_plus_one;
+  logic [BIN_WIDTH:0]    bypass_plus_one;
+  logic                  at_max;
   logic [BIN_WIDTH-1:0]  result;
   logic                  write_enable;
-  logic                  at_max;
+  logic                  in_flight_take;
+  logic                  in_flight_increment;
+
+  assign write_enable = update_stage.valid && !reset;
 
   // ===========================================================================
-  // Stages W to R to U
+  // Bin RAM and the stages up to U
   // ===========================================================================
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      read_stage.valid   <= 1'b0;
-      update_stage.valid <= 1'b0;
-    end else begin
-      read_stage.valid   <= operation_valid;
-      update_stage.valid <= read_stage.valid;
+  if (BLOCK_RAM) begin : block
+    stage_t second_stage;
+    logic [BIN_WIDTH-1:0] ram_data;
+
+    (* syn_ramstyle = "block_ram", no_rw_check *) logic [BIN_WIDTH-1:0] bin_memory [BINS];
+
+    initial
+      for (int bin = 0; bin < BINS; bin++)
+        bin_memory[bin] = '0;
+
+    always_ff @(posedge clk) begin
+      ram_data  <= bin_memory[read_stage.bin];
+      read_data <= ram_data;
+      if (write_enable)
+        bin_memory[update_stage.bin] <= result;
     end
-    read_stage.operation   <= operation;
-    read_stage.bin         <= operation_bin;
-    update_stage.operation <= read_stage.operation;
-    update_stage.bin       <= read_stage.bin;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        read_stage.valid   <= 1'b0;
+        second_stage.valid <= 1'b0;
+        update_stage.valid <= 1'b0;
+      end else begin
+        read_stage.valid   <= operation_valid;
+        second_stage.valid <= read_stage.valid;
+        update_stage.valid <= second_stage.valid;
+      end
+      read_stage.operation   <= operation;
+      read_stage.bin         <= operation_bin;
+      second_stage.operation <= read_stage.operation;
+      second_stage.bin       <= read_stage.bin;
+      update_stage.operation <= second_stage.operation;
+      update_stage.bin       <= second_stage.bin;
+    end
+
+    assign bypass_hit   = 1'b0;
+    assign bypass_value = '0;
+
+    assign in_flight_take = (read_stage.valid && read_stage.operation != INCREMENT)
+                         || (second_stage.valid && second_stage.operation != INCREMENT)
+                         || (update_stage.valid && update_stage.operation != INCREMENT);
+    assign in_flight_increment = (read_stage.valid && read_stage.operation == INCREMENT)
+                              || (second_stage.valid && second_stage.operation == INCREMENT)
+                              || (update_stage.valid && update_stage.operation == INCREMENT);
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+      assert (reset || !operation_valid || !(read_stage.valid || second_stage.valid))
+        else $error("stats_bin_ram: operations closer than three cycles");
+`endif
+  end else begin : distributed
+    // A read of the bin written in the same cycle returns stale data. The
+    // bypass register replaces it, so the RAM's collision mode is never used.
+    (* syn_ramstyle = "distributed", no_rw_check *) logic [BIN_WIDTH-1:0] bin_memory [BINS];
+
+    initial
+      for (int bin = 0; bin < BINS; bin++)
+        bin_memory[bin] = '0;
+
+    always_ff @(posedge clk) begin
+      read_data <= bin_memory[read_stage.bin];
+      if (write_enable)
+        bin_memory[update_stage.bin] <= result;
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        read_stage.valid   <= 1'b0;
+        update_stage.valid <= 1'b0;
+      end else begin
+        read_stage.valid   <= operation_valid;
+        update_stage.valid <= read_stage.valid;
+      end
+      read_stage.operation   <= operation;
+      read_stage.bin         <= operation_bin;
+      update_stage.operation <= read_stage.operation;
+      update_stage.bin       <= read_stage.bin;
+    end
+
+    // The hit is decided a cycle early, from the bins in stages U and R.
+    always_ff @(posedge clk) begin
+      bypass_hit   <= write_enable && read_stage.bin == update_stage.bin;
+      bypass_value <= result;
+    end
+
+    assign in_flight_take = (read_stage.valid && read_stage.operation != INCREMENT)
+                         || (update_stage.valid && update_stage.operation != INCREMENT);
+    assign in_flight_increment = (read_stage.valid && read_stage.operation == INCREMENT)
+                              || (update_stage.valid && update_stage.operation == INCREMENT);
   end
 
-  assign take_in_flight = (read_stage.valid && read_stage.operation != INCREMENT)
-                       || (update_stage.valid && update_stage.operation != INCREMENT);
-  assign increment_in_flight = (read_stage.valid && read_stage.operation == INCREMENT)
-                            || (update_stage.valid && update_stage.operation == INCREMENT);
-
-  // ===========================================================================
-  // Bin RAM
-  // ===========================================================================
-  // A read of the bin written in the same cycle returns stale data, which the
-  // bypass register below replaces, so the RAM's collision mode is not used.
-  always_ff @(posedge clk)
-    read_data <= bin_memory[read_stage.bin];
-
-  always_ff @(posedge clk)
-    if (write_enable)
-      bin_memory[update_stage.bin] <= result;
+  assign take_in_flight      = in_flight_take;
+  assign increment_in_flight = in_flight_increment;
 
   // ===========================================================================
   // Update
   // ===========================================================================
-  assign operand = (bypass_valid && bypass_bin == update_stage.bin) ? bypass_value : read_data;
-  assign at_max  = operand == BIN_MAX;
+  assign operand         = bypass_hit ? bypass_value : read_data;
+  assign ram_plus_one    = {1'b0, read_data} + 1'b1;
+  assign bypass_plus_one = {1'b0, bypass_value} + 1'b1;
+  assign at_max          = bypass_hit ? bypass_plus_one[BIN_WIDTH] : ram_plus_one[BIN_WIDTH];
 
   always_comb begin
     result = '0;
-    if (update_stage.operation == INCREMENT)
-      result = at_max ? operand : operand + 1'b1;
-  end
-
-  assign write_enable = update_stage.valid && !reset;
-
-  always_ff @(posedge clk) begin
-    bypass_valid <= write_enable;
-    bypass_bin   <= update_stage.bin;
-    bypass_value <= result;
+    if (update_stage.operation == INCREMENT) begin
+      if (at_max)
+        result = BIN_MAX;
+      else if (bypass_hit)
+        result = bypass_plus_one[BIN_WIDTH-1:0];
+      else
+        result = ram_plus_one[BIN_WIDTH-1:0];
+    end
   end
 
   // ===========================================================================
   // Requests, flush output and overflow
   // ===========================================================================
+  // The flush and overflow outputs are registered. A flush registered in the
+  // last cycle before a reset belongs to a completed take and stays valid.
   always_ff @(posedge clk) begin
     if (reset)
       requests <= '0;
@@ -124,9 +193,16 @@ module stats_bin_ram #(
     end
   end
 
-  assign flush_valid  = write_enable && update_stage.operation == TAKE && operand != '0;
-  assign flush_bin    = update_stage.bin;
-  assign flush_amount = operand;
-  assign overflow     = write_enable && update_stage.operation == INCREMENT && at_max;
+  initial begin
+    flush_valid = 1'b0;
+    overflow    = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    flush_valid  <= write_enable && update_stage.operation == TAKE && operand != '0;
+    flush_bin    <= update_stage.bin;
+    flush_amount <= operand;
+    overflow     <= write_enable && update_stage.operation == INCREMENT && at_max;
+  end
 
 endmodule

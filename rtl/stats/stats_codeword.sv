@@ -31,15 +31,34 @@ module stats_codeword
   output logic [2:0]             overflow
 );
 
-  // bins of histograms 2, 3 and 4 in one RAM
+  // bins of histograms 4, 2 and 3 in one RAM, at 0, 64 and 80, so that
+  // every address is a concatenation
   localparam int         BINS        = 88;
-  localparam int         OUTCOME_BASE  = 16;
-  localparam int         SYNDROME_BASE = 24;
   localparam int         QUEUE_LOG2  = 4;
-  localparam int         TAKE_GAP    = 4;
+  localparam int         TAKE_GAP    = 5;
+  localparam int         OPERATION_GAP = 2;
   localparam logic [1:0] INCREMENT   = 2'd0;
   localparam logic [1:0] TAKE        = 2'd1;
   localparam logic [1:0] CLEAR       = 2'd2;
+
+  // ===========================================================================
+  // Operation spacing
+  // ===========================================================================
+  // The bin RAM is an EBR with a registered output, so operations are issued
+  // at least three cycles apart (see stats_bin_ram).
+  logic       operation_issue;
+  logic [1:0] operation_gap;
+  logic       operation_slot;
+
+  always_ff @(posedge clk_sys)
+    if (sys_reset)
+      operation_gap <= 2'd0;
+    else if (operation_issue)
+      operation_gap <= 2'(OPERATION_GAP);
+    else if (operation_gap != 2'd0)
+      operation_gap <= operation_gap - 1'b1;
+
+  assign operation_slot = !sys_reset && operation_gap == 2'd0;
 
   // ===========================================================================
   // Clear after sys reset
@@ -51,7 +70,7 @@ module stats_codeword
     if (sys_reset) begin
       clearing    <= 1'b1;
       clear_index <= '0;
-    end else if (clearing) begin
+    end else if (clearing && operation_slot) begin
       clear_index <= clear_index + 1'b1;
       if (clear_index == 7'(BINS - 1))
         clearing <= 1'b0;
@@ -61,8 +80,12 @@ module stats_codeword
   // Events to increments
   // ===========================================================================
   // One event gives up to four increments: outcome, iterations when decoded,
-  // and the syndrome weight of each copy present.
-  logic [5:0] iteration_bin;
+  // and the syndrome weight of each copy present. The FIFO's head is
+  // registered before the windows, because the block RAM output is slow.
+  logic         held_valid;
+  stats_event_t held_event;
+  logic         held_consume;
+  logic [3:0] iteration_bin;
   logic [2:0] outcome_bin;
   logic [5:0] syndrome_bin_a;
   logic [5:0] syndrome_bin_b;
@@ -72,36 +95,47 @@ module stats_codeword
   logic [1:0] increment_slot;
 
   stats_window #(.VALUE_BITS(8), .BINS(16)) iteration_window (
-    .value  (event_data.iterations),
+    .value  (held_event.iterations),
     .offset (offset[0]),
     .shift  (shift[0]),
-    .bin    (iteration_bin[3:0])
+    .bin    (iteration_bin)
   );
 
   stats_window #(.VALUE_BITS(3), .BINS(8)) outcome_window (
-    .value  (event_data.outcome),
+    .value  (held_event.outcome),
     .offset (offset[1]),
     .shift  (shift[1]),
     .bin    (outcome_bin)
   );
 
   stats_window #(.VALUE_BITS(10), .BINS(64)) syndrome_window_a (
-    .value  ({1'b0, event_data.syndrome_a}),
+    .value  ({1'b0, held_event.syndrome_a}),
     .offset (offset[2]),
     .shift  (shift[2]),
     .bin    (syndrome_bin_a)
   );
 
   stats_window #(.VALUE_BITS(10), .BINS(64)) syndrome_window_b (
-    .value  ({1'b0, event_data.syndrome_b}),
+    .value  ({1'b0, held_event.syndrome_b}),
     .offset (offset[2]),
     .shift  (shift[2]),
     .bin    (syndrome_bin_b)
   );
 
-  assign iteration_bin[5:4] = 2'd0;
 
-  assign event_pop = event_valid && !sys_reset && !clearing && pending == '0;
+  assign held_consume = held_valid && pending == '0;
+  assign event_pop    = event_valid && !sys_reset && !clearing && (!held_valid || held_consume);
+
+  always_ff @(posedge clk_sys) begin
+    if (sys_reset)
+      held_valid <= 1'b0;
+    else if (event_pop)
+      held_valid <= 1'b1;
+    else if (held_consume)
+      held_valid <= 1'b0;
+    if (event_pop)
+      held_event <= event_data;
+  end
 
   always_comb begin
     increment_slot = 2'd0;
@@ -110,25 +144,25 @@ module stats_codeword
         increment_slot = 2'(slot);
   end
 
-  assign issue_increment = pending != '0;
+  assign issue_increment = pending != '0 && operation_slot && !clearing;
 
   always_ff @(posedge clk_sys) begin
     if (sys_reset)
       pending <= '0;
-    else if (event_pop)
-      pending <= enable ? {event_data.syndrome_b_valid, event_data.syndrome_a_valid,
-                           event_data.decoded, 1'b1} : 4'd0;
+    else if (held_consume)
+      pending <= enable ? {held_event.syndrome_b_valid, held_event.syndrome_a_valid,
+                           held_event.decoded, 1'b1} : 4'd0;
     else if (issue_increment)
       pending[increment_slot] <= 1'b0;
 
-    if (event_pop) begin
-      pending_index[0] <= 7'(OUTCOME_BASE) + {4'd0, outcome_bin};
-      pending_index[1] <= {1'b0, iteration_bin};
-      pending_index[2] <= 7'(SYNDROME_BASE) + {1'b0, syndrome_bin_a};
-      pending_index[3] <= 7'(SYNDROME_BASE) + {1'b0, syndrome_bin_b};
+    if (held_consume) begin
+      pending_index[0] <= {4'b1010, outcome_bin};
+      pending_index[1] <= {3'b100, iteration_bin};
+      pending_index[2] <= {1'b0, syndrome_bin_a};
+      pending_index[3] <= {1'b0, syndrome_bin_b};
     end
 
-    capture_dropped_busy <= event_pop && event_data.capture_dropped;
+    capture_dropped_busy <= held_consume && held_event.capture_dropped && !sys_reset;
   end
 
   // ===========================================================================
@@ -148,12 +182,13 @@ module stats_codeword
   logic [6:0]       take_bin;
 
   always_comb begin
-    operation_valid = 1'b1;
+    operation_valid = issue_increment;
     operation       = INCREMENT;
     operation_bin   = pending_index[increment_slot];
     if (clearing) begin
-      operation     = CLEAR;
-      operation_bin = clear_index;
+      operation_valid = operation_slot;
+      operation       = CLEAR;
+      operation_bin   = clear_index;
     end else if (!issue_increment) begin
       operation_valid = issue_take;
       operation       = TAKE;
@@ -161,7 +196,9 @@ module stats_codeword
     end
   end
 
-  stats_bin_ram #(.BINS(BINS), .BIN_WIDTH(BIN_WIDTH)) bin_ram (
+  assign operation_issue = operation_valid;
+
+  stats_bin_ram #(.BINS(BINS), .BIN_WIDTH(BIN_WIDTH), .BLOCK_RAM(1'b1)) bin_ram (
     .clk                 (clk_sys),
     .reset               (sys_reset),
     .operation_valid     (operation_valid && !sys_reset),
@@ -176,16 +213,16 @@ module stats_codeword
     .overflow            (bin_overflow)
   );
 
-  // The overflowing bin is the one the U stage holds, which flush_bin shows.
+  // The overflowing bin is the one the U stage held, which flush_bin shows.
   always_comb begin
     overflow = 3'd0;
     if (bin_overflow) begin
-      if (flush_bin < 7'(OUTCOME_BASE))
-        overflow[0] = 1'b1;
-      else if (flush_bin < 7'(SYNDROME_BASE))
-        overflow[1] = 1'b1;
-      else
+      if (!flush_bin[6])
         overflow[2] = 1'b1;
+      else if (!flush_bin[4])
+        overflow[0] = 1'b1;
+      else
+        overflow[1] = 1'b1;
     end
   end
 
@@ -193,9 +230,9 @@ module stats_codeword
   // Take issue
   // ===========================================================================
   // The lowest requested bin is found in two registered steps, eight bins
-  // to a group. A take clears its request in stage U, two cycles after issue,
-  // and the finder shows that two cycles later again, so takes are spaced
-  // TAKE_GAP + 1 cycles apart to avoid taking a bin twice.
+  // to a group. A take clears its request in stage U, three cycles after
+  // issue, and the finder shows that two cycles later again, so takes are
+  // spaced TAKE_GAP + 1 cycles apart to avoid taking a bin twice.
   localparam int GROUPS = (BINS + 7) / 8;
 
   logic [GROUPS-1:0] group_any;
@@ -206,7 +243,7 @@ module stats_codeword
   logic              queue_credit;
   logic              sweep_active;
   logic [6:0]        sweep_index;
-  logic [1:0]        sweep_ending;
+  logic [2:0]        sweep_ending;
   logic              issue_sweep;
   logic [QUEUE_LOG2:0] queue_fill;
 
@@ -231,8 +268,9 @@ module stats_codeword
       end
   end
 
-  assign queue_credit = queue_fill + {{QUEUE_LOG2{1'b0}}, take_busy} < (QUEUE_LOG2 + 1)'(1 << QUEUE_LOG2);
-  assign issue_take   = !sys_reset && !clearing && !issue_increment && take_gap == 3'd0
+  assign queue_credit = queue_fill + {{QUEUE_LOG2{1'b0}}, take_busy} + {{QUEUE_LOG2{1'b0}}, flush_valid}
+                        < (QUEUE_LOG2 + 1)'(1 << QUEUE_LOG2);
+  assign issue_take   = operation_slot && !clearing && pending == '0 && take_gap == 3'd0
                      && queue_credit && (request_found || sweep_active);
   assign issue_sweep  = issue_take && !request_found;
   assign take_bin     = request_found ? request_bin : sweep_index;
@@ -252,7 +290,7 @@ module stats_codeword
   always_ff @(posedge clk_sys) begin
     if (sys_reset) begin
       sweep_active <= 1'b0;
-      sweep_ending <= 2'd0;
+      sweep_ending <= 3'd0;
     end else if (drain_start) begin
       sweep_active <= 1'b1;
       sweep_index  <= '0;
@@ -261,15 +299,15 @@ module stats_codeword
         sweep_index <= sweep_index + 1'b1;
         if (sweep_index == 7'(BINS - 1)) begin
           sweep_active <= 1'b0;
-          sweep_ending <= 2'd3;
+          sweep_ending <= 3'd5;
         end
       end
-      if (sweep_ending != 2'd0)
+      if (sweep_ending != 3'd0)
         sweep_ending <= sweep_ending - 1'b1;
     end
   end
 
-  assign drain_sweeping = sweep_active || sweep_ending != 2'd0;
+  assign drain_sweeping = sweep_active || sweep_ending != 3'd0;
 
   // ===========================================================================
   // Flush queue
@@ -281,15 +319,15 @@ module stats_codeword
   logic [5:0]             flush_histogram_bin;
 
   always_comb begin
-    if (flush_bin < 7'(OUTCOME_BASE)) begin
-      flush_histogram     = 3'd2;
-      flush_histogram_bin = flush_bin[5:0];
-    end else if (flush_bin < 7'(SYNDROME_BASE)) begin
-      flush_histogram     = 3'd3;
-      flush_histogram_bin = 6'(flush_bin - 7'(OUTCOME_BASE));
-    end else begin
+    if (!flush_bin[6]) begin
       flush_histogram     = 3'd4;
-      flush_histogram_bin = 6'(flush_bin - 7'(SYNDROME_BASE));
+      flush_histogram_bin = flush_bin[5:0];
+    end else if (!flush_bin[4]) begin
+      flush_histogram     = 3'd2;
+      flush_histogram_bin = {2'd0, flush_bin[3:0]};
+    end else begin
+      flush_histogram     = 3'd3;
+      flush_histogram_bin = {3'd0, flush_bin[2:0]};
     end
   end
 

@@ -6,7 +6,8 @@
 // Neither pointer has a reset, for the reason given in async_fifo. The read
 // side prefetches the oldest entry into a head register, so the read pointer
 // counts entries out of the RAM and the head register adds one entry to the
-// depth.
+// depth. Each side registers the far pointer after its Gray decode, which
+// adds a cycle to the crossing and keeps the decode off the control paths.
 module stats_dual_clock_fifo #(
   parameter int WIDTH      = 24,
   parameter int DEPTH_LOG2 = 9
@@ -37,8 +38,8 @@ module stats_dual_clock_fifo #(
   logic [DEPTH_LOG2:0] read_gray     = '0;
   logic [DEPTH_LOG2:0] read_gray_at_write;
   logic [DEPTH_LOG2:0] write_gray_at_read;
-  logic [DEPTH_LOG2:0] read_pointer_at_write;
-  logic [DEPTH_LOG2:0] write_pointer_at_read;
+  logic [DEPTH_LOG2:0] read_pointer_at_write = '0;
+  logic [DEPTH_LOG2:0] write_pointer_at_read = '0;
 
   function automatic logic [DEPTH_LOG2:0] gray_to_binary(input logic [DEPTH_LOG2:0] gray);
     logic [DEPTH_LOG2:0] binary;
@@ -57,22 +58,26 @@ module stats_dual_clock_fifo #(
     .sync_out (read_gray_at_write)
   );
 
-  assign read_pointer_at_write = gray_to_binary(read_gray_at_write);
-  assign write_fill = write_pointer - read_pointer_at_write;
-  assign write_full = write_fill == DEPTH[DEPTH_LOG2:0];
-
   logic                write_accept;
   logic [DEPTH_LOG2:0] write_next;
+  logic [DEPTH_LOG2:0] fill = '0;
 
+  always_ff @(posedge write_clk)
+    read_pointer_at_write <= gray_to_binary(read_gray_at_write);
+
+  assign write_fill   = fill;
+  assign write_full   = fill == DEPTH[DEPTH_LOG2:0];
   assign write_accept = write_enable && !write_full && !write_reset;
   assign write_next   = write_pointer + 1'b1;
 
-  always_ff @(posedge write_clk)
+  always_ff @(posedge write_clk) begin
     if (write_accept) begin
       storage[write_pointer[DEPTH_LOG2-1:0]] <= write_data;
       write_pointer <= write_next;
       write_gray    <= write_next ^ (write_next >> 1);
     end
+    fill <= (write_accept ? write_next : write_pointer) - read_pointer_at_write;
+  end
 
   // ===========================================================================
   // Read side
@@ -83,15 +88,16 @@ module stats_dual_clock_fifo #(
     .sync_out (write_gray_at_read)
   );
 
-  assign write_pointer_at_read = gray_to_binary(write_gray_at_read);
+  always_ff @(posedge read_clk)
+    write_pointer_at_read <= gray_to_binary(write_gray_at_read);
 
+  // The head is refilled in the cycle after a read, never in the same cycle.
   logic                head_valid = 1'b0;
   logic                fetch;
   logic [DEPTH_LOG2:0] read_next;
 
   assign read_valid = head_valid && !read_reset;
-  assign fetch      = !read_reset && write_pointer_at_read != read_pointer
-                   && (!head_valid || read_enable);
+  assign fetch      = !read_reset && !head_valid && write_pointer_at_read != read_pointer;
   assign read_next  = read_pointer + 1'b1;
 
   always_ff @(posedge read_clk) begin

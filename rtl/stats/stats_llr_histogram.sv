@@ -23,6 +23,7 @@ module stats_llr_histogram #(
 
   output logic                   flush_push,
   output logic [ENTRY_WIDTH-1:0] flush_entry,
+  output logic                   flush_reset,
   input  logic [9:0]             flush_fill,
 
   output logic                   loss,
@@ -31,6 +32,7 @@ module stats_llr_histogram #(
 
   localparam int          COPIES     = 4;
   localparam int          FIFO_DEPTH = 512;
+  localparam int          IN_FLIGHT_MAX = 3;
   localparam logic [1:0]  INCREMENT  = 2'd0;
   localparam logic [1:0]  TAKE       = 2'd1;
 
@@ -156,7 +158,6 @@ module stats_llr_histogram #(
   logic [3:0] first_bin [COPIES];
   logic [1:0] last_copy;
   logic [1:0] chosen_copy;
-  logic [1:0] takes_in_flight;
   logic       credit;
   logic       take_slot;
   logic       issue_request;
@@ -164,7 +165,7 @@ module stats_llr_histogram #(
 
   logic       sweep_active;
   logic [5:0] sweep_index;
-  logic [1:0] sweep_ending;
+  logic [2:0] sweep_ending;
   logic       sweep_restart;
   logic       sweep_tag = 1'b0;
   logic       drain_request_seen;
@@ -197,9 +198,9 @@ module stats_llr_histogram #(
       first_bin[copy]   = lowest(requests[copy]);
     end
 
-  assign takes_in_flight = 2'({1'b0, take_busy[0]} + {1'b0, take_busy[1]})
-                         + 2'({1'b0, take_busy[2]} + {1'b0, take_busy[3]});
-  assign credit        = {1'b0, flush_fill} + {9'd0, takes_in_flight} < 11'(FIFO_DEPTH);
+  // At most two takes (stages R and U) and one registered push are in
+  // flight, so the credit reserves three entries rather than counting them.
+  assign credit        = flush_fill <= 10'(FIFO_DEPTH - IN_FLIGHT_MAX);
   assign take_slot     = !rx_reset && !event_cycle && credit;
   assign chosen_copy   = next_in_turn(eligible, last_copy);
   assign issue_request = take_slot && |eligible;
@@ -221,7 +222,7 @@ module stats_llr_histogram #(
   // A sweep takes every bin of the four copies once, bin by bin so that
   // consecutive takes fall on different copies. It runs after every rx reset
   // and for each drain request. The acknowledge returns the request value seen
-  // at the start, three cycles after the last take, when its entry is in the
+  // at the start, four cycles after the last take, when its entry is in the
   // FIFO.
   sync_bits #(.WIDTH(1)) drain_request_synchronizer (
     .clk      (clk_rx),
@@ -234,9 +235,9 @@ module stats_llr_histogram #(
   always_ff @(posedge clk_rx) begin
     if (rx_reset) begin
       sweep_active  <= 1'b0;
-      sweep_ending  <= 2'd0;
+      sweep_ending  <= 3'd0;
       sweep_restart <= 1'b1;
-    end else if (!sweep_active && sweep_ending == 2'd0
+    end else if (!sweep_active && sweep_ending == 3'd0
                  && (sweep_restart || drain_request_seen != drain_acknowledge)) begin
       sweep_active  <= 1'b1;
       sweep_restart <= 1'b0;
@@ -247,12 +248,12 @@ module stats_llr_histogram #(
         sweep_index <= sweep_index + 1'b1;
         if (sweep_index == 6'd63) begin
           sweep_active <= 1'b0;
-          sweep_ending <= 2'd3;
+          sweep_ending <= 3'd4;
         end
       end
-      if (sweep_ending != 2'd0)
+      if (sweep_ending != 3'd0)
         sweep_ending <= sweep_ending - 1'b1;
-      if (sweep_ending == 2'd1)
+      if (sweep_ending == 3'd1)
         drain_acknowledge <= sweep_tag;
     end
   end
@@ -260,24 +261,31 @@ module stats_llr_histogram #(
   // ===========================================================================
   // Flush FIFO push, loss and overflow
   // ===========================================================================
-  // One take per branch issues in a cycle, so at most one copy pushes.
+  // One take per branch issues in a cycle, so at most one copy pushes. The
+  // copies register their flush output, and a push registered in the last
+  // cycle before a reset is written in the first reset cycle.
   logic reset_previous = 1'b1;
 
   always_comb begin
     flush_push  = 1'b0;
     flush_entry = '0;
-    overflow    = 1'b0;
-    for (int copy = 0; copy < COPIES; copy++) begin
+    for (int copy = 0; copy < COPIES; copy++)
       if (copy_flush[copy]) begin
         flush_push  = 1'b1;
         flush_entry = {2'(copy), copy_flush_bin[copy], copy_flush_amount[copy]};
       end
+  end
+
+  always_comb begin
+    overflow = 1'b0;
+    for (int copy = 0; copy < COPIES; copy++)
       overflow = overflow || copy_overflow[copy];
-    end
   end
 
   always_ff @(posedge clk_rx)
     reset_previous <= rx_reset;
+
+  assign flush_reset = rx_reset && reset_previous;
 
   always_comb begin
     loss = rx_reset && llr_valid && enable;
