@@ -1,0 +1,90 @@
+// ============================================================================
+// hyperram_io.sv
+// HyperRAM pad registers and clock pair
+// ============================================================================
+
+module hyperram_io (
+  input  logic       clk_sys,
+  input  logic       clk_sys90,
+  input  logic       reset,
+
+  input  logic       ck_level,
+  input  logic       select,
+  input  logic [7:0] dq_out,
+  input  logic       dq_drive,
+  input  logic       rwds_out,
+  input  logic       rwds_drive,
+  output logic [7:0] dq_sample,
+  output logic       rwds_sample,
+
+  output logic       hr_ck_p,
+  output logic       hr_ck_n,
+  output logic       hr_cs_n,
+  inout  wire        hr_rwds,
+  inout  wire  [7:0] hr_dq,
+  output logic       hr_reset_n
+);
+
+  // ===========================================================================
+  // Clock pair
+  // ===========================================================================
+  // The level for the next pad cycle is taken on the falling edge of
+  // clk_sys90, 7.5 ns after clk_sys launched it and 5 ns before the ODDRX1F
+  // samples it. A direct clk_sys to clk_sys90 rising path would leave 2.5 ns
+  // and could slip by a whole cycle. CK then changes 2.5 ns after DQ, CS# and
+  // RWDS for the same pad cycle.
+  logic ck_staged;
+
+  always_ff @(negedge clk_sys90)
+    ck_staged <= ck_level;
+
+  ODDRX1F ck_p_cell (.SCLK(clk_sys90), .RST(1'b0), .D0(ck_staged),  .D1(ck_staged),  .Q(hr_ck_p));
+  ODDRX1F ck_n_cell (.SCLK(clk_sys90), .RST(1'b0), .D0(!ck_staged), .D1(!ck_staged), .Q(hr_ck_n));
+
+  // ===========================================================================
+  // Select and reset
+  // ===========================================================================
+  ODDRX1F cs_cell (.SCLK(clk_sys), .RST(1'b0), .D0(!select), .D1(!select), .Q(hr_cs_n));
+
+  always_ff @(posedge clk_sys)
+    hr_reset_n <= !reset;
+
+  // ===========================================================================
+  // Data and strobe
+  // ===========================================================================
+  // The output enables sit one register behind the data, because the data
+  // passes the ODDRX1F register and the enable goes straight to the pad.
+  logic       dq_enable;
+  logic       rwds_enable;
+  logic [7:0] dq_pad_out;
+  logic [7:0] dq_fall;
+  logic       rwds_pad_out;
+  logic       rwds_fall;
+
+  always_ff @(posedge clk_sys) begin
+    dq_enable   <= dq_drive && !reset;
+    rwds_enable <= rwds_drive && !reset;
+  end
+
+  for (genvar lane = 0; lane < 8; lane++) begin : dq_lane
+    ODDRX1F out_cell (.SCLK(clk_sys), .RST(1'b0), .D0(dq_out[lane]), .D1(dq_out[lane]),
+                      .Q(dq_pad_out[lane]));
+    assign hr_dq[lane] = dq_enable ? dq_pad_out[lane] : 1'bz;
+
+    IDDRX1F in_cell (.SCLK(clk_sys), .RST(1'b0), .D(hr_dq[lane]),
+                     .Q0(), .Q1(dq_fall[lane]));
+  end
+
+  ODDRX1F rwds_out_cell (.SCLK(clk_sys), .RST(1'b0), .D0(rwds_out), .D1(rwds_out), .Q(rwds_pad_out));
+  assign hr_rwds = rwds_enable ? rwds_pad_out : 1'bz;
+
+  IDDRX1F rwds_in_cell (.SCLK(clk_sys), .RST(1'b0), .D(hr_rwds), .Q0(), .Q1(rwds_fall));
+
+  // Read data is taken from the falling-edge sample only, 12.5 ns after the
+  // CK edge that launched it.
+  always_ff @(posedge clk_sys) begin
+    dq_sample   <= dq_fall;
+    rwds_sample <= rwds_fall;
+  end
+
+endmodule
