@@ -17,7 +17,7 @@ module capture_writer
   input  logic [31:0] stage_read_data,
 
   input  logic [31:0] write_index,
-  input  logic [31:0] read_index,
+  input  logic [11:0] read_index,
   output logic        record_written,
   output logic        discard_full,
   output logic        discard_busy,
@@ -42,8 +42,17 @@ module capture_writer
   localparam int         BURST_WORDS  = 64;
   localparam logic [3:0] HEADER_STEP  = 4'd13;
   localparam logic [3:0] LAST_BODY    = 4'd12;
-  localparam int         SLOT_WORDS   = RECORD_STRIDE / 4;
-  localparam logic [31:0] RING_WORDS  = 32'(CAPTURE_RECORDS);
+  localparam int         RING_WORDS   = CAPTURE_RECORDS;
+
+  // A record slot is 768 words, so its address is two shifted copies of the
+  // slot number rather than a product.
+  function automatic logic [20:0] slot_address(input logic [10:0] slot);
+    return 21'({slot, 9'd0}) + 21'({slot, 8'd0});
+  endfunction
+
+  if (RECORD_STRIDE != 'hC00 || CAPTURE_RECORDS != 2048) begin : stride_check
+    $error("%m: slot addressing assumes 2,048 records of 0xC00 bytes");
+  end
 
   logic       handover_seen;
   logic       pending;
@@ -70,9 +79,13 @@ module capture_writer
       step_first = 10'(BODY_FIRST + BURST_WORDS * (32'(step) - 1));
   end
 
-  logic ring_full;
+  // The host keeps the read index within 2,048 of the write index, so the
+  // low 12 bits of each are enough to find a full ring.
+  logic        ring_full;
+  logic [11:0] outstanding;
 
-  assign ring_full      = write_index - read_index >= RING_WORDS;
+  assign outstanding    = write_index[11:0] - read_index[11:0];
+  assign ring_full      = outstanding == 12'(RING_WORDS);
   assign discard_busy   = !reset && !busy && pending && !hram_ready;
   assign discard_full   = !reset && !busy && pending && hram_ready && ring_full;
   assign record_written = !reset && busy && transaction_done && active && step == HEADER_STEP;
@@ -89,7 +102,7 @@ module capture_writer
         end else begin
           busy      <= 1'b1;
           step      <= '0;
-          slot_base <= 21'(32'(write_index[10:0]) * SLOT_WORDS);
+          slot_base <= slot_address(write_index[10:0]);
         end
       end
     end else if (transaction_done && active) begin

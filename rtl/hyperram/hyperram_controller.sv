@@ -66,10 +66,23 @@ module hyperram_controller
   localparam logic [2:0] COMMAND_READ_CLEAR = 3'd3;
   localparam logic [2:0] COMMAND_BLOCK_READ = 3'd4;
 
-  localparam int          SLOT_WORDS    = RECORD_STRIDE / 4;
   localparam logic [20:0] TOTALS_WORD   = 21'(TOTALS_BASE / 4);
   localparam int          TOTALS_WORDS  = TOTALS_STRIDE / 4;
   localparam int          SWEEP_ITEMS   = HISTOGRAMS + CAPTURE_RECORDS;
+
+  // A record slot is 768 words, so its address is two shifted copies of the
+  // slot number rather than a product.
+  function automatic logic [20:0] slot_address(input logic [10:0] slot);
+    return 21'({slot, 9'd0}) + 21'({slot, 8'd0});
+  endfunction
+
+  if (RECORD_STRIDE != 'hC00 || CAPTURE_RECORDS != 2048) begin : stride_check
+    $error("%m: slot addressing assumes 2,048 records of 0xC00 bytes");
+  end
+
+  if (TOTALS_STRIDE != 'h100 || HISTOGRAMS > 8) begin : totals_check
+    $error("%m: the sweep assumes at most eight 64-word total windows");
+  end
 
   typedef enum logic [2:0] {
     OWNER_NONE,
@@ -178,22 +191,31 @@ module hyperram_controller
   logic        command_write;
   logic        command_valid;
   logic        read_index_legal;
-  logic [31:0] busy_increment;
-  logic [31:0] busy_sum;
+  logic [1:0]  busy_increment;
+  logic        full_increment;
+  logic [32:0] busy_sum;
+  logic [32:0] full_sum;
+  logic [31:0] read_advance;
 
   assign write_hit     = reg_write && !sys_reset;
   assign command_write = write_hit && reg_address == HRAM_COMMAND;
   assign command_valid = reg_write_data[2:0] >= COMMAND_READ && reg_write_data[2:0] <= COMMAND_BLOCK_READ;
 
-  // A new read index may not move backwards or pass the write index.
-  assign read_index_legal = reg_write_data - read_index <= write_index - read_index;
+  // A new read index may not move backwards or pass the write index, which
+  // is never more than 2,048 ahead.
+  assign read_advance     = reg_write_data - read_index;
+  assign read_index_legal = read_advance[31:12] == '0
+                            && read_advance[11:0] <= write_index[11:0] - read_index[11:0];
 
-  assign busy_increment = 32'(capture_dropped_busy) + 32'(discard_busy);
-  assign busy_sum       = dropped_busy + busy_increment;
+  // Drops are counted one cycle after they occur, and the counters stop at
+  // 2^32 - 1, found from the carry out of the sum.
+  always_ff @(posedge clk_sys) begin
+    busy_increment <= sys_reset ? 2'd0 : 2'(capture_dropped_busy) + 2'(discard_busy);
+    full_increment <= !sys_reset && discard_full;
+  end
 
-  function automatic logic [31:0] saturate(input logic [31:0] value, input logic [31:0] sum);
-    return (sum < value) ? 32'hFFFF_FFFF : sum;
-  endfunction
+  assign busy_sum = {1'b0, dropped_busy} + 33'(busy_increment);
+  assign full_sum = {1'b0, dropped_full} + 33'(full_increment);
 
   always_ff @(posedge clk_sys) begin
     if (sys_reset) begin
@@ -222,14 +244,14 @@ module hyperram_controller
         read_index <= reg_write_data;
 
       if (write_hit && reg_address == CAPTURE_DROPPED_BUSY)
-        dropped_busy <= busy_increment;
+        dropped_busy <= 32'(busy_increment);
       else
-        dropped_busy <= saturate(dropped_busy, busy_sum);
+        dropped_busy <= busy_sum[32] ? 32'hFFFF_FFFF : busy_sum[31:0];
 
       if (write_hit && reg_address == CAPTURE_DROPPED_FULL)
-        dropped_full <= 32'(discard_full);
-      else if (discard_full && dropped_full != 32'hFFFF_FFFF)
-        dropped_full <= dropped_full + 32'd1;
+        dropped_full <= 32'(full_increment);
+      else
+        dropped_full <= full_sum[32] ? 32'hFFFF_FFFF : full_sum[31:0];
 
       if (write_hit && reg_address == CAPTURE_READ_INDEX && !read_index_legal)
         index_error <= 1'b1;
@@ -271,7 +293,7 @@ module hyperram_controller
 
   assign capture_enable    = control_enable && hram_ready;
   assign capture_written   = record_written;
-  assign capture_dropped   = capture_dropped_busy || discard_busy || discard_full;
+  assign capture_dropped   = busy_increment != 2'd0 || full_increment;
 
   // ===========================================================================
   // Block read buffer
@@ -359,10 +381,10 @@ module hyperram_controller
   // every record.
   always_comb begin
     if (sweep_item < 12'(HISTOGRAMS)) begin
-      sweep_address = TOTALS_WORD + 21'(32'(sweep_item) * TOTALS_WORDS);
+      sweep_address = TOTALS_WORD + 21'({sweep_item[2:0], 6'd0});
       sweep_words   = 7'(TOTALS_WORDS);
     end else begin
-      sweep_address = 21'(32'(sweep_item - 12'(HISTOGRAMS)) * SLOT_WORDS);
+      sweep_address = slot_address(11'(sweep_item - 12'(HISTOGRAMS)));
       sweep_words   = 7'd1;
     end
   end
@@ -578,7 +600,7 @@ module hyperram_controller
     .stage_read_address   (stage_read_address),
     .stage_read_data      (stage_read_data),
     .write_index          (write_index),
-    .read_index           (read_index),
+    .read_index           (read_index[11:0]),
     .record_written       (record_written),
     .discard_full         (discard_full),
     .discard_busy         (discard_busy),
