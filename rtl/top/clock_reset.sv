@@ -8,6 +8,8 @@ module clock_reset (
   input  logic        reset_n,
   input  logic        activity_a,
   input  logic        activity_b,
+  input  logic [3:0]  host_reset_pulse,
+  output logic [3:0]  host_reset_active,
 
   output logic        clk_sys,
   output logic        clk_sys90,
@@ -112,18 +114,33 @@ module clock_reset (
   assign pll_locked = lock_sync;
 
   // --------------------------------------------------------------------------
-  // host reset requests
+  // host reset requests, 1 µs each
   // --------------------------------------------------------------------------
-  logic [3:0] host_request;
+  // The hold counters are cleared by the board reset and PLL lock alone, so a
+  // clk_sys request runs to its end while the register file that made it is
+  // held in the reset it asked for.
+  localparam int HOST_HOLD_CYCLES = 100;
 
-`ifdef FIGUREHEAD_SIM
-  import "DPI-C" function int tb_reset_request();
-  always_ff @(posedge clk_sys)
-    host_request <= tb_reset_request() [3:0];
-`else
-  // The register path is not built yet, so no host request exists.
-  assign host_request = 4'd0;
-`endif
+  logic       global_request;
+  logic [3:0] host_request;
+  logic [6:0] host_hold [4];
+
+  assign global_request = board_reset_sync || !lock_sync;
+
+  for (genvar domain = 0; domain < 4; domain++) begin : host_holds
+    always_ff @(posedge clk_sys) begin
+      if (global_request)
+        host_hold[domain] <= '0;
+      else if (host_reset_pulse[domain])
+        host_hold[domain] <= 7'(HOST_HOLD_CYCLES);
+      else if (host_hold[domain] != '0)
+        host_hold[domain] <= host_hold[domain] - 7'd1;
+    end
+
+    assign host_request[domain] = host_hold[domain] != '0;
+  end
+
+  assign host_reset_active = host_request;
 
   // --------------------------------------------------------------------------
   // time base, never reset after configuration
@@ -148,10 +165,8 @@ module clock_reset (
   // --------------------------------------------------------------------------
   // The board reset and PLL lock reset every domain. A host reset of one
   // domain resets that domain alone.
-  logic global_request;
   logic sys_request;
-  assign global_request = board_reset_sync || !lock_sync;
-  assign sys_request    = global_request || host_request[3];
+  assign sys_request = global_request || host_request[3];
 
   reset_sync #(.HOLD_CYCLES(4)) sys_reset_sync (
     .clk           (clk_sys),

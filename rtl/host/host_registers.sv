@@ -1,0 +1,312 @@
+// ============================================================================
+// host_registers.sv
+// Device register block, interrupt and status crossings
+// ============================================================================
+
+module host_registers #(
+  parameter logic [31:0] VERSION = 32'h0001_0000
+) (
+  input  logic        clk_sys,
+  input  logic        sys_reset,
+
+  input  logic        reg_write,
+  input  logic        reg_read,
+  input  logic [15:0] reg_address,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0] reg_write_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [31:0] reg_read_data,
+  input  logic [31:0] stats_read_data,
+  input  logic [31:0] hram_read_data,
+
+  output logic        irq_active,
+  output logic [3:0]  reset_pulse,
+  input  logic [3:0]  reset_active,
+
+  input  logic        pll_locked,
+  input  logic        alive_a,
+  input  logic        alive_b,
+  input  logic [23:0] time_now,
+  input  logic        hram_ready,
+  input  logic        hram_command_done,
+  input  logic        capture_written,
+  input  logic        capture_dropped,
+  input  logic        stats_saturated,
+  input  logic        frame_started,
+  input  logic        empty_dropped,
+  input  logic        late_dropped,
+  input  logic [15:0] late_count,
+
+  input  logic        clk_dec,
+  input  logic [7:0]  scheduler_errors,
+  input  logic [15:0] cutoff_miss_count,
+  input  logic [3:0]  ready_queue_fill,
+  input  logic        output_overflow,
+  input  logic        event_lost,
+  input  logic [23:0] timeline_offset_a,
+  input  logic [23:0] timeline_offset_b,
+  input  logic        timeline_valid_a,
+  input  logic        timeline_valid_b,
+  input  logic        timeline_reference,
+  input  logic        timeline_outage,
+
+  input  logic        clk_rx_a,
+  input  logic [31:0] training_status_a,
+  input  logic [15:0] desc_dropped_count_a,
+  input  logic        desc_dropped_a,
+  input  logic        link_locked_a,
+
+  input  logic        clk_rx_b,
+  input  logic [31:0] training_status_b,
+  input  logic [15:0] desc_dropped_count_b,
+  input  logic        desc_dropped_b,
+  input  logic        link_locked_b
+);
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+  localparam logic [7:0] ID                = 8'h00;
+  localparam logic [7:0] VERSION_REGISTER  = 8'h04;
+  localparam logic [7:0] STATUS            = 8'h08;
+  localparam logic [7:0] TIME_NOW          = 8'h0C;
+  localparam logic [7:0] IRQ_STATUS        = 8'h10;
+  localparam logic [7:0] IRQ_MASK          = 8'h14;
+  localparam logic [7:0] RESET_REQUEST     = 8'h18;
+  localparam logic [7:0] TRAINING_A        = 8'h20;
+  localparam logic [7:0] TRAINING_B        = 8'h24;
+  localparam logic [7:0] BRANCH_OFFSET_A   = 8'h30;
+  localparam logic [7:0] BRANCH_OFFSET_B   = 8'h34;
+  localparam logic [7:0] TIMELINE_STATUS   = 8'h38;
+  localparam logic [7:0] SCHEDULER_ERRORS  = 8'h40;
+  localparam logic [7:0] CUTOFF_MISS_COUNT = 8'h44;
+  localparam logic [7:0] LATE_COUNT        = 8'h48;
+  localparam logic [7:0] OUTPUT_STATUS     = 8'h4C;
+  localparam logic [7:0] DESCRIPTOR_DROPS  = 8'h50;
+  localparam logic [7:0] READY_QUEUE       = 8'h54;
+  localparam logic [7:0] FRAME_COUNT       = 8'h58;
+  localparam logic [7:0] EMPTY_DROP_COUNT  = 8'h5C;
+
+  localparam logic [31:0] DEVICE_ID = 32'h4648_4C44;
+
+  localparam int IRQ_BITS = 12;
+
+  // ==========================================================================
+  // Crossings
+  // ==========================================================================
+  typedef struct packed {
+    logic [7:0]  scheduler_errors;
+    logic [15:0] cutoff_miss_count;
+    logic [3:0]  ready_queue_fill;
+    logic        output_overflow;
+    logic        event_lost;
+    logic [23:0] offset_a;
+    logic [23:0] offset_b;
+    logic        valid_a;
+    logic        valid_b;
+    logic        reference_b;
+    logic        outage;
+  } dec_status_t;
+
+  typedef struct packed {
+    logic [31:0] training;
+    logic [15:0] dropped_count;
+    logic        locked;
+  } rx_status_t;
+
+  dec_status_t dec_status;
+  logic        dec_update;
+  rx_status_t  rx_status [2];
+  logic [1:0]  dropped;
+
+  snapshot_sync #(.WIDTH($bits(dec_status_t))) dec_snapshot (
+    .source_clk         (clk_dec),
+    .source_data        ({scheduler_errors, cutoff_miss_count, ready_queue_fill, output_overflow,
+                          event_lost, timeline_offset_a, timeline_offset_b, timeline_valid_a,
+                          timeline_valid_b, timeline_reference, timeline_outage}),
+    .destination_clk    (clk_sys),
+    .destination_data   (dec_status),
+    .destination_update (dec_update)
+  );
+
+  snapshot_sync #(.WIDTH($bits(rx_status_t))) rx_a_snapshot (
+    .source_clk         (clk_rx_a),
+    .source_data        ({training_status_a, desc_dropped_count_a, link_locked_a}),
+    .destination_clk    (clk_sys),
+    .destination_data   (rx_status[0]),
+    .destination_update ()
+  );
+
+  snapshot_sync #(.WIDTH($bits(rx_status_t))) rx_b_snapshot (
+    .source_clk         (clk_rx_b),
+    .source_data        ({training_status_b, desc_dropped_count_b, link_locked_b}),
+    .destination_clk    (clk_sys),
+    .destination_data   (rx_status[1]),
+    .destination_update ()
+  );
+
+  toggle_sync drop_a_to_sys (
+    .source_clk        (clk_rx_a),
+    .source_event      (desc_dropped_a),
+    .destination_clk   (clk_sys),
+    .destination_event (dropped[0])
+  );
+
+  toggle_sync drop_b_to_sys (
+    .source_clk        (clk_rx_b),
+    .source_event      (desc_dropped_b),
+    .destination_clk   (clk_sys),
+    .destination_event (dropped[1])
+  );
+
+  // ==========================================================================
+  // Interrupt sources
+  // ==========================================================================
+  // A frozen rx domain still shows its last lock state, so lock is reported
+  // only while the clock monitor sees the clock.
+  logic [1:0]          link_up;
+  logic [1:0]          link_up_previous   = '0;
+  logic [1:0]          alive_previous     = '0;
+  logic                saturated_previous = 1'b0;
+  logic [7:0]          errors_previous    = '0;
+  logic                overflow_previous  = 1'b0;
+  logic                lost_previous      = 1'b0;
+  logic [IRQ_BITS-1:0] irq_event;
+
+  assign link_up = {rx_status[1].locked && alive_b, rx_status[0].locked && alive_a};
+
+  always_ff @(posedge clk_sys) begin
+    if (dec_update) begin
+      errors_previous   <= dec_status.scheduler_errors;
+      overflow_previous <= dec_status.output_overflow;
+      lost_previous     <= dec_status.event_lost;
+    end
+    link_up_previous   <= link_up;
+    alive_previous     <= {alive_b, alive_a};
+    saturated_previous <= stats_saturated;
+  end
+
+  assign irq_event = {
+    dec_update && ((dec_status.output_overflow && !overflow_previous) ||
+                   (dec_status.event_lost && !lost_previous)),
+    link_up[1] != link_up_previous[1],
+    link_up[0] != link_up_previous[0],
+    hram_command_done,
+    alive_b != alive_previous[1],
+    alive_a != alive_previous[0],
+    stats_saturated && !saturated_previous,
+    capture_dropped,
+    capture_written,
+    late_dropped,
+    |dropped,
+    dec_update && |(dec_status.scheduler_errors & ~errors_previous)
+  };
+
+  // ==========================================================================
+  // Writable registers
+  // ==========================================================================
+  logic                write_strobe;
+  logic [7:0]          offset;
+  logic [IRQ_BITS-1:0] irq_status;
+  logic [IRQ_BITS-1:0] irq_mask;
+  logic [31:0]         frame_count;
+  logic [31:0]         empty_drop_count;
+
+  assign offset       = reg_address[7:0];
+  assign write_strobe = reg_write && reg_address[15:8] == 8'h00;
+
+  // A clear and a set in one cycle leave the bit set, and a counter cleared
+  // in the cycle of an increment reads 1, so no event is lost to the host.
+  always_ff @(posedge clk_sys) begin
+    if (sys_reset) begin
+      irq_status       <= '0;
+      irq_mask         <= '0;
+      reset_pulse      <= '0;
+      frame_count      <= '0;
+      empty_drop_count <= '0;
+    end else begin
+      reset_pulse <= '0;
+
+      if (write_strobe && offset == IRQ_STATUS)
+        irq_status <= (irq_status & ~reg_write_data[IRQ_BITS-1:0]) | irq_event;
+      else
+        irq_status <= irq_status | irq_event;
+
+      if (write_strobe && offset == IRQ_MASK)
+        irq_mask <= reg_write_data[IRQ_BITS-1:0];
+
+      if (write_strobe && offset == RESET_REQUEST)
+        reset_pulse <= reg_write_data[3:0];
+
+      if (write_strobe && offset == FRAME_COUNT)
+        frame_count <= {31'd0, frame_started};
+      else if (frame_started)
+        frame_count <= frame_count + 32'd1;
+
+      if (write_strobe && offset == EMPTY_DROP_COUNT)
+        empty_drop_count <= {31'd0, empty_dropped};
+      else if (empty_dropped && empty_drop_count != '1)
+        empty_drop_count <= empty_drop_count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge clk_sys)
+    irq_active <= !sys_reset && |(irq_status & irq_mask);
+
+  // ==========================================================================
+  // Read data
+  // ==========================================================================
+  // The offset is decoded into a registered one-hot select, and the data are
+  // an AND-OR of it in the next cycle. This takes about half the LUTs of a
+  // registered case statement, which Yosys builds as a mux tree.
+  localparam int READABLE = 20;
+
+  localparam logic [7:0] READ_OFFSETS [READABLE] = '{
+    ID, VERSION_REGISTER, STATUS, TIME_NOW, IRQ_STATUS, IRQ_MASK, RESET_REQUEST,
+    TRAINING_A, TRAINING_B, BRANCH_OFFSET_A, BRANCH_OFFSET_B, TIMELINE_STATUS,
+    SCHEDULER_ERRORS, CUTOFF_MISS_COUNT, LATE_COUNT, OUTPUT_STATUS, DESCRIPTOR_DROPS,
+    READY_QUEUE, FRAME_COUNT, EMPTY_DROP_COUNT
+  };
+
+  logic [READABLE-1:0] read_select;
+  logic [31:0]         read_values [READABLE];
+
+  always_ff @(posedge clk_sys)
+    for (int index = 0; index < READABLE; index++)
+      read_select[index] <= reg_read && reg_address[15:8] == 8'h00 &&
+                            offset == READ_OFFSETS[index];
+
+  assign read_values = '{
+    DEVICE_ID,
+    VERSION,
+    {25'd0, stats_saturated, hram_ready, link_up, alive_b, alive_a, pll_locked},
+    {8'd0, time_now},
+    32'(irq_status),
+    32'(irq_mask),
+    {28'd0, reset_active},
+    rx_status[0].training,
+    rx_status[1].training,
+    32'(signed'(dec_status.offset_a)),
+    32'(signed'(dec_status.offset_b)),
+    {28'd0, dec_status.outage, dec_status.reference_b, dec_status.valid_b, dec_status.valid_a},
+    {24'd0, dec_status.scheduler_errors},
+    {16'd0, dec_status.cutoff_miss_count},
+    {16'd0, late_count},
+    {30'd0, dec_status.event_lost, dec_status.output_overflow},
+    {rx_status[1].dropped_count, rx_status[0].dropped_count},
+    {28'd0, dec_status.ready_queue_fill},
+    frame_count,
+    empty_drop_count
+  };
+
+  logic [31:0] device_data;
+
+  always_comb begin
+    device_data = '0;
+    for (int index = 0; index < READABLE; index++)
+      device_data |= read_select[index] ? read_values[index] : 32'd0;
+  end
+
+  assign reg_read_data = device_data | stats_read_data | hram_read_data;
+
+endmodule
