@@ -20,10 +20,10 @@ to figurehead-ldpc receive image, the project's specification, which holds
 every format and figure cited here.
 
 The link receivers, demappers, soft-bit banks, ranking, decoder, scheduler,
-output buffer and output framer are built. The QSPI target, the register
-file, the statistics, the HyperRAM controller and the capture are specified
-but not built yet. Until they are, the image drives the pins of section 2.3,
-and none of the registers of section 5 can be reached.
+output buffer, output framer, the QSPI target and the device register block
+are built. The statistics, the HyperRAM controller and the capture are
+specified, and until they are built the HyperRAM pins are driven as in
+section 2.3 and their register blocks read as zero.
 
 2. Ports
 ========
@@ -76,8 +76,8 @@ no port accepts a transfer while the logic behind it is in reset.
 2.3 Pins of the parts not yet built
 -----------------------------------
 
-The pins of the HyperRAM and of the board controller are driven as listed
-below until their logic is built.
+The pins of the HyperRAM are driven as listed below until its logic is
+built.
 
 ==============  ==============================================================
 Port            Level
@@ -88,8 +88,6 @@ hr_cs_n         high
 hr_rwds         released, pulled down
 hr_dq           released, pulled down
 hr_reset_n      low while clk_sys is in reset, high otherwise
-qspi_io         released, pulled down
-irq_n           released
 ==============  ==============================================================
 
 3. Front-end links
@@ -177,55 +175,214 @@ frames whose launch time passes during it.
 5. Host registers
 =================
 
-5.1 Register block
-------------------
-
-The registers below form the statistics and capture block of the host
-register map. Offsets are in bytes from the start of the block, and every
-register is 32 bits wide. The QSPI protocol, the base of the block, the use
-of irq_n, the response to an offset that is not listed, and registers for
-the scheduler's error flags and late counts are not yet specified.
-
-5.2 Register map
+5.1 Register map
 ----------------
 
-The registers are listed below. Their fields and effects are defined in
-specification sections 9.2 and 10.6, and h is the histogram index of
+The board controller reaches the registers through the QSPI interface of
+section 6. Every register is 32 bits wide and sits at a word-aligned 16-bit
+byte address. The address space is divided into the blocks below.
+
+=================  ==============================================  ===========
+Address            Block                                           Section
+=================  ==============================================  ===========
+0x000 to 0x0FF     device: identification, status, interrupts,     5.2 to 5.4
+                   reset requests, link, timeline, scheduler and
+                   output status
+0x100 to 0x18F     statistics                                      5.5
+0x190 to 0x1CF     capture and HyperRAM access                     5.6
+0x200 to 0x2FC     HyperRAM block read buffer                      5.6
+0x300 to 0xFFFC    none
+=================  ==============================================  ===========
+
+The following rules hold for every block.
+
+* An address that holds no register reads as 0, and a write to it is
+  ignored. A write to a read-only register or field is ignored.
+* A read has no side effect.
+* A W1C bit is cleared by writing 1 and kept by writing 0. When its event
+  sets it in the cycle of the clear, the bit stays set.
+* A counter marked "write clears" is cleared by a write of any value. When it
+  counts in the cycle of the write, it reads 1 afterwards.
+* The reset values apply after every reset of clk_sys. A register that shows
+  the state of another clock domain follows that domain's own reset.
+
+5.2 Device block
+----------------
+
+The device block is listed below. Offsets are byte addresses.
+
+======  ====================  ======  ==========  ==================================================
+Offset  Register              Access  Reset       Fields
+======  ====================  ======  ==========  ==================================================
+0x000   ID                    RO      0x46484C44  [31:0] device identifier
+0x004   VERSION               RO      0x00010000  [31:16] register map revision 1, [15:0] zero
+0x008   STATUS                RO      see text    [0] PLL_LOCKED, [1] ALIVE_A, [2] ALIVE_B,
+                                                  [3] LINK_LOCKED_A, [4] LINK_LOCKED_B,
+                                                  [5] HRAM_READY, [6] STATS_SATURATED
+0x00C   TIME_NOW              RO      running     [23:0] time base, 10 ns ticks
+0x010   IRQ_STATUS            W1C     0           [11:0] interrupt sources, section 5.3
+0x014   IRQ_MASK              RW      0           [11:0] 1 enables the source on irq_n
+0x018   RESET_REQUEST         RW      0           write: [0] clk_rx_a, [1] clk_rx_b, [2] clk_dec,
+                                                  [3] clk_sys, section 5.4;
+                                                  read: the same bits while held
+0x020   TRAINING_A            RO      0           [31:0] branch A trainer status, specification
+                                                  section 3.6
+0x024   TRAINING_B            RO      0           [31:0] branch B trainer status
+0x030   BRANCH_OFFSET_A       RO      0           [31:0] offset O_A in ticks, two's complement
+                                                  with 8 fractional bits, sign-extended from 24
+0x034   BRANCH_OFFSET_B       RO      0           [31:0] offset O_B, as BRANCH_OFFSET_A
+0x038   TIMELINE_STATUS       RO      0           [0] OFFSET_VALID_A, [1] OFFSET_VALID_B,
+                                                  [2] REFERENCE_BRANCH, [3] OUTAGE
+0x040   SCHEDULER_ERRORS      RO      0           [7:0] error flags of specification section 8.22
+0x044   CUTOFF_MISS_COUNT     RO      0           [15:0] attempts aborted or dropped at the cutoff
+0x048   LATE_COUNT            RO      0           [15:0] frames dropped as late
+0x04C   OUTPUT_STATUS         RO      0           [0] OUTPUT_OVERFLOW, [1] EVENT_LOST
+0x050   DESCRIPTOR_DROPS      RO      0           [15:0] branch A, [31:16] branch B, saturating
+0x054   READY_QUEUE           RO      0           [3:0] first decodes waiting for the decoder
+0x058   FRAME_COUNT           RW      0           [31:0] frames started on the output link,
+                                                  wraps, write clears
+0x05C   EMPTY_DROP_COUNT      RW      0           [31:0] empty frames dropped (specification
+                                                  section 8.8), saturating, write clears
+======  ====================  ======  ==========  ==================================================
+
+The fields whose meaning is not evident from the table are given below.
+
+=================  ============================================================
+Field              Meaning
+=================  ============================================================
+PLL_LOCKED         PLL lock as seen in clk_sys. A loss of lock resets clk_sys,
+                   so a readable STATUS always shows 1.
+ALIVE_A, ALIVE_B   the clock monitor sees the branch's forwarded clock
+                   (specification section 12.3)
+LINK_LOCKED_A, _B  the branch's receiver has frame lock, shown only while the
+                   branch's clock is alive
+HRAM_READY         the HyperRAM controller has finished its power-up wait and
+                   clear sweep
+STATS_SATURATED    any TOTAL_SATURATED or BIN_OVERFLOW bit of STATS_STATUS is set
+REFERENCE_BRANCH   branch whose stamp gave the last reference time (0 A, 1 B)
+OUTAGE             the scheduler is in the outage state of specification
+                   section 8.13
+OUTPUT_OVERFLOW    the output buffer's column queue overflowed, held until a
+                   clk_dec reset
+EVENT_LOST         a statistics event found its FIFO full, held until a
+                   clk_dec reset
+=================  ============================================================
+
+TRAINING, BRANCH_OFFSET, TIMELINE_STATUS, SCHEDULER_ERRORS,
+CUTOFF_MISS_COUNT, OUTPUT_STATUS, DESCRIPTOR_DROPS and READY_QUEUE are copies
+of values held in clk_dec or a receive domain. While its clock runs, a copy
+is at most 120 ns older than the value that it shows, and while the clock is
+stopped it keeps its last value. A counter among them restarts from zero with a reset of
+its own domain. LATE_COUNT restarts with a reset of clk_sys.
+
+5.3 Interrupts
+--------------
+
+Each IRQ_STATUS bit is set by the event listed below and held until the host
+clears it. irq_n is driven low (open drain) while IRQ_STATUS & IRQ_MASK is
+not zero, at most two clk_sys cycles after the change, and is released while
+clk_sys is in reset. The board must pull irq_n up.
+
+===  ====================  ==========================================================
+Bit  Name                  Set when
+===  ====================  ==========================================================
+0    SCHEDULER_ERROR       a bit of SCHEDULER_ERRORS rises
+1    DESCRIPTOR_DROPPED    either branch drops a descriptor for a full FIFO
+2    LATE_FRAME            the output framer drops a frame as late
+3    CAPTURE_WRITTEN       a capture record is complete
+4    CAPTURE_DROPPED       a failed codeword is not captured, because the staging
+                           buffer was busy or the ring was full
+5    STATS_SATURATED       STATUS.STATS_SATURATED rises
+6    ALIVE_A_CHANGE        STATUS.ALIVE_A changes
+7    ALIVE_B_CHANGE        STATUS.ALIVE_B changes
+8    HRAM_COMMAND_DONE     a command of HRAM_COMMAND has finished
+9    LINK_A_CHANGE         STATUS.LINK_LOCKED_A changes
+10   LINK_B_CHANGE         STATUS.LINK_LOCKED_B changes
+11   OUTPUT_ERROR          OUTPUT_OVERFLOW or EVENT_LOST rises
+===  ====================  ==========================================================
+
+A reset of clk_sys clears IRQ_STATUS and IRQ_MASK and restarts the clock
+monitors, so ALIVE_A_CHANGE and ALIVE_B_CHANGE are set again when each
+monitor declares its clock alive, about 3 µs after the release.
+
+5.4 Reset requests
+------------------
+
+A write of RESET_REQUEST with bit n set requests a reset of that domain
+alone, held for 1 µs (100 clk_sys cycles). Several bits can be set in one
+write, and a write to a domain whose request is still held restarts its
+1 µs. The effect of each reset is given in specification section 12.4. The
+reset lasts the hold plus the reset_sync release of the domain, four of its
+clock cycles. A receive domain whose clock is stopped takes the request when
+the clock returns.
+
+The hold counters are cleared only by the board reset and a loss of PLL
+lock, so a clk_sys request runs to its end although the register file is in
+the reset that it asked for. The QSPI transaction that wrote it is cut off,
+its later words are ignored, and the host must raise CS_N. A new transaction
+is served when its CS_N falls after the reset has ended, 1.05 µs after the
+write, and reads RESET_REQUEST bit 3 as 0.
+
+5.5 Statistics block
+--------------------
+
+The statistics registers are listed below. Their fields and effects are
+defined in specification section 9.2, and h is the histogram index of
 specification section 9.1 (0 to 4).
 
-==================  =====================  ======  ========  ==============================================
-Offset              Register               Access  Reset     Fields
-==================  =====================  ======  ========  ==============================================
-0x000 + 0x10 x h    HIST_OFFSET(h)         RW      0         [15:0] offset
-0x004 + 0x10 x h    HIST_SHIFT(h)          RW      table     [3:0] shift
-0x008 + 0x10 x h    HIST_BINS(h)           RO      table     [7:0] number of bins
-0x080               STATS_CONTROL          RW      0x1       [0] ENABLE, [1] DRAIN
-0x084               STATS_STATUS           RO/W1C  0         [0] DRAIN_BUSY, [12:8] TOTAL_SATURATED(h),
-                                                             [20:16] BIN_OVERFLOW(h),
-                                                             [25:24] RX_RESET_LOSS(A, B)
-0x090               CAPTURE_CONTROL        RW      0x1       [0] ENABLE
-0x094               CAPTURE_WRITE_INDEX    RO      0         records written since reset
-0x098               CAPTURE_READ_INDEX     RW      0         records released by the host
-0x09C               CAPTURE_DROPPED_BUSY   RW      0         failures dropped with the staging buffer
-                                                             busy, write clears
-0x0A0               CAPTURE_DROPPED_FULL   RW      0         failures dropped with the ring full,
-                                                             write clears
-0x0A4               CAPTURE_STATUS         W1C     0         [0] INDEX_ERROR
-0x0B0               HRAM_ADDRESS           RW      0         [22:2] word address
-0x0B4               HRAM_WRITE_DATA        RW      0         [31:0] data for a write
-0x0B8               HRAM_READ_DATA         RO      0         [31:0] data of the last completed read
-0x0BC               HRAM_COMMAND           RW      0         [1:0] 1 read, 2 write, 3 read and clear,
-                                                             [8] BUSY, [9] OVERRUN (W1C)
-==================  =====================  ======  ========  ==============================================
+==================  ==================  ======  ========  ==============================================
+Address             Register            Access  Reset     Fields
+==================  ==================  ======  ========  ==============================================
+0x100 + 0x10 x h    HIST_OFFSET(h)      RW      0         [15:0] offset
+0x104 + 0x10 x h    HIST_SHIFT(h)       RW      table     [3:0] shift
+0x108 + 0x10 x h    HIST_BINS(h)        RO      table     [7:0] number of bins
+0x180               STATS_CONTROL       RW      0x1       [0] ENABLE, [1] DRAIN (write 1 to start)
+0x184               STATS_STATUS        RO/W1C  0         [0] DRAIN_BUSY (RO),
+                                                          [12:8] TOTAL_SATURATED(h) (W1C),
+                                                          [20:16] BIN_OVERFLOW(h) (W1C),
+                                                          [25:24] RX_RESET_LOSS(A, B) (W1C)
+==================  ==================  ======  ========  ==============================================
 
 The reset values marked "table" are the bin count and reset shift of each
 histogram in specification section 9.1.
 
-5.3 HyperRAM contents
+5.6 Capture and HyperRAM access block
+-------------------------------------
+
+The capture and HyperRAM access registers are listed below. Their fields and
+effects are defined in specification section 10.6.
+
+==================  =====================  ======  ========  ==============================================
+Address             Register               Access  Reset     Fields
+==================  =====================  ======  ========  ==============================================
+0x190               CAPTURE_CONTROL        RW      0x1       [0] ENABLE
+0x194               CAPTURE_WRITE_INDEX    RO      0         records written since reset
+0x198               CAPTURE_READ_INDEX     RW      0         records released by the host
+0x19C               CAPTURE_DROPPED_BUSY   RW      0         failures dropped with the staging buffer
+                                                             busy, saturating, write clears
+0x1A0               CAPTURE_DROPPED_FULL   RW      0         failures dropped with the ring full,
+                                                             saturating, write clears
+0x1A4               CAPTURE_STATUS         W1C     0         [0] INDEX_ERROR
+0x1B0               HRAM_ADDRESS           RW      0         [22:2] word address, [1:0] read as zero
+0x1B4               HRAM_WRITE_DATA        RW      0         [31:0] data for a write
+0x1B8               HRAM_READ_DATA         RO      0         [31:0] data of the last completed read
+0x1BC               HRAM_COMMAND           RW      0         [2:0] write 1 read, 2 write, 3 read and
+                                                             clear, 4 block read; [8] BUSY (RO),
+                                                             [9] OVERRUN (W1C)
+0x1C0               HRAM_LENGTH            RW      1         [6:0] words of a block read, 1 to 64
+0x200 + 4 x k       HRAM_BUFFER(k)         RO      0         [31:0] word k of the last block read,
+                                                             k = 0 to 63
+==================  =====================  ======  ========  ==============================================
+
+A block read moves HRAM_LENGTH words from HRAM_ADDRESS upwards into
+HRAM_BUFFER(0) onwards in one HyperRAM transaction. A command written while
+BUSY is set is ignored and sets OVERRUN.
+
+5.7 HyperRAM contents
 ---------------------
 
 The host reaches any HyperRAM word through HRAM_ADDRESS and HRAM_COMMAND, one
-access at a time. The layout of the capture records and the 32-bit
+command at a time. The layout of the capture records and the 32-bit
 histogram totals is given in specification sections 10.1 and 10.2. A record
 is complete once CAPTURE_WRITE_INDEX has passed it, and the host releases it
 by advancing CAPTURE_READ_INDEX. The LLR totals must be read and cleared at
@@ -235,7 +392,108 @@ After a reset of clk_sys the controller clears every record header and every
 total before it serves any request, and HRAM_COMMAND.BUSY stays set until it
 has finished (specification section 10.8).
 
-6. Requests that meet
+6. QSPI interface
+=================
+
+6.1 Transactions
+----------------
+
+The board controller is the QSPI host, and the image is the target. The
+interface runs in SPI mode 0: SCLK idles low, CS_N low frames one
+transaction, and each side changes IO after a falling edge of SCLK and
+samples it on the rising edge. Every phase moves four bits per SCLK cycle on
+IO[3:0], IO[3] most significant, and every field is sent most significant
+nibble first. The target samples SCLK, CS_N and IO in clk_sys through two
+flip-flops, so SCLK is not a clock inside the image.
+
+The commands are listed below. Any other command byte makes the target
+ignore the transaction until CS_N rises.
+
+=======  =======  ==============================================================
+Command  Name     Transaction
+=======  =======  ==============================================================
+0x02     write    address, then any number of 32-bit words written to
+                  consecutive registers
+0x0B     read     address, 4 dummy cycles, then any number of 32-bit words read
+                  from consecutive registers
+=======  =======  ==============================================================
+
+The fields of a transaction are listed below, counted in rising edges of
+SCLK from the first one after CS_N falls.
+
+======================  ======================  ======================
+Field                   Write, rising edges     Read, rising edges
+======================  ======================  ======================
+command                 1 to 2                  1 to 2
+address [15:0]          3 to 6                  3 to 6
+dummy                   none                    7 to 10
+word k, 8 nibbles       7 + 8k to 14 + 8k       11 + 8k to 18 + 8k
+======================  ======================  ======================
+
+6.2 Write
+---------
+
+After the address the host sends 32-bit words, eight nibbles each. Each word
+is written to the register bus when its eighth nibble has been sampled, and
+the address then advances by 4. A word left incomplete when CS_N rises is
+dropped. The address wraps from 0xFFFC to 0x0000. A write of RESET_REQUEST
+bit 3 cuts the transaction off (section 5.4).
+
+6.3 Read
+--------
+
+A read transaction proceeds in the following order.
+
+1. The host sends the command and the address on rising edges 1 to 6 and
+   releases IO after the falling edge that follows rising edge 6.
+2. Rising edges 7 to 10 are dummy cycles. Nobody drives IO during the first
+   two, and the pull-downs hold it low.
+3. The target drives IO from the falling edge after rising edge 8, with 0
+   until the data start.
+4. The target launches nibble 7 of word 0 after the falling edge that
+   follows rising edge 10, and the host samples it on rising edge 11. Each
+   later nibble follows one SCLK cycle later, so word k occupies rising
+   edges 11 + 8k to 18 + 8k.
+5. The target releases IO when CS_N rises. CS_N gates the output enable
+   directly, so the release does not wait for the synchronizer.
+
+Word 0 is read from its register when the address is complete, and each
+later word when the word before it starts to shift out. A value can
+therefore be one word time older than the rising edge that samples its first
+nibble. Reads have no side effect, so the word read ahead of a transaction's
+end is discarded. The address wraps as for a write.
+
+6.4 Timing
+----------
+
+The host must meet the limits below, which are derived in specification
+section 12.5 with the board figures marked assumed there. The testbench
+driver runs SCLK at the highest frequency.
+
+===================================================  ========  ========
+Parameter                                            Min       Max
+===================================================  ========  ========
+SCLK frequency                                                 10 MHz
+SCLK high time and low time                          46 ns
+CS_N fall to the first SCLK rising edge              46 ns
+Last SCLK rising edge to CS_N rise                   46 ns
+CS_N high between transactions                       50 ns
+Host IO valid after SCLK falls                                 40 ns
+Host IO held after SCLK rises                        12 ns
+Target IO valid after SCLK falls                               41 ns
+Target IO held after the next SCLK falling edge      25 ns
+Target IO released after CS_N rises                            12 ns
+===================================================  ========  ========
+
+The times are taken at the host's pins, with the board traces of
+specification section 12.5.
+
+After a reset of clk_sys the target waits for CS_N high before it serves a
+transaction. A transaction whose CS_N falls in the first clk_sys cycle after
+the reset or later is served, and one already running when the reset ends is
+ignored until CS_N rises.
+
+7. Requests that meet
 =====================
 
 The outcome wherever two requests can meet on one address or resource is
@@ -279,9 +537,36 @@ DRAIN and events in flight         Every event counted before the DRAIN write is
                                    or may not be.
 W1C clear of a status bit and a    The bit stays set, so no event is lost.                this document
 hardware set in the same cycle
-Write-clear of a drop counter      The counter reads 1 after the cycle.                   this document
-and an increment in the same
-cycle
+(IRQ_STATUS, STATS_STATUS,
+CAPTURE_STATUS,
+HRAM_COMMAND.OVERRUN)
+Write-clear of a counter and its   The counter reads 1 after the cycle.                   this document
+increment in the same cycle
+(CAPTURE_DROPPED_BUSY,
+CAPTURE_DROPPED_FULL,
+FRAME_COUNT, EMPTY_DROP_COUNT)
+Host clear of an IRQ_STATUS bit    The bit stays set, and irq_n stays low when the bit    this document
+and its event in the same cycle    is enabled in IRQ_MASK, so the host sees the new
+                                   event.
+Host write of IRQ_MASK and an      The event sets its IRQ_STATUS bit whatever the mask,   this document
+event in the same cycle            and irq_n follows IRQ_STATUS & IRQ_MASK with the new
+                                   mask from the next cycle.
+Host access in the first cycle     A transaction whose CS_N falls in the first clk_sys    this document
+after a clk_sys reset              cycle after the reset is served in full. One already
+                                   running when the reset ends is ignored until CS_N
+                                   rises. The register bus and every block accept an
+                                   access in the first cycle after the reset.
+RESET_REQUEST bit 3 and the QSPI   The clk_sys reset cuts the transaction off and its     this document
+transaction that writes it         later words are ignored. The request is held for 1 µs
+                                   whatever the transaction does.
+RESET_REQUEST written while a      The hold restarts at 1 µs.                             this document
+request of that domain is held
+Read of a copied register          The read returns a copy at most 120 ns old, order      this document,
+(section 5.2) and a change in its  free. A stopped clock leaves its last copy.            order free
+domain
+QSPI read of consecutive           Each word is read on the register bus when the word    this document
+registers and changes of those     before it starts to shift out, so it can be one word
+registers                          time older than its first nibble.
 CAPTURE_CONTROL.ENABLE cleared     ENABLE is sampled when a failure is offered. A         this document
 during a capture                   record already handed to the writer is completed.
 The copies of one codeword from    The copies are paired by sequence number, and the      6, 8.2, 8.13,
