@@ -482,7 +482,7 @@ Host IO valid after SCLK falls                                 40 ns
 Host IO held after SCLK rises                        12 ns
 Target IO valid after SCLK falls                               41 ns
 Target IO held after the next SCLK falling edge      25 ns
-Target IO released after CS_N rises                            12 ns
+Target IO released after CS_N rises                            13 ns
 ===================================================  ========  ========
 
 The times are taken at the host's pins, with the board traces of

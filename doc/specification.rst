@@ -1955,6 +1955,107 @@ later, one read per cycle with no back-pressure. The two banks are read at
 their own slots in the same cycle, and the combiner forms the word as in
 section 5.4.
 
+11.6 Host interface
+-------------------
+
+The QSPI target (qspi_target) turns host transactions into accesses on the
+register bus, and the device register block (host_registers) answers the
+device block of the register map, ORs the read data of every block and
+drives the interrupt. Both run in clk_sys. The register bus is listed below.
+
+===============  =====  ====  ===========================================================
+Signal           Dir    Bits  Meaning
+===============  =====  ====  ===========================================================
+reg_write        out    1     one-cycle write strobe
+reg_read         out    1     one-cycle read strobe, never in the cycle of a write
+reg_address      out    16    byte address, word aligned
+reg_write_data   out    32    write data
+reg_read_data    in     32    from each block, registered: valid in the cycle after
+                              reg_read and zero when the address is not the block's
+===============  =====  ====  ===========================================================
+
+The target's ports are listed below. The pins are the top-level ports of
+the same names, and the IO and irq_n tristate buffers are inside the target.
+
+===============  =====  ====  ===========================================================
+Port             Dir    Bits  Meaning
+===============  =====  ====  ===========================================================
+clk_sys          in     1
+reset            in     1     sys_reset, synchronous
+qspi_sclk        in     1     pin, sampled through two flip-flops
+qspi_cs_n        in     1     pin, sampled through two flip-flops, and gates the IO
+                              output enable directly
+qspi_io          inout  4     pins, sampled through two flip-flops
+irq_n            out    1     pin, driven low while irq_active is high, else released
+irq_active       in     1     from host_registers
+reg_*            out          register bus, reg_read_data in
+===============  =====  ====  ===========================================================
+
+The register block's ports are listed below. Every status input in clk_sys
+is a register output of its unit. The clk_dec and receive-domain inputs are
+copied into clk_sys by request and acknowledge (snapshot_sync), and a
+descriptor drop pulse crosses as a toggle (toggle_sync).
+
+=======================  ===  ====  =========  ===========================================
+Port                     Dir  Bits  Clock      Meaning
+=======================  ===  ====  =========  ===========================================
+clk_sys, sys_reset       in   1
+reg_*                    in         clk_sys    register bus, reg_read_data out (the OR
+                                               of every block)
+stats_read_data          in   32    clk_sys    read data of the statistics block
+hram_read_data           in   32    clk_sys    read data of the HyperRAM block
+irq_active               out  1     clk_sys    IRQ_STATUS & IRQ_MASK is not zero
+reset_pulse              out  4     clk_sys    RESET_REQUEST write, to clock_reset
+reset_active             in   4     clk_sys    requests being held, from clock_reset
+pll_locked               in   1     clk_sys
+alive_a, alive_b         in   1     clk_sys    clock monitor status
+time_now                 in   24    clk_sys    time base
+hram_ready               in   1     clk_sys    level, from the HyperRAM controller
+hram_command_done        in   1     clk_sys    pulse
+capture_written          in   1     clk_sys    pulse
+capture_dropped          in   1     clk_sys    pulse, staging buffer busy or ring full
+stats_saturated          in   1     clk_sys    level, irq_saturated of the statistics
+frame_started            in   1     clk_sys    pulse, from the output framer
+empty_dropped            in   1     clk_sys    pulse
+late_dropped             in   1     clk_sys    pulse
+late_count               in   16    clk_sys
+clk_dec                  in   1
+scheduler_errors         in   8     clk_dec    error_flags of the scheduler
+cutoff_miss_count        in   16    clk_dec
+ready_queue_fill         in   4     clk_dec
+output_overflow          in   1     clk_dec    from the output buffer
+event_lost               in   1     clk_dec    from the statistics
+timeline_offset_a, _b    in   24    clk_dec    O_A and O_B of section 8.7
+timeline_valid_a, _b     in   1     clk_dec    offset-valid flags
+timeline_reference       in   1     clk_dec    branch of the last reference time (0 A, 1 B)
+timeline_outage          in   1     clk_dec    outage state of section 8.13
+clk_rx_a                 in   1
+training_status_a        in   32    clk_rx_a   from rx_branch A
+desc_dropped_count_a     in   16    clk_rx_a
+desc_dropped_a           in   1     clk_rx_a   pulse
+link_locked_a            in   1     clk_rx_a
+clk_rx_b, ..._b          in         clk_rx_b   the same for branch B
+=======================  ===  ====  =========  ===========================================
+
+A snapshot crossing copies a word from its source clock into a held
+register when a request toggle arrives, and toggles an acknowledge, which
+loads the copy in clk_sys and starts the next request at once. No register
+of the crossing has a reset, so the request and acknowledge stay paired
+across a reset of either side, and a stopped source leaves the last copy in
+place. The held word is stable for the two synchronizer cycles before it is
+loaded, so its routed delay is bounded by one clk_sys period.
+
+clock_reset gains the ports below. A request holds that domain's reset
+request for 100 clk_sys cycles, and the hold counters are cleared by the
+board reset and a loss of PLL lock only.
+
+=================  ===  ====  =======  ================================================
+Port               Dir  Bits  Clock    Meaning
+=================  ===  ====  =======  ================================================
+host_reset_pulse   in   4     clk_sys  bit 0 clk_rx_a, 1 clk_rx_b, 2 clk_dec, 3 clk_sys
+host_reset_active  out  4     clk_sys  the requests being held
+=================  ===  ====  =======  ================================================
+
 12. Clocks, time base and resets
 ================================
 
@@ -2039,6 +2140,82 @@ clk_sys    The output framer, the clock monitors, the statistics flush, and
            restart, so both receive domains are held in reset until their
            clocks pass the release count of section 12.3 again.
 =========  =================================================================
+
+12.5 QSPI interface timing budget
+---------------------------------
+
+The QSPI target oversamples SCLK, CS_N and IO in clk_sys, so the interface
+has no clock of its own and nextpnr does not time its pads. The budget below
+adds the pad paths by hand. Device figures come from the Trellis database
+(PIO with LVCMOS33 and the slice, maximum corner, speed grades 8 and 7) and
+from the routes of runs/ooc/host (commit e7b2be5). The board controller's
+figures and the board traces are assumed, because no controller has been
+chosen. The database gives one output delay per I/O standard whatever DRIVE
+and SLEWRATE, so the slower edge of SLEWRATE=SLOW is covered by an assumed
+allowance.
+
+A falling edge of SCLK reaches the first synchronizer stage, is sampled on
+the next clk_sys edge, passes the second stage, and the output register
+launches the next nibble one cycle later. The path from a falling edge at
+the controller's pins to valid IO there is listed below.
+
+==============================================  =========  =========  ==========
+Step                                            Grade 8    Grade 7    Source
+==============================================  =========  =========  ==========
+SCLK trace, controller to image                 1.000 ns   1.000 ns   assumed
+Input buffer, PAD to PADDI                      0.970 ns   1.055 ns   database
+Route, pad to synchronizer                      0.913 ns   1.125 ns   nextpnr
+Wait for the sampling edge, one clk_sys period  10.000 ns  10.000 ns  clk_sys
+Synchronizer hold window                        0.232 ns   0.268 ns   database
+clk_sys jitter                                  0.200 ns   0.200 ns   assumed
+Second stage and output register, two periods   20.000 ns  20.000 ns  clk_sys
+Clock to output of the output register          0.395 ns   0.460 ns   database
+Route, register to pad                          1.197 ns   1.437 ns   nextpnr
+Output buffer, PADDO to PAD                     2.193 ns   2.433 ns   database
+Slow-slew allowance, 8 mA into 15 pF            2.000 ns   2.000 ns   assumed
+IO trace, image to controller                   1.000 ns   1.000 ns   assumed
+IO valid after SCLK falls                       40.100 ns  40.978 ns
+Controller input setup                          5.000 ns   5.000 ns   assumed
+SCLK low time needed                            45.100 ns  45.978 ns
+==============================================  =========  =========  ==========
+
+SCLK must therefore stay low for 46 ns, which at a 50 % duty cycle allows
+10.9 MHz. The highest SCLK is set at 10 MHz, so that a controller whose duty
+cycle lies between 46 % and 54 % (assumed) still gives 46 ns in each half.
+The high time needs the same 46 ns, because the target's data phase follows
+the same path from either edge. The shortest path, with no wait for the
+sampling edge and the minimum buffer delays, leaves the previous nibble on IO
+for 27.1 ns after the next falling edge (27.7 ns at grade 7), against an
+assumed controller hold time of 2 ns.
+
+Data driven by the controller is taken from the IO samples of the clk_sys
+edge that first sees SCLK high. That edge lies up to one period after the
+rising edge reaches the synchronizer, and the IO pads route 0.08 to 0.17 ns
+faster than SCLK at grade 8 (0.12 to 0.27 ns at grade 7). With an assumed
+board skew of 0.5 ns between SCLK and IO, IO must be valid 0.5 ns before
+SCLK rises and held 11.3 ns after it (10 ns period, 0.27 ns route, 0.5 ns
+board skew, 0.27 ns hold window and 0.2 ns jitter). A controller that changes
+IO after the falling edge meets the hold by the 46 ns high time, and one
+that drives IO within 40 ns of the falling edge meets the setup with 5.5 ns
+to spare. Each SCLK level lasts more than four clk_sys periods, so it is
+sampled at least four times. CS_N goes through the same synchronizer and
+obeys the same window.
+
+The bus turns around twice in a read. At the start the controller releases
+IO after the falling edge that follows rising edge 6, and the target drives
+it only after the falling edge that follows rising edge 8, which leaves two
+SCLK periods and the 27.1 ns minimum response between them. At the end,
+CS_N gates the output enable without the synchronizer. The path through the
+input buffer (0.970 ns, 1.055 ns at grade 7), a route to the gate assumed at
+1.5 ns, two LUTs (0.180 ns each, 0.208 ns at grade 7), a route to the
+inverter assumed at 1.0 ns, the routed enable (3.326 ns, 3.663 ns) and the
+output buffer's enable delay (2.542 ns, 2.783 ns) releases IO 9.7 ns after
+CS_N rises at the image (10.4 ns at grade 7), and 12.4 ns at the
+controller's pins with both traces. The controller must not drive IO before
+that, which its 50 ns CS_N high time between transactions already ensures.
+
+The resulting limits for the controller are given in section 6.4 of
+figurehead-ldpc interface.
 
 .. include:: pinplan.rst
 
