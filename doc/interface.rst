@@ -304,8 +304,8 @@ Bit  Name                  Set when
 A reset of clk_sys clears IRQ_STATUS and IRQ_MASK and restarts the clock
 monitors. ALIVE_A_CHANGE and ALIVE_B_CHANGE are therefore set again when each
 monitor declares its clock alive, about 21 µs after the release (256 edges of
-the clock divided by 16), and LINK_A_CHANGE and LINK_B_CHANGE with them when
-the branch has frame lock.
+the clock divided by 16). LINK_A_CHANGE and LINK_B_CHANGE are set later,
+when each branch has trained again and regained frame lock.
 
 5.4 Reset requests
 ------------------
