@@ -116,7 +116,8 @@ module host_registers #(
 
   dec_status_t dec_status;
   logic        dec_update;
-  rx_status_t  rx_status [2];
+  rx_status_t  rx_status_a;
+  rx_status_t  rx_status_b;
   logic [1:0]  dropped;
 
   snapshot_sync #(.WIDTH($bits(dec_status_t))) dec_snapshot (
@@ -133,7 +134,7 @@ module host_registers #(
     .source_clk         (clk_rx_a),
     .source_data        ({training_status_a, desc_dropped_count_a, link_locked_a}),
     .destination_clk    (clk_sys),
-    .destination_data   (rx_status[0]),
+    .destination_data   (rx_status_a),
     .destination_update ()
   );
 
@@ -141,7 +142,7 @@ module host_registers #(
     .source_clk         (clk_rx_b),
     .source_data        ({training_status_b, desc_dropped_count_b, link_locked_b}),
     .destination_clk    (clk_sys),
-    .destination_data   (rx_status[1]),
+    .destination_data   (rx_status_b),
     .destination_update ()
   );
 
@@ -173,7 +174,7 @@ module host_registers #(
   logic                lost_previous      = 1'b0;
   logic [IRQ_BITS-1:0] irq_event;
 
-  assign link_up = {rx_status[1].locked && alive_b, rx_status[0].locked && alive_a};
+  assign link_up = {rx_status_b.locked && alive_b, rx_status_a.locked && alive_a};
 
   always_ff @(posedge clk_sys) begin
     if (dec_update) begin
@@ -261,42 +262,46 @@ module host_registers #(
   // registered case statement, which Yosys builds as a mux tree.
   localparam int READABLE = 20;
 
-  localparam logic [7:0] READ_OFFSETS [READABLE] = '{
-    ID, VERSION_REGISTER, STATUS, TIME_NOW, IRQ_STATUS, IRQ_MASK, RESET_REQUEST,
-    TRAINING_A, TRAINING_B, BRANCH_OFFSET_A, BRANCH_OFFSET_B, TIMELINE_STATUS,
-    SCHEDULER_ERRORS, CUTOFF_MISS_COUNT, LATE_COUNT, OUTPUT_STATUS, DESCRIPTOR_DROPS,
-    READY_QUEUE, FRAME_COUNT, EMPTY_DROP_COUNT
-  };
+  // Both lists run from the highest offset down, so entry k of one matches
+  // entry k of the other. The offsets are a constant net rather than a
+  // parameter, because Icarus does not take array parameters.
+  logic [READABLE-1:0][7:0]  read_offsets;
+  logic [READABLE-1:0]       read_select;
+  logic [READABLE-1:0][31:0] read_values;
 
-  logic [READABLE-1:0] read_select;
-  logic [31:0]         read_values [READABLE];
+  assign read_offsets = {
+    EMPTY_DROP_COUNT, FRAME_COUNT, READY_QUEUE, DESCRIPTOR_DROPS, OUTPUT_STATUS,
+    LATE_COUNT, CUTOFF_MISS_COUNT, SCHEDULER_ERRORS, TIMELINE_STATUS, BRANCH_OFFSET_B,
+    BRANCH_OFFSET_A, TRAINING_B, TRAINING_A, RESET_REQUEST, IRQ_MASK,
+    IRQ_STATUS, TIME_NOW, STATUS, VERSION_REGISTER, ID
+  };
 
   always_ff @(posedge clk_sys)
     for (int index = 0; index < READABLE; index++)
       read_select[index] <= reg_read && reg_address[15:8] == 8'h00 &&
-                            offset == READ_OFFSETS[index];
+                            offset == read_offsets[index];
 
-  assign read_values = '{
-    DEVICE_ID,
-    VERSION,
-    {25'd0, stats_saturated, hram_ready, link_up, alive_b, alive_a, pll_locked},
-    {8'd0, time_now},
-    32'(irq_status),
-    32'(irq_mask),
-    {28'd0, reset_active},
-    rx_status[0].training,
-    rx_status[1].training,
-    32'(signed'(dec_status.offset_a)),
-    32'(signed'(dec_status.offset_b)),
-    {28'd0, dec_status.outage, dec_status.reference_b, dec_status.valid_b, dec_status.valid_a},
-    {24'd0, dec_status.scheduler_errors},
-    {16'd0, dec_status.cutoff_miss_count},
-    {16'd0, late_count},
-    {30'd0, dec_status.event_lost, dec_status.output_overflow},
-    {rx_status[1].dropped_count, rx_status[0].dropped_count},
-    {28'd0, dec_status.ready_queue_fill},
+  assign read_values = {
+    empty_drop_count,
     frame_count,
-    empty_drop_count
+    {28'd0, dec_status.ready_queue_fill},
+    {rx_status_b.dropped_count, rx_status_a.dropped_count},
+    {30'd0, dec_status.event_lost, dec_status.output_overflow},
+    {16'd0, late_count},
+    {16'd0, dec_status.cutoff_miss_count},
+    {24'd0, dec_status.scheduler_errors},
+    {28'd0, dec_status.outage, dec_status.reference_b, dec_status.valid_b, dec_status.valid_a},
+    32'(signed'(dec_status.offset_b)),
+    32'(signed'(dec_status.offset_a)),
+    rx_status_b.training,
+    rx_status_a.training,
+    {28'd0, reset_active},
+    32'(irq_mask),
+    32'(irq_status),
+    {8'd0, time_now},
+    {25'd0, stats_saturated, hram_ready, link_up, alive_b, alive_a, pll_locked},
+    VERSION,
+    DEVICE_ID
   };
 
   logic [31:0] device_data;

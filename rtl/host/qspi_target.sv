@@ -107,8 +107,12 @@ module qspi_target (
               {shift_in[3:0], io_sample} != COMMAND_READ)
             phase <= PHASE_IGNORE;
         end
-        if (rise_count == 4'(ADDRESS_END - 1))
-          phase <= (command == COMMAND_WRITE) ? PHASE_WRITE : PHASE_READ;
+        if (rise_count == 4'(ADDRESS_END - 1)) begin
+          if (command == COMMAND_WRITE)
+            phase <= PHASE_WRITE;
+          else
+            phase <= PHASE_READ;
+        end
       end
 
       if (phase == PHASE_WRITE)
