@@ -122,13 +122,12 @@ HyperRamBus HyperRamDevice::bus(const HyperRamPins& pins) const {
 // pin evaluation
 // ----------------------------------------------------------------------------
 void HyperRamDevice::evaluate(int64_t time_ps, const HyperRamPins& pins) {
+  // the pins at the first evaluation are the power-on state, not edges
   if (!started_) {
     started_ = true;
     now_ps_ = time_ps;
     last_ = pins;
-    last_.cs_n = true;
-    before_ = last_;
-    if (pins.reset_n) reset_rise_ps_ = -1;
+    before_ = pins;
   }
   if (time_ps < now_ps_) {
     fail(time_ps, format("evaluated at %.3f ns after %.3f ns", ns(time_ps), ns(now_ps_)));
@@ -173,7 +172,7 @@ void HyperRamDevice::evaluate(int64_t time_ps, const HyperRamPins& pins) {
   // CS# low counts against the setup time
   if (pins.cs_n != last_.cs_n) {
     if (!pins.cs_n) chip_select_fall(time_ps, pins);
-    else chip_select_rise(time_ps, pins);
+    else if (selected_) chip_select_rise(time_ps, pins);
   }
 
   if (pins.ck != last_.ck) {
@@ -194,6 +193,7 @@ void HyperRamDevice::evaluate(int64_t time_ps, const HyperRamPins& pins) {
     if (selected_) {
       clock_edge(time_ps, pins.ck, sampled);
     } else {
+      if (!pins.cs_n) fail(time_ps, "CK edge with CS# low from power-on, outside a transaction");
       ++ck_edges_deselected_;
       hold_dq_ = false;
       hold_rwds_ = false;
@@ -367,8 +367,12 @@ void HyperRamDevice::data_edge(int64_t time_ps, bool rising, const HyperRamPins&
   if (time_ps - rwds_change_ps_ < config_.input_setup_ps)
     fail(time_ps, format("write byte %u: RWDS changed %.3f ns before the CK edge, setup is %.3f ns", index,
                          ns(time_ps - rwds_change_ps_), ns(config_.input_setup_ps)));
-  if (sampled.dq_enable != 0xFF) fail(time_ps, format("write byte %u: DQ not driven", index));
-  if (!sampled.rwds_enable) fail(time_ps, format("write byte %u: RWDS not driven as the data mask", index));
+  if (abort_allowed_ && (sampled.dq_enable != 0xFF || !sampled.rwds_enable)) {
+    current_.aborted = true;
+  } else {
+    if (sampled.dq_enable != 0xFF) fail(time_ps, format("write byte %u: DQ not driven", index));
+    if (!sampled.rwds_enable) fail(time_ps, format("write byte %u: RWDS not driven as the data mask", index));
+  }
   bool masked = sampled.rwds_enable && sampled.rwds;
 
   if (current_.register_space) {

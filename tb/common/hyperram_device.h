@@ -110,6 +110,7 @@ class HyperRamDevice {
   const std::vector<std::string>& errors() const { return errors_; }
   size_t error_count() const { return error_count_; }
   bool selected() const { return selected_; }
+  const HyperRamTransaction& current() const { return current_; }  // valid while selected
   int64_t last_cs_rise_ps() const { return last_cs_rise_ps_; }
   int64_t ck_edges_deselected() const { return ck_edges_deselected_; }
   const HyperRamConfig& config() const { return config_; }
