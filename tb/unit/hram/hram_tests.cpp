@@ -221,11 +221,9 @@ void test_host_word_access(Suite& suite) {
 }
 
 void test_read_and_clear(Suite& suite) {
-  tb::HyperRamConfig config = device_config(suite);
-  if (suite.planted()) config.clock_to_output_ps = 12000;
-  auto bench = started_bench(suite, config);
+  auto bench = started_bench(suite);
   uint32_t total = kTotalsBase + 0x40;
-  bench->device.write_word(total, 0xCAFEBABE);
+  bench->device.write_word(total, suite.planted() ? 0xCAFEBABF : 0xCAFEBABE);
   size_t from = bench->device.log().size();
   uint32_t value = 0;
   bool ok = bench->command(kCommandReadClear, total, 0, &value);
@@ -239,18 +237,19 @@ void test_read_and_clear(Suite& suite) {
 }
 
 void test_block_read(Suite& suite) {
-  tb::HyperRamConfig config = device_config(suite);
-  if (suite.planted()) config.clock_to_output_ps = 12000;
-  auto bench = started_bench(suite, config);
+  auto bench = started_bench(suite);
   uint32_t base = kHostRegion + 0x100;
-  for (uint32_t k = 0; k < 64; ++k) bench->device.write_word(base + 4 * k, 0x01000193u * (k + 1) ^ 0x5A5A0000u);
+  std::vector<uint32_t> expected;
+  for (uint32_t k = 0; k < 64; ++k) expected.push_back(0x01000193u * (k + 1) ^ 0x5A5A0000u);
+  for (uint32_t k = 0; k < 64; ++k) bench->device.write_word(base + 4 * k, expected[k]);
+  if (suite.planted()) bench->device.write_byte(base + 0x22, 0xFF);
   for (uint32_t length : {1u, 17u, 64u}) {
     size_t from = bench->device.log().size();
     bench->reg_write(kHramLength, length);
     bool ok = bench->command(kCommandBlockRead, base, 0, nullptr);
     int mismatches = 0;
     for (uint32_t k = 0; k < length; ++k)
-      mismatches += bench->reg_read(uint16_t(kHramBuffer + 4 * k)) != bench->device.read_word(base + 4 * k);
+      mismatches += bench->reg_read(uint16_t(kHramBuffer + 4 * k)) != expected[k];
     const auto& log = bench->device.log();
     bool one = log.size() - from == 1 && log[from].read && log[from].data_bytes == 4 * length &&
                log[from].byte_address == base;
@@ -1005,17 +1004,19 @@ void test_registers(Suite& suite) {
 // ----------------------------------------------------------------------------
 void test_read_timing(Suite& suite, int64_t clock_to_output_ps) {
   tb::HyperRamConfig config = device_config(suite);
-  config.clock_to_output_ps = suite.planted() ? 12000 : clock_to_output_ps;
+  config.clock_to_output_ps = clock_to_output_ps;
   auto bench = started_bench(suite, config);
   uint32_t base = kHostRegion + 0x800;
-  for (uint32_t k = 0; k < 64; ++k) bench->device.write_word(base + 4 * k, 0xF00D0000u + k * 0x01010101u);
+  std::vector<uint32_t> expected;
+  for (uint32_t k = 0; k < 64; ++k) expected.push_back(0xF00D0000u + k * 0x01010101u);
+  for (uint32_t k = 0; k < 64; ++k) bench->device.write_word(base + 4 * k, expected[k]);
+  if (suite.planted()) bench->device.write_byte(base + 0x9, 0x00);
   uint32_t value = 0;
-  bool ok = bench->command(kCommandRead, base + 8, 0, &value) && value == bench->device.read_word(base + 8);
+  bool ok = bench->command(kCommandRead, base + 8, 0, &value) && value == expected[2];
   bench->reg_write(kHramLength, 64);
   ok = ok && bench->command(kCommandBlockRead, base, 0, nullptr);
   int mismatches = 0;
-  for (uint32_t k = 0; k < 64; ++k)
-    mismatches += bench->reg_read(uint16_t(kHramBuffer + 4 * k)) != bench->device.read_word(base + 4 * k);
+  for (uint32_t k = 0; k < 64; ++k) mismatches += bench->reg_read(uint16_t(kHramBuffer + 4 * k)) != expected[k];
   suite.check(ok && mismatches == 0, format("reads correct at %.1f ns clock to output", clock_to_output_ps / 1e3),
               format("word 0x%08X, %d block mismatches", value, mismatches));
   suite.finish(*bench);
