@@ -29,12 +29,7 @@ capture-unit: $(CAPTURE_TB_BIN)
 	timeout 300 $(CAPTURE_TB_BIN) | tee $(CAPTURE_TB_DIR)/capture-unit.log
 	@grep -q "checks passed, 0 failed" $(CAPTURE_TB_DIR)/capture-unit.log
 
-# each test run once with its planted fault must fail
+# each test run once with its planted fault must fail a check that passes
+# without it
 capture-plants: $(CAPTURE_TB_BIN)
-	@caught=0; missed=""; for test in $$($(CAPTURE_TB_BIN) --list); do \
-	  if timeout 300 $(CAPTURE_TB_BIN) --test $$test --plant $$test > $(CAPTURE_TB_DIR)/plant-$$test.log 2>&1; then \
-	    missed="$$missed $$test"; echo "MISSED $$test"; \
-	  elif grep -q "^---- $$test .*FAILED" $(CAPTURE_TB_DIR)/plant-$$test.log; then \
-	    caught=$$((caught + 1)); echo "caught $$test: $$(grep -m1 '^FAIL' $(CAPTURE_TB_DIR)/plant-$$test.log)"; \
-	  else missed="$$missed $$test"; echo "MISSED $$test (no FAILED line)"; fi; done; \
-	echo "capture-plants: $$caught caught, missed:$${missed:- none}"; test -z "$$missed"
+	python3 tb/unit/hram/plants.py --binary $(CAPTURE_TB_BIN) --workdir $(CAPTURE_TB_DIR)/plants

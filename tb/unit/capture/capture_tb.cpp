@@ -433,10 +433,13 @@ struct Suite {
   bool test_failed = false;
   std::vector<std::string> failed_tests;
 
+  FILE* results = nullptr;
+
   bool planted() const { return options.plant == test; }
 
   void check(bool ok, const std::string& name, const std::string& detail = "") {
     std::printf("%-4s %-28s %-50s %s\n", ok ? "ok" : "FAIL", test.c_str(), name.c_str(), detail.c_str());
+    if (results) std::fprintf(results, "%s\t%s\t%s\n", ok ? "ok" : "FAIL", test.c_str(), name.c_str());
     std::fflush(stdout);
     (ok ? passed : failed)++;
     if (!ok) test_failed = true;
@@ -636,11 +639,18 @@ int main(int argc, char** argv) {
     auto value = [&]() -> std::string { return i + 1 < argc ? argv[++i] : ""; };
     if (argument == "--test") suite.options.test = value();
     else if (argument == "--plant") suite.options.plant = value();
+    else if (argument == "--results") {
+      suite.results = std::fopen(value().c_str(), "w");
+      if (!suite.results) {
+        std::fprintf(stderr, "cannot write the results file\n");
+        return 2;
+      }
+    }
     else if (argument == "--list") {
       for (const Test& test : kTests) std::printf("%s\n", test.name);
       return 0;
     } else if (argument[0] != '+') {
-      std::fprintf(stderr, "usage: %s [--test NAME] [--plant NAME] [--list]\n", argv[0]);
+      std::fprintf(stderr, "usage: %s [--test NAME] [--plant NAME] [--results FILE] [--list]\n", argv[0]);
       return 2;
     }
   }
@@ -655,6 +665,7 @@ int main(int argc, char** argv) {
     if (suite.test_failed) suite.failed_tests.push_back(test.name);
     ++run;
   }
+  if (suite.results) std::fclose(suite.results);
   if (run == 0) {
     std::printf("no test named %s\n0 passed, 1 failed\n", suite.options.test.c_str());
     return 1;

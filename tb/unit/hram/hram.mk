@@ -38,12 +38,7 @@ hram-unit: hram-selftest $(HRAM_TB_BIN)
 	timeout 600 $(HRAM_TB_BIN) | tee $(HRAM_TB_DIR)/hram-unit.log
 	@grep -q "checks passed, 0 failed" $(HRAM_TB_DIR)/hram-unit.log
 
-# each test run once with its planted fault must fail
+# each test run once with its planted fault must fail a check that passes
+# without it
 hram-plants: $(HRAM_TB_BIN)
-	@caught=0; missed=""; for test in $$($(HRAM_TB_BIN) --list); do \
-	  if timeout 600 $(HRAM_TB_BIN) --test $$test --plant $$test > $(HRAM_TB_DIR)/plant-$$test.log 2>&1; then \
-	    missed="$$missed $$test"; echo "MISSED $$test"; \
-	  elif grep -q "^---- $$test .*FAILED" $(HRAM_TB_DIR)/plant-$$test.log; then \
-	    caught=$$((caught + 1)); echo "caught $$test: $$(grep -m1 '^FAIL' $(HRAM_TB_DIR)/plant-$$test.log)"; \
-	  else missed="$$missed $$test"; echo "MISSED $$test (no FAILED line)"; fi; done; \
-	echo "hram-plants: $$caught caught, missed:$${missed:- none}"; test -z "$$missed"
+	python3 tb/unit/hram/plants.py --binary $(HRAM_TB_BIN) --workdir $(HRAM_TB_DIR)/plants

@@ -405,21 +405,27 @@ void Bench::check_record(const StagedRecord& record, uint32_t number) {
   uint32_t base = (number % kRecords) * kRecordStride;
   std::string where = format("record %u (load %u) at 0x%06X", number, record.load, base);
 
-  uint32_t header0 = device.read_word(base);
-  if (header0 != (record.words[0] | kValid))
-    error(format("%s: header word 0 is 0x%08X, expected 0x%08X", where.c_str(), header0, record.words[0] | kValid));
-  uint32_t header1 = device.read_word(base + 4);
-  if (header1 != number)
-    error(format("%s: RECORD_NUMBER is %u", where.c_str(), header1));
-  int mismatches = 0;
+  // header, with VALID and RECORD_NUMBER set by the writer
   std::string listed;
-  for (uint32_t k = 2; k < kRecordWords; ++k) {
+  int mismatches = 0;
+  for (uint32_t k = 0; k < kHeaderBytes / 4; ++k) {
+    uint32_t expected = k == 0 ? record.words[0] | kValid : k == 1 ? number : record.words[k];
+    uint32_t value = device.read_word(base + 4 * k);
+    if (value == expected) continue;
+    if (mismatches++ < 4) listed += format(" word %u 0x%08X for 0x%08X,", k, value, expected);
+  }
+  if (mismatches) findings.header.note(format("%s: %d header words differ:%s", where.c_str(), mismatches,
+                                              listed.c_str()));
+
+  listed.clear();
+  mismatches = 0;
+  for (uint32_t k = kHeaderBytes / 4; k < kRecordWords; ++k) {
     uint32_t value = device.read_word(base + 4 * k);
     if (value == record.words[k]) continue;
     if (mismatches++ < 4) listed += format(" word %u 0x%08X for 0x%08X,", k, value, record.words[k]);
   }
-  if (mismatches)
-    error(format("%s: %d words differ from the staging buffer:%s", where.c_str(), mismatches, listed.c_str()));
+  if (mismatches) findings.body.note(format("%s: %d body words differ:%s", where.c_str(), mismatches,
+                                            listed.c_str()));
 
   // writes into the slot since the previous record
   const auto& log = device.log();
@@ -444,16 +450,15 @@ void Bench::check_record(const StagedRecord& record, uint32_t number) {
   }
   if (order_ok) {
     const tb::HyperRamTransaction& clear = log[writes.front()];
-    if (clear.data.size() < 4 || (clear.data[3] & 0x80)) {
-      error(format("%s: first transaction does not write VALID = 0", where.c_str()));
-    }
+    if (clear.data.size() < 4 || (clear.data[3] & 0x80))
+      findings.order.note(format("%s: first transaction does not write VALID = 0", where.c_str()));
     log_checked_ = writes.back() + 1;
   } else {
     std::string seen;
     for (size_t k = 0; k < writes.size() && k < 16; ++k)
       seen += format(" %06X/%u", log[writes[k]].byte_address, log[writes[k]].data_bytes);
-    error(format("%s: writes into the slot were%s, expected a header clear, 12 bursts, the header",
-                 where.c_str(), seen.empty() ? " none" : seen.c_str()));
+    findings.order.note(format("%s: writes into the slot were%s, expected a header clear, 12 bursts, the header",
+                               where.c_str(), seen.empty() ? " none" : seen.c_str()));
     if (!writes.empty()) log_checked_ = writes.back() + 1;
   }
 }

@@ -85,6 +85,21 @@ struct StagedRecord {
   uint32_t record_number = 0;
 };
 
+// Disagreements of one kind, counted, with the first kept
+struct Finding {
+  uint64_t count = 0;
+  std::string first;
+  void note(const std::string& message) {
+    if (count++ == 0) first = message;
+  }
+};
+
+struct RecordFindings {
+  Finding header;  // words 0 to 15 against the staged header, VALID and RECORD_NUMBER
+  Finding body;    // words 16 to 735 against the staging buffer
+  Finding order;   // header clear, 12 bursts in address order, header last
+};
+
 struct Options {
   std::string test;
   std::string plant;
@@ -142,6 +157,7 @@ class Bench {
   int64_t first_cs_low_ps = -1;
   int64_t reset_release_ps = -1;
   std::vector<std::string> errors;
+  RecordFindings findings;
 
   // grants in the device log, with the requester inferred from the address
   std::vector<Grant> grants(size_t from = 0) const;

@@ -47,10 +47,13 @@ struct Suite {
   std::string test;
   bool test_failed = false;
 
+  FILE* results = nullptr;
+
   bool planted() const { return options.plant == test; }
 
   void check(bool ok, const std::string& name, const std::string& detail = "") {
     std::printf("%-4s %-28s %-52s %s\n", ok ? "ok" : "FAIL", test.c_str(), name.c_str(), detail.c_str());
+    if (results) std::fprintf(results, "%s\t%s\t%s\n", ok ? "ok" : "FAIL", test.c_str(), name.c_str());
     std::fflush(stdout);
     if (ok) {
       ++passed;
@@ -66,6 +69,18 @@ struct Suite {
     for (size_t k = 0; k < bench.device.errors().size() && k < 3; ++k) detail += " | " + bench.device.errors()[k];
     check(bench.device.error_count() == 0, "no HyperRAM protocol error",
           format("%zu errors%s", bench.device.error_count(), detail.c_str()));
+    if (bench.records_checked) {
+      const RecordFindings& f = bench.findings;
+      check(f.header.count == 0, "record headers match the staging buffer",
+            format("%llu of %llu records differ %s", (unsigned long long)f.header.count,
+                   (unsigned long long)bench.records_checked, f.header.first.c_str()));
+      check(f.body.count == 0, "record bodies match the staging buffer",
+            format("%llu of %llu records differ %s", (unsigned long long)f.body.count,
+                   (unsigned long long)bench.records_checked, f.body.first.c_str()));
+      check(f.order.count == 0, "record transactions in the order of the rules",
+            format("%llu of %llu records out of order %s", (unsigned long long)f.order.count,
+                   (unsigned long long)bench.records_checked, f.order.first.c_str()));
+    }
     detail.clear();
     for (size_t k = 0; k < bench.errors.size() && k < 3; ++k) detail += " | " + bench.errors[k];
     check(bench.errors.empty(), "no bench monitor error", format("%zu errors%s", bench.errors.size(), detail.c_str()));
@@ -345,6 +360,8 @@ void test_rmw_saturation(Suite& suite) {
                              {0x108, 0xFFFFFFFF, 1, 0xFFFFFFFF, true},
                              {0x10C, 0x80000000, 0x80000000, 0xFFFFFFFF, true},
                              {0x110, 0x7FFFFFFF, 0x3FFFF, 0x8003FFFE, false}};
+  std::vector<std::string> names;
+  for (const Case& c : cases) names.push_back(format("0x%08X + 0x%X", c.start, c.addend));
   if (suite.planted()) cases[0].start = 0x0FFFFFF0;
   for (const Case& c : cases) {
     bench->device.write_word(kTotalsBase + c.offset, c.start);
@@ -356,8 +373,7 @@ void test_rmw_saturation(Suite& suite) {
     const Case& c = cases[k];
     uint32_t value = bench->device.read_word(kTotalsBase + c.offset);
     bool flag = k < done.size() && done[k].saturated;
-    suite.check(k < done.size() && value == c.result && flag == c.saturated,
-                format("0x%08X + 0x%X", c.start, c.addend),
+    suite.check(k < done.size() && value == c.result && flag == c.saturated, names[k],
                 format("total 0x%08X, rmw_saturated %d", value, int(flag)));
   }
   suite.finish(*bench);
@@ -571,7 +587,7 @@ void test_capture_record(Suite& suite) {
   bench->offer_failure();
   bool handed = bench->wait_for([&] { return !bench->staged().empty() && bench->staged()[0].handover_ps >= 0; },
                                 5000);
-  if (suite.planted() && handed) bench->corrupt_stage_word(400);
+  if (suite.planted() && handed) bench->corrupt_stage_word(5);
   bool released = bench->wait_for([&] { return bench->release_toggles >= 1; }, 10000);
   bench->cycles(50);
   suite.check(handed && released && bench->capture_written_pulses == 1 && bench->records_checked == 1,
@@ -616,7 +632,7 @@ void test_capture_header_last(Suite& suite) {
   while (bench->now() < bench->ready_ps + 200 * kUs) {
     uint32_t value = 0;
     if (!bench->command(kCommandRead, slot, 0, &value)) break;
-    if (suite.planted() && seen.size() == 20) bench->device.write_word(slot, bench->device.read_word(slot) | kValid);
+    if (suite.planted() && seen.size() == 6) bench->device.write_word(slot, bench->device.read_word(slot) | kValid);
     seen.push_back(value);
     if (value & kValid) break;
   }
@@ -1065,12 +1081,19 @@ int main(int argc, char** argv) {
     auto value = [&]() -> std::string { return i + 1 < argc ? argv[++i] : ""; };
     if (argument == "--test") suite.options.test = value();
     else if (argument == "--plant") suite.options.plant = value();
+    else if (argument == "--results") {
+      suite.results = std::fopen(value().c_str(), "w");
+      if (!suite.results) {
+        std::fprintf(stderr, "cannot write the results file\n");
+        return 2;
+      }
+    }
     else if (argument == "--clock-to-output-ps") suite.options.clock_to_output_ps = std::atoll(value().c_str());
     else if (argument == "--list") {
       for (const Test& test : kTests) std::printf("%s\n", test.name);
       return 0;
     } else if (argument[0] != '+') {
-      std::fprintf(stderr, "usage: %s [--test NAME] [--plant NAME] [--clock-to-output-ps N] [--list]\n", argv[0]);
+      std::fprintf(stderr, "usage: %s [--test NAME] [--plant NAME] [--results FILE] [--clock-to-output-ps N] [--list]\n", argv[0]);
       return 2;
     }
   }
@@ -1087,6 +1110,7 @@ int main(int argc, char** argv) {
     if (suite.test_failed) suite.failed_tests.push_back(test.name);
     ++run;
   }
+  if (suite.results) std::fclose(suite.results);
   if (run == 0) {
     std::printf("no test named %s\n", suite.options.test.c_str());
     std::printf("0 passed, 1 failed\n");
