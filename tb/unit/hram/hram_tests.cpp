@@ -24,7 +24,7 @@ constexpr int64_t kSweepPs         = 2368 * 19 * kCkPs;      // 899.84 us
 constexpr int64_t kRecordIdlePs    = 1712 * kCkPs;           // 34.24 us
 constexpr int64_t kRecordLoadedPs  = 55500000;               // 55.5 us
 constexpr int64_t kPeriodPs        = 11520000;               // codeword period
-constexpr int64_t kLoadPs          = 900000;                 // staging load, under 1 us
+constexpr int64_t kLoadPs          = 376 * 13333;            // staging load, 376 clk_dec cycles
 
 std::string format(const char* pattern, ...) __attribute__((format(printf, 1, 2)));
 std::string format(const char* pattern, ...) {
@@ -68,7 +68,8 @@ struct Suite {
     std::string detail;
     for (size_t k = 0; k < bench.device.errors().size() && k < 3; ++k) detail += " | " + bench.device.errors()[k];
     check(bench.device.error_count() == 0, "no HyperRAM protocol error",
-          format("%zu errors%s", bench.device.error_count(), detail.c_str()));
+          format("%zu errors, %lld CK edges with CS# high%s", bench.device.error_count(),
+                 (long long)bench.device.ck_edges_deselected(), detail.c_str()));
     if (bench.records_checked) {
       const RecordFindings& f = bench.findings;
       check(f.header.count == 0, "record headers match the staging buffer",
@@ -765,6 +766,7 @@ void test_dropped_busy(Suite& suite) {
 // discarded while flush and host requests are pending, and a release lets
 // the next record into slot 0.
 void test_hram_ring_full(Suite& suite) {
+  // A short staging load keeps the 2,048 records within about 73 ms.
   auto bench = started_bench(suite);
   bench->set_load_ps(200000);
   bench->offer_when_free(kRecords);
@@ -878,7 +880,11 @@ void test_capture_throughput(Suite& suite, bool loaded) {
     bool fair = true;
     for (int i = 0; i < 3; ++i)
       for (int j = 0; j < 3; ++j) fair = fair && wait.worst[i][j] <= 1;
-    suite.check(fair, "no request waits past one grant of each other class", detail);
+    suite.check(fair, "no request waits past one grant of each other class",
+                detail.empty() ? format("worst waits capture %d/%d, statistics %d/%d, host %d/%d", wait.worst[0][1],
+                                        wait.worst[0][2], wait.worst[1][0], wait.worst[1][2], wait.worst[2][0],
+                                        wait.worst[2][1])
+                               : detail);
   }
   suite.finish(*bench);
 }
