@@ -307,6 +307,39 @@ void test_overrun(Suite& suite) {
   uint32_t cleared = bench->reg_read(kHramCommand);
   suite.check((kept & kCommandOverrun) && !(cleared & kCommandOverrun), "OVERRUN cleared by writing 1 only",
               format("after 0: 0x%08X, after 1: 0x%08X", kept, cleared));
+
+  // a command with the clear bit while BUSY sets and clears in one write
+  done = bench->command_done_pulses;
+  bench->reg_write(kHramAddress, kHostRegion);
+  bench->reg_write(kHramCommand, kCommandBlockRead);
+  bench->reg_write(kHramCommand, kCommandRead | kCommandOverrun);
+  bench->wait_for([&] { return bench->command_done_pulses > done; }, 20000);
+  bench->cycles(200);
+  uint32_t both = bench->reg_read(kHramCommand);
+  suite.check((both & kCommandOverrun) && bench->command_done_pulses == done + 1,
+              "set and clear of OVERRUN in one write leave it set", format("0x%08X", both));
+  suite.finish(*bench);
+}
+
+// ENABLE is sampled when a failure is offered, and a record already handed
+// over is completed after ENABLE is cleared.
+void test_capture_enable_cleared(Suite& suite) {
+  auto bench = started_bench(suite);
+  bench->offer_failure();
+  bool writing = bench->wait_for([&] { return bench->device.log().size() > 3 && !bench->device.log().back().read &&
+                                              bench->device.log().back().byte_address == 0x140; },
+                                 10000);
+  bench->reg_write(kCaptureControl, suite.planted() ? 1 : 0);
+  bench->cycles(2);
+  bool enable_low = !bench->dut->capture_enable;
+  bool completed = bench->wait_for([&] { return bench->release_toggles >= 1 && bench->stage_free(); }, 10000);
+  bench->offer_failure();
+  bench->cycles(3000);
+  suite.check(writing && enable_low, "capture_enable low after the write", format("%d", int(bench->dut->capture_enable)));
+  suite.check(completed && bench->capture_written_pulses == 1 && bench->records_checked == 1,
+              "record handed over before the clear completed");
+  suite.check(bench->staged().size() == 1 && bench->offers_dropped_busy() == 0, "offer with ENABLE clear not loaded",
+              format("%zu loads", bench->staged().size()));
   suite.finish(*bench);
 }
 
@@ -1067,6 +1100,7 @@ const Test kTests[] = {
     {"hram_rmw_atomic", test_hram_rmw_atomic, false},
     {"hram_round_robin", test_hram_round_robin, false},
     {"capture_record", test_capture_record, false},
+    {"capture_enable_cleared", test_capture_enable_cleared, false},
     {"capture_header_last", test_capture_header_last, false},
     {"capture_index_at_header_end", test_capture_index_at_header_end, false},
     {"index_error", test_index_error, false},
