@@ -271,41 +271,46 @@ void good_cases(Result& result) {
 struct Fault {
   const char* name;
   const char* expected;
-  std::function<void(HyperRamDevice&, Driver&)> run;
+  std::function<void(HyperRamDevice&)> run;
 };
 
 void fault_cases(Result& result) {
   const std::vector<uint8_t> word = {1, 2, 3, 4};
   std::vector<Fault> faults = {
       {"access inside the power-up delay", "power-up delay",
-       [&](HyperRamDevice&, Driver& d) { d.run(write_access(0, word), 100000000); }},
+       [&](HyperRamDevice& m) { Driver d(m); d.run(write_access(0, word), 100000000); }},
       {"CS# low past 4 us", "CS# low for more than",
-       [&](HyperRamDevice&, Driver& d) { d.run(read_access(0, 400), kStartPs); }},
+       [&](HyperRamDevice& m) { Driver d(m); d.run(read_access(0, 400), kStartPs); }},
       {"CS# high too short", "CS# high for",
-       [&](HyperRamDevice&, Driver& d) {
+       [&](HyperRamDevice& m) {
+         Driver d(m);
          d.run(write_access(0, word), kStartPs, 20000);
          d.run(write_access(8, word), d.now());
        }},
       {"CS# low with CK high", "CS# low while CK is high",
-       [&](HyperRamDevice&, Driver& d) {
+       [&](HyperRamDevice& m) {
+         Driver d(m);
          Access access = write_access(0, word);
          access.ck_high_at_start = true;
          d.run(access, kStartPs);
        }},
       {"command cut short", "command and address cut",
-       [&](HyperRamDevice&, Driver& d) {
+       [&](HyperRamDevice& m) {
+         Driver d(m);
          Access access = write_access(0, word);
          access.ca_bytes = 4;
          d.run(access, kStartPs);
        }},
       {"ended inside a data word", "inside a data word",
-       [&](HyperRamDevice&, Driver& d) {
+       [&](HyperRamDevice& m) {
+         Driver d(m);
          Access access = write_access(0, word);
          access.data_bytes = 3;
          d.run(access, kStartPs);
        }},
       {"ended during the latency", "no complete data word",
-       [&](HyperRamDevice&, Driver& d) {
+       [&](HyperRamDevice& m) {
+         Driver d(m);
          Access access = read_access(0, 4);
          access.latency_ck = 10;
          access.data_bytes = 0;
@@ -313,105 +318,154 @@ void fault_cases(Result& result) {
          d.run(access, kStartPs);
        }},
       {"write latency one CK long", "RWDS not driven",
-       [&](HyperRamDevice&, Driver& d) {
+       [&](HyperRamDevice& m) {
+         Driver d(m);
          Access access = write_access(0, word);
          access.latency_ck = 13;
          d.run(access, kStartPs);
        }},
       {"RWDS driven in the command", "RWDS driven by the controller and the part",
-       [&](HyperRamDevice&, Driver& d) {
+       [&](HyperRamDevice& m) {
+         Driver d(m);
          Access access = write_access(0, word);
          access.rwds_in_command = true;
          d.run(access, kStartPs);
        }},
       {"DQ driven in read data", "DQ driven by the controller and the part",
-       [&](HyperRamDevice&, Driver& d) {
+       [&](HyperRamDevice& m) {
+         Driver d(m);
          Access access = read_access(0, 4);
          access.dq_in_read = true;
          d.run(access, kStartPs);
        }},
       {"DQ setup at the edge", "setup is",
-       [&](HyperRamDevice&, Driver& d) {
+       [&](HyperRamDevice& m) {
+         Driver d(m);
          Access access = write_access(0, word);
          access.setup_ps = 500;
          d.run(access, kStartPs);
        }},
       {"DQ hold after a write edge", "hold is",
-       [&](HyperRamDevice&, Driver& d) {
+       [&](HyperRamDevice& m) {
+         Driver d(m);
          Access access = write_access(0, word);
          access.hold_glitch_ps = 500;
          d.run(access, kStartPs);
        }},
       {"CS# setup to the first CK rise", "first CK rise",
-       [&](HyperRamDevice&, Driver& d) {
+       [&](HyperRamDevice& m) {
+         Driver d(m);
          Access access = write_access(0, word);
          access.first_rise_delay_ps = 2000;
          access.setup_ps = 1500;
          d.run(access, kStartPs);
        }},
       {"CK glitch", "CK half period",
-       [&](HyperRamDevice&, Driver& d) {
+       [&](HyperRamDevice& m) {
+         Driver d(m);
          Access access = write_access(0, word);
          access.ck_glitch = true;
          d.run(access, kStartPs);
        }},
       {"CK# not complementary", "CK# is not the complement",
-       [&](HyperRamDevice&, Driver& d) {
+       [&](HyperRamDevice& m) {
+         Driver d(m);
          Access access = write_access(0, word);
          access.ck_n_broken = true;
          d.run(access, kStartPs);
        }},
       {"reserved command bits", "bits 15:3",
-       [&](HyperRamDevice&, Driver& d) {
+       [&](HyperRamDevice& m) {
+         Driver d(m);
          Access access = write_access(0, word);
          access.reserved_bits = 0x10;
          d.run(access, kStartPs);
        }},
       {"address beyond the part", "beyond the part",
-       [&](HyperRamDevice&, Driver& d) { d.run(write_access(0x1000000, word), kStartPs); }},
+       [&](HyperRamDevice& m) { Driver d(m); d.run(write_access(0x1000000, word), kStartPs); }},
       {"access with RESET# low", "RESET# is low",
-       [&](HyperRamDevice&, Driver& d) {
+       [&](HyperRamDevice& m) {
+         Driver d(m);
          d.set_reset(false, kStartPs - 1000000);
          d.run(write_access(0, word), kStartPs);
        }},
       {"access soon after RESET# high", "after RESET# high",
-       [&](HyperRamDevice&, Driver& d) {
+       [&](HyperRamDevice& m) {
+         Driver d(m);
          d.set_reset(false, kStartPs - 2000000);
          d.set_reset(true, kStartPs - 1000000);
          d.run(write_access(0, word), kStartPs);
        }},
       {"RESET# pulse too short", "RESET# low for",
-       [&](HyperRamDevice&, Driver& d) {
+       [&](HyperRamDevice& m) {
+         Driver d(m);
          d.set_reset(false, 1000000);
          d.set_reset(true, 1050000);
        }},
       {"CR0 reserved bits", "bits 11:8 must be ones",
-       [&](HyperRamDevice&, Driver& d) {
+       [&](HyperRamDevice& m) {
+         Driver d(m);
          Access access = write_access(0, {0x80, 0x1F});
          access.register_space = true;
          access.word_address = 0x800;
          d.run(access, kStartPs);
        }},
       {"write to an identification register", "read-only",
-       [&](HyperRamDevice&, Driver& d) {
+       [&](HyperRamDevice& m) {
+         Driver d(m);
          Access access = write_access(0, {0x00, 0x00});
          access.register_space = true;
          access.word_address = 0x1;
          d.run(access, kStartPs);
        }},
       {"read of an undefined register", "undefined register",
-       [&](HyperRamDevice&, Driver& d) {
+       [&](HyperRamDevice& m) {
+         Driver d(m);
          Access access = read_access(0, 2);
          access.register_space = true;
          access.word_address = 0x123;
          d.run(access, kStartPs);
        }},
+      {"RESET# low inside a transaction", "RESET# low during a transaction",
+       [&](HyperRamDevice& m) {
+         HyperRamPins pins;
+         pins.reset_n = true;
+         m.evaluate(kStartPs, pins);
+         pins.cs_n = false;
+         m.evaluate(kStartPs + 1000, pins);
+         pins.reset_n = false;
+         m.evaluate(kStartPs + 2000, pins);
+       }},
+      {"CK with CS# low from power-on", "outside a transaction",
+       [&](HyperRamDevice& m) {
+         HyperRamPins pins;
+         pins.cs_n = false;
+         pins.reset_n = true;
+         m.evaluate(0, pins);
+         pins.ck = true;
+         pins.ck_n = false;
+         m.evaluate(10000, pins);
+       }},
+      {"register write longer than one word", "longer than one word",
+       [&](HyperRamDevice& m) {
+         Driver d(m);
+         Access access = write_access(0, {0x8F, 0x1F, 0x00, 0x00});
+         access.register_space = true;
+         access.word_address = 0x800;
+         d.run(access, kStartPs);
+       }},
+      {"time running backwards", "evaluated at",
+       [&](HyperRamDevice& m) {
+         HyperRamPins pins;
+         pins.reset_n = true;
+         m.evaluate(kStartPs, pins);
+         m.evaluate(kStartPs - 1000, pins);
+       }},
   };
 
   for (const Fault& fault : faults) {
     HyperRamDevice device;
-    Driver driver(device);
-    fault.run(device, driver);
+    fault.run(device);
     bool caught = false;
     for (const std::string& error : device.errors())
       if (error.find(fault.expected) != std::string::npos) caught = true;

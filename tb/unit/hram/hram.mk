@@ -7,7 +7,9 @@ HRAM_TB_DIR   ?= build/hram
 HRAM_RTL_ROOT ?= rtl
 HRAM_TB_JOBS  ?= 2
 
-HRAM_TB_RTL   := $(wildcard $(HRAM_RTL_ROOT)/common/*.sv) $(wildcard $(HRAM_RTL_ROOT)/hyperram/*.sv) \
+HRAM_TB_RTL   := $(HRAM_RTL_ROOT)/common/figurehead_pkg.sv \
+                 $(filter-out %/figurehead_pkg.sv,$(wildcard $(HRAM_RTL_ROOT)/common/*.sv)) \
+                 $(wildcard $(HRAM_RTL_ROOT)/hyperram/*.sv) \
                  sim/primitives/ODDRX1F.sv sim/primitives/IDDRX1F.sv sim/primitives/DP16KD.sv \
                  sim/primitives/PDPW16KD.sv tb/unit/hram/tb_hram.sv
 HRAM_TB_CPP   := tb/unit/hram/hram_tests.cpp tb/unit/hram/hram_bench.cpp tb/common/hyperram_device.cpp
