@@ -1,0 +1,545 @@
+// ============================================================================
+// host_tb.cpp
+// QSPI target and device register unit test
+// ============================================================================
+
+#include <algorithm>
+#include <cmath>
+#include <cstdarg>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <functional>
+#include <memory>
+#include <random>
+#include <string>
+#include <vector>
+
+#include "Vtb_host.h"
+#include "qspi_host.h"
+#include "verilated.h"
+
+using tb::QspiHost;
+using tb::QspiRegisters;
+using tb::QspiTiming;
+
+namespace {
+
+// ----------------------------------------------------------------------------
+// device block
+// ----------------------------------------------------------------------------
+constexpr uint16_t kId = 0x000;
+constexpr uint16_t kVersion = 0x004;
+constexpr uint16_t kStatus = 0x008;
+constexpr uint16_t kTimeNow = 0x00C;
+constexpr uint16_t kIrqStatus = 0x010;
+constexpr uint16_t kIrqMask = 0x014;
+constexpr uint16_t kResetRequest = 0x018;
+constexpr uint16_t kTrainingA = 0x020;
+constexpr uint16_t kTrainingB = 0x024;
+constexpr uint16_t kBranchOffsetA = 0x030;
+constexpr uint16_t kBranchOffsetB = 0x034;
+constexpr uint16_t kTimelineStatus = 0x038;
+constexpr uint16_t kSchedulerErrors = 0x040;
+constexpr uint16_t kCutoffMissCount = 0x044;
+constexpr uint16_t kLateCount = 0x048;
+constexpr uint16_t kOutputStatus = 0x04C;
+constexpr uint16_t kDescriptorDrops = 0x050;
+
+constexpr uint32_t kDeviceId = 0x46484C44;
+constexpr uint32_t kVersionValue = 0x00010000;
+constexpr int kResetHoldCycles = 100;
+
+
+struct CaseAbort {};
+
+// ----------------------------------------------------------------------------
+// bench
+// ----------------------------------------------------------------------------
+struct SourceClock {
+  double period_ps;
+  double next_edge_ps;
+  bool level = false;
+  bool running = true;
+  uint64_t cycles = 0;
+};
+
+struct BusAccess {
+  bool write;
+  uint16_t address;
+  uint32_t data;
+  uint64_t cycle;
+};
+
+// High interval of a reset output
+struct Interval {
+  int signal;
+  double start_ps;
+  double end_ps;
+  uint64_t sys_cycles;
+};
+
+enum ResetSignal { kResetRxA, kResetRxB, kResetDec, kResetSys, kResetSignals };
+
+class Bench {
+ public:
+  Bench(uint64_t seed, const QspiTiming& timing)
+      : context_(std::make_unique<VerilatedContext>()),
+        host(timing),
+        registers(host, [this] { step(); }, [this] { return int64_t(now_ps_); }),
+        rng_(seed) {
+    context_->randReset(2);
+    context_->randSeed(int(seed & 0x7FFFFFFF));
+    context_->fatalOnError(false);
+    top = std::make_unique<Vtb_host>(context_.get(), "tb_host");
+    clock_[0] = {40000.0, 20000.0};
+    clock_[1] = {10000.0, 1300.0};
+    clock_[2] = {10000.0 * (1 + 80e-6), 3700.0};
+
+    top->ref_clk = 0;
+    top->reset_n = 0;
+    top->clk_rx_a = 0;
+    top->clk_rx_b = 0;
+    top->qspi_sclk = 0;
+    top->qspi_cs_n = 1;
+    top->qspi_io = 0;
+    top->irq_n = 1;
+    top->hram_ready = 1;
+    top->hram_command_done = 0;
+    top->capture_written = 0;
+    top->capture_dropped = 0;
+    top->stats_saturated = 0;
+    top->frame_started = 0;
+    top->empty_dropped = 0;
+    top->late_dropped = 0;
+    top->late_count = 0;
+    top->scheduler_errors = 0;
+    top->cutoff_miss_count = 0;
+    top->ready_queue_fill = 0;
+    top->output_overflow = 0;
+    top->event_lost = 0;
+    top->timeline_offset_a = 0;
+    top->timeline_offset_b = 0;
+    top->timeline_valid_a = 0;
+    top->timeline_valid_b = 0;
+    top->timeline_reference = 0;
+    top->timeline_outage = 0;
+    top->training_status_a = 0;
+    top->desc_dropped_count_a = 0;
+    top->desc_dropped_a = 0;
+    top->link_locked_a = 1;
+    top->training_status_b = 0;
+    top->desc_dropped_count_b = 0;
+    top->desc_dropped_b = 0;
+    top->link_locked_b = 1;
+    context_->time(0);
+    top->eval();
+  }
+
+  ~Bench() { top->final(); }
+
+  // Board reset, PLL lock and both receive clocks seen alive
+  void start() {
+    run_us(1.0);
+    top->reset_n = 1;
+    bool up = run_until([&] { return top->pll_locked && !top->sys_reset && top->alive_a && top->alive_b; }, 100.0);
+    check(up, "clocks and resets not up 100 us after the board reset");
+    run_us(1.0);
+  }
+
+  // results
+  int passed = 0, failed = 0;
+  std::vector<std::string> messages;
+  void check(bool condition, const char* format, ...) __attribute__((format(printf, 3, 4))) {
+    if (condition) {
+      ++passed;
+      return;
+    }
+    ++failed;
+    char buffer[600];
+    va_list args;
+    va_start(args, format);
+    std::vsnprintf(buffer, sizeof buffer, format, args);
+    va_end(args);
+    char line[700];
+    std::snprintf(line, sizeof line, "%.3f us: %s", now_ps_ / 1e6, buffer);
+    if (messages.size() < 40) messages.push_back(line);
+  }
+
+  // time
+  double now_ps() const { return now_ps_; }
+  uint64_t sys_cycles() const { return sys_cycles_; }
+  void stop_rx(int branch) { clock_[1 + branch].running = false; }
+  void start_rx(int branch) {
+    SourceClock& clock = clock_[1 + branch];
+    if (clock.running) return;
+    clock.running = true;
+    clock.next_edge_ps = now_ps_ + clock.period_ps / 2;
+  }
+
+  void step() {
+    double next = double(host.next_event_ps());
+    for (const SourceClock& clock : clock_)
+      if (clock.running) next = std::min(next, clock.next_edge_ps);
+    if (top->eventsPending()) next = std::min(next, double(top->nextTimeSlot()));
+    if (next < now_ps_) next = now_ps_;
+    now_ps_ = next;
+    context_->time(uint64_t(std::llround(now_ps_)));
+
+    host.advance(int64_t(now_ps_));
+    apply_pins();
+    bool rx_rose[2] = {false, false};
+    for (int c = 0; c < 3; ++c) {
+      SourceClock& clock = clock_[c];
+      if (!clock.running || clock.next_edge_ps > now_ps_) continue;
+      clock.level = !clock.level;
+      clock.next_edge_ps += clock.period_ps / 2;
+      if (c == 0) top->ref_clk = clock.level;
+      if (c == 1) top->clk_rx_a = clock.level;
+      if (c == 2) top->clk_rx_b = clock.level;
+      if (c > 0 && clock.level) rx_rose[c - 1] = true;
+    }
+    top->eval();
+
+    bool sys_rose = top->clk_sys && !last_clk_sys_;
+    bool dec_rose = top->clk_dec && !last_clk_dec_;
+    if (sys_rose) sys_edge();
+    if (dec_rose) drive(pulse_dec, dec_pulsed_, [&] {});
+    if (rx_rose[0]) drive(pulse_rx_a, rx_a_pulsed_, [&] { top->desc_dropped_a = 0; });
+    if (rx_rose[1]) drive(pulse_rx_b, rx_b_pulsed_, [&] { top->desc_dropped_b = 0; });
+    top->eval();
+    host.observe(int64_t(now_ps_), top->qspi_io__out, top->qspi_io__en);
+    apply_pins();
+    top->eval();
+    if (context_->gotError() || context_->gotFinish()) {
+      check(false, "the RTL stopped the simulation (assertion or $stop)");
+      throw CaseAbort();
+    }
+
+    watch_resets();
+    last_clk_sys_ = top->clk_sys;
+    last_clk_dec_ = top->clk_dec;
+    last_reg_write_ = top->reg_write;
+    last_reg_read_ = top->reg_read;
+    last_reg_address_ = top->reg_address;
+    last_reg_write_data_ = top->reg_write_data;
+  }
+
+  void run_us(double microseconds) {
+    double target = now_ps_ + microseconds * 1e6;
+    while (now_ps_ < target) step();
+  }
+  void run_sys(uint64_t count) {
+    uint64_t target = sys_cycles_ + count;
+    while (sys_cycles_ < target) step();
+  }
+  bool run_until(const std::function<bool()>& condition, double timeout_us) {
+    double limit = now_ps_ + timeout_us * 1e6;
+    while (!condition()) {
+      if (now_ps_ > limit) return false;
+      step();
+    }
+    return true;
+  }
+
+  // the irq_n wire with its pull-up
+  bool irq_low() const { return (top->irq_n__en & 1) && !(top->irq_n__out & 1); }
+
+  // one-cycle pulses of the status inputs, in their own domains
+  std::vector<std::function<void()>> pulse_sys, pulse_dec, pulse_rx_a, pulse_rx_b;
+
+  std::unique_ptr<VerilatedContext> context_;
+  QspiHost host;
+  QspiRegisters registers;
+  std::unique_ptr<Vtb_host> top;
+  std::vector<BusAccess> bus;
+  std::vector<Interval> resets;
+  std::string plant;
+
+ private:
+  void apply_pins() {
+    const tb::QspiPins& pins = host.pins();
+    top->qspi_sclk = pins.sclk;
+    top->qspi_cs_n = pins.cs_n;
+    top->qspi_io = uint8_t(host.io_level(top->qspi_io__out, top->qspi_io__en));
+  }
+
+  void drive(std::vector<std::function<void()>>& pending, bool& pulsed, const std::function<void()>& clear) {
+    if (pulsed) clear();
+    pulsed = !pending.empty();
+    for (auto& action : pending) action();
+    pending.clear();
+  }
+
+  // register bus as it was before the edge
+  void sys_edge() {
+    ++sys_cycles_;
+    if (last_reg_write_) bus.push_back({true, last_reg_address_, last_reg_write_data_, sys_cycles_});
+    if (last_reg_read_) bus.push_back({false, last_reg_address_, 0, sys_cycles_});
+    drive(pulse_sys, sys_pulsed_, [&] {
+      top->hram_command_done = 0;
+      top->capture_written = 0;
+      top->capture_dropped = 0;
+      top->frame_started = 0;
+      top->empty_dropped = 0;
+      top->late_dropped = 0;
+    });
+  }
+
+  void watch_resets() {
+    const bool level[kResetSignals] = {bool(top->rx_a_reset_request), bool(top->rx_b_reset_request),
+                                       bool(top->dec_reset), bool(top->sys_reset)};
+    for (int signal = 0; signal < kResetSignals; ++signal) {
+      if (level[signal] && reset_start_[signal] < 0) {
+        reset_start_[signal] = now_ps_;
+        reset_start_cycle_[signal] = sys_cycles_;
+      }
+      if (!level[signal] && reset_start_[signal] >= 0) {
+        resets.push_back({signal, reset_start_[signal], now_ps_, sys_cycles_ - reset_start_cycle_[signal]});
+        reset_start_[signal] = -1;
+      }
+    }
+  }
+
+  std::mt19937_64 rng_;
+  double now_ps_ = 0;
+  SourceClock clock_[3];
+  uint64_t sys_cycles_ = 0;
+  bool last_clk_sys_ = false, last_clk_dec_ = false;
+  bool last_reg_write_ = false, last_reg_read_ = false;
+  uint16_t last_reg_address_ = 0;
+  uint32_t last_reg_write_data_ = 0;
+  double reset_start_[kResetSignals] = {-1, -1, -1, -1};
+  uint64_t reset_start_cycle_[kResetSignals] = {0, 0, 0, 0};
+  bool sys_pulsed_ = false, dec_pulsed_ = false, rx_a_pulsed_ = false, rx_b_pulsed_ = false;
+};
+
+void check_driver(Bench& bench) {
+  for (const std::string& error : bench.host.errors()) bench.check(false, "%s", error.c_str());
+  for (const std::string& error : bench.registers.errors) bench.check(false, "%s", error.c_str());
+  bench.host.clear_errors();
+  bench.registers.errors.clear();
+}
+
+std::vector<BusAccess> writes_since(const Bench& bench, size_t from) {
+  std::vector<BusAccess> writes;
+  for (size_t i = from; i < bench.bus.size(); ++i)
+    if (bench.bus[i].write) writes.push_back(bench.bus[i]);
+  return writes;
+}
+
+// ----------------------------------------------------------------------------
+// cases
+// ----------------------------------------------------------------------------
+void case_identity(Bench& bench) {
+  uint32_t id = bench.registers.read(kId);
+  bench.check(id == kDeviceId, "ID reads 0x%08X", id);
+  uint32_t version = bench.registers.read(kVersion);
+  bench.check(version == kVersionValue, "VERSION reads 0x%08X", version);
+  bench.registers.write(kId, 0);
+  bench.registers.write(kVersion, 0);
+  bench.check(bench.registers.read(kId) == kDeviceId, "ID changed by a write");
+  bench.check(bench.registers.read(kVersion) == kVersionValue, "VERSION changed by a write");
+  check_driver(bench);
+}
+
+void case_burst(Bench& bench) {
+  // reads from consecutive addresses across the device block
+  std::vector<uint32_t> words = bench.registers.read_burst(kId, 2);
+  bench.check(words.size() == 2 && words[0] == kDeviceId && words[1] == kVersionValue,
+              "burst read of ID and VERSION gave %zu words, 0x%08X 0x%08X", words.size(),
+              words.size() > 0 ? words[0] : 0, words.size() > 1 ? words[1] : 0);
+
+  // reads from the other blocks come back through the OR of read data
+  words = bench.registers.read_burst(0x184, 6);
+  const uint32_t expected[6] = {0x5A000184, 0x5A000188, 0x5A00018C, 0xC3000190, 0xC3000194, 0xC3000198};
+  for (int i = 0; i < 6; ++i)
+    bench.check(i < int(words.size()) && words[i] == expected[i], "burst read word %d: 0x%08X, expected 0x%08X", i,
+                i < int(words.size()) ? words[i] : 0, expected[i]);
+
+  // burst write, the address advancing by 4
+  size_t from = bench.bus.size();
+  std::vector<uint32_t> values = {0x11111111, 0x22222222, 0x33333333, 0x44444444, 0x55555555};
+  bench.registers.write_burst(0x130, values);
+  bench.run_sys(10);
+  std::vector<BusAccess> writes = writes_since(bench, from);
+  bench.check(writes.size() == values.size(), "%zu register writes for a burst of %zu", writes.size(), values.size());
+  for (size_t i = 0; i < std::min(writes.size(), values.size()); ++i)
+    bench.check(writes[i].address == 0x130 + 4 * i && writes[i].data == values[i],
+                "burst write %zu: 0x%08X at 0x%03X", i, writes[i].data, writes[i].address);
+  check_driver(bench);
+}
+
+void case_partial_word(Bench& bench) {
+  size_t from = bench.bus.size();
+  std::vector<uint8_t> nibbles = {0x0, 0x2, 0x0, 0x1, 0x4, 0x0};
+  for (int k = 0; k < 8; ++k) nibbles.push_back(uint8_t(0x8 - k));
+  for (int k = 0; k < 5; ++k) nibbles.push_back(0xF);
+  int id = bench.host.raw(nibbles, 0);
+  bench.run_until([&] { return bench.host.done(id); }, 100.0);
+  bench.run_sys(10);
+  std::vector<BusAccess> writes = writes_since(bench, from);
+  bench.check(writes.size() == 1, "%zu register writes for one word and five nibbles", writes.size());
+  if (!writes.empty())
+    bench.check(writes[0].address == 0x140 && writes[0].data == 0x87654321,
+                "write of 0x%08X at 0x%03X, expected 0x87654321 at 0x140", writes[0].data, writes[0].address);
+  // the next transaction starts clean
+  bench.check(bench.registers.read(kId) == kDeviceId, "ID after a partial word");
+  check_driver(bench);
+}
+
+void case_unknown_command(Bench& bench) {
+  for (uint8_t command : {0x00, 0x03, 0x0A, 0x0C, 0x12, 0x82, 0xEB, 0xFF}) {
+    size_t from = bench.bus.size();
+    std::vector<uint8_t> nibbles = {uint8_t(command >> 4), uint8_t(command & 0xF), 0x0, 0x1, 0x0, 0x0};
+    for (int k = 0; k < 24; ++k) nibbles.push_back(uint8_t(k & 0xF));
+    int id = bench.host.raw(nibbles, 0);
+    bench.run_until([&] { return bench.host.done(id); }, 100.0);
+    bench.run_sys(10);
+    bench.check(bench.bus.size() == from, "command 0x%02X made %zu register accesses", command, bench.bus.size() - from);
+  }
+  bench.check(bench.registers.read(kId) == kDeviceId, "ID after ignored commands");
+  check_driver(bench);
+}
+
+void case_irq_mask(Bench& bench) {
+  bench.check(bench.registers.read(kIrqMask) == 0, "IRQ_MASK reset value");
+  bench.check(!bench.irq_low(), "irq_n low after reset");
+  // start-up sets the alive change sources
+  bench.registers.write(kIrqStatus, 0xFFFFFFFF);
+  uint32_t status = bench.registers.read(kIrqStatus);
+  bench.check(status == 0, "IRQ_STATUS 0x%08X after a W1C of every bit", status);
+
+  bench.pulse_sys.push_back([&] { bench.top->hram_command_done = 1; });
+  bench.run_sys(4);
+  status = bench.registers.read(kIrqStatus);
+  bench.check(status != 0 && !(status & (status - 1)), "one pulse set IRQ_STATUS to 0x%08X", status);
+  bench.check(!bench.irq_low(), "irq_n low with IRQ_MASK zero");
+  bench.registers.write(kIrqMask, status);
+  bench.check(bench.registers.read(kIrqMask) == status, "IRQ_MASK read back");
+  bench.run_sys(4);
+  bench.check(bench.irq_low(), "irq_n released with the source masked in");
+  bench.registers.write(kIrqStatus, status);
+  bench.run_sys(4);
+  bench.check(bench.registers.read(kIrqStatus) == 0, "IRQ_STATUS after its W1C");
+  bench.check(!bench.irq_low(), "irq_n low after the W1C");
+  check_driver(bench);
+}
+
+void case_reset_requests(Bench& bench) {
+  const char* names[4] = {"rx_a", "rx_b", "dec", "sys"};
+  for (int bit = 0; bit < 4; ++bit) {
+    size_t before = bench.resets.size();
+    bench.registers.write(kResetRequest, 1u << bit);
+    bench.run_us(3.0);
+    int found = 0;
+    for (size_t i = before; i < bench.resets.size(); ++i) {
+      const Interval& interval = bench.resets[i];
+      bench.check(interval.signal == bit, "RESET_REQUEST bit %d reset %s", bit, names[interval.signal]);
+      if (interval.signal != bit) continue;
+      ++found;
+      double length_ns = (interval.end_ps - interval.start_ps) / 1000.0;
+      // the domain's reset synchronizer may stretch the request by a few of its cycles
+      double slack_ns = (bit == 2 ? 1000.0 / 75.0 : 10.0) * 6;
+      bench.check(length_ns >= 995.0 && length_ns <= 1000.0 + slack_ns,
+                  "reset %s held %.1f ns, expected 1 us to %.0f ns", names[bit], length_ns, 1000.0 + slack_ns);
+    }
+    bench.check(found == 1, "RESET_REQUEST bit %d gave %d resets", bit, found);
+    if (bit == 3) bench.check(bench.registers.read(kId) == kDeviceId, "ID after the sys reset request");
+  }
+  check_driver(bench);
+}
+
+void case_access_after_sys_reset(Bench& bench) {
+  bench.registers.write(kIrqMask, 0x5);
+  bench.host.write(kResetRequest, {8});
+  bench.run_until([&] { return bench.top->sys_reset; }, 10.0);
+  bench.run_until([&] { return !bench.top->sys_reset; }, 10.0);
+  // CS_N falls in the first cycle after the release
+  uint32_t id = bench.registers.read(kId);
+  bench.check(id == kDeviceId, "ID read started in the first cycle after a sys reset: 0x%08X", id);
+  bench.check(bench.registers.read(kIrqMask) == 0, "IRQ_MASK after a sys reset");
+  check_driver(bench);
+}
+
+void case_stopped_rx_snapshot(Bench& bench) {
+  bench.top->training_status_a = 0x12345678;
+  bench.top->training_status_b = 0x0BADCAFE;
+  bench.run_us(5.0);
+  bench.check(bench.registers.read(kTrainingA) == 0x12345678, "TRAINING_A snapshot");
+  bench.check(bench.registers.read(kTrainingB) == 0x0BADCAFE, "TRAINING_B snapshot");
+
+  bench.stop_rx(0);
+  bench.top->training_status_a = 0x87654321;
+  bench.run_us(5.0);
+  uint32_t frozen = bench.registers.read(kTrainingA);
+  bench.check(frozen == 0x12345678, "TRAINING_A with clk_rx_a stopped reads 0x%08X, the last snapshot expected",
+              frozen);
+  bench.check(!bench.top->alive_a, "branch A alive with its clock stopped");
+  bench.top->training_status_b = 0x13572468;
+  bench.run_us(5.0);
+  bench.check(bench.registers.read(kTrainingB) == 0x13572468, "TRAINING_B with clk_rx_a stopped");
+
+  bench.start_rx(0);
+  bench.run_until([&] { return bench.top->alive_a; }, 20.0);
+  bench.run_us(2.0);
+  bench.check(bench.registers.read(kTrainingA) == 0x87654321, "TRAINING_A after clk_rx_a returned");
+  check_driver(bench);
+}
+
+struct Case {
+  const char* name;
+  void (*run)(Bench&);
+};
+
+const Case kCases[] = {
+    {"identity", case_identity},
+    {"burst", case_burst},
+    {"partial_word", case_partial_word},
+    {"unknown_command", case_unknown_command},
+    {"irq_mask", case_irq_mask},
+    {"reset_requests", case_reset_requests},
+    {"access_after_sys_reset", case_access_after_sys_reset},
+    {"stopped_rx_snapshot", case_stopped_rx_snapshot},
+};
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  Verilated::commandArgs(argc, argv);
+  std::string only, plant;
+  uint64_t seed = 1;
+  QspiTiming timing;
+  for (int i = 1; i < argc; ++i) {
+    if (!std::strncmp(argv[i], "+case=", 6)) only = argv[i] + 6;
+    if (!std::strncmp(argv[i], "+seed=", 6)) seed = std::strtoull(argv[i] + 6, nullptr, 0);
+    if (!std::strncmp(argv[i], "+plant=", 7)) plant = argv[i] + 7;
+    if (!std::strncmp(argv[i], "+sclk_ns=", 9)) timing.sclk_period_ps = int64_t(std::atof(argv[i] + 9) * 1000);
+  }
+
+  int passed = 0, failed = 0, run = 0;
+  for (const Case& test : kCases) {
+    if (!only.empty() && only != test.name) continue;
+    ++run;
+    Bench bench(seed + uint64_t(run), timing);
+    bench.plant = plant;
+    try {
+      bench.start();
+      test.run(bench);
+    } catch (const CaseAbort&) {
+    }
+    check_driver(bench);
+    if (bench.failed == 0 && bench.passed == 0) bench.check(false, "case made no checks");
+    std::printf("%s %-26s %5d checks, %4d failed, %8.1f us simulated\n", bench.failed ? "FAIL" : "PASS", test.name,
+                bench.passed + bench.failed, bench.failed, bench.now_ps() / 1e6);
+    for (const std::string& message : bench.messages) std::printf("    %s\n", message.c_str());
+    std::fflush(stdout);
+    (bench.failed ? failed : passed) += 1;
+  }
+  if (run == 0) {
+    std::printf("host-unit: no case named %s\n", only.c_str());
+    return 1;
+  }
+  std::printf("host-unit: %d of %d cases passed, SCLK period %.1f ns\n", passed, run, timing.sclk_period_ps / 1000.0);
+  return failed ? 1 : 0;
+}
