@@ -208,7 +208,7 @@ class Bench {
     if (rx_rose[0]) drive(pulse_rx_a, rx_a_pulsed_, [&] { top->desc_dropped_a = 0; });
     if (rx_rose[1]) drive(pulse_rx_b, rx_b_pulsed_, [&] { top->desc_dropped_b = 0; });
     top->eval();
-    host.observe(int64_t(now_ps_), top->qspi_io__out, top->qspi_io__en);
+    observe_target();
     apply_pins();
     top->eval();
     if (context_->gotError() || context_->gotFinish()) {
@@ -243,7 +243,7 @@ class Bench {
   }
 
   // the irq_n wire with its pull-up
-  bool irq_low() const { return (top->irq_n__en & 1) && !(top->irq_n__out & 1); }
+  bool irq_low() const { return ((top->irq_n__en & 1) && !(top->irq_n__out & 1)) != (plant == "irq"); }
 
   // one-cycle pulses of the status inputs, in their own domains
   std::vector<std::function<void()>> pulse_sys, pulse_dec, pulse_rx_a, pulse_rx_b;
@@ -257,6 +257,20 @@ class Bench {
   std::string plant;
 
  private:
+  // Planted target faults reach the driver only, never the DUT
+  void observe_target() {
+    int io = top->qspi_io__out & 0xF;
+    int enable = top->qspi_io__en & 0xF;
+    const tb::QspiPins& pins = host.pins();
+    if (plant == "contention" && pins.io_enable && !pins.cs_n) enable |= 0x1;
+    if (plant == "drive_outside" && pins.cs_n && now_ps_ > 20e6) enable = 0xF;
+    if (plant == "undriven") enable &= 0x7;
+    if (pins.sclk && !last_sclk_) last_rise_ps_ = now_ps_;
+    last_sclk_ = pins.sclk;
+    if (plant == "hold" && enable == 0xF && now_ps_ == last_rise_ps_) io ^= 0x1;
+    host.observe(int64_t(now_ps_), io, enable);
+  }
+
   void apply_pins() {
     const tb::QspiPins& pins = host.pins();
     top->qspi_sclk = pins.sclk;
@@ -274,7 +288,8 @@ class Bench {
   // register bus as it was before the edge
   void sys_edge() {
     ++sys_cycles_;
-    if (last_reg_write_) bus.push_back({true, last_reg_address_, last_reg_write_data_, sys_cycles_});
+    if (last_reg_write_ && !(plant == "bus_drop" && last_reg_address_ == 0x138))
+      bus.push_back({true, last_reg_address_, last_reg_write_data_, sys_cycles_});
     if (last_reg_read_) bus.push_back({false, last_reg_address_, 0, sys_cycles_});
     drive(pulse_sys, sys_pulsed_, [&] {
       top->hram_command_done = 0;
@@ -295,7 +310,8 @@ class Bench {
         reset_start_cycle_[signal] = sys_cycles_;
       }
       if (!level[signal] && reset_start_[signal] >= 0) {
-        resets.push_back({signal, reset_start_[signal], now_ps_, sys_cycles_ - reset_start_cycle_[signal]});
+        double end = plant == "reset_stretch" ? now_ps_ + 100000.0 : now_ps_;
+        resets.push_back({signal, reset_start_[signal], end, sys_cycles_ - reset_start_cycle_[signal]});
         reset_start_[signal] = -1;
       }
     }
@@ -303,6 +319,8 @@ class Bench {
 
   std::mt19937_64 rng_;
   double now_ps_ = 0;
+  double last_rise_ps_ = -1e9;
+  int last_sclk_ = 0;
   SourceClock clock_[3];
   uint64_t sys_cycles_ = 0;
   bool last_clk_sys_ = false, last_clk_dec_ = false;
@@ -332,7 +350,7 @@ std::vector<BusAccess> writes_since(const Bench& bench, size_t from) {
 // cases
 // ----------------------------------------------------------------------------
 void case_identity(Bench& bench) {
-  uint32_t id = bench.registers.read(kId);
+  uint32_t id = bench.registers.read(kId) ^ (bench.plant == "read_flip" ? 0x100u : 0u);
   bench.check(id == kDeviceId, "ID reads 0x%08X", id);
   uint32_t version = bench.registers.read(kVersion);
   bench.check(version == kVersionValue, "VERSION reads 0x%08X", version);
@@ -514,6 +532,8 @@ int main(int argc, char** argv) {
     if (!std::strncmp(argv[i], "+case=", 6)) only = argv[i] + 6;
     if (!std::strncmp(argv[i], "+seed=", 6)) seed = std::strtoull(argv[i] + 6, nullptr, 0);
     if (!std::strncmp(argv[i], "+plant=", 7)) plant = argv[i] + 7;
+    if (!std::strncmp(argv[i], "+board_delay_ns=", 16))
+      timing.target_delay_ps = int64_t(std::atof(argv[i] + 16) * 1000);
     if (!std::strncmp(argv[i], "+sclk_ns=", 9)) timing.sclk_period_ps = int64_t(std::atof(argv[i] + 9) * 1000);
   }
 

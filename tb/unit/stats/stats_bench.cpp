@@ -58,10 +58,11 @@ uint64_t Counts::sum(int h) const {
 // ----------------------------------------------------------------------------
 // construction and results
 // ----------------------------------------------------------------------------
-Bench::Bench(uint64_t seed) : rng_(seed) {
+Bench::Bench(uint64_t seed, bool random_init) : rng_(seed) {
   context_ = std::make_unique<VerilatedContext>();
-  context_->randReset(2);
+  context_->randReset(random_init ? 2 : 0);
   context_->randSeed(int(seed & 0x7FFFFFFF));
+  context_->fatalOnError(false);
   top_ = std::make_unique<Vstatistics>(context_.get(), "statistics");
 
   for (int h = 0; h < kHistograms; ++h) {
@@ -112,8 +113,9 @@ Bench::Bench(uint64_t seed) : rng_(seed) {
   dec_reset_cycles_ = kStartReset;
   sys_reset_cycles_ = kStartReset;
   ready_countdown_ = 10;
-  run_sys(kStartReset + 20);
 }
+
+void Bench::start() { run_sys(kStartReset + 20); }
 
 Bench::~Bench() {
   if (top_) top_->final();
@@ -163,7 +165,12 @@ void Bench::step() {
     std::exit(2);
   }
   now_ps_ = clock_[next].next_edge_ps;
+  context_->time(uint64_t(now_ps_));
   edge(Domain(next));
+  if (context_->gotError() || context_->gotFinish()) {
+    check(false, "the RTL stopped the simulation (assertion or $stop)");
+    throw CaseAbort();
+  }
 }
 
 void Bench::edge(Domain domain) {
@@ -246,8 +253,10 @@ void Bench::mark_ambiguous_rx(int branch) {
 
 void Bench::count_symbol(int branch, const Symbol& symbol) {
   uint64_t cycle = clock_[branch == 0 ? kRxA : kRxB].cycles;
+  ++symbols_counted_;
   for (int k = 0; k < 8; ++k) {
     int bin = window[branch].bin(std::abs(symbol.llr[k]));
+    if (plant == "count" && symbols_counted_ == 20 && k == 0) continue;
     ++llr_sent[branch].value[branch][bin];
     ++copy_sent[branch][k % 4][bin];
     if (branch == probe_branch && k % 4 == probe_copy && bin == probe_bin) probe_times.push_back(now_ps_);
@@ -338,7 +347,7 @@ void Bench::dec_cycle() {
     event_queue_.pop_front();
     valid = true;
     data = event.pack();
-    count_event(event, event_sent, 1);
+    if (plant != "event" || events_accepted != 10) count_event(event, event_sent, 1);
     ++events_accepted;
     if (event.capture_dropped) ++capture_dropped_sent;
     recent_events_.push_back({cycle, event});
@@ -383,6 +392,7 @@ void Bench::set_window(int histogram, int offset, int shift) {
 bool Bench::drain(double timeout_us) {
   reg_write(kStatsControl, kEnable | kDrain);
   uint32_t status = reg_read(kStatsStatus);
+  if (plant == "drain") status &= ~kDrainBusy;
   check(status & kDrainBusy, "DRAIN_BUSY clear in the first read after the DRAIN write (status 0x%08X)", status);
   double limit = now_ps_ + timeout_us * 1e6;
   while (status & kDrainBusy) {
@@ -434,13 +444,15 @@ void Bench::sys_cycle_sample() {
     read_done_ = true;
     read_pending_ = false;
   }
-  if (top_->capture_dropped_busy) ++capture_dropped_pulses;
+  if (top_->capture_dropped_busy) capture_dropped_pulses += (plant == "pulses" && !capture_dropped_pulses) ? 2 : 1;
 
   // RMW request, checked against the previous cycle
   bool valid = top_->rmw_valid;
   bool ready = top_->rmw_ready;
   uint32_t address = top_->rmw_address;
   uint32_t addend = top_->rmw_addend;
+  if (plant == "stable" && last_valid_ && !last_ready_) address ^= 1;
+  if (plant == "addend" && valid && ready && rmws.empty() && !busy_) addend += 1;
   if (last_valid_ && !last_ready_ && !top_->sys_reset) {
     if (!valid || address != last_address_ || addend != last_addend_) {
       if (stability_errors_++ < 5)

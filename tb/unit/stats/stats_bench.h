@@ -119,9 +119,13 @@ enum class Service { kFixed, kRandom, kStalled };
 // ----------------------------------------------------------------------------
 // bench
 // ----------------------------------------------------------------------------
+struct CaseAbort {};
+
 class Bench {
  public:
-  explicit Bench(uint64_t seed);
+  Bench(uint64_t seed, bool random_init);
+  // Runs the reset of every domain
+  void start();
   ~Bench();
 
   // results
@@ -170,12 +174,12 @@ class Bench {
   uint64_t events_accepted = 0;
   uint64_t capture_dropped_sent = 0;
   uint64_t capture_dropped_pulses = 0;
-  bool event_lost() const { return top_->event_lost; }
+  bool event_lost() const { return bool(top_->event_lost) != (plant == "lost"); }
 
   // sys domain
   void reset_sys(int cycles, int ready_delay);
   void set_alive(int branch, bool alive) { alive_[branch] = alive; }
-  bool irq() const { return top_->irq_saturated; }
+  bool irq() const { return bool(top_->irq_saturated) != (plant == "irq"); }
 
   // HyperRAM model
   Service service = Service::kFixed;
@@ -263,6 +267,7 @@ class Bench {
   uint32_t last_address_ = 0;
   uint32_t last_addend_ = 0;
   int stability_errors_ = 0;
+  uint64_t symbols_counted_ = 0;
 };
 
 }  // namespace stats_tb

@@ -27,6 +27,7 @@ constexpr int kFillBins[14] = {0, 1, 2, 3, 4, 6, 7, 8, 9, 10, 11, 12, 13, 14};
 std::mt19937_64 g_random;
 uint64_t g_seed = 1;
 std::string g_plant;
+bool g_random_init = true;
 
 int random_int(int low, int high) { return low + int(g_random() % uint64_t(high - low + 1)); }
 
@@ -337,8 +338,9 @@ void case_take_latency(Bench& bench) {
     if (probe->addend < bench.probe_times.size()) {
       double take_by = bench.probe_times[probe->addend];
       double wait = take_by - std::max(first_pop, crossing);
-      bench.check(wait <= kTakeWaitPs, "probe taken up to %.2f us after the first pop, bound %.2f us", wait / 1e6,
-                  kTakeWaitPs / 1e6);
+      double bound = bench.plant == "take_wait" ? 0.0 : kTakeWaitPs;
+      bench.check(wait <= bound, "probe taken up to %.2f us after the first pop, bound %.2f us", wait / 1e6,
+                  bound / 1e6);
       std::printf("  probe take within %.0f ns of the first pop (%u events)\n", wait / 1e3, probe->addend);
     } else {
       bench.check(false, "probe not taken before the end of its feed (%u events)", probe->addend);
@@ -794,6 +796,7 @@ int main(int argc, char** argv) {
     if (!std::strncmp(argv[i], "+case=", 6)) only = argv[i] + 6;
     if (!std::strncmp(argv[i], "+seed=", 6)) g_seed = std::strtoull(argv[i] + 6, nullptr, 0);
     if (!std::strncmp(argv[i], "+plant=", 7)) g_plant = argv[i] + 7;
+    if (!std::strcmp(argv[i], "+zero_init")) g_random_init = false;
   }
 
   int passed = 0, failed = 0, run = 0;
@@ -803,9 +806,13 @@ int main(int argc, char** argv) {
     if (kBinWidth < 18 && (!std::strcmp(test.name, "four_copies_fast_rx"))) continue;
     ++run;
     g_random.seed(g_seed * 7919 + uint64_t(run));
-    Bench bench(g_seed + uint64_t(run));
+    Bench bench(g_seed + uint64_t(run), g_random_init);
     bench.plant = g_plant;
-    test.run(bench);
+    try {
+      bench.start();
+      test.run(bench);
+    } catch (const CaseAbort&) {
+    }
     if (bench.failed == 0 && bench.passed == 0) bench.check(false, "case made no checks");
     std::printf("%s %-30s width %2d, %5d checks, %4d failed, %9.1f us simulated\n", bench.failed ? "FAIL" : "PASS",
                 test.name, kBinWidth, bench.passed + bench.failed, bench.failed, bench.now_ps() / 1e6);
