@@ -32,7 +32,7 @@ void push_header(std::vector<uint8_t>& nibbles, uint8_t command, uint16_t addres
 // ----------------------------------------------------------------------------
 // transactions
 // ----------------------------------------------------------------------------
-QspiHost::QspiHost(const QspiTiming& timing) : timing_(timing) {}
+QspiHost::QspiHost(const QspiTiming& timing) : timing_(timing), random_(timing.seed) {}
 
 int QspiHost::write(uint16_t address, const std::vector<uint32_t>& words) {
   Transaction transaction;
@@ -48,10 +48,11 @@ int QspiHost::read(uint16_t address, int words) {
   return start(std::move(transaction));
 }
 
-int QspiHost::raw(const std::vector<uint8_t>& nibbles, int read_nibbles) {
+int QspiHost::raw(const std::vector<uint8_t>& nibbles, int read_nibbles, bool ignored) {
   Transaction transaction;
   transaction.out = nibbles;
   transaction.read_nibbles = read_nibbles;
+  transaction.ignored = ignored;
   return start(std::move(transaction));
 }
 
@@ -77,40 +78,51 @@ void QspiHost::schedule(int64_t start_ps) {
   active_ = pending_.front();
   pending_.pop_front();
   const Transaction& transaction = transactions_[active_];
+  if (timing_.start_jitter_ps > 0) start_ps += int64_t(random_() % uint64_t(timing_.start_jitter_ps));
 
-  const int64_t period = timing_.sclk_period_ps;
-  const int64_t half = period / 2;
+  const int64_t period = timing_.period_ps();
   const int64_t first_rise = start_ps + timing_.select_setup_ps;
   const int out_count = int(transaction.out.size());
   const bool reading = transaction.read_nibbles > 0;
   const int edges = out_count + (reading ? timing_.dummy_cycles + transaction.read_nibbles : 0);
 
-  Step step{start_ps, 0, 0, out_count ? transaction.out[0] : 0, out_count ? 0xF : 0, false, false, false};
+  Step step{start_ps, 0, 0, out_count ? transaction.out[0] : 0, out_count ? 0xF : 0, false, false, false, false};
   steps_.push_back(step);
 
   for (int edge = 0; edge < edges; ++edge) {
     int64_t rise = first_rise + edge * period;
+    int64_t fall = rise + timing_.sclk_high_ps;
     step.time_ps = rise;
     step.sclk = 1;
-    step.sample = reading && edge >= out_count + timing_.dummy_cycles;
+    step.sample = reading && !transaction.ignored && edge >= out_count + timing_.dummy_cycles;
     step.drive_window = false;
+    step.fall = false;
     steps_.push_back(step);
 
-    step.time_ps = rise + half;
+    step.time_ps = fall;
     step.sclk = 0;
     step.sample = false;
+    step.fall = true;
+    step.drive_window = reading && !transaction.ignored && edge == out_count + timing_.drive_after_dummy - 1;
+    steps_.push_back(step);
+
+    // the host changes IO some time after the falling edge, and CS_N ends the last one
+    if (edge + 1 == edges) break;
+    step.time_ps = fall + timing_.host_io_delay_ps;
+    step.fall = false;
+    step.drive_window = false;
     if (edge + 1 < out_count) {
       step.io_out = transaction.out[edge + 1];
     } else {
       step.io_out = 0;
       step.io_enable = 0;
     }
-    step.drive_window = reading && edge == out_count + timing_.drive_after_dummy - 1;
     steps_.push_back(step);
   }
 
-  int64_t last_fall = edges ? first_rise + (edges - 1) * period + half : first_rise;
-  step = Step{last_fall + timing_.select_hold_ps, 0, 1, 0, 0, false, false, true};
+  int64_t last_rise = edges ? first_rise + (edges - 1) * period : start_ps;
+  int64_t select_rise = std::max(last_rise + timing_.select_hold_ps, last_rise + timing_.sclk_high_ps);
+  step = Step{select_rise, 0, 1, 0, 0, false, false, true, false};
   steps_.push_back(step);
   free_at_ps_ = step.time_ps + timing_.select_high_ps;
 }
@@ -143,23 +155,34 @@ void QspiHost::advance(int64_t now_ps) {
     if (step.drive_window) window_open_ = true;
 
     Transaction& transaction = transactions_[active_];
+    ignoring_ = transaction.ignored;
+    if (step.fall) {
+      last_fall_ps_ = step.time_ps;
+      // the nibble sampled on the rising edge before must stay a while longer
+      if (hold_armed_) hold_until_ps_ = step.time_ps + timing_.target_hold_ps - timing_.target_delay_min_ps;
+      hold_armed_ = false;
+    }
     if (step.sample) {
       if (target_enable_ != 0xF)
         error(step.time_ps, "IO not driven by the target at read nibble %zu (enable %X)", transaction.in.size(),
               target_enable_);
-      if (target_change_ps_ + timing_.target_delay_ps > step.time_ps - timing_.sample_setup_ps)
-        error(step.time_ps, "read nibble %zu changed %.1f ns before the sampling edge, setup %.1f ns",
-              transaction.in.size(), (step.time_ps - target_change_ps_ - timing_.target_delay_ps) / 1000.0,
-              timing_.sample_setup_ps / 1000.0);
+      int64_t valid_at_pins = target_change_ps_ + timing_.target_delay_max_ps;
+      worst_valid_ps = std::max(worst_valid_ps, valid_at_pins - last_fall_ps_);
+      if (valid_at_pins > last_fall_ps_ + timing_.target_valid_ps || valid_at_pins > step.time_ps)
+        error(step.time_ps, "read nibble %zu valid %.1f ns after SCLK fell at the host's pins, limit %.1f ns",
+              transaction.in.size(), (valid_at_pins - last_fall_ps_) / 1000.0, timing_.target_valid_ps / 1000.0);
       transaction.in.push_back(uint8_t(target_value_ & target_enable_ & 0xF));
-      hold_edge_ps_ = step.time_ps;
-      hold_until_ps_ = step.time_ps + timing_.sample_hold_ps;
+      hold_armed_ = true;
+      hold_until_ps_ = std::numeric_limits<int64_t>::max();
     }
 
     if (step.end) {
       select_rise_ps_ = step.time_ps;
       window_open_ = false;
-      window_close_ps_ = step.time_ps + timing_.release_ps;
+      hold_armed_ = false;
+      hold_until_ps_ = -1;
+      ignoring_ = false;
+      window_close_ps_ = step.time_ps + timing_.target_release_ps - timing_.release_delay_ps;
       for (size_t index = 0; index + 8 <= transaction.in.size(); index += 8) {
         uint32_t word = 0;
         for (size_t k = 0; k < 8; ++k) word = (word << 4) | transaction.in[index + k];
@@ -179,14 +202,20 @@ void QspiHost::observe(int64_t now_ps, int target_io, int target_enable) {
 
   if (target_enable & pins_.io_enable)
     error(now_ps, "contention: target drives IO %X while the host drives %X", target_enable, pins_.io_enable);
-  if (target_enable && !window_open_ && now_ps > window_close_ps_)
-    error(now_ps, "target drives IO outside the read data phase (enable %X, CS_N %d)", target_enable, pins_.cs_n);
+  if (target_enable && !window_open_ && now_ps > window_close_ps_) {
+    if (ignoring_)
+      error(now_ps, "target drives IO in a transaction that it must ignore (enable %X)", target_enable);
+    else
+      error(now_ps, "target drives IO outside the read data phase (enable %X, CS_N %d)", target_enable, pins_.cs_n);
+  }
 
   int value = target_io & target_enable;
   if (value != (target_value_ & target_enable_) || target_enable != target_enable_) {
-    if (now_ps <= hold_until_ps_ && hold_edge_ps_ >= 0)
-      error(now_ps, "read data changed %.1f ns after the sampling edge, hold %.1f ns",
-            (now_ps - hold_edge_ps_) / 1000.0, timing_.sample_hold_ps / 1000.0);
+    if (hold_until_ps_ >= 0 && hold_until_ps_ != std::numeric_limits<int64_t>::max() && now_ps < hold_until_ps_ + 100000)
+      worst_hold_ps = std::min(worst_hold_ps, now_ps + timing_.target_delay_min_ps - last_fall_ps_);
+    if (now_ps < hold_until_ps_ && hold_until_ps_ >= 0)
+      error(now_ps, "read data changed %.1f ns after the sampling edge's next falling SCLK, hold %.1f ns at the pins",
+            (now_ps + timing_.target_delay_min_ps - last_fall_ps_) / 1000.0, timing_.target_hold_ps / 1000.0);
     target_change_ps_ = now_ps;
   }
   target_value_ = target_io;
@@ -205,7 +234,9 @@ void QspiHost::abort(int64_t now_ps) {
   active_ = -1;
   pins_ = QspiPins();
   window_open_ = false;
-  window_close_ps_ = now_ps + timing_.release_ps;
+  window_close_ps_ = now_ps + timing_.target_release_ps - timing_.release_delay_ps;
+  hold_armed_ = false;
+  hold_until_ps_ = -1;
   free_at_ps_ = now_ps + timing_.select_high_ps;
 }
 

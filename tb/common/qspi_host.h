@@ -8,6 +8,8 @@
 #include <cstdint>
 #include <deque>
 #include <functional>
+#include <limits>
+#include <random>
 #include <string>
 #include <vector>
 
@@ -17,16 +19,34 @@ namespace tb {
 // bus timing, in ps
 // ----------------------------------------------------------------------------
 struct QspiTiming {
-  int64_t sclk_period_ps = 80000;
-  int64_t select_setup_ps = 40000;   // CS_N fall to the first rising SCLK
-  int64_t select_hold_ps = 40000;    // last falling SCLK to CS_N rise
-  int64_t select_high_ps = 80000;    // CS_N high between transactions
-  int64_t sample_setup_ps = 5000;    // target data settled before the rising SCLK
-  int64_t sample_hold_ps = 0;        // target data held after the rising SCLK
-  int64_t target_delay_ps = 0;       // pad and board delay added to the target's output
-  int64_t release_ps = 60000;        // target releases IO after CS_N rises
+  // host, at the highest SCLK and the worst legal edges
+  int64_t sclk_high_ps = 54000;
+  int64_t sclk_low_ps = 46000;
+  int64_t select_setup_ps = 46000;   // CS_N fall to the first rising SCLK
+  int64_t select_hold_ps = 46000;    // last rising SCLK to CS_N rise
+  int64_t select_high_ps = 50000;    // CS_N high between transactions
+  int64_t host_io_delay_ps = 40000;  // host IO change after the falling SCLK
+
+  // target limits at the host's pins
+  int64_t target_valid_ps = 41000;   // read data valid after the falling SCLK
+  int64_t target_hold_ps = 25000;    // read data held after the next falling SCLK
+  int64_t target_release_ps = 13000; // IO released after CS_N rises
+
+  // Pad, route and trace delays that a zero-delay simulation leaves out,
+  // added to the target's IO changes seen at the DUT ports
+  int64_t target_delay_max_ps = 10978;
+  int64_t target_delay_min_ps = 7100;
+  int64_t release_delay_ps = 12400;
+
+  // Each transaction starts up to this much late, so that SCLK takes every
+  // phase against clk_sys
+  int64_t start_jitter_ps = 10000;
+  uint64_t seed = 1;
+
   int dummy_cycles = 4;
-  int drive_after_dummy = 2;         // target may drive from the falling SCLK after this dummy cycle
+  int drive_after_dummy = 2;  // target may drive from the falling SCLK after this dummy cycle
+
+  int64_t period_ps() const { return sclk_high_ps + sclk_low_ps; }
 };
 
 // ----------------------------------------------------------------------------
@@ -73,7 +93,9 @@ class QspiHost {
   // Any nibble sequence, for protocol faults. The host drives every nibble,
   // then releases IO and samples read_nibbles after dummy_cycles cycles
   // when read_nibbles is not zero.
-  int raw(const std::vector<uint8_t>& nibbles, int read_nibbles);
+  // when ignored is set, the target must leave IO alone for the whole
+  // transaction (an unknown command, or one running across a reset).
+  int raw(const std::vector<uint8_t>& nibbles, int read_nibbles, bool ignored = false);
 
   bool done(int id) const;
   bool idle() const { return active_ < 0 && pending_.empty(); }
@@ -89,6 +111,10 @@ class QspiHost {
   int io_level(int target_io, int target_enable) const;
 
   const QspiTiming& timing() const { return timing_; }
+  // worst read data seen at the host's pins: valid after the falling SCLK,
+  // and held after the next falling SCLK
+  int64_t worst_valid_ps = 0;
+  int64_t worst_hold_ps = std::numeric_limits<int64_t>::max();
   const std::vector<std::string>& errors() const { return errors_; }
   void clear_errors() { errors_.clear(); }
   // Abandons the transaction on the bus (CS_N rises at once) and every queued one
@@ -104,10 +130,12 @@ class QspiHost {
     bool sample;        // rising edge at which the host samples IO
     bool drive_window;  // the target may drive IO from this step on
     bool end;           // CS_N rises, transaction complete
+    bool fall;          // falling SCLK
   };
   struct Transaction {
     std::vector<uint8_t> out;
     int read_nibbles = 0;
+    bool ignored = false;
     bool finished = false;
     std::vector<uint8_t> in;
     std::vector<uint32_t> words;
@@ -118,6 +146,7 @@ class QspiHost {
   void error(int64_t now_ps, const char* format, ...) __attribute__((format(printf, 3, 4)));
 
   QspiTiming timing_;
+  std::mt19937_64 random_;
   QspiPins pins_;
   std::vector<Transaction> transactions_;
   std::deque<int> pending_;
@@ -134,7 +163,9 @@ class QspiHost {
   int target_enable_ = 0;
   int64_t target_change_ps_ = 0;
   int64_t hold_until_ps_ = -1;
-  int64_t hold_edge_ps_ = -1;
+  int64_t last_fall_ps_ = -1;
+  bool hold_armed_ = false;
+  bool ignoring_ = false;
 
   std::vector<std::string> errors_;
 };

@@ -10,6 +10,7 @@
 #include <cstdlib>
 #include <cstring>
 #include <functional>
+#include <limits>
 #include <memory>
 #include <random>
 #include <string>
@@ -411,7 +412,7 @@ void case_unknown_command(Bench& bench) {
     size_t from = bench.bus.size();
     std::vector<uint8_t> nibbles = {uint8_t(command >> 4), uint8_t(command & 0xF), 0x0, 0x1, 0x0, 0x0};
     for (int k = 0; k < 24; ++k) nibbles.push_back(uint8_t(k & 0xF));
-    int id = bench.host.raw(nibbles, 0);
+    int id = bench.host.raw(nibbles, 0, true);
     bench.run_until([&] { return bench.host.done(id); }, 100.0);
     bench.run_sys(10);
     bench.check(bench.bus.size() == from, "command 0x%02X made %zu register accesses", command, bench.bus.size() - from);
@@ -533,14 +534,17 @@ int main(int argc, char** argv) {
     if (!std::strncmp(argv[i], "+seed=", 6)) seed = std::strtoull(argv[i] + 6, nullptr, 0);
     if (!std::strncmp(argv[i], "+plant=", 7)) plant = argv[i] + 7;
     if (!std::strncmp(argv[i], "+board_delay_ns=", 16))
-      timing.target_delay_ps = int64_t(std::atof(argv[i] + 16) * 1000);
-    if (!std::strncmp(argv[i], "+sclk_ns=", 9)) timing.sclk_period_ps = int64_t(std::atof(argv[i] + 9) * 1000);
+      timing.target_delay_max_ps = int64_t(std::atof(argv[i] + 16) * 1000);
+    if (!std::strncmp(argv[i], "+sclk_high_ns=", 14)) timing.sclk_high_ps = int64_t(std::atof(argv[i] + 14) * 1000);
+    if (!std::strncmp(argv[i], "+sclk_low_ns=", 13)) timing.sclk_low_ps = int64_t(std::atof(argv[i] + 13) * 1000);
   }
 
   int passed = 0, failed = 0, run = 0;
+  int64_t worst_valid = 0, worst_hold = std::numeric_limits<int64_t>::max();
   for (const Case& test : kCases) {
     if (!only.empty() && only != test.name) continue;
     ++run;
+    timing.seed = seed * 1000 + uint64_t(run);
     Bench bench(seed + uint64_t(run), timing);
     bench.plant = plant;
     try {
@@ -550,6 +554,8 @@ int main(int argc, char** argv) {
     }
     check_driver(bench);
     if (bench.failed == 0 && bench.passed == 0) bench.check(false, "case made no checks");
+    worst_valid = std::max(worst_valid, bench.host.worst_valid_ps);
+    worst_hold = std::min(worst_hold, bench.host.worst_hold_ps);
     std::printf("%s %-26s %5d checks, %4d failed, %8.1f us simulated\n", bench.failed ? "FAIL" : "PASS", test.name,
                 bench.passed + bench.failed, bench.failed, bench.now_ps() / 1e6);
     for (const std::string& message : bench.messages) std::printf("    %s\n", message.c_str());
@@ -560,6 +566,10 @@ int main(int argc, char** argv) {
     std::printf("host-unit: no case named %s\n", only.c_str());
     return 1;
   }
-  std::printf("host-unit: %d of %d cases passed, SCLK period %.1f ns\n", passed, run, timing.sclk_period_ps / 1000.0);
+  std::printf("read data at the host's pins: valid %.1f ns after SCLK falls (limit %.1f), held %.1f ns after the next "
+              "fall (limit %.1f)\n", worst_valid / 1000.0, timing.target_valid_ps / 1000.0, worst_hold / 1000.0,
+              timing.target_hold_ps / 1000.0);
+  std::printf("host-unit: %d of %d cases passed, SCLK high %.1f ns and low %.1f ns\n", passed, run,
+              timing.sclk_high_ps / 1000.0, timing.sclk_low_ps / 1000.0);
   return failed ? 1 : 0;
 }
