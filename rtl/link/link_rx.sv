@@ -13,6 +13,7 @@ module link_rx
   input  logic [3:0]  pins,
   input  logic [23:0] time_now,
   output logic        locked,
+  output logic [31:0] training_status,
 
   output logic        frame_begin,
   output logic [4:0]  frame_slot,
@@ -57,7 +58,8 @@ module link_rx
     .delay_move   (delay_move),
     .retrain      (retrain),
     .aligned      (aligned),
-    .aligned_byte (aligned_byte)
+    .aligned_byte (aligned_byte),
+    .status       (training_status)
   );
 
   // The trainer is placed at the lanes' I/O and the framer beside the

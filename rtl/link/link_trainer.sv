@@ -4,17 +4,18 @@
 // ============================================================================
 
 module link_trainer (
-  input  logic       clk,
-  input  logic       reset,
+  input  logic        clk,
+  input  logic        reset,
 
-  input  logic [3:0] rise_bits,
-  input  logic [3:0] fall_bits,
-  output logic       delay_loadn,
-  output logic [3:0] delay_move,
+  input  logic [3:0]  rise_bits,
+  input  logic [3:0]  fall_bits,
+  output logic        delay_loadn,
+  output logic [3:0]  delay_move,
 
-  input  logic       retrain,
-  output logic       aligned,
-  output logic [7:0] aligned_byte
+  input  logic        retrain,
+  output logic        aligned,
+  output logic [7:0]  aligned_byte,
+  output logic [31:0] status
 );
 
   // --------------------------------------------------------------------------
@@ -22,9 +23,15 @@ module link_trainer (
   // --------------------------------------------------------------------------
   localparam int LANES         = 4;
   localparam int STEPS         = 32;
-  localparam int GOOD_CYCLES   = 32;
+  localparam int GOOD_CYCLES   = 16;
+  localparam int GRACE_CYCLES  = 8;
   localparam int STEP_TIMEOUT  = 1280;
   localparam int SETTLE_CYCLES = 16;
+  localparam int LAST_TAP      = 124;
+
+  // A good run that ends at one end of the sweep is cut by the sweep, not by
+  // the eye, so its tap is set this far from the run's other end (2.1 ns).
+  localparam int EDGE_OFFSET   = 84;
 
   localparam logic [7:0]  IDLE_PATTERN = 8'b1011_0010;
   localparam logic [31:0] IDLE_BYTES   = 32'hF0FF_00F0;
@@ -41,7 +48,7 @@ module link_trainer (
   logic [15:0] history     [LANES];
   logic        window_good [LANES];
   logic [2:0]  lane_phase  [LANES];
-  logic [5:0]  good_count  [LANES];
+  logic [4:0]  good_count  [LANES];
   logic [3:0]  lane_good;
   logic        count_clear;
 
@@ -73,10 +80,10 @@ module link_trainer (
     always_ff @(posedge clk)
       if (count_clear || !window_good[lane])
         good_count[lane] <= '0;
-      else if (good_count[lane] != 6'(GOOD_CYCLES))
+      else if (good_count[lane] != 5'(GOOD_CYCLES))
         good_count[lane] <= good_count[lane] + 1'b1;
 
-    assign lane_good[lane] = good_count[lane] == 6'(GOOD_CYCLES);
+    assign lane_good[lane] = good_count[lane] == 5'(GOOD_CYCLES);
   end
 
   // --------------------------------------------------------------------------
@@ -119,8 +126,9 @@ module link_trainer (
   train_state_t state;
 
   logic [10:0] timer;
+  logic [3:0]  grace;
   logic [4:0]  step;
-  logic [3:0]  lane_passed;
+  logic [3:0]  passes;
   logic [STEPS-1:0] good_map [LANES];
 
   // run search
@@ -132,6 +140,9 @@ module link_trainer (
   // tap tracking
   logic [6:0] tap    [LANES];
   logic [6:0] target [LANES];
+  logic [6:0] target_next [LANES];
+  logic [4:0] margin;
+  logic [6:0] margin_next;
 
   // deskew arithmetic, offsets relative to lane 0 as signed 3-bit values
   logic signed [2:0] relative   [LANES];
@@ -178,6 +189,45 @@ module link_trainer (
         any_lane_blind = 1'b1;
   end
 
+  // Sampling tap of each lane from its longest good run. A run that reaches
+  // one end of the sweep alone is placed EDGE_OFFSET from its other end,
+  // because the centre of such a run lies closer to the transition that
+  // bounds it than the eye requires.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [5:0] run_end;
+      logic [7:0] first_tap;
+      logic [7:0] last_tap;
+      run_end   = best_start[lane] + best_length[lane] - 6'd1;
+      first_tap = {best_start[lane], 2'b00};
+      last_tap  = {run_end, 2'b00};
+      if (best_start[lane] != 0 && run_end == 6'(STEPS - 1))
+        target_next[lane] = first_tap + 8'(EDGE_OFFSET) > 8'(LAST_TAP) ? 7'(LAST_TAP)
+                                                                      : 7'(first_tap + 8'(EDGE_OFFSET));
+      else if (best_start[lane] == 0 && run_end != 6'(STEPS - 1))
+        target_next[lane] = last_tap < 8'(EDGE_OFFSET) ? 7'd0 : 7'(last_tap - 8'(EDGE_OFFSET));
+      else
+        target_next[lane] = 7'(first_tap + {1'b0, best_length[lane] - 6'd1, 1'b0});
+    end
+  end
+
+  // smallest distance from a chosen tap to a bad step, in taps
+  always_comb begin
+    margin_next = 7'd127;
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [5:0] after_run;
+      logic [7:0] below;
+      logic [7:0] above;
+      after_run = best_start[lane] + best_length[lane];
+      below     = 8'(target[lane]) + 8'd4 - {best_start[lane], 2'b00};
+      above     = {after_run, 2'b00} - 8'(target[lane]);
+      if (best_start[lane] != 0 && below < 8'(margin_next))
+        margin_next = 7'(below);
+      if (after_run != 6'(STEPS) && above < 8'(margin_next))
+        margin_next = 7'(above);
+    end
+  end
+
   assign count_clear = state == TRAIN_SETTLE || state == LOCK_SETTLE;
 
   // The domain reset is registered here, because its flip-flop is placed away
@@ -192,8 +242,10 @@ module link_trainer (
     if (local_reset) begin
       state       <= TRAIN_LOAD;
       timer       <= 11'd1;
+      grace       <= '0;
       step        <= '0;
-      lane_passed <= '0;
+      passes      <= 4'd1;
+      margin      <= '0;
       delay_loadn <= 1'b0;
       delay_move  <= '0;
       aligned     <= 1'b0;
@@ -226,22 +278,31 @@ module link_trainer (
         end
 
         TRAIN_SETTLE: begin
-          timer       <= timer + 1'b1;
-          lane_passed <= '0;
+          timer <= timer + 1'b1;
+          grace <= '0;
           if (timer == 11'(SETTLE_CYCLES - 1)) begin
             timer <= '0;
             state <= TRAIN_MEASURE;
           end
         end
 
-        // one tap setting, every lane decided good or timed out; results
-        // enter the map from the top, so step 0 ends in bit 0
+        // One tap setting. Lanes that match while another lane also matches
+        // are good and the rest bad, which needs an idle gap. Once a lane
+        // matches, the others get GRACE_CYCLES to follow; if every matching
+        // lane loses the pattern first, the gap has ended and the measurement
+        // starts again. Without any match the step times out, all bad.
+        // Results enter the map from the top, so step 0 ends in bit 0.
         TRAIN_MEASURE: begin
-          timer       <= timer + 1'b1;
-          lane_passed <= lane_passed | lane_good;
-          if ((&(lane_passed | lane_good)) || timer == 11'(STEP_TIMEOUT - 1)) begin
+          timer <= timer + 1'b1;
+          if (|lane_good)
+            grace <= grace + 1'b1;
+          if (grace != 0 && !(|lane_good)) begin
+            timer <= '0;
+            grace <= '0;
+          end else if ((&lane_good) || grace == 4'(GRACE_CYCLES) ||
+                       (!(|lane_good) && timer == 11'(STEP_TIMEOUT - 1))) begin
             for (int lane = 0; lane < LANES; lane++)
-              good_map[lane] <= {lane_passed[lane] | lane_good[lane], good_map[lane][STEPS-1:1]};
+              good_map[lane] <= {lane_good[lane], good_map[lane][STEPS-1:1]};
             timer <= '0;
             if (step == 5'(STEPS - 1))
               state <= TRAIN_SCAN;
@@ -295,10 +356,11 @@ module link_trainer (
           if (timer == 11'(STEPS + 1)) begin
             timer <= '0;
             if (any_lane_blind) begin
-              state <= TRAIN_LOAD;
+              passes <= passes + {3'b000, passes != 4'hF};
+              state  <= TRAIN_LOAD;
             end else begin
               for (int lane = 0; lane < LANES; lane++)
-                target[lane] <= 7'({best_start[lane], 2'b00} + {best_length[lane] - 6'd1, 1'b0});
+                target[lane] <= target_next[lane];
               state <= CENTRE_LOAD;
             end
           end
@@ -307,6 +369,7 @@ module link_trainer (
         CENTRE_LOAD: begin
           delay_loadn <= 1'b0;
           timer       <= timer + 1'b1;
+          margin      <= margin_next[6:2];
           for (int lane = 0; lane < LANES; lane++)
             tap[lane] <= '0;
           if (timer == 11'd3) begin
@@ -353,8 +416,9 @@ module link_trainer (
             timer    <= '0;
             state    <= DESKEW_APPLY;
           end else if (timer == 11'(STEP_TIMEOUT - 1)) begin
-            timer <= '0;
-            state <= TRAIN_LOAD;
+            timer  <= '0;
+            passes <= passes + {3'b000, passes != 4'hF};
+            state  <= TRAIN_LOAD;
           end
         end
 
@@ -364,7 +428,8 @@ module link_trainer (
               lane_skew[lane] <= skew_next[lane][2:0];
             state <= VERIFY;
           end else begin
-            state <= TRAIN_LOAD;
+            passes <= passes + {3'b000, passes != 4'hF};
+            state  <= TRAIN_LOAD;
           end
         end
 
@@ -376,8 +441,9 @@ module link_trainer (
             aligned <= 1'b1;
             state   <= ALIGNED;
           end else if (timer == 11'(STEP_TIMEOUT - 1)) begin
-            timer <= '0;
-            state <= TRAIN_LOAD;
+            timer  <= '0;
+            passes <= passes + {3'b000, passes != 4'hF};
+            state  <= TRAIN_LOAD;
           end
         end
 
@@ -385,6 +451,7 @@ module link_trainer (
           if (retrain) begin
             aligned <= 1'b0;
             timer   <= '0;
+            passes  <= passes + {3'b000, passes != 4'hF};
             state   <= TRAIN_LOAD;
           end
         end
@@ -393,5 +460,11 @@ module link_trainer (
       endcase
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Status
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk)
+    status <= {margin, tap[0], lane_skew[3], lane_skew[2], lane_skew[1], lane_skew[0], passes, state};
 
 endmodule

@@ -16,6 +16,12 @@ module rx_branch
   output logic                      activity_toggle,
   input  logic [23:0]               time_gray,
   output logic                      link_locked,
+  output logic                      rx_reset,
+  output logic                      llr_valid,
+  output logic [39:0]               llr,
+  output logic                      desc_dropped,
+  output logic [15:0]               desc_dropped_count,
+  output logic [31:0]               training_status,
 
   input  logic                      dec_clk,
   input  logic                      dec_reset,
@@ -34,6 +40,8 @@ module rx_branch
   // centres it.
   localparam int STAMP_LATENCY = 1;
 
+  localparam int DESC_FIFO_DEPTH_LOG2 = 3;
+
   // --------------------------------------------------------------------------
   // Clock activity, reset and time base
   // --------------------------------------------------------------------------
@@ -45,7 +53,6 @@ module rx_branch
     activity <= ~activity;
   assign activity_toggle = activity;
 
-  logic        rx_reset;
   logic [23:0] time_now;
 
   reset_sync rx_reset_synchronizer (
@@ -83,6 +90,7 @@ module rx_branch
     .pins                 (rx_data),
     .time_now             (time_now),
     .locked               (link_locked),
+    .training_status      (training_status),
     .frame_begin          (frame_begin),
     .frame_slot           (frame_slot),
     .noise_weight         (noise_weight),
@@ -99,9 +107,6 @@ module rx_branch
   // --------------------------------------------------------------------------
   // Demapper, bank and ranking
   // --------------------------------------------------------------------------
-  logic        llr_valid;
-  logic [39:0] llr;
-
   soft_demapper demapper (
     .clk          (rx_clk),
     .reset        (rx_reset),
@@ -142,18 +147,17 @@ module rx_branch
   // Descriptor crossing to clk_dec
   // --------------------------------------------------------------------------
   logic [DESCRIPTOR_BITS-1:0] desc_bits;
+  logic                       desc_full;
 
   async_fifo #(
     .WIDTH      (DESCRIPTOR_BITS),
-    .DEPTH_LOG2 (3)
+    .DEPTH_LOG2 (DESC_FIFO_DEPTH_LOG2)
   ) descriptor_fifo (
     .write_clk    (rx_clk),
     .write_reset  (rx_reset),
     .write_enable (descriptor_push),
     .write_data   (descriptor),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .write_full   (),
-    /* verilator lint_on PINCONNECTEMPTY */
+    .write_full   (desc_full),
     .read_clk     (dec_clk),
     .read_reset   (dec_reset),
     .read_enable  (desc_pop),
@@ -166,5 +170,36 @@ module rx_branch
   );
 
   assign desc_data = descriptor_t'(desc_bits);
+
+  // descriptors refused by a full FIFO
+  always_ff @(posedge rx_clk) begin
+    if (rx_reset) begin
+      desc_dropped       <= 1'b0;
+      desc_dropped_count <= '0;
+    end else begin
+      desc_dropped <= descriptor_push && desc_full;
+      if (descriptor_push && desc_full && desc_dropped_count != 16'hFFFF)
+        desc_dropped_count <= desc_dropped_count + 1'b1;
+    end
+  end
+
+`ifdef FIGUREHEAD_SIM
+  // --------------------------------------------------------------------------
+  // Descriptor FIFO bound
+  // --------------------------------------------------------------------------
+  // The fill seen by the write side runs a few cycles behind the pops, far
+  // less than the spacing of two pushes.
+  localparam int DESC_FIFO_BOUND = 2;
+
+  logic [DESC_FIFO_DEPTH_LOG2:0] write_side_fill;
+
+  assign write_side_fill = descriptor_fifo.write_pointer - descriptor_fifo.read_pointer_at_write;
+
+  always @(posedge rx_clk)
+    if (!rx_reset && descriptor_push)
+      assert (write_side_fill <= (DESC_FIFO_DEPTH_LOG2 + 1)'(DESC_FIFO_BOUND))
+        else $error("rx_branch %0d: descriptor pushed onto %0d waiting, above the bound of %0d", BRANCH,
+                    write_side_fill, DESC_FIFO_BOUND);
+`endif
 
 endmodule

@@ -16,7 +16,7 @@ RX_RTL      := $(addprefix $(RX_RTL_ROOT)/, \
                rank/branch_rank.sv rx/rx_branch.sv)
 RX_BENCH    := tb/unit/rx/frontend_model.sv tb/unit/rx/tb_rx_branch.sv
 
-RX_VERILATOR := verilator --binary --timing -j 0 -O2 --timescale 1ps/1ps \
+RX_VERILATOR := verilator --binary --timing -j 2 -O2 --timescale 1ps/1ps \
                 --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style
 
 .PHONY: rx-lint rx-unit rx-mutants rx-ooc
@@ -25,6 +25,9 @@ rx-lint:
 	@for f in $(RX_PACKAGES) $(RX_COMMON) $(RX_MODELS) $(RX_RTL); do \
 	  test -f $$f || { echo "rx-lint: missing $$f"; exit 1; }; done
 	verilator --lint-only -Wall --timescale 1ps/1ps tb/unit/rx/lint.vlt \
+	  $(RX_PACKAGES) $(RX_COMMON) $(RX_MODELS) $(filter-out %/combiner.sv,$(RX_RTL)) \
+	  --top-module rx_branch
+	verilator --lint-only -Wall --timescale 1ps/1ps -DFIGUREHEAD_SIM tb/unit/rx/lint.vlt \
 	  $(RX_PACKAGES) $(RX_COMMON) $(RX_MODELS) $(filter-out %/combiner.sv,$(RX_RTL)) \
 	  --top-module rx_branch
 	verilator --lint-only -Wall tb/unit/rx/lint.vlt \

@@ -68,41 +68,59 @@ module tb_rx_branch;
   logic [1:0]                desc_valid;
   logic [1:0]                desc_pop = '0;
   descriptor_t               desc_data [2];
+  logic [1:0]                rx_reset;
+  logic [1:0]                llr_valid;
+  logic [39:0]               llr [2];
+  logic [1:0]                desc_dropped;
+  logic [15:0]               desc_dropped_count [2];
+  logic [31:0]               training_status [2];
 
   rx_branch #(.BRANCH(0)) branch_a (
-    .rx_clk           (rx_clk[0]),
-    .rx_data          (rx_data[0]),
-    .rx_reset_request (reset_request[0]),
-    .activity_toggle  (activity_toggle[0]),
-    .time_gray        (time_gray),
-    .link_locked      (link_locked[0]),
-    .dec_clk          (dec_clk),
-    .dec_reset        (dec_reset),
-    .bank_rd_en       (bank_rd_en[0]),
-    .bank_rd_slot     (bank_rd_slot[0]),
-    .bank_rd_column   (bank_rd_column[0]),
-    .bank_rd_data     (bank_rd_data[0]),
-    .desc_valid       (desc_valid[0]),
-    .desc_pop         (desc_pop[0]),
-    .desc_data        (desc_data[0])
+    .rx_clk             (rx_clk[0]),
+    .rx_data            (rx_data[0]),
+    .rx_reset_request   (reset_request[0]),
+    .activity_toggle    (activity_toggle[0]),
+    .time_gray          (time_gray),
+    .link_locked        (link_locked[0]),
+    .rx_reset           (rx_reset[0]),
+    .llr_valid          (llr_valid[0]),
+    .llr                (llr[0]),
+    .desc_dropped       (desc_dropped[0]),
+    .desc_dropped_count (desc_dropped_count[0]),
+    .training_status    (training_status[0]),
+    .dec_clk            (dec_clk),
+    .dec_reset          (dec_reset),
+    .bank_rd_en         (bank_rd_en[0]),
+    .bank_rd_slot       (bank_rd_slot[0]),
+    .bank_rd_column     (bank_rd_column[0]),
+    .bank_rd_data       (bank_rd_data[0]),
+    .desc_valid         (desc_valid[0]),
+    .desc_pop           (desc_pop[0]),
+    .desc_data          (desc_data[0])
   );
 
   rx_branch #(.BRANCH(1)) branch_b (
-    .rx_clk           (rx_clk[1]),
-    .rx_data          (rx_data[1]),
-    .rx_reset_request (reset_request[1]),
-    .activity_toggle  (activity_toggle[1]),
-    .time_gray        (time_gray),
-    .link_locked      (link_locked[1]),
-    .dec_clk          (dec_clk),
-    .dec_reset        (dec_reset),
-    .bank_rd_en       (bank_rd_en[1]),
-    .bank_rd_slot     (bank_rd_slot[1]),
-    .bank_rd_column   (bank_rd_column[1]),
-    .bank_rd_data     (bank_rd_data[1]),
-    .desc_valid       (desc_valid[1]),
-    .desc_pop         (desc_pop[1]),
-    .desc_data        (desc_data[1])
+    .rx_clk             (rx_clk[1]),
+    .rx_data            (rx_data[1]),
+    .rx_reset_request   (reset_request[1]),
+    .activity_toggle    (activity_toggle[1]),
+    .time_gray          (time_gray),
+    .link_locked        (link_locked[1]),
+    .rx_reset           (rx_reset[1]),
+    .llr_valid          (llr_valid[1]),
+    .llr                (llr[1]),
+    .desc_dropped       (desc_dropped[1]),
+    .desc_dropped_count (desc_dropped_count[1]),
+    .training_status    (training_status[1]),
+    .dec_clk            (dec_clk),
+    .dec_reset          (dec_reset),
+    .bank_rd_en         (bank_rd_en[1]),
+    .bank_rd_slot       (bank_rd_slot[1]),
+    .bank_rd_column     (bank_rd_column[1]),
+    .bank_rd_data       (bank_rd_data[1]),
+    .desc_valid         (desc_valid[1]),
+    .desc_pop           (desc_pop[1]),
+    .desc_data          (desc_data[1])
   );
 
   logic                      chan_rd_en = 1'b0;
@@ -383,6 +401,14 @@ module tb_rx_branch;
 
   longint period_time;
 
+  // window in which branch B's descriptors are not popped
+  longint hold_from = -1;
+  longint hold_to   = -1;
+
+  function automatic bit holding(input int branch);
+    return branch == 1 && $time >= hold_from && $time < hold_to;
+  endfunction
+
   function automatic longint now_schedule(input int branch);
     return longint'(next_time[branch]);
   endfunction
@@ -501,7 +527,14 @@ module tb_rx_branch;
     // than 36,864 cycles after the last acceptance and is accepted
     for (int k = 0; k < 33; k++)
       push_frame(1, seq - 5, 0, 3495, 1'b0, 1'b0, DATA_RANDOM, 1160, -1, 0);
-    for (int k = 0; k < 20; k++) begin
+
+    // clk_dec stops popping B for twelve periods, so the descriptor FIFO
+    // fills and the later descriptors are dropped
+    for (int k = 0; k < 32; k++) begin
+      if (k == 4)
+        hold_from = now_schedule(1);
+      if (k == 16)
+        hold_to = now_schedule(1);
       push_normal(1, seq);
       seq++;
     end
@@ -621,36 +654,122 @@ module tb_rx_branch;
     return 1'b0;
   endfunction
 
-  // Each trained lane must sample at least 600 ps from a data transition.
-  // The sampling point lies clock_delay - skew - 25 ps x tap after the
-  // lane's transition at the pins, modulo one bit of 5 ns.
-  localparam int EYE_MARGIN = 600;
+  // Each trained lane must sample at least EYE_MARGIN from a data
+  // transition. The sampling point lies clock_delay - skew - 25 ps x tap
+  // after the lane's transition at the pins, modulo one bit of 5 ns.
+  localparam int EYE_MARGIN = 1400;
+
+  int eye_low [2] = '{5000, 5000};
 
   task automatic check_eye(input int branch);
+    logic [31:0] status;
+    string       margins;
+    status  = training_status[branch];
+    margins = "";
     for (int lane = 0; lane < 4; lane++) begin
       int tap;
+      int skew;
       int point;
       int margin;
       tap   = branch == 0 ? int'(branch_a.link.trainer.tap[lane]) : int'(branch_b.link.trainer.tap[lane]);
+      skew  = branch == 0 ? int'(branch_a.link.trainer.lane_skew[lane])
+                          : int'(branch_b.link.trainer.lane_skew[lane]);
       point = branch == 0 ? frontend_a.clock_delay - frontend_a.skew[lane]
                           : frontend_b.clock_delay - frontend_b.skew[lane];
       point = ((point - 25 * tap) % 5000 + 5000) % 5000;
       margin = point < 2500 ? point : 5000 - point;
+      margins = {margins, $sformatf(" %0d", margin)};
+      if (margin < eye_low[branch])
+        eye_low[branch] = margin;
       if (margin < EYE_MARGIN)
         fail($sformatf("branch %0d lane %0d tap %0d samples %0d ps from a transition", branch, lane,
                        tap, margin));
+      if (int'(status[8 + 3*lane +: 3]) != skew)
+        fail($sformatf("branch %0d training status shows lane %0d delay %0d, trainer %0d", branch, lane,
+                       status[8 + 3*lane +: 3], skew));
+      if (lane == 0 && int'(status[26:20]) != tap)
+        fail($sformatf("branch %0d training status shows tap %0d, trainer %0d", branch, status[26:20], tap));
     end
+    if (status[3:0] != 4'd11 || status[7:4] == 4'd0)
+      fail($sformatf("branch %0d training status %08h at lock, expected state 11 and a pass count", branch,
+                     status));
+    $display("NOTE branch %0d sampling points from a transition (ps):%s, status %08h", branch, margins, status);
+  endtask
+
+  // Every step of a completed sweep whose sampling point lies at least
+  // SWEEP_CLEAR from a lane's transition must be in the good map; a hole
+  // there means a step was judged outside an idle gap.
+  localparam int SWEEP_CLEAR = 200;
+
+  int sweeps_checked [2];
+
+  task automatic check_sweep(input int branch);
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [31:0] map;
+      map = branch == 0 ? branch_a.link.trainer.good_map[lane] : branch_b.link.trainer.good_map[lane];
+      for (int step = 0; step < 32; step++) begin
+        int point;
+        int distance;
+        point = branch == 0 ? frontend_a.clock_delay - frontend_a.skew[lane]
+                            : frontend_b.clock_delay - frontend_b.skew[lane];
+        point = ((point - 100 * step) % 5000 + 5000) % 5000;
+        distance = point < 2500 ? point : 5000 - point;
+        if (distance >= SWEEP_CLEAR && !map[step])
+          fail($sformatf("branch %0d lane %0d step %0d judged bad %0d ps from a transition, map %08h", branch,
+                         lane, step, distance, map));
+      end
+    end
+    sweeps_checked[branch]++;
   endtask
 
   // Checks start once the power-up reset has reached every register, so
   // that a run with random initial values is judged the same way.
   int rx_edges [2];
 
+  // LLR port: every symbol of an accepted frame against the reference, and
+  // never two symbols less than three cycles apart
+  int llr_frame   [2] = '{-1, -1};
+  int llr_symbol  [2];
+  int llr_symbols [2];
+  int llr_spacing [2] = '{100, 100};
+
+  task automatic llr_seen(input int branch, input logic [39:0] value);
+    if (llr_spacing[branch] < 3)
+      fail($sformatf("branch %0d llr_valid %0d cycles after the previous one", branch, llr_spacing[branch]));
+    llr_spacing[branch] = 0;
+    if (llr_frame[branch] < 0 || llr_symbol[branch] >= 288) begin
+      fail($sformatf("branch %0d llr_valid outside an accepted frame", branch));
+      return;
+    end
+    for (int k = 0; k < 8; k++) begin
+      int want;
+      int got;
+      want = frames[branch][llr_frame[branch]].llr[8*llr_symbol[branch] + k];
+      got  = int'(signed'(value[5*k +: 5]));
+      if (got != want) begin
+        fail($sformatf("branch %0d seq %0d symbol %0d LLR %0d: %0d, expected %0d", branch,
+                       frames[branch][llr_frame[branch]].seq, llr_symbol[branch], k, got, want));
+        break;
+      end
+    end
+    llr_symbol[branch]++;
+    llr_symbols[branch]++;
+  endtask
+
   for (genvar branch = 0; branch < 2; branch++) begin : monitors
     int state_now;
+    bit frame_begin_now;
 
     always @(posedge rx_clk[branch]) begin
       rx_edges[branch]++;
+      llr_spacing[branch]++;
+      frame_begin_now = branch == 0 ? branch_a.frame_begin : branch_b.frame_begin;
+      if (rx_edges[branch] > 8 && llr_valid[branch])
+        llr_seen(branch, llr[branch]);
+      if (rx_edges[branch] > 8 && frame_begin_now) begin
+        llr_frame[branch]  = expected[branch].size() > 0 ? expected[branch][$].frame : -1;
+        llr_symbol[branch] = 0;
+      end
       if (branch == 0)
         state_now = int'(branch_a.link.framer.state);
       else
@@ -665,6 +784,9 @@ module tb_rx_branch;
         activity_errors[branch]++;
       activity_previous[branch] = activity_toggle[branch];
 
+      if (rx_edges[branch] > 8 && (branch == 0 ? branch_a.link.trainer.state : branch_b.link.trainer.state) == 4 &&
+          (branch == 0 ? branch_a.link.trainer.timer : branch_b.link.trainer.timer) == 0)
+        check_sweep(branch);
       if (rx_edges[branch] > 8 && link_locked[branch] && !locked_previous[branch]) begin
         lock_time[branch].push_back($time);
         $display("NOTE %0t ps: branch %0d locked", $time, branch);
@@ -755,7 +877,8 @@ module tb_rx_branch;
     // the descriptor must be visible in clk_dec within the path bound,
     // except those held back by the clk_dec reset
     path_ticks = ticks_at($time) - int'(d.stamp);
-    if ($time < DEC_RESET_FROM || $time > DEC_RESET_TO + 1_000_000) begin
+    if (($time < DEC_RESET_FROM || $time > DEC_RESET_TO + 1_000_000) &&
+        !(branch == 1 && $time >= hold_from && $time < hold_to + 2_000_000)) begin
       if (path_ticks > path_max[branch]) path_max[branch] = path_ticks;
       if (path_ticks > DESC_PATH_TICKS)
         fail($sformatf("branch %0d seq %0d descriptor %0d ticks after its stamp", branch, d.seq,
@@ -788,7 +911,7 @@ module tb_rx_branch;
         fail($sformatf("branch %0d descriptor offered during the clk_dec reset", branch));
       if (desc_pop[branch])
         desc_pop[branch] <= 1'b0;
-      else if (desc_valid[branch] && !dec_reset) begin
+      else if (desc_valid[branch] && !dec_reset && !holding(branch)) begin
         if (dec_reset_previous)
           first_cycle_pops++;
         check_descriptor(branch, desc_data[branch]);
@@ -800,15 +923,60 @@ module tb_rx_branch;
   always @(posedge dec_clk)
     dec_reset_previous <= dec_reset;
 
-  // write side of the crossing: nothing pushed in reset, never full
-  always @(posedge rx_clk[0])
-    if (rx_edges[0] > 8 && branch_a.descriptor_push &&
-        (branch_a.rx_reset || branch_a.descriptor_fifo.write_full))
-      fail("branch 0 descriptor pushed in reset or into a full FIFO");
-  always @(posedge rx_clk[1])
-    if (rx_edges[1] > 8 && branch_b.descriptor_push &&
-        (branch_b.rx_reset || branch_b.descriptor_fifo.write_full))
-      fail("branch 1 descriptor pushed in reset or into a full FIFO");
+  // Write side of the crossing: nothing pushed in reset, and a push onto a
+  // full FIFO only while B is held, flagged in the next cycle and counted.
+  // The dropped descriptor is still in the framer's register then.
+  bit push_full     [2];
+  int drops_seen    [2];
+  int drops_flagged [2];
+
+  task automatic descriptor_dropped(input int branch, input descriptor_t d);
+    drops_flagged[branch]++;
+    if (!push_full[branch])
+      fail($sformatf("branch %0d desc_dropped without a push onto a full FIFO", branch));
+    for (int n = expected[branch].size() - 1; n >= 0; n--)
+      if (frames[branch][expected[branch][n].frame].seq == int'(d.seq)) begin
+        $display("NOTE %0t ps: branch %0d descriptor seq %0d dropped, FIFO full", $time, branch, d.seq);
+        expected[branch].delete(n);
+        return;
+      end
+    fail($sformatf("branch %0d dropped descriptor seq %0d not expected", branch, d.seq));
+  endtask
+
+  always @(posedge rx_clk[0]) begin
+    if (rx_edges[0] > 8 && desc_dropped[0])
+      descriptor_dropped(0, branch_a.descriptor);
+    else if (push_full[0])
+      fail("branch 0 push onto a full FIFO not flagged");
+    push_full[0] = 1'b0;
+    if (rx_edges[0] > 8 && branch_a.descriptor_push) begin
+      if (rx_reset[0])
+        fail("branch 0 descriptor pushed in reset");
+      if (branch_a.descriptor_fifo.write_full) begin
+        fail("branch 0 descriptor pushed onto a full FIFO");
+        drops_seen[0]++;
+        push_full[0] = 1'b1;
+      end
+    end
+  end
+
+  always @(posedge rx_clk[1]) begin
+    if (rx_edges[1] > 8 && desc_dropped[1])
+      descriptor_dropped(1, branch_b.descriptor);
+    else if (push_full[1])
+      fail("branch 1 push onto a full FIFO not flagged");
+    push_full[1] = 1'b0;
+    if (rx_edges[1] > 8 && branch_b.descriptor_push) begin
+      if (rx_reset[1])
+        fail("branch 1 descriptor pushed in reset");
+      if (branch_b.descriptor_fifo.write_full) begin
+        if (!holding(1))
+          fail("branch 1 descriptor pushed onto a full FIFO outside the hold");
+        drops_seen[1]++;
+        push_full[1] = 1'b1;
+      end
+    end
+  end
 
   // one block column per cycle, each answer checked exactly three cycles on
   typedef struct {
@@ -871,6 +1039,10 @@ module tb_rx_branch;
   // ==========================================================================
   // Run
   // ==========================================================================
+  localparam longint RELOCK_LIMIT = 250_000_000;
+
+  longint relock_max [2];
+
   initial begin
     byte_period[0] = 10000.0 * (1.0 + 80e-6);
     byte_period[1] = 10000.0 * (1.0 - 100e-6);
@@ -909,22 +1081,30 @@ module tb_rx_branch;
         fail($sformatf("branch %0d: %0d expected descriptors never arrived", branch, expected[branch].size()));
       if (activity_errors[branch] != 0)
         fail($sformatf("branch %0d: activity toggle missed %0d edges", branch, activity_errors[branch]));
-      // every loss of lock is followed by a new lock within 1 ms
+      // every loss of lock is followed by a new lock within one training
+      // pass and a codeword period, plus the longest reset hold here
       foreach (unlock_time[branch][n]) begin
         longint relock;
         relock = -1;
         foreach (lock_time[branch][m])
           if (relock < 0 && lock_time[branch][m] > unlock_time[branch][n])
             relock = lock_time[branch][m];
-        if (relock < 0 || relock - unlock_time[branch][n] > 1_000_000_000)
-          fail($sformatf("branch %0d: no lock within 1 ms of the loss at %0t ps", branch,
-                         unlock_time[branch][n]));
+        if (relock >= 0 && relock - unlock_time[branch][n] > relock_max[branch])
+          relock_max[branch] = relock - unlock_time[branch][n];
+        if (relock < 0 || relock - unlock_time[branch][n] > RELOCK_LIMIT)
+          fail($sformatf("branch %0d: no lock within %0d us of the loss at %0t ps", branch,
+                         RELOCK_LIMIT / 1_000_000, unlock_time[branch][n]));
       end
       foreach (unlock_seen[branch][n])
         if (unlock_seen[branch][n] != 1)
           fail($sformatf("branch %0d: lock lost %0d times in window %0d, once expected", branch,
                          unlock_seen[branch][n], n));
     end
+    $display("NOTE closest sampling point to a transition: %0d ps on A, %0d ps on B", eye_low[0], eye_low[1]);
+    $display("NOTE longest relock: %0d ns on A, %0d ns on B, %0d and %0d sweeps checked", relock_max[0] / 1000,
+             relock_max[1] / 1000, sweeps_checked[0], sweeps_checked[1]);
+    if (sweeps_checked[0] < 4 || sweeps_checked[1] < 2)
+      fail("too few completed sweeps");
     $display("NOTE stamp error %0d to %0d ticks on A, %0d to %0d on B, descriptor path at most %0d and %0d ticks",
              stamp_min[0], stamp_max[0], stamp_min[1], stamp_max[1], path_max[0], path_max[1]);
     $display("NOTE %0d single reads, %0d summed reads, %0d pops right after the clk_dec reset",
@@ -943,6 +1123,17 @@ module tb_rx_branch;
       fail("bank reads left over");
     if (first_cycle_pops < 1)
       fail("no descriptor popped in the first cycle after the clk_dec reset");
+    $display("NOTE descriptors dropped: %0d seen, %0d flagged, count %0d on A and %0d on B",
+             drops_seen[0] + drops_seen[1], drops_flagged[0] + drops_flagged[1], desc_dropped_count[0],
+             desc_dropped_count[1]);
+    if (drops_seen[1] < 2)
+      fail("the held FIFO dropped fewer than two descriptors");
+    if (int'(desc_dropped_count[1]) != drops_seen[1] || drops_flagged[1] != drops_seen[1])
+      fail("descriptor drops not counted exactly");
+    if (desc_dropped_count[0] != 0)
+      fail("branch 0 counted a drop");
+    if (llr_symbols[0] < 100 * 288 || llr_symbols[1] < 80 * 288)
+      fail("too few LLR symbols checked on the llr port");
 
     if (errors == 0)
       $display("PASS tb_rx_branch");
