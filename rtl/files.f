@@ -4,6 +4,7 @@
 # ============================================================================
 rtl/common/figurehead_pkg.sv
 rtl/decoder/code_r56_pkg.sv
+rtl/capture/capture_pkg.sv
 rtl/common/async_fifo.sv
 rtl/common/gray_time_sync.sv
 rtl/common/reset_sync.sv
@@ -11,6 +12,7 @@ rtl/common/sync_bits.sv
 rtl/common/toggle_sync.sv
 rtl/bank/combiner.sv
 rtl/bank/softbit_bank.sv
+rtl/capture/capture_stage.sv
 rtl/decoder/decoder_check_unit.sv
 rtl/decoder/decoder_code_store.sv
 rtl/decoder/decoder_control.sv
@@ -20,6 +22,13 @@ rtl/decoder/decoder_ram.sv
 rtl/decoder/decoder_rotator.sv
 rtl/decoder/ldpc_decoder.sv
 rtl/demap/soft_demapper.sv
+rtl/host/host_registers.sv
+rtl/host/qspi_target.sv
+rtl/host/snapshot_sync.sv
+rtl/hyperram/capture_writer.sv
+rtl/hyperram/hyperram_bus.sv
+rtl/hyperram/hyperram_controller.sv
+rtl/hyperram/hyperram_io.sv
 rtl/link/link_framer.sv
 rtl/link/link_lane.sv
 rtl/link/link_rx.sv
@@ -31,9 +40,14 @@ rtl/rx/rx_branch.sv
 rtl/sched/sched_fifo.sv
 rtl/sched/sched_timeline.sv
 rtl/sched/scheduler.sv
+rtl/stats/stats_bin_ram.sv
+rtl/stats/stats_codeword.sv
+rtl/stats/stats_dual_clock_fifo.sv
+rtl/stats/stats_flag_sync.sv
+rtl/stats/stats_llr_histogram.sv
+rtl/stats/stats_window.sv
+rtl/stats/statistics.sv
 rtl/top/activity_divider.sv
 rtl/top/clock_monitor.sv
 rtl/top/clock_reset.sv
 rtl/top/figurehead_top.sv
-rtl/top/hyperram_pins.sv
-rtl/top/qspi_pins.sv

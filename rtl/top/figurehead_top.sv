@@ -50,12 +50,16 @@ module figurehead_top
   logic [23:0] time_dec;
   logic        activity_a;
   logic        activity_b;
+  logic [3:0]  host_reset_pulse;
+  logic [3:0]  host_reset_active;
 
   clock_reset clocks (
     .ref_clk            (ref_clk),
     .reset_n            (reset_n),
     .activity_a         (activity_a),
     .activity_b         (activity_b),
+    .host_reset_pulse   (host_reset_pulse),
+    .host_reset_active  (host_reset_active),
     .clk_sys            (clk_sys),
     .clk_sys90          (clk_sys90),
     .clk_dec            (clk_dec),
@@ -95,6 +99,18 @@ module figurehead_top
   descriptor_t               desc_data_b;
   logic                      link_locked_a;
   logic                      link_locked_b;
+  logic                      rx_a_reset;
+  logic                      rx_b_reset;
+  logic                      llr_a_valid;
+  logic [39:0]               llr_a;
+  logic                      llr_b_valid;
+  logic [39:0]               llr_b;
+  logic                      desc_dropped_a;
+  logic                      desc_dropped_b;
+  logic [15:0]               desc_dropped_count_a;
+  logic [15:0]               desc_dropped_count_b;
+  logic [31:0]               training_status_a;
+  logic [31:0]               training_status_b;
 
   rx_branch #(.BRANCH(0)) branch_a (
     .rx_clk           (rxa_clk_p),
@@ -103,6 +119,12 @@ module figurehead_top
     .activity_toggle  (),
     .time_gray        (time_gray),
     .link_locked      (link_locked_a),
+    .rx_reset         (rx_a_reset),
+    .llr_valid        (llr_a_valid),
+    .llr              (llr_a),
+    .desc_dropped     (desc_dropped_a),
+    .desc_dropped_count (desc_dropped_count_a),
+    .training_status  (training_status_a),
     .dec_clk          (clk_dec),
     .dec_reset        (dec_reset),
     .bank_rd_en       (bank_a_rd_en),
@@ -121,6 +143,12 @@ module figurehead_top
     .activity_toggle  (),
     .time_gray        (time_gray),
     .link_locked      (link_locked_b),
+    .rx_reset         (rx_b_reset),
+    .llr_valid        (llr_b_valid),
+    .llr              (llr_b),
+    .desc_dropped     (desc_dropped_b),
+    .desc_dropped_count (desc_dropped_count_b),
+    .training_status  (training_status_b),
     .dec_clk          (clk_dec),
     .dec_reset        (dec_reset),
     .bank_rd_en       (bank_b_rd_en),
@@ -142,6 +170,15 @@ module figurehead_top
   logic [4:0]                chan_rd_column;
   logic [CHAN_WORD_BITS-1:0] chan_rd_llr;
 
+  logic                      capture_rd_request;
+  logic [4:0]                capture_rd_slot_a;
+  logic [4:0]                capture_rd_slot_b;
+  logic [4:0]                capture_rd_column;
+  logic                      capture_rd_grant;
+  logic                      capture_rd_valid;
+  logic [BANK_WORD_BITS-1:0] capture_rd_data_a;
+  logic [BANK_WORD_BITS-1:0] capture_rd_data_b;
+
   combiner llr_combiner (
     .dec_clk          (clk_dec),
     .chan_rd_en       (chan_rd_en),
@@ -157,7 +194,15 @@ module figurehead_top
     .bank_b_rd_en     (bank_b_rd_en),
     .bank_b_rd_slot   (bank_b_rd_slot),
     .bank_b_rd_column (bank_b_rd_column),
-    .bank_b_rd_data   (bank_b_rd_data)
+    .bank_b_rd_data   (bank_b_rd_data),
+    .capture_rd_request (capture_rd_request),
+    .capture_rd_slot_a  (capture_rd_slot_a),
+    .capture_rd_slot_b  (capture_rd_slot_b),
+    .capture_rd_column  (capture_rd_column),
+    .capture_rd_grant   (capture_rd_grant),
+    .capture_rd_valid   (capture_rd_valid),
+    .capture_rd_data_a  (capture_rd_data_a),
+    .capture_rd_data_b  (capture_rd_data_b)
   );
 
   logic        job_valid;
@@ -226,6 +271,17 @@ module figurehead_top
   logic [15:0]   cutoff_miss_count;
   logic [7:0]    scheduler_errors;
   logic [3:0]    ready_queue_fill;
+  logic          stats_event_valid;
+  stats_event_t  stats_event;
+  logic          capture_enable_dec;
+  logic          stage_busy;
+  logic          capture_offer_valid;
+  capture_pkg::capture_offer_t capture_offer;
+  logic [23:0]   timeline_offset_a;
+  logic [23:0]   timeline_offset_b;
+  logic [1:0]    timeline_valid;
+  logic          timeline_reference;
+  logic          timeline_outage;
 
   scheduler scheduler (
     .clk_dec              (clk_dec),
@@ -270,7 +326,18 @@ module figurehead_top
     .announce_full        (announce_full),
     .cutoff_miss_count    (cutoff_miss_count),
     .error_flags          (scheduler_errors),
-    .ready_queue_fill     (ready_queue_fill)
+    .ready_queue_fill     (ready_queue_fill),
+    .stats_event_valid    (stats_event_valid),
+    .stats_event          (stats_event),
+    .capture_enable       (capture_enable_dec),
+    .stage_busy           (stage_busy),
+    .capture_offer_valid  (capture_offer_valid),
+    .capture_offer        (capture_offer),
+    .timeline_offset_a    (timeline_offset_a),
+    .timeline_offset_b    (timeline_offset_b),
+    .timeline_valid       (timeline_valid),
+    .timeline_reference   (timeline_reference),
+    .timeline_outage      (timeline_outage)
   );
 
   // --------------------------------------------------------------------------
@@ -352,44 +419,208 @@ module figurehead_top
   );
 
   // --------------------------------------------------------------------------
-  // status for the host registers, which are not built yet
+  // statistics
   // --------------------------------------------------------------------------
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [63:0] host_status;
-  assign host_status = {pll_locked, alive_a_sys, alive_b_sys, link_locked_a, link_locked_b,
-                        output_overflow, frame_started, empty_dropped, late_dropped,
-                        late_count, cutoff_miss_count, scheduler_errors, ready_queue_fill, 11'd0};
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic        rmw_valid;
+  logic        rmw_ready;
+  logic [20:0] rmw_address;
+  logic [31:0] rmw_addend;
+  logic        rmw_done;
+  logic        rmw_saturated;
+  logic        reg_write;
+  logic        reg_read;
+  logic [15:0] reg_address;
+  logic [31:0] reg_write_data;
+  logic [31:0] reg_read_data;
+  logic [31:0] stats_read_data;
+  logic [31:0] hram_read_data;
+  logic        capture_dropped_busy;
+  logic        hram_ready;
+  logic        event_lost;
+  logic        stats_saturated;
 
-  // --------------------------------------------------------------------------
-  // HyperRAM and board controller pins, logic not built yet
-  // --------------------------------------------------------------------------
-  hyperram_pins hyperram_io (
-    .clk_sys    (clk_sys),
-    .clk_sys90  (clk_sys90),
-    .reset      (sys_reset),
-    .hr_ck_p    (hr_ck_p),
-    .hr_ck_n    (hr_ck_n),
-    .hr_cs_n    (hr_cs_n),
-    .hr_rwds    (hr_rwds),
-    .hr_dq      (hr_dq),
-    .hr_reset_n (hr_reset_n),
-    .dq_rise    (),
-    .dq_fall    (),
-    .rwds_rise  (),
-    .rwds_fall  ()
+  statistics statistics (
+    .clk_rx_a             (rxa_clk_p),
+    .rx_a_reset           (rx_a_reset),
+    .llr_a_valid          (llr_a_valid),
+    .llr_a                (llr_a),
+    .clk_rx_b             (rxb_clk_p),
+    .rx_b_reset           (rx_b_reset),
+    .llr_b_valid          (llr_b_valid),
+    .llr_b                (llr_b),
+    .clk_dec              (clk_dec),
+    .dec_reset            (dec_reset),
+    .event_valid          (stats_event_valid),
+    .event_data           (stats_event),
+    .event_lost           (event_lost),
+    .clk_sys              (clk_sys),
+    .sys_reset            (sys_reset),
+    .rmw_valid            (rmw_valid),
+    .rmw_ready            (rmw_ready),
+    .rmw_address          (rmw_address),
+    .rmw_addend           (rmw_addend),
+    .rmw_done             (rmw_done),
+    .rmw_saturated        (rmw_saturated),
+    .reg_write            (reg_write),
+    .reg_read             (reg_read),
+    .reg_address          (reg_address),
+    .reg_write_data       (reg_write_data),
+    .reg_read_data        (stats_read_data),
+    .capture_dropped_busy (capture_dropped_busy),
+    .hram_ready           (hram_ready),
+    .rx_a_alive           (alive_a_sys),
+    .rx_b_alive           (alive_b_sys),
+    .irq_saturated        (stats_saturated)
   );
 
-  qspi_pins board_controller_io (
-    .clk_sys       (clk_sys),
-    .reset         (sys_reset),
-    .qspi_sclk     (qspi_sclk),
-    .qspi_cs_n     (qspi_cs_n),
-    .qspi_io       (qspi_io),
-    .irq_n         (irq_n),
-    .sclk_sample   (),
-    .select_sample (),
-    .io_sample     ()
+  // --------------------------------------------------------------------------
+  // capture staging
+  // --------------------------------------------------------------------------
+  logic        capture_enable;
+  logic        stage_handover;
+  logic        stage_release;
+  logic        stage_read_enable;
+  logic [9:0]  stage_read_address;
+  logic [31:0] stage_read_data;
+
+  sync_bits #(.WIDTH(1)) capture_enable_to_dec (
+    .clk      (clk_dec),
+    .async_in (capture_enable),
+    .sync_out (capture_enable_dec)
+  );
+
+  capture_stage capture (
+    .clk_dec             (clk_dec),
+    .dec_reset           (dec_reset),
+    .capture_offer_valid (capture_offer_valid),
+    .capture_offer       (capture_offer),
+    .capture_enable      (capture_enable_dec),
+    .stage_busy          (stage_busy),
+    .capture_rd_request  (capture_rd_request),
+    .capture_rd_slot_a   (capture_rd_slot_a),
+    .capture_rd_slot_b   (capture_rd_slot_b),
+    .capture_rd_column   (capture_rd_column),
+    .capture_rd_grant    (capture_rd_grant),
+    .capture_rd_valid    (capture_rd_valid),
+    .capture_rd_data_a   (capture_rd_data_a),
+    .capture_rd_data_b   (capture_rd_data_b),
+    .stage_handover      (stage_handover),
+    .clk_sys             (clk_sys),
+    .stage_release       (stage_release),
+    .stage_read_enable   (stage_read_enable),
+    .stage_read_address  (stage_read_address),
+    .stage_read_data     (stage_read_data)
+  );
+
+  // --------------------------------------------------------------------------
+  // HyperRAM controller
+  // --------------------------------------------------------------------------
+  logic hram_command_done;
+  logic capture_written;
+  logic capture_dropped;
+
+  hyperram_controller hyperram (
+    .clk_sys              (clk_sys),
+    .clk_sys90            (clk_sys90),
+    .sys_reset            (sys_reset),
+    .hr_ck_p              (hr_ck_p),
+    .hr_ck_n              (hr_ck_n),
+    .hr_cs_n              (hr_cs_n),
+    .hr_rwds              (hr_rwds),
+    .hr_dq                (hr_dq),
+    .hr_reset_n           (hr_reset_n),
+    .rmw_valid            (rmw_valid),
+    .rmw_ready            (rmw_ready),
+    .rmw_address          (rmw_address),
+    .rmw_addend           (rmw_addend),
+    .rmw_done             (rmw_done),
+    .rmw_saturated        (rmw_saturated),
+    .stage_handover       (stage_handover),
+    .stage_release        (stage_release),
+    .stage_read_enable    (stage_read_enable),
+    .stage_read_address   (stage_read_address),
+    .stage_read_data      (stage_read_data),
+    .capture_dropped_busy (capture_dropped_busy),
+    .reg_write            (reg_write),
+    .reg_read             (reg_read),
+    .reg_address          (reg_address),
+    .reg_write_data       (reg_write_data),
+    .reg_read_data        (hram_read_data),
+    .hram_ready           (hram_ready),
+    .hram_command_done    (hram_command_done),
+    .capture_written      (capture_written),
+    .capture_dropped      (capture_dropped),
+    .capture_enable       (capture_enable)
+  );
+
+  // --------------------------------------------------------------------------
+  // QSPI target and device registers
+  // --------------------------------------------------------------------------
+  logic irq_active;
+
+  qspi_target board_controller (
+    .clk_sys        (clk_sys),
+    .reset          (sys_reset),
+    .qspi_sclk      (qspi_sclk),
+    .qspi_cs_n      (qspi_cs_n),
+    .qspi_io        (qspi_io),
+    .irq_n          (irq_n),
+    .irq_active     (irq_active),
+    .reg_write      (reg_write),
+    .reg_read       (reg_read),
+    .reg_address    (reg_address),
+    .reg_write_data (reg_write_data),
+    .reg_read_data  (reg_read_data)
+  );
+
+  host_registers host (
+    .clk_sys              (clk_sys),
+    .sys_reset            (sys_reset),
+    .reg_write            (reg_write),
+    .reg_read             (reg_read),
+    .reg_address          (reg_address),
+    .reg_write_data       (reg_write_data),
+    .reg_read_data        (reg_read_data),
+    .stats_read_data      (stats_read_data),
+    .hram_read_data       (hram_read_data),
+    .irq_active           (irq_active),
+    .reset_pulse          (host_reset_pulse),
+    .reset_active         (host_reset_active),
+    .pll_locked           (pll_locked),
+    .alive_a              (alive_a_sys),
+    .alive_b              (alive_b_sys),
+    .time_now             (time_sys),
+    .hram_ready           (hram_ready),
+    .hram_command_done    (hram_command_done),
+    .capture_written      (capture_written),
+    .capture_dropped      (capture_dropped),
+    .stats_saturated      (stats_saturated),
+    .frame_started        (frame_started),
+    .empty_dropped        (empty_dropped),
+    .late_dropped         (late_dropped),
+    .late_count           (late_count),
+    .clk_dec              (clk_dec),
+    .scheduler_errors     (scheduler_errors),
+    .cutoff_miss_count    (cutoff_miss_count),
+    .ready_queue_fill     (ready_queue_fill),
+    .output_overflow      (output_overflow),
+    .event_lost           (event_lost),
+    .timeline_offset_a    (timeline_offset_a),
+    .timeline_offset_b    (timeline_offset_b),
+    .timeline_valid_a     (timeline_valid[0]),
+    .timeline_valid_b     (timeline_valid[1]),
+    .timeline_reference   (timeline_reference),
+    .timeline_outage      (timeline_outage),
+    .clk_rx_a             (rxa_clk_p),
+    .training_status_a    (training_status_a),
+    .desc_dropped_count_a (desc_dropped_count_a),
+    .desc_dropped_a       (desc_dropped_a),
+    .link_locked_a        (link_locked_a),
+    .clk_rx_b             (rxb_clk_p),
+    .training_status_b    (training_status_b),
+    .desc_dropped_count_b (desc_dropped_count_b),
+    .desc_dropped_b       (desc_dropped_b),
+    .link_locked_b        (link_locked_b)
   );
 
 endmodule

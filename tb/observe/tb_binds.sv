@@ -49,3 +49,23 @@ bind soft_demapper tb_llr_observer tb_llr (
   .clk       (clk),
   .llr_valid (llr_valid)
 );
+
+bind scheduler tb_sched_observer tb_sched (
+  .clk               (clk_dec),
+  .reset             (reset),
+  .desc_pop_a        (desc_pop_a),
+  .desc_data_a       (desc_data_a),
+  .desc_pop_b        (desc_pop_b),
+  .desc_data_b       (desc_data_b),
+  .announce_push     (announce_push),
+  .announce_data     (announce_data),
+  .final_valid       (final_valid),
+  .final_seq         (final_static.seq),
+  .stats_event_valid (stats_event_valid),
+  .stats_event       (stats_event)
+);
+
+bind hyperram_controller tb_ready_observer tb_ready (
+  .clk        (clk_sys),
+  .hram_ready (hram_ready)
+);

@@ -118,3 +118,67 @@ module tb_llr_observer (
       tb_llr_symbol($sformatf("%m"));
 
 endmodule
+
+// ----------------------------------------------------------------------------
+// scheduler: descriptor pops, announcements and statistics events
+// ----------------------------------------------------------------------------
+module tb_sched_observer
+  import figurehead_pkg::*;
+(
+  input logic         clk,
+  input logic         reset,
+  input logic         desc_pop_a,
+  input descriptor_t  desc_data_a,
+  input logic         desc_pop_b,
+  input descriptor_t  desc_data_b,
+  input logic         announce_push,
+  input announce_t    announce_data,
+  input logic         final_valid,
+  input logic [15:0]  final_seq,
+  input logic         stats_event_valid,
+  input stats_event_t stats_event
+);
+
+  import "DPI-C" function void tb_sched_reset();
+  import "DPI-C" function void tb_sched_pop(input int branch, input int seq);
+  import "DPI-C" function void tb_sched_announce(input int seq, input int empty);
+  import "DPI-C" function void tb_sched_final(input int seq);
+  import "DPI-C" function void tb_sched_event(input int outcome, input int decoded, input int iterations,
+                                              input int syndrome_a, input int syndrome_b,
+                                              input int capture_dropped);
+
+  // An event is registered one cycle after its codeword's final result, so
+  // the event is reported before the next final of the same edge.
+  always @(posedge clk) begin
+    if (reset) tb_sched_reset();
+    if (stats_event_valid)
+      tb_sched_event(int'(stats_event.outcome), int'(stats_event.decoded), int'(stats_event.iterations),
+                     stats_event.syndrome_a_valid ? int'(stats_event.syndrome_a) : -1,
+                     stats_event.syndrome_b_valid ? int'(stats_event.syndrome_b) : -1,
+                     int'(stats_event.capture_dropped));
+    if (desc_pop_a && !reset) tb_sched_pop(0, int'(desc_data_a.seq));
+    if (desc_pop_b && !reset) tb_sched_pop(1, int'(desc_data_b.seq));
+    if (announce_push) tb_sched_announce(int'(announce_data.seq), int'(announce_data.empty));
+    if (final_valid && !reset) tb_sched_final(int'(final_seq));
+  end
+
+endmodule
+
+// ----------------------------------------------------------------------------
+// HyperRAM readiness
+// ----------------------------------------------------------------------------
+module tb_ready_observer (
+  input logic clk,
+  input logic hram_ready
+);
+
+  import "DPI-C" function void tb_hram_ready();
+
+  logic previous = 1'b0;
+
+  always @(posedge clk) begin
+    if (hram_ready && !previous) tb_hram_ready();
+    previous <= hram_ready;
+  end
+
+endmodule

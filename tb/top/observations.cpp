@@ -118,7 +118,66 @@ extern "C" void tb_llr_symbol(const char* path) {
     g_observations.errors.push_back(std::string("LLRs from ") + path + " before any frame began");
     return;
   }
-  g_observations.llr_frames[size_t(open)].llrs += 8;
+  tb::LlrFrame& frame = g_observations.llr_frames[size_t(open)];
+  frame.llrs += 8;
+  if (frame.first_ps < 0) frame.first_ps = tb::now_ps();
+  frame.last_ps = tb::now_ps();
+}
+
+extern "C" void tb_sched_reset() {
+  g_observations.final_seqs.clear();
+  g_observations.empty_seqs.clear();
+}
+
+extern "C" void tb_sched_pop(int branch, int seq) {
+  tb::TimedEvent event;
+  event.time_ps = tb::now_ps();
+  event.kind = "pop";
+  event.branch = branch;
+  event.seq = uint16_t(seq);
+  g_observations.timed.push_back(event);
+}
+
+extern "C" void tb_sched_announce(int seq, int empty) {
+  tb::TimedEvent event;
+  event.time_ps = tb::now_ps();
+  event.kind = "announce";
+  event.seq = uint16_t(seq);
+  event.value = empty;
+  g_observations.timed.push_back(event);
+  if (empty) g_observations.empty_seqs.push_back(seq);
+}
+
+extern "C" void tb_sched_final(int seq) { g_observations.final_seqs.push_back(seq); }
+
+// A data event belongs to the oldest final result not yet reported, and an
+// empty event to the oldest empty frame announced without its event.
+extern "C" void tb_sched_event(int outcome, int decoded, int iterations, int syndrome_a, int syndrome_b,
+                               int capture_dropped) {
+  tb::StatsEvent event;
+  event.time_ps = tb::now_ps();
+  event.outcome = outcome;
+  event.decoded = decoded;
+  event.iterations = iterations;
+  event.syndrome[0] = syndrome_a;
+  event.syndrome[1] = syndrome_b;
+  event.capture_dropped = capture_dropped;
+  std::vector<int>& source = outcome == 4 ? g_observations.empty_seqs : g_observations.final_seqs;
+  if (source.empty()) {
+    g_observations.errors.push_back("statistics event with outcome " + std::to_string(outcome) +
+                                    " and no codeword to give it to");
+  } else {
+    event.seq = source.front();
+    source.erase(source.begin());
+  }
+  g_observations.stats_events.push_back(event);
+}
+
+extern "C" void tb_hram_ready() {
+  tb::TimedEvent event;
+  event.time_ps = tb::now_ps();
+  event.kind = "ready";
+  g_observations.timed.push_back(event);
 }
 
 extern "C" void tb_job_accept(int tag, int source, int slot_a, int slot_b, int limit, int code) {

@@ -49,6 +49,27 @@ struct LlrFrame {
   int branch = -1;
   uint16_t seq = 0;
   int llrs = 0;
+  int64_t first_ps = -1;
+  int64_t last_ps = -1;
+};
+
+// Timed scheduler and controller lines of the observation
+struct TimedEvent {
+  int64_t time_ps = 0;
+  std::string kind;  // pop, announce, ready
+  int branch = -1;
+  uint16_t seq = 0;
+  int value = 0;
+};
+
+struct StatsEvent {
+  int64_t time_ps = 0;
+  int seq = -1;  // -1 when no codeword could be given to it
+  int outcome = 0;
+  int decoded = 0;
+  int iterations = 0;
+  int syndrome[2] = {-1, -1};
+  int capture_dropped = 0;
 };
 
 struct TimeMark {
@@ -67,6 +88,10 @@ struct Observations {
   std::vector<JobEvent> jobs;
   std::map<int, size_t> open_jobs;  // tag to index in jobs
   std::vector<LlrFrame> llr_frames;
+  std::vector<TimedEvent> timed;
+  std::vector<StatsEvent> stats_events;
+  std::vector<int> final_seqs;
+  std::vector<int> empty_seqs;
   long open_llr_frame[2] = {-1, -1};
   std::vector<TimeMark> marks;
   std::vector<ResetPulse> resets;

@@ -6,16 +6,16 @@
 TB_DIR        ?= build/tb
 TB_RTL        ?= $(shell grep -v '^\#' rtl/files.f) $(wildcard sim/primitives/*.sv)
 TB_OBSERVERS  := tb/observe/tb_observers.sv tb/observe/tb_binds.sv
-TB_SOURCES    := $(wildcard tb/top/*.cpp)
+TB_SOURCES    := $(wildcard tb/top/*.cpp) $(wildcard tb/common/*.cpp)
 TB_INCLUDE    ?= $(addprefix -I,$(sort $(dir $(TB_RTL))))
 TB_VFLAGS     ?=
-TB_VERILATE   := verilator --cc --exe --build -j 0 -O2 --timing --timescale 1ps/1ps \
+TB_VERILATE   := verilator --cc --exe --build -j 0 -O2 --timing --timescale 1ps/1ps --pins-inout-enables \
                  --top-module figurehead_top -DFIGUREHEAD_SIM -Wno-fatal -Wno-lint -Wno-style -MAKEFLAGS -s \
-                 -CFLAGS "-O2 -std=c++17 -I$(abspath tb/top)"
+                 -CFLAGS "-O2 -std=c++17 -I$(abspath tb/top) -I$(abspath tb/common)"
 
 TB_BIN        := $(TB_DIR)/top/Vfigurehead_top
 TB_COV_BIN    := $(TB_DIR)/top_coverage/Vfigurehead_top
-TB_DEPENDS    := $(TB_RTL) $(TB_OBSERVERS) $(TB_SOURCES) $(wildcard tb/top/*.h)
+TB_DEPENDS    := $(TB_RTL) $(TB_OBSERVERS) $(TB_SOURCES) $(wildcard tb/top/*.h) $(wildcard tb/common/*.h)
 
 TB_CI_LIST    ?= tests/cases/ci_traces.txt
 TB_LONG_LIST  ?= tests/cases/long_traces.txt

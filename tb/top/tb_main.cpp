@@ -14,6 +14,8 @@
 
 #include "Vfigurehead_top.h"
 #include "checks.h"
+#include "hyperram_device.h"
+#include "qspi_host.h"
 #include "observations.h"
 #include "output_monitor.h"
 #include "pin_sources.h"
@@ -32,6 +34,18 @@ constexpr double kPrepareAheadPs = 40e6;
 constexpr double kEmitAheadPs    = 200e3;
 constexpr double kRefillStepPs   = 100e3;
 constexpr int64_t kResetPulsePs  = 1000000;
+
+// host registers
+constexpr uint16_t kRegisterStatus       = 0x008;
+constexpr uint16_t kRegisterResetRequest = 0x018;
+constexpr uint16_t kRegisterHistOffset   = 0x100;
+constexpr uint16_t kRegisterHistShift    = 0x104;
+constexpr uint16_t kRegisterStatsControl = 0x180;
+constexpr uint16_t kRegisterStatsStatus  = 0x184;
+constexpr uint16_t kRegisterHramAddress  = 0x1B0;
+constexpr uint16_t kRegisterHramCommand  = 0x1BC;
+constexpr uint16_t kRegisterHramLength   = 0x1C0;
+constexpr uint32_t kStatusHramReady      = 1u << 5;
 
 struct Options {
   std::string trace;
@@ -90,9 +104,12 @@ int run_command(const char* what, std::string command, const Options& options, c
   return WIFEXITED(status) ? WEXITSTATUS(status) : 128;
 }
 
-void write_observations(const std::string& path, const Observations& obs, const OutputMonitor& output) {
+void write_observations(const std::string& path, const Observations& obs, const OutputMonitor& output,
+                        const std::vector<std::string>& host_lines, const std::vector<std::string>& readout_lines) {
   std::ofstream out(path);
   out << "# observations of the top-level testbench\n";
+  for (const std::string& line : host_lines) out << line << '\n';
+  for (const std::string& line : readout_lines) out << line << '\n';
   for (const DescEvent& desc : obs.descs)
     out << "desc " << (desc.branch == 1 ? 'B' : 'A') << ' ' << desc.seq << ' ' << desc.slot << ' '
         << int(desc.payload_ok) << ' ' << desc.stamp << ' ' << desc.syndrome_weight << ' ' << desc.magnitude_sum << ' '
@@ -101,8 +118,28 @@ void write_observations(const std::string& path, const Observations& obs, const 
     if (job.done_ps >= 0)
       out << "job " << job.seq << ' ' << job.attempt << ' ' << job.source << ' ' << job.limit << ' ' << job.iterations
           << ' ' << int(job.success) << '\n';
+  auto ns_of = [](int64_t ps) { return std::to_string(ps / 1000); };
   for (const LlrFrame& frame : obs.llr_frames)
-    out << "llrframe " << (frame.branch == 1 ? 'B' : 'A') << ' ' << frame.seq << ' ' << frame.llrs << '\n';
+    if (frame.llrs > 0)
+      out << "llrframe " << (frame.branch == 1 ? 'B' : 'A') << ' ' << frame.seq << ' ' << frame.llrs << ' '
+          << ns_of(frame.first_ps) << ' ' << ns_of(frame.last_ps) << '\n';
+  for (const TimedEvent& event : obs.timed) {
+    out << event.kind << ' ' << ns_of(event.time_ps);
+    if (event.kind == "pop") out << ' ' << (event.branch == 1 ? 'B' : 'A') << ' ' << event.seq;
+    if (event.kind == "announce") out << ' ' << event.seq << ' ' << event.value;
+    out << '\n';
+  }
+  for (const JobEvent& job : obs.jobs)
+    if (job.done_ps >= 0) out << "done " << ns_of(job.done_ps) << ' ' << job.seq << ' ' << job.attempt << '\n';
+  for (const StatsEvent& event : obs.stats_events) {
+    if (event.seq < 0) continue;
+    out << "event " << event.seq << ' ' << event.outcome << ' ' << event.decoded << ' ' << event.iterations;
+    for (int syndrome : event.syndrome) {
+      if (syndrome < 0) out << " -";
+      else out << ' ' << syndrome;
+    }
+    out << ' ' << event.capture_dropped << ' ' << ns_of(event.time_ps) << '\n';
+  }
   for (const OutputFrame& frame : output.frames)
     out << "frame " << frame.seq << ' ' << int(frame.empty) << ' ' << frame.source << ' ' << int(frame.success) << ' '
         << frame.iterations << ' ' << frame.attempts << ' ' << frame.code << ' '
@@ -137,13 +174,6 @@ int main(int argc, char** argv) {
   key = context->commandArgsPlusMatch("branch_b=");
   if (key && *key) obs.branch_key[1] = std::string(key).substr(std::strlen("+branch_b="));
 
-  // reset requests, one pulse of 1 us per event
-  for (const TraceEvent& event : trace.events) {
-    if (event.kind != "reset") continue;
-    int bit = event.argument == "rx_a" ? 0 : event.argument == "rx_b" ? 1 : event.argument == "dec" ? 2 : 3;
-    obs.resets.push_back({event.time_ns * 1000, event.time_ns * 1000 + kResetPulsePs, bit});
-  }
-
   // end of the run
   int64_t last_ps = 0;
   for (const CodewordRecord& record : trace.records)
@@ -155,6 +185,9 @@ int main(int argc, char** argv) {
   ReferenceClock reference(trace.clock[2], kResetReleasePs);
   OutputMonitor output;
   PinQueue queue;
+  HyperRamDevice hyperram;
+  QspiHost qspi;
+  hyperram.power_on(0);
 
   top->ref_clk = 0;
   top->reset_n = 0;
@@ -164,6 +197,9 @@ int main(int argc, char** argv) {
   top->rxb_data_p = 0;
   top->qspi_sclk = 0;
   top->qspi_cs_n = 1;
+  top->qspi_io = 0;
+  top->hr_dq = 0;
+  top->hr_rwds = 0;
   context->time(0);
   top->eval();
 
@@ -187,6 +223,8 @@ int main(int argc, char** argv) {
 
       int64_t next = queue.empty() ? INT64_MAX : queue.top().time_ps;
       if (top->eventsPending()) next = std::min<int64_t>(next, int64_t(top->nextTimeSlot()));
+      next = std::min(next, qspi.next_event_ps());
+      next = std::min(next, hyperram.next_event_ps());
       if (next == INT64_MAX) {
         finished = true;
         break;
@@ -211,8 +249,33 @@ int main(int argc, char** argv) {
           top->rxb_data_p = event.value ? (top->rxb_data_p | bit) : (top->rxb_data_p & ~bit);
         }
       }
+      qspi.advance(now);
+      top->qspi_sclk = qspi.pins().sclk;
+      top->qspi_cs_n = qspi.pins().cs_n;
+      top->qspi_io = qspi.io_level(top->qspi_io__out, top->qspi_io__en);
       top->eval();
       output.sample(now, top->txo_clk_p, top->txo_data_p & 1, (top->txo_data_p >> 1) & 1);
+
+      // board controller and HyperRAM answer the pins just driven
+      qspi.observe(now, top->qspi_io__out, top->qspi_io__en);
+      int level = qspi.io_level(top->qspi_io__out, top->qspi_io__en);
+      HyperRamPins memory_pins;
+      memory_pins.ck = top->hr_ck_p;
+      memory_pins.ck_n = top->hr_ck_n;
+      memory_pins.cs_n = top->hr_cs_n;
+      memory_pins.reset_n = top->hr_reset_n;
+      memory_pins.dq = top->hr_dq__out;
+      memory_pins.dq_enable = top->hr_dq__en;
+      memory_pins.rwds = top->hr_rwds__out;
+      memory_pins.rwds_enable = top->hr_rwds__en;
+      hyperram.evaluate(now, memory_pins);
+      HyperRamBus bus = hyperram.bus(memory_pins);
+      if (level != top->qspi_io || bus.dq != top->hr_dq || bus.rwds != bool(top->hr_rwds)) {
+        top->qspi_io = level;
+        top->hr_dq = bus.dq;
+        top->hr_rwds = bus.rwds;
+        top->eval();
+      }
       if (context->gotFinish()) {
         finished = true;
         break;
@@ -228,7 +291,153 @@ int main(int argc, char** argv) {
     }
   };
 
+  // --------------------------------------------------------------------------
+  // host session over QSPI
+  // --------------------------------------------------------------------------
+  std::vector<std::string> host_lines;
+  int64_t host_limit_ps = 0;
+
+  auto wait_for = [&](int id) {
+    while (!finished && !qspi.done(id)) {
+      if (now > host_limit_ps) {
+        obs.errors.push_back("QSPI transaction not finished by " + std::to_string(host_limit_ps / 1000) + " ns");
+        finished = true;
+        break;
+      }
+      run_until(std::max(now + 1000, qspi.next_event_ps()));
+    }
+  };
+  auto write_register = [&](uint16_t address, uint32_t value) {
+    int id = qspi.write(address, {value});
+    wait_for(id);
+  };
+  auto read_registers = [&](uint16_t address, int words) -> std::vector<uint32_t> {
+    int id = qspi.read(address, words);
+    wait_for(id);
+    if (!qspi.done(id)) return std::vector<uint32_t>(size_t(words), 0);
+    return qspi.data(id);
+  };
+  auto read_register = [&](uint16_t address) { return read_registers(address, 1)[0]; };
+  auto poll = [&](uint16_t address, uint32_t mask, uint32_t value, int64_t limit_ps, const char* what) {
+    int64_t deadline = now + limit_ps;
+    while (!finished && (read_register(address) & mask) != value) {
+      if (now > deadline) {
+        obs.errors.push_back(std::string("host: ") + what + " not seen within " +
+                             std::to_string(limit_ps / 1000000) + " us");
+        return false;
+      }
+      run_until(now + 1000000);
+    }
+    return !finished;
+  };
+  auto ns_text = [](int64_t ps) { return std::to_string(ps / 1000); };
+
+  // trace events that the host carries out, in time order
+  std::vector<const TraceEvent*> actions;
+  for (const TraceEvent& event : trace.events)
+    if (event.kind == "reset" || event.kind == "window" || event.kind == "drain") actions.push_back(&event);
+  std::stable_sort(actions.begin(), actions.end(),
+                   [](const TraceEvent* a, const TraceEvent* b) { return a->time_ns < b->time_ns; });
+
+  for (const TraceEvent* action : actions) {
+    run_until(action->time_ns * 1000);
+    if (finished) break;
+    host_limit_ps = now + 100000000;
+    if (action->kind == "reset") {
+      int bit = action->argument == "rx_a" ? 0 : action->argument == "rx_b" ? 1 : action->argument == "dec" ? 2 : 3;
+      int id = qspi.write(kRegisterResetRequest, {1u << bit});
+      wait_for(id);
+      obs.resets.push_back({now, now + kResetPulsePs, bit});
+      host_lines.push_back("reset " + ns_text(now) + " " + action->argument);
+      // the first access after the release
+      run_until(now + kResetPulsePs);
+      read_register(kRegisterStatus);
+    } else if (action->kind == "window") {
+      int histogram = std::atoi(action->arguments[0].c_str());
+      uint32_t offset = uint32_t(std::atoi(action->arguments[1].c_str()));
+      uint32_t shift = uint32_t(std::atoi(action->arguments[2].c_str()));
+      write_register(uint16_t(kRegisterHistOffset + 0x10 * histogram), offset);
+      write_register(uint16_t(kRegisterHistShift + 0x10 * histogram), shift);
+      host_lines.push_back("window " + ns_text(now) + " " + std::to_string(histogram) + " " +
+                           std::to_string(offset) + " " + std::to_string(shift));
+    } else {
+      write_register(kRegisterStatsControl, 0x3);
+      host_lines.push_back("drain " + ns_text(now));
+    }
+  }
   run_until(end_ps);
+
+  // readout: drain, totals, registers and records
+  host_limit_ps = now + 2000000000LL;
+  std::vector<std::string> readout_lines;
+  if (!finished && poll(kRegisterStatus, kStatusHramReady, kStatusHramReady, 2000000000LL, "HRAM_READY")) {
+    write_register(kRegisterStatsControl, 0x3);
+    host_lines.push_back("drain " + ns_text(now));
+    run_until(now + 1000000);
+    poll(kRegisterStatsStatus, 0x1, 0x0, 20000000LL, "DRAIN_BUSY clear");
+
+    auto block_read = [&](uint32_t byte_address, int words) -> std::vector<uint32_t> {
+      write_register(kRegisterHramAddress, byte_address);
+      write_register(kRegisterHramLength, uint32_t(words));
+      write_register(kRegisterHramCommand, kHramBlockRead);
+      poll(kRegisterHramCommand, kHramBusy, 0, 20000000LL, "HRAM_COMMAND.BUSY clear");
+      return read_registers(kHramBuffer, words);
+    };
+
+    static const int kBins[5] = {16, 16, 16, 8, 64};
+    for (int h = 0; h < 5 && !finished; ++h) {
+      std::vector<uint32_t> totals = block_read(0x600000u + 0x100u * uint32_t(h), kBins[h]);
+      for (int b = 0; b < kBins[h]; ++b)
+        readout_lines.push_back("total " + std::to_string(h) + " " + std::to_string(b) + " " +
+                                std::to_string(totals[size_t(b)]));
+    }
+
+    struct Named {
+      std::string name;
+      uint16_t address;
+    };
+    std::vector<Named> registers;
+    for (int h = 0; h < 5; ++h) {
+      std::string index = "(" + std::to_string(h) + ")";
+      registers.push_back({"HIST_OFFSET" + index, uint16_t(kRegisterHistOffset + 0x10 * h)});
+      registers.push_back({"HIST_SHIFT" + index, uint16_t(kRegisterHistShift + 0x10 * h)});
+      registers.push_back({"HIST_BINS" + index, uint16_t(kRegisterHistShift + 4 + 0x10 * h)});
+    }
+    registers.push_back({"STATS_CONTROL", kRegisterStatsControl});
+    registers.push_back({"STATS_STATUS", kRegisterStatsStatus});
+    registers.push_back({"CAPTURE_CONTROL", 0x190});
+    registers.push_back({"CAPTURE_WRITE_INDEX", 0x194});
+    registers.push_back({"CAPTURE_READ_INDEX", 0x198});
+    registers.push_back({"CAPTURE_DROPPED_BUSY", 0x19C});
+    registers.push_back({"CAPTURE_DROPPED_FULL", 0x1A0});
+    registers.push_back({"CAPTURE_STATUS", 0x1A4});
+    uint32_t write_index = 0;
+    for (const Named& named : registers) {
+      uint32_t value = read_register(named.address);
+      if (named.name == "CAPTURE_WRITE_INDEX") write_index = value;
+      char text[16];
+      std::snprintf(text, sizeof text, "0x%08X", value);
+      readout_lines.push_back("register " + named.name + " " + text);
+    }
+
+    for (uint32_t slot = 0; slot < write_index && slot < 2048 && !finished; ++slot) {
+      std::string words;
+      for (int first = 0; first < 736 && !finished; first += 64) {
+        int count = std::min(64, 736 - first);
+        std::vector<uint32_t> part = block_read(slot * 0xC00u + uint32_t(first) * 4u, count);
+        for (uint32_t word : part) {
+          char text[16];
+          std::snprintf(text, sizeof text, "%08X", word);
+          words += text;
+        }
+      }
+      readout_lines.push_back("record " + std::to_string(slot) + " " + words);
+    }
+  }
+  for (const std::string& error : qspi.errors()) obs.errors.push_back("QSPI driver: " + error);
+  for (const std::string& error : hyperram.errors()) obs.errors.push_back("HyperRAM model: " + error);
+  if (hyperram.error_count() > hyperram.errors().size())
+    obs.errors.push_back("HyperRAM model: " + std::to_string(hyperram.error_count()) + " protocol errors in all");
   top->final();
   double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
   std::printf("trace %s: %.1f us simulated in %.1f s, %zu descriptors, %zu jobs, %zu frames\n", trace.name.c_str(),
@@ -251,7 +460,7 @@ int main(int argc, char** argv) {
   // observations, checks and the model comparison
   std::string observed = options.directory + "/observed.txt";
   std::string expected = options.directory + "/expected.txt";
-  write_observations(observed, obs, output);
+  write_observations(observed, obs, output, host_lines, readout_lines);
 
   RunRecord run;
   run.trace = &trace;

@@ -5,6 +5,7 @@
 
 #include "trace_file.h"
 
+#include <cstdlib>
 #include <fstream>
 #include <random>
 #include <sstream>
@@ -113,14 +114,25 @@ Trace read_trace(const std::string& path) {
       trace.latency_ns[clock_index(name)] = value;
     } else if (key == "event") {
       TraceEvent event;
-      if (!(fields >> event.time_ns >> event.kind >> event.argument)) fail(path, line, "bad event line");
+      if (!(fields >> event.time_ns >> event.kind)) fail(path, line, "bad event line");
+      for (std::string word; fields >> word;) event.arguments.push_back(word);
+      if (!event.arguments.empty()) event.argument = event.arguments[0];
       bool clock = event.kind == "clock_stop" || event.kind == "clock_start";
       bool reset = event.kind == "reset";
-      if (clock && event.argument != "A" && event.argument != "B") fail(path, line, "bad clock event");
-      if (reset && event.argument != "rx_a" && event.argument != "rx_b" && event.argument != "dec" &&
-          event.argument != "sys")
+      bool window = event.kind == "window";
+      bool drain = event.kind == "drain";
+      if (clock && (event.arguments.size() != 1 || (event.argument != "A" && event.argument != "B")))
+        fail(path, line, "bad clock event");
+      if (reset && (event.arguments.size() != 1 || (event.argument != "rx_a" && event.argument != "rx_b" &&
+                                                     event.argument != "dec" && event.argument != "sys")))
         fail(path, line, "bad reset event");
-      if (!clock && !reset) fail(path, line, "unknown event '" + event.kind + "'");
+      if (window) {
+        if (event.arguments.size() != 3) fail(path, line, "bad window event");
+        int histogram = std::atoi(event.arguments[0].c_str());
+        if (histogram < 0 || histogram > 4) fail(path, line, "bad window histogram");
+      }
+      if (drain && !event.arguments.empty()) fail(path, line, "bad drain event");
+      if (!clock && !reset && !window && !drain) fail(path, line, "unknown event '" + event.kind + "'");
       trace.events.push_back(event);
     } else if (key == "cw") {
       CodewordRecord record;

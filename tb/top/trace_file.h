@@ -42,7 +42,8 @@ struct ClockSetting {
 struct TraceEvent {
   int64_t time_ns = 0;
   std::string kind;
-  std::string argument;
+  std::string argument;  // the first of the arguments
+  std::vector<std::string> arguments;
 };
 
 struct Trace {
