@@ -11,9 +11,9 @@
 
 namespace tb {
 
-// Part figures that the checks rest on. The defaults are the assumed figures
-// of specification section 10.4 where it gives one, and typical figures of a
-// 64 Mbit x8 part otherwise.
+// Part figures that the checks rest on. The defaults are the figures that the
+// specification assumes for the part (transactions and timing), and typical
+// figures of a 64 Mbit x8 part where it gives none.
 struct HyperRamConfig {
   int64_t power_up_ps          = 150000000;  // power-on or RESET# high to the first CS# low
   int64_t reset_recovery_ps    = 150000000;  // RESET# high to the first CS# low after a reset pulse
@@ -84,8 +84,6 @@ class HyperRamDevice {
   void evaluate(int64_t time_ps, const HyperRamPins& pins);
   int64_t next_event_ps() const;
   HyperRamBus bus(const HyperRamPins& pins) const;
-  uint8_t device_dq_enable() const { return drive_.dq_enable ? 0xFF : 0x00; }
-  bool device_rwds_enable() const { return drive_.rwds_enable; }
 
   // Power-on happens at the time given; the contents are refilled.
   void power_on(int64_t time_ps);

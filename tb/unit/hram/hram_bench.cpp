@@ -218,7 +218,7 @@ void Bench::sys_rising_after() {
       StagedRecord& record = staged_[write_cursor_];
       record.written = true;
       record.record_number = shadow_write_index;
-      if (check_records) check_record(record, shadow_write_index);
+      check_record(record, shadow_write_index);
       ++write_cursor_;
     }
     ++shadow_write_index;
@@ -270,7 +270,7 @@ void Bench::sys_rising_after() {
   } else if (dut->rmw_saturated) {
     error("rmw_saturated without rmw_done");
   }
-  if (!rmw_valid_ && rmw_outstanding_.empty() && !rmw_hold_) {
+  if (!rmw_valid_ && rmw_outstanding_.empty()) {
     if (rmw_queue_.empty() && rmw_continuous_) {
       RmwRequest request;
       request.word_address = (rmw_continuous_base_ >> 2) + rmw_continuous_next_;
@@ -387,7 +387,7 @@ void Bench::offer_when_free(int count) {
 std::vector<uint32_t> Bench::make_record(uint32_t load) const {
   std::vector<uint32_t> words(kRecordWords, 0);
   uint32_t seed = mix(load * 2654435761u + 17);
-  words[0] = (0u << 24) | ((load * 7 + 3) & 0xFFFF);
+  words[0] = ((load & 1) << 24) | ((load * 7 + 3) & 0xFFFF);
   words[1] = 0;
   for (uint32_t k = 2; k < 10; ++k) words[k] = mix(seed + k);
   words[2] = (words[2] & 0x00010037u) | (3u << 8);

@@ -104,7 +104,6 @@ struct Options {
   std::string test;
   std::string plant;
   int64_t clock_to_output_ps = 4000;
-  bool verbose = false;
 };
 
 class Bench {
@@ -132,7 +131,6 @@ class Bench {
   void rmw_continuous(bool enable, uint32_t first_byte_address, uint32_t totals, uint32_t addend);
   bool rmw_idle() const { return rmw_queue_.empty() && !rmw_valid_ && rmw_outstanding_.empty(); }
   const std::vector<RmwRequest>& rmw_completed() const { return rmw_completed_; }
-  void rmw_hold_valid(bool hold) { rmw_hold_ = hold; }
 
   // dec side of the staging buffer
   void offer_failure();
@@ -166,7 +164,6 @@ class Bench {
   tb::HyperRamDevice device;
   std::unique_ptr<Vtb_hram> dut;
   Options options;
-  bool check_records = true;
 
  private:
   enum class StageState { kFree, kLoading, kHanded };
@@ -200,7 +197,6 @@ class Bench {
   RmwRequest rmw_current_;
   bool rmw_valid_ = false;
   bool rmw_accept_before_ = false;
-  bool rmw_hold_ = false;
   bool rmw_continuous_ = false;
   uint32_t rmw_continuous_base_ = 0;
   uint32_t rmw_continuous_totals_ = 1;
