@@ -322,6 +322,9 @@ void HyperRamDevice::decode_command(int64_t time_ps) {
     fail(time_ps, format("word address 0x%08X beyond the part", current_.word_address));
   current_.byte_address = current_.register_space ? current_.word_address : (current_.word_address * 2) % kBytes;
 
+  // The latency is counted in whole CK from the end of the command, as the
+  // specification's transaction lengths count it. A part that counts from
+  // the third command clock would start its data one CK earlier.
   int latency = 0;
   if (current_.read || !current_.register_space) {
     current_.double_latency = fixed_latency();
