@@ -56,6 +56,31 @@ struct HyperRamBus {
   bool rwds = false;
 };
 
+// Pins of a Verilated model with the image's HyperRAM port names, built with
+// --pins-inout-enables so that each inout shows its output and enable
+template <class Top>
+HyperRamPins hyperram_pins(const Top& top) {
+  HyperRamPins pins;
+  pins.ck = top.hr_ck_p;
+  pins.ck_n = top.hr_ck_n;
+  pins.cs_n = top.hr_cs_n;
+  pins.reset_n = top.hr_reset_n;
+  pins.dq = top.hr_dq__out;
+  pins.dq_enable = top.hr_dq__en;
+  pins.rwds = top.hr_rwds__out;
+  pins.rwds_enable = top.hr_rwds__en;
+  return pins;
+}
+
+// Returns true when an input changed, so that the model must be evaluated again
+template <class Top>
+bool hyperram_drive(Top& top, const HyperRamBus& bus) {
+  if (top.hr_dq == bus.dq && bool(top.hr_rwds) == bus.rwds) return false;
+  top.hr_dq = bus.dq;
+  top.hr_rwds = bus.rwds;
+  return true;
+}
+
 struct HyperRamTransaction {
   int64_t start_ps = 0;       // CS# low
   int64_t end_ps = 0;         // CS# high

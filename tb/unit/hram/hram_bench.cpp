@@ -162,22 +162,9 @@ bool Bench::start(int64_t limit_cycles) {
 // pins
 // ----------------------------------------------------------------------------
 void Bench::device_pins() {
-  tb::HyperRamPins pins;
-  pins.ck = dut->hr_ck_p;
-  pins.ck_n = dut->hr_ck_n;
-  pins.cs_n = dut->hr_cs_n;
-  pins.reset_n = dut->hr_reset_n;
-  pins.dq = dut->hr_dq__out;
-  pins.dq_enable = dut->hr_dq__en;
-  pins.rwds = dut->hr_rwds__out;
-  pins.rwds_enable = dut->hr_rwds__en;
+  tb::HyperRamPins pins = tb::hyperram_pins(*dut);
   device.evaluate(now_, pins);
-  tb::HyperRamBus bus = device.bus(pins);
-  if (bus.dq != dut->hr_dq || bus.rwds != bool(dut->hr_rwds)) {
-    dut->hr_dq = bus.dq;
-    dut->hr_rwds = bus.rwds;
-    dut->eval();
-  }
+  if (tb::hyperram_drive(*dut, device.bus(pins))) dut->eval();
   if (!pins.cs_n && cs_n_before_ && first_cs_low_ps < 0) first_cs_low_ps = now_;
   cs_n_before_ = pins.cs_n;
 }
