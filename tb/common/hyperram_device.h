@@ -11,9 +11,9 @@
 
 namespace tb {
 
-// Part figures that the checks rest on. The defaults are the assumed figures
-// of specification section 10.4 where it gives one, and typical figures of a
-// 64 Mbit x8 part otherwise.
+// Part figures that the checks rest on. The defaults are the figures that the
+// specification assumes for the part (transactions and timing), and typical
+// figures of a 64 Mbit x8 part where it gives none.
 struct HyperRamConfig {
   int64_t power_up_ps          = 150000000;  // power-on or RESET# high to the first CS# low
   int64_t reset_recovery_ps    = 150000000;  // RESET# high to the first CS# low after a reset pulse
@@ -56,6 +56,31 @@ struct HyperRamBus {
   bool rwds = false;
 };
 
+// Pins of a Verilated model with the image's HyperRAM port names, built with
+// --pins-inout-enables so that each inout shows its output and enable
+template <class Top>
+HyperRamPins hyperram_pins(const Top& top) {
+  HyperRamPins pins;
+  pins.ck = top.hr_ck_p;
+  pins.ck_n = top.hr_ck_n;
+  pins.cs_n = top.hr_cs_n;
+  pins.reset_n = top.hr_reset_n;
+  pins.dq = top.hr_dq__out;
+  pins.dq_enable = top.hr_dq__en;
+  pins.rwds = top.hr_rwds__out;
+  pins.rwds_enable = top.hr_rwds__en;
+  return pins;
+}
+
+// Returns true when an input changed, so that the model must be evaluated again
+template <class Top>
+bool hyperram_drive(Top& top, const HyperRamBus& bus) {
+  if (top.hr_dq == bus.dq && bool(top.hr_rwds) == bus.rwds) return false;
+  top.hr_dq = bus.dq;
+  top.hr_rwds = bus.rwds;
+  return true;
+}
+
 struct HyperRamTransaction {
   int64_t start_ps = 0;       // CS# low
   int64_t end_ps = 0;         // CS# high
@@ -84,8 +109,6 @@ class HyperRamDevice {
   void evaluate(int64_t time_ps, const HyperRamPins& pins);
   int64_t next_event_ps() const;
   HyperRamBus bus(const HyperRamPins& pins) const;
-  uint8_t device_dq_enable() const { return drive_.dq_enable ? 0xFF : 0x00; }
-  bool device_rwds_enable() const { return drive_.rwds_enable; }
 
   // Power-on happens at the time given; the contents are refilled.
   void power_on(int64_t time_ps);

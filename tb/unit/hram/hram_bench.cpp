@@ -162,22 +162,9 @@ bool Bench::start(int64_t limit_cycles) {
 // pins
 // ----------------------------------------------------------------------------
 void Bench::device_pins() {
-  tb::HyperRamPins pins;
-  pins.ck = dut->hr_ck_p;
-  pins.ck_n = dut->hr_ck_n;
-  pins.cs_n = dut->hr_cs_n;
-  pins.reset_n = dut->hr_reset_n;
-  pins.dq = dut->hr_dq__out;
-  pins.dq_enable = dut->hr_dq__en;
-  pins.rwds = dut->hr_rwds__out;
-  pins.rwds_enable = dut->hr_rwds__en;
+  tb::HyperRamPins pins = tb::hyperram_pins(*dut);
   device.evaluate(now_, pins);
-  tb::HyperRamBus bus = device.bus(pins);
-  if (bus.dq != dut->hr_dq || bus.rwds != bool(dut->hr_rwds)) {
-    dut->hr_dq = bus.dq;
-    dut->hr_rwds = bus.rwds;
-    dut->eval();
-  }
+  if (tb::hyperram_drive(*dut, device.bus(pins))) dut->eval();
   if (!pins.cs_n && cs_n_before_ && first_cs_low_ps < 0) first_cs_low_ps = now_;
   cs_n_before_ = pins.cs_n;
 }
@@ -218,7 +205,7 @@ void Bench::sys_rising_after() {
       StagedRecord& record = staged_[write_cursor_];
       record.written = true;
       record.record_number = shadow_write_index;
-      if (check_records) check_record(record, shadow_write_index);
+      check_record(record, shadow_write_index);
       ++write_cursor_;
     }
     ++shadow_write_index;
@@ -270,7 +257,7 @@ void Bench::sys_rising_after() {
   } else if (dut->rmw_saturated) {
     error("rmw_saturated without rmw_done");
   }
-  if (!rmw_valid_ && rmw_outstanding_.empty() && !rmw_hold_) {
+  if (!rmw_valid_ && rmw_outstanding_.empty()) {
     if (rmw_queue_.empty() && rmw_continuous_) {
       RmwRequest request;
       request.word_address = (rmw_continuous_base_ >> 2) + rmw_continuous_next_;
@@ -387,7 +374,7 @@ void Bench::offer_when_free(int count) {
 std::vector<uint32_t> Bench::make_record(uint32_t load) const {
   std::vector<uint32_t> words(kRecordWords, 0);
   uint32_t seed = mix(load * 2654435761u + 17);
-  words[0] = (0u << 24) | ((load * 7 + 3) & 0xFFFF);
+  words[0] = ((load & 1) << 24) | ((load * 7 + 3) & 0xFFFF);
   words[1] = 0;
   for (uint32_t k = 2; k < 10; ++k) words[k] = mix(seed + k);
   words[2] = (words[2] & 0x00010037u) | (3u << 8);
