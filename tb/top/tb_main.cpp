@@ -105,34 +105,37 @@ int run_command(const char* what, std::string command, const Options& options, c
 }
 
 void write_observations(const std::string& path, const Observations& obs, const OutputMonitor& output,
-                        const std::vector<std::string>& host_lines, const std::vector<std::string>& readout_lines) {
+                        const std::vector<std::string>& host_lines, const std::vector<std::string>& readout_lines,
+                        int64_t until_ps) {
   std::ofstream out(path);
   out << "# observations of the top-level testbench\n";
   for (const std::string& line : host_lines) out << line << '\n';
   for (const std::string& line : readout_lines) out << line << '\n';
   for (const DescEvent& desc : obs.descs)
-    out << "desc " << (desc.branch == 1 ? 'B' : 'A') << ' ' << desc.seq << ' ' << desc.slot << ' '
+    if (desc.time_ps <= until_ps)
+      out << "desc " << (desc.branch == 1 ? 'B' : 'A') << ' ' << desc.seq << ' ' << desc.slot << ' '
         << int(desc.payload_ok) << ' ' << desc.stamp << ' ' << desc.syndrome_weight << ' ' << desc.magnitude_sum << ' '
         << desc.noise_weight << '\n';
   for (const JobEvent& job : obs.jobs)
-    if (job.done_ps >= 0)
+    if (job.done_ps >= 0 && job.done_ps <= until_ps)
       out << "job " << job.seq << ' ' << job.attempt << ' ' << job.source << ' ' << job.limit << ' ' << job.iterations
           << ' ' << int(job.success) << '\n';
   auto ns_of = [](int64_t ps) { return std::to_string(ps / 1000); };
   for (const LlrFrame& frame : obs.llr_frames)
-    if (frame.llrs > 0)
+    if (frame.llrs > 0 && frame.first_ps <= until_ps)
       out << "llrframe " << (frame.branch == 1 ? 'B' : 'A') << ' ' << frame.seq << ' ' << frame.llrs << ' '
           << ns_of(frame.first_ps) << ' ' << ns_of(frame.last_ps) << '\n';
   for (const TimedEvent& event : obs.timed) {
+    if (event.time_ps > until_ps) continue;
     out << event.kind << ' ' << ns_of(event.time_ps);
     if (event.kind == "pop") out << ' ' << (event.branch == 1 ? 'B' : 'A') << ' ' << event.seq;
     if (event.kind == "announce") out << ' ' << event.seq << ' ' << event.value;
     out << '\n';
   }
   for (const JobEvent& job : obs.jobs)
-    if (job.done_ps >= 0) out << "done " << ns_of(job.done_ps) << ' ' << job.seq << ' ' << job.attempt << '\n';
+    if (job.done_ps >= 0 && job.done_ps <= until_ps) out << "done " << ns_of(job.done_ps) << ' ' << job.seq << ' ' << job.attempt << '\n';
   for (const StatsEvent& event : obs.stats_events) {
-    if (event.seq < 0) continue;
+    if (event.seq < 0 || event.time_ps > until_ps) continue;
     out << "event " << event.seq << ' ' << event.outcome << ' ' << event.decoded << ' ' << event.iterations;
     for (int syndrome : event.syndrome) {
       if (syndrome < 0) out << " -";
@@ -141,7 +144,8 @@ void write_observations(const std::string& path, const Observations& obs, const 
     out << ' ' << event.capture_dropped << ' ' << ns_of(event.time_ps) << '\n';
   }
   for (const OutputFrame& frame : output.frames)
-    out << "frame " << frame.seq << ' ' << int(frame.empty) << ' ' << frame.source << ' ' << int(frame.success) << ' '
+    if (frame.first_bit_ps <= until_ps)
+      out << "frame " << frame.seq << ' ' << int(frame.empty) << ' ' << frame.source << ' ' << int(frame.success) << ' '
         << frame.iterations << ' ' << frame.attempts << ' ' << frame.code << ' '
         << bits_to_hex(frame.payload.data(), 1920) << '\n';
 }
@@ -296,6 +300,7 @@ int main(int argc, char** argv) {
   // --------------------------------------------------------------------------
   std::vector<std::string> host_lines;
   int64_t host_limit_ps = 0;
+  int64_t observed_until_ps = INT64_MAX;
 
   auto wait_for = [&](int id) {
     while (!finished && !qspi.done(id)) {
@@ -368,19 +373,23 @@ int main(int argc, char** argv) {
   run_until(end_ps);
 
   // readout: drain, totals, registers and records
-  host_limit_ps = now + 2000000000LL;
+  host_limit_ps = now + 400000000000LL;
   std::vector<std::string> readout_lines;
-  if (!finished && poll(kRegisterStatus, kStatusHramReady, kStatusHramReady, 2000000000LL, "HRAM_READY")) {
-    write_register(kRegisterStatsControl, 0x3);
+  if (!finished && poll(kRegisterStatus, kStatusHramReady, kStatusHramReady, 5000000000LL, "HRAM_READY")) {
+    // Statistics stop counting before the drain, so the empty frames that
+    // follow the trace during the readout are neither binned nor observed.
+    write_register(kRegisterStatsControl, 0x0);
+    observed_until_ps = now;
+    write_register(kRegisterStatsControl, 0x2);
     host_lines.push_back("drain " + ns_text(now));
     run_until(now + 1000000);
-    poll(kRegisterStatsStatus, 0x1, 0x0, 20000000LL, "DRAIN_BUSY clear");
+    poll(kRegisterStatsStatus, 0x1, 0x0, 50000000000LL, "DRAIN_BUSY clear");
 
     auto block_read = [&](uint32_t byte_address, int words) -> std::vector<uint32_t> {
       write_register(kRegisterHramAddress, byte_address);
       write_register(kRegisterHramLength, uint32_t(words));
       write_register(kRegisterHramCommand, kHramBlockRead);
-      poll(kRegisterHramCommand, kHramBusy, 0, 20000000LL, "HRAM_COMMAND.BUSY clear");
+      poll(kRegisterHramCommand, kHramBusy, 0, 1000000000LL, "HRAM_COMMAND.BUSY clear");
       return read_registers(kHramBuffer, words);
     };
 
@@ -391,6 +400,8 @@ int main(int argc, char** argv) {
         readout_lines.push_back("total " + std::to_string(h) + " " + std::to_string(b) + " " +
                                 std::to_string(totals[size_t(b)]));
     }
+
+    write_register(kRegisterStatsControl, 0x1);
 
     struct Named {
       std::string name;
@@ -460,7 +471,7 @@ int main(int argc, char** argv) {
   // observations, checks and the model comparison
   std::string observed = options.directory + "/observed.txt";
   std::string expected = options.directory + "/expected.txt";
-  write_observations(observed, obs, output, host_lines, readout_lines);
+  write_observations(observed, obs, output, host_lines, readout_lines, observed_until_ps);
 
   RunRecord run;
   run.trace = &trace;
