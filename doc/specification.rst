@@ -2557,6 +2557,15 @@ statistics events                                          clk_sys period (10 ns
 dec to sys, capture  dual-clock EBR holding one record,    not timed, because the writer   dec reset abandons a load before its handover, and
 staging              handed over by two toggles, each      reads only after the handover   sys reset frees the buffer (section 10.3)
                      through two flip-flops                has crossed
+dec and rx to sys,   snapshot_sync, request and            data word within one clk_sys    none, the copy is refreshed after either reset, and
+status snapshots     acknowledge toggles through two       period (10 ns), held from the   a stopped rx clock leaves the last copy
+                     flip-flops, data word held            request to the acknowledge
+rx to sys,           toggle_sync, one toggle through two   one clk_sys period              an rx reset loses a pulse in flight
+descriptor drops     flip-flops
+sys to dec, capture  sync_bits, two flip-flops             one clk_dec period              level, sampled again after either reset
+enable
+board to sys, QSPI   two flip-flops on SCLK, CS_N and IO   not timed, asynchronous pins    sys reset makes the target wait for CS_N high
+pins                                                       (section 12.5)
 ===================  ====================================  ==============================  ===================================================
 
 The bounds on routed delay are checked on the routed design against the
@@ -3115,9 +3124,26 @@ rxb_data_p          rising edge and bits 3 to 0 at the falling edge, each lane
 frames              section 3.3, with the header CRC XOR 0x5A and a random
                     payload for herr, and the payload CRC XOR 0x0810 for perr
 idle                0xF0, 0xFF, 0x00, 0xF0 by byte index modulo 4
-reset requests      tb_reset_request sets bit 0 (rx_a), 1 (rx_b), 2 (dec) or
-                    3 (sys) for 1 µs from each reset event
+qspi_sclk,          the board-controller driver (tb/common/qspi_host) at 10 MHz
+qspi_cs_n, qspi_io  with the edges of interface section 6, carrying the host
+                    session below
+hr_dq, hr_rwds      the HyperRAM device model (tb/common/hyperram_device) with
+                    the assumed part figures of section 10.4, which fails the
+                    run on any protocol breach
 ==================  ============================================================
+
+The testbench is built with --pins-inout-enables, so every bidirectional pin
+shows the image's output and output enable, and the testbench drives the
+level that the board would see. The host session carries out the trace's
+reset, window and drain events in time order through QSPI: a reset event
+writes RESET_REQUEST and then reads STATUS right after the 1 µs hold ends, a
+window event writes HIST_OFFSET(h) and HIST_SHIFT(h), and a drain event
+writes STATS_CONTROL with DRAIN set. At the end of the trace the session
+waits for HRAM_READY, clears STATS_CONTROL.ENABLE, which ends the
+observation, writes DRAIN, waits for DRAIN_BUSY to clear, reads every total
+by block reads of HRAM_BUFFER, sets ENABLE again, reads the statistics and
+capture registers and then every stored record. Each action is logged in
+the lines of section 15.2.
 
 The pin time of a frame is its stamp reference point (section 3.6.5). A
 frame is placed on the byte slot whose falling edge lies
@@ -3142,6 +3168,16 @@ tb_desc_observer   rx_branch (descriptor_push,            one desc line per risi
                    descriptor)                            descriptor_push
 tb_job_observer    ldpc_decoder (clk, job interface)      job accept, done, abort and hard
                                                           decisions
+tb_frame_observer  link_framer (frame_begin, frame_seq)   the start of each accepted frame
+tb_llr_observer    soft_demapper (llr_valid)              the LLRs of the frame, counted eight
+                                                          per symbol, with the first and last
+                                                          times
+tb_sched_observer  scheduler (descriptor pops,            pop, announce and event lines; a data
+                   announce_push, final result,           event takes the codeword of the oldest
+                   stats_event_valid)                     final result not yet reported, an
+                                                          empty event the oldest empty frame
+                                                          announced
+tb_ready_observer  hyperram_controller (hram_ready)       the ready line
 =================  =====================================  ======================================
 
 A descriptor's branch is the last letter of its rx_branch instance name
@@ -3161,7 +3197,7 @@ Each run writes the files below into its folder.
 ==============  ===============================================================
 File            Content
 ==============  ===============================================================
-observed.txt    desc, job and frame lines in the formats of section 15.2
+observed.txt    the observation lines of section 15.2
 expected.txt    the model's expectation
 timing.txt      per data frame, the first-bit time, branch A's pin time, the
                 error against it, the error against the testbench's own

@@ -1,11 +1,11 @@
 # ============================================================================
 # ooc.mk
-# Out-of-context timing of the decoder, receive path and scheduler
+# Out-of-context timing of each unit
 # ============================================================================
 
-.PHONY: ooc ooc-decoder ooc-rx ooc-sched
+.PHONY: ooc ooc-decoder ooc-rx ooc-sched ooc-host
 
-ooc: ooc-decoder ooc-rx ooc-sched
+ooc: ooc-decoder ooc-rx ooc-sched ooc-host
 
 ooc-decoder:
 	sh flow/ooc/decoder.sh
@@ -15,3 +15,6 @@ ooc-rx:
 
 ooc-sched:
 	for seed in 1 2 3; do SEED=$$seed sh flow/ooc/sched.sh build/sched/ooc_seed$$seed || exit 1; done
+
+ooc-host:
+	sh flow/ooc/host.sh

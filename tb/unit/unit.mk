@@ -1,16 +1,20 @@
 # ============================================================================
 # unit.mk
-# Unit testbenches of the receive path, decoder, scheduler and primitives
+# Unit testbenches of every unit and of the primitive models
 # ============================================================================
 
 include tb/unit/rx/rx.mk
 include tb/unit/decoder/decoder.mk
 include tb/unit/sched/sched.mk
+include tb/unit/stats/stats.mk
+include tb/unit/hram/hram.mk
+include tb/unit/capture/capture.mk
+include tb/unit/host/host.mk
 
 .PHONY: unit-test prim-test
 
 prim-test:
 	sim/primitives/run_tests.sh
 
-unit-test: prim-test rx-lint rx-unit decoder-unit sched-test
+unit-test: prim-test rx-lint rx-unit decoder-unit sched-test stats-unit hram-unit capture-unit host-unit
 	@echo "unit-test: all unit benches passed"
