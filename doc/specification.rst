@@ -2574,12 +2574,17 @@ run.
 An LLR frame is binned with the first count LLRs of the frame demapped by the
 model, in the window in force from its first to its last time. A window line
 within 0.2 µs of those times fails the run, because the split of the frame
-cannot be known. LLR events binned before a drain that is followed by a
-clk_sys reset are left out, and a drain line that falls within an LLR frame
-in that case fails the run. Every observed descriptor gives an expected
-llrframe line with a count of 2,304. A frame that overlaps a clock or reset
-event of its branch and has no descriptor gives a maybe line and may show
-any count.
+cannot be known. A drain, the sweep after a reset of the branch and a bin at
+half scale flush LLR counts into the totals. When that happens while the
+HyperRAM is ready and before a clk_sys reset, the reset clears those counts
+in an amount that depends on the flush timing, so the branch's loss line
+then gives 2^32 - 1. Before the HyperRAM is ready the entries wait in the
+flush FIFO and survive the reset, which relies on the statistics flush
+taking no entry while hram_ready is low.
+
+Every observed descriptor gives an expected llrframe line with a count of
+2,304. A frame that overlaps a clock or reset event of its branch and has no
+descriptor gives a maybe line and may show any count.
 
 A reset of a receive domain, a clk_sys reset (through the clock monitors)
 and a stop of the branch's forwarded clock for 1 µs or longer each reset the

@@ -749,11 +749,10 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
         int success = -1;
         for (size_t a = 0; a < here.attempts.size() && success < 0; ++a)
             if (here.attempts[a].result.converged) success = int(a);
-        here.event_ns = success >= 0 ? kNoTime : here.cutoff_ns();
-        for (int a = 0; a <= success; ++a) {
+        here.event_ns = success >= 0 ? 0 : here.cutoff_ns();
+        for (int a = 0; a <= success && here.event_ns != kNoTime; ++a) {
             const int64_t done = here.attempts[size_t(a)].done_ns;
-            here.event_ns = done == kNoTime || here.event_ns == kNoTime ? (a == 0 ? done : kNoTime)
-                                                                        : std::max(here.event_ns, done);
+            here.event_ns = done == kNoTime ? kNoTime : std::max(here.event_ns, done);
         }
         if (!affected) {
             here.event_expected = true;

@@ -18,7 +18,6 @@ namespace {
 
 constexpr int64_t kBinLatencyNs = 500;
 constexpr int64_t kLlrMarginNs = 200;
-constexpr int64_t kDrainSweepNs = 5000;
 constexpr int64_t kTakeRiskNs = 2000000;
 constexpr int64_t kCaptureMarginNs = 2000;
 constexpr int64_t kClockDeadNs = 1000;
@@ -208,12 +207,8 @@ StatisticsExpectation expect_statistics(const Trace& trace, const Expectation& e
     // LLR totals, in the order the frames entered
     // ------------------------------------------------------------------------
     Totals totals = empty_totals();
-    int64_t drain_cut = kNoTime;
     std::vector<int64_t> drains;
-    for (const TimedLine* line : observed.timed_of("drain")) {
-        drains.push_back(line->time);
-        if (last_sys != kNoTime && line->time < last_sys) drain_cut = std::max(drain_cut, line->time);
-    }
+    for (const TimedLine* line : observed.timed_of("drain")) drains.push_back(line->time);
     std::sort(drains.begin(), drains.end());
 
     std::vector<const LlrFrameLine*> frames;
@@ -244,15 +239,11 @@ StatisticsExpectation expect_statistics(const Trace& trace, const Expectation& e
         const Window window = windows.at(b, frame->first - kLlrMarginNs);
         if (window != windows.at(b, frame->last + kLlrMarginNs))
             out.errors.push_back(name + ": a window line falls within its LLRs, so their split cannot be known");
-        const bool drained = drain_cut != kNoTime && frame->last < drain_cut;
-        if (drain_cut != kNoTime && frame->last >= drain_cut && frame->first <= drain_cut + kDrainSweepNs)
-            out.errors.push_back(name + ": the drain at " + std::to_string(drain_cut) +
-                                 " ns before a clk_sys reset falls within its LLRs");
 
         const ChannelLlr llr = trace_llr(trace, size_t(n), b);
         for (int k = 0; k < frame->count; ++k) {
             const int bin = histogram_bin(b, std::abs(int(llr[size_t(k)])), window);
-            if (!drained) ++totals[size_t(b)][size_t(bin)];
+            ++totals[size_t(b)][size_t(bin)];
             int64_t& copy = copy_bins[b][size_t(((k % 8) % kLlrCopies) * 16 + bin)];
             if (++copy >= kHalfScale) {
                 half_scale[b].push_back(frame->last);
@@ -264,6 +255,16 @@ StatisticsExpectation expect_statistics(const Trace& trace, const Expectation& e
     // ------------------------------------------------------------------------
     // loss bound of each LLR histogram
     // ------------------------------------------------------------------------
+    std::vector<int64_t> ready;
+    for (const TimedLine* line : observed.timed_of("ready")) ready.push_back(line->time);
+    auto hram_ready = [&](int64_t time) {
+        int64_t since = kNoTime;
+        for (int64_t r : ready)
+            if (r <= time) since = std::max(since, r);
+        for (const DomainReset& reset : resets)
+            if (reset.domain == "sys" && reset.time_ns <= time && reset.time_ns >= since) return false;
+        return since != kNoTime;
+    };
     for (int b = 0; b < 2; ++b) {
         const std::vector<int64_t> times = branch_resets(trace, resets, b);
         bool open = false;
@@ -271,11 +272,17 @@ StatisticsExpectation expect_statistics(const Trace& trace, const Expectation& e
             for (int64_t d : drains) open = open || (d <= t && d >= t - kTakeRiskNs);
             for (int64_t h : half_scale[b]) open = open || (h <= t && h >= t - kTakeRiskNs);
         }
-        for (int64_t h : half_scale[b])
-            if (last_sys != kNoTime && h < last_sys) {
+
+        // counts flushed into totals that a later clk_sys reset clears
+        std::vector<int64_t> flushes = drains;
+        flushes.insert(flushes.end(), half_scale[b].begin(), half_scale[b].end());
+        for (int64_t t : times) flushes.push_back(t);
+        for (int64_t f : flushes)
+            if (last_sys != kNoTime && f < last_sys && hram_ready(f)) {
                 open = true;
-                out.notes.push_back(std::string("branch ") + (b ? "B" : "A") +
-                                    " flushed a bin before the clk_sys reset, so only the upper bound holds");
+                out.notes.push_back(std::string("branch ") + (b ? "B" : "A") + " flushed at " + std::to_string(f) +
+                                    " ns before the clk_sys reset cleared the totals, so only the upper bound holds");
+                break;
             }
         if (!times.empty() || open)
             out.losses.push_back({b, open ? kTotalMax : kLossPerReset * int64_t(times.size())});
