@@ -2203,9 +2203,11 @@ record      per capture slot from 0 to CAPTURE_WRITE_INDEX - 1, the 736
             and each word most significant digit first
 ==========  ===================================================================
 
-At the end of the run the testbench waits until STATUS shows hram_ready,
-writes DRAIN, waits until DRAIN_BUSY clears, and then reads the totals, the
-registers and the records. The drain of the readout is logged like any other.
+At the end of the run the testbench requests a reset of clk_dec, so that no
+further statistics event arises, waits until STATUS shows hram_ready, writes
+DRAIN, waits until DRAIN_BUSY clears, and then reads the totals, the
+registers and the records. The reset and the drain of the readout are logged
+like any others.
 
 The expectation carries the following lines besides the four shared kinds,
 with total and register lines in the observation's format and llrframe lines
@@ -2373,7 +2375,9 @@ data frames or after the last one. In a gap of fewer than eight codewords the
 empty frames must match the expectation exactly, because both offsets stay
 valid and the prediction cannot drift. In a longer gap any subset of the gap's
 sequence numbers is accepted, because their number depends on the board
-oscillator, and the events of the gap's empty frames are maybe.
+oscillator, and the events of the gap's empty frames are maybe. So are the
+events of the empty frames that timeouts send after the last codeword with
+data, up to 64 of them.
 
 Event lines are matched by sequence number and must agree in every field but
 the time. llrframe lines are matched by branch and sequence number, and their

@@ -155,6 +155,7 @@ constexpr int64_t kOutputFrameNs = 4960;
 constexpr int64_t kSysCutNs = 5060;
 constexpr int64_t kSysLateNs = 1100;
 constexpr int64_t kReadyBoundNs = 5000;
+constexpr int kTrailingEmpties = 64;
 
 // Nominal times of a standalone run
 constexpr int64_t kPushNs = 300;
@@ -777,6 +778,16 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
         }
     }
 
+    // Timeouts go on sending empty frames after the last codeword with data,
+    // and each of them has its event.
+    if (last_data >= 0)
+        for (int k = 1; k <= kTrailingEmpties; ++k) {
+            EventLine event;
+            event.seq = uint16_t(trace.records[last_data].seq + k);
+            event.outcome = 4;
+            out.events.push_back(event);
+            out.maybes.push_back({"event", event.seq});
+        }
     return out;
 }
 

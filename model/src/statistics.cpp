@@ -30,6 +30,7 @@ constexpr int64_t kRecordNs = 39400;
 constexpr int64_t kFrameStartNs = 8700;
 constexpr int64_t kFrameEndNs = 40;
 constexpr int64_t kReadoutNs = 200000;
+constexpr int64_t kReadoutDrainNs = 2000;
 
 constexpr int kAreaBytes[2] = {0x40, 0x5E0};
 
@@ -448,8 +449,12 @@ LineFile ideal_observation(const Trace& trace, const Expectation& expect) {
         obs.timed.push_back(line);
     }
     TimedLine readout;
-    readout.kind = "drain";
+    readout.kind = "reset";
     readout.time = end;
+    readout.domain = "dec";
+    obs.timed.push_back(readout);
+    readout.kind = "drain";
+    readout.time = end + kReadoutDrainNs;
     obs.timed.push_back(readout);
 
     // scheduler timing
