@@ -2182,7 +2182,7 @@ Each observation line is written as listed below.
 ==========  ===================================================================
 Line        Written
 ==========  ===================================================================
-reset       when the testbench starts the request of a domain reset
+reset       when the request of a domain reset starts
 window      when the testbench has written HIST_OFFSET(h) and HIST_SHIFT(h),
             at the later of the two writes
 drain       at the write of STATS_CONTROL with DRAIN set
@@ -2218,6 +2218,7 @@ with their times written as ``*``.
    maybe    <frame|event|llrA|llrB> <seq>
    capture  <seq> <must|may> <words>
    loss     <histogram> <events>
+   error    <text>
 
 ==========  ===================================================================
 Line        Meaning
@@ -2225,12 +2226,14 @@ Line        Meaning
 maybe       the observation may lack that frame, event or llrframe line, and
             a line that is present is compared
 capture     the record expected for a failed codeword, with VALID set and
-            RECORD_NUMBER zero, in the format of a record line; must when the
-            codeword has to be stored unless its event reports the staging
-            buffer busy, may when a reset or the HyperRAM's readiness leaves
-            its capture open
+            RECORD_NUMBER zero and its words written as in a record line.
+            must when the codeword has to be stored unless its event reports
+            the staging buffer busy, may when a reset or the HyperRAM's
+            readiness leaves its capture open
 loss        the totals of an LLR histogram may lack up to this many events
             in all, and never exceed the expectation
+error       an observation that breaks a rule of section 16.2, or a partition
+            that the model cannot make, which fhcompare counts as a failure
 ==========  ===================================================================
 
 16. Reference model
@@ -2346,10 +2349,10 @@ announced after t                           t, with both offsets invalid and an 
 ==========================================  ===================================================
 
 The result of a codeword is final at the last done of the attempts up to its
-first successful one, and at its cutoff when none succeeded. s0
-must be the sequence number of the first present descriptor popped after t
-on branch A or on branch B, and any other value fails. Empty frames held in
-the scheduler at t are lost, and those announced before t are sent.
+first successful one, and at its cutoff when none succeeded. s0 must be the
+sequence number of the first present descriptor popped after t on branch A
+or on branch B, and any other value fails. Empty frames held in the
+scheduler at t are lost, and those announced before t are sent.
 
 A reset of clk_sys at time t leaves the jobs and events unchanged. A frame
 whose launch lies from t - 5.06 µs to t + 1.1 µs may be cut or dropped as
