@@ -2183,8 +2183,8 @@ Each observation line is written as listed below.
 Line        Written
 ==========  ===================================================================
 reset       when the request of a domain reset starts
-window      when the testbench has written HIST_OFFSET(h) and HIST_SHIFT(h),
-            at the later of the two writes
+window      when the testbench has written HIST_OFFSET(h) and then
+            HIST_SHIFT(h) in one transaction, at the second write
 drain       at the write of STATS_CONTROL with DRAIN set
 ready       when hram_ready rises
 pop         per descriptor taken by the scheduler (desc_pop_a or desc_pop_b)
@@ -2570,18 +2570,18 @@ capture_dropped  0, or ``*`` for outcome 3
 Each event of the observation is binned with the model's own fields in the
 window in force when it is binned, 0 to 0.5 µs after its push. The window of
 each histogram starts at the reset values of section 9.1, changes at every
-window line, and returns to the reset values at every clk_sys reset. Totals
-count the events binned after the last clk_sys reset. An event that can fall
-into either of two windows, or on either side of a clk_sys reset, is open.
-The model tries every combination of the open events' alternatives and
-writes the totals of the first one that equals the observed totals, or of
-the first combination when none does. More than 12 open events fail the
-run.
+window line, and returns to the reset values at every clk_sys reset. The
+offset can be new up to 1 µs before the window line while the shift is
+still old. Totals count the events binned after the last clk_sys reset. An
+event with more than one of these states in its binning interval is open.
+The model tries every combination of the open events' states and writes the
+totals of the first one that equals the observed totals, or of the first
+combination when none does. More than 4,096 combinations fail the run.
 
 An LLR frame is binned with the first count LLRs of the frame demapped by the
-model, in the window in force from its first to its last time. A window line
-within 0.2 µs of those times fails the run, because the split of the frame
-cannot be known. A drain, the sweep after a reset of the branch and a bin at
+model, in the window in force at its first time. A window line of its
+histogram from 0.2 µs before its first time to 1.2 µs after its last time
+fails the run, because the split of the frame cannot be known. A drain, the sweep after a reset of the branch and a bin at
 half scale flush LLR counts into the totals. When that happens while the
 HyperRAM is ready and before a clk_sys reset, the reset clears those counts
 in an amount that depends on the flush timing, so the branch's loss line

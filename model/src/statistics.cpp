@@ -123,6 +123,21 @@ WindowPlan::WindowPlan(const LineFile& observed, const std::vector<DomainReset>&
                      [](const Change& a, const Change& b) { return a.time < b.time; });
 }
 
+Window WindowPlan::offset_ahead(int histogram, int64_t time) const {
+    Window window = at(histogram, time);
+    for (const Change& change : changes_)
+        if (change.histogram == histogram && change.time > time && change.time <= time + kOffsetLeadNs)
+            window.offset = change.window.offset;
+    return window;
+}
+
+bool WindowPlan::changes(int histogram, int64_t from, int64_t to) const {
+    for (const Change& change : changes_)
+        if (change.histogram == histogram && change.time >= from && change.time <= to)
+            return true;
+    return false;
+}
+
 Window WindowPlan::at(int histogram, int64_t time) const {
     Window window = reset_window(histogram);
     for (const Change& change : changes_) {
@@ -238,7 +253,7 @@ StatisticsExpectation expect_statistics(const Trace& trace, const Expectation& e
             for (int c = 0; c < 2; ++c) std::fill(copy_bins[c].begin(), copy_bins[c].end(), 0);
 
         const Window window = windows.at(b, frame->first - kLlrMarginNs);
-        if (window != windows.at(b, frame->last + kLlrMarginNs))
+        if (windows.changes(b, frame->first - kLlrMarginNs, frame->last + kLlrMarginNs + kOffsetLeadNs))
             out.errors.push_back(name + ": a window line falls within its LLRs, so their split cannot be known");
 
         const ChannelLlr llr = trace_llr(trace, size_t(n), b);
@@ -294,15 +309,18 @@ StatisticsExpectation expect_statistics(const Trace& trace, const Expectation& e
     // ------------------------------------------------------------------------
     std::map<uint16_t, const EventLine*> expected_event;
     for (const EventLine& event : expect.events) expected_event.emplace(event.seq, &event);
-    auto state_at = [&](int64_t time) {
+    // The offset of a window is written up to 1 us before its shift, so an
+    // event binned between the two writes sees the new offset and old shift.
+    auto state_at = [&](int64_t time, bool offset_ahead) {
         EventState state;
         state.counted = last_sys == kNoTime || time >= last_sys;
-        for (int h = 0; h < kHistograms; ++h) state.window[h] = windows.at(h, time);
+        for (int h = 0; h < kHistograms; ++h)
+            state.window[h] = offset_ahead ? windows.offset_ahead(h, time) : windows.at(h, time);
         return state;
     };
     struct Open {
         const EventLine* event;
-        EventState early, late;
+        std::vector<EventState> alternatives;
     };
     std::vector<Open> open;
     for (const EventLine& seen : observed.events) {
@@ -312,26 +330,39 @@ StatisticsExpectation expect_statistics(const Trace& trace, const Expectation& e
             out.errors.push_back("event " + std::to_string(seen.seq) + " has no time");
             continue;
         }
-        const EventState early = state_at(seen.time), late = state_at(seen.time + kBinLatencyNs);
-        if (early == late)
-            add_event(totals, *found->second, early, 1);
+        std::vector<EventState> alternatives;
+        for (int64_t time : {seen.time, seen.time + kBinLatencyNs})
+            for (bool ahead : {false, true}) {
+                const EventState state = state_at(time, ahead);
+                if (std::find(alternatives.begin(), alternatives.end(), state) == alternatives.end())
+                    alternatives.push_back(state);
+            }
+        if (alternatives.size() == 1)
+            add_event(totals, *found->second, alternatives[0], 1);
         else
-            open.push_back({found->second, early, late});
+            open.push_back({found->second, alternatives});
     }
 
     std::map<std::pair<int, int>, int64_t> seen_total;
     for (const TotalLine& line : observed.totals) seen_total[{line.histogram, line.bin}] = line.value;
-    if (int(open.size()) > kMaxOpenEvents) {
+    uint64_t combinations = 1;
+    for (const Open& entry : open) combinations *= entry.alternatives.size();
+    if (combinations > kMaxCombinations) {
         out.errors.push_back(std::to_string(open.size()) + " events may fall on either side of a window line or "
-                             "clk_sys reset, more than the " + std::to_string(kMaxOpenEvents) + " allowed");
-        open.resize(size_t(kMaxOpenEvents));
+                             "clk_sys reset, more combinations than the " + std::to_string(kMaxCombinations) +
+                             " allowed");
+        for (Open& entry : open) entry.alternatives.resize(1);
+        combinations = 1;
     }
-    unsigned chosen = 0;
-    const unsigned combinations = 1u << open.size();
-    for (unsigned combination = 0; combination < combinations && !seen_total.empty(); ++combination) {
+    auto pick = [&](uint64_t combination, size_t k) {
+        for (size_t j = 0; j < k; ++j) combination /= open[j].alternatives.size();
+        return size_t(combination % open[k].alternatives.size());
+    };
+    uint64_t chosen = 0;
+    for (uint64_t combination = 0; combination < combinations && !seen_total.empty(); ++combination) {
         Totals trial = totals;
         for (size_t k = 0; k < open.size(); ++k)
-            add_event(trial, *open[k].event, (combination >> k) & 1 ? open[k].late : open[k].early, 1);
+            add_event(trial, *open[k].event, open[k].alternatives[pick(combination, k)], 1);
         bool equal = true;
         for (int h = 2; h < kHistograms && equal; ++h)
             for (int bin = 0; bin < kHistogramBins[h] && equal; ++bin) {
@@ -344,9 +375,10 @@ StatisticsExpectation expect_statistics(const Trace& trace, const Expectation& e
         }
     }
     for (size_t k = 0; k < open.size(); ++k) {
-        add_event(totals, *open[k].event, (chosen >> k) & 1 ? open[k].late : open[k].early, 1);
-        out.notes.push_back("event " + std::to_string(open[k].event->seq) + " is open and taken as binned " +
-                            ((chosen >> k) & 1 ? "late" : "early"));
+        const size_t choice = pick(chosen, k);
+        add_event(totals, *open[k].event, open[k].alternatives[choice], 1);
+        out.notes.push_back("event " + std::to_string(open[k].event->seq) + " is open and taken with alternative " +
+                            std::to_string(choice + 1) + " of " + std::to_string(open[k].alternatives.size()));
     }
     for (int h = 0; h < kHistograms; ++h)
         for (int bin = 0; bin < kHistogramBins[h]; ++bin)

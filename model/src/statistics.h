@@ -22,7 +22,8 @@ constexpr int kLlrCopies = 4;
 constexpr int64_t kHalfScale = int64_t(1) << 17;
 constexpr int64_t kLossPerReset = 16;
 constexpr int64_t kTotalMax = 0xFFFFFFFFLL;
-constexpr int kMaxOpenEvents = 12;
+constexpr uint64_t kMaxCombinations = 4096;
+constexpr int64_t kOffsetLeadNs = 1000;
 constexpr int kCaptureRing = 2048;
 
 struct Window {
@@ -40,6 +41,11 @@ class WindowPlan {
   public:
     WindowPlan(const LineFile& observed, const std::vector<DomainReset>& resets);
     Window at(int histogram, int64_t time) const;
+    // The window at time, with the offset of a window line up to 1 us later
+    Window offset_ahead(int histogram, int64_t time) const;
+    // True when a window line of the histogram lies in [from, to]; a clk_sys
+    // reset needs no check, because it also cuts the frames in the branches
+    bool changes(int histogram, int64_t from, int64_t to) const;
 
   private:
     struct Change {

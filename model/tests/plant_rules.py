@@ -30,6 +30,8 @@ FAULTS = [
      ["statistics_totals_follow_window_lines_and_sys_reset"]),
     ("statistics.cpp", "            chosen = combination;\n", "",
      ["statistics_open_event_takes_the_observed_side"]),
+    ("statistics.cpp", "change.time <= time + kOffsetLeadNs)", "change.time <= time)",
+     ["statistics_offset_written_before_the_shift"]),
     ("statistics.cpp", "kLossPerReset * int64_t(times.size())", "int64_t(times.size())",
      ["statistics_llr_frames_and_loss_bound"]),
     ("statistics.cpp", "constexpr int kAreaBytes[2] = {0x40, 0x5E0};", "constexpr int kAreaBytes[2] = {0x40, 0x5E4};",

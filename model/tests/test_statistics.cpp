@@ -198,6 +198,33 @@ TEST(statistics_open_event_takes_the_observed_side) {
     CHECK_EQ(total(s, 3, 3), 0);
 }
 
+TEST(statistics_offset_written_before_the_shift) {
+    Trace trace;
+    Expectation expect;
+    LineFile seen;
+    seen.timed.push_back(timed("window", 10000, 3, 2, 1));
+    seen.timed.push_back(timed("ready", 1));
+    EventLine e = event_line(1, 3, 8, 9300);
+    seen.events.push_back(e);
+    e.time = kNoTime;
+    expect.events.push_back(e);
+
+    // binned 0.2 to 0.7 us before the shift write: old window, bin 3, or new
+    // offset with the old shift, bin 1
+    for (int bin = 0; bin < 8; ++bin) seen.totals.push_back({3, bin, bin == 1 ? 1 : 0});
+    for (int h : {2, 4})
+        for (int bin = 0; bin < kHistogramBins[h]; ++bin) seen.totals.push_back({h, bin, h == 2 && bin == 8 ? 1 : 0});
+    StatisticsExpectation s = expect_statistics(trace, expect, seen);
+    CHECK_EQ(total(s, 3, 1), 1);
+    CHECK_EQ(total(s, 3, 3), 0);
+
+    // two bins away from both is never chosen
+    for (auto& line : seen.totals)
+        if (line.histogram == 3) line.value = line.bin == 0 ? 1 : 0;
+    s = expect_statistics(trace, expect, seen);
+    CHECK_EQ(total(s, 3, 0), 0);
+}
+
 TEST(statistics_llr_frames_and_loss_bound) {
     Settings settings = small_settings(6);
     EventSetting reset;
