@@ -2380,7 +2380,7 @@ valid and the prediction cannot drift. In a longer gap any subset of the gap's
 sequence numbers is accepted, because their number depends on the board
 oscillator, and the events of the gap's empty frames are maybe. So are the
 events of the empty frames that timeouts send after the last codeword with
-data, up to 64 of them.
+data, up to the last time of the observation.
 
 Event lines are matched by sequence number and must agree in every field but
 the time. llrframe lines are matched by branch and sequence number, and their

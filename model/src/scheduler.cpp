@@ -155,7 +155,8 @@ constexpr int64_t kOutputFrameNs = 4960;
 constexpr int64_t kSysCutNs = 5060;
 constexpr int64_t kSysLateNs = 1100;
 constexpr int64_t kReadyBoundNs = 5000;
-constexpr int kTrailingEmpties = 64;
+constexpr int64_t kTrailingEmpties = 64;
+constexpr int64_t kTrailingMost = 4096;
 
 // Nominal times of a standalone run
 constexpr int64_t kPushNs = 300;
@@ -779,9 +780,14 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
     }
 
     // Timeouts go on sending empty frames after the last codeword with data,
-    // and each of them has its event.
+    // and each of them has its event, up to the end of the observation.
+    int64_t end_ns = 0;
+    if (seen)
+        for (const TimedLine& line : seen->timed) end_ns = std::max(end_ns, line.time);
+    const int64_t trailing =
+        std::clamp<int64_t>((end_ns - last_reference_ns) / kPeriodNs + 2, kTrailingEmpties, kTrailingMost);
     if (last_data >= 0)
-        for (int k = 1; k <= kTrailingEmpties; ++k) {
+        for (int64_t k = 1; k <= trailing; ++k) {
             EventLine event;
             event.seq = uint16_t(trace.records[last_data].seq + k);
             event.outcome = 4;
