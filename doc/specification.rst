@@ -2155,7 +2155,8 @@ Four line kinds appear in both files.
 
 An event line holds the fields of one statistics event (stats_event_t). A
 syndrome weight whose valid bit is clear is written as ``-``, and the time is
-that of the push.
+that of the push. The testbench writes a frame line only for a frame whose
+CRC is good, so a frame cut by a clk_sys reset gives none.
 
 The observation also carries the lines below. The first group records the
 host's actions and the timing of the scheduler, which the model uses only to
