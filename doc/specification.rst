@@ -2500,7 +2500,7 @@ outage      48         both links dead for 14 codewords, far end returns
                        7 µs early
 capture     56         starts after the HyperRAM is ready, six failures in a
                        row, then one in four, windows set at the start and
-                       changed in a 14-codeword outage
+                       changed in a 14-codeword outage, a drain
 ==========  =========  =======================================================
 
 ``make traces-long`` writes fading_long (3,000 codewords) and events_long

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # plant_rules.py
-# Planted faults in the model's rules, each caught by a unit test
+# Planted faults in the rules of the reference model
 # ============================================================================
 
 import os
