@@ -151,7 +151,6 @@ constexpr int64_t kFrameNs = 8740;
 constexpr int64_t kPeriodNs = 11520;
 constexpr int64_t kClockDeadNs = 1000;
 constexpr int64_t kMonitorNs = 2560;
-constexpr int64_t kOutputFrameNs = 4960;
 constexpr int64_t kSysCutNs = 5060;
 constexpr int64_t kSysLateNs = 1100;
 constexpr int64_t kReadyBoundNs = 5000;

@@ -21,7 +21,6 @@ constexpr int64_t kLlrMarginNs = 200;
 constexpr int64_t kTakeRiskNs = 2000000;
 constexpr int64_t kCaptureMarginNs = 2000;
 constexpr int64_t kClockDeadNs = 1000;
-constexpr int64_t kDrainBusNs = 200000;
 
 // Nominal HyperRAM figures of a standalone run
 constexpr int64_t kPowerUpReadyNs = 1060000;
