@@ -2632,7 +2632,8 @@ Four line kinds appear in both files.
 
 An event line holds the fields of one statistics event (stats_event_t). A
 syndrome weight whose valid bit is clear is written as ``-``, and the time is
-that of the push.
+that of the push. The testbench writes a frame line only for a frame whose
+CRC is good, so a frame cut by a clk_sys reset gives none.
 
 The observation also carries the lines below. The first group records the
 host's actions and the timing of the scheduler, which the model uses only to
@@ -2659,9 +2660,9 @@ Each observation line is written as listed below.
 ==========  ===================================================================
 Line        Written
 ==========  ===================================================================
-reset       when the testbench starts the request of a domain reset
-window      when the testbench has written HIST_OFFSET(h) and HIST_SHIFT(h),
-            at the later of the two writes
+reset       when the request of a domain reset starts
+window      when the testbench has written HIST_OFFSET(h) and then
+            HIST_SHIFT(h) in one transaction, at the second write
 drain       at the write of STATS_CONTROL with DRAIN set
 ready       when hram_ready rises
 pop         per descriptor taken by the scheduler (desc_pop_a or desc_pop_b)
@@ -2680,9 +2681,11 @@ record      per capture slot from 0 to CAPTURE_WRITE_INDEX - 1, the 736
             and each word most significant digit first
 ==========  ===================================================================
 
-At the end of the run the testbench waits until STATUS shows hram_ready,
-writes DRAIN, waits until DRAIN_BUSY clears, and then reads the totals, the
-registers and the records. The drain of the readout is logged like any other.
+At the end of the run the testbench requests a reset of clk_dec, so that no
+further statistics event arises, waits until STATUS shows hram_ready, writes
+DRAIN, waits until DRAIN_BUSY clears, and then reads the totals, the
+registers and the records. The reset and the drain of the readout are logged
+like any others.
 
 The expectation carries the following lines besides the four shared kinds,
 with total and register lines in the observation's format and llrframe lines
@@ -2693,6 +2696,7 @@ with their times written as ``*``.
    maybe    <frame|event|llrA|llrB> <seq>
    capture  <seq> <must|may> <words>
    loss     <histogram> <events>
+   error    <text>
 
 ==========  ===================================================================
 Line        Meaning
@@ -2700,12 +2704,14 @@ Line        Meaning
 maybe       the observation may lack that frame, event or llrframe line, and
             a line that is present is compared
 capture     the record expected for a failed codeword, with VALID set and
-            RECORD_NUMBER zero, in the format of a record line; must when the
-            codeword has to be stored unless its event reports the staging
-            buffer busy, may when a reset or the HyperRAM's readiness leaves
-            its capture open
+            RECORD_NUMBER zero and its words written as in a record line.
+            must when the codeword has to be stored unless its event reports
+            the staging buffer busy, may when a reset or the HyperRAM's
+            readiness leaves its capture open
 loss        the totals of an LLR histogram may lack up to this many events
             in all, and never exceed the expectation
+error       an observation that breaks a rule of section 16.2, or a partition
+            that the model cannot make, which fhcompare counts as a failure
 ==========  ===================================================================
 
 16. Reference model
@@ -2821,10 +2827,10 @@ announced after t                           t, with both offsets invalid and an 
 ==========================================  ===================================================
 
 The result of a codeword is final at the last done of the attempts up to its
-first successful one, and at its cutoff when none succeeded. s0
-must be the sequence number of the first present descriptor popped after t
-on branch A or on branch B, and any other value fails. Empty frames held in
-the scheduler at t are lost, and those announced before t are sent.
+first successful one, and at its cutoff when none succeeded. s0 must be the
+sequence number of the first present descriptor popped after t on branch A
+or on branch B, and any other value fails. Empty frames held in the
+scheduler at t are lost, and those announced before t are sent.
 
 A reset of clk_sys at time t leaves the jobs and events unchanged. A frame
 whose launch lies from t - 5.06 µs to t + 1.1 µs may be cut or dropped as
@@ -2850,7 +2856,9 @@ data frames or after the last one. In a gap of fewer than eight codewords the
 empty frames must match the expectation exactly, because both offsets stay
 valid and the prediction cannot drift. In a longer gap any subset of the gap's
 sequence numbers is accepted, because their number depends on the board
-oscillator, and the events of the gap's empty frames are maybe.
+oscillator, and the events of the gap's empty frames are maybe. So are the
+events of the empty frames that timeouts send after the last codeword with
+data, up to the last time of the observation.
 
 Event lines are matched by sequence number and must agree in every field but
 the time. llrframe lines are matched by branch and sequence number, and their
@@ -2969,7 +2977,7 @@ outage      48         both links dead for 14 codewords, far end returns
                        7 µs early
 capture     56         starts after the HyperRAM is ready, six failures in a
                        row, then one in four, windows set at the start and
-                       changed in a 14-codeword outage
+                       changed in a 14-codeword outage, a drain
 ==========  =========  =======================================================
 
 ``make traces-long`` writes fading_long (3,000 codewords) and events_long
@@ -3040,23 +3048,28 @@ capture_dropped  0, or ``*`` for outcome 3
 Each event of the observation is binned with the model's own fields in the
 window in force when it is binned, 0 to 0.5 µs after its push. The window of
 each histogram starts at the reset values of section 9.1, changes at every
-window line, and returns to the reset values at every clk_sys reset. Totals
-count the events binned after the last clk_sys reset. An event that can fall
-into either of two windows, or on either side of a clk_sys reset, is open.
-The model tries every combination of the open events' alternatives and
-writes the totals of the first one that equals the observed totals, or of
-the first combination when none does. More than 12 open events fail the
-run.
+window line, and returns to the reset values at every clk_sys reset. The
+offset can be new up to 1 µs before the window line while the shift is
+still old. Totals count the events binned after the last clk_sys reset. An
+event with more than one of these states in its binning interval is open.
+The model tries every combination of the open events' states and writes the
+totals of the first one that equals the observed totals, or of the first
+combination when none does. More than 4,096 combinations fail the run.
 
 An LLR frame is binned with the first count LLRs of the frame demapped by the
-model, in the window in force from its first to its last time. A window line
-within 0.2 µs of those times fails the run, because the split of the frame
-cannot be known. LLR events binned before a drain that is followed by a
-clk_sys reset are left out, and a drain line that falls within an LLR frame
-in that case fails the run. Every observed descriptor gives an expected
-llrframe line with a count of 2,304. A frame that overlaps a clock or reset
-event of its branch and has no descriptor gives a maybe line and may show
-any count.
+model, in the window in force at its first time. A window line of its
+histogram from 0.2 µs before its first time to 1.2 µs after its last time
+fails the run, because the split of the frame cannot be known. A drain, the sweep after a reset of the branch and a bin at
+half scale flush LLR counts into the totals. When that happens while the
+HyperRAM is ready and before a clk_sys reset, the reset clears those counts
+in an amount that depends on the flush timing, so the branch's loss line
+then gives 2^32 - 1. Before the HyperRAM is ready the entries wait in the
+flush FIFO and survive the reset, which relies on the statistics flush
+taking no entry while hram_ready is low.
+
+Every observed descriptor gives an expected llrframe line with a count of
+2,304. A frame that overlaps a clock or reset event of its branch and has no
+descriptor gives a maybe line and may show any count.
 
 A reset of a receive domain, a clk_sys reset (through the clock monitors)
 and a stop of the branch's forwarded clock for 1 µs or longer each reset the

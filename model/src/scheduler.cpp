@@ -151,10 +151,11 @@ constexpr int64_t kFrameNs = 8740;
 constexpr int64_t kPeriodNs = 11520;
 constexpr int64_t kClockDeadNs = 1000;
 constexpr int64_t kMonitorNs = 2560;
-constexpr int64_t kOutputFrameNs = 4960;
 constexpr int64_t kSysCutNs = 5060;
 constexpr int64_t kSysLateNs = 1100;
 constexpr int64_t kReadyBoundNs = 5000;
+constexpr int64_t kTrailingEmpties = 64;
+constexpr int64_t kTrailingMost = 4096;
 
 // Nominal times of a standalone run
 constexpr int64_t kPushNs = 300;
@@ -749,11 +750,10 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
         int success = -1;
         for (size_t a = 0; a < here.attempts.size() && success < 0; ++a)
             if (here.attempts[a].result.converged) success = int(a);
-        here.event_ns = success >= 0 ? kNoTime : here.cutoff_ns();
-        for (int a = 0; a <= success; ++a) {
+        here.event_ns = success >= 0 ? 0 : here.cutoff_ns();
+        for (int a = 0; a <= success && here.event_ns != kNoTime; ++a) {
             const int64_t done = here.attempts[size_t(a)].done_ns;
-            here.event_ns = done == kNoTime || here.event_ns == kNoTime ? (a == 0 ? done : kNoTime)
-                                                                        : std::max(here.event_ns, done);
+            here.event_ns = done == kNoTime ? kNoTime : std::max(here.event_ns, done);
         }
         if (!affected) {
             here.event_expected = true;
@@ -778,6 +778,21 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
         }
     }
 
+    // Timeouts go on sending empty frames after the last codeword with data,
+    // and each of them has its event, up to the end of the observation.
+    int64_t end_ns = 0;
+    if (seen)
+        for (const TimedLine& line : seen->timed) end_ns = std::max(end_ns, line.time);
+    const int64_t trailing =
+        std::clamp<int64_t>((end_ns - last_reference_ns) / kPeriodNs + 2, kTrailingEmpties, kTrailingMost);
+    if (last_data >= 0)
+        for (int64_t k = 1; k <= trailing; ++k) {
+            EventLine event;
+            event.seq = uint16_t(trace.records[last_data].seq + k);
+            event.outcome = 4;
+            out.events.push_back(event);
+            out.maybes.push_back({"event", event.seq});
+        }
     return out;
 }
 

@@ -18,11 +18,9 @@ namespace {
 
 constexpr int64_t kBinLatencyNs = 500;
 constexpr int64_t kLlrMarginNs = 200;
-constexpr int64_t kDrainSweepNs = 5000;
 constexpr int64_t kTakeRiskNs = 2000000;
 constexpr int64_t kCaptureMarginNs = 2000;
 constexpr int64_t kClockDeadNs = 1000;
-constexpr int64_t kDrainBusNs = 200000;
 
 // Nominal HyperRAM figures of a standalone run
 constexpr int64_t kPowerUpReadyNs = 1060000;
@@ -31,6 +29,7 @@ constexpr int64_t kRecordNs = 39400;
 constexpr int64_t kFrameStartNs = 8700;
 constexpr int64_t kFrameEndNs = 40;
 constexpr int64_t kReadoutNs = 200000;
+constexpr int64_t kReadoutDrainNs = 2000;
 
 constexpr int kAreaBytes[2] = {0x40, 0x5E0};
 
@@ -123,6 +122,21 @@ WindowPlan::WindowPlan(const LineFile& observed, const std::vector<DomainReset>&
                      [](const Change& a, const Change& b) { return a.time < b.time; });
 }
 
+Window WindowPlan::offset_ahead(int histogram, int64_t time) const {
+    Window window = at(histogram, time);
+    for (const Change& change : changes_)
+        if (change.histogram == histogram && change.time > time && change.time <= time + kOffsetLeadNs)
+            window.offset = change.window.offset;
+    return window;
+}
+
+bool WindowPlan::changes(int histogram, int64_t from, int64_t to) const {
+    for (const Change& change : changes_)
+        if (change.histogram == histogram && change.time >= from && change.time <= to)
+            return true;
+    return false;
+}
+
 Window WindowPlan::at(int histogram, int64_t time) const {
     Window window = reset_window(histogram);
     for (const Change& change : changes_) {
@@ -208,12 +222,8 @@ StatisticsExpectation expect_statistics(const Trace& trace, const Expectation& e
     // LLR totals, in the order the frames entered
     // ------------------------------------------------------------------------
     Totals totals = empty_totals();
-    int64_t drain_cut = kNoTime;
     std::vector<int64_t> drains;
-    for (const TimedLine* line : observed.timed_of("drain")) {
-        drains.push_back(line->time);
-        if (last_sys != kNoTime && line->time < last_sys) drain_cut = std::max(drain_cut, line->time);
-    }
+    for (const TimedLine* line : observed.timed_of("drain")) drains.push_back(line->time);
     std::sort(drains.begin(), drains.end());
 
     std::vector<const LlrFrameLine*> frames;
@@ -242,17 +252,13 @@ StatisticsExpectation expect_statistics(const Trace& trace, const Expectation& e
             for (int c = 0; c < 2; ++c) std::fill(copy_bins[c].begin(), copy_bins[c].end(), 0);
 
         const Window window = windows.at(b, frame->first - kLlrMarginNs);
-        if (window != windows.at(b, frame->last + kLlrMarginNs))
+        if (windows.changes(b, frame->first - kLlrMarginNs, frame->last + kLlrMarginNs + kOffsetLeadNs))
             out.errors.push_back(name + ": a window line falls within its LLRs, so their split cannot be known");
-        const bool drained = drain_cut != kNoTime && frame->last < drain_cut;
-        if (drain_cut != kNoTime && frame->last >= drain_cut && frame->first <= drain_cut + kDrainSweepNs)
-            out.errors.push_back(name + ": the drain at " + std::to_string(drain_cut) +
-                                 " ns before a clk_sys reset falls within its LLRs");
 
         const ChannelLlr llr = trace_llr(trace, size_t(n), b);
         for (int k = 0; k < frame->count; ++k) {
             const int bin = histogram_bin(b, std::abs(int(llr[size_t(k)])), window);
-            if (!drained) ++totals[size_t(b)][size_t(bin)];
+            ++totals[size_t(b)][size_t(bin)];
             int64_t& copy = copy_bins[b][size_t(((k % 8) % kLlrCopies) * 16 + bin)];
             if (++copy >= kHalfScale) {
                 half_scale[b].push_back(frame->last);
@@ -264,6 +270,16 @@ StatisticsExpectation expect_statistics(const Trace& trace, const Expectation& e
     // ------------------------------------------------------------------------
     // loss bound of each LLR histogram
     // ------------------------------------------------------------------------
+    std::vector<int64_t> ready;
+    for (const TimedLine* line : observed.timed_of("ready")) ready.push_back(line->time);
+    auto hram_ready = [&](int64_t time) {
+        int64_t since = kNoTime;
+        for (int64_t r : ready)
+            if (r <= time) since = std::max(since, r);
+        for (const DomainReset& reset : resets)
+            if (reset.domain == "sys" && reset.time_ns <= time && reset.time_ns >= since) return false;
+        return since != kNoTime;
+    };
     for (int b = 0; b < 2; ++b) {
         const std::vector<int64_t> times = branch_resets(trace, resets, b);
         bool open = false;
@@ -271,11 +287,17 @@ StatisticsExpectation expect_statistics(const Trace& trace, const Expectation& e
             for (int64_t d : drains) open = open || (d <= t && d >= t - kTakeRiskNs);
             for (int64_t h : half_scale[b]) open = open || (h <= t && h >= t - kTakeRiskNs);
         }
-        for (int64_t h : half_scale[b])
-            if (last_sys != kNoTime && h < last_sys) {
+
+        // counts flushed into totals that a later clk_sys reset clears
+        std::vector<int64_t> flushes = drains;
+        flushes.insert(flushes.end(), half_scale[b].begin(), half_scale[b].end());
+        for (int64_t t : times) flushes.push_back(t);
+        for (int64_t f : flushes)
+            if (last_sys != kNoTime && f < last_sys && hram_ready(f)) {
                 open = true;
-                out.notes.push_back(std::string("branch ") + (b ? "B" : "A") +
-                                    " flushed a bin before the clk_sys reset, so only the upper bound holds");
+                out.notes.push_back(std::string("branch ") + (b ? "B" : "A") + " flushed at " + std::to_string(f) +
+                                    " ns before the clk_sys reset cleared the totals, so only the upper bound holds");
+                break;
             }
         if (!times.empty() || open)
             out.losses.push_back({b, open ? kTotalMax : kLossPerReset * int64_t(times.size())});
@@ -286,15 +308,18 @@ StatisticsExpectation expect_statistics(const Trace& trace, const Expectation& e
     // ------------------------------------------------------------------------
     std::map<uint16_t, const EventLine*> expected_event;
     for (const EventLine& event : expect.events) expected_event.emplace(event.seq, &event);
-    auto state_at = [&](int64_t time) {
+    // The offset of a window is written up to 1 us before its shift, so an
+    // event binned between the two writes sees the new offset and old shift.
+    auto state_at = [&](int64_t time, bool offset_ahead) {
         EventState state;
         state.counted = last_sys == kNoTime || time >= last_sys;
-        for (int h = 0; h < kHistograms; ++h) state.window[h] = windows.at(h, time);
+        for (int h = 0; h < kHistograms; ++h)
+            state.window[h] = offset_ahead ? windows.offset_ahead(h, time) : windows.at(h, time);
         return state;
     };
     struct Open {
         const EventLine* event;
-        EventState early, late;
+        std::vector<EventState> alternatives;
     };
     std::vector<Open> open;
     for (const EventLine& seen : observed.events) {
@@ -304,26 +329,39 @@ StatisticsExpectation expect_statistics(const Trace& trace, const Expectation& e
             out.errors.push_back("event " + std::to_string(seen.seq) + " has no time");
             continue;
         }
-        const EventState early = state_at(seen.time), late = state_at(seen.time + kBinLatencyNs);
-        if (early == late)
-            add_event(totals, *found->second, early, 1);
+        std::vector<EventState> alternatives;
+        for (int64_t time : {seen.time, seen.time + kBinLatencyNs})
+            for (bool ahead : {false, true}) {
+                const EventState state = state_at(time, ahead);
+                if (std::find(alternatives.begin(), alternatives.end(), state) == alternatives.end())
+                    alternatives.push_back(state);
+            }
+        if (alternatives.size() == 1)
+            add_event(totals, *found->second, alternatives[0], 1);
         else
-            open.push_back({found->second, early, late});
+            open.push_back({found->second, alternatives});
     }
 
     std::map<std::pair<int, int>, int64_t> seen_total;
     for (const TotalLine& line : observed.totals) seen_total[{line.histogram, line.bin}] = line.value;
-    if (int(open.size()) > kMaxOpenEvents) {
+    uint64_t combinations = 1;
+    for (const Open& entry : open) combinations *= entry.alternatives.size();
+    if (combinations > kMaxCombinations) {
         out.errors.push_back(std::to_string(open.size()) + " events may fall on either side of a window line or "
-                             "clk_sys reset, more than the " + std::to_string(kMaxOpenEvents) + " allowed");
-        open.resize(size_t(kMaxOpenEvents));
+                             "clk_sys reset, more combinations than the " + std::to_string(kMaxCombinations) +
+                             " allowed");
+        for (Open& entry : open) entry.alternatives.resize(1);
+        combinations = 1;
     }
-    unsigned chosen = 0;
-    const unsigned combinations = 1u << open.size();
-    for (unsigned combination = 0; combination < combinations && !seen_total.empty(); ++combination) {
+    auto pick = [&](uint64_t combination, size_t k) {
+        for (size_t j = 0; j < k; ++j) combination /= open[j].alternatives.size();
+        return size_t(combination % open[k].alternatives.size());
+    };
+    uint64_t chosen = 0;
+    for (uint64_t combination = 0; combination < combinations && !seen_total.empty(); ++combination) {
         Totals trial = totals;
         for (size_t k = 0; k < open.size(); ++k)
-            add_event(trial, *open[k].event, (combination >> k) & 1 ? open[k].late : open[k].early, 1);
+            add_event(trial, *open[k].event, open[k].alternatives[pick(combination, k)], 1);
         bool equal = true;
         for (int h = 2; h < kHistograms && equal; ++h)
             for (int bin = 0; bin < kHistogramBins[h] && equal; ++bin) {
@@ -336,9 +374,10 @@ StatisticsExpectation expect_statistics(const Trace& trace, const Expectation& e
         }
     }
     for (size_t k = 0; k < open.size(); ++k) {
-        add_event(totals, *open[k].event, (chosen >> k) & 1 ? open[k].late : open[k].early, 1);
-        out.notes.push_back("event " + std::to_string(open[k].event->seq) + " is open and taken as binned " +
-                            ((chosen >> k) & 1 ? "late" : "early"));
+        const size_t choice = pick(chosen, k);
+        add_event(totals, *open[k].event, open[k].alternatives[choice], 1);
+        out.notes.push_back("event " + std::to_string(open[k].event->seq) + " is open and taken with alternative " +
+                            std::to_string(choice + 1) + " of " + std::to_string(open[k].alternatives.size()));
     }
     for (int h = 0; h < kHistograms; ++h)
         for (int bin = 0; bin < kHistogramBins[h]; ++bin)
@@ -441,8 +480,12 @@ LineFile ideal_observation(const Trace& trace, const Expectation& expect) {
         obs.timed.push_back(line);
     }
     TimedLine readout;
-    readout.kind = "drain";
+    readout.kind = "reset";
     readout.time = end;
+    readout.domain = "dec";
+    obs.timed.push_back(readout);
+    readout.kind = "drain";
+    readout.time = end + kReadoutDrainNs;
     obs.timed.push_back(readout);
 
     // scheduler timing
