@@ -3152,11 +3152,9 @@ reset, window and drain events in time order through QSPI: a reset event
 writes RESET_REQUEST and then reads STATUS right after the 1 µs hold ends, a
 window event writes HIST_OFFSET(h) and HIST_SHIFT(h), and a drain event
 writes STATS_CONTROL with DRAIN set. At the end of the trace the session
-waits for HRAM_READY, clears STATS_CONTROL.ENABLE, which ends the
-observation, writes DRAIN, waits for DRAIN_BUSY to clear, reads every total
-by block reads of HRAM_BUFFER, sets ENABLE again, reads the statistics and
-capture registers and then every stored record. Each action is logged in
-the lines of section 15.2.
+carries out the readout of section 15.2, reading the totals and the records
+by block reads of HRAM_BUFFER. Each action is logged in the lines of section
+15.2, and only output frames with a good CRC are written.
 
 The pin time of a frame is its stamp reference point (section 3.6.5). A
 frame is placed on the byte slot whose falling edge lies

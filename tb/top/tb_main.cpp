@@ -144,7 +144,7 @@ void write_observations(const std::string& path, const Observations& obs, const 
     out << ' ' << event.capture_dropped << ' ' << ns_of(event.time_ps) << '\n';
   }
   for (const OutputFrame& frame : output.frames)
-    if (frame.first_bit_ps <= until_ps)
+    if (frame.first_bit_ps <= until_ps && frame.crc_ok)
       out << "frame " << frame.seq << ' ' << int(frame.empty) << ' ' << frame.source << ' ' << int(frame.success) << ' '
         << frame.iterations << ' ' << frame.attempts << ' ' << frame.code << ' '
         << bits_to_hex(frame.payload.data(), 1920) << '\n';
@@ -375,12 +375,17 @@ int main(int argc, char** argv) {
   // readout: drain, totals, registers and records
   host_limit_ps = now + 400000000000LL;
   std::vector<std::string> readout_lines;
+  // A clk_dec reset first, so that no statistics event arises during the
+  // readout; the frames already announced still leave.
+  if (!finished) {
+    int id = qspi.write(kRegisterResetRequest, {1u << 2});
+    wait_for(id);
+    obs.resets.push_back({now, now + kResetPulsePs, 2});
+    host_lines.push_back("reset " + ns_text(now) + " dec");
+    run_until(now + kResetPulsePs);
+  }
   if (!finished && poll(kRegisterStatus, kStatusHramReady, kStatusHramReady, 5000000000LL, "HRAM_READY")) {
-    // Statistics stop counting before the drain, so the empty frames that
-    // follow the trace during the readout are neither binned nor observed.
-    write_register(kRegisterStatsControl, 0x0);
-    observed_until_ps = now;
-    write_register(kRegisterStatsControl, 0x2);
+    write_register(kRegisterStatsControl, 0x3);
     host_lines.push_back("drain " + ns_text(now));
     run_until(now + 1000000);
     poll(kRegisterStatsStatus, 0x1, 0x0, 50000000000LL, "DRAIN_BUSY clear");
@@ -400,8 +405,6 @@ int main(int argc, char** argv) {
         readout_lines.push_back("total " + std::to_string(h) + " " + std::to_string(b) + " " +
                                 std::to_string(totals[size_t(b)]));
     }
-
-    write_register(kRegisterStatsControl, 0x1);
 
     struct Named {
       std::string name;
