@@ -1156,6 +1156,10 @@ Ledger                 events of section 8.5, one table read per cycle
 Completion             result, status write and the hard-decision gate
 Deadline checker       one 24-bit time comparison per cycle, six deadlines
                        in turn
+Cutoff queue           created codewords in order, the head compared with
+                       its cutoff on a comparator of its own
+Finalization           one entry per cycle, the statistics event and the
+                       capture offer (sections 8.23 and 8.24)
 =====================  =====================================================
 
 8.13 Resolution
@@ -1238,6 +1242,7 @@ Ready queue             --     2            assertion, error_flags bit 1
 Job queue               8      8            error_flags bit 2 when full
 Running slots           4      4            job_valid low while none is free
 Ledger queue            16     16           assertion, error_flags bit 3
+Cutoff queue            16     11           assertion, error_flags bit 3
 Announce FIFO           16     12           error_flags bit 5 when full
 Column queue (buffer)   16     10           assertion, overflow output
 ======================  =====  ===========  ====================================
@@ -1256,6 +1261,9 @@ eight failed iterations and every third codeword held for the whole window.
 
 The announce FIFO holds at most the codewords between readiness and send
 time, 120 µs / 11.52 µs, so 11 frames with data plus one held empty frame.
+The cutoff queue holds a codeword from its creation, at most 4.3 µs before
+RT(n), to its cutoff 118 µs after RT(n), which is 122.3 µs or 10.6 periods,
+so at most 11 entries.
 
 8.17 Output buffer
 ------------------
@@ -1563,8 +1571,7 @@ slot_b               5     bank slot of copy B                            body, 
 
 The per-copy fields are written into the codeword table when the codeword is
 decided as data, because the descriptor heads move on before the entry is
-created. Zeroing an absent copy in the loader rather than in the table saves
-about 130 LUT4 in the scheduler.
+created.
 
 9. Statistics
 =============

@@ -23,9 +23,12 @@ yosys -q -l "$out/scheduler_synth.log" \
   -p "synth_ecp5 -top scheduler -nowidelut -json $out/scheduler.json" \
   -p "tee -o $out/scheduler_utilization.txt stat"
 
+# A timing failure here still lets the output path run, and fails the script
+# at the end.
+status=0
 nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --out-of-context --placer static \
   --seed "$seed" --json "$out/scheduler.json" --pre-pack "$root/flow/ooc/sched.py" \
-  --report "$out/scheduler_report.json" --log "$out/scheduler_pnr.log"
+  --report "$out/scheduler_report.json" --log "$out/scheduler_pnr.log" || status=1
 
 # ----------------------------------------------------------------------------
 # output buffer and framer, clk_dec write side and clk_sys
@@ -39,4 +42,6 @@ yosys -q -l "$out/output_synth.log" \
 
 nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --out-of-context --placer static \
   --seed "$seed" --json "$out/output.json" --pre-pack "$root/flow/ooc/sched.py" \
-  --report "$out/output_report.json" --log "$out/output_pnr.log"
+  --report "$out/output_report.json" --log "$out/output_pnr.log" || status=1
+
+exit $status

@@ -36,11 +36,9 @@ module capture_stage
   // Branch A's words sit at their own address in the first block and branch
   // B's at address i - 360 in the second, so a column of both branches is
   // written at one address per cycle.
-  localparam logic [8:0] BODY_FIRST     = 9'(HEADER_WORDS);
-  localparam logic [8:0] B_OFFSET       = 9'(512 - (BRANCH_B_FIRST - HEADER_WORDS));
-  localparam logic [4:0] LAST_COLUMN    = 5'(BLOCK_COLUMNS - 1);
-  localparam logic [3:0] LAST_WORD      = 4'(COLUMN_WORDS - 1);
-  localparam logic [3:0] PREFETCH_WORD  = 4'(COLUMN_WORDS - 3);
+  localparam logic [8:0] BODY_FIRST  = 9'(HEADER_WORDS);
+  localparam logic [8:0] B_OFFSET    = 9'(512 - (BRANCH_B_FIRST - HEADER_WORDS));
+  localparam logic [4:0] LAST_COLUMN = 5'(BLOCK_COLUMNS - 1);
 
   logic [31:0] ram_a [512];
   logic [31:0] ram_b [512];
@@ -73,7 +71,7 @@ module capture_stage
   logic           in_header;
   logic [3:0]     header_word;
   logic [4:0]     write_column;
-  logic [3:0]     write_word;
+  logic [14:0]    write_word;
   logic [8:0]     body_address;
   logic [4:0]     request_column;
   logic           in_flight;
@@ -82,16 +80,17 @@ module capture_stage
   logic           last_write;
   logic           write_last;
 
-  // A prefetch granted at word 12 or later lands after the column's last
-  // word has been written from the held data.
+  // The word within the column is one-hot, because an AND-OR selection of the
+  // held bank words takes fewer LUT4 than an indexed one. A prefetch granted
+  // at word 12 or later lands after the column's last word has been written.
   assign capture_rd_request = loading && request_column != 5'(BLOCK_COLUMNS) && !in_flight
-                              && (!data_ready || (!in_header && write_word >= PREFETCH_WORD));
+                              && (!data_ready || (!in_header && |write_word[14:12]));
   assign capture_rd_slot_a  = record.slot_a;
   assign capture_rd_slot_b  = record.slot_b;
   assign capture_rd_column  = request_column;
 
   assign body_write = loading && !in_header && (data_ready || (in_flight && capture_rd_valid));
-  assign last_write = body_write && write_column == LAST_COLUMN && write_word == LAST_WORD;
+  assign last_write = body_write && write_column == LAST_COLUMN && write_word[14];
 
   always_ff @(posedge clk_dec) begin
     if (take) begin
@@ -99,7 +98,7 @@ module capture_stage
       in_header      <= 1'b1;
       header_word    <= '0;
       write_column   <= '0;
-      write_word     <= '0;
+      write_word     <= 15'd1;
       body_address   <= BODY_FIRST;
       request_column <= '0;
     end
@@ -115,11 +114,9 @@ module capture_stage
 
     if (body_write) begin
       body_address <= body_address + 9'd1;
-      if (write_word == LAST_WORD) begin
-        write_word   <= '0;
+      write_word <= {write_word[13:0], write_word[14]};
+      if (write_word[14])
         write_column <= write_column + 5'd1;
-      end else
-        write_word <= write_word + 4'd1;
     end
 
     if (take)
@@ -133,7 +130,7 @@ module capture_stage
       data_ready <= 1'b0;
     else if (in_flight && capture_rd_valid)
       data_ready <= 1'b1;
-    else if (body_write && write_word == LAST_WORD)
+    else if (body_write && write_word[14])
       data_ready <= 1'b0;
 
     // busy runs on until the handover toggles with the last word
@@ -208,14 +205,25 @@ module capture_stage
   logic [31:0] write_data_a;
   logic [31:0] write_data_b;
 
+  logic [31:0] word_a;
+  logic [31:0] word_b;
+
+  always_comb begin
+    word_a = '0;
+    word_b = '0;
+    for (int word = 0; word < COLUMN_WORDS; word++) begin
+      word_a |= capture_rd_data_a[32*word +: 32] & {32{write_word[word]}};
+      word_b |= capture_rd_data_b[32*word +: 32] & {32{write_word[word]}};
+    end
+  end
+
   always_ff @(posedge clk_dec) begin
     write_a       <= loading && (in_header || body_write) && !dec_reset;
     write_b       <= body_write && !dec_reset;
     write_last    <= last_write && !dec_reset;
     write_address <= in_header ? 9'(header_word) : body_address;
-    write_data_a  <= in_header ? header_data
-                   : record.present[0] ? capture_rd_data_a[32*write_word +: 32] : '0;
-    write_data_b  <= record.present[1] ? capture_rd_data_b[32*write_word +: 32] : '0;
+    write_data_a  <= in_header ? header_data : record.present[0] ? word_a : '0;
+    write_data_b  <= record.present[1] ? word_b : '0;
 
     // the last word and the handover land on the same edge
     if (write_last)
