@@ -99,3 +99,59 @@ which the two-EBR layout of section 8.9 requires.
 Hold time and the routed delay of the quasi-static crossings were not
 checked here, because they belong to the top-level run. The ODDRX1F outputs
 and their pads were not placed.
+
+5. Statistics events, capture offer and timeline outputs
+--------------------------------------------------------
+
+The scheduler gained the statistics events, the cutoff queue, the capture
+offer with each copy's descriptor fields, and the timeline outputs. These
+runs used the RTL of commit 4279b50, with clk_dec constrained at 100 MHz and
+clk_sys and clk_sys90 at 133 MHz (SCHED_DEC_MHZ=100, SCHED_SYS_MHZ=133), a
+third above the image's clocks, on grades 8 and 7 through SPEED. The version
+before these changes (commit 5ae92d1) was run again at the same constraints
+for comparison. The reports of seed 1 on each grade are kept beside this
+record as s8_seed1_* and s7_seed1_*.
+
+The first version stored every descriptor field of an absent copy as zero
+and read the slots and reference time through a second port of the
+placement memory, which took 1,695 LUT4 and 112 distributed RAM cells after
+synthesis. Zeroing an absent copy in the loader instead, and keeping the
+slots beside the copy and the reference time beside the cutoff, brought it
+to 1,564 LUT4 and 105 cells. The scheduler before and after is shown below,
+on grade 8 seed 1 after packing.
+
+================  ============  ===========  ======  ==============
+Version           TRELLIS_COMB  TRELLIS_FF   RAMW    Fmax, clk_dec
+================  ============  ===========  ======  ==============
+commit 5ae92d1    2,269         1,078        47      107.26
+commit 4279b50    2,890         1,278        105     109.66
+================  ============  ===========  ======  ==============
+
+The growth of 621 TRELLIS_COMB is mostly distributed RAM: the two copy
+memories of 71 bits, the wider result memory with its second read port, a
+third read port of the static memory and the cutoff queue. The figures on
+every run are listed below in MHz.
+
+=====  =====  ===============  ================  ================
+Grade  Seed   scheduler        output, clk_dec   output, clk_sys
+=====  =====  ===============  ================  ================
+8      1      109.66           123.53            171.00
+8      2      112.63           127.94            165.51
+8      3      112.47           129.43            160.13
+7      1      93.04 (fail)     106.97            137.01
+=====  =====  ===============  ================  ================
+
+On grade 7 the scheduler misses the 100 MHz aim and meets the 75 MHz of
+clk_dec with 24 % margin. The version before these changes gives 92.93 MHz
+there, so the miss is not caused by them. Its critical path is the deadline
+checker's running-slot read, subtraction and comparison into timed_out.
+
+::
+
+   ERROR: Max frequency for clock 'clk_dec': 93.04 MHz (FAIL at 100.00 MHz)
+   Info: Max frequency for clock 'clk_dec': 109.66 MHz (PASS at 100.00 MHz)
+   Info: Max frequency for clock   'clk_sys': 137.01 MHz (PASS at 133.01 MHz)
+
+The new logic is off every reported critical path. sched.sh now runs the
+output path after a scheduler timing failure and exits with a failure at
+the end, so the grade-7 output figures above come from the same script run.
