@@ -62,11 +62,11 @@ module scheduler
   output logic [7:0]    error_flags,
   output logic [3:0]    ready_queue_fill,
 
-  output logic           stats_event_valid,
-  output stats_event_t   stats_event,
-  input  logic           capture_enable,
-  input  logic           stage_busy,
-  output logic           capture_offer_valid,
+  output logic          stats_event_valid,
+  output stats_event_t  stats_event,
+  input  logic          capture_enable,
+  input  logic          stage_busy,
+  output logic          capture_offer_valid,
   output capture_offer_t capture_offer,
 
   output logic [23:0]   timeline_offset_a,
