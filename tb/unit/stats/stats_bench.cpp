@@ -115,7 +115,16 @@ Bench::Bench(uint64_t seed, bool random_init) : rng_(seed) {
   ready_countdown_ = 10;
 }
 
-void Bench::start() { run_sys(kStartReset + 20); }
+// The sweeps after the receive resets end within a few microseconds
+// RTL assertions are held off while every domain is in its first reset,
+// because flip-flops start at random values.
+void Bench::start() {
+  context_->assertOn(false);
+  run_sys(kStartReset);
+  context_->assertOn(true);
+  run_sys(20);
+  run_us(20.0);
+}
 
 Bench::~Bench() {
   if (top_) top_->final();
@@ -438,13 +447,13 @@ void Bench::forget_totals() {
 }
 
 void Bench::sys_cycle_sample() {
-  // read data of the previous cycle's read
-  if (read_pending_) {
+  // read data in the cycle after the read
+  if (read_pending_ && clock_[kSys].cycles == read_cycle_ + 1) {
     read_data_ = top_->reg_read_data;
     read_done_ = true;
     read_pending_ = false;
   }
-  if (top_->capture_dropped_busy) capture_dropped_pulses += (plant == "pulses" && !capture_dropped_pulses) ? 2 : 1;
+  if (top_->capture_dropped_busy && !top_->sys_reset) capture_dropped_pulses += (plant == "pulses" && !capture_dropped_pulses) ? 2 : 1;
 
   // RMW request, checked against the previous cycle
   bool valid = top_->rmw_valid;
@@ -477,7 +486,7 @@ void Bench::sys_cycle_sample() {
     check(addend != 0 && addend <= kBinMax, "RMW addend %u outside 1 to %u", addend, kBinMax);
     check(!busy_, "second RMW accepted before the first one's done");
     if (legal) {
-      current_ = RmwRecord{histogram, bin, addend, clock_[kSys].cycles, 0, now_ps_, false};
+      current_ = RmwRecord{histogram, bin, addend, clock_[kSys].cycles, 0, now_ps_, false, 0.0};
       busy_ = true;
       switch (service) {
         case Service::kFixed: countdown_ = service_cycles; break;
@@ -501,6 +510,7 @@ void Bench::service_rmw() {
   bool saturated = sum > kTotalLimit;
   total = saturated ? kTotalLimit : sum;
   current_.done_cycle = clock_[kSys].cycles;
+  current_.done_ps = now_ps_;
   current_.saturated = saturated;
   rmws.push_back(current_);
   busy_ = false;
@@ -547,6 +557,7 @@ void Bench::sys_cycle_drive() {
       } else {
         top_->reg_read = 1;
         read_pending_ = true;
+        read_cycle_ = clock_[kSys].cycles;
       }
       register_queue_.pop_front();
     }
@@ -556,9 +567,10 @@ void Bench::sys_cycle_drive() {
 // ----------------------------------------------------------------------------
 // checks
 // ----------------------------------------------------------------------------
-void Bench::check_totals(const char* label, unsigned loose_mask, uint64_t extra_loss) {
+void Bench::check_totals(const char* label, unsigned loose_mask, uint64_t extra_loss, unsigned skip_mask) {
   int mismatches = 0;
   for (int h = 0; h < kHistograms; ++h) {
+    if (skip_mask & (1u << h)) continue;
     const Counts& sent = h <= kLlrB ? llr_sent[h] : event_sent;
     const Counts& ambiguous = h <= kLlrB ? llr_ambiguous[h] : event_ambiguous;
     bool loose = loose_mask & (1u << h);

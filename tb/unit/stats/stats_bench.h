@@ -112,6 +112,7 @@ struct RmwRecord {
   uint64_t done_cycle;
   double accept_ps;
   bool saturated;
+  double done_ps;
 };
 
 enum class Service { kFixed, kRandom, kStalled };
@@ -196,7 +197,8 @@ class Bench {
   // checks
   // Histograms in loose_mask may lose up to extra_loss events in all beyond
   // the ones marked ambiguous; the others must match exactly.
-  void check_totals(const char* label, unsigned loose_mask = 0, uint64_t extra_loss = 0);
+  // Histograms in skip_mask are not checked.
+  void check_totals(const char* label, unsigned loose_mask = 0, uint64_t extra_loss = 0, unsigned skip_mask = 0);
   Counts settled_llr(int branch) const;
   Counts settled_events() const;
   void check_status(const char* label, uint32_t expected, uint32_t mask);
@@ -251,6 +253,7 @@ class Bench {
   };
   std::deque<RegisterOperation> register_queue_;
   bool read_pending_ = false;
+  uint64_t read_cycle_ = 0;
   bool read_done_ = false;
   uint32_t read_data_ = 0;
   int sys_reset_cycles_ = 0;

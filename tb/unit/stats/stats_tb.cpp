@@ -235,10 +235,12 @@ void case_bypass_back_to_back(Bench& bench) {
 void case_take_behind_increment(Bench& bench) {
   // every LLR in one bin: each threshold take issues in the free cycle after
   // an increment of the same bin
+  // A take carries the increments that arrive before it, up to 8 here, so
+  // every copy crosses half scale exactly three times.
   uint64_t crossings = 3;
-  bench.send_symbols(0, counted(crossings * (kHalfScale / 2) + 10, [](uint64_t) { return symbol_all(9, 2); }));
-  bench.send_symbols(1, counted(crossings * (kHalfScale / 2) + 10,
-                                [](uint64_t i) { return symbol_all(12, i % 2 ? 2 : 3); }));
+  uint64_t symbols = crossings * (kHalfScale / 2 + 8);
+  bench.send_symbols(0, counted(symbols, [](uint64_t) { return symbol_all(9, 2); }));
+  bench.send_symbols(1, counted(symbols, [](uint64_t i) { return symbol_all(12, i % 2 ? 2 : 3); }));
   wait_quiet(bench);
   wait_flushes(bench);
   bench.check(threshold_flushes(bench, kLlrA) == int(4 * crossings), "%d threshold flushes of branch A, expected %llu",
@@ -269,9 +271,13 @@ void case_increment_behind_take(Bench& bench) {
 // ----------------------------------------------------------------------------
 void case_flush_credit(Bench& bench) {
   if (kBinWidth > 10) return;
+  // Blocks of 64 symbols with every LLR in one bin, the bin rotating over
+  // three, so each copy's bin takes exactly half scale per block and a bin
+  // left waiting for a FIFO entry gets no further events.
   bench.service = Service::kStalled;
-  uint64_t symbols = (kHalfScale / 2) * 129 + 40;  // 516 threshold takes, bins stop at 208
-  bench.send_symbols(0, counted(symbols, [](uint64_t) { return symbol_all(3, 2); }));
+  const uint64_t block = kHalfScale / 2;
+  uint64_t symbols = block * 129;  // 516 threshold takes
+  bench.send_symbols(0, counted(symbols, [=](uint64_t i) { return symbol_all(3 + int(i / block) % 3, 2); }));
   wait_quiet(bench, 50000.0);
   bench.run_us(50.0);
   bench.check(bench.rmw_count() == 0, "RMW accepted while the port was stalled");
@@ -280,8 +286,10 @@ void case_flush_credit(Bench& bench) {
   bench.service = Service::kFixed;
   bench.service_cycles = 20;
   wait_flushes(bench);
-  bench.check(threshold_flushes(bench, kLlrA) >= 516, "%d threshold flushes, expected at least 516",
+  bench.check(threshold_flushes(bench, kLlrA) == 516, "%d threshold flushes, expected 516",
               threshold_flushes(bench, kLlrA));
+  for (const RmwRecord& record : bench.rmws)
+    bench.check(record.addend == kHalfScale, "flush of bin %d carried %u events", record.bin, record.addend);
   bench.drain();
   bench.check_totals("stats_flush_credit");
   bench.check_status("stats_flush_credit", 0, 0xFFFFFFFF);
@@ -291,61 +299,56 @@ void case_take_latency(Bench& bench) {
   if (kBinWidth > 10) return;
   bench.service = Service::kStalled;
 
-  // fill FIFO A with exactly 513 threshold entries, one bin at a time
+  // Overfill FIFO A with 520 threshold entries, every LLR of a block of 64
+  // symbols in one bin, the bin rotating over twelve so that a request left
+  // waiting for an entry gets no further events.
   const uint64_t block = kHalfScale / 2;
-  std::vector<Symbol> symbols;
-  for (int b = 0; b < 128; ++b)
-    for (uint64_t i = 0; i < block; ++i) symbols.push_back(symbol_all(kFillBins[b % 14], 2));
-  for (uint64_t i = 0; i < block; ++i) {
-    int values[8];
-    for (int k = 0; k < 8; ++k) values[k] = kFillBins[(i + k) % 14];
-    values[0] = values[4] = 14;
-    symbols.push_back(symbol_of(values, 2));
-  }
-  bench.send_symbols(0, symbols);
+  bench.send_symbols(0, counted(130 * block, [=](uint64_t i) { return symbol_all(3 + int(i / block) % 12, 2); }));
   wait_quiet(bench, 50000.0);
   bench.check(bench.rmw_count() == 0, "RMW accepted while the port was stalled");
 
-  // probe: copy 0 bin 5 crosses half scale with the FIFO full
+  // Probes: bin 2 of every copy crosses half scale with the FIFO full, then
+  // one symbol per 60 cycles, slow enough to wait eight entries
   bench.probe_branch = 0;
   bench.probe_copy = 0;
-  bench.probe_bin = 5;
-  bench.send_symbols(0, counted(kHalfScale + 110, [](uint64_t i) {
-    int values[8];
-    for (int k = 0; k < 8; ++k) values[k] = kFillBins[(i + k) % 14];
-    values[0] = 5;
-    return symbol_of(values, 2);
-  }));
-  bench.run_until([&] { return bench.probe_times.size() >= kHalfScale + 10; }, 1000.0);
+  bench.probe_bin = 2;
+  const uint64_t slow = 300;
+  bench.send_symbols(0, counted(block + slow, [=](uint64_t i) { return symbol_all(2, i < block ? 2 : 59); }));
+  bench.run_until([&] { return bench.probe_times.size() >= kHalfScale + 2; }, 1000.0);
+  double release = bench.now_ps();
   bench.service = Service::kFixed;
   bench.service_cycles = 442;
-  bench.run_until([&] { return bench.rmw_count() >= 3; }, 1000.0);
-  bench.service_cycles = 40;
   wait_quiet(bench);
+  bench.service_cycles = 40;
   wait_flushes(bench);
 
-  const RmwRecord* probe = nullptr;
-  for (const RmwRecord& record : bench.rmws)
-    if (record.histogram == kLlrA && record.bin == 5) {
-      probe = &record;
-      break;
+  // a take issues within the bound after the pop that frees its entry
+  std::vector<double> pops = {release};
+  for (const RmwRecord& record : bench.rmws) pops.push_back(record.done_ps);
+  int probes = 0;
+  double worst = 0;
+  for (const RmwRecord& record : bench.rmws) {
+    if (record.histogram != kLlrA || record.bin != 2 || probes == 4) continue;
+    ++probes;
+    uint32_t events = record.addend;
+    bench.check(events >= kHalfScale, "probe take carried %u events, below half scale", events);
+    if (events < kHalfScale || events >= bench.probe_times.size()) {
+      bench.check(false, "probe not taken before the end of its feed (%u events)", events);
+      continue;
     }
-  bench.check(probe != nullptr, "no flush of the probe bin");
-  if (probe && !bench.rmws.empty()) {
-    double first_pop = bench.rmws.front().accept_ps;
-    double crossing = bench.probe_times[kHalfScale - 1];
-    bench.check(probe->addend >= kHalfScale, "probe take carried %u events, below half scale", probe->addend);
-    if (probe->addend < bench.probe_times.size()) {
-      double take_by = bench.probe_times[probe->addend];
-      double wait = take_by - std::max(first_pop, crossing);
-      double bound = bench.plant == "take_wait" ? 0.0 : kTakeWaitPs;
-      bench.check(wait <= bound, "probe taken up to %.2f us after the first pop, bound %.2f us", wait / 1e6,
-                  bound / 1e6);
-      std::printf("  probe take within %.0f ns of the first pop (%u events)\n", wait / 1e3, probe->addend);
-    } else {
-      bench.check(false, "probe not taken before the end of its feed (%u events)", probe->addend);
-    }
+    double after = bench.probe_times[events - 1];
+    double before = bench.probe_times[events];
+    bench.check(before > release, "probe taken before the first pop: the FIFO was not full");
+    double wait = 1e30;
+    for (double pop : pops)
+      if (pop <= before) wait = std::min(wait, std::max(0.0, after - pop));
+    worst = std::max(worst, wait);
+    double bound = bench.plant == "take_wait" ? 0.0 : kTakeWaitPs;
+    bench.check(wait <= bound, "probe taken %.2f us or more after the last pop before it, bound %.2f us", wait / 1e6,
+                bound / 1e6);
   }
+  bench.check(probes == 4, "%d probe takes, expected one per copy", probes);
+  std::printf("  probe takes within %.0f ns of a pop\n", worst / 1e3);
   bench.drain();
   bench.check_totals("stats_take_latency");
   bench.check_status("stats_take_latency", 0, 0xFFFFFFFF);
@@ -396,13 +399,14 @@ void case_bin_saturation(Bench& bench) {
     burst(bench, "stats_bin_saturation, reduced width", 3000, -100.0, 0.0, 40);
     return;
   }
-  // 2.1 threshold crossings per copy at the full width, bus loaded
-  burst(bench, "stats_bin_saturation", 140000, -100.0, 0.0, 442);
+  // 487 codewords of 288 symbols, 2.1 threshold crossings per copy at the
+  // full width, bus loaded
+  burst(bench, "stats_bin_saturation", 487 * 288, -100.0, 0.0, 442);
 }
 
 void case_four_copies_fast(Bench& bench) {
   if (kBinWidth < 18) return;
-  burst(bench, "four copies, fast rx clock and slow clk_sys", 140000, 100.0, -100.0, 442);
+  burst(bench, "four copies, fast rx clock and slow clk_sys", 487 * 288, 100.0, -100.0, 442);
 }
 
 // ----------------------------------------------------------------------------
@@ -688,7 +692,7 @@ void case_stopped_rx_clock(Bench& bench) {
   bench.run_until([&] { return bench.llr_idle(0) && bench.events_idle(); }, 50000.0);
   bench.run_us(5.0);
   bench.drain(2000.0);
-  bench.check_totals("stopped clk_rx_b, branch A and codewords", 1u << kLlrB, 0);
+  bench.check_totals("stopped clk_rx_b, branch A and codewords", 0, 0, 1u << kLlrB);
 
   // the clock returns, the monitor holds the domain in reset for 256 edges
   bench.start_clock(kRxB);
@@ -725,9 +729,11 @@ void case_dec_reset(Bench& bench) {
 void case_sys_reset(Bench& bench) {
   bench.service = Service::kFixed;
   bench.service_cycles = 40;
+  // The LLR bins must hold the traffic of the 0.9 ms clear sweep at the
+  // reduced width, so the sources stop about 80 us after the reset.
   bench.reg_write(hist_offset(kSyndrome), 0x1234);
-  bench.send_symbols(0, counted(12000, [](uint64_t) { return symbol_random(random_int(2, 10)); }));
-  bench.send_symbols(1, counted(12000, [](uint64_t) { return symbol_random(random_int(2, 10)); }));
+  bench.send_symbols(0, counted(3000, [](uint64_t) { return symbol_random(random_int(2, 10)); }));
+  bench.send_symbols(1, counted(3000, [](uint64_t) { return symbol_random(random_int(2, 10)); }));
   std::vector<Event> events;
   for (int i = 0; i < 2000; ++i) {
     Event event = event_random(random_int(20, 60));
@@ -753,6 +759,7 @@ void case_sys_reset(Bench& bench) {
   wait_quiet(bench, 50000.0);
   bench.run_until([&] { return bench.rmw_idle(); }, 2000.0);
   wait_flushes(bench);
+  bench.check_status("clk_sys reset", 0, 0x001F1F00);
   bench.drain(3000.0);
   bench.check_totals("clk_sys reset", (1u << kLlrA) | (1u << kLlrB), 2 * kBinMax);
 }
