@@ -46,6 +46,25 @@ constexpr uint16_t kCutoffMissCount = 0x044;
 constexpr uint16_t kLateCount = 0x048;
 constexpr uint16_t kOutputStatus = 0x04C;
 constexpr uint16_t kDescriptorDrops = 0x050;
+constexpr uint16_t kReadyQueue = 0x054;
+constexpr uint16_t kFrameCount = 0x058;
+constexpr uint16_t kEmptyDropCount = 0x05C;
+
+// IRQ_STATUS bits
+constexpr int kIrqSchedulerError = 0;
+constexpr int kIrqDescriptorDropped = 1;
+constexpr int kIrqLateFrame = 2;
+constexpr int kIrqCaptureWritten = 3;
+constexpr int kIrqCaptureDropped = 4;
+constexpr int kIrqStatsSaturated = 5;
+constexpr int kIrqAliveA = 6;
+constexpr int kIrqAliveB = 7;
+constexpr int kIrqHramDone = 8;
+constexpr int kIrqLinkA = 9;
+constexpr int kIrqLinkB = 10;
+constexpr int kIrqOutputError = 11;
+constexpr uint32_t kIrqAll = 0xFFF;
+constexpr uint32_t kCopyAgePs = 120000;
 
 constexpr uint32_t kDeviceId = 0x46484C44;
 constexpr uint32_t kVersionValue = 0x00010000;
@@ -70,6 +89,7 @@ struct BusAccess {
   uint16_t address;
   uint32_t data;
   uint64_t cycle;
+  double time_ps;
 };
 
 // High interval of a reset output
@@ -205,6 +225,7 @@ class Bench {
     bool sys_rose = top->clk_sys && !last_clk_sys_;
     bool dec_rose = top->clk_dec && !last_clk_dec_;
     if (sys_rose) sys_edge();
+    if (dec_rose && on_dec_edge) on_dec_edge();
     if (dec_rose) drive(pulse_dec, dec_pulsed_, [&] {});
     if (rx_rose[0]) drive(pulse_rx_a, rx_a_pulsed_, [&] { top->desc_dropped_a = 0; });
     if (rx_rose[1]) drive(pulse_rx_b, rx_b_pulsed_, [&] { top->desc_dropped_b = 0; });
@@ -248,6 +269,9 @@ class Bench {
 
   // one-cycle pulses of the status inputs, in their own domains
   std::vector<std::function<void()>> pulse_sys, pulse_dec, pulse_rx_a, pulse_rx_b;
+  // Called after each rising edge with the register bus of the new cycle
+  // on the DUT's outputs, before the pulses of that cycle are applied
+  std::function<void()> on_sys_edge, on_dec_edge;
 
   std::unique_ptr<VerilatedContext> context_;
   QspiHost host;
@@ -290,8 +314,9 @@ class Bench {
   void sys_edge() {
     ++sys_cycles_;
     if (last_reg_write_ && !(plant == "bus_drop" && last_reg_address_ == 0x138))
-      bus.push_back({true, last_reg_address_, last_reg_write_data_, sys_cycles_});
-    if (last_reg_read_) bus.push_back({false, last_reg_address_, 0, sys_cycles_});
+      bus.push_back({true, last_reg_address_, last_reg_write_data_, sys_cycles_, now_ps_});
+    if (last_reg_read_) bus.push_back({false, last_reg_address_, 0, sys_cycles_, now_ps_});
+    if (on_sys_edge) on_sys_edge();
     drive(pulse_sys, sys_pulsed_, [&] {
       top->hram_command_done = 0;
       top->capture_written = 0;
@@ -499,10 +524,359 @@ void case_stopped_rx_snapshot(Bench& bench) {
   bench.run_us(5.0);
   bench.check(bench.registers.read(kTrainingB) == 0x13572468, "TRAINING_B with clk_rx_a stopped");
 
+  // 256 clean edges of the returning clock, the interface's "about 3 us"
+  double returned = bench.now_ps();
   bench.start_rx(0);
-  bench.run_until([&] { return bench.top->alive_a; }, 20.0);
+  bench.run_until([&] { return bench.top->alive_a; }, 100.0);
+  double rejoin_us = (bench.now_ps() - returned) / 1e6;
+  std::printf("  branch A alive %.2f us after its clock returned\n", rejoin_us);
+  bench.check(rejoin_us <= 5.0, "branch A alive %.2f us after its clock returned, expected about 3 us", rejoin_us);
   bench.run_us(2.0);
   bench.check(bench.registers.read(kTrainingA) == 0x87654321, "TRAINING_A after clk_rx_a returned");
+  check_driver(bench);
+}
+
+// ----------------------------------------------------------------------------
+// device block
+// ----------------------------------------------------------------------------
+void case_device_registers(Bench& bench) {
+  bench.registers.write(kIrqStatus, 0xFFFFFFFF);
+  struct Expected {
+    uint16_t address;
+    uint32_t value;
+    bool writable;
+    uint32_t write_mask;
+  };
+  const Expected table[] = {
+      {kId, kDeviceId, false, 0},          {kVersion, kVersionValue, false, 0},
+      {kStatus, 0x3F, false, 0},           {kIrqStatus, 0, false, 0},
+      {kIrqMask, 0, true, kIrqAll},        {kResetRequest, 0, false, 0},
+      {kTrainingA, 0, false, 0},           {kTrainingB, 0, false, 0},
+      {kBranchOffsetA, 0, false, 0},       {kBranchOffsetB, 0, false, 0},
+      {kTimelineStatus, 0, false, 0},      {kSchedulerErrors, 0, false, 0},
+      {kCutoffMissCount, 0, false, 0},     {kLateCount, 0, false, 0},
+      {kOutputStatus, 0, false, 0},        {kDescriptorDrops, 0, false, 0},
+      {kReadyQueue, 0, false, 0},          {kFrameCount, 0, false, 0},
+      {kEmptyDropCount, 0, false, 0},
+  };
+  for (const Expected& entry : table) {
+    uint32_t value = bench.registers.read(entry.address);
+    bench.check(value == entry.value, "register 0x%03X resets to 0x%08X, expected 0x%08X", entry.address, value,
+                entry.value);
+  }
+  // read-only registers ignore writes; RESET_REQUEST and the counters are left out
+  for (const Expected& entry : table) {
+    if (entry.address == kResetRequest || entry.address == kIrqStatus || entry.address == kFrameCount ||
+        entry.address == kEmptyDropCount)
+      continue;
+    bench.registers.write(entry.address, 0xFFFFFFFF);
+    uint32_t value = bench.registers.read(entry.address);
+    uint32_t expected = entry.writable ? entry.write_mask : entry.value;
+    bench.check(value == expected, "register 0x%03X reads 0x%08X after a write of all ones, expected 0x%08X",
+                entry.address, value, expected);
+    if (entry.writable) bench.registers.write(entry.address, 0);
+  }
+
+  // TIME_NOW runs at 100 MHz
+  uint32_t first = bench.registers.read(kTimeNow);
+  double first_ps = bench.now_ps();
+  bench.run_us(10.0);
+  uint32_t second = bench.registers.read(kTimeNow);
+  double ticks = ((second - first) & 0xFFFFFF) * 1.0;
+  double expected_ticks = (bench.now_ps() - first_ps) / 10000.0;
+  bench.check(std::fabs(ticks - expected_ticks) < 20 && second <= 0xFFFFFF, "TIME_NOW advanced %.0f ticks in %.0f",
+              ticks, expected_ticks);
+
+  // addresses with no register
+  for (uint16_t address : {0x01C, 0x028, 0x02C, 0x03C, 0x060, 0x064, 0x080, 0x0FC, 0x300, 0x1000, 0x8000, 0xFFFC}) {
+    bench.registers.write(address, 0xFFFFFFFF);
+    uint32_t value = bench.registers.read(address);
+    bench.check(value == 0, "unlisted address 0x%04X reads 0x%08X", address, value);
+  }
+  bench.check(bench.registers.read(kIrqMask) == 0, "IRQ_MASK changed by writes elsewhere");
+  check_driver(bench);
+}
+
+void case_status_and_copies(Bench& bench) {
+  Vtb_host& top = *bench.top;
+  top.scheduler_errors = 0xA5;
+  top.cutoff_miss_count = 0x1234;
+  top.ready_queue_fill = 9;
+  top.output_overflow = 1;
+  top.event_lost = 1;
+  top.timeline_offset_a = 0x800001;
+  top.timeline_offset_b = 0x012345;
+  top.timeline_valid_a = 1;
+  top.timeline_valid_b = 0;
+  top.timeline_reference = 1;
+  top.timeline_outage = 1;
+  top.training_status_a = 0xCAFEF00D;
+  top.training_status_b = 0x600DD00D;
+  top.desc_dropped_count_a = 0x00FF;
+  top.desc_dropped_count_b = 0xFFFF;
+  top.late_count = 0x0042;
+  top.hram_ready = 0;
+  top.stats_saturated = 1;
+  top.link_locked_b = 0;
+  bench.run_us(1.0);
+
+  const std::pair<uint16_t, uint32_t> expected[] = {
+      {kSchedulerErrors, 0xA5},       {kCutoffMissCount, 0x1234},     {kReadyQueue, 9},
+      {kOutputStatus, 0x3},           {kBranchOffsetA, 0xFF800001},   {kBranchOffsetB, 0x00012345},
+      {kTimelineStatus, 0xD},         {kTrainingA, 0xCAFEF00D},       {kTrainingB, 0x600DD00D},
+      {kDescriptorDrops, 0xFFFF00FF}, {kLateCount, 0x42},             {kStatus, 0x4F},
+  };
+  for (const auto& entry : expected) {
+    uint32_t value = bench.registers.read(entry.first);
+    bench.check(value == entry.second, "register 0x%03X reads 0x%08X, expected 0x%08X", entry.first, value,
+                entry.second);
+  }
+
+  // a link is shown locked only while its clock is alive
+  bench.stop_rx(0);
+  bench.run_us(3.0);
+  uint32_t status = bench.registers.read(kStatus);
+  bench.check((status & 0x0A) == 0, "STATUS 0x%08X with clk_rx_a stopped: ALIVE_A or LINK_LOCKED_A set", status);
+  bench.start_rx(0);
+  bench.run_until([&] { return bench.top->alive_a; }, 20.0);
+  bench.run_us(1.0);
+  status = bench.registers.read(kStatus);
+  bench.check((status & 0x0A) == 0x0A, "STATUS 0x%08X after clk_rx_a returned", status);
+
+  // every read of a copied counter shows a value at most 120 ns old
+  std::vector<std::pair<double, uint32_t>> history;
+  uint32_t count = 0;
+  bench.on_dec_edge = [&] {
+    bench.top->cutoff_miss_count = ++count & 0xFFFF;
+    history.push_back({bench.now_ps(), count & 0xFFFF});
+  };
+  size_t from = bench.bus.size();
+  std::vector<uint32_t> values;
+  for (int i = 0; i < 20; ++i) values.push_back(bench.registers.read(kCutoffMissCount));
+  bench.on_dec_edge = nullptr;
+  size_t index = 0;
+  int stale = 0;
+  for (size_t i = from; i < bench.bus.size() && index < values.size(); ++i) {
+    const BusAccess& access = bench.bus[i];
+    if (access.write || access.address != kCutoffMissCount) continue;
+    uint32_t value = values[index++];
+    bool found = false;
+    for (const auto& entry : history)
+      if (entry.second == value && entry.first <= access.time_ps && entry.first >= access.time_ps - kCopyAgePs - 13334)
+        found = true;
+    if (!found && stale++ < 3)
+      bench.check(false, "CUTOFF_MISS_COUNT read %u at %.3f us, not a value of the last 120 ns", value,
+                  access.time_ps / 1e6);
+  }
+  bench.check(stale == 0, "%d reads of a copied counter older than 120 ns", stale);
+  check_driver(bench);
+}
+
+// ----------------------------------------------------------------------------
+// interrupts
+// ----------------------------------------------------------------------------
+void case_irq_sources(Bench& bench) {
+  Vtb_host& top = *bench.top;
+  // A stopped clock also hides its link lock, so both change bits rise.
+  struct Source {
+    uint32_t bits;
+    const char* name;
+    double settle_us;
+    std::function<void()> fire;
+  };
+  const uint32_t alive_a = (1u << kIrqAliveA) | (1u << kIrqLinkA);
+  const uint32_t alive_b = (1u << kIrqAliveB) | (1u << kIrqLinkB);
+  const std::vector<Source> sources = {
+      {1u << kIrqSchedulerError, "scheduler error flag", 0.5, [&] { top.scheduler_errors = 0x10; }},
+      {1u << kIrqDescriptorDropped, "descriptor dropped A", 0.5,
+       [&] { bench.pulse_rx_a.push_back([&] { top.desc_dropped_a = 1; }); }},
+      {1u << kIrqDescriptorDropped, "descriptor dropped B", 0.5,
+       [&] { bench.pulse_rx_b.push_back([&] { top.desc_dropped_b = 1; }); }},
+      {1u << kIrqLateFrame, "late frame", 0.5, [&] { bench.pulse_sys.push_back([&] { top.late_dropped = 1; }); }},
+      {1u << kIrqCaptureWritten, "capture written", 0.5,
+       [&] { bench.pulse_sys.push_back([&] { top.capture_written = 1; }); }},
+      {1u << kIrqCaptureDropped, "capture dropped", 0.5,
+       [&] { bench.pulse_sys.push_back([&] { top.capture_dropped = 1; }); }},
+      {1u << kIrqStatsSaturated, "statistics saturated", 0.5, [&] { top.stats_saturated = 1; }},
+      {alive_a, "clk_rx_a stopped", 5.0, [&] { bench.stop_rx(0); }},
+      {alive_a, "clk_rx_a returned", 0.5, [&] {
+         bench.start_rx(0);
+         bench.run_until([&] { return bench.top->alive_a; }, 100.0);
+       }},
+      {alive_b, "clk_rx_b stopped", 5.0, [&] { bench.stop_rx(1); }},
+      {alive_b, "clk_rx_b returned", 0.5, [&] {
+         bench.start_rx(1);
+         bench.run_until([&] { return bench.top->alive_b; }, 100.0);
+       }},
+      {1u << kIrqHramDone, "HRAM command done", 0.5,
+       [&] { bench.pulse_sys.push_back([&] { top.hram_command_done = 1; }); }},
+      {1u << kIrqLinkA, "link A lost", 0.5, [&] { top.link_locked_a = 0; }},
+      {1u << kIrqLinkA, "link A regained", 0.5, [&] { top.link_locked_a = 1; }},
+      {1u << kIrqLinkB, "link B lost", 0.5, [&] { top.link_locked_b = 0; }},
+      {1u << kIrqOutputError, "output overflow", 0.5, [&] { top.output_overflow = 1; }},
+      {1u << kIrqOutputError, "event lost", 0.5, [&] {
+         top.output_overflow = 0;
+         top.event_lost = 1;
+       }},
+  };
+  for (const Source& source : sources) {
+    bench.registers.write(kIrqStatus, kIrqAll);
+    bench.check(bench.registers.read(kIrqStatus) == 0, "%s: IRQ_STATUS not clear before the event", source.name);
+    source.fire();
+    bench.run_us(source.settle_us);
+    uint32_t status = bench.registers.read(kIrqStatus);
+    bench.check(status == source.bits, "%s set IRQ_STATUS to 0x%03X, expected 0x%03X", source.name, status,
+                source.bits);
+    bench.check(!bench.irq_low(), "%s: irq_n low with IRQ_MASK zero", source.name);
+    for (int bit = 0; bit < 12; ++bit) {
+      if (!(source.bits & (1u << bit))) continue;
+      bench.registers.write(kIrqMask, 1u << bit);
+      bench.run_sys(2);
+      bench.check(bench.irq_low(), "%s: irq_n released with bit %d enabled", source.name, bit);
+    }
+    bench.registers.write(kIrqMask, kIrqAll & ~source.bits);
+    bench.run_sys(2);
+    bench.check(!bench.irq_low(), "%s: irq_n low with its bits masked", source.name);
+    bench.registers.write(kIrqMask, 0);
+    bench.registers.write(kIrqStatus, source.bits);
+    status = bench.registers.read(kIrqStatus);
+    bench.check(status == 0, "%s: IRQ_STATUS 0x%03X after its W1C", source.name, status);
+  }
+  top.scheduler_errors = 0;
+  top.stats_saturated = 0;
+  top.event_lost = 0;
+  top.link_locked_a = 1;
+  top.link_locked_b = 1;
+  bench.run_us(1.0);
+  bench.registers.write(kIrqStatus, kIrqAll);
+
+  // levels that stay high set their bit once
+  top.stats_saturated = 1;
+  bench.run_us(0.5);
+  bench.registers.write(kIrqStatus, kIrqAll);
+  bench.run_us(0.5);
+  bench.check(bench.registers.read(kIrqStatus) == 0, "STATS_SATURATED set again while its level stays high");
+  check_driver(bench);
+}
+
+// A host clear and an event in the same clk_sys cycle
+void case_same_cycle(Bench& bench) {
+  Vtb_host& top = *bench.top;
+  bench.registers.write(kIrqStatus, kIrqAll);
+  bench.pulse_sys.push_back([&] { top.capture_written = 1; });
+  bench.run_sys(4);
+  bool armed = true;
+  bench.on_sys_edge = [&] {
+    if (armed && top.reg_write && top.reg_address == kIrqStatus) {
+      bench.pulse_sys.push_back([&] { top.capture_written = 1; });
+      armed = false;
+    }
+  };
+  bench.registers.write(kIrqMask, 1u << kIrqCaptureWritten);
+  bench.registers.write(kIrqStatus, 1u << kIrqCaptureWritten);
+  bench.check(!armed, "no W1C of IRQ_STATUS seen on the register bus");
+  uint32_t status = bench.registers.read(kIrqStatus);
+  bench.check(status & (1u << kIrqCaptureWritten), "CAPTURE_WRITTEN lost when set in the cycle of its W1C");
+  bench.check(bench.irq_low(), "irq_n released after an event in the cycle of the W1C");
+
+  // an event and an IRQ_MASK write in the same cycle
+  bench.registers.write(kIrqStatus, kIrqAll);
+  bench.registers.write(kIrqMask, 0);
+  armed = true;
+  bench.on_sys_edge = [&] {
+    if (armed && top.reg_write && top.reg_address == kIrqMask) {
+      bench.pulse_sys.push_back([&] { top.capture_dropped = 1; });
+      armed = false;
+    }
+  };
+  bench.registers.write(kIrqMask, 1u << kIrqCaptureDropped);
+  bench.run_sys(3);
+  bench.check((bench.registers.read(kIrqStatus) & (1u << kIrqCaptureDropped)) != 0,
+              "CAPTURE_DROPPED lost when set in the cycle of an IRQ_MASK write");
+  bench.check(bench.irq_low(), "irq_n released with CAPTURE_DROPPED set and enabled");
+
+  // counters written in the cycle of an increment read 1
+  for (uint16_t address : {kFrameCount, kEmptyDropCount}) {
+    for (int i = 0; i < 5; ++i) {
+      if (address == kFrameCount) bench.pulse_sys.push_back([&] { top.frame_started = 1; });
+      else bench.pulse_sys.push_back([&] { top.empty_dropped = 1; });
+      bench.run_sys(3);
+    }
+    uint32_t value = bench.registers.read(address);
+    bench.check(value == 5, "counter 0x%03X reads %u after 5 events", address, value);
+    armed = true;
+    bench.on_sys_edge = [&, address] {
+      if (armed && top.reg_write && top.reg_address == address) {
+        if (address == kFrameCount) bench.pulse_sys.push_back([&] { top.frame_started = 1; });
+        else bench.pulse_sys.push_back([&] { top.empty_dropped = 1; });
+        armed = false;
+      }
+    };
+    bench.registers.write(address, 0x12345678);
+    bench.run_sys(3);
+    value = bench.registers.read(address);
+    bench.check(value == 1, "counter 0x%03X reads %u after a write in the cycle of an increment", address, value);
+    bench.registers.write(address, 0);
+    bench.run_sys(3);
+    bench.check(bench.registers.read(address) == 0, "counter 0x%03X not cleared by a write", address);
+  }
+  bench.on_sys_edge = nullptr;
+  check_driver(bench);
+}
+
+// ----------------------------------------------------------------------------
+// reset requests and the QSPI transaction around a sys reset
+// ----------------------------------------------------------------------------
+void case_reset_request_rules(Bench& bench) {
+  // several domains in one write, read back while held
+  size_t before = bench.resets.size();
+  bench.registers.write(kResetRequest, 0x3);
+  uint32_t held = bench.registers.read(kResetRequest);
+  bench.check(held == 0x3, "RESET_REQUEST reads 0x%X while both receive requests are held", held);
+  bench.run_us(2.0);
+  int rx = 0;
+  for (size_t i = before; i < bench.resets.size(); ++i)
+    if (bench.resets[i].signal == kResetRxA || bench.resets[i].signal == kResetRxB) ++rx;
+  bench.check(rx == 2, "one write of 0x3 gave %d receive resets", rx);
+  bench.check(bench.registers.read(kResetRequest) == 0, "RESET_REQUEST not zero after the hold");
+
+  // A second write within the 1 us hold cannot be made from the QSPI host,
+  // because one write transaction lasts 1.4 us at 10 MHz, so the restart of
+  // the hold is not tested here.
+
+  // the sys request cuts its own transaction off
+  size_t from = bench.bus.size();
+  int id = bench.host.write(kResetRequest, {0x8, 0x0, 0xFFFFFFFF, 0xFFFFFFFF});
+  bench.run_until([&] { return bench.host.done(id); }, 20.0);
+  bench.run_until([&] { return !bench.top->sys_reset; }, 20.0);
+  int writes = 0;
+  for (size_t i = from; i < bench.bus.size(); ++i)
+    if (bench.bus[i].write) ++writes;
+  bench.check(writes == 1, "%d register writes from a transaction cut off by its sys reset request", writes);
+  uint32_t value = bench.registers.read(kResetRequest);
+  bench.check(value == 0, "RESET_REQUEST reads 0x%X after the sys reset", value);
+
+  // a transaction running when the reset ends is ignored until CS_N rises
+  bench.host.write(kResetRequest, {0x8});
+  bench.run_until([&] { return bench.top->sys_reset; }, 20.0);
+  std::vector<uint8_t> nibbles = {0x0, 0xB, 0x0, 0x0, 0x0, 0x0};
+  int ignored = bench.host.raw(nibbles, 64, true);
+  bench.run_until([&] { return bench.host.done(ignored); }, 50.0);
+  bench.check(bench.registers.read(kId) == kDeviceId, "ID after a transaction that ran across the sys reset");
+  check_driver(bench);
+}
+
+void case_address_wrap(Bench& bench) {
+  std::vector<uint32_t> words = bench.registers.read_burst(0xFFFC, 2);
+  bench.check(words.size() == 2 && words[0] == 0 && words[1] == kDeviceId,
+              "read burst from 0xFFFC gave 0x%08X 0x%08X", words.size() > 0 ? words[0] : 0,
+              words.size() > 1 ? words[1] : 0);
+  size_t from = bench.bus.size();
+  bench.registers.write_burst(0xFFFC, {0x1, 0x2});
+  bench.run_sys(5);
+  std::vector<BusAccess> writes = writes_since(bench, from);
+  bench.check(writes.size() == 2 && writes[0].address == 0xFFFC && writes.back().address == 0x0000,
+              "write burst from 0xFFFC did not wrap to 0x0000");
   check_driver(bench);
 }
 
@@ -520,6 +894,12 @@ const Case kCases[] = {
     {"reset_requests", case_reset_requests},
     {"access_after_sys_reset", case_access_after_sys_reset},
     {"stopped_rx_snapshot", case_stopped_rx_snapshot},
+    {"device_registers", case_device_registers},
+    {"status_and_copies", case_status_and_copies},
+    {"irq_sources", case_irq_sources},
+    {"same_cycle", case_same_cycle},
+    {"reset_request_rules", case_reset_request_rules},
+    {"address_wrap", case_address_wrap},
 };
 
 }  // namespace
