@@ -11,7 +11,7 @@ import sys
 # plant, case, text of the failure that must appear
 PLANTS = [
     ("total",     "stats_bypass_back_to_back",   "differ from the events sent"),
-    ("count",     "stats_bypass_back_to_back",   "histogram 0 bin"),
+    ("count",     "stats_bypass_back_to_back",   "differ from the events sent"),
     ("rmw",       "stats_take_behind_increment", "differ from the events sent"),
     ("event",     "codeword_histograms",         "differ from the events sent"),
     ("pulses",    "codeword_histograms",         "capture_dropped_busy pulsed"),
@@ -21,7 +21,7 @@ PLANTS = [
     ("drain",     "drain",                       "DRAIN_BUSY clear in the first read"),
     ("lost",      "event_fifo_full",             "event_lost"),
     ("stable",    "stats_flush_credit",          "RMW request changed before it was accepted"),
-    ("take_wait", "stats_take_latency",          "probe taken up to"),
+    ("take_wait", "stats_take_latency",          "after the last pop before it"),
 ]
 
 

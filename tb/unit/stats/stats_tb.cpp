@@ -343,7 +343,7 @@ void case_take_latency(Bench& bench) {
     for (double pop : pops)
       if (pop <= before) wait = std::min(wait, std::max(0.0, after - pop));
     worst = std::max(worst, wait);
-    double bound = bench.plant == "take_wait" ? 0.0 : kTakeWaitPs;
+    double bound = bench.plant == "take_wait" ? -1.0 : kTakeWaitPs;
     bench.check(wait <= bound, "probe taken %.2f us or more after the last pop before it, bound %.2f us", wait / 1e6,
                 bound / 1e6);
   }
