@@ -20,23 +20,24 @@ namespace tb {
 // ----------------------------------------------------------------------------
 struct QspiTiming {
   // host, at the highest SCLK and the worst legal edges
-  int64_t sclk_high_ps = 54000;
-  int64_t sclk_low_ps = 46000;
-  int64_t select_setup_ps = 46000;   // CS_N fall to the first rising SCLK
-  int64_t select_hold_ps = 46000;    // last rising SCLK to CS_N rise
+  int64_t sclk_high_ps = 52000;
+  int64_t sclk_low_ps = 48000;
+  int64_t select_setup_ps = 48000;   // CS_N fall to the first rising SCLK
+  int64_t select_hold_ps = 48000;    // last rising SCLK to CS_N rise
   int64_t select_high_ps = 50000;    // CS_N high between transactions
   int64_t host_io_delay_ps = 40000;  // host IO change after the falling SCLK
 
   // target limits at the host's pins
-  int64_t target_valid_ps = 41000;   // read data valid after the falling SCLK
+  int64_t target_valid_ps = 42000;   // read data valid after the falling SCLK
   int64_t target_hold_ps = 25000;    // read data held after the next falling SCLK
   int64_t target_release_ps = 13000; // IO released after CS_N rises
 
   // Pad, route and trace delays that a zero-delay simulation leaves out,
-  // added to the target's IO changes seen at the DUT ports
-  int64_t target_delay_max_ps = 10978;
-  int64_t target_delay_min_ps = 7100;
-  int64_t release_delay_ps = 12400;
+  // added to the target's IO changes seen at the DUT ports (grade 7 of the
+  // QSPI budget for the longest, grade 8's shortest path for the hold)
+  int64_t target_delay_max_ps = 11122;
+  int64_t target_delay_min_ps = 7000;
+  int64_t release_delay_ps = 12700;
 
   // Each transaction starts up to this much late, so that SCLK takes every
   // phase against clk_sys

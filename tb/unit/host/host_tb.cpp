@@ -490,14 +490,32 @@ void case_reset_requests(Bench& bench) {
     }
     bench.check(found == 1, "RESET_REQUEST bit %d gave %d resets", bit, found);
     if (bit == 3) bench.check(bench.registers.read(kId) == kDeviceId, "ID after the sys reset request");
+
+    // the copies of the domain's values update again after its reset
+    uint32_t value = 0x1000u * uint32_t(bit + 1) + 0x5A;
+    uint16_t address = bit == 0 ? kTrainingA : bit == 1 ? kTrainingB : kCutoffMissCount;
+    if (bit == 0) bench.top->training_status_a = value;
+    if (bit == 1) bench.top->training_status_b = value;
+    if (bit >= 2) bench.top->cutoff_miss_count = value & 0xFFFF;
+    bench.run_us(1.0);
+    uint32_t read = bench.registers.read(address);
+    bench.check(read == value, "register 0x%03X reads 0x%08X after reset %s, expected 0x%08X", address, read,
+                names[bit], value);
   }
   check_driver(bench);
 }
 
 void case_access_after_sys_reset(Bench& bench) {
-  bench.registers.write(kIrqMask, 0x5);
+  bench.registers.write(kIrqStatus, kIrqAll);
+  bench.pulse_sys.push_back([&] { bench.top->capture_written = 1; });
+  bench.run_sys(3);
+  bench.registers.write(kIrqMask, 1u << kIrqCaptureWritten);
+  bench.run_sys(3);
+  bench.check(bench.irq_low(), "irq_n released before the sys reset");
   bench.host.write(kResetRequest, {8});
   bench.run_until([&] { return bench.top->sys_reset; }, 10.0);
+  bench.run_sys(3);
+  bench.check(!bench.irq_low(), "irq_n low during the sys reset");
   bench.run_until([&] { return !bench.top->sys_reset; }, 10.0);
   // CS_N falls in the first cycle after the release
   uint32_t id = bench.registers.read(kId);
@@ -524,13 +542,14 @@ void case_stopped_rx_snapshot(Bench& bench) {
   bench.run_us(5.0);
   bench.check(bench.registers.read(kTrainingB) == 0x13572468, "TRAINING_B with clk_rx_a stopped");
 
-  // 256 clean edges of the returning clock, the interface's "about 3 us"
+  // 256 edges of the returning clock divided by 16, about 21 us
   double returned = bench.now_ps();
   bench.start_rx(0);
   bench.run_until([&] { return bench.top->alive_a; }, 100.0);
   double rejoin_us = (bench.now_ps() - returned) / 1e6;
   std::printf("  branch A alive %.2f us after its clock returned\n", rejoin_us);
-  bench.check(rejoin_us <= 5.0, "branch A alive %.2f us after its clock returned, expected about 3 us", rejoin_us);
+  bench.check(rejoin_us >= 20.4 && rejoin_us <= 23.0, "branch A alive %.2f us after its clock returned, expected about 21 us",
+              rejoin_us);
   bench.run_us(2.0);
   bench.check(bench.registers.read(kTrainingA) == 0x87654321, "TRAINING_A after clk_rx_a returned");
   check_driver(bench);

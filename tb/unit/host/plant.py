@@ -14,7 +14,7 @@ PLANTS = [
     ("drive_outside", "identity",       "outside the read data phase", []),
     ("undriven",      "identity",       "not driven by the target", []),
     ("hold",          "identity",       "after the sampling edge", []),
-    ("slow_board",    "identity",       "after SCLK fell at the host's pins", ["+board_delay_ns=15"]),
+    ("slow_board",    "identity",       "after SCLK fell at the host's pins", ["+board_delay_ns=16"]),
     ("read_flip",     "identity",       "ID reads", []),
     ("bus_drop",      "burst",          "register writes for a burst", []),
     ("reset_stretch", "reset_requests", "held", []),
