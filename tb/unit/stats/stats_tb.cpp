@@ -171,9 +171,11 @@ void case_window(Bench& bench) {
     for (int i = 0; i < 400; ++i) symbols.push_back(symbol_random(random_int(2, 5)));
     bench.send_symbols(branch, symbols);
   }
+  // Codeword events come once per codeword, so they are spaced here to leave
+  // the codeword bins free cycles for their takes.
   std::vector<Event> events;
   for (int i = 0; i < 600; ++i) {
-    Event event = event_random(random_int(0, 12));
+    Event event = event_random(random_int(30, 60));
     event.decoded = event.outcome != 4;
     event.iterations = random_int(0, 40);
     events.push_back(event);
@@ -616,50 +618,67 @@ void case_rx_reset_sweep(Bench& bench) {
 // statistics event FIFO
 // ----------------------------------------------------------------------------
 void case_event_fifo_full(Bench& bench) {
-  Event same;
-  same.outcome = 1;
-  same.iterations = 9;
-  same.syndrome_a = 20;
-  same.syndrome_b = 30;
-  same.capture_dropped = true;
-  same.gap = 0;
+  // Events spread over the bins, so that no codeword bin exceeds 255 at the
+  // reduced width however its takes fall between the events
+  std::vector<Event> burst;
+  for (int i = 0; i < 1200; ++i) {
+    Event event;
+    event.outcome = i % 5;
+    event.iterations = i % 16;
+    event.syndrome_a = (i % 64) * 8;
+    event.syndrome_b = ((i + 32) % 64) * 8;
+    event.capture_dropped = true;
+    event.gap = 0;
+    burst.push_back(event);
+  }
 
   // no pops while clk_sys is in reset
   bench.reset_sys(1600, 100);
   bench.run_sys(2);
-  bench.send_events(std::vector<Event>(1200, same));
+  bench.send_events(burst);
   wait_quiet(bench);
   bench.run_us(30.0);
   bench.check(bench.event_lost(), "event_lost clear after 1,200 pushes with no pops");
   wait_flushes(bench);
   bench.drain();
-  uint64_t kept = bench.totals[kOutcome][1];
+  uint64_t kept = 0, iterations = 0, syndromes = 0;
+  for (uint64_t total : bench.totals[kOutcome]) kept += total;
+  for (uint64_t total : bench.totals[kIterations]) iterations += total;
+  for (uint64_t total : bench.totals[kSyndrome]) syndromes += total;
   bench.check(kept >= 256 && kept < 1200, "%llu of 1,200 events kept", (unsigned long long)kept);
-  bench.check(bench.totals[kIterations][9] == kept && bench.totals[kSyndrome][2] == kept &&
-                  bench.totals[kSyndrome][3] == kept,
-              "partial events: outcome %llu, iterations %llu, syndromes %llu and %llu", (unsigned long long)kept,
-              (unsigned long long)bench.totals[kIterations][9], (unsigned long long)bench.totals[kSyndrome][2],
-              (unsigned long long)bench.totals[kSyndrome][3]);
+  bench.check(iterations == kept && syndromes == 2 * kept, "partial events: outcome %llu, iterations %llu, syndromes %llu",
+              (unsigned long long)kept, (unsigned long long)iterations, (unsigned long long)syndromes);
   bench.check(bench.capture_dropped_pulses == kept, "capture_dropped_busy pulsed %llu times for %llu events",
               (unsigned long long)bench.capture_dropped_pulses, (unsigned long long)kept);
+  // the kept events are the first ones pushed
+  Counts first;
+  for (uint64_t i = 0; i < kept; ++i) {
+    const Event& event = burst[i];
+    ++first.value[kOutcome][bench.window[kOutcome].bin(event.outcome)];
+    ++first.value[kIterations][bench.window[kIterations].bin(event.iterations)];
+    ++first.value[kSyndrome][bench.window[kSyndrome].bin(event.syndrome_a)];
+    ++first.value[kSyndrome][bench.window[kSyndrome].bin(event.syndrome_b)];
+  }
+  int order = 0;
+  for (int h = kIterations; h < kHistograms; ++h)
+    for (int b = 0; b < kBins[h]; ++b)
+      if (bench.totals[h][b] != first.value[h][b]) ++order;
+  bench.check(order == 0, "%d codeword bins differ from the first %llu events pushed", order, (unsigned long long)kept);
   std::printf("  %llu of 1200 events kept\n", (unsigned long long)kept);
-  bench.event_sent.value[kOutcome][1] = kept;
-  bench.event_sent.value[kIterations][9] = kept;
-  bench.event_sent.value[kSyndrome][2] = kept;
-  bench.event_sent.value[kSyndrome][3] = kept;
+  for (int h = kIterations; h < kHistograms; ++h) bench.event_sent.value[h] = first.value[h];
   bench.capture_dropped_sent = kept;
   bench.run_us(20.0);
   bench.check(bench.event_lost(), "event_lost not sticky");
 
   // sticky until dec_reset, then an event in the first cycle after it
   bench.reset_dec(10);
-  bench.send_events({same});
+  bench.send_events({burst[0]});
   bench.run_us(1.0);
   bench.check(!bench.event_lost(), "event_lost still set after dec_reset");
 
   // back to back with clk_sys running
   std::vector<Event> events;
-  for (int i = 0; i < 4000; ++i) events.push_back(event_random(0));
+  for (int i = 0; i < 4000; ++i) events.push_back(burst[i % 1200]);
   uint64_t before = bench.events_accepted;
   bench.send_events(events);
   wait_quiet(bench);
