@@ -158,6 +158,10 @@ class Bench {
   void send_symbols(int branch, const std::vector<Symbol>& symbols);
   void send_symbols(int branch, std::function<bool(Symbol&)> generator);
   bool llr_idle(int branch) const;
+  // A symbol was presented in the rx cycle that has just begun
+  bool symbol_this_cycle(int branch) const {
+    return rx_[branch].last_cycle == int64_t(clock_[branch == 0 ? kRxA : kRxB].cycles);
+  }
   void reset_rx(int branch, int cycles);
   std::array<Counts, 2> llr_sent;       // per branch, per copy bin merged into the branch
   std::array<Counts, 2> llr_ambiguous;  // events in flight at a reset, possibly lost
