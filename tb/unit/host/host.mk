@@ -13,7 +13,7 @@ HOST_TB_RTL      ?= $(filter-out %/figurehead_pkg.sv,$(wildcard $(HOST_TB_RTL_RO
 HOST_TB_SEED     ?= 1
 HOST_TB_ARGS     ?=
 
-HOST_TB_BENCH    := tb/unit/host/tb_host.sv
+HOST_TB_BENCH    := tb/unit/host/hram_access_model.sv tb/unit/host/tb_host.sv
 HOST_TB_SOURCES  := tb/unit/host/host_tb.cpp tb/common/qspi_host.cpp
 HOST_TB_HEADERS  := tb/common/qspi_host.h
 HOST_TB_BINARY   := $(HOST_TB_DIR)/Vtb_host

@@ -885,6 +885,44 @@ void case_reset_request_rules(Bench& bench) {
   check_driver(bench);
 }
 
+// The driver's HyperRAM helpers against a model of the access registers
+void case_hram_helpers(Bench& bench) {
+  QspiRegisters& registers = bench.registers;
+  bench.check(registers.read(tb::kHramLength) == 1, "HRAM_LENGTH reset value");
+  bench.check(registers.hram_write(0x600010, 0xDEADBEEF), "hram_write failed");
+  uint32_t value = 0;
+  bool read = registers.hram_read(0x600010, value);
+  if (bench.plant == "hram_data") value ^= 1;
+  bench.check(read && value == 0xDEADBEEF, "hram_read gave 0x%08X", value);
+  bench.check(registers.hram_read_and_clear(0x600010, value) && value == 0xDEADBEEF,
+              "hram_read_and_clear gave 0x%08X", value);
+  bench.check(registers.hram_read(0x600010, value) && value == 0, "word after read-and-clear: 0x%08X", value);
+
+  for (uint32_t k = 0; k < 64; ++k) registers.hram_write(0x1000 + 4 * k, 0xA0000000u + k * 0x01010101u);
+  std::vector<uint32_t> block;
+  bench.check(registers.hram_block_read(0x1000, 64, block) && block.size() == 64, "block read of 64 words failed");
+  int wrong = 0;
+  for (uint32_t k = 0; k < block.size(); ++k)
+    if (block[k] != 0xA0000000u + k * 0x01010101u) ++wrong;
+  bench.check(wrong == 0, "%d of 64 words wrong in the block read", wrong);
+  bench.check(registers.hram_block_read(0x1000 + 4 * 60, 3, block) && block.size() == 3 &&
+                  block[2] == 0xA0000000u + 62 * 0x01010101u,
+              "block read of 3 words from word 60");
+  bench.check(!registers.hram_block_read(0x1000, 65, block), "block read of 65 words accepted by the helper");
+  registers.errors.clear();
+
+  // a command written while BUSY is reported
+  registers.write_burst(tb::kHramAddress, {0x0, 0x0});
+  registers.write(tb::kHramCommand, tb::kHramRead);
+  registers.write(tb::kHramCommand, tb::kHramRead);
+  bench.check(!registers.hram_wait(), "OVERRUN not reported by hram_wait");
+  registers.errors.clear();
+  registers.write(tb::kHramCommand, tb::kHramOverrun);
+  uint32_t command = 0;
+  bench.check(registers.hram_wait(&command) && !(command & tb::kHramOverrun), "OVERRUN not cleared by its W1C");
+  check_driver(bench);
+}
+
 void case_address_wrap(Bench& bench) {
   std::vector<uint32_t> words = bench.registers.read_burst(0xFFFC, 2);
   bench.check(words.size() == 2 && words[0] == 0 && words[1] == kDeviceId,
@@ -919,6 +957,7 @@ const Case kCases[] = {
     {"same_cycle", case_same_cycle},
     {"reset_request_rules", case_reset_request_rules},
     {"address_wrap", case_address_wrap},
+    {"hram_helpers", case_hram_helpers},
 };
 
 }  // namespace

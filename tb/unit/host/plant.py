@@ -19,6 +19,7 @@ PLANTS = [
     ("bus_drop",      "burst",          "register writes for a burst", []),
     ("reset_stretch", "reset_requests", "held", []),
     ("irq",           "irq_mask",       "irq_n", []),
+    ("hram_data",     "hram_helpers",   "hram_read gave", []),
 ]
 
 

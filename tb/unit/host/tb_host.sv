@@ -110,16 +110,29 @@ module tb_host (
   );
 
   // ---------------------------------------------------------------------------
-  // statistics and HyperRAM blocks, read data only
+  // statistics block as a read pattern, HyperRAM block as its access registers
   // ---------------------------------------------------------------------------
+  logic [31:0] hram_model_data;
+
   always_ff @(posedge clk_sys) begin
     stats_read_data <= 32'h0;
     hram_read_data  <= 32'h0;
     if (reg_read && reg_address >= 16'h0100 && reg_address <= 16'h018C)
       stats_read_data <= {16'h5A00, reg_address};
-    if (reg_read && reg_address >= 16'h0190 && reg_address <= 16'h02FC)
+    if (reg_read && reg_address >= 16'h0190 && reg_address <= 16'h01AC)
       hram_read_data <= {16'hC300, reg_address};
   end
+
+  // a command lasts 2 us, as behind a capture burst
+  hram_access_model #(.COMMAND_CYCLES(200)) hram_model (
+    .clk_sys        (clk_sys),
+    .sys_reset      (sys_reset),
+    .reg_write      (reg_write),
+    .reg_read       (reg_read),
+    .reg_address    (reg_address),
+    .reg_write_data (reg_write_data),
+    .reg_read_data  (hram_model_data)
+  );
 
   // ---------------------------------------------------------------------------
   // units under test
@@ -148,7 +161,7 @@ module tb_host (
     .reg_write_data       (reg_write_data),
     .reg_read_data        (reg_read_data),
     .stats_read_data      (stats_read_data),
-    .hram_read_data       (hram_read_data),
+    .hram_read_data       (hram_read_data | hram_model_data),
     .irq_active           (irq_active),
     .reset_pulse          (reset_pulse),
     .reset_active         (reset_active),
