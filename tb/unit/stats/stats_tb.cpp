@@ -531,6 +531,32 @@ void case_total_saturation(Bench& bench) {
   bench.check_status("all cleared", 0, 0x001F1F00);
 }
 
+// A bin that cannot be taken saturates and flags it
+void case_bin_overflow(Bench& bench) {
+  if (kBinWidth > 10) return;
+  bench.service = Service::kStalled;
+  const uint64_t block = kHalfScale / 2;
+  bench.send_symbols(1, counted(143 * block, [=](uint64_t i) {
+    return symbol_all(i < 140 * block ? 3 + int(i / block) % 12 : 1, 2);
+  }));
+  wait_quiet(bench, 50000.0);
+  bench.check_status("bin held at its limit", bin_overflow(kLlrB), 0x001F1F00);
+  bench.check(bench.irq(), "irq_saturated clear with BIN_OVERFLOW(1) set");
+  bench.reg_write(kStatsStatus, bin_overflow(kLlrB));
+  bench.check_status("W1C of BIN_OVERFLOW(1)", 0, 0x001F1F00);
+  bench.run_sys(2);
+  bench.check(!bench.irq(), "irq_saturated set after the clear");
+  bench.service = Service::kFixed;
+  bench.service_cycles = 20;
+  wait_flushes(bench);
+  bench.drain();
+  uint64_t saturated = 0;
+  for (const RmwRecord& record : bench.rmws)
+    if (record.histogram == kLlrB && record.bin == 1 && record.addend == kBinMax) ++saturated;
+  bench.check(saturated >= 1, "no take of bin 1 carried 2^%d - 1", kBinWidth);
+  bench.check_totals("bin overflow", 1u << kLlrB, uint64_t(4) * 3 * block * 2);
+}
+
 // ----------------------------------------------------------------------------
 // DRAIN
 // ----------------------------------------------------------------------------
@@ -817,6 +843,7 @@ const Case kCases[] = {
     {"four_copies_fast_rx", case_four_copies_fast, true},
     {"bin_flush_threshold", case_bin_flush_threshold, true},
     {"total_saturation", case_total_saturation, false},
+    {"bin_overflow", case_bin_overflow, false},
     {"drain", case_drain, false},
     {"stats_rx_reset_sweep", case_rx_reset_sweep, false},
     {"event_fifo_full", case_event_fifo_full, false},
