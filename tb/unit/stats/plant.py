@@ -22,6 +22,7 @@ PLANTS = [
     ("lost",      "event_fifo_full",             "event_lost"),
     ("stable",    "stats_flush_credit",          "RMW request changed before it was accepted"),
     ("take_wait", "stats_take_latency",          "after the last pop before it"),
+    ("outstanding", "soak",                      "second RMW accepted before the first one's done"),
 ]
 
 

@@ -591,6 +591,32 @@ void case_drain(Bench& bench) {
   bench.check_status("drain", 0, 0xFFFFFFFF);
 }
 
+// Random traffic, service and drains, with rmw_ready high while an RMW is
+// outstanding, so that the flush itself must keep to one
+void case_soak(Bench& bench) {
+  bench.service = Service::kRandom;
+  bench.service_min = 19;
+  bench.service_max = 150;
+  bench.ready_while_busy = true;
+  for (int round = 0; round < 3; ++round) {
+    uint64_t count = uint64_t(random_int(2000, 5000));
+    int low = random_int(2, 4), high = random_int(5, 12);
+    for (int branch = 0; branch < 2; ++branch)
+      bench.send_symbols(branch, counted(count, [=](uint64_t) { return symbol_random(random_int(low, high)); }));
+    std::vector<Event> events;
+    for (int i = 0; i < 300; ++i) events.push_back(event_random(random_int(20, 120)));
+    bench.send_events(events);
+    for (int i = 0; i < 4; ++i) {
+      bench.run_us(random_int(10, 60));
+      bench.drain();
+    }
+    wait_quiet(bench, 50000.0);
+  }
+  bench.drain();
+  bench.check_totals("soak");
+  bench.check_status("soak", 0, 0xFFFFFFFF);
+}
+
 // ----------------------------------------------------------------------------
 // receive domain reset
 // ----------------------------------------------------------------------------
@@ -845,6 +871,7 @@ const Case kCases[] = {
     {"total_saturation", case_total_saturation, false},
     {"bin_overflow", case_bin_overflow, false},
     {"drain", case_drain, false},
+    {"soak", case_soak, true},
     {"stats_rx_reset_sweep", case_rx_reset_sweep, false},
     {"event_fifo_full", case_event_fifo_full, false},
     {"stopped_rx_clock", case_stopped_rx_clock, false},
