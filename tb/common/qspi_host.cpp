@@ -177,7 +177,6 @@ void QspiHost::advance(int64_t now_ps) {
     }
 
     if (step.end) {
-      select_rise_ps_ = step.time_ps;
       window_open_ = false;
       hold_armed_ = false;
       hold_until_ps_ = -1;
@@ -225,19 +224,6 @@ void QspiHost::observe(int64_t now_ps, int target_io, int target_enable) {
 int QspiHost::io_level(int target_io, int target_enable) const {
   int level = (pins_.io_out & pins_.io_enable) | (target_io & target_enable);
   return level & 0xF;
-}
-
-void QspiHost::abort(int64_t now_ps) {
-  steps_.clear();
-  pending_.clear();
-  if (active_ >= 0) transactions_[active_].finished = true;
-  active_ = -1;
-  pins_ = QspiPins();
-  window_open_ = false;
-  window_close_ps_ = now_ps + timing_.target_release_ps - timing_.release_delay_ps;
-  hold_armed_ = false;
-  hold_until_ps_ = -1;
-  free_at_ps_ = now_ps + timing_.select_high_ps;
 }
 
 void QspiHost::error(int64_t now_ps, const char* format, ...) {

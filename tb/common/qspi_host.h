@@ -118,8 +118,6 @@ class QspiHost {
   int64_t worst_hold_ps = std::numeric_limits<int64_t>::max();
   const std::vector<std::string>& errors() const { return errors_; }
   void clear_errors() { errors_.clear(); }
-  // Abandons the transaction on the bus (CS_N rises at once) and every queued one
-  void abort(int64_t now_ps);
 
  private:
   struct Step {
@@ -159,7 +157,6 @@ class QspiHost {
   // target observation
   bool window_open_ = false;
   int64_t window_close_ps_ = -1;
-  int64_t select_rise_ps_ = -1;
   int target_value_ = 0;
   int target_enable_ = 0;
   int64_t target_change_ps_ = 0;

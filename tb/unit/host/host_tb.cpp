@@ -107,8 +107,7 @@ class Bench {
   Bench(uint64_t seed, const QspiTiming& timing)
       : context_(std::make_unique<VerilatedContext>()),
         host(timing),
-        registers(host, [this] { step(); }, [this] { return int64_t(now_ps_); }),
-        rng_(seed) {
+        registers(host, [this] { step(); }, [this] { return int64_t(now_ps_); }) {
     context_->randReset(2);
     context_->randSeed(int(seed & 0x7FFFFFFF));
     context_->fatalOnError(false);
@@ -343,7 +342,6 @@ class Bench {
     }
   }
 
-  std::mt19937_64 rng_;
   double now_ps_ = 0;
   double last_rise_ps_ = -1e9;
   int last_sclk_ = 0;
@@ -982,8 +980,9 @@ int main(int argc, char** argv) {
   for (const Case& test : kCases) {
     if (!only.empty() && only != test.name) continue;
     ++run;
-    timing.seed = seed * 1000 + uint64_t(run);
-    Bench bench(seed + uint64_t(run), timing);
+    uint64_t name_hash = std::hash<std::string>()(test.name);
+    timing.seed = seed * 1000 + name_hash;
+    Bench bench(seed + name_hash, timing);
     bench.plant = plant;
     try {
       bench.start();

@@ -196,7 +196,6 @@ class Bench {
   std::vector<RmwRecord> rmws;
   uint64_t rmw_count() const { return rmws.size(); }
   bool rmw_idle() const { return !busy_ && !top_->rmw_valid; }
-  int hram_ready_delay = 0;
 
   // checks
   // Histograms in loose_mask may lose up to extra_loss events in all beyond
