@@ -112,6 +112,7 @@ struct RmwRecord {
   uint64_t done_cycle;
   double accept_ps;
   bool saturated;
+  double done_ps;
 };
 
 enum class Service { kFixed, kRandom, kStalled };
@@ -157,6 +158,10 @@ class Bench {
   void send_symbols(int branch, const std::vector<Symbol>& symbols);
   void send_symbols(int branch, std::function<bool(Symbol&)> generator);
   bool llr_idle(int branch) const;
+  // A symbol was presented in the rx cycle that has just begun
+  bool symbol_this_cycle(int branch) const {
+    return rx_[branch].last_cycle == int64_t(clock_[branch == 0 ? kRxA : kRxB].cycles);
+  }
   void reset_rx(int branch, int cycles);
   std::array<Counts, 2> llr_sent;       // per branch, per copy bin merged into the branch
   std::array<Counts, 2> llr_ambiguous;  // events in flight at a reset, possibly lost
@@ -191,12 +196,12 @@ class Bench {
   std::vector<RmwRecord> rmws;
   uint64_t rmw_count() const { return rmws.size(); }
   bool rmw_idle() const { return !busy_ && !top_->rmw_valid; }
-  int hram_ready_delay = 0;
 
   // checks
   // Histograms in loose_mask may lose up to extra_loss events in all beyond
   // the ones marked ambiguous; the others must match exactly.
-  void check_totals(const char* label, unsigned loose_mask = 0, uint64_t extra_loss = 0);
+  // Histograms in skip_mask are not checked.
+  void check_totals(const char* label, unsigned loose_mask = 0, uint64_t extra_loss = 0, unsigned skip_mask = 0);
   Counts settled_llr(int branch) const;
   Counts settled_events() const;
   void check_status(const char* label, uint32_t expected, uint32_t mask);
@@ -251,6 +256,7 @@ class Bench {
   };
   std::deque<RegisterOperation> register_queue_;
   bool read_pending_ = false;
+  uint64_t read_cycle_ = 0;
   bool read_done_ = false;
   uint32_t read_data_ = 0;
   int sys_reset_cycles_ = 0;

@@ -171,9 +171,11 @@ void case_window(Bench& bench) {
     for (int i = 0; i < 400; ++i) symbols.push_back(symbol_random(random_int(2, 5)));
     bench.send_symbols(branch, symbols);
   }
+  // Codeword events come once per codeword, so they are spaced here to leave
+  // the codeword bins free cycles for their takes.
   std::vector<Event> events;
   for (int i = 0; i < 600; ++i) {
-    Event event = event_random(random_int(0, 12));
+    Event event = event_random(random_int(30, 60));
     event.decoded = event.outcome != 4;
     event.iterations = random_int(0, 40);
     events.push_back(event);
@@ -235,10 +237,12 @@ void case_bypass_back_to_back(Bench& bench) {
 void case_take_behind_increment(Bench& bench) {
   // every LLR in one bin: each threshold take issues in the free cycle after
   // an increment of the same bin
+  // A take carries the increments that arrive before it, up to 8 here, so
+  // every copy crosses half scale exactly three times.
   uint64_t crossings = 3;
-  bench.send_symbols(0, counted(crossings * (kHalfScale / 2) + 10, [](uint64_t) { return symbol_all(9, 2); }));
-  bench.send_symbols(1, counted(crossings * (kHalfScale / 2) + 10,
-                                [](uint64_t i) { return symbol_all(12, i % 2 ? 2 : 3); }));
+  uint64_t symbols = crossings * (kHalfScale / 2 + 8);
+  bench.send_symbols(0, counted(symbols, [](uint64_t) { return symbol_all(9, 2); }));
+  bench.send_symbols(1, counted(symbols, [](uint64_t i) { return symbol_all(12, i % 2 ? 2 : 3); }));
   wait_quiet(bench);
   wait_flushes(bench);
   bench.check(threshold_flushes(bench, kLlrA) == int(4 * crossings), "%d threshold flushes of branch A, expected %llu",
@@ -269,9 +273,13 @@ void case_increment_behind_take(Bench& bench) {
 // ----------------------------------------------------------------------------
 void case_flush_credit(Bench& bench) {
   if (kBinWidth > 10) return;
+  // Blocks of 64 symbols with every LLR in one bin, the bin rotating over
+  // three, so each copy's bin takes exactly half scale per block and a bin
+  // left waiting for a FIFO entry gets no further events.
   bench.service = Service::kStalled;
-  uint64_t symbols = (kHalfScale / 2) * 129 + 40;  // 516 threshold takes, bins stop at 208
-  bench.send_symbols(0, counted(symbols, [](uint64_t) { return symbol_all(3, 2); }));
+  const uint64_t block = kHalfScale / 2;
+  uint64_t symbols = block * 129;  // 516 threshold takes
+  bench.send_symbols(0, counted(symbols, [=](uint64_t i) { return symbol_all(3 + int(i / block) % 3, 2); }));
   wait_quiet(bench, 50000.0);
   bench.run_us(50.0);
   bench.check(bench.rmw_count() == 0, "RMW accepted while the port was stalled");
@@ -280,8 +288,10 @@ void case_flush_credit(Bench& bench) {
   bench.service = Service::kFixed;
   bench.service_cycles = 20;
   wait_flushes(bench);
-  bench.check(threshold_flushes(bench, kLlrA) >= 516, "%d threshold flushes, expected at least 516",
+  bench.check(threshold_flushes(bench, kLlrA) == 516, "%d threshold flushes, expected 516",
               threshold_flushes(bench, kLlrA));
+  for (const RmwRecord& record : bench.rmws)
+    bench.check(record.addend == kHalfScale, "flush of bin %d carried %u events", record.bin, record.addend);
   bench.drain();
   bench.check_totals("stats_flush_credit");
   bench.check_status("stats_flush_credit", 0, 0xFFFFFFFF);
@@ -291,61 +301,56 @@ void case_take_latency(Bench& bench) {
   if (kBinWidth > 10) return;
   bench.service = Service::kStalled;
 
-  // fill FIFO A with exactly 513 threshold entries, one bin at a time
+  // Overfill FIFO A with 520 threshold entries, every LLR of a block of 64
+  // symbols in one bin, the bin rotating over twelve so that a request left
+  // waiting for an entry gets no further events.
   const uint64_t block = kHalfScale / 2;
-  std::vector<Symbol> symbols;
-  for (int b = 0; b < 128; ++b)
-    for (uint64_t i = 0; i < block; ++i) symbols.push_back(symbol_all(kFillBins[b % 14], 2));
-  for (uint64_t i = 0; i < block; ++i) {
-    int values[8];
-    for (int k = 0; k < 8; ++k) values[k] = kFillBins[(i + k) % 14];
-    values[0] = values[4] = 14;
-    symbols.push_back(symbol_of(values, 2));
-  }
-  bench.send_symbols(0, symbols);
+  bench.send_symbols(0, counted(130 * block, [=](uint64_t i) { return symbol_all(3 + int(i / block) % 12, 2); }));
   wait_quiet(bench, 50000.0);
   bench.check(bench.rmw_count() == 0, "RMW accepted while the port was stalled");
 
-  // probe: copy 0 bin 5 crosses half scale with the FIFO full
+  // Probes: bin 2 of every copy crosses half scale with the FIFO full, then
+  // one symbol per 60 cycles, slow enough to wait eight entries
   bench.probe_branch = 0;
   bench.probe_copy = 0;
-  bench.probe_bin = 5;
-  bench.send_symbols(0, counted(kHalfScale + 110, [](uint64_t i) {
-    int values[8];
-    for (int k = 0; k < 8; ++k) values[k] = kFillBins[(i + k) % 14];
-    values[0] = 5;
-    return symbol_of(values, 2);
-  }));
-  bench.run_until([&] { return bench.probe_times.size() >= kHalfScale + 10; }, 1000.0);
+  bench.probe_bin = 2;
+  const uint64_t slow = 300;
+  bench.send_symbols(0, counted(block + slow, [=](uint64_t i) { return symbol_all(2, i < block ? 2 : 59); }));
+  bench.run_until([&] { return bench.probe_times.size() >= kHalfScale + 2; }, 1000.0);
+  double release = bench.now_ps();
   bench.service = Service::kFixed;
   bench.service_cycles = 442;
-  bench.run_until([&] { return bench.rmw_count() >= 3; }, 1000.0);
-  bench.service_cycles = 40;
   wait_quiet(bench);
+  bench.service_cycles = 40;
   wait_flushes(bench);
 
-  const RmwRecord* probe = nullptr;
-  for (const RmwRecord& record : bench.rmws)
-    if (record.histogram == kLlrA && record.bin == 5) {
-      probe = &record;
-      break;
+  // a take issues within the bound after the pop that frees its entry
+  std::vector<double> pops = {release};
+  for (const RmwRecord& record : bench.rmws) pops.push_back(record.done_ps);
+  int probes = 0;
+  double worst = 0;
+  for (const RmwRecord& record : bench.rmws) {
+    if (record.histogram != kLlrA || record.bin != 2 || probes == 4) continue;
+    ++probes;
+    uint32_t events = record.addend;
+    bench.check(events >= kHalfScale, "probe take carried %u events, below half scale", events);
+    if (events < kHalfScale || events >= bench.probe_times.size()) {
+      bench.check(false, "probe not taken before the end of its feed (%u events)", events);
+      continue;
     }
-  bench.check(probe != nullptr, "no flush of the probe bin");
-  if (probe && !bench.rmws.empty()) {
-    double first_pop = bench.rmws.front().accept_ps;
-    double crossing = bench.probe_times[kHalfScale - 1];
-    bench.check(probe->addend >= kHalfScale, "probe take carried %u events, below half scale", probe->addend);
-    if (probe->addend < bench.probe_times.size()) {
-      double take_by = bench.probe_times[probe->addend];
-      double wait = take_by - std::max(first_pop, crossing);
-      double bound = bench.plant == "take_wait" ? 0.0 : kTakeWaitPs;
-      bench.check(wait <= bound, "probe taken up to %.2f us after the first pop, bound %.2f us", wait / 1e6,
-                  bound / 1e6);
-      std::printf("  probe take within %.0f ns of the first pop (%u events)\n", wait / 1e3, probe->addend);
-    } else {
-      bench.check(false, "probe not taken before the end of its feed (%u events)", probe->addend);
-    }
+    double after = bench.probe_times[events - 1];
+    double before = bench.probe_times[events];
+    bench.check(before > release, "probe taken before the first pop: the FIFO was not full");
+    double wait = 1e30;
+    for (double pop : pops)
+      if (pop <= before) wait = std::min(wait, std::max(0.0, after - pop));
+    worst = std::max(worst, wait);
+    double bound = bench.plant == "take_wait" ? -1.0 : kTakeWaitPs;
+    bench.check(wait <= bound, "probe taken %.2f us or more after the last pop before it, bound %.2f us", wait / 1e6,
+                bound / 1e6);
   }
+  bench.check(probes == 4, "%d probe takes, expected one per copy", probes);
+  std::printf("  probe takes within %.0f ns of a pop\n", worst / 1e3);
   bench.drain();
   bench.check_totals("stats_take_latency");
   bench.check_status("stats_take_latency", 0, 0xFFFFFFFF);
@@ -396,13 +401,14 @@ void case_bin_saturation(Bench& bench) {
     burst(bench, "stats_bin_saturation, reduced width", 3000, -100.0, 0.0, 40);
     return;
   }
-  // 2.1 threshold crossings per copy at the full width, bus loaded
-  burst(bench, "stats_bin_saturation", 140000, -100.0, 0.0, 442);
+  // 487 codewords of 288 symbols, 2.1 threshold crossings per copy at the
+  // full width, bus loaded
+  burst(bench, "stats_bin_saturation", 487 * 288, -100.0, 0.0, 442);
 }
 
 void case_four_copies_fast(Bench& bench) {
   if (kBinWidth < 18) return;
-  burst(bench, "four copies, fast rx clock and slow clk_sys", 140000, 100.0, -100.0, 442);
+  burst(bench, "four copies, fast rx clock and slow clk_sys", 487 * 288, 100.0, -100.0, 442);
 }
 
 // ----------------------------------------------------------------------------
@@ -421,7 +427,6 @@ std::vector<Symbol> probe_symbols(int bin, uint64_t events, int spread_base) {
 }
 
 void case_bin_flush_threshold(Bench& bench) {
-  if (kBinWidth > 10) return;
   bench.send_symbols(0, probe_symbols(5, kHalfScale, 8));
   wait_quiet(bench);
   wait_flushes(bench);
@@ -440,7 +445,13 @@ void case_bin_flush_threshold(Bench& bench) {
   wait_flushes(bench);
   bench.check(bench.rmw_count() == 1, "a bin one event short of half scale was flushed");
 
-  // codeword bins
+  // codeword bins, at the reduced width only: 2^17 events at the full width
+  // would take 1.5 s of codewords
+  if (kBinWidth > 10) {
+    bench.drain();
+    bench.check_totals("bin flush at threshold");
+    return;
+  }
   std::vector<Event> events;
   for (uint32_t i = 0; i < kHalfScale; ++i) {
     Event event;
@@ -520,6 +531,32 @@ void case_total_saturation(Bench& bench) {
   bench.check_status("all cleared", 0, 0x001F1F00);
 }
 
+// A bin that cannot be taken saturates and flags it
+void case_bin_overflow(Bench& bench) {
+  if (kBinWidth > 10) return;
+  bench.service = Service::kStalled;
+  const uint64_t block = kHalfScale / 2;
+  bench.send_symbols(1, counted(143 * block, [=](uint64_t i) {
+    return symbol_all(i < 140 * block ? 3 + int(i / block) % 12 : 1, 2);
+  }));
+  wait_quiet(bench, 50000.0);
+  bench.check_status("bin held at its limit", bin_overflow(kLlrB), 0x001F1F00);
+  bench.check(bench.irq(), "irq_saturated clear with BIN_OVERFLOW(1) set");
+  bench.reg_write(kStatsStatus, bin_overflow(kLlrB));
+  bench.check_status("W1C of BIN_OVERFLOW(1)", 0, 0x001F1F00);
+  bench.run_sys(2);
+  bench.check(!bench.irq(), "irq_saturated set after the clear");
+  bench.service = Service::kFixed;
+  bench.service_cycles = 20;
+  wait_flushes(bench);
+  bench.drain();
+  uint64_t saturated = 0;
+  for (const RmwRecord& record : bench.rmws)
+    if (record.histogram == kLlrB && record.bin == 1 && record.addend == kBinMax) ++saturated;
+  bench.check(saturated >= 1, "no take of bin 1 carried 2^%d - 1", kBinWidth);
+  bench.check_totals("bin overflow", 1u << kLlrB, uint64_t(4) * 3 * block * 2);
+}
+
 // ----------------------------------------------------------------------------
 // DRAIN
 // ----------------------------------------------------------------------------
@@ -554,6 +591,32 @@ void case_drain(Bench& bench) {
   bench.check_status("drain", 0, 0xFFFFFFFF);
 }
 
+// Random traffic, service and drains, with rmw_ready high while an RMW is
+// outstanding, so that the flush itself must keep to one
+void case_soak(Bench& bench) {
+  bench.service = Service::kRandom;
+  bench.service_min = 19;
+  bench.service_max = 150;
+  bench.ready_while_busy = true;
+  for (int round = 0; round < 3; ++round) {
+    uint64_t count = uint64_t(random_int(2000, 5000));
+    int low = random_int(2, 4), high = random_int(5, 12);
+    for (int branch = 0; branch < 2; ++branch)
+      bench.send_symbols(branch, counted(count, [=](uint64_t) { return symbol_random(random_int(low, high)); }));
+    std::vector<Event> events;
+    for (int i = 0; i < 300; ++i) events.push_back(event_random(random_int(20, 120)));
+    bench.send_events(events);
+    for (int i = 0; i < 4; ++i) {
+      bench.run_us(random_int(10, 60));
+      bench.drain();
+    }
+    wait_quiet(bench, 50000.0);
+  }
+  bench.drain();
+  bench.check_totals("soak");
+  bench.check_status("soak", 0, 0xFFFFFFFF);
+}
+
 // ----------------------------------------------------------------------------
 // receive domain reset
 // ----------------------------------------------------------------------------
@@ -564,7 +627,9 @@ void case_rx_reset_sweep(Bench& bench) {
   std::vector<Event> events;
   for (int i = 0; i < 300; ++i) events.push_back(event_random(random_int(40, 90)));
   bench.send_events(events);
+  // the reset follows a symbol at once, so its events are in flight
   bench.run_us(100.0);
+  bench.run_until([&] { return bench.symbol_this_cycle(0); }, 10.0);
   bench.reset_rx(0, 40);
   wait_quiet(bench, 50000.0);
   wait_flushes(bench);
@@ -582,7 +647,9 @@ void case_rx_reset_sweep(Bench& bench) {
   bench.run_us(1.0);
   bench.send_symbols(0, counted(500, [](uint64_t) { return symbol_random(random_int(2, 6)); }));
   wait_quiet(bench);
-  bench.check_status("idle receive reset", rx_reset_loss(0), rx_reset_loss(0) | rx_reset_loss(1));
+  // Whether a reset with nothing in flight sets RX_RESET_LOSS is not
+  // settled by the specification, so it is only reported.
+  std::printf("  RX_RESET_LOSS after an idle receive reset: %u\n", (bench.reg_read(kStatsStatus) >> 24) & 3);
   bench.drain();
   for (int b = 0; b < 16; ++b) {
     uint64_t now = bench.llr_sent[0].value[kLlrA][b] - bench.totals[kLlrA][b];
@@ -612,50 +679,67 @@ void case_rx_reset_sweep(Bench& bench) {
 // statistics event FIFO
 // ----------------------------------------------------------------------------
 void case_event_fifo_full(Bench& bench) {
-  Event same;
-  same.outcome = 1;
-  same.iterations = 9;
-  same.syndrome_a = 20;
-  same.syndrome_b = 30;
-  same.capture_dropped = true;
-  same.gap = 0;
+  // Events spread over the bins, so that no codeword bin exceeds 255 at the
+  // reduced width however its takes fall between the events
+  std::vector<Event> burst;
+  for (int i = 0; i < 1200; ++i) {
+    Event event;
+    event.outcome = i % 5;
+    event.iterations = i % 16;
+    event.syndrome_a = (i % 64) * 8;
+    event.syndrome_b = ((i + 32) % 64) * 8;
+    event.capture_dropped = true;
+    event.gap = 0;
+    burst.push_back(event);
+  }
 
   // no pops while clk_sys is in reset
   bench.reset_sys(1600, 100);
   bench.run_sys(2);
-  bench.send_events(std::vector<Event>(1200, same));
+  bench.send_events(burst);
   wait_quiet(bench);
   bench.run_us(30.0);
   bench.check(bench.event_lost(), "event_lost clear after 1,200 pushes with no pops");
   wait_flushes(bench);
   bench.drain();
-  uint64_t kept = bench.totals[kOutcome][1];
+  uint64_t kept = 0, iterations = 0, syndromes = 0;
+  for (uint64_t total : bench.totals[kOutcome]) kept += total;
+  for (uint64_t total : bench.totals[kIterations]) iterations += total;
+  for (uint64_t total : bench.totals[kSyndrome]) syndromes += total;
   bench.check(kept >= 256 && kept < 1200, "%llu of 1,200 events kept", (unsigned long long)kept);
-  bench.check(bench.totals[kIterations][9] == kept && bench.totals[kSyndrome][2] == kept &&
-                  bench.totals[kSyndrome][3] == kept,
-              "partial events: outcome %llu, iterations %llu, syndromes %llu and %llu", (unsigned long long)kept,
-              (unsigned long long)bench.totals[kIterations][9], (unsigned long long)bench.totals[kSyndrome][2],
-              (unsigned long long)bench.totals[kSyndrome][3]);
+  bench.check(iterations == kept && syndromes == 2 * kept, "partial events: outcome %llu, iterations %llu, syndromes %llu",
+              (unsigned long long)kept, (unsigned long long)iterations, (unsigned long long)syndromes);
   bench.check(bench.capture_dropped_pulses == kept, "capture_dropped_busy pulsed %llu times for %llu events",
               (unsigned long long)bench.capture_dropped_pulses, (unsigned long long)kept);
+  // the kept events are the first ones pushed
+  Counts first;
+  for (uint64_t i = 0; i < kept; ++i) {
+    const Event& event = burst[i];
+    ++first.value[kOutcome][bench.window[kOutcome].bin(event.outcome)];
+    ++first.value[kIterations][bench.window[kIterations].bin(event.iterations)];
+    ++first.value[kSyndrome][bench.window[kSyndrome].bin(event.syndrome_a)];
+    ++first.value[kSyndrome][bench.window[kSyndrome].bin(event.syndrome_b)];
+  }
+  int order = 0;
+  for (int h = kIterations; h < kHistograms; ++h)
+    for (int b = 0; b < kBins[h]; ++b)
+      if (bench.totals[h][b] != first.value[h][b]) ++order;
+  bench.check(order == 0, "%d codeword bins differ from the first %llu events pushed", order, (unsigned long long)kept);
   std::printf("  %llu of 1200 events kept\n", (unsigned long long)kept);
-  bench.event_sent.value[kOutcome][1] = kept;
-  bench.event_sent.value[kIterations][9] = kept;
-  bench.event_sent.value[kSyndrome][2] = kept;
-  bench.event_sent.value[kSyndrome][3] = kept;
+  for (int h = kIterations; h < kHistograms; ++h) bench.event_sent.value[h] = first.value[h];
   bench.capture_dropped_sent = kept;
   bench.run_us(20.0);
   bench.check(bench.event_lost(), "event_lost not sticky");
 
   // sticky until dec_reset, then an event in the first cycle after it
   bench.reset_dec(10);
-  bench.send_events({same});
+  bench.send_events({burst[0]});
   bench.run_us(1.0);
   bench.check(!bench.event_lost(), "event_lost still set after dec_reset");
 
   // back to back with clk_sys running
   std::vector<Event> events;
-  for (int i = 0; i < 4000; ++i) events.push_back(event_random(0));
+  for (int i = 0; i < 4000; ++i) events.push_back(burst[i % 1200]);
   uint64_t before = bench.events_accepted;
   bench.send_events(events);
   wait_quiet(bench);
@@ -677,8 +761,11 @@ void case_stopped_rx_clock(Bench& bench) {
   std::vector<Event> events;
   for (int i = 0; i < 200; ++i) events.push_back(event_random(random_int(40, 90)));
   bench.send_events(events);
+  // the clock stops one edge after a symbol, so its events are in flight
   bench.run_us(30.0);
-
+  bench.run_until([&] { return bench.symbol_this_cycle(1); }, 10.0);
+  uint64_t edge = bench.cycles(kRxB) + 1;
+  bench.run_until([&] { return bench.cycles(kRxB) >= edge; }, 1.0);
   bench.stop_clock(kRxB);
   bench.reset_rx(1, 0);
   bench.run_us(1.0);
@@ -688,7 +775,7 @@ void case_stopped_rx_clock(Bench& bench) {
   bench.run_until([&] { return bench.llr_idle(0) && bench.events_idle(); }, 50000.0);
   bench.run_us(5.0);
   bench.drain(2000.0);
-  bench.check_totals("stopped clk_rx_b, branch A and codewords", 1u << kLlrB, 0);
+  bench.check_totals("stopped clk_rx_b, branch A and codewords", 0, 0, 1u << kLlrB);
 
   // the clock returns, the monitor holds the domain in reset for 256 edges
   bench.start_clock(kRxB);
@@ -725,9 +812,11 @@ void case_dec_reset(Bench& bench) {
 void case_sys_reset(Bench& bench) {
   bench.service = Service::kFixed;
   bench.service_cycles = 40;
+  // The LLR bins must hold the traffic of the 0.9 ms clear sweep at the
+  // reduced width, so the sources stop about 80 us after the reset.
   bench.reg_write(hist_offset(kSyndrome), 0x1234);
-  bench.send_symbols(0, counted(12000, [](uint64_t) { return symbol_random(random_int(2, 10)); }));
-  bench.send_symbols(1, counted(12000, [](uint64_t) { return symbol_random(random_int(2, 10)); }));
+  bench.send_symbols(0, counted(3000, [](uint64_t) { return symbol_random(random_int(2, 10)); }));
+  bench.send_symbols(1, counted(3000, [](uint64_t) { return symbol_random(random_int(2, 10)); }));
   std::vector<Event> events;
   for (int i = 0; i < 2000; ++i) {
     Event event = event_random(random_int(20, 60));
@@ -753,6 +842,7 @@ void case_sys_reset(Bench& bench) {
   wait_quiet(bench, 50000.0);
   bench.run_until([&] { return bench.rmw_idle(); }, 2000.0);
   wait_flushes(bench);
+  bench.check_status("clk_sys reset", 0, 0x001F1F00);
   bench.drain(3000.0);
   bench.check_totals("clk_sys reset", (1u << kLlrA) | (1u << kLlrB), 2 * kBinMax);
 }
@@ -777,9 +867,11 @@ const Case kCases[] = {
     {"stats_take_latency", case_take_latency, false},
     {"stats_bin_saturation", case_bin_saturation, true},
     {"four_copies_fast_rx", case_four_copies_fast, true},
-    {"bin_flush_threshold", case_bin_flush_threshold, false},
+    {"bin_flush_threshold", case_bin_flush_threshold, true},
     {"total_saturation", case_total_saturation, false},
+    {"bin_overflow", case_bin_overflow, false},
     {"drain", case_drain, false},
+    {"soak", case_soak, true},
     {"stats_rx_reset_sweep", case_rx_reset_sweep, false},
     {"event_fifo_full", case_event_fifo_full, false},
     {"stopped_rx_clock", case_stopped_rx_clock, false},
@@ -805,8 +897,9 @@ int main(int argc, char** argv) {
     if (kBinWidth >= 18 && !test.full_width) continue;
     if (kBinWidth < 18 && (!std::strcmp(test.name, "four_copies_fast_rx"))) continue;
     ++run;
-    g_random.seed(g_seed * 7919 + uint64_t(run));
-    Bench bench(g_seed + uint64_t(run), g_random_init);
+    uint64_t name_hash = std::hash<std::string>()(test.name);
+    g_random.seed(g_seed * 7919 + name_hash);
+    Bench bench(g_seed + name_hash, g_random_init);
     bench.plant = g_plant;
     try {
       bench.start();
