@@ -34,6 +34,7 @@ constexpr double kPrepareAheadPs = 40e6;
 constexpr double kEmitAheadPs    = 200e3;
 constexpr double kRefillStepPs   = 100e3;
 constexpr int64_t kResetPulsePs  = 1000000;
+constexpr int64_t kResetReleaseMarginPs = 200000;
 
 // host registers
 constexpr uint16_t kRegisterStatus       = 0x008;
@@ -354,8 +355,10 @@ int main(int argc, char** argv) {
       wait_for(id);
       obs.resets.push_back({now, now + kResetPulsePs, bit});
       host_lines.push_back("reset " + ns_text(now) + " " + action->argument);
-      // the first access after the release
-      run_until(now + kResetPulsePs);
+      // The first access after the release. The request holds the domain
+      // for 1 µs after the write reaches the register, and a transaction that
+      // starts while clk_sys is in reset is ignored as a whole.
+      run_until(now + kResetPulsePs + kResetReleaseMarginPs);
       read_register(kRegisterStatus);
     } else if (action->kind == "window") {
       int histogram = std::atoi(action->arguments[0].c_str());
