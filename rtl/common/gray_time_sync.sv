@@ -20,11 +20,11 @@ module gray_time_sync #(
     .sync_out (gray_sync)
   );
 
-  always_comb begin
-    binary[WIDTH-1] = gray_sync[WIDTH-1];
-    for (int bit_index = WIDTH - 2; bit_index >= 0; bit_index--)
-      binary[bit_index] = binary[bit_index+1] ^ gray_sync[bit_index];
-  end
+  // Each bit is its own reduction rather than a ripple from the top bit, so
+  // the mapper can build a shallow tree per bit.
+  always_comb
+    for (int bit_index = 0; bit_index < WIDTH; bit_index++)
+      binary[bit_index] = ^(gray_sync >> bit_index);
 
   always_ff @(posedge clk)
     time_binary <= binary;

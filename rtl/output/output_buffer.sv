@@ -27,6 +27,18 @@ module output_buffer
   output frame_status_t status_read_data
 );
 
+  // ---------------------------------------------------------------------------
+  // local copy of the clk_dec reset
+  // ---------------------------------------------------------------------------
+  // The reset reaches this block a cycle late, because its fan-out from the
+  // sequencer was the longest route of clk_dec. The scheduler writes nothing
+  // in the first cycle after its own reset, so the delay changes no result.
+  logic reset_local = 1'b1;
+
+  always_ff @(posedge clk_dec)
+    reset_local <= reset_dec;
+
+
   localparam int QUEUE_LOG2      = 4;
   localparam int LAST_COLUMN     = INFO_COLUMNS - 1;
 
@@ -64,7 +76,7 @@ module output_buffer
                                                     payload_write_bits};
 
   always_ff @(posedge clk_dec) begin
-    if (reset_dec) begin
+    if (reset_local) begin
       queue_write <= '0;
       queue_read  <= '0;
       overflow    <= 1'b0;
@@ -96,13 +108,13 @@ module output_buffer
   logic [4:0]  word_number;
   logic [1:0]  head_thirds;
 
-  assign queue_pop   = !reset_dec && residue_thirds != 2'd3 && !flush && !queue_empty;
+  assign queue_pop   = !reset_local && residue_thirds != 2'd3 && !flush && !queue_empty;
   assign head_thirds = (queue_head.column == '0) ? 2'd0 : residue_thirds;
   assign word_index  = queue_pop ? queue_head.index : drain_index;
   assign word_number = (queue_pop && queue_head.column == '0) ? 5'd0 : drain_word;
 
   always_comb begin
-    array_write      = !reset_dec && (residue_thirds == 2'd3 || flush || queue_pop);
+    array_write      = !reset_local && (residue_thirds == 2'd3 || flush || queue_pop);
     array_write_data = residue;
     if (flush)
       array_write_data = {24'd0, residue[47:0]};
@@ -123,7 +135,7 @@ module output_buffer
         default: residue <= queue_head.bits[95:24];
       endcase
 
-    if (reset_dec) begin
+    if (reset_local) begin
       residue_thirds <= '0;
       flush          <= 1'b0;
       drain_word     <= '0;
@@ -200,7 +212,7 @@ module output_buffer
                     $realtime - payload_read[word_index]);
       payload_written[word_index] <= $realtime;
     end
-    assert (reset_dec || !(payload_write_valid && queue_full))
+    assert (reset_local || !(payload_write_valid && queue_full))
       else $error("output_buffer: column queue overflow");
   end
 
