@@ -9,7 +9,7 @@ cd "$(dirname "$0")/../.."
 
 outdir=${OUTDIR:-build/hram/ooc}
 seeds=${SEEDS:-"1 2 3 4"}
-grade7_seeds=${GRADE7_SEEDS:-"1"}
+grade7_seeds=${GRADE7_SEEDS:-"1 2 3 4"}
 sys_mhz=${SYS_MHZ:-133}
 
 for tool in yosys nextpnr-ecp5 python3; do

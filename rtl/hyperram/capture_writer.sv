@@ -17,7 +17,7 @@ module capture_writer
   input  logic [31:0] stage_read_data,
 
   input  logic [31:0] write_index,
-  input  logic [11:0] read_index,
+  input  logic [11:0] outstanding,
   output logic        record_written,
   output logic        discard_full,
   output logic        discard_busy,
@@ -79,12 +79,8 @@ module capture_writer
       step_first = 10'(BODY_FIRST + BURST_WORDS * (32'(step) - 1));
   end
 
-  // The host keeps the read index within 2,048 of the write index, so the
-  // low 12 bits of each are enough to find a full ring.
-  logic        ring_full;
-  logic [11:0] outstanding;
+  logic ring_full;
 
-  assign outstanding    = write_index[11:0] - read_index[11:0];
   assign ring_full      = outstanding == 12'(RING_WORDS);
   assign discard_busy   = !reset && !busy && pending && !hram_ready;
   assign discard_full   = !reset && !busy && pending && hram_ready && ring_full;

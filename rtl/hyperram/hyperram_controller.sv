@@ -196,16 +196,17 @@ module hyperram_controller
   logic [32:0] busy_sum;
   logic [32:0] full_sum;
   logic [31:0] read_advance;
+  logic [11:0] outstanding;
 
   assign write_hit     = reg_write && !sys_reset;
   assign command_write = write_hit && reg_address == HRAM_COMMAND;
   assign command_valid = reg_write_data[2:0] >= COMMAND_READ && reg_write_data[2:0] <= COMMAND_BLOCK_READ;
 
-  // A new read index may not move backwards or pass the write index, which
-  // is never more than 2,048 ahead.
+  // A new read index may not move backwards or pass the write index. The
+  // distance between the two is kept in its own register, which is never
+  // above 2,048, so the check needs one subtraction.
   assign read_advance     = reg_write_data - read_index;
-  assign read_index_legal = read_advance[31:12] == '0
-                            && read_advance[11:0] <= write_index[11:0] - read_index[11:0];
+  assign read_index_legal = read_advance[31:12] == '0 && read_advance[11:0] <= outstanding;
 
   // Drops are counted one cycle after they occur, and the counters stop at
   // 2^32 - 1, found from the carry out of the sum.
@@ -222,6 +223,7 @@ module hyperram_controller
       control_enable  <= 1'b1;
       write_index     <= '0;
       read_index      <= '0;
+      outstanding     <= '0;
       dropped_busy    <= '0;
       dropped_full    <= '0;
       index_error     <= 1'b0;
@@ -240,8 +242,12 @@ module hyperram_controller
       if (record_written)
         write_index <= write_index + 32'd1;
 
-      if (write_hit && reg_address == CAPTURE_READ_INDEX && read_index_legal)
-        read_index <= reg_write_data;
+      if (write_hit && reg_address == CAPTURE_READ_INDEX && read_index_legal) begin
+        read_index  <= reg_write_data;
+        outstanding <= outstanding - read_advance[11:0] + 12'(record_written);
+      end else begin
+        outstanding <= outstanding + 12'(record_written);
+      end
 
       if (write_hit && reg_address == CAPTURE_DROPPED_BUSY)
         dropped_busy <= 32'(busy_increment);
@@ -600,7 +606,7 @@ module hyperram_controller
     .stage_read_address   (stage_read_address),
     .stage_read_data      (stage_read_data),
     .write_index          (write_index),
-    .read_index           (read_index[11:0]),
+    .outstanding          (outstanding),
     .record_written       (record_written),
     .discard_full         (discard_full),
     .discard_busy         (discard_busy),
