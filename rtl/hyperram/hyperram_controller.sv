@@ -178,6 +178,9 @@ module hyperram_controller
   logic [31:0] host_write_data;
   logic [31:0] host_read_data;
   logic [2:0]  host_code;
+  logic [20:0] command_address;
+  logic [31:0] command_data;
+  logic [6:0]  command_length;
   logic        host_pending;
   logic        overrun;
   logic [6:0]  host_length;
@@ -195,18 +198,29 @@ module hyperram_controller
   logic        full_increment;
   logic [32:0] busy_sum;
   logic [32:0] full_sum;
-  logic [31:0] read_advance;
   logic [11:0] outstanding;
+  logic        release_write;
+  logic [31:0] release_index;
+  logic [31:0] release_advance;
+  logic [11:0] release_limit;
 
   assign write_hit     = reg_write && !sys_reset;
   assign command_write = write_hit && reg_address == HRAM_COMMAND;
   assign command_valid = reg_write_data[2:0] >= COMMAND_READ && reg_write_data[2:0] <= COMMAND_BLOCK_READ;
 
   // A new read index may not move backwards or pass the write index. The
-  // distance between the two is kept in its own register, which is never
-  // above 2,048, so the check needs one subtraction.
-  assign read_advance     = reg_write_data - read_index;
-  assign read_index_legal = read_advance[31:12] == '0 && read_advance[11:0] <= outstanding;
+  // distance between the two is kept in its own register, never above 2,048.
+  // The write is checked and applied one cycle later against both indexes
+  // as they were in its own cycle, which keeps the subtraction and the
+  // comparison in separate cycles.
+  always_ff @(posedge clk_sys) begin
+    release_write   <= write_hit && reg_address == CAPTURE_READ_INDEX;
+    release_index   <= reg_write_data;
+    release_advance <= reg_write_data - read_index;
+    release_limit   <= outstanding;
+  end
+
+  assign read_index_legal = release_advance[31:12] == '0 && release_advance[11:0] <= release_limit;
 
   // Drops are counted one cycle after they occur, and the counters stop at
   // 2^32 - 1, found from the carry out of the sum.
@@ -242,9 +256,9 @@ module hyperram_controller
       if (record_written)
         write_index <= write_index + 32'd1;
 
-      if (write_hit && reg_address == CAPTURE_READ_INDEX && read_index_legal) begin
-        read_index  <= reg_write_data;
-        outstanding <= outstanding - read_advance[11:0] + 12'(record_written);
+      if (release_write && read_index_legal) begin
+        read_index  <= release_index;
+        outstanding <= outstanding - release_advance[11:0] + 12'(record_written);
       end else begin
         outstanding <= outstanding + 12'(record_written);
       end
@@ -259,7 +273,7 @@ module hyperram_controller
       else
         dropped_full <= full_sum[32] ? 32'hFFFF_FFFF : full_sum[31:0];
 
-      if (write_hit && reg_address == CAPTURE_READ_INDEX && !read_index_legal)
+      if (release_write && !read_index_legal)
         index_error <= 1'b1;
       else if (write_hit && reg_address == CAPTURE_STATUS && reg_write_data[0])
         index_error <= 1'b0;
@@ -285,9 +299,14 @@ module hyperram_controller
 
       if (host_complete)
         host_pending <= 1'b0;
+      // A command takes the address, data and length in force when it is
+      // written, so the host may set up the next one while it runs.
       if (command_write && command_valid && !host_pending && hram_ready) begin
-        host_code    <= reg_write_data[2:0];
-        host_pending <= 1'b1;
+        host_code       <= reg_write_data[2:0];
+        host_pending    <= 1'b1;
+        command_address <= host_address;
+        command_data    <= host_write_data;
+        command_length  <= host_length;
       end
 
       if (command_write && command_valid && (host_pending || !hram_ready))
@@ -526,8 +545,8 @@ module hyperram_controller
               end
               default: begin
                 launch_read    <= host_code != COMMAND_WRITE;
-                launch_address <= host_address;
-                launch_words   <= host_code == COMMAND_BLOCK_READ ? host_length : 7'd1;
+                launch_address <= command_address;
+                launch_words   <= host_code == COMMAND_BLOCK_READ ? command_length : 7'd1;
                 write_phase    <= host_code == COMMAND_WRITE;
               end
             endcase
@@ -588,7 +607,7 @@ module hyperram_controller
     case (owner)
       OWNER_CAPTURE: write_data = capture_data;
       OWNER_STATS:   write_data = rmw_result;
-      OWNER_HOST:    write_data = host_code == COMMAND_WRITE ? host_write_data : '0;
+      OWNER_HOST:    write_data = host_code == COMMAND_WRITE ? command_data : '0;
       default:       write_data = '0;
     endcase
   end
