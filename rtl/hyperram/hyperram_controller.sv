@@ -323,47 +323,46 @@ module hyperram_controller
   // ===========================================================================
   // Block read buffer
   // ===========================================================================
-  logic [31:0] buffer [HRAM_BUFFER_WORDS];
-  logic [31:0] buffer_data;
-  logic        buffer_write;
+  // The buffer sits in distributed RAM so that reg_read_data leaves a plain
+  // register. A block RAM output would add its 4.3 ns clock-to-output delay
+  // to the host block's read path.
+  (* ram_style = "distributed" *) logic [31:0] buffer [HRAM_BUFFER_WORDS];
+  logic buffer_write;
 
-  always_ff @(posedge clk_sys) begin
+  always_ff @(posedge clk_sys)
     if (buffer_write)
       buffer[read_word] <= read_data;
-    if (reg_read)
-      buffer_data <= buffer[reg_address[7:2]];
-  end
 
   // ===========================================================================
   // Register read
   // ===========================================================================
   logic [31:0] register_data;
-  logic        buffer_selected;
 
   always_ff @(posedge clk_sys) begin
-    register_data   <= '0;
-    buffer_selected <= 1'b0;
+    register_data <= '0;
     if (reg_read) begin
-      buffer_selected <= reg_address[15:8] == HRAM_BUFFER_BASE[15:8];
-      case (reg_address)
-        CAPTURE_CONTROL:      register_data <= {31'd0, control_enable};
-        CAPTURE_WRITE_INDEX:  register_data <= write_index;
-        CAPTURE_READ_INDEX:   register_data <= read_index;
-        CAPTURE_DROPPED_BUSY: register_data <= dropped_busy;
-        CAPTURE_DROPPED_FULL: register_data <= dropped_full;
-        CAPTURE_STATUS:       register_data <= {30'd0, strobe_error, index_error};
-        HRAM_ADDRESS:         register_data <= {9'd0, host_address, 2'd0};
-        HRAM_WRITE_DATA:      register_data <= host_write_data;
-        HRAM_READ_DATA:       register_data <= host_read_data;
-        HRAM_COMMAND:         register_data <= {22'd0, overrun, host_pending || !hram_ready,
-                                                5'd0, host_code};
-        HRAM_LENGTH:          register_data <= {25'd0, host_length};
-        default:              register_data <= '0;
-      endcase
+      if (reg_address[15:8] == HRAM_BUFFER_BASE[15:8])
+        register_data <= buffer[reg_address[7:2]];
+      else
+        case (reg_address)
+          CAPTURE_CONTROL:      register_data <= {31'd0, control_enable};
+          CAPTURE_WRITE_INDEX:  register_data <= write_index;
+          CAPTURE_READ_INDEX:   register_data <= read_index;
+          CAPTURE_DROPPED_BUSY: register_data <= dropped_busy;
+          CAPTURE_DROPPED_FULL: register_data <= dropped_full;
+          CAPTURE_STATUS:       register_data <= {30'd0, strobe_error, index_error};
+          HRAM_ADDRESS:         register_data <= {9'd0, host_address, 2'd0};
+          HRAM_WRITE_DATA:      register_data <= host_write_data;
+          HRAM_READ_DATA:       register_data <= host_read_data;
+          HRAM_COMMAND:         register_data <= {22'd0, overrun, host_pending || !hram_ready,
+                                                  5'd0, host_code};
+          HRAM_LENGTH:          register_data <= {25'd0, host_length};
+          default:              register_data <= '0;
+        endcase
     end
   end
 
-  assign reg_read_data = buffer_selected ? buffer_data : register_data;
+  assign reg_read_data = register_data;
 
   // ===========================================================================
   // Statistics requests
