@@ -120,32 +120,78 @@ module hyperram_bus (
   assign done = (state == GAP) && gap_count == GAP_CYCLES && receive_finished && !reset;
 
   // ===========================================================================
+  // Phase flags
+  // ===========================================================================
+  // Each window opens and closes on an equality with the count, so that no
+  // magnitude comparison of the count sits in front of the pad registers.
+  logic [9:0] fetch_last;
+  logic       fetching;
+  logic       in_data;
+  logic       data_done;
+  logic       strobe_window;
+
+  always_ff @(posedge clk_sys) begin
+    if (state == IDLE && start)
+      fetch_last <= DATA_FIRST - 10'd6 + 10'({start_words, 2'b00});
+
+    if (reset || state != ACTIVE) begin
+      fetching      <= 1'b0;
+      in_data       <= 1'b0;
+      data_done     <= 1'b0;
+      strobe_window <= 1'b0;
+    end else begin
+      if (count == DATA_FIRST - 10'd6)
+        fetching <= !is_read;
+      else if (count == fetch_last)
+        fetching <= 1'b0;
+
+      if (count == DATA_FIRST - 10'd1)
+        in_data <= 1'b1;
+      else if (count == data_last)
+        in_data <= 1'b0;
+
+      if (count == data_last)
+        data_done <= 1'b1;
+
+      if (count == DATA_FIRST - RWDS_LEAD - 10'd1)
+        strobe_window <= !is_read;
+      else if (count == data_last)
+        strobe_window <= 1'b0;
+    end
+  end
+
+  // ===========================================================================
   // Write data
   // ===========================================================================
   // Word w is asked for in count 27 + 4w and must be valid three cycles later.
   // Bytes leave in address order, so the word is shifted out from bit 0.
-  logic        in_data;
   logic [1:0]  byte_lane;
   logic [31:0] out_word;
+  logic [5:0]  fetch_word;
 
-  assign in_data   = (state == ACTIVE) && count >= DATA_FIRST && count <= data_last;
   assign byte_lane = 2'(count - DATA_FIRST);
 
   always_ff @(posedge clk_sys) begin
     write_next <= 1'b0;
-    if (state == ACTIVE && !is_read && count[1:0] == 2'd2 && count >= DATA_FIRST - 10'd5
-        && count + 10'd5 <= data_last) begin
+    if (state == IDLE)
+      fetch_word <= '0;
+    if (fetching && count[1:0] == 2'd2) begin
       write_next  <= !reset;
-      write_index <= 6'((count - (DATA_FIRST - 10'd5)) >> 2);
+      write_index <= fetch_word;
+      fetch_word  <= fetch_word + 6'd1;
     end
 
-    if (state == ACTIVE && count[1:0] == 2'd2 && count >= DATA_FIRST - 10'd1)
+    if (state == ACTIVE && count[1:0] == 2'd2)
       out_word <= write_data;
   end
 
   // ===========================================================================
   // Pad values for the next cycle
   // ===========================================================================
+  logic in_command;
+
+  assign in_command = count >= CA_FIRST && count <= CA_LAST;
+
   always_ff @(posedge clk_sys) begin
     if (reset || state != ACTIVE) begin
       select     <= 1'b0;
@@ -156,11 +202,11 @@ module hyperram_bus (
       rwds_out   <= 1'b0;
     end else begin
       select     <= 1'b1;
-      ck_level   <= count[0] && count <= data_last;
-      dq_drive   <= count <= CA_LAST || (!is_read && count <= data_last);
-      rwds_drive <= !is_read && count >= DATA_FIRST - RWDS_LEAD && count <= data_last;
+      ck_level   <= count[0] && !data_done;
+      dq_drive   <= count <= CA_LAST || (!is_read && !data_done);
+      rwds_drive <= strobe_window;
       rwds_out   <= 1'b0;
-      if (count >= CA_FIRST && count <= CA_LAST)
+      if (in_command)
         dq_out <= command_address[8*(6 - 32'(count)) +: 8];
       else if (in_data && !is_read)
         dq_out <= out_word[8*byte_lane +: 8];
