@@ -50,6 +50,20 @@ for speed in 8 7; do
 done
 
 # ----------------------------------------------------------------------------
+# The controller on its own pads, grade 8 seed 1
+# ----------------------------------------------------------------------------
+# The out-of-context netlist has no pad cells, so the harness places the real
+# ODDRX1F and IDDRX1F cells on the bank-4 balls of the constraint file.
+mkdir -p "$outdir/pads"
+TOP=hram_pad_harness FILELIST=flow/ooc/hram.pads.f OUTDIR=$outdir/pads \
+  yosys -q -l "$outdir/pads/yosys.log" -c flow/synth.tcl
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 --seed 1 \
+  --json "$outdir/pads/hram_pad_harness.json" --lpf constraints/figurehead.lpf \
+  --report "$outdir/pads.report.json" --log "$outdir/pads.nextpnr.log" >/dev/null 2>&1 \
+  || { echo "hram.sh: nextpnr on the pads missed timing or failed" >&2; status=1; }
+runs="$runs pads"
+
+# ----------------------------------------------------------------------------
 # Figures
 # ----------------------------------------------------------------------------
 # The clk_sys to clk_sys90 falling-edge step has 7.5 ns, of which the
@@ -88,11 +102,13 @@ for clock, figure in sorted(report["fmax"].items()):
     print(f"{label}: {clock:9s} {figure['achieved']:7.2f} MHz at {figure['constraint']:6.2f} MHz {verdict}")
 used = report["utilization"]
 print(f"{label}: TRELLIS_COMB {used['TRELLIS_COMB']['used']}, TRELLIS_FF {used['TRELLIS_FF']['used']}, "
-      f"DP16KD {used['DP16KD']['used']}, TRELLIS_RAMW {used['TRELLIS_RAMW']['used']}")
+      f"DP16KD {used['DP16KD']['used']}, TRELLIS_RAMW {used['TRELLIS_RAMW']['used']}, "
+      f"SIOLOGIC {used.get('SIOLOGIC', {}).get('used', 0)}")
 # The phase step from clk_sys to the falling edge of clk_sys90 is not timed
 # by nextpnr, so its routed delay is read from the cross-domain report.
 log = open(log_path).read()
-match = re.search(r"cross-domain path 'posedge clk_sys' -> 'negedge clk_sys90':\n(.*?)\nInfo: [0-9.]+ ns logic", log, re.S)
+match = re.search(r"cross-domain path 'posedge (?:\$glbnet\$)?clk_sys' -> "
+                  r"'negedge (?:\$glbnet\$)?clk_sys90':\n(.*?)\nInfo: [0-9.]+ ns logic", log, re.S)
 if not match:
     sys.exit(f"hram.sh: no clk_sys to clk_sys90 path in {log_path}")
 delays = re.findall(r"^Info: +(?:clk-to-q|logic|routing|setup) +[0-9.]+ +([0-9.]+)", match.group(1), re.M)
