@@ -1716,34 +1716,100 @@ saturate at 2^32 - 1.
 10.4 Transactions and timing
 ----------------------------
 
-Every transaction sends 6 command and address bytes (3 CK), waits the initial
-latency and moves 2 bytes per CK. The part's figures that the timing rests on
-are assumed from a typical 64 Mbit part and must be confirmed against the
-chosen part's datasheet.
+The controller runs one transaction at a time on the HyperRAM bus. CK runs at
+50 MHz, one clk_sys cycle per CK half period, so one byte moves per clk_sys
+cycle. Each cycle of a transaction is one byte slot, and CK has one edge in
+each slot. The part's figures that the timing rests on are assumed from a
+typical 1.8 V 64 Mbit part and must be confirmed against the chosen part's
+datasheet. They are listed below.
 
-=============================================  ===========  =========
-Part figure (assumed)                          Value        CK
-=============================================  ===========  =========
-Initial latency, fixed double, latency code 6  240 ns       12
-CS# high between transactions                  40 ns        2
-CS# low, maximum                               4 µs         200
+=============================================  ==============  =========
+Part figure (assumed)                          Value           CK
+=============================================  ==============  =========
+Initial latency, fixed double, latency code 6  240 ns          12
+CS# high between transactions, minimum         40 ns           2
+CS# low, maximum                               4 µs            200
+CS# setup to the first CK edge, minimum        3 ns
+CS# hold after the last CK edge, minimum       0 ns
+DQ and RWDS setup and hold at CK, minimum      1.0 ns
+CK edge to read DQ and RWDS valid              1.0 to 5.5 ns
+CK edge to previous read DQ invalid, minimum   0.5 ns
+RESET# low, minimum                            200 ns
 Power-up delay before the first access         150 µs
-=============================================  ===========  =========
+=============================================  ==============  =========
 
-The transactions that the controller issues follow from these figures.
-Capture body bursts are 256 bytes, so CS# stays low for at most 143 CK
-(2.86 µs).
+The controller never writes the part's configuration registers, so it relies
+on the part's reset defaults for the latency code and the fixed double
+latency. It also takes as assumed that a linear burst may cross a page or row
+boundary without added latency, and that in a read the part holds RWDS low,
+or leaves it to the pull-down, from the end of the command until the first
+data byte.
 
-==============================================  ==========  =====  ========
-Transaction                                     Data bytes  CK     Time
-==============================================  ==========  =====  ========
-Host read or write of a word                    4           19     0.38 µs
-Locked RMW (statistics, host read-and-clear)    4 + 4       38     0.76 µs
-Capture header clear                            4           19     0.38 µs
-Capture body burst                              256         145    2.90 µs
-Capture last body burst or header               64          49     0.98 µs
-Capture record (clear, 12 bursts, header)       2,948       1,712  34.24 µs
-==============================================  ==========  =====  ========
+A transaction is built from the slots below, counted from 0. Slot 0 takes
+CS# low with CK held low, which gives 12.5 ns of CS# setup before the first
+CK edge. The part counts its initial latency from the end of the third
+command clock, so data starts in slot 31, on a rising CK edge.
+
+=========  =====================================================================
+Slots      Content
+=========  =====================================================================
+0          CS# low, CK low, DQ driven
+1 to 6     command and address bytes CA[47:40] to CA[7:0], CK rising in slot 1
+7 to 30    initial latency, 12 CK; a read releases DQ from slot 7, a write
+           drives RWDS low from slot 29
+31 to      data, one byte per slot in ascending byte address, the even byte on
+30 + B     the rising CK edge; a write drives RWDS low (no byte masked)
+31 + B,    read only: CS# stays low with CK low, so that the last byte is still
+32 + B     driven when it is sampled
+=========  =====================================================================
+
+The command and address word CA[47:0] is formed as follows, where the word
+address W is the byte address divided by 2 (16-bit words of the part).
+
+=========  ==================================================
+Bits       Content
+=========  ==================================================
+47         1 read, 0 write
+46         0, memory space
+45         1, linear burst
+44:16      W[31:3]
+15:3       0
+2:0        W[2:0]
+=========  ==================================================
+
+A byte at an even byte address is the first byte of a part word, on the
+rising CK edge. The part itself names that byte D15 to D8 of its word, which
+matters only to a tool that reads the part outside the image.
+
+After a transaction CS# stays high for at least 7 cycles (70 ns), or 6 cycles
+between the read and the write of a locked RMW. The transactions that the
+controller issues are listed below. The period is the time from the start of
+one transaction to the start of the next when another request is waiting. A
+body burst keeps CS# low for 2.87 µs, within the 4 µs maximum.
+
+==============================================  ==========  ========  ========  ========
+Transaction                                     Data bytes  Cycles    Period    CS# low
+==============================================  ==========  ========  ========  ========
+Host or capture word write, header clear        4           42        0.42 µs   0.35 µs
+Host word read                                  4           44        0.44 µs   0.37 µs
+Locked RMW (statistics, host read-and-clear)    4 + 4       85        0.85 µs   0.37 µs
+Capture body burst                              256         294       2.94 µs   2.87 µs
+Capture last body burst or header               64          102       1.02 µs   0.95 µs
+Host block read of 64 words                     256         296       2.96 µs   2.89 µs
+Capture record (clear, 12 bursts, header)       2,948       3,480     34.80 µs
+==============================================  ==========  ========  ========  ========
+
+Reads are sampled at the falling edge of clk_sys by IDDRX1F cells, one sample
+per byte. Bank 4 has no DQS-capable or clock-capable pin, so RWDS cannot clock
+the capture. Instead RWDS marks the bytes in the sample stream. The first
+sample with RWDS high after the latency is byte 0, every later sample is the
+next byte, and RWDS must alternate, high on even bytes. The strobe is
+searched in the ten samples that begin two slots before the first data slot.
+A read whose strobe is not found there, or whose RWDS fails to alternate,
+sets CAPTURE_STATUS.STROBE_ERROR. The fixed sample phase is justified by the
+budget of section 10.11. Marking the bytes by RWDS also keeps the capture
+correct when the round trip moves by whole cycles, so only the position of
+the sample within the byte must be budgeted.
 
 10.5 Arbitration and ordering
 -----------------------------
@@ -1756,7 +1822,7 @@ two requests meet on one address.
 2. Grants go round robin over the classes with a pending request (capture,
    statistics, host), starting after the class granted last. A grant covers
    one transaction, except that a locked RMW holds the grant from its read to
-   its write.
+   its write. A host block read is one transaction.
 3. Each class has one request outstanding, so its transactions take effect in
    issue order. A request waits for at most one transaction of each other
    class.
@@ -1779,6 +1845,10 @@ two requests meet on one address.
    before that. Its body data is undefined. A record stays unchanged from the
    end of its header transaction until the host releases it by advancing
    CAPTURE_READ_INDEX.
+9. A locked RMW whose read sets STROBE_ERROR skips its write, so a total is
+   never replaced by a sum formed from bad data. The statistics request still
+   completes, and its amount is lost. A read-and-clear likewise leaves the
+   word in place.
 
 The host learns of a complete record from CAPTURE_WRITE_INDEX or by polling
 the header of the next slot for VALID = 1 and the expected RECORD_NUMBER.
@@ -1788,53 +1858,99 @@ Either way it can release the record as soon as it has read it.
 --------------------------------------
 
 The capture and host access registers follow the statistics registers in the
-same block. The host reaches any HyperRAM word through HRAM_ADDRESS and
-HRAM_COMMAND, one access at a time.
+same block, at the offsets below from the block's base. The host reaches any
+HyperRAM word through HRAM_ADDRESS and HRAM_COMMAND, one command at a time,
+and up to 64 consecutive words with one block read.
 
-==========  =====================  ======  =====  ==============================================
-Offset      Register               Access  Reset  Fields
-==========  =====================  ======  =====  ==============================================
-0x090       CAPTURE_CONTROL        RW      0x1    [0] ENABLE
-0x094       CAPTURE_WRITE_INDEX    RO      0      records written since reset
-0x098       CAPTURE_READ_INDEX     RW      0      records released by the host
-0x09C       CAPTURE_DROPPED_BUSY   RW      0      failures that found the staging buffer busy,
-                                                  write clears
-0x0A0       CAPTURE_DROPPED_FULL   RW      0      failures discarded with the ring full,
-                                                  write clears
-0x0A4       CAPTURE_STATUS         W1C     0      [0] INDEX_ERROR
-0x0B0       HRAM_ADDRESS           RW      0      [22:2] word address, [1:0] read as zero
-0x0B4       HRAM_WRITE_DATA        RW      0      [31:0] data for a write
-0x0B8       HRAM_READ_DATA         RO      0      [31:0] data of the last read
-0x0BC       HRAM_COMMAND           RW      0      [1:0] write 1 read, 2 write, 3 read and clear
-                                                  [8] BUSY (RO), [9] OVERRUN (W1C)
-==========  =====================  ======  =====  ==============================================
+================  =====================  ======  =====  ==============================================
+Offset            Register               Access  Reset  Fields
+================  =====================  ======  =====  ==============================================
+0x090             CAPTURE_CONTROL        RW      0x1    [0] ENABLE
+0x094             CAPTURE_WRITE_INDEX    RO      0      records written since reset
+0x098             CAPTURE_READ_INDEX     RW      0      records released by the host
+0x09C             CAPTURE_DROPPED_BUSY   RW      0      failures that found the staging buffer busy,
+                                                        write clears
+0x0A0             CAPTURE_DROPPED_FULL   RW      0      failures discarded with the ring full,
+                                                        write clears
+0x0A4             CAPTURE_STATUS         W1C     0      [0] INDEX_ERROR, [1] STROBE_ERROR
+0x0B0             HRAM_ADDRESS           RW      0      [22:2] word address, [1:0] read as zero
+0x0B4             HRAM_WRITE_DATA        RW      0      [31:0] data for a write
+0x0B8             HRAM_READ_DATA         RO      0      [31:0] data of the last word read
+0x0BC             HRAM_COMMAND           RW      0      [2:0] write 1 read, 2 write, 3 read and clear,
+                                                        4 block read, [8] BUSY (RO), [9] OVERRUN (W1C)
+0x0C0             HRAM_LENGTH            RW      1      [6:0] words of a block read, 1 to 64
+0x100 + 4 × i     HRAM_BUFFER(i)         RO      --     word i of the last block read, i = 0 to 63
+================  =====================  ======  =====  ==============================================
 
-A write of CAPTURE_READ_INDEX that would pass CAPTURE_WRITE_INDEX or move
-backwards is ignored and sets INDEX_ERROR. A command written while BUSY is set
-is ignored and sets OVERRUN.
+The rules below complete the table.
+
+* CAPTURE_CONTROL.ENABLE reaches the dec side as capture_enable only while
+  the controller is ready (section 10.8), so no failure is loaded during the
+  power-up wait and the sweep.
+* A write of CAPTURE_READ_INDEX that would pass CAPTURE_WRITE_INDEX or move
+  backwards is ignored and sets INDEX_ERROR. The check uses both indexes as
+  they are in the cycle of the write, and the new index, or INDEX_ERROR,
+  takes effect in the cycle after it.
+* The drop counters count one cycle after the drop, and both saturate at
+  2^32 - 1. A failure that finds the staging buffer busy and a record
+  discarded before the controller is ready both count in
+  CAPTURE_DROPPED_BUSY.
+* Commands 1 and 3 put their word in HRAM_READ_DATA. Command 4 reads
+  HRAM_LENGTH words from HRAM_ADDRESS into HRAM_BUFFER(0) upward in one
+  transaction and leaves HRAM_READ_DATA unchanged. A write of 0 to
+  HRAM_LENGTH stores 1, and a value above 64 stores 64.
+* BUSY is set from the write of a command until it completes, and while the
+  controller is not ready. A command written while BUSY is set is ignored
+  and sets OVERRUN. A write with a code of 0 or 5 to 7 starts nothing.
+* HRAM_BUFFER holds undefined data after a reset until the first block read.
+  A read of HRAM_BUFFER(i) while a block read is in progress returns word i
+  of either the previous or the current block read.
 
 10.7 Capture throughput
 -----------------------
 
-A record takes 34.24 µs on an otherwise idle bus. With the staging load of
+A record takes 34.80 µs on an otherwise idle bus. With the staging load of
 under 1 µs at the cutoff, the buffer is free again before the cutoff four
 codewords later (46.08 µs), so capture keeps up with one failure in four
-codewords. When the statistics and host classes request without pause, each
-of the record's 14 transactions can wait for one 38 CK transaction of each, so
-a record takes at most 55.5 µs and capture keeps up with one failure in five
-codewords (57.6 µs). Statistics flushes use under 1 % of the bus.
+codewords.
+
+When the statistics and host classes request without pause, each of the
+record's 14 transactions can wait for one transaction of each. With host
+word accesses and read-and-clears (0.85 µs at most) and statistics RMWs
+(0.85 µs), a record takes at most 34.80 + 14 × 1.70 = 58.60 µs, and with the
+load 59.6 µs, so capture keeps up with one failure in six codewords
+(69.12 µs). A host that issues block reads without pause can add 2.96 µs per
+transaction, which gives 88.14 µs and one failure in eight codewords
+(92.16 µs). Under continuous host and statistics traffic capture therefore
+keeps up with one failure in six codewords, not one in five.
+
+Statistics flushes use under 1 % of the bus. A bin requests a flush every
+2^17 events, so both LLR histograms at the full rate of 200 million events a
+second each give 3,052 RMWs a second, which occupy the bus for 2.6 ms in
+every second.
+
+An RMW request waits for at most one capture burst (2.94 µs) and one host
+transaction (2.96 µs for a block read), so it completes within 6.75 µs of
+its acceptance.
 
 10.8 Resets
 -----------
 
-A reset of clk_sys alone stops the bus at once (CS# high), clears both capture
-indexes and frees the staging buffer. After the release the controller clears
-header word 0 of every record and every total (2,368 word writes, 0.9 ms),
-and only then grants requests. HRAM_COMMAND.BUSY is set and captures are
-dropped while it does so. The power-up delay of section 10.4 comes before this
-sweep after power-on. A reset of clk_dec alone aborts a staging load, which is
-then never handed to the capture writer. A reset of an rx domain alone does
-not affect the controller.
+A reset of clk_sys alone takes CS# high within two cycles, drives RESET# low
+for as long as it lasts, clears both capture indexes and the drop counters,
+and releases any record that the capture writer has seen but not yet
+released, so the dec side sees the staging buffer free again. After the
+release the controller waits the power-up delay of 150 µs (15,000 cycles),
+because RESET# has reset the part, and then clears every total and header
+word 0 of every record. The totals are cleared by five 64-word bursts and the
+headers by 2,048 word writes, which take 89,539 cycles (0.90 ms) in all. The
+controller is ready 1.05 ms after the release, and only then does it accept
+statistics requests and host commands. HRAM_COMMAND.BUSY is set and captures
+are dropped until then.
+
+A reset of clk_dec alone aborts a staging load, which is then never handed to
+the capture writer. A reset of an rx domain alone does not affect the
+controller.
 
 10.9 Model checks
 -----------------
@@ -1904,6 +2020,109 @@ hram_sys_reset_sweep              clk_sys reset alone during a capture burst    
 capture_dec_reset_staging         clk_dec reset alone during a staging load           no record written from the aborted load
 ================================  ==================================================  ==============================================
 
+10.11 HyperRAM timing budget
+----------------------------
+
+The HyperRAM port is clocked by CK, the 50 MHz clock divided from clk_sys,
+and every pin of the port is registered in its own I/O cell. DQ, RWDS and CS#
+are launched by ODDRX1F cells on clk_sys with D0 = D1, CK and CK# by ODDRX1F
+cells on clk_sys90, and DQ and RWDS are sampled by IDDRX1F cells on clk_sys.
+The budget is therefore taken at the pins against CK's edges.
+
+CK changes 2.5 ns after DQ, CS# and RWDS for the same byte, a quarter of the
+10 ns byte. The edges of clk_sys90 fall a quarter and three quarters into
+every clk_sys cycle, so no clk_sys90 edge lies in the middle of a byte. The
+quarter position leaves 0.7 ns of write setup slack at the part, and it puts
+the read sample at a falling clk_sys edge near the middle of the read window.
+
+The device figures come from the Trellis timing database used by
+nextpnr-ecp5, which gives one corner per speed grade, so they carry no
+process, voltage or temperature spread beyond the range listed. The board
+and clock figures are assumed. All are listed below.
+
+===============================================  ==============  ==============  ==========
+Figure                                           Grade 8         Grade 7         Source
+===============================================  ==============  ==============  ==========
+ODDRX1F clock to output                          0.74 ns         0.86 ns         database
+LVCMOS18 output buffer                           1.44 to 1.73    1.52 to 1.79    database
+LVCMOS18 input buffer                            1.15 to 1.24    1.23 to 1.35    database
+IDDRX1F setup, hold                              0.31, 0.20      0.35, 0.22      database
+Board flight, each way                           0.1 to 0.5 ns   0.1 to 0.5 ns   assumed
+CK to DQ trace mismatch                          ±0.1 ns         ±0.1 ns         assumed
+clk_sys to clk_sys90 skew at the I/O cells       ±0.2 ns         ±0.2 ns         assumed
+PLL phase step error of clk_sys90                ±0.1 ns         ±0.1 ns         assumed
+clk_sys falling edge position (duty cycle)       ±0.2 ns         ±0.2 ns         assumed
+Clock jitter                                     0.1 ns          0.1 ns          assumed
+===============================================  ==============  ==============  ==========
+
+The write direction is budgeted at the part. DQ and CK pass the same cells,
+so only the spread of the output buffer, the trace mismatch and the clock
+terms reduce the 2.5 ns and 7.5 ns offsets. CS# and RWDS follow DQ.
+
+========================================  ========  ========
+Write path at the part (ns)               Grade 8   Grade 7
+========================================  ========  ========
+DQ before CK, nominal                     2.50      2.50
+Output buffer spread                      -0.29     -0.27
+Trace mismatch, skew, phase, jitter       -0.50     -0.50
+Setup available                           1.71      1.73
+Setup required (assumed)                  1.00      1.00
+Setup slack                               0.71      0.73
+DQ after CK, nominal                      7.50      7.50
+Hold available                            6.71      6.73
+Hold slack                                5.71      5.73
+CS# setup to the first CK edge, slack     8.71      8.73
+CS# hold after the last CK edge, slack    6.71      6.73
+========================================  ========  ========
+
+The read direction is budgeted at the IDDRX1F. Times are counted from the
+clk_sys edge that starts the slot whose CK edge launches the byte. The byte
+is valid from its CK edge plus the part's CK-to-valid delay until the next CK
+edge, 10 ns later, plus the part's hold, both carried out to the pad and back
+and through the input buffer. It is sampled at the falling clk_sys edge of
+the next slot, at 15.0 ns. The clock terms (skew, phase step, duty cycle and
+jitter, 0.6 ns) apply to both sides.
+
+==============================================  ========  ========
+Read path at the IDDRX1F (ns)                   Grade 8   Grade 7
+==============================================  ========  ========
+Latest valid: 2.5 + CK out + 0.5 + 5.5 + 0.5    13.02     13.36
++ input buffer + setup
+Earliest invalid: 12.5 + CK out + 0.1 + 0.5     16.33     16.59
++ 0.1 + input buffer - hold
+Sample                                          15.00     15.00
+Setup slack after 0.6 ns of clock terms         1.38      1.04
+Hold slack after 0.6 ns of clock terms          0.73      0.99
+==============================================  ========  ========
+
+The window at the part is 5.0 ns wide with the assumed CK-to-valid range, and
+the FPGA and board take 1.7 ns of it. A part with a CK-to-valid delay above
+6.8 ns would leave no setup slack at grade 8, so this figure must be
+confirmed before a part is chosen. Because RWDS marks the bytes, a round trip
+longer by whole cycles needs no change. RWDS is sampled
+with DQ and must meet the same window.
+
+In a simulation without pad delays CK changes exactly 2.5 ns after clk_sys.
+A device model whose CK-to-output delay is below 2.0 ns then has each byte
+sampled 2.5 ns after its CK edge, and one whose delay lies between 3.0 and
+12.0 ns has it sampled 12.5 ns after. Both are accepted, because RWDS marks
+the bytes. A delay from 2.0 to 3.0 ns puts the change within 0.5 ns of the
+sample and is not a valid model.
+
+The step from clk_sys to clk_sys90 has its own budget, because nextpnr-ecp5
+does not model the PLL phase and reports the path only as a cross-domain
+delay. The CK level is taken from clk_sys by a fabric register on the
+falling edge of clk_sys90, 7.5 ns after its launch, and the ODDRX1F on the
+rising edge of clk_sys90 takes it 5 ns later, a half-period path of one clock
+that nextpnr times. The routed delay of the step, from the clk_sys register
+to the falling-edge register, is held to 5.0 ns, which leaves 2.5 ns for
+setup and the 0.6 ns of clock terms. Its hold side is 2.5 ns plus the path
+delay, because the next clk_sys launch comes 2.5 ns after the capture edge.
+flow/ooc/hram.sh reads the routed delay from the nextpnr-ecp5 log and fails
+a run above 5.0 ns. The out-of-context runs measured 0.88 to 1.05 ns over
+grades 8 and 7 and four seeds each, and the controller placed on its own
+bank-4 pads measured 0.91 ns (runs/ooc/hram/figures.txt, commit 2967616).
+
 11. Unit interfaces
 ===================
 
@@ -1954,6 +2173,76 @@ The bank pair answers chan_rd_en with chan_rd_llr exactly three clk_dec cycles
 later, one read per cycle with no back-pressure. The two banks are read at
 their own slots in the same cycle, and the combiner forms the word as in
 section 5.4.
+
+11.5 HyperRAM controller
+------------------------
+
+The module hyperram_controller contains the pad cells (hyperram_io), the
+transaction sequencer (hyperram_bus), the capture writer (capture_writer),
+and the arbiter, the power-up wait, the clear sweep, the host command logic
+and the registers of section 10.6. Everything runs on clk_sys except the CK
+stage of section 10.11 on clk_sys90. The statistics requests are held in one
+register, so a request is accepted when the class is idle and the
+controller is ready. The block read buffer is distributed RAM, so that
+reg_read_data leaves a plain register. The ports are listed below.
+
+=====================  ===  =====  =========  ===============================================
+Port                   Dir  Bits   Clock      Meaning
+=====================  ===  =====  =========  ===============================================
+clk_sys                in   1                 100 MHz
+clk_sys90              in   1                 clk_sys delayed by 2.5 ns, for CK and CK#
+sys_reset              in   1      clk_sys    synchronous, active high
+hr_ck_p, hr_ck_n       out  1, 1   CK         HyperRAM CK and CK#, 50 MHz while CS# is low
+hr_cs_n                out  1      CK         chip select
+hr_rwds                io   1      CK         read strobe, write mask
+hr_dq                  io   8      CK         data
+hr_reset_n             out  1      clk_sys    low while clk_sys is in reset
+rmw_valid, rmw_ready   in,  1      clk_sys    RMW request, accepted when both are high
+                       out
+rmw_address            in   21     clk_sys    word address [22:2] of the total
+rmw_addend             in   32     clk_sys    amount to add
+rmw_done               out  1      clk_sys    pulse when the RMW's write has ended
+rmw_saturated          out  1      clk_sys    with rmw_done, the sum was clipped
+stage_handover         in   1      clk_dec    toggle, a record is loaded
+stage_release          out  1      clk_sys    toggle, the record is written or discarded
+stage_read_enable      out  1      clk_sys    staging read, data in the next cycle
+stage_read_address     out  10     clk_sys    staging word
+stage_read_data        in   32     clk_sys
+capture_dropped_busy   in   1      clk_sys    pulse, an event's capture_dropped flag
+reg_write, reg_read    in   1, 1   clk_sys    register bus strobes
+reg_address            in   16     clk_sys    byte address
+reg_write_data         in   32     clk_sys
+reg_read_data          out  32     clk_sys    the cycle after reg_read, zero off the block
+hram_ready             out  1      clk_sys    power-up wait and sweep done
+hram_command_done      out  1      clk_sys    pulse, a host command has completed
+capture_written        out  1      clk_sys    pulse, CAPTURE_WRITE_INDEX advanced
+capture_dropped        out  1      clk_sys    pulse, a drop counter advanced
+capture_enable         out  1      clk_sys    CAPTURE_CONTROL.ENABLE while ready
+=====================  ===  =====  =========  ===============================================
+
+The interfaces behave as follows.
+
+* rmw_done follows the write of an accepted RMW, and rmw_ready rises again in
+  the same cycle. An RMW whose read lost its strobe completes without a write
+  (section 10.5, rule 9).
+* stage_handover passes two flip-flops in clk_sys. A record is pending while
+  the synchronized level differs from stage_release. The writer sets
+  stage_release to the synchronized level in the cycle that the header
+  transaction ends or the record is discarded, and during a clk_sys reset.
+* The writer asks for staging word w three cycles before the sequencer needs
+  it. stage_read_data must hold the word in the cycle after
+  stage_read_enable.
+* reg_read_data is one register, loaded in the cycle after reg_read and
+  zero in every other cycle.
+
+The resources after synthesis are 955 LUT4, 202 CCU2C, 871 flip-flops, 32
+TRELLIS_DPR16X4 for the block read buffer, 12 ODDRX1F and 9 IDDRX1F, and
+1,710 TRELLIS_COMB after placement, against the estimate of 2,100 LUT and
+4 EBR for the controller and capture together. The controller uses no EBR,
+and the staging RAM is counted with capture_stage. Out of context clk_sys
+reaches 154.7 to 173.8 MHz at grade 8 and 142.4 to 156.1 MHz at grade 7
+against 100 MHz, and 164.6 MHz at grade 8 on its own pads
+(runs/ooc/hram/figures.txt, commit 2967616).
 
 12. Clocks, time base and resets
 ================================
