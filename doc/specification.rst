@@ -1921,8 +1921,9 @@ word accesses and read-and-clears (0.85 µs at most) and statistics RMWs
 load 59.6 µs, so capture keeps up with one failure in six codewords
 (69.12 µs). A host that issues block reads without pause can add 2.96 µs per
 transaction, which gives 88.14 µs and one failure in eight codewords
-(92.16 µs). Under continuous host and statistics traffic capture therefore
-keeps up with one failure in six codewords, not one in five.
+(92.16 µs). Neither case reaches one failure in five codewords, so under
+continuous host and statistics traffic the capture rate is one in six with
+word accesses and one in eight with block reads.
 
 Statistics flushes use under 1 % of the bus. A bin requests a flush every
 2^17 events, so both LLR histograms at the full rate of 200 million events a
@@ -2099,8 +2100,8 @@ The window at the part is 5.0 ns wide with the assumed CK-to-valid range, and
 the FPGA and board take 1.7 ns of it. A part with a CK-to-valid delay above
 6.8 ns would leave no setup slack at grade 8, so this figure must be
 confirmed before a part is chosen. Because RWDS marks the bytes, a round trip
-longer by whole cycles needs no change. RWDS is sampled
-with DQ and must meet the same window.
+longer by whole cycles needs no change. RWDS is sampled with DQ and must meet
+the same window.
 
 In a simulation without pad delays CK changes exactly 2.5 ns after clk_sys.
 A device model whose CK-to-output delay is below 2.0 ns then has each byte
