@@ -3,9 +3,9 @@
 # Out-of-context timing of each unit
 # ============================================================================
 
-.PHONY: ooc ooc-decoder ooc-rx ooc-sched ooc-host ooc-capture
+.PHONY: ooc ooc-decoder ooc-rx ooc-sched ooc-host ooc-capture ooc-hram
 
-ooc: ooc-decoder ooc-rx ooc-sched ooc-host ooc-capture
+ooc: ooc-decoder ooc-rx ooc-sched ooc-host ooc-capture ooc-hram
 
 ooc-decoder:
 	sh flow/ooc/decoder.sh
@@ -22,3 +22,6 @@ ooc-host:
 
 ooc-capture:
 	sh flow/ooc/capture.sh
+
+ooc-hram:
+	sh flow/ooc/hram.sh

@@ -22,33 +22,33 @@ if [ ! -x "$binary" ]; then
   exit 1
 fi
 
-passed=0
-failed=0
-while read -r name rest; do
-  case "$name" in ''|'#'*) continue ;; esac
+jobs=${TB_JOBS:-4}
 
-  # a listed name is a trace file, or a trace written into the trace folder
+# One trace: writes its summary and exit status into its folder
+run_one() {
+  local name=$1 trace base dir settings start status seconds reason
   trace=$name
   [ -f "$trace" ] || trace=$trace_dir/$name.trace
   base=$(basename "$name" .trace)
   dir=$out/$base
+  rm -rf "$dir"
   mkdir -p "$dir"
   # a missing trace is written from its settings in tests/cases
   settings=tests/cases/$base.cfg
   if [ ! -f "$trace" ] && [ -f "$settings" ] && [ -n "${TB_TRACE:-}" ]; then
     mkdir -p "$(dirname "$trace")"
     command=${TB_TRACE//\{settings\}/$settings}
-    command=${command//\{trace\}/$trace}
-    $command > "$dir/trace_log.txt" 2>&1 || rm -f "$trace"
+    command=${command//\{trace\}/$trace.part}
+    $command > "$dir/trace_log.txt" 2>&1 && mv "$trace.part" "$trace" || rm -f "$trace.part"
   fi
   if [ ! -f "$trace" ]; then
-    echo "FAIL $base: no trace at $name or $trace"
-    failed=$((failed + 1))
-    continue
+    echo "FAIL $base: no trace at $name or $trace" > "$dir/summary.txt"
+    echo 1 > "$dir/status.txt"
+    return
   fi
 
   # optional testbench settings beside the trace settings
-  extra=()
+  local extra=()
   settings=tests/cases/$base.tb
   if [ -f "$settings" ]; then
     while read -r line; do
@@ -67,15 +67,44 @@ while read -r name rest; do
   status=$?
   seconds=$(( $(date +%s) - start ))
   if [ $status -eq 0 ]; then
-    echo "ok   $base (${seconds} s)"
-    passed=$((passed + 1))
+    echo "ok   $base (${seconds} s)" > "$dir/summary.txt"
   else
     [ $status -eq 124 ] && reason="time limit of $limit s" || reason="exit status $status"
-    echo "FAIL $base ($reason, ${seconds} s), log in $dir/log.txt"
-    grep -E '^(FAIL|     )' "$dir/log.txt" | head -20
+    { echo "FAIL $base ($reason, ${seconds} s), log in $dir/log.txt"
+      grep -E '^(FAIL|     )' "$dir/log.txt" | head -20; } > "$dir/summary.txt"
+  fi
+  echo "$status" > "$dir/status.txt"
+}
+
+names=()
+while read -r name rest; do
+  case "$name" in ''|'#'*) continue ;; esac
+  names+=("$name")
+done < "$list"
+
+# traces run side by side, at most $jobs at a time
+running=0
+for name in ${names[@]+"${names[@]}"}; do
+  run_one "$name" &
+  running=$((running + 1))
+  if [ $running -ge "$jobs" ]; then
+    wait -n
+    running=$((running - 1))
+  fi
+done
+wait
+
+passed=0
+failed=0
+for name in ${names[@]+"${names[@]}"}; do
+  dir=$out/$(basename "$name" .trace)
+  cat "$dir/summary.txt" 2>/dev/null || echo "FAIL $name: no summary"
+  if [ "$(cat "$dir/status.txt" 2>/dev/null)" = "0" ]; then
+    passed=$((passed + 1))
+  else
     failed=$((failed + 1))
   fi
-done < "$list"
+done
 
 if [ $((passed + failed)) -eq 0 ]; then
   echo "no trace listed in $list"
