@@ -45,10 +45,10 @@ $(TB_COV_BIN): $(TB_DEPENDS)
 	$(TB_VERILATE) --coverage-line --Mdir $(TB_DIR)/top_coverage $(TB_INCLUDE) $(TB_VFLAGS) \
 	  $(TB_RTL) $(TB_OBSERVERS) $(abspath $(TB_SOURCES))
 
-tb-short: tb-build
+tb-short: tb-build refmodel
 	$(TB_RUN) $(TB_CI_LIST) $(TB_TIME_LIMIT) $(TB_BIN) $(TB_DIR)/runs
 
-tb-long: tb-build
+tb-long: tb-build refmodel
 	$(TB_RUN) $(TB_LONG_LIST) $(TB_LONG_LIMIT) $(TB_BIN) $(TB_DIR)/runs_long
 
 # Line coverage of rtl/ over the CI traces, against the release bar of 90 %
