@@ -27,6 +27,11 @@ Utilization:
 
     Info: 	              DP16KD:      89/    208    42%
     Info: 	          MULT18X18D:       8/    156     5%
+    Info: 	          TRELLIS_FF:   27258/  83640    32%
+    Info: 	        TRELLIS_COMB:   42575/  83640    50%
+    Info: 	        TRELLIS_RAMW:     599/  10455     5%
+    Info: ⌁   group COMB pre-spacer utilisation 50.90% (target 70.00%)
+    Info: ⌁   group COMB inserted a total of 15972 spacers
 
 ## Causes and fixes
 
