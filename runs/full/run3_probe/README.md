@@ -30,8 +30,6 @@ Utilization:
     Info: 	          TRELLIS_FF:   27258/  83640    32%
     Info: 	        TRELLIS_COMB:   42575/  83640    50%
     Info: 	        TRELLIS_RAMW:     599/  10455     5%
-    Info: ⌁   group COMB pre-spacer utilisation 50.90% (target 70.00%)
-    Info: ⌁   group COMB inserted a total of 15972 spacers
 
 ## Causes and fixes
 
