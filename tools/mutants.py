@@ -85,6 +85,7 @@ TARGETS = [
     ("rtl/decoder/decoder_check_unit.sv", RTL_OPERATORS, "make -s decoder-unit"),
     ("rtl/sched/scheduler.sv", RTL_OPERATORS, "make -s sched-test"),
     ("constraints/figurehead.lpf", LPF_OPERATORS, "python3 tools/pinplan.py check"),
+    ("rtl/host/host_registers.sv", RTL_OPERATORS, "make -s host-unit"),
 ]
 
 FIELDS = ["id", "file", "line", "operator", "original", "mutated", "check", "status"]
