@@ -133,26 +133,32 @@ module capture_writer
   // ===========================================================================
   // Data is due three cycles after write_next: the address is registered, the
   // staging RAM answers one cycle later, and the word is registered here.
-  logic [5:0] fetched_word;
+  // Only header words 0 and 1 are substituted. The first word of a body
+  // burst is also word 0 of its transaction and passes unchanged.
+  logic       fetched_valid_word;
+  logic       fetched_number_word;
   logic       fetched_header;
-  logic [5:0] arriving_word;
+  logic       arriving_valid_word;
+  logic       arriving_number_word;
   logic       arriving_header;
   logic       arriving;
 
   always_ff @(posedge clk_sys) begin
-    stage_read_enable  <= write_next && active && !reset;
-    stage_read_address <= step_first + 10'(write_word);
-    fetched_word       <= write_word;
-    fetched_header     <= step == HEADER_STEP;
+    stage_read_enable   <= write_next && active && !reset;
+    stage_read_address  <= step_first + 10'(write_word);
+    fetched_valid_word  <= (step == 4'd0 || step == HEADER_STEP) && write_word == 6'd0;
+    fetched_number_word <= step == HEADER_STEP && write_word == 6'd1;
+    fetched_header      <= step == HEADER_STEP;
 
-    arriving        <= stage_read_enable;
-    arriving_word   <= fetched_word;
-    arriving_header <= fetched_header;
+    arriving             <= stage_read_enable;
+    arriving_valid_word  <= fetched_valid_word;
+    arriving_number_word <= fetched_number_word;
+    arriving_header      <= fetched_header;
 
     if (arriving) begin
-      if (arriving_word == 6'd0)
+      if (arriving_valid_word)
         write_data <= {arriving_header, stage_read_data[30:0]};
-      else if (arriving_word == 6'd1 && arriving_header)
+      else if (arriving_number_word)
         write_data <= write_index;
       else
         write_data <= stage_read_data;
