@@ -20,7 +20,6 @@ module capture_writer
   input  logic [11:0] outstanding,
   output logic        record_written,
   output logic        discard_full,
-  output logic        discard_busy,
 
   output logic        request,
   output logic [20:0] request_word_address,
@@ -82,7 +81,6 @@ module capture_writer
   logic ring_full;
 
   assign ring_full      = outstanding == 12'(RING_WORDS);
-  assign discard_busy   = !reset && !busy && pending && !hram_ready;
   assign discard_full   = !reset && !busy && pending && hram_ready && ring_full;
   assign record_written = !reset && busy && transaction_done && active && step == HEADER_STEP;
 
@@ -92,6 +90,9 @@ module capture_writer
       step          <= '0;
       stage_release <= handover_seen;
     end else if (!busy) begin
+      // A record handed over during the power-up wait or the sweep was
+      // loaded before a clk_sys reset. It is released without a count,
+      // because capture_enable was low when any later failure was offered.
       if (pending) begin
         if (!hram_ready || ring_full) begin
           stage_release <= handover_seen;

@@ -24,7 +24,8 @@ module hyperram_bus (
   output logic [31:0] read_data,
 
   output logic        ck_level,
-  output logic        select,
+  output logic        select_first,
+  output logic        select_second,
   output logic [7:0]  dq_out,
   output logic        dq_drive,
   output logic        rwds_out,
@@ -41,12 +42,14 @@ module hyperram_bus (
   // address, counts 7 to 30 are the initial latency of 12 CK, and data bytes
   // follow from count 31. A read keeps CS# low for two more cycles without a
   // CK edge, so that the last byte is still driven when it is sampled.
+  // CS# falls halfway through count 0 and rises halfway through the last
+  // count.
   localparam logic [9:0] CA_FIRST       = 10'd1;
   localparam logic [9:0] CA_LAST        = 10'd6;
   localparam logic [9:0] DATA_FIRST     = 10'd31;
   localparam logic [9:0] RWDS_LEAD      = 10'd2;
   localparam logic [9:0] READ_TAIL      = 10'd2;
-  localparam logic [2:0] GAP_CYCLES     = 3'd4;
+  localparam logic [1:0] GAP_CYCLES     = 2'd2;
   localparam logic [5:0] SEARCH_FIRST   = 6'd33;
   localparam logic [5:0] SEARCH_LAST    = 6'd42;
 
@@ -62,8 +65,11 @@ module hyperram_bus (
   logic [47:0] command_address;
   logic [8:0]  bytes;
   logic [9:0]  data_last;
-  logic [9:0]  select_last;
-  logic [2:0]  gap_count;
+  logic [9:0]  select_before_last;
+  logic        first_slot;
+  logic        last_slot;
+  logic [1:0]  gap_count;
+  logic        done_given;
   logic        receive_finished;
 
   assign ready = (state == IDLE) && !reset;
@@ -89,7 +95,7 @@ module hyperram_bus (
             count <= '0;
           end
         ACTIVE:
-          if (count == select_last)
+          if (last_slot)
             state <= GAP;
           else
             count <= count + 10'd1;
@@ -106,18 +112,30 @@ module hyperram_bus (
       command_address <= {start_read, 1'b0, 1'b1, 10'd0, half_word_address[21:3],
                           13'd0, half_word_address[2:0]};
       bytes           <= {start_words, 2'b00};
-      data_last       <= DATA_FIRST + 10'({start_words, 2'b00}) - 10'd1;
-      select_last     <= DATA_FIRST + 10'({start_words, 2'b00}) - 10'd1
-                         + (start_read ? READ_TAIL : 10'd0);
+      data_last          <= DATA_FIRST + 10'({start_words, 2'b00}) - 10'd1;
+      select_before_last <= DATA_FIRST + 10'({start_words, 2'b00}) - 10'd2
+                            + (start_read ? READ_TAIL : 10'd0);
     end
+
+    first_slot <= state == IDLE && start && !reset;
+    last_slot  <= state == ACTIVE && count == select_before_last && !reset;
 
     if (state != GAP)
       gap_count <= '0;
     else if (gap_count != GAP_CYCLES)
-      gap_count <= gap_count + 3'd1;
+      gap_count <= gap_count + 2'd1;
+
+    if (state != GAP)
+      done_given <= 1'b0;
+    else if (done)
+      done_given <= 1'b1;
   end
 
-  assign done = (state == GAP) && gap_count == GAP_CYCLES && receive_finished && !reset;
+  // A transaction is done in the cycle in which CS# rises at the pad, so
+  // everything that done sets changes after the rise, or when a read's last
+  // byte is in, if that is later. GAP lasts at least three cycles, so CS#
+  // stays high for at least 50 ns.
+  assign done = state == GAP && gap_count != 2'd0 && receive_finished && !done_given && !reset;
 
   // ===========================================================================
   // Phase flags
@@ -194,18 +212,20 @@ module hyperram_bus (
 
   always_ff @(posedge clk_sys) begin
     if (reset || state != ACTIVE) begin
-      select     <= 1'b0;
-      ck_level   <= 1'b0;
-      dq_drive   <= 1'b0;
-      rwds_drive <= 1'b0;
-      dq_out     <= '0;
-      rwds_out   <= 1'b0;
+      select_first  <= 1'b0;
+      select_second <= 1'b0;
+      ck_level      <= 1'b0;
+      dq_drive      <= 1'b0;
+      rwds_drive    <= 1'b0;
+      dq_out        <= '0;
+      rwds_out      <= 1'b0;
     end else begin
-      select     <= 1'b1;
-      ck_level   <= count[0] && !data_done;
-      dq_drive   <= count <= CA_LAST || (!is_read && !data_done);
-      rwds_drive <= strobe_window;
-      rwds_out   <= 1'b0;
+      select_first  <= !first_slot;
+      select_second <= !last_slot;
+      ck_level      <= count[0] && !data_done;
+      dq_drive      <= count <= CA_LAST || (!is_read && !data_done);
+      rwds_drive    <= strobe_window;
+      rwds_out      <= 1'b0;
       if (in_command)
         dq_out <= command_address[8*(6 - 32'(count)) +: 8];
       else if (in_data && !is_read)

@@ -6,7 +6,8 @@
 module hyperram_controller
   import figurehead_pkg::*;
 #(
-  parameter int POWER_UP_CYCLES = 15000
+  parameter int POWER_UP_CYCLES = 15000,
+  parameter int RESET_CYCLES    = 32
 ) (
   input  logic        clk_sys,
   input  logic        clk_sys90,
@@ -109,8 +110,10 @@ module hyperram_controller
   logic [5:0]  read_word;
   logic [31:0] read_data;
 
+  logic        part_reset;
   logic        ck_level;
-  logic        select;
+  logic        select_first;
+  logic        select_second;
   logic [7:0]  dq_out;
   logic        dq_drive;
   logic        rwds_out;
@@ -119,23 +122,25 @@ module hyperram_controller
   logic        rwds_sample;
 
   hyperram_io pads (
-    .clk_sys     (clk_sys),
-    .clk_sys90   (clk_sys90),
-    .reset       (sys_reset),
-    .ck_level    (ck_level),
-    .select      (select),
-    .dq_out      (dq_out),
-    .dq_drive    (dq_drive),
-    .rwds_out    (rwds_out),
-    .rwds_drive  (rwds_drive),
-    .dq_sample   (dq_sample),
-    .rwds_sample (rwds_sample),
-    .hr_ck_p     (hr_ck_p),
-    .hr_ck_n     (hr_ck_n),
-    .hr_cs_n     (hr_cs_n),
-    .hr_rwds     (hr_rwds),
-    .hr_dq       (hr_dq),
-    .hr_reset_n  (hr_reset_n)
+    .clk_sys       (clk_sys),
+    .clk_sys90     (clk_sys90),
+    .reset         (sys_reset),
+    .part_reset    (part_reset),
+    .ck_level      (ck_level),
+    .select_first  (select_first),
+    .select_second (select_second),
+    .dq_out        (dq_out),
+    .dq_drive      (dq_drive),
+    .rwds_out      (rwds_out),
+    .rwds_drive    (rwds_drive),
+    .dq_sample     (dq_sample),
+    .rwds_sample   (rwds_sample),
+    .hr_ck_p       (hr_ck_p),
+    .hr_ck_n       (hr_ck_n),
+    .hr_cs_n       (hr_cs_n),
+    .hr_rwds       (hr_rwds),
+    .hr_dq         (hr_dq),
+    .hr_reset_n    (hr_reset_n)
   );
 
   hyperram_bus sequencer (
@@ -155,7 +160,8 @@ module hyperram_controller
     .read_index         (read_word),
     .read_data          (read_data),
     .ck_level           (ck_level),
-    .select             (select),
+    .select_first       (select_first),
+    .select_second      (select_second),
     .dq_out             (dq_out),
     .dq_drive           (dq_drive),
     .rwds_out           (rwds_out),
@@ -165,72 +171,170 @@ module hyperram_controller
   );
 
   // ===========================================================================
-  // Host registers
+  // Register bus input
+  // ===========================================================================
+  // The bus comes from the QSPI target at the far side of the die, so the
+  // strobe, address and data are registered here before any decode. A write
+  // takes effect at the end of the cycle after its strobe.
+  logic        bus_write;
+  logic [15:0] bus_address;
+  logic [31:0] bus_data;
+
+  always_ff @(posedge clk_sys) begin
+    bus_write   <= reg_write && !sys_reset;
+    bus_address <= reg_address;
+    bus_data    <= reg_write_data;
+  end
+
+  logic write_control;
+  logic write_read_index;
+  logic write_dropped_busy;
+  logic write_dropped_full;
+  logic write_status;
+  logic write_host_address;
+  logic write_host_data;
+  logic write_command;
+  logic write_length;
+
+  assign write_control      = bus_write && bus_address == CAPTURE_CONTROL;
+  assign write_read_index   = bus_write && bus_address == CAPTURE_READ_INDEX;
+  assign write_dropped_busy = bus_write && bus_address == CAPTURE_DROPPED_BUSY;
+  assign write_dropped_full = bus_write && bus_address == CAPTURE_DROPPED_FULL;
+  assign write_status       = bus_write && bus_address == CAPTURE_STATUS;
+  assign write_host_address = bus_write && bus_address == HRAM_ADDRESS;
+  assign write_host_data    = bus_write && bus_address == HRAM_WRITE_DATA;
+  assign write_command      = bus_write && bus_address == HRAM_COMMAND;
+  assign write_length       = bus_write && bus_address == HRAM_LENGTH;
+
+  // ===========================================================================
+  // Capture and host access registers
   // ===========================================================================
   logic        control_enable;
   logic [31:0] write_index;
   logic [31:0] read_index;
+  logic [11:0] outstanding;
   logic [31:0] dropped_busy;
   logic [31:0] dropped_full;
   logic        index_error;
   logic        strobe_error;
   logic [20:0] host_address;
   logic [31:0] host_write_data;
-  logic [31:0] host_read_data;
+  logic [6:0]  host_length;
   logic [2:0]  host_code;
+  logic        host_pending;
+  logic        overrun;
+  logic [31:0] host_read_data;
   logic [20:0] command_address;
   logic [31:0] command_data;
   logic [6:0]  command_length;
-  logic        host_pending;
-  logic        overrun;
-  logic [6:0]  host_length;
 
   logic        record_written;
   logic        discard_full;
-  logic        discard_busy;
   logic        host_complete;
 
-  logic        write_hit;
-  logic        command_write;
-  logic        command_valid;
-  logic        read_index_legal;
-  logic [1:0]  busy_increment;
-  logic        full_increment;
-  logic [32:0] busy_sum;
-  logic [32:0] full_sum;
-  logic [11:0] outstanding;
-  logic        release_write;
-  logic [31:0] release_index;
-  logic [31:0] release_advance;
-  logic [11:0] release_limit;
-
-  assign write_hit     = reg_write && !sys_reset;
-  assign command_write = write_hit && reg_address == HRAM_COMMAND;
-  assign command_valid = reg_write_data[2:0] >= COMMAND_READ && reg_write_data[2:0] <= COMMAND_BLOCK_READ;
+  logic        control_enable_next;
+  logic [31:0] write_index_next;
+  logic [31:0] read_index_next;
+  logic [11:0] outstanding_next;
+  logic [31:0] dropped_busy_next;
+  logic [31:0] dropped_full_next;
+  logic        index_error_next;
+  logic        strobe_error_next;
+  logic [20:0] host_address_next;
+  logic [31:0] host_write_data_next;
+  logic [6:0]  host_length_next;
+  logic        host_pending_next;
+  logic        overrun_next;
 
   // A new read index may not move backwards or pass the write index. The
-  // distance between the two is kept in its own register, never above 2,048.
-  // The write is checked and applied one cycle later against both indexes
-  // as they were in its own cycle, which keeps the subtraction and the
-  // comparison in separate cycles.
-  always_ff @(posedge clk_sys) begin
-    release_write   <= write_hit && reg_address == CAPTURE_READ_INDEX;
-    release_index   <= reg_write_data;
-    release_advance <= reg_write_data - read_index;
-    release_limit   <= outstanding;
-  end
+  // write index leads the read index by at most 2,048, so the new index is
+  // legal exactly when both its distance from the read index and the write
+  // index's distance from it are below 4,096. Both differences run in
+  // parallel, and neither feeds a magnitude comparison.
+  logic [19:0] release_advance;
+  logic [31:0] release_remaining;
+  logic        release_legal;
+  logic        release_taken;
 
-  assign read_index_legal = release_advance[31:12] == '0 && release_advance[11:0] <= release_limit;
+  assign release_advance   = 20'((bus_data - read_index) >> 12);
+  assign release_remaining = write_index - bus_data;
+  assign release_legal     = release_advance == '0 && release_remaining[31:12] == '0;
+  assign release_taken     = write_read_index && release_legal;
 
   // Drops are counted one cycle after they occur, and the counters stop at
   // 2^32 - 1, found from the carry out of the sum.
+  logic        busy_increment;
+  logic        full_increment;
+  logic [32:0] busy_sum;
+  logic [32:0] full_sum;
+
   always_ff @(posedge clk_sys) begin
-    busy_increment <= sys_reset ? 2'd0 : 2'(capture_dropped_busy) + 2'(discard_busy);
+    busy_increment <= !sys_reset && capture_dropped_busy;
     full_increment <= !sys_reset && discard_full;
   end
 
   assign busy_sum = {1'b0, dropped_busy} + 33'(busy_increment);
   assign full_sum = {1'b0, dropped_full} + 33'(full_increment);
+
+  logic command_valid;
+  logic command_taken;
+
+  assign command_valid = bus_data[2:0] >= COMMAND_READ && bus_data[2:0] <= COMMAND_BLOCK_READ;
+  assign command_taken = write_command && command_valid && !host_pending && hram_ready;
+
+  always_comb begin
+    control_enable_next = write_control ? bus_data[0] : control_enable;
+
+    write_index_next = write_index + 32'(record_written);
+    read_index_next  = release_taken ? bus_data : read_index;
+    outstanding_next = (release_taken ? release_remaining[11:0] : outstanding) + 12'(record_written);
+
+    if (write_dropped_busy)
+      dropped_busy_next = 32'(busy_increment);
+    else
+      dropped_busy_next = busy_sum[32] ? 32'hFFFF_FFFF : busy_sum[31:0];
+
+    if (write_dropped_full)
+      dropped_full_next = 32'(full_increment);
+    else
+      dropped_full_next = full_sum[32] ? 32'hFFFF_FFFF : full_sum[31:0];
+
+    // W1C bits: a set in the cycle of the clear wins
+    if (write_read_index && !release_legal)
+      index_error_next = 1'b1;
+    else if (write_status && bus_data[0])
+      index_error_next = 1'b0;
+    else
+      index_error_next = index_error;
+
+    if (bus_strobe_error)
+      strobe_error_next = 1'b1;
+    else if (write_status && bus_data[1])
+      strobe_error_next = 1'b0;
+    else
+      strobe_error_next = strobe_error;
+
+    host_address_next    = write_host_address ? bus_data[22:2] : host_address;
+    host_write_data_next = write_host_data ? bus_data : host_write_data;
+
+    if (!write_length)
+      host_length_next = host_length;
+    else if (bus_data == 32'd0)
+      host_length_next = 7'd1;
+    else if (bus_data > 32'd64)
+      host_length_next = 7'd64;
+    else
+      host_length_next = bus_data[6:0];
+
+    host_pending_next = command_taken || (host_pending && !host_complete);
+
+    if (write_command && command_valid && (host_pending || !hram_ready))
+      overrun_next = 1'b1;
+    else if (write_command && bus_data[9])
+      overrun_next = 1'b0;
+    else
+      overrun_next = overrun;
+  end
 
   always_ff @(posedge clk_sys) begin
     if (sys_reset) begin
@@ -244,81 +348,42 @@ module hyperram_controller
       strobe_error    <= 1'b0;
       host_address    <= '0;
       host_write_data <= '0;
+      host_length     <= 7'd1;
       host_code       <= '0;
       host_pending    <= 1'b0;
       overrun         <= 1'b0;
-      host_length     <= 7'd1;
     end else begin
-      // capture
-      if (write_hit && reg_address == CAPTURE_CONTROL)
-        control_enable <= reg_write_data[0];
+      control_enable  <= control_enable_next;
+      write_index     <= write_index_next;
+      read_index      <= read_index_next;
+      outstanding     <= outstanding_next;
+      dropped_busy    <= dropped_busy_next;
+      dropped_full    <= dropped_full_next;
+      index_error     <= index_error_next;
+      strobe_error    <= strobe_error_next;
+      host_address    <= host_address_next;
+      host_write_data <= host_write_data_next;
+      host_length     <= host_length_next;
+      host_pending    <= host_pending_next;
+      overrun         <= overrun_next;
+      if (command_taken)
+        host_code <= bus_data[2:0];
+    end
 
-      if (record_written)
-        write_index <= write_index + 32'd1;
-
-      if (release_write && read_index_legal) begin
-        read_index  <= release_index;
-        outstanding <= outstanding - release_advance[11:0] + 12'(record_written);
-      end else begin
-        outstanding <= outstanding + 12'(record_written);
-      end
-
-      if (write_hit && reg_address == CAPTURE_DROPPED_BUSY)
-        dropped_busy <= 32'(busy_increment);
-      else
-        dropped_busy <= busy_sum[32] ? 32'hFFFF_FFFF : busy_sum[31:0];
-
-      if (write_hit && reg_address == CAPTURE_DROPPED_FULL)
-        dropped_full <= 32'(full_increment);
-      else
-        dropped_full <= full_sum[32] ? 32'hFFFF_FFFF : full_sum[31:0];
-
-      if (release_write && !read_index_legal)
-        index_error <= 1'b1;
-      else if (write_hit && reg_address == CAPTURE_STATUS && reg_write_data[0])
-        index_error <= 1'b0;
-
-      if (bus_strobe_error)
-        strobe_error <= 1'b1;
-      else if (write_hit && reg_address == CAPTURE_STATUS && reg_write_data[1])
-        strobe_error <= 1'b0;
-
-      // host access
-      if (write_hit && reg_address == HRAM_ADDRESS)
-        host_address <= reg_write_data[22:2];
-      if (write_hit && reg_address == HRAM_WRITE_DATA)
-        host_write_data <= reg_write_data;
-      if (write_hit && reg_address == HRAM_LENGTH) begin
-        if (reg_write_data[31:0] == 32'd0)
-          host_length <= 7'd1;
-        else if (reg_write_data[31:0] > 32'd64)
-          host_length <= 7'd64;
-        else
-          host_length <= reg_write_data[6:0];
-      end
-
-      if (host_complete)
-        host_pending <= 1'b0;
-      // A command takes the address, data and length in force when it is
-      // written, so the host may set up the next one while it runs.
-      if (command_write && command_valid && !host_pending && hram_ready) begin
-        host_code       <= reg_write_data[2:0];
-        host_pending    <= 1'b1;
-        command_address <= host_address;
-        command_data    <= host_write_data;
-        command_length  <= host_length;
-      end
-
-      if (command_write && command_valid && (host_pending || !hram_ready))
-        overrun <= 1'b1;
-      else if (command_write && reg_write_data[9])
-        overrun <= 1'b0;
+    // A command takes the address, data and length in force when it is
+    // written, so the host may set up the next one while it runs.
+    if (command_taken) begin
+      command_address <= host_address;
+      command_data    <= host_write_data;
+      command_length  <= host_length;
     end
   end
 
-  assign capture_enable    = control_enable && hram_ready;
-  assign capture_written   = record_written;
-  assign capture_dropped   = busy_increment != 2'd0 || full_increment;
+  assign capture_enable = control_enable && hram_ready;
+  assign capture_dropped = busy_increment || full_increment;
+
+  always_ff @(posedge clk_sys)
+    capture_written <= record_written;
 
   // ===========================================================================
   // Block read buffer
@@ -336,6 +401,10 @@ module hyperram_controller
   // ===========================================================================
   // Register read
   // ===========================================================================
+  // The read data must leave a register one cycle after reg_read, so the
+  // address is decoded as it arrives. A read returns the value that the
+  // register takes at the end of its cycle, which includes a write strobed
+  // in the cycle before.
   logic [31:0] register_data;
 
   always_ff @(posedge clk_sys) begin
@@ -345,18 +414,18 @@ module hyperram_controller
         register_data <= buffer[reg_address[7:2]];
       else
         case (reg_address)
-          CAPTURE_CONTROL:      register_data <= {31'd0, control_enable};
-          CAPTURE_WRITE_INDEX:  register_data <= write_index;
-          CAPTURE_READ_INDEX:   register_data <= read_index;
-          CAPTURE_DROPPED_BUSY: register_data <= dropped_busy;
-          CAPTURE_DROPPED_FULL: register_data <= dropped_full;
-          CAPTURE_STATUS:       register_data <= {30'd0, strobe_error, index_error};
-          HRAM_ADDRESS:         register_data <= {9'd0, host_address, 2'd0};
-          HRAM_WRITE_DATA:      register_data <= host_write_data;
+          CAPTURE_CONTROL:      register_data <= {31'd0, control_enable_next};
+          CAPTURE_WRITE_INDEX:  register_data <= write_index_next;
+          CAPTURE_READ_INDEX:   register_data <= read_index_next;
+          CAPTURE_DROPPED_BUSY: register_data <= dropped_busy_next;
+          CAPTURE_DROPPED_FULL: register_data <= dropped_full_next;
+          CAPTURE_STATUS:       register_data <= {30'd0, strobe_error_next, index_error_next};
+          HRAM_ADDRESS:         register_data <= {9'd0, host_address_next, 2'd0};
+          HRAM_WRITE_DATA:      register_data <= host_write_data_next;
           HRAM_READ_DATA:       register_data <= host_read_data;
-          HRAM_COMMAND:         register_data <= {22'd0, overrun, host_pending || !hram_ready,
-                                                  5'd0, host_code};
-          HRAM_LENGTH:          register_data <= {25'd0, host_length};
+          HRAM_COMMAND:         register_data <= {22'd0, overrun_next, host_pending_next || !hram_ready,
+                                                  5'd0, command_taken ? bus_data[2:0] : host_code};
+          HRAM_LENGTH:          register_data <= {25'd0, host_length_next};
           default:              register_data <= '0;
         endcase
     end
@@ -413,16 +482,22 @@ module hyperram_controller
     end
   end
 
+  // RESET# is held low for RESET_CYCLES after the release, so that even the
+  // shortest clk_sys reset gives the part its minimum reset pulse. The
+  // power-up delay is then counted from the rise of RESET#.
   always_ff @(posedge clk_sys) begin
     if (sys_reset) begin
       power_up_count <= '0;
+      part_reset     <= 1'b1;
       powered        <= 1'b0;
       sweep_item     <= '0;
       hram_ready     <= 1'b0;
     end else begin
       if (!powered) begin
         power_up_count <= power_up_count + 14'd1;
-        if (power_up_count == 14'(POWER_UP_CYCLES - 1))
+        if (power_up_count == 14'(RESET_CYCLES - 1))
+          part_reset <= 1'b0;
+        if (power_up_count == 14'(RESET_CYCLES + POWER_UP_CYCLES - 1))
           powered <= 1'b1;
       end
       if (sweep_finished) begin
@@ -447,6 +522,7 @@ module hyperram_controller
   logic [6:0]  launch_words;
   logic        write_phase;
   logic [31:0] read_word_latched;
+  logic [31:0] first_word;
   logic [32:0] rmw_sum;
   logic [31:0] rmw_result;
   logic        rmw_clipped;
@@ -577,7 +653,7 @@ module hyperram_controller
         OWNER_HOST:
           if (bus_done) begin
             if (launch_read && host_code != COMMAND_BLOCK_READ)
-              host_read_data <= read_word_latched;
+              host_read_data <= first_word;
             if (host_code == COMMAND_READ_CLEAR && !write_phase && !bus_strobe_error) begin
               write_phase <= 1'b1;
               launch      <= 1'b1;
@@ -596,9 +672,13 @@ module hyperram_controller
   // ===========================================================================
   // Data paths
   // ===========================================================================
+  // A read is done in the cycle that its last word arrives, so the word is
+  // taken from the sequencer when it has not reached the latch yet.
   always_ff @(posedge clk_sys)
     if (read_valid && read_word == 6'd0)
       read_word_latched <= read_data;
+
+  assign first_word = read_valid && read_word == 6'd0 ? read_data : read_word_latched;
 
   assign buffer_write = read_valid && owner == OWNER_HOST && host_code == COMMAND_BLOCK_READ;
 
@@ -627,7 +707,6 @@ module hyperram_controller
     .outstanding          (outstanding),
     .record_written       (record_written),
     .discard_full         (discard_full),
-    .discard_busy         (discard_busy),
     .request              (capture_request),
     .request_word_address (capture_address),
     .request_words        (capture_words),

@@ -7,9 +7,11 @@ module hyperram_io (
   input  logic       clk_sys,
   input  logic       clk_sys90,
   input  logic       reset,
+  input  logic       part_reset,
 
   input  logic       ck_level,
-  input  logic       select,
+  input  logic       select_first,
+  input  logic       select_second,
   input  logic [7:0] dq_out,
   input  logic       dq_drive,
   input  logic       rwds_out,
@@ -44,10 +46,12 @@ module hyperram_io (
   // ===========================================================================
   // Select and reset
   // ===========================================================================
-  ODDRX1F cs_cell (.SCLK(clk_sys), .RST(1'b0), .D0(!select), .D1(!select), .Q(hr_cs_n));
+  // CS# changes on the falling clk_sys edge inside the first and the last
+  // pad cycle, 7.5 ns before the first CK edge and 2.5 ns after the last.
+  ODDRX1F cs_cell (.SCLK(clk_sys), .RST(1'b0), .D0(!select_first), .D1(!select_second), .Q(hr_cs_n));
 
   always_ff @(posedge clk_sys)
-    hr_reset_n <= !reset;
+    hr_reset_n <= !part_reset;
 
   // ===========================================================================
   // Data and strobe
