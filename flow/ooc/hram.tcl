@@ -25,10 +25,10 @@ read_slang --top hyperram_controller \
 # Pad registers for place and route without pads
 # ----------------------------------------------------------------------------
 # The packer refuses an ODDRX1F or IDDRX1F that does not hang on a pad, so for
-# the timing run each becomes a fabric register on its own clock. Every
-# ODDRX1F of the controller has D0 = D1, so the stub registers D0 alone. The
-# falling-edge register of IDDRX1F is kept, because read data is taken from
-# it. A tristate driver becomes an AND with its enable, and the input
+# the timing run each becomes a fabric register on its own clock. The
+# ODDRX1F stub registers D0 and D1 and ORs them, so that both inputs of the
+# CS# cell stay timed. The falling-edge register of IDDRX1F is kept, because
+# read data is taken from it. A tristate driver becomes an AND with its enable, and the input
 # registers move onto separate input ports, because fed from the
 # controller's own outputs they would fold the read path into constants.
 hierarchy -top hyperram_controller
@@ -36,8 +36,10 @@ hierarchy -top hyperram_controller
 if {$stub} {
   set stub_file $outdir/io_stub.v
   set handle [open $stub_file w]
-  puts $handle "module ooc_output_stub(input D0, input D1, input SCLK, input RST, output reg Q);"
-  puts $handle "  always @(posedge SCLK) Q <= D0;"
+  puts $handle "module ooc_output_stub(input D0, input D1, input SCLK, input RST, output Q);"
+  puts $handle "  reg early, late;"
+  puts $handle "  always @(posedge SCLK) begin early <= D0; late <= D1; end"
+  puts $handle "  assign Q = early | late;"
   puts $handle "endmodule"
   puts $handle "module ooc_capture_stub(input D, input SCLK, input RST, output reg Q0, output reg Q1);"
   puts $handle "  reg fall;"

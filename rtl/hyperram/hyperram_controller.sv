@@ -276,6 +276,16 @@ module hyperram_controller
   assign busy_sum = {1'b0, dropped_busy} + 33'(busy_increment);
   assign full_sum = {1'b0, dropped_full} + 33'(full_increment);
 
+  logic [31:0] write_index_step;
+  logic [11:0] outstanding_step;
+  logic [11:0] freed;
+  logic [11:0] freed_step;
+
+  assign write_index_step = write_index + 32'd1;
+  assign outstanding_step = outstanding + 12'd1;
+  assign freed            = write_index[11:0] - bus_data[11:0];
+  assign freed_step       = write_index_step[11:0] - bus_data[11:0];
+
   logic command_valid;
   logic command_taken;
 
@@ -285,9 +295,14 @@ module hyperram_controller
   always_comb begin
     control_enable_next = write_control ? bus_data[0] : control_enable;
 
-    write_index_next = write_index + 32'(record_written);
+    // Every sum is formed from registers alone, and the late record_written
+    // and release_taken only select among them.
+    write_index_next = record_written ? write_index_step : write_index;
     read_index_next  = release_taken ? bus_data : read_index;
-    outstanding_next = (release_taken ? release_remaining[11:0] : outstanding) + 12'(record_written);
+    if (release_taken)
+      outstanding_next = record_written ? freed_step : freed;
+    else
+      outstanding_next = record_written ? outstanding_step : outstanding;
 
     if (write_dropped_busy)
       dropped_busy_next = 32'(busy_increment);
@@ -402,32 +417,70 @@ module hyperram_controller
   // Register read
   // ===========================================================================
   // The read data must leave a register one cycle after reg_read, so the
-  // address is decoded as it arrives. A read returns the value that the
-  // register takes at the end of its cycle, which includes a write strobed
-  // in the cycle before.
+  // address is decoded as it arrives. A write strobed in the cycle before a
+  // read has not reached its register yet, so that register's next value is
+  // returned instead. An INDEX_ERROR raised by that write is returned the
+  // same way to a read of CAPTURE_STATUS.
+  // The read index and INDEX_ERROR depend on the late legality check, so
+  // they are selected last.
+  logic        recent_hit;
+  logic        release_index_hit;
+  logic        release_status_hit;
+  logic [31:0] recent_value;
+  logic [31:0] current_value;
+  logic [31:0] early_value;
   logic [31:0] register_data;
+
+  assign recent_hit         = bus_write && reg_address == bus_address && !write_read_index;
+  assign release_index_hit  = write_read_index && reg_address == CAPTURE_READ_INDEX;
+  assign release_status_hit = write_read_index && reg_address == CAPTURE_STATUS;
+
+  always_comb begin
+    case (bus_address)
+      CAPTURE_CONTROL:      recent_value = {31'd0, control_enable_next};
+      CAPTURE_DROPPED_BUSY: recent_value = dropped_busy_next;
+      CAPTURE_DROPPED_FULL: recent_value = dropped_full_next;
+      CAPTURE_STATUS:       recent_value = {30'd0, strobe_error_next, index_error_next};
+      HRAM_ADDRESS:         recent_value = {9'd0, host_address_next, 2'd0};
+      HRAM_WRITE_DATA:      recent_value = host_write_data_next;
+      HRAM_COMMAND:         recent_value = {22'd0, overrun_next, host_pending_next || !hram_ready, 5'd0,
+                                            command_taken ? bus_data[2:0] : host_code};
+      HRAM_LENGTH:          recent_value = {25'd0, host_length_next};
+      default:              recent_value = current_value;
+    endcase
+  end
+
+  always_comb begin
+    if (reg_address[15:8] == HRAM_BUFFER_BASE[15:8])
+      current_value = buffer[reg_address[7:2]];
+    else
+      case (reg_address)
+        CAPTURE_CONTROL:      current_value = {31'd0, control_enable};
+        CAPTURE_WRITE_INDEX:  current_value = write_index;
+        CAPTURE_READ_INDEX:   current_value = read_index;
+        CAPTURE_DROPPED_BUSY: current_value = dropped_busy;
+        CAPTURE_DROPPED_FULL: current_value = dropped_full;
+        CAPTURE_STATUS:       current_value = {30'd0, strobe_error, index_error};
+        HRAM_ADDRESS:         current_value = {9'd0, host_address, 2'd0};
+        HRAM_WRITE_DATA:      current_value = host_write_data;
+        HRAM_READ_DATA:       current_value = host_read_data;
+        HRAM_COMMAND:         current_value = {22'd0, overrun, host_pending || !hram_ready, 5'd0, host_code};
+        HRAM_LENGTH:          current_value = {25'd0, host_length};
+        default:              current_value = '0;
+      endcase
+  end
+
+  assign early_value = recent_hit ? recent_value : current_value;
 
   always_ff @(posedge clk_sys) begin
     register_data <= '0;
     if (reg_read) begin
-      if (reg_address[15:8] == HRAM_BUFFER_BASE[15:8])
-        register_data <= buffer[reg_address[7:2]];
+      if (release_index_hit)
+        register_data <= release_legal ? bus_data : read_index;
+      else if (release_status_hit)
+        register_data <= {30'd0, strobe_error_next, index_error || !release_legal};
       else
-        case (reg_address)
-          CAPTURE_CONTROL:      register_data <= {31'd0, control_enable_next};
-          CAPTURE_WRITE_INDEX:  register_data <= write_index_next;
-          CAPTURE_READ_INDEX:   register_data <= read_index_next;
-          CAPTURE_DROPPED_BUSY: register_data <= dropped_busy_next;
-          CAPTURE_DROPPED_FULL: register_data <= dropped_full_next;
-          CAPTURE_STATUS:       register_data <= {30'd0, strobe_error_next, index_error_next};
-          HRAM_ADDRESS:         register_data <= {9'd0, host_address_next, 2'd0};
-          HRAM_WRITE_DATA:      register_data <= host_write_data_next;
-          HRAM_READ_DATA:       register_data <= host_read_data;
-          HRAM_COMMAND:         register_data <= {22'd0, overrun_next, host_pending_next || !hram_ready,
-                                                  5'd0, command_taken ? bus_data[2:0] : host_code};
-          HRAM_LENGTH:          register_data <= {25'd0, host_length_next};
-          default:              register_data <= '0;
-        endcase
+        register_data <= early_value;
     end
   end
 
