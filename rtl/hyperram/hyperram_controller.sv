@@ -252,13 +252,13 @@ module hyperram_controller
   // index's distance from it are below 4,096. Both differences run in
   // parallel, and neither feeds a magnitude comparison.
   logic [19:0] release_advance;
-  logic [31:0] release_remaining;
+  logic [19:0] release_remaining;
   logic        release_legal;
   logic        release_taken;
 
   assign release_advance   = 20'((bus_data - read_index) >> 12);
-  assign release_remaining = write_index - bus_data;
-  assign release_legal     = release_advance == '0 && release_remaining[31:12] == '0;
+  assign release_remaining = 20'((write_index - bus_data) >> 12);
+  assign release_legal     = release_advance == '0 && release_remaining == '0;
   assign release_taken     = write_read_index && release_legal;
 
   // Drops are counted one cycle after they occur, and the counters stop at
