@@ -17,7 +17,11 @@ constrained at 133 MHz, a third above the 100 MHz target. A ninth run
 places the controller on its own bank-4 balls from constraints/figurehead.lpf
 (flow/ooc/hram.pads.sv, grade 8 seed 1, clocks from the project PLL at
 100 MHz). The final figures are in figures.txt beside this record, with the
-nextpnr-ecp5 reports of the nine runs, all at commit 2967616.
+nextpnr-ecp5 reports of the nine runs, all at commit 2967616. Section 5
+records the rerun after the transaction timing and register bus changes,
+grade 8 and grade 7 on seed 1 and the pad run, at commit a26babf. Its
+figures.txt, grade8.seed1, grade7.seed1 and pads reports replace those of
+commit 2967616, and the seed 2 to 4 reports are still those of 2967616.
 
 The packer refuses ODDRX1F and IDDRX1F cells without a pad, so for these runs
 each becomes a fabric register on its own clock, a tristate driver becomes an
@@ -106,3 +110,43 @@ specification section 10.11 rests on the database cell figures and assumed
 clock and board terms instead. nextpnr's timing model has one corner per
 grade, so no process, voltage or temperature spread is covered. The pad run
 was made on grade 8 seed 1 only.
+
+## 5. Rerun after the transaction and register bus changes
+
+The controller now takes CS# low and high on the falling clk_sys edge
+(ODDRX1F with D0 and D1 apart), holds CS# high 5 cycles after a write, and
+registers the register bus before any decode, so that the QSPI target's
+write data no longer reaches the read-index check in the same cycle. The
+read-index check now uses two parallel differences whose high bits must be
+zero. A read in the cycle after a write returns the written register's new
+value through a bypass, because the unit bench reads back in that cycle.
+The OOC stub now registers both ODDRX1F inputs, since the CS# cell uses
+D1. The runs were made with SEEDS=1 GRADE7_SEEDS=1.
+
+    grade8.seed1: clk_sys    127.88 MHz at 133.01 MHz FAIL
+    grade7.seed1: clk_sys    110.71 MHz at 133.01 MHz FAIL
+    pads: $glbnet$clk_sys  135.24 MHz at 100.00 MHz PASS
+    grade7.seed1: clk_sys to negedge clk_sys90  0.88 ns against 5.00 ns PASS
+
+Both out-of-context runs miss the 133 MHz aim and meet the 100 MHz target.
+The worst grade-7 path starts at write_index, runs through the 32-bit
+difference of the read-index check, its high-bit zero test and the bypass
+into reg_read_data (3.52 ns logic, 5.51 ns routing). The worst grade-8 path
+is the bypass's address decode into reg_read_data. Both exist only because
+a read in the cycle after a write must see it. The register-bus changes
+were made in three steps, listed below with the grade-8 and grade-7 seed-1
+figures.
+
+| Step | Grade 8 (MHz) | Grade 7 (MHz) | Pads, grade 8 (MHz) |
+|---|---|---|---|
+| before, commit 2967616 | 154.70 | 145.37 | 164.61 |
+| bus registered, reads of next values | 124.01 | 107.64 | 105.10 |
+| current values, bypass for the cycle after a write | 119.47 | 105.14 | 123.61 |
+| sums from registers, late selects, commit a26babf | 127.88 | 110.71 | 135.24 |
+
+Synthesis now gives 1,233 LUT4, 212 CCU2C, 832 TRELLIS_FF, 32
+TRELLIS_DPR16X4, 12 ODDRX1F and 9 IDDRX1F, and placement 1,975
+TRELLIS_COMB. Grade 8 and grade 7 were run on seed 1 only, so the seed
+spread of this netlist is not known, and the whole image has not been
+placed with it.
+
