@@ -1982,22 +1982,23 @@ boundary without added latency, and that in a read the part holds RWDS low,
 or leaves it to the pull-down, from the end of the command until the first
 data byte.
 
-A transaction is built from the slots below, counted from 0. Slot 0 takes
-CS# low with CK held low, which gives 12.5 ns of CS# setup before the first
-CK edge. The part counts its initial latency from the end of the third
-command clock, so data starts in slot 31, on a rising CK edge.
+A transaction is built from the slots below, counted from 0. CS# falls
+halfway through slot 0, with CK held low, which gives 7.5 ns of CS# setup
+before the first CK edge. It rises halfway through the last slot, 2.5 ns
+after the last CK edge. The part counts its initial latency from the end of
+the third command clock, so data starts in slot 31, on a rising CK edge.
 
 =========  =====================================================================
 Slots      Content
 =========  =====================================================================
-0          CS# low, CK low, DQ driven
+0          CS# low from the middle of the slot, CK low, DQ driven
 1 to 6     command and address bytes CA[47:40] to CA[7:0], CK rising in slot 1
 7 to 30    initial latency, 12 CK; a read releases DQ from slot 7, a write
            drives RWDS low from slot 29
 31 to      data, one byte per slot in ascending byte address, the even byte on
 30 + B     the rising CK edge; a write drives RWDS low (no byte masked)
-31 + B,    read only: CS# stays low with CK low, so that the last byte is still
-32 + B     driven when it is sampled
+31 + B,    read only: CS# stays low with CK low until the middle of slot
+32 + B     32 + B, so that the last byte is still driven when it is sampled
 =========  =====================================================================
 
 The command and address word CA[47:0] is formed as follows, where the word
@@ -2018,23 +2019,43 @@ A byte at an even byte address is the first byte of a part word, on the
 rising CK edge. The part itself names that byte D15 to D8 of its word, which
 matters only to a tool that reads the part outside the image.
 
-After a transaction CS# stays high for at least 7 cycles (70 ns), or 6 cycles
-between the read and the write of a locked RMW. The transactions that the
-controller issues are listed below. The period is the time from the start of
-one transaction to the start of the next when another request is waiting. A
-body burst keeps CS# low for 2.87 µs, within the 4 µs maximum.
+A write of B bytes therefore holds CS# low for 30 + B cycles and a read for
+32 + B cycles. After a write CS# stays high for at least 5 cycles (50 ns).
+After a read the controller waits for the last byte to be assembled, so CS#
+stays high for 6 cycles before the write of a locked RMW and 7 cycles before
+any other transaction. Four cycles would meet the part's 40 ns only at zero
+margin, and the budget of section 10.11 shows that the output buffer spread
+and the clock jitter then leave it 0.39 ns short, so the fifth cycle is
+kept. The transactions that the controller issues are listed below. The
+period is the time from the start of one transaction to the start of the
+next when another request is waiting. A body burst keeps CS# low for
+2.86 µs, within the 4 µs maximum.
 
 ==============================================  ==========  ========  ========  ========
 Transaction                                     Data bytes  Cycles    Period    CS# low
 ==============================================  ==========  ========  ========  ========
-Host or capture word write, header clear        4           42        0.42 µs   0.35 µs
-Host word read                                  4           44        0.44 µs   0.37 µs
-Locked RMW (statistics, host read-and-clear)    4 + 4       85        0.85 µs   0.37 µs
-Capture body burst                              256         294       2.94 µs   2.87 µs
-Capture last body burst or header               64          102       1.02 µs   0.95 µs
-Host block read of 64 words                     256         296       2.96 µs   2.89 µs
-Capture record (clear, 12 bursts, header)       2,948       3,480     34.80 µs
+Host or capture word write, header clear        4           39        0.39 µs   0.34 µs
+Host word read                                  4           43        0.43 µs   0.36 µs
+Locked RMW (statistics, host read-and-clear)    4 + 4       81        0.81 µs   0.36 µs
+Capture body burst                              256         291       2.91 µs   2.86 µs
+Capture last body burst or header               64          99        0.99 µs   0.94 µs
+Host block read of 64 words                     256         295       2.95 µs   2.88 µs
+Capture record (clear, 12 bursts, header)       2,948       3,438     34.38 µs
 ==============================================  ==========  ========  ========  ========
+
+The read periods hold for a part whose CK-to-output delay lies between 3.0
+and 12.0 ns, and a faster part shortens each read by one cycle (section
+10.11). The record time exceeds the 34.24 µs of a 40 ns CS# high time by
+14 cycles, one per transaction.
+
+An RMW accepted by the controller (rmw_valid and rmw_ready high) completes,
+with rmw_done, within 6.67 µs (667 cycles). The worst case is a host block
+read granted in the cycle of the acceptance, then a capture body burst,
+because round robin serves capture before statistics after a host grant,
+and then the RMW itself. That is 2 cycles to the host's first slot, 295 for
+the block read, 291 for the burst, 42 from the RMW's read to its write and
+37 from the write's first slot to rmw_done. The statistics unit's flush
+service (section 9.6) rests on this figure.
 
 Reads are sampled at the falling edge of clk_sys by IDDRX1F cells, one sample
 per byte. Bank 4 has no DQS-capable or clock-capable pin, so RWDS cannot clock
@@ -2124,14 +2145,20 @@ The rules below complete the table.
 * CAPTURE_CONTROL.ENABLE reaches the dec side as capture_enable only while
   the controller is ready (section 10.8), so no failure is loaded during the
   power-up wait and the sweep.
+* The block registers the register bus before it decodes a write, so every
+  write takes effect at the end of the cycle after its strobe. A read in
+  that cycle returns the written register's new value, and a read of
+  CAPTURE_STATUS returns an INDEX_ERROR that the write raises.
 * A write of CAPTURE_READ_INDEX that would pass CAPTURE_WRITE_INDEX or move
   backwards is ignored and sets INDEX_ERROR. The check uses both indexes as
-  they are in the cycle of the write, and the new index, or INDEX_ERROR,
-  takes effect in the cycle after it.
+  they are in the cycle after the write.
 * The drop counters count one cycle after the drop, and both saturate at
-  2^32 - 1. A failure that finds the staging buffer busy and a record
-  discarded before the controller is ready both count in
-  CAPTURE_DROPPED_BUSY.
+  2^32 - 1. CAPTURE_DROPPED_BUSY counts the failures that found the staging
+  buffer busy and CAPTURE_DROPPED_FULL the records discarded with the ring
+  full. A record handed over during the power-up wait or the sweep of
+  section 10.8 was loaded before a clk_sys reset. It is released without
+  being written and counted in neither counter, and capture_dropped does not
+  pulse for it.
 * Commands 1 and 3 put their word in HRAM_READ_DATA. Command 4 reads
   HRAM_LENGTH words from HRAM_ADDRESS into HRAM_BUFFER(0) upward in one
   transaction and leaves HRAM_READ_DATA unchanged. A write of 0 to
@@ -2146,45 +2173,55 @@ The rules below complete the table.
 10.7 Capture throughput
 -----------------------
 
-A record takes 34.80 µs on an otherwise idle bus. With the staging load of
-under 1 µs at the cutoff, the buffer is free again before the cutoff four
+A record takes 34.38 µs on an otherwise idle bus (section 10.4). The
+staging load of section 10.3 takes 5.0 µs from the cutoff, and the handover
+and release cross in at most 3 clk_sys and 3 clk_dec cycles. The buffer is
+therefore free again 39.5 µs after the cutoff, before the cutoff four
 codewords later (46.08 µs), so capture keeps up with one failure in four
 codewords.
 
 When the statistics and host classes request without pause, each of the
-record's 14 transactions can wait for one transaction of each. With host
-word accesses and read-and-clears (0.85 µs at most) and statistics RMWs
-(0.85 µs), a record takes at most 34.80 + 14 × 1.70 = 58.60 µs, and with the
-load 59.6 µs, so capture keeps up with one failure in six codewords
-(69.12 µs). A host that issues block reads without pause can add 2.96 µs per
-transaction, which gives 88.14 µs and one failure in eight codewords
-(92.16 µs). Neither case reaches one failure in five codewords, so under
-continuous host and statistics traffic the capture rate is one in six with
-word accesses and one in eight with block reads.
+record's 14 transactions can wait for one transaction of each. The cases
+are listed below, each with the 5.0 µs load and the crossings.
+
+==========================================  ==============  =============  ==========================
+Other traffic                               Record          Cutoff to      Keeps up with
+                                                            free buffer
+==========================================  ==============  =============  ==========================
+none                                        34.38 µs        39.5 µs        one failure in 4 (46.08)
+RMWs and host word accesses (0.81 µs each)  57.06 µs        62.1 µs        one failure in 6 (69.12)
+RMWs and host block reads (2.95 µs)         87.02 µs        92.1 µs        one failure in 8 (92.16)
+==========================================  ==============  =============  ==========================
+
+The record under load is 34.38 µs plus 14 waits of 1.62 µs or 3.76 µs.
+Neither loaded case reaches one failure in five codewords (57.60 µs). With
+block reads the margin to eight codewords is under 0.1 µs, so a decoder that
+holds back the load's bank reads (section 10.3) can make a failure in eight
+codewords find the buffer busy.
 
 Statistics flushes use under 1 % of the bus. A bin requests a flush every
 2^17 events, so both LLR histograms at the full rate of 200 million events a
-second each give 3,052 RMWs a second, which occupy the bus for 2.6 ms in
+second each give 3,052 RMWs a second, which occupy the bus for 2.5 ms in
 every second.
-
-An RMW request waits for at most one capture burst (2.94 µs) and one host
-transaction (2.96 µs for a block read), so it completes within 6.75 µs of
-its acceptance.
 
 10.8 Resets
 -----------
 
-A reset of clk_sys alone takes CS# high within two cycles, drives RESET# low
-for as long as it lasts, clears both capture indexes and the drop counters,
-and releases any record that the capture writer has seen but not yet
-released, so the dec side sees the staging buffer free again. After the
-release the controller waits the power-up delay of 150 µs (15,000 cycles),
-because RESET# has reset the part, and then clears every total and header
-word 0 of every record. The totals are cleared by five 64-word bursts and the
-headers by 2,048 word writes, which take 89,539 cycles (0.90 ms) in all. The
-controller is ready 1.05 ms after the release, and only then does it accept
-statistics requests and host commands. HRAM_COMMAND.BUSY is set and captures
-are dropped until then.
+A reset of clk_sys alone takes CS# high within two cycles, clears both
+capture indexes and the drop counters, and releases any record that the
+capture writer has seen but not yet released, so the dec side sees the
+staging buffer free again. Every clk_sys reset, the one at configuration
+included, pulses RESET# low for the length of the reset and 32 cycles
+(320 ns) more, so that even a one-cycle reset meets the part's 200 ns
+minimum. The part is then reset, so the power-up delay of 150 µs (15,000
+cycles) is waited again from the rise of RESET# after every clk_sys reset,
+and the HyperRAM device model of the testbenches expects that wait. The
+controller then clears every total and header word 0 of every record. The
+totals are cleared by five 64-word bursts and the headers by 2,048 word
+writes, which take 83,380 cycles (0.83 ms) in all. The controller is ready
+0.98 ms after the release, and only then does it accept statistics requests
+and host commands. HRAM_COMMAND.BUSY is set and capture_enable is low until
+then.
 
 A reset of clk_dec alone aborts a staging load, which is then never handed to
 the capture writer. A reset of an rx domain alone does not affect the
@@ -2262,13 +2299,14 @@ capture_dec_reset_staging         clk_dec reset alone during a staging load     
 ----------------------------
 
 The HyperRAM port is clocked by CK, the 50 MHz clock divided from clk_sys,
-and every pin of the port is registered in its own I/O cell. DQ, RWDS and CS#
-are launched by ODDRX1F cells on clk_sys with D0 = D1, CK and CK# by ODDRX1F
-cells on clk_sys90, and DQ and RWDS are sampled by IDDRX1F cells on clk_sys.
-The budget is therefore taken at the pins against CK's edges.
+and every pin of the port is registered in its own I/O cell. DQ and RWDS
+are launched by ODDRX1F cells on clk_sys with D0 = D1, CS# by an ODDRX1F on
+clk_sys whose D1 differs from D0 in the first and the last slot, CK and CK#
+by ODDRX1F cells on clk_sys90, and DQ and RWDS are sampled by IDDRX1F cells
+on clk_sys. The budget is therefore taken at the pins against CK's edges.
 
-CK changes 2.5 ns after DQ, CS# and RWDS for the same byte, a quarter of the
-10 ns byte. The edges of clk_sys90 fall a quarter and three quarters into
+CK changes 2.5 ns after DQ and RWDS for the same byte, a quarter of the
+10 ns byte, and CS# changes on the falling clk_sys edge, 5 ns into its slot. The edges of clk_sys90 fall a quarter and three quarters into
 every clk_sys cycle, so no clk_sys90 edge lies in the middle of a byte. The
 quarter position leaves 0.7 ns of write setup slack at the part, and it puts
 the read sample at a falling clk_sys edge near the middle of the read window.
@@ -2295,7 +2333,10 @@ Clock jitter                                     0.1 ns          0.1 ns         
 
 The write direction is budgeted at the part. DQ and CK pass the same cells,
 so only the spread of the output buffer, the trace mismatch and the clock
-terms reduce the 2.5 ns and 7.5 ns offsets. CS# and RWDS follow DQ.
+terms reduce the 2.5 ns and 7.5 ns offsets. RWDS follows DQ. The CS# edges
+come from the falling clk_sys edge, so the duty-cycle term (0.2 ns) also
+applies to CS# setup and hold. Both edges of the CS# high time come from
+falling edges, so there only the buffer spread and the jitter apply.
 
 ========================================  ========  ========
 Write path at the part (ns)               Grade 8   Grade 7
@@ -2309,8 +2350,13 @@ Setup slack                               0.71      0.73
 DQ after CK, nominal                      7.50      7.50
 Hold available                            6.71      6.73
 Hold slack                                5.71      5.73
-CS# setup to the first CK edge, slack     8.71      8.73
-CS# hold after the last CK edge, slack    6.71      6.73
+CS# setup to the first CK edge, nominal   7.50      7.50
+CS# setup slack (3.0 ns required)         3.51      3.53
+CS# hold after the last CK edge, nominal  2.50      2.50
+CS# hold slack (0 ns required)            1.51      1.53
+CS# high, nominal (5 cycles)              50.00     50.00
+CS# high slack (40 ns required)           9.61      9.63
+CS# high slack with 4 cycles              -0.39     -0.37
 ========================================  ========  ========
 
 The read direction is budgeted at the IDDRX1F. Times are counted from the
@@ -2357,9 +2403,9 @@ to the falling-edge register, is held to 5.0 ns, which leaves 2.5 ns for
 setup and the 0.6 ns of clock terms. Its hold side is 2.5 ns plus the path
 delay, because the next clk_sys launch comes 2.5 ns after the capture edge.
 flow/ooc/hram.sh reads the routed delay from the nextpnr-ecp5 log and fails
-a run above 5.0 ns. The out-of-context runs measured 0.88 to 1.05 ns over
-grades 8 and 7 and four seeds each, and the controller placed on its own
-bank-4 pads measured 0.91 ns (runs/ooc/hram/figures.txt, commit 2967616).
+a run above 5.0 ns. The out-of-context runs measured 0.79 ns at grade 8 and
+0.88 ns at grade 7 on seed 1, and the controller placed on its own bank-4
+pads measured 0.91 ns (runs/ooc/hram/figures.txt, commit a26babf).
 
 11. Unit interfaces
 ===================
@@ -2495,7 +2541,7 @@ hr_ck_p, hr_ck_n       out  1, 1   CK         HyperRAM CK and CK#, 50 MHz while 
 hr_cs_n                out  1      CK         chip select
 hr_rwds                io   1      CK         read strobe, write mask
 hr_dq                  io   8      CK         data
-hr_reset_n             out  1      clk_sys    low while clk_sys is in reset
+hr_reset_n             out  1      clk_sys    low during a clk_sys reset and 32 cycles more
 rmw_valid, rmw_ready   in,  1      clk_sys    RMW request, accepted when both are high
                        out
 rmw_address            in   21     clk_sys    word address [22:2] of the total
@@ -2521,9 +2567,10 @@ capture_enable         out  1      clk_sys    CAPTURE_CONTROL.ENABLE while ready
 
 The interfaces behave as follows.
 
-* rmw_done follows the write of an accepted RMW, and rmw_ready rises again in
-  the same cycle. An RMW whose read lost its strobe completes without a write
-  (section 10.5, rule 9).
+* rmw_done follows the write of an accepted RMW, at most 6.67 µs after the
+  acceptance (section 10.4), and rmw_ready rises again in the same cycle. An
+  RMW whose read lost its strobe completes without a write (section 10.5,
+  rule 9).
 * stage_handover passes two flip-flops in clk_sys. A record is pending while
   the synchronized level differs from stage_release. The writer sets
   stage_release to the synchronized level in the cycle that the header
@@ -2531,17 +2578,23 @@ The interfaces behave as follows.
 * The writer asks for staging word w three cycles before the sequencer needs
   it. stage_read_data must hold the word in the cycle after
   stage_read_enable.
-* reg_read_data is one register, loaded in the cycle after reg_read and
-  zero in every other cycle.
+* reg_write, reg_address and reg_write_data pass one register before any
+  decode, so a write takes effect at the end of the cycle after its strobe.
+  reg_read_data is one register, loaded at the end of the cycle of reg_read
+  and zero in every other cycle. Its address is decoded as it arrives, and a
+  write of the cycle before is returned by a bypass (section 10.6).
+* capture_written pulses in the first cycle in which CAPTURE_WRITE_INDEX
+  shows the new record, after CS# of the header transaction has risen.
 
-The resources after synthesis are 955 LUT4, 202 CCU2C, 871 flip-flops, 32
-TRELLIS_DPR16X4 for the block read buffer, 12 ODDRX1F and 9 IDDRX1F, and
-1,710 TRELLIS_COMB after placement, against the estimate of 2,100 LUT and
-4 EBR for the controller and capture together. The controller uses no EBR,
-and the staging RAM is counted with capture_stage. Out of context clk_sys
-reaches 154.7 to 173.8 MHz at grade 8 and 142.4 to 156.1 MHz at grade 7
-against 100 MHz, and 164.6 MHz at grade 8 on its own pads
-(runs/ooc/hram/figures.txt, commit 2967616).
+The resources after synthesis are 1,233 LUT4, 212 CCU2C, 832 flip-flops,
+32 TRELLIS_DPR16X4 for the block read buffer, 12 ODDRX1F and 9 IDDRX1F,
+and 1,975 TRELLIS_COMB after placement, against the estimate of 2,100 LUT
+and 4 EBR for the controller and capture together. The controller uses no
+EBR, and the staging RAM is counted with capture_stage. Out of context
+clk_sys reaches 127.9 MHz at grade 8 and 110.7 MHz at grade 7 on seed 1,
+against 100 MHz and short of the 133 MHz aim of the out-of-context runs,
+and 135.2 MHz at grade 8 on its own pads (runs/ooc/hram/figures.txt,
+commit a26babf). The worst paths are the read bypass of section 10.6.
 
 11.6 Host interface
 -------------------
@@ -2816,7 +2869,8 @@ figurehead-ldpc interface.
 ===================
 
 Every signal that crosses between clock domains goes through one of the
-instances below. Each row gives the structure, the bound on its routed delay,
+instances below, and the step from clk_sys to its own quarter-period phase
+clk_sys90 is listed with them because nextpnr-ecp5 does not time it. Each row gives the structure, the bound on its routed delay,
 and the behaviour when either side alone is reset. The output path rows
 repeat section 8.19, which derives their margins.
 
@@ -2863,6 +2917,9 @@ sys to dec, capture  sync_bits, two flip-flops             one clk_dec period   
 enable
 board to sys, QSPI   two flip-flops on SCLK, CS_N and IO   not timed, asynchronous pins    sys reset makes the target wait for CS_N high
 pins                                                       (section 12.5)
+sys to sys90,        fabric register on the falling edge   routed delay at most 5.0 ns,    none, the CK level is reset with the sequencer in
+HyperRAM CK level    of clk_sys90, then the CK and CK#     checked by flow/ooc/hram.sh     clk_sys, and the register has no reset of its own
+                     ODDRX1F cells on its rising edge      (section 10.11)
 ===================  ====================================  ==============================  ===================================================
 
 The bounds on routed delay are checked on the routed design against the
