@@ -20,7 +20,6 @@ module capture_writer
   input  logic [11:0] outstanding,
   output logic        record_written,
   output logic        discard_full,
-  output logic        discard_busy,
 
   output logic        request,
   output logic [20:0] request_word_address,
@@ -82,7 +81,6 @@ module capture_writer
   logic ring_full;
 
   assign ring_full      = outstanding == 12'(RING_WORDS);
-  assign discard_busy   = !reset && !busy && pending && !hram_ready;
   assign discard_full   = !reset && !busy && pending && hram_ready && ring_full;
   assign record_written = !reset && busy && transaction_done && active && step == HEADER_STEP;
 
@@ -92,6 +90,9 @@ module capture_writer
       step          <= '0;
       stage_release <= handover_seen;
     end else if (!busy) begin
+      // A record handed over during the power-up wait or the sweep was
+      // loaded before a clk_sys reset. It is released without a count,
+      // because capture_enable was low when any later failure was offered.
       if (pending) begin
         if (!hram_ready || ring_full) begin
           stage_release <= handover_seen;
@@ -133,26 +134,32 @@ module capture_writer
   // ===========================================================================
   // Data is due three cycles after write_next: the address is registered, the
   // staging RAM answers one cycle later, and the word is registered here.
-  logic [5:0] fetched_word;
+  // Only header words 0 and 1 are substituted. The first word of a body
+  // burst is also word 0 of its transaction and passes unchanged.
+  logic       fetched_valid_word;
+  logic       fetched_number_word;
   logic       fetched_header;
-  logic [5:0] arriving_word;
+  logic       arriving_valid_word;
+  logic       arriving_number_word;
   logic       arriving_header;
   logic       arriving;
 
   always_ff @(posedge clk_sys) begin
-    stage_read_enable  <= write_next && active && !reset;
-    stage_read_address <= step_first + 10'(write_word);
-    fetched_word       <= write_word;
-    fetched_header     <= step == HEADER_STEP;
+    stage_read_enable   <= write_next && active && !reset;
+    stage_read_address  <= step_first + 10'(write_word);
+    fetched_valid_word  <= (step == 4'd0 || step == HEADER_STEP) && write_word == 6'd0;
+    fetched_number_word <= step == HEADER_STEP && write_word == 6'd1;
+    fetched_header      <= step == HEADER_STEP;
 
-    arriving        <= stage_read_enable;
-    arriving_word   <= fetched_word;
-    arriving_header <= fetched_header;
+    arriving             <= stage_read_enable;
+    arriving_valid_word  <= fetched_valid_word;
+    arriving_number_word <= fetched_number_word;
+    arriving_header      <= fetched_header;
 
     if (arriving) begin
-      if (arriving_word == 6'd0)
+      if (arriving_valid_word)
         write_data <= {arriving_header, stage_read_data[30:0]};
-      else if (arriving_word == 6'd1 && arriving_header)
+      else if (arriving_number_word)
         write_data <= write_index;
       else
         write_data <= stage_read_data;
