@@ -2146,9 +2146,9 @@ The rules below complete the table.
   the controller is ready (section 10.8), so no failure is loaded during the
   power-up wait and the sweep.
 * The block registers the register bus before it decodes a write, so every
-  write takes effect at the end of the cycle after its strobe. A read in
-  that cycle returns the written register's new value, and a read of
-  CAPTURE_STATUS returns an INDEX_ERROR that the write raises.
+  write takes effect at the end of the cycle after its strobe. The QSPI
+  target never reads within 16 cycles of a write (section 11.6), so a read
+  always sees it.
 * A write of CAPTURE_READ_INDEX that would pass CAPTURE_WRITE_INDEX or move
   backwards is ignored and sets INDEX_ERROR. The check uses both indexes as
   they are in the cycle after the write.
@@ -2581,8 +2581,9 @@ The interfaces behave as follows.
 * reg_write, reg_address and reg_write_data pass one register before any
   decode, so a write takes effect at the end of the cycle after its strobe.
   reg_read_data is one register, loaded at the end of the cycle of reg_read
-  and zero in every other cycle. Its address is decoded as it arrives, and a
-  write of the cycle before is returned by a bypass (section 10.6).
+  and zero in every other cycle. Its address is decoded as it arrives. A
+  read comes at least 16 cycles after a write (section 11.6), so it never
+  needs the value of a write still in flight.
 * capture_written pulses in the first cycle in which CAPTURE_WRITE_INDEX
   shows the new record, after CS# of the header transaction has risen.
 
@@ -2594,7 +2595,9 @@ EBR, and the staging RAM is counted with capture_stage. Out of context
 clk_sys reaches 127.9 MHz at grade 8 and 110.7 MHz at grade 7 on seed 1,
 against 100 MHz and short of the 133 MHz aim of the out-of-context runs,
 and 135.2 MHz at grade 8 on its own pads (runs/ooc/hram/figures.txt,
-commit a26babf). The worst paths are the read bypass of section 10.6.
+commit a26babf). The worst paths of that run were a read bypass for a read
+in the cycle after a write, which was then removed, because the QSPI target
+never issues one.
 
 11.6 Host interface
 -------------------
@@ -2608,7 +2611,7 @@ drives the interrupt. Both run in clk_sys. The register bus is listed below.
 Signal           Dir    Bits  Meaning
 ===============  =====  ====  ===========================================================
 reg_write        out    1     one-cycle write strobe
-reg_read         out    1     one-cycle read strobe, never in the cycle of a write
+reg_read         out    1     one-cycle read strobe, at least 16 cycles after a write
 reg_address      out    16    byte address, word aligned
 reg_write_data   out    32    write data
 reg_read_data    in     32    from each block, registered: valid in the cycle after

@@ -417,38 +417,10 @@ module hyperram_controller
   // Register read
   // ===========================================================================
   // The read data must leave a register one cycle after reg_read, so the
-  // address is decoded as it arrives. A write strobed in the cycle before a
-  // read has not reached its register yet, so that register's next value is
-  // returned instead. An INDEX_ERROR raised by that write is returned the
-  // same way to a read of CAPTURE_STATUS.
-  // The read index and INDEX_ERROR depend on the late legality check, so
-  // they are selected last.
-  logic        recent_hit;
-  logic        release_index_hit;
-  logic        release_status_hit;
-  logic [31:0] recent_value;
+  // address is decoded as it arrives. A read never comes within 16 cycles of
+  // a write (section 11.6), so every write has reached its register by then.
   logic [31:0] current_value;
-  logic [31:0] early_value;
   logic [31:0] register_data;
-
-  assign recent_hit         = bus_write && reg_address == bus_address && !write_read_index;
-  assign release_index_hit  = write_read_index && reg_address == CAPTURE_READ_INDEX;
-  assign release_status_hit = write_read_index && reg_address == CAPTURE_STATUS;
-
-  always_comb begin
-    case (bus_address)
-      CAPTURE_CONTROL:      recent_value = {31'd0, control_enable_next};
-      CAPTURE_DROPPED_BUSY: recent_value = dropped_busy_next;
-      CAPTURE_DROPPED_FULL: recent_value = dropped_full_next;
-      CAPTURE_STATUS:       recent_value = {30'd0, strobe_error_next, index_error_next};
-      HRAM_ADDRESS:         recent_value = {9'd0, host_address_next, 2'd0};
-      HRAM_WRITE_DATA:      recent_value = host_write_data_next;
-      HRAM_COMMAND:         recent_value = {22'd0, overrun_next, host_pending_next || !hram_ready, 5'd0,
-                                            command_taken ? bus_data[2:0] : host_code};
-      HRAM_LENGTH:          recent_value = {25'd0, host_length_next};
-      default:              recent_value = current_value;
-    endcase
-  end
 
   always_comb begin
     if (reg_address[15:8] == HRAM_BUFFER_BASE[15:8])
@@ -470,18 +442,10 @@ module hyperram_controller
       endcase
   end
 
-  assign early_value = recent_hit ? recent_value : current_value;
-
   always_ff @(posedge clk_sys) begin
     register_data <= '0;
-    if (reg_read) begin
-      if (release_index_hit)
-        register_data <= release_legal ? bus_data : read_index;
-      else if (release_status_hit)
-        register_data <= {30'd0, strobe_error_next, index_error || !release_legal};
-      else
-        register_data <= early_value;
-    end
+    if (reg_read)
+      register_data <= current_value;
   end
 
   assign reg_read_data = register_data;

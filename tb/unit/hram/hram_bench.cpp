@@ -461,6 +461,9 @@ void Bench::reg_write(uint16_t address, uint32_t data) {
   cycle();
   dut->reg_write = 0;
   dut->eval();
+  // The QSPI target leaves at least 16 cycles between a write and the next
+  // read (specification 11.6).
+  cycles(16);
 }
 
 uint32_t Bench::reg_read(uint16_t address) {
