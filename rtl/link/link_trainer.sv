@@ -135,6 +135,7 @@ module link_trainer (
   logic [5:0] run_start  [LANES];
   logic [5:0] run_length [LANES];
   logic [5:0] best_start [LANES];
+  logic [5:0] best_end   [LANES];
   logic [5:0] best_length[LANES];
 
   // tap tracking
@@ -142,7 +143,6 @@ module link_trainer (
   logic [6:0] target [LANES];
   logic [6:0] target_next [LANES];
   logic [4:0] margin;
-  logic [6:0] margin_next;
 
   // deskew arithmetic, offsets relative to lane 0 as signed 3-bit values
   logic signed [2:0] relative   [LANES];
@@ -195,36 +195,33 @@ module link_trainer (
   // bounds it than the eye requires.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      logic [5:0] run_end;
-      logic [7:0] first_tap;
-      logic [7:0] last_tap;
-      run_end   = best_start[lane] + best_length[lane] - 6'd1;
-      first_tap = {best_start[lane], 2'b00};
-      last_tap  = {run_end, 2'b00};
-      if (best_start[lane] != 0 && run_end == 6'(STEPS - 1))
-        target_next[lane] = first_tap + 8'(EDGE_OFFSET) > 8'(LAST_TAP) ? 7'(LAST_TAP)
-                                                                      : 7'(first_tap + 8'(EDGE_OFFSET));
-      else if (best_start[lane] == 0 && run_end != 6'(STEPS - 1))
-        target_next[lane] = last_tap < 8'(EDGE_OFFSET) ? 7'd0 : 7'(last_tap - 8'(EDGE_OFFSET));
+      logic [7:0] from_start;
+      logic [6:0] from_end;
+      from_start = {best_start[lane], 2'b00} + 8'(EDGE_OFFSET);
+      from_end   = 7'({best_end[lane], 2'b00}) - 7'(EDGE_OFFSET);
+      if (best_start[lane] != 0 && best_end[lane] == 6'(STEPS - 1))
+        target_next[lane] = from_start > 8'(LAST_TAP) ? 7'(LAST_TAP) : 7'(from_start);
+      else if (best_start[lane] == 0 && best_end[lane] != 6'(STEPS - 1))
+        target_next[lane] = {best_end[lane], 2'b00} < 8'(EDGE_OFFSET) ? 7'd0 : from_end;
       else
-        target_next[lane] = 7'(first_tap + {1'b0, best_length[lane] - 6'd1, 1'b0});
+        target_next[lane] = 7'({best_start[lane] + best_end[lane], 1'b0});
     end
   end
 
-  // smallest distance from a chosen tap to a bad step, in taps
+  // Distance from each chosen tap to the nearest bad step of its sweep, in
+  // taps, 127 when there is none. The smallest is folded in CENTRE_LOAD, a
+  // pair per cycle, to keep the comparisons off one path.
+  logic [6:0] lane_margin_next [LANES];
+  logic [6:0] lane_margin      [LANES];
+  logic [6:0] pair_margin      [2];
+
   always_comb begin
-    margin_next = 7'd127;
     for (int lane = 0; lane < LANES; lane++) begin
-      logic [5:0] after_run;
       logic [7:0] below;
       logic [7:0] above;
-      after_run = best_start[lane] + best_length[lane];
-      below     = 8'(target[lane]) + 8'd4 - {best_start[lane], 2'b00};
-      above     = {after_run, 2'b00} - 8'(target[lane]);
-      if (best_start[lane] != 0 && below < 8'(margin_next))
-        margin_next = 7'(below);
-      if (after_run != 6'(STEPS) && above < 8'(margin_next))
-        margin_next = 7'(above);
+      below = best_start[lane] == 0 ? 8'd127 : 8'(target[lane]) + 8'd4 - {best_start[lane], 2'b00};
+      above = best_end[lane] == 6'(STEPS - 1) ? 8'd127 : {best_end[lane], 2'b00} + 8'd4 - 8'(target[lane]);
+      lane_margin_next[lane] = below < above ? 7'(below) : 7'(above);
     end
   end
 
@@ -334,6 +331,7 @@ module link_trainer (
               run_length[lane]  <= '0;
               best_length[lane] <= '0;
               best_start[lane]  <= '0;
+              best_end[lane]    <= '0;
               run_start[lane]   <= '0;
             end
           end else if (timer <= 11'(STEPS)) begin
@@ -347,6 +345,7 @@ module link_trainer (
                 if (run_length[lane] >= best_length[lane]) begin
                   best_length[lane] <= run_length[lane] + 1'b1;
                   best_start[lane]  <= (run_length[lane] == 0) ? {1'b0, step} : run_start[lane];
+                  best_end[lane]    <= {1'b0, step};
                 end
               end else begin
                 run_length[lane] <= '0;
@@ -369,9 +368,17 @@ module link_trainer (
         CENTRE_LOAD: begin
           delay_loadn <= 1'b0;
           timer       <= timer + 1'b1;
-          margin      <= margin_next[6:2];
           for (int lane = 0; lane < LANES; lane++)
             tap[lane] <= '0;
+          if (timer == 11'd0)
+            for (int lane = 0; lane < LANES; lane++)
+              lane_margin[lane] <= lane_margin_next[lane];
+          if (timer == 11'd1)
+            for (int pair = 0; pair < 2; pair++)
+              pair_margin[pair] <= lane_margin[2*pair] < lane_margin[2*pair + 1] ? lane_margin[2*pair]
+                                                                                 : lane_margin[2*pair + 1];
+          if (timer == 11'd2)
+            margin <= pair_margin[0] < pair_margin[1] ? pair_margin[0][6:2] : pair_margin[1][6:2];
           if (timer == 11'd3) begin
             delay_loadn <= 1'b1;
             timer       <= '0;
@@ -460,6 +467,30 @@ module link_trainer (
       endcase
     end
   end
+
+`ifdef FIGUREHEAD_SIM
+  // --------------------------------------------------------------------------
+  // Pass log for the testbench, with +training_log
+  // --------------------------------------------------------------------------
+  train_state_t state_previous;
+  bit           log_enabled;
+
+  initial log_enabled = $test$plusargs("training_log");
+
+  always @(posedge clk) begin
+    state_previous <= state;
+    if (log_enabled && !local_reset && state != state_previous) begin
+      if (state == ALIGNED)
+        $display("%0t ps %m: pass %0d aligned, taps %0d %0d %0d %0d, bit delays %0d %0d %0d %0d", $time, passes,
+                 tap[0], tap[1], tap[2], tap[3], lane_skew[0], lane_skew[1], lane_skew[2], lane_skew[3]);
+      else if (state == TRAIN_LOAD)
+        $display("%0t ps %m: pass ends in %s, retraining", $time, state_previous.name());
+      else if (state == TRAIN_SCAN)
+        $display("%0t ps %m: pass %0d swept, maps %08h %08h %08h %08h", $time, passes, good_map[0], good_map[1],
+                 good_map[2], good_map[3]);
+    end
+  end
+`endif
 
   // --------------------------------------------------------------------------
   // Status

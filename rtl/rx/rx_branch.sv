@@ -189,7 +189,7 @@ module rx_branch
   // --------------------------------------------------------------------------
   // The fill seen by the write side runs a few cycles behind the pops, far
   // less than the spacing of two pushes.
-  localparam int DESC_FIFO_BOUND = 2;
+  localparam int DESC_FIFO_BOUND = 1;
 
   logic [DESC_FIFO_DEPTH_LOG2:0] write_side_fill;
 

@@ -26,7 +26,7 @@ deskew_parity|link/link_trainer.sv|{3'b000, base_odd}|4'b0000
 bank_address|bank/softbit_bank.sv|{1'b0, read_slot, 3'b000}|{2'b00, read_slot, 2'b00}
 combiner_sum|bank/combiner.sv|6'(signed'(bank_b_rd_data|6'(signed'(bank_a_rd_data
 stamp_latency|rx/rx_branch.sv|STAMP_LATENCY = 1|STAMP_LATENCY = 3
-eye_centre|link/link_trainer.sv|7'(first_tap + {1'b0, best_length[lane] - 6'd1, 1'b0})|7'(first_tap)
+eye_centre|link/link_trainer.sv|7'({best_start[lane] + best_end[lane], 1'b0})|7'({best_start[lane], 2'b00})
 edge_offset|link/link_trainer.sv|localparam int EDGE_OFFSET   = 84;|localparam int EDGE_OFFSET   = 0;
 grace_restart|link/link_trainer.sv|if (grace != 0 && !(|if (1'b0 && !(
 drop_flag|rx/rx_branch.sv|desc_dropped <= descriptor_push && desc_full;|desc_dropped <= 1'b0;

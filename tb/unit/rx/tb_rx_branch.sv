@@ -690,6 +690,26 @@ module tb_rx_branch;
       if (lane == 0 && int'(status[26:20]) != tap)
         fail($sformatf("branch %0d training status shows tap %0d, trainer %0d", branch, status[26:20], tap));
     end
+    begin
+      int smallest;
+      smallest = 127;
+      for (int lane = 0; lane < 4; lane++) begin
+        int start;
+        int length;
+        int tap;
+        start  = branch == 0 ? int'(branch_a.link.trainer.best_start[lane]) : int'(branch_b.link.trainer.best_start[lane]);
+        length = branch == 0 ? int'(branch_a.link.trainer.best_length[lane])
+                             : int'(branch_b.link.trainer.best_length[lane]);
+        tap    = branch == 0 ? int'(branch_a.link.trainer.tap[lane]) : int'(branch_b.link.trainer.tap[lane]);
+        if (start != 0 && tap + 4 - 4 * start < smallest)
+          smallest = tap + 4 - 4 * start;
+        if (start + length != 32 && 4 * (start + length) - tap < smallest)
+          smallest = 4 * (start + length) - tap;
+      end
+      if (int'(status[31:27]) != smallest / 4)
+        fail($sformatf("branch %0d training status shows margin %0d steps, runs give %0d", branch, status[31:27],
+                       smallest / 4));
+    end
     if (status[3:0] != 4'd11 || status[7:4] == 4'd0)
       fail($sformatf("branch %0d training status %08h at lock, expected state 11 and a pass count", branch,
                      status));
