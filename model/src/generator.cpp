@@ -126,6 +126,20 @@ Trace generate_trace(const Settings& s, const std::string& source) {
         }
         trace.events.push_back(event);
     }
+    // Clock glitches, an even number so that the clock ends in its own phase.
+    // Each is a clock_start of a running clock.
+    std::vector<std::pair<int64_t, int64_t>> glitch_windows[2];
+    for (int b = 0; b < 2; ++b)
+        for (const auto& glitch : s.branch[b].glitches) {
+            const EventSetting& first = glitch.first;
+            if (first.codeword >= s.codewords) throw std::runtime_error("glitch refers to codeword past the end");
+            const int64_t start = first.codeword >= 0 ? t_air[first.codeword] + first.time_ns : first.time_ns;
+            int64_t count = glitch.duration_ns / glitch.spacing_ns + 1;
+            count += count % 2;
+            for (int64_t k = 0; k < count; ++k)
+                trace.events.push_back({start + k * glitch.spacing_ns, "clock_start", first.argument});
+            glitch_windows[b].emplace_back(start, start + (count - 1) * glitch.spacing_ns);
+        }
     std::stable_sort(trace.events.begin(), trace.events.end(),
                      [](const TraceEvent& a, const TraceEvent& b) { return a.time_ns < b.time_ns; });
 
@@ -231,6 +245,15 @@ Trace generate_trace(const Settings& s, const std::string& source) {
             previous = n;
         }
     }
+
+    // a glitching clock carries no frame, so every frame sent is whole
+    for (int b = 0; b < 2; ++b)
+        for (const auto& [first, last] : glitch_windows[b])
+            for (int n = 0; n < s.codewords; ++n) {
+                const int64_t pin = t_air[n] + s.branch[b].latency_ns;
+                if (trace.records[n].branch[b].sent() && pin + 100 > first - 100 && pin - 8800 < last + 100)
+                    throw std::runtime_error("clock glitch during a frame sent by that branch");
+            }
     return trace;
 }
 

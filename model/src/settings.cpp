@@ -109,6 +109,17 @@ void apply(Settings& s, const std::string& key, const std::string& value) {
         else if (base == "perr_probability") b.payload_error_probability = to_double(value);
         else if (base == "clock") pair(value, b.clock_ppm, b.clock_drift);
         else if (base == "latency_ns") b.latency_ns = to_int(value);
+        else if (base == "glitch") {
+            const auto list = words(value);
+            if (list.size() != 3) throw std::invalid_argument("glitch needs a time, a duration and a spacing in ns");
+            GlitchSetting glitch;
+            glitch.first = event(list[0] + " clock_start " + (key.back() == 'a' ? "A" : "B"));
+            glitch.duration_ns = to_int(list[1]);
+            glitch.spacing_ns = to_int(list[2]);
+            if (glitch.duration_ns < 0 || glitch.spacing_ns < 100)
+                throw std::invalid_argument("glitch duration must not be negative, spacing at least 100 ns");
+            b.glitches.push_back(glitch);
+        }
         else throw std::invalid_argument("unknown key " + key);
         return;
     }

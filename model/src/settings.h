@@ -29,9 +29,19 @@ struct EventSetting {
     std::string kind, argument;
 };
 
+// Glitches of a returning forwarded clock: from `first` for duration_ns,
+// one every spacing_ns, written into the trace as clock_start events of a
+// running clock
+struct GlitchSetting {
+    EventSetting first;
+    int64_t duration_ns = 0;
+    int64_t spacing_ns = 0;
+};
+
 struct BranchSetting {
     double snr_offset_db = 0.0;
     std::vector<IndexRange> dead;
+    std::vector<GlitchSetting> glitches;
     std::vector<int64_t> header_errors, payload_errors;
     double header_error_probability = 0.0;
     double payload_error_probability = 0.0;

@@ -548,14 +548,41 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
   // ---------------------------------------------------------------------------
   // rejoin after a clock restart
   // ---------------------------------------------------------------------------
-  for (const TraceEvent& event : trace.events) {
-    if (event.kind != "clock_start") continue;
-    int b = event.argument == "A" ? 0 : 1;
-    int64_t start = event.time_ns * 1000;
+  // A clock_start of a stopped clock is a return, counted from that event to
+  // the branch's first descriptor with payload_ok. A clock_start of a running
+  // clock is a glitch and does not restart the count.
+  struct ClockReturn {
+    int branch;
+    int64_t start_ps;
+    int glitches = 0;
+  };
+  std::vector<ClockReturn> returns;
+  {
+    bool running[2] = {true, true};
+    for (const TraceEvent& event : trace.events) {
+      if (event.kind != "clock_stop" && event.kind != "clock_start") continue;
+      int b = event.argument == "A" ? 0 : 1;
+      if (event.kind == "clock_stop") running[b] = false;
+      else if (!running[b]) {
+        running[b] = true;
+        returns.push_back({b, event.time_ns * 1000});
+      } else {
+        for (auto it = returns.rbegin(); it != returns.rend(); ++it)
+          if (it->branch == b) {
+            ++it->glitches;
+            break;
+          }
+      }
+    }
+  }
+  int64_t rejoin_longest = -1;
+  for (const ClockReturn& clock_return : returns) {
+    int b = clock_return.branch;
+    int64_t start = clock_return.start_ps;
     int64_t deadline = start + kRejoinLimitPs;
     int64_t next_stop = INT64_MAX;
     for (const TraceEvent& other : trace.events)
-      if (other.kind == "clock_stop" && other.argument == event.argument && other.time_ns * 1000 > start)
+      if (other.kind == "clock_stop" && other.argument == std::string(1, "AB"[b]) && other.time_ns * 1000 > start)
         next_stop = std::min(next_stop, other.time_ns * 1000);
     std::optional<int64_t> back;
     for (const DescEvent& desc : obs.descs)
@@ -564,6 +591,7 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
         break;
       }
     std::string where = format("%.3f ns branch %c", ns(double(start)), "AB"[b]);
+    if (clock_return.glitches) where += format(" (%d glitches)", clock_return.glitches);
     bool good_frame = false;
     for (size_t n = 0; n < count; ++n) {
       const SentFrame& sent = (*run.sent[b])[n];
@@ -578,6 +606,7 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
       }
     if (back && *back <= deadline && *back < next_stop) {
       ++rejoin.passed;
+      rejoin_longest = std::max(rejoin_longest, *back - start);
       std::string use = used ? format(", first job using it %.1f us after", (*used - start) / 1e6)
                              : std::string(", no job used it");
       rejoin.messages.push_back(where + format(": first descriptor %.1f us after the restart", (*back - start) / 1e6) +
@@ -592,6 +621,9 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
       fail(rejoin, where + ": no descriptor within 1 ms of the restart");
     }
   }
+  if (rejoin_longest >= 0)
+    rejoin.messages.insert(rejoin.messages.begin(),
+                           format("longest rejoin %.1f us against 1,000 us", rejoin_longest / 1e6));
 
   if (stamp_low <= stamp_high)
     stamps.messages.insert(stamps.messages.begin(), format("stamp less pin time: %lld to %lld ticks",

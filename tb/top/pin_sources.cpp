@@ -7,6 +7,10 @@
 
 #include <algorithm>
 #include <cmath>
+#include <cstdlib>
+#include <sstream>
+
+#include "verilated.h"
 
 namespace tb {
 
@@ -39,6 +43,25 @@ LinkSource::LinkSource(int branch, const Trace& trace, uint64_t seed)
   for (double& lane : lane_skew_ps) lane = skew(rng_);
   sent.resize(trace.records.size());
 
+  // +lane_skew_a=<ps>,<ps>,<ps>,<ps> replaces the drawn skews of that branch
+  std::string option = std::string("lane_skew_") + (branch ? "b" : "a") + "=";
+  std::string match = Verilated::commandArgsPlusMatch(option.c_str());
+  if (!match.empty()) {
+    std::istringstream list(match.substr(option.size() + 1));
+    std::string field;
+    int lane = 0;
+    while (std::getline(list, field, ',')) {
+      char* end = nullptr;
+      double value = std::strtod(field.c_str(), &end);
+      if (lane > 3 || end == field.c_str() || *end) {
+        errors.push_back("+" + option + " needs four skews in ps");
+        break;
+      }
+      lane_skew_ps[lane++] = value;
+    }
+    if (lane != 4 && errors.empty()) errors.push_back("+" + option + " needs four skews in ps");
+  }
+
   // clock events of this branch in time order
   const char* name = branch ? "B" : "A";
   for (const TraceEvent& event : trace.events)
@@ -59,13 +82,19 @@ double LinkSource::half_period(double time_ps) const {
 void LinkSource::generate(double horizon_ps) {
   while (next_rise_ < horizon_ps) {
     // apply clock events that fall before the next rising edge
+    // A start of a running clock is a glitch: the clock slips one bit
+    // behind its data, and the next glitch brings it back.
     while (next_clock_event_ < clock_events_.size() && clock_events_[next_clock_event_].first <= next_rise_) {
       auto [time, start] = clock_events_[next_clock_event_++];
       if (start && !running_) {
         running_ = true;
         ++segment_;
         next_rise_ = std::max(next_rise_, time);
-      } else if (!start) {
+      } else if (start) {
+        ++glitches;
+        if (clock_late_ && !slots_.empty()) slots_.back().short_high = true;
+        clock_late_ = !clock_late_;
+      } else {
         running_ = false;
       }
     }
@@ -84,6 +113,7 @@ void LinkSource::generate(double horizon_ps) {
     slot.rise = next_rise_;
     slot.fall = slot.rise + half_period(slot.rise);
     slot.byte = kIdle[slot.index & 3];
+    slot.clock_late = clock_late_;
     next_rise_ = slot.fall + half_period(slot.fall);
     slots_.push_back(slot);
   }
@@ -172,8 +202,13 @@ void LinkSource::prepare(double horizon_ps) {
 void LinkSource::emit(double until_ps, PinQueue& queue) {
   while (!slots_.empty() && slots_.front().rise < until_ps) {
     const Slot& slot = slots_.front();
-    queue.push({std::llround(slot.rise), clock_pin_, 1});
-    queue.push({std::llround(slot.fall), clock_pin_, 0});
+    // A late clock rises at the data's falling edge and falls at the next
+    // rising one, or halfway there when it catches up (a 2.5 ns pulse).
+    double half = slot.fall - slot.rise;
+    double clock_rise = slot.clock_late ? slot.fall : slot.rise;
+    double clock_fall = !slot.clock_late ? slot.fall : slot.short_high ? slot.fall + half / 2 : slot.fall + half;
+    queue.push({std::llround(clock_rise), clock_pin_, 1});
+    queue.push({std::llround(clock_fall), clock_pin_, 0});
     for (int lane = 0; lane < 4; ++lane) {
       int high = (slot.byte >> (7 - lane)) & 1;
       int low = (slot.byte >> (3 - lane)) & 1;

@@ -57,6 +57,7 @@ class LinkSource {
   std::vector<std::string> errors;
   std::vector<std::string> notes;
   double lane_skew_ps[4];
+  int glitches = 0;
 
  private:
   struct Slot {
@@ -65,6 +66,8 @@ class LinkSource {
     double rise;
     double fall;
     uint8_t byte;
+    bool clock_late = false;  // clock one bit behind the data after a glitch
+    bool short_high = false;  // clock catches up with the data after this slot
   };
 
   double half_period(double time_ps) const;
@@ -84,6 +87,7 @@ class LinkSource {
   std::vector<std::pair<double, bool>> clock_events_;  // time, running afterwards
   size_t next_clock_event_ = 0;
   bool running_ = true;
+  bool clock_late_ = false;
   int segment_ = 0;
   double next_rise_;
   int64_t next_index_ = 0;
