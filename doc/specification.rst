@@ -84,8 +84,7 @@ Each front-end drives four LVDS data lanes and a forwarded clock. Data is
 double data rate and edge aligned with the forwarded clock, so one byte is
 carried per clock period. The figures below are the front-end's and are
 assumed until its datasheet gives them. The receiver of section 3.6 relies on
-them. A receive timing budget built on these figures is not yet part of this
-specification.
+them, and section 3.7 builds the receive timing budget on them.
 
 =======================================  =====================  =========
 Parameter                                Value                  Status
@@ -98,7 +97,14 @@ Lane to lane skew                        within one bit (5 ns)  assumed
 Jitter at the receiver, peak to peak     0.2 ns                 assumed
 Inter-branch skew of the last symbol     at most 2 µs           assumed
 Front-end latency variation              +/-20 ns               assumed
+Glitches of a returning clock            at most 100 µs         assumed
 =======================================  =====================  =========
+
+The jitter figure includes the forwarded clock's duty-cycle error. The data
+to clock skew is the front-end's own, and the lane to lane skew includes the
+board's routing as well. A clock that returns after a stop may glitch for up
+to 100 µs, so that its edges slip against the data, and the front-end sends
+only idle bytes until its clock is clean.
 
 3.2 Lane and bit order
 ----------------------
@@ -163,11 +169,12 @@ clock on the branch's primary clock pin. The receiver works in the following
 order.
 
 1. Eye training. All four DELAYF taps move together in steps of four taps
-   from 0 to 124. At each step every lane is marked good when a window of 32
-   clock periods matches the idle pattern exactly at some bit phase, and bad
-   when no window has matched within 1,280 clock periods (longer than one
-   codeword period, so at least one idle gap is seen). Each lane's tap is then
-   set to the centre of its longest good run.
+   from 0 to 124. At each step a lane is good when it matches the idle
+   pattern exactly for 16 clock periods, and bad when another lane matched
+   and it did not follow within eight periods. A step at which no lane
+   matches within 1,280 clock periods (longer than one codeword period, so
+   at least one idle gap is seen) is bad for every lane. Each lane's tap is
+   then chosen from its longest good run by the rule of section 3.6.2.
 2. Lane deskew and byte alignment. Each lane's bit stream is delayed by 0 to 7
    bit times so that all lanes show the pattern at the same phase and the
    pattern's first bit falls on a rising edge. The delays follow from each
@@ -187,8 +194,9 @@ order.
    usable.
 
 A returning branch is used again within the 1 ms rejoin limit, with the
-bound derived in section 3.6.2. Every accepted frame carries a last-symbol
-stamp taken from the time base (section 12.2) as given in section 3.6.5.
+bound of 600 µs derived in section 3.6.2. Every accepted frame carries a
+last-symbol stamp taken from the time base (section 12.2) as given in section
+3.6.5.
 
 3.6.1 Receiver structure
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -200,7 +208,7 @@ the framer. The framer finds frames, checks both CRCs, applies the acceptance
 rule, keeps the slot counter, and passes accepted symbols to the demapper. The
 demapper's LLRs go to the bank write side and to the ranking at the same time,
 and the framer pushes one descriptor per accepted frame into an eight-entry
-dual-clock FIFO read in clk_dec.
+dual-clock FIFO read in clk_dec (section 3.6.6).
 
 IDDRX1F output Q0 carries the rising-edge bit and Q1 the falling-edge bit that
 follows it, so Q0 is the earlier bit of a lane. The DELAYF cells keep their
@@ -211,32 +219,56 @@ pulse adds one tap of about 25 ps.
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A lane's window is good in a clock period when its last eight bits are a
-rotation of the idle pattern and equal the eight bits before them. A lane is
-good at a tap setting after 32 good periods in a row. The sequencer states are
-listed in the following table, in the order in which they normally run.
+rotation of the idle pattern and equal the eight bits before them. A lane
+matches at a tap setting after 16 good periods in a row. The sequencer states
+are listed in the following table, in the order in which they normally run.
+The code is the value of the state field of the training status (section
+3.6.7).
 
-================  ==============  ============================================
-State             Cycles          Action
-================  ==============  ============================================
-TRAIN_LOAD        4               LOADN low, every tap to 0
-TRAIN_SETTLE      16              history refilled at the new taps
-TRAIN_MEASURE     32 to 1,280     ends when every lane is good, or times out
-TRAIN_STEP        8               four MOVE pulses on every lane
-TRAIN_SCAN        34              longest good run of each lane
-CENTRE_LOAD       4               LOADN low
-CENTRE_MOVE       2 per tap       each lane pulses MOVE up to its own centre
-LOCK_SETTLE       16              history refilled at the centre taps
-LOCK_WAIT         up to 1,280     all four lanes good in the same period
-DESKEW_APPLY      1               bit delays applied
-VERIFY            up to 1,280     F0 FF 00 F0 seen at the aligner output
-ALIGNED           --              bytes handed to the framer
-================  ==============  ============================================
+====  ================  ==============  ==========================================
+Code  State             Cycles          Action
+====  ================  ==============  ==========================================
+0     TRAIN_LOAD        4               LOADN low, every tap to 0
+1     TRAIN_SETTLE      16              history refilled at the new taps
+2     TRAIN_MEASURE     16 to 1,280     ends when the step is judged, see below
+3     TRAIN_STEP        8               four MOVE pulses on every lane
+4     TRAIN_SCAN        34              longest good run of each lane
+5     CENTRE_LOAD       4               LOADN low
+6     CENTRE_MOVE       2 per tap       each lane pulses MOVE up to its own tap
+7     LOCK_SETTLE       16              history refilled at the chosen taps
+8     LOCK_WAIT         up to 1,280     all four lanes match in the same period
+9     DESKEW_APPLY      1               bit delays applied
+10    VERIFY            up to 1,280     F0 FF 00 F0 seen at the aligner output
+11    ALIGNED           --              bytes handed to the framer
+====  ================  ==============  ==========================================
 
 TRAIN_SETTLE, TRAIN_MEASURE and TRAIN_STEP repeat for taps 0 to 124 in steps
-of four. A lane's centre tap is 4s + 2(n - 1) for a run of n good steps
-starting at step s. The sequencer returns to TRAIN_LOAD when a lane has no
-good step, when LOCK_WAIT or VERIFY times out, when a computed bit delay
-exceeds seven, and when the framer requests retraining.
+of four. A lane can only match in an idle gap, so a step is judged as soon as
+the gap shows itself. The step ends when every lane matches, or eight cycles
+after the first lane matched, and the lanes matching at that moment are good
+and the others bad. When every matching lane loses the pattern before then,
+the gap has ended (or the clock has glitched), and the measurement starts
+again. Only a step at which no lane matches waits for the timeout of 1,280
+cycles, which is then bad for all lanes.
+
+The tap of each lane follows from its longest good run, of n steps starting
+at step s, as listed below. The centre of a run that reaches one end of the
+sweep lies closer to the transition that bounds it than the eye needs, so
+such a run is measured from its other end instead. The 84 taps are 2.1 ns,
+which places the tap close to half a bit from the transition when the sweep
+allows it. Section 3.7 derives the margin this leaves.
+
+==========================================  ================================
+Longest good run                            Tap
+==========================================  ================================
+reaches step 31 but not step 0              min(4s + 84, 124)
+reaches step 0 but not step 31              max(4(s + n - 1) - 84, 0)
+reaches both ends, or neither               4s + 2(n - 1), its centre
+==========================================  ================================
+
+The sequencer returns to TRAIN_LOAD when a lane has no good step, when
+LOCK_WAIT or VERIFY times out, when a computed bit delay exceeds seven, and
+when the framer requests retraining.
 
 In LOCK_WAIT every lane's pattern phase p (the rotation index, 0 to 7) is
 taken in the same period. Each lane's offset from lane 0 is read as a signed
@@ -246,13 +278,64 @@ every lane is delayed by one more bit, so that the pattern's first bit falls
 on a rising edge. This resolves lane to lane skew up to three bits either
 way, which covers the one-bit skew of section 3.1 plus the 3.1 ns tap range.
 
-The measurement windows alone take at most 32 steps of 1,280 periods
-(410 µs). Counting every timeout, one training pass takes at most 44,589
-cycles (446 µs), and usually far less because good taps match in the first
-idle gap. Frame sync and the first complete codeword follow within two
-codeword periods, so a returning branch is used within about 470 µs, provided
-the pass succeeds. The unit testbench of rx_branch measured 119 µs to 161 µs
-from power-up, a domain reset or a retrain to lock.
+The length of one pass is bounded as follows. A step at which no lane matches
+costs 1,304 cycles with its settling and stepping. Such a step needs every
+lane's bad window (section 3.7) to cover the same tap, and a window of at most
+0.77 ns holds at most eight sweep points at 100 ps, or ten at the 80 ps of a
+20 ps tap, so a pass has at most ten of them. Every other step needs 49 cycles
+of which at most 25 must lie in an idle gap. A codeword period of 1,152
+cycles holds an idle gap of at least 273 cycles (278 less the latency
+variation and the clock offsets of section 3.1), so at least five such steps
+are judged per period, and the frame that ends a gap costs at most one step's
+work. The 22 other steps of the worst case therefore take at most seven
+periods, five for the steps and one for each of the two runs of steps around
+the bad region, 8,064 cycles. With 4 cycles of TRAIN_LOAD, 34 of TRAIN_SCAN,
+254 to load and move the taps, 16 of LOCK_SETTLE and both timeouts of
+LOCK_WAIT and VERIFY, a pass takes at most 23,973 cycles, 240 µs. A far-end
+timing step can shorten one gap to 16 bytes (section 3.3), which costs at
+most one more period (11.5 µs) and stays within the margin below. The old
+sequencer, which waited for the timeout at every step with a bad lane, took
+up to 44,589 cycles (446 µs).
+
+A pass may fail while a returning clock glitches. A glitch slips every lane by
+one bit against the clock. One that comes after LOCK_WAIT leaves VERIFY
+without the idle cycle, so it times out, and one that comes after ALIGNED
+leaves the framer without a sync word, so it requests retraining after 2,304
+bytes (23 µs). A false sync word in payload data only
+restarts that count at the cost of a header failure, and the fourth failure
+retrains, so the framer finds a slipped link within 92.5 µs, less than one
+pass. The rejoin bound, from the clock's return to the push of the branch's
+first descriptor, is built up in the following table.
+
+=============================================  ========  =========  ===========
+Step                                           Bound     Old bound  Rule
+=============================================  ========  =========  ===========
+glitches, with the clock monitor's release     100 µs    100 µs     sections 3.1, 12.3
+pass running at the last glitch, which fails   240 µs    446 µs     above
+full pass on the clean clock                   240 µs    446 µs     above
+next sync word, frame and descriptor push      20.4 µs   20.4 µs    1,152 + 883 cycles
+total                                          600.4 µs  1,012 µs   limit 1 ms
+=============================================  ========  =========  ===========
+
+The restructured sequencer leaves 400 µs of the 1 ms limit, where the old one
+exceeded it. A link whose clock keeps running while the front-end sends no
+frames retrains after every hunt timeout, and is used again within one pass,
+the hunt timeout and a frame after the frames return (283 µs).
+
+The unit testbench of rx_branch measured 26 µs to 69 µs from power-up, a
+domain reset or a loss of lock to the next lock, against 119 µs to 161 µs
+before, and fails on any relock slower than 250 µs. It also fails on a false
+bad step, that is a step judged bad although its sampling point lies at least
+0.2 ns from the lane's transition.
+
+The top-level trace rejoin_glitch returns branch A's clock after a 50 µs stop
+with 16 glitches over 105 µs, at the largest skews and jitter of section 3.1.
+Two passes align between glitches and are lost to the next one, the third
+pass meets a bad step on every lane and takes 75 µs, and the branch's first
+descriptor follows the return by 211.6 µs. The top-level testbench asserts
+the 1 ms from every clock return to the first descriptor with payload_ok of
+that branch. The descriptor is taken rather than an output frame, because a
+frame shows the branch only when the ranking prefers it.
 
 3.6.3 Frame parser
 ~~~~~~~~~~~~~~~~~~
@@ -300,6 +383,8 @@ trainer, framer, demapper, rank    return to their initial state, taps reloaded
 slot counter, last sequence        kept
 bank write                         no write in any reset cycle
 descriptor FIFO write side         no push accepted, pointers kept
+desc_dropped_count                 cleared
+training status                    shows state 0 and pass 1
 activity toggle                    keeps toggling, it has no reset
 time base synchronizer             keeps running, it has no reset
 =================================  ================================================
@@ -341,6 +426,160 @@ stamp to desc_valid                               at most 28 ticks
 The last figure was measured at 27 ticks before the aligner gained its extra
 register stage, which adds one receive cycle. The scheduler's descriptor path
 bound of 32 ticks (section 8.2) therefore holds with four ticks to spare.
+
+3.6.6 Descriptor FIFO
+~~~~~~~~~~~~~~~~~~~~~
+
+The descriptor FIFO is an async_fifo of eight entries in distributed RAM,
+written in the receive clock and read in clk_dec. Accepted frames are at
+least 890 byte periods apart (874 bytes and 16 idle bytes), so descriptors
+are pushed at least 8.9 µs apart. The scheduler pops a descriptor whenever
+its head register for that branch is free, and frees the head when it decides
+the codeword, no later than 432 ticks after the codeword's first stamp
+(section 8.2) plus a few clk_dec cycles. A descriptor reaches clk_dec within
+32 ticks of its stamp, so it has left the FIFO about 4.4 µs after its stamp
+at the latest, well before the next push. The FIFO therefore holds no other
+descriptor when one is pushed. A simulation assertion in rx_branch (under
+FIGUREHEAD_SIM, so in the top-level testbench) fails when a push finds more
+than one descriptor waiting, which leaves one for a clk_dec reset that holds
+the pops back. The other entries cover a stop of the pops of about 60 µs.
+
+A push onto a full FIFO is refused and the descriptor is lost. This is never
+silent, because desc_dropped pulses for one receive clock cycle and
+desc_dropped_count counts the loss, and the host block raises an error flag
+and an interrupt from the pulse. The codeword's copy on this branch is then
+absent for the scheduler, exactly as if the frame had not been received. It
+is decoded from the other branch's copy, or sent as an empty frame when that
+copy is absent too. Its soft bits stay unread in the bank, and the slot
+counter has already advanced, so the following descriptors address their own
+slots. The unit testbench holds branch B's pops for twelve codeword periods
+and checks that the four descriptors refused are flagged, counted and
+missing, and that every other descriptor arrives intact.
+
+3.6.7 Branch outputs and training status
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Besides the bank read port and the descriptors, rx_branch drives the outputs
+below for the statistics and the host registers. All are in the branch's
+receive clock.
+
+==================  =====  ===================================================
+Port                Bits   Meaning
+==================  =====  ===================================================
+rx_reset            1      the domain's synchronous reset, from reset_sync
+llr_valid           1      one symbol's eight LLRs, at most one cycle in three
+llr                 40     LLR k (0 to 7) in bits 5k + 4 to 5k, 5-bit two's
+                           complement, after noise scaling (section 4)
+desc_dropped        1      pulse, a descriptor was refused by a full FIFO
+desc_dropped_count  16     descriptors refused since the domain's reset,
+                           saturating at 65,535
+link_locked         1      the framer has seen a good header (section 3.6.3)
+training_status     32     the trainer's state, below
+==================  =====  ===================================================
+
+The fields of training_status are listed below. The word is registered in the
+receive clock, so the host block's snapshot takes it whole.
+
+=======  =================================================================
+Bits     Field
+=======  =================================================================
+3:0      state, coded as in section 3.6.2
+7:4      number of the current pass since the domain's reset, 1 to 15,
+         saturating
+19:8     bit delay of lane k (0 to 7) in bits 3k + 10 to 3k + 8
+26:20    tap of lane 0
+31:27    smallest distance from a lane's tap to a bad step of that lane's
+         last sweep, in steps of four taps (100 ps), 31 when no lane had a
+         bad step
+=======  =================================================================
+
+3.7 Receive timing budget
+-------------------------
+
+Each lane passes through its own DELAYF into an IDDRX1F that samples on both
+edges of the forwarded clock, and the trainer moves each lane's sampling
+point into its eye (section 3.6.2). The budget below therefore does not
+depend on where the eye lies against the clock, only on its width and on how
+far the trainer's choice lies from its edges. It holds for both links, which
+share the structure and the I/O type, and for both speed grades with their
+own device figures. The inputs are listed in the following table. Device
+figures come from the Trellis timing database for the LFE5U-85F and from
+nextpnr-ecp5's routed delays (runs/ooc/rx/insertion_grade8.txt and
+insertion_grade7.txt, made by flow/ooc/rx.insertion.sh), and a figure that
+neither gives is marked assumed.
+
+=============================================  ========  ========  ==========================
+Input                                          Grade 8   Grade 7   Source
+=============================================  ========  ========  ==========================
+bit time, double data rate at 100 MHz          5.000 ns  5.000 ns  section 3.1
+jitter at the receiver, peak to peak           0.200 ns  0.200 ns  section 3.1, assumed
+data to clock skew per lane, front-end         0.6 ns    0.6 ns    section 3.1, assumed, +/-
+lane to lane skew, board included              < 5 ns    < 5 ns    section 3.1, assumed
+IDDRX1F setup of D to the clock                0.305 ns  0.353 ns  Trellis, IDDRX1F
+IDDRX1F hold of D after the clock              0.197 ns  0.215 ns  Trellis, IDDRX1F
+LVDS input buffer, pad to fabric               0.437 ns  0.466 ns  Trellis, PIO LVDS
+clock pad buffer to its DCC, routed            0.250 ns  0.250 ns  nextpnr-ecp5
+DCC through the global network to the IDDR     0 ns      0 ns      nextpnr-ecp5, not modelled
+DELAYF output to the IDDR, routed              0.050 ns  0.050 ns  nextpnr-ecp5
+DELAYF tap                                     25 ps     25 ps     assumed
+sampling point drift after training            0.25 ns   0.25 ns   assumed, +/-
+=============================================  ========  ========  ==========================
+
+The clock and the data pass through the same LVDS input buffer, so its delay
+cancels. What remains between them is the global clock network, which
+nextpnr takes as zero, against the DELAYF, whose own delay neither source
+gives. Training absorbs the difference, whatever it is, so only its change
+after training counts. That change with voltage and temperature is assumed
+to stay within 0.25 ns, and the forwarded clock's frequency offset and drift
+do not move the sampling point, because data and clock come from the same
+source. The DELAYF tap of 25 ps is the step of the vendor's simulation model,
+not a datasheet figure, so the budget is also worked at 20 ps and 30 ps.
+
+A lane samples wrongly when a data transition, widened by the jitter, falls
+inside the IDDR's setup and hold window. This bad window W is 0.702 ns wide at
+grade 8 and 0.768 ns at grade 7, and it repeats every bit. The sweep covers
+124 taps (3.1 ns), less than a bit, so it holds one bad window at most. The
+worst case for the tap rule of section 3.6.2 is a window in the middle of the
+sweep, which leaves two runs of (3.1 - W) / 2. The rule chooses the longer
+one, which reaches an end of the sweep, and places the tap at that end, at
+most 2.1 ns from the run's first step. The steps are 100 ps apart, so a run's
+first step can lie up to one step inside the true window edge. The margins
+that follow are listed below, from the chosen tap to the nearest edge of the
+bad window.
+
+=============================================  ========  ========  ========  ========
+Step                                           Grade 8   Grade 7   20 ps     30 ps
+                                                                   tap, g7   tap, g7
+=============================================  ========  ========  ========  ========
+bad window W, jitter plus setup plus hold      0.702 ns  0.768 ns  0.768 ns  0.768 ns
+eye, one bit less W                            4.298 ns  4.232 ns  4.232 ns  4.232 ns
+sweep range, 124 taps                          3.100 ns  3.100 ns  2.480 ns  3.720 ns
+longer run with W in the middle of the sweep   1.199 ns  1.166 ns  0.856 ns  1.476 ns
+less one sweep step                            1.099 ns  1.066 ns  0.776 ns  1.356 ns
+less the drift after training                  0.849 ns  0.816 ns  0.526 ns  1.106 ns
+margin with the old centre rule, after drift   0.250 ns  0.233 ns  0.098 ns  0.368 ns
+=============================================  ========  ========  ========  ========
+
+The old rule placed the tap at the centre of the longer run, (3.1 - W) / 4
+from the window, less one step and the drift. That is the case of a tap about
+0.8 ns from a transition, and it kept as little as 0.10 ns after drift with a
+20 ps tap. The edge rule keeps at least 0.5 ns in every case of the table. On
+the other side the next bad window lies a bit away, and the tap is at most
+W plus 84 taps and one step past the window it was placed from, so at least
+2.0 ns remain there with a 25 ps tap and 1.6 ns with a 30 ps tap. When the
+sweep holds no bad step, the centre tap lies at least half the sweep range
+(1.55 ns) from the window outside it.
+
+Lane deskew must cover the lane to lane skew of up to one bit plus the
+spread of the chosen taps, at most 3.1 ns, which is 1.6 bits. The bit delays
+resolve three bits either way.
+
+The primitive models used in simulation have no setup or hold window, so
+there W is the testbench's jitter of 0.2 ns alone. The worst case then leaves
+(3.1 - 0.2) / 2 - 0.1 = 1.35 ns from the window, or 1.45 ns from the
+transition itself, and the unit testbench fails on any trained lane that
+samples closer than 1.4 ns to a transition. It measured 1.65 ns at the
+least.
 
 4. Soft demapper
 ================
@@ -506,47 +745,47 @@ the codeword's last LLRs.
 6.2 Receive path resources
 --------------------------
 
-The figures below come from Yosys 0.69 synth_ecp5 for each unit alone. LUT4
-counts the logic LUTs, and a CCU2C carry cell holds two more. The counts are
-per branch except for the combiner, which serves both branches.
+The figures below come from Yosys 0.69 synth_ecp5 for each unit alone
+(runs/ooc/rx, RTL of commit a8bbc85). LUT4 counts the logic LUTs, and a CCU2C
+carry cell holds two more. The counts are per branch except for the
+combiner, which serves both branches.
 
 =============  =====  =====  =====  ===  ========  ======================
 Unit           LUT4   CCU2C  FF     EBR  MULT18    Estimate, both branches
 =============  =====  =====  =====  ===  ========  ======================
-link_rx        899    148    933    0    0         1,800 LUT, 2 EBR
+link_rx        1,140  225    1,026  0    0         1,800 LUT, 2 EBR
 soft_demapper  218    196    489    0    4         2,800 LUT, 8 MULT18
 softbit_bank   32     13     980    14   0         2,800 LUT, 28 EBR
 combiner       2      288    576    0    0         (with the banks)
-branch_rank    1,061  23     538    0    0         3,600 LUT
-rx_branch      2,143  384    3,049  14   4         --
+branch_rank    1,808  29     935    0    0         3,600 LUT
+rx_branch      3,229  472    3,556  14   4         --
 =============  =====  =====  =====  ===  ========  ======================
 
-Counting a CCU2C as two LUTs, both link receivers take 2,390 LUTs against the
+Counting a CCU2C as two LUTs, both link receivers take 3,180 LUTs against the
 estimate of 1,800, and use no EBR, because the descriptor FIFO sits in 23
-distributed RAM cells per branch. Both demappers take 1,220 LUTs and 8
-MULT18X18D, both banks with the combiner 694 LUTs and 28 EBR, and both
-rankings 2,214 LUTs. The whole receive path comes to about 6,400 LUTs against
-11,000 estimated.
+distributed RAM cells per branch. The gap-aware training, the tap rule and
+the training status added 250 LUT4, 65 CCU2C and 91 flip-flops to each link
+receiver. Both demappers take 1,220 LUTs and 8 MULT18X18D, both banks with
+the combiner 694 LUTs and 28 EBR, and both rankings 3,732 LUTs. The whole
+receive path comes to about 8,800 LUTs against 11,000 estimated.
 
 Out-of-context place and route with nextpnr-ecp5 0.11.1 gave the maximum
 frequencies below, with rx_clk constrained at 133 MHz and clk_dec at 100 MHz,
-a third above the 100 MHz and 75 MHz targets. The lane primitives are replaced
-by fabric registers for this run only, because an out-of-context netlist has
-no pads. The combiner has no register-to-register path of its own and is
-timed with both banks' read sides and a request register in front of it
-(rx_read_path). The grade-7 runs were constrained at the targets themselves,
-100 MHz and 75 MHz, because seed 1 falls short of the 133 MHz aim on that
-grade and nextpnr then stops without a report.
+a third above the 100 MHz and 75 MHz targets, on both grades. The lane
+primitives are replaced by fabric registers for this run only, because an
+out-of-context netlist has no pads. The combiner has no register-to-register
+path of its own and is timed with both banks' read sides and a request
+register in front of it (rx_read_path).
 
 =============  =======  ============================  ==========================
 Netlist        Clock    Grade 8, seeds 1 to 4 (MHz)   Grade 7, seeds 1 to 4 (MHz)
 =============  =======  ============================  ==========================
-rx_branch      rx_clk   158.4, 158.0, 150.1, 155.7    127.9, 138.7, 137.5, 134.7
-rx_branch      clk_dec  186.5, 187.6, 185.3, 184.5    155.8, 157.1, 155.5, 157.5
+rx_branch      rx_clk   160.6, 155.4, 157.5, 153.8    138.8, 138.3, 137.0, 135.1
+rx_branch      clk_dec  179.6, 180.9, 187.5, 179.5    159.5, 154.8, 161.7, 149.6
 rx_read_path   clk_dec  178.4, 160.6, 159.1, 144.0    141.2, 154.5, 151.5, 150.1
 =============  =======  ============================  ==========================
 
-The placed rx_branch uses 3,409 TRELLIS_COMB cells, 3,060 flip-flops, 14 EBR,
+The placed rx_branch uses 4,728 TRELLIS_COMB cells, 3,567 flip-flops, 14 EBR,
 4 MULT18X18D and 23 distributed RAM cells.
 
 7. Decoder

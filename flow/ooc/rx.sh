@@ -29,7 +29,7 @@ TOP=rx_branch STUB_IO=1 OUTDIR=$outdir/stub yosys -q -l "$outdir/stub/rx_branch.
 TOP=rx_read_path OUTDIR=$outdir yosys -q -l "$outdir/rx_read_path.yosys.log" -c flow/ooc/rx.tcl
 
 # ----------------------------------------------------------------------------
-# Place and route, two runs at a time
+# Place and route, one run at a time
 # ----------------------------------------------------------------------------
 # Clocks default to the targets plus a third: rx_clk 100 MHz aimed at 133,
 # clk_dec 75 MHz aimed at 100.
@@ -48,15 +48,13 @@ for seed in $seeds; do
   nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --out-of-context --placer static \
     --seed "$seed" --json "$outdir/stub/rx_branch.json" --pre-pack "$outdir/clocks_rx_branch.py" \
     --report "$outdir/rx_branch.seed$seed.report.json" \
-    --log "$outdir/rx_branch.seed$seed.nextpnr.log" >/dev/null 2>&1 &
-  branch_job=$!
+    --log "$outdir/rx_branch.seed$seed.nextpnr.log" >/dev/null 2>&1 \
+    || { echo "rx.sh: rx_branch seed $seed failed" >&2; status=1; }
   nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --out-of-context --placer static \
     --seed "$seed" --json "$outdir/rx_read_path.json" --pre-pack "$outdir/clocks_rx_read_path.py" \
     --report "$outdir/rx_read_path.seed$seed.report.json" \
-    --log "$outdir/rx_read_path.seed$seed.nextpnr.log" >/dev/null 2>&1 &
-  read_job=$!
-  wait $branch_job || { echo "rx.sh: rx_branch seed $seed failed" >&2; status=1; }
-  wait $read_job || { echo "rx.sh: rx_read_path seed $seed failed" >&2; status=1; }
+    --log "$outdir/rx_read_path.seed$seed.nextpnr.log" >/dev/null 2>&1 \
+    || { echo "rx.sh: rx_read_path seed $seed failed" >&2; status=1; }
 done
 
 # ----------------------------------------------------------------------------

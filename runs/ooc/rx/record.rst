@@ -12,35 +12,54 @@ Receive path out-of-context runs
 
 The receive path was synthesized with Yosys 0.69 (synth_ecp5) and placed and
 routed out of context with nextpnr-ecp5 0.11.1 for the LFE5U-85F in the
-CABGA554 package, static placer, seeds 1 to 4, by flow/ooc/rx.sh. rx_clk was
-constrained at 133 MHz and clk_dec at 100 MHz, a third above the 100 MHz and
-75 MHz targets. The lane DELAYF and IDDRX1F cells are replaced by fabric
-registers for place and route, because the packer refuses them without a pad.
-The combiner has no register-to-register path of its own, so it is timed in
-rx_read_path together with both banks' read sides and a request register
-that stands for the decoder's output register. The figures of the final runs
-are in figures_grade8.txt and figures_grade7.txt beside this record. The
-grade-7 runs were constrained at the targets themselves, 100 MHz and 75 MHz,
-after a first grade-7 run at the grade-8 constraints stopped on seed 1.
+CABGA554 package, static placer, seeds 1 to 4, by flow/ooc/rx.sh, one
+nextpnr run at a time. rx_clk was constrained at 133 MHz and clk_dec at
+100 MHz, a third above the 100 MHz and 75 MHz targets, on both grades. The
+lane DELAYF and IDDRX1F cells are replaced by fabric registers for place and
+route, because the packer refuses them without a pad. The combiner has no
+register-to-register path of its own, so it is timed in rx_read_path together
+with both banks' read sides and a request register that stands for the
+decoder's output register. The figures of the final runs, on the RTL of
+commit a8bbc85, are in figures_grade8.txt and figures_grade7.txt beside this
+record.
 
-::
-
-   ERROR: Max frequency for clock  'rx_clk': 127.91 MHz (FAIL at 133.01 MHz)
+The device delays at the lanes for the receive budget come from a separate
+run, flow/ooc/rx.insertion.sh, which places both links' lane cells on their
+own pins and prints nextpnr's routed clock and data delays with the Trellis
+figures of IDDRX1F and the LVDS buffer (insertion_grade8.txt and
+insertion_grade7.txt).
 
 2. Result
 =========
 
-Every final run met its constraint on all four seeds, and grade 8 met the
-aims with at least 12 % to spare on rx_clk. The final figures are listed
-below.
+Every final run met its constraint on all four seeds, on both grades. The
+final figures are listed below.
 
 =============  =======  ===========================  ===========================
 Netlist        Clock    Grade 8, seeds 1 to 4 (MHz)  Grade 7, seeds 1 to 4 (MHz)
 =============  =======  ===========================  ===========================
-rx_branch      rx_clk   158.4, 158.0, 150.1, 155.7   127.9, 138.7, 137.5, 134.7
-rx_branch      clk_dec  186.5, 187.6, 185.3, 184.5   155.8, 157.1, 155.5, 157.5
+rx_branch      rx_clk   160.6, 155.4, 157.5, 153.8   138.8, 138.3, 137.0, 135.1
+rx_branch      clk_dec  179.6, 180.9, 187.5, 179.5   159.5, 154.8, 161.7, 149.6
 rx_read_path   clk_dec  178.4, 160.6, 159.1, 144.0   141.2, 154.5, 151.5, 150.1
 =============  =======  ===========================  ===========================
+
+The earlier runs of this record were made before commit af9bea8 pipelined the
+ranking and the link receiver, and were not repeated then. Against them the
+table below gives the figures of the previous record, of the RTL at commit
+5ae92d1 (Yosys only) and of the final RTL.
+
+=======================  ================  ==============  ================
+Figure                   previous runs     commit 5ae92d1  commit a8bbc85
+=======================  ================  ==============  ================
+link_rx LUT4             899               890             1,140
+link_rx CCU2C            148               160             225
+link_rx FF               933               935             1,026
+branch_rank LUT4         1,061             1,808           1,808
+rx_branch LUT4           2,143             2,957           3,229
+rx_branch FF             3,049             3,448           3,556
+rx_clk, grade 8, seed 1  158.4 MHz         not run         160.6 MHz
+rx_clk, grade 7, seed 1  127.9 MHz at 100  not run         138.8 MHz at 133
+=======================  ================  ==============  ================
 
 3. Runs that changed the design
 ===============================
@@ -93,12 +112,30 @@ range of m from y, constant as a product   128.2 MHz  27 ticks
 range of m from y, constant from a table   158.4 MHz  27 ticks
 =========================================  =========  ===============
 
+The training rework first put the status margin, a chain of eight
+comparisons over the four lanes, on one cycle, and rx_branch reached only
+49.5 MHz on rx_clk at grade 8 (seed 1). Each lane's distance is now
+registered and the smallest folded a pair per cycle in CENTRE_LOAD, and the
+scan keeps each run's last step so that the tap rule needs no addition of
+the run length. The next run gave 139.5 MHz with the tap rule's additions as
+the longest path, and with the last step kept 160.6 MHz. The first grade-7
+run lost seed 2 of rx_branch, whose log ends after placement without an
+error line, and a rerun of the same command finished normally at 138.3 MHz,
+so grade 7 was run again whole.
+
+::
+
+   ERROR: Max frequency for clock  'rx_clk': 49.53 MHz (FAIL at 133.01 MHz)
+   Info: Max frequency for clock  'rx_clk': 139.47 MHz (PASS at 133.01 MHz)
+
 4. Not checked
 ==============
 
 The input timing of the lanes (pin, DELAYF and IDDRX1F) is not covered,
-because those cells were replaced, and belongs to the receive budget of the
-full image. nextpnr reports only the first synchronizer stage of the Gray
+because those cells were replaced. It is budgeted by hand in specification
+section 3.7, from the insertion run and the Trellis figures, because
+nextpnr takes the global clock network as zero and does not time a
+source-synchronous input against its forwarded clock. nextpnr reports only the first synchronizer stage of the Gray
 pointers as a cross-domain path, and the block RAM crossing from the rx_clk
 write port to the clk_dec read port is not timed at all. It is safe by
 construction, because a word is written long before its descriptor can reach

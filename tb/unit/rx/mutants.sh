@@ -29,8 +29,11 @@ stamp_latency|rx/rx_branch.sv|STAMP_LATENCY = 1|STAMP_LATENCY = 3
 eye_centre|link/link_trainer.sv|7'({best_start[lane] + best_end[lane], 1'b0})|7'({best_start[lane], 2'b00})
 edge_offset|link/link_trainer.sv|localparam int EDGE_OFFSET   = 84;|localparam int EDGE_OFFSET   = 0;
 grace_restart|link/link_trainer.sv|if (grace != 0 && !(|if (1'b0 && !(
+grace_short|link/link_trainer.sv|localparam int GRACE_CYCLES  = 8;|localparam int GRACE_CYCLES  = 1;
+step_timeout|link/link_trainer.sv|localparam int STEP_TIMEOUT  = 1280;|localparam int STEP_TIMEOUT  = 300;
 drop_flag|rx/rx_branch.sv|desc_dropped <= descriptor_push && desc_full;|desc_dropped <= 1'b0;
 drop_count|rx/rx_branch.sv|desc_dropped_count <= desc_dropped_count + 1'b1;|desc_dropped_count <= desc_dropped_count;
+margin_fold|link/link_trainer.sv|margin <= pair_margin[0] < pair_margin[1] ?|margin <= pair_margin[0] > pair_margin[1] ?
 status_layout|link/link_trainer.sv|status <= {margin, tap[0], lane_skew[3], lane_skew[2], lane_skew[1], lane_skew[0], passes, state};|status <= {margin, tap[0], lane_skew[0], lane_skew[1], lane_skew[2], lane_skew[3], passes, state};
 EOF
 

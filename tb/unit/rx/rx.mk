@@ -47,5 +47,8 @@ rx-unit:
 rx-mutants:
 	tb/unit/rx/mutants.sh
 
+# both grades, then the lane cell delays of the receive budget
 rx-ooc:
-	flow/ooc/rx.sh
+	OUTDIR=$(RX_BUILD)/ooc8 SPEED=8 flow/ooc/rx.sh
+	OUTDIR=$(RX_BUILD)/ooc7 SPEED=7 flow/ooc/rx.sh
+	OUTDIR=$(RX_BUILD)/insertion flow/ooc/rx.insertion.sh
