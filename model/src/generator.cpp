@@ -138,7 +138,7 @@ Trace generate_trace(const Settings& s, const std::string& source) {
             int64_t count = glitch.duration_ns / glitch.spacing_ns + 1;
             count += count % 2;
             for (int64_t k = 0; k < count; ++k)
-                trace.events.push_back({start + k * glitch.spacing_ns, "clock_start", first.argument});
+                trace.events.push_back({start + k * glitch.spacing_ns, "clock_start", first.argument, {}});
             glitch_windows[b].emplace_back(start, start + (count - 1) * glitch.spacing_ns);
         }
     std::stable_sort(trace.events.begin(), trace.events.end(),
