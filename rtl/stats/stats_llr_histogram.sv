@@ -200,7 +200,7 @@ module stats_llr_histogram #(
 
   // At most two takes (stages R and U) and one registered push are in
   // flight, so the credit reserves three entries rather than counting them.
-  assign credit        = flush_fill <= 10'(FIFO_DEPTH - IN_FLIGHT_MAX);
+  assign credit        = flush_fill < 10'(FIFO_DEPTH - IN_FLIGHT_MAX);
   assign take_slot     = !rx_reset && !event_cycle && credit;
   assign chosen_copy   = next_in_turn(eligible, last_copy);
   assign issue_request = take_slot && |eligible;
