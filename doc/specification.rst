@@ -445,8 +445,9 @@ are always addressed separately.
 A slot is first written when the first symbol of its frame arrives, 8.7 µs
 before the last symbol, and is last read by the capture of a failed codeword
 after its decode cutoff, 118 µs after the last symbol plus up to 4 µs of
-inter-branch skew. That is 130.7 µs, or 11.35 periods, so a slot must live
-12 codewords and the 21-slot bank leaves nine codewords of margin.
+inter-branch skew and the 5.0 µs of the staging load (section 10.3). That is
+135.7 µs, or 11.78 periods, so a slot must live 12 codewords and the 21-slot
+bank leaves nine codewords of margin.
 
 5.4 Combiner
 ------------
@@ -1155,6 +1156,10 @@ Ledger                 events of section 8.5, one table read per cycle
 Completion             result, status write and the hard-decision gate
 Deadline checker       one 24-bit time comparison per cycle, six deadlines
                        in turn
+Cutoff queue           created codewords in order, the head compared with
+                       its cutoff on a comparator of its own
+Finalization           one entry per cycle, the statistics event and the
+                       capture offer (sections 8.23 and 8.24)
 =====================  =====================================================
 
 8.13 Resolution
@@ -1237,6 +1242,7 @@ Ready queue             --     2            assertion, error_flags bit 1
 Job queue               8      8            error_flags bit 2 when full
 Running slots           4      4            job_valid low while none is free
 Ledger queue            16     16           assertion, error_flags bit 3
+Cutoff queue            16     11           assertion, error_flags bit 3
 Announce FIFO           16     12           error_flags bit 5 when full
 Column queue (buffer)   16     10           assertion, overflow output
 ======================  =====  ===========  ====================================
@@ -1255,6 +1261,9 @@ eight failed iterations and every third codeword held for the whole window.
 
 The announce FIFO holds at most the codewords between readiness and send
 time, 120 µs / 11.52 µs, so 11 frames with data plus one held empty frame.
+The cutoff queue holds a codeword from its creation, at most 4.3 µs before
+RT(n), to its cutoff 118 µs after RT(n), which is 122.3 µs or 10.6 periods,
+so at most 11 entries.
 
 8.17 Output buffer
 ------------------
@@ -1362,7 +1371,22 @@ announce_full          in   1      announce FIFO full
 cutoff_miss_count      out  16     attempts aborted or dropped at the cutoff
 error_flags            out  8      sticky until reset, section 8.22
 ready_queue_fill       out  4      first decodes waiting for the decoder
+stats_event_valid      out  1      push one statistics event, section 8.23
+stats_event            out  33     stats_event_t
+capture_enable         in   1      CAPTURE_CONTROL.ENABLE, synchronized to clk_dec
+stage_busy             in   1      staging buffer busy, section 11.4
+capture_offer_valid    out  1      failed codeword offered for capture, section 8.24
+capture_offer          out  202    capture_offer_t
+timeline_offset_a, _b  out  24     O_A and O_B, two's complement in 1/256 tick
+timeline_valid         out  2      offset-valid flags, bit 0 A and bit 1 B
+timeline_reference     out  1      branch of the last reference time (0 A, 1 B)
+timeline_outage        out  1      outage state of section 8.13
 =====================  ===  =====  ==================================================
+
+The timeline outputs are registered copies taken when the timeline of
+section 8.7 finishes a codeword, except the valid flags, which also fall
+with branch_alive and with reset. A snapshot by the host block therefore
+never sees an update half done.
 
 The output buffer's ports are listed below.
 
@@ -1422,6 +1446,173 @@ Bit  Condition
 7    hard decisions outside the job that was last reported done
 ===  ======================================================================
 
+Bit 3 also covers an overflow of the cutoff queue of section 8.23, which
+holds the same codewords as the ledger queue for longer.
+
+8.23 Statistics events
+----------------------
+
+The scheduler pushes one statistics event (stats_event_t) for every codeword
+that it announces to the output side, with data or empty. stats_event_valid
+is high for one cycle per event and never while reset is high, and the
+statistics event FIFO takes it without back-pressure.
+
+The attempts of a codeword are ordered first decode, retry from the summed
+LLRs, retry from the other branch, as in section 8.5. An attempt has finished
+when the decoder has reported its done_valid, aborted or not, and it has
+succeeded when done_success is 1 and done_aborted is 0. The kept attempt is
+the earliest successful attempt in that order, which is also the attempt
+whose result the output frame carries.
+
+The event of a codeword with data is pushed when its result is final, which
+is at the first of these two points:
+
+1. the done of an attempt after which some attempt has succeeded and every
+   attempt before the earliest successful one has finished,
+2. the decode cutoff RT(n) + 11,800 ticks.
+
+A first decode or a summed retry that succeeds therefore makes the result
+final at its own done. A retry from the other branch that succeeds while the
+summed retry still runs makes it final at the summed retry's done. A codeword
+without a success is final at its cutoff. The event leaves two cycles after
+the done, or a few cycles after the cutoff. The fields are listed below.
+
+=================  ====  ====================================================
+Field              Bits  Value for a codeword with data
+=================  ====  ====================================================
+outcome            3     the kept attempt (0 first decode, 1 summed LLRs,
+                         2 other branch), or 3 when no finished attempt has
+                         succeeded
+decoded            1     1 when at least one attempt has finished
+iterations         8     sum of the iterations reported by the finished
+                         attempts up to and including the kept one, or by
+                         every finished attempt for outcome 3
+syndrome_a_valid   1     copy A present (section 8.2)
+syndrome_a         9     syndrome_weight of copy A's descriptor, 0 when the
+                         copy is absent
+syndrome_b_valid   1     copy B present
+syndrome_b         9     syndrome_weight of copy B's descriptor, 0 when the
+                         copy is absent
+capture_dropped    1     1 when the outcome is 3 and both capture_enable and
+                         stage_busy are high in the cycle of the capture
+                         offer (section 8.24)
+=================  ====  ====================================================
+
+In normal operation every attempt finishes before its cutoff, so the fields
+follow from codeword-level facts alone. For a kept attempt k the iterations
+are those of attempts 0 to k, and for a failed codeword those of every
+attempt granted by section 8.5. A retry granted after the result became final
+still runs, and its iterations are not counted. A first decode dropped at its
+cutoff (section 8.15) has not run, so that codeword has decoded 0 and
+iterations 0, although the ledger counts it as eight failed iterations. An
+attempt that finishes after its codeword's event, which only a cutoff miss
+allows, changes neither the event nor the capture offer.
+
+The event of an empty frame has outcome 4 and every other field 0. It is owed
+from the cycle in which the frame is pushed into the announce FIFO and is
+pushed in the next cycle without a data event, so it can trail that push by
+a few cycles. A held empty frame that is discarded (section 8.14) is never
+announced and has no event. An empty frame that the framer drops later
+(section 8.18) has its event.
+
+Events are pushed in the order in which the results become final, not in
+sequence order, so a codeword that succeeds can pass a failed one that waits
+for its cutoff. The cutoffs are taken from a 16-entry cutoff queue in the
+order in which the codewords were created in the table, and only the head is
+compared with the time base. A reset of clk_dec discards the events of
+codewords that were not yet final and the owed events of empty frames, so a
+codeword announced before the reset can lack its event.
+
+8.24 Capture offer
+------------------
+
+In the cycle in which the event of a codeword with outcome 3 is formed at its
+cutoff, the scheduler raises capture_offer_valid for one cycle with the
+fields of capture_offer_t. capture_stage takes the offer when capture_enable
+is high and stage_busy is low in that cycle (section 10.3). The scheduler
+sets the event's capture_dropped from the same two signals in the same
+cycle, so the two units never disagree. While capture_enable is low an offer
+is ignored and counted nowhere. A codeword whose outcome is 0, 1 or 2 at its
+cutoff, which a cutoff miss allows, is not offered.
+
+The fields of the offer are listed below with the record header field that
+each one fills (section 10.2). The per-copy fields of an absent copy carry
+whatever its descriptor held, or stale values when it had none, and the
+loader writes that copy's header fields and area as zero.
+
+===================  ====  =============================================  ======================
+Field                Bits  Contents                                       Header field
+===================  ====  =============================================  ======================
+seq                  16    sequence number                                SEQUENCE
+code                 4     code identifier                                CODE_ID
+present              2     copies present, bit 0 A and bit 1 B            SOURCES
+first_source         1     branch of the first decode (0 A, 1 B)          FIRST_SOURCE
+retries              2     retries finished by the cutoff, bit 0 summed   RETRIES
+                           and bit 1 other branch
+reference_branch     1     0 when RT(n) came from copy A, 1 from copy B   REFERENCE_BRANCH
+first_iterations     4     iterations of the first decode, 0 when it      FIRST_ITERATIONS
+                           has not finished
+summed_iterations    4     iterations of the summed retry, 0 when it has  SUMMED_ITERATIONS
+                           not finished
+other_iterations     4     iterations of the other-branch retry, 0 when   OTHER_ITERATIONS
+                           it has not finished
+syndrome_weight_a    9     ranking figure 1 of copy A                     SYNDROME_WEIGHT_A
+magnitude_sum_a      16    ranking figure 2 of copy A                     LLR_MAGNITUDE_SUM_A
+syndrome_weight_b    9     ranking figure 1 of copy B                     SYNDROME_WEIGHT_B
+magnitude_sum_b      16    ranking figure 2 of copy B                     LLR_MAGNITUDE_SUM_B
+noise_weight_a       16    W of copy A                                    NOISE_WEIGHT_A
+noise_weight_b       16    W of copy B                                    NOISE_WEIGHT_B
+stamp_a              24    last-symbol stamp of copy A                    LAST_SYMBOL_TIME_A
+stamp_b              24    last-symbol stamp of copy B                    LAST_SYMBOL_TIME_B
+reference_time       24    RT(n)                                          REFERENCE_TIME
+slot_a               5     bank slot of copy A                            body, branch A
+slot_b               5     bank slot of copy B                            body, branch B
+===================  ====  =============================================  ======================
+
+The per-copy fields are written into the codeword table when the codeword is
+decided as data, because the descriptor heads move on before the entry is
+created.
+
+8.25 Output link timing budget
+------------------------------
+
+The output link is source-synchronous. Each data lane and the forwarded clock
+leave through the same cells, an ODDRX1F and a true LVDS output buffer in
+bank 6, so their cell delays cancel. The data is launched by clk_sys and the
+clock by clk_sys90, so the clock's edges lie a quarter period (2.5 ns) into
+each 5 ns bit. The budget below gives the errors that move a clock edge
+against its data at the receiver's pins. Figures marked assumed are not given
+by the Trellis database or by nextpnr's timing model and must be confirmed
+against the device datasheet and the board.
+
+=============================================  ================  ===========================
+Item                                           Value             Source
+=============================================  ================  ===========================
+Unit interval                                  5.000 ns          100 MHz, double data rate
+Nominal clock edge in the bit                  2.500 ns          clk_sys90
+ODDRX1F clock to output, grade 8 (grade 7)     0.739 to 0.743    Trellis database
+                                               (0.861 to 0.865)
+                                               ns
+LVDS output buffer, grade 8 (grade 7)          0.957 to 0.959    Trellis database
+                                               (1.011 to 1.013)
+                                               ns
+Cell delay mismatch, clock against data        +/-0.006 ns       spread of the entries above
+PLL phase error, CLKOS against CLKOP           +/-0.150 ns       assumed
+Global clock skew, clk_sys90 against clk_sys   +/-0.200 ns       assumed (nextpnr takes zero)
+PLL jitter not common to clock and data        +/-0.050 ns       assumed
+Clock duty-cycle distortion                    +/-0.100 ns       assumed
+Output skew between pins of bank 6             +/-0.100 ns       assumed
+Board length mismatch (7 mm)                   +/-0.050 ns       assumed
+Sum of the errors                              +/-0.656 ns
+Receiver setup and hold time                   0.500 ns each     assumed
+Setup margin                                   1.344 ns          2.500 - 0.656 - 0.500
+Hold margin                                    1.344 ns          2.500 - 0.656 - 0.500
+=============================================  ================  ===========================
+
+Both margins exceed a quarter of the bit, so the link needs no training at
+the receiver. The budget does not depend on the grade, because the grade-7
+cells are slower for clock and data alike.
+
 9. Statistics
 =============
 
@@ -1450,8 +1641,9 @@ Index  Histogram           Domain      Value bits   Bins  Reset shift
 
 The iteration value is the total number of iterations spent on a decoded
 codeword, first decode and retries together. The outcome codes are given in
-the following table, and every codeword sent on the output link produces
-exactly one outcome event.
+the following table, and every codeword announced to the output side produces
+exactly one outcome event. Section 8.23 gives the exact rule for every field
+of the event and the moment at which it is pushed.
 
 ====  ==========================================
 Code  Outcome
@@ -1695,23 +1887,68 @@ Word   Bits     Field                        Contents
 7      23:0     LAST_SYMBOL_TIME_A           time base, 10 ns ticks
 8      23:0     LAST_SYMBOL_TIME_B           time base, 10 ns ticks
 9      23:0     REFERENCE_TIME               output timeline reference time
-10     9:0      FINAL_SYNDROME_WEIGHT        syndrome weight of the best decode
-11-15           reserved                     zero
+10-15           reserved                     zero
 =====  =======  ===========================  ==============================================
+
+Words 0 and 2 to 9 are filled from the capture offer of section 8.24, where
+each field's exact value is defined, and every bit not listed is zero. The
+fields of a branch whose copy was absent (its syndrome weight, magnitude sum,
+noise weight and last-symbol time) are zero. The loader writes VALID and
+RECORD_NUMBER as zero, and the capture writer sets them in the header
+transaction.
 
 10.3 Capture and drop rule
 --------------------------
 
-A codeword that has failed at its decode cutoff is offered for capture. When
-CAPTURE_CONTROL.ENABLE is set and the staging buffer is free, the dec side
-loads the buffer with the header fields and both bank slots and hands it to
-the capture writer. Otherwise the codeword is dropped, and its statistics
-event carries a flag that increments CAPTURE_DROPPED_BUSY. The capture writer
-writes the record at slot CAPTURE_WRITE_INDEX mod 2,048. When the ring is full
+A codeword whose statistics event has outcome 3 is offered for capture at its
+decode cutoff (section 8.24). When CAPTURE_CONTROL.ENABLE is set and the
+staging buffer is free, capture_stage takes the offer and loads the record
+into the staging RAM. When ENABLE is set and the buffer is busy, the codeword
+is dropped, and its statistics event carries capture_dropped, which
+increments CAPTURE_DROPPED_BUSY. The capture writer writes a record handed
+to it at slot CAPTURE_WRITE_INDEX mod 2,048. When the ring is full
 (CAPTURE_WRITE_INDEX - CAPTURE_READ_INDEX = 2,048) it discards the record
-instead and increments CAPTURE_DROPPED_FULL. The staging buffer is free again
-when the header transaction ends or the record is discarded. Both counters
-saturate at 2^32 - 1.
+instead and increments CAPTURE_DROPPED_FULL. Both counters saturate at
+2^32 - 1.
+
+The staging RAM holds one record of 736 words of 32 bits. Word i holds record
+bytes 4i to 4i + 3, with byte 4i in bits 7 to 0. Words 0 to 15 are the
+header, words 16 to 375 branch A's area and words 376 to 735 branch B's. Block
+column c of a branch fills its words 15c to 15c + 14 within the area, with
+bits 32w + 31 to 32w of the bank word in word 15c + w, which gives the LLR
+order of section 10.2. A branch whose copy was absent is written as zeros.
+
+The loader writes the 16 header words and then one word of each branch per
+cycle, so a load takes 376 clk_dec cycles (5.0 µs) when its bank reads are
+granted at once. Each cycle in which chan_rd_en holds back a capture read
+that is due adds at most one cycle. The load reads the banks through the
+capture port of section 11.2, so the decoder's reads are never delayed.
+
+The buffer passes between the two domains by two toggles, neither of which
+is reset. The loader toggles stage_handover in clk_dec when the whole record
+is in the RAM. The writer synchronizes it through two flip-flops, writes or
+discards the record, and toggles stage_release in clk_sys when the record's
+header transaction has ended or the record was discarded. The loader
+synchronizes stage_release through two flip-flops. stage_busy is high from
+the cycle after the loader takes an offer until the synchronized
+stage_release equals stage_handover again, so the loader never loads while a
+handover is pending. Both toggles start at 0 after configuration.
+
+The resets of the two domains affect the buffer as listed below.
+
+=========  =================================================================
+Reset      Effect on the staging buffer
+=========  =================================================================
+clk_dec    A load in progress is abandoned and stage_handover is not
+           toggled, so the writer never reads the partial record. The
+           buffer is free after the reset unless a handover was already
+           pending, which the writer still completes and releases.
+clk_sys    The writer toggles stage_release once for a handover that it has
+           seen and not released, which frees the buffer. The state that
+           records the handovers it has seen is kept out of the reset. A
+           handover that it sees after the reset is a new record, which is
+           discarded while the sweep of section 10.8 runs.
+=========  =================================================================
 
 10.4 Transactions and timing
 ----------------------------
@@ -1955,6 +2192,168 @@ later, one read per cycle with no back-pressure. The two banks are read at
 their own slots in the same cycle, and the combiner forms the word as in
 section 5.4.
 
+The combiner also has a capture port, which has a lower priority than
+chan_rd_en. capture_rd_grant is capture_rd_request while chan_rd_en is low,
+in the same cycle, and a granted read enables both banks at
+capture_rd_slot_a, capture_rd_slot_b and capture_rd_column. Three cycles
+after the grant capture_rd_valid is high for one cycle, and
+capture_rd_data_a and capture_rd_data_b hold the raw 480-bit words of banks
+A and B. They keep them until the next capture read arrives. A capture read
+changes neither the latency nor the data of a decoder read, because a bank's
+output depends only on its own enable two cycles before, and the decoder
+takes chan_rd_llr only three cycles after each of its reads. The ports are
+listed below.
+
+===================  ===  =====  ==================================================
+Port                 Dir  Bits   Meaning
+===================  ===  =====  ==================================================
+capture_rd_request   in   1      read of one block column of both banks
+capture_rd_slot_a    in   5      bank slot of branch A
+capture_rd_slot_b    in   5      bank slot of branch B
+capture_rd_column    in   5      block column 0 to 23
+capture_rd_grant     out  1      the read is taken in this cycle
+capture_rd_valid     out  1      data of the read granted three cycles before
+capture_rd_data_a    out  480    bank A word, position j in bits 5j + 4 to 5j
+capture_rd_data_b    out  480    bank B word
+===================  ===  =====  ==================================================
+
+11.4 Capture staging
+--------------------
+
+capture_stage holds the staging RAM of section 10.3 in two EBR with the write
+port in clk_dec and the read port in clk_sys. Words 0 to 375 lie in the first
+block at their own address, and words 376 to 735 in the second block at
+address i - 360, so that both branches' words of a column are written in the
+same cycle at the same address. Its ports are listed below.
+
+=====================  ===  =====  ==========  ==========================================
+Port                   Dir  Bits   Clock       Meaning
+=====================  ===  =====  ==========  ==========================================
+dec_reset              in   1      clk_dec     abandons a load in progress
+capture_offer_valid    in   1      clk_dec     offer from the scheduler, section 8.24
+capture_offer          in   202    clk_dec     capture_offer_t
+capture_enable         in   1      clk_dec     CAPTURE_CONTROL.ENABLE, synchronized
+stage_busy             out  1      clk_dec     a load or a handover is in progress
+capture_rd_request     out  1      clk_dec     to the combiner's capture port
+capture_rd_slot_a, _b  out  5      clk_dec     the offer's bank slots
+capture_rd_column      out  5      clk_dec     block column 0 to 23
+capture_rd_grant       in   1      clk_dec     from the combiner's capture port
+capture_rd_valid       in   1      clk_dec     from the combiner's capture port
+capture_rd_data_a, _b  in   480    clk_dec     from the combiner's capture port
+stage_handover         out  1      clk_dec     toggle, the record is loaded
+stage_release          in   1      clk_sys     toggle, the record is written or discarded
+stage_read_enable      in   1      clk_sys     read of one word
+stage_read_address     in   10     clk_sys     word 0 to 735
+stage_read_data        out  32     clk_sys     the word, valid the cycle after the read
+=====================  ===  =====  ==========  ==========================================
+
+An offer is taken in a cycle with capture_offer_valid and capture_enable high
+and stage_busy low. stage_read_data holds the last word read until the next
+read, and a read of an address from 736 to 1,023 returns zero. The RAM is
+read without synchronization, because the writer reads it only between a
+handover and its release, while the loader does not write.
+
+11.6 Host interface
+-------------------
+
+The QSPI target (qspi_target) turns host transactions into accesses on the
+register bus, and the device register block (host_registers) answers the
+device block of the register map, ORs the read data of every block and
+drives the interrupt. Both run in clk_sys. The register bus is listed below.
+
+===============  =====  ====  ===========================================================
+Signal           Dir    Bits  Meaning
+===============  =====  ====  ===========================================================
+reg_write        out    1     one-cycle write strobe
+reg_read         out    1     one-cycle read strobe, never in the cycle of a write
+reg_address      out    16    byte address, word aligned
+reg_write_data   out    32    write data
+reg_read_data    in     32    from each block, registered: valid in the cycle after
+                              reg_read and zero when the address is not the block's
+===============  =====  ====  ===========================================================
+
+The target's ports are listed below. The pins are the top-level ports of
+the same names, and the IO and irq_n tristate buffers are inside the target.
+
+===============  =====  ====  ===========================================================
+Port             Dir    Bits  Meaning
+===============  =====  ====  ===========================================================
+clk_sys          in     1
+reset            in     1     sys_reset, synchronous
+qspi_sclk        in     1     pin, sampled through two flip-flops
+qspi_cs_n        in     1     pin, sampled through two flip-flops, and gates the IO
+                              output enable directly
+qspi_io          inout  4     pins, sampled through two flip-flops
+irq_n            out    1     pin, driven low while irq_active is high, else released
+irq_active       in     1     from host_registers
+reg_*            out          register bus, reg_read_data in
+===============  =====  ====  ===========================================================
+
+The register block's ports are listed below. Every status input in clk_sys
+is a register output of its unit. The clk_dec and receive-domain inputs are
+copied into clk_sys by request and acknowledge (snapshot_sync), and a
+descriptor drop pulse crosses as a toggle (toggle_sync).
+
+=======================  ===  ====  =========  ===========================================
+Port                     Dir  Bits  Clock      Meaning
+=======================  ===  ====  =========  ===========================================
+clk_sys, sys_reset       in   1
+reg_*                    in         clk_sys    register bus, reg_read_data out (the OR
+                                               of every block)
+stats_read_data          in   32    clk_sys    read data of the statistics block
+hram_read_data           in   32    clk_sys    read data of the HyperRAM block
+irq_active               out  1     clk_sys    IRQ_STATUS & IRQ_MASK is not zero
+reset_pulse              out  4     clk_sys    RESET_REQUEST write, to clock_reset
+reset_active             in   4     clk_sys    requests being held, from clock_reset
+pll_locked               in   1     clk_sys
+alive_a, alive_b         in   1     clk_sys    clock monitor status
+time_now                 in   24    clk_sys    time base
+hram_ready               in   1     clk_sys    level, from the HyperRAM controller
+hram_command_done        in   1     clk_sys    pulse
+capture_written          in   1     clk_sys    pulse
+capture_dropped          in   1     clk_sys    pulse, staging buffer busy or ring full
+stats_saturated          in   1     clk_sys    level, irq_saturated of the statistics
+frame_started            in   1     clk_sys    pulse, from the output framer
+empty_dropped            in   1     clk_sys    pulse
+late_dropped             in   1     clk_sys    pulse
+late_count               in   16    clk_sys
+clk_dec                  in   1
+scheduler_errors         in   8     clk_dec    error_flags of the scheduler
+cutoff_miss_count        in   16    clk_dec
+ready_queue_fill         in   4     clk_dec
+output_overflow          in   1     clk_dec    from the output buffer
+event_lost               in   1     clk_dec    from the statistics
+timeline_offset_a, _b    in   24    clk_dec    O_A and O_B of section 8.7
+timeline_valid_a, _b     in   1     clk_dec    offset-valid flags
+timeline_reference       in   1     clk_dec    branch of the last reference time (0 A, 1 B)
+timeline_outage          in   1     clk_dec    outage state of section 8.13
+clk_rx_a                 in   1
+training_status_a        in   32    clk_rx_a   from rx_branch A
+desc_dropped_count_a     in   16    clk_rx_a
+desc_dropped_a           in   1     clk_rx_a   pulse
+link_locked_a            in   1     clk_rx_a
+clk_rx_b, ..._b          in         clk_rx_b   the same for branch B
+=======================  ===  ====  =========  ===========================================
+
+A snapshot crossing copies a word from its source clock into a held
+register when a request toggle arrives, and toggles an acknowledge, which
+loads the copy in clk_sys and starts the next request at once. No register
+of the crossing has a reset, so the request and acknowledge stay paired
+across a reset of either side, and a stopped source leaves the last copy in
+place. The held word is stable for the two synchronizer cycles before it is
+loaded, so its routed delay is bounded by one clk_sys period.
+
+clock_reset gains the ports below. A request holds that domain's reset
+request for 100 clk_sys cycles, and the hold counters are cleared by the
+board reset and a loss of PLL lock only.
+
+=================  ===  ====  =======  ================================================
+Port               Dir  Bits  Clock    Meaning
+=================  ===  ====  =======  ================================================
+host_reset_pulse   in   4     clk_sys  bit 0 clk_rx_a, 1 clk_rx_b, 2 clk_dec, 3 clk_sys
+host_reset_active  out  4     clk_sys  the requests being held
+=================  ===  ====  =======  ================================================
+
 12. Clocks, time base and resets
 ================================
 
@@ -2027,7 +2426,11 @@ clk_dec    The scheduler, the decoder and the output buffer's write side
            restart empty, and the timeline is re-anchored on the next
            codeword delivered. Codewords in flight are lost, and frames
            already announced to the output side are sent with the status
-           last written (section 8.20). A capture load in progress is
+           last written (section 8.20). The descriptors that the scheduler
+           had taken for codewords not yet announced are lost, and those
+           still in the descriptor FIFOs are decoded after the reset from
+           the first present one on. Statistics events of codewords whose
+           result was not final are lost, and a capture load in progress is
            abandoned (section 10.8). The receive domains and the output link
            continue.
 clk_sys    The output framer, the clock monitors, the statistics flush, and
@@ -2035,10 +2438,87 @@ clk_sys    The output framer, the clock monitors, the statistics flush, and
            A frame whose launch time has passed during the reset is dropped
            as late, so the output link resumes with the next frame that can
            leave on time (section 8.20). The HyperRAM totals and capture
-           indexes are cleared (sections 9.7 and 10.8). The clock monitors
-           restart, so both receive domains are held in reset until their
-           clocks pass the release count of section 12.3 again.
+           indexes are cleared (sections 9.7 and 10.8), and the codeword
+           events binned before the reset are lost with the bins. The clock
+           monitors restart, so both receive domains are held in reset until
+           their clocks pass the release count of section 12.3 again.
 =========  =================================================================
+
+12.5 QSPI interface timing budget
+---------------------------------
+
+The QSPI target oversamples SCLK, CS_N and IO in clk_sys, so the interface
+has no clock of its own and nextpnr does not time its pads. The budget below
+adds the pad paths by hand. Device figures come from the Trellis database
+(PIO with LVCMOS33 and the slice, maximum corner, speed grades 8 and 7) and
+from the routes of runs/ooc/host (commit e7b2be5). The board controller's
+figures and the board traces are assumed, because no controller has been
+chosen. The database gives one output delay per I/O standard whatever DRIVE
+and SLEWRATE, so the slower edge of SLEWRATE=SLOW is covered by an assumed
+allowance.
+
+A falling edge of SCLK reaches the first synchronizer stage, is sampled on
+the next clk_sys edge, passes the second stage, and the output register
+launches the next nibble one cycle later. The path from a falling edge at
+the controller's pins to valid IO there is listed below.
+
+==============================================  =========  =========  ==========
+Step                                            Grade 8    Grade 7    Source
+==============================================  =========  =========  ==========
+SCLK trace, controller to image                 1.000 ns   1.000 ns   assumed
+Input buffer, PAD to PADDI                      0.970 ns   1.055 ns   database
+Route, pad to synchronizer                      0.913 ns   1.125 ns   nextpnr
+Wait for the sampling edge, one clk_sys period  10.000 ns  10.000 ns  clk_sys
+Synchronizer hold window                        0.232 ns   0.268 ns   database
+clk_sys jitter                                  0.200 ns   0.200 ns   assumed
+Second stage and output register, two periods   20.000 ns  20.000 ns  clk_sys
+Clock to output of the output register          0.395 ns   0.460 ns   database
+Route, register to pad                          1.197 ns   1.437 ns   nextpnr
+Output buffer, PADDO to PAD                     2.193 ns   2.433 ns   database
+Slow-slew allowance, 8 mA into 15 pF            2.000 ns   2.000 ns   assumed
+IO trace, image to controller                   1.000 ns   1.000 ns   assumed
+IO valid after SCLK falls                       40.100 ns  40.978 ns
+Controller input setup                          5.000 ns   5.000 ns   assumed
+SCLK low time needed                            45.100 ns  45.978 ns
+==============================================  =========  =========  ==========
+
+SCLK must therefore stay low for 46 ns, which at a 50 % duty cycle allows
+10.9 MHz. The highest SCLK is set at 10 MHz, so that a controller whose duty
+cycle lies between 46 % and 54 % (assumed) still gives 46 ns in each half.
+The high time needs the same 46 ns, because the target's data phase follows
+the same path from either edge. The shortest path, with no wait for the
+sampling edge and the minimum buffer delays, leaves the previous nibble on IO
+for 27.1 ns after the next falling edge (27.7 ns at grade 7), against an
+assumed controller hold time of 2 ns.
+
+Data driven by the controller is taken from the IO samples of the clk_sys
+edge that first sees SCLK high. That edge lies up to one period after the
+rising edge reaches the synchronizer, and the IO pads route 0.08 to 0.17 ns
+faster than SCLK at grade 8 (0.12 to 0.27 ns at grade 7). With an assumed
+board skew of 0.5 ns between SCLK and IO, IO must be valid 0.5 ns before
+SCLK rises and held 11.3 ns after it (10 ns period, 0.27 ns route, 0.5 ns
+board skew, 0.27 ns hold window and 0.2 ns jitter). A controller that changes
+IO after the falling edge meets the hold by the 46 ns high time, and one
+that drives IO within 40 ns of the falling edge meets the setup with 5.5 ns
+to spare. Each SCLK level lasts more than four clk_sys periods, so it is
+sampled at least four times. CS_N goes through the same synchronizer and
+obeys the same window.
+
+The bus turns around twice in a read. At the start the controller releases
+IO after the falling edge that follows rising edge 6, and the target drives
+it only after the falling edge that follows rising edge 8, which leaves two
+SCLK periods and the 27.1 ns minimum response between them. At the end,
+CS_N gates the output enable without the synchronizer. The path through the
+input buffer (0.970 ns, 1.055 ns at grade 7), a route to the gate assumed at
+1.5 ns, two LUTs (0.180 ns each, 0.208 ns at grade 7), a route to the
+inverter assumed at 1.0 ns, the routed enable (3.326 ns, 3.663 ns) and the
+output buffer's enable delay (2.542 ns, 2.783 ns) releases IO 9.7 ns after
+CS_N rises at the image (10.4 ns at grade 7), and 12.4 ns at the
+controller's pins with both traces. The controller must not drive IO before
+that, which its 50 ns CS_N high time between transactions already ensures.
+
+The resulting limits for the controller are given in section 6.4 of
+figurehead-ldpc interface.
 
 .. include:: pinplan.rst
 
@@ -2082,8 +2562,17 @@ histogram window                                           is held from request 
 dec to sys,          async_fifo, Gray pointers, one EBR    pointer bits within one         dec reset gates pushes, sys reset stops pops, and
 statistics events                                          clk_sys period (10 ns)          the pointers are kept
 dec to sys, capture  dual-clock EBR holding one record,    not timed, because the writer   dec reset abandons a load before its handover, and
-staging              handed over by request and            reads only after the handover   sys reset frees the buffer (section 10.8)
-                     acknowledge                           has crossed
+staging              handed over by two toggles, each      reads only after the handover   sys reset frees the buffer (section 10.3)
+                     through two flip-flops                has crossed
+dec and rx to sys,   snapshot_sync, request and            data word within one clk_sys    none, the copy is refreshed after either reset, and
+status snapshots     acknowledge toggles through two       period (10 ns), held from the   a stopped rx clock leaves the last copy
+                     flip-flops, data word held            request to the acknowledge
+rx to sys,           toggle_sync, one toggle through two   one clk_sys period              an rx reset loses a pulse in flight
+descriptor drops     flip-flops
+sys to dec, capture  sync_bits, two flip-flops             one clk_dec period              level, sampled again after either reset
+enable
+board to sys, QSPI   two flip-flops on SCLK, CS_N and IO   not timed, asynchronous pins    sys reset makes the target wait for CS_N high
+pins                                                       (section 12.5)
 ===================  ====================================  ==============================  ===================================================
 
 The bounds on routed delay are checked on the routed design against the
@@ -2111,7 +2600,7 @@ then one codeword record per line, in sequence order.
    clock REF <ppm at t=0> <ppm per second>
    latency A <ns>
    latency B <ns>
-   event <time ns> <kind> <argument>
+   event <time ns> <kind> <arguments>
    ...
    cw <seq> <t_air ns> <info hex> <A record> <B record>
 
@@ -2125,25 +2614,112 @@ hexadecimal digits, each the three link bytes of a symbol. The pin time
 where the jitter is up to the front-end's latency variation.
 
 The events are clock_stop and clock_start with argument A or B (the forwarded
-clock of that branch stops or starts) and reset with argument rx_a, rx_b, dec
-or sys (a reset request of that domain alone, held for 1 µs).
+clock of that branch stops or starts), reset with argument rx_a, rx_b, dec
+or sys (a reset request of that domain alone, held for 1 µs), window with the
+arguments h, offset and shift (the host writes HIST_OFFSET(h) and
+HIST_SHIFT(h)), and drain with no argument (the host writes DRAIN).
 
 15.2 Observation and expectation files
 --------------------------------------
 
-The top-level testbench writes what it sees at the receive descriptors, the
-decoder's job results and the output pins. The model reads the trace and the
-receive descriptors, and writes the expected job results and frames in the
-same line formats, so a comparison is a line-by-line match.
+The top-level testbench writes what it sees into an observation file, and
+fhmodel writes what it expects into an expectation file. Both hold one record
+per line with fields separated by spaces, and lines starting with # are
+comments. Times are whole nanoseconds of simulation time, on the scale of the
+trace's event times. A figure written as ``*`` is not compared.
+
+Four line kinds appear in both files.
 
 ::
 
-   desc <branch A|B> <seq> <slot> <payload_ok> <stamp> <syndrome_weight> <magnitude_sum> <W>
-   job <seq> <attempt 0..2> <source> <limit> <iterations> <success>
-   frame <seq> <empty> <source> <success> <iterations> <attempts> <code> <payload hex>
+   desc     <A|B> <seq> <slot> <payload_ok> <stamp> <syndrome_weight> <magnitude_sum> <W>
+   job      <seq> <attempt 0..2> <source> <limit> <iterations> <success>
+   frame    <seq> <empty> <source> <success> <iterations> <attempts> <code> <payload hex>
+   event    <seq> <outcome> <decoded> <iterations> <syndrome A> <syndrome B> <capture_dropped> <time>
 
-The expectation also carries the free lines of section 16.2, and the
-comparison follows the rules of section 16.3.
+An event line holds the fields of one statistics event (stats_event_t). A
+syndrome weight whose valid bit is clear is written as ``-``, and the time is
+that of the push. The testbench writes a frame line only for a frame whose
+CRC is good, so a frame cut by a clk_sys reset gives none.
+
+The observation also carries the lines below. The first group records the
+host's actions and the timing of the scheduler, which the model uses only to
+partition (section 16.2). The second group is read over QSPI at the end of
+the run.
+
+::
+
+   reset    <time> <rx_a|rx_b|dec|sys>
+   window   <time> <histogram> <offset> <shift>
+   drain    <time>
+   ready    <time>
+   pop      <time> <A|B> <seq>
+   announce <time> <seq> <empty>
+   done     <time> <seq> <attempt>
+   llrframe <A|B> <seq> <count> <first time> <last time>
+
+   total    <histogram> <bin> <value>
+   register <name> <value>
+   record   <slot> <words>
+
+Each observation line is written as listed below.
+
+==========  ===================================================================
+Line        Written
+==========  ===================================================================
+reset       when the request of a domain reset starts
+window      when the testbench has written HIST_OFFSET(h) and then
+            HIST_SHIFT(h) in one transaction, at the second write
+drain       at the write of STATS_CONTROL with DRAIN set
+ready       when hram_ready rises
+pop         per descriptor taken by the scheduler (desc_pop_a or desc_pop_b)
+announce    per announce_push of the scheduler
+done        per done_valid of the decoder, for the job line of that attempt
+event       per stats_event_valid of the scheduler
+llrframe    per frame whose LLRs reach the llr_a or llr_b port of the
+            statistics unit, with the sequence number of the frame's header,
+            the number of LLRs and the times of the first and last llr_valid
+total       per bin of every histogram, the total of section 10.1 in decimal
+register    per register of sections 9.2 and 10.6, named as there with its
+            index in parentheses (HIST_SHIFT(4)), the value as 0x and eight
+            hexadecimal digits
+record      per capture slot from 0 to CAPTURE_WRITE_INDEX - 1, the 736
+            words of section 10.2 as 5,888 hexadecimal digits, word 0 first
+            and each word most significant digit first
+==========  ===================================================================
+
+At the end of the run the testbench requests a reset of clk_dec, so that no
+further statistics event arises, waits until STATUS shows hram_ready, writes
+DRAIN, waits until DRAIN_BUSY clears, and then reads the totals, the
+registers and the records. The reset and the drain of the readout are logged
+like any others.
+
+The expectation carries the following lines besides the four shared kinds,
+with total and register lines in the observation's format and llrframe lines
+with their times written as ``*``.
+
+::
+
+   maybe    <frame|event|llrA|llrB> <seq>
+   capture  <seq> <must|may> <words>
+   loss     <histogram> <events>
+   error    <text>
+
+==========  ===================================================================
+Line        Meaning
+==========  ===================================================================
+maybe       the observation may lack that frame, event or llrframe line, and
+            a line that is present is compared
+capture     the record expected for a failed codeword, with VALID set and
+            RECORD_NUMBER zero and its words written as in a record line.
+            must when the codeword has to be stored unless its event reports
+            the staging buffer busy, may when a reset or the HyperRAM's
+            readiness leaves its capture open
+loss        the totals of an LLR histogram may lack up to this many events
+            in all, and never exceed the expectation
+error       an observation that breaks a rule of section 16.2, or a partition
+            that the model cannot make, which fhcompare counts as a failure
+==========  ===================================================================
 
 16. Reference model
 ===================
@@ -2169,11 +2745,14 @@ Tool         Function
 fhtrace      Writes a trace (section 15.1) from a settings file in
              tests/cases/.
 fhmodel      Expect mode (``--trace T --observed O --out E``) recomputes the
-             observed descriptors and writes the expected job and frame
-             lines. Standalone mode (``--trace T --out E``) first makes its
-             own descriptors with ideal stamps. ``--capacity R`` sets the
-             ledger capacity (default 10) and ``--fer F`` writes frame error
-             counts against the trace's information bits.
+             observed descriptors and writes the expected job, frame,
+             statistics and capture lines. Standalone mode (``--trace T
+             --out E``) first makes its own descriptors with ideal stamps,
+             and ``--observe O`` then also writes the observation of an
+             ideal image with nominal times, which the model's self-check
+             reads back. ``--capacity R`` sets the ledger capacity (default
+             10) and ``--fer F`` writes frame error counts against the
+             trace's information bits.
 fhcompare    Compares an observation with an expectation by the rules of
              section 16.3, prints each mismatch and a final line
              ``N passed, N failed``, and exits non-zero on any mismatch or
@@ -2195,7 +2774,16 @@ Ledger credit below one    When min(8, R - f_m) is less than 1 the credit is
 Reference time rounding    section 8.7, floor(x + 1/2)
 Empty frame timing         section 8.8
 Empty frame fields         section 8.10
+Histogram bin              section 9.1, a value below the offset in bin 0
+Event iterations           section 16.7, the attempts up to the kept one
+Record layout              section 10.2, LLR k at bit 5k of its branch's area
+clk_dec reset partition    section 16.2, the descriptors taken before the
+                           reset and the restart on a first present copy
 =========================  =====================================================
+
+``make model-plant`` plants one fault in a copy of the model for each of
+these rules and for the window, loss and capture rules of section 16.7, and
+fails unless a unit test catches every one. It runs outside CI.
 
 16.2 Decisions taken from the observation
 -----------------------------------------
@@ -2217,24 +2805,47 @@ after the event. Because the offset table reads a branch's flag only when that
 branch delivers, this gives the same reference times as an immediate
 invalidation.
 
-A reset of clk_dec or clk_sys loses codewords and frames that depend on the
-reset's phase against the traffic (section 12.4), which the model cannot see.
-For these, the expectation carries a ``free`` line, which names a range of
-codewords whose lines are not compared, as follows.
+A domain reset is placed at the time of its reset line. Around a reset of
+clk_dec or clk_sys, section 12.4 allows more than one outcome, depending on
+the reset's phase against the traffic. The model then uses the observed
+times below to decide which of those outcomes applies, and never takes an
+expected figure from the observation. It converts a reference time into
+simulation time through the pin time of the branch that gave it, as
+t(RT) = pin time - 10 ns x (stamp - RT), and an empty frame's from the last
+data frame at 11,520 ns per codeword. A codeword's cutoff then lies at
+t(RT) + 118 µs and its launch at t(RT) + 120 µs.
 
-::
+A reset of clk_dec at time t divides the codewords as listed below.
 
-   free <first seq> <count> <dec|sys>
+==========================================  ===================================================
+Codewords                                   Expectation
+==========================================  ===================================================
+announced before t                          the attempts with a done line before t, and every
+                                            attempt when the cutoff lies before t; the frame
+                                            with the status that those attempts leave (section
+                                            8.15), its payload compared only when the kept
+                                            attempt was done at least 2 µs before t; an event
+                                            only when the result was final before t
+with a descriptor popped before t and not   lost, with no job, frame or event
+announced before t, and any later one
+before s0
+from s0, the first data codeword            as at power-up, from the descriptors popped after
+announced after t                           t, with both offsets invalid and an empty ledger
+==========================================  ===================================================
 
-=========  ==================================================  ==================
-Reset      Codewords freed (last symbol at the pins)            Lines not compared
-=========  ==================================================  ==================
-dec at t   from t - 118 µs - 2 T to t + 1 µs + 3 T              job and frame
-sys at t   send time from t - 4.96 µs - T to t + 1 µs + T       frame
-=========  ==================================================  ==================
+The result of a codeword is final at the last done of the attempts up to its
+first successful one, and at its cutoff when none succeeded. s0 must be the
+sequence number of the first present descriptor popped after t on branch A
+or on branch B, and any other value fails. Empty frames held in the
+scheduler at t are lost, and those announced before t are sent.
 
-After a dec window the model restarts with both offsets invalid and an empty
-ledger.
+A reset of clk_sys at time t leaves the jobs and events unchanged. A frame
+whose launch lies from t - 5.06 µs to t + 1.1 µs may be cut or dropped as
+late and is given as maybe. Every other frame is expected as usual.
+
+Wherever an outcome turns on a time within 0.5 µs of a boundary above, the
+item is given as maybe. The statistics and capture expectation of section
+16.7 follows the same partition.
 
 16.3 Comparison rules
 ---------------------
@@ -2242,7 +2853,9 @@ ledger.
 Descriptor lines are matched by branch and sequence number, job lines by
 sequence number and attempt, in any order. Data frames are matched in output
 order and must agree in every field and payload bit. Frames must leave in
-increasing sequence order (signed 16-bit difference).
+increasing sequence order (signed 16-bit difference). An expected frame or
+event that is not observed fails unless a maybe line names it, and an
+observed one that is not expected fails.
 
 An observed empty frame must be blank (source 3, success 0, iterations 0,
 attempts 0, zero payload) and must lie in a sequence gap between two expected
@@ -2250,7 +2863,53 @@ data frames or after the last one. In a gap of fewer than eight codewords the
 empty frames must match the expectation exactly, because both offsets stay
 valid and the prediction cannot drift. In a longer gap any subset of the gap's
 sequence numbers is accepted, because their number depends on the board
-oscillator. A comparison that checks nothing fails.
+oscillator, and the events of the gap's empty frames are maybe. So are the
+events of the empty frames that timeouts send after the last codeword with
+data, up to the last time of the observation.
+
+Event lines are matched by sequence number and must agree in every field but
+the time. llrframe lines are matched by branch and sequence number, and their
+counts must agree.
+
+Every expected total must be observed with the same value. Under a loss line
+each total of that histogram must be at most the expected value, and the
+shortfalls added over its bins must be at most the line's figure. An LLR
+enters the statistics unit, is registered with its symbol, reaches its
+copy's stage W one or two cycles later and is written at the end of stage U
+(section 9.3), so it is in flight for at most five rx cycles. Symbols arrive
+at most every third cycle, so a reset finds at most two symbols, 16 LLRs, in
+flight. The loss figure is therefore 16 events per reset of the branch's
+statistics. A take in flight would lose a whole bin, so the figure holds only
+when no drain line lies within the 2 ms before the reset and the model counts
+no bin copy at 2^17 or above. Otherwise the figure is 2^32 - 1 and only the
+upper bound is checked.
+
+Every expected register must be observed with the same value. In addition,
+CAPTURE_WRITE_INDEX must equal the number of record lines, and
+CAPTURE_DROPPED_BUSY the number of observed events with capture_dropped set
+after the last clk_sys reset.
+
+Each record line must have VALID set, RECORD_NUMBER equal to its slot modulo
+2,048 and below CAPTURE_WRITE_INDEX, and a SEQUENCE that a capture line
+names. All its other bits, words 10 to 15 included, must equal that capture
+line. No sequence number may be stored twice, and the sequence numbers must
+increase with the slot. A failed codeword offered after the last ready line
+is stored, dropped as busy or dropped as full, so for these codewords
+failed = stored + CAPTURE_DROPPED_BUSY + CAPTURE_DROPPED_FULL. One offered
+during the power-up wait or the clear sweep of section 10.8 may be
+discarded and counted nowhere. The rule is checked per codeword, as follows.
+
+1. An event with capture_dropped set must have outcome 3.
+2. A must capture whose event has capture_dropped clear must be stored,
+   unless CAPTURE_DROPPED_FULL is not zero.
+3. A must capture whose event has capture_dropped set must follow a stored
+   record of a codeword 1 to 3 sequence numbers earlier, because the writer
+   keeps up with one failure in four codewords on an idle bus (section
+   10.7). The distance may be 4 when a drain line lies within the 200 µs
+   before the event, because the drain's flushes share the bus.
+4. No codeword may be both stored and reported busy.
+
+A comparison that checks nothing fails.
 
 16.4 Trace generator
 --------------------
@@ -2302,7 +2961,9 @@ dead_a/b                          codeword ranges with no frame
 herr_a/b, perr_a/b                codewords with a header or payload CRC error
 herr_probability_a/b,             the same errors drawn per frame
 perr_probability_a/b
-event                             ``<time> <kind> <argument>``, the time in ns
+fade_a/b                          codeword ranges in a deep fade of
+                                  deep_fade_db
+event                             ``<time> <kind> <arguments>``, the time in ns
                                   or as cw<N>+<ns> from t_air of codeword N
 ================================  ===============================================
 
@@ -2321,6 +2982,9 @@ drift       48         opposite clock drift, reference frames dropped
 resets      60         rx_a, rx_b, sys and dec reset alone in mid-traffic
 outage      48         both links dead for 14 codewords, far end returns
                        7 µs early
+capture     56         starts after the HyperRAM is ready, six failures in a
+                       row, then one in four, windows set at the start and
+                       changed in a 14-codeword outage, a drain
 ==========  =========  =======================================================
 
 ``make traces-long`` writes fading_long (3,000 codewords) and events_long
@@ -2367,6 +3031,82 @@ SNR (dB)    Codewords    A alone               Better-ranked         Summed LLRs
 38          300,000      2.68e-02              6.17e-04              3.30e-04              3.57e-04              0
 ==========  ===========  ====================  ====================  ====================  ====================  ==========
 
+16.7 Statistics and capture expectation
+---------------------------------------
+
+In expect mode fhmodel derives one statistics event per announced codeword
+from its own decisions, as listed below.
+
+===============  ==============================================================
+Field            Expected value
+===============  ==============================================================
+outcome          0 when the first decode passed, 1 or 2 when the kept retry
+                 came from the summed LLRs or the other branch, 3 when every
+                 attempt failed, 4 for an empty frame
+decoded          1 when at least one attempt ran
+iterations       the iterations of the attempts up to and including the kept
+                 one in the order of section 8.5, or of every attempt of a
+                 failed codeword
+syndrome A, B    the ranking syndrome weight of each present copy, ``-`` for
+                 an absent one
+capture_dropped  0, or ``*`` for outcome 3
+===============  ==============================================================
+
+Each event of the observation is binned with the model's own fields in the
+window in force when it is binned, 0 to 0.5 µs after its push. The window of
+each histogram starts at the reset values of section 9.1, changes at every
+window line, and returns to the reset values at every clk_sys reset. The
+offset can be new up to 1 µs before the window line while the shift is
+still old. Totals count the events binned after the last clk_sys reset. An
+event with more than one of these states in its binning interval is open.
+The model tries every combination of the open events' states and writes the
+totals of the first one that equals the observed totals, or of the first
+combination when none does. More than 4,096 combinations fail the run.
+
+An LLR frame is binned with the first count LLRs of the frame demapped by the
+model, in the window in force at its first time. A window line of its
+histogram from 0.2 µs before its first time to 1.2 µs after its last time
+fails the run, because the split of the frame cannot be known. A drain, the sweep after a reset of the branch and a bin at
+half scale flush LLR counts into the totals. When that happens while the
+HyperRAM is ready and before a clk_sys reset, the reset clears those counts
+in an amount that depends on the flush timing, so the branch's loss line
+then gives 2^32 - 1. Before the HyperRAM is ready the entries wait in the
+flush FIFO and survive the reset, which relies on the statistics flush
+taking no entry while hram_ready is low.
+
+Every observed descriptor gives an expected llrframe line with a count of
+2,304. A frame that overlaps a clock or reset event of its branch and has no
+descriptor gives a maybe line and may show any count.
+
+A reset of a receive domain, a clk_sys reset (through the clock monitors)
+and a stop of the branch's forwarded clock for 1 µs or longer each reset the
+branch's statistics logic. The expected STATS_STATUS has RX_RESET_LOSS of a
+branch set when at least one of these occurred after power-up, and every
+other bit clear. Each of them adds to the branch's loss line (section 16.3).
+The other expected registers are listed below.
+
+=========================  ====================================================
+Register                   Expected value
+=========================  ====================================================
+HIST_OFFSET(h),            the window of h at the end of the run
+HIST_SHIFT(h)
+HIST_BINS(h)               16, 16, 16, 8 and 64
+STATS_CONTROL              0x00000001
+CAPTURE_CONTROL            0x00000001
+CAPTURE_DROPPED_FULL       0
+CAPTURE_STATUS             0
+=========================  ====================================================
+
+Every codeword with outcome 3 gives a capture line. It is must when its
+cutoff lies at least 2 µs after the last ready line, is not within 2 µs of a
+clk_dec reset, and its event is expected. Otherwise it is may. The record
+follows section 10.2 from the model's decisions: SOURCES from the present
+copies, FIRST_SOURCE and RETRIES from the attempts, OUTCOME 3,
+REFERENCE_BRANCH 0 when branch A is present, the iteration fields of the
+attempts, the ranking figures, noise weights and stamps of the present
+copies, REFERENCE_TIME = RT(n), and the channel LLRs of the present copies.
+Every field of an absent copy is zero, and words 10 to 15 are zero.
+
 17. Verification
 ================
 
@@ -2404,9 +3144,24 @@ rxb_data_p          rising edge and bits 3 to 0 at the falling edge, each lane
 frames              section 3.3, with the header CRC XOR 0x5A and a random
                     payload for herr, and the payload CRC XOR 0x0810 for perr
 idle                0xF0, 0xFF, 0x00, 0xF0 by byte index modulo 4
-reset requests      tb_reset_request sets bit 0 (rx_a), 1 (rx_b), 2 (dec) or
-                    3 (sys) for 1 µs from each reset event
+qspi_sclk,          the board-controller driver (tb/common/qspi_host) at 10 MHz
+qspi_cs_n, qspi_io  with the edges of interface section 6, carrying the host
+                    session below
+hr_dq, hr_rwds      the HyperRAM device model (tb/common/hyperram_device) with
+                    the assumed part figures of section 10.4, which fails the
+                    run on any protocol breach
 ==================  ============================================================
+
+The testbench is built with --pins-inout-enables, so every bidirectional pin
+shows the image's output and output enable, and the testbench drives the
+level that the board would see. The host session carries out the trace's
+reset, window and drain events in time order through QSPI: a reset event
+writes RESET_REQUEST and then reads STATUS right after the 1 µs hold ends, a
+window event writes HIST_OFFSET(h) and HIST_SHIFT(h), and a drain event
+writes STATS_CONTROL with DRAIN set. At the end of the trace the session
+carries out the readout of section 15.2, reading the totals and the records
+by block reads of HRAM_BUFFER. Each action is logged in the lines of section
+15.2, and only output frames with a good CRC are written.
 
 The pin time of a frame is its stamp reference point (section 3.6.5). A
 frame is placed on the byte slot whose falling edge lies
@@ -2431,6 +3186,16 @@ tb_desc_observer   rx_branch (descriptor_push,            one desc line per risi
                    descriptor)                            descriptor_push
 tb_job_observer    ldpc_decoder (clk, job interface)      job accept, done, abort and hard
                                                           decisions
+tb_frame_observer  link_framer (frame_begin, frame_seq)   the start of each accepted frame
+tb_llr_observer    soft_demapper (llr_valid)              the LLRs of the frame, counted eight
+                                                          per symbol, with the first and last
+                                                          times
+tb_sched_observer  scheduler (descriptor pops,            pop, announce and event lines; a data
+                   announce_push, final result,           event takes the codeword of the oldest
+                   stats_event_valid)                     final result not yet reported, an
+                                                          empty event the oldest empty frame
+                                                          announced
+tb_ready_observer  hyperram_controller (hram_ready)       the ready line
 =================  =====================================  ======================================
 
 A descriptor's branch is the last letter of its rx_branch instance name
@@ -2450,7 +3215,7 @@ Each run writes the files below into its folder.
 ==============  ===============================================================
 File            Content
 ==============  ===============================================================
-observed.txt    desc, job and frame lines in the formats of section 15.2
+observed.txt    the observation lines of section 15.2
 expected.txt    the model's expectation
 timing.txt      per data frame, the first-bit time, branch A's pin time, the
                 error against it, the error against the testbench's own
@@ -2512,11 +3277,18 @@ ticks of clk_sys. The reference oscillator's offset therefore adds up to
 1.2 ns per 10 ppm to the measured error.
 
 A codeword whose time from its pin time to the end of its output frame
-overlaps a dec or sys reset pulse (plus 2 µs) is reset-affected, because
-section 12.4 lets such a codeword be lost or leave with a stale status. A
-reset-affected codeword may have no frame, its frame is not held to the field
-rules, and a job lost to the reset is not counted as unfinished. A frame that
-overlaps a sys reset pulse is not checked at all.
+overlaps a dec or sys reset pulse (plus 2 µs) is reset-affected for the
+testbench's own checks. It may have no frame, its frame may show the status
+left by a clk_dec reset (attempts 0 and success 0 when no attempt was done),
+and a job lost to the reset is not counted as unfinished. A frame that
+overlaps a sys reset pulse is cut and not checked. The model comparison
+holds every reset-affected codeword to the outcome that section 16.2 selects,
+so a wrong status, a lost or repeated sequence number, or a frame dropped as
+late outside the sys reset's window fails there.
+
+The end-of-run readout of section 15.2 is a check of its own. It fails when
+hram_ready does not rise, when DRAIN_BUSY does not clear within 2 ms, or when
+a QSPI read does not complete.
 
 17.4 Test plan
 --------------

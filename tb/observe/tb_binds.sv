@@ -38,3 +38,34 @@ bind ldpc_decoder tb_job_observer tb_job (
   .hd_tag          (hd_tag),
   .hd_column       (hd_column)
 );
+
+bind link_framer tb_frame_observer tb_frame (
+  .clk         (clk),
+  .frame_begin (frame_begin),
+  .frame_seq   (frame_seq)
+);
+
+bind soft_demapper tb_llr_observer tb_llr (
+  .clk       (clk),
+  .llr_valid (llr_valid)
+);
+
+bind scheduler tb_sched_observer tb_sched (
+  .clk               (clk_dec),
+  .reset             (reset),
+  .desc_pop_a        (desc_pop_a),
+  .desc_data_a       (desc_data_a),
+  .desc_pop_b        (desc_pop_b),
+  .desc_data_b       (desc_data_b),
+  .announce_push     (announce_push),
+  .announce_data     (announce_data),
+  .final_valid       (final_valid),
+  .final_seq         (final_static.seq),
+  .stats_event_valid (stats_event_valid),
+  .stats_event       (stats_event)
+);
+
+bind hyperram_controller tb_ready_observer tb_ready (
+  .clk        (clk_sys),
+  .hram_ready (hram_ready)
+);

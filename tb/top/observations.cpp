@@ -30,6 +30,8 @@ int branch_of(const std::string& path) {
   Observations& obs = g_observations;
   for (int b = 0; b < 2; ++b)
     if (!obs.branch_key[b].empty() && path.find(obs.branch_key[b]) != std::string::npos) return b;
+  if (path.find(".branch_a.") != std::string::npos) return 0;
+  if (path.find(".branch_b.") != std::string::npos) return 1;
   std::string name = path;
   size_t last = name.rfind('.');
   if (last != std::string::npos) name = name.substr(0, last);
@@ -90,6 +92,92 @@ extern "C" void tb_desc_push(const char* path, int seq, int slot, int code, int 
   int latest = g_observations.latest_seq;
   if (latest < 0 || (((seq - latest) & 0xffff) != 0 && ((seq - latest) & 0xffff) < 32768))
     g_observations.latest_seq = seq & 0xffff;
+}
+
+extern "C" void tb_llr_frame(const char* path, int seq) {
+  tb::LlrFrame frame;
+  frame.time_ps = tb::now_ps();
+  frame.branch = tb::branch_of(path);
+  frame.seq = uint16_t(seq);
+  if (frame.branch < 0) {
+    g_observations.errors.push_back(std::string("frame from ") + path + " cannot be given a branch");
+    return;
+  }
+  g_observations.llr_frames.push_back(frame);
+  g_observations.open_llr_frame[frame.branch] = g_observations.llr_frames.size() - 1;
+}
+
+extern "C" void tb_llr_symbol(const char* path) {
+  int branch = tb::branch_of(path);
+  if (branch < 0) {
+    g_observations.errors.push_back(std::string("LLRs from ") + path + " cannot be given a branch");
+    return;
+  }
+  long open = g_observations.open_llr_frame[branch];
+  if (open < 0) {
+    g_observations.errors.push_back(std::string("LLRs from ") + path + " before any frame began");
+    return;
+  }
+  tb::LlrFrame& frame = g_observations.llr_frames[size_t(open)];
+  frame.llrs += 8;
+  if (frame.first_ps < 0) frame.first_ps = tb::now_ps();
+  frame.last_ps = tb::now_ps();
+}
+
+extern "C" void tb_sched_reset() {
+  g_observations.final_seqs.clear();
+  g_observations.empty_seqs.clear();
+}
+
+extern "C" void tb_sched_pop(int branch, int seq) {
+  tb::TimedEvent event;
+  event.time_ps = tb::now_ps();
+  event.kind = "pop";
+  event.branch = branch;
+  event.seq = uint16_t(seq);
+  g_observations.timed.push_back(event);
+}
+
+extern "C" void tb_sched_announce(int seq, int empty) {
+  tb::TimedEvent event;
+  event.time_ps = tb::now_ps();
+  event.kind = "announce";
+  event.seq = uint16_t(seq);
+  event.value = empty;
+  g_observations.timed.push_back(event);
+  if (empty) g_observations.empty_seqs.push_back(seq);
+}
+
+extern "C" void tb_sched_final(int seq) { g_observations.final_seqs.push_back(seq); }
+
+// A data event belongs to the oldest final result not yet reported, and an
+// empty event to the oldest empty frame announced without its event.
+extern "C" void tb_sched_event(int outcome, int decoded, int iterations, int syndrome_a, int syndrome_b,
+                               int capture_dropped) {
+  tb::StatsEvent event;
+  event.time_ps = tb::now_ps();
+  event.outcome = outcome;
+  event.decoded = decoded;
+  event.iterations = iterations;
+  event.syndrome[0] = syndrome_a;
+  event.syndrome[1] = syndrome_b;
+  event.capture_dropped = capture_dropped;
+  std::vector<int>& source = outcome == 4 ? g_observations.empty_seqs : g_observations.final_seqs;
+  if (source.empty()) {
+    g_observations.errors.push_back("statistics event with outcome " + std::to_string(outcome) +
+                                    " and no codeword to give it to");
+  } else {
+    event.seq = source.front();
+    source.erase(source.begin());
+  }
+  g_observations.stats_events.push_back(event);
+}
+
+extern "C" void tb_hram_ready() {
+  tb::TimedEvent event;
+  event.time_ps = tb::now_ps();
+  event.kind = "ready";
+  g_observations.timed.push_back(event);
 }
 
 extern "C" void tb_job_accept(int tag, int source, int slot_a, int slot_b, int limit, int code) {
