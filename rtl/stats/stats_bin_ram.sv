@@ -23,8 +23,8 @@ module stats_bin_ram #(
   input  logic [INDEX_BITS-1:0] operation_bin,
 
   output logic                  take_in_flight,
-  output logic                  increment_in_flight,
   output logic [BINS-1:0]       requests,
+  output logic                  requests_any,
 
   output logic                  flush_valid,
   output logic [INDEX_BITS-1:0] flush_bin,
@@ -56,7 +56,6 @@ module stats_bin_ram #(
   logic [BIN_WIDTH-1:0]  result;
   logic                  write_enable;
   logic                  in_flight_take;
-  logic                  in_flight_increment;
 
   assign write_enable = update_stage.valid && !reset;
 
@@ -104,9 +103,6 @@ module stats_bin_ram #(
     assign in_flight_take = (read_stage.valid && read_stage.operation != INCREMENT)
                          || (second_stage.valid && second_stage.operation != INCREMENT)
                          || (update_stage.valid && update_stage.operation != INCREMENT);
-    assign in_flight_increment = (read_stage.valid && read_stage.operation == INCREMENT)
-                              || (second_stage.valid && second_stage.operation == INCREMENT)
-                              || (update_stage.valid && update_stage.operation == INCREMENT);
 
 `ifndef SYNTHESIS
     always @(posedge clk)
@@ -150,12 +146,9 @@ module stats_bin_ram #(
 
     assign in_flight_take = (read_stage.valid && read_stage.operation != INCREMENT)
                          || (update_stage.valid && update_stage.operation != INCREMENT);
-    assign in_flight_increment = (read_stage.valid && read_stage.operation == INCREMENT)
-                              || (update_stage.valid && update_stage.operation == INCREMENT);
   end
 
   assign take_in_flight      = in_flight_take;
-  assign increment_in_flight = in_flight_increment;
 
   // ===========================================================================
   // Update
@@ -182,16 +175,27 @@ module stats_bin_ram #(
   // ===========================================================================
   // The flush and overflow outputs are registered. A flush registered in the
   // last cycle before a reset belongs to a completed take and stays valid.
-  always_ff @(posedge clk) begin
-    if (reset)
-      requests <= '0;
-    else if (update_stage.valid) begin
+  // requests_any is registered from the next state, so it matches requests.
+  logic [BINS-1:0] requests_next;
+
+  always_comb begin
+    requests_next = requests;
+    if (update_stage.valid) begin
       if (update_stage.operation != INCREMENT)
-        requests[update_stage.bin] <= 1'b0;
+        requests_next[update_stage.bin] = 1'b0;
       else if (result[BIN_WIDTH-1])
-        requests[update_stage.bin] <= 1'b1;
+        requests_next[update_stage.bin] = 1'b1;
     end
   end
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      requests     <= '0;
+      requests_any <= 1'b0;
+    end else begin
+      requests     <= requests_next;
+      requests_any <= |requests_next;
+    end
 
   initial begin
     flush_valid = 1'b0;

@@ -108,13 +108,13 @@ module stats_llr_histogram #(
   logic [3:0]  copy_bin     [COPIES];
   logic        copy_valid   [COPIES];
   logic        take_busy    [COPIES];
-  logic        increment_busy [COPIES];
   logic [15:0] requests     [COPIES];
   logic        copy_flush   [COPIES];
   logic [3:0]  copy_flush_bin [COPIES];
   logic [BIN_WIDTH-1:0] copy_flush_amount [COPIES];
   logic        copy_overflow [COPIES];
 
+  logic [3:0]  has_request;
   logic        issue;
   logic [1:0]  issue_copy;
   logic [3:0]  issue_bin;
@@ -137,8 +137,8 @@ module stats_llr_histogram #(
       .operation           (copy_operation),
       .operation_bin       (copy_bin[copy]),
       .take_in_flight      (take_busy[copy]),
-      .increment_in_flight (increment_busy[copy]),
       .requests            (requests[copy]),
+      .requests_any        (has_request[copy]),
       .flush_valid         (copy_flush[copy]),
       .flush_bin           (copy_flush_bin[copy]),
       .flush_amount        (copy_flush_amount[copy]),
@@ -153,7 +153,6 @@ module stats_llr_histogram #(
   // ===========================================================================
   // Requests go first, lowest bin first, the copies in turn. Sweep takes
   // follow when no copy has a request.
-  logic [3:0] has_request;
   logic [3:0] eligible;
   logic [3:0] first_bin [COPIES];
   logic [1:0] last_copy;
@@ -193,7 +192,6 @@ module stats_llr_histogram #(
 
   always_comb
     for (int copy = 0; copy < COPIES; copy++) begin
-      has_request[copy] = |requests[copy];
       eligible[copy]    = has_request[copy] && !take_busy[copy];
       first_bin[copy]   = lowest(requests[copy]);
     end
@@ -287,16 +285,16 @@ module stats_llr_histogram #(
 
   assign flush_reset = rx_reset && reset_previous;
 
-  always_comb begin
-    loss = rx_reset && llr_valid && enable;
-    if (rx_reset && !reset_previous) begin
-      if (event_cycle)
-        loss = 1'b1;
-      for (int copy = 0; copy < COPIES; copy++)
-        if (increment_busy[copy])
-          loss = 1'b1;
-    end
-  end
+  // Every release of the domain reset but the first after configuration
+  // reports a loss, whether or not an event was in flight, so the host sees
+  // each interruption of the branch's counts.
+  logic released_once = 1'b0;
+
+  always_ff @(posedge clk_rx)
+    if (!rx_reset && reset_previous)
+      released_once <= 1'b1;
+
+  assign loss = !rx_reset && reset_previous && released_once;
 
 `ifndef SYNTHESIS
   // ===========================================================================

@@ -5,6 +5,7 @@
 
 // An offset above every value of VALUE_BITS puts the value in bin 0, so the
 // subtraction needs only VALUE_BITS + 1 bits.
+// BINS must be a power of two.
 module stats_window #(
   parameter int VALUE_BITS = 4,
   parameter int BINS       = 16,
@@ -29,11 +30,15 @@ module stats_window #(
   assign difference = {1'b0, value} - {1'b0, offset[VALUE_BITS-1:0]};
   assign shifted    = difference[VALUE_BITS-1:0] >> shift;
 
+  if (BINS != (1 << INDEX_BITS)) begin : bins_check
+    $error("stats_window: BINS must be a power of two");
+  end
+
   logic                  beyond_last;
   logic [INDEX_BITS-1:0] last_bin;
 
   if (BINS < (1 << VALUE_BITS)) begin : clamped
-    assign beyond_last = shifted > VALUE_BITS'(BINS - 1);
+    assign beyond_last = |shifted[VALUE_BITS-1:INDEX_BITS];
   end else begin : unclamped
     assign beyond_last = 1'b0;
   end
