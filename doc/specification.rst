@@ -1664,6 +1664,19 @@ Window changes reach the receive domains by request and acknowledge and do not
 clear the bins. A drain followed by a read-and-clear of the totals should
 therefore come before a window change when clean counts are needed.
 
+A write of HIST_OFFSET(h), HIST_SHIFT(h) or STATS_CONTROL sends the window of
+each LLR histogram to its receive domain, together with ENABLE. The request is
+sent when no earlier request of that branch is outstanding, so a window
+written while one is in flight follows when the acknowledge returns, and the
+host's last values always arrive. The offset and the shift of one histogram
+are written separately, so events can be binned with the new offset and the
+old shift for up to one register write. The codeword windows take effect in
+the cycle after their write.
+
+While ENABLE is 0 no event is counted. Symbols and statistics events are
+discarded, and capture_dropped_busy still pulses. Flushes and drains go on, so
+a drain with ENABLE at 0 empties the bins into the totals.
+
 Each LLR histogram is kept as four interleaved copies, so that every copy
 receives at most 0.67 events per rx cycle at the burst rate. The eight LLR
 magnitudes of a symbol are registered, and copy k receives LLRs k and k + 4 in
@@ -1671,10 +1684,17 @@ the two cycles that follow. Symbols arrive at most every third rx cycle, so
 every copy has one event-free cycle in every three. The four copies of a
 branch add into the same 16 totals. The codeword histograms share one bin RAM
 of 88 bins in clk_sys, fed from the statistics event FIFO (one entry per
-codeword, up to four increments).
+codeword, up to four increments). The syndrome bins lie at RAM addresses 0 to
+63, the iteration bins at 64 to 79 and the outcome bins at 80 to 87.
 
-Statistics use 12 EBR: eight LLR bin copies, the codeword bin RAM, the two LLR
-flush FIFOs and the statistics event FIFO.
+Each LLR bin copy is a 16 x 18 distributed RAM (five TRELLIS_DPR16X4). An EBR
+copy was built first and placed and routed out of context. Its read data
+leaves the block 4.26 ns after the clock (grade 8), and stage U must add one
+to it and write it back in the same cycle, so the receive clocks reached only
+94 MHz against the 133 MHz aim. The distributed RAM is read without a clock,
+and its output is registered in stage R. Statistics therefore use 4 EBR: the
+codeword bin RAM, the two LLR flush FIFOs and the statistics event FIFO,
+against the 12 of the estimate.
 
 9.2 Statistics registers
 ------------------------
@@ -1696,18 +1716,31 @@ Offset              Register            Access  Reset     Fields
                                                           [25:24] RX_RESET_LOSS(A, B) (W1C)
 ==================  ==================  ======  ========  ==========================================
 
-A drain takes every bin of every copy once. DRAIN_BUSY is set from the write
-of DRAIN until the last take of the sweep has been added to its total. Every
-event counted before the write of DRAIN is then in the totals, and later
-events may or may not be.
+DRAIN reads as 0. A write of STATS_CONTROL sets ENABLE from bit 0 in the same
+write, so the host writes 0x3 to drain while counting. A drain takes every bin
+of every copy once. DRAIN_BUSY is set from the write of DRAIN until the last
+take of the sweep has been added to its total. Every event that reached a bin
+before the write of DRAIN is then in the totals, and later events may or may
+not be. An event still in the statistics event FIFO at the write has not
+reached a bin. A DRAIN written while DRAIN_BUSY is set starts one more drain
+when the current one ends, and DRAIN_BUSY stays set until then.
+
+TOTAL_SATURATED(h) is set by an RMW of histogram h that saturates (section
+9.5), and BIN_OVERFLOW(h) by an increment that finds a bin of histogram h at
+its limit. RX_RESET_LOSS(b) is set when the reset of branch b's receive domain
+is released, except for the first release after configuration, because
+events of the branch may have been lost in the reset (section 9.7). A clk_sys
+reset therefore sets both flags once the clock monitors release the receive
+domains. A hardware set and a host clear in the same cycle leave a flag set.
+irq_saturated is high while any TOTAL_SATURATED or BIN_OVERFLOW bit is set.
 
 9.3 Bin update pipeline
 -----------------------
 
-Every bin copy is one EBR of 18-bit bins with a read port and a write port,
-and a three-stage pipeline. Two operations use it. An increment adds one to a
-bin. A take reads a bin, writes zero and sends the value read to the flush
-FIFO. The stages are given cycle by cycle in the table below.
+Every LLR bin copy holds 18-bit bins in a RAM with a read port and a write
+port, and has a three-stage pipeline. Two operations use it. An increment adds
+one to a bin. A take reads a bin, writes zero and sends the value read to the
+flush FIFO. The stages are given cycle by cycle in the table below.
 
 =====  =====  =========================================  =========================================
 Cycle  Stage  Increment                                  Take
@@ -1739,6 +1772,35 @@ with the copies of a branch served in turn. An increment that finds a bin at
 2^18 - 1 leaves it there and sets BIN_OVERFLOW(h). The bound of section 9.6
 keeps this from happening.
 
+The implementation fixes the following points that the rules above leave
+open.
+
+* The push of a take is registered and reaches the FIFO one cycle after stage
+  U. At most two takes (stages R and U) and one push are then in flight in a
+  branch, so the FIFO credit reserves three entries. A take issues only while
+  the FIFO, as seen through the synchronized read pointer, holds fewer than
+  509 entries.
+* A request is set by every increment whose result is 2^17 or more, not only
+  by the one that reaches 2^17, and is cleared by the take of its bin.
+* The request flags are registered, and a take reads them in the cycle after
+  their last change, so a take never chooses a bin whose request its own
+  copy's previous take has just cleared.
+* Drain takes run bin by bin over the copies (bin 0 of copies 0 to 3, then
+  bin 1), so consecutive takes fall on different copies.
+
+The codeword bin RAM is one EBR of 88 bins. Its read data passes through a
+register of its own (stage R2 between R and U), because the EBR's output is
+as slow as described in section 9.1. Operations on it are issued at least
+three cycles apart, so every read follows the write before it and no bypass
+is needed. Increments have priority over takes, and a take issues at least
+six cycles after the previous one, which is the time its request flag takes
+to clear and pass the two registered steps that find the lowest requested
+bin. After a clk_sys reset the 88 bins are cleared by one write each (264
+cycles), and events wait in the statistics event FIFO until the clear is
+done. A statistics event gives its increments one at a time, in the order
+outcome, iterations (when decoded is 1) and the syndrome weight of copy A and
+copy B (when their valid bits are set).
+
 9.4 Flush path
 --------------
 
@@ -1749,6 +1811,30 @@ entries from FIFO A, FIFO B and the codeword queue in turn and keeps one RMW
 outstanding. The entry's amount is added to the total of its histogram and
 bin, at the address of section 10.1. The four copies of a branch share that
 branch's totals.
+
+The flush takes an entry only while hram_ready is high. It presents the RMW
+with rmw_valid until rmw_ready, and takes the next entry only after
+rmw_done, so an rmw_ready that stays high while an RMW is outstanding starts
+nothing. The rmw_saturated of that rmw_done sets TOTAL_SATURATED of the
+entry's histogram. Each side of a flush FIFO decodes the other side's Gray
+pointer into a register, so the crossing takes three cycles of the receiving
+clock. The FIFO's read side refills its head register in the cycle after a
+pop.
+
+A drain runs as follows. The codeword bins are swept in clk_sys. For each
+branch whose clock monitor reports it alive, the sys side toggles a drain
+request, which reaches the receive domain through two flip-flops. The
+receive side starts a sweep when the request differs from its acknowledge,
+and four cycles after the sweep's last take, when that take's entry is in the
+FIFO, it returns the request value seen at the start of the sweep as its
+acknowledge. A request that arrives during a sweep is served by another
+sweep. The sys side then waits four cycles more, because the write pointer
+crosses on its own synchronizer, reads the FIFO's write pointer, and ends the
+branch's part of the drain when every entry up to that pointer has had its
+RMW done. The drain ends when both branches and the codeword bins are done.
+A branch whose clock monitor reports it dead, before or during its part, is
+not waited for, so a stopped receive clock never holds DRAIN_BUSY. Its bins
+are swept after the receive reset that follows the clock's return.
 
 9.5 Totals at their limit
 -------------------------
@@ -1804,17 +1890,26 @@ source domain is in reset.
 Reset           Effect on the statistics
 ==============  ==================================================================
 clk_rx_a or     The branch's pipelines and flush requests clear, and its bins keep
-clk_rx_b        their contents. Events and a take in flight are lost, so
-                RX_RESET_LOSS of the branch is set. After the release a sweep
-                takes every bin of the branch once, which restores a request for
-                any bin at half scale or above.
-clk_dec         Codeword events of the reset interval are lost. The codeword bins
-                in clk_sys are unaffected.
-clk_sys         The codeword bins and the flush clear, and the controller clears
-                every total (section 10.8). The clock monitors restart, so both
-                receive domains are then reset as well, with the effects above.
-                The LLR bins keep their counts, and the sweeps after the release
-                flush them into the cleared totals.
+clk_rx_b        their contents. Increments in flight, at most 16 LLRs, are lost. A
+                take in flight is abandoned before its write, so its bin keeps the
+                count, and a push registered before the reset still reaches the
+                FIFO. The window last acknowledged is kept. RX_RESET_LOSS of the
+                branch is set at the release. After the release a sweep takes
+                every bin of the branch once, which restores a request for any bin
+                at half scale or above, and also serves a drain request that was
+                outstanding.
+clk_dec         Codeword events of the reset interval are lost, and event_lost
+                clears. The codeword bins in clk_sys are unaffected.
+clk_sys         The codeword bins clear (section 9.3), and the flush, the drain
+                and the registers return to their reset values. An event taken
+                from the statistics event FIFO and not yet counted is lost, and so
+                is the entry of an RMW in progress, while the entries in the
+                FIFOs are kept. The controller clears every total (section 10.8).
+                The windows are sent again with their reset values. The clock
+                monitors restart, so both receive domains are then reset as well,
+                with the effects above. The LLR bins keep their counts, and the
+                sweeps after the release flush them into the cleared totals once
+                hram_ready is high.
 ==============  ==================================================================
 
 10. HyperRAM controller and capture
@@ -2217,6 +2312,51 @@ capture_rd_data_a    out  480    bank A word, position j in bits 5j + 4 to 5j
 capture_rd_data_b    out  480    bank B word
 ===================  ===  =====  ==================================================
 
+11.3 Statistics
+---------------
+
+The statistics unit (statistics) spans the four clock domains. Each port is
+listed below with its clock. The parameter BIN_WIDTH sets the width of the bin
+RAMs and is 18 in the image. A unit testbench may lower it to reach half scale
+sooner, and the request then lies at 2^(BIN_WIDTH - 1).
+
+======================  ===  =============  ==========  ==============================================
+Port                    Dir  Bits           Clock       Meaning
+======================  ===  =============  ==========  ==============================================
+clk_rx_a, rx_a_reset    in   1              clk_rx_a    branch A's clock and domain reset
+llr_a_valid             in   1              clk_rx_a    eight LLRs of one symbol, at most one cycle
+                                                        in three
+llr_a                   in   40             clk_rx_a    LLR k in bits 5k + 4 to 5k
+clk_rx_b, rx_b_reset,   in                  clk_rx_b    the same for branch B
+llr_b_valid, llr_b
+clk_dec, dec_reset      in   1              clk_dec
+event_valid             in   1              clk_dec     push one statistics event (section 8.23)
+event_data              in   33             clk_dec     stats_event_t
+event_lost              out  1              clk_dec     an event found the FIFO full, sticky until
+                                                        dec_reset
+clk_sys, sys_reset      in   1              clk_sys
+rmw_valid               out  1              clk_sys     RMW request, taken when rmw_ready is high
+rmw_ready               in   1              clk_sys
+rmw_address             out  21             clk_sys     word address [22:2] of the total
+rmw_addend              out  32             clk_sys     amount to add
+rmw_done                in   1              clk_sys     the RMW's write has completed
+rmw_saturated           in   1              clk_sys     with rmw_done, the sum was clipped
+reg_write, reg_read,    in   1, 1, 16, 32   clk_sys     register bus, block 0x100 to 0x18F
+reg_address,
+reg_write_data
+reg_read_data           out  32             clk_sys     registered, zero outside the block
+capture_dropped_busy    out  1              clk_sys     one pulse per event with capture_dropped set
+hram_ready              in   1              clk_sys     the flush takes entries only while high
+rx_a_alive, rx_b_alive  in   1              clk_sys     clock monitor status, section 9.4
+irq_saturated           out  1              clk_sys     any TOTAL_SATURATED or BIN_OVERFLOW bit set
+======================  ===  =============  ==========  ==============================================
+
+An event on event_valid is accepted in every cycle outside dec_reset while
+the FIFO has room, and the FIFO holds 512 events. rmw_address and rmw_addend
+hold their value from rmw_valid to rmw_done. capture_dropped_busy pulses when
+the event is counted in clk_sys, with ENABLE set or not, and not for an event
+lost to a reset.
+
 11.4 Capture staging
 --------------------
 
@@ -2554,13 +2694,22 @@ payload                                                    after the last write,
                                                            in simulation
 dec to sys, status   distributed RAM read by clk_sys,      as for the payload              as for the payload
                      quasi-static
-rx to sys, LLR       one per branch, dual-clock EBR of     pointer bits within one         rx reset gates pushes, sys reset stops pops, and
-flush                512 x 24, Gray pointers               clk_sys period (10 ns)          the pointers are kept (section 9.7)
-sys to rx,           request and acknowledge               not timed, because the window   an rx reset keeps the window last acknowledged, and
-histogram window                                           is held from request to         a sys reset sends the reset values again
-                                                           acknowledge
-dec to sys,          async_fifo, Gray pointers, one EBR    pointer bits within one         dec reset gates pushes, sys reset stops pops, and
-statistics events                                          clk_sys period (10 ns)          the pointers are kept
+rx to sys, LLR       stats_dual_clock_fifo per branch,     pointer bits within one         rx reset gates pushes after its first cycle, sys
+flush                dual-clock EBR of 512 x 24, Gray      destination period (10 ns)      reset stops pops, and the pointers are kept
+                     pointers through two flip-flops                                       (section 9.7)
+sys to rx,           request and acknowledge toggles,      toggles within one destination  an rx reset keeps the window last acknowledged, and
+histogram window     each through two flip-flops, window   period, the window not timed,   a sys reset sends the reset values again
+                     and ENABLE held                       because it is held from the
+                                                           request to the acknowledge
+                                                           (asserted in simulation)
+sys to rx, drain     request and acknowledge toggles,      one destination period          an rx reset keeps the acknowledge and its sweep
+request              each through two flip-flops                                           serves the request, and a sys reset keeps the
+                                                                                           request toggle
+rx to sys,           stats_flag_sync, one toggle through   one clk_sys period              not reset, and a flag that arrives during a sys
+statistics flags     two flip-flops, moved at most every                                   reset is cleared with the register
+                     eight source cycles
+dec to sys,          stats_dual_clock_fifo, Gray           pointer bits within one         dec reset gates pushes, sys reset stops pops, and
+statistics events    pointers, one EBR                     destination period (10 ns)      the pointers are kept
 dec to sys, capture  dual-clock EBR holding one record,    not timed, because the writer   dec reset abandons a load before its handover, and
 staging              handed over by two toggles, each      reads only after the handover   sys reset frees the buffer (section 10.3)
                      through two flip-flops                has crossed

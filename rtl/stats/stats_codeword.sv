@@ -331,9 +331,14 @@ module stats_codeword
     end
   end
 
-  assign queue_fill  = queue_write - queue_read;
-  assign queue_valid = queue_fill != '0 && !sys_reset;
-  assign queue_entry = queue_storage[queue_read[QUEUE_LOG2-1:0]];
+  // The fill and its not-empty flag are registered from their next values.
+  logic                queue_not_empty;
+  logic [QUEUE_LOG2:0] queue_fill_next;
+
+  assign queue_valid     = queue_not_empty && !sys_reset;
+  assign queue_entry     = queue_storage[queue_read[QUEUE_LOG2-1:0]];
+  assign queue_fill_next = queue_fill + {{QUEUE_LOG2{1'b0}}, flush_valid}
+                         - {{QUEUE_LOG2{1'b0}}, queue_pop && queue_valid};
 
   always_ff @(posedge clk_sys)
     if (flush_valid)
@@ -342,13 +347,17 @@ module stats_codeword
 
   always_ff @(posedge clk_sys)
     if (sys_reset) begin
-      queue_write <= '0;
-      queue_read  <= '0;
+      queue_write     <= '0;
+      queue_read      <= '0;
+      queue_fill      <= '0;
+      queue_not_empty <= 1'b0;
     end else begin
       if (flush_valid)
         queue_write <= queue_write + 1'b1;
       if (queue_pop && queue_valid)
         queue_read <= queue_read + 1'b1;
+      queue_fill      <= queue_fill_next;
+      queue_not_empty <= queue_fill_next != '0;
     end
 
 `ifndef SYNTHESIS

@@ -117,7 +117,9 @@ module stats_llr_histogram #(
   logic [3:0]  has_request;
   logic        issue;
   logic [1:0]  issue_copy;
-  logic [3:0]  issue_bin;
+  logic        issue_request;
+  logic [3:0]  first_bin [COPIES];
+  logic [5:0]  sweep_index;
 
   for (genvar copy = 0; copy < COPIES; copy++) begin : copies
     stats_window #(.VALUE_BITS(4), .BINS(16)) window (
@@ -127,8 +129,12 @@ module stats_llr_histogram #(
       .bin    (window_bin[copy])
     );
 
+    // Only the copy that issues takes its bin, so each copy's own lowest
+    // request serves as its take bin and no selection by the chosen copy is
+    // needed.
     assign copy_valid[copy] = event_cycle || (issue && issue_copy == 2'(copy));
-    assign copy_bin[copy]   = event_cycle ? window_bin[copy] : issue_bin;
+    assign copy_bin[copy]   = event_cycle ? window_bin[copy]
+                            : issue_request ? first_bin[copy] : sweep_index[5:2];
 
     stats_bin_ram #(.BINS(16), .BIN_WIDTH(BIN_WIDTH)) bin_ram (
       .clk                 (clk_rx),
@@ -154,16 +160,13 @@ module stats_llr_histogram #(
   // Requests go first, lowest bin first, the copies in turn. Sweep takes
   // follow when no copy has a request.
   logic [3:0] eligible;
-  logic [3:0] first_bin [COPIES];
   logic [1:0] last_copy;
   logic [1:0] chosen_copy;
   logic       credit;
   logic       take_slot;
-  logic       issue_request;
   logic       issue_sweep;
 
   logic       sweep_active;
-  logic [5:0] sweep_index;
   logic [2:0] sweep_ending;
   logic       sweep_restart;
   logic       sweep_tag = 1'b0;
@@ -206,7 +209,6 @@ module stats_llr_histogram #(
                       && !take_busy[sweep_index[1:0]];
   assign issue         = issue_request || issue_sweep;
   assign issue_copy    = issue_request ? chosen_copy : sweep_index[1:0];
-  assign issue_bin     = issue_request ? first_bin[chosen_copy] : sweep_index[5:2];
 
   always_ff @(posedge clk_rx)
     if (rx_reset)
