@@ -178,18 +178,12 @@ module stats_bin_ram #(
   // requests_any is registered from the next state, so it matches requests.
   logic [BINS-1:0] requests_next;
 
-  // An increment reaches half scale when its operand is 2^(BIN_WIDTH-1) - 1
-  // or more, which is decided from the operand without the carry chain.
-  logic reaches_half;
-
-  assign reaches_half = operand[BIN_WIDTH-1] || (&operand[BIN_WIDTH-2:0]);
-
   always_comb begin
     requests_next = requests;
     if (update_stage.valid) begin
       if (update_stage.operation != INCREMENT)
         requests_next[update_stage.bin] = 1'b0;
-      else if (reaches_half)
+      else if (result[BIN_WIDTH-1])
         requests_next[update_stage.bin] = 1'b1;
     end
   end
