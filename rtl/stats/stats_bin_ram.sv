@@ -3,15 +3,13 @@
 // Histogram bin copy with its update pipeline
 // ============================================================================
 
-// With BLOCK_RAM = 0 the bins sit in distributed RAM and the pipeline is W, R
-// and U, with the bypass register for the write of the previous cycle. With
-// BLOCK_RAM = 1 they sit in one EBR whose output is registered once more
-// (stage R2), and the user must issue at most one operation every three
-// cycles, so every read follows the previous write and no bypass is needed.
+// The bins sit in one EBR whose read data is registered once more in stage
+// R2, so an operation passes W, R, R2 and U and writes at the end of U. Two
+// bypass registers hold the writes of the two previous cycles, which a read
+// issued before them cannot have seen.
 module stats_bin_ram #(
   parameter int BINS       = 16,
   parameter int BIN_WIDTH  = 18,
-  parameter bit BLOCK_RAM  = 1'b0,
   parameter int INDEX_BITS = $clog2(BINS)
 ) (
   input  logic                  clk,
@@ -44,130 +42,102 @@ module stats_bin_ram #(
   } stage_t;
 
   stage_t read_stage;
+  stage_t second_stage;
   stage_t update_stage;
 
+  logic [BIN_WIDTH-1:0]  ram_data;
   logic [BIN_WIDTH-1:0]  read_data;
-  logic                  bypass_hit;
-  logic [BIN_WIDTH-1:0]  bypass_value;
+  logic                  write_enable;
+  logic [BIN_WIDTH-1:0]  result;
+
+  logic                  recent_hit;
+  logic [BIN_WIDTH-1:0]  recent_value;
+  logic                  early_hit;
+  logic                  older_hit;
+  logic [BIN_WIDTH-1:0]  older_value;
+
   logic [BIN_WIDTH-1:0]  operand;
   logic [BIN_WIDTH:0]    ram_plus_one;
-  logic [BIN_WIDTH:0]    bypass_plus_one;
+  logic [BIN_WIDTH:0]    recent_plus_one;
+  logic [BIN_WIDTH:0]    older_plus_one;
   logic                  at_max;
-  logic [BIN_WIDTH-1:0]  result;
-  logic                  write_enable;
-  logic                  in_flight_take;
 
   assign write_enable = update_stage.valid && !reset;
 
   // ===========================================================================
-  // Bin RAM and the stages up to U
+  // Stages R, R2 and U
   // ===========================================================================
-  if (BLOCK_RAM) begin : block
-    stage_t second_stage;
-    logic [BIN_WIDTH-1:0] ram_data;
-
-    (* syn_ramstyle = "block_ram", no_rw_check *) logic [BIN_WIDTH-1:0] bin_memory [BINS];
-
-    initial
-      for (int bin = 0; bin < BINS; bin++)
-        bin_memory[bin] = '0;
-
-    always_ff @(posedge clk) begin
-      ram_data  <= bin_memory[read_stage.bin];
-      read_data <= ram_data;
-      if (write_enable)
-        bin_memory[update_stage.bin] <= result;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_stage.valid   <= 1'b0;
+      second_stage.valid <= 1'b0;
+      update_stage.valid <= 1'b0;
+    end else begin
+      read_stage.valid   <= operation_valid;
+      second_stage.valid <= read_stage.valid;
+      update_stage.valid <= second_stage.valid;
     end
-
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        read_stage.valid   <= 1'b0;
-        second_stage.valid <= 1'b0;
-        update_stage.valid <= 1'b0;
-      end else begin
-        read_stage.valid   <= operation_valid;
-        second_stage.valid <= read_stage.valid;
-        update_stage.valid <= second_stage.valid;
-      end
-      read_stage.operation   <= operation;
-      read_stage.bin         <= operation_bin;
-      second_stage.operation <= read_stage.operation;
-      second_stage.bin       <= read_stage.bin;
-      update_stage.operation <= second_stage.operation;
-      update_stage.bin       <= second_stage.bin;
-    end
-
-    assign bypass_hit   = 1'b0;
-    assign bypass_value = '0;
-
-    assign in_flight_take = (read_stage.valid && read_stage.operation != INCREMENT)
-                         || (second_stage.valid && second_stage.operation != INCREMENT)
-                         || (update_stage.valid && update_stage.operation != INCREMENT);
-
-`ifndef SYNTHESIS
-    always @(posedge clk)
-      assert (reset || !operation_valid || !(read_stage.valid || second_stage.valid))
-        else $error("stats_bin_ram: operations closer than three cycles");
-`endif
-  end else begin : distributed
-    // A read of the bin written in the same cycle returns stale data. The
-    // bypass register replaces it, so the RAM's collision mode is never used.
-    (* syn_ramstyle = "distributed", no_rw_check *) logic [BIN_WIDTH-1:0] bin_memory [BINS];
-
-    initial
-      for (int bin = 0; bin < BINS; bin++)
-        bin_memory[bin] = '0;
-
-    always_ff @(posedge clk) begin
-      read_data <= bin_memory[read_stage.bin];
-      if (write_enable)
-        bin_memory[update_stage.bin] <= result;
-    end
-
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        read_stage.valid   <= 1'b0;
-        update_stage.valid <= 1'b0;
-      end else begin
-        read_stage.valid   <= operation_valid;
-        update_stage.valid <= read_stage.valid;
-      end
-      read_stage.operation   <= operation;
-      read_stage.bin         <= operation_bin;
-      update_stage.operation <= read_stage.operation;
-      update_stage.bin       <= read_stage.bin;
-    end
-
-    // The hit is decided a cycle early, from the bins in stages U and R.
-    always_ff @(posedge clk) begin
-      bypass_hit   <= write_enable && read_stage.bin == update_stage.bin;
-      bypass_value <= result;
-    end
-
-    assign in_flight_take = (read_stage.valid && read_stage.operation != INCREMENT)
-                         || (update_stage.valid && update_stage.operation != INCREMENT);
+    read_stage.operation   <= operation;
+    read_stage.bin         <= operation_bin;
+    second_stage.operation <= read_stage.operation;
+    second_stage.bin       <= read_stage.bin;
+    update_stage.operation <= second_stage.operation;
+    update_stage.bin       <= second_stage.bin;
   end
 
-  assign take_in_flight      = in_flight_take;
+  assign take_in_flight = (read_stage.valid && read_stage.operation != INCREMENT)
+                       || (second_stage.valid && second_stage.operation != INCREMENT)
+                       || (update_stage.valid && update_stage.operation != INCREMENT);
+
+  // ===========================================================================
+  // Bin RAM
+  // ===========================================================================
+  // A read of the bin written in the same cycle returns stale data, and the
+  // write of the cycle after the read also comes too late for it. The two
+  // bypass registers below replace both, so the RAM's collision mode is
+  // never used.
+  (* syn_ramstyle = "block_ram", no_rw_check *) logic [BIN_WIDTH-1:0] bin_memory [BINS];
+
+  initial
+    for (int bin = 0; bin < BINS; bin++)
+      bin_memory[bin] = '0;
+
+  always_ff @(posedge clk) begin
+    ram_data  <= bin_memory[read_stage.bin];
+    read_data <= ram_data;
+    if (write_enable)
+      bin_memory[update_stage.bin] <= result;
+  end
+
+  // ===========================================================================
+  // Bypass
+  // ===========================================================================
+  // The hits are decided from the bins in flight a cycle ahead: the recent
+  // one from stages U and R2, the older one from stages U and R, delayed.
+  always_ff @(posedge clk) begin
+    recent_hit   <= write_enable && update_stage.bin == second_stage.bin;
+    recent_value <= result;
+    early_hit    <= write_enable && update_stage.bin == read_stage.bin;
+    older_hit    <= early_hit;
+    older_value  <= recent_value;
+  end
 
   // ===========================================================================
   // Update
   // ===========================================================================
-  assign operand         = bypass_hit ? bypass_value : read_data;
+  // The increments of all three sources are formed before the selection.
+  assign operand         = recent_hit ? recent_value : older_hit ? older_value : read_data;
   assign ram_plus_one    = {1'b0, read_data} + 1'b1;
-  assign bypass_plus_one = {1'b0, bypass_value} + 1'b1;
-  assign at_max          = bypass_hit ? bypass_plus_one[BIN_WIDTH] : ram_plus_one[BIN_WIDTH];
+  assign recent_plus_one = {1'b0, recent_value} + 1'b1;
+  assign older_plus_one  = {1'b0, older_value} + 1'b1;
 
   always_comb begin
-    result = '0;
-    if (update_stage.operation == INCREMENT) begin
-      if (at_max)
-        result = BIN_MAX;
-      else if (bypass_hit)
-        result = bypass_plus_one[BIN_WIDTH-1:0];
-      else
-        result = ram_plus_one[BIN_WIDTH-1:0];
-    end
+    logic [BIN_WIDTH:0] plus_one;
+    plus_one = recent_hit ? recent_plus_one : older_hit ? older_plus_one : ram_plus_one;
+    at_max   = plus_one[BIN_WIDTH];
+    result   = '0;
+    if (update_stage.operation == INCREMENT)
+      result = at_max ? BIN_MAX : plus_one[BIN_WIDTH-1:0];
   end
 
   // ===========================================================================

@@ -36,29 +36,9 @@ module stats_codeword
   localparam int         BINS        = 88;
   localparam int         QUEUE_LOG2  = 4;
   localparam int         TAKE_GAP    = 5;
-  localparam int         OPERATION_GAP = 2;
   localparam logic [1:0] INCREMENT   = 2'd0;
   localparam logic [1:0] TAKE        = 2'd1;
   localparam logic [1:0] CLEAR       = 2'd2;
-
-  // ===========================================================================
-  // Operation spacing
-  // ===========================================================================
-  // The bin RAM is an EBR with a registered output, so operations are issued
-  // at least three cycles apart (see stats_bin_ram).
-  logic       operation_issue;
-  logic [1:0] operation_gap;
-  logic       operation_slot;
-
-  always_ff @(posedge clk_sys)
-    if (sys_reset)
-      operation_gap <= 2'd0;
-    else if (operation_issue)
-      operation_gap <= 2'(OPERATION_GAP);
-    else if (operation_gap != 2'd0)
-      operation_gap <= operation_gap - 1'b1;
-
-  assign operation_slot = !sys_reset && operation_gap == 2'd0;
 
   // ===========================================================================
   // Clear after sys reset
@@ -70,7 +50,7 @@ module stats_codeword
     if (sys_reset) begin
       clearing    <= 1'b1;
       clear_index <= '0;
-    end else if (clearing && operation_slot) begin
+    end else if (clearing) begin
       clear_index <= clear_index + 1'b1;
       if (clear_index == 7'(BINS - 1))
         clearing <= 1'b0;
@@ -144,7 +124,7 @@ module stats_codeword
         increment_slot = 2'(slot);
   end
 
-  assign issue_increment = pending != '0 && operation_slot && !clearing;
+  assign issue_increment = pending != '0 && !sys_reset && !clearing;
 
   always_ff @(posedge clk_sys) begin
     if (sys_reset)
@@ -186,7 +166,7 @@ module stats_codeword
     operation       = INCREMENT;
     operation_bin   = pending_index[increment_slot];
     if (clearing) begin
-      operation_valid = operation_slot;
+      operation_valid = !sys_reset;
       operation       = CLEAR;
       operation_bin   = clear_index;
     end else if (!issue_increment) begin
@@ -196,9 +176,7 @@ module stats_codeword
     end
   end
 
-  assign operation_issue = operation_valid;
-
-  stats_bin_ram #(.BINS(BINS), .BIN_WIDTH(BIN_WIDTH), .BLOCK_RAM(1'b1)) bin_ram (
+  stats_bin_ram #(.BINS(BINS), .BIN_WIDTH(BIN_WIDTH)) bin_ram (
     .clk                 (clk_sys),
     .reset               (sys_reset),
     .operation_valid     (operation_valid && !sys_reset),
@@ -270,7 +248,7 @@ module stats_codeword
 
   assign queue_credit = queue_fill + {{QUEUE_LOG2{1'b0}}, take_busy} + {{QUEUE_LOG2{1'b0}}, flush_valid}
                         < (QUEUE_LOG2 + 1)'(1 << QUEUE_LOG2);
-  assign issue_take   = operation_slot && !clearing && pending == '0 && take_gap == 3'd0
+  assign issue_take   = !sys_reset && !clearing && pending == '0 && take_gap == 3'd0
                      && queue_credit && (request_found || sweep_active);
   assign issue_sweep  = issue_take && !request_found;
   assign take_bin     = request_found ? request_bin : sweep_index;

@@ -32,7 +32,7 @@ module stats_llr_histogram #(
 
   localparam int          COPIES     = 4;
   localparam int          FIFO_DEPTH = 512;
-  localparam int          IN_FLIGHT_MAX = 3;
+  localparam int          IN_FLIGHT_MAX = 4;
   localparam logic [1:0]  INCREMENT  = 2'd0;
   localparam logic [1:0]  TAKE       = 2'd1;
 
@@ -199,8 +199,8 @@ module stats_llr_histogram #(
       first_bin[copy]   = lowest(requests[copy]);
     end
 
-  // At most two takes (stages R and U) and one registered push are in
-  // flight, so the credit reserves three entries rather than counting them.
+  // At most three takes (stages R, R2 and U) and one registered push are in
+  // flight, so the credit reserves four entries rather than counting them.
   assign credit        = flush_fill < 10'(FIFO_DEPTH - IN_FLIGHT_MAX);
   assign take_slot     = !rx_reset && !event_cycle && credit;
   assign chosen_copy   = next_in_turn(eligible, last_copy);
@@ -222,7 +222,7 @@ module stats_llr_histogram #(
   // A sweep takes every bin of the four copies once, bin by bin so that
   // consecutive takes fall on different copies. It runs after every rx reset
   // and for each drain request. The acknowledge returns the request value seen
-  // at the start, four cycles after the last take, when its entry is in the
+  // at the start, five cycles after the last take, when its entry is in the
   // FIFO.
   sync_bits #(.WIDTH(1)) drain_request_synchronizer (
     .clk      (clk_rx),
@@ -248,7 +248,7 @@ module stats_llr_histogram #(
         sweep_index <= sweep_index + 1'b1;
         if (sweep_index == 6'd63) begin
           sweep_active <= 1'b0;
-          sweep_ending <= 3'd4;
+          sweep_ending <= 3'd5;
         end
       end
       if (sweep_ending != 3'd0)
