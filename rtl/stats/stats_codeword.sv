@@ -218,7 +218,7 @@ module stats_codeword
   logic              request_found;
   logic [6:0]        request_bin;
   logic [2:0]        take_gap;
-  logic              queue_credit;
+  logic              queue_credit = 1'b0;
   logic              sweep_active;
   logic [6:0]        sweep_index;
   logic [2:0]        sweep_ending;
@@ -246,8 +246,11 @@ module stats_codeword
       end
   end
 
-  assign queue_credit = queue_fill + {{QUEUE_LOG2{1'b0}}, take_busy} + {{QUEUE_LOG2{1'b0}}, flush_valid}
-                        < (QUEUE_LOG2 + 1)'(1 << QUEUE_LOG2);
+  // The credit is registered. A take can issue only when none issued in the
+  // cycle before, and then the sum below cannot have grown since.
+  always_ff @(posedge clk_sys)
+    queue_credit <= queue_fill + {{QUEUE_LOG2{1'b0}}, take_busy} + {{QUEUE_LOG2{1'b0}}, flush_valid}
+                    < (QUEUE_LOG2 + 1)'(1 << QUEUE_LOG2);
   assign issue_take   = !sys_reset && !clearing && pending == '0 && take_gap == 3'd0
                      && queue_credit && (request_found || sweep_active);
   assign issue_sweep  = issue_take && !request_found;

@@ -162,7 +162,7 @@ module stats_llr_histogram #(
   logic [3:0] eligible;
   logic [1:0] last_copy;
   logic [1:0] chosen_copy;
-  logic       credit;
+  logic       credit = 1'b0;
   logic       take_slot;
   logic       issue_sweep;
 
@@ -201,7 +201,11 @@ module stats_llr_histogram #(
 
   // At most three takes (stages R, R2 and U) and one registered push are in
   // flight, so the credit reserves four entries rather than counting them.
-  assign credit        = flush_fill < 10'(FIFO_DEPTH - IN_FLIGHT_MAX);
+  // It is registered, and the fill grows by at most one entry a cycle, so the
+  // registered comparison keeps one entry more in hand.
+  always_ff @(posedge clk_rx)
+    credit <= flush_fill < 10'(FIFO_DEPTH - IN_FLIGHT_MAX - 1);
+
   assign take_slot     = !rx_reset && !event_cycle && credit;
   assign chosen_copy   = next_in_turn(eligible, last_copy);
   assign issue_request = take_slot && |eligible;
