@@ -1687,14 +1687,11 @@ of 88 bins in clk_sys, fed from the statistics event FIFO (one entry per
 codeword, up to four increments). The syndrome bins lie at RAM addresses 0 to
 63, the iteration bins at 64 to 79 and the outcome bins at 80 to 87.
 
-Each LLR bin copy is a 16 x 18 distributed RAM (five TRELLIS_DPR16X4). An EBR
-copy was built first and placed and routed out of context. Its read data
-leaves the block 4.26 ns after the clock (grade 8), and stage U must add one
-to it and write it back in the same cycle, so the receive clocks reached only
-94 MHz against the 133 MHz aim. The distributed RAM is read without a clock,
-and its output is registered in stage R. Statistics therefore use 4 EBR: the
-codeword bin RAM, the two LLR flush FIFOs and the statistics event FIFO,
-against the 12 of the estimate.
+Statistics use 12 EBR: eight LLR bin copies, the codeword bin RAM, the two
+LLR flush FIFOs and the statistics event FIFO. The read data of an EBR leaves
+the block 4.26 ns after the clock (grade 8), which left no time in one cycle
+for the increment and the write back, so every bin RAM's read data is
+registered once more before stage U (section 9.3).
 
 9.2 Statistics registers
 ------------------------
@@ -1737,32 +1734,35 @@ irq_saturated is high while any TOTAL_SATURATED or BIN_OVERFLOW bit is set.
 9.3 Bin update pipeline
 -----------------------
 
-Every LLR bin copy holds 18-bit bins in a RAM with a read port and a write
-port, and has a three-stage pipeline. Two operations use it. An increment adds
-one to a bin. A take reads a bin, writes zero and sends the value read to the
-flush FIFO. The stages are given cycle by cycle in the table below.
+Every bin copy is one EBR of 18-bit bins with a read port and a write port,
+and a four-stage pipeline. Two operations use it. An increment adds one to a
+bin. A take reads a bin, writes zero and sends the value read to the flush
+FIFO. The stages are given cycle by cycle in the table below.
 
 =====  =====  =========================================  =========================================
 Cycle  Stage  Increment                                  Take
 =====  =====  =========================================  =========================================
 0      W      bin from the window of section 9.1         bin chosen by the flusher
 1      R      bin RAM read address = bin                 bin RAM read address = bin
-2      U      write operand + 1, request a flush when    write 0, push (copy, bin, operand) when
+2      R2     RAM output registered                      RAM output registered
+3      U      write operand + 1, request a flush when    write 0, push (copy, bin, operand) when
               the result reaches 2^17                    the operand is not zero, clear the request
 =====  =====  =========================================  =========================================
 
 A read of the address that the U stage writes in the same cycle returns stale
-data. To avoid using it, a bypass register holds the bin and the value of
-every U-stage write for one cycle, from increments and takes alike. The U
-stage takes its operand from the bypass register when it holds the same bin,
-and from the RAM otherwise. No other bypass is needed, because a write two or
-more cycles old has reached the RAM before the read.
+data, and a write in the cycle after the read also comes too late for it. To
+avoid using either, two bypass registers hold the bin and the value of the
+U-stage writes of the previous cycle and of the cycle before, from increments
+and takes alike. The U stage takes its operand from the more recent bypass
+register that holds the same bin, and from the RAM otherwise. No other bypass
+is needed, because a write three or more cycles old has reached the RAM
+before the read.
 
 The pipeline never stalls an increment. A take is issued only when all of the
 following hold:
 
 * the copy has no event in that cycle,
-* no other take of the same copy is in stage R or U,
+* no other take of the same copy is in stage R, R2 or U,
 * no other take of the same branch issues in that cycle,
 * the branch's flush FIFO has a free entry after counting every take of the
   branch in flight, as seen through the synchronized read pointer.
@@ -1776,10 +1776,10 @@ The implementation fixes the following points that the rules above leave
 open.
 
 * The push of a take is registered and reaches the FIFO one cycle after stage
-  U. At most two takes (stages R and U) and one push are then in flight in a
-  branch, so the FIFO credit reserves three entries. A take issues only while
-  the FIFO, as seen through the synchronized read pointer, holds fewer than
-  509 entries.
+  U. At most three takes (stages R, R2 and U) and one push are then in flight
+  in a branch, so the FIFO credit reserves four entries. A take issues only
+  while the FIFO, as seen through the synchronized read pointer, holds fewer
+  than 508 entries.
 * A request is set by every increment whose result is 2^17 or more, not only
   by the one that reaches 2^17, and is cleared by the take of its bin.
 * The request flags are registered, and a take reads them in the cycle after
@@ -1788,18 +1788,21 @@ open.
 * Drain takes run bin by bin over the copies (bin 0 of copies 0 to 3, then
   bin 1), so consecutive takes fall on different copies.
 
-The codeword bin RAM is one EBR of 88 bins. Its read data passes through a
-register of its own (stage R2 between R and U), because the EBR's output is
-as slow as described in section 9.1. Operations on it are issued at least
-three cycles apart, so every read follows the write before it and no bypass
-is needed. Increments have priority over takes, and a take issues at least
-six cycles after the previous one, which is the time its request flag takes
-to clear and pass the two registered steps that find the lowest requested
-bin. After a clk_sys reset the 88 bins are cleared by one write each (264
-cycles), and events wait in the statistics event FIFO until the clear is
-done. A statistics event gives its increments one at a time, in the order
-outcome, iterations (when decoded is 1) and the syndrome weight of copy A and
-copy B (when their valid bits are set).
+The codeword bin RAM is one EBR of 88 bins with the same pipeline.
+Increments have priority over takes, and a take issues at least six cycles
+after the previous one, which is the time its request flag takes to clear and
+pass the two registered steps that find the lowest requested bin. After a
+clk_sys reset the 88 bins are cleared by one write each, and events wait in
+the statistics event FIFO until the clear is done. A statistics event gives
+its increments one per cycle, in the order outcome, iterations (when decoded
+is 1) and the syndrome weight of copy A and copy B (when their valid bits are
+set).
+
+The model of section 10.9 checks the three-stage form of this pipeline, with
+stages R and U and one bypass register. Stage R2 and the second bypass
+register were added after it, and their hazards (an increment one and two
+cycles behind a write of the same bin) are covered by the unit testbench
+only.
 
 9.4 Flush path
 --------------
@@ -1825,7 +1828,7 @@ A drain runs as follows. The codeword bins are swept in clk_sys. For each
 branch whose clock monitor reports it alive, the sys side toggles a drain
 request, which reaches the receive domain through two flip-flops. The
 receive side starts a sweep when the request differs from its acknowledge,
-and four cycles after the sweep's last take, when that take's entry is in the
+and five cycles after the sweep's last take, when that take's entry is in the
 FIFO, it returns the request value seen at the start of the sweep as its
 acknowledge. A request that arrives during a sweep is served by another
 sweep. The sys side then waits four cycles more, because the write pointer
@@ -1862,11 +1865,11 @@ Quantity                               Value              Derivation
 =====================================  =================  ============================================
 Headroom after the flush request       131,071 events     2^18 - 1 - 2^17
 Time to saturate, one bin, burst rate  1.966 ms           131,071 × 1.5 rx cycles
-Take wait, worst                       1.94 µs            64 bins of the branch × 3 cycles + 2
+Take wait, worst                       1.95 µs            64 bins of the branch × 3 cycles + 3
 RMW service, request to done           4.42 µs            capture burst 145 + host RMW 38 + RMW 38 CK
 Flush FIFO entry served within         13.26 µs           three sources in turn × 4.42 µs
 Flush FIFO occupancy, worst            129 entries        64 requests + 64 drain takes + 1
-Flush service, request to total        1.71 ms            1.94 µs + 129 × 13.26 µs
+Flush service, request to total        1.71 ms            1.95 µs + 129 × 13.26 µs
 =====================================  =================  ============================================
 
 This sizing meets finding R5 of Design review findings (section 1). A bin is
