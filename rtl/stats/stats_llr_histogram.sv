@@ -32,7 +32,7 @@ module stats_llr_histogram #(
 
   localparam int          COPIES     = 4;
   localparam int          FIFO_DEPTH = 512;
-  localparam int          IN_FLIGHT_MAX = 3;
+  localparam int          IN_FLIGHT_MAX = 4;
   localparam logic [1:0]  INCREMENT  = 2'd0;
   localparam logic [1:0]  TAKE       = 2'd1;
 
@@ -108,16 +108,18 @@ module stats_llr_histogram #(
   logic [3:0]  copy_bin     [COPIES];
   logic        copy_valid   [COPIES];
   logic        take_busy    [COPIES];
-  logic        increment_busy [COPIES];
   logic [15:0] requests     [COPIES];
   logic        copy_flush   [COPIES];
   logic [3:0]  copy_flush_bin [COPIES];
   logic [BIN_WIDTH-1:0] copy_flush_amount [COPIES];
   logic        copy_overflow [COPIES];
 
+  logic [3:0]  has_request;
   logic        issue;
   logic [1:0]  issue_copy;
-  logic [3:0]  issue_bin;
+  logic        issue_request;
+  logic [3:0]  first_bin [COPIES];
+  logic [5:0]  sweep_index;
 
   for (genvar copy = 0; copy < COPIES; copy++) begin : copies
     stats_window #(.VALUE_BITS(4), .BINS(16)) window (
@@ -127,8 +129,12 @@ module stats_llr_histogram #(
       .bin    (window_bin[copy])
     );
 
+    // Only the copy that issues takes its bin, so each copy's own lowest
+    // request serves as its take bin and no selection by the chosen copy is
+    // needed.
     assign copy_valid[copy] = event_cycle || (issue && issue_copy == 2'(copy));
-    assign copy_bin[copy]   = event_cycle ? window_bin[copy] : issue_bin;
+    assign copy_bin[copy]   = event_cycle ? window_bin[copy]
+                            : issue_request ? first_bin[copy] : sweep_index[5:2];
 
     stats_bin_ram #(.BINS(16), .BIN_WIDTH(BIN_WIDTH)) bin_ram (
       .clk                 (clk_rx),
@@ -137,8 +143,8 @@ module stats_llr_histogram #(
       .operation           (copy_operation),
       .operation_bin       (copy_bin[copy]),
       .take_in_flight      (take_busy[copy]),
-      .increment_in_flight (increment_busy[copy]),
       .requests            (requests[copy]),
+      .requests_any        (has_request[copy]),
       .flush_valid         (copy_flush[copy]),
       .flush_bin           (copy_flush_bin[copy]),
       .flush_amount        (copy_flush_amount[copy]),
@@ -153,18 +159,14 @@ module stats_llr_histogram #(
   // ===========================================================================
   // Requests go first, lowest bin first, the copies in turn. Sweep takes
   // follow when no copy has a request.
-  logic [3:0] has_request;
   logic [3:0] eligible;
-  logic [3:0] first_bin [COPIES];
   logic [1:0] last_copy;
   logic [1:0] chosen_copy;
-  logic       credit;
+  logic       credit = 1'b0;
   logic       take_slot;
-  logic       issue_request;
   logic       issue_sweep;
 
   logic       sweep_active;
-  logic [5:0] sweep_index;
   logic [2:0] sweep_ending;
   logic       sweep_restart;
   logic       sweep_tag = 1'b0;
@@ -193,14 +195,17 @@ module stats_llr_histogram #(
 
   always_comb
     for (int copy = 0; copy < COPIES; copy++) begin
-      has_request[copy] = |requests[copy];
       eligible[copy]    = has_request[copy] && !take_busy[copy];
       first_bin[copy]   = lowest(requests[copy]);
     end
 
-  // At most two takes (stages R and U) and one registered push are in
-  // flight, so the credit reserves three entries rather than counting them.
-  assign credit        = flush_fill <= 10'(FIFO_DEPTH - IN_FLIGHT_MAX);
+  // At most three takes (stages R, R2 and U) and one registered push are in
+  // flight, so the credit reserves four entries rather than counting them.
+  // It is registered, and the fill grows by at most one entry a cycle, so the
+  // registered comparison keeps one entry more in hand.
+  always_ff @(posedge clk_rx)
+    credit <= flush_fill < 10'(FIFO_DEPTH - IN_FLIGHT_MAX - 1);
+
   assign take_slot     = !rx_reset && !event_cycle && credit;
   assign chosen_copy   = next_in_turn(eligible, last_copy);
   assign issue_request = take_slot && |eligible;
@@ -208,7 +213,6 @@ module stats_llr_histogram #(
                       && !take_busy[sweep_index[1:0]];
   assign issue         = issue_request || issue_sweep;
   assign issue_copy    = issue_request ? chosen_copy : sweep_index[1:0];
-  assign issue_bin     = issue_request ? first_bin[chosen_copy] : sweep_index[5:2];
 
   always_ff @(posedge clk_rx)
     if (rx_reset)
@@ -222,7 +226,7 @@ module stats_llr_histogram #(
   // A sweep takes every bin of the four copies once, bin by bin so that
   // consecutive takes fall on different copies. It runs after every rx reset
   // and for each drain request. The acknowledge returns the request value seen
-  // at the start, four cycles after the last take, when its entry is in the
+  // at the start, five cycles after the last take, when its entry is in the
   // FIFO.
   sync_bits #(.WIDTH(1)) drain_request_synchronizer (
     .clk      (clk_rx),
@@ -248,7 +252,7 @@ module stats_llr_histogram #(
         sweep_index <= sweep_index + 1'b1;
         if (sweep_index == 6'd63) begin
           sweep_active <= 1'b0;
-          sweep_ending <= 3'd4;
+          sweep_ending <= 3'd5;
         end
       end
       if (sweep_ending != 3'd0)
@@ -287,16 +291,16 @@ module stats_llr_histogram #(
 
   assign flush_reset = rx_reset && reset_previous;
 
-  always_comb begin
-    loss = rx_reset && llr_valid && enable;
-    if (rx_reset && !reset_previous) begin
-      if (event_cycle)
-        loss = 1'b1;
-      for (int copy = 0; copy < COPIES; copy++)
-        if (increment_busy[copy])
-          loss = 1'b1;
-    end
-  end
+  // Every release of the domain reset but the first after configuration
+  // reports a loss, whether or not an event was in flight, so the host sees
+  // each interruption of the branch's counts.
+  logic released_once = 1'b0;
+
+  always_ff @(posedge clk_rx)
+    if (!rx_reset && reset_previous)
+      released_once <= 1'b1;
+
+  assign loss = !rx_reset && reset_previous && released_once;
 
 `ifndef SYNTHESIS
   // ===========================================================================
