@@ -351,6 +351,9 @@ int main(int argc, char** argv) {
     host_limit_ps = now + 100000000;
     if (action->kind == "reset") {
       int bit = action->argument == "rx_a" ? 0 : action->argument == "rx_b" ? 1 : action->argument == "dec" ? 2 : 3;
+      // A clk_sys reset stops the HyperRAM bus at once, so the model takes a
+      // cut transaction as an abort while that reset lasts.
+      if (bit == 3) hyperram.set_abort_allowed(true);
       int id = qspi.write(kRegisterResetRequest, {1u << bit});
       wait_for(id);
       obs.resets.push_back({now, now + kResetPulsePs, bit});
@@ -359,6 +362,7 @@ int main(int argc, char** argv) {
       // for 1 µs after the write reaches the register, and a transaction that
       // starts while clk_sys is in reset is ignored as a whole.
       run_until(now + kResetPulsePs + kResetReleaseMarginPs);
+      hyperram.set_abort_allowed(false);
       read_register(kRegisterStatus);
     } else if (action->kind == "window") {
       int histogram = std::atoi(action->arguments[0].c_str());
