@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # compare_frames.py
-# Output frames of the RTL and netlist runs compared
+# Output frames and host session of two runs compared
 # ============================================================================
 
 import argparse
@@ -16,8 +16,11 @@ class RunFile:
         self.path = path
         self.frames = []
         self.stimulus = None
+        self.digests = {}
+        self.host = []
         self.end = None
         self.errors = []
+        self.run_errors = []
         try:
             with open(path) as handle:
                 lines = handle.read().splitlines()
@@ -38,6 +41,13 @@ class RunFile:
                                         "seq": int(words[3]), "crc_ok": int(words[4]), "bits": bits})
                 elif words[0] == "stimulus" and len(words) == 4:
                     self.stimulus = (words[1], int(words[2]), int(words[3]))
+                elif words[0] in ("pins", "hyperram") and len(words) == 3:
+                    int(words[1], 16)
+                    self.digests[words[0]] = (words[1], int(words[2]))
+                elif words[0] == "host" and len(words) == 5 and words[2] in ("read", "write"):
+                    self.host.append((int(words[1]), words[2], int(words[3], 16), int(words[4], 16)))
+                elif words[0] == "error" and len(words) > 1:
+                    self.run_errors.append(line[6:160])
                 elif words[0] == "end" and len(words) == 2 and self.end is None:
                     self.end = words[1]
                 else:
@@ -54,6 +64,9 @@ class RunFile:
             self.errors.append(f"{path}: run {self.end}")
         if self.stimulus is None:
             self.errors.append(f"{path}: no stimulus line")
+        for name in ("pins", "hyperram"):
+            if name not in self.digests:
+                self.errors.append(f"{path}: no {name} line")
 
 
 def first_difference(left, right):
@@ -87,11 +100,31 @@ def main():
     candidate = RunFile(arguments.candidate)
     for run in (reference, candidate):
         result(not run.errors, f"{run.path} is not a finished run: " + "; ".join(run.errors[:3]))
+        result(not run.run_errors, f"{run.path}: {len(run.run_errors)} run errors, the first: "
+                                   + (run.run_errors[0] if run.run_errors else ""))
 
     # same pin stimulus
     if reference.stimulus and candidate.stimulus:
         result(reference.stimulus == candidate.stimulus,
                f"stimulus differs: {reference.stimulus} against {candidate.stimulus}")
+
+    # other output pins and HyperRAM transactions
+    for name, what in (("pins", "other output pins"), ("hyperram", "HyperRAM transactions")):
+        if name in reference.digests and name in candidate.digests:
+            result(reference.digests[name] == candidate.digests[name],
+                   f"{what} differ: {reference.digests[name]} against {candidate.digests[name]}")
+
+    # host session, every access in time, address and value
+    if len(candidate.host) != len(reference.host):
+        result(False, f"{len(candidate.host)} netlist host accesses against {len(reference.host)} RTL accesses")
+    for index, (expected, actual) in enumerate(zip(reference.host, candidate.host)):
+        if expected != actual:
+            result(False, f"host access {index} differs: netlist {actual[1]} 0x{actual[2]:03X} = 0x{actual[3]:08X} "
+                          f"at {actual[0]} ps, RTL {expected[1]} 0x{expected[2]:03X} = 0x{expected[3]:08X} "
+                          f"at {expected[0]} ps")
+            break
+    else:
+        result(True, "host session")
 
     # frame count
     if not reference.frames:
@@ -126,7 +159,7 @@ def main():
             print(f"... {len(messages) - 20} more")
         if reference.frames:
             print(f"compared {len(reference.frames)} frames, seq {reference.frames[0]['seq']} to "
-                  f"{reference.frames[-1]['seq']}")
+                  f"{reference.frames[-1]['seq']}, and {len(reference.host)} host accesses")
     print(f"compare: {passed} passed, {failed} failed")
     return 1 if failed else 0
 

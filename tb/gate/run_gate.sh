@@ -78,7 +78,7 @@ planted=$out/planted.frames
 reject() {
   local what=$1
   shift
-  if ! python3 tb/gate/plant_frame_fault.py "$out/netlist.frames" "$planted" --frame "$middle" "$@"; then
+  if ! python3 tb/gate/plant_frame_fault.py "$out/netlist.frames" "$planted" "$@"; then
     fail "could not plant $what for the comparison check"
   elif python3 tb/gate/compare_frames.py "$out/rtl.frames" "$planted" --frames "$frames" --quiet > /dev/null; then
     fail "comparison accepted $what"
@@ -87,8 +87,11 @@ reject() {
   fi
 }
 
-reject "frame $middle with bit 100 inverted" --bit 100
-reject "frame $middle with its first bit 1 ps late" --time-ps 1
+reject "frame $middle with bit 100 inverted" --frame "$middle" --bit 100
+reject "frame $middle with its first bit 1 ps late" --frame "$middle" --time-ps 1
+reject "the first host read with bit 0 inverted" --host-read 0
+reject "a changed digest of the other output pins" --digest pins
+reject "a changed digest of the HyperRAM transactions" --digest hyperram
 rm -f "$planted"
 
 # ----------------------------------------------------------------------------
