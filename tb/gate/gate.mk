@@ -49,6 +49,7 @@ GATE_FAILED   := { echo "0 passed, 1 failed"; exit 1; }
 # smoke run, one RTL and one netlist run per case
 # ----------------------------------------------------------------------------
 gate-smoke:
+	@[ -n "$(strip $(GATE_CASE))" ] || { echo "gate: GATE_CASE names no trace"; $(GATE_FAILED); }
 	@mkdir -p $(GATE_DIR)
 	@sha256sum $(GATE_SOURCES) > $(GATE_DIR)/sources.sha || { echo "gate: a source file is missing"; $(GATE_FAILED); }
 	@$(MAKE) --no-print-directory -f Makefile synth refmodel || { echo "gate: synthesis or model build failed"; $(GATE_FAILED); }

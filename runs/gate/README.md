@@ -2,32 +2,69 @@
 
 The synthesized netlist of the whole image (`make synth`, Yosys 0.69
 synth_ecp5) is written back as Verilog and simulated in Verilator 5.046 with
-`--timing`. The clean trace (tests/cases/clean.cfg, 40 codewords) drives the
-RTL and the netlist through the same pin driver, and every output frame is
-compared bit for bit, together with the time of its first bit to the
-picosecond. The run is started with
+`--timing`. Each trace drives the RTL and the netlist through the same pin
+driver and the same host session over QSPI, with the HyperRAM model on the
+hr_* pins. Every output frame is compared bit for bit, together with the time
+of its first bit to the picosecond, and so are every host register access,
+the other output pins and the HyperRAM transactions. The runs are started
+with
 
-    make -f tb/gate/gate.mk gate-smoke
+    make gate-smoke                          # GATE_CASE, clean by default
+    make gate-smoke GATE_CASE="clean resets"
+    make gate-smoke-all                      # clean, resets and fading
+    make gate-fault                          # a planted netlist fault
 
-and ends with a line `N passed, N failed`. It exits non-zero on any
-difference, on a missing file or tool, and when a build or run exceeds its
-time limit (1,800 s per build, 300 s for the RTL run, 900 s for the netlist
-run). `GATE_FRAMES=N` stops both runs after N frames. This was not needed,
-because the whole trace takes 35 to 46 s on the netlist.
+Each case ends with a line `N passed, N failed`, and the target ends with the
+sum over its cases. It exits non-zero on any difference, on a missing file or
+tool, and when a build or run exceeds its time limit (1,800 s per build,
+300 s for the RTL run, 900 s for the netlist run). `GATE_FRAMES=N` stops both
+runs after N frames and skips the readout.
 
 ## 1. Set-up
 
-The driver (tb/gate/gate_main.cpp) drives only pins and decodes only the
-output link. It is compiled with pin_sources.cpp, output_monitor.cpp and
-trace_file.cpp of the top-level testbench and follows the same refill
-schedule, so it gives the same stimulus. The observers cannot bind to the
-flat netlist and are left out. Both runs hash every pin event they apply, and
-the comparison requires the two hashes to agree. The RTL simulator is built
-without FIGUREHEAD_SIM, as the synthesized image is, so the host reset
-request is zero in both runs. A trace with reset events is therefore refused.
+The driver (tb/gate/gate_main.cpp) is compiled with pin_sources.cpp,
+output_monitor.cpp and trace_file.cpp of the top-level testbench and with the
+board-controller driver and HyperRAM model of tb/common. It follows the
+testbench's refill schedule and host session, so up to the end of the trace
+it gives the same stimulus. The readout differs from the testbench's, as the
+list below shows.
+
+| Step                  | Host action                                                           |
+|-----------------------|-----------------------------------------------------------------------|
+| reset event           | RESET_REQUEST written with the domain's bit, STATUS read 1.2 µs later |
+| window event          | HIST_OFFSET(h) and HIST_SHIFT(h) written                              |
+| drain event           | STATS_CONTROL written with DRAIN set                                  |
+| end of trace + 200 µs | clk_dec reset, HRAM_READY polled, drain, DRAIN_BUSY polled            |
+| readout               | totals of the five histograms by block reads of HRAM_BUFFER           |
+| readout               | every register of 0x000 to 0x050 and 0x100 to 0x1C0 read once         |
+
+The capture records are not read back over QSPI, because each takes about
+0.7 ms of simulated time. Their contents reach the comparison through the
+digest of the HyperRAM transactions. The QSPI driver runs at 10 MHz with its
+default seed, and the HyperRAM model starts from its seeded power-on fill, so
+both are the same in both runs. Both simulators are built with
+`--pins-inout-enables` and without FIGUREHEAD_SIM, as the synthesized image
+is, so the reset requests travel the real register path.
+
+The run file of each simulator holds the lines below, and
+tb/gate/compare_frames.py compares them.
+
+| Line       | Content                                                            | Must agree           |
+|------------|--------------------------------------------------------------------|----------------------|
+| `frame`    | index, first-bit time in ps, sequence number, CRC flag, 1,984 bits | every field          |
+| `host`     | completion time in ps, read or write, address, value               | every line, in order |
+| `stimulus` | FNV-1a hash and count of the pin events applied, end time          | all three            |
+| `pins`     | hash and count of the changes of hr_*, qspi_io and irq_n           | both                 |
+| `hyperram` | hash and count of the HyperRAM transactions with their data        | both                 |
+| `error`    | a protocol error of the QSPI driver or the HyperRAM model          | none in either run   |
+
+The stimulus hash covers the link, reference clock and reset pins and the
+QSPI pins that the host drives. The HyperRAM model's drive of hr_dq and
+hr_rwds answers the image, so it is left out of that hash and covered by the
+transaction digest instead.
 
 The source files (rtl/files.f, the RTL, flow/synth.tcl and sim/primitives)
-are hashed before synthesis and checked again after both runs. The check
+are hashed before synthesis and checked again after the runs. The check
 fails if any of them changed in between, because the netlist and the RTL
 simulator could then come from different sources.
 
@@ -37,14 +74,14 @@ type has no model or more than one.
 
 | Cell            | Count  | Model                                    |
 |-----------------|--------|------------------------------------------|
-| LUT4            | 24,072 | Yosys lattice/common_sim.vh              |
-| TRELLIS_FF      | 22,316 | Yosys lattice/common_sim.vh              |
-| CCU2C           | 2,444  | Yosys lattice/ccu2c_sim.vh               |
-| TRELLIS_DPR16X4 | 486    | Yosys lattice/common_sim.vh              |
+| LUT4            | 29,403 | Yosys lattice/common_sim.vh              |
+| TRELLIS_FF      | 27,369 | Yosys lattice/common_sim.vh              |
+| CCU2C           | 3,359  | Yosys lattice/ccu2c_sim.vh               |
+| TRELLIS_DPR16X4 | 631    | Yosys lattice/common_sim.vh              |
 | PDPW16KD        | 52     | sim/primitives/PDPW16KD.sv               |
-| DP16KD          | 30     | sim/primitives/DP16KD.sv                 |
+| DP16KD          | 36     | sim/primitives/DP16KD.sv                 |
 | IDDRX1F         | 17     | sim/primitives/IDDRX1F.sv                |
-| ODDRX1F         | 14     | sim/primitives/ODDRX1F.sv                |
+| ODDRX1F         | 15     | sim/primitives/ODDRX1F.sv                |
 | $_TBUF_         | 14     | Yosys simcells.v                         |
 | DELAYF          | 8      | sim/primitives/DELAYF.sv                 |
 | MULT18X18D      | 8      | sim/primitives/MULT18X18D.sv             |
@@ -57,124 +94,177 @@ because its only module of its own is that black box. Its includes are read
 in place from `yosys-config --datdir` instead. check_cells.py fails if the
 file ever defines anything else or if DP16KD loses the black-box attribute.
 The tool's library has no model of PDPW16KD or MULT18X18D at all. The 14
-tristate drivers are the HyperRAM and QSPI pins, and all of them have their
-enable tied to zero in this netlist.
+tristate drivers are hr_dq (8), hr_rwds, qspi_io (4) and irq_n, and all of
+them are now driven by the HyperRAM controller and the QSPI target.
+
+The netlist of every run below was synthesized from commit 19cd9d5. The
+working tree held uncommitted edits of tb/gate only, so build/synth/commit.txt
+recorded 19cd9d5-dirty, and the source check confirmed that rtl/, flow/ and
+sim/ were those of 19cd9d5 throughout. The runs used the driver and
+scripts of commit 5144449. Main was not merged, so the statistics and
+HyperRAM changes made there later are not in this netlist.
 
 ## 2. Result
 
-The second attempt passed. These lines are from its report.
+All four traces passed. These lines are from the report of
+`make gate-smoke-all`.
 
-    ok   rtl run, 4 s: rtl on trace clean: 693.1 us simulated in 4.2 s, 38 frames, stopped at the end of trace
-    ok   netlist run, 35 s: netlist on trace clean: 693.1 us simulated in 35.0 s, 38 frames, stopped at the end of trace
-    compared 38 frames, seq 1208 to 1245
-    compare: 41 passed, 0 failed
-    ok   comparison rejects frame 19 with bit 100 inverted
-    ok   comparison rejects frame 19 with its first bit 1 ps late
-    ok   sources unchanged from before synthesis to the end of both runs
-    46 passed, 0 failed
+    == resets
+    ok   rtl run, 18 s: rtl on trace resets: 1980.1 us simulated in 18.4 s, 65 frames, stopped at the end of the readout
+    ok   netlist run, 155 s: netlist on trace resets: 1980.1 us simulated in 155.0 s, 65 frames, stopped at the end of the readout
+    compared 65 frames, seq 9002 to 9066, and 502 host accesses
+    compare: 73 passed, 0 failed
+    ...
+    81 passed, 0 failed
+    gate-smoke on clean resets fading: 219 passed, 0 failed
 
-Both runs applied 1,008,719 pin events with the hash b8a953e64fc893f6. The
-38 frames are the 32 decoded codewords and 6 empty frames. The working tree
-was af9bea8 with uncommitted RTL edits, as build/synth/commit.txt recorded
-(af9bea8-dirty).
+The capture trace was run afterwards with `make gate-smoke GATE_CASE=capture`
+(77 passed, 0 failed). The figures of each trace are given below. Both runs
+of a trace agreed in every column.
 
-The wall times of the steps are given below. The netlist build dominates,
-and its Verilator conversion step alone takes 180 to 200 s on one thread.
+| Trace   | Frames | Host accesses | Pin events | Stimulus hash    | HyperRAM transactions | Checks        |
+|---------|--------|---------------|------------|------------------|-----------------------|---------------|
+| clean   | 45     | 349           | 2,092,044  | 1f0672c2d632391b | 2,082                 | 61 passed     |
+| resets  | 65     | 502           | 3,077,795  | c4253d17db9463e1 | 3,183                 | 81 passed     |
+| fading  | 61     | 336           | 2,272,889  | a20f472125e9fe64 | 2,424                 | 77 passed     |
+| capture | 61     | 255           | 3,598,031  | 908509d908d8a9f9 | 2,426                 | 77 passed     |
 
-| Step                                        | Wall time                    |
-|---------------------------------------------|------------------------------|
-| `make synth`, when the RTL changed          | about 230 s                  |
-| Netlist written by Yosys                    | 5 s                          |
-| RTL simulator build                         | 89 to 117 s                  |
-| Netlist simulator build (C++ at -O1)        | 343 to 564 s                 |
-| RTL run, 693.1 µs                           | 4 to 7 s                     |
-| Netlist run, 693.1 µs                       | 35 to 46 s                   |
-| gate-smoke, first attempt (with synthesis)  | 10 min 54 s                  |
-| gate-smoke, second attempt (synthesis kept) | 10 min 12 s                  |
-| gate-smoke, only the driver recompiled      | 57 s                         |
+The resets trace resets clk_rx_a, clk_rx_b, clk_sys and clk_dec alone in
+mid-traffic, each by a RESET_REQUEST write over QSPI, and reads STATUS in the
+first transaction after each reset ends. The capture trace carries out five
+window events before its first frame, five during an outage and one drain,
+and it wrote 7 records and dropped 5 for a busy staging buffer
+(CAPTURE_WRITE_INDEX 7, CAPTURE_DROPPED_BUSY 5 at the readout). In clean,
+resets and fading both capture registers read 0. Clean has no failed
+codeword, and the 3 failures of resets and the 9 of fading (outcome totals of
+the readout) all fall before HRAM_READY, while capture_enable is held low, so
+the capture path is exercised by the capture trace alone.
+
+The wall times of the steps are given below. The netlist build dominates.
+Its C++ is 134 MB and is compiled in two jobs, so that the RTL build and the
+netlist build together stay within three.
+
+| Step                                                | Wall time                 |
+|-----------------------------------------------------|---------------------------|
+| `make synth` and the model build                    | under 5 min               |
+| RTL simulator build (one job)                       | under 3 min               |
+| Netlist written, cells checked and built (two jobs) | 17 min 42 s               |
+| RTL run, clean / resets / fading / capture          | 13 / 18 / 15 / 25 s       |
+| Netlist run, clean / resets / fading / capture      | 109 / 155 / 119 / 195 s   |
+| `make gate-smoke-all`, simulators kept              | 7 min 18 s                |
 
 ## 3. Before and after
 
-The first attempt compared all 38 frames without a difference but failed the
-source check, because rtl/output/output_framer.sv changed while the netlist
-simulator was being built. The netlist of that attempt had been synthesized
-before the change, so the result could not be trusted. In the second attempt
-the synthesis stage found its inputs unchanged and kept a netlist that had
-been synthesized from the edited sources in the meantime. That netlist was
-written and built again, and every check passed.
+The earlier smoke run drove the pins only. It refused traces with reset
+events, because the host reset request then existed only as a simulation
+hook, and it left the HyperRAM and QSPI pins idle. The driver now carries out
+the host session through the real QSPI target, so resets, the statistics
+flush, the HyperRAM controller and the register file are in the comparison.
 
-| Attempt | Frames equal | Sources unchanged | Result              |
-|---------|--------------|-------------------|---------------------|
-| first   | 38 of 38     | no                | 45 passed, 1 failed |
-| second  | 38 of 38     | yes               | 46 passed, 0 failed |
+| Run                  | Netlist from  | Traces                         | Compared                                        | Result               |
+|----------------------|---------------|--------------------------------|-------------------------------------------------|----------------------|
+| earlier, 2nd attempt | af9bea8-dirty | clean                          | 38 frames                                       | 46 passed, 0 failed  |
+| this run             | 19cd9d5       | clean, resets, fading, capture | 232 frames, 1,442 host accesses, pins, HyperRAM | 296 passed, 0 failed |
 
 ## 4. Showing that the check fails
 
-Every smoke run writes two copies of the netlist's frame file, one with bit
-100 of the middle frame inverted and one with that frame's first bit 1 ps
-late. It passes only if the comparison rejects both copies.
+Every smoke run writes five copies of the netlist's run file with one planted
+difference each, and it passes only if the comparison rejects all five. The
+copies have bit 100 of the middle frame inverted, that frame's first bit 1 ps
+late, bit 0 of the first host read inverted, and one bit changed in the pins
+digest and in the HyperRAM digest. Every run of section 2 rejected all five.
 
-A fault was also planted once in a copy of the netlist with
-`make -f tb/gate/gate.mk gate-fault`. It ties pin DIA5 of
-payload_buffer.payload_array.0.0 (one of the two DP16KD of the output
-payload buffer) to zero. The faulted netlist ran to the end of the trace and
-32 of 38 frames differed, which is every data frame. The first difference was
-at bit 53 (payload bit 5) or a multiple of 72 bits later, as expected of that
-pin. The 6 empty frames were equal. The target passed with
+Two faults were planted, each in its own copy of the netlist, with the
+commands below. Each is caught only if the faulted netlist runs to the end of
+its trace and the comparison then finds a difference.
+
+    make gate-fault
+    make gate-fault GATE_FAULT_INSTANCE='hyperram.pads.dq_lane[2].in_cell' \
+      GATE_FAULT_PIN=D GATE_FAULT_VALUE=0 GATE_FAULT_DIR=build/gate/fault_hram
+
+The first ties pin DIA5 of payload_buffer.payload_array.0.0 (one of the two
+DP16KD of the output payload buffer) to zero. On the clean trace the faulted
+netlist ran to the end of the readout, and 38 of 45 frames differed, which is
+every data frame. The first difference was at bit 53 (payload bit 5) or a
+multiple of 72 bits later, as expected of that pin. The 7 empty frames, the
+host session and both digests were equal, because the fault lies on the
+output path alone. The target reported
 `ok   the smoke run caught payload_buffer.payload_array.0.0.DIA5 stuck at 0`.
 
-Run through tb/gate/run_gate.sh, a netlist run limited to 5 s failed with `FAIL netlist run hit the time limit
-of 5 s`, and a missing netlist simulator failed with `FAIL netlist run: no
-simulator at ...`. Both ended with a non-zero exit.
+The second ties the D pin of hyperram.pads.dq_lane[2].in_cell, the input
+cell of hr_dq[2], to zero, so the controller reads bit 2 of every HyperRAM
+byte as 0. On the clean trace the faulted netlist ran to the end of the
+readout with all 45 frames equal to the RTL's, so the frame comparison alone
+would have missed it. The new comparisons caught it, as these lines of its
+report show. The statistics flush reads each total before adding to it, so
+the corrupted reads reach both the memory and the host.
 
-The driver's RTL frames were also compared once with a run of the top-level
-testbench itself on the same trace (`make tb-build TB_DIR=build/gate/tbtop`,
-291 passed, 0 failed, with the model comparison). The header fields and
-payloads of all 38 frames and the first-bit times of the 32 data frames in
-its timing table were identical. This comparison is not part of gate-smoke.
+    FAIL other output pins differ: ('7c30b196b1066125', 89299) against ('e5c298ab7dfd5632', 89295)
+    FAIL HyperRAM transactions differ: ('dc14dfb8314fd412', 2082) against ('71779d70696cf8fa', 2082)
+    FAIL host access 154 differs: netlist read 0x23C = 0x00014A00 at 1089011278 ps, RTL read 0x23C = 0x00015600 at 1089011278 ps
+    58 passed, 3 failed
+    ok   the smoke run caught hyperram.pads.dq_lane[2].in_cell.D stuck at 0
+
+Each gate-fault run took about 20 minutes, almost all of it the build of the
+faulted netlist.
+
+The failure paths of tb/gate/run_gate.sh were run once more with the new
+driver on the clean trace. A netlist run limited to 5 s failed with
+`FAIL netlist run hit the time limit of 5 s`, a missing netlist simulator
+failed with `FAIL netlist run: no simulator at ...`, and both ended with a
+non-zero exit. A copy of a run file with one `error` line added was rejected
+with `FAIL ...: 1 run errors, the first: HyperRAM model: planted`.
 
 ## 5. Differences between the RTL and the netlist simulation
 
 Initial values differ before reset. Verilator starts every RTL variable that
 has no initializer at zero. In the netlist, each TRELLIS_FF starts at its
-REGSET value (`initial Q = srval` in the tool's model), so the 723 flip-flops
+REGSET value (`initial Q = srval` in the tool's model), so the 796 flip-flops
 with REGSET "SET" start at one. Initial values declared in the RTL (the reset
-synchronizers, the link trainer's local reset and the time base) are carried
-into REGSET by synthesis, which leaves no init attribute in the netlist, and
-agree in both runs.
+synchronizers, the link trainer's local reset, the reset request hold
+counters and the time base) are carried into REGSET by synthesis, which
+leaves no init attribute in the netlist, and agree in both runs.
 
 Unknown values are not seen by either run, because Verilator is a two-state
-simulator. The RTL assigns no X, and every memory model starts from its
-INITVAL contents (zero here), as the RTL arrays start from zero. Unknown
-values after reset need a four-state simulation, which this run is not.
+simulator. A released tristate pin reads as the level that the driver puts on
+it. irq_n is an output, not an inout, so Verilator gives it no enable and
+shows its released state as 0 in both designs. The pin therefore carries no
+information in this run, and IRQ_STATUS, read at the end, stands for it.
 
 Memories are only partly compared. The 52 PDPW16KD are instantiated by the
 RTL (the decoder memories), so both runs use the same project model and this
-run cannot find a fault in it. The 30 DP16KD (28 for the soft-bit banks and 2
-for the output payload buffer) are inferred by Yosys in their 36-bit pseudo
-dual-port form. There the RTL run uses behavioural arrays and the netlist run
-the project's DP16KD model, so the model and Yosys's port mapping agree on
-this trace. The model follows Yosys's order of the two 18-bit halves. The
-order that the place-and-route tool gives PDPW16KD is not exercised. The 8
+run cannot find a fault in it. The 36 DP16KD are inferred by Yosys in their
+36-bit pseudo dual-port form: 28 for the soft-bit banks, 2 for the output
+payload buffer, 2 for the capture staging RAM, 2 for the statistics flush
+FIFO, 1 for the codeword bin RAM and 1 for the statistics event FIFO. There
+the RTL run uses behavioural arrays and the netlist run the project's DP16KD
+model, so the model and Yosys's port mapping agree on these traces. The order
+that the place-and-route tool gives PDPW16KD is not exercised. The 8
 MULT18X18D are likewise inferred from the demapper's products, so the
 project's multiplier model is compared with the RTL operators.
 
 Timing is not simulated. The specify blocks of the tool's library are ignored
 (Verilator warning SPECIFYIGN), and every cell is zero-delay. First-bit times
-agree to the picosecond because both designs drive the pins through the same
-ODDRX1F model on clocks from the same EHXPLLL model.
+and HyperRAM transaction times agree to the picosecond because both designs
+drive their pins through the same ODDRX1F model on clocks from the same
+EHXPLLL model. The QSPI driver's added pad and trace delays are the same
+figures in both runs.
 
 The RTL run keeps its simulation-only assertions (`ifndef SYNTHESIS`), which
 the netlist does not have.
 
 ## 6. Not checked
 
-Only the clean trace was run. Link faults, clock stops and resets were not
-run on the netlist, and resets cannot be until the host reset request exists
-outside the simulation hook. The HyperRAM and QSPI pins are neither driven nor
-observed. The run shows equal behaviour on one trace and is no proof of
-equivalence.
+- The dead_a, outage, drift, crc and wrap traces and the long traces were not
+  run on the netlist. A clock stop on the netlist is therefore not shown.
+- The capture records are compared through the HyperRAM digest, not read
+  back over QSPI.
+- irq_n is not observable, as section 5 explains.
+- The HyperRAM model's timing checks see zero-delay pins in both runs, so
+  they do not check the routed image. The same holds for the QSPI driver.
+- The run shows equal behaviour on four traces and is no proof of
+  equivalence.
 
-`make synth` writes build/synth, which other targets also read. The source check
-catches an edit during the run, but two synthesis runs started at the same
-time would still write the same netlist file.
+`make synth` writes build/synth, which other targets also read. The source
+check catches an edit during the run, but two synthesis runs started at the
+same time would still write the same netlist file.
