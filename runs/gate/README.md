@@ -256,7 +256,13 @@ the netlist does not have.
 ## 6. Not checked
 
 - The dead_a, outage, drift, crc and wrap traces and the long traces were not
-  run on the netlist. A clock stop on the netlist is therefore not shown.
+  run on the netlist. No trace with a stopped forwarded clock was run, so a
+  clock stop on the netlist is not shown.
+- Main was not merged before the runs. The netlist lacks the later changes
+  of the statistics and HyperRAM units, and the smoke run must be repeated
+  on them.
+- The capture path was exercised by the capture trace alone (7 records
+  written, 5 dropped busy). No ring-full drop occurred in any run.
 - The capture records are compared through the HyperRAM digest, not read
   back over QSPI.
 - irq_n is not observable, as section 5 explains.
