@@ -3,9 +3,9 @@
 # Out-of-context timing of each unit
 # ============================================================================
 
-.PHONY: ooc ooc-decoder ooc-rx ooc-sched ooc-host ooc-capture ooc-hram
+.PHONY: ooc ooc-decoder ooc-rx ooc-sched ooc-host ooc-capture ooc-hram ooc-stats
 
-ooc: ooc-decoder ooc-rx ooc-sched ooc-host ooc-capture ooc-hram
+ooc: ooc-decoder ooc-rx ooc-sched ooc-host ooc-capture ooc-hram ooc-stats
 
 ooc-decoder:
 	sh flow/ooc/decoder.sh
@@ -25,3 +25,9 @@ ooc-capture:
 
 ooc-hram:
 	sh flow/ooc/hram.sh
+
+# Checked at the clocks' own frequencies; the runs a third faster are in
+# runs/ooc/stats.
+ooc-stats:
+	RX_MHZ=100 DEC_MHZ=75 SYS_MHZ=100 sh flow/ooc/stats.sh
+	SPEED=7 RX_MHZ=100 DEC_MHZ=75 SYS_MHZ=100 OUTDIR=build/stats/ooc/grade7_target sh flow/ooc/stats.sh

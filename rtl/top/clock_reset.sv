@@ -194,10 +194,21 @@ module clock_reset (
   // --------------------------------------------------------------------------
   // domain reset requests, each synchronized in its own domain
   // --------------------------------------------------------------------------
+  // The requests start asserted, so a receive domain stays in reset from
+  // configuration until its clock monitor has seen the clock, and releases
+  // exactly once at power-up. Starting released, it would release once before
+  // clk_sys runs and again after the board reset, and the statistics would
+  // report the second release as a loss.
+  logic rx_a_request = 1'b1;
+  logic rx_b_request = 1'b1;
+
   always_ff @(posedge clk_sys) begin
-    rx_a_reset_request <= sys_reset || !alive_a_sys || host_request[0];
-    rx_b_reset_request <= sys_reset || !alive_b_sys || host_request[1];
+    rx_a_request <= sys_reset || !alive_a_sys || host_request[0];
+    rx_b_request <= sys_reset || !alive_b_sys || host_request[1];
   end
+
+  assign rx_a_reset_request = rx_a_request;
+  assign rx_b_reset_request = rx_b_request;
 
   logic dec_request;
   always_ff @(posedge clk_sys)
