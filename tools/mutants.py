@@ -48,10 +48,19 @@ def op_bit_literal(line):
     return None
 
 
+# A nonblocking assignment's "<=" is not a comparison.
+NONBLOCKING = re.compile(r"^\s*[\w.\[\]:+\-*' ]+?\s*<=")
+
+
 def op_compare(line):
+    code = line.split("//")[0]
     for old, new in (("<=", "<"), (">=", ">"), (" < ", " <= "), (" > ", " >= ")):
-        if old in line and "<= " not in line.split("//")[0].lstrip()[:3]:
-            return line.replace(old, new, 1)
+        start = 0
+        if old == "<=" and NONBLOCKING.match(code):
+            start = NONBLOCKING.match(code).end()
+        at = code.find(old, start)
+        if at >= 0:
+            return line[:at] + new + line[at + len(old):]
     return None
 
 
@@ -86,6 +95,8 @@ TARGETS = [
     ("rtl/sched/scheduler.sv", RTL_OPERATORS, "make -s sched-test"),
     ("constraints/figurehead.lpf", LPF_OPERATORS, "python3 tools/pinplan.py check"),
     ("rtl/host/host_registers.sv", RTL_OPERATORS, "make -s host-unit"),
+    ("rtl/stats/stats_llr_histogram.sv", RTL_OPERATORS, "make -s stats-unit"),
+    ("rtl/hyperram/hyperram_controller.sv", RTL_OPERATORS, "make -s hram-unit"),
 ]
 
 FIELDS = ["id", "file", "line", "operator", "original", "mutated", "check", "status"]
