@@ -63,8 +63,8 @@ The table gives each finding's failing case, severity, fix and coverage.
      - LLR histograms sized for the average event rate lose 10,000 to 20,000
        events per second at the burst rate with a slow front-end clock.
      - high
-     - Four interleaved bin copies per branch (specification 9).
-     - open, statistics not built; Murphi model bin_pipeline checks the bin pipeline with a take-wait bound
+     - Four interleaved bin copies per branch in EBR (specification 9).
+     - statistics unit bench cases stats_bin_saturation (every LLR in one bin at -100 ppm with the bus loaded: bins plus totals exact, no BIN_OVERFLOW) and four_copies_fast_rx at the full 18-bit bins; Murphi model bin_pipeline with its take-wait bound; every CI trace compares the LLR totals read over QSPI with the model's exact counts
    * - R6
      - A one-sided asynchronous reset of a Gray pointer is sampled by the far
        side as a large false fill.

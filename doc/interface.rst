@@ -19,11 +19,6 @@ and registers. Section numbers of the form "specification section N" refer
 to figurehead-ldpc receive image, the project's specification, which holds
 every format and figure cited here.
 
-The link receivers, demappers, soft-bit banks, ranking, decoder, scheduler,
-output buffer, output framer, the QSPI target and the device register block
-are built. The statistics, the HyperRAM controller and the capture are
-specified, and until they are built the HyperRAM pins are driven as in
-section 2.3 and their register blocks read as zero.
 
 2. Ports
 ========
@@ -73,11 +68,12 @@ each link then trains on the idle pattern before any of its frames is
 accepted. The output link sends 0 on both lanes until its first frame, and
 no port accepts a transfer while the logic behind it is in reset.
 
-2.3 Pins of the parts not yet built
------------------------------------
+2.3 HyperRAM pins
+-----------------
 
-The pins of the HyperRAM are driven as listed below until its logic is
-built.
+The HyperRAM pins carry the transactions of specification section 10.4, with
+CK at 50 MHz and its phase at the port as specification section 10.11 gives
+it. Between transactions they rest as listed below.
 
 ==============  ==============================================================
 Port            Level
@@ -85,9 +81,10 @@ Port            Level
 hr_ck_p         low
 hr_ck_n         high
 hr_cs_n         high
-hr_rwds         released, pulled down
-hr_dq           released, pulled down
-hr_reset_n      low while clk_sys is in reset, high otherwise
+hr_rwds         released
+hr_dq           released
+hr_reset_n      low during a clk_sys reset and 32 cycles after it, high
+                otherwise
 ==============  ==============================================================
 
 3. Front-end links
@@ -364,7 +361,7 @@ Address             Register               Access  Reset     Fields
                                                              busy, saturating, write clears
 0x1A0               CAPTURE_DROPPED_FULL   RW      0         failures dropped with the ring full,
                                                              saturating, write clears
-0x1A4               CAPTURE_STATUS         W1C     0         [0] INDEX_ERROR
+0x1A4               CAPTURE_STATUS         W1C     0         [0] INDEX_ERROR, [1] STROBE_ERROR
 0x1B0               HRAM_ADDRESS           RW      0         [22:2] word address, [1:0] read as zero
 0x1B4               HRAM_WRITE_DATA        RW      0         [31:0] data for a write
 0x1B8               HRAM_READ_DATA         RO      0         [31:0] data of the last completed read
