@@ -4051,11 +4051,30 @@ dead_a              branch A dead, its clock stopped mid-codeword for       R4  
                     5 µs, then returning
 outage              both links dead, far-end timing step, clocks at         R3        tb-short
                     +/-100 ppm
-resets              each domain reset alone in mid-traffic                  R6        tb-short
+resets              each domain reset alone in mid-traffic, requested       R6        tb-short
+                    through RESET_REQUEST, a host read after each release
+capture             bursts of failing codewords (six in a row, then one     R5        tb-short
+                    in four), every record read back, windows set at the
+                    start and changed in an outage
+rejoin_glitch       branch A returns with a glitching clock at the edge     R4        tb-short
+                    of the front-end contract, rejoin within 1 ms
 events_long         1,500 codewords with outages, clock stops and resets    R4, R6    tb-long
-fading_long         3,000 codewords, Rician fading, drift, CRC errors       --        tb-long
+fading_long         3,000 codewords, Rician fading, drift, CRC errors,      R14       tb-long
+                    reference changes, rates and latency
 decoder unit        job interface against the model, section 17.5           --        decoder-unit
+statistics unit     section 10.10 statistics rows, flush, saturation,       R5        stats-unit
+                    sweep, windows, four copies at the burst rate
+HyperRAM unit       section 10.10 HyperRAM and capture rows, power-up,      --        hram-unit
+                    sweep, RMW, host commands, throughput
+capture unit        staging load, decoder priority, busy rule, clk_dec      --        capture-unit
+                    reset during a load
+host unit           QSPI protocol, device registers, IRQ, reset requests,   --        host-unit
+                    access after a clk_sys reset
 line coverage       rtl/ lines hit by the CI traces, release bar 90 %       --        tb-coverage
+netlist smoke       clean, resets and fading on the synthesized netlist     --        gate-smoke-all
+                    against the RTL
+four-state          60 µs in Icarus from power-up, no unknown control       --        four-state
+                    output
 ==================  ======================================================  ========  =========
 
 17.5 Decoder unit test
@@ -4106,6 +4125,13 @@ tb-long              runs the long traces with a limit of 3,600 s each
 tb-coverage          builds with line coverage, runs the CI traces, merges the
                      counts and reports rtl/ against the bar of 90 %
 decoder-unit         builds and runs the decoder unit test
+stats-unit,          build and run the statistics, HyperRAM controller,
+hram-unit,           capture staging and host register benches
+capture-unit,
+host-unit
+gate-smoke-all       runs clean, resets and fading on the synthesized netlist
+                     and the RTL and compares them
+four-state           runs the whole image four-state in Icarus for 60 µs
 ===================  ==========================================================
 
 A single trace can be run as follows, with its results in the folder given.
