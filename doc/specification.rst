@@ -4053,7 +4053,7 @@ outage              both links dead, far-end timing step, clocks at         R3  
                     +/-100 ppm
 resets              each domain reset alone in mid-traffic, requested       R6        tb-short
                     through RESET_REQUEST, a host read after each release
-capture             bursts of failing codewords (six in a row, then one     R5        tb-short
+capture             bursts of failing codewords (six in a row, then one     --        tb-short
                     in four), every record read back, windows set at the
                     start and changed in an outage
 rejoin_glitch       branch A returns with a glitching clock at the edge     R4        tb-short
