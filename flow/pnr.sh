@@ -12,6 +12,9 @@ seed=$4
 outdir=$5
 
 mkdir -p "$outdir"
+# Outputs of an earlier run in the same folder must not stand in for this one.
+rm -f "$outdir"/nextpnr.status "$outdir"/ecppack.status "$outdir"/figurehead.config \
+  "$outdir"/figurehead.bit "$outdir"/report.json "$outdir"/placed.json "$outdir"/ecppack.log
 
 nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" \
   --json "$netlist" --lpf "$lpf" \
