@@ -230,7 +230,7 @@ Code  State             Cycles          Action
 ====  ================  ==============  ==========================================
 0     TRAIN_LOAD        4               LOADN low, every tap to 0
 1     TRAIN_SETTLE      16              history refilled at the new taps
-2     TRAIN_MEASURE     16 to 1,280     ends when the step is judged, see below
+2     TRAIN_MEASURE     20 to 1,280     ends when the step is judged, see below
 3     TRAIN_STEP        8               four MOVE pulses on every lane
 4     TRAIN_SCAN        34              longest good run of each lane
 5     CENTRE_LOAD       4               LOADN low
@@ -244,12 +244,14 @@ Code  State             Cycles          Action
 
 TRAIN_SETTLE, TRAIN_MEASURE and TRAIN_STEP repeat for taps 0 to 124 in steps
 of four. A lane can only match in an idle gap, so a step is judged as soon as
-the gap shows itself. The step ends when every lane matches, or eight cycles
-after the first lane matched, and the lanes matching at that moment are good
-and the others bad. When every matching lane loses the pattern before then,
-the gap has ended (or the clock has glitched), and the measurement starts
-again. Only a step at which no lane matches waits for the timeout of 1,280
-cycles, which is then bad for all lanes.
+the gap shows itself. The lanes matching when every lane matches, or eight
+cycles after the first lane matched, are good and the others bad. The result
+is held for four more cycles and dropped when every lane judged good loses
+the pattern in that time, because the lanes see the end of a gap one or two
+cycles apart. When every matching lane loses the pattern before the result
+is kept, the gap has ended (or the clock has glitched), and the measurement
+starts again. Only a step at which no lane matches waits for the timeout of
+1,280 cycles, which is then bad for all lanes.
 
 The tap of each lane follows from its longest good run, of n steps starting
 at step s, as listed below. The centre of a run that reaches one end of the
@@ -282,8 +284,8 @@ The length of one pass is bounded as follows. A step at which no lane matches
 costs 1,304 cycles with its settling and stepping. Such a step needs every
 lane's bad window (section 3.7) to cover the same tap, and a window of at most
 0.77 ns holds at most eight sweep points at 100 ps, or ten at the 80 ps of a
-20 ps tap, so a pass has at most ten of them. Every other step needs 49 cycles
-of which at most 25 must lie in an idle gap. A codeword period of 1,152
+20 ps tap, so a pass has at most ten of them. Every other step needs 53 cycles
+of which at most 29 must lie in an idle gap. A codeword period of 1,152
 cycles holds an idle gap of at least 273 cycles (278 less the latency
 variation and the clock offsets of section 3.1), so at least five such steps
 are judged per period, and the frame that ends a gap costs at most one step's
@@ -322,17 +324,20 @@ exceeded it. A link whose clock keeps running while the front-end sends no
 frames retrains after every hunt timeout, and is used again within one pass,
 the hunt timeout and a frame after the frames return (283 µs).
 
-The unit testbench of rx_branch measured 26 µs to 69 µs from power-up, a
-domain reset or a loss of lock to the next lock, against 119 µs to 161 µs
-before, and fails on any relock slower than 250 µs. It also fails on a false
-bad step, that is a step judged bad although its sampling point lies at least
-0.2 ns from the lane's transition.
+The unit testbench of rx_branch measured 37 µs to 81 µs from a domain reset
+or a loss of lock to the next lock, against 119 µs to 161 µs before, and
+fails on any relock slower than 250 µs. It also fails on a false bad step,
+that is a step judged bad although its sampling point lies at least 0.2 ns
+from the lane's transition. Branch A trains at power-up through 30 frames
+only 30 idle bytes apart, where most steps must restart, and a first version
+without the four-cycle hold judged five good steps bad there.
 
 The top-level trace rejoin_glitch returns branch A's clock after a 50 µs stop
 with 16 glitches over 105 µs, at the largest skews and jitter of section 3.1.
-Two passes align between glitches and are lost to the next one, the third
-pass meets a bad step on every lane and takes 75 µs, and the branch's first
-descriptor follows the return by 211.6 µs. The top-level testbench asserts
+The first pass aligns between glitches and is lost to the next one, the
+second runs past the last glitch, meets a step that is bad on every lane and
+takes 38 µs, and the branch's first descriptor follows the return by
+130.9 µs. The top-level testbench asserts
 the 1 ms from every clock return to the first descriptor with payload_ok of
 that branch. The descriptor is taken rather than an output frame, because a
 frame shows the branch only when the ranking prefers it.

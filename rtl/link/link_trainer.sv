@@ -25,6 +25,7 @@ module link_trainer (
   localparam int STEPS         = 32;
   localparam int GOOD_CYCLES   = 16;
   localparam int GRACE_CYCLES  = 8;
+  localparam int GUARD_CYCLES  = 4;
   localparam int STEP_TIMEOUT  = 1280;
   localparam int SETTLE_CYCLES = 16;
   localparam int LAST_TAP      = 124;
@@ -127,6 +128,9 @@ module link_trainer (
 
   logic [10:0] timer;
   logic [3:0]  grace;
+  logic [2:0]  guard;
+  logic        judging;
+  logic [3:0]  judged;
   logic [4:0]  step;
   logic [3:0]  passes;
   logic [STEPS-1:0] good_map [LANES];
@@ -240,6 +244,7 @@ module link_trainer (
       state       <= TRAIN_LOAD;
       timer       <= 11'd1;
       grace       <= '0;
+      judging     <= 1'b0;
       step        <= '0;
       passes      <= 4'd1;
       margin      <= '0;
@@ -275,8 +280,9 @@ module link_trainer (
         end
 
         TRAIN_SETTLE: begin
-          timer <= timer + 1'b1;
-          grace <= '0;
+          timer   <= timer + 1'b1;
+          grace   <= '0;
+          judging <= 1'b0;
           if (timer == 11'(SETTLE_CYCLES - 1)) begin
             timer <= '0;
             state <= TRAIN_MEASURE;
@@ -285,22 +291,34 @@ module link_trainer (
 
         // One tap setting. Lanes that match while another lane also matches
         // are good and the rest bad, which needs an idle gap. Once a lane
-        // matches, the others get GRACE_CYCLES to follow; if every matching
-        // lane loses the pattern first, the gap has ended and the measurement
-        // starts again. Without any match the step times out, all bad.
+        // matches, the others get GRACE_CYCLES to follow, and the lanes then
+        // matching are kept if they do not all lose the pattern within
+        // GUARD_CYCLES, because lanes see the end of a gap a cycle or two
+        // apart. A gap that ends before the decision starts the
+        // measurement again. Without any match the step times out, all bad.
         // Results enter the map from the top, so step 0 ends in bit 0.
         TRAIN_MEASURE: begin
           timer <= timer + 1'b1;
-          if (|lane_good)
+          if (|lane_good && !judging)
             grace <= grace + 1'b1;
-          if (grace != 0 && !(|lane_good)) begin
-            timer <= '0;
-            grace <= '0;
-          end else if ((&lane_good) || grace == 4'(GRACE_CYCLES) ||
-                       (!(|lane_good) && timer == 11'(STEP_TIMEOUT - 1))) begin
+          if (judging)
+            guard <= guard + 1'b1;
+          if (grace != 0 && !judging && !(|lane_good) ||
+              judging && ((judged & ~(lane_good & judged)) == judged)) begin
+            timer   <= '0;
+            grace   <= '0;
+            judging <= 1'b0;
+            guard   <= '0;
+          end else if (!judging && ((&lane_good) || grace == 4'(GRACE_CYCLES))) begin
+            judged  <= lane_good;
+            judging <= 1'b1;
+            guard   <= '0;
+          end else if (judging && guard == 3'(GUARD_CYCLES - 1) ||
+                       !judging && !(|lane_good) && timer == 11'(STEP_TIMEOUT - 1)) begin
             for (int lane = 0; lane < LANES; lane++)
-              good_map[lane] <= {lane_good[lane], good_map[lane][STEPS-1:1]};
-            timer <= '0;
+              good_map[lane] <= {judging && judged[lane], good_map[lane][STEPS-1:1]};
+            timer   <= '0;
+            judging <= 1'b0;
             if (step == 5'(STEPS - 1))
               state <= TRAIN_SCAN;
             else

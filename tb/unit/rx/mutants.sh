@@ -28,7 +28,8 @@ combiner_sum|bank/combiner.sv|6'(signed'(bank_b_rd_data|6'(signed'(bank_a_rd_dat
 stamp_latency|rx/rx_branch.sv|STAMP_LATENCY = 1|STAMP_LATENCY = 3
 eye_centre|link/link_trainer.sv|7'({best_start[lane] + best_end[lane], 1'b0})|7'({best_start[lane], 2'b00})
 edge_offset|link/link_trainer.sv|localparam int EDGE_OFFSET   = 84;|localparam int EDGE_OFFSET   = 0;
-grace_restart|link/link_trainer.sv|if (grace != 0 && !(|if (1'b0 && !(
+grace_restart|link/link_trainer.sv|if (grace != 0 && !judging && !(|if (1'b0 && !judging && !(
+guard_short|link/link_trainer.sv|localparam int GUARD_CYCLES  = 4;|localparam int GUARD_CYCLES  = 1;
 grace_short|link/link_trainer.sv|localparam int GRACE_CYCLES  = 8;|localparam int GRACE_CYCLES  = 1;
 step_timeout|link/link_trainer.sv|localparam int STEP_TIMEOUT  = 1280;|localparam int STEP_TIMEOUT  = 300;
 drop_flag|rx/rx_branch.sv|desc_dropped <= descriptor_push && desc_full;|desc_dropped <= 1'b0;

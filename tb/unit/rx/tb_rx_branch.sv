@@ -423,7 +423,15 @@ module tb_rx_branch;
   task automatic build_branch_a();
     int seq;
     longint t;
-    seq = 65480;
+    seq = 65450;
+
+    // Training starts during frames only 30 idle bytes apart, so a step's
+    // lanes often match just before a frame begins and the step must start
+    // its measurement again.
+    for (int k = 0; k < 30; k++) begin
+      push_frame(0, seq, 0, 7864, 1'b0, 1'b0, DATA_RANDOM, FRAME_BYTES + 30, -1, 0);
+      seq++;
+    end
     for (int k = 0; k < 60; k++) begin
       if (k == 45)
         push_frame(0, seq, 0, 7864, 1'b0, 1'b0, DATA_ZERO, PERIOD_BYTES, -1, 0);
@@ -500,7 +508,7 @@ module tb_rx_branch;
     int seq;
     longint t;
     seq = 65480;
-    push_idle(1, 330);
+    push_idle(1, 330 + 30 * (FRAME_BYTES + 30));
     for (int k = 0; k < 64; k++) begin
       if (k == 50)
         push_frame(1, seq, 0, 7864, 1'b0, 1'b0, DATA_FLIPS, PERIOD_BYTES, -1, 0);

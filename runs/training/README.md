@@ -1,0 +1,146 @@
+<!--
+============================================================================
+README.md
+Record of the eye training and rejoin runs
+============================================================================
+-->
+
+# Eye training, rejoin and descriptor drops
+
+One training pass could take 446 µs, because every tap step at which any lane
+was bad waited for the full timeout of 1,280 cycles. A returning clock that
+glitched through its first pass therefore needed two passes, and the rejoin
+bound came to 1,012 µs against the 1 ms limit. The tap of a lane whose eye
+was cut by the sweep sat at the centre of its good run, which could leave it
+0.8 ns from a transition. The descriptor FIFO's full flag was open, so a full
+FIFO would have lost a descriptor silently.
+
+The trainer now judges a step as soon as an idle gap shows itself. A lane is
+good when it matches the idle pattern for 16 periods, and bad when another
+lane matched and it did not follow within eight cycles. Only a step with no
+matching lane waits for the timeout. A good run that reaches one end of the
+sweep sets the tap 84 taps from its other end. A full FIFO now pulses
+desc_dropped and counts the loss. The rules, bounds and margins are in
+specification sections 3.6.2, 3.6.6 and 3.7.
+
+## 1. Runs
+
+The simulation figures below were made on the final RTL with Verilator
+5.046, and the out-of-context figures on the RTL of commit a8bbc85 with Yosys
+0.69 and nextpnr-ecp5 0.11.1, before the four-cycle hold of section 3.
+
+| Run | Command | Result |
+|---|---|---|
+| receive unit bench | `make -f tb/unit/rx/rx.mk rx-unit` | PASS, 4 descriptors dropped, flagged and counted on B, 4 and 8 sweeps checked |
+| CI traces, top level | `make tb-short` | 9 of 9 pass, model bit-exact, rejoin_glitch included |
+| long traces, top level | `make tb-long` | 2 of 2 pass, model bit-exact, events_long rejoins in 96.4 µs (A) and 15.3 µs (B) |
+| lane cell delays | `flow/ooc/rx.insertion.sh` | insertion_grade8.txt and insertion_grade7.txt in runs/ooc/rx |
+| receive path out of context | `flow/ooc/rx.sh`, grades 8 and 7 | runs/ooc/rx/record.rst |
+| planted faults | `tb/unit/rx/mutants.sh` | see section 3 |
+
+The figures before and after the change are listed below. "Before" is commit
+5ae92d1.
+
+| Figure | Before | After | Source |
+|---|---:|---:|---|
+| one training pass, bound | 44,589 cycles, 446 µs | 23,973 cycles, 240 µs | specification 3.6.2 |
+| rejoin after a glitching return, bound | 1,012 µs | 600.4 µs | specification 3.6.2 |
+| lock from a reset or a loss of lock, unit bench | 119 to 161 µs | 37 to 81 µs | unit bench log |
+| closest trained sampling point to a transition, unit bench | not measured, check at 0.6 ns | 1.65 ns, check at 1.4 ns | unit bench log |
+| tap margin after drift, grade 7, worst case | 0.233 ns | 0.816 ns | specification 3.7 |
+| rejoin in trace rejoin_glitch | not run | 130.9 µs | tb-short log |
+| rejoin in trace dead_a | not recorded | 106.4 µs | tb-short log |
+| link_rx, Yosys alone | 890 LUT4, 160 CCU2C, 935 FF | 1,140 LUT4, 225 CCU2C, 1,026 FF | rx.tcl |
+| rx_branch, Yosys alone | 2,957 LUT4, 395 CCU2C, 3,448 FF | 3,229 LUT4, 472 CCU2C, 3,556 FF | rx.tcl |
+
+Lines from the unit bench log:
+
+```
+NOTE closest sampling point to a transition: 1650 ps on A, 2000 ps on B
+NOTE longest relock: 80646 ns on A, 75732 ns on B, 4 and 8 sweeps checked
+NOTE descriptors dropped: 4 seen, 4 flagged, count 0 on A and 4 on B
+PASS tb_rx_branch
+```
+
+Lines from the rejoin_glitch run, with +training_log:
+
+```
+226170207 ps ...branch_a.link.trainer: pass 1 swept, maps ffffffbf ffffff3f ffffffbf ffffff3f
+236369187 ps ...branch_a.link.trainer: pass 1 aligned, taps 112 116 112 116, bit delays 2 1 2 1
+259421882 ps ...branch_a.link.trainer: pass ends in ALIGNED, retraining
+286919132 ps ...branch_a.link.trainer: pass 2 swept, maps ffffffbf ffffff3f ffffffbf ffffff3f
+297838040 ps ...branch_a.link.trainer: pass 2 aligned, taps 112 116 112 116, bit delays 1 0 1 0
+ok   branch rejoin within 1 ms of its clock restarting                             1 passed      0 failed
+     longest rejoin 130.9 us against 1,000 us
+```
+
+The clock returned at 178.24 µs and glitched until 285.24 µs. Pass 1 aligned
+on a slipped clock and lost the link at the next glitch, and pass 2 ran past
+the last glitch, met a step that was bad on every lane (step 6) and took
+38 µs. Before the four-cycle hold of section 3 the same trace lost two passes
+and rejoined in 211.6 µs.
+
+## 2. Checks seen to fail
+
+Each new check was run once on an input that must fail it.
+
+| Check | Bad input | Result |
+|---|---|---|
+| descriptor FIFO bound, rx_branch under FIGUREHEAD_SIM | unit bench built with FIGUREHEAD_SIM, B's pops held | `Assertion failed in tb_rx_branch.branch_b: rx_branch 1: descriptor pushed onto 2 waiting, above the bound of 1`, exit 1 |
+| glitch during a frame, fhtrace | rejoin_glitch.cfg with dead_a = 8-20 | `fhtrace: clock glitch during a frame sent by that branch`, exit 1 |
+| rejoin within 1 ms, checks.cpp | rejoin_glitch.cfg with glitches for 970 µs and dead_a = 8-97 | `FAIL branch rejoin ... no descriptor within 1 ms of the restart`, model still bit-exact |
+| +lane_skew option, pin source | `+lane_skew_b=600,x,3` on the clean trace | `FAIL trace, pins and observers ... +lane_skew_b= needs four skews in ps` |
+
+The unit bench's new checks (drops, LLR port, sweep map, eye margin, relock
+time and status fields) are covered by the planted faults of section 3.
+
+## 3. Planted faults
+
+tb/unit/rx/mutants.sh plants each fault in a copy of the receive RTL and
+runs the unit bench on it. The rows added for this change are eye_centre
+(rewritten with the rule), edge_offset, grace_restart, grace_short,
+guard_short, step_timeout, drop_flag, drop_count, margin_fold and
+status_layout.
+
+The full run caught 19 of 20 faults. grace_restart, which stops a step from
+restarting when its gap ends, survived, because in the bench's long idle gaps
+a step that lost its gap finished in the next one with the right result. A
+burst of 30 frames only 30 idle bytes apart was then added to branch A's
+power-up training. It did not catch grace_restart, but on the unchanged RTL
+it judged five good steps bad:
+
+```
+ERROR 280684251 ps: branch 0 lane 1 step 12 judged bad 250 ps from a transition, map fefb2fff
+ERROR 280684251 ps: branch 0 lane 2 step 12 judged bad 1200 ps from a transition, map fefbefff
+```
+
+The lanes see the end of a gap a cycle or two apart, so a decision taken in
+between marked the lanes that had already lost the pattern as bad. The
+result is now held for four cycles and dropped when every lane judged good
+loses the pattern, and the bench passes. The rerun of the changed rows is
+given below.
+
+| Fault | Result |
+|---|---|
+| grace_restart, on the final RTL | survived |
+| guard_short (GUARD_CYCLES 4 to 1) | survived |
+
+Both survivors stay listed. In the burst no step with a bad lane can finish,
+because each gap ends before its grace does, and every restart clears the
+step's timer, so a step never meets the case that each fault breaks. That
+case is a step that loses a short gap (16 to 30 idle bytes, after a far-end
+timing step) during its grace or hold while its timer is already past about
+400 cycles, so that the timeout, or a decision one cycle before the last
+lane leaves the gap, marks good lanes bad. A schedule that alternates normal
+and short gaps during training would reach it, and was not built in the time
+available.
+
+## 4. Not run or not checked
+
+The netlist smoke test and the line coverage were not rerun. The rejoin
+bound rests on the assumed 100 µs of glitches and on a front-end that sends no
+frames while its clock glitches, and the traces keep that contract, so a
+frame damaged by a glitch is not tested. The drift allowance after training
+and the DELAYF tap are assumed, and nextpnr does not model the global clock
+network. The primitive models have no setup or hold window, so in simulation
+the bad window is the jitter alone.
