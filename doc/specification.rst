@@ -791,7 +791,10 @@ rx_read_path   clk_dec  178.4, 160.6, 159.1, 144.0    141.2, 154.5, 151.5, 150.1
 =============  =======  ============================  ==========================
 
 The placed rx_branch uses 4,728 TRELLIS_COMB cells, 3,567 flip-flops, 14 EBR,
-4 MULT18X18D and 23 distributed RAM cells.
+4 MULT18X18D and 23 distributed RAM cells. After the four-cycle hold of
+section 3.6.2 only seed 1 was run again, at 147.2 MHz on grade 8 and
+127.4 MHz on grade 7 (below the 133 MHz aim, above the 100 MHz target), both
+limited by the demapper's multiplier path with 3.3 ns to 3.9 ns of routing.
 
 7. Decoder
 ==========

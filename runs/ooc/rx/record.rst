@@ -128,6 +128,20 @@ so grade 7 was run again whole.
    ERROR: Max frequency for clock  'rx_clk': 49.53 MHz (FAIL at 133.01 MHz)
    Info: Max frequency for clock  'rx_clk': 139.47 MHz (PASS at 133.01 MHz)
 
+After the four-cycle hold of the trainer (commit b8041a9) only seed 1 of
+rx_branch was run again, on both grades. The hold moved the placement, and
+the longest rx_clk path became the demapper's multiplier, from
+operand_weight through the MULT18X18D into the product register, with
+3.3 ns to 3.9 ns of routing. Grade 8 gave 147.2 MHz and grade 7 127.4 MHz,
+which misses the 133 MHz aim but meets the 100 MHz target. The other seeds
+were not run on this RTL.
+
+::
+
+   Info: Max frequency for clock  'rx_clk': 147.17 MHz (PASS at 133.01 MHz)
+   ERROR: Max frequency for clock  'rx_clk': 127.39 MHz (FAIL at 133.01 MHz)
+   Info: 3.96 ns logic, 3.89 ns routing
+
 4. Not checked
 ==============
 

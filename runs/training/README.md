@@ -33,9 +33,9 @@ The simulation figures below were made on the final RTL with Verilator
 |---|---|---|
 | receive unit bench | `make -f tb/unit/rx/rx.mk rx-unit` | PASS, 4 descriptors dropped, flagged and counted on B, 4 and 8 sweeps checked |
 | CI traces, top level | `make tb-short` | 9 of 9 pass, model bit-exact, rejoin_glitch included |
-| long traces, top level | `make tb-long` | 2 of 2 pass, model bit-exact, events_long rejoins in 96.4 µs (A) and 15.3 µs (B) |
+| long traces, top level | `make tb-long` | 2 of 2 pass, model bit-exact, events_long rejoins in 107.9 µs (A) and 15.3 µs (B) |
 | lane cell delays | `flow/ooc/rx.insertion.sh` | insertion_grade8.txt and insertion_grade7.txt in runs/ooc/rx |
-| receive path out of context | `flow/ooc/rx.sh`, grades 8 and 7 | runs/ooc/rx/record.rst |
+| receive path out of context | `flow/ooc/rx.sh`, grades 8 and 7 | runs/ooc/rx/record.rst, four seeds on a8bbc85, seed 1 only on the final RTL (grade 7 127.4 MHz, below the 133 MHz aim) |
 | planted faults | `tb/unit/rx/mutants.sh` | see section 3 |
 
 The figures before and after the change are listed below. "Before" is commit
@@ -137,7 +137,9 @@ available.
 
 ## 4. Not run or not checked
 
-The netlist smoke test and the line coverage were not rerun. The rejoin
+The netlist smoke test, the line coverage and `make lint` of the whole image
+were not rerun. The whole-image lint fails until the top level connects the
+new rx_branch outputs. The rejoin
 bound rests on the assumed 100 µs of glitches and on a front-end that sends no
 frames while its clock glitches, and the traces keep that contract, so a
 frame damaged by a glitch is not tested. The drift allowance after training
