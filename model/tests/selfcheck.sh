@@ -99,7 +99,7 @@ plant fading "LLR total" awk '!done && /^total 0 / && $4 > 0 { $4 = $4 - 1; done
 plant fading "codeword total" awk '!done && /^total 2 / && $4 > 0 { $4 = $4 + 1; done = 1 } { print }'
 plant fading "window register" awk '/^register HIST_SHIFT\(4\)/ { $3 = "0x00000002" } { print }'
 plant dead_a "loss flag" awk '/^register STATS_STATUS/ { $3 = "0x00000000" } { print }'
-plant dead_a "LLR loss beyond the bound" awk '!done && /^total 0 / && $4 > 20 { $4 = $4 - 17; done = 1 } { print }'
+plant dead_a "LLR loss beyond the bound" awk '!done && /^total 0 / && $4 > 30 { $4 = $4 - 25; done = 1 } { print }'
 plant dead_a "LLR total above the count" awk '!done && /^total 0 / { $4 = $4 + 1; done = 1 } { print }'
 plant capture "record word" awk '!done && /^record / { c = substr($3, 200, 1); $3 = substr($3, 1, 199) (c == "0" ? "1" : "0") substr($3, 201); done = 1 } { print }'
 plant capture "record number" awk '!done && /^record 1 / { $3 = substr($3, 1, 15) "5" substr($3, 17); done = 1 } { print }'

@@ -10,13 +10,33 @@ module branch_rank
   input  logic        clk,
   input  logic        reset,
 
-  input  logic        llr_valid,
-  input  logic [39:0] llr,
+  input  logic        symbol_valid,
+  input  logic [39:0] symbol_llr,
 
   output logic        rank_valid,
   output logic [8:0]  syndrome_weight,
   output logic [15:0] magnitude_sum
 );
+
+  // A local copy of the receive domain reset, one cycle late. The domain's
+  // reset flip-flop drives the whole branch and the statistics, and its route
+  // to this block was the longest of the receive clock. No symbol arrives
+  // within microseconds of a release, so the delay changes no result.
+  logic reset_local = 1'b1;
+
+  always_ff @(posedge clk)
+    reset_local <= reset;
+
+  // The symbols are registered at the input for the same reason, so the
+  // demapper's output register can sit by the bank. The framer waits for
+  // rank_valid, so the extra cycle moves only the descriptor's push.
+  logic        llr_valid = 1'b0;
+  logic [39:0] llr;
+
+  always_ff @(posedge clk) begin
+    llr_valid <= symbol_valid;
+    llr       <= symbol_llr;
+  end
 
   localparam int ROWS             = 4;
   localparam int SYMBOLS_PER_WORD = Z / 8;
@@ -37,7 +57,7 @@ module branch_rank
                          column_select[BLOCK_COLUMNS-1];
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local) begin
       word_symbols  <= '0;
       column_select <= BLOCK_COLUMNS'(1);
       counting      <= 1'b0;
@@ -101,7 +121,7 @@ module branch_rank
     end
 
     always_ff @(posedge clk) begin
-      if (reset || count_clear) begin
+      if (reset_local || count_clear) begin
         parity[row] <= '0;
         erased[row] <= '0;
       end else if (llr_valid) begin
@@ -187,7 +207,7 @@ module branch_rank
   assign count_clear = counting && count_step == 2'(COUNT_STEPS - 1);
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local) begin
       groups_valid    <= 1'b0;
       groups_last     <= 1'b0;
       partial_valid   <= 1'b0;

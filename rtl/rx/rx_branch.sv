@@ -136,8 +136,8 @@ module rx_branch
   branch_rank rank (
     .clk             (rx_clk),
     .reset           (rx_reset),
-    .llr_valid       (llr_valid),
-    .llr             (llr),
+    .symbol_valid    (llr_valid),
+    .symbol_llr      (llr),
     .rank_valid      (rank_valid),
     .syndrome_weight (syndrome_weight),
     .magnitude_sum   (magnitude_sum)

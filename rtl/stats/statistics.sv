@@ -83,17 +83,39 @@ module statistics
   logic [1:0]  loss_set;
   logic [1:0]  window_write;
 
+  // Writes pass one register before any decode, because the bus arrives from
+  // the QSPI target across the die. A read comes at least 16 cycles after a
+  // write (section 11.6), so it always sees the write.
+  logic        bus_write;
+  logic [15:0] bus_address;
+  logic [31:0] bus_data;
+  logic [7:0]  write_offset;
+
+  logic [4:0] saturated_set_before;
+  logic [4:0] overflow_set_before;
+  logic [1:0] loss_set_before;
+
+  always_ff @(posedge clk_sys) begin
+    bus_write            <= reg_write && !sys_reset;
+    bus_address          <= reg_address;
+    bus_data             <= reg_write_data;
+    saturated_set_before <= saturated_set;
+    overflow_set_before  <= overflow_set;
+    loss_set_before      <= loss_set;
+  end
+
   assign block_hit       = reg_address[15:8] == STATS_BLOCK_BASE[15:8] && reg_address[7:0] < 8'h90;
   assign register_offset = {reg_address[7:2], 2'b00};
-  assign write_hit       = reg_write && block_hit;
-  assign drain_write     = write_hit && register_offset == CONTROL_OFFSET && reg_write_data[1];
+  assign write_offset    = {bus_address[7:2], 2'b00};
+  assign write_hit       = bus_write && bus_address[15:8] == STATS_BLOCK_BASE[15:8] && bus_address[7:0] < 8'h90;
+  assign drain_write     = write_hit && write_offset == CONTROL_OFFSET && bus_data[1];
 
   always_comb
     for (int branch = 0; branch < 2; branch++)
       window_write[branch] = write_hit
-                          && (register_offset == 8'(16 * branch)
-                              || register_offset == 8'(16 * branch + 4)
-                              || register_offset == CONTROL_OFFSET);
+                          && (write_offset == 8'(16 * branch)
+                              || write_offset == 8'(16 * branch + 4)
+                              || write_offset == CONTROL_OFFSET);
 
   always_ff @(posedge clk_sys) begin
     if (sys_reset) begin
@@ -108,20 +130,22 @@ module statistics
     end else begin
       if (write_hit) begin
         for (int histogram = 0; histogram < HISTOGRAMS; histogram++) begin
-          if (register_offset == 8'(16 * histogram))
-            offset[histogram] <= reg_write_data[15:0];
-          if (register_offset == 8'(16 * histogram + 4))
-            shift[histogram] <= reg_write_data[3:0];
+          if (write_offset == 8'(16 * histogram))
+            offset[histogram] <= bus_data[15:0];
+          if (write_offset == 8'(16 * histogram + 4))
+            shift[histogram] <= bus_data[3:0];
         end
-        if (register_offset == CONTROL_OFFSET)
-          enable <= reg_write_data[0];
+        if (write_offset == CONTROL_OFFSET)
+          enable <= bus_data[0];
       end
 
-      // a hardware set wins over a host clear in the same cycle
-      if (write_hit && register_offset == STATUS_OFFSET) begin
-        total_saturated <= (total_saturated & ~reg_write_data[12:8]) | saturated_set;
-        bin_overflow    <= (bin_overflow & ~reg_write_data[20:16]) | overflow_set;
-        rx_reset_loss   <= (rx_reset_loss & ~reg_write_data[25:24]) | loss_set;
+      // A hardware set wins over a host clear in the same cycle. The clear
+      // acts a cycle after its bus strobe, so a set of the strobe's own cycle
+      // is applied again with it.
+      if (write_hit && write_offset == STATUS_OFFSET) begin
+        total_saturated <= (total_saturated & ~bus_data[12:8]) | saturated_set | saturated_set_before;
+        bin_overflow    <= (bin_overflow & ~bus_data[20:16]) | overflow_set | overflow_set_before;
+        rx_reset_loss   <= (rx_reset_loss & ~bus_data[25:24]) | loss_set | loss_set_before;
       end else begin
         total_saturated <= total_saturated | saturated_set;
         bin_overflow    <= bin_overflow | overflow_set;
@@ -152,7 +176,7 @@ module statistics
   assign irq_saturated = (|total_saturated) || (|bin_overflow);
 
   logic unused_write_bits;
-  assign unused_write_bits = ^{reg_write_data[31:26], reg_write_data[23:21]};
+  assign unused_write_bits = ^{bus_data[31:26], bus_data[23:21]};
 
   // ===========================================================================
   // Window requests to the receive domains

@@ -439,15 +439,37 @@ module figurehead_top
   logic        event_lost;
   logic        stats_saturated;
 
+  // The LLR stream and the domain reset reach the statistics one register
+  // later, so that the demapper's output register serves the bank and the
+  // ranking beside it while this copy follows the statistics' block RAM.
+  logic        stats_a_reset = 1'b1;
+  logic        stats_a_llr_valid = 1'b0;
+  logic [39:0] stats_a_llr;
+  logic        stats_b_reset = 1'b1;
+  logic        stats_b_llr_valid = 1'b0;
+  logic [39:0] stats_b_llr;
+
+  always_ff @(posedge rxa_clk_p) begin
+    stats_a_reset     <= rx_a_reset;
+    stats_a_llr_valid <= llr_a_valid;
+    stats_a_llr       <= llr_a;
+  end
+
+  always_ff @(posedge rxb_clk_p) begin
+    stats_b_reset     <= rx_b_reset;
+    stats_b_llr_valid <= llr_b_valid;
+    stats_b_llr       <= llr_b;
+  end
+
   statistics statistics (
     .clk_rx_a             (rxa_clk_p),
-    .rx_a_reset           (rx_a_reset),
-    .llr_a_valid          (llr_a_valid),
-    .llr_a                (llr_a),
+    .rx_a_reset           (stats_a_reset),
+    .llr_a_valid          (stats_a_llr_valid),
+    .llr_a                (stats_a_llr),
     .clk_rx_b             (rxb_clk_p),
-    .rx_b_reset           (rx_b_reset),
-    .llr_b_valid          (llr_b_valid),
-    .llr_b                (llr_b),
+    .rx_b_reset           (stats_b_reset),
+    .llr_b_valid          (stats_b_llr_valid),
+    .llr_b                (stats_b_llr),
     .clk_dec              (clk_dec),
     .dec_reset            (dec_reset),
     .event_valid          (stats_event_valid),

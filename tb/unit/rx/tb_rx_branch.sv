@@ -5,7 +5,7 @@
 
 module tb_rx_branch;
   import figurehead_pkg::*;
-  import code_r56_pkg::SHIFT;
+  import code_r56_pkg::shift;
 
   timeunit 1ps;
   timeprecision 1ps;
@@ -222,9 +222,9 @@ module tb_rx_branch;
         parity = 1'b0;
         erased = 1'b0;
         for (int column = 0; column < 24; column++)
-          if (SHIFT[row][column] >= 0) begin
-            parity ^= hard[column*96 + (check + SHIFT[row][column]) % 96];
-            erased |= f.llr[column*96 + (check + SHIFT[row][column]) % 96] == 0;
+          if (shift(row, column) >= 0) begin
+            parity ^= hard[column*96 + (check + shift(row, column)) % 96];
+            erased |= f.llr[column*96 + (check + shift(row, column)) % 96] == 0;
           end
         // a zero LLR among the inputs counts the check as failed
         f.syndrome_weight += int'(parity | erased);
