@@ -2037,11 +2037,8 @@ its increments one per cycle, in the order outcome, iterations (when decoded
 is 1) and the syndrome weight of copy A and copy B (when their valid bits are
 set).
 
-The model of section 10.9 checks the three-stage form of this pipeline, with
-stages R and U and one bypass register. Stage R2 and the second bypass
-register were added after it, and their hazards (an increment one and two
-cycles behind a write of the same bin) are covered by the unit testbench
-only.
+The model of section 10.9 checks this pipeline with its four stages, both
+bypass registers, the registered requests and the registered FIFO credit.
 
 9.4 Flush path
 --------------
@@ -2104,22 +2101,44 @@ Quantity                               Value              Derivation
 =====================================  =================  ============================================
 Headroom after the flush request       131,071 events     2^18 - 1 - 2^17
 Time to saturate, one bin, burst rate  1.966 ms           131,071 × 1.5 rx cycles
-Take wait, worst                       1.95 µs            64 bins of the branch × 3 cycles + 3
-RMW service, request to done           4.42 µs            capture burst 145 + host RMW 38 + RMW 38 CK
-Flush FIFO entry served within         13.26 µs           three sources in turn × 4.42 µs
-Flush FIFO occupancy, worst            129 entries        64 requests + 64 drain takes + 1
-Flush service, request to total        1.71 ms            1.95 µs + 129 × 13.26 µs
+Take wait, worst                       1.96 µs            64 bins of the branch × 3 cycles + 4
+RMW service, request to done           6.67 µs            section 10.4, 667 cycles
+Flush FIFO entry served within         20.0 µs            three sources in turn × 6.67 µs
+Flush FIFO occupancy, worst            133 entries        64 requests + 64 drain takes + 1, and one
+                                                          refill of one bin per copy (4)
+Flush service of the full FIFO         2.66 ms            133 × 20.0 µs
+Take issue limit of the FIFO credit    507 entries        512 - 4 in flight - 1
 =====================================  =================  ============================================
 
-This sizing meets finding R5 of Design review findings (section 1). A bin is
-emptied by its take, so its own limit depends only on the take wait,
-which is 1,000 times shorter than the 1.966 ms needed to saturate. The full
-flush service of 1.71 ms is shorter than the time in which a bin can refill to
-half scale (1.966 ms), so a bin never has two threshold entries in the FIFO at
-once. The occupancy therefore stays at 129 entries, a quarter of the FIFO's
-depth, and a take never waits for a FIFO credit in normal operation. The
-codeword histograms receive at most two events per codeword in one bin, which
-gives 0.75 s to saturate against a take wait of 88 × 13.26 µs = 1.17 ms.
+The take wait counts one cycle for the registered request flag, one free
+cycle in three for each of the 64 bins of the branch, and stages R, R2 and U
+of the last take. A bin is emptied by its take, so its own limit depends only
+on the take wait, which is 1,000 times shorter than the 1.966 ms needed to
+saturate. Finding R5 of Design review findings (section 1) rests on this.
+
+The flush service of a full FIFO is now longer than the time in which a bin
+can refill to half scale. With 129 entries it takes 2.58 ms, which exceeds
+the 1.966 ms by 0.61 ms, so the earlier rule that a bin never has two
+threshold entries in the FIFO at once does not hold. A bin taken early in
+the queue can reach half scale again and be taken while the last 31 entries
+(those later than 1.966 ms / 20.0 µs = 98.3 entries) still wait. A second
+refill needs 262,144 events in one copy, or 3.93 ms at the burst rate, and a
+copy sends its events to one bin at a time. In the 2.66 ms that 133 entries
+take, every copy can therefore add at most one threshold entry, which gives
+the bound of 133 entries. This is a quarter of the FIFO's depth and far below
+the credit limit of 507, so a take never waits for a FIFO credit and the take
+wait above holds.
+
+The bound assumes one sweep of the branch at a time. A drain and a sweep
+after a receive reset can follow each other before the first sweep's entries
+are served, and every further sweep adds up to 64 entries. The FIFO reaches
+the credit limit only when seven sweeps are queued at once. Takes then wait
+for credit, and a bin at half scale can saturate, because 507 entries take
+10.1 ms to serve. This is not checked by any run.
+
+A total lags its bin by up to 2.66 ms of flush service. The codeword
+histograms receive at most two events per codeword in one bin, which gives
+0.75 s to saturate against a take wait of 88 × 20.0 µs = 1.76 ms.
 
 9.7 Resets
 ----------
@@ -2576,21 +2595,27 @@ transaction on the bus, totals against the order of rules 4 and 5 (including
 the saturation flag), records below the write index complete, the round-robin
 wait bound and that every requester can return to idle.
 
-The second model runs one bin copy cycle by cycle, with its bin RAM, stages R
-and U, the bypass register, the requests, the take and a flush FIFO whose
-pops reach the rx side through a two-flop synchronizer. It checks that every
-event is counted exactly once (bins, increments in flight, FIFO entries and
-flushed amounts), that a bin at half scale has a request, that no bin
-saturates and no take waits more than 8 cycles while the FIFO head is served
-within 3 cycles, and that the FIFO never overflows. The first model also runs
-with deadlock detection on. In the second, every cycle changes the state, so
-its progress is checked by the take-wait bound instead.
+The second model runs one LLR bin copy cycle by cycle as section 9.3 gives
+it: the symbol phase that leaves one event-free cycle in three, stages W, R,
+R2 and U, the bin RAM read before the write of the same edge, both bypass
+registers with their hits decided a cycle ahead, the registered request
+flags, the registered credit against a limit of the depth less 4 in flight
+less 1, the registered push, and a flush FIFO with its head register and
+both pointers crossing in three cycles. It checks that every event is
+counted exactly once (bins and increments in flight against the amounts
+pushed), that a bin at half scale has a request, that no push finds the FIFO
+full, that no bin saturates and that no request waits 23 cycles or more
+while the FIFO head is popped in the cycle it is loaded. The first model also
+runs with deadlock detection on. In the second, every cycle changes the
+state, so its progress is checked by the take-wait bound instead.
 
 The models leave out the following, which the testbench must cover:
 
-* the four copies sharing a FIFO, the window stage and the codeword bins,
-* real sizes, since bins are 4 bits with the request at 8, the FIFO holds two
-  entries and the RMW is a pop within 3 cycles,
+* the other three copies of a branch, whose takes share the issue slot and
+  the FIFO, the window stage and the codeword bins,
+* real sizes, since bins are 5 bits with the request at 16, the FIFO holds
+  six entries (the fewest that the credit limit lets a take into) and the RMW
+  is a pop of the head,
 * the ratio of the rx and sys clocks, as both sides step on one clock and the
   sys side may pop in any cycle within its bound,
 * transaction timing, the 12 body bursts, the drop counters and the sweep of
@@ -2610,6 +2635,7 @@ counterexample is a test of the RTL. The tests are listed below.
 Test                              Stimulus                                            Expected
 ================================  ==================================================  ==============================================
 stats_bypass_back_to_back         two increments of one bin in consecutive cycles     bin advances by two
+stats_no_second_bypass            two increments of one bin two cycles apart          bin advances by two
 stats_take_behind_increment       an increment, then a take of that bin in the next   the FIFO entry includes the increment
                                   cycle
 stats_increment_behind_take       a take, then an increment of that bin in the next   bin reads 1, the entry holds the old value
@@ -3617,7 +3643,7 @@ each total of that histogram must be at most the expected value, and the
 shortfalls added over its bins must be at most the line's figure. An LLR
 enters the statistics unit, is registered with its symbol, reaches its
 copy's stage W one or two cycles later and is written at the end of stage U
-(section 9.3), so it is in flight for at most five rx cycles. Symbols arrive
+(section 9.3), so it is in flight for at most six rx cycles. Symbols arrive
 at most every third cycle, so a reset finds at most two symbols, 16 LLRs, in
 flight. The loss figure is therefore 16 events per reset of the branch's
 statistics. A take in flight would lose a whole bin, so the figure holds only

@@ -3,25 +3,31 @@
 -- Histogram bin update and flush pipeline, cycle by cycle
 -- ============================================================================
 
--- One bin copy at reduced size. Bins are 4 bits with the flush request at 8,
--- the flush FIFO holds two entries and the sys side must pop its head within
--- SERVICE_BOUND cycles, which stands in for the HyperRAM service bound.
+-- One LLR bin copy with stages W, R, R2 and U, both bypass registers, the
+-- registered requests and credit, and the branch's flush FIFO with its head
+-- register and pointer crossings. Bins are 5 bits with the request at 16,
+-- and the FIFO holds six entries, the fewest for which the credit limit of
+-- the RTL lets a take issue. The sys side must pop the head within
+-- SERVICE_BOUND cycles, which stands in for the HyperRAM service.
 
 const
   BIN_COUNT       : 2;
-  BIN_MAX         : 15;
-  HALF_SCALE      : 8;
-  QUEUE_DEPTH     : 2;
-  SYNC_STAGES     : 2;
-  SERVICE_BOUND   : 3;
-  TAKE_BOUND      : 8;
-  OUTSTANDING_MAX : BIN_COUNT * BIN_MAX + QUEUE_DEPTH * BIN_MAX + 2;
+  BIN_MAX         : 31;
+  HALF_SCALE      : 16;
+  QUEUE_DEPTH     : 6;
+  IN_FLIGHT_MAX   : 4;
+  CREDIT_LIMIT    : QUEUE_DEPTH - IN_FLIGHT_MAX - 1;
+  CROSSING        : 3;
+  SERVICE_BOUND   : 0;
+  TAKE_BOUND      : 23;
+  OUTSTANDING_MAX : BIN_COUNT * BIN_MAX + 3;
 
 type
   bin_t      : 0..BIN_COUNT - 1;
   bin_sel_t  : 0..BIN_COUNT;
   count_t    : 0..BIN_MAX;
   phase_t    : 0..2;
+  fill_t     : 0..QUEUE_DEPTH + CROSSING + 1;
   op_t       : enum { INCREMENT, TAKE };
 
   stage_t : record
@@ -31,35 +37,37 @@ type
     data  : count_t;
   end;
 
-  entry_t : record
-    bin    : bin_t;
-    amount : count_t;
-  end;
-
 var
-  ram          : array [bin_t] of count_t;
-  read_stage   : stage_t;
-  update_stage : stage_t;
-  bypass_valid : boolean;
-  bypass_bin   : bin_t;
-  bypass_value : count_t;
-  requested    : array [bin_t] of boolean;
-  request_age  : array [bin_t] of 0..TAKE_BOUND;
-  queue        : array [0..QUEUE_DEPTH - 1] of entry_t;
-  queue_count  : 0..QUEUE_DEPTH;
-  head_age     : 0..SERVICE_BOUND;
-  pop_sync     : array [1..SYNC_STAGES] of boolean;
-  phase        : phase_t;
-  outstanding  : 0..OUTSTANDING_MAX;
+  phase         : phase_t;
+  ram           : array [bin_t] of count_t;
+  read_stage    : stage_t;
+  second_stage  : stage_t;
+  update_stage  : stage_t;
+  recent_hit    : boolean;
+  recent_value  : count_t;
+  early_hit     : boolean;
+  older_hit     : boolean;
+  older_value   : count_t;
+  requested     : array [bin_t] of boolean;
+  request_age   : array [bin_t] of 0..TAKE_BOUND;
+  credit        : boolean;
+  flush_valid   : boolean;
+  queue_count   : 0..QUEUE_DEPTH;
+  fill          : fill_t;
+  push_line     : array [1..CROSSING] of boolean;
+  fetch_line    : array [1..CROSSING] of boolean;
+  head_valid    : boolean;
+  head_age      : 0..SERVICE_BOUND;
+  outstanding   : 0..OUTSTANDING_MAX;
 
 -- functions
 
-function pops_unseen() : 0..SYNC_STAGES;
-var count : 0..SYNC_STAGES;
+function count_line(line : array [1..CROSSING] of boolean) : 0..CROSSING;
+var count : 0..CROSSING;
 begin
   count := 0;
-  for i : 1..SYNC_STAGES do
-    if pop_sync[i] then count := count + 1; endif;
+  for i : 1..CROSSING do
+    if line[i] then count := count + 1; endif;
   endfor;
   return count;
 end;
@@ -67,12 +75,13 @@ end;
 function take_in_flight() : boolean;
 begin
   return (read_stage.valid & read_stage.op = TAKE)
+       | (second_stage.valid & second_stage.op = TAKE)
        | (update_stage.valid & update_stage.op = TAKE);
 end;
 
-function credit_free() : boolean;
+function requests_any() : boolean;
 begin
-  return queue_count + pops_unseen() < QUEUE_DEPTH;
+  return exists b : bin_t do requested[b] endexists;
 end;
 
 function first_requested() : bin_sel_t;
@@ -81,6 +90,11 @@ begin
     if requested[b] then return b; endif;
   endfor;
   return BIN_COUNT;
+end;
+
+function same_bin(stage : stage_t; bin : bin_t) : boolean;
+begin
+  return stage.valid & stage.bin = bin;
 end;
 
 procedure clear_stage(var stage : stage_t);
@@ -93,44 +107,54 @@ end;
 
 -- one clock edge
 
--- A selector equal to BIN_COUNT means no event or no drain take this cycle.
-ruleset event : bin_sel_t; pop : boolean; drain : bin_sel_t do
+-- event is the window bin in an event cycle, where BIN_COUNT stands for a bin
+-- outside the model. drain is the bin of a sweep take, BIN_COUNT for none.
+ruleset symbol : boolean; event : bin_sel_t; pop : boolean; drain : bin_sel_t do
 rule "clock"
-  (event = BIN_COUNT | phase != 2)
-  & (pop -> queue_count > 0)
-  & (queue_count > 0 & head_age = SERVICE_BOUND -> pop)
-  & (drain != BIN_COUNT -> first_requested() = BIN_COUNT)
+  (symbol -> phase = 0)
+  & (phase = 0 -> event = BIN_COUNT)
+  & (pop -> head_valid)
+  & (head_valid & head_age = SERVICE_BOUND -> pop)
+  & (drain != BIN_COUNT -> !requests_any())
 ==>
 var
+  eligible  : boolean;
+  take_slot : boolean;
+  issue     : bin_sel_t;
   operand   : count_t;
   result    : count_t;
-  issue     : bin_sel_t;
-  pushed    : boolean;
-  entry     : entry_t;
+  write     : boolean;
   next_read : stage_t;
+  fetch     : boolean;
+  visible   : 0..QUEUE_DEPTH;
 begin
-  -- take issue
+  -- take issue in stage W
+  take_slot := phase = 0 & credit;
+  eligible := requests_any() & !take_in_flight();
   issue := BIN_COUNT;
-  if event = BIN_COUNT & !take_in_flight() & credit_free() then
-    if first_requested() != BIN_COUNT then
+
+  if take_slot then
+    if eligible then
       issue := first_requested();
-    else
+    elsif !take_in_flight() & !requests_any() then
       issue := drain;
     endif;
   endif;
 
   for b : bin_t do
-    if requested[b] & issue != b then
+    if requested[b] then
       assert request_age[b] + 1 < TAKE_BOUND "flush request starved";
       request_age[b] := request_age[b] + 1;
     endif;
   endfor;
 
-  -- update stage
-  pushed := false;
-  if update_stage.valid then
-    if bypass_valid & bypass_bin = update_stage.bin then
-      operand := bypass_value;
+  -- stage U with its operand from the bypass or the RAM
+  write := update_stage.valid;
+  if write then
+    if recent_hit then
+      operand := recent_value;
+    elsif older_hit then
+      operand := older_value;
     else
       operand := update_stage.data;
     endif;
@@ -138,7 +162,7 @@ begin
     if update_stage.op = INCREMENT then
       assert operand < BIN_MAX "bin saturated";
       result := operand + 1;
-      if result = HALF_SCALE then
+      if result >= HALF_SCALE & !requested[update_stage.bin] then
         requested[update_stage.bin] := true;
         request_age[update_stage.bin] := 0;
       endif;
@@ -146,23 +170,70 @@ begin
       result := 0;
       requested[update_stage.bin] := false;
       undefine request_age[update_stage.bin];
-      if operand != 0 then
-        pushed := true;
-        entry.bin := update_stage.bin;
-        entry.amount := operand;
-      endif;
     endif;
-
-    bypass_valid := true;
-    bypass_bin := update_stage.bin;
-    bypass_value := result;
-  else
-    bypass_valid := false;
-    undefine bypass_bin;
-    undefine bypass_value;
   endif;
 
-  -- read stage samples the RAM before this edge's write lands
+  -- flush FIFO, read side first, since it sees the write pointer three
+  -- cycles late and refills its head in the cycle after a pop
+  visible := queue_count - count_line(push_line);
+  fetch := !head_valid & visible > 0;
+  if pop then
+    head_valid := false;
+    head_age := 0;
+  elsif fetch then
+    head_valid := true;
+    head_age := 0;
+    queue_count := queue_count - 1;
+  elsif head_valid then
+    head_age := head_age + 1;
+  endif;
+
+  -- write side, with the push registered after stage U
+  if flush_valid then
+    assert fill < QUEUE_DEPTH "flush FIFO overflow";
+    queue_count := queue_count + 1;
+  endif;
+
+  for i := 1 to CROSSING - 1 do
+    push_line[CROSSING + 1 - i] := push_line[CROSSING - i];
+  endfor;
+  push_line[1] := flush_valid;
+
+  credit := fill < CREDIT_LIMIT;
+  fill := queue_count + (fetch ? 1 : 0) + count_line(fetch_line);
+
+  for i := 1 to CROSSING - 1 do
+    fetch_line[CROSSING + 1 - i] := fetch_line[CROSSING - i];
+  endfor;
+  fetch_line[1] := fetch;
+
+  -- The amount leaves the count here. A push that the FIFO drops is caught
+  -- above, so the entry is not followed further.
+  flush_valid := write & update_stage.op = TAKE & operand != 0;
+  if flush_valid then
+    outstanding := outstanding - operand;
+  endif;
+
+  -- bypass hits decided a cycle ahead, as in the RTL
+  older_hit := early_hit;
+  if early_hit then
+    older_value := recent_value;
+  else
+    undefine older_value;
+  endif;
+  early_hit := false;
+  recent_hit := false;
+  if write then
+    early_hit := same_bin(read_stage, update_stage.bin);
+    recent_hit := same_bin(second_stage, update_stage.bin);
+  endif;
+  if recent_hit | early_hit then
+    recent_value := result;
+  else
+    undefine recent_value;
+  endif;
+
+  -- stage R samples the RAM before this edge's write lands
   if read_stage.valid then
     next_read := read_stage;
     next_read.data := ram[read_stage.bin];
@@ -170,13 +241,14 @@ begin
     clear_stage(next_read);
   endif;
 
-  if update_stage.valid then
+  if write then
     ram[update_stage.bin] := result;
   endif;
 
-  update_stage := next_read;
+  update_stage := second_stage;
+  second_stage := next_read;
 
-  if event != BIN_COUNT then
+  if phase != 0 & event != BIN_COUNT then
     read_stage.valid := true;
     read_stage.op := INCREMENT;
     read_stage.bin := event;
@@ -191,35 +263,7 @@ begin
     clear_stage(read_stage);
   endif;
 
-  -- flush FIFO, sys side pop and rx side push
-  for i := SYNC_STAGES to 2 by -1 do
-    pop_sync[i] := pop_sync[i - 1];
-  endfor;
-  pop_sync[1] := pop;
-
-  if pop then
-    outstanding := outstanding - queue[0].amount;
-    for i := 0 to QUEUE_DEPTH - 2 do
-      queue[i] := queue[i + 1];
-    endfor;
-    undefine queue[QUEUE_DEPTH - 1];
-    queue_count := queue_count - 1;
-    head_age := 0;
-  elsif queue_count > 0 then
-    head_age := head_age + 1;
-  endif;
-
-  if pushed then
-    assert queue_count < QUEUE_DEPTH "flush FIFO overflow";
-    queue[queue_count] := entry;
-    queue_count := queue_count + 1;
-  endif;
-
-  if queue_count = 0 then
-    head_age := 0;
-  endif;
-
-  phase := (phase + 1) % 3;
+  phase := symbol ? 1 : (phase = 1 ? 2 : 0);
 end;
 endruleset;
 
@@ -227,49 +271,47 @@ endruleset;
 
 startstate "reset"
 begin
+  phase := 0;
   for b : bin_t do
     ram[b] := 0;
     requested[b] := false;
     undefine request_age[b];
   endfor;
   clear_stage(read_stage);
+  clear_stage(second_stage);
   clear_stage(update_stage);
-  bypass_valid := false;
-  undefine bypass_bin;
-  undefine bypass_value;
-  undefine queue;
+  recent_hit := false;
+  undefine recent_value;
+  early_hit := false;
+  older_hit := false;
+  undefine older_value;
+  credit := false;
+  flush_valid := false;
   queue_count := 0;
-  head_age := 0;
-  for i : 1..SYNC_STAGES do
-    pop_sync[i] := false;
+  fill := 0;
+  for i : 1..CROSSING do
+    push_line[i] := false;
+    fetch_line[i] := false;
   endfor;
-  phase := 0;
+  head_valid := false;
+  head_age := 0;
   outstanding := 0;
 end;
 
 -- properties
 
-function in_flight_increments() : 0..2;
-var count : 0..2;
+function in_flight_increments() : 0..3;
+var count : 0..3;
 begin
   count := 0;
   if read_stage.valid & read_stage.op = INCREMENT then count := count + 1; endif;
+  if second_stage.valid & second_stage.op = INCREMENT then count := count + 1; endif;
   if update_stage.valid & update_stage.op = INCREMENT then count := count + 1; endif;
   return count;
 end;
 
-function queued_amount() : 0..QUEUE_DEPTH * BIN_MAX;
-var sum : 0..QUEUE_DEPTH * BIN_MAX;
-begin
-  sum := 0;
-  for i : 0..QUEUE_DEPTH - 1 do
-    if i < queue_count then sum := sum + queue[i].amount; endif;
-  endfor;
-  return sum;
-end;
-
 invariant "every event counted exactly once"
-  outstanding = ram[0] + ram[1] + in_flight_increments() + queued_amount();
+  outstanding = ram[0] + ram[1] + in_flight_increments();
 
 invariant "a bin at half scale has a flush request"
   forall b : bin_t do ram[b] >= HALF_SCALE -> requested[b] endforall;

@@ -5,5 +5,5 @@
 
 # model: bin_pipeline
 # expect: bin saturated
-s/SERVICE_BOUND   : 3;/SERVICE_BOUND   : 7;/
-s/TAKE_BOUND      : 8;/TAKE_BOUND      : 40;/
+s/SERVICE_BOUND   : 0;/SERVICE_BOUND   : 12;/
+s/TAKE_BOUND      : 23;/TAKE_BOUND      : 200;/

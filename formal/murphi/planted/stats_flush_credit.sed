@@ -5,4 +5,5 @@
 
 # model: bin_pipeline
 # expect: flush FIFO overflow
-s/!take_in_flight() & credit_free()/!take_in_flight()/
+s/take_slot := phase = 0 & credit;/take_slot := phase = 0;/
+s/SERVICE_BOUND   : 0;/SERVICE_BOUND   : 3;/

@@ -1,8 +1,8 @@
 # ============================================================================
 # stats_no_bypass.sed
-# Bin update with its write bypass removed
+# Bin update with its recent bypass removed
 # ============================================================================
 
 # model: bin_pipeline
 # expect: every event counted exactly once
-s/if bypass_valid & bypass_bin = update_stage.bin then/if false then/
+s/^    if recent_hit then$/    if false then/

@@ -1,8 +1,8 @@
 # ============================================================================
 # stats_take_behind_increment.sed
-# Take ignores the bypass from an increment
+# Take ignores the recent bypass
 # ============================================================================
 
 # model: bin_pipeline
 # expect: every event counted exactly once
-s/if bypass_valid & bypass_bin = update_stage.bin then/if bypass_valid \& bypass_bin = update_stage.bin \& update_stage.op = INCREMENT then/
+s/^    if recent_hit then$/    if recent_hit \& update_stage.op = INCREMENT then/

@@ -1,8 +1,8 @@
 # ============================================================================
 # stats_take_latency.sed
-# Flush FIFO head served one cycle late
+# Flush FIFO head served six cycles late
 # ============================================================================
 
 # model: bin_pipeline
 # expect: flush request starved
-s/SERVICE_BOUND   : 3;/SERVICE_BOUND   : 4;/
+s/SERVICE_BOUND   : 0;/SERVICE_BOUND   : 6;/

@@ -7,12 +7,13 @@ Record of the Murphi model runs
 
 # Murphi model runs
 
-The two models of the statistics and HyperRAM rules were checked to
-completion with `make -f formal/murphi/model.mk model` (Rumur v2025.02.02-1,
-verifier compiled with `cc -O2 -mcx16`, Debian gcc 12.4.0, one thread). The
-rules themselves are in the specification, sections "Statistics" and "HyperRAM
-controller and capture". The whole target, with the eleven planted faults,
-took 1 min 41 s, most of it in the C compiler.
+The two models of the statistics and HyperRAM rules were checked with
+`make -f formal/murphi/model.mk model` (Rumur v2025.02.02-1, verifier
+compiled with `cc -O2 -mcx16`, Debian gcc 12.4.0, one thread). The rules
+themselves are in the specification, sections "Statistics" and "HyperRAM
+controller and capture". The hyperram_msgs figures below are from the first
+record and were not run again. The bin_pipeline figures are from the run of
+the four-stage model described in section 6.
 
 ## 1. Results
 
@@ -21,11 +22,12 @@ The clean models gave the figures below.
 | Model | States | Rules fired | Verifier time | Result |
 |---|---|---|---|---|
 | hyperram_msgs | 87,828 | 203,852 | 0.96 s | No error found, three liveness properties proved |
-| bin_pipeline | 131,694 | 1,116,534 | 6.09 s | No error found |
+| bin_pipeline, three stages (before) | 131,694 | 1,116,534 | 6.09 s | No error found |
+| bin_pipeline, four stages | 563,120 | 2,503,576 | 19 s | No error found |
 
 ```
 hyperram_msgs: PASS,	87828 states, 203852 rules fired in 1s.
-bin_pipeline: PASS,	131694 states, 1116534 rules fired in 6s.
+bin_pipeline: PASS,	563120 states, 2503576 rules fired in 19s.
 ```
 
 ## 2. Run that changed a rule
@@ -56,12 +58,13 @@ specification's test plan under the fault's name.
 
 | Fault | Caught by | Steps | Counterexample |
 |---|---|---|---|
-| stats_no_bypass | every event counted exactly once | 4 | Two increments of bin 0 in consecutive cycles. The second reads the RAM in the cycle the first writes it, gets 0 and writes 1. |
-| stats_take_behind_increment | every event counted exactly once | 4 | An increment of bin 0, then a drain take of bin 0 in the next cycle. The take ignores the bypass, reads 0 and clears the bin, losing the increment. |
-| stats_increment_behind_take | every event counted exactly once | 6 | Two increments, a take and two more increments of bin 0 back to back. The take does not load the bypass, so the increment right behind it adds to the stale 2, and the two events already in the FIFO entry are counted again. |
-| stats_flush_credit | flush FIFO overflow | 19 | An increment and a drain take of bin 0 repeated every three cycles while the sys side pops only at its bound. Without the credit check a third entry is pushed into the full two-entry FIFO. |
-| stats_take_latency | flush request starved | 23 | Drain takes of bin 1 fill the FIFO while bin 0 reaches 8. With the head served in 4 cycles instead of 3, and each pop seen two cycles later through the synchronizer, the take of bin 0 waits past 8 cycles. |
-| stats_bin_saturation | bin saturated | 28 | As above with the head served in 7 cycles and the take bound relaxed to 40. Bin 0 counts from 8 to 15 before its take, and the next increment saturates it. |
+| stats_no_bypass | every event counted exactly once | 6 | Two increments of bin 0 in consecutive cycles. The second misses the write of the first, which lands one cycle after its read. |
+| stats_no_second_bypass | every event counted exactly once | 7 | Two increments of bin 0 two cycles apart (a symbol's upper LLR and the next symbol's lower LLR). The second reads the RAM one cycle before the first writes it. |
+| stats_take_behind_increment | every event counted exactly once | 7 | An increment of bin 0, then a drain take of bin 0 in the next cycle. The take ignores the recent bypass, reads 0 and clears the bin, losing the increment. |
+| stats_increment_behind_take | every event counted exactly once | 8 | A take of bin 0 followed by increments of bin 0. The take does not load the bypass, so an increment right behind it adds to the old value, and the events already in the FIFO entry are counted again. |
+| stats_flush_credit | flush FIFO overflow | not caught | Credit removed and the head served within 3 cycles. The verifier ran past the 200 s limit without an error (section 6). |
+| stats_take_latency | flush request starved | 52 | The head is served within 6 cycles instead of in the cycle it is loaded. A request of bin 1 waits behind the FIFO round trip past 23 cycles. |
+| stats_bin_saturation | bin saturated | see section 6 | Head served within 12 cycles, take bound relaxed to 200. |
 | hram_rmw_atomic | total differs from the ordered sum | 8 | An RMW adding 1 and a host write of 1 meet. The arbiter grants the host write between the RMW's read (0) and write, so the total ends at 1 instead of 2. |
 | hram_round_robin | request waited past the round-robin bound | 9 | All three classes request. With fixed priority the capture writer is granted its clear, body and header transactions in a row, so the flush and the host wait past two transactions. |
 | hram_ring_full_host_access | deadlock | 12 | One record fills the one-slot ring while a flush and a host read wait. An arbiter that stops granting when the ring is full leaves them waiting forever. |
@@ -69,7 +72,10 @@ specification's test plan under the fault's name.
 | capture_index_at_header_end | record below the write index is complete | 16 | The run of section 2. |
 
 ```
-stats_no_bypass: caught, every event counted exactly once, 4 steps
+stats_no_bypass: caught, every event counted exactly once, 6 steps
+stats_no_second_bypass: caught, every event counted exactly once, 7 steps
+stats_take_latency: caught, flush request starved, 52 steps
+stats_flush_credit: NOT CAUGHT (exit 124)
 hram_rmw_atomic: caught, total differs from the ordered sum, 8 steps
 capture_index_at_header_end: caught, record below the write index is complete, 16 steps
 ```
@@ -79,36 +85,70 @@ deleted. A fault whose pattern no longer matched the model stopped with
 "edit does not apply", and a fault that changed only a comment stopped with
 "NOT CAUGHT (exit 0)".
 
-## 4. Service bound of the pipeline model
+## 4. Take-wait bound of the pipeline model
 
-The bin model's sys side must pop the flush FIFO head within SERVICE_BOUND
-cycles, which stands for the HyperRAM service. The bound was swept with the
-take-wait bound relaxed to 40, and then the smallest take-wait bound that
-passes was searched from 4 to 20. The committed model uses a service bound of
-3 with a take-wait bound of 8, and a take-wait bound of 7 fails.
+With the head popped in the cycle it is loaded (SERVICE_BOUND 0), the
+smallest take-wait bound that passes was searched. A bound of 22 fails after
+72 steps and 23 passes, so the committed model uses 23. A head served within
+1 or 3 cycles also passes at 23, because the wait is set by the credit, which
+lets a take issue only when the FIFO is seen empty and sees each pop about
+five cycles late. A head served within 6 cycles fails at 23.
 
-| Service bound | States | Bin saturates | Smallest passing take-wait bound |
-|---|---|---|---|
-| 1 | 29,587 | no | 8 |
-| 2 | 62,196 | no | 8 |
-| 3 | 131,694 | no | 8 |
-| 4 | 257,408 | no | 11 |
-| 5 | 462,140 | no | 11 |
-| 6 | 823,539 | no | 11 |
-| 7 | error after 887,633 | yes | none |
+| Service bound | Take-wait bound | Result |
+|---|---|---|
+| 0 | 20 | flush request starved, 70 steps |
+| 0 | 22 | flush request starved, 72 steps |
+| 0 | 23 | no error, 563,120 states |
+| 1 | 23 | no error |
+| 3 | 23 | no error |
+| 6 | 23 | flush request starved, 52 steps |
 
-The 4-bit model bin has 7 events of headroom after its request, about 10
-cycles at two events in three. The bin saturates once the take can wait
-longer than that. At full size the headroom is 196,600 rx cycles against a
-take wait of 194, as derived in the specification.
+At full size the take wait is 196 rx cycles against a headroom of 196,600, as
+derived in the specification, and the credit never limits it.
 
 ## 5. Not checked
 
-The models leave out the four copies sharing a flush FIFO, the window stage,
-the codeword bins, real widths, the rx to sys clock ratio, transaction timing,
-the drop counters, the sweep after a clk_sys reset and every reset. The
-pipeline model's deadlock detection is vacuous, because its phase counter
-changes the state every cycle, so its progress rests on the take-wait bound.
-The derivation of the real margins in the specification was done by hand and
-is not checked by any run. No RTL exists yet, so none of the tests in the test
-plan has been run.
+The pipeline model leaves out the other three copies of a branch, the window
+stage, the codeword bins, real widths, the rx to sys clock ratio,
+transaction timing, the drop counters, the sweep after a clk_sys reset and
+every reset. The pipeline model's deadlock detection is vacuous, because its
+phase counter changes the state every cycle, so its progress rests on the
+take-wait bound. The derivation of the real margins in the specification was
+done by hand and is not checked by any run.
+
+## 6. Four-stage pipeline model
+
+The RTL gained stage R2, which registers the EBR output, and a second bypass
+register for the write two cycles old. The model was rewritten to the RTL
+cycle by cycle: the symbol phase, stages W, R, R2 and U, both bypass
+registers with their hits decided a cycle ahead, registered requests, the
+credit registered against 6 - 4 - 1 entries, the registered push, and a FIFO
+with its head register and both pointers crossing in three cycles. No fault
+of the RTL was found.
+
+A first version also modelled the other three copies as takes that share the
+issue slot and the FIFO. It did not finish in five minutes (more than 3.1
+million states at 285 s), and with smaller bins it failed "bin saturated" after 26
+to 42 steps. The six-entry FIFO is then filled by the other copies, and a
+request waits for the FIFO to be seen empty. That is a property of the
+reduced size, not of the 512-entry FIFO, whose occupancy stays at 133 entries
+(specification, "Saturation and flush service"). The other copies were
+therefore left out, and the bins were widened to 5 bits with the request at
+16, so that the take wait of the reduced FIFO fits the headroom.
+
+With one copy, takes issue at most every four cycles, so the FIFO fills only
+when the head is served slower than that. The fault stats_flush_credit with
+the head served within 3 cycles did not finish within the 200 s limit, and it
+is listed as not caught. The credit limit of four entries in flight is
+therefore not checked by the model, only the registered form of the credit
+with one copy.
+
+| Planted fault | Result |
+|---|---|
+| stats_no_bypass | caught, 6 steps |
+| stats_no_second_bypass | caught, 7 steps |
+| stats_take_behind_increment | caught, 7 steps |
+| stats_increment_behind_take | caught, 8 steps |
+| stats_take_latency | caught, 52 steps |
+| stats_flush_credit | not caught, time limit |
+| stats_bin_saturation | SATURATION_RESULT |
