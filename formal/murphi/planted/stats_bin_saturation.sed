@@ -1,9 +1,9 @@
 # ============================================================================
 # stats_bin_saturation.sed
-# Flush service far past its bound
+# Flush request raised near the top of the bin
 # ============================================================================
 
 # model: bin_pipeline
 # expect: bin saturated
-s/SERVICE_BOUND   : 0;/SERVICE_BOUND   : 12;/
+s/HALF_SCALE      : 16;/HALF_SCALE      : 28;/
 s/TAKE_BOUND      : 23;/TAKE_BOUND      : 200;/

@@ -64,7 +64,7 @@ specification's test plan under the fault's name.
 | stats_increment_behind_take | every event counted exactly once | 8 | A take of bin 0 followed by increments of bin 0. The take does not load the bypass, so an increment right behind it adds to the old value, and the events already in the FIFO entry are counted again. |
 | stats_flush_credit | flush FIFO overflow | not caught | Credit removed and the head served within 3 cycles. The verifier ran past the 200 s limit without an error (section 6). |
 | stats_take_latency | flush request starved | 52 | The head is served within 6 cycles instead of in the cycle it is loaded. A request of bin 1 waits behind the FIFO round trip past 23 cycles. |
-| stats_bin_saturation | bin saturated | see section 6 | Head served within 12 cycles, take bound relaxed to 200. |
+| stats_bin_saturation | bin saturated | 51 | The request is raised at 28 instead of 16 and the take bound relaxed to 200. Bin 0 keeps counting while its take waits for the FIFO credit, and it reaches 31 before the take. |
 | hram_rmw_atomic | total differs from the ordered sum | 8 | An RMW adding 1 and a host write of 1 meet. The arbiter grants the host write between the RMW's read (0) and write, so the total ends at 1 instead of 2. |
 | hram_round_robin | request waited past the round-robin bound | 9 | All three classes request. With fixed priority the capture writer is granted its clear, body and header transactions in a row, so the flush and the host wait past two transactions. |
 | hram_ring_full_host_access | deadlock | 12 | One record fills the one-slot ring while a flush and a host read wait. An arbiter that stops granting when the ring is full leaves them waiting forever. |
@@ -151,4 +151,10 @@ with one copy.
 | stats_increment_behind_take | caught, 8 steps |
 | stats_take_latency | caught, 52 steps |
 | stats_flush_credit | not caught, time limit |
-| stats_bin_saturation | SATURATION_RESULT |
+| stats_bin_saturation | caught, 51 steps |
+
+The earlier form of stats_bin_saturation, a slow head (served within 7, then
+12 cycles, take bound 90, then 200), was not caught within the 150 s limit
+(more than 3.5 million states at 136 s). The fault now raises the request
+late instead, which leaves 3 events of headroom. A slow flush service is
+therefore caught only through the take-wait bound (stats_take_latency).
