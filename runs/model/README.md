@@ -11,8 +11,8 @@ The two models of the statistics and HyperRAM rules were checked with
 `make -f formal/murphi/model.mk model` (Rumur v2025.02.02-1, verifier
 compiled with `cc -O2 -mcx16`, Debian gcc 12.4.0, one thread). The rules
 themselves are in the specification, sections "Statistics" and "HyperRAM
-controller and capture". The hyperram_msgs figures below are from the first
-record and were not run again. The bin_pipeline figures are from the run of
+controller and capture". hyperram_msgs was run again unchanged and gave the
+same figures. The bin_pipeline figures are from the run of
 the four-stage model described in section 6. The whole target, with the two
 clean models and the twelve planted faults, passed in 99 s with `make -j2`.
 
