@@ -3649,12 +3649,13 @@ counts must agree.
 Every expected total must be observed with the same value. Under a loss line
 each total of that histogram must be at most the expected value, and the
 shortfalls added over its bins must be at most the line's figure. An LLR
-enters the statistics unit, is registered with its symbol, reaches its
-copy's stage W one or two cycles later and is written at the end of stage U
-(section 9.3), so it is in flight for at most six rx cycles. Symbols arrive
-at most every third cycle, so a reset finds at most two symbols, 16 LLRs, in
-flight. The loss figure is therefore 16 events per reset of the branch's
-statistics. A take in flight would lose a whole bin, so the figure holds only
+leaves the demapper, passes the register in front of the statistics unit
+(which carries the domain reset along with it), is registered with its
+symbol, reaches its copy's stage W one or two cycles later and is written at
+the end of stage U (section 9.3), so it is in flight for at most seven rx
+cycles. Symbols arrive at most every third cycle, so a reset finds at most
+three symbols, 24 LLRs, in flight. The loss figure is therefore 24 events per
+reset of the branch's statistics. A take in flight would lose a whole bin, so the figure holds only
 when no drain line lies within the 2 ms before the reset and the model counts
 no bin copy at 2^17 or above. Otherwise the figure is 2^32 - 1 and only the
 upper bound is checked.
