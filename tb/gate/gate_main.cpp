@@ -197,6 +197,12 @@ int main(int argc, char** argv) {
   top->eval();
   response_word = other_outputs(*top);
 
+  // GATE_PIN_LOG names a file for the first changes of the other outputs, to
+  // find where two runs part when their digests differ.
+  FILE* pin_log = std::getenv("GATE_PIN_LOG") ? std::fopen(std::getenv("GATE_PIN_LOG"), "w") : nullptr;
+  int pin_log_lines = 0;
+  if (pin_log) std::fprintf(pin_log, "0 %09llx\n", (unsigned long long)response_word);
+
   // raw bits of the last frame's worth of output clock edges
   std::array<uint8_t, 2 * kEdgesPerFrame> ring{};
   size_t ring_head = 0;
@@ -311,6 +317,10 @@ int main(int argc, char** argv) {
       uint64_t word = other_outputs(*top);
       if (word != response_word) {
         response.add(now, 0, int64_t(word));
+        if (pin_log && pin_log_lines < 200) {
+          std::fprintf(pin_log, "%lld %09llx\n", (long long)now, (unsigned long long)word);
+          ++pin_log_lines;
+        }
         response_word = word;
       }
       if (hyperram.log().size() >= 4096) hash_memory_log();
@@ -406,9 +416,13 @@ int main(int argc, char** argv) {
     host_limit_ps = now + 100000000;
     if (action->kind == "reset") {
       int bit = action->argument == "rx_a" ? 0 : action->argument == "rx_b" ? 1 : action->argument == "dec" ? 2 : 3;
+      // A clk_sys reset stops the HyperRAM bus at once, as in the top-level
+      // testbench.
+      if (bit == 3) hyperram.set_abort_allowed(true);
       write_register(kRegisterResetRequest, 1u << bit);
       // first access after the 1 µs hold, as in the top-level testbench
       run_until(now + kResetPulsePs + kResetReleaseMarginPs);
+      hyperram.set_abort_allowed(false);
       read_register(kRegisterStatus);
     } else if (action->kind == "window") {
       int histogram = std::atoi(action->arguments[0].c_str());
