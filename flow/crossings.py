@@ -14,6 +14,10 @@ import sys
 # within one destination period (specification, clock crossings).
 PERIOD = {"clk_dec": 13.33, "clk_sys": 10.0, "rxa_clk_p": 10.0, "rxb_clk_p": 10.0}
 SYNCHRONIZER = re.compile(r"\.stage1_TRELLIS_FF")
+# Words taken by request and acknowledge: the word is held in its source
+# register from the request until the acknowledge has crossed back, so it must
+# only settle within one destination period (specification, clock crossings).
+HANDSHAKE_DATA = re.compile(r"(_snapshot\.captured|\.histogram\.(offset|shift|enable))_TRELLIS_FF")
 # A synchronizer may be fed by a flip-flop or straight from an input pad.
 BOARD_INPUT = "<async>"
 
@@ -50,7 +54,13 @@ def main():
             delay = endpoint["delay"][1]
             instance = re.sub(r"_TRELLIS_FF.*$", "", cell)
             groups[(source, destination, instance)].append(delay)
-            if not SYNCHRONIZER.search(cell):
+            if HANDSHAKE_DATA.search(cell):
+                if "TRELLIS_FF" not in net["driver"]:
+                    problems.append(f"{net['net']} into {cell} is driven by logic ({net['driver']}), "
+                                    "so the held word is not a register")
+                elif destination in PERIOD and delay > PERIOD[destination]:
+                    problems.append(f"{net['net']} into {cell}: {delay:.2f} ns exceeds {PERIOD[destination]} ns")
+            elif not SYNCHRONIZER.search(cell):
                 problems.append(f"unsynchronized crossing {source} -> {destination}: {net['net']} into {cell}")
             elif "TRELLIS_FF" not in net["driver"] and not net["driver"].endswith("$tr_io"):
                 problems.append(f"{net['net']} into {cell} is driven by logic ({net['driver']}), "

@@ -505,9 +505,16 @@ module figurehead_top
   logic [9:0]  stage_read_address;
   logic [31:0] stage_read_data;
 
+  // The enable is a gate of two registers in the HyperRAM block, so it is
+  // registered once more before its synchronizer, which must see a flip-flop.
+  logic capture_enable_sys = 1'b0;
+
+  always_ff @(posedge clk_sys)
+    capture_enable_sys <= capture_enable;
+
   sync_bits #(.WIDTH(1)) capture_enable_to_dec (
     .clk      (clk_dec),
-    .async_in (capture_enable),
+    .async_in (capture_enable_sys),
     .sync_out (capture_enable_dec)
   );
 
