@@ -3320,9 +3320,9 @@ dec to sys, status   distributed RAM read by clk_sys,      as for the payload   
 rx to sys, LLR       stats_dual_clock_fifo per branch,     pointer bits within one         rx reset gates pushes after its first cycle, sys
 flush                dual-clock EBR of 512 x 24, Gray      destination period (10 ns)      reset stops pops, and the pointers are kept
                      pointers through two flip-flops                                       (section 9.7)
-sys to rx,           request and acknowledge toggles,      toggles within one destination  an rx reset keeps the window last acknowledged, and
-histogram window     each through two flip-flops, window   period, the window not timed,   a sys reset sends the reset values again
-                     and ENABLE held                       because it is held from the
+sys to rx,           request and acknowledge toggles,      toggles and the window word     an rx reset keeps the window last acknowledged, and
+histogram window     each through two flip-flops, window   within one destination period;  a sys reset sends the reset values again
+                     and ENABLE held                       the word is held from the
                                                            request to the acknowledge
                                                            (asserted in simulation)
 sys to rx, drain     request and acknowledge toggles,      one destination period          an rx reset keeps the acknowledge and its sweep
