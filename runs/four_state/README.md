@@ -8,7 +8,7 @@ the top level (domain resets, announce push and pop) for x, and every clk_dec
 cycle the decoder job handshake, the channel read, the descriptor pops and the
 output buffer writes. A released tristate pin may be z but never x.
 
-## Run 1, commit after 5ae92d1 (image without statistics, HyperRAM controller and registers)
+## Run 1, commit cf7cd97 (image without statistics, HyperRAM controller and registers)
 
 Icarus had rejected the image for two reasons: the unpacked array parameters
 of the generated code package, and a member select of an element of an
@@ -28,3 +28,16 @@ The check was seen to fail once: `+plant_x` forces txo_data_p[0] to x for
 Not covered: the link does not lock within 60 µs, so no frame is decoded in
 this run (Icarus simulates the image at about 0.3 µs per second, and a locked
 link needs about 150 µs), and internal data paths are not checked.
+
+## Run 2, commit dd0b1f9 (the whole image)
+
+The same run on the image with the statistics, HyperRAM controller, capture
+staging, QSPI target and register file. The QSPI pins are idle (CS_N high)
+and the HyperRAM pins float to their pull-downs, so the controller spends
+the run in its 150 µs power-up wait with every pin at its rest level.
+
+    four-state: 5500 clk_sys cycles checked, 0 unknown values
+    four-state: pass
+
+Not covered: the HyperRAM transactions and QSPI accesses, which start only
+after 150 µs or with a host, and every internal data path.
