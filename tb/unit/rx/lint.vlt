@@ -11,3 +11,6 @@ lint_off -rule UNUSEDPARAM -file "*rtl/decoder/code_r56_pkg.sv"
 
 // the shared crossing cells set their power-up state in the declaration
 lint_off -rule PROCASSINIT -file "*rtl/common/*.sv"
+
+// the ranking's local reset and input registers start at their power-up state
+lint_off -rule PROCASSINIT -file "*rtl/rank/branch_rank.sv"
