@@ -126,4 +126,4 @@ The table gives each finding's failing case, severity, fix and coverage.
      - medium
      - The nominated branch pulls both offsets back to its target at the
        slew rate (specification 8.7).
-     - model test timeline_nominated_branch_pull
+     - model test timeline_nominated_branch_pull; full-length trace fading_long on the RTL (runs/long): every frame within 50 ns of branch A's pin time plus 120 µs where A's offset had settled, or of the stamp spacing otherwise
