@@ -234,6 +234,20 @@ void case_bypass_back_to_back(Bench& bench) {
   bench.check_totals("stats_bypass_back_to_back");
 }
 
+void case_second_bypass(Bench& bench) {
+  // Symbols every third cycle with every LLR in one bin, so LLR k + 4 of a
+  // symbol and LLR k of the next reach the same copy two cycles apart, the
+  // hazard that the second bypass register covers (specification 10.10).
+  for (int branch = 0; branch < 2; ++branch) {
+    std::vector<Symbol> symbols;
+    for (int i = 0; i < 24; ++i) symbols.push_back(symbol_all(5 + branch, 2));
+    bench.send_symbols(branch, symbols);
+  }
+  wait_quiet(bench);
+  bench.drain();
+  bench.check_totals("stats_no_second_bypass");
+}
+
 void case_take_behind_increment(Bench& bench) {
   // every LLR in one bin: each threshold take issues in the free cycle after
   // an increment of the same bin
@@ -861,6 +875,7 @@ const Case kCases[] = {
     {"window", case_window, true},
     {"codeword_histograms", case_codeword_histograms, true},
     {"stats_bypass_back_to_back", case_bypass_back_to_back, false},
+    {"stats_no_second_bypass", case_second_bypass, false},
     {"stats_take_behind_increment", case_take_behind_increment, false},
     {"stats_increment_behind_take", case_increment_behind_take, false},
     {"stats_flush_credit", case_flush_credit, false},
