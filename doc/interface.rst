@@ -148,8 +148,9 @@ One branch loses codewords, its link     Every codeword is sent from the other b
 or its clock (dead after 1 µs without    no step in the frame timing.
 an edge)
 The lost branch returns                  Its first complete codeword after training, frame
-                                         sync and acceptance is used, within about 470 µs
-                                         and at most 1 ms (specification section 3.6.2).
+                                         sync and acceptance is used, at most 600 µs
+                                         after its clock returns (specification section
+                                         3.6.2).
 A codeword is missing on both branches   An empty frame is sent at the predicted time, with
                                          the fields of specification section 8.10.
 Both branches stay dead                  Empty frames continue on the predicted timeline.
