@@ -17,3 +17,6 @@ lint_off -rule PROCASSINIT -file "*rtl/output/output_framer.sv" -match "*frame_h
 
 // the staging handover toggle is kept out of the clk_dec reset on purpose
 lint_off -rule PROCASSINIT -file "*rtl/capture/capture_stage.sv" -match "*handover_toggle*"
+
+// the output buffer's local reset copy starts at its power-up state
+lint_off -rule PROCASSINIT -file "*rtl/output/output_buffer.sv"
