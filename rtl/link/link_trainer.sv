@@ -236,7 +236,9 @@ module link_trainer (
   // release (TRAIN_LOAD with the timer at one), so training keeps its cycles.
   logic local_reset;
   initial local_reset = 1'b1;
-  always_ff @(posedge clk)
+  // keep: Yosys would otherwise merge this copy with the other registers of
+  // the same reset.
+  (* keep *) always_ff @(posedge clk)
     local_reset <= reset;
 
   always_ff @(posedge clk) begin

@@ -35,7 +35,7 @@ module output_buffer
   // in the first cycle after its own reset, so the delay changes no result.
   logic reset_local = 1'b1;
 
-  always_ff @(posedge clk_dec)
+  (* keep *) always_ff @(posedge clk_dec)
     reset_local <= reset_dec;
 
 

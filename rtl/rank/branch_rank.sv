@@ -24,7 +24,9 @@ module branch_rank
   // within microseconds of a release, so the delay changes no result.
   logic reset_local = 1'b1;
 
-  always_ff @(posedge clk)
+  // keep: Yosys would otherwise merge this copy with the other registers of
+  // the same reset, which defeats it.
+  (* keep *) always_ff @(posedge clk)
     reset_local <= reset;
 
   // The symbols are registered at the input for the same reason, so the
@@ -33,7 +35,7 @@ module branch_rank
   logic        llr_valid = 1'b0;
   logic [39:0] llr;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     llr_valid <= symbol_valid;
     llr       <= symbol_llr;
   end

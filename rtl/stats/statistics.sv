@@ -87,7 +87,7 @@ module statistics
   // the QSPI target across the die. A read comes at least 16 cycles after a
   // write (section 11.6), so it always sees the write.
   logic        bus_write;
-  logic [15:0] bus_address;
+  logic [5:0]  bus_word;
   logic [31:0] bus_data;
   logic [7:0]  write_offset;
 
@@ -95,10 +95,18 @@ module statistics
   logic [4:0] overflow_set_before;
   logic [1:0] loss_set_before;
 
+  // The write strobe is decoded for this block and the address and data load
+  // only on its writes, so Yosys cannot merge these registers with the
+  // HyperRAM block's copy of the same bus, which sits elsewhere on the die.
+  logic bus_hit;
+  assign bus_hit = reg_write && reg_address[15:8] == STATS_BLOCK_BASE[15:8] && reg_address[7:0] < 8'h90;
+
   always_ff @(posedge clk_sys) begin
-    bus_write            <= reg_write && !sys_reset;
-    bus_address          <= reg_address;
-    bus_data             <= reg_write_data;
+    bus_write <= bus_hit && !sys_reset;
+    if (bus_hit) begin
+      bus_word    <= reg_address[7:2];
+      bus_data    <= reg_write_data;
+    end
     saturated_set_before <= saturated_set;
     overflow_set_before  <= overflow_set;
     loss_set_before      <= loss_set;
@@ -106,8 +114,8 @@ module statistics
 
   assign block_hit       = reg_address[15:8] == STATS_BLOCK_BASE[15:8] && reg_address[7:0] < 8'h90;
   assign register_offset = {reg_address[7:2], 2'b00};
-  assign write_offset    = {bus_address[7:2], 2'b00};
-  assign write_hit       = bus_write && bus_address[15:8] == STATS_BLOCK_BASE[15:8] && bus_address[7:0] < 8'h90;
+  assign write_offset    = {bus_word, 2'b00};
+  assign write_hit       = bus_write;
   assign drain_write     = write_hit && write_offset == CONTROL_OFFSET && bus_data[1];
 
   always_comb
@@ -373,13 +381,17 @@ module statistics
   // ===========================================================================
   // Sources are taken in turn (FIFO A, FIFO B, codeword queue), one RMW at a
   // time from request to done.
-  typedef enum logic [1:0] {ENGINE_IDLE, ENGINE_REQUEST, ENGINE_WAIT} engine_state_t;
+  // The source is chosen in ENGINE_IDLE and taken in ENGINE_SELECT, a cycle
+  // later, so the round robin and the pops do not share one cycle. Only the
+  // engine pops these heads, so the chosen head is still there.
+  typedef enum logic [1:0] {ENGINE_IDLE, ENGINE_SELECT, ENGINE_REQUEST, ENGINE_WAIT} engine_state_t;
 
   engine_state_t engine_state;
   logic [1:0]    engine_source;
   logic [1:0]    last_source;
   logic [2:0]    source_ready;
   logic [1:0]    chosen_source;
+  logic          engine_choose;
   logic          engine_start;
   logic [2:0]    engine_histogram;
   logic [2:0]    entry_histogram;
@@ -398,17 +410,18 @@ module statistics
     end
   end
 
-  assign engine_start = engine_state == ENGINE_IDLE && !sys_reset && hram_ready
-                     && source_ready != '0;
-  assign llr_pop[0]   = engine_start && chosen_source == 2'd0;
-  assign llr_pop[1]   = engine_start && chosen_source == 2'd1;
-  assign queue_pop    = engine_start && chosen_source == 2'd2;
+  assign engine_choose = engine_state == ENGINE_IDLE && !sys_reset && hram_ready
+                      && source_ready != '0;
+  assign engine_start  = engine_state == ENGINE_SELECT && !sys_reset;
+  assign llr_pop[0]    = engine_start && engine_source == 2'd0;
+  assign llr_pop[1]    = engine_start && engine_source == 2'd1;
+  assign queue_pop     = engine_start && engine_source == 2'd2;
 
   always_comb begin
-    entry_histogram = {2'd0, chosen_source[0]};
-    entry_bin       = {2'd0, llr_head[chosen_source[0]][BIN_WIDTH +: 4]};
-    entry_amount    = llr_head[chosen_source[0]][BIN_WIDTH-1:0];
-    if (chosen_source == 2'd2) begin
+    entry_histogram = {2'd0, engine_source[0]};
+    entry_bin       = {2'd0, llr_head[engine_source[0]][BIN_WIDTH +: 4]};
+    entry_amount    = llr_head[engine_source[0]][BIN_WIDTH-1:0];
+    if (engine_source == 2'd2) begin
       entry_histogram = queue_entry[BIN_WIDTH + 6 +: 3];
       entry_bin       = queue_entry[BIN_WIDTH +: 6];
       entry_amount    = queue_entry[BIN_WIDTH-1:0];
@@ -422,10 +435,12 @@ module statistics
     end else
       case (engine_state)
         ENGINE_IDLE:
-          if (engine_start) begin
-            engine_state <= ENGINE_REQUEST;
+          if (engine_choose) begin
+            engine_state <= ENGINE_SELECT;
             last_source  <= chosen_source;
           end
+        ENGINE_SELECT:
+          engine_state <= ENGINE_REQUEST;
         ENGINE_REQUEST:
           if (rmw_ready)
             engine_state <= ENGINE_WAIT;
@@ -434,8 +449,9 @@ module statistics
             engine_state <= ENGINE_IDLE;
       endcase
 
+    if (engine_choose)
+      engine_source <= chosen_source;
     if (engine_start) begin
-      engine_source    <= chosen_source;
       engine_histogram <= entry_histogram;
       rmw_address      <= {TOTALS_PAGE, entry_histogram, entry_bin};
       rmw_addend       <= 32'(entry_amount);

@@ -449,13 +449,15 @@ module figurehead_top
   logic        stats_b_llr_valid = 1'b0;
   logic [39:0] stats_b_llr;
 
-  always_ff @(posedge rxa_clk_p) begin
+  // keep: these copies have the inputs of the ranking's own copies, which
+  // Yosys would otherwise merge with them.
+  (* keep *) always_ff @(posedge rxa_clk_p) begin
     stats_a_reset     <= rx_a_reset;
     stats_a_llr_valid <= llr_a_valid;
     stats_a_llr       <= llr_a;
   end
 
-  always_ff @(posedge rxb_clk_p) begin
+  (* keep *) always_ff @(posedge rxb_clk_p) begin
     stats_b_reset     <= rx_b_reset;
     stats_b_llr_valid <= llr_b_valid;
     stats_b_llr       <= llr_b;
