@@ -110,7 +110,9 @@ module hyperram_controller
   logic [5:0]  read_word;
   logic [31:0] read_data;
 
-  logic        part_reset;
+  // RESET# is held low from configuration until the first reset sequence
+  // releases it, so the part never sees a pulse before the board reset.
+  logic        part_reset = 1'b1;
   logic        ck_level;
   logic        select_first;
   logic        select_second;

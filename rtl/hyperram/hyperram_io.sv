@@ -50,6 +50,7 @@ module hyperram_io (
   // pad cycle, 7.5 ns before the first CK edge and 2.5 ns after the last.
   ODDRX1F cs_cell (.SCLK(clk_sys), .RST(1'b0), .D0(!select_first), .D1(!select_second), .Q(hr_cs_n));
 
+  initial hr_reset_n = 1'b0;
   always_ff @(posedge clk_sys)
     hr_reset_n <= !part_reset;
 
