@@ -29,9 +29,10 @@ Not covered: the link does not lock within 60 µs, so no frame is decoded in
 this run (Icarus simulates the image at about 0.3 µs per second, and a locked
 link needs about 150 µs), and internal data paths are not checked.
 
-## Run 2, commit dd0b1f9 (the whole image)
+## Run 2, commits dd0b1f9 and 42e0398 (the whole image)
 
-The same run on the image with the statistics, HyperRAM controller, capture
+The same run, at both commits with the same result, on the image with the
+statistics, HyperRAM controller, capture
 staging, QSPI target and register file. The QSPI pins are idle (CS_N high)
 and the HyperRAM pins float to their pull-downs, so the controller spends
 the run in its 150 µs power-up wait with every pin at its rest level.
