@@ -104,7 +104,36 @@ sim/ were those of 19cd9d5 throughout. The runs used the driver and
 scripts of commit 5144449. Main was not merged, so the statistics and
 HyperRAM changes made there later are not in this netlist.
 
-## 2. Result
+## 2. Release netlist
+
+`make gate-smoke-all` was repeated on the netlist of run 5 (runs/full/run5,
+RTL of commit 42e0398), with the statistics, HyperRAM and host changes of
+runs 3 and 4 and RESET# held low from configuration. All three traces
+passed, the other output pins included.
+
+    == clean
+    compared 45 frames, seq 1202 to 1246, and 327 host accesses
+    61 passed, 0 failed
+    == resets
+    compared 65 frames, seq 9002 to 9066, and 472 host accesses
+    81 passed, 0 failed
+    == fading
+    compared 61 frames, seq 302 to 362, and 312 host accesses
+    77 passed, 0 failed
+    gate-smoke on clean resets fading: 219 passed, 0 failed
+
+The netlist runs took 117, 205 and 128 s. On the netlist of dd0b1f9 the same
+run had failed only on the digest of the other output pins, by one change:
+the RTL drove hr_reset_n high for one clk_sys cycle at power-up before the
+board reset took hold, because the HyperRAM block's reset register had no
+initial value, while the netlist kept it low. The driver's pin log
+(GATE_PIN_LOG) showed the first difference at 650 ns. RESET# now starts low
+in both. The capture trace and the planted fault were not repeated on the
+release netlist.
+
+The sections below record the first runs, on the netlist of 19cd9d5.
+
+## 3. Result, netlist of 19cd9d5
 
 All four traces passed. These lines are from the report of
 `make gate-smoke-all`.
