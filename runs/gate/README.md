@@ -182,7 +182,7 @@ netlist build together stay within three.
 | Netlist run, clean / resets / fading / capture      | 109 / 155 / 119 / 195 s   |
 | `make gate-smoke-all`, simulators kept              | 7 min 18 s                |
 
-## 3. Before and after
+## 4. Before and after
 
 The earlier smoke run drove the pins only. It refused traces with reset
 events, because the host reset request then existed only as a simulation
@@ -195,7 +195,7 @@ flush, the HyperRAM controller and the register file are in the comparison.
 | earlier, 2nd attempt | af9bea8-dirty | clean                          | 38 frames                                       | 46 passed, 0 failed  |
 | this run             | 19cd9d5       | clean, resets, fading, capture | 232 frames, 1,442 host accesses, pins, HyperRAM | 296 passed, 0 failed |
 
-## 4. Showing that the check fails
+## 5. Showing that the check fails
 
 Every smoke run writes five copies of the netlist's run file with one planted
 difference each, and it passes only if the comparison rejects all five. The
@@ -244,7 +244,7 @@ failed with `FAIL netlist run: no simulator at ...`, and both ended with a
 non-zero exit. A copy of a run file with one `error` line added was rejected
 with `FAIL ...: 1 run errors, the first: HyperRAM model: planted`.
 
-## 5. Differences between the RTL and the netlist simulation
+## 6. Differences between the RTL and the netlist simulation
 
 Initial values differ before reset. Verilator starts every RTL variable that
 has no initializer at zero. In the netlist, each TRELLIS_FF starts at its
@@ -282,7 +282,7 @@ figures in both runs.
 The RTL run keeps its simulation-only assertions (`ifndef SYNTHESIS`), which
 the netlist does not have.
 
-## 6. Not checked
+## 7. Not checked
 
 - The dead_a, outage, drift, crc and wrap traces and the long traces were not
   run on the netlist. No trace with a stopped forwarded clock was run, so a
