@@ -15,50 +15,53 @@ both copies in 21-codeword banks, ranks the branches, decodes each codeword
 once on the better branch with one shared layered min-sum decoder (2,304 bits,
 lifting 96, rate 5/6), retries failures from the summed soft bits or the other
 branch, and sends the payload on two LVDS pairs exactly 120 µs after the
-codeword's last symbol.
+codeword's last symbol. Histograms of LLR magnitude, iterations, outcome and
+syndrome weight are kept in block RAM and flushed into 32-bit totals in an
+external HyperRAM, failed codewords are captured there with both branches'
+soft bits, and the board controller reaches every register and the HyperRAM
+over QSPI.
 
-The design is specified in doc/specification.rst, the ports and registers in
-doc/interface.rst, and the design review's findings with their coverage in
-doc/design_review.rst. Run records are under runs/.
+The design is specified in doc/specification.rst, the ports, registers and
+QSPI protocol in doc/interface.rst, and the design review's findings with
+their coverage in doc/design_review.rst. Run records are under runs/.
 
 ## Status
 
-The full-size figures come from run 2 at commit af9bea8, and the test figures
-were rerun at the same commit. Every row names the run or target that made it.
+The full-size figures come from run 5 at commit 42e0398, and the test
+figures were run at the commits named in each row. CI (`bash .ci/run`) passed
+from a fresh clone with an empty HOME at commit 6f104e6, and was started
+again on 42e0398 at the close of the session. Every row names the run or
+target that made it.
 
 ### Met
 
 | Item | Result | Run |
 |---|---|---|
-| Full size, grade 8 | every clock met on seeds 1 to 4: clk_dec 89.7 to 97.1 MHz (75 required), clk_sys 114.2 to 130.0, clk_rx_a 105.9 to 115.0, clk_rx_b 106.2 to 125.6 (100 required); no hold violation reported; ecppack packs | runs/full/run2 |
-| Full size, grade 7, same netlist | every clock met on seed 1: clk_dec 88.9, clk_sys 106.2, clk_rx_a 110.4, clk_rx_b 105.4 MHz | runs/full/run2 |
-| Clock crossings, routed | all 16 end in a synchronizer fed by a flip-flop or pad and settle in at most 1.77 ns against one destination period | runs/full/run2/crossings.md |
-| Utilization, grade 8 seed 1 | 33,984 TRELLIS_COMB, 22,316 FF, 82 EBR, 8 MULT18X18D, against estimates of 45,900 LUT4, 110 EBR and 8 MULT18 for the whole image, of which statistics, HyperRAM, capture and registers are not built | runs/full/run2 |
-| Top-level testbench against the model | 8 of 8 CI traces bit-exact on every decoded bit, iteration count, source and status; output first bit within -7.9 to +5.0 ns of branch A's last symbol plus 120 µs | `make tb-short` |
-| Decoder unit test | 130 of 130 jobs bit-exact with the model | `make decoder-unit` |
-| Line coverage of rtl/ over the CI traces | 93.4 % (bar 90 %) | `make tb-coverage` |
-| Smoke test on the synthesized netlist | clean trace: all 38 frames equal to the RTL's in every bit and in first-bit time | runs/gate, `make gate-smoke` |
-| Decoder out of context | 119.4 to 131.9 MHz at grade 8 on four seeds, 106.7 MHz at grade 7, against 75 MHz | runs/ooc/decoder |
-| Receive path out of context | rx_clk 150 to 158 MHz at grade 8 on four seeds | runs/ooc/rx |
-| Scheduler and output out of context | 107.6 to 111.8 MHz (75 MHz clock), framer 150 to 159 MHz (100 MHz clock) | runs/ooc/sched |
-| clk_dec and the clock rule | 75 MHz gives every codeword an eight-iteration first decode and R = 10 iterations per period with the measured job switch | specification 7.6 |
-| Murphi models | both run to completion, 11 planted faults caught | runs/model |
+| Full size, grade 8 | every clock met on seeds 2, 3 and 4: clk_dec 93.8 to 103.9 MHz (75 required), clk_sys 118.9 to 121.5, clk_rx_a 105.8 to 119.3, clk_rx_b 104.8 to 121.5 (100 required); no hold violation reported; ecppack packs. Seed 1, the committed seed, had not finished routing when the session closed | runs/full/run5 |
+| Clock crossings, routed | all 55 end in a synchronizer or a request-and-acknowledge register, fed by a flip-flop, and settle in at most 3.81 ns against one destination period (grade 8 seed 2) | runs/full/run5/crossings.md |
+| Utilization, grade 8 seed 2 | 43,319 TRELLIS_COMB, 27,939 FF, 96 EBR, 8 MULT18X18D, against estimates of 45,900 LUT4, 110 EBR and 8 MULT18; per unit in runs/full/run5/units.md | runs/full/run5 |
+| Top-level testbench against the model | 10 of 10 CI traces bit-exact on every decoded bit, iteration count, source and status; every histogram total (120 per trace), the statistics and capture registers and every stored record read over QSPI equal the model's | `make tb-short` at 42e0398 |
+| Capture at the top level | trace capture: 12 failed codewords, 8 records stored and equal to the model bit for bit, 4 dropped as busy, 0 as full | `make tb-short` at 42e0398 |
+| Domain resets through RESET_REQUEST | trace resets: each domain reset alone in mid-traffic, outcome of specification 12.4 checked frame by frame by the model | `make tb-short` at 42e0398 |
+| Rejoin within 1 ms | rejoin_glitch, the returning clock glitching at the edge of the front-end contract: 130.9 to 211.6 µs; bound 600.4 µs by derivation (specification 3.6.2) | `make tb-short`, runs/training |
+| Full-length runs | fading_long and events_long bit-exact with the model; 86,808 frames per second; both links at 200 Mb/s, short only by their header-error frames; first bit within -2.6 to +12.5 ns of branch A's pin time plus 120 µs where A's offset had settled, stamp spacing within 50 ns elsewhere | runs/long, commit dd0b1f9 |
+| Unit benches | decoder 130 of 130 jobs; statistics 20 of 20 cases at 8-bit bins and 7 of 7 at 18; HyperRAM controller 183 checks; capture staging 26 checks; host 15 of 15 cases; scheduler 12 of 12; receive path pass | `make unit-test` in CI at 6f104e6; statistics and HyperRAM benches again at 42e0398 |
+| Line coverage of rtl/ over the CI traces | 91.1 % (bar 90 %) | `make tb-coverage` at 42e0398 |
+| Smoke test on the synthesized netlist | clean, resets and fading equal to the RTL in every frame, host access, other output pin and HyperRAM transaction on the release netlist (219 checks); capture and a planted netlist fault on an earlier netlist | runs/gate |
+| Four-state run (Icarus) | no unknown control output in 5,500 clk_sys cycles after reset | runs/four_state |
+| Interface timing budgets | front-end receive (specification 3.7), output link (8.25), HyperRAM (10.11) and QSPI (12.5), each with its assumed figures marked | specification |
+| Out-of-context timing | every unit meets its own clocks on both grades; the aims a third above them are missed where runs/ooc says so (known issue 3) | runs/ooc |
+| Murphi models | both run to completion; the bin pipeline modelled with its four stages and two bypasses; 12 planted faults caught | runs/model |
 | Frame error rates | 1 % FER at 32.2 dB on the better-ranked branch, 30.9 dB on the summed LLRs | runs/fer |
-| Planted faults in CI | 3 of 3 caught (decoder, scheduler, LPF) | `make mutants` |
+| Planted faults in CI | 6 of 6 caught (decoder, scheduler, LPF, host registers, statistics, HyperRAM controller) | `make mutants` |
 
 ### Open
 
-- Grade 7 is met on seed 1 only, with 5.4 % margin on clk_rx_b and 6.2 % on
-  clk_sys; the other three seeds have not been run on grade 7.
-- Statistics, HyperRAM controller, failed-codeword capture and the QSPI
-  target with its register file are specified (sections 9 and 10) and
-  model-checked, but not built. Their pins and I/O cells are in the top
-  level and idle.
+- Grade 7 misses a receive clock on every finished seed of run 5, and
+  clk_sys on seed 2; the release bar on grade 7 is not met (known issue 1).
+- The committed seed 1 of run 5 had not finished routing on either grade.
 - The rate-3/4 matrix is not written. The engine is fixed to four layers of
   weight 20; section 7.6.5 gives the provisional clock check.
-- Release checks not yet run: the four-state Icarus run of the whole image
-  and the timing budgets of the output link, HyperRAM and QSPI interfaces.
-  The netlist smoke test covers the clean trace only.
 
 ## Use
 
@@ -67,20 +70,24 @@ The test command, which CI runs through .ci/run, is
     make test
 
 It lints the RTL, runs the model's unit tests, the primitive models' tests,
-the receive, decoder and scheduler unit benches, the top-level testbench on
-the CI traces, synthesizes the whole image, packs it with the constraints,
-checks the pin plan against the netlist, and plants the faults of
-tests/mutants/table.csv. Other targets:
+the unit benches of the receive path, decoder, scheduler, statistics,
+HyperRAM controller, capture staging and host registers, the top-level
+testbench on the CI traces (side by side, TB_JOBS at a time, 4 by default),
+synthesizes the whole image, packs it with the constraints, checks the pin
+plan against the netlist, and plants the faults of tests/mutants/table.csv.
+Other targets:
 
 | Target | What it does |
 |---|---|
-| `make full` | synthesis, nextpnr-ecp5 grade 8 on seeds 1 to 4 and grade 7 on seed 1, ecppack, and the figures in runs/full |
-| `make ooc` | out-of-context timing of the units |
-| `make tb-long` | the long traces |
+| `make full RUN=name` | synthesis, nextpnr-ecp5 on grades 8 and 7, seeds 1 to 4 each, ecppack, a hierarchical synthesis for the per-unit figures, and the figures in runs/full/name |
+| `make ooc` | out-of-context timing of each unit |
+| `make tb-long` | the full-length traces; tb/top/long_report.py turns them into rates and output timing |
 | `make tb-coverage` | line coverage over the CI traces |
-| `make gate-smoke` | the clean trace on the synthesized netlist against the RTL (about 11 minutes) |
+| `make gate-smoke-all` | clean, resets and fading on the synthesized netlist against the RTL (about 30 minutes with the netlist build) |
+| `make gate-fault` | a planted netlist fault that the smoke run must catch |
+| `make four-state` | the whole image four-state in Icarus for 60 µs from power-up |
 | `make fer` | the frame error rate sweep |
-| `make model` | the two Murphi models (needs the rumur package) |
+| `make model` | the two Murphi models with their planted faults (needs the rumur package) |
 | `make results` | every result above from committed files |
 
 build/ holds every generated file and is not committed. A flow stage is
@@ -93,84 +100,133 @@ failing test, say so.
 
 Targets missed or not yet shown:
 
-1. Grade 7 met every clock on seed 1 of run 2 only, with thin margins on
-   clk_rx_b (5.4 %) and clk_sys (6.2 %). Run 1 missed clk_sys and clk_rx_a
-   there, and the fixes are pipelining whose margin depends on placement.
-2. Only one grade-7 seed has been run; the release bar asks for the
-   committed seed and at least one of three others on every clock.
-3. Branch A's logic is split between its pins at the left edge and its bank
-   near the decoder (runs/full/run2/placement.png), so its paths are the
-   first to move with placement.
-4. nextpnr's hold check takes the skew of ECP5 global clock nets as zero, so
-   a hold miss caused by clock skew would not be seen. The clk_sys to
-   clk_sys90 paths are not timed against the 2.5 ns phase at all, because
-   nextpnr does not model the PLL phase, and need a hand budget.
-5. No timing budget is written for the output link, HyperRAM and QSPI
-   interfaces. The front-end link's figures are marked assumed, and the
-   receive budget itself is not yet part of the specification.
-6. The four-state Icarus run of the whole image cannot run: Icarus 13 rejects
-   the unpacked array parameters of the generated code package. The
-   scheduler and output path pass a four-state run of their own.
-7. The netlist smoke test runs the clean trace only, because the host reset
-   request exists only as a simulation hook, and it shares the primitive
-   models with the RTL run, so a fault in those models is invisible to it.
+1. Grade 7 does not meet every clock on any finished seed of run 5 (commit
+   42e0398): seed 2 missed clk_sys (93.8 MHz) and clk_rx_a (93.2 MHz), seed
+   4 clk_rx_a (94.0 MHz), seed 3 clk_rx_a and clk_rx_b (97.8 and 93.9 MHz). Runs 3 and 4 missed clk_sys and the
+   receive clocks on every grade-7 seed. Each run's causes were found and
+   fixed (runs/full/run3, run4); the remaining grade-7 paths of run 5 are
+   spread over the ranking, the framer and the output framer's announce
+   path, with 7.6 to 9.0 ns of routing each, in a design whose routing is
+   congested (over 150,000 router iterations). The release bar of the
+   committed seed and one other on grade 7 is therefore not met.
+2. Seed 1, the committed seed, had not finished routing on either grade when
+   the session closed (over 190,000 router iterations with about 90,000
+   wires still overused); in run 4 its grade-8 run was stopped unfinished as
+   well. Grade 8 met every clock on seeds 2, 3 and 4 of run 5, so the grade-8
+   bar of the committed seed and one other is not shown for seed 1.
+3. Out of context, the aim of a third above each clock is missed by the
+   HyperRAM controller (127.9 MHz at grade 8, 110.7 MHz at grade 7 against
+   133, before its read bypass was removed), the statistics unit at grade 7
+   (receive clocks 114.6 to 126.2 MHz, clk_sys 129.2 to 137.5 MHz), the
+   scheduler at grade 7 (93.0 MHz against 100) and the receive path at grade
+   7 on the release RTL (127.4 MHz, seed 1). Every unit meets its own clocks
+   out of context (runs/ooc). The decoder's and the host block's
+   out-of-context runs were not repeated on the release RTL.
+4. CI (`bash .ci/run`, `make test`) took 32 minutes at commit 6f104e6 from a fresh clone with
+   an empty HOME, against an aim of 20, while eight place-and-route runs
+   shared the machine; it was not timed on a quiet machine.
 
 Parts not built:
 
-8. Statistics, HyperRAM controller, failed-codeword capture, the QSPI
-   target and the register file. Their rules are specified and
-   model-checked; their pins are idle. The scheduler's error flags, cutoff
-   miss count and late count have no register yet.
-9. The rate-3/4 matrix. Frames with code identifier 1 are accepted and
-   ranked against the rate-5/6 matrix.
+5. The rate-3/4 matrix. Frames with code identifier 1 are accepted and
+   ranked against the rate-5/6 matrix, and findings R7 and R8 stay open for
+   it.
 
 Weaknesses and assumptions:
 
-10. The retry policy recovers less than decoding the summed LLRs first: its
-    FER stays 3 to 23 % above the summed first decode at every SNR of the
-    sweep, because a retry gets only the credit of the codewords two and
-    three later (runs/fer).
-11. The 36-bit block RAM's data halves may be swapped between Yosys's
-    inferred memories and nextpnr's PDPW16KD conversion. The simulation
-    models cannot show it, so it needs a check on the device (found by a
-    probe of the primitive models against Yosys's initialisation).
-12. The primitive models have no setup or hold window, a PLL that locks
-    after 18 input cycles, and a 25 ps DELAYF tap taken from the tool
-    vendor's simulation model rather than a datasheet figure.
-13. One eye-training pass can take 446 µs in the worst case, so two failed
-    passes in a row would break the 1 ms rejoin limit; measured relock was
-    119 to 161 µs. With a 3.1 ns sweep over a 5 ns bit the chosen tap can sit
-    0.8 ns from a transition.
-14. The descriptor FIFO's full flag is not connected, so a full FIFO would
-    drop a descriptor silently (by reasoning; the scheduler pops every
-    cycle, and no test has filled it).
-15. After a clk_dec reset, frames already announced leave with stale payload,
-    success 0 and zero attempts. The comparison with the model accepts any
-    outcome in a window of about 15 codewords around a clk_dec or clk_sys
-    reset, which cuts coverage there.
-16. A returning codeword can find empty frames of its own sequence number
+6. The retry policy recovers less than decoding the summed LLRs first: its
+   FER stays 3 to 23 % above the summed first decode at every SNR of the
+   sweep, because a retry gets only the credit of the codewords two and
+   three later (runs/fer).
+7. The 36-bit block RAM's data halves may be swapped between Yosys's
+   inferred memories and nextpnr's PDPW16KD conversion. The simulation
+   models cannot show it, so it needs a check on the device (found by a
+   probe of the primitive models against Yosys's initialisation).
+8. The primitive models have no setup or hold window and a PLL that locks
+   after 18 input cycles. The netlist smoke test shares them with the RTL
+   run, so a fault in those models is invisible to it, and it simulates no
+   timing.
+9. Receive budget (specification 3.7): the DELAYF tap of 25 ps comes from the
+   tool vendor's simulation model, not a datasheet, and the drift of the
+   sampling point after training (0.25 ns) and the front-end skews are
+   assumed. With a 20 ps tap the worst margin after drift is 0.526 ns at
+   grade 7.
+10. The rejoin bound of 600.4 µs after a glitching return rests on an assumed
+    100 µs glitch window with no frames sent meanwhile; a frame damaged by a
+    glitch is not tested. Two planted faults of the receive bench
+    (grace_restart, guard_short) survive, because the bench never reaches a
+    short gap late in a tap step (runs/training).
+11. A returning codeword can find empty frames of its own sequence number
     already sent when the predicted timeline ran more than about 113 µs late
     (specification 8.14); the model's comparison rule does not allow that
-    case, and no trace reaches it.
-17. The data paths of the dual-clock FIFOs' LUT RAM and of the dual-clock
-    block RAMs are not in the routed-crossing check, which covers the
-    synchronizer inputs only. Their safety rests on the synchronizer delay
-    between a write and the read that uses it (found by reading).
-18. The HyperRAM part's figures (latency code, CS# limits, power-up delay)
-    are assumed. Capture keeps up with one failure in four codewords on an
-    idle bus but one in five with statistics and host traffic, and LLR totals
-    saturate after 21.5 s at full load in one bin.
-19. The Murphi models are small (one bin copy, 4-bit bins, one total,
-    one-slot ring) and leave out resets, timing and the four copies sharing
-    a FIFO.
-20. The HyperRAM LVCMOS18 outputs keep the default drive, because the open
-    flow sets DRIVE only on 3.3 V banks. The LVDS inputs use the on-chip
-    100 ohm termination, so the board must not fit its own.
-21. The FER sweep used block fading with a coherence of two codewords; slow
+    case, and no trace reaches it. After a clk_dec reset, a late copy of a
+    codeword already announced would restart the scheduler on an old
+    sequence number and send it twice; the model reports it as an error, and
+    no trace reaches it (found by reasoning).
+12. After a clk_dec reset a codeword without a finished attempt leaves with a
+    stale payload, which the comparison does not check. Statistics events
+    that fall on a window change or a clk_sys reset are resolved by trying
+    the allowed alternatives against the observed totals (at most 4,096).
+13. The data paths of the dual-clock FIFOs' LUT RAM and of the dual-clock
+    block RAMs (banks, payload, staging) are not in the routed-crossing
+    check, which covers synchronizer inputs and request-and-acknowledge
+    words. Their safety rests on the synchronizer delay between a write and
+    the read that uses it (found by reading).
+14. HyperRAM: the part's figures (latency code 6 with fixed double latency,
+    CS# limits, power-up and reset recovery of 150 µs) are assumed and the
+    part's configuration registers are never written. Reads are sampled at a
+    fixed phase with 1.38 ns setup and 0.73 ns hold margin at grade 8 and no
+    calibration, and writes keep 0.71 ns of setup slack (specification
+    10.11). The LVCMOS18 outputs keep the default drive.
+15. Capture keeps up with one failure in four codewords on an idle bus, but
+    only one in six with host word accesses and one in eight with host block
+    reads (specification 10.7). Failures during the 1 ms after a clk_sys
+    reset or power-up are not captured, so the resets and fading traces
+    capture nothing.
+16. Statistics: the LLR totals saturate after 21.5 s at full load in one
+    bin, so the host must read and clear them more often. With the RMW
+    service of 6.67 µs a bin can have two threshold entries in its flush
+    FIFO; the occupancy bound of 133 entries assumes one sweep per branch at
+    a time, and seven queued sweeps would block the credit, which no run
+    checks (specification 9.6, by derivation). The Murphi model checks one
+    bin copy with 5-bit bins, so the credit reserve that four copies need is
+    checked by hand only (runs/model).
+17. The statistics unit bench infers take latency from the amounts flushed
+    (0.6 µs resolution) and allows a bounded loss after resets rather than an
+    exact count; STATS_CONTROL.ENABLE cleared and a receive reset request
+    while that clock is stopped are not tested.
+18. The HyperRAM bench's device model counts the initial latency from the
+    end of the command phase, as the specification does, unchecked against a
+    datasheet. The drop counters' saturation at 2^32 - 1 and HRAM_LENGTH
+    outside 1 to 64 are not tested.
+19. At the top level a host read follows each domain reset about 0.2 µs
+    after its release, and a HyperRAM request or link frame is not aligned
+    to the first cycle after the release; the exact first-cycle cases are in
+    the unit benches (host access after a clk_sys reset, descriptor pop after
+    a clk_dec reset, capture offer after a clk_dec reset is not tested).
+20. irq_n is an output that floats when released, so Verilator shows it as a
+    constant and neither the top-level testbench nor the netlist smoke test
+    observes it; only IRQ_STATUS reads stand for it. PLL_LOCKED in STATUS
+    always reads 1, because a loss of lock resets clk_sys.
+21. The QSPI timing budget (specification 12.5) allows 10 MHz and rests on one
+    placement's pad routes, with the board controller's figures assumed.
+22. nextpnr's hold check takes the skew of ECP5 global clock nets as zero, so
+    a hold miss caused by clock skew would not be seen. The clk_sys to
+    clk_sys90 phase is not modelled by nextpnr; the output link's forwarded
+    clock carries constants, and the HyperRAM CK step is checked against
+    5.0 ns by flow/ooc/hram.sh out of context only.
+23. The FER sweep used block fading with a coherence of two codewords; slow
     fades were not swept. The code's girth is 6.
-22. The decoder's job switch figure of 18 cycles assumes the scheduler
-    offers the next job within 13 cycles of done_valid.
-23. Resource figures against the requirements' estimates, which are
-    estimates and were not targeted: the link receivers take 2,390 LUT4
-    against 1,800, and the scheduler with the output buffer 2,839 against
-    2,500.
+24. The decoder's job switch figure of 18 cycles assumes the scheduler offers
+    the next job within 13 cycles of done_valid.
+25. The latency after a start on the later branch: in fading_long branch A's
+    first codeword was missing, so the timeline anchored on branch B, 1.80 µs
+    after A's target, and the nominated branch pulled it back at the slew
+    limit over 1,449 codewords (16.7 ms); frames in that time keep the stamp
+    spacing but not 120 µs from A's pin time (runs/long).
+26. Resource figures against the requirements' estimates, which are
+    estimates and were not targeted (runs/full/run5/units.md): the link
+    receivers take about 3,470 LUT4 equivalents against 1,800, the
+    statistics 4,210 against 1,800, the scheduler with the output buffer
+    3,100 against 2,500, and the HyperRAM controller with capture 2,510
+    against 2,100.
