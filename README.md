@@ -28,10 +28,10 @@ their coverage in doc/design_review.rst. Run records are under runs/.
 ## Status
 
 The full-size figures come from run 5 at commit 42e0398, and the test
-figures were run at the commits named in each row. CI (`bash .ci/run`) passed
-from a fresh clone with an empty HOME at commit 6f104e6, and was started
-again on 42e0398 at the close of the session. Every row names the run or
-target that made it.
+figures were run at the commits named in each row. CI (`bash .ci/run`,
+`make test`) passed from a fresh clone with an empty HOME at commit 42e0398
+in 28 minutes, and at 6f104e6 in 32. Every row names the run or target that
+made it.
 
 ### Met
 
@@ -45,7 +45,7 @@ target that made it.
 | Domain resets through RESET_REQUEST | trace resets: each domain reset alone in mid-traffic, outcome of specification 12.4 checked frame by frame by the model | `make tb-short` at 42e0398 |
 | Rejoin within 1 ms | rejoin_glitch, the returning clock glitching at the edge of the front-end contract: 130.9 to 211.6 µs; bound 600.4 µs by derivation (specification 3.6.2) | `make tb-short`, runs/training |
 | Full-length runs | fading_long and events_long bit-exact with the model; 86,808 frames per second; both links at 200 Mb/s, short only by their header-error frames; first bit within -2.6 to +12.5 ns of branch A's pin time plus 120 µs where A's offset had settled, stamp spacing within 50 ns elsewhere | runs/long, commit dd0b1f9 |
-| Unit benches | decoder 130 of 130 jobs; statistics 20 of 20 cases at 8-bit bins and 7 of 7 at 18; HyperRAM controller 183 checks; capture staging 26 checks; host 15 of 15 cases; scheduler 12 of 12; receive path pass | `make unit-test` in CI at 6f104e6; statistics and HyperRAM benches again at 42e0398 |
+| Unit benches | decoder 130 of 130 jobs; statistics 20 of 20 cases at 8-bit bins and 7 of 7 at 18; HyperRAM controller 183 checks; capture staging 26 checks; host 15 of 15 cases; scheduler 12 of 12; receive path pass | `make unit-test` in CI at 42e0398 |
 | Line coverage of rtl/ over the CI traces | 91.1 % (bar 90 %) | `make tb-coverage` at 42e0398 |
 | Smoke test on the synthesized netlist | clean, resets and fading equal to the RTL in every frame, host access, other output pin and HyperRAM transaction on the release netlist (219 checks); capture and a planted netlist fault on an earlier netlist | runs/gate |
 | Four-state run (Icarus) | no unknown control output in 5,500 clk_sys cycles after reset | runs/four_state |
@@ -53,7 +53,7 @@ target that made it.
 | Out-of-context timing | every unit meets its own clocks on both grades; the aims a third above them are missed where runs/ooc says so (known issue 3) | runs/ooc |
 | Murphi models | both run to completion; the bin pipeline modelled with its four stages and two bypasses; 12 planted faults caught | runs/model |
 | Frame error rates | 1 % FER at 32.2 dB on the better-ranked branch, 30.9 dB on the summed LLRs | runs/fer |
-| Planted faults in CI | 6 of 6 caught (decoder, scheduler, LPF, host registers, statistics, HyperRAM controller) | `make mutants` |
+| Planted faults in CI | 6 of 6 caught (decoder, scheduler, LPF, host registers, statistics, HyperRAM controller) | `make mutants` in CI at 42e0398 |
 
 ### Open
 
@@ -122,9 +122,10 @@ Targets missed or not yet shown:
    7 on the release RTL (127.4 MHz, seed 1). Every unit meets its own clocks
    out of context (runs/ooc). The decoder's and the host block's
    out-of-context runs were not repeated on the release RTL.
-4. CI (`bash .ci/run`, `make test`) took 32 minutes at commit 6f104e6 from a fresh clone with
-   an empty HOME, against an aim of 20, while eight place-and-route runs
-   shared the machine; it was not timed on a quiet machine.
+4. CI (`bash .ci/run`, `make test`) took 28 minutes at commit 42e0398 and
+   32 at 6f104e6 from a fresh clone with an empty HOME, against an aim of 20,
+   while eight place-and-route runs shared the machine; it was not timed on
+   a quiet machine.
 
 Parts not built:
 
