@@ -352,9 +352,24 @@ State    Action
 =======  ===================================================================
 HUNT     search for 0x47, 0xB8 in consecutive bytes
 HEADER   bytes 2 to 7, header CRC-8 checked against byte 7
-PAYLOAD  bytes 8 to 873 of an accepted frame, symbols to the demapper
-SKIP     bytes 8 to 873 of a frame with a good header that is not accepted
+PAYLOAD  bytes 8 to 873 of an accepted frame, symbols to the demapper;
+         byte 8 also carries the decision on the header
+SKIP     bytes 9 to 873 of a frame with a good header that is not accepted
 =======  ===================================================================
+
+The comparison of byte 7 with the header CRC and the acceptance rule are
+evaluated as byte 7 arrives and registered, and the parser enters PAYLOAD
+unconditionally. The decision is taken on byte 8 from those two registers:
+a bad header returns to HUNT with byte 8 as the first candidate sync byte and
+a hunt count of one, a good header that is not accepted goes to SKIP, and an
+accepted frame stays in PAYLOAD with its acceptance timer at one. These are
+the values that a decision on byte 7 would have reached one byte later, so
+the parser's results and the acceptance timer are those of a decision on the
+CRC byte; the lock, the failure count and a retraining request take effect
+one receive cycle later. The payload work on byte 8 of a frame that is then
+left reaches no output. The split keeps the comparison, the acceptance rule
+and the parser's next state in different cycles, where run 5 found a path of
+nine LUT levels through them (runs/full/run5).
 
 A good header sets the lock and clears the failure count. A bad header adds
 one failure and returns to HUNT, and the fourth failure in a row requests
@@ -422,15 +437,16 @@ Step                                              Latency
 third byte of a symbol to symbol_valid            1
 symbol_valid to llr_valid (demapper)              7
 twelfth llr_valid of a column to the bank write   2
-last llr_valid of a codeword to rank_valid        7
+last llr_valid of a codeword to rank_valid        9
 rank_valid to descriptor_push                     1
 descriptor_push to desc_valid                     1, then 2 to 3 clk_dec
-stamp to desc_valid                               at most 28 ticks
+stamp to desc_valid                               at most 27 ticks
 ================================================  ======================
 
-The last figure was measured at 27 ticks before the aligner gained its extra
-register stage, which adds one receive cycle. The scheduler's descriptor path
-bound of 32 ticks (section 8.2) therefore holds with four ticks to spare.
+The ranking's nine cycles are counted from the RTL (section 6.1). The last
+figure is the rx_branch unit bench's measurement on both branches at the
+commit of the ranking's decision stage, so the scheduler's descriptor path
+bound of 32 ticks (section 8.2) holds with five ticks to spare.
 
 3.6.6 Descriptor FIFO
 ~~~~~~~~~~~~~~~~~~~~~
@@ -745,8 +761,18 @@ eight positions per symbol. Bit t of a symbol in column c toggles position
 symbols make a whole turn, so after the last column position i holds check i.
 The registers are then counted in four cycles, three windows of eight
 positions per row per cycle, and cleared. The magnitude sum adds the eight
-magnitudes of each symbol. Both figures reach the framer seven cycles after
-the codeword's last LLRs.
+magnitudes of each symbol.
+
+The symbols are registered at the ranking's input, and the hard decisions
+and zero flags of each symbol are registered once more in four copies, one
+per row block, each with its own copy of the row's enable, rotate and clear.
+A copy drives only the 192 parity and erasure flip-flops of its row, so no
+net of the ranking fans out over all 768 of them; in run 5 that fan-out was
+the longest path of both receive clocks. The codeword position counters run
+on the decision stage, so every row sees the symbol and its column in the
+same cycle. Both figures reach the framer nine cycles after the codeword's
+last LLRs: the input register, the decision stage, four counting cycles,
+and the group counts, the half sums and the totals.
 
 6.2 Receive path resources
 --------------------------

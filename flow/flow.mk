@@ -6,7 +6,7 @@
 SYNTH_DIR  := build/synth
 NETLIST    := $(SYNTH_DIR)/$(TOP).json
 FULL_DIR   := build/full
-FLOW_FILES := flow/synth.tcl flow/pnr.sh
+FLOW_FILES := flow/synth.tcl flow/pnr.sh flow/floorplan.py flow/check_floorplan.py
 
 .PHONY: synth pack check-pins full full-pnr full-report ooc
 

@@ -52,11 +52,13 @@ def read_run(run_dir):
     status = open(status_path).read().strip() if os.path.isfile(status_path) else "missing"
     pack_path = os.path.join(run_dir, "ecppack.status")
     pack = open(pack_path).read().strip() if os.path.isfile(pack_path) else "missing"
+    floorplan_path = os.path.join(run_dir, "floorplan.status")
+    floorplan = open(floorplan_path).read().strip() if os.path.isfile(floorplan_path) else "missing"
     errors = [line for line in log.splitlines() if line.startswith("ERROR")]
     hold = [line for line in log.splitlines() if "Hold/min time violation" in line]
     if "Max frequency for clock" not in log:
         fail(f"{run_dir}: the log has no timing summary")
-    return {"fmax": fmax, "util": report["utilization"], "status": status, "pack": pack,
+    return {"fmax": fmax, "util": report["utilization"], "status": status, "pack": pack, "floorplan": floorplan,
             "errors": errors, "hold": hold, "log": log, "report": report}
 
 
@@ -105,8 +107,8 @@ def main():
             fail(f"missing {record}, the commit of the netlist")
         commit = open(record).read().strip()
 
-    table = ["| Grade | Seed | " + " | ".join(f"{c[0]} (MHz)" for c in CLOCKS) + " | hold | nextpnr | ecppack |",
-             "|---|---|" + "---|" * len(CLOCKS) + "---|---|---|"]
+    table = ["| Grade | Seed | " + " | ".join(f"{c[0]} (MHz)" for c in CLOCKS) + " | hold | nextpnr | floorplan | ecppack |",
+             "|---|---|" + "---|" * len(CLOCKS) + "---|---|---|---|"]
     for (speed, seed), run in sorted(runs.items(), key=lambda item: (-item[0][0], item[0][1])):
         cells = []
         for label, _, target in CLOCKS:
@@ -115,8 +117,9 @@ def main():
             cells.append(f"{achieved:.1f} {mark}")
         routed = "pass" if run["status"] == "0" else f"fail ({run['status']})"
         packed = "pass" if run["pack"] == "0" else f"fail ({run['pack']})"
+        regions = "pass" if run["floorplan"] == "0" else f"fail ({run['floorplan']})"
         hold = "no violation" if not run["hold"] else f"{len(run['hold'])} violation lines"
-        table.append(f"| {speed} | {seed} | " + " | ".join(cells) + f" | {hold} | {routed} | {packed} |")
+        table.append(f"| {speed} | {seed} | " + " | ".join(cells) + f" | {hold} | {routed} | {regions} | {packed} |")
 
     util = runs[committed]["util"]
 

@@ -13,12 +13,13 @@ outdir=$5
 
 mkdir -p "$outdir"
 # Outputs of an earlier run in the same folder must not stand in for this one.
-rm -f "$outdir"/nextpnr.status "$outdir"/ecppack.status "$outdir"/figurehead.config \
+rm -f "$outdir"/nextpnr.status "$outdir"/ecppack.status "$outdir"/floorplan.status "$outdir"/floorplan.log "$outdir"/figurehead.config \
   "$outdir"/figurehead.bit "$outdir"/report.json "$outdir"/placed.json "$outdir"/ecppack.log
 
 nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" \
   --json "$netlist" --lpf "$lpf" \
   --seed "$seed" --placer static \
+  --pre-place "$(dirname "$0")/floorplan.py" \
   --textcfg "$outdir/figurehead.config" \
   --report "$outdir/report.json" --detailed-timing-report \
   --write "$outdir/placed.json" \
@@ -33,6 +34,15 @@ if [ -s "$outdir/figurehead.config" ]; then
   echo "$?" > "$outdir/ecppack.status"
 else
   echo "no configuration" > "$outdir/ecppack.status"
+fi
+
+# The placement regions are checked on the placed netlist, since a region is
+# only a constraint on the placer's legalisation and refinement.
+if [ -s "$outdir/placed.json" ]; then
+  python3 "$(dirname "$0")/check_floorplan.py" "$outdir/placed.json" > "$outdir/floorplan.log" 2>&1
+  echo "$?" > "$outdir/floorplan.status"
+else
+  echo "no placed netlist" > "$outdir/floorplan.status"
 fi
 
 exit "$route_status"

@@ -7,6 +7,8 @@
 // transfers, because clearing a Gray pointer asynchronously to the far side
 // can be sampled there as a false fill. The read side may drain the FIFO by
 // moving its own pointer onto the synchronized write pointer.
+// DEPTH_LOG2 is at least 2: the Gray-code full test reads the two pointer
+// bits above the address.
 module async_fifo #(
   parameter int WIDTH      = 8,
   parameter int DEPTH_LOG2 = 3
@@ -36,7 +38,6 @@ module async_fifo #(
   logic [DEPTH_LOG2:0] read_gray     = '0;
   logic [DEPTH_LOG2:0] read_gray_at_write;
   logic [DEPTH_LOG2:0] write_gray_at_read;
-  logic [DEPTH_LOG2:0] read_pointer_at_write;
   logic [DEPTH_LOG2:0] write_pointer_at_read;
 
   function automatic logic [DEPTH_LOG2:0] gray_to_binary(input logic [DEPTH_LOG2:0] gray);
@@ -54,8 +55,18 @@ module async_fifo #(
     .sync_out (read_gray_at_write)
   );
 
+  // Full and empty are tested on the Gray codes, so no Gray-to-binary
+  // conversion lies in front of them. A pointer DEPTH ahead of another has
+  // the other's Gray code with its top two bits inverted, and two pointers
+  // are equal exactly when their Gray codes are.
+  // The binary read pointer is kept for the testbench's fill assertion.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [DEPTH_LOG2:0] read_pointer_at_write;
+  /* verilator lint_on UNUSEDSIGNAL */
   assign read_pointer_at_write = gray_to_binary(read_gray_at_write);
-  assign write_full = (write_pointer - read_pointer_at_write) == DEPTH[DEPTH_LOG2:0];
+
+  assign write_full = write_gray == {~read_gray_at_write[DEPTH_LOG2 -: 2],
+                                     read_gray_at_write[DEPTH_LOG2-2:0]};
 
   logic write_accept;
   assign write_accept = write_enable && !write_full && !write_reset;
@@ -77,7 +88,7 @@ module async_fifo #(
 
   assign write_pointer_at_read = gray_to_binary(write_gray_at_read);
   assign read_fill  = write_pointer_at_read - read_pointer;
-  assign read_valid = (read_fill != 0) && !read_reset;
+  assign read_valid = write_gray_at_read != read_gray && !read_reset;
   assign read_data  = storage[read_pointer[DEPTH_LOG2-1:0]];
 
   logic [DEPTH_LOG2:0] read_next;

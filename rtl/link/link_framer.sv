@@ -100,17 +100,26 @@ module link_framer
   logic [23:0] frame_stamp;
 
   logic sync_seen;
-  logic header_good;
   logic code_known;
   logic seq_newer;
-  logic accept;
+
+  // The header's CRC byte is compared, and the acceptance rule evaluated, as
+  // the byte arrives, and both results are registered. The decision is taken
+  // on the next byte, which is the first payload byte: the parser enters
+  // PAYLOAD with check_pending set and leaves it there if the header fails
+  // or the frame is not accepted. Payload work on that one byte reaches no
+  // output, and every count that the decision sets is set to the value it
+  // would have had a byte later, so the parser's results are those of a
+  // decision on the CRC byte. The decision's logic starts from registers,
+  // where it used to run from the byte through the comparison into the
+  // parser's state.
+  logic header_good;
+  logic accept_ready;
+  logic check_pending;
 
   assign sync_seen   = previous_byte == SYNC_FIRST && aligned_byte == SYNC_SECOND;
-  assign header_good = header_crc == aligned_byte;
   assign code_known  = frame_code == CODE_R56 || frame_code == CODE_R34;
   assign seq_newer   = seq_difference != 16'd0 && !seq_difference[15];
-  assign accept      = header_good && code_known &&
-                       (!locked || since_accept == 16'(ACCEPT_TIMEOUT) || seq_newer);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -124,6 +133,7 @@ module link_framer
       frame_begin     <= 1'b0;
       symbol_valid    <= 1'b0;
       since_accept    <= '0;
+      check_pending   <= 1'b0;
     end else begin
       retrain      <= 1'b0;
       frame_begin  <= 1'b0;
@@ -139,6 +149,7 @@ module link_framer
         hunt_count      <= '0;
         header_failures <= '0;
         previous_byte   <= '0;
+        check_pending   <= 1'b0;
       end else begin
         case (state)
 
@@ -170,15 +181,30 @@ module link_framer
               default: ;
             endcase
             if (byte_index == 10'(HEADER_CRC_INDEX)) begin
+              header_good   <= header_crc == aligned_byte;
+              accept_ready  <= code_known &&
+                               (!locked || since_accept == 16'(ACCEPT_TIMEOUT) || seq_newer);
+              check_pending <= 1'b1;
+              payload_crc   <= 16'hFFFF;
+              symbol_phase  <= '0;
+              state         <= PAYLOAD;
+            end
+          end
+
+          PAYLOAD: begin
+            byte_index <= byte_index + 1'b1;
+            // The decision on the header, one byte after its CRC byte. The
+            // default above has already taken this byte as previous_byte,
+            // which equals the old cleared byte followed by one byte of hunt,
+            // and the hunt count is set to that byte's count.
+            if (check_pending) begin
+              check_pending <= 1'b0;
               if (header_good) begin
                 locked          <= 1'b1;
                 header_failures <= '0;
-                if (accept) begin
+                if (accept_ready) begin
                   frame_begin  <= 1'b1;
-                  since_accept <= '0;
-                  payload_crc  <= 16'hFFFF;
-                  symbol_phase <= '0;
-                  state        <= PAYLOAD;
+                  since_accept <= 16'd1;
                 end else begin
                   state <= SKIP;
                 end
@@ -188,14 +214,10 @@ module link_framer
                   retrain <= 1'b1;
                   locked  <= 1'b0;
                 end
-                previous_byte <= '0;
-                state         <= HUNT;
+                hunt_count <= 12'd1;
+                state      <= HUNT;
               end
             end
-          end
-
-          PAYLOAD: begin
-            byte_index <= byte_index + 1'b1;
             if (byte_index <= 10'(PAYLOAD_LAST)) begin
               payload_crc  <= crc16_next(payload_crc, aligned_byte);
               symbol_phase <= (symbol_phase == 2'd2) ? 2'd0 : symbol_phase + 1'b1;

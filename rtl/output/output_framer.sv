@@ -100,32 +100,30 @@ module output_framer
   // An empty frame gives way to a frame with data that it would overlap, or
   // that starts less than GAP_TICKS after the empty frame would end, and to
   // one that ended less than GAP_TICKS before it would start.
-  logic [23:0] next_reference_time;
+  logic [23:0] before_next;
   logic        next_empty;
   logic        near_last_data;
 
-  // Both inputs of the decision are registered, because drop_empty is used
+  // Every input of the decision is registered, because drop_empty is used
   // only in F_WAIT, which follows F_CHECK, so neither the frame nor the FIFO
-  // head can have moved in the cycle before. A head that has just arrived was
-  // written before its pointer reached the synchronizer, so its copy is
-  // complete by the time announce_valid rises.
+  // head can have moved in the cycle before. The distance to the next head
+  // is registered as a difference, so its subtraction and its comparison
+  // fall in different cycles. A head that has just arrived was written
+  // before its pointer reached the synchronizer, so its copy is complete by
+  // the time announce_valid rises.
   always_ff @(posedge clk_sys) begin
     logic [23:0] after_last;
     after_last = frame.reference_time - last_data_time;
-    near_last_data      <= after_last[23] ? !below(after_last, -24'(FRAME_TICKS - 1))
-                                          : below(after_last, 24'(FRAME_TICKS + GAP_TICKS));
-    next_reference_time <= announce_data.reference_time;
-    next_empty          <= announce_data.empty;
+    near_last_data <= after_last[23] ? !below(after_last, -24'(FRAME_TICKS - 1))
+                                     : below(after_last, 24'(FRAME_TICKS + GAP_TICKS));
+    before_next    <= announce_data.reference_time - frame.reference_time;
+    next_empty     <= announce_data.empty;
   end
 
-  always_comb begin
-    logic [23:0] before_next;
-    before_next = next_reference_time - frame.reference_time;
-    drop_empty  = frame.empty
-                  && ((last_data_known && near_last_data)
-                      || (announce_valid && !next_empty
-                          && (before_next[23] || below(before_next, 24'(FRAME_TICKS + GAP_TICKS)))));
-  end
+  assign drop_empty = frame.empty
+                      && ((last_data_known && near_last_data)
+                          || (announce_valid && !next_empty
+                              && (before_next[23] || below(before_next, 24'(FRAME_TICKS + GAP_TICKS)))));
 
   // ===========================================================================
   // Serializer

@@ -46,6 +46,35 @@ module branch_rank
   localparam int COUNT_SPACING    = Z / 3;
 
   // --------------------------------------------------------------------------
+  // Per-row decision stage
+  // --------------------------------------------------------------------------
+  // The hard decision and zero flag of every LLR are registered once more,
+  // in one copy per check row, together with the row's enable, rotate and
+  // clear. Each copy drives only the 192 parity and erasure flip-flops of its
+  // row, where one shared copy drove all 768 from wherever the placer put it:
+  // that route was the longest of the receive clock. The codeword position
+  // below runs on this stage, so every parity register sees the symbol and
+  // the column of the same cycle; rank_valid moves one cycle later, which the
+  // framer's wait for it absorbs.
+  logic [7:0] hard_next;
+  logic [7:0] zero_next;
+
+  for (genvar t = 0; t < 8; t++) begin : hard_decisions
+    assign hard_next[t] = llr[5*t + 4];
+    assign zero_next[t] = llr[5*t +: 5] == 5'd0;
+  end
+
+  logic       decision_valid = 1'b0;
+  logic       row_valid  [ROWS];
+  logic [7:0] row_hard   [ROWS];
+  logic [7:0] row_zero   [ROWS];
+  logic       row_rotate [ROWS];
+  logic       row_clear  [ROWS];
+
+  always_ff @(posedge clk)
+    decision_valid <= llr_valid;
+
+  // --------------------------------------------------------------------------
   // Codeword position
   // --------------------------------------------------------------------------
   logic [3:0]               word_symbols;
@@ -54,33 +83,54 @@ module branch_rank
   logic                     counting;
   logic [1:0]               count_step;
   logic                     count_clear;
+  logic                     counting_next;
+  logic [1:0]               count_step_next;
 
-  assign codeword_done = llr_valid && word_symbols == 4'(SYMBOLS_PER_WORD - 1) &&
+  assign codeword_done = decision_valid && word_symbols == 4'(SYMBOLS_PER_WORD - 1) &&
                          column_select[BLOCK_COLUMNS-1];
 
+  always_comb begin
+    counting_next   = counting;
+    count_step_next = count_step;
+    if (reset_local) begin
+      counting_next   = 1'b0;
+      count_step_next = '0;
+    end else if (codeword_done) begin
+      counting_next   = 1'b1;
+      count_step_next = '0;
+    end else if (counting) begin
+      count_step_next = count_step + 1'b1;
+      if (count_step == 2'(COUNT_STEPS - 1))
+        counting_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
+    counting   <= counting_next;
+    count_step <= count_step_next;
     if (reset_local) begin
       word_symbols  <= '0;
       column_select <= BLOCK_COLUMNS'(1);
-      counting      <= 1'b0;
-      count_step    <= '0;
-    end else begin
-      if (llr_valid) begin
-        if (word_symbols == 4'(SYMBOLS_PER_WORD - 1)) begin
-          word_symbols  <= '0;
-          column_select <= {column_select[BLOCK_COLUMNS-2:0], column_select[BLOCK_COLUMNS-1]};
-        end else begin
-          word_symbols <= word_symbols + 1'b1;
-        end
+    end else if (decision_valid) begin
+      if (word_symbols == 4'(SYMBOLS_PER_WORD - 1)) begin
+        word_symbols  <= '0;
+        column_select <= {column_select[BLOCK_COLUMNS-2:0], column_select[BLOCK_COLUMNS-1]};
+      end else begin
+        word_symbols <= word_symbols + 1'b1;
       end
-      if (codeword_done) begin
-        counting   <= 1'b1;
-        count_step <= '0;
-      end else if (counting) begin
-        count_step <= count_step + 1'b1;
-        if (count_step == 2'(COUNT_STEPS - 1))
-          counting <= 1'b0;
-      end
+    end
+  end
+
+  // The row copies of rotate and clear are the next values of counting and
+  // of the last count step, so they equal counting and count_clear in the
+  // cycle they act. keep: Yosys would merge the four copies into one.
+  for (genvar row = 0; row < ROWS; row++) begin : row_controls
+    (* keep *) always_ff @(posedge clk) begin
+      row_valid[row]  <= llr_valid;
+      row_hard[row]   <= hard_next;
+      row_zero[row]   <= zero_next;
+      row_rotate[row] <= counting_next;
+      row_clear[row]  <= reset || (counting_next && count_step_next == 2'(COUNT_STEPS - 1));
     end
   end
 
@@ -95,17 +145,10 @@ module branch_rank
   // A check with a zero LLR among its inputs is marked erased and counts as
   // failed, so a branch whose LLRs all round to zero in a deep fade never
   // ranks best.
-  logic [7:0]   hard;
-  logic [7:0]   zero;
   logic [Z-1:0] parity  [ROWS];
   logic [Z-1:0] erased  [ROWS];
   logic [Z-1:0] toggles [ROWS];
   logic [Z-1:0] erases  [ROWS];
-
-  for (genvar t = 0; t < 8; t++) begin : hard_decisions
-    assign hard[t] = llr[5*t + 4];
-    assign zero[t] = llr[5*t +: 5] == 5'd0;
-  end
 
   for (genvar row = 0; row < ROWS; row++) begin : rows
     for (genvar position = 0; position < Z; position++) begin : positions
@@ -115,25 +158,25 @@ module branch_rank
         for (int column = 0; column < BLOCK_COLUMNS; column++)
           if (shift(row, column) >= 0 && (position + shift(row, column)) % Z < 8) begin
             toggles[row][position] = toggles[row][position] |
-              (column_select[column] & hard[(position + shift(row, column)) % Z]);
+              (column_select[column] & row_hard[row][(position + shift(row, column)) % Z]);
             erases[row][position] = erases[row][position] |
-              (column_select[column] & zero[(position + shift(row, column)) % Z]);
+              (column_select[column] & row_zero[row][(position + shift(row, column)) % Z]);
           end
       end
     end
 
     always_ff @(posedge clk) begin
-      if (reset_local || count_clear) begin
+      if (row_clear[row]) begin
         parity[row] <= '0;
         erased[row] <= '0;
-      end else if (llr_valid) begin
+      end else if (row_valid[row]) begin
         logic [Z-1:0] toggled;
         logic [Z-1:0] marked;
         toggled = parity[row] ^ toggles[row];
         marked  = erased[row] | erases[row];
         parity[row] <= {toggled[7:0], toggled[Z-1:8]};
         erased[row] <= {marked[7:0], marked[Z-1:8]};
-      end else if (counting) begin
+      end else if (row_rotate[row]) begin
         parity[row] <= {parity[row][7:0], parity[row][Z-1:8]};
         erased[row] <= {erased[row][7:0], erased[row][Z-1:8]};
       end

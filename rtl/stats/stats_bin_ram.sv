@@ -146,16 +146,21 @@ module stats_bin_ram #(
   // The flush and overflow outputs are registered. A flush registered in the
   // last cycle before a reset belongs to a completed take and stays valid.
   // requests_any is registered from the next state, so it matches requests.
+  // It is formed as the OR of the requests that stay, which does not wait for
+  // the RAM, and the one request that the increment may set, which does: the
+  // result's top bit reaches the register through one gate.
   logic [BINS-1:0] requests_next;
+  logic [BINS-1:0] requests_kept;
+  logic            request_set;
 
   always_comb begin
-    requests_next = requests;
-    if (update_stage.valid) begin
-      if (update_stage.operation != INCREMENT)
-        requests_next[update_stage.bin] = 1'b0;
-      else if (result[BIN_WIDTH-1])
-        requests_next[update_stage.bin] = 1'b1;
-    end
+    requests_kept = requests;
+    if (update_stage.valid && update_stage.operation != INCREMENT)
+      requests_kept[update_stage.bin] = 1'b0;
+    request_set   = update_stage.valid && update_stage.operation == INCREMENT && result[BIN_WIDTH-1];
+    requests_next = requests_kept;
+    if (request_set)
+      requests_next[update_stage.bin] = 1'b1;
   end
 
   always_ff @(posedge clk)
@@ -164,7 +169,7 @@ module stats_bin_ram #(
       requests_any <= 1'b0;
     end else begin
       requests     <= requests_next;
-      requests_any <= |requests_next;
+      requests_any <= |requests_kept || request_set;
     end
 
   initial begin

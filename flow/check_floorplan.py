@@ -1,0 +1,76 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_floorplan.py
+# Check that every cell of a placement region was placed inside it
+# ============================================================================
+#
+# Reads the placed netlist that nextpnr wrote (--write) and the regions of
+# flow/floorplan.py. A cell of a region placed outside it, a region with no
+# placed cell, a cell without a location or a missing file fails the check.
+
+import argparse
+import importlib.util
+import json
+import os
+import re
+import sys
+
+BEL = re.compile(r"^X(\d+)/Y(\d+)/")
+
+
+def load_regions(path):
+    spec = importlib.util.spec_from_file_location("floorplan", path)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module.REGIONS, module.SKIPPED_TYPES
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("placed", help="placed netlist written by nextpnr --write")
+    parser.add_argument("--regions", default=os.path.join(os.path.dirname(__file__), "floorplan.py"))
+    args = parser.parse_args()
+
+    regions, skipped = load_regions(args.regions)
+    try:
+        with open(args.placed) as handle:
+            netlist = json.load(handle)
+    except (OSError, ValueError) as error:
+        print("check_floorplan: cannot read %s: %s" % (args.placed, error))
+        return 1
+
+    modules = netlist.get("modules", {})
+    if len(modules) != 1:
+        print("check_floorplan: expected one module in %s, found %d" % (args.placed, len(modules)))
+        return 1
+    cells = next(iter(modules.values())).get("cells", {})
+
+    failures = 0
+    for region, (x0, y0, x1, y1, prefixes) in regions.items():
+        inside = 0
+        outside = []
+        for name, cell in cells.items():
+            if not name.startswith(prefixes) or cell.get("type") in skipped:
+                continue
+            bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
+            match = BEL.match(bel)
+            if not match:
+                outside.append((name, bel or "no location"))
+                continue
+            x, y = int(match.group(1)), int(match.group(2))
+            if x0 <= x <= x1 and y0 <= y <= y1:
+                inside += 1
+            else:
+                outside.append((name, bel))
+        status = "ok" if inside and not outside else "FAIL"
+        print("%-4s region %s (%d,%d)-(%d,%d): %d cells inside, %d outside"
+              % (status, region, x0, y0, x1, y1, inside, len(outside)))
+        for name, bel in outside[:10]:
+            print("       outside: %s at %s" % (name, bel))
+        if status != "ok":
+            failures += 1
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
