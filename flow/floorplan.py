@@ -19,9 +19,9 @@
 # the histograms' names. The histograms are therefore constrained by their
 # bin RAM copies alone, which are all in the receive clock. With the whole
 # histogram in the regions, the first probe of the restructured RTL pulled the
-# drain control's clk_sys logic into both regions and lost a third of
+# drain control's clk_sys logic into both regions and lost about 30 % of
 # clk_sys (68 to 73 MHz at grade 7, against 101 to 102 MHz with the branches
-alone on the earlier RTL).
+# alone on the earlier RTL).
 #
 # The output framer, its announce FIFO and the payload buffer run on clk_sys
 # on the read side and are kept beside the output link's pins (left edge,
