@@ -22,12 +22,18 @@ include flow/flow.mk
 include tb/gate/gate.mk
 include tb/icarus/icarus.mk
 
-.PHONY: test lint synth pack check-pins full results
+.PHONY: test test-serial lint synth pack check-pins full results
 
 # ----------------------------------------------------------------------------
 # CI set
 # ----------------------------------------------------------------------------
-test: lint model-test unit-test tb-short synth pack check-pins mutants
+# The stages run in three groups side by side (tools/run_test.sh); the same
+# stages in one make call are test-serial.
+test:
+	tools/run_test.sh "$(MAKE)"
+	@echo "test: all stages passed"
+
+test-serial: lint model-test unit-test tb-short synth pack check-pins mutants
 	@echo "test: all stages passed"
 
 # ----------------------------------------------------------------------------
