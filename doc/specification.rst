@@ -3313,56 +3313,64 @@ figurehead-ldpc interface.
 13.8 Placement regions
 ----------------------
 
-Each branch's receive logic is kept beside its pins by a placement region,
-which flow/floorplan.py gives nextpnr-ecp5 before placement (--pre-place).
-The regions are listed in the following table in tile coordinates of the
-device, x from 0 at the left edge to 126 at the right, y from 0 at the top
-to 95 at the bottom. Branch A's link pins sit at x = 0 and branch B's at
-x = 126, both on rows 38 to 44 (the Trellis I/O database).
+Each branch's receive logic and the output framer are kept in placement
+regions, which flow/floorplan.py gives nextpnr-ecp5 before placement
+(--pre-place). The regions are listed in the following table in tile
+coordinates of the device, x from 0 at the left edge to 126 at the right, y
+from 0 at the top to 95 at the bottom. Branch A's link pins sit at x = 0 and
+branch B's at x = 126, both on rows 38 to 44, and the output link's at x = 0
+on rows 71 to 77 (the Trellis I/O database).
 
-========  ========================  ================================================
-Region    Tiles                     Cells
-========  ========================  ================================================
-branch_a  x 1 to 46, y 24 to 58     branch_a (link receiver, demapper, soft-bit
-                                    bank, ranking, descriptor FIFO) and the bin
-                                    RAM copies of statistics.branches[0]
-branch_b  x 80 to 125, y 24 to 58   branch_b and the bin RAM copies of
-                                    statistics.branches[1]
-output    x 1 to 30, y 62 to 93     framer (output framer), announce_fifo,
-                                    payload_buffer
-========  ========================  ================================================
+========  ========================  ==================================  ===================
+Region    Tiles                     Cells by name                       Clocks kept
+========  ========================  ==================================  ===================
+branch_a  x 1 to 46, y 24 to 58     branch_a (link receiver, demapper,  clk_rx_a, clk_dec
+                                    soft-bit bank, ranking, descriptor
+                                    FIFO), statistics.branches[0]
+                                    .histogram
+branch_b  x 80 to 125, y 24 to 58   branch_b, statistics.branches[1]    clk_rx_b, clk_dec
+                                    .histogram
+output    x 1 to 30, y 62 to 93     framer (the output framer)          clk_sys
+========  ========================  ==================================  ===================
+
+Cells are chosen by name prefix and then by clock: a flip-flop on a clock
+outside the region's list is left out, and so is every cell named after it.
+Yosys names a flip-flop after the net at the lowest level of the hierarchy
+that it reaches, so the statistics unit's clk_sys drain and window requests
+carry the histograms' names. A region over the histograms by name alone
+pulled that clk_sys logic into both branch regions (clk_sys 68 to 73 MHz at
+grade 7 in a probe); a region over the histograms' bin RAM copies alone left
+the rest of each histogram outside, and run 6 missed clk_rx_b on one seed on
+a path between the two (runs/full/run6). The pads, their I/O logic and delay
+cells and the clock buffers are placed by the constraint file and are not
+constrained.
 
 Each branch region holds the block RAM row at y = 46 (20 sites in
 branch_a, 19 in branch_b, of which each branch uses 18) and the multiplier
-rows at y = 34 and y = 58. The output region lies beside the output link's
-pins (x = 0, rows 71 to 77) and holds the block RAM rows at y = 70 and 82
-(16 sites) for the payload buffer's two. The pads, their I/O logic and delay cells and the clock buffers
-are placed by the constraint file and are not constrained. A region only
-binds the cells listed; other logic may be placed inside it. The static
-placer applies regions during legalisation and refinement but not in its
-global solution, and its refinement swaps a region's cell with an
-unconstrained neighbour without checking the region of the cell it displaces
-(placer1's try_swap_position in the tool's source), so a few cells can end
-just outside a boundary. flow/check_floorplan.py therefore reads the placed
-netlist after every full-size run, lists the cells within four tiles of a
-region as strays, and fails the run's floorplan column if any constrained
-cell lies farther out. The first floorplanned probe left 7 and 4 strays in
-the two branch regions, at most four tiles out, of about 9,900 cells each.
+rows at y = 34 and y = 58. The output framer's announce FIFO and payload
+buffer are not constrained, because their write sides belong to the
+scheduler and the decoder: with both in the output region, run 6 drew the
+scheduler's launch check towards it and lengthened clk_dec's longest path
+to 9 to 10 ns of routing. A region only binds the cells listed; other logic
+may be placed inside it.
 
-Cells are chosen by their names, and Yosys names a flip-flop after the net
-at the lowest level of the hierarchy that it reaches. The statistics unit's
-clk_sys drain requests are therefore named after the histograms they feed,
-and a region over a whole histogram pulled that clk_sys logic into both
-branch regions: clk_sys fell to 68 to 73 MHz at grade 7 in that probe. Only
-the histograms' bin RAM copies, which run on the receive clock alone, are
-constrained.
+The static placer applies regions during legalisation and refinement but
+not in its global solution, and its refinement swaps a region's cell with
+an unconstrained neighbour without checking the region of the cell it
+displaces (placer1's try_swap_position in the tool's source), so a few
+cells can end just outside a boundary. flow/check_floorplan.py therefore
+reads the placed netlist after every full-size run, with the same selection
+as the placer's script, lists the cells within eight tiles of a region as
+strays, and fails the run's floorplan column if any selected cell lies
+farther out. Run 6 left up to 13 cells of a region outside it, at most six
+tiles out.
 
 Run 5, without regions, placed branch A's framer at x = 86 to 98 and both
 rankings' parity registers at x = 3 to 13, so the receive clocks' longest
 paths crossed most of the die with 7.3 to 9.2 ns of routing
 (runs/full/run5). With the two branch regions alone, the output framer
-still spread over x = 17 to 79 and y = 15 to 81, and its longest clk_sys
-path had 8.2 ns of routing (runs/full/run6, probe records).
+spread over x = 17 to 79 and y = 15 to 81, and its longest clk_sys path had
+8.2 ns of routing (runs/full/run6, probes).
 
 14. Clock crossings
 ===================

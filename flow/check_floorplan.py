@@ -8,9 +8,10 @@
 # flow/floorplan.py. nextpnr's refinement swaps a cell of a region with an
 # unconstrained neighbour without checking the region of the cell it
 # displaces (placer1's try_swap_position, read in the tool's source), so a
-# few cells can end just outside the boundary. Those within MARGIN tiles are
-# counted and listed as strays; a cell farther out, a region with no placed
-# cell, a cell without a location or a missing file fails the check.
+# few cells can end just outside the boundary: run 6 left up to 13 cells per
+# region outside, at most 6 tiles out. Those within MARGIN tiles are counted and
+# listed as strays; a cell farther out, a region with no placed cell, a cell
+# without a location or a missing file fails the check.
 
 import argparse
 import importlib.util
@@ -20,14 +21,32 @@ import re
 import sys
 
 BEL = re.compile(r"^X(\d+)/Y(\d+)/")
-MARGIN = 4
+MARGIN = 8
 
 
-def load_regions(path):
+def load_floorplan(path):
     spec = importlib.util.spec_from_file_location("floorplan", path)
     module = importlib.util.module_from_spec(spec)
     spec.loader.exec_module(module)
-    return module.REGIONS, module.SKIPPED_TYPES
+    return module
+
+
+def cell_rows(module):
+    """(name, type, clock net name) of every cell, as the floorplan selects them."""
+    bit_names = {}
+    for net, entry in module.get("netnames", {}).items():
+        for bit in entry.get("bits", []):
+            if isinstance(bit, int):
+                bit_names.setdefault(bit, net)
+    rows = []
+    for name, cell in module.get("cells", {}).items():
+        clock = None
+        if cell.get("type") == "TRELLIS_FF":
+            bits = cell.get("connections", {}).get("CLK", [])
+            if bits and isinstance(bits[0], int):
+                clock = bit_names.get(bits[0])
+        rows.append((name, cell.get("type"), clock))
+    return rows
 
 
 def main():
@@ -36,7 +55,7 @@ def main():
     parser.add_argument("--regions", default=os.path.join(os.path.dirname(__file__), "floorplan.py"))
     args = parser.parse_args()
 
-    regions, skipped = load_regions(args.regions)
+    floorplan = load_floorplan(args.regions)
     try:
         with open(args.placed) as handle:
             netlist = json.load(handle)
@@ -48,16 +67,17 @@ def main():
     if len(modules) != 1:
         print("check_floorplan: expected one module in %s, found %d" % (args.placed, len(modules)))
         return 1
-    cells = next(iter(modules.values())).get("cells", {})
+    module = next(iter(modules.values()))
+    cells = module.get("cells", {})
+    chosen = floorplan.select(cell_rows(module))
 
     failures = 0
-    for region, (x0, y0, x1, y1, prefixes) in regions.items():
+    for region, (x0, y0, x1, y1, _prefixes, _clocks) in floorplan.REGIONS.items():
         inside = 0
         strays = []
         outside = []
-        for name, cell in cells.items():
-            if not name.startswith(prefixes) or cell.get("type") in skipped:
-                continue
+        for name in chosen[region]:
+            cell = cells[name]
             bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
             match = BEL.match(bel)
             if not match:

@@ -14,44 +14,68 @@
 # cells from spreading across the die, where run 5 found the ranking of
 # branch A split between columns 10 and 90.
 #
-# Cells are chosen by name, and Yosys names a register after the net at the
-# lowest level it reaches: the statistics unit's clk_sys drain requests carry
-# the histograms' names. The histograms are therefore constrained by their
-# bin RAM copies alone, which are all in the receive clock. With the whole
-# histogram in the regions, the first probe of the restructured RTL pulled the
-# drain control's clk_sys logic into both regions and lost about 30 % of
-# clk_sys (68 to 73 MHz at grade 7, against 101 to 102 MHz with the branches
-# alone on the earlier RTL).
+# Cells are chosen by name prefix and then by clock. Yosys names a register
+# after the net at the lowest level it reaches, so the statistics unit's
+# clk_sys drain and window requests carry the histograms' names; with the
+# whole histograms in the regions by name alone, the first probe of the
+# restructured RTL pulled that clk_sys logic into both regions and lost
+# about 30 % of clk_sys (68 to 73 MHz at grade 7, against 101 to 102 MHz with
+# the branches alone on the earlier RTL). A flip-flop whose clock is not one
+# of its region's clocks is therefore left out, and so is every cell named
+# after it (its enable and reset logic). Run 6, which took the histograms'
+# bin RAM copies alone, drew the rest of branch B's histogram out of the
+# region and missed clk_rx_b on one seed through it.
 #
-# The output framer, its announce FIFO and the payload buffer run on clk_sys
-# on the read side and are kept beside the output link's pins (left edge,
-# rows 71 to 77) in a third region, which holds two block RAM rows (y = 70
-# and 82, 16 sites) for the buffer's two; in run 5 and in the first
-# floorplanned probe the output framer spread over x = 17 to 79 and
-# y = 15 to 81.
+# The output framer runs on clk_sys and is kept beside the output link's pins
+# (left edge, rows 71 to 77) in a third region: in run 5 and in the first
+# floorplanned probe it spread over x = 17 to 79 and y = 15 to 81. Its
+# announce FIFO and payload buffer are left free, because their write sides
+# belong to the scheduler and the decoder: with both in the region, run 6
+# drew the scheduler's launch check towards it and lengthened clk_dec's
+# longest path to 9 to 10 ns of routing.
 #
 # The I/O cells of the pins are fixed by the constraint file and are left
 # out, and so are the global clock buffers.
 
 REGIONS = {
-    # name: (x0, y0, x1, y1, cell name prefixes)
-    "branch_a": (1, 24, 46, 58, ("branch_a.", "statistics.branches[0].histogram.copies[")),
-    "branch_b": (80, 24, 125, 58, ("branch_b.", "statistics.branches[1].histogram.copies[")),
-    "output": (1, 62, 30, 93, ("framer.", "announce_fifo.", "payload_buffer.")),
+    # name: (x0, y0, x1, y1, cell name prefixes, clock net name parts)
+    "branch_a": (1, 24, 46, 58, ("branch_a.", "statistics.branches[0].histogram."), ("rxa_clk", "clk_dec")),
+    "branch_b": (80, 24, 125, 58, ("branch_b.", "statistics.branches[1].histogram."), ("rxb_clk", "clk_dec")),
+    "output": (1, 62, 30, 93, ("framer.",), ("clk_sys",)),
 }
 
 SKIPPED_TYPES = {"TRELLIS_IO", "DCCA", "DCSC", "EHXPLLL", "IOLOGIC", "SIOLOGIC", "DELAYF", "DELAYG"}
 
 
+def select(cells):
+    """Cells of each region from (name, type, clock net name or None) rows."""
+    chosen = {}
+    for region, (_x0, _y0, _x1, _y1, prefixes, clocks) in REGIONS.items():
+        rows = [row for row in cells if row[0].startswith(prefixes) and row[1] not in SKIPPED_TYPES]
+        stems = []
+        for name, kind, clock in rows:
+            if kind == "TRELLIS_FF" and clock is not None and not any(part in clock for part in clocks):
+                stems.append(name.split("_TRELLIS_FF_Q")[0])
+        stems = tuple(stems)
+        chosen[region] = {name: kind for name, kind, _clock in rows
+                          if not (stems and name.startswith(stems))}
+    return chosen
+
+
 def apply(ctx):
-    for region, (x0, y0, x1, y1, prefixes) in REGIONS.items():
+    rows = []
+    for name, cell in ctx.cells:
+        clock = None
+        if cell.type == "TRELLIS_FF" and "CLK" in cell.ports and cell.ports["CLK"].net is not None:
+            clock = cell.ports["CLK"].net.name
+        rows.append((name, cell.type, clock))
+    chosen = select(rows)
+    for region, (x0, y0, x1, y1, _prefixes, _clocks) in REGIONS.items():
         ctx.createRectangularRegion(region, x0, y0, x1, y1)
         constrained = {}
-        for name, cell in ctx.cells:
-            if not name.startswith(prefixes) or cell.type in SKIPPED_TYPES:
-                continue
+        for name, kind in chosen[region].items():
             ctx.constrainCellToRegion(name, region)
-            constrained[cell.type] = constrained.get(cell.type, 0) + 1
+            constrained[kind] = constrained.get(kind, 0) + 1
         summary = ", ".join("%s %d" % item for item in sorted(constrained.items()))
         print("floorplan: region %s (%d,%d)-(%d,%d): %s" % (region, x0, y0, x1, y1, summary))
         if not constrained:
@@ -59,6 +83,6 @@ def apply(ctx):
 
 
 # nextpnr runs this file with its context in the globals; flow/check_floorplan.py
-# imports it for the table alone.
+# imports it for the table and the selection alone.
 if "ctx" in globals():
     apply(ctx)

@@ -491,7 +491,22 @@ module statistics
   logic               codeword_idle;
 
   assign alive         = {rx_b_alive, rx_a_alive};
-  assign drain_launch  = !sys_reset && ((drain_write && !drain_busy) || (drain_again && !drain_busy));
+  // The launch reaches the drain state machines through a register: the
+  // DRAIN write or the repeat request sets DRAIN_BUSY at once, as before,
+  // and the branch and codeword drains start one cycle later, through no
+  // logic. In run 6 the bus decode, the launch and the state machines' next
+  // states made one path of 13 to 17 LUT levels, the longest of clk_sys.
+  // DRAIN_BUSY cannot clear in the cycle between, when every drain is still
+  // idle.
+  logic launch_now;
+  logic drain_launch_held = 1'b0;
+
+  assign launch_now = !sys_reset && (drain_write || drain_again) && !drain_busy;
+
+  always_ff @(posedge clk_sys)
+    drain_launch_held <= launch_now;
+
+  assign drain_launch  = drain_launch_held && !sys_reset;
   assign codeword_drain_start = drain_launch;
   assign codeword_idle = !codeword_draining;
 
@@ -507,17 +522,20 @@ module statistics
       for (int branch = 0; branch < 2; branch++)
         branch_drain[branch] <= BRANCH_IDLE;
     end else begin
-      if (drain_launch) begin
-        drain_busy        <= 1'b1;
-        drain_again       <= 1'b0;
-        codeword_draining <= 1'b1;
-        for (int branch = 0; branch < 2; branch++)
-          branch_drain[branch] <= BRANCH_REQUEST;
+      if (launch_now) begin
+        drain_busy  <= 1'b1;
+        drain_again <= 1'b0;
       end else if (drain_busy) begin
         if (drain_write)
           drain_again <= 1'b1;
-        if (branch_idle == 2'b11 && codeword_idle)
+        if (branch_idle == 2'b11 && codeword_idle && !drain_launch_held)
           drain_busy <= 1'b0;
+      end
+
+      if (drain_launch) begin
+        codeword_draining <= 1'b1;
+        for (int branch = 0; branch < 2; branch++)
+          branch_drain[branch] <= BRANCH_REQUEST;
       end
 
       if (codeword_draining && !codeword_sweeping && !drain_launch && !queue_valid

@@ -114,6 +114,24 @@ module stats_dual_clock_fifo #(
 
   // entries written as seen here, and entries handed out of the head
   assign read_written = write_pointer_at_read;
-  assign read_taken   = read_pointer - {{DEPTH_LOG2{1'b0}}, head_valid};
+  // The count of entries handed out is kept in a register of its own, which
+  // moves on every read; it equals read_pointer less the head, which is what
+  // it replaces, because a fetch moves the pointer and fills the head in the
+  // same cycle. The subtraction had put a carry chain between the head and
+  // the drain's comparison with it (run 6, clk_sys).
+  logic [DEPTH_LOG2:0] taken = '0;
+
+  always_ff @(posedge read_clk)
+    if (read_valid && read_enable)
+      taken <= taken + 1'b1;
+
+  assign read_taken = taken;
+
+`ifndef SYNTHESIS
+  always @(posedge read_clk)
+    assert (taken == read_pointer - {{DEPTH_LOG2{1'b0}}, head_valid})
+      else $error("stats_dual_clock_fifo: taken count %0d differs from read pointer %0d less head %0d",
+                  taken, read_pointer, head_valid);
+`endif
 
 endmodule
