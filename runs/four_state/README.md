@@ -42,3 +42,15 @@ the run in its 150 µs power-up wait with every pin at its rest level.
 
 Not covered: the HyperRAM transactions and QSPI accesses, which start only
 after 150 µs or with a host, and every internal data path.
+
+## Run 3, commit 642d59f (restructured ranking, framer, FIFO flags and statistics drain)
+
+The same run on the RTL of run 7, after the ranking's per-row decision
+stage, the framer's header decision on the byte after the CRC byte, the
+Gray-code FIFO flags, the output framer's registered next-head distance and
+the statistics unit's registered drain launch and taken count.
+
+    four-state: 5500 clk_sys cycles checked, 0 unknown values
+    four-state: pass
+
+Not covered: as in run 2.
