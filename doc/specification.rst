@@ -3324,11 +3324,11 @@ on rows 71 to 77 (the Trellis I/O database).
 ========  ========================  ==================================  ===================
 Region    Tiles                     Cells by name                       Clocks kept
 ========  ========================  ==================================  ===================
-branch_a  x 1 to 46, y 24 to 58     branch_a (link receiver, demapper,  clk_rx_a, clk_dec
+branch_a  x 1 to 46, y 24 to 58     branch_a (link receiver, demapper,  clk_rx_a
                                     soft-bit bank, ranking, descriptor
                                     FIFO), statistics.branches[0]
                                     .histogram
-branch_b  x 80 to 125, y 24 to 58   branch_b, statistics.branches[1]    clk_rx_b, clk_dec
+branch_b  x 80 to 125, y 24 to 58   branch_b, statistics.branches[1]    clk_rx_b
                                     .histogram
 output    x 1 to 30, y 62 to 93     framer (the output framer)          clk_sys
 ========  ========================  ==================================  ===================
@@ -3341,8 +3341,14 @@ carry the histograms' names. A region over the histograms by name alone
 pulled that clk_sys logic into both branch regions (clk_sys 68 to 73 MHz at
 grade 7 in a probe); a region over the histograms' bin RAM copies alone left
 the rest of each histogram outside, and run 6 missed clk_rx_b on one seed on
-a path between the two (runs/full/run6). The pads, their I/O logic and delay
-cells and the clock buffers are placed by the constraint file and are not
+a path between the two (runs/full/run6). Each branch's clk_dec side (the
+bank's read address and output registers and the descriptor FIFO's read
+side) is left free too, by clock and, for the bank's read address logic,
+which has no flip-flop of its own, by the excluded name prefix
+branch_a.bank.read\_ or branch_b.bank.read\_: it lies between the bank and
+the combiner, and run 7 found a LUT of it 10 to 15 tiles outside its
+region. The bank's block RAMs stay in the region. The pads, their I/O logic and delay cells and
+the clock buffers are placed by the constraint file and are not
 constrained.
 
 Each branch region holds the block RAM row at y = 46 (20 sites in
@@ -3363,7 +3369,8 @@ reads the placed netlist after every full-size run, with the same selection
 as the placer's script, lists the cells within eight tiles of a region as
 strays, and fails the run's floorplan column if any selected cell lies
 farther out. Run 6 left up to 13 cells of a region outside it, at most six
-tiles out.
+tiles out, and run 7 left up to 11, at most eight tiles out, apart from the
+clk_dec LUT above.
 
 Run 5, without regions, placed branch A's framer at x = 86 to 98 and both
 rankings' parity registers at x = 3 to 13, so the receive clocks' longest

@@ -58,7 +58,10 @@ module rx_branch
   reset_sync rx_reset_synchronizer (
     .clk           (rx_clk),
     .reset_request (rx_reset_request),
-    .reset         (rx_reset)
+    .reset         (rx_reset),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .reset_copy    ()
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
   gray_time_sync time_synchronizer (

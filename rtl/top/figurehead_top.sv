@@ -38,6 +38,7 @@ module figurehead_top
   logic        clk_dec;
   logic        pll_locked;
   logic        sys_reset;
+  logic        sys_reset_hram;
   logic        dec_reset;
   logic        rx_a_reset_request;
   logic        rx_b_reset_request;
@@ -65,6 +66,7 @@ module figurehead_top
     .clk_dec            (clk_dec),
     .pll_locked         (pll_locked),
     .sys_reset          (sys_reset),
+    .sys_reset_hram     (sys_reset_hram),
     .dec_reset          (dec_reset),
     .rx_a_reset_request (rx_a_reset_request),
     .rx_b_reset_request (rx_b_reset_request),
@@ -553,7 +555,7 @@ module figurehead_top
   hyperram_controller hyperram (
     .clk_sys              (clk_sys),
     .clk_sys90            (clk_sys90),
-    .sys_reset            (sys_reset),
+    .sys_reset            (sys_reset_hram),
     .hr_ck_p              (hr_ck_p),
     .hr_ck_n              (hr_ck_n),
     .hr_cs_n              (hr_cs_n),
