@@ -2094,7 +2094,12 @@ pointer into a register, so the crossing takes three cycles of the receiving
 clock. The FIFO's read side refills its head register in the cycle after a
 pop.
 
-A drain runs as follows. The codeword bins are swept in clk_sys. For each
+A drain runs as follows. It starts one clk_sys cycle after DRAIN_BUSY
+rises, when a registered copy of the launch reaches the codeword sweep and
+the two branch state machines; the register cuts the register bus decode
+from the state machines' next-state logic, which made one path of up to 17
+LUT levels in run 6. DRAIN_BUSY cannot clear in the cycle between. The
+codeword bins are swept in clk_sys. For each
 branch whose clock monitor reports it alive, the sys side toggles a drain
 request, which reaches the receive domain through two flip-flops. The
 receive side starts a sweep when the request differs from its acknowledge,
