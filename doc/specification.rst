@@ -3080,7 +3080,18 @@ qspi_io          inout  4     pins, sampled through two flip-flops
 irq_n            out    1     pin, driven low while irq_active is high, else released
 irq_active       in     1     from host_registers
 reg_*            out          register bus, reg_read_data in
+reg_*_stats      out    1,16  reg_read_stats and reg_address_stats, copies of reg_read
+                              and reg_address for the statistics unit
+reg_*_hram       out    1,16  reg_read_hram and reg_address_hram, the same for the
+                              HyperRAM controller
 ===============  =====  ====  ===========================================================
+
+The copies are separate flip-flops loaded from the same next values as
+reg_read and reg_address, so they equal them in every cycle; each of the
+two blocks decodes its reads and writes from its own copy. In run 8 the
+three blocks' address decodes had been merged by synthesis and spread over
+the die, and the HyperRAM controller's read path from reg_address was the
+longest clk_sys path on grade 7 seeds 2 and 3 (runs/full/run8).
 
 The register block's ports are listed below. Every status input in clk_sys
 is a register output of its unit. The clk_dec and receive-domain inputs are
@@ -3335,7 +3346,9 @@ branch_a  x 1 to 46, y 24 to 58     branch_a (link receiver, demapper,  clk_rx_a
                                     .histogram
 branch_b  x 80 to 125, y 24 to 58   branch_b, statistics.branches[1]    clk_rx_b
                                     .histogram
-output    x 1 to 30, y 62 to 93     framer (the output framer)          clk_sys
+output    x 1 to 30, y 62 to 93     framer (the output framer), less    clk_sys
+                                    framer.empty_dropped* and
+                                    framer.late_dropped*
 ========  ========================  ==================================  ===================
 
 Cells are chosen by name prefix and then by clock: a flip-flop on a clock
@@ -3352,7 +3365,11 @@ side) is left free too, by clock and, for the bank's read address logic,
 which has no flip-flop of its own, by the excluded name prefix
 branch_a.bank.read\_ or branch_b.bank.read\_: it lies between the bank and
 the combiner, and run 7 found a LUT of it 10 to 15 tiles outside its
-region. The bank's block RAMs stay in the region. The pads, their I/O logic and delay cells and
+region. The bank's block RAMs stay in the region. The output framer's
+dropped-frame pulses feed the host block's counters, and synthesis names
+part of the host's address decode after them, so cells with those two
+prefixes are left out of the output region: in run 8 they lay up to 16
+tiles outside it, on the longest clk_sys path of two grade-7 seeds. The pads, their I/O logic and delay cells and
 the clock buffers are placed by the constraint file and are not
 constrained.
 

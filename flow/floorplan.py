@@ -32,6 +32,11 @@
 # displaced by the refinement, and its place is between the bank and the
 # combiner anyway. The bank's block RAMs stay in the region.
 #
+# The output framer's dropped-frame pulses feed the host block's counters,
+# and Yosys names part of the host's address decode after them; those cells
+# are left out of the output region, where run 8 found them up to 16 tiles
+# outside it and on the longest clk_sys path of grade 7 seeds 2 and 3.
+#
 # The output framer runs on clk_sys and is kept beside the output link's pins
 # (left edge, rows 71 to 77) in a third region: in run 5 and in the first
 # floorplanned probe it spread over x = 17 to 79 and y = 15 to 81. Its
@@ -49,7 +54,7 @@ REGIONS = {
                  ("branch_a.bank.read_",)),
     "branch_b": (80, 24, 125, 58, ("branch_b.", "statistics.branches[1].histogram."), ("rxb_clk",),
                  ("branch_b.bank.read_",)),
-    "output": (1, 62, 30, 93, ("framer.",), ("clk_sys",), ()),
+    "output": (1, 62, 30, 93, ("framer.",), ("clk_sys",), ("framer.empty_dropped", "framer.late_dropped")),
 }
 
 SKIPPED_TYPES = {"TRELLIS_IO", "DCCA", "DCSC", "EHXPLLL", "IOLOGIC", "SIOLOGIC", "DELAYF", "DELAYG"}

@@ -17,7 +17,14 @@ module qspi_target (
   output logic        reg_read,
   output logic [15:0] reg_address,
   output logic [31:0] reg_write_data,
-  input  logic [31:0] reg_read_data
+  input  logic [31:0] reg_read_data,
+
+  // copies of reg_read and reg_address for the statistics unit and the
+  // HyperRAM controller, equal to them in every cycle
+  output logic        reg_read_stats,
+  output logic [15:0] reg_address_stats,
+  output logic        reg_read_hram,
+  output logic [15:0] reg_address_hram
 );
 
   localparam logic [7:0] COMMAND_WRITE = 8'h02;
@@ -134,19 +141,42 @@ module qspi_target (
   assign word_done    = selected && sclk_rise && phase == PHASE_WRITE &&
                         nibble_count == 3'd7;
 
-  always_ff @(posedge clk_sys) begin
-    if (reset) begin
-      reg_write <= 1'b0;
-      reg_read  <= 1'b0;
-    end else begin
-      reg_write <= word_done;
-      reg_read  <= (address_done && command == COMMAND_READ) || read_next;
-    end
+  // The address and the read strobe are registered three times from the same
+  // next values: once for the device block and the bus, and once each for
+  // the statistics unit and the HyperRAM controller, whose read decodes start
+  // from their own copy. In run 8 the address decode of all three blocks
+  // was shared and spread, and the HyperRAM controller's read path was the
+  // longest of clk_sys on grade 7 seed 3.
+  logic        reg_read_next;
+  logic [15:0] reg_address_next;
 
+  always_comb begin
+    reg_read_next    = !reset && ((address_done && command == COMMAND_READ) || read_next);
+    reg_address_next = reg_address;
     if (address_done)
-      reg_address <= {shift_in[11:0], io_sample};
+      reg_address_next = {shift_in[11:0], io_sample};
     else if (reg_write || reg_read)
-      reg_address <= reg_address + 16'd4;
+      reg_address_next = reg_address + 16'd4;
+  end
+
+  always_ff @(posedge clk_sys) begin
+    if (reset)
+      reg_write <= 1'b0;
+    else
+      reg_write <= word_done;
+    reg_read    <= reg_read_next;
+    reg_address <= reg_address_next;
+  end
+
+  // keep: Yosys would merge the copies with the registers above.
+  (* keep *) always_ff @(posedge clk_sys) begin
+    reg_read_stats    <= reg_read_next;
+    reg_address_stats <= reg_address_next;
+    reg_read_hram     <= reg_read_next;
+    reg_address_hram  <= reg_address_next;
+  end
+
+  always_ff @(posedge clk_sys) begin
 
     if (word_done)
       reg_write_data <= {shift_in[27:0], io_sample};

@@ -432,6 +432,10 @@ module figurehead_top
   logic        reg_write;
   logic        reg_read;
   logic [15:0] reg_address;
+  logic        reg_read_stats;
+  logic [15:0] reg_address_stats;
+  logic        reg_read_hram;
+  logic [15:0] reg_address_hram;
   logic [31:0] reg_write_data;
   logic [31:0] reg_read_data;
   logic [31:0] stats_read_data;
@@ -488,8 +492,8 @@ module figurehead_top
     .rmw_done             (rmw_done),
     .rmw_saturated        (rmw_saturated),
     .reg_write            (reg_write),
-    .reg_read             (reg_read),
-    .reg_address          (reg_address),
+    .reg_read             (reg_read_stats),
+    .reg_address          (reg_address_stats),
     .reg_write_data       (reg_write_data),
     .reg_read_data        (stats_read_data),
     .capture_dropped_busy (capture_dropped_busy),
@@ -575,8 +579,8 @@ module figurehead_top
     .stage_read_data      (stage_read_data),
     .capture_dropped_busy (capture_dropped_busy),
     .reg_write            (reg_write),
-    .reg_read             (reg_read),
-    .reg_address          (reg_address),
+    .reg_read             (reg_read_hram),
+    .reg_address          (reg_address_hram),
     .reg_write_data       (reg_write_data),
     .reg_read_data        (hram_read_data),
     .hram_ready           (hram_ready),
@@ -603,7 +607,11 @@ module figurehead_top
     .reg_read       (reg_read),
     .reg_address    (reg_address),
     .reg_write_data (reg_write_data),
-    .reg_read_data  (reg_read_data)
+    .reg_read_data  (reg_read_data),
+    .reg_read_stats    (reg_read_stats),
+    .reg_address_stats (reg_address_stats),
+    .reg_read_hram     (reg_read_hram),
+    .reg_address_hram  (reg_address_hram)
   );
 
   host_registers host (
