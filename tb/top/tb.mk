@@ -51,11 +51,19 @@ tb-short: tb-build refmodel
 tb-long: tb-build refmodel
 	$(TB_RUN) $(TB_LONG_LIST) $(TB_LONG_LIMIT) $(TB_BIN) $(TB_DIR)/runs_long
 
-# Line coverage of rtl/ over the CI traces, against the release bar of 90 %
+# Line coverage of rtl/ over the CI traces, against the release bar of 90 %.
+# The figure is printed even when a trace fails, but the target then fails:
+# a trace that failed or ran out of time leaves its lines out of the figure.
+# The instrumented model runs slower, hence its own time limit.
+TB_COVERAGE_LIMIT ?= 600
+
 tb-coverage: tb-build-coverage
 	rm -rf $(TB_DIR)/coverage
-	TB_COVERAGE=1 $(TB_RUN) $(TB_CI_LIST) $(TB_TIME_LIMIT) $(TB_COV_BIN) $(TB_DIR)/coverage || true
+	TB_COVERAGE=1 $(TB_RUN) $(TB_CI_LIST) $(TB_COVERAGE_LIMIT) $(TB_COV_BIN) $(TB_DIR)/coverage; \
+	  echo $$? > $(TB_DIR)/coverage_traces.status
 	verilator_coverage --write $(TB_DIR)/coverage/merged.dat $(TB_DIR)/coverage/*/coverage.dat
 	verilator_coverage --write-info $(TB_DIR)/coverage/merged.info $(TB_DIR)/coverage/merged.dat
 	verilator_coverage --annotate $(TB_DIR)/coverage/annotated $(TB_DIR)/coverage/merged.dat
 	python3 tb/top/coverage_summary.py $(TB_DIR)/coverage/merged.info --under rtl/ --bar 90
+	@test "$$(cat $(TB_DIR)/coverage_traces.status)" = 0 || \
+	  { echo "tb-coverage: a CI trace failed under coverage, so the figure above is incomplete"; exit 1; }
