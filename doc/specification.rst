@@ -764,13 +764,15 @@ positions per row per cycle, and cleared. The magnitude sum adds the eight
 magnitudes of each symbol.
 
 The symbols are registered at the ranking's input, and the hard decisions
-and zero flags of each symbol are registered once more in four copies, one
-per row block, each with its own copy of the row's enable, rotate and clear.
-A copy drives only the 192 parity and erasure flip-flops of its row, so no
-net of the ranking fans out over all 768 of them; in run 5 that fan-out was
-the longest path of both receive clocks. The codeword position counters run
-on the decision stage, so every row sees the symbol and its column in the
-same cycle. Both figures reach the framer nine cycles after the codeword's
+and zero flags of each symbol are registered once more, with the parity
+registers' enable, rotate and clear, so the 768 parity and erasure
+flip-flops are fed from registers through one or two LUT levels; in run 5
+the zero flags' comparison and its fan-out were the longest path of both
+receive clocks. (Four copies of this stage, one per row block, were written
+first; synthesis merges identical flip-flops whatever their keep attribute,
+so the netlists of runs 6 to 9 held one copy, and the RTL now has one.) The
+codeword position counters run on the decision stage, so every row sees
+the symbol and its column in the same cycle. Both figures reach the framer nine cycles after the codeword's
 last LLRs: the input register, the decision stage, four counting cycles,
 and the group counts, the half sums and the totals.
 
@@ -3080,18 +3082,25 @@ qspi_io          inout  4     pins, sampled through two flip-flops
 irq_n            out    1     pin, driven low while irq_active is high, else released
 irq_active       in     1     from host_registers
 reg_*            out          register bus, reg_read_data in
-reg_*_stats      out    1,16  reg_read_stats and reg_address_stats, copies of reg_read
-                              and reg_address for the statistics unit
-reg_*_hram       out    1,16  reg_read_hram and reg_address_hram, the same for the
-                              HyperRAM controller
+reg_*_stats      out          the register bus one cycle later, for the statistics unit
+reg_*_hram       out          the register bus one cycle later, for the HyperRAM controller
 ===============  =====  ====  ===========================================================
 
-The copies are separate flip-flops loaded from the same next values as
-reg_read and reg_address, so they equal them in every cycle; each of the
-two blocks decodes its reads and writes from its own copy. In run 8 the
-three blocks' address decodes had been merged by synthesis and spread over
-the die, and the HyperRAM controller's read path from reg_address was the
-longest clk_sys path on grade 7 seeds 2 and 3 (runs/full/run8).
+The statistics unit and the HyperRAM controller take the register bus
+(reg_write, reg_read, reg_address and reg_write_data) through a register
+stage in the target, so a write or a read reaches them one cycle later than
+the device block, and their read data reaches reg_read_data one cycle later
+too. The device block delays its own read data by one register to meet
+theirs, and the target takes the word two cycles after its reg_read. Each
+block still answers in the cycle after the reg_read that it sees. A write
+reaching the two blocks one cycle later is safe because a read never
+follows a write within 16 cycles. In runs 8 and 9 the HyperRAM
+controller's read path from reg_address, through an address decode that
+synthesis had shared between the three blocks and spread over the die, was
+the longest clk_sys path on grade 7 (runs/full/run8, run9). Separate
+same-cycle copies of reg_address, tried in run 9, were merged by synthesis
+into one; the stage keeps its purpose when merged, since it adds a cycle
+rather than a copy.
 
 The register block's ports are listed below. Every status input in clk_sys
 is a register output of its unit. The clk_dec and receive-domain inputs are

@@ -19,12 +19,16 @@ module qspi_target (
   output logic [31:0] reg_write_data,
   input  logic [31:0] reg_read_data,
 
-  // copies of reg_read and reg_address for the statistics unit and the
-  // HyperRAM controller, equal to them in every cycle
+  // the register bus one cycle later, for the statistics unit and for the
+  // HyperRAM controller, whose read data comes back one cycle later too
+  output logic        reg_write_stats,
   output logic        reg_read_stats,
   output logic [15:0] reg_address_stats,
+  output logic [31:0] reg_write_data_stats,
+  output logic        reg_write_hram,
   output logic        reg_read_hram,
-  output logic [15:0] reg_address_hram
+  output logic [15:0] reg_address_hram,
+  output logic [31:0] reg_write_data_hram
 );
 
   localparam logic [7:0] COMMAND_WRITE = 8'h02;
@@ -141,48 +145,53 @@ module qspi_target (
   assign word_done    = selected && sclk_rise && phase == PHASE_WRITE &&
                         nibble_count == 3'd7;
 
-  // The address and the read strobe are registered three times from the same
-  // next values: once for the device block and the bus, and once each for
-  // the statistics unit and the HyperRAM controller, whose read decodes start
-  // from their own copy. In run 8 the address decode of all three blocks
-  // was shared and spread, and the HyperRAM controller's read path was the
-  // longest of clk_sys on grade 7 seed 3.
-  logic        reg_read_next;
-  logic [15:0] reg_address_next;
-
-  always_comb begin
-    reg_read_next    = !reset && ((address_done && command == COMMAND_READ) || read_next);
-    reg_address_next = reg_address;
-    if (address_done)
-      reg_address_next = {shift_in[11:0], io_sample};
-    else if (reg_write || reg_read)
-      reg_address_next = reg_address + 16'd4;
-  end
-
   always_ff @(posedge clk_sys) begin
-    if (reset)
+    if (reset) begin
       reg_write <= 1'b0;
-    else
+      reg_read  <= 1'b0;
+    end else begin
       reg_write <= word_done;
-    reg_read    <= reg_read_next;
-    reg_address <= reg_address_next;
-  end
+      reg_read  <= (address_done && command == COMMAND_READ) || read_next;
+    end
 
-  // keep: Yosys would merge the copies with the registers above.
-  (* keep *) always_ff @(posedge clk_sys) begin
-    reg_read_stats    <= reg_read_next;
-    reg_address_stats <= reg_address_next;
-    reg_read_hram     <= reg_read_next;
-    reg_address_hram  <= reg_address_next;
-  end
-
-  always_ff @(posedge clk_sys) begin
+    if (address_done)
+      reg_address <= {shift_in[11:0], io_sample};
+    else if (reg_write || reg_read)
+      reg_address <= reg_address + 16'd4;
 
     if (word_done)
       reg_write_data <= {shift_in[27:0], io_sample};
+  end
 
-    read_return <= reg_read;
-    if (read_return)
+  // The statistics unit and the HyperRAM controller sit far from the QSPI
+  // pins and from each other, so each takes the bus through a register stage
+  // of its own, and its read data reaches reg_read_data one cycle later than
+  // the device block's. The device block delays its read data by the same
+  // cycle, and the target takes the word two cycles after reg_read. In runs
+  // 8 and 9 the address decode of the HyperRAM controller's read path was
+  // the longest clk_sys path on grade 7. A write reaches the two blocks one
+  // cycle later; a read never follows a write within 16 cycles.
+  // keep: Yosys would merge the two stages into one.
+  (* keep *) always_ff @(posedge clk_sys) begin
+    reg_write_stats      <= reg_write;
+    reg_read_stats       <= reg_read;
+    reg_address_stats    <= reg_address;
+    reg_write_data_stats <= reg_write_data;
+  end
+
+  (* keep *) always_ff @(posedge clk_sys) begin
+    reg_write_hram      <= reg_write;
+    reg_read_hram       <= reg_read;
+    reg_address_hram    <= reg_address;
+    reg_write_data_hram <= reg_write_data;
+  end
+
+  logic read_return_late = 1'b0;
+
+  always_ff @(posedge clk_sys) begin
+    read_return      <= reg_read;
+    read_return_late <= read_return;
+    if (read_return_late)
       read_word <= reg_read_data;
   end
 

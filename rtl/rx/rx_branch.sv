@@ -58,10 +58,7 @@ module rx_branch
   reset_sync rx_reset_synchronizer (
     .clk           (rx_clk),
     .reset_request (rx_reset_request),
-    .reset         (rx_reset),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .reset_copy    ()
-    /* verilator lint_on PINCONNECTEMPTY */
+    .reset         (rx_reset)
   );
 
   gray_time_sync time_synchronizer (

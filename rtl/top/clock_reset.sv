@@ -17,7 +17,6 @@ module clock_reset (
   output logic        pll_locked,
 
   output logic        sys_reset,
-  output logic        sys_reset_hram,
   output logic        dec_reset,
   output logic        rx_a_reset_request,
   output logic        rx_b_reset_request,
@@ -169,14 +168,10 @@ module clock_reset (
   logic sys_request;
   assign sys_request = global_request || host_request[3];
 
-  // The HyperRAM controller takes a copy of the reset flip-flop of its own:
-  // in run 7 the one reset net's route across the die to the controller's
-  // bus logic was the longest clk_sys path on grade 7 seeds 1 and 2.
-  reset_sync #(.HOLD_CYCLES(4), .COPY(1'b1)) sys_reset_sync (
+  reset_sync #(.HOLD_CYCLES(4)) sys_reset_sync (
     .clk           (clk_sys),
     .reset_request (sys_request),
-    .reset         (sys_reset),
-    .reset_copy    (sys_reset_hram)
+    .reset         (sys_reset)
   );
 
   // --------------------------------------------------------------------------
@@ -222,10 +217,7 @@ module clock_reset (
   reset_sync #(.HOLD_CYCLES(4)) dec_reset_sync (
     .clk           (clk_dec),
     .reset_request (dec_request),
-    .reset         (dec_reset),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .reset_copy    ()
-    /* verilator lint_on PINCONNECTEMPTY */
+    .reset         (dec_reset)
   );
 
   // A branch counts as alive in clk_dec only while its receive domain is out

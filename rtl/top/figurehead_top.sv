@@ -38,7 +38,6 @@ module figurehead_top
   logic        clk_dec;
   logic        pll_locked;
   logic        sys_reset;
-  logic        sys_reset_hram;
   logic        dec_reset;
   logic        rx_a_reset_request;
   logic        rx_b_reset_request;
@@ -66,7 +65,6 @@ module figurehead_top
     .clk_dec            (clk_dec),
     .pll_locked         (pll_locked),
     .sys_reset          (sys_reset),
-    .sys_reset_hram     (sys_reset_hram),
     .dec_reset          (dec_reset),
     .rx_a_reset_request (rx_a_reset_request),
     .rx_b_reset_request (rx_b_reset_request),
@@ -432,10 +430,14 @@ module figurehead_top
   logic        reg_write;
   logic        reg_read;
   logic [15:0] reg_address;
+  logic        reg_write_stats;
   logic        reg_read_stats;
   logic [15:0] reg_address_stats;
+  logic [31:0] reg_write_data_stats;
+  logic        reg_write_hram;
   logic        reg_read_hram;
   logic [15:0] reg_address_hram;
+  logic [31:0] reg_write_data_hram;
   logic [31:0] reg_write_data;
   logic [31:0] reg_read_data;
   logic [31:0] stats_read_data;
@@ -491,10 +493,10 @@ module figurehead_top
     .rmw_addend           (rmw_addend),
     .rmw_done             (rmw_done),
     .rmw_saturated        (rmw_saturated),
-    .reg_write            (reg_write),
+    .reg_write            (reg_write_stats),
     .reg_read             (reg_read_stats),
     .reg_address          (reg_address_stats),
-    .reg_write_data       (reg_write_data),
+    .reg_write_data       (reg_write_data_stats),
     .reg_read_data        (stats_read_data),
     .capture_dropped_busy (capture_dropped_busy),
     .hram_ready           (hram_ready),
@@ -559,7 +561,7 @@ module figurehead_top
   hyperram_controller hyperram (
     .clk_sys              (clk_sys),
     .clk_sys90            (clk_sys90),
-    .sys_reset            (sys_reset_hram),
+    .sys_reset            (sys_reset),
     .hr_ck_p              (hr_ck_p),
     .hr_ck_n              (hr_ck_n),
     .hr_cs_n              (hr_cs_n),
@@ -578,10 +580,10 @@ module figurehead_top
     .stage_read_address   (stage_read_address),
     .stage_read_data      (stage_read_data),
     .capture_dropped_busy (capture_dropped_busy),
-    .reg_write            (reg_write),
+    .reg_write            (reg_write_hram),
     .reg_read             (reg_read_hram),
     .reg_address          (reg_address_hram),
-    .reg_write_data       (reg_write_data),
+    .reg_write_data       (reg_write_data_hram),
     .reg_read_data        (hram_read_data),
     .hram_ready           (hram_ready),
     .hram_command_done    (hram_command_done),
@@ -608,10 +610,14 @@ module figurehead_top
     .reg_address    (reg_address),
     .reg_write_data (reg_write_data),
     .reg_read_data  (reg_read_data),
-    .reg_read_stats    (reg_read_stats),
-    .reg_address_stats (reg_address_stats),
-    .reg_read_hram     (reg_read_hram),
-    .reg_address_hram  (reg_address_hram)
+    .reg_write_stats      (reg_write_stats),
+    .reg_read_stats       (reg_read_stats),
+    .reg_address_stats    (reg_address_stats),
+    .reg_write_data_stats (reg_write_data_stats),
+    .reg_write_hram       (reg_write_hram),
+    .reg_read_hram        (reg_read_hram),
+    .reg_address_hram     (reg_address_hram),
+    .reg_write_data_hram  (reg_write_data_hram)
   );
 
   host_registers host (
