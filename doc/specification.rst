@@ -768,13 +768,13 @@ and zero flags of each symbol are registered once more, with the parity
 registers' enable, rotate and clear, so the 768 parity and erasure
 flip-flops are fed from registers through one or two LUT levels; in run 5
 the zero flags' comparison and its fan-out were the longest path of both
-receive clocks. (Four copies of this stage, one per row block, were written
-first; synthesis merges identical flip-flops whatever their keep attribute,
-so the netlists of runs 6 to 9 held one copy, and the RTL now has one.) The
-codeword position counters run on the decision stage, so every row sees
-the symbol and its column in the same cycle. Both figures reach the framer nine cycles after the codeword's
-last LLRs: the input register, the decision stage, four counting cycles,
-and the group counts, the half sums and the totals.
+receive clocks. The RTL writes one copy of this stage per row block, but
+synthesis merges identical flip-flops whatever their keep attribute, so
+the netlist holds one copy (runs 6 to 11). The codeword position counters
+run on the decision stage, so every row sees the symbol and its column in
+the same cycle. Both figures reach the framer nine cycles after the
+codeword's last LLRs: the input register, the decision stage, four counting
+cycles, and the group counts, the half sums and the totals.
 
 6.2 Receive path resources
 --------------------------
@@ -3082,25 +3082,7 @@ qspi_io          inout  4     pins, sampled through two flip-flops
 irq_n            out    1     pin, driven low while irq_active is high, else released
 irq_active       in     1     from host_registers
 reg_*            out          register bus, reg_read_data in
-reg_*_stats      out          the register bus one cycle later, for the statistics unit
-reg_*_hram       out          the register bus one cycle later, for the HyperRAM controller
 ===============  =====  ====  ===========================================================
-
-The statistics unit and the HyperRAM controller take the register bus
-(reg_write, reg_read, reg_address and reg_write_data) through a register
-stage in the target, so a write or a read reaches them one cycle later than
-the device block, and their read data reaches reg_read_data one cycle later
-too. The device block delays its own read data by one register to meet
-theirs, and the target takes the word two cycles after its reg_read. Each
-block still answers in the cycle after the reg_read that it sees. A write
-reaching the two blocks one cycle later is safe because a read never
-follows a write within 16 cycles. In runs 8 and 9 the HyperRAM
-controller's read path from reg_address, through an address decode that
-synthesis had shared between the three blocks and spread over the die, was
-the longest clk_sys path on grade 7 (runs/full/run8, run9). Separate
-same-cycle copies of reg_address, tried in run 9, were merged by synthesis
-into one; the stage keeps its purpose when merged, since it adds a cycle
-rather than a copy.
 
 The register block's ports are listed below. Every status input in clk_sys
 is a register output of its unit. The clk_dec and receive-domain inputs are
@@ -3349,15 +3331,13 @@ on rows 71 to 77 (the Trellis I/O database).
 ========  ========================  ==================================  ===================
 Region    Tiles                     Cells by name                       Clocks kept
 ========  ========================  ==================================  ===================
-branch_a  x 1 to 46, y 24 to 58     branch_a (link receiver, demapper,  clk_rx_a
+branch_a  x 1 to 46, y 24 to 58     branch_a (link receiver, demapper,  clk_rx_a, clk_dec
                                     soft-bit bank, ranking, descriptor
                                     FIFO), statistics.branches[0]
                                     .histogram
-branch_b  x 80 to 125, y 24 to 58   branch_b, statistics.branches[1]    clk_rx_b
+branch_b  x 80 to 125, y 24 to 58   branch_b, statistics.branches[1]    clk_rx_b, clk_dec
                                     .histogram
-output    x 1 to 30, y 62 to 93     framer (the output framer), less    clk_sys
-                                    framer.empty_dropped* and
-                                    framer.late_dropped*
+output    x 1 to 30, y 62 to 93     framer (the output framer)          clk_sys
 ========  ========================  ==================================  ===================
 
 Cells are chosen by name prefix and then by clock: a flip-flop on a clock
@@ -3368,18 +3348,8 @@ carry the histograms' names. A region over the histograms by name alone
 pulled that clk_sys logic into both branch regions (clk_sys 68 to 73 MHz at
 grade 7 in a probe); a region over the histograms' bin RAM copies alone left
 the rest of each histogram outside, and run 6 missed clk_rx_b on one seed on
-a path between the two (runs/full/run6). Each branch's clk_dec side (the
-bank's read address and output registers and the descriptor FIFO's read
-side) is left free too, by clock and, for the bank's read address logic,
-which has no flip-flop of its own, by the excluded name prefix
-branch_a.bank.read\_ or branch_b.bank.read\_: it lies between the bank and
-the combiner, and run 7 found a LUT of it 10 to 15 tiles outside its
-region. The bank's block RAMs stay in the region. The output framer's
-dropped-frame pulses feed the host block's counters, and synthesis names
-part of the host's address decode after them, so cells with those two
-prefixes are left out of the output region: in run 8 they lay up to 16
-tiles outside it, on the longest clk_sys path of two grade-7 seeds. The pads, their I/O logic and delay cells and
-the clock buffers are placed by the constraint file and are not
+a path between the two (runs/full/run6). The pads, their I/O logic and delay
+cells and the clock buffers are placed by the constraint file and are not
 constrained.
 
 Each branch region holds the block RAM row at y = 46 (20 sites in
@@ -3400,8 +3370,16 @@ reads the placed netlist after every full-size run, with the same selection
 as the placer's script, lists the cells within eight tiles of a region as
 strays, and fails the run's floorplan column if any selected cell lies
 farther out. Run 6 left up to 13 cells of a region outside it, at most six
-tiles out, and run 7 left up to 11, at most eight tiles out, apart from the
-clk_dec LUT above.
+tiles out. In runs 7 and 11 one LUT of branch B's bank read address, on
+clk_dec and with no flip-flop of its own, lay 10 to 15 tiles outside region
+B on some seeds, which fails their floorplan column (runs/full/run7, run11).
+
+Runs 8 to 10 kept only cells on the receive clock in the branch regions,
+left the bank's read side and the host decode cells named after the output
+framer's dropped-frame pulses out by name, and tried copies and a register
+stage of the register bus. Their clk_sys results were worse than run 7's on
+grade 7 and on grade 8 (runs/full/run8 to run10), so the release keeps the
+regions and RTL of run 7.
 
 Run 5, without regions, placed branch A's framer at x = 86 to 98 and both
 rankings' parity registers at x = 3 to 13, so the receive clocks' longest

@@ -72,7 +72,7 @@ def main():
     chosen = floorplan.select(cell_rows(module))
 
     failures = 0
-    for region, (x0, y0, x1, y1, _prefixes, _clocks, _excluded) in floorplan.REGIONS.items():
+    for region, (x0, y0, x1, y1, _prefixes, _clocks) in floorplan.REGIONS.items():
         inside = 0
         strays = []
         outside = []

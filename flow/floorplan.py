@@ -24,18 +24,7 @@
 # of its region's clocks is therefore left out, and so is every cell named
 # after it (its enable and reset logic). Run 6, which took the histograms'
 # bin RAM copies alone, drew the rest of branch B's histogram out of the
-# region and missed clk_rx_b on one seed through it. The clk_dec side of
-# each branch (the bank's read address and output registers, the descriptor
-# FIFO's read side) is left free as well, by clock and, for the bank's read
-# address logic, which has no flip-flop of its own, by name: in run 7 a LUT
-# of branch B's bank read address ended 10 to 15 tiles outside the region,
-# displaced by the refinement, and its place is between the bank and the
-# combiner anyway. The bank's block RAMs stay in the region.
-#
-# The output framer's dropped-frame pulses feed the host block's counters,
-# and Yosys names part of the host's address decode after them; those cells
-# are left out of the output region, where run 8 found them up to 16 tiles
-# outside it and on the longest clk_sys path of grade 7 seeds 2 and 3.
+# region and missed clk_rx_b on one seed through it.
 #
 # The output framer runs on clk_sys and is kept beside the output link's pins
 # (left edge, rows 71 to 77) in a third region: in run 5 and in the first
@@ -49,12 +38,10 @@
 # out, and so are the global clock buffers.
 
 REGIONS = {
-    # name: (x0, y0, x1, y1, cell name prefixes, clock net name parts, excluded name prefixes)
-    "branch_a": (1, 24, 46, 58, ("branch_a.", "statistics.branches[0].histogram."), ("rxa_clk",),
-                 ("branch_a.bank.read_",)),
-    "branch_b": (80, 24, 125, 58, ("branch_b.", "statistics.branches[1].histogram."), ("rxb_clk",),
-                 ("branch_b.bank.read_",)),
-    "output": (1, 62, 30, 93, ("framer.",), ("clk_sys",), ("framer.empty_dropped", "framer.late_dropped")),
+    # name: (x0, y0, x1, y1, cell name prefixes, clock net name parts)
+    "branch_a": (1, 24, 46, 58, ("branch_a.", "statistics.branches[0].histogram."), ("rxa_clk", "clk_dec")),
+    "branch_b": (80, 24, 125, 58, ("branch_b.", "statistics.branches[1].histogram."), ("rxb_clk", "clk_dec")),
+    "output": (1, 62, 30, 93, ("framer.",), ("clk_sys",)),
 }
 
 SKIPPED_TYPES = {"TRELLIS_IO", "DCCA", "DCSC", "EHXPLLL", "IOLOGIC", "SIOLOGIC", "DELAYF", "DELAYG"}
@@ -63,9 +50,8 @@ SKIPPED_TYPES = {"TRELLIS_IO", "DCCA", "DCSC", "EHXPLLL", "IOLOGIC", "SIOLOGIC",
 def select(cells):
     """Cells of each region from (name, type, clock net name or None) rows."""
     chosen = {}
-    for region, (_x0, _y0, _x1, _y1, prefixes, clocks, excluded) in REGIONS.items():
-        rows = [row for row in cells if row[0].startswith(prefixes) and row[1] not in SKIPPED_TYPES
-                and not (excluded and row[0].startswith(excluded))]
+    for region, (_x0, _y0, _x1, _y1, prefixes, clocks) in REGIONS.items():
+        rows = [row for row in cells if row[0].startswith(prefixes) and row[1] not in SKIPPED_TYPES]
         stems = []
         for name, kind, clock in rows:
             if kind == "TRELLIS_FF" and clock is not None and not any(part in clock for part in clocks):
@@ -84,7 +70,7 @@ def apply(ctx):
             clock = cell.ports["CLK"].net.name
         rows.append((name, cell.type, clock))
     chosen = select(rows)
-    for region, (x0, y0, x1, y1, _prefixes, _clocks, _excluded) in REGIONS.items():
+    for region, (x0, y0, x1, y1, _prefixes, _clocks) in REGIONS.items():
         ctx.createRectangularRegion(region, x0, y0, x1, y1)
         constrained = {}
         for name, kind in chosen[region].items():

@@ -312,14 +312,6 @@ module host_registers #(
       device_data |= read_select[index] ? read_values[index] : 32'd0;
   end
 
-  // The device block's read data is delayed by one register, so it meets
-  // the read data of the statistics unit and the HyperRAM controller, which
-  // take the bus one cycle later (qspi_target).
-  logic [31:0] device_data_late = '0;
-
-  always_ff @(posedge clk_sys)
-    device_data_late <= device_data;
-
-  assign reg_read_data = device_data_late | stats_read_data | hram_read_data;
+  assign reg_read_data = device_data | stats_read_data | hram_read_data;
 
 endmodule

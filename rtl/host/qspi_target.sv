@@ -17,18 +17,7 @@ module qspi_target (
   output logic        reg_read,
   output logic [15:0] reg_address,
   output logic [31:0] reg_write_data,
-  input  logic [31:0] reg_read_data,
-
-  // the register bus one cycle later, for the statistics unit and for the
-  // HyperRAM controller, whose read data comes back one cycle later too
-  output logic        reg_write_stats,
-  output logic        reg_read_stats,
-  output logic [15:0] reg_address_stats,
-  output logic [31:0] reg_write_data_stats,
-  output logic        reg_write_hram,
-  output logic        reg_read_hram,
-  output logic [15:0] reg_address_hram,
-  output logic [31:0] reg_write_data_hram
+  input  logic [31:0] reg_read_data
 );
 
   localparam logic [7:0] COMMAND_WRITE = 8'h02;
@@ -161,37 +150,9 @@ module qspi_target (
 
     if (word_done)
       reg_write_data <= {shift_in[27:0], io_sample};
-  end
 
-  // The statistics unit and the HyperRAM controller sit far from the QSPI
-  // pins and from each other, so each takes the bus through a register stage
-  // of its own, and its read data reaches reg_read_data one cycle later than
-  // the device block's. The device block delays its read data by the same
-  // cycle, and the target takes the word two cycles after reg_read. In runs
-  // 8 and 9 the address decode of the HyperRAM controller's read path was
-  // the longest clk_sys path on grade 7. A write reaches the two blocks one
-  // cycle later; a read never follows a write within 16 cycles.
-  // keep: Yosys would merge the two stages into one.
-  (* keep *) always_ff @(posedge clk_sys) begin
-    reg_write_stats      <= reg_write;
-    reg_read_stats       <= reg_read;
-    reg_address_stats    <= reg_address;
-    reg_write_data_stats <= reg_write_data;
-  end
-
-  (* keep *) always_ff @(posedge clk_sys) begin
-    reg_write_hram      <= reg_write;
-    reg_read_hram       <= reg_read;
-    reg_address_hram    <= reg_address;
-    reg_write_data_hram <= reg_write_data;
-  end
-
-  logic read_return_late = 1'b0;
-
-  always_ff @(posedge clk_sys) begin
-    read_return      <= reg_read;
-    read_return_late <= read_return;
-    if (read_return_late)
+    read_return <= reg_read;
+    if (read_return)
       read_word <= reg_read_data;
   end
 

@@ -24,8 +24,8 @@ module branch_rank
   // within microseconds of a release, so the delay changes no result.
   logic reset_local = 1'b1;
 
-  // keep: Yosys would otherwise merge this copy with the other registers of
-  // the same reset, which defeats it.
+  // keep does not stop synthesis from merging flip-flops of the same input
+  // (it merged the row copies below); this one stayed apart in run 7.
   (* keep *) always_ff @(posedge clk)
     reset_local <= reset;
 
@@ -46,19 +46,16 @@ module branch_rank
   localparam int COUNT_SPACING    = Z / 3;
 
   // --------------------------------------------------------------------------
-  // Decision stage
+  // Per-row decision stage
   // --------------------------------------------------------------------------
   // The hard decision and zero flag of every LLR are registered once more,
-  // with the enable, rotate and clear of the parity registers, so the 768
-  // parity and erasure flip-flops are fed from registers through one or two
-  // LUT levels; in run 5 the zero flags' comparison and their fan-out made
-  // the longest path of both receive clocks. The codeword position below
-  // runs on this stage, so every parity register sees the symbol and its
-  // column in the same cycle; rank_valid moves one cycle later, which the
-  // framer's wait for it absorbs. (Four copies of the stage, one per row
-  // block, were written at first; synthesis merges identical flip-flops
-  // whatever their keep attribute, so the netlist held one copy, and the
-  // RTL now says so.)
+  // with the enable, rotate and clear. One copy per check row is written,
+  // but synthesis merges identical flip-flops whatever their keep attribute,
+  // so the netlist holds one: the stage's gain is the register, which puts
+  // the zero flags' comparison in a cycle of its own (run 5's longest path).
+  // The codeword position below runs on this stage, so every parity
+  // register sees the symbol and the column of the same cycle; rank_valid
+  // moves one cycle later, which the framer's wait for it absorbs.
   logic [7:0] hard_next;
   logic [7:0] zero_next;
 
@@ -68,10 +65,14 @@ module branch_rank
   end
 
   logic       decision_valid = 1'b0;
-  logic [7:0] decision_hard;
-  logic [7:0] decision_zero;
-  logic       decision_rotate;
-  logic       decision_clear;
+  logic       row_valid  [ROWS];
+  logic [7:0] row_hard   [ROWS];
+  logic [7:0] row_zero   [ROWS];
+  logic       row_rotate [ROWS];
+  logic       row_clear  [ROWS];
+
+  always_ff @(posedge clk)
+    decision_valid <= llr_valid;
 
   // --------------------------------------------------------------------------
   // Codeword position
@@ -120,15 +121,17 @@ module branch_rank
     end
   end
 
-  // The stage's rotate and clear are the next values of counting and of the
-  // last count step, so they equal counting and count_clear in the cycle
-  // they act.
-  always_ff @(posedge clk) begin
-    decision_valid  <= llr_valid;
-    decision_hard   <= hard_next;
-    decision_zero   <= zero_next;
-    decision_rotate <= counting_next;
-    decision_clear  <= reset || (counting_next && count_step_next == 2'(COUNT_STEPS - 1));
+  // The row copies of rotate and clear are the next values of counting and
+  // of the last count step, so they equal counting and count_clear in the
+  // cycle they act. The four copies are merged in synthesis (see above).
+  for (genvar row = 0; row < ROWS; row++) begin : row_controls
+    (* keep *) always_ff @(posedge clk) begin
+      row_valid[row]  <= llr_valid;
+      row_hard[row]   <= hard_next;
+      row_zero[row]   <= zero_next;
+      row_rotate[row] <= counting_next;
+      row_clear[row]  <= reset || (counting_next && count_step_next == 2'(COUNT_STEPS - 1));
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -155,25 +158,25 @@ module branch_rank
         for (int column = 0; column < BLOCK_COLUMNS; column++)
           if (shift(row, column) >= 0 && (position + shift(row, column)) % Z < 8) begin
             toggles[row][position] = toggles[row][position] |
-              (column_select[column] & decision_hard[(position + shift(row, column)) % Z]);
+              (column_select[column] & row_hard[row][(position + shift(row, column)) % Z]);
             erases[row][position] = erases[row][position] |
-              (column_select[column] & decision_zero[(position + shift(row, column)) % Z]);
+              (column_select[column] & row_zero[row][(position + shift(row, column)) % Z]);
           end
       end
     end
 
     always_ff @(posedge clk) begin
-      if (decision_clear) begin
+      if (row_clear[row]) begin
         parity[row] <= '0;
         erased[row] <= '0;
-      end else if (decision_valid) begin
+      end else if (row_valid[row]) begin
         logic [Z-1:0] toggled;
         logic [Z-1:0] marked;
         toggled = parity[row] ^ toggles[row];
         marked  = erased[row] | erases[row];
         parity[row] <= {toggled[7:0], toggled[Z-1:8]};
         erased[row] <= {marked[7:0], marked[Z-1:8]};
-      end else if (decision_rotate) begin
+      end else if (row_rotate[row]) begin
         parity[row] <= {parity[row][7:0], parity[row][Z-1:8]};
         erased[row] <= {erased[row][7:0], erased[row][Z-1:8]};
       end

@@ -506,10 +506,7 @@ module statistics
   always_ff @(posedge clk_sys)
     drain_launch_held <= launch_now;
 
-  // Every use of drain_launch gives sys_reset priority, so the reset is not
-  // taken into it: in run 9 the reset net's route into this logic was the
-  // longest clk_sys path on three seeds.
-  assign drain_launch  = drain_launch_held;
+  assign drain_launch  = drain_launch_held && !sys_reset;
   assign codeword_drain_start = drain_launch;
   assign codeword_idle = !codeword_draining;
 

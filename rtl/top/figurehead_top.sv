@@ -430,14 +430,6 @@ module figurehead_top
   logic        reg_write;
   logic        reg_read;
   logic [15:0] reg_address;
-  logic        reg_write_stats;
-  logic        reg_read_stats;
-  logic [15:0] reg_address_stats;
-  logic [31:0] reg_write_data_stats;
-  logic        reg_write_hram;
-  logic        reg_read_hram;
-  logic [15:0] reg_address_hram;
-  logic [31:0] reg_write_data_hram;
   logic [31:0] reg_write_data;
   logic [31:0] reg_read_data;
   logic [31:0] stats_read_data;
@@ -493,10 +485,10 @@ module figurehead_top
     .rmw_addend           (rmw_addend),
     .rmw_done             (rmw_done),
     .rmw_saturated        (rmw_saturated),
-    .reg_write            (reg_write_stats),
-    .reg_read             (reg_read_stats),
-    .reg_address          (reg_address_stats),
-    .reg_write_data       (reg_write_data_stats),
+    .reg_write            (reg_write),
+    .reg_read             (reg_read),
+    .reg_address          (reg_address),
+    .reg_write_data       (reg_write_data),
     .reg_read_data        (stats_read_data),
     .capture_dropped_busy (capture_dropped_busy),
     .hram_ready           (hram_ready),
@@ -580,10 +572,10 @@ module figurehead_top
     .stage_read_address   (stage_read_address),
     .stage_read_data      (stage_read_data),
     .capture_dropped_busy (capture_dropped_busy),
-    .reg_write            (reg_write_hram),
-    .reg_read             (reg_read_hram),
-    .reg_address          (reg_address_hram),
-    .reg_write_data       (reg_write_data_hram),
+    .reg_write            (reg_write),
+    .reg_read             (reg_read),
+    .reg_address          (reg_address),
+    .reg_write_data       (reg_write_data),
     .reg_read_data        (hram_read_data),
     .hram_ready           (hram_ready),
     .hram_command_done    (hram_command_done),
@@ -609,15 +601,7 @@ module figurehead_top
     .reg_read       (reg_read),
     .reg_address    (reg_address),
     .reg_write_data (reg_write_data),
-    .reg_read_data  (reg_read_data),
-    .reg_write_stats      (reg_write_stats),
-    .reg_read_stats       (reg_read_stats),
-    .reg_address_stats    (reg_address_stats),
-    .reg_write_data_stats (reg_write_data_stats),
-    .reg_write_hram       (reg_write_hram),
-    .reg_read_hram        (reg_read_hram),
-    .reg_address_hram     (reg_address_hram),
-    .reg_write_data_hram  (reg_write_data_hram)
+    .reg_read_data  (reg_read_data)
   );
 
   host_registers host (

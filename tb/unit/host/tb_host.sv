@@ -114,34 +114,23 @@ module tb_host (
   // ---------------------------------------------------------------------------
   logic [31:0] hram_model_data;
 
-  // Both blocks take the register bus through the target's one-cycle stages
-  // (specification 11.6).
-  logic        reg_write_stats;
-  logic        reg_read_stats;
-  logic [15:0] reg_address_stats;
-  logic [31:0] reg_write_data_stats;
-  logic        reg_write_hram;
-  logic        reg_read_hram;
-  logic [15:0] reg_address_hram;
-  logic [31:0] reg_write_data_hram;
-
   always_ff @(posedge clk_sys) begin
     stats_read_data <= 32'h0;
     hram_read_data  <= 32'h0;
-    if (reg_read_stats && reg_address_stats >= 16'h0100 && reg_address_stats <= 16'h018C)
-      stats_read_data <= {16'h5A00, reg_address_stats};
-    if (reg_read_hram && reg_address_hram >= 16'h0190 && reg_address_hram <= 16'h01AC)
-      hram_read_data <= {16'hC300, reg_address_hram};
+    if (reg_read && reg_address >= 16'h0100 && reg_address <= 16'h018C)
+      stats_read_data <= {16'h5A00, reg_address};
+    if (reg_read && reg_address >= 16'h0190 && reg_address <= 16'h01AC)
+      hram_read_data <= {16'hC300, reg_address};
   end
 
   // a command lasts 2 us, as behind a capture burst
   hram_access_model #(.COMMAND_CYCLES(200)) hram_model (
     .clk_sys        (clk_sys),
     .sys_reset      (sys_reset),
-    .reg_write      (reg_write_hram),
-    .reg_read       (reg_read_hram),
-    .reg_address    (reg_address_hram),
-    .reg_write_data (reg_write_data_hram),
+    .reg_write      (reg_write),
+    .reg_read       (reg_read),
+    .reg_address    (reg_address),
+    .reg_write_data (reg_write_data),
     .reg_read_data  (hram_model_data)
   );
 
@@ -160,15 +149,7 @@ module tb_host (
     .reg_read       (reg_read),
     .reg_address    (reg_address),
     .reg_write_data (reg_write_data),
-    .reg_read_data  (reg_read_data),
-    .reg_write_stats      (reg_write_stats),
-    .reg_read_stats       (reg_read_stats),
-    .reg_address_stats    (reg_address_stats),
-    .reg_write_data_stats (reg_write_data_stats),
-    .reg_write_hram       (reg_write_hram),
-    .reg_read_hram        (reg_read_hram),
-    .reg_address_hram     (reg_address_hram),
-    .reg_write_data_hram  (reg_write_data_hram)
+    .reg_read_data  (reg_read_data)
   );
 
   host_registers registers (

@@ -69,20 +69,24 @@ The test command, which CI runs through .ci/run, is
 
     make test
 
-It lints the RTL, runs the model's unit tests, the primitive models' tests,
-the unit benches of the receive path, decoder, scheduler, statistics,
-HyperRAM controller, capture staging and host registers, the top-level
-testbench on the CI traces (side by side, TB_JOBS at a time, 4 by default),
-synthesizes the whole image, packs it with the constraints, checks the pin
-plan against the netlist, and plants the faults of tests/mutants/table.csv.
-Other targets:
+It runs three groups side by side (tools/run_test.sh), which share no
+build folder: the simulation group lints the RTL, runs the model's unit
+tests, the primitive models' tests and the unit benches of the receive
+path, decoder, scheduler, statistics, HyperRAM controller, capture staging
+and host registers (four at a time), and the top-level testbench on the CI
+traces (TB_JOBS at a time, 4 by default); the implementation group
+synthesizes the whole image, packs it with the constraints and checks the
+pin plan against the netlist; the third plants the faults of
+tests/mutants/table.csv. Each group's log is printed at the end with its
+stage times, and the run fails if any group fails. `make test-serial` runs
+the same stages in one make call. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make full RUN=name` | synthesis, nextpnr-ecp5 on grades 8 and 7, seeds 1 to 4 each, ecppack, a hierarchical synthesis for the per-unit figures, and the figures in runs/full/name |
+| `make full RUN=name` | synthesis, nextpnr-ecp5 on grades 8 and 7, seeds 1 to 4 each, with the placement regions of flow/floorplan.py, ecppack and the regions' check on each, a hierarchical synthesis for the per-unit figures, and the figures in runs/full/name |
 | `make ooc` | out-of-context timing of each unit |
 | `make tb-long` | the full-length traces; tb/top/long_report.py turns them into rates and output timing |
-| `make tb-coverage` | line coverage over the CI traces |
+| `make tb-coverage` | line coverage over the CI traces; fails if a trace fails or runs out of time |
 | `make gate-smoke-all` | clean, resets and fading on the synthesized netlist against the RTL (about 30 minutes with the netlist build) |
 | `make gate-fault` | a planted netlist fault that the smoke run must catch |
 | `make four-state` | the whole image four-state in Icarus for 60 µs from power-up |
