@@ -46,3 +46,21 @@ frames, 120 frames timed by spacing and a longest rejoin of 107.9 µs.
 
 Not run: traces longer than 3,000 codewords, and the long traces on the
 synthesized netlist.
+
+## Repeated on the restructured RTL
+
+`make tb-long` ran again on the RTL of commit 642d59f, which is the
+release RTL (ranking decision stage, framer header decision on the byte
+after the CRC byte, Gray-code FIFO flags, output framer's registered
+next-head distance, registered statistics drain launch and taken count).
+Both traces passed every check and matched the model bit for bit
+(fading_long in 836 s, events_long in 262 s, with other runs sharing the
+machine), and tb/top/long_report.py gave the same table as at dd0b1f9:
+
+| Trace | Frames | Frame rate (/s) | Descriptors A, B | Codeword rate A, B (/s) | Coded rate A, B (Mb/s) | Header errors or dead A, B | Rule pin: frames, error (ns) | Rule spacing: frames | Against RT (ns) |
+|---|---|---|---|---|---|---|---|---|---|
+| fading_long | 2998 | 86,808 | 2990, 2989 | 86,602, 86,544 | 199.5, 199.4 | 7, 9 | 1539, -2.6 to +12.5 | 1458 | -0.000 to +0.001 |
+| events_long | 1477 | 85,623 | 1362, 1347 | 78,947, 78,130 | 181.9, 180.0 | 94, 133 | 1356, -11.0 to +7.8 | 120 | +0.000 to +0.001 |
+
+The runs were also made at 4a03866 (the same table) and df7cc95 (both
+traces passed; the table was not made), whose RTL was not kept.
