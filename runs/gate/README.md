@@ -106,6 +106,21 @@ HyperRAM changes made there later are not in this netlist.
 
 ## 2. Release netlist
 
+`make gate-smoke-all` ran on the netlist of commit a039bf7, whose RTL is
+the release RTL of e258f93 (the RTL of run 7 and run 11, with one comment
+line changed), after the ranking's decision stage, the framer's header
+decision on the byte after the CRC byte, the Gray-code FIFO flags, the
+output framer's registered next-head distance and the statistics unit's
+registered drain launch and taken count. All three traces passed, the other
+output pins and the HyperRAM transactions included, with the same frame and
+host-access counts as below (219 checks). The run's source check had failed
+once before, at d0f863e, because RTL files were edited while the run was in
+progress; its comparisons had passed, and the run was repeated, at
+the netlists of 683ae5b and 972c3e8 (RTL not kept) and of a039bf7, each with every check
+passing.
+
+### Earlier, the netlist of run 5
+
 `make gate-smoke-all` was repeated on the netlist of run 5 (runs/full/run5,
 RTL of commit 42e0398), with the statistics, HyperRAM and host changes of
 runs 3 and 4 and RESET# held low from configuration. All three traces
