@@ -27,39 +27,47 @@ their coverage in doc/design_review.rst. Run records are under runs/.
 
 ## Status
 
-The full-size figures come from run 5 at commit 42e0398, and the test
-figures were run at the commits named in each row. CI (`bash .ci/run`,
-`make test`) passed from a fresh clone with an empty HOME at commit 42e0398
-in 28 minutes, and at 6f104e6 in 32. Every row names the run or target that
-made it.
+The full-size figures come from run 11 at commit ae4f6bb, whose RTL and
+placement regions are those of run 7 (commit d0f863e) and reproduced its
+results on seven of the eight runs. The test figures were run at the
+commits named in each row. CI (`bash .ci/run`, `make test`) passed from a
+fresh clone with an empty HOME at commit e258f93 in 805 s (13.4 minutes),
+while eight place-and-route runs and the netlist smoke build shared the
+machine. Every row names the run or target that made it.
 
 ### Met
 
 | Item | Result | Run |
 |---|---|---|
-| Full size, grade 8 | every clock met on seeds 2, 3 and 4: clk_dec 93.8 to 103.9 MHz (75 required), clk_sys 118.9 to 121.5, clk_rx_a 105.8 to 119.3, clk_rx_b 104.8 to 121.5 (100 required); no hold violation reported; ecppack packs. Seed 1, the committed seed, had not finished routing when the session closed | runs/full/run5 |
-| Clock crossings, routed | all 55 end in a synchronizer or a request-and-acknowledge register, fed by a flip-flop, and settle in at most 3.81 ns against one destination period (grade 8 seed 2) | runs/full/run5/crossings.md |
-| Utilization, grade 8 seed 2 | 43,319 TRELLIS_COMB, 27,939 FF, 96 EBR, 8 MULT18X18D, against estimates of 45,900 LUT4, 110 EBR and 8 MULT18; per unit in runs/full/run5/units.md | runs/full/run5 |
-| Top-level testbench against the model | 10 of 10 CI traces bit-exact on every decoded bit, iteration count, source and status; every histogram total (120 per trace), the statistics and capture registers and every stored record read over QSPI equal the model's | `make tb-short` at 42e0398 |
-| Capture at the top level | trace capture: 12 failed codewords, 8 records stored and equal to the model bit for bit, 4 dropped as busy, 0 as full | `make tb-short` at 42e0398 |
-| Domain resets through RESET_REQUEST | trace resets: each domain reset alone in mid-traffic, outcome of specification 12.4 checked frame by frame by the model | `make tb-short` at 42e0398 |
+| Full size, grade 8 | every clock met on all four seeds, the committed seed 1 included: clk_dec 92.6 to 100.5 MHz (75 required), clk_sys 112.3 to 128.1, clk_rx_a 118.1 to 131.5, clk_rx_b 120.2 to 128.0 (100 required); no hold violation reported; ecppack packs | runs/full/run11 |
+| Full size, grade 7, receive clocks and clk_dec | met on all four seeds: clk_dec 80.9 to 87.5 MHz, clk_rx_a 102.7 to 116.8, clk_rx_b 107.9 to 112.5 | runs/full/run11 |
+| Routing of every seed | all eight runs routed in 11 to 15 minutes each with eight side by side, seed 1 included, with the placement regions of specification 13.8; seed 1 had not routed within two and a half hours in runs 4 and 5 | runs/full/run6 to run11 |
+| Clock crossings, routed | all 55 end in a synchronizer or a request-and-acknowledge register, fed by a flip-flop, and settle within one destination period; the slowest are the two pad inputs into their synchronizers (grade 8 seed 1) | runs/full/run11/crossings.md |
+| Utilization, grade 8 seed 1 | 43,403 TRELLIS_COMB, 27,995 FF, 96 EBR, 8 MULT18X18D, against estimates of 45,900 LUT4, 110 EBR and 8 MULT18; per unit in runs/full/run11/units.md | runs/full/run11 |
+| Top-level testbench against the model | 10 of 10 CI traces bit-exact on every decoded bit, iteration count, source and status; every histogram total (120 per trace), the statistics and capture registers and every stored record read over QSPI equal the model's | `make tb-short` in CI at e258f93 |
+| Capture at the top level | trace capture: 12 failed codewords, 8 records stored and equal to the model bit for bit, 4 dropped as busy, 0 as full | `make tb-short` in CI at e258f93 |
+| Domain resets through RESET_REQUEST | trace resets: each domain reset alone in mid-traffic, outcome of specification 12.4 checked frame by frame by the model | `make tb-short` in CI at e258f93 |
 | Rejoin within 1 ms | rejoin_glitch, the returning clock glitching at the edge of the front-end contract: 130.9 to 211.6 µs; bound 600.4 µs by derivation (specification 3.6.2) | `make tb-short`, runs/training |
-| Full-length runs | fading_long and events_long bit-exact with the model; 86,808 frames per second; both links at 200 Mb/s, short only by their header-error frames; first bit within -2.6 to +12.5 ns of branch A's pin time plus 120 µs where A's offset had settled, stamp spacing within 50 ns elsewhere | runs/long, commit dd0b1f9 |
-| Unit benches | decoder 130 of 130 jobs; statistics 20 of 20 cases at 8-bit bins and 7 of 7 at 18; HyperRAM controller 183 checks; capture staging 26 checks; host 15 of 15 cases; scheduler 12 of 12; receive path pass | `make unit-test` in CI at 42e0398 |
-| Line coverage of rtl/ over the CI traces | 91.1 % (bar 90 %) | `make tb-coverage` at 42e0398 |
-| Smoke test on the synthesized netlist | clean, resets and fading equal to the RTL in every frame, host access, other output pin and HyperRAM transaction on the release netlist (219 checks); capture and a planted netlist fault on an earlier netlist | runs/gate |
-| Four-state run (Icarus) | no unknown control output in 5,500 clk_sys cycles after reset | runs/four_state |
+| Full-length runs | fading_long and events_long bit-exact with the model on the release RTL; 86,808 frames per second; both links at 200 Mb/s, short only by their header-error frames; first bit within -2.6 to +12.5 ns of branch A's pin time plus 120 µs where A's offset had settled, stamp spacing within 50 ns elsewhere | runs/long, RTL of 642d59f |
+| Unit benches | decoder 130 of 130 jobs; statistics 20 of 20 cases at 8-bit bins and 7 of 7 at 18; HyperRAM controller 183 checks; capture staging 26 checks; host 15 of 15 cases; scheduler 12 of 12; receive path pass | `make unit-test` in CI at e258f93 |
+| Line coverage of rtl/ over the CI traces | 94.2 % (bar 90 %), every trace passing | `make tb-coverage` at e258f93 |
+| Smoke test on the synthesized netlist | clean, resets and fading equal to the RTL in every frame, host access, other output pin and HyperRAM transaction on the netlist of the release RTL (219 checks); capture and a planted netlist fault on an earlier netlist | runs/gate |
+| Four-state run (Icarus) | no unknown control output in 5,500 clk_sys cycles after reset, on the release RTL | runs/four_state, run 3 |
 | Interface timing budgets | front-end receive (specification 3.7), output link (8.25), HyperRAM (10.11) and QSPI (12.5), each with its assumed figures marked | specification |
-| Out-of-context timing | every unit meets its own clocks on both grades; the aims a third above them are missed where runs/ooc says so (known issue 3) | runs/ooc |
+| Out-of-context timing | every unit met its own clocks on both grades on earlier RTL; the aims a third above them are missed where runs/ooc says so (known issue 2) | runs/ooc |
 | Murphi models | both run to completion; the bin pipeline modelled with its four stages and two bypasses; 12 planted faults caught | runs/model |
 | Frame error rates | 1 % FER at 32.2 dB on the better-ranked branch, 30.9 dB on the summed LLRs | runs/fer |
-| Planted faults in CI | 6 of 6 caught (decoder, scheduler, LPF, host registers, statistics, HyperRAM controller) | `make mutants` in CI at 42e0398 |
+| Planted faults in CI | 6 of 6 caught (decoder, scheduler, LPF, host registers, statistics, HyperRAM controller) | `make mutants` in CI at e258f93 |
+| CI time | 805 s from a fresh clone, aim 20 minutes, with the three groups of `make test` side by side (simulation 805 s, implementation 417 s, planted faults 546 s) under load | `bash .ci/run` at e258f93 |
 
 ### Open
 
-- Grade 7 misses a receive clock on every finished seed of run 5, and
-  clk_sys on seed 2; the release bar on grade 7 is not met (known issue 1).
-- The committed seed 1 of run 5 had not finished routing on either grade.
+- Grade 7 misses clk_sys on seeds 1, 3 and 4 of run 11 (99.0, 94.8 and
+  92.5 MHz, against 100); only seed 2 meets every clock, so the release bar
+  of the committed seed and one other is not met on grade 7 (known issue
+  1). Grade 8 meets it on all four seeds.
+- The floorplan check fails on grade 7 and grade 8 seed 1: one bank
+  read-address LUT lies 10 to 15 tiles outside region B (known issue 3).
 - The rate-3/4 matrix is not written. The engine is fixed to four layers of
   weight 20; section 7.6.5 gives the provisional clock check.
 
@@ -104,91 +112,101 @@ failing test, say so.
 
 Targets missed or not yet shown:
 
-1. Grade 7 does not meet every clock on any finished seed of run 5 (commit
-   42e0398): seed 2 missed clk_sys (93.8 MHz) and clk_rx_a (93.2 MHz), seed
-   4 clk_rx_a (94.0 MHz), seed 3 clk_rx_a and clk_rx_b (97.8 and 93.9 MHz). Runs 3 and 4 missed clk_sys and the
-   receive clocks on every grade-7 seed. Each run's causes were found and
-   fixed (runs/full/run3, run4); the remaining grade-7 paths of run 5 are
-   spread over the ranking, the framer and the output framer's announce
-   path, with 7.6 to 9.0 ns of routing each, in a design whose routing is
-   congested (over 150,000 router iterations). The release bar of the
-   committed seed and one other on grade 7 is therefore not met.
-2. Seed 1, the committed seed, had not finished routing on either grade when
-   the session closed (over 190,000 router iterations with about 90,000
-   wires still overused); in run 4 its grade-8 run was stopped unfinished as
-   well. Grade 8 met every clock on seeds 2, 3 and 4 of run 5, so the grade-8
-   bar of the committed seed and one other is not shown for seed 1.
-3. Out of context, the aim of a third above each clock is missed by the
+1. Grade 7 does not meet every clock on the committed seed and one other.
+   In run 11 (commit ae4f6bb), the release, grade 7 met every clock on
+   seed 2 only and missed clk_sys on seeds 1, 3 and 4 (99.0, 94.8 and
+   92.5 MHz); run 7, the same RTL and regions, had also met seed 3
+   (102.2 MHz), which run 11's placement did not repeat (the multi-threaded
+   placer is the likely cause, not investigated). Since run 6 every grade-7
+   miss is in clk_sys, on paths of 2 to 4 ns of logic and 7 to 10 ns of
+   routing between clk_sys blocks spread across the die: the one clk_sys
+   reset flip-flop's route into the HyperRAM controller's bus logic (seed
+   1), the codeword histogram's increment carry chain into its request bit
+   (seeds 3 and 4), and in runs 8 to 10 the register bus's address decode
+   and the reset's route into the statistics drain control. Runs 8 to 10
+   tried register copies, a bus stage and narrower regions, which lost
+   clk_sys on both grades (runs/full/run8 to run10); duplication by copy is
+   not available in this flow, because Yosys merges flip-flops with the
+   same inputs whatever their keep attribute (found in run 9). The next
+   steps are the bin RAM request bit without the adder (run 8's change,
+   which was not kept with the rest), a region that keeps the clk_sys
+   control blocks together, and pipelining of the reset into the HyperRAM
+   controller and the drain control, each probed before a full run.
+2. Out of context, the aim of a third above each clock is missed by the
    HyperRAM controller (127.9 MHz at grade 8, 110.7 MHz at grade 7 against
    133, before its read bypass was removed), the statistics unit at grade 7
    (receive clocks 114.6 to 126.2 MHz, clk_sys 129.2 to 137.5 MHz), the
    scheduler at grade 7 (93.0 MHz against 100) and the receive path at grade
-   7 on the release RTL (127.4 MHz, seed 1). Every unit meets its own clocks
-   out of context (runs/ooc). The decoder's and the host block's
-   out-of-context runs were not repeated on the release RTL.
-4. CI (`bash .ci/run`, `make test`) took 28 minutes at commit 42e0398 and
-   32 at 6f104e6 from a fresh clone with an empty HOME, against an aim of 20,
-   while eight place-and-route runs shared the machine; it was not timed on
-   a quiet machine.
+   7 (127.4 MHz, seed 1). Every unit meets its own clocks out of context
+   (runs/ooc). None of the out-of-context runs was repeated on the release
+   RTL, which changed the ranking, the framer, the FIFO flags, the output
+   framer and the statistics drain since.
+3. The floorplan check fails on some seeds of the release configuration:
+   one LUT of branch B's bank read address, on clk_dec and without a
+   flip-flop of its own, is displaced 10 to 15 tiles outside region B by
+   nextpnr's refinement (runs 7 and 11); the check's margin of eight tiles
+   for such strays is this project's choice, from the six tiles seen in run
+   6. Leaving the bank's read side out of the region, as runs 8 to 10 did,
+   removes the stray but was not kept with the rest of those runs.
 
 Parts not built:
 
-5. The rate-3/4 matrix. Frames with code identifier 1 are accepted and
+4. The rate-3/4 matrix. Frames with code identifier 1 are accepted and
    ranked against the rate-5/6 matrix, and findings R7 and R8 stay open for
    it.
 
 Weaknesses and assumptions:
 
-6. The retry policy recovers less than decoding the summed LLRs first: its
+5. The retry policy recovers less than decoding the summed LLRs first: its
    FER stays 3 to 23 % above the summed first decode at every SNR of the
    sweep, because a retry gets only the credit of the codewords two and
    three later (runs/fer).
-7. The 36-bit block RAM's data halves may be swapped between Yosys's
+6. The 36-bit block RAM's data halves may be swapped between Yosys's
    inferred memories and nextpnr's PDPW16KD conversion. The simulation
    models cannot show it, so it needs a check on the device (found by a
    probe of the primitive models against Yosys's initialisation).
-8. The primitive models have no setup or hold window and a PLL that locks
+7. The primitive models have no setup or hold window and a PLL that locks
    after 18 input cycles. The netlist smoke test shares them with the RTL
    run, so a fault in those models is invisible to it, and it simulates no
    timing.
-9. Receive budget (specification 3.7): the DELAYF tap of 25 ps comes from the
+8. Receive budget (specification 3.7): the DELAYF tap of 25 ps comes from the
    tool vendor's simulation model, not a datasheet, and the drift of the
    sampling point after training (0.25 ns) and the front-end skews are
    assumed. With a 20 ps tap the worst margin after drift is 0.526 ns at
    grade 7.
-10. The rejoin bound of 600.4 µs after a glitching return rests on an assumed
+9. The rejoin bound of 600.4 µs after a glitching return rests on an assumed
     100 µs glitch window with no frames sent meanwhile; a frame damaged by a
     glitch is not tested. Two planted faults of the receive bench
     (grace_restart, guard_short) survive, because the bench never reaches a
     short gap late in a tap step (runs/training).
-11. A returning codeword can find empty frames of its own sequence number
+10. A returning codeword can find empty frames of its own sequence number
     already sent when the predicted timeline ran more than about 113 µs late
     (specification 8.14); the model's comparison rule does not allow that
     case, and no trace reaches it. After a clk_dec reset, a late copy of a
     codeword already announced would restart the scheduler on an old
     sequence number and send it twice; the model reports it as an error, and
     no trace reaches it (found by reasoning).
-12. After a clk_dec reset a codeword without a finished attempt leaves with a
+11. After a clk_dec reset a codeword without a finished attempt leaves with a
     stale payload, which the comparison does not check. Statistics events
     that fall on a window change or a clk_sys reset are resolved by trying
     the allowed alternatives against the observed totals (at most 4,096).
-13. The data paths of the dual-clock FIFOs' LUT RAM and of the dual-clock
+12. The data paths of the dual-clock FIFOs' LUT RAM and of the dual-clock
     block RAMs (banks, payload, staging) are not in the routed-crossing
     check, which covers synchronizer inputs and request-and-acknowledge
     words. Their safety rests on the synchronizer delay between a write and
     the read that uses it (found by reading).
-14. HyperRAM: the part's figures (latency code 6 with fixed double latency,
+13. HyperRAM: the part's figures (latency code 6 with fixed double latency,
     CS# limits, power-up and reset recovery of 150 µs) are assumed and the
     part's configuration registers are never written. Reads are sampled at a
     fixed phase with 1.38 ns setup and 0.73 ns hold margin at grade 8 and no
     calibration, and writes keep 0.71 ns of setup slack (specification
     10.11). The LVCMOS18 outputs keep the default drive.
-15. Capture keeps up with one failure in four codewords on an idle bus, but
+14. Capture keeps up with one failure in four codewords on an idle bus, but
     only one in six with host word accesses and one in eight with host block
     reads (specification 10.7). Failures during the 1 ms after a clk_sys
     reset or power-up are not captured, so the resets and fading traces
     capture nothing.
-16. Statistics: the LLR totals saturate after 21.5 s at full load in one
+15. Statistics: the LLR totals saturate after 21.5 s at full load in one
     bin, so the host must read and clear them more often. With the RMW
     service of 6.67 µs a bin can have two threshold entries in its flush
     FIFO; the occupancy bound of 133 entries assumes one sweep per branch at
@@ -196,42 +214,67 @@ Weaknesses and assumptions:
     checks (specification 9.6, by derivation). The Murphi model checks one
     bin copy with 5-bit bins, so the credit reserve that four copies need is
     checked by hand only (runs/model).
-17. The statistics unit bench infers take latency from the amounts flushed
+16. The statistics unit bench infers take latency from the amounts flushed
     (0.6 µs resolution) and allows a bounded loss after resets rather than an
     exact count; STATS_CONTROL.ENABLE cleared and a receive reset request
     while that clock is stopped are not tested.
-18. The HyperRAM bench's device model counts the initial latency from the
+17. The HyperRAM bench's device model counts the initial latency from the
     end of the command phase, as the specification does, unchecked against a
     datasheet. The drop counters' saturation at 2^32 - 1 and HRAM_LENGTH
     outside 1 to 64 are not tested.
-19. At the top level a host read follows each domain reset about 0.2 µs
+18. At the top level a host read follows each domain reset about 0.2 µs
     after its release, and a HyperRAM request or link frame is not aligned
     to the first cycle after the release; the exact first-cycle cases are in
     the unit benches (host access after a clk_sys reset, descriptor pop after
     a clk_dec reset, capture offer after a clk_dec reset is not tested).
-20. irq_n is an output that floats when released, so Verilator shows it as a
+19. irq_n is an output that floats when released, so Verilator shows it as a
     constant and neither the top-level testbench nor the netlist smoke test
     observes it; only IRQ_STATUS reads stand for it. PLL_LOCKED in STATUS
     always reads 1, because a loss of lock resets clk_sys.
-21. The QSPI timing budget (specification 12.5) allows 10 MHz and rests on one
+20. The QSPI timing budget (specification 12.5) allows 10 MHz and rests on one
     placement's pad routes, with the board controller's figures assumed.
-22. nextpnr's hold check takes the skew of ECP5 global clock nets as zero, so
+21. nextpnr's hold check takes the skew of ECP5 global clock nets as zero, so
     a hold miss caused by clock skew would not be seen. The clk_sys to
     clk_sys90 phase is not modelled by nextpnr; the output link's forwarded
     clock carries constants, and the HyperRAM CK step is checked against
     5.0 ns by flow/ooc/hram.sh out of context only.
-23. The FER sweep used block fading with a coherence of two codewords; slow
+22. The FER sweep used block fading with a coherence of two codewords; slow
     fades were not swept. The code's girth is 6.
-24. The decoder's job switch figure of 18 cycles assumes the scheduler offers
+23. The decoder's job switch figure of 18 cycles assumes the scheduler offers
     the next job within 13 cycles of done_valid.
-25. The latency after a start on the later branch: in fading_long branch A's
+24. The latency after a start on the later branch: in fading_long branch A's
     first codeword was missing, so the timeline anchored on branch B, 1.80 µs
     after A's target, and the nominated branch pulled it back at the slew
     limit over 1,449 codewords (16.7 ms); frames in that time keep the stamp
     spacing but not 120 µs from A's pin time (runs/long).
-26. Resource figures against the requirements' estimates, which are
-    estimates and were not targeted (runs/full/run5/units.md): the link
+25. Resource figures against the requirements' estimates, which are
+    estimates and were not targeted (runs/full/run11/units.md): the link
     receivers take about 3,470 LUT4 equivalents against 1,800, the
-    statistics 4,210 against 1,800, the scheduler with the output buffer
-    3,100 against 2,500, and the HyperRAM controller with capture 2,510
+    statistics 4,240 against 1,800, the scheduler with the output buffer
+    3,090 against 2,500, and the HyperRAM controller with capture 2,510
     against 2,100.
+26. Synthesis merges flip-flops with the same inputs whatever their keep
+    attribute (found in run 9 by reading the netlist): the ranking's four
+    per-row decision copies are one flip-flop, so only the register stage of
+    that change is in the netlist, and register duplication is not a tool
+    this flow offers for fan-out (runs/full/run9).
+27. The placement regions choose cells by name prefix and clock, so a
+    change of Yosys's naming can move cells in or out of a region;
+    flow/check_floorplan.py applies the same selection to the placed
+    netlist and fails a run whose selected cells lie more than eight tiles
+    out, but a cell that the selection misses is not checked. The static
+    placer ignores regions in its global solution and its refinement can
+    displace a region's cell across the boundary (read in the tool's
+    source), which is why strays within eight tiles are tolerated.
+28. The framer decides on a header one byte after its CRC byte, so the lock,
+    the failure count and a retraining request take effect one receive
+    cycle later than the byte (specification 3.6.3), and the statistics
+    drain starts one clk_sys cycle after DRAIN_BUSY rises (9.4). Both are
+    checked by the receive and statistics benches and the CI traces.
+29. router2 routed seed 2 of run 5's netlist in 285 s but 5 to 13 % slower on
+    every clock, and did not converge on seed 1; router1 is used
+    (runs/full/run6/probes.md).
+30. Coverage figures before commit bc9bffd came from a tb-coverage target
+    that ignored a trace's failure: one such run at 642d59f lost the capture
+    trace to the time limit and still reported 91.1 %. Whether the 91.1 %
+    of commit 42e0398 was complete is not known.
