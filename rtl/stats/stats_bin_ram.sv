@@ -145,6 +145,25 @@ module stats_bin_ram #(
   // ===========================================================================
   // The flush and overflow outputs are registered. A flush registered in the
   // last cycle before a reset belongs to a completed take and stays valid.
+  // The result's top bit is found without the increment's carry chain: an
+  // increment, saturating or not, sets it exactly when the operand has its
+  // top bit set or all bits below it set.
+  function automatic logic reaches_top(input logic [BIN_WIDTH-1:0] value);
+    return value[BIN_WIDTH-1] || &value[BIN_WIDTH-2:0];
+  endfunction
+
+  logic result_top;
+  assign result_top = recent_hit ? reaches_top(recent_value) :
+                      older_hit  ? reaches_top(older_value)  : reaches_top(read_data);
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (update_stage.valid && update_stage.operation == INCREMENT)
+      assert (result_top == result[BIN_WIDTH-1])
+        else $error("stats_bin_ram: top bit %0d without the adder, %0d with it", result_top,
+                    result[BIN_WIDTH-1]);
+`endif
+
   // requests_any is registered from the next state, so it matches requests.
   // It is formed as the OR of the requests that stay, which does not wait for
   // the RAM, and the one request that the increment may set, which does: the
@@ -157,7 +176,7 @@ module stats_bin_ram #(
     requests_kept = requests;
     if (update_stage.valid && update_stage.operation != INCREMENT)
       requests_kept[update_stage.bin] = 1'b0;
-    request_set   = update_stage.valid && update_stage.operation == INCREMENT && result[BIN_WIDTH-1];
+    request_set   = update_stage.valid && update_stage.operation == INCREMENT && result_top;
     requests_next = requests_kept;
     if (request_set)
       requests_next[update_stage.bin] = 1'b1;
