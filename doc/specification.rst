@@ -3370,16 +3370,18 @@ reads the placed netlist after every full-size run, with the same selection
 as the placer's script, lists the cells within eight tiles of a region as
 strays, and fails the run's floorplan column if any selected cell lies
 farther out. Run 6 left up to 13 cells of a region outside it, at most six
-tiles out. In runs 7 and 11 one LUT of branch B's bank read address, on
-clk_dec and with no flip-flop of its own, lay 10 to 15 tiles outside region
-B on some seeds, which fails their floorplan column (runs/full/run7, run11).
+tiles out. In runs 7, 11 and 12 one LUT of a bank's read address, on
+clk_dec and with no flip-flop of its own, lay 9 to 15 tiles outside its
+branch region on some seeds, which fails their floorplan column
+(runs/full/run7, run11, run12).
 
 Runs 8 to 10 kept only cells on the receive clock in the branch regions,
 left the bank's read side and the host decode cells named after the output
 framer's dropped-frame pulses out by name, and tried copies and a register
 stage of the register bus. Their clk_sys results were worse than run 7's on
 grade 7 and on grade 8 (runs/full/run8 to run10), so the release keeps the
-regions and RTL of run 7.
+regions and RTL of run 7, with run 8's statistics bin RAM request bit
+(run 12).
 
 Run 5, without regions, placed branch A's framer at x = 86 to 98 and both
 rankings' parity registers at x = 3 to 13, so the receive clocks' longest

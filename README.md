@@ -27,32 +27,34 @@ their coverage in doc/design_review.rst. Run records are under runs/.
 
 ## Status
 
-The full-size figures come from run 11 at commit ae4f6bb, whose RTL and
-placement regions are those of run 7 (commit d0f863e) and reproduced its
-results on seven of the eight runs. The test figures were run at the
-commits named in each row. CI (`bash .ci/run`, `make test`) passed from a
-fresh clone with an empty HOME at commit e258f93 in 805 s (13.4 minutes),
+The full-size figures come from run 12 at commit da95a70, the release:
+the RTL and placement regions of run 7 (commit d0f863e) with the statistics
+bin RAM's request bit found without the adder. The test figures were run at
+the commits named in each row. CI (`bash .ci/run`, `make test`) passed from
+a fresh clone with an empty HOME at commit e258f93 in 805 s (13.4 minutes),
 while eight place-and-route runs and the netlist smoke build shared the
-machine. Every row names the run or target that made it.
+machine; e258f93 differs from the release only in that one file of the
+statistics unit, whose bench and the CI traces passed on the release tree.
+CI_RELEASE_LINE Every row names the run or target that made it.
 
 ### Met
 
 | Item | Result | Run |
 |---|---|---|
-| Full size, grade 8 | every clock met on all four seeds, the committed seed 1 included: clk_dec 92.6 to 100.5 MHz (75 required), clk_sys 112.3 to 128.1, clk_rx_a 118.1 to 131.5, clk_rx_b 120.2 to 128.0 (100 required); no hold violation reported; ecppack packs | runs/full/run11 |
-| Full size, grade 7, receive clocks and clk_dec | met on all four seeds: clk_dec 80.9 to 87.5 MHz, clk_rx_a 102.7 to 116.8, clk_rx_b 107.9 to 112.5 | runs/full/run11 |
-| Routing of every seed | all eight runs routed in 11 to 15 minutes each with eight side by side, seed 1 included, with the placement regions of specification 13.8; seed 1 had not routed within two and a half hours in runs 4 and 5 | runs/full/run6 to run11 |
-| Clock crossings, routed | all 55 end in a synchronizer or a request-and-acknowledge register, fed by a flip-flop, and settle within one destination period; the slowest are the two pad inputs into their synchronizers (grade 8 seed 1) | runs/full/run11/crossings.md |
-| Utilization, grade 8 seed 1 | 43,403 TRELLIS_COMB, 27,995 FF, 96 EBR, 8 MULT18X18D, against estimates of 45,900 LUT4, 110 EBR and 8 MULT18; per unit in runs/full/run11/units.md | runs/full/run11 |
+| Full size, grade 8 | every clock met on all four seeds, the committed seed 1 included: clk_dec 85.1 to 96.4 MHz (75 required), clk_sys 115.6 to 122.7, clk_rx_a 112.4 to 135.4, clk_rx_b 120.6 to 129.8 (100 required); no hold violation reported; ecppack packs | runs/full/run12 |
+| Full size, grade 7 | every clock met on seeds 1, 2 and 4, the committed seed 1 included: clk_dec 80.1 to 85.2 MHz, clk_sys 100.3 to 108.3, clk_rx_a 106.9 to 114.1, clk_rx_b 105.7 to 109.1; seed 3 misses clk_sys (98.3 MHz); no hold violation reported; ecppack packs | runs/full/run12 |
+| Routing of every seed | all eight runs routed in 8 to 18 minutes each with eight side by side, seed 1 included, with the placement regions of specification 13.8; seed 1 had not routed within two and a half hours in runs 4 and 5 | runs/full/run6 to run12 |
+| Clock crossings, routed | all 55 end in a synchronizer or a request-and-acknowledge register, fed by a flip-flop, and settle within one destination period; the slowest are the two pad inputs into their synchronizers (grade 8 seed 1) | runs/full/run12/crossings.md |
+| Utilization, grade 8 seed 1 | 43,574 TRELLIS_COMB, 27,995 FF, 96 EBR, 8 MULT18X18D, against estimates of 45,900 LUT4, 110 EBR and 8 MULT18; per unit in runs/full/run11/units.md (the RTL before the bin RAM change) | runs/full/run12 |
 | Top-level testbench against the model | 10 of 10 CI traces bit-exact on every decoded bit, iteration count, source and status; every histogram total (120 per trace), the statistics and capture registers and every stored record read over QSPI equal the model's | `make tb-short` in CI at e258f93 |
 | Capture at the top level | trace capture: 12 failed codewords, 8 records stored and equal to the model bit for bit, 4 dropped as busy, 0 as full | `make tb-short` in CI at e258f93 |
 | Domain resets through RESET_REQUEST | trace resets: each domain reset alone in mid-traffic, outcome of specification 12.4 checked frame by frame by the model | `make tb-short` in CI at e258f93 |
 | Rejoin within 1 ms | rejoin_glitch, the returning clock glitching at the edge of the front-end contract: 130.9 to 211.6 µs; bound 600.4 µs by derivation (specification 3.6.2) | `make tb-short`, runs/training |
-| Full-length runs | fading_long and events_long bit-exact with the model on the release RTL; 86,808 frames per second; both links at 200 Mb/s, short only by their header-error frames; first bit within -2.6 to +12.5 ns of branch A's pin time plus 120 µs where A's offset had settled, stamp spacing within 50 ns elsewhere | runs/long, RTL of 642d59f |
+| Full-length runs | fading_long and events_long bit-exact with the model on the RTL of run 7; 86,808 frames per second; both links at 200 Mb/s, short only by their header-error frames; first bit within -2.6 to +12.5 ns of branch A's pin time plus 120 µs where A's offset had settled, stamp spacing within 50 ns elsewhere | runs/long, RTL of 642d59f |
 | Unit benches | decoder 130 of 130 jobs; statistics 20 of 20 cases at 8-bit bins and 7 of 7 at 18; HyperRAM controller 183 checks; capture staging 26 checks; host 15 of 15 cases; scheduler 12 of 12; receive path pass | `make unit-test` in CI at e258f93 |
 | Line coverage of rtl/ over the CI traces | 94.2 % (bar 90 %), every trace passing | `make tb-coverage` at e258f93 |
 | Smoke test on the synthesized netlist | clean, resets and fading equal to the RTL in every frame, host access, other output pin and HyperRAM transaction on the netlist of the release RTL (219 checks); capture and a planted netlist fault on an earlier netlist | runs/gate |
-| Four-state run (Icarus) | no unknown control output in 5,500 clk_sys cycles after reset, on the release RTL | runs/four_state, run 3 |
+| Four-state run (Icarus) | no unknown control output in 5,500 clk_sys cycles after reset, on the release RTL | runs/four_state, run 4 |
 | Interface timing budgets | front-end receive (specification 3.7), output link (8.25), HyperRAM (10.11) and QSPI (12.5), each with its assumed figures marked | specification |
 | Out-of-context timing | every unit met its own clocks on both grades on earlier RTL; the aims a third above them are missed where runs/ooc says so (known issue 2) | runs/ooc |
 | Murphi models | both run to completion; the bin pipeline modelled with its four stages and two bypasses; 12 planted faults caught | runs/model |
@@ -62,12 +64,10 @@ machine. Every row names the run or target that made it.
 
 ### Open
 
-- Grade 7 misses clk_sys on seeds 1, 3 and 4 of run 11 (99.0, 94.8 and
-  92.5 MHz, against 100); only seed 2 meets every clock, so the release bar
-  of the committed seed and one other is not met on grade 7 (known issue
-  1). Grade 8 meets it on all four seeds.
-- The floorplan check fails on grade 7 and grade 8 seed 1: one bank
-  read-address LUT lies 10 to 15 tiles outside region B (known issue 3).
+- Grade 7 seed 3 misses clk_sys (98.3 MHz), and seed 1 meets it by 0.3 %
+  (known issue 1).
+- The floorplan check fails on grade 8 seed 1 and grade 7 seeds 1 and 3:
+  one bank read-address LUT lies 9 tiles outside its region (known issue 3).
 - The rate-3/4 matrix is not written. The engine is fixed to four layers of
   weight 20; section 7.6.5 gives the provisional clock check.
 
@@ -112,26 +112,26 @@ failing test, say so.
 
 Targets missed or not yet shown:
 
-1. Grade 7 does not meet every clock on the committed seed and one other.
-   In run 11 (commit ae4f6bb), the release, grade 7 met every clock on
-   seed 2 only and missed clk_sys on seeds 1, 3 and 4 (99.0, 94.8 and
-   92.5 MHz); run 7, the same RTL and regions, had also met seed 3
-   (102.2 MHz), which run 11's placement did not repeat (the multi-threaded
-   placer is the likely cause, not investigated). Since run 6 every grade-7
-   miss is in clk_sys, on paths of 2 to 4 ns of logic and 7 to 10 ns of
-   routing between clk_sys blocks spread across the die: the one clk_sys
-   reset flip-flop's route into the HyperRAM controller's bus logic (seed
-   1), the codeword histogram's increment carry chain into its request bit
-   (seeds 3 and 4), and in runs 8 to 10 the register bus's address decode
-   and the reset's route into the statistics drain control. Runs 8 to 10
-   tried register copies, a bus stage and narrower regions, which lost
+1. Grade 7 margins are thin. Run 12 (commit da95a70), the release, meets
+   every clock on seeds 1, 2 and 4, but seed 1's clk_sys is 100.29 MHz
+   against 100 and seed 3 misses it at 98.3 MHz. Grade-7 results moved by
+   up to 8 MHz between runs of nearly the same RTL: run 11, the RTL of run 7
+   without the bin RAM change, met only seed 2, and its seed 3 did not
+   reproduce run 7's placement (the multi-threaded placer is the likely
+   cause, not investigated). Since run 6 every grade-7 miss is in clk_sys,
+   on paths of 2 to 4 ns of logic and 7 to 10 ns of routing between clk_sys
+   blocks spread across the die: the codeword histogram's increment into
+   its request bit (still the longest path of grade 7 seeds 1 and 3 in run
+   12), the one clk_sys reset flip-flop's route into the HyperRAM
+   controller's bus logic, and in runs 8 to 10 the register bus's address
+   decode and the reset's route into the statistics drain control. Runs 8
+   to 10 tried register copies, a bus stage and narrower regions, which lost
    clk_sys on both grades (runs/full/run8 to run10); duplication by copy is
    not available in this flow, because Yosys merges flip-flops with the
    same inputs whatever their keep attribute (found in run 9). The next
-   steps are the bin RAM request bit without the adder (run 8's change,
-   which was not kept with the rest), a region that keeps the clk_sys
-   control blocks together, and pipelining of the reset into the HyperRAM
-   controller and the drain control, each probed before a full run.
+   steps are a region that keeps the clk_sys control blocks together and
+   pipelining of the histogram's request bit and of the reset into the
+   HyperRAM controller, each probed before a full run.
 2. Out of context, the aim of a third above each clock is missed by the
    HyperRAM controller (127.9 MHz at grade 8, 110.7 MHz at grade 7 against
    133, before its read bypass was removed), the statistics unit at grade 7
@@ -142,9 +142,10 @@ Targets missed or not yet shown:
    RTL, which changed the ranking, the framer, the FIFO flags, the output
    framer and the statistics drain since.
 3. The floorplan check fails on some seeds of the release configuration:
-   one LUT of branch B's bank read address, on clk_dec and without a
-   flip-flop of its own, is displaced 10 to 15 tiles outside region B by
-   nextpnr's refinement (runs 7 and 11); the check's margin of eight tiles
+   one LUT of a bank's read address, on clk_dec and without a flip-flop of
+   its own, is displaced outside its branch region by
+   nextpnr's refinement (runs 7, 11 and 12, 9 to 15 tiles; in run 12 also
+   one of branch A's); the check's margin of eight tiles
    for such strays is this project's choice, from the six tiles seen in run
    6. Leaving the bank's read side out of the region, as runs 8 to 10 did,
    removes the stray but was not kept with the rest of those runs.

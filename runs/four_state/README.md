@@ -54,3 +54,11 @@ the statistics unit's registered drain launch and taken count.
     four-state: pass
 
 Not covered: as in run 2.
+
+## Run 4, commit da95a70 (the release)
+
+The same run on the release RTL, run 3's with the statistics bin RAM's
+request bit found without the adder.
+
+    four-state: 5500 clk_sys cycles checked, 0 unknown values
+    four-state: pass
