@@ -31,11 +31,10 @@ The full-size figures come from run 12 at commit da95a70, the release:
 the RTL and placement regions of run 7 (commit d0f863e) with the statistics
 bin RAM's request bit found without the adder. The test figures were run at
 the commits named in each row. CI (`bash .ci/run`, `make test`) passed from
-a fresh clone with an empty HOME at commit e258f93 in 805 s (13.4 minutes),
-while eight place-and-route runs and the netlist smoke build shared the
-machine; e258f93 differs from the release only in that one file of the
-statistics unit, whose bench and the CI traces passed on the release tree.
-CI_RELEASE_LINE Every row names the run or target that made it.
+a fresh clone with an empty HOME at the release commit da95a70 in 711 s
+(11.9 minutes), while the netlist smoke build and the coverage run shared
+the machine, and at e258f93 in 805 s with eight place-and-route runs
+sharing it. Every row names the run or target that made it.
 
 ### Met
 
@@ -45,22 +44,22 @@ CI_RELEASE_LINE Every row names the run or target that made it.
 | Full size, grade 7 | every clock met on seeds 1, 2 and 4, the committed seed 1 included: clk_dec 80.1 to 85.2 MHz, clk_sys 100.3 to 108.3, clk_rx_a 106.9 to 114.1, clk_rx_b 105.7 to 109.1; seed 3 misses clk_sys (98.3 MHz); no hold violation reported; ecppack packs | runs/full/run12 |
 | Routing of every seed | all eight runs routed in 8 to 18 minutes each with eight side by side, seed 1 included, with the placement regions of specification 13.8; seed 1 had not routed within two and a half hours in runs 4 and 5 | runs/full/run6 to run12 |
 | Clock crossings, routed | all 55 end in a synchronizer or a request-and-acknowledge register, fed by a flip-flop, and settle within one destination period; the slowest are the two pad inputs into their synchronizers (grade 8 seed 1) | runs/full/run12/crossings.md |
-| Utilization, grade 8 seed 1 | 43,574 TRELLIS_COMB, 27,995 FF, 96 EBR, 8 MULT18X18D, against estimates of 45,900 LUT4, 110 EBR and 8 MULT18; per unit in runs/full/run11/units.md (the RTL before the bin RAM change) | runs/full/run12 |
-| Top-level testbench against the model | 10 of 10 CI traces bit-exact on every decoded bit, iteration count, source and status; every histogram total (120 per trace), the statistics and capture registers and every stored record read over QSPI equal the model's | `make tb-short` in CI at e258f93 |
-| Capture at the top level | trace capture: 12 failed codewords, 8 records stored and equal to the model bit for bit, 4 dropped as busy, 0 as full | `make tb-short` in CI at e258f93 |
-| Domain resets through RESET_REQUEST | trace resets: each domain reset alone in mid-traffic, outcome of specification 12.4 checked frame by frame by the model | `make tb-short` in CI at e258f93 |
+| Utilization, grade 8 seed 1 | 43,574 TRELLIS_COMB, 27,995 FF, 96 EBR, 8 MULT18X18D, against estimates of 45,900 LUT4, 110 EBR and 8 MULT18; per unit in runs/full/run12/units.md | runs/full/run12 |
+| Top-level testbench against the model | 10 of 10 CI traces bit-exact on every decoded bit, iteration count, source and status; every histogram total (120 per trace), the statistics and capture registers and every stored record read over QSPI equal the model's | `make tb-short` in CI at da95a70 |
+| Capture at the top level | trace capture: 12 failed codewords, 8 records stored and equal to the model bit for bit, 4 dropped as busy, 0 as full | `make tb-short` in CI at da95a70 |
+| Domain resets through RESET_REQUEST | trace resets: each domain reset alone in mid-traffic, outcome of specification 12.4 checked frame by frame by the model | `make tb-short` in CI at da95a70 |
 | Rejoin within 1 ms | rejoin_glitch, the returning clock glitching at the edge of the front-end contract: 130.9 to 211.6 µs; bound 600.4 µs by derivation (specification 3.6.2) | `make tb-short`, runs/training |
 | Full-length runs | fading_long and events_long bit-exact with the model on the RTL of run 7; 86,808 frames per second; both links at 200 Mb/s, short only by their header-error frames; first bit within -2.6 to +12.5 ns of branch A's pin time plus 120 µs where A's offset had settled, stamp spacing within 50 ns elsewhere | runs/long, RTL of 642d59f |
-| Unit benches | decoder 130 of 130 jobs; statistics 20 of 20 cases at 8-bit bins and 7 of 7 at 18; HyperRAM controller 183 checks; capture staging 26 checks; host 15 of 15 cases; scheduler 12 of 12; receive path pass | `make unit-test` in CI at e258f93 |
-| Line coverage of rtl/ over the CI traces | 94.2 % (bar 90 %), every trace passing | `make tb-coverage` at e258f93 |
+| Unit benches | decoder 130 of 130 jobs; statistics 20 of 20 cases at 8-bit bins and 7 of 7 at 18; HyperRAM controller 183 checks; capture staging 26 checks; host 15 of 15 cases; scheduler 12 of 12; receive path pass | `make unit-test` in CI at da95a70 |
+| Line coverage of rtl/ over the CI traces | 94.3 % (bar 90 %), every trace passing | `make tb-coverage` at da95a70 |
 | Smoke test on the synthesized netlist | clean, resets and fading equal to the RTL in every frame, host access, other output pin and HyperRAM transaction on the netlist of the release RTL (219 checks); capture and a planted netlist fault on an earlier netlist | runs/gate |
 | Four-state run (Icarus) | no unknown control output in 5,500 clk_sys cycles after reset, on the release RTL | runs/four_state, run 4 |
 | Interface timing budgets | front-end receive (specification 3.7), output link (8.25), HyperRAM (10.11) and QSPI (12.5), each with its assumed figures marked | specification |
 | Out-of-context timing | every unit met its own clocks on both grades on earlier RTL; the aims a third above them are missed where runs/ooc says so (known issue 2) | runs/ooc |
 | Murphi models | both run to completion; the bin pipeline modelled with its four stages and two bypasses; 12 planted faults caught | runs/model |
 | Frame error rates | 1 % FER at 32.2 dB on the better-ranked branch, 30.9 dB on the summed LLRs | runs/fer |
-| Planted faults in CI | 6 of 6 caught (decoder, scheduler, LPF, host registers, statistics, HyperRAM controller) | `make mutants` in CI at e258f93 |
-| CI time | 805 s from a fresh clone, aim 20 minutes, with the three groups of `make test` side by side (simulation 805 s, implementation 417 s, planted faults 546 s) under load | `bash .ci/run` at e258f93 |
+| Planted faults in CI | 6 of 6 caught (decoder, scheduler, LPF, host registers, statistics, HyperRAM controller) | `make mutants` in CI at da95a70 |
+| CI time | 711 s from a fresh clone, aim 20 minutes, with the three groups of `make test` side by side (simulation 711 s, implementation 332 s, planted faults 423 s), other runs sharing the machine | `bash .ci/run` at da95a70 |
 
 ### Open
 
@@ -249,9 +248,9 @@ Weaknesses and assumptions:
     limit over 1,449 codewords (16.7 ms); frames in that time keep the stamp
     spacing but not 120 µs from A's pin time (runs/long).
 25. Resource figures against the requirements' estimates, which are
-    estimates and were not targeted (runs/full/run11/units.md): the link
+    estimates and were not targeted (runs/full/run12/units.md): the link
     receivers take about 3,470 LUT4 equivalents against 1,800, the
-    statistics 4,240 against 1,800, the scheduler with the output buffer
+    statistics 4,420 against 1,800, the scheduler with the output buffer
     3,090 against 2,500, and the HyperRAM controller with capture 2,510
     against 2,100.
 26. Synthesis merges flip-flops with the same inputs whatever their keep

@@ -5,10 +5,8 @@ regions with the statistics bin RAM's request bit found from the operand
 without the adder (first tried in run 8). The netlist was synthesized from
 the tree of 4d92c45 with that one file changed, before it was committed as
 da95a70, so figures.md was written with that commit given.
-critical_paths.txt, placement.png and crossings.md come from the flow's
-scripts; units.md was not made, because the hierarchical synthesis was
-still running when the session's results were written, and run 11's
-(runs/full/run11/units.md) is from the RTL without this change.
+critical_paths.txt, placement.png, crossings.md and units.md come from the
+flow's scripts.
 
 | Grade | Seed | clk_dec (75) | clk_sys (100) | clk_rx_a (100) | clk_rx_b (100) |
 |---|---|---|---|---|---|
