@@ -52,7 +52,7 @@ sharing it. Every row names the run or target that made it.
 | Full-length runs | fading_long and events_long bit-exact with the model on the RTL of run 7; 86,808 frames per second; both links at 200 Mb/s, short only by their header-error frames; first bit within -2.6 to +12.5 ns of branch A's pin time plus 120 µs where A's offset had settled, stamp spacing within 50 ns elsewhere | runs/long, RTL of 642d59f |
 | Unit benches | decoder 130 of 130 jobs; statistics 20 of 20 cases at 8-bit bins and 7 of 7 at 18; HyperRAM controller 183 checks; capture staging 26 checks; host 15 of 15 cases; scheduler 12 of 12; receive path pass | `make unit-test` in CI at da95a70 |
 | Line coverage of rtl/ over the CI traces | 94.3 % (bar 90 %), every trace passing | `make tb-coverage` at da95a70 |
-| Smoke test on the synthesized netlist | clean, resets and fading equal to the RTL in every frame, host access, other output pin and HyperRAM transaction on the netlist of the release RTL (219 checks); capture and a planted netlist fault on an earlier netlist | runs/gate |
+| Smoke test on the synthesized netlist | clean, resets and fading equal to the RTL in every frame, host access, other output pin and HyperRAM transaction on the netlist of the release RTL, da95a70 (219 checks); capture and a planted netlist fault on an earlier netlist | runs/gate |
 | Four-state run (Icarus) | no unknown control output in 5,500 clk_sys cycles after reset, on the release RTL | runs/four_state, run 4 |
 | Interface timing budgets | front-end receive (specification 3.7), output link (8.25), HyperRAM (10.11) and QSPI (12.5), each with its assumed figures marked | specification |
 | Out-of-context timing | every unit met its own clocks on both grades on earlier RTL; the aims a third above them are missed where runs/ooc says so (known issue 2) | runs/ooc |

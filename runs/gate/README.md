@@ -106,9 +106,13 @@ HyperRAM changes made there later are not in this netlist.
 
 ## 2. Release netlist
 
-`make gate-smoke-all` ran on the netlist of commit a039bf7, whose RTL is
-the release RTL of e258f93 (the RTL of run 7 and run 11, with one comment
-line changed), after the ranking's decision stage, the framer's header
+`make gate-smoke-all` ran on the netlist of the release RTL (commit
+da95a70, synthesized in the tree of a411b03 while its README was being
+edited): clean, resets and fading passed every check, 219 of 219, with the
+frame and host-access counts below.
+
+Before that it ran on the netlist of commit a039bf7, whose RTL is that of
+e258f93 (the RTL of run 7 and run 11, with one comment line changed), after the ranking's decision stage, the framer's header
 decision on the byte after the CRC byte, the Gray-code FIFO flags, the
 output framer's registered next-head distance and the statistics unit's
 registered drain launch and taken count. All three traces passed, the other
