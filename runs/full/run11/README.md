@@ -1,6 +1,6 @@
-# Run 11: the release, run 7's RTL and regions repeated
+# Run 11: run 7's RTL and regions repeated
 
-`make full RUN=run11` on the release tree: the RTL, flow/floorplan.py and
+`make full RUN=run11` on the tree that was then to be released: the RTL, flow/floorplan.py and
 flow/check_floorplan.py of run 7 (commit d0f863e), with the ranking's
 comments corrected. The netlist was synthesized from the tree of commit
 ae4f6bb with one comment line of rtl/rank/branch_rank.sv not yet in its
@@ -62,3 +62,5 @@ run 7.
 | run 9 | 972c3e8 | seed 1 missed clk_sys | clk_sys missed on every seed |
 | run 10 | eec66f3 | clk_sys missed on every finished seed | clk_sys missed on every finished seed |
 | run 11 | ae4f6bb | every clock met on seeds 1 to 4 | seed 2 met; seeds 1, 3 and 4 missed clk_sys |
+
+Run 12 then added the bin RAM request bit of run 8 and is the release (runs/full/run12).
