@@ -1858,7 +1858,9 @@ clock by clk_sys90, so the clock's edges lie a quarter period (2.5 ns) into
 each 5 ns bit. The budget below gives the errors that move a clock edge
 against its data at the receiver's pins. Figures marked assumed are not given
 by the Trellis database or by nextpnr's timing model and must be confirmed
-against the device datasheet and the board.
+against the device datasheet and the board. The routed figures come from
+run 12 (seed 1, both grades), read by flow/budgets.py, which fails the run
+on a negative margin or a pin it cannot find.
 
 =============================================  ================  ===========================
 Item                                           Value             Source
@@ -1868,10 +1870,15 @@ Nominal clock edge in the bit                  2.500 ns          clk_sys90
 ODDRX1F clock to output, grade 8 (grade 7)     0.739 to 0.743    Trellis database
                                                (0.861 to 0.865)
                                                ns
+Pad connection, ODDRX1F to buffer              0.100 ns, every   nextpnr, routed run 12
+                                               pin
 LVDS output buffer, grade 8 (grade 7)          0.957 to 0.959    Trellis database
                                                (1.011 to 1.013)
                                                ns
-Cell delay mismatch, clock against data        +/-0.006 ns       spread of the entries above
+Clock edge to pin, data and clock, grade 8     1.796 to 1.802    sum of the three above
+(grade 7)                                      (1.972 to 1.978)
+                                               ns
+Clock against data at the pins                 +/-0.006 ns       routed run 12, both grades
 PLL phase error, CLKOS against CLKOP           +/-0.150 ns       assumed
 Global clock skew, clk_sys90 against clk_sys   +/-0.200 ns       assumed (nextpnr takes zero)
 PLL jitter not common to clock and data        +/-0.050 ns       assumed
@@ -2717,15 +2724,21 @@ the read sample at a falling clk_sys edge near the middle of the read window.
 
 The device figures come from the Trellis timing database used by
 nextpnr-ecp5, which gives one corner per speed grade, so they carry no
-process, voltage or temperature spread beyond the range listed. The board
-and clock figures are assumed. All are listed below.
+process, voltage or temperature spread beyond the range listed. The pad
+connections are nextpnr's delays of the routed run 12 (seed 1, both
+grades). The board and clock figures are assumed. All are listed below.
+flow/budgets.py computes every margin of this section from run 12's routed
+netlists and fails the run on a negative margin or a pin or path that it
+cannot find.
 
 ===============================================  ==============  ==============  ==========
 Figure                                           Grade 8         Grade 7         Source
 ===============================================  ==============  ==============  ==========
 ODDRX1F clock to output                          0.74 ns         0.86 ns         database
+Pad connection, ODDRX1F to output buffer         0.10 ns         0.10 ns         run 12
 LVCMOS18 output buffer                           1.44 to 1.73    1.52 to 1.79    database
 LVCMOS18 input buffer                            1.15 to 1.24    1.23 to 1.35    database
+Pad connection, input buffer to IDDRX1F          0.05 ns         0.05 ns         run 12
 IDDRX1F setup, hold                              0.31, 0.20      0.35, 0.22      database
 Board flight, each way                           0.1 to 0.5 ns   0.1 to 0.5 ns   assumed
 CK to DQ trace mismatch                          ±0.1 ns         ±0.1 ns         assumed
@@ -2735,57 +2748,59 @@ clk_sys falling edge position (duty cycle)       ±0.2 ns         ±0.2 ns      
 Clock jitter                                     0.1 ns          0.1 ns          assumed
 ===============================================  ==============  ==============  ==========
 
-The write direction is budgeted at the part. DQ and CK pass the same cells,
-so only the spread of the output buffer, the trace mismatch and the clock
-terms reduce the 2.5 ns and 7.5 ns offsets. RWDS follows DQ. The CS# edges
-come from the falling clk_sys edge, so the duty-cycle term (0.2 ns) also
-applies to CS# setup and hold. Both edges of the CS# high time come from
-falling edges, so there only the buffer spread and the jitter apply.
+The write direction is budgeted at the part. DQ and CK pass the same cells
+and pad connections, so only the spread of the ODDRX1F and the output
+buffer, the trace mismatch and the clock terms reduce the 2.5 ns and 7.5 ns
+offsets. RWDS follows DQ. The CS# edges come from the falling clk_sys edge,
+so the duty-cycle term (0.2 ns) also applies to CS# setup and hold. Both
+edges of the CS# high time come from falling edges, so there only the
+buffer spread and the jitter apply.
 
 ========================================  ========  ========
 Write path at the part (ns)               Grade 8   Grade 7
 ========================================  ========  ========
 DQ before CK, nominal                     2.50      2.50
-Output buffer spread                      -0.29     -0.27
+ODDRX1F and output buffer spread          -0.30     -0.28
 Trace mismatch, skew, phase, jitter       -0.50     -0.50
-Setup available                           1.71      1.73
+Setup available                           1.70      1.72
 Setup required (assumed)                  1.00      1.00
-Setup slack                               0.71      0.73
+Setup slack                               0.70      0.72
 DQ after CK, nominal                      7.50      7.50
-Hold available                            6.71      6.73
-Hold slack                                5.71      5.73
+Hold available                            6.70      6.72
+Hold slack                                5.70      5.72
 CS# setup to the first CK edge, nominal   7.50      7.50
-CS# setup slack (3.0 ns required)         3.51      3.53
+CS# setup slack (3.0 ns required)         3.50      3.52
 CS# hold after the last CK edge, nominal  2.50      2.50
-CS# hold slack (0 ns required)            1.51      1.53
+CS# hold slack (0 ns required)            1.50      1.52
 CS# high, nominal (5 cycles)              50.00     50.00
-CS# high slack (40 ns required)           9.61      9.63
-CS# high slack with 4 cycles              -0.39     -0.37
+CS# high slack (40 ns required)           9.60      9.62
+CS# high slack with 4 cycles              -0.40     -0.38
 ========================================  ========  ========
 
 The read direction is budgeted at the IDDRX1F. Times are counted from the
 clk_sys edge that starts the slot whose CK edge launches the byte. The byte
 is valid from its CK edge plus the part's CK-to-valid delay until the next CK
 edge, 10 ns later, plus the part's hold, both carried out to the pad and back
-and through the input buffer. It is sampled at the falling clk_sys edge of
+and through the input buffer and the pad connections. It is sampled at the falling clk_sys edge of
 the next slot, at 15.0 ns. The clock terms (skew, phase step, duty cycle and
 jitter, 0.6 ns) apply to both sides.
 
 ==============================================  ========  ========
 Read path at the IDDRX1F (ns)                   Grade 8   Grade 7
 ==============================================  ========  ========
-Latest valid: 2.5 + CK out + 0.5 + 5.5 + 0.5    13.02     13.36
-+ input buffer + setup
-Earliest invalid: 12.5 + CK out + 0.1 + 0.5     16.33     16.59
-+ 0.1 + input buffer - hold
+Latest valid: 2.5 + CK out + 0.5 + 5.5 + 0.5    13.17     13.51
++ input + setup
+Earliest invalid: 12.5 + CK out + 0.1 + 0.5     16.48     16.74
++ 0.1 + input - hold
 Sample                                          15.00     15.00
-Setup slack after 0.6 ns of clock terms         1.38      1.04
-Hold slack after 0.6 ns of clock terms          0.73      0.99
+Setup slack after 0.6 ns of clock terms         1.23      0.89
+Hold slack after 0.6 ns of clock terms          0.88      1.14
 ==============================================  ========  ========
 
-The window at the part is 5.0 ns wide with the assumed CK-to-valid range, and
-the FPGA and board take 1.7 ns of it. A part with a CK-to-valid delay above
-6.8 ns would leave no setup slack at grade 8, so this figure must be
+CK out and input include the pad connections. The window at the part is
+5.0 ns wide with the assumed CK-to-valid range, and the FPGA and board take
+1.7 ns of it. A part with a CK-to-valid delay above 6.7 ns would leave no
+setup slack at grade 8, or above 6.4 ns at grade 7, so this figure must be
 confirmed before a part is chosen. Because RWDS marks the bytes, a round trip
 longer by whole cycles needs no change. RWDS is sampled with DQ and must meet
 the same window.
@@ -2806,10 +2821,23 @@ that nextpnr times. The routed delay of the step, from the clk_sys register
 to the falling-edge register, is held to 5.0 ns, which leaves 2.5 ns for
 setup and the 0.6 ns of clock terms. Its hold side is 2.5 ns plus the path
 delay, because the next clk_sys launch comes 2.5 ns after the capture edge.
-flow/ooc/hram.sh reads the routed delay from the nextpnr-ecp5 log and fails
-a run above 5.0 ns. The out-of-context runs measured 0.79 ns at grade 8 and
-0.88 ns at grade 7 on seed 1, and the controller placed on its own bank-4
-pads measured 0.91 ns (runs/ooc/hram/figures.txt, commit a26babf).
+flow/crossings.py fails a full run above 5.0 ns, and flow/ooc/hram.sh an
+out-of-context run. The margins of run 12 (seed 1) are listed below.
+
+==============================================  ============  ============
+CK level step (ns)                              Grade 8       Grade 7
+==============================================  ============  ============
+clk_sys register to the falling-edge register   0.71 to 0.77  0.98 to 1.06
+Setup margin, 7.5 less clock terms and setup    6.13          5.84
+Hold margin, 2.5 plus the path less hold        2.38          2.61
+and clock terms
+Falling-edge register to the CK ODDRX1F cells   0.46 to 1.67  0.93 to 1.73
+Setup margin of that half period                2.93          2.87
+==============================================  ============  ============
+
+The out-of-context runs had measured 0.79 ns at grade 8 and 0.88 ns at
+grade 7 on seed 1, and the controller placed on its own bank-4 pads
+0.91 ns (runs/ooc/hram/figures.txt, commit a26babf).
 
 11. Unit interfaces
 ===================
@@ -3402,11 +3430,13 @@ repeat section 8.19, which derives their margins.
 ===================  ====================================  ==============================  ===================================================
 Crossing             Structure                             Routed delay bound              One-sided reset
 ===================  ====================================  ==============================  ===================================================
-rx to dec,           dual-clock PDPW16KD per branch        not timed, because a slot is    rx reset gates writes, dec reset stops reads, and
-soft-bit bank                                              read only after its descriptor  the contents are kept
-                                                           has crossed
+rx to dec,           dual-clock PDPW16KD per branch        read at least three clk_dec     rx reset gates writes, dec reset stops reads, and
+soft-bit bank                                              periods after the write, once   the contents are kept
+                                                           its descriptor has crossed
+                                                           (14.1)
 rx to dec,           async_fifo, Gray pointers, depth 8,   pointer bits within one         rx reset gates pushes, dec reset stops pops, and
-descriptors          LUT RAM                               clk_dec period (13.3 ns)        the pointers are kept
+descriptors          LUT RAM                               clk_dec period (13.3 ns), data  the pointers are kept
+                                                           within two (14.1)
 sys to rx and dec,   gray_time_sync, Gray counter through  within one tick (10 ns), so a   never reset
 time base            two flip-flops                        sample is off by at most one
                                                            tick
@@ -3417,15 +3447,17 @@ activity             two flip-flops
 sys to dec, branch   sync_bits, two flip-flops             one clk_dec period              level, sampled again after either reset
 status
 dec to sys,          async_fifo, Gray pointers, 16 deep    pointer bits within one         dec reset gates pushes, sys reset stops pops, and
-announcements                                              clk_sys period (10 ns)          the pointers are kept
-dec to sys,          dual-clock EBR, quasi-static          not timed, read at least 1 µs   written entries are kept, and the next codeword at
-payload                                                    after the last write, asserted  the same index overwrites them
-                                                           in simulation
+announcements                                              clk_sys period (10 ns), data    the pointers are kept
+                                                           within two (14.1)
+dec to sys,          dual-clock EBR, quasi-static          read at least 1 µs after the    written entries are kept, and the next codeword at
+payload                                                    last write, asserted in         the same index overwrites them
+                                                           simulation (8.19)
 dec to sys, status   distributed RAM read by clk_sys,      as for the payload              as for the payload
                      quasi-static
 rx to sys, LLR       stats_dual_clock_fifo per branch,     pointer bits within one         rx reset gates pushes after its first cycle, sys
-flush                dual-clock EBR of 512 x 24, Gray      destination period (10 ns)      reset stops pops, and the pointers are kept
-                     pointers through two flip-flops                                       (section 9.7)
+flush                dual-clock EBR of 512 x 24, Gray      destination period (10 ns),     reset stops pops, and the pointers are kept
+                     pointers through two flip-flops       entry read three after its      (section 9.7)
+                                                           write (14.1)
 sys to rx,           request and acknowledge toggles,      toggles and the window word     an rx reset keeps the window last acknowledged, and
 histogram window     each through two flip-flops, window   within one destination period;  a sys reset sends the reset values again
                      and ENABLE held                       the word is held from the
@@ -3438,10 +3470,13 @@ rx to sys,           stats_flag_sync, one toggle through   one clk_sys period   
 statistics flags     two flip-flops, moved at most every                                   reset is cleared with the register
                      eight source cycles
 dec to sys,          stats_dual_clock_fifo, Gray           pointer bits within one         dec reset gates pushes, sys reset stops pops, and
-statistics events    pointers, one EBR                     destination period (10 ns)      the pointers are kept
-dec to sys, capture  dual-clock EBR holding one record,    not timed, because the writer   dec reset abandons a load before its handover, and
-staging              handed over by two toggles, each      reads only after the handover   sys reset frees the buffer (section 10.3)
-                     through two flip-flops                has crossed
+statistics events    pointers, one EBR                     destination period (10 ns),     the pointers are kept
+                                                           entry read three after its
+                                                           write (14.1)
+dec to sys, capture  dual-clock EBR holding one record,    read at least three clk_sys     dec reset abandons a load before its handover, and
+staging              handed over by two toggles, each      periods after the last write,   sys reset frees the buffer (section 10.3)
+                     through two flip-flops                once the handover has crossed
+                                                           (14.1)
 dec and rx to sys,   snapshot_sync, request and            data word within one clk_sys    none, the copy is refreshed after either reset, and
 status snapshots     acknowledge toggles through two       period (10 ns), held from the   a stopped rx clock leaves the last copy
                      flip-flops, data word held            request to the acknowledge
@@ -3451,13 +3486,91 @@ sys to dec, capture  sync_bits, two flip-flops             one clk_dec period   
 enable
 board to sys, QSPI   two flip-flops on SCLK, CS_N and IO   not timed, asynchronous pins    sys reset makes the target wait for CS_N high
 pins                                                       (section 12.5)
-sys to sys90,        fabric register on the falling edge   routed delay at most 5.0 ns,    none, the CK level is reset with the sequencer in
-HyperRAM CK level    of clk_sys90, then the CK and CK#     checked by flow/ooc/hram.sh     clk_sys, and the register has no reset of its own
-                     ODDRX1F cells on its rising edge      (section 10.11)
+sys to sys90,        fabric register on the falling edge   routed delay at most 5.0 ns     none, the CK level is reset with the sequencer in
+HyperRAM CK level    of clk_sys90, then the CK and CK#     (section 10.11)                 clk_sys, and the register has no reset of its own
+                     ODDRX1F cells on its rising edge
 ===================  ====================================  ==============================  ===================================================
 
-The bounds on routed delay are checked on the routed design against the
-figures in this table.
+14.1 Memory data paths
+----------------------
+
+The data of a dual-clock memory passes no synchronizer. It is written on
+the write clock and read later, once a Gray pointer or a handover toggle
+has crossed through two flip-flops, so its bound is the least time from the
+write edge of an entry to the first read-side edge that uses it. In the
+derivations below the first synchronizer stage samples the new pointer or
+toggle no earlier than the first destination edge after the write edge
+(D1). This drops the pointer's clock-to-output and routed delay, which only
+add to the separation. Edges are taken at the cells, and the receive clocks
+at their 10 ns period.
+
+The separation of each structure is derived below.
+
+=========================  ===============================  ==========  =========================================
+Structure                  Memories                         Separation  Derivation
+=========================  ===============================  ==========  =========================================
+async_fifo, LUT RAM        descriptor FIFOs, announce FIFO  2 periods   the pointer moves on the write edge, and
+                                                                        read_valid follows the second stage
+                                                                        without a register, so the first register
+                                                                        that takes the entry does so at D1 + 2
+stats_dual_clock_fifo,     LLR flush FIFOs, statistics      3 periods   the pointer is decoded into a register
+EBR                        event FIFO                                   after the second stage, and fetch reads
+                                                                        the block on the edge after, at D1 + 3
+softbit_bank, EBR          soft-bit banks                   3 clk_dec   the descriptor is pushed nine receive
+                                                            periods     cycles after the codeword's last LLRs
+                                                                        (section 6.1), seven after the last column
+                                                                        write, and reaches the scheduler's head
+                                                                        register at D1 + 2 through its
+                                                                        async_fifo. The bank is read only after
+                                                                        that register holds it, at D1 + 3 at the
+                                                                        earliest
+capture_stage, EBR         capture staging, both blocks     3 clk_sys   the handover toggles on the edge of the
+                                                            periods     last write, the writer's busy register is
+                                                                        set at D1 + 2, and every staging read
+                                                                        follows busy
+output_buffer, EBR and     payload array, status memory     1 µs        quasi-static, section 8.19
+LUT RAM
+=========================  ===============================  ==========  =========================================
+
+A LUT RAM's read output follows its write clock by the write clock to
+output delay of the Trellis database (0.717 ns at grade 8, 0.823 ns at
+grade 7). The path then runs through routed nets and logic to the setup of
+a read-side register, and these are added from the delay file that
+nextpnr-ecp5 writes from the routed netlist. An EBR crossing has no routed
+segment, because the block registers both the write and the read. The
+database gives no time that a written word needs before the other port can
+read it, so the block's clock-to-output delay (4.263 ns at grade 8,
+5.046 ns at grade 7) is taken for it (assumed).
+
+14.2 Routed check
+-----------------
+
+flow/crossings.py checks every crossing on the routed image of both grades
+at the committed seed. A register input reached from another clock must be
+the first stage of a synchronizer fed by a flip-flop or a pad, a held
+request-and-acknowledge word fed by a flip-flop, the CK level register, or
+the read side of a memory whose structure is listed in section 14.1. The
+memories are found in the routed netlist, and each is matched to its
+structure by the RTL file of its parent instance. A crossing over its
+bound, a memory of another structure and a path that the script cannot
+follow fail the run.
+
+The worst figures of run 12 (seed 1) are listed below.
+
+==========================================  ========  ========  =========
+Crossing (ns)                               Grade 8   Grade 7   Bound
+==========================================  ========  ========  =========
+Pad input into its synchronizer             6.24      6.97      10.00
+Fabric flip-flop into a synchronizer        3.25      3.72      10.00
+clk_sys to the falling clk_sys90 register   0.77      1.06      5.00
+Announce FIFO, write edge to read register  3.84      4.44      20.00
+Descriptor FIFOs                            0.83      0.94      26.67
+Status memory                               0.83      0.94      1,000
+EBR array, every dual-clock block           4.26      5.05      30.00
+==========================================  ========  ========  =========
+
+Global clock nets are given no delay in nextpnr's model, so the skew
+between two clock trees is in none of these figures.
 
 15. Verification interfaces
 ===========================
