@@ -43,7 +43,7 @@ sharing it. Every row names the run or target that made it.
 | Full size, grade 8 | every clock met on all four seeds, the committed seed 1 included: clk_dec 85.1 to 96.4 MHz (75 required), clk_sys 115.6 to 122.7, clk_rx_a 112.4 to 135.4, clk_rx_b 120.6 to 129.8 (100 required); no hold violation reported; ecppack packs | runs/full/run12 |
 | Full size, grade 7 | every clock met on seeds 1, 2 and 4, the committed seed 1 included: clk_dec 80.1 to 85.2 MHz, clk_sys 100.3 to 108.3, clk_rx_a 106.9 to 114.1, clk_rx_b 105.7 to 109.1; seed 3 misses clk_sys (98.3 MHz); no hold violation reported; ecppack packs | runs/full/run12 |
 | Routing of every seed | all eight runs routed in 8 to 18 minutes each with eight side by side, seed 1 included, with the placement regions of specification 13.8; seed 1 had not routed within two and a half hours in runs 4 and 5 | runs/full/run6 to run12 |
-| Clock crossings, routed | all 55 end in a synchronizer or a request-and-acknowledge register, fed by a flip-flop, and settle within one destination period; the slowest are the two pad inputs into their synchronizers (grade 8 seed 1) | runs/full/run12/crossings.md |
+| Clock crossings, routed | grade 8 and grade 7, seed 1: all 56 synchronized crossings end in a synchronizer, a held request-and-acknowledge word or the CK level register, fed by a flip-flop or a pad, and settle within their bound (slowest the pad inputs, 6.24 and 6.97 ns against 10; the CK step 0.77 and 1.06 ns against 5.0); the 12 dual-clock memory data paths lie within the separation of their structure (worst LUT RAM path 3.84 and 4.44 ns against 20) | runs/full/run12/crossings.md, crossings_grade7.md |
 | Utilization, grade 8 seed 1 | 43,574 TRELLIS_COMB, 27,995 FF, 96 EBR, 8 MULT18X18D, against estimates of 45,900 LUT4, 110 EBR and 8 MULT18; per unit in runs/full/run12/units.md | runs/full/run12 |
 | Top-level testbench against the model | 10 of 10 CI traces bit-exact on every decoded bit, iteration count, source and status; every histogram total (120 per trace), the statistics and capture registers and every stored record read over QSPI equal the model's | `make tb-short` in CI at da95a70 |
 | Capture at the top level | trace capture: 12 failed codewords, 8 records stored and equal to the model bit for bit, 4 dropped as busy, 0 as full | `make tb-short` in CI at da95a70 |
@@ -54,7 +54,7 @@ sharing it. Every row names the run or target that made it.
 | Line coverage of rtl/ over the CI traces | 94.3 % (bar 90 %), every trace passing | `make tb-coverage` at da95a70 |
 | Smoke test on the synthesized netlist | clean, resets and fading equal to the RTL in every frame, host access, other output pin and HyperRAM transaction on the netlist of the release RTL, da95a70 (219 checks); capture and a planted netlist fault on an earlier netlist | runs/gate |
 | Four-state run (Icarus) | no unknown control output in 5,500 clk_sys cycles after reset, on the release RTL | runs/four_state, run 4 |
-| Interface timing budgets | front-end receive (specification 3.7), output link (8.25), HyperRAM (10.11) and QSPI (12.5), each with its assumed figures marked | specification |
+| Interface timing budgets | front-end receive (specification 3.7), output link (8.25), HyperRAM (10.11) and QSPI (12.5), each with its assumed figures marked; the output link and HyperRAM margins computed by flow/budgets.py from run 12's routed pad connections and clk_sys to clk_sys90 paths on both grades, the least 0.70 ns (HyperRAM write setup, grade 8) | specification, runs/full/run12/budgets.md |
 | Out-of-context timing | every unit met its own clocks on both grades on earlier RTL; the aims a third above them are missed where runs/ooc says so (known issue 2) | runs/ooc |
 | Murphi models | both run to completion; the bin pipeline modelled with its four stages and two bypasses; 12 planted faults caught | runs/model |
 | Frame error rates | 1 % FER at 32.2 dB on the better-ranked branch, 30.9 dB on the summed LLRs | runs/fer |
@@ -190,11 +190,16 @@ Weaknesses and assumptions:
     stale payload, which the comparison does not check. Statistics events
     that fall on a window change or a clk_sys reset are resolved by trying
     the allowed alternatives against the observed totals (at most 4,096).
-12. The data paths of the dual-clock FIFOs' LUT RAM and of the dual-clock
-    block RAMs (banks, payload, staging) are not in the routed-crossing
-    check, which covers synchronizer inputs and request-and-acknowledge
-    words. Their safety rests on the synchronizer delay between a write and
-    the read that uses it (found by reading).
+12. The routed-crossing check covers the dual-clock memories' data paths on
+    both grades of the committed seed, but their bounds rest on
+    write-to-read separations derived by reading the RTL (specification
+    14.1), which no proof or assertion covers except the output buffer's
+    quasi-static one. An EBR crossing has no routed segment, and the time a
+    written word needs before the other port may read it is taken as the
+    block's clock-to-output delay (4.26 ns at grade 8, 5.05 ns at grade 7,
+    assumed), because the Trellis database gives none. The receive clocks
+    are taken at their 10 ns period, and seeds 2 to 4 are not checked
+    (runs/full/run12/routed_checks.md).
 13. HyperRAM: the part's figures (latency code 6 with fixed double latency,
     CS# limits, power-up and reset recovery of 150 µs) are assumed and the
     part's configuration registers are never written. Reads are sampled at a
@@ -233,11 +238,19 @@ Weaknesses and assumptions:
     always reads 1, because a loss of lock resets clk_sys.
 20. The QSPI timing budget (specification 12.5) allows 10 MHz and rests on one
     placement's pad routes, with the board controller's figures assumed.
-21. nextpnr's hold check takes the skew of ECP5 global clock nets as zero, so
-    a hold miss caused by clock skew would not be seen. The clk_sys to
-    clk_sys90 phase is not modelled by nextpnr; the output link's forwarded
-    clock carries constants, and the HyperRAM CK step is checked against
-    5.0 ns by flow/ooc/hram.sh out of context only.
+21. nextpnr gives ECP5 global clock nets no delay, so its hold check and the
+    routed crossing and budget figures take clock-tree skew as zero, and a
+    hold miss or a lost margin caused by skew would not be seen. The skew
+    and phase of clk_sys90 against clk_sys stay assumed (specification
+    10.11). nextpnr does not time clk_sys to clk_sys90, so flow/crossings.py
+    and flow/budgets.py measure the HyperRAM CK step on the routed image of
+    both grades (run 12, seed 1: 0.77 and 1.06 ns against 5.0 ns). The
+    output link's forwarded clock carries constants, so its skew against the
+    data rests on cell and pad-connection delays only. The setup of an
+    ODDRX1F data input is nextpnr's placeholder of 0.1 ns, and the DQ and
+    RWDS output enables, which reach their pads through fabric (about 2.8 ns
+    at grade 8, 3.2 ns at grade 7), are in no budget (found by reading the
+    routed netlist).
 22. The FER sweep used block fading with a coherence of two codewords; slow
     fades were not swept. The code's girth is 6.
 23. The decoder's job switch figure of 18 cycles assumes the scheduler offers
