@@ -45,6 +45,7 @@ file:
 | The crossing script without the status memory's structure | `dual-clock memory payload_buffer.status_memory (LUT RAM, clk_dec -> clk_sys) in output_buffer.sv is not a known structure`, exit 1 |
 | hr_dq[0]'s pad connection set to 0.9 ns | `grade 8: write setup margin -0.097 ns is negative`, exit 1 |
 | hr_dq[0]'s pad connection removed | `no routed pad connection from hr_dq[0]'s ODDRX1F`, exit 1 |
+| `make full-report` with TRELLIS_DB set to a missing folder | both crossing runs and the budget run report the missing cell timing, and make stops with `Error 1` after all three ran |
 
 Not checked: seeds 2 to 4. The EBR array time is the block's
 clock-to-output delay, taken because the database gives no write-to-read
