@@ -140,8 +140,10 @@ def grade_budget(grade, report_path, sdf_path, placed_path, database):
     row("ck", "Hold margin after the clock terms", f"{min(item[1] for item in margins):.2f}")
     half_delay = max(endpoint["delay"][1] for endpoint, _ in half)
     half_min = min(endpoint["delay"][0] for endpoint, _ in half)
-    half_setup = max((sdf.checks.get((endpoint["cell"], endpoint["port"])) or (None, 0.0, 0.0))[1]
-                     for endpoint, _ in half)
+    half_checks = [sdf.checks.get((endpoint["cell"], endpoint["port"])) for endpoint, _ in half]
+    if None in half_checks:
+        fail(TOOL, "no setup check on a CK ODDRX1F input")
+    half_setup = max(check[1] for check in half_checks)
     half_setup_margin = QUARTER * 2 - HRAM_DUTY - HRAM_JITTER - half_delay - half_setup
     half_hold_margin = QUARTER * 2 + half_min - HRAM_DUTY - HRAM_JITTER
     row("ck", "Routed delay, falling clk_sys90 register to the CK ODDRX1F", f"{half_min:.2f} to {half_delay:.2f}")
