@@ -3436,7 +3436,7 @@ soft-bit bank                                              periods after the wri
                                                            (14.1)
 rx to dec,           async_fifo, Gray pointers, depth 8,   pointer bits within one         rx reset gates pushes, dec reset stops pops, and
 descriptors          LUT RAM                               clk_dec period (13.3 ns), data  the pointers are kept
-                                                           within two (14.1)
+                                                           within one (14.1)
 sys to rx and dec,   gray_time_sync, Gray counter through  within one tick (10 ns), so a   never reset
 time base            two flip-flops                        sample is off by at most one
                                                            tick
@@ -3448,7 +3448,7 @@ sys to dec, branch   sync_bits, two flip-flops             one clk_dec period   
 status
 dec to sys,          async_fifo, Gray pointers, 16 deep    pointer bits within one         dec reset gates pushes, sys reset stops pops, and
 announcements                                              clk_sys period (10 ns), data    the pointers are kept
-                                                           within two (14.1)
+                                                           within one (14.1)
 dec to sys,          dual-clock EBR, quasi-static          read at least 1 µs after the    written entries are kept, and the next codeword at
 payload                                                    last write, asserted in         the same index overwrites them
                                                            simulation (8.19)
@@ -3509,10 +3509,13 @@ The separation of each structure is derived below.
 =========================  ===============================  ==========  =========================================
 Structure                  Memories                         Separation  Derivation
 =========================  ===============================  ==========  =========================================
-async_fifo, LUT RAM        descriptor FIFOs, announce FIFO  2 periods   the pointer moves on the write edge, and
+async_fifo, LUT RAM        descriptor FIFOs, announce FIFO  1 period    the pointer moves on the write edge, and
                                                                         read_valid follows the second stage
-                                                                        without a register, so the first register
-                                                                        that takes the entry does so at D1 + 2
+                                                                        without a register, so the entry is
+                                                                        valid after D1 + 1. A read-side register
+                                                                        without an enable takes it on that edge
+                                                                        (before_next of the output framer), a
+                                                                        popping one at D1 + 2
 stats_dual_clock_fifo,     LLR flush FIFOs, statistics      3 periods   the pointer is decoded into a register
 EBR                        event FIFO                                   after the second stage, and fetch reads
                                                                         the block on the edge after, at D1 + 3
@@ -3563,8 +3566,8 @@ Crossing (ns)                               Grade 8   Grade 7   Bound
 Pad input into its synchronizer             6.24      6.97      10.00
 Fabric flip-flop into a synchronizer        3.25      3.72      10.00
 clk_sys to the falling clk_sys90 register   0.77      1.06      5.00
-Announce FIFO, write edge to read register  3.84      4.44      20.00
-Descriptor FIFOs                            0.83      0.94      26.67
+Announce FIFO, write edge to read register  3.84      4.44      10.00
+Descriptor FIFOs                            0.83      0.94      13.33
 Status memory                               0.83      0.94      1,000
 EBR array, every dual-clock block           4.26      5.05      30.00
 ==========================================  ========  ========  =========

@@ -48,7 +48,7 @@ PHASE_STEP_BOUND = 5.0
 # edge of an entry to the first read-side edge that uses it, in destination
 # periods or in ns (specification, clock crossings).
 STRUCTURES = {
-    ("async_fifo.sv", "storage"): ("Gray pointers, LUT RAM", "periods", 2),
+    ("async_fifo.sv", "storage"): ("Gray pointers, LUT RAM", "periods", 1),
     ("stats_dual_clock_fifo.sv", "storage"): ("Gray pointers, EBR", "periods", 3),
     ("softbit_bank.sv", "store"): ("descriptor FIFO", "periods", 3),
     ("capture_stage.sv", "ram_a"): ("handover toggle", "periods", 3),

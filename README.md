@@ -43,7 +43,7 @@ sharing it. Every row names the run or target that made it.
 | Full size, grade 8 | every clock met on all four seeds, the committed seed 1 included: clk_dec 85.1 to 96.4 MHz (75 required), clk_sys 115.6 to 122.7, clk_rx_a 112.4 to 135.4, clk_rx_b 120.6 to 129.8 (100 required); no hold violation reported; ecppack packs | runs/full/run12 |
 | Full size, grade 7 | every clock met on seeds 1, 2 and 4, the committed seed 1 included: clk_dec 80.1 to 85.2 MHz, clk_sys 100.3 to 108.3, clk_rx_a 106.9 to 114.1, clk_rx_b 105.7 to 109.1; seed 3 misses clk_sys (98.3 MHz); no hold violation reported; ecppack packs | runs/full/run12 |
 | Routing of every seed | all eight runs routed in 8 to 18 minutes each with eight side by side, seed 1 included, with the placement regions of specification 13.8; seed 1 had not routed within two and a half hours in runs 4 and 5 | runs/full/run6 to run12 |
-| Clock crossings, routed | grade 8 and grade 7, seed 1: all 56 synchronized crossings end in a synchronizer, a held request-and-acknowledge word or the CK level register, fed by a flip-flop or a pad, and settle within their bound (slowest the pad inputs, 6.24 and 6.97 ns against 10; the CK step 0.77 and 1.06 ns against 5.0); the 12 dual-clock memory data paths lie within the separation of their structure (worst LUT RAM path 3.84 and 4.44 ns against 20) | runs/full/run12/crossings.md, crossings_grade7.md |
+| Clock crossings, routed | grade 8 and grade 7, seed 1: all 56 synchronized crossings end in a synchronizer, a held request-and-acknowledge word or the CK level register, fed by a flip-flop or a pad, and settle within their bound (slowest the pad inputs, 6.24 and 6.97 ns against 10; the CK step 0.77 and 1.06 ns against 5.0); the 12 dual-clock memory data paths lie within the separation of their structure (worst LUT RAM path 3.84 and 4.44 ns against 10) | runs/full/run12/crossings.md, crossings_grade7.md |
 | Utilization, grade 8 seed 1 | 43,574 TRELLIS_COMB, 27,995 FF, 96 EBR, 8 MULT18X18D, against estimates of 45,900 LUT4, 110 EBR and 8 MULT18; per unit in runs/full/run12/units.md | runs/full/run12 |
 | Top-level testbench against the model | 10 of 10 CI traces bit-exact on every decoded bit, iteration count, source and status; every histogram total (120 per trace), the statistics and capture registers and every stored record read over QSPI equal the model's | `make tb-short` in CI at da95a70 |
 | Capture at the top level | trace capture: 12 failed codewords, 8 records stored and equal to the model bit for bit, 4 dropped as busy, 0 as full | `make tb-short` in CI at da95a70 |

@@ -65,11 +65,11 @@ Dual-clock memories, from the write edge of an entry to the read-side register t
 
 | Memory | Kind | From | To | Structure | Worst delay (ns) | Separation (ns) | Worst endpoint |
 |---|---|---|---|---|---|---|---|
-| announce_fifo.storage | LUT RAM | clk_dec | clk_sys | Gray pointers, LUT RAM | 3.84 | 20.00 | framer.launch_time_TRELLIS_FF_Q_23.DI |
+| announce_fifo.storage | LUT RAM | clk_dec | clk_sys | Gray pointers, LUT RAM | 3.84 | 10.00 | framer.launch_time_TRELLIS_FF_Q_23.DI |
 | branch_a.bank.store | EBR | rxa_clk_p | clk_dec | descriptor FIFO | 4.26 | 40.00 | branch_a.bank.store.0.0 array |
-| branch_a.descriptor_fifo.storage | LUT RAM | rxa_clk_p | clk_dec | Gray pointers, LUT RAM | 0.83 | 26.67 | scheduler.head_a_TRELLIS_FF_Q_62.DI |
+| branch_a.descriptor_fifo.storage | LUT RAM | rxa_clk_p | clk_dec | Gray pointers, LUT RAM | 0.83 | 13.33 | scheduler.head_a_TRELLIS_FF_Q_62.DI |
 | branch_b.bank.store | EBR | rxb_clk_p | clk_dec | descriptor FIFO | 4.26 | 40.00 | branch_b.bank.store.0.0 array |
-| branch_b.descriptor_fifo.storage | LUT RAM | rxb_clk_p | clk_dec | Gray pointers, LUT RAM | 0.83 | 26.67 | scheduler.head_b_TRELLIS_FF_Q_63.DI |
+| branch_b.descriptor_fifo.storage | LUT RAM | rxb_clk_p | clk_dec | Gray pointers, LUT RAM | 0.83 | 13.33 | scheduler.head_b_TRELLIS_FF_Q_63.DI |
 | capture.ram_a | EBR | clk_dec | clk_sys | handover toggle | 4.26 | 30.00 | capture.ram_a.0.0 array |
 | capture.ram_b | EBR | clk_dec | clk_sys | handover toggle | 4.26 | 30.00 | capture.ram_b.0.0 array |
 | payload_buffer.payload_array | EBR | clk_dec | clk_sys | quasi-static | 4.26 | 1000.00 | payload_buffer.payload_array.0.0 array |

@@ -17,7 +17,11 @@ step was skipped as a path inside one clock. The script now finds every
 dual-clock memory in the routed netlist, follows each LUT RAM's read output
 through the routed nets and logic to the read-side registers, and checks
 the delay from the write edge against the separation that the memory's
-structure guarantees (specification, section 14.1). The CK step is listed
+structure guarantees (specification, section 14.1). The first version of
+that derivation gave async_fifo two destination periods; reading the output
+framer showed registers without an enable (before_next, next_empty) that
+take the FIFO head on the edge after the second synchronizer stage, so the
+bound is one period. The CK step is listed
 with its 5.0 ns bound. The HyperRAM and output link margins, which had been
 computed by hand from the database, are now computed from the routed pad
 connections and the report's clk_sys to clk_sys90 paths.
@@ -29,7 +33,7 @@ connections and the report's clk_sys to clk_sys90 paths.
 | Check | Before | After |
 |---|---|---|
 | Synchronized crossings, routed | 55, grade 8 only | 56 on each grade, the CK step included (0.77 and 1.06 ns against 5.0) |
-| Dual-clock memory data paths | not checked | 12 on each grade: 4 LUT RAM and 8 EBR memories, worst LUT RAM path 3.84 ns (grade 8) and 4.44 ns (grade 7) against 20 ns |
+| Dual-clock memory data paths | not checked | 12 on each grade: 4 LUT RAM and 8 EBR memories, worst LUT RAM path 3.84 ns (grade 8) and 4.44 ns (grade 7) against 10 ns |
 | CK step | out of context only, 0.79 ns | routed image of both grades, setup margin 6.13 and 5.84 ns, hold 2.38 and 2.61 ns |
 | HyperRAM write setup slack | 0.71 ns, by hand | 0.70 and 0.72 ns |
 | HyperRAM read setup and hold slack, grade 8 | 1.38 and 0.73 ns, by hand | 1.23 and 0.88 ns, with the pad connections |
@@ -41,7 +45,7 @@ file:
 
 | Bad input | Result |
 |---|---|
-| One read net of the announce FIFO set to 19.5 ns | `announce_fifo.storage: 20.22 ns from the write edge to framer.frame_TRELLIS_FF_Q_39.DI exceeds its separation of 20.00 ns`, exit 1 |
+| One read net of the announce FIFO set to 9.5 ns | `announce_fifo.storage: 10.22 ns from the write edge to framer.frame_TRELLIS_FF_Q_39.DI exceeds its separation of 10.00 ns`, exit 1 |
 | The crossing script without the status memory's structure | `dual-clock memory payload_buffer.status_memory (LUT RAM, clk_dec -> clk_sys) in output_buffer.sv is not a known structure`, exit 1 |
 | hr_dq[0]'s pad connection set to 0.9 ns | `grade 8: write setup margin -0.097 ns is negative`, exit 1 |
 | hr_dq[0]'s pad connection removed | `no routed pad connection from hr_dq[0]'s ODDRX1F`, exit 1 |
