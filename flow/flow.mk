@@ -38,7 +38,12 @@ check-pins: synth
 # ----------------------------------------------------------------------------
 # full-size place and route, grades 8 and 7 on four seeds each
 # ----------------------------------------------------------------------------
-full: full-pnr synth-units full-report
+# The report reads every routed run, so the stages run in order even under
+# make -j.
+full:
+	$(MAKE) full-pnr
+	$(MAKE) synth-units
+	$(MAKE) full-report
 
 full-pnr: synth
 	printf '%s\n' $(foreach s,$(SEEDS),"8 $(s)") $(foreach s,$(SEEDS),"7 $(s)") | \
