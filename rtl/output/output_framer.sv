@@ -136,6 +136,7 @@ module output_framer
   logic [47:0] header_shift;
   logic [71:0] payload_shift;
   logic [15:0] crc;
+  logic        blank;
   logic [3:0]  nibble;
   logic [3:0]  nibble_out;
 
@@ -210,6 +211,9 @@ module output_framer
           header_shift <= {SYNC_WORD, frame.seq, status_read_data.source, status_read_data.success,
                            1'b0, status_read_data.iterations, status_read_data.code,
                            status_read_data.attempts};
+        // A codeword without a finished attempt has no decoded payload, and
+        // the buffer may hold an older codeword's, so zeros are sent.
+        blank         <= frame.empty || status_read_data.attempts == 4'd0;
         position      <= '0;
         word_count    <= '0;
         word_nibble   <= '0;
@@ -236,7 +240,7 @@ module output_framer
           word_count <= word_count + 5'd1;
 
         if (position == 9'(HEADER_NIBBLES - 1) || word_nibble == 5'(WORD_NIBBLES - 1)) begin
-          payload_shift <= frame.empty ? '0 : payload_read_data;
+          payload_shift <= blank ? '0 : payload_read_data;
           word_nibble   <= '0;
         end else begin
           payload_shift <= {4'd0, payload_shift[71:4]};

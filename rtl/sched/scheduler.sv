@@ -244,6 +244,15 @@ module scheduler
   logic [15:0] pending_seq;
   logic [23:0] pending_time;
 
+  // Last announcement, kept through a reset of clk_dec so that a late copy of
+  // a codeword already sent cannot restart the scheduler on its sequence
+  // number. It lapses after 15 steps of time base bit 19 (73.4 to 78.6 ms),
+  // because a far end that returns after that has moved on.
+  logic        announced_live = 1'b0;
+  logic [15:0] announced_seq;
+  logic [3:0]  announced_age;
+  logic        announced_phase;
+
   // codeword being processed
   logic [15:0] word_seq;
   logic        word_use_a;
@@ -254,7 +263,6 @@ module scheduler
   logic [1:0]  word_source;
   logic [23:0] word_time;
   logic        word_job_pushed;
-  logic        word_status_written;
 
   // ---------------------------------------------------------------------------
   // classification of each head against the head sequence number
@@ -281,27 +289,34 @@ module scheduler
   logic newer_b;
 
   always_ff @(posedge clk_dec) begin
-    logic [15:0] since_data_a;
-    logic [15:0] since_data_b;
-    offset_seq_a     <= head_a.seq - head_seq;
-    offset_seq_b     <= head_b.seq - head_seq;
-    seen_ahead_a     <= last_seen_a - head_seq;
-    seen_ahead_b     <= last_seen_b - head_seq;
-    stamp_difference <= head_b.stamp - head_a.stamp;
-    since_data_a      = head_a.seq - last_data_seq;
-    since_data_b      = head_b.seq - last_data_seq;
-    newer_a          <= !last_data_set || (!since_data_a[15] && since_data_a != '0);
-    newer_b          <= !last_data_set || (!since_data_b[15] && since_data_b != '0);
+    logic [15:0] since_announced_a;
+    logic [15:0] since_announced_b;
+    offset_seq_a      <= head_a.seq - head_seq;
+    offset_seq_b      <= head_b.seq - head_seq;
+    seen_ahead_a      <= last_seen_a - head_seq;
+    seen_ahead_b      <= last_seen_b - head_seq;
+    stamp_difference  <= head_b.stamp - head_a.stamp;
+    since_announced_a  = head_a.seq - announced_seq;
+    since_announced_b  = head_b.seq - announced_seq;
+    newer_a           <= !announced_live || (!since_announced_a[15] && since_announced_a != '0);
+    newer_b           <= !announced_live || (!since_announced_b[15] && since_announced_b != '0);
   end
+
+  // A present copy dropped in the outage state is behind the head and not
+  // newer than the last announcement, so its empty frame has been sent.
+  logic stale_a;
+  logic stale_b;
 
   always_comb begin
     // After a timeout a present copy may re-anchor the head behind it.
-    anchor_a = held_a && head_a.payload_ok
-               && (!head_set || (outage && offset_seq_a[15] && newer_a));
-    anchor_b = held_b && head_b.payload_ok
-               && (!head_set || (outage && offset_seq_b[15] && newer_b));
+    anchor_a = held_a && head_a.payload_ok && newer_a
+               && (!head_set || (outage && offset_seq_a[15]));
+    anchor_b = held_b && head_b.payload_ok && newer_b
+               && (!head_set || (outage && offset_seq_b[15]));
     drop_a   = held_a && !anchor_a && (!head_set || offset_seq_a[15] || !head_a.payload_ok);
     drop_b   = held_b && !anchor_b && (!head_set || offset_seq_b[15] || !head_b.payload_ok);
+    stale_a  = drop_a && head_set && outage && head_a.payload_ok;
+    stale_b  = drop_b && head_set && outage && head_b.payload_ok;
 
     now_a    = held_a && head_set && head_a.payload_ok && offset_seq_a == '0;
     now_b    = held_b && head_set && head_b.payload_ok && offset_seq_b == '0;
@@ -397,10 +412,12 @@ module scheduler
 
   logic        fresh;
   logic        was_quiet;
+  logic        push_pending;
   logic        act_anchor_a;
   logic        act_anchor_b;
   logic        act_drop_a;
   logic        act_drop_b;
+  logic        act_stale;
   logic        act_data;
   logic        act_gap;
   logic        act_timeout;
@@ -420,6 +437,7 @@ module scheduler
     act_anchor_b <= decide_anchor_b;
     act_drop_a   <= decide_drop_a;
     act_drop_b   <= decide_drop_b;
+    act_stale    <= (decide_drop_a && stale_a) || (decide_drop_b && stale_b);
     act_data     <= decide_data;
     act_gap      <= decide_gap;
     act_timeout  <= decide_timeout;
@@ -437,13 +455,20 @@ module scheduler
   logic do_anchor;
   logic do_data;
   logic do_empty;
+  logic do_return;
 
+  // A stale copy shows that the far end has returned behind the predicted
+  // timeline. Its held empty frames are discarded and the head is cleared,
+  // so that the first copy newer than the last announcement re-anchors it.
+  // Without this, the timeouts would keep announcing the sequence numbers
+  // that the far end is about to deliver.
   assign do_anchor = fresh && (act_anchor_a || act_anchor_b);
   assign do_data   = fresh && act_data;
   assign do_empty  = fresh && (act_gap || act_timeout);
+  assign do_return = fresh && act_stale;
   assign consume_a = fresh && (act_drop_a || (act_data && act_take_a));
   assign consume_b = fresh && (act_drop_b || (act_data && act_take_b));
-  assign quiet     = state == S_SCAN && !desc_pop_a && !desc_pop_b
+  assign quiet     = state == S_SCAN && !desc_pop_a && !desc_pop_b && !push_pending
                      && !do_anchor && !do_data && !do_empty && !consume_a && !consume_b;
 
   // ===========================================================================
@@ -481,7 +506,6 @@ module scheduler
   logic        pending_behind;
   logic        flush_stop;
   logic        flush_phase;
-  logic        push_pending;
   logic        push_data;
 
   always_ff @(posedge clk_dec) begin
@@ -497,13 +521,31 @@ module scheduler
   assign push_pending = !announce_full && !reset
                         && ((state == S_SCAN && pending_due)
                             || (state == S_FLUSH && flush_phase && pending_count != '0 && !flush_stop));
-  assign push_data    = !announce_full && !reset && state == S_ANNOUNCE;
+  // The codeword's first status is written in the cycle of its announcement,
+  // so a frame announced before a clk_dec reset never reads an older status.
+  assign push_data    = !announce_full && !reset && state == S_ANNOUNCE && !done_valid;
 
   assign announce_push = push_pending || push_data;
   always_comb begin
     announce_data.seq            = push_data ? word_seq : pending_seq;
     announce_data.reference_time = push_data ? word_time : pending_time;
     announce_data.empty          = !push_data;
+  end
+
+  // ---------------------------------------------------------------------------
+  // last announcement and its lapse
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk_dec) begin
+    announced_phase <= time_now[19];
+    if (announce_push) begin
+      announced_live <= 1'b1;
+      announced_seq  <= announce_data.seq;
+      announced_age  <= '0;
+    end else if (announced_live && announced_phase != time_now[19]) begin
+      announced_age <= announced_age + 4'd1;
+      if (announced_age == 4'd14)
+        announced_live <= 1'b0;
+    end
   end
 
   // ===========================================================================
@@ -978,7 +1020,7 @@ module scheduler
   // Status memory writes
   // ===========================================================================
   logic initial_status;
-  assign initial_status = state == S_DISPATCH && !word_status_written && !done_known;
+  assign initial_status = push_data;
 
   always_ff @(posedge clk_dec) begin
     status_write_enable <= (done_known || initial_status) && !reset;
@@ -1023,6 +1065,9 @@ module scheduler
           word_source <= act_rank_a ? SOURCE_A : SOURCE_B;
           word_code   <= act_rank_a ? head_a.code : head_b.code;
           state       <= S_TIMELINE;
+        end else if (do_return) begin
+          head_set <= 1'b0;
+          outage   <= 1'b0;
         end else if (do_empty) begin
           pending_added   = {11'd0, act_length};
           head_seq        <= head_seq + {11'd0, act_length};
@@ -1055,23 +1100,20 @@ module scheduler
 
       S_CREATE:
         if (create) begin
-          head_seq            <= word_seq + 16'd1;
-          predicted_time      <= word_time + 24'(PERIOD_TICKS);
-          last_data_set       <= 1'b1;
-          last_data_seq       <= word_seq;
-          passed_since_data   <= '0;
-          outage              <= 1'b0;
-          word_job_pushed     <= 1'b0;
-          word_status_written <= 1'b0;
-          state               <= S_DISPATCH;
+          head_seq          <= word_seq + 16'd1;
+          predicted_time    <= word_time + 24'(PERIOD_TICKS);
+          last_data_set     <= 1'b1;
+          last_data_seq     <= word_seq;
+          passed_since_data <= '0;
+          outage            <= 1'b0;
+          word_job_pushed   <= 1'b0;
+          state             <= S_DISPATCH;
         end
 
       S_DISPATCH: begin
         if (first_push)
           word_job_pushed <= 1'b1;
-        if (initial_status)
-          word_status_written <= 1'b1;
-        if ((word_job_pushed || first_push) && (word_status_written || initial_status))
+        if (word_job_pushed || first_push)
           state <= S_SCAN;
       end
 
@@ -1085,7 +1127,7 @@ module scheduler
     end
 
     // held empty frames, as one range of sequence numbers
-    if (state == S_FLUSH && flush_phase && flush_stop && pending_count != '0)
+    if ((state == S_FLUSH && flush_phase && flush_stop && pending_count != '0) || do_return)
       pending_count <= '0;
     else begin
       if (pending_count == '0 || (pending_taken && pending_count == 16'd1)) begin
@@ -1149,7 +1191,7 @@ module scheduler
 
   assign check_passed    = waited(time_now, check_since, check_ticks);
   assign predicted_moves = (state == S_SCAN && do_empty) || predicted_later || create;
-  assign pending_moves   = push_pending || do_empty || state == S_FLUSH;
+  assign pending_moves   = push_pending || do_empty || do_return || state == S_FLUSH;
 
   // One running slot is compared per round and acted on in the next cycle. A
   // slot freed in the compare cycle is excluded, so its next job is spared.

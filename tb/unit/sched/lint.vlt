@@ -20,3 +20,6 @@ lint_off -rule PROCASSINIT -file "*rtl/capture/capture_stage.sv" -match "*handov
 
 // the output buffer's local reset copy starts at its power-up state
 lint_off -rule PROCASSINIT -file "*rtl/output/output_buffer.sv"
+
+// the scheduler's last announcement is kept out of the clk_dec reset on purpose
+lint_off -rule PROCASSINIT -file "*rtl/sched/scheduler.sv" -match "*announced_live*"
