@@ -225,13 +225,30 @@ CompareReport compare(const LineFile& observed, const LineFile& expected) {
         }
         bool expected_here = false;
         for (const auto& expect : expected.frames) expected_here = expected_here || (expect.empty && expect.seq == frame.seq);
-        if (!in_gap && !after_last)
+        bool exact = false;
+        for (const auto& range : expected.exact)
+            exact = exact || (sequence_difference(frame.seq, range.first) >= 0 &&
+                              sequence_difference(range.last, frame.seq) >= 0);
+        if (exact && !expected_here && !frame_maybe.count(frame.seq))
+            check.fail("empty frame " + std::to_string(frame.seq) + " after a late return is not expected");
+        else if (!in_gap && !after_last)
             check.fail("empty frame " + std::to_string(frame.seq) + " lies outside every sequence gap");
         else if (short_gap && !expected_here)
             check.fail("empty frame " + std::to_string(frame.seq) + " in a short gap is not expected");
         else
             check.pass();
     }
+    // a late return's empty frames are known exactly, whatever the gap
+    for (const auto& range : expected.exact)
+        for (const auto& expect : expected.frames) {
+            if (!expect.empty || frame_maybe.count(expect.seq)) continue;
+            if (sequence_difference(expect.seq, range.first) < 0 || sequence_difference(range.last, expect.seq) < 0)
+                continue;
+            if (seen_empty.count(expect.seq))
+                check.pass();
+            else
+                check.fail("missing empty frame " + std::to_string(expect.seq) + " of a late return");
+        }
     for (size_t d = 1; d < data_seqs.size(); ++d) {
         const int gap = sequence_difference(data_seqs[d], data_seqs[d - 1]) - 1;
         if (gap <= 0 || gap >= kLongGap) continue;

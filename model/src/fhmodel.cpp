@@ -80,6 +80,7 @@ int main(int argc, char** argv) {
         for (const auto& line : expect.frames) out << fh::format(line) << '\n';
         for (const auto& line : expect.events) out << fh::format(line) << '\n';
         for (const auto& line : expect.maybes) out << fh::format(line) << '\n';
+        for (const auto& line : expect.exact) out << fh::format(line) << '\n';
         for (const auto& line : stats.maybes) out << fh::format(line) << '\n';
         for (const auto& line : stats.llr_frames) out << fh::format(line) << '\n';
         for (const auto& line : stats.totals) out << fh::format(line) << '\n';

@@ -276,6 +276,9 @@ LineFile read_lines(std::istream& in, const std::string& where) {
                  read_int(fields, 0, 65535, v[0]) && at_end(fields);
             line.seq = uint16_t(v[0]);
             if (ok) file.maybes.push_back(line);
+        } else if (key == "exact") {
+            ok = read_int(fields, 0, 65535, v[0]) && read_int(fields, 0, 65535, v[1]) && at_end(fields);
+            if (ok) file.exact.push_back({uint16_t(v[0]), uint16_t(v[1])});
         } else if (key == "loss") {
             ok = read_int(fields, 0, 1, v[0]) && read_int(fields, 0, 0xFFFFFFFFLL, v[1]) && at_end(fields);
             if (ok) file.losses.push_back({int(v[0]), int64_t(v[1])});
@@ -362,6 +365,9 @@ std::string format(const RecordLine& line) {
     return out;
 }
 
+std::string format(const ExactLine& line) {
+    return "exact " + std::to_string(line.first) + " " + std::to_string(line.last);
+}
 std::string format(const MaybeLine& line) { return "maybe " + line.kind + " " + std::to_string(line.seq); }
 
 std::string format(const LossLine& line) {

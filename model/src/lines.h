@@ -108,6 +108,12 @@ struct MaybeLine {
     uint16_t seq = 0;
 };
 
+// A range of sequence numbers whose empty frames are compared exactly
+struct ExactLine {
+    uint16_t first = 0;
+    uint16_t last = 0;
+};
+
 struct LossLine {
     int histogram = 0;
     int64_t events = 0;
@@ -124,6 +130,7 @@ struct LineFile {
     std::vector<RegisterLine> registers;
     std::vector<RecordLine> records;
     std::vector<MaybeLine> maybes;
+    std::vector<ExactLine> exact;
     std::vector<LossLine> losses;
     std::vector<std::string> model_errors;  // error lines of the expectation
     std::vector<std::string> errors;        // unparsed lines
@@ -145,6 +152,7 @@ std::string format(const TotalLine& line);
 std::string format(const RegisterLine& line);
 std::string format(const RecordLine& line);
 std::string format(const MaybeLine& line);
+std::string format(const ExactLine& line);
 std::string format(const LossLine& line);
 
 }  // namespace fh

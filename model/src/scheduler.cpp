@@ -493,10 +493,83 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
     int64_t segment_start = first;
     int64_t boundary = seen && !plan.dec_resets.empty() ? announced_before(plan.dec_resets[0], first) : -1;
 
+    // first pop of codeword k's present copies
+    auto first_pop = [&](int64_t k) {
+        int64_t best = kNoTime;
+        for (int b = 0; b < 2; ++b) {
+            const int d = copy[b][k];
+            if (d < 0 || descs[d].removed || !descs[d].line.payload_ok || descs[d].pop_ns == kNoTime) continue;
+            if (best == kNoTime || descs[d].pop_ns < best) best = descs[d].pop_ns;
+        }
+        return best;
+    };
+    auto hole_time = [&](CodewordOutcome& hole, int64_t k) {
+        hole.reference_time = uint32_t((int64_t(last_reference) + (k - last_data) * kPeriodTicks) & kTimeMask);
+        hole.reference_ns = last_reference_ns + (k - last_data) * kPeriodNs;
+    };
+
+    // After a late return, the codewords behind the first copy newer than the
+    // last announcement have no frame.
+    int64_t returned = -1;
+
     int64_t n = first;
     while (n <= last) {
         bool pa, pb;
         presence(n, pa, pb);
+
+        // --------------------------------------------------------------------
+        // late return: the empty frames of the returning codewords were
+        // announced at their cutoffs before their first copy arrived
+        // (specification 8.14)
+        // --------------------------------------------------------------------
+        if ((pa || pb) && last_data >= 0 && !gap.empty() && returned < 0) {
+            int64_t until = first_pop(n);
+            if (until == kNoTime) until = decision_ns(n, pa, pb);
+            // nothing is announced after a clk_dec reset
+            for (int64_t t : plan.dec_resets)
+                if (t > last_reference_ns && t < until) until = t;
+            auto announced_ns = [&](int64_t k) { return last_reference_ns + (k - last_data) * kPeriodNs + kCutoffNs; };
+            int64_t latest = last_data;
+            while (announced_ns(latest + 1) < until) ++latest;
+            if (latest >= n) {
+                if (announced_ns(latest + 1) < until + kBoundaryNs || announced_ns(latest) >= until - kBoundaryNs)
+                    out.errors.push_back("codeword " + std::to_string(trace.records[n].seq) +
+                                         " returns within 0.5 us of an empty frame's announcement, so whether "
+                                         "its copy is stale is not decided");
+                latest = std::min(latest, last);
+                for (int64_t k = n; k <= latest; ++k) {
+                    for (int b = 0; b < 2; ++b)
+                        if (copy[b][k] >= 0) descs[copy[b][k]].removed = true;
+                    gap.push_back(k);
+                    timeline.update(false, 0, false, 0);
+                }
+                for (int64_t k : gap) {
+                    CodewordOutcome& hole = outcome(k);
+                    hole_time(hole, k);
+                    hole.kept = true;
+                    if (seen)
+                        hole.announce_ns = announce_seen.count(hole.seq) ? announce_seen[hole.seq] : kNoTime;
+                    else
+                        hole.announce_ns = hole.cutoff_ns();
+                    for (int64_t t : plan.dec_resets) hole.event_maybe = hole.event_maybe || near(hole.announce_ns, t);
+                }
+                out.exact.push_back({trace.records[gap.front()].seq, trace.records[latest].seq});
+                gap.clear();
+                returned = latest;
+                n = latest + 1;
+                continue;
+            }
+        }
+        if (returned >= 0 && !pa && !pb) {
+            // neither timeouts nor empty frames until the head is set again
+            CodewordOutcome& hole = outcome(n);
+            hole.lost = true;
+            timeline.update(false, 0, false, 0);
+            out.exact.back().last = hole.seq;
+            ++n;
+            continue;
+        }
+        returned = -1;
 
         // --------------------------------------------------------------------
         // clk_dec reset: announced codewords keep their status, the rest of
@@ -544,6 +617,27 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
                 for (ModelDesc& desc : descs)
                     if (desc.index >= n && desc.pop_ns != kNoTime && desc.pop_ns < t) desc.removed = true;
 
+                // The last announcement before the reset is kept, and a copy
+                // that is not newer than it is discarded (specification 8.20).
+                int64_t kept_index = -1, kept_ns = kNoTime;
+                for (int64_t k = segment_start; k <= b_last; ++k) {
+                    const CodewordOutcome& done = outcome(k);
+                    if (done.lost || !done.kept || done.announce_ns == kNoTime || done.announce_ns >= t) continue;
+                    kept_index = k;
+                    kept_ns = done.announce_ns;
+                }
+                auto stale = [&](const ModelDesc& desc) {
+                    if (kept_index < 0 || desc.index > kept_index) return false;
+                    const int64_t age = desc.pop_ns - kept_ns;
+                    if (age >= kAnnouncedLapseNs && age < kAnnouncedLapseNs + kAnnouncedStepNs)
+                        out.errors.push_back("codeword " + std::to_string(desc.line.seq) + " is taken while the "
+                                             "last announcement before the clk_dec reset at " + std::to_string(t) +
+                                             " ns lapses, so whether it is stale is not decided");
+                    return age < kAnnouncedLapseNs;
+                };
+                for (ModelDesc& desc : descs)
+                    if (desc.index >= n && desc.pop_ns != kNoTime && desc.pop_ns >= t && stale(desc)) desc.removed = true;
+
                 // s0, the first present copy taken after the reset
                 int candidate[2] = {-1, -1};
                 for (int b = 0; b < 2; ++b)
@@ -568,7 +662,7 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
                             out.errors.push_back("codeword " + std::to_string(trace.records[s0 % count].seq) +
                                                  " restarts the scheduler after the clk_dec reset at " +
                                                  std::to_string(t) + " ns, but it is not the first present copy "
-                                                 "taken after it on either branch");
+                                                 "newer than the last announcement taken after it on either branch");
                         if (s0 <= b_last) {
                             out.errors.push_back("codeword " + std::to_string(trace.records[s0 % count].seq) +
                                                  " is announced again after the clk_dec reset at " + std::to_string(t) +
@@ -730,9 +824,9 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
         }
         here.sent = sent < 0 ? -1 : int(counted[size_t(sent)]);
         if (sent < 0) {
-            // status written at readiness only
+            // status written at readiness only, and a zero payload
+            // (specification 8.20)
             frame.source = here.attempts[0].source;
-            frame.payload_checked = false;
         } else {
             const Attempt& kept = here.attempts[size_t(here.sent)];
             frame.source = kept.source;

@@ -108,6 +108,9 @@ constexpr int64_t kLaunchNs = 120000;
 constexpr int64_t kResetHoldNs = 1000;
 constexpr int64_t kBoundaryNs = 500;
 constexpr int64_t kPayloadMarginNs = 2000;
+// The last announcement lapses after 15 steps of time base bit 19.
+constexpr int64_t kAnnouncedStepNs = 5242880;
+constexpr int64_t kAnnouncedLapseNs = 14 * kAnnouncedStepNs;
 
 struct SchedulerOptions {
     int capacity = kDefaultCapacity;
@@ -171,6 +174,7 @@ struct Expectation {
     std::vector<FrameLine> frames;
     std::vector<EventLine> events;
     std::vector<MaybeLine> maybes;
+    std::vector<ExactLine> exact;
     std::vector<std::string> errors;
     std::vector<CodewordOutcome> codewords;
     std::vector<DomainReset> resets;

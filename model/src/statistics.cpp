@@ -582,6 +582,7 @@ void write_lines(std::ostream& out, const LineFile& file) {
     for (const auto& line : file.events) out << format(line) << '\n';
     for (const auto& line : file.frames) out << format(line) << '\n';
     for (const auto& line : file.maybes) out << format(line) << '\n';
+    for (const auto& line : file.exact) out << format(line) << '\n';
     for (const auto& line : file.totals) out << format(line) << '\n';
     for (const auto& line : file.losses) out << format(line) << '\n';
     for (const auto& line : file.registers) out << format(line) << '\n';

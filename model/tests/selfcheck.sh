@@ -115,6 +115,12 @@ plant resets "stale status" awk '/^frame 9045 / { $7 = 1 } { print }'
 plant resets "repeated sequence number" awk '{ print } /^frame 9046 / { print }'
 plant resets "frame after a clk_dec reset" awk '!done && /^frame 9046 / { done = 1; next } { print }'
 plant resets "frame outside the clk_sys window" awk '!done && /^frame 9015 / { done = 1; next } { print }'
+plant resets "stale payload" awk '/^frame 9045 / { $9 = "8" substr($9, 2) } { print }'
+
+# late copies of announced codewords
+plant late_return "empty frame of a late return missing" awk '/^frame 20024 1 / { next } { print }'
+plant late_return "late copy sent with data" awk '/^frame 20025 / { line = $0; $2 = 20024; print; $0 = line } { print }'
+plant_model dec_late "restart on an announced codeword" awk '/^announce [0-9]+ 64025 0/ { $3 = 64024 } { print }'
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

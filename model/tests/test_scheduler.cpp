@@ -252,7 +252,8 @@ TEST(scheduler_dec_reset_partition) {
     options.observed = &seen;
     const Expectation x = run_scheduler(trace, seen.descs, options);
     const FrameLine* g19 = frame_of(x, 1019);
-    CHECK(g19 && !g19->success && g19->attempts == 0 && g19->iterations == 0 && !g19->payload_checked);
+    CHECK(g19 && !g19->success && g19->attempts == 0 && g19->iterations == 0 && g19->payload_checked);
+    CHECK(g19 && std::all_of(g19->payload.begin(), g19->payload.end(), [](uint8_t bit) { return bit == 0; }));
     CHECK(jobs_of(x, 1019).empty());
     CHECK(frame_of(x, 1020) && frame_of(x, 1020)->source == kSourceB);
     CHECK(x.errors.empty());
@@ -263,6 +264,52 @@ TEST(scheduler_dec_reset_partition) {
         if (line.kind == "announce" && line.seq == 1020) line.seq = 1022;
     const Expectation y = run_scheduler(trace, seen.descs, options);
     CHECK_EQ(y.errors.size(), size_t(1));
+}
+
+// Both links dead for 14 codewords, the far end back 125 us late: the empty
+// frame of 24 is announced 7 us before its first copy, that of 25 4.5 us after.
+Settings late_settings() {
+    Settings s = clean_settings(40);
+    s.branch[0].dead = {{10, 23}};
+    s.branch[1].dead = {{10, 23}};
+    s.air_shifts.push_back({24, 125000});
+    return s;
+}
+
+TEST(scheduler_late_return_keeps_announced_empty) {
+    const Trace trace = generate_trace(late_settings(), "unit");
+    const Expectation e = run_scheduler(trace, ideal_descriptors(trace), {});
+    for (int n = 10; n <= 24; ++n) CHECK(frame_of(e, uint16_t(1000 + n)) && frame_of(e, uint16_t(1000 + n))->empty);
+    CHECK(jobs_of(e, 1024).empty());
+    CHECK(frame_of(e, 1025) && !frame_of(e, 1025)->empty && frame_of(e, 1025)->success);
+    for (const auto& d : e.model_descs) CHECK_EQ(d.removed, d.index == 24);
+    CHECK_EQ(e.exact.size(), size_t(1));
+    CHECK(e.exact.size() == 1 && e.exact[0].first == 1010 && e.exact[0].last == 1024);
+    CHECK(e.errors.empty());
+
+    // 25's copy would be the stale one with the far end 4.6 us later still
+    Settings later = late_settings();
+    later.air_shifts[0].ns = 129600;
+    const Trace trace_later = generate_trace(later, "unit");
+    const Expectation f = run_scheduler(trace_later, ideal_descriptors(trace_later), {});
+    CHECK(frame_of(f, 1025) && frame_of(f, 1025)->empty);
+    CHECK(frame_of(f, 1026) && !frame_of(f, 1026)->empty);
+}
+
+TEST(scheduler_dec_reset_keeps_last_announcement) {
+    Settings s = late_settings();
+    EventSetting reset;
+    reset.codeword = 24;
+    reset.time_ns = -1000;
+    reset.kind = "reset";
+    reset.argument = "dec";
+    s.events.push_back(reset);
+    const Trace trace = generate_trace(s, "unit");
+    const Expectation e = run_scheduler(trace, ideal_descriptors(trace), {});
+    CHECK(frame_of(e, 1024) && frame_of(e, 1024)->empty);
+    CHECK(jobs_of(e, 1024).empty());
+    CHECK(frame_of(e, 1025) && !frame_of(e, 1025)->empty);
+    CHECK(e.errors.empty());
 }
 
 TEST(scheduler_sys_reset_frames_may_be_lost) {
