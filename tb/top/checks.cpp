@@ -33,6 +33,7 @@ constexpr int64_t kSettledOffset     = 256;
 constexpr int64_t kFrameEndPs        = 5000000;
 constexpr int64_t kResetSettlePs     = 2000000;
 constexpr int64_t kSkewBoundPs       = 2000000;
+constexpr int64_t kLateMarginPs      = 1000000;
 
 std::string format(const char* pattern, ...) __attribute__((format(printf, 1, 2)));
 std::string format(const char* pattern, ...) {
@@ -375,6 +376,10 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
     } else if (!stale) {
       ok = ok && frame.source != 3 && frame.attempts >= 1 && frame.attempts <= 3 && frame.iterations >= 1 &&
            frame.iterations <= 8;
+    } else if (frame.attempts == 0) {
+      // left without a finished attempt by a clk_dec reset: readiness status, zero payload
+      bool zero = std::all_of(frame.payload.begin(), frame.payload.end(), [](uint8_t bit) { return bit == 0; });
+      ok = ok && frame.source != 3 && !frame.success && frame.iterations == 0 && zero;
     }
     if (ok) ++integrity.passed;
     else fail(integrity, where + format(": crc %s, %s edge, code %d, empty %d source %d success %d iterations %d "
@@ -425,9 +430,28 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
     std::string where = format("%.3f ns seq %u", ns(first_pin_ps + kLatencyPs), record.seq);
     if (run.end_ps < first_pin_ps + kLatencyPs + 20000000) continue;
 
+    // A copy that reaches the pins after its empty frame's cutoff, 2 us before
+    // the predicted first bit, finds that frame already announced, and the
+    // codeword leaves as it (specification 8.14).
+    bool late_copy = false;
+    double late_predicted = 0;
+    if (any_copy && last_data && time_base.usable()) {
+      const OutputFrame& base = *data_frame[*last_data];
+      double tick = time_base.tick_ps(double(base.first_bit_ps));
+      late_predicted = double(base.first_bit_ps) + double(n - *last_data) * kPeriodTicks * tick;
+      double pin = INFINITY;
+      for (int b = 0; b < 2; ++b)
+        if (point.present[b]) pin = std::min(pin, (*run.sent[b])[n].pin_time_ps);
+      late_copy = pin + kLateMarginPs > late_predicted - kCutoffMarginTicks * tick;
+    }
+
     // presence
     if (data_count + empty_count > 1) {
       fail(coverage, where + format(": %d data and %d empty frames", data_count, empty_count));
+    } else if (any_copy && late_copy && empty_count == 1) {
+      double error = double(empty_frame->first_bit_ps) - late_predicted;
+      if (std::fabs(error) <= kOutputTolPs) ++coverage.passed;
+      else fail(coverage, where + format(": empty frame of a late copy %.1f ns from its predicted time", ns(error)));
     } else if (any_copy) {
       if (data_count == 1) ++coverage.passed;
       else if (!reset_near) fail(coverage, where + (empty_count ? ": empty frame for a codeword with a copy"
