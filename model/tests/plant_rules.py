@@ -41,6 +41,8 @@ FAULTS = [
     ("scheduler.cpp", "const bool affected = t != kNoTime && here.cutoff_ns() >= t - kBoundaryNs;",
      "const bool affected = false;", ["scheduler_dec_reset_partition"]),
     ("scheduler.cpp", "if (!match)", "if (false)", ["scheduler_dec_reset_partition"]),
+    ("scheduler.cpp", "            if (latest >= n) {", "            if (false) {",
+     ["scheduler_late_return_keeps_announced_empty"]),
     ("scheduler.cpp", "here.frame_maybe = true;\n\n        FrameLine frame;",
      "here.frame_maybe = here.frame_maybe;\n\n        FrameLine frame;", ["scheduler_sys_reset_frames_may_be_lost"]),
     ("generator.cpp", "} else if (forced_fade) {", "} else if (false && forced_fade) {",
