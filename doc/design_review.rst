@@ -13,7 +13,10 @@ Design review findings
 The plan was reviewed before design work by reading concrete cases through its
 rates, buffers, crossings, resources and pins. Every finding below was
 accepted and the plan was changed. Rows R1 to R9 come from the first review,
-and rows R10 to R14 from a second reading of the plan. A row's coverage names
+and rows R10 to R14 from a second reading of the plan. Rows R15 to R17 were
+found later by reasoning through the scheduler's reset and outage cases
+against the RTL, and each was reproduced by a top-level trace before its
+fix. A row's coverage names
 tests as they exist, and a row stays open until its test exists and passes.
 
 The table gives each finding's failing case, severity, fix and coverage.
@@ -127,3 +130,39 @@ The table gives each finding's failing case, severity, fix and coverage.
      - The nominated branch pulls both offsets back to its target at the
        slew rate (specification 8.7).
      - model test timeline_nominated_branch_pull; full-length trace fading_long on the RTL (runs/long): every frame within 50 ns of branch A's pin time plus 120 µs where A's offset had settled, or of the stamp spacing otherwise
+   * - R15
+     - After a clk_dec reset the first present copy restarted the
+       scheduler. A late copy of a codeword already announced, here after
+       an outage with the far end 125 µs behind the predicted timeline and
+       a reset 3 µs after that codeword's empty frame was announced,
+       restarted it on the old sequence number, and the codeword was sent
+       twice, as an empty frame and with data.
+     - high
+     - The last sequence number announced is kept through the reset, and
+       only a copy newer than it sets the head (specification 8.13, 8.20).
+     - top-level trace dec_late, which failed on the RTL before the fix
+       (runs/decreset); model test scheduler_dec_reset_keeps_last_announcement
+   * - R16
+     - A far end returning more than about 118 µs behind the predicted
+       timeline delivers copies whose empty frames were already pushed. The
+       outage re-anchor took them, so each such sequence number was sent
+       twice. Discarding them alone would lock the far end out, because the
+       timeouts announce each sequence number just before its copy arrives.
+     - high
+     - A stale copy in the outage state discards the held empty frames and
+       clears the head, and the first copy newer than the last announcement
+       re-anchors the timeline (specification 8.14).
+     - top-level trace late_return, which failed on the RTL before the fix
+       (runs/decreset); model test scheduler_late_return_keeps_announced_empty
+   * - R17
+     - A codeword announced before a clk_dec reset whose first decode had
+       not finished left with the payload of the codeword 16 sequence
+       numbers earlier, and one announced in the few cycles before its
+       status write read that codeword's status too.
+     - medium
+     - The status is written in the cycle of the announcement, and the
+       framer sends a zero payload when the status shows zero attempts
+       (specification 8.20).
+     - top-level trace resets (codeword 9045), now compared bit for bit with
+       a zero payload; the status window of a few cycles is covered by
+       reasoning only

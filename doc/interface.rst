@@ -161,14 +161,25 @@ The first codeword after an outage       The timeline is re-anchored on its own 
                                          leaves 120 µs after its pin time. An empty frame
                                          that would end less than 16 ticks before it starts
                                          is dropped (specification section 8.8).
+The far end returns more than about      A codeword whose empty frame was already announced
+118 µs behind the predicted timeline     is not sent with data. The empty frames leave at
+                                         their predicted times, and the first codeword newer
+                                         than the last of them leaves 120 µs after its pin
+                                         time (specification section 8.14). No sequence
+                                         number leaves twice.
 A frame's launch time has passed when    The frame is dropped and counted as late. This is an
 the framer takes it                      error in normal operation.
 =======================================  ====================================================
 
 A reset of one clock domain alone has the effects listed in specification
-section 12.4. A reset of clk_dec loses the codewords in flight, and their
-frames leave with the status last written. A reset of clk_sys drops the
-frames whose launch time passes during it.
+section 12.4. A reset of clk_dec loses the codewords in flight. Their frames
+already announced leave with the status last written, and a frame whose
+codeword had no finished attempt carries the source of its first decode,
+success 0, zero iterations, zero attempts and a zero payload. After the reset
+the scheduler starts on the first copy newer than the last frame announced
+before it, so a late copy of a codeword already announced is not sent again
+(specification section 8.20). A reset of clk_sys drops the frames whose
+launch time passes during it.
 
 5. Host registers
 =================
@@ -531,7 +542,15 @@ HRAM_COMMAND written while BUSY    The command is ignored and sets OVERRUN.     
 Read of HRAM_READ_DATA while a     The data of the last completed read is returned.       this document
 read is in progress
 Host change of a histogram         Events near the change are binned by the old or the    9.1, order free
-window and the events in flight    new window, and the bins are not cleared.
+window and the events in flight    new window, and the bins are not cleared. An event
+                                   is binned 0 to 0.5 µs after it leaves the scheduler,
+                                   and the new offset can apply up to 1 µs before the
+                                   HIST_SHIFT write, so an event from 1.5 µs before that
+                                   write to the write may take the old window, the new
+                                   one, or the new offset with the old shift.
+A clk_sys reset and statistics     An event binned before the reset is cleared with the   9.7, order free
+events in flight                   bins. One whose binning overlaps the reset may or may
+                                   not be in the totals.
 DRAIN and events in flight         Every event counted before the DRAIN write is in       9.2, order free
                                    the totals when DRAIN_BUSY clears. Later events may
                                    or may not be.

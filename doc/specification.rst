@@ -1388,9 +1388,10 @@ Bits       Width   Field
 =========  ======  ============================================================
 
 An empty frame carries source 3, success 0, empty 1, zero iterations, code
-identifier 0, zero attempts and a zero payload. The first bit of a frame
-leaves the output pins at RT(n) plus 12,000 ticks, within the tolerance of
-section 8.11.
+identifier 0, zero attempts and a zero payload. A frame with data whose
+status shows zero attempts also carries a zero payload (section 8.20). The
+first bit of a frame leaves the output pins at RT(n) plus 12,000 ticks,
+within the tolerance of section 8.11.
 
 8.11 Output timing tolerance
 ----------------------------
@@ -1421,7 +1422,8 @@ Descriptor heads       one register per branch holding the next descriptor
 Resolution             decides the head codeword as data, gap or timeout
 Timeline               applies section 8.7 with a single 24-bit adder in
                        at most ten cycles and returns RT(n)
-Announcement           pushes held empty frames, then the codeword
+Announcement           pushes held empty frames, then the codeword, and
+                       keeps the last sequence number announced
 Codeword table         16 entries at seq mod 16, in distributed RAM
 Job queue              first decodes at readiness, retries at their grant
 Launch register        holds the job offered to the decoder and checks its
@@ -1456,12 +1458,22 @@ decision. Only when neither branch shows a later copy does the timeout of
 section 8.8 apply, and a timeout sets the outage state.
 
 In the outage state a present copy behind the head sequence number, but
-newer than the last codeword with data, re-anchors the head on it. Its
-branch delivered it after the predicted timeline had already timed it out,
-which happens when the board oscillator runs fast against the far end.
-Outside the outage state such a copy is discarded. Before the first
-codeword with data, and after a reset of clk_dec, the first present copy on
-either branch sets the head.
+newer than the last frame announced, re-anchors the head on it. Its branch
+delivered it after the predicted timeline had already timed it out, which
+happens when the board oscillator runs fast against the far end. A copy
+that is not newer than the last frame announced is stale, and section 8.14
+gives its outcome. Outside the outage state a copy behind the head is
+discarded. Before the first codeword with data, and after a reset of
+clk_dec, the first present copy newer than the last frame announced sets
+the head.
+
+The sequence number of the last frame announced, with data or empty, is
+kept through a reset of clk_dec, so no sequence number is announced twice.
+It lapses 15 steps of time base bit 19 after the announcement (73.4 to
+78.6 ms), because a far end that returns after that time has moved on by
+thousands of sequence numbers. Before the first announcement after power-up,
+and once it has lapsed, every copy counts as newer. Newer means a signed
+16-bit difference of 1 to 32,767.
 
 At the decision time the scheduler uses every descriptor already at the FIFO
 outputs, so the whole descriptor path bound is left to the receive path and
@@ -1484,9 +1496,19 @@ held frame with the codeword's own or a later sequence number. Frames
 therefore reach the framer in time order, which it needs because it sends them
 in the order received.
 
-A returning codeword whose predicted timeline ran more than about 113 µs late
-can find empty frames of its own sequence number already pushed, and those are
-sent.
+A far end that returns more than about 118 µs behind the predicted timeline
+delivers copies whose empty frames have already been pushed at their cutoffs.
+Such a copy is stale. The first stale copy in the outage state discards every
+held empty frame, leaves the outage state and clears the head, and no
+timeout is taken until the head is set again. Every copy that is not newer
+than the last frame announced is discarded, and the first present copy newer
+than it sets the head and re-anchors the timeline on its own stamp. The
+output therefore carries the empty frames up to the last one announced, at
+their predicted times, then no frame until the first codeword newer than
+that, and no sequence number twice. The codewords of the stale copies are
+lost although their copies arrived, because their empty frames were already
+sent. Without this rule the timeouts would keep announcing each sequence
+number just before the far end delivers it.
 
 8.15 Table, ledger and grants
 -----------------------------
@@ -1605,10 +1627,22 @@ is far below that margin.
 
 A reset of clk_dec discards the scheduler's codewords in flight, its
 timeline, its ledger and its held empty frames. No descriptor, done or hard
-decision is taken while it lasts. Afterwards the first present copy sets the
-head, as at power-up. Frames already announced are still sent, with the
-status and payload that the buffer holds, so a codeword whose first decode
-had not finished shows attempts 0 and success 0.
+decision is taken while it lasts. The sequence number of the last frame
+announced is kept (section 8.13). Afterwards the first present copy newer
+than it sets the head, and a copy that is not newer, such as a late copy of
+a codeword already announced, is discarded. Frames already announced are
+still sent with the status last written. A codeword's first status is
+written in the cycle in which it is announced, so no announced frame reads
+the status of the codeword 16 sequence numbers earlier.
+
+A codeword announced before the reset whose attempts had not finished leaves
+with the status of its announcement: the source of its first decode, success
+0, iterations 0, attempts 0 and its code identifier. The framer sends a zero
+payload for every frame whose status shows attempts 0, because the buffer
+may still hold the payload of an older codeword. A frame whose kept attempt
+finished less than 2 µs before the reset has the status of that attempt, but
+its hard decisions may have been cut by the reset, so its payload is
+undefined.
 
 A reset of clk_sys stops the frame being sent, and both lanes return to 0.
 The framer keeps the frame that it has already taken from the announce FIFO
@@ -3221,13 +3255,14 @@ clk_dec    The scheduler, the decoder and the output buffer's write side
            restart empty, and the timeline is re-anchored on the next
            codeword delivered. Codewords in flight are lost, and frames
            already announced to the output side are sent with the status
-           last written (section 8.20). The descriptors that the scheduler
-           had taken for codewords not yet announced are lost, and those
-           still in the descriptor FIFOs are decoded after the reset from
-           the first present one on. Statistics events of codewords whose
-           result was not final are lost, and a capture load in progress is
-           abandoned (section 10.8). The receive domains and the output link
-           continue.
+           last written, with a zero payload when no attempt had finished
+           (section 8.20). The descriptors that the scheduler had taken for
+           codewords not yet announced are lost, and those still in the
+           descriptor FIFOs are decoded after the reset from the first
+           present one newer than the last frame announced. Statistics
+           events of codewords whose result was not final are lost, and a
+           capture load in progress is abandoned (section 10.8). The receive
+           domains and the output link continue.
 clk_sys    The output framer, the clock monitors, the statistics flush, and
            the HyperRAM and QSPI logic restart. The time base is not reset.
            A frame whose launch time has passed during the reset is dropped
@@ -3582,6 +3617,7 @@ with their times written as ``*``.
 ::
 
    maybe    <frame|event|llrA|llrB> <seq>
+   exact    <first seq> <last seq>
    capture  <seq> <must|may> <words>
    loss     <histogram> <events>
    error    <text>
@@ -3591,6 +3627,8 @@ Line        Meaning
 ==========  ===================================================================
 maybe       the observation may lack that frame, event or llrframe line, and
             a line that is present is compared
+exact       the empty frames of a late return (section 8.14) in that range of
+            sequence numbers are compared exactly, whatever the gap's length
 capture     the record expected for a failed codeword, with VALID set and
             RECORD_NUMBER zero and its words written as in a record line.
             must when the codeword has to be stored unless its event reports
@@ -3659,7 +3697,10 @@ Histogram bin              section 9.1, a value below the offset in bin 0
 Event iterations           section 16.7, the attempts up to the kept one
 Record layout              section 10.2, LLR k at bit 5k of its branch's area
 clk_dec reset partition    section 16.2, the descriptors taken before the
-                           reset and the restart on a first present copy
+                           reset and the restart on a first present copy newer
+                           than the last announcement
+Late return                section 16.2, a copy taken after its empty frame's
+                           announcement is stale
 =========================  =====================================================
 
 ``make model-plant`` plants one fault in a copy of the model for each of
@@ -3705,8 +3746,9 @@ announced before t                          the attempts with a done line before
                                             attempt when the cutoff lies before t; the frame
                                             with the status that those attempts leave (section
                                             8.15), its payload compared only when the kept
-                                            attempt was done at least 2 µs before t; an event
-                                            only when the result was final before t
+                                            attempt was done at least 2 µs before t, and zero
+                                            when no attempt was done; an event only when the
+                                            result was final before t
 with a descriptor popped before t and not   lost, with no job, frame or event
 announced before t, and any later one
 before s0
@@ -3717,8 +3759,24 @@ announced after t                           t, with both offsets invalid and an 
 The result of a codeword is final at the last done of the attempts up to its
 first successful one, and at its cutoff when none succeeded. s0 must be the
 sequence number of the first present descriptor popped after t on branch A
-or on branch B, and any other value fails. Empty frames held in the
+or on branch B that is newer than the last codeword announced before t, data
+or empty, and any other value fails. A descriptor popped after t that is not
+newer is discarded while that announcement is less than 73.4 ms old. One
+popped 73.4 to 78.6 ms after it is an error of the model, because the lapse
+of section 8.13 falls in that interval. Empty frames held in the
 scheduler at t are lost, and those announced before t are sent.
+
+A present codeword n that follows codewords absent on both branches, after
+the last data codeword j, is tested for a late return (section 8.14). The
+empty frame of codeword k is announced at t(RT(j)) + (k - j) x 11,520 ns +
+118 µs, and the announcements stop at a clk_dec reset. When an empty frame
+of n or a later codeword is announced before the first pop of n's copies,
+the copies of every codeword up to the last such frame L are discarded, the
+empty frames from j + 1 to L are expected with their events, and an exact
+line names that range. The codewords after L that are absent on both
+branches have no frame until the next present codeword, which is handled as
+after an outage, and the exact line extends over them. A pop within 0.5 µs
+of an announcement is an error of the model.
 
 A reset of clk_sys at time t leaves the jobs and events unchanged. A frame
 whose launch lies from t - 5.06 µs to t + 1.1 µs may be cut or dropped as
@@ -3746,7 +3804,9 @@ valid and the prediction cannot drift. In a longer gap any subset of the gap's
 sequence numbers is accepted, because their number depends on the board
 oscillator, and the events of the gap's empty frames are maybe. So are the
 events of the empty frames that timeouts send after the last codeword with
-data, up to the last time of the observation.
+data, up to the last time of the observation. Inside the range of an exact
+line the observed empty frames must be exactly the expected ones, because a
+late return fixes them by its announcement times.
 
 Event lines are matched by sequence number and must agree in every field but
 the time. llrframe lines are matched by branch and sequence number, and their
@@ -3852,22 +3912,27 @@ event                             ``<time> <kind> <arguments>``, the time in ns
 The CI traces are listed below. Each runs in expect mode in the top-level
 testbench, and ``make traces`` writes them to build/traces/.
 
-==========  =========  =======================================================
-Trace       Codewords  Content
-==========  =========  =======================================================
-clean       40         both branches clean
-fading      56         Rayleigh fading, failed first decodes, retries
-dead_a      48         A dead for 12 codewords, then its clock stops for 5 µs
-crc         44         header and payload CRC errors, both branches at once
-wrap        50         sequence wrap with failures and a gap just before it
-drift       48         opposite clock drift, reference frames dropped
-resets      60         rx_a, rx_b, sys and dec reset alone in mid-traffic
-outage      48         both links dead for 14 codewords, far end returns
-                       7 µs early
-capture     56         starts after the HyperRAM is ready, six failures in a
-                       row, then one in four, windows set at the start and
-                       changed in a 14-codeword outage, a drain
-==========  =========  =======================================================
+============  =========  =======================================================
+Trace         Codewords  Content
+============  =========  =======================================================
+clean         40         both branches clean
+fading        56         Rayleigh fading, failed first decodes, retries
+dead_a        48         A dead for 12 codewords, then its clock stops for 5 µs
+crc           44         header and payload CRC errors, both branches at once
+wrap          50         sequence wrap with failures and a gap just before it
+drift         48         opposite clock drift, reference frames dropped
+resets        60         rx_a, rx_b, sys and dec reset alone in mid-traffic
+outage        48         both links dead for 14 codewords, far end returns
+                         7 µs early
+late_return   40         both links dead for 14 codewords, far end returns
+                         125 µs late, after the empty frame of its first
+                         codeword was announced
+dec_late      40         as late_return, with a clk_dec reset between that
+                         announcement and the first late copy
+capture       56         starts after the HyperRAM is ready, six failures in a
+                         row, then one in four, windows set at the start and
+                         changed in a 14-codeword outage, a drain
+============  =========  =======================================================
 
 ``make traces-long`` writes fading_long (3,000 codewords) and events_long
 (1,500 codewords with outages, clock stops and resets).
@@ -4161,8 +4226,14 @@ ticks of clk_sys. The reference oscillator's offset therefore adds up to
 A codeword whose time from its pin time to the end of its output frame
 overlaps a dec or sys reset pulse (plus 2 µs) is reset-affected for the
 testbench's own checks. It may have no frame, its frame may show the status
-left by a clk_dec reset (attempts 0 and success 0 when no attempt was done),
-and a job lost to the reset is not counted as unfinished. A frame that
+left by a clk_dec reset, and a job lost to the reset is not counted as
+unfinished. Such a frame with zero attempts must have success 0, zero
+iterations, a source other than 3 and a zero payload.
+
+A codeword with a copy whose first copy reaches the pins later than 1 µs
+before its empty frame's cutoff (the predicted first bit less 200 ticks) may
+leave as that empty frame instead, at the predicted time within 50 ns
+(section 8.14). The model comparison decides which of the two applies. A frame that
 overlaps a sys reset pulse is cut and not checked. The model comparison
 holds every reset-affected codeword to the outcome that section 16.2 selects,
 so a wrong status, a lost or repeated sequence number, or a frame dropped as
@@ -4199,6 +4270,10 @@ capture             bursts of failing codewords (six in a row, then one     --  
                     start and changed in an outage
 rejoin_glitch       branch A returns with a glitching clock at the edge     R4        tb-short
                     of the front-end contract, rejoin within 1 ms
+late_return         both links dead, far end back 125 µs behind the         R16       tb-short
+                    predicted timeline
+dec_late            late_return with a clk_dec reset before the first       R15       tb-short
+                    late copy
 events_long         1,500 codewords with outages, clock stops and resets    R4, R6    tb-long
 fading_long         3,000 codewords, Rician fading, drift, CRC errors,      R14       tb-long
                     reference changes, rates and latency

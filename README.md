@@ -179,17 +179,25 @@ Weaknesses and assumptions:
     glitch is not tested. Two planted faults of the receive bench
     (grace_restart, guard_short) survive, because the bench never reaches a
     short gap late in a tap step (runs/training).
-10. A returning codeword can find empty frames of its own sequence number
-    already sent when the predicted timeline ran more than about 113 µs late
-    (specification 8.14); the model's comparison rule does not allow that
-    case, and no trace reaches it. After a clk_dec reset, a late copy of a
-    codeword already announced would restart the scheduler on an old
-    sequence number and send it twice; the model reports it as an error, and
-    no trace reaches it (found by reasoning).
-11. After a clk_dec reset a codeword without a finished attempt leaves with a
-    stale payload, which the comparison does not check. Statistics events
-    that fall on a window change or a clk_sys reset are resolved by trying
-    the allowed alternatives against the observed totals (at most 4,096).
+10. A far end returning more than about 118 µs behind the predicted
+    timeline, and a late copy of an announced codeword after a clk_dec
+    reset, no longer send a sequence number twice (specification 8.13 and
+    8.14, traces late_return and dec_late, runs/decreset). The codewords
+    whose empty frames were already sent are lost although their copies
+    arrived. The kept announcement lapses 73.4 to 78.6 ms after it is made,
+    so a far end further behind than that would again restart on an old
+    sequence number, and no run reaches the lapse. The scheduler unit bench
+    has no case for a stale copy (found by reasoning).
+11. After a clk_dec reset a codeword without a finished attempt now leaves
+    with a zero payload and the status of its announcement, compared bit for
+    bit (resets, codeword 9045). A codeword whose kept attempt finished less
+    than 2 µs before the reset has an undefined payload, which is not
+    compared. No trace places a reset in the cycles between an announcement
+    and the former status write, so that fix rests on reasoning. Statistics
+    events that fall on a window change or a clk_sys reset are still
+    resolved by trying the allowed alternatives against the observed totals
+    (at most 4,096), because their order is free at the ports (interface
+    section 7).
 12. The data paths of the dual-clock FIFOs' LUT RAM and of the dual-clock
     block RAMs (banks, payload, staging) are not in the routed-crossing
     check, which covers synchronizer inputs and request-and-acknowledge
