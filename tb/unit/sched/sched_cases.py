@@ -296,7 +296,23 @@ def expect_segment(case, words, trailing):
     misses = [MISS_LIMIT, MISS_LIMIT]
     last_index = None
     reference = {}
+    stale_until = None
+    kept = []
     for word, present in data:
+        # A copy taken after its codeword's empty frame was announced, at the
+        # predicted cutoff, is stale, and so is every copy up to the last
+        # frame announced by then.
+        if stale_until is not None and word.index <= stale_until:
+            continue
+        if last_index is not None and word.index > last_index + 1 and stale_until is None:
+            taken = min(stamps[(word.index, b)] for b in (0, 1) if present[b]) + RX_DELAY
+            announced = last_index
+            while reference[last_index] + (announced + 1 - last_index) * PERIOD + CUTOFF < taken:
+                announced += 1
+            if announced >= word.index:
+                stale_until = announced
+                continue
+        kept.append((word, present))
         skipped = 65535 if last_index is None else word.index - last_index - 1
         before = [min(MISS_LIMIT, misses[b] + skipped) for b in (0, 1)]
         usable = [valid[b] and before[b] < MISS_LIMIT for b in (0, 1)]
@@ -339,6 +355,7 @@ def expect_segment(case, words, trailing):
         stamp = stamp_a if present[0] else stamp_b
         reference[word.index] = ((stamp << FRACTION) - offset[branch] + (1 << (FRACTION - 1))) >> FRACTION
         last_index = word.index
+    data = kept
 
     # first decodes and the ledger
     info = {}
@@ -526,6 +543,15 @@ def build_cases():
             word.copy = [None, None]
         case.shift_air(45, drift)
         cases.append(case)
+
+    # the far end returns 125 us late, after the empty frame of its first
+    # codeword was announced
+    case = Case("outage_stale", 70, first_seq=1500, seed=31)
+    random_outcomes(case, first_failure=0.25)
+    for word in case.codewords[25:45]:
+        word.copy = [None, None]
+    case.shift_air(45, 12500)
+    cases.append(case)
 
     case = Case("wrap", 60, first_seq=65510, start_tick=(1 << 24) - 40000, seed=13)
     random_outcomes(case, first_failure=0.4)
