@@ -152,8 +152,9 @@ The table gives each finding's failing case, severity, fix and coverage.
      - A stale copy in the outage state discards the held empty frames and
        clears the head, and the first copy newer than the last announcement
        re-anchors the timeline (specification 8.14).
-     - top-level trace late_return, which failed on the RTL before the fix
-       (runs/decreset); model test scheduler_late_return_keeps_announced_empty
+     - top-level trace late_return and scheduler unit case outage_stale,
+       both failing on the RTL before the fix (runs/decreset); model test
+       scheduler_late_return_keeps_announced_empty
    * - R17
      - A codeword announced before a clk_dec reset whose first decode had
        not finished left with the payload of the codeword 16 sequence

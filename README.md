@@ -186,8 +186,7 @@ Weaknesses and assumptions:
     whose empty frames were already sent are lost although their copies
     arrived. The kept announcement lapses 73.4 to 78.6 ms after it is made,
     so a far end further behind than that would again restart on an old
-    sequence number, and no run reaches the lapse. The scheduler unit bench
-    has no case for a stale copy (found by reasoning).
+    sequence number, and no run reaches the lapse (found by reasoning).
 11. After a clk_dec reset a codeword without a finished attempt now leaves
     with a zero payload and the status of its announcement, compared bit for
     bit (resets, codeword 9045). A codeword whose kept attempt finished less

@@ -94,8 +94,9 @@ tb-short with three jobs, 12 of 12 traces in 188 s.
 
 ## 4. Not checked
 
-The scheduler unit bench has no case that reaches a stale copy or a zero
-payload. No trace places a clk_dec reset in the few cycles between a
+The scheduler unit bench gained the case outage_stale, which fails on the
+release scheduler (jobs for 1545, 73 frames against 72) and passes after the
+fix, but it has no case with a zero payload. No trace places a clk_dec reset in the few cycles between a
 codeword's announcement and its former status write, and none reaches the
 lapse of the kept announcement. Place and route, timing, line coverage and
 the netlist smoke test were not rerun for this change. The whole image was
