@@ -81,12 +81,14 @@ module qspi_target (
   logic [27:0] shift_in;
 
   // A frame already running when the reset ends is ignored, because its
-  // first nibbles were lost; the target waits for CS_N to rise first.
+  // first nibbles were lost; the target waits for CS_N to rise first. The
+  // last sample in reset arms the target, so a CS_N first seen low in the
+  // first cycle after the reset starts a frame.
   assign selected = armed && !select_n_sample;
 
   always_ff @(posedge clk_sys) begin
     if (reset) begin
-      armed        <= 1'b0;
+      armed        <= select_n_sample;
       phase        <= PHASE_HEADER;
       rise_count   <= '0;
       nibble_count <= '0;
