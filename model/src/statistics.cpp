@@ -292,8 +292,17 @@ StatisticsExpectation expect_statistics(const Trace& trace, const Expectation& e
         std::vector<int64_t> flushes = drains;
         flushes.insert(flushes.end(), half_scale[b].begin(), half_scale[b].end());
         for (int64_t t : times) flushes.push_back(t);
+        // Entries pushed while the HyperRAM is not ready wait in the flush
+        // FIFO and reach the totals at the next ready line.
+        auto reaches_totals = [&](int64_t f) {
+            if (hram_ready(f)) return f;
+            int64_t next = kNoTime;
+            for (int64_t r : ready)
+                if (r > f && (next == kNoTime || r < next)) next = r;
+            return next;
+        };
         for (int64_t f : flushes)
-            if (last_sys != kNoTime && f < last_sys && hram_ready(f)) {
+            if (last_sys != kNoTime && reaches_totals(f) != kNoTime && reaches_totals(f) < last_sys) {
                 open = true;
                 out.notes.push_back(std::string("branch ") + (b ? "B" : "A") + " flushed at " + std::to_string(f) +
                                     " ns before the clk_sys reset cleared the totals, so only the upper bound holds");
