@@ -294,7 +294,12 @@ void HyperRamDevice::clock_edge(int64_t time_ps, bool rising, const HyperRamPins
     if (time_ps - dq_change_ps_ < config_.input_setup_ps)
       fail(time_ps, format("command byte %d: DQ changed %.3f ns before the CK edge, setup is %.3f ns", edge_,
                            ns(time_ps - dq_change_ps_), ns(config_.input_setup_ps)));
-    if (sampled.dq_enable != 0xFF) fail(time_ps, format("command byte %d: DQ not driven", edge_));
+    // A clk_sys reset releases DQ at once and raises CS# up to two cycles
+    // later, so a command cut by it may see undriven bytes.
+    if (sampled.dq_enable != 0xFF) {
+      if (abort_allowed_) current_.aborted = true;
+      else fail(time_ps, format("command byte %d: DQ not driven", edge_));
+    }
     ca_[edge_] = sampled.dq;
     current_.ca_bytes = edge_ + 1;
     hold_dq_ = true;
