@@ -78,7 +78,12 @@ void QspiHost::schedule(int64_t start_ps) {
   active_ = pending_.front();
   pending_.pop_front();
   const Transaction& transaction = transactions_[active_];
-  if (timing_.start_jitter_ps > 0) start_ps += int64_t(random_() % uint64_t(timing_.start_jitter_ps));
+  if (exact_start_ps_ >= 0) {
+    start_ps = std::max(start_ps, exact_start_ps_);
+    exact_start_ps_ = -1;
+  } else if (timing_.start_jitter_ps > 0) {
+    start_ps += int64_t(random_() % uint64_t(timing_.start_jitter_ps));
+  }
 
   const int64_t period = timing_.period_ps();
   const int64_t first_rise = start_ps + timing_.select_setup_ps;

@@ -97,6 +97,9 @@ class QspiHost {
   // when ignored is set, the target must leave IO alone for the whole
   // transaction (an unknown command, or one running across a reset).
   int raw(const std::vector<uint8_t>& nibbles, int read_nibbles, bool ignored = false);
+  // The next transaction started lowers CS_N at this time exactly, without
+  // the start jitter, or as soon after it as the driver is free.
+  void start_next_at(int64_t start_ps) { exact_start_ps_ = start_ps; }
 
   bool done(int id) const;
   bool idle() const { return active_ < 0 && pending_.empty(); }
@@ -153,6 +156,7 @@ class QspiHost {
   int active_ = -1;
   int64_t now_ps_ = 0;
   int64_t free_at_ps_ = 0;
+  int64_t exact_start_ps_ = -1;
 
   // target observation
   bool window_open_ = false;

@@ -69,3 +69,24 @@ bind hyperram_controller tb_ready_observer tb_ready (
   .clk        (clk_sys),
   .hram_ready (hram_ready)
 );
+
+bind reset_sync tb_reset_observer tb_reset (
+  .clk          (clk),
+  .request_sync (request_sync),
+  .reset        (reset)
+);
+
+bind qspi_target tb_qspi_observer tb_qspi (
+  .clk             (clk_sys),
+  .reset           (reset),
+  .select_n_sample (select_n_sample)
+);
+
+bind hyperram_controller tb_port_observer tb_port (
+  .clk           (clk_sys),
+  .sys_reset     (sys_reset),
+  .hram_ready    (hram_ready),
+  .rmw_valid     (rmw_valid),
+  .rmw_ready     (rmw_ready),
+  .command_taken (command_taken)
+);

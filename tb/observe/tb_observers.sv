@@ -182,3 +182,85 @@ module tb_ready_observer (
   end
 
 endmodule
+
+// ----------------------------------------------------------------------------
+// domain reset release
+// ----------------------------------------------------------------------------
+module tb_reset_observer (
+  input logic clk,
+  input logic request_sync,
+  input logic reset
+);
+
+  import "DPI-C" function void tb_reset_edge(input string path, input int first_cycle);
+
+  logic request_previous = 1'b1;
+  logic reset_previous   = 1'b1;
+
+  // The synchronized request falls HOLD_CYCLES + 1 edges ahead of the first
+  // edge that samples the reset low, which is reported as the first cycle.
+  always @(posedge clk) begin
+    if (request_previous && !request_sync)
+      tb_reset_edge($sformatf("%m"), 0);
+    if (reset_previous && !reset)
+      tb_reset_edge($sformatf("%m"), 1);
+    request_previous <= request_sync;
+    reset_previous   <= reset;
+  end
+
+endmodule
+
+// ----------------------------------------------------------------------------
+// QSPI select as sampled by the target
+// ----------------------------------------------------------------------------
+module tb_qspi_observer (
+  input logic clk,
+  input logic reset,
+  input logic select_n_sample
+);
+
+  import "DPI-C" function void tb_select_fall(input int in_reset);
+
+  logic select_previous = 1'b1;
+
+  always @(posedge clk) begin
+    if (select_previous && !select_n_sample)
+      tb_select_fall(int'(reset));
+    select_previous <= select_n_sample;
+  end
+
+endmodule
+
+// ----------------------------------------------------------------------------
+// HyperRAM request ports
+// ----------------------------------------------------------------------------
+module tb_port_observer (
+  input logic clk,
+  input logic sys_reset,
+  input logic hram_ready,
+  input logic rmw_valid,
+  input logic rmw_ready,
+  input logic command_taken
+);
+
+  import "DPI-C" function void tb_hram_port(input int first_ready, input int rmw_request, input int rmw_taken,
+                                            input int command);
+  import "DPI-C" function void tb_port_error(input string text);
+
+  logic ready_previous = 1'b0;
+  logic rmw_previous   = 1'b0;
+
+  always @(posedge clk) begin
+    if (!sys_reset && hram_ready && !ready_previous)
+      tb_hram_port(1, int'(rmw_valid), int'(rmw_valid && rmw_ready), int'(command_taken));
+    else if (rmw_valid && !rmw_previous)
+      tb_hram_port(0, 1, int'(rmw_ready), 0);
+    if (rmw_valid && rmw_ready && (sys_reset || !hram_ready))
+      tb_port_error("statistics RMW taken by the HyperRAM controller in reset or before it was ready");
+    if (command_taken && (sys_reset || !hram_ready))
+      tb_port_error("host command taken by the HyperRAM controller in reset or before it was ready");
+    ready_previous <= hram_ready && !sys_reset;
+    rmw_previous   <= rmw_valid && !rmw_ready;
+  end
+
+endmodule

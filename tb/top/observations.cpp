@@ -127,6 +127,8 @@ extern "C" void tb_llr_symbol(const char* path) {
 extern "C" void tb_sched_reset() {
   g_observations.final_seqs.clear();
   g_observations.empty_seqs.clear();
+  // the decoder shares the reset, so a job in flight never finishes
+  g_observations.open_jobs.clear();
 }
 
 extern "C" void tb_sched_pop(int branch, int seq) {

@@ -14,6 +14,7 @@
 
 #include "Vfigurehead_top.h"
 #include "checks.h"
+#include "first_cycle.h"
 #include "hyperram_device.h"
 #include "qspi_host.h"
 #include "observations.h"
@@ -285,6 +286,10 @@ int main(int argc, char** argv) {
         finished = true;
         break;
       }
+      if (g_release.pause) {
+        g_release.pause = false;
+        break;
+      }
 
       if (options.progress && now >= next_progress) {
         double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
@@ -338,6 +343,18 @@ int main(int argc, char** argv) {
   };
   auto ns_text = [](int64_t ps) { return std::to_string(ps / 1000); };
 
+  // With +first_cycle each reset request is followed by the accesses of
+  // first_cycle.cpp instead of the STATUS read.
+  const bool first_cycle = std::strlen(context->commandArgsPlusMatch("first_cycle")) > 0;
+  FirstCycleCases release_cases;
+  HostHooks hooks;
+  hooks.run_until = [&](int64_t until_ps) { run_until(until_ps); };
+  hooks.now = [&] { return now; };
+  hooks.finished = [&] { return finished; };
+  hooks.wait_for = [&](int id) { wait_for(id); };
+  hooks.read_register = [&](uint16_t address) { return read_register(address); };
+  hooks.write_register = [&](uint16_t address, uint32_t value) { write_register(address, value); };
+
   // trace events that the host carries out, in time order
   std::vector<const TraceEvent*> actions;
   for (const TraceEvent& event : trace.events)
@@ -361,6 +378,11 @@ int main(int argc, char** argv) {
       // The first access after the release. The request holds the domain
       // for 1 µs after the write reaches the register, and a transaction that
       // starts while clk_sys is in reset is ignored as a whole.
+      if (first_cycle) {
+        release_cases.after_request(bit, now, qspi, hooks);
+        hyperram.set_abort_allowed(false);
+        continue;
+      }
       run_until(now + kResetPulsePs + kResetReleaseMarginPs);
       hyperram.set_abort_allowed(false);
       read_register(kRegisterStatus);
@@ -509,6 +531,7 @@ int main(int argc, char** argv) {
       model.messages.push_back("exit status " + std::to_string(status));
     }
   }
+  if (first_cycle) results.push_back(release_cases.check(obs));
   results.push_back(model);
 
   int passed = 0, failed = 0;
