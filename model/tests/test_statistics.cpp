@@ -3,6 +3,7 @@
 // Statistics events, windows, totals and capture records
 // ============================================================================
 
+#include <algorithm>
 #include <sstream>
 
 #include "generator.h"
@@ -265,6 +266,23 @@ TEST(statistics_llr_frames_and_loss_bound) {
     // the loss flag of STATS_STATUS
     for (const auto& line : s.registers)
         if (line.name == "STATS_STATUS") CHECK_EQ(line.value, int64_t(1) << 24);
+
+    // A sweep made before hram_ready waits in the flush FIFO and reaches the
+    // totals at the next ready line, so a clk_sys reset after that line
+    // leaves only the upper bound, and one before it does not.
+    seen.timed.pop_back();
+    seen.timed.erase(std::remove_if(seen.timed.begin(), seen.timed.end(),
+                                    [](const TimedLine& line) { return line.kind == "ready"; }),
+                     seen.timed.end());
+    const int64_t reset_time = trace.events[0].time_ns;
+    Expectation with_sys = expect;
+    with_sys.resets.push_back({reset_time + 200000, "sys"});
+    seen.timed.push_back(timed("ready", reset_time + 100000));
+    s = expect_statistics(trace, with_sys, seen);
+    CHECK(!s.losses.empty() && s.losses[0].histogram == 0 && s.losses[0].events == kTotalMax);
+    seen.timed.back().time = reset_time + 300000;
+    s = expect_statistics(trace, with_sys, seen);
+    CHECK(!s.losses.empty() && s.losses[0].histogram == 0 && s.losses[0].events == 2 * kLossPerReset);
 }
 
 TEST(statistics_capture_record_layout) {
