@@ -489,9 +489,10 @@ The times are taken at the host's pins, with the board traces of
 specification section 12.5.
 
 After a reset of clk_sys the target waits for CS_N high before it serves a
-transaction. A transaction whose CS_N falls in the first clk_sys cycle after
-the reset or later is served, and one already running when the reset ends is
-ignored until CS_N rises.
+transaction, and a high sample taken in the last cycle of the reset counts.
+A transaction whose CS_N is first sampled low in the first clk_sys cycle
+after the reset or later is served, and one already sampled low in the
+reset is ignored until CS_N rises.
 
 7. Requests that meet
 =====================
@@ -551,11 +552,12 @@ and its event in the same cycle    is enabled in IRQ_MASK, so the host sees the 
 Host write of IRQ_MASK and an      The event sets its IRQ_STATUS bit whatever the mask,   this document
 event in the same cycle            and irq_n follows IRQ_STATUS & IRQ_MASK with the new
                                    mask from the next cycle.
-Host access in the first cycle     A transaction whose CS_N falls in the first clk_sys    this document
-after a clk_sys reset              cycle after the reset is served in full. One already
-                                   running when the reset ends is ignored until CS_N
-                                   rises. The register bus and every block accept an
-                                   access in the first cycle after the reset.
+Host access in the first cycle     A transaction whose CS_N is first sampled low in the   this document
+after a clk_sys reset              first clk_sys cycle after the reset is served in
+                                   full. One already sampled low in the reset is
+                                   ignored until CS_N rises. The register bus and every
+                                   block accept an access in the first cycle after the
+                                   reset.
 RESET_REQUEST bit 3 and the QSPI   The clk_sys reset cuts the transaction off and its     this document
 transaction that writes it         later words are ignored. The request is held for 1 µs
                                    whatever the transaction does.

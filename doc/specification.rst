@@ -3084,6 +3084,13 @@ irq_active       in     1     from host_registers
 reg_*            out          register bus, reg_read_data in
 ===============  =====  ====  ===========================================================
 
+After a reset of clk_sys the target serves a transaction only once it has
+sampled CS_N high, and the last sample taken in reset counts. A transaction
+whose CS_N is first sampled low at the first clk_sys edge after the reset is
+therefore served in full, and one whose CS_N was sampled low at the last edge
+in reset or earlier is ignored until CS_N rises. The two cases are one
+clk_sys cycle apart at the synchronizer output.
+
 The register block's ports are listed below. Every status input in clk_sys
 is a register output of its unit. The clk_dec and receive-domain inputs are
 copied into clk_sys by request and acknowledge (snapshot_sync), and a
@@ -3203,8 +3210,8 @@ logic behind it is in reset.
 ------------------------------
 
 The table below states what a reset of each domain alone does. Each is
-tested in mid-traffic, with an access in the first cycle after the reset
-ends.
+tested in mid-traffic, and the accesses placed in the first cycle after the
+reset ends are listed in section 17.4.
 
 =========  =================================================================
 Domain     Effect of its reset alone
@@ -3852,22 +3859,24 @@ event                             ``<time> <kind> <arguments>``, the time in ns
 The CI traces are listed below. Each runs in expect mode in the top-level
 testbench, and ``make traces`` writes them to build/traces/.
 
-==========  =========  =======================================================
-Trace       Codewords  Content
-==========  =========  =======================================================
-clean       40         both branches clean
-fading      56         Rayleigh fading, failed first decodes, retries
-dead_a      48         A dead for 12 codewords, then its clock stops for 5 µs
-crc         44         header and payload CRC errors, both branches at once
-wrap        50         sequence wrap with failures and a gap just before it
-drift       48         opposite clock drift, reference frames dropped
-resets      60         rx_a, rx_b, sys and dec reset alone in mid-traffic
-outage      48         both links dead for 14 codewords, far end returns
-                       7 µs early
-capture     56         starts after the HyperRAM is ready, six failures in a
-                       row, then one in four, windows set at the start and
-                       changed in a 14-codeword outage, a drain
-==========  =========  =======================================================
+===========  =========  =======================================================
+Trace        Codewords  Content
+===========  =========  =======================================================
+clean        40         both branches clean
+fading       56         Rayleigh fading, failed first decodes, retries
+dead_a       48         A dead for 12 codewords, then its clock stops for 5 µs
+crc          44         header and payload CRC errors, both branches at once
+wrap         50         sequence wrap with failures and a gap just before it
+drift        48         opposite clock drift, reference frames dropped
+resets       60         rx_a, rx_b, sys and dec reset alone in mid-traffic
+outage       48         both links dead for 14 codewords, far end returns
+                        7 µs early
+capture      56         starts after the HyperRAM is ready, six failures in a
+                        row, then one in four, windows set at the start and
+                        changed in a 14-codeword outage, a drain
+reset_edges  158        accesses at the release of two dec, one rx_a, one rx_b
+                        and two sys resets, a capture load cut by a dec reset
+===========  =========  =======================================================
 
 ``make traces-long`` writes fading_long (3,000 codewords) and events_long
 (1,500 codewords with outages, clock stops and resets).
@@ -3949,12 +3958,13 @@ An LLR frame is binned with the first count LLRs of the frame demapped by the
 model, in the window in force at its first time. A window line of its
 histogram from 0.2 µs before its first time to 1.2 µs after its last time
 fails the run, because the split of the frame cannot be known. A drain, the sweep after a reset of the branch and a bin at
-half scale flush LLR counts into the totals. When that happens while the
-HyperRAM is ready and before a clk_sys reset, the reset clears those counts
-in an amount that depends on the flush timing, so the branch's loss line
-then gives 2^32 - 1. Before the HyperRAM is ready the entries wait in the
-flush FIFO and survive the reset, which relies on the statistics flush
-taking no entry while hram_ready is low.
+half scale flush LLR counts into the totals. Before the HyperRAM is ready
+the entries wait in the flush FIFO and survive a clk_sys reset, which relies
+on the statistics flush taking no entry while hram_ready is low, and they
+reach the totals at the next ready line. When flushed counts reach the
+totals before a clk_sys reset, at once or at that ready line, the reset
+clears them in an amount that depends on the flush timing, so the branch's
+loss line then gives 2^32 - 1.
 
 Every observed descriptor gives an expected llrframe line with a count of
 2,304. A frame that overlaps a clock or reset event of its branch and has no
@@ -4045,6 +4055,12 @@ carries out the readout of section 15.2, reading the totals and the records
 by block reads of HRAM_BUFFER. Each action is logged in the lines of section
 15.2, and only output frames with a good CRC are written.
 
+A trace run with +first_cycle (tests/cases/reset_edges.tb) replaces the
+STATUS read after each reset with the accesses of section 17.4, timed from
+the reset observer. The driver lowers CS_N at a set time, without its start
+jitter, and the HyperRAM device model takes a command cut by a clk_sys reset
+as an abort even where DQ was no longer driven.
+
 The pin time of a frame is its stamp reference point (section 3.6.5). A
 frame is placed on the byte slot whose falling edge lies
 nearest to t_air + latency + j, with j uniform in +/-15 ns. The 10 ns slot
@@ -4078,6 +4094,15 @@ tb_sched_observer  scheduler (descriptor pops,            pop, announce and even
                                                           empty event the oldest empty frame
                                                           announced
 tb_ready_observer  hyperram_controller (hram_ready)       the ready line
+tb_reset_observer  reset_sync (request_sync, reset)       the edge at which the synchronized
+                                                          request falls, and the first edge
+                                                          that samples the reset low
+tb_qspi_observer   qspi_target (select_n_sample, reset)   each fall of the sampled CS_N, and
+                                                          whether that edge was in reset
+tb_port_observer   hyperram_controller (rmw_valid,        the first ready cycle, each new RMW
+                   rmw_ready, command_taken)              request and whether it was taken, and
+                                                          a failure for any RMW or host command
+                                                          taken in reset or before hram_ready
 =================  =====================================  ======================================
 
 A descriptor's branch is the last letter of its rx_branch instance name
@@ -4141,6 +4166,8 @@ jobs                       no done_aborted, no abort_valid, every job finished  
 cutoff                     every job done 200 ticks before its frame's first bit  none
 rejoin                     after clock_start, a descriptor with payload_ok from   1 ms
                            that branch, the first job using it is reported
+first cycle after reset    with +first_cycle, each access of section 17.4 on its  none
+                           edge and with its outcome
 model comparison           fhmodel and fhcompare both exit with zero              none
 =========================  =====================================================  ===============
 
@@ -4194,6 +4221,7 @@ outage              both links dead, far-end timing step, clocks at         R3  
                     +/-100 ppm
 resets              each domain reset alone in mid-traffic, requested       R6        tb-short
                     through RESET_REQUEST, a host read after each release
+reset_edges         accesses at each release, listed below                  R6        tb-short
 capture             bursts of failing codewords (six in a row, then one     --        tb-short
                     in four), every record read back, windows set at the
                     start and changed in an outage
@@ -4217,6 +4245,42 @@ netlist smoke       clean, resets and fading on the synthesized netlist     --  
 four-state          60 µs in Icarus from power-up, no unknown control       --        four-state
                     output
 ==================  ======================================================  ========  =========
+
+The reset_edges trace places the accesses below at the release of each
+domain reset, which the reset observer reports five cycles ahead (the fall
+of the synchronized request) and at the first edge that samples the reset
+low. Frames, descriptors, jobs, events, totals and records are compared by
+the model as in every trace.
+
+=======  ============================================  ======================================================
+Reset    Access placed at the release                  Outcome checked
+=======  ============================================  ======================================================
+clk_sys  QSPI write of HRAM_COMMAND whose CS_N is      served, and refused by the controller with OVERRUN
+         first sampled low at the first edge out of    and BUSY set
+         reset (first clk_sys reset)
+clk_sys  the same write sampled low at the last edge   ignored, OVERRUN clear
+         in reset (second clk_sys reset)
+clk_sys  the statistics RMW requests waiting in the    the first request taken in its first cycle, which is
+         flush FIFOs when hram_ready rises             two cycles after the first ready cycle; no RMW or
+                                                       host command taken before hram_ready
+clk_dec  a descriptor of branch A pushed during the    popped at the first edge out of reset
+         reset
+clk_dec  a capture load in progress (codeword 135),    the load abandoned and not stored, the codewords
+         and the first capture offers after the reset  offered after the reset (146 and 150) stored and
+                                                       equal to the model
+=======  ============================================  ======================================================
+
+Some accesses cannot be placed in the first cycle. The statistics flush,
+the capture writer and the host command register share the clk_sys reset
+with the HyperRAM controller, which accepts nothing until hram_ready rises
+0.98 ms after the release, so the requests are placed at that rise instead,
+and a host command can reach the controller no earlier than the end of its
+QSPI write. A capture offer comes from the scheduler, which restarts empty
+with clk_dec, so the first offer after a clk_dec reset comes at the first
+cutoff after it. A receive domain retrains after its reset, so no frame is
+accepted until training and frame sync have finished, and no frame is
+aligned to the first cycle of a receive domain. The rx_a and rx_b resets of
+reset_edges are mid-traffic cases like those of the resets trace.
 
 17.5 Decoder unit test
 ----------------------
