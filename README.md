@@ -222,11 +222,26 @@ Weaknesses and assumptions:
     end of the command phase, as the specification does, unchecked against a
     datasheet. The drop counters' saturation at 2^32 - 1 and HRAM_LENGTH
     outside 1 to 64 are not tested.
-18. At the top level a host read follows each domain reset about 0.2 µs
-    after its release, and a HyperRAM request or link frame is not aligned
-    to the first cycle after the release; the exact first-cycle cases are in
-    the unit benches (host access after a clk_sys reset, descriptor pop after
-    a clk_dec reset, capture offer after a clk_dec reset is not tested).
+18. First cycle after a domain reset: the reset_edges trace places a QSPI
+    write on the first clk_sys edge out of reset (served) and on the last
+    edge in reset (ignored), a waiting descriptor on the first clk_dec edge
+    out of reset, and a capture load cut by a clk_dec reset with the next
+    offers stored (specification 17.4, runs/resets). No link frame is
+    aligned to the first cycle of a receive domain, which retrains before it
+    accepts one. The HyperRAM controller accepts nothing until hram_ready
+    rises 0.98 ms after a clk_sys reset, so the statistics request is checked
+    at that rise and the host command at the end of its QSPI write, and no
+    capture request is placed there. No capture offer can fall in the first
+    cycle after a clk_dec reset, because the scheduler that makes it
+    restarts empty. Removing a single gate of the statistics request or the
+    descriptor pop fails no check, because the requester or the FIFO guards
+    the transfer again, and removing the capture-offer gates fails none,
+    because no offer of the trace falls in a reset (runs/resets). After two
+    clk_sys resets the LLR totals are checked against an upper bound only
+    (specification 16.7). A clk_sys reset that cuts a HyperRAM command
+    releases DQ while CS# is still low for up to two cycles, which the
+    device model accepts as an abort on the assumption that the part ignores
+    a command ended before its sixth byte (found by reset_edges).
 19. irq_n is an output that floats when released, so Verilator shows it as a
     constant and neither the top-level testbench nor the netlist smoke test
     observes it; only IRQ_STATUS reads stand for it. PLL_LOCKED in STATUS
