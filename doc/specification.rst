@@ -4238,7 +4238,8 @@ HyperRAM unit       section 10.10 HyperRAM and capture rows, power-up,      --  
 capture unit        staging load, decoder priority, busy rule, clk_dec      --        capture-unit
                     reset during a load
 host unit           QSPI protocol, device registers, IRQ, reset requests,   --        host-unit
-                    access after a clk_sys reset
+                    access after a clk_sys reset, CS_N first sampled at
+                    the first edge out of and the last edge in that reset
 line coverage       rtl/ lines hit by the CI traces, release bar 90 %       --        tb-coverage
 netlist smoke       clean, resets and fading on the synthesized netlist     --        gate-smoke-all
                     against the RTL

@@ -522,6 +522,50 @@ void case_access_after_sys_reset(Bench& bench) {
   check_driver(bench);
 }
 
+// CS_N first sampled low at the first clk_sys edge out of a sys reset starts
+// a frame, and one first sampled low at the last edge in reset is ignored.
+// The first request measures the reset in cycles, and the later ones lower
+// CS_N half a cycle after the edge two ahead of the one that samples it.
+void case_first_sample_after_sys_reset(Bench& bench) {
+  uint64_t length = 0;
+  for (int round = 0; round < 3; ++round) {
+    const bool last_in_reset = round == 2;
+    uint64_t start = 0;
+    int id = -1;
+    bench.on_sys_edge = [&] {
+      if (bench.top->sys_reset && start == 0) start = bench.sys_cycles();
+      if (round == 0 || start == 0 || id >= 0 || bench.sys_cycles() != start + length - (last_in_reset ? 3 : 2))
+        return;
+      bench.host.start_next_at(int64_t(bench.now_ps()) + 5000);
+      id = last_in_reset ? bench.host.raw({0x0, 0xB, 0x0, 0x0, 0x0, 0x0}, 8, true) : bench.host.read(kId, 1);
+    };
+    size_t before = bench.resets.size();
+    bench.registers.write(kResetRequest, 8);
+    auto released = [&] {
+      for (size_t i = before; i < bench.resets.size(); ++i)
+        if (bench.resets[i].signal == kResetSys) return &bench.resets[i];
+      return static_cast<Interval*>(nullptr);
+    };
+    bench.check(bench.run_until([&] { return released() != nullptr; }, 10.0), "sys reset %d not released", round);
+    if (!released()) break;
+    if (round == 0) {
+      length = released()->sys_cycles;
+    } else {
+      bench.check(released()->sys_cycles == length, "sys reset %d lasted %llu cycles, the first %llu", round,
+                  static_cast<unsigned long long>(released()->sys_cycles), static_cast<unsigned long long>(length));
+      bench.check(id >= 0 && bench.run_until([&] { return bench.host.done(id); }, 100.0),
+                  "transaction at the sys release not finished");
+      if (!last_in_reset && id >= 0 && bench.host.done(id)) {
+        uint32_t value = bench.host.data(id).empty() ? 0 : bench.host.data(id)[0];
+        bench.check(value == kDeviceId, "ID read first sampled at the first edge out of reset: 0x%08X", value);
+      }
+    }
+    bench.on_sys_edge = nullptr;
+    bench.run_us(2.0);
+  }
+  check_driver(bench);
+}
+
 void case_stopped_rx_snapshot(Bench& bench) {
   bench.top->training_status_a = 0x12345678;
   bench.top->training_status_b = 0x0BADCAFE;
@@ -948,6 +992,7 @@ const Case kCases[] = {
     {"irq_mask", case_irq_mask},
     {"reset_requests", case_reset_requests},
     {"access_after_sys_reset", case_access_after_sys_reset},
+    {"first_sample_after_sys_reset", case_first_sample_after_sys_reset},
     {"stopped_rx_snapshot", case_stopped_rx_snapshot},
     {"device_registers", case_device_registers},
     {"status_and_copies", case_status_and_copies},

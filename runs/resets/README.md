@@ -129,5 +129,9 @@ the resets trace) and the frame would be lost whatever its alignment. The
 capture writer and the host command cannot reach the HyperRAM controller in
 the first cycle after a clk_sys reset, and no capture offer can fall in the
 first cycle after a clk_dec reset, for the reasons given in specification
-section 17.4. The unit benches were not given the exact first-sample case of
-the QSPI target.
+section 17.4. The host unit bench's case first_sample_after_sys_reset places the same two
+QSPI transactions by counting clk_sys cycles from the start of the reset. It
+fails on the previous QSPI target (ID read as 0x00000000, IO not driven) and
+with the target armed in reset whatever CS_N (IO driven in the transaction
+it must ignore), and passes on the corrected one. The capture writer's
+request is not placed at the hram_ready rise.
