@@ -4274,9 +4274,10 @@ clk_dec  a capture load in progress (codeword 135),    the load abandoned and no
 Some accesses cannot be placed in the first cycle. The statistics flush,
 the capture writer and the host command register share the clk_sys reset
 with the HyperRAM controller, which accepts nothing until hram_ready rises
-0.98 ms after the release, so the requests are placed at that rise instead,
-and a host command can reach the controller no earlier than the end of its
-QSPI write. A capture offer comes from the scheduler, which restarts empty
+0.98 ms after the release, so the statistics request is placed at that rise
+instead. No capture request can wait for it, because no offer is taken
+while capture_enable is low, and a host command reaches the controller no
+earlier than the end of its QSPI write. A capture offer comes from the scheduler, which restarts empty
 with clk_dec, so the first offer after a clk_dec reset comes at the first
 cutoff after it. A receive domain retrains after its reset, so no frame is
 accepted until training and frame sync have finished, and no frame is

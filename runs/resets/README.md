@@ -100,8 +100,8 @@ to every instance, the announcement FIFO included.
 | rmw_port | hyperram_controller rmw_ready without hram_ready and sys_reset | passes | none, the statistics flush never asks before hram_ready |
 | rmw_request | statistics engine starts without hram_ready and sys_reset | passes | none, the request waits at the port and is taken in the first ready cycle |
 | rmw_both | both of the above | fails | first cycle: statistics RMW taken by the HyperRAM controller in reset or before it was ready at 143300.000 ns, and at both clk_sys resets |
-| desc_pop, first form | scheduler pops without reset, async_fifo read_valid without read_reset | passes | none, the FIFO's read pointer is still held in reset |
-| desc_pop | the above and the read pointer hold | fails | first cycle: a descriptor waited through the reset and was not popped at the first edge out of reset; output timing of 4 frames (887 to 907 ns); model comparison |
+| desc_pop, first form (earlier script) | scheduler pops without reset, async_fifo read_valid without read_reset | passes | none, the FIFO's read pointer is still held in reset |
+| desc_pop | the above and the read pointer hold | fails | first cycle: a descriptor waited through the reset and was not popped at the first edge out of reset, output timing of 4 frames (887 to 907 ns), model comparison |
 | capture_offer | scheduler offer and capture_stage take without the clk_dec reset | passes | none, no offer of the trace falls in a clk_dec reset |
 
 The statistics request and the descriptor pop are each guarded twice or
@@ -109,29 +109,37 @@ three times, so a single gate removed is not seen by any check. No case of
 the trace puts a capture offer in a clk_dec reset, so its gates are not
 checked by a failing run.
 
-## 3. Commands and run time
+## 3. Commands and results
 
     make tb-build refmodel
     echo reset_edges > build/one.txt
     TB_JOBS=1 make tb-short TB_CI_LIST=build/one.txt
     runs/resets/remove_gate.sh qspi_arm    # and each name of section 2
+    make lint model-test host-unit hram-unit
+    TB_JOBS=3 make tb-short
 
 reset_edges simulates 3.79 ms, the readout included, in 49 to 64 s of one
-core (Verilator 5.046), beside other runs on the machine. The
-model's unit tests pass (79 of 79), and the new case of
-statistics_llr_frames_and_loss_bound fails on the previous loss rule.
+core alone and 34 s beside two other traces (Verilator 5.046, other runs
+sharing the machine). With every change in place, all 11 CI traces pass,
+lint is clean, the model's unit tests pass (79 of 79), the host unit bench
+passes 16 of 16 cases and the HyperRAM unit bench 183 checks. The new case
+of statistics_llr_frames_and_loss_bound fails on the previous loss rule.
+
+The host unit bench's case first_sample_after_sys_reset places the same two
+QSPI transactions by counting clk_sys cycles from the start of the reset. It
+fails on the previous QSPI target (ID read as 0x00000000, IO not driven) and
+with the target armed in reset whatever CS_N (IO driven in the transaction
+it must ignore), and passes on the corrected one.
 
 ## 4. Not run or not shown
 
 No link frame is aligned to the first cycle after a receive-domain reset,
 because the receiver retrains before it accepts any frame (about 85 µs in
 the resets trace) and the frame would be lost whatever its alignment. The
-capture writer and the host command cannot reach the HyperRAM controller in
-the first cycle after a clk_sys reset, and no capture offer can fall in the
-first cycle after a clk_dec reset, for the reasons given in specification
-section 17.4. The host unit bench's case first_sample_after_sys_reset places the same two
-QSPI transactions by counting clk_sys cycles from the start of the reset. It
-fails on the previous QSPI target (ID read as 0x00000000, IO not driven) and
-with the target armed in reset whatever CS_N (IO driven in the transaction
-it must ignore), and passes on the corrected one. The capture writer's
-request is not placed at the hram_ready rise.
+host command cannot reach the HyperRAM controller in the first cycle after a
+clk_sys reset, and no capture offer can fall in the first cycle after a
+clk_dec reset, for the reasons given in specification section 17.4. No
+capture request can wait for the hram_ready rise either, because no offer is
+taken while capture_enable is low. The model's planted faults (`make
+model-plant`), the netlist smoke test and line coverage were not run with
+these changes.
