@@ -222,26 +222,18 @@ Weaknesses and assumptions:
     end of the command phase, as the specification does, unchecked against a
     datasheet. The drop counters' saturation at 2^32 - 1 and HRAM_LENGTH
     outside 1 to 64 are not tested.
-18. First cycle after a domain reset: the reset_edges trace places a QSPI
-    write on the first clk_sys edge out of reset (served) and on the last
-    edge in reset (ignored), a waiting descriptor on the first clk_dec edge
-    out of reset, and a capture load cut by a clk_dec reset with the next
-    offers stored (specification 17.4, runs/resets). No link frame is
-    aligned to the first cycle of a receive domain, which retrains before it
-    accepts one. The HyperRAM controller accepts nothing until hram_ready
-    rises 0.98 ms after a clk_sys reset, so the statistics request is checked
-    at that rise and the host command at the end of its QSPI write, and no
-    capture request is placed there. No capture offer can fall in the first
-    cycle after a clk_dec reset, because the scheduler that makes it
-    restarts empty. Removing a single gate of the statistics request or the
-    descriptor pop fails no check, because the requester or the FIFO guards
-    the transfer again, and removing the capture-offer gates fails none,
-    because no offer of the trace falls in a reset (runs/resets). After two
-    clk_sys resets the LLR totals are checked against an upper bound only
-    (specification 16.7). A clk_sys reset that cuts a HyperRAM command
-    releases DQ while CS# is still low for up to two cycles, which the
-    device model accepts as an abort on the assumption that the part ignores
-    a command ended before its sixth byte (found by reset_edges).
+18. First cycle after a domain reset (trace reset_edges, specification
+    17.4, runs/resets): QSPI at a clk_sys release, a descriptor pop at a
+    clk_dec release and a capture load cut by a clk_dec reset are tested.
+    No link frame reaches the framer in the first cycle after a receive
+    reset, because the trainer retrains first, no capture offer can follow
+    a clk_dec release at once, and the HyperRAM requests wait for
+    hram_ready, 0.98 ms after a clk_sys release. Removing one gate of the
+    statistics request or the descriptor pop, or the capture-offer gates,
+    fails no check. After two clk_sys resets the LLR totals have an upper
+    bound only. At a clk_sys reset DQ is released while CS# stays low for
+    up to two cycles, which the device model accepts as an abort on the
+    assumption that the part ignores a command cut before its sixth byte.
 19. irq_n is an output that floats when released, so Verilator shows it as a
     constant and neither the top-level testbench nor the netlist smoke test
     observes it; only IRQ_STATUS reads stand for it. PLL_LOCKED in STATUS
