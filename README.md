@@ -234,11 +234,18 @@ Weaknesses and assumptions:
     end of the command phase, as the specification does, unchecked against a
     datasheet. The drop counters' saturation at 2^32 - 1 and HRAM_LENGTH
     outside 1 to 64 are not tested.
-18. At the top level a host read follows each domain reset about 0.2 µs
-    after its release, and a HyperRAM request or link frame is not aligned
-    to the first cycle after the release; the exact first-cycle cases are in
-    the unit benches (host access after a clk_sys reset, descriptor pop after
-    a clk_dec reset, capture offer after a clk_dec reset is not tested).
+18. First cycle after a domain reset (trace reset_edges, specification
+    17.4, runs/resets): QSPI at a clk_sys release, a descriptor pop at a
+    clk_dec release and a capture load cut by a clk_dec reset are tested.
+    No link frame reaches the framer in the first cycle after a receive
+    reset, because the trainer retrains first, no capture offer can follow
+    a clk_dec release at once, and the HyperRAM requests wait for
+    hram_ready, 0.98 ms after a clk_sys release. Removing one gate of the
+    statistics request or the descriptor pop, or the capture-offer gates,
+    fails no check. After two clk_sys resets the LLR totals have an upper
+    bound only. At a clk_sys reset DQ is released while CS# stays low for
+    up to two cycles, which the device model accepts as an abort on the
+    assumption that the part ignores a command cut before its sixth byte.
 19. irq_n is an output that floats when released, so Verilator shows it as a
     constant and neither the top-level testbench nor the netlist smoke test
     observes it; only IRQ_STATUS reads stand for it. PLL_LOCKED in STATUS
