@@ -89,30 +89,65 @@ RTL_OPERATORS = {"equality": op_equality, "logic": op_logic, "constant": op_cons
 LPF_OPERATORS = {"lpf_frequency": op_lpf_frequency, "lpf_site": op_lpf_site,
                  "lpf_standard": op_lpf_standard}
 
-# Each target names the check that must catch a fault planted in it.
+# ----------------------------------------------------------------------------
+# areas within a file
+# ----------------------------------------------------------------------------
+# The reset area holds every line that names the reset and every statement
+# of an "if (reset)" branch, down to its "end" or "else".
+def area_reset(lines):
+    chosen = set()
+    depth = None
+    for number, text in enumerate(lines, start=1):
+        code = text.split("//")[0]
+        if depth is not None:
+            chosen.add(number)
+            depth += len(re.findall(r"\bbegin\b", code)) - len(re.findall(r"\bend\b", code))
+            if depth <= 0 or (depth == 1 and re.match(r"^\s*end\s+else\b", code)):
+                depth = None
+        if re.search(r"\breset\b", code):
+            chosen.add(number)
+            if re.search(r"\bif\s*\(\s*reset\s*\)", code):
+                depth = 1 if re.search(r"\bbegin\b", code) else 0
+                if depth == 0:
+                    chosen.add(number + 1)
+                    depth = None
+    return chosen
+
+
+AREAS = {"": None, "reset": area_reset}
+
+# Each target names the check that must catch a fault planted in it, and
+# optionally the area of the file that its lines are drawn from.
 TARGETS = [
-    ("rtl/decoder/decoder_check_unit.sv", RTL_OPERATORS, "make -s decoder-unit"),
-    ("rtl/sched/scheduler.sv", RTL_OPERATORS, "make -s sched-test"),
-    ("constraints/figurehead.lpf", LPF_OPERATORS, "python3 tools/pinplan.py check"),
-    ("rtl/host/host_registers.sv", RTL_OPERATORS, "make -s host-unit"),
-    ("rtl/stats/stats_llr_histogram.sv", RTL_OPERATORS, "make -s stats-unit"),
-    ("rtl/hyperram/hyperram_controller.sv", RTL_OPERATORS, "make -s hram-unit"),
+    ("rtl/decoder/decoder_check_unit.sv", RTL_OPERATORS, "make -s decoder-unit", ""),
+    ("rtl/sched/scheduler.sv", RTL_OPERATORS, "make -s sched-test", ""),
+    ("constraints/figurehead.lpf", LPF_OPERATORS, "python3 tools/pinplan.py check", ""),
+    ("rtl/host/host_registers.sv", RTL_OPERATORS, "make -s host-unit", ""),
+    ("rtl/stats/stats_llr_histogram.sv", RTL_OPERATORS, "make -s stats-unit", ""),
+    ("rtl/hyperram/hyperram_controller.sv", RTL_OPERATORS, "make -s hram-unit", ""),
+    ("rtl/sched/scheduler.sv", RTL_OPERATORS, "make -s sched-test", "reset"),
+    ("rtl/link/link_trainer.sv", RTL_OPERATORS, "make -s rx-unit", ""),
+    ("rtl/hyperram/capture_writer.sv", RTL_OPERATORS, "make -s hram-unit", ""),
+    ("rtl/capture/capture_stage.sv", RTL_OPERATORS, "make -s capture-unit", ""),
 ]
 
-FIELDS = ["id", "file", "line", "operator", "original", "mutated", "check", "status"]
+FIELDS = ["id", "file", "line", "operator", "original", "mutated", "check", "status", "area"]
 
 
 def code_part(line):
     return line.split("//")[0].split("#")[0] if line.strip() else ""
 
 
-def candidates(path, operators):
+def candidates(path, operators, area=""):
     with open(path) as handle:
         lines = handle.read().split("\n")
+    chosen = AREAS[area](lines) if AREAS[area] else None
     found = []
     for number, text in enumerate(lines, start=1):
         stripped = text.strip()
         if not stripped or stripped.startswith(("//", "#", "/*", "*")):
+            continue
+        if chosen is not None and number not in chosen:
             continue
         for name, operator in operators.items():
             mutated = operator(text)
@@ -123,7 +158,10 @@ def candidates(path, operators):
 
 def read_table(path):
     with open(path, newline="") as handle:
-        return list(csv.DictReader(handle))
+        rows = list(csv.DictReader(handle))
+    for row in rows:
+        row["area"] = row.get("area") or ""
+    return rows
 
 
 def draw(args):
@@ -131,17 +169,24 @@ def draw(args):
     taken = {(row["file"], row["original"], row["operator"]) for row in rows}
     generator = random.Random(args.seed + len(rows))
     next_id = len(rows) + 1
-    for path, operators, check in TARGETS:
-        live = [row for row in rows if row["file"] == path and row["status"] != "equivalent"]
+    for path, operators, check, area in TARGETS:
+        name = f"{path}:{area}" if area else path
+        if args.target and not re.search(args.target, name):
+            continue
+        live = [row for row in rows
+                if row["file"] == path and row["area"] == area and row["status"] != "equivalent"]
         if live and not args.extra:
             continue
-        pool = [c for c in candidates(path, operators) if (path, c[2], c[1]) not in taken]
+        pool = [c for c in candidates(path, operators, area) if (path, c[2], c[1]) not in taken]
         if not pool:
-            raise SystemExit(f"mutants: no candidate line in {path}")
+            raise SystemExit(f"mutants: no candidate line in {name}")
         number, operator, original, mutated = generator.choice(pool)
         rows.append({"id": f"M{next_id}", "file": path, "line": str(number), "operator": operator,
-                     "original": original, "mutated": mutated, "check": check, "status": "live"})
+                     "original": original, "mutated": mutated, "check": check, "status": "live",
+                     "area": area})
+        taken.add((path, original, operator))
         next_id += 1
+        print(f"mutants: M{next_id - 1} drawn in {name} line {number} ({operator})")
     with open(args.table, "w", newline="") as handle:
         writer = csv.DictWriter(handle, fieldnames=FIELDS)
         writer.writeheader()
@@ -227,6 +272,8 @@ def main():
     parser.add_argument("--table", default="tests/mutants/table.csv")
     parser.add_argument("--seed", type=int, default=2026)
     parser.add_argument("--extra", action="store_true", help="draw one more row per target")
+    parser.add_argument("--target", default=None,
+                        help="draw only for targets whose file, or file:area, matches this expression")
     parser.add_argument("--workdir", default="build/mutants")
     parser.add_argument("--limit", type=int, default=900)
     args = parser.parse_args()
