@@ -21,6 +21,7 @@ include tb/unit/unit.mk
 include flow/flow.mk
 include tb/gate/gate.mk
 include tb/icarus/icarus.mk
+include tb/bram/bram.mk
 
 .PHONY: test test-serial lint synth pack check-pins full results
 
