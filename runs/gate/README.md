@@ -287,7 +287,9 @@ payload buffer, 2 for the capture staging RAM, 2 for the statistics flush
 FIFO, 1 for the codeword bin RAM and 1 for the statistics event FIFO. There
 the RTL run uses behavioural arrays and the netlist run the project's DP16KD
 model, so the model and Yosys's port mapping agree on these traces. The order
-that the place-and-route tool gives PDPW16KD is not exercised. The 8
+that the place-and-route tool gives PDPW16KD is not exercised here. runs/bram
+checks it on a reduced design packed by nextpnr, where the PDPW16KD's read
+halves come out exchanged against the inferred block's. The 8
 MULT18X18D are likewise inferred from the demapper's products, so the
 project's multiplier model is compared with the RTL operators.
 
