@@ -1,9 +1,22 @@
 # Planted faults
 
 table.csv is drawn by `tools/mutants.py draw` from a fixed operator list and a
-fixed seed, one row per target file, and is committed before any run. Each
-row names the check that must fail when the fault is planted in a copy of the
-tree. `make mutants` plants every row in turn and fails unless each one is
-caught. Rows leave the table only if their line no longer builds or its logic
-is deleted; a row whose fault proves equivalent stays, marked `equivalent`,
-and another is drawn with `tools/mutants.py draw --extra`.
+fixed seed, one row per target, and is committed before any run. A target is
+a file, or an area of a file (the reset area of the scheduler holds the lines
+that name its reset and the statements of each `if (reset)` branch), and
+`--target` limits a draw to the targets that match. Each row names the check
+that must fail when the fault is planted in a copy of the tree. `make mutants`
+plants every row in turn and fails unless each one is caught. Rows leave the
+table only if their line no longer builds or its logic is deleted; a row
+whose fault proves equivalent stays, marked `equivalent`, and another is
+drawn with `tools/mutants.py draw --extra --target`.
+
+## Equivalent rows
+
+The rows below were run and not caught, and their faults cannot change any
+output, for the reason given.
+
+| Row | Fault | Reason |
+|---|---|---|
+| M9 | capture_writer port write_data widened to 33 bits | every assignment is 32 bits wide, so bit 32 is always zero, and the controller's 32-bit net drops it |
+| M10 | capture_stage header slice [10:8] widened to [11:8] | header_data is cleared before the case, no other assignment of header word 2 touches bit 11, and OUTCOME_FAILED is three bits, so bit 11 stays zero |
