@@ -22,3 +22,5 @@ output, for the reason given.
 | M10 | capture_stage header slice [10:8] widened to [11:8] | header_data is cleared before the case, no other assignment of header word 2 touches bit 11, and OUTCOME_FAILED is three bits, so bit 11 stays zero |
 | M11 | capture_writer port outstanding widened to 13 bits | the controller drives 12 bits, so bit 12 is zero, and the one comparison with a 12-bit constant gives the same result |
 | M12 | capture_stage word_b widened to 33 bits | bit 32 is only ever ORed with zero, and the 32-bit write_data_b drops it |
+| M13 | capture_writer port write_word widened to 7 bits | the controller drives 6 bits, so bit 6 is zero, and the sum and the two comparisons that use it give the same results |
+| M14 | capture_stage header slice [7:0] widened to [8:0] | the next statement writes header bits 15:8, so bit 8 takes the same value as before |
