@@ -43,6 +43,10 @@ rx-unit:
 	$(RX_VERILATOR) --top-module tb_rx_branch -Mdir $(RX_BUILD)/unit_branch -o tb \
 	  $(RX_PACKAGES) $(RX_COMMON) $(RX_MODELS) $(RX_RTL) $(RX_BENCH)
 	timeout 600 $(RX_BUILD)/unit_branch/tb +verilator+seed+7 +verilator+rand+reset+2
+	$(RX_VERILATOR) --top-module tb_link_deskew -Mdir $(RX_BUILD)/unit_deskew -o tb \
+	  $(RX_PACKAGES) $(RX_MODELS) $(RX_RTL_ROOT)/link/link_lane.sv $(RX_RTL_ROOT)/link/link_trainer.sv \
+	  tb/unit/rx/frontend_model.sv tb/unit/rx/tb_link_deskew.sv
+	timeout 120 $(RX_BUILD)/unit_deskew/tb +verilator+seed+7 +verilator+rand+reset+2
 
 rx-mutants:
 	tb/unit/rx/mutants.sh
