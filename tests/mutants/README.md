@@ -25,3 +25,7 @@ output, for the reason given.
 | M13 | capture_writer port write_word widened to 7 bits | the controller drives 6 bits, so bit 6 is zero, and the sum and the two comparisons that use it give the same results |
 | M14 | capture_stage header slice [7:0] widened to [8:0] | the next statement writes header bits 15:8, so bit 8 takes the same value as before |
 | M16 | capture_stage write_address widened to 10 bits | both values assigned to it are 9 bits wide, so bit 9 is zero and every RAM index is unchanged |
+
+M8 (link trainer, the pass count after a deskew out of range) was missed by
+the receive bench until tb_link_deskew was added to `make rx-unit`, which
+spreads the lanes over eight bit phases for one pass.
