@@ -58,7 +58,7 @@ sharing it. Every row names the run or target that made it.
 | Out-of-context timing | every unit met its own clocks on both grades on earlier RTL; the aims a third above them are missed where runs/ooc says so (known issue 2) | runs/ooc |
 | Murphi models | both run to completion; the bin pipeline modelled with its four stages and two bypasses; 12 planted faults caught | runs/model |
 | Frame error rates | 1 % FER at 32.2 dB on the better-ranked branch, 30.9 dB on the summed LLRs | runs/fer |
-| Planted faults in CI | 10 of 10 live rows caught: decoder, scheduler (one in its reset handling), LPF, host registers, statistics, HyperRAM controller, link trainer, capture writer and capture staging; 7 rows listed as equivalent (tests/mutants/README.md); the group took 1,000 s, up from 423 s, with the receive bench built twice | `make mutants` on branch wt-bramfaults |
+| Planted faults in CI | 10 of 10 live rows caught: decoder, scheduler (one in its reset handling), LPF, host registers, statistics, HyperRAM controller, link trainer, capture writer and capture staging; 7 rows listed as equivalent (tests/mutants/README.md); the group took 1,000 s, up from 423 s, with the receive bench built twice | `make mutants` at 6bfe71a |
 | CI time | 711 s from a fresh clone, aim 20 minutes, with the three groups of `make test` side by side (simulation 711 s, implementation 332 s, planted faults 423 s), other runs sharing the machine | `bash .ci/run` at da95a70 |
 
 ### Open
