@@ -15,7 +15,7 @@ FLOW_FILES := flow/synth.tcl flow/pnr.sh flow/floorplan.py flow/check_floorplan.
 # ----------------------------------------------------------------------------
 synth:
 	TOP=$(TOP) FILELIST=$(FILELIST) OUTDIR=$(SYNTH_DIR) \
-	  flow/stage.sh $(SYNTH_DIR) "$(FILELIST) $(RTL) flow/synth.tcl" \
+	  flow/stage.sh $(SYNTH_DIR) "$(FILELIST) $(RTL) flow/synth.tcl flow/cell_boxes.tcl" \
 	  sh -c 'yosys -q -l $(SYNTH_DIR)/yosys.log -c flow/synth.tcl && \
 	         { git describe --always --dirty 2>/dev/null || echo unknown; } > $(SYNTH_DIR)/commit.txt'
 	@test -s $(NETLIST) || { echo "synth: no netlist"; exit 1; }
@@ -103,6 +103,6 @@ mutants:
 .PHONY: synth-units
 synth-units:
 	TOP=$(TOP) FILELIST=$(FILELIST) OUTDIR=$(SYNTH_DIR)/units \
-	  flow/stage.sh $(SYNTH_DIR)/units "$(FILELIST) $(RTL) flow/synth_units.tcl" \
+	  flow/stage.sh $(SYNTH_DIR)/units "$(FILELIST) $(RTL) flow/synth_units.tcl flow/cell_boxes.tcl" \
 	  yosys -q -l $(SYNTH_DIR)/units/yosys.log -c flow/synth_units.tcl
 	@test -s $(SYNTH_DIR)/units/units.txt || { echo "synth-units: no report"; exit 1; }

@@ -18,8 +18,8 @@ foreach line [split [read [open $filelist]] "\n"] {
 }
 # The primitives' black boxes come from the tool's own cell library. They are
 # read by read_slang itself, because read_verilog -lib drops their parameters.
-set cell_library [file join [exec yosys-config --datdir] lattice cells_bb_ecp5.v]
-read_slang {*}$defines --top $top $cell_library {*}$sources
+source flow/cell_boxes.tcl
+read_slang {*}$defines --top $top {*}$cell_library {*}$sources
 
 # synthesis
 synth_ecp5 -top $top -nowidelut -json $outdir/$top.json

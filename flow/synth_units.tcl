@@ -15,8 +15,8 @@ foreach line [split [read [open $filelist]] "\n"] {
   if {$line eq "" || [string index $line 0] eq "#"} continue
   lappend sources $line
 }
-set cell_library [file join [exec yosys-config --datdir] lattice cells_bb_ecp5.v]
-read_slang --best-effort-hierarchy --top $top $cell_library {*}$sources
+source flow/cell_boxes.tcl
+read_slang --best-effort-hierarchy --top $top {*}$cell_library {*}$sources
 
 # Module boundaries are kept, so logic is not optimized across them and the
 # sum can differ from the flattened image by a few percent.

@@ -11,11 +11,11 @@ set options [expr {[info exists ::env(SYNTH_OPTIONS)] ? $::env(SYNTH_OPTIONS) : 
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
-# The black boxes of PDPW16KD and the other primitives come from the tool's
+# The black boxes of DP16KD and the other primitives come from the tool's
 # own cell library, read by read_slang so that their parameters survive.
-set cell_library [file join [exec yosys-config --datdir] lattice cells_bb_ecp5.v]
+source flow/cell_boxes.tcl
 
-read_slang --top ldpc_decoder $cell_library \
+read_slang --top ldpc_decoder {*}$cell_library \
   rtl/common/figurehead_pkg.sv \
   rtl/decoder/code_r56_pkg.sv \
   rtl/decoder/decoder_ram.sv \

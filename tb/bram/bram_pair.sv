@@ -29,7 +29,7 @@ module bram_pair (
     if (read_enable)
       inferred_data <= store[read_address];
 
-  // the decoder's own wrapper of the PDPW16KD primitive
+  // the decoder's own block RAM wrapper
   decoder_ram #(.WIDTH(36)) decoder_memory (
     .clk           (write_clk),
     .write_enable  (write_enable),

@@ -15,8 +15,8 @@ done
 
 # synthesis and packing
 OUTDIR=$out yosys -q -l "$out/yosys.log" -c tb/bram/synth.tcl || { echo "bram: synthesis failed"; exit 1; }
-grep -q "DP16KD" "$out/utilization.txt" && grep -q "PDPW16KD" "$out/utilization.txt" || \
-  { echo "bram: synthesis did not give one DP16KD and one PDPW16KD"; exit 1; }
+grep -q "DP16KD" "$out/utilization.txt" && ! grep -q "PDPW16KD" "$out/utilization.txt" || \
+  { echo "bram: synthesis did not give DP16KD cells alone"; exit 1; }
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$out/bram_pair.json" \
   --pack-only --write "$out/packed.json" --log "$out/nextpnr.log" >/dev/null 2>&1 || \
   { echo "bram: packing failed (log $out/nextpnr.log)"; exit 1; }
@@ -72,9 +72,9 @@ case $mode in
     ;;
   plant)
     failed=0
-    expect inferred_exchanged exchanged exchanged --exchange '^store' || failed=1
-    expect decoder_exchanged  equal     equal     --exchange '^decoder_memory' || failed=1
-    expect all_exchanged      exchanged equal     --exchange '.' || failed=1
+    expect inferred_exchanged exchanged equal     --exchange '^store' || failed=1
+    expect decoder_exchanged  equal     exchanged --exchange '^decoder_memory' || failed=1
+    expect all_exchanged      exchanged exchanged --exchange '.' || failed=1
     [ $failed -eq 0 ] && echo "bram: planted exchanges found as expected" || echo "bram: planted exchanges not found as expected"
     exit $failed
     ;;

@@ -7,8 +7,8 @@ yosys -import
 
 set outdir $::env(OUTDIR)
 
-set cell_library [file join [exec yosys-config --datdir] lattice cells_bb_ecp5.v]
-read_slang --top bram_pair $cell_library rtl/decoder/decoder_ram.sv tb/bram/bram_pair.sv
+source flow/cell_boxes.tcl
+read_slang --top bram_pair {*}$cell_library rtl/decoder/decoder_ram.sv tb/bram/bram_pair.sv
 synth_ecp5 -top bram_pair -nowidelut -json $outdir/bram_pair.json
 
 tee -o $outdir/utilization.txt stat

@@ -67,9 +67,6 @@ sharing it. Every row names the run or target that made it.
   (known issue 1).
 - The floorplan check fails on grade 8 seed 1 and grade 7 seeds 1 and 3:
   one bank read-address LUT lies 9 tiles outside its region (known issue 3).
-- The decoder's 36-bit block RAMs are lowered with their read halves the
-  other way round from the inferred ones, so one of the two groups is wrong
-  on the device (known issue 6).
 - The rate-3/4 matrix is not written. The engine is fixed to four layers of
   weight 20; section 7.6.5 gives the provisional clock check.
 
@@ -102,7 +99,7 @@ the same stages in one make call. Other targets:
 | `make four-state` | the whole image four-state in Icarus for 60 µs from power-up |
 | `make fer` | the frame error rate sweep |
 | `make model` | the two Murphi models with their planted faults (needs the rumur package) |
-| `make bram-halves` | an inferred 512 x 36 memory and decoder_ram packed by nextpnr, their DP16KD cells simulated against the RTL (fails, known issue 6); `make bram-halves-plant` checks that planted pin exchanges are seen |
+| `make bram-halves` | an inferred 512 x 36 memory and decoder_ram packed by nextpnr, their DP16KD cells simulated against the RTL (known issue 6); `make bram-halves-plant` checks that planted pin exchanges are seen |
 | `make results` | every result above from committed files |
 
 build/ holds every generated file and is not committed. A flow stage is
@@ -165,18 +162,13 @@ Weaknesses and assumptions:
    FER stays 3 to 23 % above the summed first decode at every SNR of the
    sweep, because a retry gets only the credit of the codewords two and
    three later (runs/fer).
-6. The two routes to a 512 x 36 block RAM disagree on the read halves, and
-   `make bram-halves` fails on it (runs/bram). Yosys maps the 36 inferred
-   memories to DP16KD with word bits 17:0 on DOA, while nextpnr converts the
-   decoder's 52 PDPW16KD with DO[35:18] on DOA. Both write bits 17:0 through
-   DIA, so on the device one group returns its words with the halves
-   exchanged. Which one is not known from the tools here. Yosys's earlier
-   mapping undid nextpnr's conversion, which points at the decoder's blocks
-   (by reading the tools' sources). The simulation models follow Yosys and
-   the RTL instantiates PDPW16KD, so neither the RTL nor the netlist smoke
-   test can show it. Instantiating DP16KD in decoder_ram in Yosys's pin
-   order would put all 88 blocks on one order, at the cost of new timing
-   runs.
+6. Every 512 x 36 block RAM, the decoder's 52 included, is a DP16KD in the
+   pin order that Yosys gives inferred memories, so `make bram-halves`
+   shows the packed cells returning every word as written (runs/bram). The
+   decoder's blocks had been PDPW16KD instances, which nextpnr lowers with
+   the read halves the other way round, so on the device one group would
+   have returned exchanged words. That Yosys's order is the silicon's rests
+   on the tools' history (by reading their sources), not on a device.
 7. The primitive models have no setup or hold window and a PLL that locks
    after 18 input cycles. The netlist smoke test shares them with the RTL
    run, so a fault in those models is invisible to it, and it simulates no

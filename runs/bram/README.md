@@ -99,10 +99,31 @@ cells other than DP16KD (TRELLIS_COMB, TRELLIS_FF, TRELLIS_RAMW) have no
 simulation model in the project, and the reduced design isolates the only
 property in question. Nothing was run on a device.
 
-## 4. Fix not applied
+## 4. Fix
 
-Instantiating DP16KD in decoder_ram, in the 36-bit form and pin order that
-Yosys writes for inferred memories, would put all 88 blocks on one order,
-and the reduced check would then pass. It was not done because it changes
-the decoder's netlist after the release's timing runs, and it would still
-rest on Yosys's order being the silicon's.
+decoder_ram now instantiates DP16KD in the 36-bit form and pin order that
+Yosys writes for an inferred 512 x 36 memory (DATA_WIDTH_A and DATA_WIDTH_B
+36, bits 17:0 on DIA and DOA, byte enables on ADA3:0, REGMODE_B OUTREG), so
+nextpnr converts no PDPW16KD and all 88 blocks of the image share one order.
+The black box of DP16KD is in the tool's simulation library only, so
+flow/cell_boxes.tcl copies that one module into the build folder for
+read_slang. tb/bram/run.sh now expects DP16KD cells alone and planted
+exchanges that show on each memory by itself.
+
+    packed: inferred memory: 3263 compared, 3263 equal, 0 halves exchanged, 0 other
+    packed: decoder memory:  4352 compared, 4352 equal, 0 halves exchanged, 0 other
+    bram: both lowerings return the words as written
+
+    all_exchanged: inferred memory: 3263 compared, 1 equal, 3262 halves exchanged, 0 other
+    all_exchanged: decoder memory:  4352 compared, 0 equal, 4352 halves exchanged, 0 other
+    bram: planted exchanges found as expected
+
+| Run | Before (decoder PDPW16KD) | After (decoder DP16KD) |
+|---|---|---|
+| `make bram-halves` | fails, decoder 4,352 reads exchanged | passes, both memories equal in every read |
+| `make bram-halves-plant` | passes | passes, each planted exchange seen on its own memory |
+| decoder unit bench (`make decoder-unit`) | 130 of 130 | 130 of 130 |
+
+The order shared by every block is Yosys's, which kept inferred 36-bit
+memories with bits 17:0 on DOA through both of its mappers. That it is also
+the silicon's order rests on that history and was not measured on a device.
