@@ -672,7 +672,7 @@ the framer accepts a frame.
 5.1 Organization
 ----------------
 
-Each branch has a soft-bit bank of 14 PDPW16KD blocks in 512 x 36 mode, used
+Each branch has a soft-bit bank of 14 DP16KD blocks in 512 x 36 mode, used
 as 512 words of 480 bits. A word holds one block column of 96 channel LLRs,
 with the LLR of position j in bits 5j + 4 to 5j. The bank address is
 slot x 24 + column. The write side runs on the branch's receive clock and the
@@ -987,16 +987,19 @@ column's position in the layer that last wrote it.
 ~~~~~~~~~~~~~~
 
 The memories that were built are listed below. The EBR count is 52 of the 56
-in the estimate.
+in the estimate. Every block is a DP16KD in 36-bit pseudo-dual-port mode,
+instantiated with the pin order that Yosys gives an inferred memory (bits
+17:0 on DIA and DOA), because nextpnr lowers a PDPW16KD with its read halves
+exchanged.
 
 =====================  ==========================================  ========================  ====
 Memory                 Organization                                Cells                     EBR
 =====================  ==========================================  ========================  ====
-Posterior memory       768-bit words, 4 contexts of 32 words       22 PDPW16KD, OUTREG       22
-Layer-loop FIFO        864-bit words, T and the sign of Q as       24 PDPW16KD, OUTREG       24
+Posterior memory       768-bit words, 4 contexts of 32 words       22 DP16KD x36, OUTREG     22
+Layer-loop FIFO        864-bit words, T and the sign of Q as       24 DP16KD x36, OUTREG     24
                        read, read back 19 cycles after writing
-Edge signs             96-bit words, context, layer and position   3 PDPW16KD, OUTREG        3
-Hard decisions         96-bit words, context and information       3 PDPW16KD, OUTREG        3
+Edge signs             96-bit words, context, layer and position   3 DP16KD x36, OUTREG      3
+Hard decisions         96-bit words, context and information       3 DP16KD x36, OUTREG      3
                        column
 Check state            16 words of 1,440 bits (min1, min2, idx)    360 TRELLIS_DPR16X4       0
 Code store             edge, stall and readout tables              LUT logic                 0
@@ -1079,7 +1082,7 @@ LUT4, carry (992 CCU2C)   1,984
 LUT4, distributed RAM     2,160 (360 TRELLIS_DPR16X4 with their RAMW)
 LUT4 total                20,718 of the 27,000 estimate
 Flip-flops                13,236
-EBR                       52 PDPW16KD
+EBR                       52 DP16KD
 MULT18X18D                0
 Fmax, grade 8, seeds 1-4  131.9, 119.4, 126.8 and 124.2 MHz
 Fmax, grade 7, seed 1     106.7 MHz
@@ -1353,7 +1356,7 @@ frame is dropped.
 ----------------------------
 
 The output buffer holds 16 codewords of payload, at index seq mod 16, in two
-PDPW16KD blocks used as 512 words of 72 bits (27 words per codeword). The
+DP16KD blocks used as 512 words of 72 bits (27 words per codeword). The
 first decode's hard decisions are always written, and a retry's only when it
 succeeds and no earlier attempt in the order of section 8.5 succeeded. Each
 codeword's status is written into a status memory beside the payload.
@@ -1571,8 +1574,7 @@ bits 72 w to 72 w + 71, with bit k of the word being information bit
 delivers 96 bits per cycle and the array takes 72, so the columns wait in a
 16-entry column queue and are repacked, three columns into four words. A
 codeword's 20 columns are written in 27 cycles. Yosys places the 512 x 72
-array in two DP16KD blocks in 36-bit pseudo-dual-port mode, the same
-configuration as PDPW16KD. The status memory holds 16 frame_status_t
+array in two DP16KD blocks in 36-bit pseudo-dual-port mode. The status memory holds 16 frame_status_t
 entries in distributed RAM.
 
 8.18 Output framer
@@ -3472,7 +3474,7 @@ repeat section 8.19, which derives their margins.
 ===================  ====================================  ==============================  ===================================================
 Crossing             Structure                             Routed delay bound              One-sided reset
 ===================  ====================================  ==============================  ===================================================
-rx to dec,           dual-clock PDPW16KD per branch        read at least three clk_dec     rx reset gates writes, dec reset stops reads, and
+rx to dec,           dual-clock DP16KD x36 per branch      read at least three clk_dec     rx reset gates writes, dec reset stops reads, and
 soft-bit bank                                              periods after the write, once   the contents are kept
                                                            its descriptor has crossed
                                                            (14.1)
