@@ -34,7 +34,7 @@ test:
 	tools/run_test.sh "$(MAKE)"
 	@echo "test: all stages passed"
 
-test-serial: lint model-test unit-test tb-short synth pack check-pins mutants
+test-serial: lint model-test unit-test tb-short synth pack check-pins bram-halves mutants
 	@echo "test: all stages passed"
 
 # ----------------------------------------------------------------------------

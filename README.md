@@ -82,8 +82,8 @@ tests, the primitive models' tests and the unit benches of the receive
 path, decoder, scheduler, statistics, HyperRAM controller, capture staging
 and host registers (four at a time), and the top-level testbench on the CI
 traces (TB_JOBS at a time, 4 by default); the implementation group
-synthesizes the whole image, packs it with the constraints and checks the
-pin plan against the netlist; the third plants the faults of
+synthesizes the whole image, packs it with the constraints, checks the
+pin plan against the netlist and runs the block RAM halves check; the third plants the faults of
 tests/mutants/table.csv. Each group's log is printed at the end with its
 stage times, and the run fails if any group fails. `make test-serial` runs
 the same stages in one make call. Other targets:
