@@ -5,20 +5,48 @@
 # ============================================================================
 set -eu
 
-root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$(realpath -m "${1:-$root/build/capture/ooc}")
-seed=${SEED:-1}
+cd "$(dirname "$0")/../.."
+
+step=${1:-all}
+outdir=${OUTDIR:-build/capture/ooc}
+synthdir=${SYNTH_DIR:-$outdir}
 speed=${SPEED:-8}
-mkdir -p "$out"
+seeds=${SEEDS:-1}
+export DEC_MHZ=${DEC_MHZ:-100}
+export SYS_MHZ=${SYS_MHZ:-133}
 
-sources="$root/rtl/common/figurehead_pkg.sv $root/rtl/capture/capture_pkg.sv"
-sources="$sources $root/rtl/common/sync_bits.sv $root/rtl/bank/combiner.sv"
-sources="$sources $root/rtl/capture/capture_stage.sv $root/flow/ooc/capture.sv"
-yosys -q -l "$out/capture_synth.log" \
-  -p "read_slang -DSYNTHESIS --top capture_ooc $sources" \
-  -p "synth_ecp5 -top capture_ooc -nowidelut -json $out/capture.json" \
-  -p "tee -o $out/capture_utilization.txt stat"
+for tool in yosys nextpnr-ecp5; do
+  command -v "$tool" >/dev/null || { echo "capture.sh: missing tool $tool" >&2; exit 1; }
+done
 
-nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --out-of-context --placer static \
-  --seed "$seed" --json "$out/capture.json" --pre-pack "$root/flow/ooc/sched.py" \
-  --report "$out/capture_report.json" --log "$out/capture_pnr.log"
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+if [ "$step" != pnr ]; then
+  mkdir -p "$synthdir"
+  sources="rtl/common/figurehead_pkg.sv rtl/capture/capture_pkg.sv"
+  sources="$sources rtl/common/sync_bits.sv rtl/bank/combiner.sv"
+  sources="$sources rtl/capture/capture_stage.sv flow/ooc/capture.sv"
+  yosys -q -l "$synthdir/capture_synth.log" \
+    -p "read_slang -DSYNTHESIS --top capture_ooc $sources" \
+    -p "synth_ecp5 -top capture_ooc -nowidelut -json $synthdir/capture.json" \
+    -p "tee -o $synthdir/capture_utilization.txt stat"
+fi
+[ "$step" = synth ] && exit 0
+
+# ----------------------------------------------------------------------------
+# Place and route
+# ----------------------------------------------------------------------------
+# The clock targets come from sched.py. A missed clock leaves the report in
+# place, so only a run without a report fails the script.
+mkdir -p "$outdir"
+status=0
+for seed in $seeds; do
+  name=capture.grade$speed.seed$seed
+  nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --out-of-context --placer static \
+    --seed "$seed" --json "$synthdir/capture.json" --pre-pack flow/ooc/sched.py \
+    --report "$outdir/$name.report.json" --log "$outdir/$name.nextpnr.log" >/dev/null 2>&1 || true
+  [ -s "$outdir/$name.report.json" ] || { echo "capture.sh: $name did not complete" >&2; status=1; }
+  grep -E "Max frequency|TRELLIS_COMB:" "$outdir/$name.nextpnr.log" | tail -n 3 | sed "s/^/$name: /" || true
+done
+exit $status

@@ -7,7 +7,9 @@ set -eu
 
 cd "$(dirname "$0")/../.."
 
+step=${1:-all}
 outdir=${OUTDIR:-build/rx/ooc}
+synthdir=${SYNTH_DIR:-$outdir}
 seeds=${SEEDS:-"1 2 3 4"}
 speed=${SPEED:-8}
 rx_mhz=${RX_MHZ:-133}
@@ -17,16 +19,19 @@ for tool in yosys nextpnr-ecp5; do
   command -v "$tool" >/dev/null || { echo "rx.sh: missing tool $tool" >&2; exit 1; }
 done
 
-mkdir -p "$outdir/stub"
-
 # ----------------------------------------------------------------------------
 # Synthesis: each unit alone for its figures, then the two timing netlists
 # ----------------------------------------------------------------------------
-for top in link_rx soft_demapper softbit_bank branch_rank combiner rx_branch; do
-  TOP=$top OUTDIR=$outdir yosys -q -l "$outdir/$top.yosys.log" -c flow/ooc/rx.tcl
-done
-TOP=rx_branch STUB_IO=1 OUTDIR=$outdir/stub yosys -q -l "$outdir/stub/rx_branch.yosys.log" -c flow/ooc/rx.tcl
-TOP=rx_read_path OUTDIR=$outdir yosys -q -l "$outdir/rx_read_path.yosys.log" -c flow/ooc/rx.tcl
+if [ "$step" != pnr ]; then
+  mkdir -p "$synthdir/stub"
+  for top in link_rx soft_demapper softbit_bank branch_rank combiner rx_branch; do
+    TOP=$top OUTDIR=$synthdir yosys -q -l "$synthdir/$top.yosys.log" -c flow/ooc/rx.tcl
+  done
+  TOP=rx_branch STUB_IO=1 OUTDIR=$synthdir/stub yosys -q -l "$synthdir/stub/rx_branch.yosys.log" -c flow/ooc/rx.tcl
+  TOP=rx_read_path OUTDIR=$synthdir yosys -q -l "$synthdir/rx_read_path.yosys.log" -c flow/ooc/rx.tcl
+fi
+[ "$step" = synth ] && exit 0
+mkdir -p "$outdir"
 
 # ----------------------------------------------------------------------------
 # Place and route, one run at a time
@@ -43,18 +48,19 @@ ctx.addClock("rx_b_clk", $rx_mhz)
 ctx.addClock("dec_clk", $dec_mhz)
 EOF
 
+# nextpnr returns an error on a missed clock. The report still holds the
+# figures, so only a run without a report fails the script.
 status=0
 for seed in $seeds; do
-  nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --out-of-context --placer static \
-    --seed "$seed" --json "$outdir/stub/rx_branch.json" --pre-pack "$outdir/clocks_rx_branch.py" \
-    --report "$outdir/rx_branch.seed$seed.report.json" \
-    --log "$outdir/rx_branch.seed$seed.nextpnr.log" >/dev/null 2>&1 \
-    || { echo "rx.sh: rx_branch seed $seed failed" >&2; status=1; }
-  nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --out-of-context --placer static \
-    --seed "$seed" --json "$outdir/rx_read_path.json" --pre-pack "$outdir/clocks_rx_read_path.py" \
-    --report "$outdir/rx_read_path.seed$seed.report.json" \
-    --log "$outdir/rx_read_path.seed$seed.nextpnr.log" >/dev/null 2>&1 \
-    || { echo "rx.sh: rx_read_path seed $seed failed" >&2; status=1; }
+  for top in rx_branch rx_read_path; do
+    netlist=$synthdir/$top.json
+    [ $top = rx_branch ] && netlist=$synthdir/stub/rx_branch.json
+    name=$top.grade$speed.seed$seed
+    nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --out-of-context --placer static \
+      --seed "$seed" --json "$netlist" --pre-pack "$outdir/clocks_$top.py" \
+      --report "$outdir/$name.report.json" --log "$outdir/$name.nextpnr.log" >/dev/null 2>&1 || true
+    [ -s "$outdir/$name.report.json" ] || { echo "rx.sh: $name did not complete" >&2; status=1; }
+  done
 done
 
 # ----------------------------------------------------------------------------
@@ -69,7 +75,7 @@ figures=$outdir/figures_grade$speed.txt
   echo "# Yosys synth_ecp5 per unit, then nextpnr-ecp5 out of context, grade $speed,"
   echo "# seeds $seeds, rx_clk at $rx_mhz MHz and dec_clk at $dec_mhz MHz"
   for top in link_rx soft_demapper softbit_bank branch_rank combiner rx_branch rx_read_path; do
-    file=$outdir/$top.utilization.txt
+    file=$synthdir/$top.utilization.txt
     [ -f "$file" ] || { echo "rx.sh: no utilization for $top" >&2; exit 1; }
     awk -v top="$top" '
       /=== / { inside = ($2 == top) }
@@ -79,10 +85,13 @@ figures=$outdir/figures_grade$speed.txt
   done
   for seed in $seeds; do
     for top in rx_branch rx_read_path; do
-      python3 - "$outdir/$top.seed$seed.report.json" "$top seed $seed" <<'EOF'
+      python3 - "$outdir/$top.grade$speed.seed$seed.report.json" "$top seed $seed" <<'EOF' || status=1
 import json, sys
 path, label = sys.argv[1:3]
-report = json.load(open(path))
+try:
+    report = json.load(open(path))
+except (OSError, ValueError) as error:
+    sys.exit(f"rx.sh: no report {path}: {error}")
 if not report.get("fmax"):
     sys.exit(f"rx.sh: no timing in {path}")
 for clock, figure in sorted(report["fmax"].items()):

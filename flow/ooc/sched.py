@@ -7,9 +7,9 @@
 import os
 
 targets = {
-    "clk_dec": float(os.environ.get("SCHED_DEC_MHZ", "75")),
-    "clk_sys": float(os.environ.get("SCHED_SYS_MHZ", "100")),
-    "clk_sys90": float(os.environ.get("SCHED_SYS_MHZ", "100")),
+    "clk_dec": float(os.environ.get("DEC_MHZ", "75")),
+    "clk_sys": float(os.environ.get("SYS_MHZ", "100")),
+    "clk_sys90": float(os.environ.get("SYS_MHZ", "100")),
 }
 
 for name, mhz in targets.items():
