@@ -3,8 +3,8 @@
 // Both banks' read sides and the combiner for timing
 // ============================================================================
 
-// The request is registered here as the decoder registers it, so that the
-// address arithmetic into the block RAMs is a timed path.
+// The decoder and capture requests are registered here as their sources
+// register them, so that the address selection into the block RAMs is timed.
 module rx_read_path
   import figurehead_pkg::*;
 (
@@ -22,7 +22,16 @@ module rx_read_path
   input  logic [4:0]                chan_rd_slot_a,
   input  logic [4:0]                chan_rd_slot_b,
   input  logic [4:0]                chan_rd_column,
-  output logic [CHAN_WORD_BITS-1:0] chan_rd_llr
+  output logic [CHAN_WORD_BITS-1:0] chan_rd_llr,
+
+  input  logic                      capture_rd_request,
+  input  logic [4:0]                capture_rd_slot_a,
+  input  logic [4:0]                capture_rd_slot_b,
+  input  logic [4:0]                capture_rd_column,
+  output logic                      capture_rd_grant,
+  output logic                      capture_rd_valid,
+  output logic [BANK_WORD_BITS-1:0] capture_rd_data_a,
+  output logic [BANK_WORD_BITS-1:0] capture_rd_data_b
 );
 
   logic       request_en;
@@ -31,12 +40,21 @@ module rx_read_path
   logic [4:0] request_slot_b;
   logic [4:0] request_column;
 
+  logic       capture_request;
+  logic [4:0] capture_slot_a;
+  logic [4:0] capture_slot_b;
+  logic [4:0] capture_column;
+
   always_ff @(posedge dec_clk) begin
-    request_en     <= chan_rd_en;
-    request_source <= chan_rd_source;
-    request_slot_a <= chan_rd_slot_a;
-    request_slot_b <= chan_rd_slot_b;
-    request_column <= chan_rd_column;
+    request_en      <= chan_rd_en;
+    request_source  <= chan_rd_source;
+    request_slot_a  <= chan_rd_slot_a;
+    request_slot_b  <= chan_rd_slot_b;
+    request_column  <= chan_rd_column;
+    capture_request <= capture_rd_request;
+    capture_slot_a  <= capture_rd_slot_a;
+    capture_slot_b  <= capture_rd_slot_b;
+    capture_column  <= capture_rd_column;
   end
 
   logic                      bank_rd_en     [2];
@@ -45,21 +63,29 @@ module rx_read_path
   logic [BANK_WORD_BITS-1:0] bank_rd_data   [2];
 
   combiner combine (
-    .dec_clk          (dec_clk),
-    .chan_rd_en       (request_en),
-    .chan_rd_source   (request_source),
-    .chan_rd_slot_a   (request_slot_a),
-    .chan_rd_slot_b   (request_slot_b),
-    .chan_rd_column   (request_column),
-    .chan_rd_llr      (chan_rd_llr),
-    .bank_a_rd_en     (bank_rd_en[0]),
-    .bank_a_rd_slot   (bank_rd_slot[0]),
-    .bank_a_rd_column (bank_rd_column[0]),
-    .bank_a_rd_data   (bank_rd_data[0]),
-    .bank_b_rd_en     (bank_rd_en[1]),
-    .bank_b_rd_slot   (bank_rd_slot[1]),
-    .bank_b_rd_column (bank_rd_column[1]),
-    .bank_b_rd_data   (bank_rd_data[1])
+    .dec_clk            (dec_clk),
+    .chan_rd_en         (request_en),
+    .chan_rd_source     (request_source),
+    .chan_rd_slot_a     (request_slot_a),
+    .chan_rd_slot_b     (request_slot_b),
+    .chan_rd_column     (request_column),
+    .chan_rd_llr        (chan_rd_llr),
+    .bank_a_rd_en       (bank_rd_en[0]),
+    .bank_a_rd_slot     (bank_rd_slot[0]),
+    .bank_a_rd_column   (bank_rd_column[0]),
+    .bank_a_rd_data     (bank_rd_data[0]),
+    .bank_b_rd_en       (bank_rd_en[1]),
+    .bank_b_rd_slot     (bank_rd_slot[1]),
+    .bank_b_rd_column   (bank_rd_column[1]),
+    .bank_b_rd_data     (bank_rd_data[1]),
+    .capture_rd_request (capture_request),
+    .capture_rd_slot_a  (capture_slot_a),
+    .capture_rd_slot_b  (capture_slot_b),
+    .capture_rd_column  (capture_column),
+    .capture_rd_grant   (capture_rd_grant),
+    .capture_rd_valid   (capture_rd_valid),
+    .capture_rd_data_a  (capture_rd_data_a),
+    .capture_rd_data_b  (capture_rd_data_b)
   );
 
   for (genvar branch = 0; branch < 2; branch++) begin : banks
