@@ -3175,6 +3175,18 @@ clk_sys90   PLL, clk_sys at 90 degrees                    100 MHz    output link
 
 The frequency of clk_dec is derived in section 7.6.4.
 
+One EHXPLLL (clock_reset.pll) makes clk_sys, clk_sys90 and clk_dec from
+ref_clk. The feedback is taken from CLKOP, so with CLKI_DIV = 1, CLKFB_DIV = 4
+and CLKOP_DIV = 6 the VCO runs at 25 MHz × 4 × 6 = 600 MHz, and CLKOP, CLKOS
+and CLKOS2 divide it by 6, 6 and 8. Its reset, standby, phase-step and
+clock-enable inputs are tied to constants, so the PLL runs from
+configuration and only its LOCK output reaches the logic. Section 13.6 gives the full
+parameter set, the output phases and the loop filter attributes, and the
+netlist check of tools/pinplan.py compares the synthesized instance with
+it. The three clocks drive global clock networks, and the receive clocks
+enter the primary clock network straight from their PCLK pins (section
+13.5). No clock is gated or switched in the fabric.
+
 12.2 Time base
 --------------
 
@@ -3198,6 +3210,76 @@ The pointers of every dual-clock FIFO, the bank slot counters and the time
 base are kept out of one-sided resets. Writes into a crossing are gated while
 the writing domain is in reset, and no port accepts a transfer while the
 logic behind it is in reset.
+
+12.3.1 Reset synchronizers
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each domain reset leaves a reset_sync instance in its own domain. The
+request passes two flip-flops (sync_bits) and then a hold counter of four
+cycles, so the reset rises three clock edges after its request and falls
+seven edges after the request ends, and a request of any length gives a
+reset of at least five cycles. Every request is formed in clk_sys, and
+the board inputs enter clk_sys through board_synchronizer, a two flip-flop
+synchronizer of reset_n and the PLL's LOCK output. The global request is
+reset_n low or LOCK low, and each RESET_REQUEST bit adds a request of
+100 clk_sys cycles (1 µs) for its domain alone. The synchronizers are
+listed in the following table.
+
+=========  ============================  ==========================================  ======================
+Domain     Reset (instance)              Request                                     Request register
+=========  ============================  ==========================================  ======================
+clk_sys    sys_reset                     global request or RESET_REQUEST bit 3       none, sys_reset_sync
+           (clocks.sys_reset_sync)                                                   takes it directly
+clk_dec    dec_reset                     global request or RESET_REQUEST bit 2       clocks.dec_request,
+           (clocks.dec_reset_sync)                                                   clk_sys
+clk_rx_a   branch_a.rx_reset             sys_reset, clock monitor A not alive, or    clocks.rx_a_request,
+           (rx_reset_synchronizer        RESET_REQUEST bit 0                         clk_sys, set at
+           in branch_a)                                                              configuration
+clk_rx_b   branch_b.rx_reset             sys_reset, clock monitor B not alive, or    clocks.rx_b_request,
+           (rx_reset_synchronizer        RESET_REQUEST bit 1                         clk_sys, set at
+           in branch_b)                                                              configuration
+=========  ============================  ==========================================  ======================
+
+The statistics unit takes each receive reset one receive clock later, from
+a register beside its histogram (stats_a_reset, stats_b_reset), so that its
+copy stays apart from the ranking's. The HyperRAM's RESET# pin is driven
+from clk_sys and is low during every clk_sys reset and 32 cycles after it
+(section 10.8). clk_sys90 has no reset of its own, because only
+registers loaded from clk_sys logic run on it. The hold counters of the
+RESET_REQUEST bits are cleared by the global request alone, so a clk_sys
+request runs to its end while the register file is in the reset it asked
+for.
+
+12.3.2 Release order
+~~~~~~~~~~~~~~~~~~~~
+
+After configuration, or after reset_n rises with the PLL locked, the
+domains leave reset in the order below. Times are counted from the rise of
+reset_n at the pin, or from the rise of LOCK when the PLL locks later, and
+the PLL's own lock time is not included.
+
+====  ============================================  ===========================
+Step  Event                                         Time
+====  ============================================  ===========================
+1     global request ends in clk_sys                2 clk_sys cycles, 20 ns
+2     clk_sys leaves reset; clock monitors,         9 clk_sys cycles, 90 ns
+      QSPI target and register file run
+3     clk_dec leaves reset                          3 clk_sys cycles and 7
+                                                    clk_dec edges, 110 to 123 ns
+4     HyperRAM RESET# rises                         32 cycles after step 2
+5     each clock monitor declares its clock alive   257 edges of the clock
+      after 256 clean edges of the divided clock    divided by 16, 20.6 µs at
+                                                    100 MHz after step 2
+6     that receive domain leaves reset and starts   1 clk_sys cycle and 7
+      training (section 3.6.2)                      receive edges after step 5
+7     HRAM_READY rises (section 10.8)               0.98 ms after step 2
+====  ============================================  ===========================
+
+The two receive domains leave reset independently, each when its own clock
+has been seen, and a domain whose clock never runs stays in reset. A reset
+of one domain alone (section 12.4) follows the same steps from its own
+request, and a clk_sys reset also repeats steps 4 to 7, because the clock
+monitors restart with it.
 
 12.4 Reset of one domain alone
 ------------------------------
