@@ -62,11 +62,27 @@ its own.
 ----------------------
 
 A low level on reset_n, or a loss of PLL lock, resets every clock domain
-(specification section 12.3). The release is synchronous in each domain. A
+(specification section 12.3). reset_n is sampled by clk_sys through two
+flip-flops, so a low level must last at least 20 ns (two clk_sys periods)
+to be taken. The release is synchronous in each domain. A
 front-end clock is used only after its clock monitor has seen it run, and
 each link then trains on the idle pattern before any of its frames is
 accepted. The output link sends 0 on both lanes until its first frame, and
 no port accepts a transfer while the logic behind it is in reset.
+
+After reset_n rises the domains leave reset in the order of specification
+section 12.3.2, as listed below.
+
+==================================  ==================================================
+Time after reset_n rises            Ready at the ports and registers
+==================================  ==================================================
+90 ns                               QSPI target and every register, clk_sys logic
+110 to 123 ns                       scheduler, decoder and output buffer (clk_dec)
+410 ns                              hr_reset_n high
+about 20.7 µs                       each receive domain whose forwarded clock runs,
+                                    which then trains (ALIVE_A and ALIVE_B set)
+0.98 ms                             HyperRAM access and capture (STATUS.HRAM_READY)
+==================================  ==================================================
 
 2.3 HyperRAM pins
 -----------------
@@ -336,7 +352,8 @@ Address             Register            Access  Reset     Fields
 0x100 + 0x10 x h    HIST_OFFSET(h)      RW      0         [15:0] offset
 0x104 + 0x10 x h    HIST_SHIFT(h)       RW      table     [3:0] shift
 0x108 + 0x10 x h    HIST_BINS(h)        RO      table     [7:0] number of bins
-0x180               STATS_CONTROL       RW      0x1       [0] ENABLE, [1] DRAIN (write 1 to start)
+0x180               STATS_CONTROL       RW      0x1       [0] ENABLE, [1] DRAIN (write 1 to start,
+                                                          reads 0)
 0x184               STATS_STATUS        RO/W1C  0         [0] DRAIN_BUSY (RO),
                                                           [12:8] TOTAL_SATURATED(h) (W1C),
                                                           [20:16] BIN_OVERFLOW(h) (W1C),
@@ -367,16 +384,20 @@ Address             Register               Access  Reset     Fields
 0x1B4               HRAM_WRITE_DATA        RW      0         [31:0] data for a write
 0x1B8               HRAM_READ_DATA         RO      0         [31:0] data of the last completed read
 0x1BC               HRAM_COMMAND           RW      0         [2:0] write 1 read, 2 write, 3 read and
-                                                             clear, 4 block read; [8] BUSY (RO),
+                                                             clear, 4 block read, reads the last
+                                                             command taken; [8] BUSY (RO),
                                                              [9] OVERRUN (W1C)
-0x1C0               HRAM_LENGTH            RW      1         [6:0] words of a block read, 1 to 64
+0x1C0               HRAM_LENGTH            RW      1         [6:0] words of a block read, 1 to 64;
+                                                             a write of 0 stores 1, above 64
+                                                             stores 64
 0x200 + 4 x k       HRAM_BUFFER(k)         RO      0         [31:0] word k of the last block read,
                                                              k = 0 to 63
 ==================  =====================  ======  ========  ==============================================
 
 A block read moves HRAM_LENGTH words from HRAM_ADDRESS upwards into
 HRAM_BUFFER(0) onwards in one HyperRAM transaction. A command written while
-BUSY is set is ignored and sets OVERRUN.
+BUSY is set is ignored and sets OVERRUN. A code of 0 or 5 to 7 starts
+nothing and does not set OVERRUN.
 
 5.7 HyperRAM contents
 ---------------------
