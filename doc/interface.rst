@@ -239,9 +239,9 @@ Offset  Register              Access  Reset       Fields
 0x018   RESET_REQUEST         RW      0           write: [0] clk_rx_a, [1] clk_rx_b, [2] clk_dec,
                                                   [3] clk_sys, section 5.4;
                                                   read: the same bits while held
-0x020   TRAINING_A            RO      0           [31:0] branch A trainer status, specification
-                                                  section 3.6
-0x024   TRAINING_B            RO      0           [31:0] branch B trainer status
+0x020   TRAINING_A            RO      see text    [31:0] branch A trainer status, specification
+                                                  section 3.6.7
+0x024   TRAINING_B            RO      see text    [31:0] branch B trainer status
 0x030   BRANCH_OFFSET_A       RO      0           [31:0] offset O_A in ticks, two's complement
                                                   with 8 fractional bits, sign-extended from 24
 0x034   BRANCH_OFFSET_B       RO      0           [31:0] offset O_B, as BRANCH_OFFSET_A
@@ -281,6 +281,10 @@ OUTPUT_OVERFLOW    the output buffer's column queue overflowed, held until a
 EVENT_LOST         a statistics event found its FIFO full, held until a
                    clk_dec reset
 =================  ============================================================
+
+TRAINING_A and TRAINING_B read 0 from configuration until the branch's
+clock first runs, and 0x00000010 (state 0, pass 1) while the branch's
+domain is in reset.
 
 TRAINING, BRANCH_OFFSET, TIMELINE_STATUS, SCHEDULER_ERRORS,
 CUTOFF_MISS_COUNT, OUTPUT_STATUS, DESCRIPTOR_DROPS and READY_QUEUE are copies
