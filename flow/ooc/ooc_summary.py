@@ -16,7 +16,7 @@ import sys
 # A pad netlist is placed on the image's balls with the image's PLL, so it is
 # run at the targets only.
 UNITS = {
-    "decoder": [("nowidelut", False)],  # ldpc_decoder synthesized with -nowidelut
+    "decoder": [("nowidelut", False)],
     "rx": [("rx_branch", False), ("rx_read_path", False)],
     "sched": [("scheduler", False), ("output", False)],
     "capture": [("capture", False)],
@@ -34,6 +34,11 @@ DOMAIN = {
 TARGET = {"rx": 100.0, "dec": 75.0, "sys": 100.0}
 AIM = {"rx": 133.0, "dec": 100.0, "sys": 133.0}
 GRADES = ("8", "7")
+
+# The decoder's reports carry the name of its synthesis option.
+SHOWN = {"nowidelut": "ldpc_decoder"}
+# Figures of the unit scripts copied with the reports
+EXTRAS = ("figures*.txt", "crossings.md")
 
 TABLE_START = "<!-- ooc_summary.py table start -->"
 TABLE_END = "<!-- ooc_summary.py table end -->"
@@ -103,10 +108,13 @@ def main():
                         if report is None:
                             continue
                         copies.append((path, out.parent / unit / f"grade{grade}_{point}" / path.name))
+                        for pattern in EXTRAS:
+                            for extra in path.parent.glob(pattern):
+                                copies.append((extra, out.parent / unit / f"grade{grade}_{point}" / extra.name))
                         for clock, figure in figures(report, path, point, errors).items():
                             runs.setdefault(clock, {}).setdefault(point, []).append(figure)
                 if not runs:
-                    rows.append((unit, netlist, "none", grade, "", "", "no report", "no report", "not run"))
+                    rows.append((unit, SHOWN.get(netlist, netlist), "none", grade, "", "", "no report", "no report", "not run"))
                 for clock in sorted(runs):
                     at_target = runs[clock].get("target", [])
                     at_aim = runs[clock].get("aim", [])
@@ -128,7 +136,7 @@ def main():
                     else:
                         result = "target met, aim " + ("met" if aim_met else "missed")
                     achieved = lambda runs: ", ".join(f"{a:.1f}" for a, _, _ in runs) or "not run"
-                    rows.append((unit, netlist, clock, grade, f"{TARGET[domain]:.0f}",
+                    rows.append((unit, SHOWN.get(netlist, netlist), clock, grade, f"{TARGET[domain]:.0f}",
                                  "none" if pads else f"{AIM[domain]:.0f}",
                                  achieved(at_target), "on the pads" if pads else achieved(at_aim), result))
 
