@@ -3472,6 +3472,33 @@ paths crossed most of the die with 7.3 to 9.2 ns of routing
 spread over x = 17 to 79 and y = 15 to 81, and its longest clk_sys path had
 8.2 ns of routing (runs/full/run6, probes).
 
+13.8.1 Placement of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placement of the release run on grade 8, seed 1 (runs/full/run12) is
+shown in the figure below. flow/placement_png.py draws it from nextpnr-ecp5's
+placed netlist: each tile takes the colour of the unit that owns most of
+its cells, by top-level instance name as the legend gives, and the three
+regions of the table above are outlined and named.
+
+.. figure:: ../runs/full/run12/placement.png
+   :alt: Placement of the release run, grade 8, seed 1, coloured by unit
+
+   Placement of the release run on grade 8, seed 1, with the placement
+   regions outlined.
+
+The decoder fills the upper half and the centre of the die around the
+combiner. Each branch region holds its branch and its statistics
+histogram, with decoder cells placed between them, because a region binds
+only the cells that it lists. The output region holds the framer and the
+payload buffer, and the scheduler lies below and to the right of it. The
+HyperRAM controller is placed in the lower right, towards the bank-4 balls,
+and the host registers and the statistics drain between the scheduler and
+the controller. Other logic (olive) is mostly the I/O cells at the die's
+edges. The picture was drawn from a repeat of that run on the release
+netlist, which gave the same figures on every clock (96.37, 122.73, 135.43
+and 122.44 MHz) and the same floorplan result.
+
 14. Clock crossings
 ===================
 
