@@ -511,7 +511,10 @@ Target IO released after CS_N rises                            13 ns
 ===================================================  ========  ========
 
 The times are taken at the host's pins, with the board traces of
-specification section 12.5.
+specification section 12.5. They hold for the pad routes of the host block
+placed alone. The release placement routes these pins three to seven times
+longer, and with its routes SCLK is limited to 8.6 MHz at grade 8 and
+8.2 MHz at grade 7 (specification section 12.5.1).
 
 After a reset of clk_sys the target waits for CS_N high before it serves a
 transaction. A transaction whose CS_N falls in the first clk_sys cycle after

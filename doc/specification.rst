@@ -3397,6 +3397,35 @@ that, which its 50 ns CS_N high time between transactions already ensures.
 The resulting limits for the controller are given in section 6.4 of
 figurehead-ldpc interface.
 
+12.5.1 Routes of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budget above takes its routes from the host block placed alone beside
+its balls. In the release run (runs/full/run12, seed 1, repeated with the
+same clock figures) the QSPI target is placed far from bank 1, and its pad
+routes are three to seven times longer. They are listed below from
+nextpnr-ecp5's report of that run.
+
+=================================  ================  ================  ================  ================
+Route                              Budget, grade 8   Release, grade 8  Budget, grade 7   Release, grade 7
+=================================  ================  ================  ================  ================
+SCLK pad to synchronizer           0.913 ns          4.617 ns          1.125 ns          5.676 ns
+CS_N pad to synchronizer           0.891 ns          5.089 ns          0.852 ns          5.984 ns
+IO pads to synchronizer            0.747 to 0.838    4.297 to 5.456    0.852 to 1.005    5.113 to 5.839
+Output register to IO pads         1.135 to 1.197    5.359 to 5.810    1.290 to 1.437    6.115 to 6.442
+Output enable to IO pads           2.751 to 3.326    8.162 to 10.521   2.303 to 3.663    9.020 to 11.019
+=================================  ================  ================  ================  ================
+
+With these routes IO is valid 48.4 ns after SCLK falls at the controller's
+pins (50.5 ns at grade 7), so SCLK must stay low for 53.4 ns (55.5 ns). That
+allows 9.3 MHz at a 50 % duty cycle and 8.6 MHz with the duty cycle between
+46 % and 54 % (9.0 and 8.2 MHz at grade 7). IO is released 16.9 ns after
+CS_N rises at the image (17.8 ns at grade 7) instead of 9.7 ns. The limits
+of section 6.4 of figurehead-ldpc interface (10 MHz, target IO valid 41 ns
+after SCLK falls, released 13 ns after CS_N rises) therefore hold for the
+host block alone but not for the release placement. Neither I/O registers
+for these pins nor a placement region beside bank 1 has been tried.
+
 .. include:: pinplan.rst
 
 13.8 Placement regions

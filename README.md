@@ -245,8 +245,13 @@ Weaknesses and assumptions:
     constant and neither the top-level testbench nor the netlist smoke test
     observes it; only IRQ_STATUS reads stand for it. PLL_LOCKED in STATUS
     always reads 1, because a loss of lock resets clk_sys.
-20. The QSPI timing budget (specification 12.5) allows 10 MHz and rests on one
-    placement's pad routes, with the board controller's figures assumed.
+20. The QSPI timing budget (specification 12.5) allows 10 MHz and rests on the
+    pad routes of the host block placed alone, with the board controller's
+    figures assumed. In the release placement the QSPI pads route three to
+    seven times longer (4.3 to 11.0 ns), which limits SCLK to 8.6 MHz at
+    grade 8 and 8.2 MHz at grade 7 and releases IO 16.9 to 17.8 ns after
+    CS_N rises against 13 ns (specification 12.5.1, found by reading the
+    repeat of run 12's seed 1, runs/full/run12/repeat.md).
 21. nextpnr's hold check takes the skew of ECP5 global clock nets as zero, so
     a hold miss caused by clock skew would not be seen. The clk_sys to
     clk_sys90 phase is not modelled by nextpnr; the output link's forwarded
