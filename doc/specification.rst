@@ -3180,12 +3180,13 @@ ref_clk. The feedback is taken from CLKOP, so with CLKI_DIV = 1, CLKFB_DIV = 4
 and CLKOP_DIV = 6 the VCO runs at 25 MHz × 4 × 6 = 600 MHz, and CLKOP, CLKOS
 and CLKOS2 divide it by 6, 6 and 8. Its reset, standby, phase-step and
 clock-enable inputs are tied to constants, so the PLL runs from
-configuration and only its LOCK output reaches the logic. Section 13.6 gives the full
-parameter set, the output phases and the loop filter attributes, and the
-netlist check of tools/pinplan.py compares the synthesized instance with
-it. The three clocks drive global clock networks, and the receive clocks
-enter the primary clock network straight from their PCLK pins (section
-13.5). No clock is gated or switched in the fabric.
+configuration and only its LOCK output reaches the logic. Section 13.6
+gives the full parameter set, the output phases and the loop filter
+attributes, and the netlist check of tools/pinplan.py compares the
+synthesized instance with it. The three clocks drive global clock
+networks, and the receive clocks enter the primary clock network straight
+from their PCLK pins (section 13.5). No clock is gated or switched in the
+fabric.
 
 12.2 Time base
 --------------
@@ -3244,8 +3245,9 @@ The statistics unit takes each receive reset one receive clock later, from
 a register beside its histogram (stats_a_reset, stats_b_reset), so that its
 copy stays apart from the ranking's. The HyperRAM's RESET# pin is driven
 from clk_sys and is low during every clk_sys reset and 32 cycles after it
-(section 10.8). clk_sys90 has no reset of its own, because only
-registers loaded from clk_sys logic run on it. The hold counters of the
+(section 10.8). clk_sys90 has no reset of its own. It clocks only the
+output link's forwarded clock cell, which sends constants, and the HyperRAM
+CK stage, which is loaded from clk_sys logic. The hold counters of the
 RESET_REQUEST bits are cleared by the global request alone, so a clk_sys
 request runs to its end while the register file is in the reset it asked
 for.
