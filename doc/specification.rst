@@ -3425,8 +3425,10 @@ allows 9.3 MHz at a 50 % duty cycle and 8.6 MHz with the duty cycle between
 CS_N rises at the image (17.8 ns at grade 7) instead of 9.7 ns. The limits
 of section 6.4 of figurehead-ldpc interface (10 MHz, target IO valid 41 ns
 after SCLK falls, released 13 ns after CS_N rises) therefore hold for the
-host block alone but not for the release placement. Neither I/O registers
-for these pins nor a placement region beside bank 1 has been tried.
+host block alone but not for the release placement. The host block placed
+alone again on the release RTL (runs/ooc/host) routes every one of these
+paths within 0.25 ns of the budget's figures. Neither I/O registers for
+these pins nor a placement region beside bank 1 has been tried.
 
 .. include:: pinplan.rst
 

@@ -104,6 +104,11 @@ grade 7, where the margin above the target is still 23 % or more.
 | output framer, clk_sys | 124.1 against 133 | the frame position count into the reset of the word counter (3.18 ns logic, 4.88 ns routing) |
 | statistics, clk_sys | 129.6 against 133 | the codeword histogram's registered bin RAM data through the increment back into the RAM (1.84 ns logic, 5.87 ns routing) |
 
+The other checks of the unit scripts passed on both grades. The routed
+crossings of host_ooc (flow/crossings.py) are 11, with no problem, and the
+HyperRAM controller's step from clk_sys to the falling edge of clk_sys90
+takes 0.85 to 1.05 ns against its 5.0 ns budget, on its own pads too.
+
 In every pair of runs the figures at the aims agree with those at the
 targets to the last digit, so for these netlists the constraint did not
 change what the placer and router built. The runs at the targets are kept,
