@@ -18,7 +18,10 @@ the image's clocks (the targets) and again with every clock a third faster
 flow/ooc/*.sh, and flow/ooc/ooc.mk runs them through flow/stage.sh, keyed on
 the content of each unit's scripts and wrappers and of every file that they
 name, so a unit whose inputs did not change is not run again. Tool versions
-are not part of the key.
+are not part of the key. A second `make ooc` kept all 35 stages. With a
+blank line added to flow/ooc/capture.sv the capture synthesis ran again,
+and with it removed it ran once more, after which `make ooc` again kept all
+35 stages.
 
 The host block and the HyperRAM controller are also placed on their own
 balls of the constraint file with the image's PLL (host_pads, hram_pads).
