@@ -327,6 +327,29 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
                 break;
             }
     const EventPlan plan = plan_events(trace, out.resets);
+
+    // Capture is closed from each clk_sys reset, power-up included, to the
+    // next ready line, so a failed codeword offered then is refused and its
+    // event never reports the staging buffer busy.
+    std::vector<std::pair<int64_t, int64_t>> capture_closed;
+    if (seen) {
+        std::vector<int64_t> readies;
+        for (const TimedLine* line : seen->timed_of("ready")) readies.push_back(line->time);
+        std::sort(readies.begin(), readies.end());
+        std::vector<int64_t> starts{-kBoundaryNs};
+        for (const DomainReset& reset : out.resets)
+            if (reset.domain == "sys") starts.push_back(reset.time_ns);
+        for (int64_t start : starts) {
+            const auto ready = std::upper_bound(readies.begin(), readies.end(), start);
+            capture_closed.emplace_back(start + kBoundaryNs, ready == readies.end() ? kNoTime : *ready - kBoundaryNs);
+        }
+    }
+    auto refused = [&](int64_t cutoff) {
+        for (const auto& [from, to] : capture_closed)
+            if (cutoff >= from && (to == kNoTime || cutoff < to)) return true;
+        return false;
+    };
+
     auto index_of = [&](uint16_t seq) { return int64_t(uint16_t(seq - uint16_t(trace.first_seq))); };
 
     // ------------------------------------------------------------------------
@@ -867,6 +890,7 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
         if (here.event_expected) {
             EventLine event = codeword_event(here, out.descs);
             event.time = kNoTime;
+            if (event.outcome == 3 && refused(here.cutoff_ns())) event.capture_dropped = 0;
             out.events.push_back(event);
             if (here.event_maybe) out.maybes.push_back({"event", here.seq});
         }

@@ -423,6 +423,9 @@ StatisticsExpectation expect_statistics(const Trace& trace, const Expectation& e
     for (const CodewordOutcome& here : expect.codewords) {
         if (here.lost || here.empty || !here.event_expected) continue;
         if (codeword_event(here, expect.descs).outcome != 3) continue;
+        // Records written before the last clk_sys reset are cleared with the
+        // indexes, and capture stays closed until the last ready line.
+        if (last_ready != kNoTime && here.cutoff_ns() < last_ready - kBoundaryNs) continue;
         bool must = last_ready != kNoTime && here.cutoff_ns() >= last_ready + kCaptureMarginNs && !here.event_maybe;
         for (const DomainReset& reset : resets)
             if (reset.domain == "dec" && here.cutoff_ns() >= reset.time_ns - kCaptureMarginNs &&
