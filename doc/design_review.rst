@@ -74,7 +74,7 @@ The table gives each finding's failing case, severity, fix and coverage.
      - high
      - Pointers and the time base kept out of one-sided resets, writes gated
        (specification 12.3).
-     - top-level traces resets (each domain reset alone in mid-traffic) and reset_edges (a descriptor popped at the first clk_dec edge after release); rx unit bench tb_rx_branch (mid-frame receive reset, clk_dec reset with a pop in the first cycle after release); scheduler unit case for each domain reset
+     - top-level traces resets (each domain reset alone in mid-traffic) and reset_edges (a descriptor popped at the first clk_dec edge after release), capture_resets (capture offers in and after clk_sys resets and in the first cycle of a clk_dec reset); rx unit bench tb_rx_branch (mid-frame receive reset, clk_dec reset with a pop in the first cycle after release); scheduler unit case for each domain reset
    * - R7
      - Rate-3/4 layers are latency-bound, so two jobs at 75 MHz hold only for
        P up to 19.

@@ -590,6 +590,17 @@ registers and changes of those     before it starts to shift out, so it can be o
 registers                          time older than its first nibble.
 CAPTURE_CONTROL.ENABLE cleared     ENABLE is sampled when a failure is offered. A         this document
 during a capture                   record already handed to the writer is completed.
+A failure offered at a clk_sys     Not stored and counted in neither drop counter. A      specification
+reset                              record being written or handed over is released by     10.3
+                                   the reset, and a load in progress is completed and
+                                   released. An offer in the first six clk_dec cycles
+                                   of the reset may still be taken or dropped as busy,
+                                   order free. Later offers, up to six clk_dec cycles
+                                   after HRAM_READY sets, are refused with
+                                   capture_dropped clear.
+A failure offered in the first     Refused, and its statistics event is lost. No offer    specification
+cycle of a clk_dec reset           can follow the release at once, because the            10.3
+                                   scheduler restarts empty.
 The copies of one codeword from    The copies are paired by sequence number, and the      6, 8.2, 8.13,
 the two branches                   result depends on their stamps only, whichever         order free
                                    descriptor FIFO delivers first. Equal ranking

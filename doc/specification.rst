@@ -2388,6 +2388,36 @@ clk_sys    The writer toggles stage_release once for a handover that it has
            discarded while the sweep of section 10.8 runs.
 =========  =================================================================
 
+A failed codeword offered near a reset has the outcome listed below for its
+offer cycle. capture_enable falls in clk_sys one cycle after the reset
+starts and reaches clk_dec through a register and two flip-flops, so it is
+still high for up to six clk_dec cycles of the reset, and it rises again
+within six clk_dec cycles after hram_ready.
+
+=================================  ==========================================================
+Offer                              Outcome
+=================================  ==========================================================
+Before a clk_sys reset, with the   Not stored. A record being written is cut, a pending
+record loading or handed over      handover is released by the reset, and a load in progress
+when the reset starts              is completed and released uncounted. The drop counters and
+                                   indexes are cleared by the reset.
+In a clk_sys reset while           Taken and released uncounted, or dropped as busy with
+capture_enable is still high in    capture_dropped set if the buffer is busy. The order
+clk_dec                            against the reset is free.
+From the fall of capture_enable    Refused. Nothing is loaded, capture_dropped is clear, and
+in clk_dec to its rise after       neither counter counts it. This covers the rest of the
+hram_ready                         reset, the first cycle after it and the 0.98 ms wait.
+In the first cycle of a clk_dec    Refused, and its statistics event is lost with the reset.
+reset
+=================================  ==========================================================
+
+No offer can come in the first clk_dec cycle after a clk_dec reset. The
+scheduler restarts empty, and a codeword is offered only at its decode
+cutoff, about 118 µs after its reference time, so the first offer after the
+release belongs to the first codeword that the scheduler takes after it.
+Frames announced before the reset are sent with their last status and are
+never offered.
+
 10.4 Transactions and timing
 ----------------------------
 
@@ -3304,7 +3334,9 @@ clk_sys    The output framer, the clock monitors, the statistics flush, and
            as late, so the output link resumes with the next frame that can
            leave on time (section 8.20). The HyperRAM totals and capture
            indexes are cleared (sections 9.7 and 10.8), and the codeword
-           events binned before the reset are lost with the bins. The clock
+           events binned before the reset are lost with the bins. Failed
+           codewords offered until the HyperRAM is ready again are
+           refused (section 10.3). The clock
            monitors restart, so both receive domains are held in reset until
            their clocks pass the release count of section 12.3 again.
 =========  =================================================================
@@ -3961,8 +3993,9 @@ line. No sequence number may be stored twice, and the sequence numbers must
 increase with the slot. A failed codeword offered after the last ready line
 is stored, dropped as busy or dropped as full, so for these codewords
 failed = stored + CAPTURE_DROPPED_BUSY + CAPTURE_DROPPED_FULL. One offered
-during the power-up wait or the clear sweep of section 10.8 may be
-discarded and counted nowhere. The rule is checked per codeword, as follows.
+during the power-up wait or the clear sweep of section 10.8 is refused and
+counted nowhere, and its event must have capture_dropped clear (section
+16.7). The rule is checked per codeword, as follows.
 
 1. An event with capture_dropped set must have outcome 3.
 2. A must capture whose event has capture_dropped clear must be stored,
@@ -4121,7 +4154,9 @@ iterations       the iterations of the attempts up to and including the kept
                  failed codeword
 syndrome A, B    the ranking syndrome weight of each present copy, ``-`` for
                  an absent one
-capture_dropped  0, or ``*`` for outcome 3
+capture_dropped  0, or for outcome 3 ``*``, except 0 when the cutoff lies
+                 from power-up, or from 0.5 µs after a clk_sys reset line,
+                 to 0.5 µs before the next ready line (refused, section 10.3)
 ===============  ==============================================================
 
 Each event of the observation is binned with the model's own fields in the
@@ -4170,7 +4205,10 @@ CAPTURE_DROPPED_FULL       0
 CAPTURE_STATUS             0
 =========================  ====================================================
 
-Every codeword with outcome 3 gives a capture line. It is must when its
+Every codeword with outcome 3 whose cutoff lies no earlier than 0.5 µs
+before the last ready line gives a capture line. An earlier one gives none,
+because its record was refused or cleared by a clk_sys reset, so a record of
+it fails the comparison. A capture line is must when its
 cutoff lies at least 2 µs after the last ready line, is not within 2 µs of a
 clk_dec reset, and its event is expected. Otherwise it is may. The record
 follows section 10.2 from the model's decisions: SOURCES from the present
@@ -4409,6 +4447,8 @@ outage              both links dead, far-end timing step, clocks at         R3  
 resets              each domain reset alone in mid-traffic, requested       R6        tb-short
                     through RESET_REQUEST, a host read after each release
 reset_edges         accesses at each release, listed below                  R6        tb-short
+capture_resets      capture offers at clk_sys and clk_dec resets, listed    R6        tb-short
+                    below
 capture             bursts of failing codewords (six in a row, then one     --        tb-short
                     in four), every record read back, windows set at the
                     start and changed in an outage
@@ -4460,6 +4500,10 @@ clk_dec  a descriptor of branch A pushed during the    popped at the first edge 
 clk_dec  a capture load in progress (codeword 135),    the load abandoned and not stored, the codewords
          and the first capture offers after the reset  offered after the reset (146 and 150) stored and
                                                        equal to the model
+rx_a,    the reset requested in the middle of a frame  the cut frame gives no descriptor
+rx_b     (codewords 9 and 16)
+rx_a,    the first frame after training                accepted, with its sync word no more than one frame
+rx_b                                                   gap (278 cycles) after the first aligned cycle
 =======  ============================================  ======================================================
 
 Some accesses cannot be placed in the first cycle. The statistics flush,
@@ -4470,10 +4514,53 @@ instead. No capture request can wait for it, because no offer is taken
 while capture_enable is low, and a host command reaches the controller no
 earlier than the end of its QSPI write. A capture offer comes from the scheduler, which restarts empty
 with clk_dec, so the first offer after a clk_dec reset comes at the first
-cutoff after it. A receive domain retrains after its reset, so no frame is
-accepted until training and frame sync have finished, and no frame is
-aligned to the first cycle of a receive domain. The rx_a and rx_b resets of
-reset_edges are mid-traffic cases like those of the resets trace.
+cutoff after it.
+
+A receive domain retrains for about 75 µs after its reset, so no frame can
+meet the first cycle after the release, and the first frame that the framer
+can take after training is tested instead. The trainer raises aligned only
+once its verify step has seen a whole idle cycle, and in reset_edges
+training ended 0.37 µs after the end of a frame on both branches, so the
+next sync word started 241 (rx_a) and 242 (rx_b) cycles after the first
+aligned cycle. A reset requested 2.4 µs later ended training at the same
+cycle, because the training steps finish on idle bytes. By reasoning, not
+tested, a sync word in the first aligned cycle would need a frame that starts about 40 byte times after
+the previous one ends, and the traces keep the link's own spacing of 278
+idle bytes, so the case is placed 240 cycles from that cycle.
+
+The capture_resets trace (run with +capture_edges) places failed codewords
+at three clk_sys resets and one clk_dec reset, with failures one in four
+codewords once the HyperRAM is ready. Its cases and their outcomes (section
+10.3) are listed below. The reset times were set from the observed offer
+and reset cycles of the RTL, so a change of the scheduler's or the reset
+path's timing can move a case off its cycle, and the check then fails
+because the case did not occur.
+
+=======  ============================================  ======================================================
+Reset    Offer placed                                  Outcome checked
+=======  ============================================  ======================================================
+clk_sys  codeword 10 being written and 12 dropped as   neither stored nor counted, the staging buffer found
+         busy when the first reset starts              handed over at the start of the reset
+clk_sys  codeword 13 offered 0.49 µs into that reset   refused, capture_dropped clear
+clk_sys  codeword 15 offered 43 ns (four clk_sys       refused, capture_dropped clear
+         cycles) after the release of a second
+         reset, which falls in the power-up wait of
+         the first
+clk_sys  codeword 121 offered 1.9 µs before a third    the load completed and released uncounted, not stored;
+         reset, so its load is in progress             the staging buffer found loading at the start of the
+                                                       reset
+clk_dec  codeword 104 offered in the first cycle of    refused, its event lost
+         the reset
+clk_dec  codeword 115, the first offered after that    taken and stored, 125.7 µs after the release
+         release
+=======  ============================================  ======================================================
+
+The check fails if a case does not occur, if any offer is taken in a clk_dec
+reset or more than six clk_dec cycles after clk_sys entered reset or lost
+hram_ready, or if a refused offer's event reports the staging buffer busy.
+Codewords 210 and 216 are stored and 212 is dropped as busy after the last
+ready line, so CAPTURE_WRITE_INDEX reads 2 and CAPTURE_DROPPED_BUSY 1, and
+the model gives no capture line for any earlier codeword.
 
 17.5 Decoder unit test
 ----------------------

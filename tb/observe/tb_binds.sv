@@ -90,3 +90,32 @@ bind hyperram_controller tb_port_observer tb_port (
   .rmw_ready     (rmw_ready),
   .command_taken (command_taken)
 );
+
+bind figurehead_top tb_capture_observer tb_capture (
+  .clk         (clk_dec),
+  .dec_reset   (dec_reset),
+  .offer_raw   (scheduler.final_valid && scheduler.final_at_cutoff && scheduler.final_failed),
+  .offer_valid (capture_offer_valid),
+  .offer_seq   (capture_offer.seq),
+  .enable      (capture_enable_dec),
+  .busy        (stage_busy),
+  .loading     (capture.loading),
+  .take        (capture.take),
+  .sys_reset   (sys_reset),
+  .hram_ready  (hram_ready)
+);
+
+bind statistics tb_flush_observer tb_flush (
+  .clk         (clk_sys),
+  .sys_reset   (sys_reset),
+  .hram_ready  (hram_ready),
+  .entry_taken (engine_start)
+);
+
+bind link_framer tb_aligned_observer tb_aligned (
+  .clk       (clk),
+  .reset     (reset),
+  .aligned   (aligned),
+  .hunting   (state == HUNT),
+  .sync_seen (sync_seen)
+);

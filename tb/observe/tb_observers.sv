@@ -264,3 +264,103 @@ module tb_port_observer (
   end
 
 endmodule
+
+// ----------------------------------------------------------------------------
+// capture offers at domain resets
+// ----------------------------------------------------------------------------
+module tb_capture_observer (
+  input logic        clk,
+  input logic        dec_reset,
+  input logic        offer_raw,
+  input logic        offer_valid,
+  input logic [15:0] offer_seq,
+  input logic        enable,
+  input logic        busy,
+  input logic        loading,
+  input logic        take,
+  input logic        sys_reset,
+  input logic        hram_ready
+);
+
+  import "DPI-C" function void tb_capture_offer(input int seq, input int gated, input int taken, input int enable,
+                                                input int busy, input int dec_reset, input int dec_first,
+                                                input int sys_reset, input int disabled_cycles);
+  import "DPI-C" function void tb_capture_sys_reset(input int busy, input int loading);
+  import "DPI-C" function void tb_port_error(input string text);
+
+  // The enable crosses from clk_sys through one register and two flip-flops,
+  // so it may stay high for up to six clk_dec edges after the path closes.
+  localparam int ENABLE_LAG = 6;
+
+  int   disabled_cycles = 0;
+  logic dec_reset_previous = 1'b1;
+  logic sys_reset_previous = 1'b1;
+
+  always @(posedge clk) begin
+    if (offer_raw || offer_valid || take)
+      tb_capture_offer(int'(offer_seq), int'(offer_raw && !offer_valid), int'(take), int'(enable), int'(busy),
+                       int'(dec_reset), int'(dec_reset && !dec_reset_previous), int'(sys_reset), disabled_cycles);
+    if (sys_reset && !sys_reset_previous)
+      tb_capture_sys_reset(int'(busy), int'(loading));
+    if (take && dec_reset)
+      tb_port_error("capture offer taken by the capture staging during a clk_dec reset");
+    if (take && disabled_cycles > ENABLE_LAG)
+      tb_port_error("capture offer taken while clk_sys was in reset or the HyperRAM not ready");
+    disabled_cycles    <= (sys_reset || !hram_ready) ? disabled_cycles + 1 : 0;
+    dec_reset_previous <= dec_reset;
+    sys_reset_previous <= sys_reset;
+  end
+
+endmodule
+
+// ----------------------------------------------------------------------------
+// statistics flush entries
+// ----------------------------------------------------------------------------
+module tb_flush_observer (
+  input logic clk,
+  input logic sys_reset,
+  input logic hram_ready,
+  input logic entry_taken
+);
+
+  import "DPI-C" function void tb_port_error(input string text);
+
+  // Entries must wait in the flush FIFOs until the HyperRAM is ready, since a
+  // second clk_sys reset in the power-up wait would lose an entry already taken.
+  always @(posedge clk)
+    if (entry_taken && (sys_reset || !hram_ready))
+      tb_port_error("statistics flush entry taken in reset or before the HyperRAM was ready");
+
+endmodule
+
+// ----------------------------------------------------------------------------
+// first sync word after training
+// ----------------------------------------------------------------------------
+module tb_aligned_observer (
+  input logic clk,
+  input logic reset,
+  input logic aligned,
+  input logic hunting,
+  input logic sync_seen
+);
+
+  import "DPI-C" function void tb_framer_aligned(input string path, input int sync_cycle);
+
+  // cycle of the second sync byte, counted from the first aligned cycle
+  int   cycle = 0;
+  logic waiting = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset || !aligned) begin
+      waiting <= 1'b1;
+      cycle   <= 0;
+    end else if (waiting) begin
+      if (hunting && sync_seen) begin
+        tb_framer_aligned($sformatf("%m"), cycle);
+        waiting <= 1'b0;
+      end
+      cycle <= cycle + 1;
+    end
+  end
+
+endmodule

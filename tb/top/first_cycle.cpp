@@ -17,6 +17,8 @@ namespace {
 constexpr uint16_t kRegisterHramCommand = 0x1BC;
 constexpr int kHoldCycles = 4;  // HOLD_CYCLES of every reset_sync in the image
 constexpr int64_t kEdgeLimitPs = 5000000;
+constexpr int64_t kFrameSpanPs = 10000000;  // a frame of 874 bytes and the descriptor path
+constexpr int kFrameGapCycles = 278;        // idle bytes between frames at the link's own spacing
 const char* const kDomainNames[4] = {"rx_a", "rx_b", "dec", "sys"};
 
 int domain_of(const std::string& path) {
@@ -187,6 +189,63 @@ CheckResult FirstCycleCases::check(const Observations& obs) const {
     }
   }
   if (dec_cases && !dec_waiting) fail("no dec reset found a descriptor waiting at its release");
+
+  // Receive resets: the frame cut by the request and the first frame that
+  // the framer can take after training.
+  for (const Case& item : cases_) {
+    if (item.domain > 1 || item.first_ps < 0) continue;
+    const int branch = item.domain;
+    std::string name = std::string(kDomainNames[branch]) + " reset requested at " + ns(item.request_ps);
+    auto descriptor_of = [&](uint16_t seq, int64_t after_ps) {
+      for (const DescEvent& desc : obs.descs)
+        if (desc.branch == branch && desc.seq == seq && desc.time_ps > after_ps) return true;
+      return false;
+    };
+    const LlrFrame* cut = nullptr;
+    for (const LlrFrame& frame : obs.llr_frames)
+      if (frame.branch == branch && frame.time_ps < item.request_ps && frame.time_ps > item.request_ps - kFrameSpanPs)
+        cut = &frame;
+    if (!cut || descriptor_of(cut->seq, item.request_ps - kFrameSpanPs - 1)) {
+      bool whole = cut && descriptor_of(cut->seq, item.request_ps);
+      if (!cut) fail(name + ": no frame was in flight when the reset was requested");
+      else if (whole) fail(name + ": frame " + std::to_string(cut->seq) + " in flight at the request gave a descriptor");
+      else fail(name + ": frame " + std::to_string(cut->seq) + " ended before the request, so none was cut");
+    } else {
+      ++result.passed;
+      result.messages.push_back(name + ": frame " + std::to_string(cut->seq) + " cut by the reset gave no descriptor");
+    }
+
+    const AlignedSync* sync = nullptr;
+    for (const AlignedSync& seen : g_release.syncs)
+      if (seen.branch == branch && seen.time_ps > item.first_ps) {
+        sync = &seen;
+        break;
+      }
+    if (!sync) {
+      fail(name + ": no sync word after training");
+      continue;
+    }
+    const DescEvent* first = nullptr;
+    for (const DescEvent& desc : obs.descs)
+      if (desc.branch == branch && desc.time_ps > sync->time_ps) {
+        first = &desc;
+        break;
+      }
+    const int64_t train_ps = sync->time_ps - item.first_ps;
+    std::string where = "sync word starting " + std::to_string(sync->cycle - 1) + " cycles after training, " +
+                        ns(train_ps) + " after the release";
+    // The trainer aligns only after a run of idle bytes, so the first sync
+    // word lies one frame gap later at most.
+    if (sync->cycle < 1 || sync->cycle > kFrameGapCycles)
+      fail(name + ": first " + where + ", beyond the frame gap");
+    if (!first || first->time_ps - sync->time_ps > kFrameSpanPs) {
+      fail(name + ": the frame of the first " + where + " gave no descriptor");
+    } else {
+      ++result.passed;
+      result.messages.push_back(name + ": frame " + std::to_string(first->seq) + " of the first " + where +
+                                " accepted");
+    }
+  }
   return result;
 }
 
@@ -215,4 +274,14 @@ extern "C" void tb_hram_port(int first_ready, int rmw_request, int rmw_taken, in
 
 extern "C" void tb_port_error(const char* text) {
   if (g_release.port_errors.size() < 20) g_release.port_errors.push_back(std::string(text) + " at " + tb::ns(tb::now_ps()));
+}
+
+extern "C" void tb_framer_aligned(const char* path, int sync_cycle) {
+  std::string text = path;
+  int branch = text.find(".branch_a.") != std::string::npos ? 0 : text.find(".branch_b.") != std::string::npos ? 1 : -1;
+  if (branch < 0) {
+    g_release.port_errors.push_back(std::string("framer at ") + text + " cannot be given a branch");
+    return;
+  }
+  g_release.syncs.push_back({tb::now_ps(), branch, sync_cycle});
 }

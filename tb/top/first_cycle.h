@@ -36,8 +36,16 @@ struct HramPortEvent {
   bool command_taken = false;
 };
 
+// second byte of the first sync word after the trainer aligned again
+struct AlignedSync {
+  int64_t time_ps = 0;
+  int branch = -1;
+  int cycle = 0;  // 1 when the sync word starts in the first aligned cycle
+};
+
 struct ReleaseRecord {
   std::vector<ResetEdge> edges;
+  std::vector<AlignedSync> syncs;
   std::vector<SelectFall> selects;
   std::vector<HramPortEvent> hram;
   std::vector<std::string> port_errors;

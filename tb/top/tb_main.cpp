@@ -14,6 +14,7 @@
 
 #include "Vfigurehead_top.h"
 #include "checks.h"
+#include "capture_edges.h"
 #include "first_cycle.h"
 #include "hyperram_device.h"
 #include "qspi_host.h"
@@ -532,6 +533,7 @@ int main(int argc, char** argv) {
     }
   }
   if (first_cycle) results.push_back(release_cases.check(obs));
+  if (std::strlen(context->commandArgsPlusMatch("capture_edges")) > 0) results.push_back(check_capture_edges(obs));
   results.push_back(model);
 
   int passed = 0, failed = 0;
