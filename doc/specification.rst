@@ -4526,7 +4526,7 @@ aligned cycle. A reset requested 2.4 µs later ended training at the same
 cycle, because the training steps finish on idle bytes. By reasoning, not
 tested, a sync word in the first aligned cycle would need a frame that starts about 40 byte times after
 the previous one ends, and the traces keep the link's own spacing of 278
-idle bytes, so the case is placed 240 cycles from that cycle.
+idle bytes, so the case is placed 241 cycles from that cycle.
 
 The capture_resets trace (run with +capture_edges) places failed codewords
 at three clk_sys resets and one clk_dec reset, with failures one in four
@@ -4541,7 +4541,7 @@ Reset    Offer placed                                  Outcome checked
 =======  ============================================  ======================================================
 clk_sys  codeword 10 being written and 12 dropped as   neither stored nor counted, the staging buffer found
          busy when the first reset starts              handed over at the start of the reset
-clk_sys  codeword 13 offered 0.49 µs into that reset   refused, capture_dropped clear
+clk_sys  codeword 13 offered 0.75 µs into that reset   refused, capture_dropped clear
 clk_sys  codeword 15 offered 43 ns (four clk_sys       refused, capture_dropped clear
          cycles) after the release of a second
          reset, which falls in the power-up wait of

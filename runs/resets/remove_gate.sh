@@ -1,15 +1,17 @@
 #!/bin/bash
 # ============================================================================
 # remove_gate.sh
-# Runs reset_edges on a copy of the RTL without one gate
+# Runs a reset trace on a copy of the RTL without one gate
 # ============================================================================
 # usage: runs/resets/remove_gate.sh NAME
 # The copy and the build go to build/remove_gate/NAME, and the run's log
-# ends in build/remove_gate/NAME/runs/reset_edges/log.txt.
+# ends in build/remove_gate/NAME/tb/runs/TRACE/log.txt. The capture gates
+# run capture_resets, the others reset_edges.
 set -u
 
 name=${1:-}
 root=build/remove_gate/$name
+trace=reset_edges
 
 # gate edits: file, then pairs of text to replace and replacement
 case "$name" in
@@ -38,14 +40,56 @@ case "$name" in
            "assign read_valid = write_gray_at_read != read_gray && !read_reset;"
            "assign read_valid = write_gray_at_read != read_gray;"
            "if (read_reset)" "if (1'b0)") ;;
+  framer_aligned)
+    edits=(rtl/link/link_framer.sv
+           "      if (!aligned) begin" "      if (1'b0) begin") ;;
+  framer_reset)
+    edits=(rtl/link/link_framer.sv
+           "    if (reset) begin
+      state           <= HUNT;" "    if (1'b0) begin
+      state           <= HUNT;") ;;
+  framer_both)
+    edits=(rtl/link/link_framer.sv
+           "      if (!aligned) begin" "      if (1'b0) begin"
+           "    if (reset) begin
+      state           <= HUNT;" "    if (1'b0) begin
+      state           <= HUNT;") ;;
   capture_offer)
+    trace=capture_resets
     edits=(rtl/sched/scheduler.sv
            "final_valid && final_at_cutoff && final_failed && !reset;" "final_valid && final_at_cutoff && final_failed;"
            rtl/capture/capture_stage.sv
            "capture_enable && !stage_busy && !dec_reset;" "capture_enable && !stage_busy;") ;;
+  capture_offer_scheduler)
+    trace=capture_resets
+    edits=(rtl/sched/scheduler.sv
+           "final_valid && final_at_cutoff && final_failed && !reset;" "final_valid && final_at_cutoff && final_failed;") ;;
+  capture_offer_stage)
+    trace=capture_resets
+    edits=(rtl/capture/capture_stage.sv
+           "capture_enable && !stage_busy && !dec_reset;" "capture_enable && !stage_busy;") ;;
+  capture_enable)
+    trace=capture_resets
+    edits=(rtl/hyperram/hyperram_controller.sv
+           "assign capture_enable = control_enable && hram_ready;" "assign capture_enable = control_enable;") ;;
+  writer_ready)
+    trace=capture_resets
+    edits=(rtl/hyperram/capture_writer.sv
+           "if (!hram_ready || ring_full) begin" "if (ring_full) begin") ;;
+  writer_reset)
+    trace=capture_resets
+    edits=(rtl/hyperram/capture_writer.sv
+           "step          <= '0;" "step          <= '0; if (1'b0)") ;;
+  writer_both)
+    trace=capture_resets
+    edits=(rtl/hyperram/capture_writer.sv
+           "if (!hram_ready || ring_full) begin" "if (ring_full) begin"
+           "step          <= '0;" "step          <= '0; if (1'b0)") ;;
   *)
     echo "remove_gate: unknown gate '$name'"
     echo "gates: qspi_arm host_command rmw_port rmw_request rmw_both desc_pop capture_offer"
+    echo "       capture_offer_scheduler capture_offer_stage capture_enable writer_ready writer_reset writer_both"
+    echo "       framer_aligned framer_reset framer_both"
     exit 2 ;;
 esac
 
@@ -65,13 +109,13 @@ while [ $index -lt ${#edits[@]} ]; do
       continue ;;
   esac
   new=${edits[$((index + 1))]}
-  count=$(grep -cF -- "$word" "$file")
+  count=$(OLD=$word perl -0ne '$n = () = /\Q$ENV{OLD}\E/g; print $n' "$file")
   if [ "$count" != 1 ]; then
     echo "remove_gate: '$word' found $count times in $file, expected once"
     exit 1
   fi
   OLD=$word NEW=$new perl -0pi -e 's/\Q$ENV{OLD}\E/$ENV{NEW}/' "$file"
-  grep -qF -- "$new" "$file" || { echo "remove_gate: edit of $file not applied"; exit 1; }
+  NEW=$new perl -0ne 'exit(index($_, $ENV{NEW}) < 0)' "$file" || { echo "remove_gate: edit of $file not applied"; exit 1; }
   index=$((index + 2))
 done
 diff -r rtl "$root/rtl" > "$root/gate.diff"
@@ -80,12 +124,12 @@ sources="$(grep -v '^#' rtl/files.f | sed "s|^rtl/|$root/rtl/|" | tr '\n' ' ') $
 make -f Makefile tb-build TB_DIR="$root/tb" TB_RTL="$sources" > "$root/build.log" 2>&1 ||
   { echo "remove_gate: build failed, see $root/build.log"; exit 1; }
 
-echo reset_edges > "$root/list.txt"
+echo $trace > "$root/list.txt"
 TB_JOBS=1 make -f Makefile tb-short TB_DIR="$root/tb" TB_CI_LIST="$root/list.txt" TB_RTL="$sources" \
   > "$root/run.log" 2>&1
 status=$?
 cat "$root/gate.diff"
 tail -1 "$root/run.log"
-grep -E '^(FAIL|     )' "$root/tb/runs/reset_edges/log.txt" | head -30
+grep -E '^(FAIL|     )' "$root/tb/runs/$trace/log.txt" | head -30
 # A removed gate that leaves the trace passing is the result to report.
-[ $status -ne 0 ] && echo "remove_gate $name: reset_edges failed" || echo "remove_gate $name: reset_edges passed"
+[ $status -ne 0 ] && echo "remove_gate $name: $trace failed" || echo "remove_gate $name: $trace passed"

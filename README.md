@@ -234,18 +234,34 @@ Weaknesses and assumptions:
     end of the command phase, as the specification does, unchecked against a
     datasheet. The drop counters' saturation at 2^32 - 1 and HRAM_LENGTH
     outside 1 to 64 are not tested.
-18. First cycle after a domain reset (trace reset_edges, specification
+18. Reset edges (traces reset_edges and capture_resets, specification
     17.4, runs/resets): QSPI at a clk_sys release, a descriptor pop at a
-    clk_dec release and a capture load cut by a clk_dec reset are tested.
-    No link frame reaches the framer in the first cycle after a receive
-    reset, because the trainer retrains first, no capture offer can follow
-    a clk_dec release at once, and the HyperRAM requests wait for
-    hram_ready, 0.98 ms after a clk_sys release. Removing one gate of the
-    statistics request or the descriptor pop, or the capture-offer gates,
-    fails no check. After two clk_sys resets the LLR totals have an upper
-    bound only. At a clk_sys reset DQ is released while CS# stays low for
-    up to two cycles, which the device model accepts as an abort on the
-    assumption that the part ignores a command cut before its sixth byte.
+    clk_dec release, a capture load cut by a clk_dec reset, capture offers
+    in a clk_sys reset, 43 ns after its release, in the first cycle of a
+    clk_dec reset and with the staging buffer loading or handed over at a
+    clk_sys reset, and a frame cut by each receive reset are tested. No
+    capture offer can follow a clk_dec release at once (the first came
+    125.7 µs after it), the HyperRAM requests wait for hram_ready, 0.98 ms
+    after a clk_sys release, and no frame reaches the framer in the first
+    cycle after a receive reset. The first frame after training is tested
+    instead, but its sync word starts 241 and 242 cycles after the first
+    aligned cycle, because training ends on idle bytes after a frame, and
+    no trace has the shorter frame gap that would bring it closer. An offer
+    in the first six clk_dec cycles of a clk_sys reset, whose order against
+    the reset is free, is not placed. The capture_resets cases sit on
+    cycles found from the RTL's own timing, so a timing change in the
+    scheduler or the reset path can move them off, which the check reports
+    as a missing case. Single gates of the statistics port, the descriptor
+    pop, the capture offer, the capture writer's reset release and the
+    framer are each covered by a second gate and fail no check alone. With
+    the framer's two gates removed, the first-frame check passes and only
+    the model comparison fails. Removing capture_enable's hram_ready gate
+    is seen only by the port observer, because the records taken are
+    released uncounted. After two clk_sys resets the LLR totals have an
+    upper bound only. At a clk_sys reset DQ is released while CS# stays low
+    for up to two cycles, which the device model accepts as an abort on
+    the assumption that the part ignores a command cut before its sixth
+    byte.
 19. irq_n is an output that floats when released, so Verilator shows it as a
     constant and neither the top-level testbench nor the netlist smoke test
     observes it; only IRQ_STATUS reads stand for it. PLL_LOCKED in STATUS

@@ -102,14 +102,127 @@ to every instance, the announcement FIFO included.
 | rmw_both | both of the above | fails | first cycle: statistics RMW taken by the HyperRAM controller in reset or before it was ready at 143300.000 ns, and at both clk_sys resets |
 | desc_pop, first form (earlier script) | scheduler pops without reset, async_fifo read_valid without read_reset | passes | none, the FIFO's read pointer is still held in reset |
 | desc_pop | the above and the read pointer hold | fails | first cycle: a descriptor waited through the reset and was not popped at the first edge out of reset, output timing of 4 frames (887 to 907 ns), model comparison |
-| capture_offer | scheduler offer and capture_stage take without the clk_dec reset | passes | none, no offer of the trace falls in a clk_dec reset |
+| capture_offer, on reset_edges | scheduler offer and capture_stage take without the clk_dec reset | passes | none, no offer of the trace falls in a clk_dec reset |
+| rmw_request, with tb_flush_observer | statistics engine starts without hram_ready and sys_reset | fails | first cycle: statistics flush entry taken in reset or before the HyperRAM was ready at 145690.000 ns, and after both clk_sys resets |
 
-The statistics request and the descriptor pop are each guarded twice or
-three times, so a single gate removed is not seen by any check. No case of
-the trace puts a capture offer in a clk_dec reset, so its gates are not
-checked by a failing run.
+The rows above the last two were run before the capture and receive cases
+of sections 3 and 4. The statistics request alone passed the first time
+because the entry that the engine takes early waits at the port and is
+taken in the first ready cycle, and the entries that the second clk_sys
+reset could lose are under the loss line's upper bound only. The observer
+tb_flush_observer now fails any flush entry taken in reset or before
+hram_ready, which specification section 16.7 relies on, and the statistics
+request alone then fails at all three clk_sys releases of the trace. Both
+other single gates stay covered by a second gate, as follows.
 
-## 3. Commands and results
+* The HyperRAM port alone (rmw_port): the engine never requests before
+  hram_ready, and the flush observer fails if it does, so the port's own
+  gate is never reached. Removing both fails (rmw_both).
+* The descriptor pop alone (desc_pop, first form): the FIFO's read pointer
+  is held in the read-side reset, so a pop in reset does not advance it and
+  the descriptor is popped again at the first edge out of reset with the
+  same outcome. No check can see the missing gate, and removing the hold
+  as well fails (desc_pop).
+
+## 3. Capture offers at reset edges
+
+No offer of reset_edges fell inside a reset, so the capture gates failed no
+check. The trace capture_resets (tests/cases/capture_resets.cfg, run with
++capture_edges) places failed codewords at three clk_sys resets and one
+clk_dec reset, as listed in specification section 17.4. The observer
+tb_capture_observer reports every offer with the state of both resets, the
+staging buffer and capture_enable, and fails a take during a clk_dec reset
+or more than six clk_dec cycles after clk_sys entered reset or lost
+hram_ready. The reset times were found by running the trace, reading the
+offer and reset cycles and moving each reset event, which took five runs.
+The last run moved the first clk_sys reset 0.26 µs earlier, so that the
+offer of codeword 13 lies 0.75 µs into the reset and more than 0.5 µs after
+the reset line, where the model's rule is exact rather than a maybe. The
+removed-gate runs below used the earlier setting, with the offer 0.49 µs
+into the reset. The clk_dec case depends on one cycle, so a change of timing in the
+scheduler or the reset path moves it off, and the check then fails with "no
+capture offer fell in the first cycle of a clk_dec reset".
+
+The specification gave no outcome for an offer at a clk_sys reset. Section
+10.3 now states it (refused from the fall of capture_enable in clk_dec to
+its rise after hram_ready, with capture_dropped clear and no count), and
+the RTL already behaved so. The model gives capture_dropped 0 for a failed
+codeword whose cutoff lies in that window and gives no capture line before
+the last ready line, so a record of an earlier codeword fails. Every run of
+the trace passed the model comparison with these rules. Observations with
+capture_dropped set by hand in the event of codeword 13 or 15 fail the
+comparison (event 30013: capture_dropped 1 (expected 0)), and so does the
+stored record of writer_ready below.
+
+The check's results on the committed RTL are listed below.
+
+    ok   capture offers at domain resets                                 4 passed      0 failed
+         offer of codeword 30013 at 1371.640 us in a clk_sys reset: refused, capture_dropped clear
+         offer of codeword 30015 at 1394.653 us 4 clk_sys cycles after a clk_sys release: refused, capture_dropped clear
+         clk_sys reset at 1370.893 us found the staging buffer handed over
+         clk_sys reset at 2616.933 us found the staging buffer loading
+         offer of codeword 30104 in the first cycle of a clk_dec reset: refused
+         first offer after the clk_dec release at 2420.200 us, codeword 30115, 125.680 us later: taken
+
+The removed-gate runs of the capture path are listed in the following
+table.
+
+| Name | Gate removed | Result | Failing check |
+|---|---|---|---|
+| capture_offer | scheduler offer and capture_stage take without the clk_dec reset | fails | capture offer taken by the capture staging during a clk_dec reset at 2419146.667 ns |
+| capture_offer_scheduler | the scheduler's gate alone | passes | none, capture_stage refuses the offer |
+| capture_offer_stage | capture_stage's gate alone | passes | none, the scheduler does not offer in reset |
+| capture_enable | capture_enable without hram_ready | fails | capture offer taken while clk_sys was in reset or the HyperRAM not ready at 1371640.000 ns and 1394653.333 ns (codewords 13 and 15); the model comparison passes, because the taken records are released uncounted |
+| writer_ready | capture_writer keeps a record handed over before hram_ready | fails | model comparison: record 0 (codeword 30121) not expected, and 30210 and 30216 dropped as busy behind it |
+| writer_reset | capture_writer's release in reset | passes | none, the record is released after the reset because hram_ready is low |
+| writer_both | both writer gates | fails | model comparison, as writer_ready |
+
+The two clk_dec gates guard the one cycle in which final_valid, registered
+before the reset arrived, meets the first reset cycle. Either gate alone
+refuses that offer, so each single gate is covered by the other. With both
+removed the offer is taken, but the loader's own reset cancels the load at
+the same edge, so no record or count changes and only the observer sees the
+take.
+
+## 4. Link frames at a receive reset
+
+A receive domain retrains for about 75 µs after its reset, so no frame can
+meet the first cycle after the release. reset_edges now checks, for each
+receive reset, that the frame in flight at the request gives no descriptor
+and that the first frame whose sync word the framer sees after training is
+accepted within one frame gap of the first aligned cycle. The observer
+tb_aligned_observer counts the cycles from the first aligned cycle to the
+second sync byte.
+
+In the first run training ended 0.37 µs after a frame's end on both
+branches, so the first sync word started 241 (rx_a) and 242 (rx_b) cycles
+after the first aligned cycle, and the rx_b reset fell between frames. Both reset events were moved
+2.4 µs later to bring the sync word onto that cycle, but training ended at
+the same cycle as before (the trainer entered VERIFY at 216317.982 ns on
+branch A in both runs, read from a temporary print of its state changes that
+was not kept). The trainer's last steps finish on idle bytes, so at the link's
+own spacing the case cannot be placed closer than 241 cycles. The moved
+events were kept, because both now fall in the middle of a frame (frames
+20009 and 20016), and the cut frames give no descriptor.
+
+    rx_a reset requested at 144482.462 ns: frame 20009 cut by the reset gave no descriptor
+    rx_a reset requested at 144482.462 ns: frame 20016 of the first sync word starting 241 cycles after training, 73290.000 ns after the release accepted
+    rx_b reset requested at 221639.930 ns: frame 20016 cut by the reset gave no descriptor
+    rx_b reset requested at 221639.930 ns: frame 20023 of the first sync word starting 242 cycles after training, 77720.000 ns after the release accepted
+
+The framer's gates were removed as below.
+
+| Name | Gate removed | Result | Failing check |
+|---|---|---|---|
+| framer_aligned | the framer's parser clear while aligned is low | passes | none, the domain reset clears the parser |
+| framer_reset | the framer's parser reset | passes | none, aligned is low in the reset and clears the parser |
+| framer_both | both | fails | model comparison: from frame 20016 on, every descriptor of branch A has the wrong ranking figures (syndrome weight 203 against 6); the cause inside the framer was not traced |
+
+The first-frame check itself does not fail with both gates removed, because
+the first frame still gives a descriptor at the right time. Its content is
+wrong, which the model comparison finds.
+
+## 5. Commands and results
 
     make tb-build refmodel
     echo reset_edges > build/one.txt
@@ -131,15 +244,33 @@ fails on the previous QSPI target (ID read as 0x00000000, IO not driven) and
 with the target armed in reset whatever CS_N (IO driven in the transaction
 it must ignore), and passes on the corrected one.
 
-## 4. Not run or not shown
+The capture and receive cases were run with the commands below.
 
-No link frame is aligned to the first cycle after a receive-domain reset,
-because the receiver retrains before it accepts any frame (about 85 µs in
-the resets trace) and the frame would be lost whatever its alignment. The
-host command cannot reach the HyperRAM controller in the first cycle after a
-clk_sys reset, and no capture offer can fall in the first cycle after a
-clk_dec reset, for the reasons given in specification section 17.4. No
-capture request can wait for the hram_ready rise either, because no offer is
-taken while capture_enable is low. The model's planted faults (`make
-model-plant`), the netlist smoke test and line coverage were not run with
-these changes.
+    echo capture_resets > build/one.txt
+    TB_JOBS=1 make tb-short TB_CI_LIST=build/one.txt
+    runs/resets/remove_gate.sh capture_offer   # and each capture, framer and rmw_request name
+    make lint model-test
+    TB_JOBS=3 make tb-short
+
+capture_resets simulates 5.58 ms, the readout included, in 57 to 60 s of
+one core alone and 51 to 64 s beside two other traces. reset_edges took 33
+to 42 s beside two others. All 14 CI traces pass with TB_JOBS=3, in 101 s
+and, after the last move of the first clk_sys reset, 131 s, with other
+engineers' runs sharing the machine. Lint is
+clean, and the model's unit tests pass (81 of 81, and 50 of 50 round trips
+and planted cases). Each removed-gate run took 213 to 289 s of one core,
+the build included.
+
+## 6. Not run or not shown
+
+No link frame is placed in the first cycle after a receive-domain reset,
+and the first sync word after training starts 241 or 242 cycles after the
+first aligned cycle, for the reasons of section 4. The first-frame check was not seen to fail on a
+bad input, because the framer gates that were removed left the first frame
+accepted. The host command cannot reach the HyperRAM controller in the first
+cycle after a clk_sys reset, and no capture offer can fall in the first
+cycle after a clk_dec reset, for the reasons given in specification section
+17.4. An offer in the first six clk_dec cycles of a clk_sys reset, while
+capture_enable has not yet fallen in clk_dec, is not placed. The model's
+planted faults (`make model-plant`), the unit benches, the netlist smoke
+test and line coverage were not run with these changes.
