@@ -253,7 +253,7 @@ Weaknesses and assumptions:
     scheduler or the reset path can move them off, which the check reports
     as a missing case. Single gates of the statistics port, the descriptor
     pop, the capture offer, the capture writer's reset release and the
-    framer are each covered by a second gate and fail no check alone. With
+    framer each have a second gate behind them and fail no check alone. With
     the framer's two gates removed, the first-frame check passes and only
     the model comparison fails. Removing capture_enable's hram_ready gate
     is seen only by the port observer, because the records taken are

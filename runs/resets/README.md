@@ -113,7 +113,7 @@ reset could lose are under the loss line's upper bound only. The observer
 tb_flush_observer now fails any flush entry taken in reset or before
 hram_ready, which specification section 16.7 relies on, and the statistics
 request alone then fails at all three clk_sys releases of the trace. Both
-other single gates stay covered by a second gate, as follows.
+other single gates stay behind a second gate, as follows.
 
 * The HyperRAM port alone (rmw_port): the engine never requests before
   hram_ready, and the flush observer fails if it does, so the port's own
@@ -179,7 +179,7 @@ table.
 
 The two clk_dec gates guard the one cycle in which final_valid, registered
 before the reset arrived, meets the first reset cycle. Either gate alone
-refuses that offer, so each single gate is covered by the other. With both
+refuses that offer, so each single gate is backed by the other. With both
 removed the offer is taken, but the loader's own reset cancels the load at
 the same edge, so no record or count changes and only the observer sees the
 take.
