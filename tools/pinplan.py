@@ -259,7 +259,7 @@ def board_controller(pads, bank, used):
     rows = [("qspi_cs_n", "in", {"PULLMODE": "UP"})]
     rows += [(f"qspi_io[{bit}]", "inout", {"DRIVE": "8", "SLEWRATE": "SLOW", "PULLMODE": "DOWN"})
              for bit in range(4)]
-    rows += [("irq_n", "out", {"DRIVE": "8", "SLEWRATE": "SLOW", "OPENDRAIN": "ON", "PULLMODE": "NONE"}),
+    rows += [("irq_n", "inout", {"DRIVE": "8", "SLEWRATE": "SLOW", "OPENDRAIN": "ON", "PULLMODE": "NONE"}),
              ("reset_n", "in", {"PULLMODE": "UP"})]
     if len(plain) < len(rows):
         raise PlanError(f"bank {bank} has {len(plain)} plain balls for {len(rows)} signals")

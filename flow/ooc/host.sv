@@ -85,7 +85,7 @@ module host_ooc (
     .irq_active           (irq_active),
     .reset_pulse          (reset_pulse),
     .reset_active         (reset_active),
-    .pll_locked           (sys_status[0]),
+    .pll_lost             (sys_status[0]),
     .alive_a              (sys_status[1]),
     .alive_b              (sys_status[2]),
     .time_now             (time_now),
@@ -138,7 +138,7 @@ module host_pads (
 
   logic        clk_sys;
   logic        clk_dec;
-  logic        pll_locked;
+  logic        pll_lost;
   logic        sys_reset;
   logic        alive_a;
   logic        alive_b;
@@ -162,7 +162,8 @@ module host_pads (
     .clk_sys            (clk_sys),
     .clk_sys90          (),
     .clk_dec            (clk_dec),
-    .pll_locked         (pll_locked),
+    .pll_locked         (),
+    .pll_lost           (pll_lost),
     .sys_reset          (sys_reset),
     .dec_reset          (),
     .rx_a_reset_request (),
@@ -204,7 +205,7 @@ module host_pads (
     .irq_active           (irq_active),
     .reset_pulse          (reset_pulse),
     .reset_active         (reset_active),
-    .pll_locked           (pll_locked),
+    .pll_lost             (pll_lost),
     .alive_a              (alive_a),
     .alive_b              (alive_b),
     .time_now             (time_now),

@@ -36,6 +36,7 @@ module hram_pad_harness (
     .clk_sys90          (clk_sys90),
     .clk_dec            (),
     .pll_locked         (),
+    .pll_lost           (),
     .sys_reset          (sys_reset),
     .dec_reset          (),
     .rx_a_reset_request (),

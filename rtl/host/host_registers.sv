@@ -23,7 +23,7 @@ module host_registers #(
   output logic [3:0]  reset_pulse,
   input  logic [3:0]  reset_active,
 
-  input  logic        pll_locked,
+  input  logic        pll_lost,
   input  logic        alive_a,
   input  logic        alive_b,
   input  logic [23:0] time_now,
@@ -299,7 +299,7 @@ module host_registers #(
     32'(irq_mask),
     32'(irq_status),
     {8'd0, time_now},
-    {25'd0, stats_saturated, hram_ready, link_up, alive_b, alive_a, pll_locked},
+    {25'd0, stats_saturated, hram_ready, link_up, alive_b, alive_a, pll_lost},
     VERSION,
     DEVICE_ID
   };

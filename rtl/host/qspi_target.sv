@@ -10,7 +10,7 @@ module qspi_target (
   input  logic        qspi_sclk,
   input  logic        qspi_cs_n,
   inout  wire  [3:0]  qspi_io,
-  output wire         irq_n,
+  inout  wire         irq_n,
   input  logic        irq_active,
 
   output logic        reg_write,

@@ -15,6 +15,7 @@ module clock_reset (
   output logic        clk_sys90,
   output logic        clk_dec,
   output logic        pll_locked,
+  output logic        pll_lost,
 
   output logic        sys_reset,
   output logic        dec_reset,
@@ -112,6 +113,24 @@ module clock_reset (
   assign board_reset_sync = !board_released_sync;
 
   assign pll_locked = lock_sync;
+
+  // --------------------------------------------------------------------------
+  // lost-lock flag
+  // --------------------------------------------------------------------------
+  // The flag is kept out of every domain reset, because the loss of lock that
+  // sets it also resets clk_sys. Only the board reset clears it.
+  logic lock_previous = 1'b0;
+  logic lock_lost     = 1'b0;
+
+  always_ff @(posedge clk_sys) begin
+    lock_previous <= lock_sync;
+    if (board_reset_sync)
+      lock_lost <= 1'b0;
+    else if (lock_previous && !lock_sync)
+      lock_lost <= 1'b1;
+  end
+
+  assign pll_lost = lock_lost;
 
   // --------------------------------------------------------------------------
   // host reset requests, 1 µs each

@@ -27,7 +27,7 @@ module figurehead_top
   input  logic       qspi_sclk,
   input  logic       qspi_cs_n,
   inout  wire  [3:0] qspi_io,
-  output wire        irq_n
+  inout  wire        irq_n
 );
 
   // --------------------------------------------------------------------------
@@ -36,7 +36,7 @@ module figurehead_top
   logic        clk_sys;
   logic        clk_sys90;
   logic        clk_dec;
-  logic        pll_locked;
+  logic        pll_lost;
   logic        sys_reset;
   logic        dec_reset;
   logic        rx_a_reset_request;
@@ -63,7 +63,8 @@ module figurehead_top
     .clk_sys            (clk_sys),
     .clk_sys90          (clk_sys90),
     .clk_dec            (clk_dec),
-    .pll_locked         (pll_locked),
+    .pll_locked         (),
+    .pll_lost           (pll_lost),
     .sys_reset          (sys_reset),
     .dec_reset          (dec_reset),
     .rx_a_reset_request (rx_a_reset_request),
@@ -617,7 +618,7 @@ module figurehead_top
     .irq_active           (irq_active),
     .reset_pulse          (host_reset_pulse),
     .reset_active         (host_reset_active),
-    .pll_locked           (pll_locked),
+    .pll_lost             (pll_lost),
     .alive_a              (alive_a_sys),
     .alive_b              (alive_b_sys),
     .time_now             (time_sys),
