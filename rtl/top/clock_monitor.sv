@@ -13,7 +13,8 @@ module clock_monitor #(
   input  logic clk,
   input  logic reset,
   input  logic activity,
-  output logic alive
+  output logic alive,
+  output logic activity_edge
 );
 
   logic activity_sync;
@@ -29,7 +30,8 @@ module clock_monitor #(
   always_ff @(posedge clk)
     activity_previous <= activity_sync;
 
-  assign edge_seen = activity_sync ^ activity_previous;
+  assign edge_seen     = activity_sync ^ activity_previous;
+  assign activity_edge = edge_seen;
 
   // edge spacing
   logic [$clog2(DEAD_CYCLES+1)-1:0] since_edge;

@@ -156,8 +156,28 @@ module clock_reset (
         host_hold[domain] <= host_hold[domain] - 7'd1;
     end
 
-    assign host_request[domain] = host_hold[domain] != '0;
   end
+
+  // A receive domain's request is held past its 1 µs until the monitor next
+  // sees an edge of that clock, so a request made while the clock is stopped
+  // still reaches the domain when the clock returns. Without this, a clock
+  // that stopped with the request and came back just before the monitor
+  // declared it dead missed the request.
+  logic [1:0] activity_edge;
+  logic [1:0] rx_waiting = '0;
+
+  always_ff @(posedge clk_sys)
+    for (int branch = 0; branch < 2; branch++) begin
+      if (global_request)
+        rx_waiting[branch] <= 1'b0;
+      else if (host_reset_pulse[branch])
+        rx_waiting[branch] <= 1'b1;
+      else if (host_hold[branch] == '0 && activity_edge[branch])
+        rx_waiting[branch] <= 1'b0;
+    end
+
+  assign host_request = {host_hold[3] != '0, host_hold[2] != '0,
+                         host_hold[1] != '0 || rx_waiting[1], host_hold[0] != '0 || rx_waiting[0]};
 
   assign host_reset_active = host_request;
 
@@ -197,17 +217,19 @@ module clock_reset (
   // clock monitors
   // --------------------------------------------------------------------------
   clock_monitor monitor_a (
-    .clk      (clk_sys),
-    .reset    (sys_reset),
-    .activity (activity_a),
-    .alive    (alive_a_sys)
+    .clk           (clk_sys),
+    .reset         (sys_reset),
+    .activity      (activity_a),
+    .alive         (alive_a_sys),
+    .activity_edge (activity_edge[0])
   );
 
   clock_monitor monitor_b (
-    .clk      (clk_sys),
-    .reset    (sys_reset),
-    .activity (activity_b),
-    .alive    (alive_b_sys)
+    .clk           (clk_sys),
+    .reset         (sys_reset),
+    .activity      (activity_b),
+    .alive         (alive_b_sys),
+    .activity_edge (activity_edge[1])
   );
 
   // --------------------------------------------------------------------------

@@ -190,6 +190,7 @@ class Bench {
   double now_ps() const { return now_ps_; }
   uint64_t sys_cycles() const { return sys_cycles_; }
   void stop_rx(int branch) { clock_[1 + branch].running = false; }
+  void set_reference_period(double period_ps) { clock_[0].period_ps = period_ps; }
   void start_rx(int branch) {
     SourceClock& clock = clock_[1 + branch];
     if (clock.running) return;
@@ -481,8 +482,10 @@ void case_reset_requests(Bench& bench) {
       if (interval.signal != bit) continue;
       ++found;
       double length_ns = (interval.end_ps - interval.start_ps) / 1000.0;
-      // the domain's reset synchronizer may stretch the request by a few of its cycles
-      double slack_ns = (bit == 2 ? 1000.0 / 75.0 : 10.0) * 6;
+      // the domain's reset synchronizer may stretch the request by a few of its
+      // cycles, and a receive request waits for the next edge of the clock
+      // divided by 16 after its 1 us
+      double slack_ns = (bit == 2 ? 1000.0 / 75.0 : 10.0) * 6 + (bit < 2 ? 160.0 + 30.0 : 0.0);
       bench.check(length_ns >= 995.0 && length_ns <= 1000.0 + slack_ns,
                   "reset %s held %.1f ns, expected 1 us to %.0f ns", names[bit], length_ns, 1000.0 + slack_ns);
     }
@@ -566,7 +569,7 @@ void case_device_registers(Bench& bench) {
   };
   const Expected table[] = {
       {kId, kDeviceId, false, 0},          {kVersion, kVersionValue, false, 0},
-      {kStatus, 0x3F, false, 0},           {kIrqStatus, 0, false, 0},
+      {kStatus, 0x3E, false, 0},           {kIrqStatus, 0, false, 0},
       {kIrqMask, 0, true, kIrqAll},        {kResetRequest, 0, false, 0},
       {kTrainingA, 0, false, 0},           {kTrainingB, 0, false, 0},
       {kBranchOffsetA, 0, false, 0},       {kBranchOffsetB, 0, false, 0},
@@ -641,7 +644,7 @@ void case_status_and_copies(Bench& bench) {
       {kSchedulerErrors, 0xA5},       {kCutoffMissCount, 0x1234},     {kReadyQueue, 9},
       {kOutputStatus, 0x3},           {kBranchOffsetA, 0xFF800001},   {kBranchOffsetB, 0x00012345},
       {kTimelineStatus, 0xD},         {kTrainingA, 0xCAFEF00D},       {kTrainingB, 0x600DD00D},
-      {kDescriptorDrops, 0xFFFF00FF}, {kLateCount, 0x42},             {kStatus, 0x4F},
+      {kDescriptorDrops, 0xFFFF00FF}, {kLateCount, 0x42},             {kStatus, 0x4E},
   };
   for (const auto& entry : expected) {
     uint32_t value = bench.registers.read(entry.first);
@@ -935,6 +938,87 @@ void case_address_wrap(Bench& bench) {
   check_driver(bench);
 }
 
+// ----------------------------------------------------------------------------
+// lost PLL lock
+// ----------------------------------------------------------------------------
+void case_pll_lost(Bench& bench) {
+  bench.check((bench.registers.read(kStatus) & 1) == 0, "PLL_LOST set after power-up");
+
+  // The model drops LOCK when the reference period moves by more than 1 %.
+  bench.set_reference_period(40000.0 * 1.02);
+  bool lost = bench.run_until([&] { return !bench.top->pll_locked; }, 20.0);
+  bench.check(lost, "LOCK did not fall after a 2 %% step of the reference period");
+  bench.check(bench.run_until([&] { return bench.top->sys_reset; }, 1.0), "no clk_sys reset on the loss of lock");
+  bool up = bench.run_until([&] { return bench.top->pll_locked && !bench.top->sys_reset; }, 50.0);
+  bench.check(up, "clk_sys not out of reset 50 us after the loss of lock");
+  bench.run_us(1.0);
+  bench.check(bench.top->pll_lost, "pll_lost clear after the loss of lock");
+  uint32_t status = bench.registers.read(kStatus);
+  bench.check(status & 1, "STATUS 0x%08X after a loss of lock: PLL_LOST clear", status);
+
+  // kept through a clk_sys reset, cleared by the board reset
+  bench.registers.write(kResetRequest, 8);
+  bench.run_until([&] { return bench.top->sys_reset; }, 10.0);
+  bench.run_until([&] { return !bench.top->sys_reset; }, 10.0);
+  bench.run_us(0.5);
+  status = bench.registers.read(kStatus);
+  bench.check(status & 1, "STATUS 0x%08X after a clk_sys reset request: PLL_LOST cleared", status);
+  bench.top->reset_n = 0;
+  bench.run_us(1.0);
+  bench.top->reset_n = 1;
+  up = bench.run_until([&] { return !bench.top->sys_reset && bench.top->alive_a && bench.top->alive_b; }, 100.0);
+  bench.check(up, "clk_sys not out of reset 100 us after the board reset");
+  status = bench.registers.read(kStatus);
+  bench.check((status & 1) == 0, "STATUS 0x%08X after the board reset: PLL_LOST still set", status);
+  check_driver(bench);
+}
+
+// ----------------------------------------------------------------------------
+// receive reset requested while that receive clock is stopped
+// ----------------------------------------------------------------------------
+// Rising clk_rx_a edges that find rx_a_reset_request high, until the
+// request falls or the time runs out
+int request_edges(Bench& bench, double timeout_us) {
+  double limit = bench.now_ps() + timeout_us * 1e6;
+  int edges = 0;
+  bool clock = bench.top->clk_rx_a;
+  while (bench.now_ps() < limit && bench.top->rx_a_reset_request) {
+    bench.step();
+    if (bench.top->clk_rx_a && !clock && bench.top->rx_a_reset_request) ++edges;
+    clock = bench.top->clk_rx_a;
+  }
+  return edges;
+}
+
+void case_rx_request_while_stopped(Bench& bench) {
+  // The domain's reset_sync needs the request on two rising edges, so every
+  // case below wants at least three after the clock returns.
+  // The stops of 0.90 to 1.14 us straddle the clock monitor's 1 us, with
+  // the request starting in the cycle that the clock stops.
+  std::vector<double> stops_us = {3.0, 0.5};
+  for (int step = 0; step <= 24; ++step) stops_us.push_back(0.90 + 0.01 * step);
+  for (double stop_us : stops_us) {
+    bench.run_until([&] { return !bench.top->rx_a_reset_request && bench.top->alive_a; }, 100.0);
+    bench.run_us(2.0);
+    int id = bench.host.write(kResetRequest, {1});
+    if (stop_us < 2.0 && stop_us != 0.5) {
+      // the clock stops in the cycle that the request starts
+      bench.run_until([&] { return bench.top->rx_a_reset_request != 0; }, 20.0);
+      bench.stop_rx(0);
+    } else {
+      bench.stop_rx(0);
+    }
+    double stopped_at = bench.now_ps();
+    bench.run_until([&] { return bench.host.done(id); }, 20.0);
+    bench.run_until([&] { return bench.now_ps() >= stopped_at + stop_us * 1e6; }, 20.0);
+    bench.start_rx(0);
+    int edges = request_edges(bench, 100.0);
+    bench.check(edges >= 3, "clk_rx_a stopped %.2f us around a reset request: %d edges saw the request after it returned",
+                stop_us, edges);
+  }
+  check_driver(bench);
+}
+
 struct Case {
   const char* name;
   void (*run)(Bench&);
@@ -956,6 +1040,8 @@ const Case kCases[] = {
     {"reset_request_rules", case_reset_request_rules},
     {"address_wrap", case_address_wrap},
     {"hram_helpers", case_hram_helpers},
+    {"pll_lost", case_pll_lost},
+    {"rx_request_while_stopped", case_rx_request_while_stopped},
 };
 
 }  // namespace
