@@ -15,6 +15,7 @@
 
 #include "Vfigurehead_top.h"
 #include "hyperram_device.h"
+#include "irq_pin.h"
 #include "output_monitor.h"
 #include "pin_sources.h"
 #include "qspi_host.h"
@@ -129,7 +130,8 @@ uint64_t other_outputs(const Vfigurehead_top& top) {
   word |= uint64_t(top.hr_dq__en & 0xFF) << 16;
   word |= uint64_t(top.qspi_io__out & 0xF) << 24;
   word |= uint64_t(top.qspi_io__en & 0xF) << 28;
-  word |= uint64_t(top.irq_n & 1) << 32;
+  word |= uint64_t(top.irq_n__out & 1) << 32;
+  word |= uint64_t(top.irq_n__en & 1) << 33;
   return word;
 }
 
@@ -173,6 +175,7 @@ int main(int argc, char** argv) {
   PinQueue queue;
   HyperRamDevice hyperram;
   QspiHost qspi;
+  IrqService irq;
   hyperram.power_on(0);
 
   Digest stimulus;
@@ -193,6 +196,7 @@ int main(int argc, char** argv) {
   top->qspi_io = 0;
   top->hr_dq = 0;
   top->hr_rwds = 0;
+  top->irq_n = 1;
   context->time(0);
   top->eval();
   response_word = other_outputs(*top);
@@ -314,6 +318,12 @@ int main(int argc, char** argv) {
         top->hr_rwds = bus.rwds;
         top->eval();
       }
+      int irq_now = irq_level(top->irq_n__out, top->irq_n__en);
+      if (irq_now != top->irq_n) {
+        top->irq_n = uint8_t(irq_now);
+        top->eval();
+      }
+      irq.sample(now, irq_now);
       uint64_t word = other_outputs(*top);
       if (word != response_word) {
         response.add(now, 0, int64_t(word));
@@ -403,6 +413,22 @@ int main(int argc, char** argv) {
     return !finished;
   };
 
+  // interrupt service between the host actions
+  auto run_serving = [&](int64_t until_ps) {
+    for (int64_t target = now; !finished && target < until_ps;) {
+      target = std::min(until_ps, target + IrqService::kStepPs);
+      run_until(target);
+      if (finished) break;
+      host_limit_ps = now + 100000000;
+      if (irq.mask_due(now)) write_register(kRegisterIrqMask, irq.take_mask());
+      if (irq.service_due(now)) {
+        uint32_t pending = read_register(kRegisterIrqStatus);
+        write_register(kRegisterIrqStatus, pending);
+        if (irq.served(now)) write_register(kRegisterIrqMask, irq.mask());
+      }
+    }
+  };
+
   // trace events that the host carries out, in time order
   std::vector<const TraceEvent*> actions;
   for (const TraceEvent& event : trace.events)
@@ -411,7 +437,7 @@ int main(int argc, char** argv) {
                    [](const TraceEvent* a, const TraceEvent* b) { return a->time_ns < b->time_ns; });
 
   for (const TraceEvent* action : actions) {
-    run_until(action->time_ns * 1000);
+    run_serving(action->time_ns * 1000);
     if (finished) break;
     host_limit_ps = now + 100000000;
     if (action->kind == "reset") {
@@ -420,6 +446,7 @@ int main(int argc, char** argv) {
       // testbench.
       if (bit == 3) hyperram.set_abort_allowed(true);
       write_register(kRegisterResetRequest, 1u << bit);
+      if (bit == 3) irq.sys_reset(now);
       // first access after the 1 µs hold, as in the top-level testbench
       run_until(now + kResetPulsePs + kResetReleaseMarginPs);
       hyperram.set_abort_allowed(false);
@@ -432,7 +459,7 @@ int main(int argc, char** argv) {
       write_register(kRegisterStatsControl, 0x3);
     }
   }
-  run_until(end_ps);
+  run_serving(end_ps);
 
   // --------------------------------------------------------------------------
   // readout: dec reset, drain, totals and registers
@@ -472,6 +499,7 @@ int main(int argc, char** argv) {
     errors.push_back("HyperRAM model: " + std::to_string(hyperram.error_count()) + " protocol errors in all");
   for (const LinkSource& source : link)
     for (const std::string& error : source.errors) errors.push_back("link source: " + error);
+  if (irq.assertions == 0) errors.push_back("irq_n never asserted, so the pin went unobserved");
 
   std::fprintf(out, "stimulus %016llx %llu %lld\n", (unsigned long long)stimulus.value,
                (unsigned long long)stimulus.count, (long long)now);
@@ -488,6 +516,8 @@ int main(int argc, char** argv) {
   std::printf("other outputs %016llx over %llu changes, HyperRAM %016llx over %llu transactions\n",
               (unsigned long long)response.value, (unsigned long long)response.count,
               (unsigned long long)memory.value, (unsigned long long)memory.count);
+  std::printf("irq_n asserted %d times and released %d times, %d services\n", irq.assertions, irq.releases,
+              irq.services);
   for (const std::string& error : errors) std::printf("FAIL %s\n", error.c_str());
   return aborted || !errors.empty() ? 1 : 0;
 }

@@ -69,3 +69,21 @@ bind hyperram_controller tb_ready_observer tb_ready (
   .clk        (clk_sys),
   .hram_ready (hram_ready)
 );
+
+bind host_registers tb_irq_observer tb_irq (
+  .clk                (clk_sys),
+  .reset              (sys_reset),
+  .write              (reg_write),
+  .address            (reg_address),
+  .write_data         (reg_write_data[11:0]),
+  .scheduler_errors   (dec_status.scheduler_errors),
+  .output_status      ({dec_status.event_lost, dec_status.output_overflow}),
+  .alive              ({alive_b, alive_a}),
+  .link_up            (link_up),
+  .saturated          (stats_saturated),
+  .descriptor_dropped (dropped),
+  .late_dropped       (late_dropped),
+  .capture_written    (capture_written),
+  .capture_dropped    (capture_dropped),
+  .command_done       (hram_command_done)
+);

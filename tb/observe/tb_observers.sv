@@ -182,3 +182,71 @@ module tb_ready_observer (
   end
 
 endmodule
+
+// ----------------------------------------------------------------------------
+// interrupt sources, mask and clear
+// ----------------------------------------------------------------------------
+module tb_irq_observer (
+  input logic        clk,
+  input logic        reset,
+  input logic        write,
+  input logic [15:0] address,
+  input logic [11:0] write_data,
+  input logic [7:0]  scheduler_errors,
+  input logic [1:0]  output_status,
+  input logic [1:0]  alive,
+  input logic [1:0]  link_up,
+  input logic        saturated,
+  input logic [1:0]  descriptor_dropped,
+  input logic        late_dropped,
+  input logic        capture_written,
+  input logic        capture_dropped,
+  input logic        command_done
+);
+
+  import "DPI-C" function void tb_irq_cycle(input int reset, input int events, input int clear, input int mask,
+                                            input int data);
+
+  // The events are found here again from the values that the registers
+  // show, in the words of the interrupt table, not from the block's own.
+  logic [7:0]  errors_last    = '0;
+  logic [1:0]  output_last    = '0;
+  logic [1:0]  alive_last     = '0;
+  logic [1:0]  link_last      = '0;
+  logic        saturated_last = 1'b0;
+  logic        reset_last     = 1'b0;
+  logic [11:0] events;
+  logic        clear;
+  logic        mask;
+
+  always_comb begin
+    events = {
+      |(output_status & ~output_last),
+      link_up[1] != link_last[1],
+      link_up[0] != link_last[0],
+      command_done,
+      alive[1] != alive_last[1],
+      alive[0] != alive_last[0],
+      saturated && !saturated_last,
+      capture_dropped,
+      capture_written,
+      late_dropped,
+      |descriptor_dropped,
+      |(scheduler_errors & ~errors_last)
+    };
+    clear = write && address == 16'h0010;
+    mask  = write && address == 16'h0014;
+  end
+
+  always @(posedge clk) begin
+    if (reset != reset_last || events != '0 || clear || mask)
+      tb_irq_cycle(int'(reset), int'(events), int'(clear), int'(mask), int'(write_data));
+    errors_last    <= scheduler_errors;
+    output_last    <= output_status;
+    alive_last     <= alive;
+    link_last      <= link_up;
+    saturated_last <= saturated;
+    reset_last     <= reset;
+  end
+
+endmodule

@@ -15,6 +15,8 @@
 #include "Vfigurehead_top.h"
 #include "checks.h"
 #include "hyperram_device.h"
+#include "irq_check.h"
+#include "irq_pin.h"
 #include "qspi_host.h"
 #include "observations.h"
 #include "output_monitor.h"
@@ -192,6 +194,7 @@ int main(int argc, char** argv) {
   PinQueue queue;
   HyperRamDevice hyperram;
   QspiHost qspi;
+  IrqService irq;
   hyperram.power_on(0);
 
   top->ref_clk = 0;
@@ -205,6 +208,7 @@ int main(int argc, char** argv) {
   top->qspi_io = 0;
   top->hr_dq = 0;
   top->hr_rwds = 0;
+  top->irq_n = 1;
   context->time(0);
   top->eval();
 
@@ -281,6 +285,13 @@ int main(int argc, char** argv) {
         top->hr_rwds = bus.rwds;
         top->eval();
       }
+      int irq_now = irq_level(top->irq_n__out, top->irq_n__en);
+      if (irq_now != top->irq_n) {
+        top->irq_n = uint8_t(irq_now);
+        top->eval();
+      }
+      if (irq_now != irq.level()) g_irq.pin.push_back({now, irq_now});
+      irq.sample(now, irq_now);
       if (context->gotFinish()) {
         finished = true;
         break;
@@ -338,6 +349,21 @@ int main(int argc, char** argv) {
   };
   auto ns_text = [](int64_t ps) { return std::to_string(ps / 1000); };
 
+  // interrupt service between the host actions
+  auto run_serving = [&](int64_t until_ps) {
+    for (int64_t target = now; !finished && target < until_ps;) {
+      target = std::min(until_ps, target + IrqService::kStepPs);
+      run_until(target);
+      if (finished) break;
+      host_limit_ps = now + 100000000;
+      if (irq.mask_due(now)) write_register(kRegisterIrqMask, irq.take_mask());
+      if (irq.service_due(now)) {
+        write_register(kRegisterIrqStatus, read_register(kRegisterIrqStatus));
+        if (irq.served(now)) write_register(kRegisterIrqMask, irq.mask());
+      }
+    }
+  };
+
   // trace events that the host carries out, in time order
   std::vector<const TraceEvent*> actions;
   for (const TraceEvent& event : trace.events)
@@ -346,7 +372,7 @@ int main(int argc, char** argv) {
                    [](const TraceEvent* a, const TraceEvent* b) { return a->time_ns < b->time_ns; });
 
   for (const TraceEvent* action : actions) {
-    run_until(action->time_ns * 1000);
+    run_serving(action->time_ns * 1000);
     if (finished) break;
     host_limit_ps = now + 100000000;
     if (action->kind == "reset") {
@@ -356,6 +382,7 @@ int main(int argc, char** argv) {
       if (bit == 3) hyperram.set_abort_allowed(true);
       int id = qspi.write(kRegisterResetRequest, {1u << bit});
       wait_for(id);
+      if (bit == 3) irq.sys_reset(now);
       obs.resets.push_back({now, now + kResetPulsePs, bit});
       host_lines.push_back("reset " + ns_text(now) + " " + action->argument);
       // The first access after the release. The request holds the domain
@@ -377,7 +404,7 @@ int main(int argc, char** argv) {
       host_lines.push_back("drain " + ns_text(now));
     }
   }
-  run_until(end_ps);
+  run_serving(end_ps);
 
   // readout: drain, totals, registers and records
   host_limit_ps = now + 400000000000LL;
@@ -463,6 +490,8 @@ int main(int argc, char** argv) {
   double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
   std::printf("trace %s: %.1f us simulated in %.1f s, %zu descriptors, %zu jobs, %zu frames\n", trace.name.c_str(),
               now / 1e6, wall, obs.descs.size(), obs.jobs.size(), output.frames.size());
+  std::printf("irq_n asserted %d times and released %d times, %d services\n", irq.assertions, irq.releases,
+              irq.services);
   if (output.frames.size())
     std::printf("output eye: setup %.3f ns, hold %.3f ns at the least\n", output.min_setup_ps / 1000.0,
                 output.min_hold_ps / 1000.0);
@@ -494,6 +523,8 @@ int main(int argc, char** argv) {
   FILE* table = std::fopen(table_path.c_str(), "w");
   if (table) std::fprintf(table, "#  seq   first bit ns  A pin time ns  error ns  vs RT ns rule   copies\n");
   std::vector<CheckResult> results = run_checks(run, table);
+  const char* irq_plant = context->commandArgsPlusMatch("irq_plant=");
+  results.push_back(check_irq(g_irq, now, irq_plant && *irq_plant ? irq_plant + std::strlen("+irq_plant=") : ""));
   if (table) std::fclose(table);
 
   CheckResult model{"model expectation and comparison"};
