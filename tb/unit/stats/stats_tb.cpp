@@ -4,11 +4,13 @@
 // ============================================================================
 
 #include <algorithm>
+#include <array>
 #include <cmath>
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
 #include <functional>
+#include <map>
 #include <random>
 #include <string>
 #include <vector>
@@ -862,6 +864,142 @@ void case_sys_reset(Bench& bench) {
 }
 
 // ----------------------------------------------------------------------------
+// ENABLE cleared in mid-traffic
+// ----------------------------------------------------------------------------
+std::array<std::vector<uint64_t>, kHistograms> sent_now(const Bench& bench) {
+  std::array<std::vector<uint64_t>, kHistograms> sent;
+  for (int h = 0; h < kHistograms; ++h)
+    sent[h] = h <= kLlrB ? bench.llr_sent[h].value[h] : bench.event_sent.value[h];
+  return sent;
+}
+
+void case_enable_cleared(Bench& bench) {
+  // Events sent within 1 us before or 2 us after a write of ENABLE may fall
+  // either way; every other event is counted exactly when ENABLE is set.
+  for (int branch = 0; branch < 2; ++branch)
+    bench.send_symbols(branch, counted(12000, [](uint64_t) { return symbol_random(random_int(2, 6)); }));
+  std::vector<Event> events;
+  for (int i = 0; i < 2500; ++i) events.push_back(event_random(random_int(20, 60)));
+  bench.send_events(events);
+
+  bench.run_us(40.0);
+  auto off_before = sent_now(bench);
+  bench.run_us(1.0);
+  bench.reg_write(kStatsControl, 0);
+  bench.run_us(2.0);
+  auto off_after = sent_now(bench);
+  bench.check((bench.reg_read(kStatsControl) & kEnable) == 0, "ENABLE reads 1 after a write of 0");
+
+  bench.run_us(60.0);
+  auto on_before = sent_now(bench);
+  bench.run_us(1.0);
+  bench.reg_write(kStatsControl, kEnable);
+  bench.run_us(2.0);
+  auto on_after = sent_now(bench);
+
+  wait_quiet(bench, 50000.0);
+  wait_flushes(bench);
+  bench.drain();
+  auto end = sent_now(bench);
+
+  int wrong = 0;
+  for (int h = 0; h < kHistograms; ++h) {
+    uint64_t discarded = 0;
+    for (int b = 0; b < kBins[h]; ++b) {
+      uint64_t low = off_before[h][b] + (end[h][b] - on_after[h][b]);
+      uint64_t high = off_after[h][b] + (end[h][b] - on_before[h][b]);
+      uint64_t total = bench.totals[h][b];
+      discarded += on_before[h][b] - off_after[h][b];
+      if ((total < low || total > high) && wrong++ < 8)
+        bench.check(false, "histogram %d bin %d total %llu outside %llu to %llu", h, b, (unsigned long long)total,
+                    (unsigned long long)low, (unsigned long long)high);
+    }
+    bench.check(discarded > 0, "histogram %d got no event while ENABLE was 0", h);
+  }
+  bench.check(wrong == 0, "%d bins counted events sent while ENABLE was 0, or lost events sent while it was 1",
+              wrong);
+  bench.check_status("stats_enable_cleared", 0, 0xFFFFFFFF);
+}
+
+// ----------------------------------------------------------------------------
+// receive reset requested while that receive clock is stopped
+// ----------------------------------------------------------------------------
+void case_rx_reset_while_stopped(Bench& bench) {
+  // The clock stops for 0.5 us, shorter than the clock monitor's 1 us, so
+  // the branch stays alive and a DRAIN written meanwhile waits for it. The
+  // reset requested meanwhile reaches the domain on the returning edges.
+  bench.send_symbols(0, counted(5000, [](uint64_t) { return symbol_random(random_int(2, 8)); }));
+  bench.send_symbols(1, counted(5000, [](uint64_t) { return symbol_random(random_int(2, 8)); }));
+  std::vector<Event> events;
+  for (int i = 0; i < 200; ++i) events.push_back(event_random(random_int(40, 90)));
+  bench.send_events(events);
+  bench.run_us(30.0);
+  bench.run_until([&] { return bench.symbol_this_cycle(1); }, 10.0);
+  uint64_t edge = bench.cycles(kRxB) + 1;
+  bench.run_until([&] { return bench.cycles(kRxB) >= edge; }, 1.0);
+  bench.stop_clock(kRxB);
+
+  bench.run_us(0.1);
+  bench.reset_rx(1, 110);
+  bench.reg_write(kStatsControl, kEnable | kDrain);
+  bench.run_us(0.3);
+  uint32_t status = bench.reg_read(kStatsStatus);
+  bench.check(status & kDrainBusy, "DRAIN_BUSY clear while the alive branch B is stopped (0x%08X)", status);
+  bench.start_clock(kRxB);
+
+  bool done = bench.run_until([&] { return (bench.reg_read(kStatsStatus) & kDrainBusy) == 0; }, 200.0);
+  bench.check(done, "DRAIN_BUSY still set 200 us after clk_rx_b returned with its reset");
+  wait_quiet(bench, 50000.0);
+  wait_flushes(bench);
+  bench.check_status("stats_rx_reset_while_stopped", rx_reset_loss(1), rx_reset_loss(0) | rx_reset_loss(1) | 0x001F1F00);
+  bench.drain();
+  bench.check_totals("stats_rx_reset_while_stopped", 1u << kLlrB, 16);
+}
+
+// ----------------------------------------------------------------------------
+// sweeps queued beyond the flush FIFO's credit
+// ----------------------------------------------------------------------------
+void case_queued_sweeps(Bench& bench) {
+  if (kBinWidth > 10) return;
+  // With the RMW port stalled, ten receive resets each sweep all 64 bins of
+  // branch A, with two events in every bin before each reset. The credit
+  // stops the takes at 507 entries with four in flight and one held by the
+  // flush, so eight sweeps fit, the ninth waits, and the tenth refill joins
+  // the waiting bins, which are then flushed with four events each.
+  constexpr int kSweeps = 10;
+  bench.service = Service::kStalled;
+  for (int sweep = 0; sweep < kSweeps; ++sweep) {
+    std::vector<Symbol> symbols;
+    for (int i = 0; i < 16; ++i) {
+      int values[8];
+      for (int k = 0; k < 8; ++k) values[k] = (i + k) % 16;
+      symbols.push_back(symbol_of(values, random_int(2, 6)));
+    }
+    bench.send_symbols(0, symbols);
+    bench.run_until([&] { return bench.llr_idle(0); }, 100.0);
+    bench.run_us(1.0);
+    bench.reset_rx(0, 20);
+    bench.run_us(10.0);
+  }
+  bench.check(bench.rmw_count() == 0, "RMW accepted while the port was stalled");
+  bench.check_status("nine sweeps queued", rx_reset_loss(0), rx_reset_loss(0) | 0x001F1F00);
+
+  bench.service = Service::kFixed;
+  bench.service_cycles = 20;
+  wait_flushes(bench, 20.0, 50000.0);
+  std::map<uint32_t, int> amounts;
+  for (const RmwRecord& record : bench.rmws) ++amounts[record.addend];
+  std::printf("  %llu RMWs after %d sweeps of 64 bins, amounts:", (unsigned long long)bench.rmw_count(), kSweeps);
+  for (const auto& entry : amounts) std::printf(" %u x %d", entry.first, entry.second);
+  std::printf("\n");
+  bench.check(amounts[2] == 512 && amounts[4] == 64 && amounts.size() == 2,
+              "flushes of 2 and 4 events: %d and %d, expected 512 and 64", amounts[2], amounts[4]);
+  bench.drain();
+  bench.check_totals("stats_queued_sweeps");
+  bench.check_status("stats_queued_sweeps", 0, 0x001F1F00);
+}
+
+// ----------------------------------------------------------------------------
 // case table
 // ----------------------------------------------------------------------------
 struct Case {
@@ -892,6 +1030,9 @@ const Case kCases[] = {
     {"stopped_rx_clock", case_stopped_rx_clock, false},
     {"dec_reset", case_dec_reset, false},
     {"sys_reset", case_sys_reset, false},
+    {"stats_enable_cleared", case_enable_cleared, false},
+    {"stats_rx_reset_while_stopped", case_rx_reset_while_stopped, false},
+    {"stats_queued_sweeps", case_queued_sweeps, false},
 };
 
 }  // namespace
