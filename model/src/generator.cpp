@@ -251,12 +251,15 @@ Trace generate_trace(const Settings& s, const std::string& source) {
         }
     }
 
-    // a glitching clock carries no frame, so every frame sent is whole
+    // A glitching clock carries no frame, so every frame sent is whole,
+    // except the frames listed as damaged.
     for (int b = 0; b < 2; ++b)
         for (const auto& [first, last] : glitch_windows[b])
             for (int n = 0; n < s.codewords; ++n) {
                 const int64_t pin = t_air[n] + s.branch[b].latency_ns;
-                if (trace.records[n].branch[b].sent() && pin + 100 > first - 100 && pin - 8800 < last + 100)
+                bool damaged = false;
+                for (const auto& range : s.branch[b].damaged) damaged = damaged || range.contains(n);
+                if (trace.records[n].branch[b].sent() && !damaged && pin + 100 > first - 100 && pin - 8800 < last + 100)
                     throw std::runtime_error("clock glitch during a frame sent by that branch");
             }
     return trace;

@@ -105,6 +105,7 @@ void apply(Settings& s, const std::string& key, const std::string& value) {
         if (base == "snr_offset_db") b.snr_offset_db = to_double(value);
         else if (base == "dead") b.dead = ranges(value);
         else if (base == "fade") b.fades = ranges(value);
+        else if (base == "damaged") b.damaged = ranges(value);
         else if (base == "herr") b.header_errors = indices(value);
         else if (base == "perr") b.payload_errors = indices(value);
         else if (base == "herr_probability") b.header_error_probability = to_double(value);

@@ -42,6 +42,7 @@ struct GlitchSetting {
 struct BranchSetting {
     double snr_offset_db = 0.0;
     std::vector<IndexRange> dead, fades;
+    std::vector<IndexRange> damaged;  // frames that may be sent while the clock glitches
     std::vector<GlitchSetting> glitches;
     std::vector<int64_t> header_errors, payload_errors;
     double header_error_probability = 0.0;

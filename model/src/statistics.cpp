@@ -231,6 +231,16 @@ StatisticsExpectation expect_statistics(const Trace& trace, const Expectation& e
     std::stable_sort(frames.begin(), frames.end(),
                      [](const LlrFrameLine* a, const LlrFrameLine* b) { return a->first < b->first; });
 
+    // A frame sent with a good CRC whose descriptor shows payload_ok 0 was
+    // damaged on the link, so its LLRs are not the trace's. They go into
+    // every bin's upper bound and the shortfall bound instead.
+    std::set<std::pair<int, int64_t>> damaged;
+    for (const ModelDesc& desc : expect.model_descs)
+        if (!desc.line.payload_ok && desc.index >= 0 && desc.index < int64_t(trace.records.size()) &&
+            trace.records[size_t(desc.index)].branch[desc.line.branch].status == FrameStatus::kOk)
+            damaged.insert({desc.line.branch, desc.index});
+    int64_t unknown[2] = {0, 0};
+
     std::vector<int64_t> copy_bins[2];
     copy_bins[0].assign(size_t(kLlrCopies * 16), 0);
     copy_bins[1].assign(size_t(kLlrCopies * 16), 0);
@@ -255,6 +265,11 @@ StatisticsExpectation expect_statistics(const Trace& trace, const Expectation& e
         if (windows.changes(b, frame->first - kLlrMarginNs, frame->last + kLlrMarginNs + kOffsetLeadNs))
             out.errors.push_back(name + ": a window line falls within its LLRs, so their split cannot be known");
 
+        if (damaged.count({b, n})) {
+            unknown[b] += frame->count;
+            out.notes.push_back(name + " was damaged on the link, so its LLRs only widen the bounds");
+            continue;
+        }
         const ChannelLlr llr = trace_llr(trace, size_t(n), b);
         for (int k = 0; k < frame->count; ++k) {
             const int bin = histogram_bin(b, std::abs(int(llr[size_t(k)])), window);
@@ -299,8 +314,12 @@ StatisticsExpectation expect_statistics(const Trace& trace, const Expectation& e
                                     " ns before the clk_sys reset cleared the totals, so only the upper bound holds");
                 break;
             }
-        if (!times.empty() || open)
-            out.losses.push_back({b, open ? kTotalMax : kLossPerReset * int64_t(times.size())});
+        int64_t bound = open ? kTotalMax : kLossPerReset * int64_t(times.size());
+        if (unknown[b] > 0) {
+            for (int64_t& total : totals[size_t(b)]) total += unknown[b];
+            bound = std::min(kTotalMax, bound + unknown[b] * (kHistogramBins[b] - 1));
+        }
+        if (!times.empty() || open || unknown[b] > 0) out.losses.push_back({b, bound});
     }
 
     // ------------------------------------------------------------------------

@@ -259,10 +259,10 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
         fail(setup, where + ": descriptor for a frame that was not sent with a good header");
         continue;
       }
-      bool good = sent.complete && sent.kind == RecordKind::kOk;
+      bool good = sent.complete && sent.kind == RecordKind::kOk && !sent.damaged;
       if (desc.payload_ok == good) ++payload.passed;
       else fail(payload, where + format(": payload_ok %d, frame sent %s", desc.payload_ok,
-                                         good ? "whole with a good CRC" : "with a bad or cut CRC"));
+                                         good ? "whole with a good CRC" : "with a bad or cut CRC, or across a glitch"));
       if (!time_base.usable()) continue;
       double pin_ticks = time_base.ticks_at(sent.pin_time_ps);
       int64_t error = stamp[b][n] - int64_t(std::floor(pin_ticks));

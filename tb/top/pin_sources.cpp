@@ -170,9 +170,12 @@ void LinkSource::place(size_t record_index) {
   std::vector<uint8_t> bytes = build_frame(record, branch_, trace_.code, trace_.seed ^ (record_index << 8) ^ branch_);
   int written = 0;
   int64_t last_index = first_index;
+  int late = -1;
   for (int i = 0; i < kFrameBytes; ++i) {
     Slot* slot = find_slot(first_index + i);
     if (!slot || slot->segment != anchor->segment) continue;
+    if (late >= 0 && (int(slot->clock_late) != late || slot->short_high)) frame.damaged = true;
+    late = int(slot->clock_late);
     slot->byte = bytes[size_t(i)];
     last_index = first_index + i;
     if (i == kLastPayload) frame.pin_time_ps = slot->fall;
@@ -182,6 +185,7 @@ void LinkSource::place(size_t record_index) {
   frame.complete = written == kFrameBytes;
   if (!frame.complete)
     notes.push_back(where + ": " + std::to_string(written) + " of 874 bytes sent around a clock stop");
+  if (frame.damaged) notes.push_back(where + ": sent across a clock glitch");
   if (last_frame_segment_ == anchor->segment && first_index <= last_frame_end_ + kIdleGapBytes)
     errors.push_back(where + ": fewer than 16 idle bytes after the previous frame");
   last_frame_end_ = last_index;

@@ -39,6 +39,7 @@ using PinQueue = std::priority_queue<PinEvent, std::vector<PinEvent>, std::great
 struct SentFrame {
   bool sent = false;
   bool complete = false;
+  bool damaged = false;  // a clock glitch fell within the frame
   RecordKind kind = RecordKind::kDead;
   double pin_time_ps = 0;  // falling edge launching the last payload bit
   double target_ps = 0;
