@@ -55,6 +55,8 @@ Bench::Bench(const Options& bench_options, const tb::HyperRamConfig& device_conf
   dut->stage_handover = 0;
   dut->stage_read_data = 0;
   dut->capture_dropped_busy = 0;
+  dut->drop_preload = 0;
+  dut->drop_preload_value = 0;
   dut->reg_write = 0;
   dut->reg_read = 0;
   dut->reg_address = 0;

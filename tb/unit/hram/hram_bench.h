@@ -141,6 +141,14 @@ class Bench {
   uint32_t offers_dropped_busy() const { return offers_dropped_busy_; }
   void force_enable(bool force) { force_enable_ = force; }
   void pulse_dropped_busy(int count) { busy_pulses_pending_ += count; }
+  // Forces both drop counters to value for one cycle
+  void preload_drops(uint32_t value) {
+    dut->drop_preload_value = value;
+    dut->drop_preload = 1;
+    cycle();
+    dut->drop_preload = 0;
+    cycle();
+  }
   void set_load_ps(int64_t load_ps) { load_ps_ = load_ps; }
   void corrupt_stage_word(uint32_t word) { stage_ram_[word % 1024] ^= 0x00010000; }
 

@@ -795,6 +795,63 @@ void test_dropped_busy(Suite& suite) {
   suite.finish(*bench);
 }
 
+// CAPTURE_DROPPED_BUSY from a preload three below its limit: five drops
+// leave it at 2^32 - 1, and every drop still pulses capture_dropped
+void test_dropped_saturation(Suite& suite) {
+  auto bench = started_bench(suite);
+  bench->preload_drops(suite.planted() ? 0xFFFFFFF0u : 0xFFFFFFFCu);
+  uint32_t count = bench->reg_read(kDroppedBusy);
+  suite.check(count == 0xFFFFFFFCu, "preload reads back", format("0x%08X", count));
+  uint64_t pulses = bench->capture_dropped_pulses;
+  bench->pulse_dropped_busy(5);
+  bench->cycles(30);
+  count = bench->reg_read(kDroppedBusy);
+  suite.check(count == 0xFFFFFFFFu && bench->capture_dropped_pulses - pulses == 5,
+              "five drops from 2^32 - 4 saturate at 2^32 - 1 and pulse five times",
+              format("0x%08X, %llu pulses", count, (unsigned long long)(bench->capture_dropped_pulses - pulses)));
+  bench->pulse_dropped_busy(2);
+  bench->cycles(30);
+  count = bench->reg_read(kDroppedBusy);
+  suite.check(count == 0xFFFFFFFFu, "saturated counter holds", format("0x%08X", count));
+  bench->reg_write(kDroppedBusy, 0);
+  count = bench->reg_read(kDroppedBusy);
+  suite.check(count == 0, "write clears the saturated counter", format("0x%08X", count));
+  suite.finish(*bench);
+}
+
+// HRAM_LENGTH stores 1 for 0 and 64 for anything above 64, and a block
+// read moves exactly the stored number of words
+void test_length_limits(Suite& suite) {
+  auto bench = started_bench(suite);
+  const std::pair<uint32_t, uint32_t> table[] = {
+      {0, 1}, {1, 1}, {64, 64}, {65, 64}, {127, 64}, {128, 64}, {0x80000001u, 64}, {0xFFFFFFFFu, 64}};
+  std::string wrong;
+  for (const auto& entry : table) {
+    bench->reg_write(kHramLength, suite.planted() && entry.first == 65 ? 63 : entry.first);
+    uint32_t length = bench->reg_read(kHramLength);
+    if (length != entry.second) wrong += format(" 0x%X reads %u;", entry.first, length);
+  }
+  suite.check(wrong.empty(), "HRAM_LENGTH written outside 1 to 64 stores 1 or 64", wrong);
+
+  uint32_t base = kHostRegion + 0x400;
+  for (uint32_t k = 0; k < 65; ++k) bench->device.write_word(base + 4 * k, 0xC0DE0000u + k);
+  for (uint32_t written : {0u, 1000u}) {
+    uint32_t words = written == 0 ? 1 : 64;
+    size_t from = bench->device.log().size();
+    bench->reg_write(kHramLength, written);
+    bool ok = bench->command(kCommandBlockRead, base, 0, nullptr);
+    int mismatches = 0;
+    for (uint32_t k = 0; k < words; ++k)
+      mismatches += bench->reg_read(uint16_t(kHramBuffer + 4 * k)) != 0xC0DE0000u + k;
+    const auto& log = bench->device.log();
+    bool one = log.size() - from == 1 && log[from].read && log[from].data_bytes == 4 * words;
+    suite.check(ok && mismatches == 0 && one, format("HRAM_LENGTH written %u reads one block of %u words", written, words),
+                format("%d mismatches, %zu transactions, %u bytes", mismatches, log.size() - from,
+                       log.size() > from ? log[from].data_bytes : 0));
+  }
+  suite.finish(*bench);
+}
+
 // The ring is filled by 2,048 records back to back. The next three are
 // discarded while flush and host requests are pending, and a release lets
 // the next record into slot 0.
@@ -849,6 +906,19 @@ void test_hram_ring_full(Suite& suite) {
               format("index %u, RECORD_NUMBER %u", write_index, bench->device.read_word(4)));
   bench->reg_write(kDroppedFull, 0);
   suite.check(bench->reg_read(kDroppedFull) == 0, "CAPTURE_DROPPED_FULL write clears");
+
+  // the ring is full again, and three more discards from a preload of
+  // 2^32 - 2 leave CAPTURE_DROPPED_FULL at 2^32 - 1
+  bench->preload_drops(0xFFFFFFFEu);
+  dropped_before = bench->capture_dropped_pulses;
+  released_before = bench->release_toggles;
+  bench->offer_when_free(3);
+  bench->wait_for([&] { return bench->release_toggles >= released_before + 3 && bench->stage_free(); }, 50000);
+  bench->cycles(100);
+  dropped = bench->reg_read(kDroppedFull);
+  suite.check(dropped == 0xFFFFFFFFu && bench->capture_dropped_pulses - dropped_before == 3,
+              "CAPTURE_DROPPED_FULL saturates at 2^32 - 1",
+              format("0x%08X, %llu pulses", dropped, (unsigned long long)(bench->capture_dropped_pulses - dropped_before)));
   suite.finish(*bench);
 }
 
@@ -1105,6 +1175,8 @@ const Test kTests[] = {
     {"capture_index_at_header_end", test_capture_index_at_header_end, false},
     {"index_error", test_index_error, false},
     {"dropped_busy", test_dropped_busy, false},
+    {"dropped_saturation", test_dropped_saturation, false},
+    {"length_limits", test_length_limits, false},
     {"capture_throughput_idle", test_capture_throughput_idle, false},
     {"capture_throughput_loaded", test_capture_throughput_loaded, false},
     {"hram_sys_reset_sweep", test_hram_sys_reset_sweep, false},

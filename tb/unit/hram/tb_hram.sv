@@ -39,8 +39,23 @@ module tb_hram (
   output logic        hram_command_done,
   output logic        capture_written,
   output logic        capture_dropped,
-  output logic        capture_enable
+  output logic        capture_enable,
+
+  input  logic        drop_preload,
+  input  logic [31:0] drop_preload_value
 );
+
+  // Drop counter preload, bench only: the counters are forced while
+  // drop_preload is high and keep the value after the release until their
+  // next update, so their saturation is reached without 2^32 drops.
+  always @(posedge clk_sys)
+    if (drop_preload) begin
+      force controller.dropped_busy = drop_preload_value;
+      force controller.dropped_full = drop_preload_value;
+    end else begin
+      release controller.dropped_busy;
+      release controller.dropped_full;
+    end
 
   hyperram_controller controller (
     .clk_sys              (clk_sys),
