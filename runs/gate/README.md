@@ -123,6 +123,28 @@ progress; its comparisons had passed, and the run was repeated, at
 the netlists of 683ae5b and 972c3e8 (RTL not kept) and of a039bf7, each with every check
 passing.
 
+### irq_n at its pin, netlist of ac010b7
+
+irq_n became an inout, so both simulators see its output enable, and the
+driver models the board's pull-up and serves the interrupt between the host
+actions as the top-level testbench does (read IRQ_STATUS, clear what was
+read, change IRQ_MASK every third service). The `pins` digest now holds
+irq_n's enable and output, and a run in which irq_n never asserts fails.
+`make gate-smoke` (clean only) ran on the netlist of commit ac010b7, which
+also holds the PLL_LOST flag and the held receive reset request, with the
+driver of the commit after it. resets and fading were not run on it.
+
+```
+ok   rtl run, 11 s: rtl on trace clean: 1280.7 us simulated in 11.0 s, 45 frames, stopped at the end of the readout
+ok   netlist run, 98 s: netlist on trace clean: 1280.7 us simulated in 97.8 s, 45 frames, stopped at the end of the readout
+compared 45 frames, seq 1202 to 1246, and 337 host accesses
+gate-smoke on clean: 61 passed, 0 failed
+```
+
+Both runs logged `irq_n asserted 4 times and released 4 times, 4 services`
+and the same pin digest, cd1fec58c8fab358 over 93,417 changes. The netlist
+build took about 14 minutes beside other runs.
+
 ### Earlier, the netlist of run 5
 
 `make gate-smoke-all` was repeated on the netlist of run 5 (runs/full/run5,
