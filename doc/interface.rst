@@ -52,7 +52,7 @@ hr_reset_n      out    1         LVCMOS18    HyperRAM reset, active low
 qspi_sclk       in     1         LVCMOS33    QSPI clock from the board controller
 qspi_cs_n       in     1         LVCMOS33    QSPI select, active low
 qspi_io         inout  4         LVCMOS33    QSPI data
-irq_n           out    1         LVCMOS33    interrupt to the board controller, open drain
+irq_n           inout  1         LVCMOS33    interrupt to the board controller, open drain
 ==============  =====  ========  ==========  ==================================================
 
 The LVDS inputs use the on-die 100 ohm termination, so the board must not fit
@@ -214,7 +214,7 @@ Offset  Register              Access  Reset       Fields
 ======  ====================  ======  ==========  ==================================================
 0x000   ID                    RO      0x46484C44  [31:0] device identifier
 0x004   VERSION               RO      0x00010000  [31:16] register map revision 1, [15:0] zero
-0x008   STATUS                RO      see text    [0] PLL_LOCKED, [1] ALIVE_A, [2] ALIVE_B,
+0x008   STATUS                RO      see text    [0] PLL_LOST, [1] ALIVE_A, [2] ALIVE_B,
                                                   [3] LINK_LOCKED_A, [4] LINK_LOCKED_B,
                                                   [5] HRAM_READY, [6] STATS_SATURATED
 0x00C   TIME_NOW              RO      running     [23:0] time base, 10 ns ticks
@@ -248,8 +248,9 @@ The fields whose meaning is not evident from the table are given below.
 =================  ============================================================
 Field              Meaning
 =================  ============================================================
-PLL_LOCKED         PLL lock as seen in clk_sys. A loss of lock resets clk_sys,
-                   so a readable STATUS always shows 1.
+PLL_LOST           the PLL has lost lock since the last board reset. The flag
+                   is kept through the clk_sys reset that the loss causes,
+                   and only the board reset clears it.
 ALIVE_A, ALIVE_B   the clock monitor sees the branch's forwarded clock
                    (specification section 12.3)
 LINK_LOCKED_A, _B  the branch's receiver has frame lock, shown only while the
@@ -279,7 +280,9 @@ its own domain. LATE_COUNT restarts with a reset of clk_sys.
 Each IRQ_STATUS bit is set by the event listed below and held until the host
 clears it. irq_n is driven low (open drain) while IRQ_STATUS & IRQ_MASK is
 not zero, at most two clk_sys cycles after the change, and is released while
-clk_sys is in reset. The board must pull irq_n up.
+clk_sys is in reset. The board must pull irq_n up. The port is declared
+inout only so that a simulation of the RTL or the netlist sees its output
+enable, and the image never reads it.
 
 ===  ====================  ==========================================================
 Bit  Name                  Set when
@@ -313,8 +316,10 @@ alone, held for 1 µs (100 clk_sys cycles). Several bits can be set in one
 write, and a write to a domain whose request is still held restarts its
 1 µs. The effect of each reset is given in specification section 12.4. The
 reset lasts the hold plus the reset_sync release of the domain, four of its
-clock cycles. A receive domain whose clock is stopped takes the request when
-the clock returns.
+clock cycles. A receive domain's request is held after its 1 µs until the
+clock monitor next sees an edge of that clock (at most 0.2 µs later while
+the clock runs), so a receive domain whose clock is stopped takes the
+request when the clock returns.
 
 The hold counters are cleared only by the board reset and a loss of PLL
 lock, so a clk_sys request runs to its end although the register file is in

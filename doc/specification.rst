@@ -2175,7 +2175,12 @@ after a receive reset can follow each other before the first sweep's entries
 are served, and every further sweep adds up to 64 entries. The FIFO reaches
 the credit limit only when seven sweeps are queued at once. Takes then wait
 for credit, and a bin at half scale can saturate, because 507 entries take
-10.1 ms to serve. This is not checked by any run.
+10.1 ms to serve. The statistics unit case stats_queued_sweeps stalls the
+RMW port and queues ten sweeps of branch A with two events in every bin
+before each. It sees 512 flushes of two events and 64 of four: the credit
+stops the takes at 507 entries with four in flight and one held by the
+flush, so eight sweeps fit, the ninth waits, and the bins keep every event
+until the port returns. The saturation of a waiting bin is not run.
 
 A total lags its bin by up to 2.66 ms of flush service. The codeword
 histograms receive at most two events per codeword in one bin, which gives
@@ -3100,7 +3105,7 @@ hram_read_data           in   32    clk_sys    read data of the HyperRAM block
 irq_active               out  1     clk_sys    IRQ_STATUS & IRQ_MASK is not zero
 reset_pulse              out  4     clk_sys    RESET_REQUEST write, to clock_reset
 reset_active             in   4     clk_sys    requests being held, from clock_reset
-pll_locked               in   1     clk_sys
+pll_lost                 in   1     clk_sys    lost-lock flag, from clock_reset
 alive_a, alive_b         in   1     clk_sys    clock monitor status
 time_now                 in   24    clk_sys    time base
 hram_ready               in   1     clk_sys    level, from the HyperRAM controller
@@ -3140,13 +3145,21 @@ loaded, so its routed delay is bounded by one clk_sys period.
 
 clock_reset gains the ports below. A request holds that domain's reset
 request for 100 clk_sys cycles, and the hold counters are cleared by the
-board reset and a loss of PLL lock only.
+board reset and a loss of PLL lock only. A receive domain's request is held
+after the 100 cycles until its clock monitor next sees an edge of the
+divided clock, so it reaches a domain whose clock is stopped when the clock
+returns. Without this, a clock that stopped in the cycle of the request and
+returned after 0.99 to 1.01 µs, just before the monitor declared it dead,
+missed the request (host unit case rx_request_while_stopped). The flag
+pll_lost is set when the synchronized lock falls and is cleared by the board
+reset alone, because the loss of lock also resets clk_sys.
 
 =================  ===  ====  =======  ================================================
 Port               Dir  Bits  Clock    Meaning
 =================  ===  ====  =======  ================================================
 host_reset_pulse   in   4     clk_sys  bit 0 clk_rx_a, 1 clk_rx_b, 2 clk_dec, 3 clk_sys
 host_reset_active  out  4     clk_sys  the requests being held
+pll_lost           out  1     clk_sys  lock lost since the board reset
 =================  ===  ====  =======  ================================================
 
 12. Clocks, time base and resets
@@ -3840,6 +3853,11 @@ jitter_ns                         latency variation for the testbench, 0 to 20
 clock_a/b, clock_ref              ppm at t = 0 and ppm per second
 latency_ns_a/b                    front-end latency, at most 2 µs apart
 dead_a/b                          codeword ranges with no frame
+glitch_a/b                        ``<time> <duration> <spacing>``, clock
+                                  glitches of a running clock, an even number
+damaged_a/b                       codeword ranges whose frames may be sent
+                                  across a glitch; any other frame that
+                                  crosses one fails the generator
 herr_a/b, perr_a/b                codewords with a header or payload CRC error
 herr_probability_a/b,             the same errors drawn per frame
 perr_probability_a/b
@@ -3867,6 +3885,10 @@ outage      48         both links dead for 14 codewords, far end returns
 capture     56         starts after the HyperRAM is ready, six failures in a
                        row, then one in four, windows set at the start and
                        changed in a 14-codeword outage, a drain
+rejoin_     60         A's clock stops for 50 µs and returns with 16
+damaged                glitches over 105 µs while A sends every frame, each
+                       crossing a glitch; two glitches on locked B cut the
+                       payload of one frame
 ==========  =========  =======================================================
 
 ``make traces-long`` writes fading_long (3,000 codewords) and events_long
@@ -3959,6 +3981,11 @@ taking no entry while hram_ready is low.
 Every observed descriptor gives an expected llrframe line with a count of
 2,304. A frame that overlaps a clock or reset event of its branch and has no
 descriptor gives a maybe line and may show any count.
+
+A frame sent with a good payload CRC whose descriptor shows payload_ok 0 was
+damaged on the link, for example by a clock glitch, and its LLRs are not the
+model's. Its count is added to every bin of its branch's totals, which then
+hold as upper bounds, and 15 times the count to the branch's loss line.
 
 A reset of a receive domain, a clk_sys reset (through the clock monitors)
 and a stop of the branch's forwarded clock for 1 µs or longer each reset the
@@ -4120,7 +4147,7 @@ trace, pins, observers     the trace parses, frames fit their clock segments and
                            a trace codeword once
 descriptor stamp           stamp less the time base value at the pin time         +/-1 tick 
 descriptor payload_ok      set exactly when the whole frame was sent with a good  none
-                           payload CRC
+                           payload CRC and crossed no clock glitch
 output frame               CRC good, frame starts on a rising edge, code as the   none
                            trace, empty frames as section 8.10, data frames with
                            1 to 8 iterations and 1 to 3 attempts, frames at
@@ -4141,6 +4168,10 @@ jobs                       no done_aborted, no abort_valid, every job finished  
 cutoff                     every job done 200 ticks before its frame's first bit  none
 rejoin                     after clock_start, a descriptor with payload_ok from   1 ms
                            that branch, the first job using it is reported
+irq_n                      the pin, with the board pull-up on its output enable,  two clk_sys
+                           takes only levels that IRQ_STATUS & IRQ_MASK had in    cycles
+                           the two cycles before, and every level held two
+                           cycles; irq_n asserted at least once in the run
 model comparison           fhmodel and fhcompare both exit with zero              none
 =========================  =====================================================  ===============
 
@@ -4172,6 +4203,19 @@ The end-of-run readout of section 15.2 is a check of its own. It fails when
 hram_ready does not rise, when DRAIN_BUSY does not clear within 2 ms, or when
 a QSPI read does not complete.
 
+The host serves irq_n between its trace actions. It writes IRQ_MASK with
+0xFFF 20 µs after the start and 40 µs after each clk_sys reset. When irq_n is
+low and 20 µs have passed since the last service, it reads IRQ_STATUS and
+clears the bits read, and every third service changes IRQ_MASK between 0xFFF
+and 0xEF7, which masks CAPTURE_WRITTEN and HRAM_COMMAND_DONE. The expected
+level comes from an observer in host_registers. It finds the events of
+section 5.3 of figurehead-ldpc interface from the values that STATUS,
+SCHEDULER_ERRORS and OUTPUT_STATUS show and from the event pulses at the
+block's inputs, and takes the writes of IRQ_STATUS and IRQ_MASK and the
+clk_sys reset from the register bus. The netlist smoke test serves irq_n in
+the same way, so a netlist that differs on the pin also differs in its host
+session, and its pin digest holds irq_n's output enable and level.
+
 17.4 Test plan
 --------------
 
@@ -4199,21 +4243,34 @@ capture             bursts of failing codewords (six in a row, then one     --  
                     start and changed in an outage
 rejoin_glitch       branch A returns with a glitching clock at the edge     R4        tb-short
                     of the front-end contract, rejoin within 1 ms
+rejoin_damaged      as rejoin_glitch with A sending frames through its      R4        tb-short
+                    glitches, and one frame of locked B cut by a glitch
+                    pair, rejoin within 1 ms
+every CI trace      irq_n against the interrupt sources, mask and clear,    --        tb-short
+                    served by the host between the trace actions
 events_long         1,500 codewords with outages, clock stops and resets    R4, R6    tb-long
 fading_long         3,000 codewords, Rician fading, drift, CRC errors,      R14       tb-long
                     reference changes, rates and latency
 decoder unit        job interface against the model, section 17.5           --        decoder-unit
 statistics unit     section 10.10 statistics rows, flush, saturation,       R5        stats-unit
-                    sweep, windows, four copies at the burst rate
+                    sweep, windows, four copies at the burst rate, ENABLE
+                    cleared in mid-traffic, a receive reset requested
+                    while that clock is stopped, ten sweeps queued past
+                    the flush FIFO credit (section 9.6)
 HyperRAM unit       section 10.10 HyperRAM and capture rows, power-up,      --        hram-unit
-                    sweep, RMW, host commands, throughput
+                    sweep, RMW, host commands, throughput, drop counters
+                    at 2^32 - 1 from a bench preload, HRAM_LENGTH
+                    outside 1 to 64
 capture unit        staging load, decoder priority, busy rule, clk_dec      --        capture-unit
                     reset during a load
 host unit           QSPI protocol, device registers, IRQ, reset requests,   --        host-unit
-                    access after a clk_sys reset
+                    access after a clk_sys reset, PLL_LOST across a loss
+                    of lock, a clk_sys reset and the board reset, receive
+                    reset requests during clock stops of 0.5 to 3 µs
 line coverage       rtl/ lines hit by the CI traces, release bar 90 %       --        tb-coverage
 netlist smoke       clean, resets and fading on the synthesized netlist     --        gate-smoke-all
-                    against the RTL
+                    against the RTL, irq_n's enable and level in the pin
+                    digest
 four-state          60 µs in Icarus from power-up, no unknown control       --        four-state
                     output
 ==================  ======================================================  ========  =========

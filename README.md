@@ -210,27 +210,46 @@ Weaknesses and assumptions:
     bin, so the host must read and clear them more often. With the RMW
     service of 6.67 µs a bin can have two threshold entries in its flush
     FIFO; the occupancy bound of 133 entries assumes one sweep per branch at
-    a time, and seven queued sweeps would block the credit, which no run
-    checks (specification 9.6, by derivation). The Murphi model checks one
-    bin copy with 5-bit bins, so the credit reserve that four copies need is
-    checked by hand only (runs/model).
+    a time (specification 9.6, by derivation). Queued sweeps past the FIFO
+    credit are run by the unit case stats_queued_sweeps: with the RMW port
+    stalled, ten sweeps of branch A fill the FIFO, the ninth waits for
+    credit and no event is lost, but a bin that saturates while its take
+    waits is not run. The Murphi model checks one bin copy with 5-bit bins,
+    so the credit reserve that four copies need is checked by hand only
+    (runs/model).
 16. The statistics unit bench infers take latency from the amounts flushed
     (0.6 µs resolution) and allows a bounded loss after resets rather than an
-    exact count; STATS_CONTROL.ENABLE cleared and a receive reset request
-    while that clock is stopped are not tested.
+    exact count. In stats_enable_cleared an event sent from 1 µs before to
+    2 µs after a write of STATS_CONTROL.ENABLE may be counted or not, so the
+    exact cycle at which ENABLE takes effect is not checked.
+    stats_rx_reset_while_stopped stops clk_rx_b for 0.5 µs, below the clock
+    monitor's 1 µs; longer stops are the case stopped_rx_clock. At the top
+    level a receive reset request made as its clock stopped was lost when the
+    clock returned after 0.99 to 1.01 µs; this is fixed and checked in the
+    host unit bench (rx_request_while_stopped), not in a top-level trace.
 17. The HyperRAM bench's device model counts the initial latency from the
     end of the command phase, as the specification does, unchecked against a
-    datasheet. The drop counters' saturation at 2^32 - 1 and HRAM_LENGTH
-    outside 1 to 64 are not tested.
+    datasheet. The drop counters reach 2^32 - 1 from a bench preload that
+    forces the counter registers by name (tb_hram), so the test must follow
+    a rename of those registers, and the carries of the low bits on the way
+    to the limit are covered only by the counts from zero.
 18. At the top level a host read follows each domain reset about 0.2 µs
     after its release, and a HyperRAM request or link frame is not aligned
     to the first cycle after the release; the exact first-cycle cases are in
     the unit benches (host access after a clk_sys reset, descriptor pop after
     a clk_dec reset, capture offer after a clk_dec reset is not tested).
-19. irq_n is an output that floats when released, so Verilator shows it as a
-    constant and neither the top-level testbench nor the netlist smoke test
-    observes it; only IRQ_STATUS reads stand for it. PLL_LOCKED in STATUS
-    always reads 1, because a loss of lock resets clk_sys.
+19. irq_n is declared inout so that simulation sees its output enable; the
+    top-level testbench and the netlist smoke test model the board pull-up.
+    The testbench checks the pin against IRQ_STATUS & IRQ_MASK within two
+    clk_sys cycles in every CI trace, with the sources found from the values
+    the registers show and the pulses at host_registers' inputs, so a source
+    pulse missing in another block is seen by the model comparison only. The
+    netlist smoke test compares the pin with the RTL run and was run on the
+    clean trace alone (runs/gate). STATUS bit 0 is now PLL_LOST, a flag kept
+    through clk_sys resets and cleared by the board reset. If the device's
+    LOCK fell during its first acquisition after RESET_N rose, the flag
+    would be set at power-up; the PLL model locks once, so this is not
+    simulated (found by reasoning).
 20. The QSPI timing budget (specification 12.5) allows 10 MHz and rests on one
     placement's pad routes, with the board controller's figures assumed.
 21. nextpnr's hold check takes the skew of ECP5 global clock nets as zero, so
