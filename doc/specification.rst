@@ -330,7 +330,12 @@ fails on any relock slower than 250 µs. It also fails on a false bad step,
 that is a step judged bad although its sampling point lies at least 0.2 ns
 from the lane's transition. Branch A trains at power-up through 30 frames
 only 30 idle bytes apart, where most steps must restart, and a first version
-without the four-cycle hold judged five good steps bad there.
+without the four-cycle hold judged five good steps bad there. Eight domain
+resets of branch A then each train through one far-end timing step that
+shortens a gap to 22 to 29 bytes while a step's timer stands near 900
+cycles. Gaps that alternate with short ones throughout training are outside
+the contract above, and with them the trainer judges good steps bad (bench
+option +alternate_gaps, not part of the unit run).
 
 The top-level trace rejoin_glitch returns branch A's clock after a 50 µs stop
 with 16 glitches over 105 µs, at the largest skews and jitter of section 3.1.
@@ -4268,6 +4273,9 @@ host unit           QSPI protocol, device registers, IRQ, reset requests,   --  
                     of lock, a clk_sys reset and the board reset, receive
                     reset requests during clock stops of 0.5 to 3 µs
 line coverage       rtl/ lines hit by the CI traces, release bar 90 %       --        tb-coverage
+receive unit        training through a burst of short gaps, eight passes    R4        rx-unit
+                    each with a far-end timing step late in a tap step,
+                    header and payload cases, clock stop, descriptor drops
 netlist smoke       clean, resets and fading on the synthesized netlist     --        gate-smoke-all
                     against the RTL, irq_n's enable and level in the pin
                     digest

@@ -420,6 +420,11 @@ module tb_rx_branch;
   int seq_a;
   int seq_b;
 
+  bit alternate;
+  int timing_steps;
+  int short_gap_min;
+  int short_gap_max;
+
   task automatic build_branch_a();
     int seq;
     longint t;
@@ -496,6 +501,38 @@ module tb_rx_branch;
     for (int k = 0; k < 45; k++) begin
       push_normal(0, seq);
       seq++;
+    end
+
+    // Eight domain resets, each followed by training on frames with far-end
+    // timing steps, which shorten the gap after frame 1 + pass to 22 + pass
+    // idle bytes and, with +timing_steps=2, the gap after frame 6 + pass to
+    // 29 - pass. The step that a short gap meets started in the gap before
+    // that frame, so its timer stands near 900 cycles, and a gap that ends
+    // during its grace or guard must restart it before the timeout falls in
+    // the next frame. +alternate_gaps instead alternates normal gaps with
+    // gaps of +short_gap_min to +short_gap_max bytes (16 to 30).
+    alternate = $test$plusargs("alternate_gaps");
+    if (!$value$plusargs("timing_steps=%d", timing_steps)) timing_steps = 1;
+    if (!$value$plusargs("short_gap_min=%d", short_gap_min)) short_gap_min = 16;
+    if (!$value$plusargs("short_gap_max=%d", short_gap_max)) short_gap_max = 30;
+    for (int pass = 0; pass < 8; pass++) begin
+      t = now_schedule(0) + 200 * 10000;
+      reset_from[0].push_back(t);
+      reset_to[0].push_back(t + 1_000_000);
+      unlock_from[0].push_back(t);
+      unlock_to[0].push_back(t + 1_000_000);
+      unlock_seen[0].push_back(0);
+      for (int k = 0; k < 22; k++) begin
+        int gap;
+        if (alternate)
+          gap = k % 2 == 0 ? PERIOD_BYTES - FRAME_BYTES : int'($urandom_range(short_gap_min, short_gap_max));
+        else
+          gap = k == 1 + pass ? 22 + pass
+              : timing_steps > 1 && k == 6 + pass ? 29 - pass
+              : PERIOD_BYTES - FRAME_BYTES;
+        push_frame(0, seq, 0, 7864, 1'b0, 1'b0, DATA_RANDOM, FRAME_BYTES + gap, -1, 0);
+        seq++;
+      end
     end
     seq_a = seq;
   endtask

@@ -175,10 +175,22 @@ Weaknesses and assumptions:
    assumed. With a 20 ps tap the worst margin after drift is 0.526 ns at
    grade 7.
 9. The rejoin bound of 600.4 µs after a glitching return rests on an assumed
-    100 µs glitch window with no frames sent meanwhile; a frame damaged by a
-    glitch is not tested. Two planted faults of the receive bench
-    (grace_restart, guard_short) survive, because the bench never reaches a
-    short gap late in a tap step (runs/training).
+    100 µs glitch window. The trace rejoin_damaged sends branch A's frames
+    through its glitches and rejoins in 119.4 µs, but none of those damaged
+    frames reached a descriptor, and the one damaged frame that did (on
+    branch B) makes the model widen B's LLR totals instead of checking them.
+    The receive bench's new passes with one far-end timing step catch the
+    planted fault grace_restart; guard_short is caught only in the power-up
+    burst, through a jitter draw that the longer schedule changed, so its
+    catch is fragile. The full planted-fault list of the receive bench was
+    not rerun. A training schedule that alternates normal and short gaps
+    (16 to 30 or 20 to 30 idle bytes, outside the front-end contract) makes
+    the unchanged trainer judge good steps bad and relock in up to 358 µs
+    (listed failing run +alternate_gaps, runs/training). A short gap in
+    which no lane matches leaves its step to time out in the next frame, so
+    the specification's claim that one gap shortened to 16 bytes costs at
+    most one more period is doubtful; that single case was not run (found
+    by reasoning).
 10. A returning codeword can find empty frames of its own sequence number
     already sent when the predicted timeline ran more than about 113 µs late
     (specification 8.14); the model's comparison rule does not allow that

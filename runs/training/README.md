@@ -146,3 +146,55 @@ frame damaged by a glitch is not tested. The drift allowance after training
 and the DELAYF tap are assumed, and nextpnr does not model the global clock
 network. The primitive models have no setup or hold window, so in simulation
 the bad window is the jitter alone.
+
+## 5. Short gaps late in a tap step
+
+The unit bench now ends branch A's schedule with eight domain resets, each
+followed by 22 frames of training in which one far-end timing step shortens
+the gap after frame 1 + pass to 22 + pass idle bytes. The step that such a
+gap meets started in the gap before that frame, so its timer stands near 900
+cycles. With +timing_steps=2 a second step shortens the gap after frame
+6 + pass to 29 - pass bytes. The two surviving faults were planted in copies
+of the RTL and the bench was run on each, with one build job per copy.
+
+| Run | One step per pass (CI) | Two steps per pass |
+|---|---|---|
+| unchanged RTL | PASS, 0 errors, 12 sweeps of A checked | PASS, 0 errors |
+| grace_restart | caught, 10 errors, first at 2,818 µs in the new passes | caught, 10 errors, first at 2,826 µs |
+| guard_short | caught, 1 error, at 282 µs in the power-up burst | caught, the same error |
+
+```
+grace_restart: ERROR 2817806805 ps: branch 0 lane 0 step 6 judged bad 1200 ps from a transition, map fffbffbf
+guard_short:   ERROR 282384387 ps: branch 0 lane 1 step 24 judged bad 950 ps from a transition, map feff3fff
+```
+
+grace_restart is caught by the new passes, where a step whose gap ended in
+its grace runs on to the timeout in the next frame and is judged bad on
+every lane. guard_short is caught only in the power-up burst of 30 frames
+30 idle bytes apart. That burst is unchanged, but the longer schedule draws
+more random numbers before the run, so the jitter of the lanes differs from
+the earlier runs in which guard_short survived. The new passes do not catch
+guard_short, so its catch rests on one jitter draw and could be lost to a
+change of the schedule. The full fault list of tb/unit/rx/mutants.sh was not
+rerun.
+
+A schedule that alternates normal gaps with short ones during training
+(+alternate_gaps, outside CI) fails on the unchanged RTL, as listed below.
+Such a schedule breaks the front-end contract of specification 3.6.2,
+under which a codeword period holds a gap of at least 273 cycles and a
+timing step shortens one gap. The first two rows were run with an earlier
+layout of four passes of 30 alternating frames.
+
+| Gaps | Layout | Result on the unchanged RTL |
+|---|---|---|
+| 16 to 30 bytes | four passes | 36 errors: false bad steps on one to four lanes, taps 0.5 to 0.9 ns from a transition, no relock within 250 µs once |
+| 20 to 30 bytes | four passes | 9 errors: 7 false bad steps in two sweeps, two taps closer than 1.4 ns to a transition |
+| 16 to 30 bytes | eight passes of 22 frames | 69 errors: false bad steps on one to four lanes in most sweeps, taps 0.5 to 0.9 ns from a transition |
+| 20 to 30 bytes | eight passes of 22 frames | 39 errors: false bad steps in six sweeps, two relocks over 250 µs (358 µs the longest) |
+A step that meets a short gap in which no lane matches does not restart, so
+its timeout falls in the next frame and it is judged bad on every lane. A
+false bad step on some lanes only was also seen, and its cause was not
+found. Specification 3.6.2 says a timing step that shortens one gap to 16
+bytes costs at most one more period; a single 16-byte gap late in a step
+was not run, and by the reasoning above it would be judged bad on every lane
+rather than wait.
