@@ -193,10 +193,22 @@ Weaknesses and assumptions:
    assumed. With a 20 ps tap the worst margin after drift is 0.526 ns at
    grade 7.
 9. The rejoin bound of 600.4 µs after a glitching return rests on an assumed
-    100 µs glitch window with no frames sent meanwhile; a frame damaged by a
-    glitch is not tested. Two planted faults of the receive bench
-    (grace_restart, guard_short) survive, because the bench never reaches a
-    short gap late in a tap step (runs/training).
+    100 µs glitch window. The trace rejoin_damaged sends branch A's frames
+    through its glitches and rejoins in 119.4 µs, but none of those damaged
+    frames reached a descriptor, and the one damaged frame that did (on
+    branch B) makes the model widen B's LLR totals instead of checking them.
+    The receive bench's new passes with one far-end timing step catch the
+    planted fault grace_restart; guard_short is caught only in the power-up
+    burst, through a jitter draw that the longer schedule changed, so its
+    catch is fragile. The full planted-fault list of the receive bench was
+    not rerun. A training schedule that alternates normal and short gaps
+    (16 to 30 or 20 to 30 idle bytes, outside the front-end contract) makes
+    the unchanged trainer judge good steps bad and relock in up to 358 µs
+    (listed failing run +alternate_gaps, runs/training). A short gap in
+    which no lane matches leaves its step to time out in the next frame, so
+    the specification's claim that one gap shortened to 16 bytes costs at
+    most one more period is doubtful; that single case was not run (found
+    by reasoning).
 10. A far end returning more than about 118 µs behind the predicted
     timeline, and a late copy of an announced codeword after a clk_dec
     reset, no longer send a sequence number twice (specification 8.13 and
@@ -240,18 +252,29 @@ Weaknesses and assumptions:
     bin, so the host must read and clear them more often. With the RMW
     service of 6.67 µs a bin can have two threshold entries in its flush
     FIFO; the occupancy bound of 133 entries assumes one sweep per branch at
-    a time, and seven queued sweeps would block the credit, which no run
-    checks (specification 9.6, by derivation). The Murphi model checks one
-    bin copy with 5-bit bins, so the credit reserve that four copies need is
-    checked by hand only (runs/model).
+    a time (specification 9.6, by derivation). Queued sweeps past the FIFO
+    credit are run by the unit case stats_queued_sweeps: with the RMW port
+    stalled, ten sweeps of branch A fill the FIFO, the ninth waits for
+    credit and no event is lost, but a bin that saturates while its take
+    waits is not run. The Murphi model checks one bin copy with 5-bit bins,
+    so the credit reserve that four copies need is checked by hand only
+    (runs/model).
 16. The statistics unit bench infers take latency from the amounts flushed
     (0.6 µs resolution) and allows a bounded loss after resets rather than an
-    exact count; STATS_CONTROL.ENABLE cleared and a receive reset request
-    while that clock is stopped are not tested.
+    exact count. In stats_enable_cleared an event sent from 1 µs before to
+    2 µs after a write of STATS_CONTROL.ENABLE may be counted or not, so the
+    exact cycle at which ENABLE takes effect is not checked.
+    stats_rx_reset_while_stopped stops clk_rx_b for 0.5 µs, below the clock
+    monitor's 1 µs; longer stops are the case stopped_rx_clock. At the top
+    level a receive reset request made as its clock stopped was lost when the
+    clock returned after 0.99 to 1.01 µs; this is fixed and checked in the
+    host unit bench (rx_request_while_stopped), not in a top-level trace.
 17. The HyperRAM bench's device model counts the initial latency from the
     end of the command phase, as the specification does, unchecked against a
-    datasheet. The drop counters' saturation at 2^32 - 1 and HRAM_LENGTH
-    outside 1 to 64 are not tested.
+    datasheet. The drop counters reach 2^32 - 1 from a bench preload that
+    forces the counter registers by name (tb_hram), so the test must follow
+    a rename of those registers, and the carries of the low bits on the way
+    to the limit are covered only by the counts from zero.
 18. Reset edges (traces reset_edges and capture_resets, specification
     17.4, runs/resets): QSPI at a clk_sys release, a descriptor pop at a
     clk_dec release, a capture load cut by a clk_dec reset, capture offers
@@ -280,10 +303,18 @@ Weaknesses and assumptions:
     for up to two cycles, which the device model accepts as an abort on
     the assumption that the part ignores a command cut before its sixth
     byte.
-19. irq_n is an output that floats when released, so Verilator shows it as a
-    constant and neither the top-level testbench nor the netlist smoke test
-    observes it; only IRQ_STATUS reads stand for it. PLL_LOCKED in STATUS
-    always reads 1, because a loss of lock resets clk_sys.
+19. irq_n is declared inout so that simulation sees its output enable; the
+    top-level testbench and the netlist smoke test model the board pull-up.
+    The testbench checks the pin against IRQ_STATUS & IRQ_MASK within two
+    clk_sys cycles in every CI trace, with the sources found from the values
+    the registers show and the pulses at host_registers' inputs, so a source
+    pulse missing in another block is seen by the model comparison only. The
+    netlist smoke test compares the pin with the RTL run and was run on the
+    clean trace alone (runs/gate). STATUS bit 0 is now PLL_LOST, a flag kept
+    through clk_sys resets and cleared by the board reset. If the device's
+    LOCK fell during its first acquisition after RESET_N rose, the flag
+    would be set at power-up; the PLL model locks once, so this is not
+    simulated (found by reasoning).
 20. The QSPI timing budget (specification 12.5) allows 10 MHz and rests on the
     pad routes of the host block placed alone, with the board controller's
     figures assumed. In the release placement the QSPI pads route three to
