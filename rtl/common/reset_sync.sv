@@ -7,15 +7,17 @@
 // releases on this clock's edge. A write gate or address register reset this
 // way can never take a partial value near the edge.
 module reset_sync #(
-  parameter int HOLD_CYCLES = 4
+  parameter int HOLD_CYCLES = 4,
+  parameter int COPIES      = 1
 ) (
-  input  logic clk,
-  input  logic reset_request,
-  output logic reset
+  input  logic              clk,
+  input  logic              reset_request,
+  output logic [COPIES-1:0] reset
 );
 
   logic request_sync;
   logic [$clog2(HOLD_CYCLES+1)-1:0] hold = HOLD_CYCLES[$clog2(HOLD_CYCLES+1)-1:0];
+  logic reset_next;
 
   sync_bits #(.WIDTH(1)) request_synchronizer (
     .clk      (clk),
@@ -30,8 +32,64 @@ module reset_sync #(
       hold <= hold - 1'b1;
   end
 
-  initial reset = 1'b1;
+  assign reset_next = request_sync || (hold != 0);
+
+  initial reset[0] = 1'b1;
   always_ff @(posedge clk)
-    reset <= request_sync || (hold != 0);
+    reset[0] <= reset_next;
+
+  // ===========================================================================
+  // Copies for distant units
+  // ===========================================================================
+  // Every copy switches in the same cycle as reset[0]. Yosys merges inferred
+  // flip-flops with the same inputs whatever their keep attribute, so the
+  // copies are instantiated as TRELLIS_FF cells in synthesis, which it does
+  // not merge.
+  for (genvar copy = 1; copy < COPIES; copy++) begin : copies
+`ifdef SYNTHESIS
+    (* keep *)
+    TRELLIS_FF #(
+      .GSR    ("DISABLED"),
+      .CEMUX  ("1"),
+      .CLKMUX ("CLK"),
+      .LSRMUX ("LSR"),
+      .SRMODE ("LSR_OVER_CE"),
+      .REGSET ("SET")
+    ) copy_register (
+      .CLK (clk),
+      .DI  (reset_next),
+      .LSR (1'b0),
+      .CE  (1'b1),
+      .M   (1'b0),
+      .Q   (reset[copy])
+    );
+`else
+    initial reset[copy] = 1'b1;
+    always_ff @(posedge clk)
+      reset[copy] <= reset_next;
+`endif
+  end
 
 endmodule
+
+`ifdef SYNTHESIS
+// Black box for read_slang, whose cell library from the tool lacks the
+// flip-flop. REGSET "SET" gives the copies a power-up value of 1.
+(* blackbox *)
+module TRELLIS_FF #(
+  parameter GSR    = "ENABLED",
+  parameter CEMUX  = "1",
+  parameter CLKMUX = "CLK",
+  parameter LSRMUX = "LSR",
+  parameter SRMODE = "LSR_OVER_CE",
+  parameter REGSET = "RESET"
+) (
+  input  CLK,
+  input  DI,
+  input  LSR,
+  input  CE,
+  input  M,
+  output Q
+);
+endmodule
+`endif

@@ -17,6 +17,8 @@ module clock_reset (
   output logic        pll_locked,
 
   output logic        sys_reset,
+  output logic        sys_reset_hyperram,
+  output logic        sys_reset_statistics,
   output logic        dec_reset,
   output logic        rx_a_reset_request,
   output logic        rx_b_reset_request,
@@ -168,10 +170,13 @@ module clock_reset (
   logic sys_request;
   assign sys_request = global_request || host_request[3];
 
-  reset_sync #(.HOLD_CYCLES(4)) sys_reset_sync (
+  // The HyperRAM controller and the statistics unit take their own copies of
+  // the reset flip-flop, which release in the same cycle, so the reset nets
+  // do not cross the die from one flip-flop.
+  reset_sync #(.HOLD_CYCLES(4), .COPIES(3)) sys_reset_sync (
     .clk           (clk_sys),
     .reset_request (sys_request),
-    .reset         (sys_reset)
+    .reset         ({sys_reset_statistics, sys_reset_hyperram, sys_reset})
   );
 
   // --------------------------------------------------------------------------

@@ -38,6 +38,8 @@ module figurehead_top
   logic        clk_dec;
   logic        pll_locked;
   logic        sys_reset;
+  logic        sys_reset_hyperram;
+  logic        sys_reset_statistics;
   logic        dec_reset;
   logic        rx_a_reset_request;
   logic        rx_b_reset_request;
@@ -65,6 +67,8 @@ module figurehead_top
     .clk_dec            (clk_dec),
     .pll_locked         (pll_locked),
     .sys_reset          (sys_reset),
+    .sys_reset_hyperram (sys_reset_hyperram),
+    .sys_reset_statistics (sys_reset_statistics),
     .dec_reset          (dec_reset),
     .rx_a_reset_request (rx_a_reset_request),
     .rx_b_reset_request (rx_b_reset_request),
@@ -478,7 +482,7 @@ module figurehead_top
     .event_data           (stats_event),
     .event_lost           (event_lost),
     .clk_sys              (clk_sys),
-    .sys_reset            (sys_reset),
+    .sys_reset            (sys_reset_statistics),
     .rmw_valid            (rmw_valid),
     .rmw_ready            (rmw_ready),
     .rmw_address          (rmw_address),
@@ -553,7 +557,7 @@ module figurehead_top
   hyperram_controller hyperram (
     .clk_sys              (clk_sys),
     .clk_sys90            (clk_sys90),
-    .sys_reset            (sys_reset),
+    .sys_reset            (sys_reset_hyperram),
     .hr_ck_p              (hr_ck_p),
     .hr_ck_n              (hr_ck_n),
     .hr_cs_n              (hr_cs_n),
