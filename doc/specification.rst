@@ -2063,7 +2063,13 @@ open.
 * Drain takes run bin by bin over the copies (bin 0 of copies 0 to 3, then
   bin 1), so consecutive takes fall on different copies.
 
-The codeword bin RAM is one EBR of 88 bins with the same pipeline.
+The codeword bin RAM is one EBR of 88 bins with the same pipeline, except
+that its request set is registered once more after stage U. A flag is then
+set two cycles after the U stage of the increment that reaches 2^17, and a
+take of the bin in the cycle after that increment still clears it, because
+the take's clear overrides the registered set. The register keeps the route
+from the bin RAM's data path to the 88 request flags, which feed the take
+selection, out of one clk_sys cycle (grade 7 of run 12).
 Increments have priority over takes, and a take issues at least six cycles
 after the previous one, which is the time its request flag takes to clear and
 pass the two registered steps that find the lowest requested bin. After a
@@ -2663,8 +2669,13 @@ The models leave out the following, which the testbench must cover:
   section 10.8,
 * every reset.
 
-The two models are run by ``make model``, which also plants one fault per
-test below in a copy of a model and fails unless each is caught.
+The second model is run again with SET_STAGE set to 1, the registered
+request set of the codeword bin RAM (section 9.3), under the same LLR event
+pattern. The codeword bin RAM's own issue rules (increments first, a take
+gap of six cycles) are not modelled.
+
+The models are run by ``make model``, which also plants one fault per test
+below in a copy of a model and fails unless each is caught.
 
 10.10 Test plan
 ---------------
@@ -2697,6 +2708,8 @@ stats_rx_reset_sweep              clk_rx_a reset alone in mid-traffic           
 hram_sys_reset_sweep              clk_sys reset alone during a capture burst          VALID = 0 everywhere, totals zero, BUSY until
                                                                                       the sweep ends
 capture_dec_reset_staging         clk_dec reset alone during a staging load           no record written from the aborted load
+stats_request_set_lost            a codeword bin reaches half scale (bin_flush_       one threshold flush of the bin
+                                  threshold at the reduced width)
 ================================  ==================================================  ==============================================
 
 10.11 HyperRAM timing budget
@@ -3188,7 +3201,15 @@ binary. All time arithmetic is modulo 2^24.
 
 The board reset (reset_n low) and a loss of PLL lock reset every domain. Every
 domain reset is asserted and released synchronously to its own clock, from a
-request passed through two flip-flops in that domain. A clock monitor in
+request passed through two flip-flops in that domain.
+
+The clk_sys reset flip-flop has two copies with the same input, one for the
+HyperRAM controller and one for the statistics unit, so the three assert and
+release in the same cycle and the release order of the domain is that of a
+single reset. The copies are instantiated as TRELLIS_FF cells in synthesis,
+because Yosys merges inferred flip-flops with the same inputs. They shorten
+the reset routes into the controller's bus logic and the statistics drain,
+which limited clk_sys at grade 7 in runs 9 to 11. A clock monitor in
 clk_sys declares a forwarded clock dead after 100 clk_sys periods (1 µs)
 without an edge and then holds that receive domain in reset until the clock
 has shown 256 clean edges. A domain whose clock has stopped is frozen, and the

@@ -9,6 +9,8 @@
 -- and the FIFO holds six entries, the fewest for which the credit limit of
 -- the RTL lets a take issue. The sys side must pop the head within
 -- SERVICE_BOUND cycles, which stands in for the HyperRAM service.
+-- SET_STAGE 1 registers the request set once more before the flags, as the
+-- codeword bin RAM does.
 
 const
   BIN_COUNT       : 2;
@@ -21,6 +23,7 @@ const
   SERVICE_BOUND   : 0;
   TAKE_BOUND      : 23;
   OUTSTANDING_MAX : BIN_COUNT * BIN_MAX + 3;
+  SET_STAGE       : 0;
 
 type
   bin_t      : 0..BIN_COUNT - 1;
@@ -50,6 +53,8 @@ var
   older_value   : count_t;
   requested     : array [bin_t] of boolean;
   request_age   : array [bin_t] of 0..TAKE_BOUND;
+  set_pending   : boolean;
+  set_bin       : bin_t;
   credit        : boolean;
   flush_valid   : boolean;
   queue_count   : 0..QUEUE_DEPTH;
@@ -127,6 +132,7 @@ var
   next_read : stage_t;
   fetch     : boolean;
   visible   : 0..QUEUE_DEPTH;
+  set_next  : boolean;
 begin
   -- take issue in stage W
   take_slot := phase = 0 & credit;
@@ -148,7 +154,14 @@ begin
     endif;
   endfor;
 
+  -- request set registered after the previous stage U
+  if set_pending & !requested[set_bin] then
+    requested[set_bin] := true;
+    request_age[set_bin] := 0;
+  endif;
+
   -- stage U with its operand from the bypass or the RAM
+  set_next := false;
   write := update_stage.valid;
   if write then
     if recent_hit then
@@ -162,9 +175,13 @@ begin
     if update_stage.op = INCREMENT then
       assert operand < BIN_MAX "bin saturated";
       result := operand + 1;
-      if result >= HALF_SCALE & !requested[update_stage.bin] then
-        requested[update_stage.bin] := true;
-        request_age[update_stage.bin] := 0;
+      if SET_STAGE = 0 then
+        if result >= HALF_SCALE & !requested[update_stage.bin] then
+          requested[update_stage.bin] := true;
+          request_age[update_stage.bin] := 0;
+        endif;
+      else
+        set_next := result >= HALF_SCALE;
       endif;
     else
       result := 0;
@@ -245,6 +262,13 @@ begin
     ram[update_stage.bin] := result;
   endif;
 
+  set_pending := set_next;
+  if set_next then
+    set_bin := update_stage.bin;
+  else
+    undefine set_bin;
+  endif;
+
   update_stage := second_stage;
   second_stage := next_read;
 
@@ -277,6 +301,8 @@ begin
     requested[b] := false;
     undefine request_age[b];
   endfor;
+  set_pending := false;
+  undefine set_bin;
   clear_stage(read_stage);
   clear_stage(second_stage);
   clear_stage(update_stage);
@@ -314,4 +340,6 @@ invariant "every event counted exactly once"
   outstanding = ram[0] + ram[1] + in_flight_increments();
 
 invariant "a bin at half scale has a flush request"
-  forall b : bin_t do ram[b] >= HALF_SCALE -> requested[b] endforall;
+  forall b : bin_t do
+    ram[b] >= HALF_SCALE -> requested[b] | (set_pending & set_bin = b)
+  endforall;

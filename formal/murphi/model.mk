@@ -24,7 +24,7 @@ $(MURPHI_BUILD):
 # Checks to completion
 # ----------------------------------------------------------------------------
 
-model-check: $(addprefix model-check-,$(MURPHI_NAMES))
+model-check: $(addprefix model-check-,$(MURPHI_NAMES)) model-check-bin_pipeline_set_stage
 
 # The verifier exits non-zero on any error and timeout returns 124, so only a
 # finished run with a clean summary passes. One thread keeps the search
@@ -36,6 +36,18 @@ model-check-%: $(MURPHI_DIR)/%.m | $(MURPHI_BUILD)
 	  || { tail -n 60 $(MURPHI_BUILD)/$*.log; echo "$*: FAIL"; exit 1; }
 	grep -q "No error found" $(MURPHI_BUILD)/$*.log
 	@echo "$*: PASS,$$(grep 'states,' $(MURPHI_BUILD)/$*.log)"
+
+# The bin pipeline again with the codeword bin RAM's registered request set.
+# The sed must change the model, or the check fails.
+model-check-bin_pipeline_set_stage: $(MURPHI_DIR)/bin_pipeline.m | $(MURPHI_BUILD)
+	sed 's/^  SET_STAGE       : 0;$$/  SET_STAGE       : 1;/' $< > $(MURPHI_BUILD)/bin_pipeline_set_stage.m
+	! cmp -s $< $(MURPHI_BUILD)/bin_pipeline_set_stage.m
+	$(MURPHI_RUMUR) --output $(MURPHI_BUILD)/bin_pipeline_set_stage.c $(MURPHI_BUILD)/bin_pipeline_set_stage.m
+	$(MURPHI_CC) -o $(MURPHI_BUILD)/bin_pipeline_set_stage $(MURPHI_BUILD)/bin_pipeline_set_stage.c -lpthread
+	timeout $(MURPHI_LIMIT) $(MURPHI_BUILD)/bin_pipeline_set_stage > $(MURPHI_BUILD)/bin_pipeline_set_stage.log 2>&1 \
+	  || { tail -n 60 $(MURPHI_BUILD)/bin_pipeline_set_stage.log; echo "bin_pipeline_set_stage: FAIL"; exit 1; }
+	grep -q "No error found" $(MURPHI_BUILD)/bin_pipeline_set_stage.log
+	@echo "bin_pipeline_set_stage: PASS,$$(grep 'states,' $(MURPHI_BUILD)/bin_pipeline_set_stage.log)"
 
 # ----------------------------------------------------------------------------
 # Planted faults, each of which must be caught with its own message

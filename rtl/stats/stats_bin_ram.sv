@@ -10,6 +10,7 @@
 module stats_bin_ram #(
   parameter int BINS       = 16,
   parameter int BIN_WIDTH  = 18,
+  parameter bit SET_STAGE  = 1'b0,
   parameter int INDEX_BITS = $clog2(BINS)
 ) (
   input  logic                  clk,
@@ -164,22 +165,36 @@ module stats_bin_ram #(
                     result[BIN_WIDTH-1]);
 `endif
 
+  // With SET_STAGE the set of a request is registered once more before it
+  // reaches the flags, which feed the take selection and can lie far from
+  // the RAM. A take in stage U comes after that set and clears the flag.
   // requests_any is registered from the next state, so it matches requests.
-  // It is formed as the OR of the requests that stay, which does not wait for
-  // the RAM, and the one request that the increment may set, which does: the
-  // result's top bit reaches the register through one gate.
-  logic [BINS-1:0] requests_next;
-  logic [BINS-1:0] requests_kept;
-  logic            request_set;
+  logic                  request_set;
+  logic                  request_pending;
+  logic [INDEX_BITS-1:0] request_pending_bin;
+  logic [BINS-1:0]       requests_next;
+
+  assign request_set = update_stage.valid && update_stage.operation == INCREMENT && result_top;
+
+  if (SET_STAGE) begin : set_stage
+    always_ff @(posedge clk) begin
+      if (reset)
+        request_pending <= 1'b0;
+      else
+        request_pending <= request_set;
+      request_pending_bin <= update_stage.bin;
+    end
+  end else begin : set_direct
+    assign request_pending     = request_set;
+    assign request_pending_bin = update_stage.bin;
+  end
 
   always_comb begin
-    requests_kept = requests;
+    requests_next = requests;
+    if (request_pending)
+      requests_next[request_pending_bin] = 1'b1;
     if (update_stage.valid && update_stage.operation != INCREMENT)
-      requests_kept[update_stage.bin] = 1'b0;
-    request_set   = update_stage.valid && update_stage.operation == INCREMENT && result_top;
-    requests_next = requests_kept;
-    if (request_set)
-      requests_next[update_stage.bin] = 1'b1;
+      requests_next[update_stage.bin] = 1'b0;
   end
 
   always_ff @(posedge clk)
@@ -188,7 +203,7 @@ module stats_bin_ram #(
       requests_any <= 1'b0;
     end else begin
       requests     <= requests_next;
-      requests_any <= |requests_kept || request_set;
+      requests_any <= |requests_next;
     end
 
   initial begin

@@ -176,7 +176,7 @@ module stats_codeword
     end
   end
 
-  stats_bin_ram #(.BINS(BINS), .BIN_WIDTH(BIN_WIDTH)) bin_ram (
+  stats_bin_ram #(.BINS(BINS), .BIN_WIDTH(BIN_WIDTH), .SET_STAGE(1'b1)) bin_ram (
     .clk                 (clk_sys),
     .reset               (sys_reset),
     .operation_valid     (operation_valid && !sys_reset),
