@@ -165,17 +165,23 @@ module stats_bin_ram #(
                     result[BIN_WIDTH-1]);
 `endif
 
-  // With SET_STAGE the set of a request is registered once more before it
-  // reaches the flags, which feed the take selection and can lie far from
-  // the RAM. A take in stage U comes after that set and clears the flag.
   // requests_any is registered from the next state, so it matches requests.
+  // It is formed as the OR of the requests that stay, which does not wait for
+  // the RAM, and the one request that the increment may set, which does: the
+  // result's top bit reaches the register through one gate.
+  logic [BINS-1:0]       requests_next;
+  logic [BINS-1:0]       requests_kept;
   logic                  request_set;
+  logic                  request_late;
   logic                  request_pending;
   logic [INDEX_BITS-1:0] request_pending_bin;
-  logic [BINS-1:0]       requests_next;
 
-  assign request_set = update_stage.valid && update_stage.operation == INCREMENT && result_top;
+  assign request_set  = update_stage.valid && update_stage.operation == INCREMENT && result_top;
+  assign request_late = !SET_STAGE && request_set;
 
+  // With SET_STAGE the set is registered once more before it reaches the
+  // flags, which feed the take selection and can lie far from the RAM. A take
+  // in stage U comes after that set, so its clear is applied last.
   if (SET_STAGE) begin : set_stage
     always_ff @(posedge clk) begin
       if (reset)
@@ -185,16 +191,19 @@ module stats_bin_ram #(
       request_pending_bin <= update_stage.bin;
     end
   end else begin : set_direct
-    assign request_pending     = request_set;
-    assign request_pending_bin = update_stage.bin;
+    assign request_pending     = 1'b0;
+    assign request_pending_bin = '0;
   end
 
   always_comb begin
-    requests_next = requests;
+    requests_kept = requests;
     if (request_pending)
-      requests_next[request_pending_bin] = 1'b1;
+      requests_kept[request_pending_bin] = 1'b1;
     if (update_stage.valid && update_stage.operation != INCREMENT)
-      requests_next[update_stage.bin] = 1'b0;
+      requests_kept[update_stage.bin] = 1'b0;
+    requests_next = requests_kept;
+    if (request_late)
+      requests_next[update_stage.bin] = 1'b1;
   end
 
   always_ff @(posedge clk)
@@ -203,7 +212,7 @@ module stats_bin_ram #(
       requests_any <= 1'b0;
     end else begin
       requests     <= requests_next;
-      requests_any <= |requests_next;
+      requests_any <= |requests_kept || request_late;
     end
 
   initial begin
