@@ -164,6 +164,8 @@ module host_pads (
     .clk_dec            (clk_dec),
     .pll_locked         (pll_locked),
     .sys_reset          (sys_reset),
+    .sys_reset_hyperram (),
+    .sys_reset_statistics (),
     .dec_reset          (),
     .rx_a_reset_request (),
     .rx_b_reset_request (),

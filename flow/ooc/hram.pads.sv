@@ -26,6 +26,7 @@ module hram_pad_harness (
   logic clk_sys;
   logic clk_sys90;
   logic sys_reset;
+  logic sys_reset_hyperram;
 
   clock_reset clocks (
     .ref_clk            (ref_clk),
@@ -37,6 +38,8 @@ module hram_pad_harness (
     .clk_dec            (),
     .pll_locked         (),
     .sys_reset          (sys_reset),
+    .sys_reset_hyperram (sys_reset_hyperram),
+    .sys_reset_statistics (),
     .dec_reset          (),
     .rx_a_reset_request (),
     .rx_b_reset_request (),
@@ -72,7 +75,7 @@ module hram_pad_harness (
   hyperram_controller controller (
     .clk_sys              (clk_sys),
     .clk_sys90            (clk_sys90),
-    .sys_reset            (sys_reset),
+    .sys_reset            (sys_reset_hyperram),
     .hr_ck_p              (hr_ck_p),
     .hr_ck_n              (hr_ck_n),
     .hr_cs_n              (hr_cs_n),
