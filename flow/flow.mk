@@ -19,6 +19,7 @@ synth:
 	  sh -c 'yosys -q -l $(SYNTH_DIR)/yosys.log -c flow/synth.tcl && \
 	         { git describe --always --dirty 2>/dev/null || echo unknown; } > $(SYNTH_DIR)/commit.txt'
 	@test -s $(NETLIST) || { echo "synth: no netlist"; exit 1; }
+	python3 flow/check_reset_copies.py $(NETLIST)
 	@grep -A40 "=== $(TOP) ===" $(SYNTH_DIR)/utilization.txt | grep -E "LUT4|TRELLIS_FF|CCU2C|DP16KD|PDPW16KD|MULT18|DPR16X4"
 
 # ----------------------------------------------------------------------------
