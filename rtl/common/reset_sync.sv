@@ -44,7 +44,8 @@ module reset_sync #(
   // Every copy switches in the same cycle as reset[0]. Yosys merges inferred
   // flip-flops with the same inputs whatever their keep attribute, so the
   // copies are instantiated as TRELLIS_FF cells in synthesis, which it does
-  // not merge.
+  // not merge. CE and M are left open as Yosys leaves them, because
+  // nextpnr's packer rejects a constant on M.
   for (genvar copy = 1; copy < COPIES; copy++) begin : copies
 `ifdef SYNTHESIS
     (* keep *)
@@ -59,8 +60,6 @@ module reset_sync #(
       .CLK (clk),
       .DI  (reset_next),
       .LSR (1'b0),
-      .CE  (1'b1),
-      .M   (1'b0),
       .Q   (reset[copy])
     );
 `else
