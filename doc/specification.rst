@@ -2708,8 +2708,8 @@ stats_rx_reset_sweep              clk_rx_a reset alone in mid-traffic           
 hram_sys_reset_sweep              clk_sys reset alone during a capture burst          VALID = 0 everywhere, totals zero, BUSY until
                                                                                       the sweep ends
 capture_dec_reset_staging         clk_dec reset alone during a staging load           no record written from the aborted load
-stats_request_set_lost            a codeword bin reaches half scale (bin_flush_       one threshold flush of the bin
-                                  threshold at the reduced width)
+stats_request_set_lost            outcome bin 2 reaches half scale (the               one flush of exactly half scale
+                                  bin_flush_threshold case at 8-bit bins)
 ================================  ==================================================  ==============================================
 
 10.11 HyperRAM timing budget

@@ -125,12 +125,15 @@ Targets missed or not yet shown:
    controller's bus logic, and in runs 8 to 10 the register bus's address
    decode and the reset's route into the statistics drain control. Runs 8
    to 10 tried register copies, a bus stage and narrower regions, which lost
-   clk_sys on both grades (runs/full/run8 to run10); duplication by copy is
-   not available in this flow, because Yosys merges flip-flops with the
-   same inputs whatever their keep attribute (found in run 9). The next
-   steps are a region that keeps the clk_sys control blocks together and
-   pipelining of the histogram's request bit and of the reset into the
-   HyperRAM controller, each probed before a full run.
+   clk_sys on both grades (runs/full/run8 to run10), because Yosys merged
+   the copies (found in run 9). The probes of runs/full/run13_probes, with
+   the codeword bin RAM's request set registered and the reset copies kept
+   as TRELLIS_FF cells, met clk_sys on grade 7 seeds 1 to 4 (100.6 to 108.3
+   MHz, seed 1 at 101.2) but missed clk_rx_a on seed 3 (98.0 MHz, logic not
+   changed), and grade 8 was not run with them. The reset copies are placed
+   beside the original flip-flop, not by their units, so the HyperRAM
+   reset route of 3.2 ns stays on seed 2. The aim of 103 MHz on seed 1 is
+   not met.
 2. Out of context, the aim of a third above each clock is missed by the
    HyperRAM controller (127.9 MHz at grade 8, 110.7 MHz at grade 7 against
    133, before its read bypass was removed), the statistics unit at grade 7
@@ -253,11 +256,13 @@ Weaknesses and assumptions:
     statistics 4,420 against 1,800, the scheduler with the output buffer
     3,090 against 2,500, and the HyperRAM controller with capture 2,510
     against 2,100.
-26. Synthesis merges flip-flops with the same inputs whatever their keep
-    attribute (found in run 9 by reading the netlist): the ranking's four
-    per-row decision copies are one flip-flop, so only the register stage of
-    that change is in the netlist, and register duplication is not a tool
-    this flow offers for fan-out (runs/full/run9).
+26. Synthesis merges inferred flip-flops with the same inputs whatever their
+    keep attribute (found in run 9 by reading the netlist): the ranking's
+    four per-row decision copies are one flip-flop, so only the register
+    stage of that change is in the netlist (runs/full/run9). Copies that
+    must survive are instantiated as TRELLIS_FF cells, as the clk_sys reset
+    copies are, and flow/check_reset_copies.py checks those in the netlist
+    (runs/full/run13_probes).
 27. The placement regions choose cells by name prefix and clock, so a
     change of Yosys's naming can move cells in or out of a region;
     flow/check_floorplan.py applies the same selection to the placed
@@ -278,3 +283,12 @@ Weaknesses and assumptions:
     that ignored a trace's failure: one such run at 642d59f lost the capture
     trace to the time limit and still reported 91.1 %. Whether the 91.1 %
     of commit 42e0398 was complete is not known.
+31. The codeword bin RAM registers its request set once more (specification
+    9.3). The Murphi model checks that rule only under an LLR copy's event
+    pattern (SET_STAGE 1), so the codeword copy's own issue rules with it,
+    increments first and a take gap of six cycles, rest on the statistics
+    bench (found by reasoning).
+32. The statistics flush FIFOs' EBR read data reach the RMW address and
+    addend registers through two LUTs without a register, after 4.85 to
+    5.05 ns of clock to output at grade 7. This was the longest clk_sys path
+    of grade 7 seeds 3 and 4 in runs/full/run13_probes.
