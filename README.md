@@ -130,10 +130,12 @@ Targets missed or not yet shown:
    the codeword bin RAM's request set registered and the reset copies kept
    as TRELLIS_FF cells, met clk_sys on grade 7 seeds 1 to 4 (100.6 to 108.3
    MHz, seed 1 at 101.2) but missed clk_rx_a on seed 3 (98.0 MHz, logic not
-   changed), and grade 8 was not run with them. The reset copies are placed
-   beside the original flip-flop, not by their units, so the HyperRAM
-   reset route of 3.2 ns stays on seed 2. The aim of 103 MHz on seed 1 is
-   not met.
+   changed). The reset copies are placed beside the original flip-flop,
+   not by their units, so the HyperRAM reset route of 3.2 ns stays on seed
+   2. With the HyperRAM copy placed at the controller by hand, seeds 1 and
+   3 met every clock with 3 % margin (clk_sys 108.3 and 110.8 MHz), but
+   that constraint is not in the flow, so the aim of 103 MHz on seed 1 is
+   not met by the flow.
 2. Out of context, the aim of a third above each clock is missed by the
    HyperRAM controller (127.9 MHz at grade 8, 110.7 MHz at grade 7 against
    133, before its read bypass was removed), the statistics unit at grade 7
