@@ -130,7 +130,7 @@ Targets missed or not yet shown:
    the codeword bin RAM's request set registered and the reset copies kept
    as TRELLIS_FF cells, met clk_sys on grade 7 seeds 1 to 4 (100.6 to 108.3
    MHz, seed 1 at 101.2) but missed clk_rx_a on seed 3 (98.0 MHz, logic not
-   changed). The reset copies are placed beside the original flip-flop,
+   changed), and met every clock on grade 8 seeds 1 to 4. The reset copies are placed beside the original flip-flop,
    not by their units, so the HyperRAM reset route of 3.2 ns stays on seed
    2. With the HyperRAM copy placed at the controller by hand, seeds 1 and
    3 met every clock with 3 % margin (clk_sys 108.3 and 110.8 MHz), but

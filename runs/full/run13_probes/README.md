@@ -159,9 +159,24 @@ the controller is the proposed change.
 | `make model` | three model runs without error (bin_pipeline 563,120 states as released, bin_pipeline_set_stage 674,265), 13 planted faults caught |
 | stats_request_set_lost planted in the RTL (request_pending held at 0), bench case bin_flush_threshold | failed as it should: "outcome bin 2 not flushed at half scale" |
 
-## 7. Not run or not met
+## 7. Full size, grade 8
 
-- Grade 8 with these changes is in section 8 where it finished in time.
+The netlist of seed 4 in section 3, four runs side by side.
+
+| Seed | clk_dec (75) | clk_sys (100) | clk_rx_a (100) | clk_rx_b (100) | Run 12 clk_sys |
+|---|---|---|---|---|---|
+| 1 | 94.0 | 122.4 | 121.8 | 126.3 | 122.7 |
+| 2 | 94.8 | 123.6 | 128.4 | 122.7 | 116.4 |
+| 3 | 89.7 | 122.9 | 128.7 | 120.9 | 115.6 |
+| 4 | 87.9 | 116.7 | 124.1 | 118.3 | 117.1 |
+
+Every clock was met on all four seeds, no hold violation was reported and
+ecppack packed all four. The floorplan check failed on seed 3, with one
+bank read-address LUT of each branch region more than eight tiles out
+(known issue 3).
+
+## 8. Not run or not met
+
 - clk_sys of at least 103 MHz on the committed seed 1 is met only with the
   placement constraint of section 5, which is not in the flow. Without it
   seed 1 keeps 1.2 % and seed 3 misses clk_rx_a.
