@@ -17,8 +17,8 @@ The commands were:
     SPEED=7 SEEDS="1 2" OUTDIR=build/probe/stats_after2_g7 sh flow/ooc/stats.sh
     flow/pnr.sh <netlist> constraints/figurehead.lpf 7 <seed> build/full/s7_seed<seed>
 
-The four place-and-route runs ran side by side with other engineers' runs
-on the machine.
+The four place-and-route runs ran side by side, with other runs sharing
+the machine.
 
 ## 1. Keeping register copies through synthesis
 
@@ -26,8 +26,9 @@ Yosys 0.69 merges inferred flip-flops with the same inputs whatever their
 keep attribute: a test module with two plain and two keep-marked registers
 on one input synthesized (synth_ecp5) to one flip-flop for all four, 13
 TRELLIS_FF in all. Four TRELLIS_FF cells instantiated on one input all
-stayed (16 TRELLIS_FF), with or without keep, because opt_merge only merges
-Yosys's own cell types. read_slang needs a black box for TRELLIS_FF, which
+stayed (16 TRELLIS_FF), with or without keep. That opt_merge leaves cell
+types other than Yosys's own alone is inferred from this, not read in its
+source. read_slang needs a black box for TRELLIS_FF, which
 the tool's cells_bb_ecp5.v does not hold, so rtl/common/reset_sync.sv
 declares one under SYNTHESIS.
 
