@@ -165,6 +165,8 @@ module host_pads (
     .pll_locked         (),
     .pll_lost           (pll_lost),
     .sys_reset          (sys_reset),
+    .sys_reset_hyperram (),
+    .sys_reset_statistics (),
     .dec_reset          (),
     .rx_a_reset_request (),
     .rx_b_reset_request (),
