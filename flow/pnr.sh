@@ -16,9 +16,13 @@ mkdir -p "$outdir"
 rm -f "$outdir"/nextpnr.status "$outdir"/ecppack.status "$outdir"/floorplan.status "$outdir"/floorplan.log "$outdir"/figurehead.config \
   "$outdir"/figurehead.bit "$outdir"/report.json "$outdir"/placed.json "$outdir"/ecppack.log
 
+# The static placer runs one worker thread. With several, the first density
+# transforms of its cell groups run at once and build one shared cosine table,
+# a race that changed run 7's grade-7 seed-3 placement; one thread gives the
+# same placement as the race-free case of several.
 nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" \
   --json "$netlist" --lpf "$lpf" \
-  --seed "$seed" --placer static \
+  --seed "$seed" --placer static --threads 1 \
   --pre-place "$(dirname "$0")/floorplan.py" \
   --textcfg "$outdir/figurehead.config" \
   --report "$outdir/report.json" --detailed-timing-report \
