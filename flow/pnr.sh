@@ -17,9 +17,9 @@ rm -f "$outdir"/nextpnr.status "$outdir"/ecppack.status "$outdir"/floorplan.stat
   "$outdir"/figurehead.bit "$outdir"/report.json "$outdir"/placed.json "$outdir"/ecppack.log
 
 # The static placer runs one worker thread. With several, the first density
-# transforms of its cell groups run at once and build one shared cosine table,
-# a race that changed run 7's grade-7 seed-3 placement; one thread gives the
-# same placement as the race-free case of several.
+# transforms of its cell groups run at once and fill one shared cosine table.
+# Run 7's grade-7 seed 3 left run 11's placement of the same netlist at that
+# step. Otherwise one thread gives the same placement as eight.
 nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" \
   --json "$netlist" --lpf "$lpf" \
   --seed "$seed" --placer static --threads 1 \
