@@ -3342,6 +3342,8 @@ output    x 1 to 30, y 62 to 93     framer (the output framer)          clk_sys
 
 Cells are chosen by name prefix and then by clock: a flip-flop on a clock
 outside the region's list is left out, and so is every cell named after it.
+The bank's read address and read enable (branch_a.bank.read_address,
+branch_a.bank.read_enable and the same in branch_b) are left out by name.
 Yosys names a flip-flop after the net at the lowest level of the hierarchy
 that it reaches, so the statistics unit's clk_sys drain and window requests
 carry the histograms' names. A region over the histograms by name alone
@@ -3367,13 +3369,30 @@ an unconstrained neighbour without checking the region of the cell it
 displaces (placer1's try_swap_position in the tool's source), so a few
 cells can end just outside a boundary. flow/check_floorplan.py therefore
 reads the placed netlist after every full-size run, with the same selection
-as the placer's script, lists the cells within eight tiles of a region as
+as the placer's script, lists the cells within six tiles of a region as
 strays, and fails the run's floorplan column if any selected cell lies
-farther out. Run 6 left up to 13 cells of a region outside it, at most six
-tiles out. In runs 7, 11 and 12 one LUT of a bank's read address, on
-clk_dec and with no flip-flop of its own, lay 9 to 15 tiles outside its
-branch region on some seeds, which fails their floorplan column
-(runs/full/run7, run11, run12).
+farther out.
+
+The bank's read address is combinational clk_dec logic with no flip-flop of
+its own. Its inputs come from the combiner, which is not constrained, and
+its outputs drive the address ports of the bank's 14 block RAMs inside the
+region, so the placer pulls it towards the decoder. In runs 7, 11 and 12 the
+refinement pushed one of its LUTs 9 to 15 tiles out of its branch region on
+two or three of each run's eight placements, which failed their floorplan
+column (runs/full/run7, run11, run12). These cells and the read enable, which has
+the same inputs, are therefore not constrained, and the placer puts them on
+the route between the combiner and the block RAMs. The block RAMs and the
+clk_dec read data registers stay in the region. A flip-flop on the read
+address would also hold the LUTs in place but adds a cycle to the channel
+read of section 7.5.2, so it was not used.
+
+The margin of six tiles is the largest distance seen. With the read address
+left free, the branch regions had no cell more than two tiles out and the
+output region none more than six, over the placements of runs 7 and 11 read
+again with this selection and the runs of runs/full/repeat. Six is set by
+the output region, whose selection did not change. The check fails on run
+5's placement, which was made without regions, with cells up to 94 tiles
+out (runs/full/repeat).
 
 Runs 8 to 10 kept only cells on the receive clock in the branch regions,
 left the bank's read side and the host decode cells named after the output

@@ -21,7 +21,7 @@ import re
 import sys
 
 BEL = re.compile(r"^X(\d+)/Y(\d+)/")
-MARGIN = 8
+MARGIN = 6
 
 
 def load_floorplan(path):
@@ -72,8 +72,9 @@ def main():
     chosen = floorplan.select(cell_rows(module))
 
     failures = 0
-    for region, (x0, y0, x1, y1, _prefixes, _clocks) in floorplan.REGIONS.items():
+    for region, (x0, y0, x1, y1, _prefixes, _clocks, _free) in floorplan.REGIONS.items():
         inside = 0
+        farthest = 0
         strays = []
         outside = []
         for name in chosen[region]:
@@ -85,6 +86,7 @@ def main():
                 continue
             x, y = int(match.group(1)), int(match.group(2))
             distance = max(x0 - x, x - x1, y0 - y, y - y1, 0)
+            farthest = max(farthest, distance)
             if distance == 0:
                 inside += 1
             elif distance <= MARGIN:
@@ -92,8 +94,9 @@ def main():
             else:
                 outside.append((name, bel))
         status = "ok" if inside and not outside else "FAIL"
-        print("%-4s region %s (%d,%d)-(%d,%d): %d cells inside, %d strays within %d tiles, %d farther out"
-              % (status, region, x0, y0, x1, y1, inside, len(strays), MARGIN, len(outside)))
+        print("%-4s region %s (%d,%d)-(%d,%d): %d cells inside, %d strays within %d tiles, %d farther out,"
+              " farthest %d tiles" % (status, region, x0, y0, x1, y1, inside, len(strays), MARGIN, len(outside),
+                                      farthest))
         for name, bel in strays[:10]:
             print("       stray: %s at %s" % (name, bel))
         for name, bel in outside[:10]:

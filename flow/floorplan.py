@@ -26,6 +26,12 @@
 # bin RAM copies alone, drew the rest of branch B's histogram out of the
 # region and missed clk_rx_b on one seed through it.
 #
+# The bank's read address and read enable are left free by name. They are
+# combinational clk_dec logic between the combiner, outside the region, and
+# the block RAMs inside it, and in runs 7, 11 and 12 the refinement pushed
+# one of their LUTs 9 to 15 tiles out of its region. The block RAMs and the
+# read data registers stay in the region.
+#
 # The output framer runs on clk_sys and is kept beside the output link's pins
 # (left edge, rows 71 to 77) in a third region: in run 5 and in the first
 # floorplanned probe it spread over x = 17 to 79 and y = 15 to 81. Its
@@ -38,10 +44,12 @@
 # out, and so are the global clock buffers.
 
 REGIONS = {
-    # name: (x0, y0, x1, y1, cell name prefixes, clock net name parts)
-    "branch_a": (1, 24, 46, 58, ("branch_a.", "statistics.branches[0].histogram."), ("rxa_clk", "clk_dec")),
-    "branch_b": (80, 24, 125, 58, ("branch_b.", "statistics.branches[1].histogram."), ("rxb_clk", "clk_dec")),
-    "output": (1, 62, 30, 93, ("framer.",), ("clk_sys",)),
+    # name: (x0, y0, x1, y1, cell name prefixes, clock net name parts, name prefixes left free)
+    "branch_a": (1, 24, 46, 58, ("branch_a.", "statistics.branches[0].histogram."), ("rxa_clk", "clk_dec"),
+                 ("branch_a.bank.read_address", "branch_a.bank.read_enable")),
+    "branch_b": (80, 24, 125, 58, ("branch_b.", "statistics.branches[1].histogram."), ("rxb_clk", "clk_dec"),
+                 ("branch_b.bank.read_address", "branch_b.bank.read_enable")),
+    "output": (1, 62, 30, 93, ("framer.",), ("clk_sys",), ()),
 }
 
 SKIPPED_TYPES = {"TRELLIS_IO", "DCCA", "DCSC", "EHXPLLL", "IOLOGIC", "SIOLOGIC", "DELAYF", "DELAYG"}
@@ -50,8 +58,9 @@ SKIPPED_TYPES = {"TRELLIS_IO", "DCCA", "DCSC", "EHXPLLL", "IOLOGIC", "SIOLOGIC",
 def select(cells):
     """Cells of each region from (name, type, clock net name or None) rows."""
     chosen = {}
-    for region, (_x0, _y0, _x1, _y1, prefixes, clocks) in REGIONS.items():
-        rows = [row for row in cells if row[0].startswith(prefixes) and row[1] not in SKIPPED_TYPES]
+    for region, (_x0, _y0, _x1, _y1, prefixes, clocks, free) in REGIONS.items():
+        rows = [row for row in cells if row[0].startswith(prefixes) and row[1] not in SKIPPED_TYPES
+                and not (free and row[0].startswith(free))]
         stems = []
         for name, kind, clock in rows:
             if kind == "TRELLIS_FF" and clock is not None and not any(part in clock for part in clocks):
@@ -70,7 +79,7 @@ def apply(ctx):
             clock = cell.ports["CLK"].net.name
         rows.append((name, cell.type, clock))
     chosen = select(rows)
-    for region, (x0, y0, x1, y1, _prefixes, _clocks) in REGIONS.items():
+    for region, (x0, y0, x1, y1, _prefixes, _clocks, _free) in REGIONS.items():
         ctx.createRectangularRegion(region, x0, y0, x1, y1)
         constrained = {}
         for name, kind in chosen[region].items():
