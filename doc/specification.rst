@@ -3379,9 +3379,9 @@ its outputs drive the address ports of the bank's 14 block RAMs inside the
 region, so the placer pulls it towards the decoder. In runs 7, 11 and 12 the
 refinement pushed one of its LUTs 9 to 15 tiles out of its branch region on
 two or three of each run's eight placements, which failed their floorplan
-column (runs/full/run7, run11, run12). These cells and the read enable, which has
-the same inputs, are therefore not constrained, and the placer puts them on
-the route between the combiner and the block RAMs. The block RAMs and the
+column (runs/full/run7, run11, run12). These cells and the read enable,
+which also comes from the combiner, are therefore not constrained, and the
+placer puts them on the route between the combiner and the block RAMs. The block RAMs and the
 clk_dec read data registers stay in the region. A flip-flop on the read
 address would also hold the LUTs in place but adds a cycle to the channel
 read of section 7.5.2, so it was not used.
@@ -3393,6 +3393,13 @@ again with this selection and the runs of runs/full/repeat. Six is set by
 the output region, whose selection did not change. The check fails on run
 5's placement, which was made without regions, with cells up to 94 tiles
 out (runs/full/repeat).
+
+The placer is run on one thread (--threads 1), so one netlist and seed give
+one placement. On several threads the static placer fills a shared table in
+its first density step from parallel threads, and run 7's grade-7 seed 3
+departed from run 11's placement of the same netlist at that step; one
+thread gave the same placement as eight on the release netlist
+(runs/full/repeat).
 
 Runs 8 to 10 kept only cells on the receive clock in the branch regions,
 left the bank's read side and the host decode cells named after the output
