@@ -47,6 +47,9 @@ flow/floorplan.py of 7df361f, on the default eight placer threads.
 | one thread | release, --threads 1 | 7 | 1 | 80.65 | 100.29 | 114.12 | 109.08 | base a | identical |
 | fix a | committed | 8 | 1 | 90.14 | 112.63 | 119.29 | 130.91 | | |
 | fix b | committed | 8 | 1 | 90.14 | 112.63 | 119.29 | 130.91 | fix a | identical |
+| fix | committed | 8 | 2 | 97.21 | 112.46 | 122.35 | 123.18 | | |
+| fix | committed | 8 | 3 | 95.48 | 114.48 | 131.93 | 127.36 | | |
+| fix | committed | 8 | 4 | 96.59 | 120.16 | 127.57 | 127.44 | | |
 | fix a | committed | 7 | 1 | 86.63 | 100.96 | 115.96 | 106.35 | | |
 | fix b | committed | 7 | 1 | 86.63 | 100.96 | 115.96 | 106.35 | fix a | identical |
 | fix | committed | 7 | 2 | 79.13 | 108.07 | 106.12 | 107.60 | | |
@@ -133,6 +136,7 @@ a selected cell from its region, as the committed check reports it.
 | runs 7 and 11, all 16 (read again) | release | 0 to 2 | 0 to 1 | 2 to 6 | pass |
 | base a, grades 8 and 7 | release | 0 | 0 to 1 | 2 to 4 | pass |
 | fix a, grade 8 seed 1 | committed | 0 | 0 | 5 | pass |
+| fix, grade 8 seeds 2 to 4 | committed | 0 to 1 | 0 | 0 to 4 | pass |
 | fix a, grade 7 seed 1 | committed | 0 | 1 | 3 | pass |
 | fix b, grade 8 seed 1 | committed | 0 | 0 | 5 | pass |
 | fix b, grade 7 seed 1 | committed | 0 | 1 | 3 | pass |
@@ -155,9 +159,9 @@ match run 5's figures; its grade-7 placements and seed 1 were not read.
 
 ## Not checked
 
-- make full itself was not run with the committed flow. Grade 8 seeds 2 to
-  4 were not placed with the new branch regions, so the release bar on
-  grade 8 rests on seed 1 alone for now.
+- make full itself was not run with the committed flow; its eight runs were
+  made with flow/pnr.sh one by one, so figures.md, placement.png and the
+  routed-crossing list were not written for them.
 - The race was found by reading the tool's source and by the one run that
   departed at that step, and it was not reproduced. Of the runs kept in the
   build cache only runs 7 and 11 placed one netlist twice, and one of their
