@@ -26,6 +26,7 @@ class IrqService {
   static constexpr int64_t kIntervalPs   = 20000000;
   static constexpr int64_t kFirstMaskPs  = 20000000;
   static constexpr int64_t kMaskDelayPs  = 40000000;
+  static constexpr int64_t kQuietPs      = 20000000;
   static constexpr uint32_t kMaskAll     = 0xFFF;
   static constexpr uint32_t kMaskPartial = 0xEF7;
 

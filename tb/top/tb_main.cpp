@@ -367,11 +367,23 @@ int main(int argc, char** argv) {
   hooks.read_register = [&](uint16_t address) { return read_register(address); };
   hooks.write_register = [&](uint16_t address, uint32_t value) { write_register(address, value); };
   // interrupt service between the host actions
+  // No service starts within kQuietPs of the next action, so that every
+  // action is issued at its trace time as the cases of reset_edges and
+  // capture_resets need.
+  // With +no_irq_service the host does not serve irq_n during the actions,
+  // because capture_resets places its resets on single cycles and service
+  // traffic ahead of a reset request moves it by a clk_sys cycle.
+  const bool irq_service = std::strlen(context->commandArgsPlusMatch("no_irq_service")) == 0;
   auto run_serving = [&](int64_t until_ps) {
+    if (!irq_service) {
+      run_until(until_ps);
+      return;
+    }
     for (int64_t target = now; !finished && target < until_ps;) {
       target = std::min(until_ps, target + IrqService::kStepPs);
       run_until(target);
       if (finished) break;
+      if (until_ps - now < IrqService::kQuietPs) continue;
       host_limit_ps = now + 100000000;
       if (irq.mask_due(now)) write_register(kRegisterIrqMask, irq.take_mask());
       if (irq.service_due(now)) {
@@ -426,6 +438,9 @@ int main(int argc, char** argv) {
       host_lines.push_back("drain " + ns_text(now));
     }
   }
+  // Without the service the mask is written once, after the last action,
+  // so that the pin is still checked against its sources.
+  if (!irq_service && !finished) write_register(kRegisterIrqMask, IrqService::kMaskAll);
   run_serving(end_ps);
 
   // readout: drain, totals, registers and records
