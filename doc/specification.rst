@@ -3578,13 +3578,15 @@ these pins nor a placement region beside bank 1 has been tried.
 13.8 Placement regions
 ----------------------
 
-Each branch's receive logic and the output framer are kept in placement
-regions, which flow/floorplan.py gives nextpnr-ecp5 before placement
-(--pre-place). The regions are listed in the following table in tile
-coordinates of the device, x from 0 at the left edge to 126 at the right, y
-from 0 at the top to 95 at the bottom. Branch A's link pins sit at x = 0 and
-branch B's at x = 126, both on rows 38 to 44, and the output link's at x = 0
-on rows 71 to 77 (the Trellis I/O database).
+Each branch's receive logic, the output framer, the QSPI target and the
+HyperRAM controller are kept in placement regions, which flow/floorplan.py
+gives nextpnr-ecp5 before placement (--pre-place). The regions are listed in
+the following table in tile coordinates of the device, x from 0 at the left
+edge to 126 at the right, y from 0 at the top to 95 at the bottom. Branch
+A's link pins sit at x = 0 and branch B's at x = 126, both on rows 38 to 44,
+the output link's at x = 0 on rows 71 to 77, the QSPI pins at y = 0 on
+columns 71 to 80 and the HyperRAM pins at y = 95 on columns 107 to 121 (the
+Trellis I/O database).
 
 ========  ========================  ==================================  ===================
 Region    Tiles                     Cells by name                       Clocks kept
@@ -3596,6 +3598,11 @@ branch_a  x 1 to 46, y 24 to 58     branch_a (link receiver, demapper,  clk_rx_a
 branch_b  x 80 to 125, y 24 to 58   branch_b, statistics.branches[1]    clk_rx_b, clk_dec
                                     .histogram
 output    x 1 to 30, y 62 to 93     framer (the output framer)          clk_sys
+qspi      x 64 to 86, y 1 to 10     board_controller (the QSPI target)  clk_sys
+hyperram  x 60 to 100, y 74 to 93   hyperram (the HyperRAM controller)  clk_sys, clk_sys90
+                                    and the controller's copy of the
+                                    clk_sys reset (clocks
+                                    .sys_reset_sync.copies[1])
 ========  ========================  ==================================  ===================
 
 Cells are chosen by name prefix and then by clock: a flip-flop on a clock
@@ -3643,6 +3650,19 @@ placer puts them on the route between the combiner and the block RAMs. The block
 clk_dec read data registers stay in the region. A flip-flop on the read
 address would also hold the LUTs in place but adds a cycle to the channel
 read of section 7.5.2, so it was not used.
+
+The QSPI target oversamples its pins in clk_sys, so nextpnr does not time
+its pad routes, and they enter the budget of section 12.5 instead. In run
+12 the target was placed far from bank 1, and its pad routes were three to
+seven times those of the budget (section 12.5.1). The qspi region keeps it
+beside its pins.
+
+The HyperRAM controller's copy of the clk_sys reset (section 12.3) drives
+252 loads inside the controller, but the static placer left it beside the
+original reset flip-flop, about 40 tiles from the median of its loads, and
+the route from there into the controller's bus logic was the longest clk_sys
+path of grade 7 (runs/full/run13_probes). The hyperram region holds the copy
+and the controller together where the placer had put the controller.
 
 The margin of six tiles is the largest distance seen. With the read address
 left free, the branch regions had no cell more than two tiles out and the

@@ -40,6 +40,19 @@
 # drew the scheduler's launch check towards it and lengthened clk_dec's
 # longest path to 9 to 10 ns of routing.
 #
+# The QSPI target is kept beside its pins (top edge, columns 71 to 80). It
+# oversamples SCLK, CS_N and IO in clk_sys, so its pad routes are not timed
+# by nextpnr but enter the interface budget, and in run 12 the target was
+# placed far from bank 1 with pad routes of 4.3 to 11.0 ns.
+#
+# The HyperRAM controller and its own copy of the clk_sys reset share a
+# region at the bottom, where the placer put the controller in run 12 and in
+# the probes of run 13. Without it the static placer left the reset copy
+# beside the original flip-flop, about 40 tiles from the median of its 252
+# loads, and the route from there into the controller's bus logic was the
+# longest clk_sys path of grade 7. The copy placed by hand at the controller
+# gave 108 to 111 MHz of clk_sys on grade 7 seeds 1 and 3.
+#
 # The I/O cells of the pins are fixed by the constraint file and are left
 # out, and so are the global clock buffers.
 
@@ -50,6 +63,8 @@ REGIONS = {
     "branch_b": (80, 24, 125, 58, ("branch_b.", "statistics.branches[1].histogram."), ("rxb_clk", "clk_dec"),
                  ("branch_b.bank.read_address", "branch_b.bank.read_enable")),
     "output": (1, 62, 30, 93, ("framer.",), ("clk_sys",), ()),
+    "qspi": (64, 1, 86, 10, ("board_controller.",), ("clk_sys",), ()),
+    "hyperram": (60, 74, 100, 93, ("hyperram.", "clocks.sys_reset_sync.copies[1]."), ("clk_sys",), ()),
 }
 
 SKIPPED_TYPES = {"TRELLIS_IO", "DCCA", "DCSC", "EHXPLLL", "IOLOGIC", "SIOLOGIC", "DELAYF", "DELAYG"}
