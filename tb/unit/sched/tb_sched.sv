@@ -678,6 +678,21 @@ module tb_sched;
       $fdisplay(log_file, "late %0d %0d", dut_framer.frame.seq, dut_framer.frame.reference_time);
   end
 
+  // a descriptor waiting at a clk_dec release is popped in the first cycle
+  logic dec_reset_previous = 1'b1;
+  int   release_pops = 0;
+
+  always @(posedge clk_dec) begin
+    if (dec_reset_previous && !dec_reset) begin
+      if (desc_valid_a && !desc_pop_a)
+        $error("tb_sched: branch A descriptor not popped in the first cycle after a clk_dec reset");
+      if (desc_valid_b && !desc_pop_b)
+        $error("tb_sched: branch B descriptor not popped in the first cycle after a clk_dec reset");
+      release_pops += int'(desc_valid_a) + int'(desc_valid_b);
+    end
+    dec_reset_previous <= dec_reset;
+  end
+
   int ready_peak = 0;
   always @(posedge clk_dec)
     if (int'(ready_queue_fill) > ready_peak)
@@ -726,6 +741,7 @@ module tb_sched;
     if (event_expected.size() != 0 || empty_expected != 0)
       $error("tb_sched: %0d codewords and %0d empty frames announced without their event",
              event_expected.size(), empty_expected);
+    $fdisplay(log_file, "release_pops %0d", release_pops);
     $fdisplay(log_file, "summary errors %0d cutoff %0d late %0d overflow %0d ready_peak %0d", error_flags,
               cutoff_miss_count, late_count, buffer_overflow, ready_peak);
     $fdisplay(log_file, "capture events %0d channel_reads %0d capture_read_waits %0d", event_count,

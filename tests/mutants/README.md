@@ -29,3 +29,11 @@ output, for the reason given.
 M8 (link trainer, the pass count after a deskew out of range) was missed by
 the receive bench until tb_link_deskew was added to `make rx-unit`, which
 spreads the lanes over eight bit phases for one pass.
+
+M7 (the scheduler's branch A head held through a clk_dec reset) was caught
+when it was drawn, but the scheduler's later rule that a copy no newer than
+its last announcement is discarded absorbed the stale head, and the row
+passed the scheduler bench. The bench now checks that a descriptor waiting
+at a clk_dec release is popped in the first cycle after it (case resets),
+and the row fails there: "branch A descriptor not popped in the first cycle
+after a clk_dec reset".
