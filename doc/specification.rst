@@ -3578,15 +3578,14 @@ these pins nor a placement region beside bank 1 has been tried.
 13.8 Placement regions
 ----------------------
 
-Each branch's receive logic, the output framer, the QSPI target and the
-HyperRAM controller are kept in placement regions, which flow/floorplan.py
-gives nextpnr-ecp5 before placement (--pre-place). The regions are listed in
-the following table in tile coordinates of the device, x from 0 at the left
-edge to 126 at the right, y from 0 at the top to 95 at the bottom. Branch
-A's link pins sit at x = 0 and branch B's at x = 126, both on rows 38 to 44,
-the output link's at x = 0 on rows 71 to 77, the QSPI pins at y = 0 on
-columns 71 to 80 and the HyperRAM pins at y = 95 on columns 107 to 121 (the
-Trellis I/O database).
+Each branch's receive logic and the output framer are kept in placement
+regions, which flow/floorplan.py gives nextpnr-ecp5 before placement
+(--pre-place), and one flip-flop is fixed to a site. The regions are listed
+in the following table in tile coordinates of the device, x from 0 at the
+left edge to 126 at the right, y from 0 at the top to 95 at the bottom.
+Branch A's link pins sit at x = 0 and branch B's at x = 126, both on rows 38
+to 44, and the output link's at x = 0 on rows 71 to 77 (the Trellis I/O
+database).
 
 ========  ========================  ==================================  ===================
 Region    Tiles                     Cells by name                       Clocks kept
@@ -3598,11 +3597,6 @@ branch_a  x 1 to 46, y 24 to 58     branch_a (link receiver, demapper,  clk_rx_a
 branch_b  x 80 to 125, y 24 to 58   branch_b, statistics.branches[1]    clk_rx_b, clk_dec
                                     .histogram
 output    x 1 to 30, y 62 to 93     framer (the output framer)          clk_sys
-qspi      x 64 to 86, y 1 to 10     board_controller (the QSPI target)  clk_sys
-hyperram  x 60 to 100, y 74 to 93   hyperram (the HyperRAM controller)  clk_sys, clk_sys90
-                                    and the controller's copy of the
-                                    clk_sys reset (clocks
-                                    .sys_reset_sync.copies[1])
 ========  ========================  ==================================  ===================
 
 Cells are chosen by name prefix and then by clock: a flip-flop on a clock
@@ -3651,18 +3645,23 @@ clk_dec read data registers stay in the region. A flip-flop on the read
 address would also hold the LUTs in place but adds a cycle to the channel
 read of section 7.5.2, so it was not used.
 
-The QSPI target oversamples its pins in clk_sys, so nextpnr does not time
-its pad routes, and they enter the budget of section 12.5 instead. In run
-12 the target was placed far from bank 1, and its pad routes were three to
-seven times those of the budget (section 12.5.1). The qspi region keeps it
-beside its pins.
+The HyperRAM controller's copy of the clk_sys reset (section 12.3,
+clocks.sys_reset_sync.copies[1].copy_register) is fixed at site
+X72/Y84/SLICEA.FF0, beside the controller's bus logic. It drives 252 loads
+inside the controller, but the static placer left it beside the original
+reset flip-flop, about 40 tiles from the median of its loads, and the route
+from there into the bus logic was the longest clk_sys path of grade 7; with
+the copy at that site grade 7 seeds 1 and 3 kept clk_sys at 108.3 and 110.8
+MHz (runs/full/run13_probes). flow/check_floorplan.py checks that the copy
+was placed at its site.
 
-The HyperRAM controller's copy of the clk_sys reset (section 12.3) drives
-252 loads inside the controller, but the static placer left it beside the
-original reset flip-flop, about 40 tiles from the median of its loads, and
-the route from there into the controller's bus logic was the longest clk_sys
-path of grade 7 (runs/full/run13_probes). The hyperram region holds the copy
-and the controller together where the placer had put the controller.
+Regions for that copy with the controller, and for the QSPI target beside
+bank 1, were tried and dropped: with both, all six probe runs stalled in the
+static placer's strict legalisation for more than 15 minutes and were
+stopped. The legaliser searches around a cell's position in the global
+solution, which ignores regions, so a cell placed far from its region may
+never be put back into it. The QSPI target is therefore not constrained,
+and its pad routes are those of section 12.5.1.
 
 The margin of six tiles is the largest distance seen. With the read address
 left free, the branch regions had no cell more than two tiles out and the

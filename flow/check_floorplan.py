@@ -103,6 +103,14 @@ def main():
             print("       outside: %s at %s" % (name, bel))
         if status != "ok":
             failures += 1
+
+    # fixed cells
+    for name, site in getattr(floorplan, "FIXED", {}).items():
+        bel = cells.get(name, {}).get("attributes", {}).get("NEXTPNR_BEL", "")
+        status = "ok" if bel == site else "FAIL"
+        print("%-4s fixed %s at %s, wanted %s" % (status, name, bel or "no location", site))
+        if status != "ok":
+            failures += 1
     return 1 if failures else 0
 
 

@@ -40,18 +40,16 @@
 # drew the scheduler's launch check towards it and lengthened clk_dec's
 # longest path to 9 to 10 ns of routing.
 #
-# The QSPI target is kept beside its pins (top edge, columns 71 to 80). It
-# oversamples SCLK, CS_N and IO in clk_sys, so its pad routes are not timed
-# by nextpnr but enter the interface budget, and in run 12 the target was
-# placed far from bank 1 with pad routes of 4.3 to 11.0 ns.
-#
-# The HyperRAM controller and its own copy of the clk_sys reset share a
-# region at the bottom, where the placer put the controller in run 12 and in
-# the probes of run 13. Without it the static placer left the reset copy
-# beside the original flip-flop, about 40 tiles from the median of its 252
-# loads, and the route from there into the controller's bus logic was the
-# longest clk_sys path of grade 7. The copy placed by hand at the controller
-# gave 108 to 111 MHz of clk_sys on grade 7 seeds 1 and 3.
+# The HyperRAM controller's copy of the clk_sys reset is fixed at the
+# controller's bus logic. Without it the static placer left the copy beside
+# the original flip-flop, about 40 tiles from the median of its 252 loads,
+# and the route from there into the bus logic was the longest clk_sys path
+# of grade 7. A region did not serve here: with regions for this copy and
+# for the QSPI target, all six probe runs stalled in the static placer's
+# strict legalisation for more than 15 minutes and were stopped. Its
+# legaliser searches around a cell's position in the global solution, which
+# ignores regions, so a cell placed far from its region may never be put
+# back into it.
 #
 # The I/O cells of the pins are fixed by the constraint file and are left
 # out, and so are the global clock buffers.
@@ -63,8 +61,11 @@ REGIONS = {
     "branch_b": (80, 24, 125, 58, ("branch_b.", "statistics.branches[1].histogram."), ("rxb_clk", "clk_dec"),
                  ("branch_b.bank.read_address", "branch_b.bank.read_enable")),
     "output": (1, 62, 30, 93, ("framer.",), ("clk_sys",), ()),
-    "qspi": (64, 1, 86, 10, ("board_controller.",), ("clk_sys",), ()),
-    "hyperram": (60, 74, 100, 93, ("hyperram.", "clocks.sys_reset_sync.copies[1]."), ("clk_sys",), ()),
+}
+
+# Cells fixed to one site: name, site (X/Y/slice.FF)
+FIXED = {
+    "clocks.sys_reset_sync.copies[1].copy_register": "X72/Y84/SLICEA.FF0",
 }
 
 SKIPPED_TYPES = {"TRELLIS_IO", "DCCA", "DCSC", "EHXPLLL", "IOLOGIC", "SIOLOGIC", "DELAYF", "DELAYG"}
@@ -93,6 +94,13 @@ def apply(ctx):
         if cell.type == "TRELLIS_FF" and "CLK" in cell.ports and cell.ports["CLK"].net is not None:
             clock = cell.ports["CLK"].net.name
         rows.append((name, cell.type, clock))
+    for name, site in FIXED.items():
+        try:
+            cell = ctx.cells[name]
+        except (KeyError, IndexError):
+            raise SystemExit("floorplan: fixed cell %s not in the netlist" % name)
+        cell.setAttr("BEL", site)
+        print("floorplan: %s fixed at %s" % (name, site))
     chosen = select(rows)
     for region, (x0, y0, x1, y1, _prefixes, _clocks, _free) in REGIONS.items():
         ctx.createRectangularRegion(region, x0, y0, x1, y1)
