@@ -100,7 +100,7 @@ The table gives each finding's failing case, severity, fix and coverage.
      - high
      - Every domain reset asserts and releases synchronously through two
        flip-flops in its own domain (specification 12.3).
-     - top-level trace resets and the rx unit bench's reset cases, run on the synchronous resets
+     - top-level trace resets (each domain reset alone in mid-traffic) and traces reset_edges and capture_resets (a QSPI access, a descriptor pop, statistics and capture requests and capture offers at each domain reset's edges, each seen to fail with its port's gate removed, runs/resets); scheduler bench check that a descriptor waiting at a clk_dec release is popped in the first cycle after it; the rx unit bench's reset cases
    * - R11
      - After a long outage of one branch the two slot counters differ, so
        reading both banks at one branch's slot decodes the wrong codeword.
@@ -167,3 +167,16 @@ The table gives each finding's failing case, severity, fix and coverage.
      - top-level trace resets (codeword 9045), now compared bit for bit with
        a zero payload; the status window of a few cycles is covered by
        reasoning only
+   * - R18
+     - The decoder's 52 block RAMs were PDPW16KD instances, which nextpnr
+       lowers with the read halves the other way round from Yosys's inferred
+       512 x 36 memories, so on the device one of the two groups would
+       return its words with the halves exchanged; no simulation of the RTL
+       or of the synthesized netlist can show it.
+     - high
+     - decoder_ram instantiates DP16KD in the pin order of Yosys's inferred
+       memories, so all 88 blocks share one order (specification 7.5.3).
+     - make bram-halves in CI: an inferred memory and decoder_ram packed by
+       nextpnr, their DP16KD cells simulated against the RTL, failing on the
+       earlier decoder_ram (runs/bram); which order the silicon has rests on
+       the tools' sources, not a device
