@@ -73,6 +73,37 @@ module DP16KD (
     parameter WID                 = 0;
     /* verilator lint_on UNUSEDPARAM */
 
+    // Pin inversions, which the model does not implement, so each must name
+    // its own pin. Yosys writes them all for a DP16KD instantiated in the RTL.
+    parameter DIA0MUX = "DIA0", DIA1MUX = "DIA1", DIA2MUX = "DIA2", DIA3MUX = "DIA3";
+    parameter DIA4MUX = "DIA4", DIA5MUX = "DIA5", DIA6MUX = "DIA6", DIA7MUX = "DIA7";
+    parameter DIA8MUX = "DIA8", DIA9MUX = "DIA9", DIA10MUX = "DIA10", DIA11MUX = "DIA11";
+    parameter DIA12MUX = "DIA12", DIA13MUX = "DIA13", DIA14MUX = "DIA14", DIA15MUX = "DIA15";
+    parameter DIA16MUX = "DIA16", DIA17MUX = "DIA17", ADA0MUX = "ADA0", ADA1MUX = "ADA1";
+    parameter ADA2MUX = "ADA2", ADA3MUX = "ADA3", ADA4MUX = "ADA4", ADA5MUX = "ADA5";
+    parameter ADA6MUX = "ADA6", ADA7MUX = "ADA7", ADA8MUX = "ADA8", ADA9MUX = "ADA9";
+    parameter ADA10MUX = "ADA10", ADA11MUX = "ADA11", ADA12MUX = "ADA12", ADA13MUX = "ADA13";
+    parameter CEAMUX = "CEA", OCEAMUX = "OCEA", WEAMUX = "WEA", RSTAMUX = "RSTA";
+    parameter CSA0MUX = "CSA0", CSA1MUX = "CSA1", CSA2MUX = "CSA2", DOA0MUX = "DOA0";
+    parameter DOA1MUX = "DOA1", DOA2MUX = "DOA2", DOA3MUX = "DOA3", DOA4MUX = "DOA4";
+    parameter DOA5MUX = "DOA5", DOA6MUX = "DOA6", DOA7MUX = "DOA7", DOA8MUX = "DOA8";
+    parameter DOA9MUX = "DOA9", DOA10MUX = "DOA10", DOA11MUX = "DOA11", DOA12MUX = "DOA12";
+    parameter DOA13MUX = "DOA13", DOA14MUX = "DOA14", DOA15MUX = "DOA15", DOA16MUX = "DOA16";
+    parameter DOA17MUX = "DOA17", DIB0MUX = "DIB0", DIB1MUX = "DIB1", DIB2MUX = "DIB2";
+    parameter DIB3MUX = "DIB3", DIB4MUX = "DIB4", DIB5MUX = "DIB5", DIB6MUX = "DIB6";
+    parameter DIB7MUX = "DIB7", DIB8MUX = "DIB8", DIB9MUX = "DIB9", DIB10MUX = "DIB10";
+    parameter DIB11MUX = "DIB11", DIB12MUX = "DIB12", DIB13MUX = "DIB13", DIB14MUX = "DIB14";
+    parameter DIB15MUX = "DIB15", DIB16MUX = "DIB16", DIB17MUX = "DIB17", ADB0MUX = "ADB0";
+    parameter ADB1MUX = "ADB1", ADB2MUX = "ADB2", ADB3MUX = "ADB3", ADB4MUX = "ADB4";
+    parameter ADB5MUX = "ADB5", ADB6MUX = "ADB6", ADB7MUX = "ADB7", ADB8MUX = "ADB8";
+    parameter ADB9MUX = "ADB9", ADB10MUX = "ADB10", ADB11MUX = "ADB11", ADB12MUX = "ADB12";
+    parameter ADB13MUX = "ADB13", CEBMUX = "CEB", OCEBMUX = "OCEB", WEBMUX = "WEB";
+    parameter RSTBMUX = "RSTB", CSB0MUX = "CSB0", CSB1MUX = "CSB1", CSB2MUX = "CSB2";
+    parameter DOB0MUX = "DOB0", DOB1MUX = "DOB1", DOB2MUX = "DOB2", DOB3MUX = "DOB3";
+    parameter DOB4MUX = "DOB4", DOB5MUX = "DOB5", DOB6MUX = "DOB6", DOB7MUX = "DOB7";
+    parameter DOB8MUX = "DOB8", DOB9MUX = "DOB9", DOB10MUX = "DOB10", DOB11MUX = "DOB11";
+    parameter DOB12MUX = "DOB12", DOB13MUX = "DOB13", DOB14MUX = "DOB14", DOB15MUX = "DOB15";
+    parameter DOB16MUX = "DOB16", DOB17MUX = "DOB17";
     parameter [319:0] INITVAL_00 = 320'h0;
     parameter [319:0] INITVAL_01 = 320'h0;
     parameter [319:0] INITVAL_02 = 320'h0;
@@ -173,6 +204,45 @@ module DP16KD (
             $fatal(1, "DP16KD %m: WRITEMODE %s/%s not supported", WRITEMODE_A, WRITEMODE_B);
         if (CLKAMUX != "CLKA" && !INVERT_A || CLKBMUX != "CLKB" && !INVERT_B)
             $fatal(1, "DP16KD %m: CLKAMUX %s or CLKBMUX %s not supported", CLKAMUX, CLKBMUX);
+        if (DIA0MUX != "DIA0" || DIA1MUX != "DIA1" || DIA2MUX != "DIA2" ||
+            DIA3MUX != "DIA3" || DIA4MUX != "DIA4" || DIA5MUX != "DIA5" ||
+            DIA6MUX != "DIA6" || DIA7MUX != "DIA7" || DIA8MUX != "DIA8" ||
+            DIA9MUX != "DIA9" || DIA10MUX != "DIA10" || DIA11MUX != "DIA11" ||
+            DIA12MUX != "DIA12" || DIA13MUX != "DIA13" || DIA14MUX != "DIA14" ||
+            DIA15MUX != "DIA15" || DIA16MUX != "DIA16" || DIA17MUX != "DIA17" ||
+            ADA0MUX != "ADA0" || ADA1MUX != "ADA1" || ADA2MUX != "ADA2" ||
+            ADA3MUX != "ADA3" || ADA4MUX != "ADA4" || ADA5MUX != "ADA5" ||
+            ADA6MUX != "ADA6" || ADA7MUX != "ADA7" || ADA8MUX != "ADA8" ||
+            ADA9MUX != "ADA9" || ADA10MUX != "ADA10" || ADA11MUX != "ADA11" ||
+            ADA12MUX != "ADA12" || ADA13MUX != "ADA13" || CEAMUX != "CEA" ||
+            OCEAMUX != "OCEA" || WEAMUX != "WEA" || RSTAMUX != "RSTA" ||
+            CSA0MUX != "CSA0" || CSA1MUX != "CSA1" || CSA2MUX != "CSA2" ||
+            DOA0MUX != "DOA0" || DOA1MUX != "DOA1" || DOA2MUX != "DOA2" ||
+            DOA3MUX != "DOA3" || DOA4MUX != "DOA4" || DOA5MUX != "DOA5" ||
+            DOA6MUX != "DOA6" || DOA7MUX != "DOA7" || DOA8MUX != "DOA8" ||
+            DOA9MUX != "DOA9" || DOA10MUX != "DOA10" || DOA11MUX != "DOA11" ||
+            DOA12MUX != "DOA12" || DOA13MUX != "DOA13" || DOA14MUX != "DOA14" ||
+            DOA15MUX != "DOA15" || DOA16MUX != "DOA16" || DOA17MUX != "DOA17" ||
+            DIB0MUX != "DIB0" || DIB1MUX != "DIB1" || DIB2MUX != "DIB2" ||
+            DIB3MUX != "DIB3" || DIB4MUX != "DIB4" || DIB5MUX != "DIB5" ||
+            DIB6MUX != "DIB6" || DIB7MUX != "DIB7" || DIB8MUX != "DIB8" ||
+            DIB9MUX != "DIB9" || DIB10MUX != "DIB10" || DIB11MUX != "DIB11" ||
+            DIB12MUX != "DIB12" || DIB13MUX != "DIB13" || DIB14MUX != "DIB14" ||
+            DIB15MUX != "DIB15" || DIB16MUX != "DIB16" || DIB17MUX != "DIB17" ||
+            ADB0MUX != "ADB0" || ADB1MUX != "ADB1" || ADB2MUX != "ADB2" ||
+            ADB3MUX != "ADB3" || ADB4MUX != "ADB4" || ADB5MUX != "ADB5" ||
+            ADB6MUX != "ADB6" || ADB7MUX != "ADB7" || ADB8MUX != "ADB8" ||
+            ADB9MUX != "ADB9" || ADB10MUX != "ADB10" || ADB11MUX != "ADB11" ||
+            ADB12MUX != "ADB12" || ADB13MUX != "ADB13" || CEBMUX != "CEB" ||
+            OCEBMUX != "OCEB" || WEBMUX != "WEB" || RSTBMUX != "RSTB" ||
+            CSB0MUX != "CSB0" || CSB1MUX != "CSB1" || CSB2MUX != "CSB2" ||
+            DOB0MUX != "DOB0" || DOB1MUX != "DOB1" || DOB2MUX != "DOB2" ||
+            DOB3MUX != "DOB3" || DOB4MUX != "DOB4" || DOB5MUX != "DOB5" ||
+            DOB6MUX != "DOB6" || DOB7MUX != "DOB7" || DOB8MUX != "DOB8" ||
+            DOB9MUX != "DOB9" || DOB10MUX != "DOB10" || DOB11MUX != "DOB11" ||
+            DOB12MUX != "DOB12" || DOB13MUX != "DOB13" || DOB14MUX != "DOB14" ||
+            DOB15MUX != "DOB15" || DOB16MUX != "DOB16" || DOB17MUX != "DOB17")
+            $fatal(1, "DP16KD %m: pin inversion not supported");
         if (DECODE_TEXT_A[39:24] != "0b" || DECODE_TEXT_B[39:24] != "0b")
             $fatal(1, "DP16KD %m: CSDECODE %s/%s not of the form 0bXYZ", CSDECODE_A, CSDECODE_B);
     end
