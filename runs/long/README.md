@@ -1,17 +1,23 @@
 # Full-length runs
 
-`make tb-long` at commit dd0b1f9 ran the two long traces of
-tests/cases/long_traces.txt on the whole image in Verilator, each compared
-with the model as the CI traces are, and tb/top/long_report.py read the rates
-and output timing from the run folders. Both traces passed every check and
-matched the model bit for bit (fading_long in 892 s of wall time for 63.5 ms
-simulated, events_long in 257 s for 19.3 ms; both include the readout of the
-totals and records over QSPI).
+`make tb-long` at commit 9166c31, the RTL of release 1.0, from a fresh clone,
+ran the two long traces of tests/cases/long_traces.txt on the whole image in
+Verilator, each compared with the model as the CI traces are, and
+tb/top/long_report.py read the rates and output timing from the run folders.
+Both traces passed every check and matched the model bit for bit
+(fading_long in 627 s of wall time for 63.5 ms simulated, events_long in
+232 s for 19.3 ms; both include the readout of the totals and records over
+QSPI, and the machine was shared with the full-size run).
 
 | Trace | Frames | Frame rate (/s) | Descriptors A, B | Codeword rate A, B (/s) | Coded rate A, B (Mb/s) | Header errors or dead A, B | Rule pin: frames, error (ns) | Rule spacing: frames | Against RT (ns) |
 |---|---|---|---|---|---|---|---|---|---|
 | fading_long | 2998 | 86,808 | 2990, 2989 | 86,602, 86,544 | 199.5, 199.4 | 7, 9 | 1539, -2.6 to +12.5 | 1458 | -0.000 to +0.001 |
-| events_long | 1477 | 85,623 | 1362, 1347 | 78,947, 78,130 | 181.9, 180.0 | 94, 133 | 1356, -11.0 to +7.8 | 120 | +0.000 to +0.001 |
+| events_long | 1477 | 85,623 | 1362, 1347 | 78,947, 78,130 | 181.9, 180.0 | 94, 133 | 1360, -18.8 to +6.1 | 116 | +0.000 to +0.001 |
+
+The fading_long row is the same as in the earlier runs below. In events_long, which has resets and outages, four more frames
+were timed against A's pin time (1,360 against 1,356) and their error range
+moved from -11.0 to +7.8 ns to -18.8 to +6.1 ns, within the 50 ns of the
+check.
 
 The coded rate is the stamp rate of each branch's accepted descriptors times
 2,304 bits. Each branch falls short of 86,806 codewords per second by exactly
@@ -30,7 +36,7 @@ every other frame was spaced from its predecessor by the stamp difference
 within 50 ns (1,458 frames timed by spacing, one bounded). The reference time
 of every frame equalled the testbench's own reconstruction within 1 ps.
 
-At this commit branch A's first codeword (64002) arrived only on branch B,
+In both runs branch A's first codeword (64002) arrived only on branch B,
 because A's training finished a little later than B's. The timeline was
 therefore anchored on B's stamp, 1.80 µs after A's target, and the nominated
 branch A pulled it back at the slew limit of section 8.7 over the following
@@ -47,10 +53,10 @@ frames, 120 frames timed by spacing and a longest rejoin of 107.9 µs.
 Not run: traces longer than 3,000 codewords, and the long traces on the
 synthesized netlist.
 
-## Repeated on the restructured RTL
+## Earlier runs
 
-`make tb-long` ran again on the RTL of commit 642d59f, which is the
-release RTL (ranking decision stage, framer header decision on the byte
+`make tb-long` ran on the RTL of commit 642d59f, the RTL of the
+previous release (ranking decision stage, framer header decision on the byte
 after the CRC byte, Gray-code FIFO flags, output framer's registered
 next-head distance, registered statistics drain launch and taken count).
 Both traces passed every check and matched the model bit for bit
