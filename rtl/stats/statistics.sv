@@ -57,8 +57,10 @@ module statistics
     $error("statistics: totals map does not allow the concatenated address");
   end
 
-  localparam logic [3:0]  RESET_SHIFT [HISTOGRAMS] = '{4'd0, 4'd0, 4'd0, 4'd0, 4'd3};
-  localparam logic [7:0]  BIN_COUNT  [HISTOGRAMS] = '{8'd16, 8'd16, 8'd16, 8'd8, 8'd64};
+  // Tables are packed, histogram 0 in the low bits, because Icarus takes no
+  // unpacked array parameter.
+  localparam logic [4*HISTOGRAMS-1:0] RESET_SHIFTS = {4'd3, 4'd0, 4'd0, 4'd0, 4'd0};
+  localparam logic [8*HISTOGRAMS-1:0] BIN_COUNTS   = {8'd64, 8'd8, 8'd16, 8'd16, 8'd16};
 
   localparam logic [7:0] CONTROL_OFFSET = 8'h80;
   localparam logic [7:0] STATUS_OFFSET  = 8'h84;
@@ -129,7 +131,7 @@ module statistics
     if (sys_reset) begin
       for (int histogram = 0; histogram < HISTOGRAMS; histogram++) begin
         offset[histogram] <= '0;
-        shift[histogram]  <= RESET_SHIFT[histogram];
+        shift[histogram]  <= RESET_SHIFTS[4*histogram +: 4];
       end
       enable          <= 1'b1;
       total_saturated <= '0;
@@ -171,7 +173,7 @@ module statistics
         if (register_offset == 8'(16 * histogram + 4))
           reg_read_data <= {28'd0, shift[histogram]};
         if (register_offset == 8'(16 * histogram + 8))
-          reg_read_data <= {24'd0, BIN_COUNT[histogram]};
+          reg_read_data <= {24'd0, BIN_COUNTS[8*histogram +: 8]};
       end
       if (register_offset == CONTROL_OFFSET)
         reg_read_data <= {31'd0, enable};
