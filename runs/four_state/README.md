@@ -62,3 +62,17 @@ request bit found without the adder.
 
     four-state: 5500 clk_sys cycles checked, 0 unknown values
     four-state: pass
+
+## Run 5, release 1.0 (commit e0266e3)
+
+From a fresh clone of the release's RTL (commit 9166c31) Icarus 13 stopped
+at compilation with "sorry: unpacked array parameters are not supported
+yet" on two tables of the statistics unit (reset shifts and bin counts),
+whose lines had not changed since run 4's commit; why run 4 compiled them
+was not found. The tables are now packed vectors. Yosys gives the same
+cells with the same types, parameters and connections from both forms
+(flow/compare_runs.py on the two netlists), and the statistics bench passes
+on both widths. The run on the packed tables:
+
+    four-state: 5500 clk_sys cycles checked, 0 unknown values
+    four-state: pass
