@@ -6,6 +6,13 @@
 // Every block runs in 512 x 36 mode with REGMODE OUTREG, so read data appears
 // two cycles after its address. A read of the address written in the same
 // cycle returns the old word.
+//
+// In the 36-bit form the low half leaves on DOA and the high half on DOB, and
+// each half has its port's output register setting. Both ports are set to
+// OUTREG with their output clock enables tied high, as nextpnr sets both
+// REGMODEs from the single REGMODE of a PDPW16KD; with port A left at NOREG
+// the place-and-route timing gives DOA the unregistered clock-to-out, and the
+// low half would arrive a cycle before the high half.
 
 module decoder_ram #(
   parameter int WIDTH = 36
@@ -42,7 +49,7 @@ module decoder_ram #(
     DP16KD #(
       .DATA_WIDTH_A        (36),
       .DATA_WIDTH_B        (36),
-      .REGMODE_A           ("NOREG"),
+      .REGMODE_A           ("OUTREG"),
       .REGMODE_B           ("OUTREG"),
       .RESETMODE           ("SYNC"),
       .ASYNC_RESET_RELEASE ("SYNC"),
@@ -53,7 +60,7 @@ module decoder_ram #(
       .CLKA (clk),
       .CEA  (write_enable),
       .WEA  (1'b1),
-      .OCEA (1'b0),
+      .OCEA (1'b1),
       .RSTA (1'b0),
       .CSA0 (1'b0), .CSA1 (1'b0), .CSA2 (1'b0),
       .ADA0 (1'b1), .ADA1 (1'b1), .ADA2 (1'b1), .ADA3 (1'b1), .ADA4 (1'b0),

@@ -30,7 +30,12 @@
 // matches CSDECODE_x. In NORMAL mode a write leaves it unchanged, in
 // WRITETHROUGH it takes the new data and in READBEFOREWRITE the old data.
 // NOREG gives read data one clock after the address, OUTREG two clocks, with
-// the output register enabled by OCEx. RSTx clears the latch and the output
+// the output register enabled by OCEx. In the 36-bit form the model reads
+// the whole word through port B's latch and register, so it requires
+// REGMODE_A equal to REGMODE_B (the pseudo dual-port cell has one REGMODE,
+// which nextpnr copies to both) and, under OUTREG, OCEA held high (nextpnr
+// connects the PDPW16KD's OCER to OCEB and leaves OCEA at its tie, 1). A
+// setting that would let the two halves differ in latency stops the run. RSTx clears the latch and the output
 // register and blocks a write on the same edge, ungated by CEx. A read that
 // meets a write of the other port in the same time step returns old data.
 // Two writes of one bit in the same time step leave either value.
@@ -198,6 +203,9 @@ module DP16KD (
             $fatal(1, "DP16KD %m: DATA_WIDTH %0d/%0d not supported", DATA_WIDTH_A, DATA_WIDTH_B);
         if (REGMODE_A != "NOREG" && !OUTREG_A || REGMODE_B != "NOREG" && !OUTREG_B)
             $fatal(1, "DP16KD %m: REGMODE %s/%s not supported", REGMODE_A, REGMODE_B);
+        if (DATA_WIDTH_B == 36 && OUTREG_A != OUTREG_B)
+            $fatal(1, "DP16KD %m: REGMODE %s/%s in the 36-bit form, whose halves would differ in latency",
+                   REGMODE_A, REGMODE_B);
         if (RESETMODE != "SYNC" && !ASYNC)
             $fatal(1, "DP16KD %m: RESETMODE %s not supported", RESETMODE);
         if (MODE_A == 0 && WRITEMODE_A != "NORMAL" || MODE_B == 0 && WRITEMODE_B != "NORMAL")
@@ -381,6 +389,8 @@ module DP16KD (
             latch_b    <= '0;
             register_b <= '0;
         end else begin
+            if (DATA_WIDTH_B == 36 && OUTREG_B && OCEA !== 1'b1)
+                $error("DP16KD %m: OCEA not high in the 36-bit form with OUTREG (t=%0t)", $time);
             if (OUTREG_B && OCEB) register_b <= latch_b;
             if (CEB && select_b == DECODE_B) begin
                 base       = row_of(DATA_WIDTH_B, address_b);

@@ -17,6 +17,9 @@
 // rising edge with OCER high (latency 2). RST clears the read side only. A
 // read in the same time step as a write of the same word returns the old
 // word, also across the two clocks.
+//
+// REGMODE goes to both ports of the DP16KD and OCEA is tied high, as
+// nextpnr does when it lowers the cell (it connects OCER to OCEB).
 module PDPW16KD (
     input  DI35, DI34, DI33, DI32, DI31, DI30, DI29, DI28, DI27,
            DI26, DI25, DI24, DI23, DI22, DI21, DI20, DI19, DI18,
@@ -126,7 +129,7 @@ module PDPW16KD (
     DP16KD #(
         .DATA_WIDTH_A        (36),
         .DATA_WIDTH_B        (36),
-        .REGMODE_A           ("NOREG"),
+        .REGMODE_A           (REGMODE),
         .REGMODE_B           (REGMODE),
         .RESETMODE           (RESETMODE),
         .ASYNC_RESET_RELEASE (ASYNC_RESET_RELEASE),
@@ -213,7 +216,7 @@ module PDPW16KD (
         .ADB0(ADR0), .ADB1(ADR1), .ADB2(ADR2), .ADB3(ADR3), .ADB4(ADR4), .ADB5(ADR5),
         .ADB6(ADR6), .ADB7(ADR7), .ADB8(ADR8), .ADB9(ADR9), .ADB10(ADR10), .ADB11(ADR11),
         .ADB12(ADR12), .ADB13(ADR13),
-        .CEA(CEW), .OCEA(1'b0), .CLKA(CLKW), .WEA(1'b1), .RSTA(1'b0),
+        .CEA(CEW), .OCEA(1'b1), .CLKA(CLKW), .WEA(1'b1), .RSTA(1'b0),
         .CSA2(CSW2), .CSA1(CSW1), .CSA0(CSW0),
         .CEB(CER), .OCEB(OCER), .CLKB(CLKR), .WEB(1'b0), .RSTB(RST),
         .CSB2(CSR2), .CSB1(CSR1), .CSB0(CSR0),

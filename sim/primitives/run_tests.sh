@@ -87,6 +87,43 @@ run_icarus() {
     fi
 }
 
+# A refused setting passes only when the model's own message appears in the
+# log, under each simulator.
+run_refused() {
+    local case=$1 message=$2
+    local dir=$out/refused/$case
+    local log=$dir/run.log
+    rm -rf "$dir"; mkdir -p "$dir"
+    : >"$log"
+    local ok=1
+    if require verilator >>"$log" 2>&1 &&
+       timeout 900 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-ZERODLY -GCASE="$case" \
+            -I"$tests" --top-module tb_dp16kd_refused -Mdir "$dir/obj" -o sim \
+            "$tests/tb_dp16kd_refused.sv" "${models[@]}" >>"$dir/build.log" 2>&1; then
+        timeout 600 "$dir/obj/sim" >"$dir/verilator.log" 2>&1
+        grep -q -F "$message" "$dir/verilator.log" || ok=0
+        cat "$dir/verilator.log" >>"$log"
+    else
+        ok=0
+    fi
+    if require iverilog >>"$log" 2>&1 &&
+       timeout 600 iverilog -g2012 -Ptb_dp16kd_refused.CASE="$case" \
+            -I"$tests" -s tb_dp16kd_refused -o "$dir/sim.vvp" \
+            "$tests/tb_dp16kd_refused.sv" "${models[@]}" >>"$dir/build.log" 2>&1; then
+        timeout 600 vvp -n "$dir/sim.vvp" >"$dir/icarus.log" 2>&1
+        grep -q -F "$message" "$dir/icarus.log" || ok=0
+        cat "$dir/icarus.log" >>"$log"
+    else
+        ok=0
+    fi
+    if [ $ok = 1 ]; then
+        record "refused 36-bit setting $case" pass "$log"
+    else
+        cat "$dir/build.log" >>"$log" 2>/dev/null
+        record "refused 36-bit setting $case" fail "$log"
+    fi
+}
+
 # ----------------------------------------------------------------------------
 # Lint of the models
 # ----------------------------------------------------------------------------
@@ -183,6 +220,8 @@ for tb in tb_iddrx1f tb_oddrx1f tb_delayf tb_delay_forms tb_ehxplll \
 done
 
 spawn check_initval
+spawn run_refused 0 "whose halves would differ in latency"
+spawn run_refused 1 "OCEA not high in the 36-bit form"
 
 spawn run_mutant iddr_swapped IDDRX1F.sv \
     "    assign Q0 = q0_reg;" "    assign Q0 = q1_reg;" tb_iddrx1f

@@ -26,7 +26,7 @@ module tb_dp16kd_case #(
 
     logic        clk_a = 1'b0;
     logic        clk_b = 1'b0;
-    logic        ce_a = 1'b0, oce_a = 1'b0, we_a = 1'b0, rst_a = 1'b0;
+    logic        ce_a = 1'b0, oce_a = PSEUDO && OUTREG_B, we_a = 1'b0, rst_a = 1'b0;
     logic        ce_b = 1'b0, oce_b = 1'b0, we_b = 1'b0, rst_b = 1'b0;
     logic [2:0]  cs_a = '0;
     logic [13:0] address_a = '0, address_b = '0;
@@ -190,7 +190,7 @@ module tb_dp16kd_case #(
 
     always @(negedge edge_a) begin
         ce_a      <= $urandom_range(3) != 0;
-        oce_a     <= $urandom_range(4) != 0;
+        oce_a     <= PSEUDO && OUTREG_B || $urandom_range(4) != 0;
         we_a      <= WIDTH_A == 36 || $urandom_range(4) < 2;
         rst_a     <= $urandom_range(24) == 0;
         cs_a      <= $urandom_range(1) != 0 ? DECODE_A : 3'($urandom);
@@ -231,7 +231,7 @@ module tb_dp16kd;
     tb_dp16kd_case #(.WIDTH_A(9), .WIDTH_B(1)) mixed_9_1 ();
     tb_dp16kd_case #(.WIDTH_A(18), .WIDTH_B(4), .MODE_A(1)) mixed_18_4 ();
     tb_dp16kd_case #(.WIDTH_A(4), .WIDTH_B(18), .ASYNC(1)) mixed_4_18 ();
-    tb_dp16kd_case #(.WIDTH_A(36), .WIDTH_B(36), .OUTREG_B(1)) pseudo_36 ();
+    tb_dp16kd_case #(.WIDTH_A(36), .WIDTH_B(36), .OUTREG_A(1), .OUTREG_B(1)) pseudo_36 ();
     tb_dp16kd_case #(.WIDTH_A(36), .WIDTH_B(9)) pseudo_36_9 ();
     tb_dp16kd_case #(.WIDTH_A(18), .WIDTH_B(18), .INVERT_A(1), .DECODE_A(3'b110)) inverted_select ();
 
