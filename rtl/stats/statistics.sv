@@ -358,6 +358,16 @@ module statistics
     else if (event_valid && event_full)
       event_lost <= 1'b1;
 
+  // The codeword histograms' settings, element by element, because Icarus 13
+  // takes no array slice on a port
+  logic [15:0] codeword_offset [3];
+  logic [3:0]  codeword_shift  [3];
+
+  for (genvar index = 0; index < 3; index++) begin : codeword_settings
+    assign codeword_offset[index] = offset[index + 2];
+    assign codeword_shift[index]  = shift[index + 2];
+  end
+
   stats_codeword #(.BIN_WIDTH(BIN_WIDTH)) codeword (
     .clk_sys              (clk_sys),
     .sys_reset            (sys_reset),
@@ -366,8 +376,8 @@ module statistics
     .event_pop            (event_pop),
     .capture_dropped_busy (capture_dropped_busy),
     .enable               (enable),
-    .offset               (offset[2:4]),
-    .shift                (shift[2:4]),
+    .offset               (codeword_offset),
+    .shift                (codeword_shift),
     .drain_start          (codeword_drain_start),
     .drain_sweeping       (codeword_sweeping),
     .queue_valid          (queue_valid),

@@ -86,7 +86,9 @@ module stats_llr_histogram #(
         upper[copy] <= magnitude(llr[5*(copy+4) +: 5]);
       end
     else if (phase == 2'd1)
-      lower <= upper;
+      // element by element, because Icarus 13 takes no whole-array assignment
+      for (int copy = 0; copy < COPIES; copy++)
+        lower[copy] <= upper[copy];
 
     if (rx_reset)
       phase <= 2'd0;

@@ -57,7 +57,7 @@ tb-long: tb-build refmodel
 # The instrumented model runs slower, hence its own time limit.
 TB_COVERAGE_LIMIT ?= 600
 
-tb-coverage: tb-build-coverage
+tb-coverage: tb-build-coverage refmodel
 	rm -rf $(TB_DIR)/coverage
 	TB_COVERAGE=1 $(TB_RUN) $(TB_CI_LIST) $(TB_COVERAGE_LIMIT) $(TB_COV_BIN) $(TB_DIR)/coverage; \
 	  echo $$? > $(TB_DIR)/coverage_traces.status
