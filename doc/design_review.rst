@@ -16,7 +16,8 @@ accepted and the plan was changed. Rows R1 to R9 come from the first review,
 and rows R10 to R14 from a second reading of the plan. Rows R15 to R17 were
 found later by reasoning through the scheduler's reset and outage cases
 against the RTL, and each was reproduced by a top-level trace before its
-fix. A row's coverage names
+fix. Rows R18 and R19 were found by reading the synthesis and
+place-and-route tools' block RAM mapping against the decoder's memories. A row's coverage names
 tests as they exist, and a row stays open until its test exists and passes.
 
 The table gives each finding's failing case, severity, fix and coverage.
@@ -180,3 +181,17 @@ The table gives each finding's failing case, severity, fix and coverage.
        nextpnr, their DP16KD cells simulated against the RTL, failing on the
        earlier decoder_ram (runs/bram); which order the silicon has rests on
        the tools' sources, not a device
+   * - R19
+     - The decoder's DP16KD instances set REGMODE_B to OUTREG and left
+       REGMODE_A at NOREG. In the 36-bit form the low half leaves on DOA
+       under port A's setting, so it would arrive a cycle before the high
+       half; the DP16KD model read the whole word through port B and no
+       simulation showed it.
+     - high
+     - Both ports OUTREG with both output clock enables high, as nextpnr
+       sets a PDPW16KD's single REGMODE on both (specification 7.5.3).
+     - primitive model tests: refused 36-bit settings 0 and 1 (the model
+       stops on differing REGMODEs and on OCEA low under OUTREG);
+       make bram-halves, seen to stop on the earlier decoder_ram setting
+       (runs/bram, section 5); the silicon's register for DOA was not
+       measured on a device

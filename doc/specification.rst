@@ -995,7 +995,11 @@ The memories that were built are listed below. The EBR count is 52 of the 56
 in the estimate. Every block is a DP16KD in 36-bit pseudo-dual-port mode,
 instantiated with the pin order that Yosys gives an inferred memory (bits
 17:0 on DIA and DOA), because nextpnr lowers a PDPW16KD with its read halves
-exchanged.
+exchanged. Both ports are set to OUTREG with OCEA and OCEB tied high: in this
+form the low half leaves on DOA under port A's output register setting and the
+high half on DOB under port B's, so the two settings must agree for the word
+to arrive whole two cycles after its address. A PDPW16KD has a single REGMODE,
+which nextpnr copies to both ports.
 
 =====================  ==========================================  ========================  ====
 Memory                 Organization                                Cells                     EBR

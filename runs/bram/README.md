@@ -127,3 +127,32 @@ exchanges that show on each memory by itself.
 The order shared by every block is Yosys's, which kept inferred 36-bit
 memories with bits 17:0 on DOA through both of its mappers. That it is also
 the silicon's order rests on that history and was not measured on a device.
+
+## 5. Output register of the low half
+
+The fix above set REGMODE_B to OUTREG and left REGMODE_A at NOREG with OCEA
+low. In the 36-bit form the low half leaves on DOA, which has port A's
+output register setting: nextpnr timed DOA with the unregistered
+clock-to-out (4.85 ns on the hard-decision memory in the out-of-context
+decoder run at 9166c31), so in the device the low half would arrive one
+cycle before the high half. The simulations above did not see it, because
+the DP16KD model read the whole 36-bit word through port B's latch and
+register. A PDPW16KD has one REGMODE, and nextpnr copies it to both ports
+and connects OCER to OCEB, leaving OCEA at its tie of 1 (ecp5/pack.cc of
+nextpnr, read in the stored source, not in the installed binary).
+
+Commit 8e45ced sets REGMODE_A to OUTREG with OCEA tied high, like port B.
+The DP16KD model now stops on a 36-bit form whose REGMODEs differ and
+reports an error when OCEA is low under OUTREG; the PDPW16KD model lowers
+as nextpnr does. The primitive tests' refused cases 0 and 1 show the two
+messages under Verilator and Icarus, and `make bram-halves` on a clone of
+8e45ced with decoder_ram set back to NOREG and OCEA low stops in the packed
+netlist's simulation:
+
+    %Fatal: ... packed_netlist.memory_0: REGMODE NOREG/OUTREG in the 36-bit form, whose halves would differ in latency
+    bram: packed stopped with an error
+    bram: the two lowerings disagree
+
+Which register the silicon applies to DOA in the 36-bit form was not
+measured on a device; with both ports set alike and both clock enables
+high, either reading gives a latency of two cycles for the whole word.
