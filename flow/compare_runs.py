@@ -92,11 +92,22 @@ def compare_netlists(first, second):
     changed = sorted(name for name in names if name in cells[0] and name in cells[1]
                      and any(cells[0][name].get(key) != cells[1][name].get(key)
                              for key in ("type", "parameters", "connections")))
-    print("netlists differ: cells %d, in one only %d, with another type, parameter or connection %d"
+    print("cells %d, in one netlist only %d, with another type, parameter or connection %d"
           % (len(names), len(missing), len(changed)))
     for name in (missing + changed)[:5]:
         print("  %s" % name)
-    return 1 + len(missing) + len(changed)
+    if missing or changed:
+        return len(missing) + len(changed)
+    # Same cells: the nets must carry the same names and bits as well, and
+    # only attributes (source positions) may differ.
+    nets = [{name: net.get("bits") for name, net in module.get("netnames", {}).items()} for module in modules]
+    ports = [{name: (port.get("direction"), port.get("bits")) for name, port in module.get("ports", {}).items()}
+             for module in modules]
+    if nets[0] != nets[1] or ports[0] != ports[1]:
+        print("netlists differ in their net names, port list or net bits")
+        return 1
+    print("same cells, parameters, connections, nets and ports; only attributes differ")
+    return 0
 
 
 def main():

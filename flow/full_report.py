@@ -121,6 +121,30 @@ def main():
         hold = "no violation" if not run["hold"] else f"{len(run['hold'])} violation lines"
         table.append(f"| {speed} | {seed} | " + " | ".join(cells) + f" | {hold} | {routed} | {regions} | {packed} |")
 
+    # Release bar: on each grade the committed seed and at least one other
+    # seed meet every clock, route, pack and report no hold violation, and
+    # every seed of both grades is reported. The floorplan check is listed
+    # apart, because a stray cell does not make a run fail timing.
+    def clean(run):
+        return (all(achieved >= target for achieved, target in run["fmax"].values())
+                and run["status"] == "0" and run["pack"] == "0" and not run["hold"])
+
+    bar = []
+    bar_met = True
+    for speed in (8, 7):
+        seeds = sorted(seed for grade, seed in runs if grade == speed)
+        missing = [seed for seed in (1, 2, 3, 4) if seed not in seeds]
+        met = [seed for seed in seeds if clean(runs[(speed, seed)])]
+        committed_met = int(args.seed) in met
+        others = [seed for seed in met if seed != int(args.seed)]
+        ok = committed_met and bool(others) and not missing
+        bar_met = bar_met and ok
+        bar.append(f"- Grade {speed}: clean on seeds {', '.join(map(str, met)) or 'none'}"
+                   f"{'; seeds ' + ', '.join(map(str, missing)) + ' not reported' if missing else ''}; "
+                   f"release bar {'met' if ok else 'NOT MET'}"
+                   f"{'' if committed_met else ' (the committed seed ' + args.seed + ' is not clean)'}.")
+    floor = [f"{speed}/{seed}" for (speed, seed), run in sorted(runs.items()) if run["floorplan"] != "0"]
+
     util = runs[committed]["util"]
 
     def used(name):
@@ -157,6 +181,11 @@ def main():
         handle.write(f"# Full-size run figures, commit {commit}\n\n")
         handle.write("Achieved frequency of every clock on each run.\n\n")
         handle.write("\n".join(table) + "\n\n")
+        handle.write("Release bar: on each grade the committed seed and at least one other meet\n"
+                     "every clock, route, pack and report no hold violation, with all four seeds\n"
+                     "reported.\n\n")
+        handle.write("\n".join(bar) + "\n")
+        handle.write(f"- Floorplan check failed on grade/seed: {', '.join(floor) if floor else 'none'}.\n\n")
         handle.write(f"Utilization on grade 8, seed {args.seed}.\n\n")
         handle.write("\n".join(util_table) + "\n\n")
         handle.write("Hold is nextpnr's own check. On this device it takes the skew of the global\n"
@@ -171,6 +200,9 @@ def main():
     subprocess.run([sys.executable, os.path.join(os.path.dirname(__file__), "placement_png.py"),
                     placed, os.path.join(args.out, "placement.png")], check=True)
     print("\n".join(table))
+    print("\n".join(bar))
+    if not bar_met:
+        fail("release bar not met")
 
 
 if __name__ == "__main__":

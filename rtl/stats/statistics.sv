@@ -358,8 +358,10 @@ module statistics
     else if (event_valid && event_full)
       event_lost <= 1'b1;
 
-  // The codeword histograms' settings, element by element, because Icarus 13
-  // takes no array slice on a port
+`ifdef __ICARUS__
+  // Icarus 13 takes no array slice on a port, so the codeword histograms'
+  // settings are copied element by element. This form is kept out of
+  // synthesis so that the netlist stays that of the release run.
   logic [15:0] codeword_offset [3];
   logic [3:0]  codeword_shift  [3];
 
@@ -368,6 +370,7 @@ module statistics
     assign codeword_shift[index]  = shift[index + 2];
   end
 
+`endif
   stats_codeword #(.BIN_WIDTH(BIN_WIDTH)) codeword (
     .clk_sys              (clk_sys),
     .sys_reset            (sys_reset),
@@ -376,8 +379,13 @@ module statistics
     .event_pop            (event_pop),
     .capture_dropped_busy (capture_dropped_busy),
     .enable               (enable),
+`ifdef __ICARUS__
     .offset               (codeword_offset),
     .shift                (codeword_shift),
+`else
+    .offset               (offset[2:4]),
+    .shift                (shift[2:4]),
+`endif
     .drain_start          (codeword_drain_start),
     .drain_sweeping       (codeword_sweeping),
     .queue_valid          (queue_valid),

@@ -86,9 +86,14 @@ module stats_llr_histogram #(
         upper[copy] <= magnitude(llr[5*(copy+4) +: 5]);
       end
     else if (phase == 2'd1)
-      // element by element, because Icarus 13 takes no whole-array assignment
+`ifdef __ICARUS__
+      // Icarus 13 takes no whole-array assignment; this form is kept out of
+      // synthesis so that the netlist stays that of the release run
       for (int copy = 0; copy < COPIES; copy++)
         lower[copy] <= upper[copy];
+`else
+      lower <= upper;
+`endif
 
     if (rx_reset)
       phase <= 2'd0;
