@@ -11,3 +11,16 @@ critical path excerpts, a picture of the placement and a short record.
 | run3 | f5e14b8 | four runs finished, all missed a clock; four stopped after the causes were found |
 | run4 | 7ffac5e | grade 8 met on seeds 2 to 4; grade 7 missed clk_sys on every seed |
 | run5 | 42e0398 | grade 8 met on seeds 2 to 4; grade 7 missed a receive clock on seeds 2 to 4; seed 1 unfinished on both grades |
+| run6 | b71039a | clk_sys missed on every seed of both grades; every seed routed with the placement regions |
+| run7 | d0f863e | every clock met on grade 8 seeds 1 to 4; grade 7 seeds 2 and 3 met, seeds 1 and 4 missed clk_sys |
+| run8 | 683ae5b | grade 8 met on seeds 1 to 4; grade 7 missed clk_sys on every seed (register copies merged by synthesis) |
+| run9 | 972c3e8 with changes | grade 8 seed 1 and grade 7 every seed missed clk_sys |
+| run10 | eec66f3 | register-bus stage: clk_sys missed on every finished seed, two runs stopped while routing; not kept |
+| run11 | ae4f6bb | run 7's RTL again: grade 8 met on seeds 1 to 4, grade 7 met on seed 2 only |
+| run12 | da95a70 | grade 8 met on seeds 1 to 4; grade 7 met on seeds 1, 2 and 4, seed 3 missed clk_sys; floorplan check failed on three runs |
+| run13_probes | d447e72 to 3f2d003 | grade-7 clk_sys probes: the clk_sys reset copies and the codeword bin RAM's request stage |
+| repeat | da95a70 | repeat runs: the static placer made repeatable with one thread, the bank read side left out of the regions |
+| run13 | 9166c31 | grade 8 met on seeds 1 to 4; grade 7 seed 3 missed clk_dec and seed 4 clk_rx_a; replaced for the decoder block RAMs' output register |
+| run14 | 8e45ced | every clock met on all eight runs; replaced because the four-state fix changed the netlist |
+| run15 | 65a0c74 | element-wise statistics netlist: grade 7 seeds 1 and 4 missed clk_rx_a, release bar not met; not kept |
+| run16 | 91e5d23 | release 1.0: every clock met on all eight runs, the same as run 14 cell for cell |
