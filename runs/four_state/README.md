@@ -63,7 +63,7 @@ request bit found without the adder.
     four-state: 5500 clk_sys cycles checked, 0 unknown values
     four-state: pass
 
-## Run 5, release 1.0 (commit e0266e3)
+## Run 5 (commit e0266e3)
 
 From a fresh clone of the release's RTL (commit 9166c31) Icarus 13 stopped
 at compilation with "sorry: unpacked array parameters are not supported
@@ -73,6 +73,24 @@ was not found. The tables are now packed vectors. Yosys gives the same
 cells with the same types, parameters and connections from both forms
 (flow/compare_runs.py on the two netlists), and the statistics bench passes
 on both widths. The run on the packed tables:
+
+    four-state: 5500 clk_sys cycles checked, 0 unknown values
+    four-state: pass
+
+## Run 6, release 1.0 (commit 1b888d5)
+
+On a new machine with the same Icarus 13.0 (v13_0), a fresh clone of
+commit 8e45ced stopped at compilation on two more constructs of the
+statistics unit: "the type of the variable 'upper' doesn't match the
+context type" (the LLR histogram's whole-array assignment lower <= upper)
+and "sorry: Array slices are not yet supported for continuous assignment"
+(offset[2:4] and shift[2:4] on the codeword histograms' ports). Run 5 had
+compiled the same lines on the earlier machine; the difference between the
+two installations was not found. Both are now written element by element.
+This time the synthesized netlist changed (flow/compare_runs.py: 22 fewer
+LUT4, one fewer CCU2C, the same flip-flops and block RAMs), so the release's
+full-size run was made on the new netlist (runs/full/run15). The run on
+commit 1b888d5, and again from the release's fresh clone:
 
     four-state: 5500 clk_sys cycles checked, 0 unknown values
     four-state: pass

@@ -106,10 +106,17 @@ HyperRAM changes made there later are not in this netlist.
 
 ## 2. Release netlist
 
-`make gate-smoke-all` ran on the netlist of the release RTL (commit
-da95a70, synthesized in the tree of a411b03 while its README was being
-edited): clean, resets and fading passed every check, 219 of 219, with the
-frame and host-access counts below.
+`make gate-smoke-all` ran in a fresh clone of commit 91e5d23, the code of
+release 1.0, on its synthesized netlist (the netlist of runs 14 and 16):
+clean, resets and fading passed every check, 219 of 219 (61, 81 and 77),
+with 45, 65 and 61 frames, the other output pins, irq_n and the HyperRAM
+transactions compared, and the planted comparisons rejected on each trace.
+The netlist runs took 63, 90 and 69 s, the whole target 707 s with the
+netlist build, beside the CI run and the full-size run.
+
+The previous release candidate's netlist (commit da95a70, synthesized in
+the tree of a411b03 while its README was being edited) had passed the same
+219 checks.
 
 Before that it ran on the netlist of commit a039bf7, whose RTL is that of
 e258f93 (the RTL of run 7 and run 11, with one comment line changed), after the ranking's decision stage, the framer's header

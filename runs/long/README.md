@@ -1,13 +1,17 @@
 # Full-length runs
 
-`make tb-long` at commit 9166c31, the RTL of release 1.0, from a fresh clone,
-ran the two long traces of tests/cases/long_traces.txt on the whole image in
-Verilator, each compared with the model as the CI traces are, and
+`make tb-long` at commit 91e5d23, the code of release 1.0, from a fresh
+clone, ran the two long traces of tests/cases/long_traces.txt on the whole
+image in Verilator, each compared with the model as the CI traces are, and
 tb/top/long_report.py read the rates and output timing from the run folders.
 Both traces passed every check and matched the model bit for bit
-(fading_long in 627 s of wall time for 63.5 ms simulated, events_long in
-232 s for 19.3 ms; both include the readout of the totals and records over
-QSPI, and the machine was shared with the full-size run).
+(fading_long in 364 s of wall time for 63.5 ms simulated, events_long in
+130 s for 19.3 ms; both include the readout of the totals and records over
+QSPI, and the machine was shared with the netlist smoke run, the CI run and
+the full-size run). The table is the same as that of the run at 9166c31
+below, which the RTL changes since (the decoder block RAMs' port A output
+register, which the block RAM model does not read in this form, and the
+Icarus-only forms of the statistics unit) leave unchanged.
 
 | Trace | Frames | Frame rate (/s) | Descriptors A, B | Codeword rate A, B (/s) | Coded rate A, B (Mb/s) | Header errors or dead A, B | Rule pin: frames, error (ns) | Rule spacing: frames | Against RT (ns) |
 |---|---|---|---|---|---|---|---|---|---|
@@ -54,6 +58,10 @@ Not run: traces longer than 3,000 codewords, and the long traces on the
 synthesized netlist.
 
 ## Earlier runs
+
+`make tb-long` at commit 9166c31 passed both traces with the table above
+(fading_long 627 s, events_long 232 s).
+
 
 `make tb-long` ran on the RTL of commit 642d59f, the RTL of the
 previous release (ranking decision stage, framer header decision on the byte

@@ -162,3 +162,11 @@ The earlier form of stats_bin_saturation, a slow head (served within 7, then
 (more than 3.5 million states at 136 s). The fault now raises the request
 late instead, which leaves 3 events of headroom. A slow flush service is
 therefore caught only through the take-wait bound (stats_take_latency).
+
+## Release 1.0
+
+`make model` in a fresh clone of commit 91e5d23 (Rumur 2025.02.02-1 from
+Debian's packages) passed in 138 s, beside other runs: hyperram_msgs,
+bin_pipeline and bin_pipeline_set_stage found no error (563,120 states for
+bin_pipeline, 674,265 for bin_pipeline_set_stage), and every planted fault
+of the table was caught.
