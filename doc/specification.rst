@@ -1904,7 +1904,7 @@ each 5 ns bit. The budget below gives the errors that move a clock edge
 against its data at the receiver's pins. Figures marked assumed are not given
 by the Trellis database or by nextpnr's timing model and must be confirmed
 against the device datasheet and the board. The routed figures come from
-run 12 (seed 1, both grades), read by flow/budgets.py, which fails the run
+run 16, the release run (seed 1, both grades), read by flow/budgets.py, which fails the run
 on a negative margin or a pin it cannot find.
 
 =============================================  ================  ===========================
@@ -1915,7 +1915,7 @@ Nominal clock edge in the bit                  2.500 ns          clk_sys90
 ODDRX1F clock to output, grade 8 (grade 7)     0.739 to 0.743    Trellis database
                                                (0.861 to 0.865)
                                                ns
-Pad connection, ODDRX1F to buffer              0.100 ns, every   nextpnr, routed run 12
+Pad connection, ODDRX1F to buffer              0.100 ns, every   nextpnr, routed run 16
                                                pin
 LVDS output buffer, grade 8 (grade 7)          0.957 to 0.959    Trellis database
                                                (1.011 to 1.013)
@@ -1923,7 +1923,7 @@ LVDS output buffer, grade 8 (grade 7)          0.957 to 0.959    Trellis databas
 Clock edge to pin, data and clock, grade 8     1.796 to 1.802    sum of the three above
 (grade 7)                                      (1.972 to 1.978)
                                                ns
-Clock against data at the pins                 +/-0.006 ns       routed run 12, both grades
+Clock against data at the pins                 +/-0.006 ns       routed run 16, both grades
 PLL phase error, CLKOS against CLKOP           +/-0.150 ns       assumed
 Global clock skew, clk_sys90 against clk_sys   +/-0.200 ns       assumed (nextpnr takes zero)
 PLL jitter not common to clock and data        +/-0.050 ns       assumed
@@ -2818,9 +2818,9 @@ the read sample at a falling clk_sys edge near the middle of the read window.
 The device figures come from the Trellis timing database used by
 nextpnr-ecp5, which gives one corner per speed grade, so they carry no
 process, voltage or temperature spread beyond the range listed. The pad
-connections are nextpnr's delays of the routed run 12 (seed 1, both
+connections are nextpnr's delays of the routed run 16 (seed 1, both
 grades). The board and clock figures are assumed. All are listed below.
-flow/budgets.py computes every margin of this section from run 12's routed
+flow/budgets.py computes every margin of this section from run 16's routed
 netlists and fails the run on a negative margin or a pin or path that it
 cannot find.
 
@@ -2828,10 +2828,10 @@ cannot find.
 Figure                                           Grade 8         Grade 7         Source
 ===============================================  ==============  ==============  ==========
 ODDRX1F clock to output                          0.74 ns         0.86 ns         database
-Pad connection, ODDRX1F to output buffer         0.10 ns         0.10 ns         run 12
+Pad connection, ODDRX1F to output buffer         0.10 ns         0.10 ns         run 16
 LVCMOS18 output buffer                           1.44 to 1.73    1.52 to 1.79    database
 LVCMOS18 input buffer                            1.15 to 1.24    1.23 to 1.35    database
-Pad connection, input buffer to IDDRX1F          0.05 ns         0.05 ns         run 12
+Pad connection, input buffer to IDDRX1F          0.05 ns         0.05 ns         run 16
 IDDRX1F setup, hold                              0.31, 0.20      0.35, 0.22      database
 Board flight, each way                           0.1 to 0.5 ns   0.1 to 0.5 ns   assumed
 CK to DQ trace mismatch                          ±0.1 ns         ±0.1 ns         assumed
@@ -2915,7 +2915,8 @@ to the falling-edge register, is held to 5.0 ns, which leaves 2.5 ns for
 setup and the 0.6 ns of clock terms. Its hold side is 2.5 ns plus the path
 delay, because the next clk_sys launch comes 2.5 ns after the capture edge.
 flow/crossings.py fails a full run above 5.0 ns, and flow/ooc/hram.sh an
-out-of-context run. The margins of run 12 (seed 1) are listed below.
+out-of-context run. The margins of run 16, the release run (seed 1), are listed
+below.
 
 ==============================================  ============  ============
 CK level step (ns)                              Grade 8       Grade 7
@@ -2924,8 +2925,8 @@ clk_sys register to the falling-edge register   0.71 to 0.77  0.98 to 1.06
 Setup margin, 7.5 less clock terms and setup    6.13          5.84
 Hold margin, 2.5 plus the path less hold        2.38          2.61
 and clock terms
-Falling-edge register to the CK ODDRX1F cells   0.46 to 1.67  0.93 to 1.73
-Setup margin of that half period                2.93          2.87
+Falling-edge register to the CK ODDRX1F cells   0.46 to 1.48  0.51 to 1.94
+Setup margin of that half period                3.12          2.66
 ==============================================  ============  ============
 
 The out-of-context runs had measured 0.79 ns at grade 8 and 0.88 ns at
@@ -3700,13 +3701,13 @@ spread over x = 17 to 79 and y = 15 to 81, and its longest clk_sys path had
 13.8.1 Placement of the release run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The placement of the release run on grade 8, seed 1 (runs/full/run12) is
+The placement of the release run on grade 8, seed 1 (runs/full/run16) is
 shown in the figure below. flow/placement_png.py draws it from nextpnr-ecp5's
 placed netlist: each tile takes the colour of the unit that owns most of
 its cells, by top-level instance name as the legend gives, and the three
 regions of the table above are outlined and named.
 
-.. figure:: ../runs/full/run12/placement.png
+.. figure:: ../runs/full/run16/placement.png
    :alt: Placement of the release run, grade 8, seed 1, coloured by unit
 
    Placement of the release run on grade 8, seed 1, with the placement
@@ -3864,15 +3865,15 @@ structure by the RTL file of its parent instance. A crossing over its
 bound, a memory of another structure and a path that the script cannot
 follow fail the run.
 
-The worst figures of run 12 (seed 1) are listed below.
+The worst figures of run 16, the release run (seed 1), are listed below.
 
 ==========================================  ========  ========  =========
 Crossing (ns)                               Grade 8   Grade 7   Bound
 ==========================================  ========  ========  =========
-Pad input into its synchronizer             6.24      6.97      10.00
-Fabric flip-flop into a synchronizer        3.25      3.72      10.00
+Pad input into its synchronizer             5.80      7.01      10.00
+Fabric flip-flop into a synchronizer        3.98      3.74      10.00
 clk_sys to the falling clk_sys90 register   0.77      1.06      5.00
-Announce FIFO, write edge to read register  3.84      4.44      10.00
+Announce FIFO, write edge to read register  3.86      4.16      10.00
 Descriptor FIFOs                            0.83      0.94      13.33
 Status memory                               0.83      0.94      1,000
 EBR array, every dual-clock block           4.26      5.05      30.00
