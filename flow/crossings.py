@@ -19,7 +19,7 @@ TOOL = "crossings"
 # Destination periods of the specification's clocks in ns. clk_sys90 is
 # tested first, because its name contains clk_sys; the receive clocks carry
 # their pin names in the full image and their port names out of context.
-CLOCKS = [("clk_sys90", r"clk_sys90", 10.0), ("clk_dec", r"clk_dec", 1000 / 75),
+CLOCKS = [("clk_sys90", r"clk_sys90", 10.0), ("clk_dec", r"clk_dec", 15.0),
           ("clk_sys", r"clk_sys(?!90)", 10.0), ("rxa_clk_p", r"rxa_clk_p|clk_rx_a", 10.0),
           ("rxb_clk_p", r"rxb_clk_p|clk_rx_b", 10.0)]
 PERIOD = {name: period for name, _, period in CLOCKS}

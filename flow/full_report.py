@@ -12,7 +12,7 @@ import subprocess
 import sys
 
 CLOCKS = [
-    ("clk_dec", r"clk_dec", 75.0),
+    ("clk_dec", r"clk_dec", 200 / 3),
     ("clk_sys", r"clk_sys$", 100.0),
     ("clk_rx_a", r"rxa_clk_p", 100.0),
     ("clk_rx_b", r"rxb_clk_p", 100.0),

@@ -50,8 +50,8 @@ PLL_PFD_RANGE = (Fraction(10), Fraction(400))
 PLL_OUTPUTS = [
     ("CLKOP", "clk_sys", Fraction(100), 0, True),
     ("CLKOS", "clk_sys90", Fraction(100), 90, True),
-    ("CLKOS2", "clk_dec", Fraction(75), 0, True),
-    ("CLKOS3", "spare", Fraction(200, 3), 0, False),
+    ("CLKOS2", "clk_dec", Fraction(200, 3), 0, True),
+    ("CLKOS3", "spare", Fraction(75), 0, False),
 ]
 
 # Loop filter settings, as ecppll emits them. The open database gives no rule
@@ -520,8 +520,10 @@ def write_doc(pads, plan, pll, section):
             "unset. Their effect on lock and jitter has not been measured.", ""]
     out += rst_table(("Attribute", "Value"), [(name, f'"{value}"') for name, value in PLL_LOOP_ATTRIBUTES])
     out += [""]
-    out += ["CLKOS3 is a spare at 66.7 MHz, the lower clk_dec candidate, and is enabled",
-            "only if clk_dec moves to it. nextpnr-ecp5 places the PLL in the upper-left",
+    out += ["CLKOS3 is a disabled spare at 75 MHz, the next faster clk_dec candidate.",
+            "The FREQUENCY_PIN attributes on the instance repeat the reference and the",
+            "enabled outputs in MHz, and the netlist check compares them with the table",
+            "above to within 1 kHz. nextpnr-ecp5 places the PLL in the upper-left",
             "corner next to its reference input.", "",
             "Note that nextpnr-ecp5 does not model PLL phase. It reports clk_sys to",
             "clk_sys90 paths as a cross-domain delay and checks them against no",
@@ -707,6 +709,15 @@ def expected_pll(pll):
     return expected
 
 
+# FREQUENCY_PIN attributes in MHz, for the reference and every enabled output
+def expected_frequencies(pll):
+    expected = {"FREQUENCY_PIN_CLKI": PLL_REFERENCE}
+    for output in pll["outputs"]:
+        if output["enabled"]:
+            expected[f"FREQUENCY_PIN_{output['port']}"] = output["frequency"]
+    return expected
+
+
 def check_plls(data, pll):
     errors, count = [], 0
     for module_name, module in data.get("modules", {}).items():
@@ -723,6 +734,14 @@ def check_plls(data, pll):
             for key, value in PLL_LOOP_ATTRIBUTES:
                 if attributes.get(key) != value:
                     errors.append(f"{where}: attribute {key} is {attributes.get(key)}, needs {value}")
+            for key, value in expected_frequencies(pll).items():
+                stated = attributes.get(key)
+                try:
+                    wrong = stated is None or abs(float(stated) - float(value)) > 0.001
+                except ValueError:
+                    wrong = True
+                if wrong:
+                    errors.append(f"{where}: attribute {key} is {stated}, the PLL plan gives {float(value):.6f}")
     if count != 1:
         errors.append(f"expected one EHXPLLL in the netlist, found {count}")
     return errors

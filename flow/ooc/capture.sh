@@ -12,7 +12,7 @@ outdir=${OUTDIR:-build/capture/ooc}
 synthdir=${SYNTH_DIR:-$outdir}
 speed=${SPEED:-8}
 seeds=${SEEDS:-1}
-export DEC_MHZ=${DEC_MHZ:-100}
+export DEC_MHZ=${DEC_MHZ:-88.9}
 export SYS_MHZ=${SYS_MHZ:-133}
 
 for tool in yosys nextpnr-ecp5; do

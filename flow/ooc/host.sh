@@ -14,7 +14,7 @@ seeds=${SEEDS:-"1 2 3 4"}
 speed=${SPEED:-8}
 pads=${PADS:-1}
 sys_mhz=${SYS_MHZ:-133}
-dec_mhz=${DEC_MHZ:-100}
+dec_mhz=${DEC_MHZ:-88.9}
 rx_mhz=${RX_MHZ:-133}
 
 for tool in yosys nextpnr-ecp5 python3; do
@@ -37,7 +37,7 @@ mkdir -p "$outdir"
 # Place and route out of context
 # ----------------------------------------------------------------------------
 # Defaults are the aims, a third above the targets: clk_sys and the receive
-# clocks 100 MHz aimed at 133, clk_dec 75 MHz aimed at 100.
+# clocks 100 MHz aimed at 133, clk_dec 66.67 MHz aimed at 88.9.
 cat > "$outdir/clocks.py" <<EOF
 ctx.addClock("clk_sys", $sys_mhz)
 ctx.addClock("clk_dec", $dec_mhz)

@@ -13,10 +13,10 @@ OOC_JOBS   ?= 3
 # Clocks in MHz, the image's targets and the aims a third above them
 # ----------------------------------------------------------------------------
 RX_MHZ_target  := 100
-DEC_MHZ_target := 75
+DEC_MHZ_target := 66.67
 SYS_MHZ_target := 100
 RX_MHZ_aim     := 133
-DEC_MHZ_aim    := 100
+DEC_MHZ_aim    := 88.9
 SYS_MHZ_aim    := 133
 
 # The pad runs use the image's own PLL and constraint file, so they are made

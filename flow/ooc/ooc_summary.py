@@ -31,8 +31,8 @@ DOMAIN = {
     "clk_sys": "sys", "clk_sys90": "sys",
     "clk_rx_a": "rx", "clk_rx_b": "rx", "rx_clk": "rx", "rx_a_clk": "rx", "rx_b_clk": "rx",
 }
-TARGET = {"rx": 100.0, "dec": 75.0, "sys": 100.0}
-AIM = {"rx": 133.0, "dec": 100.0, "sys": 133.0}
+TARGET = {"rx": 100.0, "dec": 66.67, "sys": 100.0}
+AIM = {"rx": 133.0, "dec": 88.9, "sys": 133.0}
 GRADES = ("8", "7")
 
 # The decoder's reports carry the name of its synthesis option.
@@ -72,7 +72,7 @@ def figures(report, path, point, errors):
         wanted = (TARGET if point == "target" else AIM)[domain]
         if abs(figure["constraint"] - wanted) > 0.05:
             errors.append(f"{path}: {clock} constrained at {figure['constraint']:.2f} MHz, "
-                          f"not the {point} of {wanted:.0f} MHz")
+                          f"not the {point} of {wanted:g} MHz")
         result[clock] = (figure["achieved"], figure["constraint"], domain)
     return result
 
@@ -136,8 +136,8 @@ def main():
                     else:
                         result = "target met, aim " + ("met" if aim_met else "missed")
                     achieved = lambda runs: ", ".join(f"{a:.1f}" for a, _, _ in runs) or "not run"
-                    rows.append((unit, SHOWN.get(netlist, netlist), clock, grade, f"{TARGET[domain]:.0f}",
-                                 "none" if pads else f"{AIM[domain]:.0f}",
+                    rows.append((unit, SHOWN.get(netlist, netlist), clock, grade, f"{TARGET[domain]:g}",
+                                 "none" if pads else f"{AIM[domain]:g}",
                                  achieved(at_target), "on the pads" if pads else achieved(at_aim), result))
 
     # ------------------------------------------------------------------------

@@ -13,7 +13,7 @@ synthdir=${SYNTH_DIR:-$outdir}
 seeds=${SEEDS:-"1 2 3 4"}
 speed=${SPEED:-8}
 rx_mhz=${RX_MHZ:-133}
-dec_mhz=${DEC_MHZ:-100}
+dec_mhz=${DEC_MHZ:-88.9}
 
 for tool in yosys nextpnr-ecp5; do
   command -v "$tool" >/dev/null || { echo "rx.sh: missing tool $tool" >&2; exit 1; }
@@ -37,7 +37,7 @@ mkdir -p "$outdir"
 # Place and route, one run at a time
 # ----------------------------------------------------------------------------
 # Clocks default to the targets plus a third: rx_clk 100 MHz aimed at 133,
-# clk_dec 75 MHz aimed at 100.
+# clk_dec 66.67 MHz aimed at 88.9.
 cat > "$outdir/clocks_rx_branch.py" <<EOF
 ctx.addClock("rx_clk", $rx_mhz)
 ctx.addClock("dec_clk", $dec_mhz)

@@ -7,7 +7,7 @@
 import os
 
 targets = {
-    "clk_dec": float(os.environ.get("DEC_MHZ", "75")),
+    "clk_dec": float(os.environ.get("DEC_MHZ", "66.67")),
     "clk_sys": float(os.environ.get("SYS_MHZ", "100")),
     "clk_sys90": float(os.environ.get("SYS_MHZ", "100")),
 }

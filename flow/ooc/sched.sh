@@ -12,7 +12,7 @@ outdir=${OUTDIR:-build/sched/ooc}
 synthdir=${SYNTH_DIR:-$outdir}
 speed=${SPEED:-8}
 seeds=${SEEDS:-1}
-export DEC_MHZ=${DEC_MHZ:-75}
+export DEC_MHZ=${DEC_MHZ:-66.67}
 export SYS_MHZ=${SYS_MHZ:-100}
 
 for tool in yosys nextpnr-ecp5 python3; do

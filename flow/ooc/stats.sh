@@ -13,7 +13,7 @@ seeds=${SEEDS:-"1 2 3"}
 outdir=${OUTDIR:-build/stats/ooc/grade$speed}
 synthdir=${SYNTH_DIR:-$outdir}
 rx_mhz=${RX_MHZ:-133}
-dec_mhz=${DEC_MHZ:-100}
+dec_mhz=${DEC_MHZ:-88.9}
 sys_mhz=${SYS_MHZ:-133}
 
 for tool in yosys nextpnr-ecp5 python3; do
@@ -36,7 +36,7 @@ mkdir -p "$outdir"
 # Place and route, the seeds side by side
 # ----------------------------------------------------------------------------
 # Each clock is constrained a third above its target: the receive clocks and
-# clk_sys 100 MHz aimed at 133, clk_dec 75 MHz aimed at 100.
+# clk_sys 100 MHz aimed at 133, clk_dec 66.67 MHz aimed at 88.9.
 cat > "$outdir/clocks.py" <<PY
 ctx.addClock("clk_rx_a", $rx_mhz)
 ctx.addClock("clk_rx_b", $rx_mhz)

@@ -42,7 +42,7 @@ module clock_reset (
   // Loop-filter settings are attributes that nextpnr copies into the
   // bitstream; without them the charge pump and resistor are written as zero.
   (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "100",
-     FREQUENCY_PIN_CLKOS = "100", FREQUENCY_PIN_CLKOS2 = "75",
+     FREQUENCY_PIN_CLKOS = "100", FREQUENCY_PIN_CLKOS2 = "66.666667",
      ICP_CURRENT = "12", LPF_RESISTOR = "8",
      MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
@@ -66,12 +66,12 @@ module clock_reset (
     .CLKOS_CPHASE     (6),
     .CLKOS_FPHASE     (4),
     .CLKOS2_ENABLE    ("ENABLED"),
-    .CLKOS2_DIV       (8),
-    .CLKOS2_CPHASE    (7),
+    .CLKOS2_DIV       (9),
+    .CLKOS2_CPHASE    (8),
     .CLKOS2_FPHASE    (0),
     .CLKOS3_ENABLE    ("DISABLED"),
-    .CLKOS3_DIV       (9),
-    .CLKOS3_CPHASE    (8),
+    .CLKOS3_DIV       (8),
+    .CLKOS3_CPHASE    (7),
     .CLKOS3_FPHASE    (0)
   ) pll (
     .CLKI         (ref_clk),
