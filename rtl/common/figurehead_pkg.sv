@@ -82,7 +82,9 @@ package figurehead_pkg;
     logic       success;
     logic [3:0] iterations;
     logic [3:0] code;
-    logic [3:0] attempts;
+    logic       mismatch;
+    logic       reserved;
+    logic [1:0] attempts;
   } frame_status_t;
 
   localparam int FRAME_STATUS_BITS = $bits(frame_status_t);

@@ -42,6 +42,10 @@ module output_buffer
   localparam int QUEUE_LOG2      = 4;
   localparam int LAST_COLUMN     = INFO_COLUMNS - 1;
 
+  // A rate-3/4 job ends on column 17, which leaves a full 72-bit residue and
+  // so a whole word 23. Only the rate-5/6 column 19 leaves a partial word and
+  // needs the flush.
+
   function automatic logic [8:0] frame_address(input logic [3:0] index, input logic [4:0] word);
     return ({5'd0, index} << 4) + ({5'd0, index} << 3) + ({5'd0, index} << 1) + {5'd0, index}
            + {4'd0, word};
@@ -50,8 +54,9 @@ module output_buffer
   // ===========================================================================
   // Column queue
   // ===========================================================================
-  // The decoder delivers 96 bits per cycle and the array takes 72, so every
-  // codeword leaves seven words behind. The queue holds them until drained.
+  // The decoder delivers 96 bits per cycle and the array takes 72, so a
+  // rate-5/6 codeword leaves seven words behind and a rate-3/4 one six. The
+  // queue holds them until drained.
   typedef struct packed {
     logic [3:0]  index;
     logic [4:0]  column;

@@ -37,14 +37,19 @@ module output_framer
   // ===========================================================================
   // Frame geometry and latency
   // ===========================================================================
-  localparam int          NIBBLES         = 496;
   localparam int          HEADER_NIBBLES  = 12;
   localparam int          CRC_FIRST       = 4;
-  localparam int          CRC_NIBBLE      = 492;
+  localparam int          CRC_NIBBLES     = 4;
   localparam int          WORD_NIBBLES    = 18;
-  localparam int          WORDS           = 27;
-  localparam int          FRAME_TICKS     = NIBBLES;
+  localparam int          WORDS_R56       = 27;
+  localparam int          WORDS_R34       = 24;
+  localparam int          PAYLOAD_R56     = 480;
+  localparam int          PAYLOAD_R34     = 432;
   localparam int          GAP_TICKS       = 16;
+
+  // The spacing rules take the rate-5/6 length for every frame, which is also
+  // the length of an empty frame.
+  localparam int          FRAME_TICKS     = HEADER_NIBBLES + PAYLOAD_R56 + CRC_NIBBLES;
   localparam logic [15:0] SYNC_WORD       = 16'hB847;
 
   // Cycles from the launch compare to the first bit at the pins: start, status
@@ -130,6 +135,9 @@ module output_framer
   // ===========================================================================
   logic        data_old;
   logic [22:0] unused_data_age;
+  logic [8:0]  crc_nibble_first;
+  logic [8:0]  last_nibble;
+  logic [4:0]  word_limit;
   logic [8:0]  position;
   logic [4:0]  word_nibble;
   logic [4:0]  word_count;
@@ -146,7 +154,7 @@ module output_framer
     if (state == F_SEND) begin
       if (position < 9'(HEADER_NIBBLES))
         nibble = header_shift[47:44];
-      else if (position < 9'(CRC_NIBBLE))
+      else if (position < crc_nibble_first)
         nibble = {payload_shift[0], payload_shift[1], payload_shift[2], payload_shift[3]};
       else
         nibble = crc[15:12];
@@ -159,7 +167,7 @@ module output_framer
   assign word_due = state == F_SEND
                     && (position == 9'(HEADER_NIBBLES - 2)
                         || (position >= 9'(HEADER_NIBBLES) && word_nibble == 5'(WORD_NIBBLES - 2)
-                            && word_count < 5'(WORDS)));
+                            && word_count < word_limit));
 
   assign payload_read_enable = word_due && !frame.empty;
   assign payload_read_index  = frame.seq[3:0];
@@ -210,10 +218,21 @@ module output_framer
         else
           header_shift <= {SYNC_WORD, frame.seq, status_read_data.source, status_read_data.success,
                            1'b0, status_read_data.iterations, status_read_data.code,
-                           status_read_data.attempts};
+                           status_read_data.mismatch, status_read_data.reserved, status_read_data.attempts};
+
+        // frame length by the code of the result sent
+        crc_nibble_first <= 9'(HEADER_NIBBLES + PAYLOAD_R56);
+        last_nibble      <= 9'(FRAME_TICKS - 1);
+        word_limit       <= 5'(WORDS_R56);
+        if (!frame.empty && status_read_data.code == CODE_R34) begin
+          crc_nibble_first <= 9'(HEADER_NIBBLES + PAYLOAD_R34);
+          last_nibble      <= 9'(HEADER_NIBBLES + PAYLOAD_R34 + CRC_NIBBLES - 1);
+          word_limit       <= 5'(WORDS_R34);
+        end
+
         // A codeword without a finished attempt has no decoded payload, and
         // the buffer may hold an older codeword's, so zeros are sent.
-        blank         <= frame.empty || status_read_data.attempts == 4'd0;
+        blank         <= frame.empty || status_read_data.attempts == 2'd0;
         position      <= '0;
         word_count    <= '0;
         word_nibble   <= '0;
@@ -231,9 +250,9 @@ module output_framer
         position     <= position + 9'd1;
         header_shift <= {header_shift[43:0], 4'd0};
 
-        if (position >= 9'(CRC_FIRST) && position < 9'(CRC_NIBBLE))
+        if (position >= 9'(CRC_FIRST) && position < crc_nibble_first)
           crc <= crc_nibble(crc, nibble);
-        else if (position >= 9'(CRC_NIBBLE))
+        else if (position >= crc_nibble_first)
           crc <= {crc[11:0], 4'd0};
 
         if (word_due)
@@ -248,7 +267,7 @@ module output_framer
             word_nibble <= word_nibble + 5'd1;
         end
 
-        if (position == 9'(NIBBLES - 1))
+        if (position == last_nibble)
           state <= F_IDLE;
       end
 

@@ -1,13 +1,14 @@
 // ============================================================================
 // scheduler.sv
-// Codeword readiness, iteration ledger and decoder job dispatch
+// Codeword readiness, cycle ledger and decoder job dispatch
 // ============================================================================
 
 module scheduler
   import figurehead_pkg::*;
   import capture_pkg::*;
 #(
-  parameter int RETRY_CAPACITY    = 10,
+  parameter int PERIOD_CYCLES     = 767,
+  parameter int JOB_SWITCH_CYCLES = 18,
   parameter int READY_QUEUE_BOUND = 2,
   parameter int JOB_QUEUE_LOG2    = 3,
   parameter int RUNNING_SLOTS     = 4
@@ -95,9 +96,14 @@ module scheduler
   localparam int ERROR_RUNNING     = 6;
   localparam int ERROR_HD_ORDER    = 7;
 
-  // A credit below one iteration could not be granted as a job.
-  if (RETRY_CAPACITY < 9 || RETRY_CAPACITY > 15) begin : capacity_check
-    $error("scheduler: RETRY_CAPACITY must lie in 9 to 15");
+  // engine cycles per iteration of each code
+  localparam int ITERATION_CYCLES_R56 = 80;
+  localparam int ITERATION_CYCLES_R34 = 88;
+
+  // Every codeword must get its eight-iteration first decode with two job
+  // switches per period, whatever its code.
+  if (PERIOD_CYCLES - 2 * JOB_SWITCH_CYCLES < 8 * ITERATION_CYCLES_R34) begin : capacity_check
+    $error("scheduler: PERIOD_CYCLES leaves no eight-iteration first decode of rate 3/4");
   end
 
   typedef struct packed {
@@ -110,12 +116,15 @@ module scheduler
     logic [23:0] reference_time;
   } job_t;
 
-  // written once per codeword
+  // written once per codeword; other_code is the code of the copy not used
+  // for the first decode
   typedef struct packed {
     logic [15:0] seq;
     logic [1:0] first_source;
     logic [3:0] code;
+    logic [3:0] other_code;
     logic       has_retries;
+    logic       mismatch;
   } static_t;
 
   typedef struct packed {
@@ -142,13 +151,17 @@ module scheduler
     logic [1:0] source;
     logic       success;
     logic [3:0] iterations;
+    logic [3:0] code;
   } result_t;
 
   // one branch's copy, kept for the statistics event and the capture offer
+  localparam descriptor_t DESCRIPTOR_ZERO = '0;
+  localparam int          SYNDROME_BITS   = $bits(DESCRIPTOR_ZERO.syndrome_weight);
+
   typedef struct packed {
-    logic        present;
-    logic [4:0]  slot;
-    logic [8:0]  syndrome_weight;
+    logic                     present;
+    logic [4:0]               slot;
+    logic [SYNDROME_BITS-1:0] syndrome_weight;
     logic [15:0] magnitude_sum;
     logic [15:0] noise_weight;
     logic [23:0] stamp;
@@ -157,6 +170,37 @@ module scheduler
   function automatic logic [1:0] other_branch(input logic [1:0] source);
     return (source == SOURCE_A) ? SOURCE_B : SOURCE_A;
   endfunction
+
+  // code of an attempt: the other-branch retry takes the other copy's code
+  function automatic logic [3:0] attempt_code(input logic [3:0] code, input logic [3:0] other_code,
+                                              input logic [1:0] attempt);
+    return (attempt == 2'd2) ? other_code : code;
+  endfunction
+
+  function automatic int iteration_cycles(input bit rate_34);
+    return rate_34 ? ITERATION_CYCLES_R34 : ITERATION_CYCLES_R56;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // grant table of the cycle ledger
+  // ---------------------------------------------------------------------------
+  // Entry {first_r34, target_r34, f} holds min(8, floor((credit - J) / E)) with
+  // credit = N - J - f x E(first), or 0 when that is not positive. Built at
+  // elaboration, so the ledger's arithmetic is a 6-input table look-up.
+  function automatic logic [4*64-1:0] grant_table();
+    logic [4*64-1:0] table_bits;
+    int              cycles;
+    int              grant;
+    table_bits = '0;
+    for (int index = 0; index < 64; index++) begin
+      cycles = PERIOD_CYCLES - 2 * JOB_SWITCH_CYCLES - (index % 16) * iteration_cycles(index >= 32);
+      grant  = (cycles > 0) ? cycles / iteration_cycles(((index / 16) % 2) == 1) : 0;
+      table_bits[4*index +: 4] = 4'((grant > 8) ? 8 : grant);
+    end
+    return table_bits;
+  endfunction
+
+  localparam logic [4*64-1:0] GRANTS = grant_table();
 
   // value < limit for a constant limit, built from gates rather than a carry
   // chain because the limit folds into the logic
@@ -260,6 +304,8 @@ module scheduler
   logic [4:0]  word_slot_a;
   logic [4:0]  word_slot_b;
   logic [3:0]  word_code;
+  logic [3:0]  word_other_code;
+  logic        word_mismatch;
   logic [1:0]  word_source;
   logic [23:0] word_time;
   logic        word_job_pushed;
@@ -347,10 +393,16 @@ module scheduler
     a_first = use_a && (!use_b || !stamp_difference[23]);
   end
 
-  assign rank_a_first = !use_b
-                        || (use_a && (head_a.syndrome_weight < head_b.syndrome_weight
-                                      || (head_a.syndrome_weight == head_b.syndrome_weight
-                                          && head_a.magnitude_sum >= head_b.magnitude_sum)));
+  // Copies of different codes are not ranked. The first decode takes copy A,
+  // the reference branch whenever it is present, so the choice does not
+  // depend on which descriptor crossed first.
+  logic code_mismatch;
+
+  assign code_mismatch = use_a && use_b && head_a.code != head_b.code;
+  assign rank_a_first  = !use_b || code_mismatch
+                         || (use_a && (head_a.syndrome_weight < head_b.syndrome_weight
+                                       || (head_a.syndrome_weight == head_b.syndrome_weight
+                                           && head_a.magnitude_sum >= head_b.magnitude_sum)));
 
   // ---------------------------------------------------------------------------
   // decision, registered and acted on one cycle later
@@ -424,6 +476,7 @@ module scheduler
   logic        act_use_a;
   logic        act_use_b;
   logic        act_rank_a;
+  logic        act_mismatch;
   logic        act_take_a;
   logic        act_take_b;
   logic [4:0]  act_length;
@@ -444,6 +497,7 @@ module scheduler
     act_use_a    <= use_a;
     act_use_b    <= use_b;
     act_rank_a   <= rank_a_first;
+    act_mismatch <= code_mismatch;
     act_take_a   <= held_a && offset_seq_a == '0;
     act_take_b   <= held_b && offset_seq_b == '0;
     act_length   <= decide_length;
@@ -629,6 +683,7 @@ module scheduler
       done_update.source     = done_source;
       done_update.success    = done_clean;
       done_update.iterations = done_iterations;
+      done_update.code       = attempt_code(done_static.code, done_static.other_code, done_attempt);
     end
   end
 
@@ -845,11 +900,16 @@ module scheduler
   logic        ledger_match;
   logic        ledger_live;
   logic        ledger_need;
-  logic [4:0]  credit;
-  logic [3:0]  credit_limit;
+  logic        ledger_next_r34;
+  logic [3:0]  grant_r56;
+  logic [3:0]  grant_r34;
+  logic [3:0]  grant_limit;
   logic        need_second;
   logic        need_third;
+  logic        second_r34;
+  logic        third_r34;
   logic        ledger_orphan;
+  logic        unused_ledger;
 
   assign ledger_index     = ledger_read_seq[3:0];
   assign ledger_static    = static_memory[ledger_index];
@@ -858,9 +918,11 @@ module scheduler
   assign ledger_placement = placement_memory[ledger_index];
   assign ledger_match     = entry_valid[ledger_index] && ledger_static.seq == ledger_read_seq;
   assign ledger_live      = ledger_match && entry_grantable[ledger_index];
-  assign credit           = 5'(RETRY_CAPACITY) - {1'b0, ledger_first.iterations};
   assign ledger_need      = ledger_live && !ledger_first.success && ledger_static.has_retries
                             && ledger_grants != 2'd2;
+  assign ledger_next_r34  = attempt_code(ledger_static.code, ledger_static.other_code,
+                                         ledger_grants + 2'd1) == CODE_R34;
+  assign unused_ledger    = ledger_static.mismatch;
   assign ledger_orphan    = ledger_state == L_OWN && !ledger_match;
 
   always_comb begin
@@ -869,8 +931,9 @@ module scheduler
                                                         : other_branch(ledger_static.first_source);
     ledger_job.slot_a         = ledger_placement.slot_a;
     ledger_job.slot_b         = ledger_placement.slot_b;
-    ledger_job.limit          = credit_limit;
-    ledger_job.code           = ledger_static.code;
+    ledger_job.limit          = grant_limit;
+    ledger_job.code           = attempt_code(ledger_static.code, ledger_static.other_code,
+                                             ledger_grants + 2'd1);
     ledger_job.reference_time = ledger_placement.reference_time;
   end
 
@@ -878,6 +941,8 @@ module scheduler
   assign ledger_pop  = ledger_state == L_IDLE && ledger_not_empty && !reset;
 
   always_ff @(posedge clk_dec) begin
+    logic [4:0] own_key;
+    own_key = {ledger_static.code == CODE_R34, ledger_first.iterations};
     case (ledger_state)
       L_IDLE:
         if (ledger_pop) begin
@@ -890,7 +955,8 @@ module scheduler
         if (ledger_orphan)
           ledger_state <= L_IDLE;
         else if (ledger_first.done) begin
-          credit_limit    <= (credit > 5'd8) ? 4'd8 : credit[3:0];
+          grant_r56       <= GRANTS[4 * {own_key[4], 1'b0, own_key[3:0]} +: 4];
+          grant_r34       <= GRANTS[4 * {own_key[4], 1'b1, own_key[3:0]} +: 4];
           ledger_read_seq <= event_seq - 16'd2;
           ledger_state    <= L_SECOND;
         end
@@ -899,6 +965,7 @@ module scheduler
       L_SECOND:
         if (!ledger_live || ledger_first.done) begin
           need_second     <= ledger_need;
+          second_r34      <= ledger_next_r34;
           ledger_read_seq <= event_seq - 16'd3;
           ledger_state    <= L_THIRD;
         end
@@ -906,12 +973,18 @@ module scheduler
       L_THIRD:
         if (!ledger_live || ledger_first.done) begin
           need_third   <= ledger_need;
+          third_r34    <= ledger_next_r34;
           ledger_state <= L_DECIDE;
         end
 
+      // A grant of zero iterations discards the credit, and the target keeps
+      // its retry source for a later event.
       L_DECIDE: begin
+        logic [3:0] grant;
+        grant = (need_second ? second_r34 : third_r34) ? grant_r34 : grant_r56;
+        grant_limit     <= grant;
         ledger_read_seq <= need_second ? event_seq - 16'd2 : event_seq - 16'd3;
-        if (need_second || need_third)
+        if ((need_second || need_third) && grant != 4'd0)
           ledger_state <= L_GRANT;
         else
           ledger_state <= L_IDLE;
@@ -941,7 +1014,9 @@ module scheduler
     create_static.seq               = word_seq;
     create_static.first_source      = word_source;
     create_static.code              = word_code;
+    create_static.other_code        = word_other_code;
     create_static.has_retries       = word_use_a && word_use_b;
+    create_static.mismatch          = word_mismatch;
     create_placement.reference_time = word_time;
     create_placement.slot_a         = word_slot_a;
     create_placement.slot_b         = word_slot_b;
@@ -969,6 +1044,7 @@ module scheduler
     result_index = done_known ? done_index : create_index;
     result_data  = '0;
     result_data.source = word_source;
+    result_data.code   = word_code;
     if (done_known)
       result_data = done_update;
 
@@ -988,9 +1064,11 @@ module scheduler
     end else if (!create)
       first_write = 1'b0;
 
+    // A codeword of mismatched codes starts as if its summed retry had been
+    // granted, so its only retry is the other copy with its own code.
     grants_write = ledger_push || create;
     grants_index = ledger_push ? ledger_read_seq[3:0] : create_index;
-    grants_data  = ledger_push ? ledger_grants + 2'd1 : 2'd0;
+    grants_data  = ledger_push ? ledger_grants + 2'd1 : {1'b0, word_mismatch};
   end
 
   always_ff @(posedge clk_dec)
@@ -1029,15 +1107,19 @@ module scheduler
       status_write_data.source          <= done_update.source;
       status_write_data.success         <= done_update.success;
       status_write_data.iterations      <= done_update.iterations;
-      status_write_data.code            <= done_static.code;
-      status_write_data.attempts        <= {2'd0, done_update.attempts};
+      status_write_data.code            <= done_update.code;
+      status_write_data.mismatch        <= done_static.mismatch;
+      status_write_data.reserved        <= 1'b0;
+      status_write_data.attempts        <= done_update.attempts;
     end else begin
       status_write_index                <= create_index;
       status_write_data.source          <= word_source;
       status_write_data.success         <= 1'b0;
       status_write_data.iterations      <= 4'd0;
       status_write_data.code            <= word_code;
-      status_write_data.attempts        <= 4'd0;
+      status_write_data.mismatch        <= word_mismatch;
+      status_write_data.reserved        <= 1'b0;
+      status_write_data.attempts        <= 2'd0;
     end
   end
 
@@ -1062,8 +1144,10 @@ module scheduler
           word_use_b  <= act_use_b;
           word_slot_a <= head_a.slot;
           word_slot_b <= head_b.slot;
-          word_source <= act_rank_a ? SOURCE_A : SOURCE_B;
-          word_code   <= act_rank_a ? head_a.code : head_b.code;
+          word_source     <= act_rank_a ? SOURCE_A : SOURCE_B;
+          word_code       <= act_rank_a ? head_a.code : head_b.code;
+          word_other_code <= act_rank_a ? head_b.code : head_a.code;
+          word_mismatch   <= act_mismatch;
           state       <= S_TIMELINE;
         end else if (do_return) begin
           head_set <= 1'b0;
@@ -1363,8 +1447,9 @@ module scheduler
   assign final_result    = result_memory[final_index];
   assign final_copy_a    = copy_a_memory[final_index];
   assign final_copy_b    = copy_b_memory[final_index];
-  assign unused_final    = ^{final_static.has_retries, final_result.attempts, final_result.source,
-                             final_result.success, final_result.iterations};
+  assign unused_final    = ^{final_static.has_retries, final_static.other_code, final_static.mismatch,
+                             final_result.attempts, final_result.source, final_result.success,
+                             final_result.iterations, final_result.code};
 
   // kept attempt, 3 for none; iterations up to and including it
   always_comb begin
@@ -1507,6 +1592,46 @@ module scheduler
       assert (!(push_pending && &empty_owed))
         else $error("scheduler: owed empty events overflow");
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // readout length by the job's code
+  // ---------------------------------------------------------------------------
+  // Every job, aborted ones too, returns one column per information column of
+  // its own code (20 for rate 5/6, 18 for rate 3/4) before the next done.
+  logic       readout_open;
+  logic [7:0] readout_tag;
+  int         readout_expected;
+  int         readout_seen;
+
+  always @(posedge clk_dec) begin
+    logic       open;
+    logic [7:0] tag;
+    int         expected;
+    int         seen;
+    open     = readout_open;
+    tag      = readout_tag;
+    expected = readout_expected;
+    seen     = readout_seen;
+    if (!reset && done_valid) begin
+      assert (!open || seen == expected)
+        else $error("scheduler: tag %02h returned %0d hard-decision columns, its code has %0d",
+                    tag, seen, expected);
+      open     = done_known;
+      tag      = done_tag;
+      seen     = 0;
+      expected = (attempt_code(done_static.code, done_static.other_code, done_attempt) == CODE_R34) ? 18 : 20;
+    end
+    if (!reset && hd_valid && open && hd_tag == tag) begin
+      assert (int'(hd_column) == seen && seen < expected)
+        else $error("scheduler: tag %02h column %0d out of order or beyond its code's %0d",
+                    hd_tag, hd_column, expected);
+      seen++;
+    end
+    readout_open     <= open && !reset;
+    readout_tag      <= tag;
+    readout_expected <= expected;
+    readout_seen     <= seen;
   end
 `endif
 

@@ -4,10 +4,9 @@
 // ============================================================================
 
 module decoder_stub #(
-  parameter int CONTEXTS         = 2,
-  parameter int CONTEXT_LOAD     = 24,
-  parameter int LONE_ITERATION   = 140,
-  parameter int PAIRED_ITERATION = 160
+  parameter int CONTEXTS     = 2,
+  parameter int CONTEXT_LOAD = 24,
+  parameter int LONE_EXTRA   = 60
 ) (
   input  logic        clk,
   input  logic        reset,
@@ -17,6 +16,7 @@ module decoder_stub #(
   input  logic [7:0]  job_tag,
   input  logic [1:0]  job_source,
   input  logic [3:0]  job_iter_limit,
+  input  logic [3:0]  job_code,
   input  logic        abort_valid,
   input  logic [7:0]  abort_tag,
 
@@ -50,15 +50,28 @@ module decoder_stub #(
     return {6{value}};
   endfunction
 
+  // engine cycles per iteration and layers per iteration of each code
+  function automatic int edges(input logic [3:0] code);
+    return code[0] ? 88 : 80;
+  endfunction
+
+  function automatic int layers(input logic [3:0] code);
+    return code[0] ? 6 : 4;
+  endfunction
+
+  function automatic int columns(input logic [3:0] code);
+    return code[0] ? 18 : 20;
+  endfunction
+
   typedef struct {
     logic        busy;
     logic [7:0]  tag;
     logic [15:0] seq;
     logic [1:0]  source;
+    logic [3:0]  code;
     int          iterations;
     logic        success;
-    int          work;
-    int          progress;
+    longint      progress;
   } context_t;
 
   context_t contexts [CONTEXTS];
@@ -68,6 +81,7 @@ module decoder_stub #(
     logic [7:0]  tag;
     logic [15:0] seq;
     logic [1:0]  source;
+    logic [3:0]  code;
     logic        success;
     logic        aborted;
     int          iterations;
@@ -85,8 +99,14 @@ module decoder_stub #(
         job_ready = 1'b1;
   end
 
+  // Progress is kept in millionths of an iteration. A job paired with
+  // another alternates layers with it, so its iteration takes its own edges
+  // plus one partner layer per own layer.
+  localparam longint SCALE = 1000000;
+
   always @(posedge clk) begin
     int active;
+    int partner;
     int per_iteration;
 
     done_valid <= 1'b0;
@@ -111,6 +131,7 @@ module decoder_stub #(
             contexts[slot].tag        = job_tag;
             contexts[slot].seq        = seq;
             contexts[slot].source     = job_source;
+            contexts[slot].code       = job_code;
             contexts[slot].success    = converge != 0 && converge <= job_iter_limit;
             contexts[slot].iterations = contexts[slot].success ? int'(converge) : int'(job_iter_limit);
             contexts[slot].progress   = 0;
@@ -119,19 +140,28 @@ module decoder_stub #(
       end
 
       // progress, two jobs take turns on the engine
-      active = 0;
+      active  = 0;
+      partner = -1;
       for (int slot = 0; slot < CONTEXTS; slot++)
         if (contexts[slot].busy)
           active++;
-      per_iteration = (active > 1 ? PAIRED_ITERATION : LONE_ITERATION) + slowdown;
       for (int slot = 0; slot < CONTEXTS; slot++)
         if (contexts[slot].busy) begin
-          contexts[slot].progress += 1000 / per_iteration;
-          if (contexts[slot].progress >= 1000 * contexts[slot].iterations
-                                         + 1000 * CONTEXT_LOAD / per_iteration) begin
+          per_iteration = edges(contexts[slot].code) + LONE_EXTRA;
+          if (active > 1) begin
+            partner = (slot + 1) % CONTEXTS;
+            per_iteration = edges(contexts[slot].code)
+                            + layers(contexts[slot].code) * edges(contexts[partner].code)
+                              / layers(contexts[partner].code);
+          end
+          per_iteration += slowdown;
+          contexts[slot].progress += SCALE / per_iteration;
+          if (contexts[slot].progress >= SCALE * contexts[slot].iterations
+                                         + SCALE * CONTEXT_LOAD / per_iteration) begin
             results.push_back('{tag: contexts[slot].tag, seq: contexts[slot].seq,
-                                source: contexts[slot].source, success: contexts[slot].success,
-                                aborted: 1'b0, iterations: contexts[slot].iterations});
+                                source: contexts[slot].source, code: contexts[slot].code,
+                                success: contexts[slot].success, aborted: 1'b0,
+                                iterations: contexts[slot].iterations});
             contexts[slot].busy = 1'b0;
           end
         end
@@ -141,17 +171,19 @@ module decoder_stub #(
         for (int slot = 0; slot < CONTEXTS; slot++)
           if (contexts[slot].busy && contexts[slot].tag == abort_tag) begin
             results.push_back('{tag: contexts[slot].tag, seq: contexts[slot].seq,
-                                source: contexts[slot].source, success: 1'b0, aborted: 1'b1,
-                                iterations: (contexts[slot].progress / 1000) + 1});
+                                source: contexts[slot].source, code: contexts[slot].code,
+                                success: 1'b0, aborted: 1'b1,
+                                iterations: int'(contexts[slot].progress / SCALE) + 1});
             contexts[slot].busy = 1'b0;
           end
 
-      // result port: done, then 20 columns of hard decisions
+      // result port: done, then one column per information column of the
+      // job's code, zeros for an aborted job
       if (hd_remaining > 0) begin
         hd_valid     <= 1'b1;
         hd_tag       <= hd_job.tag;
         hd_column    <= 5'(hd_next);
-        hd_bits      <= pattern(hd_job.seq, hd_job.source, 5'(hd_next));
+        hd_bits      <= hd_job.aborted ? '0 : pattern(hd_job.seq, hd_job.source, 5'(hd_next));
         hd_next      = hd_next + 1;
         hd_remaining = hd_remaining - 1;
       end else if (results.size() > 0) begin
@@ -162,11 +194,9 @@ module decoder_stub #(
         done_success    <= result.success;
         done_aborted    <= result.aborted;
         done_iterations <= 4'(result.iterations > 15 ? 15 : result.iterations);
-        if (!result.aborted) begin
-          hd_job       = result;
-          hd_next      = 0;
-          hd_remaining = 20;
-        end
+        hd_job       = result;
+        hd_next      = 0;
+        hd_remaining = columns(result.code);
       end
     end
   end

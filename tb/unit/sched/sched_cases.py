@@ -20,16 +20,22 @@ SEQ_MASK   = 0xFFFF
 SLEW       = 32
 FRACTION   = 8
 MISS_LIMIT = 8
-CAPACITY   = 10
 RX_DELAY   = 12
 CUTOFF     = 11800
 NOISE      = 0x1000
 
-# capture bench timing, in ticks: the staging load (376 clk_dec cycles) plus
-# the writer stand-in's hold and read-out, and the margin around its edges
-CAPTURE_BUSY   = 3950
+# cycle ledger: engine cycles per period, job switch and cycles per iteration
+PERIOD_CYCLES     = 767
+JOB_SWITCH_CYCLES = 18
+ITERATION_CYCLES  = {0: 80, 1: 88}
+COLUMNS           = {0: 20, 1: 18}
+
+# capture bench timing, in ticks: the staging load (376 clk_dec cycles of
+# 15 ns) plus the writer stand-in's hold and read-out, and the margin around
+# its edges
+CAPTURE_BUSY   = 4015
 CAPTURE_MARGIN = 150
-LOAD_TICKS     = 510
+LOAD_TICKS     = 573
 LOAD_MARGIN    = 60
 
 SOURCE_A, SOURCE_B, SOURCE_SUMMED, SOURCE_NONE = 0, 1, 2, 3
@@ -47,6 +53,7 @@ class Codeword:
         self.delay = [0, 0]
         self.syndrome = [0, 0]
         self.magnitude = [20000, 20000]
+        self.code = [0, 0]
         self.converge = {SOURCE_A: 3, SOURCE_B: 3, SOURCE_SUMMED: 2}
 
 
@@ -64,6 +71,7 @@ class Case:
         self.expect_ready_peak = None
         self.capture_enable = True
         self.expect_abandon = False
+        self.expect_coverage = []  # ledger facts the case must reach
         air = start_tick + 3000
         for index in range(count):
             word = Codeword(index, (first_seq + index) & SEQ_MASK, air)
@@ -116,7 +124,8 @@ class Case:
                 stamp = self.stamp(word, branch)
                 at = (stamp + RX_DELAY - self.start_tick) * 10.0
                 ok = 1 if word.copy[branch] == "ok" else 0
-                events.append((at, f"desc {branch} {at:.1f} {word.seq} {slots[(word.index, branch)]} 0 {ok} "
+                events.append((at, f"desc {branch} {at:.1f} {word.seq} {slots[(word.index, branch)]} "
+                                   f"{word.code[branch]} {ok} "
                                    f"{stamp & TIME_MASK} {word.syndrome[branch]} {word.magnitude[branch]}"))
             for source, converge in word.converge.items():
                 lines.append(f"outcome {word.seq} {source} {converge}")
@@ -138,9 +147,9 @@ class Case:
 # ----------------------------------------------------------------------------
 # expected results from the codeword-level rules
 # ----------------------------------------------------------------------------
-def pattern_bits(seq, source):
+def pattern_bits(seq, source, code=0):
     bits = []
-    for column in range(20):
+    for column in range(COLUMNS[code]):
         value = (seq * 31 + source * 4099 + column * 1031) & 0xFFFF
         bits += [(value >> (j % 16)) & 1 for j in range(96)]
     return bits
@@ -180,6 +189,7 @@ class Expectation:
         self.optional_records = set()
         self.uncertain_drops = set()
         self.abandoned = set()
+        self.coverage = set()
 
 
 def expect(case):
@@ -209,6 +219,7 @@ def expect(case):
         # a failure whose cutoff falls after the next clk_dec reset is never offered
         reset = None if last else case.reset_tick("dec", bounds[number + 1])
         result.failures += [failure for failure in part.failures if reset is None or failure["cutoff"] < reset]
+        result.coverage |= part.coverage
     capture_schedule(case, result)
     return result
 
@@ -357,44 +368,66 @@ def expect_segment(case, words, trailing):
         last_index = word.index
     data = kept
 
-    # first decodes and the ledger
+    # first decodes and the ledger; an attempt is (kind, source, code, limit,
+    # iterations, success), kind 0 first decode, 1 summed LLRs, 2 other branch
     info = {}
     for word, present in data:
-        if present[0] and present[1]:
+        mismatch = present[0] and present[1] and word.code[0] != word.code[1]
+        if mismatch:
+            first = SOURCE_A
+        elif present[0] and present[1]:
             a_first = (word.syndrome[0] < word.syndrome[1]
                        or (word.syndrome[0] == word.syndrome[1] and word.magnitude[0] >= word.magnitude[1]))
             first = SOURCE_A if a_first else SOURCE_B
         else:
             first = SOURCE_A if present[0] else SOURCE_B
-        attempts = [decode(word, first, 8)]
-        info[word.index] = dict(word=word, first=first, retries=present[0] and present[1], attempts=attempts)
+        other = SOURCE_B if first == SOURCE_A else SOURCE_A
+        code = word.code[first]
+        if mismatch:
+            sources = [(2, other, word.code[other])]
+        elif present[0] and present[1]:
+            sources = [(1, SOURCE_SUMMED, code), (2, other, code)]
+        else:
+            sources = []
+        info[word.index] = dict(word=word, first=first, code=code, mismatch=mismatch, sources=sources,
+                                attempts=[decode(word, 0, first, code, 8)])
 
     for word, _ in data:
         own = info[word.index]
-        credit = min(8, CAPACITY - own["attempts"][0][2])
+        first_iterations = own["attempts"][0][4]
+        credit = PERIOD_CYCLES - JOB_SWITCH_CYCLES - first_iterations * ITERATION_CYCLES[own["code"]]
         for target in (word.index - 2, word.index - 3):
             other = info.get(target)
-            if other is None or other["attempts"][0][3] or not other["retries"] or len(other["attempts"]) == 3:
+            if other is None or other["attempts"][0][5] or not other["sources"]:
                 continue
-            granted = len(other["attempts"]) - 1
-            source = SOURCE_SUMMED if granted == 0 else (SOURCE_B if other["first"] == SOURCE_A else SOURCE_A)
-            other["attempts"].append(decode(other["word"], source, credit))
+            kind, source, code = other["sources"][0]
+            remaining = credit - JOB_SWITCH_CYCLES
+            grant = min(8, remaining // ITERATION_CYCLES[code]) if remaining > 0 else 0
+            if grant <= 0:
+                result.coverage.add(f"zero grant, rate {'3/4' if own['code'] else '5/6'} event, "
+                                    f"rate {'3/4' if code else '5/6'} target")
+                break
+            other["sources"].pop(0)
+            other["attempts"].append(decode(other["word"], kind, source, code, grant))
+            result.coverage.add(f"grant of {grant}, rate {'3/4' if code else '5/6'} target")
+            if other["mismatch"]:
+                result.coverage.add("mismatch retry")
             break
 
     for index, own in info.items():
-        for attempt, (source, limit, iterations, success) in enumerate(own["attempts"]):
-            result.jobs.append((own["word"].seq, attempt, source, limit, iterations, int(success)))
+        for kind, source, code, limit, iterations, success in own["attempts"]:
+            result.jobs.append((own["word"].seq, kind, source, limit, iterations, int(success), code))
 
     # statistics events and capture records of the codewords with data
     slots = case.slots()
     for word, present in data:
         own = info[word.index]
         attempts = own["attempts"]
-        kept = next((number for number, attempt in enumerate(attempts) if attempt[3]), None)
+        kept = next((number for number, attempt in enumerate(attempts) if attempt[5]), None)
         counted = attempts if kept is None else attempts[:kept + 1]
         result.events[word.seq] = dict(
-            index=word.index, outcome=3 if kept is None else kept, decoded=1,
-            iterations=sum(attempt[2] for attempt in counted),
+            index=word.index, outcome=3 if kept is None else attempts[kept][0], decoded=1,
+            iterations=sum(attempt[4] for attempt in counted),
             syndrome=[(int(present[b]), word.syndrome[b] if present[b] else 0) for b in (0, 1)],
             dropped=None)
         if kept is None:
@@ -402,16 +435,21 @@ def expect_segment(case, words, trailing):
                                         record=expected_record(case, word, present, own, reference[word.index],
                                                                slots)))
 
-    # frames with data
+    # frames with data, carrying the code and length of the result sent
     for word, _ in data:
         own = info[word.index]
-        kept = next((a for a in own["attempts"] if a[3]), own["attempts"][0])
-        payload = pattern_bits(word.seq, kept[0])
-        result.frames.append(dict(seq=word.seq, empty=0, source=kept[0], success=int(kept[3]),
-                                  iterations=kept[2], attempts=len(own["attempts"]), code=0,
+        kept = next((a for a in own["attempts"] if a[5]), own["attempts"][0])
+        payload = pattern_bits(word.seq, kept[1], kept[2])
+        result.frames.append(dict(seq=word.seq, empty=0, source=kept[1], success=int(kept[5]),
+                                  iterations=kept[4], attempts=len(own["attempts"]), code=kept[2],
+                                  mismatch=int(own["mismatch"]), reserved=0,
                                   payload=bits_to_hex(payload), tick=(reference[word.index] + LATENCY) & TIME_MASK,
                                   index=word.index))
         result.announced.append((word.seq, reference[word.index] & TIME_MASK, 0))
+        if kept[2] == 1:
+            result.coverage.add("rate 3/4 frame")
+        if own["mismatch"]:
+            result.coverage.add("mismatch frame")
 
     # empty frames between codewords with data, predicted from the last one
     horizon = case.end_tick() - 50
@@ -430,7 +468,7 @@ def expect_segment(case, words, trailing):
                 break
             seq = (case.codewords[0].seq + gap) & SEQ_MASK
             result.frames.append(dict(seq=seq, empty=1, source=SOURCE_NONE, success=0, iterations=0,
-                                      attempts=0, code=0, payload="0" * 480,
+                                      attempts=0, code=0, mismatch=0, reserved=0, payload="0" * 480,
                                       tick=(predicted + LATENCY) & TIME_MASK, index=gap))
             gap += 1
     result.frames.sort(key=lambda frame: frame["index"])
@@ -442,13 +480,13 @@ def bank_word32(branch, slot, column, word):
 
 
 def expected_record(case, word, present, own, reference_time, slots):
-    attempts = own["attempts"]
-    iterations = [attempts[number][2] if number < len(attempts) else 0 for number in range(3)]
+    kinds = {attempt[0]: attempt for attempt in own["attempts"]}
+    iterations = [kinds[kind][4] if kind in kinds else 0 for kind in range(3)]
     stamps = [case.stamp(word, b) & TIME_MASK if present[b] else 0 for b in (0, 1)]
     header = [0] * 16
-    header[0] = word.seq
+    header[0] = word.seq | own["code"] << 24
     header[2] = (int(present[0]) | int(present[1]) << 1 | int(own["first"] == SOURCE_B) << 2
-                 | int(len(attempts) >= 2) << 4 | int(len(attempts) >= 3) << 5 | 3 << 8 | int(not present[0]) << 16)
+                 | int(1 in kinds) << 4 | int(2 in kinds) << 5 | 3 << 8 | int(not present[0]) << 16)
     header[3] = iterations[0] | iterations[1] << 8 | iterations[2] << 16
     for branch in (0, 1):
         if present[branch]:
@@ -464,10 +502,10 @@ def expected_record(case, word, present, own, reference_time, slots):
     return header + body
 
 
-def decode(word, source, limit):
+def decode(word, kind, source, code, limit):
     converge = word.converge.get(source, 0)
     success = converge != 0 and converge <= limit
-    return (source, limit, converge if success else limit, success)
+    return (kind, source, code, limit, converge if success else limit, success)
 
 
 # ----------------------------------------------------------------------------
@@ -587,6 +625,58 @@ def build_cases():
     case.expect_abandon = True
     cases.append(case)
 
+    # both codes in random runs, so events and targets of either code meet
+    case = Case("mixed_codes", 90, first_seq=6000, seed=31)
+    random_outcomes(case, first_failure=0.45)
+    code = 0
+    for word in case.codewords:
+        if case.rng.random() < 0.3:
+            code ^= 1
+        word.code = [code, code]
+    case.expect_coverage = ["grant of 7, rate 3/4 target", "grant of 8, rate 5/6 target", "rate 3/4 frame"]
+    cases.append(case)
+
+    # every first decode fails at eight iterations on either code, so rate-5/6
+    # events grant one iteration and rate-3/4 events grant none
+    case = Case("mixed_all_fail", 80, first_seq=65500, seed=37)
+    for word in case.codewords:
+        code = case.rng.randrange(2)
+        word.code = [code, code]
+        word.converge = {SOURCE_A: 0, SOURCE_B: 0, SOURCE_SUMMED: case.rng.choice([0, 1, 1, 2])}
+        if word.index % 5 == 0:
+            word.converge[SOURCE_A if word.syndrome[0] > word.syndrome[1] else SOURCE_B] = 1
+    case.expect_coverage = ["grant of 1, rate 3/4 target", "grant of 1, rate 5/6 target",
+                            "zero grant, rate 3/4 event, rate 5/6 target",
+                            "zero grant, rate 3/4 event, rate 3/4 target"]
+    cases.append(case)
+
+    # The copies of every third codeword carry different codes, with copy B
+    # ranked better. A's descriptor arrives first in one case and B's in the
+    # other, and the result must not change.
+    for name, latency in (("mismatch_a_first", (20, 170)), ("mismatch_b_first", (170, 20))):
+        case = Case(name, 70, first_seq=9000, seed=41, latency=latency)
+        random_outcomes(case, first_failure=0.6, summed_success=0.8)
+        for word in case.codewords:
+            if word.index % 3 == 0:
+                word.code = [word.index % 2, 1 - word.index % 2]
+                word.syndrome = [50, 10]
+            elif word.index % 3 == 1:
+                word.code = [1, 1]
+        case.expect_coverage = ["mismatch retry", "mismatch frame", "rate 3/4 frame"]
+        cases.append(case)
+
+    # every codeword at rate 3/4 fails its eight-iteration first decode, so no
+    # retry is ever granted, and every third waits out the skew window
+    case = Case("rate34_stress", 80, first_seq=12000, seed=43)
+    for word in case.codewords:
+        word.code = [1, 1]
+        word.converge = {SOURCE_A: 0, SOURCE_B: 0, SOURCE_SUMMED: 2}
+        if word.index % 3 == 1:
+            word.delay[1] = 400 - 150
+    case.expect_ready_peak = 2
+    case.expect_coverage = ["zero grant, rate 3/4 event, rate 3/4 target", "rate 3/4 frame"]
+    cases.append(case)
+
     case = Case("cutoff_miss", 24, first_seq=300, seed=17)
     for word in case.codewords:
         word.converge = {SOURCE_A: 0, SOURCE_B: 0, SOURCE_SUMMED: 0}
@@ -610,13 +700,15 @@ def parse_log(path):
                 continue
             kind = fields[0]
             if kind == "job":
-                seq, attempt, source, limit, iterations, success, aborted = map(int, fields[1:8])
-                log["jobs"].append((seq, attempt, source, limit, iterations, success, aborted))
+                seq, attempt, source, limit, iterations, success, aborted, code = map(int, fields[1:9])
+                log["jobs"].append((seq, attempt, source, limit, iterations, success, aborted, code))
             elif kind == "frame":
-                seq, empty, source, success, iterations, attempts, code, tick = map(int, fields[1:9])
+                values = list(map(int, fields[1:11]))
+                seq, empty, source, success, iterations, attempts, code, mismatch, reserved, tick = values
                 log["frames"].append(dict(seq=seq, empty=empty, source=source, success=success,
-                                          iterations=iterations, attempts=attempts, code=code, tick=tick,
-                                          sync=fields[9], payload=fields[10], crc=int(fields[11], 16)))
+                                          iterations=iterations, attempts=attempts, code=code,
+                                          mismatch=mismatch, reserved=reserved, tick=tick,
+                                          sync=fields[11], payload=fields[12], crc=int(fields[13], 16)))
             elif kind == "announce":
                 log["announced"].append(tuple(map(int, fields[1:4])))
             elif kind == "dropped":
@@ -641,7 +733,7 @@ def parse_log(path):
 def frame_crc(frame):
     header = [(frame["seq"] >> (15 - i)) & 1 for i in range(16)]
     fields = (frame["source"] << 14 | frame["success"] << 13 | frame["empty"] << 12 | frame["iterations"] << 8
-              | frame["code"] << 4 | frame["attempts"])
+              | frame["code"] << 4 | frame["mismatch"] << 3 | frame["reserved"] << 2 | frame["attempts"])
     header += [(fields >> (15 - i)) & 1 for i in range(16)]
     payload = []
     for digit in frame["payload"]:
@@ -668,10 +760,13 @@ def compare(case, expected, log):
         problems.append(f"ready queue peak {summary['ready_peak']}, above {case.expect_ready_peak}")
     if log["late"]:
         problems.append(f"late frames dropped: {log['late'][:4]}")
+    for fact in case.expect_coverage:
+        if fact not in expected.coverage:
+            problems.append(f"the case never reaches: {fact}")
     if log["dropped"]:
         problems.append(f"empty frames dropped by the framer: {log['dropped'][:4]}")
 
-    got_jobs = sorted(job[:6] for job in log["jobs"] if job[0] not in expected.partial_seqs)
+    got_jobs = sorted(job[:6] + job[7:] for job in log["jobs"] if job[0] not in expected.partial_seqs)
     want_jobs = sorted(expected.jobs)
     aborted = [job for job in log["jobs"] if job[6] and job[0] not in expected.partial_seqs]
     if aborted:
@@ -691,7 +786,8 @@ def compare(case, expected, log):
     if len(got_frames) != len(want_frames):
         problems.append(f"{len(got_frames)} frames, expected {len(want_frames)}")
     for got, want in zip(got_frames, want_frames):
-        keys = ("seq", "empty", "source", "success", "iterations", "attempts", "code", "tick", "payload")
+        keys = ("seq", "empty", "source", "success", "iterations", "attempts", "code", "mismatch", "reserved",
+                "tick", "payload")
         if want.get("partial"):
             keys = ("seq", "empty", "tick")
         for key in keys:
@@ -836,6 +932,10 @@ def corrupt_log(log):
         job = list(log["jobs"][retries[0]])
         job[3] += 1
         log["jobs"][retries[0]] = tuple(job)
+    if log["jobs"]:
+        job = list(log["jobs"][-1])
+        job[7] ^= 1
+        log["jobs"][-1] = tuple(job)
 
 
 def main():

@@ -23,7 +23,7 @@ module tb_sched;
     #2.5;
     forever #5.0 clk_sys90 = ~clk_sys90;
   end
-  always #6.6665 clk_dec = ~clk_dec;
+  always #7.5 clk_dec = ~clk_dec;
   always #4.9997 clk_rx_a = ~clk_rx_a;
   always #5.0004 clk_rx_b = ~clk_rx_b;
 
@@ -151,7 +151,7 @@ module tb_sched;
   logic           timeline_reference;
   logic           timeline_outage;
 
-  scheduler #(.RETRY_CAPACITY(10)) dut_scheduler (
+  scheduler dut_scheduler (
     .clk_dec (clk_dec), .reset (dec_reset),
     .desc_valid_a (desc_valid_a), .desc_pop_a (desc_pop_a), .desc_data_a (desc_data_a),
     .desc_valid_b (desc_valid_b), .desc_pop_b (desc_pop_b), .desc_data_b (desc_data_b),
@@ -214,8 +214,8 @@ module tb_sched;
   decoder_stub decoder (
     .clk (clk_dec), .reset (dec_reset),
     .job_valid (job_valid), .job_ready (job_ready), .job_tag (job_tag), .job_source (job_source),
-    .job_iter_limit (job_iter_limit), .abort_valid (abort_valid), .abort_tag (abort_tag),
-    .done_valid (done_valid), .done_tag (done_tag), .done_success (done_success),
+    .job_iter_limit (job_iter_limit), .job_code (job_code), .abort_valid (abort_valid),
+    .abort_tag (abort_tag), .done_valid (done_valid), .done_tag (done_tag), .done_success (done_success),
     .done_aborted (done_aborted), .done_iterations (done_iterations),
     .hd_valid (hd_valid), .hd_tag (hd_tag), .hd_column (hd_column), .hd_bits (hd_bits),
     .sequence_of_tag (sequence_of_tag), .slowdown (slowdown)
@@ -498,11 +498,17 @@ module tb_sched;
             $display("tb_sched: bad line: %s", line);
             $fatal(1);
           end
-          entry.at = at;
-          entry.descriptor = '{seq: 16'(seq), slot: 5'(slot), code: 4'(code),
-                               payload_ok: 1'(payload_ok), stamp: 24'(stamp),
-                               syndrome_weight: 9'(syndrome), magnitude_sum: 16'(magnitude),
-                               noise_weight: 16'h1000};
+          // field by field, so the bench follows the descriptor's widths
+          entry.at                         = at;
+          entry.descriptor                 = '0;
+          entry.descriptor.seq             = 16'(seq);
+          entry.descriptor.slot            = 5'(slot);
+          entry.descriptor.code            = 4'(code);
+          entry.descriptor.payload_ok      = 1'(payload_ok);
+          entry.descriptor.stamp           = 24'(stamp);
+          entry.descriptor.syndrome_weight = syndrome;
+          entry.descriptor.magnitude_sum   = 16'(magnitude);
+          entry.descriptor.noise_weight    = 16'h1000;
           if (branch == 0)
             branch_a.push_back(entry);
           else
@@ -606,6 +612,7 @@ module tb_sched;
   // ===========================================================================
   logic [1:0] launched_source [256];
   logic [3:0] launched_limit  [256];
+  logic [3:0] launched_code   [256];
 
   always @(posedge clk_dec) begin
     if (announce_push && !announce_full) begin
@@ -617,13 +624,14 @@ module tb_sched;
     if (job_valid && job_ready) begin
       launched_source[job_tag] <= job_source;
       launched_limit[job_tag]  <= job_iter_limit;
-      $fdisplay(log_file, "launch %0d %0d %0d %0d %0d %0d %0d", sequence_of_tag[job_tag[5:0]],
-                job_tag[7:6], job_source, job_iter_limit, job_slot_a, job_slot_b, time_dec);
+      launched_code[job_tag]   <= job_code;
+      $fdisplay(log_file, "launch %0d %0d %0d %0d %0d %0d %0d %0d", sequence_of_tag[job_tag[5:0]],
+                job_tag[7:6], job_source, job_iter_limit, job_code, job_slot_a, job_slot_b, time_dec);
     end
     if (done_valid)
-      $fdisplay(log_file, "job %0d %0d %0d %0d %0d %0d %0d", sequence_of_tag[done_tag[5:0]],
+      $fdisplay(log_file, "job %0d %0d %0d %0d %0d %0d %0d %0d", sequence_of_tag[done_tag[5:0]],
                 done_tag[7:6], launched_source[done_tag], launched_limit[done_tag], done_iterations,
-                done_success, done_aborted);
+                done_success, done_aborted, launched_code[done_tag]);
   end
 
   // exactly one statistics event per announced codeword
@@ -698,38 +706,48 @@ module tb_sched;
     if (int'(ready_queue_fill) > ready_peak)
       ready_peak = int'(ready_queue_fill);
 
-  // frames rebuilt from the pins
+  // frames rebuilt from the pins, 1,984 bits or 1,792 for a rate-3/4 result
   logic [1983:0] frame_bits;
   int            bit_count = 0;
+  int            frame_length = 1984;
   logic          receiving = 1'b0;
   logic [23:0]   frame_tick;
 
+  task automatic take_bits(input logic [1:0] lanes);
+    frame_bits[1983 - bit_count]     = lanes[0];
+    frame_bits[1983 - bit_count - 1] = lanes[1];
+    bit_count += 2;
+    if (bit_count == 44)
+      frame_length = (frame_bits[1943:1940] == CODE_R34 && !frame_bits[1948]) ? 1792 : 1984;
+    if (bit_count == frame_length) begin
+      logic [1983:0] aligned;
+      aligned = frame_bits >> (1984 - frame_length);
+      $fwrite(log_file, "frame %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %h ", frame_bits[1967:1952],
+              frame_bits[1948], frame_bits[1951:1950], frame_bits[1949], frame_bits[1947:1944],
+              frame_bits[1937:1936], frame_bits[1943:1940], frame_bits[1939], frame_bits[1938],
+              frame_tick, frame_bits[1983:1968]);
+      if (frame_length == 1984)
+        $fdisplay(log_file, "%h %h", aligned[1935:16], aligned[15:0]);
+      else
+        $fdisplay(log_file, "%h %h", aligned[1743:16], aligned[15:0]);
+      receiving = 1'b0;
+    end
+  endtask
+
   always @(posedge txo_clk) begin
     if (!receiving && txo_data != 2'b00) begin
-      receiving  = 1'b1;
-      bit_count  = 0;
-      frame_tick = time_sys;
+      receiving    = 1'b1;
+      bit_count    = 0;
+      frame_length = 1984;
+      frame_tick   = time_sys;
     end
-    if (receiving) begin
-      frame_bits[1983 - bit_count]     = txo_data[0];
-      frame_bits[1983 - bit_count - 1] = txo_data[1];
-      bit_count += 2;
-    end
+    if (receiving)
+      take_bits(txo_data);
   end
 
   always @(negedge txo_clk)
-    if (receiving) begin
-      frame_bits[1983 - bit_count]     = txo_data[0];
-      frame_bits[1983 - bit_count - 1] = txo_data[1];
-      bit_count += 2;
-      if (bit_count == 1984) begin
-        $fdisplay(log_file, "frame %0d %0d %0d %0d %0d %0d %0d %0d %h %h %h", frame_bits[1967:1952],
-                  frame_bits[1948], frame_bits[1951:1950], frame_bits[1949], frame_bits[1947:1944],
-                  frame_bits[1939:1936], frame_bits[1943:1940], frame_tick, frame_bits[1983:1968],
-                  frame_bits[1935:16], frame_bits[15:0]);
-        receiving = 1'b0;
-      end
-    end
+    if (receiving)
+      take_bits(txo_data);
 
   // ===========================================================================
   // End of run

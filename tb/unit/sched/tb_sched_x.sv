@@ -15,7 +15,7 @@ module tb_sched_x;
   logic reset_dec = 1'b1;
   logic reset_sys = 1'b1;
 
-  always #6.667 clk_dec = ~clk_dec;
+  always #7.5 clk_dec = ~clk_dec;
   always #5.0 clk_sys = ~clk_sys;
   initial begin
     #2.5;
