@@ -28,13 +28,15 @@ LONG_CASES := $(filter %_long,$(basename $(notdir $(wildcard $(CASES)/*.cfg))))
 # ----------------------------------------------------------------------------
 # code tables
 # ----------------------------------------------------------------------------
-CODE_PKG := $(ROOT)/rtl/decoder/code_r56_pkg.sv
+CODE_PKGS := $(ROOT)/rtl/decoder/code_r56_pkg.sv $(ROOT)/rtl/decoder/code_r34_pkg.sv
 
 code:
 	python3 $(ROOT)/tools/gen_code.py --root $(ROOT)
 	@mkdir -p $(MODEL_BUILD)
-	verilator --lint-only -Wall -Wno-UNUSEDPARAM --Mdir $(MODEL_BUILD)/lint $(CODE_PKG)
-	yosys -q -l $(MODEL_BUILD)/code_pkg_yosys.log -p "read_slang $(CODE_PKG)"
+	for pkg in $(CODE_PKGS); do \
+	  verilator --lint-only -Wall -Wno-UNUSEDPARAM --Mdir $(MODEL_BUILD)/lint $$pkg || exit 1; \
+	  yosys -q -l $(MODEL_BUILD)/code_pkg_yosys.log -p "read_slang $$pkg" || exit 1; \
+	done
 
 # ----------------------------------------------------------------------------
 # library and command lines
@@ -63,7 +65,8 @@ $(MODEL_TEST_BIN): $(MODEL_TEST_SRC) $(wildcard $(MODEL_TESTS)/*.h) $(MODEL_LIB)
 model-test: $(MODEL_TEST_BIN) $(MODEL_BINS) traces
 	$(MODEL_TEST_BIN)
 	ROOT=$(ROOT) $(MODEL_TESTS)/selfcheck.sh
-	python3 $(ROOT)/tools/gen_code.py --check $(MODEL_SRC)/code_r56.h
+	python3 $(ROOT)/tools/gen_code.py --check $(MODEL_SRC)/code_r56.h $(MODEL_SRC)/code_r34.h
+	python3 $(ROOT)/tests/cases/code/bad_codes.py $(ROOT) $(MODEL_BUILD)/bad_codes
 
 # planted faults in the model's rules, outside CI (about one minute)
 model-plant:
