@@ -82,7 +82,7 @@ package figurehead_pkg;
     logic       success;
     logic [3:0] iterations;
     logic [3:0] code;
-    logic       mismatch;
+    logic       code_mismatch;
     logic       reserved;
     logic [1:0] attempts;
   } frame_status_t;

@@ -7,7 +7,7 @@ module scheduler
   import figurehead_pkg::*;
   import capture_pkg::*;
 #(
-  parameter int PERIOD_CYCLES     = 767,
+  parameter int CYCLES_PER_PERIOD = 767,
   parameter int JOB_SWITCH_CYCLES = 18,
   parameter int READY_QUEUE_BOUND = 2,
   parameter int JOB_QUEUE_LOG2    = 3,
@@ -96,14 +96,14 @@ module scheduler
   localparam int ERROR_RUNNING     = 6;
   localparam int ERROR_HD_ORDER    = 7;
 
-  // engine cycles per iteration of each code
-  localparam int ITERATION_CYCLES_R56 = 80;
-  localparam int ITERATION_CYCLES_R34 = 88;
+  // engine cycles per iteration, one byte per code (Icarus takes no packed
+  // array parameter)
+  localparam logic [15:0] ITERATION_CYCLES = {8'd88, 8'd80};
 
   // Every codeword must get its eight-iteration first decode with two job
   // switches per period, whatever its code.
-  if (PERIOD_CYCLES - 2 * JOB_SWITCH_CYCLES < 8 * ITERATION_CYCLES_R34) begin : capacity_check
-    $error("scheduler: PERIOD_CYCLES leaves no eight-iteration first decode of rate 3/4");
+  if (CYCLES_PER_PERIOD - 2 * JOB_SWITCH_CYCLES < 8 * int'(ITERATION_CYCLES[15:8])) begin : capacity_check
+    $error("scheduler: CYCLES_PER_PERIOD leaves no eight-iteration first decode of rate 3/4");
   end
 
   typedef struct packed {
@@ -124,7 +124,7 @@ module scheduler
     logic [3:0] code;
     logic [3:0] other_code;
     logic       has_retries;
-    logic       mismatch;
+    logic       code_mismatch;
   } static_t;
 
   typedef struct packed {
@@ -157,6 +157,7 @@ module scheduler
   // one branch's copy, kept for the statistics event and the capture offer
   typedef struct packed {
     logic        present;
+    logic [3:0]  code;
     logic [4:0]  slot;
     logic [9:0]  syndrome_weight;
     logic [15:0] magnitude_sum;
@@ -175,7 +176,7 @@ module scheduler
   endfunction
 
   function automatic int iteration_cycles(input bit rate_34);
-    return rate_34 ? ITERATION_CYCLES_R34 : ITERATION_CYCLES_R56;
+    return int'(ITERATION_CYCLES[8 * rate_34 +: 8]);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -190,7 +191,7 @@ module scheduler
     int              grant;
     table_bits = '0;
     for (int index = 0; index < 64; index++) begin
-      cycles = PERIOD_CYCLES - 2 * JOB_SWITCH_CYCLES - (index % 16) * iteration_cycles(index >= 32);
+      cycles = CYCLES_PER_PERIOD - 2 * JOB_SWITCH_CYCLES - (index % 16) * iteration_cycles(index >= 32);
       grant  = (cycles > 0) ? cycles / iteration_cycles(((index / 16) % 2) == 1) : 0;
       table_bits[4*index +: 4] = 4'((grant > 8) ? 8 : grant);
     end
@@ -919,7 +920,7 @@ module scheduler
                             && ledger_grants != 2'd2;
   assign ledger_next_r34  = attempt_code(ledger_static.code, ledger_static.other_code,
                                          ledger_grants + 2'd1) == CODE_R34;
-  assign unused_ledger    = ledger_static.mismatch;
+  assign unused_ledger    = ledger_static.code_mismatch;
   assign ledger_orphan    = ledger_state == L_OWN && !ledger_match;
 
   always_comb begin
@@ -1013,7 +1014,7 @@ module scheduler
     create_static.code              = word_code;
     create_static.other_code        = word_other_code;
     create_static.has_retries       = word_use_a && word_use_b;
-    create_static.mismatch          = word_mismatch;
+    create_static.code_mismatch     = word_mismatch;
     create_placement.reference_time = word_time;
     create_placement.slot_a         = word_slot_a;
     create_placement.slot_b         = word_slot_b;
@@ -1105,7 +1106,7 @@ module scheduler
       status_write_data.success         <= done_update.success;
       status_write_data.iterations      <= done_update.iterations;
       status_write_data.code            <= done_update.code;
-      status_write_data.mismatch        <= done_static.mismatch;
+      status_write_data.code_mismatch   <= done_static.code_mismatch;
       status_write_data.reserved        <= 1'b0;
       status_write_data.attempts        <= done_update.attempts;
     end else begin
@@ -1114,7 +1115,7 @@ module scheduler
       status_write_data.success         <= 1'b0;
       status_write_data.iterations      <= 4'd0;
       status_write_data.code            <= word_code;
-      status_write_data.mismatch        <= word_mismatch;
+      status_write_data.code_mismatch   <= word_mismatch;
       status_write_data.reserved        <= 1'b0;
       status_write_data.attempts        <= 2'd0;
     end
@@ -1342,10 +1343,10 @@ module scheduler
 
   always_ff @(posedge clk_dec)
     if (do_data) begin
-      copy_a_memory[head_seq[3:0]] <= {act_use_a, head_a.slot, head_a.syndrome_weight, head_a.magnitude_sum,
-                                       head_a.noise_weight, head_a.stamp};
-      copy_b_memory[head_seq[3:0]] <= {act_use_b, head_b.slot, head_b.syndrome_weight, head_b.magnitude_sum,
-                                       head_b.noise_weight, head_b.stamp};
+      copy_a_memory[head_seq[3:0]] <= {act_use_a, head_a.code, head_a.slot, head_a.syndrome_weight,
+                                       head_a.magnitude_sum, head_a.noise_weight, head_a.stamp};
+      copy_b_memory[head_seq[3:0]] <= {act_use_b, head_b.code, head_b.slot, head_b.syndrome_weight,
+                                       head_b.magnitude_sum, head_b.noise_weight, head_b.stamp};
     end
 
   // ===========================================================================
@@ -1444,7 +1445,7 @@ module scheduler
   assign final_result    = result_memory[final_index];
   assign final_copy_a    = copy_a_memory[final_index];
   assign final_copy_b    = copy_b_memory[final_index];
-  assign unused_final    = ^{final_static.has_retries, final_static.other_code, final_static.mismatch,
+  assign unused_final    = ^{final_static.has_retries, final_static.other_code,
                              final_result.attempts, final_result.source, final_result.success,
                              final_result.iterations, final_result.code};
 
@@ -1476,7 +1477,7 @@ module scheduler
     capture_offer.first_source      = final_static.first_source == SOURCE_B;
     capture_offer.retries           = final_result.finished_mask[2:1];
     capture_offer.reference_branch  = !final_copy_a.present;
-    capture_offer.code_mismatch     = 1'b0;
+    capture_offer.code_mismatch     = final_static.code_mismatch;
     capture_offer.first_iterations  = final_result.first_iterations;
     capture_offer.summed_iterations = final_result.summed_iterations;
     capture_offer.other_iterations  = final_result.other_iterations;
@@ -1501,6 +1502,14 @@ module scheduler
   logic [4:0] empty_owed;
   logic       empty_event;
 
+  // A copy's syndrome weight counts only under its own code, the code of the
+  // first decode, so the other copy of a mismatched codeword counts nowhere.
+  logic counted_a;
+  logic counted_b;
+
+  assign counted_a = final_copy_a.present && final_copy_a.code == final_static.code;
+  assign counted_b = final_copy_b.present && final_copy_b.code == final_static.code;
+
   assign empty_event = empty_owed != '0 && !final_valid;
 
   always_ff @(posedge clk_dec) begin
@@ -1516,10 +1525,10 @@ module scheduler
       stats_event.outcome          <= final_failed ? OUTCOME_FAILED : {1'b0, final_kept};
       stats_event.decoded          <= |final_result.finished_mask;
       stats_event.iterations       <= final_iterations;
-      stats_event.syndrome_a_valid <= final_copy_a.present;
-      stats_event.syndrome_a       <= final_copy_a.present ? final_copy_a.syndrome_weight : 10'd0;
-      stats_event.syndrome_b_valid <= final_copy_b.present;
-      stats_event.syndrome_b       <= final_copy_b.present ? final_copy_b.syndrome_weight : 10'd0;
+      stats_event.syndrome_a_valid <= counted_a;
+      stats_event.syndrome_a       <= counted_a ? final_copy_a.syndrome_weight : 10'd0;
+      stats_event.syndrome_b_valid <= counted_b;
+      stats_event.syndrome_b       <= counted_b ? final_copy_b.syndrome_weight : 10'd0;
       stats_event.capture_dropped  <= capture_offer_valid && capture_enable && stage_busy;
     end else
       stats_event.outcome <= OUTCOME_EMPTY;

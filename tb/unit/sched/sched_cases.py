@@ -25,7 +25,7 @@ CUTOFF     = 11800
 NOISE      = 0x1000
 
 # cycle ledger: engine cycles per period, job switch and cycles per iteration
-PERIOD_CYCLES     = 767
+CYCLES_PER_PERIOD = 767
 JOB_SWITCH_CYCLES = 18
 ITERATION_CYCLES  = {0: 80, 1: 88}
 COLUMNS           = {0: 20, 1: 18}
@@ -395,7 +395,7 @@ def expect_segment(case, words, trailing):
     for word, _ in data:
         own = info[word.index]
         first_iterations = own["attempts"][0][4]
-        credit = PERIOD_CYCLES - JOB_SWITCH_CYCLES - first_iterations * ITERATION_CYCLES[own["code"]]
+        credit = CYCLES_PER_PERIOD - JOB_SWITCH_CYCLES - first_iterations * ITERATION_CYCLES[own["code"]]
         for target in (word.index - 2, word.index - 3):
             other = info.get(target)
             if other is None or other["attempts"][0][5] or not other["sources"]:
@@ -428,8 +428,9 @@ def expect_segment(case, words, trailing):
         result.events[word.seq] = dict(
             index=word.index, outcome=3 if kept is None else attempts[kept][0], decoded=1,
             iterations=sum(attempt[4] for attempt in counted),
-            syndrome=[(int(present[b]), word.syndrome[b] if present[b] else 0) for b in (0, 1)],
-            dropped=None)
+            syndrome=[(1, word.syndrome[b]) if present[b] and word.code[b] == own["code"] else (0, 0)
+                      for b in (0, 1)],
+            code=own["code"], dropped=None)
         if kept is None:
             result.failures.append(dict(seq=word.seq, cutoff=reference[word.index] + CUTOFF,
                                         record=expected_record(case, word, present, own, reference[word.index],
@@ -486,7 +487,8 @@ def expected_record(case, word, present, own, reference_time, slots):
     header = [0] * 16
     header[0] = word.seq | own["code"] << 24
     header[2] = (int(present[0]) | int(present[1]) << 1 | int(own["first"] == SOURCE_B) << 2
-                 | int(1 in kinds) << 4 | int(2 in kinds) << 5 | 3 << 8 | int(not present[0]) << 16)
+                 | int(1 in kinds) << 4 | int(2 in kinds) << 5 | 3 << 8 | int(not present[0]) << 16
+                 | int(own["mismatch"]) << 17)
     header[3] = iterations[0] | iterations[1] << 8 | iterations[2] << 16
     for branch in (0, 1):
         if present[branch]:
@@ -716,7 +718,7 @@ def parse_log(path):
             elif kind == "late":
                 log["late"].append(tuple(map(int, fields[1:3])))
             elif kind == "event":
-                log["events"].append(tuple(map(int, fields[1:10])))
+                log["events"].append(tuple(map(int, fields[1:11])))
             elif kind == "offer":
                 log["offers"].append(tuple(map(int, fields[1:5])))
             elif kind == "record":
@@ -817,7 +819,7 @@ def compare_capture(case, expected, log):
     empty_events = [event for event in log["events"] if event[0] < 0]
     if len(empty_events) != empty_announced:
         problems.append(f"{len(empty_events)} empty-frame events for {empty_announced} empty announcements")
-    if any(event[1:] != (4, 0, 0, 0, 0, 0, 0, 0) for event in empty_events):
+    if any(event[1:] != (4, 0, 0, 0, 0, 0, 0, 0, 0) for event in empty_events):
         problems.append(f"empty-frame event with fields set: {empty_events[:2]}")
 
     data_events = {}
@@ -829,9 +831,10 @@ def compare_capture(case, expected, log):
         if len(got) != 1:
             problems.append(f"codeword {seq}: {len(got)} statistics events")
             continue
-        _, outcome, decoded, iterations, a_valid, a_weight, b_valid, b_weight, dropped = got[0]
-        fields = (outcome, decoded, iterations, a_valid, a_weight, b_valid, b_weight)
-        wanted = (want["outcome"], want["decoded"], want["iterations"]) + want["syndrome"][0] + want["syndrome"][1]
+        _, outcome, decoded, iterations, a_valid, a_weight, b_valid, b_weight, dropped, code = got[0]
+        fields = (outcome, decoded, iterations, a_valid, a_weight, b_valid, b_weight, code)
+        wanted = ((want["outcome"], want["decoded"], want["iterations"]) + want["syndrome"][0] + want["syndrome"][1]
+                  + (want["code"],))
         if fields != wanted:
             problems.append(f"codeword {seq}: event {fields}, expected {wanted}")
         elif seq not in expected.uncertain_drops and want["dropped"] is not None and dropped != want["dropped"]:

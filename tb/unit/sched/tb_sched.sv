@@ -656,18 +656,18 @@ module tb_sched;
     if (stats_event_valid) begin
       event_count++;
       if (stats_event.outcome == OUTCOME_EMPTY) begin
-        $fdisplay(log_file, "event -1 %0d %0d %0d %0d %0d %0d %0d %0d", stats_event.outcome,
+        $fdisplay(log_file, "event -1 %0d %0d %0d %0d %0d %0d %0d %0d %0d", stats_event.outcome,
                   stats_event.decoded, stats_event.iterations, stats_event.syndrome_a_valid,
                   stats_event.syndrome_a, stats_event.syndrome_b_valid, stats_event.syndrome_b,
-                  stats_event.capture_dropped);
+                  stats_event.capture_dropped, stats_event.code);
         empty_expected--;
         if (empty_expected < 0)
           $error("tb_sched: empty-frame event without an announced empty frame");
       end else begin
-        $fdisplay(log_file, "event %0d %0d %0d %0d %0d %0d %0d %0d %0d", event_seq, stats_event.outcome,
+        $fdisplay(log_file, "event %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", event_seq, stats_event.outcome,
                   stats_event.decoded, stats_event.iterations, stats_event.syndrome_a_valid,
                   stats_event.syndrome_a, stats_event.syndrome_b_valid, stats_event.syndrome_b,
-                  stats_event.capture_dropped);
+                  stats_event.capture_dropped, stats_event.code);
         if (!event_expected.exists(int'(event_seq)))
           $error("tb_sched: event for codeword %0d, which is not announced or has its event", event_seq);
         else
