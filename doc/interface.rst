@@ -135,6 +135,15 @@ first decode, retry from the summed LLRs, retry from the other branch, or
 the result of the first decode when every attempt failed (specification
 sections 8.4 and 8.5). Frames leave in increasing sequence order.
 
+The code identifier in a frame's header is that of the result it carries,
+and it sets the frame's length: 1,984 bits with 1,920 payload bits for
+code 0 (rate 5/6), and 1,792 bits with 1,728 payload bits for code 1
+(rate 3/4). Empty frames are 1,984 bits with code 0. The frame starts at
+the same time for either code. Header bit 44 is set when the codeword's two
+copies carried different code identifiers, in which case the first decode
+used copy A with its own code and the only retry copy B with its own code.
+Bit 45 is 0, and bits 46 and 47 give the number of attempts.
+
 The forwarded clock runs at 100 MHz on clk_sys90, so each rising edge of
 txo_clk_p lies 2.5 ns into the bit launched on it (specification section
 8.18). Both lanes send 0 between frames.

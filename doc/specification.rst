@@ -64,7 +64,8 @@ Soft-bit bank depth                   21 codewords     21 x 24 = 504 words of a 
 Soft-bit slot lifetime                12 codewords     section 5.3
 Link bytes per codeword period        1,152            11.52 µs x 100 MHz
 Link frame                            874 bytes        76 % of 1,152, section 3.3
-Output frame                          1,984 bits       section 8.10
+Output frame                          1,984 bits       rate 5/6 and empty frames, section 8.10
+Output frame, rate 3/4                1,792 bits       1,728 payload bits, section 8.10
 Output frame time                     4.96 µs          1,984 bits on two pairs at 200 Mb/s
 Time base tick                        10 ns            clk_sys, section 12.2
 Output latency in ticks               12,000           120 µs / 10 ns
@@ -445,13 +446,15 @@ twelfth llr_valid of a column to the bank write   2
 last llr_valid of a codeword to rank_valid        9
 rank_valid to descriptor_push                     1
 descriptor_push to desc_valid                     1, then 2 to 3 clk_dec
-stamp to desc_valid                               at most 27 ticks
+stamp to desc_valid                               at most 28 ticks
 ================================================  ======================
 
 The ranking's nine cycles are counted from the RTL (section 6.1). The last
-figure is the rx_branch unit bench's measurement on both branches at the
-commit of the ranking's decision stage, so the scheduler's descriptor path
-bound of 32 ticks (section 8.2) holds with five ticks to spare.
+figure is the rx_branch unit bench's measurement on both branches with
+clk_dec at 66.67 MHz, so the scheduler's descriptor path bound of 32 ticks
+(section 8.2) holds with four ticks to spare. The bench gave 27 ticks with
+clk_dec at 75 MHz, and the crossing's three clk_dec cycles account for the
+difference of 5 ns.
 
 3.6.6 Descriptor FIFO
 ~~~~~~~~~~~~~~~~~~~~~
@@ -710,8 +713,8 @@ are always addressed separately.
 A slot is first written when the first symbol of its frame arrives, 8.7 µs
 before the last symbol, and is last read by the capture of a failed codeword
 after its decode cutoff, 118 µs after the last symbol plus up to 4 µs of
-inter-branch skew and the 5.0 µs of the staging load (section 10.3). That is
-135.7 µs, or 11.78 periods, so a slot must live 12 codewords and the 21-slot
+inter-branch skew and the 5.6 µs of the staging load (section 10.3). That is
+136.3 µs, or 11.84 periods, so a slot must live 12 codewords and the 21-slot
 bank leaves nine codewords of margin.
 
 5.4 Combiner
@@ -1365,10 +1368,12 @@ frame is dropped.
 ----------------------------
 
 The output buffer holds 16 codewords of payload, at index seq mod 16, in two
-DP16KD blocks used as 512 words of 72 bits (27 words per codeword). The
-first decode's hard decisions are always written, and a retry's only when it
-succeeds and no earlier attempt in the order of section 8.5 succeeded. Each
-codeword's status is written into a status memory beside the payload.
+DP16KD blocks used as 512 words of 72 bits (27 words per codeword, of which a
+rate-3/4 payload fills 24). The first decode's hard decisions are always
+written, and a retry's only when it succeeds and no earlier attempt in the
+order of section 8.5 succeeded. Each codeword's status is written into a
+status memory beside the payload. It carries the code of the attempt whose
+result is kept (section 8.15), which sets the length of the output frame.
 
 The scheduler announces each codeword to the output side at its readiness, in
 sequence order, with seq, RT and the empty flag. The output side reads the
@@ -1378,32 +1383,47 @@ stable (section 8.19).
 8.10 Output frame
 -----------------
 
-The output frame is 1,984 bits, sent on two LVDS pairs, double data rate at
-100 MHz, with a forwarded clock. Each clock period carries four bits: lane 0
-bit 4k and lane 1 bit 4k + 1 on the rising edge, lane 0 bit 4k + 2 and lane 1
-bit 4k + 3 on the falling edge. Fields are sent MSB first. Between frames both
-lanes send 0. The fields are listed below.
+The output frame is sent on two LVDS pairs, double data rate at 100 MHz,
+with a forwarded clock. Each clock period carries four bits: lane 0 bit 4k
+and lane 1 bit 4k + 1 on the rising edge, lane 0 bit 4k + 2 and lane 1 bit
+4k + 3 on the falling edge. Fields are sent MSB first. Between frames both
+lanes send 0. The payload holds the information bits of the code in the
+frame's code identifier, which is the code of the result sent, so the frame
+length follows that code as listed below.
 
-=========  ======  ============================================================
-Bits       Width   Field
-=========  ======  ============================================================
-0          16      sync word 0xB847
-16         16      sequence number
-32         2       source of the result (0 A, 1 B, 2 summed, 3 none)
-34         1       success
-35         1       empty
-36         4       iterations of the attempt whose result is sent
-40         4       code identifier
-44         4       attempts run (first decode and retries)
-48         1920    payload, information bits 0 to 1,919
-1968       16      CRC-16 (section 3.3 polynomial) over bits 16 to 1,967
-=========  ======  ============================================================
+====  ===================  ============  ==========  ==========  ============
+Code  Information columns  Payload bits  Frame bits  Frame time  Payload rate
+====  ===================  ============  ==========  ==========  ============
+0     0 to 19              1,920         1,984       4.96 µs     166.7 Mb/s
+1     0 to 17              1,728         1,792       4.48 µs     150.0 Mb/s
+====  ===================  ============  ==========  ==========  ============
 
-An empty frame carries source 3, success 0, empty 1, zero iterations, code
-identifier 0, zero attempts and a zero payload. A frame with data whose
-status shows zero attempts also carries a zero payload (section 8.20). The
-first bit of a frame leaves the output pins at RT(n) plus 12,000 ticks,
-within the tolerance of section 8.11.
+The fields are listed below, with P the number of payload bits.
+
+==========  ======  ===========================================================
+Bits        Width   Field
+==========  ======  ===========================================================
+0           16      sync word 0xB847
+16          16      sequence number
+32          2       source of the result (0 A, 1 B, 2 summed, 3 none)
+34          1       success
+35          1       empty
+36          4       iterations of the attempt whose result is sent
+40          4       code identifier of the attempt whose result is sent
+44          1       code mismatch, both copies present with different codes
+45          1       reserved, sent as 0
+46          2       attempts run (first decode and retries, 0 to 3)
+48          P       payload, information bits 0 to P - 1
+48 + P      16      CRC-16 (section 3.3 polynomial) over bits 16 to 47 + P
+==========  ======  ===========================================================
+
+When no attempt has succeeded, the result sent is the first decode's, so the
+frame carries the first decode's code. An empty frame carries source 3,
+success 0, empty 1, zero iterations, code identifier 0, no mismatch, zero
+attempts and a zero payload of 1,920 bits. A frame with data whose status
+shows zero attempts also carries a zero payload of its code's length
+(section 8.20). The first bit of a frame leaves the output pins at RT(n)
+plus 12,000 ticks for either code, within the tolerance of section 8.11.
 
 8.11 Output timing tolerance
 ----------------------------
@@ -1451,6 +1471,29 @@ Finalization           one entry per cycle, the statistics event and the
                        capture offer (sections 8.23 and 8.24)
 =====================  =====================================================
 
+The cycle ledger of section 8.5 takes its grants from a table of 64 entries
+that is built at elaboration from CYCLES_PER_PERIOD, JOB_SWITCH_CYCLES and
+ITERATION_CYCLES, the scheduler's parameters. It is addressed by the code
+and iteration count of the event's first decode and by the code of the
+target's next source, so the ledger's arithmetic is one table look-up. An
+event reads the table entry of m, of m - 2 and of m - 3 in turn, keeps both
+grants of m's first decode (for either target code) and the code of each
+target's next source, and pushes the grant into the job queue after one
+decision cycle. A grant of zero returns the ledger to its idle state without
+a job. The scheduler stops
+elaboration unless CYCLES_PER_PERIOD - 2 x JOB_SWITCH_CYCLES is at least
+8 x 88.
+
+The time base reaches clk_dec through two flip-flops and a registered Gray
+to binary conversion. At 66.67 MHz a clk_dec cycle lasts 1.5 ticks, so
+time_now advances by one or two ticks per cycle and lags the clk_sys counter
+by at most three cycles and one tick (55 ns). Every deadline is a comparison
+of elapsed time against a number of ticks, never an equality, so a skipped
+tick delays a flag by one cycle and never loses it. The deadline checker
+compares each of its six deadlines every six cycles (90 ns) and each running
+slot every 24 cycles (360 ns). These delays only postpone decisions that the
+ledger and the cutoffs already allow for.
+
 8.13 Resolution
 ---------------
 
@@ -1489,8 +1532,8 @@ and once it has lapsed, every copy counts as newer. Newer means a signed
 
 At the decision time the scheduler uses every descriptor already at the FIFO
 outputs, so the whole descriptor path bound is left to the receive path and
-the crossing. Its own decision takes up to ten clk_dec cycles after the
-condition holds, which delays the first decode but changes no result.
+the crossing. Its own decision takes up to ten clk_dec cycles (150 ns) after
+the condition holds, which delays the first decode but changes no result.
 
 The offsets of section 8.7 are held as 24-bit two's complement numbers, so
 the slew limit is 32 units of 1/256 tick.
@@ -1557,16 +1600,19 @@ Column queue (buffer)   16     10           assertion, overflow output
 ======================  =====  ===========  ====================================
 
 The ready queue holds first decodes that are ready and not yet taken by the
-decoder, in the job queue and the launch register. Two ready codewords are at
-least 1,152 - 432 = 720 ticks (540 clk_dec cycles) apart, because the skew
-window of the earlier one ends before the later one's first copy arrives. A
-first decode therefore waits only while both contexts hold older work. At the
-paired rate of section 7.6.1 an eight-iteration first decode holds a context
-for about 1,320 cycles (eight iterations of 160 cycles, the start-up and the
-tail), less than three readiness intervals, so at most two first decodes can
-wait at once. The bound is the parameter READY_QUEUE_BOUND and is asserted in
-simulation. The unit testbench reaches a peak of 1 with every first decode at
-eight failed iterations and every third codeword held for the whole window.
+decoder, in the job queue and the launch register. A first decode waits only
+while both contexts hold older work. Readiness lies 0 to 431 clk_dec cycles
+after RT(n) (section 8.6), and the codeword period is at least 767.85 cycles,
+so any three consecutive readiness intervals span at least
+3 x 767.85 - 431 = 1,872 cycles. An eight-iteration first decode holds a
+context for at most 1,706 cycles: a rate-3/4 job paired with a rate-5/6 job
+runs an iteration in 88 + 6 x 20 = 208 cycles, and the start-up and the tail
+add 42. That is less than three readiness intervals, so at most two first
+decodes can wait at once. The bound is the parameter READY_QUEUE_BOUND and is
+asserted in simulation. The unit testbench reaches a peak of 1 with every
+first decode at eight failed iterations and every third codeword held for the
+whole window, both at rate 5/6 (case window_stress) and at rate 3/4 (case
+rate34_stress).
 
 The announce FIFO holds at most the codewords between readiness and send
 time, 120 µs / 11.52 µs, so 11 frames with data plus one held empty frame.
@@ -1579,12 +1625,17 @@ so at most 11 entries.
 
 Word w of codeword index i lies at address 27 i + w and holds information
 bits 72 w to 72 w + 71, with bit k of the word being information bit
-72 w + k. Word 26 holds bits 1,872 to 1,919 in its low 48 bits. The decoder
+72 w + k. At rate 5/6 word 26 holds bits 1,872 to 1,919 in its low 48 bits.
+At rate 3/4 words 0 to 23 hold bits 0 to 1,727, and words 24 to 26 keep
+whatever was written before, which the framer never reads. The decoder
 delivers 96 bits per cycle and the array takes 72, so the columns wait in a
 16-entry column queue and are repacked, three columns into four words. A
-codeword's 20 columns are written in 27 cycles. Yosys places the 512 x 72
-array in two DP16KD blocks in 36-bit pseudo-dual-port mode. The status memory holds 16 frame_status_t
-entries in distributed RAM.
+codeword's 20 columns are written in 27 cycles and 18 columns in 24. The
+partial word after column 19 is written when that column is repacked, and
+column 17 fills word 23 exactly, so the buffer needs no code of its own.
+Yosys places the 512 x 72 array in two DP16KD blocks in 36-bit
+pseudo-dual-port mode. The status memory holds 16 frame_status_t entries in
+distributed RAM.
 
 8.18 Output framer
 ------------------
@@ -1599,9 +1650,17 @@ register itself. The forwarded clock is an ODDRX1F on clk_sys90 with
 D0 = 1 and D1 = 0, so each rising edge of txo_clk lies 2.5 ns into the bit
 driven from D0, at the centre of the data eye.
 
+The header load also sets the frame's length from the status read: a frame
+with data whose code identifier is 1 ends after 448 nibbles, with its CRC
+from nibble 444, and reads payload words 0 to 23. Every other frame,
+empty frames included, ends after 496 nibbles.
+
 An empty frame is dropped when it starts less than 496 ticks before or less
 than 512 ticks after the start of the last frame with data (overlap, or a
-start less than 16 ticks after that frame ends). It is also dropped when the
+start less than 16 ticks after that frame ends). The rule takes the
+rate-5/6 length for every frame with data, so a rate-3/4 frame keeps 64
+ticks more than its own length. The scheduler's spacing rule of section 8.8
+uses the same figures. It is also dropped when the
 next announcement in the FIFO is a frame with data that starts less than 512
 ticks after it (section 8.8). A frame whose launch time has passed when the
 framer takes it is dropped and counted in late_count. Both are errors in
@@ -1625,8 +1684,9 @@ Status memory       clk_dec   clk_sys   distributed RAM read by clk_sys, quasi-s
 
 The payload array and the status memory are read without synchronization.
 The last write for codeword n is no later than its cutoff, RT(n) + 11,800
-ticks, plus the repacking of at most two jobs (54 cycles, 0.8 µs), and the
-first read is at RT(n) + 12,000 less five cycles. The next write to the same
+ticks, plus the repacking of at most two jobs (54 clk_dec cycles, 0.81 µs at
+66.67 MHz), and the first read is at RT(n) + 12,000 less five clk_sys cycles,
+1.95 µs after the cutoff, so the separation is at least 1.14 µs. The next write to the same
 index belongs to codeword n + 16 and comes about 60 µs after the frame
 ends. Both reads therefore see data that has been stable for more than
 1 µs. A simulation assertion in output_buffer fails when a write to an index
@@ -1647,8 +1707,8 @@ written in the cycle in which it is announced, so no announced frame reads
 the status of the codeword 16 sequence numbers earlier.
 
 A codeword announced before the reset whose attempts had not finished leaves
-with the status of its announcement: the source of its first decode, success
-0, iterations 0, attempts 0 and its code identifier. The framer sends a zero
+with the status of its announcement: the source and code identifier of its
+first decode, its code-mismatch flag, success 0, iterations 0 and attempts 0. The framer sends a zero
 payload for every frame whose status shows attempts 0, because the buffer
 may still hold the payload of an older codeword. A frame whose kept attempt
 finished less than 2 µs before the reset has the status of that attempt, but
@@ -1675,12 +1735,12 @@ Port                   Dir  Bits   Meaning
 reset                  in   1      synchronous reset of clk_dec
 desc_valid_a, _b       in   1      descriptor FIFO not empty
 desc_pop_a, _b         out  1      descriptor taken (show-ahead FIFO)
-desc_data_a, _b        in   91     descriptor_t
+desc_data_a, _b        in   92     descriptor_t
 time_now               in   24     time base in clk_dec
 branch_alive_a, _b     in   1      branch clock present and out of reset
 payload_write_valid    out  1      one column of kept hard decisions
 payload_write_index    out  4      seq mod 16
-payload_write_column   out  5      column 0 to 19
+payload_write_column   out  5      column 0 to 19, or 0 to 17 at rate 3/4
 payload_write_bits     out  96     bit j is position j of the column
 status_write_enable    out  1      status write
 status_write_index     out  4      seq mod 16
@@ -1692,16 +1752,21 @@ cutoff_miss_count      out  16     attempts aborted or dropped at the cutoff
 error_flags            out  8      sticky until reset, section 8.22
 ready_queue_fill       out  4      first decodes waiting for the decoder
 stats_event_valid      out  1      push one statistics event, section 8.23
-stats_event            out  33     stats_event_t
+stats_event            out  36     stats_event_t
 capture_enable         in   1      CAPTURE_CONTROL.ENABLE, synchronized to clk_dec
 stage_busy             in   1      staging buffer busy, section 11.4
 capture_offer_valid    out  1      failed codeword offered for capture, section 8.24
-capture_offer          out  202    capture_offer_t
+capture_offer          out  205    capture_offer_t
 timeline_offset_a, _b  out  24     O_A and O_B, two's complement in 1/256 tick
 timeline_valid         out  2      offset-valid flags, bit 0 A and bit 1 B
 timeline_reference     out  1      branch of the last reference time (0 A, 1 B)
 timeline_outage        out  1      outage state of section 8.13
 =====================  ===  =====  ==================================================
+
+The status word frame_status_t holds, from its most significant bit, source
+(2 bits), success, iterations (4), code (4), code_mismatch, a reserved bit
+written as 0 and attempts (2). Its low four bits are header bits 44 to 47 of
+the output frame.
 
 The timeline outputs are registered copies taken when the timeline of
 section 8.7 finishes a codeword, except the valid flags, which also fall
@@ -2406,7 +2471,7 @@ bits 32w + 31 to 32w of the bank word in word 15c + w, which gives the LLR
 order of section 10.2. A branch whose copy was absent is written as zeros.
 
 The loader writes the 16 header words and then one word of each branch per
-cycle, so a load takes 376 clk_dec cycles (5.0 µs) when its bank reads are
+cycle, so a load takes 376 clk_dec cycles (5.64 µs) when its bank reads are
 granted at once. Each cycle in which chan_rd_en holds back a capture read
 that is due adds at most one cycle. The load reads the banks through the
 capture port of section 11.2, so the decoder's reads are never delayed.
@@ -2691,30 +2756,31 @@ The rules below complete the table.
 -----------------------
 
 A record takes 34.38 µs on an otherwise idle bus (section 10.4). The
-staging load of section 10.3 takes 5.0 µs from the cutoff, and the handover
-and release cross in at most 3 clk_sys and 3 clk_dec cycles. The buffer is
-therefore free again 39.5 µs after the cutoff, before the cutoff four
-codewords later (46.08 µs), so capture keeps up with one failure in four
+staging load of section 10.3 takes 5.64 µs from the cutoff, and the handover
+and release cross in at most 3 clk_sys and 3 clk_dec cycles (75 ns). The
+buffer is therefore free again 40.1 µs after the cutoff, before the cutoff
+four codewords later (46.08 µs), so capture keeps up with one failure in four
 codewords.
 
 When the statistics and host classes request without pause, each of the
 record's 14 transactions can wait for one transaction of each. The cases
-are listed below, each with the 5.0 µs load and the crossings.
+are listed below, each with the 5.64 µs load and the crossings.
 
 ==========================================  ==============  =============  ==========================
 Other traffic                               Record          Cutoff to      Keeps up with
                                                             free buffer
 ==========================================  ==============  =============  ==========================
-none                                        34.38 µs        39.5 µs        one failure in 4 (46.08)
-RMWs and host word accesses (0.81 µs each)  57.06 µs        62.1 µs        one failure in 6 (69.12)
-RMWs and host block reads (2.95 µs)         87.02 µs        92.1 µs        one failure in 8 (92.16)
+none                                        34.38 µs        40.1 µs        one failure in 4 (46.08)
+RMWs and host word accesses (0.81 µs each)  57.06 µs        62.8 µs        one failure in 6 (69.12)
+RMWs and host block reads (2.95 µs)         87.02 µs        92.7 µs        one failure in 9 (103.68)
 ==========================================  ==============  =============  ==========================
 
 The record under load is 34.38 µs plus 14 waits of 1.62 µs or 3.76 µs.
 Neither loaded case reaches one failure in five codewords (57.60 µs). With
-block reads the margin to eight codewords is under 0.1 µs, so a decoder that
-holds back the load's bank reads (section 10.3) can make a failure in eight
-codewords find the buffer busy.
+block reads the buffer is free 92.7 µs after the cutoff, 0.6 µs after the
+cutoff eight codewords later, because the load at clk_dec 66.67 MHz takes
+0.63 µs longer than at 75 MHz, so a failure in eight codewords finds the
+buffer busy and capture keeps up with one failure in nine.
 
 Statistics flushes use under 1 % of the bus. A bin requests a flush every
 2^17 events, so both LLR histograms at the full rate of 200 million events a
@@ -3328,7 +3394,7 @@ Clock       Source                                        Frequency  Contents
 clk_rx_a    branch A forwarded clock, primary clock pin   100 MHz    link receiver, demapper, bank write,
                                                                      ranking, branch A LLR histogram
 clk_rx_b    branch B forwarded clock, primary clock pin   100 MHz    the same for branch B
-clk_dec     PLL from the 25 MHz reference (section 13.6)  75 MHz     bank read, combiner, scheduler, decoder,
+clk_dec     PLL from the 25 MHz reference (section 13.6)  66.67 MHz  bank read, combiner, scheduler, decoder,
                                                                      output buffer write
 clk_sys     PLL from the 25 MHz reference                 100 MHz    time base, output link, clock monitors,
                                                                      reset sequencer, HyperRAM, QSPI,
@@ -3342,7 +3408,8 @@ The frequency of clk_dec is derived in section 7.6.4.
 One EHXPLLL (clock_reset.pll) makes clk_sys, clk_sys90 and clk_dec from
 ref_clk. The feedback is taken from CLKOP, so with CLKI_DIV = 1, CLKFB_DIV = 4
 and CLKOP_DIV = 6 the VCO runs at 25 MHz × 4 × 6 = 600 MHz, and CLKOP, CLKOS
-and CLKOS2 divide it by 6, 6 and 8. Its reset, standby, phase-step and
+and CLKOS2 divide it by 6, 6 and 9, so clk_dec is 600 MHz / 9 = 66.67 MHz
+(15.0 ns). Its reset, standby, phase-step and
 clock-enable inputs are tied to constants, so the PLL runs from
 configuration and only its LOCK output reaches the logic. Section 13.6
 gives the full parameter set, the output phases and the loop filter
@@ -3769,7 +3836,7 @@ soft-bit bank                                              periods after the wri
                                                            its descriptor has crossed
                                                            (14.1)
 rx to dec,           async_fifo, Gray pointers, depth 8,   pointer bits within one         rx reset gates pushes, dec reset stops pops, and
-descriptors          LUT RAM                               clk_dec period (13.3 ns), data  the pointers are kept
+descriptors          LUT RAM                               clk_dec period (15.0 ns), data  the pointers are kept
                                                            within one (14.1)
 sys to rx and dec,   gray_time_sync, Gray counter through  within one tick (10 ns), so a   never reset
 time base            two flip-flops                        sample is off by at most one

@@ -155,3 +155,60 @@ checker's running-slot read, subtraction and comparison into timed_out.
 The new logic is off every reported critical path. sched.sh now runs the
 output path after a scheduler timing failure and exits with a failure at
 the end, so the grade-7 output figures above come from the same script run.
+
+6. Two codes at clk_dec 66.67 MHz
+---------------------------------
+
+The scheduler gained the cycle ledger's grant table, the code of each
+attempt, the code-mismatch rule and the per-copy code, and the framer the
+rate-3/4 frame length. clk_dec moved to 600 MHz / 9, so the targets are
+66.67 MHz for clk_dec and 100 MHz for clk_sys, and the aims a third above
+them 88.9 and 133 MHz. The runs below are `make -f flow/ooc/ooc.mk -j2
+ooc-sched-7-aim ooc-sched-7-target ooc-sched-8-aim ooc-sched-8-target` on
+the RTL of commit 62628fb, seed 1, with Yosys 0.69 and nextpnr-ecp5 0.11.1.
+Their reports are kept in two_codes/, one folder per grade and clock set.
+The figures in MHz are listed below.
+
+=====  ===========  ==================  ================  ================
+Grade  Clock set    scheduler, clk_dec  output, clk_dec   output, clk_sys
+=====  ===========  ==================  ================  ================
+8      target       113.21              124.67            179.31
+8      aim          113.21              124.67            179.31
+7      target       98.19               107.07            152.39
+7      aim          98.19               107.07            152.39
+=====  ===========  ==================  ================  ================
+
+Every target and every aim is met. On grade 7 the scheduler keeps 10.4 %
+above the 88.9 MHz aim and 47 % above the 66.67 MHz target, where the
+release code missed the former aim of 100 MHz at 97.4 MHz. The deadline
+check is no longer the longest path. The grade-7 critical path now runs
+through the timeline's single adder into the reset of its step register,
+10.18 ns of which 3.06 ns is logic and 7.13 ns routing.
+
+::
+
+   Info:   clk-to-q  0.46  0.46 Source timeline.op_TRELLIS_FF_Q_11.Q
+   Info:      setup  0.36  10.18 Source timeline.step_TRELLIS_FF_Q_18.LSR
+   Info: 3.06 ns logic, 7.13 ns routing
+   Info: Max frequency for clock 'clk_dec': 98.19 MHz (PASS at 88.90 MHz)
+
+The ledger's arithmetic is a table of 64 four-bit grants built at
+elaboration, so it adds one LUT level behind the table reads and is on no
+reported path. The use after packing on grade 8, against the release runs
+of section 2 of runs/ooc/README.md, is listed below.
+
+================  ============  ===========  ======  ====  ==============
+Netlist           TRELLIS_COMB  TRELLIS_FF   RAMW    EBR   Fmax, clk_dec
+================  ============  ===========  ======  ====  ==============
+scheduler, 1.0    2,905         1,300        105     0     107.71
+scheduler         2,971         1,322        112     0     113.21
+output, 1.0       999           411          31      2     131.75
+output            1,002         413          31      2     124.67
+================  ============  ===========  ======  ====  ==============
+
+The scheduler grew by 66 TRELLIS_COMB and 22 flip-flops, mostly the second
+code and the mismatch flag in the table entries and each copy's code. In
+each pair of runs the figures at the aim equal those at the target, as in
+the release runs. Seeds 2 to 4 were not run, and runs/ooc/README.md still
+gives the release set at the former 75 MHz target, because the other units
+were not run again here.
