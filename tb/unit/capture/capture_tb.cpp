@@ -29,7 +29,7 @@ constexpr int kAreaWords    = kColumns * kColumnWords;
 constexpr int kRecordWords  = kHeaderWords + 2 * kAreaWords;
 constexpr int kLoadCycles   = 376;
 constexpr int kReadLatency  = 3;
-constexpr int64_t kDecHalfPs = 6667;
+constexpr int64_t kDecHalfPs = 7500;
 constexpr int64_t kSysHalfPs = 5000;
 
 std::string format(const char* pattern, ...) __attribute__((format(printf, 1, 2)));

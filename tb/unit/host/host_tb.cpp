@@ -485,7 +485,7 @@ void case_reset_requests(Bench& bench) {
       // the domain's reset synchronizer may stretch the request by a few of its
       // cycles, and a receive request waits for the next edge of the clock
       // divided by 16 after its 1 us
-      double slack_ns = (bit == 2 ? 1000.0 / 75.0 : 10.0) * 6 + (bit < 2 ? 160.0 + 30.0 : 0.0);
+      double slack_ns = (bit == 2 ? 15.0 : 10.0) * 6 + (bit < 2 ? 160.0 + 30.0 : 0.0);
       bench.check(length_ns >= 995.0 && length_ns <= 1000.0 + slack_ns,
                   "reset %s held %.1f ns, expected 1 us to %.0f ns", names[bit], length_ns, 1000.0 + slack_ns);
     }

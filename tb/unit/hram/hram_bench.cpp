@@ -14,7 +14,7 @@ namespace hram {
 namespace {
 
 constexpr int64_t kSysHalfPs   = 5000;
-constexpr int64_t kDecPeriodPs = 13333;  // 75 MHz, the spare third of a ps is dropped
+constexpr int64_t kDecPeriodPs = 15000;  // 66.67 MHz
 constexpr int64_t kDecPhasePs  = 1234;
 constexpr int kReleaseWindow   = 16;     // sys cycles between a release and its capture_written
 constexpr uint32_t kPoison     = 0xDEADBEEF;

@@ -214,7 +214,7 @@ class Bench {
   // staging buffer, dec side
   StageState stage_state_ = StageState::kFree;
   int64_t load_end_ps_ = 0;
-  int64_t load_ps_ = 376 * 13333;
+  int64_t load_ps_ = 376 * 15000;
   bool handover_toggle_ = false;
   bool release_sync_[2] = {false, false};
   bool release_seen_ = false;

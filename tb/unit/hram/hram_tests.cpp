@@ -24,7 +24,7 @@ constexpr int64_t kSweepPs         = 2368 * 19 * kCkPs;      // 899.84 us
 constexpr int64_t kRecordIdlePs    = 1719 * kCkPs;           // 34.38 us
 constexpr int64_t kRecordLoadedPs  = 55500000;               // 55.5 us
 constexpr int64_t kPeriodPs        = 11520000;               // codeword period
-constexpr int64_t kLoadPs          = 376 * 13333;            // staging load, 376 clk_dec cycles
+constexpr int64_t kLoadPs          = 376 * 15000;            // staging load, 376 clk_dec cycles
 
 std::string format(const char* pattern, ...) __attribute__((format(printf, 1, 2)));
 std::string format(const char* pattern, ...) {

@@ -14,7 +14,7 @@ module tb_rx_branch;
   // Clocks, time base and resets
   // ==========================================================================
   localparam longint SYS_HALF = 5000;
-  localparam longint DEC_HALF = 6667;
+  localparam longint DEC_HALF = 7500;
 
   logic sys_clk = 1'b0;
   logic dec_clk = 1'b0;

@@ -75,7 +75,7 @@ Bench::Bench(uint64_t seed, bool random_init) : rng_(seed) {
 
   set_clock(kRxA, 100.0);
   set_clock(kRxB, 100.0);
-  set_clock(kDec, 75.0);
+  set_clock(kDec, 200.0 / 3.0);
   set_clock(kSys, 100.0);
   clock_[kRxA].next_edge_ps = 1300.0;
   clock_[kRxB].next_edge_ps = 3700.0;

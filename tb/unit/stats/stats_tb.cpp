@@ -776,8 +776,9 @@ void case_event_fifo_full(Bench& bench) {
     burst.push_back(event);
   }
 
-  // no pops while clk_sys is in reset
-  bench.reset_sys(1600, 100);
+  // No pops while clk_sys is in reset. The reset outlasts the burst, 1,200
+  // events at one per clk_dec cycle (18 us at 66.67 MHz).
+  bench.reset_sys(2000, 100);
   bench.run_sys(2);
   bench.send_events(burst);
   wait_quiet(bench);
