@@ -378,10 +378,21 @@ Address             Register            Access  Reset     Fields
                                                           [12:8] TOTAL_SATURATED(h) (W1C),
                                                           [20:16] BIN_OVERFLOW(h) (W1C),
                                                           [25:24] RX_RESET_LOSS(A, B) (W1C)
+0x188               STATS_CODE_SELECT   RW      0         [3:0] CODE, code identifier counted by the
+                                                          iteration and syndrome-weight histograms
 ==================  ==================  ======  ========  ==============================================
 
 The reset values marked "table" are the bin count and reset shift of each
 histogram in specification section 9.1.
+
+The iteration and syndrome-weight histograms count only the codewords whose
+first decode used the code identifier in STATS_CODE_SELECT.CODE (0 rate 5/6,
+1 rate 3/4), and the outcome histogram counts every codeword. A syndrome
+weight is counted only for a copy whose own identifier is that code, so the
+second copy of a codeword whose identifiers differ is counted in no syndrome
+histogram. At the reset shift the syndrome window holds the rate-5/6 range,
+and rate-3/4 weights of 504 or more share its last bin. A HIST_SHIFT(4) of 4
+covers the rate-3/4 range of 0 to 576 (specification section 9.1).
 
 5.6 Capture and HyperRAM access block
 -------------------------------------
@@ -585,6 +596,10 @@ window and the events in flight    new window, and the bins are not cleared. An 
 A clk_sys reset and statistics     An event binned before the reset is cleared with the   9.7, order free
 events in flight                   bins. One whose binning overlaps the reset may or may
                                    not be in the totals.
+Host change of STATS_CODE_SELECT   Events near the change are counted with the old or     9.1, order free
+and the events in flight           the new code. An event is binned 0 to 0.5 µs after
+                                   it leaves the scheduler, so one from 0.5 µs before
+                                   the write to the write may take either.
 DRAIN and events in flight         Every event counted before the DRAIN write is in       9.2, order free
                                    the totals when DRAIN_BUSY clears. Later events may
                                    or may not be.

@@ -1800,6 +1800,9 @@ the done, or a few cycles after the cutoff. The fields are listed below.
 =================  ====  ====================================================
 Field              Bits  Value for a codeword with data
 =================  ====  ====================================================
+code               1     code identifier of the first decode's copy (0 rate
+                         5/6, 1 rate 3/4), which is the copy of the timeline
+                         reference branch when the identifiers differ
 outcome            3     the kept attempt (0 first decode, 1 summed LLRs,
                          2 other branch), or 3 when no finished attempt has
                          succeeded
@@ -1807,12 +1810,13 @@ decoded            1     1 when at least one attempt has finished
 iterations         8     sum of the iterations reported by the finished
                          attempts up to and including the kept one, or by
                          every finished attempt for outcome 3
-syndrome_a_valid   1     copy A present (section 8.2)
-syndrome_a         9     syndrome_weight of copy A's descriptor, 0 when the
-                         copy is absent
-syndrome_b_valid   1     copy B present
-syndrome_b         9     syndrome_weight of copy B's descriptor, 0 when the
-                         copy is absent
+syndrome_a_valid   1     copy A present (section 8.2) and its code identifier
+                         equal to code
+syndrome_a         10    syndrome_weight of copy A's descriptor, 0 when
+                         syndrome_a_valid is 0
+syndrome_b_valid   1     copy B present and its code identifier equal to code
+syndrome_b         10    syndrome_weight of copy B's descriptor, 0 when
+                         syndrome_b_valid is 0
 capture_dropped    1     1 when the outcome is 3 and both capture_enable and
                          stage_busy are high in the cycle of the capture
                          offer (section 8.24)
@@ -1954,7 +1958,8 @@ clk_sys. All flushes and every HyperRAM access run in clk_sys.
 
 The five histograms are listed below. An LLR magnitude is the absolute value
 of a 5-bit channel LLR after noise scaling (0 to 15). The syndrome weight is
-taken once per received copy of a codeword, from the branch ranking.
+taken once per received copy of a codeword, from the branch ranking over
+the copy's own code (0 to 384 at rate 5/6, 0 to 576 at rate 3/4).
 
 =====  ==================  ==========  ===========  ====  =============
 Index  Histogram           Domain      Value bits   Bins  Reset shift
@@ -1987,6 +1992,22 @@ Each histogram chooses its window with an offset and a shift::
     bin = clamp((value - offset) >> shift, 0, bins - 1)
 
 The subtraction is signed, so a value below the offset lands in bin 0.
+The syndrome window takes the whole 10-bit weight. At its reset shift of 3
+it covers 0 to 511 in bins of eight, which holds every rate-5/6 weight,
+while a rate-3/4 weight of 504 or more lands in bin 63. A shift of 4 gives
+bins of 16 over 0 to 1,023, so the rate-3/4 range fills bins 0 to 36.
+
+The iteration and syndrome-weight histograms count the events of one code,
+chosen by STATS_CODE_SELECT (section 9.2). Every statistics event carries
+the code of its codeword's first decode (section 8.23). Its iterations are
+counted only when that code equals CODE, and the syndrome weight of a copy
+only when, in addition, the copy's valid bit is set. The scheduler sets a
+copy's valid bit only for a present copy whose own code identifier is the
+event's code, so when the two copies of a codeword carry different
+identifiers, the copy that was not used for the first decode is counted in
+no syndrome histogram. The outcome histogram counts every event whatever
+its code. A CODE other than 0 or 1 counts no iterations and no syndrome
+weights.
 Window changes reach the receive domains by request and acknowledge and do not
 clear the bins. A drain followed by a read-and-clear of the totals should
 therefore come before a window change when clean counts are needed.
@@ -1997,8 +2018,8 @@ sent when no earlier request of that branch is outstanding, so a window
 written while one is in flight follows when the acknowledge returns, and the
 host's last values always arrive. The offset and the shift of one histogram
 are written separately, so events can be binned with the new offset and the
-old shift for up to one register write. The codeword windows take effect in
-the cycle after their write.
+old shift for up to one register write. The codeword windows and
+STATS_CODE_SELECT take effect in the cycle after their write.
 
 While ENABLE is 0 no event is counted. Symbols and statistics events are
 discarded, and capture_dropped_busy still pulses. Flushes and drains go on, so
@@ -2038,6 +2059,9 @@ Offset              Register            Access  Reset     Fields
                                                           [12:8] TOTAL_SATURATED(h) (W1C)
                                                           [20:16] BIN_OVERFLOW(h) (W1C)
                                                           [25:24] RX_RESET_LOSS(A, B) (W1C)
+0x088               STATS_CODE_SELECT   RW      0         [3:0] CODE, the code identifier whose
+                                                          events the iteration and syndrome-weight
+                                                          histograms count
 ==================  ==================  ======  ========  ==========================================
 
 DRAIN reads as 0. A write of STATS_CONTROL sets ENABLE from bit 0 in the same
@@ -3028,7 +3052,7 @@ clk_rx_b, rx_b_reset,   in                  clk_rx_b    the same for branch B
 llr_b_valid, llr_b
 clk_dec, dec_reset      in   1              clk_dec
 event_valid             in   1              clk_dec     push one statistics event (section 8.23)
-event_data              in   33             clk_dec     stats_event_t
+event_data              in   36             clk_dec     stats_event_t
 event_lost              out  1              clk_dec     an event found the FIFO full, sticky until
                                                         dec_reset
 clk_sys, sys_reset      in   1              clk_sys
