@@ -436,6 +436,11 @@ nothing and does not set OVERRUN.
 The host reaches any HyperRAM word through HRAM_ADDRESS and HRAM_COMMAND, one
 command at a time. The layout of the capture records and the 32-bit
 histogram totals is given in specification sections 10.1 and 10.2. A record
+header's CODE_ID (word 0, bits 27:24) is the code of the first decode's copy,
+and its CODE_MISMATCH bit (word 2, bit 17) is set when both copies were
+present with different code identifiers. SYNDROME_WEIGHT_A and
+SYNDROME_WEIGHT_B (bits 9:0 of words 4 and 5) are counted over each copy's
+own code, 0 to 384 at rate 5/6 and 0 to 576 at rate 3/4. A record
 is complete once CAPTURE_WRITE_INDEX has passed it, and the host releases it
 by advancing CAPTURE_READ_INDEX. The LLR totals must be read and cleared at
 least every 20 s for exact counts (specification section 9.5).

@@ -1239,7 +1239,7 @@ slot                   5      bank slot of this branch
 code                   4      code identifier
 payload_ok             1      payload CRC good
 stamp                  24     last-symbol stamp, time base ticks (section 3.6)
-syndrome_weight        9      ranking figure 1
+syndrome_weight        10     ranking figure 1
 magnitude_sum          16     ranking figure 2
 noise_weight           16     W from the header
 =====================  =====  ====================================================
@@ -1868,21 +1868,22 @@ loader writes that copy's header fields and area as zero.
 Field                Bits  Contents                                       Header field
 ===================  ====  =============================================  ======================
 seq                  16    sequence number                                SEQUENCE
-code                 4     code identifier                                CODE_ID
+code                 4     code identifier of the first decode's copy     CODE_ID
 present              2     copies present, bit 0 A and bit 1 B            SOURCES
 first_source         1     branch of the first decode (0 A, 1 B)          FIRST_SOURCE
 retries              2     retries finished by the cutoff, bit 0 summed   RETRIES
                            and bit 1 other branch
 reference_branch     1     0 when RT(n) came from copy A, 1 from copy B   REFERENCE_BRANCH
+code_mismatch        1     the codeword's code-mismatch status flag       CODE_MISMATCH
 first_iterations     4     iterations of the first decode, 0 when it      FIRST_ITERATIONS
                            has not finished
 summed_iterations    4     iterations of the summed retry, 0 when it has  SUMMED_ITERATIONS
                            not finished
 other_iterations     4     iterations of the other-branch retry, 0 when   OTHER_ITERATIONS
                            it has not finished
-syndrome_weight_a    9     ranking figure 1 of copy A                     SYNDROME_WEIGHT_A
+syndrome_weight_a    10    ranking figure 1 of copy A                     SYNDROME_WEIGHT_A
 magnitude_sum_a      16    ranking figure 2 of copy A                     LLR_MAGNITUDE_SUM_A
-syndrome_weight_b    9     ranking figure 1 of copy B                     SYNDROME_WEIGHT_B
+syndrome_weight_b    10    ranking figure 1 of copy B                     SYNDROME_WEIGHT_B
 magnitude_sum_b      16    ranking figure 2 of copy B                     LLR_MAGNITUDE_SUM_B
 noise_weight_a       16    W of copy A                                    NOISE_WEIGHT_A
 noise_weight_b       16    W of copy B                                    NOISE_WEIGHT_B
@@ -2351,7 +2352,7 @@ following table.
 Word   Bits     Field                        Contents
 =====  =======  ===========================  ==============================================
 0      31       VALID                        1 when the record is complete
-0      27:24    CODE_ID                      code identifier of the link frame
+0      27:24    CODE_ID                      code identifier of the first decode's copy
 0      15:0     SEQUENCE                     air-frame sequence number
 1      31:0     RECORD_NUMBER                CAPTURE_WRITE_INDEX when the record was written
 2      1:0      SOURCES                      copies present (bit 0 A, bit 1 B)
@@ -2359,6 +2360,8 @@ Word   Bits     Field                        Contents
 2      5:4      RETRIES                      retries run (bit 4 summed, bit 5 other branch)
 2      10:8     OUTCOME                      section 9.1, always 3
 2      16       REFERENCE_BRANCH             reference branch of the output timeline
+2      17       CODE_MISMATCH                1 when both copies were present with
+                                             different code identifiers
 3      7:0      FIRST_ITERATIONS             iterations of the first decode
 3      15:8     SUMMED_ITERATIONS            iterations of the retry from the summed LLRs
 3      23:16    OTHER_ITERATIONS             iterations of the retry from the other branch
@@ -3092,7 +3095,7 @@ Port                   Dir  Bits   Clock       Meaning
 =====================  ===  =====  ==========  ==========================================
 dec_reset              in   1      clk_dec     abandons a load in progress
 capture_offer_valid    in   1      clk_dec     offer from the scheduler, section 8.24
-capture_offer          in   202    clk_dec     capture_offer_t
+capture_offer          in   205    clk_dec     capture_offer_t
 capture_enable         in   1      clk_dec     CAPTURE_CONTROL.ENABLE, synchronized
 stage_busy             out  1      clk_dec     a load or a handover is in progress
 capture_rd_request     out  1      clk_dec     to the combiner's capture port

@@ -169,6 +169,7 @@ module capture_stage
         header_data[5:4]  = record.retries;
         header_data[10:8] = OUTCOME_FAILED;
         header_data[16]   = record.reference_branch;
+        header_data[17]   = record.code_mismatch;
       end
       4'd3: begin
         header_data[7:0]   = 8'(record.first_iterations);
@@ -176,11 +177,11 @@ module capture_stage
         header_data[23:16] = 8'(record.other_iterations);
       end
       4'd4: if (present_a) begin
-        header_data[9:0]   = 10'(record.syndrome_weight_a);
+        header_data[9:0]   = record.syndrome_weight_a;
         header_data[31:16] = record.magnitude_sum_a;
       end
       4'd5: if (present_b) begin
-        header_data[9:0]   = 10'(record.syndrome_weight_b);
+        header_data[9:0]   = record.syndrome_weight_b;
         header_data[31:16] = record.magnitude_sum_b;
       end
       4'd6: begin

@@ -56,7 +56,7 @@ package figurehead_pkg;
     logic [3:0]  code;
     logic        payload_ok;
     logic [23:0] stamp;
-    logic [8:0]  syndrome_weight;
+    logic [9:0]  syndrome_weight;
     logic [15:0] magnitude_sum;
     logic [15:0] noise_weight;
   } descriptor_t;
@@ -90,14 +90,17 @@ package figurehead_pkg;
   // ---------------------------------------------------------------------------
   // statistics event of one output frame, dec to sys
   // ---------------------------------------------------------------------------
+  // The event is 36 bits, one block RAM word of the statistics event FIFO,
+  // so the code is its identifier's low bit: only 0 and 1 are accepted.
   typedef struct packed {
+    logic       code;
     logic [2:0] outcome;
     logic       decoded;
     logic [7:0] iterations;
     logic       syndrome_a_valid;
-    logic [8:0] syndrome_a;
+    logic [9:0] syndrome_a;
     logic       syndrome_b_valid;
-    logic [8:0] syndrome_b;
+    logic [9:0] syndrome_b;
     logic       capture_dropped;
   } stats_event_t;
 

@@ -25,7 +25,7 @@ module link_framer
   output logic [11:0] symbol_q,
 
   input  logic        rank_valid,
-  input  logic [8:0]  rank_syndrome_weight,
+  input  logic [9:0]  rank_syndrome_weight,
   input  logic [15:0] rank_magnitude_sum,
 
   output logic        descriptor_push,
@@ -325,7 +325,7 @@ module link_framer
   logic        descriptor_complete;
   logic        frame_staged;
   logic        rank_ready;
-  logic [8:0]  ranked_syndrome_weight;
+  logic [9:0]  ranked_syndrome_weight;
   logic [15:0] ranked_magnitude_sum;
   logic [15:0] staged_seq;
   logic [4:0]  staged_slot;

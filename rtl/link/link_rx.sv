@@ -23,7 +23,7 @@ module link_rx
   output logic [11:0] symbol_q,
 
   input  logic        rank_valid,
-  input  logic [8:0]  rank_syndrome_weight,
+  input  logic [9:0]  rank_syndrome_weight,
   input  logic [15:0] rank_magnitude_sum,
 
   output logic        descriptor_push,

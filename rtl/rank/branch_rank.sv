@@ -14,7 +14,7 @@ module branch_rank
   input  logic [39:0] symbol_llr,
 
   output logic        rank_valid,
-  output logic [8:0]  syndrome_weight,
+  output logic [9:0]  syndrome_weight,
   output logic [15:0] magnitude_sum
 );
 

@@ -77,7 +77,7 @@ module rx_branch
   logic [11:0] symbol_i;
   logic [11:0] symbol_q;
   logic        rank_valid;
-  logic [8:0]  syndrome_weight;
+  logic [9:0]  syndrome_weight;
   logic [15:0] magnitude_sum;
   logic        descriptor_push;
   descriptor_t descriptor;

@@ -148,7 +148,7 @@ module scheduler
   typedef struct packed {
     logic        present;
     logic [4:0]  slot;
-    logic [8:0]  syndrome_weight;
+    logic [9:0]  syndrome_weight;
     logic [15:0] magnitude_sum;
     logic [15:0] noise_weight;
     logic [23:0] stamp;
@@ -1394,6 +1394,7 @@ module scheduler
     capture_offer.first_source      = final_static.first_source == SOURCE_B;
     capture_offer.retries           = final_result.finished_mask[2:1];
     capture_offer.reference_branch  = !final_copy_a.present;
+    capture_offer.code_mismatch     = 1'b0;
     capture_offer.first_iterations  = final_result.first_iterations;
     capture_offer.summed_iterations = final_result.summed_iterations;
     capture_offer.other_iterations  = final_result.other_iterations;
@@ -1429,13 +1430,14 @@ module scheduler
     stats_event_valid <= (final_valid || empty_event) && !reset;
     stats_event       <= '0;
     if (final_valid) begin
+      stats_event.code             <= final_static.code[0];
       stats_event.outcome          <= final_failed ? OUTCOME_FAILED : {1'b0, final_kept};
       stats_event.decoded          <= |final_result.finished_mask;
       stats_event.iterations       <= final_iterations;
       stats_event.syndrome_a_valid <= final_copy_a.present;
-      stats_event.syndrome_a       <= final_copy_a.present ? final_copy_a.syndrome_weight : 9'd0;
+      stats_event.syndrome_a       <= final_copy_a.present ? final_copy_a.syndrome_weight : 10'd0;
       stats_event.syndrome_b_valid <= final_copy_b.present;
-      stats_event.syndrome_b       <= final_copy_b.present ? final_copy_b.syndrome_weight : 9'd0;
+      stats_event.syndrome_b       <= final_copy_b.present ? final_copy_b.syndrome_weight : 10'd0;
       stats_event.capture_dropped  <= capture_offer_valid && capture_enable && stage_busy;
     end else
       stats_event.outcome <= OUTCOME_EMPTY;

@@ -62,8 +62,9 @@ module statistics
   localparam logic [4*HISTOGRAMS-1:0] RESET_SHIFTS = {4'd3, 4'd0, 4'd0, 4'd0, 4'd0};
   localparam logic [8*HISTOGRAMS-1:0] BIN_COUNTS   = {8'd64, 8'd8, 8'd16, 8'd16, 8'd16};
 
-  localparam logic [7:0] CONTROL_OFFSET = 8'h80;
-  localparam logic [7:0] STATUS_OFFSET  = 8'h84;
+  localparam logic [7:0] CONTROL_OFFSET     = 8'h80;
+  localparam logic [7:0] STATUS_OFFSET      = 8'h84;
+  localparam logic [7:0] CODE_SELECT_OFFSET = 8'h88;
 
   // ===========================================================================
   // Registers
@@ -71,6 +72,7 @@ module statistics
   logic [15:0] offset [HISTOGRAMS];
   logic [3:0]  shift  [HISTOGRAMS];
   logic        enable;
+  logic [3:0]  code_select;
   logic [4:0]  total_saturated;
   logic [4:0]  bin_overflow;
   logic [1:0]  rx_reset_loss;
@@ -134,6 +136,7 @@ module statistics
         shift[histogram]  <= RESET_SHIFTS[4*histogram +: 4];
       end
       enable          <= 1'b1;
+      code_select     <= '0;
       total_saturated <= '0;
       bin_overflow    <= '0;
       rx_reset_loss   <= '0;
@@ -147,6 +150,8 @@ module statistics
         end
         if (write_offset == CONTROL_OFFSET)
           enable <= bus_data[0];
+        if (write_offset == CODE_SELECT_OFFSET)
+          code_select <= bus_data[3:0];
       end
 
       // A hardware set wins over a host clear in the same cycle. The clear
@@ -177,6 +182,8 @@ module statistics
       end
       if (register_offset == CONTROL_OFFSET)
         reg_read_data <= {31'd0, enable};
+      if (register_offset == CODE_SELECT_OFFSET)
+        reg_read_data <= {28'd0, code_select};
       if (register_offset == STATUS_OFFSET)
         reg_read_data <= {6'd0, rx_reset_loss, 3'd0, bin_overflow, 3'd0, total_saturated,
                           7'd0, drain_busy};
@@ -379,6 +386,7 @@ module statistics
     .event_pop            (event_pop),
     .capture_dropped_busy (capture_dropped_busy),
     .enable               (enable),
+    .code_select          (code_select),
 `ifdef __ICARUS__
     .offset               (codeword_offset),
     .shift                (codeword_shift),

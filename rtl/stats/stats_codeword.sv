@@ -18,6 +18,7 @@ module stats_codeword
   output logic                   capture_dropped_busy,
 
   input  logic                   enable,
+  input  logic [3:0]             code_select,
   input  logic [15:0]            offset [3],
   input  logic [3:0]             shift [3],
 
@@ -60,8 +61,9 @@ module stats_codeword
   // Events to increments
   // ===========================================================================
   // One event gives up to four increments: outcome, iterations when decoded,
-  // and the syndrome weight of each copy present. The FIFO's head is
-  // registered before the windows, because the block RAM output is slow.
+  // and the syndrome weight of each copy present. Iterations and syndrome
+  // weights count only for the selected code. The FIFO's head is registered
+  // before the windows, because the block RAM output is slow.
   logic         held_valid;
   stats_event_t held_event;
   logic         held_consume;
@@ -73,6 +75,9 @@ module stats_codeword
   logic [6:0] pending_index [4];
   logic       issue_increment;
   logic [1:0] increment_slot;
+  logic       code_selected;
+
+  assign code_selected = code_select == {3'b000, held_event.code};
 
   stats_window #(.VALUE_BITS(8), .BINS(16)) iteration_window (
     .value  (held_event.iterations),
@@ -89,14 +94,14 @@ module stats_codeword
   );
 
   stats_window #(.VALUE_BITS(10), .BINS(64)) syndrome_window_a (
-    .value  ({1'b0, held_event.syndrome_a}),
+    .value  (held_event.syndrome_a),
     .offset (offset[2]),
     .shift  (shift[2]),
     .bin    (syndrome_bin_a)
   );
 
   stats_window #(.VALUE_BITS(10), .BINS(64)) syndrome_window_b (
-    .value  ({1'b0, held_event.syndrome_b}),
+    .value  (held_event.syndrome_b),
     .offset (offset[2]),
     .shift  (shift[2]),
     .bin    (syndrome_bin_b)
@@ -130,8 +135,9 @@ module stats_codeword
     if (sys_reset)
       pending <= '0;
     else if (held_consume)
-      pending <= enable ? {held_event.syndrome_b_valid, held_event.syndrome_a_valid,
-                           held_event.decoded, 1'b1} : 4'd0;
+      pending <= enable ? {held_event.syndrome_b_valid && code_selected,
+                           held_event.syndrome_a_valid && code_selected,
+                           held_event.decoded && code_selected, 1'b1} : 4'd0;
     else if (issue_increment)
       pending[increment_slot] <= 1'b0;
 

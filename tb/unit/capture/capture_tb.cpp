@@ -46,6 +46,7 @@ using BankWord = std::array<uint32_t, kColumnWords>;
 
 struct Offer {
   uint32_t seq = 0, code = 0, present = 3, first_source = 0, retries = 0, reference_branch = 0;
+  uint32_t code_mismatch = 0;
   uint32_t first_iterations = 0, summed_iterations = 0, other_iterations = 0;
   uint32_t syndrome_a = 0, magnitude_a = 0, syndrome_b = 0, magnitude_b = 0;
   uint32_t noise_a = 0, noise_b = 0, stamp_a = 0, stamp_b = 0, reference_time = 0;
@@ -171,7 +172,8 @@ class Bench {
   std::vector<uint32_t> expected_record(const Offer& o) const {
     std::vector<uint32_t> words(kRecordWords, 0);
     words[0] = (o.code << 24) | o.seq;
-    words[2] = o.present | (o.first_source << 2) | (o.retries << 4) | (3u << 8) | (o.reference_branch << 16);
+    words[2] = o.present | (o.first_source << 2) | (o.retries << 4) | (3u << 8) | (o.reference_branch << 16) |
+               (o.code_mismatch << 17);
     words[3] = o.first_iterations | (o.summed_iterations << 8) | (o.other_iterations << 16);
     words[4] = o.syndrome_a | (o.magnitude_a << 16);
     words[5] = o.syndrome_b | (o.magnitude_b << 16);
@@ -195,6 +197,7 @@ class Bench {
   int data_delay = kReadLatency;  // combiner read latency
   int writer_sample_delay = 1;    // staging RAM read latency seen by the writer
   uint32_t corrupt_word = UINT32_MAX;
+  bool mismatch_stuck = false;    // the flag never reaches the loader
 
   // observations
   uint64_t dec_cycle = 0;
@@ -274,6 +277,7 @@ class Bench {
       dut->offer_first_source = o.first_source;
       dut->offer_retries = o.retries;
       dut->offer_reference_branch = o.reference_branch;
+      dut->offer_code_mismatch = mismatch_stuck ? 0 : o.code_mismatch;
       dut->offer_first_iterations = o.first_iterations;
       dut->offer_summed_iterations = o.summed_iterations;
       dut->offer_other_iterations = o.other_iterations;
@@ -615,6 +619,34 @@ void test_capture_read_port(Suite& suite) {
   suite.finish(*bench);
 }
 
+// Records of both codes with and without the code-mismatch flag, one at a
+// time, including the largest rate-3/4 syndrome weight.
+void test_capture_code_mismatch(Suite& suite) {
+  auto bench = started(suite, 7);
+  if (suite.planted()) bench->mismatch_stuck = true;
+  const uint32_t cases[][2] = {{0, 0}, {1, 1}, {0, 1}, {1, 0}};
+  bool done = true;
+  size_t count = 0;
+  for (const auto& c : cases) {
+    Offer o = bench->random_offer(3);
+    o.code = c[0];
+    o.code_mismatch = c[1];
+    if (o.code == 1) {
+      o.syndrome_a = 576;
+      o.syndrome_b = 575;
+    }
+    bench->offer(o);
+    ++count;
+    done = done && bench->wait_for([&] { return all_checked(*bench, count) && bench->writer_idle(); }, 3000);
+  }
+  suite.check(done && bench->handovers == 4, "four records read, CODE_MISMATCH (word 2 bit 17) set and clear",
+              format("%llu handovers", (unsigned long long)bench->handovers));
+  suite.check(bench->last_record.size() > 5 && (bench->last_record[4] & 0x3FF) == 576 &&
+                  (bench->last_record[5] & 0x3FF) == 575,
+              "syndrome weights 576 and 575 in words 4 and 5");
+  suite.finish(*bench);
+}
+
 struct Test {
   const char* name;
   void (*run)(Suite&);
@@ -627,6 +659,7 @@ const Test kTests[] = {
     {"capture_dec_reset_staging", test_capture_dec_reset_staging},
     {"capture_dec_reset_pending", test_capture_dec_reset_pending},
     {"capture_read_port", test_capture_read_port},
+    {"capture_code_mismatch", test_capture_code_mismatch},
 };
 
 }  // namespace

@@ -17,12 +17,13 @@ module tb_capture
   input  logic                      offer_first_source,
   input  logic [1:0]                offer_retries,
   input  logic                      offer_reference_branch,
+  input  logic                      offer_code_mismatch,
   input  logic [3:0]                offer_first_iterations,
   input  logic [3:0]                offer_summed_iterations,
   input  logic [3:0]                offer_other_iterations,
-  input  logic [8:0]                offer_syndrome_weight_a,
+  input  logic [9:0]                offer_syndrome_weight_a,
   input  logic [15:0]               offer_magnitude_sum_a,
-  input  logic [8:0]                offer_syndrome_weight_b,
+  input  logic [9:0]                offer_syndrome_weight_b,
   input  logic [15:0]               offer_magnitude_sum_b,
   input  logic [15:0]               offer_noise_weight_a,
   input  logic [15:0]               offer_noise_weight_b,
@@ -62,6 +63,7 @@ module tb_capture
     offer.first_source      = offer_first_source;
     offer.retries           = offer_retries;
     offer.reference_branch  = offer_reference_branch;
+    offer.code_mismatch     = offer_code_mismatch;
     offer.first_iterations  = offer_first_iterations;
     offer.summed_iterations = offer_summed_iterations;
     offer.other_iterations  = offer_other_iterations;

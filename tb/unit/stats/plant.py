@@ -23,6 +23,7 @@ PLANTS = [
     ("stable",    "stats_flush_credit",          "RMW request changed before it was accepted"),
     ("take_wait", "stats_take_latency",          "after the last pop before it"),
     ("outstanding", "soak",                      "second RMW accepted before the first one's done"),
+    ("code_select", "stats_code_select",         "differ from the events sent"),
 ]
 
 

@@ -33,14 +33,14 @@ int Window::bin(int value) const {
 }
 
 uint64_t Event::pack() const {
-  uint64_t word = 0;
+  uint64_t word = uint64_t(code & 1);
   word = (word << 3) | uint64_t(outcome & 7);
   word = (word << 1) | uint64_t(decoded);
   word = (word << 8) | uint64_t(iterations & 0xFF);
   word = (word << 1) | uint64_t(syndrome_a_valid);
-  word = (word << 9) | uint64_t(syndrome_a & 0x1FF);
+  word = (word << 10) | uint64_t(syndrome_a & 0x3FF);
   word = (word << 1) | uint64_t(syndrome_b_valid);
-  word = (word << 9) | uint64_t(syndrome_b & 0x1FF);
+  word = (word << 10) | uint64_t(syndrome_b & 0x3FF);
   word = (word << 1) | uint64_t(capture_dropped);
   return word;
 }
@@ -332,7 +332,9 @@ void Bench::reset_dec(int cycles) {
 }
 
 void Bench::count_event(const Event& event, Counts& counts, int sign) {
+  bool selected = code_select == uint32_t(event.code & 1);
   counts.value[kOutcome][window[kOutcome].bin(event.outcome)] += sign;
+  if (!selected) return;
   if (event.decoded) counts.value[kIterations][window[kIterations].bin(event.iterations)] += sign;
   if (event.syndrome_a_valid) counts.value[kSyndrome][window[kSyndrome].bin(event.syndrome_a)] += sign;
   if (event.syndrome_b_valid) counts.value[kSyndrome][window[kSyndrome].bin(event.syndrome_b)] += sign;
@@ -396,6 +398,13 @@ void Bench::set_window(int histogram, int offset, int shift) {
   reg_write(hist_shift(histogram), uint32_t(shift));
   window[histogram].offset = offset & 0xFFFF;
   window[histogram].shift = shift & 0xF;
+}
+
+// The planted fault writes the neighbouring address, so the unit keeps its
+// selection while the bench's expectation follows the new one.
+void Bench::set_code_select(uint32_t code) {
+  reg_write(plant == "code_select" ? uint16_t(kStatsCodeSelect + 4) : kStatsCodeSelect, code);
+  code_select = code & 0xF;
 }
 
 bool Bench::drain(double timeout_us) {
@@ -609,6 +618,7 @@ Counts Bench::settled_events() const {
   for (const auto& entry : recent_events_) {
     const Event& event = entry.second;
     --counts.value[kOutcome][window[kOutcome].bin(event.outcome)];
+    if (code_select != uint32_t(event.code & 1)) continue;
     if (event.decoded) --counts.value[kIterations][window[kIterations].bin(event.iterations)];
     if (event.syndrome_a_valid) --counts.value[kSyndrome][window[kSyndrome].bin(event.syndrome_a)];
     if (event.syndrome_b_valid) --counts.value[kSyndrome][window[kSyndrome].bin(event.syndrome_b)];

@@ -44,6 +44,7 @@ constexpr uint32_t kTotalsStride = 0x100;
 constexpr uint16_t kBlock = 0x100;
 constexpr uint16_t kStatsControl = kBlock + 0x080;
 constexpr uint16_t kStatsStatus = kBlock + 0x084;
+constexpr uint16_t kStatsCodeSelect = kBlock + 0x088;
 constexpr uint32_t kEnable = 1u << 0;
 constexpr uint32_t kDrain = 1u << 1;
 constexpr uint32_t kDrainBusy = 1u << 0;
@@ -70,6 +71,7 @@ struct Symbol {
 };
 
 struct Event {
+  int code = 0;
   int outcome = 0;
   bool decoded = true;
   int iterations = 8;
@@ -152,6 +154,7 @@ class Bench {
   // Issues a write in the same sys cycle as the next rmw_done
   void reg_write_at_done(uint16_t address, uint32_t data);
   void set_window(int histogram, int offset, int shift);
+  void set_code_select(uint32_t code);
   bool drain(double timeout_us = 5000.0);
 
   // receive sources
@@ -206,6 +209,7 @@ class Bench {
   Counts settled_events() const;
   void check_status(const char* label, uint32_t expected, uint32_t mask);
   Window window[kHistograms];
+  uint32_t code_select = 0;
 
   // planted faults of the bench itself
   std::string plant;

@@ -115,6 +115,7 @@ void case_registers(Bench& bench) {
                 bench.reg_read(hist_bins(h)));
   }
   bench.check((bench.reg_read(kStatsControl) & kEnable) == kEnable, "STATS_CONTROL.ENABLE reset value");
+  bench.check(bench.reg_read(kStatsCodeSelect) == 0, "STATS_CODE_SELECT reset value");
   bench.check_status("reset", 0, 0xFFFFFFFF);
 
   for (int h = 0; h < kHistograms; ++h) {
@@ -140,10 +141,17 @@ void case_registers(Bench& bench) {
   bench.check((bench.reg_read(kStatsControl) & kEnable) == kEnable, "STATS_CONTROL.ENABLE set by a write");
   bench.reg_write(kStatsStatus, 0xFFFFFFFF);
   bench.check_status("after a write of all ones", 0, 0xFFFFFFFF);
+  bench.reg_write(kStatsCodeSelect, 0xFFFFFFFF);
+  uint32_t code_select = bench.reg_read(kStatsCodeSelect);
+  bench.check(code_select == 0xF, "STATS_CODE_SELECT reads 0x%08X after writing all ones", code_select);
+  bench.reg_write(kStatsCodeSelect, 1);
+  bench.check(bench.reg_read(kStatsCodeSelect) == 1, "STATS_CODE_SELECT read back");
+  bench.check((bench.reg_read(kStatsControl) & kEnable) == kEnable, "STATS_CONTROL changed by STATS_CODE_SELECT");
+  bench.reg_write(kStatsCodeSelect, 0);
 
   // addresses that are not the block's, or not listed in it
   std::vector<uint16_t> unlisted = {0x10C, 0x11C, 0x12C, 0x13C, 0x14C, 0x150, 0x154, 0x158, 0x160,
-                                    0x170, 0x17C, 0x188, 0x18C, 0x000, 0x004, 0x0FC, 0x190, 0x194,
+                                    0x170, 0x17C, 0x18C, 0x000, 0x004, 0x0FC, 0x190, 0x194,
                                     0x1BC, 0x1C0, 0x200, 0x2FC, 0x300, 0xFFFC};
   for (uint16_t address : unlisted) {
     bench.reg_write(address, 0xFFFFFFFF);
@@ -154,6 +162,7 @@ void case_registers(Bench& bench) {
     bench.check(bench.reg_read(hist_offset(h)) == 0, "HIST_OFFSET(%d) changed by a write elsewhere", h);
     bench.check(bench.reg_read(hist_shift(h)) == uint32_t(kResetShift[h]), "HIST_SHIFT(%d) changed by a write elsewhere", h);
   }
+  bench.check(bench.reg_read(kStatsCodeSelect) == 0, "STATS_CODE_SELECT changed by a write elsewhere");
   bench.check_status("after writes elsewhere", 0, 0xFFFFFFFF);
 }
 
@@ -193,6 +202,64 @@ void case_window(Bench& bench) {
   wait_quiet(bench);
   bench.drain();
   bench.check_totals("window");
+}
+
+// The syndrome window at its reset shift, where weights from 504 share the
+// last bin, then at shift 4, where the rate-3/4 range 0 to 576 fills bins 0
+// to 36.
+void case_syndrome_range(Bench& bench) {
+  const int weights[] = {0, 1, 7, 8, 383, 384, 385, 503, 504, 511, 512, 575, 576};
+  for (int code = 0; code < 2; ++code) {
+    if (code == 1) {
+      bench.set_code_select(1);
+      bench.set_window(kSyndrome, 0, 4);
+      bench.run_us(10.0);
+    }
+    std::vector<Event> events;
+    for (int weight : weights) {
+      Event event;
+      event.code = code;
+      event.syndrome_a = weight;
+      event.syndrome_b = 576 - weight;
+      event.gap = 30;
+      events.push_back(event);
+    }
+    for (int i = 0; i < 200; ++i) {
+      Event event = event_random(random_int(30, 60));
+      event.code = code;
+      event.syndrome_a = random_int(0, 576);
+      event.syndrome_b = random_int(0, 576);
+      events.push_back(event);
+    }
+    bench.send_events(events);
+    wait_quiet(bench);
+    bench.drain();
+    bench.check_totals(code ? "syndrome weights 0 to 576 at shift 4" : "syndrome weights 0 to 576 at shift 3");
+  }
+}
+
+// Events of both codes under each selection. The selection changes only
+// while no event is in flight.
+void case_code_select(Bench& bench) {
+  for (uint32_t selection : {0u, 1u, 5u, 0u}) {
+    bench.set_code_select(selection);
+    bench.run_us(5.0);
+    std::vector<Event> events;
+    for (int i = 0; i < 400; ++i) {
+      Event event = event_random(random_int(20, 40));
+      event.code = random_int(0, 1);
+      event.syndrome_a = random_int(0, event.code ? 576 : 384);
+      event.syndrome_b = random_int(0, event.code ? 576 : 384);
+      events.push_back(event);
+    }
+    bench.send_events(events);
+    wait_quiet(bench);
+    bench.drain();
+    char label[48];
+    std::snprintf(label, sizeof label, "STATS_CODE_SELECT %u", selection);
+    bench.check_totals(label);
+  }
+  bench.check_status("code select", 0, 0xFFFFFFFF);
 }
 
 // ----------------------------------------------------------------------------
@@ -1012,6 +1079,8 @@ const Case kCases[] = {
     {"registers", case_registers, true},
     {"window", case_window, true},
     {"codeword_histograms", case_codeword_histograms, true},
+    {"stats_syndrome_range", case_syndrome_range, true},
+    {"stats_code_select", case_code_select, true},
     {"stats_bypass_back_to_back", case_bypass_back_to_back, false},
     {"stats_no_second_bypass", case_second_bypass, false},
     {"stats_take_behind_increment", case_take_behind_increment, false},
