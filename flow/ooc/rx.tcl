@@ -17,6 +17,7 @@ read_verilog -lib +/ecp5/cells_bb.v
 read_slang --top $top \
   rtl/common/figurehead_pkg.sv \
   rtl/decoder/code_r56_pkg.sv \
+  rtl/decoder/code_r34_pkg.sv \
   rtl/common/sync_bits.sv \
   rtl/common/reset_sync.sv \
   rtl/common/gray_time_sync.sv \

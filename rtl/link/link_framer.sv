@@ -18,6 +18,7 @@ module link_framer
   output logic        locked,
 
   output logic        frame_begin,
+  output logic [3:0]  frame_code,
   output logic [4:0]  frame_slot,
   output logic [15:0] noise_weight,
   output logic        symbol_valid,
@@ -87,7 +88,6 @@ module link_framer
   logic [1:0]  header_failures;
   logic [7:0]  seq_high;
   logic [15:0] frame_seq;
-  logic [3:0]  frame_code;
   logic [7:0]  weight_high;
   logic [15:0] seq_difference;
   logic [7:0]  header_crc;

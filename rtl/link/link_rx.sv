@@ -16,6 +16,7 @@ module link_rx
   output logic [31:0] training_status,
 
   output logic        frame_begin,
+  output logic [3:0]  frame_code,
   output logic [4:0]  frame_slot,
   output logic [15:0] noise_weight,
   output logic        symbol_valid,
@@ -84,6 +85,7 @@ module link_rx
     .retrain              (retrain),
     .locked               (locked),
     .frame_begin          (frame_begin),
+    .frame_code           (frame_code),
     .frame_slot           (frame_slot),
     .noise_weight         (noise_weight),
     .symbol_valid         (symbol_valid),

@@ -5,10 +5,12 @@
 
 module branch_rank
   import figurehead_pkg::*;
-  import code_r56_pkg::shift;
 (
   input  logic        clk,
   input  logic        reset,
+
+  input  logic        frame_begin,
+  input  logic [3:0]  frame_code,
 
   input  logic        symbol_valid,
   input  logic [39:0] symbol_llr,
@@ -40,10 +42,36 @@ module branch_rank
     llr       <= symbol_llr;
   end
 
-  localparam int ROWS             = 4;
+  localparam int CODES            = 2;
+  localparam int ROWS             = code_r34_pkg::ROWS;
   localparam int SYMBOLS_PER_WORD = Z / 8;
   localparam int COUNT_STEPS      = 4;
   localparam int COUNT_SPACING    = Z / 3;
+
+  if (code_r56_pkg::ROWS > ROWS || code_r56_pkg::Z != Z || code_r34_pkg::Z != Z) begin : code_check
+    $error("branch_rank: a code does not fit the row blocks");
+  end
+
+  // shift of row block r, column c in code k (0 rate 5/6, 1 rate 3/4), -1 for none
+  function automatic int code_shift(input int code, input int row, input int column);
+    if (code == 0)
+      return row < code_r56_pkg::ROWS ? code_r56_pkg::shift(row, column) : -1;
+    return code_r34_pkg::shift(row, column);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Frame code
+  // --------------------------------------------------------------------------
+  // The framer accepts codes 0 and 1 only. The code is taken when the frame
+  // is accepted, at least a dozen cycles after the previous frame's last
+  // symbol and before this frame's first one reaches the decision stage.
+  logic rate_34;
+
+  always_ff @(posedge clk)
+    if (reset_local)
+      rate_34 <= 1'b0;
+    else if (frame_begin)
+      rate_34 <= frame_code == CODE_R34;
 
   // --------------------------------------------------------------------------
   // Per-row decision stage
@@ -105,20 +133,34 @@ module branch_rank
     end
   end
 
+  logic [BLOCK_COLUMNS-1:0] column_next;
+
+  always_comb begin
+    column_next = column_select;
+    if (reset_local)
+      column_next = BLOCK_COLUMNS'(1);
+    else if (decision_valid && word_symbols == 4'(SYMBOLS_PER_WORD - 1))
+      column_next = {column_select[BLOCK_COLUMNS-2:0], column_select[BLOCK_COLUMNS-1]};
+  end
+
   always_ff @(posedge clk) begin
-    counting   <= counting_next;
-    count_step <= count_step_next;
-    if (reset_local) begin
-      word_symbols  <= '0;
-      column_select <= BLOCK_COLUMNS'(1);
-    end else if (decision_valid) begin
-      if (word_symbols == 4'(SYMBOLS_PER_WORD - 1)) begin
-        word_symbols  <= '0;
-        column_select <= {column_select[BLOCK_COLUMNS-2:0], column_select[BLOCK_COLUMNS-1]};
-      end else begin
-        word_symbols <= word_symbols + 1'b1;
-      end
-    end
+    counting      <= counting_next;
+    count_step    <= count_step_next;
+    column_select <= column_next;
+    if (reset_local)
+      word_symbols <= '0;
+    else if (decision_valid)
+      word_symbols <= word_symbols == 4'(SYMBOLS_PER_WORD - 1) ? '0 : word_symbols + 1'b1;
+  end
+
+  // The column select is kept once per code, with the other code's copy at
+  // zero, so the code costs no logic between these registers and the parity
+  // registers.
+  logic [BLOCK_COLUMNS-1:0] code_columns [CODES];
+
+  always_ff @(posedge clk) begin
+    code_columns[0] <= rate_34 ? '0 : column_next;
+    code_columns[1] <= rate_34 ? column_next : '0;
   end
 
   // The row copies of rotate and clear are the next values of counting and
@@ -141,28 +183,46 @@ module branch_rank
   // eight bits of a symbol always land at positions (t - shift) mod 96 of
   // their column. Twelve symbols make a whole turn, so after the codeword
   // position i holds check i. The registers keep rotating by eight while
-  // they are counted and are cleared together afterwards.
+  // they are counted and are cleared together afterwards. Rows 4 and 5 take
+  // no input in a rate-5/6 codeword and count zero.
   // A check with a zero LLR among its inputs is marked erased and counts as
   // failed, so a branch whose LLRs all round to zero in a deep fade never
   // ranks best.
-  logic [Z-1:0] parity  [ROWS];
-  logic [Z-1:0] erased  [ROWS];
-  logic [Z-1:0] toggles [ROWS];
-  logic [Z-1:0] erases  [ROWS];
+  // Every (code, column, bit) pair is one tap. The taps of a row are formed
+  // once, and each position ORs the taps that its constant mask selects, so
+  // the shift tables are used only at elaboration.
+  localparam int TAPS = CODES * BLOCK_COLUMNS * 8;
+
+  function automatic logic [TAPS-1:0] tap_mask(input int row, input int position);
+    logic [TAPS-1:0] mask;
+    mask = '0;
+    for (int code = 0; code < CODES; code++)
+      for (int column = 0; column < BLOCK_COLUMNS; column++)
+        if (code_shift(code, row, column) >= 0 && (position + code_shift(code, row, column)) % Z < 8)
+          mask[(code * BLOCK_COLUMNS + column) * 8 + (position + code_shift(code, row, column)) % Z] = 1'b1;
+    return mask;
+  endfunction
+
+  logic [Z-1:0]    parity    [ROWS];
+  logic [Z-1:0]    erased    [ROWS];
+  logic [Z-1:0]    toggles   [ROWS];
+  logic [Z-1:0]    erases    [ROWS];
+  logic [TAPS-1:0] hard_taps [ROWS];
+  logic [TAPS-1:0] zero_taps [ROWS];
 
   for (genvar row = 0; row < ROWS; row++) begin : rows
+    always_comb
+      for (int code = 0; code < CODES; code++)
+        for (int column = 0; column < BLOCK_COLUMNS; column++) begin
+          hard_taps[row][(code * BLOCK_COLUMNS + column) * 8 +: 8] = {8{code_columns[code][column]}} & row_hard[row];
+          zero_taps[row][(code * BLOCK_COLUMNS + column) * 8 +: 8] = {8{code_columns[code][column]}} & row_zero[row];
+        end
+
     for (genvar position = 0; position < Z; position++) begin : positions
-      always_comb begin
-        toggles[row][position] = 1'b0;
-        erases[row][position]  = 1'b0;
-        for (int column = 0; column < BLOCK_COLUMNS; column++)
-          if (shift(row, column) >= 0 && (position + shift(row, column)) % Z < 8) begin
-            toggles[row][position] = toggles[row][position] |
-              (column_select[column] & row_hard[row][(position + shift(row, column)) % Z]);
-            erases[row][position] = erases[row][position] |
-              (column_select[column] & row_zero[row][(position + shift(row, column)) % Z]);
-          end
-      end
+      localparam logic [TAPS-1:0] MASK = tap_mask(row, position);
+
+      assign toggles[row][position] = |(hard_taps[row] & MASK);
+      assign erases[row][position]  = |(zero_taps[row] & MASK);
     end
 
     always_ff @(posedge clk) begin
@@ -187,17 +247,23 @@ module branch_rank
   // Failed checks
   // --------------------------------------------------------------------------
   // Three windows of eight positions, 32 apart, are counted in every row per
-  // cycle, so four cycles cover all 384 checks. Groups of eight are counted
-  // first and the twelve group counts summed in two halves.
+  // cycle, so four cycles cover all 576 checks. Groups of eight are counted
+  // first, the eighteen group counts are summed in thirds, and the thirds
+  // are added in a cycle of their own, so no adder chain is longer than the
+  // six of the rate-5/6 ranking.
   localparam int GROUPS = ROWS * 3;
+  localparam int THIRDS = 3;
 
   logic [3:0] group_count [GROUPS];
   logic       groups_valid;
   logic       groups_last;
-  logic [5:0] failed_partial [2];
+  logic [5:0] failed_third [THIRDS];
+  logic       third_valid;
+  logic       third_last;
+  logic [7:0] failed_partial;
   logic       partial_valid;
   logic       partial_last;
-  logic [8:0] failed_total;
+  logic [9:0] failed_total;
 
   always_ff @(posedge clk)
     for (int row = 0; row < ROWS; row++)
@@ -210,21 +276,23 @@ module branch_rank
         group_count[3 * row + window] <= ones;
       end
 
-  // two half sums, added into the total in the following cycle
   always_ff @(posedge clk)
-    for (int half = 0; half < 2; half++) begin
+    for (int third = 0; third < THIRDS; third++) begin
       logic [5:0] sum;
       sum = '0;
-      for (int group = 0; group < GROUPS / 2; group++)
-        sum = sum + 6'(group_count[GROUPS / 2 * half + group]);
-      failed_partial[half] <= sum;
+      for (int group = 0; group < GROUPS / THIRDS; group++)
+        sum = sum + 6'(group_count[GROUPS / THIRDS * third + group]);
+      failed_third[third] <= sum;
     end
+
+  always_ff @(posedge clk)
+    failed_partial <= 8'(failed_third[0]) + 8'(failed_third[1]) + 8'(failed_third[2]);
 
   // --------------------------------------------------------------------------
   // Magnitude sum
   // --------------------------------------------------------------------------
-  // Two half sums of four, added in the following cycle. The total still
-  // completes three cycles ahead of partial_last, so rank_valid keeps its cycle.
+  // Two half sums of four, added in the following cycle. The total
+  // completes four cycles ahead of partial_last.
   logic [5:0]  magnitude_half [2];
   logic        half_valid;
   logic [6:0]  magnitude_partial;
@@ -255,6 +323,8 @@ module branch_rank
     if (reset_local) begin
       groups_valid    <= 1'b0;
       groups_last     <= 1'b0;
+      third_valid     <= 1'b0;
+      third_last      <= 1'b0;
       partial_valid   <= 1'b0;
       partial_last    <= 1'b0;
       half_valid      <= 1'b0;
@@ -265,8 +335,10 @@ module branch_rank
     end else begin
       groups_valid    <= counting;
       groups_last     <= count_clear;
-      partial_valid   <= groups_valid;
-      partial_last    <= groups_last;
+      third_valid     <= groups_valid;
+      third_last      <= groups_last;
+      partial_valid   <= third_valid;
+      partial_last    <= third_last;
       half_valid      <= llr_valid;
       magnitude_valid <= half_valid;
       rank_valid      <= 1'b0;
@@ -275,10 +347,10 @@ module branch_rank
         magnitude_total <= magnitude_total + 16'(magnitude_partial);
 
       if (partial_valid)
-        failed_total <= failed_total + 9'(failed_partial[0]) + 9'(failed_partial[1]);
+        failed_total <= failed_total + 10'(failed_partial);
 
       if (partial_last) begin
-        syndrome_weight <= failed_total + 9'(failed_partial[0]) + 9'(failed_partial[1]);
+        syndrome_weight <= failed_total + 10'(failed_partial);
         magnitude_sum   <= magnitude_total;
         failed_total    <= '0;
         magnitude_total <= '0;
@@ -286,5 +358,24 @@ module branch_rank
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // --------------------------------------------------------------------------
+  // One code per codeword
+  // --------------------------------------------------------------------------
+  // The code is taken from frame_begin without a handshake, which is safe
+  // only while the framer's frame spacing keeps it clear of the symbols.
+  logic codeword_rate_34 = 1'b0;
+
+  always @(posedge clk)
+    if (!reset_local && decision_valid) begin
+      if (word_symbols == '0 && column_select[0])
+        codeword_rate_34 <= code_columns[1] != '0;
+      else
+        assert ((code_columns[1] != '0) == codeword_rate_34)
+          else $error("branch_rank: code changed inside a codeword at column select %h, symbol %0d",
+                      column_select, word_symbols);
+    end
+`endif
 
 endmodule

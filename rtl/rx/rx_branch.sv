@@ -71,6 +71,7 @@ module rx_branch
   // Link receiver
   // --------------------------------------------------------------------------
   logic        frame_begin;
+  logic [3:0]  frame_code;
   logic [4:0]  frame_slot;
   logic [15:0] noise_weight;
   logic        symbol_valid;
@@ -92,6 +93,7 @@ module rx_branch
     .locked               (link_locked),
     .training_status      (training_status),
     .frame_begin          (frame_begin),
+    .frame_code           (frame_code),
     .frame_slot           (frame_slot),
     .noise_weight         (noise_weight),
     .symbol_valid         (symbol_valid),
@@ -136,6 +138,8 @@ module rx_branch
   branch_rank rank (
     .clk             (rx_clk),
     .reset           (rx_reset),
+    .frame_begin     (frame_begin),
+    .frame_code      (frame_code),
     .symbol_valid    (llr_valid),
     .symbol_llr      (llr),
     .rank_valid      (rank_valid),

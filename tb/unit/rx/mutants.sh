@@ -22,6 +22,9 @@ seq_window|link/link_framer.sv|seq_difference != 16'd0 && !seq_difference[15]|se
 header_failures|link/link_framer.sv|header_failures == 2'(HEADER_FAIL_LIMIT - 1)|header_failures == 2'(HEADER_FAIL_LIMIT - 2)
 hunt_limit|link/link_framer.sv|HUNT_LIMIT        = 2304|HUNT_LIMIT        = 4000
 rank_rotation|rank/branch_rank.sv|{toggled[7:0], toggled[Z-1:8]}|{toggled[Z-9:0], toggled[Z-1:Z-8]}
+rank_code|rank/branch_rank.sv|rate_34 <= frame_code == CODE_R34;|rate_34 <= 1'b0;
+rank_code_timing|rank/branch_rank.sv|    else if (frame_begin)\n      rate_34|    else if (symbol_valid)\n      rate_34 <= ~rate_34;\n    else if (1'b0)\n      rate_34
+rank_third|rank/branch_rank.sv|8'(failed_third[0]) + 8'(failed_third[1]) + 8'(failed_third[2])|8'(failed_third[0]) + 8'(failed_third[1])
 deskew_parity|link/link_trainer.sv|{3'b000, base_odd}|4'b0000
 bank_address|bank/softbit_bank.sv|{1'b0, read_slot, 3'b000}|{2'b00, read_slot, 2'b00}
 combiner_sum|bank/combiner.sv|6'(signed'(bank_b_rd_data|6'(signed'(bank_a_rd_data
@@ -38,14 +41,18 @@ margin_fold|link/link_trainer.sv|margin <= pair_margin[0] < pair_margin[1] ?|mar
 status_layout|link/link_trainer.sv|status <= {margin, tap[0], lane_skew[3], lane_skew[2], lane_skew[1], lane_skew[0], passes, state};|status <= {margin, tap[0], lane_skew[0], lane_skew[1], lane_skew[2], lane_skew[3], passes, state};
 EOF
 
+# RX_MUTANTS names a subset, separated by spaces
 survivors=0
 while IFS='|' read -r name file original planted; do
+  if [ -n "${RX_MUTANTS:-}" ] && ! echo " $RX_MUTANTS " | grep -q " $name "; then
+    continue
+  fi
   root=$build/$name/rtl
   mkdir -p "$build/$name"
   cp -r rtl "$root"
   python3 - "$root/$file" "$original" "$planted" <<'EOF'
 import sys
-path, original, planted = sys.argv[1:4]
+path, original, planted = (argument.replace("\\n", "\n") for argument in sys.argv[1:4])
 text = open(path).read()
 count = text.count(original)
 if count != 1:

@@ -6,7 +6,7 @@
 RX_BUILD    ?= build/rx
 RX_RTL_ROOT ?= rtl
 
-RX_PACKAGES := rtl/common/figurehead_pkg.sv rtl/decoder/code_r56_pkg.sv
+RX_PACKAGES := rtl/common/figurehead_pkg.sv rtl/decoder/code_r56_pkg.sv rtl/decoder/code_r34_pkg.sv
 RX_COMMON   := rtl/common/sync_bits.sv rtl/common/reset_sync.sv \
                rtl/common/gray_time_sync.sv rtl/common/async_fifo.sv
 RX_MODELS   := sim/primitives/DELAYF.sv sim/primitives/IDDRX1F.sv

@@ -5,7 +5,6 @@
 
 module tb_rx_branch;
   import figurehead_pkg::*;
-  import code_r56_pkg::shift;
 
   timeunit 1ps;
   timeprecision 1ps;
@@ -202,8 +201,22 @@ module tb_rx_branch;
     return field >= 2048 ? field - 4096 : field;
   endfunction
 
+  // Shift tables of both codes, -1 for no block. They are read from the
+  // packages once, because Verilator inlines the package functions at every
+  // call and the reference below is itself inlined at every frame push.
+  int code_shifts [2][6][24];
+
+  task automatic load_code_shifts();
+    for (int row = 0; row < 6; row++)
+      for (int column = 0; column < 24; column++) begin
+        code_shifts[0][row][column] = row < code_r56_pkg::ROWS ? code_r56_pkg::shift(row, column) : -1;
+        code_shifts[1][row][column] = code_r34_pkg::shift(row, column);
+      end
+  endtask
+
   task automatic reference_frame(inout frame_t f);
     bit hard [2304];
+    int rows;
     f.magnitude_sum = 0;
     for (int s = 0; s < 288; s++)
       for (int k = 0; k < 8; k++) begin
@@ -215,17 +228,21 @@ module tb_rx_branch;
         f.magnitude_sum += value < 0 ? -value : value;
       end
     f.syndrome_weight = 0;
-    for (int row = 0; row < 4; row++)
+    rows = f.code == 1 ? code_r34_pkg::ROWS : code_r56_pkg::ROWS;
+    for (int row = 0; row < rows; row++)
       for (int check = 0; check < 96; check++) begin
         bit parity;
         bit erased;
+        int shift;
         parity = 1'b0;
         erased = 1'b0;
-        for (int column = 0; column < 24; column++)
-          if (shift(row, column) >= 0) begin
-            parity ^= hard[column*96 + (check + shift(row, column)) % 96];
-            erased |= f.llr[column*96 + (check + shift(row, column)) % 96] == 0;
+        for (int column = 0; column < 24; column++) begin
+          shift = code_shifts[f.code == 1][row][column];
+          if (shift >= 0) begin
+            parity ^= hard[column*96 + (check + shift) % 96];
+            erased |= f.llr[column*96 + (check + shift) % 96] == 0;
           end
+        end
         // a zero LLR among the inputs counts the check as failed
         f.syndrome_weight += int'(parity | erased);
       end
@@ -583,6 +600,23 @@ module tb_rx_branch;
       push_normal(1, seq);
       seq++;
     end
+
+    // Mixed codes: rate-3/4 runs, single frames of either code between
+    // them, the zero codeword and its flipped form at rate 3/4, and frames
+    // at the shortest gap of 16 idle bytes, which brings a new frame's code
+    // closest to the previous frame's last symbols.
+    for (int k = 0; k < 48; k++) begin
+      int code;
+      int kind;
+      int gap;
+      int weights [5] = '{31457, 7864, 3495, 1258, 60000};
+      code = k < 6 || (k >= 20 && k % 3 != 0) || (k >= 36 && k % 2 == 1) ? 1 : 0;
+      kind = k == 2 ? DATA_ZERO : k == 3 || k == 40 ? DATA_FLIPS : DATA_RANDOM;
+      gap  = k >= 30 ? 16 : PERIOD_BYTES - FRAME_BYTES;
+      push_frame(1, seq, code, weights[$urandom_range(0, 4)], 1'b0, 1'b0, kind, FRAME_BYTES + gap, -1, 0);
+      seq++;
+    end
+    push_idle(1, PERIOD_BYTES);
     seq_b = seq;
   endtask
 
@@ -904,6 +938,10 @@ module tb_rx_branch;
   int        stamp_min [2] = '{1 << 30, 1 << 30};
   int        stamp_max [2] = '{-(1 << 30), -(1 << 30)};
   int        descriptors_checked [2];
+  int        rate_34_checked [2];
+  int        code_switches [2];
+  int        previous_code [2] = '{-1, -1};
+  int        rate_34_weight_max;
   int        path_max [2];
   int        single_reads;
   int        summed_reads;
@@ -922,6 +960,14 @@ module tb_rx_branch;
     end
     e = expected[branch].pop_front();
     f = frames[branch][e.frame];
+    if (f.code == 1) begin
+      rate_34_checked[branch]++;
+      if (f.syndrome_weight > rate_34_weight_max)
+        rate_34_weight_max = f.syndrome_weight;
+    end
+    if (previous_code[branch] >= 0 && previous_code[branch] != f.code)
+      code_switches[branch]++;
+    previous_code[branch] = f.code;
     if (int'(d.seq) != f.seq || int'(d.slot) != e.slot || int'(d.code) != f.code ||
         d.payload_ok != e.payload_ok || int'(d.noise_weight) != f.weight ||
         int'(d.syndrome_weight) != f.syndrome_weight || int'(d.magnitude_sum) != f.magnitude_sum)
@@ -1124,6 +1170,7 @@ module tb_rx_branch;
     frontend_b.skew        = '{4200, 0, 1700, 3000};
     frontend_b.jitter      = 200;
 
+    load_code_shifts();
     build_branch_a();
     build_branch_b();
     $display("NOTE schedule: branch A %0d frames to %0d us, branch B %0d frames to %0d us",
@@ -1199,6 +1246,12 @@ module tb_rx_branch;
       fail("branch 0 counted a drop");
     if (llr_symbols[0] < 100 * 288 || llr_symbols[1] < 80 * 288)
       fail("too few LLR symbols checked on the llr port");
+    $display("NOTE rate-3/4 descriptors: %0d on A, %0d on B, largest syndrome weight %0d; code switches %0d on A, %0d on B",
+             rate_34_checked[0], rate_34_checked[1], rate_34_weight_max, code_switches[0], code_switches[1]);
+    if (rate_34_checked[0] < 1 || rate_34_checked[1] < 20 || code_switches[1] < 15)
+      fail("too few rate-3/4 descriptors or code switches");
+    if (rate_34_weight_max <= 384)
+      fail("no rate-3/4 syndrome weight above the rate-5/6 range");
 
     if (errors == 0)
       $display("PASS tb_rx_branch");
