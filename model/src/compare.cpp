@@ -301,7 +301,6 @@ CompareReport compare(const LineFile& observed, const LineFile& expected) {
         compare_field(diffs, "syndrome B", seen.syndrome[1], expect.syndrome[1]);
         compare_field(diffs, "capture_dropped", seen.capture_dropped, expect.capture_dropped);
         compare_field(diffs, "code", seen.code, expect.code);
-        compare_field(diffs, "mismatch", seen.mismatch, expect.mismatch);
         if (diffs.empty())
             check.pass();
         else

@@ -205,15 +205,13 @@ LineFile read_lines(std::istream& in, const std::string& where) {
             ok = read_int(fields, 0, 65535, v[0]) && read_int(fields, 0, 4, v[1]) && read_int(fields, 0, 1, v[2]) &&
                  read_int(fields, 0, 255, v[3]) && read_syndrome(fields, line.syndrome[0]) &&
                  read_syndrome(fields, line.syndrome[1]) && read_figure(fields, 1, line.capture_dropped) &&
-                 read_int(fields, 0, kCodes - 1, v[4]) && read_int(fields, 0, 1, v[5]) &&
-                 read_time(fields, line.time, true) && at_end(fields);
+                 read_int(fields, 0, kCodes - 1, v[4]) && read_time(fields, line.time, true) && at_end(fields);
             if (ok) {
                 line.seq = uint16_t(v[0]);
                 line.outcome = int(v[1]);
                 line.decoded = int(v[2]);
                 line.iterations = int(v[3]);
                 line.code = int(v[4]);
-                line.mismatch = v[5] != 0;
                 file.events.push_back(line);
             }
         } else if (timed_kind) {
@@ -227,7 +225,7 @@ LineFile read_lines(std::istream& in, const std::string& where) {
                 ok = read_int(fields, 0, 4, v[0]) && read_int(fields, 0, 65535, v[1]) && read_int(fields, 0, 15, v[2]);
                 for (int k = 0; k < 3 && ok; ++k) line.value[k] = int(v[k]);
             } else if (ok && key == "select") {
-                ok = read_int(fields, 0, kCodes - 1, v[0]);
+                ok = read_int(fields, 0, 15, v[0]);
                 line.value[0] = int(v[0]);
             } else if (ok && key == "pop") {
                 ok = read_branch(fields, line.branch) && read_int(fields, 0, 65535, v[0]);
@@ -331,8 +329,7 @@ std::string format(const EventLine& line) {
     std::ostringstream out;
     out << "event " << line.seq << ' ' << line.outcome << ' ' << line.decoded << ' ' << line.iterations << ' '
         << syndrome_text(line.syndrome[0]) << ' ' << syndrome_text(line.syndrome[1]) << ' '
-        << figure(line.capture_dropped) << ' ' << line.code << ' ' << int(line.mismatch) << ' '
-        << time_text(line.time);
+        << figure(line.capture_dropped) << ' ' << line.code << ' ' << time_text(line.time);
     return out.str();
 }
 

@@ -66,8 +66,7 @@ struct EventLine {
     int iterations = 0;
     int syndrome[2] = {kNoSyndrome, kNoSyndrome};
     int capture_dropped = 0;
-    int code = kRate56;  // code of the result sent
-    bool mismatch = false;
+    int code = kRate56;  // code of the first decode
     int64_t time = kNoTime;
 };
 

@@ -291,10 +291,10 @@ EventLine codeword_event(const CodewordOutcome& here, const std::vector<DescLine
         return event;
     }
     event.decoded = here.attempts.empty() ? 0 : 1;
-    event.code = here.code;
-    event.mismatch = here.mismatch;
+    event.code = here.attempts.empty() ? here.code : here.attempts[0].result.code;
     for (int b = 0; b < 2; ++b)
-        if (here.present[b] && here.desc[b] >= 0) event.syndrome[b] = descs[size_t(here.desc[b])].syndrome_weight;
+        if (here.present[b] && here.desc[b] >= 0 && descs[size_t(here.desc[b])].code == event.code)
+            event.syndrome[b] = descs[size_t(here.desc[b])].syndrome_weight;
 
     int kept = -1;
     for (size_t a = 0; a < here.attempts.size() && kept < 0; ++a)
@@ -307,7 +307,6 @@ EventLine codeword_event(const CodewordOutcome& here, const std::vector<DescLine
     }
 
     // the attempts up to the kept one, in the order of section 8.5
-    event.code = here.attempts[size_t(kept)].result.code;
     event.outcome = kept == 0 ? 0 : here.attempts[size_t(kept)].source == kSourceSummed ? 1 : 2;
     for (int a = 0; a <= kept; ++a) event.iterations += here.attempts[size_t(a)].result.iterations;
     return event;
@@ -865,7 +864,8 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
             frame.success = kept.result.converged;
             frame.iterations = kept.result.iterations;
             frame.attempts = int(counted.size());
-            frame.code = kept.result.code;
+            here.code = kept.result.code;
+            frame.code = here.code;
             frame.mismatch = here.mismatch;
             std::copy(kept.result.hard.begin(), kept.result.hard.begin() + info_bits(kept.result.code),
                       frame.payload.begin());

@@ -97,12 +97,9 @@ void add_event(Totals& totals, const EventLine& event, const EventState& state, 
     if (!state.counted) return;
     totals[3][size_t(histogram_bin(3, event.outcome, state.window[3]))] += sign;
 
-    // Only the selected code's events reach the iteration and syndrome bins,
-    // and the weights of a mismatched codeword belong to two codes, so they
-    // reach neither.
+    // only the selected code's events reach the iteration and syndrome bins
     if (event.code != state.select) return;
     if (event.decoded) totals[2][size_t(histogram_bin(2, event.iterations, state.window[2]))] += sign;
-    if (event.mismatch) return;
     for (int b = 0; b < 2; ++b)
         if (event.syndrome[b] >= 0) totals[4][size_t(histogram_bin(4, event.syndrome[b], state.window[4]))] += sign;
 }
@@ -175,7 +172,8 @@ Window WindowPlan::at(int histogram, int64_t time) const {
 
 std::vector<uint32_t> capture_record(const Trace& trace, const Expectation& expect, const CodewordOutcome& here) {
     std::vector<uint32_t> words(size_t(kRecordWords), 0);
-    words[0] = 1u << 31 | uint32_t(here.code & 0xF) << 24 | here.seq;
+    const int code = here.attempts.empty() ? here.code : here.attempts[0].result.code;
+    words[0] = 1u << 31 | uint32_t(code & 0xF) << 24 | here.seq;
 
     uint32_t flags = uint32_t(here.present[0]) | uint32_t(here.present[1]) << 1;
     if (!here.attempts.empty() && here.attempts[0].source == kSourceB) flags |= 1u << 2;
@@ -448,8 +446,9 @@ StatisticsExpectation expect_statistics(const Trace& trace, const Expectation& e
     int64_t status = 0;
     for (int b = 0; b < 2; ++b)
         if (!branch_resets(trace, resets, b).empty()) status |= int64_t(1) << (24 + b);
-    out.registers.push_back({"STATS_CONTROL", 1 | int64_t(windows.select_at(end)) << kCodeSelectBit});
+    out.registers.push_back({"STATS_CONTROL", 1});
     out.registers.push_back({"STATS_STATUS", status});
+    out.registers.push_back({"STATS_CODE_SELECT", windows.select_at(end)});
     out.registers.push_back({"CAPTURE_CONTROL", 1});
     out.registers.push_back({"CAPTURE_WRITE_INDEX", kUnchecked});
     out.registers.push_back({"CAPTURE_READ_INDEX", kUnchecked});

@@ -120,8 +120,16 @@ std::string check_event(const std::string& kind, const std::vector<std::string>&
             event.values.push_back(int(value));
         }
     } else if (kind == "select") {
-        if (arguments.size() != 1 || (arguments[0] != "0" && arguments[0] != "1")) return "select needs a code, 0 or 1";
-        event.values.push_back(arguments[0][0] - '0');
+        size_t used = 0;
+        long value = -1;
+        try {
+            if (arguments.size() == 1) value = std::stol(arguments[0], &used, 10);
+        } catch (const std::exception&) {
+            used = 0;
+        }
+        if (arguments.size() != 1 || used != arguments[0].size() || value < 0 || value > 15)
+            return "select needs a code identifier, 0 to 15";
+        event.values.push_back(int(value));
     } else if (kind == "drain") {
         if (!arguments.empty()) return "drain takes no argument";
     } else {

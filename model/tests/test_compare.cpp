@@ -207,7 +207,7 @@ std::string record_line(int slot, uint16_t seq) {
 }
 
 std::string event(uint16_t seq, int outcome, const char* dropped, int64_t time) {
-    return "event " + std::to_string(seq) + " " + std::to_string(outcome) + " 1 8 12 - " + dropped + " 0 0 " +
+    return "event " + std::to_string(seq) + " " + std::to_string(outcome) + " 1 8 12 - " + dropped + " 0 " +
            (time < 0 ? std::string("*") : std::to_string(time)) + "\n";
 }
 

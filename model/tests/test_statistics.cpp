@@ -70,8 +70,8 @@ TEST(statistics_bin_is_signed_and_clamped) {
     CHECK_EQ(histogram_bin(0, 15, {2, 0}), 13);
     CHECK_EQ(histogram_bin(4, 100, {40, 2}), 15);
     CHECK_EQ(histogram_bin(4, 384, {0, 3}), 48);
-    CHECK_EQ(histogram_bin(4, 576, {0, kResetShift[4]}), 36);
-    CHECK_EQ(histogram_bin(4, 576, {0, 3}), 63);
+    CHECK_EQ(histogram_bin(4, 576, {0, 4}), 36);
+    CHECK_EQ(histogram_bin(4, 576, {0, kResetShift[4]}), 63);
     CHECK_EQ(histogram_bin(2, 24, {0, 0}), 15);
     CHECK_EQ(histogram_bin(3, 3, {1, 1}), 1);
     CHECK_EQ(histogram_bin(3, 4, {0, 0}), 4);
@@ -82,9 +82,9 @@ TEST(statistics_windows_return_to_reset_values) {
     seen.timed.push_back(timed("window", 1000, 4, 40, 2));
     seen.timed.push_back(timed("window", 3000, 0, 5, 1));
     const WindowPlan plan(seen, {{2000, "sys"}, {500, "dec"}});
-    CHECK(plan.at(4, 999) == (Window{0, 4}));
+    CHECK(plan.at(4, 999) == (Window{0, 3}));
     CHECK(plan.at(4, 1000) == (Window{40, 2}));
-    CHECK(plan.at(4, 2000) == (Window{0, 4}));
+    CHECK(plan.at(4, 2000) == (Window{0, 3}));
     CHECK(plan.at(0, 2999) == (Window{0, 0}));
     CHECK(plan.at(0, 3000) == (Window{5, 1}));
 }
@@ -404,45 +404,80 @@ TEST(statistics_code_select) {
     LineFile seen;
     seen.timed.push_back(timed("ready", 1));
     seen.timed.push_back(timed("select", 10000, 1));
-    auto add = [&](uint16_t seq, int code, bool mismatch, int64_t time) {
+    seen.timed.push_back(timed("select", 40000, 7));
+    auto add = [&](uint16_t seq, int code, int syndrome_b, int64_t time) {
         EventLine e = event_line(seq, 0, 2 + code, time);
         e.code = code;
-        e.mismatch = mismatch;
         e.syndrome[0] = 40 + 100 * code;
-        e.syndrome[1] = 500;
+        e.syndrome[1] = syndrome_b;
         seen.events.push_back(e);
         e.time = kNoTime;
         expect.events.push_back(e);
     };
-    add(1, kRate56, false, 5000);
-    add(2, kRate34, false, 6000);
-    add(3, kRate34, false, 20000);
-    add(4, kRate56, false, 21000);
-    add(5, kRate34, true, 22000);
+    add(1, kRate56, 500, 5000);
+    add(2, kRate34, 500, 6000);
+    add(3, kRate34, 500, 20000);
+    add(4, kRate56, 500, 21000);
+    add(5, kRate34, kNoSyndrome, 22000);
+    add(6, kRate34, 500, 45000);
 
-    // every outcome counts; iterations and weights only under the select
-    // in force, and a mismatched codeword's weights never
+    // every outcome counts; iterations and weights only under the select in
+    // force, and an identifier other than 0 and 1 selects nothing
     StatisticsExpectation s = expect_statistics(trace, expect, seen);
     CHECK(s.errors.empty());
-    CHECK_EQ(total(s, 3, 0), 5);
+    CHECK_EQ(total(s, 3, 0), 6);
     CHECK_EQ(total(s, 2, 2), 1);
     CHECK_EQ(total(s, 2, 3), 2);
     CHECK_EQ(total(s, 4, 40 >> kResetShift[4]), 1);
-    CHECK_EQ(total(s, 4, 140 >> kResetShift[4]), 1);
+    CHECK_EQ(total(s, 4, 140 >> kResetShift[4]), 2);
     CHECK_EQ(total(s, 4, 500 >> kResetShift[4]), 2);
     int64_t weights = 0;
     for (int bin = 0; bin < kHistogramBins[4]; ++bin) weights += total(s, 4, bin);
-    CHECK_EQ(weights, 4);
+    CHECK_EQ(weights, 5);
+    bool found = false;
     for (const auto& line : s.registers)
-        if (line.name == "STATS_CONTROL") CHECK_EQ(line.value, int64_t(0x11));
+        if (line.name == "STATS_CODE_SELECT") {
+            CHECK_EQ(line.value, int64_t(7));
+            found = true;
+        }
+    CHECK(found);
 
     // a clk_sys reset returns the select to rate 5/6
     expect.resets.push_back({15000, "sys"});
+    seen.timed.pop_back();
     s = expect_statistics(trace, expect, seen);
     CHECK_EQ(total(s, 2, 2), 1);
     CHECK_EQ(total(s, 2, 3), 0);
     for (const auto& line : s.registers)
-        if (line.name == "STATS_CONTROL") CHECK_EQ(line.value, int64_t(0x1));
+        if (line.name == "STATS_CODE_SELECT") CHECK_EQ(line.value, int64_t(0));
+}
+
+TEST(statistics_event_weights_of_the_first_decode_code) {
+    // copies of different codes: only the copy of the first decode's code
+    // gives its weight to the event
+    CodewordOutcome here;
+    here.seq = 4;
+    here.empty = false;
+    here.present[0] = here.present[1] = true;
+    here.desc[0] = 0;
+    here.desc[1] = 1;
+    here.mismatch = true;
+    here.attempts.push_back(attempt(kSourceA, false, 8, 100));
+    here.attempts[0].result.code = kRate34;
+    std::vector<DescLine> descs(2);
+    descs[0].code = kRate34;
+    descs[0].syndrome_weight = 520;
+    descs[1].code = kRate56;
+    descs[1].syndrome_weight = 30;
+    EventLine event = codeword_event(here, descs);
+    CHECK_EQ(event.code, int(kRate34));
+    CHECK_EQ(event.syndrome[0], 520);
+    CHECK_EQ(event.syndrome[1], kNoSyndrome);
+
+    descs[1].code = kRate34;
+    here.mismatch = false;
+    event = codeword_event(here, descs);
+    CHECK_EQ(event.syndrome[1], 30);
 }
 
 TEST(statistics_capture_record_code_fields) {

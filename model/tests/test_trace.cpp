@@ -170,7 +170,7 @@ TEST(line_files_carry_codes) {
     const std::string text =
         "desc A 10 3 1 1 5000 576 30000 8000\n"
         "job 10 0 0 8 3 1 1\n"
-        "event 10 0 1 3 576 - 0 1 1 700\n"
+        "event 10 0 1 3 576 - 0 1 700\n"
         "select 900 1\n";
     std::istringstream in(text);
     const LineFile file = read_lines(in, "text");
@@ -179,10 +179,9 @@ TEST(line_files_carry_codes) {
     CHECK_EQ(file.descs.at(0).syndrome_weight, 576);
     CHECK_EQ(file.jobs.at(0).code, 1);
     CHECK_EQ(file.events.at(0).code, 1);
-    CHECK(file.events.at(0).mismatch);
     CHECK_EQ(file.events.at(0).syndrome[0], 576);
     CHECK_EQ(file.timed_of("select").size(), size_t(1));
 
-    std::istringstream bad("desc A 10 3 2 1 5000 12 30000 8000\nevent 10 0 1 3 577 - 0 1 0 700\n");
+    std::istringstream bad("desc A 10 3 2 1 5000 12 30000 8000\nevent 10 0 1 3 577 - 0 1 700\n");
     CHECK_EQ(read_lines(bad, "text").errors.size(), size_t(2));
 }
