@@ -117,6 +117,15 @@ plant resets "frame after a clk_dec reset" awk '!done && /^frame 9046 / { done =
 plant resets "frame outside the clk_sys window" awk '!done && /^frame 9015 / { done = 1; next } { print }'
 plant resets "stale payload" awk '/^frame 9045 / { $10 = "8" substr($10, 2) } { print }'
 
+# code identifiers
+plant code_switch "descriptor code" awk '/^desc B 742 / { $5 = 0 } { print }'
+plant code_switch "job code" awk '!done && /^job [0-9]+ 0 / && $8 == 1 { $8 = 0; done = 1 } { print }'
+plant code_switch "frame code" awk '/^frame 705 / { $8 = 0; $10 = $10 "000000000000" } { print }'
+plant code_switch "frame mismatch flag" awk '/^frame 742 / { $9 = 0 } { print }'
+plant code_switch "payload length" awk '/^frame 705 / { $10 = $10 "0000" } { print }'
+plant code_switch "event code" awk '/^event 705 / { $9 = 0 } { print }'
+plant code_switch "weight of the other code's copy" awk '/^event 742 / { $7 = 432 } { print }'
+
 # late copies of announced codewords
 plant late_return "empty frame of a late return missing" awk '/^frame 20024 1 / { next } { print }'
 plant late_return "late copy sent with data" awk '/^frame 20025 / { line = $0; $2 = 20024; print; $0 = line } { print }'
