@@ -744,11 +744,13 @@ the read latency of section 11.2 for every source, and zero for source 3.
 
 Each branch accumulates two figures of merit over a codeword as it arrives.
 
-1. The syndrome weight of the channel hard decisions, the number of the 384
-   parity checks of the rate-5/6 code that fail (0 to 384). A check counts
-   as failed when any of its inputs has a zero channel LLR, because a branch
-   in a deep fade rounds every LLR to zero and would otherwise rank best.
-   Lower is better.
+1. The syndrome weight of the channel hard decisions, the number of the
+   parity checks of the copy's own code that fail: 0 to 384 over the four
+   layers of the rate-5/6 code, 0 to 576 over the six layers of the rate-3/4
+   code. The code is the frame's code identifier. A check counts as failed
+   when any of its inputs has a zero channel LLR, because a branch in a deep
+   fade rounds every LLR to zero and would otherwise rank best. Lower is
+   better.
 2. The sum of the channel LLR magnitudes over the 2,304 bits (0 to 34,560).
    Higher is better.
 
@@ -3898,7 +3900,7 @@ then one codeword record per line, in sequence order.
    seed <integer>
    codewords <N>
    first_seq <0..65535>
-   code <code identifier>
+   code <code identifier, 0 or 1>
    clock A <ppm at t=0> <ppm per second>
    clock B <ppm at t=0> <ppm per second>
    clock REF <ppm at t=0> <ppm per second>
@@ -3906,10 +3908,18 @@ then one codeword record per line, in sequence order.
    latency B <ns>
    event <time ns> <kind> <arguments>
    ...
-   cw <seq> <t_air ns> <info hex> <A record> <B record>
+   cw <seq> <t_air ns> <info hex> <A record> <B record> [code=<c>] [id_a=<c>] [id_b=<c>]
 
-The info field is 480 hexadecimal digits holding information bits 0 to 1,919,
-bit 0 as the most significant bit of the first digit. A branch record is one
+Every codeword is encoded with the code of the header's code line (0 rate
+5/6, 1 rate 3/4) unless its record ends in code=<c>. The info field holds
+the codeword's information bits, bit 0 as the most significant bit of the
+first digit: 480 hexadecimal digits (bits 0 to 1,919) at rate 5/6, 432 digits
+(bits 0 to 1,727) at rate 3/4. The code identifier of a branch's link frame
+(section 3.3) is the codeword's code, unless id_a=<c> or id_b=<c> gives the
+other code for a frame that is sent. Such a frame carries the codeword's
+symbols under a wrong identifier. Every field is written only when it differs
+from the value it replaces, and a reader rejects one that does not, so a
+trace has exactly one form. A branch record is one
 of the words dead (no frame is sent), herr (a frame with a corrupted header
 CRC), or a frame written as <status>:<W hex4>:<symbols hex>, where status is ok
 or perr (payload CRC corrupted) and the symbols are 288 groups of six
@@ -3921,7 +3931,8 @@ The events are clock_stop and clock_start with argument A or B (the forwarded
 clock of that branch stops or starts), reset with argument rx_a, rx_b, dec
 or sys (a reset request of that domain alone, held for 1 µs), window with the
 arguments h, offset and shift (the host writes HIST_OFFSET(h) and
-HIST_SHIFT(h)), and drain with no argument (the host writes DRAIN).
+HIST_SHIFT(h)), select with a code identifier of 0 to 15 (the host writes
+STATS_CODE_SELECT), and drain with no argument (the host writes DRAIN).
 
 15.2 Observation and expectation files
 --------------------------------------
@@ -3936,14 +3947,19 @@ Four line kinds appear in both files.
 
 ::
 
-   desc     <A|B> <seq> <slot> <payload_ok> <stamp> <syndrome_weight> <magnitude_sum> <W>
-   job      <seq> <attempt 0..2> <source> <limit> <iterations> <success>
-   frame    <seq> <empty> <source> <success> <iterations> <attempts> <code> <payload hex>
-   event    <seq> <outcome> <decoded> <iterations> <syndrome A> <syndrome B> <capture_dropped> <time>
+   desc     <A|B> <seq> <slot> <code> <payload_ok> <stamp> <syndrome_weight> <magnitude_sum> <W>
+   job      <seq> <attempt 0..2> <source> <limit> <iterations> <success> <code>
+   frame    <seq> <empty> <source> <success> <iterations> <attempts> <code> <mismatch> <payload hex>
+   event    <seq> <outcome> <decoded> <iterations> <syndrome A> <syndrome B> <capture_dropped> <code> <time>
 
-An event line holds the fields of one statistics event (stats_event_t). A
-syndrome weight whose valid bit is clear is written as ``-``, and the time is
-that of the push. The testbench writes a frame line only for a frame whose
+The code of a desc line is the code identifier of the link frame, that of a
+job line the decoder's job_code, and that of an event line the code of the
+codeword's first decode. The code, mismatch and attempts of a frame line are
+header bits 40 to 43, 44 and 46 to 47 (section 8.10), and its payload holds
+the information bits of that code, 480 hexadecimal digits at rate 5/6 and
+432 at rate 3/4. Syndrome weights lie in 0 to 576. An event line holds the
+fields of one statistics event (stats_event_t). A syndrome weight whose valid
+bit is clear is written as ``-``, and the time is that of the push. The testbench writes a frame line only for a frame whose
 CRC is good, so a frame cut by a clk_sys reset gives none.
 
 The observation also carries the lines below. The first group records the
@@ -3955,6 +3971,7 @@ the run.
 
    reset    <time> <rx_a|rx_b|dec|sys>
    window   <time> <histogram> <offset> <shift>
+   select   <time> <code>
    drain    <time>
    ready    <time>
    pop      <time> <A|B> <seq>
@@ -3974,6 +3991,7 @@ Line        Written
 reset       when the request of a domain reset starts
 window      when the testbench has written HIST_OFFSET(h) and then
             HIST_SHIFT(h) in one transaction, at the second write
+select      at the write of STATS_CODE_SELECT, with the code written
 drain       at the write of STATS_CONTROL with DRAIN set
 ready       when hram_ready rises
 pop         per descriptor taken by the scheduler (desc_pop_a or desc_pop_b)
@@ -4245,8 +4263,8 @@ A comparison that checks nothing fails.
 16.4 Trace generator
 --------------------
 
-The generator draws random information bits, encodes them, and maps each
-symbol to Gray 16-PAM levels (2m - 15) A with A = 96 on both axes. The mean
+The generator draws random information bits, encodes them with the
+codeword's code, and maps each symbol to Gray 16-PAM levels (2m - 15) A with A = 96 on both axes. The mean
 Es/N0 fixes the noise per axis through Es = 170 A^2, so that
 sigma^2 = 85 A^2 / (Es/N0). Each branch has a complex gain h per codeword, and
 the equalized sample is y = round(x + n / \|h\|), saturated to 12 bits. The
@@ -4262,6 +4280,12 @@ is 0.5 natural LLR units. Among the steps 0.25, 0.35, 0.5, 0.75 and 1.0, it
 gave the lowest frame error rate of a single branch without fading at 22.5 and
 23 dB (300 codewords per point), where the code's threshold lies, and the
 weakest bits then sit near nine steps, well inside the 5-bit range.
+
+Every codeword draws 1,920 information bits and every frame 288 symbols of
+noise, whatever its code or fate, and a rate-3/4 codeword keeps its first
+1,728 bits. A code change therefore moves no bit and no noise sample of any
+other codeword, and a settings file without code keys gives the same trace
+as before the rate-3/4 code was added.
 
 The gain follows a first-order Gauss-Markov process per branch with
 correlation exp(-1 / coherence) between codewords, under a line-of-sight term
@@ -4301,6 +4325,14 @@ fade_a/b                          codeword ranges in a deep fade of
                                   deep_fade_db
 event                             ``<time> <kind> <arguments>``, the time in ns
                                   or as cw<N>+<ns> from t_air of codeword N
+code                              code of codeword 0 (0 rate 5/6, the default,
+                                  or 1 rate 3/4)
+code_switch                       N, the code changes every N codewords from
+                                  codeword 0 (0, the default, for never)
+rate56, rate34                    codeword ranges set to that code after
+                                  code_switch; the two must not overlap
+wrong_code_a/b                    codeword ranges whose frame on that branch
+                                  names the other code
 ================================  ===============================================
 
 The CI traces are listed below. Each runs in expect mode in the top-level
@@ -4336,7 +4368,15 @@ rejoin_damaged  60         A's clock stops for 50 µs and returns with 16
                            glitches over 105 µs while A sends every frame, each
                            crossing a glitch; two glitches on locked B cut the
                            payload of one frame
+code_switch     60         the code changes every five codewords, codewords 30
+                           to 37 at rate 3/4, B's frames of 41 to 43 name the
+                           other code with A dead at 43, and STATS_CODE_SELECT
+                           set to rate 3/4 at codeword 20
 ==============  =========  =======================================================
+
+Every trace above except code_switch is listed in tests/cases/ci_traces.txt
+and run by the top-level testbench in CI. code_switch is written by ``make
+traces`` and checked by the model's self-check only.
 
 ``make traces-long`` writes fading_long (3,000 codewords) and events_long
 (1,500 codewords with outages, clock stops and resets).
@@ -4344,14 +4384,52 @@ rejoin_damaged  60         A's clock stops for 50 µs and returns with 16
 16.5 Code
 ---------
 
-tools/gen_code.py searches the rate-5/6 base matrix from seed 5611. Columns 0
-to 10 have weight 4 and columns 11 to 19 weight 3, missing rows 0, 0, 1, 1, 2,
-2, 2, 3 and 3 in order, and x = 47. The script checks the parity structure,
-the rank of the parity part, the row and column weights, the 4-cycle rule on
-every pair of rows and columns, and the encoder against every parity check,
-and fails if any of them does not hold. A hill climb of 4,000 steps minimizes
-the 6-cycles but does not remove them, so the girth is 6 with 58 base
-6-cycles.
+tools/gen_code.py writes both codes of the code store from fixed seeds into
+model/src/code_r56.h, model/src/code_r34.h and their RTL packages. The two
+base matrices are summarized below.
+
+=======================  ==========================  ==========================
+Figure                   Rate 5/6 (identifier 0)     Rate 3/4 (identifier 1)
+=======================  ==========================  ==========================
+Base matrix              4 x 24                      6 x 24
+Information columns      0 to 19, 1,920 bits         0 to 17, 1,728 bits
+Parity columns           20 to 23                    18 to 23
+Column weights           11 of 4, 9 of 3             7 of 6, 11 of 3
+Row weights              20                          15, 15, 14, 15, 14, 15
+Block edges, checks      80, 384                     88, 576
+x                        47                          63
+Seed                     5611                        3407
+Base 6-cycles            58                          57
+=======================  ==========================  ==========================
+
+Both parity parts have the form of section 7.1: the first parity column
+holds x in two rows and 0 in a third, and the others form a dual diagonal of
+shift 0. The sum of all rows cancels the two x entries, so with lambda_r the
+row-block sums of the shifted information blocks and s the third entry,
+P^s p0 is the sum of every lambda_r. Each later parity block then follows
+from one row, with t_r the term P^x p0 or p0 of a row r that holds the first
+parity column and zero elsewhere::
+
+   p1 = lambda_0 + t_0
+   p(r+1) = lambda_r + t_r + p_r,   r = 1 .. rows - 2
+
+The model's encoder works from these equations for either code and stops at
+start-up when a table lacks the form.
+
+The generator checks each matrix's parity structure, the rank of the parity
+part, the row and column weights, the 4-cycle rule on every pair of rows and
+columns, the encoder against every parity check, and the engine condition
+over both codes: with a loop latency P of 10, the stall after every layer,
+the last to the first included, is at most 14 cycles, the shortest phase of
+either code. It fails if any of them does not hold. A hill climb minimizes
+the 6-cycles but does not remove them, so both girths are 6. The rate-3/4
+header also lists each layer in the decoder's column order, chosen for the
+engine condition, and its stalls (11, 12, 10, 12, 10 and 10 cycles). The
+model keeps every layer in ascending column order, which gives the same
+decisions, because the min-sum magnitudes and every posterior update are
+independent of the order of a row's edges. The unit test
+decode_rate34_column_order_is_free compares the two orders bit for bit on 24
+noisy codewords.
 
 16.6 Frame error rates
 ----------------------
@@ -4451,6 +4529,8 @@ HIST_OFFSET(h),            the window of h at the end of the run
 HIST_SHIFT(h)
 HIST_BINS(h)               16, 16, 16, 8 and 64
 STATS_CONTROL              0x00000001
+STATS_CODE_SELECT          the code of the last select line after the last
+                           clk_sys reset, 0 without one
 CAPTURE_CONTROL            0x00000001
 CAPTURE_DROPPED_FULL       0
 CAPTURE_STATUS             0
