@@ -70,6 +70,8 @@ TEST(statistics_bin_is_signed_and_clamped) {
     CHECK_EQ(histogram_bin(0, 15, {2, 0}), 13);
     CHECK_EQ(histogram_bin(4, 100, {40, 2}), 15);
     CHECK_EQ(histogram_bin(4, 384, {0, 3}), 48);
+    CHECK_EQ(histogram_bin(4, 576, {0, 4}), 36);
+    CHECK_EQ(histogram_bin(4, 576, {0, kResetShift[4]}), 63);
     CHECK_EQ(histogram_bin(2, 24, {0, 0}), 15);
     CHECK_EQ(histogram_bin(3, 3, {1, 1}), 1);
     CHECK_EQ(histogram_bin(3, 4, {0, 0}), 4);
@@ -394,4 +396,101 @@ TEST(statistics_forced_fade_fails_both_copies) {
     plain.branch[1].fades.clear();
     const Trace reference = generate_trace(plain, "unit");
     CHECK(trace.records[4].branch[0].symbols == reference.records[4].branch[0].symbols);
+}
+
+TEST(statistics_code_select) {
+    Trace trace;
+    Expectation expect;
+    LineFile seen;
+    seen.timed.push_back(timed("ready", 1));
+    seen.timed.push_back(timed("select", 10000, 1));
+    seen.timed.push_back(timed("select", 40000, 7));
+    auto add = [&](uint16_t seq, int code, int syndrome_b, int64_t time) {
+        EventLine e = event_line(seq, 0, 2 + code, time);
+        e.code = code;
+        e.syndrome[0] = 40 + 100 * code;
+        e.syndrome[1] = syndrome_b;
+        seen.events.push_back(e);
+        e.time = kNoTime;
+        expect.events.push_back(e);
+    };
+    add(1, kRate56, 500, 5000);
+    add(2, kRate34, 500, 6000);
+    add(3, kRate34, 500, 20000);
+    add(4, kRate56, 500, 21000);
+    add(5, kRate34, kNoSyndrome, 22000);
+    add(6, kRate34, 500, 45000);
+
+    // every outcome counts; iterations and weights only under the select in
+    // force, and an identifier other than 0 and 1 selects nothing
+    StatisticsExpectation s = expect_statistics(trace, expect, seen);
+    CHECK(s.errors.empty());
+    CHECK_EQ(total(s, 3, 0), 6);
+    CHECK_EQ(total(s, 2, 2), 1);
+    CHECK_EQ(total(s, 2, 3), 2);
+    CHECK_EQ(total(s, 4, 40 >> kResetShift[4]), 1);
+    CHECK_EQ(total(s, 4, 140 >> kResetShift[4]), 2);
+    CHECK_EQ(total(s, 4, 500 >> kResetShift[4]), 2);
+    int64_t weights = 0;
+    for (int bin = 0; bin < kHistogramBins[4]; ++bin) weights += total(s, 4, bin);
+    CHECK_EQ(weights, 5);
+    bool found = false;
+    for (const auto& line : s.registers)
+        if (line.name == "STATS_CODE_SELECT") {
+            CHECK_EQ(line.value, int64_t(7));
+            found = true;
+        }
+    CHECK(found);
+
+    // a clk_sys reset returns the select to rate 5/6
+    expect.resets.push_back({15000, "sys"});
+    seen.timed.pop_back();
+    s = expect_statistics(trace, expect, seen);
+    CHECK_EQ(total(s, 2, 2), 1);
+    CHECK_EQ(total(s, 2, 3), 0);
+    for (const auto& line : s.registers)
+        if (line.name == "STATS_CODE_SELECT") CHECK_EQ(line.value, int64_t(0));
+}
+
+TEST(statistics_event_weights_of_the_first_decode_code) {
+    // copies of different codes: only the copy of the first decode's code
+    // gives its weight to the event
+    CodewordOutcome here;
+    here.seq = 4;
+    here.empty = false;
+    here.present[0] = here.present[1] = true;
+    here.desc[0] = 0;
+    here.desc[1] = 1;
+    here.mismatch = true;
+    here.attempts.push_back(attempt(kSourceA, false, 8, 100));
+    here.attempts[0].result.code = kRate34;
+    std::vector<DescLine> descs(2);
+    descs[0].code = kRate34;
+    descs[0].syndrome_weight = 520;
+    descs[1].code = kRate56;
+    descs[1].syndrome_weight = 30;
+    EventLine event = codeword_event(here, descs);
+    CHECK_EQ(event.code, int(kRate34));
+    CHECK_EQ(event.syndrome[0], 520);
+    CHECK_EQ(event.syndrome[1], kNoSyndrome);
+
+    descs[1].code = kRate34;
+    here.mismatch = false;
+    event = codeword_event(here, descs);
+    CHECK_EQ(event.syndrome[1], 30);
+}
+
+TEST(statistics_capture_record_code_fields) {
+    Trace trace;
+    Expectation expect;
+    CodewordOutcome here;
+    here.seq = 9;
+    here.empty = false;
+    here.code = kRate34;
+    here.mismatch = true;
+    const std::vector<uint32_t> words = capture_record(trace, expect, here);
+    CHECK_EQ((words[0] >> 24) & 0xF, 1u);
+    CHECK_EQ((words[2] >> kRecordMismatchBit) & 1, 1u);
+    here.mismatch = false;
+    CHECK_EQ((capture_record(trace, expect, here)[2] >> kRecordMismatchBit) & 1, 0u);
 }
