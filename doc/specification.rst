@@ -1264,52 +1264,162 @@ codewords behind it by up to 4.3 µs, and the ready queue holds them meanwhile.
 8.3 First decode
 ----------------
 
-The first decode of a ready codeword uses the better-ranked present copy
-(section 6) with an iteration limit of eight.
+Each present copy carries the code identifier of its descriptor (0 for rate
+5/6, 1 for rate 3/4), and every attempt decodes with the code of the copy or
+copies that it reads. The choice of the first decode depends on whether the
+present copies agree, as listed below.
+
+==========================  ==============================================
+Copies present              First decode
+==========================  ==============================================
+one                         that copy, with its code
+both, equal codes           the better-ranked copy (section 6), with the
+                            common code
+both, codes differ          the copy of the reference branch (section
+                            8.7), which is A, with A's code
+==========================  ==============================================
+
+The iteration limit of a first decode is eight. Syndrome weights over two
+different codes do not compare, so ranking is not used when the codes
+differ, and such a codeword is marked with the code-mismatch flag in its
+status (section 8.15). Presence follows section 8.2, so a copy that is
+absent or has payload_ok clear never causes a mismatch.
+
+The decision is taken when the codeword is decided as data (section 8.13),
+from the fields of both descriptors (payload_ok, stamp, code and the ranking
+figures). It never depends on which descriptor reached clk_dec first,
+because that order moves with the phase of the descriptor FIFOs'
+synchronizers and the reference model cannot reproduce it.
 
 8.4 Retries
 -----------
 
-A codeword whose first decode failed has retry sources when both copies are
-present: first the summed LLRs, then the copy that was not used for the first
-decode. A codeword with one present copy has no retry. Each retry starts from
-the channel LLRs of its source, like a first decode.
+A codeword whose first decode failed has up to two retry sources, listed
+below in the order in which they are granted. Each retry starts from the
+channel LLRs of its source, like a first decode, and decodes with the code
+given in the table.
 
-8.5 Iteration ledger
---------------------
+==========================  ========================  ========================
+Copies present              First retry               Second retry
+==========================  ========================  ========================
+one                         none                      none
+both, equal codes           summed LLRs, common code  the copy not used for
+                                                      the first decode, common
+                                                      code
+both, codes differ          copy B, B's code          none
+==========================  ========================  ========================
 
-Retry iterations are granted from the capacity that first decodes leave, by
-codeword-level rules only, so that the reference model reproduces every grant.
-The engine's capacity is R iterations per codeword period, with R derived in
-section 7.6.
+The summed LLRs are never used when the codes differ, because the two copies
+then carry different codewords.
+
+8.5 Cycle ledger
+----------------
+
+Retry iterations are granted from the engine cycles that first decodes
+leave, by codeword-level rules only, so that the reference model reproduces
+every grant. Iteration counts no longer measure capacity once two codes with
+different iteration costs share the engine, so the ledger counts engine
+cycles. Its parameters are listed below, with the same names in the RTL and
+in the model.
+
+==================  ======  ====================================================
+Parameter           Value   Meaning
+==================  ======  ====================================================
+CYCLES_PER_PERIOD   767     N, whole clk_dec cycles in the shortest codeword
+                            period, section 8.6
+JOB_SWITCH_CYCLES   18      J, engine cycles lost per attempt (section
+                            7.6.2), the rate-5/6 figure until the decoder's
+                            worst figure for either code and mixed pairs
+                            replaces it
+ITERATION_CYCLES    80, 88  E(c), engine cycles of one iteration of code c,
+                            its block edges (80 for code 0, 88 for code 1)
+==================  ======  ====================================================
 
 The ledger processes one event per present codeword m, in sequence order,
 once the first decodes of m, m - 2 and m - 3 have finished. With f_m the
-iteration count of m's first decode, the event's credit is R - f_m iterations
-and is granted as follows.
+iteration count of m's first decode and c_m its code, the event's credit is
+
+::
+
+   credit = N - J - f_m x E(c_m)
+
+and is spent as follows.
 
 1. If codeword m - 2 failed its first decode and has a retry source not yet
-   granted, its next retry source is granted min(8, R - f_m) iterations.
+   granted, the target is m - 2's next retry source.
 2. Otherwise, if codeword m - 3 failed its first decode and has a retry source
-   not yet granted, its next retry source is granted min(8, R - f_m)
-   iterations.
+   not yet granted, the target is m - 3's next retry source.
 3. Otherwise the credit is discarded.
+
+With c_t the code of the target source (section 8.4), the target is granted
+
+::
+
+   g = min(8, floor((credit - J) / E(c_t)))
+
+iterations. A grant g of 0 or less is no grant: the credit is discarded, the
+target source stays ungranted, and m - 3 is not tried in place of m - 2.
+Equivalently, there is a grant exactly when credit - J >= E(c_t), and g is
+the largest k of 1 to 8 with k x E(c_t) <= credit - J. The arithmetic is
+signed, so a J larger than the credit also gives no grant. The grants for
+every iteration count of the first decode are listed below, with the credit
+left after J (credit - J = 731 - f_m x E(c_m)).
+
+=====  ==========  =========  =========  ==========  =========  =========
+c_m    0                                 1
+-----  --------------------------------  --------------------------------
+f_m    credit - J  g, c_t 0   g, c_t 1   credit - J  g, c_t 0   g, c_t 1
+=====  ==========  =========  =========  ==========  =========  =========
+1      651         8          7          643         8          7
+2      571         7          6          555         6          6
+3      491         6          5          467         5          5
+4      411         5          4          379         4          4
+5      331         4          3          291         3          3
+6      251         3          2          203         2          2
+7      171         2          1          115         1          1
+8      91          1          1          27          0          0
+=====  ==========  =========  =========  ==========  =========  =========
+
+An event therefore commits at most N cycles of the engine: J + f_m x E(c_m)
+to its first decode and J + g x E(c_t) to its grant. A rate-3/4 first
+decode that runs eight iterations leaves 27 cycles after J, so it grants
+nothing, and a rate-5/6 one leaves 91, one iteration of either code.
 
 Credit is never carried from one event to another, so the ledger never grants
 decoder time that has already passed. Sequence distances are taken modulo
-2^16, and a codeword that was absent on both branches makes no event. A
-granted retry runs even when an earlier retry of the same codeword has already
-succeeded, and the output keeps the result of the first successful attempt in
-the order first decode, first retry, second retry.
+2^16, and a codeword that was absent on both branches makes no event. A first
+decode that is dropped at its cutoff counts as eight iterations of its code
+(section 8.15). A granted retry runs even when an earlier retry of the same
+codeword has already succeeded, and the output keeps the result of the first
+successful attempt in the order first decode, first retry, second retry.
 
 8.6 Decode cutoff
 -----------------
 
 Every attempt of codeword n must finish by its cutoff, RT(n) + 11,800 ticks
-(section 8.7). The derivation in section 7.6 shows that every grant finishes
-in time, and the top-level testbench asserts it for every attempt. An attempt
-still running at the cutoff is aborted and counted as a cutoff miss, which is
-an error.
+(section 8.7). An attempt still running at the cutoff is aborted and counted
+as a cutoff miss, which is an error. The top-level testbench asserts that no
+attempt is aborted.
+
+clk_dec is 600 MHz / 9 = 66.67 MHz from the board reference. The slow corner
+has the front-end symbol clocks 100 ppm fast and the board reference 100 ppm
+slow, and then the shortest codeword period holds
+
+::
+
+   11.52 µs x 66.667 MHz x (1 - 100 ppm) / (1 + 100 ppm) = 767.85
+
+clk_dec cycles, of which the ledger counts N = 767. The time base and clk_dec
+come from the same reference, so the cutoff lies 118 µs x 66.667 MHz =
+7,866.7 clk_dec cycles after RT(n) at every corner.
+
+The first-decode rule holds for either code and any mix of codes, because a
+first decode of eight iterations and its job switch take at most
+J + 8 x 88 = 722 cycles, and every event commits at most N = 767 of the
+767.85 cycles of a period (section 8.5). The engine is therefore never asked
+for more cycles per period than it has, whatever the codes and iteration
+counts, and the backlog cannot grow from one period to the next. The
+scheduler checks N - 2J >= 8 x 88 at elaboration.
 
 8.7 Output timeline
 -------------------
@@ -1529,13 +1639,17 @@ A codeword's table entry holds its whole sequence number. Grants are
 withdrawn from every entry when 16 or more sequence numbers have passed
 since the last codeword with data, by gaps or by timeouts, so that no entry
 can match m - 2 or m - 3 across a long outage and the sequence wrap.
-RETRY_CAPACITY (R) lies in 9 to 15, so every credit grants at least one
-iteration. A first decode that is still queued at its cutoff is dropped and
-counts as eight failed iterations for the ledger's event.
+A first decode that is still queued at its cutoff is dropped and counts as
+eight failed iterations of its code for the ledger's event. A target whose
+grant comes out as 0 keeps its place, so a later event can still grant it.
 
-The status of each codeword is written when it is ready (source of the first
-decode, success 0, iterations 0, attempts 0) and again when each attempt
-finishes. The hard decisions of a job are written only when that job's
+The status of each codeword is written when it is ready (source and code of
+the first decode, the code-mismatch flag, success 0, iterations 0, attempts
+0) and again when each attempt finishes. The code-mismatch flag is set when
+both copies are present with different code identifiers (section 8.3) and
+never changes afterwards. The code in the status, and with it the output
+frame's code identifier and payload length, is that of the attempt whose
+result is kept, or of the first decode while no attempt has succeeded. The hard decisions of a job are written only when that job's
 result is kept, and a later success of an earlier attempt overwrites them.
 
 8.16 Queues and the ready-queue bound
