@@ -13,7 +13,7 @@
 namespace {
 
 int usage() {
-    std::cerr << "usage: fhmodel --trace TRACE [--observed OBS | --observe OBS] --out EXP [--capacity R] "
+    std::cerr << "usage: fhmodel --trace TRACE [--observed OBS | --observe OBS] --out EXP [--job-switch J] "
                  "[--fer SUMMARY]\n";
     return 2;
 }
@@ -35,8 +35,8 @@ int main(int argc, char** argv) {
             out_path = argv[++a];
         else if (arg == "--fer" && a + 1 < argc)
             fer_path = argv[++a];
-        else if (arg == "--capacity" && a + 1 < argc)
-            options.capacity = std::stoi(argv[++a]);
+        else if (arg == "--job-switch" && a + 1 < argc)
+            options.ledger.job_switch_cycles = std::stoi(argv[++a]);
         else
             return usage();
     }
@@ -66,7 +66,7 @@ int main(int argc, char** argv) {
         std::ofstream out(out_path);
         if (!out) throw std::runtime_error(out_path + ": cannot write");
         out << "# expectation of " << trace.name << ", " << (observed_path.empty() ? "standalone" : "expect")
-            << " mode, R = " << options.capacity << '\n';
+            << " mode, J = " << options.ledger.job_switch_cycles << '\n';
         for (const auto& line : expect.descs) out << fh::format(line) << '\n';
         for (const auto& line : expect.jobs) out << fh::format(line) << '\n';
         for (const auto& outcome : expect.codewords) {

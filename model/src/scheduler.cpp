@@ -104,8 +104,49 @@ std::optional<uint32_t> Timeline::update(bool present_a, uint32_t stamp_a, bool 
 }
 
 // ============================================================================
-// Ledger
+// Copies and sources
 // ============================================================================
+
+int first_source(const Copies& copies, bool prefer_a) {
+    if (copies.mismatch()) return kSourceA;
+    if (copies.both()) return prefer_a ? kSourceA : kSourceB;
+    if (copies.present[0]) return kSourceA;
+    return copies.present[1] ? kSourceB : kSourceNone;
+}
+
+int source_code(const Copies& copies, int source) {
+    if (source == kSourceB) return copies.code[1];
+    return copies.code[0];
+}
+
+std::vector<RetrySource> retry_sources(const Copies& copies, int first) {
+    if (!copies.both()) return {};
+    if (copies.mismatch()) return {{kSourceB, copies.code[1]}};
+    const int other = first == kSourceA ? kSourceB : kSourceA;
+    return {{kSourceSummed, copies.code[0]}, {other, copies.code[0]}};
+}
+
+// ============================================================================
+// Cycle ledger
+// ============================================================================
+
+int iteration_cycles(int code) {
+    switch (code) {
+        case 0: return 80;
+        case 1: return 88;
+        default: throw std::invalid_argument("iteration_cycles: code " + std::to_string(code) + " is not in the store");
+    }
+}
+
+int Ledger::credit(int first_iterations, int first_code) const {
+    return settings_.cycles_per_period - settings_.job_switch_cycles - first_iterations * iteration_cycles(first_code);
+}
+
+int Ledger::grant(int credit, int target_code) const {
+    const int left = credit - settings_.job_switch_cycles;
+    if (left < 0) return 0;
+    return std::min(kIterationLimit, left / iteration_cycles(target_code));
+}
 
 Ledger::Pending* Ledger::find(int64_t index) {
     for (auto& entry : pending_)
@@ -113,24 +154,26 @@ Ledger::Pending* Ledger::find(int64_t index) {
     return nullptr;
 }
 
-void Ledger::first_decode(int64_t index, bool failed, int sources) {
-    if (failed && sources > 0) pending_.push_back({index, 0, sources});
+void Ledger::first_decode(int64_t index, bool failed, const std::vector<RetrySource>& sources) {
+    if (failed && !sources.empty()) pending_.push_back({index, 0, sources});
 }
 
-std::optional<Grant> Ledger::event(int64_t index, int first_iterations) {
+std::optional<Grant> Ledger::event(int64_t index, int first_iterations, int first_code) {
     pending_.erase(std::remove_if(pending_.begin(), pending_.end(),
                                   [&](const Pending& entry) { return entry.index < index - 3; }),
                    pending_.end());
 
-    const int credit = std::min(kIterationLimit, capacity_ - first_iterations);
+    const int have = credit(first_iterations, first_code);
     for (int64_t target : {index - 2, index - 3}) {
         Pending* entry = find(target);
-        if (!entry || entry->granted >= entry->sources) continue;
+        if (!entry || entry->granted >= int(entry->sources.size())) continue;
 
-        // A credit below one iteration is discarded and the source stays pending.
-        if (credit < 1) return std::nullopt;
+        // No grant leaves the source pending, and m - 3 is not tried instead.
+        const RetrySource& next = entry->sources[size_t(entry->granted)];
+        const int limit = grant(have, next.code);
+        if (limit < 1) return std::nullopt;
         ++entry->granted;
-        return Grant{target, entry->granted, credit};
+        return Grant{target, entry->granted, limit, next.source, next.code};
     }
     return std::nullopt;
 }
@@ -138,6 +181,24 @@ std::optional<Grant> Ledger::event(int64_t index, int first_iterations) {
 // ============================================================================
 // Trace access
 // ============================================================================
+
+int frame_code(const Trace& trace, size_t n, int b) {
+    const int code = trace.records.at(n).branch[b].code;
+    return code < 0 ? trace.code : code;
+}
+
+int info_bits(int code) {
+    switch (code) {
+        case 0: return kInfoBits;
+        case 1: return 18 * kZ;
+        default: throw std::invalid_argument("info_bits: code " + std::to_string(code) + " is not in the store");
+    }
+}
+
+DecodeResult model_decoder(const DecoderInput& channel, int limit, int code) {
+    if (code != 0) throw std::runtime_error("the model decodes code 0 only; code " + std::to_string(code) + " has no matrix yet");
+    return decode(channel, limit);
+}
 
 ChannelLlr trace_llr(const Trace& trace, size_t n, int b) {
     const BranchRecord& record = trace.records.at(n).branch[b];
@@ -473,7 +534,8 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
     // codewords in sequence order
     // ------------------------------------------------------------------------
     Timeline timeline;
-    Ledger ledger(options.capacity);
+    Ledger ledger(options.ledger);
+    const Decoder decoder = options.decoder ? options.decoder : model_decoder;
     int64_t previous_pin[2] = {std::numeric_limits<int64_t>::min(), std::numeric_limits<int64_t>::min()};
     int64_t last_data = -1;
     uint32_t last_reference = 0;
@@ -487,13 +549,14 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
     }
     auto outcome = [&](int64_t n) -> CodewordOutcome& { return out.codewords[size_t(n - first)]; };
 
-    auto decode_source = [&](int64_t n, int source, int limit) {
+    auto decode_source = [&](int64_t n, int source, int limit, int code) {
         const ChannelLlr* a = source != kSourceB ? &channel(n, 0) : nullptr;
         const ChannelLlr* b = source != kSourceA ? &channel(n, 1) : nullptr;
         Attempt attempt;
         attempt.source = source;
+        attempt.code = code;
         attempt.limit = limit;
-        attempt.result = decode(combine(Source(source), a, b), limit);
+        attempt.result = decoder(combine(Source(source), a, b), limit, code);
         return attempt;
     };
     auto observed_done = [&](int64_t n, int attempt) {
@@ -771,24 +834,27 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
         last_reference_ns = here.reference_ns;
 
         // first decode
-        int source;
-        if (pa && pb)
-            source = prefer_a(rankings[copy[0][n]], rankings[copy[1][n]]) ? kSourceA : kSourceB;
-        else
-            source = pa ? kSourceA : kSourceB;
-        here.attempts.push_back(decode_source(n, source, kIterationLimit));
+        Copies copies;
+        for (int b = 0; b < 2; ++b) {
+            copies.present[b] = here.present[b];
+            if (here.present[b]) copies.code[b] = frame_code(trace, size_t(n), b);
+        }
+        const bool ranked = copies.both() && !copies.mismatch() && prefer_a(rankings[copy[0][n]], rankings[copy[1][n]]);
+        const int source = first_source(copies, ranked);
+        here.mismatch = copies.mismatch();
+        here.code = source_code(copies, source);
+        here.attempts.push_back(decode_source(n, source, kIterationLimit, here.code));
         const DecodeResult& result = here.attempts[0].result;
         here.attempts[0].done_ns =
             seen ? observed_done(n, 0) : decided_ns + kDecodeStartNs + kIterationNs * result.iterations;
-        ledger.first_decode(n, !result.converged, pa && pb ? 2 : 0);
+        ledger.first_decode(n, !result.converged, retry_sources(copies, source));
 
         // ledger event of this codeword
-        if (const std::optional<Grant> grant = ledger.event(n, result.iterations)) {
+        if (const std::optional<Grant> grant = ledger.event(n, result.iterations, here.code)) {
             CodewordOutcome& target = outcome(grant->index);
-            const int first_source = target.attempts[0].source;
-            const int retry_source = grant->retry == 1 ? kSourceSummed : (first_source == kSourceA ? kSourceB : kSourceA);
-            target.attempts.push_back(decode_source(grant->index, retry_source, grant->limit));
+            target.attempts.push_back(decode_source(grant->index, grant->source, grant->limit, grant->code));
             Attempt& retry = target.attempts.back();
+            retry.granted_at = n;
             retry.done_ns = seen ? observed_done(grant->index, int(target.attempts.size()) - 1)
                                  : here.attempts[0].done_ns + kDecodeStartNs + kIterationNs * retry.result.iterations;
         }
@@ -811,7 +877,6 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
 
         FrameLine frame;
         frame.seq = here.seq;
-        frame.code = trace.code;
         if (here.empty) {
             frame.empty = true;
             if (here.kept) {
@@ -850,13 +915,16 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
             // status written at readiness only, and a zero payload
             // (specification 8.20)
             frame.source = here.attempts[0].source;
+            frame.code = here.attempts[0].code;
         } else {
             const Attempt& kept = here.attempts[size_t(here.sent)];
+            here.code = kept.code;
             frame.source = kept.source;
+            frame.code = here.code;
             frame.success = kept.result.converged;
             frame.iterations = kept.result.iterations;
             frame.attempts = int(counted.size());
-            std::copy(kept.result.hard.begin(), kept.result.hard.begin() + kInfoBits, frame.payload.begin());
+            std::copy(kept.result.hard.begin(), kept.result.hard.begin() + info_bits(frame.code), frame.payload.begin());
             frame.payload_checked = !affected || kept.done_ns < t - kPayloadMarginNs;
         }
         out.frames.push_back(frame);
@@ -911,6 +979,181 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
             out.events.push_back(event);
             out.maybes.push_back({"event", event.seq});
         }
+    return out;
+}
+
+// ============================================================================
+// Engine time accounting
+// ============================================================================
+
+EngineTiming slow_corner_timing(int job_switch) {
+    const double clock = 600e6 / 9;
+    EngineTiming timing;
+    timing.period = 11.52e-6 * clock * (1 - 100e-6) / (1 + 100e-6);
+    timing.cutoff = 118e-6 * clock;
+    timing.job_switch = job_switch;
+    return timing;
+}
+
+std::vector<int> layer_weights(int code) {
+    switch (code) {
+        case 0: return {20, 20, 20, 20};
+        case 1: return {15, 14, 15, 14, 15, 15};
+        default: throw std::invalid_argument("layer_weights: code " + std::to_string(code) + " is not in the store");
+    }
+}
+
+namespace {
+
+struct Running {
+    size_t job;
+    std::vector<int> layers;
+    int phase = 0;
+    int phases = 0;
+    double earliest = 0.0;
+    double last = 0.0;
+};
+
+}  // namespace
+
+EngineAccount account_engine(const std::vector<AccountCodeword>& codewords, const EngineTiming& timing) {
+    EngineAccount out;
+    std::map<int64_t, size_t> first_job;
+    std::map<int64_t, std::vector<size_t>> granted;
+    std::vector<bool> released;
+    for (const AccountCodeword& here : codewords)
+        for (size_t a = 0; a < here.attempts.size(); ++a) {
+            const AccountAttempt& attempt = here.attempts[a];
+            AccountJob job;
+            job.index = here.index;
+            job.attempt = int(a);
+            job.code = attempt.code;
+            job.iterations = attempt.iterations;
+            job.cutoff = here.reference + timing.cutoff;
+            job.release = here.ready;
+            job.done = -1.0;
+            released.push_back(attempt.granted_at < 0);
+            if (attempt.granted_at < 0)
+                first_job[here.index] = out.jobs.size();
+            else
+                granted[attempt.granted_at].push_back(out.jobs.size());
+            out.jobs.push_back(job);
+        }
+    std::vector<AccountJob>& jobs = out.jobs;
+    std::vector<bool> admitted(jobs.size(), false);
+
+    // events in sequence order, each after the first decodes of m, m - 2 and m - 3
+    auto next_event = first_job.begin();
+    double last_event = 0.0;
+    auto advance_events = [&] {
+        for (; next_event != first_job.end(); ++next_event) {
+            const int64_t m = next_event->first;
+            double time = last_event;
+            bool known = true;
+            for (int64_t k : {m, m - 2, m - 3}) {
+                const auto found = first_job.find(k);
+                if (found == first_job.end()) continue;
+                const double done = jobs[found->second].done;
+                known = known && done >= 0.0;
+                time = std::max(time, done);
+            }
+            if (!known) return;
+            last_event = time;
+            for (size_t j : granted[m]) {
+                jobs[j].release = time + timing.event;
+                released[j] = true;
+            }
+        }
+    };
+
+    auto queue_head = [&]() -> long {
+        long best = -1;
+        for (size_t j = 0; j < jobs.size(); ++j)
+            if (released[j] && !admitted[j] && (best < 0 || jobs[j].release < jobs[size_t(best)].release)) best = long(j);
+        return best;
+    };
+
+    std::vector<Running> active;
+    double now = 0.0;
+    for (;;) {
+        // admission into a free context
+        while (active.size() < 2) {
+            const long head = queue_head();
+            if (head < 0) break;
+            AccountJob& job = jobs[size_t(head)];
+            if (job.release > now) {
+                double next_phase = std::numeric_limits<double>::max();
+                for (const Running& run : active) next_phase = std::min(next_phase, std::max(now, run.earliest));
+                if (job.release >= next_phase) break;
+                now = job.release;
+            }
+            admitted[size_t(head)] = true;
+            job.start = now;
+            now += timing.job_switch;
+            Running run;
+            run.job = size_t(head);
+            run.layers = layer_weights(job.code);
+            run.phases = job.iterations * int(run.layers.size());
+            run.earliest = now;
+            run.last = now;
+            active.push_back(run);
+        }
+        if (active.empty()) break;
+
+        // next layer phase, the longest-waiting job first on a tie
+        size_t pick = 0;
+        for (size_t r = 1; r < active.size(); ++r) {
+            const double a = std::max(now, active[r].earliest), b = std::max(now, active[pick].earliest);
+            if (a < b || (a == b && active[r].last < active[pick].last)) pick = r;
+        }
+        Running& run = active[pick];
+        const double begin = std::max(now, run.earliest);
+        now = begin + run.layers[size_t(run.phase) % run.layers.size()];
+        run.last = now;
+        run.earliest = now + timing.stall;
+        if (++run.phase < run.phases) continue;
+
+        jobs[run.job].done = now + timing.tail;
+        active.erase(active.begin() + long(pick));
+        advance_events();
+    }
+
+    // queue length and cutoffs
+    for (size_t j = 0; j < jobs.size(); ++j) {
+        size_t waiting = 0;
+        for (size_t k = 0; k < jobs.size(); ++k)
+            waiting += jobs[k].release <= jobs[j].release && jobs[k].start > jobs[j].release;
+        out.longest_queue = std::max(out.longest_queue, waiting);
+        const AccountJob& job = jobs[j];
+        if (!admitted[j] || job.done < 0.0)
+            out.misses.push_back("codeword " + std::to_string(job.index) + " attempt " + std::to_string(job.attempt) +
+                                 " never ran");
+        else if (job.done > job.cutoff)
+            out.misses.push_back("codeword " + std::to_string(job.index) + " attempt " + std::to_string(job.attempt) +
+                                 " done " + std::to_string(job.done - job.cutoff) + " cycles after its cutoff");
+    }
+    return out;
+}
+
+std::vector<AccountCodeword> ledger_stream(const std::vector<StreamCodeword>& stream, const LedgerSettings& settings,
+                                           double period) {
+    std::vector<AccountCodeword> out(stream.size());
+    Ledger ledger(settings);
+    for (size_t n = 0; n < stream.size(); ++n) {
+        const StreamCodeword& here = stream[n];
+        AccountCodeword& codeword = out[n];
+        codeword.index = int64_t(n);
+        codeword.reference = double(n) * period;
+        codeword.ready = codeword.reference + here.ready_delay;
+        const int source = first_source(here.copies, true);
+        if (source == kSourceNone) continue;
+
+        const int code = source_code(here.copies, source);
+        codeword.attempts.push_back({code, here.first_iterations, -1});
+        ledger.first_decode(int64_t(n), !here.first_success, retry_sources(here.copies, source));
+        if (const std::optional<Grant> grant = ledger.event(int64_t(n), here.first_iterations, code))
+            out[size_t(grant->index)].attempts.push_back({grant->code, grant->limit, int64_t(n)});
+    }
     return out;
 }
 

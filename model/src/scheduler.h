@@ -6,6 +6,7 @@
 #pragma once
 
 #include <cstdint>
+#include <functional>
 #include <optional>
 #include <string>
 #include <vector>
@@ -26,7 +27,6 @@ constexpr int kFrameGapTicks = 16;
 constexpr int kOffsetFraction = 8;
 constexpr int64_t kSlew = int64_t(1) << (kOffsetFraction - 3);
 constexpr int kMissLimit = 8;
-constexpr int kDefaultCapacity = 10;
 
 // Signed difference a - b of two 24-bit times
 int64_t time_difference(uint32_t a, uint32_t b);
@@ -68,33 +68,74 @@ class Timeline {
 };
 
 // ----------------------------------------------------------------------------
-// Iteration ledger
+// Copies and sources
 // ----------------------------------------------------------------------------
+
+// The present copies of a codeword and the code identifier of each
+struct Copies {
+    bool present[2] = {false, false};
+    int code[2] = {0, 0};
+
+    bool both() const { return present[0] && present[1]; }
+    bool mismatch() const { return both() && code[0] != code[1]; }
+};
+
+struct RetrySource {
+    int source = kSourceNone;
+    int code = 0;
+};
+
+// First decode source; prefer_a is the ranking's choice when it applies
+int first_source(const Copies& copies, bool prefer_a);
+// Code of an attempt on a source
+int source_code(const Copies& copies, int source);
+// Retry sources in the order in which they are granted
+std::vector<RetrySource> retry_sources(const Copies& copies, int first);
+
+// ----------------------------------------------------------------------------
+// Cycle ledger
+// ----------------------------------------------------------------------------
+
+constexpr int kCyclesPerPeriod = 767;
+constexpr int kJobSwitchCycles = 18;
+
+// Engine cycles of one iteration of a code, its block edges
+int iteration_cycles(int code);
+
+struct LedgerSettings {
+    int cycles_per_period = kCyclesPerPeriod;
+    int job_switch_cycles = kJobSwitchCycles;
+};
 
 struct Grant {
     int64_t index = 0;
     int retry = 0;  // 1 or 2
     int limit = 0;
+    int source = kSourceNone;
+    int code = 0;
 };
 
 class Ledger {
   public:
-    explicit Ledger(int capacity) : capacity_(capacity) {}
+    explicit Ledger(LedgerSettings settings = {}) : settings_(settings) {}
 
-    // Registers a first decode; sources is the number of retry sources (0 or 2)
-    void first_decode(int64_t index, bool failed, int sources);
-    std::optional<Grant> event(int64_t index, int first_iterations);
+    void first_decode(int64_t index, bool failed, const std::vector<RetrySource>& sources);
+    std::optional<Grant> event(int64_t index, int first_iterations, int first_code);
     void clear() { pending_.clear(); }
+
+    int credit(int first_iterations, int first_code) const;
+    // Iterations that a credit grants a source of target_code, 0 or less for none
+    int grant(int credit, int target_code) const;
 
   private:
     struct Pending {
         int64_t index;
         int granted;
-        int sources;
+        std::vector<RetrySource> sources;
     };
     Pending* find(int64_t index);
 
-    int capacity_;
+    LedgerSettings settings_;
     std::vector<Pending> pending_;
 };
 
@@ -112,8 +153,12 @@ constexpr int64_t kPayloadMarginNs = 2000;
 constexpr int64_t kAnnouncedStepNs = 5242880;
 constexpr int64_t kAnnouncedLapseNs = 14 * kAnnouncedStepNs;
 
+using Decoder = std::function<DecodeResult(const DecoderInput& channel, int limit, int code)>;
+
 struct SchedulerOptions {
-    int capacity = kDefaultCapacity;
+    LedgerSettings ledger;
+    // Decodes one attempt; the model's decoder when empty
+    Decoder decoder;
     // The observation, whose timing lines partition the resets; the model
     // makes nominal times of its own when it is null.
     const LineFile* observed = nullptr;
@@ -121,7 +166,9 @@ struct SchedulerOptions {
 
 struct Attempt {
     int source = kSourceNone;
+    int code = 0;
     int limit = 0;
+    int64_t granted_at = -1;  // index of the event that granted a retry
     DecodeResult result;
     int64_t done_ns = kNoTime;
 };
@@ -142,6 +189,8 @@ struct CodewordOutcome {
     uint32_t reference_time = 0;
     std::vector<Attempt> attempts;
     int sent = -1;  // attempt whose result is sent
+    bool mismatch = false;  // both copies present with different codes
+    int code = 0;  // code of the sent attempt, or of the first decode
 
     // copies and timing
     int desc[2] = {-1, -1};  // index into Expectation::descs of each present copy
@@ -182,6 +231,13 @@ struct Expectation {
     std::vector<TimedLine> timing;
 };
 
+// Code identifier of codeword n's frame on branch b
+int frame_code(const Trace& trace, size_t n, int b);
+// Information bits of a code
+int info_bits(int code);
+// The model's decoder for every code in the store
+DecodeResult model_decoder(const DecoderInput& channel, int limit, int code);
+
 // Channel LLRs of codeword n on branch b, demapped from the trace
 ChannelLlr trace_llr(const Trace& trace, size_t n, int b);
 
@@ -200,5 +256,71 @@ EventLine codeword_event(const CodewordOutcome& here, const std::vector<DescLine
 // Recomputes the observed descriptors and derives every job and frame
 Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& observed,
                           const SchedulerOptions& options);
+
+// ----------------------------------------------------------------------------
+// Engine time accounting
+// ----------------------------------------------------------------------------
+
+// Times in clk_dec cycles at the slow corner
+struct EngineTiming {
+    double period = 0.0;  // shortest codeword period
+    double cutoff = 0.0;  // RT(n) to the decode cutoff
+    int job_switch = kJobSwitchCycles;
+    int stall = 14;  // write-back stall of a layer that no partner covers
+    int tail = 39;   // last read of an attempt to its done
+    int event = 6;   // done to the grant entering the job queue
+};
+
+EngineTiming slow_corner_timing(int job_switch = kJobSwitchCycles);
+
+// Read cycles of each layer of a code, in the engine's order
+std::vector<int> layer_weights(int code);
+
+struct AccountAttempt {
+    int code = 0;
+    int iterations = 0;
+    int64_t granted_at = -1;  // the event's codeword, -1 for a first decode
+};
+
+struct AccountCodeword {
+    int64_t index = 0;
+    double reference = 0.0;  // RT(n)
+    double ready = 0.0;
+    std::vector<AccountAttempt> attempts;
+};
+
+struct AccountJob {
+    int64_t index = 0;
+    int attempt = 0;
+    int code = 0;
+    int iterations = 0;
+    double release = 0.0;
+    double start = 0.0;
+    double done = 0.0;
+    double cutoff = 0.0;
+};
+
+struct EngineAccount {
+    std::vector<AccountJob> jobs;
+    size_t longest_queue = 0;
+    std::vector<std::string> misses;
+};
+
+// Runs the attempts on a two-job engine in job-queue order, first decodes
+// queued at readiness and retries at their event
+EngineAccount account_engine(const std::vector<AccountCodeword>& codewords, const EngineTiming& timing);
+
+// A codeword of a synthetic stream, decided at codeword level only
+struct StreamCodeword {
+    Copies copies;
+    int first_iterations = kIterationLimit;
+    bool first_success = false;
+    double ready_delay = 0.0;  // RT(n) to readiness
+};
+
+// First decodes and grants of a stream with RT(n) = n periods, every retry
+// running to its limit and failing
+std::vector<AccountCodeword> ledger_stream(const std::vector<StreamCodeword>& stream, const LedgerSettings& settings,
+                                           double period);
 
 }  // namespace fh

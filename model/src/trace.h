@@ -19,6 +19,7 @@ enum class FrameStatus { kDead, kHeaderError, kOk, kPayloadError };
 struct BranchRecord {
     FrameStatus status = FrameStatus::kDead;
     unsigned weight = 0;
+    int code = -1;  // code identifier of this frame, -1 for the trace's code
     std::vector<uint32_t> symbols;
 
     bool sent() const { return status == FrameStatus::kOk || status == FrameStatus::kPayloadError; }

@@ -129,7 +129,7 @@ TEST(scheduler_retry_order_and_first_success) {
         CHECK(!jobs[0].success);
         CHECK_EQ(jobs[1].source, int(kSourceSummed));
         CHECK_EQ(jobs[2].source, jobs[0].source == kSourceA ? int(kSourceB) : int(kSourceA));
-        CHECK_EQ(jobs[1].limit, std::min(8, 10 - 1));
+        CHECK_EQ(jobs[1].limit, std::min(8, (767 - 2 * 18 - 80) / 80));  // event 6 at one iteration
     }
     const FrameLine* f = frame_of(e, 1004);
     CHECK(f && !f->success && f->attempts == 3 && f->source == jobs[0].source);
@@ -328,4 +328,114 @@ TEST(scheduler_sys_reset_frames_may_be_lost) {
     CHECK_EQ(maybes, 1);
     CHECK(!e.maybes.empty() && e.maybes[0].seq == 1004);
     CHECK_EQ(jobs_of(e, 1004).size(), size_t(1));
+}
+
+namespace {
+
+// Decodes code 0 with the model and code 1 as a fixed outcome, so that the
+// choice of copy and code can be checked without a rate-3/4 matrix
+Decoder code1_outcome(bool success) {
+    return [success](const DecoderInput& channel, int limit, int code) {
+        if (code == 0) return decode(channel, limit);
+        DecodeResult result;
+        result.converged = success;
+        result.iterations = success ? 2 : limit;
+        result.hard.fill(1);
+        return result;
+    };
+}
+
+// Every codeword's B descriptor ahead of its A descriptor, each branch in order
+std::vector<DescLine> b_first(std::vector<DescLine> descs) {
+    std::stable_sort(descs.begin(), descs.end(), [](const DescLine& x, const DescLine& y) {
+        if (x.seq != y.seq) return uint16_t(x.seq - y.seq) >= 0x8000;
+        return x.branch > y.branch;
+    });
+    return descs;
+}
+
+void check_same(const Expectation& x, const Expectation& y) {
+    CHECK_EQ(x.jobs.size(), y.jobs.size());
+    for (size_t j = 0; j < std::min(x.jobs.size(), y.jobs.size()); ++j) CHECK_EQ(format(x.jobs[j]), format(y.jobs[j]));
+    CHECK_EQ(x.frames.size(), y.frames.size());
+    for (size_t f = 0; f < std::min(x.frames.size(), y.frames.size()); ++f)
+        CHECK_EQ(format(x.frames[f]), format(y.frames[f]));
+    for (size_t c = 0; c < std::min(x.codewords.size(), y.codewords.size()); ++c)
+        CHECK_EQ(x.codewords[c].mismatch, y.codewords[c].mismatch);
+}
+
+}  // namespace
+
+TEST(scheduler_code_mismatch_uses_reference_copy_then_b) {
+    Trace trace = generate_trace(clean_settings(12), "unit");
+    trace.records[5].branch[1].code = 1;
+    // A's copy is noise, so ranking would have chosen B
+    spoil(trace, 5, 0, 5);
+
+    for (bool success : {true, false}) {
+        SchedulerOptions options;
+        options.decoder = code1_outcome(success);
+        const std::vector<DescLine> a_first = ideal_descriptors(trace);
+        CHECK(a_first[10].branch == 0 && a_first[10].seq == 1005);
+        for (const std::vector<DescLine>& descs : {a_first, b_first(a_first)}) {
+            const Expectation e = run_scheduler(trace, descs, options);
+            const auto jobs = jobs_of(e, 1005);
+            CHECK_EQ(jobs.size(), size_t(2));
+            if (jobs.size() == 2) {
+                CHECK(jobs[0].source == kSourceA && !jobs[0].success && jobs[0].iterations == 8);
+                CHECK_EQ(jobs[1].source, int(kSourceB));
+                CHECK_EQ(jobs[1].limit, (767 - 2 * 18 - 80) / 88);  // event 7, code 0 at one iteration
+            }
+            CHECK(e.codewords[5].mismatch);
+            CHECK(e.codewords[5].attempts.size() == 2 && e.codewords[5].attempts[0].code == 0 &&
+                  e.codewords[5].attempts[1].code == 1);
+            for (const auto& here : e.codewords) CHECK_EQ(here.mismatch, here.index == 5);
+
+            // the frame follows the sent attempt's code and payload length
+            const FrameLine* f = frame_of(e, 1005);
+            CHECK(f && f->attempts == 2 && f->success == success);
+            if (f && success) {
+                CHECK(f->source == kSourceB && f->code == 1 && f->iterations == 2);
+                CHECK(std::all_of(f->payload.begin(), f->payload.begin() + 1728, [](uint8_t bit) { return bit == 1; }));
+                CHECK(std::all_of(f->payload.begin() + 1728, f->payload.end(), [](uint8_t bit) { return bit == 0; }));
+            }
+            if (f && !success) CHECK(f->source == kSourceA && f->code == 0 && f->iterations == 8);
+        }
+    }
+}
+
+TEST(scheduler_code_mismatch_needs_both_copies) {
+    Settings s = clean_settings(12);
+    s.branch[0].payload_errors = {5};
+    Trace trace = generate_trace(s, "unit");
+    trace.records[5].branch[1].code = 1;
+    SchedulerOptions options;
+    options.decoder = code1_outcome(true);
+    const Expectation e = run_scheduler(trace, ideal_descriptors(trace), options);
+    CHECK(!e.codewords[5].mismatch);
+    const auto jobs = jobs_of(e, 1005);
+    CHECK(jobs.size() == 1 && jobs[0].source == kSourceB);
+    const FrameLine* f = frame_of(e, 1005);
+    CHECK(f && f->code == 1 && f->source == kSourceB);
+}
+
+TEST(scheduler_decisions_ignore_arrival_order) {
+    // failures on either branch, a mismatch and a single copy, in both orders
+    Settings s = clean_settings(24);
+    s.branch[1].payload_errors = {9};
+    Trace trace = generate_trace(s, "unit");
+    spoil(trace, 3, 0, 6);
+    spoil(trace, 4, 1, 7);
+    spoil(trace, 6, 0, 8);
+    spoil(trace, 6, 1, 9);
+    trace.records[12].branch[0].code = 1;
+    spoil(trace, 12, 1, 10);
+    SchedulerOptions options;
+    options.decoder = code1_outcome(false);
+    const std::vector<DescLine> descs = ideal_descriptors(trace);
+    const Expectation x = run_scheduler(trace, descs, options);
+    const Expectation y = run_scheduler(trace, b_first(descs), options);
+    check_same(x, y);
+    CHECK(x.codewords[12].mismatch && jobs_of(x, 1012).size() == 2);
+    CHECK(jobs_of(x, 1006).size() == 3);
 }
