@@ -16,7 +16,8 @@ MODEL_FLAGS := -std=c++17 -O2 -Wall -Wextra -Werror -I$(MODEL_SRC)
 MODEL_LIB_SRC := code demapper ranking decoder trace lines scheduler statistics compare settings generator fer
 MODEL_OBJ     := $(MODEL_LIB_SRC:%=$(MODEL_BUILD)/obj/%.o)
 MODEL_LIB     := $(MODEL_BUILD)/libfhmodel.a
-MODEL_BINS    := $(MODEL_BUILD)/bin/fhmodel $(MODEL_BUILD)/bin/fhtrace $(MODEL_BUILD)/bin/fhcompare
+MODEL_BINS    := $(MODEL_BUILD)/bin/fhmodel $(MODEL_BUILD)/bin/fhtrace $(MODEL_BUILD)/bin/fhcompare \
+                 $(MODEL_BUILD)/bin/fhledger
 MODEL_TEST_SRC := $(wildcard $(MODEL_TESTS)/*.cpp)
 MODEL_TEST_BIN := $(MODEL_BUILD)/bin/model_tests
 
@@ -64,6 +65,7 @@ $(MODEL_TEST_BIN): $(MODEL_TEST_SRC) $(wildcard $(MODEL_TESTS)/*.h) $(MODEL_LIB)
 
 model-test: $(MODEL_TEST_BIN) $(MODEL_BINS) traces
 	$(MODEL_TEST_BIN)
+	$(MODEL_BUILD)/bin/fhledger --codewords 1500
 	ROOT=$(ROOT) $(MODEL_TESTS)/selfcheck.sh
 	python3 $(ROOT)/tools/gen_code.py --check $(MODEL_SRC)/code_r56.h $(MODEL_SRC)/code_r34.h
 	python3 $(ROOT)/tests/cases/code/bad_codes.py $(ROOT) $(MODEL_BUILD)/bad_codes

@@ -7,9 +7,13 @@
 
 #include <algorithm>
 #include <cmath>
+#include <iterator>
 #include <limits>
 #include <map>
+#include <random>
 #include <stdexcept>
+
+#include "code_r34.h"
 
 namespace fh {
 
@@ -132,8 +136,8 @@ std::vector<RetrySource> retry_sources(const Copies& copies, int first) {
 
 int iteration_cycles(int code) {
     switch (code) {
-        case 0: return 80;
-        case 1: return 88;
+        case 0: return code_r56::ROWS * code_r56::ROW_WEIGHT;
+        case 1: return code_r34::EDGES;
         default: throw std::invalid_argument("iteration_cycles: code " + std::to_string(code) + " is not in the store");
     }
 }
@@ -190,7 +194,7 @@ int frame_code(const Trace& trace, size_t n, int b) {
 int info_bits(int code) {
     switch (code) {
         case 0: return kInfoBits;
-        case 1: return 18 * kZ;
+        case 1: return code_r34::INFO_COLUMNS * code_r34::Z;
         default: throw std::invalid_argument("info_bits: code " + std::to_string(code) + " is not in the store");
     }
 }
@@ -997,8 +1001,8 @@ EngineTiming slow_corner_timing(int job_switch) {
 
 std::vector<int> layer_weights(int code) {
     switch (code) {
-        case 0: return {20, 20, 20, 20};
-        case 1: return {15, 14, 15, 14, 15, 15};
+        case 0: return std::vector<int>(code_r56::ROWS, code_r56::ROW_WEIGHT);
+        case 1: return {std::begin(code_r34::ROW_WEIGHTS), std::end(code_r34::ROW_WEIGHTS)};
         default: throw std::invalid_argument("layer_weights: code " + std::to_string(code) + " is not in the store");
     }
 }
@@ -1153,6 +1157,41 @@ std::vector<AccountCodeword> ledger_stream(const std::vector<StreamCodeword>& st
         ledger.first_decode(int64_t(n), !here.first_success, retry_sources(here.copies, source));
         if (const std::optional<Grant> grant = ledger.event(int64_t(n), here.first_iterations, code))
             out[size_t(grant->index)].attempts.push_back({grant->code, grant->limit, int64_t(n)});
+    }
+    return out;
+}
+
+std::vector<StreamCodeword> failing_stream(int count, StreamCodes codes, StreamReady ready, uint32_t seed) {
+    std::mt19937 random(seed);
+    std::vector<StreamCodeword> out(static_cast<size_t>(count));
+    for (int n = 0; n < count; ++n) {
+        StreamCodeword& here = out[size_t(n)];
+        int code = 1;
+        if (codes == StreamCodes::kAlternate) code = n % 2;
+        if (codes == StreamCodes::kRuns) code = (n / 3) % 2;
+        if (codes == StreamCodes::kRandom) code = int(random() % 2);
+        here.copies.present[0] = here.copies.present[1] = true;
+        here.copies.code[0] = here.copies.code[1] = code;
+        here.first_iterations = kIterationLimit;
+        here.first_success = false;
+        if (ready == StreamReady::kLatest) here.ready_delay = kLatestReadyCycles;
+        if (ready == StreamReady::kAlternate) here.ready_delay = n % 2 ? 0.0 : kLatestReadyCycles;
+        if (ready == StreamReady::kRandom) here.ready_delay = double(random() % uint32_t(kLatestReadyCycles + 1));
+    }
+    return out;
+}
+
+std::vector<StreamCodeword> random_stream(int count, uint32_t seed) {
+    std::mt19937 random(seed);
+    std::vector<StreamCodeword> out(static_cast<size_t>(count));
+    for (StreamCodeword& here : out) {
+        here.copies.present[0] = random() % 8 != 0;
+        here.copies.present[1] = random() % 8 != 0;
+        here.copies.code[0] = int(random() % 2);
+        here.copies.code[1] = random() % 4 == 0 ? 1 - here.copies.code[0] : here.copies.code[0];
+        here.first_iterations = 1 + int(random() % 8);
+        here.first_success = random() % 3 == 0;
+        here.ready_delay = double(random() % uint32_t(kLatestReadyCycles + 1));
     }
     return out;
 }

@@ -323,4 +323,16 @@ struct StreamCodeword {
 std::vector<AccountCodeword> ledger_stream(const std::vector<StreamCodeword>& stream, const LedgerSettings& settings,
                                            double period);
 
+// Readiness after RT at its latest: copy B alone with its offset at 2 us
+// (632 ticks), and ten cycles of decision
+constexpr double kLatestReadyCycles = 632.0 * 2 / 3 + 10;
+
+enum class StreamCodes { kRate34, kAlternate, kRuns, kRandom };
+enum class StreamReady { kLatest, kAlternate, kRandom };
+
+// Both copies with equal codes, every first decode failing at eight iterations
+std::vector<StreamCodeword> failing_stream(int count, StreamCodes codes, StreamReady ready, uint32_t seed);
+// Copies, codes, mismatches, iteration counts and successes drawn per codeword
+std::vector<StreamCodeword> random_stream(int count, uint32_t seed);
+
 }  // namespace fh

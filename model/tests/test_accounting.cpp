@@ -3,41 +3,12 @@
 // Engine time accounting of the cycle ledger
 // ============================================================================
 
-#include <random>
-
 #include "runner.h"
 #include "scheduler.h"
 
 using namespace fh;
 
 namespace {
-
-// Readiness of a copy whose partner is absent, reference branch B with its
-// offset at 2 us: 632 ticks, plus ten cycles of decision
-constexpr double kLatestReady = 632.0 * 2 / 3 + 10;
-
-enum class Codes { kRate34, kAlternate, kRuns, kRandom };
-enum class Ready { kLatest, kAlternate, kRandom };
-
-std::vector<StreamCodeword> stream(int count, Codes codes, Ready ready, uint32_t seed) {
-    std::mt19937 random(seed);
-    std::vector<StreamCodeword> out(static_cast<size_t>(count));
-    for (int n = 0; n < count; ++n) {
-        StreamCodeword& here = out[size_t(n)];
-        int code = 1;
-        if (codes == Codes::kAlternate) code = n % 2;
-        if (codes == Codes::kRuns) code = (n / 3) % 2;
-        if (codes == Codes::kRandom) code = int(random() % 2);
-        here.copies.present[0] = here.copies.present[1] = true;
-        here.copies.code[0] = here.copies.code[1] = code;
-        here.first_iterations = kIterationLimit;
-        here.first_success = false;
-        if (ready == Ready::kLatest) here.ready_delay = kLatestReady;
-        if (ready == Ready::kAlternate) here.ready_delay = n % 2 ? 0.0 : kLatestReady;
-        if (ready == Ready::kRandom) here.ready_delay = double(random() % 431);
-    }
-    return out;
-}
 
 struct Figures {
     EngineAccount account;
@@ -90,8 +61,8 @@ TEST(accounting_lone_and_paired_jobs) {
 }
 
 TEST(accounting_rate34_every_first_decode_eight) {
-    for (Ready ready : {Ready::kLatest, Ready::kAlternate, Ready::kRandom}) {
-        const Figures figures = run(stream(1500, Codes::kRate34, ready, 11));
+    for (StreamReady ready : {StreamReady::kLatest, StreamReady::kAlternate, StreamReady::kRandom}) {
+        const Figures figures = run(failing_stream(1500, StreamCodes::kRate34, ready, 11));
         CHECK_EQ(figures.grants, 0);
         CHECK(figures.account.misses.empty());
         CHECK(figures.first_latest < slow_corner_timing().cutoff);
@@ -101,9 +72,9 @@ TEST(accounting_rate34_every_first_decode_eight) {
 }
 
 TEST(accounting_mixed_every_first_decode_fails) {
-    for (Codes codes : {Codes::kAlternate, Codes::kRuns, Codes::kRandom})
-        for (Ready ready : {Ready::kLatest, Ready::kAlternate, Ready::kRandom}) {
-            const std::vector<StreamCodeword> codewords = stream(1500, codes, ready, 12);
+    for (StreamCodes codes : {StreamCodes::kAlternate, StreamCodes::kRuns, StreamCodes::kRandom})
+        for (StreamReady ready : {StreamReady::kLatest, StreamReady::kAlternate, StreamReady::kRandom}) {
+            const std::vector<StreamCodeword> codewords = failing_stream(1500, codes, ready, 12);
             const Figures figures = run(codewords);
             CHECK(figures.account.misses.empty());
             CHECK(figures.retry_margin > 0.0);
@@ -121,17 +92,7 @@ TEST(accounting_mixed_every_first_decode_fails) {
 TEST(accounting_random_streams) {
     // iteration counts, successes, single copies and mismatches drawn per codeword
     for (uint32_t seed = 1; seed <= 6; ++seed) {
-        std::mt19937 random(seed);
-        std::vector<StreamCodeword> codewords(1500);
-        for (StreamCodeword& here : codewords) {
-            here.copies.present[0] = random() % 8 != 0;
-            here.copies.present[1] = random() % 8 != 0;
-            here.copies.code[0] = int(random() % 2);
-            here.copies.code[1] = random() % 4 == 0 ? 1 - here.copies.code[0] : here.copies.code[0];
-            here.first_iterations = 1 + int(random() % 8);
-            here.first_success = random() % 3 == 0;
-            here.ready_delay = double(random() % 431);
-        }
+        const std::vector<StreamCodeword> codewords = random_stream(1500, seed);
         const Figures figures = run(codewords);
         CHECK(figures.account.misses.empty());
         CHECK(figures.grants > 0);
@@ -142,6 +103,6 @@ TEST(accounting_sees_an_overdrawn_ledger) {
     // a ledger that believes in 900 cycles per period overdraws the engine
     LedgerSettings settings;
     settings.cycles_per_period = 900;
-    const Figures figures = run(stream(600, Codes::kRandom, Ready::kLatest, 13), settings);
+    const Figures figures = run(failing_stream(600, StreamCodes::kRandom, StreamReady::kLatest, 13), settings);
     CHECK(!figures.account.misses.empty());
 }
