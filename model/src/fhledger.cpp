@@ -24,10 +24,12 @@ int main(int argc, char** argv) {
         const std::string arg = argv[a];
         if (arg == "--job-switch" && a + 1 < argc) {
             settings.job_switch_cycles = std::stoi(argv[++a]);
+        } else if (arg == "--cycles-per-period" && a + 1 < argc) {
+            settings.cycles_per_period = std::stoi(argv[++a]);
         } else if (arg == "--codewords" && a + 1 < argc) {
             count = std::stoi(argv[++a]);
         } else {
-            std::fprintf(stderr, "usage: fhledger [--job-switch J] [--codewords N]\n");
+            std::fprintf(stderr, "usage: fhledger [--job-switch J] [--cycles-per-period N] [--codewords N]\n");
             return 2;
         }
     }
