@@ -1413,13 +1413,67 @@ clk_dec cycles, of which the ledger counts N = 767. The time base and clk_dec
 come from the same reference, so the cutoff lies 118 µs x 66.667 MHz =
 7,866.7 clk_dec cycles after RT(n) at every corner.
 
-The first-decode rule holds for either code and any mix of codes, because a
-first decode of eight iterations and its job switch take at most
-J + 8 x 88 = 722 cycles, and every event commits at most N = 767 of the
-767.85 cycles of a period (section 8.5). The engine is therefore never asked
-for more cycles per period than it has, whatever the codes and iteration
-counts, and the backlog cannot grow from one period to the next. The
-scheduler checks N - 2J >= 8 x 88 at elaboration.
+Every event commits at most N = 767 of the 767.85 cycles of a period
+(section 8.5), whatever the codes and iteration counts, so the ledger never
+asks the engine for more cycles than a period holds. The scheduler checks
+N - 2J >= 8 x 88 at elaboration, so that a first decode of either code and
+one job switch for each of two attempts fit a period.
+
+The finish of a first decode is bounded as follows for a stream in which
+every first decode runs eight iterations, with any mix of codes. The engine
+takes jobs in queue order, two at a time, and while two are in flight every
+cycle is a read or a job switch, because every stall (10 to 12 cycles for
+either code) is covered by the other job's phase of 14 cycles or more. In
+such a stream a rate-5/6 period brings at most 658 + 106 = 764 cycles (its
+first decode and a grant of one iteration) and a rate-3/4 period 722. The
+terms are listed below in clk_dec cycles at the slow corner.
+
+========================  =======  ==================================================
+Term                      Bound    Reason
+========================  =======  ==================================================
+Readiness after RT(n)     431      copy B alone with its offset at the assumed
+                                   inter-branch skew of 2 µs (section 3.1), 632 ticks,
+                                   and ten cycles of decision
+Work ahead at readiness   1,789    the rest of the one job in flight when the engine
+                                   last held fewer than two (722), the one-iteration
+                                   grants of at most six events pending then (636),
+                                   and the readiness spread (431), because each later
+                                   period brings at most 764 cycles and lasts 767.85
+In flight                 1,955    J, its own 704 reads, a partner phase of at most
+                                   20 cycles after each of its 48 phases, a job switch
+                                   for each of at most 13 partners, and the tail of
+                                   39 cycles
+First decode done         4,175    the sum, against the cutoff at 7,866.7
+========================  =======  ==================================================
+
+Six pending events follow from the bound itself. An event waits for first
+decodes of its own and earlier codewords only, which are done within 4,175
+cycles of their RT, and that span holds at most six periods. Every first
+decode of such a stream is therefore done 3,691 cycles (55 µs) before its
+cutoff, so it gets its eight iterations for either code and any mix. The
+model's engine accounting gives at most 2,502 cycles after RT(n) for the same
+streams (runs/ledger, commit 2e32798).
+
+The same terms do not close for a grant. A grant enters the job queue at its
+event, at most RT(m) + 4,181, and may find 2,553 cycles of work ahead of it
+(722 + 636 + 764 + 431), and with its own 301 cycles in flight that gives
+RT(m) + 7,035 against the cutoff of m - 2 at RT(m) + 6,330 and of m - 3 at
+RT(m) + 5,562 (two and three periods of at most 768.15 cycles). The bound
+counts the same backlog twice, once ahead of m's first decode and again
+ahead of the grant, and no tighter closed form was derived. The grants'
+margin rests instead on the model's engine accounting (section 16.1), which
+runs the ledger's decisions on a two-job engine with the figures above. On
+the rate-3/4 stream with every first decode at eight iterations, on mixed
+streams with every first decode failing, and on random streams of both codes,
+with readiness anywhere from 0 to 431 cycles after RT(n), no first decode is
+cut and no grant misses its cutoff, and the least grant margin is 2,606
+cycles (39 µs, runs/ledger, commit 2e32798).
+
+A rate-5/6 first decode that runs eight iterations grants one rate-3/4
+iteration only while J is 19 or less, and one rate-5/6 iteration while J is
+23 or less. A measured J above these figures leaves such codewords without a
+retry in a fade where every first decode fails, and the grant table of
+section 8.5 then changes with it.
 
 8.7 Output timeline
 -------------------
@@ -4171,14 +4225,28 @@ fhmodel      Expect mode (``--trace T --observed O --out E``) recomputes the
              --out E``) first makes its own descriptors with ideal stamps,
              and ``--observe O`` then also writes the observation of an
              ideal image with nominal times, which the model's self-check
-             reads back. ``--capacity R`` sets the ledger capacity (default
-             10) and ``--fer F`` writes frame error counts against the
-             trace's information bits.
+             reads back. ``--job-switch J`` sets JOB_SWITCH_CYCLES
+             (default 18) and ``--fer F`` writes frame error counts against
+             the trace's information bits.
 fhcompare    Compares an observation with an expectation by the rules of
              section 16.3, prints each mismatch and a final line
              ``N passed, N failed``, and exits non-zero on any mismatch or
              unparsed line.
+fhledger     Prints the ledger's grant table and runs the worst-case and
+             random streams of section 8.6 through the engine accounting
+             (``--job-switch J``, ``--cycles-per-period N``,
+             ``--codewords C``), and exits non-zero when any attempt misses
+             its cutoff. ``make model-test`` runs it.
 ===========  ==============================================================
+
+The engine accounting runs codeword-level decisions on a two-job engine at
+the slow corner of section 8.6, in clk_dec cycles. Jobs leave the job queue
+in the order in which they entered it, first decodes at readiness and
+retries 6 cycles after their event. Each attempt charges J at its start and
+then one phase per layer of its code's row weight. A layer waits 14 cycles
+after its job's previous phase, which the partner's phase covers, and an
+attempt is done 39 cycles after its last read. It checks the ledger's
+decisions against the engine's time, not the decoder's cycle figures.
 
 The rules below are easy to get wrong, and each is covered by a unit test in
 model/tests/.
@@ -4189,9 +4257,11 @@ Subject                    Rule
 Zero LLR in ranking        section 6
 Zero posterior             section 7.4, where a sign change is a change of hard
                            decision
-Ledger credit below one    When min(8, R - f_m) is less than 1 the credit is
-                           discarded and the retry source stays pending. This
-                           never happens with the R of section 8.15.
+Grant of zero              section 8.5, the credit is discarded, the source
+                           stays pending and m - 3 is not tried in its place
+Code mismatch              sections 8.3 and 8.4, the reference copy first with
+                           its own code and copy B as the only retry, whatever
+                           the order in which the descriptors arrive
 Reference time rounding    section 8.7, floor(x + 1/2)
 Empty frame timing         section 8.8
 Empty frame fields         section 8.10

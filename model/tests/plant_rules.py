@@ -45,6 +45,14 @@ FAULTS = [
      ["scheduler_late_return_keeps_announced_empty"]),
     ("scheduler.cpp", "here.frame_maybe = true;\n\n        FrameLine frame;",
      "here.frame_maybe = here.frame_maybe;\n\n        FrameLine frame;", ["scheduler_sys_reset_frames_may_be_lost"]),
+    ("scheduler.cpp", "if (limit < 1) return std::nullopt;", "if (limit < 1) continue;",
+     ["ledger_zero_grant_keeps_source_and_tries_no_other"]),
+    ("scheduler.cpp", "const int left = credit - settings_.job_switch_cycles;", "const int left = credit;",
+     ["ledger_grant_table"]),
+    ("scheduler.cpp", "    if (copies.mismatch()) return kSourceA;\n", "",
+     ["scheduler_code_mismatch_uses_reference_copy_then_b"]),
+    ("scheduler.cpp", "    if (copies.mismatch()) return {{kSourceB, copies.code[1]}};\n", "",
+     ["ledger_mismatch_has_one_retry_of_its_own_code", "scheduler_code_mismatch_uses_reference_copy_then_b"]),
     ("generator.cpp", "} else if (forced_fade) {", "} else if (false && forced_fade) {",
      ["statistics_forced_fade_fails_both_copies"]),
     ("trace.cpp", "const long high[3] = {4, 65535, 15};", "const long high[3] = {5, 65535, 15};",
@@ -63,7 +71,7 @@ def compile_object(source, folder, include):
 
 def library_sources(folder):
     return [os.path.join(folder, f) for f in sorted(os.listdir(folder))
-            if f.endswith(".cpp") and f not in ("fhmodel.cpp", "fhtrace.cpp", "fhcompare.cpp")]
+            if f.endswith(".cpp") and f not in ("fhmodel.cpp", "fhtrace.cpp", "fhcompare.cpp", "fhledger.cpp")]
 
 
 def run(index, fault, objects):
