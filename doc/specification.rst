@@ -4299,6 +4299,15 @@ after the event. Because the offset table reads a branch's flag only when that
 branch delivers, this gives the same reference times as an immediate
 invalidation.
 
+The code of each copy is the code identifier of its frame in the trace. The
+first decode, the retry sources and the grants follow sections 8.3 to 8.5
+from the copies' presence, stamps, codes and ranking figures and from the
+iteration counts of the attempts, with codewords taken in sequence order.
+The descriptors of the two branches are matched to codewords separately, so
+the order in which the observation interleaves them changes no decision
+(unit test scheduler_decisions_ignore_arrival_order). Observed times are
+used only for the partitions below.
+
 A domain reset is placed at the time of its reset line. Around a reset of
 clk_dec or clk_sys, section 12.4 allows more than one outcome, depending on
 the reset's phase against the traffic. The model then uses the observed
@@ -4363,7 +4372,11 @@ item is given as maybe. The statistics and capture expectation of section
 
 Descriptor lines are matched by branch and sequence number, job lines by
 sequence number and attempt, in any order. Data frames are matched in output
-order and must agree in every field and payload bit. Frames must leave in
+order and must agree in every field and payload bit. The code identifier and
+the payload length are those of the attempt whose result is sent (section
+8.15), so a codeword with a code mismatch whose retry from copy B succeeds is
+expected with B's code and payload length, and with A's when no attempt
+succeeds. Frames must leave in
 increasing sequence order (signed 16-bit difference). An expected frame or
 event that is not observed fails unless a maybe line names it, and an
 observed one that is not expected fails.
