@@ -186,17 +186,21 @@ std::optional<Grant> Ledger::event(int64_t index, int first_iterations, int firs
 // Trace access
 // ============================================================================
 
-int frame_code(const Trace& trace, size_t n, int b) {
-    const int code = trace.records.at(n).branch[b].code;
-    return code < 0 ? trace.code : code;
-}
+namespace {
 
-int info_bits(int code) {
+int payload_bits(int code) {
     switch (code) {
         case 0: return kInfoBits;
         case 1: return code_r34::INFO_COLUMNS * code_r34::Z;
-        default: throw std::invalid_argument("info_bits: code " + std::to_string(code) + " is not in the store");
+        default: throw std::invalid_argument("payload_bits: code " + std::to_string(code) + " is not in the store");
     }
+}
+
+}  // namespace
+
+int frame_code(const Trace& trace, size_t n, int b) {
+    const int code = trace.records.at(n).branch[b].code;
+    return code < 0 ? trace.code : code;
 }
 
 DecodeResult model_decoder(const DecoderInput& channel, int limit, int code) {
@@ -928,7 +932,7 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
             frame.success = kept.result.converged;
             frame.iterations = kept.result.iterations;
             frame.attempts = int(counted.size());
-            std::copy(kept.result.hard.begin(), kept.result.hard.begin() + info_bits(frame.code), frame.payload.begin());
+            std::copy(kept.result.hard.begin(), kept.result.hard.begin() + payload_bits(frame.code), frame.payload.begin());
             frame.payload_checked = !affected || kept.done_ns < t - kPayloadMarginNs;
         }
         out.frames.push_back(frame);

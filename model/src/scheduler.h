@@ -233,8 +233,6 @@ struct Expectation {
 
 // Code identifier of codeword n's frame on branch b
 int frame_code(const Trace& trace, size_t n, int b);
-// Information bits of a code
-int info_bits(int code);
 // The model's decoder for every code in the store
 DecodeResult model_decoder(const DecoderInput& channel, int limit, int code);
 
