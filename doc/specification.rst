@@ -4209,7 +4209,7 @@ combiner and decoder are written directly from sections 4 to 7 in integer
 arithmetic. The scheduler takes the receive descriptors that the top-level
 testbench observed, recomputes their slots and ranking figures from the trace
 symbols, and derives readiness, the first decode source, the retries, the
-iteration ledger, the reference times, the empty frames and the output frames.
+cycle ledger, the reference times, the empty frames and the output frames.
 
 The tools are listed below. They are built by ``make model`` into
 build/model/bin/.
