@@ -4235,8 +4235,10 @@ fhcompare    Compares an observation with an expectation by the rules of
 fhledger     Prints the ledger's grant table and runs the worst-case and
              random streams of section 8.6 through the engine accounting
              (``--job-switch J``, ``--cycles-per-period N``,
-             ``--codewords C``), and exits non-zero when any attempt misses
-             its cutoff. ``make model-test`` runs it.
+             ``--codewords C``). ``--trace T`` instead accounts the
+             standalone model's decisions on a trace. It exits non-zero when
+             any attempt misses its cutoff, and ``make model-test`` runs it
+             both ways, on the CI traces for the second.
 ===========  ==============================================================
 
 The engine accounting runs codeword-level decisions on a two-job engine at

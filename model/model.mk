@@ -66,6 +66,7 @@ $(MODEL_TEST_BIN): $(MODEL_TEST_SRC) $(wildcard $(MODEL_TESTS)/*.h) $(MODEL_LIB)
 model-test: $(MODEL_TEST_BIN) $(MODEL_BINS) traces
 	$(MODEL_TEST_BIN)
 	$(MODEL_BUILD)/bin/fhledger --codewords 1500
+	$(MODEL_BUILD)/bin/fhledger $(CI_CASES:%=--trace $(TRACE_BUILD)/%.trace)
 	ROOT=$(ROOT) $(MODEL_TESTS)/selfcheck.sh
 	python3 $(ROOT)/tools/gen_code.py --check $(MODEL_SRC)/code_r56.h $(MODEL_SRC)/code_r34.h
 	python3 $(ROOT)/tests/cases/code/bad_codes.py $(ROOT) $(MODEL_BUILD)/bad_codes

@@ -7,6 +7,7 @@
 #include <string>
 
 #include "scheduler.h"
+#include "trace.h"
 
 namespace {
 
@@ -20,21 +21,48 @@ struct Row {
 int main(int argc, char** argv) {
     fh::LedgerSettings settings;
     int count = 3000;
+    std::vector<std::string> traces;
     for (int a = 1; a < argc; ++a) {
         const std::string arg = argv[a];
         if (arg == "--job-switch" && a + 1 < argc) {
             settings.job_switch_cycles = std::stoi(argv[++a]);
         } else if (arg == "--cycles-per-period" && a + 1 < argc) {
             settings.cycles_per_period = std::stoi(argv[++a]);
+        } else if (arg == "--trace" && a + 1 < argc) {
+            traces.push_back(argv[++a]);
         } else if (arg == "--codewords" && a + 1 < argc) {
             count = std::stoi(argv[++a]);
         } else {
-            std::fprintf(stderr, "usage: fhledger [--job-switch J] [--cycles-per-period N] [--codewords N]\n");
+            std::fprintf(stderr, "usage: fhledger [--job-switch J] [--cycles-per-period N] [--codewords N] [--trace T]...\n");
             return 2;
         }
     }
     const fh::EngineTiming timing = fh::slow_corner_timing(settings.job_switch_cycles);
     const fh::Ledger ledger(settings);
+
+    // the standalone model's decisions on each trace
+    if (!traces.empty()) {
+        int misses = 0;
+        for (const std::string& path : traces) {
+            try {
+                fh::SchedulerOptions options;
+                options.ledger = settings;
+                const fh::Trace trace = fh::read_trace(path);
+                const fh::Expectation expect = fh::run_scheduler(trace, fh::ideal_descriptors(trace), options);
+                const fh::EngineAccount account = fh::account_engine(fh::account_codewords(expect), timing);
+                double margin = 1e9;
+                for (const fh::AccountJob& job : account.jobs) margin = std::min(margin, job.cutoff - job.done);
+                std::printf("%-24s %6zu jobs, least margin %6.0f cycles, %zu misses\n", trace.name.c_str(),
+                            account.jobs.size(), account.jobs.empty() ? 0.0 : margin, account.misses.size());
+                for (const std::string& miss : account.misses) std::printf("  miss: %s\n", miss.c_str());
+                misses += int(account.misses.size()) + account.jobs.empty();
+            } catch (const std::exception& error) {
+                std::printf("%s: %s\n", path.c_str(), error.what());
+                ++misses;
+            }
+        }
+        return misses ? 1 : 0;
+    }
 
     // grant table
     std::printf("N = %d, J = %d, period %.2f cycles, cutoff RT + %.1f cycles\n\n", settings.cycles_per_period,

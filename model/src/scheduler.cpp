@@ -1143,6 +1143,22 @@ EngineAccount account_engine(const std::vector<AccountCodeword>& codewords, cons
     return out;
 }
 
+std::vector<AccountCodeword> account_codewords(const Expectation& expect) {
+    const double per_ns = 600e-3 / 9 * (1 - 100e-6);
+    std::vector<AccountCodeword> out;
+    for (const CodewordOutcome& here : expect.codewords) {
+        if (here.lost || here.empty || here.attempts.empty() || here.announce_ns == kNoTime) continue;
+        AccountCodeword codeword;
+        codeword.index = here.index;
+        codeword.reference = double(here.reference_ns) * per_ns;
+        codeword.ready = double(here.announce_ns) * per_ns;
+        for (const Attempt& attempt : here.attempts)
+            codeword.attempts.push_back({attempt.code, attempt.result.iterations, attempt.granted_at});
+        out.push_back(codeword);
+    }
+    return out;
+}
+
 std::vector<AccountCodeword> ledger_stream(const std::vector<StreamCodeword>& stream, const LedgerSettings& settings,
                                            double period) {
     std::vector<AccountCodeword> out(stream.size());

@@ -308,6 +308,10 @@ struct EngineAccount {
 // queued at readiness and retries at their event
 EngineAccount account_engine(const std::vector<AccountCodeword>& codewords, const EngineTiming& timing);
 
+// The attempts of a scheduler run, with its nominal times scaled to clk_dec
+// at the slow corner; lost and empty codewords have none
+std::vector<AccountCodeword> account_codewords(const Expectation& expect);
+
 // A codeword of a synthetic stream, decided at codeword level only
 struct StreamCodeword {
     Copies copies;
