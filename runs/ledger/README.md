@@ -85,8 +85,8 @@ The unit test accounting_sees_an_overdrawn_ledger makes the same check.
 `fhledger --trace T` runs the standalone model on a trace and the engine
 accounting on its decisions, with the model's nominal readiness times scaled
 to clk_dec at the slow corner. `make model-test` runs it on the 15 CI traces,
-which all decode with the rate-5/6 code. At commit 1fcfece with this option
-added, no attempt missed its cutoff, and the least margins were 3,519 cycles
+which all decode with the rate-5/6 code. At commit 3e6bbf2, which added this
+option, no attempt missed its cutoff, and the least margins were 3,519 cycles
 (capture_resets) to 7,601 (clean). These traces do not load the engine
 near a period's capacity, so they add the decoder's real iteration counts to
 the check rather than a worst case. With `--job-switch 1000` the fading trace
