@@ -1701,7 +1701,8 @@ The status of each codeword is written when it is ready (source and code of
 the first decode, the code-mismatch flag, success 0, iterations 0, attempts
 0) and again when each attempt finishes. The code-mismatch flag is set when
 both copies are present with different code identifiers (section 8.3) and
-never changes afterwards. The code in the status, and with it the output
+never changes afterwards. The output frame carries it in header bit 44, with
+bit 45 at 0 and the attempts (0 to 3) in bits 46 and 47 (section 8.10). The code in the status, and with it the output
 frame's code identifier and payload length, is that of the attempt whose
 result is kept, or of the first decode while no attempt has succeeded. The hard decisions of a job are written only when that job's
 result is kept, and a later success of an earlier attempt overwrites them.
