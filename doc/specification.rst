@@ -1312,6 +1312,12 @@ both, codes differ          copy B, B's code          none
 The summed LLRs are never used when the codes differ, because the two copies
 then carry different codewords.
 
+A copy A whose identifier is stuck at the other code therefore costs every
+codeword a failed first decode of eight iterations. When A names rate 3/4
+for a rate-5/6 stream, each event leaves 27 cycles after J, so B's copy is
+never granted and every codeword is lost. When A names rate 5/6 for a
+rate-3/4 stream, B's copy gets one iteration per codeword (section 8.5).
+
 8.5 Cycle ledger
 ----------------
 

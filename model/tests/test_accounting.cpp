@@ -106,3 +106,22 @@ TEST(accounting_sees_an_overdrawn_ledger) {
     const Figures figures = run(failing_stream(600, StreamCodes::kRandom, StreamReady::kLatest, 13), settings);
     CHECK(!figures.account.misses.empty());
 }
+
+TEST(accounting_stuck_identifier_on_a) {
+    // A's identifier stuck at the other code: every first decode on A runs
+    // eight iterations and fails, and only a rate-5/6 first decode leaves
+    // credit for B's copy
+    for (int stuck : {0, 1}) {
+        std::vector<StreamCodeword> codewords(300);
+        for (StreamCodeword& here : codewords) {
+            here.copies.present[0] = here.copies.present[1] = true;
+            here.copies.code[0] = stuck;
+            here.copies.code[1] = 1 - stuck;
+        }
+        const Figures figures = run(codewords);
+        CHECK(figures.account.misses.empty());
+        CHECK_EQ(figures.grants, stuck == 0 ? 298 : 0);
+        for (const AccountJob& job : figures.account.jobs)
+            if (job.attempt > 0) CHECK(job.code == 1 && job.iterations == 1);
+    }
+}
