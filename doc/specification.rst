@@ -1269,52 +1269,222 @@ codewords behind it by up to 4.3 µs, and the ready queue holds them meanwhile.
 8.3 First decode
 ----------------
 
-The first decode of a ready codeword uses the better-ranked present copy
-(section 6) with an iteration limit of eight.
+Each present copy carries the code identifier of its descriptor (0 for rate
+5/6, 1 for rate 3/4), and every attempt decodes with the code of the copy or
+copies that it reads. The choice of the first decode depends on whether the
+present copies agree, as listed below.
+
+==========================  ==============================================
+Copies present              First decode
+==========================  ==============================================
+one                         that copy, with its code
+both, equal codes           the better-ranked copy (section 6), with the
+                            common code
+both, codes differ          the copy of the reference branch (section
+                            8.7), which is A, with A's code
+==========================  ==============================================
+
+The iteration limit of a first decode is eight. Syndrome weights over two
+different codes do not compare, so ranking is not used when the codes
+differ, and such a codeword is marked with the code-mismatch flag in its
+status (section 8.15). Presence follows section 8.2, so a copy that is
+absent or has payload_ok clear never causes a mismatch.
+
+The decision is taken when the codeword is decided as data (section 8.13),
+from the fields of both descriptors (payload_ok, stamp, code and the ranking
+figures). It never depends on which descriptor reached clk_dec first,
+because that order moves with the phase of the descriptor FIFOs'
+synchronizers and the reference model cannot reproduce it.
 
 8.4 Retries
 -----------
 
-A codeword whose first decode failed has retry sources when both copies are
-present: first the summed LLRs, then the copy that was not used for the first
-decode. A codeword with one present copy has no retry. Each retry starts from
-the channel LLRs of its source, like a first decode.
+A codeword whose first decode failed has up to two retry sources, listed
+below in the order in which they are granted. Each retry starts from the
+channel LLRs of its source, like a first decode, and decodes with the code
+given in the table.
 
-8.5 Iteration ledger
---------------------
+==========================  ========================  ========================
+Copies present              First retry               Second retry
+==========================  ========================  ========================
+one                         none                      none
+both, equal codes           summed LLRs, common code  the copy not used for
+                                                      the first decode, common
+                                                      code
+both, codes differ          copy B, B's code          none
+==========================  ========================  ========================
 
-Retry iterations are granted from the capacity that first decodes leave, by
-codeword-level rules only, so that the reference model reproduces every grant.
-The engine's capacity is R iterations per codeword period, with R derived in
-section 7.6.
+The summed LLRs are never used when the codes differ, because the two copies
+then carry different codewords.
+
+A copy A whose identifier is stuck at the other code therefore costs every
+codeword a failed first decode of eight iterations. When A names rate 3/4
+for a rate-5/6 stream, each event leaves 27 cycles after J, so B's copy is
+never granted and every codeword is lost. When A names rate 5/6 for a
+rate-3/4 stream, B's copy gets one iteration per codeword (section 8.5).
+
+8.5 Cycle ledger
+----------------
+
+Retry iterations are granted from the engine cycles that first decodes
+leave, by codeword-level rules only, so that the reference model reproduces
+every grant. Iteration counts no longer measure capacity once two codes with
+different iteration costs share the engine, so the ledger counts engine
+cycles. Its parameters are listed below, with the same names in the RTL and
+in the model.
+
+==================  ======  ====================================================
+Parameter           Value   Meaning
+==================  ======  ====================================================
+CYCLES_PER_PERIOD   767     N, whole clk_dec cycles in the shortest codeword
+                            period, section 8.6
+JOB_SWITCH_CYCLES   18      J, engine cycles lost per attempt (section
+                            7.6.2), the rate-5/6 figure until the decoder's
+                            worst figure for either code and mixed pairs
+                            replaces it
+ITERATION_CYCLES    80, 88  E(c), engine cycles of one iteration of code c,
+                            its block edges (80 for code 0, 88 for code 1)
+==================  ======  ====================================================
 
 The ledger processes one event per present codeword m, in sequence order,
 once the first decodes of m, m - 2 and m - 3 have finished. With f_m the
-iteration count of m's first decode, the event's credit is R - f_m iterations
-and is granted as follows.
+iteration count of m's first decode and c_m its code, the event's credit is
+
+::
+
+   credit = N - J - f_m x E(c_m)
+
+and is spent as follows.
 
 1. If codeword m - 2 failed its first decode and has a retry source not yet
-   granted, its next retry source is granted min(8, R - f_m) iterations.
+   granted, the target is m - 2's next retry source.
 2. Otherwise, if codeword m - 3 failed its first decode and has a retry source
-   not yet granted, its next retry source is granted min(8, R - f_m)
-   iterations.
+   not yet granted, the target is m - 3's next retry source.
 3. Otherwise the credit is discarded.
+
+With c_t the code of the target source (section 8.4), the target is granted
+
+::
+
+   g = min(8, floor((credit - J) / E(c_t)))
+
+iterations. A grant g of 0 or less is no grant: the credit is discarded, the
+target source stays ungranted, and m - 3 is not tried in place of m - 2.
+Equivalently, there is a grant exactly when credit - J >= E(c_t), and g is
+the largest k of 1 to 8 with k x E(c_t) <= credit - J. The arithmetic is
+signed, so a J larger than the credit also gives no grant. The grants for
+every iteration count of the first decode are listed below, with the credit
+left after J (credit - J = 731 - f_m x E(c_m)).
+
+=====  ==========  =========  =========  ==========  =========  =========
+c_m    0                                 1
+-----  --------------------------------  --------------------------------
+f_m    credit - J  g, c_t 0   g, c_t 1   credit - J  g, c_t 0   g, c_t 1
+=====  ==========  =========  =========  ==========  =========  =========
+1      651         8          7          643         8          7
+2      571         7          6          555         6          6
+3      491         6          5          467         5          5
+4      411         5          4          379         4          4
+5      331         4          3          291         3          3
+6      251         3          2          203         2          2
+7      171         2          1          115         1          1
+8      91          1          1          27          0          0
+=====  ==========  =========  =========  ==========  =========  =========
+
+An event therefore commits at most N cycles of the engine: J + f_m x E(c_m)
+to its first decode and J + g x E(c_t) to its grant. A rate-3/4 first
+decode that runs eight iterations leaves 27 cycles after J, so it grants
+nothing, and a rate-5/6 one leaves 91, one iteration of either code.
 
 Credit is never carried from one event to another, so the ledger never grants
 decoder time that has already passed. Sequence distances are taken modulo
-2^16, and a codeword that was absent on both branches makes no event. A
-granted retry runs even when an earlier retry of the same codeword has already
-succeeded, and the output keeps the result of the first successful attempt in
-the order first decode, first retry, second retry.
+2^16, and a codeword that was absent on both branches makes no event. A first
+decode that is dropped at its cutoff counts as eight iterations of its code
+(section 8.15). A granted retry runs even when an earlier retry of the same
+codeword has already succeeded, and the output keeps the result of the first
+successful attempt in the order first decode, first retry, second retry.
 
 8.6 Decode cutoff
 -----------------
 
 Every attempt of codeword n must finish by its cutoff, RT(n) + 11,800 ticks
-(section 8.7). The derivation in section 7.6 shows that every grant finishes
-in time, and the top-level testbench asserts it for every attempt. An attempt
-still running at the cutoff is aborted and counted as a cutoff miss, which is
-an error.
+(section 8.7). An attempt still running at the cutoff is aborted and counted
+as a cutoff miss, which is an error. The top-level testbench asserts that no
+attempt is aborted.
+
+clk_dec is 600 MHz / 9 = 66.67 MHz from the board reference. The slow corner
+has the front-end symbol clocks 100 ppm fast and the board reference 100 ppm
+slow, and then the shortest codeword period holds
+
+::
+
+   11.52 µs x 66.667 MHz x (1 - 100 ppm) / (1 + 100 ppm) = 767.85
+
+clk_dec cycles, of which the ledger counts N = 767. The time base and clk_dec
+come from the same reference, so the cutoff lies 118 µs x 66.667 MHz =
+7,866.7 clk_dec cycles after RT(n) at every corner.
+
+Every event commits at most N = 767 of the 767.85 cycles of a period
+(section 8.5), whatever the codes and iteration counts, so the ledger never
+asks the engine for more cycles than a period holds. The scheduler checks
+N - 2J >= 8 x 88 at elaboration, so that a first decode of either code and
+one job switch for each of two attempts fit a period.
+
+The finish of a first decode is bounded as follows for a stream in which
+every first decode runs eight iterations, with any mix of codes. The engine
+takes jobs in queue order, two at a time, and while two are in flight every
+cycle is a read or a job switch, because every stall (10 to 12 cycles for
+either code) is covered by the other job's phase of 14 cycles or more. In
+such a stream a rate-5/6 period brings at most 658 + 106 = 764 cycles (its
+first decode and a grant of one iteration) and a rate-3/4 period 722. The
+terms are listed below in clk_dec cycles at the slow corner.
+
+========================  =======  ==================================================
+Term                      Bound    Reason
+========================  =======  ==================================================
+Readiness after RT(n)     431      copy B alone with its offset at the assumed
+                                   inter-branch skew of 2 µs (section 3.1), 632 ticks,
+                                   and ten cycles of decision
+Work ahead at readiness   1,789    the rest of the one job in flight when the engine
+                                   last held fewer than two (722), the one-iteration
+                                   grants of at most six events pending then (636),
+                                   and the readiness spread (431), because each later
+                                   period brings at most 764 cycles and lasts 767.85
+In flight                 1,955    J, its own 704 reads, a partner phase of at most
+                                   20 cycles after each of its 48 phases, a job switch
+                                   for each of at most 13 partners, and the tail of
+                                   39 cycles
+First decode done         4,175    the sum, against the cutoff at 7,866.7
+========================  =======  ==================================================
+
+Six pending events follow from the bound itself. An event waits for first
+decodes of its own and earlier codewords only, which are done within 4,175
+cycles of their RT, and that span holds at most six periods. Every first
+decode of such a stream is therefore done 3,691 cycles (55 µs) before its
+cutoff, so it gets its eight iterations for either code and any mix. The
+model's engine accounting gives at most 2,502 cycles after RT(n) for the same
+streams (runs/ledger, commit 2e32798).
+
+The same terms do not close for a grant. A grant enters the job queue at its
+event, at most RT(m) + 4,181, and may find 2,553 cycles of work ahead of it
+(722 + 636 + 764 + 431), and with its own 301 cycles in flight that gives
+RT(m) + 7,035 against the cutoff of m - 2 at RT(m) + 6,330 and of m - 3 at
+RT(m) + 5,562 (two and three periods of at most 768.15 cycles). The bound
+counts the same backlog twice, once ahead of m's first decode and again
+ahead of the grant, and no tighter closed form was derived. The grants'
+margin rests instead on the model's engine accounting (section 16.1), which
+runs the ledger's decisions on a two-job engine with the figures above. On
+the rate-3/4 stream with every first decode at eight iterations, on mixed
+streams with every first decode failing, and on random streams of both codes,
+with readiness anywhere from 0 to 431 cycles after RT(n), no first decode is
+cut and no grant misses its cutoff, and the least grant margin is 2,606
+cycles (39 µs, runs/ledger, commit 2e32798).
+
+A rate-5/6 first decode that runs eight iterations grants one rate-3/4
+iteration only while J is 19 or less, and one rate-5/6 iteration while J is
+23 or less. A measured J above these figures leaves such codewords without a
+retry in a fade where every first decode fails, and the grant table of
+section 8.5 then changes with it.
 
 8.7 Output timeline
 -------------------
@@ -1574,13 +1744,18 @@ A codeword's table entry holds its whole sequence number. Grants are
 withdrawn from every entry when 16 or more sequence numbers have passed
 since the last codeword with data, by gaps or by timeouts, so that no entry
 can match m - 2 or m - 3 across a long outage and the sequence wrap.
-RETRY_CAPACITY (R) lies in 9 to 15, so every credit grants at least one
-iteration. A first decode that is still queued at its cutoff is dropped and
-counts as eight failed iterations for the ledger's event.
+A first decode that is still queued at its cutoff is dropped and counts as
+eight failed iterations of its code for the ledger's event. A target whose
+grant comes out as 0 keeps its place, so a later event can still grant it.
 
-The status of each codeword is written when it is ready (source of the first
-decode, success 0, iterations 0, attempts 0) and again when each attempt
-finishes. The hard decisions of a job are written only when that job's
+The status of each codeword is written when it is ready (source and code of
+the first decode, the code-mismatch flag, success 0, iterations 0, attempts
+0) and again when each attempt finishes. The code-mismatch flag is set when
+both copies are present with different code identifiers (section 8.3) and
+never changes afterwards. The output frame carries it in header bit 44, with
+bit 45 at 0 and the attempts (0 to 3) in bits 46 and 47 (section 8.10). The code in the status, and with it the output
+frame's code identifier and payload length, is that of the attempt whose
+result is kept, or of the first decode while no attempt has succeeded. The hard decisions of a job are written only when that job's
 result is kept, and a later success of an earlier attempt overwrites them.
 
 8.16 Queues and the ready-queue bound
@@ -4153,7 +4328,7 @@ combiner and decoder are written directly from sections 4 to 7 in integer
 arithmetic. The scheduler takes the receive descriptors that the top-level
 testbench observed, recomputes their slots and ranking figures from the trace
 symbols, and derives readiness, the first decode source, the retries, the
-iteration ledger, the reference times, the empty frames and the output frames.
+cycle ledger, the reference times, the empty frames and the output frames.
 
 The tools are listed below. They are built by ``make model`` into
 build/model/bin/.
@@ -4169,14 +4344,30 @@ fhmodel      Expect mode (``--trace T --observed O --out E``) recomputes the
              --out E``) first makes its own descriptors with ideal stamps,
              and ``--observe O`` then also writes the observation of an
              ideal image with nominal times, which the model's self-check
-             reads back. ``--capacity R`` sets the ledger capacity (default
-             10) and ``--fer F`` writes frame error counts against the
-             trace's information bits.
+             reads back. ``--job-switch J`` sets JOB_SWITCH_CYCLES
+             (default 18) and ``--fer F`` writes frame error counts against
+             the trace's information bits.
 fhcompare    Compares an observation with an expectation by the rules of
              section 16.3, prints each mismatch and a final line
              ``N passed, N failed``, and exits non-zero on any mismatch or
              unparsed line.
+fhledger     Prints the ledger's grant table and runs the worst-case and
+             random streams of section 8.6 through the engine accounting
+             (``--job-switch J``, ``--cycles-per-period N``,
+             ``--codewords C``). ``--trace T`` instead accounts the
+             standalone model's decisions on a trace. It exits non-zero when
+             any attempt misses its cutoff, and ``make model-test`` runs it
+             both ways, on the CI traces for the second.
 ===========  ==============================================================
+
+The engine accounting runs codeword-level decisions on a two-job engine at
+the slow corner of section 8.6, in clk_dec cycles. Jobs leave the job queue
+in the order in which they entered it, first decodes at readiness and
+retries 6 cycles after their event. Each attempt charges J at its start and
+then one phase per layer of its code's row weight. A layer waits 14 cycles
+after its job's previous phase, which the partner's phase covers, and an
+attempt is done 39 cycles after its last read. It checks the ledger's
+decisions against the engine's time, not the decoder's cycle figures.
 
 The rules below are easy to get wrong, and each is covered by a unit test in
 model/tests/.
@@ -4187,9 +4378,11 @@ Subject                    Rule
 Zero LLR in ranking        section 6
 Zero posterior             section 7.4, where a sign change is a change of hard
                            decision
-Ledger credit below one    When min(8, R - f_m) is less than 1 the credit is
-                           discarded and the retry source stays pending. This
-                           never happens with the R of section 8.15.
+Grant of zero              section 8.5, the credit is discarded, the source
+                           stays pending and m - 3 is not tried in its place
+Code mismatch              sections 8.3 and 8.4, the reference copy first with
+                           its own code and copy B as the only retry, whatever
+                           the order in which the descriptors arrive
 Reference time rounding    section 8.7, floor(x + 1/2)
 Empty frame timing         section 8.8
 Empty frame fields         section 8.10
@@ -4226,6 +4419,15 @@ branch's offset invalid from its first copy whose last symbol reaches the pins
 after the event. Because the offset table reads a branch's flag only when that
 branch delivers, this gives the same reference times as an immediate
 invalidation.
+
+The code of each copy is the code identifier of its frame in the trace. The
+first decode, the retry sources and the grants follow sections 8.3 to 8.5
+from the copies' presence, stamps, codes and ranking figures and from the
+iteration counts of the attempts, with codewords taken in sequence order.
+The descriptors of the two branches are matched to codewords separately, so
+the order in which the observation interleaves them changes no decision
+(unit test scheduler_decisions_ignore_arrival_order). Observed times are
+used only for the partitions below.
 
 A domain reset is placed at the time of its reset line. Around a reset of
 clk_dec or clk_sys, section 12.4 allows more than one outcome, depending on
@@ -4291,7 +4493,11 @@ item is given as maybe. The statistics and capture expectation of section
 
 Descriptor lines are matched by branch and sequence number, job lines by
 sequence number and attempt, in any order. Data frames are matched in output
-order and must agree in every field and payload bit. Frames must leave in
+order and must agree in every field and payload bit. The code identifier and
+the payload length are those of the attempt whose result is sent (section
+8.15), so a codeword with a code mismatch whose retry from copy B succeeds is
+expected with B's code and payload length, and with A's when no attempt
+succeeds. Frames must leave in
 increasing sequence order (signed 16-bit difference). An expected frame or
 event that is not observed fails unless a maybe line names it, and an
 observed one that is not expected fails.
