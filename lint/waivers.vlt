@@ -20,5 +20,6 @@ lint_off -rule UNUSEDPARAM -file "*_pkg.sv"
 // The last stage register of a pipeline carries every field, and only some
 // are used at its end.
 lint_off -rule UNUSEDSIGNAL -file "*/decoder_control.sv" -match "*'read_s8'*"
+lint_off -rule UNUSEDSIGNAL -file "*/decoder_control.sv" -match "*'run_wm1'*"
 lint_off -rule UNUSEDSIGNAL -file "*/decoder_control.sv" -match "*'write_w4'*"
 lint_off -rule UNUSEDSIGNAL -file "*/decoder_output.sv" -match "*'read_s3'*"

@@ -32,6 +32,7 @@ module decoder_check_unit (
   input  logic       first_s9,
   input  logic       last_s9,
   input  logic [4:0] position_s9,
+  input  logic       state_take_wm1,
 
   // check state of the layer in write-back
   output logic [14:0] state_w0,
@@ -164,18 +165,32 @@ module decoder_check_unit (
   end
 
   // ---------------------------------------------------------------------------
-  // write-back state, held for the layer's write-back
+  // write-back state, kept for the layer's write-back
   // ---------------------------------------------------------------------------
+  // A layer whose write-back is held behind a longer one keeps its result in
+  // the held registers until its own write-back starts. Without a hold the
+  // take comes with the layer's last search step and bypasses them.
+  logic [4:0] held_min1, held_min2, held_index;
+  logic       held_product, held_fail;
   logic [4:0] final_min1, final_min2, final_index;
   logic       final_product;
 
   always_ff @(posedge clk)
     if (last_s9) begin
-      final_min1    <= next_min1;
-      final_min2    <= next_min2;
-      final_index   <= next_index;
-      final_product <= next_product;
-      check_fail_w0 <= next_parity | next_erased;
+      held_min1    <= next_min1;
+      held_min2    <= next_min2;
+      held_index   <= next_index;
+      held_product <= next_product;
+      held_fail    <= next_parity | next_erased;
+    end
+
+  always_ff @(posedge clk)
+    if (state_take_wm1) begin
+      final_min1    <= last_s9 ? next_min1 : held_min1;
+      final_min2    <= last_s9 ? next_min2 : held_min2;
+      final_index   <= last_s9 ? next_index : held_index;
+      final_product <= last_s9 ? next_product : held_product;
+      check_fail_w0 <= last_s9 ? next_parity | next_erased : held_fail;
     end
 
   assign state_w0 = {final_min2, final_min1, final_index};

@@ -3,11 +3,10 @@
 // Job contexts, layer sequencer, write-back and stop decisions
 // ============================================================================
 
-module decoder_control
-  import code_r56_pkg::ROWS;
-  import code_r56_pkg::ROW_WEIGHT;
-#(
-  parameter int MAX_JOBS = 2
+module decoder_control #(
+  parameter  int MAX_JOBS           = 2,
+  localparam int SLOT_BITS          = MAX_JOBS > 1 ? $clog2(MAX_JOBS) : 1,
+  localparam int STATE_ADDRESS_BITS = SLOT_BITS + 3
 ) (
   input  logic         clk,
   input  logic         reset,
@@ -20,6 +19,7 @@ module decoder_control
   input  logic [4:0]   job_slot_a,
   input  logic [4:0]   job_slot_b,
   input  logic [3:0]   job_iter_limit,
+  input  logic         job_code,
   input  logic         abort_valid,
   input  logic [7:0]   abort_tag,
 
@@ -37,16 +37,18 @@ module decoder_control
   output logic [8:0]   sign_read_address_s4,
   output logic         state_load_s4,
   output logic         state_clear_s4,
-  output logic [3:0]   state_read_address_s4,
+  output logic [STATE_ADDRESS_BITS-1:0] state_read_address_s4,
   output logic [4:0]   position_s5,
   output logic         first_s8,
   output logic         last_s8,
   output logic [4:0]   position_s8,
 
   // datapath, write side
+  output logic [4:0]   fifo_distance_wm3,
+  output logic         state_take_wm2,
   output logic [4:0]   position_wm1,
   output logic         state_write_wm1,
-  output logic [3:0]   state_write_address_wm1,
+  output logic [STATE_ADDRESS_BITS-1:0] state_write_address_wm1,
   output logic         posterior_write_w2,
   output logic [8:0]   posterior_write_address_w2,
   output logic         sign_write_w2,
@@ -57,17 +59,27 @@ module decoder_control
   input  logic         sign_change_w4,
 
   // code store
-  output logic [1:0]   read_layer,
+  output logic         read_code,
+  output logic [2:0]   read_layer,
   output logic [4:0]   read_position,
   input  logic [4:0]   read_column,
+  input  logic [6:0]   read_edge,
   input  logic         first_read,
   input  logic [6:0]   channel_rotation,
   input  logic [6:0]   memory_rotation,
-  output logic [1:0]   write_layer,
+  output logic         write_code,
+  output logic [2:0]   write_layer,
   output logic [4:0]   write_position,
   input  logic [4:0]   write_column,
-  output logic [1:0]   stall_layer,
+  input  logic [6:0]   write_edge,
+  output logic         phase_code,
+  output logic [2:0]   phase_layer,
+  input  logic [4:0]   phase_weight,
+  output logic         stall_code,
+  output logic [2:0]   stall_layer,
   input  logic [4:0]   stall,
+  input  logic [1:0][2:0] last_layer,
+  input  logic [1:0][4:0] last_info_column,
 
   // finished jobs to the output unit
   output logic         finish_valid,
@@ -76,6 +88,8 @@ module decoder_control
   output logic         finish_success,
   output logic         finish_aborted,
   output logic [3:0]   finish_iterations,
+  output logic         finish_code,
+  output logic [4:0]   finish_last_column,
   input  logic         finish_take,
   input  logic         done_sent,
   input  logic [1:0]   done_sent_context,
@@ -83,9 +97,9 @@ module decoder_control
   input  logic [1:0]   release_context
 );
 
-  localparam int CONTEXTS      = 4;
-  localparam int LAST_LAYER    = ROWS - 1;
-  localparam int LAST_POSITION = ROW_WEIGHT - 1;
+  localparam int CONTEXTS = 4;
+
+  typedef logic [SLOT_BITS-1:0] job_slot_t;
 
   typedef enum logic [1:0] {
     CONTEXT_FREE,
@@ -103,7 +117,9 @@ module decoder_control
   logic [4:0]     slot_a [CONTEXTS];
   logic [4:0]     slot_b [CONTEXTS];
   logic [3:0]     limit [CONTEXTS];
-  logic [1:0]     next_layer [CONTEXTS];
+  logic           code [CONTEXTS];
+  job_slot_t      job_slot [CONTEXTS];
+  logic [2:0]     next_layer [CONTEXTS];
   logic [3:0]     next_iteration [CONTEXTS];
   logic           reads_done [CONTEXTS];
   logic           undecided [CONTEXTS];
@@ -118,22 +134,32 @@ module decoder_control
   // ---------------------------------------------------------------------------
   // job acceptance
   // ---------------------------------------------------------------------------
+  // Check state is kept per job in flight rather than per context. A job
+  // takes the lowest check-state slot that no other job in flight holds.
   logic       free_found;
   logic [1:0] free_context;
   int         in_flight;
+  job_slot_t  free_slot;
 
   always_comb begin
+    logic [(1 << SLOT_BITS)-1:0] slot_used;
     free_found   = 1'b0;
     free_context = '0;
     in_flight    = 0;
+    slot_used    = '0;
     for (int c = CONTEXTS - 1; c >= 0; c--)
       if (state[c] == CONTEXT_FREE) begin
         free_found   = 1'b1;
         free_context = 2'(c);
       end
     for (int c = 0; c < CONTEXTS; c++)
-      if (state[c] == CONTEXT_RUN || (state[c] == CONTEXT_FINISHED && !reported[c]))
-        in_flight = in_flight + 1;
+      if (state[c] == CONTEXT_RUN || (state[c] == CONTEXT_FINISHED && !reported[c])) begin
+        in_flight           = in_flight + 1;
+        slot_used[job_slot[c]] = 1'b1;
+      end
+    free_slot = '0;
+    for (int s = MAX_JOBS - 1; s >= 0; s--)
+      if (!slot_used[s]) free_slot = SLOT_BITS'(s);
   end
 
   // job_ready is registered to keep the scheduler's handshake out of the
@@ -153,24 +179,32 @@ module decoder_control
   // ---------------------------------------------------------------------------
   logic       valid_s0;
   logic [1:0] context_s0;
-  logic [1:0] layer_s0;
+  logic       code_s0;
+  job_slot_t  slot_s0;
+  logic [2:0] layer_s0;
   logic [4:0] position_s0;
+  logic [4:0] last_position_s0;
+  logic [4:0] hold_s0;
   logic [3:0] iteration_s0;
   logic       generation_s0;
   logic       last_read;
   logic       continue_phase;
+  logic       start_phase;
   logic       pick_found;
   logic [1:0] pick_context;
   logic       next_found;
   logic [1:0] next_context;
-  logic [1:0] next_phase_layer;
+  logic       next_code;
+  job_slot_t  next_slot;
+  logic [2:0] next_phase_layer;
   logic [3:0] next_phase_iteration;
   logic       next_generation;
   logic [1:0] previous_pick;
   logic [4:0] stall_s0;
 
-  assign last_read      = valid_s0 && position_s0 == 5'(LAST_POSITION);
+  assign last_read      = valid_s0 && position_s0 == last_position_s0;
   assign continue_phase = valid_s0 && !last_read && state[context_s0] == CONTEXT_RUN;
+  assign start_phase    = !continue_phase && next_found && !(valid_s0 && context_s0 == next_context);
 
   // The next phase is chosen one cycle ahead and held in a register, so a
   // context qualifies when it may start two cycles later. Round robin from the
@@ -184,7 +218,7 @@ module decoder_control
       logic [1:0] c;
       c = previous_pick + 2'(k);
       if (state[c] == CONTEXT_RUN && !reads_done[c] && ready_in[c] <= 5'd2 &&
-          !(undecided[c] && next_layer[c] != 2'd0) &&
+          !(undecided[c] && next_layer[c] != 3'd0) &&
           !(valid_s0 && context_s0 == c)) begin
         pick_found   = 1'b1;
         pick_context = c;
@@ -195,30 +229,69 @@ module decoder_control
   always_ff @(posedge clk) begin
     next_found           <= pick_found && !reset;
     next_context         <= pick_context;
+    next_code            <= code[pick_context];
+    next_slot            <= job_slot[pick_context];
     next_phase_layer     <= next_layer[pick_context];
     next_phase_iteration <= next_iteration[pick_context];
     next_generation      <= generation[pick_context];
   end
 
+  // Write-back hold. The write-back of a phase of weight d would begin
+  // LOOP_LATENCY cycles after its last read and take d cycles, so a phase
+  // shorter than the one before it would meet the earlier write-back. Its
+  // write-back is held until the earlier one has ended, and its stall grows
+  // by the same amount. backlog counts the cycles, seen from stage 0, until
+  // the last write-back booked so far has ended, and backlog_previous the
+  // same without the phase in stage 0. A phase cut short never writes back,
+  // so its booking is dropped, which keeps every hold at 20 - d or less.
+  logic [5:0] backlog;
+  logic [5:0] backlog_previous;
+  logic [5:0] backlog_now;
+  logic [5:0] backlog_ahead;
+  logic [5:0] previous_ahead;
+  logic       cut_phase;
+  logic [4:0] hold_next;
+
+  assign phase_code     = next_code;
+  assign phase_layer    = next_phase_layer;
+  assign cut_phase      = valid_s0 && !last_read && state[context_s0] != CONTEXT_RUN;
+  assign backlog_now    = cut_phase ? backlog_previous : backlog;
+  assign backlog_ahead  = backlog_now == 6'd0 ? 6'd0 : backlog_now - 6'd1;
+  assign previous_ahead = backlog_previous == 6'd0 ? 6'd0 : backlog_previous - 6'd1;
+  assign hold_next      = backlog_ahead > 6'(phase_weight) ? 5'(backlog_ahead - 6'(phase_weight)) : 5'd0;
+
+  assign stall_code  = code_s0;
   assign stall_layer = layer_s0;
   assign stall_s0    = stall;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      valid_s0      <= 1'b0;
-      previous_pick <= '0;
-    end else if (continue_phase) begin
-      position_s0 <= position_s0 + 5'd1;
-    end else if (next_found && !(valid_s0 && context_s0 == next_context)) begin
-      valid_s0      <= 1'b1;
-      context_s0    <= next_context;
-      layer_s0      <= next_phase_layer;
-      position_s0   <= '0;
-      iteration_s0  <= next_phase_iteration;
-      generation_s0 <= next_generation;
-      previous_pick <= next_context;
+      valid_s0         <= 1'b0;
+      previous_pick    <= '0;
+      backlog          <= '0;
+      backlog_previous <= '0;
     end else begin
-      valid_s0 <= 1'b0;
+      backlog          <= backlog_ahead;
+      backlog_previous <= previous_ahead;
+      if (continue_phase) begin
+        position_s0 <= position_s0 + 5'd1;
+      end else if (start_phase) begin
+        valid_s0         <= 1'b1;
+        context_s0       <= next_context;
+        code_s0          <= next_code;
+        slot_s0          <= next_slot;
+        layer_s0         <= next_phase_layer;
+        position_s0      <= '0;
+        last_position_s0 <= phase_weight - 5'd1;
+        hold_s0          <= hold_next;
+        iteration_s0     <= next_phase_iteration;
+        generation_s0    <= next_generation;
+        previous_pick    <= next_context;
+        backlog          <= {phase_weight, 1'b0} + 6'(hold_next);
+        backlog_previous <= backlog_ahead;
+      end else begin
+        valid_s0 <= 1'b0;
+      end
     end
   end
 
@@ -226,8 +299,12 @@ module decoder_control
   // stage 1, code store lookup and channel read
   // ---------------------------------------------------------------------------
   logic       valid_s1, first_s1, last_s1, first_iteration_s1, channel_select_s1;
-  logic [1:0] context_s1, layer_s1;
-  logic [4:0] position_s1, column_s1;
+  logic [1:0] context_s1;
+  logic       code_s1;
+  job_slot_t  slot_s1;
+  logic [2:0] layer_s1;
+  logic [4:0] position_s1, last_position_s1, column_s1, hold_s1;
+  logic [6:0] edge_s1;
   logic [3:0] iteration_s1;
   logic       generation_s1;
   logic [6:0] rotation_s1;
@@ -236,6 +313,7 @@ module decoder_control
   logic [6:0] channel_rotation_s0, memory_rotation_s0;
   logic       channel_select_s0;
 
+  assign read_code           = code_s0;
   assign read_layer          = layer_s0;
   assign read_position       = position_s0;
   assign column_s0           = read_column;
@@ -248,14 +326,19 @@ module decoder_control
   always_ff @(posedge clk) begin
     valid_s1           <= valid_s0 && !reset;
     context_s1         <= context_s0;
+    code_s1            <= code_s0;
+    slot_s1            <= slot_s0;
     layer_s1           <= layer_s0;
     position_s1        <= position_s0;
+    last_position_s1   <= last_position_s0;
+    hold_s1            <= hold_s0;
     iteration_s1       <= iteration_s0;
     generation_s1      <= generation_s0;
     first_s1           <= position_s0 == 5'd0;
     last_s1            <= last_read;
     first_iteration_s1 <= iteration_s0 == 4'd1;
     column_s1          <= column_s0;
+    edge_s1            <= read_edge;
     channel_select_s1  <= channel_select_s0;
     rotation_s1        <= channel_select_s0 ? channel_rotation_s0 : memory_rotation_s0;
   end
@@ -285,9 +368,14 @@ module decoder_control
     logic       first_iteration;
     logic       channel_select;
     logic [1:0] context_id;
-    logic [1:0] layer;
+    logic       code;
+    job_slot_t  slot;
+    logic [2:0] layer;
     logic [4:0] position;
+    logic [4:0] last_position;
+    logic [4:0] hold;
     logic [4:0] column;
+    logic [6:0] edge_index;
     logic [3:0] iteration;
     logic       generation;
     logic [6:0] rotation;
@@ -304,9 +392,14 @@ module decoder_control
     read_s2.first_iteration <= first_iteration_s1;
     read_s2.channel_select  <= channel_select_s1;
     read_s2.context_id      <= context_s1;
+    read_s2.code            <= code_s1;
+    read_s2.slot            <= slot_s1;
     read_s2.layer           <= layer_s1;
     read_s2.position        <= position_s1;
+    read_s2.last_position   <= last_position_s1;
+    read_s2.hold            <= hold_s1;
     read_s2.column          <= column_s1;
+    read_s2.edge_index      <= edge_s1;
     read_s2.iteration       <= iteration_s1;
     read_s2.generation      <= generation_s1;
     read_s2.rotation        <= rotation_s1;
@@ -327,66 +420,159 @@ module decoder_control
   assign posterior_read_address_s2 = {2'b00, read_s2.context_id, read_s2.column};
   assign channel_select_s3         = read_s3.channel_select;
   assign rotation_s4               = read_s4.rotation;
-  assign sign_read_address_s4      = {read_s4.context_id, read_s4.layer, read_s4.position};
+  assign sign_read_address_s4      = {read_s4.context_id, read_s4.edge_index};
   assign state_load_s4             = read_s4.valid && read_s4.first;
   assign state_clear_s4            = read_s4.valid && read_s4.first && read_s4.first_iteration;
-  assign state_read_address_s4     = {read_s4.context_id, read_s4.layer};
+  assign state_read_address_s4     = {read_s4.slot, read_s4.layer};
   assign position_s5               = read_s5.position;
   assign first_s8                  = read_s8.first;
   assign last_s8                   = read_s8.valid && read_s8.last;
   assign position_s8               = read_s8.position;
 
   // ---------------------------------------------------------------------------
-  // commit and write-back run
+  // write-back schedule
   // ---------------------------------------------------------------------------
-  // A phase's write-back runs only if its context is still running the same
-  // job. A speculative phase of the next iteration reaches this point after
-  // the stop decision of the previous one, so a stopped job writes nothing.
-  logic       commit_s8;
-  logic       run_valid_wm1;
-  logic [1:0] run_context_wm1, run_layer_wm1;
-  logic [4:0] run_position_wm1;
-  logic [3:0] run_iteration_wm1;
-  logic       run_generation_wm1;
+  // A phase's write-back run is launched when its last position reaches s6,
+  // or that many cycles later as the phase's hold, and its first position is
+  // at wm3 in the next cycle, where the layer-loop FIFO read address is
+  // formed. A held phase waits in a single register. It leaves before the
+  // next phase's last position reaches s6, because a hold is never longer
+  // than six cycles and a phase never shorter than 14.
+  typedef struct packed {
+    logic [1:0] context_id;
+    logic       code;
+    job_slot_t  slot;
+    logic [2:0] layer;
+    logic [4:0] last_position;
+    logic [4:0] distance;
+    logic       final_layer;
+    logic [3:0] iteration;
+    logic       generation;
+  } run_t;
 
-  assign commit_s8 = last_s8 && state[read_s8.context_id] == CONTEXT_RUN &&
-                     generation[read_s8.context_id] == read_s8.generation;
+  run_t       phase_run_s6;
+  logic       phase_end_s6;
+  logic       pending_valid;
+  logic [4:0] pending_wait;
+  run_t       pending_run;
+  logic       launch;
+  run_t       launch_run;
+
+  assign phase_end_s6 = read_s6.valid && read_s6.last;
+
+  assign phase_run_s6.context_id    = read_s6.context_id;
+  assign phase_run_s6.code          = read_s6.code;
+  assign phase_run_s6.slot          = read_s6.slot;
+  assign phase_run_s6.layer         = read_s6.layer;
+  assign phase_run_s6.last_position = read_s6.last_position;
+  assign phase_run_s6.distance      = read_s6.last_position + 5'd1 + read_s6.hold;
+  assign phase_run_s6.final_layer   = read_s6.layer == last_layer[read_s6.code];
+  assign phase_run_s6.iteration     = read_s6.iteration;
+  assign phase_run_s6.generation    = read_s6.generation;
+
+  assign launch     = (phase_end_s6 && read_s6.hold == 5'd0) || (pending_valid && pending_wait == 5'd1);
+  assign launch_run = pending_valid ? pending_run : phase_run_s6;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      run_valid_wm1 <= 1'b0;
-    end else if (commit_s8) begin
-      run_valid_wm1      <= 1'b1;
-      run_context_wm1    <= read_s8.context_id;
-      run_layer_wm1      <= read_s8.layer;
-      run_position_wm1   <= '0;
-      run_iteration_wm1  <= read_s8.iteration;
-      run_generation_wm1 <= read_s8.generation;
-    end else if (run_valid_wm1 && run_position_wm1 != 5'(LAST_POSITION)) begin
-      run_position_wm1 <= run_position_wm1 + 5'd1;
-    end else begin
-      run_valid_wm1 <= 1'b0;
+      pending_valid <= 1'b0;
+    end else if (phase_end_s6 && read_s6.hold != 5'd0) begin
+      pending_valid <= 1'b1;
+      pending_wait  <= read_s6.hold;
+      pending_run   <= phase_run_s6;
+    end else if (pending_valid) begin
+      pending_valid <= pending_wait != 5'd1;
+      pending_wait  <= pending_wait - 5'd1;
     end
+  end
+
+  logic       run_valid_wm3;
+  run_t       run_wm3;
+  logic [4:0] run_position_wm3;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      run_valid_wm3 <= 1'b0;
+    end else if (launch) begin
+      run_valid_wm3    <= 1'b1;
+      run_wm3          <= launch_run;
+      run_position_wm3 <= '0;
+    end else if (run_valid_wm3 && run_position_wm3 != run_wm3.last_position) begin
+      run_position_wm3 <= run_position_wm3 + 5'd1;
+    end else begin
+      run_valid_wm3 <= 1'b0;
+    end
+  end
+
+  assign fifo_distance_wm3 = run_wm3.distance;
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    assert (reset || !launch || !run_valid_wm3 || run_position_wm3 == run_wm3.last_position)
+      else $error("decoder_control: write-back launched over a running one");
+    assert (reset || !(phase_end_s6 && read_s6.hold != 5'd0) || !pending_valid)
+      else $error("decoder_control: write-back held over a held one");
+  end
+`endif
+
+  // ---------------------------------------------------------------------------
+  // commit
+  // ---------------------------------------------------------------------------
+  // A run writes only if its context is still running the same job when its
+  // first position reaches wm2, which is when the phase's last position is
+  // in s8 for a phase without hold. A speculative phase of the next
+  // iteration reaches this point after the stop decision of the previous
+  // one, so a stopped job writes nothing.
+  logic       run_valid_wm2;
+  run_t       run_wm2;
+  logic [4:0] run_position_wm2;
+  logic       commit_wm2;
+  logic       run_committed;
+
+  always_ff @(posedge clk) begin
+    run_valid_wm2    <= run_valid_wm3 && !reset;
+    run_wm2          <= run_wm3;
+    run_position_wm2 <= run_position_wm3;
+  end
+
+  assign commit_wm2 = run_valid_wm2 &&
+                      (run_position_wm2 == 5'd0 ? state[run_wm2.context_id] == CONTEXT_RUN &&
+                                                  generation[run_wm2.context_id] == run_wm2.generation
+                                                : run_committed);
+
+  always_ff @(posedge clk) run_committed <= commit_wm2;
+
+  assign state_take_wm2 = commit_wm2 && run_position_wm2 == 5'd0;
+
+  logic       run_valid_wm1;
+  run_t       run_wm1;
+  logic [4:0] run_position_wm1;
+
+  always_ff @(posedge clk) begin
+    run_valid_wm1    <= commit_wm2 && !reset;
+    run_wm1          <= run_wm2;
+    run_position_wm1 <= run_position_wm2;
   end
 
   assign position_wm1            = run_position_wm1;
   assign state_write_wm1         = run_valid_wm1 && run_position_wm1 == 5'd0;
-  assign state_write_address_wm1 = {run_context_wm1, run_layer_wm1};
+  assign state_write_address_wm1 = {run_wm1.slot, run_wm1.layer};
 
-  logic [4:0] run_column_wm1;
-
-  assign write_layer    = run_layer_wm1;
+  assign write_code     = run_wm1.code;
+  assign write_layer    = run_wm1.layer;
   assign write_position = run_position_wm1;
-  assign run_column_wm1 = write_column;
 
+  // ---------------------------------------------------------------------------
+  // write-back
+  // ---------------------------------------------------------------------------
   typedef struct packed {
     logic       valid;
     logic       first;
     logic       last;
+    logic       final_layer;
     logic [1:0] context_id;
-    logic [1:0] layer;
-    logic [4:0] position;
     logic [4:0] column;
+    logic [6:0] edge_index;
     logic [3:0] iteration;
     logic       generation;
   } write_stage_t;
@@ -394,15 +580,15 @@ module decoder_control
   write_stage_t write_w0, write_w1, write_w2, write_w3, write_w4;
 
   always_ff @(posedge clk) begin
-    write_w0.valid      <= run_valid_wm1 && !reset;
-    write_w0.first      <= run_position_wm1 == 5'd0;
-    write_w0.last       <= run_position_wm1 == 5'(LAST_POSITION);
-    write_w0.context_id <= run_context_wm1;
-    write_w0.layer      <= run_layer_wm1;
-    write_w0.position   <= run_position_wm1;
-    write_w0.column     <= run_column_wm1;
-    write_w0.iteration  <= run_iteration_wm1;
-    write_w0.generation <= run_generation_wm1;
+    write_w0.valid       <= run_valid_wm1 && !reset;
+    write_w0.first       <= run_position_wm1 == 5'd0;
+    write_w0.last        <= run_position_wm1 == run_wm1.last_position;
+    write_w0.final_layer <= run_wm1.final_layer;
+    write_w0.context_id  <= run_wm1.context_id;
+    write_w0.column      <= write_column;
+    write_w0.edge_index  <= write_edge;
+    write_w0.iteration   <= run_wm1.iteration;
+    write_w0.generation  <= run_wm1.generation;
     write_w1       <= write_w0;
     write_w1.valid <= write_w0.valid && !reset;
     write_w2       <= write_w1;
@@ -413,11 +599,12 @@ module decoder_control
     write_w4.valid <= write_w3.valid && !reset;
   end
 
+  // Hard decisions of parity columns are stored too and never read.
   assign posterior_write_w2             = write_w2.valid;
   assign posterior_write_address_w2     = {2'b00, write_w2.context_id, write_w2.column};
   assign sign_write_w2                  = write_w2.valid;
-  assign sign_write_address_w2          = {write_w2.context_id, write_w2.layer, write_w2.position};
-  assign hard_decision_write_w2         = write_w2.valid && write_w2.column < 5'd20;
+  assign sign_write_address_w2          = {write_w2.context_id, write_w2.edge_index};
+  assign hard_decision_write_w2         = write_w2.valid;
   assign hard_decision_write_address_w2 = {2'b00, write_w2.context_id, write_w2.column};
 
   // ---------------------------------------------------------------------------
@@ -427,7 +614,8 @@ module decoder_control
   logic       run_fail_next;
   logic       event_valid;
   logic       event_ok;
-  logic [1:0] event_context, event_layer;
+  logic       event_final_layer;
+  logic [1:0] event_context;
   logic [3:0] event_iteration;
   logic       event_generation;
 
@@ -435,12 +623,12 @@ module decoder_control
 
   always_ff @(posedge clk) begin
     if (write_w4.valid) run_fail <= run_fail_next;
-    event_valid      <= !reset && write_w4.valid && write_w4.last;
-    event_ok         <= !run_fail_next;
-    event_context    <= write_w4.context_id;
-    event_layer      <= write_w4.layer;
-    event_iteration  <= write_w4.iteration;
-    event_generation <= write_w4.generation;
+    event_valid       <= !reset && write_w4.valid && write_w4.last;
+    event_ok          <= !run_fail_next;
+    event_final_layer <= write_w4.final_layer;
+    event_context     <= write_w4.context_id;
+    event_iteration   <= write_w4.iteration;
+    event_generation  <= write_w4.generation;
   end
 
   // ---------------------------------------------------------------------------
@@ -456,14 +644,20 @@ module decoder_control
       end
   end
 
-  assign finish_tag        = tag[finish_context];
-  assign finish_success    = success[finish_context];
-  assign finish_aborted    = aborted[finish_context];
-  assign finish_iterations = iterations[finish_context];
+  assign finish_tag         = tag[finish_context];
+  assign finish_success     = success[finish_context];
+  assign finish_aborted     = aborted[finish_context];
+  assign finish_iterations  = iterations[finish_context];
+  assign finish_code        = code[finish_context];
+  assign finish_last_column = last_info_column[code[finish_context]];
 
   // ---------------------------------------------------------------------------
   // context updates
   // ---------------------------------------------------------------------------
+  logic phase_last_layer;
+
+  assign phase_last_layer = layer_s0 == last_layer[code_s0];
+
   always_ff @(posedge clk) begin
     for (int c = 0; c < CONTEXTS; c++) begin
       logic own_event;
@@ -477,9 +671,9 @@ module decoder_control
 
       // end of a phase
       if (own_phase_end) begin
-        ready_in[c]   <= stall_s0;
-        next_layer[c] <= (layer_s0 == 2'(LAST_LAYER)) ? 2'd0 : layer_s0 + 2'd1;
-        if (layer_s0 == 2'(LAST_LAYER)) begin
+        ready_in[c]   <= stall_s0 + hold_s0;
+        next_layer[c] <= phase_last_layer ? 3'd0 : layer_s0 + 3'd1;
+        if (phase_last_layer) begin
           next_iteration[c] <= iteration_s0 + 4'd1;
           if (iteration_s0 >= limit[c])
             reads_done[c] <= 1'b1;
@@ -489,11 +683,11 @@ module decoder_control
       end
 
       // phase results, then an abort unless the job finishes in this cycle
-      finishing = own_event && event_layer == 2'(LAST_LAYER) &&
+      finishing = own_event && event_final_layer &&
                   ((clean[c] && event_ok) || event_iteration >= limit[c]);
 
       if (own_event) begin
-        if (event_layer != 2'(LAST_LAYER)) begin
+        if (!event_final_layer) begin
           clean[c] <= clean[c] & event_ok;
         end else begin
           clean[c]      <= 1'b1;
@@ -526,6 +720,8 @@ module decoder_control
         slot_a[c]         <= job_slot_a;
         slot_b[c]         <= job_slot_b;
         limit[c]          <= (job_iter_limit == 4'd0) ? 4'd1 : job_iter_limit;
+        code[c]           <= job_code;
+        job_slot[c]       <= free_slot;
         next_layer[c]     <= '0;
         next_iteration[c] <= 4'd1;
         reads_done[c]     <= 1'b0;

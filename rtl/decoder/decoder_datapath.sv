@@ -8,7 +8,8 @@
 // merge them back into single high-fanout nets.
 
 module decoder_datapath #(
-  parameter int GROUPS = 12
+  parameter int GROUPS             = 12,
+  parameter int STATE_ADDRESS_BITS = 4
 ) (
   input  logic         clk,
   input  logic         reset,
@@ -21,16 +22,18 @@ module decoder_datapath #(
   input  logic [8:0]   sign_read_address_s4,
   input  logic         state_load_s4,
   input  logic         state_clear_s4,
-  input  logic [3:0]   state_read_address_s4,
+  input  logic [STATE_ADDRESS_BITS-1:0] state_read_address_s4,
   input  logic [4:0]   position_s5,
   input  logic         first_s8,
   input  logic         last_s8,
   input  logic [4:0]   position_s8,
 
   // write side
+  input  logic [4:0]   fifo_distance_wm3,
+  input  logic         state_take_wm2,
   input  logic [4:0]   position_wm1,
   input  logic         state_write_wm1,
-  input  logic [3:0]   state_write_address_wm1,
+  input  logic [STATE_ADDRESS_BITS-1:0] state_write_address_wm1,
   input  logic         posterior_write_w2,
   input  logic [8:0]   posterior_write_address_w2,
   input  logic         sign_write_w2,
@@ -41,8 +44,9 @@ module decoder_datapath #(
   output logic         sign_change_w4
 );
 
-  localparam int Z          = 96;
-  localparam int GROUP_SIZE = Z / GROUPS;
+  localparam int Z           = 96;
+  localparam int GROUP_SIZE  = Z / GROUPS;
+  localparam int STATE_WORDS = 1 << STATE_ADDRESS_BITS;
 
   // ---------------------------------------------------------------------------
   // per-group control copies
@@ -54,14 +58,15 @@ module decoder_datapath #(
   logic [GROUPS-1:0]      state_load_s5;
   logic [GROUPS-1:0]      state_clear_s5;
   logic [GROUPS-1:0]      state_clear_s6;
-  logic [GROUPS-1:0][3:0] state_read_address_s5;
+  logic [GROUPS-1:0][STATE_ADDRESS_BITS-1:0] state_read_address_s5;
   logic [GROUPS-1:0][4:0] position_s6;
   logic [GROUPS-1:0]      first_s9;
   logic [GROUPS-1:0]      last_s9;
   logic [GROUPS-1:0][4:0] position_s9;
+  logic [GROUPS-1:0]      state_take_wm1;
   logic [GROUPS-1:0][4:0] position_w0;
   logic [GROUPS-1:0]      state_write_w0;
-  logic [GROUPS-1:0][3:0] state_write_address_w0;
+  logic [GROUPS-1:0][STATE_ADDRESS_BITS-1:0] state_write_address_w0;
 
   for (genvar g = 0; g < GROUPS; g++) begin : copy
     (* keep *) always_ff @(posedge clk) begin
@@ -77,6 +82,7 @@ module decoder_datapath #(
       first_s9[g]               <= first_s8;
       last_s9[g]                <= last_s8;
       position_s9[g]            <= position_s8;
+      state_take_wm1[g]         <= state_take_wm2;
       position_w0[g]            <= position_wm1;
       state_write_w0[g]         <= state_write_wm1;
       state_write_address_w0[g] <= state_write_address_wm1;
@@ -132,7 +138,7 @@ module decoder_datapath #(
   always_ff @(posedge clk) rotated_s7 <= rotated;
 
   // ---------------------------------------------------------------------------
-  // message signs, one 96-bit word per context, layer and position
+  // message signs, one 96-bit word per context and edge of the iteration
   // ---------------------------------------------------------------------------
   logic [Z-1:0] message_sign_w2;
   logic [Z-1:0] old_sign_s6;
@@ -147,13 +153,13 @@ module decoder_datapath #(
   );
 
   // ---------------------------------------------------------------------------
-  // check state per context and layer, distributed RAM per group
+  // check state per job in flight and layer, distributed RAM per group
   // ---------------------------------------------------------------------------
   logic [Z-1:0][14:0] state_w0;
   logic [Z-1:0][14:0] old_state_s6;
 
   for (genvar g = 0; g < GROUPS; g++) begin : state_store
-    logic [GROUP_SIZE*15-1:0] memory [16];
+    logic [GROUP_SIZE*15-1:0] memory [STATE_WORDS];
     logic [GROUP_SIZE*15-1:0] write_word;
     logic [GROUP_SIZE*15-1:0] read_word;
 
@@ -178,7 +184,6 @@ module decoder_datapath #(
   // layer-loop FIFO, T and the sign of Q from read to write-back
   // ---------------------------------------------------------------------------
   localparam int FIFO_WIDTH = Z * 9;
-  localparam int ROW_WEIGHT = code_r56_pkg::ROW_WEIGHT;
 
   logic [8:0]            fifo_write_address;
   logic [8:0]            fifo_read_address;
@@ -186,14 +191,15 @@ module decoder_datapath #(
   logic [FIFO_WIDTH-1:0] fifo_read_data;
   logic [FIFO_WIDTH-1:0] fifo_read_data_w1;
 
-  // A column written in cycle t is read back from cycle t + ROW_WEIGHT - 1 and
+  // A column written in cycle t is read back from cycle t + distance - 1,
+  // where the distance is the phase's weight plus its write-back hold, and
   // reaches stage w1 of its write-back through one fabric register. The
   // register takes the long route from the FIFO blocks to the check units
   // out of the write-back arithmetic. The read address is registered too,
   // because its blocks span the die.
   always_ff @(posedge clk) begin
     fifo_write_address <= reset ? 9'd0 : fifo_write_address + 9'd1;
-    fifo_read_address  <= reset ? 9'(2 - ROW_WEIGHT) : fifo_write_address - 9'(ROW_WEIGHT - 2);
+    fifo_read_address  <= reset ? 9'd0 : fifo_write_address + 9'd2 - 9'(fifo_distance_wm3);
   end
 
   decoder_ram #(.WIDTH (FIFO_WIDTH)) layer_fifo (
@@ -234,6 +240,7 @@ module decoder_datapath #(
       .first_s9              (first_s9[G]),
       .last_s9               (last_s9[G]),
       .position_s9           (position_s9[G]),
+      .state_take_wm1        (state_take_wm1[G]),
       .state_w0              (state_w0[i]),
       .check_fail_w0         (check_fail_w0[i]),
       .position_w0           (position_w0[G]),

@@ -4,8 +4,9 @@
 // ============================================================================
 
 // Hard decisions are captured at write-back in the rotation of the column's
-// last layer and rotated back to natural order on the way out. An aborted job
-// still gets its 20 hd_valid cycles, with zero bits.
+// last layer and rotated back to natural order on the way out. Every job is
+// read out over the information columns of its code, an aborted job too, with
+// zero bits.
 
 module decoder_output (
   input  logic        clk,
@@ -23,6 +24,8 @@ module decoder_output (
   input  logic        finish_success,
   input  logic        finish_aborted,
   input  logic [3:0]  finish_iterations,
+  input  logic        finish_code,
+  input  logic [4:0]  finish_last_column,
   output logic        finish_take,
   output logic        done_sent,
   output logic [1:0]  done_sent_context,
@@ -30,6 +33,7 @@ module decoder_output (
   output logic [1:0]  release_context,
 
   // code store
+  output logic        output_code,
   output logic [4:0]  output_column,
   input  logic [6:0]  output_rotation,
 
@@ -45,14 +49,15 @@ module decoder_output (
   output logic [95:0] hd_bits
 );
 
-  localparam int INFO_COLUMNS = figurehead_pkg::INFO_COLUMNS;
-  localparam int GROUPS       = 4;
+  localparam int GROUPS = 4;
 
   typedef struct packed {
     logic       valid;
     logic       first;
     logic [1:0] context_id;
+    logic       code;
     logic [4:0] column;
+    logic [4:0] last_column;
     logic [7:0] tag;
     logic       success;
     logic       aborted;
@@ -68,29 +73,31 @@ module decoder_output (
   logic        busy;
 
   assign finish_take     = finish_valid && !busy && !reset;
-  assign release_valid   = read_s0.valid && read_s0.column == 5'(INFO_COLUMNS - 1);
+  assign release_valid   = read_s0.valid && read_s0.column == read_s0.last_column;
   assign release_context = read_s0.context_id;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      busy                 <= 1'b0;
-      read_s0.valid  <= 1'b0;
+      busy          <= 1'b0;
+      read_s0.valid <= 1'b0;
     end else if (finish_take) begin
-      busy                 <= 1'b1;
-      read_s0.valid      <= 1'b1;
-      read_s0.first      <= 1'b1;
-      read_s0.context_id <= finish_context;
-      read_s0.column     <= '0;
-      read_s0.tag        <= finish_tag;
-      read_s0.success    <= finish_success;
-      read_s0.aborted    <= finish_aborted;
-      read_s0.iterations <= finish_iterations;
-    end else if (read_s0.valid && read_s0.column != 5'(INFO_COLUMNS - 1)) begin
+      busy                <= 1'b1;
+      read_s0.valid       <= 1'b1;
+      read_s0.first       <= 1'b1;
+      read_s0.context_id  <= finish_context;
+      read_s0.code        <= finish_code;
+      read_s0.column      <= '0;
+      read_s0.last_column <= finish_last_column;
+      read_s0.tag         <= finish_tag;
+      read_s0.success     <= finish_success;
+      read_s0.aborted     <= finish_aborted;
+      read_s0.iterations  <= finish_iterations;
+    end else if (read_s0.valid && read_s0.column != read_s0.last_column) begin
       read_s0.first  <= 1'b0;
       read_s0.column <= read_s0.column + 5'd1;
     end else begin
-      busy                 <= 1'b0;
-      read_s0.valid  <= 1'b0;
+      busy          <= 1'b0;
+      read_s0.valid <= 1'b0;
     end
   end
 
@@ -129,6 +136,7 @@ module decoder_output (
   logic [95:0]               half_rotated_s3;
   logic [95:0]               rotated;
 
+  assign output_code   = read_s0.code;
   assign output_column = read_s0.column;
   assign rotation_s0   = output_rotation;
 

@@ -26,7 +26,7 @@ decoder-unit-build: $(DECODER_TB_BIN)
 
 $(DECODER_TB_BIN): $(DECODER_TB_RTL) $(DECODER_TB_SOURCES) tb/unit/decoder/reference.h $(DECODER_TB_MODEL_LIBS)
 	mkdir -p $(DECODER_TB_DIR)
-	verilator --cc --exe --build -j 0 --top-module ldpc_decoder -Wno-fatal -Wno-lint -Wno-style -MAKEFLAGS -s \
+	verilator --cc --exe --build -j 4 --assert --top-module ldpc_decoder -Wno-fatal -Wno-lint -Wno-style -MAKEFLAGS -s \
 	  $(DECODER_TB_VFLAGS) $(DECODER_TB_INCLUDE) --Mdir $(DECODER_TB_DIR) \
 	  -CFLAGS "-O2 -std=c++17 -I$(abspath tb/unit/decoder) $(DECODER_TB_MODEL_CFLAGS)" \
 	  $(if $(strip $(DECODER_TB_MODEL_LIBS)),-LDFLAGS "$(DECODER_TB_MODEL_LIBS)") \

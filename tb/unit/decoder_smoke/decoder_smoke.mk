@@ -5,7 +5,7 @@
 
 SMOKE_DIR := build/decoder/smoke_bench
 SMOKE_BIN := $(SMOKE_DIR)/Vldpc_decoder
-SMOKE_RTL := rtl/common/figurehead_pkg.sv rtl/decoder/code_r56_pkg.sv \
+SMOKE_RTL := rtl/common/figurehead_pkg.sv rtl/decoder/code_r56_pkg.sv rtl/decoder/code_r34_pkg.sv \
              $(filter-out %_pkg.sv,$(wildcard rtl/decoder/*.sv)) \
              sim/primitives/PDPW16KD.sv sim/primitives/DP16KD.sv
 SMOKE_MODEL := model/src/code.cpp model/src/decoder.cpp model/src/demapper.cpp
@@ -13,7 +13,8 @@ SMOKE_MODEL := model/src/code.cpp model/src/decoder.cpp model/src/demapper.cpp
 .PHONY: decoder-smoke-build decoder-smoke decoder-cycles
 
 decoder-smoke-build:
-	verilator --cc --exe --build -j 0 -O1 --top-module ldpc_decoder \
+	mkdir -p $(SMOKE_DIR)
+	verilator --cc --exe --build -j 4 -O1 --assert --top-module ldpc_decoder \
 	  -Wno-fatal -Wno-lint -Wno-style --Mdir $(SMOKE_DIR) \
 	  -CFLAGS "-O2 -std=c++17 -I$(abspath model/src)" \
 	  tb/unit/decoder_smoke/decoder_smoke.vlt $(SMOKE_RTL) \
