@@ -12,7 +12,7 @@ outdir=${OUTDIR:-build/decoder/ooc}
 synthdir=${SYNTH_DIR:-$outdir}
 speed=${SPEED:-8}
 seeds=${SEEDS:-"1 2 3 4"}
-dec_mhz=${DEC_MHZ:-100}
+dec_mhz=${DEC_MHZ:-88.9}
 netlists=nowidelut
 [ "${WIDELUT:-0}" = 1 ] && netlists="nowidelut widelut"
 
@@ -38,8 +38,8 @@ fi
 # ----------------------------------------------------------------------------
 # Place and route, one run at a time
 # ----------------------------------------------------------------------------
-# clk_dec is 75 MHz and aimed at 100, a third faster, to leave room for the
-# placement the decoder gets inside the full image.
+# clk_dec is 66.7 MHz and aimed at 88.9, a third faster, to leave room for
+# the placement the decoder gets inside the full image.
 mkdir -p "$outdir"
 cat > "$outdir/clock.py" <<PY
 ctx.addClock("clk", $dec_mhz)

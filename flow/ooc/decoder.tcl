@@ -18,6 +18,7 @@ source flow/cell_boxes.tcl
 read_slang --top ldpc_decoder {*}$cell_library \
   rtl/common/figurehead_pkg.sv \
   rtl/decoder/code_r56_pkg.sv \
+  rtl/decoder/code_r34_pkg.sv \
   rtl/decoder/decoder_ram.sv \
   rtl/decoder/decoder_code_store.sv \
   rtl/decoder/decoder_rotator.sv \

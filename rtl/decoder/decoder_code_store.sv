@@ -32,7 +32,7 @@ module decoder_code_store #(
   output logic [4:0] write_column,
   output logic [6:0] write_edge,
 
-  // weight of the next phase
+  // weight of a context's next phase
   input  logic       phase_code,
   input  logic [2:0] phase_layer,
   output logic [4:0] phase_weight,
@@ -49,6 +49,7 @@ module decoder_code_store #(
 
   // per-code constants
   output logic [1:0][2:0] last_layer,
+  output logic [1:0][4:0] first_weight,
   output logic [1:0][4:0] last_info_column
 );
 
@@ -255,6 +256,8 @@ module decoder_code_store #(
   localparam logic [CODES*8*5-1:0]      STALL_TABLE            = stall_table();
   localparam logic [CODES*32*7-1:0]     OUTPUT_ROTATION_TABLE  = output_rotation_table();
 
+  // The sequencer adds a write-back hold of up to MAX_WEIGHT - d cycles to a
+  // layer's stall in a 5-bit count.
   function automatic int long_stalls();
     int errors = 0;
     for (int code = 0; code < CODES; code++)
@@ -269,6 +272,7 @@ module decoder_code_store #(
 
   for (genvar code = 0; code < CODES; code++) begin : constants
     assign last_layer[code]       = 3'(layers_of(code) - 1);
+    assign first_weight[code]     = 5'(weight_of(code, 0));
     assign last_info_column[code] = 5'(info_columns_of(code) - 1);
   end
 

@@ -79,6 +79,7 @@ module decoder_control #(
   output logic [2:0]   stall_layer,
   input  logic [4:0]   stall,
   input  logic [1:0][2:0] last_layer,
+  input  logic [1:0][4:0] first_weight,
   input  logic [1:0][4:0] last_info_column,
 
   // finished jobs to the output unit
@@ -120,6 +121,7 @@ module decoder_control #(
   logic           code [CONTEXTS];
   job_slot_t      job_slot [CONTEXTS];
   logic [2:0]     next_layer [CONTEXTS];
+  logic [4:0]     next_weight [CONTEXTS];
   logic [3:0]     next_iteration [CONTEXTS];
   logic           reads_done [CONTEXTS];
   logic           undecided [CONTEXTS];
@@ -183,6 +185,7 @@ module decoder_control #(
   job_slot_t  slot_s0;
   logic [2:0] layer_s0;
   logic [4:0] position_s0;
+  logic [4:0] weight_s0;
   logic [4:0] last_position_s0;
   logic [4:0] hold_s0;
   logic [3:0] iteration_s0;
@@ -197,6 +200,7 @@ module decoder_control #(
   logic       next_code;
   job_slot_t  next_slot;
   logic [2:0] next_phase_layer;
+  logic [4:0] next_phase_weight;
   logic [3:0] next_phase_iteration;
   logic       next_generation;
   logic [1:0] previous_pick;
@@ -232,6 +236,7 @@ module decoder_control #(
     next_code            <= code[pick_context];
     next_slot            <= job_slot[pick_context];
     next_phase_layer     <= next_layer[pick_context];
+    next_phase_weight    <= next_weight[pick_context];
     next_phase_iteration <= next_iteration[pick_context];
     next_generation      <= generation[pick_context];
   end
@@ -244,21 +249,24 @@ module decoder_control #(
   // the last write-back booked so far has ended, and backlog_previous the
   // same without the phase in stage 0. A phase cut short never writes back,
   // so its booking is dropped, which keeps every hold at 20 - d or less.
+  //
+  // The booking is made in the cycle after the start, with the phase's first
+  // position in stage 0, to keep the arithmetic out of the start decision.
+  // hold_s0 is therefore valid from the second position on, and only the
+  // last position's copy is used.
   logic [5:0] backlog;
   logic [5:0] backlog_previous;
-  logic [5:0] backlog_now;
   logic [5:0] backlog_ahead;
   logic [5:0] previous_ahead;
+  logic [5:0] start_backlog;
+  logic       booking;
+  logic [5:0] longest;
   logic       cut_phase;
-  logic [4:0] hold_next;
 
-  assign phase_code     = next_code;
-  assign phase_layer    = next_phase_layer;
   assign cut_phase      = valid_s0 && !last_read && state[context_s0] != CONTEXT_RUN;
-  assign backlog_now    = cut_phase ? backlog_previous : backlog;
-  assign backlog_ahead  = backlog_now == 6'd0 ? 6'd0 : backlog_now - 6'd1;
+  assign backlog_ahead  = backlog == 6'd0 ? 6'd0 : backlog - 6'd1;
   assign previous_ahead = backlog_previous == 6'd0 ? 6'd0 : backlog_previous - 6'd1;
-  assign hold_next      = backlog_ahead > 6'(phase_weight) ? 5'(backlog_ahead - 6'(phase_weight)) : 5'd0;
+  assign longest        = start_backlog > 6'(weight_s0) ? start_backlog : 6'(weight_s0);
 
   assign stall_code  = code_s0;
   assign stall_layer = layer_s0;
@@ -270,9 +278,9 @@ module decoder_control #(
       previous_pick    <= '0;
       backlog          <= '0;
       backlog_previous <= '0;
+      booking          <= 1'b0;
     end else begin
-      backlog          <= backlog_ahead;
-      backlog_previous <= previous_ahead;
+      booking <= 1'b0;
       if (continue_phase) begin
         position_s0 <= position_s0 + 5'd1;
       end else if (start_phase) begin
@@ -282,15 +290,30 @@ module decoder_control #(
         slot_s0          <= next_slot;
         layer_s0         <= next_phase_layer;
         position_s0      <= '0;
-        last_position_s0 <= phase_weight - 5'd1;
-        hold_s0          <= hold_next;
+        weight_s0        <= next_phase_weight;
+        last_position_s0 <= next_phase_weight - 5'd1;
         iteration_s0     <= next_phase_iteration;
         generation_s0    <= next_generation;
         previous_pick    <= next_context;
-        backlog          <= {phase_weight, 1'b0} + 6'(hold_next);
-        backlog_previous <= backlog_ahead;
       end else begin
         valid_s0 <= 1'b0;
+      end
+
+      if (start_phase) begin
+        booking          <= 1'b1;
+        start_backlog    <= cut_phase ? previous_ahead : backlog_ahead;
+        backlog          <= cut_phase ? previous_ahead : backlog_ahead;
+        backlog_previous <= cut_phase ? previous_ahead : backlog_ahead;
+      end else if (cut_phase) begin
+        backlog          <= previous_ahead;
+        backlog_previous <= previous_ahead;
+      end else if (booking) begin
+        hold_s0          <= 5'(longest - 6'(weight_s0));
+        backlog          <= longest + 6'(weight_s0) - 6'd1;
+        backlog_previous <= previous_ahead;
+      end else begin
+        backlog          <= backlog_ahead;
+        backlog_previous <= previous_ahead;
       end
     end
   end
@@ -654,9 +677,13 @@ module decoder_control #(
   // ---------------------------------------------------------------------------
   // context updates
   // ---------------------------------------------------------------------------
-  logic phase_last_layer;
+  logic       phase_last_layer;
+  logic [2:0] following_layer;
 
   assign phase_last_layer = layer_s0 == last_layer[code_s0];
+  assign following_layer  = phase_last_layer ? 3'd0 : layer_s0 + 3'd1;
+  assign phase_code       = code_s0;
+  assign phase_layer      = following_layer;
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < CONTEXTS; c++) begin
@@ -671,8 +698,9 @@ module decoder_control #(
 
       // end of a phase
       if (own_phase_end) begin
-        ready_in[c]   <= stall_s0 + hold_s0;
-        next_layer[c] <= phase_last_layer ? 3'd0 : layer_s0 + 3'd1;
+        ready_in[c]    <= stall_s0 + hold_s0;
+        next_layer[c]  <= following_layer;
+        next_weight[c] <= phase_weight;
         if (phase_last_layer) begin
           next_iteration[c] <= iteration_s0 + 4'd1;
           if (iteration_s0 >= limit[c])
@@ -723,6 +751,7 @@ module decoder_control #(
         code[c]           <= job_code;
         job_slot[c]       <= free_slot;
         next_layer[c]     <= '0;
+        next_weight[c]    <= first_weight[job_code];
         next_iteration[c] <= 4'd1;
         reads_done[c]     <= 1'b0;
         undecided[c]      <= 1'b0;

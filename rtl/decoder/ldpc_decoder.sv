@@ -111,6 +111,7 @@ module ldpc_decoder (
   logic [4:0]  output_column;
   logic [6:0]  output_rotation;
   logic [1:0][2:0] last_layer;
+  logic [1:0][4:0] first_weight;
   logic [1:0][4:0] last_info_column;
 
   decoder_code_store #(.LOOP_LATENCY (LOOP_LATENCY)) code_store (
@@ -137,6 +138,7 @@ module ldpc_decoder (
     .output_column    (output_column),
     .output_rotation  (output_rotation),
     .last_layer       (last_layer),
+    .first_weight     (first_weight),
     .last_info_column (last_info_column)
   );
 
@@ -202,6 +204,7 @@ module ldpc_decoder (
     .stall_layer                    (stall_layer),
     .stall                          (stall),
     .last_layer                     (last_layer),
+    .first_weight                   (first_weight),
     .last_info_column               (last_info_column),
     .finish_valid                   (finish_valid),
     .finish_context                 (finish_context),
