@@ -103,3 +103,63 @@ sees a column-order hazard, the stall table was built for a loop latency one
 cycle short (P = 9) in a copy of the RTL, and the bench reported 45 failures
 in its first seed, against none for the real table. With P = 7 it reported
 42.
+
+6. Two codes
+------------
+
+The engine was extended to the rate-3/4 code (specification 7.5) and clk_dec
+lowered to 66.7 MHz (specification 7.6), so the aim became 88.9 MHz, a third
+above it. Both runs used flow/ooc/decoder.sh through ``make -f
+flow/ooc/ooc.mk ooc-decoder-8-aim ooc-decoder-7-aim DEC_MHZ_aim=88.9`` on
+seed 1 of each grade. The reports and figures are in two_codes/run1 and
+two_codes/run2. Runs at the 66.7 MHz target, and seeds 2 to 4, were not made.
+
+Run 1 was made on commit f02718f. Grade 8 met the aim at 96.9 MHz and grade 7
+missed it at 83.3 MHz. On both grades the worst path was the write-back hold
+of the sequencer, from the last-position compare through the cut check, the
+backlog decrement, the hold subtraction and the new backlog of 2d + h into its
+register, two carry chains in series behind eight LUT levels.
+
+::
+
+   clk-to-q  0.46  0.46 Source control.last_position_s0_TRELLIS_FF_Q_4.Q
+   logic     0.21  1.50 Source control.last_read_LUT4_Z_C_LUT4_Z_D_LUT4_Z.F
+   ...
+             Sink control.backlog_TRELLIS_FF_Q_5.DI
+   3.97 ns logic, 8.04 ns routing
+
+The weight of a context's next phase now comes from a per-context register
+set at the end of its previous phase, and the booking is made in the cycle
+after the start, when nothing else depends on it (commit 1cbd5b9). Run 2 met
+the aim on both grades. At grade 8 the worst path runs from the stage-0
+position through the code store's first-read table to the reset of the
+channel read fields, and at grade 7 from a group's first-position flag
+through the minimum search to the held-result select of a check unit.
+
+::
+
+   clk-to-q  0.46  0.46 Source datapath.check[40].unit.first_s9_TRELLIS_FF_Q.Q
+   ...
+             Sink datapath.check[45].unit.final_index_TRELLIS_FF_Q_4.M
+   1.92 ns logic, 7.64 ns routing
+
+The figures are listed below beside the rate-5/6 engine's final run at its
+own aim of 100 MHz.
+
+==========================  ==============  ============  ============
+Figure                      Rate 5/6 only   Run 1         Run 2
+==========================  ==============  ============  ============
+LUT4, logic                 16,574          18,374        18,544
+CCU2C                       992             1,013         1,018
+TRELLIS_DPR16X4             360             360           360
+Flip-flops                  13,236          15,096        15,127
+DP16KD                      52              55            55
+Aim                         100 MHz         88.9 MHz      88.9 MHz
+Fmax grade 8, seed 1        131.9 MHz       96.9 MHz      124.1 MHz
+Fmax grade 7, seed 1        106.7 MHz       83.3 MHz      104.6 MHz
+==========================  ==============  ============  ============
+
+Most of the 1,970 added LUT4 and 1,891 flip-flops are the held result of
+every check unit (17 bits each) and its select. Yosys mapped three of the code
+store's tables to ROM blocks, which gives the three added DP16KD. Hold time
+was not checked, as before.
