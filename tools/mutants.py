@@ -5,13 +5,17 @@
 # ============================================================================
 
 import argparse
+import concurrent.futures
 import csv
+import importlib.util
 import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
+import time
 
 # ----------------------------------------------------------------------------
 # fixed operator list
@@ -133,6 +137,10 @@ TARGETS = [
 
 FIELDS = ["id", "file", "line", "operator", "original", "mutated", "check", "status", "area"]
 
+# A row is live, equivalent (its fault cannot change an output) or invalid
+# (its mutated tree does not build or lint). Only live rows count.
+COUNTED = "live"
+
 
 def code_part(line):
     return line.split("//")[0].split("#")[0] if line.strip() else ""
@@ -174,7 +182,7 @@ def draw(args):
         if args.target and not re.search(args.target, name):
             continue
         live = [row for row in rows
-                if row["file"] == path and row["area"] == area and row["status"] != "equivalent"]
+                if row["file"] == path and row["area"] == area and row["status"] == COUNTED]
         if live and not args.extra:
             continue
         pool = [c for c in candidates(path, operators, area) if (path, c[2], c[1]) not in taken]
@@ -219,66 +227,270 @@ def copy_tree(destination):
         shutil.copy2(name, target)
 
 
+def step(command, tree, log, limit):
+    """Exit status of one shell command in the tree, or None on time-out."""
+    log.write(f"$ {command}\n")
+    log.flush()
+    process = subprocess.Popen(command, shell=True, cwd=tree, stdout=log, stderr=subprocess.STDOUT,
+                               executable="/bin/bash", start_new_session=True)
+    try:
+        return process.wait(timeout=limit)
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGKILL)
+        process.wait()
+        return None
+
+
+# ----------------------------------------------------------------------------
+# build and lint of a mutated tree
+# ----------------------------------------------------------------------------
+# The compile and lint commands of a check are taken from make's dry run, so
+# that they follow the makefiles. Running the benches is left to the check.
+BUILD_TOOLS = ("mkdir", "verilator", "iverilog", "g++", "yosys")
+LINT = "make -s lint"
+NEXTPNR = "nextpnr-ecp5 --85k --package CABGA554 --speed 8 --pack-only"
+
+
+def build_commands(check, tree):
+    words = check.split()
+    if words[0] != "make":
+        return []
+    targets = [word for word in words[1:] if not word.startswith("-")]
+    result = subprocess.run(["make", "-n", *targets], cwd=tree, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise RuntimeError(f"make -n {' '.join(targets)} failed: {result.stderr.strip()[-300:]}")
+    commands = [line.strip() for line in result.stdout.replace("\\\n", " ").split("\n")]
+    commands = [line for line in commands if line.split(" ", 1)[0] in BUILD_TOOLS]
+    if not commands:
+        raise RuntimeError(f"make -n {' '.join(targets)} lists no compile command")
+    return commands
+
+
+def lpf_statement_errors(tree, path):
+    spec = importlib.util.spec_from_file_location("pinplan_copy", os.path.join(tree, "tools", "pinplan.py"))
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    with open(path) as handle:
+        return module.parse_lpf(handle.read())[3]
+
+
+def last_message(log):
+    log.flush()
+    with open(log.name, errors="replace") as handle:
+        text = "\n" + handle.read()
+    for line in text[text.rfind("\n$ "):].split("\n")[2:]:
+        if re.match(r"\s*(%Warning|%Error|ERROR|Error|error)", line):
+            return line.strip()[:160]
+    return ""
+
+
+def build_and_lint(row, tree, log, args, netlist):
+    """None when the mutated tree builds and lints, else the reason."""
+    path = os.path.join(tree, row["file"])
+    if row["file"].endswith(".lpf"):
+        errors = lpf_statement_errors(tree, path)
+        if errors:
+            return f"lint: {errors[0]}"
+        if not netlist or not os.path.exists(netlist):
+            return "build: no baseline netlist to pack against"
+        status = step(f"{NEXTPNR} --json {netlist} --lpf {path} --log {tree}/pack.log", tree, log, args.limit)
+        return None if status == 0 else f"build: nextpnr exit status {status}: {last_message(log)}"
+
+    status = step(LINT, tree, log, args.limit)
+    if status != 0:
+        return f"lint: exit status {status}: {last_message(log)}"
+    for command in build_commands(row["check"], tree):
+        status = step(command, tree, log, args.limit)
+        if status != 0:
+            return f"build: {command.split(' ', 1)[0]} exit status {status}: {last_message(log)}"
+    return None
+
+
+# ----------------------------------------------------------------------------
+# one row
+# ----------------------------------------------------------------------------
+FAILURE = re.compile(r"FAIL|[Ff]ailed|[Ee]rror|miss|NOT |differs|[Aa]ssert|not caught|pinplan: ")
+
+
+def first_failure(log_path, marker):
+    with open(log_path, errors="replace") as handle:
+        text = handle.read()
+    text = text[text.rfind(marker):] if marker in text else text
+    for line in text.split("\n")[1:]:
+        if FAILURE.search(line) and " 0 failed" not in line:
+            return line.strip()[:160]
+    return ""
+
+
+def run_row(row, args, netlist):
+    start = time.time()
+    result = {"id": row["id"], "listed": row["status"], "outcome": "", "stage": "", "seconds": "", "detail": ""}
+    tree = os.path.abspath(os.path.join(args.workdir, row["id"]))
+    copy_tree(tree)
+    problem = plant(row, tree)
+    if problem:
+        result.update(outcome="unplanted", stage="plant", detail=problem)
+    else:
+        os.makedirs(os.path.join(tree, "build"), exist_ok=True)
+        log_path = os.path.join(tree, "mutant.log")
+        with open(log_path, "w") as log:
+            try:
+                reason = build_and_lint(row, tree, log, args, netlist)
+            except RuntimeError as error:
+                reason = f"build: {error}"
+            if reason:
+                result.update(outcome="invalid", stage=reason.split(":")[0], detail=reason)
+            else:
+                marker = f"$ {row['check']}"
+                status = step(row["check"], tree, log, args.limit)
+        if not reason:
+            if status is None:
+                result.update(outcome="undecided", stage="check", detail=f"no result within {args.limit} s")
+            elif status == 0:
+                result.update(outcome="missed", stage="check", detail="the check passed")
+            else:
+                result.update(outcome="caught", stage="check", detail=first_failure(log_path, marker))
+    result["seconds"] = str(int(time.time() - start))
+    return result
+
+
+# A row decides the run only when it is live. Under --all the other rows are
+# run as well, and a listed equivalent row must still build and pass.
+def judge(row, result):
+    listed, outcome = row["status"], result["outcome"]
+    if listed == COUNTED:
+        return outcome == "caught"
+    if listed == "equivalent":
+        return outcome == "missed"
+    return True
+
+
 def run(args):
     rows = read_table(args.table)
     if not rows:
         raise SystemExit("mutants: empty table")
-    caught = missed = 0
+    started = time.time()
+    failures = []
 
-    # Every check must pass on an unmodified copy first, or a fault would be
-    # counted as caught by a check that fails anyway.
+    # every target needs a live row
+    for path, _, _, area in TARGETS:
+        if not any(row["file"] == path and row["area"] == area and row["status"] == COUNTED for row in rows):
+            name = f"{path}:{area}" if area else path
+            failures.append(f"{name} has no live row; draw one with tools/mutants.py redraw")
+
+    chosen = [row for row in rows if args.all or row["status"] == COUNTED]
+    if args.rows:
+        chosen = [row for row in chosen if re.fullmatch(args.rows, row["id"])]
+
+    # The unmodified tree must lint, and every check must pass on it, or a
+    # fault would be counted as caught by a check that fails anyway. The
+    # netlist that constraint rows are packed against is built beside them.
     baseline = os.path.abspath(os.path.join(args.workdir, "baseline"))
     copy_tree(baseline)
-    for check in sorted({row["check"] for row in rows if row["status"] != "equivalent"}):
-        with open(os.path.join(baseline, "baseline.log"), "a") as log:
-            result = subprocess.run(check, shell=True, cwd=baseline, stdout=log,
-                                    stderr=subprocess.STDOUT, timeout=args.limit)
-        if result.returncode != 0:
-            print(f"baseline: '{check}' fails on the unmodified tree")
-            print("0 passed, 1 failed")
-            return 1
-        print(f"baseline: '{check}' passes on the unmodified tree")
+    os.makedirs(os.path.join(baseline, "build"), exist_ok=True)
+    netlist = None
+    synthesis = None
+    synthesis_log = open(os.path.join(baseline, "synth.log"), "w")
+    if any(row["file"].endswith(".lpf") for row in chosen):
+        netlist = os.path.join(baseline, "build", "synth", "figurehead_top.json")
+        synthesis = subprocess.Popen("make -s synth", shell=True, cwd=baseline, stdout=synthesis_log,
+                                     stderr=subprocess.STDOUT, start_new_session=True)
+    with open(os.path.join(baseline, "baseline.log"), "w") as log:
+        for check in [LINT] + sorted({row["check"] for row in chosen}):
+            status = step(check, baseline, log, args.limit)
+            if status != 0:
+                failures.append(f"baseline: '{check}' fails on the unmodified tree (exit status {status})")
+            print(f"baseline: '{check}' {'passes' if status == 0 else 'FAILS'} on the unmodified tree", flush=True)
+    if synthesis:
+        try:
+            status = synthesis.wait(timeout=args.limit)
+        except subprocess.TimeoutExpired:
+            os.killpg(synthesis.pid, signal.SIGKILL)
+            status = None
+        if status != 0 or not os.path.exists(netlist):
+            failures.append(f"baseline: synthesis for the constraint rows failed (exit status {status})")
+            netlist = None
+        print(f"baseline: synthesis {'done' if netlist else 'FAILED'}", flush=True)
+    synthesis_log.close()
 
-    for row in rows:
-        if row["status"] == "equivalent":
-            print(f"{row['id']}: listed as equivalent, not run")
+    results = {}
+    if not any(text.startswith("baseline") for text in failures):
+        with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+            futures = {pool.submit(run_row, row, args, netlist): row for row in chosen}
+            for future in concurrent.futures.as_completed(futures):
+                row = futures[future]
+                result = future.result()
+                results[row["id"]] = result
+                print(f"{row['id']}: {result['outcome']} ({row['status']}, {result['seconds']} s) "
+                      f"{row['file']}:{row['line']} {row['operator']}: {result['detail']}", flush=True)
+
+    # table of outcomes in row order
+    os.makedirs(args.workdir, exist_ok=True)
+    with open(os.path.join(args.workdir, "results.csv"), "w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=["id", "listed", "outcome", "stage", "seconds", "detail"])
+        writer.writeheader()
+        for row in chosen:
+            if row["id"] in results:
+                writer.writerow(results[row["id"]])
+    print(f"{'row':<5} {'listed':<11} {'outcome':<10} {'s':>5}  check")
+    caught = 0
+    for row in chosen:
+        result = results.get(row["id"])
+        if result is None:
+            failures.append(f"{row['id']}: not run")
             continue
-        tree = os.path.abspath(os.path.join(args.workdir, row["id"]))
-        copy_tree(tree)
-        problem = plant(row, tree)
-        if problem:
-            print(f"{row['id']}: {problem}")
-            missed += 1
-            continue
-        environment = dict(os.environ)
-        os.makedirs(os.path.join(tree, "build"), exist_ok=True)
-        with open(os.path.join(tree, "mutant.log"), "w") as log:
-            result = subprocess.run(row["check"], shell=True, cwd=tree, stdout=log,
-                                    stderr=subprocess.STDOUT, env=environment,
-                                    timeout=args.limit)
-        if result.returncode != 0:
+        print(f"{row['id']:<5} {row['status']:<11} {result['outcome']:<10} {result['seconds']:>5}  {row['check']}")
+        if row["status"] == COUNTED and result["outcome"] == "caught":
             caught += 1
-            print(f"{row['id']}: caught by '{row['check']}' ({row['file']}:{row['line']} {row['operator']})")
-        else:
-            missed += 1
-            print(f"{row['id']}: NOT CAUGHT by '{row['check']}' ({row['file']}:{row['line']} {row['operator']})")
-    print(f"{caught} passed, {missed} failed")
-    return 0 if missed == 0 else 1
+        elif not judge(row, result):
+            failures.append(f"{row['id']}: {result['outcome']}, listed as {row['status']}: {result['detail']}")
+    for text in failures:
+        print(f"mutants: {text}")
+    print(f"mutants: {len(chosen)} rows run in {int(time.time() - started)} s")
+    print(f"{caught} passed, {len(failures)} failed")
+    return 0 if not failures else 1
+
+
+# Rows that the last run found invalid are marked so, and each target left
+# without a live row gets a new draw.
+def redraw(args):
+    results_path = os.path.join(args.workdir, "results.csv")
+    if not os.path.exists(results_path):
+        raise SystemExit(f"mutants: no {results_path}; run the rows first")
+    with open(results_path, newline="") as handle:
+        invalid = {result["id"] for result in csv.DictReader(handle) if result["outcome"] == "invalid"}
+    rows = read_table(args.table)
+    for row in rows:
+        if row["id"] in invalid and row["status"] == COUNTED:
+            row["status"] = "invalid"
+            print(f"mutants: {row['id']} marked invalid")
+    with open(args.table, "w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=FIELDS)
+        writer.writeheader()
+        writer.writerows(rows)
+    args.extra = False
+    draw(args)
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("command", choices=["draw", "run"])
+    parser.add_argument("command", choices=["draw", "run", "redraw"])
     parser.add_argument("--table", default="tests/mutants/table.csv")
     parser.add_argument("--seed", type=int, default=2026)
     parser.add_argument("--extra", action="store_true", help="draw one more row per target")
     parser.add_argument("--target", default=None,
                         help="draw only for targets whose file, or file:area, matches this expression")
     parser.add_argument("--workdir", default="build/mutants")
-    parser.add_argument("--limit", type=int, default=900)
+    parser.add_argument("--limit", type=int, default=900, help="seconds for each step of a row")
+    parser.add_argument("--jobs", type=int, default=2, help="rows run side by side")
+    parser.add_argument("--all", action="store_true", help="run equivalent and invalid rows too")
+    parser.add_argument("--rows", default=None, help="run only the rows whose id matches this expression")
     args = parser.parse_args()
     if args.command == "draw":
         draw(args)
+        return 0
+    if args.command == "redraw":
+        redraw(args)
         return 0
     return run(args)
 
