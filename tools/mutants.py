@@ -309,7 +309,7 @@ def build_and_lint(row, tree, log, args, netlist):
 # ----------------------------------------------------------------------------
 # one row
 # ----------------------------------------------------------------------------
-FAILURE = re.compile(r"FAIL|[Ff]ailed|[Ee]rror|miss|NOT |differs|[Aa]ssert|not caught|pinplan: ")
+FAILURE = re.compile(r"FAIL|[Ff]ailed|[Ee]rror|miss|\bNOT\b|differs|[Aa]ssert|not caught|pinplan: ")
 
 
 def first_failure(log_path, marker):
@@ -317,7 +317,7 @@ def first_failure(log_path, marker):
         text = handle.read()
     text = text[text.rfind(marker):] if marker in text else text
     for line in text.split("\n")[1:]:
-        if FAILURE.search(line) and " 0 failed" not in line:
+        if FAILURE.search(line) and " 0 failed" not in line and not line.startswith("ok "):
             return line.strip()[:160]
     return ""
 
@@ -461,7 +461,7 @@ def redraw(args):
         invalid = {result["id"] for result in csv.DictReader(handle) if result["outcome"] == "invalid"}
     rows = read_table(args.table)
     for row in rows:
-        if row["id"] in invalid and row["status"] == COUNTED:
+        if row["id"] in invalid and row["status"] != "invalid":
             row["status"] = "invalid"
             print(f"mutants: {row['id']} marked invalid")
     with open(args.table, "w", newline="") as handle:
