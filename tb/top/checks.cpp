@@ -284,23 +284,49 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
     if (event.kind == "clock_stop") invalidations.emplace_back(time, event.argument == "A" ? 0 : 1);
     if (event.kind == "reset" && event.argument == "rx_a") invalidations.emplace_back(time, 0);
     if (event.kind == "reset" && event.argument == "rx_b") invalidations.emplace_back(time, 1);
-    if (event.kind == "reset" && (event.argument == "sys" || event.argument == "dec")) {
+    if (event.kind == "reset" && event.argument == "sys") {
       invalidations.emplace_back(time, 0);
       invalidations.emplace_back(time, 1);
     }
   }
   std::sort(invalidations.begin(), invalidations.end());
+
+  // A clk_dec reset takes effect at its first reset cycle, and a codeword
+  // announced before that cycle keeps the timeline it was announced on.
+  std::vector<int64_t> dec_invalidations;
+  for (const TraceEvent& event : trace.events) {
+    if (event.kind != "reset" || event.argument != "dec") continue;
+    int64_t time = event.time_ns * 1000;
+    for (const DecResetCycles& reset : obs.dec_reset_cycles)
+      if (reset.first_ps >= time) {
+        time = reset.first_ps;
+        break;
+      }
+    dec_invalidations.push_back(time);
+  }
+  std::sort(dec_invalidations.begin(), dec_invalidations.end());
+  std::unordered_map<int, int64_t> announced_ps;
+  for (const TimedEvent& event : obs.timed)
+    if (event.kind == "announce" && event.value == 0 && !announced_ps.count(event.seq))
+      announced_ps[event.seq] = event.time_ps;
   if (first_record) {
     int64_t offset[2] = {0, 0};
     bool valid[2] = {false, false};
     int misses[2] = {0, 0};
     size_t next_invalidation = 0;
+    size_t next_dec_invalidation = 0;
     std::optional<int64_t> difference;
     for (size_t n = *first_record; n < count; ++n) {
       const CodewordRecord& record = trace.records[n];
       int64_t nominal_ps = (record.t_air_ns + std::min(trace.latency_ns[0], trace.latency_ns[1])) * 1000;
       while (next_invalidation < invalidations.size() && invalidations[next_invalidation].first < nominal_ps)
         valid[invalidations[next_invalidation++].second] = false;
+      auto announced = announced_ps.find(record.seq);
+      const int64_t decided_ps = announced != announced_ps.end() ? announced->second : nominal_ps;
+      while (next_dec_invalidation < dec_invalidations.size() && dec_invalidations[next_dec_invalidation] < decided_ps) {
+        valid[0] = valid[1] = false;
+        ++next_dec_invalidation;
+      }
 
       // readiness window
       bool copy[2];

@@ -125,6 +125,15 @@ extern "C" void tb_llr_symbol(const char* path) {
 }
 
 extern "C" void tb_sched_reset() {
+  // A gap of more than four clk_dec periods starts a new reset.
+  int64_t now = tb::now_ps();
+  auto& cycles = g_observations.dec_reset_cycles;
+  if (cycles.empty() || now - cycles.back().last_ps > 60000) {
+    cycles.push_back({now, -1, now});
+  } else {
+    if (cycles.back().second_ps < 0) cycles.back().second_ps = now;
+    cycles.back().last_ps = now;
+  }
   g_observations.final_seqs.clear();
   g_observations.empty_seqs.clear();
   // the decoder shares the reset, so a job in flight never finishes

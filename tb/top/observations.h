@@ -83,6 +83,13 @@ struct ResetPulse {
   int bit;  // 0 rx_a, 1 rx_b, 2 dec, 3 sys
 };
 
+// clk_dec edges at which the scheduler sampled its reset high, one run per reset
+struct DecResetCycles {
+  int64_t first_ps = 0;
+  int64_t second_ps = -1;
+  int64_t last_ps = 0;
+};
+
 struct Observations {
   std::vector<DescEvent> descs;
   std::vector<JobEvent> jobs;
@@ -95,6 +102,7 @@ struct Observations {
   long open_llr_frame[2] = {-1, -1};
   std::vector<TimeMark> marks;
   std::vector<ResetPulse> resets;
+  std::vector<DecResetCycles> dec_reset_cycles;
   std::vector<std::string> errors;
   std::string branch_key[2];
   int latest_seq = -1;

@@ -13,12 +13,14 @@
 #include <vector>
 
 #include "Vfigurehead_top.h"
+#include "announce_reset.h"
 #include "checks.h"
 #include "capture_edges.h"
 #include "first_cycle.h"
 #include "hyperram_device.h"
 #include "irq_check.h"
 #include "irq_pin.h"
+#include "irq_reset.h"
 #include "qspi_host.h"
 #include "observations.h"
 #include "output_monitor.h"
@@ -393,6 +395,22 @@ int main(int argc, char** argv) {
     }
   };
 
+  // With +irq_at_reset the host serves the interrupt just ahead of each reset
+  // request and in the first access after its release, whatever the pin.
+  const bool irq_at_reset = std::strlen(context->commandArgsPlusMatch("irq_at_reset")) > 0;
+  int reset_requests = 0;
+  auto serve_at_reset = [&](int domain, bool before) {
+    EdgeService service;
+    service.domain = domain;
+    service.before = before;
+    service.time_ps = now;
+    service.status = read_register(kRegisterIrqStatus);
+    if (!before && domain == 3) service.mask = read_register(kRegisterIrqMask);
+    write_register(kRegisterIrqStatus, service.status);
+    if (!before && domain == 3) write_register(kRegisterIrqMask, irq.take_mask());
+    g_edge_services.push_back(service);
+  };
+
   // trace events that the host carries out, in time order
   std::vector<const TraceEvent*> actions;
   for (const TraceEvent& event : trace.events)
@@ -408,6 +426,8 @@ int main(int argc, char** argv) {
       int bit = action->argument == "rx_a" ? 0 : action->argument == "rx_b" ? 1 : action->argument == "dec" ? 2 : 3;
       // A clk_sys reset stops the HyperRAM bus at once, so the model takes a
       // cut transaction as an abort while that reset lasts.
+      if (irq_at_reset) serve_at_reset(bit, true);
+      ++reset_requests;
       if (bit == 3) hyperram.set_abort_allowed(true);
       int id = qspi.write(kRegisterResetRequest, {1u << bit});
       wait_for(id);
@@ -424,6 +444,7 @@ int main(int argc, char** argv) {
       }
       run_until(now + kResetPulsePs + kResetReleaseMarginPs);
       hyperram.set_abort_allowed(false);
+      if (irq_at_reset) serve_at_reset(bit, false);
       read_register(kRegisterStatus);
     } else if (action->kind == "window") {
       int histogram = std::atoi(action->arguments[0].c_str());
@@ -579,6 +600,9 @@ int main(int argc, char** argv) {
   }
   if (first_cycle) results.push_back(release_cases.check(obs));
   if (std::strlen(context->commandArgsPlusMatch("capture_edges")) > 0) results.push_back(check_capture_edges(obs));
+  if (std::strlen(context->commandArgsPlusMatch("announce_reset")) > 0)
+    results.push_back(check_announce_reset(obs, output.frames));
+  if (irq_at_reset) results.push_back(check_irq_at_reset(reset_requests));
   results.push_back(model);
 
   int passed = 0, failed = 0;
