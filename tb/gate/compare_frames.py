@@ -18,6 +18,7 @@ class RunFile:
         self.stimulus = None
         self.digests = {}
         self.host = []
+        self.irq = []
         self.end = None
         self.errors = []
         self.run_errors = []
@@ -46,6 +47,8 @@ class RunFile:
                     self.digests[words[0]] = (words[1], int(words[2]))
                 elif words[0] == "host" and len(words) == 5 and words[2] in ("read", "write"):
                     self.host.append((int(words[1]), words[2], int(words[3], 16), int(words[4], 16)))
+                elif words[0] == "irq" and len(words) == 3 and words[2] in ("0", "1"):
+                    self.irq.append((int(words[1]), int(words[2])))
                 elif words[0] == "error" and len(words) > 1:
                     self.run_errors.append(line[6:160])
                 elif words[0] == "end" and len(words) == 2 and self.end is None:
@@ -114,6 +117,20 @@ def main():
             result(reference.digests[name] == candidate.digests[name],
                    f"{what} differ: {reference.digests[name]} against {candidate.digests[name]}")
 
+    # irq_n, every level change in time
+    if not any(level == 0 for _, level in reference.irq):
+        result(False, f"{reference.path}: irq_n never asserted, so the pin was not compared")
+    for index, (expected, actual) in enumerate(zip(reference.irq, candidate.irq)):
+        if expected != actual:
+            result(False, f"irq_n change {index} differs: netlist level {actual[1]} at {actual[0]} ps, "
+                          f"RTL level {expected[1]} at {expected[0]} ps")
+            break
+    else:
+        if len(candidate.irq) != len(reference.irq):
+            result(False, f"{len(candidate.irq)} netlist irq_n changes against {len(reference.irq)} RTL changes")
+        else:
+            result(True, "irq_n changes")
+
     # host session, every access in time, address and value
     if len(candidate.host) != len(reference.host):
         result(False, f"{len(candidate.host)} netlist host accesses against {len(reference.host)} RTL accesses")
@@ -159,7 +176,9 @@ def main():
             print(f"... {len(messages) - 20} more")
         if reference.frames:
             print(f"compared {len(reference.frames)} frames, seq {reference.frames[0]['seq']} to "
-                  f"{reference.frames[-1]['seq']}, and {len(reference.host)} host accesses")
+                  f"{reference.frames[-1]['seq']}, {len(reference.host)} host accesses and "
+                  f"{len(reference.irq)} irq_n changes ({sum(1 for _, level in reference.irq if level == 0)} "
+                  f"assertions)")
     print(f"compare: {passed} passed, {failed} failed")
     return 1 if failed else 0
 

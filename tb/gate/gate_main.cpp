@@ -184,6 +184,7 @@ int main(int argc, char** argv) {
   uint64_t response_word = 0;
   QspiPins host_pins;
   std::vector<std::string> errors;
+  std::vector<std::pair<int64_t, int>> irq_changes;
 
   top->ref_clk = 0;
   top->reset_n = 0;
@@ -323,6 +324,7 @@ int main(int argc, char** argv) {
         top->irq_n = uint8_t(irq_now);
         top->eval();
       }
+      if (irq_now != irq.level()) irq_changes.emplace_back(now, irq_now);
       irq.sample(now, irq_now);
       uint64_t word = other_outputs(*top);
       if (word != response_word) {
@@ -505,6 +507,7 @@ int main(int argc, char** argv) {
                (unsigned long long)stimulus.count, (long long)now);
   std::fprintf(out, "pins %016llx %llu\n", (unsigned long long)response.value, (unsigned long long)response.count);
   std::fprintf(out, "hyperram %016llx %llu\n", (unsigned long long)memory.value, (unsigned long long)memory.count);
+  for (const auto& change : irq_changes) std::fprintf(out, "irq %lld %d\n", (long long)change.first, change.second);
   for (const std::string& error : errors) std::fprintf(out, "error %s\n", error.c_str());
   std::fprintf(out, "end %s\n", aborted ? "aborted" : "complete");
   std::fclose(out);

@@ -18,6 +18,7 @@ def main():
     group.add_argument("--time-ps", type=int, help="picoseconds added to the first-bit time")
     group.add_argument("--host-read", type=int, help="host read, counted from 0, whose value gets bit 0 inverted")
     group.add_argument("--digest", choices=("pins", "hyperram"), help="digest line whose hash gets bit 0 inverted")
+    group.add_argument("--irq-change", type=int, help="irq_n change, counted from 0, moved 1 ps later")
     arguments = parser.parse_args()
     if (arguments.bit is not None or arguments.time_ps is not None) and arguments.frame is None:
         parser.error("--bit and --time-ps need --frame")
@@ -40,6 +41,13 @@ def main():
                 reads += 1
                 continue
             words[4] = f"0x{int(words[4], 16) ^ 1:08X}"
+        elif arguments.irq_change is not None:
+            if len(words) != 3 or words[0] != "irq":
+                continue
+            if reads < arguments.irq_change:
+                reads += 1
+                continue
+            words[1] = str(int(words[1]) + 1)
         elif arguments.digest is not None:
             if len(words) != 3 or words[0] != arguments.digest:
                 continue

@@ -92,6 +92,7 @@ reject "frame $middle with its first bit 1 ps late" --frame "$middle" --time-ps 
 reject "the first host read with bit 0 inverted" --host-read 0
 reject "a changed digest of the other output pins" --digest pins
 reject "a changed digest of the HyperRAM transactions" --digest hyperram
+reject "the first irq_n assertion 1 ps late" --irq-change 0
 rm -f "$planted"
 
 # ----------------------------------------------------------------------------

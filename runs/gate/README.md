@@ -56,6 +56,7 @@ tb/gate/compare_frames.py compares them.
 | `stimulus` | FNV-1a hash and count of the pin events applied, end time          | all three            |
 | `pins`     | hash and count of the changes of hr_*, qspi_io and irq_n           | both                 |
 | `hyperram` | hash and count of the HyperRAM transactions with their data        | both                 |
+| `irq`      | time in ps and new level of each change of irq_n                   | every line, in order |
 | `error`    | a protocol error of the QSPI driver or the HyperRAM model          | none in either run   |
 
 The stimulus hash covers the link, reference clock and reset pins and the
@@ -129,6 +130,38 @@ once before, at d0f863e, because RTL files were edited while the run was in
 progress; its comparisons had passed, and the run was repeated, at
 the netlists of 683ae5b and 972c3e8 (RTL not kept) and of a039bf7, each with every check
 passing.
+
+### irq_n changes on all three traces, release netlist
+
+The pin digest held irq_n among the other output pins, and only the clean
+trace had been run after irq_n became an inout. Each run file now lists
+every change of irq_n with its time, compare_frames.py compares the lists
+line by line and fails when the RTL run never asserts the pin, and the
+planted comparisons include the first assertion moved 1 ps later.
+`make gate-smoke-all` ran on the netlist synthesized from commit 6543643,
+whose rtl/, sim/ and flow/synth.tcl are those of release 91e5d23, with the
+driver and scripts of the commit that adds this section. Every check passed,
+225 of 225. The figures of each trace are given below.
+
+| Trace  | Frames | Host accesses | irq_n changes | Assertions | Netlist run | Checks    |
+|--------|--------|---------------|---------------|------------|-------------|-----------|
+| clean  | 45     | 337           | 8             | 4          | 66 s        | 63 passed |
+| resets | 65     | 499           | 18            | 9          | 99 s        | 83 passed |
+| fading | 61     | 324           | 8             | 4          | 72 s        | 79 passed |
+
+The comparison rejected the moved assertion on each trace:
+
+    ok   comparison rejects the first irq_n assertion 1 ps late
+    gate-smoke on clean resets fading: 225 passed, 0 failed
+
+The target took 13 min 25 s with the netlist build, beside the planted-fault
+runs and other engineers' jobs. The comparison's failure message was also
+seen on a hand-made pair of run files whose first change differs by 1 ps
+(`irq_n change 0 differs: netlist level 0 at 2001 ps, RTL level 0 at 2000
+ps`) and on one without an assertion (`irq_n never asserted, so the pin was
+not compared`). The netlist run cannot read IRQ_STATUS and IRQ_MASK inside
+the image, so the pin is checked against those registers in the RTL by the
+top-level testbench only.
 
 ### irq_n at its pin, netlist of ac010b7
 
@@ -304,9 +337,9 @@ leaves no init attribute in the netlist, and agree in both runs.
 
 Unknown values are not seen by either run, because Verilator is a two-state
 simulator. A released tristate pin reads as the level that the driver puts on
-it. irq_n is an output, not an inout, so Verilator gives it no enable and
-shows its released state as 0 in both designs. The pin therefore carries no
-information in this run, and IRQ_STATUS, read at the end, stands for it.
+it. In the runs on the netlist of 19cd9d5 irq_n was an output, not an
+inout, so Verilator gave it no enable and showed its released state as 0 in
+both designs. It is an inout since commit ac010b7 (section 2).
 
 Memories are only partly compared. The 52 PDPW16KD are instantiated by the
 RTL (the decoder memories), so both runs use the same project model and this
@@ -344,7 +377,8 @@ the netlist does not have.
   written, 5 dropped busy). No ring-full drop occurred in any run.
 - The capture records are compared through the HyperRAM digest, not read
   back over QSPI.
-- irq_n is not observable, as section 5 explains.
+- irq_n is compared with the RTL run, not with the registers behind it
+  (section 2).
 - The HyperRAM model's timing checks see zero-delay pins in both runs, so
   they do not check the routed image. The same holds for the QSPI driver.
 - The run shows equal behaviour on four traces and is no proof of
