@@ -4638,6 +4638,15 @@ rejoin                     after clock_start, a descriptor with payload_ok from 
                            that branch, the first job using it is reported
 first cycle after reset    with +first_cycle, each access of section 17.4 on its  none
                            edge and with its outcome
+announcement and reset     with +announce_reset, a clk_dec reset first sampled    none
+                           one or two clk_dec cycles after a data announcement,
+                           and that codeword's frame sent once with its
+                           announced source, success 0, iterations 0,
+                           attempts 0 and a zero payload
+service at resets          with +irq_at_reset, an IRQ_STATUS read and clear       none
+                           ahead of every reset request and after every
+                           release, at least one of them clearing a set
+                           source, and IRQ_MASK read 0 after a clk_sys reset
 irq_n                      the pin, with the board pull-up on its output enable,  two clk_sys
                            takes only levels that IRQ_STATUS & IRQ_MASK had in    cycles
                            the two cycles before, and every level held two
@@ -4653,7 +4662,9 @@ A is absent its error is bounded by the latest measured inter-branch offset,
 or by 2 µs before any was measured. Every other frame is held to the spacing
 rule against the previous data frame. A present copy follows section 8.2.
 Offsets become invalid after eight missed codewords, at a clock_stop or reset
-of the branch, and at a dec or sys reset.
+of the branch and at a sys reset. A dec reset makes them invalid from its
+first reset cycle, so a codeword announced before that cycle keeps the
+timeline on which it was announced.
 
 The 120 µs of the settled rule are absolute, while the image counts 12,000
 ticks of clk_sys. The reference oscillator's offset therefore adds up to
@@ -4690,7 +4701,8 @@ SCHEDULER_ERRORS and OUTPUT_STATUS show and from the event pulses at the
 block's inputs, and takes the writes of IRQ_STATUS and IRQ_MASK and the
 clk_sys reset from the register bus. The netlist smoke test serves irq_n in
 the same way, so a netlist that differs on the pin also differs in its host
-session, and its pin digest holds irq_n's output enable and level.
+session. Its pin digest holds irq_n's output enable and level, and every
+change of the pin is compared with the RTL run to the picosecond.
 
 17.4 Test plan
 --------------
@@ -4729,6 +4741,12 @@ dec_late            late_return with a clk_dec reset before the first       R15 
 rejoin_damaged      as rejoin_glitch with A sending frames through its      R4        tb-short
                     glitches, and one frame of locked B cut by a glitch
                     pair, rejoin within 1 ms
+irq_resets          each domain reset in mid-traffic with the interrupt     R6        tb-short
+                    served just ahead of the request and in the first
+                    access after the release, a receive reset's link
+                    sources set when the next request comes
+dec_announce        a clk_dec reset first sampled two cycles after the      R6        tb-long
+                    announcement of codeword 21 (section 8.20)
 every CI trace      irq_n against the interrupt sources, mask and clear,    --        tb-short
                     served by the host between the trace actions
 events_long         1,500 codewords with outages, clock stops and resets    R4, R6    tb-long
@@ -4758,7 +4776,7 @@ receive unit        training through a burst of short gaps, eight passes    R4  
                     header and payload cases, clock stop, descriptor drops
 netlist smoke       clean, resets and fading on the synthesized netlist     --        gate-smoke-all
                     against the RTL, irq_n's enable and level in the pin
-                    digest
+                    digest and each of its changes in time
 four-state          60 µs in Icarus from power-up, no unknown control       --        four-state
                     output
 ==================  ======================================================  ========  =========
@@ -4846,6 +4864,27 @@ hram_ready, or if a refused offer's event reports the staging buffer busy.
 Codewords 210 and 216 are stored and 212 is dropped as busy after the last
 ready line, so CAPTURE_WRITE_INDEX reads 2 and CAPTURE_DROPPED_BUSY 1, and
 the model gives no capture line for any earlier codeword.
+
+The dec_announce trace (run with +announce_reset) places a clk_dec reset
+from the observed announcement of codeword 21 and the observed delay from
+the end of the RESET_REQUEST write to the first reset cycle (54 ns), so that
+the scheduler first samples the reset two clk_dec cycles after the
+announcement. The first status was once written three edges after the
+announcement, so this reset would have left the frame with the status of
+the codeword 16 sequence numbers earlier. The check fails if no clk_dec
+reset falls one or two cycles after a data announcement, so a timing change
+in the scheduler or the reset path shows as a missing case. The model
+takes a clk_dec reset at the end of the RESET_REQUEST write, which lies 27
+ns before this announcement, so its comparison fails on this trace, and the
+trace runs in tb-long until the model takes the first reset cycle.
+
+The irq_resets trace (run with +irq_at_reset) serves the interrupt just
+ahead of each reset request and in the first access after each release,
+whatever the pin, and after a clk_sys reset reads IRQ_MASK and writes it
+again in that access. A receive reset sets its LINK_A_CHANGE or
+LINK_B_CHANGE source when the link unlocks and again when it relocks, and
+the next request follows the relock before any regular service, so the
+services ahead of the clk_dec and clk_sys requests clear a set source.
 
 17.5 Decoder unit test
 ----------------------

@@ -6,7 +6,8 @@
 # usage: runs/resets/remove_gate.sh NAME
 # The copy and the build go to build/remove_gate/NAME, and the run's log
 # ends in build/remove_gate/NAME/tb/runs/TRACE/log.txt. The capture gates
-# run capture_resets, the others reset_edges.
+# run capture_resets, the status write and blank payload dec_announce, the
+# others reset_edges.
 set -u
 
 name=${1:-}
@@ -85,11 +86,20 @@ case "$name" in
     edits=(rtl/hyperram/capture_writer.sv
            "if (!hram_ready || ring_full) begin" "if (ring_full) begin"
            "step          <= '0;" "step          <= '0; if (1'b0)") ;;
+  status_dispatch)
+    trace=dec_announce
+    edits=(rtl/sched/scheduler.sv
+           "assign initial_status = push_data;"
+           "assign initial_status = state == S_DISPATCH && !word_job_pushed && !done_known;") ;;
+  frame_blank)
+    trace=dec_announce
+    edits=(rtl/output/output_framer.sv
+           "blank         <= frame.empty || status_read_data.attempts == 4'd0;" "blank         <= frame.empty;") ;;
   *)
     echo "remove_gate: unknown gate '$name'"
     echo "gates: qspi_arm host_command rmw_port rmw_request rmw_both desc_pop capture_offer"
     echo "       capture_offer_scheduler capture_offer_stage capture_enable writer_ready writer_reset writer_both"
-    echo "       framer_aligned framer_reset framer_both"
+    echo "       framer_aligned framer_reset framer_both status_dispatch frame_blank"
     exit 2 ;;
 esac
 

@@ -76,9 +76,52 @@ The pll_lost case and the descriptor check's glitch rule were not run on a
 bad input. The HyperRAM tests' own bench plants (a preload of 0xFFFFFFF0, 63
 written for 65) fail them as well.
 
-## 3. Not run or not checked
+## 3. Interrupt service at each reset
 
-The netlist smoke test ran the clean trace alone, not resets and fading.
+capture_resets runs without interrupt service during its reset actions
+(+no_irq_service), because service traffic ahead of a request had moved its
+single-cycle cases, and every other trace keeps service 20 µs away from
+each host action. The service therefore never met a reset edge. The trace
+irq_resets (tests/cases/irq_resets.cfg, run with +irq_at_reset) requests
+each domain reset in mid-traffic, reads IRQ_STATUS and writes the value
+back just ahead of every RESET_REQUEST write, and does the same as the
+first access after every release. After the clk_sys release that access
+also reads IRQ_MASK, which the reset must have cleared, and writes the mask
+again at once instead of 40 µs later. The irq_n check and the model
+comparison run as in every trace.
+
+On its first settings the check failed, because the service ahead of each
+request found no source set:
+
+    FAIL interrupt service at each domain reset                                       10 passed      1 failed
+         no service ahead of a reset request found a source set, so no clear met a reset
+
+A receive reset sets LINK_A_CHANGE or LINK_B_CHANGE when the link unlocks,
+and the service after its release cleared it. The clk_dec and clk_sys
+requests were moved after the relock (cw16 and cw28, 92 µs after the
+receive resets), and the trace passed:
+
+    rx_a reset: service first after the release at 135.080 us, IRQ_STATUS 0x200
+    dec reset: service ahead of the request at 221.320 us, IRQ_STATUS 0x200
+    rx_b reset: service first after the release at 273.310 us, IRQ_STATUS 0x400
+    sys reset: service ahead of the request at 359.560 us, IRQ_STATUS 0x400
+    sys reset: service first after the release at 365.487 us, IRQ_STATUS 0x000, IRQ_MASK 0
+    ok   irq_n against IRQ_STATUS & IRQ_MASK, within two clk_sys cycles               43 passed      0 failed
+    ok   interrupt service at each domain reset                                       10 passed      0 failed
+    ok   model expectation and comparison                                              1 passed      0 failed
+
+irq_n asserted 11 times. The trace simulates its 56 codewords and the
+readout in 10 s alone and 10 to 14 s beside other traces, and it joins the
+CI list. The services ahead of a request end before the RESET_REQUEST write
+starts, so a clear and a reset in the same clk_sys cycle is not placed, and
+the clk_sys reset never cuts a service transaction. capture_resets keeps
++no_irq_service.
+
+The netlist smoke test now compares every change of irq_n in time on
+clean, resets and fading (runs/gate, section 2).
+
+## 4. Not run or not checked
+
 The four-state run, line coverage, the planted faults of `make mutants` and
 the out-of-context and full implementation runs were not repeated after
 irq_n became an inout. None of A's frames damaged in

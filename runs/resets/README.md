@@ -261,7 +261,86 @@ clean, and the model's unit tests pass (81 of 81, and 50 of 50 round trips
 and planted cases). Each removed-gate run took 213 to 289 s of one core,
 the build included.
 
-## 6. Not run or not shown
+## 6. clk_dec reset after an announcement
+
+A codeword's first status has been written in the cycle of its
+announcement since the scheduler kept its last announcement through a
+clk_dec reset. Before that it was written from S_DISPATCH, three clk_dec
+edges after the announcement, so a reset first sampled one or two edges
+after the announcement left the frame with the status of the codeword 16
+sequence numbers earlier. No trace had placed a reset there. The trace
+dec_announce (tests/cases/dec_announce.cfg, run with +announce_reset)
+places it from the observed announcement times and the observed delay from
+the end of the RESET_REQUEST write to the scheduler's first reset cycle.
+The observer reports the first reset cycle from the scheduler's own reset,
+and the check fails when no clk_dec reset falls one or two cycles after a
+data announcement.
+
+The first setting (cw20+14000) put the first reset cycle 837 cycles after
+the announcement of codeword 41020 and 0.36 µs before that of 41021, and the
+check failed with "no clk_dec reset was first sampled 1 to 2 cycles after a
+data announcement". The write had ended 47 ns before the first reset cycle.
+Moved by 380 ns (cw20+14380), the reset was first sampled 2 cycles after
+the announcement of 41021:
+
+    clk_dec reset first sampled at 286.240 us, 2 cycles after the announcement of codeword 41021:
+    frame at 405.680 us, empty 0 source 1 success 0 iterations 0 attempts 0, payload zero
+
+The frame is that of specification 8.20, and every other check of the
+testbench passes. The model comparison fails:
+
+    model: codeword 41021 restarts the scheduler after the clk_dec reset at 286186 ns, but it is not
+    the first present copy newer than the last announcement taken after it on either branch
+    unexpected: frame 41021 0 1 0 0 0 0 000000000000000000000000...
+
+The model takes the reset at the time of its host line, the end of the
+RESET_REQUEST write (286,186 ns), which lies 27 ns before the announcement
+(286,213 ns), while the scheduler first samples the reset 54 ns after the
+write. It therefore restarts the scheduler on 41021 and expects no frame for
+it. With the reset line of the observation moved by hand to 286,240 ns,
+fhmodel and fhcompare pass 421 of 421 lines, so the frame agrees with the
+model's rule bit for bit once the reset time is the first reset cycle. The
+model is not changed here, and dec_announce is in the long list until it
+is.
+
+The testbench's timing check had also failed on 41021, by 774 ns, because
+it invalidated the timeline at the reset's trace time and so held 41021,
+announced before the reset, to the re-anchor rule. A clk_dec reset now
+invalidates it from the first reset cycle, and a codeword announced before
+that cycle keeps its timeline (specification 17.3). All 15 CI traces pass
+with the change.
+
+The gates of this case were removed as below.
+
+| Name | Change | Result | Failing check |
+|---|---|---|---|
+| status_dispatch | first status written from S_DISPATCH, as before | fails | announcement check: frame 41021 with source 0, success 1, iterations 1, attempts 1 and a payload, the status of codeword 41005; model comparison |
+| frame_blank | the framer sends the buffer's payload whatever the attempts | fails | announcement check (payload not zero), output frame fields, model comparison |
+
+The results before and after are listed below.
+
+| Run | Setting | Case | Timing check | Model comparison |
+|---|---|---|---|---|
+| 1 | cw20+14000 | missing (837 cycles) | 19 failures, 804 to 824 ns | passed |
+| 2 | cw20+14380 | 2 cycles after 41021 | 1 failure, 774 ns | failed on 41021 |
+| 3 | cw20+14380, timing check at the first reset cycle | 2 cycles after 41021 | passed | failed on 41021 |
+
+Run 1 shows a weakness of the testbench that remains. Its reset fell after
+branch A's copy of 41021 was popped (285.173 µs) and before branch B's
+(286.000 µs). The scheduler lost A's descriptor with the reset and restarted
+on B's copy, so the frames ran 0.8 µs late and slewed back, as the model
+expected. The testbench's timeline still took A's copy as present and held
+the frames to branch A's pin time, and the same setting fails its timing
+check after the change too (rerun with the new testbench). No CI trace
+places a reset between the two copies of a codeword.
+
+    runs/resets/remove_gate.sh status_dispatch    # and frame_blank
+    printf "dec_announce\nirq_resets\n" > build/new_traces.txt
+    TB_JOBS=2 make tb-short TB_CI_LIST=build/new_traces.txt
+
+dec_announce simulates 1.28 ms, the readout included, in 8 to 9 s.
+
+## 7. Not run or not shown
 
 No link frame is placed in the first cycle after a receive-domain reset,
 and the first sync word after training starts 241 or 242 cycles after the
