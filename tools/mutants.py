@@ -395,9 +395,14 @@ def run(args):
         netlist = os.path.join(baseline, "build", "synth", "figurehead_top.json")
         synthesis = subprocess.Popen("make -s synth", shell=True, cwd=baseline, stdout=synthesis_log,
                                      stderr=subprocess.STDOUT, start_new_session=True)
-    with open(os.path.join(baseline, "baseline.log"), "w") as log:
-        for check in [LINT] + sorted({row["check"] for row in chosen}):
-            status = step(check, baseline, log, args.limit)
+    # The checks build into folders of their own, so they can run side by side.
+    def baseline_check(index, check):
+        with open(os.path.join(baseline, f"baseline_{index}.log"), "w") as log:
+            return check, step(check, baseline, log, args.limit)
+
+    checks = [LINT] + sorted({row["check"] for row in chosen})
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for check, status in pool.map(baseline_check, range(len(checks)), checks):
             if status != 0:
                 failures.append(f"baseline: '{check}' fails on the unmodified tree (exit status {status})")
             print(f"baseline: '{check}' {'passes' if status == 0 else 'FAILS'} on the unmodified tree", flush=True)
