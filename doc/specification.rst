@@ -4941,6 +4941,10 @@ host-unit
 gate-smoke-all       runs clean, resets and fading on the synthesized netlist
                      and the RTL and compares them
 four-state           runs the whole image four-state in Icarus for 60 µs
+mutants              plants each live row of tests/mutants/table.csv in a copy
+                     of the tree; a row counts as caught only when the copy
+                     lints and builds and its check then fails, and a row that
+                     does not lint or build fails the run as invalid
 ===================  ==========================================================
 
 A single trace can be run as follows, with its results in the folder given.
