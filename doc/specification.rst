@@ -4664,7 +4664,9 @@ rule against the previous data frame. A present copy follows section 8.2.
 Offsets become invalid after eight missed codewords, at a clock_stop or reset
 of the branch and at a sys reset. A dec reset makes them invalid from its
 first reset cycle, so a codeword announced before that cycle keeps the
-timeline on which it was announced.
+timeline on which it was announced, and a copy popped before that cycle
+whose codeword was not yet announced is taken as absent, because the
+scheduler loses it.
 
 The 120 µs of the settled rule are absolute, while the image counts 12,000
 ticks of clk_sys. The reference oscillator's offset therefore adds up to
@@ -4745,6 +4747,9 @@ irq_resets          each domain reset in mid-traffic with the interrupt     R6  
                     served just ahead of the request and in the first
                     access after the release, a receive reset's link
                     sources set when the next request comes
+dec_copies          a clk_dec reset after branch A's copy of codeword 21    R6        tb-short
+                    is popped and before branch B's, the timeline
+                    restarted on B's copy
 dec_announce        a clk_dec reset first sampled two cycles after the      R6        tb-long
                     announcement of codeword 21 (section 8.20)
 every CI trace      irq_n against the interrupt sources, mask and clear,    --        tb-short

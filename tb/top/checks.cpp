@@ -309,6 +309,21 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
   for (const TimedEvent& event : obs.timed)
     if (event.kind == "announce" && event.value == 0 && !announced_ps.count(event.seq))
       announced_ps[event.seq] = event.time_ps;
+
+  // A copy popped before a clk_dec reset whose codeword was not announced
+  // before it is lost with the scheduler's state.
+  auto lost_at_reset = [&](int branch, uint16_t seq) {
+    for (const TimedEvent& event : obs.timed) {
+      if (event.kind != "pop" || event.branch != branch || event.seq != seq) continue;
+      auto announced = announced_ps.find(seq);
+      for (const DecResetCycles& reset : obs.dec_reset_cycles)
+        if (event.time_ps < reset.first_ps &&
+            (announced == announced_ps.end() || announced->second > reset.first_ps) &&
+            reset.first_ps - event.time_ps < kLatencyPs)
+          return true;
+    }
+    return false;
+  };
   if (first_record) {
     int64_t offset[2] = {0, 0};
     bool valid[2] = {false, false};
@@ -330,7 +345,13 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
 
       // readiness window
       bool copy[2];
-      for (int b = 0; b < 2; ++b) copy[b] = desc_of[b][n] && obs.descs[*desc_of[b][n]].payload_ok;
+      for (int b = 0; b < 2; ++b) {
+        copy[b] = desc_of[b][n] && obs.descs[*desc_of[b][n]].payload_ok;
+        if (copy[b] && lost_at_reset(b, record.seq)) {
+          copy[b] = false;
+          timing.messages.push_back(format("seq %u: branch %c's copy lost with a clk_dec reset", record.seq, "AB"[b]));
+        }
+      }
       if (copy[0] && copy[1]) {
         int64_t difference = stamp[1][n] - stamp[0][n];
         if (difference > kSkewWindowTicks) copy[1] = false;

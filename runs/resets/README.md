@@ -325,20 +325,25 @@ The results before and after are listed below.
 | 2 | cw20+14380 | 2 cycles after 41021 | 1 failure, 774 ns | failed on 41021 |
 | 3 | cw20+14380, timing check at the first reset cycle | 2 cycles after 41021 | passed | failed on 41021 |
 
-Run 1 shows a weakness of the testbench that remains. Its reset fell after
-branch A's copy of 41021 was popped (285.173 µs) and before branch B's
-(286.000 µs). The scheduler lost A's descriptor with the reset and restarted
-on B's copy, so the frames ran 0.8 µs late and slewed back, as the model
-expected. The testbench's timeline still took A's copy as present and held
-the frames to branch A's pin time, and the same setting fails its timing
-check after the change too (rerun with the new testbench). No CI trace
-places a reset between the two copies of a codeword.
+Run 1 showed a weakness of the testbench. Its reset fell after branch A's
+copy of 41021 was popped (285.173 µs) and before branch B's. The scheduler
+lost A's descriptor with the reset and restarted on B's copy, so the frames
+ran 0.8 µs late and slewed back, as the model expected, but the testbench's
+timeline took A's copy as present and held the frames to branch A's pin
+time. A copy popped before a clk_dec reset's first cycle, whose codeword
+was not announced before that cycle, is now taken as absent and reported
+in the timing check's messages. The setting of run 1 is kept as the CI
+trace dec_copies, which passes every check (38 of 38 timing checks) and
+reports "seq 41021: branch A's copy lost with a clk_dec reset". No other CI
+trace has such a copy, and all 17 pass. The trace does not fail when the
+reset moves off the window between the two copies, which is 0.8 µs wide.
 
     runs/resets/remove_gate.sh status_dispatch    # and frame_blank
     printf "dec_announce\nirq_resets\n" > build/new_traces.txt
     TB_JOBS=2 make tb-short TB_CI_LIST=build/new_traces.txt
 
-dec_announce simulates 1.28 ms, the readout included, in 8 to 9 s.
+dec_announce and dec_copies simulate 1.28 ms each, the readout included, in
+7 to 9 s alone. With TB_JOBS=4 on four cores the 17 CI traces took 73 s.
 
 ## 7. Not run or not shown
 
