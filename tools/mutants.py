@@ -208,7 +208,7 @@ def plant(row, tree):
         lines = handle.read().split("\n")
     matches = [index for index, text in enumerate(lines) if text == row["original"]]
     if not matches:
-        return f"line not found in {row['file']}"
+        return f"line not found in {row['file']}; a rewritten line needs its row rewritten to the same fault"
     # The fault follows its line when the line has moved.
     target = min(matches, key=lambda index: abs(index + 1 - int(row["line"])))
     lines[target] = row["mutated"]
