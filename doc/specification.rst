@@ -3917,9 +3917,9 @@ first digit: 480 hexadecimal digits (bits 0 to 1,919) at rate 5/6, 432 digits
 (bits 0 to 1,727) at rate 3/4. The code identifier of a branch's link frame
 (section 3.3) is the codeword's code, unless id_a=<c> or id_b=<c> gives the
 other code for a frame that is sent. Such a frame carries the codeword's
-symbols under a wrong identifier. Every field is written only when it differs
-from the value it replaces, and a reader rejects one that does not, so a
-trace has exactly one form. A branch record is one
+symbols under a wrong identifier. Each of these fields is written only when
+it differs from the value it replaces, and in the order shown, and a reader
+rejects a record that breaks either rule, so a trace has exactly one form. A branch record is one
 of the words dead (no frame is sent), herr (a frame with a corrupted header
 CRC), or a frame written as <status>:<W hex4>:<symbols hex>, where status is ok
 or perr (payload CRC corrupted) and the symbols are 288 groups of six

@@ -187,22 +187,22 @@ Trace read_trace(std::istream& in, const std::string& where) {
             record.branch[0] = parse_branch(a, where, line);
             record.branch[1] = parse_branch(b, where, line);
 
-            // code of the codeword and identifiers that disagree with it
+            // code of the codeword and identifiers that disagree with it, in this order
             record.code = trace.code;
             int identifier[2] = {-1, -1};
-            bool have_code = false;
+            int rank = -1;
             while (fields >> word) {
                 const size_t equals = word.find('=');
                 const std::string name = word.substr(0, equals);
                 const std::string value = equals == std::string::npos ? "" : word.substr(equals + 1);
-                if (value != "0" && value != "1") fail(where, line, "bad code field '" + word + "'");
-                if (name == "code" && !have_code) {
+                const int here = name == "code" ? 0 : name == "id_a" ? 1 : name == "id_b" ? 2 : -1;
+                if (here <= rank || (value != "0" && value != "1")) fail(where, line, "bad code field '" + word + "'");
+                rank = here;
+                if (here == 0) {
                     record.code = value[0] - '0';
-                    have_code = true;
-                } else if ((name == "id_a" || name == "id_b") && identifier[name == "id_b"] < 0) {
-                    identifier[name == "id_b"] = value[0] - '0';
+                    if (record.code == trace.code) fail(where, line, "code field equal to the trace's code");
                 } else {
-                    fail(where, line, "bad code field '" + word + "'");
+                    identifier[here - 1] = value[0] - '0';
                 }
             }
             for (int branch = 0; branch < 2; ++branch) {

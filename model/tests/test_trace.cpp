@@ -120,6 +120,19 @@ TEST(trace_code_fields_refused) {
     text = good;
     text.replace(text.find("code 0\n"), 7, "code 2\n");
     CHECK(refused(text));
+    text = good;
+    text.insert(at, " code=0");  // equal to the header's code
+    CHECK(refused(text));
+
+    // the fields keep the order code, id_a, id_b
+    s.branch[1].wrong_code = {{1, 1}};
+    const std::string both = written(generate_trace(s, "unit"));
+    const size_t pair = both.find(" id_a=1 id_b=1");
+    CHECK(pair != std::string::npos);
+    CHECK(!refused(both));
+    text = both;
+    text.replace(pair, 14, " id_b=1 id_a=1");
+    CHECK(refused(text));
 }
 
 TEST(settings_code_keys) {
