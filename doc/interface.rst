@@ -129,11 +129,49 @@ with each frame.
 4.1 Format
 ----------
 
-The output frame and its bit order are given in specification section 8.10.
 Each frame carries the result of the first successful attempt in the order
 first decode, retry from the summed LLRs, retry from the other branch, or
 the result of the first decode when every attempt failed (specification
-sections 8.4 and 8.5). Frames leave in increasing sequence order.
+sections 8.4 and 8.5). Frames leave in increasing sequence order. The lane
+and bit order are given in specification section 8.10, and bits are
+numbered below in the order in which they are sent, each field most
+significant bit first. The frame as the network FPGA sees it is listed
+below, where P is the payload length of the frame's code.
+
+==========  ======  ============================================================
+Bits        Width   Field
+==========  ======  ============================================================
+0           16      sync word 0xB847
+16          16      sequence number
+32          2       source of the result (0 A, 1 B, 2 summed, 3 none)
+34          1       success
+35          1       empty
+36          4       iterations of the attempt whose result is sent
+40          4       code identifier (0 rate 5/6, 1 rate 3/4)
+44          1       code mismatch, 1 when the two copies carried different
+                    code identifiers
+45          1       reserved, sent as 0
+46          2       attempts run, first decode and retries (0 to 3)
+48          P       payload, information bits 0 to P - 1
+48 + P      16      CRC-16 (specification section 3.3 polynomial) over bits 16
+                    to 47 + P
+==========  ======  ============================================================
+
+The payload length and frame length of each code are given below. The code
+identifier and the payload length follow the attempt whose result is sent,
+which is the first decode's when no attempt succeeded, so the network FPGA
+takes the frame length from bits 40 to 43.
+
+=====  =========  ============  ===========  ===================  ==============
+Code   Rate       Payload bits  CRC bits     Frame bits           Time on pairs
+=====  =========  ============  ===========  ===================  ==============
+0      5/6        1,920         1,968-1,983  1,984                4.96 µs
+1      3/4        1,728         1,776-1,791  1,792                4.48 µs
+=====  =========  ============  ===========  ===================  ==============
+
+The first bit of a frame of either code leaves at RT + 120 µs (section 4.2).
+An empty frame is a rate-5/6 frame of 1,984 bits with source 3, empty 1 and
+every other header field and the payload zero.
 
 The forwarded clock runs at 100 MHz on clk_sys90, so each rising edge of
 txo_clk_p lies 2.5 ns into the bit launched on it (specification section

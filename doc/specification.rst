@@ -744,29 +744,48 @@ the read latency of section 11.2 for every source, and zero for source 3.
 
 Each branch accumulates two figures of merit over a codeword as it arrives.
 
-1. The syndrome weight of the channel hard decisions, the number of the 384
-   parity checks of the rate-5/6 code that fail (0 to 384). A check counts
-   as failed when any of its inputs has a zero channel LLR, because a branch
-   in a deep fade rounds every LLR to zero and would otherwise rank best.
-   Lower is better.
+1. The syndrome weight of the channel hard decisions, the number of parity
+   checks of the frame's own code that fail: 0 to 384 for the 384 checks of
+   rate 5/6 (code identifier 0), 0 to 576 for the 576 checks of rate 3/4
+   (code identifier 1). A check counts as failed when any of its inputs has
+   a zero channel LLR, because a branch in a deep fade rounds every LLR to
+   zero and would otherwise rank best. Lower is better.
 2. The sum of the channel LLR magnitudes over the 2,304 bits (0 to 34,560).
    Higher is better.
 
 The first decode uses the branch with the lower syndrome weight. Equal weights
 are decided by the higher magnitude sum, and a complete tie chooses branch A.
-A branch whose copy is absent or failed its payload CRC is not ranked.
+A branch whose copy is absent or failed its payload CRC is not ranked. Weights
+of different codes do not compare, so when both copies are present with
+different code identifiers the ranking is not used (section 8.3).
 
 6.1 Ranking pipeline
 --------------------
 
-Each of the four row blocks has a 96-bit parity register that rotates by
+Each of the six row blocks has a 96-bit parity register that rotates by
 eight positions per symbol. Bit t of a symbol in column c toggles position
-(t - SHIFT[r][c]) mod 96 of row r, because the rotation moves check
-(p + 8q) mod 96 to position p during the q-th symbol of a column. Twelve
-symbols make a whole turn, so after the last column position i holds check i.
-The registers are then counted in four cycles, three windows of eight
-positions per row per cycle, and cleared. The magnitude sum adds the eight
-magnitudes of each symbol.
+(t - SHIFT[r][c]) mod 96 of row r, where SHIFT is the shift table of the
+frame's code, because the rotation moves check (p + 8q) mod 96 to position p
+during the q-th symbol of a column. Twelve symbols make a whole turn, so
+after the last column position i holds check i. A rate-5/6 codeword feeds
+row blocks 0 to 3 only, and blocks 4 and 5 stay at zero. The registers are
+then counted in four cycles, three windows of eight positions per row per
+cycle, and cleared. The magnitude sum adds the eight magnitudes of each
+symbol.
+
+The code identifier is taken from the frame header when the framer accepts
+the frame (frame_begin), and is not carried with the symbols. The column
+select is held as one copy per code, with the other code's copy at zero, so
+each parity input is an OR of column-select and hard-decision terms of both
+shift tables and the code adds no logic level. The previous frame's last
+symbol updates the parity registers ten receive cycles after its last
+payload byte (symbol assembly, demapper, input register, decision stage).
+The framer accepts the next frame on its first payload byte, at least eleven
+bytes later, and the new code reaches the column selects two cycles after
+that, which leaves three cycles of margin with no idle bytes and nineteen
+with the sixteen idle bytes of the link contract (section 3.3). The new
+frame's first symbol arrives later still. A simulation assertion checks that
+every symbol of a codeword is ranked with one code.
 
 The symbols are registered at the ranking's input, and the hard decisions
 and zero flags of each symbol are registered once more, with the parity
@@ -777,9 +796,12 @@ receive clocks. The RTL writes one copy of this stage per row block, but
 synthesis merges identical flip-flops whatever their keep attribute, so
 the netlist holds one copy (runs 6 to 11). The codeword position counters
 run on the decision stage, so every row sees the symbol and its column in
-the same cycle. Both figures reach the framer nine cycles after the
-codeword's last LLRs: the input register, the decision stage, four counting
-cycles, and the group counts, the half sums and the totals.
+the same cycle. The eighteen group counts of a counting cycle are summed in
+three sums of six, as the twelve of the rate-5/6 ranking were summed in two,
+and the three sums are added in a cycle of their own. Both figures reach the
+framer ten cycles after the codeword's last LLRs: the input register, the
+decision stage, four counting cycles, and the group counts, the sums of six,
+their sum and the totals.
 
 6.2 Receive path resources
 --------------------------
@@ -829,6 +851,30 @@ The placed rx_branch uses 4,728 TRELLIS_COMB cells, 3,567 flip-flops, 14 EBR,
 section 3.6.2 only seed 1 was run again, at 147.2 MHz on grade 8 and
 127.4 MHz on grade 7 (below the 133 MHz aim, above the 100 MHz target), both
 limited by the demapper's multiplier path with 3.3 ns to 3.9 ns of routing.
+
+The six row blocks of the rate-3/4 ranking were synthesized and timed again
+on commit 9c7d410, seed 1 only (runs/rank). Their figures are given below
+against those of the release RTL.
+
+=====================================  ==============  ==============
+Figure                                 Release 1.0     Commit 9c7d410
+=====================================  ==============  ==============
+branch_rank LUT4                       1,808           3,051
+branch_rank CCU2C                      29              36
+branch_rank FF                         935             1,471
+rx_branch LUT4                         3,229           4,576
+rx_branch FF                           3,556           4,105
+rx_branch rx_clk, grade 8 (MHz)        149.7           151.6
+rx_branch rx_clk, grade 7 (MHz)        131.6           131.5
+branch_rank alone, clk, grade 8 (MHz)  not run         161.0
+branch_rank alone, clk, grade 7 (MHz)  not run         154.5
+=====================================  ==============  ==============
+
+Both rankings now take about 6,200 LUTs against the estimate of 3,600. The
+receive clock of rx_branch still misses the 133 MHz aim on grade 7 by the
+link trainer's margin arithmetic, and the ranking alone keeps 16 % above the
+aim there, with the column-select fan-out to the parity registers as its
+longest path.
 
 7. Decoder
 ==========
