@@ -62,9 +62,10 @@ module branch_rank
   // --------------------------------------------------------------------------
   // Frame code
   // --------------------------------------------------------------------------
-  // The framer accepts codes 0 and 1 only. The code is taken when the frame
-  // is accepted, at least a dozen cycles after the previous frame's last
-  // symbol and before this frame's first one reaches the decision stage.
+  // The framer accepts codes 0 and 1 only. The code is taken with no
+  // handshake when the frame is accepted. It reaches the column selects at
+  // least three cycles after the previous frame's last symbol has left them
+  // and before this frame's first symbol arrives (assertion at the end).
   logic rate_34;
 
   always_ff @(posedge clk)
