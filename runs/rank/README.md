@@ -1,11 +1,11 @@
 <!--
 ============================================================================
 README.md
-Rate-3/4 ranking out-of-context runs
+Ranking, statistics and capture for two codes, out of context
 ============================================================================
 -->
 
-# Rate-3/4 ranking, out of context
+# Ranking, statistics and capture for two codes, out of context
 
 ## 1. Runs
 
@@ -55,7 +55,33 @@ column-select copy through its fan-out to a parity register, mostly routing.
 The ranking's LUTs grow by 69 %, because every parity input now ORs the
 taps of both shift tables (168 block edges of eight bits instead of 80).
 
-## 3. Not run
+## 3. Statistics and capture
+
+The statistics (10-bit syndrome weights, STATS_CODE_SELECT) and the capture
+staging (CODE_MISMATCH) were run at the aims on the RTL of commit ae9a606,
+seed 1, with `make -f flow/ooc/ooc.mk ooc-stats-7-aim ooc-stats-8-aim
+ooc-capture-7-aim`. The statistics figures are copied to stats/, and the
+capture run's figures are quoted from its log.
+
+| Netlist | Clock | Release 1.0, grade 8 / 7 | Commit ae9a606, grade 8 / 7 |
+|---|---|---|---|
+| statistics | clk_sys | 174.7 / 143.0 MHz | 170.8 / 142.1 MHz |
+| statistics | clk_rx_a | 161.6 / 144.1 MHz | 158.1 / 138.3 MHz |
+| statistics | clk_rx_b | 165.3 / 136.3 MHz | 156.2 / 132.8 MHz |
+| statistics | clk_dec | 196.2 / 167.3 MHz | 183.1 / 181.3 MHz |
+| capture | clk_sys | 178.9 / 153.7 MHz | not run / 152.9 MHz |
+| capture | clk_dec | 201.6 / 172.6 MHz | not run / 176.9 MHz |
+
+    seed 1: clk_rx_b   132.80 MHz at 133.01 MHz FAIL    (statistics, grade 7)
+
+The statistics' clk_rx_b on grade 7 misses the aim by 0.2 MHz. Its longest
+path starts at branch B's bin-RAM bypass register in the LLR histogram,
+which this change does not touch, so the loss comes from the new placement
+of an otherwise unchanged receive-side netlist. It was not run on another
+seed. The statistics keep 12 DP16KD, so the 36-bit event still fits one
+block RAM word.
+
+## 4. Not run
 
 The target runs (100 and 75 MHz), seeds 2 to 4, rx_read_path's
 change-free figures beyond seed 1 and the full-size runs of both grades
