@@ -67,6 +67,12 @@ model-test: $(MODEL_TEST_BIN) $(MODEL_BINS) traces
 	ROOT=$(ROOT) $(MODEL_TESTS)/selfcheck.sh
 	python3 $(ROOT)/tools/gen_code.py --check $(MODEL_SRC)/code_r56.h $(MODEL_SRC)/code_r34.h
 	python3 $(ROOT)/tests/cases/code/bad_codes.py $(ROOT) $(MODEL_BUILD)/bad_codes
+	python3 $(ROOT)/model/fer/fer_table.py --summaries $(CASES)/fer/below --seconds 0 --commit check \
+	    --out $(MODEL_BUILD)/fer_check/below.rst > /dev/null
+	if python3 $(ROOT)/model/fer/fer_table.py --summaries $(CASES)/fer/above --seconds 0 --commit check \
+	    --out $(MODEL_BUILD)/fer_check/above.rst > /dev/null 2>&1; then \
+	  echo "fer_table.py passed a rate-3/4 curve above the rate-5/6 one"; exit 1; \
+	fi
 
 # planted faults in the model's rules, outside CI (about one minute)
 model-plant:

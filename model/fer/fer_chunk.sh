@@ -5,11 +5,13 @@
 # ============================================================================
 set -eu
 
-snr=$1
-seed=$2
-trace=$OUT/fer_${snr}_${seed}.trace
+code=$1
+snr=$2
+seed=$3
+name=fer_${code}_${snr}_${seed}
+trace=$OUT/$name.trace
 
 "$ROOT/build/model/bin/fhtrace" --settings "$ROOT/tests/cases/fer_long.cfg" \
-    --set "snr_db=$snr" --set "seed=$seed" --set "name=fer_${snr}_${seed}" --out "$trace"
-"$ROOT/build/model/bin/fhmodel" --trace "$trace" --out /dev/null --fer "$OUT/fer_${snr}_${seed}.sum"
+    --set "code=$code" --set "snr_db=$snr" --set "seed=$seed" --set "name=$name" --out "$trace"
+"$ROOT/build/model/bin/fhmodel" --trace "$trace" --out /dev/null --fer "$OUT/$name.sum"
 rm -f "$trace"

@@ -46,12 +46,14 @@ void compare_field(std::vector<std::string>& diffs, const char* name, long long 
 
 int payload_differences(const FrameLine& a, const FrameLine& b) {
     int count = 0;
-    for (int k = 0; k < kInfoBits; ++k) count += a.payload[k] != b.payload[k];
+    for (int k = 0; k < info_bits(b.code); ++k) count += a.payload[k] != b.payload[k];
     return count;
 }
 
 bool is_blank_empty(const FrameLine& frame) {
-    if (frame.source != kSourceNone || frame.success || frame.iterations != 0 || frame.attempts != 0) return false;
+    if (frame.source != kSourceNone || frame.success || frame.iterations != 0 || frame.attempts != 0 ||
+        frame.code != kRate56 || frame.mismatch)
+        return false;
     for (auto bit : frame.payload)
         if (bit) return false;
     return true;
@@ -94,6 +96,7 @@ CompareReport compare(const LineFile& observed, const LineFile& expected) {
         const DescLine& seen = observed.descs[found->second];
         std::vector<std::string> diffs;
         compare_field(diffs, "slot", seen.slot, expect.slot);
+        compare_field(diffs, "code", seen.code, expect.code);
         compare_field(diffs, "payload_ok", seen.payload_ok, expect.payload_ok);
         compare_field(diffs, "stamp", seen.stamp, expect.stamp);
         compare_field(diffs, "syndrome_weight", seen.syndrome_weight, expect.syndrome_weight);
@@ -134,6 +137,7 @@ CompareReport compare(const LineFile& observed, const LineFile& expected) {
         compare_field(diffs, "limit", seen.limit, expect.limit);
         compare_field(diffs, "iterations", seen.iterations, expect.iterations);
         compare_field(diffs, "success", seen.success, expect.success);
+        compare_field(diffs, "code", seen.code, expect.code);
         if (diffs.empty())
             check.pass();
         else
@@ -188,6 +192,7 @@ CompareReport compare(const LineFile& observed, const LineFile& expected) {
         compare_field(diffs, "iterations", seen.iterations, expect.iterations);
         compare_field(diffs, "attempts", seen.attempts, expect.attempts);
         compare_field(diffs, "code", seen.code, expect.code);
+        compare_field(diffs, "mismatch", seen.mismatch, expect.mismatch);
         const int bits = expect.payload_checked ? payload_differences(seen, expect) : 0;
         if (bits) diffs.push_back(std::to_string(bits) + " payload bits differ");
         if (diffs.empty())
@@ -295,6 +300,8 @@ CompareReport compare(const LineFile& observed, const LineFile& expected) {
         compare_field(diffs, "syndrome A", seen.syndrome[0], expect.syndrome[0]);
         compare_field(diffs, "syndrome B", seen.syndrome[1], expect.syndrome[1]);
         compare_field(diffs, "capture_dropped", seen.capture_dropped, expect.capture_dropped);
+        compare_field(diffs, "code", seen.code, expect.code);
+        compare_field(diffs, "mismatch", seen.mismatch, expect.mismatch);
         if (diffs.empty())
             check.pass();
         else

@@ -30,10 +30,10 @@ DecoderInput combine(Source source, const ChannelLlr* a, const ChannelLlr* b) {
     return out;
 }
 
-void check_update(const int* t, int* r_new) {
+void check_update(const int* t, int* r_new, int weight) {
     int min1 = kMessageMax + 1, min2 = kMessageMax + 1, index = 0;
     bool negative = false;
-    for (int j = 0; j < kRowWeight; ++j) {
+    for (int j = 0; j < weight; ++j) {
         const int m = std::min(std::abs(t[j]), kMessageMax);
         if (m < min1) {
             min2 = min1;
@@ -44,24 +44,24 @@ void check_update(const int* t, int* r_new) {
         }
         negative ^= t[j] < 0;
     }
-    for (int j = 0; j < kRowWeight; ++j) {
+    for (int j = 0; j < weight; ++j) {
         const int magnitude = std::max((j == index ? min2 : min1) - 1, 0);
         const bool sign = negative ^ (t[j] < 0);
         r_new[j] = sign ? -magnitude : magnitude;
     }
 }
 
-int process_check(const int* q, const int8_t* r_old, int* q_new, int8_t* r_new, bool& changed) {
-    int t[kRowWeight], message[kRowWeight];
+int process_check(const int* q, const int8_t* r_old, int* q_new, int8_t* r_new, bool& changed, int weight) {
+    int t[kMaxRowWeight] = {}, message[kMaxRowWeight] = {};
     int parity = 0;
     bool erased = false;
-    for (int j = 0; j < kRowWeight; ++j) {
+    for (int j = 0; j < weight; ++j) {
         parity ^= q[j] < 0;
         erased |= q[j] == 0;
         t[j] = sat(q[j] - r_old[j], kPosteriorMax);
     }
-    check_update(t, message);
-    for (int j = 0; j < kRowWeight; ++j) {
+    check_update(t, message, weight);
+    for (int j = 0; j < weight; ++j) {
         q_new[j] = sat(t[j] + message[j], kPosteriorMax);
         r_new[j] = int8_t(message[j]);
         if ((q_new[j] < 0) != (q[j] < 0)) changed = true;
@@ -71,28 +71,30 @@ int process_check(const int* q, const int8_t* r_old, int* q_new, int8_t* r_new, 
     return parity | int(erased);
 }
 
-DecodeResult decode(const DecoderInput& channel, int limit) {
+DecodeResult decode(const DecoderInput& channel, int limit, int code) {
     if (limit < 1 || limit > 15) throw std::invalid_argument("decode: iteration limit out of range");
-    const EdgeTable& table = edges();
+    const Code& table = code_table(code);
 
     int q[kBits];
     for (int k = 0; k < kBits; ++k) q[k] = channel[k];
-    static thread_local int8_t message[kRows][kZ][kRowWeight];
+    static thread_local int8_t message[kMaxRows][kZ][kMaxRowWeight];
     for (auto& layer : message)
         for (auto& check : layer)
             for (auto& m : check) m = 0;
 
     DecodeResult result;
+    result.code = code;
     for (int iteration = 1; iteration <= limit; ++iteration) {
         bool changed = false;
         int failed = 0;
-        for (int r = 0; r < kRows; ++r) {
+        for (int r = 0; r < table.rows; ++r) {
+            const int weight = table.row_weight[r];
             for (int i = 0; i < kZ; ++i) {
                 const int* bit = table.bit[r][i];
-                int in[kRowWeight], out[kRowWeight];
-                for (int j = 0; j < kRowWeight; ++j) in[j] = q[bit[j]];
-                failed += process_check(in, message[r][i], out, message[r][i], changed);
-                for (int j = 0; j < kRowWeight; ++j) q[bit[j]] = out[j];
+                int in[kMaxRowWeight], out[kMaxRowWeight];
+                for (int j = 0; j < weight; ++j) in[j] = q[bit[j]];
+                failed += process_check(in, message[r][i], out, message[r][i], changed, weight);
+                for (int j = 0; j < weight; ++j) q[bit[j]] = out[j];
             }
         }
         result.iterations = iteration;

@@ -12,8 +12,9 @@ namespace fh {
 
 namespace {
 
-bool info_matches(const Codeword& hard, const InfoBits& info) {
-    return std::equal(info.begin(), info.end(), hard.begin());
+bool info_matches(const DecodeResult& result, const TraceCodeword& record) {
+    return result.code == record.code &&
+           std::equal(record.info.begin(), record.info.begin() + info_bits(record.code), result.hard.begin());
 }
 
 }  // namespace
@@ -29,14 +30,14 @@ FrameErrors count_frame_errors(const Trace& trace, const Expectation& expect) {
     errors.branch_a = errors.ranked = errors.summed = errors.policy = outside;
 
     for (const CodewordOutcome& here : expect.codewords) {
-        const InfoBits& info = trace.records[here.index].info;
+        const TraceCodeword& record = trace.records[size_t(here.index)];
         if (here.empty) {
             ++errors.branch_a, ++errors.ranked, ++errors.summed, ++errors.policy;
             continue;
         }
         const bool pa = here.present[0], pb = here.present[1];
         const Attempt& first = here.attempts[0];
-        const bool first_ok = info_matches(first.result.hard, info);
+        const bool first_ok = info_matches(first.result, record);
         errors.ranked += !first_ok;
 
         // branch A alone
@@ -46,21 +47,23 @@ FrameErrors count_frame_errors(const Trace& trace, const Expectation& expect) {
             errors.branch_a += !first_ok;
         } else {
             const ChannelLlr a = trace_llr(trace, size_t(here.index), 0);
-            errors.branch_a += !info_matches(decode(combine(kSourceA, &a, nullptr), kIterationLimit).hard, info);
+            errors.branch_a +=
+                !info_matches(decode(combine(kSourceA, &a, nullptr), kIterationLimit, record.branch[0].code), record);
         }
 
         // summed LLRs when both copies are present
         if (pa && pb) {
             const ChannelLlr a = trace_llr(trace, size_t(here.index), 0);
             const ChannelLlr b = trace_llr(trace, size_t(here.index), 1);
-            errors.summed += !info_matches(decode(combine(kSourceSummed, &a, &b), kIterationLimit).hard, info);
+            errors.summed +=
+                !info_matches(decode(combine(kSourceSummed, &a, &b), kIterationLimit, record.branch[0].code), record);
         } else {
             errors.summed += !first_ok;
         }
 
         // retry policy
         const Attempt& sent = here.attempts[size_t(here.sent)];
-        const bool sent_ok = info_matches(sent.result.hard, info);
+        const bool sent_ok = info_matches(sent.result, record);
         errors.policy += !sent_ok;
         errors.undetected += sent.result.converged && !sent_ok;
     }

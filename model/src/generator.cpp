@@ -87,7 +87,7 @@ Trace generate_trace(const Settings& s, const std::string& source) {
     trace.seed = s.seed;
     trace.codewords = s.codewords;
     trace.first_seq = s.first_seq;
-    trace.code = 0;
+    trace.code = s.code;
     trace.clock[0] = {s.branch[0].clock_ppm, s.branch[0].clock_drift};
     trace.clock[1] = {s.branch[1].clock_ppm, s.branch[1].clock_drift};
     trace.clock[2] = {s.ref_ppm, s.ref_drift};
@@ -165,8 +165,13 @@ Trace generate_trace(const Settings& s, const std::string& source) {
         TraceCodeword record;
         record.seq = uint16_t(s.first_seq + n);
         record.t_air_ns = t_air[n];
+        record.code = codeword_code(s, n);
+
+        // Every codeword draws a full rate-5/6 payload, so that a code change
+        // does not move the information bits of the codewords after it.
         for (auto& bit : record.info) bit = uint8_t(info_random.next() >> 63);
-        const Codeword word = encode(record.info);
+        std::fill(record.info.begin() + info_bits(record.code), record.info.end(), uint8_t(0));
+        const Codeword word = encode(record.info, record.code);
 
         for (int b = 0; b < 2; ++b) {
             const BranchSetting& branch = s.branch[b];
@@ -203,6 +208,7 @@ Trace generate_trace(const Settings& s, const std::string& source) {
             const bool herr_draw = frames[b].uniform() < branch.header_error_probability;
             const bool perr_draw = frames[b].uniform() < branch.payload_error_probability;
             BranchRecord& out = record.branch[b];
+            out.code = branch_code(s, n, b);
             bool dead = false;
             for (const auto& range : branch.dead) dead = dead || range.contains(n);
             const bool herr = herr_draw || std::count(branch.header_errors.begin(), branch.header_errors.end(), n);
@@ -236,6 +242,7 @@ Trace generate_trace(const Settings& s, const std::string& source) {
             } else {
                 out.status = perr ? FrameStatus::kPayloadError : FrameStatus::kOk;
             }
+            if (!out.sent()) out.code = record.code;
         }
         trace.records.push_back(std::move(record));
     }

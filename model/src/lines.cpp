@@ -71,7 +71,7 @@ bool read_syndrome(std::istream& in, int& value) {
         return true;
     }
     long long parsed;
-    if (!parse_int(word, 0, 511, parsed)) return false;
+    if (!parse_int(word, 0, kMaxChecks, parsed)) return false;
     value = int(parsed);
     return true;
 }
@@ -116,7 +116,7 @@ std::string syndrome_text(int value) {
     return figure(value);
 }
 
-const char* kTimedKinds[] = {"reset", "window", "drain", "ready", "pop", "announce", "done"};
+const char* kTimedKinds[] = {"reset", "window", "select", "drain", "ready", "pop", "announce", "done"};
 
 }  // namespace
 
@@ -155,12 +155,14 @@ LineFile read_lines(std::istream& in, const std::string& where) {
         if (key == "desc") {
             DescLine line;
             ok = read_branch(fields, line.branch) && read_int(fields, 0, 65535, v[0]) &&
-                 read_figure(fields, 20, line.slot) && read_int(fields, 0, 1, v[1]) &&
-                 read_int(fields, 0, (1 << 24) - 1, v[2]) && read_figure(fields, 384, line.syndrome_weight) &&
+                 read_figure(fields, 20, line.slot) && read_int(fields, 0, kCodes - 1, v[3]) &&
+                 read_int(fields, 0, 1, v[1]) && read_int(fields, 0, (1 << 24) - 1, v[2]) &&
+                 read_figure(fields, kMaxChecks, line.syndrome_weight) &&
                  read_figure(fields, 65535, line.magnitude_sum) && read_figure(fields, 65535, line.weight) &&
                  at_end(fields);
             if (ok) {
                 line.seq = uint16_t(v[0]);
+                line.code = int(v[3]);
                 line.payload_ok = v[1] != 0;
                 line.stamp = uint32_t(v[2]);
                 file.descs.push_back(line);
@@ -168,19 +170,21 @@ LineFile read_lines(std::istream& in, const std::string& where) {
         } else if (key == "job") {
             ok = read_int(fields, 0, 65535, v[0]) && read_int(fields, 0, 2, v[1]) && read_int(fields, 0, 2, v[2]) &&
                  read_int(fields, 0, 15, v[3]) && read_int(fields, 0, 15, v[4]) && read_int(fields, 0, 1, v[5]) &&
-                 at_end(fields);
-            if (ok) file.jobs.push_back({uint16_t(v[0]), int(v[1]), int(v[2]), int(v[3]), int(v[4]), v[5] != 0});
+                 read_int(fields, 0, kCodes - 1, v[6]) && at_end(fields);
+            if (ok)
+                file.jobs.push_back({uint16_t(v[0]), int(v[1]), int(v[2]), int(v[3]), int(v[4]), v[5] != 0, int(v[6])});
         } else if (key == "frame") {
             FrameLine line;
             std::string payload;
             ok = read_int(fields, 0, 65535, v[0]) && read_int(fields, 0, 1, v[1]) && read_int(fields, 0, 3, v[2]) &&
-                 read_int(fields, 0, 1, v[3]) && read_int(fields, 0, 15, v[4]) && read_int(fields, 0, 15, v[5]) &&
-                 read_int(fields, 0, 15, v[6]) && bool(fields >> payload) && at_end(fields);
+                 read_int(fields, 0, 1, v[3]) && read_int(fields, 0, 15, v[4]) && read_int(fields, 0, 3, v[5]) &&
+                 read_int(fields, 0, kCodes - 1, v[6]) && read_int(fields, 0, 1, v[7]) && bool(fields >> payload) &&
+                 at_end(fields);
             if (ok && payload == "*") {
                 line.payload_checked = false;
             } else if (ok) {
                 try {
-                    hex_to_bits(payload, line.payload.data(), kInfoBits);
+                    hex_to_bits(payload, line.payload.data(), info_bits(int(v[6])));
                 } catch (const std::exception&) {
                     ok = false;
                 }
@@ -193,6 +197,7 @@ LineFile read_lines(std::istream& in, const std::string& where) {
                 line.iterations = int(v[4]);
                 line.attempts = int(v[5]);
                 line.code = int(v[6]);
+                line.mismatch = v[7] != 0;
                 file.frames.push_back(line);
             }
         } else if (key == "event") {
@@ -200,12 +205,15 @@ LineFile read_lines(std::istream& in, const std::string& where) {
             ok = read_int(fields, 0, 65535, v[0]) && read_int(fields, 0, 4, v[1]) && read_int(fields, 0, 1, v[2]) &&
                  read_int(fields, 0, 255, v[3]) && read_syndrome(fields, line.syndrome[0]) &&
                  read_syndrome(fields, line.syndrome[1]) && read_figure(fields, 1, line.capture_dropped) &&
+                 read_int(fields, 0, kCodes - 1, v[4]) && read_int(fields, 0, 1, v[5]) &&
                  read_time(fields, line.time, true) && at_end(fields);
             if (ok) {
                 line.seq = uint16_t(v[0]);
                 line.outcome = int(v[1]);
                 line.decoded = int(v[2]);
                 line.iterations = int(v[3]);
+                line.code = int(v[4]);
+                line.mismatch = v[5] != 0;
                 file.events.push_back(line);
             }
         } else if (timed_kind) {
@@ -218,6 +226,9 @@ LineFile read_lines(std::istream& in, const std::string& where) {
             } else if (ok && key == "window") {
                 ok = read_int(fields, 0, 4, v[0]) && read_int(fields, 0, 65535, v[1]) && read_int(fields, 0, 15, v[2]);
                 for (int k = 0; k < 3 && ok; ++k) line.value[k] = int(v[k]);
+            } else if (ok && key == "select") {
+                ok = read_int(fields, 0, kCodes - 1, v[0]);
+                line.value[0] = int(v[0]);
             } else if (ok && key == "pop") {
                 ok = read_branch(fields, line.branch) && read_int(fields, 0, 65535, v[0]);
                 line.seq = uint16_t(v[0]);
@@ -296,7 +307,7 @@ LineFile read_lines(std::istream& in, const std::string& where) {
 std::string format(const DescLine& line) {
     std::ostringstream out;
     out << "desc " << (line.branch == 0 ? 'A' : 'B') << ' ' << line.seq << ' ' << figure(line.slot) << ' '
-        << int(line.payload_ok) << ' ' << line.stamp << ' ' << figure(line.syndrome_weight) << ' '
+        << line.code << ' ' << int(line.payload_ok) << ' ' << line.stamp << ' ' << figure(line.syndrome_weight) << ' '
         << figure(line.magnitude_sum) << ' ' << figure(line.weight);
     return out.str();
 }
@@ -304,15 +315,15 @@ std::string format(const DescLine& line) {
 std::string format(const JobLine& line) {
     std::ostringstream out;
     out << "job " << line.seq << ' ' << line.attempt << ' ' << line.source << ' ' << line.limit << ' '
-        << line.iterations << ' ' << int(line.success);
+        << line.iterations << ' ' << int(line.success) << ' ' << line.code;
     return out.str();
 }
 
 std::string format(const FrameLine& line) {
     std::ostringstream out;
     out << "frame " << line.seq << ' ' << int(line.empty) << ' ' << line.source << ' ' << int(line.success) << ' '
-        << line.iterations << ' ' << line.attempts << ' ' << line.code << ' '
-        << (line.payload_checked ? info_to_hex(line.payload.data(), kInfoBits) : std::string("*"));
+        << line.iterations << ' ' << line.attempts << ' ' << line.code << ' ' << int(line.mismatch) << ' '
+        << (line.payload_checked ? info_to_hex(line.payload.data(), info_bits(line.code)) : std::string("*"));
     return out.str();
 }
 
@@ -320,7 +331,8 @@ std::string format(const EventLine& line) {
     std::ostringstream out;
     out << "event " << line.seq << ' ' << line.outcome << ' ' << line.decoded << ' ' << line.iterations << ' '
         << syndrome_text(line.syndrome[0]) << ' ' << syndrome_text(line.syndrome[1]) << ' '
-        << figure(line.capture_dropped) << ' ' << time_text(line.time);
+        << figure(line.capture_dropped) << ' ' << line.code << ' ' << int(line.mismatch) << ' '
+        << time_text(line.time);
     return out.str();
 }
 
@@ -331,6 +343,7 @@ std::string format(const TimedLine& line) {
     if (line.kind == "window") out << ' ' << line.value[0] << ' ' << line.value[1] << ' ' << line.value[2];
     if (line.kind == "pop") out << ' ' << (line.branch == 0 ? 'A' : 'B') << ' ' << line.seq;
     if (line.kind == "announce" || line.kind == "done") out << ' ' << line.seq << ' ' << line.value[0];
+    if (line.kind == "select") out << ' ' << line.value[0];
     return out.str();
 }
 

@@ -33,6 +33,7 @@ struct DescLine {
     int syndrome_weight = 0;
     int magnitude_sum = 0;
     int weight = 0;
+    int code = kRate56;  // code identifier of the link frame
 };
 
 struct JobLine {
@@ -42,6 +43,7 @@ struct JobLine {
     int limit = 0;
     int iterations = 0;
     bool success = false;
+    int code = kRate56;
 };
 
 struct FrameLine {
@@ -51,7 +53,8 @@ struct FrameLine {
     bool success = false;
     int iterations = 0;
     int attempts = 0;
-    int code = 0;
+    int code = kRate56;
+    bool mismatch = false;  // the copies named different codes
     bool payload_checked = true;
     InfoBits payload{};
 };
@@ -63,17 +66,19 @@ struct EventLine {
     int iterations = 0;
     int syndrome[2] = {kNoSyndrome, kNoSyndrome};
     int capture_dropped = 0;
+    int code = kRate56;  // code of the result sent
+    bool mismatch = false;
     int64_t time = kNoTime;
 };
 
-// reset, window, drain, ready, pop, announce and done lines
+// reset, window, select, drain, ready, pop, announce and done lines
 struct TimedLine {
     std::string kind;
     int64_t time = 0;
     std::string domain;  // reset
     int branch = 0;      // pop
     uint16_t seq = 0;    // pop, announce, done
-    int value[3] = {0, 0, 0};  // window h, offset, shift; announce empty; done attempt
+    int value[3] = {0, 0, 0};  // window h, offset, shift; select code; announce empty; done attempt
 };
 
 struct LlrFrameLine {

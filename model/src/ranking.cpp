@@ -9,18 +9,18 @@
 
 namespace fh {
 
-Ranking rank_branch(const ChannelLlr& llr) {
+Ranking rank_branch(const ChannelLlr& llr, int code) {
     Ranking result;
     for (int k = 0; k < kBits; ++k) result.magnitude_sum += std::abs(int(llr[k]));
 
     // A check with a zero LLR among its inputs counts as failed, so that a
     // faded branch whose LLRs all round to zero ranks last.
-    const EdgeTable& table = edges();
-    for (int r = 0; r < kRows; ++r)
+    const Code& table = code_table(code);
+    for (int r = 0; r < table.rows; ++r)
         for (int i = 0; i < kZ; ++i) {
             int parity = 0;
             bool erased = false;
-            for (int e = 0; e < kRowWeight; ++e) {
+            for (int e = 0; e < table.row_weight[r]; ++e) {
                 const int v = llr[table.bit[r][i][e]];
                 parity ^= v < 0;
                 erased |= v == 0;

@@ -266,6 +266,7 @@ std::vector<DescLine> ideal_descriptors(const Trace& trace) {
             line.payload_ok = record.status == FrameStatus::kOk;
             line.stamp = uint32_t(int64_t(std::floor(double(pin) / 10.0 + 0.5)) & kTimeMask);
             line.weight = int(record.weight);
+            line.code = record.code;
             timed.emplace_back(pin, line);
         }
     }
@@ -290,6 +291,8 @@ EventLine codeword_event(const CodewordOutcome& here, const std::vector<DescLine
         return event;
     }
     event.decoded = here.attempts.empty() ? 0 : 1;
+    event.code = here.code;
+    event.mismatch = here.mismatch;
     for (int b = 0; b < 2; ++b)
         if (here.present[b] && here.desc[b] >= 0) event.syndrome[b] = descs[size_t(here.desc[b])].syndrome_weight;
 
@@ -304,6 +307,7 @@ EventLine codeword_event(const CodewordOutcome& here, const std::vector<DescLine
     }
 
     // the attempts up to the kept one, in the order of section 8.5
+    event.code = here.attempts[size_t(kept)].result.code;
     event.outcome = kept == 0 ? 0 : here.attempts[size_t(kept)].source == kSourceSummed ? 1 : 2;
     for (int a = 0; a <= kept; ++a) event.iterations += here.attempts[size_t(a)].result.iterations;
     return event;
@@ -424,9 +428,10 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
         DescLine expect = line;
         expect.slot = slots[b].advance(line.seq);
         expect.weight = int(record.weight);
+        expect.code = record.code;
         const bool exposed = frame_overlaps(plan.exposure[b], trace.pin_time_ns(n, b));
         if (!exposed) expect.payload_ok = record.status == FrameStatus::kOk;
-        rankings[d] = rank_branch(channel(n, b));
+        rankings[d] = rank_branch(channel(n, b), record.code);
         if (exposed && !line.payload_ok) {
             expect.syndrome_weight = kUnchecked;
             expect.magnitude_sum = kUnchecked;
@@ -493,7 +498,8 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
         Attempt attempt;
         attempt.source = source;
         attempt.limit = limit;
-        attempt.result = decode(combine(Source(source), a, b), limit);
+        const int code = trace.records[n].branch[source == kSourceB ? 1 : 0].code;
+        attempt.result = decode(combine(Source(source), a, b), limit, code);
         return attempt;
     };
     auto observed_done = [&](int64_t n, int attempt) {
@@ -778,6 +784,8 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
             source = pa ? kSourceA : kSourceB;
         here.attempts.push_back(decode_source(n, source, kIterationLimit));
         const DecodeResult& result = here.attempts[0].result;
+        here.code = result.code;
+        here.mismatch = pa && pb && trace.records[n].branch[0].code != trace.records[n].branch[1].code;
         here.attempts[0].done_ns =
             seen ? observed_done(n, 0) : decided_ns + kDecodeStartNs + kIterationNs * result.iterations;
         ledger.first_decode(n, !result.converged, pa && pb ? 2 : 0);
@@ -811,7 +819,6 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
 
         FrameLine frame;
         frame.seq = here.seq;
-        frame.code = trace.code;
         if (here.empty) {
             frame.empty = true;
             if (here.kept) {
@@ -841,7 +848,7 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
         for (size_t c = 0; c < counted.size(); ++c) {
             const Attempt& attempt = here.attempts[counted[c]];
             out.jobs.push_back({here.seq, int(counted[c]), attempt.source, attempt.limit, attempt.result.iterations,
-                                attempt.result.converged});
+                                attempt.result.converged, attempt.result.code});
             if (sent < 0 || (attempt.result.converged && !here.attempts[counted[size_t(sent)]].result.converged))
                 sent = int(c);
         }
@@ -850,13 +857,18 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
             // status written at readiness only, and a zero payload
             // (specification 8.20)
             frame.source = here.attempts[0].source;
+            frame.code = here.code;
+            frame.mismatch = here.mismatch;
         } else {
             const Attempt& kept = here.attempts[size_t(here.sent)];
             frame.source = kept.source;
             frame.success = kept.result.converged;
             frame.iterations = kept.result.iterations;
             frame.attempts = int(counted.size());
-            std::copy(kept.result.hard.begin(), kept.result.hard.begin() + kInfoBits, frame.payload.begin());
+            frame.code = kept.result.code;
+            frame.mismatch = here.mismatch;
+            std::copy(kept.result.hard.begin(), kept.result.hard.begin() + info_bits(kept.result.code),
+                      frame.payload.begin());
             frame.payload_checked = !affected || kept.done_ns < t - kPayloadMarginNs;
         }
         out.frames.push_back(frame);

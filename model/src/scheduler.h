@@ -142,6 +142,8 @@ struct CodewordOutcome {
     uint32_t reference_time = 0;
     std::vector<Attempt> attempts;
     int sent = -1;  // attempt whose result is sent
+    int code = kRate56;     // code of the first decode
+    bool mismatch = false;  // both copies present with different codes
 
     // copies and timing
     int desc[2] = {-1, -1};  // index into Expectation::descs of each present copy

@@ -106,6 +106,7 @@ void apply(Settings& s, const std::string& key, const std::string& value) {
         else if (base == "dead") b.dead = ranges(value);
         else if (base == "fade") b.fades = ranges(value);
         else if (base == "damaged") b.damaged = ranges(value);
+        else if (base == "wrong_code") b.wrong_code = ranges(value);
         else if (base == "herr") b.header_errors = indices(value);
         else if (base == "perr") b.payload_errors = indices(value);
         else if (base == "herr_probability") b.header_error_probability = to_double(value);
@@ -130,6 +131,10 @@ void apply(Settings& s, const std::string& key, const std::string& value) {
     else if (key == "seed") s.seed = uint64_t(to_int(value));
     else if (key == "codewords") s.codewords = int(to_int(value));
     else if (key == "first_seq") s.first_seq = int(to_int(value));
+    else if (key == "code") s.code = int(to_int(value));
+    else if (key == "code_switch") s.code_switch = int(to_int(value));
+    else if (key == "rate56") s.rate56 = ranges(value);
+    else if (key == "rate34") s.rate34 = ranges(value);
     else if (key == "first_t_ns") s.first_t_ns = to_int(value);
     else if (key == "far_ppm") s.far_ppm = to_double(value);
     else if (key == "snr_db") s.snr_db = to_double(value);
@@ -156,6 +161,11 @@ void check(const Settings& s) {
     if (s.name.empty()) throw std::invalid_argument("name is missing");
     if (s.codewords < 1) throw std::invalid_argument("codewords must be positive");
     if (s.first_seq < 0 || s.first_seq > 65535) throw std::invalid_argument("first_seq out of range");
+    if (s.code != 0 && s.code != 1) throw std::invalid_argument("code must be 0 (rate 5/6) or 1 (rate 3/4)");
+    if (s.code_switch < 0) throw std::invalid_argument("code_switch must not be negative");
+    for (const auto& a : s.rate56)
+        for (const auto& b : s.rate34)
+            if (a.first <= b.last && b.first <= a.last) throw std::invalid_argument("rate56 and rate34 ranges overlap");
     if (s.fading != "none" && s.fading != "rayleigh" && s.fading != "rician")
         throw std::invalid_argument("fading must be none, rayleigh or rician");
     if (s.llr_step <= 0.0) throw std::invalid_argument("llr_step must be positive");
@@ -173,6 +183,23 @@ void check(const Settings& s) {
 }
 
 }  // namespace
+
+int codeword_code(const Settings& s, int64_t n) {
+    int code = s.code;
+    if (s.code_switch > 0) code = int((s.code + n / s.code_switch) % 2);
+    for (const auto& range : s.rate56)
+        if (range.contains(n)) code = 0;
+    for (const auto& range : s.rate34)
+        if (range.contains(n)) code = 1;
+    return code;
+}
+
+int branch_code(const Settings& s, int64_t n, int b) {
+    const int code = codeword_code(s, n);
+    for (const auto& range : s.branch[b].wrong_code)
+        if (range.contains(n)) return 1 - code;
+    return code;
+}
 
 Settings read_settings(const std::string& path, const std::vector<std::string>& overrides) {
     std::ifstream in(path);

@@ -43,6 +43,7 @@ struct BranchSetting {
     double snr_offset_db = 0.0;
     std::vector<IndexRange> dead, fades;
     std::vector<IndexRange> damaged;  // frames that may be sent while the clock glitches
+    std::vector<IndexRange> wrong_code;  // frames whose identifier names the other code
     std::vector<GlitchSetting> glitches;
     std::vector<int64_t> header_errors, payload_errors;
     double header_error_probability = 0.0;
@@ -56,6 +57,9 @@ struct Settings {
     uint64_t seed = 1;
     int codewords = 48;
     int first_seq = 0;
+    int code = 0;         // code of codeword 0, and of every codeword without a switch
+    int code_switch = 0;  // codewords between code changes, 0 for none
+    std::vector<IndexRange> rate56, rate34;  // ranges set to one code after the switching
     int64_t first_t_ns = 40000;
     double far_ppm = 0.0;
     double snr_db = 30.0;
@@ -76,5 +80,9 @@ struct Settings {
 
 // Reads key = value lines; overrides are applied after the file, in order
 Settings read_settings(const std::string& path, const std::vector<std::string>& overrides);
+
+// Code of codeword n, and the identifier that branch b's frame carries
+int codeword_code(const Settings& settings, int64_t n);
+int branch_code(const Settings& settings, int64_t n, int b);
 
 }  // namespace fh

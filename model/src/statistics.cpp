@@ -83,9 +83,10 @@ Totals empty_totals() {
 // One codeword event's increments under a window set
 struct EventState {
     bool counted = true;
+    int select = kRate56;
     Window window[kHistograms];
     bool operator==(const EventState& other) const {
-        if (counted != other.counted) return false;
+        if (counted != other.counted || select != other.select) return false;
         for (int h = 2; h < kHistograms; ++h)
             if (window[h] != other.window[h]) return false;
         return true;
@@ -95,7 +96,13 @@ struct EventState {
 void add_event(Totals& totals, const EventLine& event, const EventState& state, int sign) {
     if (!state.counted) return;
     totals[3][size_t(histogram_bin(3, event.outcome, state.window[3]))] += sign;
+
+    // Only the selected code's events reach the iteration and syndrome bins,
+    // and the weights of a mismatched codeword belong to two codes, so they
+    // reach neither.
+    if (event.code != state.select) return;
     if (event.decoded) totals[2][size_t(histogram_bin(2, event.iterations, state.window[2]))] += sign;
+    if (event.mismatch) return;
     for (int b = 0; b < 2; ++b)
         if (event.syndrome[b] >= 0) totals[4][size_t(histogram_bin(4, event.syndrome[b], state.window[4]))] += sign;
 }
@@ -120,6 +127,21 @@ WindowPlan::WindowPlan(const LineFile& observed, const std::vector<DomainReset>&
         if (reset.domain == "sys") changes_.push_back({reset.time_ns, -1, {}});
     std::stable_sort(changes_.begin(), changes_.end(),
                      [](const Change& a, const Change& b) { return a.time < b.time; });
+
+    for (const TimedLine* line : observed.timed_of("select")) selects_.emplace_back(line->time, line->value[0]);
+    for (const DomainReset& reset : resets)
+        if (reset.domain == "sys") selects_.emplace_back(reset.time_ns, int(kRate56));
+    std::stable_sort(selects_.begin(), selects_.end(),
+                     [](const auto& a, const auto& b) { return a.first < b.first; });
+}
+
+int WindowPlan::select_at(int64_t time) const {
+    int select = kRate56;
+    for (const auto& [when, code] : selects_) {
+        if (when > time) break;
+        select = code;
+    }
+    return select;
 }
 
 Window WindowPlan::offset_ahead(int histogram, int64_t time) const {
@@ -153,13 +175,14 @@ Window WindowPlan::at(int histogram, int64_t time) const {
 
 std::vector<uint32_t> capture_record(const Trace& trace, const Expectation& expect, const CodewordOutcome& here) {
     std::vector<uint32_t> words(size_t(kRecordWords), 0);
-    words[0] = 1u << 31 | uint32_t(trace.code & 0xF) << 24 | here.seq;
+    words[0] = 1u << 31 | uint32_t(here.code & 0xF) << 24 | here.seq;
 
     uint32_t flags = uint32_t(here.present[0]) | uint32_t(here.present[1]) << 1;
     if (!here.attempts.empty() && here.attempts[0].source == kSourceB) flags |= 1u << 2;
     for (size_t a = 1; a < here.attempts.size(); ++a)
         flags |= here.attempts[a].source == kSourceSummed ? 1u << 4 : 1u << 5;
     flags |= 3u << 8;
+    flags |= uint32_t(here.mismatch) << kRecordMismatchBit;
     flags |= uint32_t(here.reference_branch) << 16;
     words[2] = flags;
 
@@ -341,6 +364,7 @@ StatisticsExpectation expect_statistics(const Trace& trace, const Expectation& e
     auto state_at = [&](int64_t time, bool offset_ahead) {
         EventState state;
         state.counted = last_sys == kNoTime || time >= last_sys;
+        state.select = windows.select_at(time);
         for (int h = 0; h < kHistograms; ++h)
             state.window[h] = offset_ahead ? windows.offset_ahead(h, time) : windows.at(h, time);
         return state;
@@ -424,7 +448,7 @@ StatisticsExpectation expect_statistics(const Trace& trace, const Expectation& e
     int64_t status = 0;
     for (int b = 0; b < 2; ++b)
         if (!branch_resets(trace, resets, b).empty()) status |= int64_t(1) << (24 + b);
-    out.registers.push_back({"STATS_CONTROL", 1});
+    out.registers.push_back({"STATS_CONTROL", 1 | int64_t(windows.select_at(end)) << kCodeSelectBit});
     out.registers.push_back({"STATS_STATUS", status});
     out.registers.push_back({"CAPTURE_CONTROL", 1});
     out.registers.push_back({"CAPTURE_WRITE_INDEX", kUnchecked});
@@ -495,7 +519,7 @@ LineFile ideal_observation(const Trace& trace, const Expectation& expect) {
     for (const DomainReset& reset : expect.resets)
         if (reset.domain == "sys") ready.push_back(reset.time_ns + kResetHoldNs + kSweepReadyNs);
     for (const TraceEvent& event : trace.events) {
-        if (event.kind != "window" && event.kind != "drain") continue;
+        if (event.kind != "window" && event.kind != "select" && event.kind != "drain") continue;
         TimedLine line;
         line.kind = event.kind;
         line.time = event.time_ns;
@@ -603,7 +627,8 @@ LineFile ideal_observation(const Trace& trace, const Expectation& expect) {
 
 void write_lines(std::ostream& out, const LineFile& file) {
     for (const auto& line : file.timed)
-        if (line.kind == "reset" || line.kind == "window" || line.kind == "drain" || line.kind == "ready")
+        if (line.kind == "reset" || line.kind == "window" || line.kind == "select" || line.kind == "drain" ||
+            line.kind == "ready")
             out << format(line) << '\n';
     for (const auto& line : file.descs) out << format(line) << '\n';
     for (const auto& line : file.timed)

@@ -17,7 +17,8 @@ namespace fh {
 
 constexpr int kHistograms = 5;
 constexpr int kHistogramBins[kHistograms] = {16, 16, 16, 8, 64};
-constexpr int kResetShift[kHistograms] = {0, 0, 0, 0, 3};
+constexpr int kResetShift[kHistograms] = {0, 0, 0, 0, 4};
+constexpr int kCodeSelectBit = 4;  // STATS_CONTROL field
 constexpr int kLlrCopies = 4;
 constexpr int64_t kHalfScale = int64_t(1) << 17;
 constexpr int64_t kLossPerReset = 24;
@@ -25,6 +26,7 @@ constexpr int64_t kTotalMax = 0xFFFFFFFFLL;
 constexpr uint64_t kMaxCombinations = 4096;
 constexpr int64_t kOffsetLeadNs = 1000;
 constexpr int kCaptureRing = 2048;
+constexpr int kRecordMismatchBit = 12;  // CODE_MISMATCH in record word 2
 
 struct Window {
     int offset = 0;
@@ -46,6 +48,8 @@ class WindowPlan {
     // True when a window line of the histogram lies in [from, to]; a clk_sys
     // reset needs no check, because it also cuts the frames in the branches
     bool changes(int histogram, int64_t from, int64_t to) const;
+    // CODE_SELECT in force, 0 after power-up and every clk_sys reset
+    int select_at(int64_t time) const;
 
   private:
     struct Change {
@@ -54,6 +58,7 @@ class WindowPlan {
         Window window;
     };
     std::vector<Change> changes_;
+    std::vector<std::pair<int64_t, int>> selects_;  // clk_sys resets as selects of 0
 };
 
 // Record words of a failed codeword, VALID set and RECORD_NUMBER zero

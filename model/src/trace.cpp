@@ -119,6 +119,9 @@ std::string check_event(const std::string& kind, const std::vector<std::string>&
             if (used != arguments[k].size() || value < 0 || value > high[k]) return "bad window event";
             event.values.push_back(int(value));
         }
+    } else if (kind == "select") {
+        if (arguments.size() != 1 || (arguments[0] != "0" && arguments[0] != "1")) return "select needs a code, 0 or 1";
+        event.values.push_back(arguments[0][0] - '0');
     } else if (kind == "drain") {
         if (!arguments.empty()) return "drain takes no argument";
     } else {
@@ -170,16 +173,43 @@ Trace read_trace(std::istream& in, const std::string& where) {
         if (key == "cw") {
             TraceCodeword record;
             unsigned seq;
-            std::string info, a, b;
+            std::string info, a, b, word;
             if (!(fields >> seq >> record.t_air_ns >> info >> a >> b) || seq > 65535) fail(where, line, "bad cw line");
             record.seq = uint16_t(seq);
+            record.branch[0] = parse_branch(a, where, line);
+            record.branch[1] = parse_branch(b, where, line);
+
+            // code of the codeword and identifiers that disagree with it
+            record.code = trace.code;
+            int identifier[2] = {-1, -1};
+            bool have_code = false;
+            while (fields >> word) {
+                const size_t equals = word.find('=');
+                const std::string name = word.substr(0, equals);
+                const std::string value = equals == std::string::npos ? "" : word.substr(equals + 1);
+                if (value != "0" && value != "1") fail(where, line, "bad code field '" + word + "'");
+                if (name == "code" && !have_code) {
+                    record.code = value[0] - '0';
+                    have_code = true;
+                } else if ((name == "id_a" || name == "id_b") && identifier[name == "id_b"] < 0) {
+                    identifier[name == "id_b"] = value[0] - '0';
+                } else {
+                    fail(where, line, "bad code field '" + word + "'");
+                }
+            }
+            for (int branch = 0; branch < 2; ++branch) {
+                BranchRecord& copy = record.branch[branch];
+                copy.code = record.code;
+                if (identifier[branch] < 0) continue;
+                if (!copy.sent()) fail(where, line, "identifier given for a branch that sends no frame");
+                if (identifier[branch] == record.code) fail(where, line, "identifier equal to the codeword's code");
+                copy.code = identifier[branch];
+            }
             try {
-                hex_to_bits(info, record.info.data(), kInfoBits);
+                hex_to_bits(info, record.info.data(), info_bits(record.code));
             } catch (const std::exception& error) {
                 fail(where, line, std::string("info: ") + error.what());
             }
-            record.branch[0] = parse_branch(a, where, line);
-            record.branch[1] = parse_branch(b, where, line);
             trace.records.push_back(std::move(record));
         } else if (key == "trace") {
             if (!(fields >> trace.name)) fail(where, line, "bad trace line");
@@ -193,7 +223,8 @@ Trace read_trace(std::istream& in, const std::string& where) {
             if (!(fields >> trace.first_seq) || trace.first_seq < 0 || trace.first_seq > 65535)
                 fail(where, line, "bad first_seq line");
         } else if (key == "code") {
-            if (!(fields >> trace.code)) fail(where, line, "bad code line");
+            if (!(fields >> trace.code) || !valid_code(trace.code)) fail(where, line, "bad code line");
+            if (!trace.records.empty()) fail(where, line, "code line after the first cw line");
         } else if (key == "clock") {
             std::string name;
             ClockSetting clock;
@@ -249,11 +280,15 @@ void write_trace(std::ostream& out, const Trace& trace) {
         out << '\n';
     }
     for (const auto& record : trace.records) {
-        out << "cw " << record.seq << ' ' << record.t_air_ns << ' ' << info_to_hex(record.info.data(), kInfoBits)
-            << ' ';
+        out << "cw " << record.seq << ' ' << record.t_air_ns << ' '
+            << info_to_hex(record.info.data(), info_bits(record.code)) << ' ';
         write_branch(out, record.branch[0]);
         out << ' ';
         write_branch(out, record.branch[1]);
+        if (record.code != trace.code) out << " code=" << record.code;
+        for (int b = 0; b < 2; ++b)
+            if (record.branch[b].sent() && record.branch[b].code != record.code)
+                out << (b == 0 ? " id_a=" : " id_b=") << record.branch[b].code;
         out << '\n';
     }
 }

@@ -18,6 +18,7 @@ enum class FrameStatus { kDead, kHeaderError, kOk, kPayloadError };
 
 struct BranchRecord {
     FrameStatus status = FrameStatus::kDead;
+    int code = kRate56;  // code identifier in the frame header
     unsigned weight = 0;
     std::vector<uint32_t> symbols;
 
@@ -27,6 +28,7 @@ struct BranchRecord {
 struct TraceCodeword {
     uint16_t seq = 0;
     int64_t t_air_ns = 0;
+    int code = kRate56;  // code the far end encoded with
     InfoBits info{};
     BranchRecord branch[2];
 };
@@ -38,9 +40,9 @@ struct ClockSetting {
 
 struct TraceEvent {
     int64_t time_ns = 0;
-    std::string kind;         // clock_stop, clock_start, reset, window, drain
+    std::string kind;         // clock_stop, clock_start, reset, window, select, drain
     std::string argument;     // A, B, rx_a, rx_b, dec, sys
-    std::vector<int> values;  // window: histogram, offset, shift
+    std::vector<int> values;  // window: histogram, offset, shift; select: code
 };
 
 // Checks the arguments of an event kind, returns an empty string when valid
@@ -51,7 +53,7 @@ struct Trace {
     uint64_t seed = 0;
     int codewords = 0;
     int first_seq = 0;
-    int code = 0;
+    int code = kRate56;  // code of every codeword whose record names none
     ClockSetting clock[3];  // A, B, REF
     int64_t latency_ns[2] = {0, 0};
     std::vector<TraceEvent> events;

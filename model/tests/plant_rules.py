@@ -49,6 +49,14 @@ FAULTS = [
      ["statistics_forced_fade_fails_both_copies"]),
     ("trace.cpp", "const long high[3] = {4, 65535, 15};", "const long high[3] = {5, 65535, 15};",
      ["statistics_window_and_drain_events_in_settings"]),
+    ("code.cpp", "        if (r > 0)\n", "        if (r > 1)\n", ["encoder_satisfies_parity_checks"]),
+    ("decoder.cpp", "(j == index ? min2 : min1)", "(j == 0 ? min2 : min1)", ["decode_rate34_column_order_is_free"]),
+    ("statistics.cpp", "    if (event.code != state.select) return;\n", "", ["statistics_code_select"]),
+    ("statistics.cpp", "    if (event.mismatch) return;\n", "", ["statistics_code_select"]),
+    ("trace.cpp", "        if (record.code != trace.code) out", "        if (false) out",
+     ["trace_codes_per_codeword_and_branch"]),
+    ("settings.cpp", "        if (range.contains(n)) return 1 - code;", "        if (range.contains(n)) return code;",
+     ["trace_codes_per_codeword_and_branch", "settings_code_keys"]),
 ]
 
 

@@ -79,12 +79,12 @@ plant_model() {
     fi
 }
 
-plant fading "payload bit" awk '!done && /^frame [0-9]+ 0 / { n = length($9); c = substr($9, n, 1); \
-    $9 = substr($9, 1, n - 1) (c == "0" ? "1" : "0"); done = 1 } { print }'
+plant fading "payload bit" awk '!done && /^frame [0-9]+ 0 / { n = length($10); c = substr($10, n, 1); \
+    $10 = substr($10, 1, n - 1) (c == "0" ? "1" : "0"); done = 1 } { print }'
 plant fading "job iterations" awk '!done && /^job / { $6 = ($6 == 8 ? 7 : $6 + 1); done = 1 } { print }'
 plant fading "missing retry" awk '!done && /^job [0-9]+ 1 / { done = 1; next } { print }'
 plant fading "retry source" awk '!done && /^job [0-9]+ 2 / { $4 = ($4 == 0 ? 1 : 0); done = 1 } { print }'
-plant fading "ranking figure" awk '!done && /^desc / { $7 = ($7 == 0 ? 1 : $7 - 1); done = 1 } { print }'
+plant fading "ranking figure" awk '!done && /^desc / { $8 = ($8 == 0 ? 1 : $8 - 1); done = 1 } { print }'
 plant fading "slot" awk '!done && /^desc B/ && $4 > 0 { $4 = ($4 + 1) % 21; done = 1 } { print }'
 plant crc "missing empty frame" awk '!done && /^frame [0-9]+ 1 / { done = 1; next } { print }'
 plant crc "unparsed line" sed '3s/^/x/'
@@ -115,7 +115,7 @@ plant resets "stale status" awk '/^frame 9045 / { $7 = 1 } { print }'
 plant resets "repeated sequence number" awk '{ print } /^frame 9046 / { print }'
 plant resets "frame after a clk_dec reset" awk '!done && /^frame 9046 / { done = 1; next } { print }'
 plant resets "frame outside the clk_sys window" awk '!done && /^frame 9015 / { done = 1; next } { print }'
-plant resets "stale payload" awk '/^frame 9045 / { $9 = "8" substr($9, 2) } { print }'
+plant resets "stale payload" awk '/^frame 9045 / { $10 = "8" substr($10, 2) } { print }'
 
 # late copies of announced codewords
 plant late_return "empty frame of a late return missing" awk '/^frame 20024 1 / { next } { print }'

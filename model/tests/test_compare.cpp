@@ -22,16 +22,16 @@ LineFile parse(const std::string& text) {
 }
 
 const char* kExpected =
-    "desc A 10 3 1 5000 12 30000 8000\n"
-    "desc B 10 4 1 5100 * * 8000\n"
-    "job 10 0 0 8 3 1\n"
-    "job 11 0 1 8 8 0\n"
-    "job 11 1 2 7 2 1\n";
+    "desc A 10 3 0 1 5000 12 30000 8000\n"
+    "desc B 10 4 0 1 5100 * * 8000\n"
+    "job 10 0 0 8 3 1 0\n"
+    "job 11 0 1 8 8 0 0\n"
+    "job 11 1 2 7 2 1 0\n";
 
 std::string frame(int seq, int empty, int source, int success, int iterations, int attempts, const std::string& hex) {
     std::ostringstream out;
     out << "frame " << seq << ' ' << empty << ' ' << source << ' ' << success << ' ' << iterations << ' ' << attempts
-        << " 0 " << hex << '\n';
+        << " 0 0 " << hex << '\n';
     return out.str();
 }
 
@@ -46,8 +46,8 @@ std::string data_frames() {
 
 TEST(compare_identical_files_pass) {
     const std::string expect = std::string(kExpected) + data_frames();
-    const std::string seen = "desc A 10 3 1 5000 12 30000 8000\ndesc B 10 4 1 5100 99 1234 8000\n"
-                             "job 11 1 2 7 2 1\njob 10 0 0 8 3 1\njob 11 0 1 8 8 0\n" + data_frames();
+    const std::string seen = "desc A 10 3 0 1 5000 12 30000 8000\ndesc B 10 4 0 1 5100 99 1234 8000\n"
+                             "job 11 1 2 7 2 1 0\njob 10 0 0 8 3 1 0\njob 11 0 1 8 8 0 0\n" + data_frames();
     const CompareReport r = compare(parse(seen), parse(expect));
     CHECK_EQ(r.failed, 0);
     CHECK_EQ(r.passed, 2 + 3 + 3 + 2);
@@ -70,13 +70,13 @@ TEST(compare_catches_each_kind_of_mismatch) {
     // job iterations
     {
         std::string seen = expect;
-        seen.replace(seen.find("job 11 1 2 7 2 1"), 16, "job 11 1 2 7 3 1");
+        seen.replace(seen.find("job 11 1 2 7 2 1 0"), 18, "job 11 1 2 7 3 1 0");
         CHECK_EQ(compare(parse(seen), parse(expect)).failed, 1);
     }
     // missing job
     {
         std::string seen = expect;
-        seen.erase(seen.find("job 11 1 2 7 2 1\n"), 17);
+        seen.erase(seen.find("job 11 1 2 7 2 1 0\n"), 19);
         CHECK_EQ(compare(parse(seen), parse(expect)).failed, 1);
     }
     // one payload bit
@@ -207,7 +207,7 @@ std::string record_line(int slot, uint16_t seq) {
 }
 
 std::string event(uint16_t seq, int outcome, const char* dropped, int64_t time) {
-    return "event " + std::to_string(seq) + " " + std::to_string(outcome) + " 1 8 12 - " + dropped + " " +
+    return "event " + std::to_string(seq) + " " + std::to_string(outcome) + " 1 8 12 - " + dropped + " 0 0 " +
            (time < 0 ? std::string("*") : std::to_string(time)) + "\n";
 }
 

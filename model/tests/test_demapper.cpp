@@ -96,23 +96,23 @@ TEST(ranking_clean_codeword) {
     InfoBits info{};
     Random random(9);
     for (auto& bit : info) bit = uint8_t(random.next() >> 63);
-    const Codeword word = encode(info);
+    const Codeword word = encode(info, kRate56);
     ChannelLlr llr{};
     for (int k = 0; k < kBits; ++k) llr[k] = int8_t(word[k] ? -7 : 7);
-    const Ranking clean = rank_branch(llr);
+    const Ranking clean = rank_branch(llr, kRate56);
     CHECK_EQ(clean.syndrome_weight, 0);
     CHECK_EQ(clean.magnitude_sum, 7 * kBits);
 
     // a zero LLR fails every check it enters, whatever its hard decision
     llr[0] = 0;
-    const Ranking touched = rank_branch(llr);
+    const Ranking touched = rank_branch(llr, kRate56);
     CHECK_EQ(touched.magnitude_sum, 7 * kBits - 7);
     CHECK_EQ(touched.syndrome_weight, 4);
 
     // a faded branch with every LLR zero ranks last
     const ChannelLlr faded{};
-    CHECK_EQ(rank_branch(faded).syndrome_weight, kChecks);
-    CHECK(prefer_a(touched, rank_branch(faded)));
+    CHECK_EQ(rank_branch(faded, kRate56).syndrome_weight, code_table(kRate56).checks);
+    CHECK(prefer_a(touched, rank_branch(faded, kRate56)));
 }
 
 TEST(ranking_choice) {
@@ -121,4 +121,25 @@ TEST(ranking_choice) {
     CHECK(prefer_a({4, 901}, {4, 900}));
     CHECK(!prefer_a({4, 899}, {4, 900}));
     CHECK(prefer_a({4, 900}, {4, 900}));
+}
+
+TEST(ranking_rate34_weights_reach_576) {
+    InfoBits info{};
+    Random random(10);
+    for (int k = 0; k < info_bits(kRate34); ++k) info[k] = uint8_t(random.next() >> 63);
+    const Codeword word = encode(info, kRate34);
+    ChannelLlr llr{};
+    for (int k = 0; k < kBits; ++k) llr[k] = int8_t(word[k] ? -7 : 7);
+    CHECK_EQ(rank_branch(llr, kRate34).syndrome_weight, 0);
+
+    // a clean rate-3/4 copy ranked as rate 5/6 fails many of those checks
+    CHECK(rank_branch(llr, kRate56).syndrome_weight > 0);
+
+    // bit 0 lies in column 0, which has weight 6
+    llr[0] = 0;
+    CHECK_EQ(rank_branch(llr, kRate34).syndrome_weight, 6);
+
+    const ChannelLlr faded{};
+    CHECK_EQ(rank_branch(faded, kRate34).syndrome_weight, 576);
+    CHECK_EQ(rank_branch(faded, kRate56).syndrome_weight, 384);
 }

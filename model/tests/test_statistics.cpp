@@ -70,6 +70,8 @@ TEST(statistics_bin_is_signed_and_clamped) {
     CHECK_EQ(histogram_bin(0, 15, {2, 0}), 13);
     CHECK_EQ(histogram_bin(4, 100, {40, 2}), 15);
     CHECK_EQ(histogram_bin(4, 384, {0, 3}), 48);
+    CHECK_EQ(histogram_bin(4, 576, {0, kResetShift[4]}), 36);
+    CHECK_EQ(histogram_bin(4, 576, {0, 3}), 63);
     CHECK_EQ(histogram_bin(2, 24, {0, 0}), 15);
     CHECK_EQ(histogram_bin(3, 3, {1, 1}), 1);
     CHECK_EQ(histogram_bin(3, 4, {0, 0}), 4);
@@ -80,9 +82,9 @@ TEST(statistics_windows_return_to_reset_values) {
     seen.timed.push_back(timed("window", 1000, 4, 40, 2));
     seen.timed.push_back(timed("window", 3000, 0, 5, 1));
     const WindowPlan plan(seen, {{2000, "sys"}, {500, "dec"}});
-    CHECK(plan.at(4, 999) == (Window{0, 3}));
+    CHECK(plan.at(4, 999) == (Window{0, 4}));
     CHECK(plan.at(4, 1000) == (Window{40, 2}));
-    CHECK(plan.at(4, 2000) == (Window{0, 3}));
+    CHECK(plan.at(4, 2000) == (Window{0, 4}));
     CHECK(plan.at(0, 2999) == (Window{0, 0}));
     CHECK(plan.at(0, 3000) == (Window{5, 1}));
 }
@@ -394,4 +396,66 @@ TEST(statistics_forced_fade_fails_both_copies) {
     plain.branch[1].fades.clear();
     const Trace reference = generate_trace(plain, "unit");
     CHECK(trace.records[4].branch[0].symbols == reference.records[4].branch[0].symbols);
+}
+
+TEST(statistics_code_select) {
+    Trace trace;
+    Expectation expect;
+    LineFile seen;
+    seen.timed.push_back(timed("ready", 1));
+    seen.timed.push_back(timed("select", 10000, 1));
+    auto add = [&](uint16_t seq, int code, bool mismatch, int64_t time) {
+        EventLine e = event_line(seq, 0, 2 + code, time);
+        e.code = code;
+        e.mismatch = mismatch;
+        e.syndrome[0] = 40 + 100 * code;
+        e.syndrome[1] = 500;
+        seen.events.push_back(e);
+        e.time = kNoTime;
+        expect.events.push_back(e);
+    };
+    add(1, kRate56, false, 5000);
+    add(2, kRate34, false, 6000);
+    add(3, kRate34, false, 20000);
+    add(4, kRate56, false, 21000);
+    add(5, kRate34, true, 22000);
+
+    // every outcome counts; iterations and weights only under the select
+    // in force, and a mismatched codeword's weights never
+    StatisticsExpectation s = expect_statistics(trace, expect, seen);
+    CHECK(s.errors.empty());
+    CHECK_EQ(total(s, 3, 0), 5);
+    CHECK_EQ(total(s, 2, 2), 1);
+    CHECK_EQ(total(s, 2, 3), 2);
+    CHECK_EQ(total(s, 4, 40 >> kResetShift[4]), 1);
+    CHECK_EQ(total(s, 4, 140 >> kResetShift[4]), 1);
+    CHECK_EQ(total(s, 4, 500 >> kResetShift[4]), 2);
+    int64_t weights = 0;
+    for (int bin = 0; bin < kHistogramBins[4]; ++bin) weights += total(s, 4, bin);
+    CHECK_EQ(weights, 4);
+    for (const auto& line : s.registers)
+        if (line.name == "STATS_CONTROL") CHECK_EQ(line.value, int64_t(0x11));
+
+    // a clk_sys reset returns the select to rate 5/6
+    expect.resets.push_back({15000, "sys"});
+    s = expect_statistics(trace, expect, seen);
+    CHECK_EQ(total(s, 2, 2), 1);
+    CHECK_EQ(total(s, 2, 3), 0);
+    for (const auto& line : s.registers)
+        if (line.name == "STATS_CONTROL") CHECK_EQ(line.value, int64_t(0x1));
+}
+
+TEST(statistics_capture_record_code_fields) {
+    Trace trace;
+    Expectation expect;
+    CodewordOutcome here;
+    here.seq = 9;
+    here.empty = false;
+    here.code = kRate34;
+    here.mismatch = true;
+    const std::vector<uint32_t> words = capture_record(trace, expect, here);
+    CHECK_EQ((words[0] >> 24) & 0xF, 1u);
+    CHECK_EQ((words[2] >> kRecordMismatchBit) & 1, 1u);
+    here.mismatch = false;
+    CHECK_EQ((capture_record(trace, expect, here)[2] >> kRecordMismatchBit) & 1, 0u);
 }

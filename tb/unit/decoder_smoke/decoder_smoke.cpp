@@ -25,7 +25,7 @@ namespace {
 
 constexpr int kSlots       = 21;
 constexpr int kReadLatency = 3;
-constexpr int kLayerEdges  = fh::kRows * fh::kRowWeight;
+constexpr int kLayerEdges  = code_r56::ROWS * code_r56::ROW_WEIGHT;
 
 int g_passed = 0;
 int g_failed = 0;
@@ -81,7 +81,7 @@ class Bench {
     // BPSK-like copies of an encoded word, amplitude 4, clipped to 5 bits
     fh::InfoBits info{};
     for (auto& bit : info) bit = rng_() & 1;
-    fh::Codeword word = fh::encode(info);
+    fh::Codeword word = fh::encode(info, fh::kRate56);
     std::normal_distribution<double> noise(0.0, sigma);
     for (int branch = 0; branch < 2; ++branch)
       for (int k = 0; k < fh::kBits; ++k) {
@@ -90,7 +90,7 @@ class Bench {
       }
     fh::DecoderInput input{};
     for (int k = 0; k < fh::kBits; ++k) input[k] = (int8_t)source_llr(*job, k);
-    job->expected = fh::decode(input, limit);
+    job->expected = fh::decode(input, limit, fh::kRate56);
     jobs_.push_back(std::move(job));
     return jobs_.back().get();
   }
@@ -148,7 +148,7 @@ class Bench {
     check(wrong == 0, "decoded bits differ", job.tag, wrong);
     check(job.iterations == job.expected.iterations, "iterations differ", job.iterations, job.expected.iterations);
     check(job.success == job.expected.converged, "success differs", job.tag, job.success);
-    check(job.columns == fh::kInfoColumns, "hard-decision columns", job.tag, job.columns);
+    check(job.columns == (fh::kInfoBits / fh::kZ), "hard-decision columns", job.tag, job.columns);
   }
 
  private:
@@ -245,11 +245,11 @@ class Bench {
     check(dut_->hd_column == hd_next_ && cycle == hd_expected_cycle_, "hard-decision column order", dut_->hd_column,
           cycle - hd_expected_cycle_);
     for (int j = 0; j < fh::kZ; ++j)
-      hd_job_->bits[(dut_->hd_column % fh::kInfoColumns) * fh::kZ + j] = (dut_->hd_bits[j / 32] >> (j % 32)) & 1;
+      hd_job_->bits[(dut_->hd_column % (fh::kInfoBits / fh::kZ)) * fh::kZ + j] = (dut_->hd_bits[j / 32] >> (j % 32)) & 1;
     ++hd_job_->columns;
     ++hd_next_;
     hd_expected_cycle_ = cycle + 1;
-    if (hd_next_ == fh::kInfoColumns) hd_job_ = nullptr;
+    if (hd_next_ == (fh::kInfoBits / fh::kZ)) hd_job_ = nullptr;
   }
 };
 

@@ -1,0 +1,188 @@
+// ============================================================================
+// test_trace.cpp
+// Code identifiers in traces, settings and line files
+// ============================================================================
+
+#include <sstream>
+#include <stdexcept>
+
+#include "generator.h"
+#include "lines.h"
+#include "runner.h"
+#include "scheduler.h"
+
+using namespace fh;
+
+namespace {
+
+Settings code_settings(int codewords) {
+    Settings s;
+    s.name = "codes";
+    s.seed = 7;
+    s.codewords = codewords;
+    s.snr_db = 40.0;
+    s.branch[0].latency_ns = 3000;
+    s.branch[1].latency_ns = 3400;
+    return s;
+}
+
+std::string written(const Trace& trace) {
+    std::ostringstream out;
+    write_trace(out, trace);
+    return out.str();
+}
+
+bool refused(const std::string& text) {
+    std::istringstream in(text);
+    try {
+        read_trace(in, "text");
+    } catch (const std::runtime_error&) {
+        return true;
+    }
+    return false;
+}
+
+}  // namespace
+
+TEST(trace_codes_per_codeword_and_branch) {
+    Settings s = code_settings(12);
+    s.code_switch = 3;
+    s.rate56 = {{10, 10}};
+    s.branch[1].wrong_code = {{4, 5}};
+    const Trace trace = generate_trace(s, "unit");
+    const int codes[12] = {0, 0, 0, 1, 1, 1, 0, 0, 0, 1, 0, 1};
+    for (int n = 0; n < 12; ++n) {
+        CHECK_EQ(trace.records[n].code, codes[n]);
+        CHECK_EQ(trace.records[n].branch[0].code, codes[n]);
+        CHECK_EQ(trace.records[n].branch[1].code, n == 4 || n == 5 ? 1 - codes[n] : codes[n]);
+    }
+
+    // each copy carries its codeword, encoded with the far end's code
+    for (int n = 0; n < 12; ++n) {
+        const ChannelLlr llr = trace_llr(trace, size_t(n), 0);
+        const DecodeResult result = decode(combine(kSourceA, &llr, nullptr), kIterationLimit, trace.records[n].code);
+        CHECK(result.converged);
+        for (int k = 0; k < info_bits(trace.records[n].code); ++k)
+            if (result.hard[k] != trace.records[n].info[k]) {
+                CHECK(result.hard[k] == trace.records[n].info[k]);
+                break;
+            }
+        for (int k = info_bits(trace.records[n].code); k < kInfoBits; ++k) CHECK_EQ(int(trace.records[n].info[k]), 0);
+    }
+
+    // written and read back unchanged
+    const std::string text = written(trace);
+    CHECK(text.find(" code=1 id_b=0\n") != std::string::npos);
+    std::istringstream in(text);
+    const Trace back = read_trace(in, "text");
+    for (int n = 0; n < 12; ++n) {
+        CHECK_EQ(back.records[n].code, trace.records[n].code);
+        for (int b = 0; b < 2; ++b) CHECK_EQ(back.records[n].branch[b].code, trace.records[n].branch[b].code);
+        CHECK(back.records[n].info == trace.records[n].info);
+    }
+    CHECK(written(back) == text);
+}
+
+TEST(trace_switching_keeps_other_codewords) {
+    // a code change moves neither the information bits nor the noise of
+    // the codewords after it
+    Settings s = code_settings(6);
+    const Trace plain = generate_trace(s, "unit");
+    s.rate34 = {{2, 2}};
+    const Trace mixed = generate_trace(s, "unit");
+    for (int n : {0, 1, 3, 4, 5}) {
+        CHECK(plain.records[n].info == mixed.records[n].info);
+        CHECK(plain.records[n].branch[0].symbols == mixed.records[n].branch[0].symbols);
+    }
+    CHECK(plain.records[2].branch[0].symbols != mixed.records[2].branch[0].symbols);
+}
+
+TEST(trace_code_fields_refused) {
+    Settings s = code_settings(2);
+    s.branch[0].wrong_code = {{1, 1}};
+    const std::string good = written(generate_trace(s, "unit"));
+    CHECK(!refused(good));
+    const size_t at = good.find(" id_a=1");
+    CHECK(at != std::string::npos);
+
+    std::string text = good;
+    text.replace(at, 7, " id_a=0");  // equal to the codeword's own code
+    CHECK(refused(text));
+    text = good;
+    text.replace(at, 7, " id_a=2");
+    CHECK(refused(text));
+    text = good;
+    text.replace(at, 7, " id_c=1");
+    CHECK(refused(text));
+    text = good;
+    text.insert(at, " code=1");  // info of 480 digits under rate 3/4
+    CHECK(refused(text));
+    text = good;
+    text.replace(text.find("code 0\n"), 7, "code 2\n");
+    CHECK(refused(text));
+}
+
+TEST(settings_code_keys) {
+    Settings s = code_settings(9);
+    s.code = 1;
+    CHECK_EQ(codeword_code(s, 0), 1);
+    s.code_switch = 4;
+    CHECK_EQ(codeword_code(s, 3), 1);
+    CHECK_EQ(codeword_code(s, 4), 0);
+    CHECK_EQ(codeword_code(s, 8), 1);
+    s.rate56 = {{8, 8}};
+    CHECK_EQ(codeword_code(s, 8), 0);
+    s.branch[0].wrong_code = {{8, 8}};
+    CHECK_EQ(branch_code(s, 8, 0), 1);
+    CHECK_EQ(branch_code(s, 8, 1), 0);
+}
+
+TEST(frame_line_payload_by_code) {
+    FrameLine frame;
+    frame.seq = 3;
+    frame.source = kSourceA;
+    frame.success = true;
+    frame.iterations = 2;
+    frame.attempts = 1;
+    frame.code = kRate34;
+    frame.mismatch = true;
+    frame.payload[0] = 1;
+    frame.payload[1727] = 1;
+    const std::string text = format(frame);
+    CHECK_EQ(text.size() - text.rfind(' ') - 1, size_t(432));
+    std::istringstream in(text + "\n");
+    const LineFile file = read_lines(in, "text");
+    CHECK(file.errors.empty());
+    CHECK_EQ(file.frames.size(), size_t(1));
+    CHECK_EQ(file.frames[0].code, int(kRate34));
+    CHECK(file.frames[0].mismatch);
+    CHECK(file.frames[0].payload == frame.payload);
+
+    frame.code = kRate56;
+    CHECK_EQ(format(frame).size() - format(frame).rfind(' ') - 1, size_t(480));
+
+    // the payload length must follow the code
+    std::istringstream wrong("frame 3 0 0 1 2 1 1 0 " + std::string(480, '0') + "\n");
+    CHECK_EQ(read_lines(wrong, "text").errors.size(), size_t(1));
+}
+
+TEST(line_files_carry_codes) {
+    const std::string text =
+        "desc A 10 3 1 1 5000 576 30000 8000\n"
+        "job 10 0 0 8 3 1 1\n"
+        "event 10 0 1 3 576 - 0 1 1 700\n"
+        "select 900 1\n";
+    std::istringstream in(text);
+    const LineFile file = read_lines(in, "text");
+    CHECK(file.errors.empty());
+    CHECK_EQ(file.descs.at(0).code, 1);
+    CHECK_EQ(file.descs.at(0).syndrome_weight, 576);
+    CHECK_EQ(file.jobs.at(0).code, 1);
+    CHECK_EQ(file.events.at(0).code, 1);
+    CHECK(file.events.at(0).mismatch);
+    CHECK_EQ(file.events.at(0).syndrome[0], 576);
+    CHECK_EQ(file.timed_of("select").size(), size_t(1));
+
+    std::istringstream bad("desc A 10 3 2 1 5000 12 30000 8000\nevent 10 0 1 3 577 - 0 1 0 700\n");
+    CHECK_EQ(read_lines(bad, "text").errors.size(), size_t(2));
+}
