@@ -65,7 +65,8 @@ struct NoisyCopy {
 };
 
 struct Codeword {
-  std::array<uint8_t, kInfoBits> info;
+  int code = kRate56;
+  std::array<uint8_t, kMaxInfoBits> info;
   NoisyCopy branch[2];
 };
 
@@ -94,11 +95,12 @@ NoisyCopy transmit(const uint8_t* codeword, double sigma, std::mt19937_64& rng) 
   return copy;
 }
 
-Codeword make_codeword(double sigma_a, double sigma_b, std::mt19937_64& rng) {
+Codeword make_codeword(int code, double sigma_a, double sigma_b, std::mt19937_64& rng) {
   Codeword word{};
-  for (auto& bit : word.info) bit = rng() & 1;
+  word.code = code;
+  for (int k = 0; k < info_columns(code) * kZ; ++k) word.info[k] = rng() & 1;
   std::array<uint8_t, kCodewordBits> coded{};
-  encode(word.info.data(), coded.data());
+  encode(code, word.info.data(), coded.data());
   word.branch[0] = transmit(coded.data(), sigma_a, rng);
   word.branch[1] = transmit(coded.data(), sigma_b, rng);
   return word;
@@ -118,6 +120,7 @@ std::array<int8_t, kCodewordBits> source_llr(const Codeword& word, int source) {
 // jobs and the harness around the DUT
 // ----------------------------------------------------------------------------
 struct Job {
+  int code = kRate56;
   int tag = 0;
   int source = 0;
   int slot_a = 0;
@@ -140,7 +143,8 @@ struct Job {
   int iterations = 0;
   int hd_columns = 0;
   long hd_last_cycle = -1;
-  std::array<uint8_t, kInfoBits> bits{};
+  bool hd_nonzero = false;
+  std::array<uint8_t, kMaxInfoBits> bits{};
 };
 
 struct PendingRead {
@@ -244,12 +248,13 @@ class Harness {
       dut_->job_slot_a = job->slot_a;
       dut_->job_slot_b = job->slot_b;
       dut_->job_iter_limit = job->limit;
-      dut_->job_code = 0;
+      dut_->job_code = job->code;
     } else {
       dut_->job_valid = 0;
       dut_->job_tag = garbage() & 0xff;
       dut_->job_source = garbage() & 3;
       dut_->job_iter_limit = garbage() & 15;
+      dut_->job_code = garbage() & 15;
     }
 
     // abort of a job in flight
@@ -343,36 +348,35 @@ class Harness {
     job->aborted = dut_->done_aborted;
     job->success = dut_->done_success;
     job->iterations = dut_->done_iterations;
-    if (!job->aborted) {
-      if (hd_job_)
-        hd_job_->protocol_error += "done of tag " + std::to_string(tag) + " before its last hard decisions; ";
-      hd_job_ = job;
-      hd_next_column_ = 0;
-    }
+    if (hd_job_)
+      hd_job_->protocol_error += "done of tag " + std::to_string(tag) + " before its last hard decisions; ";
+    hd_job_ = job;
+    hd_next_column_ = 0;
   }
 
+  // Every job, aborted ones too, is read out over its code's information
+  // columns in consecutive cycles.
   void take_hard_decisions() {
     int tag = dut_->hd_tag;
     int column = dut_->hd_column;
     if (!hd_job_ || hd_job_->tag != tag) {
-      auto found = by_tag.find(tag);
-      bool aborted_job = found != by_tag.end() && found->second->aborted;
-      if (!aborted_job)
-        check(false, "cycle %ld: hard decisions of tag %d column %d without a done", cycle_count, tag, column);
+      check(false, "cycle %ld: hard decisions of tag %d column %d without a done", cycle_count, tag, column);
       return;
     }
     bool consecutive = hd_next_column_ == 0 || hd_job_->hd_last_cycle == cycle_count - 1;
-    if (column != hd_next_column_ || !consecutive)
+    if (column != hd_next_column_ || !consecutive || column >= info_columns(hd_job_->code))
       hd_job_->protocol_error += "column " + std::to_string(column) + " at cycle " + std::to_string(cycle_count) +
                                  " out of order; ";
     for (int j = 0; j < kZ; ++j) {
       int word = j / 32;
-      hd_job_->bits[column % kInfoColumns * kZ + j] = (dut_->hd_bits[word] >> (j % 32)) & 1;
+      int bit = (dut_->hd_bits[word] >> (j % 32)) & 1;
+      hd_job_->bits[column % kMaxInfoColumns * kZ + j] = bit;
+      hd_job_->hd_nonzero |= bit;
     }
     hd_job_->hd_last_cycle = cycle_count;
     ++hd_job_->hd_columns;
     ++hd_next_column_;
-    if (hd_next_column_ == kInfoColumns) hd_job_ = nullptr;
+    if (hd_next_column_ == info_columns(hd_job_->code)) hd_job_ = nullptr;
   }
 };
 
@@ -390,6 +394,7 @@ struct Suite {
     auto job = std::make_unique<Job>();
     job->tag = next_tag;
     next_tag = (next_tag + 1) & 0xff;
+    job->code = word.code;
     job->slot_a = next_slot;
     job->slot_b = (next_slot + 8) % kBankSlots;
     next_slot = (next_slot + 1) % kBankSlots;
@@ -399,7 +404,7 @@ struct Suite {
     job->llr_a = word.branch[0].llr;
     job->llr_b = word.branch[1].llr;
     auto llr = source_llr(word, source);
-    job->expected = decode(llr.data(), limit);
+    job->expected = decode(word.code, llr.data(), limit);
     jobs.push_back(std::move(job));
     return jobs.back().get();
   }
@@ -409,17 +414,21 @@ struct Suite {
       check(false, "%s tag %d: no done", job.group.c_str(), job.tag);
       return;
     }
+    int columns = info_columns(job.code);
     if (job.abort_after >= 0) {
-      check(job.aborted && !job.success, "%s tag %d: aborted %d success %d, expected an aborted failure",
-            job.group.c_str(), job.tag, job.aborted, job.success);
+      check(job.aborted && !job.success && job.hd_columns == columns && !job.hd_nonzero && job.protocol_error.empty(),
+            "%s code %d tag %d: aborted %d success %d columns %d nonzero %d, expected an aborted failure %s",
+            job.group.c_str(), job.code, job.tag, job.aborted, job.success, job.hd_columns, job.hd_nonzero,
+            job.protocol_error.c_str());
       return;
     }
     int wrong_bits = 0;
-    for (int k = 0; k < kInfoBits; ++k) wrong_bits += job.bits[k] != job.expected.bits[k];
+    for (int k = 0; k < columns * kZ; ++k) wrong_bits += job.bits[k] != job.expected.bits[k];
     check(!job.aborted && job.iterations == job.expected.iterations && job.success == job.expected.success &&
-              job.hd_columns == kInfoColumns && wrong_bits == 0 && job.protocol_error.empty(),
-          "%s tag %d source %d limit %d: iterations %d/%d success %d/%d aborted %d columns %d, %d bits differ %s",
-          job.group.c_str(), job.tag, job.source, job.limit, job.iterations, job.expected.iterations,
+              job.hd_columns == columns && wrong_bits == 0 && job.protocol_error.empty(),
+          "%s code %d tag %d source %d limit %d: iterations %d/%d success %d/%d aborted %d columns %d, %d bits "
+          "differ %s",
+          job.group.c_str(), job.code, job.tag, job.source, job.limit, job.iterations, job.expected.iterations,
           job.success, job.expected.success, job.aborted, job.hd_columns, wrong_bits, job.protocol_error.c_str());
   }
 
@@ -471,122 +480,145 @@ int main(int argc, char** argv) {
   harness.reset_dut();
   Suite suite{harness, std::mt19937_64(seed)};
 
-  // noise levels in LSB, from clean to beyond the waterfall
-  const double sigmas[] = {30.0, 45.0, 55.0, 60.0, 63.0};
-  const double sigma_failing = 75.0;
+  // noise levels in LSB, from clean to beyond the waterfall of each code
+  const char* code_name[2] = {"rate 5/6", "rate 3/4"};
+  const double sigmas[2][5] = {{30.0, 45.0, 55.0, 60.0, 63.0}, {30.0, 50.0, 62.0, 68.0, 72.0}};
+  const double sigma_failing[2] = {75.0, 90.0};
 
-  // single jobs at several noise levels, every source
-  for (double sigma : sigmas)
-    for (int source : {kSourceA, kSourceB, kSourceSummed}) {
+  for (int code : {kRate56, kRate34}) {
+    std::string name = code_name[code];
+
+    // single jobs at several noise levels, every source
+    for (double sigma : sigmas[code])
+      for (int source : {kSourceA, kSourceB, kSourceSummed}) {
+        std::vector<Job*> batch;
+        for (int n = 0; n < 3; ++n) {
+          Codeword word = make_codeword(code, sigma, sigma * 1.05, suite.rng);
+          batch.push_back(suite.prepare(word, source, 8, name + " lone sigma " + std::to_string((int)sigma)));
+        }
+        suite.run(batch, true);
+      }
+
+    // edge inputs: all-zero LLRs, full-scale LLRs, full-scale with flipped bits
+    {
       std::vector<Job*> batch;
-      for (int n = 0; n < 3; ++n) {
-        Codeword word = make_codeword(sigma, sigma * 1.05, suite.rng);
-        batch.push_back(suite.prepare(word, source, 8, "lone sigma " + std::to_string((int)sigma)));
+      Codeword zero = make_codeword(code, sigmas[code][0], sigmas[code][0], suite.rng);
+      zero.branch[0].llr.fill(0);
+      zero.branch[1].llr.fill(0);
+      batch.push_back(suite.prepare(zero, kSourceSummed, 3, name + " edge zero"));
+      batch.push_back(suite.prepare(zero, kSourceA, 8, name + " edge zero"));
+      for (int flips : {0, 40}) {
+        Codeword full = make_codeword(code, sigmas[code][0], sigmas[code][0], suite.rng);
+        std::array<uint8_t, kCodewordBits> coded{};
+        encode(code, full.info.data(), coded.data());
+        for (int k = 0; k < kCodewordBits; ++k) {
+          bool flip = k % (kCodewordBits / std::max(flips, 1)) == 7 && flips;
+          int8_t value = int8_t((coded[k] ^ flip) ? -15 : 15);
+          full.branch[0].llr[k] = value;
+          full.branch[1].llr[k] = value;
+        }
+        for (int source : {kSourceA, kSourceSummed})
+          batch.push_back(
+              suite.prepare(full, source, 8, name + " edge full scale, " + std::to_string(flips) + " flips"));
       }
       suite.run(batch, true);
     }
 
-  // edge inputs: all-zero LLRs, full-scale LLRs, full-scale with flipped bits
-  {
-    std::vector<Job*> batch;
-    Codeword zero = make_codeword(sigmas[0], sigmas[0], suite.rng);
-    zero.branch[0].llr.fill(0);
-    zero.branch[1].llr.fill(0);
-    batch.push_back(suite.prepare(zero, kSourceSummed, 3, "edge zero"));
-    batch.push_back(suite.prepare(zero, kSourceA, 8, "edge zero"));
-    for (int flips : {0, 40}) {
-      Codeword full = make_codeword(sigmas[0], sigmas[0], suite.rng);
-      std::array<uint8_t, kCodewordBits> coded{};
-      encode(full.info.data(), coded.data());
-      for (int k = 0; k < kCodewordBits; ++k) {
-        bool flip = k % (kCodewordBits / std::max(flips, 1)) == 7 && flips;
-        int8_t value = int8_t((coded[k] ^ flip) ? -15 : 15);
-        full.branch[0].llr[k] = value;
-        full.branch[1].llr[k] = value;
+    // iteration limits 1 to 8 on words that do not converge
+    for (int limit = 1; limit <= 8; ++limit) {
+      std::vector<Job*> batch;
+      for (int n = 0; n < 2; ++n) {
+        Codeword word = make_codeword(code, sigma_failing[code], sigma_failing[code], suite.rng);
+        batch.push_back(
+            suite.prepare(word, n ? kSourceSummed : kSourceA, limit, name + " limit " + std::to_string(limit)));
       }
-      for (int source : {kSourceA, kSourceSummed})
-        batch.push_back(suite.prepare(full, source, 8, "edge full scale, " + std::to_string(flips) + " flips"));
+      suite.run(batch, true);
     }
-    suite.run(batch, true);
   }
 
-  // iteration limits 1 to 8 on words that do not converge
-  std::vector<std::pair<double, double>> lone_points;
-  for (int limit = 1; limit <= 8; ++limit) {
+  // two jobs in flight at once, every pair of codes in both orders
+  for (int pair = 0; pair < 16; ++pair) {
     std::vector<Job*> batch;
+    int codes[2] = {(pair >> 1) & 1, pair & 1};
     for (int n = 0; n < 2; ++n) {
-      Codeword word = make_codeword(sigma_failing, sigma_failing, suite.rng);
-      batch.push_back(suite.prepare(word, n ? kSourceSummed : kSourceA, limit, "limit " + std::to_string(limit)));
-    }
-    suite.run(batch, true);
-  }
-
-  // two jobs in flight at once
-  for (int pair = 0; pair < 6; ++pair) {
-    std::vector<Job*> batch;
-    for (int n = 0; n < 2; ++n) {
-      double sigma = sigmas[(pair + n) % 5];
-      Codeword word = make_codeword(sigma, sigma, suite.rng);
-      batch.push_back(suite.prepare(word, (pair + n) % 3, 1 + (pair * 3 + n * 5) % 8, "pair"));
+      int code = codes[n];
+      double sigma = (pair + n) % 6 == 5 ? sigma_failing[code] : sigmas[code][(pair + n) % 5];
+      Codeword word = make_codeword(code, sigma, sigma, suite.rng);
+      batch.push_back(suite.prepare(word, (pair + n) % 3, 1 + (pair * 3 + n * 5) % 8,
+                                    std::string("pair ") + code_name[codes[0]] + " + " + code_name[codes[1]]));
     }
     suite.run(batch, false);
   }
 
-  // back-to-back stream, a job offered in every cycle
-  {
+  // back-to-back streams, a job offered in every cycle: each code alone, then
+  // both codes mixed at random
+  for (int stream = 0; stream < 3; ++stream) {
     std::vector<Job*> batch;
     for (int n = 0; n < 40; ++n) {
-      double sigma = n % 7 == 3 ? sigma_failing : sigmas[n % 5];
-      Codeword word = make_codeword(sigma, sigma * 1.1, suite.rng);
+      int code = stream < 2 ? stream : (int)(suite.rng() & 1);
+      double sigma = n % 7 == 3 ? sigma_failing[code] : sigmas[code][n % 5];
+      Codeword word = make_codeword(code, sigma, sigma * 1.1, suite.rng);
       int limit = n % 5 == 4 ? 1 + n % 8 : 8;
-      batch.push_back(suite.prepare(word, n % 3, limit, "stream"));
+      batch.push_back(suite.prepare(word, n % 3, limit, stream < 2 ? std::string("stream ") + code_name[code]
+                                                                     : std::string("stream mixed")));
     }
+    harness.max_in_flight = 0;
     long start = harness.cycle_count;
     suite.run(batch, false);
     long cycles = harness.cycle_count - start;
     int iterations = 0;
-    for (Job* job : batch) iterations += job->iterations;
-    std::printf("stream: %zu jobs, %d iterations in %ld cycles (%.1f cycles per iteration), %d in flight at most\n",
-                batch.size(), iterations, cycles, iterations ? (double)cycles / iterations : 0.0,
-                harness.max_in_flight);
+    long edges = 0;
+    for (Job* job : batch) {
+      iterations += job->iterations;
+      edges += (long)job->iterations * edges_per_iteration(job->code);
+    }
+    std::printf("%s: %zu jobs, %d iterations, %ld edges in %ld cycles (%.1f cycles lost per job), %d in flight "
+                "at most\n",
+                batch.front()->group.c_str(), batch.size(), iterations, edges, cycles,
+                (double)(cycles - edges) / batch.size(), harness.max_in_flight);
     check(harness.max_in_flight == 2, "stream reached %d jobs in flight, expected 2", harness.max_in_flight);
   }
 
-  // abort of a running job beside an untouched one
-  for (long abort_after : {1L, 30L, 200L, 600L}) {
-    Codeword failing = make_codeword(sigma_failing, sigma_failing, suite.rng);
-    Codeword clean = make_codeword(sigmas[1], sigmas[1], suite.rng);
-    Job* victim = suite.prepare(failing, kSourceA, 8, "abort");
-    victim->abort_after = abort_after;
-    Job* survivor = suite.prepare(clean, kSourceA, 8, "abort neighbour");
-    suite.run({victim, survivor}, false);
-  }
+  // abort of a running job beside an untouched one, every pair of codes
+  for (int victim_code : {kRate56, kRate34})
+    for (int survivor_code : {kRate56, kRate34})
+      for (long abort_after : {1L, 30L, 200L, 600L}) {
+        Codeword failing = make_codeword(victim_code, sigma_failing[victim_code], sigma_failing[victim_code], suite.rng);
+        Codeword clean = make_codeword(survivor_code, sigmas[survivor_code][1], sigmas[survivor_code][1], suite.rng);
+        Job* victim = suite.prepare(failing, kSourceA, 8, std::string("abort ") + code_name[victim_code]);
+        victim->abort_after = abort_after;
+        Job* survivor = suite.prepare(clean, kSourceA, 8, std::string("abort neighbour ") + code_name[survivor_code]);
+        suite.run({victim, survivor}, false);
+      }
 
   // back-to-back after an abort
-  {
-    Codeword word = make_codeword(sigmas[0], sigmas[0], suite.rng);
-    suite.run({suite.prepare(word, kSourceB, 8, "after abort")}, true);
+  for (int code : {kRate56, kRate34}) {
+    Codeword word = make_codeword(code, sigmas[code][0], sigmas[code][0], suite.rng);
+    suite.run({suite.prepare(word, kSourceB, 8, std::string("after abort ") + code_name[code])}, true);
   }
 
   // cycle report from jobs that ran alone
-  std::map<int, std::vector<long>> lone_cycles;
-  for (auto& job : suite.jobs) {
-    if (!job->done || job->aborted || !job->lone) continue;
-    long cycles = job->done_cycle - job->accepted_cycle;
-    lone_cycles[job->iterations].push_back(cycles);
-    lone_points.emplace_back(job->iterations, cycles);
+  for (int code : {kRate56, kRate34}) {
+    std::map<int, std::vector<long>> lone_cycles;
+    std::vector<std::pair<double, double>> lone_points;
+    for (auto& job : suite.jobs) {
+      if (job->code != code || !job->done || job->aborted || !job->lone) continue;
+      long cycles = job->done_cycle - job->accepted_cycle;
+      lone_cycles[job->iterations].push_back(cycles);
+      lone_points.emplace_back(job->iterations, cycles);
+    }
+    std::printf("lone %s jobs, cycles from accept to done:\n", code_name[code]);
+    for (auto& [iterations, list] : lone_cycles) {
+      long low = *std::min_element(list.begin(), list.end());
+      long high = *std::max_element(list.begin(), list.end());
+      std::printf("  %d iterations: %zu jobs, %ld to %ld cycles\n", iterations, list.size(), low, high);
+    }
+    Fit fit = fit_line(lone_points);
+    std::printf("lone %s job: %.1f cycles per iteration, %.1f cycles of fixed cost\n", code_name[code], fit.slope,
+                fit.intercept);
+    check(!lone_points.empty() && fit.slope > 0, "cycle fit from %zu lone %s jobs", lone_points.size(),
+          code_name[code]);
   }
-  std::printf("lone jobs, cycles from accept to done:\n");
-  for (auto& [iterations, list] : lone_cycles) {
-    long low = *std::min_element(list.begin(), list.end());
-    long high = *std::max_element(list.begin(), list.end());
-    std::printf("  %d iterations: %zu jobs, %ld to %ld cycles\n", iterations, list.size(), low, high);
-  }
-  Fit fit = fit_line(lone_points);
-  std::printf("lone job: %.1f cycles per iteration, %.1f cycles of fixed cost\n", fit.slope, fit.intercept);
-  std::printf("observed loop latency P = %.1f cycles (per-layer cost d + P + 1, d = 20, four layers)\n",
-              fit.slope / 4.0 - 21.0);
-  check(!lone_points.empty() && fit.slope > 0, "cycle fit from %zu lone jobs", lone_points.size());
 
   std::printf("%d passed, %d failed\n", g_passed, g_failed);
   return g_failed == 0 ? 0 : 1;

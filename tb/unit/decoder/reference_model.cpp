@@ -1,6 +1,6 @@
 // ============================================================================
 // reference_model.cpp
-// Unit-test reference bound to the C++ model library
+// Bench reference bound to the C++ model library
 // ============================================================================
 
 #include "reference.h"
@@ -13,12 +13,17 @@
 
 namespace decoder_reference {
 
-static_assert(kCodewordBits == fh::kBits && kInfoBits == fh::kInfoBits, "code geometry differs from the model");
+static_assert(kCodewordBits == fh::kBits && kMaxInfoBits == fh::kInfoBits, "code geometry differs from the model");
+static_assert(kRate56 == fh::kRate56 && kRate34 == fh::kRate34, "code identifiers differ from the model");
 
-void encode(const uint8_t* info, uint8_t* codeword) {
+int info_columns(int code) { return fh::code_table(code).info_columns; }
+
+int edges_per_iteration(int code) { return fh::code_table(code).edges; }
+
+void encode(int code, const uint8_t* info, uint8_t* codeword) {
   fh::InfoBits bits{};
-  std::copy(info, info + kInfoBits, bits.begin());
-  fh::Codeword word = fh::encode(bits, fh::kRate56);
+  std::copy(info, info + fh::info_bits(code), bits.begin());
+  fh::Codeword word = fh::encode(bits, code);
   std::copy(word.begin(), word.end(), codeword);
 }
 
@@ -26,12 +31,12 @@ void demap(int i_sample, int q_sample, unsigned noise_weight, int8_t* llr) {
   fh::demap_symbol(i_sample, q_sample, noise_weight, llr);
 }
 
-DecodeResult decode(const int8_t* channel_llr, int iteration_limit) {
+DecodeResult decode(int code, const int8_t* channel_llr, int iteration_limit) {
   fh::DecoderInput input{};
   std::copy(channel_llr, channel_llr + kCodewordBits, input.begin());
-  fh::DecodeResult model = fh::decode(input, iteration_limit, fh::kRate56);
+  fh::DecodeResult model = fh::decode(input, iteration_limit, code);
   DecodeResult result{};
-  std::copy(model.hard.begin(), model.hard.begin() + kInfoBits, result.bits.begin());
+  std::copy(model.hard.begin(), model.hard.begin() + fh::info_bits(code), result.bits.begin());
   result.iterations = model.iterations;
   result.success = model.converged;
   return result;
