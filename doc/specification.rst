@@ -860,6 +860,31 @@ rtl/decoder/code_r56_pkg.sv, and both files say that they are generated. The
 column weights, the value of x and the generator's checks are given in
 section 16.5.
 
+The rate-3/4 code is the team's own quasi-cyclic code with a 6 x 24 base
+matrix at the same lifting Z = 96. Columns 0 to 17 carry the 1,728
+information bits and columns 18 to 23 the parity, in the same linear-time
+form. Column 18 has the entries x, -1, -1, 0, -1, x in rows 0 to 5 with
+x = 63, and columns 19 to 23 form a dual diagonal with shift 0 in rows
+(0, 1) to (4, 5). The parity blocks follow from the row-block sums lambda_r
+as listed below.
+
+::
+
+   p18 = lambda_0 + lambda_1 + ... + lambda_5
+   p19 = lambda_0 + P^x p18
+   p20 = lambda_1 + p19
+   p21 = lambda_2 + p20
+   p22 = lambda_3 + p18 + p21
+   p23 = lambda_4 + p22
+
+Columns 0 to 6 have weight 6 and columns 7 to 17 weight 3. The rows have
+weights 15, 15, 14, 15, 14 and 15, so an iteration has 88 block edges. The
+matrix has no 4-cycles and 57 base 6-cycles. It is written by the same
+generator into model/src/code_r34.h and rtl/decoder/code_r34_pkg.sv, which
+list each row in the decoder's column order (ascending for this matrix) and
+say that they are generated. The generator also checks the engine condition
+of section 7.5.4 on both codes.
+
 7.2 Quantization
 ----------------
 
@@ -924,10 +949,17 @@ weight d occupies the read port for d cycles. This run of reads is called a
 phase. Phases of different jobs are interleaved layer by layer, and a job's
 results depend only on its own phases.
 
+Bit 0 of job_code selects the code of a job (0 rate 5/6, 1 rate 3/4), and bits
+3 to 1 are ignored. The code store holds the tables of both codes, addressed
+by code, a three-bit layer index and the position in the layer, so every job
+runs its own matrix, layer count, row weights and stalls. A job of either code
+can be in flight beside a job of the other.
+
 A posterior is stored in the rotation of the layer that last wrote it, so the
 write-back needs no rotator and the read side rotates by the difference between
 the reading layer's shift and the writer's. The code store gives that
-difference for every edge. The first read of a column in a job is taken from
+difference for every edge, with the writer of a column's first layer taken from
+the previous iteration. The first read of a column in a job is taken from
 chan_rd_llr in natural order and rotated by the full shift. Which read is the
 first follows from the matrix alone, because every job starts at layer 0 of
 iteration 1, so no load phase and no per-context bitmap is needed. Hard
@@ -939,13 +971,16 @@ accepting job_valid cycle to their done_valid, and the other two contexts hold
 jobs whose hard decisions are still being read out. job_ready is high when
 fewer than two jobs are in flight, a context is free and reset is low.
 
-Check-node state is kept per context and layer as min1, min2 and idx of each
-check (15 bits) and the sign of every edge's R (one bit per edge). The minimum
-search works on f(m) = max(m - 1, 0) rather than on m. Because f is monotone,
-every R' equals f of the smallest m over the row's other columns, exactly as
-the min1/idx/min2 rule of section 7.3 gives, and the stored values are already
-the magnitudes of R. The stored idx can differ from the rule's when m values
-of 0 and 1 tie, with no effect on any R.
+Check-node state is kept per job in flight and layer as min1, min2 and idx of
+each check (15 bits), in one of two slots of eight layer words that a job takes
+when it is accepted. The sign of every edge's R (one bit per edge) is kept per
+context and edge index within the iteration. The minimum search works on
+f(m) = max(m - 1, 0) rather than on m. Because f is monotone, every R' equals
+f of the smallest m over the row's other columns, exactly as the min1/idx/min2
+rule of section 7.3 gives, and the stored values are already the magnitudes of
+R. The stored idx can differ from the rule's when m values of 0 and 1 tie, with
+no effect on any R. Column order within a layer changes no result, so the
+engine may read a layer in any order that the code's package lists.
 
 7.5.2 Pipeline and loop latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -953,72 +988,92 @@ of 0 and 1 tie, with no effect on any R.
 The sequencer starts one position of a phase per cycle, the first in cycle t.
 The stages of one position are listed below. The write-back of a layer starts
 when its minimum search is complete, ten cycles after the layer's last read
-address, and then writes one position per cycle.
+address, unless it is held behind the write-back of a longer layer (section
+7.5.4), and then writes one position per cycle.
 
-======  ================  ===================================================
-Stage   Cycle             Work
-======  ================  ===================================================
-s0      t                 sequencer gives context, layer and position
-s1      t + 1             code store gives column and rotation, chan_rd_en
-                          when the read is the column's first
-s2      t + 2             posterior memory read address
-s4      t + 4             memory output register, chan_rd_llr arrives
-s5      t + 5             channel or memory word selected
-s6      t + 6             rotation by the amount's bits 0 to 3, layer's check
-                          state and edge signs available
-s7      t + 7             rotation by bits 4 to 6, old R selected
-s8      t + 8             T = sat127(Q - R) into the layer-loop FIFO
-s9      t + 9             f(min(abs(T), 31))
-s10     t + 10            minimum search, sign product, parity and zero flags
-w0      e + 10 + p        check state of the layer held, written to its store
-w1      e + 11 + p        R' magnitude, T and the sign of Q back from the FIFO
-                          through a fabric register
-w2      e + 12 + p        Q' = sat127(T + R') written, R' sign and hard
-                          decision stored
-w3, w4  e + 13 + p        stopping-rule flags reduced over the 96 checks
-======  ================  ===================================================
+======  ===================  ================================================
+Stage   Cycle                Work
+======  ===================  ================================================
+s0      t                    sequencer gives context, code, layer and
+                             position
+s1      t + 1                code store gives column, edge index and
+                             rotation, chan_rd_en when the read is the
+                             column's first
+s2      t + 2                posterior memory read address
+s4      t + 4                memory output register, chan_rd_llr arrives
+s5      t + 5                channel or memory word selected
+s6      t + 6                rotation by the amount's bits 0 to 3, check
+                             state and edge signs available, write-back
+                             launched or held at the last position
+s7      t + 7                rotation by bits 4 to 6, old R selected
+s8      t + 8                T = sat127(Q - R) into the layer-loop FIFO
+s9      t + 9                f(min(abs(T), 31))
+s10     t + 10               minimum search, sign product, parity and zero
+                             flags
+wm3     e + 7 + h + p        layer-loop FIFO read address
+wm2     e + 8 + h + p        write-back committed at position 0
+wm1     e + 9 + h + p        result of the minimum search taken for the
+                             write-back at position 0, code store gives
+                             column and edge index
+w0      e + 10 + h + p       check state of the layer written to its store
+w1      e + 11 + h + p       R' magnitude, T and the sign of Q back from the
+                             FIFO through a fabric register
+w2      e + 12 + h + p       Q' = sat127(T + R') written, R' sign and hard
+                             decision stored
+w3, w4  e + 13 + h + p       stopping-rule flags reduced over the 96 checks
+======  ===================  ================================================
 
-Here e is the cycle in which the layer's last position (d - 1) is in s0, and p
-is the position in write-back. The built loop latency, from the last read
-address (s2, cycle e + 2) to the first write-back address (w2 of position 0,
-cycle e + 12), is P = 10 cycles.
+Here e is the cycle in which the layer's last position (d - 1) is in s0, p is
+the position in write-back and h is the layer's write-back hold. The built
+loop latency, from the last read address (s2, cycle e + 2) to the first
+write-back address (w2 of position 0, cycle e + 12) without a hold, is
+P = 10 cycles. The FIFO returns the T of a position d + h cycles after it was
+written, so its read address is formed per phase.
 
 A read address in cycle c returns the word written in cycle c - 1 or earlier.
 A column read in the next layer of the same job at position p' in a phase
-starting at t' therefore needs t' + p' + 2 > e + 12 + p, where p is the
+starting at t' therefore needs t' + p' + 2 > e + 12 + h + p, where p is the
 column's position in the layer that last wrote it.
 
 7.5.3 Memories
 ~~~~~~~~~~~~~~
 
-The memories that were built are listed below. The EBR count is 52 of the 56
-in the estimate. Every block is a DP16KD in 36-bit pseudo-dual-port mode,
-instantiated with the pin order that Yosys gives an inferred memory (bits
-17:0 on DIA and DOA), because nextpnr lowers a PDPW16KD with its read halves
-exchanged. Both ports are set to OUTREG with OCEA and OCEB tied high: in this
-form the low half leaves on DOA under port A's output register setting and the
-high half on DOB under port B's, so the two settings must agree for the word
-to arrive whole two cycles after its address. A PDPW16KD has a single REGMODE,
-which nextpnr copies to both ports.
+The memories that were built are listed below. The EBR count is 55 of the 56
+in the estimate. Every block that the RTL instantiates is a DP16KD in 36-bit
+pseudo-dual-port mode, instantiated with the pin order that Yosys gives an
+inferred memory (bits 17:0 on DIA and DOA), because nextpnr lowers a PDPW16KD
+with its read halves exchanged. Both ports are set to OUTREG with OCEA and OCEB
+tied high: in this form the low half leaves on DOA under port A's output
+register setting and the high half on DOB under port B's, so the two settings
+must agree for the word to arrive whole two cycles after its address. A
+PDPW16KD has a single REGMODE, which nextpnr copies to both ports.
 
 =====================  ==========================================  ========================  ====
 Memory                 Organization                                Cells                     EBR
 =====================  ==========================================  ========================  ====
 Posterior memory       768-bit words, 4 contexts of 32 words       22 DP16KD x36, OUTREG     22
 Layer-loop FIFO        864-bit words, T and the sign of Q as       24 DP16KD x36, OUTREG     24
-                       read, read back 19 cycles after writing
-Edge signs             96-bit words, context, layer and position   3 DP16KD x36, OUTREG      3
-Hard decisions         96-bit words, context and information       3 DP16KD x36, OUTREG      3
-                       column
-Check state            16 words of 1,440 bits (min1, min2, idx)    360 TRELLIS_DPR16X4       0
-Code store             edge, stall and readout tables              LUT logic                 0
+                       read, read back d + h cycles after writing
+Edge signs             96-bit words, 4 contexts of 128 edges       3 DP16KD x36, OUTREG      3
+Hard decisions         96-bit words, context and block column      3 DP16KD x36, OUTREG      3
+Check state            2 jobs of 8 layer words of 1,440 bits       360 TRELLIS_DPR16X4       0
+                       (min1, min2, idx), 12 of 16 words used
+Code store             edge, stall and readout tables of both      3 DP16KD as ROM and LUT   3
+                       codes                                       logic
 =====================  ==========================================  ========================  ====
 
 The FIFO needs two EBR more than T alone (22) because it also carries the hard
 decision of every Q as read, which the stopping rule compares with the hard
 decision of Q'. The check state is in distributed RAM because the whole
 layer's min1, min2 and idx are needed at the layer's first column, and a
-1,440-bit EBR word would take 40 blocks.
+1,440-bit EBR word would take 40 blocks. Kept per context, the six layers of
+the rate-3/4 code would need 24 words and double the LUT RAM, so it is kept
+per job in flight. The edge signs are addressed by context and edge index
+within the iteration (at most 88), because 16 positions per layer cannot hold
+a rate-5/6 layer of 20. Yosys maps three of the code store's tables to ROM
+blocks, the edge index of the read side and the column and edge index of the
+write side, because each is read into a register. The hard decisions of
+parity columns are stored as well and never read.
 
 7.5.4 Layer sequencing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1027,33 +1082,78 @@ At the end of a phase the sequencer starts the next one in the following
 cycle. The next phase is chosen one cycle ahead, in round-robin order from the
 context after the last one started, among the running contexts whose
 column-order stall will have elapsed. A context's next layer may start no
-earlier than S + 1 cycles after the context's last position was in s0, with S
-taken per layer from the matrix as P plus the largest amount by which a common
-column's position in the earlier layer exceeds its position in the later one.
-The values for the rate-5/6 code are listed below.
+earlier than S + h + 1 cycles after the context's last position was in s0,
+with S taken per code and layer from the matrix as P plus the largest amount
+by which a common column's position in the earlier layer exceeds its position
+in the later one. A column whose last writer lies two or more layers back
+counts the weights of the layers in between. The values are listed below.
 
-===========  ==========  ================  =============================
-Layer pair   Stall S     Decisive column   Positions (earlier, later)
-===========  ==========  ================  =============================
-0 to 1       11          21                19, 18
-1 to 2       11          18                16, 15
-2 to 3       10          0                 0, 0
-3 to 0       12          13                13, 11
-===========  ==========  ================  =============================
+===========  ==========  ==========  ================  =============================
+Code         Layer pair  Stall S     Decisive column   Positions (earlier, later)
+===========  ==========  ==========  ================  =============================
+Rate 5/6     0 to 1      11          21                19, 18
+Rate 5/6     1 to 2      11          18                16, 15
+Rate 5/6     2 to 3      10          0                 0, 0
+Rate 5/6     3 to 0      12          13                13, 11
+Rate 3/4     0 to 1      11          19                14, 13
+Rate 3/4     1 to 2      12          20                14, 12
+Rate 3/4     2 to 3      10          0                 0, 0
+Rate 3/4     3 to 4      12          22                14, 12
+Rate 3/4     4 to 5      10          0                 0, 0
+Rate 3/4     5 to 0      10          0                 0, 0
+===========  ==========  ==========  ================  =============================
 
-With two jobs each stall is covered by the other job's phase of 20 cycles, so
-the engine reads in every cycle. A job alone waits S after each of its layers.
+The write-back port takes one position per cycle, so a phase shorter than the
+one before it would start its write-back before the earlier one has ended. Its
+write-back is held for h cycles instead, and the held result of its minimum
+search is kept in a second register set of every check unit until then. With
+phases back to back h = max(0, h' + d' - d), where d' and h' belong to the
+phase before, and every idle read cycle in between lowers it by one. The sum
+h + d therefore never exceeds the longest phase read since the port was last
+idle, and h is at most 20 - d. The holds that occur are listed below. A phase
+that is cut short (see below) books no write-back.
 
-The stop decision of iteration k is known 34 cycles after the last position of
-its layer 3 was in s0. The job does not wait for it. Its layer 0 of iteration
-k + 1 may start as soon as its stall allows, but no later layer. A phase's
-write-back starts only if its context is still running the same job when the
-phase's last position reaches s8. For layer 0 of iteration k + 1 that is 40
-cycles or more after the last position of layer 3 of iteration k, while the
-decision has changed the context's state by cycle 35, so a stopped job writes
-nothing of iteration k + 1. A phase whose context stops while it runs is cut
-short, and the sequencer moves to the next phase. A job that reached its
-iteration limit starts nothing after its last layer.
+==============================================  ======  ===============
+Phase                                           Hold    Stall with hold
+==============================================  ======  ===============
+Rate 5/6 layer, beside either code              0       10 to 12
+Rate 3/4 layer of 15, beside a rate-3/4 job     0       10 to 12
+Rate 3/4 layer of 14, beside a rate-3/4 job     0 or 1  10 or 11
+Rate 3/4 layer after a rate-5/6 phase           5 or 6  15 to 17
+==============================================  ======  ===============
+
+With two jobs the other job's phase covers every stall, so the engine reads
+in every cycle: a rate-5/6 stall of at most 12 is covered by a rate-3/4 phase
+of 14, a rate-3/4 stall with hold of at most 12 beside a rate-3/4 job by its
+phase of 14 or 15, and at most 17 beside a rate-5/6 job by its phase of 20.
+The smoke bench saw no idle read cycle while two jobs were between their start
+and their last layer in any stream at the iteration limit (section 7.6.2). When
+a rate-5/6 job leaves a mixed pair, the two rate-3/4 jobs that follow can
+inherit h + d = 20 until an idle cycle, and a stall of 12 with a hold of 5 then
+waits up to 3 cycles. A job alone waits S + h after each of its layers. The
+code generator checks on both codes that every S is at most 14, the shortest
+phase of either code, and the engine stays correct, only slower, when a stall
+is not covered.
+
+The stop decision of iteration k is known 15 + d + h cycles after the last
+position of its last layer was in s0, 35 cycles for the rate-5/6 code and
+30 + h for the rate-3/4 code. The job does not wait for it. Its layer 0 of
+iteration k + 1 may start as soon as its stall allows, but no later layer. A
+phase's write-back is committed only if its context is still running the same
+job when the write-back's first position reaches wm2, which is stage 8 of the
+phase's last position when h = 0. For layer 0 of iteration k + 1 that is at
+least S + d0 + 8 + h cycles after the last layer's final position, where d0
+is the weight of layer 0, so the decision has always changed the context's
+state first when S is at least 7 + d(last) - d0. The code store raises the
+stall from the last layer to layer 0 to that floor where needed. Both codes
+meet it without a raise (12 against 7, and 10 against 7), so a stopped job
+writes nothing of iteration k + 1. A phase whose context stops while it runs
+is cut short, and the sequencer moves to the next phase. A job that reached
+its iteration limit starts nothing after its last layer.
+
+Two testbench assertions in decoder_control check that no write-back is
+launched while another is running and that no held write-back is replaced by
+another. The decoder benches are built with them enabled.
 
 7.5.5 Results and aborts
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1063,44 +1163,48 @@ parity or a zero among its inputs, or any update changed a hard decision. At
 the end of iteration k the job stops as converged if no layer of the
 iteration reported either, and as failed if k is the iteration limit.
 done_valid follows 5 cycles after the decision, and the hard decisions
-follow it as given in section 11.1. Two readouts are separated by at least
-one idle cycle. The context is freed after its last hard-decision read.
+follow it as given in section 11.1, one hd_valid cycle per information column
+of the job's code (20 for rate 5/6, 18 for rate 3/4). Two readouts are
+separated by at least one idle cycle. The context is freed after its last
+hard-decision read.
 
 abort_valid stops the running job whose tag equals abort_tag, unless the job
 finishes in the same cycle. The aborted job reports done_aborted 1,
 done_success 0 and the iterations completed before the abort, followed by 20
-hd_valid cycles with zero bits. An abort of a tag that is not running is
-ignored.
+or 18 hd_valid cycles by its code with zero bits. An abort of a tag that is
+not running is ignored.
 
-An iteration limit of 0 is taken as 1. job_code is not used while the code
-store holds the rate-5/6 code alone.
+An iteration limit of 0 is taken as 1.
 
 7.5.6 Implementation results
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The decoder was synthesized alone with Yosys 0.69 (read_slang, synth_ecp5
 -nowidelut) and placed and routed out of context with nextpnr-ecp5 0.11.1
-(--85k --package CABGA554 --placer static), with clk constrained to 100 MHz,
-a third above the 75 MHz of clk_dec. The results are listed below.
+(--85k --package CABGA554 --placer static, seed 1), with clk constrained to
+88.9 MHz, a third above the 66.7 MHz of clk_dec. The results are listed
+below.
 
-========================  ===================================================
-Quantity                  Result
-========================  ===================================================
-LUT4, logic               16,574
-LUT4, carry (992 CCU2C)   1,984
-LUT4, distributed RAM     2,160 (360 TRELLIS_DPR16X4 with their RAMW)
-LUT4 total                20,718 of the 27,000 estimate
-Flip-flops                13,236
-EBR                       52 DP16KD
-MULT18X18D                0
-Fmax, grade 8, seeds 1-4  131.9, 119.4, 126.8 and 124.2 MHz
-Fmax, grade 7, seed 1     106.7 MHz
-========================  ===================================================
+===========================  ===================================================
+Quantity                     Result
+===========================  ===================================================
+LUT4, logic                  18,544
+LUT4, carry (1,018 CCU2C)    2,036
+LUT4, distributed RAM        2,160 (360 TRELLIS_DPR16X4 with their RAMW)
+LUT4 total                   22,740 of the 27,000 estimate
+Flip-flops                   15,127
+EBR                          55 DP16KD
+MULT18X18D                   0
+Fmax, grade 8, seed 1        124.1 MHz
+Fmax, grade 7, seed 1        104.6 MHz
+===========================  ===================================================
 
-Synthesis with wide-LUT multiplexers gave 16,630 LUT4, 748 PFUMX and 45
-L6MUX21, and 127.8 MHz at grade 8 on seed 1 against 131.9 MHz. The wide
-multiplexers save no LUT4, so -nowidelut is kept. The runs and their critical
-paths are recorded in runs/ooc/decoder.
+The second code added 1,970 LUT4 of logic and 1,891 flip-flops to the
+rate-5/6 engine, most of them in the held result registers of the 96 check
+units and their select, and three EBR for the code store. The figures are
+those of run 2 on commit 1cbd5b9, and the runs and their critical paths are
+recorded in runs/ooc/decoder. Runs at the 66.7 MHz target and on other seeds
+were not made.
 
 7.6 Cycle model and clk_dec
 ---------------------------
@@ -1108,119 +1212,137 @@ paths are recorded in runs/ooc/decoder.
 7.6.1 Cycles per layer
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The engine cost of one layer is its weight d = 20 in read cycles. When two
-jobs are in flight the other job's phase covers every stall, and an iteration
-of four layers costs 80 engine cycles. A job alone costs d + S per layer, as
-listed below.
+The engine cost of one layer is its weight d in read cycles. When two jobs are
+in flight the other job's phase covers every stall, and an iteration costs its
+edge count E in engine cycles, 80 for the rate-5/6 code and 88 for the
+rate-3/4 code, whatever the code of the other job. A job alone costs d + S per
+layer, as listed below.
 
-==================  ====================  ==============================
-Layer               Paired (cycles)       Alone (cycles)
-==================  ====================  ==============================
-0                   20                    31
-1                   20                    31
-2                   20                    30
-3                   20                    32
-Iteration           80                    124
-==================  ====================  ==============================
+=====================  =========================  ==========================
+Layer                  Rate 5/6, paired / alone   Rate 3/4, paired / alone
+=====================  =========================  ==========================
+0                      20 / 31                    15 / 26
+1                      20 / 31                    15 / 27
+2                      20 / 30                    14 / 24
+3                      20 / 32                    15 / 27
+4                      --                         14 / 24
+5                      --                         15 / 25
+Iteration              80 / 124                   88 / 153
+=====================  =========================  ==========================
 
-A job alone runs in 124 n + 28 cycles from its accepting cycle to done_valid
-for n iterations, as measured by the smoke bench and the unit test.
+A job alone runs in 124 n + 28 cycles (rate 5/6) or 153 n + 25 cycles (rate
+3/4) from its accepting cycle to done_valid for n iterations, as fitted by the
+unit bench (``make decoder-unit``, commit 3969361).
 
 7.6.2 Per-attempt overheads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The overheads of one attempt are listed below. Only the job switch takes
-engine cycles from other work, and its figure is the engine cycles lost per
-attempt in back-to-back streams measured with the smoke bench
-(tb/unit/decoder_smoke, target decoder-cycles).
+engine cycles from other work.
 
-=================  ===========  ==================================================
-Overhead           Figure       Engine cycles lost
-=================  ===========  ==================================================
-Start-up           3 cycles     none, job_valid cycle to the first position in
-                                s0, and the first reads take chan_rd_llr
-                                directly
-Tail               39 cycles    none, last position of layer 3 in s0 to
-                                done_valid
-Readout            20 cycles    none, hd_valid after done_valid, from the
-                                hard-decision memory
-Job switch         11 to 18     11 when the job ends at its limit, 14 to 18
-                   cycles       when it converges
-=================  ===========  ==================================================
+=================  ===============  ==============================================
+Overhead           Figure           Engine cycles lost
+=================  ===============  ==============================================
+Start-up           3 cycles         none, job_valid cycle to the first position
+                                    in s0, and the first reads take chan_rd_llr
+                                    directly
+Tail               19 + d + h       none, last position of the last layer in s0
+                   cycles           to done_valid, 39 for rate 5/6 and 34 + h
+                                    for rate 3/4
+Readout            20 or 18         none, hd_valid after done_valid, from the
+                   cycles           hard-decision memory
+Job switch J       11.0 to 17.9     see below
+                   cycles
+=================  ===============  ==============================================
 
 The job switch costs engine cycles because the next job can be accepted only
-after done_valid, 39 cycles after the ending job's last position. Meanwhile the
-remaining job runs one layer boundary alone and waits its stall of 10 to 12
-cycles. A job that converges has also started its next iteration's layer 0,
-which is cut at the decision, and when both jobs converge together their two
-speculative phases cost 34 cycles for the two attempts. The measured streams
-gave 11.2 to 11.5 cycles per attempt at the limit, 13.2 with a mix of
-converging and failing words, and 17.4 when every attempt converged in one or
-two iterations. The figure of 18 is used below. It assumes that the next job
-is offered within 13 cycles of done_valid, so that it starts while the
-remaining job's phase still covers the gap.
+after done_valid, the tail after the ending job's last position. Meanwhile the
+remaining job runs alone and waits its stalls. A job that converges has also
+started its next iteration's layer 0, which is cut at the decision. In a mixed
+pair the two jobs end at different times, because an iteration costs 80 or 88
+cycles, and a rate-3/4 job's tail includes its hold.
+
+J was measured with the smoke bench in back-to-back streams of 160 jobs, a job
+offered in every cycle, as the engine cycles without a committed write-back
+position per attempt between the done_valid of the 10th job and that of the
+150th (``make -f tb/unit/decoder_smoke/decoder_smoke.mk decoder-cycles`` on
+commit 3969361, whose RTL is that of 1cbd5b9). Every stream was also checked
+bit for bit against the model. The worst figure of each case is listed below.
+Both codes in turn covers the code orders 0,1 / 1,0 / 0,0,1 / 0,1,1, and
+sigma is the noise of the bench's BPSK-like copies (amplitude 4).
+
+=====================================  ========  ========  ===================
+Stream (iterations per attempt)        Rate 5/6  Rate 3/4  Both codes in turn
+=====================================  ========  ========  ===================
+At the limit, 8                        11.5      13.0      15.0
+8, then retries of 1                   11.0      12.0      15.0
+8, then retries of 2                   11.0      12.0      15.0
+Converging, sigma 2                    13.2      15.0      15.5
+Converging, sigma 1.5                  15.6      15.0      17.9
+Converging, sigma 1                    16.4      15.0      17.8
+One iteration each                     11.5      13.0      15.0
+=====================================  ========  ========  ===================
+
+The worst case is 17.9 cycles, both codes in turn with attempts that converge
+after 2.3 iterations on average, so J = 18 holds for every stream that was
+run. The same streams averaged from the first accept to the last done_valid,
+start and drain included, gave up to 16.6 (rate 5/6), 16.8 (rate 3/4) and
+18.9 cycles (both codes). Those averages carry the one-time cost of starting
+and draining a stream, which the ledger does not see in steady operation. The
+streams offer the next job in every cycle, so a scheduler that offers it later
+adds the delay to J.
 
 7.6.3 Cycle model
 ~~~~~~~~~~~~~~~~~
 
-In a codeword period the engine needs 80 cycles per iteration of every
-attempt that runs in the period and 18 cycles per attempt. The ledger of
-section 8.5 grants at most one retry per codeword event, so a period holds at
-most two attempts, a first decode and a retry. With N cycles of clk_dec in a
-period the capacity is therefore
+With two codes an iteration count no longer measures capacity, so the ledger
+of section 8.5 counts engine cycles. An attempt of f iterations of a code with
+E edges per iteration costs f x E + J cycles. A period holds at most two
+attempts, a first decode and a retry, so with N cycles of clk_dec in a period
+the capacity left for iterations is
 
 ::
 
-   R = floor((N - 2 x 18) / 80)
+   C = N - 2 x J
 
-iterations per period, and the first-decode rule needs R of at least 8.
+and the first-decode rule needs 8 x E of at most C for both codes, 640 cycles
+for rate 5/6 and 704 for rate 3/4. A mix of codes needs nothing more, because
+each attempt is charged with its own E and every stall of a mixed pair is
+covered (section 7.5.4).
 
-7.6.4 clk_dec and R
-~~~~~~~~~~~~~~~~~~~
+7.6.4 clk_dec
+~~~~~~~~~~~~~
 
 clk_dec is 600 MHz / n from the PLL. The codeword period comes from the far
 end's symbol clock and clk_dec from the board reference, each within
 +/-100 ppm, so the fewest cycles per period are N = 11.52 µs x 600 MHz / n x
-(1 - 100 ppm) / (1 + 100 ppm). The candidates are listed below.
+(1 - 100 ppm) / (1 + 100 ppm). The candidates with J = 18 are listed below.
 
-=====  =========  ==========  ======================  ===  ====================
-n      clk_dec    N           (N - 36) / 80           R    Left for retries
-=====  =========  ==========  ======================  ===  ====================
-8      75.0 MHz   863.83      10.35                   10   2 iterations
-9      66.7 MHz   767.85      9.15                    9    1 iteration
-10     60.0 MHz   691.06      8.19                    8    none
-=====  =========  ==========  ======================  ===  ====================
+=====  =========  ==========  ==========  ================  ================  =============
+n      clk_dec    N           C           Rate 5/6, 640     Rate 3/4, 704     Cycles left
+=====  =========  ==========  ==========  ================  ================  =============
+8      75.0 MHz   863.83      827.83      holds             holds             123.83
+9      66.7 MHz   767.85      731.85      holds             holds             27.85
+10     60.0 MHz   691.06      655.06      holds             fails by 48.94    none
+=====  =========  ==========  ==========  ================  ================  =============
 
-Every divider up to 10 gives every codeword its eight-iteration first decode
-with the rate-5/6 code. 75 MHz gives R = 10 with 27.8 cycles per period to
-spare, so the ledger uses R = 10. With the provisional rate-3/4 code below,
-66.7 MHz leaves nothing for retries and 60 MHz fails the first-decode rule,
-so 75 MHz is the lowest output that keeps retries for every code in the
-store.
+Cycles left is C - 704, the capacity that a period keeps for retries when its
+first decode is a rate-3/4 word at its limit, and it is 91.85 cycles with a
+rate-5/6 word. The lowest PLL output that meets the rule is therefore
+66.7 MHz (n = 9). J = 20, above every figure of section 7.6.2 including the
+start-and-drain averages, gives C = 727.85 at 66.7 MHz and still leaves 23.85
+cycles, so the choice of clk_dec does not depend on which measure of J is
+used.
 
-7.6.5 Provisional rate-3/4 check
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+7.6.5 Three jobs
+~~~~~~~~~~~~~~~~
 
-The rate-3/4 code is expected to have six layers of weight 14 or 15 and 88
-edges per iteration. With P = 10, two jobs keep the engine reading in every
-cycle as long as each stall S = 10 + D is covered by the other job's phase of
-14 cycles, that is while the largest column-position skew D between
-consecutive layers is 4 or less. An iteration then costs 88 cycles, and at
-75 MHz the capacity is (863.83 - 36) / 88 = 9.41, so R = 9 and the
-eight-iteration first decode holds with one retry iteration per period. A
-larger skew costs S - 14 idle cycles at each such layer boundary, and 75 MHz
-holds with two jobs while the extra cycles stay at 17 or fewer per
-iteration. With three jobs two phases of at least 28 cycles cover any stall,
-so three jobs hold 75 MHz for any ordering of the rate-3/4 matrix. The engine
-takes the number of jobs in flight as a parameter (MAX_JOBS, now 2), and its
-four contexts leave room for three. A build with three jobs stayed bit-exact in
-the smoke bench, and its job switch cost 4.1 cycles per attempt in the stream
-where every attempt converged.
-
-The built engine is fixed to four layers of weight 20. The rate-3/4 code also
-needs a three-bit layer index, a FIFO read offset per phase, a held check
-state when a layer of 14 follows one of 15, 24 check-state words and an
-edge-sign memory of 768 words.
+Both codes keep every stall at 12 or less, so two jobs cover each other and
+MAX_JOBS stays 2. A third job in flight would need 18 check-state words
+against the 16 of the LUT RAM, so the check state would grow to 32 words
+(360 more TRELLIS_DPR16X4, about 2,200 LUT4) or move to EBR. The address width
+of the check state follows MAX_JOBS in the RTL, but no three-job build of the
+two-code engine was made or run.
 
 8. Scheduler and output timeline
 ================================

@@ -163,3 +163,10 @@ Most of the 1,970 added LUT4 and 1,891 flip-flops are the held result of
 every check unit (17 bits each) and its select. Yosys mapped three of the code
 store's tables to ROM blocks, which gives the three added DP16KD. Hold time
 was not checked, as before.
+
+On the RTL of run 2, three faults were put into copies and the smoke bench
+of commit 3969361 (seed 1, 150 jobs of both codes) run on each. With every
+hold forced to zero, the assertion against a write-back launched over a
+running one stopped the run. With the stall table built for a loop latency of
+9 it reported 117 failures, and with 20 readout columns for the rate-3/4 code
+132. The unchanged RTL passed.
