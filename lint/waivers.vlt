@@ -22,3 +22,7 @@ lint_off -rule UNUSEDPARAM -file "*_pkg.sv"
 lint_off -rule UNUSEDSIGNAL -file "*/decoder_control.sv" -match "*'read_s8'*"
 lint_off -rule UNUSEDSIGNAL -file "*/decoder_control.sv" -match "*'write_w4'*"
 lint_off -rule UNUSEDSIGNAL -file "*/decoder_output.sv" -match "*'read_s3'*"
+
+// CS_N is sampled by its synchronizer and also presets the QSPI IO tristate
+// registers asynchronously, so that IO is released without a clk_sys edge.
+lint_off -rule SYNCASYNCNET -file "*/figurehead_top.sv" -match "*'qspi_cs_n'*"

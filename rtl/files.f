@@ -7,6 +7,7 @@ rtl/decoder/code_r56_pkg.sv
 rtl/capture/capture_pkg.sv
 rtl/common/async_fifo.sv
 rtl/common/gray_time_sync.sv
+rtl/common/io_cells.sv
 rtl/common/reset_sync.sv
 rtl/common/sync_bits.sv
 rtl/common/toggle_sync.sv

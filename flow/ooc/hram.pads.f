@@ -4,6 +4,7 @@
 # ============================================================================
 rtl/common/figurehead_pkg.sv
 rtl/common/sync_bits.sv
+rtl/common/io_cells.sv
 rtl/common/reset_sync.sv
 rtl/common/gray_time_sync.sv
 rtl/top/clock_monitor.sv

@@ -16,6 +16,8 @@ read_verilog -lib +/ecp5/cells_bb.v
 read_slang --top hyperram_controller \
   rtl/common/figurehead_pkg.sv \
   rtl/common/sync_bits.sv \
+  rtl/common/io_cells.sv \
+  rtl/common/reset_sync.sv \
   rtl/hyperram/hyperram_io.sv \
   rtl/hyperram/hyperram_bus.sv \
   rtl/hyperram/capture_writer.sv \
@@ -30,7 +32,9 @@ read_slang --top hyperram_controller \
 # CS# cell stay timed. The falling-edge register of IDDRX1F is kept, because
 # read data is taken from it. A tristate driver becomes an AND with its enable, and the input
 # registers move onto separate input ports, because fed from the
-# controller's own outputs they would fold the read path into constants.
+# controller's own outputs they would fold the read path into constants. The
+# pad cells become the same AND, and the tristate registers stay in the
+# fabric.
 hierarchy -top hyperram_controller
 
 if {$stub} {
@@ -45,6 +49,11 @@ if {$stub} {
   puts $handle "  reg fall;"
   puts $handle "  always @(negedge SCLK) fall <= D;"
   puts $handle "  always @(posedge SCLK) begin Q0 <= D; Q1 <= fall; end"
+  puts $handle "endmodule"
+  puts $handle "module ooc_pad_stub(output B, input I, input T, output O);"
+  puts $handle "  parameter DIR = \"BIDIR\";"
+  puts $handle "  assign B = I & !T;"
+  puts $handle "  assign O = 1'b0;"
   puts $handle "endmodule"
   close $handle
 
@@ -76,6 +85,8 @@ if {$stub} {
   read_verilog $stub_file
   chtype -map ODDRX1F ooc_output_stub t:ODDRX1F
   chtype -map IDDRX1F ooc_capture_stub t:IDDRX1F
+  chtype -map TRELLIS_IO ooc_pad_stub t:TRELLIS_IO
+  setattr -unset syn_useioff t:TRELLIS_FF
   hierarchy -top hyperram_controller
 }
 

@@ -30,30 +30,145 @@ module qspi_target (
   localparam int FIRST_LAUNCH  = 10;
 
   // --------------------------------------------------------------------------
-  // pins
+  // pin registers
   // --------------------------------------------------------------------------
-  logic       drive_io;
-  logic [3:0] io_out;
+  // SCLK and IO are sampled, and IO is launched and enabled, by flip-flops
+  // that nextpnr packs into the pins' own I/O cells (syn_useioff), so no
+  // fabric route lies between a pad and its register.
+  //
+  // The CS_N pad presets the IO tristate registers asynchronously, because a
+  // release taken through the synchronizer would come more than a clk_sys
+  // period after CS_N rises. The output registers share the cell's preset
+  // input, so they are preset too. Both hold 1 in their data input while
+  // CS_N is still seen high, so a preset ending close to a clk_sys edge
+  // cannot drive IO. CS_N feeds the presets, so its own first sample stays in
+  // the fabric.
+  //
+  // The output registers set rather than reset because Yosys's abc9 step
+  // dropped the reset connection of these cells when they reset to 0.
+  logic       sclk_first;
+  logic [3:0] io_pin;
+  logic [3:0] io_first;
+  logic [3:0] io_next;
+  logic       release_next;
+  logic [3:0] io_launch;
+  logic [3:0] io_release;
 
-  // The select pin gates the output enable directly, so the target lets go
-  // of IO as soon as CS_N rises instead of three clk_sys cycles later.
-  assign qspi_io = (drive_io && !reset && !qspi_cs_n) ? io_out : 4'bzzzz;
-  assign irq_n   = irq_active ? 1'b0 : 1'bz;
+  assign irq_n = irq_active ? 1'b0 : 1'bz;
+
+`ifdef SYNTHESIS
+  (* syn_useioff = 1, ioff_dir = "input", keep *)
+  TRELLIS_FF #(
+    .GSR    ("DISABLED"),
+    .CEMUX  ("1"),
+    .CLKMUX ("CLK"),
+    .SRMODE ("ASYNC"),
+    .REGSET ("RESET")
+  ) sclk_register (
+    .CLK (clk_sys),
+    .DI  (qspi_sclk),
+    .Q   (sclk_first)
+  );
+
+  for (genvar lane = 0; lane < 4; lane++) begin : io_registers
+    TRELLIS_IO #(.DIR("BIDIR")) pad (
+      .B (qspi_io[lane]),
+      .I (io_launch[lane]),
+      .T (io_release[lane]),
+      .O (io_pin[lane])
+    );
+
+    (* syn_useioff = 1, ioff_dir = "input", keep *)
+    TRELLIS_FF #(
+      .GSR    ("DISABLED"),
+      .CEMUX  ("1"),
+      .CLKMUX ("CLK"),
+      .SRMODE ("ASYNC"),
+      .REGSET ("RESET")
+    ) input_register (
+      .CLK (clk_sys),
+      .DI  (io_pin[lane]),
+      .Q   (io_first[lane])
+    );
+
+    (* syn_useioff = 1, ioff_dir = "output", keep *)
+    TRELLIS_FF #(
+      .GSR    ("DISABLED"),
+      .CEMUX  ("1"),
+      .CLKMUX ("CLK"),
+      .LSRMUX ("LSR"),
+      .SRMODE ("ASYNC"),
+      .REGSET ("SET")
+    ) output_register (
+      .CLK (clk_sys),
+      .DI  (io_next[lane]),
+      .LSR (qspi_cs_n),
+      .Q   (io_launch[lane])
+    );
+
+    (* syn_useioff = 1, ioff_dir = "output", keep *)
+    TRELLIS_FF #(
+      .GSR    ("DISABLED"),
+      .CEMUX  ("1"),
+      .CLKMUX ("CLK"),
+      .LSRMUX ("LSR"),
+      .SRMODE ("ASYNC"),
+      .REGSET ("SET")
+    ) tristate_register (
+      .CLK (clk_sys),
+      .DI  (release_next),
+      .LSR (qspi_cs_n),
+      .Q   (io_release[lane])
+    );
+  end
+`else
+  for (genvar lane = 0; lane < 4; lane++) begin : io_lane
+    assign qspi_io[lane] = io_release[lane] ? 1'bz : io_launch[lane];
+  end
+  assign io_pin = qspi_io;
+
+  initial begin
+    sclk_first = 1'b0;
+    io_first   = 4'h0;
+    io_launch  = 4'hF;
+    io_release = 4'hF;
+  end
+
+  always_ff @(posedge clk_sys) begin
+    sclk_first <= qspi_sclk;
+    io_first   <= io_pin;
+  end
+
+  always_ff @(posedge clk_sys or posedge qspi_cs_n)
+    if (qspi_cs_n) begin
+      io_launch  <= 4'hF;
+      io_release <= 4'hF;
+    end else begin
+      io_launch  <= io_next;
+      io_release <= {4{release_next}};
+    end
+`endif
 
   // --------------------------------------------------------------------------
   // oversampling
   // --------------------------------------------------------------------------
-  logic       sclk_sample;
-  logic       select_n_sample;
-  logic [3:0] io_sample;
-  logic       sclk_previous = 1'b0;
-  logic       sclk_rise;
-  logic       sclk_fall;
+  // The I/O cell registers are the first synchronizer stage of SCLK and IO.
+  (* async_reg = "true" *) logic       sclk_sample = 1'b0;
+  (* async_reg = "true" *) logic [3:0] io_sample   = 4'h0;
+  logic select_n_sample;
+  logic sclk_previous = 1'b0;
+  logic sclk_rise;
+  logic sclk_fall;
 
-  sync_bits #(.WIDTH(6)) pin_synchronizer (
+  always_ff @(posedge clk_sys) begin
+    sclk_sample <= sclk_first;
+    io_sample   <= io_first;
+  end
+
+  sync_bits #(.WIDTH(1)) select_synchronizer (
     .clk      (clk_sys),
-    .async_in ({qspi_sclk, qspi_cs_n, qspi_io}),
-    .sync_out ({sclk_sample, select_n_sample, io_sample})
+    .async_in (qspi_cs_n),
+    .sync_out (select_n_sample)
   );
 
   always_ff @(posedge clk_sys)
@@ -164,31 +279,49 @@ module qspi_target (
   // Every word is read from the bus one word ahead of the host, when the word
   // before it starts to shift out. Reads have no side effects, so the word
   // fetched beyond the end of the frame is simply dropped.
+  //
+  // The I/O cell registers take their next value from the fabric copies
+  // below, because their outputs reach only the pads.
+  logic        drive_io;
+  logic [3:0]  io_out;
   logic [31:0] shift_out;
   logic [2:0]  launch_count;
+  logic [2:0]  launch_next;
+  logic [31:0] shift_next;
 
-  always_ff @(posedge clk_sys) begin
-    read_next <= 1'b0;
+  always_comb begin
+    release_next = !drive_io;
+    io_next      = io_out;
+    launch_next  = launch_count;
+    shift_next   = shift_out;
     if (reset || select_n_sample || !armed) begin
-      drive_io          <= 1'b0;
-      io_out            <= 4'h0;
-      launch_count      <= '0;
+      release_next = 1'b1;
+      io_next      = 4'h0;
+      launch_next  = '0;
     end else if (phase == PHASE_READ && sclk_fall) begin
       if (rise_count == 4'(TURNAROUND)) begin
-        drive_io <= 1'b1;
-        io_out   <= 4'h0;
+        release_next = 1'b0;
+        io_next      = 4'h0;
       end else if (rise_count >= 4'(FIRST_LAUNCH)) begin
-        launch_count <= launch_count + 3'd1;
+        launch_next = launch_count + 3'd1;
         if (launch_count == 3'd0) begin
-          io_out    <= read_word[31:28];
-          shift_out <= {read_word[27:0], 4'h0};
-          read_next <= 1'b1;
+          io_next    = read_word[31:28];
+          shift_next = {read_word[27:0], 4'h0};
         end else begin
-          io_out    <= shift_out[31:28];
-          shift_out <= {shift_out[27:0], 4'h0};
+          io_next    = shift_out[31:28];
+          shift_next = {shift_out[27:0], 4'h0};
         end
       end
     end
+  end
+
+  always_ff @(posedge clk_sys) begin
+    drive_io     <= !release_next;
+    io_out       <= io_next;
+    launch_count <= launch_next;
+    shift_out    <= shift_next;
+    read_next    <= !(reset || select_n_sample || !armed) && phase == PHASE_READ && sclk_fall &&
+                    rise_count >= 4'(FIRST_LAUNCH) && launch_count == 3'd0;
   end
 
 endmodule

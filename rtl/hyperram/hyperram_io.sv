@@ -57,33 +57,70 @@ module hyperram_io (
   // ===========================================================================
   // Data and strobe
   // ===========================================================================
-  // The output enables sit one register behind the data, because the data
-  // passes the ODDRX1F register and the enable goes straight to the pad.
-  logic       dq_enable;
-  logic       rwds_enable;
+  // The output enables are taken by the tristate registers of the DQ and RWDS
+  // I/O cells on the same clk_sys edge as the data enters the ODDRX1F, so the
+  // pad drives and releases with its data and no fabric route lies between
+  // the enable register and the pad. Each register holds the inverted enable,
+  // the tristate control of the pad, so that its output reaches the pad
+  // directly, as nextpnr requires for packing it (syn_useioff).
+  logic [8:0] release_next;
+  logic [8:0] pad_release;
+  logic [7:0] dq_pin;
+  logic       rwds_pin;
   logic [7:0] dq_pad_out;
   logic [7:0] dq_fall;
   logic       rwds_pad_out;
   logic       rwds_fall;
 
-  always_ff @(posedge clk_sys) begin
-    dq_enable   <= dq_drive && !reset;
-    rwds_enable <= rwds_drive && !reset;
+  assign release_next = {!rwds_drive || reset, {8{!dq_drive || reset}}};
+
+`ifdef SYNTHESIS
+  for (genvar lane = 0; lane < 9; lane++) begin : tristate_registers
+    (* syn_useioff = 1, ioff_dir = "output", keep *)
+    TRELLIS_FF #(
+      .GSR    ("DISABLED"),
+      .CEMUX  ("1"),
+      .CLKMUX ("CLK"),
+      .LSRMUX ("LSR"),
+      .SRMODE ("LSR_OVER_CE"),
+      .REGSET ("SET")
+    ) tristate_register (
+      .CLK (clk_sys),
+      .DI  (release_next[lane]),
+      .LSR (1'b0),
+      .Q   (pad_release[lane])
+    );
   end
+
+  for (genvar lane = 0; lane < 8; lane++) begin : dq_pads
+    TRELLIS_IO #(.DIR("BIDIR")) pad (.B(hr_dq[lane]), .I(dq_pad_out[lane]), .T(pad_release[lane]), .O(dq_pin[lane]));
+  end
+  TRELLIS_IO #(.DIR("BIDIR")) rwds_pad (.B(hr_rwds), .I(rwds_pad_out), .T(pad_release[8]), .O(rwds_pin));
+`else
+  initial pad_release = '1;
+
+  always_ff @(posedge clk_sys)
+    pad_release <= release_next;
+
+  for (genvar lane = 0; lane < 8; lane++) begin : dq_pads
+    assign hr_dq[lane] = pad_release[lane] ? 1'bz : dq_pad_out[lane];
+  end
+  assign hr_rwds = pad_release[8] ? 1'bz : rwds_pad_out;
+  assign dq_pin   = hr_dq;
+  assign rwds_pin = hr_rwds;
+`endif
 
   for (genvar lane = 0; lane < 8; lane++) begin : dq_lane
     ODDRX1F out_cell (.SCLK(clk_sys), .RST(1'b0), .D0(dq_out[lane]), .D1(dq_out[lane]),
                       .Q(dq_pad_out[lane]));
-    assign hr_dq[lane] = dq_enable ? dq_pad_out[lane] : 1'bz;
 
-    IDDRX1F in_cell (.SCLK(clk_sys), .RST(1'b0), .D(hr_dq[lane]),
+    IDDRX1F in_cell (.SCLK(clk_sys), .RST(1'b0), .D(dq_pin[lane]),
                      .Q0(), .Q1(dq_fall[lane]));
   end
 
   ODDRX1F rwds_out_cell (.SCLK(clk_sys), .RST(1'b0), .D0(rwds_out), .D1(rwds_out), .Q(rwds_pad_out));
-  assign hr_rwds = rwds_enable ? rwds_pad_out : 1'bz;
 
-  IDDRX1F rwds_in_cell (.SCLK(clk_sys), .RST(1'b0), .D(hr_rwds), .Q0(), .Q1(rwds_fall));
+  IDDRX1F rwds_in_cell (.SCLK(clk_sys), .RST(1'b0), .D(rwds_pin), .Q0(), .Q1(rwds_fall));
 
   // Read data is taken from the falling-edge sample only, 12.5 ns after the
   // CK edge that launched it.
