@@ -39,6 +39,14 @@ HANDSHAKE_DATA = re.compile(r"(_snapshot\.captured|\.histogram\.(offset|shift|en
 # timing budget).
 PHASE_STEP = re.compile(r"^hyperram\.pads\.ck_staged_TRELLIS_FF")
 PHASE_STEP_BOUND = 5.0
+# A board pin sampled in its own I/O cell has its first synchronizer stage
+# there. nextpnr's report does not list the pad connection, so these are
+# found in the routed netlist, and each must feed one flip-flop.
+# The CS_N pad presets the QSPI IO tristate and output registers
+# asynchronously. Its delay is part of the release budget of flow/budgets.py,
+# not a synchronizer bound.
+PRESET = re.compile(r"^board_controller\.io_registers\[\d\]\.pad\$IOL$")
+PRESET_SOURCE = "qspi_cs_n"
 
 # ----------------------------------------------------------------------------
 # dual-clock memories
@@ -197,6 +205,41 @@ def check_memories(args, problems):
     return memory_rows, write_to_output, ebr_array
 
 
+def check_pin_registers(args, problems):
+    """Board pins whose first synchronizer stage is the input register of their I/O cell."""
+    sdf = DelayFile(args.sdf, TOOL)
+    placed = RoutedNetlist(args.placed, TOOL)
+    sinks = collections.defaultdict(list)
+    for name, cell in placed.cells.items():
+        for pin, bits in cell["connections"].items():
+            if cell["port_directions"].get(pin) == "input":
+                for bit in bits:
+                    sinks[bit].append((name, pin))
+    found = {}
+    for name, cell in placed.cells.items():
+        if cell["type"] not in ("IOLOGIC", "SIOLOGIC"):
+            continue
+        if str(cell["parameters"].get("FF.INREGMODE", "")).strip() != "FF":
+            continue
+        destination = clock_name(placed.pin_net(name, "CLK") or "unconnected")
+        bits = cell["connections"].get("INFF", [])
+        loads = sinks.get(bits[0], []) if bits else []
+        if len(loads) != 1 or placed.cells[loads[0][0]]["type"] != "TRELLIS_FF" or loads[0][1] not in ("DI", "M"):
+            problems.append(f"the input register of {name} feeds {loads or 'nothing'}, not one flip-flop, "
+                            "so its sample is used unsynchronized")
+        route = sdf.route((name, "PADDI"))
+        if route is None:
+            problems.append(f"no routed pad connection into {name}")
+            continue
+        bound = PERIOD.get(destination)
+        if bound is None:
+            problems.append(f"{name}'s input register is clocked by {destination}, which has no period")
+        elif route[1] > bound:
+            problems.append(f"pad connection into {name}: {route[1]:.2f} ns exceeds {bound:.2f} ns")
+        found[(BOARD_INPUT, destination, name + " input register")] = (route[1], bound)
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report", help="nextpnr --report written with --detailed-timing-report")
@@ -240,6 +283,11 @@ def main():
             delay = endpoint["delay"][1]
             instance = re.sub(r"_TRELLIS_FF.*$", "", cell)
             bound = period.get(destination)
+            if PRESET.search(cell) and endpoint["port"] == "LSR":
+                if source != BOARD_INPUT or not net["driver"].startswith(PRESET_SOURCE + "$"):
+                    problems.append(f"{net['net']} presets {cell} but comes from {net['driver']}, not the CS_N pad")
+                groups[(source, destination, cell + " preset")].append((delay, None))
+                continue
             if PHASE_STEP.search(cell) and source == "clk_sys" and destination == "clk_sys90":
                 bound = PHASE_STEP_BOUND
                 if "TRELLIS_FF" not in net["driver"]:
@@ -269,6 +317,8 @@ def main():
     memory_rows = []
     if all(memory_arguments):
         memory_rows, write_to_output, ebr_array = check_memories(args, problems)
+        for key, entry in check_pin_registers(args, problems).items():
+            groups[key].append(entry)
 
     # ========================================================================
     # Table
@@ -281,7 +331,7 @@ def main():
     for (source, destination, instance), entries in sorted(groups.items()):
         delay = max(entry[0] for entry in entries)
         bounds = [entry[1] for entry in entries if entry[1] is not None]
-        bound = f"{min(bounds):.2f}" if bounds else "none"
+        bound = f"{min(bounds):.2f}" if bounds else ("release budget" if instance.endswith(" preset") else "none")
         lines.append(f"| {source} | {destination} | {instance} | {len(entries)} | {delay:.2f} | {bound} |")
     if all(memory_arguments):
         lines += ["",

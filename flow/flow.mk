@@ -54,35 +54,40 @@ full-pnr: synth
 RUN ?= latest
 
 # ----------------------------------------------------------------------------
-# routed delays of the committed seed, both grades
+# routed delays of every run
 # ----------------------------------------------------------------------------
 # nextpnr-ecp5 reads the routed netlist back without placing or routing and
 # writes the delay of every routed connection.
 SDF_DIR    := build/full/sdf
 TRELLIS_DB ?= /usr/local/share/trellis/database
+RUNS_ALL   := $(foreach g,8 7,$(foreach s,$(SEEDS),$(g)_$(s)))
 
 .PHONY: full-sdf
 full-sdf:
-	printf '%s\n' 8 7 | xargs -P 2 -I GRADE sh -c 'flow/stage.sh $(SDF_DIR)/sGRADE_seed$(SEED) \
-	    "$(FULL_DIR)/sGRADE_seed$(SEED)/placed.json $(LPF)" \
-	    nextpnr-ecp5 --85k --package CABGA554 --speed GRADE --json $(FULL_DIR)/sGRADE_seed$(SEED)/placed.json \
-	    --lpf $(LPF) --no-pack --no-place --no-route --sdf $(SDF_DIR)/sGRADE_seed$(SEED)/routed.sdf \
-	    --log $(SDF_DIR)/sGRADE_seed$(SEED)/nextpnr.log --quiet'
+	printf '%s\n' $(RUNS_ALL) | tr _ ' ' | xargs -P 2 -L 1 sh -c 'flow/stage.sh $(SDF_DIR)/s$$0_seed$$1 \
+	    "$(FULL_DIR)/s$$0_seed$$1/placed.json $(LPF)" \
+	    nextpnr-ecp5 --85k --package CABGA554 --speed $$0 --json $(FULL_DIR)/s$$0_seed$$1/placed.json \
+	    --lpf $(LPF) --no-pack --no-place --no-route --sdf $(SDF_DIR)/s$$0_seed$$1/routed.sdf \
+	    --log $(SDF_DIR)/s$$0_seed$$1/nextpnr.log --quiet || echo "sdf s$$0 seed $$1 failed"'
 
-# Every check runs, and the report fails if any of them failed.
+# Every check runs on every run, and the report fails if any of them failed.
+# The committed seed's crossing tables keep their names; the other seeds'
+# carry the seed.
 full-report: full-sdf
 	status=0; \
 	python3 flow/full_report.py --runs $(FULL_DIR) --synth $(SYNTH_DIR) --seed $(SEED) --out runs/full/$(RUN) || status=1; \
 	python3 flow/unit_utilization.py $(SYNTH_DIR)/units/units.txt > runs/full/$(RUN)/units.md || status=1; \
-	for grade in 8 7; do \
-	  if [ $$grade = 8 ]; then out=crossings.md; else out=crossings_grade$$grade.md; fi; \
-	  python3 flow/crossings.py $(FULL_DIR)/s$${grade}_seed$(SEED)/report.json \
-	    --sdf $(SDF_DIR)/s$${grade}_seed$(SEED)/routed.sdf --placed $(FULL_DIR)/s$${grade}_seed$(SEED)/placed.json \
-	    --netlist $(NETLIST) --grade $$grade --database $(TRELLIS_DB) --out runs/full/$(RUN)/$$out || status=1; \
+	for run in $(RUNS_ALL); do \
+	  grade=$${run%_*}; seed=$${run#*_}; out=crossings; \
+	  if [ $$grade != 8 ]; then out=$${out}_grade$$grade; fi; \
+	  if [ $$seed != $(SEED) ]; then out=$${out}_seed$$seed; fi; \
+	  python3 flow/crossings.py $(FULL_DIR)/s$${grade}_seed$$seed/report.json \
+	    --sdf $(SDF_DIR)/s$${grade}_seed$$seed/routed.sdf --placed $(FULL_DIR)/s$${grade}_seed$$seed/placed.json \
+	    --netlist $(NETLIST) --grade $$grade --database $(TRELLIS_DB) --out runs/full/$(RUN)/$$out.md || status=1; \
 	done; \
-	python3 flow/budgets.py --database $(TRELLIS_DB) --out runs/full/$(RUN)/budgets.md \
-	  $(foreach g,8 7,--run $(g) $(FULL_DIR)/s$(g)_seed$(SEED)/report.json $(SDF_DIR)/s$(g)_seed$(SEED)/routed.sdf \
-	    $(FULL_DIR)/s$(g)_seed$(SEED)/placed.json) || status=1; \
+	python3 flow/budgets.py --database $(TRELLIS_DB) --seed $(SEED) --out runs/full/$(RUN)/budgets.md \
+	  $(foreach r,$(RUNS_ALL),--run $(subst _, ,$(r)) $(FULL_DIR)/s$(subst _,_seed,$(r))/report.json \
+	    $(SDF_DIR)/s$(subst _,_seed,$(r))/routed.sdf $(FULL_DIR)/s$(subst _,_seed,$(r))/placed.json) || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

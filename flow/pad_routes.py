@@ -1,53 +1,46 @@
 #!/usr/bin/env python3
 # ============================================================================
 # pad_routes.py
-# Routed delays between named pads and their registers
+# Routed connections of named pads and their I/O cells
 # ============================================================================
 
 import argparse
-import json
+import os
+import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from routed_timing import DelayFile, RoutedNetlist, fail  # noqa: E402
 
-def kind(driver, cell):
-    if driver.endswith("$tr_io"):
-        return "pad to " + cell.split("_TRELLIS_FF")[0]
-    if driver.endswith("$invert_T"):
-        return "output enable"
-    if cell.endswith("$tr_io"):
-        return "register to pad"
-    return None
+TOOL = "pad_routes"
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Routed delays of pad nets from a nextpnr report")
-    parser.add_argument("report", help="nextpnr --report written with --detailed-timing-report")
-    parser.add_argument("pads", nargs="+", help="port names, e.g. qspi_sclk qspi_io")
+    parser = argparse.ArgumentParser(description="Routed delays into and out of pads and their I/O logic")
+    parser.add_argument("sdf", help="delay file written by nextpnr-ecp5 --sdf from the routed netlist")
+    parser.add_argument("placed", help="routed netlist of the same run")
+    parser.add_argument("ports", nargs="+", help="port names or patterns, e.g. qspi_sclk 'qspi_io\\[\\d\\]'")
     args = parser.parse_args()
 
-    with open(args.report) as handle:
-        report = json.load(handle)
-    nets = report.get("detailed_net_timings")
-    if not nets:
-        sys.exit(f"pad_routes.py: no net timings in {args.report}")
+    sdf = DelayFile(args.sdf, TOOL)
+    placed = RoutedNetlist(args.placed, TOOL)
 
-    routes = {}
-    for net in nets:
-        for endpoint in net["endpoints"]:
-            driver, cell = net["driver"], endpoint["cell"]
-            pad = next((name for name in args.pads
-                        if driver.startswith(name + "$") or driver.startswith(name + "[")
-                        or cell.startswith(name + "$") or cell.startswith(name + "[")), None)
-            route = kind(driver, cell)
-            if pad is None or route is None:
-                continue
-            routes.setdefault((pad, route), []).append(endpoint["delay"][1])
-    missing = [pad for pad in args.pads if not any(key[0] == pad for key in routes)]
-    if missing:
-        sys.exit(f"pad_routes.py: no routed net of {' '.join(missing)} in {args.report}")
-
-    for (pad, route), delays in sorted(routes.items()):
-        print(f"{pad:12s} {route:48s} {min(delays):7.3f} to {max(delays):7.3f} ns ({len(delays)})")
+    # Connections are listed from the pad and its I/O logic cell, inside the
+    # I/O cell and out into the fabric alike.
+    for pattern in args.ports:
+        ports = sorted(port for port in placed.pads if re.fullmatch(pattern, port))
+        if not ports:
+            fail(TOOL, f"no pad matches {pattern}")
+        for port in ports:
+            cells = {placed.pad(port, TOOL), placed.pad(port, TOOL) + "$IOL"}
+            found = 0
+            for (source, pin), sinks in sorted(sdf.fanout.items()):
+                for (cell, sink_pin), delay in sinks:
+                    if source in cells or cell in cells:
+                        print(f"{port:12s} {source}.{pin} -> {cell}.{sink_pin}  {delay[0]:.3f} to {delay[1]:.3f} ns")
+                        found += 1
+            if not found:
+                fail(TOOL, f"no routed connection of {port}")
 
 
 if __name__ == "__main__":

@@ -103,11 +103,31 @@ class RoutedNetlist:
                 if bit not in self.net_name or name.startswith("$glbnet$"):
                     self.net_name[bit] = name
 
+        # Pads are found by the port on their B pin, because a pad that the
+        # RTL instantiates keeps its instance name.
+        self.pads = {}
+        for name, cell in self.cells.items():
+            if cell["type"] == "TRELLIS_IO":
+                port = self.pin_net(name, "B")
+                if port is not None:
+                    self.pads[port] = name
+
     def pin_net(self, cell, pin):
         bits = self.cells[cell]["connections"].get(pin, [])
         if len(bits) != 1 or isinstance(bits[0], str):
             return None
         return self.net_name.get(bits[0])
+
+    def pad(self, port, tool):
+        if port not in self.pads:
+            fail(tool, f"no pad cell for {port}")
+        return self.pads[port]
+
+    def io_logic(self, port, tool):
+        name = self.pad(port, tool) + "$IOL"
+        if name not in self.cells:
+            fail(tool, f"{port} has no I/O logic cell, so none of its registers is in its I/O cell")
+        return name
 
 
 # ----------------------------------------------------------------------------
