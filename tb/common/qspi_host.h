@@ -34,10 +34,11 @@ struct QspiTiming {
 
   // Pad, route and trace delays that a zero-delay simulation leaves out,
   // added to the target's IO changes seen at the DUT ports (grade 7 of the
-  // QSPI budget for the longest, grade 8's shortest path for the hold)
-  int64_t target_delay_max_ps = 11122;
-  int64_t target_delay_min_ps = 7000;
-  int64_t release_delay_ps = 12700;
+  // QSPI budget for the longest, grade 8's shortest path for the hold, both
+  // less the clk_sys periods that the simulation runs)
+  int64_t target_delay_max_ps = 9325;
+  int64_t target_delay_min_ps = 5450;
+  int64_t release_delay_ps = 8957;
 
   // Each transaction starts up to this much late, so that SCLK takes every
   // phase against clk_sys
