@@ -93,9 +93,10 @@ $(GATE_RTL_SIM): $(GATE_RTL) $(GATE_PRIMITIVES) $(GATE_DRIVER) $(GATE_HEADERS)
 # ----------------------------------------------------------------------------
 # netlist simulator
 # ----------------------------------------------------------------------------
-$(GATE_NETLIST): $(GATE_JSON)
+$(GATE_NETLIST): $(GATE_JSON) tb/gate/pad_map.v
 	@mkdir -p $(dir $@)
-	yosys -q -l $(GATE_DIR)/write_verilog.log -p "read_json $<; write_verilog -noattr $@"
+	yosys -q -l $(GATE_DIR)/write_verilog.log \
+	  -p "read_json $<; techmap -map tb/gate/pad_map.v t:TRELLIS_IO; tribuf; opt_clean; write_verilog -noattr $@"
 
 $(GATE_DIR)/cell_models.txt: $(GATE_NETLIST) tb/gate/check_cells.py $(GATE_PRIMITIVES)
 	python3 tb/gate/check_cells.py --netlist $< --library-dir $(GATE_LIBRARY) --include-dir $(GATE_LIBRARY) \
