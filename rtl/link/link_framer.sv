@@ -13,7 +13,7 @@ module link_framer
 
   input  logic        aligned,
   input  logic [7:0]  aligned_byte,
-  input  logic [23:0] time_now,
+  input  logic [23:0] time_gray,
   output logic        retrain,
   output logic        locked,
 
@@ -255,9 +255,26 @@ module link_framer
 
   // The stamp register has no reset, so the domain reset is kept off its
   // enable. A stamp taken during a reset is replaced before any frame ends.
+  // It holds the time base in Gray code, which is decoded in the two cycles
+  // up to the staging of the frame and the cycle after it.
   always_ff @(posedge clk)
     if (aligned && state == PAYLOAD && byte_index == 10'(PAYLOAD_LAST))
-      frame_stamp <= time_now - 24'(STAMP_LATENCY);
+      frame_stamp <= time_gray;
+
+  // Binary bit i is the XOR of Gray bits i and up. Each register holds the
+  // XOR of four words of the one before it, which is one LUT per bit. A
+  // single-cycle decode mapped as a ripple of nine to eleven LUTs, because
+  // the whole-design mapper shares the overlapping reductions.
+  logic [23:0] stamp_span4;
+
+  function automatic logic [23:0] fold(input logic [23:0] value, input int span);
+    fold = value;
+    for (int part = 1; part < 4; part++)
+      fold ^= value >> (part * span);
+  endfunction
+
+  always_ff @(posedge clk)
+    stamp_span4 <= fold(frame_stamp, 1);
 
   // --------------------------------------------------------------------------
   // Slot counter
@@ -332,6 +349,7 @@ module link_framer
   logic [3:0]  staged_code;
   logic        staged_payload_ok;
   logic [23:0] staged_stamp;
+  logic [23:0] stamp_span16;
   logic [15:0] staged_noise_weight;
 
   always_ff @(posedge clk) begin
@@ -367,7 +385,7 @@ module link_framer
       staged_slot         <= frame_slot;
       staged_code         <= frame_code;
       staged_payload_ok   <= crc_high_ok && payload_crc[7:0] == aligned_byte;
-      staged_stamp        <= frame_stamp;
+      stamp_span16        <= fold(stamp_span4, 4);
       staged_noise_weight <= noise_weight;
     end
     if (rank_valid) begin
@@ -375,6 +393,8 @@ module link_framer
       ranked_magnitude_sum   <= rank_magnitude_sum;
     end
   end
+
+  assign staged_stamp = (stamp_span16 ^ (stamp_span16 >> 16)) - 24'(STAMP_LATENCY);
 
   // the ranking normally arrives last, and is taken straight from its port
   assign descriptor_complete = descriptor_pending && (rank_ready || rank_valid);

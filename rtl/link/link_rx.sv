@@ -11,7 +11,7 @@ module link_rx
   input  logic        clk,
   input  logic        reset,
   input  logic [3:0]  pins,
-  input  logic [23:0] time_now,
+  input  logic [23:0] time_gray,
   output logic        locked,
   output logic [31:0] training_status,
 
@@ -80,7 +80,7 @@ module link_rx
     .reset                (reset),
     .aligned              (aligned_staged),
     .aligned_byte         (aligned_byte_staged),
-    .time_now             (time_now),
+    .time_gray            (time_gray),
     .retrain              (retrain),
     .locked               (locked),
     .frame_begin          (frame_begin),

@@ -53,19 +53,26 @@ module rx_branch
     activity <= ~activity;
   assign activity_toggle = activity;
 
-  logic [23:0] time_now;
-
   reset_sync rx_reset_synchronizer (
     .clk           (rx_clk),
     .reset_request (rx_reset_request),
     .reset         (rx_reset)
   );
 
-  gray_time_sync time_synchronizer (
-    .clk         (rx_clk),
-    .time_gray   (time_gray),
-    .time_binary (time_now)
+  // The time base stays in Gray code here, one register after its
+  // synchronizer as the binary value of the other domains is, and the framer
+  // decodes the stamp alone.
+  logic [23:0] time_gray_sync;
+  logic [23:0] time_gray_now;
+
+  sync_bits #(.WIDTH(24)) time_synchronizer (
+    .clk      (rx_clk),
+    .async_in (time_gray),
+    .sync_out (time_gray_sync)
   );
+
+  always_ff @(posedge rx_clk)
+    time_gray_now <= time_gray_sync;
 
   // --------------------------------------------------------------------------
   // Link receiver
@@ -88,7 +95,7 @@ module rx_branch
     .clk                  (rx_clk),
     .reset                (rx_reset),
     .pins                 (rx_data),
-    .time_now             (time_now),
+    .time_gray            (time_gray_now),
     .locked               (link_locked),
     .training_status      (training_status),
     .frame_begin          (frame_begin),

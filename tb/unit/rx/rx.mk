@@ -8,7 +8,7 @@ RX_RTL_ROOT ?= rtl
 
 RX_PACKAGES := rtl/common/figurehead_pkg.sv rtl/decoder/code_r56_pkg.sv
 RX_COMMON   := rtl/common/sync_bits.sv rtl/common/reset_sync.sv \
-               rtl/common/gray_time_sync.sv rtl/common/async_fifo.sv
+               rtl/common/async_fifo.sv
 RX_MODELS   := sim/primitives/DELAYF.sv sim/primitives/IDDRX1F.sv
 RX_RTL      := $(addprefix $(RX_RTL_ROOT)/, \
                link/link_lane.sv link/link_trainer.sv link/link_framer.sv link/link_rx.sv \
@@ -19,7 +19,7 @@ RX_BENCH    := tb/unit/rx/frontend_model.sv tb/unit/rx/tb_rx_branch.sv
 RX_VERILATOR := verilator --binary --timing -j 2 -O2 --timescale 1ps/1ps \
                 --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style
 
-.PHONY: rx-lint rx-unit rx-mutants rx-ooc
+.PHONY: rx-lint rx-unit rx-mutants rx-ooc rx-depth
 
 rx-lint:
 	@for f in $(RX_PACKAGES) $(RX_COMMON) $(RX_MODELS) $(RX_RTL); do \
@@ -50,6 +50,15 @@ rx-unit:
 
 rx-mutants:
 	tb/unit/rx/mutants.sh
+
+# Logic levels of the stamp decode in the synthesized image. The top bits of
+# each stage share a LUT, hence two levels, and the last stage ends in the
+# compensation's carry chain.
+rx-depth: synth
+	python3 flow/logic_depth.py $(NETLIST) \
+	  --check 'branch_[ab]\.link\.framer\.frame_stamp' 'branch_[ab]\.link\.framer\.stamp_span4' 2 \
+	  --check 'branch_[ab]\.link\.framer\.stamp_span4' 'branch_[ab]\.link\.framer\.stamp_span16' 2 \
+	  --check 'branch_[ab]\.link\.framer\.stamp_span16' 'branch_[ab]\.link\.framer\.descriptor' 3
 
 # both grades, then the lane cell delays of the receive budget
 rx-ooc:
