@@ -78,13 +78,16 @@ module link_trainer (
       lane_phase[lane]  <= rotation;
     end
 
-    always_ff @(posedge clk)
+    // lane_good is the count's next value compared, so the sequencer takes
+    // it straight from a register
+    always_ff @(posedge clk) begin
       if (count_clear || !window_good[lane])
         good_count[lane] <= '0;
       else if (good_count[lane] != 5'(GOOD_CYCLES))
         good_count[lane] <= good_count[lane] + 1'b1;
-
-    assign lane_good[lane] = good_count[lane] == 5'(GOOD_CYCLES);
+      lane_good[lane] <= !count_clear && window_good[lane] &&
+                         (good_count[lane] == 5'(GOOD_CYCLES - 1) || good_count[lane] == 5'(GOOD_CYCLES));
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -103,8 +106,14 @@ module link_trainer (
                      lane_pair[0][0], lane_pair[1][0], lane_pair[2][0], lane_pair[3][0]};
 
   logic [31:0] recent_bytes;
-  always_ff @(posedge clk)
-    recent_bytes <= {recent_bytes[23:0], aligned_byte};
+  logic        idle_cycle_seen;
+
+  // idle_cycle_seen compares the next value of recent_bytes, so it is true
+  // exactly when recent_bytes holds the idle cycle
+  always_ff @(posedge clk) begin
+    recent_bytes    <= {recent_bytes[23:0], aligned_byte};
+    idle_cycle_seen <= {recent_bytes[23:0], aligned_byte} == IDLE_BYTES;
+  end
 
   // --------------------------------------------------------------------------
   // Training sequence
@@ -127,6 +136,8 @@ module link_trainer (
   train_state_t state;
 
   logic [10:0] timer;
+  logic        timeout_armed;
+  logic        step_timed_out;
   logic [3:0]  grace;
   logic [2:0]  guard;
   logic        judging;
@@ -149,21 +160,33 @@ module link_trainer (
   logic [4:0] margin;
 
   // deskew arithmetic, offsets relative to lane 0 as signed 3-bit values
-  logic signed [2:0] relative   [LANES];
+  logic signed [2:0] relative     [LANES];
+  logic signed [2:0] phase_offset [LANES];
+  logic              phase_odd;
+  logic signed [2:0] earliest_now;
+  logic signed [2:0] earliest_offset;
   logic signed [2:0] earliest;
-  logic signed [2:0] earliest_next;
   logic              base_odd;
-  logic        [3:0] skew_next  [LANES];
+  logic        [3:0] skew_next    [LANES];
   logic              skew_range_ok;
 
+  // The offsets and the earliest of them are registered in two steps from
+  // the phases, so LOCK_WAIT takes them one and two cycles old. While every
+  // lane matches, each phase advances by two bits per cycle, so the offsets
+  // and the parity of lane 0 stay the same for the 16 cycles behind a match,
+  // and the current cycle, whose window may already have ended, is not used.
   always_comb begin
-    earliest_next = 3'sd3;
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic signed [2:0] offset;
-      offset = signed'(lane_phase[lane] - lane_phase[0]);
-      if (offset < earliest_next)
-        earliest_next = offset;
-    end
+    earliest_now = 3'sd3;
+    for (int lane = 0; lane < LANES; lane++)
+      if (phase_offset[lane] < earliest_now)
+        earliest_now = phase_offset[lane];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++)
+      phase_offset[lane] <= signed'(lane_phase[lane] - lane_phase[0]);
+    phase_odd       <= lane_phase[0][0];
+    earliest_offset <= earliest_now;
   end
 
   // The common phase is the earliest lane's, moved back one bit when odd so
@@ -177,13 +200,19 @@ module link_trainer (
     end
   end
 
+  // Taps move at the end of odd CENTRE_MOVE cycles only, so the comparison
+  // registered in an even cycle still holds in the odd cycle that reads it.
+  logic taps_match;
   logic all_taps_set;
   always_comb begin
-    all_taps_set = 1'b1;
+    taps_match = 1'b1;
     for (int lane = 0; lane < LANES; lane++)
       if (tap[lane] != target[lane])
-        all_taps_set = 1'b0;
+        taps_match = 1'b0;
   end
+
+  always_ff @(posedge clk)
+    all_taps_set <= taps_match;
 
   logic any_lane_blind;
   always_comb begin
@@ -213,23 +242,19 @@ module link_trainer (
   end
 
   // Distance from each chosen tap to the nearest bad step of its sweep, in
-  // taps, 127 when there is none. The smallest is folded in CENTRE_LOAD, a
-  // pair per cycle, to keep the comparisons off one path.
-  logic [6:0] lane_margin_next [LANES];
-  logic [6:0] lane_margin      [LANES];
-  logic [6:0] pair_margin      [2];
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic [7:0] below;
-      logic [7:0] above;
-      below = best_start[lane] == 0 ? 8'd127 : 8'(target[lane]) + 8'd4 - {best_start[lane], 2'b00};
-      above = best_end[lane] == 6'(STEPS - 1) ? 8'd127 : {best_end[lane], 2'b00} + 8'd4 - 8'(target[lane]);
-      lane_margin_next[lane] = below < above ? 7'(below) : 7'(above);
-    end
-  end
+  // taps, 127 when there is none. In CENTRE_LOAD the distances on either
+  // side are registered, then each lane's smaller one, then the smaller of
+  // each pair and of the two pairs, to keep the comparisons off one path.
+  logic [7:0] margin_below [LANES];
+  logic [7:0] margin_above [LANES];
+  logic [6:0] lane_margin  [LANES];
+  logic [6:0] pair_margin  [2];
 
   assign count_clear = state == TRAIN_SETTLE || state == LOCK_SETTLE;
+
+  // Each state starts its timer at zero and counts to a few cycles at most,
+  // except the three that wait for STEP_TIMEOUT, so the short waits compare
+  // only the bits they reach.
 
   // The domain reset is registered here, because its flip-flop is placed away
   // from the lanes' I/O. The reset state is the one reached a cycle after
@@ -240,6 +265,19 @@ module link_trainer (
   // the same reset.
   (* keep *) always_ff @(posedge clk)
     local_reset <= reset;
+
+  // STEP_TIMEOUT - 1 is reached only by counting up from STEP_TIMEOUT - 2,
+  // and bit 0 then tells the count from a clear or a hold, so the wide
+  // comparison moves a cycle ahead into timeout_armed. The timeout must be
+  // even for bit 0 to tell them apart.
+  if (STEP_TIMEOUT % 2 != 0) begin : timeout_parity
+    $error("link_trainer: STEP_TIMEOUT must be even");
+  end
+
+  always_ff @(posedge clk)
+    timeout_armed <= !local_reset && timer == 11'(STEP_TIMEOUT - 2);
+
+  assign step_timed_out = timeout_armed && timer[0];
 
   always_ff @(posedge clk) begin
     if (local_reset) begin
@@ -274,7 +312,7 @@ module link_trainer (
             tap[lane]       <= '0;
             lane_skew[lane] <= '0;
           end
-          if (timer == 11'd3) begin
+          if (timer[1:0] == 2'd3) begin
             delay_loadn <= 1'b1;
             timer       <= '0;
             state       <= TRAIN_SETTLE;
@@ -285,7 +323,7 @@ module link_trainer (
           timer   <= timer + 1'b1;
           grace   <= '0;
           judging <= 1'b0;
-          if (timer == 11'(SETTLE_CYCLES - 1)) begin
+          if (timer[3:0] == 4'(SETTLE_CYCLES - 1)) begin
             timer <= '0;
             state <= TRAIN_MEASURE;
           end
@@ -316,7 +354,7 @@ module link_trainer (
             judging <= 1'b1;
             guard   <= '0;
           end else if (judging && guard == 3'(GUARD_CYCLES - 1) ||
-                       !judging && !(|lane_good) && timer == 11'(STEP_TIMEOUT - 1)) begin
+                       !judging && !(|lane_good) && step_timed_out) begin
             for (int lane = 0; lane < LANES; lane++)
               good_map[lane] <= {judging && judged[lane], good_map[lane][STEPS-1:1]};
             timer   <= '0;
@@ -332,7 +370,7 @@ module link_trainer (
         TRAIN_STEP: begin
           timer      <= timer + 1'b1;
           delay_move <= {LANES{~timer[0]}};
-          if (timer == 11'd7) begin
+          if (timer[2:0] == 3'd7) begin
             for (int lane = 0; lane < LANES; lane++)
               tap[lane] <= tap[lane] + 7'd4;
             step  <= step + 1'b1;
@@ -345,7 +383,7 @@ module link_trainer (
         // down so that bit 0 is always the step under test
         TRAIN_SCAN: begin
           timer <= timer + 1'b1;
-          if (timer == 0) begin
+          if (timer[5:0] == 6'd0) begin
             step <= '0;
             for (int lane = 0; lane < LANES; lane++) begin
               run_length[lane]  <= '0;
@@ -354,7 +392,7 @@ module link_trainer (
               best_end[lane]    <= '0;
               run_start[lane]   <= '0;
             end
-          end else if (timer <= 11'(STEPS)) begin
+          end else if (timer[5:0] <= 6'(STEPS)) begin
             step <= step + 1'b1;
             for (int lane = 0; lane < LANES; lane++) begin
               good_map[lane] <= good_map[lane] >> 1;
@@ -372,7 +410,7 @@ module link_trainer (
               end
             end
           end
-          if (timer == 11'(STEPS + 1)) begin
+          if (timer[5:0] == 6'(STEPS + 1)) begin
             timer <= '0;
             if (any_lane_blind) begin
               passes <= passes + {3'b000, passes != 4'hF};
@@ -390,16 +428,23 @@ module link_trainer (
           timer       <= timer + 1'b1;
           for (int lane = 0; lane < LANES; lane++)
             tap[lane] <= '0;
-          if (timer == 11'd0)
+          if (timer[1:0] == 2'd0)
+            for (int lane = 0; lane < LANES; lane++) begin
+              margin_below[lane] <= best_start[lane] == 0 ? 8'd127
+                                  : 8'(target[lane]) + 8'd4 - {best_start[lane], 2'b00};
+              margin_above[lane] <= best_end[lane] == 6'(STEPS - 1) ? 8'd127
+                                  : {best_end[lane], 2'b00} + 8'd4 - 8'(target[lane]);
+            end
+          if (timer[1:0] == 2'd1)
             for (int lane = 0; lane < LANES; lane++)
-              lane_margin[lane] <= lane_margin_next[lane];
-          if (timer == 11'd1)
+              lane_margin[lane] <= margin_below[lane] < margin_above[lane] ? 7'(margin_below[lane])
+                                                                           : 7'(margin_above[lane]);
+          if (timer[1:0] == 2'd2)
             for (int pair = 0; pair < 2; pair++)
               pair_margin[pair] <= lane_margin[2*pair] < lane_margin[2*pair + 1] ? lane_margin[2*pair]
                                                                                  : lane_margin[2*pair + 1];
-          if (timer == 11'd2)
-            margin <= pair_margin[0] < pair_margin[1] ? pair_margin[0][6:2] : pair_margin[1][6:2];
-          if (timer == 11'd3) begin
+          if (timer[1:0] == 2'd3) begin
+            margin      <= pair_margin[0] < pair_margin[1] ? pair_margin[0][6:2] : pair_margin[1][6:2];
             delay_loadn <= 1'b1;
             timer       <= '0;
             state       <= CENTRE_MOVE;
@@ -426,7 +471,7 @@ module link_trainer (
 
         LOCK_SETTLE: begin
           timer <= timer + 1'b1;
-          if (timer == 11'(SETTLE_CYCLES - 1)) begin
+          if (timer[3:0] == 4'(SETTLE_CYCLES - 1)) begin
             timer <= '0;
             state <= LOCK_WAIT;
           end
@@ -437,12 +482,12 @@ module link_trainer (
           timer <= timer + 1'b1;
           if (&lane_good) begin
             for (int lane = 0; lane < LANES; lane++)
-              relative[lane] <= signed'(lane_phase[lane] - lane_phase[0]);
-            earliest <= earliest_next;
-            base_odd <= lane_phase[0][0] ^ earliest_next[0];
+              relative[lane] <= phase_offset[lane];
+            earliest <= earliest_offset;
+            base_odd <= phase_odd ^ earliest_offset[0];
             timer    <= '0;
             state    <= DESKEW_APPLY;
-          end else if (timer == 11'(STEP_TIMEOUT - 1)) begin
+          end else if (step_timed_out) begin
             timer  <= '0;
             passes <= passes + {3'b000, passes != 4'hF};
             state  <= TRAIN_LOAD;
@@ -463,11 +508,11 @@ module link_trainer (
         // the idle cycle must be seen whole at the byte aligner output
         VERIFY: begin
           timer <= timer + 1'b1;
-          if (timer > 11'd8 && recent_bytes == IDLE_BYTES) begin
+          if (timer > 11'd8 && idle_cycle_seen) begin
             timer   <= '0;
             aligned <= 1'b1;
             state   <= ALIGNED;
-          end else if (timer == 11'(STEP_TIMEOUT - 1)) begin
+          end else if (step_timed_out) begin
             timer  <= '0;
             passes <= passes + {3'b000, passes != 4'hF};
             state  <= TRAIN_LOAD;
@@ -487,6 +532,30 @@ module link_trainer (
       endcase
     end
   end
+
+`ifndef SYNTHESIS
+  // --------------------------------------------------------------------------
+  // Registered comparisons against their direct forms
+  // --------------------------------------------------------------------------
+  always @(posedge clk)
+    if (!local_reset) begin
+      assert (step_timed_out == (timer == 11'(STEP_TIMEOUT - 1)))
+        else $error("link_trainer: timeout flag %0d at timer %0d", step_timed_out, timer);
+      assert (idle_cycle_seen == (recent_bytes == IDLE_BYTES))
+        else $error("link_trainer: idle flag %0d against bytes %08h", idle_cycle_seen, recent_bytes);
+      assert (!(state == CENTRE_MOVE && timer[0]) || all_taps_set == taps_match)
+        else $error("link_trainer: taps set flag %0d read while the taps moved", all_taps_set);
+      for (int lane = 0; lane < LANES; lane++) begin
+        assert (lane_good[lane] == (good_count[lane] == 5'(GOOD_CYCLES)))
+          else $error("link_trainer: lane %0d good flag %0d at count %0d", lane, lane_good[lane],
+                      good_count[lane]);
+      end
+      if (state == LOCK_WAIT && &lane_good)
+        assert (earliest_now == earliest_offset && (!window_good[0] || phase_odd == lane_phase[0][0]))
+          else $error("link_trainer: lane phases moved while every lane matched (earliest %0d then %0d)",
+                      earliest_offset, earliest_now);
+    end
+`endif
 
 `ifdef FIGUREHEAD_SIM
   // --------------------------------------------------------------------------
