@@ -252,6 +252,38 @@ module link_trainer (
 
   assign count_clear = state == TRAIN_SETTLE || state == LOCK_SETTLE;
 
+  // --------------------------------------------------------------------------
+  // Gaps too short to match
+  // --------------------------------------------------------------------------
+  // A gap of 16 to about 24 idle bytes, which a far-end timing step can
+  // leave, shows the pattern on a lane for a few windows but too few to
+  // match. When such a gap ends, TRAIN_MEASURE and LOCK_WAIT start their
+  // timer again, once per step, so that their timeout still spans a whole
+  // gap. Only a gap that begins after the step does, so that the tail of a
+  // normal gap in which a step starts is not taken for a short gap. Four
+  // good windows in a row (22 bits) do not occur in payload data.
+  localparam int GLIMPSE_WINDOWS = 4;
+
+  logic pattern_glimpse;
+  logic any_window;
+  logic gap_clear;
+  logic glimpsed;
+  logic retimed;
+  logic short_gap_over;
+
+  always_comb begin
+    pattern_glimpse = 1'b0;
+    any_window      = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (good_count[lane] >= 5'(GLIMPSE_WINDOWS))
+        pattern_glimpse = 1'b1;
+      if (window_good[lane])
+        any_window = 1'b1;
+    end
+  end
+
+  assign short_gap_over = glimpsed && !retimed && !any_window && !(|lane_good);
+
   // Each state starts its timer at zero and counts to a few cycles at most,
   // except the three that wait for STEP_TIMEOUT, so the short waits compare
   // only the bits they reach.
@@ -280,6 +312,18 @@ module link_trainer (
   assign step_timed_out = timeout_armed && timer[0];
 
   always_ff @(posedge clk) begin
+    if (local_reset || count_clear)
+      gap_clear <= 1'b0;
+    else if (!any_window)
+      gap_clear <= 1'b1;
+
+    if (local_reset || count_clear || |lane_good || state == TRAIN_MEASURE && (grace != 0 || judging))
+      glimpsed <= 1'b0;
+    else if (pattern_glimpse && gap_clear)
+      glimpsed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
     if (local_reset) begin
       state       <= TRAIN_LOAD;
       timer       <= 11'd1;
@@ -288,6 +332,7 @@ module link_trainer (
       step        <= '0;
       passes      <= 4'd1;
       margin      <= '0;
+      retimed     <= 1'b0;
       delay_loadn <= 1'b0;
       delay_move  <= '0;
       aligned     <= 1'b0;
@@ -323,6 +368,7 @@ module link_trainer (
           timer   <= timer + 1'b1;
           grace   <= '0;
           judging <= 1'b0;
+          retimed <= 1'b0;
           if (timer[3:0] == 4'(SETTLE_CYCLES - 1)) begin
             timer <= '0;
             state <= TRAIN_MEASURE;
@@ -343,7 +389,10 @@ module link_trainer (
             grace <= grace + 1'b1;
           if (judging)
             guard <= guard + 1'b1;
-          if (grace != 0 && !judging && !(|lane_good) ||
+          if (short_gap_over) begin
+            timer   <= '0;
+            retimed <= 1'b1;
+          end else if (grace != 0 && !judging && !(|lane_good) ||
               judging && ((judged & ~(lane_good & judged)) == judged)) begin
             timer   <= '0;
             grace   <= '0;
@@ -470,7 +519,8 @@ module link_trainer (
         end
 
         LOCK_SETTLE: begin
-          timer <= timer + 1'b1;
+          timer   <= timer + 1'b1;
+          retimed <= 1'b0;
           if (timer[3:0] == 4'(SETTLE_CYCLES - 1)) begin
             timer <= '0;
             state <= LOCK_WAIT;
@@ -487,6 +537,9 @@ module link_trainer (
             base_odd <= phase_odd ^ earliest_offset[0];
             timer    <= '0;
             state    <= DESKEW_APPLY;
+          end else if (short_gap_over) begin
+            timer   <= '0;
+            retimed <= 1'b1;
           end else if (step_timed_out) begin
             timer  <= '0;
             passes <= passes + {3'b000, passes != 4'hF};

@@ -34,11 +34,13 @@ grace_short|link/link_trainer.sv|localparam int GRACE_CYCLES  = 8;|localparam in
 step_timeout|link/link_trainer.sv|localparam int STEP_TIMEOUT  = 1280;|localparam int STEP_TIMEOUT  = 300;
 drop_flag|rx/rx_branch.sv|desc_dropped <= descriptor_push && desc_full;|desc_dropped <= 1'b0;
 drop_count|rx/rx_branch.sv|desc_dropped_count <= desc_dropped_count + 1'b1;|desc_dropped_count <= desc_dropped_count;
-margin_fold|link/link_trainer.sv|margin <= pair_margin[0] < pair_margin[1] ?|margin <= pair_margin[0] > pair_margin[1] ?
+margin_fold|link/link_trainer.sv|margin      <= pair_margin[0] < pair_margin[1] ?|margin      <= pair_margin[0] > pair_margin[1] ?
 status_layout|link/link_trainer.sv|status <= {margin, tap[0], lane_skew[3], lane_skew[2], lane_skew[1], lane_skew[0], passes, state};|status <= {margin, tap[0], lane_skew[0], lane_skew[1], lane_skew[2], lane_skew[3], passes, state};
+short_gap_off|link/link_trainer.sv|assign short_gap_over = glimpsed && |assign short_gap_over = 1'b0 && glimpsed && 
 EOF
 
-survivors=0
+# Every copy is planted first, so that a replacement that no longer matches
+# stops the script before any run. RX_MUTANT_JOBS copies run side by side.
 while IFS='|' read -r name file original planted; do
   root=$build/$name/rtl
   mkdir -p "$build/$name"
@@ -52,12 +54,22 @@ if count != 1:
     sys.exit(f"mutants.sh: '{original}' found {count} times in {path}")
 open(path, "w").write(text.replace(original, planted))
 EOF
-  if make -s -f tb/unit/rx/rx.mk rx-unit RX_RTL_ROOT="$root" RX_BUILD="$build/$name" \
-       > "$build/$name/run.log" 2>&1; then
+done < "$build/faults.txt"
+
+cut -d'|' -f1 "$build/faults.txt" | xargs -P "${RX_MUTANT_JOBS:-1}" -I NAME sh -c '
+  if make -s -f tb/unit/rx/rx.mk rx-unit RX_RTL_ROOT="$1/NAME/rtl" RX_BUILD="$1/NAME" > "$1/NAME/run.log" 2>&1; then
+    echo survived > "$1/NAME/result"
+  else
+    echo caught > "$1/NAME/result"
+  fi' sh "$build"
+
+survivors=0
+while IFS='|' read -r name file original planted; do
+  if [ "$(cat "$build/$name/result" 2>/dev/null)" = caught ]; then
+    echo "caught   $name: $(grep -m1 -E 'ERROR|FAIL|%Error' "$build/$name/run.log" | cut -c1-110)"
+  else
     echo "SURVIVED $name"
     survivors=$((survivors + 1))
-  else
-    echo "caught   $name: $(grep -m1 -E 'ERROR|FAIL|%Error' "$build/$name/run.log" | cut -c1-110)"
   fi
 done < "$build/faults.txt"
 

@@ -14,7 +14,7 @@ RX_RTL      := $(addprefix $(RX_RTL_ROOT)/, \
                link/link_lane.sv link/link_trainer.sv link/link_framer.sv link/link_rx.sv \
                demap/soft_demapper.sv bank/softbit_bank.sv bank/combiner.sv \
                rank/branch_rank.sv rx/rx_branch.sv)
-RX_BENCH    := tb/unit/rx/frontend_model.sv tb/unit/rx/tb_rx_branch.sv
+RX_BENCH    := tb/unit/rx/frontend_model.sv tb/unit/rx/tb_rx_branch.sv tb/unit/rx/tb_trainer_guard.sv
 
 RX_VERILATOR := verilator --binary --timing -j 2 -O2 --timescale 1ps/1ps \
                 --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style
@@ -47,6 +47,9 @@ rx-unit:
 	  $(RX_PACKAGES) $(RX_MODELS) $(RX_RTL_ROOT)/link/link_lane.sv $(RX_RTL_ROOT)/link/link_trainer.sv \
 	  tb/unit/rx/frontend_model.sv tb/unit/rx/tb_link_deskew.sv
 	timeout 120 $(RX_BUILD)/unit_deskew/tb +verilator+seed+7 +verilator+rand+reset+2
+	$(RX_VERILATOR) --top-module tb_trainer_guard -Mdir $(RX_BUILD)/unit_guard -o tb \
+	  $(RX_RTL_ROOT)/link/link_trainer.sv tb/unit/rx/tb_trainer_guard.sv
+	timeout 120 $(RX_BUILD)/unit_guard/tb +verilator+seed+7 +verilator+rand+reset+2
 
 rx-mutants:
 	tb/unit/rx/mutants.sh

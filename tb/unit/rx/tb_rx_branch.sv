@@ -509,13 +509,15 @@ module tb_rx_branch;
     // 29 - pass. The step that a short gap meets started in the gap before
     // that frame, so its timer stands near 900 cycles, and a gap that ends
     // during its grace or guard must restart it before the timeout falls in
-    // the next frame. +alternate_gaps instead alternates normal gaps with
-    // gaps of +short_gap_min to +short_gap_max bytes (16 to 30).
+    // the next frame. A ninth reset trains through one gap of 16 bytes after
+    // frame 3, in which no lane can match. +alternate_gaps instead alternates
+    // normal gaps with gaps of +short_gap_min to +short_gap_max bytes (16 to
+    // 30) in the first eight.
     alternate = $test$plusargs("alternate_gaps");
     if (!$value$plusargs("timing_steps=%d", timing_steps)) timing_steps = 1;
     if (!$value$plusargs("short_gap_min=%d", short_gap_min)) short_gap_min = 16;
     if (!$value$plusargs("short_gap_max=%d", short_gap_max)) short_gap_max = 30;
-    for (int pass = 0; pass < 8; pass++) begin
+    for (int pass = 0; pass < 9; pass++) begin
       t = now_schedule(0) + 200 * 10000;
       reset_from[0].push_back(t);
       reset_to[0].push_back(t + 1_000_000);
@@ -524,7 +526,9 @@ module tb_rx_branch;
       unlock_seen[0].push_back(0);
       for (int k = 0; k < 22; k++) begin
         int gap;
-        if (alternate)
+        if (pass == 8)
+          gap = k == 3 ? 16 : PERIOD_BYTES - FRAME_BYTES;
+        else if (alternate)
           gap = k % 2 == 0 ? PERIOD_BYTES - FRAME_BYTES : int'($urandom_range(short_gap_min, short_gap_max));
         else
           gap = k == 1 + pass ? 22 + pass
@@ -1156,6 +1160,9 @@ module tb_rx_branch;
             relock = lock_time[branch][m];
         if (relock >= 0 && relock - unlock_time[branch][n] > relock_max[branch])
           relock_max[branch] = relock - unlock_time[branch][n];
+        if (relock >= 0)
+          $display("NOTE branch %0d lock lost at %0d ns, regained %0d ns later", branch,
+                   unlock_time[branch][n] / 1000, (relock - unlock_time[branch][n]) / 1000);
         if (relock < 0 || relock - unlock_time[branch][n] > RELOCK_LIMIT)
           fail($sformatf("branch %0d: no lock within %0d us of the loss at %0t ps", branch,
                          RELOCK_LIMIT / 1_000_000, unlock_time[branch][n]));
