@@ -230,13 +230,13 @@ Code  State             Cycles          Action
 ====  ================  ==============  ==========================================
 0     TRAIN_LOAD        4               LOADN low, every tap to 0
 1     TRAIN_SETTLE      16              history refilled at the new taps
-2     TRAIN_MEASURE     20 to 1,280     ends when the step is judged, see below
+2     TRAIN_MEASURE     20 to 2,560     ends when the step is judged, see below
 3     TRAIN_STEP        8               four MOVE pulses on every lane
 4     TRAIN_SCAN        34              longest good run of each lane
 5     CENTRE_LOAD       4               LOADN low
 6     CENTRE_MOVE       2 per tap       each lane pulses MOVE up to its own tap
 7     LOCK_SETTLE       16              history refilled at the chosen taps
-8     LOCK_WAIT         up to 1,280     all four lanes match in the same period
+8     LOCK_WAIT         up to 2,560     all four lanes match in the same period
 9     DESKEW_APPLY      1               bit delays applied
 10    VERIFY            up to 1,280     F0 FF 00 F0 seen at the aligner output
 11    ALIGNED           --              bytes handed to the framer
@@ -252,6 +252,17 @@ cycles apart. When every matching lane loses the pattern before the result
 is kept, the gap has ended (or the clock has glitched), and the measurement
 starts again. Only a step at which no lane matches waits for the timeout of
 1,280 cycles, which is then bad for all lanes.
+
+A gap of 16 to about 24 idle bytes, which a far-end timing step can leave, is
+too short for any lane to match, although the pattern shows for a few
+windows. A step that met such a gap would time out in the next frame and be
+judged bad on every lane. The sequencer therefore starts the timer of
+TRAIN_MEASURE and of LOCK_WAIT again when a gap that began after the step
+shows four good windows in a row on some lane and ends with no lane
+matching. This is done once per step, so that the timeout still spans a whole
+gap and a step in every lane's bad window cannot wait indefinitely. The tail
+of a normal gap in which a step starts is not taken for a short gap, because
+the gap began before the step. Both states then last up to 2,560 cycles.
 
 The tap of each lane follows from its longest good run, of n steps starting
 at step s, as listed below. The centre of a run that reaches one end of the
@@ -294,8 +305,13 @@ periods, five for the steps and one for each of the two runs of steps around
 the bad region, 8,064 cycles. With 4 cycles of TRAIN_LOAD, 34 of TRAIN_SCAN,
 254 to load and move the taps, 16 of LOCK_SETTLE and both timeouts of
 LOCK_WAIT and VERIFY, a pass takes at most 23,973 cycles, 240 µs. A far-end
-timing step can shorten one gap to 16 bytes (section 3.3), which costs at
-most one more period (11.5 µs) and stays within the margin below. The old
+timing step can shorten one gap to 16 bytes (section 3.3). The step or the
+LOCK_WAIT that meets it starts its timer again when the gap ends and is
+decided in the next gap, so the short gap costs at most one more period
+(11.5 µs), which stays within the margin below. The bound takes no such
+restart for a step at which no lane matches, because a lane that samples in
+its bad window is assumed never to show four good windows (22 bits of the
+pattern) in a row. The old
 sequencer, which waited for the timeout at every step with a bad lane, took
 up to 44,589 cycles (446 µs).
 
@@ -324,18 +340,33 @@ exceeded it. A link whose clock keeps running while the front-end sends no
 frames retrains after every hunt timeout, and is used again within one pass,
 the hunt timeout and a frame after the frames return (283 µs).
 
-The unit testbench of rx_branch measured 37 µs to 81 µs from a domain reset
-or a loss of lock to the next lock, against 119 µs to 161 µs before, and
-fails on any relock slower than 250 µs. It also fails on a false bad step,
+The unit testbench of rx_branch measured 37 µs to 88 µs from a domain reset
+or a loss of lock to the next lock, against 119 µs to 161 µs before the
+restructured sequencer, and fails on any relock slower than 250 µs. It also fails on a false bad step,
 that is a step judged bad although its sampling point lies at least 0.2 ns
 from the lane's transition. Branch A trains at power-up through 30 frames
 only 30 idle bytes apart, where most steps must restart, and a first version
 without the four-cycle hold judged five good steps bad there. Eight domain
 resets of branch A then each train through one far-end timing step that
 shortens a gap to 22 to 29 bytes while a step's timer stands near 900
-cycles. Gaps that alternate with short ones throughout training are outside
-the contract above, and with them the trainer judges good steps bad (bench
-option +alternate_gaps, not part of the unit run).
+cycles, and a ninth reset trains through one gap of 16 bytes after the third
+frame, where no lane can match. Without the restart for short gaps that pass
+judged step 17 bad on three lanes 250 ps to 700 ps from their transitions,
+because the step timed out in the following frame. With it the pass relocks
+in 87.7 µs, within the spread of the other eight. Gaps that alternate with
+short ones of 16 to 30 bytes throughout training are outside the contract
+above. Before the restart the trainer judged good steps bad with them, and
+with it the bench passes them with relocks up to 133 µs (bench option
++alternate_gaps, not part of the unit run).
+
+A second unit testbench (tb_trainer_guard) drives the trainer's lane inputs
+directly, with no jitter. Lane 3 never shows the pattern, so each step is
+decided by the grace, and lanes 0 to 2 see a gap of 24 to 48 cycles whose
+end lane 0 sees one or two cycles before the others. In 50 trials it
+requires the first recorded step to show lanes 0 to 2 good, and it requires
+at least one trial in which every judged lane loses the pattern during the
+hold. With the hold cut to one cycle, lane 0 is recorded bad in the trial
+with a 32-cycle gap ending two cycles early.
 
 The top-level trace rejoin_glitch returns branch A's clock after a 50 µs stop
 with 16 glitches over 105 µs, at the largest skews and jitter of section 3.1.
@@ -427,6 +458,28 @@ instant is the frame's pin time. The framer samples the time base one cycle
 after byte 871 leaves the byte aligner and subtracts a compensation of 2
 ticks, which covers the register stages from the pins to the framer less the
 age of the synchronized time base.
+
+The receive domain keeps the time base in Gray code, one register after its
+two-flip-flop synchronizer, which is the register that held the binary value
+before. The framer samples the Gray value and decodes it over the following
+cycles in the registers listed below, so the stamp keeps the value and the
+sampling cycle that a binary time base gave, and no stamp moved. A
+conversion of the whole time base in one cycle had been mapped as a ripple
+of nine and ten LUTs in the image, and run 15 missed clk_rx_a at grade 7 on
+it. The folds are kept apart by registers, because the mapper shares
+overlapping reductions wherever the design's longest path leaves it room.
+The levels are measured in the synthesized netlist by make rx-depth, which
+fails above those listed. The top bits of a fold share a LUT with their
+neighbours, hence two levels.
+
+==================  ======================================  ========  ======
+Register            Contents                                Written   Levels
+==================  ======================================  ========  ======
+frame_stamp         time base in Gray code                  byte 871  --
+stamp_span4         XOR of Gray bits i to i + 3             byte 872  2
+stamp_span16        XOR of Gray bits i to i + 15            byte 873  2
+descriptor stamp    binary time base less the compensation  push      3
+==================  ======================================  ========  ======
 
 Against the pin time counted in whole time base ticks, the stamp of every
 descriptor lies within one tick. The unit testbench of rx_branch fails on any
@@ -3330,8 +3383,10 @@ fabric.
 
 A free-running 24-bit counter in clk_sys counts 10 ns ticks and wraps every
 167.8 ms. It is never reset after configuration. It is carried Gray-coded
-through two flip-flops into each other domain, where it is converted back to
-binary. All time arithmetic is modulo 2^24.
+through two flip-flops into each other domain. clk_dec converts it back to
+binary in every cycle (gray_time_sync). The receive domains keep it in Gray
+code and the framer converts only the stamp, over three registers (section
+3.6.5). All time arithmetic is modulo 2^24.
 
 12.3 Resets
 -----------

@@ -155,3 +155,54 @@ write port to the clk_dec read port is not timed at all. It is safe by
 construction, because a word is written long before its descriptor can reach
 clk_dec. The out-of-context placement also leaves the banks free to sit
 together, which the full image will not allow.
+
+5. Stamp decode and trainer enables
+===================================
+
+Run 15 (runs/full/run15) missed clk_rx_a at grade 7 on two seeds of a
+netlist whose receive logic had not changed. On seed 4 the longest path was
+the time base's Gray-to-binary conversion, which the RTL wrote as one
+reduction per bit and the mapper built as a ripple from bit 23 down to bit
+2. flow/logic_depth.py gives 9, 10 and 9 LUT levels for the three
+conversions of the release netlist (branch A, branch B, clk_dec). The
+mapper relaxes any path that is shorter than the longest one of the whole
+netlist (10 to 11 levels in the image) to save LUTs, and the overlapping
+reductions give it room. A tree of kept nets did not stop it: the whole
+image still gave 6 levels. The receive domains now keep the time base in
+Gray code, and the framer decodes the stamp alone over three registers,
+which the synthesized image maps in 2, 2 and 3 levels (`make rx-depth`,
+specification section 3.6.5). The stamps keep their values and cycles.
+
+On seed 1 the longest path ran from the trainer's timer through the clock
+enables of the margin and aligned registers into the timer, nine LUT
+levels. The comparisons that feed the sequencer (lane_good, the timeout,
+the idle cycle of VERIFY, the taps-set test, the deskew offsets) are now
+registered from the next values of their inputs, the short waits compare
+only the timer bits they reach, and the lane margin takes one more register
+in CENTRE_LOAD. The sequencer keeps every cycle, which simulation
+assertions check against the direct forms.
+
+The table below gives rx_branch out of context on seed 1, with rx_clk
+constrained at the 133 MHz aim (`make -f flow/ooc/ooc.mk ooc-rx`). The
+release figures are those of runs/ooc/README.md at commit 91e5d23; the
+intermediate row was made by flow/ooc/rx.sh on the working tree before the
+deskew offsets were registered and is not committed.
+
+======================================  ===========  ===========  ==============================
+RTL                                     rx_clk, g8   rx_clk, g7   Longest rx_clk path, grade 7
+======================================  ===========  ===========  ==============================
+release (91e5d23)                       149.7 MHz    131.6 MHz    best_start to lane_margin
+stamp decode, trainer registers         not run      147.0 MHz    demapper multiplier
+final (e99e969)                         170.9 MHz    148.7 MHz    trainer timer to timer
+======================================  ===========  ===========  ==============================
+
+::
+
+   Info: Max frequency for clock  'rx_clk': 148.68 MHz (PASS at 133.01 MHz)
+   Info: Max frequency for clock  'rx_clk': 170.94 MHz (PASS at 133.01 MHz)
+
+dec_clk reaches 158.3 and 180.1 MHz. rx_branch takes 4,754 TRELLIS_COMB and
+3,745 TRELLIS_FF, against 4,728 and 3,567 at the release. Seeds 2 to 4 and
+the full-size runs were not made on this RTL, so whether grade 7 now meets
+clk_rx_a on every seed of the image is not shown. The clk_dec conversion
+(gray_time_sync in clock_reset) is unchanged and keeps its nine levels.
