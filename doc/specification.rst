@@ -285,7 +285,12 @@ when the framer requests retraining.
 
 In LOCK_WAIT every lane's pattern phase p (the rotation index, 0 to 7) is
 taken in the same period. Each lane's offset from lane 0 is read as a signed
-3-bit value, and the earliest lane sets the common phase. A lane's bit delay
+3-bit value, and the earliest lane sets the common phase. The offsets are
+registered one cycle and their earliest two cycles before the period in
+which all four lanes are seen matching. In those cycles every lane already
+had a good window and each phase advances by two bits per cycle, so the
+offsets are those of that period, and a window that ends in that period is
+not used. A lane's bit delay
 is its offset from that phase, 0 to 7 bits, and when the common phase is odd
 every lane is delayed by one more bit, so that the pattern's first bit falls
 on a rising edge. This resolves lane to lane skew up to three bits either
