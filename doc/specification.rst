@@ -258,11 +258,13 @@ too short for any lane to match, although the pattern shows for a few
 windows. A step that met such a gap would time out in the next frame and be
 judged bad on every lane. The sequencer therefore starts the timer of
 TRAIN_MEASURE and of LOCK_WAIT again when a gap that began after the step
-shows four good windows in a row on some lane and ends with no lane
+shows four good windows in a row on two lanes at once and ends with no lane
 matching. This is done once per step, so that the timeout still spans a whole
 gap and a step in every lane's bad window cannot wait indefinitely. The tail
 of a normal gap in which a step starts is not taken for a short gap, because
-the gap began before the step. Both states then last up to 2,560 cycles.
+the gap began before the step. One lane is not enough, because random payload
+shows four good windows on a lane about once in 150 frames and would use up
+the step's restart. Both states then last up to 2,560 cycles.
 
 The tap of each lane follows from its longest good run, of n steps starting
 at step s, as listed below. The centre of a run that reaches one end of the
@@ -314,9 +316,13 @@ timing step can shorten one gap to 16 bytes (section 3.3). The step or the
 LOCK_WAIT that meets it starts its timer again when the gap ends and is
 decided in the next gap, so the short gap costs at most one more period
 (11.5 µs), which stays within the margin below. The bound takes no such
-restart for a step at which no lane matches, because a lane that samples in
-its bad window is assumed never to show four good windows (22 bits of the
-pattern) in a row. The old
+restart for a step at which no lane matches. Random data shows four good
+windows on two lanes at once about once in 10^10 cycles, and a lane that
+samples in its bad window is assumed to do no better, which is not
+measured. Such a restart would add at most one period to its step. A short
+gap at a step where three lanes lie in their bad windows shows the pattern
+on one lane only and gives no restart, so the remaining lane can be judged
+bad at that step. The old
 sequencer, which waited for the timeout at every step with a bad lane, took
 up to 44,589 cycles (446 µs).
 

@@ -256,13 +256,17 @@ module link_trainer (
   // Gaps too short to match
   // --------------------------------------------------------------------------
   // A gap of 16 to about 24 idle bytes, which a far-end timing step can
-  // leave, shows the pattern on a lane for a few windows but too few to
+  // leave, shows the pattern on the lanes for a few windows but too few to
   // match. When such a gap ends, TRAIN_MEASURE and LOCK_WAIT start their
   // timer again, once per step, so that their timeout still spans a whole
-  // gap. Only a gap that begins after the step does, so that the tail of a
-  // normal gap in which a step starts is not taken for a short gap. Four
-  // good windows in a row (22 bits) do not occur in payload data.
+  // gap. Only a gap that begins after the step counts, so that the tail of
+  // a normal gap in which a step starts is not taken for a short gap.
+  //
+  // The gap must show four good windows in a row on two lanes at once.
+  // Random payload gives that on one lane about once in 150 frames, which
+  // would use up the step's restart, and on two lanes practically never.
   localparam int GLIMPSE_WINDOWS = 4;
+  localparam int GLIMPSE_LANES   = 2;
 
   logic pattern_glimpse;
   logic any_window;
@@ -272,21 +276,19 @@ module link_trainer (
   logic short_gap_over;
 
   always_comb begin
-    pattern_glimpse = 1'b0;
-    any_window      = 1'b0;
+    int glimpse_count;
+    glimpse_count = 0;
+    any_window    = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
       if (good_count[lane] >= 5'(GLIMPSE_WINDOWS))
-        pattern_glimpse = 1'b1;
+        glimpse_count++;
       if (window_good[lane])
         any_window = 1'b1;
     end
+    pattern_glimpse = glimpse_count >= GLIMPSE_LANES;
   end
 
   assign short_gap_over = glimpsed && !retimed && !any_window && !(|lane_good);
-
-  // Each state starts its timer at zero and counts to a few cycles at most,
-  // except the three that wait for STEP_TIMEOUT, so the short waits compare
-  // only the bits they reach.
 
   // The domain reset is registered here, because its flip-flop is placed away
   // from the lanes' I/O. The reset state is the one reached a cycle after
@@ -323,6 +325,9 @@ module link_trainer (
       glimpsed <= 1'b1;
   end
 
+  // Each state starts its timer at zero and counts to a few cycles at most,
+  // except the three that wait for STEP_TIMEOUT, so the short waits compare
+  // only the bits they reach.
   always_ff @(posedge clk) begin
     if (local_reset) begin
       state       <= TRAIN_LOAD;
