@@ -184,25 +184,30 @@ assertions check against the direct forms.
 
 The table below gives rx_branch out of context on seed 1, with rx_clk
 constrained at the 133 MHz aim (`make -f flow/ooc/ooc.mk ooc-rx`). The
-release figures are those of runs/ooc/README.md at commit 91e5d23; the
-intermediate row was made by flow/ooc/rx.sh on the working tree before the
-deskew offsets were registered and is not committed.
+release figures are those of runs/ooc/README.md at commit 91e5d23. The
+second row was made by flow/ooc/rx.sh on the working tree before the deskew
+offsets were registered, and its reports are not committed. Commit e99e969
+added the restart after short gaps, and 01d16fd requires two lanes for it;
+the reports beside this record are those of 01d16fd.
 
 ======================================  ===========  ===========  ==============================
 RTL                                     rx_clk, g8   rx_clk, g7   Longest rx_clk path, grade 7
 ======================================  ===========  ===========  ==============================
 release (91e5d23)                       149.7 MHz    131.6 MHz    best_start to lane_margin
 stamp decode, trainer registers         not run      147.0 MHz    demapper multiplier
-final (e99e969)                         170.9 MHz    148.7 MHz    trainer timer to timer
+short-gap restart, one lane (e99e969)   170.9 MHz    148.7 MHz    trainer timer to timer
+two lanes for the restart (01d16fd)     174.4 MHz    154.8 MHz    demapper multiplier
 ======================================  ===========  ===========  ==============================
 
 ::
 
-   Info: Max frequency for clock  'rx_clk': 148.68 MHz (PASS at 133.01 MHz)
-   Info: Max frequency for clock  'rx_clk': 170.94 MHz (PASS at 133.01 MHz)
+   Info: Max frequency for clock  'rx_clk': 154.75 MHz (PASS at 133.01 MHz)
+   Info: Max frequency for clock  'rx_clk': 174.37 MHz (PASS at 133.01 MHz)
 
-dec_clk reaches 158.3 and 180.1 MHz. rx_branch takes 4,754 TRELLIS_COMB and
-3,745 TRELLIS_FF, against 4,728 and 3,567 at the release. Seeds 2 to 4 and
+On 01d16fd dec_clk reaches 160.6 and 193.9 MHz, and rx_branch takes 4,730
+TRELLIS_COMB and 3,745 TRELLIS_FF, against 4,728 and 3,567 at the release.
+The timer path that led at e99e969 is one of many trainer and demapper
+paths of similar length, and which one leads moves with the placement. Seeds 2 to 4 and
 the full-size runs were not made on this RTL, so whether grade 7 now meets
 clk_rx_a on every seed of the image is not shown. The clk_dec conversion
 (gray_time_sync in clock_reset) is unchanged and keeps its nine levels.

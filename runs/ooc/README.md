@@ -41,10 +41,10 @@ folder per unit, grade and clock set.
 |---------|---------------------|-----------|-------|--------------|-----------|------------------------------|---------------------------|------------------------|
 | decoder | ldpc_decoder        | clk       | 8     | 75           | 100       | 144.7                        | 144.7                     | target met, aim met    |
 | decoder | ldpc_decoder        | clk       | 7     | 75           | 100       | 115.9                        | 115.9                     | target met, aim met    |
-| rx      | rx_branch           | dec_clk   | 8     | 75           | 100       | 180.1                        | 180.1                     | target met, aim met    |
-| rx      | rx_branch           | rx_clk    | 8     | 100          | 133       | 170.9                        | 170.9                     | target met, aim met    |
-| rx      | rx_branch           | dec_clk   | 7     | 75           | 100       | 158.3                        | 158.3                     | target met, aim met    |
-| rx      | rx_branch           | rx_clk    | 7     | 100          | 133       | 148.7                        | 148.7                     | target met, aim met    |
+| rx      | rx_branch           | dec_clk   | 8     | 75           | 100       | 193.9                        | 193.9                     | target met, aim met    |
+| rx      | rx_branch           | rx_clk    | 8     | 100          | 133       | 174.4                        | 174.4                     | target met, aim met    |
+| rx      | rx_branch           | dec_clk   | 7     | 75           | 100       | 160.6                        | 160.6                     | target met, aim met    |
+| rx      | rx_branch           | rx_clk    | 7     | 100          | 133       | 154.8                        | 154.8                     | target met, aim met    |
 | rx      | rx_read_path        | dec_clk   | 8     | 75           | 100       | 154.4                        | 154.4                     | target met, aim met    |
 | rx      | rx_read_path        | rx_a_clk  | 8     | 100          | 133       | 293.3                        | 293.3                     | target met, aim met    |
 | rx      | rx_read_path        | rx_b_clk  | 8     | 100          | 133       | 305.4                        | 305.4                     | target met, aim met    |
@@ -101,7 +101,7 @@ The table above comes from `make ooc` in a fresh clone of commit 65a0c74
 release 1.0 code, where only the statistics unit's stages ran again because
 only its inputs had changed; the other units' RTL is the same in both
 commits. The receive path's rows were made again by `make -f
-flow/ooc/ooc.mk ooc-rx` on commit e99e969, after the stamp decode moved to
+flow/ooc/ooc.mk ooc-rx` on commit 01d16fd, after the stamp decode moved to
 the framer and the trainer's comparisons were registered (rx/record.rst,
 section 5). The summary was then written from those reports and the
 committed reports of the other units, which were not run again. Every unit
@@ -114,9 +114,10 @@ missed, on grade 7:
 
 At the release rx_branch missed its grade-7 aim at 131.6 MHz, with the
 trainer's lane margin arithmetic (from best_start through target into
-lane_margin) as its longest rx_clk path. On e99e969 it reaches 148.7 MHz at
-grade 7 and 170.9 MHz at grade 8, and its longest grade-7 rx_clk path is the
-trainer's timer to itself (6.73 ns, of which 1.86 ns logic).
+lane_margin) as its longest rx_clk path. On 01d16fd it reaches 154.8 MHz at
+grade 7 and 174.4 MHz at grade 8, and its longest rx_clk path on both grades
+is the demapper's multiplier into its product register (6.46 ns at grade 7,
+of which 3.96 ns is the cells' own delay).
 
 The other checks of the unit scripts passed on both grades. In every pair
 of runs the figures at the aims agree with those at the targets, so for
