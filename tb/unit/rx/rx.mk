@@ -37,6 +37,10 @@ rx-unit:
 	@for f in $(RX_PACKAGES) $(RX_COMMON) $(RX_MODELS) $(RX_RTL) $(RX_BENCH); do \
 	  test -f $$f || { echo "rx-unit: missing $$f"; exit 1; }; done
 	mkdir -p $(RX_BUILD)/unit_demapper $(RX_BUILD)/unit_branch
+	# the jitter-free trainer case first, so that its faults are caught by it
+	$(RX_VERILATOR) --top-module tb_trainer_guard -Mdir $(RX_BUILD)/unit_guard -o tb \
+	  $(RX_RTL_ROOT)/link/link_trainer.sv tb/unit/rx/tb_trainer_guard.sv
+	timeout 120 $(RX_BUILD)/unit_guard/tb +verilator+seed+7 +verilator+rand+reset+2
 	$(RX_VERILATOR) --top-module tb_soft_demapper -Mdir $(RX_BUILD)/unit_demapper -o tb \
 	  $(RX_RTL_ROOT)/demap/soft_demapper.sv tb/unit/rx/tb_soft_demapper.sv
 	timeout 120 $(RX_BUILD)/unit_demapper/tb +verilator+seed+7 +verilator+rand+reset+2
@@ -47,9 +51,6 @@ rx-unit:
 	  $(RX_PACKAGES) $(RX_MODELS) $(RX_RTL_ROOT)/link/link_lane.sv $(RX_RTL_ROOT)/link/link_trainer.sv \
 	  tb/unit/rx/frontend_model.sv tb/unit/rx/tb_link_deskew.sv
 	timeout 120 $(RX_BUILD)/unit_deskew/tb +verilator+seed+7 +verilator+rand+reset+2
-	$(RX_VERILATOR) --top-module tb_trainer_guard -Mdir $(RX_BUILD)/unit_guard -o tb \
-	  $(RX_RTL_ROOT)/link/link_trainer.sv tb/unit/rx/tb_trainer_guard.sv
-	timeout 120 $(RX_BUILD)/unit_guard/tb +verilator+seed+7 +verilator+rand+reset+2
 
 rx-mutants:
 	tb/unit/rx/mutants.sh

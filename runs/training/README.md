@@ -198,3 +198,113 @@ found. Specification 3.6.2 says a timing step that shortens one gap to 16
 bytes costs at most one more period; a single 16-byte gap late in a step
 was not run, and by the reasoning above it would be judged bad on every lane
 rather than wait.
+
+## 6. One 16-byte gap, a jitter-free guard case and the fault list again
+
+The receive bench's schedule for branch A now ends with a ninth domain
+reset, whose training meets one gap shortened to 16 idle bytes after the
+third frame. No lane can match in such a gap, and the step that met it had
+started in the gap before, so on the trainer of commit afa4eef it ran on to
+its timeout in the following frame and was judged bad on three lanes. This
+confirmed the finding by reasoning of section 5: the time cost stayed
+within one period, but the step was falsely bad, against the specification's
+claim that the short gap costs only time.
+
+```
+ERROR 4825227386 ps: branch 0 lane 1 step 17 judged bad 250 ps from a transition, map fffd3fff
+ERROR 4825227386 ps: branch 0 lane 2 step 17 judged bad 700 ps from a transition, map fefdffff
+ERROR 4825227386 ps: branch 0 lane 3 step 17 judged bad 450 ps from a transition, map fffdcfff
+```
+
+The trainer now starts the timer of TRAIN_MEASURE and LOCK_WAIT again when
+a gap that began after the step shows four good windows on two lanes at once
+and ends with no lane matching, once per step (specification 3.6.2). A first
+version that did not require the gap to begin after the step still failed
+the same way: the step had started near the end of the previous gap, whose
+tail used up the one restart. Commit e99e969 required the four windows on
+one lane. Random payload gives that about once in 150 frames, so 01d16fd
+requires two lanes at once, with the same bench figures. The figures of the
+receive bench (`make -f tb/unit/rx/rx.mk rx-unit`) before and after are
+listed below.
+
+| Figure | afa4eef with the ninth reset | 01d16fd |
+|---|---|---|
+| false bad steps | 3 (step 17, lanes 1 to 3) | 0 |
+| relock of the ninth reset | 87.7 µs | 87.7 µs |
+| relocks of the other resets and losses of lock | 37.4 to 87.8 µs | 37.4 to 87.8 µs |
+| closest sampling point to a transition, branch A | 1,450 ps | 1,650 ps |
+| sweeps of branch A checked | 13 | 13 |
+| stamps against the pin time | 0 to +1 tick | 0 to +1 tick |
+| +alternate_gaps (16 to 30 bytes, outside CI) | not run | PASS, 0 errors, relock up to 132.7 µs |
+
+tb_trainer_guard is the deterministic case for the hold of four cycles. It
+drives the trainer's lane inputs directly, with the inverted pattern outside
+a gap so that a gap starts and ends exactly where it is placed. Lane 3 never
+shows the pattern, and lanes 0 to 2 see gaps of 24 to 48 cycles whose end
+lane 0 sees one or two cycles before the others. Each of the 50 trials must
+record lanes 0 to 2 good at the first step, and at least one trial must
+lose every judged lane in the hold. On the final RTL 8 trials do. With
+GUARD_CYCLES at 1 it fails without any random draw:
+
+```
+ERROR 346775000 ps: gap 32, lane 0 ending 2 early: step recorded lanes 3 to 0 as 0110, 0111 expected
+```
+
+It passes on grace_restart and grace_short, which the branch bench
+catches. `make rx-unit` runs it first, so that guard_short is caught by it
+and not by a jitter draw of the branch bench.
+
+tb/unit/rx/mutants.sh now plants every copy before any run and runs
+RX_MUTANT_JOBS copies side by side. margin_fold follows its rewritten line,
+and short_gap_off (the restart disabled) is a new row. The whole list was
+run with `RX_MUTANT_JOBS=2 tb/unit/rx/mutants.sh` on commit e99e969, with
+the result below. The list was run before tb_trainer_guard was moved to the
+front of `make rx-unit`, so guard_short was still reported by the branch
+bench's power-up burst; planted alone with the final rx.mk it fails in
+tb_trainer_guard (second guard_short row).
+
+| Fault | Unit | Result | First error |
+|---|---|---|---|
+| demap_boundary | demapper | caught | tb_soft_demapper: LLR 7 of output 695: got 14, expected 15 |
+| slot_wrap | framer | caught | branch 1 descriptor seq 65501 slot 21, expected slot 0 |
+| seq_window | framer | caught | branch 0 llr_valid outside an accepted frame |
+| header_failures | framer | caught | branch 0 lost lock unexpectedly |
+| hunt_limit | framer | caught | branch 0: lock lost 0 times in window 0, once expected |
+| rank_rotation | ranking | caught | branch 1 descriptor seq 65480 syndrome weight 197, expected 181 |
+| deskew_parity | trainer | caught | branch 0: lock lost 0 times in window 0, once expected |
+| bank_address | bank | caught | read source 1 slots 0/1 column 0 position 0: -15, expected 15 |
+| combiner_sum | combiner | caught | read source 1 slots 0/0 column 0 position 0: 0, expected -15 |
+| stamp_latency | rx_branch | caught | branch 1 seq 65481 stamp 29799, pin time 29801 ticks |
+| eye_centre | trainer | caught | branch 1 lane 0 tap 0 samples 500 ps from a transition |
+| edge_offset | trainer | caught | branch 1 lane 2 tap 76 samples 100 ps from a transition |
+| grace_restart | trainer | caught | branch 0 lane 0 step 6 judged bad 1200 ps from a transition |
+| guard_short | trainer | caught | branch 0 lane 1 step 24 judged bad 950 ps from a transition (power-up burst) |
+| guard_short, final rx.mk | trainer | caught | tb_trainer_guard: gap 32, lane 0 ending 2 early: step recorded lanes 3 to 0 as 0110 |
+| grace_short | trainer | caught | branch 0 lane 0 step 5 judged bad 1300 ps from a transition |
+| step_timeout | trainer | caught | branch 0 lane 0 step 0 judged bad 1800 ps from a transition |
+| drop_flag | rx_branch | caught | branch 1 push onto a full FIFO not flagged |
+| drop_count | rx_branch | caught | descriptor drops not counted exactly |
+| margin_fold | trainer | caught | branch 1 training status shows margin 31 steps, runs give 20 |
+| status_layout | trainer | caught | branch 0 training status shows lane 0 delay 1, trainer 2 |
+| short_gap_off (new) | trainer | caught | branch 0 lane 1 step 17 judged bad 250 ps from a transition |
+
+All 21 rows of the list were caught (`mutants.sh: every planted fault
+caught`), 20 of them already listed and short_gap_off new.
+
+Row M8 of the planted-fault table (tests/mutants/table.csv), the pass
+count after a deskew out of range, names its line by number, and the runner
+takes the nearest line with the same text. The trainer's new lines had moved
+the LOCK_WAIT timeout's identical statement nearer to the old number, so the
+row now names line 556, where DESKEW_APPLY's statement is. `python3
+tools/mutants.py run` on a table of that row alone passed its baseline and
+reported `M8: caught by 'make -s rx-unit' (rtl/link/link_trainer.sv:556
+equality)`.
+
+## 7. Not run or not checked
+
+The full-size runs of the final RTL are listed in runs/full/receive_paths.
+The netlist smoke test, the line coverage, the long traces and `make
+mutants` as a whole were not run on this RTL; only row M8 was. The
+restart's assumption that a lane in its bad window shows no four good
+windows on two lanes at once is not measured, because the primitive models
+have no setup or hold window.
