@@ -7,8 +7,8 @@
 import argparse
 import sys
 
-FRAME_BITS = 1984
-HEX_DIGITS = FRAME_BITS // 4
+# frame bits by the code identifier in header bits 40 to 43
+FRAME_BITS = {0: 1984, 1: 1792}
 
 
 class RunFile:
@@ -34,9 +34,9 @@ class RunFile:
             try:
                 if words[0] == "frame" and len(words) == 6:
                     bits = words[5]
-                    if len(bits) != HEX_DIGITS:
+                    code = (int(bits, 16) >> (len(bits) * 4 - 44)) & 0xF if len(bits) >= 11 else -1
+                    if len(bits) != FRAME_BITS.get(code, 1984) // 4:
                         raise ValueError
-                    int(bits, 16)
                     self.frames.append({"index": int(words[1]), "first_bit_ps": int(words[2]),
                                         "seq": int(words[3]), "crc_ok": int(words[4]), "bits": bits})
                 elif words[0] == "stimulus" and len(words) == 4:

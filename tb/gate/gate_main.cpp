@@ -47,7 +47,7 @@ constexpr int kPinQspiSclk  = 1000;
 constexpr int kPinQspiCsN   = 1001;
 constexpr int kPinQspiIo    = 1002;
 
-constexpr int kEdgesPerFrame = kOutputFrameBits / 2;
+constexpr int kLongestFrameBits = 1984;
 
 struct Options {
   std::string trace;
@@ -102,14 +102,16 @@ struct Digest {
   }
 };
 
-std::string frame_hex(const std::array<uint8_t, 2 * kEdgesPerFrame>& ring, size_t head) {
+// The last bits bits of the ring, oldest first
+std::string frame_hex(const std::array<uint8_t, kLongestFrameBits>& ring, size_t head, int bits) {
   static const char digits[] = "0123456789abcdef";
   std::string text;
-  text.reserve(kOutputFrameBits / 4);
-  for (int nibble = 0; nibble < kOutputFrameBits / 4; ++nibble) {
+  text.reserve(size_t(bits / 4));
+  size_t first = (head + ring.size() - size_t(bits)) % ring.size();
+  for (int nibble = 0; nibble < bits / 4; ++nibble) {
     int value = 0;
     for (int bit = 0; bit < 4; ++bit) {
-      size_t index = (head + size_t(nibble * 4 + bit)) % ring.size();
+      size_t index = (first + size_t(nibble * 4 + bit)) % ring.size();
       value = value << 1 | ring[index];
     }
     text += digits[value];
@@ -208,7 +210,7 @@ int main(int argc, char** argv) {
   if (pin_log) std::fprintf(pin_log, "0 %09llx\n", (unsigned long long)response_word);
 
   // raw bits of the last frame's worth of output clock edges
-  std::array<uint8_t, 2 * kEdgesPerFrame> ring{};
+  std::array<uint8_t, kLongestFrameBits> ring{};
   size_t ring_head = 0;
   int output_clock = 0;
   size_t frames_written = 0;
@@ -336,11 +338,11 @@ int main(int argc, char** argv) {
       if (hyperram.log().size() >= 4096) hash_memory_log();
 
       // A frame ends on the edge that carries its last two bits, so the ring
-      // then holds exactly that frame.
+      // then ends with that frame, of its code's length.
       while (frames_written < output.frames.size()) {
         const OutputFrame& frame = output.frames[frames_written];
         std::fprintf(out, "frame %zu %lld %u %d %s\n", frames_written, (long long)frame.first_bit_ps, frame.seq,
-                     int(frame.crc_ok), frame_hex(ring, ring_head).c_str());
+                     int(frame.crc_ok), frame_hex(ring, ring_head, output_frame_bits(frame.code)).c_str());
         std::fflush(out);
         ++frames_written;
       }

@@ -62,7 +62,9 @@ bind scheduler tb_sched_observer tb_sched (
   .final_valid       (final_valid),
   .final_seq         (final_static.seq),
   .stats_event_valid (stats_event_valid),
-  .stats_event       (stats_event)
+  .stats_event       (stats_event),
+  .launch_drop       (launch_drop),
+  .launch_tag        (launch_job.tag)
 );
 
 bind hyperram_controller tb_ready_observer tb_ready (

@@ -136,16 +136,19 @@ module tb_sched_observer
   input logic         final_valid,
   input logic [15:0]  final_seq,
   input logic         stats_event_valid,
-  input stats_event_t stats_event
+  input stats_event_t stats_event,
+  input logic         launch_drop,
+  input logic [7:0]   launch_tag
 );
 
   import "DPI-C" function void tb_sched_reset();
   import "DPI-C" function void tb_sched_pop(input int branch, input int seq);
   import "DPI-C" function void tb_sched_announce(input int seq, input int empty);
   import "DPI-C" function void tb_sched_final(input int seq);
+  import "DPI-C" function void tb_sched_drop(input int tag);
   import "DPI-C" function void tb_sched_event(input int outcome, input int decoded, input int iterations,
                                               input int syndrome_a, input int syndrome_b,
-                                              input int capture_dropped);
+                                              input int capture_dropped, input int code);
 
   // An event is registered one cycle after its codeword's final result, so
   // the event is reported before the next final of the same edge.
@@ -155,11 +158,12 @@ module tb_sched_observer
       tb_sched_event(int'(stats_event.outcome), int'(stats_event.decoded), int'(stats_event.iterations),
                      stats_event.syndrome_a_valid ? int'(stats_event.syndrome_a) : -1,
                      stats_event.syndrome_b_valid ? int'(stats_event.syndrome_b) : -1,
-                     int'(stats_event.capture_dropped));
+                     int'(stats_event.capture_dropped), int'(stats_event.code));
     if (desc_pop_a && !reset) tb_sched_pop(0, int'(desc_data_a.seq));
     if (desc_pop_b && !reset) tb_sched_pop(1, int'(desc_data_b.seq));
     if (announce_push) tb_sched_announce(int'(announce_data.seq), int'(announce_data.empty));
     if (final_valid && !reset) tb_sched_final(int'(final_seq));
+    if (launch_drop && !reset) tb_sched_drop(int'(launch_tag));
   end
 
 endmodule

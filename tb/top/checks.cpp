@@ -141,8 +141,10 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
   CheckResult coverage{"every codeword leaves once, as data or as an empty frame"};
   CheckResult timing{"first bit at branch A pin time + 120 us, or stamp spacing, within 50 ns"};
   CheckResult empties{"empty frames at the predicted time"};
-  CheckResult aborts{"no job aborted, every job finished with 20 columns"};
+  CheckResult aborts{"no job aborted, every job finished with its code's 20 or 18 columns"};
   CheckResult cutoff{"every job done before its codeword's cutoff"};
+  CheckResult first_decodes{"every first decode runs eight iterations unless it converges"};
+  CheckResult retries{"every granted retry runs and is done by RT + 11,800 ticks"};
   CheckResult rejoin{"branch rejoin within 1 ms of its clock restarting"};
 
   auto fail = [](CheckResult& check, const std::string& message) {
@@ -369,10 +371,27 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
     }
     auto found = record_of.find(frame.seq);
     bool stale = found != record_of.end() && reset_affected[found->second];
-    bool ok = frame.crc_ok && frame.starts_on_rising && (stale || frame.code == trace.code);
+    bool ok = frame.crc_ok && frame.starts_on_rising && frame.reserved == 0;
+
+    // code and mismatch flag from the identifiers of the copies present
+    std::string code_rule;
+    if (!frame.empty && !stale && found != record_of.end()) {
+      const CodewordRecord& record = trace.records[found->second];
+      const TimelinePoint& point = line[found->second];
+      int code_a = record.branch[0].code, code_b = record.branch[1].code;
+      bool mismatch = point.present[0] && point.present[1] && code_a != code_b;
+      int expected = point.present[0] ? code_a : code_b;
+      if (mismatch && frame.source == 1) expected = code_b;
+      if (frame.mismatch != mismatch || frame.code != expected)
+        code_rule = format(", expected code %d mismatch %d", expected, int(mismatch));
+    } else if (frame.empty && (frame.code != 0 || frame.mismatch)) {
+      code_rule = ", expected code 0 mismatch 0";
+    }
+    ok = ok && code_rule.empty();
+
     if (frame.empty) {
       bool zero = std::all_of(frame.payload.begin(), frame.payload.end(), [](uint8_t bit) { return bit == 0; });
-      ok = ok && frame.source == 3 && !frame.success && frame.iterations == 0 && zero;
+      ok = ok && frame.source == 3 && !frame.success && frame.iterations == 0 && frame.attempts == 0 && zero;
     } else if (!stale) {
       ok = ok && frame.source != 3 && frame.attempts >= 1 && frame.attempts <= 3 && frame.iterations >= 1 &&
            frame.iterations <= 8;
@@ -382,11 +401,11 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
       ok = ok && frame.source != 3 && !frame.success && frame.iterations == 0 && zero;
     }
     if (ok) ++integrity.passed;
-    else fail(integrity, where + format(": crc %s, %s edge, code %d, empty %d source %d success %d iterations %d "
-                                        "attempts %d",
+    else fail(integrity, where + format(": crc %s, %s edge, code %d mismatch %d reserved %d, empty %d source %d "
+                                        "success %d iterations %d attempts %d",
                                         frame.crc_ok ? "good" : "bad", frame.starts_on_rising ? "rising" : "falling",
-                                        frame.code, frame.empty, frame.source, frame.success, frame.iterations,
-                                        frame.attempts));
+                                        frame.code, int(frame.mismatch), frame.reserved, frame.empty, frame.source,
+                                        frame.success, frame.iterations, frame.attempts) + code_rule);
   }
   for (size_t i = 1; i < frames.size(); ++i) {
     double gap = double(frames[i].first_bit_ps - frames[i - 1].first_bit_ps);
@@ -538,6 +557,7 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
   // ---------------------------------------------------------------------------
   // decoder jobs
   // ---------------------------------------------------------------------------
+  double least_retry_margin = INFINITY;
   for (const JobEvent& job : obs.jobs) {
     std::string where = format("%.3f ns seq %u attempt %d", ns(job.accept_ps), job.seq, job.attempt);
     if (job.done_ps < 0) {
@@ -549,9 +569,20 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
       else if (job.accept_ps < run.end_ps - kTailPs / 2) fail(aborts, where + ": job never finished");
       continue;
     }
+    int columns = job.code == 1 ? 18 : 20;
     if (job.aborted) fail(aborts, where + format(": aborted at %.3f ns", ns(job.done_ps)));
-    else if (job.hd_columns != 20) fail(aborts, where + format(": %d hard-decision columns", job.hd_columns));
+    else if (job.hd_columns != columns)
+      fail(aborts, where + format(": %d hard-decision columns for code %d", job.hd_columns, job.code));
     else ++aborts.passed;
+
+    // A first decode ends only by converging or after eight iterations.
+    if (job.attempt == 0) {
+      if (job.limit != 8 || job.aborted || (!job.success && job.iterations < 8))
+        fail(first_decodes, where + format(": code %d limit %d, %d iterations, %s%s", job.code, job.limit,
+                                           job.iterations, job.success ? "converged" : "failed",
+                                           job.aborted ? ", aborted" : ""));
+      else ++first_decodes.passed;
+    }
 
     auto found = record_of.find(job.seq);
     const OutputFrame* frame = found == record_of.end() ? nullptr : data_frame[found->second];
@@ -564,10 +595,27 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
       continue;
     }
     double limit = double(frame->first_bit_ps) - kCutoffMarginTicks * time_base.tick_ps(double(frame->first_bit_ps));
-    if (double(job.done_ps) <= limit) ++cutoff.passed;
+    bool in_time = double(job.done_ps) <= limit;
+    if (in_time) ++cutoff.passed;
     else fail(cutoff, where + format(": done %.1f ns after the cutoff", ns(double(job.done_ps) - limit)));
+    if (job.attempt > 0) {
+      if (in_time && !job.aborted) ++retries.passed;
+      else fail(retries, where + format(": code %d limit %d, done %.1f ns before the cutoff%s", job.code, job.limit,
+                                        ns(limit - double(job.done_ps)), job.aborted ? ", aborted" : ""));
+      least_retry_margin = std::min(least_retry_margin, limit - double(job.done_ps));
+    }
   }
   if (obs.abort_count) fail(aborts, format("abort_valid asserted %lld times", (long long)obs.abort_count));
+
+  // jobs that the scheduler dropped at their cutoff before the decoder took them
+  for (const DroppedJob& job : obs.dropped_jobs) {
+    std::string where = format("%.3f ns seq %u attempt %d", ns(double(job.time_ps)), job.seq, job.attempt);
+    if (job.attempt == 0) fail(first_decodes, where + ": first decode dropped at its cutoff");
+    else fail(retries, where + ": granted retry dropped at its cutoff");
+  }
+  if (least_retry_margin < INFINITY)
+    retries.messages.insert(retries.messages.begin(),
+                            format("least margin of a retry to its cutoff %.1f us", least_retry_margin / 1e6));
 
   // ---------------------------------------------------------------------------
   // rejoin after a clock restart
@@ -655,7 +703,7 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
   if (pin_low <= pin_high)
     timing.messages.insert(timing.messages.begin(), format("settled on branch A: %.1f to %.1f ns", ns(pin_low),
                                                            ns(pin_high)));
-  return {setup, stamps, payload, integrity, coverage, timing, empties, aborts, cutoff, rejoin};
+  return {setup, stamps, payload, integrity, coverage, timing, empties, aborts, cutoff, first_decodes, retries, rejoin};
 }
 
 }  // namespace tb

@@ -152,10 +152,19 @@ extern "C" void tb_sched_announce(int seq, int empty) {
 
 extern "C" void tb_sched_final(int seq) { g_observations.final_seqs.push_back(seq); }
 
+extern "C" void tb_sched_drop(int tag) {
+  tb::DroppedJob job;
+  job.time_ps = tb::now_ps();
+  job.tag = tag;
+  job.attempt = (tag >> 6) & 3;
+  job.seq = uint16_t(tb::extend_seq(tag & 63));
+  g_observations.dropped_jobs.push_back(job);
+}
+
 // A data event belongs to the oldest final result not yet reported, and an
 // empty event to the oldest empty frame announced without its event.
 extern "C" void tb_sched_event(int outcome, int decoded, int iterations, int syndrome_a, int syndrome_b,
-                               int capture_dropped) {
+                               int capture_dropped, int code) {
   tb::StatsEvent event;
   event.time_ps = tb::now_ps();
   event.outcome = outcome;
@@ -164,6 +173,7 @@ extern "C" void tb_sched_event(int outcome, int decoded, int iterations, int syn
   event.syndrome[0] = syndrome_a;
   event.syndrome[1] = syndrome_b;
   event.capture_dropped = capture_dropped;
+  event.code = code;
   std::vector<int>& source = outcome == 4 ? g_observations.empty_seqs : g_observations.final_seqs;
   if (source.empty()) {
     g_observations.errors.push_back("statistics event with outcome " + std::to_string(outcome) +

@@ -70,6 +70,15 @@ struct StatsEvent {
   int iterations = 0;
   int syndrome[2] = {-1, -1};
   int capture_dropped = 0;
+  int code = 0;
+};
+
+// A queued job dropped at its cutoff before the decoder took it
+struct DroppedJob {
+  int64_t time_ps = 0;
+  int tag = 0;
+  uint16_t seq = 0;
+  int attempt = 0;
 };
 
 struct TimeMark {
@@ -90,6 +99,7 @@ struct Observations {
   std::vector<LlrFrame> llr_frames;
   std::vector<TimedEvent> timed;
   std::vector<StatsEvent> stats_events;
+  std::vector<DroppedJob> dropped_jobs;
   std::vector<int> final_seqs;
   std::vector<int> empty_seqs;
   long open_llr_frame[2] = {-1, -1};

@@ -23,6 +23,8 @@ int field(const std::vector<uint8_t>& bits, int first, int width) {
 
 }  // namespace
 
+int output_frame_bits(int code) { return kOutputHeaderBits + info_bits(code) + kOutputCrcBits; }
+
 void OutputMonitor::sample(int64_t time_ps, int clock, int lane0, int lane1) {
   // data transitions, for the hold margin and the first-bit time
   int lanes[2] = {lane0, lane1};
@@ -54,7 +56,9 @@ void OutputMonitor::take_bits(bool rising, int bit0, int bit1) {
   if (in_frame_) {
     bits_.push_back(uint8_t(bit0));
     bits_.push_back(uint8_t(bit1));
-    if (int(bits_.size()) >= kOutputFrameBits) finish_frame();
+    // the code identifier in bits 40 to 43 sets the length
+    if (int(bits_.size()) == kOutputHeaderBits) frame_bits_ = output_frame_bits(field(bits_, 40, 4));
+    if (frame_bits_ && int(bits_.size()) >= frame_bits_) finish_frame();
     return;
   }
   window_ = uint16_t(window_ << 2 | bit0 << 1 | bit1);
@@ -68,23 +72,28 @@ void OutputMonitor::take_bits(bool rising, int bit0, int bit1) {
   bits_.clear();
   for (int i = 15; i >= 0; --i) bits_.push_back(uint8_t((kOutputSync >> i) & 1));
   in_frame_ = true;
+  frame_bits_ = 0;
   window_ = 0;
 }
 
 void OutputMonitor::finish_frame() {
-  bits_.resize(kOutputFrameBits);
+  bits_.resize(size_t(frame_bits_));
   current_.seq = uint16_t(field(bits_, 16, 16));
   current_.source = field(bits_, 32, 2);
   current_.success = field(bits_, 34, 1);
   current_.empty = field(bits_, 35, 1);
   current_.iterations = field(bits_, 36, 4);
   current_.code = field(bits_, 40, 4);
-  current_.attempts = field(bits_, 44, 4);
-  for (int i = 0; i < 1920; ++i) current_.payload[size_t(i)] = bits_[size_t(48 + i)];
-  uint16_t crc = uint16_t(field(bits_, 1968, 16));
-  current_.crc_ok = crc16_bits(&bits_[16], 1952) == crc;
+  current_.mismatch = field(bits_, 44, 1);
+  current_.reserved = field(bits_, 45, 1);
+  current_.attempts = field(bits_, 46, 2);
+  current_.payload_bits = frame_bits_ - kOutputHeaderBits - kOutputCrcBits;
+  for (int i = 0; i < current_.payload_bits; ++i) current_.payload[size_t(i)] = bits_[size_t(kOutputHeaderBits + i)];
+  uint16_t crc = uint16_t(field(bits_, frame_bits_ - kOutputCrcBits, kOutputCrcBits));
+  current_.crc_ok = crc16_bits(&bits_[16], frame_bits_ - kOutputCrcBits - 16) == crc;
   frames.push_back(current_);
   in_frame_ = false;
+  frame_bits_ = 0;
   window_ = 0;
 }
 

@@ -12,7 +12,11 @@
 
 namespace tb {
 
-constexpr int kOutputFrameBits = 1984;
+constexpr int kOutputHeaderBits = 48;
+constexpr int kOutputCrcBits    = 16;
+
+// Frame length of a code identifier: 1,984 bits, or 1,792 for rate 3/4
+int output_frame_bits(int code);
 
 struct OutputFrame {
   int64_t first_bit_ps = 0;
@@ -22,7 +26,10 @@ struct OutputFrame {
   bool empty = false;
   int iterations = 0;
   int code = 0;
+  bool mismatch = false;
+  int reserved = 0;
   int attempts = 0;
+  int payload_bits = 0;
   std::array<uint8_t, 1920> payload{};
   bool crc_ok = false;
   bool starts_on_rising = false;
@@ -57,6 +64,7 @@ class OutputMonitor {
   int history_head_ = 0;
 
   bool in_frame_ = false;
+  int frame_bits_ = 0;
   std::vector<uint8_t> bits_;
   OutputFrame current_;
 };

@@ -167,7 +167,7 @@ void LinkSource::place(size_t record_index) {
   }
 
   // write the bytes that lie in the anchor's clock segment
-  std::vector<uint8_t> bytes = build_frame(record, branch_, trace_.code, trace_.seed ^ (record_index << 8) ^ branch_);
+  std::vector<uint8_t> bytes = build_frame(record, branch_, trace_.seed ^ (record_index << 8) ^ branch_);
   int written = 0;
   int64_t last_index = first_index;
   int late = -1;

@@ -9,7 +9,8 @@ TB_OBSERVERS  := tb/observe/tb_observers.sv tb/observe/tb_binds.sv
 TB_SOURCES    := $(wildcard tb/top/*.cpp) $(wildcard tb/common/*.cpp)
 TB_INCLUDE    ?= $(addprefix -I,$(sort $(dir $(TB_RTL))))
 TB_VFLAGS     ?=
-TB_VERILATE   := verilator --cc --exe --build -j 0 -O2 --timing --timescale 1ps/1ps --pins-inout-enables \
+TB_BUILD_JOBS ?= 4
+TB_VERILATE   := verilator --cc --exe --build -j $(TB_BUILD_JOBS) -O2 --timing --timescale 1ps/1ps --pins-inout-enables \
                  --top-module figurehead_top -DFIGUREHEAD_SIM -Wno-fatal -Wno-lint -Wno-style -MAKEFLAGS -s \
                  -CFLAGS "-O2 -std=c++17 -I$(abspath tb/top) -I$(abspath tb/common)"
 

@@ -47,6 +47,7 @@ constexpr uint16_t kRegisterHistOffset   = 0x100;
 constexpr uint16_t kRegisterHistShift    = 0x104;
 constexpr uint16_t kRegisterStatsControl = 0x180;
 constexpr uint16_t kRegisterStatsStatus  = 0x184;
+constexpr uint16_t kRegisterCodeSelect   = 0x188;
 constexpr uint16_t kRegisterHramAddress  = 0x1B0;
 constexpr uint16_t kRegisterHramCommand  = 0x1BC;
 constexpr uint16_t kRegisterHramLength   = 0x1C0;
@@ -118,13 +119,13 @@ void write_observations(const std::string& path, const Observations& obs, const 
   for (const std::string& line : readout_lines) out << line << '\n';
   for (const DescEvent& desc : obs.descs)
     if (desc.time_ps <= until_ps)
-      out << "desc " << (desc.branch == 1 ? 'B' : 'A') << ' ' << desc.seq << ' ' << desc.slot << ' '
-        << int(desc.payload_ok) << ' ' << desc.stamp << ' ' << desc.syndrome_weight << ' ' << desc.magnitude_sum << ' '
+      out << "desc " << (desc.branch == 1 ? 'B' : 'A') << ' ' << desc.seq << ' ' << desc.slot << ' ' << desc.code
+        << ' ' << int(desc.payload_ok) << ' ' << desc.stamp << ' ' << desc.syndrome_weight << ' ' << desc.magnitude_sum << ' '
         << desc.noise_weight << '\n';
   for (const JobEvent& job : obs.jobs)
     if (job.done_ps >= 0 && job.done_ps <= until_ps)
       out << "job " << job.seq << ' ' << job.attempt << ' ' << job.source << ' ' << job.limit << ' ' << job.iterations
-          << ' ' << int(job.success) << '\n';
+          << ' ' << int(job.success) << ' ' << job.code << '\n';
   auto ns_of = [](int64_t ps) { return std::to_string(ps / 1000); };
   for (const LlrFrame& frame : obs.llr_frames)
     if (frame.llrs > 0 && frame.first_ps <= until_ps)
@@ -146,13 +147,13 @@ void write_observations(const std::string& path, const Observations& obs, const 
       if (syndrome < 0) out << " -";
       else out << ' ' << syndrome;
     }
-    out << ' ' << event.capture_dropped << ' ' << ns_of(event.time_ps) << '\n';
+    out << ' ' << event.capture_dropped << ' ' << event.code << ' ' << ns_of(event.time_ps) << '\n';
   }
   for (const OutputFrame& frame : output.frames)
     if (frame.first_bit_ps <= until_ps && frame.crc_ok)
       out << "frame " << frame.seq << ' ' << int(frame.empty) << ' ' << frame.source << ' ' << int(frame.success) << ' '
-        << frame.iterations << ' ' << frame.attempts << ' ' << frame.code << ' '
-        << bits_to_hex(frame.payload.data(), 1920) << '\n';
+        << frame.iterations << ' ' << frame.attempts << ' ' << frame.code << ' ' << int(frame.mismatch) << ' '
+        << bits_to_hex(frame.payload.data(), frame.payload_bits) << '\n';
 }
 
 }  // namespace
@@ -396,7 +397,8 @@ int main(int argc, char** argv) {
   // trace events that the host carries out, in time order
   std::vector<const TraceEvent*> actions;
   for (const TraceEvent& event : trace.events)
-    if (event.kind == "reset" || event.kind == "window" || event.kind == "drain") actions.push_back(&event);
+    if (event.kind == "reset" || event.kind == "window" || event.kind == "drain" || event.kind == "select")
+      actions.push_back(&event);
   std::stable_sort(actions.begin(), actions.end(),
                    [](const TraceEvent* a, const TraceEvent* b) { return a->time_ns < b->time_ns; });
 
@@ -433,6 +435,10 @@ int main(int argc, char** argv) {
       write_register(uint16_t(kRegisterHistShift + 0x10 * histogram), shift);
       host_lines.push_back("window " + ns_text(now) + " " + std::to_string(histogram) + " " +
                            std::to_string(offset) + " " + std::to_string(shift));
+    } else if (action->kind == "select") {
+      uint32_t code = uint32_t(std::atoi(action->argument.c_str()));
+      write_register(kRegisterCodeSelect, code);
+      host_lines.push_back("select " + ns_text(now) + " " + std::to_string(code));
     } else {
       write_register(kRegisterStatsControl, 0x3);
       host_lines.push_back("drain " + ns_text(now));
@@ -490,6 +496,7 @@ int main(int argc, char** argv) {
     }
     registers.push_back({"STATS_CONTROL", kRegisterStatsControl});
     registers.push_back({"STATS_STATUS", kRegisterStatsStatus});
+    registers.push_back({"STATS_CODE_SELECT", kRegisterCodeSelect});
     registers.push_back({"CAPTURE_CONTROL", 0x190});
     registers.push_back({"CAPTURE_WRITE_INDEX", 0x194});
     registers.push_back({"CAPTURE_READ_INDEX", 0x198});

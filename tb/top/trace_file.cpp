@@ -74,6 +74,8 @@ BranchRecord parse_branch(const std::string& word, const std::string& path, int 
 
 }  // namespace
 
+int info_bits(int code) { return code == 1 ? 1728 : kInfoBits; }
+
 Trace read_trace(const std::string& path) {
   std::ifstream in(path);
   if (!in) throw std::runtime_error("cannot open trace " + path);
@@ -99,7 +101,8 @@ Trace read_trace(const std::string& path) {
       if (!(fields >> trace.first_seq) || trace.first_seq < 0 || trace.first_seq > 65535)
         fail(path, line, "bad first_seq line");
     } else if (key == "code") {
-      if (!(fields >> trace.code) || trace.code < 0 || trace.code > 15) fail(path, line, "bad code line");
+      if (!(fields >> trace.code) || trace.code < 0 || trace.code >= kCodes) fail(path, line, "bad code line");
+      if (!trace.records.empty()) fail(path, line, "code line after the first cw line");
     } else if (key == "clock") {
       std::string name;
       ClockSetting clock;
@@ -121,6 +124,7 @@ Trace read_trace(const std::string& path) {
       bool reset = event.kind == "reset";
       bool window = event.kind == "window";
       bool drain = event.kind == "drain";
+      bool select = event.kind == "select";
       if (clock && (event.arguments.size() != 1 || (event.argument != "A" && event.argument != "B")))
         fail(path, line, "bad clock event");
       if (reset && (event.arguments.size() != 1 || (event.argument != "rx_a" && event.argument != "rx_b" &&
@@ -132,7 +136,10 @@ Trace read_trace(const std::string& path) {
         if (histogram < 0 || histogram > 4) fail(path, line, "bad window histogram");
       }
       if (drain && !event.arguments.empty()) fail(path, line, "bad drain event");
-      if (!clock && !reset && !window && !drain) fail(path, line, "unknown event '" + event.kind + "'");
+      if (select && (event.arguments.size() != 1 || std::atoi(event.argument.c_str()) < 0 ||
+                     std::atoi(event.argument.c_str()) > 15))
+        fail(path, line, "bad select event");
+      if (!clock && !reset && !window && !drain && !select) fail(path, line, "unknown event '" + event.kind + "'");
       trace.events.push_back(event);
     } else if (key == "cw") {
       CodewordRecord record;
@@ -142,14 +149,43 @@ Trace read_trace(const std::string& path) {
         fail(path, line, "bad cw line");
       record.seq = uint16_t(seq);
       record.line = line;
-      if (info.size() != kInfoBits / 4) fail(path, line, "info needs 480 hexadecimal digits");
-      for (int digit = 0; digit < kInfoBits / 4; ++digit) {
-        int value = hex_digit(info[digit]);
-        if (value < 0) fail(path, line, "bad info digit");
-        for (int bit = 0; bit < 4; ++bit) record.info[digit * 4 + bit] = (value >> (3 - bit)) & 1;
-      }
       record.branch[0] = parse_branch(branch_a, path, line);
       record.branch[1] = parse_branch(branch_b, path, line);
+
+      // code of the codeword, and identifiers that name the other code
+      record.code = trace.code;
+      int identifier[2] = {-1, -1};
+      bool have_code = false;
+      for (std::string word; fields >> word;) {
+        size_t equals = word.find('=');
+        std::string name = word.substr(0, equals);
+        std::string value = equals == std::string::npos ? "" : word.substr(equals + 1);
+        if (value != "0" && value != "1") fail(path, line, "bad code field '" + word + "'");
+        if (name == "code" && !have_code) {
+          record.code = value[0] - '0';
+          have_code = true;
+        } else if ((name == "id_a" || name == "id_b") && identifier[name == "id_b"] < 0) {
+          identifier[name == "id_b"] = value[0] - '0';
+        } else {
+          fail(path, line, "bad code field '" + word + "'");
+        }
+      }
+      for (int b = 0; b < 2; ++b) {
+        BranchRecord& copy = record.branch[b];
+        copy.code = record.code;
+        if (identifier[b] < 0) continue;
+        if (copy.kind == RecordKind::kDead) fail(path, line, "identifier given for a branch that sends no frame");
+        if (identifier[b] == record.code) fail(path, line, "identifier equal to the codeword's code");
+        copy.code = identifier[b];
+      }
+
+      int digits = info_bits(record.code) / 4;
+      if (int(info.size()) != digits) fail(path, line, "info needs " + std::to_string(digits) + " hexadecimal digits");
+      for (int digit = 0; digit < digits; ++digit) {
+        int value = hex_digit(info[size_t(digit)]);
+        if (value < 0) fail(path, line, "bad info digit");
+        for (int bit = 0; bit < 4; ++bit) record.info[size_t(digit * 4 + bit)] = uint8_t((value >> (3 - bit)) & 1);
+      }
       if (!trace.records.empty() && record.t_air_ns <= trace.records.back().t_air_ns)
         fail(path, line, "t_air not increasing");
       trace.records.push_back(std::move(record));
@@ -193,14 +229,14 @@ uint16_t crc16_bits(const uint8_t* bits, int count) {
   return crc;
 }
 
-std::vector<uint8_t> build_frame(const CodewordRecord& record, int branch, int code, uint64_t filler_seed) {
+std::vector<uint8_t> build_frame(const CodewordRecord& record, int branch, uint64_t filler_seed) {
   const BranchRecord& copy = record.branch[branch];
   std::vector<uint8_t> frame(kFrameBytes, 0);
   frame[0] = 0x47;
   frame[1] = 0xB8;
   frame[2] = uint8_t(record.seq >> 8);
   frame[3] = uint8_t(record.seq);
-  frame[4] = uint8_t(code << 4);
+  frame[4] = uint8_t(copy.code << 4);
   frame[5] = uint8_t(copy.noise_weight >> 8);
   frame[6] = uint8_t(copy.noise_weight);
   frame[7] = crc8(&frame[2], 5);

@@ -13,6 +13,7 @@
 namespace tb {
 
 constexpr int kInfoBits     = 1920;
+constexpr int kCodes        = 2;
 constexpr int kSymbols      = 288;
 constexpr int kFrameBytes   = 874;
 constexpr int kLastPayload  = 871;
@@ -22,6 +23,7 @@ enum class RecordKind { kDead, kHeaderError, kOk, kPayloadError };
 
 struct BranchRecord {
   RecordKind kind = RecordKind::kDead;
+  int code = 0;  // identifier sent in the link header
   unsigned noise_weight = 0;
   std::vector<uint8_t> symbol_bytes;  // 864 bytes in link order
 };
@@ -29,6 +31,7 @@ struct BranchRecord {
 struct CodewordRecord {
   uint16_t seq = 0;
   int64_t t_air_ns = 0;
+  int code = 0;
   std::array<uint8_t, kInfoBits> info{};
   BranchRecord branch[2];
   int line = 0;
@@ -65,8 +68,11 @@ uint8_t crc8(const uint8_t* data, int count);
 uint16_t crc16_bytes(const uint8_t* data, int count);
 uint16_t crc16_bits(const uint8_t* bits, int count);
 
+// Information bits of a code: 1,920 for rate 5/6, 1,728 for rate 3/4
+int info_bits(int code);
+
 // The 874 link bytes of a record, with the CRC fault its kind asks for
-std::vector<uint8_t> build_frame(const CodewordRecord& record, int branch, int code, uint64_t filler_seed);
+std::vector<uint8_t> build_frame(const CodewordRecord& record, int branch, uint64_t filler_seed);
 
 std::string bits_to_hex(const uint8_t* bits, int count);
 
