@@ -279,6 +279,26 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
   // ---------------------------------------------------------------------------
   // timeline from the observed copies
   // ---------------------------------------------------------------------------
+  // A copy popped before a clk_dec reset whose codeword was not announced
+  // before it is forgotten by the scheduler, which restarts on the copies
+  // popped after the reset (specification 16.2).
+  std::map<std::pair<int, int>, int64_t> popped;
+  std::map<int, int64_t> announced;
+  for (const TimedEvent& event : obs.timed) {
+    if (event.kind == "pop") popped.emplace(std::make_pair(event.branch, int(event.seq)), event.time_ps);
+    if (event.kind == "announce" && !event.value) announced.emplace(int(event.seq), event.time_ps);
+  }
+  auto lost_to_reset = [&](int branch, uint16_t seq) {
+    auto pop = popped.find({branch, int(seq)});
+    if (pop == popped.end()) return false;
+    auto announce = announced.find(int(seq));
+    for (const ResetPulse& pulse : obs.resets)
+      if (pulse.bit == 2 && pop->second < pulse.start_ps &&
+          (announce == announced.end() || announce->second > pulse.start_ps))
+        return true;
+    return false;
+  };
+
   std::vector<TimelinePoint> line(count);
   std::vector<std::pair<int64_t, int>> invalidations;
   for (const TraceEvent& event : trace.events) {
@@ -289,6 +309,8 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
     if (event.kind == "reset" && (event.argument == "sys" || event.argument == "dec")) {
       invalidations.emplace_back(time, 0);
       invalidations.emplace_back(time, 1);
+      // a clk_dec reset also clears both offsets, as at power-up
+      if (event.argument == "dec") invalidations.emplace_back(time, 2);
     }
   }
   std::sort(invalidations.begin(), invalidations.end());
@@ -301,12 +323,16 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
     for (size_t n = *first_record; n < count; ++n) {
       const CodewordRecord& record = trace.records[n];
       int64_t nominal_ps = (record.t_air_ns + std::min(trace.latency_ns[0], trace.latency_ns[1])) * 1000;
-      while (next_invalidation < invalidations.size() && invalidations[next_invalidation].first < nominal_ps)
-        valid[invalidations[next_invalidation++].second] = false;
+      while (next_invalidation < invalidations.size() && invalidations[next_invalidation].first < nominal_ps) {
+        int branch = invalidations[next_invalidation++].second;
+        if (branch == 2) offset[0] = offset[1] = 0;
+        else valid[branch] = false;
+      }
 
       // readiness window
       bool copy[2];
-      for (int b = 0; b < 2; ++b) copy[b] = desc_of[b][n] && obs.descs[*desc_of[b][n]].payload_ok;
+      for (int b = 0; b < 2; ++b)
+        copy[b] = desc_of[b][n] && obs.descs[*desc_of[b][n]].payload_ok && !lost_to_reset(b, record.seq);
       if (copy[0] && copy[1]) {
         int64_t difference = stamp[1][n] - stamp[0][n];
         if (difference > kSkewWindowTicks) copy[1] = false;
