@@ -4638,48 +4638,65 @@ wrong_code_a/b                    codeword ranges whose frame on that branch
 The CI traces are listed below. Each runs in expect mode in the top-level
 testbench, and ``make traces`` writes them to build/traces/.
 
-==============  =========  =======================================================
-Trace           Codewords  Content
-==============  =========  =======================================================
-clean           40         both branches clean
-fading          56         Rayleigh fading, failed first decodes, retries
-dead_a          48         A dead for 12 codewords, then its clock stops for 5 µs
-crc             44         header and payload CRC errors, both branches at once
-wrap            50         sequence wrap with failures and a gap just before it
-drift           48         opposite clock drift, reference frames dropped
-resets          60         rx_a, rx_b, sys and dec reset alone in mid-traffic
-outage          48         both links dead for 14 codewords, far end returns
-                           7 µs early
-late_return     40         both links dead for 14 codewords, far end returns
-                           125 µs late, after the empty frame of its first
-                           codeword was announced
-dec_late        40         as late_return, with a clk_dec reset between that
-                           announcement and the first late copy
-capture         56         starts after the HyperRAM is ready, six failures in a
-                           row, then one in four, windows set at the start and
-                           changed in a 14-codeword outage, a drain
-reset_edges     158        accesses at the release of two dec, one rx_a, one rx_b
-                           and two sys resets, a capture load cut by a dec reset
-capture_resets  222        capture offers inside and just after clk_sys resets,
-                           at a clk_dec reset and at a record hand-over
-rejoin_glitch   60         A's clock stops and returns glitching at the edge of
-                           the front-end contract
-rejoin_damaged  60         A's clock stops for 50 µs and returns with 16
-                           glitches over 105 µs while A sends every frame, each
-                           crossing a glitch; two glitches on locked B cut the
-                           payload of one frame
-code_switch     60         the code changes every five codewords, codewords 30
-                           to 37 at rate 3/4, B's frames of 41 to 43 name the
-                           other code with A dead at 43, and STATS_CODE_SELECT
-                           set to rate 3/4 at codeword 20
-==============  =========  =======================================================
+================  =========  =======================================================
+Trace             Codewords  Content
+================  =========  =======================================================
+clean             40         both branches clean
+fading            56         Rayleigh fading, failed first decodes, retries
+dead_a            48         A dead for 12 codewords, then its clock stops for 5 µs
+crc               44         header and payload CRC errors, both branches at once
+wrap              50         sequence wrap with failures and a gap just before it
+drift             48         opposite clock drift, reference frames dropped
+resets            60         rx_a, rx_b, sys and dec reset alone in mid-traffic
+outage            48         both links dead for 14 codewords, far end returns
+                             7 µs early
+late_return       40         both links dead for 14 codewords, far end returns
+                             125 µs late, after the empty frame of its first
+                             codeword was announced
+dec_late          40         as late_return, with a clk_dec reset between that
+                             announcement and the first late copy
+capture           56         starts after the HyperRAM is ready, six failures in a
+                             row, then one in four, windows set at the start and
+                             changed in a 14-codeword outage, a drain
+reset_edges       158        accesses at the release of two dec, one rx_a, one rx_b
+                             and two sys resets, a capture load cut by a dec reset
+capture_resets    222        capture offers inside and just after clk_sys resets,
+                             at a clk_dec reset and at a record hand-over
+rejoin_glitch     60         A's clock stops and returns glitching at the edge of
+                             the front-end contract
+rejoin_damaged    60         A's clock stops for 50 µs and returns with 16
+                             glitches over 105 µs while A sends every frame, each
+                             crossing a glitch; two glitches on locked B cut the
+                             payload of one frame
+code_switch       60         the code changes every five codewords, codewords 30
+                             to 37 at rate 3/4, B's frames of 41 to 43 name the
+                             other code with A dead at 43, and STATS_CODE_SELECT
+                             set to rate 3/4 at codeword 20
+switch_fast       64         the code changes every three codewords, and at every
+                             codeword from 40 to 47
+switch_fade       60         A in a deep fade over 20 to 29 and B over 23 to 26,
+                             the code changing at 24, 27 and 28
+switch_outage     76         both links dead over 16 to 29 with the code changing
+                             at 22, the far end 5 µs late, A's clock stopped for
+                             30 µs at the change back at 46
+switch_dec_reset  64         the code changes every six codewords, clk_dec resets
+                             at the changes at 30 and 36
+wrong_identifier  72         A names the other code over 12 to 27 and B over 40 to
+                             55, A dead over 18 to 21 and 46 to 49
+worst_r34         200        rate 3/4 at the slow corner, every first decode
+                             failing, B 2 µs behind A and three codewords late
+worst_mixed       200        as worst_r34 with the code changing every two
+                             codewords, rate 5/6 alone over 120 to 169
+================  =========  =======================================================
 
-Every trace above except code_switch is listed in tests/cases/ci_traces.txt
-and run by the top-level testbench in CI. code_switch is written by ``make
-traces`` and checked by the model's self-check only.
+Every trace above is listed in tests/cases/ci_traces.txt and run by the
+top-level testbench in CI.
 
-``make traces-long`` writes fading_long (3,000 codewords) and events_long
-(1,500 codewords with outages, clock stops and resets).
+``make traces-long`` writes fading_long (3,000 codewords), events_long
+(1,500 codewords with outages, clock stops and resets), rate34_long and
+mixed_long (fading_long at rate 3/4, and with the code changing every seven
+codewords), and worst_r34_long and worst_mixed_long (the worst-case traces
+over 800 codewords).
 
 16.5 Code
 ---------
@@ -4963,7 +4980,9 @@ the one whose low six bits equal job_tag[5:0] and which lies from 48 behind to
 
 The output decoder samples txo_data_p at both edges of txo_clk_p, two bits per
 edge in the order of section 8.10, and searches for the sync word at every
-edge. It then collects 1,984 bits and checks the CRC. The first-bit time of a
+edge. It then collects the 48 header bits, takes the frame length from the
+code identifier in bits 40 to 43 (1,792 bits for code 1, 1,984 for any
+other), collects the rest and checks the CRC. The first-bit time of a
 frame is the transition of lane 0 into the first sync bit. Times in ticks are
 converted through the observed time base, interpolating between marks.
 
@@ -4996,10 +5015,11 @@ trace, pins, observers     the trace parses, frames fit their clock segments and
 descriptor stamp           stamp less the time base value at the pin time         +/-1 tick 
 descriptor payload_ok      set exactly when the whole frame was sent with a good  none
                            payload CRC and crossed no clock glitch
-output frame               CRC good, frame starts on a rising edge, code as the   none
-                           trace, empty frames as section 8.10, data frames with
+output frame               CRC good, frame starts on a rising edge, bit 45        none
+                           clear, empty frames as section 8.10, data frames with
                            1 to 8 iterations and 1 to 3 attempts, frames at
-                           least 512 ticks apart
+                           least 512 ticks apart, code and mismatch flag as
+                           given below
 coverage                   from the first observed descriptor on, one data frame  none
                            per codeword with a present copy and none for a
                            codeword absent on both branches
@@ -5012,8 +5032,14 @@ empty frames               one per codeword absent on both branches, at the last
                            data frame's time + 1,152 ticks per codeword, none
                            where section 8.8 drops it
 jobs                       no done_aborted, no abort_valid, every job finished    none
-                           with 20 hard-decision columns
+                           with 20 hard-decision columns (code 0) or 18 (code 1)
 cutoff                     every job done 200 ticks before its frame's first bit  none
+first decodes              every attempt 0 taken with limit 8, not aborted and    none
+                           not dropped from the launch register at its cutoff,
+                           and done after 8 iterations unless converged
+granted retries            every attempt 1 or 2 done 200 ticks before its         none
+                           frame's first bit, not aborted and not dropped at
+                           its cutoff
 rejoin                     after clock_start, a descriptor with payload_ok from   1 ms
                            that branch, the first job using it is reported
 first cycle after reset    with +first_cycle, each access of section 17.4 on its  none
@@ -5025,6 +5051,14 @@ irq_n                      the pin, with the board pull-up on its output enable,
 model comparison           fhmodel and fhcompare both exit with zero              none
 =========================  =====================================================  ===============
 
+The code of a data frame must be the identifier of the copy whose result is
+sent, found from the copies present (section 8.2) and the identifiers of the
+trace. When both copies are present with different identifiers, the
+mismatch flag must be set and the code is B's when the source is B and A's
+otherwise. In every other case the flag must be clear and the code is that
+of the reference copy (A when present). The model comparison checks the same
+fields against the model's attempts.
+
 The testbench follows the output timeline of section 8.7 from the observed
 stamps to choose the timing rule of each frame. A frame is settled when branch
 A is present and the magnitude of O_A is at most one tick. A frame whose
@@ -5033,7 +5067,10 @@ A is absent its error is bounded by the latest measured inter-branch offset,
 or by 2 µs before any was measured. Every other frame is held to the spacing
 rule against the previous data frame. A present copy follows section 8.2.
 Offsets become invalid after eight missed codewords, at a clock_stop or reset
-of the branch, and at a dec or sys reset.
+of the branch, and at a dec or sys reset. A dec reset also sets both offsets
+to zero, and a copy popped by the scheduler before a dec reset whose codeword
+was not announced before it is taken as absent, because the scheduler
+restarts from the copies popped after the reset (section 16.2).
 
 The 120 µs of the settled rule are absolute, while the image counts 12,000
 ticks of clk_sys. The reference oscillator's offset therefore adds up to
@@ -5109,11 +5146,43 @@ dec_late            late_return with a clk_dec reset before the first       R15 
 rejoin_damaged      as rejoin_glitch with A sending frames through its      R4        tb-short
                     glitches, and one frame of locked B cut by a glitch
                     pair, rejoin within 1 ms
+code_switch         codes changing every five codewords, a run of rate      R21       tb-short
+                    3/4, B naming the other code with A dead for one of
+                    those codewords, STATS_CODE_SELECT written
+switch_fast         codes changing every three codewords, then at every     --        tb-short
+                    codeword, in Rayleigh fading
+switch_fade         code changes inside a deep fade of both branches,       --        tb-short
+                    across the sequence wrap
+switch_outage       a code change inside a 14-codeword outage, a late       R3, R4    tb-short
+                    return on the other code, changes at a clock stop of
+                    A and during its rejoin
+switch_dec_reset    clk_dec resets at two code changes, one of them         R6        tb-short
+                    between the pops of the two copies of a codeword
+wrong_identifier    A naming the other code over windows that span code     R21       tb-short
+                    changes, then B, with A dead for part of each window
+                    so that B carries the timeline
+worst_r34           200 codewords of rate 3/4 at the slow corner, every     R20       tb-short
+                    first decode failing after eight iterations, B 2 µs
+                    behind A
+worst_mixed         200 codewords of both codes in pairs with 50 of rate    R20, R22  tb-short
+                    5/6 alone in the middle, at the slow corner, every
+                    first decode failing, a granted retry from every
+                    rate-5/6 event
 every CI trace      irq_n against the interrupt sources, mask and clear,    --        tb-short
                     served by the host between the trace actions
 events_long         1,500 codewords with outages, clock stops and resets    R4, R6    tb-long
 fading_long         3,000 codewords, Rician fading, drift, CRC errors,      R14       tb-long
                     reference changes, rates and latency
+rate34_long         fading_long at rate 3/4                                 --        tb-long
+mixed_long          fading_long with the code changing every seven          --        tb-long
+                    codewords and a run of 300 of each code alone
+worst_r34_long      worst_r34 over 800 codewords                            R20       tb-long
+worst_mixed_long    worst_mixed over 800 codewords, with 200 of rate 5/6    R20, R22  tb-long
+                    alone
+planted ledger      the ledger's parameters planted in copies of the        R20       tb-plant-ledger
+                    scheduler and the model, run on a worst-case trace;
+                    passes only when the first-decode or retry check
+                    fails
 decoder unit        job interface against the model, section 17.5           --        decoder-unit
 statistics unit     section 10.10 statistics rows, flush, saturation,       R5        stats-unit
                     sweep, windows, four copies at the burst rate, ENABLE

@@ -4,14 +4,15 @@
 # Rates and output timing of full-length testbench runs
 # ============================================================================
 """Reads the timing.txt and observed.txt of each run folder and prints the
-frame rate, each branch's descriptor and coded bit rate, and the output timing
-errors by rule."""
+frame rate, the payload rate by code, each branch's descriptor and coded bit
+rate, and the output timing errors by rule."""
 
 import argparse
 import os
 import sys
 
 CODEWORD_BITS = 2304
+PAYLOAD_BITS = {0: 1920, 1: 1728}
 TICK_NS = 10.0
 TIME_WRAP = 1 << 24
 
@@ -41,7 +42,9 @@ def descriptor_rate(path):
     for line in open(path):
         if line.startswith("desc "):
             fields = line.split()
-            stamps[fields[1]].append(int(fields[5]))
+            if len(fields) != 10:
+                fail(f"{path}: unparsed line: {line.strip()}")
+            stamps[fields[1]].append(int(fields[6]))
     rates = {}
     for branch, values in stamps.items():
         if len(values) < 2:
@@ -51,6 +54,21 @@ def descriptor_rate(path):
             span += (later - earlier) % TIME_WRAP
         rates[branch] = (len(values) - 1) / (span * TICK_NS * 1e-9)
     return rates, {branch: len(values) for branch, values in stamps.items()}
+
+
+def data_frames_by_code(path):
+    counts = {0: 0, 1: 0}
+    for line in open(path):
+        if line.startswith("frame "):
+            fields = line.split()
+            if len(fields) != 10:
+                fail(f"{path}: unparsed line: {line.strip()[:80]}")
+            if fields[2] == "0":
+                code = int(fields[7])
+                if code not in counts:
+                    fail(f"{path}: data frame of code {code}")
+                counts[code] += 1
+    return counts
 
 
 def lost_frames(path):
@@ -71,13 +89,15 @@ def main():
     parser.add_argument("--traces", default="build/traces", help="folder of the traces")
     args = parser.parse_args()
 
-    print("| Trace | Frames | Frame rate (/s) | Descriptors A, B | Codeword rate A, B (/s) | "
+    print("| Trace | Frames | Frame rate (/s) | Data frames rate 5/6, 3/4 | Payload rate (Mb/s) | "
+          "Descriptors A, B | Codeword rate A, B (/s) | "
           "Coded rate A, B (Mb/s) | Header errors or dead A, B | Rule pin: frames, error (ns) | Rule spacing: frames | "
           "Against RT (ns) |")
-    print("|---|---|---|---|---|---|---|---|---|---|")
+    print("|---|---|---|---|---|---|---|---|---|---|---|---|")
     for folder in args.runs:
         timing = read_timing(os.path.join(folder, "timing.txt"))
         rates, counts = descriptor_rate(os.path.join(folder, "observed.txt"))
+        by_code = data_frames_by_code(os.path.join(folder, "observed.txt"))
         lost = lost_frames(os.path.join(args.traces, os.path.basename(folder.rstrip("/")) + ".trace"))
         span_ns = timing[-1]["first_ns"] - timing[0]["first_ns"]
         frames = len(timing)
@@ -85,11 +105,17 @@ def main():
         pin = [row["error_ns"] for row in timing if row["rule"] == "pin"]
         spacing = [row for row in timing if row["rule"] == "spacing"]
         rt = [row["rt_error_ns"] for row in timing]
+        # payload rate: the frame rate times the mean payload of a data frame
+        data = sum(by_code.values())
+        if data == 0:
+            fail(f"{folder}: no data frame observed")
+        mean_payload = sum(PAYLOAD_BITS[code] * count for code, count in by_code.items()) / data
         print(f"| {os.path.basename(folder.rstrip('/'))} | {frames} | {frame_rate:,.0f} | "
+              f"{by_code[0]}, {by_code[1]} | {frame_rate * mean_payload / 1e6:.1f} | "
               f"{counts['A']}, {counts['B']} | {rates['A']:,.0f}, {rates['B']:,.0f} | "
               f"{rates['A'] * CODEWORD_BITS / 1e6:.1f}, {rates['B'] * CODEWORD_BITS / 1e6:.1f} | "
               f"{lost['A']}, {lost['B']} | "
-              f"{len(pin)}, {min(pin):+.1f} to {max(pin):+.1f} | {len(spacing)} | "
+              f"{len(pin)}, " + (f"{min(pin):+.1f} to {max(pin):+.1f}" if pin else "none") + f" | {len(spacing)} | "
               f"{min(rt):+.3f} to {max(rt):+.3f} |")
 
 
