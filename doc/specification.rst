@@ -5341,6 +5341,11 @@ tb-build             verilates the image with the observers and the testbench
 tb-short             runs every CI trace with a limit of 180 s each and prints
                      the count of passed and failed traces
 tb-long              runs the long traces with a limit of 3,600 s each
+tb-plant-ledger      builds copies of the scheduler and the model with
+                     PLANT_JOB_SWITCH and PLANT_CYCLES_PER_PERIOD as the
+                     ledger's J and N, runs PLANT_TRACE (worst_mixed by
+                     default) and passes only when the first-decode or
+                     retry check fails
 tb-coverage          builds with line coverage, runs the CI traces, merges the
                      counts and reports rtl/ against the bar of 90 %
 decoder-unit         builds and runs the decoder unit test

@@ -584,6 +584,7 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
   // decoder jobs
   // ---------------------------------------------------------------------------
   double least_retry_margin = INFINITY;
+  double least_first_margin = INFINITY;
   for (const JobEvent& job : obs.jobs) {
     std::string where = format("%.3f ns seq %u attempt %d", ns(job.accept_ps), job.seq, job.attempt);
     if (job.done_ps < 0) {
@@ -624,6 +625,7 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
     bool in_time = double(job.done_ps) <= limit;
     if (in_time) ++cutoff.passed;
     else fail(cutoff, where + format(": done %.1f ns after the cutoff", ns(double(job.done_ps) - limit)));
+    if (job.attempt == 0) least_first_margin = std::min(least_first_margin, limit - double(job.done_ps));
     if (job.attempt > 0) {
       if (in_time && !job.aborted) ++retries.passed;
       else fail(retries, where + format(": code %d limit %d, done %.1f ns before the cutoff%s", job.code, job.limit,
@@ -639,6 +641,9 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
     if (job.attempt == 0) fail(first_decodes, where + ": first decode dropped at its cutoff");
     else fail(retries, where + ": granted retry dropped at its cutoff");
   }
+  if (least_first_margin < INFINITY)
+    first_decodes.messages.insert(first_decodes.messages.begin(),
+                                  format("least margin of a first decode to its cutoff %.1f us", least_first_margin / 1e6));
   if (least_retry_margin < INFINITY)
     retries.messages.insert(retries.messages.begin(),
                             format("least margin of a retry to its cutoff %.1f us", least_retry_margin / 1e6));

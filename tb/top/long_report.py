@@ -89,7 +89,7 @@ def main():
     parser.add_argument("--traces", default="build/traces", help="folder of the traces")
     args = parser.parse_args()
 
-    print("| Trace | Frames | Frame rate (/s) | Data frames rate 5/6, 3/4 | Payload rate (Mb/s) | "
+    print("| Trace | Frames | Frame rate (/s) | Data frames rate 5/6, 3/4 | Payload rate at the frame rate (Mb/s) | "
           "Descriptors A, B | Codeword rate A, B (/s) | "
           "Coded rate A, B (Mb/s) | Header errors or dead A, B | Rule pin: frames, error (ns) | Rule spacing: frames | "
           "Against RT (ns) |")
@@ -101,7 +101,10 @@ def main():
         lost = lost_frames(os.path.join(args.traces, os.path.basename(folder.rstrip("/")) + ".trace"))
         span_ns = timing[-1]["first_ns"] - timing[0]["first_ns"]
         frames = len(timing)
-        frame_rate = (frames - 1) / (span_ns * 1e-9)
+        # periods from the sequence numbers, so that an empty frame in the
+        # span counts as a period
+        periods = (timing[-1]["seq"] - timing[0]["seq"]) % 65536
+        frame_rate = periods / (span_ns * 1e-9)
         pin = [row["error_ns"] for row in timing if row["rule"] == "pin"]
         spacing = [row for row in timing if row["rule"] == "spacing"]
         rt = [row["rt_error_ns"] for row in timing]

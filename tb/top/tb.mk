@@ -30,7 +30,7 @@ TB_TRACE      ?= $(TB_MODEL_BIN)/fhtrace --settings {settings} --out {trace}
 TB_RUN        := TB_TRACE_DIR=$(TB_TRACE_DIR) TB_MODEL='$(TB_MODEL)' TB_COMPARE='$(TB_COMPARE)' \
                  TB_TRACE='$(TB_TRACE)' bash tb/top/run_traces.sh
 
-.PHONY: tb-build tb-build-coverage tb-short tb-long tb-coverage
+.PHONY: tb-build tb-build-coverage tb-short tb-long tb-coverage tb-plant-ledger
 
 tb-build: $(TB_BIN)
 
@@ -68,3 +68,9 @@ tb-coverage: tb-build-coverage refmodel
 	python3 tb/top/coverage_summary.py $(TB_DIR)/coverage/merged.info --under rtl/ --bar 90
 	@test "$$(cat $(TB_DIR)/coverage_traces.status)" = 0 || \
 	  { echo "tb-coverage: a CI trace failed under coverage, so the figure above is incomplete"; exit 1; }
+
+# A planted ledger in copies of the scheduler and the model, run on a
+# worst-case trace; passes only when the first-decode or retry assertion
+# fails. PLANT_JOB_SWITCH, PLANT_CYCLES_PER_PERIOD and PLANT_TRACE choose it.
+tb-plant-ledger: refmodel
+	bash tb/top/plant_ledger.sh
