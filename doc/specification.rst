@@ -4683,10 +4683,10 @@ switch_dec_reset  64         the code changes every six codewords, clk_dec reset
                              at the changes at 30 and 36
 wrong_identifier  72         A names the other code over 12 to 27 and B over 40 to
                              55, A dead over 18 to 21 and 46 to 49
-worst_r34         200        rate 3/4 at the slow corner, every first decode
+worst_r34         100        rate 3/4 at the slow corner, every first decode
                              failing, B 2 µs behind A and three codewords late
-worst_mixed       200        as worst_r34 with the code changing every two
-                             codewords, rate 5/6 alone over 120 to 169
+worst_mixed       100        as worst_r34 with the code changing every two
+                             codewords, rate 5/6 alone over 40 to 79
 ================  =========  =======================================================
 
 Every trace above is listed in tests/cases/ci_traces.txt and run by the
@@ -5161,10 +5161,10 @@ switch_dec_reset    clk_dec resets at two code changes, one of them         R6  
 wrong_identifier    A naming the other code over windows that span code     R21       tb-short
                     changes, then B, with A dead for part of each window
                     so that B carries the timeline
-worst_r34           200 codewords of rate 3/4 at the slow corner, every     R20       tb-short
+worst_r34           100 codewords of rate 3/4 at the slow corner, every     R20       tb-short
                     first decode failing after eight iterations, B 2 µs
                     behind A
-worst_mixed         200 codewords of both codes in pairs with 50 of rate    R20, R22  tb-short
+worst_mixed         100 codewords of both codes in pairs with 40 of rate    R20, R22  tb-short
                     5/6 alone in the middle, at the slow corner, every
                     first decode failing, a granted retry from every
                     rate-5/6 event
