@@ -1,5 +1,64 @@
 # Full-length runs
 
+## Both codes
+
+The six traces of tests/cases/long_traces.txt ran on the RTL of commit
+2710666 in Verilator with the arguments of `make tb-long` (run_traces.sh,
+3,600 s limit each), in two batches: rate34_long, mixed_long, events_long
+and fading_long with the testbench of commit 92ba308, and worst_r34_long and
+worst_mixed_long, after their timeline was anchored on A, with that of
+68bad3e. The traces are those of commit dd15412. Every trace passed every
+check and matched the model on every decoded bit, iteration count, source,
+code and status. tb/top/long_report.py of commit 27d0b16 made the table
+below.
+
+| Trace | Frames | Frame rate (/s) | Data frames rate 5/6, 3/4 | Payload rate at the frame rate (Mb/s) | Descriptors A, B | Codeword rate A, B (/s) | Coded rate A, B (Mb/s) | Header errors or dead A, B | Rule pin: frames, error (ns) | Rule spacing: frames | Against RT (ns) |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| rate34_long | 2997 | 86,807 | 0, 2997 | 150.0 | 2996, 2993 | 86,776, 86,660 | 199.9, 199.7 | 1, 5 | 1555, -2.6 to +15.3 | 1441 | +0.000 to +0.001 |
+| mixed_long | 2998 | 86,807 | 1501, 1497 | 158.3 | 2987, 2988 | 86,515, 86,515 | 199.3, 199.3 | 10, 10 | 1546, -2.6 to +13.6 | 1451 | +0.000 to +0.001 |
+| fading_long | 2998 | 86,808 | 2998, 0 | 166.7 | 2990, 2989 | 86,602, 86,544 | 199.5, 199.4 | 7, 9 | 1539, -2.6 to +12.5 | 1458 | -0.000 to +0.001 |
+| events_long | 1477 | 86,841 | 1476, 0 | 166.7 | 1362, 1347 | 78,947, 78,130 | 181.9, 180.0 | 94, 133 | 1344, -20.9 to +7.8 | 132 | +0.000 to +0.001 |
+| worst_r34_long | 797 | 86,814 | 0, 797 | 150.0 | 797, 792 | 86,823, 86,823 | 200.0, 200.0 | 0, 3 | 797, +7.0 to +17.0 | 0 | +0.000 to +0.000 |
+| worst_mixed_long | 797 | 86,814 | 498, 299 | 160.4 | 797, 793 | 86,823, 86,823 | 200.0, 200.0 | 0, 3 | 797, +7.0 to +17.0 | 0 | +0.000 to +0.000 |
+
+The frame rate counts output periods from the sequence numbers of the first
+and last data frames, so an empty frame in between counts. The payload rate
+is that rate times the mean payload of the data frames. At rate 3/4 alone
+(rate34_long) the output carried 86,807 codewords and 150.0 Mb/s of payload
+per second, at rate 5/6 alone (fading_long) 86,808 and 166.7 Mb/s, and with
+the code changing every seven codewords (mixed_long) 86,807 and 158.3 Mb/s.
+These rates are measured at the output pins in simulation time and include
+the pull-back of the timeline described below. events_long's rate is 0.04 %
+high because its far end returns 7 µs early after its outage, and its payload
+rate counts the outage's empty frames as full.
+
+The output timing tolerance held on every frame. Where branch A's offset had
+settled, the first bit lay -2.6 to +15.3 ns from A's pin time plus 120 µs in
+rate34_long and -2.6 to +13.6 ns in mixed_long, against +/-50 ns, and every
+other frame kept the stamp spacing within 50 ns. As in fading_long, A's first
+codeword arrived only on B, so the timeline started 1.8 µs late and was
+pulled back at the slew limit over about 1,450 codewords. The worst-case
+traces, whose B starts three codewords late, were timed against A's pin time
+throughout (+7.0 to +17.0 ns with the reference 100 ppm slow).
+
+The runs took the times below. Each includes the readout of the totals and
+records over QSPI, which is most of the worst-case traces' time because
+about a quarter of their failed codewords are captured.
+
+| Trace | Simulated | Wall time | Jobs | Least margin of a first decode | Least margin of a retry |
+|---|---|---|---|---|---|
+| rate34_long | 44.3 ms | 561 s | 3,023 | not reported | 57.8 µs |
+| mixed_long | 62.1 ms | 666 s | 3,098 | not reported | 55.2 µs |
+| fading_long | 63.5 ms | 661 s | 3,129 | not reported | 58.2 µs |
+| events_long | 19.3 ms | 302 s | 1,532 | not reported | 60.2 µs |
+| worst_r34_long | 138.9 ms | 779 s | 797 | 91.9 µs | no retry |
+| worst_mixed_long | 138.9 ms | 797 s | 1,292 | 91.4 µs | 70.0 µs |
+
+Not run: the long traces from a fresh clone in one `make tb-long` call, and
+on the synthesized netlist.
+
+## Release 1.0
+
 `make tb-long` at commit 91e5d23, the code of release 1.0, from a fresh
 clone, ran the two long traces of tests/cases/long_traces.txt on the whole
 image in Verilator, each compared with the model as the CI traces are, and
