@@ -747,31 +747,48 @@ the read latency of section 11.2 for every source, and zero for source 3.
 
 Each branch accumulates two figures of merit over a codeword as it arrives.
 
-1. The syndrome weight of the channel hard decisions, the number of the
-   parity checks of the copy's own code that fail: 0 to 384 over the four
-   layers of the rate-5/6 code, 0 to 576 over the six layers of the rate-3/4
-   code. The code is the frame's code identifier. A check counts as failed
-   when any of its inputs has a zero channel LLR, because a branch in a deep
-   fade rounds every LLR to zero and would otherwise rank best. Lower is
-   better.
+1. The syndrome weight of the channel hard decisions, the number of parity
+   checks of the frame's own code that fail: 0 to 384 for the 384 checks of
+   rate 5/6 (code identifier 0), 0 to 576 for the 576 checks of rate 3/4
+   (code identifier 1). A check counts as failed when any of its inputs has
+   a zero channel LLR, because a branch in a deep fade rounds every LLR to
+   zero and would otherwise rank best. Lower is better.
 2. The sum of the channel LLR magnitudes over the 2,304 bits (0 to 34,560).
    Higher is better.
 
 The first decode uses the branch with the lower syndrome weight. Equal weights
 are decided by the higher magnitude sum, and a complete tie chooses branch A.
-A branch whose copy is absent or failed its payload CRC is not ranked.
+A branch whose copy is absent or failed its payload CRC is not ranked. Weights
+of different codes do not compare, so when both copies are present with
+different code identifiers the ranking is not used (section 8.3).
 
 6.1 Ranking pipeline
 --------------------
 
-Each of the four row blocks has a 96-bit parity register that rotates by
+Each of the six row blocks has a 96-bit parity register that rotates by
 eight positions per symbol. Bit t of a symbol in column c toggles position
-(t - SHIFT[r][c]) mod 96 of row r, because the rotation moves check
-(p + 8q) mod 96 to position p during the q-th symbol of a column. Twelve
-symbols make a whole turn, so after the last column position i holds check i.
-The registers are then counted in four cycles, three windows of eight
-positions per row per cycle, and cleared. The magnitude sum adds the eight
-magnitudes of each symbol.
+(t - SHIFT[r][c]) mod 96 of row r, where SHIFT is the shift table of the
+frame's code, because the rotation moves check (p + 8q) mod 96 to position p
+during the q-th symbol of a column. Twelve symbols make a whole turn, so
+after the last column position i holds check i. A rate-5/6 codeword feeds
+row blocks 0 to 3 only, and blocks 4 and 5 stay at zero. The registers are
+then counted in four cycles, three windows of eight positions per row per
+cycle, and cleared. The magnitude sum adds the eight magnitudes of each
+symbol.
+
+The code identifier is taken from the frame header when the framer accepts
+the frame (frame_begin), and is not carried with the symbols. The column
+select is held as one copy per code, with the other code's copy at zero, so
+each parity input is an OR of column-select and hard-decision terms of both
+shift tables and the code adds no logic level. The previous frame's last
+symbol updates the parity registers ten receive cycles after its last
+payload byte (symbol assembly, demapper, input register, decision stage).
+The framer accepts the next frame on its first payload byte, at least eleven
+bytes later, and the new code reaches the column selects two cycles after
+that, which leaves three cycles of margin with no idle bytes and nineteen
+with the sixteen idle bytes of the link contract (section 3.3). The new
+frame's first symbol arrives later still. A simulation assertion checks that
+every symbol of a codeword is ranked with one code.
 
 The symbols are registered at the ranking's input, and the hard decisions
 and zero flags of each symbol are registered once more, with the parity
@@ -782,9 +799,12 @@ receive clocks. The RTL writes one copy of this stage per row block, but
 synthesis merges identical flip-flops whatever their keep attribute, so
 the netlist holds one copy (runs 6 to 11). The codeword position counters
 run on the decision stage, so every row sees the symbol and its column in
-the same cycle. Both figures reach the framer nine cycles after the
-codeword's last LLRs: the input register, the decision stage, four counting
-cycles, and the group counts, the half sums and the totals.
+the same cycle. The eighteen group counts of a counting cycle are summed in
+three sums of six, as the twelve of the rate-5/6 ranking were summed in two,
+and the three sums are added in a cycle of their own. Both figures reach the
+framer ten cycles after the codeword's last LLRs: the input register, the
+decision stage, four counting cycles, and the group counts, the sums of six,
+their sum and the totals.
 
 6.2 Receive path resources
 --------------------------
@@ -834,6 +854,30 @@ The placed rx_branch uses 4,728 TRELLIS_COMB cells, 3,567 flip-flops, 14 EBR,
 section 3.6.2 only seed 1 was run again, at 147.2 MHz on grade 8 and
 127.4 MHz on grade 7 (below the 133 MHz aim, above the 100 MHz target), both
 limited by the demapper's multiplier path with 3.3 ns to 3.9 ns of routing.
+
+The six row blocks of the rate-3/4 ranking were synthesized and timed again
+on commit 9c7d410, seed 1 only (runs/rank). Their figures are given below
+against those of the release RTL.
+
+=====================================  ==============  ==============
+Figure                                 Release 1.0     Commit 9c7d410
+=====================================  ==============  ==============
+branch_rank LUT4                       1,808           3,051
+branch_rank CCU2C                      29              36
+branch_rank FF                         935             1,471
+rx_branch LUT4                         3,229           4,576
+rx_branch FF                           3,556           4,105
+rx_branch rx_clk, grade 8 (MHz)        149.7           151.6
+rx_branch rx_clk, grade 7 (MHz)        131.6           131.5
+branch_rank alone, clk, grade 8 (MHz)  not run         161.0
+branch_rank alone, clk, grade 7 (MHz)  not run         154.5
+=====================================  ==============  ==============
+
+Both rankings now take about 6,200 LUTs against the estimate of 3,600. The
+receive clock of rx_branch still misses the 133 MHz aim on grade 7 by the
+link trainer's margin arithmetic, and the ranking alone keeps 16 % above the
+aim there, with the column-select fan-out to the parity registers as its
+longest path.
 
 7. Decoder
 ==========
@@ -4186,9 +4230,9 @@ first digit: 480 hexadecimal digits (bits 0 to 1,919) at rate 5/6, 432 digits
 (bits 0 to 1,727) at rate 3/4. The code identifier of a branch's link frame
 (section 3.3) is the codeword's code, unless id_a=<c> or id_b=<c> gives the
 other code for a frame that is sent. Such a frame carries the codeword's
-symbols under a wrong identifier. Every field is written only when it differs
-from the value it replaces, and a reader rejects one that does not, so a
-trace has exactly one form. A branch record is one
+symbols under a wrong identifier. Each of these fields is written only when
+it differs from the value it replaces, and in the order shown, and a reader
+rejects a record that breaks either rule, so a trace has exactly one form. A branch record is one
 of the words dead (no frame is sent), herr (a frame with a corrupted header
 CRC), or a frame written as <status>:<W hex4>:<symbols hex>, where status is ok
 or perr (payload CRC corrupted) and the symbols are 288 groups of six
@@ -4752,30 +4796,50 @@ noisy codewords.
 ----------------------
 
 The frame error rates below come from the standalone model on Rayleigh traces
-(coherence 2 codewords, noise-estimate error 5 %) and were produced by the FER
-sweep run recorded in runs/fer/ (``make fer``). A frame is in error when its
-information bits differ from the transmitted ones. The columns give the first
-decode on branch A alone, the first decode on the better-ranked branch, the
-first decode on the summed LLRs, and the frame sent after retries under the
-iteration ledger with R = 10. Undetected counts sent frames that claimed
-success with wrong information bits. Every entry rests on at least 99 errors,
-and the widest 95 % interval reaches 1.22 times its estimate.
+(coherence 2 codewords, noise-estimate error 5 %) of each code, and were
+produced by the FER sweep at commit ec17a04 recorded in runs/fer/ (``make
+fer``). Both codes use the same chunk seeds, so at each SNR the two codes see
+the same fading and noise. A frame is in error when its information bits
+differ from the transmitted ones. The columns give the first decode on branch
+A alone, the first decode on the better-ranked branch, the first decode on
+the summed LLRs, and the frame sent after retries. The retry column of this
+sweep was made under the release's iteration ledger with R = 10 and does not
+yet follow the cycle ledger of section 8.15. Undetected counts sent frames
+that claimed success with wrong information bits. Every rate-5/6 entry rests
+on at least 99 errors, the rate-3/4 entries at 38 dB on 44 to 74, and the
+widest 95 % interval reaches 1.34 times its estimate.
 
-==========  ===========  ====================  ====================  ====================  ====================  ==========
-SNR (dB)    Codewords    A alone               Better-ranked         Summed LLRs           Retry policy, R = 10  Undetected
-==========  ===========  ====================  ====================  ====================  ====================  ==========
-18          300,000      9.37e-01              8.78e-01              7.77e-01              8.67e-01              0
-20          300,000      8.25e-01              6.82e-01              5.38e-01              6.45e-01              0
-22          300,000      6.70e-01              4.49e-01              3.16e-01              3.89e-01              0
-24          300,000      5.01e-01              2.54e-01              1.64e-01              1.95e-01              0
-26          300,000      3.56e-01              1.27e-01              7.62e-02              8.70e-02              0
-28          300,000      2.43e-01              5.93e-02              3.39e-02              3.70e-02              1
-30          300,000      1.61e-01              2.66e-02              1.48e-02              1.58e-02              0
-32          300,000      1.06e-01              1.11e-02              6.03e-03              6.25e-03              0
-34          300,000      6.72e-02              4.46e-03              2.43e-03              2.51e-03              0
-36          300,000      4.31e-02              1.86e-03              9.83e-04              1.03e-03              0
-38          300,000      2.68e-02              6.17e-04              3.30e-04              3.57e-04              0
-==========  ===========  ====================  ====================  ====================  ====================  ==========
+======  ==========  ===========  ====================  ====================  ====================  ====================  ==========
+Code    SNR (dB)    Codewords    A alone               Better-ranked         Summed LLRs           Retry policy          Undetected
+======  ==========  ===========  ====================  ====================  ====================  ====================  ==========
+5/6     18          300,000      9.37e-01              8.78e-01              7.77e-01              8.67e-01              0
+5/6     20          300,000      8.25e-01              6.82e-01              5.38e-01              6.45e-01              0
+5/6     22          300,000      6.70e-01              4.49e-01              3.16e-01              3.89e-01              0
+5/6     24          300,000      5.01e-01              2.54e-01              1.64e-01              1.95e-01              0
+5/6     26          300,000      3.56e-01              1.27e-01              7.62e-02              8.70e-02              0
+5/6     28          300,000      2.43e-01              5.93e-02              3.39e-02              3.70e-02              1
+5/6     30          300,000      1.61e-01              2.66e-02              1.48e-02              1.58e-02              0
+5/6     32          300,000      1.06e-01              1.11e-02              6.03e-03              6.25e-03              0
+5/6     34          300,000      6.72e-02              4.46e-03              2.43e-03              2.51e-03              0
+5/6     36          300,000      4.31e-02              1.86e-03              9.83e-04              1.03e-03              0
+5/6     38          300,000      2.68e-02              6.17e-04              3.30e-04              3.57e-04              0
+3/4     18          300,000      8.39e-01              7.06e-01              5.78e-01              6.86e-01              0
+3/4     20          300,000      6.86e-01              4.71e-01              3.46e-01              4.30e-01              0
+3/4     22          300,000      5.20e-01              2.71e-01              1.83e-01              2.25e-01              0
+3/4     24          300,000      3.69e-01              1.39e-01              8.77e-02              1.04e-01              0
+3/4     26          300,000      2.52e-01              6.37e-02              3.82e-02              4.32e-02              0
+3/4     28          300,000      1.68e-01              2.85e-02              1.64e-02              1.81e-02              0
+3/4     30          300,000      1.10e-01              1.24e-02              7.17e-03              7.72e-03              0
+3/4     32          300,000      7.15e-02              5.12e-03              2.88e-03              3.08e-03              0
+3/4     34          300,000      4.53e-02              2.01e-03              1.04e-03              1.09e-03              0
+3/4     36          300,000      2.86e-02              8.77e-04              5.37e-04              5.73e-04              0
+3/4     38          300,000      1.79e-02              2.47e-04              1.47e-04              1.60e-04              0
+======  ==========  ===========  ====================  ====================  ====================  ====================  ==========
+
+At every SNR and in every column the rate-3/4 curve lies below the rate-5/6
+curve, which fer_table.py checks and fails on otherwise. At 1 % FER the
+better-ranked branch needs 32.2 dB at rate 5/6 and 30.5 dB at rate 3/4, and
+the summed LLRs 30.9 and 29.2 dB.
 
 16.7 Statistics and capture expectation
 ---------------------------------------
@@ -5044,6 +5108,15 @@ rejoin                     after clock_start, a descriptor with payload_ok from 
                            that branch, the first job using it is reported
 first cycle after reset    with +first_cycle, each access of section 17.4 on its  none
                            edge and with its outcome
+announcement and reset     with +announce_reset, a clk_dec reset first sampled    none
+                           one or two clk_dec cycles after a data announcement,
+                           and that codeword's frame sent once with its
+                           announced source, success 0, iterations 0,
+                           attempts 0 and a zero payload
+service at resets          with +irq_at_reset, an IRQ_STATUS read and clear       none
+                           ahead of every reset request and after every
+                           release, at least one of them clearing a set
+                           source, and IRQ_MASK read 0 after a clk_sys reset
 irq_n                      the pin, with the board pull-up on its output enable,  two clk_sys
                            takes only levels that IRQ_STATUS & IRQ_MASK had in    cycles
                            the two cycles before, and every level held two
@@ -5067,10 +5140,11 @@ A is absent its error is bounded by the latest measured inter-branch offset,
 or by 2 µs before any was measured. Every other frame is held to the spacing
 rule against the previous data frame. A present copy follows section 8.2.
 Offsets become invalid after eight missed codewords, at a clock_stop or reset
-of the branch, and at a dec or sys reset. A dec reset also sets both offsets
-to zero, and a copy popped by the scheduler before a dec reset whose codeword
-was not announced before it is taken as absent, because the scheduler
-restarts from the copies popped after the reset (section 16.2).
+of the branch and at a sys reset. A dec reset makes them invalid and sets
+them to zero from its first reset cycle, so a codeword announced before that
+cycle keeps the timeline on which it was announced, and a copy popped before
+that cycle whose codeword was not yet announced is taken as absent, because
+the scheduler loses it.
 
 The 120 µs of the settled rule are absolute, while the image counts 12,000
 ticks of clk_sys. The reference oscillator's offset therefore adds up to
@@ -5107,7 +5181,8 @@ SCHEDULER_ERRORS and OUTPUT_STATUS show and from the event pulses at the
 block's inputs, and takes the writes of IRQ_STATUS and IRQ_MASK and the
 clk_sys reset from the register bus. The netlist smoke test serves irq_n in
 the same way, so a netlist that differs on the pin also differs in its host
-session, and its pin digest holds irq_n's output enable and level.
+session. Its pin digest holds irq_n's output enable and level, and every
+change of the pin is compared with the RTL run to the picosecond.
 
 17.4 Test plan
 --------------
@@ -5146,6 +5221,15 @@ dec_late            late_return with a clk_dec reset before the first       R15 
 rejoin_damaged      as rejoin_glitch with A sending frames through its      R4        tb-short
                     glitches, and one frame of locked B cut by a glitch
                     pair, rejoin within 1 ms
+irq_resets          each domain reset in mid-traffic with the interrupt     R6        tb-short
+                    served just ahead of the request and in the first
+                    access after the release, a receive reset's link
+                    sources set when the next request comes
+dec_copies          a clk_dec reset after branch A's copy of codeword 21    R6        tb-short
+                    is popped and before branch B's, the timeline
+                    restarted on B's copy
+dec_announce        a clk_dec reset first sampled two cycles after the      R6        tb-long
+                    announcement of codeword 21 (section 8.20)
 code_switch         codes changing every five codewords, a run of rate      R21       tb-short
                     3/4, B naming the other code with A dead for one of
                     those codewords, STATS_CODE_SELECT written
@@ -5207,7 +5291,7 @@ receive unit        training through a burst of short gaps, eight passes    R4  
                     header and payload cases, clock stop, descriptor drops
 netlist smoke       clean, resets and fading on the synthesized netlist     --        gate-smoke-all
                     against the RTL, irq_n's enable and level in the pin
-                    digest
+                    digest and each of its changes in time
 four-state          60 µs in Icarus from power-up, no unknown control       --        four-state
                     output
 ==================  ======================================================  ========  =========
@@ -5296,6 +5380,27 @@ Codewords 210 and 216 are stored and 212 is dropped as busy after the last
 ready line, so CAPTURE_WRITE_INDEX reads 2 and CAPTURE_DROPPED_BUSY 1, and
 the model gives no capture line for any earlier codeword.
 
+The dec_announce trace (run with +announce_reset) places a clk_dec reset
+from the observed announcement of codeword 21 and the observed delay from
+the end of the RESET_REQUEST write to the first reset cycle (54 ns), so that
+the scheduler first samples the reset two clk_dec cycles after the
+announcement. The first status was once written three edges after the
+announcement, so this reset would have left the frame with the status of
+the codeword 16 sequence numbers earlier. The check fails if no clk_dec
+reset falls one or two cycles after a data announcement, so a timing change
+in the scheduler or the reset path shows as a missing case. The model
+takes a clk_dec reset at the end of the RESET_REQUEST write, which lies 27
+ns before this announcement, so its comparison fails on this trace, and the
+trace runs in tb-long until the model takes the first reset cycle.
+
+The irq_resets trace (run with +irq_at_reset) serves the interrupt just
+ahead of each reset request and in the first access after each release,
+whatever the pin, and after a clk_sys reset reads IRQ_MASK and writes it
+again in that access. A receive reset sets its LINK_A_CHANGE or
+LINK_B_CHANGE source when the link unlocks and again when it relocks, and
+the next request follows the relock before any regular service, so the
+services ahead of the clk_dec and clk_sys requests clear a set source.
+
 17.5 Decoder unit test
 ----------------------
 
@@ -5356,6 +5461,10 @@ host-unit
 gate-smoke-all       runs clean, resets and fading on the synthesized netlist
                      and the RTL and compares them
 four-state           runs the whole image four-state in Icarus for 60 µs
+mutants              plants each live row of tests/mutants/table.csv in a copy
+                     of the tree; a row counts as caught only when the copy
+                     lints and builds and its check then fails, and a row that
+                     does not lint or build fails the run as invalid
 ===================  ==========================================================
 
 A single trace can be run as follows, with its results in the folder given.
