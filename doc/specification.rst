@@ -5263,10 +5263,10 @@ mixed_long          fading_long with the code changing every seven          --  
 worst_r34_long      worst_r34 over 800 codewords                            R20       tb-long
 worst_mixed_long    worst_mixed over 800 codewords, with 200 of rate 5/6    R20, R22  tb-long
                     alone
-planted ledger      the ledger's parameters planted in copies of the        R20       tb-plant-ledger
-                    scheduler and the model, run on a worst-case trace;
-                    passes only when the first-decode or retry check
-                    fails
+planted ledger      the ledger's J or N or the first-decode limit planted   R20       tb-plant-ledger
+                    in copies of the scheduler and the model, run on
+                    worst_mixed; passes only when the first-decode or
+                    retry check fails
 decoder unit        job interface against the model, section 17.5           --        decoder-unit
 statistics unit     section 10.10 statistics rows, flush, saturation,       R5        stats-unit
                     sweep, windows, four copies at the burst rate, ENABLE
@@ -5448,9 +5448,10 @@ tb-short             runs every CI trace with a limit of 180 s each and prints
 tb-long              runs the long traces with a limit of 3,600 s each
 tb-plant-ledger      builds copies of the scheduler and the model with
                      PLANT_JOB_SWITCH and PLANT_CYCLES_PER_PERIOD as the
-                     ledger's J and N, runs PLANT_TRACE (worst_mixed by
-                     default) and passes only when the first-decode or
-                     retry check fails
+                     ledger's J and N (18 and 863 by default) and
+                     PLANT_FIRST_LIMIT as the scheduler's first-decode limit
+                     (8), runs PLANT_TRACE (worst_mixed) and passes only
+                     when the first-decode or retry check fails
 tb-coverage          builds with line coverage, runs the CI traces, merges the
                      counts and reports rtl/ against the bar of 90 %
 decoder-unit         builds and runs the decoder unit test

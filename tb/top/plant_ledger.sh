@@ -1,16 +1,17 @@
 #!/bin/bash
 # ============================================================================
 # plant_ledger.sh
-# Planted ledger parameters against the first-decode and retry assertions
+# Planted scheduler settings against the first-decode and retry checks
 # ============================================================================
 set -u
 
-job_switch=${PLANT_JOB_SWITCH:-0}
-period=${PLANT_CYCLES_PER_PERIOD:-767}
+job_switch=${PLANT_JOB_SWITCH:-18}
+period=${PLANT_CYCLES_PER_PERIOD:-863}
+first_limit=${PLANT_FIRST_LIMIT:-8}
 trace=${PLANT_TRACE:-worst_mixed}
 jobs=${TB_BUILD_JOBS:-4}
 limit=${PLANT_TIME_LIMIT:-900}
-name=j${job_switch}_n${period}_$trace
+name=j${job_switch}_n${period}_f${first_limit}_$trace
 dir=build/tb/plant/$name
 
 fail() {
@@ -24,11 +25,14 @@ mkdir -p "$dir/rtl" "$dir/model"
 # scheduler copy with the planted defaults
 sed -e "s/^\(  parameter int JOB_SWITCH_CYCLES = \)18,/\1$job_switch,/" \
     -e "s/^\(  parameter int CYCLES_PER_PERIOD = \)767,/\1$period,/" \
+    -e "s/^\(  localparam logic \[3:0\]  FIRST_LIMIT = 4'd\)8;/\1$first_limit;/" \
     rtl/sched/scheduler.sv > "$dir/rtl/scheduler.sv"
 grep -q "parameter int JOB_SWITCH_CYCLES = $job_switch," "$dir/rtl/scheduler.sv" || fail "JOB_SWITCH_CYCLES not planted"
 grep -q "parameter int CYCLES_PER_PERIOD = $period," "$dir/rtl/scheduler.sv" || fail "CYCLES_PER_PERIOD not planted"
+grep -q "FIRST_LIMIT = 4'd$first_limit;" "$dir/rtl/scheduler.sv" || fail "FIRST_LIMIT not planted"
 
-# model copy with the same ledger
+# model copy with the same ledger; the first-decode limit is planted in the
+# scheduler alone
 cp model/src/*.cpp model/src/*.h "$dir/model/"
 sed -i -e "s/^constexpr int kCyclesPerPeriod = 767;/constexpr int kCyclesPerPeriod = $period;/" \
        -e "s/^constexpr int kJobSwitchCycles = 18;/constexpr int kJobSwitchCycles = $job_switch;/" \

@@ -69,8 +69,10 @@ tb-coverage: tb-build-coverage refmodel
 	@test "$$(cat $(TB_DIR)/coverage_traces.status)" = 0 || \
 	  { echo "tb-coverage: a CI trace failed under coverage, so the figure above is incomplete"; exit 1; }
 
-# A planted ledger in copies of the scheduler and the model, run on a
-# worst-case trace; passes only when the first-decode or retry assertion
-# fails. PLANT_JOB_SWITCH, PLANT_CYCLES_PER_PERIOD and PLANT_TRACE choose it.
+# A planted ledger or first-decode limit in copies of the scheduler and the
+# model, run on a worst-case trace; passes only when the first-decode or
+# retry check fails. PLANT_JOB_SWITCH, PLANT_CYCLES_PER_PERIOD,
+# PLANT_FIRST_LIMIT and PLANT_TRACE choose it; the default, N = 863, is the
+# period of the former 75 MHz clk_dec.
 tb-plant-ledger: refmodel
 	bash tb/top/plant_ledger.sh

@@ -42,19 +42,22 @@ fail on one field and stay in the CI list as listed misses.
 | Trace | Result | Wall time |
 |---|---|---|
 | code_switch | fails: job 742 attempt index | 8 s |
-| switch_fast | passes | 8 s |
+| switch_fast | passes | 7 s |
 | switch_fade | passes | 7 s |
 | switch_outage | passes | 8 s |
-| switch_dec_reset | passes after the testbench fix below | 8 s |
-| wrong_identifier | fails: 7 retries, attempt index | 9 s |
-| worst_r34 | passes | 35 s |
-| worst_mixed | passes | 35 s |
+| switch_dec_reset | passes after the testbench fix below | 7 s |
+| wrong_identifier | fails: 7 retries, attempt index | 8 s |
+| worst_r34 | passes | 39 s |
+| worst_mixed | passes | 40 s |
 
-The wall times are those of the last `make tb-short`, run two traces side
-by side on a shared machine (ci_traces.txt gives every trace's time). The
-times of the 23 traces add up to 303 s. The worst-case traces first had 200 codewords and took 154 to 161 s
-each, close to the 180 s limit of tb-short, so they were cut to 100 and the
-800-codeword forms were put in the long list.
+The wall times are those of `make tb-short` at commit 525c33f, run three
+traces side by side on a shared machine (ci_traces.txt gives every trace's
+time). That run, with the traces irq_resets and dec_copies merged from the
+integration branch, passed 23 of 25 traces in 2 min 1 s of wall time, the
+two failures being the listed misses below. The times of the 25 traces add
+up to 319 s. The worst-case traces first had 200 codewords and took 154 to
+161 s each, close to the 180 s limit of tb-short, so they were cut to 100
+and the 800-codeword forms were put in the long list.
 
 ### 2.1 Retry of a mismatched codeword (listed miss)
 
@@ -91,7 +94,10 @@ offsets at zero, and then pulled the timeline back to A at the slew limit.
 The testbench had kept A's copy and B's old offset, so it timed those frames
 against A's pin time. It now takes a copy popped before a clk_dec reset whose
 codeword was not announced before it as absent, and clears both offsets at
-that reset. The trace passes, and resets and dec_late still pass.
+that reset. The trace passes, and resets and dec_late still pass. The
+integration branch brought the same rule for the copies, timed from the
+first reset cycle (trace dec_copies), and the merge keeps that form with
+this branch's clearing of the offsets.
 
 ## 3. Worst-case streams
 
@@ -117,41 +123,62 @@ the stretch in which every period runs a granted retry. The output rate at
 the slow corner was 86,813 codewords per second, 150.0 Mb/s of payload in
 worst_r34.
 
-## 4. Planted ledger
+## 4. Planted ledger and first-decode limit
 
 `make tb-plant-ledger` builds copies of the scheduler and the model with the
-ledger's J and N planted, runs worst_mixed with the scheduler's own
-simulation assertions left running, and passes only when the first-decode or
-retry check fails.
+ledger's J and N planted (and the scheduler's first-decode limit, in the
+scheduler alone), runs worst_mixed with the scheduler's own simulation
+assertions left running, and passes only when the first-decode or retry
+check fails. The runs below were made on commit 525c33f with worst_mixed of
+100 codewords, the first-decode limit with the script of the commit that
+follows it, which adds that plant.
 
-| Plant | Result | Jobs | Retries aborted or dropped | Scheduler assertions |
-|---|---|---|---|---|
-| none | passes | 316 | 0 | none |
-| JOB_SWITCH_CYCLES = 0 | not caught | 316, the same as unplanted | 0 | none |
-| CYCLES_PER_PERIOD = 863 | caught | 369 | 136 of 191 | ready queue above its bound, attempts at their cutoff |
+| Plant | Result | Jobs | Retries failing the retry check | First decodes failing their check | Scheduler assertions |
+|---|---|---|---|---|---|
+| none (make tb-short) | passes | 162 | 0 of 65 | 0 of 97 | none |
+| JOB_SWITCH_CYCLES = 0 | not caught | 162, the same job lines as unplanted | 0 of 65 | 0 of 97 | none |
+| CYCLES_PER_PERIOD = 863 | caught | 182 | 39 of 91 | 0 of 97 | 35,031 errors: ready queue above its bound, attempts at their cutoff |
+| FIRST_LIMIT = 7, scheduler alone | caught | 188 | 0 of 91 | 97 of 97 | none |
 
 J = 0 changes no grant on the worst-case streams. A rate-5/6 event after
 eight failed iterations has credit - J = 767 - 640 - 2J, which grants one
 iteration of either code for every J from 0 to 19 and two for none of them,
-and a rate-3/4 event grants nothing for any J from 0 to 18. The jobs of the
-plant were the same 316 as those of the unplanted run, so the plant is
-equivalent on these streams and no check could see it. N = 863, the period
-of the 75 MHz clock of release 1.0, grants two iterations after a failed
-rate-5/6 first decode and one after a rate-3/4 one, about 70 cycles per
-period more than the engine has. From 698 µs on, 136 retries were aborted or
-dropped at their cutoff:
+and a rate-3/4 event grants nothing for any J from 0 up. The plant's job
+lines were the same 162 as those of the unplanted run, here and on the
+200-codeword form of the trace (316 jobs), so the plant is equivalent on
+these streams and no check can see it. N = 863, the period of the 75 MHz
+clock of release 1.0, grants two iterations after a failed rate-5/6 first
+decode and one after a rate-3/4 one, about 70 cycles per period more than
+the engine has. From 731 µs on, 39 retries were aborted, dropped or late:
 
-    FAIL every granted retry runs and is done by RT + 11,800 ticks                    55 passed    136 failed
+    FAIL every granted retry runs and is done by RT + 11,800 ticks                    52 passed     39 failed
          least margin of a retry to its cutoff -0.5 us
-         698054.798 ns seq 3047 attempt 1: code 1 limit 2, done -215.0 ns before the cutoff, aborted
-    ok   every first decode runs eight iterations unless it converges                197 passed      0 failed
-         least margin of a first decode to its cutoff 56.8 us
+         731103.102 ns seq 3050 attempt 1: code 0 limit 2, done -425.0 ns before the cutoff
+         757865.778 ns seq 3052 attempt 1: code 0 limit 2, done -215.0 ns before the cutoff, aborted
+    ok   every first decode runs eight iterations unless it converges                 97 passed      0 failed
+         least margin of a first decode to its cutoff 57.1 us
 
-No first decode was cut in that run, so the first-decode check has not been
-seen to fail on a planted fault. It was seen to pass on every trace.
+The first of them, attempt 1 of codeword 3050, finished 425 ns after RT +
+11,800 ticks without an abort, and its result was counted in the frame
+(2 attempts). The scheduler's abort at the cutoff therefore comes up to 28
+clk_dec cycles late in an overload. This was seen in the planted run only.
+On the 200-codeword form, N = 863 failed 136 of 191 retries from 698 µs on.
+
+The first-decode check was seen to fail with the scheduler's first-decode
+limit planted at 7 and the model left at 8. Every first decode failed the
+check, and the model comparison failed beside it:
+
+    FAIL every first decode runs eight iterations unless it converges                  0 passed     97 failed
+         81238.122 ns seq 3003 attempt 0: code 1 limit 7, 7 iterations, failed
+
+No planted ledger cut a first decode: at N = 863 the first decodes kept at
+least 57.1 µs to their cutoff. The defaults of the target are J = 18 and
+N = 863, which is caught.
 
 ## 5. Not run
 
 The J = 0 plant was not run on worst_r34, where the grant table gives no
-grant for any J from 0 to 18. No plant that cuts a first decode was found.
-The netlist smoke test was not run with the new frame lengths.
+grant for any J. The netlist smoke test and `make tb-coverage` were not run
+with the new frame lengths and traces, and tb/gate/compare_frames.py was
+checked on a hand-made file only (a rate-3/4 frame of 1,792 bits taken, one
+of 1,984 bits with code 1 refused).
