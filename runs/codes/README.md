@@ -55,7 +55,8 @@ traces side by side on a shared machine (ci_traces.txt gives every trace's
 time). That run, with the traces irq_resets and dec_copies merged from the
 integration branch, passed 23 of 25 traces in 2 min 1 s of wall time, the
 two failures being the listed misses below. The times of the 25 traces add
-up to 319 s. The worst-case traces first had 200 codewords and took 154 to
+up to 319 s. After the next merge (commit 613e424, a comment in the ranking
+RTL) the same target gave the same result in 2 min 54 s with the rebuild. The worst-case traces first had 200 codewords and took 154 to
 161 s each, close to the 180 s limit of tb-short, so they were cut to 100
 and the 800-codeword forms were put in the long list.
 
