@@ -9,7 +9,8 @@ TB_OBSERVERS  := tb/observe/tb_observers.sv tb/observe/tb_binds.sv
 TB_SOURCES    := $(wildcard tb/top/*.cpp) $(wildcard tb/common/*.cpp)
 TB_INCLUDE    ?= $(addprefix -I,$(sort $(dir $(TB_RTL))))
 TB_VFLAGS     ?=
-TB_VERILATE   := verilator --cc --exe --build -j 0 -O2 --timing --timescale 1ps/1ps --pins-inout-enables \
+TB_BUILD_JOBS ?= 4
+TB_VERILATE   := verilator --cc --exe --build -j $(TB_BUILD_JOBS) -O2 --timing --timescale 1ps/1ps --pins-inout-enables \
                  --top-module figurehead_top -DFIGUREHEAD_SIM -Wno-fatal -Wno-lint -Wno-style -MAKEFLAGS -s \
                  -CFLAGS "-O2 -std=c++17 -I$(abspath tb/top) -I$(abspath tb/common)"
 
@@ -29,7 +30,7 @@ TB_TRACE      ?= $(TB_MODEL_BIN)/fhtrace --settings {settings} --out {trace}
 TB_RUN        := TB_TRACE_DIR=$(TB_TRACE_DIR) TB_MODEL='$(TB_MODEL)' TB_COMPARE='$(TB_COMPARE)' \
                  TB_TRACE='$(TB_TRACE)' bash tb/top/run_traces.sh
 
-.PHONY: tb-build tb-build-coverage tb-short tb-long tb-coverage
+.PHONY: tb-build tb-build-coverage tb-short tb-long tb-coverage tb-plant-ledger
 
 tb-build: $(TB_BIN)
 
@@ -67,3 +68,11 @@ tb-coverage: tb-build-coverage refmodel
 	python3 tb/top/coverage_summary.py $(TB_DIR)/coverage/merged.info --under rtl/ --bar 90
 	@test "$$(cat $(TB_DIR)/coverage_traces.status)" = 0 || \
 	  { echo "tb-coverage: a CI trace failed under coverage, so the figure above is incomplete"; exit 1; }
+
+# A planted ledger or first-decode limit in copies of the scheduler and the
+# model, run on a worst-case trace; passes only when the first-decode or
+# retry check fails. PLANT_JOB_SWITCH, PLANT_CYCLES_PER_PERIOD,
+# PLANT_FIRST_LIMIT and PLANT_TRACE choose it; the default, N = 863, is the
+# period of the former 75 MHz clk_dec.
+tb-plant-ledger: refmodel
+	bash tb/top/plant_ledger.sh
