@@ -4453,8 +4453,11 @@ Four line kinds appear in both files.
    frame    <seq> <empty> <source> <success> <iterations> <attempts> <code> <mismatch> <payload hex>
    event    <seq> <outcome> <decoded> <iterations> <syndrome A> <syndrome B> <capture_dropped> <code> <time>
 
-The code of a desc line is the code identifier of the link frame, that of a
-job line the decoder's job_code, and that of an event line the code of the
+The attempt of a job line is its slot: 0 the first decode, 1 the retry from
+the summed LLRs and 2 the retry from the other copy, so the only retry of a
+codeword with a code mismatch, from copy B, is attempt 2. The code of a desc
+line is the code identifier of the link frame, that of a job line the
+decoder's job_code, and that of an event line the code of the
 codeword's first decode. The code, mismatch and attempts of a frame line are
 header bits 40 to 43, 44 and 46 to 47 (section 8.10), and its payload holds
 the information bits of that code, 480 hexadecimal digits at rate 5/6 and

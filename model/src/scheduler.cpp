@@ -916,7 +916,9 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
         int sent = -1;
         for (size_t c = 0; c < counted.size(); ++c) {
             const Attempt& attempt = here.attempts[counted[c]];
-            out.jobs.push_back({here.seq, int(counted[c]), attempt.source, attempt.limit, attempt.result.iterations,
+            // a mismatched codeword's retry from copy B takes the other copy's slot
+            const int slot = here.mismatch && counted[c] > 0 ? 2 : int(counted[c]);
+            out.jobs.push_back({here.seq, slot, attempt.source, attempt.limit, attempt.result.iterations,
                                 attempt.result.converged, attempt.result.code});
             if (sent < 0 || (attempt.result.converged && !here.attempts[counted[size_t(sent)]].result.converged))
                 sent = int(c);
