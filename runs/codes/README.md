@@ -176,10 +176,18 @@ No planted ledger cut a first decode: at N = 863 the first decodes kept at
 least 57.1 µs to their cutoff. The defaults of the target are J = 18 and
 N = 863, which is caught.
 
-## 5. Not run
+## 5. Line coverage
+
+`make tb-coverage` at commit c4df826 gave 92.6 % of the lines of rtl/ (3,317
+of 3,581) over the 25 CI traces, against the bar of 90 %, in 4 min 58 s
+with the build. The target failed, as it must, because code_switch and
+wrong_identifier fail. decoder_code_store.sv has 6 of its 115 lines hit
+(5.2 %).
+
+## 6. Not run
 
 The J = 0 plant was not run on worst_r34, where the grant table gives no
-grant for any J. The netlist smoke test and `make tb-coverage` were not run
-with the new frame lengths and traces, and tb/gate/compare_frames.py was
+grant for any J. The netlist smoke test was not run with the new frame
+lengths, and tb/gate/compare_frames.py was
 checked on a hand-made file only (a rate-3/4 frame of 1,792 bits taken, one
 of 1,984 bits with code 1 refused).
