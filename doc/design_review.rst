@@ -17,7 +17,10 @@ and rows R10 to R14 from a second reading of the plan. Rows R15 to R17 were
 found later by reasoning through the scheduler's reset and outage cases
 against the RTL, and each was reproduced by a top-level trace before its
 fix. Rows R18 and R19 were found by reading the synthesis and
-place-and-route tools' block RAM mapping against the decoder's memories. A row's coverage names
+place-and-route tools' block RAM mapping against the decoder's memories.
+Rows R20 to R24 come from the review of the rate-3/4 change, which read the
+plan's cycle ledger, mismatch rule, stall check and memory layout for two
+codes. A row's coverage names
 tests as they exist, and a row stays open until its test exists and passes.
 
 The table gives each finding's failing case, severity, fix and coverage.
@@ -195,3 +198,74 @@ The table gives each finding's failing case, severity, fix and coverage.
        make bram-halves, seen to stop on the earlier decoder_ram setting
        (runs/bram, section 5); the silicon's register for DOA was not
        measured on a device
+   * - R20
+     - The cycle ledger granted retries without charging the retry's own
+       fixed cost. At 66.7 MHz and the slow corner (N = 767.85), a stream of
+       rate-5/6 codewords that all fail at eight iterations leaves 91.85
+       cycles per event, which granted one iteration; a retry that paid a
+       24-cycle context load and its job switch would need 780 cycles per
+       period, so the open-loop ledger would drift until a grant missed its
+       cutoff.
+     - high
+     - The ledger counts engine cycles and charges the measured job switch J
+       of both attempts: credit N - J - f x E(code), grant
+       min(8, floor((credit - J) / E(target))) (specification 8.5). The
+       engine has no context load phase (section 7.6.2), and J = 18 covers
+       the worst measured switch of 17.9 cycles.
+     - model: fhledger's worst-case and random streams and the engine
+       accounting tests in model-test, seen to fail on an overdrawn ledger
+       (N = 900); top-level traces worst_r34 and worst_mixed at the slow
+       corner with the first-decode and retry-cutoff assertions (CI, 100
+       codewords; tb-long, 800); `make tb-plant-ledger` shows the
+       assertions failing with N planted at 863 cycles. Removing J alone
+       changes no grant on these streams (the plant is equivalent there), so
+       no trace shows a missing J charge
+   * - R21
+     - A code identifier mismatch between the branches was resolved by
+       arrival order: the copy announced first decided the code. The order in
+       which the two descriptors cross into clk_dec moves with the
+       synchronizers' phase, so the model cannot reproduce it, and a
+       front-end with a stuck identifier that arrives first hides every good
+       copy of the other code.
+     - high
+     - On a mismatch the first decode uses the timeline reference branch's
+       copy (A whenever present) with its own code, the only retry is copy B
+       with its own code, never the summed LLRs, and the status carries the
+       code-mismatch flag (specification 8.3, 8.4 and 8.15).
+     - scheduler model tests and the scheduler bench's mismatch cases with
+       both arrival orders; top-level traces code_switch and
+       wrong_identifier (A, then B, naming the other code over windows in
+       which A drops out so that B carries the timeline), compared bit for
+       bit with the model in CI
+   * - R22
+     - The stall-cover check named only the new code. Two jobs of different
+       codes share the engine, so a rate-5/6 stall must be covered by a
+       rate-3/4 phase of 14 cycles; a rate-5/6 order with a skew of 8 or more
+       would lose about 170 cycles per codeword on an alternating stream.
+     - medium
+     - tools/gen_code.py checks every stall of both codes against the
+       shortest phase of either (rate 5/6: 10 to 12, rate 3/4: 10 to 12,
+       against 14).
+     - the generator's check in model-test, seen to refuse a stall of 15 and
+       a 4-cycle (tests/cases/code/bad_codes.py); the decoder smoke bench's
+       mixed streams, which count no uncovered stall at the limit; trace
+       worst_mixed
+   * - R23
+     - An edge-sign layout of 4 contexts x 6 layers x 16 positions cannot
+       hold a rate-5/6 layer of 20 edges.
+     - medium
+     - The edge signs are addressed by context and edge index within the
+       iteration, 4 x 128 words in the present 3 EBR (specification 7.5.3).
+     - decoder unit bench on both codes, single jobs, mixed pairs in both
+       orders and aborts of each code, bit-exact with the model (325 of 325
+       jobs); decoder smoke streams of both codes
+   * - R24
+     - The three-job fallback does not fit the 16-word check-state RAM:
+       three jobs of six layers need 18 words.
+     - low
+     - The fallback is not needed, because both codes keep every stall within
+       the shortest phase (R22), so two jobs stay in flight and the check
+       state takes 12 of 16 words. Its cost (360 more TRELLIS_DPR16X4, about
+       2,200 LUT4, or EBR) is stated in specification 7.6.5.
+     - not built; the decoder's utilization in runs/ooc/decoder shows the
+       two-job check state

@@ -57,7 +57,8 @@ Codeword period T                     11.52 µs         288 / 25 Msym/s
 Codeword rate                         86,806 /s        1 / T
 Information bits, rate 5/6            1,920            20 block columns of 96
 Payload rate, rate 5/6                166.7 Mb/s       1,920 / T
-Information bits, rate 3/4            1,728            18 block columns of 96 (provisional)
+Information bits, rate 3/4            1,728            18 block columns of 96
+Payload rate, rate 3/4                150.0 Mb/s       1,728 / T
 Output latency                        120 µs           10.42 T, fixed by the customer
 Decode cutoff                         118 µs           output latency less 2 µs
 Soft-bit bank depth                   21 codewords     21 x 24 = 504 words of a 512-word EBR
@@ -137,8 +138,8 @@ of 0xFF, no reflection and no final XOR. The payload CRC-16 uses the polynomial
 0x1021, an initial value of 0xFFFF, no reflection and no final XOR. Both are
 computed MSB first over the bytes in link order.
 
-Code identifier 0 is the rate-5/6 code. Identifier 1 is reserved for the
-rate-3/4 code, and a frame with any other identifier is discarded.
+Code identifier 0 is the rate-5/6 code and identifier 1 the rate-3/4 code
+(section 7.1). A frame with any other identifier is discarded.
 
 3.4 Symbol format
 -----------------
@@ -1017,8 +1018,11 @@ Offset beta                     --       1
 7.3 Algorithm
 -------------
 
-The decoder runs layered offset min-sum, one row block per layer, layers in the
-order 0, 1, 2, 3, and within a layer the block columns in ascending order. The
+The decoder runs layered offset min-sum, one row block per layer, layers in
+ascending order (0 to 3 for rate 5/6, 0 to 5 for rate 3/4). Within a layer the
+engine reads the block columns in its own order (section 7.5.4), which changes
+no result, because every R' below depends on the set of the row's inputs and
+every Q' on its own column only. The
 posterior of every bit starts at its channel LLR and every check message starts
 at zero. For each layer and each check i of the layer, with the row's columns
 c_1 to c_d in ascending order, the update is the following.
@@ -1038,7 +1042,7 @@ The hard decision of a posterior is 1 when it is negative.
 7.4 Stopping rule
 -----------------
 
-An iteration is one pass over all four layers. A decode stops after iteration
+An iteration is one pass over every layer of the job's code, four for rate 5/6 and six for rate 3/4. A decode stops after iteration
 k, as converged, when during that iteration every check's inputs Q_j (as
 read, before the update) were all non-zero with hard decisions of even parity,
 and no update changed the hard decision of a posterior. A zero posterior is
@@ -3468,7 +3472,7 @@ done_aborted           out    1     stopped by abort
 done_iterations        out    4     iterations run
 hd_valid               out    1     hard decisions of one information column
 hd_tag                 out    8
-hd_column              out    5     0 to 19
+hd_column              out    5     0 to 19 (rate 5/6), 0 to 17 (rate 3/4)
 hd_bits                out    96    bit j is position j of the column
 =====================  =====  ====  ==================================================
 
