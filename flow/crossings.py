@@ -173,6 +173,11 @@ def check_memories(args, problems):
             read_clock = clock_name(placed.pin_net(name, "CLKB") or "unconnected")
             if write_clock == read_clock:
                 continue
+
+            # A ROM that Yosys maps to one port has its other clock unconnected,
+            # so it has no second clock to cross into.
+            if "unconnected" in (write_clock, read_clock):
+                continue
             match = EBR_CELL.match(name)
             memory = match.group(1) if match else name
             memories[memory][("EBR", write_clock, read_clock)] = (ebr_array, f"{name} array")
