@@ -118,7 +118,25 @@ def area_reset(lines):
     return chosen
 
 
-AREAS = {"": None, "reset": area_reset}
+# The other areas hold every line whose code, outside its string literals,
+# names one of a few identifiers.
+def area_naming(pattern):
+    expression = re.compile(pattern)
+
+    def area(lines):
+        return {number for number, text in enumerate(lines, start=1)
+                if expression.search(re.sub(r'"[^"]*"', '""', text.split("//")[0]))}
+    return area
+
+
+AREAS = {
+    "": None,
+    "reset": area_reset,
+    "ledger": area_naming(r"\b(CYCLES_PER_PERIOD|JOB_SWITCH_CYCLES|ITERATION_CYCLES|iteration_cycles|GRANTS|grant|cycles)\b"),
+    "mismatch": area_naming(r"\b\w*mismatch\b|\bother_code\b"),
+    "code": area_naming(r"\b(rate_34|code_columns|code_shift|frame_code|CODE_R34)\b"),
+    "rate_34": area_naming(r"\bcode_r34_pkg\b"),
+}
 
 # Each target names the check that must catch a fault planted in it, and
 # optionally the area of the file that its lines are drawn from.
@@ -133,13 +151,20 @@ TARGETS = [
     ("rtl/link/link_trainer.sv", RTL_OPERATORS, "make -s rx-unit", ""),
     ("rtl/hyperram/capture_writer.sv", RTL_OPERATORS, "make -s hram-unit", ""),
     ("rtl/capture/capture_stage.sv", RTL_OPERATORS, "make -s capture-unit", ""),
+    ("rtl/decoder/decoder_code_store.sv", RTL_OPERATORS, "make -s decoder-unit", "rate_34"),
+    ("rtl/sched/scheduler.sv", RTL_OPERATORS, "make -s sched-test", "ledger"),
+    ("rtl/sched/scheduler.sv", RTL_OPERATORS, "make -s sched-test", "mismatch"),
+    ("rtl/rank/branch_rank.sv", RTL_OPERATORS, "make -s rx-unit", "code"),
 ]
 
-FIELDS = ["id", "file", "line", "operator", "original", "mutated", "check", "status", "area"]
+FIELDS = ["id", "file", "line", "operator", "original", "mutated", "check", "status", "area", "replaces", "ci"]
 
 # A row is live, equivalent (its fault cannot change an output) or invalid
-# (its mutated tree does not build or lint). Only live rows count.
+# (its mutated tree does not build or lint). Only live rows count. Each
+# equivalent or invalid row is replaced by a later row that names it in
+# "replaces", and "ci" marks the rows that make mutants plants.
 COUNTED = "live"
+RETIRED = ("equivalent", "invalid")
 
 
 def code_part(line):
@@ -168,37 +193,64 @@ def read_table(path):
     with open(path, newline="") as handle:
         rows = list(csv.DictReader(handle))
     for row in rows:
-        row["area"] = row.get("area") or ""
+        for field in ("area", "replaces", "ci"):
+            row[field] = row.get(field) or ""
     return rows
+
+
+def write_table(path, rows):
+    with open(path, "w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=FIELDS)
+        writer.writeheader()
+        writer.writerows(rows)
+
+
+def target_name(path, area):
+    return f"{path}:{area}" if area else path
+
+
+def at_target(row, path, area):
+    return row["file"] == path and row["area"] == area
+
+
+# equivalent and invalid rows that no later row replaces yet
+def unreplaced(rows):
+    replaced = {row["replaces"] for row in rows if row["replaces"]}
+    return [row for row in rows if row["status"] in RETIRED and row["id"] not in replaced]
 
 
 def draw(args):
     rows = read_table(args.table) if os.path.exists(args.table) else []
     taken = {(row["file"], row["original"], row["operator"]) for row in rows}
     generator = random.Random(args.seed + len(rows))
-    next_id = len(rows) + 1
+    open_rows = unreplaced(rows)
     for path, operators, check, area in TARGETS:
-        name = f"{path}:{area}" if area else path
+        name = target_name(path, area)
         if args.target and not re.search(args.target, name):
             continue
-        live = [row for row in rows
-                if row["file"] == path and row["area"] == area and row["status"] == COUNTED]
-        if live and not args.extra:
-            continue
-        pool = [c for c in candidates(path, operators, area) if (path, c[2], c[1]) not in taken]
-        if not pool:
-            raise SystemExit(f"mutants: no candidate line in {name}")
-        number, operator, original, mutated = generator.choice(pool)
-        rows.append({"id": f"M{next_id}", "file": path, "line": str(number), "operator": operator,
-                     "original": original, "mutated": mutated, "check": check, "status": "live",
-                     "area": area})
-        taken.add((path, original, operator))
-        next_id += 1
-        print(f"mutants: M{next_id - 1} drawn in {name} line {number} ({operator})")
-    with open(args.table, "w", newline="") as handle:
-        writer = csv.DictWriter(handle, fieldnames=FIELDS)
-        writer.writeheader()
-        writer.writerows(rows)
+
+        # one row for each retired row of the target, one for a target
+        # without a live row, and one more with --extra
+        wanted = [row["id"] for row in open_rows if at_target(row, path, area)]
+        live = [row for row in rows if at_target(row, path, area) and row["status"] == COUNTED]
+        if not live and not wanted:
+            wanted.append("")
+        if args.extra:
+            wanted.append("")
+
+        for replaced in wanted:
+            pool = [c for c in candidates(path, operators, area) if (path, c[2], c[1]) not in taken]
+            if not pool:
+                raise SystemExit(f"mutants: no candidate line left in {name}")
+            number, operator, original, mutated = generator.choice(pool)
+            row_id = f"M{len(rows) + 1}"
+            rows.append({"id": row_id, "file": path, "line": str(number), "operator": operator,
+                         "original": original, "mutated": mutated, "check": check, "status": "live",
+                         "area": area, "replaces": replaced, "ci": args.ci})
+            taken.add((path, original, operator))
+            note = f", replaces {replaced}" if replaced else ""
+            print(f"mutants: {row_id} drawn in {name} line {number} ({operator}{note})")
+    write_table(args.table, rows)
     print(f"mutants: {len(rows)} rows in {args.table}")
 
 
@@ -372,13 +424,17 @@ def run(args):
     started = time.time()
     failures = []
 
-    # every target needs a live row
+    # every target needs a live row, and every retired row a replacement
     for path, _, _, area in TARGETS:
-        if not any(row["file"] == path and row["area"] == area and row["status"] == COUNTED for row in rows):
-            name = f"{path}:{area}" if area else path
-            failures.append(f"{name} has no live row; draw one with tools/mutants.py redraw")
+        if not any(at_target(row, path, area) and row["status"] == COUNTED for row in rows):
+            failures.append(f"{target_name(path, area)} has no live row; draw one with tools/mutants.py redraw")
+    for row in unreplaced(rows):
+        failures.append(f"{row['id']} is {row['status']} and no row replaces it; draw one with tools/mutants.py draw")
 
-    chosen = [row for row in rows if args.all or row["status"] == COUNTED]
+    if args.all:
+        chosen = rows
+    else:
+        chosen = [row for row in rows if row["status"] == COUNTED and (args.live or row["ci"] == "yes")]
     if args.rows:
         chosen = [row for row in chosen if re.fullmatch(args.rows, row["id"])]
 
@@ -456,8 +512,8 @@ def run(args):
     return 0 if not failures else 1
 
 
-# Rows that the last run found invalid are marked so, and each target left
-# without a live row gets a new draw.
+# Rows that the last run found invalid are marked so, and each of them, like
+# each target left without a live row, gets a new draw.
 def redraw(args):
     results_path = os.path.join(args.workdir, "results.csv")
     if not os.path.exists(results_path):
@@ -469,10 +525,7 @@ def redraw(args):
         if row["id"] in invalid and row["status"] != "invalid":
             row["status"] = "invalid"
             print(f"mutants: {row['id']} marked invalid")
-    with open(args.table, "w", newline="") as handle:
-        writer = csv.DictWriter(handle, fieldnames=FIELDS)
-        writer.writeheader()
-        writer.writerows(rows)
+    write_table(args.table, rows)
     args.extra = False
     draw(args)
 
@@ -489,8 +542,11 @@ def main():
     parser.add_argument("--limit", type=int, default=900, help="seconds for each step of a row")
     parser.add_argument("--jobs", type=int, default=2, help="rows run side by side")
     parser.add_argument("--all", action="store_true", help="run equivalent and invalid rows too")
+    parser.add_argument("--live", action="store_true", help="run every live row, not only those marked for CI")
+    parser.add_argument("--outside-ci", action="store_true", help="draw rows that make mutants leaves out")
     parser.add_argument("--rows", default=None, help="run only the rows whose id matches this expression")
     args = parser.parse_args()
+    args.ci = "no" if args.outside_ci else "yes"
     if args.command == "draw":
         draw(args)
         return 0
