@@ -4473,7 +4473,17 @@ the order in which the observation interleaves them changes no decision
 (unit test scheduler_decisions_ignore_arrival_order). Observed times are
 used only for the partitions below.
 
-A domain reset is placed at the time of its reset line. Around a reset of
+A domain reset is placed at the time of its reset line, except a reset of
+clk_dec, which takes effect at its first reset cycle. The reset line gives
+the end of the RESET_REQUEST write, when CS_N rises 48 ns after the last
+rising SCLK. The first reset cycle follows that SCLK edge by six clk_sys
+edges through the QSPI target, the register file and the request register,
+and four clk_dec edges through reset_sync (section 12.3.1), so it lies 47 to
+72 ns after the reset line. From that cycle until
+the release, more than 1 µs after the line, the scheduler and the decoder
+pop, announce and finish nothing. The model therefore places a clk_dec
+reset 200 ns after its reset line, and every observed time then falls on
+the same side of it as of the first reset cycle. Around a reset of
 clk_dec or clk_sys, section 12.4 allows more than one outcome, depending on
 the reset's phase against the traffic. The model then uses the observed
 times below to decide which of those outcomes applies, and never takes an
@@ -5194,7 +5204,7 @@ irq_resets          each domain reset in mid-traffic with the interrupt     R6  
 dec_copies          a clk_dec reset after branch A's copy of codeword 21    R6        tb-short
                     is popped and before branch B's, the timeline
                     restarted on B's copy
-dec_announce        a clk_dec reset first sampled two cycles after the      R6        tb-long
+dec_announce        a clk_dec reset first sampled two cycles after the      R6        tb-short
                     announcement of codeword 21 (section 8.20)
 every CI trace      irq_n against the interrupt sources, mask and clear,    --        tb-short
                     served by the host between the trace actions
@@ -5316,16 +5326,16 @@ the model gives no capture line for any earlier codeword.
 
 The dec_announce trace (run with +announce_reset) places a clk_dec reset
 from the observed announcement of codeword 21 and the observed delay from
-the end of the RESET_REQUEST write to the first reset cycle (54 ns), so that
-the scheduler first samples the reset two clk_dec cycles after the
-announcement. The first status was once written three edges after the
-announcement, so this reset would have left the frame with the status of
-the codeword 16 sequence numbers earlier. The check fails if no clk_dec
-reset falls one or two cycles after a data announcement, so a timing change
-in the scheduler or the reset path shows as a missing case. The model
-takes a clk_dec reset at the end of the RESET_REQUEST write, which lies 27
-ns before this announcement, so its comparison fails on this trace, and the
-trace runs in tb-long until the model takes the first reset cycle.
+the end of the RESET_REQUEST write to the first reset cycle (64 ns at the
+66.67 MHz clk_dec), so that the scheduler first samples the reset two
+clk_dec cycles after the announcement. The first status was once written
+three edges after the announcement, so this reset would have left the frame
+with the status of the codeword 16 sequence numbers earlier. The check fails
+if no clk_dec reset falls one or two cycles after a data announcement, so a
+timing change in the scheduler or the reset path shows as a missing case.
+The end of the write lies 34 ns before this announcement, so the model
+places the reset after its first reset cycle (section 16.2) and compares
+the frame of codeword 21 with its rule.
 
 The irq_resets trace (run with +irq_at_reset) serves the interrupt just
 ahead of each reset request and in the first access after each release,

@@ -225,6 +225,12 @@ constexpr int64_t kReadyBoundNs = 5000;
 constexpr int64_t kTrailingEmpties = 64;
 constexpr int64_t kTrailingMost = 4096;
 
+// A clk_dec reset is placed this long after its reset line, past its first
+// reset cycle (47 to 72 ns after the line) and well before its release (more
+// than 1 us after it), so that every observed pop, announcement and done falls
+// on the same side of both.
+constexpr int64_t kDecResetAfterLineNs = 200;
+
 // Nominal times of a standalone run
 constexpr int64_t kPushNs = 300;
 constexpr int64_t kBothKnownNs = 500;
@@ -275,7 +281,7 @@ EventPlan plan_events(const Trace& trace, const std::vector<DomainReset>& resets
             plan.loss[b].push_back({t, t + kResetHoldNs + 2 * kPeriodNs});
             plan.exposure[b].push_back({t, t + kResetHoldNs});
         } else if (reset.domain == "dec") {
-            plan.dec_resets.push_back(t);
+            plan.dec_resets.push_back(t + kDecResetAfterLineNs);
         } else if (reset.domain == "sys") {
             // The clock monitors restart with clk_sys and hold both receive
             // domains in reset until 256 clean edges, so both offsets drop.

@@ -345,6 +345,38 @@ reset moves off the window between the two copies, which is 0.8 µs wide.
 dec_announce and dec_copies simulate 1.28 ms each, the readout included, in
 7 to 9 s alone. With TB_JOBS=4 on four cores the 17 CI traces took 73 s.
 
+### Model placed after the first reset cycle
+
+With clk_dec at 66.67 MHz the first reset cycle of cw20+14380 fell in the
+cycle of 41021's announcement, 768 cycles after 41020's, and the case was
+missing. The setting moved by 30 ns (cw20+14410) puts it 2 cycles after
+41021's announcement. The write now ends at 286,216 ns, 34 ns before the
+announcement at 286,250 ns, and the first reset cycle is at 286,280 ns,
+64 ns after the write.
+
+The model places a clk_dec reset 200 ns after its reset line
+(specification 16.2). The first reset cycle lies 47 to 72 ns after the line
+by the reset path, and the scheduler pops, announces and finishes nothing
+until the release more than 1 µs after the line, so every observed time is
+on the same side of both. The observation of the new setting was compared
+with the model before and after the change.
+
+| Model | fhmodel | fhcompare |
+|---|---|---|
+| reset at the reset line | codeword 41021 restarts the scheduler after the clk_dec reset at 286216 ns, but it is not the first present copy ... | 421 passed, 2 failed (unexpected frame 41021) |
+| reset 200 ns after the line | no error | 422 passed, 0 failed |
+
+The testbench of this tree still writes descriptor lines without the code
+field, which the model refuses, so these runs used a testbench built
+outside the tree from this tree merged with commit 8e1c11c, which adds the
+field (the one conflict, in tb/top/checks.cpp, taken from this tree).
+dec_announce took 7 s alone and passed every check, so it moves to the CI
+list.
+
+    echo dec_announce > build/one.txt
+    TB_JOBS=1 make tb-short TB_CI_LIST=build/one.txt TB_BIN=<merged testbench>
+    make model-test
+
 ## 7. Not run or not shown
 
 No link frame is placed in the first cycle after a receive-domain reset,
