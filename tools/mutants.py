@@ -530,9 +530,62 @@ def redraw(args):
     draw(args)
 
 
+# ----------------------------------------------------------------------------
+# netlist of a row against the unmodified tree
+# ----------------------------------------------------------------------------
+# Both trees are elaborated and optimized by the same Yosys script, with the
+# internal names hidden, so an identical netlist shows that the fault cannot
+# change any output of the module.
+def netlist_text(tree, top, log, limit):
+    with open(os.path.join(tree, "rtl", "files.f")) as handle:
+        files = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
+    output = os.path.join(tree, "build", f"{top}_netlist.v")
+    script = (f"read_slang {' '.join(files)} --top {top}; proc; opt -full; opt_clean -purge; "
+              f"rename -hide; write_verilog -noattr {output}")
+    os.makedirs(os.path.dirname(output), exist_ok=True)
+    status = step(f"yosys -q -p '{script}'", tree, log, limit)
+    if status != 0 or not os.path.exists(output):
+        return None
+    with open(output) as handle:
+        return handle.read()
+
+
+def netlist(args):
+    rows = [row for row in read_table(args.table) if re.fullmatch(args.rows or "", row["id"])]
+    if not rows:
+        raise SystemExit("mutants: no row matches --rows")
+    baseline = os.path.abspath(os.path.join(args.workdir, "netlist_baseline"))
+    copy_tree(baseline)
+    with open(os.path.join(baseline, "netlist.log"), "w") as log:
+        reference = netlist_text(baseline, args.top, log, args.limit)
+    if reference is None:
+        print(f"mutants: the unmodified tree's {args.top} netlist failed, see {baseline}/netlist.log")
+        return 1
+    failed = 0
+    for row in rows:
+        tree = os.path.abspath(os.path.join(args.workdir, f"netlist_{row['id']}"))
+        copy_tree(tree)
+        problem = plant(row, tree)
+        text = None
+        if not problem:
+            with open(os.path.join(tree, "netlist.log"), "w") as log:
+                text = netlist_text(tree, args.top, log, args.limit)
+            if text is None:
+                problem = f"synthesis failed, see {tree}/netlist.log"
+        if problem:
+            print(f"{row['id']}: {problem}")
+            failed += 1
+        elif text == reference:
+            print(f"{row['id']}: {args.top} netlist identical to the unmodified tree's")
+        else:
+            print(f"{row['id']}: {args.top} netlist differs from the unmodified tree's")
+            failed += 1
+    return 1 if failed else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("command", choices=["draw", "run", "redraw"])
+    parser.add_argument("command", choices=["draw", "run", "redraw", "netlist"])
     parser.add_argument("--table", default="tests/mutants/table.csv")
     parser.add_argument("--seed", type=int, default=2026)
     parser.add_argument("--extra", action="store_true", help="draw one more row per target")
@@ -544,6 +597,7 @@ def main():
     parser.add_argument("--all", action="store_true", help="run equivalent and invalid rows too")
     parser.add_argument("--live", action="store_true", help="run every live row, not only those marked for CI")
     parser.add_argument("--outside-ci", action="store_true", help="draw rows that make mutants leaves out")
+    parser.add_argument("--top", default=None, help="netlist: the module whose netlist is compared")
     parser.add_argument("--rows", default=None, help="run only the rows whose id matches this expression")
     args = parser.parse_args()
     args.ci = "no" if args.outside_ci else "yes"
@@ -553,6 +607,10 @@ def main():
     if args.command == "redraw":
         redraw(args)
         return 0
+    if args.command == "netlist":
+        if not args.top:
+            raise SystemExit("mutants: netlist needs --top")
+        return netlist(args)
     return run(args)
 
 
