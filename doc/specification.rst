@@ -5400,11 +5400,18 @@ host-unit
 gate-smoke-all       runs clean, resets and fading on the synthesized netlist
                      and the RTL and compares them
 four-state           runs the whole image four-state in Icarus for 60 µs
-mutants              plants each live row of tests/mutants/table.csv in a copy
-                     of the tree; a row counts as caught only when the copy
-                     lints and builds and its check then fails, and a row that
-                     does not lint or build fails the run as invalid
+mutants              plants each live row of tests/mutants/table.csv that is
+                     marked for CI in a copy of the tree; a row counts as
+                     caught only when the copy lints and builds and its check
+                     then fails, and a row that does not lint or build fails
+                     the run as invalid; the run also fails when a target has
+                     no live row or an equivalent or invalid row has no
+                     replacement
 ===================  ==========================================================
+
+The planted-fault table, its targets and the outcome of the last full run
+(`tools/mutants.py run --all`) are given in tests/mutants/README.md. Rows
+outside the CI set are planted by `tools/mutants.py run --live`.
 
 A single trace can be run as follows, with its results in the folder given.
 
