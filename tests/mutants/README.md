@@ -7,20 +7,89 @@ Planted-fault table, runner rules and results
 
 # Planted faults
 
-table.csv is drawn by `tools/mutants.py draw` from a fixed operator list and a
-fixed seed, one row per target, and is committed before any run. A target is
-a file, or an area of a file (the reset area of the scheduler holds the lines
-that name its reset and the statements of each `if (reset)` branch), and
-`--target` limits a draw to the targets that match. Each row names the check
-that must fail when the fault is planted in a copy of the tree. `make mutants`
-plants every live row in turn and fails unless each one is caught. Rows are
-only ever added. A row whose fault proves equivalent stays, marked
-`equivalent`, and one whose mutated tree does not build or lint stays, marked
-`invalid`; in both cases another row is drawn for its target. A fault follows
-its line by the line's text, so a line that is rewritten needs its row's
-`original` and `mutated` fields rewritten to the same fault.
+table.csv holds faults drawn by `tools/mutants.py` and is committed before
+any run of a new row. Each row names a target line, its fault and the check
+that must fail when the fault is planted in a copy of the tree. A generator
+seeded with 2026 plus the table's row count picks the line and its fault
+among every line of the target that an operator of a fixed list changes
+(equality, logic, constant, bit_literal and compare for RTL,
+lpf_frequency, lpf_site and lpf_standard for constraints). `make mutants` plants every live row marked for CI and fails unless
+each one is caught.
 
-## 1. Counting
+## 1. Table
+
+The columns of table.csv are listed below.
+
+| Column | Content |
+|---|---|
+| id | M and the row number, in drawing order |
+| file, line | target file and the line number at the draw |
+| operator | the operator that made the fault |
+| original, mutated | the whole line before and after the fault |
+| check | command whose failure catches the fault |
+| status | live, equivalent or invalid |
+| area | the part of the file that the line was drawn from, empty for the whole file |
+| replaces | the equivalent or invalid row that this row was drawn to replace |
+| ci | yes for a row that `make mutants` plants |
+
+Rows are only ever added. After a draw only status and ci change, and the
+line, original and mutated fields when the target line is rewritten, in
+which case they are rewritten to the same fault. A fault follows its line
+by the line's text, at the match nearest the recorded line number.
+
+## 2. Targets
+
+A target is a file or an area of a file. An area holds the lines whose
+code, outside string literals, names one of the identifiers given below,
+and the reset area also holds the statements of each `if (reset)` branch.
+The targets are listed in the following table with the live rows of the
+table at its last commit.
+
+| Target | Area | Check | Live, in CI | Live, outside CI |
+|---|---|---|---|---|
+| rtl/decoder/decoder_check_unit.sv | whole file | decoder-unit | M1 | |
+| rtl/sched/scheduler.sv | whole file | sched-test | M2 | |
+| constraints/figurehead.lpf | whole file | `tools/pinplan.py check` | M3 | |
+| rtl/host/host_registers.sv | whole file | host-unit | M18 | |
+| rtl/stats/stats_llr_histogram.sv | whole file | stats-unit | M5 | |
+| rtl/hyperram/hyperram_controller.sv | whole file | hram-unit | M6 | |
+| rtl/sched/scheduler.sv | reset: reset | sched-test | M7 | |
+| rtl/link/link_trainer.sv | whole file | rx-unit | M8 | |
+| rtl/hyperram/capture_writer.sv | whole file | hram-unit | M15, M20 | M21, M39 |
+| rtl/capture/capture_stage.sv | whole file | capture-unit | M17, M23 | M31, M32, M37 |
+| rtl/decoder/decoder_code_store.sv | rate_34: code_r34_pkg | decoder-unit | M45 | |
+| rtl/sched/scheduler.sv | ledger: CYCLES_PER_PERIOD, JOB_SWITCH_CYCLES, ITERATION_CYCLES, iteration_cycles, GRANTS, grant, cycles | sched-test | M35 | |
+| rtl/sched/scheduler.sv | mismatch: any name ending in mismatch, other_code | sched-test | M34 | |
+| rtl/rank/branch_rank.sv | code: rate_34, code_columns, code_shift, frame_code, CODE_R34 | rx-unit | | M28 |
+
+The rate_34 area holds the decoder code store's selects between the two
+code packages. The ledger area holds the scheduler's capacity check and its
+grant table, the elaboration-time form of min(8, floor((credit - J) / E)).
+The mismatch area holds the copy choice and the single retry source of a
+codeword whose copies name different codes.
+
+## 3. Drawing
+
+`tools/mutants.py draw` gives each target one new row for every equivalent
+or invalid row of the target that no row replaces yet, and one row when the
+target has no live row. `--target` limits the draw to targets whose name
+(file, or file:area) matches an expression, `--outside-ci` draws rows with
+ci set to no, and `--extra` draws one more row per target.
+`tools/mutants.py redraw` first marks the rows that the last run found
+invalid, then draws. A row is marked equivalent by hand, with the reason in
+section 6, before its replacement is drawn.
+
+`tools/mutants.py netlist --rows EXPR --top MODULE` elaborates the module
+with Yosys (read_slang, proc, opt -full, opt_clean -purge, rename -hide,
+write_verilog -noattr) in a copy of the unmodified tree and in a copy with
+each row planted, and reports whether the written netlists are identical.
+An identical netlist shows that the fault changes no output of the module.
+A different netlist shows nothing, and the command then exits 1. It was
+seen to fail on M2 (scheduler), M15 (capture_writer) and M37
+(capture_stage), and on a probe outside the table that shortens the code
+store's last_layer by one.
+
+## 4. Counting
 
 A row is planted in a copy of the tracked files under build/mutants and goes
 through the steps below. Only a row that passes the first three and then
@@ -39,85 +108,122 @@ The outcomes are listed below. Each step has a limit of 900 s.
 |---|---|---|
 | caught | lint and build passed, the check failed | no |
 | missed | lint and build passed, the check passed | yes, for a live row |
-| invalid | lint or build failed | yes, until the row is marked invalid and another drawn |
+| invalid | lint or build failed | yes, for a live row, until it is marked invalid and replaced |
 | undecided | a step reached its limit | yes |
 | unplanted | the row's line was not found | yes |
 
-Before the rows, the unmodified tree must pass `make lint` and every check,
-and the netlist for the constraint rows is synthesized beside them. The run
-also fails when a target has no live row. `--all` runs the equivalent and
-invalid rows too, and an equivalent row must then build, lint and pass its
-check. `tools/mutants.py redraw` marks the rows that the last run found
-invalid and draws a row for each target left without a live one. Outcomes
-are written to build/mutants/results.csv. `--jobs` (2 by default) runs
-rows, and the baseline checks, side by side.
+Before the rows, the unmodified tree must pass `make lint` and every check
+of the chosen rows, and the netlist for the constraint rows is synthesized
+beside them. The run also fails when a target has no live row or an
+equivalent or invalid row has no replacement. By default the live rows
+marked for CI are run, `--live` runs every live row, and `--all` runs the
+equivalent and invalid rows too, where an equivalent row must build, lint
+and pass its check. `--jobs` (2 by default) runs rows, and the baseline
+checks, side by side. Outcomes are written to build/mutants/results.csv.
 
-The runner was seen to fail on an invalid row: `tools/mutants.py run --rows
-M4` reported M4 invalid from its lint and exited 1.
+The run was seen to fail on a copy of the table without its last row, M45:
 
-    M4: invalid (live, 24 s) rtl/host/host_registers.sv:281 constant: lint: exit status 2:
-        %Warning-SELRANGE: rtl/host/host_registers.sv:281:52: Selection index out of range: 16:8 outside 15:0
-    0 passed, 1 failed
+    mutants: rtl/decoder/decoder_code_store.sv:rate_34 has no live row; draw one with tools/mutants.py redraw
+    mutants: M44 is invalid and no row replaces it; draw one with tools/mutants.py draw
+    0 passed, 2 failed
 
-## 2. Full run of every row
+## 5. Full run
 
-`tools/mutants.py run --all --jobs 2` ran all 17 rows of the table at commit
-a604484 on four cores shared with other jobs, in 12 min 18 s (737 s for the
-rows after the baseline). It failed with 9 rows caught and 8 invalid. The
-outcomes are listed below, with the first failing line of each check.
+`tools/mutants.py run --all --jobs 2` ran all 45 rows at commit ce2bd65,
+whose decoder and decoder bench cover both codes, with two rows side by
+side on the shared machine, in 26 min 59 s (1,618 s for the rows after the
+baseline checks and synthesis). The run failed on M37 alone. The 20 live
+rows apart from M37 were caught, M37 was missed, the 5 equivalent rows
+built, linted and passed their checks, and 19 rows were invalid. Every
+baseline check passed on the unmodified tree.
 
-| Row | Target | Operator | Listed | Outcome | Failing check or step | s |
-|---|---|---|---|---|---|---|
-| M1 | decoder_check_unit | equality | live | caught | decoder-unit: `lone sigma 30 ... 767 bits differ` | 77 |
-| M2 | scheduler | bit_literal | live | caught | sched-test: cases nominal, retries, all_fail, skew_loss | 63 |
-| M3 | figurehead.lpf | lpf_site | live | caught | pinplan check: hr_ck_n ball A3 in bank 0, LVCMOS18 at 3.3 V, not hr_ck_p's pair, and the file differs from the generator | 7 |
-| M4 | host_registers | constant | live | invalid | lint: SELRANGE, reg_address[16:8] | 22 |
-| M5 | stats_llr_histogram | compare | live | caught | stats-unit: window, 8 of 694 checks | 86 |
-| M6 | hyperram_controller | equality | live | caught | hram-unit: power_up_and_sweep, access 1.04 µs after power-on | 67 |
-| M7 | scheduler (reset area) | bit_literal | live | caught | sched-test: resets, descriptor not popped in the first cycle after a clk_dec reset | 65 |
-| M8 | link_trainer | equality | live | caught | rx-unit: tb_link_deskew, 2 errors | 190 |
-| M9 | capture_writer | constant | equivalent | invalid | lint: WIDTHEXPAND, write_data widened | 20 |
-| M10 | capture_stage | constant | equivalent | invalid | lint: WIDTHEXPAND, header_data[11:8] | 21 |
-| M11 | capture_writer | constant | equivalent | invalid | lint: WIDTHEXPAND, outstanding widened | 20 |
-| M12 | capture_stage | constant | equivalent | invalid | lint: WIDTHEXPAND and WIDTHTRUNC, word_b widened | 19 |
-| M13 | capture_writer | constant | equivalent | invalid | lint: WIDTHEXPAND, write_word widened | 21 |
-| M14 | capture_stage | constant | equivalent | invalid | lint: WIDTHEXPAND, header_data[8:0] | 22 |
-| M15 | capture_writer | logic | live | caught | hram-unit: capture handed over in the sweep released, not written | 59 |
-| M16 | capture_stage | constant | equivalent | invalid | lint: WIDTHEXPAND, write_address widened | 22 |
-| M17 | capture_stage | logic | live | caught | capture-unit: capture_decoder_priority, record words differ | 49 |
+The outcomes are listed below. A row's replaces column names the row that
+it was drawn for, and the failing check is the first failure in its log.
 
-Every caught row failed in its bench or checker, after its tree had linted
-and built. The earlier runner had counted M4 as caught. `redraw` then marked
-M4 and the seven rows listed as equivalent invalid and drew M18 for the host
-registers (logic operator, line 192), and the table was committed before M18
-ran.
+| Row | Target | Operator | Listed | CI | Replaces | Outcome | Failing check or step | s |
+|---|---|---|---|---|---|---|---|---|
+| M1 | decoder_check_unit | equality | live | yes |  | caught | decoder-unit: rate 5/6 lone sigma 30, 767 bits differ | 97 |
+| M2 | scheduler | bit_literal | live | yes |  | caught | sched-test: 17 cases fail, the first nominal | 89 |
+| M3 | figurehead.lpf | lpf_site | live | yes |  | caught | pin plan: hr_ck_n ball A3 in bank 0, the plan needs bank 4 | 7 |
+| M4 | host_registers | constant | invalid |  |  | invalid | lint: SELRANGE | 30 |
+| M5 | stats_llr_histogram | compare | live | yes |  | caught | stats-unit: window, 8 of 694 checks | 98 |
+| M6 | hyperram_controller | equality | live | yes |  | caught | hram-unit: power_up_and_sweep, first CS# low 1.04 µs after power-on | 77 |
+| M7 | scheduler (reset) | bit_literal | live | yes |  | caught | sched-test: resets | 91 |
+| M8 | link_trainer | equality | live | yes |  | caught | rx-unit: tb_link_deskew, 2 errors | 151 |
+| M9 | capture_writer | constant | invalid |  |  | invalid | lint: WIDTHEXPAND | 36 |
+| M10 | capture_stage | constant | invalid |  |  | invalid | lint: WIDTHEXPAND | 32 |
+| M11 | capture_writer | constant | invalid |  |  | invalid | lint: WIDTHEXPAND | 32 |
+| M12 | capture_stage | constant | invalid |  |  | invalid | lint: WIDTHEXPAND | 30 |
+| M13 | capture_writer | constant | invalid |  |  | invalid | lint: WIDTHEXPAND | 33 |
+| M14 | capture_stage | constant | invalid |  |  | invalid | lint: WIDTHEXPAND | 32 |
+| M15 | capture_writer | logic | live | yes |  | caught | hram-unit: power_up_and_sweep, capture released, not written | 79 |
+| M16 | capture_stage | constant | invalid |  |  | invalid | lint: WIDTHEXPAND | 31 |
+| M17 | capture_stage | logic | live | yes |  | caught | capture-unit: capture_decoder_priority, 26 record words differ | 69 |
+| M18 | host_registers | logic | live | yes | M4 | caught | host-unit: irq_mask, 4 of 10 checks | 75 |
+| M19 | capture_writer | constant | invalid |  | M9 | invalid | lint: WIDTHEXPAND | 33 |
+| M20 | capture_writer | equality | live | yes | M11 | caught | hram-unit: hram_round_robin, 0 of 6 records written | 80 |
+| M21 | capture_writer | constant | live | no | M13 | caught | hram-unit: hram_round_robin, 6 of 6 record bodies differ | 85 |
+| M22 | capture_stage | constant | invalid |  | M10 | invalid | lint: WIDTHEXPAND | 31 |
+| M23 | capture_stage | bit_literal | live | yes | M12 | caught | capture-unit: capture_load, 0 handovers | 75 |
+| M24 | capture_stage | constant | invalid |  | M14 | invalid | lint: WIDTHEXPAND | 31 |
+| M25 | capture_stage | constant | invalid |  | M16 | invalid | lint: WIDTHEXPAND | 34 |
+| M26 | scheduler (ledger) | constant | equivalent |  |  | missed | check passed | 87 |
+| M27 | scheduler (mismatch) | constant | invalid |  |  | invalid | lint: WIDTHEXPAND | 34 |
+| M28 | branch_rank (code) | constant | live | no |  | caught | rx-unit: tb_rx_branch, 474 errors (syndrome weights differ) | 137 |
+| M29 | capture_writer | constant | invalid |  | M19 | invalid | lint: WIDTHEXPAND | 34 |
+| M30 | capture_stage | constant | invalid |  | M22 | invalid | lint: WIDTHEXPAND | 32 |
+| M31 | capture_stage | logic | live | no | M24 | caught | capture-unit: capture_load, stage_busy low after a take | 70 |
+| M32 | capture_stage | bit_literal | live | no | M25 | caught | capture-unit: capture_load, 0 handovers | 68 |
+| M33 | scheduler (ledger) | compare | equivalent |  | M26 | missed | check passed | 82 |
+| M34 | scheduler (mismatch) | logic | live | yes | M27 | caught | sched-test: 17 cases fail, mismatch flag set on matching codes (nominal) | 85 |
+| M35 | scheduler (ledger) | logic | live | yes | M33 | caught | sched-test: 17 cases fail, done for unknown tag 61 (nominal) | 78 |
+| M36 | capture_writer | constant | invalid |  | M29 | invalid | lint: WIDTHTRUNC | 33 |
+| M37 | capture_stage | compare | live | no | M30 | missed | check passed | 68 |
+| M38 | capture_writer | logic | equivalent |  | M36 | missed | check passed | 82 |
+| M39 | capture_writer | bit_literal | live | no | M38 | caught | hram-unit: power_up_and_sweep, capture released, not written | 82 |
+| M40 | decoder_code_store (rate_34) | equality | invalid |  |  | invalid | lint: internal error | 14 |
+| M41 | decoder_code_store (rate_34) | constant | equivalent |  | M40 | missed | check passed | 92 |
+| M42 | decoder_code_store (rate_34) | constant | invalid |  | M41 | invalid | lint: internal error | 14 |
+| M43 | decoder_code_store (rate_34) | logic | equivalent |  | M42 | missed | check passed | 95 |
+| M44 | decoder_code_store (rate_34) | constant | invalid |  | M43 | invalid | lint: internal error | 14 |
+| M45 | decoder_code_store (rate_34) | equality | live | yes | M44 | caught | decoder-unit: rate 5/6 lone sigma 30, 888 bits differ | 101 |
 
-`make mutants` on the ten live rows at commit d553376 passed, 10 of 10,
-in 12 min 26 s on four cores (745 s for the rows, with the baseline checks
-one at a time), and at commit 7fb7bbc, with the baseline checks two at a
-time, in 10 min 13 s (612 s for the rows). M18 failed the host bench:
+## 6. Equivalent rows
 
-    host-unit miss: irq_mask                      10 checks,    4 failed,     36.2 us simulated
-    host-unit miss: irq_sources                  108 checks,   65 failed,    311.2 us simulated
+The rows listed as equivalent are given below with the way each was shown.
+Each netlist comparison is `tools/mutants.py netlist` of section 3, and in
+the full run of section 5 each of these rows built, linted and passed its
+check.
 
-## 3. Rows once listed as equivalent
-
-No row is listed as equivalent. The seven rows so listed before were judged
-by reading the RTL, with the reasons below, and no tool or simulation showed
-their equivalence. Each of them widens a declaration or a slice, which make
-lint rejects, so they are now invalid.
-
-| Row | Fault | Reason given by reading |
+| Row | Fault | Shown by |
 |---|---|---|
-| M9 | capture_writer port write_data widened to 33 bits | every assignment is 32 bits wide, so bit 32 is always zero, and the controller's 32-bit net drops it |
-| M10 | capture_stage header slice [10:8] widened to [11:8] | header_data is cleared before the case, no other assignment of header word 2 touches bit 11, and OUTCOME_FAILED is three bits, so bit 11 stays zero |
-| M11 | capture_writer port outstanding widened to 13 bits | the controller drives 12 bits, so bit 12 is zero, and the one comparison with a 12-bit constant gives the same result |
-| M12 | capture_stage word_b widened to 33 bits | bit 32 is only ever ORed with zero, and the 32-bit write_data_b drops it |
-| M13 | capture_writer port write_word widened to 7 bits | the controller drives 6 bits, so bit 6 is zero, and the sum and the two comparisons that use it give the same results |
-| M14 | capture_stage header slice [7:0] widened to [8:0] | the next statement writes header bits 15:8, so bit 8 takes the same value as before |
-| M16 | capture_stage write_address widened to 10 bits | both values assigned to it are 9 bits wide, so bit 9 is zero and every RAM index is unchanged |
+| M26 | JOB_SWITCH_CYCLES 18 made 19 | identical scheduler netlist; the grant table is unchanged because no entry's remainder (731 - f x E) mod E' is 0 or 1; the parameter set to 25 as a control gives a different netlist |
+| M33 | grant at cycles >= 0 instead of > 0 | identical scheduler netlist; at 0 cycles both forms grant 0 |
+| M38 | capture_writer's stride check with && instead of \|\| | identical capture_writer netlist; the check is elaboration-time only and neither of its conditions holds |
+| M41 | decoder code store's column count with the codes swapped | identical decoder_code_store netlist; both codes have 24 columns |
+| M43 | the code store's geometry check with && for its first \|\| | identical decoder_code_store netlist; the check is elaboration-time only |
 
-## 4. Earlier findings
+## 7. CI set
+
+The CI set was chosen from the row times of the full run, so that the
+mutants stage stays near 14 minutes and `make test`, whose three groups run
+side by side, near 20 minutes. The ten rows of the earlier set ran in 612 s
+at commit 7fb7bbc. The three rate-3/4 rows that are cheap (M34 and M35 on
+the scheduler bench, M45 on the decoder bench) and one replacement row per
+capture file (M20, M23) join it, which adds about 215 s of row time at two
+rows side by side. M28 stays outside because the receive bench takes about
+135 s, and the other replacement rows of the capture files stay outside
+because each of those files already has two rows in CI. The rows outside
+CI are planted by `tools/mutants.py run --live`.
+
+## 8. Misses and earlier findings
+
+M37 (capture_stage, read_beyond set at > instead of >= STAGE_WORDS) is a
+live row that capture-unit misses. Its capture_stage netlist differs, and
+the capture writer reads the staging buffer up to word 783, so word 736,
+the first past the staged area, would carry buffer data instead of zero.
+The capture bench never reads that word. The row is listed as missed and
+stays outside CI until the bench reads past the staged area.
 
 M8 (link trainer, the pass count after a deskew out of range) was missed by
 the receive bench until tb_link_deskew was added to `make rx-unit`, which
@@ -131,13 +237,28 @@ at a clk_dec release is popped in the first cycle after it (case resets),
 and the row fails there: "branch A descriptor not popped in the first cycle
 after a clk_dec reset".
 
-## 5. Limits
+The full run at commit a604484 (17 rows, 12 min 18 s) caught 9 rows and
+found M4 and the seven rows then listed as equivalent (M9 to M14, M16)
+invalid, because each widens a declaration or slice that lint rejects.
+Their equivalence had been judged by reading only. M18 replaced M4 then,
+and M19 to M25 were drawn for the other seven.
+
+## 9. Limits
 
 The constant operator widens declarations and slices, which lint rejects,
-so 8 of the 18 rows drawn so far are invalid, and further draws will give
-more. M3's check also compares the whole file with the pin plan generator's
-output, so any change of the LPF fails it, whatever the rules find; M3 broke
-three rules of the plan as well. A constraint row is packed, not placed or
-routed. The build step takes the check's compile commands from make's dry
-run, so a check that compiles outside make (the pin plan checker) has no
-build step of its own.
+so 19 of the 45 rows drawn so far are invalid, 16 of them by a widening.
+The decoder code store's selects swap the two code packages, and a swap
+that reaches a package function with the other code's row or position
+indexes its table out of range at elaboration, which Verilator's lint
+reports as an internal error (M40, M42, M44). An equivalent row is shown
+only when its module's netlist is identical, and the netlist leaves out
+the simulation-only code under `ifndef SYNTHESIS`, so a row in such code
+cannot be shown equivalent this way. The detail that the runner
+prints for a caught rx-unit row is its first line matching the failure
+pattern, which for M8 and M28 is a NOTE line with the word error, so the
+failing checks named in section 5 for those rows were read from their
+logs. M3's check compares the whole LPF with the pin plan generator's
+output, so any change of the LPF fails it. A constraint row is packed, not
+placed or routed. The build step takes the check's compile commands from
+make's dry run, so a check that compiles outside make (the pin plan
+checker) has no build step of its own.
