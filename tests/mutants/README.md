@@ -216,6 +216,11 @@ rows side by side. M28 stays outside because the receive bench takes about
 because each of those files already has two rows in CI. The rows outside
 CI are planted by `tools/mutants.py run --live`.
 
+`make mutants` at commit 510fc1e planted the 15 rows of the CI set and
+caught each of them (15 passed, 0 failed) in 14 min 29 s, with the baseline
+checks and synthesis included, on the shared machine. The simulation and
+implementation groups of `make test` were not run with it.
+
 ## 8. Misses and earlier findings
 
 M37 (capture_stage, read_beyond set at > instead of >= STAGE_WORDS) is a
