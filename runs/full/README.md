@@ -24,3 +24,6 @@ critical path excerpts, a picture of the placement and a short record.
 | run14 | 8e45ced | every clock met on all eight runs; replaced because the four-state fix changed the netlist |
 | run15 | 65a0c74 | element-wise statistics netlist: grade 7 seeds 1 and 4 missed clk_rx_a, release bar not met; not kept |
 | run16 | 91e5d23 | release 1.0: every clock met on all eight runs, the same as run 14 cell for cell |
+| receive_paths | 01d16fd | receive time-base decode in register stages and the trainer's registered enables on release 1.0: grade 8 met on seeds 1 to 4, grade 7 seed 2 missed clk_rx_b (statistics path), floorplan check failed on all eight |
+| io_registers | dc9820a | QSPI and HyperRAM pins in their I/O cells on release 1.0: grade 8 met on seeds 1 to 4, grade 7 missed clk_sys on every seed (statistics flush FIFO read) |
+| run17 | 90d7382 | release 1.1 (both codes, clk_dec 66.67 MHz): grade 8 met on seeds 1 to 4, grade 7 met on seeds 1, 3 and 4, seed 2 missed clk_sys (99.3) |

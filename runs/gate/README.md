@@ -20,6 +20,17 @@ tool, and when a build or run exceeds its time limit (1,800 s per build,
 300 s for the RTL run, 900 s for the netlist run). `GATE_FRAMES=N` stops both
 runs after N frames and skips the readout.
 
+## Release 1.1
+
+`make gate-smoke-all` from a fresh clone of 91aaab3 (the RTL of release 1.1)
+ran the traces clean, resets, fading and code_switch on the synthesized
+netlist against the RTL in 23 minutes on a shared machine: 308 checks
+passed and none failed. code_switch carries both codes, a run of rate 3/4
+and a wrong identifier on B, so the decoder's code-store ROMs, which Yosys
+inferred into block RAM, decode both codes in the netlist simulation. Each
+trace compares every output frame, host access, output pin, IRQ_N change
+and HyperRAM transaction with the RTL run.
+
 ## 1. Set-up
 
 The driver (tb/gate/gate_main.cpp) is compiled with pin_sources.cpp,

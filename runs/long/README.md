@@ -1,5 +1,16 @@
 # Full-length runs
 
+## Release 1.1
+
+`make tb-long` ran from a fresh clone of commit 91aaab3 (the RTL of release
+1.1) in 24 minutes with the CI run, the netlist smoke run and the
+full-size runs on the same machine. The six long traces passed every check
+and matched the model bit for bit; their figures are those of the table
+below, line for line. The seventh trace of that commit's long list,
+dec_announce, failed its case check, because with the merged testbench its
+clk_dec reset fell in the cycle of the announcement instead of two cycles
+after it. Its setting was moved in efe9749, where it passes in the CI list.
+
 ## Both codes
 
 The six traces of tests/cases/long_traces.txt ran on the RTL of commit
