@@ -27,3 +27,4 @@ critical path excerpts, a picture of the placement and a short record.
 | receive_paths | 01d16fd | receive time-base decode in register stages and the trainer's registered enables on release 1.0: grade 8 met on seeds 1 to 4, grade 7 seed 2 missed clk_rx_b (statistics path), floorplan check failed on all eight |
 | io_registers | dc9820a | QSPI and HyperRAM pins in their I/O cells on release 1.0: grade 8 met on seeds 1 to 4, grade 7 missed clk_sys on every seed (statistics flush FIFO read) |
 | run17 | 90d7382 | release 1.1 (both codes, clk_dec 66.67 MHz): grade 8 met on seeds 1 to 4, grade 7 met on seeds 1, 3 and 4, seed 2 missed clk_sys (99.3) |
+| run18_probe | after 1.1 | statistics head register and take path on top of release 1.1: grade 8 met on seeds 1 to 4, grade 7 seed 4 missed clk_sys (95.1) on the register bus; not kept |
