@@ -4988,49 +4988,49 @@ noisy codewords.
 
 The frame error rates below come from the standalone model on Rayleigh traces
 (coherence 2 codewords, noise-estimate error 5 %) of each code, and were
-produced by the FER sweep at commit ec17a04 recorded in runs/fer/ (``make
+produced by the FER sweep at commit 91aaab3 recorded in runs/fer/ (``make
 fer``). Both codes use the same chunk seeds, so at each SNR the two codes see
 the same fading and noise. A frame is in error when its information bits
 differ from the transmitted ones. The columns give the first decode on branch
 A alone, the first decode on the better-ranked branch, the first decode on
-the summed LLRs, and the frame sent after retries. The retry column of this
-sweep was made under the release's iteration ledger with R = 10 and does not
-yet follow the cycle ledger of section 8.15. Undetected counts sent frames
-that claimed success with wrong information bits. Every rate-5/6 entry rests
-on at least 99 errors, the rate-3/4 entries at 38 dB on 44 to 74, and the
-widest 95 % interval reaches 1.34 times its estimate.
+the summed LLRs, and the frame sent after retries under the cycle ledger of
+section 8.15. Undetected counts sent frames that claimed success with wrong
+information bits. Every rate-5/6 entry rests on at least 99 errors, the
+rate-3/4 entries at 38 dB on 44 to 74, and the widest 95 % interval reaches
+1.34 times its estimate.
 
 ======  ==========  ===========  ====================  ====================  ====================  ====================  ==========
 Code    SNR (dB)    Codewords    A alone               Better-ranked         Summed LLRs           Retry policy          Undetected
 ======  ==========  ===========  ====================  ====================  ====================  ====================  ==========
-5/6     18          300,000      9.37e-01              8.78e-01              7.77e-01              8.67e-01              0
-5/6     20          300,000      8.25e-01              6.82e-01              5.38e-01              6.45e-01              0
-5/6     22          300,000      6.70e-01              4.49e-01              3.16e-01              3.89e-01              0
-5/6     24          300,000      5.01e-01              2.54e-01              1.64e-01              1.95e-01              0
-5/6     26          300,000      3.56e-01              1.27e-01              7.62e-02              8.70e-02              0
-5/6     28          300,000      2.43e-01              5.93e-02              3.39e-02              3.70e-02              1
-5/6     30          300,000      1.61e-01              2.66e-02              1.48e-02              1.58e-02              0
-5/6     32          300,000      1.06e-01              1.11e-02              6.03e-03              6.25e-03              0
-5/6     34          300,000      6.72e-02              4.46e-03              2.43e-03              2.51e-03              0
-5/6     36          300,000      4.31e-02              1.86e-03              9.83e-04              1.03e-03              0
+5/6     18          300,000      9.37e-01              8.78e-01              7.77e-01              8.70e-01              0
+5/6     20          300,000      8.25e-01              6.82e-01              5.38e-01              6.51e-01              0
+5/6     22          300,000      6.70e-01              4.49e-01              3.16e-01              3.96e-01              0
+5/6     24          300,000      5.01e-01              2.54e-01              1.64e-01              2.00e-01              0
+5/6     26          300,000      3.56e-01              1.27e-01              7.62e-02              8.93e-02              0
+5/6     28          300,000      2.43e-01              5.93e-02              3.39e-02              3.77e-02              1
+5/6     30          300,000      1.61e-01              2.66e-02              1.48e-02              1.61e-02              0
+5/6     32          300,000      1.06e-01              1.11e-02              6.03e-03              6.32e-03              0
+5/6     34          300,000      6.72e-02              4.46e-03              2.43e-03              2.52e-03              0
+5/6     36          300,000      4.31e-02              1.86e-03              9.83e-04              1.04e-03              0
 5/6     38          300,000      2.68e-02              6.17e-04              3.30e-04              3.57e-04              0
-3/4     18          300,000      8.39e-01              7.06e-01              5.78e-01              6.86e-01              0
-3/4     20          300,000      6.86e-01              4.71e-01              3.46e-01              4.30e-01              0
-3/4     22          300,000      5.20e-01              2.71e-01              1.83e-01              2.25e-01              0
-3/4     24          300,000      3.69e-01              1.39e-01              8.77e-02              1.04e-01              0
-3/4     26          300,000      2.52e-01              6.37e-02              3.82e-02              4.32e-02              0
-3/4     28          300,000      1.68e-01              2.85e-02              1.64e-02              1.81e-02              0
-3/4     30          300,000      1.10e-01              1.24e-02              7.17e-03              7.72e-03              0
-3/4     32          300,000      7.15e-02              5.12e-03              2.88e-03              3.08e-03              0
-3/4     34          300,000      4.53e-02              2.01e-03              1.04e-03              1.09e-03              0
-3/4     36          300,000      2.86e-02              8.77e-04              5.37e-04              5.73e-04              0
-3/4     38          300,000      1.79e-02              2.47e-04              1.47e-04              1.60e-04              0
+3/4     18          300,000      8.39e-01              7.06e-01              5.78e-01              6.96e-01              0
+3/4     20          300,000      6.86e-01              4.71e-01              3.46e-01              4.45e-01              0
+3/4     22          300,000      5.20e-01              2.71e-01              1.83e-01              2.38e-01              0
+3/4     24          300,000      3.69e-01              1.39e-01              8.77e-02              1.11e-01              0
+3/4     26          300,000      2.52e-01              6.37e-02              3.82e-02              4.69e-02              0
+3/4     28          300,000      1.68e-01              2.85e-02              1.64e-02              1.96e-02              0
+3/4     30          300,000      1.10e-01              1.24e-02              7.17e-03              8.25e-03              0
+3/4     32          300,000      7.15e-02              5.12e-03              2.88e-03              3.28e-03              0
+3/4     34          300,000      4.53e-02              2.01e-03              1.04e-03              1.16e-03              0
+3/4     36          300,000      2.86e-02              8.77e-04              5.37e-04              5.90e-04              0
+3/4     38          300,000      1.79e-02              2.47e-04              1.47e-04              1.63e-04              0
 ======  ==========  ===========  ====================  ====================  ====================  ====================  ==========
 
 At every SNR and in every column the rate-3/4 curve lies below the rate-5/6
 curve, which fer_table.py checks and fails on otherwise. At 1 % FER the
-better-ranked branch needs 32.2 dB at rate 5/6 and 30.5 dB at rate 3/4, and
-the summed LLRs 30.9 and 29.2 dB.
+better-ranked branch needs 32.2 dB at rate 5/6 and 30.5 dB at rate 3/4, the
+summed LLRs 30.9 and 29.2 dB, and the frame sent after retries 31.0 and
+29.6 dB.
 
 16.7 Statistics and capture expectation
 ---------------------------------------
