@@ -359,7 +359,7 @@ EventLine codeword_event(const CodewordOutcome& here, const std::vector<DescLine
         return event;
     }
     event.decoded = here.attempts.empty() ? 0 : 1;
-    event.code = here.attempts.empty() ? here.code : here.attempts[0].result.code;
+    event.code = here.attempts.empty() ? here.code : here.attempts[0].code;
     for (int b = 0; b < 2; ++b)
         if (here.present[b] && here.desc[b] >= 0 && descs[size_t(here.desc[b])].code == event.code)
             event.syndrome[b] = descs[size_t(here.desc[b])].syndrome_weight;

@@ -172,7 +172,7 @@ Window WindowPlan::at(int histogram, int64_t time) const {
 
 std::vector<uint32_t> capture_record(const Trace& trace, const Expectation& expect, const CodewordOutcome& here) {
     std::vector<uint32_t> words(size_t(kRecordWords), 0);
-    const int code = here.attempts.empty() ? here.code : here.attempts[0].result.code;
+    const int code = here.attempts.empty() ? here.code : here.attempts[0].code;
     words[0] = 1u << 31 | uint32_t(code & 0xF) << 24 | here.seq;
 
     uint32_t flags = uint32_t(here.present[0]) | uint32_t(here.present[1]) << 1;

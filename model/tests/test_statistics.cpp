@@ -463,7 +463,7 @@ TEST(statistics_event_weights_of_the_first_decode_code) {
     here.desc[1] = 1;
     here.mismatch = true;
     here.attempts.push_back(attempt(kSourceA, false, 8, 100));
-    here.attempts[0].result.code = kRate34;
+    here.attempts[0].code = kRate34;
     std::vector<DescLine> descs(2);
     descs[0].code = kRate34;
     descs[0].syndrome_weight = 520;
@@ -493,4 +493,11 @@ TEST(statistics_capture_record_code_fields) {
     CHECK_EQ((words[2] >> kRecordMismatchBit) & 1, 1u);
     here.mismatch = false;
     CHECK_EQ((capture_record(trace, expect, here)[2] >> kRecordMismatchBit) & 1, 0u);
+
+    // CODE_ID is the first decode's code, taken from the attempt, not from
+    // the decoder's result or the code of the frame sent
+    here.attempts.push_back(attempt(kSourceA, false, 8, 100));
+    here.attempts[0].code = kRate34;
+    here.code = kRate56;
+    CHECK_EQ((capture_record(trace, expect, here)[0] >> 24) & 0xF, 1u);
 }
