@@ -81,3 +81,20 @@ and the two-code ranking takes about 6,200 LUT4 against the 3,600 estimate.
 nextpnr's hold check takes the global clock skew as zero. Only seed 1 of
 each grade gives the budgets' detailed tables; the other seeds give the
 margins in budgets.md's summary.
+
+## clk_dec before and after
+
+The one rule of specification 7.6 moved clk_dec from 75 to 66.67 MHz. The
+cycles that a period keeps for retries after a first decode at its limit
+are N - 2J - 8E with J = 18, and the frame error rates are the retry
+policy's 1 % points from the model's sweeps (runs/fer).
+
+| clk_dec | N at the slow corner | Cycles left after a rate-5/6 / rate-3/4 first decode at 8 iterations | Retry policy, 1 % FER, rate 5/6 / 3/4 | Sweep |
+|---|---|---|---|---|
+| 75 MHz | 863.83 | 187.83 / 123.83 | 31.0 / 29.4 dB | ec17a04, iteration ledger R = 10 |
+| 66.67 MHz | 767.85 | 91.85 / 27.85 | 31.0 / 29.6 dB | 91aaab3, cycle ledger N = 767, J = 18 |
+
+At 66.67 MHz a rate-5/6 event at its limit grants one retry iteration and a
+rate-3/4 event none, which costs the rate-3/4 retry curve 0.2 dB; the
+75 MHz row's sweep used the release 1.0 ledger rather than the cycle ledger
+at 75 MHz, which was not swept.
