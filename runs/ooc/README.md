@@ -14,7 +14,7 @@ and places and routes it with nextpnr-ecp5 0.11.1 out of context (--85k
 --package CABGA554 --placer static, seed 1) on grades 8 and 7, each time at
 the image's clocks (the targets) and again with every clock a third faster
 (the aims). The targets are 100 MHz for clk_sys and the receive clocks and
-75 MHz for clk_dec, and the aims 133 and 100 MHz. The unit scripts are
+66.67 MHz for clk_dec, and the aims 133 and 88.9 MHz. The unit scripts are
 flow/ooc/*.sh, and flow/ooc/ooc.mk runs them through flow/stage.sh, keyed on
 the content of each unit's scripts and wrappers and of every file that they
 name, so a unit whose inputs did not change is not run again. Tool versions
@@ -39,90 +39,82 @@ folder per unit, grade and clock set.
 
 | Unit    | Netlist             | Clock     | Grade | Target (MHz) | Aim (MHz) | Achieved at the target (MHz) | Achieved at the aim (MHz) | Result                 |
 |---------|---------------------|-----------|-------|--------------|-----------|------------------------------|---------------------------|------------------------|
-| decoder | ldpc_decoder        | clk       | 8     | 75           | 100       | 144.7                        | 144.7                     | target met, aim met    |
-| decoder | ldpc_decoder        | clk       | 7     | 75           | 100       | 115.9                        | 115.9                     | target met, aim met    |
-| rx      | rx_branch           | dec_clk   | 8     | 75           | 100       | 193.9                        | 193.9                     | target met, aim met    |
-| rx      | rx_branch           | rx_clk    | 8     | 100          | 133       | 174.4                        | 174.4                     | target met, aim met    |
-| rx      | rx_branch           | dec_clk   | 7     | 75           | 100       | 160.6                        | 160.6                     | target met, aim met    |
-| rx      | rx_branch           | rx_clk    | 7     | 100          | 133       | 154.8                        | 154.8                     | target met, aim met    |
-| rx      | rx_read_path        | dec_clk   | 8     | 75           | 100       | 154.4                        | 154.4                     | target met, aim met    |
+| decoder | ldpc_decoder        | clk       | 8     | 66.67        | 88.9      | 124.1                        | 124.1                     | target met, aim met    |
+| decoder | ldpc_decoder        | clk       | 7     | 66.67        | 88.9      | 104.6                        | 104.6                     | target met, aim met    |
+| rx      | rx_branch           | dec_clk   | 8     | 66.67        | 88.9      | 172.7                        | 172.7                     | target met, aim met    |
+| rx      | rx_branch           | rx_clk    | 8     | 100          | 133       | 169.9                        | 169.9                     | target met, aim met    |
+| rx      | rx_branch           | dec_clk   | 7     | 66.67        | 88.9      | 141.8                        | 141.8                     | target met, aim met    |
+| rx      | rx_branch           | rx_clk    | 7     | 100          | 133       | 148.5                        | 148.5                     | target met, aim met    |
+| rx      | rx_read_path        | dec_clk   | 8     | 66.67        | 88.9      | 154.4                        | 154.4                     | target met, aim met    |
 | rx      | rx_read_path        | rx_a_clk  | 8     | 100          | 133       | 293.3                        | 293.3                     | target met, aim met    |
 | rx      | rx_read_path        | rx_b_clk  | 8     | 100          | 133       | 305.4                        | 305.4                     | target met, aim met    |
-| rx      | rx_read_path        | dec_clk   | 7     | 75           | 100       | 145.2                        | 145.2                     | target met, aim met    |
+| rx      | rx_read_path        | dec_clk   | 7     | 66.67        | 88.9      | 145.2                        | 145.2                     | target met, aim met    |
 | rx      | rx_read_path        | rx_a_clk  | 7     | 100          | 133       | 238.5                        | 238.5                     | target met, aim met    |
 | rx      | rx_read_path        | rx_b_clk  | 7     | 100          | 133       | 248.0                        | 248.0                     | target met, aim met    |
-| sched   | scheduler           | clk_dec   | 8     | 75           | 100       | 107.7                        | 107.7                     | target met, aim met    |
-| sched   | scheduler           | clk_dec   | 7     | 75           | 100       | 97.4                         | 97.4                      | target met, aim missed |
-| sched   | output              | clk_dec   | 8     | 75           | 100       | 131.8                        | 131.8                     | target met, aim met    |
-| sched   | output              | clk_sys   | 8     | 100          | 133       | 181.8                        | 181.8                     | target met, aim met    |
+| sched   | scheduler           | clk_dec   | 8     | 66.67        | 88.9      | 113.2                        | 113.2                     | target met, aim met    |
+| sched   | scheduler           | clk_dec   | 7     | 66.67        | 88.9      | 98.2                         | 98.2                      | target met, aim met    |
+| sched   | output              | clk_dec   | 8     | 66.67        | 88.9      | 124.7                        | 124.7                     | target met, aim met    |
+| sched   | output              | clk_sys   | 8     | 100          | 133       | 179.3                        | 179.3                     | target met, aim met    |
 | sched   | output              | clk_sys90 | 8     | 100          | 133       | 1154.7                       | 1154.7                    | target met, aim met    |
-| sched   | output              | clk_dec   | 7     | 75           | 100       | 111.5                        | 111.5                     | target met, aim met    |
-| sched   | output              | clk_sys   | 7     | 100          | 133       | 150.2                        | 150.2                     | target met, aim met    |
+| sched   | output              | clk_dec   | 7     | 66.67        | 88.9      | 107.1                        | 107.1                     | target met, aim met    |
+| sched   | output              | clk_sys   | 7     | 100          | 133       | 152.4                        | 152.4                     | target met, aim met    |
 | sched   | output              | clk_sys90 | 7     | 100          | 133       | 1009.1                       | 1009.1                    | target met, aim met    |
-| capture | capture             | clk_dec   | 8     | 75           | 100       | 201.6                        | 201.6                     | target met, aim met    |
-| capture | capture             | clk_sys   | 8     | 100          | 133       | 178.9                        | 178.9                     | target met, aim met    |
-| capture | capture             | clk_dec   | 7     | 75           | 100       | 172.6                        | 172.6                     | target met, aim met    |
-| capture | capture             | clk_sys   | 7     | 100          | 133       | 153.7                        | 153.7                     | target met, aim met    |
-| host    | host_ooc            | clk_dec   | 8     | 75           | 100       | 390.5                        | 390.5                     | target met, aim met    |
-| host    | host_ooc            | clk_rx_a  | 8     | 100          | 133       | 427.0                        | 427.0                     | target met, aim met    |
-| host    | host_ooc            | clk_rx_b  | 8     | 100          | 133       | 406.7                        | 406.7                     | target met, aim met    |
-| host    | host_ooc            | clk_sys   | 8     | 100          | 133       | 225.2                        | 225.2                     | target met, aim met    |
-| host    | host_ooc            | clk_dec   | 7     | 75           | 100       | 314.2                        | 314.2                     | target met, aim met    |
-| host    | host_ooc            | clk_rx_a  | 7     | 100          | 133       | 339.1                        | 339.1                     | target met, aim met    |
-| host    | host_ooc            | clk_rx_b  | 7     | 100          | 133       | 375.7                        | 375.7                     | target met, aim met    |
-| host    | host_ooc            | clk_sys   | 7     | 100          | 133       | 191.3                        | 191.3                     | target met, aim met    |
-| host    | host_pads           | clk_sys   | 8     | 100          | none      | 259.2                        | on the pads               | target met             |
-| host    | host_pads           | clk_sys   | 7     | 100          | none      | 211.3                        | on the pads               | target met             |
-| hram    | hyperram_controller | clk_sys   | 8     | 100          | 133       | 138.3                        | 138.3                     | target met, aim met    |
-| hram    | hyperram_controller | clk_sys90 | 8     | 100          | 133       | 453.7                        | 453.7                     | target met, aim met    |
-| hram    | hyperram_controller | clk_sys   | 7     | 100          | 133       | 133.2                        | 133.2                     | target met, aim met    |
-| hram    | hyperram_controller | clk_sys90 | 7     | 100          | 133       | 412.2                        | 412.2                     | target met, aim met    |
-| hram    | hram_pads           | clk_sys   | 8     | 100          | none      | 148.3                        | on the pads               | target met             |
-| hram    | hram_pads           | clk_sys90 | 8     | 100          | none      | 285.1                        | on the pads               | target met             |
-| hram    | hram_pads           | clk_sys   | 7     | 100          | none      | 123.2                        | on the pads               | target met             |
-| hram    | hram_pads           | clk_sys90 | 7     | 100          | none      | 253.5                        | on the pads               | target met             |
-| stats   | statistics          | clk_dec   | 8     | 75           | 100       | 196.2                        | 196.2                     | target met, aim met    |
-| stats   | statistics          | clk_rx_a  | 8     | 100          | 133       | 161.6                        | 161.6                     | target met, aim met    |
-| stats   | statistics          | clk_rx_b  | 8     | 100          | 133       | 165.3                        | 165.3                     | target met, aim met    |
-| stats   | statistics          | clk_sys   | 8     | 100          | 133       | 174.7                        | 174.7                     | target met, aim met    |
-| stats   | statistics          | clk_dec   | 7     | 75           | 100       | 167.3                        | 167.3                     | target met, aim met    |
-| stats   | statistics          | clk_rx_a  | 7     | 100          | 133       | 144.1                        | 144.1                     | target met, aim met    |
-| stats   | statistics          | clk_rx_b  | 7     | 100          | 133       | 136.3                        | 136.3                     | target met, aim met    |
-| stats   | statistics          | clk_sys   | 7     | 100          | 133       | 143.0                        | 143.0                     | target met, aim met    |
+| capture | capture             | clk_dec   | 8     | 66.67        | 88.9      | 208.9                        | 208.9                     | target met, aim met    |
+| capture | capture             | clk_sys   | 8     | 100          | 133       | 180.0                        | 180.0                     | target met, aim met    |
+| capture | capture             | clk_dec   | 7     | 66.67        | 88.9      | 176.9                        | 176.9                     | target met, aim met    |
+| capture | capture             | clk_sys   | 7     | 100          | 133       | 152.9                        | 152.9                     | target met, aim met    |
+| host    | host_ooc            | clk_dec   | 8     | 66.67        | 88.9      | 319.7                        | 319.7                     | target met, aim met    |
+| host    | host_ooc            | clk_rx_a  | 8     | 100          | 133       | 347.9                        | 347.9                     | target met, aim met    |
+| host    | host_ooc            | clk_rx_b  | 8     | 100          | 133       | 414.9                        | 414.9                     | target met, aim met    |
+| host    | host_ooc            | clk_sys   | 8     | 100          | 133       | 232.3                        | 232.3                     | target met, aim met    |
+| host    | host_ooc            | clk_dec   | 7     | 66.67        | 88.9      | 335.8                        | 335.8                     | target met, aim met    |
+| host    | host_ooc            | clk_rx_a  | 7     | 100          | 133       | 286.5                        | 286.5                     | target met, aim met    |
+| host    | host_ooc            | clk_rx_b  | 7     | 100          | 133       | 372.6                        | 372.6                     | target met, aim met    |
+| host    | host_ooc            | clk_sys   | 7     | 100          | 133       | 194.5                        | 194.5                     | target met, aim met    |
+| host    | host_pads           | clk_sys   | 8     | 100          | none      | 259.1                        | on the pads               | target met             |
+| host    | host_pads           | clk_sys   | 7     | 100          | none      | 208.6                        | on the pads               | target met             |
+| hram    | hyperram_controller | clk_sys   | 8     | 100          | 133       | 140.7                        | 140.7                     | target met, aim met    |
+| hram    | hyperram_controller | clk_sys90 | 8     | 100          | 133       | 402.6                        | 402.6                     | target met, aim met    |
+| hram    | hyperram_controller | clk_sys   | 7     | 100          | 133       | 119.1                        | 119.1                     | target met, aim missed |
+| hram    | hyperram_controller | clk_sys90 | 7     | 100          | 133       | 407.5                        | 407.5                     | target met, aim met    |
+| hram    | hram_pads           | clk_sys   | 8     | 100          | none      | 141.3                        | on the pads               | target met             |
+| hram    | hram_pads           | clk_sys90 | 8     | 100          | none      | 323.6                        | on the pads               | target met             |
+| hram    | hram_pads           | clk_sys   | 7     | 100          | none      | 128.4                        | on the pads               | target met             |
+| hram    | hram_pads           | clk_sys90 | 7     | 100          | none      | 252.4                        | on the pads               | target met             |
+| stats   | statistics          | clk_dec   | 8     | 66.67        | 88.9      | 183.1                        | 183.1                     | target met, aim met    |
+| stats   | statistics          | clk_rx_a  | 8     | 100          | 133       | 158.1                        | 158.1                     | target met, aim met    |
+| stats   | statistics          | clk_rx_b  | 8     | 100          | 133       | 156.2                        | 156.2                     | target met, aim met    |
+| stats   | statistics          | clk_sys   | 8     | 100          | 133       | 170.8                        | 170.8                     | target met, aim met    |
+| stats   | statistics          | clk_dec   | 7     | 66.67        | 88.9      | 181.3                        | 181.3                     | target met, aim met    |
+| stats   | statistics          | clk_rx_a  | 7     | 100          | 133       | 138.3                        | 138.3                     | target met, aim met    |
+| stats   | statistics          | clk_rx_b  | 7     | 100          | 133       | 132.8                        | 132.8                     | target met, aim missed |
+| stats   | statistics          | clk_sys   | 7     | 100          | 133       | 142.0                        | 142.0                     | target met, aim met    |
 
-Generated by flow/ooc/ooc_summary.py from the nextpnr-ecp5 reports, seed 1: 50 rows, 1 aims missed, 0 errors.
+Generated by flow/ooc/ooc_summary.py from the nextpnr-ecp5 reports, seed 1: 50 rows, 2 aims missed, 0 errors.
 
 <!-- ooc_summary.py table end -->
 
 ## 2. Result
 
-The table above comes from `make ooc` in a fresh clone of commit 65a0c74
-(every unit), repeated after that clone was moved to commit 91e5d23, the
-release 1.0 code, where only the statistics unit's stages ran again because
-only its inputs had changed; the other units' RTL is the same in both
-commits. The receive path's rows were made again by `make -f
-flow/ooc/ooc.mk ooc-rx` on commit 01d16fd, after the stamp decode moved to
-the framer and the trainer's comparisons were registered (rx/record.rst,
-section 5). The summary was then written from those reports and the
-committed reports of the other units, which were not run again. Every unit
-meets its own clocks on both grades, both pad runs included. One aim is
-missed, on grade 7:
+The table above comes from `make ooc` in a fresh clone of commit 91aaab3,
+whose RTL is that of release 1.1 (90d7382), with build/ on an empty folder;
+it took 20 minutes beside the other release targets. Every unit meets its
+own clocks on both grades, both pad runs included. Two aims are missed, on
+grade 7:
 
-| Unit and clock | Grade 7 (MHz) | Longest path at grade 7 |
-|---|---|---|
-| scheduler, clk_dec | 97.4 against 100 | the deadline check: the selected deadline through the 24-bit elapsed-time subtraction and comparison into its flag, as in the full-size runs |
+| Unit and clock | Grade 7 (MHz) |
+|---|---|
+| HyperRAM controller, clk_sys | 119.1 against 133 |
+| statistics, clk_rx_b | 132.8 against 133 |
 
-At the release rx_branch missed its grade-7 aim at 131.6 MHz, with the
-trainer's lane margin arithmetic (from best_start through target into
-lane_margin) as its longest rx_clk path. On 01d16fd it reaches 154.8 MHz at
-grade 7 and 174.4 MHz at grade 8, and its longest rx_clk path on both grades
-is the demapper's multiplier into its product register (6.46 ns at grade 7,
-of which 3.96 ns is the cells' own delay).
-
-The other checks of the unit scripts passed on both grades. In every pair
-of runs the figures at the aims agree with those at the targets, so for
-these netlists the constraint did not change what the placer and router
-built.
+The decoder for both codes reaches 104.6 MHz at grade 7 and 124.1 MHz at
+grade 8 against the aim of 88.9 MHz, and the scheduler 98.2 MHz at grade 7;
+its deadline check, which missed the aim at 75 MHz, now has 15 ns. The
+receive path reaches 148.5 MHz on rx_clk at grade 7 with the Gray decode in
+register stages and the trainer's comparisons registered (131.6 MHz at
+release 1.0). Each unit was run on seed 1 alone. In every pair of runs the
+figures at the aims agree with those at the targets, so for these netlists
+the constraint did not change what the placer and router built.
 
 ## 3. Against the earlier runs
 
