@@ -495,8 +495,9 @@ A read transaction proceeds in the following order.
    follows rising edge 10, and the host samples it on rising edge 11. Each
    later nibble follows one SCLK cycle later, so word k occupies rising
    edges 11 + 8k to 18 + 8k.
-5. The target releases IO when CS_N rises. CS_N gates the output enable
-   directly, so the release does not wait for the synchronizer.
+5. The target releases IO when CS_N rises. The CS_N pin presets the IO
+   tristate registers directly, so the release does not wait for the
+   synchronizer.
 
 Word 0 is read from its register when the address is complete, and each
 later word when the word before it starts to shift out. A value can
@@ -527,10 +528,10 @@ Target IO released after CS_N rises                            13 ns
 ===================================================  ========  ========
 
 The times are taken at the host's pins, with the board traces of
-specification section 12.5. They hold for the pad routes of the host block
-placed alone. The release placement routes these pins three to seven times
-longer, and with its routes SCLK is limited to 8.6 MHz at grade 8 and
-8.2 MHz at grade 7 (specification section 12.5.1).
+specification section 12.5. Every QSPI pin but CS_N is registered in its
+own I/O cell, so they hold wherever the target's logic is placed, and every
+full-size run checks them on its routed image (specification section
+12.5.1).
 
 After a reset of clk_sys the target waits for CS_N high before it serves a
 transaction, and a high sample taken in the last cycle of the reset counts.

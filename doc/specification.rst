@@ -2807,7 +2807,10 @@ and every pin of the port is registered in its own I/O cell. DQ and RWDS
 are launched by ODDRX1F cells on clk_sys with D0 = D1, CS# by an ODDRX1F on
 clk_sys whose D1 differs from D0 in the first and the last slot, CK and CK#
 by ODDRX1F cells on clk_sys90, and DQ and RWDS are sampled by IDDRX1F cells
-on clk_sys. The budget is therefore taken at the pins against CK's edges.
+on clk_sys. The output enables of DQ and RWDS are taken by the tristate
+registers of their cells on the clk_sys edge that enters the same slot's
+data into the ODDRX1F, so the pads drive and release with their data. The
+budget is therefore taken at the pins against CK's edges.
 
 CK changes 2.5 ns after DQ and RWDS for the same byte, a quarter of the
 10 ns byte, and CS# changes on the falling clk_sys edge, 5 ns into its slot. The edges of clk_sys90 fall a quarter and three quarters into
@@ -2820,9 +2823,11 @@ nextpnr-ecp5, which gives one corner per speed grade, so they carry no
 process, voltage or temperature spread beyond the range listed. The pad
 connections are nextpnr's delays of the routed run 16 (seed 1, both
 grades). The board and clock figures are assumed. All are listed below.
-flow/budgets.py computes every margin of this section from run 16's routed
-netlists and fails the run on a negative margin or a pin or path that it
-cannot find.
+flow/budgets.py computes every margin of this section from the routed
+netlist of every run of `make full`, all four seeds of both grades, and
+fails the run on a negative margin or a pin, cell setting or path that it
+cannot find. The write and read margins of seed 1 of runs/full/io_registers
+equal run 16's.
 
 ===============================================  ==============  ==============  ==========
 Figure                                           Grade 8         Grade 7         Source
@@ -2904,6 +2909,39 @@ sampled 2.5 ns after its CK edge, and one whose delay lies between 3.0 and
 12.0 ns has it sampled 12.5 ns after. Both are accepted, because RWDS marks
 the bytes. A delay from 2.0 to 3.0 ns puts the change within 0.5 ns of the
 sample and is not a valid model.
+
+The bus turns around between the controller and the part. DQ is driven
+from slot 0, one slot before the first command byte, RWDS in a write from
+two slots before the first data byte, and in a read DQ is released from
+slot 7, whose CK edge is the first after the command. The part's drive
+after the command is taken to start no sooner than that edge (assumed, with
+no delay of its own), because it may drive RWDS from the end of the command
+(section 10.4). The enable path is the tristate register's clock-to-output
+delay, its pad connection and the LVCMOS18 buffer's enable or disable delay,
+and the trace mismatch, skew, phase and jitter terms of the write path
+apply. flow/budgets.py computes the margins below on every run, and they
+are listed for seed 1 of runs/full/io_registers (the netlist of commit
+dc9820a).
+
+==============================================  ========  ========
+Bus turnaround (ns)                             Grade 8   Grade 7
+==============================================  ========  ========
+Enable, clk_sys to pad driven or released       2.56 to   2.75 to
+                                                2.84      3.04
+DQ driven, slack to the first command CK edge   10.44     10.44
+(1.0 ns setup)
+RWDS driven, slack to the first write data CK   20.44     20.44
+edge (1.0 ns setup)
+Earliest drive by the part, at the pins         4.98      5.18
+DQ released, slack to that drive                1.64      1.64
+==============================================  ========  ========
+
+Before the enables moved into the tristate registers they reached the pads
+from a fabric register through about 2.8 ns of routing and an inverter at
+grade 8 (3.2 ns at grade 7). The same check on the grade-8 delay file with
+the enable's pad connection set to 2.8 ns leaves -1.11 ns for the read
+release, so the earlier placement depended on the part driving later than
+the first CK edge after the command.
 
 The step from clk_sys to clk_sys90 has its own budget, because nextpnr-ecp5
 does not model the PLL phase and reports the path only as a cross-domain
@@ -3197,10 +3235,13 @@ Port             Dir    Bits  Meaning
 ===============  =====  ====  ===========================================================
 clk_sys          in     1
 reset            in     1     sys_reset, synchronous
-qspi_sclk        in     1     pin, sampled through two flip-flops
-qspi_cs_n        in     1     pin, sampled through two flip-flops, and gates the IO
-                              output enable directly
-qspi_io          inout  4     pins, sampled through two flip-flops
+qspi_sclk        in     1     pin, sampled through two flip-flops, the first in its
+                              I/O cell
+qspi_cs_n        in     1     pin, sampled through two flip-flops, and presets the IO
+                              tristate registers asynchronously
+qspi_io          inout  4     pins, sampled through two flip-flops, the first in its
+                              I/O cell, and driven from output and tristate registers
+                              in the I/O cell
 irq_n            out    1     pin, driven low while irq_active is high, else released
 irq_active       in     1     from host_registers
 reg_*            out          register bus, reg_read_data in
@@ -3475,108 +3516,168 @@ clk_sys    The output framer, the clock monitors, the statistics flush, and
 ---------------------------------
 
 The QSPI target oversamples SCLK, CS_N and IO in clk_sys, so the interface
-has no clock of its own and nextpnr does not time its pads. The budget below
-adds the pad paths by hand. Device figures come from the Trellis database
-(PIO with LVCMOS33 and the slice, maximum corner, speed grades 8 and 7) and
-from the routes of runs/ooc/host (commit e7b2be5). The board controller's
-figures and the board traces are assumed, because no controller has been
-chosen. The database gives one output delay per I/O standard whatever DRIVE
-and SLEWRATE, so the slower edge of SLEWRATE=SLOW is covered by an assumed
-allowance.
+has no clock of its own and nextpnr does not time its pads. Every QSPI pin
+except CS_N is registered in its own I/O cell: the input register of the
+SCLK and IO cells is the first stage of their synchronizers, and each IO pin
+is launched by the output register and enabled by the tristate register of
+its cell. No fabric route therefore lies between a QSPI pad and its
+register, and the pad connections are fixed by the cell (0.05 ns into the
+input register, 0.10 ns from the output register and 0.05 ns from the
+tristate register in the routed image). flow/budgets.py computes this budget
+on the routed image of every run of `make full`, checks that each of these
+registers sits in its I/O cell with the settings listed in section 12.5.2,
+and fails the run on a negative margin, a missing pad, cell or setting, or a
+path that it cannot find. Device figures come from the Trellis database
+(LVCMOS33, one corner per speed grade), the pad connections from the delay
+file of the routed run, and the board controller's figures and the board
+traces are assumed, because no controller has been chosen. The database
+gives one output delay per I/O standard whatever DRIVE and SLEWRATE, so the
+slower edge of SLEWRATE=SLOW is covered by an assumed allowance.
 
-A falling edge of SCLK reaches the first synchronizer stage, is sampled on
-the next clk_sys edge, passes the second stage, and the output register
-launches the next nibble one cycle later. The path from a falling edge at
-the controller's pins to valid IO there is listed below.
+A falling edge of SCLK is taken by the first clk_sys edge at least one
+setup time after it reaches the input register, passes the second
+synchronizer stage, and the output register launches the next nibble on
+the edge after. The path from a falling edge at the controller's pins to
+valid IO there is listed below for seed 1 of runs/full/io_registers (the
+netlist of commit dc9820a).
 
 ==============================================  =========  =========  ==========
 Step                                            Grade 8    Grade 7    Source
 ==============================================  =========  =========  ==========
 SCLK trace, controller to image                 1.000 ns   1.000 ns   assumed
-Input buffer, PAD to PADDI                      0.970 ns   1.055 ns   database
-Route, pad to synchronizer                      0.913 ns   1.125 ns   nextpnr
+Input buffer and pad connection                 1.020 ns   1.105 ns   database, routed
+Input register setup                            0.317 ns   0.378 ns   database
 Wait for the sampling edge, one clk_sys period  10.000 ns  10.000 ns  clk_sys
-Synchronizer hold window                        0.232 ns   0.268 ns   database
 clk_sys jitter                                  0.200 ns   0.200 ns   assumed
 Second stage and output register, two periods   20.000 ns  20.000 ns  clk_sys
-Clock to output of the output register          0.395 ns   0.460 ns   database
-Route, register to pad                          1.197 ns   1.437 ns   nextpnr
-Output buffer, PADDO to PAD                     2.193 ns   2.433 ns   database
+Output register, pad connection, output buffer  3.311 ns   3.642 ns   database, routed
 Slow-slew allowance, 8 mA into 15 pF            2.000 ns   2.000 ns   assumed
 IO trace, image to controller                   1.000 ns   1.000 ns   assumed
-IO valid after SCLK falls                       40.100 ns  40.978 ns
+IO valid after SCLK falls                       38.848 ns  39.325 ns
 Controller input setup                          5.000 ns   5.000 ns   assumed
-SCLK low time needed                            45.100 ns  45.978 ns
+SCLK low time needed                            43.848 ns  44.325 ns
 ==============================================  =========  =========  ==========
 
-SCLK must therefore stay low for 46 ns, which at a 50 % duty cycle allows
-10.9 MHz. The highest SCLK is set at 10 MHz, so that a controller whose duty
-cycle lies between 46 % and 54 % (assumed) still gives 46 ns in each half.
-The high time needs the same 46 ns, because the target's data phase follows
-the same path from either edge. The shortest path, with no wait for the
-sampling edge and the minimum buffer delays, leaves the previous nibble on IO
-for 27.1 ns after the next falling edge (27.7 ns at grade 7), against an
-assumed controller hold time of 2 ns.
+SCLK must therefore stay low for 44.4 ns, which allows 10.38 MHz when the
+shorter SCLK phase is 46 % of the period (assumed). The highest SCLK is set
+at 10 MHz, so that a controller whose duty cycle lies between 46 % and 54 %
+still gives 46 ns in each phase. The high time needs the same 46 ns, because
+the target's data phase follows the same path from either edge. The
+shortest path, with the sampling edge falling one hold time before the edge
+arrives, no slow-slew allowance and the minimum buffer delays, leaves the
+previous nibble on IO for 25.45 ns after the next falling edge (25.63 ns at
+grade 7), against the 25 ns of section 6.4 of figurehead-ldpc interface and
+an assumed controller hold time of 2 ns.
 
 Data driven by the controller is taken from the IO samples of the clk_sys
-edge that first sees SCLK high. That edge lies up to one period after the
-rising edge reaches the synchronizer, and the IO pads route 0.08 to 0.17 ns
-faster than SCLK at grade 8 (0.12 to 0.27 ns at grade 7). With an assumed
-board skew of 0.5 ns between SCLK and IO, IO must be valid 0.5 ns before
-SCLK rises and held 11.3 ns after it (10 ns period, 0.27 ns route, 0.5 ns
-board skew, 0.27 ns hold window and 0.2 ns jitter). A controller that changes
-IO after the falling edge meets the hold by the 46 ns high time, and one
-that drives IO within 40 ns of the falling edge meets the setup with 5.5 ns
-to spare. Each SCLK level lasts more than four clk_sys periods, so it is
-sampled at least four times. CS_N goes through the same synchronizer and
-obeys the same window.
+edge that first sees SCLK high. SCLK and IO reach their input registers
+through the same buffer and pad connection, so with an assumed board skew
+of 0.5 ns between SCLK and IO, IO must be valid 1.32 ns before SCLK rises
+(1.46 ns at grade 7) and held 11.32 ns after it (11.46 ns), which the 6 ns
+left by a host that drives IO within 40 ns of the falling edge and the
+12 ns hold of the interface limits cover. Each SCLK level lasts more than
+four clk_sys periods, so it is sampled at least four times.
+
+CS_N is sampled in the fabric, because its pad also drives the presets of
+the IO registers (below) and an input register in the I/O cell must be the
+pad's only load. Its pad connection into the synchronizer is 3.7 ns at
+grade 8 and 5.2 ns at grade 7, so CS_N must fall 14.9 ns (16.4 ns) before
+the first rising SCLK edge and rise 8.3 ns (7.5 ns) after the last, both
+well within the interface's 46 ns.
 
 The bus turns around twice in a read. At the start the controller releases
 IO after the falling edge that follows rising edge 6, and the target drives
 it only after the falling edge that follows rising edge 8, which leaves two
-SCLK periods and the 27.1 ns minimum response between them. At the end,
-CS_N gates the output enable without the synchronizer. The path through the
-input buffer (0.970 ns, 1.055 ns at grade 7), a route to the gate assumed at
-1.5 ns, two LUTs (0.180 ns each, 0.208 ns at grade 7), a route to the
-inverter assumed at 1.0 ns, the routed enable (3.326 ns, 3.663 ns) and the
-output buffer's enable delay (2.542 ns, 2.783 ns) releases IO 9.7 ns after
-CS_N rises at the image (10.4 ns at grade 7), and 12.4 ns at the
-controller's pins with both traces. The controller must not drive IO before
-that, which its 50 ns CS_N high time between transactions already ensures.
+SCLK periods and the target's shortest response between them, 185 ns at
+10 MHz after a controller that takes 40 ns to let go.
+
+At the end, IO must be released within 13 ns of CS_N rising at the
+controller's pins. A release through the synchronizer cannot meet that:
+CS_N rising is first sampled up to one clk_sys period and a setup time
+after it arrives, and the tristate register would take the release on the
+edge after, so even with CS_N sampled in its own I/O cell IO would let go up to 26.9 ns
+after CS_N rises at grade 8 (1.0 + 0.97 + 0.05 + 0.32 + 10.0 + 0.2 + 10.0 +
+0.76 + 0.05 + 2.54 + 1.0 ns). The CS_N pad
+therefore presets the four IO tristate registers asynchronously. The I/O
+cell has one set and reset input for its output and tristate registers, so
+the output registers are preset with them. The input registers have that
+input switched off separately and are not preset. The release path and its
+figures are listed below.
+
+==============================================  =========  =========  ==========
+Step                                            Grade 8    Grade 7    Source
+==============================================  =========  =========  ==========
+CS_N trace, controller to image                 1.000 ns   1.000 ns   assumed
+Input buffer, PAD to PADDI                      0.970 ns   1.055 ns   database
+Route, CS_N pad to the IO cells' preset input   0.965 ns   1.069 ns   routed
+Preset to output of the tristate register       2.000 ns   2.000 ns   assumed
+Pad connection and output buffer disable        2.592 ns   2.833 ns   database, routed
+IO trace, image to controller                   1.000 ns   1.000 ns   assumed
+IO released after CS_N rises                    8.527 ns   8.957 ns
+==============================================  =========  =========  ==========
+
+The database gives no preset-to-output delay for any register, so 2.0 ns,
+about two and a half times the tristate register's clock-to-output delay,
+is assumed. While CS_N is seen high by the synchronizer the target holds
+both registers' data inputs at their preset values (IO released, all ones),
+and it keeps them there for the two clk_sys cycles that CS_N takes to pass
+the synchronizer after it falls, so a preset that ends close to a clk_sys
+edge cannot start driving IO. A clk_sys reset releases IO through the
+tristate registers one clk_sys cycle after the reset begins.
 
 The resulting limits for the controller are given in section 6.4 of
 figurehead-ldpc interface.
 
-12.5.1 Routes of the release run
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+12.5.1 Margins of the routed image
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The budget above takes its routes from the host block placed alone beside
-its balls. In the release run (runs/full/run12, seed 1, repeated with the
-same clock figures) the QSPI target is placed far from bank 1, and its pad
-routes are three to seven times longer. They are listed below from
-nextpnr-ecp5's report of that run.
+flow/budgets.py writes the figures above into runs/full/RUN/budgets.md for
+the committed seed of both grades and the margin of every check on every
+seed. The margins of seed 1 of runs/full/io_registers against the limits of
+section 6.4 of figurehead-ldpc interface are listed below.
 
-=================================  ================  ================  ================  ================
-Route                              Budget, grade 8   Release, grade 8  Budget, grade 7   Release, grade 7
-=================================  ================  ================  ================  ================
-SCLK pad to synchronizer           0.913 ns          4.617 ns          1.125 ns          5.676 ns
-CS_N pad to synchronizer           0.891 ns          5.089 ns          0.852 ns          5.984 ns
-IO pads to synchronizer            0.747 to 0.838    4.297 to 5.456    0.852 to 1.005    5.113 to 5.839
-Output register to IO pads         1.135 to 1.197    5.359 to 5.810    1.290 to 1.437    6.115 to 6.442
-Output enable to IO pads           2.751 to 3.326    8.162 to 10.521   2.303 to 3.663    9.020 to 11.019
-=================================  ================  ================  ================  ================
+===============================================  ========  ========  ========
+Check (ns)                                       Limit     Grade 8   Grade 7
+===============================================  ========  ========  ========
+Target IO valid after SCLK falls                 41.0      2.152     1.675
+Target IO held after the next SCLK falling edge  25.0      0.450     0.633
+Host IO held after SCLK rises                    12.0      0.676     0.538
+Host IO valid before SCLK rises                  6.0       4.676     4.538
+Target IO released after CS_N rises              13.0      4.473     4.043
+CS_N fall to the first SCLK rising edge          46.0      31.117    29.577
+Last SCLK rising edge to CS_N rise               46.0      37.678    38.550
+===============================================  ========  ========  ========
 
-With these routes IO is valid 48.4 ns after SCLK falls at the controller's
-pins (50.5 ns at grade 7), so SCLK must stay low for 53.4 ns (55.5 ns). That
-allows 9.3 MHz at a 50 % duty cycle and 8.6 MHz with the duty cycle between
-46 % and 54 % (9.0 and 8.2 MHz at grade 7). IO is released 16.9 ns after
-CS_N rises at the image (17.8 ns at grade 7) instead of 9.7 ns. The limits
-of section 6.4 of figurehead-ldpc interface (10 MHz, target IO valid 41 ns
-after SCLK falls, released 13 ns after CS_N rises) therefore hold for the
-host block alone but not for the release placement. The host block placed
-alone again on the release RTL (runs/ooc/host) routes every one of these
-paths within 0.25 ns of the budget's figures. Neither I/O registers for
-these pins nor a placement region beside bank 1 has been tried.
+In the release run 16, before the registers moved into the I/O cells, the
+QSPI target was placed far from bank 1 and its pad routes took 4.1 to
+11.5 ns, which limited SCLK to about 8.6 MHz and released IO 16.9 to 17.8 ns
+after CS_N rose. The pad connections are now the same wherever the placer
+puts the target's logic. The routes from the input registers into the
+second synchronizer stage (3.5 to 4.0 ns for SCLK at grade 8) and from the
+logic into the output and tristate registers are clk_sys paths that
+nextpnr times.
+
+12.5.2 I/O cell settings
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+flow/budgets.py reads the settings below from the routed netlist of every
+run, because a register that the packer leaves in the fabric, or a cell
+whose set and reset input is wired otherwise, would leave the budget
+without failing timing.
+
+==============  ===========================================================
+Pins            Settings checked
+==============  ===========================================================
+qspi_sclk       input register used (FF.INREGMODE = FF), clocked by clk_sys,
+                driving one flip-flop (checked by flow/crossings.py)
+qspi_io         input, output and tristate registers used, clocked by
+                clk_sys, the pad's data and tristate taken from them
+                (DATAMUX_OREG, TRIMUX_TSREG), the set and reset input of
+                the output side wired to the CS_N pad, asynchronous, the
+                tristate register setting to released
+hr_dq, hr_rwds  tristate register used, clocked by clk_sys, setting to
+                released, the pad's tristate taken from it
+==============  ===========================================================
 
 .. include:: pinplan.rst
 
@@ -3665,8 +3766,9 @@ bank 1, were tried and dropped: with both, all six probe runs stalled in the
 static placer's strict legalisation for more than 15 minutes and were
 stopped. The legaliser searches around a cell's position in the global
 solution, which ignores regions, so a cell placed far from its region may
-never be put back into it. The QSPI target is therefore not constrained,
-and its pad routes are those of section 12.5.1.
+never be put back into it. The QSPI target is not constrained. Its pins
+are registered in their own I/O cells (section 12.5), so its placement
+changes only clk_sys paths that nextpnr times.
 
 The margin of six tiles is the largest distance seen. With the read address
 left free, the branch regions had no cell more than two tiles out and the
@@ -3791,8 +3893,9 @@ rx to sys,           toggle_sync, one toggle through two   one clk_sys period   
 descriptor drops     flip-flops
 sys to dec, capture  sync_bits, two flip-flops             one clk_dec period              level, sampled again after either reset
 enable
-board to sys, QSPI   two flip-flops on SCLK, CS_N and IO   not timed, asynchronous pins    sys reset makes the target wait for CS_N high
-pins                                                       (section 12.5)
+board to sys, QSPI   two flip-flops on SCLK, CS_N and IO,  not timed, asynchronous pins    sys reset makes the target wait for CS_N high
+pins                 the first in the I/O cell except for  (section 12.5)
+                     CS_N, which presets the IO registers
 sys to sys90,        fabric register on the falling edge   routed delay at most 5.0 ns     none, the CK level is reset with the sequencer in
 HyperRAM CK level    of clk_sys90, then the CK and CK#     (section 10.11)                 clk_sys, and the register has no reset of its own
                      ODDRX1F cells on its rising edge
@@ -3855,29 +3958,41 @@ read it, so the block's clock-to-output delay (4.263 ns at grade 8,
 14.2 Routed check
 -----------------
 
-flow/crossings.py checks every crossing on the routed image of both grades
-at the committed seed. A register input reached from another clock must be
-the first stage of a synchronizer fed by a flip-flop or a pad, a held
-request-and-acknowledge word fed by a flip-flop, the CK level register, or
-the read side of a memory whose structure is listed in section 14.1. The
-memories are found in the routed netlist, and each is matched to its
+flow/crossings.py checks every crossing on the routed image of every run of
+`make full`, all four seeds of both grades, and the run fails if any of the
+eight checks fails. A register input reached from another clock must be the
+first stage of a synchronizer fed by a flip-flop or a pad, a held
+request-and-acknowledge word fed by a flip-flop, the CK level register, the
+preset of a QSPI IO register from the CS_N pad, or the read side of a memory
+whose structure is listed in section 14.1. The input registers in the I/O
+cells of SCLK and IO, which nextpnr's report does not list, are found in the
+routed netlist, and each must feed exactly one flip-flop, the second stage.
+The memories are found in the routed netlist, and each is matched to its
 structure by the RTL file of its parent instance. A crossing over its
 bound, a memory of another structure and a path that the script cannot
-follow fail the run.
+follow fail the run. The presets are bounded by the release budget of
+section 12.5, which flow/budgets.py checks.
 
-The worst figures of run 16, the release run (seed 1), are listed below.
+The worst figures over the eight runs of runs/full/io_registers (the
+netlist of commit dc9820a) are listed below. flow/crossings.py writes them
+per run into crossings.md (grade 8) and crossings_grade7.md for the
+committed seed and into files named after the seed for the others.
 
-==========================================  ========  ========  =========
-Crossing (ns)                               Grade 8   Grade 7   Bound
-==========================================  ========  ========  =========
-Pad input into its synchronizer             5.80      7.01      10.00
-Fabric flip-flop into a synchronizer        3.98      3.74      10.00
-clk_sys to the falling clk_sys90 register   0.77      1.06      5.00
-Announce FIFO, write edge to read register  3.86      4.16      10.00
-Descriptor FIFOs                            0.83      0.94      13.33
-Status memory                               0.83      0.94      1,000
-EBR array, every dual-clock block           4.26      5.05      30.00
-==========================================  ========  ========  =========
+=============================================  ========  ========  ==============
+Crossing (ns)                                  Grade 8   Grade 7   Bound
+=============================================  ========  ========  ==============
+Pad input into a fabric synchronizer           6.63      7.65      10.00
+(reset_n, qspi_cs_n)
+Pad into its I/O cell input register           0.05      0.05      10.00
+(qspi_sclk, qspi_io)
+CS_N pad to the preset of the IO registers     1.06      1.07      section 12.5
+Fabric flip-flop into a synchronizer           3.72      4.36      10.00
+clk_sys to the falling clk_sys90 register      0.91      1.06      5.00
+Announce FIFO, write edge to read register     4.06      4.76      10.00
+Descriptor FIFOs                               0.83      0.94      13.33
+Status memory                                  0.83      0.94      1,000
+EBR array, every dual-clock block              4.26      5.05      30.00
+=============================================  ========  ========  ==============
 
 Global clock nets are given no delay in nextpnr's model, so the skew
 between two clock trees is in none of these figures.

@@ -24,3 +24,4 @@ critical path excerpts, a picture of the placement and a short record.
 | run14 | 8e45ced | every clock met on all eight runs; replaced because the four-state fix changed the netlist |
 | run15 | 65a0c74 | element-wise statistics netlist: grade 7 seeds 1 and 4 missed clk_rx_a, release bar not met; not kept |
 | run16 | 91e5d23 | release 1.0: every clock met on all eight runs, the same as run 14 cell for cell |
+| io_registers | dc9820a | QSPI and HyperRAM pins in their I/O cells: grade 8 met on seeds 1 to 4, grade 7 missed clk_sys on every seed (statistics flush path); every crossing and budget checked on all eight runs |
