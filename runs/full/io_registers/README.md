@@ -77,16 +77,26 @@ LUTs into the statistics RMW registers beside the HyperRAM controller, with
 4.7 to 6.5 ns of routing across 35 to 64 tiles. Run 16 kept clk_sys at
 106.2 to 111.9 MHz on the same path with another placement.
 
-Two probes on grade 7, seed 1 split the change. With the release QSPI target
-and the new HyperRAM pins, clk_sys reached 88.2 MHz on the same flush FIFO
-path. With the new QSPI target and the release HyperRAM pins, every clock
-was met (clk_sys 105.6, clk_dec 76.4, clk_rx_a 110.6, clk_rx_b 104.9 MHz),
-and the longest clk_sys path became the QSPI target's release into the
-tristate registers, 9.47 ns with 3.87 ns of routing from y = 59 to the
-bank-1 pads at y = 0. One seed is not enough to say that the HyperRAM
-tristate registers cause the misses, because grade-7 placement moves with
-any change of the netlist (run 15). The flush FIFO's unregistered block RAM
-read is the path that fails, and it lies outside the I/O logic.
+Probes on grade 7 split the change, each synthesized from a copy of the
+tree with one file taken from the release.
+
+| Netlist | Seed | clk_dec | clk_sys | clk_rx_a | clk_rx_b | Longest clk_sys path |
+|---|---|---|---|---|---|---|
+| release QSPI target, new HyperRAM pins | 1 | 83.6 | 88.2 MISSED | 101.9 | 104.4 | flush FIFO block RAM to the statistics RMW registers |
+| new QSPI target, release HyperRAM pins | 1 | 76.4 | 105.6 | 110.6 | 104.9 | QSPI release into the IO tristate registers, 9.47 ns |
+| new QSPI target, release HyperRAM pins | 2 | 77.7 | 102.7 | 118.4 | 107.9 | QSPI nibble into an IO output register, 9.74 ns |
+| new QSPI target, release HyperRAM pins | 3 | 83.1 | 104.3 | 122.9 | 113.0 | statistics drain request into a reset input, 9.59 ns |
+
+With the QSPI registers alone grade 7 met every clock on the three seeds
+tried, and with the HyperRAM tristate registers it missed clk_sys on all
+five runs, so the HyperRAM change is what moves the statistics flush path,
+although no mechanism was found: the enables' paths into the tristate
+registers carry ample slack. The flush FIFO's block RAM read without its
+output register is the path that fails, and it lies outside the I/O logic.
+The QSPI registers bring a path of their own: the target's logic is placed
+about 60 tiles from the bank-1 pads at y = 0, and its next nibble and
+release reach the I/O cell registers through 8.1 to 8.4 ns of routing,
+9.47 and 9.74 ns in all at grade 7.
 
 ## Checks seen to fail
 
