@@ -207,7 +207,9 @@ two lanes for the restart (01d16fd)     174.4 MHz    154.8 MHz    demapper multi
 On 01d16fd dec_clk reaches 160.6 and 193.9 MHz, and rx_branch takes 4,730
 TRELLIS_COMB and 3,745 TRELLIS_FF, against 4,728 and 3,567 at the release.
 The timer path that led at e99e969 is one of many trainer and demapper
-paths of similar length, and which one leads moves with the placement. Seeds 2 to 4 and
-the full-size runs were not made on this RTL, so whether grade 7 now meets
-clk_rx_a on every seed of the image is not shown. The clk_dec conversion
-(gray_time_sync in clock_reset) is unchanged and keeps its nine levels.
+paths of similar length, and which one leads moves with the placement.
+Seeds 2 to 4 were not run out of context. The full-size runs on this RTL
+(runs/full/receive_paths) meet clk_rx_a on all four seeds of both grades,
+and the longest path of both receive clocks there is the statistics unit's
+LLR histogram. The clk_dec conversion (gray_time_sync in clock_reset) is
+unchanged and keeps its nine levels.
