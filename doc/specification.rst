@@ -1181,7 +1181,7 @@ An iteration limit of 0 is taken as 1.
 
 The decoder was synthesized alone with Yosys 0.69 (read_slang, synth_ecp5
 -nowidelut) and placed and routed out of context with nextpnr-ecp5 0.11.1
-(--85k --package CABGA554 --placer static, seed 1), with clk constrained to
+(--85k --package CABGA554 --placer static), with clk constrained to
 88.9 MHz, a third above the 66.7 MHz of clk_dec. The results are listed
 below.
 
@@ -1195,16 +1195,16 @@ LUT4 total                   22,740 of the 27,000 estimate
 Flip-flops                   15,127
 EBR                          55 DP16KD
 MULT18X18D                   0
-Fmax, grade 8, seed 1        124.1 MHz
-Fmax, grade 7, seed 1        104.6 MHz
+Fmax, grade 8, seeds 1-2     124.1 and 134.2 MHz
+Fmax, grade 7, seeds 1-4     104.6, 108.3, 118.9 and 112.9 MHz
 ===========================  ===================================================
 
 The second code added 1,970 LUT4 of logic and 1,891 flip-flops to the
 rate-5/6 engine, most of them in the held result registers of the 96 check
 units and their select, and three EBR for the code store. The figures are
 those of run 2 on commit 1cbd5b9, and the runs and their critical paths are
-recorded in runs/ooc/decoder. Runs at the 66.7 MHz target and on other seeds
-were not made.
+recorded in runs/ooc/decoder. Runs at the 66.7 MHz target and on seeds 3 and
+4 of grade 8 were not made.
 
 7.6 Cycle model and clk_dec
 ---------------------------

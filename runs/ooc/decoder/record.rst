@@ -111,8 +111,11 @@ The engine was extended to the rate-3/4 code (specification 7.5) and clk_dec
 lowered to 66.7 MHz (specification 7.6), so the aim became 88.9 MHz, a third
 above it. Both runs used flow/ooc/decoder.sh through ``make -f
 flow/ooc/ooc.mk ooc-decoder-8-aim ooc-decoder-7-aim DEC_MHZ_aim=88.9`` on
-seed 1 of each grade. The reports and figures are in two_codes/run1 and
-two_codes/run2. Runs at the 66.7 MHz target, and seeds 2 to 4, were not made.
+seed 1 of each grade. On the netlist of run 2, seeds 2 to 4 of grade 7 and
+seed 2 of grade 8 were then placed and routed by calling flow/ooc/decoder.sh
+pnr with the same settings. The reports and figures are in two_codes/run1 and
+two_codes/run2. Runs at the 66.7 MHz target, and seeds 3 and 4 of grade 8,
+were not made.
 
 Run 1 was made on commit f02718f. Grade 8 met the aim at 96.9 MHz and grade 7
 missed it at 83.3 MHz. On both grades the worst path was the write-back hold
@@ -157,6 +160,9 @@ DP16KD                      52              55            55
 Aim                         100 MHz         88.9 MHz      88.9 MHz
 Fmax grade 8, seed 1        131.9 MHz       96.9 MHz      124.1 MHz
 Fmax grade 7, seed 1        106.7 MHz       83.3 MHz      104.6 MHz
+Fmax grade 8, seed 2        119.4 MHz       not run       134.2 MHz
+Fmax grade 7, seeds 2-4     not run         not run       108.3, 118.9,
+                                                          112.9 MHz
 ==========================  ==============  ============  ============
 
 Most of the 1,970 added LUT4 and 1,891 flip-flops are the held result of
