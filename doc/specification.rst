@@ -2385,7 +2385,7 @@ each 5 ns bit. The budget below gives the errors that move a clock edge
 against its data at the receiver's pins. Figures marked assumed are not given
 by the Trellis database or by nextpnr's timing model and must be confirmed
 against the device datasheet and the board. The routed figures come from
-run 16, the release run (seed 1, both grades), read by flow/budgets.py, which fails the run
+run 17, the release run (seed 1, both grades), read by flow/budgets.py, which fails the run
 on a negative margin or a pin it cannot find.
 
 =============================================  ================  ===========================
@@ -2396,7 +2396,7 @@ Nominal clock edge in the bit                  2.500 ns          clk_sys90
 ODDRX1F clock to output, grade 8 (grade 7)     0.739 to 0.743    Trellis database
                                                (0.861 to 0.865)
                                                ns
-Pad connection, ODDRX1F to buffer              0.100 ns, every   nextpnr, routed run 16
+Pad connection, ODDRX1F to buffer              0.100 ns, every   nextpnr, routed run 17
                                                pin
 LVDS output buffer, grade 8 (grade 7)          0.957 to 0.959    Trellis database
                                                (1.011 to 1.013)
@@ -2404,7 +2404,7 @@ LVDS output buffer, grade 8 (grade 7)          0.957 to 0.959    Trellis databas
 Clock edge to pin, data and clock, grade 8     1.796 to 1.802    sum of the three above
 (grade 7)                                      (1.972 to 1.978)
                                                ns
-Clock against data at the pins                 +/-0.006 ns       routed run 16, both grades
+Clock against data at the pins                 +/-0.006 ns       routed run 17, both grades
 PLL phase error, CLKOS against CLKOP           +/-0.150 ns       assumed
 Global clock skew, clk_sys90 against clk_sys   +/-0.200 ns       assumed (nextpnr takes zero)
 PLL jitter not common to clock and data        +/-0.050 ns       assumed
@@ -3325,22 +3325,22 @@ the read sample at a falling clk_sys edge near the middle of the read window.
 The device figures come from the Trellis timing database used by
 nextpnr-ecp5, which gives one corner per speed grade, so they carry no
 process, voltage or temperature spread beyond the range listed. The pad
-connections are nextpnr's delays of the routed run 16 (seed 1, both
+connections are nextpnr's delays of the routed run 17 (seed 1, both
 grades). The board and clock figures are assumed. All are listed below.
 flow/budgets.py computes every margin of this section from the routed
 netlist of every run of `make full`, all four seeds of both grades, and
 fails the run on a negative margin or a pin, cell setting or path that it
-cannot find. The write and read margins of seed 1 of runs/full/io_registers
-equal run 16's.
+cannot find. The write and read margins of run 17
+equal those of run 16.
 
 ===============================================  ==============  ==============  ==========
 Figure                                           Grade 8         Grade 7         Source
 ===============================================  ==============  ==============  ==========
 ODDRX1F clock to output                          0.74 ns         0.86 ns         database
-Pad connection, ODDRX1F to output buffer         0.10 ns         0.10 ns         run 16
+Pad connection, ODDRX1F to output buffer         0.10 ns         0.10 ns         run 17
 LVCMOS18 output buffer                           1.44 to 1.73    1.52 to 1.79    database
 LVCMOS18 input buffer                            1.15 to 1.24    1.23 to 1.35    database
-Pad connection, input buffer to IDDRX1F          0.05 ns         0.05 ns         run 16
+Pad connection, input buffer to IDDRX1F          0.05 ns         0.05 ns         run 17
 IDDRX1F setup, hold                              0.31, 0.20      0.35, 0.22      database
 Board flight, each way                           0.1 to 0.5 ns   0.1 to 0.5 ns   assumed
 CK to DQ trace mismatch                          ±0.1 ns         ±0.1 ns         assumed
@@ -3424,8 +3424,8 @@ no delay of its own), because it may drive RWDS from the end of the command
 delay, its pad connection and the LVCMOS18 buffer's enable or disable delay,
 and the trace mismatch, skew, phase and jitter terms of the write path
 apply. flow/budgets.py computes the margins below on every run, and they
-are listed for seed 1 of runs/full/io_registers (the netlist of commit
-dc9820a).
+are listed for seed 1 of run 17, the release run (the netlist of commit
+90d7382), and equal those of runs/full/io_registers.
 
 ==============================================  ========  ========
 Bus turnaround (ns)                             Grade 8   Grade 7
@@ -3457,18 +3457,18 @@ to the falling-edge register, is held to 5.0 ns, which leaves 2.5 ns for
 setup and the 0.6 ns of clock terms. Its hold side is 2.5 ns plus the path
 delay, because the next clk_sys launch comes 2.5 ns after the capture edge.
 flow/crossings.py fails a full run above 5.0 ns, and flow/ooc/hram.sh an
-out-of-context run. The margins of run 16, the release run (seed 1), are listed
+out-of-context run. The margins of run 17, the release run (seed 1), are listed
 below.
 
 ==============================================  ============  ============
 CK level step (ns)                              Grade 8       Grade 7
 ==============================================  ============  ============
-clk_sys register to the falling-edge register   0.71 to 0.77  0.98 to 1.06
-Setup margin, 7.5 less clock terms and setup    6.13          5.84
-Hold margin, 2.5 plus the path less hold        2.38          2.61
+clk_sys register to the falling-edge register   0.85 to 0.91  0.98 to 1.06
+Setup margin, 7.5 less clock terms and setup    5.99          5.84
+Hold margin, 2.5 plus the path less hold        2.52          2.61
 and clock terms
-Falling-edge register to the CK ODDRX1F cells   0.46 to 1.48  0.51 to 1.94
-Setup margin of that half period                3.12          2.66
+Falling-edge register to the CK ODDRX1F cells   0.46 to 1.45  0.51 to 1.70
+Setup margin of that half period                3.15          2.90
 ==============================================  ============  ============
 
 The out-of-context runs had measured 0.79 ns at grade 8 and 0.88 ns at
@@ -4045,8 +4045,8 @@ A falling edge of SCLK is taken by the first clk_sys edge at least one
 setup time after it reaches the input register, passes the second
 synchronizer stage, and the output register launches the next nibble on
 the edge after. The path from a falling edge at the controller's pins to
-valid IO there is listed below for seed 1 of runs/full/io_registers (the
-netlist of commit dc9820a).
+valid IO there is listed below for seed 1 of run 17, the release run (the
+netlist of commit 90d7382).
 
 ==============================================  =========  =========  ==========
 Step                                            Grade 8    Grade 7    Source
@@ -4140,7 +4140,7 @@ figurehead-ldpc interface.
 
 flow/budgets.py writes the figures above into runs/full/RUN/budgets.md for
 the committed seed of both grades and the margin of every check on every
-seed. The margins of seed 1 of runs/full/io_registers against the limits of
+seed. The margins of seed 1 of run 17, the release run, against the limits of
 section 6.4 of figurehead-ldpc interface are listed below.
 
 ===============================================  ========  ========  ========
@@ -4150,12 +4150,12 @@ Target IO valid after SCLK falls                 41.0      2.152     1.675
 Target IO held after the next SCLK falling edge  25.0      0.450     0.633
 Host IO held after SCLK rises                    12.0      0.676     0.538
 Host IO valid before SCLK rises                  6.0       4.676     4.538
-Target IO released after CS_N rises              13.0      4.473     4.043
-CS_N fall to the first SCLK rising edge          46.0      31.117    29.577
-Last SCLK rising edge to CS_N rise               46.0      37.678    38.550
+Target IO released after CS_N rises              13.0      4.525     4.043
+CS_N fall to the first SCLK rising edge          46.0      29.969    29.640
+Last SCLK rising edge to CS_N rise               46.0      38.688    38.487
 ===============================================  ========  ========  ========
 
-In the release run 16, before the registers moved into the I/O cells, the
+In run 16, the release 1.0 run, before the registers moved into the I/O cells, the
 QSPI target was placed far from bank 1 and its pad routes took 4.1 to
 11.5 ns, which limited SCLK to about 8.6 MHz and released IO 16.9 to 17.8 ns
 after CS_N rose. The pad connections are now the same wherever the placer
@@ -4310,13 +4310,13 @@ spread over x = 17 to 79 and y = 15 to 81, and its longest clk_sys path had
 13.8.1 Placement of the release run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The placement of the release run on grade 8, seed 1 (runs/full/run16) is
+The placement of the release run on grade 8, seed 1 (runs/full/run17) is
 shown in the figure below. flow/placement_png.py draws it from nextpnr-ecp5's
 placed netlist: each tile takes the colour of the unit that owns most of
 its cells, by top-level instance name as the legend gives, and the three
 regions of the table above are outlined and named.
 
-.. figure:: ../runs/full/run16/placement.png
+.. figure:: ../runs/full/run17/placement.png
    :alt: Placement of the release run, grade 8, seed 1, coloured by unit
 
    Placement of the release run on grade 8, seed 1, with the placement
@@ -4480,23 +4480,23 @@ bound, a memory of another structure and a path that the script cannot
 follow fail the run. The presets are bounded by the release budget of
 section 12.5, which flow/budgets.py checks.
 
-The worst figures over the eight runs of runs/full/io_registers (the
-netlist of commit dc9820a) are listed below. flow/crossings.py writes them
+The worst figures over the eight runs of run 17, the release run (the
+netlist of commit 90d7382), are listed below. flow/crossings.py writes them
 per run into crossings.md (grade 8) and crossings_grade7.md for the
 committed seed and into files named after the seed for the others.
 
 =============================================  ========  ========  ==============
 Crossing (ns)                                  Grade 8   Grade 7   Bound
 =============================================  ========  ========  ==============
-Pad input into a fabric synchronizer           6.63      7.65      10.00
+Pad input into a fabric synchronizer           5.60      7.40      10.00
 (reset_n, qspi_cs_n)
 Pad into its I/O cell input register           0.05      0.05      10.00
 (qspi_sclk, qspi_io)
-CS_N pad to the preset of the IO registers     1.06      1.07      section 12.5
-Fabric flip-flop into a synchronizer           3.72      4.36      10.00
+CS_N pad to the preset of the IO registers     0.96      1.20      section 12.5
+Fabric flip-flop into a synchronizer           3.50      3.98      10.00
 clk_sys to the falling clk_sys90 register      0.91      1.06      5.00
-Announce FIFO, write edge to read register     4.06      4.76      10.00
-Descriptor FIFOs                               0.83      0.94      13.33
+Announce FIFO, write edge to read register     4.03      4.53      10.00
+Descriptor FIFOs                               0.83      0.94      15.00
 Status memory                                  0.83      0.94      1,000
 EBR array, every dual-clock block              4.26      5.05      30.00
 =============================================  ========  ========  ==============
