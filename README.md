@@ -28,12 +28,16 @@ their coverage in doc/design_review.rst. Run records are under runs/.
 ## Status
 
 Release 1.1 adds the rate-3/4 code. Its RTL, constraints and place-and-route
-inputs are those of commit 90d7382. Later commits change records,
-documents, tests and the routed crossing check only (flow/crossings.py in
-e405386); `git diff 90d7382 -- rtl constraints` is empty. The release's
-other results were made at 91aaab3, whose RTL, constraints and flow are
-those of 90d7382, from fresh clones with build/ on an empty folder, and
-every figure below names its run or target.
+inputs are those of commit 90d7382, and `git diff 90d7382 -- rtl
+constraints` is empty at every later commit. Later commits change the
+routed crossing check (flow/crossings.py in e405386), the reference model
+(the clk_dec reset time, the event code taken from the attempt), the
+planted-fault runner and its table, tests, records and documents. The
+release's other results were made at 91aaab3, whose RTL, constraints and
+flow are those of 90d7382, from fresh clones with build/ on an empty
+folder, except where a row names 7cb9944, at which CI ran again from a fresh
+clone with an empty HOME after the last test and model changes. Every figure below names its run or
+target.
 
 Changes from release 1.0:
 
@@ -54,7 +58,8 @@ The release's full-size run is run 17 (`make full RUN=run17`, fresh clone
 of 90d7382, report stage rerun at e405386 after the crossing check's fix).
 CI (`bash .ci/run`, `make test`) passed from a fresh clone of 91aaab3 with
 an empty HOME in 607 s (10.1 minutes), with the other result targets on
-the same machine.
+the same machine, and again from a fresh clone of 7cb9944 in 855 s
+(14.3 minutes).
 
 ### Met
 
@@ -67,7 +72,7 @@ the same machine.
 | Interface budgets from the routed image | every seed of both grades, least margin 0.450 ns; QSPI SCLK up to 10.49 and 10.38 MHz (limit 10), IO released 8.48 and 8.96 ns after CS_N rises (limit 13); HyperRAM DQ write setup slack 0.70 and 0.72 ns, DQ and RWDS driven 10.44 and 20.44 ns ahead of the first write edge, DQ released 1.64 ns before the part may drive; output link as in release 1.0 (specifications 8.25, 10.11, 12.5) | runs/full/run17/budgets.md |
 | Utilization, grade 8 seed 1 | 48,244 TRELLIS_COMB, 31,110 FF, 99 EBR, 8 MULT18X18D, against estimates of 45,900 LUT4, 110 EBR and 8 MULT18; per unit in runs/full/run17/units.md | runs/full/run17 |
 | clk_dec derivation | measured job switch 17.9 cycles at worst (both codes in turn, converging), 15.0 at the limit; 66.67 MHz leaves 27.85 cycles per period after a rate-3/4 first decode at its limit, 60 MHz fails by 48.94 (specification 7.6) | decoder-cycles at 3969361 |
-| Top-level testbench against the model | 25 of 25 CI traces bit-exact on every decoded bit, iteration count, source, code, mismatch flag and status, the statistics totals, capture records and registers read over QSPI, among them code switches every few codewords, in a deep fade, across an outage and rejoin, at clk_dec resets, identifiers that disagree while the reference branch changes, and both worst-case streams at the slow clock corner with the first-decode and retry-cutoff assertions | `make tb-short` in CI at 91aaab3 |
+| Top-level testbench against the model | 26 of 26 CI traces bit-exact on every decoded bit, iteration count, source, code, mismatch flag and status, the statistics totals, capture records and registers read over QSPI, among them code switches every few codewords, in a deep fade, across an outage and rejoin, at clk_dec resets, identifiers that disagree while the reference branch changes, and both worst-case streams at the slow clock corner with the first-decode and retry-cutoff assertions, and dec_announce's clk_dec reset two cycles after an announcement | `make tb-short` in CI at 7cb9944 |
 | Unit benches | decoder 325 of 325 jobs on both codes and mixed pairs; scheduler 18 of 18 cases; statistics 25 of 25 at 8-bit bins and 9 of 9 at 18; host 18 of 18; capture staging 29 checks; HyperRAM 197 checks; receive path with rate-3/4 frames and the jitter-free trainer case; primitive model checks 33 of 33 | `make unit-test` in CI at 91aaab3 |
 | Code generator | both codes checked (parity form, weights, encoder, 4-cycles, every stall of either code within the shortest phase of 14 cycles); seen to refuse a 4-cycle and a stall of 15 | `make model-test` in CI at 91aaab3 |
 | Line coverage of rtl/ over the CI traces | 92.7 % (3,389 of 3,657 lines, bar 90 %), every trace passing | `make tb-coverage` at 91aaab3 |
@@ -76,9 +81,9 @@ the same machine.
 | Full-length runs | six long traces bit-exact with the model: 86,807 frames per second with 150.0 Mb/s of payload at rate 3/4, 86,808 and 166.7 Mb/s at rate 5/6, 158.3 Mb/s with the code changing every seven codewords; first bit within -2.6 to +15.3 ns of branch A's pin time plus 120 µs where A's offset had settled; the 800-codeword worst-case streams at the slow clock corner with no first decode cut short and no grant late (least margins 91.4 and 70.0 µs). The seventh trace of that commit's long list, dec_announce, missed its case and was moved into CI at efe9749, where it passes | `make tb-long` at 91aaab3, runs/long |
 | Out-of-context timing | every unit meets its own clocks on grades 8 and 7, the host and HyperRAM pad runs included; the decoder for both codes reaches 104.6 MHz at grade 7 against the aim of 88.9; two grade-7 aims are missed (known issue 2) | `make ooc` at 91aaab3, runs/ooc |
 | Murphi models | both models and the set-stage model run to completion with no error; every planted fault caught | `make model` at 91aaab3 |
-| Planted faults in CI | 15 of 15 CI rows caught, among them the cycle ledger, the mismatch rule and the decoder's rate-3/4 code-store entries; over the whole table 20 live rows caught, one missed (known issue 37), 5 shown equivalent by identical netlists, 19 invalid and replaced (tests/mutants/README.md) | `make mutants` in CI at 91aaab3, 607 s |
+| Planted faults in CI | 15 of 15 CI rows caught, among them the cycle ledger, the mismatch rule and the decoder's rate-3/4 code-store entries; over the whole table 20 live rows caught, one missed (known issue 37), 5 shown equivalent by identical netlists, 19 invalid and replaced (tests/mutants/README.md) | `make mutants` in CI at 7cb9944, 855 s; the whole table with `tools/mutants.py run --all` at ce2bd65 |
 | Frame error rates | rate 3/4 below rate 5/6 at every SNR of the sweep and in every column; 1 % FER at 32.2 and 30.5 dB on the better-ranked branch, 30.9 and 29.2 dB on the summed LLRs and 31.0 and 29.6 dB after retries under the cycle ledger (rates 5/6 and 3/4) | `make fer` at 91aaab3, runs/fer |
-| CI time | 607 s from a fresh clone with an empty HOME, aim 20 minutes; simulation 560 s, implementation 321 s, planted faults 607 s side by side | `bash .ci/run` at 91aaab3 |
+| CI time | 855 s (14.3 minutes) from a fresh clone with an empty HOME, aim 20 minutes; simulation 373 s, implementation 201 s, planted faults 855 s side by side (607 s at 91aaab3 with 10 planted-fault rows in CI) | `bash .ci/run` at 7cb9944 |
 
 ### Open
 
