@@ -1263,7 +1263,8 @@ least S + d0 + 8 + h cycles after the last layer's final position, where d0
 is the weight of layer 0, so the decision has always changed the context's
 state first when S is at least 7 + d(last) - d0. The code store raises the
 stall from the last layer to layer 0 to that floor where needed. Both codes
-meet it without a raise (12 against 7, and 10 against 7), so a stopped job
+meet it without a raise (12 against 7, and 10 against 7), and the code
+generator refuses a column order that does not (section 16.5), so a stopped job
 writes nothing of iteration k + 1. A phase whose context stops while it runs
 is cut short, and the sequencer moves to the next phase. A job that reached
 its iteration limit starts nothing after its last layer.
@@ -5102,7 +5103,12 @@ part, the row and column weights, the 4-cycle rule on every pair of rows and
 columns, the encoder against every parity check, and the engine condition
 over both codes: with a loop latency P of 10, the stall after every layer,
 the last to the first included, is at most 14 cycles, the shortest phase of
-either code. It fails if any of them does not hold. A hill climb minimizes
+either code, and the stall from the last layer to layer 0 is at least the
+speculative-start floor 7 + d(last) - d0 of section 7.5.4 (7 cycles for
+both codes). It fails if any of them does not hold, and model-test shows it
+refusing three faulty rate-3/4 headers (tests/cases/code/bad_codes.py): a
+4-cycle, a stall of 15 and a column order whose every stall is within 14 but
+whose stall from layer 5 to layer 0 is 5. A hill climb minimizes
 the 6-cycles but does not remove them, so both girths are 6. The rate-3/4
 header also lists each layer in the decoder's column order, chosen for the
 engine condition, and its stalls (11, 12, 10, 12, 10 and 10 cycles). The

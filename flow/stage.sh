@@ -5,7 +5,7 @@
 # ============================================================================
 # usage: stage.sh OUTDIR "INPUT FILES" COMMAND...
 #
-# The checkout is laid anew each session while build/ is kept, so file dates
+# A fresh clone can meet a kept build/ folder, so file dates
 # say nothing. The stage is keyed on a hash of its inputs and command instead.
 set -eu
 

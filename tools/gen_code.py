@@ -16,6 +16,10 @@ COLS = 24
 # Decoder loop latency, last read address to first write-back address
 LOOP_LATENCY = 10
 
+# Stop decision after a layer's last read, and the write-back commit stage
+STOP_DECISION_LATENCY = 15
+WRITE_COMMIT_STAGE = 8
+
 
 class CodeError(Exception):
     pass
@@ -400,6 +404,15 @@ def check_engine(tables):
             if s > shortest:
                 raise CodeError(f"{name}: stall {s} after layer {r} exceeds the shortest "
                                 f"phase of {shortest} cycles")
+
+        # A job starts layer 0 of its next iteration before its stop
+        # decision is known, so that layer's write-back must not be committed
+        # before the decision has reached the context.
+        last = len(order) - 1
+        floor = STOP_DECISION_LATENCY - WRITE_COMMIT_STAGE + len(order[last]) - len(order[0])
+        if table[last] < floor:
+            raise CodeError(f"{name}: stall {table[last]} from layer {last} to layer 0 is below "
+                            f"the speculative-start floor of {floor} cycles")
     return shortest
 
 
@@ -661,7 +674,7 @@ def check_headers(paths, root):
         _, shift, order = tables[name]
         print(f"{path}: parity structure, weights, encoder and 4-cycle rule hold, "
               f"{six_cycles(shift)} base 6-cycles, stalls {stalls(shift, order)} "
-              f"within the shortest phase of {shortest}")
+              f"within the shortest phase of {shortest}, speculative-start floor held")
 
 
 def main():
@@ -708,7 +721,8 @@ def main():
         print(f"{code.title} seed {code.seed}, x = {x}, no 4-cycles, {note}, stalls {stall}")
         print(f"wrote {header}")
         print(f"wrote {package}")
-    print(f"every stall within the shortest phase of {shortest} cycles")
+    print(f"every stall within the shortest phase of {shortest} cycles, "
+          f"speculative-start floor held on both codes")
     return 0
 
 

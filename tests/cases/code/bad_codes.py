@@ -43,8 +43,19 @@ row.insert(len([c for c in order[0] if c >= 0]) - 1 - 5, last)
 order[1] = row + [-1] * (len(order[1]) - len(row))
 stall = replace(good, "ENGINE_ORDER", order)
 
+# every stall within 14, but only 5 cycles from layer 5 to layer 0 against a
+# speculative-start floor of 7 (a local search over the column orders)
+speculative = replace(good, "ENGINE_ORDER", [
+    [14, 9, 10, 16, 19, 2, 0, 4, 18, 7, 5, 6, 3, 13, 1],
+    [9, 11, 15, 20, 19, 4, 0, 2, 3, 6, 1, 5, 7, 17, 13],
+    [12, 4, 11, 9, 2, 21, 3, 20, 0, 5, 15, 16, 1, 6, -1],
+    [4, 10, 21, 22, 0, 2, 14, 8, 3, 6, 5, 12, 17, 1, 18],
+    [0, 2, 23, 8, 4, 6, 10, 5, 16, 14, 3, 12, 22, 1, -1],
+    [2, 0, 4, 18, 7, 5, 6, 3, 13, 1, 23, 15, 8, 17, 11]])
+
 cases = [("four_cycle_r34.h", four_cycle, "4-cycles"),
-         ("stall_r34.h", stall, "stall 15")]
+         ("stall_r34.h", stall, "stall 15"),
+         ("speculative_r34.h", speculative, "speculative-start floor of 7")]
 failed = 0
 for name, text, expected in cases:
     path = out / name
