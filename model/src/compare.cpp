@@ -52,7 +52,7 @@ int payload_differences(const FrameLine& a, const FrameLine& b) {
 
 bool is_blank_empty(const FrameLine& frame) {
     if (frame.source != kSourceNone || frame.success || frame.iterations != 0 || frame.attempts != 0 ||
-        frame.code != kRate56 || frame.mismatch)
+        frame.code != kRate56 || frame.mismatch || frame.no_evidence)
         return false;
     for (auto bit : frame.payload)
         if (bit) return false;
@@ -193,6 +193,7 @@ CompareReport compare(const LineFile& observed, const LineFile& expected) {
         compare_field(diffs, "attempts", seen.attempts, expect.attempts);
         compare_field(diffs, "code", seen.code, expect.code);
         compare_field(diffs, "mismatch", seen.mismatch, expect.mismatch);
+        compare_field(diffs, "no_evidence", seen.no_evidence, expect.no_evidence);
         const int bits = expect.payload_checked ? payload_differences(seen, expect) : 0;
         if (bits) diffs.push_back(std::to_string(bits) + " payload bits differ");
         if (diffs.empty())

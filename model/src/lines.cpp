@@ -147,7 +147,7 @@ LineFile read_lines(std::istream& in, const std::string& where) {
         std::istringstream fields(text);
         std::string key;
         fields >> key;
-        long long v[8] = {0, 0, 0, 0, 0, 0, 0, 0};
+        long long v[9] = {0, 0, 0, 0, 0, 0, 0, 0, 0};
         bool ok = false;
         bool timed_kind = false;
         for (const char* kind : kTimedKinds) timed_kind = timed_kind || key == kind;
@@ -178,8 +178,8 @@ LineFile read_lines(std::istream& in, const std::string& where) {
             std::string payload;
             ok = read_int(fields, 0, 65535, v[0]) && read_int(fields, 0, 1, v[1]) && read_int(fields, 0, 3, v[2]) &&
                  read_int(fields, 0, 1, v[3]) && read_int(fields, 0, 15, v[4]) && read_int(fields, 0, 3, v[5]) &&
-                 read_int(fields, 0, kCodes - 1, v[6]) && read_int(fields, 0, 1, v[7]) && bool(fields >> payload) &&
-                 at_end(fields);
+                 read_int(fields, 0, kCodes - 1, v[6]) && read_int(fields, 0, 1, v[7]) && read_int(fields, 0, 1, v[8]) &&
+                 bool(fields >> payload) && at_end(fields);
             if (ok && payload == "*") {
                 line.payload_checked = false;
             } else if (ok) {
@@ -198,6 +198,7 @@ LineFile read_lines(std::istream& in, const std::string& where) {
                 line.attempts = int(v[5]);
                 line.code = int(v[6]);
                 line.mismatch = v[7] != 0;
+                line.no_evidence = v[8] != 0;
                 file.frames.push_back(line);
             }
         } else if (key == "event") {
@@ -321,7 +322,7 @@ std::string format(const FrameLine& line) {
     std::ostringstream out;
     out << "frame " << line.seq << ' ' << int(line.empty) << ' ' << line.source << ' ' << int(line.success) << ' '
         << line.iterations << ' ' << line.attempts << ' ' << line.code << ' ' << int(line.mismatch) << ' '
-        << (line.payload_checked ? info_to_hex(line.payload.data(), info_bits(line.code)) : std::string("*"));
+        << int(line.no_evidence) << ' ' << (line.payload_checked ? info_to_hex(line.payload.data(), info_bits(line.code)) : std::string("*"));
     return out.str();
 }
 

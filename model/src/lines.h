@@ -55,6 +55,7 @@ struct FrameLine {
     int attempts = 0;
     int code = kRate56;
     bool mismatch = false;  // the copies named different codes
+    bool no_evidence = false;  // mismatched, and decided by the last decided code
     bool payload_checked = true;
     InfoBits payload{};
 };

@@ -14,6 +14,7 @@
 #include <stdexcept>
 
 #include "code_r34.h"
+#include "evidence_table.h"
 
 namespace fh {
 
@@ -112,7 +113,7 @@ std::optional<uint32_t> Timeline::update(bool present_a, uint32_t stamp_a, bool 
 // ============================================================================
 
 int first_source(const Copies& copies, bool prefer_a) {
-    if (copies.mismatch()) return kSourceA;
+    if (copies.mismatch()) throw std::logic_error("first_source: the copies' code is not decided");
     if (copies.both()) return prefer_a ? kSourceA : kSourceB;
     if (copies.present[0]) return kSourceA;
     return copies.present[1] ? kSourceB : kSourceNone;
@@ -124,10 +125,52 @@ int source_code(const Copies& copies, int source) {
 }
 
 std::vector<RetrySource> retry_sources(const Copies& copies, int first) {
+    if (copies.mismatch()) throw std::logic_error("retry_sources: the copies' code is not decided");
     if (!copies.both()) return {};
-    if (copies.mismatch()) return {{kSourceB, copies.code[1]}};
     const int other = first == kSourceA ? kSourceB : kSourceA;
     return {{kSourceSummed, copies.code[0]}, {other, copies.code[0]}};
+}
+
+// ============================================================================
+// Code decision
+// ============================================================================
+
+CodeDecision CodeState::decide(const Copies& copies) {
+    CodeDecision out;
+    for (int b = 0; b < 2; ++b)
+        if (copies.present[b]) out.identifier[b] = copies.code[b];
+    out.code = copies.present[0] ? copies.code[0] : copies.code[1];
+    if (!copies.mismatch()) return out;
+
+    out.mismatch = true;
+    for (int b = 0; b < 2; ++b)
+        out.consistent[b] = evidence::consistent(copies.code[b], copies.syndrome_weight[b], copies.magnitude_sum[b]);
+
+    // X by magnitude sum, A on a tie
+    const int x = copies.magnitude_sum[0] >= copies.magnitude_sum[1] ? 0 : 1;
+    const int y = 1 - x;
+    out.cleaner = x;
+
+    if (out.consistent[x] && !out.consistent[y]) {
+        out.code = copies.code[x];
+        last_ = out.code;
+    } else if (!out.consistent[x]) {
+        out.code = copies.code[y];
+        last_ = out.code;
+    } else {
+        // An unset state takes A's identifier and stays unset.
+        out.no_evidence = true;
+        out.code = last_ ? *last_ : copies.code[0];
+    }
+    out.overruled = copies.code[0] == out.code ? 1 : 0;
+    return out;
+}
+
+Copies decided_copies(const Copies& copies, int code) {
+    Copies out = copies;
+    for (int b = 0; b < 2; ++b)
+        if (out.present[b]) out.code[b] = code;
+    return out;
 }
 
 // ============================================================================
@@ -230,6 +273,9 @@ constexpr int64_t kTrailingMost = 4096;
 // than 1 us after it), so that every observed pop, announcement and done falls
 // on the same side of both.
 constexpr int64_t kDecResetAfterLineNs = 200;
+
+// timeout of an empty frame, RT(k) + 832 ticks
+constexpr int64_t kEmptyTimeoutNs = 8320;
 
 // Nominal times of a standalone run
 constexpr int64_t kPushNs = 300;
@@ -552,6 +598,9 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
     // ------------------------------------------------------------------------
     Timeline timeline;
     Ledger ledger(options.ledger);
+    CodeState code_state;
+    // set while a timeout that would have unset the code state is not decided
+    bool outage_undecided = false;
     const Decoder decoder = options.decoder ? options.decoder : model_decoder;
     int64_t previous_pin[2] = {std::numeric_limits<int64_t>::min(), std::numeric_limits<int64_t>::min()};
     int64_t last_data = -1;
@@ -611,6 +660,27 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
         hole.reference_ns = last_reference_ns + (k - last_data) * kPeriodNs;
     };
 
+    // Whether the scheduler takes the timeout of gap codeword k, from the
+    // descriptors taken by its deadline: 0 no, 1 yes, 2 too close to decide.
+    // A branch is known from any descriptor of k or later, and a present copy
+    // of a later codeword holds the timeout off.
+    auto timeout_of = [&](int64_t k, int64_t reference_ns) {
+        auto pending = [&](int64_t time) {
+            bool known[2] = {false, false};
+            bool later = false;
+            for (const ModelDesc& desc : descs) {
+                if (desc.index < k || desc.pop_ns == kNoTime || desc.pop_ns > time) continue;
+                known[desc.line.branch] = true;
+                later = later || (desc.line.payload_ok && desc.index > k);
+            }
+            return !later && !(known[0] && known[1]);
+        };
+        const int64_t deadline = reference_ns + kEmptyTimeoutNs;
+        const bool early = pending(deadline - kBoundaryNs);
+        const bool late = pending(deadline + kBoundaryNs);
+        return early == late ? int(early) : 2;
+    };
+
     // After a late return, the codewords behind the first copy newer than the
     // last announcement have no frame.
     int64_t returned = -1;
@@ -658,6 +728,8 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
                 }
                 out.exact.push_back({trace.records[gap.front()].seq, trace.records[latest].seq});
                 gap.clear();
+                code_state.unset();
+                outage_undecided = false;
                 returned = latest;
                 n = latest + 1;
                 continue;
@@ -790,6 +862,8 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
 
                 timeline.restart();
                 ledger.clear();
+                code_state.unset();
+                outage_undecided = false;
                 last_data = -1;
                 segment_start = s0;
                 ++next_dec;
@@ -833,6 +907,21 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
         else
             here.announce_ns = decided_ns;
 
+        // a timeout in the gap puts the scheduler in its outage state
+        if (last_data >= 0) {
+            int outage = 0;
+            for (int64_t k : gap) {
+                outage = std::max(outage, timeout_of(k, last_reference_ns + (k - last_data) * kPeriodNs));
+                if (outage == 1) break;
+            }
+            if (outage == 1) {
+                code_state.unset();
+                outage_undecided = false;
+            } else if (outage == 2) {
+                outage_undecided = true;
+            }
+        }
+
         // empty frames of the gap behind this codeword
         for (int64_t k : gap) {
             CodewordOutcome& hole = outcome(k);
@@ -850,21 +939,34 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
         last_reference = *reference;
         last_reference_ns = here.reference_ns;
 
-        // first decode
+        // code decision
         Copies copies;
         for (int b = 0; b < 2; ++b) {
             copies.present[b] = here.present[b];
-            if (here.present[b]) copies.code[b] = frame_code(trace, size_t(n), b);
+            if (!here.present[b]) continue;
+            copies.code[b] = frame_code(trace, size_t(n), b);
+            copies.syndrome_weight[b] = rankings[size_t(copy[b][n])].syndrome_weight;
+            copies.magnitude_sum[b] = rankings[size_t(copy[b][n])].magnitude_sum;
         }
-        const bool ranked = copies.both() && !copies.mismatch() && prefer_a(rankings[copy[0][n]], rankings[copy[1][n]]);
-        const int source = first_source(copies, ranked);
-        here.mismatch = copies.mismatch();
-        here.code = source_code(copies, source);
+        here.decision = code_state.decide(copies);
+        here.mismatch = here.decision.mismatch;
+        if (here.decision.no_evidence && outage_undecided && code_state.last() && *code_state.last() != copies.code[0])
+            out.errors.push_back("codeword " + std::to_string(here.seq) + " is decided without evidence after a "
+                                 "timeout within 0.5 us of its deadline, so whether the last decided code was "
+                                 "unset is not decided");
+        if (here.mismatch && !here.decision.no_evidence) outage_undecided = false;
+
+        // first decode
+        const Copies decided = decided_copies(copies, here.decision.code);
+        const bool ranked = copies.mismatch() ? here.decision.cleaner == 0
+                                              : copies.both() && prefer_a(rankings[copy[0][n]], rankings[copy[1][n]]);
+        const int source = first_source(decided, ranked);
+        here.code = source_code(decided, source);
         here.attempts.push_back(decode_source(n, source, kIterationLimit, here.code));
         const DecodeResult& result = here.attempts[0].result;
         here.attempts[0].done_ns =
             seen ? observed_done(n, 0) : decided_ns + kDecodeStartNs + kIterationNs * result.iterations;
-        ledger.first_decode(n, !result.converged, retry_sources(copies, source));
+        ledger.first_decode(n, !result.converged, retry_sources(decided, source));
 
         // ledger event of this codeword
         if (const std::optional<Grant> grant = ledger.event(n, result.iterations, here.code)) {
@@ -922,9 +1024,7 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
         int sent = -1;
         for (size_t c = 0; c < counted.size(); ++c) {
             const Attempt& attempt = here.attempts[counted[c]];
-            // a mismatched codeword's retry from copy B takes the other copy's slot
-            const int slot = here.mismatch && counted[c] > 0 ? 2 : int(counted[c]);
-            out.jobs.push_back({here.seq, slot, attempt.source, attempt.limit, attempt.result.iterations,
+            out.jobs.push_back({here.seq, int(counted[c]), attempt.source, attempt.limit, attempt.result.iterations,
                                 attempt.result.converged, attempt.result.code});
             if (sent < 0 || (attempt.result.converged && !here.attempts[counted[size_t(sent)]].result.converged))
                 sent = int(c);
@@ -936,6 +1036,7 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
             frame.source = here.attempts[0].source;
             frame.code = here.attempts[0].code;
             frame.mismatch = here.mismatch;
+            frame.no_evidence = here.decision.no_evidence;
         } else {
             const Attempt& kept = here.attempts[size_t(here.sent)];
             here.code = kept.code;
@@ -945,6 +1046,7 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
             frame.iterations = kept.result.iterations;
             frame.attempts = int(counted.size());
             frame.mismatch = here.mismatch;
+            frame.no_evidence = here.decision.no_evidence;
             std::copy(kept.result.hard.begin(), kept.result.hard.begin() + payload_bits(frame.code), frame.payload.begin());
             frame.payload_checked = !affected || kept.done_ns < t - kPayloadMarginNs;
         }
@@ -1176,18 +1278,21 @@ std::vector<AccountCodeword> ledger_stream(const std::vector<StreamCodeword>& st
                                            double period) {
     std::vector<AccountCodeword> out(stream.size());
     Ledger ledger(settings);
+    CodeState code_state;
     for (size_t n = 0; n < stream.size(); ++n) {
         const StreamCodeword& here = stream[n];
         AccountCodeword& codeword = out[n];
         codeword.index = int64_t(n);
         codeword.reference = double(n) * period;
         codeword.ready = codeword.reference + here.ready_delay;
-        const int source = first_source(here.copies, true);
+        const CodeDecision decision = code_state.decide(here.copies);
+        const Copies decided = decided_copies(here.copies, decision.code);
+        const int source = first_source(decided, !here.copies.mismatch() || decision.cleaner == 0);
         if (source == kSourceNone) continue;
 
-        const int code = source_code(here.copies, source);
+        const int code = source_code(decided, source);
         codeword.attempts.push_back({code, here.first_iterations, -1});
-        ledger.first_decode(int64_t(n), !here.first_success, retry_sources(here.copies, source));
+        ledger.first_decode(int64_t(n), !here.first_success, retry_sources(decided, source));
         if (const std::optional<Grant> grant = ledger.event(int64_t(n), here.first_iterations, code))
             out[size_t(grant->index)].attempts.push_back({grant->code, grant->limit, int64_t(n)});
     }
@@ -1225,6 +1330,10 @@ std::vector<StreamCodeword> random_stream(int count, uint32_t seed) {
         here.first_iterations = 1 + int(random() % 8);
         here.first_success = random() % 3 == 0;
         here.ready_delay = double(random() % uint32_t(kLatestReadyCycles + 1));
+        for (int b = 0; b < 2; ++b) {
+            here.copies.magnitude_sum[b] = int(random() % 34561);
+            here.copies.syndrome_weight[b] = int(random() % uint32_t(here.copies.code[b] ? 577 : 385));
+        }
     }
     return out;
 }

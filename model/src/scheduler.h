@@ -71,10 +71,12 @@ class Timeline {
 // Copies and sources
 // ----------------------------------------------------------------------------
 
-// The present copies of a codeword and the code identifier of each
+// The present copies of a codeword, each with its identifier and ranking
 struct Copies {
     bool present[2] = {false, false};
     int code[2] = {0, 0};
+    int syndrome_weight[2] = {0, 0};
+    int magnitude_sum[2] = {0, 0};
 
     bool both() const { return present[0] && present[1]; }
     bool mismatch() const { return both() && code[0] != code[1]; }
@@ -85,12 +87,41 @@ struct RetrySource {
     int code = 0;
 };
 
-// First decode source; prefer_a is the ranking's choice when it applies
+// First decode source of copies that agree; prefer_a is the ranking's choice
 int first_source(const Copies& copies, bool prefer_a);
 // Code of an attempt on a source
 int source_code(const Copies& copies, int source);
-// Retry sources in the order in which they are granted
+// Retry sources of copies that agree, in the order in which they are granted
 std::vector<RetrySource> retry_sources(const Copies& copies, int first);
+
+// ----------------------------------------------------------------------------
+// Code decision
+// ----------------------------------------------------------------------------
+
+struct CodeDecision {
+    int code = 0;  // c*
+    int identifier[2] = {0, 0};  // each present copy's identifier, 0 when absent
+    bool mismatch = false;
+    bool no_evidence = false;
+    bool consistent[2] = {false, false};  // mismatched codewords only
+    int cleaner = 0;  // branch of X, mismatched codewords only
+    int overruled = -1;  // branch whose identifier is not c*
+};
+
+// Last code decided on evidence, unset after power-up, a clk_dec reset and
+// the scheduler's entry into its outage state
+class CodeState {
+  public:
+    CodeDecision decide(const Copies& copies);
+    void unset() { last_.reset(); }
+    std::optional<int> last() const { return last_; }
+
+  private:
+    std::optional<int> last_;
+};
+
+// The copies as every attempt sees them, both naming the decided code
+Copies decided_copies(const Copies& copies, int code);
 
 // ----------------------------------------------------------------------------
 // Cycle ledger
@@ -190,6 +221,7 @@ struct CodewordOutcome {
     std::vector<Attempt> attempts;
     int sent = -1;  // attempt whose result is sent
     bool mismatch = false;  // both copies present with different codes
+    CodeDecision decision;
     int code = 0;  // code of the sent attempt, or of the first decode
 
     // copies and timing

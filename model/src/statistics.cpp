@@ -209,6 +209,14 @@ std::vector<uint32_t> capture_record(const Trace& trace, const Expectation& expe
         }
     }
     words[9] = here.reference_time & 0xFFFFFF;
+
+    // identifiers and the code decision
+    const CodeDecision& decision = here.decision;
+    words[10] = uint32_t(decision.identifier[0] & 0xF) | uint32_t(decision.identifier[1] & 0xF) << 4 |
+                uint32_t(code & 0xF) << 8;
+    if (decision.mismatch)
+        words[10] |= uint32_t(decision.no_evidence) << 12 | uint32_t(decision.consistent[0]) << 13 |
+                     uint32_t(decision.consistent[1]) << 14 | uint32_t(decision.cleaner) << 15;
     return words;
 }
 
@@ -455,6 +463,32 @@ StatisticsExpectation expect_statistics(const Trace& trace, const Expectation& e
     out.registers.push_back({"CAPTURE_DROPPED_BUSY", kUnchecked});
     out.registers.push_back({"CAPTURE_DROPPED_FULL", 0});
     out.registers.push_back({"CAPTURE_STATUS", 0});
+
+    // Overruled identifiers are counted at the decision, and every clk_dec
+    // reset clears both counts, the readout's own reset included.
+    int64_t last_dec = kNoTime;
+    for (const DomainReset& reset : resets)
+        if (reset.domain == "dec") last_dec = std::max(last_dec, reset.time_ns);
+    for (const TimedLine* line : observed.timed_of("reset"))
+        if (line->domain == "dec") last_dec = std::max(last_dec, line->time);
+    int64_t overruled[2] = {0, 0}, total[2] = {0, 0};
+    bool overruled_known = true;
+    for (const CodewordOutcome& here : expect.codewords) {
+        if (here.lost || here.empty || here.decision.overruled < 0) continue;
+        const int b = here.decision.overruled;
+        ++total[b];
+        const int64_t cleared = here.dec_reset_ns != kNoTime ? here.dec_reset_ns : last_dec;
+        if (here.announce_ns == kNoTime)
+            overruled_known = false;
+        else if (cleared == kNoTime || here.announce_ns >= cleared + kBoundaryNs)
+            ++overruled[b];
+        else if (here.announce_ns >= cleared - kBoundaryNs)
+            overruled_known = false;
+    }
+    const int64_t overruled_value = std::min<int64_t>(overruled[0], 0xFFFF) | std::min<int64_t>(overruled[1], 0xFFFF) << 16;
+    out.registers.push_back({"OVERRULED_COUNT", overruled_known ? overruled_value : kUnchecked});
+    out.notes.push_back("identifiers overruled over the run: A " + std::to_string(total[0]) + ", B " +
+                        std::to_string(total[1]));
 
     // ------------------------------------------------------------------------
     // capture records of failed codewords

@@ -79,8 +79,8 @@ plant_model() {
     fi
 }
 
-plant fading "payload bit" awk '!done && /^frame [0-9]+ 0 / { n = length($10); c = substr($10, n, 1); \
-    $10 = substr($10, 1, n - 1) (c == "0" ? "1" : "0"); done = 1 } { print }'
+plant fading "payload bit" awk '!done && /^frame [0-9]+ 0 / { n = length($11); c = substr($11, n, 1); \
+    $11 = substr($11, 1, n - 1) (c == "0" ? "1" : "0"); done = 1 } { print }'
 plant fading "job iterations" awk '!done && /^job / { $6 = ($6 == 8 ? 7 : $6 + 1); done = 1 } { print }'
 plant fading "missing retry" awk '!done && /^job [0-9]+ 1 / { done = 1; next } { print }'
 plant fading "retry source" awk '!done && /^job [0-9]+ 2 / { $4 = ($4 == 0 ? 1 : 0); done = 1 } { print }'
@@ -115,16 +115,17 @@ plant resets "stale status" awk '/^frame 9045 / { $7 = 1 } { print }'
 plant resets "repeated sequence number" awk '{ print } /^frame 9046 / { print }'
 plant resets "frame after a clk_dec reset" awk '!done && /^frame 9046 / { done = 1; next } { print }'
 plant resets "frame outside the clk_sys window" awk '!done && /^frame 9015 / { done = 1; next } { print }'
-plant resets "stale payload" awk '/^frame 9045 / { $10 = "8" substr($10, 2) } { print }'
+plant resets "stale payload" awk '/^frame 9045 / { $11 = "8" substr($11, 2) } { print }'
 
 # code identifiers
 plant code_switch "descriptor code" awk '/^desc B 742 / { $5 = 0 } { print }'
 plant code_switch "job code" awk '!done && /^job [0-9]+ 0 / && $8 == 1 { $8 = 0; done = 1 } { print }'
-plant code_switch "frame code" awk '/^frame 705 / { $8 = 0; $10 = $10 "000000000000" } { print }'
+plant code_switch "frame code" awk '/^frame 705 / { $8 = 0; $11 = $11 "000000000000" } { print }'
 plant code_switch "frame mismatch flag" awk '/^frame 742 / { $9 = 0 } { print }'
-plant code_switch "payload length" awk '/^frame 705 / { $10 = $10 "0000" } { print }'
+plant code_switch "frame no-evidence flag" awk '/^frame 742 / { $10 = 1 } { print }'
+plant code_switch "payload length" awk '/^frame 705 / { $11 = $11 "0000" } { print }'
 plant code_switch "event code" awk '/^event 705 / { $9 = 0 } { print }'
-plant code_switch "weight of the other code's copy" awk '/^event 742 / { $7 = 432 } { print }'
+plant code_switch "weight of the overruled copy" awk '/^event 741 / { $7 = 310 } { print }'
 
 # late copies of announced codewords
 plant late_return "empty frame of a late return missing" awk '/^frame 20024 1 / { next } { print }'

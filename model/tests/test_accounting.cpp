@@ -108,20 +108,24 @@ TEST(accounting_sees_an_overdrawn_ledger) {
 }
 
 TEST(accounting_stuck_identifier_on_a) {
-    // A's identifier stuck at the other code: every first decode on A runs
-    // eight iterations and fails, and only a rate-5/6 first decode leaves
-    // credit for B's copy
+    // A's identifier stuck at the other code and refuted by its syndrome
+    // weight, so every codeword takes B's code, and each first decode runs
+    // eight iterations and fails. Only a rate-5/6 first decode leaves credit.
     for (int stuck : {0, 1}) {
         std::vector<StreamCodeword> codewords(300);
         for (StreamCodeword& here : codewords) {
             here.copies.present[0] = here.copies.present[1] = true;
             here.copies.code[0] = stuck;
             here.copies.code[1] = 1 - stuck;
+            here.copies.syndrome_weight[0] = stuck ? 288 : 192;
+            here.copies.magnitude_sum[0] = here.copies.magnitude_sum[1] = 30000;
         }
         const Figures figures = run(codewords);
         CHECK(figures.account.misses.empty());
-        CHECK_EQ(figures.grants, stuck == 0 ? 298 : 0);
-        for (const AccountJob& job : figures.account.jobs)
-            if (job.attempt > 0) CHECK(job.code == 1 && job.iterations == 1);
+        CHECK_EQ(figures.grants, stuck == 1 ? 298 : 0);
+        for (const AccountJob& job : figures.account.jobs) {
+            CHECK_EQ(job.code, 1 - stuck);
+            if (job.attempt > 0) CHECK_EQ(job.iterations, 1);
+        }
     }
 }

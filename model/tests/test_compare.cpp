@@ -31,7 +31,7 @@ const char* kExpected =
 std::string frame(int seq, int empty, int source, int success, int iterations, int attempts, const std::string& hex) {
     std::ostringstream out;
     out << "frame " << seq << ' ' << empty << ' ' << source << ' ' << success << ' ' << iterations << ' ' << attempts
-        << " 0 0 " << hex << '\n';
+        << " 0 0 0 " << hex << '\n';
     return out.str();
 }
 
@@ -86,6 +86,14 @@ TEST(compare_catches_each_kind_of_mismatch) {
         const CompareReport r = compare(parse(seen), parse(expect));
         CHECK_EQ(r.failed, 1);
         CHECK(!r.messages.empty() && r.messages[0].find("1 payload bits differ") != std::string::npos);
+    }
+    // code-mismatch and no-evidence flags
+    for (const char* flags : {"1 0", "0 1"}) {
+        std::string seen = expect;
+        seen.replace(seen.find("frame 13 0 0 1 1 1 0 0 0"), 24, std::string("frame 13 0 0 1 1 1 0 ") + flags);
+        const CompareReport r = compare(parse(seen), parse(expect));
+        CHECK_EQ(r.failed, 1);
+        CHECK(!r.messages.empty() && r.messages[0].find(flags[0] == '1' ? "mismatch" : "no_evidence") != std::string::npos);
     }
     // an unparsed line
     {

@@ -208,25 +208,28 @@ TEST(ledger_job_switch_parameter) {
     CHECK(wide.grant(wide.credit(8, 1), 0) <= 0);
 }
 
-TEST(ledger_mismatch_has_one_retry_of_its_own_code) {
+TEST(ledger_mismatch_takes_the_decided_code) {
     Copies copies;
     copies.present[0] = copies.present[1] = true;
     copies.code[0] = 1;
     copies.code[1] = 0;
     CHECK(copies.mismatch());
-    CHECK_EQ(first_source(copies, false), int(kSourceA));
-    CHECK_EQ(source_code(copies, kSourceA), 1);
-    const auto sources = retry_sources(copies, kSourceA);
-    CHECK_EQ(sources.size(), size_t(1));
-    CHECK(sources.size() == 1 && sources[0].source == kSourceB && sources[0].code == 0);
+    const Copies decided = decided_copies(copies, 0);
+    CHECK(!decided.mismatch());
+    CHECK_EQ(first_source(decided, false), int(kSourceB));
+    CHECK_EQ(source_code(decided, kSourceA), 0);
+    const auto sources = retry_sources(decided, kSourceB);
+    CHECK_EQ(sources.size(), size_t(2));
+    CHECK(sources.size() == 2 && sources[0].source == kSourceSummed && sources[0].code == 0);
+    CHECK(sources.size() == 2 && sources[1].source == kSourceA && sources[1].code == 0);
 
     Ledger ledger;
     ledger.first_decode(0, true, sources);
     ledger.first_decode(1, true, both(0));
     ledger.first_decode(2, true, both(0));
     const auto grant = ledger.event(2, 6, 0);  // 731 - 480 = 251: three of code 0
-    CHECK(grant && grant->index == 0 && grant->source == kSourceB && grant->code == 0 && grant->limit == 3);
+    CHECK(grant && grant->index == 0 && grant->source == kSourceSummed && grant->code == 0 && grant->limit == 3);
     ledger.first_decode(3, true, both(0));
-    const auto next = ledger.event(3, 1, 0);  // 0 has no source left
+    const auto next = ledger.event(3, 1, 0);  // m - 2 before 0's second source
     CHECK(next && next->index == 1);
 }

@@ -5,9 +5,11 @@
 
 #include <algorithm>
 
+#include "evidence_table.h"
 #include "generator.h"
 #include "runner.h"
 #include "scheduler.h"
+#include "statistics.h"
 
 using namespace fh;
 
@@ -367,44 +369,6 @@ void check_same(const Expectation& x, const Expectation& y) {
 
 }  // namespace
 
-TEST(scheduler_code_mismatch_uses_reference_copy_then_b) {
-    Trace trace = generate_trace(clean_settings(12), "unit");
-    trace.records[5].branch[1].code = 1;
-    // A's copy is noise, so ranking would have chosen B
-    spoil(trace, 5, 0, 5);
-
-    for (bool success : {true, false}) {
-        SchedulerOptions options;
-        options.decoder = code1_outcome(success);
-        const std::vector<DescLine> a_first = ideal_descriptors(trace);
-        CHECK(a_first[10].branch == 0 && a_first[10].seq == 1005);
-        for (const std::vector<DescLine>& descs : {a_first, b_first(a_first)}) {
-            const Expectation e = run_scheduler(trace, descs, options);
-            const auto jobs = jobs_of(e, 1005);
-            CHECK_EQ(jobs.size(), size_t(2));
-            if (jobs.size() == 2) {
-                CHECK(jobs[0].source == kSourceA && !jobs[0].success && jobs[0].iterations == 8);
-                CHECK_EQ(jobs[1].source, int(kSourceB));
-                CHECK_EQ(jobs[1].limit, (767 - 2 * 18 - 80) / 88);  // event 7, code 0 at one iteration
-            }
-            CHECK(e.codewords[5].mismatch);
-            CHECK(e.codewords[5].attempts.size() == 2 && e.codewords[5].attempts[0].code == 0 &&
-                  e.codewords[5].attempts[1].code == 1);
-            for (const auto& here : e.codewords) CHECK_EQ(here.mismatch, here.index == 5);
-
-            // the frame follows the sent attempt's code and payload length
-            const FrameLine* f = frame_of(e, 1005);
-            CHECK(f && f->attempts == 2 && f->success == success);
-            if (f && success) {
-                CHECK(f->source == kSourceB && f->code == 1 && f->iterations == 2);
-                CHECK(std::all_of(f->payload.begin(), f->payload.begin() + 1728, [](uint8_t bit) { return bit == 1; }));
-                CHECK(std::all_of(f->payload.begin() + 1728, f->payload.end(), [](uint8_t bit) { return bit == 0; }));
-            }
-            if (f && !success) CHECK(f->source == kSourceA && f->code == 0 && f->iterations == 8);
-        }
-    }
-}
-
 TEST(scheduler_code_mismatch_needs_both_copies) {
     Settings s = clean_settings(12);
     s.branch[0].payload_errors = {5};
@@ -437,6 +401,352 @@ TEST(scheduler_decisions_ignore_arrival_order) {
     const Expectation x = run_scheduler(trace, descs, options);
     const Expectation y = run_scheduler(trace, b_first(descs), options);
     check_same(x, y);
-    CHECK(x.codewords[12].mismatch && jobs_of(x, 1012).size() == 2);
+    // A's clean copy refutes its identifier and is decoded first with B's code
+    CHECK(x.codewords[12].mismatch && x.codewords[12].decision.code == 0 && jobs_of(x, 1012).size() == 1);
     CHECK(jobs_of(x, 1006).size() == 3);
+}
+
+// ============================================================================
+// Code decision
+// ============================================================================
+
+namespace {
+
+// Both copies present, with identifiers, syndrome weights and magnitude sums
+Copies mismatched(int code_a, int weight_a, int sum_a, int code_b, int weight_b, int sum_b) {
+    Copies copies;
+    copies.present[0] = copies.present[1] = true;
+    copies.code[0] = code_a;
+    copies.code[1] = code_b;
+    copies.syndrome_weight[0] = weight_a;
+    copies.syndrome_weight[1] = weight_b;
+    copies.magnitude_sum[0] = sum_a;
+    copies.magnitude_sum[1] = sum_b;
+    return copies;
+}
+
+// Replaces codeword n by the all-zero word on both branches, noiseless
+void zero_word(Trace& trace, int n) {
+    const int x = (2 * gray_level(0, 0, 0, 0) - 15) * kLevelStep;
+    trace.records[n].info.fill(0);
+    for (int b = 0; b < 2; ++b)
+        for (auto& symbol : trace.records[n].branch[b].symbols) symbol = pack_symbol(x, x);
+}
+
+// Code 0 stream with A naming code 1 at codeword 3 (refuted) and at the
+// all-zero codeword 8 (no evidence)
+Trace evidence_trace(Settings s) {
+    Trace trace = generate_trace(s, "unit");
+    trace.records[3].branch[0].code = 1;
+    zero_word(trace, 8);
+    trace.records[8].branch[0].code = 1;
+    return trace;
+}
+
+int decided_code(const Expectation& e, uint16_t seq) {
+    for (const auto& here : e.codewords)
+        if (here.seq == seq) return here.decision.code;
+    return -1;
+}
+
+const int64_t* register_value(const StatisticsExpectation& stats, const std::string& name) {
+    for (const auto& line : stats.registers)
+        if (line.name == name) return &line.value;
+    return nullptr;
+}
+
+}  // namespace
+
+TEST(decision_row_x_consistent_y_not) {
+    CodeState state;
+    const CodeDecision d = state.decide(mismatched(0, 10, 30000, 1, 288, 20000));
+    CHECK(d.mismatch && !d.no_evidence);
+    CHECK_EQ(d.code, 0);
+    CHECK_EQ(d.cleaner, 0);
+    CHECK(d.consistent[0] && !d.consistent[1]);
+    CHECK_EQ(d.overruled, 1);
+    CHECK(state.last() == std::optional<int>(0));
+}
+
+TEST(decision_row_x_not_consistent) {
+    // Y consistent or not, the code is Y's
+    for (int weight_y : {5, 280}) {
+        CodeState state;
+        const CodeDecision d = state.decide(mismatched(1, weight_y, 12000, 0, 300, 32000));
+        CHECK(d.mismatch && !d.no_evidence);
+        CHECK_EQ(d.cleaner, 1);
+        CHECK(!d.consistent[1]);
+        CHECK_EQ(d.consistent[0], weight_y == 5);
+        CHECK_EQ(d.code, 1);
+        CHECK_EQ(d.overruled, 1);
+        CHECK(state.last() == std::optional<int>(1));
+    }
+}
+
+TEST(decision_row_both_consistent) {
+    CodeState state;
+    // unset: A's identifier, and the state stays unset
+    CodeDecision d = state.decide(mismatched(1, 0, 20000, 0, 0, 20000));
+    CHECK(d.no_evidence && d.consistent[0] && d.consistent[1]);
+    CHECK_EQ(d.code, 1);
+    CHECK_EQ(d.overruled, 1);
+    CHECK(!state.last());
+
+    // set by an evidence row: the last decided code
+    state.decide(mismatched(1, 300, 30000, 0, 2, 30000));
+    CHECK(state.last() == std::optional<int>(0));
+    d = state.decide(mismatched(1, 0, 20000, 0, 0, 20000));
+    CHECK(d.no_evidence);
+    CHECK_EQ(d.code, 0);
+    CHECK_EQ(d.overruled, 0);
+    CHECK(state.last() == std::optional<int>(0));
+
+    state.unset();
+    CHECK_EQ(state.decide(mismatched(1, 0, 20000, 0, 0, 20000)).code, 1);
+}
+
+TEST(decision_tie_takes_a_as_cleaner) {
+    CodeState state;
+    CodeDecision d = state.decide(mismatched(0, 300, 25000, 1, 0, 25000));
+    CHECK_EQ(d.cleaner, 0);
+    CHECK_EQ(d.code, 1);
+    d = state.decide(mismatched(0, 300, 25000, 1, 0, 25001));
+    CHECK_EQ(d.cleaner, 1);
+    CHECK_EQ(d.code, 1);
+}
+
+TEST(decision_of_agreeing_and_single_copies) {
+    CodeState state;
+    state.decide(mismatched(0, 300, 25000, 1, 0, 25000));
+    Copies copies = mismatched(1, 300, 25000, 1, 500, 1000);
+    CodeDecision d = state.decide(copies);
+    CHECK(!d.mismatch && !d.no_evidence && !d.consistent[0] && !d.consistent[1]);
+    CHECK_EQ(d.code, 1);
+    CHECK_EQ(d.identifier[0], 1);
+    CHECK_EQ(d.identifier[1], 1);
+    CHECK_EQ(d.overruled, -1);
+    copies.present[0] = false;
+    copies.code[1] = 0;
+    d = state.decide(copies);
+    CHECK_EQ(d.code, 0);
+    CHECK_EQ(d.identifier[0], 0);
+    CHECK_EQ(d.overruled, -1);
+    CHECK(state.last() == std::optional<int>(1));
+}
+
+TEST(decision_thresholds_by_quality_bin) {
+    CHECK_EQ(evidence::quality_bin(0), 0);
+    CHECK_EQ(evidence::quality_bin(2047), 0);
+    CHECK_EQ(evidence::quality_bin(2048), 1);
+    CHECK_EQ(evidence::quality_bin(34560), evidence::QUALITY_BINS - 1);
+    for (int code = 0; code < 2; ++code)
+        for (int bin = 0; bin < evidence::QUALITY_BINS; ++bin) {
+            const int threshold = evidence::THRESHOLD[code][bin];
+            CHECK(threshold > 0 && threshold < 1024);
+            CHECK(evidence::consistent(code, threshold - 1, bin << evidence::QUALITY_SHIFT));
+            CHECK(!evidence::consistent(code, threshold, bin << evidence::QUALITY_SHIFT));
+        }
+}
+
+TEST(scheduler_decided_code_attempts) {
+    // A names the other code and is the cleaner copy: A first with B's code,
+    // then the summed LLRs and B, all with B's code, in slots 0, 1 and 2
+    Settings s = clean_settings(12);
+    s.branch[1].snr_offset_db = -10;
+    Trace trace = generate_trace(s, "unit");
+    trace.records[5].branch[0].code = 1;
+    // every attempt on codeword 5 fails, every other one converges at once
+    const ChannelLlr a = trace_llr(trace, 5, 0), b = trace_llr(trace, 5, 1);
+    const std::vector<DecoderInput> failing = {combine(kSourceA, &a, nullptr), combine(kSourceSummed, &a, &b),
+                                               combine(kSourceB, nullptr, &b)};
+    SchedulerOptions options;
+    options.decoder = [failing](const DecoderInput& channel, int limit, int code) {
+        DecodeResult result;
+        result.code = code;
+        result.converged = std::find(failing.begin(), failing.end(), channel) == failing.end();
+        result.iterations = result.converged ? 1 : limit;
+        return result;
+    };
+    for (bool b_first_order : {false, true}) {
+        const std::vector<DescLine> descs = b_first_order ? b_first(ideal_descriptors(trace)) : ideal_descriptors(trace);
+        const Expectation e = run_scheduler(trace, descs, options);
+        const CodewordOutcome& here = e.codewords[5];
+        CHECK(here.mismatch && !here.decision.no_evidence);
+        CHECK_EQ(here.decision.cleaner, 0);
+        CHECK_EQ(here.decision.code, 0);
+        CHECK_EQ(here.decision.overruled, 0);
+        const auto jobs = jobs_of(e, 1005);
+        CHECK_EQ(jobs.size(), size_t(3));
+        for (size_t j = 0; j < jobs.size(); ++j) {
+            CHECK_EQ(jobs[j].attempt, int(j));
+            CHECK_EQ(jobs[j].code, 0);
+        }
+        if (jobs.size() == 3) {
+            CHECK_EQ(jobs[0].source, int(kSourceA));
+            CHECK_EQ(jobs[1].source, int(kSourceSummed));
+            CHECK_EQ(jobs[2].source, int(kSourceB));
+        }
+        const FrameLine* f = frame_of(e, 1005);
+        CHECK(f && f->mismatch && !f->no_evidence && f->code == 0 && f->attempts == 3);
+    }
+}
+
+TEST(scheduler_clean_copy_with_wrong_identifier) {
+    // the right-code copy faded and the wrong-code copy clean: the clean copy
+    // is decoded first, with the right code, and succeeds
+    Settings s = clean_settings(12);
+    s.branch[1].snr_offset_db = -14;
+    Trace trace = generate_trace(s, "unit");
+    trace.records[5].branch[0].code = 1;
+    const Expectation e = run_scheduler(trace, ideal_descriptors(trace), {});
+    const FrameLine* f = frame_of(e, 1005);
+    CHECK(f && f->success && f->source == kSourceA && f->code == 0 && f->attempts == 1 && f->mismatch);
+    if (f) CHECK(std::equal(f->payload.begin(), f->payload.end(), trace.records[5].info.begin()));
+}
+
+TEST(scheduler_no_evidence_takes_the_last_decided_code) {
+    const Trace trace = evidence_trace(clean_settings(12));
+    const Expectation e = run_scheduler(trace, ideal_descriptors(trace), {});
+    CHECK_EQ(decided_code(e, 1003), 0);
+    CHECK(!e.codewords[3].decision.no_evidence);
+    const CodewordOutcome& zero = e.codewords[8];
+    CHECK(zero.mismatch && zero.decision.no_evidence && zero.decision.consistent[0] && zero.decision.consistent[1]);
+    CHECK_EQ(zero.decision.code, 0);
+    const FrameLine* f = frame_of(e, 1008);
+    CHECK(f && f->no_evidence && f->mismatch && f->code == 0 && f->success);
+    CHECK(e.errors.empty());
+}
+
+TEST(scheduler_unset_after_power_up) {
+    Trace trace = evidence_trace(clean_settings(12));
+    trace.records[3].branch[0].code = 0;
+    const Expectation e = run_scheduler(trace, ideal_descriptors(trace), {});
+    CHECK(e.codewords[8].decision.no_evidence);
+    CHECK_EQ(decided_code(e, 1008), 1);
+    const FrameLine* f = frame_of(e, 1008);
+    CHECK(f && f->no_evidence && f->code == 1);
+}
+
+TEST(scheduler_unset_after_dec_reset) {
+    Settings s = clean_settings(12);
+    EventSetting reset;
+    reset.codeword = 5;
+    reset.time_ns = 3500;
+    reset.kind = "reset";
+    reset.argument = "dec";
+    s.events.push_back(reset);
+    const Expectation e = run_scheduler(evidence_trace(s), ideal_descriptors(evidence_trace(s)), {});
+    CHECK_EQ(decided_code(e, 1003), 0);
+    CHECK_EQ(decided_code(e, 1008), 1);
+    CHECK(e.errors.empty());
+}
+
+TEST(scheduler_unset_after_outage) {
+    // both links dead over 5 and 6: a timeout, so the outage state
+    Settings dead = clean_settings(12);
+    dead.branch[0].dead = {{5, 6}};
+    dead.branch[1].dead = {{5, 6}};
+    const Trace outage = evidence_trace(dead);
+    const Expectation e = run_scheduler(outage, ideal_descriptors(outage), {});
+    CHECK(frame_of(e, 1005) && frame_of(e, 1005)->empty);
+    CHECK_EQ(decided_code(e, 1008), 1);
+    CHECK(e.errors.empty());
+
+    // both copies of 5 and 6 with a bad CRC: both branches known, so a gap
+    // and no outage
+    Settings damaged = clean_settings(12);
+    damaged.branch[0].payload_errors = {5, 6};
+    damaged.branch[1].payload_errors = {5, 6};
+    const Trace gap = evidence_trace(damaged);
+    const Expectation g = run_scheduler(gap, ideal_descriptors(gap), {});
+    CHECK(frame_of(g, 1005) && frame_of(g, 1005)->empty);
+    CHECK_EQ(decided_code(g, 1008), 0);
+
+    // one branch dead and the other damaged: only one branch known, a timeout
+    Settings half = clean_settings(12);
+    half.branch[0].dead = {{5, 6}};
+    half.branch[1].payload_errors = {5, 6};
+    const Trace one = evidence_trace(half);
+    CHECK_EQ(decided_code(run_scheduler(one, ideal_descriptors(one), {}), 1008), 1);
+}
+
+TEST(scheduler_overruled_count) {
+    // B named the other code at 2 and 9, A at 3 and at the all-zero 8
+    Trace trace = evidence_trace(clean_settings(12));
+    trace.records[2].branch[1].code = 1;
+    trace.records[9].branch[1].code = 1;
+    const Expectation e = run_scheduler(trace, ideal_descriptors(trace), {});
+    CHECK_EQ(e.codewords[2].decision.overruled, 1);
+    CHECK_EQ(e.codewords[3].decision.overruled, 0);
+    CHECK_EQ(e.codewords[8].decision.overruled, 0);
+    CHECK_EQ(e.codewords[9].decision.overruled, 1);
+
+    LineFile seen;
+    const int64_t* count = register_value(expect_statistics(trace, e, seen), "OVERRULED_COUNT");
+    CHECK(count && *count == (int64_t(2) << 16 | 2));
+
+    // a clk_dec reset line between 3 and 8 clears the first two
+    TimedLine reset;
+    reset.kind = "reset";
+    reset.domain = "dec";
+    reset.time = (e.codewords[3].announce_ns + e.codewords[8].announce_ns) / 2;
+    seen.timed.push_back(reset);
+    count = register_value(expect_statistics(trace, e, seen), "OVERRULED_COUNT");
+    CHECK(count && *count == (int64_t(1) << 16 | 1));
+
+    // the readout's own clk_dec reset clears both
+    const LineFile ideal = ideal_observation(trace, e);
+    count = register_value(expect_statistics(trace, e, ideal), "OVERRULED_COUNT");
+    CHECK(count && *count == 0);
+
+    // a decision within 0.5 us of the reset is not predicted
+    seen.timed.back().time = e.codewords[8].announce_ns + 100;
+    count = register_value(expect_statistics(trace, e, seen), "OVERRULED_COUNT");
+    CHECK(count && *count == kUnchecked);
+}
+
+TEST(scheduler_overruled_count_saturates) {
+    Expectation e;
+    e.codewords.resize(70000);
+    for (size_t c = 0; c < e.codewords.size(); ++c) {
+        CodewordOutcome& here = e.codewords[c];
+        here.empty = false;
+        here.event_expected = false;
+        here.announce_ns = int64_t(c) * 11520;
+        here.decision.mismatch = true;
+        here.decision.overruled = c < 65540 ? 0 : 1;
+    }
+    const int64_t* count = register_value(expect_statistics(Trace{}, e, LineFile{}), "OVERRULED_COUNT");
+    CHECK(count && *count == (int64_t(4460) << 16 | 0xFFFF));
+}
+
+TEST(scheduler_capture_word_10) {
+    const Trace trace = evidence_trace(clean_settings(12));
+    Expectation e = run_scheduler(trace, ideal_descriptors(trace), {});
+
+    // refuted identifier on A, B consistent, A the cleaner on a tie
+    uint32_t word = capture_record(trace, e, e.codewords[3])[10];
+    CHECK_EQ(word & 0xF, 1u);
+    CHECK_EQ((word >> 4) & 0xF, 0u);
+    CHECK_EQ((word >> 8) & 0xF, 0u);
+    CHECK_EQ((word >> 12) & 0xF, 0x4u);
+    CodewordOutcome cleaner_b = e.codewords[3];
+    cleaner_b.decision.cleaner = 1;
+    CHECK_EQ((capture_record(trace, e, cleaner_b)[10] >> 12) & 0xF, 0xCu);
+
+    // no evidence, both consistent
+    word = capture_record(trace, e, e.codewords[8])[10];
+    CHECK_EQ(word, 0x1u | 0x7u << 12);
+    CHECK_EQ((capture_record(trace, e, e.codewords[8])[0] >> 24) & 0xF, 0u);
+
+    // copies that agree on code 1, then B alone: identifiers and code only
+    CodewordOutcome agree = e.codewords[4];
+    agree.decision = CodeDecision{};
+    agree.decision.identifier[0] = agree.decision.identifier[1] = 1;
+    agree.attempts[0].code = 1;
+    CHECK_EQ(capture_record(trace, e, agree)[10], 0x111u);
+    agree.decision.identifier[0] = 0;
+    agree.present[0] = false;
+    agree.desc[0] = -1;
+    CHECK_EQ(capture_record(trace, e, agree)[10], 0x110u);
 }

@@ -169,13 +169,19 @@ TEST(frame_line_payload_by_code) {
     CHECK_EQ(file.frames.size(), size_t(1));
     CHECK_EQ(file.frames[0].code, int(kRate34));
     CHECK(file.frames[0].mismatch);
+    CHECK(!file.frames[0].no_evidence);
     CHECK(file.frames[0].payload == frame.payload);
+
+    frame.no_evidence = true;
+    std::istringstream flagged(format(frame) + "\n");
+    const LineFile again = read_lines(flagged, "text");
+    CHECK(again.errors.empty() && again.frames.size() == 1 && again.frames[0].no_evidence);
 
     frame.code = kRate56;
     CHECK_EQ(format(frame).size() - format(frame).rfind(' ') - 1, size_t(480));
 
     // the payload length must follow the code
-    std::istringstream wrong("frame 3 0 0 1 2 1 1 0 " + std::string(480, '0') + "\n");
+    std::istringstream wrong("frame 3 0 0 1 2 1 1 0 0 " + std::string(480, '0') + "\n");
     CHECK_EQ(read_lines(wrong, "text").errors.size(), size_t(1));
 }
 
