@@ -1504,25 +1504,79 @@ codewords behind it by up to 4.3 µs, and the ready queue holds them meanwhile.
 ----------------
 
 Each present copy carries the code identifier of its descriptor (0 for rate
-5/6, 1 for rate 3/4), and every attempt decodes with the code of the copy or
-copies that it reads. The choice of the first decode depends on whether the
-present copies agree, as listed below.
+5/6, 1 for rate 3/4). The scheduler first fixes the decided code c* of the
+codeword, and every attempt of the codeword then decodes with c*. The first
+decode is chosen as listed below.
 
-==========================  ==============================================
-Copies present              First decode
-==========================  ==============================================
-one                         that copy, with its code
-both, equal codes           the better-ranked copy (section 6), with the
-                            common code
-both, codes differ          the copy of the reference branch (section
-                            8.7), which is A, with A's code
-==========================  ==============================================
+========================  ========================  ==========================
+Copies present            Decided code c*           First decode
+========================  ========================  ==========================
+one                       that copy's identifier    that copy
+both, equal identifiers   the common identifier     the better-ranked copy
+                                                    (section 6)
+both, identifiers differ  the rule below            the cleaner copy X
+========================  ========================  ==========================
 
-The iteration limit of a first decode is eight. Syndrome weights over two
-different codes do not compare, so ranking is not used when the codes
-differ, and such a codeword is marked with the code-mismatch flag in its
-status (section 8.15). Presence follows section 8.2, so a copy that is
-absent or has payload_ok clear never causes a mismatch.
+The iteration limit of a first decode is eight. Presence follows section
+8.2, so a copy that is absent or has payload_ok clear never causes a
+mismatch.
+
+Both copies carry the same transmitted codeword, so when their identifiers
+differ at most one of them is right. Syndrome weights over two different
+codes do not compare, and a copy near its decoding limit fails about half
+the checks even of its right code, so each copy is judged on its own. The
+cleaner copy X is the one with the larger magnitude_sum, A on a tie, and Y
+is the other copy. A copy is consistent with its identifier when
+
+::
+
+   syndrome_weight < THRESHOLD(code, qbin),   qbin = min(15, magnitude_sum >> 11)
+
+with its own identifier as the code and the table of section 8.3.1. Its
+syndrome_weight is the descriptor's, counted over the checks of that code.
+The decided code then follows the table below.
+
+===================  ===================  =======================  ==========
+X consistent         Y consistent         c*                       Evidence
+===================  ===================  =======================  ==========
+yes                  no                   X's identifier           yes
+no                   yes or no            Y's identifier           yes
+yes                  yes                  the last decided code    no
+===================  ===================  =======================  ==========
+
+The quality figure is the magnitude sum because it is measured from the
+copy's own LLRs after the demapper's scaling and rounding. It therefore
+counts the zero LLRs that raise the fraction of failed checks, and it does
+not rest on the front-end's noise estimate W.
+
+The last decided code is one codeword-level register of the scheduler. Only
+the two rows with evidence write it, in the sequence order of the decisions.
+It is unset after power-up, after a reset of clk_dec and whenever the
+scheduler enters its outage state by a timeout (section 8.13). While it is
+unset, the row without evidence takes A's identifier of that codeword and
+leaves the register unset. Codewords whose copies agree, or that have one
+copy, neither read nor write it. A codeword whose identifiers differ carries
+the code-mismatch flag, and one decided without evidence also carries the
+no-evidence flag (section 8.15).
+
+A word that is a codeword of both codes, such as the all-zero word, fails no
+check of either code. Both copies are then consistent, so the word carries
+no evidence and takes the last decided code. A rate-5/6 word with one or two
+information ones fails only a few of the rate-3/4 checks and is usually
+decided the same way.
+
+A front-end whose identifier is stuck at the other code gives a copy that
+fails about half the checks of the code it names. When that copy is the
+cleaner one it is not consistent, so c* is the other copy's identifier and
+the clean copy is decoded first with the right code. When the copy with the
+right identifier is the cleaner one, c* is right whenever that copy is
+consistent. Only when the cleaner copy with the right identifier is not
+consistent, which happens when both copies are near their decoding limits,
+does c* follow the stuck identifier, and that codeword is then decoded with
+the wrong code on every attempt. Such a decision also sets the last decided
+code to the stuck identifier for the words without evidence that follow. In
+every other case the stuck identifier costs nothing, because a codeword with
+the right c* is decoded and retried like one whose copies agree.
 
 The decision is taken when the codeword is decided as data (section 8.13),
 from the fields of both descriptors (payload_ok, stamp, code and the ranking
@@ -1535,27 +1589,21 @@ synchronizers and the reference model cannot reproduce it.
 
 A codeword whose first decode failed has up to two retry sources, listed
 below in the order in which they are granted. Each retry starts from the
-channel LLRs of its source, like a first decode, and decodes with the code
-given in the table.
+channel LLRs of its source, like a first decode, and decodes with c*.
 
 ==========================  ========================  ========================
 Copies present              First retry               Second retry
 ==========================  ========================  ========================
 one                         none                      none
-both, equal codes           summed LLRs, common code  the copy not used for
-                                                      the first decode, common
-                                                      code
-both, codes differ          copy B, B's code          none
+both                        summed LLRs               the copy not used for
+                                                      the first decode
 ==========================  ========================  ========================
 
-The summed LLRs are never used when the codes differ, because the two copies
-then carry different codewords.
-
-A copy A whose identifier is stuck at the other code therefore costs every
-codeword a failed first decode of eight iterations. When A names rate 3/4
-for a rate-5/6 stream, each event leaves 27 cycles after J, so B's copy is
-never granted and every codeword is lost. When A names rate 5/6 for a
-rate-3/4 stream, B's copy gets one iteration per codeword (section 8.5).
+A codeword whose identifiers differ is retried like one whose copies agree,
+because c* is fixed before its first decode. Its summed LLRs add two copies
+of the same transmitted codeword, so they are used although the identifiers
+differ. The ledger's target code of each retry is c* (section 8.5), and the
+attempts take the job slots 0, 1 and 2 in the order above.
 
 8.5 Cycle ledger
 ----------------
@@ -1983,14 +2031,33 @@ eight failed iterations of its code for the ledger's event. A target whose
 grant comes out as 0 keeps its place, so a later event can still grant it.
 
 The status of each codeword is written when it is ready (source and code of
-the first decode, the code-mismatch flag, success 0, iterations 0, attempts
-0) and again when each attempt finishes. The code-mismatch flag is set when
-both copies are present with different code identifiers (section 8.3) and
-never changes afterwards. The output frame carries it in header bit 44, with
-bit 45 at 0 and the attempts (0 to 3) in bits 46 and 47 (section 8.10). The code in the status, and with it the output
-frame's code identifier and payload length, is that of the attempt whose
-result is kept, or of the first decode while no attempt has succeeded. The hard decisions of a job are written only when that job's
-result is kept, and a later success of an earlier attempt overwrites them.
+the first decode, both flags below, success 0, iterations 0, attempts 0) and
+again when each attempt finishes. The flags are set at readiness from the
+decision of section 8.3 and never change afterwards. They are listed below
+with their bits in the output frame header (section 8.10).
+
+=============  ==========  ==================================================
+Flag           Header bit  Set when
+=============  ==========  ==================================================
+CODE_MISMATCH  44          both copies are present with different
+                           identifiers
+NO_EVIDENCE    45          CODE_MISMATCH is set and both copies are
+                           consistent, so c* is the last decided code, or
+                           A's identifier while that is unset
+=============  ==========  ==================================================
+
+The attempts (0 to 3) are carried in header bits 46 and 47. The code in the
+status, and with it the output frame's code identifier and payload length,
+is that of the attempt whose result is kept, or of the first decode while no
+attempt has succeeded. Both are c*. The hard decisions of a job are written
+only when that job's result is kept, and a later success of an earlier
+attempt overwrites them.
+
+On a codeword with CODE_MISMATCH exactly one branch's identifier differs from
+c*, and that branch is overruled. The scheduler counts overruled identifiers
+per branch at the decision, in the two 16-bit halves of OVERRULED_COUNT
+(branch A in bits 15:0, branch B in 31:16), each saturating at 0xFFFF. Any
+host write clears both halves, and so does a reset of clk_dec.
 
 8.16 Queues and the ready-queue bound
 -------------------------------------
@@ -4569,16 +4636,15 @@ Four line kinds appear in both files.
 
    desc     <A|B> <seq> <slot> <code> <payload_ok> <stamp> <syndrome_weight> <magnitude_sum> <W>
    job      <seq> <attempt 0..2> <source> <limit> <iterations> <success> <code>
-   frame    <seq> <empty> <source> <success> <iterations> <attempts> <code> <mismatch> <payload hex>
+   frame    <seq> <empty> <source> <success> <iterations> <attempts> <code> <mismatch> <no_evidence> <payload hex>
    event    <seq> <outcome> <decoded> <iterations> <syndrome A> <syndrome B> <capture_dropped> <code> <time>
 
 The attempt of a job line is its slot: 0 the first decode, 1 the retry from
-the summed LLRs and 2 the retry from the other copy, so the only retry of a
-codeword with a code mismatch, from copy B, is attempt 2. The code of a desc
+the summed LLRs and 2 the retry from the other copy, for every codeword. The code of a desc
 line is the code identifier of the link frame, that of a job line the
 decoder's job_code, and that of an event line the code of the
-codeword's first decode. The code, mismatch and attempts of a frame line are
-header bits 40 to 43, 44 and 46 to 47 (section 8.10), and its payload holds
+codeword's first decode. The code, mismatch, no_evidence and attempts of a frame line
+are header bits 40 to 43, 44, 45 and 46 to 47 (section 8.10), and its payload holds
 the information bits of that code, 480 hexadecimal digits at rate 5/6 and
 432 at rate 3/4. Syndrome weights lie in 0 to 576. An event line holds the
 fields of one statistics event (stats_event_t). A syndrome weight whose valid
@@ -4681,8 +4747,8 @@ its expectations never depend on decode timing. The demapper, ranking,
 combiner and decoder are written directly from sections 4 to 7 in integer
 arithmetic. The scheduler takes the receive descriptors that the top-level
 testbench observed, recomputes their slots and ranking figures from the trace
-symbols, and derives readiness, the first decode source, the retries, the
-cycle ledger, the reference times, the empty frames and the output frames.
+symbols, and derives readiness, the decided code, the first decode source,
+the retries, the cycle ledger, the reference times, the empty frames and the output frames.
 
 The tools are listed below. They are built by ``make model`` into
 build/model/bin/.
@@ -4734,9 +4800,10 @@ Zero posterior             section 7.4, where a sign change is a change of hard
                            decision
 Grant of zero              section 8.5, the credit is discarded, the source
                            stays pending and m - 3 is not tried in its place
-Code mismatch              sections 8.3 and 8.4, the reference copy first with
-                           its own code and copy B as the only retry, whatever
-                           the order in which the descriptors arrive
+Code decision              section 8.3, each row of the rule, A as the cleaner
+                           copy on a tie, the unset state after power-up, a
+                           clk_dec reset and a timeout, and OVERRULED_COUNT,
+                           whatever the order in which the descriptors arrive
 Reference time rounding    section 8.7, floor(x + 1/2)
 Empty frame timing         section 8.8
 Empty frame fields         section 8.10
@@ -4775,9 +4842,11 @@ branch delivers, this gives the same reference times as an immediate
 invalidation.
 
 The code of each copy is the code identifier of its frame in the trace. The
-first decode, the retry sources and the grants follow sections 8.3 to 8.5
-from the copies' presence, stamps, codes and ranking figures and from the
-iteration counts of the attempts, with codewords taken in sequence order.
+decided code, the first decode, the retry sources and the grants follow
+sections 8.3 to 8.5 from the copies' presence, stamps, codes and ranking
+figures and from the iteration counts of the attempts, with codewords taken
+in sequence order. The ranking figures are the model's own, so a wrong
+observed figure fails its desc line and cannot move the decision.
 The descriptors of the two branches are matched to codewords separately, so
 the order in which the observation interleaves them changes no decision
 (unit test scheduler_decisions_ignore_arrival_order). Observed times are
@@ -4844,6 +4913,18 @@ branches have no frame until the next present codeword, which is handled as
 after an outage, and the exact line extends over them. A pop within 0.5 µs
 of an announcement is an error of the model.
 
+The last decided code is unset at every clk_dec reset, at every late
+return, and when the scheduler takes a timeout between two data codewords j
+and n. Codeword k of that gap times out when, at t(RT(j)) + (k - j) x
+11,520 ns + 8.32 µs, neither branch has delivered a present copy of a later
+codeword and not both branches have delivered a descriptor of k or later,
+payload_ok set or clear (section 8.13). Delivered means popped, from the
+pop lines, or 300 ns after the pin time in standalone mode. When a pop lies
+within 0.5 µs of that deadline and a later codeword is decided without
+evidence while the register holds a code other than A's identifier, the
+model writes an error line, because the code of that codeword is not
+decided.
+
 A reset of clk_sys at time t leaves the jobs and events unchanged. A frame
 whose launch lies from t - 5.06 µs to t + 1.1 µs may be cut or dropped as
 late and is given as maybe. Every other frame is expected as usual.
@@ -4859,9 +4940,8 @@ Descriptor lines are matched by branch and sequence number, job lines by
 sequence number and attempt, in any order. Data frames are matched in output
 order and must agree in every field and payload bit. The code identifier and
 the payload length are those of the attempt whose result is sent (section
-8.15), so a codeword with a code mismatch whose retry from copy B succeeds is
-expected with B's code and payload length, and with A's when no attempt
-succeeds. Frames must leave in
+8.15), which is c* for every attempt, and the code-mismatch and no-evidence
+flags are those of the model's decision. Frames must leave in
 increasing sequence order (signed 16-bit difference). An expected frame or
 event that is not observed fails unless a maybe line names it, and an
 observed one that is not expected fails.
@@ -5177,8 +5257,8 @@ decoded          1 when at least one attempt ran
 iterations       the iterations of the attempts up to and including the kept
                  one in the order of section 8.5, or of every attempt of a
                  failed codeword
-syndrome A, B    the ranking syndrome weight of each present copy, ``-`` for
-                 an absent one
+syndrome A, B    the ranking syndrome weight of each present copy whose
+                 identifier equals c*, ``-`` for an absent or overruled copy
 capture_dropped  0, or for outcome 3 ``*``, except 0 when the cutoff lies
                  from power-up, or from 0.5 µs after a clk_sys reset line,
                  to 0.5 µs before the next ready line (refused, section 10.3)
@@ -5235,7 +5315,14 @@ STATS_CODE_SELECT          the code of the last select line after the last
 CAPTURE_CONTROL            0x00000001
 CAPTURE_DROPPED_FULL       0
 CAPTURE_STATUS             0
+OVERRULED_COUNT            the overruled identifiers of each branch decided
+                           after the last clk_dec reset line (section 8.15),
+                           ``*`` when one was decided within 0.5 µs of it
 =========================  ====================================================
+
+The testbench's readout begins with a clk_dec reset, so the expected
+OVERRULED_COUNT is 0 at the end of every trace. The expectation file
+therefore also states the count over the whole run in a comment line.
 
 Every codeword with outcome 3 whose cutoff lies no earlier than 0.5 µs
 before the last ready line gives a capture line. An earlier one gives none,
@@ -5247,8 +5334,10 @@ follows section 10.2 from the model's decisions: SOURCES from the present
 copies, FIRST_SOURCE and RETRIES from the attempts, OUTCOME 3,
 REFERENCE_BRANCH 0 when branch A is present, the iteration fields of the
 attempts, the ranking figures, noise weights and stamps of the present
-copies, REFERENCE_TIME = RT(n), and the channel LLRs of the present copies.
-Every field of an absent copy is zero, and words 10 to 15 are zero.
+copies, REFERENCE_TIME = RT(n), the identifiers and the decision in word 10,
+and the channel LLRs of the present copies. CODE_ID and DECIDED_CODE are c*,
+and FIRST_SOURCE is the branch of X on a codeword whose identifiers differ.
+Every field of an absent copy is zero, and words 11 to 15 are zero.
 
 17. Verification
 ================
