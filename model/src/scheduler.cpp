@@ -660,20 +660,42 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
         hole.reference_ns = last_reference_ns + (k - last_data) * kPeriodNs;
     };
 
-    // Whether the scheduler takes the timeout of gap codeword k, from the
+    // earliest pop on each branch of any descriptor, and of a present one,
+    // of codeword k or later
+    struct Taken {
+        std::vector<int64_t> index, any, present;
+    };
+    Taken taken[2];
+    for (int b = 0; b < 2; ++b) {
+        std::vector<std::pair<int64_t, const ModelDesc*>> order;
+        for (const ModelDesc& desc : descs)
+            if (desc.line.branch == b && desc.pop_ns != kNoTime) order.emplace_back(desc.index, &desc);
+        std::sort(order.begin(), order.end(), [](const auto& x, const auto& y) { return x.first < y.first; });
+        Taken& t = taken[b];
+        t.index.resize(order.size());
+        t.any.assign(order.size() + 1, std::numeric_limits<int64_t>::max());
+        t.present.assign(order.size() + 1, std::numeric_limits<int64_t>::max());
+        for (size_t i = order.size(); i-- > 0;) {
+            t.index[i] = order[i].first;
+            t.any[i] = std::min(t.any[i + 1], order[i].second->pop_ns);
+            t.present[i] = order[i].second->line.payload_ok ? std::min(t.present[i + 1], order[i].second->pop_ns)
+                                                            : t.present[i + 1];
+        }
+    }
+    auto first_taken = [&](int b, int64_t k, bool present) {
+        const Taken& t = taken[b];
+        const size_t i = size_t(std::lower_bound(t.index.begin(), t.index.end(), k) - t.index.begin());
+        return present ? t.present[i] : t.any[i];
+    };
+
+    // Whether the scheduler takes the timeout of codeword k, from the
     // descriptors taken by its deadline: 0 no, 1 yes, 2 too close to decide.
-    // A branch is known from any descriptor of k or later, and a present copy
-    // of a later codeword holds the timeout off.
+    // A present copy of k or later holds the timeout off, and so do both
+    // branches known from any descriptor of k or later.
     auto timeout_of = [&](int64_t k, int64_t reference_ns) {
         auto pending = [&](int64_t time) {
-            bool known[2] = {false, false};
-            bool later = false;
-            for (const ModelDesc& desc : descs) {
-                if (desc.index < k || desc.pop_ns == kNoTime || desc.pop_ns > time) continue;
-                known[desc.line.branch] = true;
-                later = later || (desc.line.payload_ok && desc.index > k);
-            }
-            return !later && !(known[0] && known[1]);
+            if (first_taken(0, k, true) <= time || first_taken(1, k, true) <= time) return false;
+            return first_taken(0, k, false) > time || first_taken(1, k, false) > time;
         };
         const int64_t deadline = reference_ns + kEmptyTimeoutNs;
         const bool early = pending(deadline - kBoundaryNs);
@@ -907,13 +929,15 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
         else
             here.announce_ns = decided_ns;
 
-        // a timeout in the gap puts the scheduler in its outage state
+        // A timeout in the gap, or on this codeword when its copies come late,
+        // puts the scheduler in its outage state.
         if (last_data >= 0) {
             int outage = 0;
             for (int64_t k : gap) {
                 outage = std::max(outage, timeout_of(k, last_reference_ns + (k - last_data) * kPeriodNs));
                 if (outage == 1) break;
             }
+            if (outage != 1) outage = std::max(outage, timeout_of(n, last_reference_ns + (n - last_data) * kPeriodNs));
             if (outage == 1) {
                 code_state.unset();
                 outage_undecided = false;

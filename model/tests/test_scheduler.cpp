@@ -670,6 +670,29 @@ TEST(scheduler_unset_after_outage) {
     CHECK_EQ(decided_code(run_scheduler(one, ideal_descriptors(one), {}), 1008), 1);
 }
 
+TEST(scheduler_unset_after_late_copies) {
+    // both copies of 7 taken 9 us late against the prediction: the scheduler
+    // times 7 out before they arrive and re-anchors on them
+    const Trace trace = evidence_trace(clean_settings(12));
+    for (int64_t delay : {0, 9000}) {
+        LineFile seen;
+        seen.descs = ideal_descriptors(trace);
+        for (const DescLine& desc : seen.descs) {
+            TimedLine pop;
+            pop.kind = "pop";
+            pop.branch = desc.branch;
+            pop.seq = desc.seq;
+            pop.time = trace.pin_time_ns(size_t(desc.seq - 1000), desc.branch) + 300 + (desc.seq == 1007 ? delay : 0);
+            seen.timed.push_back(pop);
+        }
+        SchedulerOptions options;
+        options.observed = &seen;
+        const Expectation e = run_scheduler(trace, seen.descs, options);
+        CHECK(frame_of(e, 1007) && !frame_of(e, 1007)->empty);
+        CHECK_EQ(decided_code(e, 1008), delay ? 1 : 0);
+    }
+}
+
 TEST(scheduler_overruled_count) {
     // B named the other code at 2 and 9, A at 3 and at the all-zero 8
     Trace trace = evidence_trace(clean_settings(12));
