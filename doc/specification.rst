@@ -4914,11 +4914,13 @@ after an outage, and the exact line extends over them. A pop within 0.5 µs
 of an announcement is an error of the model.
 
 The last decided code is unset at every clk_dec reset, at every late
-return, and when the scheduler takes a timeout between two data codewords j
-and n. Codeword k of that gap times out when, at t(RT(j)) + (k - j) x
-11,520 ns + 8.32 µs, neither branch has delivered a present copy of a later
-codeword and not both branches have delivered a descriptor of k or later,
-payload_ok set or clear (section 8.13). Delivered means popped, from the
+return, and when the scheduler takes a timeout after data codeword j and up
+to the next data codeword n. Codeword k, from j + 1 to n, times out when at
+t(RT(j)) + (k - j) x 11,520 ns + 8.32 µs neither branch has delivered a
+present copy of k or a later codeword, and not both branches have delivered
+a descriptor of k or later, payload_ok set or clear (section 8.13). A
+timeout of n itself means that its copies came late, and the scheduler then
+re-anchors on them. Delivered means popped, from the
 pop lines, or 300 ns after the pin time in standalone mode. When a pop lies
 within 0.5 µs of that deadline and a later codeword is decided without
 evidence while the register holds a code other than A's identifier, the
