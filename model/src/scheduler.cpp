@@ -1345,6 +1345,9 @@ std::vector<StreamCodeword> failing_stream(int count, StreamCodes codes, StreamR
 
 std::vector<StreamCodeword> random_stream(int count, uint32_t seed) {
     std::mt19937 random(seed);
+    // ranking figures from a generator of their own, so the other draws
+    // keep the sequence they had before the figures were added
+    std::mt19937 figures(~seed);
     std::vector<StreamCodeword> out(static_cast<size_t>(count));
     for (StreamCodeword& here : out) {
         here.copies.present[0] = random() % 8 != 0;
@@ -1355,8 +1358,8 @@ std::vector<StreamCodeword> random_stream(int count, uint32_t seed) {
         here.first_success = random() % 3 == 0;
         here.ready_delay = double(random() % uint32_t(kLatestReadyCycles + 1));
         for (int b = 0; b < 2; ++b) {
-            here.copies.magnitude_sum[b] = int(random() % 34561);
-            here.copies.syndrome_weight[b] = int(random() % uint32_t(here.copies.code[b] ? 577 : 385));
+            here.copies.magnitude_sum[b] = int(figures() % 34561);
+            here.copies.syndrome_weight[b] = int(figures() % uint32_t(here.copies.code[b] ? 577 : 385));
         }
     }
     return out;
