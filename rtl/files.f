@@ -6,6 +6,7 @@ rtl/common/figurehead_pkg.sv
 rtl/decoder/code_r56_pkg.sv
 rtl/decoder/code_r34_pkg.sv
 rtl/capture/capture_pkg.sv
+rtl/sched/evidence_pkg.sv
 rtl/common/async_fifo.sv
 rtl/common/gray_time_sync.sv
 rtl/common/io_cells.sv

@@ -26,7 +26,7 @@ common="rtl/common/figurehead_pkg.sv rtl/capture/capture_pkg.sv"
 # ----------------------------------------------------------------------------
 if [ "$step" != pnr ]; then
   mkdir -p "$synthdir"
-  sources="$common rtl/sched/sched_fifo.sv rtl/sched/sched_timeline.sv rtl/sched/scheduler.sv"
+  sources="$common rtl/sched/evidence_pkg.sv rtl/sched/sched_fifo.sv rtl/sched/sched_timeline.sv rtl/sched/scheduler.sv"
   yosys -q -l "$synthdir/scheduler_synth.log" \
     -p "read_slang -DSYNTHESIS --top scheduler $sources" \
     -p "synth_ecp5 -top scheduler -nowidelut -json $synthdir/scheduler.json" \

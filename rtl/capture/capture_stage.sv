@@ -193,6 +193,17 @@ module capture_stage
       4'd7:    if (present_a) header_data[23:0] = record.stamp_a;
       4'd8:    if (present_b) header_data[23:0] = record.stamp_b;
       4'd9:    header_data[23:0] = record.reference_time;
+      4'd10: begin
+        if (present_a)
+          header_data[3:0] = record.code_a;
+        if (present_b)
+          header_data[7:4] = record.code_b;
+        header_data[11:8] = record.code;
+        header_data[12]   = record.no_evidence;
+        header_data[13]   = record.consistent_a;
+        header_data[14]   = record.consistent_b;
+        header_data[15]   = record.cleaner;
+      end
       default: ;
     endcase
   end

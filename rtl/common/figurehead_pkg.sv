@@ -83,7 +83,7 @@ package figurehead_pkg;
     logic [3:0] iterations;
     logic [3:0] code;
     logic       code_mismatch;
-    logic       reserved;
+    logic       no_evidence;
     logic [1:0] attempts;
   } frame_status_t;
 

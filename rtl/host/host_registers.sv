@@ -40,6 +40,9 @@ module host_registers #(
   input  logic        clk_dec,
   input  logic [7:0]  scheduler_errors,
   input  logic [15:0] cutoff_miss_count,
+  input  logic [15:0] overruled_count_a,
+  input  logic [15:0] overruled_count_b,
+  output logic        overruled_clear,
   input  logic [3:0]  ready_queue_fill,
   input  logic        output_overflow,
   input  logic        event_lost,
@@ -86,6 +89,7 @@ module host_registers #(
   localparam logic [7:0] READY_QUEUE       = 8'h54;
   localparam logic [7:0] FRAME_COUNT       = 8'h58;
   localparam logic [7:0] EMPTY_DROP_COUNT  = 8'h5C;
+  localparam logic [7:0] OVERRULED_COUNT   = 8'h60;
 
   localparam logic [31:0] DEVICE_ID = 32'h4648_4C44;
 
@@ -97,6 +101,8 @@ module host_registers #(
   typedef struct packed {
     logic [7:0]  scheduler_errors;
     logic [15:0] cutoff_miss_count;
+    logic [15:0] overruled_b;
+    logic [15:0] overruled_a;
     logic [3:0]  ready_queue_fill;
     logic        output_overflow;
     logic        event_lost;
@@ -122,8 +128,8 @@ module host_registers #(
 
   snapshot_sync #(.WIDTH($bits(dec_status_t))) dec_snapshot (
     .source_clk         (clk_dec),
-    .source_data        ({scheduler_errors, cutoff_miss_count, ready_queue_fill, output_overflow,
-                          event_lost, timeline_offset_a, timeline_offset_b, timeline_valid_a,
+    .source_data        ({scheduler_errors, cutoff_miss_count, overruled_count_b, overruled_count_a,
+                          ready_queue_fill, output_overflow, event_lost, timeline_offset_a, timeline_offset_b, timeline_valid_a,
                           timeline_valid_b, timeline_reference, timeline_outage}),
     .destination_clk    (clk_sys),
     .destination_data   (dec_status),
@@ -254,13 +260,22 @@ module host_registers #(
   always_ff @(posedge clk_sys)
     irq_active <= !sys_reset && |(irq_status & irq_mask);
 
+  // OVERRULED_COUNT is kept by the scheduler, so a write only sends a clear
+  // to clk_dec. QSPI writes are far apart, so no toggle is missed.
+  toggle_sync overruled_clear_to_dec (
+    .source_clk        (clk_sys),
+    .source_event      (write_strobe && offset == OVERRULED_COUNT),
+    .destination_clk   (clk_dec),
+    .destination_event (overruled_clear)
+  );
+
   // ==========================================================================
   // Read data
   // ==========================================================================
   // The offset is decoded into a registered one-hot select, and the data are
   // an AND-OR of it in the next cycle. This takes about half the LUTs of a
   // registered case statement, which Yosys builds as a mux tree.
-  localparam int READABLE = 20;
+  localparam int READABLE = 21;
 
   // Both lists run from the highest offset down, so entry k of one matches
   // entry k of the other. The offsets are a constant net rather than a
@@ -270,7 +285,7 @@ module host_registers #(
   logic [READABLE-1:0][31:0] read_values;
 
   assign read_offsets = {
-    EMPTY_DROP_COUNT, FRAME_COUNT, READY_QUEUE, DESCRIPTOR_DROPS, OUTPUT_STATUS,
+    OVERRULED_COUNT, EMPTY_DROP_COUNT, FRAME_COUNT, READY_QUEUE, DESCRIPTOR_DROPS, OUTPUT_STATUS,
     LATE_COUNT, CUTOFF_MISS_COUNT, SCHEDULER_ERRORS, TIMELINE_STATUS, BRANCH_OFFSET_B,
     BRANCH_OFFSET_A, TRAINING_B, TRAINING_A, RESET_REQUEST, IRQ_MASK,
     IRQ_STATUS, TIME_NOW, STATUS, VERSION_REGISTER, ID
@@ -282,6 +297,7 @@ module host_registers #(
                             offset == read_offsets[index];
 
   assign read_values = {
+    {dec_status.overruled_b, dec_status.overruled_a},
     empty_drop_count,
     frame_count,
     {28'd0, dec_status.ready_queue_fill},

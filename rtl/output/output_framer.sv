@@ -218,7 +218,7 @@ module output_framer
         else
           header_shift <= {SYNC_WORD, frame.seq, status_read_data.source, status_read_data.success,
                            1'b0, status_read_data.iterations, status_read_data.code,
-                           status_read_data.code_mismatch, status_read_data.reserved, status_read_data.attempts};
+                           status_read_data.code_mismatch, status_read_data.no_evidence, status_read_data.attempts};
 
         // frame length by the code of the result sent
         crc_nibble_first <= 9'(HEADER_NIBBLES + PAYLOAD_R56);

@@ -60,6 +60,9 @@ module scheduler
   input  logic          announce_full,
 
   output logic [15:0]   cutoff_miss_count,
+  input  logic          overruled_clear,
+  output logic [15:0]   overruled_count_a,
+  output logic [15:0]   overruled_count_b,
   output logic [7:0]    error_flags,
   output logic [3:0]    ready_queue_fill,
 
@@ -116,15 +119,16 @@ module scheduler
     logic [23:0] reference_time;
   } job_t;
 
-  // written once per codeword; other_code is the code of the copy not used
-  // for the first decode
+  // written once per codeword; every attempt decodes with its code
   typedef struct packed {
     logic [15:0] seq;
     logic [1:0] first_source;
     logic [3:0] code;
-    logic [3:0] other_code;
     logic       has_retries;
     logic       code_mismatch;
+    logic       no_evidence;
+    logic       consistent_a;
+    logic       consistent_b;
   } static_t;
 
   typedef struct packed {
@@ -167,12 +171,6 @@ module scheduler
 
   function automatic logic [1:0] other_branch(input logic [1:0] source);
     return (source == SOURCE_A) ? SOURCE_B : SOURCE_A;
-  endfunction
-
-  // code of an attempt: the other-branch retry takes the other copy's code
-  function automatic logic [3:0] attempt_code(input logic [3:0] code, input logic [3:0] other_code,
-                                              input logic [1:0] attempt);
-    return (attempt == 2'd2) ? other_code : code;
   endfunction
 
   function automatic int iteration_cycles(input bit rate_34);
@@ -302,8 +300,10 @@ module scheduler
   logic [4:0]  word_slot_a;
   logic [4:0]  word_slot_b;
   logic [3:0]  word_code;
-  logic [3:0]  word_other_code;
   logic        word_mismatch;
+  logic        word_no_evidence;
+  logic        word_consistent_a;
+  logic        word_consistent_b;
   logic [1:0]  word_source;
   logic [23:0] word_time;
   logic        word_job_pushed;
@@ -331,10 +331,27 @@ module scheduler
   // are always current when it is taken.
   logic newer_a;
   logic newer_b;
+  logic consistent_a;
+  logic consistent_b;
+  logic cleaner_a;
+
+  // A copy is consistent with its own code when its syndrome weight is below
+  // the threshold of that code at the copy's quality bin.
+  function automatic logic consistent(input logic code, input logic [9:0] syndrome_weight,
+                                      input logic [15:0] magnitude_sum);
+    logic [15:0] quality_bin;
+    quality_bin = magnitude_sum >> evidence_pkg::QUALITY_SHIFT;
+    if (quality_bin > 16'(evidence_pkg::QUALITY_BINS - 1))
+      quality_bin = 16'(evidence_pkg::QUALITY_BINS - 1);
+    return syndrome_weight < 10'(evidence_pkg::threshold(int'(code), int'(quality_bin)));
+  endfunction
 
   always_ff @(posedge clk_dec) begin
     logic [15:0] since_announced_a;
     logic [15:0] since_announced_b;
+    consistent_a      <= consistent(head_a.code[0], head_a.syndrome_weight, head_a.magnitude_sum);
+    consistent_b      <= consistent(head_b.code[0], head_b.syndrome_weight, head_b.magnitude_sum);
+    cleaner_a         <= head_a.magnitude_sum >= head_b.magnitude_sum;
     offset_seq_a      <= head_a.seq - head_seq;
     offset_seq_b      <= head_b.seq - head_seq;
     seen_ahead_a      <= last_seen_a - head_seq;
@@ -391,16 +408,45 @@ module scheduler
     a_first = use_a && (!use_b || !stamp_difference[23]);
   end
 
-  // Copies of different codes are not ranked. The first decode takes copy A,
-  // the reference branch whenever it is present, so the choice does not
-  // depend on which descriptor crossed first.
-  logic code_mismatch;
+  // ---------------------------------------------------------------------------
+  // code decided for copies of different codes
+  // ---------------------------------------------------------------------------
+  // Copies of different codes are not ranked. The cleaner copy by magnitude
+  // sum goes first, and the code follows the evidence table. Both come from
+  // the two descriptors alone, never from which one crossed first.
+  logic       code_mismatch;
+  logic       evidence;
+  logic [3:0] mismatch_code;
+  logic       decided_set;
+  logic [3:0] decided_code;
 
   assign code_mismatch = use_a && use_b && head_a.code != head_b.code;
-  assign rank_a_first  = !use_b || code_mismatch
-                         || (use_a && (head_a.syndrome_weight < head_b.syndrome_weight
-                                       || (head_a.syndrome_weight == head_b.syndrome_weight
-                                           && head_a.magnitude_sum >= head_b.magnitude_sum)));
+
+  always_comb begin
+    logic       consistent_cleaner;
+    logic       consistent_other;
+    logic [3:0] code_cleaner;
+    logic [3:0] code_other;
+    consistent_cleaner = cleaner_a ? consistent_a : consistent_b;
+    consistent_other   = cleaner_a ? consistent_b : consistent_a;
+    code_cleaner       = cleaner_a ? head_a.code : head_b.code;
+    code_other         = cleaner_a ? head_b.code : head_a.code;
+    evidence           = 1'b1;
+    if (consistent_cleaner && !consistent_other)
+      mismatch_code = code_cleaner;
+    else if (!consistent_cleaner)
+      mismatch_code = code_other;
+    else begin
+      evidence      = 1'b0;
+      mismatch_code = decided_set ? decided_code : head_a.code;
+    end
+  end
+
+  assign rank_a_first = !use_b
+                        || (code_mismatch ? cleaner_a
+                                          : use_a && (head_a.syndrome_weight < head_b.syndrome_weight
+                                                      || (head_a.syndrome_weight == head_b.syndrome_weight
+                                                          && cleaner_a)));
 
   // ---------------------------------------------------------------------------
   // decision, registered and acted on one cycle later
@@ -475,6 +521,13 @@ module scheduler
   logic        act_use_b;
   logic        act_rank_a;
   logic        act_mismatch;
+  logic [3:0]  act_code;
+  logic        act_evidence;
+  logic        act_no_evidence;
+  logic        act_consistent_a;
+  logic        act_consistent_b;
+  logic        act_overruled_a;
+  logic        act_overruled_b;
   logic        act_take_a;
   logic        act_take_b;
   logic [4:0]  act_length;
@@ -484,24 +537,31 @@ module scheduler
   logic        quiet;
 
   always_ff @(posedge clk_dec) begin
-    act_anchor_a <= decide_anchor_a;
-    act_anchor_b <= decide_anchor_b;
-    act_drop_a   <= decide_drop_a;
-    act_drop_b   <= decide_drop_b;
-    act_stale    <= (decide_drop_a && stale_a) || (decide_drop_b && stale_b);
-    act_data     <= decide_data;
-    act_gap      <= decide_gap;
-    act_timeout  <= decide_timeout;
-    act_use_a    <= use_a;
-    act_use_b    <= use_b;
-    act_rank_a   <= rank_a_first;
-    act_mismatch <= code_mismatch;
-    act_take_a   <= held_a && offset_seq_a == '0;
-    act_take_b   <= held_b && offset_seq_b == '0;
-    act_length   <= decide_length;
-    act_skipped  <= last_data_set ? head_seq - last_data_seq - 16'd1 : 16'hFFFF;
-    was_quiet    <= quiet && !reset;
-    fresh        <= quiet && was_quiet && !reset;
+    act_anchor_a     <= decide_anchor_a;
+    act_anchor_b     <= decide_anchor_b;
+    act_drop_a       <= decide_drop_a;
+    act_drop_b       <= decide_drop_b;
+    act_stale        <= (decide_drop_a && stale_a) || (decide_drop_b && stale_b);
+    act_data         <= decide_data;
+    act_gap          <= decide_gap;
+    act_timeout      <= decide_timeout;
+    act_use_a        <= use_a;
+    act_use_b        <= use_b;
+    act_rank_a       <= rank_a_first;
+    act_mismatch     <= code_mismatch;
+    act_code         <= code_mismatch ? mismatch_code : rank_a_first ? head_a.code : head_b.code;
+    act_evidence     <= code_mismatch && evidence;
+    act_no_evidence  <= code_mismatch && !evidence;
+    act_consistent_a <= code_mismatch && consistent_a;
+    act_consistent_b <= code_mismatch && consistent_b;
+    act_overruled_a  <= code_mismatch && head_a.code != mismatch_code;
+    act_overruled_b  <= code_mismatch && head_b.code != mismatch_code;
+    act_take_a       <= held_a && offset_seq_a == '0;
+    act_take_b       <= held_b && offset_seq_b == '0;
+    act_length       <= decide_length;
+    act_skipped      <= last_data_set ? head_seq - last_data_seq - 16'd1 : 16'hFFFF;
+    was_quiet        <= quiet && !reset;
+    fresh            <= quiet && was_quiet && !reset;
   end
 
   logic do_anchor;
@@ -522,6 +582,43 @@ module scheduler
   assign consume_b = fresh && (act_drop_b || (act_data && act_take_b));
   assign quiet     = state == S_SCAN && !desc_pop_a && !desc_pop_b && !push_pending
                      && !do_anchor && !do_data && !do_empty && !consume_a && !consume_b;
+
+  // ---------------------------------------------------------------------------
+  // last decided code
+  // ---------------------------------------------------------------------------
+  // Only a decision with evidence sets it. It is unset again by entering the
+  // outage state, which only a timeout does.
+  always_ff @(posedge clk_dec) begin
+    if (do_data && act_evidence) begin
+      decided_set  <= 1'b1;
+      decided_code <= act_code;
+    end
+    if (do_empty && act_timeout)
+      decided_set <= 1'b0;
+    if (reset)
+      decided_set <= 1'b0;
+  end
+
+  // ---------------------------------------------------------------------------
+  // overruled identifiers per branch
+  // ---------------------------------------------------------------------------
+  // A host clear meeting a count in the same cycle leaves the count at 1.
+  logic [15:0] overruled_base_a;
+  logic [15:0] overruled_base_b;
+
+  assign overruled_base_a = overruled_clear ? 16'd0 : overruled_count_a;
+  assign overruled_base_b = overruled_clear ? 16'd0 : overruled_count_b;
+
+  always_ff @(posedge clk_dec) begin
+    overruled_count_a <= overruled_base_a
+                         + 16'(do_data && act_overruled_a && overruled_base_a != 16'hFFFF);
+    overruled_count_b <= overruled_base_b
+                         + 16'(do_data && act_overruled_b && overruled_base_b != 16'hFFFF);
+    if (reset) begin
+      overruled_count_a <= '0;
+      overruled_count_b <= '0;
+    end
+  end
 
   // ===========================================================================
   // Timeline
@@ -642,13 +739,14 @@ module scheduler
   logic       done_take;
   logic [1:0] done_source;
   result_t    done_update;
-  logic       unused_done_retries;
+  logic       unused_done_static;
 
   assign done_index          = done_tag[3:0];
   assign done_attempt        = done_tag[7:6];
   assign done_static         = static_memory[done_index];
   assign done_result         = result_memory[done_index];
-  assign unused_done_retries = done_static.has_retries;
+  assign unused_done_static  = ^{done_static.has_retries, done_static.consistent_a,
+                                 done_static.consistent_b};
   assign done_known          = done_valid && !reset && done_attempt != 2'd3 && entry_valid[done_index]
                                && done_static.seq[5:0] == done_tag[5:0];
   assign done_clean          = done_success && !done_aborted;
@@ -681,7 +779,7 @@ module scheduler
       done_update.source     = done_source;
       done_update.success    = done_clean;
       done_update.iterations = done_iterations;
-      done_update.code       = attempt_code(done_static.code, done_static.other_code, done_attempt);
+      done_update.code       = done_static.code;
     end
   end
 
@@ -918,9 +1016,9 @@ module scheduler
   assign ledger_live      = ledger_match && entry_grantable[ledger_index];
   assign ledger_need      = ledger_live && !ledger_first.success && ledger_static.has_retries
                             && ledger_grants != 2'd2;
-  assign ledger_next_r34  = attempt_code(ledger_static.code, ledger_static.other_code,
-                                         ledger_grants + 2'd1) == CODE_R34;
-  assign unused_ledger    = ledger_static.code_mismatch;
+  assign ledger_next_r34  = ledger_static.code == CODE_R34;
+  assign unused_ledger    = ^{ledger_static.code_mismatch, ledger_static.no_evidence,
+                              ledger_static.consistent_a, ledger_static.consistent_b};
   assign ledger_orphan    = ledger_state == L_OWN && !ledger_match;
 
   always_comb begin
@@ -930,8 +1028,7 @@ module scheduler
     ledger_job.slot_a         = ledger_placement.slot_a;
     ledger_job.slot_b         = ledger_placement.slot_b;
     ledger_job.limit          = grant_limit;
-    ledger_job.code           = attempt_code(ledger_static.code, ledger_static.other_code,
-                                             ledger_grants + 2'd1);
+    ledger_job.code           = ledger_static.code;
     ledger_job.reference_time = ledger_placement.reference_time;
   end
 
@@ -1012,9 +1109,11 @@ module scheduler
     create_static.seq               = word_seq;
     create_static.first_source      = word_source;
     create_static.code              = word_code;
-    create_static.other_code        = word_other_code;
     create_static.has_retries       = word_use_a && word_use_b;
     create_static.code_mismatch     = word_mismatch;
+    create_static.no_evidence       = word_no_evidence;
+    create_static.consistent_a      = word_consistent_a;
+    create_static.consistent_b      = word_consistent_b;
     create_placement.reference_time = word_time;
     create_placement.slot_a         = word_slot_a;
     create_placement.slot_b         = word_slot_b;
@@ -1062,11 +1161,9 @@ module scheduler
     end else if (!create)
       first_write = 1'b0;
 
-    // A codeword of mismatched codes starts as if its summed retry had been
-    // granted, so its only retry is the other copy with its own code.
     grants_write = ledger_push || create;
     grants_index = ledger_push ? ledger_read_seq[3:0] : create_index;
-    grants_data  = ledger_push ? ledger_grants + 2'd1 : {1'b0, word_mismatch};
+    grants_data  = ledger_push ? ledger_grants + 2'd1 : 2'd0;
   end
 
   always_ff @(posedge clk_dec)
@@ -1107,7 +1204,7 @@ module scheduler
       status_write_data.iterations      <= done_update.iterations;
       status_write_data.code            <= done_update.code;
       status_write_data.code_mismatch   <= done_static.code_mismatch;
-      status_write_data.reserved        <= 1'b0;
+      status_write_data.no_evidence     <= done_static.no_evidence;
       status_write_data.attempts        <= done_update.attempts;
     end else begin
       status_write_index                <= create_index;
@@ -1116,7 +1213,7 @@ module scheduler
       status_write_data.iterations      <= 4'd0;
       status_write_data.code            <= word_code;
       status_write_data.code_mismatch   <= word_mismatch;
-      status_write_data.reserved        <= 1'b0;
+      status_write_data.no_evidence     <= word_no_evidence;
       status_write_data.attempts        <= 2'd0;
     end
   end
@@ -1142,10 +1239,12 @@ module scheduler
           word_use_b  <= act_use_b;
           word_slot_a <= head_a.slot;
           word_slot_b <= head_b.slot;
-          word_source     <= act_rank_a ? SOURCE_A : SOURCE_B;
-          word_code       <= act_rank_a ? head_a.code : head_b.code;
-          word_other_code <= act_rank_a ? head_b.code : head_a.code;
-          word_mismatch   <= act_mismatch;
+          word_source       <= act_rank_a ? SOURCE_A : SOURCE_B;
+          word_code         <= act_code;
+          word_mismatch     <= act_mismatch;
+          word_no_evidence  <= act_no_evidence;
+          word_consistent_a <= act_consistent_a;
+          word_consistent_b <= act_consistent_b;
           state       <= S_TIMELINE;
         end else if (do_return) begin
           head_set <= 1'b0;
@@ -1445,7 +1544,7 @@ module scheduler
   assign final_result    = result_memory[final_index];
   assign final_copy_a    = copy_a_memory[final_index];
   assign final_copy_b    = copy_b_memory[final_index];
-  assign unused_final    = ^{final_static.has_retries, final_static.other_code,
+  assign unused_final    = ^{final_static.has_retries,
                              final_result.attempts, final_result.source, final_result.success,
                              final_result.iterations, final_result.code};
 
@@ -1478,6 +1577,12 @@ module scheduler
     capture_offer.retries           = final_result.finished_mask[2:1];
     capture_offer.reference_branch  = !final_copy_a.present;
     capture_offer.code_mismatch     = final_static.code_mismatch;
+    capture_offer.code_a            = final_copy_a.code;
+    capture_offer.code_b            = final_copy_b.code;
+    capture_offer.no_evidence       = final_static.no_evidence;
+    capture_offer.consistent_a      = final_static.consistent_a;
+    capture_offer.consistent_b      = final_static.consistent_b;
+    capture_offer.cleaner           = final_static.code_mismatch && final_static.first_source == SOURCE_B;
     capture_offer.first_iterations  = final_result.first_iterations;
     capture_offer.summed_iterations = final_result.summed_iterations;
     capture_offer.other_iterations  = final_result.other_iterations;
@@ -1502,8 +1607,8 @@ module scheduler
   logic [4:0] empty_owed;
   logic       empty_event;
 
-  // A copy's syndrome weight counts only under its own code, the code of the
-  // first decode, so the other copy of a mismatched codeword counts nowhere.
+  // A copy's syndrome weight counts only when its identifier is the decided
+  // code, so the overruled copy of a mismatched codeword counts nowhere.
   logic counted_a;
   logic counted_b;
 
@@ -1628,7 +1733,7 @@ module scheduler
       open     = done_known;
       tag      = done_tag;
       seen     = 0;
-      expected = (attempt_code(done_static.code, done_static.other_code, done_attempt) == CODE_R34) ? 18 : 20;
+      expected = (done_static.code == CODE_R34) ? 18 : 20;
     end
     if (!reset && hd_valid && open && hd_tag == tag) begin
       assert (int'(hd_column) == seen && seen < expected)

@@ -274,6 +274,9 @@ module figurehead_top
   announce_t     announce_data;
   logic          announce_full;
   logic [15:0]   cutoff_miss_count;
+  logic          overruled_clear;
+  logic [15:0]   overruled_count_a;
+  logic [15:0]   overruled_count_b;
   logic [7:0]    scheduler_errors;
   logic [3:0]    ready_queue_fill;
   logic          stats_event_valid;
@@ -330,6 +333,9 @@ module figurehead_top
     .announce_data        (announce_data),
     .announce_full        (announce_full),
     .cutoff_miss_count    (cutoff_miss_count),
+    .overruled_clear      (overruled_clear),
+    .overruled_count_a    (overruled_count_a),
+    .overruled_count_b    (overruled_count_b),
     .error_flags          (scheduler_errors),
     .ready_queue_fill     (ready_queue_fill),
     .stats_event_valid    (stats_event_valid),
@@ -638,6 +644,9 @@ module figurehead_top
     .clk_dec              (clk_dec),
     .scheduler_errors     (scheduler_errors),
     .cutoff_miss_count    (cutoff_miss_count),
+    .overruled_count_a    (overruled_count_a),
+    .overruled_count_b    (overruled_count_b),
+    .overruled_clear      (overruled_clear),
     .ready_queue_fill     (ready_queue_fill),
     .output_overflow      (output_overflow),
     .event_lost           (event_lost),

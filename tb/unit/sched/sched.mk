@@ -4,7 +4,8 @@
 # ============================================================================
 
 SCHED_BUILD   ?= build/sched
-SCHED_RTL     := rtl/common/figurehead_pkg.sv rtl/capture/capture_pkg.sv rtl/common/sync_bits.sv \
+SCHED_RTL     := rtl/common/figurehead_pkg.sv rtl/capture/capture_pkg.sv rtl/sched/evidence_pkg.sv \
+                 rtl/common/sync_bits.sv \
                  rtl/common/gray_time_sync.sv rtl/common/async_fifo.sv rtl/sched/sched_fifo.sv \
                  rtl/sched/sched_timeline.sv rtl/sched/scheduler.sv rtl/output/output_buffer.sv \
                  rtl/output/output_framer.sv rtl/bank/combiner.sv rtl/capture/capture_stage.sv
@@ -15,7 +16,7 @@ SCHED_BINARY  := $(SCHED_BUILD)/obj/tb_sched
 
 sched-lint:
 	verilator --lint-only -Wall tb/unit/sched/lint.vlt rtl/common/figurehead_pkg.sv rtl/capture/capture_pkg.sv \
-	  rtl/sched/sched_fifo.sv rtl/sched/sched_timeline.sv rtl/sched/scheduler.sv --top-module scheduler
+	  rtl/sched/evidence_pkg.sv rtl/sched/sched_fifo.sv rtl/sched/sched_timeline.sv rtl/sched/scheduler.sv --top-module scheduler
 	verilator --lint-only -Wall tb/unit/sched/lint.vlt rtl/common/figurehead_pkg.sv rtl/capture/capture_pkg.sv \
 	  rtl/common/sync_bits.sv rtl/capture/capture_stage.sv --top-module capture_stage
 	verilator --lint-only -Wall tb/unit/sched/lint.vlt rtl/common/figurehead_pkg.sv \

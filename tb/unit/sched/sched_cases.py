@@ -7,6 +7,7 @@
 import argparse
 import os
 import random
+import re
 import subprocess
 import sys
 
@@ -39,6 +40,37 @@ LOAD_TICKS     = 573
 LOAD_MARGIN    = 60
 
 SOURCE_A, SOURCE_B, SOURCE_SUMMED, SOURCE_NONE = 0, 1, 2, 3
+
+# evidence thresholds, read from the model's generated table
+EVIDENCE_TABLE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..",
+                              "model", "src", "evidence_table.h")
+
+
+def load_evidence(path=EVIDENCE_TABLE):
+    with open(path) as handle:
+        text = handle.read()
+    values = {}
+    for name in ("QUALITY_SHIFT", "QUALITY_BINS"):
+        found = re.search(r"\b%s\s*=\s*(\d+)" % name, text)
+        if not found:
+            sys.exit(f"sched_cases.py: {name} not found in {path}")
+        values[name] = int(found.group(1))
+    found = re.search(r"THRESHOLD\s*\[\s*2\s*\]\s*\[\s*(\d+)\s*\]\s*=\s*\{(.*?)\};", text, re.S)
+    if not found or int(found.group(1)) != values["QUALITY_BINS"]:
+        sys.exit(f"sched_cases.py: no THRESHOLD[2][QUALITY_BINS] table in {path}")
+    numbers = [int(number) for number in re.findall(r"\d+", found.group(2))]
+    bins = values["QUALITY_BINS"]
+    if len(numbers) != 2 * bins:
+        sys.exit(f"sched_cases.py: {len(numbers)} thresholds in {path}, expected {2 * bins}")
+    return values["QUALITY_SHIFT"], bins, [numbers[:bins], numbers[bins:]]
+
+
+QUALITY_SHIFT, QUALITY_BINS, THRESHOLD = load_evidence()
+
+
+def consistent(word, branch):
+    quality_bin = min(QUALITY_BINS - 1, word.magnitude[branch] >> QUALITY_SHIFT)
+    return word.syndrome[branch] < THRESHOLD[word.code[branch]][quality_bin]
 
 
 # ----------------------------------------------------------------------------
@@ -190,6 +222,7 @@ class Expectation:
         self.uncertain_drops = set()
         self.abandoned = set()
         self.coverage = set()
+        self.overruled = [0, 0]
 
 
 def expect(case):
@@ -220,6 +253,8 @@ def expect(case):
         reset = None if last else case.reset_tick("dec", bounds[number + 1])
         result.failures += [failure for failure in part.failures if reset is None or failure["cutoff"] < reset]
         result.coverage |= part.coverage
+        if last:
+            result.overruled = part.overruled
     capture_schedule(case, result)
     return result
 
@@ -368,13 +403,34 @@ def expect_segment(case, words, trailing):
         last_index = word.index
     data = kept
 
+    # a timeout, which unsets the last decided code, follows a codeword that
+    # a branch never delivered
+    data_indices = {word.index for word, _ in data}
+    timeouts = {word.index for word in words if word.index not in data_indices and None in word.copy}
+
     # first decodes and the ledger; an attempt is (kind, source, code, limit,
     # iterations, success), kind 0 first decode, 1 summed LLRs, 2 other branch
     info = {}
+    decided = None
+    previous = None
     for word, present in data:
+        if previous is not None and any(previous < index < word.index for index in timeouts):
+            decided = None
+        previous = word.index
         mismatch = present[0] and present[1] and word.code[0] != word.code[1]
+        fits = [False, False]
+        no_evidence = False
         if mismatch:
-            first = SOURCE_A
+            first = SOURCE_A if word.magnitude[0] >= word.magnitude[1] else SOURCE_B
+            second = SOURCE_B if first == SOURCE_A else SOURCE_A
+            fits = [consistent(word, b) for b in (0, 1)]
+            if fits[first] and not fits[second]:
+                decided = word.code[first]
+            elif not fits[first]:
+                decided = word.code[second]
+            else:
+                no_evidence = True
+            code = word.code[0] if decided is None else decided
         elif present[0] and present[1]:
             a_first = (word.syndrome[0] < word.syndrome[1]
                        or (word.syndrome[0] == word.syndrome[1] and word.magnitude[0] >= word.magnitude[1]))
@@ -382,15 +438,16 @@ def expect_segment(case, words, trailing):
         else:
             first = SOURCE_A if present[0] else SOURCE_B
         other = SOURCE_B if first == SOURCE_A else SOURCE_A
-        code = word.code[first]
-        if mismatch:
-            sources = [(2, other, word.code[other])]
-        elif present[0] and present[1]:
+        if not mismatch:
+            code = word.code[first]
+        if present[0] and present[1]:
             sources = [(1, SOURCE_SUMMED, code), (2, other, code)]
         else:
             sources = []
-        info[word.index] = dict(word=word, first=first, code=code, mismatch=mismatch, sources=sources,
-                                attempts=[decode(word, 0, first, code, 8)])
+        if mismatch:
+            result.overruled[0 if word.code[0] != code else 1] += 1
+        info[word.index] = dict(word=word, first=first, code=code, mismatch=mismatch, no_evidence=no_evidence,
+                                fits=fits, sources=sources, attempts=[decode(word, 0, first, code, 8)])
 
     for word, _ in data:
         own = info[word.index]
@@ -443,7 +500,7 @@ def expect_segment(case, words, trailing):
         payload = pattern_bits(word.seq, kept[1], kept[2])
         result.frames.append(dict(seq=word.seq, empty=0, source=kept[1], success=int(kept[5]),
                                   iterations=kept[4], attempts=len(own["attempts"]), code=kept[2],
-                                  mismatch=int(own["mismatch"]), reserved=0,
+                                  mismatch=int(own["mismatch"]), no_evidence=int(own["no_evidence"]),
                                   payload=bits_to_hex(payload), tick=(reference[word.index] + LATENCY) & TIME_MASK,
                                   index=word.index))
         result.announced.append((word.seq, reference[word.index] & TIME_MASK, 0))
@@ -469,7 +526,7 @@ def expect_segment(case, words, trailing):
                 break
             seq = (case.codewords[0].seq + gap) & SEQ_MASK
             result.frames.append(dict(seq=seq, empty=1, source=SOURCE_NONE, success=0, iterations=0,
-                                      attempts=0, code=0, mismatch=0, reserved=0, payload="0" * 480,
+                                      attempts=0, code=0, mismatch=0, no_evidence=0, payload="0" * 480,
                                       tick=(predicted + LATENCY) & TIME_MASK, index=gap))
             gap += 1
     result.frames.sort(key=lambda frame: frame["index"])
@@ -496,6 +553,9 @@ def expected_record(case, word, present, own, reference_time, slots):
             header[6] |= NOISE << (16 * branch)
     header[7], header[8] = stamps
     header[9] = reference_time & TIME_MASK
+    header[10] = (word.code[0] * present[0] | word.code[1] * present[1] << 4 | own["code"] << 8
+                  | int(own["no_evidence"]) << 12 | int(own["fits"][0]) << 13 | int(own["fits"][1]) << 14
+                  | int(own["mismatch"] and own["first"] == SOURCE_B) << 15)
     body = []
     for branch in (0, 1):
         for column in range(24):
@@ -706,10 +766,10 @@ def parse_log(path):
                 log["jobs"].append((seq, attempt, source, limit, iterations, success, aborted, code))
             elif kind == "frame":
                 values = list(map(int, fields[1:11]))
-                seq, empty, source, success, iterations, attempts, code, mismatch, reserved, tick = values
+                seq, empty, source, success, iterations, attempts, code, mismatch, no_evidence, tick = values
                 log["frames"].append(dict(seq=seq, empty=empty, source=source, success=success,
                                           iterations=iterations, attempts=attempts, code=code,
-                                          mismatch=mismatch, reserved=reserved, tick=tick,
+                                          mismatch=mismatch, no_evidence=no_evidence, tick=tick,
                                           sync=fields[11], payload=fields[12], crc=int(fields[13], 16)))
             elif kind == "announce":
                 log["announced"].append(tuple(map(int, fields[1:4])))
@@ -735,7 +795,7 @@ def parse_log(path):
 def frame_crc(frame):
     header = [(frame["seq"] >> (15 - i)) & 1 for i in range(16)]
     fields = (frame["source"] << 14 | frame["success"] << 13 | frame["empty"] << 12 | frame["iterations"] << 8
-              | frame["code"] << 4 | frame["mismatch"] << 3 | frame["reserved"] << 2 | frame["attempts"])
+              | frame["code"] << 4 | frame["mismatch"] << 3 | frame["no_evidence"] << 2 | frame["attempts"])
     header += [(fields >> (15 - i)) & 1 for i in range(16)]
     payload = []
     for digit in frame["payload"]:
@@ -758,6 +818,9 @@ def compare(case, expected, log):
     for key in ("errors", "cutoff", "late", "overflow"):
         if summary[key] != 0:
             problems.append(f"summary {key} = {summary[key]}")
+    overruled = [summary.get("overruled_a"), summary.get("overruled_b")]
+    if overruled != expected.overruled:
+        problems.append(f"overruled counts {overruled}, expected {expected.overruled}")
     if case.expect_ready_peak is not None and summary["ready_peak"] > case.expect_ready_peak:
         problems.append(f"ready queue peak {summary['ready_peak']}, above {case.expect_ready_peak}")
     if log["late"]:
@@ -788,7 +851,7 @@ def compare(case, expected, log):
     if len(got_frames) != len(want_frames):
         problems.append(f"{len(got_frames)} frames, expected {len(want_frames)}")
     for got, want in zip(got_frames, want_frames):
-        keys = ("seq", "empty", "source", "success", "iterations", "attempts", "code", "mismatch", "reserved",
+        keys = ("seq", "empty", "source", "success", "iterations", "attempts", "code", "mismatch", "no_evidence",
                 "tick", "payload")
         if want.get("partial"):
             keys = ("seq", "empty", "tick")

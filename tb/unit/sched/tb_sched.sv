@@ -120,6 +120,8 @@ module tb_sched;
   logic [4:0]    unused_announce_fill;
 
   logic [15:0]   cutoff_miss_count;
+  logic [15:0]   overruled_count_a;
+  logic [15:0]   overruled_count_b;
   logic [7:0]    error_flags;
   logic [3:0]    ready_queue_fill;
   logic          buffer_overflow;
@@ -168,6 +170,7 @@ module tb_sched;
     .status_write_data (status_write_data),
     .announce_push (announce_push), .announce_data (announce_write), .announce_full (announce_full),
     .cutoff_miss_count (cutoff_miss_count), .error_flags (error_flags),
+    .overruled_clear (1'b0), .overruled_count_a (overruled_count_a), .overruled_count_b (overruled_count_b),
     .ready_queue_fill (ready_queue_fill),
     .stats_event_valid (stats_event_valid), .stats_event (stats_event),
     .capture_enable (capture_enable), .stage_busy (stage_busy),
@@ -760,8 +763,9 @@ module tb_sched;
       $error("tb_sched: %0d codewords and %0d empty frames announced without their event",
              event_expected.size(), empty_expected);
     $fdisplay(log_file, "release_pops %0d", release_pops);
-    $fdisplay(log_file, "summary errors %0d cutoff %0d late %0d overflow %0d ready_peak %0d", error_flags,
-              cutoff_miss_count, late_count, buffer_overflow, ready_peak);
+    $fdisplay(log_file, "summary errors %0d cutoff %0d late %0d overflow %0d ready_peak %0d overruled_a %0d overruled_b %0d",
+              error_flags, cutoff_miss_count, late_count, buffer_overflow, ready_peak, overruled_count_a,
+              overruled_count_b);
     $fdisplay(log_file, "capture events %0d channel_reads %0d capture_read_waits %0d", event_count,
               chan_checked, capture_read_waits);
     $fclose(log_file);
