@@ -49,6 +49,7 @@ constexpr uint16_t kDescriptorDrops = 0x050;
 constexpr uint16_t kReadyQueue = 0x054;
 constexpr uint16_t kFrameCount = 0x058;
 constexpr uint16_t kEmptyDropCount = 0x05C;
+constexpr uint16_t kOverruledCount = 0x060;
 
 // IRQ_STATUS bits
 constexpr int kIrqSchedulerError = 0;
@@ -135,6 +136,8 @@ class Bench {
     top->late_count = 0;
     top->scheduler_errors = 0;
     top->cutoff_miss_count = 0;
+    top->overruled_count_a = 0;
+    top->overruled_count_b = 0;
     top->ready_queue_fill = 0;
     top->output_overflow = 0;
     top->event_lost = 0;
@@ -621,7 +624,7 @@ void case_device_registers(Bench& bench) {
       {kCutoffMissCount, 0, false, 0},     {kLateCount, 0, false, 0},
       {kOutputStatus, 0, false, 0},        {kDescriptorDrops, 0, false, 0},
       {kReadyQueue, 0, false, 0},          {kFrameCount, 0, false, 0},
-      {kEmptyDropCount, 0, false, 0},
+      {kEmptyDropCount, 0, false, 0},      {kOverruledCount, 0, false, 0},
   };
   for (const Expected& entry : table) {
     uint32_t value = bench.registers.read(entry.address);
@@ -631,7 +634,7 @@ void case_device_registers(Bench& bench) {
   // read-only registers ignore writes; RESET_REQUEST and the counters are left out
   for (const Expected& entry : table) {
     if (entry.address == kResetRequest || entry.address == kIrqStatus || entry.address == kFrameCount ||
-        entry.address == kEmptyDropCount)
+        entry.address == kEmptyDropCount || entry.address == kOverruledCount)
       continue;
     bench.registers.write(entry.address, 0xFFFFFFFF);
     uint32_t value = bench.registers.read(entry.address);
@@ -652,7 +655,7 @@ void case_device_registers(Bench& bench) {
               ticks, expected_ticks);
 
   // addresses with no register
-  for (uint16_t address : {0x01C, 0x028, 0x02C, 0x03C, 0x060, 0x064, 0x080, 0x0FC, 0x300, 0x1000, 0x8000, 0xFFFC}) {
+  for (uint16_t address : {0x01C, 0x028, 0x02C, 0x03C, 0x064, 0x068, 0x080, 0x0FC, 0x300, 0x1000, 0x8000, 0xFFFC}) {
     bench.registers.write(address, 0xFFFFFFFF);
     uint32_t value = bench.registers.read(address);
     bench.check(value == 0, "unlisted address 0x%04X reads 0x%08X", address, value);
@@ -733,6 +736,43 @@ void case_status_and_copies(Bench& bench) {
                   access.time_ps / 1e6);
   }
   bench.check(stale == 0, "%d reads of a copied counter older than 120 ns", stale);
+  check_driver(bench);
+}
+
+// The counts are kept in clk_dec. A write sends one clear pulse there, and a
+// read or a write elsewhere sends none. The bench clears its own counts on
+// the pulse, as the scheduler does.
+void case_overruled_count(Bench& bench) {
+  Vtb_host& top = *bench.top;
+  top.overruled_count_a = 0x1234;
+  top.overruled_count_b = 0xFFFF;
+  int pulses = 0;
+  bench.on_dec_edge = [&] {
+    if (!bench.top->overruled_clear) return;
+    ++pulses;
+    bench.top->overruled_count_a = 0;
+    bench.top->overruled_count_b = 0;
+  };
+  bench.run_us(1.0);
+  uint32_t value = bench.registers.read(kOverruledCount);
+  bench.check(value == 0xFFFF1234, "OVERRULED_COUNT reads 0x%08X, expected 0xFFFF1234", value);
+
+  bench.registers.write(kEmptyDropCount, 0);
+  bench.registers.read(kOverruledCount);
+  bench.run_us(1.0);
+  bench.check(pulses == 0, "%d clear pulses in clk_dec without a write to OVERRULED_COUNT", pulses);
+
+  bench.registers.write(kOverruledCount, 0x5A5A5A5A);
+  bench.run_us(1.0);
+  bench.check(pulses == 1, "%d clear pulses in clk_dec after one write, expected 1", pulses);
+  value = bench.registers.read(kOverruledCount);
+  bench.check(value == 0, "OVERRULED_COUNT reads 0x%08X after a write, expected 0", value);
+
+  bench.registers.write(kOverruledCount, 0);
+  bench.registers.write(kOverruledCount, 0);
+  bench.run_us(1.0);
+  bench.check(pulses == 3, "%d clear pulses in clk_dec after three writes, expected 3", pulses);
+  bench.on_dec_edge = nullptr;
   check_driver(bench);
 }
 
@@ -1080,6 +1120,7 @@ const Case kCases[] = {
     {"stopped_rx_snapshot", case_stopped_rx_snapshot},
     {"device_registers", case_device_registers},
     {"status_and_copies", case_status_and_copies},
+    {"overruled_count", case_overruled_count},
     {"irq_sources", case_irq_sources},
     {"same_cycle", case_same_cycle},
     {"reset_request_rules", case_reset_request_rules},
