@@ -47,6 +47,7 @@ using BankWord = std::array<uint32_t, kColumnWords>;
 struct Offer {
   uint32_t seq = 0, code = 0, present = 3, first_source = 0, retries = 0, reference_branch = 0;
   uint32_t code_mismatch = 0;
+  uint32_t code_a = 0, code_b = 0, no_evidence = 0, consistent_a = 0, consistent_b = 0, cleaner = 0;
   uint32_t first_iterations = 0, summed_iterations = 0, other_iterations = 0;
   uint32_t syndrome_a = 0, magnitude_a = 0, syndrome_b = 0, magnitude_b = 0;
   uint32_t noise_a = 0, noise_b = 0, stamp_a = 0, stamp_b = 0, reference_time = 0;
@@ -166,6 +167,12 @@ class Bench {
       o.slot_b = random_() % kSlots;
     }
     o.reference_time = random_() & 0xFFFFFF;
+    o.code_a = random_() & 1;
+    o.code_b = random_() & 1;
+    o.no_evidence = random_() & 1;
+    o.consistent_a = random_() & 1;
+    o.consistent_b = random_() & 1;
+    o.cleaner = random_() & 1;
     return o;
   }
 
@@ -181,6 +188,8 @@ class Bench {
     words[7] = o.stamp_a;
     words[8] = o.stamp_b;
     words[9] = o.reference_time;
+    words[10] = (o.present & 1 ? o.code_a : 0) | (o.present & 2 ? o.code_b << 4 : 0) | (o.code << 8) |
+                (o.no_evidence << 12) | (o.consistent_a << 13) | (o.consistent_b << 14) | (o.cleaner << 15);
     for (int branch = 0; branch < 2; ++branch) {
       if (!(o.present >> branch & 1)) continue;
       uint32_t slot = branch ? o.slot_b : o.slot_a;
@@ -278,6 +287,12 @@ class Bench {
       dut->offer_retries = o.retries;
       dut->offer_reference_branch = o.reference_branch;
       dut->offer_code_mismatch = mismatch_stuck ? 0 : o.code_mismatch;
+      dut->offer_code_a = o.code_a;
+      dut->offer_code_b = o.code_b;
+      dut->offer_no_evidence = o.no_evidence;
+      dut->offer_consistent_a = o.consistent_a;
+      dut->offer_consistent_b = o.consistent_b;
+      dut->offer_cleaner = o.cleaner;
       dut->offer_first_iterations = o.first_iterations;
       dut->offer_summed_iterations = o.summed_iterations;
       dut->offer_other_iterations = o.other_iterations;

@@ -18,6 +18,12 @@ module tb_capture
   input  logic [1:0]                offer_retries,
   input  logic                      offer_reference_branch,
   input  logic                      offer_code_mismatch,
+  input  logic [3:0]                offer_code_a,
+  input  logic [3:0]                offer_code_b,
+  input  logic                      offer_no_evidence,
+  input  logic                      offer_consistent_a,
+  input  logic                      offer_consistent_b,
+  input  logic                      offer_cleaner,
   input  logic [3:0]                offer_first_iterations,
   input  logic [3:0]                offer_summed_iterations,
   input  logic [3:0]                offer_other_iterations,
@@ -64,6 +70,12 @@ module tb_capture
     offer.retries           = offer_retries;
     offer.reference_branch  = offer_reference_branch;
     offer.code_mismatch     = offer_code_mismatch;
+    offer.code_a            = offer_code_a;
+    offer.code_b            = offer_code_b;
+    offer.no_evidence       = offer_no_evidence;
+    offer.consistent_a      = offer_consistent_a;
+    offer.consistent_b      = offer_consistent_b;
+    offer.cleaner           = offer_cleaner;
     offer.first_iterations  = offer_first_iterations;
     offer.summed_iterations = offer_summed_iterations;
     offer.other_iterations  = offer_other_iterations;
