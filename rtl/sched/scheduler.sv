@@ -339,11 +339,12 @@ module scheduler
   // the threshold of that code at the copy's quality bin.
   function automatic logic consistent(input logic code, input logic [9:0] syndrome_weight,
                                       input logic [15:0] magnitude_sum);
-    logic [15:0] quality_bin;
-    quality_bin = magnitude_sum >> evidence_pkg::QUALITY_SHIFT;
-    if (quality_bin > 16'(evidence_pkg::QUALITY_BINS - 1))
-      quality_bin = 16'(evidence_pkg::QUALITY_BINS - 1);
-    return syndrome_weight < 10'(evidence_pkg::threshold(int'(code), int'(quality_bin)));
+    logic [15:0] scaled;
+    logic [3:0]  quality_bin;
+    scaled      = magnitude_sum >> evidence_pkg::QUALITY_SHIFT;
+    quality_bin = (scaled > 16'(evidence_pkg::QUALITY_BINS - 1)) ? 4'(evidence_pkg::QUALITY_BINS - 1)
+                                                                 : scaled[3:0];
+    return syndrome_weight < evidence_pkg::threshold(code, quality_bin);
   endfunction
 
   always_ff @(posedge clk_dec) begin

@@ -55,8 +55,8 @@ def load_evidence(path=EVIDENCE_TABLE):
         if not found:
             sys.exit(f"sched_cases.py: {name} not found in {path}")
         values[name] = int(found.group(1))
-    found = re.search(r"THRESHOLD\s*\[\s*2\s*\]\s*\[\s*(\d+)\s*\]\s*=\s*\{(.*?)\};", text, re.S)
-    if not found or int(found.group(1)) != values["QUALITY_BINS"]:
+    found = re.search(r"THRESHOLD\s*\[\s*2\s*\]\s*\[\s*(\w+)\s*\]\s*=\s*\{(.*?)\};", text, re.S)
+    if not found or found.group(1) not in ("QUALITY_BINS", str(values["QUALITY_BINS"])):
         sys.exit(f"sched_cases.py: no THRESHOLD[2][QUALITY_BINS] table in {path}")
     numbers = [int(number) for number in re.findall(r"\d+", found.group(2))]
     bins = values["QUALITY_BINS"]
