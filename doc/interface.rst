@@ -150,7 +150,8 @@ Bits        Width   Field
 40          4       code identifier (0 rate 5/6, 1 rate 3/4)
 44          1       code mismatch, 1 when the two copies carried different
                     code identifiers
-45          1       reserved, sent as 0
+45          1       no evidence, 1 when a mismatched codeword's code was
+                    decided without evidence
 46          2       attempts run, first decode and retries (0 to 3)
 48          P       payload, information bits 0 to P - 1
 48 + P      16      CRC-16 (specification section 3.3 polynomial) over bits 16
@@ -177,10 +178,17 @@ The code identifier in a frame's header is that of the result it carries,
 and it sets the frame's length: 1,984 bits with 1,920 payload bits for
 code 0 (rate 5/6), and 1,792 bits with 1,728 payload bits for code 1
 (rate 3/4). Empty frames are 1,984 bits with code 0. The frame starts at
-the same time for either code. Header bit 44 is set when the codeword's two
-copies carried different code identifiers, in which case the first decode
-used copy A with its own code and the only retry copy B with its own code.
-Bit 45 is 0, and bits 46 and 47 give the number of attempts.
+the same time for either code. Bits 46 and 47 give the number of attempts.
+
+Header bit 44 is set when the codeword's two copies carried different code
+identifiers. The image then decides one code from both copies (specification
+section 8.3) and decodes every attempt with it, so the frame's code is one
+of the two identifiers and its length follows that code. Bit 45 is set when
+both copies were consistent with their own identifiers, so that neither gave
+evidence, and the code was taken from the last codeword decided with
+evidence, or from copy A when there was none since the last clk_dec reset
+or outage. Bit 45 is never set
+without bit 44.
 
 The forwarded clock runs at 100 MHz on clk_sys90, so each rising edge of
 txo_clk_p lies 2.5 ns into the bit launched on it (specification section
@@ -315,6 +323,9 @@ Offset  Register              Access  Reset       Fields
                                                   wraps, write clears
 0x05C   EMPTY_DROP_COUNT      RW      0           [31:0] empty frames dropped (specification
                                                   section 8.8), saturating, write clears
+0x060   OVERRULED_COUNT       RW      0           [15:0] branch A, [31:16] branch B, mismatched
+                                                  codewords whose identifier on that branch
+                                                  was overruled, saturating, write clears both
 ======  ====================  ======  ==========  ==================================================
 
 The fields whose meaning is not evident from the table are given below.
@@ -346,11 +357,20 @@ clock first runs, and 0x00000010 (state 0, pass 1) while the branch's
 domain is in reset.
 
 TRAINING, BRANCH_OFFSET, TIMELINE_STATUS, SCHEDULER_ERRORS,
-CUTOFF_MISS_COUNT, OUTPUT_STATUS, DESCRIPTOR_DROPS and READY_QUEUE are copies
-of values held in clk_dec or a receive domain. While its clock runs, a copy
-is at most 120 ns older than the value that it shows, and while the clock is
-stopped it keeps its last value. A counter among them restarts from zero with a reset of
-its own domain. LATE_COUNT restarts with a reset of clk_sys.
+CUTOFF_MISS_COUNT, OUTPUT_STATUS, DESCRIPTOR_DROPS, READY_QUEUE and
+OVERRULED_COUNT are copies of values held in clk_dec or a receive domain.
+While its clock runs, a copy is at most 120 ns older than the value that it
+shows, and while the clock is stopped it keeps its last value. A counter
+among them restarts from zero with a reset of its own domain. LATE_COUNT
+restarts with a reset of clk_sys.
+
+Every mismatched codeword raises exactly one half of OVERRULED_COUNT, that
+of the branch whose identifier differs from the decided code, when the
+codeword is decided. The sum of both halves is therefore the number of
+mismatched codewords until a half saturates at 0xFFFF. A write of any value
+clears both halves. The clear reaches clk_dec within 70 ns of the write on
+the register bus, and the copy then follows within 120 ns, so a read in a
+later QSPI transaction returns the counts made since the clear.
 
 5.3 Interrupts
 --------------
@@ -483,9 +503,11 @@ nothing and does not set OVERRUN.
 The host reaches any HyperRAM word through HRAM_ADDRESS and HRAM_COMMAND, one
 command at a time. The layout of the capture records and the 32-bit
 histogram totals is given in specification sections 10.1 and 10.2. A record
-header's CODE_ID (word 0, bits 27:24) is the code of the first decode's copy,
-and its CODE_MISMATCH bit (word 2, bit 17) is set when both copies were
-present with different code identifiers. SYNDROME_WEIGHT_A and
+header's CODE_ID (word 0, bits 27:24) is the code with which every attempt
+ran, and its CODE_MISMATCH bit (word 2, bit 17) is set when both copies were
+present with different code identifiers. Word 10 then holds both
+identifiers, the decided code, the evidence flags and the cleaner copy's
+branch, which was the first decode's (FIRST_SOURCE). SYNDROME_WEIGHT_A and
 SYNDROME_WEIGHT_B (bits 9:0 of words 4 and 5) are counted over each copy's
 own code, 0 to 384 at rate 5/6 and 0 to 576 at rate 3/4. A record
 is complete once CAPTURE_WRITE_INDEX has passed it, and the host releases it
@@ -666,6 +688,11 @@ increment in the same cycle
 (CAPTURE_DROPPED_BUSY,
 CAPTURE_DROPPED_FULL,
 FRAME_COUNT, EMPTY_DROP_COUNT)
+Clear of OVERRULED_COUNT and a     The clear acts first in clk_dec, and the codeword      this document,
+mismatched codeword decided in     counts after it, so its half reads 1. A codeword       order free
+the same clk_dec cycle             decided up to 70 ns after the write on the
+                                   register bus may be cleared with the earlier counts
+                                   or counted after the clear.
 Host clear of an IRQ_STATUS bit    The bit stays set, and irq_n stays low when the bit    this document
 and its event in the same cycle    is enabled in IRQ_MASK, so the host sees the new
                                    event.
@@ -705,5 +732,8 @@ cycle of a clk_dec reset           can follow the release at once, because the  
 The copies of one codeword from    The copies are paired by sequence number, and the      6, 8.2, 8.13,
 the two branches                   result depends on their stamps only, whichever         order free
                                    descriptor FIFO delivers first. Equal ranking
-                                   figures choose branch A.
+                                   figures choose branch A. The decided code of a
+                                   mismatched codeword depends on both descriptors
+                                   and on the codewords decided before it, never on
+                                   the order of arrival.
 =================================  =====================================================  ===============

@@ -1817,16 +1817,20 @@ Bits        Width   Field
 36          4       iterations of the attempt whose result is sent
 40          4       code identifier of the attempt whose result is sent
 44          1       code mismatch, both copies present with different codes
-45          1       reserved, sent as 0
+45          1       no evidence, the code of a mismatched codeword was decided
+                    without evidence (section 8.3)
 46          2       attempts run (first decode and retries, 0 to 3)
 48          P       payload, information bits 0 to P - 1
 48 + P      16      CRC-16 (section 3.3 polynomial) over bits 16 to 47 + P
 ==========  ======  ===========================================================
 
 When no attempt has succeeded, the result sent is the first decode's, so the
-frame carries the first decode's code. An empty frame carries source 3,
-success 0, empty 1, zero iterations, code identifier 0, no mismatch, zero
-attempts and a zero payload of 1,920 bits. A frame with data whose status
+frame carries the first decode's code. Every attempt of a codeword decodes
+with the same code, so a mismatched codeword's frame carries its decided
+code whichever attempt is kept. Bit 45 is set only together with bit 44.
+An empty frame carries source 3, success 0, empty 1, zero iterations, code
+identifier 0, no mismatch, no evidence flag, zero attempts and a zero
+payload of 1,920 bits. A frame with data whose status
 shows zero attempts also carries a zero payload of its code's length
 (section 8.20). The first bit of a frame leaves the output pins at RT(n)
 plus 12,000 ticks for either code, within the tolerance of section 8.11.
@@ -2160,6 +2164,9 @@ announce_push          out  1      write into the announce FIFO, only when not f
 announce_data          out  41     announce_t
 announce_full          in   1      announce FIFO full
 cutoff_miss_count      out  16     attempts aborted or dropped at the cutoff
+overruled_clear        in   1      one-cycle clear of both overruled counts
+overruled_count_a, _b  out  16     codewords whose identifier on that branch was
+                                   overruled, saturating at 0xFFFF
 error_flags            out  8      sticky until reset, section 8.22
 ready_queue_fill       out  4      first decodes waiting for the decoder
 stats_event_valid      out  1      push one statistics event, section 8.23
@@ -2167,7 +2174,7 @@ stats_event            out  36     stats_event_t
 capture_enable         in   1      CAPTURE_CONTROL.ENABLE, synchronized to clk_dec
 stage_busy             in   1      staging buffer busy, section 11.4
 capture_offer_valid    out  1      failed codeword offered for capture, section 8.24
-capture_offer          out  205    capture_offer_t
+capture_offer          out  217    capture_offer_t
 timeline_offset_a, _b  out  24     O_A and O_B, two's complement in 1/256 tick
 timeline_valid         out  2      offset-valid flags, bit 0 A and bit 1 B
 timeline_reference     out  1      branch of the last reference time (0 A, 1 B)
@@ -2175,9 +2182,15 @@ timeline_outage        out  1      outage state of section 8.13
 =====================  ===  =====  ==================================================
 
 The status word frame_status_t holds, from its most significant bit, source
-(2 bits), success, iterations (4), code (4), code_mismatch, a reserved bit
-written as 0 and attempts (2). Its low four bits are header bits 44 to 47 of
-the output frame.
+(2 bits), success, iterations (4), code (4), code_mismatch, no_evidence and
+attempts (2). Its low four bits are header bits 44 to 47 of the output frame.
+
+The overruled counts are updated when a mismatched codeword is decided as
+data. The branch whose identifier differs from the decided code has its
+count raised by one, so each mismatched codeword counts on exactly one
+branch. The counts are cleared by reset and by overruled_clear, which comes
+from a host write of OVERRULED_COUNT through toggle_sync (section 14). A
+clear and a count in the same cycle leave that branch at 1.
 
 The timeline outputs are registered copies taken when the timeline of
 section 8.7 finishes a codeword, except the valid flags, which also fall
@@ -2344,13 +2357,23 @@ loader writes that copy's header fields and area as zero.
 Field                Bits  Contents                                       Header field
 ===================  ====  =============================================  ======================
 seq                  16    sequence number                                SEQUENCE
-code                 4     code identifier of the first decode's copy     CODE_ID
+code                 4     decided code, the code of every attempt        CODE_ID,
+                           (section 8.3)                                  DECIDED_CODE
 present              2     copies present, bit 0 A and bit 1 B            SOURCES
 first_source         1     branch of the first decode (0 A, 1 B)          FIRST_SOURCE
 retries              2     retries finished by the cutoff, bit 0 summed   RETRIES
                            and bit 1 other branch
 reference_branch     1     0 when RT(n) came from copy A, 1 from copy B   REFERENCE_BRANCH
 code_mismatch        1     the codeword's code-mismatch status flag       CODE_MISMATCH
+code_a               4     code identifier of copy A                      CODE_ID_A
+code_b               4     code identifier of copy B                      CODE_ID_B
+no_evidence          1     the codeword's no-evidence status flag         NO_EVIDENCE
+consistent_a         1     copy A consistent with its own code, 0 unless  CONSISTENT_A
+                           code_mismatch is set
+consistent_b         1     copy B consistent with its own code, 0 unless  CONSISTENT_B
+                           code_mismatch is set
+cleaner              1     branch of the cleaner copy (0 A, 1 B), 0       CLEANER
+                           unless code_mismatch is set
 first_iterations     4     iterations of the first decode, 0 when it      FIRST_ITERATIONS
                            has not finished
 summed_iterations    4     iterations of the summed retry, 0 when it has  SUMMED_ITERATIONS
@@ -2828,7 +2851,7 @@ following table.
 Word   Bits     Field                        Contents
 =====  =======  ===========================  ==============================================
 0      31       VALID                        1 when the record is complete
-0      27:24    CODE_ID                      code identifier of the first decode's copy
+0      27:24    CODE_ID                      decided code, with which every attempt ran
 0      15:0     SEQUENCE                     air-frame sequence number
 1      31:0     RECORD_NUMBER                CAPTURE_WRITE_INDEX when the record was written
 2      1:0      SOURCES                      copies present (bit 0 A, bit 1 B)
@@ -2850,13 +2873,24 @@ Word   Bits     Field                        Contents
 7      23:0     LAST_SYMBOL_TIME_A           time base, 10 ns ticks
 8      23:0     LAST_SYMBOL_TIME_B           time base, 10 ns ticks
 9      23:0     REFERENCE_TIME               output timeline reference time
-10-15           reserved                     zero
+10     3:0      CODE_ID_A                    code identifier of copy A
+10     7:4      CODE_ID_B                    code identifier of copy B
+10     11:8     DECIDED_CODE                 equal to CODE_ID
+10     12       NO_EVIDENCE                  the code was decided without evidence
+                                             (section 8.3)
+10     13       CONSISTENT_A                 copy A consistent with its own code
+10     14       CONSISTENT_B                 copy B consistent with its own code
+10     15       CLEANER                      branch of the cleaner copy (0 A, 1 B)
+11-15           reserved                     zero
 =====  =======  ===========================  ==============================================
 
-Words 0 and 2 to 9 are filled from the capture offer of section 8.24, where
+Words 0 and 2 to 10 are filled from the capture offer of section 8.24, where
 each field's exact value is defined, and every bit not listed is zero. The
 fields of a branch whose copy was absent (its syndrome weight, magnitude sum,
-noise weight and last-symbol time) are zero. The loader writes VALID and
+noise weight, last-symbol time and code identifier) are zero. Bits 12 to 15
+of word 10 are set only in a record with CODE_MISMATCH set, and a record
+whose copies agree holds the common code in CODE_ID_A, CODE_ID_B (of the
+present copies) and DECIDED_CODE. The loader writes VALID and
 RECORD_NUMBER as zero, and the capture writer sets them in the header
 transaction.
 
@@ -4398,6 +4432,9 @@ status snapshots     acknowledge toggles through two       period (10 ns), held 
                      flip-flops, data word held            request to the acknowledge
 rx to sys,           toggle_sync, one toggle through two   one clk_sys period              an rx reset loses a pulse in flight
 descriptor drops     flip-flops
+sys to dec,          toggle_sync, one toggle through two   one clk_dec period              a pulse in flight at a dec reset meets counts that
+OVERRULED_COUNT      flip-flops                                                            the reset clears, and a sys reset leaves the toggle
+clear                                                                                      as it is, so it makes no pulse
 sys to dec, capture  sync_bits, two flip-flops             one clk_dec period              level, sampled again after either reset
 enable
 board to sys, QSPI   two flip-flops on SCLK, CS_N and IO,  not timed, asynchronous pins    sys reset makes the target wait for CS_N high
