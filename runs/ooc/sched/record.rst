@@ -212,3 +212,57 @@ each pair of runs the figures at the aim equal those at the target, as in
 the release runs. Seeds 2 to 4 were not run, and runs/ooc/README.md still
 gives the release set at the former 75 MHz target, because the other units
 were not run again here.
+
+7. Code decided from both copies
+--------------------------------
+
+The scheduler gained the code decision for copies of different codes: a
+registered threshold look-up and syndrome-weight compare per copy, the
+magnitude-sum compare that picks the cleaner copy, the last decided code
+with its set flag, the no-evidence and consistency flags in each table
+entry, and the two 16-bit overruled counters. The code per attempt and the
+other copy's code left the table, because every attempt now decodes with
+the decided code. The runs below are `make -f flow/ooc/ooc.mk -j2
+ooc-sched-8-aim ooc-sched-7-aim` on the RTL of commit af3c6c7 (scheduler
+and the generated evidence_pkg of the first table), seed 1, with Yosys 0.69
+and nextpnr-ecp5 0.11.1, clk_dec constrained at the aim of 88.9 MHz. Their
+reports are kept in code_decision/. The figures in MHz are listed below
+beside those of section 6.
+
+=====  ==================  ==================  ================  ================
+Grade  scheduler, 1.1      scheduler           output, clk_dec   output, clk_sys
+=====  ==================  ==================  ================  ================
+8      113.21              109.08              124.67            179.31
+7      98.19               94.80               107.07            152.39
+=====  ==================  ==================  ================  ================
+
+Both grades meet the aim on seed 1, so seeds 2 to 4 were not run. Grade 7
+keeps 6.6 % above the aim and 42 % above the 66.67 MHz target. The new
+logic is on no reported critical path. On both grades the critical path now
+ends at the deadline checker's launch_expired, 10.55 ns at grade 7, of
+which 2.94 ns is logic and 7.61 ns routing.
+
+::
+
+   Info:   clk-to-q  0.46  0.46 Source check_TRELLIS_FF_Q.Q
+   Info:      setup  0.00  10.55 Source launch_expired_TRELLIS_FF_Q.M
+   Info: 2.94 ns logic, 7.61 ns routing
+   Info: Max frequency for clock 'clk_dec': 94.80 MHz (PASS at 88.90 MHz)
+
+The use after packing on grade 8 is listed below.
+
+================  ============  ===========  ======  ====  ==============
+Netlist           TRELLIS_COMB  TRELLIS_FF   RAMW    EBR   Fmax, clk_dec
+================  ============  ===========  ======  ====  ==============
+scheduler, 1.1    2,971         1,322        112     0     113.21
+scheduler         3,157         1,372        110     0     109.08
+output            1,002         413          31      2     124.67
+================  ============  ===========  ======  ====  ==============
+
+The scheduler grew by 186 TRELLIS_COMB and 50 flip-flops, which brings the
+scheduler and output buffer to 3,717 LUT4 against the estimate of 2,500.
+The output netlist is unchanged, since bit 45 of the status word only
+changes its source. The target clock set was not run, and neither was the
+hold check, which belongs to the top-level run. The evidence table is
+expected to change when the model's measured fractions replace the
+formula, and these figures hold for the first table only.
