@@ -420,19 +420,25 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
     }
     auto found = record_of.find(frame.seq);
     bool stale = found != record_of.end() && reset_affected[found->second];
-    bool ok = frame.crc_ok && frame.starts_on_rising && frame.reserved == 0;
+    bool ok = frame.crc_ok && frame.starts_on_rising && (frame.mismatch || !frame.no_evidence);
 
-    // code and mismatch flag from the identifiers of the copies present
+    // Code and mismatch flag from the identifiers of the copies present. The
+    // code of a mismatched codeword depends on the evidence table, so only
+    // its being one of the two identifiers is checked here.
     std::string code_rule;
     if (!frame.empty && !stale && found != record_of.end()) {
       const CodewordRecord& record = trace.records[found->second];
       const TimelinePoint& point = line[found->second];
       int code_a = record.branch[0].code, code_b = record.branch[1].code;
       bool mismatch = point.present[0] && point.present[1] && code_a != code_b;
-      int expected = point.present[0] ? code_a : code_b;
-      if (mismatch && frame.source == 1) expected = code_b;
-      if (frame.mismatch != mismatch || frame.code != expected)
-        code_rule = format(", expected code %d mismatch %d", expected, int(mismatch));
+      if (mismatch) {
+        if (!frame.mismatch || (frame.code != code_a && frame.code != code_b))
+          code_rule = format(", expected code %d or %d mismatch 1", code_a, code_b);
+      } else {
+        int expected = point.present[0] ? code_a : code_b;
+        if (frame.mismatch || frame.code != expected)
+          code_rule = format(", expected code %d mismatch 0", expected);
+      }
     } else if (frame.empty && (frame.code != 0 || frame.mismatch)) {
       code_rule = ", expected code 0 mismatch 0";
     }
@@ -450,10 +456,10 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
       ok = ok && frame.source != 3 && !frame.success && frame.iterations == 0 && zero;
     }
     if (ok) ++integrity.passed;
-    else fail(integrity, where + format(": crc %s, %s edge, code %d mismatch %d reserved %d, empty %d source %d "
+    else fail(integrity, where + format(": crc %s, %s edge, code %d mismatch %d no_evidence %d, empty %d source %d "
                                         "success %d iterations %d attempts %d",
                                         frame.crc_ok ? "good" : "bad", frame.starts_on_rising ? "rising" : "falling",
-                                        frame.code, int(frame.mismatch), frame.reserved, frame.empty, frame.source,
+                                        frame.code, int(frame.mismatch), int(frame.no_evidence), frame.empty, frame.source,
                                         frame.success, frame.iterations, frame.attempts) + code_rule);
   }
   for (size_t i = 1; i < frames.size(); ++i) {

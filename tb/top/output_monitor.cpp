@@ -85,7 +85,7 @@ void OutputMonitor::finish_frame() {
   current_.iterations = field(bits_, 36, 4);
   current_.code = field(bits_, 40, 4);
   current_.mismatch = field(bits_, 44, 1);
-  current_.reserved = field(bits_, 45, 1);
+  current_.no_evidence = field(bits_, 45, 1);
   current_.attempts = field(bits_, 46, 2);
   current_.payload_bits = frame_bits_ - kOutputHeaderBits - kOutputCrcBits;
   for (int i = 0; i < current_.payload_bits; ++i) current_.payload[size_t(i)] = bits_[size_t(kOutputHeaderBits + i)];

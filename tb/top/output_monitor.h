@@ -27,7 +27,7 @@ struct OutputFrame {
   int iterations = 0;
   int code = 0;
   bool mismatch = false;
-  int reserved = 0;
+  bool no_evidence = false;
   int attempts = 0;
   int payload_bits = 0;
   std::array<uint8_t, 1920> payload{};

@@ -155,7 +155,7 @@ void write_observations(const std::string& path, const Observations& obs, const 
     if (frame.first_bit_ps <= until_ps && frame.crc_ok)
       out << "frame " << frame.seq << ' ' << int(frame.empty) << ' ' << frame.source << ' ' << int(frame.success) << ' '
         << frame.iterations << ' ' << frame.attempts << ' ' << frame.code << ' ' << int(frame.mismatch) << ' '
-        << bits_to_hex(frame.payload.data(), frame.payload_bits) << '\n';
+        << int(frame.no_evidence) << ' ' << bits_to_hex(frame.payload.data(), frame.payload_bits) << '\n';
 }
 
 }  // namespace
@@ -524,6 +524,7 @@ int main(int argc, char** argv) {
     registers.push_back({"CAPTURE_DROPPED_BUSY", 0x19C});
     registers.push_back({"CAPTURE_DROPPED_FULL", 0x1A0});
     registers.push_back({"CAPTURE_STATUS", 0x1A4});
+    registers.push_back({"OVERRULED_COUNT", 0x060});
     uint32_t write_index = 0;
     for (const Named& named : registers) {
       uint32_t value = read_register(named.address);
