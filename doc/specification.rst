@@ -5528,10 +5528,10 @@ descriptor stamp           stamp less the time base value at the pin time       
 descriptor payload_ok      set exactly when the whole frame was sent with a good  none
                            payload CRC and crossed no clock glitch
 output frame               CRC good, frame starts on a rising edge, bit 45        none
-                           clear, empty frames as section 8.10, data frames with
-                           1 to 8 iterations and 1 to 3 attempts, frames at
-                           least 512 ticks apart, code and mismatch flag as
-                           given below
+                           clear unless bit 44 is set, empty frames as section
+                           8.10, data frames with 1 to 8 iterations and 1 to 3
+                           attempts, frames at least 512 ticks apart, code and
+                           mismatch flag as given below
 coverage                   from the first observed descriptor on, one data frame  none
                            per codeword with a present copy and none for a
                            codeword absent on both branches
@@ -5572,13 +5572,14 @@ irq_n                      the pin, with the board pull-up on its output enable,
 model comparison           fhmodel and fhcompare both exit with zero              none
 =========================  =====================================================  ===============
 
-The code of a data frame must be the identifier of the copy whose result is
-sent, found from the copies present (section 8.2) and the identifiers of the
-trace. When both copies are present with different identifiers, the
-mismatch flag must be set and the code is B's when the source is B and A's
-otherwise. In every other case the flag must be clear and the code is that
-of the reference copy (A when present). The model comparison checks the same
-fields against the model's attempts.
+The code and mismatch flag of a data frame are checked against the copies
+present (section 8.2) and the identifiers of the trace. When both copies
+are present with different identifiers, the mismatch flag must be set and
+the code must be one of the two identifiers, because the decided code
+depends on the evidence table, which the testbench does not read. In every
+other case the flag must be clear and the code is that of the reference
+copy (A when present). The model comparison checks the exact code, the
+no-evidence flag and the other fields against the model's attempts.
 
 The testbench follows the output timeline of section 8.7 from the observed
 stamps to choose the timing rule of each frame. A frame is settled when branch
