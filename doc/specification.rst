@@ -5535,6 +5535,12 @@ output frame               CRC good, frame starts on a rising edge, bit 45      
 coverage                   from the first observed descriptor on, one data frame  none
                            per codeword with a present copy and none for a
                            codeword absent on both branches
+OVERRULED_COUNT            read before the readout's clk_dec reset, each half     50 µs of
+                           between the mismatched frames whose decision falls     decision time
+                           after the last clk_dec reset and those whose
+                           decision may fall there, the overruled branch being
+                           the one whose identifier differs from the frame's
+                           code
 output timing, settled     first bit less (branch A pin time + 120 µs)            +/-50 ns
 output timing, spacing     first-bit spacing less the spacing of the reference    +/-50 ns
                            times

@@ -34,6 +34,7 @@ constexpr int64_t kFrameEndPs        = 5000000;
 constexpr int64_t kResetSettlePs     = 2000000;
 constexpr int64_t kSkewBoundPs       = 2000000;
 constexpr int64_t kLateMarginPs      = 1000000;
+constexpr int64_t kDecisionSpreadPs  = 50000000;
 
 std::string format(const char* pattern, ...) __attribute__((format(printf, 1, 2)));
 std::string format(const char* pattern, ...) {
@@ -471,6 +472,47 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
   }
 
   // ---------------------------------------------------------------------------
+  // OVERRULED_COUNT against the mismatched frames
+  // ---------------------------------------------------------------------------
+  // A mismatched codeword counts on the branch whose identifier differs from
+  // its frame's code, at a decision taken within kDecisionSpreadPs of its
+  // frame's first bit less 120 us. One whose window meets the last clk_dec
+  // reset or the read may or may not count, so each half must lie in a range.
+  CheckResult overruled{"OVERRULED_COUNT before the readout reset against the mismatched frames"};
+  if (run.overruled_read_ps < 0) {
+    fail(overruled, "OVERRULED_COUNT was not read before the readout reset");
+  } else {
+    int64_t cleared_ps = 0;
+    for (const ResetPulse& pulse : obs.resets)
+      if (pulse.bit == 2 && pulse.start_ps < run.overruled_read_ps) cleared_ps = std::max(cleared_ps, pulse.end_ps);
+    int least[2] = {0, 0}, most[2] = {0, 0};
+    for (const OutputFrame& frame : frames) {
+      auto found = record_of.find(frame.seq);
+      if (frame.empty || !frame.crc_ok || found == record_of.end()) continue;
+      const CodewordRecord& record = trace.records[found->second];
+      const TimelinePoint& point = line[found->second];
+      int code_a = record.branch[0].code, code_b = record.branch[1].code;
+      if (!point.present[0] || !point.present[1] || code_a == code_b) continue;
+      int branch = frame.code == code_a ? 1 : 0;
+      int64_t earliest = frame.first_bit_ps - kLatencyPs - kDecisionSpreadPs;
+      int64_t latest = frame.first_bit_ps - kLatencyPs + kDecisionSpreadPs;
+      if (latest < cleared_ps || earliest > run.overruled_read_ps) continue;
+      ++most[branch];
+      if (earliest > cleared_ps && latest < run.overruled_read_ps) ++least[branch];
+    }
+    int read[2] = {int(run.overruled_count & 0xFFFF), int(run.overruled_count >> 16)};
+    std::string text = format("A %d, B %d, read %.3f ns, last clk_dec reset %.3f ns; frames give A %d to %d, B %d to %d",
+                              read[0], read[1], ns(run.overruled_read_ps), ns(cleared_ps), least[0], most[0],
+                              least[1], most[1]);
+    if (read[0] >= least[0] && read[0] <= most[0] && read[1] >= least[1] && read[1] <= most[1]) {
+      ++overruled.passed;
+      overruled.messages.push_back(text);
+    } else {
+      fail(overruled, text);
+    }
+  }
+
+  // ---------------------------------------------------------------------------
   // coverage and timing of every codeword
   // ---------------------------------------------------------------------------
 
@@ -763,7 +805,8 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
   if (pin_low <= pin_high)
     timing.messages.insert(timing.messages.begin(), format("settled on branch A: %.1f to %.1f ns", ns(pin_low),
                                                            ns(pin_high)));
-  return {setup, stamps, payload, integrity, coverage, timing, empties, aborts, cutoff, first_decodes, retries, rejoin};
+  return {setup, stamps, payload, integrity, overruled, coverage, timing, empties, aborts, cutoff, first_decodes,
+          retries, rejoin};
 }
 
 }  // namespace tb

@@ -33,6 +33,8 @@ struct RunRecord {
   const Observations* observations = nullptr;
   const OutputMonitor* output = nullptr;
   int64_t end_ps = 0;
+  int64_t overruled_read_ps = -1;
+  uint32_t overruled_count = 0;
 };
 
 // Runs every check, writes the per-frame timing table, returns the results

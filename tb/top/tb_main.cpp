@@ -43,17 +43,18 @@ constexpr int64_t kResetPulsePs  = 1000000;
 constexpr int64_t kResetReleaseMarginPs = 200000;
 
 // host registers
-constexpr uint16_t kRegisterStatus       = 0x008;
-constexpr uint16_t kRegisterResetRequest = 0x018;
-constexpr uint16_t kRegisterHistOffset   = 0x100;
-constexpr uint16_t kRegisterHistShift    = 0x104;
-constexpr uint16_t kRegisterStatsControl = 0x180;
-constexpr uint16_t kRegisterStatsStatus  = 0x184;
-constexpr uint16_t kRegisterCodeSelect   = 0x188;
-constexpr uint16_t kRegisterHramAddress  = 0x1B0;
-constexpr uint16_t kRegisterHramCommand  = 0x1BC;
-constexpr uint16_t kRegisterHramLength   = 0x1C0;
-constexpr uint32_t kStatusHramReady      = 1u << 5;
+constexpr uint16_t kRegisterStatus         = 0x008;
+constexpr uint16_t kRegisterResetRequest   = 0x018;
+constexpr uint16_t kRegisterOverruledCount = 0x060;
+constexpr uint16_t kRegisterHistOffset     = 0x100;
+constexpr uint16_t kRegisterHistShift      = 0x104;
+constexpr uint16_t kRegisterStatsControl   = 0x180;
+constexpr uint16_t kRegisterStatsStatus    = 0x184;
+constexpr uint16_t kRegisterCodeSelect     = 0x188;
+constexpr uint16_t kRegisterHramAddress    = 0x1B0;
+constexpr uint16_t kRegisterHramCommand    = 0x1BC;
+constexpr uint16_t kRegisterHramLength     = 0x1C0;
+constexpr uint32_t kStatusHramReady        = 1u << 5;
 
 struct Options {
   std::string trace;
@@ -473,6 +474,16 @@ int main(int argc, char** argv) {
   // readout: drain, totals, registers and records
   host_limit_ps = now + 400000000000LL;
   std::vector<std::string> readout_lines;
+
+  // The readout's clk_dec reset clears OVERRULED_COUNT, so the count for the
+  // testbench's own check is read before it.
+  int64_t overruled_read_ps = -1;
+  uint32_t overruled_count = 0;
+  if (!finished) {
+    overruled_count = read_register(kRegisterOverruledCount);
+    overruled_read_ps = now;
+  }
+
   // A clk_dec reset first, so that no statistics event arises during the
   // readout; the frames already announced still leave.
   if (!finished) {
@@ -524,7 +535,7 @@ int main(int argc, char** argv) {
     registers.push_back({"CAPTURE_DROPPED_BUSY", 0x19C});
     registers.push_back({"CAPTURE_DROPPED_FULL", 0x1A0});
     registers.push_back({"CAPTURE_STATUS", 0x1A4});
-    registers.push_back({"OVERRULED_COUNT", 0x060});
+    registers.push_back({"OVERRULED_COUNT", kRegisterOverruledCount});
     uint32_t write_index = 0;
     for (const Named& named : registers) {
       uint32_t value = read_register(named.address);
@@ -585,6 +596,8 @@ int main(int argc, char** argv) {
   run.observations = &obs;
   run.output = &output;
   run.end_ps = now;
+  run.overruled_read_ps = overruled_read_ps;
+  run.overruled_count = overruled_count;
   std::string table_path = options.directory + "/timing.txt";
   FILE* table = std::fopen(table_path.c_str(), "w");
   if (table) std::fprintf(table, "#  seq   first bit ns  A pin time ns  error ns  vs RT ns rule   copies\n");
