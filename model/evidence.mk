@@ -26,7 +26,7 @@ define evidence_check
 	fi
 	grep -q "evidence_table.h differs" $(EVIDENCE_BUILD)/edited.log
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --Mdir $(EVIDENCE_BUILD)/lint $(EVIDENCE_PKG)
-	iverilog -g2012 -o $(EVIDENCE_BUILD)/evidence_pkg.vvp $(EVIDENCE_PKG)
+	python3 $(ROOT)/tools/gen_evidence.py --root $(ROOT) --simulate $(EVIDENCE_BUILD)/icarus
 	@echo "evidence-check: the table matches runs/evidence/fractions.csv"
 endef
 

@@ -8,6 +8,7 @@ import argparse
 import csv
 import math
 import re
+import subprocess
 import sys
 from pathlib import Path
 
@@ -17,6 +18,7 @@ QUALITY_SHIFT = 11
 QUALITY_BINS = 16
 MAGNITUDE_MAX = 2304 * 15
 ENTRY_BITS = 10
+SUB_BINS = 4
 
 LEVEL_STEP = 96
 CHANNEL_MAX = 15
@@ -185,7 +187,7 @@ def read_rows(path, fields):
         yield number, dict(zip(fields, row))
 
 
-def read_measured(path, weights, figure="magnitude_sum"):
+def read_measured(path, weights, figure):
     # (count, mean, sd) in checks per (checks code, right word, bin)
     measured = {}
     for number, record in read_rows(path, CSV_FIELDS):
@@ -196,7 +198,7 @@ def read_measured(path, weights, figure="magnitude_sum"):
             mean, sd = float(record["mean_fraction"]), float(record["sd_fraction"])
         except ValueError:
             raise EvidenceError(f"{path}: data line {number}: unparsed") from None
-        if code not in (0, 1) or word not in (0, 1) or not 0 <= qbin < QUALITY_BINS or count < 0:
+        if code not in (0, 1) or word not in (0, 1) or qbin < 0 or count < 0:
             raise EvidenceError(f"{path}: data line {number}: value out of range")
         if not 0.0 <= mean <= 1.0 or sd < 0.0:
             raise EvidenceError(f"{path}: data line {number}: fraction out of range")
@@ -219,25 +221,42 @@ def read_histograms(path):
     return histograms
 
 
+def sub_bins(qbin):
+    # quarter bins of the fine figure inside quality bin qbin
+    first = qbin * SUB_BINS
+    last = (MAGNITUDE_MAX >> (QUALITY_SHIFT - 2)) if qbin == QUALITY_BINS - 1 else first + SUB_BINS - 1
+    return range(first, last + 1)
+
+
 def measured_counts(weights, measured, least):
-    # measured (mean, sd) where both words have enough copies, else the formula
+    # The right-code fraction is taken from the worst sub-bin of the bin (the
+    # largest mean) and the other-code fraction from its smallest, each with
+    # the largest deviation, so that the midpoint holds at both edges of the
+    # bin. Bin 15 spans from 25 dB to a clean copy, where the plain mean
+    # puts the threshold far below the copies at its lower edge.
     formula = formula_counts(weights)
     counts = {}
     for code in (0, 1):
         for qbin in range(QUALITY_BINS):
-            right = measured.get((code, True, qbin))
-            other = measured.get((code, False, qbin))
-            if right and other and right[0] >= least and other[0] >= least:
-                counts[(code, qbin)] = (right[1:], other[1:], "measured")
+            right = [measured[(code, True, k)] for k in sub_bins(qbin)
+                     if (code, True, k) in measured and measured[(code, True, k)][0] >= least]
+            other = [measured[(code, False, k)] for k in sub_bins(qbin)
+                     if (code, False, k) in measured and measured[(code, False, k)][0] >= least]
+            if right and other:
+                counts[(code, qbin)] = (
+                    (max(r[1] for r in right), max(r[2] for r in right)),
+                    (min(o[1] for o in other), max(o[2] for o in other)),
+                    "measured",
+                )
             else:
                 counts[(code, qbin)] = formula[(code, qbin)]
     return counts
 
 
 def separated(right, right_sd, other, other_sd):
-    # midpoint at least 1.75 deviations from each mean, 4 % of a normal tail
+    # midpoint at least two deviations from each mean
     gap = other - right
-    return gap > 0 and gap >= 3.5 * right_sd and gap >= 3.5 * other_sd
+    return gap > 0 and gap >= 4 * right_sd and gap >= 4 * other_sd
 
 
 def thresholds(weights, counts):
@@ -422,6 +441,50 @@ endpackage
     )
 
 
+# ----------------------------------------------------------------------------
+# Package against header
+# ----------------------------------------------------------------------------
+
+VALUES_BENCH = """module evidence_values;
+  initial begin
+    for (int code = 0; code < 2; code++)
+      for (int qbin = 0; qbin < evidence_pkg::QUALITY_BINS; qbin++)
+        $display("%0d %0d %0d", code, qbin, evidence_pkg::threshold(code[0], qbin[3:0]));
+  end
+endmodule
+"""
+
+
+def simulate(root, folder):
+    # every threshold(code, qbin) of the package under Icarus against THRESHOLD of the header
+    text = (root / "model" / "src" / "evidence_table.h").read_text()
+    rows = re.search(r"THRESHOLD\[2\]\[QUALITY_BINS\] = \{(.*?)\};", text, re.S)
+    if not rows:
+        raise EvidenceError("evidence_table.h: no THRESHOLD table")
+    header = [[int(v) for v in row.split(",") if v.strip()] for row in re.findall(r"\{([^{}]*)\}", rows.group(1))]
+    if len(header) != 2 or any(len(row) != QUALITY_BINS for row in header):
+        raise EvidenceError("evidence_table.h: THRESHOLD is not 2 by 16")
+
+    folder.mkdir(parents=True, exist_ok=True)
+    bench = folder / "evidence_values.sv"
+    bench.write_text(VALUES_BENCH)
+    image = folder / "evidence_values.vvp"
+    subprocess.run(["iverilog", "-g2012", "-o", str(image), str(root / "rtl" / "sched" / "evidence_pkg.sv"),
+                    str(bench)], check=True)
+    result = subprocess.run(["vvp", "-n", str(image)], check=True, capture_output=True, text=True)
+    seen = 0
+    for line in result.stdout.splitlines():
+        fields = line.split()
+        if len(fields) != 3 or not all(f.isdigit() for f in fields):
+            raise EvidenceError(f"simulation: unparsed line {line!r}")
+        code, qbin, value = (int(f) for f in fields)
+        if header[code][qbin] != value:
+            raise EvidenceError(f"threshold({code}, {qbin}) is {value} in the package, {header[code][qbin]} in the header")
+        seen += 1
+    if seen != 2 * QUALITY_BINS:
+        raise EvidenceError(f"simulation printed {seen} thresholds, not {2 * QUALITY_BINS}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="code evidence threshold table")
     parser.add_argument("--root", type=Path, default=Path(__file__).resolve().parent.parent)
@@ -433,9 +496,20 @@ def main():
     parser.add_argument("--against", type=Path, help="folder holding the outputs that --check compares with")
     parser.add_argument("--print", action="store_true", help="print the table and its sources")
     parser.add_argument("--report", action="store_true", help="print the misdecision tables of the README")
+    parser.add_argument("--simulate", type=Path, metavar="FOLDER",
+                        help="compare the package with the header under Icarus, building in FOLDER")
     args = parser.parse_args()
 
     root = args.root
+    if args.simulate:
+        try:
+            simulate(root, args.simulate)
+        except (EvidenceError, OSError, subprocess.CalledProcessError) as error:
+            print(f"gen_evidence.py: {error}", file=sys.stderr)
+            return 1
+        print(f"gen_evidence.py: package and header agree on all {2 * QUALITY_BINS} thresholds")
+        return 0
+
     fractions = args.fractions or root / "runs" / "evidence" / "fractions.csv"
     try:
         weights = row_weights(root / "model" / "src")
@@ -446,7 +520,8 @@ def main():
         else:
             if not fractions.exists():
                 raise EvidenceError(f"{fractions}: missing, use --formula for a table from the formula alone")
-            counts = measured_counts(weights, read_measured(fractions, weights), args.least)
+            fine = read_measured(fractions, weights, "magnitude_sum_fine")
+            counts = measured_counts(weights, fine, args.least)
             origin = "From the measured fractions of runs/evidence/fractions.csv."
         table = thresholds(weights, counts)
         if args.print:

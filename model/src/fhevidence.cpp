@@ -23,6 +23,8 @@
 
 namespace {
 
+constexpr int kFineStep = (1 << fh::evidence::QUALITY_SHIFT) / 4;
+
 struct Copy {
     int word = 0;  // code the far end encoded with
     int magnitude_sum = 0;
@@ -151,6 +153,12 @@ int main(int argc, char** argv) {
         fixed.edges.push_back(int64_t(fh::kBits) * fh::kChannelMax + 1);
         figures.push_back(fixed);
 
+        // four sub-bins per quality bin, so that a bin's threshold can hold at both of its edges
+        Figure fine{"magnitude_sum_fine", {}, [](const Copy& c) { return int64_t(c.magnitude_sum); }};
+        for (int64_t low = 0; low <= int64_t(fh::kBits) * fh::kChannelMax; low += kFineStep) fine.edges.push_back(low);
+        fine.edges.push_back(int64_t(fh::kBits) * fh::kChannelMax + 1);
+        figures.push_back(fine);
+
         std::vector<int64_t> sums, weights;
         for (const Copy& c : copies) {
             sums.push_back(c.magnitude_sum);
@@ -205,6 +213,7 @@ int main(int argc, char** argv) {
         fractions << figure.name << ',' << checks << ',' << word << ',' << bin << ',' << figure.edges[size_t(bin)]
                   << ',' << figure.edges[size_t(bin) + 1] - 1 << ',' << entry.count << ',' << std::setprecision(5)
                   << mean << ',' << std::sqrt(variance) << ',' << entry.zeros / double(entry.count) << '\n';
+        if (figure.name == "magnitude_sum_fine") continue;
         for (size_t w = 0; w < entry.histogram.size(); ++w)
             if (entry.histogram[w] > 0)
                 histograms << figure.name << ',' << checks << ',' << word << ',' << bin << ',' << w << ','
