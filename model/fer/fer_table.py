@@ -42,6 +42,14 @@ def crossing(points):
     return None
 
 
+STREAMS = {
+    "wrong_a": "A's identifier wrong",
+    "wrong_b": "B's identifier wrong",
+    "mixed": "Mixed codes",
+}
+KEYS = ("codewords", "branch_a", "ranked", "summed", "policy", "undetected")
+
+
 def read_totals(folder):
     # every job must have left exactly one summary line
     jobs = (folder / "jobs.txt").read_text().split("\n")
@@ -49,20 +57,76 @@ def read_totals(folder):
     if not jobs:
         raise ValueError(f"no jobs listed in {folder / 'jobs.txt'}")
     totals = defaultdict(lambda: defaultdict(int))
+    streams = defaultdict(lambda: defaultdict(int))
     for job in jobs:
-        if len(job) != 3:
+        if len(job) == 3:
+            code, snr, seed = job
+            stream = None
+            path = folder / f"fer_{code}_{snr}_{seed}.sum"
+        elif len(job) == 4 and job[3] in STREAMS:
+            code, snr, seed, stream = job
+            path = folder / f"fer_{stream}_{code}_{snr}_{seed}.sum"
+        else:
             raise ValueError(f"unparsed job line {' '.join(job)}")
-        code, snr, seed = job
-        path = folder / f"fer_{code}_{snr}_{seed}.sum"
         if not path.exists():
             raise ValueError(f"missing summary {path}")
         fields = path.read_text().split()
         if len(fields) != 14 or fields[0] != "fer":
             raise ValueError(f"unparsed summary {path}")
         values = dict(zip(fields[2::2], (int(v) for v in fields[3::2])))
-        for key in ("codewords", "branch_a", "ranked", "summed", "policy", "undetected"):
-            totals[(int(code), int(snr))][key] += values[key]
-    return totals
+        if set(values) != set(KEYS):
+            raise ValueError(f"unparsed summary {path}")
+        target = totals[(int(code), int(snr))] if stream is None else streams[(stream, int(code), int(snr))]
+        for key in KEYS:
+            target[key] += values[key]
+    return totals, streams
+
+
+def stream_lines(totals, streams, commit, mixed_run):
+    # retry-policy FER of the wrong-identifier and mixed streams, and their loss at 1 %
+    widths = [6, 24, 10, 11, 14, 10]
+    rule = "  ".join("=" * w for w in widths)
+    head = ["Code", "Stream", "SNR (dB)", "Codewords", "Retry policy", "Undetected"]
+    lines = [
+        "",
+        f"Streams with a wrong identifier or mixed codes, retry policy, sweep at {commit}:",
+        "",
+        rule,
+        "  ".join(h.ljust(w) for h, w in zip(head, widths)).rstrip(),
+        rule,
+    ]
+    for stream, code, snr in sorted(streams, key=lambda k: (list(STREAMS).index(k[0]), k[1], k[2])):
+        t = streams[(stream, code, snr)]
+        code_name = "mixed" if stream == "mixed" else CODE_NAMES.get(code, str(code))
+        title = f"Code change every {mixed_run}" if stream == "mixed" else STREAMS[stream]
+        row = [code_name, title, str(snr), f"{t['codewords']:,}", cell(t["policy"], t["codewords"]),
+               str(t["undetected"])]
+        lines.append("  ".join(v.ljust(w) for v, w in zip(row, widths)).rstrip())
+    lines.append(rule)
+
+    summary = []
+    matched = {}
+    for code in sorted({c for c, _ in totals}):
+        points = [(snr, totals[(c, snr)]["policy"] / totals[(c, snr)]["codewords"])
+                  for c, snr in sorted(totals) if c == code]
+        matched[code] = crossing(points)
+    for stream in STREAMS:
+        for code in sorted({c for s, c, _ in streams if s == stream}):
+            points = [(snr, streams[(s, c, snr)]["policy"] / streams[(s, c, snr)]["codewords"])
+                      for s, c, snr in sorted(streams) if s == stream and c == code]
+            snr = crossing(points)
+            name = "mixed codes" if stream == "mixed" else f"rate {CODE_NAMES.get(code, code)}, {STREAMS[stream]}"
+            if snr is None:
+                top = max(p[0] for p in points)
+                summary.append(f"{name}: 1 % FER not reached in the sweep (above {top} dB)")
+            elif stream == "mixed":
+                summary.append(f"{name}: 1 % FER at {snr:.1f} dB")
+            elif matched.get(code) is None:
+                summary.append(f"{name}: 1 % FER at {snr:.1f} dB, matched curve not reached")
+            else:
+                summary.append(f"{name}: 1 % FER at {snr:.1f} dB, loss {snr - matched[code]:.1f} dB "
+                               "against the matched retry policy")
+    return lines, summary
 
 
 def main():
@@ -71,10 +135,11 @@ def main():
     parser.add_argument("--seconds", type=int, required=True)
     parser.add_argument("--commit", required=True)
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--mixed-run", type=int, default=3, help="codewords between code changes of the mixed stream")
     args = parser.parse_args()
 
     try:
-        totals = read_totals(args.summaries)
+        totals, streams = read_totals(args.summaries)
     except ValueError as error:
         print(f"fer_table.py: {error}", file=sys.stderr)
         return 1
@@ -99,6 +164,10 @@ def main():
         row += [str(t["undetected"])]
         lines.append("  ".join(v.ljust(w) for v, w in zip(row, widths)).rstrip())
     lines.append(rule)
+    summary = []
+    if streams:
+        more, summary = stream_lines(totals, streams, args.commit, args.mixed_run)
+        lines += more
     lines.append("")
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text("\n".join(lines))
@@ -124,6 +193,8 @@ def main():
             snr = crossing(points)
             where = f"{snr:.1f} dB" if snr is not None else "not reached in the sweep"
             print(f"rate {CODE_NAMES.get(code, code)}, {title}: 1 % FER at {where}")
+    for line in summary:
+        print(line)
 
     # the rate-3/4 curve must lie below the rate-5/6 curve at every point
     if 0 not in codes or 1 not in codes:
