@@ -5,7 +5,7 @@
 
 #pragma once
 
-// From the check formula alone, over the demapper at an LLR step of 0.5.
+// From the measured fractions of runs/evidence/fractions.csv.
 
 namespace fh::evidence {
 
@@ -14,8 +14,8 @@ constexpr int QUALITY_BINS = 16;
 
 // THRESHOLD[code][qbin], failed checks of the copy's own code
 constexpr int THRESHOLD[2][QUALITY_BINS] = {
-    {385, 385, 385, 385, 385, 385, 385, 385, 385, 385, 385, 385, 232, 204, 176, 127},
-    {577, 577, 577, 577, 577, 577, 577, 577, 577, 577, 372, 347, 315, 277, 239, 179},
+    {385, 385, 385, 385, 385, 385, 385, 385, 385, 385, 385, 385, 385, 385, 385, 147},
+    {577, 577, 577, 577, 577, 577, 577, 577, 577, 577, 577, 577, 577, 577, 246, 203},
 };
 
 inline int quality_bin(int magnitude_sum) {
