@@ -58,6 +58,8 @@ def read_totals(folder):
         raise ValueError(f"no jobs listed in {folder / 'jobs.txt'}")
     totals = defaultdict(lambda: defaultdict(int))
     streams = defaultdict(lambda: defaultdict(int))
+    matched_seeds = {}
+    stream_seeds = set()
     for job in jobs:
         if len(job) == 3:
             code, snr, seed = job
@@ -76,17 +78,37 @@ def read_totals(folder):
         values = dict(zip(fields[2::2], (int(v) for v in fields[3::2])))
         if set(values) != set(KEYS):
             raise ValueError(f"unparsed summary {path}")
-        target = totals[(int(code), int(snr))] if stream is None else streams[(stream, int(code), int(snr))]
+        if stream is None:
+            matched_seeds[(int(code), int(snr), int(seed))] = values
+            target = totals[(int(code), int(snr))]
+        else:
+            stream_seeds.add((int(snr), int(seed)))
+            target = streams[(stream, int(code), int(snr))]
         for key in KEYS:
             target[key] += values[key]
-    return totals, streams
+
+    # the matched streams on the seeds of the other streams, for paired losses
+    paired = defaultdict(lambda: defaultdict(int))
+    for (code, snr, seed), values in matched_seeds.items():
+        if (snr, seed) in stream_seeds:
+            for key in KEYS:
+                paired[(code, snr)][key] += values[key]
+    for snr, seed in stream_seeds:
+        for code in {c for c, _, _ in matched_seeds}:
+            if (code, snr, seed) not in matched_seeds:
+                raise ValueError(f"no matched rate {CODE_NAMES.get(code, code)} chunk for seed {seed} at {snr} dB")
+    return totals, streams, paired
 
 
-def stream_lines(totals, streams, commit, mixed_run):
+def fer(entry):
+    return entry["policy"] / entry["codewords"]
+
+
+def stream_lines(paired, streams, commit, mixed_run):
     # retry-policy FER of the wrong-identifier and mixed streams, and their loss at 1 %
-    widths = [6, 24, 10, 11, 14, 10]
+    widths = [6, 24, 10, 11, 14, 20, 10]
     rule = "  ".join("=" * w for w in widths)
-    head = ["Code", "Stream", "SNR (dB)", "Codewords", "Retry policy", "Undetected"]
+    head = ["Code", "Stream", "SNR (dB)", "Codewords", "Retry policy", "Matched, same seeds", "Undetected"]
     lines = [
         "",
         f"Streams with a wrong identifier or mixed codes, retry policy, sweep at {commit}:",
@@ -95,37 +117,41 @@ def stream_lines(totals, streams, commit, mixed_run):
         "  ".join(h.ljust(w) for h, w in zip(head, widths)).rstrip(),
         rule,
     ]
+    codes = sorted({c for c, _ in paired})
     for stream, code, snr in sorted(streams, key=lambda k: (list(STREAMS).index(k[0]), k[1], k[2])):
         t = streams[(stream, code, snr)]
-        code_name = "mixed" if stream == "mixed" else CODE_NAMES.get(code, str(code))
-        title = f"Code change every {mixed_run}" if stream == "mixed" else STREAMS[stream]
-        row = [code_name, title, str(snr), f"{t['codewords']:,}", cell(t["policy"], t["codewords"]),
+        if stream == "mixed":
+            code_name, title = "mixed", f"Code change every {mixed_run}"
+            reference = f"{sum(fer(paired[(c, snr)]) for c in codes) / len(codes):.2e}"
+        else:
+            code_name, title = CODE_NAMES.get(code, str(code)), STREAMS[stream]
+            reference = cell(paired[(code, snr)]["policy"], paired[(code, snr)]["codewords"])
+        row = [code_name, title, str(snr), f"{t['codewords']:,}", cell(t["policy"], t["codewords"]), reference,
                str(t["undetected"])]
         lines.append("  ".join(v.ljust(w) for v, w in zip(row, widths)).rstrip())
     lines.append(rule)
 
     summary = []
     matched = {}
-    for code in sorted({c for c, _ in totals}):
-        points = [(snr, totals[(c, snr)]["policy"] / totals[(c, snr)]["codewords"])
-                  for c, snr in sorted(totals) if c == code]
-        matched[code] = crossing(points)
+    for code in codes:
+        matched[code] = crossing([(snr, fer(paired[(c, snr)])) for c, snr in sorted(paired) if c == code])
+        where = f"{matched[code]:.2f} dB" if matched[code] is not None else "not reached in the sweep"
+        summary.append(f"rate {CODE_NAMES.get(code, code)}, matched retry policy on the same seeds: 1 % FER at {where}")
     for stream in STREAMS:
         for code in sorted({c for s, c, _ in streams if s == stream}):
-            points = [(snr, streams[(s, c, snr)]["policy"] / streams[(s, c, snr)]["codewords"])
-                      for s, c, snr in sorted(streams) if s == stream and c == code]
+            points = [(snr, fer(streams[(s, c, snr)])) for s, c, snr in sorted(streams) if s == stream and c == code]
             snr = crossing(points)
             name = "mixed codes" if stream == "mixed" else f"rate {CODE_NAMES.get(code, code)}, {STREAMS[stream]}"
             if snr is None:
                 top = max(p[0] for p in points)
                 summary.append(f"{name}: 1 % FER not reached in the sweep (above {top} dB)")
             elif stream == "mixed":
-                summary.append(f"{name}: 1 % FER at {snr:.1f} dB")
+                summary.append(f"{name}: 1 % FER at {snr:.2f} dB")
             elif matched.get(code) is None:
-                summary.append(f"{name}: 1 % FER at {snr:.1f} dB, matched curve not reached")
+                summary.append(f"{name}: 1 % FER at {snr:.2f} dB, matched curve not reached")
             else:
-                summary.append(f"{name}: 1 % FER at {snr:.1f} dB, loss {snr - matched[code]:.1f} dB "
-                               "against the matched retry policy")
+                summary.append(f"{name}: 1 % FER at {snr:.2f} dB, loss {snr - matched[code]:.2f} dB "
+                               "against the matched retry policy on the same seeds")
     return lines, summary
 
 
@@ -139,7 +165,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        totals, streams = read_totals(args.summaries)
+        totals, streams, paired = read_totals(args.summaries)
     except ValueError as error:
         print(f"fer_table.py: {error}", file=sys.stderr)
         return 1
@@ -166,7 +192,7 @@ def main():
     lines.append(rule)
     summary = []
     if streams:
-        more, summary = stream_lines(totals, streams, args.commit, args.mixed_run)
+        more, summary = stream_lines(paired, streams, args.commit, args.mixed_run)
         lines += more
     lines.append("")
     args.out.parent.mkdir(parents=True, exist_ok=True)
