@@ -73,9 +73,28 @@ one.
 | 1 | 15 | 1,207,397 | 8.28e-07 | 1,207,383 | 0 |
 
 In the remaining bins no right copy is judged inconsistent and every other
-copy is judged consistent, by construction. With the plain midpoint of the
-bin's means they would reject from 1.9 % (rate 3/4, bin 13) and 2.3 %
-(rate 5/6, bin 14) up to about half of the right copies in the lowest bins.
+copy is judged consistent, by construction. The table below gives, for every
+bin, the generated T beside the plain midpoint of the bin's means and the
+fractions of right and other copies that the plain midpoint would misjudge.
+
+| Bin | Magnitude sum | Rate 5/6, T | Rate 5/6, midpoint | Rate 5/6, right / other misjudged | Rate 3/4, T | Rate 3/4, midpoint | Rate 3/4, right / other misjudged |
+|-----|---------------|-------------|--------------------|-----------------------------------|-------------|--------------------|-----------------------------------|
+| 0 | 0 to 2,047 | 385 | 384 | 1.000 / 0.000 | 577 | 576 | 0.994 / 0.006 |
+| 1 | 2,048 to 4,095 | 385 | 384 | 0.888 / 0.111 | 577 | 574 | 0.746 / 0.254 |
+| 2 | 4,096 to 6,143 | 385 | 382 | 0.601 / 0.394 | 577 | 563 | 0.593 / 0.402 |
+| 3 | 6,144 to 8,191 | 385 | 375 | 0.584 / 0.414 | 577 | 544 | 0.538 / 0.455 |
+| 4 | 8,192 to 10,239 | 385 | 365 | 0.546 / 0.450 | 577 | 521 | 0.524 / 0.450 |
+| 5 | 10,240 to 12,287 | 385 | 352 | 0.530 / 0.465 | 577 | 496 | 0.505 / 0.439 |
+| 6 | 12,288 to 14,335 | 385 | 337 | 0.527 / 0.457 | 577 | 471 | 0.467 / 0.433 |
+| 7 | 14,336 to 16,383 | 385 | 321 | 0.525 / 0.442 | 577 | 446 | 0.424 / 0.398 |
+| 8 | 16,384 to 18,431 | 385 | 305 | 0.481 / 0.448 | 577 | 421 | 0.370 / 0.347 |
+| 9 | 18,432 to 20,479 | 385 | 288 | 0.455 / 0.404 | 577 | 396 | 0.302 / 0.264 |
+| 10 | 20,480 to 22,527 | 385 | 271 | 0.389 / 0.359 | 577 | 370 | 0.229 / 0.159 |
+| 11 | 22,528 to 24,575 | 385 | 252 | 0.314 / 0.254 | 577 | 343 | 0.141 / 0.063 |
+| 12 | 24,576 to 26,623 | 385 | 230 | 0.200 / 0.125 | 577 | 311 | 0.065 / 0.009 |
+| 13 | 26,624 to 28,671 | 385 | 204 | 0.102 / 0.019 | 577 | 276 | 0.019 / 0.000 |
+| 14 | 28,672 to 30,719 | 385 | 174 | 0.023 / 0.000 | 246 | 237 | 0.001 / 0.000 |
+| 15 | 30,720 to 34,560 | 147 | 105 | 0.016 / 0.000 | 203 | 154 | 0.001 / 0.000 |
 
 The measured means of each bin agree with the check formula to within 5
 checks in every bin below 15, for example rate 5/6 bin 14 at 133.2 and
