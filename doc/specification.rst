@@ -4814,6 +4814,7 @@ the run.
    pop      <time> <A|B> <seq>
    announce <time> <seq> <empty>
    done     <time> <seq> <attempt>
+   readout  <time>
    llrframe <A|B> <seq> <count> <first time> <last time>
 
    total    <histogram> <bin> <value>
@@ -4830,6 +4831,7 @@ window      when the testbench has written HIST_OFFSET(h) and then
             HIST_SHIFT(h) in one transaction, at the second write
 select      at the write of STATS_CODE_SELECT, with the code written
 drain       at the write of STATS_CONTROL with DRAIN set
+readout     at the read of OVERRULED_COUNT that starts the readout
 ready       when hram_ready rises
 pop         per descriptor taken by the scheduler (desc_pop_a or desc_pop_b)
 announce    per announce_push of the scheduler
@@ -4839,15 +4841,16 @@ llrframe    per frame whose LLRs reach the llr_a or llr_b port of the
             statistics unit, with the sequence number of the frame's header,
             the number of LLRs and the times of the first and last llr_valid
 total       per bin of every histogram, the total of section 10.1 in decimal
-register    per register of sections 9.2 and 10.6, named as there with its
-            index in parentheses (HIST_SHIFT(4)), the value as 0x and eight
-            hexadecimal digits
+register    per register of sections 9.2 and 10.6 and for OVERRULED_COUNT,
+            named as there with its index in parentheses (HIST_SHIFT(4)),
+            the value as 0x and eight hexadecimal digits
 record      per capture slot from 0 to CAPTURE_WRITE_INDEX - 1, the 736
             words of section 10.2 as 5,888 hexadecimal digits, word 0 first
             and each word most significant digit first
 ==========  ===================================================================
 
-At the end of the run the testbench requests a reset of clk_dec, so that no
+At the end of the run the testbench reads OVERRULED_COUNT, which a clk_dec
+reset clears, and then requests a reset of clk_dec, so that no
 further statistics event arises, waits until STATUS shows hram_ready, writes
 DRAIN, waits until DRAIN_BUSY clears, and then reads the totals, the
 registers and the records. The reset and the drain of the readout are logged
@@ -5471,13 +5474,13 @@ CAPTURE_CONTROL            0x00000001
 CAPTURE_DROPPED_FULL       0
 CAPTURE_STATUS             0
 OVERRULED_COUNT            the overruled identifiers of each branch decided
-                           after the last clk_dec reset line (section 8.15),
-                           ``*`` when one was decided within 0.5 µs of it
+                           after the last clk_dec reset line ahead of the
+                           readout line (section 8.15), ``*`` when one was
+                           decided within 0.5 µs of it
 =========================  ====================================================
 
-The testbench's readout begins with a clk_dec reset, so the expected
-OVERRULED_COUNT is 0 at the end of every trace. The expectation file
-therefore also states the count over the whole run in a comment line.
+The expectation file also states the count over the whole run in a comment
+line.
 
 Every codeword with outcome 3 whose cutoff lies no earlier than 0.5 µs
 before the last ready line gives a capture line. An earlier one gives none,

@@ -116,7 +116,7 @@ std::string syndrome_text(int value) {
     return figure(value);
 }
 
-const char* kTimedKinds[] = {"reset", "window", "select", "drain", "ready", "pop", "announce", "done"};
+const char* kTimedKinds[] = {"reset", "window", "select", "drain", "ready", "pop", "announce", "done", "readout"};
 
 }  // namespace
 

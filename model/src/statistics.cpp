@@ -465,19 +465,22 @@ StatisticsExpectation expect_statistics(const Trace& trace, const Expectation& e
     out.registers.push_back({"CAPTURE_STATUS", 0});
 
     // Overruled identifiers are counted at the decision, and every clk_dec
-    // reset clears both counts, the readout's own reset included.
+    // reset clears both counts. The testbench reads them before its
+    // readout's own reset.
+    int64_t readout = std::numeric_limits<int64_t>::max();
+    for (const TimedLine* line : observed.timed_of("readout")) readout = std::min(readout, line->time);
     int64_t last_dec = kNoTime;
     for (const DomainReset& reset : resets)
-        if (reset.domain == "dec") last_dec = std::max(last_dec, reset.time_ns);
+        if (reset.domain == "dec" && reset.time_ns < readout) last_dec = std::max(last_dec, reset.time_ns);
     for (const TimedLine* line : observed.timed_of("reset"))
-        if (line->domain == "dec") last_dec = std::max(last_dec, line->time);
+        if (line->domain == "dec" && line->time < readout) last_dec = std::max(last_dec, line->time);
     int64_t overruled[2] = {0, 0}, total[2] = {0, 0};
     bool overruled_known = true;
     for (const CodewordOutcome& here : expect.codewords) {
         if (here.lost || here.empty || here.decision.overruled < 0) continue;
         const int b = here.decision.overruled;
         ++total[b];
-        const int64_t cleared = here.dec_reset_ns != kNoTime ? here.dec_reset_ns : last_dec;
+        const int64_t cleared = here.dec_reset_ns != kNoTime && here.dec_reset_ns < readout ? here.dec_reset_ns : last_dec;
         if (here.announce_ns == kNoTime)
             overruled_known = false;
         else if (cleared == kNoTime || here.announce_ns >= cleared + kBoundaryNs)
@@ -568,8 +571,10 @@ LineFile ideal_observation(const Trace& trace, const Expectation& expect) {
         obs.timed.push_back(line);
     }
     TimedLine readout;
-    readout.kind = "reset";
+    readout.kind = "readout";
     readout.time = end;
+    obs.timed.push_back(readout);
+    readout.kind = "reset";
     readout.domain = "dec";
     obs.timed.push_back(readout);
     readout.kind = "drain";
@@ -661,7 +666,7 @@ LineFile ideal_observation(const Trace& trace, const Expectation& expect) {
 void write_lines(std::ostream& out, const LineFile& file) {
     for (const auto& line : file.timed)
         if (line.kind == "reset" || line.kind == "window" || line.kind == "select" || line.kind == "drain" ||
-            line.kind == "ready")
+            line.kind == "ready" || line.kind == "readout")
             out << format(line) << '\n';
     for (const auto& line : file.descs) out << format(line) << '\n';
     for (const auto& line : file.timed)

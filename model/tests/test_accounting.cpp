@@ -118,7 +118,7 @@ TEST(accounting_stuck_identifier_on_a) {
             here.copies.code[0] = stuck;
             here.copies.code[1] = 1 - stuck;
             here.copies.syndrome_weight[0] = stuck ? 288 : 192;
-            here.copies.magnitude_sum[0] = here.copies.magnitude_sum[1] = 30000;
+            here.copies.magnitude_sum[0] = here.copies.magnitude_sum[1] = 32000;
         }
         const Figures figures = run(codewords);
         CHECK(figures.account.misses.empty());

@@ -459,7 +459,7 @@ const int64_t* register_value(const StatisticsExpectation& stats, const std::str
 
 TEST(decision_row_x_consistent_y_not) {
     CodeState state;
-    const CodeDecision d = state.decide(mismatched(0, 10, 30000, 1, 288, 20000));
+    const CodeDecision d = state.decide(mismatched(0, 10, 32000, 1, 288, 30000));
     CHECK(d.mismatch && !d.no_evidence);
     CHECK_EQ(d.code, 0);
     CHECK_EQ(d.cleaner, 0);
@@ -472,7 +472,7 @@ TEST(decision_row_x_not_consistent) {
     // Y consistent or not, the code is Y's
     for (int weight_y : {5, 280}) {
         CodeState state;
-        const CodeDecision d = state.decide(mismatched(1, weight_y, 12000, 0, 300, 32000));
+        const CodeDecision d = state.decide(mismatched(1, weight_y, 30000, 0, 300, 32000));
         CHECK(d.mismatch && !d.no_evidence);
         CHECK_EQ(d.cleaner, 1);
         CHECK(!d.consistent[1]);
@@ -507,17 +507,17 @@ TEST(decision_row_both_consistent) {
 
 TEST(decision_tie_takes_a_as_cleaner) {
     CodeState state;
-    CodeDecision d = state.decide(mismatched(0, 300, 25000, 1, 0, 25000));
+    CodeDecision d = state.decide(mismatched(0, 300, 32000, 1, 0, 32000));
     CHECK_EQ(d.cleaner, 0);
     CHECK_EQ(d.code, 1);
-    d = state.decide(mismatched(0, 300, 25000, 1, 0, 25001));
+    d = state.decide(mismatched(0, 300, 32000, 1, 0, 32001));
     CHECK_EQ(d.cleaner, 1);
     CHECK_EQ(d.code, 1);
 }
 
 TEST(decision_of_agreeing_and_single_copies) {
     CodeState state;
-    state.decide(mismatched(0, 300, 25000, 1, 0, 25000));
+    state.decide(mismatched(0, 300, 32000, 1, 0, 32000));
     Copies copies = mismatched(1, 300, 25000, 1, 500, 1000);
     CodeDecision d = state.decide(copies);
     CHECK(!d.mismatch && !d.no_evidence && !d.consistent[0] && !d.consistent[1]);
@@ -717,10 +717,19 @@ TEST(scheduler_overruled_count) {
     count = register_value(expect_statistics(trace, e, seen), "OVERRULED_COUNT");
     CHECK(count && *count == (int64_t(1) << 16 | 1));
 
-    // the readout's own clk_dec reset clears both
+    // the count is read before the readout's own clk_dec reset
     const LineFile ideal = ideal_observation(trace, e);
     count = register_value(expect_statistics(trace, e, ideal), "OVERRULED_COUNT");
-    CHECK(count && *count == 0);
+    CHECK(count && *count == (int64_t(2) << 16 | 2));
+
+    // a readout line ahead of the reset line leaves the reset uncounted
+    LineFile late = seen;
+    TimedLine marker;
+    marker.kind = "readout";
+    marker.time = reset.time - 1;
+    late.timed.push_back(marker);
+    count = register_value(expect_statistics(trace, e, late), "OVERRULED_COUNT");
+    CHECK(count && *count == (int64_t(2) << 16 | 2));
 
     // a decision within 0.5 us of the reset is not predicted
     seen.timed.back().time = e.codewords[8].announce_ns + 100;

@@ -482,6 +482,10 @@ int main(int argc, char** argv) {
   if (!finished) {
     overruled_count = read_register(kRegisterOverruledCount);
     overruled_read_ps = now;
+    host_lines.push_back("readout " + ns_text(now));
+    char text[16];
+    std::snprintf(text, sizeof text, "0x%08X", overruled_count);
+    readout_lines.push_back(std::string("register OVERRULED_COUNT ") + text);
   }
 
   // A clk_dec reset first, so that no statistics event arises during the
@@ -535,7 +539,6 @@ int main(int argc, char** argv) {
     registers.push_back({"CAPTURE_DROPPED_BUSY", 0x19C});
     registers.push_back({"CAPTURE_DROPPED_FULL", 0x1A0});
     registers.push_back({"CAPTURE_STATUS", 0x1A4});
-    registers.push_back({"OVERRULED_COUNT", kRegisterOverruledCount});
     uint32_t write_index = 0;
     for (const Named& named : registers) {
       uint32_t value = read_register(named.address);
