@@ -26,13 +26,46 @@ uint64_t rotl(uint64_t x, int k) { return (x << k) | (x >> (64 - k)); }
 
 // Independent streams per purpose, so one setting does not move the others.
 // The codes are two apart because each branch adds its index.
-enum Stream { kStreamInfo = 1, kStreamFading = 2, kStreamNoise = 4, kStreamFrames = 6, kStreamEstimate = 8 };
+enum Stream {
+    kStreamInfo = 1,
+    kStreamFading = 2,
+    kStreamNoise = 4,
+    kStreamFrames = 6,
+    kStreamEstimate = 8,
+    kStreamWords = 10
+};
 
 Random stream(uint64_t seed, int purpose, int branch) {
     return Random(seed * 1000003ull + uint64_t(purpose + branch) * 7919ull);
 }
 
 constexpr double kPi = 3.14159265358979323846;
+
+bool in_ranges(const std::vector<IndexRange>& list, int64_t n) {
+    for (const auto& range : list)
+        if (range.contains(n)) return true;
+    return false;
+}
+
+// All-zero and low-weight codewords overwrite the bits already drawn, and
+// low-weight positions come from their own stream, so no other codeword
+// changes.
+void shape_information(const Settings& s, int64_t n, int code, Random& random, InfoBits& info) {
+    const bool zero = in_ranges(s.zero_words, n);
+    const bool low = in_ranges(s.low_weight_words, n);
+    if (!zero && !low) return;
+    std::fill(info.begin(), info.end(), uint8_t(0));
+    if (!low) return;
+
+    const uint64_t bits = uint64_t(info_bits(code));
+    const uint64_t first = random.next() % bits;
+    info[first] = 1;
+    if (random.next() & 1) {
+        uint64_t second = first;
+        while (second == first) second = random.next() % bits;
+        info[second] = 1;
+    }
+}
 
 }  // namespace
 
@@ -149,6 +182,7 @@ Trace generate_trace(const Settings& s, const std::string& source) {
     const double k_linear = s.fading == "rician" ? std::pow(10.0, s.rician_k_db / 10.0) : 0.0;
     const double rho = s.coherence > 0.0 ? std::exp(-1.0 / s.coherence) : 0.0;
     Random info_random = stream(s.seed, kStreamInfo, 0);
+    Random word_random = stream(s.seed, kStreamWords, 0);
     Random fading[2] = {stream(s.seed, kStreamFading, 0), stream(s.seed, kStreamFading, 1)};
     Random noise[2] = {stream(s.seed, kStreamNoise, 0), stream(s.seed, kStreamNoise, 1)};
     Random frames[2] = {stream(s.seed, kStreamFrames, 0), stream(s.seed, kStreamFrames, 1)};
@@ -171,6 +205,7 @@ Trace generate_trace(const Settings& s, const std::string& source) {
         // does not move the information bits of the codewords after it.
         for (auto& bit : record.info) bit = uint8_t(info_random.next() >> 63);
         std::fill(record.info.begin() + info_bits(record.code), record.info.end(), uint8_t(0));
+        shape_information(s, n, record.code, word_random, record.info);
         const Codeword word = encode(record.info, record.code);
 
         for (int b = 0; b < 2; ++b) {
@@ -199,7 +234,7 @@ Trace generate_trace(const Settings& s, const std::string& source) {
                 power *= std::pow(10.0, -s.deep_fade_db / 10.0);
                 --fade_left[b];
             } else if (forced_fade) {
-                power *= std::pow(10.0, -s.deep_fade_db / 10.0);
+                power *= std::pow(10.0, -branch.fade_db.value_or(s.deep_fade_db) / 10.0);
             }
             power = std::max(power, 1e-9);
             const double sigma2_eff = sigma2 / std::pow(10.0, branch.snr_offset_db / 10.0) / power;

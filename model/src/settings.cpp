@@ -96,12 +96,47 @@ EventSetting event(const std::string& text) {
     return out;
 }
 
+// identifier and fade depth of one branch
+bool apply_identifier_key(BranchSetting& b, const std::string& base, const std::string& value) {
+    if (base == "stuck56") b.stuck56 = ranges(value);
+    else if (base == "stuck34") b.stuck34 = ranges(value);
+    else if (base == "fade_db") b.fade_db = to_double(value);
+    else return false;
+    return true;
+}
+
+// information bits of chosen codewords
+bool apply_word_key(Settings& s, const std::string& key, const std::string& value) {
+    if (key == "zero_words") s.zero_words = ranges(value);
+    else if (key == "low_weight_words") s.low_weight_words = ranges(value);
+    else return false;
+    return true;
+}
+
+bool overlap(const std::vector<IndexRange>& first, const std::vector<IndexRange>& second) {
+    for (const auto& a : first)
+        for (const auto& b : second)
+            if (a.first <= b.last && b.first <= a.last) return true;
+    return false;
+}
+
+void check_identifier_keys(const Settings& s) {
+    for (const auto& b : s.branch) {
+        if (overlap(b.stuck56, b.stuck34) || overlap(b.stuck56, b.wrong_code) || overlap(b.stuck34, b.wrong_code))
+            throw std::invalid_argument("stuck56, stuck34 and wrong_code ranges of a branch overlap");
+        if (b.fade_db && *b.fade_db < 0.0) throw std::invalid_argument("fade_db must not be negative");
+    }
+    if (overlap(s.zero_words, s.low_weight_words))
+        throw std::invalid_argument("zero_words and low_weight_words ranges overlap");
+}
+
 void apply(Settings& s, const std::string& key, const std::string& value) {
     // per-branch keys end in _a or _b
     const bool branch_key = key.size() > 2 && (key.substr(key.size() - 2) == "_a" || key.substr(key.size() - 2) == "_b");
     if (branch_key) {
         BranchSetting& b = s.branch[key.back() == 'a' ? 0 : 1];
         const std::string base = key.substr(0, key.size() - 2);
+        if (apply_identifier_key(b, base, value)) return;
         if (base == "snr_offset_db") b.snr_offset_db = to_double(value);
         else if (base == "dead") b.dead = ranges(value);
         else if (base == "fade") b.fades = ranges(value);
@@ -127,6 +162,7 @@ void apply(Settings& s, const std::string& key, const std::string& value) {
         else throw std::invalid_argument("unknown key " + key);
         return;
     }
+    if (apply_word_key(s, key, value)) return;
     if (key == "name") s.name = value;
     else if (key == "seed") s.seed = uint64_t(to_int(value));
     else if (key == "codewords") s.codewords = int(to_int(value));
@@ -180,6 +216,7 @@ void check(const Settings& s) {
     }
     if (s.deep_fade_probability < 0.0 || s.deep_fade_probability > 1.0)
         throw std::invalid_argument("deep_fade_probability out of range");
+    check_identifier_keys(s);
 }
 
 }  // namespace
@@ -196,6 +233,10 @@ int codeword_code(const Settings& s, int64_t n) {
 
 int branch_code(const Settings& s, int64_t n, int b) {
     const int code = codeword_code(s, n);
+    for (const auto& range : s.branch[b].stuck56)
+        if (range.contains(n)) return 0;
+    for (const auto& range : s.branch[b].stuck34)
+        if (range.contains(n)) return 1;
     for (const auto& range : s.branch[b].wrong_code)
         if (range.contains(n)) return 1 - code;
     return code;

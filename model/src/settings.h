@@ -7,6 +7,7 @@
 
 #include <cstdint>
 #include <map>
+#include <optional>
 #include <string>
 #include <vector>
 
@@ -44,6 +45,8 @@ struct BranchSetting {
     std::vector<IndexRange> dead, fades;
     std::vector<IndexRange> damaged;  // frames that may be sent while the clock glitches
     std::vector<IndexRange> wrong_code;  // frames whose identifier names the other code
+    std::vector<IndexRange> stuck56, stuck34;  // frames whose identifier names that code
+    std::optional<double> fade_db;  // depth of this branch's forced fades, deep_fade_db when unset
     std::vector<GlitchSetting> glitches;
     std::vector<int64_t> header_errors, payload_errors;
     double header_error_probability = 0.0;
@@ -60,6 +63,8 @@ struct Settings {
     int code = 0;         // code of codeword 0, and of every codeword without a switch
     int code_switch = 0;  // codewords between code changes, 0 for none
     std::vector<IndexRange> rate56, rate34;  // ranges set to one code after the switching
+    std::vector<IndexRange> zero_words;        // all information bits zero
+    std::vector<IndexRange> low_weight_words;  // one or two information ones
     int64_t first_t_ns = 40000;
     double far_ppm = 0.0;
     double snr_db = 30.0;
