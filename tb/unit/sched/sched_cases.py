@@ -7,6 +7,7 @@
 import argparse
 import os
 import random
+import re
 import subprocess
 import sys
 
@@ -39,6 +40,35 @@ LOAD_TICKS     = 573
 LOAD_MARGIN    = 60
 
 SOURCE_A, SOURCE_B, SOURCE_SUMMED, SOURCE_NONE = 0, 1, 2, 3
+
+# code evidence: quality bin of a magnitude sum and failed checks per code
+QUALITY_SHIFT = 11
+QUALITY_BINS  = 16
+CHECKS        = {0: 384, 1: 576}
+EVIDENCE_TABLE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "model", "src",
+                              "evidence_table.h")
+
+
+def read_thresholds(path=EVIDENCE_TABLE):
+    with open(path) as handle:
+        text = handle.read()
+    match = re.search(r"THRESHOLD\[2\]\[QUALITY_BINS\]\s*=\s*\{(.*?)\};", text, re.S)
+    rows = re.findall(r"\{([^{}]*)\}", match.group(1)) if match else []
+    table = [[int(value) for value in row.replace(",", " ").split()] for row in rows]
+    if len(table) != 2 or any(len(row) != QUALITY_BINS for row in table):
+        raise ValueError(f"{path}: no THRESHOLD table of 2 x {QUALITY_BINS} entries")
+    return table
+
+
+THRESHOLD = read_thresholds()
+
+
+def quality_bin(magnitude):
+    return min(QUALITY_BINS - 1, magnitude >> QUALITY_SHIFT)
+
+
+def consistent(code, syndrome, magnitude):
+    return syndrome < THRESHOLD[code][quality_bin(magnitude)]
 
 
 # ----------------------------------------------------------------------------
@@ -371,26 +401,34 @@ def expect_segment(case, words, trailing):
     # first decodes and the ledger; an attempt is (kind, source, code, limit,
     # iterations, success), kind 0 first decode, 1 summed LLRs, 2 other branch
     info = {}
+    last_code = None
+    previous_index = None
     for word, present in data:
+        if previous_index is not None and outage_between(case, previous_index, word.index):
+            last_code = None
+            result.coverage.add("outage clears the last decided code")
+        previous_index = word.index
         mismatch = present[0] and present[1] and word.code[0] != word.code[1]
+        decision = None
         if mismatch:
-            first = SOURCE_A
+            decision, last_code = decide_code(word, last_code, result.coverage)
+            first = SOURCE_A if decision["cleaner"] == 0 else SOURCE_B
+            code = decision["code"]
         elif present[0] and present[1]:
             a_first = (word.syndrome[0] < word.syndrome[1]
                        or (word.syndrome[0] == word.syndrome[1] and word.magnitude[0] >= word.magnitude[1]))
             first = SOURCE_A if a_first else SOURCE_B
+            code = word.code[first]
         else:
             first = SOURCE_A if present[0] else SOURCE_B
+            code = word.code[first]
         other = SOURCE_B if first == SOURCE_A else SOURCE_A
-        code = word.code[first]
-        if mismatch:
-            sources = [(2, other, word.code[other])]
-        elif present[0] and present[1]:
+        if present[0] and present[1]:
             sources = [(1, SOURCE_SUMMED, code), (2, other, code)]
         else:
             sources = []
         info[word.index] = dict(word=word, first=first, code=code, mismatch=mismatch, sources=sources,
-                                attempts=[decode(word, 0, first, code, 8)])
+                                decision=decision, present=present, attempts=[decode(word, 0, first, code, 8)])
 
     for word, _ in data:
         own = info[word.index]
@@ -411,7 +449,7 @@ def expect_segment(case, words, trailing):
             other["attempts"].append(decode(other["word"], kind, source, code, grant))
             result.coverage.add(f"grant of {grant}, rate {'3/4' if code else '5/6'} target")
             if other["mismatch"]:
-                result.coverage.add("mismatch retry")
+                result.coverage.add("mismatch retry" if kind == 1 else "mismatch second retry")
             break
 
     for index, own in info.items():
@@ -443,7 +481,8 @@ def expect_segment(case, words, trailing):
         payload = pattern_bits(word.seq, kept[1], kept[2])
         result.frames.append(dict(seq=word.seq, empty=0, source=kept[1], success=int(kept[5]),
                                   iterations=kept[4], attempts=len(own["attempts"]), code=kept[2],
-                                  mismatch=int(own["mismatch"]), reserved=0,
+                                  mismatch=int(own["mismatch"]),
+                                  reserved=int(own["mismatch"] and not own["decision"]["evidence"]),
                                   payload=bits_to_hex(payload), tick=(reference[word.index] + LATENCY) & TIME_MASK,
                                   index=word.index))
         result.announced.append((word.seq, reference[word.index] & TIME_MASK, 0))
@@ -496,12 +535,55 @@ def expected_record(case, word, present, own, reference_time, slots):
             header[6] |= NOISE << (16 * branch)
     header[7], header[8] = stamps
     header[9] = reference_time & TIME_MASK
+    header[10] = evidence_word(word, present, own)
     body = []
     for branch in (0, 1):
         for column in range(24):
             for number in range(15):
                 body.append(bank_word32(branch, slots[(word.index, branch)], column, number) if present[branch] else 0)
     return header + body
+
+
+# code decision of a codeword whose copies name different codes
+def decide_code(word, last_code, coverage):
+    cleaner = 0 if word.magnitude[0] >= word.magnitude[1] else 1
+    other = 1 - cleaner
+    agrees = [consistent(word.code[b], word.syndrome[b], word.magnitude[b]) for b in (0, 1)]
+    if word.magnitude[0] == word.magnitude[1]:
+        coverage.add("magnitude tie")
+    if agrees[cleaner] and not agrees[other]:
+        code, evidence = word.code[cleaner], True
+        coverage.add("evidence for the cleaner copy")
+    elif not agrees[cleaner]:
+        code, evidence = word.code[other], True
+        coverage.add("evidence against the cleaner copy")
+    elif last_code is None:
+        code, evidence = word.code[0], False
+        coverage.add("no evidence, unset")
+    else:
+        code, evidence = last_code, False
+        coverage.add("no evidence, last decided code" + (" against A" if last_code != word.code[0] else ""))
+    decision = dict(code=code, evidence=evidence, cleaner=cleaner, consistent=agrees)
+    return decision, code if evidence else last_code
+
+
+# A codeword skipped with no descriptor on a branch times out, which enters
+# the outage state.
+def outage_between(case, previous_index, index):
+    for word in case.codewords[previous_index + 1:index]:
+        if word.copy[0] is None or word.copy[1] is None:
+            return True
+    return False
+
+
+def evidence_word(word, present, own):
+    codes = [word.code[b] if present[b] else 0 for b in (0, 1)]
+    value = codes[0] | codes[1] << 4 | own["code"] << 8
+    decision = own["decision"]
+    if decision is not None:
+        value |= (int(not decision["evidence"]) << 12 | int(decision["consistent"][0]) << 13
+                  | int(decision["consistent"][1]) << 14 | decision["cleaner"] << 15)
+    return value
 
 
 def decode(word, kind, source, code, limit):
@@ -525,6 +607,31 @@ def random_outcomes(case, first_failure=0.35, summed_success=0.6):
             word.converge[SOURCE_SUMMED] = 0
         for branch in (0, 1):
             word.delay[branch] = rng.randrange(-2, 3)
+
+
+# Sets a codeword's identifiers, and syndrome weights and magnitude sums
+# that make each copy consistent with its code or not; cleaner is the branch
+# of the larger magnitude sum, None for a tie.
+def set_evidence(case, word, codes, agrees, cleaner):
+    rng = case.rng
+    high = rng.randrange(31000, 34561)
+    low = rng.randrange(26624, 30000)
+    if cleaner is None:
+        word.magnitude = [high, high]
+    else:
+        word.magnitude = [high, low] if cleaner == 0 else [low, high]
+    word.code = list(codes)
+    for branch in (0, 1):
+        code = codes[branch]
+        limit = THRESHOLD[code][quality_bin(word.magnitude[branch])]
+        if agrees[branch]:
+            if limit <= 0:
+                raise ValueError(f"{case.name}: no consistent weight at magnitude {word.magnitude[branch]}")
+            word.syndrome[branch] = rng.randrange(0, min(limit, CHECKS[code] + 1))
+        else:
+            if limit > CHECKS[code]:
+                raise ValueError(f"{case.name}: no inconsistent weight at magnitude {word.magnitude[branch]}")
+            word.syndrome[branch] = rng.randrange(limit, CHECKS[code] + 1)
 
 
 def build_cases():
@@ -665,6 +772,48 @@ def build_cases():
             elif word.index % 3 == 1:
                 word.code = [1, 1]
         case.expect_coverage = ["mismatch retry", "mismatch frame", "rate 3/4 frame"]
+        cases.append(case)
+
+    # each row of the code decision in turn from power-up, then at random,
+    # with magnitude ties and failed first decodes retried on the decided code
+    case = Case("evidence_rows", 64, first_seq=14000, seed=47)
+    random_outcomes(case, first_failure=0.35, summed_success=0.5)
+    rows = [((1, 0), (True, True), 1), ((1, 0), (True, True), 0), ((1, 0), (False, True), 1),
+            ((1, 0), (True, True), 0), ((0, 1), (False, True), 0), ((0, 1), (True, True), 1),
+            ((0, 1), (False, False), 1), ((1, 0), (True, False), 0), ((0, 1), (True, False), None),
+            ((0, 1), (False, False), None), ((1, 0), (False, True), None), ((1, 0), (True, True), None)]
+    for number, row in enumerate(rows):
+        set_evidence(case, case.codewords[4 + number], *row)
+    for word in case.codewords[16:20]:
+        word.code = [1, 1]
+    for word in case.codewords[20:]:
+        codes = case.rng.choice([(0, 1), (1, 0)])
+        agrees = (case.rng.random() < 0.5, case.rng.random() < 0.5)
+        set_evidence(case, word, codes, agrees, case.rng.choice([0, 1, 1, 0, None]))
+    case.expect_coverage = ["evidence for the cleaner copy", "evidence against the cleaner copy",
+                            "no evidence, unset", "no evidence, last decided code against A", "magnitude tie",
+                            "mismatch retry", "mismatch frame", "rate 3/4 frame"]
+    cases.append(case)
+
+    # Rate 3/4 is decided on evidence, then a clk_dec reset or an outage
+    # leaves the state unset, so words without evidence take A's rate 5/6.
+    for name, seed in (("evidence_dec_reset", 53), ("evidence_outage", 59)):
+        case = Case(name, 56, first_seq=15000, seed=seed)
+        random_outcomes(case, first_failure=0.2)
+        for word in case.codewords[10:24]:
+            set_evidence(case, word, (0, 1), (False, True), 0)
+        for word in case.codewords[30:38] + case.codewords[44:48]:
+            set_evidence(case, word, (0, 1), (True, True), case.rng.choice([0, 1, None]))
+        for word in case.codewords[38:44]:
+            set_evidence(case, word, (1, 0), (True, False), 0)
+        if name == "evidence_dec_reset":
+            case.resets.append(("dec", 30))
+            case.expect_coverage = ["no evidence, unset", "no evidence, last decided code against A"]
+        else:
+            for word in case.codewords[24:30]:
+                word.copy = [None, None]
+            case.expect_coverage = ["outage clears the last decided code", "no evidence, unset",
+                                    "no evidence, last decided code against A"]
         cases.append(case)
 
     # every codeword at rate 3/4 fails its eight-iteration first decode, so no
