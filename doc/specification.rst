@@ -4997,6 +4997,16 @@ rate56, rate34                    codeword ranges set to that code after
                                   code_switch; the two must not overlap
 wrong_code_a/b                    codeword ranges whose frame on that branch
                                   names the other code
+stuck56_a/b, stuck34_a/b          codeword ranges whose frame on that branch
+                                  names rate 5/6 (or rate 3/4) whatever the
+                                  codeword's code
+fade_db_a/b                       depth of that branch's fade_a/b ranges
+                                  (deep_fade_db when not given)
+zero_words                        codeword ranges whose information bits are
+                                  all 0
+low_weight_words                  codeword ranges with one or two information
+                                  ones at positions drawn from a stream of
+                                  their own
 ================================  ===============================================
 
 The CI traces are listed below. Each runs in expect mode in the top-level
@@ -5047,6 +5057,21 @@ switch_dec_reset  64         the code changes every six codewords, clk_dec reset
                              at the changes at 30 and 36
 wrong_identifier  72         A names the other code over 12 to 27 and B over 40 to
                              55, A dead over 18 to 21 and 46 to 49
+stuck_a           112        A names rate 3/4 over 6 to 55 and rate 5/6 over
+                             60 to 107, B 8 dB down over 14 to 25 and 68 to
+                             79, A 20 dB down over 30 to 37 and 84 to 89, A
+                             dead over 42 to 45 and 92 to 94, rate 3/4 over
+                             52 to 99
+stuck_b           96         B names rate 3/4 over 4 to 45 and rate 5/6 over
+                             48 to 81 in Rician fading, A 8 dB down over 10
+                             to 21 and 52 to 61, B 20 dB down over 26 to 31,
+                             A dead over 34 to 37 and 64 to 66, rate 3/4 over
+                             40 to 69, the sequence wrapping at 56
+stuck_words       112        all-zero and low-weight codewords with A naming
+                             rate 3/4 after evidence for rate 5/6, and with
+                             B naming rate 3/4 after a clk_dec reset at 48 and
+                             after an outage over 78 to 91 that follow
+                             evidence for rate 3/4
 worst_r34         100        rate 3/4 at the slow corner, every first decode
                              failing, B 2 µs behind A and three codewords late
 worst_mixed       100        as worst_r34 with the code changing every two
@@ -5060,7 +5085,10 @@ top-level testbench in CI.
 (1,500 codewords with outages, clock stops and resets), rate34_long and
 mixed_long (fading_long at rate 3/4, and with the code changing every seven
 codewords), and worst_r34_long and worst_mixed_long (the worst-case traces
-over 800 codewords).
+over 800 codewords). stuck_a_long (1,200 codewords), stuck_b_long and
+stuck_words_long (1,000 each) repeat the stuck-identifier traces in fading,
+with the code changing every nine or 13 codewords, clk_dec resets and
+outages.
 
 16.5 Code
 ---------
@@ -5565,6 +5593,19 @@ switch_dec_reset    clk_dec resets at two code changes, one of them         R6  
 wrong_identifier    A naming the other code over windows that span code     R21       tb-short
                     changes, then B, with A dead for part of each window
                     so that B carries the timeline
+stuck_a             A's identifier stuck at the other code under a          R25       tb-short
+                    rate-5/6 and a rate-3/4 stream, the right copy B
+                    faded to its limit while A is clean, A in a deep
+                    fade, the reference moving to B, the far end
+                    changing code inside each window
+stuck_b             B's identifier stuck in Rician fading, the right copy   R25       tb-short
+                    A faded to its limit, B in a deep fade, the
+                    reference moving to B, far-end code changes, the
+                    sequence wrap
+stuck_words         all-zero and low-weight codewords with different        R26       tb-short
+                    identifiers: after evidence against A's identifier
+                    (last decided code), and straight after a clk_dec
+                    reset and an outage (A's identifier)
 worst_r34           100 codewords of rate 3/4 at the slow corner, every     R20       tb-short
                     first decode failing after eight iterations, B 2 µs
                     behind A
@@ -5577,6 +5618,13 @@ every CI trace      irq_n against the interrupt sources, mask and clear,    --  
 events_long         1,500 codewords with outages, clock stops and resets    R4, R6    tb-long
 fading_long         3,000 codewords, Rician fading, drift, CRC errors,      R14       tb-long
                     reference changes, rates and latency
+stuck_a_long        stuck_a over 1,200 codewords in Rayleigh fading, the    R25       tb-long
+                    code changing every nine codewords, two clk_dec
+                    resets and an outage
+stuck_b_long        stuck_b over 1,000 codewords, the code changing every   R25       tb-long
+                    13 codewords, a clk_dec reset
+stuck_words_long    stuck_words over 1,000 codewords in Rayleigh fading,    R26       tb-long
+                    seven all-zero and seven low-weight runs
 rate34_long         fading_long at rate 3/4                                 --        tb-long
 mixed_long          fading_long with the code changing every seven          --        tb-long
                     codewords and a run of 300 of each code alone
