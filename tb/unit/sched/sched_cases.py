@@ -41,34 +41,39 @@ LOAD_MARGIN    = 60
 
 SOURCE_A, SOURCE_B, SOURCE_SUMMED, SOURCE_NONE = 0, 1, 2, 3
 
-# code evidence: quality bin of a magnitude sum and failed checks per code
-QUALITY_SHIFT = 11
-QUALITY_BINS  = 16
-CHECKS        = {0: 384, 1: 576}
-EVIDENCE_TABLE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "model", "src",
-                              "evidence_table.h")
+# parity checks of each code
+CHECKS = {0: 384, 1: 576}
+
+# evidence thresholds, read from the model's generated table
+EVIDENCE_TABLE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..",
+                              "model", "src", "evidence_table.h")
 
 
-def read_thresholds(path=EVIDENCE_TABLE):
+def load_evidence(path=EVIDENCE_TABLE):
     with open(path) as handle:
         text = handle.read()
-    match = re.search(r"THRESHOLD\[2\]\[QUALITY_BINS\]\s*=\s*\{(.*?)\};", text, re.S)
-    rows = re.findall(r"\{([^{}]*)\}", match.group(1)) if match else []
-    table = [[int(value) for value in row.replace(",", " ").split()] for row in rows]
-    if len(table) != 2 or any(len(row) != QUALITY_BINS for row in table):
-        raise ValueError(f"{path}: no THRESHOLD table of 2 x {QUALITY_BINS} entries")
-    return table
+    values = {}
+    for name in ("QUALITY_SHIFT", "QUALITY_BINS"):
+        found = re.search(r"\b%s\s*=\s*(\d+)" % name, text)
+        if not found:
+            sys.exit(f"sched_cases.py: {name} not found in {path}")
+        values[name] = int(found.group(1))
+    found = re.search(r"THRESHOLD\s*\[\s*2\s*\]\s*\[\s*(\d+|QUALITY_BINS)\s*\]\s*=\s*\{(.*?)\};", text, re.S)
+    if not found or found.group(1) not in ("QUALITY_BINS", str(values["QUALITY_BINS"])):
+        sys.exit(f"sched_cases.py: no THRESHOLD[2][QUALITY_BINS] table in {path}")
+    numbers = [int(number) for number in re.findall(r"\d+", found.group(2))]
+    bins = values["QUALITY_BINS"]
+    if len(numbers) != 2 * bins:
+        sys.exit(f"sched_cases.py: {len(numbers)} thresholds in {path}, expected {2 * bins}")
+    return values["QUALITY_SHIFT"], bins, [numbers[:bins], numbers[bins:]]
 
 
-THRESHOLD = read_thresholds()
+QUALITY_SHIFT, QUALITY_BINS, THRESHOLD = load_evidence()
 
 
-def quality_bin(magnitude):
-    return min(QUALITY_BINS - 1, magnitude >> QUALITY_SHIFT)
-
-
-def consistent(code, syndrome, magnitude):
-    return syndrome < THRESHOLD[code][quality_bin(magnitude)]
+def consistent(word, branch):
+    quality_bin = min(QUALITY_BINS - 1, word.magnitude[branch] >> QUALITY_SHIFT)
+    return word.syndrome[branch] < THRESHOLD[word.code[branch]][quality_bin]
 
 
 # ----------------------------------------------------------------------------
@@ -220,6 +225,7 @@ class Expectation:
         self.uncertain_drops = set()
         self.abandoned = set()
         self.coverage = set()
+        self.overruled = [0, 0]
 
 
 def expect(case):
@@ -250,6 +256,8 @@ def expect(case):
         reset = None if last else case.reset_tick("dec", bounds[number + 1])
         result.failures += [failure for failure in part.failures if reset is None or failure["cutoff"] < reset]
         result.coverage |= part.coverage
+        if last:
+            result.overruled = part.overruled
     capture_schedule(case, result)
     return result
 
@@ -398,37 +406,61 @@ def expect_segment(case, words, trailing):
         last_index = word.index
     data = kept
 
+    # a timeout, which unsets the last decided code, follows a codeword that
+    # a branch never delivered
+    data_indices = {word.index for word, _ in data}
+    timeouts = {word.index for word in words if word.index not in data_indices and None in word.copy}
+
     # first decodes and the ledger; an attempt is (kind, source, code, limit,
     # iterations, success), kind 0 first decode, 1 summed LLRs, 2 other branch
     info = {}
-    last_code = None
-    previous_index = None
+    decided = None
+    previous = None
     for word, present in data:
-        if previous_index is not None and outage_between(case, previous_index, word.index):
-            last_code = None
-            result.coverage.add("outage clears the last decided code")
-        previous_index = word.index
+        if previous is not None and any(previous < index < word.index for index in timeouts):
+            if decided is not None:
+                result.coverage.add("outage clears the last decided code")
+            decided = None
+        previous = word.index
         mismatch = present[0] and present[1] and word.code[0] != word.code[1]
-        decision = None
+        fits = [False, False]
+        no_evidence = False
         if mismatch:
-            decision, last_code = decide_code(word, last_code, result.coverage)
-            first = SOURCE_A if decision["cleaner"] == 0 else SOURCE_B
-            code = decision["code"]
+            first = SOURCE_A if word.magnitude[0] >= word.magnitude[1] else SOURCE_B
+            second = SOURCE_B if first == SOURCE_A else SOURCE_A
+            fits = [consistent(word, b) for b in (0, 1)]
+            if word.magnitude[0] == word.magnitude[1]:
+                result.coverage.add("magnitude tie")
+            if fits[first] and not fits[second]:
+                decided = word.code[first]
+                result.coverage.add("evidence for the cleaner copy")
+            elif not fits[first]:
+                decided = word.code[second]
+                result.coverage.add("evidence against the cleaner copy")
+            else:
+                no_evidence = True
+                if decided is None:
+                    result.coverage.add("no evidence, unset")
+                elif decided != word.code[0]:
+                    result.coverage.add("no evidence, last decided code against A")
+            code = word.code[0] if decided is None else decided
         elif present[0] and present[1]:
             a_first = (word.syndrome[0] < word.syndrome[1]
                        or (word.syndrome[0] == word.syndrome[1] and word.magnitude[0] >= word.magnitude[1]))
             first = SOURCE_A if a_first else SOURCE_B
-            code = word.code[first]
         else:
             first = SOURCE_A if present[0] else SOURCE_B
-            code = word.code[first]
         other = SOURCE_B if first == SOURCE_A else SOURCE_A
+        if not mismatch:
+            code = word.code[first]
         if present[0] and present[1]:
             sources = [(1, SOURCE_SUMMED, code), (2, other, code)]
         else:
             sources = []
-        info[word.index] = dict(word=word, first=first, code=code, mismatch=mismatch, sources=sources,
-                                decision=decision, present=present, attempts=[decode(word, 0, first, code, 8)])
+        if mismatch:
+            result.overruled[0 if word.code[0] != code else 1] += 1
+        info[word.index] = dict(word=word, first=first, code=code, mismatch=mismatch, no_evidence=no_evidence,
+                                fits=fits, sources=sources, attempts=[decode(word, 0, first, code, 8)])
 
     for word, _ in data:
         own = info[word.index]
@@ -481,8 +513,7 @@ def expect_segment(case, words, trailing):
         payload = pattern_bits(word.seq, kept[1], kept[2])
         result.frames.append(dict(seq=word.seq, empty=0, source=kept[1], success=int(kept[5]),
                                   iterations=kept[4], attempts=len(own["attempts"]), code=kept[2],
-                                  mismatch=int(own["mismatch"]),
-                                  reserved=int(own["mismatch"] and not own["decision"]["evidence"]),
+                                  mismatch=int(own["mismatch"]), no_evidence=int(own["no_evidence"]),
                                   payload=bits_to_hex(payload), tick=(reference[word.index] + LATENCY) & TIME_MASK,
                                   index=word.index))
         result.announced.append((word.seq, reference[word.index] & TIME_MASK, 0))
@@ -508,7 +539,7 @@ def expect_segment(case, words, trailing):
                 break
             seq = (case.codewords[0].seq + gap) & SEQ_MASK
             result.frames.append(dict(seq=seq, empty=1, source=SOURCE_NONE, success=0, iterations=0,
-                                      attempts=0, code=0, mismatch=0, reserved=0, payload="0" * 480,
+                                      attempts=0, code=0, mismatch=0, no_evidence=0, payload="0" * 480,
                                       tick=(predicted + LATENCY) & TIME_MASK, index=gap))
             gap += 1
     result.frames.sort(key=lambda frame: frame["index"])
@@ -535,55 +566,15 @@ def expected_record(case, word, present, own, reference_time, slots):
             header[6] |= NOISE << (16 * branch)
     header[7], header[8] = stamps
     header[9] = reference_time & TIME_MASK
-    header[10] = evidence_word(word, present, own)
+    header[10] = (word.code[0] * present[0] | word.code[1] * present[1] << 4 | own["code"] << 8
+                  | int(own["no_evidence"]) << 12 | int(own["fits"][0]) << 13 | int(own["fits"][1]) << 14
+                  | int(own["mismatch"] and own["first"] == SOURCE_B) << 15)
     body = []
     for branch in (0, 1):
         for column in range(24):
             for number in range(15):
                 body.append(bank_word32(branch, slots[(word.index, branch)], column, number) if present[branch] else 0)
     return header + body
-
-
-# code decision of a codeword whose copies name different codes
-def decide_code(word, last_code, coverage):
-    cleaner = 0 if word.magnitude[0] >= word.magnitude[1] else 1
-    other = 1 - cleaner
-    agrees = [consistent(word.code[b], word.syndrome[b], word.magnitude[b]) for b in (0, 1)]
-    if word.magnitude[0] == word.magnitude[1]:
-        coverage.add("magnitude tie")
-    if agrees[cleaner] and not agrees[other]:
-        code, evidence = word.code[cleaner], True
-        coverage.add("evidence for the cleaner copy")
-    elif not agrees[cleaner]:
-        code, evidence = word.code[other], True
-        coverage.add("evidence against the cleaner copy")
-    elif last_code is None:
-        code, evidence = word.code[0], False
-        coverage.add("no evidence, unset")
-    else:
-        code, evidence = last_code, False
-        coverage.add("no evidence, last decided code" + (" against A" if last_code != word.code[0] else ""))
-    decision = dict(code=code, evidence=evidence, cleaner=cleaner, consistent=agrees)
-    return decision, code if evidence else last_code
-
-
-# A codeword skipped with no descriptor on a branch times out, which enters
-# the outage state.
-def outage_between(case, previous_index, index):
-    for word in case.codewords[previous_index + 1:index]:
-        if word.copy[0] is None or word.copy[1] is None:
-            return True
-    return False
-
-
-def evidence_word(word, present, own):
-    codes = [word.code[b] if present[b] else 0 for b in (0, 1)]
-    value = codes[0] | codes[1] << 4 | own["code"] << 8
-    decision = own["decision"]
-    if decision is not None:
-        value |= (int(not decision["evidence"]) << 12 | int(decision["consistent"][0]) << 13
-                  | int(decision["consistent"][1]) << 14 | decision["cleaner"] << 15)
-    return value
 
 
 def decode(word, kind, source, code, limit):
@@ -623,7 +614,7 @@ def set_evidence(case, word, codes, agrees, cleaner):
     word.code = list(codes)
     for branch in (0, 1):
         code = codes[branch]
-        limit = THRESHOLD[code][quality_bin(word.magnitude[branch])]
+        limit = THRESHOLD[code][min(QUALITY_BINS - 1, word.magnitude[branch] >> QUALITY_SHIFT)]
         if agrees[branch]:
             if limit <= 0:
                 raise ValueError(f"{case.name}: no consistent weight at magnitude {word.magnitude[branch]}")
@@ -855,10 +846,10 @@ def parse_log(path):
                 log["jobs"].append((seq, attempt, source, limit, iterations, success, aborted, code))
             elif kind == "frame":
                 values = list(map(int, fields[1:11]))
-                seq, empty, source, success, iterations, attempts, code, mismatch, reserved, tick = values
+                seq, empty, source, success, iterations, attempts, code, mismatch, no_evidence, tick = values
                 log["frames"].append(dict(seq=seq, empty=empty, source=source, success=success,
                                           iterations=iterations, attempts=attempts, code=code,
-                                          mismatch=mismatch, reserved=reserved, tick=tick,
+                                          mismatch=mismatch, no_evidence=no_evidence, tick=tick,
                                           sync=fields[11], payload=fields[12], crc=int(fields[13], 16)))
             elif kind == "announce":
                 log["announced"].append(tuple(map(int, fields[1:4])))
@@ -884,7 +875,7 @@ def parse_log(path):
 def frame_crc(frame):
     header = [(frame["seq"] >> (15 - i)) & 1 for i in range(16)]
     fields = (frame["source"] << 14 | frame["success"] << 13 | frame["empty"] << 12 | frame["iterations"] << 8
-              | frame["code"] << 4 | frame["mismatch"] << 3 | frame["reserved"] << 2 | frame["attempts"])
+              | frame["code"] << 4 | frame["mismatch"] << 3 | frame["no_evidence"] << 2 | frame["attempts"])
     header += [(fields >> (15 - i)) & 1 for i in range(16)]
     payload = []
     for digit in frame["payload"]:
@@ -907,6 +898,9 @@ def compare(case, expected, log):
     for key in ("errors", "cutoff", "late", "overflow"):
         if summary[key] != 0:
             problems.append(f"summary {key} = {summary[key]}")
+    overruled = [summary.get("overruled_a"), summary.get("overruled_b")]
+    if overruled != expected.overruled:
+        problems.append(f"overruled counts {overruled}, expected {expected.overruled}")
     if case.expect_ready_peak is not None and summary["ready_peak"] > case.expect_ready_peak:
         problems.append(f"ready queue peak {summary['ready_peak']}, above {case.expect_ready_peak}")
     if log["late"]:
@@ -937,7 +931,7 @@ def compare(case, expected, log):
     if len(got_frames) != len(want_frames):
         problems.append(f"{len(got_frames)} frames, expected {len(want_frames)}")
     for got, want in zip(got_frames, want_frames):
-        keys = ("seq", "empty", "source", "success", "iterations", "attempts", "code", "mismatch", "reserved",
+        keys = ("seq", "empty", "source", "success", "iterations", "attempts", "code", "mismatch", "no_evidence",
                 "tick", "payload")
         if want.get("partial"):
             keys = ("seq", "empty", "tick")
