@@ -319,6 +319,9 @@ def capture_schedule(case, result):
         if taken:
             result.records[seq] = failure["record"]
             state.update(busy_until=cutoff + CAPTURE_BUSY, taken_at=cutoff, taken_seq=seq)
+            # a record still held by the writer stand-in at the end of the run is never logged
+            if cutoff + CAPTURE_BUSY + CAPTURE_MARGIN > case.end_tick():
+                result.optional_records.add(seq)
     settle(float("inf"))
 
 
