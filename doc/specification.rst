@@ -5763,6 +5763,14 @@ planted ledger      the ledger's J or N or the first-decode limit planted   R20 
                     in copies of the scheduler and the model, run on
                     worst_mixed; passes only when the first-decode or
                     retry check fails
+scheduler unit      the code decision's three rows, magnitude ties, the     R25, R26  sched-test
+                    last decided code against A's identifier, its unset
+                    state after a clk_dec reset and an outage, record word
+                    10 and the overruled counts
+model unit          the code decision in the model at each threshold        R25, R26  model-test
+                    boundary, a sweep of 50,000 random copy pairs against
+                    the rule, and the unset state at power-up, after a
+                    clk_dec reset and after an outage
 decoder unit        job interface against the model, section 17.5           --        decoder-unit
 statistics unit     section 10.10 statistics rows, flush, saturation,       R5        stats-unit
                     sweep, windows, four copies at the burst rate, ENABLE
