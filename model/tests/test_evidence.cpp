@@ -16,8 +16,10 @@ using namespace fh;
 
 namespace {
 
-constexpr int kHigh = 33000;  // quality bin 15
-constexpr int kLow = 28000;   // quality bin 13
+// Both in quality bin 15, where either code's threshold lies inside its
+// check count
+constexpr int kHigh = 34000;
+constexpr int kLow = 31000;
 constexpr int kChecks[2] = {384, 576};
 
 // Failed checks one either side of the threshold, so every row also tests

@@ -605,27 +605,38 @@ def random_outcomes(case, first_failure=0.35, summed_success=0.6):
 
 # Sets a codeword's identifiers, and syndrome weights and magnitude sums
 # that make each copy consistent with its code or not; cleaner is the branch
-# of the larger magnitude sum, None for a tie.
+# of the larger magnitude sum, None for a tie. Magnitudes are drawn until
+# both copies land in bins where the wanted outcome exists.
 def set_evidence(case, word, codes, agrees, cleaner):
     rng = case.rng
-    high = rng.randrange(31000, 34561)
-    low = rng.randrange(26624, 30000)
-    if cleaner is None:
-        word.magnitude = [high, high]
+
+    def limit(branch, magnitude):
+        return THRESHOLD[codes[branch]][min(QUALITY_BINS - 1, magnitude >> QUALITY_SHIFT)]
+
+    def possible(branch, magnitude):
+        value = limit(branch, magnitude)
+        return value > 0 if agrees[branch] else value <= CHECKS[codes[branch]]
+
+    for _ in range(1000):
+        low, high = sorted(rng.randrange(16384, 34561) for _ in range(2))
+        if cleaner is None:
+            low = high
+        elif low == high:
+            continue
+        magnitude = [high, low] if cleaner in (0, None) else [low, high]
+        if possible(0, magnitude[0]) and possible(1, magnitude[1]):
+            break
     else:
-        word.magnitude = [high, low] if cleaner == 0 else [low, high]
+        raise ValueError(f"{case.name}: no magnitude sums give consistency {agrees} for codes {codes}")
+
     word.code = list(codes)
+    word.magnitude = magnitude
     for branch in (0, 1):
-        code = codes[branch]
-        limit = THRESHOLD[code][min(QUALITY_BINS - 1, word.magnitude[branch] >> QUALITY_SHIFT)]
+        value = limit(branch, magnitude[branch])
         if agrees[branch]:
-            if limit <= 0:
-                raise ValueError(f"{case.name}: no consistent weight at magnitude {word.magnitude[branch]}")
-            word.syndrome[branch] = rng.randrange(0, min(limit, CHECKS[code] + 1))
+            word.syndrome[branch] = rng.randrange(0, min(value, CHECKS[codes[branch]] + 1))
         else:
-            if limit > CHECKS[code]:
-                raise ValueError(f"{case.name}: no inconsistent weight at magnitude {word.magnitude[branch]}")
-            word.syndrome[branch] = rng.randrange(limit, CHECKS[code] + 1)
+            word.syndrome[branch] = rng.randrange(value, CHECKS[codes[branch]] + 1)
 
 
 def build_cases():
