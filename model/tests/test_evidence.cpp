@@ -336,3 +336,33 @@ TEST(evidence_unset_after_outage) {
     const Expectation e = run_scheduler(trace, ideal_descriptors(trace), {});
     CHECK_EQ(count_no_evidence(e, 26, 33, 0), 8);
 }
+
+TEST(evidence_trace_keys) {
+    Settings s = evidence_settings(16);
+    s.rate34 = {{8, 15}};
+    s.zero_words = {{0, 1}};
+    s.low_weight_words = {{2, 9}};
+    s.branch[0].stuck34 = {{0, 3}};
+    s.branch[0].stuck56 = {{10, 11}};
+    s.branch[1].fades = {{12, 13}};
+    s.branch[1].fade_db = 10.0;
+    const Trace trace = generate_trace(s, "unit");
+    for (int n = 0; n < 10; ++n) {
+        int ones = 0;
+        for (auto bit : trace.records[n].info) ones += bit;
+        CHECK(n < 2 ? ones == 0 : ones == 1 || ones == 2);
+    }
+    for (int n = 0; n < 16; ++n) {
+        const int code = n >= 8 ? 1 : 0;
+        const int a = n <= 3 ? 1 : n == 10 || n == 11 ? 0 : code;
+        CHECK_EQ(trace.records[n].code, code);
+        CHECK_EQ(trace.records[n].branch[0].code, a);
+        CHECK_EQ(trace.records[n].branch[1].code, code);
+    }
+
+    // a 10 dB fade lowers B's noise weight tenfold against A's
+    for (int n = 12; n <= 13; ++n) {
+        const double ratio = double(trace.records[n].branch[0].weight) / trace.records[n].branch[1].weight;
+        CHECK(ratio > 8.0 && ratio < 12.5);
+    }
+}
