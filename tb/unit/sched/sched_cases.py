@@ -41,6 +41,9 @@ LOAD_MARGIN    = 60
 
 SOURCE_A, SOURCE_B, SOURCE_SUMMED, SOURCE_NONE = 0, 1, 2, 3
 
+# parity checks of each code
+CHECKS = {0: 384, 1: 576}
+
 # evidence thresholds, read from the model's generated table
 EVIDENCE_TABLE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..",
                               "model", "src", "evidence_table.h")
@@ -316,6 +319,9 @@ def capture_schedule(case, result):
         if taken:
             result.records[seq] = failure["record"]
             state.update(busy_until=cutoff + CAPTURE_BUSY, taken_at=cutoff, taken_seq=seq)
+            # a record still held by the writer stand-in at the end of the run is never logged
+            if cutoff + CAPTURE_BUSY + CAPTURE_MARGIN > case.end_tick():
+                result.optional_records.add(seq)
     settle(float("inf"))
 
 
@@ -415,6 +421,8 @@ def expect_segment(case, words, trailing):
     previous = None
     for word, present in data:
         if previous is not None and any(previous < index < word.index for index in timeouts):
+            if decided is not None:
+                result.coverage.add("outage clears the last decided code")
             decided = None
         previous = word.index
         mismatch = present[0] and present[1] and word.code[0] != word.code[1]
@@ -424,12 +432,20 @@ def expect_segment(case, words, trailing):
             first = SOURCE_A if word.magnitude[0] >= word.magnitude[1] else SOURCE_B
             second = SOURCE_B if first == SOURCE_A else SOURCE_A
             fits = [consistent(word, b) for b in (0, 1)]
+            if word.magnitude[0] == word.magnitude[1]:
+                result.coverage.add("magnitude tie")
             if fits[first] and not fits[second]:
                 decided = word.code[first]
+                result.coverage.add("evidence for the cleaner copy")
             elif not fits[first]:
                 decided = word.code[second]
+                result.coverage.add("evidence against the cleaner copy")
             else:
                 no_evidence = True
+                if decided is None:
+                    result.coverage.add("no evidence, unset")
+                elif decided != word.code[0]:
+                    result.coverage.add("no evidence, last decided code against A")
             code = word.code[0] if decided is None else decided
         elif present[0] and present[1]:
             a_first = (word.syndrome[0] < word.syndrome[1]
@@ -468,7 +484,7 @@ def expect_segment(case, words, trailing):
             other["attempts"].append(decode(other["word"], kind, source, code, grant))
             result.coverage.add(f"grant of {grant}, rate {'3/4' if code else '5/6'} target")
             if other["mismatch"]:
-                result.coverage.add("mismatch retry")
+                result.coverage.add("mismatch retry" if kind == 1 else "mismatch second retry")
             break
 
     for index, own in info.items():
@@ -585,6 +601,42 @@ def random_outcomes(case, first_failure=0.35, summed_success=0.6):
             word.converge[SOURCE_SUMMED] = 0
         for branch in (0, 1):
             word.delay[branch] = rng.randrange(-2, 3)
+
+
+# Sets a codeword's identifiers, and syndrome weights and magnitude sums
+# that make each copy consistent with its code or not; cleaner is the branch
+# of the larger magnitude sum, None for a tie. Magnitudes are drawn until
+# both copies land in bins where the wanted outcome exists.
+def set_evidence(case, word, codes, agrees, cleaner):
+    rng = case.rng
+
+    def limit(branch, magnitude):
+        return THRESHOLD[codes[branch]][min(QUALITY_BINS - 1, magnitude >> QUALITY_SHIFT)]
+
+    def possible(branch, magnitude):
+        value = limit(branch, magnitude)
+        return value > 0 if agrees[branch] else value <= CHECKS[codes[branch]]
+
+    for _ in range(1000):
+        low, high = sorted(rng.randrange(16384, 34561) for _ in range(2))
+        if cleaner is None:
+            low = high
+        elif low == high:
+            continue
+        magnitude = [high, low] if cleaner in (0, None) else [low, high]
+        if possible(0, magnitude[0]) and possible(1, magnitude[1]):
+            break
+    else:
+        raise ValueError(f"{case.name}: no magnitude sums give consistency {agrees} for codes {codes}")
+
+    word.code = list(codes)
+    word.magnitude = magnitude
+    for branch in (0, 1):
+        value = limit(branch, magnitude[branch])
+        if agrees[branch]:
+            word.syndrome[branch] = rng.randrange(0, min(value, CHECKS[codes[branch]] + 1))
+        else:
+            word.syndrome[branch] = rng.randrange(value, CHECKS[codes[branch]] + 1)
 
 
 def build_cases():
@@ -725,6 +777,48 @@ def build_cases():
             elif word.index % 3 == 1:
                 word.code = [1, 1]
         case.expect_coverage = ["mismatch retry", "mismatch frame", "rate 3/4 frame"]
+        cases.append(case)
+
+    # each row of the code decision in turn from power-up, then at random,
+    # with magnitude ties and failed first decodes retried on the decided code
+    case = Case("evidence_rows", 64, first_seq=14000, seed=47)
+    random_outcomes(case, first_failure=0.35, summed_success=0.5)
+    rows = [((1, 0), (True, True), 1), ((1, 0), (True, True), 0), ((1, 0), (False, True), 1),
+            ((1, 0), (True, True), 0), ((0, 1), (False, True), 0), ((0, 1), (True, True), 1),
+            ((0, 1), (False, False), 1), ((1, 0), (True, False), 0), ((0, 1), (True, False), None),
+            ((0, 1), (False, False), None), ((1, 0), (False, True), None), ((1, 0), (True, True), None)]
+    for number, row in enumerate(rows):
+        set_evidence(case, case.codewords[4 + number], *row)
+    for word in case.codewords[16:20]:
+        word.code = [1, 1]
+    for word in case.codewords[20:]:
+        codes = case.rng.choice([(0, 1), (1, 0)])
+        agrees = (case.rng.random() < 0.5, case.rng.random() < 0.5)
+        set_evidence(case, word, codes, agrees, case.rng.choice([0, 1, 1, 0, None]))
+    case.expect_coverage = ["evidence for the cleaner copy", "evidence against the cleaner copy",
+                            "no evidence, unset", "no evidence, last decided code against A", "magnitude tie",
+                            "mismatch retry", "mismatch frame", "rate 3/4 frame"]
+    cases.append(case)
+
+    # Rate 3/4 is decided on evidence, then a clk_dec reset or an outage
+    # leaves the state unset, so words without evidence take A's rate 5/6.
+    for name, seed in (("evidence_dec_reset", 53), ("evidence_outage", 59)):
+        case = Case(name, 56, first_seq=15000, seed=seed)
+        random_outcomes(case, first_failure=0.2)
+        for word in case.codewords[10:24]:
+            set_evidence(case, word, (0, 1), (False, True), 0)
+        for word in case.codewords[30:38] + case.codewords[44:48]:
+            set_evidence(case, word, (0, 1), (True, True), case.rng.choice([0, 1, None]))
+        for word in case.codewords[38:44]:
+            set_evidence(case, word, (1, 0), (True, False), 0)
+        if name == "evidence_dec_reset":
+            case.resets.append(("dec", 30))
+            case.expect_coverage = ["no evidence, unset", "no evidence, last decided code against A"]
+        else:
+            for word in case.codewords[24:30]:
+                word.copy = [None, None]
+            case.expect_coverage = ["outage clears the last decided code", "no evidence, unset",
+                                    "no evidence, last decided code against A"]
         cases.append(case)
 
     # every codeword at rate 3/4 fails its eight-iteration first decode, so no
