@@ -136,6 +136,8 @@ AREAS = {
     "mismatch": area_naming(r"\b\w*mismatch\b|\bother_code\b"),
     "code": area_naming(r"\b(rate_34|code_columns|code_shift|frame_code|CODE_R34)\b"),
     "rate_34": area_naming(r"\bcode_r34_pkg\b"),
+    "decision": area_naming(r"\b(consistent\w*|cleaner\w*|decided_\w+|\w*no_evidence|mismatch_code|quality_bin|evidence)\b"),
+    "overruled": area_naming(r"\b\w*overruled\w*\b"),
 }
 
 # Each target names the check that must catch a fault planted in it, and
@@ -155,6 +157,9 @@ TARGETS = [
     ("rtl/sched/scheduler.sv", RTL_OPERATORS, "make -s sched-test", "ledger"),
     ("rtl/sched/scheduler.sv", RTL_OPERATORS, "make -s sched-test", "mismatch"),
     ("rtl/rank/branch_rank.sv", RTL_OPERATORS, "make -s rx-unit", "code"),
+    ("rtl/sched/scheduler.sv", RTL_OPERATORS, "make -s sched-test", "decision"),
+    ("rtl/sched/evidence_pkg.sv", RTL_OPERATORS, "make -s sched-test", ""),
+    ("rtl/sched/scheduler.sv", RTL_OPERATORS, "make -s sched-test", "overruled"),
 ]
 
 FIELDS = ["id", "file", "line", "operator", "original", "mutated", "check", "status", "area", "replaces", "ci"]
@@ -243,7 +248,7 @@ def draw(args):
             if not pool:
                 raise SystemExit(f"mutants: no candidate line left in {name}")
             number, operator, original, mutated = generator.choice(pool)
-            row_id = f"M{len(rows) + 1}"
+            row_id = f"M{max((int(row['id'][1:]) for row in rows), default=0) + 1}"
             rows.append({"id": row_id, "file": path, "line": str(number), "operator": operator,
                          "original": original, "mutated": mutated, "check": check, "status": "live",
                          "area": area, "replaces": replaced, "ci": args.ci})
