@@ -20,7 +20,10 @@ fix. Rows R18 and R19 were found by reading the synthesis and
 place-and-route tools' block RAM mapping against the decoder's memories.
 Rows R20 to R24 come from the review of the rate-3/4 change, which read the
 plan's cycle ledger, mismatch rule, stall check and memory layout for two
-codes. A row's coverage names
+codes. Rows R25 to R27 come from the review of the code decision of release
+1.2, which read its first form, a direct comparison of the two copies'
+failed-check fractions, against the requirements, the plan and the built
+specification. A row's coverage names
 tests as they exist, and a row stays open until its test exists and passes.
 
 The table gives each finding's failing case, severity, fix and coverage.
@@ -236,7 +239,9 @@ The table gives each finding's failing case, severity, fix and coverage.
        both arrival orders; top-level traces code_switch and
        wrong_identifier (A, then B, naming the other code over windows in
        which A drops out so that B carries the timeline), compared bit for
-       bit with the model in CI
+       bit with the model in CI. Release 1.2 replaces the fix by the code
+       decision of R25 and R26, which still takes nothing from the arrival
+       order.
    * - R22
      - The stall-cover check named only the new code. Two jobs of different
        codes share the engine, so a rate-5/6 stall must be covered by a
@@ -269,3 +274,54 @@ The table gives each finding's failing case, severity, fix and coverage.
        2,200 LUT4, or EBR) is stated in specification 7.6.5.
      - not built; the decoder's utilization in runs/ooc/decoder shows the
        two-job check state
+   * - R25
+     - Comparing the two copies' failed-check fractions lets a clean copy
+       with the wrong identifier beat a faded copy with the right one. A
+       rate-5/6 stream with A's identifier stuck at 1, A clean at 30 dB and
+       B at 22 dB: A fails about 288 of 576 rate-3/4 checks (0.50), B about
+       203 of 384 (0.53 with its zero LLRs), so A's code is taken and every
+       attempt decodes with the wrong matrix.
+     - high
+     - Each copy is judged only against a threshold of its own code and its
+       own quality bin (magnitude sum in bins of 2,048), set from the
+       model's measured fractions; the cleaner copy by magnitude sum decides
+       when it is consistent and the other is not, an inconsistent cleaner
+       copy gives the other copy's code, and the cleaner copy is then the
+       first decode with the decided code, followed by the summed LLRs and
+       the other copy (specification 8.3, 8.3.1, 8.4).
+     - runs/evidence (fractions of both codes in both directions over the
+       sweep's SNRs); model tests test_evidence and the decision rows of
+       test_scheduler; scheduler bench cases evidence_rows,
+       evidence_dec_reset and evidence_outage; top-level traces stuck_a
+       (right copy B faded 8 dB while A's stuck identifier stays clean) and
+       stuck_b in CI and their long forms in tb-long, bit-exact with the
+       model; the FER columns with one identifier wrong (runs/fer)
+   * - R26
+     - A word that is a codeword of both codes is decided by row weight. A
+       rate-5/6 stream of all-zero codewords with B's identifier stuck at 1,
+       both branches at 26 dB: A fails 0.145 of its rate-5/6 checks and B
+       0.110 of the rate-3/4 checks, so most such words leave as rate-3/4
+       frames of 1,792 bits with success set.
+     - medium
+     - When both copies are consistent with their codes the word carries no
+       evidence and takes the last code decided with evidence, which is
+       codeword-level state in the scheduler and the model, unset at
+       power-up, at a clk_dec reset and on entering the outage state (then
+       A's identifier); the status flags such a codeword (frame bit 45,
+       specification 8.3, 8.15).
+     - top-level trace stuck_words (all-zero and low-weight words after an
+       evidence decision, after a clk_dec reset and after an outage) in CI
+       and stuck_words_long in tb-long; model tests of the unset state;
+       scheduler bench case evidence_dec_reset
+   * - R27
+     - The plan's fraction table used (1 - (1 - p)^d) / 2 and left out the
+       checks that a zero LLR fails, which raise a faded copy's fractions to
+       about 0.48 (right code) and 0.60 (other code) at the rate-5/6 limit.
+     - low
+     - The fractions are 1 - (1 - z)^d (1 + (1 - 2p)^d) / 2 for the right
+       code and 1 - (1 - z)^d / 2 for the other, and the thresholds come
+       from the model's measured fractions, which count zero LLRs as the
+       ranking does (specification 8.3.1).
+     - fhevidence's measurement (runs/evidence, `make evidence`) beside the
+       formula for every bin; `make evidence-check` regenerates the table
+       from the committed fractions in CI
