@@ -4,6 +4,8 @@
 // ============================================================================
 
 #include <cstdio>
+#include <limits>
+#include <stdexcept>
 #include <string>
 
 #include "scheduler.h"
@@ -16,29 +18,271 @@ struct Row {
     std::vector<fh::StreamCodeword> stream;
 };
 
+// ============================================================================
+// Job-switch search
+// ============================================================================
+
+// A codeword position of a periodic stream, both copies present with one code
+struct Position {
+    bool present = true;
+    int code = 0;
+    int iterations = fh::kIterationLimit;
+    bool failed = false;
+};
+
+std::string position_name(const Position& p) {
+    if (!p.present) return "-";
+    if (p.failed) return "F" + std::to_string(p.code);
+    return "S" + std::to_string(p.code) + ":" + std::to_string(p.iterations);
+}
+
+Position parse_position(const std::string& word) {
+    Position p;
+    if (word == "-") {
+        p.present = false;
+        return p;
+    }
+    if (word.size() == 2 && word[0] == 'F' && (word[1] == '0' || word[1] == '1')) {
+        p.code = word[1] - '0';
+        p.failed = true;
+        return p;
+    }
+    if (word.size() == 4 && word[0] == 'S' && (word[1] == '0' || word[1] == '1') && word[2] == ':' && word[3] >= '1' &&
+        word[3] <= '8') {
+        p.code = word[1] - '0';
+        p.iterations = word[3] - '0';
+        return p;
+    }
+    throw std::invalid_argument("position " + word + " is not F<code>, S<code>:<iterations> or -");
+}
+
+std::vector<Position> all_positions() {
+    std::vector<Position> out(1);
+    out[0].present = false;
+    for (int code = 0; code < 2; ++code) {
+        for (int f = 1; f <= fh::kIterationLimit; ++f) out.push_back({true, code, f, false});
+        out.push_back({true, code, fh::kIterationLimit, true});
+    }
+    return out;
+}
+
+// Ledger state after event m: retry sources still to grant and their code,
+// for m - 2, m - 1 and m, each 0 (none) or 1 + 2 x code + (sources - 1).
+constexpr int kSlotValues = 5;
+constexpr int kStates = kSlotValues * kSlotValues * kSlotValues;
+
+struct Step {
+    int next = 0;
+    double cycles = 0.0;  // engine cycles of the event's first decode and grant
+    int grant = 0;
+};
+
+Step step(int state, const Position& p, const fh::Ledger& ledger, int engine_switch) {
+    int slot[3] = {state / 25, state / 5 % 5, state % 5};
+    Step out;
+    int fresh = 0;
+    if (p.present) {
+        out.cycles = engine_switch + p.iterations * fh::iteration_cycles(p.code);
+        const int credit = ledger.credit(p.iterations, p.code);
+        for (int back : {1, 0}) {
+            if (slot[back] == 0) continue;
+            const int target_code = (slot[back] - 1) / 2;
+            out.grant = std::max(0, ledger.grant(credit, target_code));
+            if (out.grant > 0) {
+                out.cycles += engine_switch + out.grant * fh::iteration_cycles(target_code);
+                const int left = (slot[back] - 1) % 2;
+                slot[back] = left ? 1 + 2 * target_code : 0;
+            }
+            break;
+        }
+        if (p.failed) fresh = 1 + 2 * p.code + 1;
+    }
+    out.next = slot[1] * 25 + slot[2] * 5 + fresh;
+    return out;
+}
+
+struct Search {
+    double mean = 0.0;
+    std::vector<Position> period;
+};
+
+// Best closed walk of exactly `length` events, the heaviest periodic stream
+// of that period
+Search best_period(int length, const std::vector<Position>& positions, const fh::Ledger& ledger,
+                   int engine_switch) {
+    const double none = -std::numeric_limits<double>::infinity();
+    std::vector<std::vector<Step>> table(kStates);
+    for (int s = 0; s < kStates; ++s)
+        for (const Position& p : positions) table[s].push_back(step(s, p, ledger, engine_switch));
+
+    Search out;
+    out.mean = none;
+    for (int start = 0; start < kStates; ++start) {
+        std::vector<std::vector<double>> best(size_t(length + 1), std::vector<double>(kStates, none));
+        std::vector<std::vector<std::pair<int, int>>> from(size_t(length + 1),
+                                                           std::vector<std::pair<int, int>>(kStates, {-1, -1}));
+        best[0][size_t(start)] = 0.0;
+        for (int k = 0; k < length; ++k)
+            for (int s = 0; s < kStates; ++s) {
+                if (best[size_t(k)][size_t(s)] == none) continue;
+                for (size_t t = 0; t < positions.size(); ++t) {
+                    const Step& e = table[size_t(s)][t];
+                    const double value = best[size_t(k)][size_t(s)] + e.cycles;
+                    if (value > best[size_t(k + 1)][size_t(e.next)]) {
+                        best[size_t(k + 1)][size_t(e.next)] = value;
+                        from[size_t(k + 1)][size_t(e.next)] = {s, int(t)};
+                    }
+                }
+            }
+        const double total = best[size_t(length)][size_t(start)];
+        if (total == none || total / length <= out.mean) continue;
+        out.mean = total / length;
+        out.period.assign(size_t(length), Position{});
+        int s = start;
+        for (int k = length; k > 0; --k) {
+            const auto [previous, t] = from[size_t(k)][size_t(s)];
+            out.period[size_t(k - 1)] = positions[size_t(t)];
+            s = previous;
+        }
+    }
+    return out;
+}
+
+// Karp's maximum mean cycle over the whole state graph, the most that any
+// stream can ask of the engine per codeword in steady state
+double max_mean_cycle(const std::vector<Position>& positions, const fh::Ledger& ledger, int engine_switch) {
+    const double none = -std::numeric_limits<double>::infinity();
+    std::vector<std::vector<double>> walk(kStates + 1, std::vector<double>(kStates, none));
+    std::fill(walk[0].begin(), walk[0].end(), 0.0);
+    for (int k = 0; k < kStates; ++k)
+        for (int s = 0; s < kStates; ++s) {
+            if (walk[size_t(k)][size_t(s)] == none) continue;
+            for (const Position& p : positions) {
+                const Step e = step(s, p, ledger, engine_switch);
+                walk[size_t(k + 1)][size_t(e.next)] =
+                    std::max(walk[size_t(k + 1)][size_t(e.next)], walk[size_t(k)][size_t(s)] + e.cycles);
+            }
+        }
+    double best = none;
+    for (int s = 0; s < kStates; ++s) {
+        if (walk[kStates][size_t(s)] == none) continue;
+        double worst = std::numeric_limits<double>::infinity();
+        for (int k = 0; k < kStates; ++k)
+            if (walk[size_t(k)][size_t(s)] != none)
+                worst = std::min(worst, (walk[kStates][size_t(s)] - walk[size_t(k)][size_t(s)]) / (kStates - k));
+        best = std::max(best, worst);
+    }
+    return best;
+}
+
+std::vector<fh::StreamCodeword> periodic_stream(const std::vector<Position>& period, int count) {
+    std::vector<fh::StreamCodeword> out(static_cast<size_t>(count));
+    for (int n = 0; n < count; ++n) {
+        const Position& p = period[size_t(n) % period.size()];
+        fh::StreamCodeword& here = out[size_t(n)];
+        here.copies.present[0] = here.copies.present[1] = p.present;
+        here.copies.code[0] = here.copies.code[1] = p.code;
+        here.first_iterations = p.iterations;
+        here.first_success = !p.failed;
+        here.ready_delay = fh::kLatestReadyCycles;
+    }
+    return out;
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
     fh::LedgerSettings settings;
     int count = 3000;
+    int engine_switch = -1;
+    int search = 0;
     std::vector<std::string> traces;
-    for (int a = 1; a < argc; ++a) {
-        const std::string arg = argv[a];
-        if (arg == "--job-switch" && a + 1 < argc) {
-            settings.job_switch_cycles = std::stoi(argv[++a]);
-        } else if (arg == "--cycles-per-period" && a + 1 < argc) {
-            settings.cycles_per_period = std::stoi(argv[++a]);
-        } else if (arg == "--trace" && a + 1 < argc) {
-            traces.push_back(argv[++a]);
-        } else if (arg == "--codewords" && a + 1 < argc) {
-            count = std::stoi(argv[++a]);
-        } else {
-            std::fprintf(stderr, "usage: fhledger [--job-switch J] [--cycles-per-period N] [--codewords N] [--trace T]...\n");
-            return 2;
+    std::vector<Position> pattern;
+    try {
+        for (int a = 1; a < argc; ++a) {
+            const std::string arg = argv[a];
+            if (arg == "--job-switch" && a + 1 < argc) {
+                settings.job_switch_cycles = std::stoi(argv[++a]);
+            } else if (arg == "--engine-job-switch" && a + 1 < argc) {
+                engine_switch = std::stoi(argv[++a]);
+            } else if (arg == "--cycles-per-period" && a + 1 < argc) {
+                settings.cycles_per_period = std::stoi(argv[++a]);
+            } else if (arg == "--trace" && a + 1 < argc) {
+                traces.push_back(argv[++a]);
+            } else if (arg == "--codewords" && a + 1 < argc) {
+                count = std::stoi(argv[++a]);
+            } else if (arg == "--search" && a + 1 < argc) {
+                search = std::stoi(argv[++a]);
+            } else if (arg == "--pattern" && a + 1 < argc) {
+                pattern.push_back(parse_position(argv[++a]));
+            } else {
+                throw std::invalid_argument("unknown argument " + arg);
+            }
         }
+        if (search < 0 || search > 16) throw std::invalid_argument("--search takes a period of 1 to 16");
+    } catch (const std::exception& error) {
+        std::fprintf(stderr, "fhledger: %s\n", error.what());
+        std::fprintf(stderr,
+                     "usage: fhledger [--job-switch J] [--engine-job-switch J] [--cycles-per-period N] [--codewords N]\n"
+                     "                [--trace T]... [--search PERIOD] [--pattern POSITION]...\n");
+        return 2;
     }
-    const fh::EngineTiming timing = fh::slow_corner_timing(settings.job_switch_cycles);
+    // The engine pays its own job switch, which is the ledger's unless a
+    // planted ledger is compared against the real engine.
+    if (engine_switch < 0) engine_switch = settings.job_switch_cycles;
+    const fh::EngineTiming timing = fh::slow_corner_timing(engine_switch);
     const fh::Ledger ledger(settings);
+
+    // heaviest periodic streams
+    if (search > 0) {
+        const std::vector<Position> positions = all_positions();
+        std::printf("N = %d, ledger J = %d, engine J = %d, period %.2f cycles\n\n", settings.cycles_per_period,
+                    settings.job_switch_cycles, engine_switch, timing.period);
+        std::printf("%-6s %10s %10s  %s\n", "period", "cycles", "excess", "positions");
+        double heaviest = 0.0;
+        for (int length = 1; length <= search; ++length) {
+            const Search found = best_period(length, positions, ledger, engine_switch);
+            heaviest = std::max(heaviest, found.mean);
+            std::printf("%-6d %10.2f %10.2f ", length, found.mean, found.mean - timing.period);
+            for (const Position& p : found.period) std::printf(" %s", position_name(p).c_str());
+            std::printf("\n");
+        }
+        const double cycle = max_mean_cycle(positions, ledger, engine_switch);
+        std::printf("\nany stream, maximum mean cycle %.2f cycles per codeword, %.2f against the period\n", cycle,
+                    cycle - timing.period);
+        return 0;
+    }
+
+    // one periodic stream on the engine
+    if (!pattern.empty()) {
+        const auto codewords = fh::ledger_stream(periodic_stream(pattern, count), settings, timing.period);
+        const fh::EngineAccount account = fh::account_engine(codewords, timing);
+        double asked = 0.0;
+        for (const auto& here : codewords)
+            for (const auto& attempt : here.attempts)
+                asked += engine_switch + attempt.iterations * fh::iteration_cycles(attempt.code);
+        double first_margin = 1e9, grant_margin = 1e9;
+        int grants = 0;
+        for (const fh::AccountJob& job : account.jobs) {
+            if (job.attempt == 0) {
+                first_margin = std::min(first_margin, job.cutoff - job.done);
+            } else {
+                ++grants;
+                grant_margin = std::min(grant_margin, job.cutoff - job.done);
+            }
+        }
+        std::printf("N = %d, ledger J = %d, engine J = %d, %d codewords, period %.2f cycles\n",
+                    settings.cycles_per_period, settings.job_switch_cycles, engine_switch, count, timing.period);
+        std::printf("pattern");
+        for (const Position& p : pattern) std::printf(" %s", position_name(p).c_str());
+        std::printf("\nengine cycles asked per codeword %.2f, %zu jobs, %d grants\n", asked / count,
+                    account.jobs.size(), grants);
+        std::printf("least margin: first decode %.0f, grant %.0f cycles; %zu misses\n", first_margin,
+                    grants ? grant_margin : 0.0, account.misses.size());
+        for (size_t k = 0; k < account.misses.size() && k < 5; ++k)
+            std::printf("  miss: %s\n", account.misses[k].c_str());
+        return account.misses.empty() ? 0 : 1;
+    }
 
     // the standalone model's decisions on each trace
     if (!traces.empty()) {
