@@ -9,6 +9,7 @@
 #include <cmath>
 #include <sstream>
 
+#include "decoder.h"
 #include "demapper.h"
 
 namespace fh {
@@ -219,18 +220,40 @@ Trace generate_trace(const Settings& s, const std::string& source) {
             out.weight = noise_weight(s.llr_step, sigma2_eff * (1.0 + error));
 
             // symbols, drawn for every frame so that fates do not move the noise
-            const double sigma = std::sqrt(sigma2_eff);
-            out.symbols.resize(kSymbols);
-            for (int symbol = 0; symbol < kSymbols; ++symbol) {
-                int sample[2];
-                for (int axis = 0; axis < 2; ++axis) {
-                    const uint8_t* bits = &word[8 * symbol + 4 * axis];
-                    const int level = gray_level(bits[0], bits[1], bits[2], bits[3]);
-                    const double x = (2 * level - 15) * kLevelStep;
-                    const double y = std::round(x + sigma * noise[b].normal());
-                    sample[axis] = int(std::min(std::max(y, double(kSampleMin)), double(kSampleMax)));
+            std::vector<double> draws(2 * kSymbols);
+            for (double& draw : draws) draw = noise[b].normal();
+            auto modulate = [&](double noise_power) {
+                const double sigma = std::sqrt(noise_power);
+                out.symbols.resize(kSymbols);
+                for (int symbol = 0; symbol < kSymbols; ++symbol) {
+                    int sample[2];
+                    for (int axis = 0; axis < 2; ++axis) {
+                        const uint8_t* bits = &word[8 * symbol + 4 * axis];
+                        const int level = gray_level(bits[0], bits[1], bits[2], bits[3]);
+                        const double x = (2 * level - 15) * kLevelStep;
+                        const double y = std::round(x + sigma * draws[size_t(2 * symbol + axis)]);
+                        sample[axis] = int(std::min(std::max(y, double(kSampleMin)), double(kSampleMax)));
+                    }
+                    out.symbols[symbol] = pack_symbol(sample[0], sample[1]);
                 }
-                out.symbols[symbol] = pack_symbol(sample[0], sample[1]);
+            };
+            modulate(sigma2_eff);
+
+            // Target iterations: the SNR is raised in steps of 0.1 dB until
+            // the copy alone decodes in that many iterations, or in fewer
+            // where a step skips the count.
+            const int target = s.target_iterations.empty()
+                                   ? 0
+                                   : s.target_iterations[size_t(n) % s.target_iterations.size()];
+            for (int step = 0; target > 0; ++step) {
+                if (step > 400) throw std::runtime_error("no SNR gives codeword " + std::to_string(n) + " " +
+                                                         std::to_string(target) + " iterations");
+                const double noise_power = sigma2_eff / std::pow(10.0, step / 100.0);
+                out.weight = noise_weight(s.llr_step, noise_power * (1.0 + error));
+                modulate(noise_power);
+                const ChannelLlr llr = demap_codeword(out.symbols, out.weight);
+                const DecodeResult result = decode(combine(kSourceA, &llr, nullptr), kIterationLimit, out.code);
+                if (result.converged && result.iterations <= target) break;
             }
 
             if (dead) {

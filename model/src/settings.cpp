@@ -145,6 +145,10 @@ void apply(Settings& s, const std::string& key, const std::string& value) {
     else if (key == "deep_fade_db") s.deep_fade_db = to_double(value);
     else if (key == "deep_fade_length") s.deep_fade_length = int(to_int(value));
     else if (key == "noise_error_percent") s.noise_error_percent = to_double(value);
+    else if (key == "target_iterations") {
+        s.target_iterations.clear();
+        for (const auto& word : words(value)) s.target_iterations.push_back(int(to_int(word)));
+    }
     else if (key == "llr_step") s.llr_step = to_double(value);
     else if (key == "jitter_ns") s.jitter_ns = to_int(value);
     else if (key == "clock_ref") pair(value, s.ref_ppm, s.ref_drift);
@@ -180,6 +184,8 @@ void check(const Settings& s) {
     }
     if (s.deep_fade_probability < 0.0 || s.deep_fade_probability > 1.0)
         throw std::invalid_argument("deep_fade_probability out of range");
+    for (int target : s.target_iterations)
+        if (target < 0 || target > 8) throw std::invalid_argument("target_iterations must lie in 0..8");
 }
 
 }  // namespace

@@ -70,6 +70,8 @@ struct Settings {
     double deep_fade_db = 25.0;
     int deep_fade_length = 3;
     double noise_error_percent = 0.0;
+    // First-decode iterations per codeword, cycled; 0 keeps snr_db
+    std::vector<int> target_iterations;
     double llr_step = 0.5;
     int64_t jitter_ns = 20;
     double ref_ppm = 0.0, ref_drift = 0.0;
