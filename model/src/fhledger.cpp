@@ -5,6 +5,7 @@
 
 #include <cstdio>
 #include <limits>
+#include <map>
 #include <stdexcept>
 #include <string>
 
@@ -175,6 +176,84 @@ double max_mean_cycle(const std::vector<Position>& positions, const fh::Ledger& 
     return best;
 }
 
+// ============================================================================
+// Grant bound of specification 8.6
+// ============================================================================
+
+struct BoundCheck {
+    int grants = 0;
+    int violations = 0;
+    double held_back = 0.0;   // largest H
+    double event_lag = 0.0;   // largest lambda
+    double margin = 1e18;     // least cutoff less the bound's finish
+};
+
+// Each grant's start against RT(m) + max(lambda + 6, H + N + 431 +
+// 0.94 (lambda + 6)), with H taken from the run: the whole work of the job in
+// flight at s and of every grant whose event waited past s.
+BoundCheck check_grant_bound(const std::vector<fh::AccountCodeword>& codewords, const fh::EngineAccount& account,
+                             const fh::EngineTiming& timing, int cycles_per_period) {
+    constexpr double kInFlight = 1955.0;
+    constexpr double kFirstDecodeWork = 722.0;
+    BoundCheck out;
+    const auto& jobs = account.jobs;
+
+    // event codeword and work of each job, in the order account_engine made them
+    std::vector<int64_t> event(jobs.size());
+    std::vector<double> work(jobs.size());
+    std::vector<double> ready(jobs.size());
+    std::map<int64_t, const fh::AccountCodeword*> by_index;
+    for (const auto& here : codewords) by_index[here.index] = &here;
+    size_t j = 0;
+    for (const auto& here : codewords)
+        for (const auto& attempt : here.attempts) {
+            event[j] = attempt.granted_at < 0 ? here.index : attempt.granted_at;
+            work[j] = timing.job_switch + attempt.iterations * fh::iteration_cycles(attempt.code);
+            ++j;
+        }
+    for (size_t k = 0; k < jobs.size(); ++k) ready[k] = by_index.at(event[k])->ready;
+
+    for (size_t g = 0; g < jobs.size(); ++g) {
+        if (jobs[g].attempt == 0) continue;
+        const fh::AccountJob& grant = jobs[g];
+        const double reference = by_index.at(event[g])->reference;
+        const double lag = grant.release - timing.event - reference;
+
+        // Jobs more than 64 jobs away lie far outside the grant's queue.
+        const size_t first = g > 64 ? g - 64 : 0;
+        const size_t last = std::min(jobs.size(), g + 64);
+        auto in_flight = [&](double t) {
+            int count = 0;
+            for (size_t k = first; k < last; ++k) count += jobs[k].start <= t && t < jobs[k].done - timing.tail;
+            return count;
+        };
+
+        // last instant up to the grant's release with a free context
+        double s = -1.0;
+        if (in_flight(grant.release) < 2) s = grant.release;
+        for (size_t k = first; k < last; ++k) {
+            const double freed = jobs[k].done - timing.tail;
+            if (freed <= grant.release && freed > s && in_flight(freed) < 2) s = freed;
+        }
+        double held = 0.0;
+        for (size_t k = first; k < last; ++k) {
+            const bool flying = jobs[k].start <= s && s < jobs[k].done - timing.tail;
+            const bool waited = jobs[k].attempt > 0 && k != g && ready[k] <= s && jobs[k].release - timing.event > s &&
+                                jobs[k].release <= grant.release;
+            if (flying || waited) held += work[k];
+        }
+        const double start = reference + std::max(lag + timing.event,
+                                                  held + cycles_per_period + fh::kLatestReadyCycles +
+                                                      kFirstDecodeWork / timing.period * (lag + timing.event));
+        ++out.grants;
+        out.violations += grant.start > start + 1e-6;
+        out.held_back = std::max(out.held_back, held);
+        out.event_lag = std::max(out.event_lag, lag);
+        out.margin = std::min(out.margin, grant.cutoff - (start + kInFlight));
+    }
+    return out;
+}
+
 std::vector<fh::StreamCodeword> periodic_stream(const std::vector<Position>& period, int count) {
     std::vector<fh::StreamCodeword> out(static_cast<size_t>(count));
     for (int n = 0; n < count; ++n) {
@@ -342,6 +421,7 @@ int main(int argc, char** argv) {
                 "grant", "queue", "misses");
     std::printf("%-36s %6s %6s %8s %8s %8s %8s %5s %6s\n", "", "", "", "grants", "latest", "margin", "margin", "", "");
     int misses = 0;
+    std::vector<BoundCheck> bounds;
     for (const Row& row : rows) {
         const auto codewords = fh::ledger_stream(row.stream, settings, timing.period);
         const fh::EngineAccount account = fh::account_engine(codewords, timing);
@@ -368,7 +448,23 @@ int main(int argc, char** argv) {
             std::printf("%8s", "-");
         std::printf(" %5zu %6zu\n", account.longest_queue, account.misses.size());
         for (const std::string& miss : account.misses) std::printf("  miss: %s\n", miss.c_str());
+        bounds.push_back(check_grant_bound(codewords, account, timing, settings.cycles_per_period));
     }
     std::printf("\n%d misses\n", misses);
-    return misses ? 1 : 0;
+
+    // grant bound
+    std::printf("\n%-36s %6s %10s %8s %8s %8s\n", "stream", "grants", "violations", "H", "lambda", "bound");
+    std::printf("%-36s %6s %10s %8s %8s %8s\n", "", "", "", "largest", "largest", "margin");
+    int violations = 0;
+    for (size_t r = 0; r < rows.size(); ++r) {
+        const BoundCheck& b = bounds[r];
+        violations += b.violations;
+        std::printf("%-36s %6d %10d ", rows[r].name.c_str(), b.grants, b.violations);
+        if (b.grants)
+            std::printf("%8.0f %8.0f %8.0f\n", b.held_back, b.event_lag, b.margin);
+        else
+            std::printf("%8s %8s %8s\n", "-", "-", "-");
+    }
+    std::printf("\n%d grants started after the bound\n", violations);
+    return misses || violations ? 1 : 0;
 }
