@@ -8,10 +8,11 @@ set -u
 job_switch=${PLANT_JOB_SWITCH:-18}
 period=${PLANT_CYCLES_PER_PERIOD:-863}
 first_limit=${PLANT_FIRST_LIMIT:-8}
+abort_late=${PLANT_ABORT_LATE_TICKS:-0}
 trace=${PLANT_TRACE:-worst_mixed}
 jobs=${TB_BUILD_JOBS:-4}
 limit=${PLANT_TIME_LIMIT:-900}
-name=j${job_switch}_n${period}_f${first_limit}_$trace
+name=j${job_switch}_n${period}_f${first_limit}_a${abort_late}_$trace
 dir=build/tb/plant/$name
 
 fail() {
@@ -30,6 +31,13 @@ sed -e "s/^\(  parameter int JOB_SWITCH_CYCLES = \)18,/\1$job_switch,/" \
 grep -q "parameter int JOB_SWITCH_CYCLES = $job_switch," "$dir/rtl/scheduler.sv" || fail "JOB_SWITCH_CYCLES not planted"
 grep -q "parameter int CYCLES_PER_PERIOD = $period," "$dir/rtl/scheduler.sv" || fail "CYCLES_PER_PERIOD not planted"
 grep -q "FIRST_LIMIT = 4'd$first_limit;" "$dir/rtl/scheduler.sv" || fail "FIRST_LIMIT not planted"
+
+# running-slot abort moved past the cutoff
+if [ "$abort_late" != 0 ]; then
+  sed -i "s/^\(      default: *\)check_since = running_time\[scan_index\];/\1begin check_since = running_time[scan_index]; check_ticks = 24'(CUTOFF_TICKS + $abort_late); end/" \
+    "$dir/rtl/scheduler.sv"
+  grep -q "check_ticks = 24'(CUTOFF_TICKS + $abort_late);" "$dir/rtl/scheduler.sv" || fail "abort delay not planted"
+fi
 
 # model copy with the same ledger; the first-decode limit is planted in the
 # scheduler alone
@@ -63,9 +71,14 @@ grep -E '^(ok|FAIL) ' "$log"
 grep -q '^[0-9]* passed, [0-9]* failed$' "$log" || fail "the run did not finish"
 echo "scheduler assertion errors: $(grep -c 'Error: .*scheduler: ' "$log")"
 grep -m 3 'Error: .*scheduler: ' "$log"
+echo "output order assertion errors: $(grep -c 'Error: .*output_order: ' "$log")"
+grep -m 3 'Error: .*output_order: ' "$log"
 
-# caught only by the assertions of the first decodes or the retries
-if grep -qE '^FAIL (every first decode|every granted retry)' "$log"; then
+# A late abort is caught only by the output order assertion, every other
+# plant only by the checks of the first decodes or the retries.
+if [ "$abort_late" != 0 ]; then
+  grep -q 'Error: .*output_order: ' "$log" && { echo "plant $name: caught"; exit 0; }
+elif grep -qE '^FAIL (every first decode|every granted retry)' "$log"; then
   echo "plant $name: caught"
   exit 0
 fi

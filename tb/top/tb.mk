@@ -5,7 +5,7 @@
 
 TB_DIR        ?= build/tb
 TB_RTL        ?= $(shell grep -v '^\#' rtl/files.f) $(wildcard sim/primitives/*.sv)
-TB_OBSERVERS  := tb/observe/tb_observers.sv tb/observe/tb_binds.sv
+TB_OBSERVERS  := tb/observe/tb_observers.sv tb/observe/tb_binds.sv tb/observe/tb_output_order.sv
 TB_SOURCES    := $(wildcard tb/top/*.cpp) $(wildcard tb/common/*.cpp)
 TB_INCLUDE    ?= $(addprefix -I,$(sort $(dir $(TB_RTL))))
 TB_VFLAGS     ?=
