@@ -1285,11 +1285,18 @@ of the job's code (20 for rate 5/6, 18 for rate 3/4). Two readouts are
 separated by at least one idle cycle. The context is freed after its last
 hard-decision read.
 
+Finished jobs are read out lowest context first, one readout every 21 cycles
+for rate 5/6 and 19 for rate 3/4. A job that finishes while others wait or
+are being read out therefore reports its done_valid 5 cycles after its
+decision plus one readout for each job ahead of it. With four contexts at
+most three can be ahead.
+
 abort_valid stops the running job whose tag equals abort_tag, unless the job
-finishes in the same cycle. The aborted job reports done_aborted 1,
-done_success 0 and the iterations completed before the abort, followed by 20
-or 18 hd_valid cycles by its code with zero bits. An abort of a tag that is
-not running is ignored.
+finishes in the same cycle. The context stops at the end of the abort_valid
+cycle, and its done_valid follows as for a decision in that cycle. The
+aborted job reports done_aborted 1, done_success 0 and the iterations
+completed before the abort, followed by 20 or 18 hd_valid cycles by its code
+with zero bits. An abort of a tag that is not running is ignored.
 
 An iteration limit of 0 is taken as 1.
 
@@ -1630,6 +1637,26 @@ to its first decode and J + g x E(c_t) to its grant. A rate-3/4 first
 decode that runs eight iterations leaves 27 cycles after J, so it grants
 nothing, and a rate-5/6 one leaves 91, one iteration of either code.
 
+Both charges of J are needed. Without them a rate-3/4 first decode of four
+or five iterations grants a rate-5/6 source one iteration more than the
+table, and so does a rate-5/6 first decode of four to seven iterations for a
+rate-3/4 source. The ledger's state is the number of retry sources left, and
+their code, for codewords m - 2, m - 1 and m, so every stream of codewords
+whose copies agree is a walk through 125 states, and the heaviest one follows
+from the graph's maximum mean cycle. With J charged it asks the engine for
+760 cycles per codeword, 7.85 below the shortest period. Without J the
+heaviest stream alternates a rate-5/6 codeword that fails every attempt with
+a rate-3/4 codeword decoded in five iterations. Their events ask 756 and 796
+cycles, 776 per codeword, so the backlog grows without limit whenever the
+engine spends more than 13.9 cycles per job switch. The trace job_switch_long
+carries this stream. On the RTL it passes with J removed from the scheduler
+and the model, and its least retry margin falls from 57.8 to 40.7 µs and
+then holds, so the decoder spends less than 13.9 cycles per job switch on
+it. J is therefore needed by the ledger's cost model, with the decoder's
+worst measured figure, and has not been shown needed by a failing RTL run.
+The figures are those of runs/ledger (fhledger at commit 0f51808, the
+testbench at commit 5e51af1).
+
 Credit is never carried from one event to another, so the ledger never grants
 decoder time that has already passed. Sequence distances are taken modulo
 2^16, and a codeword that was absent on both branches makes no event. A first
@@ -1642,8 +1669,9 @@ successful attempt in the order first decode, first retry, second retry.
 -----------------
 
 Every attempt of codeword n must finish by its cutoff, RT(n) + 11,800 ticks
-(section 8.7). An attempt still running at the cutoff is aborted and counted
-as a cutoff miss, which is an error. The top-level testbench asserts that no
+(section 8.7). An attempt still running at the cutoff is aborted, up to 26
+clk_dec cycles late (see below), and counted as a cutoff miss, which is an
+error. The top-level testbench asserts that no
 attempt is aborted.
 
 clk_dec is 600 MHz / 9 = 66.67 MHz from the board reference. The slow corner
@@ -1699,26 +1727,104 @@ cutoff, so it gets its eight iterations for either code and any mix. The
 model's engine accounting gives at most 2,502 cycles after RT(n) for the same
 streams (runs/ledger, commit 2e32798).
 
-The same terms do not close for a grant. A grant enters the job queue at its
-event, at most RT(m) + 4,181, and may find 2,553 cycles of work ahead of it
-(722 + 636 + 764 + 431), and with its own 301 cycles in flight that gives
-RT(m) + 7,035 against the cutoff of m - 2 at RT(m) + 6,330 and of m - 3 at
-RT(m) + 5,562 (two and three periods of at most 768.15 cycles). The bound
-counts the same backlog twice, once ahead of m's first decode and again
-ahead of the grant, and no tighter closed form was derived. The grants'
-margin rests instead on the model's engine accounting (section 16.1), which
+A grant is bounded for every stream as follows. Let s be the last instant
+before a grant of event m is taken at which the engine held fewer than two
+jobs. The launch register offers the queue's head to a free context after its
+cutoff check, within about eight cycles, and that delay is taken as part of
+J (section 7.6.2), so the queue was empty at s and at most one job was in
+flight. From s until the grant is
+taken both contexts are busy, every engine cycle is a read or a job switch,
+and the grant is taken once the work queued ahead of it is done. That work is
+listed below, with e_m the time of event m and lambda = e_m - RT(m).
+
+==================================  ============================  ==========================================
+Work ahead of the grant             Bound in cycles               Reason
+==================================  ============================  ==========================================
+Held back at s                      H                             the job in flight at s and the grants of
+                                                                  events that wait for it, because events
+                                                                  run in sequence order and each waits for
+                                                                  the first decodes of m, m - 2 and m - 3
+Codewords up to m ready after s     RT(m) - s + 431 + N           at most N each (section 8.5), one per
+                                                                  period after readiness of at most 431
+                                                                  cycles after RT
+First decodes after m ready before  0.94 x (lambda + 6)           J + 8 x 88 = 722 each, one per period
+the grant                                                         of 767.85 cycles
+==================================  ============================  ==========================================
+
+The grant is therefore taken by RT(m) + max(lambda + 6, H + N + 431 + 0.94 x
+(lambda + 6)), and it holds a context for at most 1,955 cycles (the in-flight
+term of the first-decode bound above). The cutoff of m - 3 lies at least
+RT(m) + 5,562 away (three periods of at most 768.15 cycles), so the bound
+closes when H + 0.94 x (lambda + 6) is at most 5,562 - 1,955 - 767 - 431 =
+2,409 cycles.
+
+The job in flight at s and the grant of its own event take at most N
+together, so H is at most N while no later event waits for that job. Each
+later event that waits adds up to 658 cycles (a grant of eight rate-5/6
+iterations), and how many wait depends on the age of the job in flight,
+which depends in turn on the work ahead of it when it was ready. A bound of H
+from the ledger's invariant alone therefore feeds back on itself with a gain
+of 658 / 767.85 and lies far beyond the cutoff. fhledger checks every grant
+of its streams against the bound with H and lambda measured in the run, and
+no grant starts after it. On the streams with every first decode failing, H
+is at most 870 and lambda at most 2,116 cycles, and the bound's finish lies
+497 to 876 cycles before the cutoff. On the random streams H reaches 1,592
+with several events held back, and the bound's finish lies up to 783 cycles
+beyond the cutoff (runs/ledger, commit 52310a9). No closed form that
+finishes every grant before its cutoff was derived, and the grants' margin
+rests on the model's engine accounting (section 16.1), which
 runs the ledger's decisions on a two-job engine with the figures above. On
 the rate-3/4 stream with every first decode at eight iterations, on mixed
 streams with every first decode failing, and on random streams of both codes,
 with readiness anywhere from 0 to 431 cycles after RT(n), no first decode is
 cut and no grant misses its cutoff, and the least grant margin is 2,606
-cycles (39 µs, runs/ledger, commit 2e32798).
+cycles (39 µs, runs/ledger, commit 2e32798). What the invariant does bound
+for every stream is the load. No stream asks the engine for more than 760
+cycles per codeword (section 8.5), 7.85 below the shortest period, so no
+stream makes the backlog grow without limit.
 
 A rate-5/6 first decode that runs eight iterations grants one rate-3/4
 iteration only while J is 19 or less, and one rate-5/6 iteration while J is
 23 or less. A measured J above these figures leaves such codewords without a
 retry in a fade where every first decode fails, and the grant table of
 section 8.5 then changes with it.
+
+The abort of an attempt that is still running at its cutoff comes late. The
+steps from the time base reaching the cutoff to the last write into the
+output buffer are listed below, in clk_dec cycles.
+
+=============================  ==================  =================================================
+Step                           Cycles              Reason
+=============================  ==================  =================================================
+time_now passes the cutoff     3 and one tick      gray_time_sync (section 8.12), 55 ns at most
+Running slot compared          0 to 23             one slot every 6 cycles, four slots in turn
+abort_valid high               2                   scan_expired, then abort_valid, both registered,
+                                                   and the context stops at the end of that cycle
+done_valid                     5, plus 21 or 19    section 7.5.5
+                               per readout ahead
+Status written                 1                   registered from done_valid
+Last payload word              about 29, plus 6    20 columns repacked into 27 words through the
+                               per readout ahead   column queue (section 8.17)
+=============================  ==================  =================================================
+
+The decoder therefore stops an attempt at most 26 cycles after the first
+cycle in which time_now has passed the cutoff, 445 ns after the cutoff at
+66.67 MHz. An attempt whose stop decision falls before that edge ends
+normally. Its status is written, its result is kept when it succeeded and no
+earlier attempt did, and the frame carries it as if it had finished in time.
+The codeword has already been finalized at its cutoff (section 8.23), so its
+statistics event and capture offer do not see such a result. A cutoff miss
+is counted only when the slot's comparison still finds the attempt in its
+running slot, so an attempt whose done_valid came before that comparison is
+late without any flag, and only the testbench's checks of section 17.3 see it.
+
+With no readout ahead, the last write for the codeword comes about 60 cycles
+(0.95 µs) after its cutoff, and each readout ahead adds about 27 cycles. The
+framer reads the status slot about 1.95 µs after the cutoff, which only three
+readouts ahead would reach. A write after that read would change a frame
+already being sent, so the testbench assertion tb_output_order fails on any
+write to a codeword's status or payload after the framer has read its status
+slot, until the next codeword of that index is announced.
 
 8.7 Output timeline
 -------------------
