@@ -193,7 +193,6 @@ struct BoundCheck {
 // flight at s and of every grant whose event waited past s.
 BoundCheck check_grant_bound(const std::vector<fh::AccountCodeword>& codewords, const fh::EngineAccount& account,
                              const fh::EngineTiming& timing, int cycles_per_period) {
-    constexpr double kInFlight = 1955.0;
     constexpr double kFirstDecodeWork = 722.0;
     BoundCheck out;
     const auto& jobs = account.jobs;
@@ -245,11 +244,15 @@ BoundCheck check_grant_bound(const std::vector<fh::AccountCodeword>& codewords, 
         const double start = reference + std::max(lag + timing.event,
                                                   held + cycles_per_period + fh::kLatestReadyCycles +
                                                       kFirstDecodeWork / timing.period * (lag + timing.event));
+        // A partner phase of at most 20 cycles after each of the grant's
+        // phases, and a job switch for each partner, one per four phases.
+        const int phases = grant.iterations * int(fh::layer_weights(grant.code).size());
+        const double flight = work[g] + phases * 20.0 + ((phases + 3) / 4 + 1) * timing.job_switch + timing.tail;
         ++out.grants;
-        out.violations += grant.start > start + 1e-6;
+        out.violations += grant.start > start + 1e-6 || grant.done > start + flight + 1e-6;
         out.held_back = std::max(out.held_back, held);
         out.event_lag = std::max(out.event_lag, lag);
-        out.margin = std::min(out.margin, grant.cutoff - (start + kInFlight));
+        out.margin = std::min(out.margin, grant.cutoff - (start + flight));
     }
     return out;
 }
