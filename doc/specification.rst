@@ -1752,11 +1752,14 @@ the grant                                                         of 767.85 cycl
 ==================================  ============================  ==========================================
 
 The grant is therefore taken by RT(m) + max(lambda + 6, H + N + 431 + 0.94 x
-(lambda + 6)), and it holds a context for at most 1,955 cycles (the in-flight
-term of the first-decode bound above). The cutoff of m - 3 lies at least
-RT(m) + 5,562 away (three periods of at most 768.15 cycles), so the bound
-closes when H + 0.94 x (lambda + 6) is at most 5,562 - 1,955 - 767 - 431 =
-2,409 cycles.
+(lambda + 6)). It then holds a context for its own reads, a partner phase of
+at most 20 cycles after each of its phases, a job switch for each partner
+(one per four of its phases, and one more) and the tail of 39 cycles, which
+is 253 cycles for a grant of one rate-5/6 iteration and 1,955 for eight
+rate-3/4 iterations. The cutoff of m - 3 lies at least RT(m) + 5,562 away
+(three periods of at most 768.15 cycles). The same argument applied to a
+first decode gives lambda at most H' + 431 + 1,955 cycles, with H' the
+largest work held back ahead of a first decode up to m.
 
 The job in flight at s and the grant of its own event take at most N
 together, so H is at most N while no later event waits for that job. Each
@@ -1766,12 +1769,13 @@ which depends in turn on the work ahead of it when it was ready. A bound of H
 from the ledger's invariant alone therefore feeds back on itself with a gain
 of 658 / 767.85 and lies far beyond the cutoff. fhledger checks every grant
 of its streams against the bound with H and lambda measured in the run, and
-no grant starts after it. On the streams with every first decode failing, H
-is at most 870 and lambda at most 2,116 cycles, and the bound's finish lies
-497 to 876 cycles before the cutoff. On the random streams H reaches 1,592
-with several events held back, and the bound's finish lies up to 783 cycles
-beyond the cutoff (runs/ledger, commit 52310a9). No closed form that
-finishes every grant before its cutoff was derived, and the grants' margin
+no grant starts or finishes after it. With the measured H and lambda the
+bound finishes every grant before its cutoff, by 2,160 to 2,536 cycles on
+the streams with every first decode failing (H at most 870, lambda at most
+2,116) and by 518 to 853 cycles on the random streams, where several events
+wait behind one first decode and H reaches 1,592 (runs/ledger, commit
+d2ad06d). H has no closed form, so no bound that finishes every grant before
+its cutoff was derived for every stream, and the grants' margin still
 rests on the model's engine accounting (section 16.1), which
 runs the ledger's decisions on a two-job engine with the figures above. On
 the rate-3/4 stream with every first decode at eight iterations, on mixed

@@ -73,6 +73,8 @@ tb-coverage: tb-build-coverage refmodel
 # model, run on a worst-case trace; passes only when the first-decode or
 # retry check fails. PLANT_JOB_SWITCH, PLANT_CYCLES_PER_PERIOD,
 # PLANT_FIRST_LIMIT and PLANT_TRACE choose it; the default, N = 863, is the
-# period of the former 75 MHz clk_dec.
+# period of the former 75 MHz clk_dec. PLANT_ABORT_LATE_TICKS moves the
+# running-slot abort past the cutoff, and that plant passes only when the
+# output order assertion fails.
 tb-plant-ledger: refmodel
 	bash tb/top/plant_ledger.sh

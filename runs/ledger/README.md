@@ -93,11 +93,87 @@ the check rather than a worst case. With `--job-switch 1000` the fading trace
 gave 47 misses and exit status 1, and a trace that cannot be read also gives
 exit status 1.
 
-## 6. Not covered
+## 6. Job switch stream
 
-No closed-form bound was reached for the grants' finish (specification
-8.6), so the grant margins rest on these streams. The accounting has not been
-compared with the RTL scheduler and decoder, and J = 18 is the rate-5/6
-figure, not the decoder's measured worst figure for both codes and mixed
-pairs. The lone stall of 14 cycles is above the stall tables of both codes
-(10 to 12).
+The search for a stream that needs the job switch charge is recorded in
+j_search.md. Over every stream of codewords whose copies agree, the ledger
+with J asks at most 760 engine cycles per codeword, and without J the stream
+F0 S1:5 asks 776 against the period of 767.85. The accounting misses on it
+from codeword 226 with J removed. On the RTL its trace job_switch_long
+passes with J planted at 0, with the least retry margin at 40.7 µs against
+57.8 µs unplanted, so the plant was not caught.
+
+## 7. Grant bound
+
+From commit 52310a9 fhledger checks every grant of its streams against the
+bound of specification 8.6, with the held-back work H and the event lag
+taken from the run, and exits non-zero when a grant starts or finishes after
+it. Commit d2ad06d holds each grant for its own flight instead of the
+1,955 cycles of an eight-iteration rate-3/4 job. The results of the default
+run (3,000 codewords per stream) are listed below, before and after that
+change.
+
+| Streams | Grants per stream | Beyond the bound | Largest H | Largest lag | Bound's finish before the cutoff, 1,955 | Same, own flight |
+|---------|------------------:|-----------------:|----------:|------------:|----------------------------------------:|-----------------:|
+| rate 3/4, f = 8 | 0 | 0 | - | - | - | - |
+| alternate codes, all fail | 1,499 | 0 | 722 to 820 | 1,718 to 1,728 | 733 to 834 | 2,435 to 2,536 |
+| runs of 3, all fail | 1,498 | 0 | 722 to 870 | 1,742 to 1,929 | 594 to 876 | 2,230 to 2,512 |
+| random codes, all fail | 1,491 to 1,493 | 0 | 764 to 870 | 2,003 to 2,116 | 497 to 524 | 2,160 to 2,223 |
+| random streams, seeds 1 to 6 | 1,863 to 1,951 | 0 | 1,414 to 1,592 | 1,976 to 2,325 | -783 to -229 | 518 to 853 |
+
+The bound holds for every grant, and with each grant's own flight it
+finishes all of them before their cutoffs. In the random streams several
+events wait behind one first decode, and H reaches twice a period's work.
+H and the lag are measured, not derived, so the table shows the bound's
+terms on these streams and not a margin for every stream.
+
+With `--cycles-per-period 900 --codewords 600`, where the ledger grants more
+than a period holds, 6,832 grants started after the bound and fhledger
+exited with status 1, so the check was seen to fail. With
+`--engine-job-switch 26` at commit 52310a9 nothing went beyond it, because
+the bound had more room than the 16 cycles per event that this adds.
+
+## 8. Late abort and output order
+
+The abort of an attempt still running at its cutoff reaches the decoder at
+most 26 clk_dec cycles after the first cycle in which time_now has passed
+the cutoff (445 ns at 66.67 MHz), and an attempt whose stop decision comes
+before that edge is used like one in time (specification 8.6). The assertion
+tb_output_order, in every testbench build from commit 5e51af1, fails on a
+write to a codeword's status or payload after the framer has read its status
+slot. It reported no such write on job_switch_long with J = 18 and J = 0.
+
+The assertion was seen to fail on a planted late abort.
+`PLANT_ABORT_LATE_TICKS=400 PLANT_CYCLES_PER_PERIOD=863 PLANT_TRACE=worst_mixed
+bash tb/top/plant_ledger.sh` moves the running-slot abort 4 µs past the
+cutoff in a copy of the scheduler, with the period planted at 863 so that
+retries run late, and passes only when tb_output_order fails. It was caught
+(commit 5e51af1, worst_mixed of 100 codewords, about 4 minutes with the
+build):
+
+    FAIL every granted retry runs and is done by RT + 11,800 ticks                    54 passed     37 failed
+    output order assertion errors: 19
+    [762981290] %Error: tb_output_order.sv:36: ... output_order: status 12 written 2025203 after the framer read it
+    plant j18_n863_f8_a400_worst_mixed: caught
+
+The runs with the assertion are listed below. Times after the read are in
+ps, as the assertion prints them.
+
+| Run | Late writes seen by tb_output_order | output_buffer assertions (1 µs rule) | Result |
+|-----|-------------------------------------|--------------------------------------|--------|
+| job_switch_long, J = 18 | 0 | 0 | passes |
+| job_switch_long, J = 0 planted | 0 | 0 | passes |
+| worst_mixed, N = 863 and abort 400 ticks late | 19 status writes, 420,042 to 2,550,255 ps after the read | 4 | caught |
+
+All 19 late writes were status writes of retries that failed, so no payload
+word was written late in that run, and the payload half of the assertion
+has not been seen to fail.
+
+## 9. Not covered
+
+No closed form finishes every grant before its cutoff (specification 8.6),
+so the grant margins still rest on these streams. The accounting has not
+been compared cycle by cycle with the RTL scheduler and decoder. The lone
+stall of 14 cycles is above the stall tables of both codes (10 to 12). The
+search and the bound leave out codewords whose copies carry different
+codes.
