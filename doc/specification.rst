@@ -4818,10 +4818,14 @@ fhcompare    Compares an observation with an expectation by the rules of
 fhledger     Prints the ledger's grant table and runs the worst-case and
              random streams of section 8.6 through the engine accounting
              (``--job-switch J``, ``--cycles-per-period N``,
-             ``--codewords C``). ``--trace T`` instead accounts the
-             standalone model's decisions on a trace. It exits non-zero when
-             any attempt misses its cutoff, and ``make model-test`` runs it
-             both ways, on the CI traces for the second.
+             ``--codewords C``), checking each grant against the bound of
+             section 8.6. ``--trace T`` instead accounts the standalone
+             model's decisions on a trace, ``--pattern P`` one periodic
+             stream, and ``--search L`` the heaviest streams of section 8.5.
+             ``--engine-job-switch J`` gives the engine a job switch other
+             than the ledger's. It exits non-zero when any attempt misses its
+             cutoff or any grant goes beyond the bound, and ``make
+             model-test`` runs it on the streams and on the CI traces.
 ===========  ==============================================================
 
 The engine accounting runs codeword-level decisions on a two-job engine at
@@ -5082,6 +5086,11 @@ coherence                         correlation time in codewords (0 independent)
 deep_fade_probability,            deep fades per branch
 deep_fade_db, deep_fade_length
 noise_error_percent               standard deviation of e
+target_iterations                 first-decode iterations per codeword, cycled;
+                                  each copy's SNR is raised from snr_db in
+                                  0.1 dB steps until the model decodes it in
+                                  that many iterations or fewer (0 keeps
+                                  snr_db)
 llr_step                          q (default 0.5)
 jitter_ns                         latency variation for the testbench, 0 to 20
 clock_a/b, clock_ref              ppm at t = 0 and ppm per second
