@@ -1813,11 +1813,12 @@ Last payload word              about 29, plus 6    20 columns repacked into 27 w
 
 The decoder therefore stops an attempt at most 26 cycles after the first
 cycle in which time_now has passed the cutoff, 445 ns after the cutoff at
-66.67 MHz. An attempt whose stop decision falls before that edge ends
-normally. Its status is written, its result is kept when it succeeded and no
+66.67 MHz. An attempt whose stop decision comes in the abort_valid cycle or
+earlier ends normally. Its status is written, its result is kept when it succeeded and no
 earlier attempt did, and the frame carries it as if it had finished in time.
-The codeword has already been finalized at its cutoff (section 8.23), so its
-statistics event and capture offer do not see such a result. A cutoff miss
+The codeword is finalized a few cycles after its cutoff (section 8.23), so
+its statistics event and capture offer do not see a result that comes
+later. A cutoff miss
 is counted only when the slot's comparison still finds the attempt in its
 running slot, so an attempt whose done_valid came before that comparison is
 late without any flag, and only the testbench's checks of section 17.3 see it.
