@@ -138,10 +138,14 @@ the bound had more room than the 16 cycles per event that this adds.
 The abort of an attempt still running at its cutoff reaches the decoder at
 most 26 clk_dec cycles after the first cycle in which time_now has passed
 the cutoff (445 ns at 66.67 MHz), and an attempt whose stop decision comes
-before that edge is used like one in time (specification 8.6). The assertion
+in the abort_valid cycle or earlier is used like one in time (specification
+8.6). The assertion
 tb_output_order, in every testbench build from commit 5e51af1, fails on a
 write to a codeword's status or payload after the framer has read its status
-slot. It reported no such write on job_switch_long with J = 18 and J = 0.
+slot. It reported no such write on job_switch_long with J = 18 and J = 0,
+nor on any of the 26 CI traces (`make tb-short` on the testbench of commit
+5e51af1, 26 passed, 0 failed, every log ending in `output_order: 0 writes
+after the framer's read`).
 
 The assertion was seen to fail on a planted late abort.
 `PLANT_ABORT_LATE_TICKS=400 PLANT_CYCLES_PER_PERIOD=863 PLANT_TRACE=worst_mixed
@@ -163,11 +167,18 @@ ps, as the assertion prints them.
 |-----|-------------------------------------|--------------------------------------|--------|
 | job_switch_long, J = 18 | 0 | 0 | passes |
 | job_switch_long, J = 0 planted | 0 | 0 | passes |
+| worst_mixed, N = 863 (the target's default) | 0 | 4 | caught by the retry check, 39 of 91 late, least retry margin -0.5 µs |
 | worst_mixed, N = 863 and abort 400 ticks late | 19 status writes, 420,042 to 2,550,255 ps after the read | 4 | caught |
+| worst_mixed at 22 dB, 100 and 400 codewords, N = 863 and abort 400 ticks late | 0 | 0 | not caught, least retry margin 12.8 µs |
 
 All 19 late writes were status writes of retries that failed, so no payload
-word was written late in that run, and the payload half of the assertion
-has not been seen to fail.
+word was written late in that run. To see the payload half fail, worst_mixed
+was also run at 22 dB (`fhtrace --settings tests/cases/worst_mixed.cfg --set
+snr_db=22`, and `--set codewords=400`), where 37 of 80 retries succeed in the
+model. Those retries never came late, so the plant wrote nothing after a read
+there, and the payload half of the assertion has not been seen to fail. The
+default plant, with the abort in place, shows that even a retry 0.5 µs late
+writes nothing after the framer's read.
 
 ## 9. Not covered
 
