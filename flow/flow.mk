@@ -13,10 +13,15 @@ FLOW_FILES := flow/synth.tcl flow/pnr.sh flow/floorplan.py flow/check_floorplan.
 # ----------------------------------------------------------------------------
 # synthesis of the whole image
 # ----------------------------------------------------------------------------
+# Both mapper settings are empty by default, which keeps abc9's own script.
+SYNTH_IF_OPTIONS   ?=
+SYNTH_DELAY_TARGET ?=
+
 synth:
 	TOP=$(TOP) FILELIST=$(FILELIST) OUTDIR=$(SYNTH_DIR) \
 	  flow/stage.sh $(SYNTH_DIR) "$(FILELIST) $(RTL) flow/synth.tcl flow/cell_boxes.tcl" \
-	  sh -c 'yosys -q -l $(SYNTH_DIR)/yosys.log -c flow/synth.tcl && \
+	  sh -c 'SYNTH_IF_OPTIONS="$(SYNTH_IF_OPTIONS)" SYNTH_DELAY_TARGET=$(SYNTH_DELAY_TARGET) \
+	         yosys -q -l $(SYNTH_DIR)/yosys.log -c flow/synth.tcl && \
 	         { git describe --always --dirty 2>/dev/null || echo unknown; } > $(SYNTH_DIR)/commit.txt'
 	@test -s $(NETLIST) || { echo "synth: no netlist"; exit 1; }
 	python3 flow/check_reset_copies.py $(NETLIST)
