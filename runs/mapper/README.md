@@ -93,8 +93,11 @@ the statistics unit, counted by the top-level name of each LUT4.
 The next three tables count the flip-flops of each clock by the LUT levels
 at their data, enable and reset inputs (`flow/logic_depth.py --profile`).
 A CCU2C counts as one level from its LUT inputs and none along its carry,
-and a LUT RAM read counts as one level. The default netlist gives the
-following distribution.
+and a LUT RAM read counts as one level. The profile stops with an error on
+a combinational loop or on a netlist without flip-flops, and was seen to do
+so on tests/cases/depth/loop.json and no_flip_flops.json, while
+two_levels.json gives its one flip-flop at 2 levels. The default netlist
+gives the following distribution.
 
 | Clock | Flip-flops | Mean | 0 | 1 | 2 | 3 | 4 | 5 | 6 | 7 | 8 | 9 | 10 | 11 |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
