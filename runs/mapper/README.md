@@ -223,10 +223,16 @@ is accepted. Otherwise the grade-7 receive clocks keep depending on the
 netlist as before. Either way clk_sys at grade 7 is set by placement and
 not by the mapper, and the flush FIFO path needs its own fix.
 
-## 6. Not run
+## 6. Netlist smoke test and what was not run
 
-The -t netlist was not run through the netlist smoke test, the CI set, the
-routed crossing and budget checks or `make full-report`. ABC's own
-equivalence check passed on every mapping ("Networks are equivalent").
-Grade 8 was placed on seed 1 only. The third setting was not placed. The per-unit utilization and the
-out-of-context runs still use abc9's own script.
+`make gate-smoke-all SYNTH_IF_OPTIONS=-t` ran at 4810016 on the -t netlist
+(sha256 2ac60dc6, the one placed above) and passed 308 of 308 checks on the
+clean, resets, fading and code_switch traces in 22 min, the same count as
+the default netlist's run at 91aaab3. ABC's own equivalence check also
+passed on every mapping ("Networks are equivalent").
+
+The -t netlist was not run through the CI set, the routed crossing and
+budget checks or `make full-report`. Grade 8 was placed on seed 1 only, and
+the third setting was not placed. The per-unit utilization and the
+out-of-context runs still use abc9's own script, so their figures would not
+match an image mapped with -t.
