@@ -231,8 +231,15 @@ clean, resets, fading and code_switch traces in 22 min, the same count as
 the default netlist's run at 91aaab3. ABC's own equivalence check also
 passed on every mapping ("Networks are equivalent").
 
-The -t netlist was not run through the CI set, the routed crossing and
-budget checks or `make full-report`. Grade 8 was placed on seed 1 only, and
+The routed delays of grade-7 seeds 1 and 2 were written by nextpnr-ecp5 as
+in `make full-sdf`, and flow/crossings.py and flow/budgets.py were run on
+them. Each seed has 65 synchronized crossings and 12 memory paths with no
+problem, as in run 17, and the interface budgets pass with a worst margin of
+0.538 ns (crossings_grade7.md, crossings_grade7_seed2.md and budgets.md,
+written by those scripts).
+
+The -t netlist was not run through the CI set or `make full-report`, and the
+crossing and budget checks were not run on the other three placements. Grade 8 was placed on seed 1 only, and
 the third setting was not placed. The per-unit utilization and the
 out-of-context runs still use abc9's own script, so their figures would not
 match an image mapped with -t.
