@@ -200,8 +200,8 @@ FIFO read into the statistics unit's read-modify-write registers (rmw_address
 or rmw_addend), with 4.85 to 5.05 ns from the block RAM and 3.9 to 4.5 ns of
 routing across the die. Run 17's clk_sys paths were the statistics engine,
 the drain launch and the board controller's pad registers, all routed over
-7 ns. The mapping shortened those, and clk_sys stays within 5 % of its
-target either way. Seed 3 misses clk_sys by 0.3 %, where run 17 missed it on
+7 ns. With -t none of them sets the clock, and clk_sys stays within 5 % of
+its target on both netlists. Seed 3 misses clk_sys by 0.3 %, where run 17 missed it on
 seed 2, so the grade-7 release bar (the committed seed and one other) is met
 on both netlists. The floorplan check fails on grade-7 seed 4. One LUT4 of
 branch B's descriptor FIFO read side, which also feeds the scheduler, is
