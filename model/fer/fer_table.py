@@ -150,7 +150,8 @@ def stream_lines(paired, streams, commit, mixed_run):
             elif matched.get(code) is None:
                 summary.append(f"{name}: 1 % FER at {snr:.2f} dB, matched curve not reached")
             else:
-                summary.append(f"{name}: 1 % FER at {snr:.2f} dB, loss {snr - matched[code]:.2f} dB "
+                loss = round(snr - matched[code], 2) + 0.0
+                summary.append(f"{name}: 1 % FER at {snr:.2f} dB, loss {loss:.2f} dB "
                                "against the matched retry policy on the same seeds")
     return lines, summary
 
