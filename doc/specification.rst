@@ -5309,7 +5309,7 @@ noisy codewords.
 
 The frame error rates below come from the standalone model on Rayleigh traces
 (coherence 2 codewords, noise-estimate error 5 %) of each code, and were
-produced by the FER sweep at commit 91aaab3 recorded in runs/fer/ (``make
+produced by the FER sweep at commit 0397b43 recorded in runs/fer/ (``make
 fer``). Both codes use the same chunk seeds, so at each SNR the two codes see
 the same fading and noise. A frame is in error when its information bits
 differ from the transmitted ones. The columns give the first decode on branch
@@ -5352,6 +5352,35 @@ curve, which fer_table.py checks and fails on otherwise. At 1 % FER the
 better-ranked branch needs 32.2 dB at rate 5/6 and 30.5 dB at rate 3/4, the
 summed LLRs 30.9 and 29.2 dB, and the frame sent after retries 31.0 and
 29.6 dB.
+
+The same sweep runs three further streams on the first 50 chunk seeds of
+each point (100,000 codewords): one with A's identifier naming the other
+code on every codeword, one with B's, each for both codes, and one whose
+code changes every 3 codewords with both identifiers right. They are decoded
+under the code decision of section 8.3 and the cycle ledger, and each is
+compared with the matched retry policy of the same seeds, which sees the
+same fading, noise and information bits. The retry-policy FER of each
+stream is listed below at four points, with the crossing of 1 % FER and its
+loss against the matched curve.
+
+=========================  =========  =========  =========  =========  ========  ========
+Stream                     22 dB      26 dB      30 dB      34 dB      1 % FER   Loss
+=========================  =========  =========  =========  =========  ========  ========
+5/6, matched, same seeds   3.94e-01   8.89e-02   1.55e-02   2.58e-03   30.97 dB  --
+5/6, A's identifier wrong  3.95e-01   8.92e-02   1.56e-02   2.61e-03   30.99 dB  0.02 dB
+5/6, B's identifier wrong  3.94e-01   8.89e-02   1.55e-02   2.58e-03   30.97 dB  0.00 dB
+3/4, matched, same seeds   2.37e-01   4.66e-02   8.13e-03   1.12e-03   29.52 dB  --
+3/4, A's identifier wrong  2.39e-01   4.71e-02   8.31e-03   1.15e-03   29.57 dB  0.05 dB
+3/4, B's identifier wrong  2.37e-01   4.66e-02   8.12e-03   1.12e-03   29.52 dB  0.00 dB
+Mixed codes                3.15e-01   6.72e-02   1.16e-02   1.88e-03   30.35 dB  --
+=========================  =========  =========  =========  =========  ========  ========
+
+A wrong identifier on either branch therefore costs at most 0.05 dB at 1 %
+FER. A's costs more than B's because every chunk starts from power-up, when
+the last decided code is unset and a codeword without evidence takes A's
+identifier until the first codeword with evidence sets it. The mixed stream
+lies between the two matched curves and within 10 % of their mean at every
+point up to 36 dB.
 
 16.7 Statistics and capture expectation
 ---------------------------------------
