@@ -16,6 +16,10 @@ The files were written by `make evidence` at commit 9d4d508, which took
     gen_evidence.py
     gen_evidence.py --print --report > runs/evidence/report.txt
 
+fhevidence was run again at 4273dcd, after the code decision of the model
+had been merged, and wrote both CSV files byte for byte as committed
+(250 s).
+
 ## Settings
 
 The traces are those of the FER sweep (tests/cases/fer_long.cfg, Rayleigh
