@@ -87,47 +87,55 @@ module statistics
   logic [1:0]  loss_set;
   logic [1:0]  window_write;
 
-  // Writes pass one register before any decode, because the bus arrives from
-  // the QSPI target across the die. A read comes at least 16 cycles after a
-  // write (section 11.6), so it always sees the write.
+  // Writes and reads pass one register before any decode, because the bus
+  // arrives from the QSPI target across the die. A read comes at least 16
+  // cycles after a write (section 11.6), so it always sees the write.
   logic        bus_write;
   logic [5:0]  bus_word;
   logic [31:0] bus_data;
   logic [7:0]  write_offset;
+  logic        bus_read;
+  logic [5:0]  read_word;
 
   logic [4:0] saturated_set_before;
   logic [4:0] overflow_set_before;
   logic [1:0] loss_set_before;
 
-  // The write strobe is decoded for this block and the address and data load
-  // only on its writes, so Yosys cannot merge these registers with the
+  // The strobes are decoded for this block and the address and data load
+  // only on its own accesses, so Yosys cannot merge these registers with the
   // HyperRAM block's copy of the same bus, which sits elsewhere on the die.
-  logic bus_hit;
-  assign bus_hit = reg_write && reg_address[15:8] == STATS_BLOCK_BASE[15:8] && reg_address[7:0] < 8'h90;
+  logic       bus_hit;
+  logic [1:0] window_hit;
+
+  assign block_hit = reg_address[15:8] == STATS_BLOCK_BASE[15:8] && reg_address[7:0] < 8'h90;
+  assign bus_hit   = reg_write && block_hit;
+
+  always_comb
+    for (int branch = 0; branch < 2; branch++)
+      window_hit[branch] = bus_hit
+                        && ({reg_address[7:2], 2'b00} == 8'(16 * branch)
+                            || {reg_address[7:2], 2'b00} == 8'(16 * branch + 4)
+                            || {reg_address[7:2], 2'b00} == CONTROL_OFFSET);
 
   always_ff @(posedge clk_sys) begin
-    bus_write <= bus_hit && !sys_reset;
+    bus_write    <= bus_hit && !sys_reset;
+    window_write <= window_hit & {2{!sys_reset}};
     if (bus_hit) begin
-      bus_word    <= reg_address[7:2];
-      bus_data    <= reg_write_data;
+      bus_word <= reg_address[7:2];
+      bus_data <= reg_write_data;
     end
+    bus_read <= reg_read && block_hit;
+    if (reg_read)
+      read_word <= reg_address[7:2];
     saturated_set_before <= saturated_set;
     overflow_set_before  <= overflow_set;
     loss_set_before      <= loss_set;
   end
 
-  assign block_hit       = reg_address[15:8] == STATS_BLOCK_BASE[15:8] && reg_address[7:0] < 8'h90;
-  assign register_offset = {reg_address[7:2], 2'b00};
+  assign register_offset = {read_word, 2'b00};
   assign write_offset    = {bus_word, 2'b00};
   assign write_hit       = bus_write;
   assign drain_write     = write_hit && write_offset == CONTROL_OFFSET && bus_data[1];
-
-  always_comb
-    for (int branch = 0; branch < 2; branch++)
-      window_write[branch] = write_hit
-                          && (write_offset == 8'(16 * branch)
-                              || write_offset == 8'(16 * branch + 4)
-                              || write_offset == CONTROL_OFFSET);
 
   always_ff @(posedge clk_sys) begin
     if (sys_reset) begin
@@ -171,7 +179,7 @@ module statistics
 
   always_ff @(posedge clk_sys) begin
     reg_read_data <= '0;
-    if (reg_read && block_hit) begin
+    if (bus_read) begin
       for (int histogram = 0; histogram < HISTOGRAMS; histogram++) begin
         if (register_offset == 8'(16 * histogram))
           reg_read_data <= {16'd0, offset[histogram]};
@@ -411,7 +419,11 @@ module statistics
   // time from request to done.
   // The source is chosen in ENGINE_IDLE and taken in ENGINE_SELECT, a cycle
   // later, so the round robin and the pops do not share one cycle. Only the
-  // engine pops these heads, so the chosen head is still there.
+  // engine pops these heads, so the chosen head is still there. Each pop
+  // comes straight from a register of its own, loaded with the choice, so
+  // that the state decode does not reach the FIFOs and the codeword queue,
+  // which lie apart on the die. A pop in a reset cycle is ignored by the
+  // source, whose read side is in the same reset.
   typedef enum logic [1:0] {ENGINE_IDLE, ENGINE_SELECT, ENGINE_REQUEST, ENGINE_WAIT} engine_state_t;
 
   engine_state_t engine_state;
@@ -421,6 +433,7 @@ module statistics
   logic [1:0]    chosen_source;
   logic          engine_choose;
   logic          engine_start;
+  logic [2:0]    source_pop;
   logic [2:0]    engine_histogram;
   logic [2:0]    entry_histogram;
   logic [5:0]    entry_bin;
@@ -441,9 +454,8 @@ module statistics
   assign engine_choose = engine_state == ENGINE_IDLE && !sys_reset && hram_ready
                       && source_ready != '0;
   assign engine_start  = engine_state == ENGINE_SELECT && !sys_reset;
-  assign llr_pop[0]    = engine_start && engine_source == 2'd0;
-  assign llr_pop[1]    = engine_start && engine_source == 2'd1;
-  assign queue_pop     = engine_start && engine_source == 2'd2;
+  assign llr_pop       = source_pop[1:0];
+  assign queue_pop     = source_pop[2];
 
   always_comb begin
     entry_histogram = {2'd0, engine_source[0]};
@@ -479,6 +491,8 @@ module statistics
 
     if (engine_choose)
       engine_source <= chosen_source;
+    for (int source = 0; source < 3; source++)
+      source_pop[source] <= engine_choose && chosen_source == 2'(source);
     if (engine_start) begin
       engine_histogram <= entry_histogram;
       rmw_address      <= {TOTALS_PAGE, entry_histogram, entry_bin};
@@ -504,11 +518,13 @@ module statistics
   // handed to the engine moves by one per RMW and the engine is idle for at
   // least a cycle between RMWs, so the comparison below cannot step over the
   // target. A branch whose clock monitor reports it dead is not waited for.
-  typedef enum logic [2:0] {
-    BRANCH_IDLE, BRANCH_REQUEST, BRANCH_WAIT, BRANCH_SETTLE, BRANCH_FLUSH
-  } branch_drain_t;
-
-  branch_drain_t      branch_drain [2];
+  //
+  // Each branch drain passes REQUEST, WAIT, SETTLE and FLUSH, one flag each,
+  // and is idle with none set.
+  logic [1:0]         drain_requesting;
+  logic [1:0]         drain_waiting;
+  logic [1:0]         drain_settling;
+  logic [1:0]         drain_flushing;
   logic [2:0]         settle_count [2];
   logic [FIFO_LOG2:0] drain_target [2];
   logic               drain_again;
@@ -518,37 +534,41 @@ module statistics
   logic [1:0]         branch_idle;
   logic               codeword_idle;
 
-  assign alive         = {rx_b_alive, rx_a_alive};
-  // The launch reaches the drain state machines through a register: the
-  // DRAIN write or the repeat request sets DRAIN_BUSY at once, as before,
-  // and the branch and codeword drains start one cycle later, through no
-  // logic. In run 6 the bus decode, the launch and the state machines' next
-  // states made one path of 13 to 17 LUT levels, the longest of clk_sys.
-  // DRAIN_BUSY cannot clear in the cycle between, when every drain is still
-  // idle.
-  logic launch_now;
-  logic drain_launch_held = 1'b0;
+  assign alive = {rx_b_alive, rx_a_alive};
+
+  // The launch reaches the drains through registers: the DRAIN write or the
+  // repeat request sets DRAIN_BUSY at once, and the drains start one cycle
+  // later. DRAIN_BUSY cannot clear in the cycle between, when every drain is
+  // still idle.
+  logic       launch_now;
+  logic       drain_launch_held = 1'b0;
+  logic [1:0] branch_start      = '0;
 
   assign launch_now = !sys_reset && (drain_write || drain_again) && !drain_busy;
 
-  always_ff @(posedge clk_sys)
+  // Each branch takes the launch from a register of its own, loaded only
+  // while its clock is seen alive, and its state register is cleared by
+  // sys_reset alone. With one shared launch, synthesis folded both branches'
+  // next states into the clear input of each state register through cells on
+  // both sides of the die.
+  always_ff @(posedge clk_sys) begin
     drain_launch_held <= launch_now;
-
-  assign drain_launch  = drain_launch_held && !sys_reset;
-  assign codeword_drain_start = drain_launch;
-  assign codeword_idle = !codeword_draining;
-
-  always_comb
     for (int branch = 0; branch < 2; branch++)
-      branch_idle[branch] = branch_drain[branch] == BRANCH_IDLE;
+      branch_start[branch] <= launch_now && alive[branch];
+  end
 
+  assign drain_launch         = drain_launch_held && !sys_reset;
+  assign codeword_drain_start = drain_launch;
+  assign codeword_idle        = !codeword_draining;
+
+  assign branch_idle = ~(drain_requesting | drain_waiting | drain_settling | drain_flushing);
+
+  // Launch and codeword drain
   always_ff @(posedge clk_sys) begin
     if (sys_reset) begin
       drain_busy        <= 1'b0;
       drain_again       <= 1'b0;
       codeword_draining <= 1'b0;
-      for (int branch = 0; branch < 2; branch++)
-        branch_drain[branch] <= BRANCH_IDLE;
     end else begin
       if (launch_now) begin
         drain_busy  <= 1'b1;
@@ -560,46 +580,52 @@ module statistics
           drain_busy <= 1'b0;
       end
 
-      if (drain_launch) begin
+      if (drain_launch)
         codeword_draining <= 1'b1;
-        for (int branch = 0; branch < 2; branch++)
-          branch_drain[branch] <= BRANCH_REQUEST;
-      end
-
-      if (codeword_draining && !codeword_sweeping && !drain_launch && !queue_valid
-          && !(engine_state != ENGINE_IDLE && engine_source == 2'd2))
+      else if (codeword_draining && !codeword_sweeping && !queue_valid
+               && !(engine_state != ENGINE_IDLE && engine_source == 2'd2))
         codeword_draining <= 1'b0;
+    end
+  end
 
-      for (int branch = 0; branch < 2; branch++)
-        if (!drain_launch)
-          case (branch_drain[branch])
-            BRANCH_REQUEST:
-              if (!alive[branch])
-                branch_drain[branch] <= BRANCH_IDLE;
-              else if (drain_request[branch] == drain_acknowledge_seen[branch]) begin
-                drain_request[branch] <= ~drain_request[branch];
-                branch_drain[branch]  <= BRANCH_WAIT;
-              end
-            BRANCH_WAIT:
-              if (!alive[branch])
-                branch_drain[branch] <= BRANCH_IDLE;
-              else if (drain_request[branch] == drain_acknowledge_seen[branch]) begin
-                settle_count[branch] <= 3'd4;
-                branch_drain[branch] <= BRANCH_SETTLE;
-              end
-            BRANCH_SETTLE:
-              if (settle_count[branch] != 3'd0)
-                settle_count[branch] <= settle_count[branch] - 1'b1;
-              else begin
-                drain_target[branch] <= llr_written[branch];
-                branch_drain[branch] <= BRANCH_FLUSH;
-              end
-            BRANCH_FLUSH:
-              if (llr_taken[branch] == drain_target[branch]
-                  && !(engine_state != ENGINE_IDLE && engine_source == 2'(branch)))
-                branch_drain[branch] <= BRANCH_IDLE;
-            default: ;
-          endcase
+  // Branch drains
+  // The flags are written as equations with sys_reset as their only clear.
+  // As a case statement, synthesis turned every return to idle into logic on
+  // the state register's clear input, up to six LUTs deep.
+  logic [1:0] acknowledged;
+  logic [1:0] settle_done;
+  logic [1:0] flushed;
+
+  always_comb
+    for (int branch = 0; branch < 2; branch++) begin
+      acknowledged[branch] = alive[branch] && drain_request[branch] == drain_acknowledge_seen[branch];
+      settle_done[branch]  = settle_count[branch] == 3'd0;
+      flushed[branch]      = llr_taken[branch] == drain_target[branch]
+                          && !(engine_state != ENGINE_IDLE && engine_source == 2'(branch));
+    end
+
+  always_ff @(posedge clk_sys) begin
+    if (sys_reset) begin
+      drain_requesting <= '0;
+      drain_waiting    <= '0;
+      drain_settling   <= '0;
+      drain_flushing   <= '0;
+    end else begin
+      drain_requesting <= branch_start | (drain_requesting & alive & ~acknowledged);
+      drain_waiting    <= (drain_requesting & acknowledged) | (drain_waiting & alive & ~acknowledged);
+      drain_settling   <= (drain_waiting & acknowledged) | (drain_settling & ~settle_done);
+      drain_flushing   <= (drain_settling & settle_done) | (drain_flushing & ~flushed);
+    end
+
+    for (int branch = 0; branch < 2; branch++) begin
+      if (drain_requesting[branch] && acknowledged[branch])
+        drain_request[branch] <= ~drain_request[branch];
+      if (drain_waiting[branch] && acknowledged[branch])
+        settle_count[branch] <= 3'd4;
+      else if (drain_settling[branch] && !settle_done[branch])
+        settle_count[branch] <= settle_count[branch] - 1'b1;
+      if (drain_settling[branch] && settle_done[branch])
+        drain_target[branch] <= llr_written[branch];
     end
   end
 

@@ -24,6 +24,7 @@ module stats_bin_ram #(
   output logic                  take_in_flight,
   output logic [BINS-1:0]       requests,
   output logic                  requests_any,
+  output logic                  take_ready,
 
   output logic                  flush_valid,
   output logic [INDEX_BITS-1:0] flush_bin,
@@ -86,9 +87,20 @@ module stats_bin_ram #(
     update_stage.bin       <= second_stage.bin;
   end
 
-  assign take_in_flight = (read_stage.valid && read_stage.operation != INCREMENT)
-                       || (second_stage.valid && second_stage.operation != INCREMENT)
-                       || (update_stage.valid && update_stage.operation != INCREMENT);
+  // A take is in flight while it is in stage R, R2 or U. The flag is
+  // registered from the operation and stages R and R2 a cycle ahead, because
+  // the take selection that reads it spans the copies.
+  logic take_next;
+
+  assign take_next = !reset
+                  && ((operation_valid && operation != INCREMENT)
+                      || (read_stage.valid && read_stage.operation != INCREMENT)
+                      || (second_stage.valid && second_stage.operation != INCREMENT));
+
+  initial take_in_flight = 1'b0;
+
+  always_ff @(posedge clk)
+    take_in_flight <= take_next;
 
   // ===========================================================================
   // Bin RAM
@@ -206,13 +218,17 @@ module stats_bin_ram #(
       requests_next[update_stage.bin] = 1'b1;
   end
 
+  // take_ready is requests_any without a take in flight, so a copy offers
+  // itself to the take selection from one register.
   always_ff @(posedge clk)
     if (reset) begin
       requests     <= '0;
       requests_any <= 1'b0;
+      take_ready   <= 1'b0;
     end else begin
       requests     <= requests_next;
       requests_any <= |requests_kept || request_late;
+      take_ready   <= (|requests_kept || request_late) && !take_next;
     end
 
   initial begin

@@ -191,6 +191,7 @@ module stats_codeword
     .take_in_flight      (take_busy),
     .requests            (requests),
     .requests_any        (),
+    .take_ready          (),
     .flush_valid         (flush_valid),
     .flush_bin           (flush_bin),
     .flush_amount        (flush_amount),

@@ -4,10 +4,11 @@
 // ============================================================================
 
 // Neither pointer has a reset, for the reason given in async_fifo. The read
-// side prefetches the oldest entry into a head register, so the read pointer
-// counts entries out of the RAM and the head register adds one entry to the
-// depth. Each side registers the far pointer after its Gray decode, which
-// adds a cycle to the crossing and keeps the decode off the control paths.
+// side prefetches the oldest entry through the block RAM's output into a
+// head register in the fabric, so the read pointer counts entries out of the
+// RAM and the two registers add two entries to the depth. Each side
+// registers the far pointer after its Gray decode, which adds a cycle to the
+// crossing and keeps the decode off the control paths.
 module stats_dual_clock_fifo #(
   parameter int WIDTH      = 24,
   parameter int DEPTH_LOG2 = 9
@@ -91,22 +92,36 @@ module stats_dual_clock_fifo #(
   always_ff @(posedge read_clk)
     write_pointer_at_read <= gray_to_binary(write_gray_at_read);
 
-  // The head is refilled in the cycle after a read, never in the same cycle.
+  // The block RAM output takes 4.9 to 5.1 ns from the clock at grade 7, so it
+  // feeds only the head register, never the consumer's logic. The RAM stage
+  // is refilled in the cycle after it empties and the head in the cycle
+  // after a read, never in the same cycle.
+  logic                ram_valid  = 1'b0;
   logic                head_valid = 1'b0;
+  logic [WIDTH-1:0]    ram_data;
   logic                fetch;
+  logic                refill;
   logic [DEPTH_LOG2:0] read_next;
 
   assign read_valid = head_valid && !read_reset;
-  assign fetch      = !read_reset && !head_valid && write_pointer_at_read != read_pointer;
+  assign fetch      = !read_reset && !ram_valid && write_pointer_at_read != read_pointer;
+  assign refill     = !read_reset && ram_valid && !head_valid;
   assign read_next  = read_pointer + 1'b1;
 
   always_ff @(posedge read_clk) begin
     if (fetch) begin
-      read_data    <= storage[read_pointer[DEPTH_LOG2-1:0]];
+      ram_data     <= storage[read_pointer[DEPTH_LOG2-1:0]];
       read_pointer <= read_next;
       read_gray    <= read_next ^ (read_next >> 1);
     end
     if (fetch)
+      ram_valid <= 1'b1;
+    else if (refill)
+      ram_valid <= 1'b0;
+
+    if (refill)
+      read_data <= ram_data;
+    if (refill)
       head_valid <= 1'b1;
     else if (read_valid && read_enable)
       head_valid <= 1'b0;
@@ -115,10 +130,10 @@ module stats_dual_clock_fifo #(
   // entries written as seen here, and entries handed out of the head
   assign read_written = write_pointer_at_read;
   // The count of entries handed out is kept in a register of its own, which
-  // moves on every read; it equals read_pointer less the head, which is what
-  // it replaces, because a fetch moves the pointer and fills the head in the
-  // same cycle. The subtraction had put a carry chain between the head and
-  // the drain's comparison with it (run 6, clk_sys).
+  // moves on every read. It equals read_pointer less the entries in the RAM
+  // stage and the head, which is what it replaces. The subtraction had put a
+  // carry chain between the head and the drain's comparison with it (run 6,
+  // clk_sys).
   logic [DEPTH_LOG2:0] taken = '0;
 
   always_ff @(posedge read_clk)
@@ -129,9 +144,9 @@ module stats_dual_clock_fifo #(
 
 `ifndef SYNTHESIS
   always @(posedge read_clk)
-    assert (taken == read_pointer - {{DEPTH_LOG2{1'b0}}, head_valid})
-      else $error("stats_dual_clock_fifo: taken count %0d differs from read pointer %0d less head %0d",
-                  taken, read_pointer, head_valid);
+    assert (taken == read_pointer - {{DEPTH_LOG2{1'b0}}, head_valid} - {{DEPTH_LOG2{1'b0}}, ram_valid})
+      else $error("stats_dual_clock_fifo: taken count %0d differs from read pointer %0d less %0d held",
+                  taken, read_pointer, head_valid + ram_valid);
 `endif
 
 endmodule

@@ -122,6 +122,7 @@ module stats_llr_histogram #(
   logic        copy_overflow [COPIES];
 
   logic [3:0]  has_request;
+  logic [3:0]  eligible;
   logic        issue;
   logic [1:0]  issue_copy;
   logic        issue_request;
@@ -138,10 +139,12 @@ module stats_llr_histogram #(
 
     // Only the copy that issues takes its bin, so each copy's own lowest
     // request serves as its take bin and no selection by the chosen copy is
-    // needed.
+    // needed. A copy with a request issues only request takes, and sweep
+    // takes issue only while no copy has one, so the copy's own request flag
+    // chooses between the two bins.
     assign copy_valid[copy] = event_cycle || (issue && issue_copy == 2'(copy));
     assign copy_bin[copy]   = event_cycle ? window_bin[copy]
-                            : issue_request ? first_bin[copy] : sweep_index[5:2];
+                            : has_request[copy] ? first_bin[copy] : sweep_index[5:2];
 
     stats_bin_ram #(.BINS(16), .BIN_WIDTH(BIN_WIDTH)) bin_ram (
       .clk                 (clk_rx),
@@ -152,6 +155,7 @@ module stats_llr_histogram #(
       .take_in_flight      (take_busy[copy]),
       .requests            (requests[copy]),
       .requests_any        (has_request[copy]),
+      .take_ready          (eligible[copy]),
       .flush_valid         (copy_flush[copy]),
       .flush_bin           (copy_flush_bin[copy]),
       .flush_amount        (copy_flush_amount[copy]),
@@ -166,7 +170,6 @@ module stats_llr_histogram #(
   // ===========================================================================
   // Requests go first, lowest bin first, the copies in turn. Sweep takes
   // follow when no copy has a request.
-  logic [3:0] eligible;
   logic [1:0] last_copy;
   logic [1:0] chosen_copy;
   logic       credit = 1'b0;
@@ -201,10 +204,8 @@ module stats_llr_histogram #(
   endfunction
 
   always_comb
-    for (int copy = 0; copy < COPIES; copy++) begin
-      eligible[copy]    = has_request[copy] && !take_busy[copy];
-      first_bin[copy]   = lowest(requests[copy]);
-    end
+    for (int copy = 0; copy < COPIES; copy++)
+      first_bin[copy] = lowest(requests[copy]);
 
   // At most three takes (stages R, R2 and U) and one registered push are in
   // flight, so the credit reserves four entries rather than counting them.

@@ -456,8 +456,8 @@ void Bench::forget_totals() {
 }
 
 void Bench::sys_cycle_sample() {
-  // read data in the cycle after the read
-  if (read_pending_ && clock_[kSys].cycles == read_cycle_ + 1) {
+  // read data two cycles after the read, behind the bus register
+  if (read_pending_ && clock_[kSys].cycles == read_cycle_ + 2) {
     read_data_ = top_->reg_read_data;
     read_done_ = true;
     read_pending_ = false;
