@@ -243,7 +243,7 @@ module qspi_target (
   logic        address_done;
   logic        word_done;
   logic        read_next;
-  logic        read_return = 1'b0;
+  logic [1:0]  read_return = '0;
   logic [31:0] read_word;
 
   assign address_done = selected && sclk_rise && phase == PHASE_HEADER &&
@@ -268,9 +268,15 @@ module qspi_target (
     if (word_done)
       reg_write_data <= {shift_in[27:0], io_sample};
 
-    read_return <= reg_read;
-    if (read_return)
+    // The device block answers one cycle after reg_read, and the statistics
+    // and HyperRAM blocks two cycles after it, behind their own bus
+    // registers. Every block drives zero when it does not answer, so the word
+    // is the OR of both cycles. Reads are at least a word time apart.
+    read_return <= {read_return[0], reg_read};
+    if (read_return[0])
       read_word <= reg_read_data;
+    else if (read_return[1])
+      read_word <= read_word | reg_read_data;
   end
 
   // --------------------------------------------------------------------------

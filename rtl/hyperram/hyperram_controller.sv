@@ -176,16 +176,19 @@ module hyperram_controller
   // Register bus input
   // ===========================================================================
   // The bus comes from the QSPI target at the far side of the die, so the
-  // strobe, address and data are registered here before any decode. A write
-  // takes effect at the end of the cycle after its strobe.
+  // strobes, address and data are registered here before any decode. A write
+  // takes effect at the end of the cycle after its strobe, and read data
+  // leaves its register two cycles after the strobe.
   logic        bus_write;
+  logic        register_read;
   logic [15:0] bus_address;
   logic [31:0] bus_data;
 
   always_ff @(posedge clk_sys) begin
-    bus_write   <= reg_write && !sys_reset;
-    bus_address <= reg_address;
-    bus_data    <= reg_write_data;
+    bus_write     <= reg_write && !sys_reset;
+    register_read <= reg_read && !sys_reset;
+    bus_address   <= reg_address;
+    bus_data      <= reg_write_data;
   end
 
   logic write_control;
@@ -418,17 +421,16 @@ module hyperram_controller
   // ===========================================================================
   // Register read
   // ===========================================================================
-  // The read data must leave a register one cycle after reg_read, so the
-  // address is decoded as it arrives. A read never comes within 16 cycles of
-  // a write (section 11.6), so every write has reached its register by then.
+  // A read never comes within 16 cycles of a write (section 11.6), so every
+  // write has reached its register by then.
   logic [31:0] current_value;
   logic [31:0] register_data;
 
   always_comb begin
-    if (reg_address[15:8] == HRAM_BUFFER_BASE[15:8])
-      current_value = buffer[reg_address[7:2]];
+    if (bus_address[15:8] == HRAM_BUFFER_BASE[15:8])
+      current_value = buffer[bus_address[7:2]];
     else
-      case (reg_address)
+      case (bus_address)
         CAPTURE_CONTROL:      current_value = {31'd0, control_enable};
         CAPTURE_WRITE_INDEX:  current_value = write_index;
         CAPTURE_READ_INDEX:   current_value = read_index;
@@ -446,7 +448,7 @@ module hyperram_controller
 
   always_ff @(posedge clk_sys) begin
     register_data <= '0;
-    if (reg_read)
+    if (register_read)
       register_data <= current_value;
   end
 

@@ -83,19 +83,28 @@ module hram_access_model #(
     end
   end
 
-  // read data, registered
+  // read data two cycles after the strobe, as behind the controller's bus
+  // register
+  logic        read_held = 1'b0;
+  logic [15:0] address_held;
+
+  always_ff @(posedge clk_sys) begin
+    read_held    <= reg_read;
+    address_held <= reg_address;
+  end
+
   always_ff @(posedge clk_sys) begin
     reg_read_data <= '0;
-    if (reg_read) begin
-      case (reg_address)
+    if (read_held) begin
+      case (address_held)
         HRAM_ADDRESS:    reg_read_data <= {9'd0, address, 2'b00};
         HRAM_WRITE_DATA: reg_read_data <= write_data;
         HRAM_READ_DATA:  reg_read_data <= read_data;
         HRAM_COMMAND:    reg_read_data <= {22'd0, overrun, busy, 5'd0, command};
         HRAM_LENGTH:     reg_read_data <= {25'd0, length};
         default:
-          if (reg_address >= HRAM_BUFFER && reg_address <= 16'h02FC)
-            reg_read_data <= buffer[reg_address[7:2]];
+          if (address_held >= HRAM_BUFFER && address_held <= 16'h02FC)
+            reg_read_data <= buffer[address_held[7:2]];
       endcase
     end
   end

@@ -116,13 +116,20 @@ module tb_host (
   // ---------------------------------------------------------------------------
   logic [31:0] hram_model_data;
 
+  // Both blocks answer two cycles after the strobe, behind their bus
+  // registers.
+  logic        pattern_read = 1'b0;
+  logic [15:0] pattern_address;
+
   always_ff @(posedge clk_sys) begin
+    pattern_read    <= reg_read;
+    pattern_address <= reg_address;
     stats_read_data <= 32'h0;
     hram_read_data  <= 32'h0;
-    if (reg_read && reg_address >= 16'h0100 && reg_address <= 16'h018C)
-      stats_read_data <= {16'h5A00, reg_address};
-    if (reg_read && reg_address >= 16'h0190 && reg_address <= 16'h01AC)
-      hram_read_data <= {16'hC300, reg_address};
+    if (pattern_read && pattern_address >= 16'h0100 && pattern_address <= 16'h018C)
+      stats_read_data <= {16'h5A00, pattern_address};
+    if (pattern_read && pattern_address >= 16'h0190 && pattern_address <= 16'h01AC)
+      hram_read_data <= {16'hC300, pattern_address};
   end
 
   // a command lasts 2 us, as behind a capture burst

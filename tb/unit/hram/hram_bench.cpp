@@ -475,6 +475,8 @@ uint32_t Bench::reg_read(uint16_t address) {
   cycle();
   dut->reg_read = 0;
   dut->eval();
+  // The controller registers the bus first, so the data follow a cycle later.
+  cycle();
   return dut->reg_read_data;
 }
 
