@@ -256,15 +256,31 @@ module hyperram_controller
   // legal exactly when both its distance from the read index and the write
   // index's distance from it are below 4,096. Both differences run in
   // parallel, and neither feeds a magnitude comparison.
+  //
+  // The check is registered and the index is applied a cycle later, because
+  // the 32-bit differences and their zero test took most of a grade-7 cycle
+  // before the read index multiplexer. A write index that advances in the
+  // cycle between only widens the room that the check found.
   logic [19:0] release_advance;
   logic [19:0] release_remaining;
+  logic        release_pending = 1'b0;
   logic        release_legal;
+  logic [31:0] release_index;
   logic        release_taken;
+  logic        release_refused;
 
   assign release_advance   = 20'((bus_data - read_index) >> 12);
   assign release_remaining = 20'((write_index - bus_data) >> 12);
-  assign release_legal     = release_advance == '0 && release_remaining == '0;
-  assign release_taken     = write_read_index && release_legal;
+
+  always_ff @(posedge clk_sys) begin
+    release_pending <= write_read_index && !sys_reset;
+    release_legal   <= release_advance == '0 && release_remaining == '0;
+    if (write_read_index)
+      release_index <= bus_data;
+  end
+
+  assign release_taken   = release_pending && release_legal;
+  assign release_refused = release_pending && !release_legal;
 
   // Drops are counted one cycle after they occur, and the counters stop at
   // 2^32 - 1, found from the carry out of the sum.
@@ -288,8 +304,8 @@ module hyperram_controller
 
   assign write_index_step = write_index + 32'd1;
   assign outstanding_step = outstanding + 12'd1;
-  assign freed            = write_index[11:0] - bus_data[11:0];
-  assign freed_step       = write_index_step[11:0] - bus_data[11:0];
+  assign freed            = write_index[11:0] - release_index[11:0];
+  assign freed_step       = write_index_step[11:0] - release_index[11:0];
 
   logic command_valid;
   logic command_taken;
@@ -303,7 +319,7 @@ module hyperram_controller
     // Every sum is formed from registers alone, and the late record_written
     // and release_taken only select among them.
     write_index_next = record_written ? write_index_step : write_index;
-    read_index_next  = release_taken ? bus_data : read_index;
+    read_index_next  = release_taken ? release_index : read_index;
     if (release_taken)
       outstanding_next = record_written ? freed_step : freed;
     else
@@ -320,7 +336,7 @@ module hyperram_controller
       dropped_full_next = full_sum[32] ? 32'hFFFF_FFFF : full_sum[31:0];
 
     // W1C bits: a set in the cycle of the clear wins
-    if (write_read_index && !release_legal)
+    if (release_refused)
       index_error_next = 1'b1;
     else if (write_status && bus_data[0])
       index_error_next = 1'b0;
