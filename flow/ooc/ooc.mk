@@ -4,10 +4,11 @@
 # ============================================================================
 
 OOC_DIR    := build/ooc
-OOC_UNITS  := decoder rx sched capture host hram stats
+OOC_UNITS  ?= decoder rx sched capture host hram stats
 OOC_GRADES := 8 7
 OOC_SEEDS  ?= 1
 OOC_JOBS   ?= 3
+OOC_RECORD ?= runs/ooc/README.md
 
 # ----------------------------------------------------------------------------
 # Clocks in MHz, the image's targets and the aims a third above them
@@ -66,6 +67,6 @@ ooc-runs: $(foreach unit,$(OOC_UNITS),ooc-$(unit))
 
 ooc:
 	status=0; $(MAKE) -f flow/ooc/ooc.mk -k -j$(OOC_JOBS) ooc-runs || status=1; \
-	python3 flow/ooc/ooc_summary.py --build $(OOC_DIR) --seeds "$(OOC_SEEDS)" \
-	  --out runs/ooc/README.md --copy || status=1; \
+	python3 flow/ooc/ooc_summary.py --build $(OOC_DIR) --seeds "$(OOC_SEEDS)" --units "$(OOC_UNITS)" \
+	  --out $(OOC_RECORD) --copy || status=1; \
 	exit $$status

@@ -81,6 +81,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True, help="folder of the ooc stages")
     parser.add_argument("--seeds", default="1")
+    parser.add_argument("--units", default=" ".join(UNITS), help="units to collect, all by default")
     parser.add_argument("--out", required=True, help="record to write the table into")
     parser.add_argument("--copy", action="store_true", help="copy the reports beside the record")
     args = parser.parse_args()
@@ -88,7 +89,8 @@ def main():
     build = pathlib.Path(args.build)
     out = pathlib.Path(args.out)
     seeds = args.seeds.split()
-    errors = []
+    units = args.units.split()
+    errors = [f"unknown unit {unit}" for unit in units if unit not in UNITS]
     rows = []
     copies = []
 
@@ -96,6 +98,8 @@ def main():
     # Collect every run
     # ------------------------------------------------------------------------
     for unit, netlists in UNITS.items():
+        if unit not in units:
+            continue
         for netlist, pads in netlists:
             for grade in GRADES:
                 runs = {}
