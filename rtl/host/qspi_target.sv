@@ -288,36 +288,49 @@ module qspi_target (
   //
   // The I/O cell registers take their next value from the fabric copies
   // below, because their outputs reach only the pads.
+  //
+  // Everything but the falling edge itself is prepared a cycle ahead, so the
+  // next values reach the I/O cells through two LUT levels from registers
+  // wherever the target is placed. The frame state changes only on a rising
+  // edge or on CS_N, at least four cycles before the next falling edge. A
+  // change of CS_N is seen here one cycle later than by the framing, which
+  // the CS_N preset covers.
   logic        drive_io;
   logic [3:0]  io_out;
   logic [31:0] shift_out;
   logic [2:0]  launch_count;
   logic [2:0]  launch_next;
   logic [31:0] shift_next;
+  logic        idle;
+  logic        turn_ready;
+  logic        launch_ready;
+  logic        word_start;
+  logic [3:0]  nibble_ready;
+
+  always_ff @(posedge clk_sys) begin
+    idle         <= select_n_sample || !armed;
+    turn_ready   <= phase == PHASE_READ && rise_count == 4'(TURNAROUND);
+    launch_ready <= phase == PHASE_READ && rise_count >= 4'(FIRST_LAUNCH);
+    word_start   <= launch_count == 3'd0;
+    nibble_ready <= launch_count == 3'd0 ? read_word[31:28] : shift_out[31:28];
+  end
 
   always_comb begin
     release_next = !drive_io;
     io_next      = io_out;
     launch_next  = launch_count;
     shift_next   = shift_out;
-    if (reset || select_n_sample || !armed) begin
+    if (reset || idle) begin
       release_next = 1'b1;
       io_next      = 4'h0;
       launch_next  = '0;
-    end else if (phase == PHASE_READ && sclk_fall) begin
-      if (rise_count == 4'(TURNAROUND)) begin
-        release_next = 1'b0;
-        io_next      = 4'h0;
-      end else if (rise_count >= 4'(FIRST_LAUNCH)) begin
-        launch_next = launch_count + 3'd1;
-        if (launch_count == 3'd0) begin
-          io_next    = read_word[31:28];
-          shift_next = {read_word[27:0], 4'h0};
-        end else begin
-          io_next    = shift_out[31:28];
-          shift_next = {shift_out[27:0], 4'h0};
-        end
-      end
+    end else if (sclk_fall && turn_ready) begin
+      release_next = 1'b0;
+      io_next      = 4'h0;
+    end else if (sclk_fall && launch_ready) begin
+      io_next     = nibble_ready;
+      launch_next = launch_count + 3'd1;
+      shift_next  = word_start ? {read_word[27:0], 4'h0} : {shift_out[27:0], 4'h0};
     end
   end
 
@@ -326,8 +339,7 @@ module qspi_target (
     io_out       <= io_next;
     launch_count <= launch_next;
     shift_out    <= shift_next;
-    read_next    <= !(reset || select_n_sample || !armed) && phase == PHASE_READ && sclk_fall &&
-                    rise_count >= 4'(FIRST_LAUNCH) && launch_count == 3'd0;
+    read_next    <= !(reset || idle) && sclk_fall && launch_ready && word_start;
   end
 
 endmodule
