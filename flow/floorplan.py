@@ -51,6 +51,12 @@
 # ignores regions, so a cell placed far from its region may never be put
 # back into it.
 #
+# The QSPI target has no region. Alone, a region beside its pins (x 56 to
+# 95, y 1 to 20) legalised at once, but the statistics unit's clk_sys logic
+# followed the register bus to the top of the die, away from the HyperRAM
+# controller, and clk_sys lost 10 MHz on grade 7. The target's pad paths are
+# short in logic instead, so it can stay among its bus loads.
+#
 # The I/O cells of the pins are fixed by the constraint file and are left
 # out, and so are the global clock buffers.
 
