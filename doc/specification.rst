@@ -2613,6 +2613,14 @@ open.
 * The request flags are registered, and a take reads them in the cycle after
   their last change, so a take never chooses a bin whose request its own
   copy's previous take has just cleared.
+* Each copy registers its own take-in-flight flag, and a ready flag (a
+  request and no take in flight), from the next values of its stages, so
+  the choice among the copies starts from four registers. The copy that
+  issues takes its bin from its own registered requests, or from the sweep
+  index when it has none, because a request take and a sweep take never
+  issue in the same cycle. No path from one copy's pipeline then reaches
+  another copy's read address. In run 17 that path set clk_rx_b on grade 7
+  (107.9 MHz on seed 1, 8 LUT levels and 6.7 ns of routing).
 * Drain takes run bin by bin over the copies (bin 0 of copies 0 to 3, then
   bin 1), so consecutive takes fall on different copies.
 
@@ -2652,17 +2660,31 @@ rmw_done, so an rmw_ready that stays high while an RMW is outstanding starts
 nothing. The rmw_saturated of that rmw_done sets TOTAL_SATURATED of the
 entry's histogram. Each side of a flush FIFO decodes the other side's Gray
 pointer into a register, so the crossing takes three cycles of the receiving
-clock. The FIFO's read side refills its head register in the cycle after a
-pop.
+clock.
+
+The read side of each flush FIFO and of the statistics event FIFO passes
+the EBR's output into a head register in the fabric before any logic. The
+EBR output appears 4.9 to 5.1 ns after the clock at grade 7, and in runs 13
+and 17 it reached the RMW address and addend registers through two LUTs and
+a route across the die. The EBR stage is refilled in the cycle after it
+moves to the head, and the head in the cycle after a pop, so an entry
+reaches the head one cycle later than through a single register.
+The engine chooses its source one cycle before it pops, and each source's
+pop is a register loaded with that choice, so neither the engine's state
+nor its round robin reaches the FIFOs or the codeword queue in the cycle of
+the pop.
 
 A drain runs as follows. It starts one clk_sys cycle after DRAIN_BUSY
-rises, when a registered copy of the launch reaches the codeword sweep and
-the two branch state machines; the register cuts the register bus decode
-from the state machines' next-state logic, which made one path of up to 17
-LUT levels in run 6. DRAIN_BUSY cannot clear in the cycle between. The
-codeword bins are swept in clk_sys. For each
-branch whose clock monitor reports it alive, the sys side toggles a drain
-request, which reaches the receive domain through two flip-flops. The
+rises. The codeword sweep takes the launch from one register, and each
+branch from a register of its own that is loaded only while the branch's
+clock monitor reports it alive, so a dead branch does not start. DRAIN_BUSY
+cannot clear in the cycle between. Each branch keeps its REQUEST, WAIT,
+SETTLE and FLUSH states in one flag each, cleared by the clk_sys reset
+alone. In run 17 one launch register fed both branches, and synthesis
+folded the launch, the settle count and the flush comparison into the reset
+input of the state registers, through cells on both sides of the die
+(grade 7, seed 2, 99.3 MHz). The codeword bins are swept in clk_sys. For
+each started branch the sys side toggles a drain request, which reaches the receive domain through two flip-flops. The
 receive side starts a sweep when the request differs from its acknowledge,
 and five cycles after the sweep's last take, when that take's entry is in the
 FIFO, it returns the request value seen at the start of the sweep as its
@@ -3138,13 +3160,16 @@ The rules below complete the table.
 * CAPTURE_CONTROL.ENABLE reaches the dec side as capture_enable only while
   the controller is ready (section 10.8), so no failure is loaded during the
   power-up wait and the sweep.
-* The block registers the register bus before it decodes a write, so every
-  write takes effect at the end of the cycle after its strobe. The QSPI
-  target never reads within 16 cycles of a write (section 11.6), so a read
-  always sees it.
+* The block registers the register bus before it decodes a write or a
+  read, so every write takes effect at the end of the cycle after its
+  strobe, and read data leaves its register two cycles after the strobe.
+  The QSPI target never reads within 16 cycles of a write (section 11.6),
+  so a read always sees it.
 * A write of CAPTURE_READ_INDEX that would pass CAPTURE_WRITE_INDEX or move
   backwards is ignored and sets INDEX_ERROR. The check uses both indexes as
-  they are in the cycle after the write.
+  they are in the cycle after the write, and the new index or INDEX_ERROR
+  takes effect one cycle later. A write index that advances in between only
+  adds room.
 * The drop counters count one cycle after the drop, and both saturate at
   2^32 - 1. CAPTURE_DROPPED_BUSY counts the failures that found the staging
   buffer busy and CAPTURE_DROPPED_FULL the records discarded with the ring
@@ -3583,7 +3608,8 @@ rmw_saturated           in   1              clk_sys     with rmw_done, the sum w
 reg_write, reg_read,    in   1, 1, 16, 32   clk_sys     register bus, block 0x100 to 0x18F
 reg_address,
 reg_write_data
-reg_read_data           out  32             clk_sys     registered, zero outside the block
+reg_read_data           out  32             clk_sys     two cycles after reg_read, zero outside
+                                                        the block
 capture_dropped_busy    out  1              clk_sys     one pulse per event with capture_dropped set
 hram_ready              in   1              clk_sys     the flush takes entries only while high
 rx_a_alive, rx_b_alive  in   1              clk_sys     clock monitor status, section 9.4
@@ -3670,7 +3696,7 @@ capture_dropped_busy   in   1      clk_sys    pulse, an event's capture_dropped 
 reg_write, reg_read    in   1, 1   clk_sys    register bus strobes
 reg_address            in   16     clk_sys    byte address
 reg_write_data         in   32     clk_sys
-reg_read_data          out  32     clk_sys    the cycle after reg_read, zero off the block
+reg_read_data          out  32     clk_sys    two cycles after reg_read, zero off the block
 hram_ready             out  1      clk_sys    power-up wait and sweep done
 hram_command_done      out  1      clk_sys    pulse, a host command has completed
 capture_written        out  1      clk_sys    pulse, CAPTURE_WRITE_INDEX advanced
@@ -3691,12 +3717,12 @@ The interfaces behave as follows.
 * The writer asks for staging word w three cycles before the sequencer needs
   it. stage_read_data must hold the word in the cycle after
   stage_read_enable.
-* reg_write, reg_address and reg_write_data pass one register before any
-  decode, so a write takes effect at the end of the cycle after its strobe.
-  reg_read_data is one register, loaded at the end of the cycle of reg_read
-  and zero in every other cycle. Its address is decoded as it arrives. A
-  read comes at least 16 cycles after a write (section 11.6), so it never
-  needs the value of a write still in flight.
+* The register bus passes one register before any decode, so a write takes
+  effect at the end of the cycle after its strobe. reg_read_data is one
+  register, loaded at the end of the cycle after reg_read from the
+  registered address and zero in every other cycle. A read comes at least
+  16 cycles after a write (section 11.6), so it never needs the value of a
+  write still in flight.
 * capture_written pulses in the first cycle in which CAPTURE_WRITE_INDEX
   shows the new record, after CS# of the header transaction has risen.
 
@@ -3704,13 +3730,14 @@ The resources after synthesis are 1,233 LUT4, 212 CCU2C, 832 flip-flops,
 32 TRELLIS_DPR16X4 for the block read buffer, 12 ODDRX1F and 9 IDDRX1F,
 and 1,975 TRELLIS_COMB after placement, against the estimate of 2,100 LUT
 and 4 EBR for the controller and capture together. The controller uses no
-EBR, and the staging RAM is counted with capture_stage. Out of context
-clk_sys reaches 127.9 MHz at grade 8 and 110.7 MHz at grade 7 on seed 1,
-against 100 MHz and short of the 133 MHz aim of the out-of-context runs,
-and 135.2 MHz at grade 8 on its own pads (runs/ooc/hram/figures.txt,
-commit a26babf). The worst paths of that run were a read bypass for a read
-in the cycle after a write, which was then removed, because the QSPI target
-never issues one.
+EBR, and the staging RAM is counted with capture_stage. Out of context at
+commit 71c53cb, clk_sys reaches 172.1 and 166.6 MHz at grade 8 and 145.1
+and 154.1 MHz at grade 7 on seeds 1 and 2, above the 133 MHz aim, and 147.5
+MHz at grade 7 on its own pads (runs/ooc/timing). The release 1.1 netlist
+reached 119.1 MHz at grade 7 on seed 1, limited by the CAPTURE_READ_INDEX
+check (section 10.6), which is now registered. The longest grade-7 paths
+are now the register read from the block's own bus address register (6.9 ns)
+and the ring's outstanding count (6.5 ns).
 
 11.6 Host interface
 -------------------
@@ -3727,9 +3754,19 @@ reg_write        out    1     one-cycle write strobe
 reg_read         out    1     one-cycle read strobe, at least 16 cycles after a write
 reg_address      out    16    byte address, word aligned
 reg_write_data   out    32    write data
-reg_read_data    in     32    from each block, registered: valid in the cycle after
-                              reg_read and zero when the address is not the block's
+reg_read_data    in     32    from each block, registered and zero when the address
+                              is not the block's: the device block's in the cycle after
+                              reg_read, the statistics and HyperRAM blocks' two cycles
+                              after it
 ===============  =====  ====  ===========================================================
+
+The target takes the word it sends as the OR of reg_read_data in the two
+cycles after reg_read, so a block whose data are not zero in the other
+cycle corrupts the word. The statistics and HyperRAM blocks sit far from
+the target on the die, and each registers the strobes and the address
+before its decode, so no path from the target's address register reaches a
+read data register in one cycle. The margin that the extra cycle leaves in
+the read is given in section 12.5.
 
 The target's ports are listed below. The pins are the top-level ports of
 the same names, and the IO and irq_n tristate buffers are inside the target.
@@ -4098,6 +4135,24 @@ it only after the falling edge that follows rising edge 8, which leaves two
 SCLK periods and the target's shortest response between them, 185 ns at
 10 MHz after a controller that takes 40 ns to let go.
 
+Word 0 is read on the register bus when rising edge 6 is seen, and its
+first nibble is launched when the falling edge after rising edge 10 is
+seen. Both edges pass the same synchronizer, so the target has four SCLK
+periods and one high time, less one clk_sys period of sampling, between
+them. The later words have eight SCLK periods from the read to their first
+nibble. The read path needs four clk_sys cycles (the strobe, the blocks' bus
+register, their read data register and the target's word register). The
+margins are listed below at the highest SCLK.
+
+=================  ==================  =========  =========
+Read               Time available      Read path  Margin
+=================  ==================  =========  =========
+Word 0             436 ns, 43 cycles   4 cycles   39 cycles
+Words 1 and later  790 ns, 79 cycles   4 cycles   75 cycles
+=================  ==================  =========  =========
+
+The available times are 4 × 100 + 46 - 10 ns and 8 × 100 - 10 ns.
+
 At the end, IO must be released within 13 ns of CS_N rising at the
 controller's pins. A release through the synchronizer cannot meet that:
 CS_N rising is first sampled up to one clk_sys period and a setup time
@@ -4197,8 +4252,8 @@ regions, which flow/floorplan.py gives nextpnr-ecp5 before placement
 in the following table in tile coordinates of the device, x from 0 at the
 left edge to 126 at the right, y from 0 at the top to 95 at the bottom.
 Branch A's link pins sit at x = 0 and branch B's at x = 126, both on rows 38
-to 44, and the output link's at x = 0 on rows 71 to 77 (the Trellis I/O
-database).
+to 44, the output link's at x = 0 on rows 71 to 77, and the QSPI pins at
+y = 0 on columns 71 to 80 (the Trellis I/O database).
 
 ========  ========================  ==================================  ===================
 Region    Tiles                     Cells by name                       Clocks kept
@@ -4269,13 +4324,28 @@ MHz (runs/full/run13_probes). flow/check_floorplan.py checks that the copy
 was placed at its site.
 
 Regions for that copy with the controller, and for the QSPI target beside
-bank 1, were tried and dropped: with both, all six probe runs stalled in the
-static placer's strict legalisation for more than 15 minutes and were
-stopped. The legaliser searches around a cell's position in the global
-solution, which ignores regions, so a cell placed far from its region may
-never be put back into it. The QSPI target is not constrained. Its pins
-are registered in their own I/O cells (section 12.5), so its placement
-changes only clk_sys paths that nextpnr times.
+bank 1, were tried together before release 1.1 and dropped: all six probe
+runs stalled in the static placer's strict legalisation for more than 15
+minutes and were stopped. The legaliser searches around a cell's position in
+the global solution, which ignores regions, so a cell placed far from its
+region may never be put back into it. The reset copy is therefore fixed to
+its site rather than held in a region.
+
+The QSPI target is not constrained either. Its pins are registered in their
+own I/O cells (section 12.5), but the next values of the output and tristate
+registers come from the target's logic in the same cycle. In run 17 the
+target's logic lay 79 tiles from its pins (median y = 79), among the loads of
+the register bus, and its routes into the I/O cells (4.5 to 5.0 ns of
+routing after four LUT levels) set clk_sys on grade 7 seeds 3 and 4. A
+region over x = 56 to 95 and y = 1 to 20 held the target beside its pins in
+two probe runs (grade 7, seeds 2 and 4, netlist of commit dbda4cf), but the
+statistics unit's clk_sys logic followed the register bus to rows 14 to 21
+while the HyperRAM controller stayed at rows 78 to 92, and clk_sys fell to
+90.4 and 88.6 MHz on the read decode and the flush engine's source choice.
+The target therefore stays among its bus loads, and the next values of its
+I/O cell registers are formed from registers prepared a cycle ahead, so
+only the falling-edge detection and the reset lie in the cycle of the
+launch (three LUT levels).
 
 The margin of six tiles is the largest distance seen. With the read address
 left free, the branch regions had no cell more than two tiles out and the
