@@ -4342,10 +4342,14 @@ two probe runs (grade 7, seeds 2 and 4, netlist of commit dbda4cf), but the
 statistics unit's clk_sys logic followed the register bus to rows 14 to 21
 while the HyperRAM controller stayed at rows 78 to 92, and clk_sys fell to
 90.4 and 88.6 MHz on the read decode and the flush engine's source choice.
-The target therefore stays among its bus loads, and the next values of its
-I/O cell registers are formed from registers prepared a cycle ahead, so
-only the falling-edge detection and the reset lie in the cycle of the
-launch (three LUT levels).
+The target therefore stays among its bus loads. Both values that its I/O
+cell registers can take next, on a falling edge of SCLK and without one, are
+registered a cycle ahead, so their inputs are formed from five registers
+over two LUT levels: the two values, SCLK's second sampling stage and the
+stage after it, and the reset. The sampling stage is placed by the SCLK pad,
+so the falling-edge detection no longer crosses the die and back in one
+cycle, as it did in four probe runs of commit 10346da (grade 7, 85.7 to
+99.7 MHz).
 
 The margin of six tiles is the largest distance seen. With the read address
 left free, the branch regions had no cell more than two tiles out and the

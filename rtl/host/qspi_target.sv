@@ -289,54 +289,68 @@ module qspi_target (
   // The I/O cell registers take their next value from the fabric copies
   // below, because their outputs reach only the pads.
   //
-  // Everything but the falling edge itself is prepared a cycle ahead, so the
-  // next values reach the I/O cells through two LUT levels from registers
-  // wherever the target is placed. The frame state changes only on a rising
-  // edge or on CS_N, at least four cycles before the next falling edge. A
-  // change of CS_N is seen here one cycle later than by the framing, which
+  // The frame state changes only on a rising edge or on CS_N, at least four
+  // cycles before the next falling edge, so it is registered a cycle ahead.
+  // A change of CS_N is seen here one cycle later than by the framing, which
   // the CS_N preset covers.
-  logic        drive_io;
-  logic [3:0]  io_out;
   logic [31:0] shift_out;
   logic [2:0]  launch_count;
   logic [2:0]  launch_next;
   logic [31:0] shift_next;
   logic        idle;
-  logic        turn_ready;
   logic        launch_ready;
   logic        word_start;
-  logic [3:0]  nibble_ready;
+  logic        idle_next;
+  logic        turn_next;
+  logic        launch_ready_next;
+  logic [3:0]  nibble_next;
+
+  assign idle_next         = select_n_sample || !armed;
+  assign turn_next         = phase == PHASE_READ && rise_count == 4'(TURNAROUND);
+  assign launch_ready_next = phase == PHASE_READ && rise_count >= 4'(FIRST_LAUNCH);
+  assign nibble_next       = launch_count == 3'd0 ? read_word[31:28] : shift_out[31:28];
 
   always_ff @(posedge clk_sys) begin
-    idle         <= select_n_sample || !armed;
-    turn_ready   <= phase == PHASE_READ && rise_count == 4'(TURNAROUND);
-    launch_ready <= phase == PHASE_READ && rise_count >= 4'(FIRST_LAUNCH);
+    idle         <= idle_next;
+    launch_ready <= launch_ready_next;
     word_start   <= launch_count == 3'd0;
-    nibble_ready <= launch_count == 3'd0 ? read_word[31:28] : shift_out[31:28];
   end
 
+  // Pad values
+  // Both values that the I/O cells can take next, on a falling edge and
+  // without one, are registered a cycle ahead, so the cells' inputs are the
+  // reset and the edge detection over one LUT level. SCLK's second sampling
+  // stage sits by its pad at the top edge, and the target among its bus
+  // loads, so a wider function there routed across the die and back within
+  // one cycle.
+  logic [3:0] fall_io;
+  logic [3:0] hold_io;
+  logic       fall_release;
+  logic       hold_release;
+
+  always_ff @(posedge clk_sys) begin
+    fall_io      <= idle_next || turn_next ? 4'h0 : launch_ready_next ? nibble_next : io_next;
+    hold_io      <= idle_next ? 4'h0 : io_next;
+    fall_release <= idle_next || (!turn_next && release_next);
+    hold_release <= idle_next || release_next;
+  end
+
+  assign io_next      = reset ? 4'h0 : sclk_fall ? fall_io : hold_io;
+  assign release_next = reset || (sclk_fall ? fall_release : hold_release);
+
+  // Frame state of the read
   always_comb begin
-    release_next = !drive_io;
-    io_next      = io_out;
-    launch_next  = launch_count;
-    shift_next   = shift_out;
-    if (reset || idle) begin
-      release_next = 1'b1;
-      io_next      = 4'h0;
-      launch_next  = '0;
-    end else if (sclk_fall && turn_ready) begin
-      release_next = 1'b0;
-      io_next      = 4'h0;
-    end else if (sclk_fall && launch_ready) begin
-      io_next     = nibble_ready;
+    launch_next = launch_count;
+    shift_next  = shift_out;
+    if (reset || idle)
+      launch_next = '0;
+    else if (sclk_fall && launch_ready) begin
       launch_next = launch_count + 3'd1;
       shift_next  = word_start ? {read_word[27:0], 4'h0} : {shift_out[27:0], 4'h0};
     end
   end
 
   always_ff @(posedge clk_sys) begin
-    drive_io     <= !release_next;
-    io_out       <= io_next;
     launch_count <= launch_next;
     shift_out    <= shift_next;
     read_next    <= !(reset || idle) && sclk_fall && launch_ready && word_start;
