@@ -15,6 +15,7 @@ SEEDS    := 1 2 3 4
 .DEFAULT_GOAL := test
 
 include model/model.mk
+include model/evidence.mk
 include formal/murphi/model.mk
 include tb/top/tb.mk
 include tb/unit/unit.mk
@@ -34,7 +35,7 @@ test:
 	tools/run_test.sh "$(MAKE)"
 	@echo "test: all stages passed"
 
-test-serial: lint model-test unit-test tb-short synth pack check-pins bram-halves mutants
+test-serial: lint model-test evidence-check unit-test tb-short synth pack check-pins bram-halves mutants
 	@echo "test: all stages passed"
 
 # ----------------------------------------------------------------------------

@@ -19,7 +19,7 @@ mkdir -p "$log_dir"
 rm -f "$log_dir"/*.log "$log_dir"/*.status
 
 declare -A stages=(
-  [simulation]="lint model-test unit-test tb-short"
+  [simulation]="lint model-test evidence-check unit-test tb-short"
   [implementation]="synth pack check-pins bram-halves"
   [mutants]="mutants"
 )
