@@ -51,4 +51,4 @@ lint:
 # ----------------------------------------------------------------------------
 # every result from committed files
 # ----------------------------------------------------------------------------
-results: test model fer tb-long tb-coverage gate-smoke ooc full
+results: test model evidence fer tb-long tb-coverage gate-smoke ooc full

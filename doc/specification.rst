@@ -1574,17 +1574,23 @@ information ones fails only a few of the rate-3/4 checks and is usually
 decided the same way.
 
 A front-end whose identifier is stuck at the other code gives a copy that
-fails about half the checks of the code it names. When that copy is the
-cleaner one it is not consistent, so c* is the other copy's identifier and
-the clean copy is decoded first with the right code. When the copy with the
-right identifier is the cleaner one, c* is right whenever that copy is
-consistent. Only when the cleaner copy with the right identifier is not
-consistent, which happens when both copies are near their decoding limits,
-does c* follow the stuck identifier, and that codeword is then decoded with
-the wrong code on every attempt. Such a decision also sets the last decided
-code to the stuck identifier for the words without evidence that follow. In
-every other case the stuck identifier costs nothing, because a codeword with
-the right c* is decoded and retried like one whose copies agree.
+fails about half the checks of the code it names. The table of section 8.3.1
+can refute that only in the quality bins where the two fractions separate,
+bin 15 (about 24.6 dB of copy SNR and above) for either code and bin 14 for
+a copy that names rate 3/4. When the stuck copy is the cleaner one and lies
+in such a bin it is not consistent, so c* is the other copy's identifier and
+the clean copy is decoded first with the right code. In a lower bin every
+copy is consistent, so the codeword carries no evidence and takes the last
+decided code, which is right while the identifier has been stuck since the
+last evidence and wrong while the register is unset and A is the stuck
+branch. When the copy with the right identifier is the cleaner one, c* is
+right whenever that copy is consistent and the other copy is refuted. Only
+when the cleaner copy with the right identifier is not consistent does c*
+follow the stuck identifier, and that codeword is then decoded with the
+wrong code on every attempt. Such a decision also sets the last decided
+code to the stuck identifier for the words without evidence that follow. A
+codeword with the right c* is decoded and retried like one whose copies
+agree.
 
 The decision is taken when the codeword is decided as data (section 8.13),
 from the fields of both descriptors (payload_ok, stamp, code and the ranking
