@@ -2393,14 +2393,17 @@ Status memory       clk_dec   clk_sys   distributed RAM read by clk_sys, quasi-s
 ==================  ========  ========  ===============================================
 
 The payload array and the status memory are read without synchronization.
-The last write for codeword n is no later than its cutoff, RT(n) + 11,800
-ticks, plus the repacking of at most two jobs (54 clk_dec cycles, 0.81 µs at
-66.67 MHz), and the first read is at RT(n) + 12,000 less five clk_sys cycles,
-1.95 µs after the cutoff, so the separation is at least 1.14 µs. The next write to the same
+The last write for codeword n comes at most about 0.95 µs after its cutoff,
+RT(n) + 11,800 ticks, with the late abort of section 8.6, plus about 27
+clk_dec cycles (0.40 µs at 66.67 MHz) for each readout ahead of it in the
+decoder. The first read is at RT(n) + 12,000 less five clk_sys cycles, 1.95 µs
+after the cutoff, so with two readouts ahead the separation is at least
+0.2 µs, and three readouts ahead would reach the read. Only the testbench
+assertion tb_output_order (section 8.6) checks that no write comes after the
+read. The next write to the same
 index belongs to codeword n + 16 and comes about 60 µs after the frame
-ends. Both reads therefore see data that has been stable for more than
-1 µs. A simulation assertion in output_buffer fails when a write to an index
-falls within 1 µs of a read of that index. Any routed delay of these paths
+ends. A simulation assertion in output_buffer also fails when a write to an
+index falls within 1 µs of a read of that index. Any routed delay of these paths
 is far below that margin.
 
 8.20 Domain resets
