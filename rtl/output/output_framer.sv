@@ -107,18 +107,21 @@ module output_framer
   // one that ended less than GAP_TICKS before it would start.
   logic [23:0] before_next;
   logic        next_empty;
+  logic [23:0] after_last;
   logic        near_last_data;
 
   // Every input of the decision is registered, because drop_empty is used
   // only in F_WAIT, which follows F_CHECK, so neither the frame nor the FIFO
-  // head can have moved in the cycle before. The distance to the next head
-  // is registered as a difference, so its subtraction and its comparison
-  // fall in different cycles. A head that has just arrived was written
-  // before its pointer reached the synchronizer, so its copy is complete by
-  // the time announce_valid rises.
+  // head can have moved in the cycle before. Both distances are registered
+  // as differences, so each subtraction and its comparison fall in different
+  // cycles. The distance to the last data frame is taken in F_IDLE from the
+  // frame being taken, because last_data_time moves only in F_HEADER, and is
+  // compared in F_CHECK. A head that has just arrived was written before its
+  // pointer reached the synchronizer, so its copy is complete by the time
+  // announce_valid rises.
   always_ff @(posedge clk_sys) begin
-    logic [23:0] after_last;
-    after_last = frame.reference_time - last_data_time;
+    if (state == F_IDLE)
+      after_last <= (announce_pop ? announce_data.reference_time : frame.reference_time) - last_data_time;
     near_last_data <= after_last[23] ? !below(after_last, -24'(FRAME_TICKS - 1))
                                      : below(after_last, 24'(FRAME_TICKS + GAP_TICKS));
     before_next    <= announce_data.reference_time - frame.reference_time;
