@@ -28,3 +28,4 @@ critical path excerpts, a picture of the placement and a short record.
 | io_registers | dc9820a | QSPI and HyperRAM pins in their I/O cells on release 1.0: grade 8 met on seeds 1 to 4, grade 7 missed clk_sys on every seed (statistics flush FIFO read) |
 | run17 | 90d7382 | release 1.1 (both codes, clk_dec 66.67 MHz): grade 8 met on seeds 1 to 4, grade 7 met on seeds 1, 3 and 4, seed 2 missed clk_sys (99.3) |
 | run18_probe | after 1.1 | statistics head register and take path on top of release 1.1: grade 8 met on seeds 1 to 4, grade 7 seed 4 missed clk_sys (95.1) on the register bus; not kept |
+| run19_timing | d54f2b0 | statistics, register bus and QSPI pad paths at their causes: every clock met on all eight runs, grade 7 clk_sys 107.7 to 117.9; floorplan check failed on grade 8 seed 3 and grade 7 seed 1 (output region, 8 tiles) |
