@@ -4349,7 +4349,9 @@ over two LUT levels: the two values, SCLK's second sampling stage and the
 stage after it, and the reset. The sampling stage is placed by the SCLK pad,
 so the falling-edge detection no longer crosses the die and back in one
 cycle, as it did in four probe runs of commit 10346da (grade 7, 85.7 to
-99.7 MHz).
+99.7 MHz). In run 19 (commit d54f2b0) no path into the QSPI I/O cells is
+the longest clk_sys path of any seed, and grade 7 keeps clk_sys at 107.7 to
+117.9 MHz (runs/full/run19_timing).
 
 The margin of six tiles is the largest distance seen. With the read address
 left free, the branch regions had no cell more than two tiles out and the
