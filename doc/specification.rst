@@ -3283,7 +3283,11 @@ The models leave out the following, which the testbench must cover:
   sys side may pop in any cycle within its bound,
 * transaction timing, the 12 body bursts, the drop counters and the sweep of
   section 10.8,
-* every reset.
+* every reset,
+* the flush FIFO's EBR output stage in front of its head register (section
+  9.4), which holds an entry that has left the RAM and so adds to the room
+  that the credit counts, and the registered take-in-flight and take-ready
+  flags of section 9.3, which equal the decoded flags that the model keeps.
 
 The second model is run again with SET_STAGE set to 1, the registered
 request set of the codeword bin RAM (section 9.3), under the same LLR event
