@@ -2684,7 +2684,8 @@ alone. In run 17 one launch register fed both branches, and synthesis
 folded the launch, the settle count and the flush comparison into the reset
 input of the state registers, through cells on both sides of the die
 (grade 7, seed 2, 99.3 MHz). The codeword bins are swept in clk_sys. For
-each started branch the sys side toggles a drain request, which reaches the receive domain through two flip-flops. The
+each started branch the sys side toggles a drain request, which reaches the
+receive domain through two flip-flops. The
 receive side starts a sweep when the request differs from its acknowledge,
 and five cycles after the sweep's last take, when that take's entry is in the
 FIFO, it returns the request value seen at the start of the sweep as its
@@ -3768,8 +3769,8 @@ The target takes the word it sends as the OR of reg_read_data in the two
 cycles after reg_read, so a block whose data are not zero in the other
 cycle corrupts the word. The statistics and HyperRAM blocks sit far from
 the target on the die, and each registers the strobes and the address
-before its decode, so no path from the target's address register reaches a
-read data register in one cycle. The margin that the extra cycle leaves in
+before its decode, so no path from the target's address register reaches
+their read data registers in one cycle. The margin that the extra cycle leaves in
 the read is given in section 12.5.
 
 The target's ports are listed below. The pins are the top-level ports of
