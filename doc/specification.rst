@@ -3014,7 +3014,8 @@ alone. In run 17 one launch register fed both branches, and synthesis
 folded the launch, the settle count and the flush comparison into the reset
 input of the state registers, through cells on both sides of the die
 (grade 7, seed 2, 99.3 MHz). The codeword bins are swept in clk_sys. For
-each started branch the sys side toggles a drain request, which reaches the receive domain through two flip-flops. The
+each started branch the sys side toggles a drain request, which reaches the
+receive domain through two flip-flops. The
 receive side starts a sweep when the request differs from its acknowledge,
 and five cycles after the sweep's last take, when that take's entry is in the
 FIFO, it returns the request value seen at the start of the sweep as its
@@ -3624,7 +3625,11 @@ The models leave out the following, which the testbench must cover:
   sys side may pop in any cycle within its bound,
 * transaction timing, the 12 body bursts, the drop counters and the sweep of
   section 10.8,
-* every reset.
+* every reset,
+* the flush FIFO's EBR output stage in front of its head register (section
+  9.4), which holds an entry that has left the RAM and so adds to the room
+  that the credit counts, and the registered take-in-flight and take-ready
+  flags of section 9.3, which equal the decoded flags that the model keeps.
 
 The second model is run again with SET_STAGE set to 1, the registered
 request set of the codeword bin RAM (section 9.3), under the same LLR event
@@ -4105,8 +4110,8 @@ The target takes the word it sends as the OR of reg_read_data in the two
 cycles after reg_read, so a block whose data are not zero in the other
 cycle corrupts the word. The statistics and HyperRAM blocks sit far from
 the target on the die, and each registers the strobes and the address
-before its decode, so no path from the target's address register reaches a
-read data register in one cycle. The margin that the extra cycle leaves in
+before its decode, so no path from the target's address register reaches
+their read data registers in one cycle. The margin that the extra cycle leaves in
 the read is given in section 12.5.
 
 The target's ports are listed below. The pins are the top-level ports of
@@ -4690,7 +4695,9 @@ over two LUT levels: the two values, SCLK's second sampling stage and the
 stage after it, and the reset. The sampling stage is placed by the SCLK pad,
 so the falling-edge detection no longer crosses the die and back in one
 cycle, as it did in four probe runs of commit 10346da (grade 7, 85.7 to
-99.7 MHz).
+99.7 MHz). In run 19 (commit d54f2b0) no path into the QSPI I/O cells is
+the longest clk_sys path of any seed, and grade 7 keeps clk_sys at 107.7 to
+117.9 MHz (runs/full/run19_timing).
 
 The margin of six tiles is the largest distance seen. With the read address
 left free, the branch regions had no cell more than two tiles out and the
