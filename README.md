@@ -155,46 +155,61 @@ failing test, say so.
 
 Targets missed or not yet shown:
 
-1. Grade-7 aims. The release run (run 17) meets every clock on grade 7
-   seeds 1, 3 and 4, and the committed seed keeps 3.8 % or more on every
-   clock, but seed 2 misses clk_sys at 99.3 MHz: the statistics drain
-   launch through the settle count into a branch drain register's reset,
-   2.06 ns of logic and 8.01 ns of routing. Every grade-7 path that sets
-   clk_sys or a receive clock in run 17 lies in the statistics unit and is
-   routing-dominated: the drain launch, the flush engine state, the bin
-   copies' take path (update stage of one copy into another copy's read
-   stage) and the flush FIFO read of item 36. With the QSPI and HyperRAM
-   pins in their I/O cells alone on release 1.0's RTL, grade 7 missed
-   clk_sys on every seed on the flush FIFO read (runs/full/io_registers).
-   Run 18 probed two statistics changes on top of the release (a head
-   register after the flush FIFO read and a shorter take path): the
-   receive clocks gained 10 to 20 MHz on grade 7, but seed 4 missed clk_sys
-   at 95.1 MHz on the register bus from the QSPI target to the HyperRAM
-   controller and the committed seed kept 1.3 %, so they were not kept
-   (runs/full/run18_probe). The scheduler's deadline check, which set clk_dec in
-   release 1.0, is not the longest clk_dec path any more, and at 66.67 MHz
-   clk_dec keeps 8.6 % or more on every grade-7 seed, so it was left as it
-   is. Any change of the RTL or the tools needs a full run of both grades
-   again.
-2. Out of context (`make ooc` at 91aaab3, seed 1): every unit meets its own clocks
-   on both grades, but two grade-7 clocks miss the aim of a third above
-   them: the HyperRAM controller's clk_sys (119.1 MHz against 133), new
-   since the pins moved into the I/O cells, and the statistics unit's
-   clk_rx_b (132.8 against 133), on the bin copies' take path. Each unit was
-   run on seed 1 alone, and stage keys do not include the tool versions
-   (runs/ooc).
-3. The job switch charge J of the cycle ledger (design review R20) is not
-   shown to be needed by a failing run. On the worst-case streams every
-   first decode runs eight iterations, and 767 - 640 - 2J leaves one
-   iteration of either code for every J from 0 to 19, so removing J
-   changes no grant (`make tb-plant-ledger`, runs/codes). The first-decode
-   and retry-cutoff assertions are seen to fail with the period planted at
-   863 cycles (39 of 91 retries late or aborted) and with the first-decode
-   limit planted at 7. Under that overload one retry finished 425 ns after
-   its cutoff without being aborted, because the abort can come up to about
-   28 clk_dec cycles late. That every grant finishes before its cutoff rests
-   on the model's engine accounting over the listed streams and traces
-   (least margin 2,606 cycles, runs/ledger), not on a closed-form bound.
+1. Grade-7 margin. Run 20 (RTL of e77ba5e, the code decision with the
+   statistics, register-bus, HyperRAM and QSPI fixes of run19_timing) met
+   every clock on all four seeds of both grades, grade-7 clk_sys 102.0 to
+   113.6 MHz against 99.3 to 104.8 in run 17, but the committed seed kept
+   only 2.0 % on clk_sys, on the output framer's drop rule (a subtraction
+   and its comparison in one cycle, nine LUT levels). That path is split in
+   the release RTL (specification 8.18). The release run's figures are in
+   the Status section. Every statistics path of run 17 is fixed at its
+   cause (specification 9.3, 9.4): the drain launch is a register per
+   branch whose states clear only by sys_reset, the flush engine's pops come
+   from their own registers, the bin copies' take flags are registered and
+   each copy takes its bin from its own request, and the flush and event
+   FIFOs' block RAM reads end at head registers. The register bus returns
+   statistics and HyperRAM read data two cycles after reg_read, but the bus
+   still crosses the die in one cycle as a pure route into the bus
+   registers, and Yosys shares the statistics unit's address compare with
+   the device block's write decode (run19_timing, grade 7 seed 3). A region
+   for the QSPI target beside its pads lost 10 MHz of clk_sys on grade 7,
+   so the target has none (flow/floorplan.py).
+2. Out of context, every aim of the statistics, HyperRAM and host units
+   is met on both grades, seeds 1 and 2 (runs/ooc/timing; the HyperRAM
+   controller's clk_sys 145.1 and 154.1 MHz at grade 7, was 119.1, after
+   the CAPTURE_READ_INDEX check was registered). The statistics unit's
+   clk_rx_b aim (149.1 and 145.4 MHz at grade 7) is now met by a shorter
+   route rather than a change at the cause of its release-1.1 limit, a
+   bypass-to-write-data path inside one copy. The scheduler with the code
+   decision keeps 94.8 MHz at grade 7 against the aim of 88.9 (runs/ooc/sched,
+   seed 1, with the formula-only threshold table). The decoder, receive path
+   and capture units were not run out of context again for this release,
+   because their RTL did not change, and stage keys do not include the tool
+   versions.
+3. The job switch charge J of the cycle ledger (design review R20) is
+   needed by the ledger's cost model but has not been shown needed by a
+   failing RTL run. fhledger's search over every periodic stream of agreeing
+   copies (runs/ledger/j_search.md) finds none that asks more than 760
+   engine cycles per codeword with J charged, and one, a failing rate-5/6
+   codeword alternating with a rate-3/4 codeword of five iterations, that
+   asks 776 against 767.85 without it; the model's accounting misses from
+   codeword 244 there. The RTL passes that stream as the long trace
+   job_switch_long with J planted at 0 (least retry margin 40.7 µs against
+   57.8 µs), because it spends less than 13.9 cycles per job switch on it.
+   The grant bound of specification 8.6 holds for every stream but keeps a
+   held-back term H with no closed form, so that every grant finishes before
+   its cutoff still rests on the model's accounting over the listed and
+   random streams. The search and the bound leave out codewords whose
+   copies carry different codes. The abort of an attempt still running at
+   its cutoff comes up to 26 clk_dec cycles (445 ns) late, and an attempt
+   that finishes in that window is used as if it were in time, while its
+   statistics event and capture offer were already taken at the cutoff, so
+   the two can disagree with the frame (found by reading the RTL). With
+   three readouts ahead in the decoder the last write could come after the
+   framer's read of the slot; only the testbench assertion tb_output_order
+   checks that order, and its payload half has not been seen to fail. A
+   late attempt whose done_valid comes before its slot scan sets no
+   cutoff-miss count.
 4. Frame error rates (`make fer` at 91aaab3, runs/fer) come from the model
    over block Rayleigh fading with a coherence of two codewords, 300,000
    codewords per point from 18 to 38 dB. The retry policy stays 0.1 to
@@ -210,14 +225,30 @@ Targets missed or not yet shown:
 
 Weaknesses and assumptions:
 
-5. A copy A whose code identifier is stuck at the other code costs every
-   codeword a failed first decode of eight iterations (specification 8.4).
-   When A names rate 3/4 for a rate-5/6 stream, each event leaves 27 cycles
-   after J, so B's good copy is never granted and every codeword is lost;
-   the trace wrong_identifier loses 9 of its 12 such codewords, as
-   specified. A rate-3/4 first decode that runs eight iterations grants no
-   retry at all, so in a fade where every rate-3/4 first decode fails
-   nothing is retried, and a rate-3/4 retry gets at most 7 iterations.
+5. The code decision (specification 8.3) can only refute a copy in the
+   quality bins where the right-code and other-code fractions separate: bin
+   15 (copy SNR above about 24.6 dB) for either code and bin 14 for a copy
+   that names rate 3/4. Below them every copy is consistent, so a
+   mismatched codeword carries no evidence and takes the last decided code.
+   After power-up, a clk_dec reset or an outage that register is unset and
+   such codewords take A's identifier, which is wrong while A is the stuck
+   branch: in stuck_words_long codewords 764 to 787 (all-zero and
+   low-weight words after an outage) left as rate-3/4 frames with success
+   set, and in the FER sweep's first rate-3/4 chunk with A wrong at 18 dB the
+   first evidence came at codeword 98. A wrong decision with evidence (a
+   right copy just over its threshold) sets the register to the wrong code
+   for the words without evidence that follow, and the register lags a
+   far-end code change while the copies are below the separating bins
+   (wrong_identifier loses codewords 16, 17 and 50 this way). When both
+   copies are inconsistent the other copy's identifier is taken and stored
+   as evidence. The bins of 2,048 were fixed before the measurement; finer
+   top bins would give evidence more often. The thresholds come from the
+   sweep's channel only (block Rayleigh, LLR step 0.5, 5 % noise-estimate
+   error), and rate-5/6 bin 14 and rate-3/4 bin 13 miss the two-deviation
+   rule by 4 and 7 checks, so more data could change them (runs/evidence).
+   A rate-3/4 first decode that runs eight iterations grants no retry at
+   all, so in a fade where every rate-3/4 first decode fails nothing is
+   retried, and a rate-3/4 retry gets at most 7 iterations.
 6. The worst measured job switch, 17.9 cycles (both codes in turn,
    converging), leaves 0.1 cycle under the ledger's J of 18. The smoke
    bench offers the next job in every cycle, and a scheduler that offers it
@@ -227,8 +258,8 @@ Weaknesses and assumptions:
    3 cycles per stall, which the measured J includes.
 7. The decoder's speculative start of the next iteration relies on a stall
    from the last layer to layer 0 of at least 7 + d(last) - d0, which the
-   code store enforces and both codes meet (12 and 10), but the generator
-   does not check. The three-job fallback was not built. The code store's
+   code store enforces and both codes meet (12 and 10); the generator now
+   checks it too and refuses an order that breaks it. The three-job fallback was not built. The code store's
    three tables are ROMs that Yosys inferred into EBR; the netlist smoke run
    on code_switch decodes both codes through them.
 8. The two-code ranking takes about 6,050 LUT4 equivalents against the
@@ -239,9 +270,8 @@ Weaknesses and assumptions:
    a simulation assertion and by bench frames 16 idle bytes apart only.
 9. Statistics for two codes: at the reset shift of 3 every rate-3/4
    syndrome weight of 504 or more lands in the last bin, so the host must
-   set HIST_SHIFT(4) to 4 to cover 0 to 576. The copy of a mismatched
-   codeword that was not used for the first decode is counted in no
-   syndrome histogram. The event carries one code bit, which relies on the
+   set HIST_SHIFT(4) to 4 to cover 0 to 576. The copy whose identifier
+   the code decision overruled is counted in no syndrome histogram. The event carries one code bit, which relies on the
    receiver discarding identifiers other than 0 and 1. A change of
    STATS_CODE_SELECT while events are in flight has no bench case.
 10. The output framer and the scheduler's spacing rule take every data frame
@@ -418,13 +448,20 @@ Weaknesses and assumptions:
     at grade 7 in a probe (runs/full/io_registers).
 26. The FER sweep used block fading with a coherence of two codewords; slow
     fades were not swept. Both codes have girth 6.
-27. The receive time base is decoded from Gray code in three register
-    stages in the receive domains, but the clk_dec time-base decode
-    (gray_time_sync in clock_reset) still maps as a ripple of nine LUT
-    levels, which is not critical at 66.67 MHz. The mapper relaxes any path
-    shorter than the image's longest (10 to 11 LUT levels) to save LUTs, and
-    keep attributes do not stop it, so grade-7 results move with the netlist
-    (found by reading the netlists, runs/full/receive_paths).
+27. The mapper deepens every path shorter than the image's longest, because
+    abc9's default script gives every output one required time, the slowest
+    arrival, and its area passes then relax the shorter paths; a kept net
+    only becomes one more output with that time. abc9's -D is ignored below
+    the longest path (the netlist is bit for bit the same). ABC's `&if -t`
+    gives each output its own best arrival and stops it, for 4,188 more
+    LUT4 (52,466 TRELLIS_COMB, +12 %) and 17 to 35 MHz more on the receive
+    clocks at grade 7, with clk_sys and clk_dec unchanged (runs/mapper).
+    The release does not use it (SYNTH_IF_OPTIONS is empty by default): the
+    clocks that limit grade 7 did not move, its netlist failed the floorplan
+    check on one seed, and the deepened paths that did limit a clock were
+    split in the RTL instead (the output framer's drop rule). So grade-7
+    results still move with the netlist. flow/synth_units.tcl and the
+    out-of-context scripts ignore the option.
 28. The latency after a start on the later branch: in fading_long branch A's
     first codeword was missing, so the timeline anchored on branch B, 1.80
     µs after A's target, and the nominated branch pulled it back at the slew
@@ -471,10 +508,10 @@ Weaknesses and assumptions:
     pattern (SET_STAGE 1), so the codeword copy's own issue rules with it,
     increments first and a take gap of six cycles, rest on the statistics
     bench (found by reasoning).
-36. The statistics flush FIFOs' EBR read data reach the RMW address and
-    addend registers through two LUTs without a register, after 4.85 to 5.05
-    ns of clock to output at grade 7. This was the longest clk_sys path of
-    grade 7 seeds 3 and 4 in runs/full/run13_probes.
+36. The statistics flush FIFOs' block RAM reads now end at head registers
+    (specification 9.4). The capture staging block RAM's output into the
+    capture writer, 5.05 ns of clock to output and 8.95 ns in all, became
+    the longest clk_sys path of grade 7 seed 2 in run19_timing.
 37. The planted-fault runner counts a row as caught only when the mutated
     tree lints and builds and its check then fails; a row that does not is
     invalid, stays in the table and gets a replacement drawn by the script
@@ -504,3 +541,34 @@ Weaknesses and assumptions:
 40. The static placer runs one thread so that a run repeats for the same
     netlist and seed; with eight runs side by side on an otherwise idle
     machine `make full` took 1,169 s (run 16).
+41. OVERRULED_COUNT is cleared by every clk_dec reset, so the testbench
+    reads it before its readout's own reset and the model predicts the
+    count since the last earlier clk_dec reset. Two host writes closer than
+    about three clk_dec cycles would merge into one clear; QSPI writes are
+    about 1 µs apart. The register-map revision in VERSION still reads 1,
+    although releases 1.1 and 1.2 added STATS_CODE_SELECT and
+    OVERRULED_COUNT (found by reading the RTL).
+42. The model finds the scheduler's outage state from timing: a timeout of
+    codeword k is taken when no copy of k or later has been popped by its
+    predicted RT(k) + 8.32 µs, with a 0.5 µs margin that covers the
+    deadline checker's latency. A pop within that margin that would change a
+    later decision without evidence is written as a model error line. No
+    trace has shown such an error, and the margin is not proved. The
+    scheduler bench infers its own outage rule more simply (a codeword that
+    a branch never delivered), and no bench case has one copy with a payload
+    error beside a missing copy.
+43. Capture record word 10 with the evidence flags of a mismatched codeword
+    is checked by the capture and scheduler benches; at the top level the
+    CI traces capture it for agreeing copies, and whether a failed
+    mismatched codeword is captured depends on the trace (runs/long).
+    test_evidence.cpp asserts exact counts that hold for the present
+    threshold table and must be reviewed if the table changes, and
+    fhevidence is not rebuilt when evidence_table.h changes (it reads only
+    the bin shift and count from it).
+44. A branch whose clock is dead when a statistics drain starts no longer
+    spends a cycle in its request state, so DRAIN_BUSY can clear one
+    clk_sys cycle earlier than in release 1.1; the statistics bench case
+    stopped_rx_clock passes.
+45. The scheduler with the output buffer takes about 3,310 LUT4 equivalents
+    against the requirements' 2,500 (run 20, units.md); the code decision
+    added about 190 TRELLIS_COMB and 50 flip-flops out of context.

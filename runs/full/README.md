@@ -10,7 +10,7 @@ critical path excerpts, a picture of the placement and a short record.
 | run3_probe | 12475ec | grade 8 and 7 seed 1: the receive clocks at 50 MHz (trainer), clk_sys and clk_dec short |
 | run3 | f5e14b8 | four runs finished, all missed a clock; four stopped after the causes were found |
 | run4 | 7ffac5e | grade 8 met on seeds 2 to 4; grade 7 missed clk_sys on every seed |
-| run5 | 42e0398 | grade 8 met on seeds 2 to 4; grade 7 missed a receive clock on seeds 2 to 4; seed 1 unfinished on both grades |
+| run5 | 42e0398 | grade 8 met on seeds 2 to 4; grade 7 missed a receive clock on seeds 2 to 4; seed 1 stopped while routing on both grades |
 | run6 | b71039a | clk_sys missed on every seed of both grades; every seed routed with the placement regions |
 | run7 | d0f863e | every clock met on grade 8 seeds 1 to 4; grade 7 seeds 2 and 3 met, seeds 1 and 4 missed clk_sys |
 | run8 | 683ae5b | grade 8 met on seeds 1 to 4; grade 7 missed clk_sys on every seed (register copies merged by synthesis) |
@@ -29,3 +29,4 @@ critical path excerpts, a picture of the placement and a short record.
 | run17 | 90d7382 | release 1.1 (both codes, clk_dec 66.67 MHz): grade 8 met on seeds 1 to 4, grade 7 met on seeds 1, 3 and 4, seed 2 missed clk_sys (99.3) |
 | run18_probe | after 1.1 | statistics head register and take path on top of release 1.1: grade 8 met on seeds 1 to 4, grade 7 seed 4 missed clk_sys (95.1) on the register bus; not kept |
 | run19_timing | d54f2b0 | statistics, register bus and QSPI pad paths at their causes: every clock met on all eight runs, grade 7 clk_sys 107.7 to 117.9; floorplan check failed on grade 8 seed 3 and grade 7 seed 1 (output region, 8 tiles) |
+| run20 | 74be752 (RTL of e77ba5e) | release 1.2 RTL with the code decision and run19_timing's fixes: every clock met on all eight runs, floorplan check passed on all eight; the committed grade-7 seed kept 2.0 % on clk_sys (output framer's drop rule), fixed in dfafb0f |
