@@ -57,11 +57,12 @@
 # controller, and clk_sys lost 10 MHz on grade 7. The target's pad paths are
 # short in logic instead, so it can stay among its bus loads.
 #
-# The framer's empty_dropped and late_dropped pulses feed the drop counters
-# of the register block, and synthesis names the counters' shared write
-# decode after them, so cells of those names are left free. In the grade-8
-# seed-3 and grade-7 seed-1 runs of run19_timing one such cell lay 8 tiles
-# out of the output region, driven from the register bus.
+# Synthesis names about 200 cells of the register block's drop counters and
+# write decode after the framer's empty_dropped and late_dropped pulses, so
+# they are in the output region. In run19_timing one of them lay 8 tiles out
+# of it on two of eight runs. Leaving them free (run 21) moved the statistics
+# unit's codeword logic across the die from its reset copy and cost clk_sys
+# 25 to 35 MHz on every run, so they stay in the region.
 #
 # The I/O cells of the pins are fixed by the constraint file and are left
 # out, and so are the global clock buffers.
@@ -72,7 +73,7 @@ REGIONS = {
                  ("branch_a.bank.read_address", "branch_a.bank.read_enable")),
     "branch_b": (80, 24, 125, 58, ("branch_b.", "statistics.branches[1].histogram."), ("rxb_clk", "clk_dec"),
                  ("branch_b.bank.read_address", "branch_b.bank.read_enable")),
-    "output": (1, 62, 30, 93, ("framer.",), ("clk_sys",), ("framer.empty_dropped", "framer.late_dropped")),
+    "output": (1, 62, 30, 93, ("framer.",), ("clk_sys",), ()),
 }
 
 # Cells fixed to one site: name, site (X/Y/slice.FF)
