@@ -199,3 +199,10 @@ were not swept.
 fer_table.py's curve check was seen to fail on tests/cases/fer/above, where
 one rate-3/4 count was raised above the rate-5/6 one, and `make model-test`
 runs it on that folder and on tests/cases/fer/below.
+
+## Repeat at the release
+
+`make fer` was repeated from a fresh clone of 74be752, whose model sources
+are those of the release commit, on four jobs beside the release's other
+runs (3,402 s). Every count of both tables is the same as at 0397b43, and
+runs/fer/fer_table.rst is the table that run wrote.

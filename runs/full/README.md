@@ -30,3 +30,4 @@ critical path excerpts, a picture of the placement and a short record.
 | run18_probe | after 1.1 | statistics head register and take path on top of release 1.1: grade 8 met on seeds 1 to 4, grade 7 seed 4 missed clk_sys (95.1) on the register bus; not kept |
 | run19_timing | d54f2b0 | statistics, register bus and QSPI pad paths at their causes: every clock met on all eight runs, grade 7 clk_sys 107.7 to 117.9; floorplan check failed on grade 8 seed 3 and grade 7 seed 1 (output region, 8 tiles) |
 | run20 | 74be752 (RTL of e77ba5e) | release 1.2 RTL with the code decision and run19_timing's fixes: every clock met on all eight runs, floorplan check passed on all eight; the committed grade-7 seed kept 2.0 % on clk_sys (output framer's drop rule), fixed in dfafb0f |
+| run21 | 0a0396c | framer's drop-rule split and the output region without the framer's drop pulses: clk_sys missed on all eight runs (88.0 to 100.0), the statistics codeword logic placed across the die from its reset copy; region restored |
