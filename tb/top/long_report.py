@@ -61,7 +61,7 @@ def data_frames_by_code(path):
     for line in open(path):
         if line.startswith("frame "):
             fields = line.split()
-            if len(fields) != 10:
+            if len(fields) != 11:
                 fail(f"{path}: unparsed line: {line.strip()[:80]}")
             if fields[2] == "0":
                 code = int(fields[7])

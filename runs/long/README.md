@@ -1,5 +1,49 @@
 # Full-length runs
 
+## Release 1.2
+
+`make tb-long` ran from a fresh clone of commit 0a0396c, whose RTL, model and
+testbench are those of the release, in 41 minutes with four traces side by
+side and the release's other runs on the same machine. All ten long traces
+passed every check, the output-order assertion included, and matched the
+model bit for bit. tb/top/long_report.py failed on that run's observations
+at first, because it still counted the fields of the release-1.0 descriptor
+line and of the frame line before the no-evidence field. It was corrected
+in the commit of this record and made the table below from the same run
+folders.
+
+| Trace | Frames | Frame rate (/s) | Data frames rate 5/6, 3/4 | Payload rate at the frame rate (Mb/s) | Descriptors A, B | Codeword rate A, B (/s) | Coded rate A, B (Mb/s) | Header errors or dead A, B | Rule pin: frames, error (ns) | Rule spacing: frames | Against RT (ns) |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| events_long | 1477 | 86,841 | 1476, 0 | 166.7 | 1362, 1347 | 78,947, 78,130 | 181.9, 180.0 | 94, 133 | 1344, -20.9 to +7.8 | 132 | +0.000 to +0.001 |
+| fading_long | 2998 | 86,808 | 2998, 0 | 166.7 | 2990, 2989 | 86,602, 86,544 | 199.5, 199.4 | 7, 9 | 1539, -2.6 to +12.5 | 1458 | -0.000 to +0.001 |
+| job_switch_long | 1197 | 86,814 | 598, 599 | 158.3 | 1197, 1192 | 86,823, 86,823 | 200.0, 200.0 | 0, 3 | 1197, +7.0 to +17.0 | 0 | +0.000 to +0.000 |
+| mixed_long | 2998 | 86,807 | 1501, 1497 | 158.3 | 2987, 2988 | 86,515, 86,515 | 199.3, 199.3 | 10, 10 | 1546, -2.6 to +13.6 | 1451 | +0.000 to +0.001 |
+| rate34_long | 2997 | 86,807 | 0, 2997 | 150.0 | 2996, 2993 | 86,776, 86,660 | 199.9, 199.7 | 1, 5 | 1555, -2.6 to +15.3 | 1441 | +0.000 to +0.001 |
+| stuck_a_long | 1186 | 86,844 | 600, 586 | 158.5 | 1172, 1185 | 84,952, 85,967 | 195.7, 198.1 | 22, 12 | 1169, -21.3 to -2.1 | 17 | -0.000 to +0.001 |
+| stuck_b_long | 998 | 86,818 | 566, 432 | 159.5 | 986, 998 | 85,847, 86,806 | 197.8, 200.0 | 11, 0 | 596, -5.0 to +5.0 | 401 | +0.000 to +0.000 |
+| stuck_words_long | 951 | 86,810 | 664, 287 | 161.6 | 949, 951 | 82,626, 82,718 | 190.4, 190.6 | 40, 40 | 632, -8.6 to +11.0 | 317 | +0.000 to +0.001 |
+| worst_mixed_long | 797 | 86,814 | 498, 299 | 160.4 | 797, 793 | 86,823, 86,823 | 200.0, 200.0 | 0, 3 | 797, +7.0 to +17.0 | 0 | +0.000 to +0.000 |
+| worst_r34_long | 797 | 86,814 | 0, 797 | 150.0 | 797, 792 | 86,823, 86,823 | 200.0, 200.0 | 0, 3 | 797, +7.0 to +17.0 | 0 | +0.000 to +0.000 |
+
+The six traces of release 1.1 give the same figures line for line. The
+stuck-identifier traces carry 150 to 158 Mb/s with both codes, and
+job_switch_long, the stream on which the ledger would overcommit the engine
+without its job-switch charge, passes with J charged. The least margins of
+a first decode and of a retry to their cutoffs are listed below.
+
+| Trace | First decode | Retry |
+|---|---|---|
+| worst_mixed_long | 91.4 µs | 70.0 µs |
+| worst_r34_long | 91.9 µs | no retry |
+| job_switch_long | 97.0 µs | 57.8 µs |
+| stuck_a_long | 94.3 µs | 57.5 µs |
+| stuck_b_long | 90.5 µs | 57.4 µs |
+| stuck_words_long | 95.4 µs | 57.5 µs |
+| mixed_long | 92.4 µs | 55.2 µs |
+| rate34_long | 94.3 µs | 57.8 µs |
+| fading_long | 94.2 µs | 58.2 µs |
+| events_long | 95.1 µs | 60.2 µs |
+
 ## Release 1.1
 
 `make tb-long` ran from a fresh clone of commit 91aaab3 (the RTL of release
