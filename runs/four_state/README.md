@@ -94,3 +94,9 @@ commit 1b888d5, and again from the release's fresh clone:
 
     four-state: 5500 clk_sys cycles checked, 0 unknown values
     four-state: pass
+
+## Run 7, release 1.2 (commit 0a0396c)
+
+`make four-state` from a fresh clone of 0a0396c (the RTL of release 1.2)
+checked 5,500 clk_sys cycles and found no unknown value on any checked net
+(70 s).

@@ -20,6 +20,16 @@ tool, and when a build or run exceeds its time limit (1,800 s per build,
 300 s for the RTL run, 900 s for the netlist run). `GATE_FRAMES=N` stops both
 runs after N frames and skips the readout.
 
+## Release 1.2
+
+`make gate-smoke-all` from a fresh clone of 0a0396c, whose RTL is that of
+release 1.2 (f91d135 changes only the placement regions), ran clean,
+resets, fading and code_switch on the synthesized netlist against the RTL in
+18 minutes, synthesis included, beside the release's other runs: 308 checks
+passed and none failed. In code_switch B's identifier is wrong on three
+codewords, so the netlist decides their code from both copies (one with
+evidence, one without) and sends header bit 45 as the RTL does.
+
 ## Release 1.1
 
 `make gate-smoke-all` from a fresh clone of 91aaab3 (the RTL of release 1.1)
