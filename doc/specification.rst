@@ -2380,7 +2380,8 @@ Both distances of the drop rule are registered differences, and each is
 compared in the next cycle. The distance to the last frame with data is
 taken in the cycle in which the framer takes the frame and compared in the
 cycle that checks its launch time, so the decision is ready in the first
-waiting cycle. In the first grade-7 run of release 1.2 (run 19, seed 1) the
+waiting cycle. In the first grade-7 run of release 1.2 (run 20, seed 1,
+runs/full/run20, synthesis of commit 74be752) the
 subtraction and its comparison in one cycle were the longest clk_sys path,
 3.10 ns of logic and 6.70 ns of routing through nine LUT levels and a carry
 chain.
