@@ -2716,8 +2716,9 @@ each 5 ns bit. The budget below gives the errors that move a clock edge
 against its data at the receiver's pins. Figures marked assumed are not given
 by the Trellis database or by nextpnr's timing model and must be confirmed
 against the device datasheet and the board. The routed figures come from
-run 17, the release run (seed 1, both grades), read by flow/budgets.py, which fails the run
-on a negative margin or a pin it cannot find.
+run 22, the release run (commit f91d135, seed 1, both grades), read by
+flow/budgets.py, which fails the run on a negative margin or a pin it cannot
+find.
 
 =============================================  ================  ===========================
 Item                                           Value             Source
@@ -2727,7 +2728,7 @@ Nominal clock edge in the bit                  2.500 ns          clk_sys90
 ODDRX1F clock to output, grade 8 (grade 7)     0.739 to 0.743    Trellis database
                                                (0.861 to 0.865)
                                                ns
-Pad connection, ODDRX1F to buffer              0.100 ns, every   nextpnr, routed run 17
+Pad connection, ODDRX1F to buffer              0.100 ns, every   nextpnr, routed run 22
                                                pin
 LVDS output buffer, grade 8 (grade 7)          0.957 to 0.959    Trellis database
                                                (1.011 to 1.013)
@@ -2735,7 +2736,7 @@ LVDS output buffer, grade 8 (grade 7)          0.957 to 0.959    Trellis databas
 Clock edge to pin, data and clock, grade 8     1.796 to 1.802    sum of the three above
 (grade 7)                                      (1.972 to 1.978)
                                                ns
-Clock against data at the pins                 +/-0.006 ns       routed run 17, both grades
+Clock against data at the pins                 +/-0.006 ns       routed run 22, both grades
 PLL phase error, CLKOS against CLKOP           +/-0.150 ns       assumed
 Global clock skew, clk_sys90 against clk_sys   +/-0.200 ns       assumed (nextpnr takes zero)
 PLL jitter not common to clock and data        +/-0.050 ns       assumed
@@ -3697,22 +3698,23 @@ the read sample at a falling clk_sys edge near the middle of the read window.
 The device figures come from the Trellis timing database used by
 nextpnr-ecp5, which gives one corner per speed grade, so they carry no
 process, voltage or temperature spread beyond the range listed. The pad
-connections are nextpnr's delays of the routed run 17 (seed 1, both
-grades). The board and clock figures are assumed. All are listed below.
+connections are nextpnr's delays of the routed run 22 (commit f91d135,
+seed 1, both grades). The board and clock figures are assumed. All are
+listed below.
 flow/budgets.py computes every margin of this section from the routed
 netlist of every run of `make full`, all four seeds of both grades, and
 fails the run on a negative margin or a pin, cell setting or path that it
-cannot find. The write and read margins of run 17
-equal those of run 16.
+cannot find. The write and read margins of run 22 equal those of run 17,
+the release 1.1 run.
 
 ===============================================  ==============  ==============  ==========
 Figure                                           Grade 8         Grade 7         Source
 ===============================================  ==============  ==============  ==========
 ODDRX1F clock to output                          0.74 ns         0.86 ns         database
-Pad connection, ODDRX1F to output buffer         0.10 ns         0.10 ns         run 17
+Pad connection, ODDRX1F to output buffer         0.10 ns         0.10 ns         run 22
 LVCMOS18 output buffer                           1.44 to 1.73    1.52 to 1.79    database
 LVCMOS18 input buffer                            1.15 to 1.24    1.23 to 1.35    database
-Pad connection, input buffer to IDDRX1F          0.05 ns         0.05 ns         run 17
+Pad connection, input buffer to IDDRX1F          0.05 ns         0.05 ns         run 22
 IDDRX1F setup, hold                              0.31, 0.20      0.35, 0.22      database
 Board flight, each way                           0.1 to 0.5 ns   0.1 to 0.5 ns   assumed
 CK to DQ trace mismatch                          ±0.1 ns         ±0.1 ns         assumed
@@ -3796,8 +3798,8 @@ no delay of its own), because it may drive RWDS from the end of the command
 delay, its pad connection and the LVCMOS18 buffer's enable or disable delay,
 and the trace mismatch, skew, phase and jitter terms of the write path
 apply. flow/budgets.py computes the margins below on every run, and they
-are listed for seed 1 of run 17, the release run (the netlist of commit
-90d7382), and equal those of runs/full/io_registers.
+are listed for seed 1 of run 22, the release run (the netlist of commit
+f91d135), and equal those of run 17 and of runs/full/io_registers.
 
 ==============================================  ========  ========
 Bus turnaround (ns)                             Grade 8   Grade 7
@@ -3829,18 +3831,18 @@ to the falling-edge register, is held to 5.0 ns, which leaves 2.5 ns for
 setup and the 0.6 ns of clock terms. Its hold side is 2.5 ns plus the path
 delay, because the next clk_sys launch comes 2.5 ns after the capture edge.
 flow/crossings.py fails a full run above 5.0 ns, and flow/ooc/hram.sh an
-out-of-context run. The margins of run 17, the release run (seed 1), are listed
-below.
+out-of-context run. The margins of run 22, the release run (commit f91d135,
+seed 1), are listed below.
 
 ==============================================  ============  ============
 CK level step (ns)                              Grade 8       Grade 7
 ==============================================  ============  ============
-clk_sys register to the falling-edge register   0.85 to 0.91  0.98 to 1.06
+clk_sys register to the falling-edge register   0.84 to 0.91  0.98 to 1.06
 Setup margin, 7.5 less clock terms and setup    5.99          5.84
-Hold margin, 2.5 plus the path less hold        2.52          2.61
+Hold margin, 2.5 plus the path less hold        2.51          2.61
 and clock terms
-Falling-edge register to the CK ODDRX1F cells   0.46 to 1.45  0.51 to 1.70
-Setup margin of that half period                3.15          2.90
+Falling-edge register to the CK ODDRX1F cells   0.46 to 1.67  0.51 to 1.87
+Setup margin of that half period                2.93          2.73
 ==============================================  ============  ============
 
 The out-of-context runs had measured 0.79 ns at grade 8 and 0.88 ns at
