@@ -4431,8 +4431,8 @@ A falling edge of SCLK is taken by the first clk_sys edge at least one
 setup time after it reaches the input register, passes the second
 synchronizer stage, and the output register launches the next nibble on
 the edge after. The path from a falling edge at the controller's pins to
-valid IO there is listed below for seed 1 of run 17, the release run (the
-netlist of commit 90d7382).
+valid IO there is listed below for seed 1 of run 22, the release run (the
+netlist of commit f91d135).
 
 ==============================================  =========  =========  ==========
 Step                                            Grade 8    Grade 7    Source
@@ -4473,10 +4473,11 @@ four clk_sys periods, so it is sampled at least four times.
 
 CS_N is sampled in the fabric, because its pad also drives the presets of
 the IO registers (below) and an input register in the I/O cell must be the
-pad's only load. Its pad connection into the synchronizer is 3.7 ns at
-grade 8 and 5.2 ns at grade 7, so CS_N must fall 14.9 ns (16.4 ns) before
-the first rising SCLK edge and rise 8.3 ns (7.5 ns) after the last, both
-well within the interface's 46 ns.
+pad's only load. In run 22 (seed 1) its pad connection into the
+synchronizer is 4.06 to 4.70 ns at grade 8 and 4.39 to 5.41 ns at grade 7,
+so CS_N must fall 15.9 ns (16.6 ns) before the first rising SCLK edge and
+rise 7.5 ns (7.3 ns) after the last, both well within the interface's
+46 ns.
 
 The bus turns around twice in a read. At the start the controller releases
 IO after the falling edge that follows rising edge 6, and the target drives
@@ -4512,19 +4513,19 @@ after CS_N rises at grade 8 (1.0 + 0.97 + 0.05 + 0.32 + 10.0 + 0.2 + 10.0 +
 therefore presets the four IO tristate registers asynchronously. The I/O
 cell has one set and reset input for its output and tristate registers, so
 the output registers are preset with them. The input registers have that
-input switched off separately and are not preset. The release path and its
-figures are listed below.
+input switched off separately and are not preset. The release path is
+listed below with the figures of seed 1 of run 22 (commit f91d135).
 
 ==============================================  =========  =========  ==========
 Step                                            Grade 8    Grade 7    Source
 ==============================================  =========  =========  ==========
 CS_N trace, controller to image                 1.000 ns   1.000 ns   assumed
 Input buffer, PAD to PADDI                      0.970 ns   1.055 ns   database
-Route, CS_N pad to the IO cells' preset input   0.965 ns   1.069 ns   routed
+Route, CS_N pad to the IO cells' preset input   0.912 ns   0.775 ns   routed
 Preset to output of the tristate register       2.000 ns   2.000 ns   assumed
 Pad connection and output buffer disable        2.592 ns   2.833 ns   database, routed
 IO trace, image to controller                   1.000 ns   1.000 ns   assumed
-IO released after CS_N rises                    8.527 ns   8.957 ns
+IO released after CS_N rises                    8.474 ns   8.663 ns
 ==============================================  =========  =========  ==========
 
 The database gives no preset-to-output delay for any register, so 2.0 ns,
@@ -4544,8 +4545,9 @@ figurehead-ldpc interface.
 
 flow/budgets.py writes the figures above into runs/full/RUN/budgets.md for
 the committed seed of both grades and the margin of every check on every
-seed. The margins of seed 1 of run 17, the release run, against the limits of
-section 6.4 of figurehead-ldpc interface are listed below.
+seed. The margins of seed 1 of run 22, the release run (commit f91d135),
+against the limits of section 6.4 of figurehead-ldpc interface are listed
+below.
 
 ===============================================  ========  ========  ========
 Check (ns)                                       Limit     Grade 8   Grade 7
@@ -4554,9 +4556,9 @@ Target IO valid after SCLK falls                 41.0      2.152     1.675
 Target IO held after the next SCLK falling edge  25.0      0.450     0.633
 Host IO held after SCLK rises                    12.0      0.676     0.538
 Host IO valid before SCLK rises                  6.0       4.676     4.538
-Target IO released after CS_N rises              13.0      4.525     4.043
-CS_N fall to the first SCLK rising edge          46.0      29.969    29.640
-Last SCLK rising edge to CS_N rise               46.0      38.688    38.487
+Target IO released after CS_N rises              13.0      4.526     4.337
+CS_N fall to the first SCLK rising edge          46.0      30.141    29.357
+Last SCLK rising edge to CS_N rise               46.0      38.513    38.696
 ===============================================  ========  ========  ========
 
 In run 16, the release 1.0 run, before the registers moved into the I/O cells, the
