@@ -4672,7 +4672,10 @@ reset flip-flop, about 40 tiles from the median of its loads, and the route
 from there into the bus logic was the longest clk_sys path of grade 7; with
 the copy at that site grade 7 seeds 1 and 3 kept clk_sys at 108.3 and 110.8
 MHz (runs/full/run13_probes). flow/check_floorplan.py checks that the copy
-was placed at its site.
+was placed at its site. In run 22, the release run (commit f91d135), the
+route from the copy into the controller's bus logic is still the longest
+clk_sys path of grade 7, seed 1 (2.69 ns of logic and 6.60 ns of routing,
+107.6 MHz).
 
 Regions for that copy with the controller, and for the QSPI target beside
 bank 1, were tried together before release 1.1 and dropped: all six probe
@@ -4702,7 +4705,9 @@ so the falling-edge detection no longer crosses the die and back in one
 cycle, as it did in four probe runs of commit 10346da (grade 7, 85.7 to
 99.7 MHz). In run 19 (commit d54f2b0) no path into the QSPI I/O cells is
 the longest clk_sys path of any seed, and grade 7 keeps clk_sys at 107.7 to
-117.9 MHz (runs/full/run19_timing).
+117.9 MHz (runs/full/run19_timing). In run 22 grade 7 keeps clk_sys at
+104.8 to 114.3 MHz, and neither grade's seed-1 path ends in a QSPI I/O cell.
+The other seeds' paths of run 22 were not kept.
 
 The margin of six tiles is the largest distance seen. With the read address
 left free, the branch regions had no cell more than two tiles out and the
@@ -4737,13 +4742,14 @@ spread over x = 17 to 79 and y = 15 to 81, and its longest clk_sys path had
 13.8.1 Placement of the release run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The placement of the release run on grade 8, seed 1 (runs/full/run17) is
-shown in the figure below. flow/placement_png.py draws it from nextpnr-ecp5's
-placed netlist: each tile takes the colour of the unit that owns most of
-its cells, by top-level instance name as the legend gives, and the three
-regions of the table above are outlined and named.
+The placement of the release run on grade 8, seed 1 (run 22, commit
+f91d135, runs/full/run22) is shown in the figure below.
+flow/placement_png.py draws it from nextpnr-ecp5's placed netlist: each
+tile takes the colour of the unit that owns most of its cells, by
+top-level instance name as the legend gives, and the three regions of the
+table above are outlined and named.
 
-.. figure:: ../runs/full/run17/placement.png
+.. figure:: ../runs/full/run22/placement.png
    :alt: Placement of the release run, grade 8, seed 1, coloured by unit
 
    Placement of the release run on grade 8, seed 1, with the placement
@@ -4754,12 +4760,12 @@ combiner. Each branch region holds its branch and its statistics
 histogram, with decoder cells placed between them, because a region binds
 only the cells that it lists. The output region holds the framer and the
 payload buffer, and the scheduler lies below and to the right of it. The
-HyperRAM controller is placed in the lower right, towards the bank-4 balls,
-and the host registers and the statistics drain between the scheduler and
-the controller. Other logic (olive) is mostly the I/O cells at the die's
-edges. The picture was drawn from a repeat of that run on the release
-netlist, which gave the same figures on every clock (96.37, 122.73, 135.43
-and 122.44 MHz) and the same floorplan result.
+HyperRAM controller is placed along the bottom edge right of centre,
+towards the bank-4 balls, and the host registers and the statistics drain
+lie above the scheduler, just right of the output region. Other logic
+(olive) is mostly the I/O cells at the die's edges. The picture was drawn
+by the run itself, whose figures on this grade and seed are 89.9 (clk_dec),
+128.0 (clk_sys), 134.2 (clk_rx_a) and 138.4 MHz (clk_rx_b).
 
 14. Clock crossings
 ===================
