@@ -4916,22 +4916,25 @@ bound, a memory of another structure and a path that the script cannot
 follow fail the run. The presets are bounded by the release budget of
 section 12.5, which flow/budgets.py checks.
 
-The worst figures over the eight runs of run 17, the release run (the
-netlist of commit 90d7382), are listed below. flow/crossings.py writes them
-per run into crossings.md (grade 8) and crossings_grade7.md for the
-committed seed and into files named after the seed for the others.
+In run 22, the release run (the netlist of commit f91d135), each of the
+eight placements has 66 synchronized crossings and 12 dual-clock memory
+paths, all within their bounds. The worst figures over the eight are
+listed below.
+flow/crossings.py writes them per run into crossings.md (grade 8) and
+crossings_grade7.md for the committed seed and into files named after the
+seed for the others.
 
 =============================================  ========  ========  ==============
 Crossing (ns)                                  Grade 8   Grade 7   Bound
 =============================================  ========  ========  ==============
-Pad input into a fabric synchronizer           5.60      7.40      10.00
+Pad input into a fabric synchronizer           6.65      7.27      10.00
 (reset_n, qspi_cs_n)
 Pad into its I/O cell input register           0.05      0.05      10.00
 (qspi_sclk, qspi_io)
-CS_N pad to the preset of the IO registers     0.96      1.20      section 12.5
-Fabric flip-flop into a synchronizer           3.50      3.98      10.00
+CS_N pad to the preset of the IO registers     1.06      1.29      section 12.5
+Fabric flip-flop into a synchronizer           3.51      3.99      10.00
 clk_sys to the falling clk_sys90 register      0.91      1.06      5.00
-Announce FIFO, write edge to read register     4.03      4.53      10.00
+Announce FIFO, write edge to read register     4.97      5.63      10.00
 Descriptor FIFOs                               0.83      0.94      15.00
 Status memory                                  0.83      0.94      1,000
 EBR array, every dual-clock block              4.26      5.05      30.00
