@@ -2381,10 +2381,10 @@ compared in the next cycle. The distance to the last frame with data is
 taken in the cycle in which the framer takes the frame and compared in the
 cycle that checks its launch time, so the decision is ready in the first
 waiting cycle. In the first grade-7 run of release 1.2 (run 20, seed 1,
-runs/full/run20, synthesis of commit 74be752) the
-subtraction and its comparison in one cycle were the longest clk_sys path,
-3.10 ns of logic and 6.70 ns of routing through nine LUT levels and a carry
-chain.
+synthesized from commit 74be752 with the grade-7 changes of
+runs/full/run19_timing, runs/full/run20) the subtraction and its comparison
+in one cycle were the longest clk_sys path, 3.10 ns of logic and 6.70 ns of
+routing through nine LUT levels and a carry chain.
 
 8.19 Clock crossings of the output path
 ---------------------------------------
