@@ -2380,10 +2380,11 @@ Both distances of the drop rule are registered differences, and each is
 compared in the next cycle. The distance to the last frame with data is
 taken in the cycle in which the framer takes the frame and compared in the
 cycle that checks its launch time, so the decision is ready in the first
-waiting cycle. In the first grade-7 run of release 1.2 (run 19, seed 1) the
-subtraction and its comparison in one cycle were the longest clk_sys path,
-3.10 ns of logic and 6.70 ns of routing through nine LUT levels and a carry
-chain.
+waiting cycle. In the first grade-7 run of release 1.2 (run 20, seed 1,
+synthesized from commit 74be752 with the grade-7 changes of
+runs/full/run19_timing, runs/full/run20) the subtraction and its comparison
+in one cycle were the longest clk_sys path, 3.10 ns of logic and 6.70 ns of
+routing through nine LUT levels and a carry chain.
 
 8.19 Clock crossings of the output path
 ---------------------------------------
@@ -2715,8 +2716,9 @@ each 5 ns bit. The budget below gives the errors that move a clock edge
 against its data at the receiver's pins. Figures marked assumed are not given
 by the Trellis database or by nextpnr's timing model and must be confirmed
 against the device datasheet and the board. The routed figures come from
-run 17, the release run (seed 1, both grades), read by flow/budgets.py, which fails the run
-on a negative margin or a pin it cannot find.
+run 22, the release run (commit f91d135, seed 1, both grades), read by
+flow/budgets.py, which fails the run on a negative margin or a pin it cannot
+find.
 
 =============================================  ================  ===========================
 Item                                           Value             Source
@@ -2726,7 +2728,7 @@ Nominal clock edge in the bit                  2.500 ns          clk_sys90
 ODDRX1F clock to output, grade 8 (grade 7)     0.739 to 0.743    Trellis database
                                                (0.861 to 0.865)
                                                ns
-Pad connection, ODDRX1F to buffer              0.100 ns, every   nextpnr, routed run 17
+Pad connection, ODDRX1F to buffer              0.100 ns, every   nextpnr, routed run 22
                                                pin
 LVDS output buffer, grade 8 (grade 7)          0.957 to 0.959    Trellis database
                                                (1.011 to 1.013)
@@ -2734,7 +2736,7 @@ LVDS output buffer, grade 8 (grade 7)          0.957 to 0.959    Trellis databas
 Clock edge to pin, data and clock, grade 8     1.796 to 1.802    sum of the three above
 (grade 7)                                      (1.972 to 1.978)
                                                ns
-Clock against data at the pins                 +/-0.006 ns       routed run 17, both grades
+Clock against data at the pins                 +/-0.006 ns       routed run 22, both grades
 PLL phase error, CLKOS against CLKOP           +/-0.150 ns       assumed
 Global clock skew, clk_sys90 against clk_sys   +/-0.200 ns       assumed (nextpnr takes zero)
 PLL jitter not common to clock and data        +/-0.050 ns       assumed
@@ -3696,22 +3698,23 @@ the read sample at a falling clk_sys edge near the middle of the read window.
 The device figures come from the Trellis timing database used by
 nextpnr-ecp5, which gives one corner per speed grade, so they carry no
 process, voltage or temperature spread beyond the range listed. The pad
-connections are nextpnr's delays of the routed run 17 (seed 1, both
-grades). The board and clock figures are assumed. All are listed below.
+connections are nextpnr's delays of the routed run 22 (commit f91d135,
+seed 1, both grades). The board and clock figures are assumed. All are
+listed below.
 flow/budgets.py computes every margin of this section from the routed
 netlist of every run of `make full`, all four seeds of both grades, and
 fails the run on a negative margin or a pin, cell setting or path that it
-cannot find. The write and read margins of run 17
-equal those of run 16.
+cannot find. The write and read margins of run 22 equal those of run 17,
+the release 1.1 run.
 
 ===============================================  ==============  ==============  ==========
 Figure                                           Grade 8         Grade 7         Source
 ===============================================  ==============  ==============  ==========
 ODDRX1F clock to output                          0.74 ns         0.86 ns         database
-Pad connection, ODDRX1F to output buffer         0.10 ns         0.10 ns         run 17
+Pad connection, ODDRX1F to output buffer         0.10 ns         0.10 ns         run 22
 LVCMOS18 output buffer                           1.44 to 1.73    1.52 to 1.79    database
 LVCMOS18 input buffer                            1.15 to 1.24    1.23 to 1.35    database
-Pad connection, input buffer to IDDRX1F          0.05 ns         0.05 ns         run 17
+Pad connection, input buffer to IDDRX1F          0.05 ns         0.05 ns         run 22
 IDDRX1F setup, hold                              0.31, 0.20      0.35, 0.22      database
 Board flight, each way                           0.1 to 0.5 ns   0.1 to 0.5 ns   assumed
 CK to DQ trace mismatch                          ±0.1 ns         ±0.1 ns         assumed
@@ -3795,8 +3798,8 @@ no delay of its own), because it may drive RWDS from the end of the command
 delay, its pad connection and the LVCMOS18 buffer's enable or disable delay,
 and the trace mismatch, skew, phase and jitter terms of the write path
 apply. flow/budgets.py computes the margins below on every run, and they
-are listed for seed 1 of run 17, the release run (the netlist of commit
-90d7382), and equal those of runs/full/io_registers.
+are listed for seed 1 of run 22, the release run (the netlist of commit
+f91d135), and equal those of run 17 and of runs/full/io_registers.
 
 ==============================================  ========  ========
 Bus turnaround (ns)                             Grade 8   Grade 7
@@ -3828,18 +3831,18 @@ to the falling-edge register, is held to 5.0 ns, which leaves 2.5 ns for
 setup and the 0.6 ns of clock terms. Its hold side is 2.5 ns plus the path
 delay, because the next clk_sys launch comes 2.5 ns after the capture edge.
 flow/crossings.py fails a full run above 5.0 ns, and flow/ooc/hram.sh an
-out-of-context run. The margins of run 17, the release run (seed 1), are listed
-below.
+out-of-context run. The margins of run 22, the release run (commit f91d135,
+seed 1), are listed below.
 
 ==============================================  ============  ============
 CK level step (ns)                              Grade 8       Grade 7
 ==============================================  ============  ============
-clk_sys register to the falling-edge register   0.85 to 0.91  0.98 to 1.06
+clk_sys register to the falling-edge register   0.84 to 0.91  0.98 to 1.06
 Setup margin, 7.5 less clock terms and setup    5.99          5.84
-Hold margin, 2.5 plus the path less hold        2.52          2.61
+Hold margin, 2.5 plus the path less hold        2.51          2.61
 and clock terms
-Falling-edge register to the CK ODDRX1F cells   0.46 to 1.45  0.51 to 1.70
-Setup margin of that half period                3.15          2.90
+Falling-edge register to the CK ODDRX1F cells   0.46 to 1.67  0.51 to 1.87
+Setup margin of that half period                2.93          2.73
 ==============================================  ============  ============
 
 The out-of-context runs had measured 0.79 ns at grade 8 and 0.88 ns at
@@ -4428,8 +4431,8 @@ A falling edge of SCLK is taken by the first clk_sys edge at least one
 setup time after it reaches the input register, passes the second
 synchronizer stage, and the output register launches the next nibble on
 the edge after. The path from a falling edge at the controller's pins to
-valid IO there is listed below for seed 1 of run 17, the release run (the
-netlist of commit 90d7382).
+valid IO there is listed below for seed 1 of run 22, the release run (the
+netlist of commit f91d135).
 
 ==============================================  =========  =========  ==========
 Step                                            Grade 8    Grade 7    Source
@@ -4470,10 +4473,11 @@ four clk_sys periods, so it is sampled at least four times.
 
 CS_N is sampled in the fabric, because its pad also drives the presets of
 the IO registers (below) and an input register in the I/O cell must be the
-pad's only load. Its pad connection into the synchronizer is 3.7 ns at
-grade 8 and 5.2 ns at grade 7, so CS_N must fall 14.9 ns (16.4 ns) before
-the first rising SCLK edge and rise 8.3 ns (7.5 ns) after the last, both
-well within the interface's 46 ns.
+pad's only load. In run 22 (seed 1) its pad connection into the
+synchronizer is 4.06 to 4.70 ns at grade 8 and 4.39 to 5.41 ns at grade 7,
+so CS_N must fall 15.9 ns (16.6 ns) before the first rising SCLK edge and
+rise 7.5 ns (7.3 ns) after the last, both well within the interface's
+46 ns.
 
 The bus turns around twice in a read. At the start the controller releases
 IO after the falling edge that follows rising edge 6, and the target drives
@@ -4509,19 +4513,19 @@ after CS_N rises at grade 8 (1.0 + 0.97 + 0.05 + 0.32 + 10.0 + 0.2 + 10.0 +
 therefore presets the four IO tristate registers asynchronously. The I/O
 cell has one set and reset input for its output and tristate registers, so
 the output registers are preset with them. The input registers have that
-input switched off separately and are not preset. The release path and its
-figures are listed below.
+input switched off separately and are not preset. The release path is
+listed below with the figures of seed 1 of run 22 (commit f91d135).
 
 ==============================================  =========  =========  ==========
 Step                                            Grade 8    Grade 7    Source
 ==============================================  =========  =========  ==========
 CS_N trace, controller to image                 1.000 ns   1.000 ns   assumed
 Input buffer, PAD to PADDI                      0.970 ns   1.055 ns   database
-Route, CS_N pad to the IO cells' preset input   0.965 ns   1.069 ns   routed
+Route, CS_N pad to the IO cells' preset input   0.912 ns   0.775 ns   routed
 Preset to output of the tristate register       2.000 ns   2.000 ns   assumed
 Pad connection and output buffer disable        2.592 ns   2.833 ns   database, routed
 IO trace, image to controller                   1.000 ns   1.000 ns   assumed
-IO released after CS_N rises                    8.527 ns   8.957 ns
+IO released after CS_N rises                    8.474 ns   8.663 ns
 ==============================================  =========  =========  ==========
 
 The database gives no preset-to-output delay for any register, so 2.0 ns,
@@ -4541,8 +4545,9 @@ figurehead-ldpc interface.
 
 flow/budgets.py writes the figures above into runs/full/RUN/budgets.md for
 the committed seed of both grades and the margin of every check on every
-seed. The margins of seed 1 of run 17, the release run, against the limits of
-section 6.4 of figurehead-ldpc interface are listed below.
+seed. The margins of seed 1 of run 22, the release run (commit f91d135),
+against the limits of section 6.4 of figurehead-ldpc interface are listed
+below.
 
 ===============================================  ========  ========  ========
 Check (ns)                                       Limit     Grade 8   Grade 7
@@ -4551,9 +4556,9 @@ Target IO valid after SCLK falls                 41.0      2.152     1.675
 Target IO held after the next SCLK falling edge  25.0      0.450     0.633
 Host IO held after SCLK rises                    12.0      0.676     0.538
 Host IO valid before SCLK rises                  6.0       4.676     4.538
-Target IO released after CS_N rises              13.0      4.525     4.043
-CS_N fall to the first SCLK rising edge          46.0      29.969    29.640
-Last SCLK rising edge to CS_N rise               46.0      38.688    38.487
+Target IO released after CS_N rises              13.0      4.526     4.337
+CS_N fall to the first SCLK rising edge          46.0      30.141    29.357
+Last SCLK rising edge to CS_N rise               46.0      38.513    38.696
 ===============================================  ========  ========  ========
 
 In run 16, the release 1.0 run, before the registers moved into the I/O cells, the
@@ -4667,7 +4672,10 @@ reset flip-flop, about 40 tiles from the median of its loads, and the route
 from there into the bus logic was the longest clk_sys path of grade 7; with
 the copy at that site grade 7 seeds 1 and 3 kept clk_sys at 108.3 and 110.8
 MHz (runs/full/run13_probes). flow/check_floorplan.py checks that the copy
-was placed at its site.
+was placed at its site. In run 22, the release run (commit f91d135), the
+route from the copy into the controller's bus logic is still the longest
+clk_sys path of grade 7, seed 1 (2.69 ns of logic and 6.60 ns of routing,
+107.6 MHz).
 
 Regions for that copy with the controller, and for the QSPI target beside
 bank 1, were tried together before release 1.1 and dropped: all six probe
@@ -4697,7 +4705,9 @@ so the falling-edge detection no longer crosses the die and back in one
 cycle, as it did in four probe runs of commit 10346da (grade 7, 85.7 to
 99.7 MHz). In run 19 (commit d54f2b0) no path into the QSPI I/O cells is
 the longest clk_sys path of any seed, and grade 7 keeps clk_sys at 107.7 to
-117.9 MHz (runs/full/run19_timing).
+117.9 MHz (runs/full/run19_timing). In run 22 grade 7 keeps clk_sys at
+104.8 to 114.3 MHz, and neither grade's seed-1 path ends in a QSPI I/O cell.
+The other seeds' paths of run 22 were not kept.
 
 The margin of six tiles is the largest distance seen. With the read address
 left free, the branch regions had no cell more than two tiles out and the
@@ -4732,13 +4742,14 @@ spread over x = 17 to 79 and y = 15 to 81, and its longest clk_sys path had
 13.8.1 Placement of the release run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The placement of the release run on grade 8, seed 1 (runs/full/run17) is
-shown in the figure below. flow/placement_png.py draws it from nextpnr-ecp5's
-placed netlist: each tile takes the colour of the unit that owns most of
-its cells, by top-level instance name as the legend gives, and the three
-regions of the table above are outlined and named.
+The placement of the release run on grade 8, seed 1 (run 22, commit
+f91d135, runs/full/run22) is shown in the figure below.
+flow/placement_png.py draws it from nextpnr-ecp5's placed netlist: each
+tile takes the colour of the unit that owns most of its cells, by
+top-level instance name as the legend gives, and the three regions of the
+table above are outlined and named.
 
-.. figure:: ../runs/full/run17/placement.png
+.. figure:: ../runs/full/run22/placement.png
    :alt: Placement of the release run, grade 8, seed 1, coloured by unit
 
    Placement of the release run on grade 8, seed 1, with the placement
@@ -4749,12 +4760,12 @@ combiner. Each branch region holds its branch and its statistics
 histogram, with decoder cells placed between them, because a region binds
 only the cells that it lists. The output region holds the framer and the
 payload buffer, and the scheduler lies below and to the right of it. The
-HyperRAM controller is placed in the lower right, towards the bank-4 balls,
-and the host registers and the statistics drain between the scheduler and
-the controller. Other logic (olive) is mostly the I/O cells at the die's
-edges. The picture was drawn from a repeat of that run on the release
-netlist, which gave the same figures on every clock (96.37, 122.73, 135.43
-and 122.44 MHz) and the same floorplan result.
+HyperRAM controller is placed along the bottom edge right of centre,
+towards the bank-4 balls, and the host registers and the statistics drain
+lie above the scheduler, just right of the output region. Other logic
+(olive) is mostly the I/O cells at the die's edges. The picture was drawn
+by the run itself, whose figures on this grade and seed are 89.9 (clk_dec),
+128.0 (clk_sys), 134.2 (clk_rx_a) and 138.4 MHz (clk_rx_b).
 
 14. Clock crossings
 ===================
@@ -4905,22 +4916,25 @@ bound, a memory of another structure and a path that the script cannot
 follow fail the run. The presets are bounded by the release budget of
 section 12.5, which flow/budgets.py checks.
 
-The worst figures over the eight runs of run 17, the release run (the
-netlist of commit 90d7382), are listed below. flow/crossings.py writes them
-per run into crossings.md (grade 8) and crossings_grade7.md for the
-committed seed and into files named after the seed for the others.
+In run 22, the release run (the netlist of commit f91d135), each of the
+eight placements has 66 synchronized crossings and 12 dual-clock memory
+paths, all within their bounds. The worst figures over the eight are
+listed below.
+flow/crossings.py writes them per run into crossings.md (grade 8) and
+crossings_grade7.md for the committed seed and into files named after the
+seed for the others.
 
 =============================================  ========  ========  ==============
 Crossing (ns)                                  Grade 8   Grade 7   Bound
 =============================================  ========  ========  ==============
-Pad input into a fabric synchronizer           5.60      7.40      10.00
+Pad input into a fabric synchronizer           6.65      7.27      10.00
 (reset_n, qspi_cs_n)
 Pad into its I/O cell input register           0.05      0.05      10.00
 (qspi_sclk, qspi_io)
-CS_N pad to the preset of the IO registers     0.96      1.20      section 12.5
-Fabric flip-flop into a synchronizer           3.50      3.98      10.00
+CS_N pad to the preset of the IO registers     1.06      1.29      section 12.5
+Fabric flip-flop into a synchronizer           3.51      3.99      10.00
 clk_sys to the falling clk_sys90 register      0.91      1.06      5.00
-Announce FIFO, write edge to read register     4.03      4.53      10.00
+Announce FIFO, write edge to read register     4.97      5.63      10.00
 Descriptor FIFOs                               0.83      0.94      15.00
 Status memory                                  0.83      0.94      1,000
 EBR array, every dual-clock block              4.26      5.05      30.00
