@@ -27,74 +27,67 @@ their coverage in doc/design_review.rst. Run records are under runs/.
 
 ## Status
 
-Release 1.1 adds the rate-3/4 code. Its RTL, constraints and place-and-route
-inputs are those of commit 90d7382, and `git diff 90d7382 -- rtl
-constraints` is empty at every later commit. Later commits change the
-routed crossing check (flow/crossings.py in e405386), the reference model
-(the clk_dec reset time, the event code taken from the attempt), the
-planted-fault runner and its table, tests, records and documents. The
-release's other results were made at 91aaab3, whose RTL, constraints and
-flow are those of 90d7382, from fresh clones with build/ on an empty
-folder, except where a row names 7cb9944, at which CI ran again from a fresh
-clone with an empty HOME after the last test and model changes. Every figure below names its run or
-target.
+Release 1.2 decides the code of a codeword whose two copies name different
+codes from both copies, and closes grade 7 on every seed. Its RTL,
+constraints and flow are those of commit f91d135, and `git diff f91d135 --
+rtl constraints flow` is empty at every later commit. The release run is
+run 22 (`make full RUN=run22`, fresh clone of f91d135, build/ on an empty
+folder). Commit 0a0396c has the same RTL, model and testbench, and differs
+from f91d135 only in flow/floorplan.py's output region, which run 21
+showed to be wrong (runs/full/run21); the simulation results below were made
+from fresh clones of it, and FER from a fresh clone of 74be752, whose model
+sources are those of the release. CI ran again from a fresh clone of
+@CICOMMIT@ with an empty HOME. Every figure below names its run or target.
 
-Changes from release 1.0:
+Changes from release 1.1:
 
-| Area | Release 1.0 (91e5d23) | Release 1.1 (90d7382) |
+| Area | Release 1.1 (90d7382) | Release 1.2 (f91d135) |
 |---|---|---|
-| Codes | rate 5/6 alone | rate 5/6 (code identifier 0) and the team's rate-3/4 code (identifier 1, 6 x 24 base matrix, 88 edges, no 4-cycles), chosen per codeword in every unit from the link frame's code identifier |
-| clk_dec | 75 MHz (600 MHz / 8) | 66.67 MHz (600 MHz / 9), the lowest PLL output at which every codeword of either code, in any mix, gets its eight-iteration first decode at the slow clock corner with the measured job switch of 18 cycles (specification 7.6) |
-| Ledger | R = 10 iterations per period | engine cycles: credit N - J - f x E(code), a grant of min(8, floor((credit - J) / E(target))) iterations, N = 767, J = 18, E = 80 or 88 (specification 8.5) |
-| Mismatched identifiers | not handled | first decode on A's copy with its own code, the only retry from B's copy with its own code, the code-mismatch flag in the output frame and capture record (specification 8.3, 8.4) |
-| Output frame | 1,984 bits | 1,984 bits at rate 5/6, 1,792 at rate 3/4 (1,728 payload bits, 150.0 Mb/s), first bit at RT + 120 µs for both; header bit 44 the code-mismatch flag, bits 46 and 47 the attempts |
-| Decoder | four layers of weight 20 | layer count, row weights, stalls and readout length by job; check state per job in flight; edge signs by edge index; jobs of both codes in flight together |
-| Ranking and statistics | 384 checks | syndrome weight over the frame's own code (576 checks at rate 3/4), STATS_CODE_SELECT for the iteration and syndrome histograms |
-| QSPI and HyperRAM pins | fabric registers; QSPI at 8.6 MHz in the placed image | QSPI and the HyperRAM output enables in the I/O cells' registers; QSPI at 10.38 MHz or more with IO released 8.96 ns or less after CS_N rises (limits 10 MHz and 13 ns) |
-| Receive paths | Gray decode as an eleven-LUT ripple, trainer enables unregistered | Gray decode in register stages, trainer comparisons registered, a short training gap restarts its step |
-| Routed checks | crossings and budgets on seed 1 | on all four seeds of both grades, failing `make full` |
-
-The release's full-size run is run 17 (`make full RUN=run17`, fresh clone
-of 90d7382, report stage rerun at e405386 after the crossing check's fix).
-CI (`bash .ci/run`, `make test`) passed from a fresh clone of 91aaab3 with
-an empty HOME in 607 s (10.1 minutes), with the other result targets on
-the same machine, and again from a fresh clone of 7cb9944 in 855 s
-(14.3 minutes).
+| Mismatched identifiers | first decode on A's copy with A's code, the only retry from B's copy with B's code | the code c* is decided from both copies: each copy is consistent with its own identifier when its syndrome weight is below a threshold of that code at its quality bin (magnitude sum in bins of 2,048); the cleaner copy decides when it is consistent and the other is not, an inconsistent cleaner copy gives the other copy's code, and two consistent copies take the last code decided with evidence (unset after power-up, a clk_dec reset or an outage, then A's). The codeword is then decoded like agreeing copies, cleaner copy first, summed LLRs, other copy, all with c* (specification 8.3, 8.4) |
+| Threshold table | none | THRESHOLD(code, qbin), 2 x 16 counts, generated by tools/gen_evidence.py from the model's measured failed-check fractions of both codes in both directions (runs/evidence, `make evidence`), checked in CI by `make evidence-check` (specification 8.3.1) |
+| Status, frame, record, registers | header bit 45 reserved, record words 10 to 15 reserved | header bit 45 NO_EVIDENCE; record word 10 with both identifiers, the decided code, the evidence flags and the cleaner branch; OVERRULED_COUNT at 0x060, a count per branch of overruled identifiers, write clears (interface document) |
+| Statistics unit | drain launch into a reset input, flush FIFO read through two LUTs, combinational take paths | a drain launch register per branch, flush and event FIFO reads ending at head registers, registered take flags, pops from their own registers, decode from the unit's bus registers (specification 9.3, 9.4) |
+| Register bus, HyperRAM, QSPI | read data in the cycle after reg_read | statistics and HyperRAM read data two cycles after reg_read, the CAPTURE_READ_INDEX check registered, the QSPI I/O cells' next values registered a cycle ahead (specification 10.6, 11.5, 12.5) |
+| Output framer | the drop rule's distance subtracted and compared in one cycle | subtracted when the frame is taken and compared in the next cycle (specification 8.18) |
+| Code generator | parity form, weights, encoder, 4-cycles, stalls | also the speculative-start floor 7 + d(last) - d0, seen to refuse an order with a stall of 5 (specification 16.5) |
+| Ledger evidence | the job switch J shown needed by no run | fhledger searches every periodic stream and checks each grant against the bound of specification 8.6; job_switch_long, the stream that overdraws without J; the late abort bounded at 26 clk_dec cycles and tb_output_order asserting that no result reaches the output buffer after the framer read its slot (runs/ledger) |
+| Synthesis | abc9 with its default script | the same by default; SYNTH_IF_OPTIONS and SYNTH_DELAY_TARGET select the mapper's options (runs/mapper) |
 
 ### Met
 
 | Item | Result | Run |
 |---|---|---|
-| Full size, grade 8 | every clock met on all four seeds: clk_dec 88.3 to 94.7 MHz (66.67 required), clk_sys 116.4 to 120.5, clk_rx_a 124.5 to 133.1, clk_rx_b 123.4 to 136.9 (100 required); no hold violation reported; ecppack packs; floorplan check passes | runs/full/run17 |
-| Full size, grade 7 | every clock met on seeds 1, 3 and 4, the committed seed 1 included (clk_dec 77.2, clk_sys 103.8, clk_rx_a 122.8, clk_rx_b 107.9 MHz, each 3.8 % or more above its target); seed 2 misses clk_sys at 99.3 MHz (known issue 1); no hold violation reported; ecppack packs; floorplan check passes on all four | runs/full/run17 |
-| Release bar | committed seed and at least one other clean on each grade, all four seeds reported, no allow-fail option: met on both grades (flow/full_report.py) | runs/full/run17/figures.md |
-| Clock crossings, routed | every seed of both grades: 65 synchronized crossings and 12 dual-clock memory data paths each, none over its bound | runs/full/run17/crossings*.md |
-| Interface budgets from the routed image | every seed of both grades, least margin 0.450 ns; QSPI SCLK up to 10.49 and 10.38 MHz (limit 10), IO released 8.48 and 8.96 ns after CS_N rises (limit 13); HyperRAM DQ write setup slack 0.70 and 0.72 ns, DQ and RWDS driven 10.44 and 20.44 ns ahead of the first write edge, DQ released 1.64 ns before the part may drive; output link as in release 1.0 (specifications 8.25, 10.11, 12.5) | runs/full/run17/budgets.md |
-| Utilization, grade 8 seed 1 | 48,244 TRELLIS_COMB, 31,110 FF, 99 EBR, 8 MULT18X18D, against estimates of 45,900 LUT4, 110 EBR and 8 MULT18; per unit in runs/full/run17/units.md | runs/full/run17 |
-| clk_dec derivation | measured job switch 17.9 cycles at worst (both codes in turn, converging), 15.0 at the limit; 66.67 MHz leaves 27.85 cycles per period after a rate-3/4 first decode at its limit, 60 MHz fails by 48.94 (specification 7.6) | decoder-cycles at 3969361 |
-| Top-level testbench against the model | 26 of 26 CI traces bit-exact on every decoded bit, iteration count, source, code, mismatch flag and status, the statistics totals, capture records and registers read over QSPI, among them code switches every few codewords, in a deep fade, across an outage and rejoin, at clk_dec resets, identifiers that disagree while the reference branch changes, and both worst-case streams at the slow clock corner with the first-decode and retry-cutoff assertions, and dec_announce's clk_dec reset two cycles after an announcement | `make tb-short` in CI at 7cb9944 |
-| Unit benches | decoder 325 of 325 jobs on both codes and mixed pairs; scheduler 18 of 18 cases; statistics 25 of 25 at 8-bit bins and 9 of 9 at 18; host 18 of 18; capture staging 29 checks; HyperRAM 197 checks; receive path with rate-3/4 frames and the jitter-free trainer case; primitive model checks 33 of 33 | `make unit-test` in CI at 91aaab3 |
-| Code generator | both codes checked (parity form, weights, encoder, 4-cycles, every stall of either code within the shortest phase of 14 cycles); seen to refuse a 4-cycle and a stall of 15 | `make model-test` in CI at 91aaab3 |
-| Line coverage of rtl/ over the CI traces | 92.7 % (3,389 of 3,657 lines, bar 90 %), every trace passing | `make tb-coverage` at 91aaab3 |
-| Smoke test on the synthesized netlist | clean, resets, fading and code_switch (both codes and a wrong identifier) on the release netlist equal to the RTL in every frame, host access, output pin, IRQ_N change and HyperRAM transaction: 308 passed, 0 failed | `make gate-smoke-all` at 91aaab3, runs/gate |
-| Four-state run (Icarus) | no unknown control output in 5,500 clk_sys cycles after power-up | `make four-state` at 91aaab3 |
-| Full-length runs | six long traces bit-exact with the model: 86,807 frames per second with 150.0 Mb/s of payload at rate 3/4, 86,808 and 166.7 Mb/s at rate 5/6, 158.3 Mb/s with the code changing every seven codewords; first bit within -2.6 to +15.3 ns of branch A's pin time plus 120 µs where A's offset had settled; the 800-codeword worst-case streams at the slow clock corner with no first decode cut short and no grant late (least margins 91.4 and 70.0 µs). The seventh trace of that commit's long list, dec_announce, missed its case and was moved into CI at efe9749, where it passes | `make tb-long` at 91aaab3, runs/long |
-| Out-of-context timing | every unit meets its own clocks on grades 8 and 7, the host and HyperRAM pad runs included; the decoder for both codes reaches 104.6 MHz at grade 7 against the aim of 88.9; two grade-7 aims are missed (known issue 2) | `make ooc` at 91aaab3, runs/ooc |
-| Murphi models | both models and the set-stage model run to completion with no error; every planted fault caught | `make model` at 91aaab3 |
-| Planted faults in CI | 15 of 15 CI rows caught, among them the cycle ledger, the mismatch rule and the decoder's rate-3/4 code-store entries; over the whole table 20 live rows caught, one missed (known issue 37), 5 shown equivalent by identical netlists, 19 invalid and replaced (tests/mutants/README.md) | `make mutants` in CI at 7cb9944, 855 s; the whole table with `tools/mutants.py run --all` at ce2bd65 |
-| Frame error rates | rate 3/4 below rate 5/6 at every SNR of the sweep and in every column; 1 % FER at 32.2 and 30.5 dB on the better-ranked branch, 30.9 and 29.2 dB on the summed LLRs and 31.0 and 29.6 dB after retries under the cycle ledger (rates 5/6 and 3/4) | `make fer` at 91aaab3, runs/fer |
-| CI time | 855 s (14.3 minutes) from a fresh clone with an empty HOME, aim 20 minutes; simulation 373 s, implementation 201 s, planted faults 855 s side by side (607 s at 91aaab3 with 10 planted-fault rows in CI) | `bash .ci/run` at 7cb9944 |
+| Full size, grade 8 | every clock met on all four seeds: clk_dec 87.6 to 91.4 MHz (66.67 required), clk_sys 116.5 to 128.0, clk_rx_a 132.7 to 143.5, clk_rx_b 133.2 to 138.4 (100 required); no hold violation reported; ecppack packs; floorplan check passes | runs/full/run22 |
+| Full size, grade 7 | every clock met on all four seeds: clk_dec 76.4 to 80.7, clk_sys 104.8 to 114.3, clk_rx_a 112.6 to 125.3, clk_rx_b 110.9 to 119.4; the committed seed 1 keeps 18.3 % on clk_dec, 7.6 % on clk_sys, 25.3 % on clk_rx_a and 19.4 % on clk_rx_b, so both aims hold (every clock on every seed, 3 % on the committed seed); no hold violation; ecppack packs; floorplan check passes on all four | runs/full/run22 |
+| Release bar | committed seed and at least one other clean on each grade, all four seeds reported, no allow-fail option: met on both grades, with all four seeds clean (flow/full_report.py) | runs/full/run22/figures.md |
+| Clock crossings, routed | every seed of both grades: 66 synchronized crossings (the OVERRULED_COUNT clear is new) and 12 dual-clock memory data paths each, none over its bound | runs/full/run22/crossings*.md |
+| Interface budgets from the routed image | every seed of both grades, least margin 0.450 ns; QSPI SCLK up to 10.49 and 10.38 MHz (limit 10), IO released 8.47 and 8.66 ns after CS_N rises (limit 13); HyperRAM DQ write setup slack 0.70 and 0.72 ns, DQ driven 10.44 ns ahead of the first command CK edge and RWDS 20.44 ns ahead of the first write-data edge, DQ released 1.64 ns before the part may drive | runs/full/run22/budgets.md |
+| Utilization, grade 8 seed 1 | 48,539 TRELLIS_COMB, 31,417 FF, 99 EBR, 8 MULT18X18D, against estimates of 45,900 LUT4, 110 EBR and 8 MULT18; per unit in runs/full/run22/units.md | runs/full/run22 |
+| Code decision | thresholds from 4.4 million measured copies; in the bins that carry evidence, right copies judged inconsistent at rates of 4.1e-5, 2.8e-4 and 8.3e-7 and no other-code copy of about 1.2 million per code judged consistent; the magnitude sum separates the fractions at least as well as the noise weight W in every bin | `make evidence` at 9d4d508, reproduced at 4273dcd, runs/evidence |
+| Top-level testbench against the model | 29 of 29 CI traces bit-exact on every decoded bit, iteration count, source, code, mismatch and no-evidence flag and status, the statistics totals, capture records and registers read over QSPI, OVERRULED_COUNT included; the new traces stuck_a, stuck_b and stuck_words run A's or B's identifier stuck under both codes through fades of either branch, the right copy faded 8 dB while the wrong one is clean (R25), a switch of the reference branch, all-zero and low-weight words after evidence, a clk_dec reset and an outage (R26), and far-end code changes during a stuck identifier; wrong_identifier now loses 3 of its 24 mismatched codewords, against 10 in release 1.1 | `make tb-short` in CI at @CICOMMIT@ |
+| Unit benches | decoder 325 of 325 jobs; scheduler 21 of 21 cases, three of them the code decision's rows, clk_dec reset and outage; statistics 25 of 25 and 9 of 9; host 19 of 19; capture staging 29; HyperRAM 197; primitive model checks 33 of 33 | `make unit-test` in CI at @CICOMMIT@ |
+| Code generator | both codes checked (parity form, weights, encoder, 4-cycles, stalls within the shortest phase of 14, speculative-start floor); seen to refuse a 4-cycle, a stall of 15 and a stall of 5 from the last layer to layer 0 | `make model-test` in CI at @CICOMMIT@ |
+| Line coverage of rtl/ over the CI traces | 92.9 % (3,478 of 3,744 lines, bar 90 %), every trace passing | `make tb-coverage` at 0a0396c |
+| Smoke test on the synthesized netlist | clean, resets, fading and code_switch (both codes, two codewords whose code is decided from both copies) on the release netlist equal to the RTL in every frame, host access, output pin, IRQ_N change and HyperRAM transaction: 308 passed, 0 failed | `make gate-smoke-all` at 0a0396c, runs/gate |
+| Four-state run (Icarus) | no unknown control output in 5,500 clk_sys cycles after power-up | `make four-state` at 0a0396c |
+| Full-length runs | ten long traces bit-exact with the model: 86,807 frames per second with 150.0 Mb/s of payload at rate 3/4, 86,808 and 166.7 Mb/s at rate 5/6, 158.3 Mb/s with the code changing every seven codewords, 158.5 to 161.6 Mb/s on the stuck-identifier traces; the worst-case streams and job_switch_long with no first decode cut short and no grant late (least margins 90.5 and 55.2 µs over all ten) | `make tb-long` at 0a0396c, runs/long |
+| Out-of-context timing | @OOC@ | `make ooc` at f91d135, runs/ooc |
+| Murphi models | both models and the set-stage model run to completion with no error; every planted fault caught | `make model` at 0a0396c |
+| Planted faults | @MUT@ | `make mutants` in CI at @CICOMMIT@; the whole table with `tools/mutants.py run --all` at f91d135 |
+| Frame error rates | rate 3/4 below rate 5/6 at every SNR and in every column; 1 % FER at 32.2 and 30.5 dB on the better-ranked branch, 30.9 and 29.2 dB on the summed LLRs and 31.0 and 29.6 dB after retries (rates 5/6 and 3/4); with A's identifier wrong on every codeword 0.02 dB (rate 5/6) and 0.05 dB (rate 3/4) worse at 1 % FER than the matched curve on the same seeds, with B's 0.00 dB; a stream changing code every three codewords reaches 1 % at 30.35 dB, between the two codes | `make fer` at 74be752, runs/fer |
+| CI time | @CITIME@ | `bash .ci/run` at @CICOMMIT@ |
 
 ### Open
 
-- Grade 7 misses clk_sys on seed 2 of the release run (99.3 MHz), so the
-  aim of every clock on every seed is not met; every grade-7 path that
-  sets clk_sys or a receive clock lies in the statistics unit (known
-  issue 1).
-- The testbench assertions that guard the first decode and the grant
-  cutoffs are seen to fail with the ledger's period planted at 863 cycles,
-  but not with the job switch J removed, which changes no grant on the
-  worst-case streams (known issue 3).
+- The job switch charge J is needed by the ledger's cost model, and the
+  model's accounting overdraws without it on job_switch_long, but the RTL
+  passes that trace with J planted at 0, so no failing RTL run shows J
+  needed. The grant bound of specification 8.6 keeps a held-back term
+  without a closed form (known issue 3).
+- A mismatched codeword below the quality bins that carry evidence takes
+  the last decided code, which is A's identifier while the register is
+  unset, so a stuck identifier on A still loses codewords after power-up,
+  a clk_dec reset or an outage until the first evidence (known issue 5).
 
 ## Use
 
@@ -104,7 +97,8 @@ The test command, which CI runs through .ci/run, is
 
 It runs three groups side by side (tools/run_test.sh), which share no
 build folder: the simulation group lints the RTL, runs the model's unit
-tests, the primitive models' tests and the unit benches of the receive
+tests, checks the threshold table against its measured fractions, runs the
+primitive models' tests and the unit benches of the receive
 path, decoder, scheduler, statistics, HyperRAM controller, capture staging
 and host registers (four at a time), and the top-level testbench on the CI
 traces (TB_JOBS at a time, 4 by default); the implementation group
@@ -120,11 +114,12 @@ the same stages in one make call. Other targets:
 | `make ooc` | every unit out of context on grades 8 and 7 at its target clocks and at the aims a third above them, each stage rerun only when its inputs change; table in runs/ooc/README.md |
 | `make tb-long` | the full-length traces; tb/top/long_report.py turns them into rates and output timing |
 | `make tb-coverage` | line coverage over the CI traces; fails if a trace fails or runs out of time |
-| `make gate-smoke-all` | clean, resets, fading and code_switch on the synthesized netlist against the RTL (23 minutes with the netlist build at 91aaab3, on a shared machine) |
+| `make gate-smoke-all` | clean, resets, fading and code_switch on the synthesized netlist against the RTL (18 minutes with the netlist build at 0a0396c, on a shared machine) |
 | `make gate-fault` | a planted netlist fault that the smoke run must catch |
 | `make four-state` | the whole image four-state in Icarus for 60 µs from power-up |
-| `make fer` | the frame error rate sweep of both codes (21 minutes on four jobs) |
-| `make tb-plant-ledger` | the ledger's period and the first-decode limit planted in copies of the scheduler and the model, run on worst_mixed, where the testbench's assertions must fail |
+| `make fer` | the frame error rate sweep of both codes, with the streams of one wrong identifier and of mixed codes (57 minutes on four jobs at 74be752, on a shared machine) |
+| `make evidence` | the failed-check fractions of both codes measured by the model (runs/evidence) and the threshold table generated from them; `make evidence-check`, in CI, regenerates the table from the committed fractions and compares |
+| `make tb-plant-ledger` | the ledger's period, job switch or first-decode limit, or a late abort (PLANT_ABORT_LATE_TICKS), planted in copies of the scheduler and the model, run on worst_mixed, where the testbench's assertions must fail |
 | `make model` | the two Murphi models with their planted faults (needs the rumur package) |
 | `make bram-halves` | an inferred 512 x 36 memory and decoder_ram packed by nextpnr, their DP16KD cells simulated against the RTL (known issue 11); `make bram-halves-plant` checks that planted pin exchanges are seen |
 | `make results` | every result above from committed files |
@@ -142,10 +137,10 @@ document "figurehead-ldpc interface", both under doc/.
 |---|---|---|
 | Pin and bank plan | specification, sections 13.1 to 13.7; constraints/figurehead.lpf | banks with their supply and free balls, the ball, standard and settings of every port, the placement rules, clock inputs and PLL parameters; both generated by tools/pinplan.py from the Trellis I/O database and checked against the netlist by `make check-pins` |
 | Clock and reset plan | specification, section 12 | clocks, PLL settings (with section 13.6), time base, reset synchronizers, release order after reset, reset of one domain alone, QSPI timing budget |
-| Floorplan | specification, section 13.8; runs/full/run17/placement.png | placement regions with their cells and clocks, the release run's placement with a legend, drawn by flow/placement_png.py |
+| Floorplan | specification, section 13.8; runs/full/run22/placement.png | placement regions with their cells and clocks, the release run's placement with a legend, drawn by flow/placement_png.py |
 | Ports and registers | interface document | ports, start-up, links, register map, QSPI protocol and timing, outcome of requests that meet |
-| Routed clock crossings | runs/full/run17/crossings*.md | every crossing of the release run (all four seeds of grades 8 and 7) with its routed delay against its bound, written by flow/crossings.py |
-| Interface budgets | runs/full/run17/budgets.md; specification 8.25 and 10.11 | output link and HyperRAM margins from the release run's routed image, written by flow/budgets.py |
+| Routed clock crossings | runs/full/run22/crossings*.md | every crossing of the release run (all four seeds of grades 8 and 7) with its routed delay against its bound, written by flow/crossings.py |
+| Interface budgets | runs/full/run22/budgets.md; specification 8.25 and 10.11 | output link and HyperRAM margins from the release run's routed image, written by flow/budgets.py |
 | Out-of-context timing | runs/ooc/README.md | every unit on both grades at its target clocks and at the aims, written by flow/ooc/ooc_summary.py |
 
 ## Known issues
@@ -161,8 +156,11 @@ Targets missed or not yet shown:
    113.6 MHz against 99.3 to 104.8 in run 17, but the committed seed kept
    only 2.0 % on clk_sys, on the output framer's drop rule (a subtraction
    and its comparison in one cycle, nine LUT levels). That path is split in
-   the release RTL (specification 8.18). The release run's figures are in
-   the Status section. Every statistics path of run 17 is fixed at its
+   the release RTL (specification 8.18). The release run, run 22, meets every
+   clock on all eight runs and the committed grade-7 seed keeps 7.6 % or
+   more on every clock, but grade-7 results still move with the netlist and
+   the placement regions: run 21, with the output region changed, missed
+   clk_sys on all eight runs (runs/full/run21). Every statistics path of run 17 is fixed at its
    cause (specification 9.3, 9.4): the drain launch is a register per
    branch whose states clear only by sys_reset, the flush engine's pops come
    from their own registers, the bin copies' take flags are registered and
@@ -354,7 +352,7 @@ Weaknesses and assumptions:
     part's configuration registers are never written. Reads are sampled at a
     fixed phase with no calibration, with 1.23 ns setup and 0.88 ns hold
     slack at grade 8 (0.89 and 1.14 ns at grade 7), and writes keep 0.70 ns
-    of DQ setup slack (runs/full/run17/budgets.md, specification 10.11). The
+    of DQ setup slack (runs/full/run22/budgets.md, specification 10.11). The
     LVCMOS18 outputs keep the default drive.
 19. Capture keeps up with one failure in four codewords on an idle bus, but
     only one in six with host word accesses and one in nine with host block
@@ -468,11 +466,11 @@ Weaknesses and assumptions:
     limit over 1,449 codewords (16.7 ms); frames in that time keep the stamp
     spacing but not 120 µs from A's pin time (runs/long).
 29. Resource figures against the requirements' estimates, which are
-    estimates and were not targeted (runs/full/run17/units.md): the link
+    estimates and were not targeted (runs/full/run22/units.md): the link
     receivers take about 3,430 LUT4 equivalents against 1,800, the
-    two-code ranking 6,050 against 3,600, the statistics 4,470 against
-    1,800, the scheduler with the output buffer 3,170 against 2,500, and the
-    HyperRAM controller with capture 2,540 against 2,100; the decoder takes
+    two-code ranking 6,030 against 3,600, the statistics 4,520 against
+    1,800, the scheduler with the output buffer 3,310 against 2,500, and the
+    HyperRAM controller with capture 2,550 against 2,100; the decoder takes
     24,700 against 27,000.
 30. Synthesis merges inferred flip-flops with the same inputs whatever their
     keep attribute (found in run 9 by reading the netlist): the ranking's
