@@ -37,84 +37,77 @@ folder per unit, grade and clock set.
 
 <!-- ooc_summary.py table start -->
 
-| Unit    | Netlist             | Clock     | Grade | Target (MHz) | Aim (MHz) | Achieved at the target (MHz) | Achieved at the aim (MHz) | Result                 |
-|---------|---------------------|-----------|-------|--------------|-----------|------------------------------|---------------------------|------------------------|
-| decoder | ldpc_decoder        | clk       | 8     | 66.67        | 88.9      | 124.1                        | 124.1                     | target met, aim met    |
-| decoder | ldpc_decoder        | clk       | 7     | 66.67        | 88.9      | 104.6                        | 104.6                     | target met, aim met    |
-| rx      | rx_branch           | dec_clk   | 8     | 66.67        | 88.9      | 172.7                        | 172.7                     | target met, aim met    |
-| rx      | rx_branch           | rx_clk    | 8     | 100          | 133       | 169.9                        | 169.9                     | target met, aim met    |
-| rx      | rx_branch           | dec_clk   | 7     | 66.67        | 88.9      | 141.8                        | 141.8                     | target met, aim met    |
-| rx      | rx_branch           | rx_clk    | 7     | 100          | 133       | 148.5                        | 148.5                     | target met, aim met    |
-| rx      | rx_read_path        | dec_clk   | 8     | 66.67        | 88.9      | 154.4                        | 154.4                     | target met, aim met    |
-| rx      | rx_read_path        | rx_a_clk  | 8     | 100          | 133       | 293.3                        | 293.3                     | target met, aim met    |
-| rx      | rx_read_path        | rx_b_clk  | 8     | 100          | 133       | 305.4                        | 305.4                     | target met, aim met    |
-| rx      | rx_read_path        | dec_clk   | 7     | 66.67        | 88.9      | 145.2                        | 145.2                     | target met, aim met    |
-| rx      | rx_read_path        | rx_a_clk  | 7     | 100          | 133       | 238.5                        | 238.5                     | target met, aim met    |
-| rx      | rx_read_path        | rx_b_clk  | 7     | 100          | 133       | 248.0                        | 248.0                     | target met, aim met    |
-| sched   | scheduler           | clk_dec   | 8     | 66.67        | 88.9      | 113.2                        | 113.2                     | target met, aim met    |
-| sched   | scheduler           | clk_dec   | 7     | 66.67        | 88.9      | 98.2                         | 98.2                      | target met, aim met    |
-| sched   | output              | clk_dec   | 8     | 66.67        | 88.9      | 124.7                        | 124.7                     | target met, aim met    |
-| sched   | output              | clk_sys   | 8     | 100          | 133       | 179.3                        | 179.3                     | target met, aim met    |
-| sched   | output              | clk_sys90 | 8     | 100          | 133       | 1154.7                       | 1154.7                    | target met, aim met    |
-| sched   | output              | clk_dec   | 7     | 66.67        | 88.9      | 107.1                        | 107.1                     | target met, aim met    |
-| sched   | output              | clk_sys   | 7     | 100          | 133       | 152.4                        | 152.4                     | target met, aim met    |
-| sched   | output              | clk_sys90 | 7     | 100          | 133       | 1009.1                       | 1009.1                    | target met, aim met    |
-| capture | capture             | clk_dec   | 8     | 66.67        | 88.9      | 208.9                        | 208.9                     | target met, aim met    |
-| capture | capture             | clk_sys   | 8     | 100          | 133       | 180.0                        | 180.0                     | target met, aim met    |
-| capture | capture             | clk_dec   | 7     | 66.67        | 88.9      | 176.9                        | 176.9                     | target met, aim met    |
-| capture | capture             | clk_sys   | 7     | 100          | 133       | 152.9                        | 152.9                     | target met, aim met    |
-| host    | host_ooc            | clk_dec   | 8     | 66.67        | 88.9      | 319.7                        | 319.7                     | target met, aim met    |
-| host    | host_ooc            | clk_rx_a  | 8     | 100          | 133       | 347.9                        | 347.9                     | target met, aim met    |
-| host    | host_ooc            | clk_rx_b  | 8     | 100          | 133       | 414.9                        | 414.9                     | target met, aim met    |
-| host    | host_ooc            | clk_sys   | 8     | 100          | 133       | 232.3                        | 232.3                     | target met, aim met    |
-| host    | host_ooc            | clk_dec   | 7     | 66.67        | 88.9      | 335.8                        | 335.8                     | target met, aim met    |
-| host    | host_ooc            | clk_rx_a  | 7     | 100          | 133       | 286.5                        | 286.5                     | target met, aim met    |
-| host    | host_ooc            | clk_rx_b  | 7     | 100          | 133       | 372.6                        | 372.6                     | target met, aim met    |
-| host    | host_ooc            | clk_sys   | 7     | 100          | 133       | 194.5                        | 194.5                     | target met, aim met    |
-| host    | host_pads           | clk_sys   | 8     | 100          | none      | 259.1                        | on the pads               | target met             |
-| host    | host_pads           | clk_sys   | 7     | 100          | none      | 208.6                        | on the pads               | target met             |
-| hram    | hyperram_controller | clk_sys   | 8     | 100          | 133       | 140.7                        | 140.7                     | target met, aim met    |
-| hram    | hyperram_controller | clk_sys90 | 8     | 100          | 133       | 402.6                        | 402.6                     | target met, aim met    |
-| hram    | hyperram_controller | clk_sys   | 7     | 100          | 133       | 119.1                        | 119.1                     | target met, aim missed |
-| hram    | hyperram_controller | clk_sys90 | 7     | 100          | 133       | 407.5                        | 407.5                     | target met, aim met    |
-| hram    | hram_pads           | clk_sys   | 8     | 100          | none      | 141.3                        | on the pads               | target met             |
-| hram    | hram_pads           | clk_sys90 | 8     | 100          | none      | 323.6                        | on the pads               | target met             |
-| hram    | hram_pads           | clk_sys   | 7     | 100          | none      | 128.4                        | on the pads               | target met             |
-| hram    | hram_pads           | clk_sys90 | 7     | 100          | none      | 252.4                        | on the pads               | target met             |
-| stats   | statistics          | clk_dec   | 8     | 66.67        | 88.9      | 183.1                        | 183.1                     | target met, aim met    |
-| stats   | statistics          | clk_rx_a  | 8     | 100          | 133       | 158.1                        | 158.1                     | target met, aim met    |
-| stats   | statistics          | clk_rx_b  | 8     | 100          | 133       | 156.2                        | 156.2                     | target met, aim met    |
-| stats   | statistics          | clk_sys   | 8     | 100          | 133       | 170.8                        | 170.8                     | target met, aim met    |
-| stats   | statistics          | clk_dec   | 7     | 66.67        | 88.9      | 181.3                        | 181.3                     | target met, aim met    |
-| stats   | statistics          | clk_rx_a  | 7     | 100          | 133       | 138.3                        | 138.3                     | target met, aim met    |
-| stats   | statistics          | clk_rx_b  | 7     | 100          | 133       | 132.8                        | 132.8                     | target met, aim missed |
-| stats   | statistics          | clk_sys   | 7     | 100          | 133       | 142.0                        | 142.0                     | target met, aim met    |
+| Unit    | Netlist             | Clock     | Grade | Target (MHz) | Aim (MHz) | Achieved at the target (MHz) | Achieved at the aim (MHz) | Result              |
+|---------|---------------------|-----------|-------|--------------|-----------|------------------------------|---------------------------|---------------------|
+| decoder | ldpc_decoder        | clk       | 8     | 66.67        | 88.9      | 124.1                        | 124.1                     | target met, aim met |
+| decoder | ldpc_decoder        | clk       | 7     | 66.67        | 88.9      | 104.6                        | 104.6                     | target met, aim met |
+| rx      | rx_branch           | dec_clk   | 8     | 66.67        | 88.9      | 172.7                        | 172.7                     | target met, aim met |
+| rx      | rx_branch           | rx_clk    | 8     | 100          | 133       | 169.9                        | 169.9                     | target met, aim met |
+| rx      | rx_branch           | dec_clk   | 7     | 66.67        | 88.9      | 141.8                        | 141.8                     | target met, aim met |
+| rx      | rx_branch           | rx_clk    | 7     | 100          | 133       | 148.5                        | 148.5                     | target met, aim met |
+| rx      | rx_read_path        | dec_clk   | 8     | 66.67        | 88.9      | 154.4                        | 154.4                     | target met, aim met |
+| rx      | rx_read_path        | rx_a_clk  | 8     | 100          | 133       | 293.3                        | 293.3                     | target met, aim met |
+| rx      | rx_read_path        | rx_b_clk  | 8     | 100          | 133       | 305.4                        | 305.4                     | target met, aim met |
+| rx      | rx_read_path        | dec_clk   | 7     | 66.67        | 88.9      | 145.2                        | 145.2                     | target met, aim met |
+| rx      | rx_read_path        | rx_a_clk  | 7     | 100          | 133       | 238.5                        | 238.5                     | target met, aim met |
+| rx      | rx_read_path        | rx_b_clk  | 7     | 100          | 133       | 248.0                        | 248.0                     | target met, aim met |
+| sched   | scheduler           | clk_dec   | 8     | 66.67        | 88.9      | 115.8                        | 115.8                     | target met, aim met |
+| sched   | scheduler           | clk_dec   | 7     | 66.67        | 88.9      | 89.7                         | 89.7                      | target met, aim met |
+| sched   | output              | clk_dec   | 8     | 66.67        | 88.9      | 122.4                        | 122.4                     | target met, aim met |
+| sched   | output              | clk_sys   | 8     | 100          | 133       | 162.0                        | 162.0                     | target met, aim met |
+| sched   | output              | clk_sys90 | 8     | 100          | 133       | 1154.7                       | 1154.7                    | target met, aim met |
+| sched   | output              | clk_dec   | 7     | 66.67        | 88.9      | 107.4                        | 107.4                     | target met, aim met |
+| sched   | output              | clk_sys   | 7     | 100          | 133       | 143.1                        | 143.1                     | target met, aim met |
+| sched   | output              | clk_sys90 | 7     | 100          | 133       | 1009.1                       | 1009.1                    | target met, aim met |
+| capture | capture             | clk_dec   | 8     | 66.67        | 88.9      | 205.0                        | 205.0                     | target met, aim met |
+| capture | capture             | clk_sys   | 8     | 100          | 133       | 180.8                        | 180.8                     | target met, aim met |
+| capture | capture             | clk_dec   | 7     | 66.67        | 88.9      | 184.1                        | 184.1                     | target met, aim met |
+| capture | capture             | clk_sys   | 7     | 100          | 133       | 155.0                        | 155.0                     | target met, aim met |
+| host    | host_ooc            | clk_dec   | 8     | 66.67        | 88.9      | 414.3                        | 414.3                     | target met, aim met |
+| host    | host_ooc            | clk_rx_a  | 8     | 100          | 133       | 500.8                        | 500.8                     | target met, aim met |
+| host    | host_ooc            | clk_rx_b  | 8     | 100          | 133       | 550.7                        | 550.7                     | target met, aim met |
+| host    | host_ooc            | clk_sys   | 8     | 100          | 133       | 225.9                        | 225.9                     | target met, aim met |
+| host    | host_ooc            | clk_dec   | 7     | 66.67        | 88.9      | 327.8                        | 327.8                     | target met, aim met |
+| host    | host_ooc            | clk_rx_a  | 7     | 100          | 133       | 416.7                        | 416.7                     | target met, aim met |
+| host    | host_ooc            | clk_rx_b  | 7     | 100          | 133       | 450.0                        | 450.0                     | target met, aim met |
+| host    | host_ooc            | clk_sys   | 7     | 100          | 133       | 191.8                        | 191.8                     | target met, aim met |
+| host    | host_pads           | clk_sys   | 8     | 100          | none      | 253.9                        | on the pads               | target met          |
+| host    | host_pads           | clk_sys   | 7     | 100          | none      | 193.8                        | on the pads               | target met          |
+| hram    | hyperram_controller | clk_sys   | 8     | 100          | 133       | 172.1                        | 172.1                     | target met, aim met |
+| hram    | hyperram_controller | clk_sys90 | 8     | 100          | 133       | 403.9                        | 403.9                     | target met, aim met |
+| hram    | hyperram_controller | clk_sys   | 7     | 100          | 133       | 145.1                        | 145.1                     | target met, aim met |
+| hram    | hyperram_controller | clk_sys90 | 7     | 100          | 133       | 359.5                        | 359.5                     | target met, aim met |
+| hram    | hram_pads           | clk_sys   | 8     | 100          | none      | 153.4                        | on the pads               | target met          |
+| hram    | hram_pads           | clk_sys90 | 8     | 100          | none      | 323.6                        | on the pads               | target met          |
+| hram    | hram_pads           | clk_sys   | 7     | 100          | none      | 147.5                        | on the pads               | target met          |
+| hram    | hram_pads           | clk_sys90 | 7     | 100          | none      | 278.6                        | on the pads               | target met          |
+| stats   | statistics          | clk_dec   | 8     | 66.67        | 88.9      | 204.0                        | 204.0                     | target met, aim met |
+| stats   | statistics          | clk_rx_a  | 8     | 100          | 133       | 161.3                        | 161.3                     | target met, aim met |
+| stats   | statistics          | clk_rx_b  | 8     | 100          | 133       | 160.3                        | 160.3                     | target met, aim met |
+| stats   | statistics          | clk_sys   | 8     | 100          | 133       | 179.5                        | 179.5                     | target met, aim met |
+| stats   | statistics          | clk_dec   | 7     | 66.67        | 88.9      | 182.4                        | 182.4                     | target met, aim met |
+| stats   | statistics          | clk_rx_a  | 7     | 100          | 133       | 141.8                        | 141.8                     | target met, aim met |
+| stats   | statistics          | clk_rx_b  | 7     | 100          | 133       | 149.1                        | 149.1                     | target met, aim met |
+| stats   | statistics          | clk_sys   | 7     | 100          | 133       | 158.3                        | 158.3                     | target met, aim met |
 
-Generated by flow/ooc/ooc_summary.py from the nextpnr-ecp5 reports, seed 1: 50 rows, 2 aims missed, 0 errors.
+Generated by flow/ooc/ooc_summary.py from the nextpnr-ecp5 reports, seed 1: 50 rows, 0 aims missed, 0 errors.
 
 <!-- ooc_summary.py table end -->
 
 ## 2. Result
 
-The table above comes from `make ooc` in a fresh clone of commit 91aaab3,
-whose RTL is that of release 1.1 (90d7382), with build/ on an empty folder;
-it took 20 minutes beside the other release targets. Every unit meets its
-own clocks on both grades, both pad runs included. Two aims are missed, on
-grade 7:
-
-| Unit and clock | Grade 7 (MHz) |
-|---|---|
-| HyperRAM controller, clk_sys | 119.1 against 133 |
-| statistics, clk_rx_b | 132.8 against 133 |
-
-The decoder for both codes reaches 104.6 MHz at grade 7 and 124.1 MHz at
-grade 8 against the aim of 88.9 MHz, and the scheduler 98.2 MHz at grade 7;
-its deadline check, which missed the aim at 75 MHz, now has 15 ns. The
-receive path reaches 148.5 MHz on rx_clk at grade 7 with the Gray decode in
-register stages and the trainer's comparisons registered (131.6 MHz at
-release 1.0). Each unit was run on seed 1 alone. In every pair of runs the
-figures at the aims agree with those at the targets, so for these netlists
-the constraint did not change what the placer and router built.
+The table above comes from `make ooc` in a fresh clone of commit f91d135,
+the RTL of release 1.2, with build/ on an empty folder; it took 13 minutes
+beside the other release targets. Every unit meets its own clocks and every
+aim on both grades, both pad runs included. The two grade-7 aims missed at
+release 1.1 (91aaab3) are met: the HyperRAM controller's clk_sys reaches
+145.1 MHz (was 119.1), after its CAPTURE_READ_INDEX check was registered,
+and the statistics unit's clk_rx_b 149.1 MHz (was 132.8), after the bin
+copies' take flags were registered (runs/ooc/timing). The scheduler with
+the code decision reaches 89.7 MHz at grade 7 against the aim of 88.9
+(98.2 at release 1.1), 0.9 % above it, on the timeline's operation register into its step register's reset (3.06 ns logic, 8.09 ns routing). The decoder
+and the receive path are unchanged at 104.6 and 148.5 MHz on grade 7. Each
+unit was run on seed 1 alone.
 
 ## 3. Against the earlier runs
 

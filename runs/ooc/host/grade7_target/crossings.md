@@ -2,17 +2,17 @@
 
 | From | To | Synchronizer | Bits | Worst routed delay (ns) | Bound (ns) |
 |---|---|---|---|---|---|
-| clk_dec | clk_sys | registers.dec_snapshot.acknowledge_synchronizer.stage1 | 1 | 1.30 | 10.00 |
-| clk_dec | clk_sys | registers.dec_snapshot.captured | 82 | 1.56 | 10.00 |
-| clk_sys | clk_dec | registers.dec_snapshot.request_synchronizer.stage1 | 1 | 1.06 | 15.00 |
-| clk_sys | rxa_clk_p | registers.rx_a_snapshot.request_synchronizer.stage1 | 1 | 1.08 | 10.00 |
-| clk_sys | rxb_clk_p | registers.rx_b_snapshot.request_synchronizer.stage1 | 1 | 0.99 | 10.00 |
-| rxa_clk_p | clk_sys | registers.drop_a_to_sys.toggle_synchronizer.stage1 | 1 | 1.06 | 10.00 |
-| rxa_clk_p | clk_sys | registers.rx_a_snapshot.acknowledge_synchronizer.stage1 | 1 | 1.13 | 10.00 |
-| rxa_clk_p | clk_sys | registers.rx_a_snapshot.captured | 49 | 1.43 | 10.00 |
-| rxb_clk_p | clk_sys | registers.drop_b_to_sys.toggle_synchronizer.stage1 | 1 | 1.06 | 10.00 |
+| clk_dec | clk_sys | registers.dec_snapshot.acknowledge_synchronizer.stage1 | 1 | 1.13 | 10.00 |
+| clk_dec | clk_sys | registers.dec_snapshot.captured | 82 | 1.61 | 10.00 |
+| clk_sys | clk_dec | registers.dec_snapshot.request_synchronizer.stage1 | 1 | 1.09 | 15.00 |
+| clk_sys | rxa_clk_p | registers.rx_a_snapshot.request_synchronizer.stage1 | 1 | 1.05 | 10.00 |
+| clk_sys | rxb_clk_p | registers.rx_b_snapshot.request_synchronizer.stage1 | 1 | 1.09 | 10.00 |
+| rxa_clk_p | clk_sys | registers.drop_a_to_sys.toggle_synchronizer.stage1 | 1 | 0.90 | 10.00 |
+| rxa_clk_p | clk_sys | registers.rx_a_snapshot.acknowledge_synchronizer.stage1 | 1 | 1.29 | 10.00 |
+| rxa_clk_p | clk_sys | registers.rx_a_snapshot.captured | 49 | 1.40 | 10.00 |
+| rxb_clk_p | clk_sys | registers.drop_b_to_sys.toggle_synchronizer.stage1 | 1 | 0.90 | 10.00 |
 | rxb_clk_p | clk_sys | registers.rx_b_snapshot.acknowledge_synchronizer.stage1 | 1 | 1.05 | 10.00 |
-| rxb_clk_p | clk_sys | registers.rx_b_snapshot.captured | 49 | 1.59 | 10.00 |
+| rxb_clk_p | clk_sys | registers.rx_b_snapshot.captured | 49 | 1.41 | 10.00 |
 
 Memory data paths not checked: no delay file, routed netlist or synthesized netlist given.
 

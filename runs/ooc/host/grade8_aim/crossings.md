@@ -2,17 +2,17 @@
 
 | From | To | Synchronizer | Bits | Worst routed delay (ns) | Bound (ns) |
 |---|---|---|---|---|---|
-| clk_dec | clk_sys | registers.dec_snapshot.acknowledge_synchronizer.stage1 | 1 | 0.97 | 10.00 |
-| clk_dec | clk_sys | registers.dec_snapshot.captured | 82 | 1.17 | 10.00 |
-| clk_sys | clk_dec | registers.dec_snapshot.request_synchronizer.stage1 | 1 | 0.91 | 15.00 |
-| clk_sys | rxa_clk_p | registers.rx_a_snapshot.request_synchronizer.stage1 | 1 | 0.93 | 10.00 |
-| clk_sys | rxb_clk_p | registers.rx_b_snapshot.request_synchronizer.stage1 | 1 | 0.94 | 10.00 |
+| clk_dec | clk_sys | registers.dec_snapshot.acknowledge_synchronizer.stage1 | 1 | 0.91 | 10.00 |
+| clk_dec | clk_sys | registers.dec_snapshot.captured | 82 | 1.13 | 10.00 |
+| clk_sys | clk_dec | registers.dec_snapshot.request_synchronizer.stage1 | 1 | 0.76 | 15.00 |
+| clk_sys | rxa_clk_p | registers.rx_a_snapshot.request_synchronizer.stage1 | 1 | 0.79 | 10.00 |
+| clk_sys | rxb_clk_p | registers.rx_b_snapshot.request_synchronizer.stage1 | 1 | 0.91 | 10.00 |
 | rxa_clk_p | clk_sys | registers.drop_a_to_sys.toggle_synchronizer.stage1 | 1 | 0.77 | 10.00 |
-| rxa_clk_p | clk_sys | registers.rx_a_snapshot.acknowledge_synchronizer.stage1 | 1 | 0.97 | 10.00 |
-| rxa_clk_p | clk_sys | registers.rx_a_snapshot.captured | 49 | 1.56 | 10.00 |
+| rxa_clk_p | clk_sys | registers.rx_a_snapshot.acknowledge_synchronizer.stage1 | 1 | 0.91 | 10.00 |
+| rxa_clk_p | clk_sys | registers.rx_a_snapshot.captured | 49 | 1.27 | 10.00 |
 | rxb_clk_p | clk_sys | registers.drop_b_to_sys.toggle_synchronizer.stage1 | 1 | 0.92 | 10.00 |
-| rxb_clk_p | clk_sys | registers.rx_b_snapshot.acknowledge_synchronizer.stage1 | 1 | 0.92 | 10.00 |
-| rxb_clk_p | clk_sys | registers.rx_b_snapshot.captured | 49 | 1.13 | 10.00 |
+| rxb_clk_p | clk_sys | registers.rx_b_snapshot.acknowledge_synchronizer.stage1 | 1 | 0.91 | 10.00 |
+| rxb_clk_p | clk_sys | registers.rx_b_snapshot.captured | 49 | 1.26 | 10.00 |
 
 Memory data paths not checked: no delay file, routed netlist or synthesized netlist given.
 
