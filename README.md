@@ -71,7 +71,7 @@ Changes from release 1.1:
 | Smoke test on the synthesized netlist | clean, resets, fading and code_switch (both codes, two codewords whose code is decided from both copies) on the release netlist equal to the RTL in every frame, host access, output pin, IRQ_N change and HyperRAM transaction: 308 passed, 0 failed | `make gate-smoke-all` at 0a0396c, runs/gate |
 | Four-state run (Icarus) | no unknown control output in 5,500 clk_sys cycles after power-up | `make four-state` at 0a0396c |
 | Full-length runs | ten long traces bit-exact with the model: 86,807 frames per second with 150.0 Mb/s of payload at rate 3/4, 86,808 and 166.7 Mb/s at rate 5/6, 158.3 Mb/s with the code changing every seven codewords, 158.5 to 161.6 Mb/s on the stuck-identifier traces; the worst-case streams and job_switch_long with no first decode cut short and no grant late (least margins 90.5 and 55.2 µs over all ten) | `make tb-long` at 0a0396c, runs/long |
-| Out-of-context timing | @OOC@ | `make ooc` at f91d135, runs/ooc |
+| Out-of-context timing | every unit meets its own clocks and every aim a third above them on grades 8 and 7, the host and HyperRAM pad runs included; the two grade-7 aims missed at release 1.1 are met (HyperRAM controller clk_sys 145.1 MHz, statistics clk_rx_b 149.1 against 133); the scheduler with the code decision keeps 89.7 MHz at grade 7 against the aim of 88.9 | `make ooc` at f91d135, runs/ooc |
 | Murphi models | both models and the set-stage model run to completion with no error; every planted fault caught | `make model` at 0a0396c |
 | Planted faults | @MUT@ | `make mutants` in CI at @CICOMMIT@; the whole table with `tools/mutants.py run --all` at f91d135 |
 | Frame error rates | rate 3/4 below rate 5/6 at every SNR and in every column; 1 % FER at 32.2 and 30.5 dB on the better-ranked branch, 30.9 and 29.2 dB on the summed LLRs and 31.0 and 29.6 dB after retries (rates 5/6 and 3/4); with A's identifier wrong on every codeword 0.02 dB (rate 5/6) and 0.05 dB (rate 3/4) worse at 1 % FER than the matched curve on the same seeds, with B's 0.00 dB; a stream changing code every three codewords reaches 1 % at 30.35 dB, between the two codes | `make fer` at 74be752, runs/fer |
@@ -172,18 +172,15 @@ Targets missed or not yet shown:
    the device block's write decode (run19_timing, grade 7 seed 3). A region
    for the QSPI target beside its pads lost 10 MHz of clk_sys on grade 7,
    so the target has none (flow/floorplan.py).
-2. Out of context, every aim of the statistics, HyperRAM and host units
-   is met on both grades, seeds 1 and 2 (runs/ooc/timing; the HyperRAM
-   controller's clk_sys 145.1 and 154.1 MHz at grade 7, was 119.1, after
-   the CAPTURE_READ_INDEX check was registered). The statistics unit's
-   clk_rx_b aim (149.1 and 145.4 MHz at grade 7) is now met by a shorter
-   route rather than a change at the cause of its release-1.1 limit, a
-   bypass-to-write-data path inside one copy. The scheduler with the code
-   decision keeps 94.8 MHz at grade 7 against the aim of 88.9 (runs/ooc/sched,
-   seed 1, with the formula-only threshold table). The decoder, receive path
-   and capture units were not run out of context again for this release,
-   because their RTL did not change, and stage keys do not include the tool
-   versions.
+2. Out of context (`make ooc` at f91d135, seed 1 alone), every unit meets
+   every aim on both grades, but the scheduler with the code decision keeps
+   only 0.9 % above its grade-7 aim (89.7 against 88.9 MHz, 98.2 at release
+   1.1), on the timeline's operation register into its step register's
+   reset, a path into a reset input like the statistics paths fixed in this
+   release (runs/ooc). The statistics unit's clk_rx_b aim (149.1 MHz at
+   grade 7) is met by a shorter route rather than a change at the cause of
+   its release-1.1 limit, a bypass-to-write-data path inside one copy.
+   Stage keys do not include the tool versions.
 3. The job switch charge J of the cycle ledger (design review R20) is
    needed by the ledger's cost model but has not been shown needed by a
    failing RTL run. fhledger's search over every periodic stream of agreeing
