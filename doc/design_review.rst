@@ -221,8 +221,12 @@ The table gives each finding's failing case, severity, fix and coverage.
        corner with the first-decode and retry-cutoff assertions (CI, 100
        codewords; tb-long, 800); `make tb-plant-ledger` shows the
        assertions failing with N planted at 863 cycles. Removing J alone
-       changes no grant on these streams (the plant is equivalent there), so
-       no trace shows a missing J charge
+       changes no grant on these streams. fhledger's search over every
+       periodic stream (runs/ledger/j_search.md) finds one that overdraws
+       the model's engine without J, built as the long trace
+       job_switch_long, but the RTL passes it with J planted at 0 because
+       its job switches there cost under 13.9 cycles, so no RTL run shows a
+       missing J charge
    * - R21
      - A code identifier mismatch between the branches was resolved by
        arrival order: the copy announced first decided the code. The order in
