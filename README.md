@@ -73,7 +73,7 @@ Changes from release 1.1:
 | Full-length runs | ten long traces bit-exact with the model: 86,807 frames per second with 150.0 Mb/s of payload at rate 3/4, 86,808 and 166.7 Mb/s at rate 5/6, 158.3 Mb/s with the code changing every seven codewords, 158.5 to 161.6 Mb/s on the stuck-identifier traces; the worst-case streams and job_switch_long with no first decode cut short and no grant late (least margins 90.5 and 55.2 µs over all ten) | `make tb-long` at 0a0396c, runs/long |
 | Out-of-context timing | every unit meets its own clocks and every aim a third above them on grades 8 and 7, the host and HyperRAM pad runs included; the two grade-7 aims missed at release 1.1 are met (HyperRAM controller clk_sys 145.1 MHz, statistics clk_rx_b 149.1 against 133); the scheduler with the code decision keeps 89.7 MHz at grade 7 against the aim of 88.9 | `make ooc` at f91d135, runs/ooc |
 | Murphi models | both models and the set-stage model run to completion with no error; every planted fault caught | `make model` at 0a0396c |
-| Planted faults | @MUT@ | `make mutants` in CI at @CICOMMIT@; the whole table with `tools/mutants.py run --all` at f91d135 |
+| Planted faults | 18 of 18 CI rows caught, among them the code decision (M46), the threshold package (M47) and the overruled counts (M49); over the whole table of 48 rows, 23 live rows caught, M37 missed (known issue 37), 5 shown equivalent by identical netlists, 19 invalid and replaced (tests/mutants/README.md) | `make mutants` in CI at @CICOMMIT@; the whole table with `tools/mutants.py run --all` at f91d135 |
 | Frame error rates | rate 3/4 below rate 5/6 at every SNR and in every column; 1 % FER at 32.2 and 30.5 dB on the better-ranked branch, 30.9 and 29.2 dB on the summed LLRs and 31.0 and 29.6 dB after retries (rates 5/6 and 3/4); with A's identifier wrong on every codeword 0.02 dB (rate 5/6) and 0.05 dB (rate 3/4) worse at 1 % FER than the matched curve on the same seeds, with B's 0.00 dB; a stream changing code every three codewords reaches 1 % at 30.35 dB, between the two codes | `make fer` at 74be752, runs/fer |
 | CI time | @CITIME@ | `bash .ci/run` at @CICOMMIT@ |
 

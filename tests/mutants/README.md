@@ -61,12 +61,19 @@ table at its last commit.
 | rtl/sched/scheduler.sv | ledger: CYCLES_PER_PERIOD, JOB_SWITCH_CYCLES, ITERATION_CYCLES, iteration_cycles, GRANTS, grant, cycles | sched-test | M35 | |
 | rtl/sched/scheduler.sv | mismatch: any name ending in mismatch, other_code | sched-test | M34 | |
 | rtl/rank/branch_rank.sv | code: rate_34, code_columns, code_shift, frame_code, CODE_R34 | rx-unit | | M28 |
+| rtl/sched/scheduler.sv | decision: consistent*, cleaner*, decided_*, *no_evidence, mismatch_code, quality_bin, evidence | sched-test | M46 | |
+| rtl/sched/evidence_pkg.sv | whole file | sched-test | M47 | |
+| rtl/sched/scheduler.sv | overruled: any name containing overruled | sched-test | M49 | |
 
 The rate_34 area holds the decoder code store's selects between the two
 code packages. The ledger area holds the scheduler's capacity check and its
 grant table, the elaboration-time form of min(8, floor((credit - J) / E)).
-The mismatch area holds the copy choice and the single retry source of a
-codeword whose copies name different codes.
+The mismatch area holds the code-mismatch test of a codeword whose copies
+name different codes. The decision area holds the code decision from both
+copies, and the overruled area the counts of overruled identifiers. Row M27
+left the table in release 1.2, because its line (attempt_code, the retry
+code of release 1.1's mismatch rule) was deleted; it had been invalid and
+M34 had replaced it. New ids follow the largest id in the table.
 
 ## 3. Drawing
 
@@ -129,13 +136,14 @@ The run was seen to fail on a copy of the table without its last row, M45:
 
 ## 5. Full run
 
-`tools/mutants.py run --all --jobs 2` ran all 45 rows at commit ce2bd65,
-whose decoder and decoder bench cover both codes, with two rows side by
-side on the shared machine, in 26 min 59 s (1,618 s for the rows after the
-baseline checks and synthesis). The run failed on M37 alone. The 20 live
-rows apart from M37 were caught, M37 was missed, the 5 equivalent rows
-built, linted and passed their checks, and 19 rows were invalid. Every
-baseline check passed on the unmodified tree.
+`tools/mutants.py run --all --jobs 2` ran all 48 rows at commit f91d135, the
+release 1.2 RTL, from a fresh clone beside the release's other runs, in
+32 min 35 s (1,954 s for the rows). The run failed on M37 alone, as at
+ce2bd65. The 23 live rows apart from M37 were caught, M37 was missed, the 5
+equivalent rows built, linted and passed their checks, and 19 rows were
+invalid. Every baseline check passed on the unmodified tree. The rows below
+M46 were drawn for release 1.2, and the seconds of the older rows are those
+of the run at ce2bd65.
 
 The outcomes are listed below. A row's replaces column names the row that
 it was drawn for, and the failing check is the first failure in its log.
@@ -168,7 +176,6 @@ it was drawn for, and the failing check is the first failure in its log.
 | M24 | capture_stage | constant | invalid |  | M14 | invalid | lint: WIDTHEXPAND | 31 |
 | M25 | capture_stage | constant | invalid |  | M16 | invalid | lint: WIDTHEXPAND | 34 |
 | M26 | scheduler (ledger) | constant | equivalent |  |  | missed | check passed | 87 |
-| M27 | scheduler (mismatch) | constant | invalid |  |  | invalid | lint: WIDTHEXPAND | 34 |
 | M28 | branch_rank (code) | constant | live | no |  | caught | rx-unit: tb_rx_branch, 474 errors (syndrome weights differ) | 137 |
 | M29 | capture_writer | constant | invalid |  | M19 | invalid | lint: WIDTHEXPAND | 34 |
 | M30 | capture_stage | constant | invalid |  | M22 | invalid | lint: WIDTHEXPAND | 32 |
@@ -187,6 +194,10 @@ it was drawn for, and the failing check is the first failure in its log.
 | M43 | decoder_code_store (rate_34) | logic | equivalent |  | M42 | missed | check passed | 95 |
 | M44 | decoder_code_store (rate_34) | constant | invalid |  | M43 | invalid | lint: internal error | 14 |
 | M45 | decoder_code_store (rate_34) | equality | live | yes | M44 | caught | decoder-unit: rate 5/6 lone sigma 30, 888 bits differ | 101 |
+| M46 | scheduler (decision) | bit_literal | live | yes |  | caught | sched-test: mismatch_a_first (the no-evidence row taken as evidence) | 98 |
+| M47 | evidence_pkg | constant | live | yes |  | caught | sched-test: evidence_rows (QUALITY_SHIFT 12) | 91 |
+| M48 | scheduler (overruled) | constant | invalid | yes |  | invalid | lint: WIDTHEXPAND | 36 |
+| M49 | scheduler (overruled) | equality | live | yes | M48 | caught | sched-test: mismatch_a_first (B's overruled count) | 90 |
 
 ## 6. Equivalent rows
 
