@@ -37,7 +37,7 @@ from f91d135 only in flow/floorplan.py's output region, which run 21
 showed to be wrong (runs/full/run21); the simulation results below were made
 from fresh clones of it, and FER from a fresh clone of 74be752, whose model
 sources are those of the release. CI ran again from a fresh clone of
-@CICOMMIT@ with an empty HOME. Every figure below names its run or target.
+22bdba6 with an empty HOME. Every figure below names its run or target.
 
 Changes from release 1.1:
 
@@ -64,18 +64,18 @@ Changes from release 1.1:
 | Interface budgets from the routed image | every seed of both grades, least margin 0.450 ns; QSPI SCLK up to 10.49 and 10.38 MHz (limit 10), IO released 8.47 and 8.66 ns after CS_N rises (limit 13); HyperRAM DQ write setup slack 0.70 and 0.72 ns, DQ driven 10.44 ns ahead of the first command CK edge and RWDS 20.44 ns ahead of the first write-data edge, DQ released 1.64 ns before the part may drive | runs/full/run22/budgets.md |
 | Utilization, grade 8 seed 1 | 48,539 TRELLIS_COMB, 31,417 FF, 99 EBR, 8 MULT18X18D, against estimates of 45,900 LUT4, 110 EBR and 8 MULT18; per unit in runs/full/run22/units.md | runs/full/run22 |
 | Code decision | thresholds from 4.4 million measured copies; in the bins that carry evidence, right copies judged inconsistent at rates of 4.1e-5, 2.8e-4 and 8.3e-7 and no other-code copy of about 1.2 million per code judged consistent; the magnitude sum separates the fractions at least as well as the noise weight W in every bin | `make evidence` at 9d4d508, reproduced at 4273dcd, runs/evidence |
-| Top-level testbench against the model | 29 of 29 CI traces bit-exact on every decoded bit, iteration count, source, code, mismatch and no-evidence flag and status, the statistics totals, capture records and registers read over QSPI, OVERRULED_COUNT included; the new traces stuck_a, stuck_b and stuck_words run A's or B's identifier stuck under both codes through fades of either branch, the right copy faded 8 dB while the wrong one is clean (R25), a switch of the reference branch, all-zero and low-weight words after evidence, a clk_dec reset and an outage (R26), and far-end code changes during a stuck identifier; wrong_identifier now loses 3 of its 24 mismatched codewords, against 10 in release 1.1 | `make tb-short` in CI at @CICOMMIT@ |
-| Unit benches | decoder 325 of 325 jobs; scheduler 21 of 21 cases, three of them the code decision's rows, clk_dec reset and outage; statistics 25 of 25 and 9 of 9; host 19 of 19; capture staging 29; HyperRAM 197; primitive model checks 33 of 33 | `make unit-test` in CI at @CICOMMIT@ |
-| Code generator | both codes checked (parity form, weights, encoder, 4-cycles, stalls within the shortest phase of 14, speculative-start floor); seen to refuse a 4-cycle, a stall of 15 and a stall of 5 from the last layer to layer 0 | `make model-test` in CI at @CICOMMIT@ |
+| Top-level testbench against the model | 29 of 29 CI traces bit-exact on every decoded bit, iteration count, source, code, mismatch and no-evidence flag and status, the statistics totals, capture records and registers read over QSPI, OVERRULED_COUNT included; the new traces stuck_a, stuck_b and stuck_words run A's or B's identifier stuck under both codes through fades of either branch, the right copy faded 8 dB while the wrong one is clean (R25), a switch of the reference branch, all-zero and low-weight words after evidence, a clk_dec reset and an outage (R26), and far-end code changes during a stuck identifier; wrong_identifier now loses 3 of its 24 mismatched codewords, against 10 in release 1.1 | `make tb-short` in CI at 22bdba6 |
+| Unit benches | decoder 325 of 325 jobs; scheduler 21 of 21 cases, three of them the code decision's rows, clk_dec reset and outage; statistics 25 of 25 and 9 of 9; host 19 of 19; capture staging 29; HyperRAM 197; primitive model checks 33 of 33 | `make unit-test` in CI at 22bdba6 |
+| Code generator | both codes checked (parity form, weights, encoder, 4-cycles, stalls within the shortest phase of 14, speculative-start floor); seen to refuse a 4-cycle, a stall of 15 and a stall of 5 from the last layer to layer 0 | `make model-test` in CI at 22bdba6 |
 | Line coverage of rtl/ over the CI traces | 92.9 % (3,478 of 3,744 lines, bar 90 %), every trace passing | `make tb-coverage` at 0a0396c |
 | Smoke test on the synthesized netlist | clean, resets, fading and code_switch (both codes, two codewords whose code is decided from both copies) on the release netlist equal to the RTL in every frame, host access, output pin, IRQ_N change and HyperRAM transaction: 308 passed, 0 failed | `make gate-smoke-all` at 0a0396c, runs/gate |
 | Four-state run (Icarus) | no unknown control output in 5,500 clk_sys cycles after power-up | `make four-state` at 0a0396c |
 | Full-length runs | ten long traces bit-exact with the model: 86,807 frames per second with 150.0 Mb/s of payload at rate 3/4, 86,808 and 166.7 Mb/s at rate 5/6, 158.3 Mb/s with the code changing every seven codewords, 158.5 to 161.6 Mb/s on the stuck-identifier traces; the worst-case streams and job_switch_long with no first decode cut short and no grant late (least margins 90.5 and 55.2 µs over all ten) | `make tb-long` at 0a0396c, runs/long |
 | Out-of-context timing | every unit meets its own clocks and every aim a third above them on grades 8 and 7, the host and HyperRAM pad runs included; the two grade-7 aims missed at release 1.1 are met (HyperRAM controller clk_sys 145.1 MHz, statistics clk_rx_b 149.1 against 133); the scheduler with the code decision keeps 89.7 MHz at grade 7 against the aim of 88.9 | `make ooc` at f91d135, runs/ooc |
 | Murphi models | both models and the set-stage model run to completion with no error; every planted fault caught | `make model` at 0a0396c |
-| Planted faults | 18 of 18 CI rows caught, among them the code decision (M46), the threshold package (M47) and the overruled counts (M49); over the whole table of 48 rows, 23 live rows caught, M37 missed (known issue 37), 5 shown equivalent by identical netlists, 19 invalid and replaced (tests/mutants/README.md) | `make mutants` in CI at @CICOMMIT@; the whole table with `tools/mutants.py run --all` at f91d135 |
+| Planted faults | 18 of 18 CI rows caught, among them the code decision (M46), the threshold package (M47) and the overruled counts (M49); over the whole table of 48 rows, 23 live rows caught, M37 missed (known issue 37), 5 shown equivalent by identical netlists, 19 invalid and replaced (tests/mutants/README.md) | `make mutants` in CI at 22bdba6; the whole table with `tools/mutants.py run --all` at f91d135 |
 | Frame error rates | rate 3/4 below rate 5/6 at every SNR and in every column; 1 % FER at 32.2 and 30.5 dB on the better-ranked branch, 30.9 and 29.2 dB on the summed LLRs and 31.0 and 29.6 dB after retries (rates 5/6 and 3/4); with A's identifier wrong on every codeword 0.02 dB (rate 5/6) and 0.05 dB (rate 3/4) worse at 1 % FER than the matched curve on the same seeds, with B's 0.00 dB; a stream changing code every three codewords reaches 1 % at 30.35 dB, between the two codes | `make fer` at 74be752, runs/fer |
-| CI time | @CITIME@ | `bash .ci/run` at @CICOMMIT@ |
+| CI time | 1,016 s (16.9 minutes) from a fresh clone with an empty HOME, aim 20 minutes; simulation 455 s, implementation 246 s and planted faults 1,016 s side by side, on a machine shared with the release runs (961 s at 0a0396c under heavier load) | `bash .ci/run` at 22bdba6 |
 
 ### Open
 
