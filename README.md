@@ -13,8 +13,9 @@ demodulators deliver the same 256-QAM symbol stream over LVDS with their own
 drifting 100 MHz clocks. The image demaps both branches to soft bits, keeps
 both copies in 21-codeword banks, ranks the branches, decodes each codeword
 once on the better branch with one shared layered min-sum decoder (2,304 bits,
-lifting 96, at rate 5/6 or 3/4 as each codeword names), retries failures from the summed soft bits or the other
-branch, and sends the payload on two LVDS pairs exactly 120 µs after the
+lifting 96, at rate 5/6 or 3/4 as each codeword names, with the code
+decided from both copies when their identifiers differ), retries failures
+from the summed soft bits or the other branch, and sends the payload on two LVDS pairs exactly 120 µs after the
 codeword's last symbol. Histograms of LLR magnitude, iterations, outcome and
 syndrome weight are kept in block RAM and flushed into 32-bit totals in an
 external HyperRAM, failed codewords are captured there with both branches'
