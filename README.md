@@ -65,7 +65,7 @@ Changes from release 1.1:
 | Interface budgets from the routed image | every seed of both grades, least margin 0.450 ns; QSPI SCLK up to 10.49 and 10.38 MHz (limit 10), IO released 8.47 and 8.66 ns after CS_N rises (limit 13); HyperRAM DQ write setup slack 0.70 and 0.72 ns, DQ driven 10.44 ns ahead of the first command CK edge and RWDS 20.44 ns ahead of the first write-data edge, DQ released 1.64 ns before the part may drive | runs/full/run22/budgets.md |
 | Utilization, grade 8 seed 1 | 48,539 TRELLIS_COMB, 31,417 FF, 99 EBR, 8 MULT18X18D, against estimates of 45,900 LUT4, 110 EBR and 8 MULT18; per unit in runs/full/run22/units.md | runs/full/run22 |
 | Code decision | thresholds from 4.4 million measured copies; in the bins that carry evidence, right copies judged inconsistent at rates of 4.1e-5, 2.8e-4 and 8.3e-7 and no other-code copy of about 1.2 million per code judged consistent; the magnitude sum separates the fractions at least as well as the noise weight W in every bin | `make evidence` at 9d4d508, reproduced at 4273dcd, runs/evidence |
-| Top-level testbench against the model | 29 of 29 CI traces bit-exact on every decoded bit, iteration count, source, code, mismatch and no-evidence flag and status, the statistics totals, capture records and registers read over QSPI, OVERRULED_COUNT included; the new traces stuck_a, stuck_b and stuck_words run A's or B's identifier stuck under both codes through fades of either branch, the right copy faded 8 dB while the wrong one is clean (R25), a switch of the reference branch, all-zero and low-weight words after evidence, a clk_dec reset and an outage (R26), and far-end code changes during a stuck identifier; wrong_identifier now loses 3 of its 24 mismatched codewords, against 10 in release 1.1 | `make tb-short` in CI at 22bdba6 |
+| Top-level testbench against the model | 29 of 29 CI traces bit-exact on every decoded bit, iteration count, source, code, mismatch and no-evidence flag and status, the statistics totals, capture records and registers read over QSPI, OVERRULED_COUNT included; the new traces stuck_a, stuck_b and stuck_words run A's or B's identifier stuck under both codes through fades of either branch, the right copy faded 8 dB while the wrong one is clean (R25), a switch of the reference branch, all-zero and low-weight words after evidence, a clk_dec reset and an outage (R26), and far-end code changes during a stuck identifier; wrong_identifier now loses 3 of its 24 mismatched codewords, against 10 in release 1.1 | `make tb-short` in CI at 22bdba6; runs/decision |
 | Unit benches | decoder 325 of 325 jobs; scheduler 21 of 21 cases, three of them the code decision's rows, clk_dec reset and outage; statistics 25 of 25 and 9 of 9; host 19 of 19; capture staging 29; HyperRAM 197; primitive model checks 33 of 33 | `make unit-test` in CI at 22bdba6 |
 | Code generator | both codes checked (parity form, weights, encoder, 4-cycles, stalls within the shortest phase of 14, speculative-start floor); seen to refuse a 4-cycle, a stall of 15 and a stall of 5 from the last layer to layer 0 | `make model-test` in CI at 22bdba6 |
 | Line coverage of rtl/ over the CI traces | 92.9 % (3,478 of 3,744 lines, bar 90 %), every trace passing | `make tb-coverage` at 0a0396c |
