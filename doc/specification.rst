@@ -76,6 +76,40 @@ The two branches carry the same codewords, so 86,806 codewords per second are
 decoded in total. Codewords are matched between branches by the 16-bit sequence
 number that each front-end copies from the air frame into its link frame.
 
+The figures above are those of 256-QAM, the highest modulation and the
+one that sets every rate and clock of the image. Section 2.1 gives the other
+modulations.
+
+2.1 Profiles
+------------
+
+The far end chooses the modulation of every air frame (adaptive modulation)
+from 256-QAM, 64-QAM, 16-QAM and QPSK, and the code of every codeword from
+the two codes of section 7.1. A profile is a modulation and a code, so there
+are eight. The symbol rate is 25 Msym/s at every modulation, and a codeword
+is 2,304 bits at every modulation, so a lower modulation stretches the
+codeword period as listed in the following table.
+
+==========  ====  ==========  ========  ========  ==========  ===========  ============  ============
+Modulation  Code  Bits per    Symbols   Period    Period in   Link frame   Payload,      Payload,
+            (M)   symbol (b)  per word            ticks                    rate 5/6      rate 3/4
+==========  ====  ==========  ========  ========  ==========  ===========  ============  ============
+256-QAM     0     8           288       11.52 µs  1,152       874 bytes    166.7 Mb/s    150.0 Mb/s
+64-QAM      1     6           384       15.36 µs  1,536       1,162 bytes  125.0 Mb/s    112.5 Mb/s
+16-QAM      2     4           576       23.04 µs  2,304       1,738 bytes  83.3 Mb/s     75.0 Mb/s
+QPSK        3     2           1,152     46.08 µs  4,608       3,466 bytes  41.7 Mb/s     37.5 Mb/s
+==========  ====  ==========  ========  ========  ==========  ===========  ============  ============
+
+The symbols per codeword are 2,304 / b, the period is 40 ticks per symbol,
+and the link frame holds 10 bytes of header and CRC and three bytes per
+symbol. A link frame therefore fills 76 % of its codeword period at every
+modulation, and the idle gap after it grows with the period. Codewords,
+not symbols, are the unit of every stage after the demapper (section 4.4),
+so the soft-bit banks, the ranking, the decoder and the code store work
+alike at every modulation. The output latency of 120 µs and the decode
+cutoff of 118 µs hold at every profile, so a QPSK codeword has 2.6 periods
+before its cutoff where a 256-QAM codeword has 10.2.
+
 3. Front-end link
 =================
 
@@ -118,20 +152,32 @@ carry byte bits 7, 6, 5 and 4. On the falling edge lanes 0 to 3 carry bits 3,
 3.3 Frame format
 ----------------
 
-A link frame is 874 bytes, laid out as in the following table. Frames are
-separated by at least 16 idle bytes.
+A link frame of S symbols is 3S + 10 bytes, laid out as in the following
+table, with S given by the modulation in the header (section 2.1). A
+256-QAM frame is 874 bytes, and a QPSK frame 3,466. Frames are separated by
+at least 16 idle bytes.
 
 =========  ======  ==============================================================
 Offset     Bytes   Content
 =========  ======  ==============================================================
 0          2       sync word 0x47, 0xB8
 2          2       sequence number, 16 bits
-4          1       code identifier in bits 7:4, flags in bits 3:0 (sent as 0)
+4          1       code identifier in bits 7:4, modulation M of this codeword
+                   in bits 1:0, announced modulation of the next codeword in
+                   bits 3:2
 5          2       noise weight W, 16 bits unsigned (section 4.2)
 7          1       header CRC-8 over bytes 2 to 6
-8          864     288 symbols of three bytes (section 3.4)
-872        2       payload CRC-16 over bytes 8 to 871
+8          3S      S symbols of three bytes (section 3.4)
+3S + 8     2       payload CRC-16 over bytes 8 to 3S + 7
 =========  ======  ==============================================================
+
+The modulation codes are those of section 2.1 (0 256-QAM, 1 64-QAM,
+2 16-QAM, 3 QPSK). The far end announces the modulation of each air frame
+one frame ahead, and the front-end copies the announcement into bits 3:2.
+Bits 3:0 were sent as 0 before adaptive modulation, so a stream of that
+form is an all-256-QAM stream with every announcement 256-QAM. The header
+CRC covers both fields, and the frame parser takes the frame length from
+bits 1:0 (section 3.6.3).
 
 The header CRC-8 uses the polynomial x^8 + x^2 + x + 1 (0x07), an initial value
 of 0xFF, no reflection and no final XOR. The payload CRC-16 uses the polynomial
@@ -145,13 +191,18 @@ Code identifier 0 is the rate-5/6 code and identifier 1 the rate-3/4 code
 -----------------
 
 Each symbol carries a 12-bit two's complement I and Q sample, packed into three
-bytes as I[11:4], {I[3:0], Q[11:8]} and Q[7:0]. The 16-PAM levels of each axis
-are (2m - 15) A for m = 0 to 15 with A = 96, so the outermost level is 1,440
-and the remainder of the 12-bit range is headroom for noise.
+bytes as I[11:4], {I[3:0], Q[11:8]} and Q[7:0]. Each axis carries k = b / 2
+bits as Gray-coded 2^k-PAM, with the levels (2m - (2^k - 1)) A for m = 0 to
+2^k - 1 and A = 96 at every modulation. The level spacing is therefore 2A
+at every modulation, and the outermost level is 1,440 at 256-QAM, 672 at
+64-QAM, 288 at 16-QAM and 96 at QPSK. The remainder of the 12-bit range is
+headroom for noise.
 
-Codeword bit k (0 to 2,303) is carried by symbol k / 8. Bits 0 to 3 of a symbol
-are the I axis bits b0 to b3, and bits 4 to 7 are the Q axis bits b0 to b3.
-Codeword bit k lies in block column k / 96 at position k mod 96.
+Codeword bit j (0 to 2,303) is carried by symbol j / b. Bits 0 to k - 1 of a
+symbol are the I axis bits b0 to b(k-1), and bits k to b - 1 are the Q axis
+bits b0 to b(k-1). At 256-QAM a symbol carries bits 8s to 8s + 7, as before
+adaptive modulation. Codeword bit j lies in block column j / 96 at position
+j mod 96.
 
 3.5 Idle and training pattern
 -----------------------------
@@ -681,16 +732,19 @@ least.
 4.1 Equations
 -------------
 
-Each axis is Gray-coded 16-PAM. With y the received sample of one axis in LSB
-units and A = 96, the four distance terms are the max-log expressions of the
-nearest decision boundary.
+Each axis is Gray-coded 2^k-PAM, with k = 4, 3, 2 or 1 at 256-QAM, 64-QAM,
+16-QAM and QPSK. With y the received sample of one axis in LSB units and
+A = 96, the k distance terms are the max-log expressions of the nearest
+decision boundary, listed below for 256-QAM and for k in general.
 
 ::
 
    D0 = -y
-   D1 = |y| - 8A
-   D2 = ||y| - 8A| - 4A
-   D3 = |||y| - 8A| - 4A| - 2A
+   D1 = |y| - 8A                          |y| - 2^(k-1) A
+   D2 = ||y| - 8A| - 4A                   ||y| - 2^(k-1) A| - 2^(k-2) A
+   D3 = |||y| - 8A| - 4A| - 2A            |||y| - 2^(k-1) A| - 2^(k-2) A| - 2^(k-3) A
+
+A modulation with k bits per axis uses D0 to D(k-1) only.
 
 A positive LLR favours bit value 0, and the hard decision of an LLR L is 1 when
 L < 0. The labels are those of the binary reflected Gray code of the level
@@ -738,6 +792,20 @@ product's bits 35 to 16 plus its bit 15 give the rounded LLR of section 4.2,
 and a last stage saturates it to -15 to +15. The demapper accepts a symbol in
 any cycle at least three cycles after the previous one, and W is loaded when
 the framer accepts a frame.
+
+4.4 Regrouping
+--------------
+
+The demapper gives b LLRs per symbol in codeword bit order. A regrouping
+stage after it gathers them into groups of eight, so that group g carries
+codeword bits 8g to 8g + 7 with bit 8g + t in LLR position t. A codeword
+gives 288 groups at every modulation, 12 per block column, and the ranking,
+the bank writer and the LLR histograms take one group as they took one
+256-QAM symbol before adaptive modulation. At 256-QAM every symbol is one
+group, at 64-QAM three symbols give four groups, at 16-QAM two symbols and
+at QPSK four symbols give one group. A group is complete at the symbol that
+supplies its last LLR, so groups arrive at most once every three receive
+cycles at every modulation.
 
 5. Soft-bit banks and combiner
 ==============================

@@ -28,6 +28,39 @@ package figurehead_pkg;
   localparam logic [3:0] CODE_R34 = 4'd1;
 
   // ---------------------------------------------------------------------------
+  // modulations, header flag bits 1:0 and 3:2
+  // ---------------------------------------------------------------------------
+  localparam logic [1:0] MOD_QAM256 = 2'd0;
+  localparam logic [1:0] MOD_QAM64  = 2'd1;
+  localparam logic [1:0] MOD_QAM16  = 2'd2;
+  localparam logic [1:0] MOD_QPSK   = 2'd3;
+
+  // bits per symbol
+  function automatic int unsigned mod_bits(logic [1:0] modulation);
+    case (modulation)
+      MOD_QAM256: return 8;
+      MOD_QAM64:  return 6;
+      MOD_QAM16:  return 4;
+      default:    return 2;
+    endcase
+  endfunction
+
+  // symbols per codeword, 2,304 / bits
+  function automatic int unsigned mod_symbols(logic [1:0] modulation);
+    case (modulation)
+      MOD_QAM256: return 288;
+      MOD_QAM64:  return 384;
+      MOD_QAM16:  return 576;
+      default:    return 1152;
+    endcase
+  endfunction
+
+  // link frame bytes, 8 + 3 x symbols + 2
+  function automatic int unsigned mod_frame_bytes(logic [1:0] modulation);
+    return 10 + 3 * mod_symbols(modulation);
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // sources
   // ---------------------------------------------------------------------------
   localparam logic [1:0] SOURCE_A      = 2'd0;
@@ -40,6 +73,16 @@ package figurehead_pkg;
   // ---------------------------------------------------------------------------
   localparam int TIME_WIDTH        = 24;
   localparam int PERIOD_TICKS      = 1152;
+
+  // codeword period of a modulation, 40 ticks per symbol
+  function automatic logic [12:0] mod_period_ticks(logic [1:0] modulation);
+    case (modulation)
+      MOD_QAM256: return 13'd1152;
+      MOD_QAM64:  return 13'd1536;
+      MOD_QAM16:  return 13'd2304;
+      default:    return 13'd4608;
+    endcase
+  endfunction
   localparam int SKEW_WINDOW_TICKS = 400;
   localparam int DESC_PATH_TICKS   = 32;
   localparam int CUTOFF_TICKS      = 11800;
@@ -54,6 +97,8 @@ package figurehead_pkg;
     logic [15:0] seq;
     logic [4:0]  slot;
     logic [3:0]  code;
+    logic [1:0]  modulation;
+    logic [1:0]  next_modulation;
     logic        payload_ok;
     logic [23:0] stamp;
     logic [9:0]  syndrome_weight;
@@ -81,7 +126,8 @@ package figurehead_pkg;
     logic [1:0] source;
     logic       success;
     logic [3:0] iterations;
-    logic [3:0] code;
+    logic [1:0] modulation;
+    logic [1:0] code;
     logic       code_mismatch;
     logic       no_evidence;
     logic [1:0] attempts;

@@ -404,6 +404,8 @@ module link_framer
       descriptor.seq             <= staged_seq;
       descriptor.slot            <= staged_slot;
       descriptor.code            <= staged_code;
+      descriptor.modulation      <= MOD_QAM256;
+      descriptor.next_modulation <= MOD_QAM256;
       descriptor.payload_ok      <= staged_payload_ok;
       descriptor.stamp           <= staged_stamp;
       descriptor.syndrome_weight <= rank_ready ? ranked_syndrome_weight : rank_syndrome_weight;

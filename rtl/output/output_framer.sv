@@ -220,14 +220,14 @@ module output_framer
           header_shift <= {SYNC_WORD, frame.seq, SOURCE_NONE, 1'b0, 1'b1, 4'd0, 4'd0, 4'd0};
         else
           header_shift <= {SYNC_WORD, frame.seq, status_read_data.source, status_read_data.success,
-                           1'b0, status_read_data.iterations, status_read_data.code,
+                           1'b0, status_read_data.iterations, status_read_data.modulation, status_read_data.code,
                            status_read_data.code_mismatch, status_read_data.no_evidence, status_read_data.attempts};
 
         // frame length by the code of the result sent
         crc_nibble_first <= 9'(HEADER_NIBBLES + PAYLOAD_R56);
         last_nibble      <= 9'(FRAME_TICKS - 1);
         word_limit       <= 5'(WORDS_R56);
-        if (!frame.empty && status_read_data.code == CODE_R34) begin
+        if (!frame.empty && status_read_data.code == CODE_R34[1:0]) begin
           crc_nibble_first <= 9'(HEADER_NIBBLES + PAYLOAD_R34);
           last_nibble      <= 9'(HEADER_NIBBLES + PAYLOAD_R34 + CRC_NIBBLES - 1);
           word_limit       <= 5'(WORDS_R34);

@@ -1203,7 +1203,8 @@ module scheduler
       status_write_data.source          <= done_update.source;
       status_write_data.success         <= done_update.success;
       status_write_data.iterations      <= done_update.iterations;
-      status_write_data.code            <= done_update.code;
+      status_write_data.modulation      <= MOD_QAM256;
+      status_write_data.code            <= done_update.code[1:0];
       status_write_data.code_mismatch   <= done_static.code_mismatch;
       status_write_data.no_evidence     <= done_static.no_evidence;
       status_write_data.attempts        <= done_update.attempts;
@@ -1212,7 +1213,8 @@ module scheduler
       status_write_data.source          <= word_source;
       status_write_data.success         <= 1'b0;
       status_write_data.iterations      <= 4'd0;
-      status_write_data.code            <= word_code;
+      status_write_data.modulation      <= MOD_QAM256;
+      status_write_data.code            <= word_code[1:0];
       status_write_data.code_mismatch   <= word_mismatch;
       status_write_data.no_evidence     <= word_no_evidence;
       status_write_data.attempts        <= 2'd0;
@@ -1538,6 +1540,11 @@ module scheduler
   copy_t      final_copy_b;
   logic [1:0] final_kept;
   logic [7:0] final_iterations;
+  logic       unused_modulation;
+
+  // modulation fields, used once the scheduler decides profiles
+  assign unused_modulation = ^{head_a.modulation, head_a.next_modulation, head_b.modulation,
+                               head_b.next_modulation};
   logic       final_failed;
   logic       unused_final;
 
