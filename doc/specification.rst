@@ -5035,7 +5035,7 @@ then one codeword record per line, in sequence order.
    latency B <ns>
    event <time ns> <kind> <arguments>
    ...
-   cw <seq> <t_air ns> <info hex> <A record> <B record> [code=<c>] [id_a=<c>] [id_b=<c>]
+   cw <seq> <t_air ns> <info hex> <A record> <B record> [code=<c>] [mod=<m>] [id_a=<c>] [id_b=<c>]
 
 Every codeword is encoded with the code of the header's code line (0 rate
 5/6, 1 rate 3/4) unless its record ends in code=<c>. The info field holds
@@ -5044,15 +5044,30 @@ first digit: 480 hexadecimal digits (bits 0 to 1,919) at rate 5/6, 432 digits
 (bits 0 to 1,727) at rate 3/4. The code identifier of a branch's link frame
 (section 3.3) is the codeword's code, unless id_a=<c> or id_b=<c> gives the
 other code for a frame that is sent. Such a frame carries the codeword's
-symbols under a wrong identifier. Each of these fields is written only when
-it differs from the value it replaces, and in the order shown, and a reader
-rejects a record that breaks either rule, so a trace has exactly one form. A branch record is one
-of the words dead (no frame is sent), herr (a frame with a corrupted header
-CRC), or a frame written as <status>:<W hex4>:<symbols hex>, where status is ok
-or perr (payload CRC corrupted) and the symbols are 288 groups of six
-hexadecimal digits, each the three link bytes of a symbol. The pin time
-(section 3.6.5) of codeword n on branch b is t_air(n) + latency_b + jitter,
-where the jitter is up to the front-end's latency variation.
+symbols under a wrong identifier. The far end's modulation of the codeword
+(section 2.1) is 256-QAM unless the record carries mod=<m> (1 64-QAM,
+2 16-QAM, 3 QPSK). Each of these fields is written only when it differs
+from the value it replaces, and in the order shown, and a reader rejects a
+record that breaks either rule, so a trace has exactly one form.
+
+A branch record is one of the words dead (no frame is sent), herr (a frame
+with a corrupted header CRC), or a frame written as <status>:<W hex4>:<symbols
+hex>, where status is ok or perr (payload CRC corrupted). The status of a
+frame, herr included, is followed by /MN when its header's modulation M
+(bits 1:0 of byte 4) or announcement N (bits 3:2) is not 0, so ok/21 is a
+16-QAM frame that announces 64-QAM. The symbols are S(M) groups of six
+hexadecimal digits (288, 384, 576 or 1,152), each the three link bytes of a
+symbol, and a herr frame is 3S(M) + 10 bytes long on the link. A trace
+written before adaptive modulation has neither field and reads as an
+all-256-QAM stream with every announcement 256-QAM.
+
+The pin time (section 3.6.5) of codeword n on branch b is t_air(n) +
+latency_b + P(M_b) - P(M) + jitter, where t_air(n) is the air time of the
+codeword's last symbol, P(M) the period of the air frame's modulation and
+P(M_b) that of the frame's own modulation, and the jitter is up to the
+front-end's latency variation. A frame whose modulation differs from the air
+frame's (a misread header, section 16.4) starts with the air frame and ends
+earlier or later by the difference of the two periods.
 
 The events are clock_stop and clock_start with argument A or B (the forwarded
 clock of that branch stops or starts), reset with argument rx_a, rx_b, dec

@@ -10,18 +10,19 @@
 
 namespace fh {
 
-int distance_term(int y, int k) {
-    const int a = kLevelStep;
-    const int d1 = std::abs(y) - 8 * a;
-    const int d2 = std::abs(d1) - 4 * a;
-    const int d3 = std::abs(d2) - 2 * a;
-    switch (k) {
-        case 0: return -y;
-        case 1: return d1;
-        case 2: return d2;
-        case 3: return d3;
-    }
-    throw std::invalid_argument("distance_term: k out of range");
+int modulation_of_symbols(size_t symbols) {
+    for (int m = 0; m < kModulations; ++m)
+        if (symbols == size_t(modulation_symbols(m))) return m;
+    return -1;
+}
+
+int distance_term(int y, int term, int axis_bits) {
+    if (axis_bits < 1 || axis_bits > 4 || term < 0 || term >= axis_bits)
+        throw std::invalid_argument("distance_term: term out of range");
+    if (term == 0) return -y;
+    int d = std::abs(y) - (kLevelStep << (axis_bits - 1));
+    for (int t = 2; t <= term; ++t) d = std::abs(d) - (kLevelStep << (axis_bits - t));
+    return d;
 }
 
 int channel_llr(int distance, unsigned weight) {
@@ -35,19 +36,33 @@ int channel_llr(int distance, unsigned weight) {
     return int(llr);
 }
 
-void demap_symbol(int i_sample, int q_sample, unsigned weight, int8_t llr[8]) {
-    for (int k = 0; k < 4; ++k) {
-        llr[k] = int8_t(channel_llr(distance_term(i_sample, k), weight));
-        llr[4 + k] = int8_t(channel_llr(distance_term(q_sample, k), weight));
+void demap_symbol(int i_sample, int q_sample, unsigned weight, int modulation, int8_t* llr) {
+    if (!valid_modulation(modulation)) throw std::invalid_argument("demap_symbol: modulation out of range");
+    const int k = axis_bits(modulation);
+    for (int t = 0; t < k; ++t) {
+        llr[t] = int8_t(channel_llr(distance_term(i_sample, t, k), weight));
+        llr[k + t] = int8_t(channel_llr(distance_term(q_sample, t, k), weight));
     }
 }
 
-ChannelLlr demap_codeword(const std::vector<uint32_t>& symbols, unsigned weight) {
-    if (symbols.size() != size_t(kSymbols)) throw std::invalid_argument("demap_codeword: need 288 symbols");
+void demap_symbol(int i_sample, int q_sample, unsigned weight, int8_t llr[8]) {
+    demap_symbol(i_sample, q_sample, weight, kQam256, llr);
+}
+
+ChannelLlr demap_codeword(const std::vector<uint32_t>& symbols, unsigned weight, int modulation) {
+    if (!valid_modulation(modulation) || symbols.size() != size_t(modulation_symbols(modulation)))
+        throw std::invalid_argument("demap_codeword: symbol count does not match the modulation");
+    const int b = symbol_bits(modulation);
     ChannelLlr out{};
-    for (int s = 0; s < kSymbols; ++s)
-        demap_symbol(symbol_i(symbols[s]), symbol_q(symbols[s]), weight, &out[8 * s]);
+    for (size_t s = 0; s < symbols.size(); ++s)
+        demap_symbol(symbol_i(symbols[s]), symbol_q(symbols[s]), weight, modulation, &out[b * s]);
     return out;
+}
+
+ChannelLlr demap_codeword(const std::vector<uint32_t>& symbols, unsigned weight) {
+    const int modulation = modulation_of_symbols(symbols.size());
+    if (modulation < 0) throw std::invalid_argument("demap_codeword: no modulation has this many symbols");
+    return demap_codeword(symbols, weight, modulation);
 }
 
 uint32_t pack_symbol(int i_sample, int q_sample) {

@@ -27,17 +27,30 @@ const char kHex[] = "0123456789abcdef";
     throw std::runtime_error(where + ":" + std::to_string(line) + ": " + what);
 }
 
+// Header flags of a frame, written /MN after its status when either is not 0
+void parse_flags(const std::string& text, BranchRecord& record, const std::string& where, int line) {
+    if (text.size() != 3 || text[0] != '/' || text[1] < '0' || text[1] > '3' || text[2] < '0' || text[2] > '3')
+        fail(where, line, "bad modulation flags '" + text + "'");
+    record.modulation = text[1] - '0';
+    record.next_modulation = text[2] - '0';
+    if (record.modulation == kQam256 && record.next_modulation == kQam256)
+        fail(where, line, "modulation flags /00 are written as none");
+}
+
 BranchRecord parse_branch(const std::string& word, const std::string& where, int line) {
     BranchRecord record;
     if (word == "dead") return record;
-    if (word == "herr") {
+    const size_t first = word.find(':');
+    const std::string head = word.substr(0, first);
+    const size_t slash = head.find('/');
+    const std::string status = head.substr(0, slash);
+    if (slash != std::string::npos) parse_flags(head.substr(slash), record, where, line);
+    if (status == "herr" && first == std::string::npos) {
         record.status = FrameStatus::kHeaderError;
         return record;
     }
-    const size_t first = word.find(':');
     const size_t second = word.find(':', first + 1);
     if (first == std::string::npos || second == std::string::npos) fail(where, line, "bad branch record");
-    const std::string status = word.substr(0, first);
     if (status == "ok")
         record.status = FrameStatus::kOk;
     else if (status == "perr")
@@ -54,9 +67,11 @@ BranchRecord parse_branch(const std::string& word, const std::string& where, int
     }
 
     const size_t symbols_at = second + 1;
-    if (word.size() - symbols_at != size_t(6 * kSymbols)) fail(where, line, "need 288 symbols of six hex digits");
-    record.symbols.resize(kSymbols);
-    for (int s = 0; s < kSymbols; ++s) {
+    const int count = modulation_symbols(record.modulation);
+    if (word.size() - symbols_at != size_t(6 * count))
+        fail(where, line, "need " + std::to_string(count) + " symbols of six hex digits");
+    record.symbols.resize(size_t(count));
+    for (int s = 0; s < count; ++s) {
         uint32_t value = 0;
         for (int d = 0; d < 6; ++d) {
             const int digit = hex_digit(word[symbols_at + 6 * s + d]);
@@ -69,15 +84,20 @@ BranchRecord parse_branch(const std::string& word, const std::string& where, int
 }
 
 void write_branch(std::ostream& out, const BranchRecord& record) {
+    const char* status = "dead";
     switch (record.status) {
-        case FrameStatus::kDead: out << "dead"; return;
-        case FrameStatus::kHeaderError: out << "herr"; return;
-        case FrameStatus::kOk: out << "ok:"; break;
-        case FrameStatus::kPayloadError: out << "perr:"; break;
+        case FrameStatus::kDead: out << status; return;
+        case FrameStatus::kHeaderError: status = "herr"; break;
+        case FrameStatus::kOk: status = "ok"; break;
+        case FrameStatus::kPayloadError: status = "perr"; break;
     }
+    out << status;
+    if (record.modulation != kQam256 || record.next_modulation != kQam256)
+        out << '/' << record.modulation << record.next_modulation;
+    if (record.status == FrameStatus::kHeaderError) return;
     char weight[8];
     std::snprintf(weight, sizeof weight, "%04x", record.weight & 0xFFFF);
-    out << weight << ':';
+    out << ':' << weight << ':';
     std::string text(6 * record.symbols.size(), '0');
     for (size_t s = 0; s < record.symbols.size(); ++s)
         for (int d = 0; d < 6; ++d) text[6 * s + d] = kHex[(record.symbols[s] >> (20 - 4 * d)) & 0xF];
@@ -187,7 +207,8 @@ Trace read_trace(std::istream& in, const std::string& where) {
             record.branch[0] = parse_branch(a, where, line);
             record.branch[1] = parse_branch(b, where, line);
 
-            // code of the codeword and identifiers that disagree with it, in this order
+            // code and modulation of the codeword and identifiers that
+            // disagree with the code, in this order
             record.code = trace.code;
             int identifier[2] = {-1, -1};
             int rank = -1;
@@ -195,19 +216,24 @@ Trace read_trace(std::istream& in, const std::string& where) {
                 const size_t equals = word.find('=');
                 const std::string name = word.substr(0, equals);
                 const std::string value = equals == std::string::npos ? "" : word.substr(equals + 1);
-                const int here = name == "code" ? 0 : name == "id_a" ? 1 : name == "id_b" ? 2 : -1;
-                if (here <= rank || (value != "0" && value != "1")) fail(where, line, "bad code field '" + word + "'");
+                const int here = name == "code" ? 0 : name == "mod" ? 1 : name == "id_a" ? 2 : name == "id_b" ? 3 : -1;
+                const bool digit = value.size() == 1 && value[0] >= '0' && value[0] <= (here == 1 ? '3' : '1');
+                if (here <= rank || !digit) fail(where, line, "bad code field '" + word + "'");
                 rank = here;
                 if (here == 0) {
                     record.code = value[0] - '0';
                     if (record.code == trace.code) fail(where, line, "code field equal to the trace's code");
+                } else if (here == 1) {
+                    record.modulation = value[0] - '0';
+                    if (record.modulation == kQam256) fail(where, line, "mod=0 is written as none");
                 } else {
-                    identifier[here - 1] = value[0] - '0';
+                    identifier[here - 2] = value[0] - '0';
                 }
             }
             for (int branch = 0; branch < 2; ++branch) {
                 BranchRecord& copy = record.branch[branch];
                 copy.code = record.code;
+                if (copy.status == FrameStatus::kDead) copy.modulation = copy.next_modulation = record.modulation;
                 if (identifier[branch] < 0) continue;
                 if (!copy.sent()) fail(where, line, "identifier given for a branch that sends no frame");
                 if (identifier[branch] == record.code) fail(where, line, "identifier equal to the codeword's code");
@@ -294,6 +320,7 @@ void write_trace(std::ostream& out, const Trace& trace) {
         out << ' ';
         write_branch(out, record.branch[1]);
         if (record.code != trace.code) out << " code=" << record.code;
+        if (record.modulation != kQam256) out << " mod=" << record.modulation;
         for (int b = 0; b < 2; ++b)
             if (record.branch[b].sent() && record.branch[b].code != record.code)
                 out << (b == 0 ? " id_a=" : " id_b=") << record.branch[b].code;

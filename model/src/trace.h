@@ -11,6 +11,7 @@
 #include <vector>
 
 #include "code.h"
+#include "demapper.h"
 
 namespace fh {
 
@@ -19,8 +20,10 @@ enum class FrameStatus { kDead, kHeaderError, kOk, kPayloadError };
 struct BranchRecord {
     FrameStatus status = FrameStatus::kDead;
     int code = kRate56;  // code identifier in the frame header
+    int modulation = kQam256;       // header bits 1:0, the front-end's own reading
+    int next_modulation = kQam256;  // header bits 3:2, the announcement
     unsigned weight = 0;
-    std::vector<uint32_t> symbols;
+    std::vector<uint32_t> symbols;  // modulation_symbols(modulation) of them
 
     bool sent() const { return status == FrameStatus::kOk || status == FrameStatus::kPayloadError; }
 };
@@ -29,6 +32,7 @@ struct TraceCodeword {
     uint16_t seq = 0;
     int64_t t_air_ns = 0;
     int code = kRate56;  // code the far end encoded with
+    int modulation = kQam256;  // modulation of the air frame
     InfoBits info{};
     BranchRecord branch[2];
 };
@@ -60,8 +64,14 @@ struct Trace {
     std::vector<std::string> comments;
     std::vector<TraceCodeword> records;
 
-    // Pin time of the last symbol of codeword n on branch b, without jitter
-    int64_t pin_time_ns(size_t n, int b) const { return records[n].t_air_ns + latency_ns[b]; }
+    // Pin time of the last symbol of codeword n on branch b, without jitter.
+    // A frame of another modulation than the air frame's starts with it and
+    // ends by the difference of the two periods earlier or later.
+    int64_t pin_time_ns(size_t n, int b) const {
+        const TraceCodeword& record = records[n];
+        return record.t_air_ns + latency_ns[b] + modulation_period_ns(record.branch[b].modulation) -
+               modulation_period_ns(record.modulation);
+    }
 };
 
 Trace read_trace(const std::string& path);

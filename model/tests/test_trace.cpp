@@ -204,3 +204,82 @@ TEST(line_files_carry_codes) {
     std::istringstream bad("desc A 10 3 2 1 5000 12 30000 8000\nevent 10 0 1 3 577 - 0 1 700\n");
     CHECK_EQ(read_lines(bad, "text").errors.size(), size_t(2));
 }
+
+TEST(trace_modulation_fields) {
+    // an old trace has no modulation field and reads as 256-QAM throughout
+    Settings s = code_settings(3);
+    s.branch[1].wrong_code = {{2, 2}};
+    const Trace plain = generate_trace(s, "unit");
+    const std::string old_form = written(plain);
+    CHECK(old_form.find("/") == std::string::npos && old_form.find("mod=") == std::string::npos);
+    std::istringstream in(old_form);
+    const Trace old = read_trace(in, "text");
+    for (const TraceCodeword& record : old.records) {
+        CHECK_EQ(record.modulation, int(kQam256));
+        for (const BranchRecord& copy : record.branch) {
+            CHECK_EQ(copy.modulation, int(kQam256));
+            CHECK_EQ(copy.next_modulation, int(kQam256));
+            CHECK_EQ(copy.symbols.size(), size_t(288));
+        }
+    }
+
+    // codeword 1 at 16-QAM announced by 0, A reads it as QPSK, B's frame
+    // has a header error and announces 64-QAM for codeword 2
+    Trace trace = plain;
+    TraceCodeword& changed = trace.records[1];
+    changed.modulation = kQam16;
+    trace.records[0].branch[0].next_modulation = trace.records[0].branch[1].next_modulation = kQam16;
+    changed.branch[0].modulation = kQpsk;
+    changed.branch[0].symbols.assign(size_t(modulation_symbols(kQpsk)), pack_symbol(-96, 96));
+    changed.branch[1].status = FrameStatus::kHeaderError;
+    changed.branch[1].symbols.clear();
+    changed.branch[1].modulation = kQam16;
+    changed.branch[1].next_modulation = kQam64;
+    changed.branch[0].next_modulation = kQam256;
+    const std::string text = written(trace);
+    CHECK(text.find(" ok/02:") != std::string::npos);
+    CHECK(text.find(" ok/30:") != std::string::npos);
+    CHECK(text.find(" herr/21 mod=2\n") != std::string::npos);
+    std::istringstream again(text);
+    const Trace back = read_trace(again, "text");
+    CHECK_EQ(back.records[1].modulation, int(kQam16));
+    CHECK_EQ(back.records[1].branch[0].modulation, int(kQpsk));
+    CHECK_EQ(back.records[1].branch[0].symbols.size(), size_t(1152));
+    CHECK_EQ(back.records[1].branch[1].next_modulation, int(kQam64));
+    CHECK_EQ(back.records[0].branch[1].next_modulation, int(kQam16));
+    CHECK(written(back) == text);
+
+    // A's QPSK frame starts with the 16-QAM air frame and ends 23.04 us later
+    CHECK_EQ(back.pin_time_ns(1, 0) - back.records[1].t_air_ns - back.latency_ns[0], int64_t(46080 - 23040));
+    CHECK_EQ(back.pin_time_ns(1, 1) - back.records[1].t_air_ns - back.latency_ns[1], int64_t(0));
+
+    // the symbol count follows the frame's own modulation
+    const ChannelLlr llr = trace_llr(back, 1, 0);
+    CHECK_EQ(int(llr[0]), 15);
+    CHECK_EQ(int(llr[1]), -15);
+
+    // refused forms: flags /00, a digit beyond 3, mod=0, fields out of order,
+    // and a symbol count of another modulation
+    const size_t flags = text.find(" ok/30:");
+    std::string bad = text;
+    bad.replace(flags, 7, " ok/00:");
+    CHECK(refused(bad));
+    bad = text;
+    bad.replace(flags, 7, " ok/40:");
+    CHECK(refused(bad));
+    bad = text;
+    bad.replace(flags, 7, " ok/20:");
+    CHECK(refused(bad));
+    bad = text;
+    bad.replace(bad.find(" mod=2"), 6, " mod=0");
+    CHECK(refused(bad));
+    bad = text;
+    bad.replace(bad.find(" id_b=1\n"), 8, " id_b=1 mod=1\n");
+    CHECK(refused(bad));
+    bad = text;
+    bad.replace(bad.find(" id_b=1\n"), 8, " mod=1 id_b=1\n");
+    CHECK(!refused(bad));
+    bad = text;
+    bad.replace(bad.find(" mod=2\n"), 7, " mod=4\n");
+    CHECK(refused(bad));
+}

@@ -131,7 +131,10 @@ void LinkSource::place(size_t record_index) {
   const CodewordRecord& record = trace_.records[record_index];
   SentFrame& frame = sent[record_index];
   frame.kind = record.branch[branch_].kind;
-  frame.target_ps = (record.t_air_ns + trace_.latency_ns[branch_]) * 1000.0 + latency_jitter_(rng_);
+  frame.target_ps = pin_time_ns(trace_, record, branch_) * 1000.0 + latency_jitter_(rng_);
+  const int modulation = record.branch[branch_].modulation;
+  const int frame_length = frame_bytes(modulation);
+  const int last_payload = last_payload_byte(modulation);
   std::string where = std::string("branch ") + (branch_ ? "B" : "A") + " seq " + std::to_string(record.seq);
 
   // anchor on the last payload byte, or on the first byte when the clock is stopped at the end
@@ -147,9 +150,9 @@ void LinkSource::place(size_t record_index) {
   int64_t first_index;
   Slot* anchor = nearest(frame.target_ps, true);
   if (anchor) {
-    first_index = anchor->index - kLastPayload;
+    first_index = anchor->index - last_payload;
   } else {
-    double start = frame.target_ps - (kLastPayload + 0.5) * 2 * kLinkHalfPeriodPs;
+    double start = frame.target_ps - (last_payload + 0.5) * 2 * kLinkHalfPeriodPs;
     anchor = nearest(start, false);
     if (!anchor) {
       notes.push_back(where + ": clock stopped over the whole frame, nothing sent");
@@ -171,20 +174,21 @@ void LinkSource::place(size_t record_index) {
   int written = 0;
   int64_t last_index = first_index;
   int late = -1;
-  for (int i = 0; i < kFrameBytes; ++i) {
+  for (int i = 0; i < frame_length; ++i) {
     Slot* slot = find_slot(first_index + i);
     if (!slot || slot->segment != anchor->segment) continue;
     if (late >= 0 && (int(slot->clock_late) != late || slot->short_high)) frame.damaged = true;
     late = int(slot->clock_late);
     slot->byte = bytes[size_t(i)];
     last_index = first_index + i;
-    if (i == kLastPayload) frame.pin_time_ps = slot->fall;
+    if (i == last_payload) frame.pin_time_ps = slot->fall;
     ++written;
   }
   frame.sent = written > 0;
-  frame.complete = written == kFrameBytes;
+  frame.complete = written == frame_length;
   if (!frame.complete)
-    notes.push_back(where + ": " + std::to_string(written) + " of 874 bytes sent around a clock stop");
+    notes.push_back(where + ": " + std::to_string(written) + " of " + std::to_string(frame_length) +
+                    " bytes sent around a clock stop");
   if (frame.damaged) notes.push_back(where + ": sent across a clock glitch");
   if (last_frame_segment_ == anchor->segment && first_index <= last_frame_end_ + kIdleGapBytes)
     errors.push_back(where + ": fewer than 16 idle bytes after the previous frame");
@@ -196,7 +200,7 @@ void LinkSource::prepare(double horizon_ps) {
   generate(horizon_ps);
   while (next_record_ < trace_.records.size()) {
     const CodewordRecord& record = trace_.records[next_record_];
-    double target = (record.t_air_ns + trace_.latency_ns[branch_]) * 1000.0;
+    double target = pin_time_ns(trace_, record, branch_) * 1000.0;
     if (target + 100000.0 > generated_until_) break;
     if (record.branch[branch_].kind != RecordKind::kDead) place(next_record_);
     ++next_record_;

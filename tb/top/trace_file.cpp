@@ -48,14 +48,25 @@ int clock_index(const std::string& name) {
 BranchRecord parse_branch(const std::string& word, const std::string& path, int line) {
   BranchRecord record;
   if (word == "dead") return record;
-  if (word == "herr") {
+  size_t first = word.find(':');
+  std::string head = word.substr(0, first);
+  size_t slash = head.find('/');
+  std::string status = head.substr(0, slash);
+
+  // header flags /MN, written only when either is not 0
+  if (slash != std::string::npos) {
+    std::string flags = head.substr(slash);
+    if (flags.size() != 3 || flags[1] < '0' || flags[1] > '3' || flags[2] < '0' || flags[2] > '3' || flags == "/00")
+      fail(path, line, "bad modulation flags '" + flags + "'");
+    record.modulation = flags[1] - '0';
+    record.next_modulation = flags[2] - '0';
+  }
+  if (status == "herr" && first == std::string::npos) {
     record.kind = RecordKind::kHeaderError;
     return record;
   }
-  size_t first = word.find(':');
   size_t second = word.find(':', first == std::string::npos ? first : first + 1);
   if (first == std::string::npos || second == std::string::npos) fail(path, line, "bad branch record");
-  std::string status = word.substr(0, first);
   std::string weight = word.substr(first + 1, second - first - 1);
   std::string symbols = word.substr(second + 1);
   if (status == "ok")
@@ -67,8 +78,9 @@ BranchRecord parse_branch(const std::string& word, const std::string& path, int 
   std::vector<uint8_t> weight_bytes;
   if (weight.size() != 4 || !hex_bytes(weight, weight_bytes)) fail(path, line, "bad noise weight");
   record.noise_weight = unsigned(weight_bytes[0]) << 8 | weight_bytes[1];
-  if (symbols.size() != size_t(kSymbols) * 6 || !hex_bytes(symbols, record.symbol_bytes))
-    fail(path, line, "need 288 symbols of six hexadecimal digits");
+  int count = frame_symbols(record.modulation);
+  if (symbols.size() != size_t(count) * 6 || !hex_bytes(symbols, record.symbol_bytes))
+    fail(path, line, "need " + std::to_string(count) + " symbols of six hexadecimal digits");
   return record;
 }
 
@@ -152,27 +164,29 @@ Trace read_trace(const std::string& path) {
       record.branch[0] = parse_branch(branch_a, path, line);
       record.branch[1] = parse_branch(branch_b, path, line);
 
-      // code of the codeword, and identifiers that name the other code
+      // code and modulation of the codeword, and identifiers that name the other code
       record.code = trace.code;
       int identifier[2] = {-1, -1};
-      bool have_code = false;
+      int rank = -1;
       for (std::string word; fields >> word;) {
         size_t equals = word.find('=');
         std::string name = word.substr(0, equals);
         std::string value = equals == std::string::npos ? "" : word.substr(equals + 1);
-        if (value != "0" && value != "1") fail(path, line, "bad code field '" + word + "'");
-        if (name == "code" && !have_code) {
+        int here = name == "code" ? 0 : name == "mod" ? 1 : name == "id_a" ? 2 : name == "id_b" ? 3 : -1;
+        bool digit = value.size() == 1 && value[0] >= '0' && value[0] <= (here == 1 ? '3' : '1');
+        if (here <= rank || !digit) fail(path, line, "bad code field '" + word + "'");
+        rank = here;
+        if (here == 0)
           record.code = value[0] - '0';
-          have_code = true;
-        } else if ((name == "id_a" || name == "id_b") && identifier[name == "id_b"] < 0) {
-          identifier[name == "id_b"] = value[0] - '0';
-        } else {
-          fail(path, line, "bad code field '" + word + "'");
-        }
+        else if (here == 1)
+          record.modulation = value[0] - '0';
+        else
+          identifier[here - 2] = value[0] - '0';
       }
       for (int b = 0; b < 2; ++b) {
         BranchRecord& copy = record.branch[b];
         copy.code = record.code;
+        if (copy.kind == RecordKind::kDead) copy.modulation = copy.next_modulation = record.modulation;
         if (identifier[b] < 0) continue;
         if (copy.kind == RecordKind::kDead) fail(path, line, "identifier given for a branch that sends no frame");
         if (identifier[b] == record.code) fail(path, line, "identifier equal to the codeword's code");
@@ -229,14 +243,20 @@ uint16_t crc16_bits(const uint8_t* bits, int count) {
   return crc;
 }
 
+int64_t pin_time_ns(const Trace& trace, const CodewordRecord& record, int branch) {
+  return record.t_air_ns + trace.latency_ns[branch] + period_ns(record.branch[branch].modulation) -
+         period_ns(record.modulation);
+}
+
 std::vector<uint8_t> build_frame(const CodewordRecord& record, int branch, uint64_t filler_seed) {
   const BranchRecord& copy = record.branch[branch];
-  std::vector<uint8_t> frame(kFrameBytes, 0);
+  const int payload = 3 * frame_symbols(copy.modulation);
+  std::vector<uint8_t> frame(size_t(frame_bytes(copy.modulation)), 0);
   frame[0] = 0x47;
   frame[1] = 0xB8;
   frame[2] = uint8_t(record.seq >> 8);
   frame[3] = uint8_t(record.seq);
-  frame[4] = uint8_t(copy.code << 4);
+  frame[4] = uint8_t(copy.code << 4 | copy.next_modulation << 2 | copy.modulation);
   frame[5] = uint8_t(copy.noise_weight >> 8);
   frame[6] = uint8_t(copy.noise_weight);
   frame[7] = crc8(&frame[2], 5);
@@ -244,16 +264,16 @@ std::vector<uint8_t> build_frame(const CodewordRecord& record, int branch, uint6
   // A header-error record carries no symbols, so its payload is filler.
   if (copy.kind == RecordKind::kHeaderError) {
     std::mt19937_64 filler(filler_seed);
-    for (int i = 8; i < 872; ++i) frame[i] = uint8_t(filler());
+    for (int i = 8; i < payload + 8; ++i) frame[size_t(i)] = uint8_t(filler());
     frame[7] ^= 0x5A;
   } else {
-    for (int i = 0; i < kSymbols * 3; ++i) frame[8 + i] = copy.symbol_bytes[i];
+    for (int i = 0; i < payload; ++i) frame[size_t(8 + i)] = copy.symbol_bytes[size_t(i)];
   }
 
-  uint16_t crc = crc16_bytes(&frame[8], 864);
+  uint16_t crc = crc16_bytes(&frame[8], payload);
   if (copy.kind == RecordKind::kPayloadError) crc ^= 0x0810;
-  frame[872] = uint8_t(crc >> 8);
-  frame[873] = uint8_t(crc);
+  frame[size_t(payload + 8)] = uint8_t(crc >> 8);
+  frame[size_t(payload + 9)] = uint8_t(crc);
   return frame;
 }
 
