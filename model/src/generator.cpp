@@ -7,6 +7,7 @@
 
 #include <algorithm>
 #include <cmath>
+#include <optional>
 #include <sstream>
 
 #include "decoder.h"
@@ -33,7 +34,8 @@ enum Stream {
     kStreamNoise = 4,
     kStreamFrames = 6,
     kStreamEstimate = 8,
-    kStreamWords = 10
+    kStreamWords = 10,
+    kStreamLongNoise = 12
 };
 
 Random stream(uint64_t seed, int purpose, int branch) {
@@ -103,11 +105,43 @@ double Random::normal() {
     return radius * std::cos(2.0 * kPi * v);
 }
 
-int gray_level(int b0, int b1, int b2, int b3) {
-    const int gray = b0 << 3 | b1 << 2 | b2 << 1 | b3;
+int gray_level(const uint8_t* bits, int axis_bits) {
+    int gray = 0;
+    for (int t = 0; t < axis_bits; ++t) gray = gray << 1 | (bits[t] & 1);
     int m = gray;
-    for (int shift = 1; shift < 4; shift <<= 1) m ^= m >> shift;
+    for (int shift = 1; shift < axis_bits; shift <<= 1) m ^= m >> shift;
     return m;
+}
+
+int gray_level(int b0, int b1, int b2, int b3) {
+    const uint8_t bits[4] = {uint8_t(b0), uint8_t(b1), uint8_t(b2), uint8_t(b3)};
+    return gray_level(bits, 4);
+}
+
+double axis_energy(int modulation) {
+    const int levels = 1 << axis_bits(modulation);
+    return double(levels * levels - 1) / 3.0;
+}
+
+std::vector<uint32_t> modulate(const Codeword& word, int modulation, const std::vector<double>& draws,
+                               double noise_power) {
+    const int k = axis_bits(modulation);
+    const int b = symbol_bits(modulation);
+    const int symbols = modulation_symbols(modulation);
+    if (draws.size() < size_t(2 * symbols)) throw std::invalid_argument("modulate: too few noise draws");
+    const double sigma = std::sqrt(noise_power);
+    std::vector<uint32_t> out(static_cast<size_t>(symbols));
+    for (int symbol = 0; symbol < symbols; ++symbol) {
+        int sample[2];
+        for (int axis = 0; axis < 2; ++axis) {
+            const int level = gray_level(&word[size_t(b * symbol + k * axis)], k);
+            const double x = (2 * level - ((1 << k) - 1)) * kLevelStep;
+            const double y = std::round(x + sigma * draws[size_t(2 * symbol + axis)]);
+            sample[axis] = int(std::min(std::max(y, double(kSampleMin)), double(kSampleMax)));
+        }
+        out[size_t(symbol)] = pack_symbol(sample[0], sample[1]);
+    }
+    return out;
 }
 
 unsigned noise_weight(double llr_step, double sigma2) {
@@ -127,6 +161,7 @@ Trace generate_trace(const Settings& s, const std::string& source) {
     trace.clock[2] = {s.ref_ppm, s.ref_drift};
     trace.latency_ns[0] = s.branch[0].latency_ns;
     trace.latency_ns[1] = s.branch[1].latency_ns;
+    const size_t count = size_t(s.codewords);
 
     // header comments
     std::ostringstream note;
@@ -140,12 +175,85 @@ Trace generate_trace(const Settings& s, const std::string& source) {
     note << "# jitter_ns " << s.jitter_ns << " far_ppm " << s.far_ppm << " first_t_ns " << s.first_t_ns;
     trace.comments.push_back(note.str());
 
+    // ------------------------------------------------------------------------
+    // channel of every codeword
+    // ------------------------------------------------------------------------
+    // The gains and frame fates are drawn ahead of the symbols, because the
+    // far end's adaptation and so every air time depend on them. Each stream
+    // is still drawn in codeword order.
+    const double k_linear = s.fading == "rician" ? std::pow(10.0, s.rician_k_db / 10.0) : 0.0;
+    const double rho = s.coherence > 0.0 ? std::exp(-1.0 / s.coherence) : 0.0;
+    Random fading[2] = {stream(s.seed, kStreamFading, 0), stream(s.seed, kStreamFading, 1)};
+    Random frames[2] = {stream(s.seed, kStreamFrames, 0), stream(s.seed, kStreamFrames, 1)};
+    std::vector<double> power[2];
+    std::vector<uint8_t> herr_draw[2], perr_draw[2];
+    for (int b = 0; b < 2; ++b) {
+        const BranchSetting& branch = s.branch[b];
+        double g_re = fading[b].normal() * std::sqrt(0.5);
+        double g_im = fading[b].normal() * std::sqrt(0.5);
+        const double phase = 2.0 * kPi * fading[b].uniform();
+        int fade_left = 0;
+        for (size_t n = 0; n < count; ++n) {
+            const double innovation = std::sqrt((1.0 - rho * rho) * 0.5);
+            const double w_re = fading[b].normal(), w_im = fading[b].normal();
+            if (n > 0) {
+                g_re = rho * g_re + innovation * w_re;
+                g_im = rho * g_im + innovation * w_im;
+            }
+            double gain = 1.0;
+            if (s.fading != "none") {
+                const double los = std::sqrt(k_linear / (k_linear + 1.0));
+                const double scatter = std::sqrt(1.0 / (k_linear + 1.0));
+                const double re = los * std::cos(phase) + scatter * g_re;
+                const double im = los * std::sin(phase) + scatter * g_im;
+                gain = re * re + im * im;
+            }
+            const bool fade_start = frames[b].uniform() < s.deep_fade_probability;
+            if (fade_left == 0 && fade_start) fade_left = s.deep_fade_length;
+            const bool forced_fade = in_ranges(branch.fades, int64_t(n));
+            if (fade_left > 0) {
+                gain *= std::pow(10.0, -s.deep_fade_db / 10.0);
+                --fade_left;
+            } else if (forced_fade) {
+                gain *= std::pow(10.0, -branch.fade_db.value_or(s.deep_fade_db) / 10.0);
+            }
+            power[b].push_back(std::max(gain, 1e-9));
+            herr_draw[b].push_back(frames[b].uniform() < branch.header_error_probability);
+            perr_draw[b].push_back(frames[b].uniform() < branch.payload_error_probability);
+        }
+    }
+
+    // ------------------------------------------------------------------------
+    // modulation of every air frame, and of the one after the last
+    // ------------------------------------------------------------------------
+    std::vector<int> modulation(count + 1);
+    if (s.adapt) {
+        std::vector<int> decision(count);
+        int last = s.modulation;
+        for (size_t n = 0; n < count; ++n) {
+            double better = -1e9;
+            for (int b = 0; b < 2; ++b)
+                better = std::max(better, s.snr_db + s.branch[b].snr_offset_db + 10.0 * std::log10(power[b][n]));
+            last = adapt_step(s, last, better);
+            decision[n] = last;
+        }
+        const size_t delay = size_t(s.adapt_delay);
+        for (size_t n = 0; n <= count; ++n) modulation[n] = n < delay ? s.modulation : decision[n - delay];
+    } else {
+        for (size_t n = 0; n <= count; ++n) modulation[n] = set_modulation(s, int64_t(n));
+    }
+
+    // ------------------------------------------------------------------------
     // air times and events
-    std::vector<int64_t> t_air(size_t(s.codewords));
-    for (int n = 0; n < s.codewords; ++n) {
-        t_air[n] = s.first_t_ns + int64_t(std::llround(n * 11520.0 * (1.0 + s.far_ppm * 1e-6)));
+    // ------------------------------------------------------------------------
+    // The last symbols of two codewords lie the later codeword's period apart.
+    std::vector<int64_t> t_air(count);
+    int64_t elapsed_ns = 0;
+    for (size_t n = 0; n < count; ++n) {
+        if (n > 0) elapsed_ns += modulation_period_ns(modulation[n]);
+        t_air[n] = s.first_t_ns + int64_t(std::llround(double(elapsed_ns) * (1.0 + s.far_ppm * 1e-6)));
         for (const auto& shift : s.air_shifts)
-            if (n >= shift.from) t_air[n] += shift.ns;
+            if (int64_t(n) >= shift.from) t_air[n] += shift.ns;
     }
 
     for (const auto& e : s.events) {
@@ -169,129 +277,108 @@ Trace generate_trace(const Settings& s, const std::string& source) {
             const EventSetting& first = glitch.first;
             if (first.codeword >= s.codewords) throw std::runtime_error("glitch refers to codeword past the end");
             const int64_t start = first.codeword >= 0 ? t_air[first.codeword] + first.time_ns : first.time_ns;
-            int64_t count = glitch.duration_ns / glitch.spacing_ns + 1;
-            count += count % 2;
-            for (int64_t k = 0; k < count; ++k)
+            int64_t glitches = glitch.duration_ns / glitch.spacing_ns + 1;
+            glitches += glitches % 2;
+            for (int64_t k = 0; k < glitches; ++k)
                 trace.events.push_back({start + k * glitch.spacing_ns, "clock_start", first.argument, {}});
-            glitch_windows[b].emplace_back(start, start + (count - 1) * glitch.spacing_ns);
+            glitch_windows[b].emplace_back(start, start + (glitches - 1) * glitch.spacing_ns);
         }
     std::stable_sort(trace.events.begin(), trace.events.end(),
                      [](const TraceEvent& a, const TraceEvent& b) { return a.time_ns < b.time_ns; });
 
-    // per-branch channel state
-    const double sigma2 = 85.0 * kLevelStep * kLevelStep / std::pow(10.0, s.snr_db / 10.0);
-    const double k_linear = s.fading == "rician" ? std::pow(10.0, s.rician_k_db / 10.0) : 0.0;
-    const double rho = s.coherence > 0.0 ? std::exp(-1.0 / s.coherence) : 0.0;
+    // ------------------------------------------------------------------------
+    // codewords and frames
+    // ------------------------------------------------------------------------
     Random info_random = stream(s.seed, kStreamInfo, 0);
     Random word_random = stream(s.seed, kStreamWords, 0);
-    Random fading[2] = {stream(s.seed, kStreamFading, 0), stream(s.seed, kStreamFading, 1)};
     Random noise[2] = {stream(s.seed, kStreamNoise, 0), stream(s.seed, kStreamNoise, 1)};
-    Random frames[2] = {stream(s.seed, kStreamFrames, 0), stream(s.seed, kStreamFrames, 1)};
+    Random long_noise[2] = {stream(s.seed, kStreamLongNoise, 0), stream(s.seed, kStreamLongNoise, 1)};
     Random estimate[2] = {stream(s.seed, kStreamEstimate, 0), stream(s.seed, kStreamEstimate, 1)};
-    double g_re[2], g_im[2], phase[2];
-    int fade_left[2] = {0, 0};
-    for (int b = 0; b < 2; ++b) {
-        g_re[b] = fading[b].normal() * std::sqrt(0.5);
-        g_im[b] = fading[b].normal() * std::sqrt(0.5);
-        phase[b] = 2.0 * kPi * fading[b].uniform();
-    }
+    std::optional<int64_t> busy_until[2];
 
-    for (int n = 0; n < s.codewords; ++n) {
+    for (size_t n = 0; n < count; ++n) {
         TraceCodeword record;
-        record.seq = uint16_t(s.first_seq + n);
+        record.seq = uint16_t(s.first_seq + int(n));
         record.t_air_ns = t_air[n];
-        record.code = codeword_code(s, n);
+        record.code = codeword_code(s, int64_t(n));
+        record.modulation = modulation[n];
+        const int64_t air_start = t_air[n] - modulation_period_ns(record.modulation);
 
         // Every codeword draws a full rate-5/6 payload, so that a code change
         // does not move the information bits of the codewords after it.
         for (auto& bit : record.info) bit = uint8_t(info_random.next() >> 63);
         std::fill(record.info.begin() + info_bits(record.code), record.info.end(), uint8_t(0));
-        shape_information(s, n, record.code, word_random, record.info);
+        shape_information(s, int64_t(n), record.code, word_random, record.info);
         const Codeword word = encode(record.info, record.code);
+
+        // Noise per axis from the channel's Es/N0, which is the same at every
+        // modulation, for a constellation of spacing 2A.
+        const double sigma2 = axis_energy(record.modulation) * kLevelStep * kLevelStep / std::pow(10.0, s.snr_db / 10.0);
 
         for (int b = 0; b < 2; ++b) {
             const BranchSetting& branch = s.branch[b];
+            const double sigma2_eff = sigma2 / std::pow(10.0, branch.snr_offset_db / 10.0) / power[b][n];
 
-            // fading gain power
-            const double innovation = std::sqrt((1.0 - rho * rho) * 0.5);
-            const double w_re = fading[b].normal(), w_im = fading[b].normal();
-            if (n > 0) {
-                g_re[b] = rho * g_re[b] + innovation * w_re;
-                g_im[b] = rho * g_im[b] + innovation * w_im;
-            }
-            double power = 1.0;
-            if (s.fading != "none") {
-                const double los = std::sqrt(k_linear / (k_linear + 1.0));
-                const double scatter = std::sqrt(1.0 / (k_linear + 1.0));
-                const double re = los * std::cos(phase[b]) + scatter * g_re[b];
-                const double im = los * std::sin(phase[b]) + scatter * g_im[b];
-                power = re * re + im * im;
-            }
-            const bool fade_start = frames[b].uniform() < s.deep_fade_probability;
-            if (fade_left[b] == 0 && fade_start) fade_left[b] = s.deep_fade_length;
-            bool forced_fade = false;
-            for (const auto& range : branch.fades) forced_fade = forced_fade || range.contains(n);
-            if (fade_left[b] > 0) {
-                power *= std::pow(10.0, -s.deep_fade_db / 10.0);
-                --fade_left[b];
-            } else if (forced_fade) {
-                power *= std::pow(10.0, -branch.fade_db.value_or(s.deep_fade_db) / 10.0);
-            }
-            power = std::max(power, 1e-9);
-            const double sigma2_eff = sigma2 / std::pow(10.0, branch.snr_offset_db / 10.0) / power;
-
-            // frame fate
-            const bool herr_draw = frames[b].uniform() < branch.header_error_probability;
-            const bool perr_draw = frames[b].uniform() < branch.payload_error_probability;
+            // frame fate and header
             BranchRecord& out = record.branch[b];
-            out.code = branch_code(s, n, b);
-            bool dead = false;
-            for (const auto& range : branch.dead) dead = dead || range.contains(n);
-            const bool herr = herr_draw || std::count(branch.header_errors.begin(), branch.header_errors.end(), n);
-            const bool perr = perr_draw || std::count(branch.payload_errors.begin(), branch.payload_errors.end(), n);
+            out.code = branch_code(s, int64_t(n), b);
+            out.modulation = branch_modulation(s, int64_t(n), b, record.modulation);
+            out.next_modulation = modulation[n + 1];
+            for (const auto& run : branch.wrong_announce)
+                if (run.range.contains(int64_t(n))) {
+                    if (run.modulation == out.next_modulation)
+                        throw std::runtime_error("wrong_announce of codeword " + std::to_string(n) +
+                                                 " names the right announcement");
+                    out.next_modulation = run.modulation;
+                }
+            const bool dead = in_ranges(branch.dead, int64_t(n));
+            const bool herr = herr_draw[b][n] || std::count(branch.header_errors.begin(), branch.header_errors.end(), n);
+            const bool perr = perr_draw[b][n] || std::count(branch.payload_errors.begin(), branch.payload_errors.end(), n);
 
             // noise estimate
             const double error = std::max(estimate[b].normal() * s.noise_error_percent / 100.0, -0.9);
             out.weight = noise_weight(s.llr_step, sigma2_eff * (1.0 + error));
 
-            // symbols, drawn for every frame so that fates do not move the noise
-            std::vector<double> draws(2 * kSymbols);
-            for (double& draw : draws) draw = noise[b].normal();
-            auto modulate = [&](double noise_power) {
-                const double sigma = std::sqrt(noise_power);
-                out.symbols.resize(kSymbols);
-                for (int symbol = 0; symbol < kSymbols; ++symbol) {
-                    int sample[2];
-                    for (int axis = 0; axis < 2; ++axis) {
-                        const uint8_t* bits = &word[8 * symbol + 4 * axis];
-                        const int level = gray_level(bits[0], bits[1], bits[2], bits[3]);
-                        const double x = (2 * level - 15) * kLevelStep;
-                        const double y = std::round(x + sigma * draws[size_t(2 * symbol + axis)]);
-                        sample[axis] = int(std::min(std::max(y, double(kSampleMin)), double(kSampleMax)));
-                    }
-                    out.symbols[symbol] = pack_symbol(sample[0], sample[1]);
-                }
+            // Symbols are drawn for every frame so that fates do not move the
+            // noise. The first 288 come from the branch's stream, the rest of
+            // the longest frame from a stream of their own, so a modulation
+            // change moves no other codeword's noise.
+            std::vector<double> draws(2 * size_t(kMaxSymbols));
+            for (size_t k = 0; k < draws.size(); ++k)
+                draws[k] = k < 2 * size_t(kSymbols) ? noise[b].normal() : long_noise[b].normal();
+            auto transmit = [&](double noise_power) {
+                out.symbols = modulate(word, record.modulation, draws, noise_power);
+
+                // A misreading front-end sends its own count of symbols from
+                // the start of the air frame, and zero samples for those it
+                // never received.
+                out.symbols.resize(size_t(modulation_symbols(out.modulation)), pack_symbol(0, 0));
             };
-            modulate(sigma2_eff);
+            transmit(sigma2_eff);
 
             // Target iterations: the SNR is raised in steps of 0.1 dB until
             // the copy alone decodes in that many iterations, or in fewer
-            // where a step skips the count.
-            const int target = s.target_iterations.empty()
+            // where a step skips the count. A misread frame keeps snr_db.
+            const int target = s.target_iterations.empty() || out.modulation != record.modulation
                                    ? 0
-                                   : s.target_iterations[size_t(n) % s.target_iterations.size()];
+                                   : s.target_iterations[n % s.target_iterations.size()];
             for (int step = 0; target > 0; ++step) {
                 if (step > 400) throw std::runtime_error("no SNR gives codeword " + std::to_string(n) + " " +
                                                          std::to_string(target) + " iterations");
                 const double noise_power = sigma2_eff / std::pow(10.0, step / 100.0);
                 out.weight = noise_weight(s.llr_step, noise_power * (1.0 + error));
-                modulate(noise_power);
-                const ChannelLlr llr = demap_codeword(out.symbols, out.weight);
+                transmit(noise_power);
+                const ChannelLlr llr = demap_codeword(out.symbols, out.weight, out.modulation);
                 const DecodeResult result = decode(combine(kSourceA, &llr, nullptr), kIterationLimit, out.code);
                 if (result.converged && result.iterations <= target) break;
             }
 
-            if (dead) {
+            // A front-end that read a longer frame is still collecting its
+            // symbols when the next air frames start, so it misses every air
+            // frame that starts before its own frame ends (100 ns allowed for
+            // the far-end clock).
+            const bool busy = busy_until[b] && air_start < *busy_until[b] - 100;
+            if (dead || busy) {
                 out.status = FrameStatus::kDead;
                 out.symbols.clear();
             } else if (herr) {
@@ -301,18 +388,25 @@ Trace generate_trace(const Settings& s, const std::string& source) {
                 out.status = perr ? FrameStatus::kPayloadError : FrameStatus::kOk;
             }
             if (!out.sent()) out.code = record.code;
+            if (out.status == FrameStatus::kDead) out.modulation = out.next_modulation = record.modulation;
+            if (out.status != FrameStatus::kDead && out.modulation > record.modulation)
+                busy_until[b] = air_start + modulation_period_ns(out.modulation);
         }
         trace.records.push_back(std::move(record));
     }
 
-    // frames of one branch must not overlap on the link (874 bytes and 16 idle)
+    // Frames of one branch must leave 16 idle bytes on the link. A frame of S
+    // symbols starts 3S + 7 bytes before its pin time and ends 2 bytes after.
     for (int b = 0; b < 2; ++b) {
         int64_t previous = -1;
-        for (int n = 0; n < s.codewords; ++n) {
-            if (!trace.records[n].branch[b].sent()) continue;
-            if (previous >= 0 && t_air[n] - t_air[previous] < 8900)
-                throw std::runtime_error("air_shift makes two frames of one branch overlap");
-            previous = n;
+        for (size_t n = 0; n < count; ++n) {
+            const BranchRecord& copy = trace.records[n].branch[b];
+            if (copy.status == FrameStatus::kDead) continue;
+            const int64_t span = 30 * int64_t(modulation_symbols(copy.modulation)) + 260;
+            if (previous >= 0 && trace.pin_time_ns(n, b) - trace.pin_time_ns(size_t(previous), b) < span)
+                throw std::runtime_error("frames of codewords " + std::to_string(previous) + " and " +
+                                         std::to_string(n) + " overlap on branch " + (b ? "B" : "A"));
+            previous = int64_t(n);
         }
     }
 
@@ -320,11 +414,12 @@ Trace generate_trace(const Settings& s, const std::string& source) {
     // except the frames listed as damaged.
     for (int b = 0; b < 2; ++b)
         for (const auto& [first, last] : glitch_windows[b])
-            for (int n = 0; n < s.codewords; ++n) {
-                const int64_t pin = t_air[n] + s.branch[b].latency_ns;
-                bool damaged = false;
-                for (const auto& range : s.branch[b].damaged) damaged = damaged || range.contains(n);
-                if (trace.records[n].branch[b].sent() && !damaged && pin + 100 > first - 100 && pin - 8800 < last + 100)
+            for (size_t n = 0; n < count; ++n) {
+                const BranchRecord& copy = trace.records[n].branch[b];
+                const int64_t pin = trace.pin_time_ns(n, b);
+                const int64_t length = 8800 + 30 * int64_t(modulation_symbols(copy.modulation) - kSymbols);
+                const bool damaged = in_ranges(s.branch[b].damaged, int64_t(n));
+                if (copy.sent() && !damaged && pin + 100 > first - 100 && pin - length < last + 100)
                     throw std::runtime_error("clock glitch during a frame sent by that branch");
             }
     return trace;

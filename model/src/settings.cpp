@@ -96,9 +96,80 @@ EventSetting event(const std::string& text) {
     return out;
 }
 
+int modulation_code(const std::string& text) {
+    const int64_t m = to_int(text);
+    if (m < 0 || m > 3) throw std::invalid_argument("modulation must lie in 0..3: " + text);
+    return int(m);
+}
+
+// entries <n>:<M> or <a>-<b>:<M>
+std::vector<ModulationRun> modulation_runs(const std::string& text) {
+    std::vector<ModulationRun> out;
+    for (const auto& word : words(text)) {
+        const size_t colon = word.find(':');
+        if (colon == std::string::npos) throw std::invalid_argument("expected <codewords>:<modulation>: " + word);
+        const auto range = ranges(word.substr(0, colon));
+        if (range.size() != 1) throw std::invalid_argument("bad codeword range in " + word);
+        out.push_back({range[0], modulation_code(word.substr(colon + 1))});
+    }
+    return out;
+}
+
+std::vector<Profile> profiles(const std::string& text) {
+    std::vector<Profile> out;
+    for (const auto& word : words(text)) {
+        const size_t slash = word.find('/');
+        if (slash == std::string::npos) throw std::invalid_argument("expected <modulation>/<code>: " + word);
+        Profile profile;
+        profile.modulation = modulation_code(word.substr(0, slash));
+        const int64_t code = to_int(word.substr(slash + 1));
+        if (code != 0 && code != 1) throw std::invalid_argument("code must be 0 or 1: " + word);
+        profile.code = int(code);
+        out.push_back(profile);
+    }
+    if (out.empty()) throw std::invalid_argument("profile_cycle needs at least one entry");
+    return out;
+}
+
+void thresholds(const std::string& text, double out[3]) {
+    const auto list = words(text);
+    if (list.size() != 3) throw std::invalid_argument("need three thresholds in dB: " + text);
+    for (int k = 0; k < 3; ++k) out[k] = to_double(list[size_t(k)]);
+}
+
+// modulation keys of the far end
+bool apply_modulation_key(Settings& s, const std::string& key, const std::string& value) {
+    const char* names[4] = {"qam256", "qam64", "qam16", "qpsk"};
+    for (int m = 0; m < 4; ++m)
+        if (key == names[m]) {
+            s.modulation_ranges[m] = ranges(value);
+            return true;
+        }
+    if (key == "modulation") s.modulation = modulation_code(value);
+    else if (key == "profile_cycle") s.profile_cycle = profiles(value);
+    else if (key == "profile_cycle_range") {
+        const auto list = ranges(value);
+        if (list.size() != 1) throw std::invalid_argument("profile_cycle_range is one range a-b");
+        s.profile_cycle_range = list[0];
+    }
+    else if (key == "adapt") {
+        const int64_t on = to_int(value);
+        if (on != 0 && on != 1) throw std::invalid_argument("adapt must be 0 or 1");
+        s.adapt = on == 1;
+    }
+    else if (key == "adapt_down_db") thresholds(value, s.adapt_down_db);
+    else if (key == "adapt_up_db") thresholds(value, s.adapt_up_db);
+    else if (key == "adapt_delay") s.adapt_delay = int(to_int(value));
+    else return false;
+    return true;
+}
+
 // identifier and fade depth of one branch
 bool apply_identifier_key(BranchSetting& b, const std::string& base, const std::string& value) {
-    if (base == "stuck56") b.stuck56 = ranges(value);
+    if (base == "misread") b.misread = modulation_runs(value);
+    else if (base == "stuck_mod") b.stuck_mod = modulation_runs(value);
+    else if (base == "wrong_announce") b.wrong_announce = modulation_runs(value);
+    else if (base == "stuck56") b.stuck56 = ranges(value);
     else if (base == "stuck34") b.stuck34 = ranges(value);
     else if (base == "fade_db") b.fade_db = to_double(value);
     else return false;
@@ -128,6 +199,49 @@ void check_identifier_keys(const Settings& s) {
     }
     if (overlap(s.zero_words, s.low_weight_words))
         throw std::invalid_argument("zero_words and low_weight_words ranges overlap");
+}
+
+std::vector<IndexRange> run_ranges(const std::vector<ModulationRun>& runs) {
+    std::vector<IndexRange> out;
+    for (const auto& run : runs) out.push_back(run.range);
+    return out;
+}
+
+bool overlap_within(const std::vector<IndexRange>& list) {
+    for (size_t i = 0; i < list.size(); ++i)
+        for (size_t j = i + 1; j < list.size(); ++j)
+            if (overlap({list[i]}, {list[j]})) return true;
+    return false;
+}
+
+void check_modulation_keys(const Settings& s) {
+    for (int m = 0; m < 4; ++m) {
+        if (overlap_within(s.modulation_ranges[m])) throw std::invalid_argument("a modulation's ranges overlap");
+        for (int other = m + 1; other < 4; ++other)
+            if (overlap(s.modulation_ranges[m], s.modulation_ranges[other]))
+                throw std::invalid_argument("qam256, qam64, qam16 and qpsk ranges overlap");
+    }
+    if (s.profile_cycle.empty() != !s.profile_cycle_range)
+        throw std::invalid_argument("profile_cycle and profile_cycle_range go together");
+    if (s.adapt) {
+        bool ranges_given = !s.profile_cycle.empty();
+        for (const auto& list : s.modulation_ranges) ranges_given = ranges_given || !list.empty();
+        if (ranges_given) throw std::invalid_argument("adapt sets every modulation, so no range or cycle may be given");
+        if (s.adapt_delay < 1) throw std::invalid_argument("adapt_delay must be at least 1");
+        for (int k = 0; k < 3; ++k)
+            if (s.adapt_up_db[k] <= s.adapt_down_db[k])
+                throw std::invalid_argument("each adapt_up_db threshold must lie above its adapt_down_db one");
+        for (int k = 0; k < 2; ++k)
+            if (s.adapt_down_db[k + 1] >= s.adapt_down_db[k] || s.adapt_up_db[k + 1] >= s.adapt_up_db[k])
+                throw std::invalid_argument("adapt thresholds must fall from 256-QAM to QPSK");
+    }
+    for (const auto& b : s.branch) {
+        const auto misread = run_ranges(b.misread), stuck = run_ranges(b.stuck_mod);
+        if (overlap_within(misread) || overlap_within(stuck) || overlap(misread, stuck))
+            throw std::invalid_argument("misread and stuck_mod ranges of a branch overlap");
+        if (overlap_within(run_ranges(b.wrong_announce)))
+            throw std::invalid_argument("wrong_announce ranges of a branch overlap");
+    }
 }
 
 void apply(Settings& s, const std::string& key, const std::string& value) {
@@ -163,6 +277,7 @@ void apply(Settings& s, const std::string& key, const std::string& value) {
         return;
     }
     if (apply_word_key(s, key, value)) return;
+    if (apply_modulation_key(s, key, value)) return;
     if (key == "name") s.name = value;
     else if (key == "seed") s.seed = uint64_t(to_int(value));
     else if (key == "codewords") s.codewords = int(to_int(value));
@@ -221,15 +336,53 @@ void check(const Settings& s) {
     if (s.deep_fade_probability < 0.0 || s.deep_fade_probability > 1.0)
         throw std::invalid_argument("deep_fade_probability out of range");
     check_identifier_keys(s);
+    check_modulation_keys(s);
     for (int target : s.target_iterations)
         if (target < 0 || target > 8) throw std::invalid_argument("target_iterations must lie in 0..8");
 }
 
 }  // namespace
 
+namespace {
+
+const Profile* cycle_entry(const Settings& s, int64_t n) {
+    if (s.profile_cycle.empty() || !s.profile_cycle_range || !s.profile_cycle_range->contains(n)) return nullptr;
+    return &s.profile_cycle[size_t((n - s.profile_cycle_range->first) % int64_t(s.profile_cycle.size()))];
+}
+
+}  // namespace
+
+int set_modulation(const Settings& s, int64_t n) {
+    int modulation = s.modulation;
+    if (const Profile* entry = cycle_entry(s, n)) modulation = entry->modulation;
+    for (int m = 0; m < 4; ++m)
+        for (const auto& range : s.modulation_ranges[m])
+            if (range.contains(n)) modulation = m;
+    return modulation;
+}
+
+int branch_modulation(const Settings& s, int64_t n, int b, int air) {
+    for (const auto& run : s.branch[b].misread)
+        if (run.range.contains(n)) {
+            if (run.modulation == air)
+                throw std::invalid_argument("misread of codeword " + std::to_string(n) + " names its own modulation");
+            return run.modulation;
+        }
+    for (const auto& run : s.branch[b].stuck_mod)
+        if (run.range.contains(n)) return run.modulation;
+    return air;
+}
+
+int adapt_step(const Settings& s, int last, double snr_db) {
+    if (last < 3 && snr_db < s.adapt_down_db[last]) return last + 1;
+    if (last > 0 && snr_db > s.adapt_up_db[last - 1]) return last - 1;
+    return last;
+}
+
 int codeword_code(const Settings& s, int64_t n) {
     int code = s.code;
     if (s.code_switch > 0) code = int((s.code + n / s.code_switch) % 2);
+    if (const Profile* entry = cycle_entry(s, n)) code = entry->code;
     for (const auto& range : s.rate56)
         if (range.contains(n)) code = 0;
     for (const auto& range : s.rate34)

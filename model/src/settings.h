@@ -24,6 +24,17 @@ struct AirShift {
     int64_t ns = 0;
 };
 
+// Modulation given to a run of codewords
+struct ModulationRun {
+    IndexRange range;
+    int modulation = 0;
+};
+
+struct Profile {
+    int modulation = 0;
+    int code = 0;
+};
+
 struct EventSetting {
     int64_t codeword = -1;  // -1 when the time is absolute
     int64_t time_ns = 0;    // absolute, or relative to t_air of codeword
@@ -47,6 +58,9 @@ struct BranchSetting {
     std::vector<IndexRange> wrong_code;  // frames whose identifier names the other code
     std::vector<IndexRange> stuck56, stuck34;  // frames whose identifier names that code
     std::optional<double> fade_db;  // depth of this branch's forced fades, deep_fade_db when unset
+    std::vector<ModulationRun> misread;         // header read as another modulation
+    std::vector<ModulationRun> stuck_mod;       // the same over a run, silent where it matches
+    std::vector<ModulationRun> wrong_announce;  // announcement replaced
     std::vector<GlitchSetting> glitches;
     std::vector<int64_t> header_errors, payload_errors;
     double header_error_probability = 0.0;
@@ -63,6 +77,14 @@ struct Settings {
     int code = 0;         // code of codeword 0, and of every codeword without a switch
     int code_switch = 0;  // codewords between code changes, 0 for none
     std::vector<IndexRange> rate56, rate34;  // ranges set to one code after the switching
+    int modulation = 0;  // of every codeword without a range or cycle
+    std::vector<IndexRange> modulation_ranges[4];  // qam256, qam64, qam16, qpsk
+    std::vector<Profile> profile_cycle;
+    std::optional<IndexRange> profile_cycle_range;
+    bool adapt = false;
+    double adapt_down_db[3] = {0.0, 0.0, 0.0};  // leave 256-QAM, 64-QAM, 16-QAM below
+    double adapt_up_db[3] = {0.0, 0.0, 0.0};    // return to 256-QAM, 64-QAM, 16-QAM above
+    int adapt_delay = 2;
     std::vector<IndexRange> zero_words;        // all information bits zero
     std::vector<IndexRange> low_weight_words;  // one or two information ones
     int64_t first_t_ns = 40000;
@@ -91,5 +113,12 @@ Settings read_settings(const std::string& path, const std::vector<std::string>& 
 // Code of codeword n, and the identifier that branch b's frame carries
 int codeword_code(const Settings& settings, int64_t n);
 int branch_code(const Settings& settings, int64_t n, int b);
+
+// Modulation of codeword n from the modulation keys, without adaptation
+int set_modulation(const Settings& settings, int64_t n);
+// Modulation that branch b's front-end reads for an air frame of `air`
+int branch_modulation(const Settings& settings, int64_t n, int b, int air);
+// Far end's next decision from its last one and the better branch's SNR
+int adapt_step(const Settings& settings, int last, double snr_db);
 
 }  // namespace fh

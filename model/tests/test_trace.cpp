@@ -3,6 +3,10 @@
 // Code identifiers in traces, settings and line files
 // ============================================================================
 
+#include <unistd.h>
+
+#include <cstdio>
+#include <fstream>
 #include <sstream>
 #include <stdexcept>
 
@@ -282,4 +286,93 @@ TEST(trace_modulation_fields) {
     bad = text;
     bad.replace(bad.find(" mod=2\n"), 7, " mod=4\n");
     CHECK(refused(bad));
+}
+
+namespace {
+
+// Settings from key = value lines written to a temporary file
+Settings settings_text(const std::string& text) {
+    const std::string path = "/tmp/fh_settings_" + std::to_string(::getpid()) + ".cfg";
+    {
+        std::ofstream out(path);
+        out << "name = keys\n" << text;
+    }
+    try {
+        Settings s = read_settings(path, {});
+        std::remove(path.c_str());
+        return s;
+    } catch (...) {
+        std::remove(path.c_str());
+        throw;
+    }
+}
+
+bool settings_refused(const std::string& text) {
+    try {
+        settings_text(text);
+    } catch (const std::runtime_error&) {
+        return true;
+    }
+    return false;
+}
+
+}  // namespace
+
+TEST(settings_modulation_keys) {
+    const Settings s = settings_text(
+        "codewords = 40\n"
+        "modulation = 1\n"
+        "qam256 = 2-3\nqam64 = 30\nqam16 = 31-32\nqpsk = 33\n"
+        "profile_cycle = 0/0 3/1 2/0\nprofile_cycle_range = 10-20\n"
+        "misread_a = 4:3, 6:0\nstuck_mod_b = 7-9:2\nwrong_announce_a = 12:3\n");
+    const int expect[] = {1, 1, 0, 0, 1};
+    for (int n = 0; n < 5; ++n) CHECK_EQ(set_modulation(s, n), expect[n]);
+    CHECK_EQ(set_modulation(s, 10), 0);
+    CHECK_EQ(set_modulation(s, 11), 3);
+    CHECK_EQ(codeword_code(s, 11), 1);
+    CHECK_EQ(set_modulation(s, 15), 2);
+    CHECK_EQ(codeword_code(s, 15), 0);
+    CHECK_EQ(set_modulation(s, 21), 1);
+    CHECK_EQ(set_modulation(s, 31), 2);
+    CHECK_EQ(set_modulation(s, 33), 3);
+    CHECK_EQ(branch_modulation(s, 4, 0, 1), 3);
+    CHECK_EQ(branch_modulation(s, 4, 1, 1), 1);
+    CHECK_EQ(branch_modulation(s, 6, 0, 1), 0);
+    CHECK_EQ(branch_modulation(s, 8, 1, 1), 2);
+    CHECK_EQ(branch_modulation(s, 8, 1, 2), 2);
+    CHECK_EQ(s.branch[0].wrong_announce.size(), size_t(1));
+    bool own = false;
+    try {
+        branch_modulation(s, 4, 0, 3);
+    } catch (const std::invalid_argument&) {
+        own = true;
+    }
+    CHECK(own);
+
+    // one step per codeword, thresholds with hysteresis
+    const Settings a = settings_text("adapt = 1\nadapt_down_db = 24 17 10\nadapt_up_db = 27 20 13\n");
+    CHECK(a.adapt);
+    CHECK_EQ(a.adapt_delay, 2);
+    CHECK_EQ(adapt_step(a, 0, 24.5), 0);
+    CHECK_EQ(adapt_step(a, 0, 23.9), 1);
+    CHECK_EQ(adapt_step(a, 1, 5.0), 2);
+    CHECK_EQ(adapt_step(a, 1, 26.0), 1);
+    CHECK_EQ(adapt_step(a, 1, 27.5), 0);
+    CHECK_EQ(adapt_step(a, 3, 9.0), 3);
+    CHECK_EQ(adapt_step(a, 3, 13.5), 2);
+    CHECK_EQ(adapt_step(a, 2, 40.0), 1);
+
+    CHECK(settings_refused("modulation = 4\n"));
+    CHECK(settings_refused("qam64 = 2-5\nqpsk = 5\n"));
+    CHECK(settings_refused("profile_cycle = 0/0 1/1\n"));
+    CHECK(settings_refused("profile_cycle_range = 3-9\n"));
+    CHECK(settings_refused("profile_cycle = 0/2\nprofile_cycle_range = 3-9\n"));
+    CHECK(settings_refused("adapt = 1\nadapt_down_db = 24 17 10\nadapt_up_db = 24 20 13\n"));
+    CHECK(settings_refused("adapt = 1\nadapt_down_db = 17 24 10\nadapt_up_db = 27 28 13\n"));
+    CHECK(settings_refused("adapt = 1\nadapt_down_db = 24 17 10\nadapt_up_db = 27 20 13\nqpsk = 4\n"));
+    CHECK(settings_refused("adapt = 1\nadapt_down_db = 24 17 10\nadapt_up_db = 27 20 13\nadapt_delay = 0\n"));
+    CHECK(settings_refused("misread_a = 4-6:1\nstuck_mod_a = 6-9:2\n"));
+    CHECK(settings_refused("misread_b = 4\n"));
+    CHECK(settings_refused("wrong_announce_b = 4:5\n"));
+    CHECK(!settings_refused("misread_a = 4-6:1\nstuck_mod_b = 6-9:2\n"));
 }
