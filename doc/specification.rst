@@ -5203,7 +5203,10 @@ The reference model is a C++17 library with three command-line tools. It
 computes every decision that changes a result from codeword-level state, so
 its expectations never depend on decode timing. The demapper, ranking,
 combiner and decoder are written directly from sections 4 to 7 in integer
-arithmetic. The scheduler takes the receive descriptors that the top-level
+arithmetic. The demapper works at the modulation of each frame's own header
+and writes its LLRs in codeword order, bit j from symbol j / b, which is the
+order that the regrouping of section 4.4 gives the later stages, so the
+model needs no regrouping step. The scheduler takes the receive descriptors that the top-level
 testbench observed, recomputes their slots and ranking figures from the trace
 symbols, and derives readiness, the decided code, the first decode source,
 the retries, the cycle ledger, the reference times, the empty frames and the output frames.
@@ -5257,6 +5260,11 @@ model/tests/.
 =========================  =====================================================
 Subject                    Rule
 =========================  =====================================================
+Demapper terms             section 4.1 at every modulation, every 12-bit
+                           sample at W of 8,063 and 65,535 against the signed
+                           distance to the nearest boundary of each Gray label
+                           bit, and each modulation's bit order through the
+                           generator and back
 Zero LLR in ranking        section 6
 Zero posterior             section 7.4, where a sign change is a change of hard
                            decision
@@ -5472,9 +5480,26 @@ A comparison that checks nothing fails.
 --------------------
 
 The generator draws random information bits, encodes them with the
-codeword's code, and maps each symbol to Gray 16-PAM levels (2m - 15) A with A = 96 on both axes. The mean
-Es/N0 fixes the noise per axis through Es = 170 A^2, so that
-sigma^2 = 85 A^2 / (Es/N0). Each branch has a complex gain h per codeword, and
+codeword's code, and maps each symbol to the Gray 2^k-PAM levels
+(2m - (2^k - 1)) A with A = 96 on both axes, in the bit order of section 3.4.
+The SNR is the channel's Es/N0 per symbol, which the far end's constant
+transmit power keeps equal at every modulation. The front-end scales every
+constellation to the spacing 2A, so the noise per axis is
+sigma^2 = E_k A^2 / (Es/N0), with E_k = (4^k - 1) / 3 the mean energy per
+axis in units of A^2, as listed below. The noise weight W therefore keeps
+its meaning, and a lower modulation sees less noise per level at the same
+SNR.
+
+==========  ==  ===  ================================
+Modulation  k   E_k  sigma^2 at Es/N0 = 30 dB (LSB^2)
+==========  ==  ===  ================================
+256-QAM     4   85   783.4
+64-QAM      3   21   193.5
+16-QAM      2   5    46.1
+QPSK        1   1    9.2
+==========  ==  ===  ================================
+
+Each branch has a complex gain h per codeword, and
 the equalized sample is y = round(x + n / \|h\|), saturated to 12 bits. The
 noise weight is written as
 
@@ -5489,11 +5514,22 @@ gave the lowest frame error rate of a single branch without fading at 22.5 and
 23 dB (300 codewords per point), where the code's threshold lies, and the
 weakest bits then sit near nine steps, well inside the 5-bit range.
 
-Every codeword draws 1,920 information bits and every frame 288 symbols of
-noise, whatever its code or fate, and a rate-3/4 codeword keeps its first
-1,728 bits. A code change therefore moves no bit and no noise sample of any
-other codeword, and a settings file without code keys gives the same trace
-as before the rate-3/4 code was added.
+Every codeword draws 1,920 information bits and every frame 1,152 symbols of
+noise, whatever its code, modulation or fate, and a rate-3/4 codeword keeps
+its first 1,728 bits. The first 288 symbols of noise come from the branch's
+noise stream and the rest from a stream of their own. A code or modulation
+change therefore moves no bit and no noise sample of any other codeword,
+and a settings file without code or modulation keys gives the same trace as
+before the rate-3/4 code and adaptive modulation were added. W reaches its
+clamp of 65,535 where sigma_est^2 falls to 384 LSB^2, at about 33.1 dB at
+256-QAM, 27.0 dB at 64-QAM, 20.8 dB at 16-QAM and 13.8 dB at QPSK. Above
+that one LLR step stays one LSB of distance, and the LLRs are smaller than
+the channel's but still saturate 15 LSB from a decision boundary.
+
+The last symbols of two consecutive codewords lie the later codeword's
+period apart (section 2.1), so t_air(n) = first_t_ns + round((P(1) + ... +
+P(n)) (1 + far_ppm 10^-6)) plus any air_shift. At 256-QAM this is the
+former 11,520 ns per codeword exactly.
 
 The gain follows a first-order Gauss-Markov process per branch with
 correlation exp(-1 / coherence) between codewords, under a line-of-sight term
@@ -5556,7 +5592,94 @@ zero_words                        codeword ranges whose information bits are
 low_weight_words                  codeword ranges with one or two information
                                   ones at positions drawn from a stream of
                                   their own
+modulation                        modulation of every codeword without a range
+                                  or cycle entry (0 256-QAM, the default, 1
+                                  64-QAM, 2 16-QAM, 3 QPSK)
+qam256, qam64, qam16, qpsk        codeword ranges set to that modulation, after
+                                  profile_cycle; the four must not overlap
+profile_cycle                     ``M/C M/C ...``, profiles of modulation M and
+                                  code C taken in turn
+profile_cycle_range               ``a-b``, codeword n of the range takes entry
+                                  (n - a) mod length of profile_cycle, which
+                                  sets its code ahead of rate56 and rate34
+adapt                             1 for the far end's adaptation below, which
+                                  then sets every modulation from modulation
+                                  as its start, with no range or cycle
+adapt_down_db                     ``d3 d2 d1``, SNR below which the far end
+                                  leaves 256-QAM, 64-QAM and 16-QAM
+adapt_up_db                       ``u3 u2 u1``, SNR above which it returns to
+                                  256-QAM, 64-QAM and 16-QAM; each u must lie
+                                  above its d, and both lists must fall
+adapt_delay                       codewords from the decision to the first
+                                  codeword sent with it (default 2, at least 1)
+misread_a/b                       ``n:M, ...``, that branch's front-end reads
+                                  codeword n as modulation M (n may be a range
+                                  a-b); M must differ from the air frame's
+stuck_mod_a/b                     ``a-b:M, ...``, the same over a run, where
+                                  codewords of modulation M are read right
+wrong_announce_a/b                ``n:M, ...``, that branch's frame of codeword
+                                  n announces M for the next codeword, which
+                                  must differ from the far end's announcement
 ================================  ===============================================
+
+The far end's adaptation follows the rule below. T is its last decision,
+which starts at modulation, and q(n) = snr_db + max over both branches of
+(snr_offset_db + 10 log10 \|h(n)\|^2) is the SNR of the better branch for
+codeword n, deep fades and fade_a/b included and target_iterations left out.
+The far end learns q(n) without error or delay.
+
+1. When T is not QPSK and q(n) is below the down threshold of T, T steps
+   down by one modulation.
+2. Otherwise, when T is not 256-QAM and q(n) is above the up threshold of
+   the next higher modulation, T steps up by one modulation.
+3. Codeword n + adapt_delay is sent with the T decided at codeword n, and
+   codewords 0 to adapt_delay - 1 with modulation.
+
+T moves by at most one modulation per codeword, and a codeword's frame
+announces the modulation of the next codeword, which is known adapt_delay -
+1 codewords ahead. The last codeword's announcement is the modulation that
+codeword N would have.
+
+Each branch's frame carries the air frame's announcement and the modulation
+its front-end read, normally the air frame's own. A front-end that misreads
+(misread_a/b, stuck_mod_a/b) sends a frame of its own modulation M_b that
+starts with the air frame. It carries the first S(M_b) samples of the air
+frame. When M_b is the lower modulation, the frame holds more symbols than
+the air frame, and the front-end sends the sample 0 on both axes for the
+symbols it never received. Its pin time moves by P(M_b) - P(M), earlier for
+a higher and later for a lower modulation. A front-end that reads a lower
+modulation is still collecting symbols when the following air frames start,
+so the generator writes that branch dead for every codeword whose air frame
+starts before its own frame ends (with 100 ns allowed for the far-end
+clock). A QPSK reading of a 256-QAM frame thus costs the branch the next
+three codewords. A dead or header-error frame has no symbols, and a dead
+branch record takes the codeword's modulation. The target_iterations search
+leaves a misread frame at snr_db. Afterwards the generator checks that
+consecutive frames of one branch leave at least 16 idle bytes on the link
+(pin times at least 30 S + 260 ns apart, S of the later frame) and fails
+otherwise.
+
+An example of a settings file that steps the far end down through a joint
+fade and up again, with one misread and one wrong announcement, is given
+below.
+
+::
+
+   name          = adapt_fade
+   seed          = 77
+   codewords     = 40
+   snr_db        = 30
+   fading        = rayleigh
+   coherence     = 6
+   deep_fade_db  = 20
+   fade_a        = 10-25
+   fade_b        = 12-22
+   adapt         = 1
+   adapt_down_db = 24 17 10
+   adapt_up_db   = 27 20 13
+   adapt_delay   = 2
+   misread_a     = 30:3
+   wrong_announce_b = 5:2
 
 The CI traces are listed below. Each runs in expect mode in the top-level
 testbench, and ``make traces`` writes them to build/traces/.

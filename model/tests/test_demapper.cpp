@@ -1,12 +1,18 @@
 // ============================================================================
 // test_demapper.cpp
-// Hand-computed demapper and ranking cases
+// Demapper, generator symbols and ranking cases
 // ============================================================================
+
+#include <algorithm>
+#include <cmath>
+#include <cstdlib>
+#include <stdexcept>
 
 #include "demapper.h"
 #include "generator.h"
 #include "ranking.h"
 #include "runner.h"
+#include "scheduler.h"
 
 using namespace fh;
 
@@ -142,4 +148,182 @@ TEST(ranking_rate34_weights_reach_576) {
     const ChannelLlr faded{};
     CHECK_EQ(rank_branch(faded, kRate34).syndrome_weight, 576);
     CHECK_EQ(rank_branch(faded, kRate56).syndrome_weight, 384);
+}
+
+namespace {
+
+// Signed distance from y to the nearest decision boundary of bit t of a
+// Gray 2^k-PAM axis, positive where the nearest level's bit t is 0
+int boundary_term(int y, int t, int k) {
+    const int levels = 1 << k;
+    auto label_bit = [&](int m) { return ((m ^ (m >> 1)) >> (k - 1 - t)) & 1; };
+    int distance = 1 << 30;
+    for (int m = 0; m + 1 < levels; ++m)
+        if (label_bit(m) != label_bit(m + 1)) {
+            const int boundary = (2 * m + 2 - levels) * kLevelStep;
+            distance = std::min(distance, std::abs(y - boundary));
+        }
+    int nearest = 0;
+    for (int m = 1; m < levels; ++m)
+        if (std::abs(y - (2 * m + 1 - levels) * kLevelStep) < std::abs(y - (2 * nearest + 1 - levels) * kLevelStep))
+            nearest = m;
+    return label_bit(nearest) ? -distance : distance;
+}
+
+// floor(D W / 2^16 + 1/2), saturated
+int reference_llr(int distance, unsigned weight) {
+    const long double exact = (long double)distance * weight / 65536.0L + 0.5L;
+    long long value = (long long)std::floor(exact);
+    return int(std::min(15LL, std::max(-15LL, value)));
+}
+
+}  // namespace
+
+TEST(demapper_every_sample_every_modulation) {
+    const unsigned weights[2] = {8063, 65535};
+    int mismatches = 0;
+    for (int modulation = 0; modulation < kModulations; ++modulation) {
+        const int k = axis_bits(modulation);
+        for (unsigned weight : weights)
+            for (int y = kSampleMin; y <= kSampleMax; ++y) {
+                int8_t llr[8];
+                demap_symbol(y, -1 - y, weight, modulation, llr);
+                for (int t = 0; t < k; ++t) {
+                    const int expect_i = boundary_term(y, t, k);
+                    const int expect_q = boundary_term(-1 - y, t, k);
+                    mismatches += distance_term(y, t, k) != expect_i;
+                    mismatches += llr[t] != reference_llr(expect_i, weight);
+                    mismatches += llr[k + t] != reference_llr(expect_q, weight);
+                }
+            }
+    }
+    CHECK_EQ(mismatches, 0);
+
+    // the terms of 256-QAM are those of the three-argument form
+    for (int y : {-2048, -1345, 0, 700, 2047})
+        for (int t = 0; t < 4; ++t) CHECK_EQ(distance_term(y, t), distance_term(y, t, 4));
+}
+
+TEST(demapper_terms_by_modulation) {
+    // 64-QAM: D1 = |y| - 4A, D2 = ||y| - 4A| - 2A
+    CHECK_EQ(distance_term(672, 1, 3), 288);
+    CHECK_EQ(distance_term(672, 2, 3), 96);
+    CHECK_EQ(distance_term(-100, 2, 3), 92);
+    // 16-QAM: D1 = |y| - 2A; QPSK: D0 only
+    CHECK_EQ(distance_term(-288, 1, 2), 96);
+    CHECK_EQ(distance_term(96, 0, 1), -96);
+    bool refused = false;
+    try {
+        distance_term(96, 1, 1);
+    } catch (const std::invalid_argument&) {
+        refused = true;
+    }
+    CHECK(refused);
+
+    // a QPSK symbol carries I bit b0 in LLR 0 and Q bit b0 in LLR 1
+    int8_t llr[8] = {0, 0, 0, 0, 0, 0, 0, 0};
+    demap_symbol(-96, 96, 8192, kQpsk, llr);
+    CHECK_EQ(int(llr[0]), 12);
+    CHECK_EQ(int(llr[1]), -12);
+    CHECK_EQ(int(llr[2]), 0);
+}
+
+TEST(demapper_codeword_bit_order) {
+    // noiseless samples of every modulation decide every codeword bit j
+    // from symbol j / b, the I axis first
+    InfoBits info{};
+    Random random(11);
+    for (auto& bit : info) bit = uint8_t(random.next() >> 63);
+    const Codeword word = encode(info, kRate56);
+    const std::vector<double> silent(2 * size_t(kMaxSymbols), 0.0);
+    for (int modulation = 0; modulation < kModulations; ++modulation) {
+        const std::vector<uint32_t> symbols = modulate(word, modulation, silent, 0.0);
+        CHECK_EQ(symbols.size(), size_t(modulation_symbols(modulation)));
+        const ChannelLlr llr = demap_codeword(symbols, 4096);
+        int errors = 0;
+        for (int j = 0; j < kBits; ++j) errors += int(llr[j] < 0) != word[j] || llr[j] == 0;
+        CHECK_EQ(errors, 0);
+
+        // outermost level of each axis
+        const int edge = ((1 << axis_bits(modulation)) - 1) * kLevelStep;
+        for (uint32_t symbol : symbols) {
+            CHECK(std::abs(symbol_i(symbol)) <= edge);
+            CHECK(std::abs(symbol_q(symbol)) <= edge);
+        }
+    }
+    CHECK_EQ(modulation_of_symbols(1152), int(kQpsk));
+    CHECK_EQ(modulation_of_symbols(300), -1);
+}
+
+TEST(generator_round_trip_every_profile) {
+    // high SNR, no fading: every frame of every profile demaps to its
+    // codeword without one hard-decision error
+    Settings s;
+    s.name = "round_trip";
+    s.seed = 21;
+    s.codewords = 16;
+    s.snr_db = 40.0;
+    s.profile_cycle = {{0, 0}, {1, 0}, {2, 0}, {3, 0}, {0, 1}, {1, 1}, {2, 1}, {3, 1}};
+    s.profile_cycle_range = IndexRange{0, 15};
+    const Trace trace = generate_trace(s, "unit");
+    int seen[kModulations] = {0, 0, 0, 0};
+    for (size_t n = 0; n < trace.records.size(); ++n) {
+        const TraceCodeword& record = trace.records[n];
+        const Codeword word = encode(record.info, record.code);
+        ++seen[record.modulation];
+        for (int b = 0; b < 2; ++b) {
+            CHECK_EQ(record.branch[b].modulation, record.modulation);
+            CHECK_EQ(record.branch[b].symbols.size(), size_t(modulation_symbols(record.modulation)));
+            const ChannelLlr llr = trace_llr(trace, n, b);
+            int errors = 0;
+            for (int j = 0; j < kBits; ++j) errors += int(llr[j] < 0) != word[j];
+            CHECK_EQ(errors, 0);
+        }
+        if (n + 1 < trace.records.size())
+            CHECK_EQ(trace.records[n + 1].t_air_ns - record.t_air_ns,
+                     modulation_period_ns(trace.records[n + 1].modulation));
+    }
+    for (int count : seen) CHECK_EQ(count, 4);
+}
+
+TEST(generator_misread_frames) {
+    Settings s;
+    s.name = "misread";
+    s.seed = 22;
+    s.codewords = 10;
+    s.snr_db = 40.0;
+    s.modulation = kQam16;
+    const Trace right = generate_trace(s, "unit");
+    s.branch[0].misread = {{{2, 2}, kQpsk}, {{7, 7}, kQam256}};
+    s.branch[1].wrong_announce = {{{4, 4}, kQam64}};
+    const Trace wrong = generate_trace(s, "unit");
+
+    // QPSK reading of codeword 2: the air frame's 576 samples, then zeros,
+    // ending 23.04 us late; codeword 3 starts inside it and is lost on A
+    const BranchRecord& long_copy = wrong.records[2].branch[0];
+    CHECK_EQ(long_copy.modulation, int(kQpsk));
+    CHECK_EQ(long_copy.next_modulation, int(kQam16));
+    CHECK_EQ(long_copy.symbols.size(), size_t(1152));
+    const auto& air = right.records[2].branch[0].symbols;
+    CHECK(std::equal(air.begin(), air.end(), long_copy.symbols.begin()));
+    CHECK(std::all_of(long_copy.symbols.begin() + 576, long_copy.symbols.end(),
+                      [](uint32_t symbol) { return symbol == 0; }));
+    CHECK_EQ(wrong.pin_time_ns(2, 0) - right.pin_time_ns(2, 0), int64_t(23040));
+    CHECK(wrong.records[3].branch[0].status == FrameStatus::kDead);
+    CHECK(wrong.records[4].branch[0].sent());
+    CHECK(wrong.records[3].branch[1].sent());
+
+    // 256-QAM reading of codeword 7: the first 288 samples, 11.52 us early
+    const BranchRecord& short_copy = wrong.records[7].branch[0];
+    CHECK_EQ(short_copy.symbols.size(), size_t(288));
+    CHECK(std::equal(short_copy.symbols.begin(), short_copy.symbols.end(),
+                     right.records[7].branch[0].symbols.begin()));
+    CHECK_EQ(right.pin_time_ns(7, 0) - wrong.pin_time_ns(7, 0), int64_t(11520));
+    CHECK(wrong.records[8].branch[0].sent());
+
+    // the announcement of codeword 4 on B only, nothing else moved
+    CHECK_EQ(wrong.records[4].branch[1].next_modulation, int(kQam64));
+    CHECK_EQ(wrong.records[4].branch[0].next_modulation, int(kQam16));
+    for (int n : {0, 1, 5, 6, 9})
+        for (int b = 0; b < 2; ++b) CHECK(wrong.records[n].branch[b].symbols == right.records[n].branch[b].symbols);
 }
