@@ -34,6 +34,8 @@ struct DescLine {
     int magnitude_sum = 0;
     int weight = 0;
     int code = kRate56;  // code identifier of the link frame
+    int modulation = 0;       // header bits 1:0 of the link frame
+    int next_modulation = 0;  // header bits 3:2, the announcement
 };
 
 struct JobLine {

@@ -387,6 +387,8 @@ std::vector<DescLine> ideal_descriptors(const Trace& trace) {
             line.stamp = uint32_t(int64_t(std::floor(double(pin) / 10.0 + 0.5)) & kTimeMask);
             line.weight = int(record.weight);
             line.code = record.code;
+            line.modulation = record.modulation;
+            line.next_modulation = record.next_modulation;
             timed.emplace_back(pin, line);
         }
     }
@@ -548,6 +550,8 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
         expect.slot = slots[b].advance(line.seq);
         expect.weight = int(record.weight);
         expect.code = record.code;
+        expect.modulation = record.modulation;
+        expect.next_modulation = record.next_modulation;
         const bool exposed = frame_overlaps(plan.exposure[b], trace.pin_time_ns(n, b));
         if (!exposed) expect.payload_ok = record.status == FrameStatus::kOk;
         rankings[d] = rank_branch(channel(n, b), record.code);
