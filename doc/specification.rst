@@ -5895,6 +5895,20 @@ identifier until the first codeword with evidence sets it. The mixed stream
 lies between the two matched curves and within 10 % of their mean at every
 point up to 36 dB.
 
+The sweep covers every modulation (``make fer``). Each modulation has its
+own grid of eleven points in steps of 2 dB, from 18, 12, 6 and 0 dB at
+256-QAM, 64-QAM, 16-QAM and QPSK, which places the 1 % crossings of a short
+trial sweep (32.0, 26.5, 20.5 and 14.3 dB on the better-ranked branch at
+rate 5/6) at about the same place in each grid. Both codes run 150 chunks per
+point at every modulation. A fifth stream, run on the first 50 chunk seeds
+of every point, has A's front-end read every codeword as the next higher
+modulation (as 64-QAM under 256-QAM), and the wrong-identifier and mixed
+streams run at 256-QAM only. The summed-LLR column never adds copies of
+different modulations and counts the first decode instead. fer_table.py
+writes the SNR of 1 % FER per profile and column, and it checks the
+rate-3/4 curve against the rate-5/6 curve at every modulation. The sweep
+holds 20,350 chunks, about 3.4 times the sweep above.
+
 16.7 Statistics and capture expectation
 ---------------------------------------
 

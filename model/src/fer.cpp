@@ -51,8 +51,9 @@ FrameErrors count_frame_errors(const Trace& trace, const Expectation& expect) {
                 !info_matches(decode(combine(kSourceA, &a, nullptr), kIterationLimit, record.branch[0].code), record);
         }
 
-        // summed LLRs when both copies are present
-        if (pa && pb) {
+        // summed LLRs when both copies are present, never across modulations
+        const bool same_modulation = record.branch[0].modulation == record.branch[1].modulation;
+        if (pa && pb && same_modulation) {
             const ChannelLlr a = trace_llr(trace, size_t(here.index), 0);
             const ChannelLlr b = trace_llr(trace, size_t(here.index), 1);
             errors.summed +=
