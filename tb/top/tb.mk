@@ -30,7 +30,7 @@ TB_TRACE      ?= $(TB_MODEL_BIN)/fhtrace --settings {settings} --out {trace}
 TB_RUN        := TB_TRACE_DIR=$(TB_TRACE_DIR) TB_MODEL='$(TB_MODEL)' TB_COMPARE='$(TB_COMPARE)' \
                  TB_TRACE='$(TB_TRACE)' bash tb/top/run_traces.sh
 
-.PHONY: tb-build tb-build-coverage tb-short tb-long tb-coverage tb-plant-ledger
+.PHONY: tb-build tb-build-coverage tb-short tb-long tb-coverage tb-plant-ledger tb-pins
 
 tb-build: $(TB_BIN)
 
@@ -78,3 +78,20 @@ tb-coverage: tb-build-coverage refmodel
 # output order assertion fails.
 tb-plant-ledger: refmodel
 	bash tb/top/plant_ledger.sh
+
+# Link frames of every modulation read back from the pin sources alone, on
+# the CI traces and on tests/cases/pins/profiles.cfg
+PIN_CHECK := $(TB_DIR)/pins/pin_check
+VERILATOR_INCLUDE := $(shell verilator --getenv VERILATOR_ROOT)/include
+
+$(PIN_CHECK): tb/pins/pin_check.cpp tb/top/pin_sources.cpp tb/top/trace_file.cpp tb/top/pin_sources.h tb/top/trace_file.h
+	mkdir -p $(dir $@)
+	$(CXX) -std=c++17 -O2 -Itb/top -I$(VERILATOR_INCLUDE) -I$(VERILATOR_INCLUDE)/vltstd tb/pins/pin_check.cpp \
+	  tb/top/pin_sources.cpp tb/top/trace_file.cpp $(VERILATOR_INCLUDE)/verilated.cpp \
+	  $(VERILATOR_INCLUDE)/verilated_threads.cpp -pthread -o $@
+
+tb-pins: $(PIN_CHECK) traces
+	$(MODEL_BUILD)/bin/fhtrace --settings tests/cases/pins/profiles.cfg --out $(TB_DIR)/pins/profiles.trace
+	for trace in $(TB_DIR)/pins/profiles.trace $(CI_CASES:%=$(TRACE_BUILD)/%.trace); do \
+	  $(PIN_CHECK) $$trace || exit 1; \
+	done
