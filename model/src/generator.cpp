@@ -174,6 +174,15 @@ Trace generate_trace(const Settings& s, const std::string& source) {
     note.str("");
     note << "# jitter_ns " << s.jitter_ns << " far_ppm " << s.far_ppm << " first_t_ns " << s.first_t_ns;
     trace.comments.push_back(note.str());
+    if (s.adapt) {
+        note.str("");
+        note << "# adapt from " << s.modulation << " down_db";
+        for (double d : s.adapt_down_db) note << ' ' << d;
+        note << " up_db";
+        for (double u : s.adapt_up_db) note << ' ' << u;
+        note << " delay " << s.adapt_delay;
+        trace.comments.push_back(note.str());
+    }
 
     // ------------------------------------------------------------------------
     // channel of every codeword

@@ -376,3 +376,47 @@ TEST(settings_modulation_keys) {
     CHECK(settings_refused("wrong_announce_b = 4:5\n"));
     CHECK(!settings_refused("misread_a = 4-6:1\nstuck_mod_b = 6-9:2\n"));
 }
+
+TEST(generator_adaptation_and_announcements) {
+    // both branches 21 dB down over 5 to 9 at 30 dB: the far end steps down
+    // one modulation per codeword to QPSK and back up, two codewords later
+    Settings s = code_settings(18);
+    s.snr_db = 30.0;
+    s.deep_fade_db = 21.0;
+    s.branch[0].fades = s.branch[1].fades = {{5, 9}};
+    s.adapt = true;
+    s.adapt_down_db[0] = 24, s.adapt_down_db[1] = 17, s.adapt_down_db[2] = 10;
+    s.adapt_up_db[0] = 27, s.adapt_up_db[1] = 20, s.adapt_up_db[2] = 13;
+    s.adapt_delay = 2;
+    s.branch[1].wrong_announce = {{{13, 13}, kQpsk}};
+    const Trace trace = generate_trace(s, "unit");
+    const int expect[18] = {0, 0, 0, 0, 0, 0, 0, 1, 2, 3, 3, 3, 2, 1, 0, 0, 0, 0};
+    for (size_t n = 0; n < 18; ++n) {
+        const TraceCodeword& record = trace.records[n];
+        CHECK_EQ(record.modulation, expect[n]);
+        const int next = n + 1 < 18 ? expect[n + 1] : 0;
+        CHECK_EQ(record.branch[0].next_modulation, next);
+        CHECK_EQ(record.branch[1].next_modulation, n == 13 ? int(kQpsk) : next);
+        if (n > 0) CHECK_EQ(record.t_air_ns - trace.records[n - 1].t_air_ns, modulation_period_ns(expect[n]));
+    }
+
+    // without adapt the same channel keeps 256-QAM and 11.52 us steps
+    s.adapt = false;
+    s.branch[1].wrong_announce.clear();
+    const Trace fixed = generate_trace(s, "unit");
+    for (size_t n = 1; n < 18; ++n) {
+        CHECK_EQ(fixed.records[n].modulation, 0);
+        CHECK_EQ(fixed.records[n].t_air_ns - fixed.records[n - 1].t_air_ns, int64_t(11520));
+    }
+    CHECK(fixed.records[3].branch[0].symbols == trace.records[3].branch[0].symbols);
+
+    // an announcement equal to the far end's is refused
+    s.branch[0].wrong_announce = {{{4, 4}, kQam256}};
+    bool refused_announce = false;
+    try {
+        generate_trace(s, "unit");
+    } catch (const std::runtime_error&) {
+        refused_announce = true;
+    }
+    CHECK(refused_announce);
+}
