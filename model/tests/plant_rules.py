@@ -99,7 +99,8 @@ def compile_object(source, folder, include):
 
 def library_sources(folder):
     return [os.path.join(folder, f) for f in sorted(os.listdir(folder))
-            if f.endswith(".cpp") and f not in ("fhmodel.cpp", "fhtrace.cpp", "fhcompare.cpp", "fhledger.cpp")]
+            if f.endswith(".cpp") and f not in ("fhmodel.cpp", "fhtrace.cpp", "fhcompare.cpp", "fhledger.cpp",
+                                                "fhevidence.cpp")]
 
 
 def run(index, fault, objects):
