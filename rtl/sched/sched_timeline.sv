@@ -56,11 +56,12 @@ module sched_timeline
     OP_IDLE,
     OP_SELECT,     // rule from the copies present and the offsets valid
     OP_TARGET,     // t = O_A + D
-    OP_ERROR,      // step = clamp(t - O_B)
-    OP_TRACK,      // O_B = O_B + step
+    OP_ERROR,      // t - O_B
+    OP_PULL,       // 0 - O_A
+    OP_TRACK,      // O_B = O_B + clamp(t - O_B)
+    OP_CLAMP,      // step = clamp(0 - O_A)
     OP_LOAD_B,     // O_B = O_A + D
     OP_LOAD_A,     // O_A = O_B - D
-    OP_PULL,       // step = clamp(0 - O_A)
     OP_PULL_A,     // O_A = O_A + step
     OP_PULL_B,     // O_B = O_B + step
     OP_HALF,       // t = 1/2 - O_ref
@@ -70,6 +71,7 @@ module sched_timeline
 
   logic        present_a_held;
   logic        both;
+  logic        tracking;
   logic        usable_a;
   logic        usable_b;
   offset_t     difference;
@@ -109,14 +111,15 @@ module sched_timeline
     sum = operand_p + operand_q + offset_t'(carry_in);
   end
 
-  // the slew limit, as plain bit tests
-  offset_t clamped;
-  always_comb begin
+  // The step is the registered difference clamped to the slew limit, one
+  // cycle after the difference, so no adder output reaches the step
+  // register's set and reset inputs.
+  always_ff @(posedge clk) begin
     logic above;
     logic below;
-    above   = !sum[23] && (|sum[22:6] || (sum[5] && |sum[4:0]));
-    below   = sum[23] && !(&sum[22:5]);
-    clamped = above ? offset_t'(SLEW) : below ? -offset_t'(SLEW) : sum;
+    above = !partial[23] && (|partial[22:6] || (partial[5] && |partial[4:0]));
+    below = partial[23] && !(&partial[22:5]);
+    step  <= above ? offset_t'(SLEW) : below ? -offset_t'(SLEW) : partial;
   end
 
   logic [3:0] misses_before_a;
@@ -144,7 +147,8 @@ module sched_timeline
       OP_SELECT: begin
         valid_a <= usable_a || both || present_a_held;
         valid_b <= usable_b || both || !present_a_held;
-        op      <= OP_HALF;
+        op       <= OP_HALF;
+        tracking <= both && usable_a && usable_b;
         if (both) begin
           if (usable_a && usable_b)
             op <= OP_TARGET;
@@ -164,19 +168,29 @@ module sched_timeline
         end
       end
 
-      // O_B moves towards O_A + D by at most the slew
+      // O_B moves towards O_A + D by at most the slew, then both offsets
+      // follow branch A towards zero
       OP_TARGET: begin
         partial <= sum;
         op      <= OP_ERROR;
       end
       OP_ERROR: begin
-        step <= clamped;
-        op   <= OP_TRACK;
+        partial <= sum;
+        op      <= OP_PULL;
+      end
+      OP_PULL: begin
+        partial <= sum;
+        if (tracking)
+          op <= OP_TRACK;
+        else
+          op <= OP_CLAMP;
       end
       OP_TRACK: begin
         offset_b <= sum;
-        op       <= OP_PULL;
+        op       <= OP_PULL_A;
       end
+      OP_CLAMP:
+        op <= OP_PULL_A;
 
       OP_LOAD_B: begin
         offset_b <= sum;
@@ -187,11 +201,6 @@ module sched_timeline
         op       <= OP_HALF;
       end
 
-      // both offsets follow branch A towards zero
-      OP_PULL: begin
-        step <= clamped;
-        op   <= OP_PULL_A;
-      end
       OP_PULL_A: begin
         offset_a <= sum;
         op       <= OP_PULL_B;
