@@ -63,6 +63,9 @@ module scheduler
   input  logic          overruled_clear,
   output logic [15:0]   overruled_count_a,
   output logic [15:0]   overruled_count_b,
+  input  logic          mod_overruled_clear,
+  output logic [15:0]   mod_overruled_count_a,
+  output logic [15:0]   mod_overruled_count_b,
   output logic [7:0]    error_flags,
   output logic [3:0]    ready_queue_fill,
 
@@ -124,6 +127,7 @@ module scheduler
     logic [15:0] seq;
     logic [1:0] first_source;
     logic [3:0] code;
+    logic [1:0] modulation;
     logic       has_retries;
     logic       code_mismatch;
     logic       no_evidence;
@@ -220,9 +224,15 @@ module scheduler
     return !elapsed[23] && !below(elapsed, ticks);
   endfunction
 
-  // at most 16 sequence numbers 1152 ticks apart, for predicted times
-  function automatic logic [23:0] periods(input logic [4:0] count);
-    return 24'({count, 10'd0}) + 24'({count, 7'd0});
+  // at most 16 sequence numbers one period of a modulation apart, for
+  // predicted times
+  function automatic logic [23:0] periods(input logic [4:0] count, input logic [1:0] modulation);
+    case (modulation)
+      MOD_QAM256: return 24'({count, 10'd0}) + 24'({count, 7'd0});
+      MOD_QAM64:  return 24'({count, 10'd0}) + 24'({count, 9'd0});
+      MOD_QAM16:  return 24'({count, 11'd0}) + 24'({count, 8'd0});
+      default:    return 24'({count, 12'd0}) + 24'({count, 9'd0});
+    endcase
   endfunction
 
   logic [7:0] errors;
@@ -273,6 +283,7 @@ module scheduler
   logic [15:0] head_seq;
   logic        outage;
   logic [23:0] predicted_time;
+  logic [1:0]  unannounced_modulation;
   logic        last_data_set;
   logic [15:0] last_data_seq;
   logic        seen_a;
@@ -300,6 +311,8 @@ module scheduler
   logic [4:0]  word_slot_a;
   logic [4:0]  word_slot_b;
   logic [3:0]  word_code;
+  logic [1:0]  word_modulation;
+  logic [1:0]  word_next_modulation;
   logic        word_mismatch;
   logic        word_no_evidence;
   logic        word_consistent_a;
@@ -337,21 +350,23 @@ module scheduler
 
   // A copy is consistent with its own code when its syndrome weight is below
   // the threshold of that code at the copy's quality bin.
-  function automatic logic consistent(input logic code, input logic [9:0] syndrome_weight,
-                                      input logic [15:0] magnitude_sum);
+  function automatic logic consistent(input logic code, input logic [1:0] modulation,
+                                      input logic [9:0] syndrome_weight, input logic [15:0] magnitude_sum);
     logic [15:0] scaled;
     logic [3:0]  quality_bin;
     scaled      = magnitude_sum >> evidence_pkg::QUALITY_SHIFT;
     quality_bin = (scaled > 16'(evidence_pkg::QUALITY_BINS - 1)) ? 4'(evidence_pkg::QUALITY_BINS - 1)
                                                                  : scaled[3:0];
-    return syndrome_weight < evidence_pkg::threshold(code, quality_bin);
+    return syndrome_weight < evidence_pkg::threshold(code, modulation, quality_bin);
   endfunction
 
   always_ff @(posedge clk_dec) begin
     logic [15:0] since_announced_a;
     logic [15:0] since_announced_b;
-    consistent_a      <= consistent(head_a.code[0], head_a.syndrome_weight, head_a.magnitude_sum);
-    consistent_b      <= consistent(head_b.code[0], head_b.syndrome_weight, head_b.magnitude_sum);
+    consistent_a      <= consistent(head_a.code[0], head_a.modulation, head_a.syndrome_weight,
+                                    head_a.magnitude_sum);
+    consistent_b      <= consistent(head_b.code[0], head_b.modulation, head_b.syndrome_weight,
+                                    head_b.magnitude_sum);
     cleaner_a         <= head_a.magnitude_sum >= head_b.magnitude_sum;
     offset_seq_a      <= head_a.seq - head_seq;
     offset_seq_b      <= head_b.seq - head_seq;
@@ -529,6 +544,10 @@ module scheduler
   logic        act_consistent_b;
   logic        act_overruled_a;
   logic        act_overruled_b;
+  logic [1:0]  act_modulation;
+  logic [1:0]  act_next_modulation;
+  logic        act_mod_overruled_a;
+  logic        act_mod_overruled_b;
   logic        act_take_a;
   logic        act_take_b;
   logic [4:0]  act_length;
@@ -557,6 +576,12 @@ module scheduler
     act_consistent_b <= code_mismatch && consistent_b;
     act_overruled_a  <= code_mismatch && head_a.code != mismatch_code;
     act_overruled_b  <= code_mismatch && head_b.code != mismatch_code;
+    act_modulation      <= rank_a_first ? head_a.modulation : head_b.modulation;
+    act_next_modulation <= rank_a_first ? head_a.next_modulation : head_b.next_modulation;
+    act_mod_overruled_a <= use_a && use_b && head_a.modulation != (rank_a_first ? head_a.modulation
+                                                                                 : head_b.modulation);
+    act_mod_overruled_b <= use_a && use_b && head_b.modulation != (rank_a_first ? head_a.modulation
+                                                                                 : head_b.modulation);
     act_take_a       <= held_a && offset_seq_a == '0;
     act_take_b       <= held_b && offset_seq_b == '0;
     act_length       <= decide_length;
@@ -609,6 +634,24 @@ module scheduler
 
   assign overruled_base_a = overruled_clear ? 16'd0 : overruled_count_a;
   assign overruled_base_b = overruled_clear ? 16'd0 : overruled_count_b;
+
+  // copies whose modulation differs from the decided one
+  logic [15:0] mod_overruled_base_a;
+  logic [15:0] mod_overruled_base_b;
+
+  assign mod_overruled_base_a = mod_overruled_clear ? 16'd0 : mod_overruled_count_a;
+  assign mod_overruled_base_b = mod_overruled_clear ? 16'd0 : mod_overruled_count_b;
+
+  always_ff @(posedge clk_dec) begin
+    mod_overruled_count_a <= mod_overruled_base_a
+                             + 16'(do_data && act_mod_overruled_a && mod_overruled_base_a != 16'hFFFF);
+    mod_overruled_count_b <= mod_overruled_base_b
+                             + 16'(do_data && act_mod_overruled_b && mod_overruled_base_b != 16'hFFFF);
+    if (reset) begin
+      mod_overruled_count_a <= '0;
+      mod_overruled_count_b <= '0;
+    end
+  end
 
   always_ff @(posedge clk_dec) begin
     overruled_count_a <= overruled_base_a
@@ -1018,7 +1061,7 @@ module scheduler
   assign ledger_need      = ledger_live && !ledger_first.success && ledger_static.has_retries
                             && ledger_grants != 2'd2;
   assign ledger_next_r34  = ledger_static.code == CODE_R34;
-  assign unused_ledger    = ^{ledger_static.code_mismatch, ledger_static.no_evidence,
+  assign unused_ledger    = ^{ledger_static.code_mismatch, ledger_static.no_evidence, ledger_static.modulation,
                               ledger_static.consistent_a, ledger_static.consistent_b};
   assign ledger_orphan    = ledger_state == L_OWN && !ledger_match;
 
@@ -1110,6 +1153,7 @@ module scheduler
     create_static.seq               = word_seq;
     create_static.first_source      = word_source;
     create_static.code              = word_code;
+    create_static.modulation        = word_modulation;
     create_static.has_retries       = word_use_a && word_use_b;
     create_static.code_mismatch     = word_mismatch;
     create_static.no_evidence       = word_no_evidence;
@@ -1203,7 +1247,7 @@ module scheduler
       status_write_data.source          <= done_update.source;
       status_write_data.success         <= done_update.success;
       status_write_data.iterations      <= done_update.iterations;
-      status_write_data.modulation      <= MOD_QAM256;
+      status_write_data.modulation      <= done_static.modulation;
       status_write_data.code            <= done_update.code[1:0];
       status_write_data.code_mismatch   <= done_static.code_mismatch;
       status_write_data.no_evidence     <= done_static.no_evidence;
@@ -1213,7 +1257,7 @@ module scheduler
       status_write_data.source          <= word_source;
       status_write_data.success         <= 1'b0;
       status_write_data.iterations      <= 4'd0;
-      status_write_data.modulation      <= MOD_QAM256;
+      status_write_data.modulation      <= word_modulation;
       status_write_data.code            <= word_code[1:0];
       status_write_data.code_mismatch   <= word_mismatch;
       status_write_data.no_evidence     <= word_no_evidence;
@@ -1244,6 +1288,8 @@ module scheduler
           word_slot_b <= head_b.slot;
           word_source       <= act_rank_a ? SOURCE_A : SOURCE_B;
           word_code         <= act_code;
+          word_modulation      <= act_modulation;
+          word_next_modulation <= act_next_modulation;
           word_mismatch     <= act_mismatch;
           word_no_evidence  <= act_no_evidence;
           word_consistent_a <= act_consistent_a;
@@ -1255,7 +1301,7 @@ module scheduler
         end else if (do_empty) begin
           pending_added   = {11'd0, act_length};
           head_seq        <= head_seq + {11'd0, act_length};
-          predicted_step  <= periods(act_length);
+          predicted_step  <= periods(act_length, unannounced_modulation);
           predicted_later <= 1'b1;
           if (!passed_since_data[4])
             passed_since_data <= passed_since_data + act_length;
@@ -1285,7 +1331,8 @@ module scheduler
       S_CREATE:
         if (create) begin
           head_seq          <= word_seq + 16'd1;
-          predicted_time    <= word_time + 24'(PERIOD_TICKS);
+          predicted_time    <= word_time + 24'(mod_period_ticks(word_next_modulation));
+          unannounced_modulation <= word_modulation;
           last_data_set     <= 1'b1;
           last_data_seq     <= word_seq;
           passed_since_data <= '0;
@@ -1319,7 +1366,7 @@ module scheduler
         pending_time <= predicted_time;
       end else if (pending_taken) begin
         pending_seq  <= pending_seq + 16'd1;
-        pending_time <= pending_time + 24'(PERIOD_TICKS);
+        pending_time <= pending_time + 24'(mod_period_ticks(unannounced_modulation));
       end
       pending_count <= pending_count + pending_added - 16'(pending_taken);
     end
@@ -1339,6 +1386,7 @@ module scheduler
       head_set      <= 1'b0;
       outage        <= 1'b0;
       last_data_set <= 1'b0;
+      unannounced_modulation <= MOD_QAM256;
       seen_a        <= 1'b0;
       seen_b        <= 1'b0;
       pending_count   <= '0;
@@ -1540,11 +1588,6 @@ module scheduler
   copy_t      final_copy_b;
   logic [1:0] final_kept;
   logic [7:0] final_iterations;
-  logic       unused_modulation;
-
-  // modulation fields, used once the scheduler decides profiles
-  assign unused_modulation = ^{head_a.modulation, head_a.next_modulation, head_b.modulation,
-                               head_b.next_modulation};
   logic       final_failed;
   logic       unused_final;
 
@@ -1552,7 +1595,7 @@ module scheduler
   assign final_result    = result_memory[final_index];
   assign final_copy_a    = copy_a_memory[final_index];
   assign final_copy_b    = copy_b_memory[final_index];
-  assign unused_final    = ^{final_static.has_retries,
+  assign unused_final    = ^{final_static.has_retries, final_static.modulation,
                              final_result.attempts, final_result.source, final_result.success,
                              final_result.iterations, final_result.code};
 

@@ -12,6 +12,8 @@ import subprocess
 import sys
 
 PERIOD     = 1152
+# codeword period of each modulation, 40 ticks per symbol
+PERIODS    = {0: 1152, 1: 1536, 2: 2304, 3: 4608}
 WINDOW     = 400
 LATENCY    = 12000
 FRAME      = 496
@@ -58,22 +60,35 @@ def load_evidence(path=EVIDENCE_TABLE):
         if not found:
             sys.exit(f"sched_cases.py: {name} not found in {path}")
         values[name] = int(found.group(1))
-    found = re.search(r"THRESHOLD\s*\[\s*2\s*\]\s*\[\s*(\w+)\s*\]\s*=\s*\{(.*?)\};", text, re.S)
-    if not found or found.group(1) not in ("QUALITY_BINS", str(values["QUALITY_BINS"])):
-        sys.exit(f"sched_cases.py: no THRESHOLD[2][QUALITY_BINS] table in {path}")
-    numbers = [int(number) for number in re.findall(r"\d+", found.group(2))]
     bins = values["QUALITY_BINS"]
-    if len(numbers) != 2 * bins:
-        sys.exit(f"sched_cases.py: {len(numbers)} thresholds in {path}, expected {2 * bins}")
-    return values["QUALITY_SHIFT"], bins, [numbers[:bins], numbers[bins:]]
+    # THRESHOLD[code][modulation][qbin], or THRESHOLD[code][qbin] of 256-QAM
+    # alone with M + 1 at the other modulations
+    found = re.search(r"THRESHOLD\s*\[\s*2\s*\]\s*(\[\s*4\s*\]\s*)?\[\s*(\w+)\s*\]\s*=\s*\{(.*?)\};",
+                      text, re.S)
+    if not found or found.group(2) not in ("QUALITY_BINS", str(bins)):
+        sys.exit(f"sched_cases.py: no THRESHOLD table of {bins} bins in {path}")
+    numbers = [int(number) for number in re.findall(r"\d+", found.group(3))]
+    modulations = 4 if found.group(1) else 1
+    if len(numbers) != 2 * modulations * bins:
+        sys.exit(f"sched_cases.py: {len(numbers)} thresholds in {path}, expected {2 * modulations * bins}")
+    table = {}
+    for code in (0, 1):
+        for modulation in range(4):
+            if modulation < modulations:
+                first = (code * modulations + modulation) * bins
+                table[(code, modulation)] = numbers[first:first + bins]
+            else:
+                table[(code, modulation)] = [CHECKS[code] + 1] * bins
+    return values["QUALITY_SHIFT"], bins, table
 
 
 QUALITY_SHIFT, QUALITY_BINS, THRESHOLD = load_evidence()
 
 
-def consistent(word, branch):
+def consistent(case, word, branch):
     quality_bin = min(QUALITY_BINS - 1, word.magnitude[branch] >> QUALITY_SHIFT)
-    return word.syndrome[branch] < THRESHOLD[word.code[branch]][quality_bin]
+    profile = (word.code[branch], case.read_modulation(word, branch))
+    return word.syndrome[branch] < THRESHOLD[profile][quality_bin]
 
 
 # ----------------------------------------------------------------------------
@@ -84,6 +99,12 @@ class Codeword:
         self.index = index
         self.seq = seq
         self.air = air
+        self.shift = 0
+        self.modulation = 0
+        # modulation each front-end reads and the announcement it copies,
+        # None for the air frame's own
+        self.read = [None, None]
+        self.announce = [None, None]
         self.copy = ["ok", "ok"]
         self.delay = [0, 0]
         self.syndrome = [0, 0]
@@ -117,11 +138,40 @@ class Case:
             air += PERIOD
 
     def shift_air(self, first_index, ticks):
-        for word in self.codewords[first_index:]:
-            word.air += ticks
+        self.codewords[first_index].shift += ticks
+        self.layout()
+
+    # last-symbol times of the air frames, each one period of its own
+    # modulation after the one before
+    def layout(self):
+        air = self.start_tick + 3000
+        for number, word in enumerate(self.codewords):
+            if number:
+                air += PERIODS[word.modulation]
+            air += word.shift
+            word.air = air
+
+    def set_modulations(self, modulations):
+        for word, modulation in zip(self.codewords, modulations):
+            word.modulation = modulation
+        self.layout()
+
+    def read_modulation(self, word, branch):
+        return word.modulation if word.read[branch] is None else word.read[branch]
+
+    def announced(self, word, branch):
+        if word.announce[branch] is not None:
+            return word.announce[branch]
+        following = word.index + 1
+        return self.codewords[following].modulation if following < len(self.codewords) else word.modulation
+
+    # a misread copy is a frame of its own modulation from the air frame's start
+    def start(self, word):
+        return word.air - PERIODS[word.modulation]
 
     def stamp(self, word, branch):
-        return word.air + self.latency[branch] + word.delay[branch]
+        return (self.start(word) + PERIODS[self.read_modulation(word, branch)] + self.latency[branch]
+                + word.delay[branch])
 
     # slots follow the receiver's modulo-21 counter over accepted frames
     def slots(self):
@@ -161,7 +211,8 @@ class Case:
                 ok = 1 if word.copy[branch] == "ok" else 0
                 events.append((at, f"desc {branch} {at:.1f} {word.seq} {slots[(word.index, branch)]} "
                                    f"{word.code[branch]} {ok} "
-                                   f"{stamp & TIME_MASK} {word.syndrome[branch]} {word.magnitude[branch]}"))
+                                   f"{stamp & TIME_MASK} {word.syndrome[branch]} {word.magnitude[branch]} "
+                                   f"{self.read_modulation(word, branch)} {self.announced(word, branch)}"))
             for source, converge in word.converge.items():
                 lines.append(f"outcome {word.seq} {source} {converge}")
         for branch, first, last in self.alive_low:
@@ -431,7 +482,7 @@ def expect_segment(case, words, trailing):
         if mismatch:
             first = SOURCE_A if word.magnitude[0] >= word.magnitude[1] else SOURCE_B
             second = SOURCE_B if first == SOURCE_A else SOURCE_A
-            fits = [consistent(word, b) for b in (0, 1)]
+            fits = [consistent(case, word, b) for b in (0, 1)]
             if word.magnitude[0] == word.magnitude[1]:
                 result.coverage.add("magnitude tie")
             if fits[first] and not fits[second]:
@@ -515,7 +566,7 @@ def expect_segment(case, words, trailing):
         kept = next((a for a in own["attempts"] if a[5]), own["attempts"][0])
         payload = pattern_bits(word.seq, kept[1], kept[2])
         result.frames.append(dict(seq=word.seq, empty=0, source=kept[1], success=int(kept[5]),
-                                  iterations=kept[4], attempts=len(own["attempts"]), code=kept[2],
+                                  iterations=kept[4], attempts=len(own["attempts"]), code=kept[2], modulation=own.get("modulation", 0),
                                   mismatch=int(own["mismatch"]), no_evidence=int(own["no_evidence"]),
                                   payload=bits_to_hex(payload), tick=(reference[word.index] + LATENCY) & TIME_MASK,
                                   index=word.index))
@@ -542,7 +593,7 @@ def expect_segment(case, words, trailing):
                 break
             seq = (case.codewords[0].seq + gap) & SEQ_MASK
             result.frames.append(dict(seq=seq, empty=1, source=SOURCE_NONE, success=0, iterations=0,
-                                      attempts=0, code=0, mismatch=0, no_evidence=0, payload="0" * 480,
+                                      attempts=0, code=0, modulation=0, mismatch=0, no_evidence=0, payload="0" * 480,
                                       tick=(predicted + LATENCY) & TIME_MASK, index=gap))
             gap += 1
     result.frames.sort(key=lambda frame: frame["index"])
@@ -611,7 +662,8 @@ def set_evidence(case, word, codes, agrees, cleaner):
     rng = case.rng
 
     def limit(branch, magnitude):
-        return THRESHOLD[codes[branch]][min(QUALITY_BINS - 1, magnitude >> QUALITY_SHIFT)]
+        profile = (codes[branch], case.read_modulation(word, branch))
+        return THRESHOLD[profile][min(QUALITY_BINS - 1, magnitude >> QUALITY_SHIFT)]
 
     def possible(branch, magnitude):
         value = limit(branch, magnitude)
@@ -859,12 +911,12 @@ def parse_log(path):
                 seq, attempt, source, limit, iterations, success, aborted, code = map(int, fields[1:9])
                 log["jobs"].append((seq, attempt, source, limit, iterations, success, aborted, code))
             elif kind == "frame":
-                values = list(map(int, fields[1:11]))
-                seq, empty, source, success, iterations, attempts, code, mismatch, no_evidence, tick = values
+                values = list(map(int, fields[1:12]))
+                seq, empty, source, success, iterations, attempts, code, mismatch, no_evidence, tick, modulation = values
                 log["frames"].append(dict(seq=seq, empty=empty, source=source, success=success,
                                           iterations=iterations, attempts=attempts, code=code,
-                                          mismatch=mismatch, no_evidence=no_evidence, tick=tick,
-                                          sync=fields[11], payload=fields[12], crc=int(fields[13], 16)))
+                                          modulation=modulation, mismatch=mismatch, no_evidence=no_evidence,
+                                          tick=tick, sync=fields[12], payload=fields[13], crc=int(fields[14], 16)))
             elif kind == "announce":
                 log["announced"].append(tuple(map(int, fields[1:4])))
             elif kind == "dropped":
@@ -889,7 +941,8 @@ def parse_log(path):
 def frame_crc(frame):
     header = [(frame["seq"] >> (15 - i)) & 1 for i in range(16)]
     fields = (frame["source"] << 14 | frame["success"] << 13 | frame["empty"] << 12 | frame["iterations"] << 8
-              | frame["code"] << 4 | frame["mismatch"] << 3 | frame["no_evidence"] << 2 | frame["attempts"])
+              | frame["modulation"] << 6 | frame["code"] << 4 | frame["mismatch"] << 3 | frame["no_evidence"] << 2
+              | frame["attempts"])
     header += [(fields >> (15 - i)) & 1 for i in range(16)]
     payload = []
     for digit in frame["payload"]:
@@ -945,8 +998,8 @@ def compare(case, expected, log):
     if len(got_frames) != len(want_frames):
         problems.append(f"{len(got_frames)} frames, expected {len(want_frames)}")
     for got, want in zip(got_frames, want_frames):
-        keys = ("seq", "empty", "source", "success", "iterations", "attempts", "code", "mismatch", "no_evidence",
-                "tick", "payload")
+        keys = ("seq", "empty", "source", "success", "iterations", "attempts", "code", "modulation", "mismatch",
+                "no_evidence", "tick", "payload")
         if want.get("partial"):
             keys = ("seq", "empty", "tick")
         for key in keys:

@@ -122,6 +122,8 @@ module tb_sched;
   logic [15:0]   cutoff_miss_count;
   logic [15:0]   overruled_count_a;
   logic [15:0]   overruled_count_b;
+  logic [15:0]   mod_overruled_count_a;
+  logic [15:0]   mod_overruled_count_b;
   logic [7:0]    error_flags;
   logic [3:0]    ready_queue_fill;
   logic          buffer_overflow;
@@ -171,6 +173,8 @@ module tb_sched;
     .announce_push (announce_push), .announce_data (announce_write), .announce_full (announce_full),
     .cutoff_miss_count (cutoff_miss_count), .error_flags (error_flags),
     .overruled_clear (1'b0), .overruled_count_a (overruled_count_a), .overruled_count_b (overruled_count_b),
+    .mod_overruled_clear (1'b0), .mod_overruled_count_a (mod_overruled_count_a),
+    .mod_overruled_count_b (mod_overruled_count_b),
     .ready_queue_fill (ready_queue_fill),
     .stats_event_valid (stats_event_valid), .stats_event (stats_event),
     .capture_enable (capture_enable), .stage_busy (stage_busy),
@@ -475,6 +479,8 @@ module tb_sched;
       int          stamp;
       int          syndrome;
       int          magnitude;
+      int          modulation;
+      int          next_modulation;
       int          source;
       int          converge;
       int          level;
@@ -495,9 +501,11 @@ module tb_sched;
           capture_enable = 1'(level);
         end
         "desc": begin
-          fields = $sscanf(line, "%s %d %f %d %d %d %d %d %d %d", kind, branch, at, seq, slot, code,
-                           payload_ok, stamp, syndrome, magnitude);
-          if (fields != 10) begin
+          modulation      = 0;
+          next_modulation = 0;
+          fields = $sscanf(line, "%s %d %f %d %d %d %d %d %d %d %d %d", kind, branch, at, seq, slot, code,
+                           payload_ok, stamp, syndrome, magnitude, modulation, next_modulation);
+          if (fields != 10 && fields != 12) begin
             $display("tb_sched: bad line: %s", line);
             $fatal(1);
           end
@@ -507,6 +515,8 @@ module tb_sched;
           entry.descriptor.seq             = 16'(seq);
           entry.descriptor.slot            = 5'(slot);
           entry.descriptor.code            = 4'(code);
+          entry.descriptor.modulation      = 2'(modulation);
+          entry.descriptor.next_modulation = 2'(next_modulation);
           entry.descriptor.payload_ok      = 1'(payload_ok);
           entry.descriptor.stamp           = 24'(stamp);
           entry.descriptor.syndrome_weight = syndrome;
@@ -721,14 +731,14 @@ module tb_sched;
     frame_bits[1983 - bit_count - 1] = lanes[1];
     bit_count += 2;
     if (bit_count == 44)
-      frame_length = (frame_bits[1943:1940] == CODE_R34 && !frame_bits[1948]) ? 1792 : 1984;
+      frame_length = (frame_bits[1941:1940] == CODE_R34[1:0] && !frame_bits[1948]) ? 1792 : 1984;
     if (bit_count == frame_length) begin
       logic [1983:0] aligned;
       aligned = frame_bits >> (1984 - frame_length);
-      $fwrite(log_file, "frame %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %h ", frame_bits[1967:1952],
+      $fwrite(log_file, "frame %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %h ", frame_bits[1967:1952],
               frame_bits[1948], frame_bits[1951:1950], frame_bits[1949], frame_bits[1947:1944],
-              frame_bits[1937:1936], frame_bits[1943:1940], frame_bits[1939], frame_bits[1938],
-              frame_tick, frame_bits[1983:1968]);
+              frame_bits[1937:1936], frame_bits[1941:1940], frame_bits[1939], frame_bits[1938],
+              frame_tick, frame_bits[1943:1942], frame_bits[1983:1968]);
       if (frame_length == 1984)
         $fdisplay(log_file, "%h %h", aligned[1935:16], aligned[15:0]);
       else
@@ -763,9 +773,9 @@ module tb_sched;
       $error("tb_sched: %0d codewords and %0d empty frames announced without their event",
              event_expected.size(), empty_expected);
     $fdisplay(log_file, "release_pops %0d", release_pops);
-    $fdisplay(log_file, "summary errors %0d cutoff %0d late %0d overflow %0d ready_peak %0d overruled_a %0d overruled_b %0d",
+    $fdisplay(log_file, "summary errors %0d cutoff %0d late %0d overflow %0d ready_peak %0d overruled_a %0d overruled_b %0d mod_overruled_a %0d mod_overruled_b %0d",
               error_flags, cutoff_miss_count, late_count, buffer_overflow, ready_peak, overruled_count_a,
-              overruled_count_b);
+              overruled_count_b, mod_overruled_count_a, mod_overruled_count_b);
     $fdisplay(log_file, "capture events %0d channel_reads %0d capture_read_waits %0d", event_count,
               chan_checked, capture_read_waits);
     $fclose(log_file);

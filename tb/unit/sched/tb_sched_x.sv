@@ -119,6 +119,7 @@ module tb_sched_x;
     .announce_push (announce_push), .announce_data (announce_data), .announce_full (1'b0),
     .cutoff_miss_count (cutoff_miss_count), .error_flags (error_flags),
     .overruled_clear (1'b0), .overruled_count_a (), .overruled_count_b (),
+    .mod_overruled_clear (1'b0), .mod_overruled_count_a (), .mod_overruled_count_b (),
     .ready_queue_fill (ready_queue_fill),
     .stats_event_valid (stats_event_valid), .stats_event (stats_event),
     .capture_enable (1'b1), .stage_busy (stage_busy),
