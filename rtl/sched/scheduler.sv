@@ -8,8 +8,11 @@ module scheduler
   import capture_pkg::*;
 #(
   parameter int CYCLES_PER_PERIOD = 767,
+  parameter int CYCLES_PER_PERIOD_QAM64 = 1023,
+  parameter int CYCLES_PER_PERIOD_QAM16 = 1535,
+  parameter int CYCLES_PER_PERIOD_QPSK  = 3071,
   parameter int JOB_SWITCH_CYCLES = 18,
-  parameter int READY_QUEUE_BOUND = 2,
+  parameter int READY_QUEUE_BOUND = 6,
   parameter int JOB_QUEUE_LOG2    = 3,
   parameter int RUNNING_SLOTS     = 4
 ) (
@@ -89,9 +92,12 @@ module scheduler
   localparam int          ENTRIES     = 16;
   localparam int          FRAME_TICKS = 496;
   localparam int          GAP_TICKS   = 16;
-  localparam logic [23:0] READY_WAIT  = 24'(SKEW_WINDOW_TICKS + DESC_PATH_TICKS);
   localparam logic [23:0] SKEW_LIMIT  = 24'(SKEW_WINDOW_TICKS);
   localparam logic [3:0]  FIRST_LIMIT = 4'd8;
+
+  // ages of a retry target at its event and at the next event
+  localparam int TARGET_AGE_TICKS = 4800;
+  localparam int NEXT_AGE_TICKS   = 3264;
 
   localparam int ERROR_CUTOFF      = 0;
   localparam int ERROR_READY_BOUND = 1;
@@ -128,11 +134,14 @@ module scheduler
     logic [1:0] first_source;
     logic [3:0] code;
     logic [1:0] modulation;
-    logic       has_retries;
+    logic [1:0] credit_modulation;
+    logic [1:0] retries;
+    logic       reference_b;
     logic       code_mismatch;
     logic       no_evidence;
     logic       consistent_a;
     logic       consistent_b;
+    logic       cleaner_b;
   } static_t;
 
   typedef struct packed {
@@ -166,6 +175,8 @@ module scheduler
   typedef struct packed {
     logic        present;
     logic [3:0]  code;
+    logic [1:0]  modulation;
+    logic [1:0]  next_modulation;
     logic [4:0]  slot;
     logic [9:0]  syndrome_weight;
     logic [15:0] magnitude_sum;
@@ -181,26 +192,15 @@ module scheduler
     return int'(ITERATION_CYCLES[8 * rate_34 +: 8]);
   endfunction
 
-  // ---------------------------------------------------------------------------
-  // grant table of the cycle ledger
-  // ---------------------------------------------------------------------------
-  // Entry {first_r34, target_r34, f} holds min(8, floor((credit - J) / E)) with
-  // credit = N - J - f x E(first), or 0 when that is not positive. Built at
-  // elaboration, so the ledger's arithmetic is a 6-input table look-up.
-  function automatic logic [4*64-1:0] grant_table();
-    logic [4*64-1:0] table_bits;
-    int              cycles;
-    int              grant;
-    table_bits = '0;
-    for (int index = 0; index < 64; index++) begin
-      cycles = CYCLES_PER_PERIOD - 2 * JOB_SWITCH_CYCLES - (index % 16) * iteration_cycles(index >= 32);
-      grant  = (cycles > 0) ? cycles / iteration_cycles(((index / 16) % 2) == 1) : 0;
-      table_bits[4*index +: 4] = 4'((grant > 8) ? 8 : grant);
-    end
-    return table_bits;
+  // N(M) - 2J, the credit of an event less the job switch of its grant
+  function automatic logic signed [12:0] period_credit(input logic [1:0] modulation);
+    case (modulation)
+      MOD_QAM256: return 13'(CYCLES_PER_PERIOD - 2 * JOB_SWITCH_CYCLES);
+      MOD_QAM64:  return 13'(CYCLES_PER_PERIOD_QAM64 - 2 * JOB_SWITCH_CYCLES);
+      MOD_QAM16:  return 13'(CYCLES_PER_PERIOD_QAM16 - 2 * JOB_SWITCH_CYCLES);
+      default:    return 13'(CYCLES_PER_PERIOD_QPSK - 2 * JOB_SWITCH_CYCLES);
+    endcase
   endfunction
-
-  localparam logic [4*64-1:0] GRANTS = grant_table();
 
   // value < limit for a constant limit, built from gates rather than a carry
   // chain because the limit folds into the logic
@@ -283,9 +283,14 @@ module scheduler
   logic [15:0] head_seq;
   logic        outage;
   logic [23:0] predicted_time;
-  logic [1:0]  unannounced_modulation;
   logic        last_data_set;
   logic [15:0] last_data_seq;
+
+  // The announcement E(n): the decided copy's next_modulation for the
+  // codeword after the last one with data, that codeword's own modulation
+  // for every later one.
+  logic [1:0]  announced_modulation;
+  logic [1:0]  unannounced_modulation;
   logic        seen_a;
   logic        seen_b;
   logic [15:0] last_seen_a;
@@ -306,17 +311,19 @@ module scheduler
 
   // codeword being processed
   logic [15:0] word_seq;
-  logic        word_use_a;
-  logic        word_use_b;
   logic [4:0]  word_slot_a;
   logic [4:0]  word_slot_b;
   logic [3:0]  word_code;
   logic [1:0]  word_modulation;
   logic [1:0]  word_next_modulation;
+  logic [1:0]  word_credit_modulation;
+  logic [1:0]  word_retries;
+  logic        word_reference_b;
   logic        word_mismatch;
   logic        word_no_evidence;
   logic        word_consistent_a;
   logic        word_consistent_b;
+  logic        word_cleaner_b;
   logic [1:0]  word_source;
   logic [23:0] word_time;
   logic        word_job_pushed;
@@ -340,16 +347,33 @@ module scheduler
   logic        known_a;
   logic        known_b;
 
-  // Differences are registered. A decision needs two quiet cycles, so they
-  // are always current when it is taken.
-  logic newer_a;
-  logic newer_b;
-  logic consistent_a;
-  logic consistent_b;
-  logic cleaner_a;
+  // Differences are registered in two stages. A decision needs three quiet
+  // cycles, so both stages are current when it is taken.
+  logic        newer_a;
+  logic        newer_b;
+  logic        consistent_a;
+  logic        consistent_b;
+  logic        cleaner_a;
+  logic        ranked_a;
+  logic        last_profile_a;
+  logic        last_profile_b;
+  logic [23:0] start_a;
+  logic [23:0] start_b;
+  logic [12:0] late_limit_a;
+  logic [12:0] late_limit_b;
+  logic [12:0] ready_ticks_a;
+  logic [12:0] ready_ticks_b;
+  logic [23:0] start_difference;
+  logic        a_within;
+  logic        b_within;
 
-  // A copy is consistent with its own code when its syndrome weight is below
-  // the threshold of that code at the copy's quality bin.
+  // last decided profile
+  logic        decided_set;
+  logic [1:0]  decided_modulation;
+  logic [3:0]  decided_code;
+
+  // A copy is consistent with its own profile when its syndrome weight is
+  // below the threshold of that profile at the copy's quality bin.
   function automatic logic consistent(input logic code, input logic [1:0] modulation,
                                       input logic [9:0] syndrome_weight, input logic [15:0] magnitude_sum);
     logic [15:0] scaled;
@@ -360,23 +384,59 @@ module scheduler
     return syndrome_weight < evidence_pkg::threshold(code, modulation, quality_bin);
   endfunction
 
+  // Ticks by which a first copy of this modulation waits beyond the skew
+  // window for a copy of the announced modulation, P(E) - P(M) when positive.
+  function automatic logic [12:0] extra_wait(input logic [1:0] modulation, input logic [1:0] announced);
+    return (announced > modulation) ? mod_period_ticks(announced) - mod_period_ticks(modulation) : 13'd0;
+  endfunction
+
+  // the announcement of a head's codeword, or its own modulation before
+  // the first codeword with data
+  function automatic logic [1:0] announcement(input logic [15:0] seq, input logic [1:0] modulation);
+    if (!last_data_set)
+      return modulation;
+    return (seq == last_data_seq + 16'd1) ? announced_modulation : unannounced_modulation;
+  endfunction
+
   always_ff @(posedge clk_dec) begin
     logic [15:0] since_announced_a;
     logic [15:0] since_announced_b;
+    logic [12:0] extra_a;
+    logic [12:0] extra_b;
     consistent_a      <= consistent(head_a.code[0], head_a.modulation, head_a.syndrome_weight,
                                     head_a.magnitude_sum);
     consistent_b      <= consistent(head_b.code[0], head_b.modulation, head_b.syndrome_weight,
                                     head_b.magnitude_sum);
     cleaner_a         <= head_a.magnitude_sum >= head_b.magnitude_sum;
+    ranked_a          <= head_a.syndrome_weight < head_b.syndrome_weight
+                         || (head_a.syndrome_weight == head_b.syndrome_weight
+                             && head_a.magnitude_sum >= head_b.magnitude_sum);
+    last_profile_a    <= decided_set && head_a.modulation == decided_modulation
+                         && head_a.code == decided_code;
+    last_profile_b    <= decided_set && head_b.modulation == decided_modulation
+                         && head_b.code == decided_code;
     offset_seq_a      <= head_a.seq - head_seq;
     offset_seq_b      <= head_b.seq - head_seq;
     seen_ahead_a      <= last_seen_a - head_seq;
     seen_ahead_b      <= last_seen_b - head_seq;
     stamp_difference  <= head_b.stamp - head_a.stamp;
+    start_a           <= head_a.stamp - 24'(mod_period_ticks(head_a.modulation));
+    start_b           <= head_b.stamp - 24'(mod_period_ticks(head_b.modulation));
+    extra_a            = extra_wait(head_a.modulation, announcement(head_a.seq, head_a.modulation));
+    extra_b            = extra_wait(head_b.modulation, announcement(head_b.seq, head_b.modulation));
+    late_limit_a      <= 13'(SKEW_WINDOW_TICKS) + extra_a;
+    late_limit_b      <= 13'(SKEW_WINDOW_TICKS) + extra_b;
+    ready_ticks_a     <= 13'(SKEW_WINDOW_TICKS + DESC_PATH_TICKS) + extra_a;
+    ready_ticks_b     <= 13'(SKEW_WINDOW_TICKS + DESC_PATH_TICKS) + extra_b;
     since_announced_a  = head_a.seq - announced_seq;
     since_announced_b  = head_b.seq - announced_seq;
     newer_a           <= !announced_live || (!since_announced_a[15] && since_announced_a != '0);
     newer_b           <= !announced_live || (!since_announced_b[15] && since_announced_b != '0);
+
+    // second stage
+    start_difference  <= start_b - start_a;
+    b_within          <= $signed(stamp_difference) <= $signed({11'd0, late_limit_a});
+    a_within          <= $signed(stamp_difference) >= -$signed({11'd0, late_limit_b});
   end
 
   // A present copy dropped in the outage state is behind the head and not
@@ -414,29 +474,40 @@ module scheduler
   logic        timed_out;
   logic        rank_a_first;
 
+  // The first copy is the one with the earlier stamp, A on equal stamps. The
+  // other copy is present when its start time lies in the skew window and
+  // its stamp comes by the first copy's decision time.
+  logic window;
+
   always_comb begin
-    logic b_too_late;
-    logic a_too_late;
-    b_too_late = !stamp_difference[23] && !below(stamp_difference, SKEW_LIMIT + 24'd1);
-    a_too_late = stamp_difference[23] && below(stamp_difference, -SKEW_LIMIT);
-    use_a   = now_a && !(now_b && a_too_late);
-    use_b   = now_b && !(now_a && b_too_late);
-    a_first = use_a && (!use_b || !stamp_difference[23]);
+    logic a_stamp_first;
+    a_stamp_first = !stamp_difference[23];
+    window  = !(!start_difference[23] && !below(start_difference, SKEW_LIMIT + 24'd1))
+              && !(start_difference[23] && below(start_difference, -SKEW_LIMIT));
+    use_a   = now_a && (!now_b || a_stamp_first || (window && a_within));
+    use_b   = now_b && (!now_a || !a_stamp_first || (window && b_within));
+    a_first = use_a && (!use_b || a_stamp_first);
   end
 
   // ---------------------------------------------------------------------------
-  // code decided for copies of different codes
+  // profile decided from both copies
   // ---------------------------------------------------------------------------
-  // Copies of different codes are not ranked. The cleaner copy by magnitude
-  // sum goes first, and the code follows the evidence table. Both come from
-  // the two descriptors alone, never from which one crossed first.
+  // Copies of equal modulations and different codes are not ranked. The
+  // cleaner copy by magnitude sum goes first, and the code follows the
+  // evidence table. Copies of different modulations have no cleaner copy, so
+  // a copy consistent alone decides, and otherwise the last decided profile
+  // or A. Everything comes from the two descriptors, never from which one
+  // crossed first.
   logic       code_mismatch;
+  logic       modulation_mismatch;
+  logic       profile_mismatch;
   logic       evidence;
   logic [3:0] mismatch_code;
-  logic       decided_set;
-  logic [3:0] decided_code;
+  logic       mismatch_b;
 
   assign code_mismatch = use_a && use_b && head_a.code != head_b.code;
+  assign modulation_mismatch = use_a && use_b && head_a.modulation != head_b.modulation;
+  assign profile_mismatch    = code_mismatch || modulation_mismatch;
 
   always_comb begin
     logic       consistent_cleaner;
@@ -448,7 +519,16 @@ module scheduler
     code_cleaner       = cleaner_a ? head_a.code : head_b.code;
     code_other         = cleaner_a ? head_b.code : head_a.code;
     evidence           = 1'b1;
-    if (consistent_cleaner && !consistent_other)
+    mismatch_b         = !cleaner_a;
+    mismatch_code      = code_cleaner;
+    if (modulation_mismatch) begin
+      if (consistent_a == consistent_b) begin
+        evidence   = 1'b0;
+        mismatch_b = !last_profile_a && last_profile_b;
+      end else
+        mismatch_b = consistent_b;
+      mismatch_code = mismatch_b ? head_b.code : head_a.code;
+    end else if (consistent_cleaner && !consistent_other)
       mismatch_code = code_cleaner;
     else if (!consistent_cleaner)
       mismatch_code = code_other;
@@ -458,11 +538,8 @@ module scheduler
     end
   end
 
-  assign rank_a_first = !use_b
-                        || (code_mismatch ? cleaner_a
-                                          : use_a && (head_a.syndrome_weight < head_b.syndrome_weight
-                                                      || (head_a.syndrome_weight == head_b.syndrome_weight
-                                                          && cleaner_a)));
+  // the copy of the first decode, whose profile and announcement are kept
+  assign rank_a_first = !use_b || (use_a && (profile_mismatch ? !mismatch_b : ranked_a));
 
   // ---------------------------------------------------------------------------
   // decision, registered and acted on one cycle later
@@ -524,6 +601,7 @@ module scheduler
 
   logic        fresh;
   logic        was_quiet;
+  logic        was_quiet_twice;
   logic        push_pending;
   logic        act_anchor_a;
   logic        act_anchor_b;
@@ -548,6 +626,11 @@ module scheduler
   logic [1:0]  act_next_modulation;
   logic        act_mod_overruled_a;
   logic        act_mod_overruled_b;
+  logic        act_apply_a;
+  logic        act_apply_b;
+  logic [1:0]  act_retries;
+  logic [1:0]  act_credit_modulation;
+  logic        act_cleaner_b;
   logic        act_take_a;
   logic        act_take_b;
   logic [4:0]  act_length;
@@ -568,26 +651,33 @@ module scheduler
     act_use_a        <= use_a;
     act_use_b        <= use_b;
     act_rank_a       <= rank_a_first;
-    act_mismatch     <= code_mismatch;
-    act_code         <= code_mismatch ? mismatch_code : rank_a_first ? head_a.code : head_b.code;
-    act_evidence     <= code_mismatch && evidence;
-    act_no_evidence  <= code_mismatch && !evidence;
-    act_consistent_a <= code_mismatch && consistent_a;
-    act_consistent_b <= code_mismatch && consistent_b;
-    act_overruled_a  <= code_mismatch && head_a.code != mismatch_code;
-    act_overruled_b  <= code_mismatch && head_b.code != mismatch_code;
+    act_mismatch     <= profile_mismatch;
+    act_code         <= profile_mismatch ? mismatch_code : rank_a_first ? head_a.code : head_b.code;
+    act_evidence     <= profile_mismatch && evidence;
+    act_no_evidence  <= profile_mismatch && !evidence;
+    act_consistent_a <= profile_mismatch && consistent_a;
+    act_consistent_b <= profile_mismatch && consistent_b;
+    act_cleaner_b    <= code_mismatch && !modulation_mismatch && !cleaner_a;
+    act_overruled_a  <= profile_mismatch && head_a.code != mismatch_code;
+    act_overruled_b  <= profile_mismatch && head_b.code != mismatch_code;
     act_modulation      <= rank_a_first ? head_a.modulation : head_b.modulation;
     act_next_modulation <= rank_a_first ? head_a.next_modulation : head_b.next_modulation;
-    act_mod_overruled_a <= use_a && use_b && head_a.modulation != (rank_a_first ? head_a.modulation
-                                                                                 : head_b.modulation);
-    act_mod_overruled_b <= use_a && use_b && head_b.modulation != (rank_a_first ? head_a.modulation
-                                                                                 : head_b.modulation);
+    act_mod_overruled_a <= modulation_mismatch && !rank_a_first;
+    act_mod_overruled_b <= modulation_mismatch && rank_a_first;
+    act_apply_a      <= use_a && !(modulation_mismatch && !rank_a_first);
+    act_apply_b      <= use_b && !(modulation_mismatch && rank_a_first);
+    act_retries      <= !(use_a && use_b) ? 2'd0 : modulation_mismatch ? 2'd1 : 2'd2;
+    act_credit_modulation <= !use_b ? head_a.next_modulation
+                             : !use_a ? head_b.next_modulation
+                             : (head_a.next_modulation > head_b.next_modulation) ? head_b.next_modulation
+                                                                                 : head_a.next_modulation;
     act_take_a       <= held_a && offset_seq_a == '0;
     act_take_b       <= held_b && offset_seq_b == '0;
     act_length       <= decide_length;
     act_skipped      <= last_data_set ? head_seq - last_data_seq - 16'd1 : 16'hFFFF;
     was_quiet        <= quiet && !reset;
-    fresh            <= quiet && was_quiet && !reset;
+    was_quiet_twice  <= quiet && was_quiet && !reset;
+    fresh            <= quiet && was_quiet_twice && !reset;
   end
 
   logic do_anchor;
@@ -610,14 +700,15 @@ module scheduler
                      && !do_anchor && !do_data && !do_empty && !consume_a && !consume_b;
 
   // ---------------------------------------------------------------------------
-  // last decided code
+  // last decided profile
   // ---------------------------------------------------------------------------
   // Only a decision with evidence sets it. It is unset again by entering the
   // outage state, which only a timeout does.
   always_ff @(posedge clk_dec) begin
     if (do_data && act_evidence) begin
-      decided_set  <= 1'b1;
-      decided_code <= act_code;
+      decided_set        <= 1'b1;
+      decided_modulation <= act_modulation;
+      decided_code       <= act_code;
     end
     if (do_empty && act_timeout)
       decided_set <= 1'b0;
@@ -676,8 +767,8 @@ module scheduler
     .branch_alive_a   (branch_alive_a),
     .branch_alive_b   (branch_alive_b),
     .start            (do_data),
-    .present_a        (act_use_a),
-    .present_b        (act_use_b),
+    .present_a        (act_apply_a),
+    .present_b        (act_apply_b),
     .stamp_a          (head_a.stamp),
     .stamp_b          (head_b.stamp),
     .stamp_difference (stamp_difference[15:0]),
@@ -789,8 +880,8 @@ module scheduler
   assign done_attempt        = done_tag[7:6];
   assign done_static         = static_memory[done_index];
   assign done_result         = result_memory[done_index];
-  assign unused_done_static  = ^{done_static.has_retries, done_static.consistent_a,
-                                 done_static.consistent_b};
+  assign unused_done_static  = ^{done_static.consistent_a, done_static.consistent_b, done_static.credit_modulation,
+                                 done_static.reference_b, done_static.cleaner_b};
   assign done_known          = done_valid && !reset && done_attempt != 2'd3 && entry_valid[done_index]
                                && done_static.seq[5:0] == done_tag[5:0];
   assign done_clean          = done_success && !done_aborted;
@@ -1024,32 +1115,61 @@ module scheduler
     .fill      (unused_ledger_fill)
   );
 
-  // The event of codeword m reads m, m - 2, m - 3 and then the granted entry,
-  // one per cycle, through one read port of the table. The read address is a
-  // register set by the step before.
-  typedef enum logic [2:0] {L_IDLE, L_OWN, L_SECOND, L_THIRD, L_DECIDE, L_GRANT} ledger_state_t;
+  // The event of codeword m reads m and then its candidates m - 2, m - 3,
+  // m - 1 and m, one entry per cycle through one read port of the table,
+  // waiting on a candidate of the right age until its first decode is done.
+  // The read address is a register set by the step before. Each grant is
+  // counted out one iteration per cycle, so every subtraction and comparison
+  // starts from a register.
+  typedef enum logic [3:0] {
+    L_IDLE, L_OWN, L_COST, L_CREDIT, L_READ, L_JUDGE, L_CHOOSE, L_DIVIDE, L_GRANT
+  } ledger_state_t;
   ledger_state_t ledger_state;
 
-  logic [15:0] event_seq;
-  logic [15:0] ledger_read_seq;
-  logic [3:0]  ledger_index;
-  static_t     ledger_static;
-  first_t      ledger_first;
-  logic [1:0]  ledger_grants;
-  placement_t  ledger_placement;
-  logic        ledger_match;
-  logic        ledger_live;
-  logic        ledger_need;
-  logic        ledger_next_r34;
-  logic [3:0]  grant_r56;
-  logic [3:0]  grant_r34;
-  logic [3:0]  grant_limit;
-  logic        need_second;
-  logic        need_third;
-  logic        second_r34;
-  logic        third_r34;
-  logic        ledger_orphan;
+  logic [15:0]        event_seq;
+  logic [23:0]        event_time;
+  logic [1:0]         event_modulation;
+  logic               own_r34;
+  logic [3:0]         own_iterations;
+  logic [12:0]        own_cost;
+  logic signed [12:0] remaining;
+  logic signed [12:0] age_floor;
+  logic [15:0]        ledger_read_seq;
+  logic [3:0]         ledger_index;
+  static_t            ledger_static;
+  first_t             ledger_first;
+  logic [1:0]         ledger_grants;
+  placement_t         ledger_placement;
+  logic               ledger_match;
+  logic               ledger_live;
+  logic               ledger_orphan;
+  logic [3:0]         grant_limit;
+  logic               second_grant;
+
+  // candidate being read, in the order m - 2, m - 3, m - 1, m
+  logic [1:0]  candidate;
+  logic        read_live;
+  logic        read_done;
+  logic        read_failed;
+  logic [1:0]  read_left;
+  logic        read_r34;
+  logic [23:0] read_age;
+
+  logic [3:0]  candidate_valid;
+  logic [3:0]  candidate_r34;
+  logic [1:0]  candidate_left [4];
+  logic [1:0]  target;
+  logic        target_found;
   logic        unused_ledger;
+
+  function automatic logic [15:0] candidate_distance(input logic [1:0] number);
+    case (number)
+      2'd0:    return 16'd2;
+      2'd1:    return 16'd3;
+      2'd2:    return 16'd1;
+      default: return 16'd0;
+    endcase
+  endfunction
 
   assign ledger_index     = ledger_read_seq[3:0];
   assign ledger_static    = static_memory[ledger_index];
@@ -1058,17 +1178,28 @@ module scheduler
   assign ledger_placement = placement_memory[ledger_index];
   assign ledger_match     = entry_valid[ledger_index] && ledger_static.seq == ledger_read_seq;
   assign ledger_live      = ledger_match && entry_grantable[ledger_index];
-  assign ledger_need      = ledger_live && !ledger_first.success && ledger_static.has_retries
-                            && ledger_grants != 2'd2;
-  assign ledger_next_r34  = ledger_static.code == CODE_R34;
   assign unused_ledger    = ^{ledger_static.code_mismatch, ledger_static.no_evidence, ledger_static.modulation,
-                              ledger_static.consistent_a, ledger_static.consistent_b};
+                              ledger_static.consistent_a, ledger_static.consistent_b, ledger_static.reference_b,
+                              ledger_static.cleaner_b};
   assign ledger_orphan    = ledger_state == L_OWN && !ledger_match;
 
+  // first candidate with a source left
   always_comb begin
-    ledger_job.tag            = {ledger_grants + 2'd1, ledger_read_seq[5:0]};
-    ledger_job.source         = (ledger_grants == 2'd0) ? SOURCE_SUMMED
-                                                        : other_branch(ledger_static.first_source);
+    target_found = 1'b0;
+    target       = 2'd0;
+    for (int number = 3; number >= 0; number--)
+      if (candidate_valid[number] && candidate_left[number] != 2'd0) begin
+        target_found = 1'b1;
+        target       = 2'(number);
+      end
+  end
+
+  // A codeword whose modulations differ has its one retry in slot 2.
+  always_comb begin
+    logic [1:0] attempt;
+    attempt = (ledger_static.retries == 2'd1) ? 2'd2 : ledger_grants + 2'd1;
+    ledger_job.tag            = {attempt, ledger_read_seq[5:0]};
+    ledger_job.source         = (attempt == 2'd1) ? SOURCE_SUMMED : other_branch(ledger_static.first_source);
     ledger_job.slot_a         = ledger_placement.slot_a;
     ledger_job.slot_b         = ledger_placement.slot_b;
     ledger_job.limit          = grant_limit;
@@ -1080,8 +1211,12 @@ module scheduler
   assign ledger_pop  = ledger_state == L_IDLE && ledger_not_empty && !reset;
 
   always_ff @(posedge clk_dec) begin
-    logic [4:0] own_key;
-    own_key = {ledger_static.code == CODE_R34, ledger_first.iterations};
+    logic signed [12:0] step;
+    logic               in_age;
+    step = remaining - 13'(iteration_cycles(candidate_r34[target]));
+    in_age = !(!read_age[23] && !below(read_age, 24'(TARGET_AGE_TICKS + 1)))
+             && !($signed(read_age) < 24'(age_floor));
+
     case (ledger_state)
       L_IDLE:
         if (ledger_pop) begin
@@ -1094,44 +1229,85 @@ module scheduler
         if (ledger_orphan)
           ledger_state <= L_IDLE;
         else if (ledger_first.done) begin
-          grant_r56       <= GRANTS[4 * {own_key[4], 1'b0, own_key[3:0]} +: 4];
-          grant_r34       <= GRANTS[4 * {own_key[4], 1'b1, own_key[3:0]} +: 4];
-          ledger_read_seq <= event_seq - 16'd2;
-          ledger_state    <= L_SECOND;
+          own_r34          <= ledger_static.code == CODE_R34;
+          own_iterations   <= ledger_first.iterations;
+          event_modulation <= ledger_static.credit_modulation;
+          event_time       <= ledger_placement.reference_time;
+          ledger_state     <= L_COST;
         end
 
-      // a live earlier codeword is awaited until its first decode is done
-      L_SECOND:
-        if (!ledger_live || ledger_first.done) begin
-          need_second     <= ledger_need;
-          second_r34      <= ledger_next_r34;
-          ledger_read_seq <= event_seq - 16'd3;
-          ledger_state    <= L_THIRD;
+      L_COST: begin
+        own_cost     <= 13'(own_iterations) * 13'(iteration_cycles(own_r34));
+        ledger_state <= L_CREDIT;
+      end
+
+      // credit - J, and the smallest age that still meets the next event
+      L_CREDIT: begin
+        remaining       <= period_credit(event_modulation) - $signed(own_cost);
+        age_floor       <= 13'(NEXT_AGE_TICKS) - mod_period_ticks(event_modulation);
+        candidate       <= 2'd0;
+        candidate_valid <= '0;
+        second_grant    <= 1'b0;
+        ledger_read_seq <= event_seq - candidate_distance(2'd0);
+        ledger_state    <= L_READ;
+      end
+
+      L_READ: begin
+        read_live    <= ledger_live;
+        read_done    <= ledger_first.done;
+        read_failed  <= ledger_first.done && !ledger_first.success;
+        read_left    <= ledger_static.retries - ledger_grants;
+        read_r34     <= ledger_static.code == CODE_R34;
+        read_age     <= event_time - ledger_placement.reference_time;
+        ledger_state <= L_JUDGE;
+      end
+
+      // a candidate of the right age is awaited until its first decode is done
+      L_JUDGE:
+        if (read_live && in_age && !read_done)
+          ledger_state <= L_READ;
+        else begin
+          candidate_valid[candidate] <= read_live && in_age && read_failed && read_left != 2'd0;
+          candidate_r34[candidate]   <= read_r34;
+          candidate_left[candidate]  <= read_left;
+          candidate                  <= candidate + 2'd1;
+          ledger_read_seq            <= event_seq - candidate_distance(candidate + 2'd1);
+          if (candidate == 2'd3)
+            ledger_state <= L_CHOOSE;
+          else
+            ledger_state <= L_READ;
         end
 
-      L_THIRD:
-        if (!ledger_live || ledger_first.done) begin
-          need_third   <= ledger_need;
-          third_r34    <= ledger_next_r34;
-          ledger_state <= L_DECIDE;
-        end
-
-      // A grant of zero iterations discards the credit, and the target keeps
-      // its retry source for a later event.
-      L_DECIDE: begin
-        logic [3:0] grant;
-        grant = (need_second ? second_r34 : third_r34) ? grant_r34 : grant_r56;
-        grant_limit     <= grant;
-        ledger_read_seq <= need_second ? event_seq - 16'd2 : event_seq - 16'd3;
-        if ((need_second || need_third) && grant != 4'd0)
-          ledger_state <= L_GRANT;
+      L_CHOOSE: begin
+        grant_limit     <= 4'd0;
+        ledger_read_seq <= event_seq - candidate_distance(target);
+        if (target_found)
+          ledger_state <= L_DIVIDE;
         else
           ledger_state <= L_IDLE;
       end
 
-      L_GRANT:
-        if (ledger_push)
+      // A grant of zero iterations discards the credit, and the target keeps
+      // its source for a later event.
+      L_DIVIDE:
+        if (!step[12] && grant_limit != FIRST_LIMIT) begin
+          remaining   <= step;
+          grant_limit <= grant_limit + 4'd1;
+        end else if (grant_limit == 4'd0)
           ledger_state <= L_IDLE;
+        else
+          ledger_state <= L_GRANT;
+
+      L_GRANT:
+        if (ledger_push) begin
+          candidate_left[target] <= candidate_left[target] - 2'd1;
+          remaining              <= remaining - 13'(JOB_SWITCH_CYCLES);
+          second_grant           <= 1'b1;
+          if (second_grant)
+            ledger_state <= L_IDLE;
+          else
+            ledger_state <= L_CHOOSE;
+        end
 
       default: ledger_state <= L_IDLE;
     endcase
@@ -1154,11 +1330,14 @@ module scheduler
     create_static.first_source      = word_source;
     create_static.code              = word_code;
     create_static.modulation        = word_modulation;
-    create_static.has_retries       = word_use_a && word_use_b;
+    create_static.credit_modulation = word_credit_modulation;
+    create_static.retries           = word_retries;
+    create_static.reference_b       = word_reference_b;
     create_static.code_mismatch     = word_mismatch;
     create_static.no_evidence       = word_no_evidence;
     create_static.consistent_a      = word_consistent_a;
     create_static.consistent_b      = word_consistent_b;
+    create_static.cleaner_b         = word_cleaner_b;
     create_placement.reference_time = word_time;
     create_placement.slot_a         = word_slot_a;
     create_placement.slot_b         = word_slot_b;
@@ -1282,18 +1461,20 @@ module scheduler
           head_seq <= act_anchor_a ? head_a.seq : head_b.seq;
         end else if (do_data) begin
           word_seq    <= head_seq;
-          word_use_a  <= act_use_a;
-          word_use_b  <= act_use_b;
           word_slot_a <= head_a.slot;
           word_slot_b <= head_b.slot;
           word_source       <= act_rank_a ? SOURCE_A : SOURCE_B;
           word_code         <= act_code;
           word_modulation      <= act_modulation;
           word_next_modulation <= act_next_modulation;
+          word_credit_modulation <= act_credit_modulation;
+          word_retries      <= act_retries;
+          word_reference_b  <= !act_apply_a;
           word_mismatch     <= act_mismatch;
           word_no_evidence  <= act_no_evidence;
           word_consistent_a <= act_consistent_a;
           word_consistent_b <= act_consistent_b;
+          word_cleaner_b    <= act_cleaner_b;
           state       <= S_TIMELINE;
         end else if (do_return) begin
           head_set <= 1'b0;
@@ -1332,6 +1513,7 @@ module scheduler
         if (create) begin
           head_seq          <= word_seq + 16'd1;
           predicted_time    <= word_time + 24'(mod_period_ticks(word_next_modulation));
+          announced_modulation   <= word_next_modulation;
           unannounced_modulation <= word_modulation;
           last_data_set     <= 1'b1;
           last_data_seq     <= word_seq;
@@ -1412,8 +1594,8 @@ module scheduler
   always_comb begin
     check_ticks = 24'(CUTOFF_TICKS);
     case (check)
-      CHECK_A:       begin check_since = head_a.stamp;   check_ticks = READY_WAIT; end
-      CHECK_B:       begin check_since = head_b.stamp;   check_ticks = READY_WAIT; end
+      CHECK_A:       begin check_since = head_a.stamp;   check_ticks = 24'(ready_ticks_a); end
+      CHECK_B:       begin check_since = head_b.stamp;   check_ticks = 24'(ready_ticks_b); end
       CHECK_TIMEOUT: begin check_since = predicted_time; check_ticks = 24'(EMPTY_TIMEOUT_TICKS); end
       CHECK_PENDING: check_since = pending_time;
       CHECK_LAUNCH:  check_since = launch_job.reference_time;
@@ -1493,10 +1675,12 @@ module scheduler
 
   always_ff @(posedge clk_dec)
     if (do_data) begin
-      copy_a_memory[head_seq[3:0]] <= {act_use_a, head_a.code, head_a.slot, head_a.syndrome_weight,
-                                       head_a.magnitude_sum, head_a.noise_weight, head_a.stamp};
-      copy_b_memory[head_seq[3:0]] <= {act_use_b, head_b.code, head_b.slot, head_b.syndrome_weight,
-                                       head_b.magnitude_sum, head_b.noise_weight, head_b.stamp};
+      copy_a_memory[head_seq[3:0]] <= {act_use_a, head_a.code, head_a.modulation, head_a.next_modulation,
+                                       head_a.slot, head_a.syndrome_weight, head_a.magnitude_sum,
+                                       head_a.noise_weight, head_a.stamp};
+      copy_b_memory[head_seq[3:0]] <= {act_use_b, head_b.code, head_b.modulation, head_b.next_modulation,
+                                       head_b.slot, head_b.syndrome_weight, head_b.magnitude_sum,
+                                       head_b.noise_weight, head_b.stamp};
     end
 
   // ===========================================================================
@@ -1510,7 +1694,8 @@ module scheduler
   assign done_final = done_known && !entry_final[done_index]
                       && (done_update.success_mask[0]
                           || (done_update.success_mask[1] && done_update.finished_mask[0])
-                          || (done_update.success_mask[2] && &done_update.finished_mask[1:0]));
+                          || (done_update.success_mask[2] && done_update.finished_mask[0]
+                              && (done_update.finished_mask[1] || done_static.retries != 2'd2)));
 
   // ---------------------------------------------------------------------------
   // cutoff queue, codewords in creation order
@@ -1595,8 +1780,8 @@ module scheduler
   assign final_result    = result_memory[final_index];
   assign final_copy_a    = copy_a_memory[final_index];
   assign final_copy_b    = copy_b_memory[final_index];
-  assign unused_final    = ^{final_static.has_retries, final_static.modulation,
-                             final_result.attempts, final_result.source, final_result.success,
+  assign unused_final    = ^{final_static.credit_modulation, final_static.retries, final_copy_a.next_modulation,
+                             final_copy_b.next_modulation, final_result.attempts, final_result.source, final_result.success,
                              final_result.iterations, final_result.code};
 
   // kept attempt, 3 for none; iterations up to and including it
@@ -1626,14 +1811,14 @@ module scheduler
     capture_offer.present           = {final_copy_b.present, final_copy_a.present};
     capture_offer.first_source      = final_static.first_source == SOURCE_B;
     capture_offer.retries           = final_result.finished_mask[2:1];
-    capture_offer.reference_branch  = !final_copy_a.present;
+    capture_offer.reference_branch  = final_static.reference_b;
     capture_offer.code_mismatch     = final_static.code_mismatch;
     capture_offer.code_a            = final_copy_a.code;
     capture_offer.code_b            = final_copy_b.code;
     capture_offer.no_evidence       = final_static.no_evidence;
     capture_offer.consistent_a      = final_static.consistent_a;
     capture_offer.consistent_b      = final_static.consistent_b;
-    capture_offer.cleaner           = final_static.code_mismatch && final_static.first_source == SOURCE_B;
+    capture_offer.cleaner           = final_static.cleaner_b;
     capture_offer.first_iterations  = final_result.first_iterations;
     capture_offer.summed_iterations = final_result.summed_iterations;
     capture_offer.other_iterations  = final_result.other_iterations;
@@ -1663,8 +1848,10 @@ module scheduler
   logic counted_a;
   logic counted_b;
 
-  assign counted_a = final_copy_a.present && final_copy_a.code == final_static.code;
-  assign counted_b = final_copy_b.present && final_copy_b.code == final_static.code;
+  assign counted_a = final_copy_a.present && final_copy_a.code == final_static.code
+                     && final_copy_a.modulation == final_static.modulation;
+  assign counted_b = final_copy_b.present && final_copy_b.code == final_static.code
+                     && final_copy_b.modulation == final_static.modulation;
 
   assign empty_event = empty_owed != '0 && !final_valid;
 

@@ -28,8 +28,10 @@ CUTOFF     = 11800
 NOISE      = 0x1000
 
 # cycle ledger: engine cycles per period, job switch and cycles per iteration
-CYCLES_PER_PERIOD = 767
+CYCLES_PER_PERIODS = {0: 767, 1: 1023, 2: 1535, 3: 3071}
 JOB_SWITCH_CYCLES = 18
+TARGET_AGE_TICKS  = 4800
+NEXT_AGE_TICKS    = 3264
 ITERATION_CYCLES  = {0: 80, 1: 88}
 COLUMNS           = {0: 20, 1: 18}
 
@@ -277,6 +279,7 @@ class Expectation:
         self.abandoned = set()
         self.coverage = set()
         self.overruled = [0, 0]
+        self.mod_overruled = [0, 0]
 
 
 def expect(case):
@@ -309,6 +312,7 @@ def expect(case):
         result.coverage |= part.coverage
         if last:
             result.overruled = part.overruled
+            result.mod_overruled = part.mod_overruled
     capture_schedule(case, result)
     return result
 
@@ -379,29 +383,60 @@ def capture_schedule(case, result):
 def expect_segment(case, words, trailing):
     result = Expectation()
     stamps = {(w.index, b): case.stamp(w, b) for w in words for b in (0, 1)}
+    modulation_of = {(w.index, b): case.read_modulation(w, b) for w in words for b in (0, 1)}
 
-    # copies present after the skew window
-    data = []
-    for word in words:
+    def start(word, branch):
+        return stamps[(word.index, branch)] - PERIODS[modulation_of[(word.index, branch)]]
+
+    # copies present: matched on start times, the other copy's stamp by the
+    # first copy's decision time
+    def presence(word, announced):
         present = [word.copy[b] == "ok" for b in (0, 1)]
         if all(present):
-            difference = stamps[(word.index, 1)] - stamps[(word.index, 0)]
-            if difference > WINDOW:
-                present[1] = False
-            elif difference < -WINDOW:
-                present[0] = False
-        if any(present):
-            data.append((word, present))
+            first = 0 if stamps[(word.index, 0)] <= stamps[(word.index, 1)] else 1
+            other = 1 - first
+            modulation = modulation_of[(word.index, first)]
+            if announced is None:
+                announced = modulation
+            extra = max(0, PERIODS[announced] - PERIODS[modulation])
+            if extra:
+                result.coverage.add("wait for the announced modulation")
+            late = stamps[(word.index, other)] - stamps[(word.index, first)]
+            if abs(start(word, other) - start(word, first)) > WINDOW or late > WINDOW + extra:
+                present[other] = False
+            elif late > WINDOW:
+                result.coverage.add("copy present after the window by its start time")
+        return present
 
-    # timeline
     offset = [0, 0]
     valid = [False, False]
     misses = [MISS_LIMIT, MISS_LIMIT]
     last_index = None
     reference = {}
     stale_until = None
-    kept = []
-    for word, present in data:
+    # announcement of the codeword after the last one with data, and that
+    # codeword's own modulation for the ones after
+    announced_next = None
+    last_modulation = None
+    decided = None
+    previous = None
+    data = []
+    info = {}
+
+    def announcement(index):
+        if last_index is None:
+            return None
+        return announced_next if index == last_index + 1 else last_modulation
+
+    # predicted reference time of a codeword after the last one with data
+    def predicted(index):
+        return (reference[last_index] + PERIODS[announced_next]
+                + (index - last_index - 1) * PERIODS[last_modulation])
+
+    for word in words:
+        present = presence(word, announcement(word.index))
+        if not any(present):
+            continue
         # A copy taken after its codeword's empty frame was announced, at the
         # predicted cutoff, is stale, and so is every copy up to the last
         # frame announced by then.
@@ -410,24 +445,102 @@ def expect_segment(case, words, trailing):
         if last_index is not None and word.index > last_index + 1 and stale_until is None:
             taken = min(stamps[(word.index, b)] for b in (0, 1) if present[b]) + RX_DELAY
             announced = last_index
-            while reference[last_index] + (announced + 1 - last_index) * PERIOD + CUTOFF < taken:
+            while predicted(announced + 1) + CUTOFF < taken:
                 announced += 1
             if announced >= word.index:
                 stale_until = announced
                 continue
-        kept.append((word, present))
+
+        # a timeout, which unsets the last decided profile, follows a
+        # codeword that a branch never delivered
+        if previous is not None and any(None in case.codewords[index].copy
+                                        for index in range(previous + 1, word.index)):
+            if decided is not None:
+                result.coverage.add("outage clears the last decided code")
+            decided = None
+        previous = word.index
+
+        # profile decision and first decode
+        codes = word.code
+        modulations = [modulation_of[(word.index, b)] for b in (0, 1)]
+        both = present[0] and present[1]
+        modulation_mismatch = both and modulations[0] != modulations[1]
+        code_mismatch = both and codes[0] != codes[1]
+        mismatch = modulation_mismatch or code_mismatch
+        fits = [False, False]
+        no_evidence = False
+        if mismatch:
+            fits = [consistent(case, word, b) for b in (0, 1)]
+        if modulation_mismatch:
+            profiles = [(modulations[b], codes[b]) for b in (0, 1)]
+            if fits[0] != fits[1]:
+                first = SOURCE_A if fits[0] else SOURCE_B
+                decided = profiles[first]
+                result.coverage.add("modulation decided on evidence")
+            else:
+                no_evidence = True
+                first = SOURCE_B if decided == profiles[1] and decided != profiles[0] else SOURCE_A
+                result.coverage.add("modulation without evidence, "
+                                    + ("last decided profile on B" if first == SOURCE_B else "A"))
+            code = codes[first]
+        elif code_mismatch:
+            first = SOURCE_A if word.magnitude[0] >= word.magnitude[1] else SOURCE_B
+            second = SOURCE_B if first == SOURCE_A else SOURCE_A
+            if word.magnitude[0] == word.magnitude[1]:
+                result.coverage.add("magnitude tie")
+            if fits[first] and not fits[second]:
+                code = codes[first]
+                result.coverage.add("evidence for the cleaner copy")
+            elif not fits[first]:
+                code = codes[second]
+                result.coverage.add("evidence against the cleaner copy")
+            else:
+                no_evidence = True
+                if decided is None:
+                    result.coverage.add("no evidence, unset")
+                elif decided[1] != codes[0]:
+                    result.coverage.add("no evidence, last decided code against A")
+                code = codes[0] if decided is None else decided[1]
+            if not no_evidence:
+                decided = (modulations[0], code)
+        elif both:
+            a_first = (word.syndrome[0] < word.syndrome[1]
+                       or (word.syndrome[0] == word.syndrome[1] and word.magnitude[0] >= word.magnitude[1]))
+            first = SOURCE_A if a_first else SOURCE_B
+            code = codes[first]
+        else:
+            first = SOURCE_A if present[0] else SOURCE_B
+            code = codes[first]
+        modulation = modulations[first]
+        other = SOURCE_B if first == SOURCE_A else SOURCE_A
+        if modulation_mismatch:
+            sources = [(2, other, code)]
+        elif both:
+            sources = [(1, SOURCE_SUMMED, code), (2, other, code)]
+        else:
+            sources = []
+        for branch in (0, 1):
+            if both and codes[branch] != code:
+                result.overruled[branch] += 1
+            if both and modulations[branch] != modulation:
+                result.mod_overruled[branch] += 1
+        announcements = [case.announced(word, b) for b in (0, 1) if present[b]]
+        # the decided copy alone for copies of different modulations
+        applied = [present[b] and not (modulation_mismatch and b != first) for b in (0, 1)]
+
+        # timeline
         skipped = 65535 if last_index is None else word.index - last_index - 1
         before = [min(MISS_LIMIT, misses[b] + skipped) for b in (0, 1)]
         usable = [valid[b] and before[b] < MISS_LIMIT for b in (0, 1)]
-        for branch, first, last in case.alive_low:
-            if first < word.index <= last + 1:
+        for branch, low_first, low_last in case.alive_low:
+            if low_first < word.index <= low_last + 1:
                 usable[branch] = False
         stamp_a = stamps[(word.index, 0)]
         stamp_b = stamps[(word.index, 1)]
         difference = (stamp_b - stamp_a) << FRACTION
         pull = False
         new_valid = list(usable)
-        if present[0] and present[1]:
+        if applied[0] and applied[1]:
             new_valid = [True, True]
             if usable[0] and usable[1]:
                 offset[1] = towards(offset[1], offset[0] + difference)
@@ -438,7 +551,7 @@ def expect_segment(case, words, trailing):
                 offset[0] = offset[1] - difference
             else:
                 offset = [0, difference]
-        elif present[0]:
+        elif applied[0]:
             new_valid[0] = True
             if usable[0]:
                 pull = True
@@ -450,82 +563,48 @@ def expect_segment(case, words, trailing):
             step = towards(offset[0], 0) - offset[0]
             offset = [offset[0] + step, offset[1] + step]
         valid = new_valid
-        for branch, first, last in case.alive_low:
-            if first < word.index <= last:
+        for branch, low_first, low_last in case.alive_low:
+            if low_first < word.index <= low_last:
                 valid[branch] = False
-        misses = [0 if present[b] else min(MISS_LIMIT, before[b] + 1) for b in (0, 1)]
-        branch = 0 if present[0] else 1
-        stamp = stamp_a if present[0] else stamp_b
+        misses = [0 if applied[b] else min(MISS_LIMIT, before[b] + 1) for b in (0, 1)]
+        branch = 0 if applied[0] else 1
+        stamp = stamp_a if applied[0] else stamp_b
         reference[word.index] = ((stamp << FRACTION) - offset[branch] + (1 << (FRACTION - 1))) >> FRACTION
         last_index = word.index
-    data = kept
+        announced_next = case.announced(word, first)
+        last_modulation = modulation
 
-    # a timeout, which unsets the last decided code, follows a codeword that
-    # a branch never delivered
-    data_indices = {word.index for word, _ in data}
-    timeouts = {word.index for word in words if word.index not in data_indices and None in word.copy}
+        data.append((word, present))
+        info[word.index] = dict(word=word, first=first, code=code, modulation=modulation, mismatch=mismatch,
+                                modulation_mismatch=modulation_mismatch, code_mismatch=code_mismatch,
+                                no_evidence=no_evidence, fits=fits, sources=sources,
+                                credit=min(announcements), reference_b=not applied[0],
+                                attempts=[decode(word, 0, first, code, 8)])
+        if modulation_mismatch:
+            result.coverage.add("modulation mismatch")
 
-    # first decodes and the ledger; an attempt is (kind, source, code, limit,
-    # iterations, success), kind 0 first decode, 1 summed LLRs, 2 other branch
-    info = {}
-    decided = None
-    previous = None
-    for word, present in data:
-        if previous is not None and any(previous < index < word.index for index in timeouts):
-            if decided is not None:
-                result.coverage.add("outage clears the last decided code")
-            decided = None
-        previous = word.index
-        mismatch = present[0] and present[1] and word.code[0] != word.code[1]
-        fits = [False, False]
-        no_evidence = False
-        if mismatch:
-            first = SOURCE_A if word.magnitude[0] >= word.magnitude[1] else SOURCE_B
-            second = SOURCE_B if first == SOURCE_A else SOURCE_A
-            fits = [consistent(case, word, b) for b in (0, 1)]
-            if word.magnitude[0] == word.magnitude[1]:
-                result.coverage.add("magnitude tie")
-            if fits[first] and not fits[second]:
-                decided = word.code[first]
-                result.coverage.add("evidence for the cleaner copy")
-            elif not fits[first]:
-                decided = word.code[second]
-                result.coverage.add("evidence against the cleaner copy")
-            else:
-                no_evidence = True
-                if decided is None:
-                    result.coverage.add("no evidence, unset")
-                elif decided != word.code[0]:
-                    result.coverage.add("no evidence, last decided code against A")
-            code = word.code[0] if decided is None else decided
-        elif present[0] and present[1]:
-            a_first = (word.syndrome[0] < word.syndrome[1]
-                       or (word.syndrome[0] == word.syndrome[1] and word.magnitude[0] >= word.magnitude[1]))
-            first = SOURCE_A if a_first else SOURCE_B
-        else:
-            first = SOURCE_A if present[0] else SOURCE_B
-        other = SOURCE_B if first == SOURCE_A else SOURCE_A
-        if not mismatch:
-            code = word.code[first]
-        if present[0] and present[1]:
-            sources = [(1, SOURCE_SUMMED, code), (2, other, code)]
-        else:
-            sources = []
-        if mismatch:
-            result.overruled[0 if word.code[0] != code else 1] += 1
-        info[word.index] = dict(word=word, first=first, code=code, mismatch=mismatch, no_evidence=no_evidence,
-                                fits=fits, sources=sources, attempts=[decode(word, 0, first, code, 8)])
-
-    for word, _ in data:
-        own = info[word.index]
+    # ledger: credit of the announced period, targets by age, up to two
+    # grants per event
+    order = list(info)
+    for index in order:
+        own = info[index]
         first_iterations = own["attempts"][0][4]
-        credit = CYCLES_PER_PERIOD - JOB_SWITCH_CYCLES - first_iterations * ITERATION_CYCLES[own["code"]]
-        for target in (word.index - 2, word.index - 3):
+        credit = CYCLES_PER_PERIODS[own["credit"]] - JOB_SWITCH_CYCLES - first_iterations * ITERATION_CYCLES[own["code"]]
+        candidates = []
+        for target in (index - 2, index - 3, index - 1, index):
             other = info.get(target)
             if other is None or other["attempts"][0][5] or not other["sources"]:
                 continue
+            age = reference[index] - reference[target]
+            if age > TARGET_AGE_TICKS or age + PERIODS[own["credit"]] < NEXT_AGE_TICKS:
+                continue
+            candidates.append(other)
+        remaining = credit - JOB_SWITCH_CYCLES
+        for grant_number in (1, 2):
+            other = next((candidate for candidate in candidates if candidate["sources"]), None)
+            if other is None:
+                break
             kind, source, code = other["sources"][0]
-            remaining = credit - JOB_SWITCH_CYCLES
             grant = min(8, remaining // ITERATION_CYCLES[code]) if remaining > 0 else 0
             if grant <= 0:
                 result.coverage.add(f"zero grant, rate {'3/4' if own['code'] else '5/6'} event, "
@@ -533,10 +612,15 @@ def expect_segment(case, words, trailing):
                 break
             other["sources"].pop(0)
             other["attempts"].append(decode(other["word"], kind, source, code, grant))
+            remaining -= grant * ITERATION_CYCLES[code] + JOB_SWITCH_CYCLES
             result.coverage.add(f"grant of {grant}, rate {'3/4' if code else '5/6'} target")
+            distance = index - other["word"].index
+            result.coverage.add(f"target m - {distance}" if distance else "target m")
+            if grant_number == 2:
+                result.coverage.add("second grant" + (" of the same codeword" if other is candidates[0] and
+                                                      len(other["attempts"]) == 3 else ""))
             if other["mismatch"]:
                 result.coverage.add("mismatch retry" if kind == 1 else "mismatch second retry")
-            break
 
     for index, own in info.items():
         for kind, source, code, limit, iterations, success in own["attempts"]:
@@ -552,8 +636,8 @@ def expect_segment(case, words, trailing):
         result.events[word.seq] = dict(
             index=word.index, outcome=3 if kept is None else attempts[kept][0], decoded=1,
             iterations=sum(attempt[4] for attempt in counted),
-            syndrome=[(1, word.syndrome[b]) if present[b] and word.code[b] == own["code"] else (0, 0)
-                      for b in (0, 1)],
+            syndrome=[(1, word.syndrome[b]) if present[b] and word.code[b] == own["code"]
+                      and modulation_of[(word.index, b)] == own["modulation"] else (0, 0) for b in (0, 1)],
             code=own["code"], dropped=None)
         if kept is None:
             result.failures.append(dict(seq=word.seq, cutoff=reference[word.index] + CUTOFF,
@@ -566,36 +650,41 @@ def expect_segment(case, words, trailing):
         kept = next((a for a in own["attempts"] if a[5]), own["attempts"][0])
         payload = pattern_bits(word.seq, kept[1], kept[2])
         result.frames.append(dict(seq=word.seq, empty=0, source=kept[1], success=int(kept[5]),
-                                  iterations=kept[4], attempts=len(own["attempts"]), code=kept[2], modulation=own.get("modulation", 0),
-                                  mismatch=int(own["mismatch"]), no_evidence=int(own["no_evidence"]),
-                                  payload=bits_to_hex(payload), tick=(reference[word.index] + LATENCY) & TIME_MASK,
-                                  index=word.index))
+                                  iterations=kept[4], attempts=len(own["attempts"]), code=kept[2],
+                                  modulation=own["modulation"], mismatch=int(own["mismatch"]),
+                                  no_evidence=int(own["no_evidence"]), payload=bits_to_hex(payload),
+                                  tick=(reference[word.index] + LATENCY) & TIME_MASK, index=word.index))
         result.announced.append((word.seq, reference[word.index] & TIME_MASK, 0))
         if kept[2] == 1:
             result.coverage.add("rate 3/4 frame")
         if own["mismatch"]:
             result.coverage.add("mismatch frame")
 
-    # empty frames between codewords with data, predicted from the last one
+    # Empty frames between codewords with data. The first takes the period
+    # that the last codeword with data announced, the rest that codeword's
+    # own modulation.
     horizon = case.end_tick() - 50
     data_indices = [word.index for word, _ in data]
     for position, index in enumerate(data_indices):
         following = data_indices[position + 1] if position + 1 < len(data_indices) else None
-        base = reference[index]
+        own = info[index]
         gap = index + 1
+        predicted_time = reference[index] + PERIODS[case.announced(own["word"], own["first"])]
         while (following is None and trailing) or (following is not None and gap < following):
-            predicted = base + (gap - index) * PERIOD
             if following is not None:
                 # an empty frame must end 16 ticks before the next data frame
-                if reference[following] - (predicted + FRAME + FRAME_GAP) < 0:
+                if reference[following] - (predicted_time + FRAME + FRAME_GAP) < 0:
                     break
-            elif predicted + LATENCY + FRAME > horizon:
+            elif predicted_time + LATENCY + FRAME > horizon:
                 break
             seq = (case.codewords[0].seq + gap) & SEQ_MASK
             result.frames.append(dict(seq=seq, empty=1, source=SOURCE_NONE, success=0, iterations=0,
-                                      attempts=0, code=0, modulation=0, mismatch=0, no_evidence=0, payload="0" * 480,
-                                      tick=(predicted + LATENCY) & TIME_MASK, index=gap))
+                                      attempts=0, code=0, modulation=0, mismatch=0, no_evidence=0,
+                                      payload="0" * 480, tick=(predicted_time + LATENCY) & TIME_MASK, index=gap))
+            if gap > index + 1 and own["modulation"] != case.announced(own["word"], own["first"]):
+                result.coverage.add("empty frame at the last data codeword's period")
             gap += 1
+            predicted_time += PERIODS[own["modulation"]]
     result.frames.sort(key=lambda frame: frame["index"])
     return result
 
@@ -611,7 +700,7 @@ def expected_record(case, word, present, own, reference_time, slots):
     header = [0] * 16
     header[0] = word.seq | own["code"] << 24
     header[2] = (int(present[0]) | int(present[1]) << 1 | int(own["first"] == SOURCE_B) << 2
-                 | int(1 in kinds) << 4 | int(2 in kinds) << 5 | 3 << 8 | int(not present[0]) << 16
+                 | int(1 in kinds) << 4 | int(2 in kinds) << 5 | 3 << 8 | int(own["reference_b"]) << 16
                  | int(own["mismatch"]) << 17)
     header[3] = iterations[0] | iterations[1] << 8 | iterations[2] << 16
     for branch in (0, 1):
@@ -622,7 +711,7 @@ def expected_record(case, word, present, own, reference_time, slots):
     header[9] = reference_time & TIME_MASK
     header[10] = (word.code[0] * present[0] | word.code[1] * present[1] << 4 | own["code"] << 8
                   | int(own["no_evidence"]) << 12 | int(own["fits"][0]) << 13 | int(own["fits"][1]) << 14
-                  | int(own["mismatch"] and own["first"] == SOURCE_B) << 15)
+                  | int(own["code_mismatch"] and not own["modulation_mismatch"] and own["first"] == SOURCE_B) << 15)
     body = []
     for branch in (0, 1):
         for column in range(24):
@@ -968,6 +1057,9 @@ def compare(case, expected, log):
     overruled = [summary.get("overruled_a"), summary.get("overruled_b")]
     if overruled != expected.overruled:
         problems.append(f"overruled counts {overruled}, expected {expected.overruled}")
+    mod_overruled = [summary.get("mod_overruled_a"), summary.get("mod_overruled_b")]
+    if mod_overruled != expected.mod_overruled:
+        problems.append(f"modulation overruled counts {mod_overruled}, expected {expected.mod_overruled}")
     if case.expect_ready_peak is not None and summary["ready_peak"] > case.expect_ready_peak:
         problems.append(f"ready queue peak {summary['ready_peak']}, above {case.expect_ready_peak}")
     if log["late"]:
