@@ -974,6 +974,116 @@ def build_cases():
     case.expect_coverage = ["zero grant, rate 3/4 event, rate 3/4 target", "rate 3/4 frame"]
     cases.append(case)
 
+    # A front-end misreads the modulation towards a higher one (a shorter
+    # period, so its copy ends first): the right copy of the announced
+    # modulation is still waited for and matched on its start time.
+    case = Case("misread_higher", 70, first_seq=20000, seed=61, latency=(20, 150))
+    random_outcomes(case, first_failure=0.4, summed_success=0.7)
+    case.set_modulations([1] * 35 + [2] * 35)
+    for word in case.codewords:
+        if word.index % 6 == 2:
+            word.read[1] = word.modulation - 1 - (word.index % 12 == 2 and word.modulation == 2)
+        elif word.index % 11 == 5:
+            word.read[0] = 0
+        if word.read != [None, None]:
+            word.converge[SOURCE_A if word.read[0] is not None else SOURCE_B] = 0
+    case.expect_coverage = ["wait for the announced modulation", "modulation mismatch",
+                            "modulation without evidence, A", "mismatch second retry"]
+    cases.append(case)
+
+    # ... and towards a lower one (a longer period, so its copy ends later):
+    # within the window on its stamp it is present, beyond it absent
+    case = Case("misread_lower", 70, first_seq=21000, seed=67, latency=(30, 20))
+    random_outcomes(case, first_failure=0.4, summed_success=0.7)
+    for word in case.codewords:
+        word.delay = [0, 0]
+        if word.index % 5 == 1:
+            word.read[word.index % 2] = 1
+        elif word.index % 7 == 3:
+            word.read[1] = 2
+        if word.read != [None, None]:
+            word.converge[SOURCE_A if word.read[0] is not None else SOURCE_B] = 0
+    for word in case.codewords[40:44]:
+        set_evidence(case, word, (0, 0), (False, True) if word.read[0] == 0 or word.read[0] is None else (True, False),
+                     case.rng.choice([0, 1]))
+    case.expect_coverage = ["modulation mismatch", "modulation decided on evidence",
+                            "modulation without evidence, A", "mismatch second retry"]
+    cases.append(case)
+
+    # each row of the modulation rule that the measured thresholds allow:
+    # only a 256-QAM copy can be refuted while the other modulations keep
+    # M + 1, so a codeword whose copies are both inconsistent cannot occur
+    case = Case("profile_rows", 60, first_seq=22000, seed=71)
+    random_outcomes(case, first_failure=0.35, summed_success=0.5)
+    case.set_modulations([1] * 60)
+    rows = [(1, (0, 0), (True, False)), (0, (0, 0), (True, True)), (0, (0, 0), (False, True)),
+            (1, (0, 0), (True, True)), (1, (0, 1), (True, True)), (0, (1, 1), (True, True)),
+            (1, (1, 0), (True, False)), (0, (0, 1), (True, True)), (1, (0, 0), (True, True))]
+    for number, (branch, codes, agrees) in enumerate(rows):
+        word = case.codewords[4 + 2 * number]
+        word.read[branch] = 0
+        set_evidence(case, word, codes, agrees, case.rng.choice([0, 1]))
+    for word in case.codewords[24:26]:
+        word.copy = ["ok", None] if word.index == 24 else [None, None]
+    for word in case.codewords[26:60]:
+        if case.rng.random() < 0.4:
+            branch = case.rng.randrange(2)
+            word.read[branch] = 0
+            codes = case.rng.choice([(0, 0), (1, 1), (0, 1), (1, 0)])
+            agrees = [True, True]
+            agrees[branch] = case.rng.random() < 0.5
+            set_evidence(case, word, codes, tuple(agrees), case.rng.choice([0, 1]))
+        elif case.rng.random() < 0.2:
+            set_evidence(case, word, case.rng.choice([(0, 1), (1, 0)]), (True, True), case.rng.choice([0, 1, None]))
+    case.expect_coverage = ["modulation decided on evidence", "modulation without evidence, A",
+                            "modulation without evidence, last decided profile on B",
+                            "outage clears the last decided code", "no evidence, last decided code against A",
+                            "mismatch second retry"]
+    cases.append(case)
+
+    # Every first decode fails at QPSK and at 16-QAM. Targets are taken by
+    # age (m - 1 and m at QPSK, m - 2 and m - 1 at 16-QAM), each event can
+    # fund a second grant, and every retry ends before its cutoff.
+    for name, modulation, seed in (("qpsk_all_fail", 3, 73), ("qam16_all_fail", 2, 79)):
+        case = Case(name, 40, first_seq=23000, seed=seed)
+        case.set_modulations([modulation] * 40)
+        for word in case.codewords:
+            word.converge = {SOURCE_A: 0, SOURCE_B: 0, SOURCE_SUMMED: case.rng.choice([0, 0, 3, 8])}
+            if word.index % 4 == 1:
+                word.converge[SOURCE_A if word.syndrome[0] > word.syndrome[1] else SOURCE_B] = 5
+            if word.index % 9 == 4:
+                word.code = [1, 1]
+        case.expect_coverage = ["second grant of the same codeword", "grant of 8, rate 5/6 target",
+                                "grant of 8, rate 3/4 target", "target m" if modulation == 3 else "target m - 1"]
+        cases.append(case)
+
+    # The far end steps from 256-QAM to QPSK and back. The first two QPSK
+    # codewords are lost on both branches, so the first empty frame takes the
+    # announced QPSK period and the second the 256-QAM period of the last
+    # codeword with data, and the next copy arrives 34.56 us after its
+    # prediction. The codeword that would announce the step back is lost too.
+    # Joint losses inside the QPSK run take the QPSK period.
+    case = Case("change_after_loss", 64, first_seq=65520, seed=83)
+    random_outcomes(case, first_failure=0.3)
+    case.set_modulations([0] * 21 + [3] * 29 + [0] * 14)
+    for index in (21, 22, 35, 36, 49):
+        case.codewords[index].copy = [None, None]
+    case.expect_coverage = ["empty frame at the last data codeword's period", "target m", "target m - 2"]
+    cases.append(case)
+
+    # a change at every codeword through all eight profiles, with copies of
+    # either branch lost now and then
+    case = Case("profile_cycle", 64, first_seq=24000, seed=89, latency=(20, 60))
+    random_outcomes(case, first_failure=0.4, summed_success=0.6)
+    cycle = [(0, 0), (1, 1), (3, 0), (2, 1), (0, 1), (3, 1), (1, 0), (2, 0)]
+    case.set_modulations([cycle[index % 8][0] for index in range(64)])
+    for word in case.codewords:
+        word.code = [cycle[word.index % 8][1]] * 2
+        if word.index % 13 == 6:
+            word.copy[word.index % 2] = None
+    case.expect_coverage = ["grant of 8, rate 5/6 target", "rate 3/4 frame", "target m - 1", "target m"]
+    cases.append(case)
+
     case = Case("cutoff_miss", 24, first_seq=300, seed=17)
     for word in case.codewords:
         word.converge = {SOURCE_A: 0, SOURCE_B: 0, SOURCE_SUMMED: 0}
