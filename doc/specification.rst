@@ -1552,6 +1552,9 @@ Field                  Bits   Meaning
 seq                    16     sequence number
 slot                   5      bank slot of this branch
 code                   4      code identifier
+modulation             2      modulation M of this copy, header bits 1:0
+next_modulation        2      modulation announced for the next codeword,
+                              header bits 3:2
 payload_ok             1      payload CRC good
 stamp                  24     last-symbol stamp, time base ticks (section 3.6)
 syndrome_weight        10     ranking figure 1
@@ -1559,65 +1562,136 @@ magnitude_sum          16     ranking figure 2
 noise_weight           16     W from the header
 =====================  =====  ====================================================
 
-A copy is present for the scheduler when its descriptor has payload_ok set.
+A copy's profile is its modulation and its code identifier. Its period P(M)
+is 1,152, 1,536, 2,304 or 4,608 ticks (section 2.1), and its start time is
+stamp - P(M), modulo 2^24. Both copies of a sequence number come from one air
+frame, so their start times agree within the inter-branch skew whatever
+modulation each front-end read, while a copy whose front-end misread the
+modulation ends earlier or later by the difference of the two periods.
+
+A copy is present for the scheduler when its descriptor has payload_ok set
+and the matching rule of section 8.2 admits it.
 
 8.2 Readiness
 -------------
 
-Codeword n becomes ready when both copies are present, or 4 µs (400 ticks)
-after the stamp of its first present copy. A copy whose stamp is more than
-400 ticks later than the first copy's stamp is treated as absent. The
-scheduler takes the decision at the first copy's stamp plus 400 ticks plus
-the descriptor path bound of 32 ticks, so the outcome depends on the stamps
-only and not on the crossing latency. A copy of a later sequence number on the
-other branch also ends the wait, because a branch delivers in sequence order.
-
-Ready codewords are handled in sequence order for every decision in this
-section. A codeword delayed by the skew window therefore holds back the
-codewords behind it by up to 4.3 µs, and the ready queue holds them meanwhile.
-
-8.3 First decode
-----------------
-
-Each present copy carries the code identifier of its descriptor (0 for rate
-5/6, 1 for rate 3/4). The scheduler first fixes the decided code c* of the
-codeword, and every attempt of the codeword then decodes with c*. The first
-decode is chosen as listed below.
-
-========================  ========================  ==========================
-Copies present            Decided code c*           First decode
-========================  ========================  ==========================
-one                       that copy's identifier    that copy
-both, equal identifiers   the common identifier     the better-ranked copy
-                                                    (section 6)
-both, identifiers differ  the rule below            the cleaner copy X
-========================  ========================  ==========================
-
-The iteration limit of a first decode is eight. Presence follows section
-8.2, so a copy that is absent or has payload_ok clear never causes a
-mismatch.
-
-Both copies carry the same transmitted codeword, so when their identifiers
-differ at most one of them is right. Syndrome weights over two different
-codes do not compare, and a copy near its decoding limit fails about half
-the checks even of its right code, so each copy is judged on its own. The
-cleaner copy X is the one with the larger magnitude_sum, A on a tie, and Y
-is the other copy. A copy is consistent with its identifier when
+Copies are matched on their start times, and the skew window of 400 ticks
+(4 µs) is applied to start times. Among the copies of codeword n with
+payload_ok set, the first copy is the one with the earlier stamp, A on equal
+stamps, with modulation M1 and start time S1. The decision time is
 
 ::
 
-   syndrome_weight < THRESHOLD(code, qbin),   qbin = min(15, magnitude_sum >> 11)
+   T(n) = S1 + max(P(M1), P(E(n))) + 400 + 32
 
-with its own identifier as the code and the table of section 8.3.1. Its
-syndrome_weight is the descriptor's, counted over the checks of that code.
-The decided code then follows the table below.
+where E(n) is the announcement of codeword n defined below, 400 ticks are the
+skew window and 32 ticks the descriptor path bound. The other copy is
+present when its start time lies within 400 ticks of S1, earlier or later,
+and its stamp is at most T(n) - 32. Otherwise it is absent. Codeword n becomes
+ready when both copies are present, or at T(n). The scheduler takes the
+decision at T(n) unless both branches are known earlier (section 8.13), so
+the outcome depends on the stamps and modulations only and not on the
+crossing latency. A copy of a later sequence number on the other branch also
+ends the wait, because a branch delivers in sequence order.
+
+When the first copy's modulation is the announcement, or has the longer
+period, T(n) is the first copy's stamp plus 432 ticks and the rule is that of
+copies that agree: the other copy is present when its stamp is at most 400
+ticks later. When the first copy's modulation differs from the announcement
+and has the shorter period, the scheduler waits for the other copy until a
+copy of the announced modulation whose start time lies in the window has
+arrived, which is up to P(E(n)) - P(M1) ticks (at most 3,456) beyond the
+window. A front-end that misreads towards a higher modulation therefore does
+not take the other copy's place. A copy misread towards a lower modulation
+has a period at least 384 ticks longer than the right copy's, so its stamp
+falls at least 384 ticks less the skew after the right copy's. It is present
+only when that still lies within 400 ticks, and otherwise the codeword is
+decided from the right copy alone. A copy of a third modulation with a
+still longer period is absent.
+
+The announcement E(n) is the modulation that the scheduler expects for
+codeword n, as listed below.
+
+====================================  =========================================
+Codeword n - 1                        E(n)
+====================================  =========================================
+decided as data                       next_modulation of the copy of n - 1
+                                      that took its first decode (section 8.3)
+absent on both branches (a gap or a   decided modulation of the last codeword
+timeout, section 8.13)                with data
+none with data since power-up or      modulation of n's first copy
+the last reset of clk_dec
+====================================  =========================================
+
+E(n) also sets the predicted period of codeword n (section 8.8). After a gap
+of several codewords every codeword of the gap and the one after it take the
+last codeword with data's own modulation, because no announcement of theirs
+was seen.
+
+Readiness lies at most 632 ticks after RT(n) when the first copy's modulation
+is the announcement or has the longer period (copy B alone with its offset at
+the assumed inter-branch skew of 2 µs, section 3.1), and at most 632 + 3,456 =
+4,088 ticks after RT(n) otherwise, which is 431 and 2,736 clk_dec cycles with
+the ten cycles of decision (section 8.6).
+
+Ready codewords are handled in sequence order for every decision in this
+section. A codeword delayed by the skew window therefore holds back the
+codewords behind it by up to 4.3 µs, and one that waits for a copy of the
+announced modulation by up to 38.9 µs (3,888 ticks after its first stamp).
+The ready queue holds them meanwhile (section 8.16), and each branch's
+descriptor FIFO holds up to four descriptors behind its head.
+
+8.3 Profile decision and first decode
+-------------------------------------
+
+Each present copy carries its profile, the modulation and the code identifier
+of its descriptor. The scheduler first fixes the decided profile of the
+codeword, its modulation M* and its code c*, and every attempt of the codeword
+then decodes with c*. The first decode is chosen as listed below.
+
+==============================  ========================  ==========================
+Copies present                  Decided profile           First decode
+==============================  ========================  ==========================
+one                             that copy's profile       that copy
+both, equal profiles            the common profile        the better-ranked copy
+                                                          (section 6)
+both, equal modulations,        the common modulation,    the cleaner copy X
+identifiers differ              c* by the code rule
+both, modulations differ        by the modulation rule    the decided copy
+==============================  ========================  ==========================
+
+The iteration limit of a first decode is eight. Presence follows section
+8.2, so a copy that is absent or has payload_ok clear never causes a
+mismatch. A codeword whose copies are both present with different profiles
+carries the profile-mismatch flag (section 8.15).
+
+A copy is consistent with its profile when
+
+::
+
+   syndrome_weight < THRESHOLD(code, modulation, qbin),   qbin = min(15, magnitude_sum >> 11)
+
+with its own code identifier and modulation and the table of section 8.3.1.
+Its syndrome_weight is the descriptor's, counted over the checks of its own
+code on LLRs demapped with its own modulation. The magnitude sum of a copy
+depends on its constellation, so the table has a row per modulation.
+
+Both copies carry the same transmitted codeword, so when their modulations
+are equal and their identifiers differ, at most one identifier is right. Syndrome weights over two different
+codes do not compare, and a copy near its decoding limit fails about half
+the checks even of its right code, so each copy is judged on its own. The
+cleaner copy X is the one with the larger magnitude_sum, A on a tie, and Y
+is the other copy. Both copies have the same constellation, so their
+magnitude sums compare. The decided code then follows the table below, and
+M* is the common modulation.
 
 ===================  ===================  =======================  ==========
 X consistent         Y consistent         c*                       Evidence
 ===================  ===================  =======================  ==========
 yes                  no                   X's identifier           yes
 no                   yes or no            Y's identifier           yes
-yes                  yes                  the last decided code    no
+yes                  yes                  the code of the last     no
+                                          decided profile
 ===================  ===================  =======================  ==========
 
 The quality figure is the magnitude sum because it is measured from the
@@ -1625,19 +1699,19 @@ copy's own LLRs after the demapper's scaling and rounding. It therefore
 counts the zero LLRs that raise the fraction of failed checks, and it does
 not rest on the front-end's noise estimate W.
 
-The last decided code is one codeword-level register of the scheduler. Only
-the two rows with evidence write it, in the sequence order of the decisions.
-It is unset after power-up, after a reset of clk_dec and whenever the
-scheduler enters its outage state by a timeout (section 8.13). While it is
-unset, the row without evidence takes A's identifier of that codeword and
-leaves the register unset. Codewords whose copies agree, or that have one
-copy, neither read nor write it. A codeword whose identifiers differ carries
-the code-mismatch flag, and one decided without evidence also carries the
-no-evidence flag (section 8.15).
+The last decided profile is one codeword-level register of the scheduler,
+a modulation and a code. Only the rows with evidence of this table and of the
+modulation rule below write it, with the decided profile, in the sequence
+order of the decisions. It is unset after power-up, after a reset of clk_dec
+and whenever the scheduler enters its outage state by a timeout (section
+8.13). While it is unset, the row without evidence takes A's identifier of
+that codeword and leaves the register unset. Codewords whose copies have
+equal profiles, or that have one copy, neither read nor write it. A codeword
+decided without evidence carries the no-evidence flag (section 8.15).
 
 A word that is a codeword of both codes, such as the all-zero word, fails no
 check of either code. Both copies are then consistent, so the word carries
-no evidence and takes the last decided code. A rate-5/6 word with one or two
+no evidence and takes the last decided profile's code. A rate-5/6 word with one or two
 information ones fails only a few of the rate-3/4 checks and is usually
 decided the same way.
 
@@ -1649,33 +1723,70 @@ a copy that names rate 3/4. When the stuck copy is the cleaner one and lies
 in such a bin it is not consistent, so c* is the other copy's identifier and
 the clean copy is decoded first with the right code. In a lower bin every
 copy is consistent, so the codeword carries no evidence and takes the last
-decided code, which is right while the identifier has been stuck since the
+decided profile's code, which is right while the identifier has been stuck since the
 last evidence and wrong while the register is unset and A is the stuck
 branch. When the copy with the right identifier is the cleaner one, c* is
 right whenever that copy is consistent and the other copy is refuted. Only
 when the cleaner copy with the right identifier is not consistent does c*
 follow the stuck identifier, and that codeword is then decoded with the
 wrong code on every attempt. Such a decision also sets the last decided
-code to the stuck identifier for the words without evidence that follow. A
+profile to the stuck identifier for the words without evidence that follow. A
 codeword with the right c* is decoded and retried like one whose copies
 agree.
 
+Copies of different modulations come from one air frame whose header one
+front-end misread, usually in a fade. The misread copy's LLRs come from the
+wrong constellation and fail about half the checks of any code, but magnitude
+sums of two constellations do not compare, so there is no cleaner copy. Each
+copy is judged against its own profile, and the decided profile follows the
+table below.
+
+===================  ===================  ==============================  ==========
+A consistent         B consistent         Decided profile                 Evidence
+===================  ===================  ==============================  ==========
+yes                  no                   A's profile                     yes
+no                   yes                  B's profile                     yes
+yes                  yes                  the copy whose profile equals   no
+                                          the last decided profile, or
+                                          A's when neither does or the
+                                          register is unset
+no                   no                   as the row above                no
+===================  ===================  ==============================  ==========
+
+The decided copy is the copy whose profile was decided. It takes the first
+decode with its own code, and the other copy is the only retry, decoded with
+c* (section 8.4). The two copies are never summed. RT(n) comes from the
+decided copy (section 8.7), and the announcement of codeword n + 1 is the
+decided copy's next_modulation (section 8.2). A copy whose modulation is not
+M* is overruled (section 8.15).
+
+Until THRESHOLD is measured for a modulation, its entries are M + 1, so every
+copy of that modulation is consistent. A codeword whose modulations differ
+then carries evidence only when the 256-QAM copy is refuted, and otherwise
+takes the copy of the last decided profile. In a run of codewords whose
+announced modulation changes, a copy misread at the old modulation then wins
+over the right copy until a codeword with evidence sets the register.
+
 The decision is taken when the codeword is decided as data (section 8.13),
-from the fields of both descriptors (payload_ok, stamp, code and the ranking
-figures). It never depends on which descriptor reached clk_dec first,
+from the fields of both descriptors (payload_ok, stamp, code, modulation,
+next_modulation and the ranking figures) and the announcement of section
+8.2. It never depends on which descriptor reached clk_dec first,
 because that order moves with the phase of the descriptor FIFOs'
 synchronizers and the reference model cannot reproduce it.
 
 8.3.1 Evidence for a code
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-THRESHOLD(code, qbin) is a table of 2 by 16 unsigned 10-bit counts of
-failed checks, one row per code and one column per quality bin. It is
-generated by tools/gen_evidence.py from the model's measured fractions in
-runs/evidence, and written into model/src/evidence_table.h for the model and
-into the package evidence_pkg (rtl/sched/evidence_pkg.sv) for the scheduler.
-The generated values are listed below, from the measurement at commit
-9d4d508.
+THRESHOLD(code, modulation, qbin) is a table of 2 by 4 by 16 unsigned
+10-bit counts of failed checks, one row per profile and one column per
+quality bin. It is generated by tools/gen_evidence.py from the model's
+measured fractions in runs/evidence, and written into
+model/src/evidence_table.h for the model and into the package evidence_pkg
+(rtl/sched/evidence_pkg.sv) for the scheduler, whose function
+threshold(code, modulation, qbin) reads entry {code, modulation, qbin}. The
+generated 256-QAM values are listed below, from the measurement at commit
+9d4d508. The rows of the other modulations are M + 1 in every bin until
+their fractions are measured.
 
 ========  ===================  ============================================
 Code      Bins 0 to 13         Bins 14 and 15
@@ -1783,19 +1894,26 @@ A codeword whose first decode failed has up to two retry sources, listed
 below in the order in which they are granted. Each retry starts from the
 channel LLRs of its source, like a first decode, and decodes with c*.
 
-==========================  ========================  ========================
-Copies present              First retry               Second retry
-==========================  ========================  ========================
-one                         none                      none
-both                        summed LLRs               the copy not used for
-                                                      the first decode
-==========================  ========================  ========================
+==============================  ========================  ========================
+Copies present                  First retry               Second retry
+==============================  ========================  ========================
+one                             none                      none
+both, equal modulations         summed LLRs               the copy not used for
+                                                          the first decode
+both, modulations differ        the copy not used for     none
+                                the first decode
+==============================  ========================  ========================
 
 A codeword whose identifiers differ is retried like one whose copies agree,
 because c* is fixed before its first decode. Its summed LLRs add two copies
 of the same transmitted codeword, so they are used although the identifiers
-differ. The ledger's target code of each retry is c* (section 8.5), and the
-attempts take the job slots 0, 1 and 2 in the order above.
+differ. Copies of different modulations are never summed, because the LLRs of
+a copy demapped with the wrong constellation would corrupt the sum. The
+other copy is still tried once, because a decision without evidence can be
+wrong. The ledger's target code of each retry is c* (section 8.5). The
+attempts take the job slots 0 (first decode), 1 (summed LLRs) and 2 (the
+other copy), so the only retry of a codeword whose modulations differ takes
+slot 2.
 
 8.5 Cycle ledger
 ----------------
@@ -1807,48 +1925,102 @@ different iteration costs share the engine, so the ledger counts engine
 cycles. Its parameters are listed below, with the same names in the RTL and
 in the model.
 
-==================  ======  ====================================================
-Parameter           Value   Meaning
-==================  ======  ====================================================
-CYCLES_PER_PERIOD   767     N, whole clk_dec cycles in the shortest codeword
-                            period, section 8.6
-JOB_SWITCH_CYCLES   18      J, engine cycles lost per attempt (section
-                            7.6.2), the rate-5/6 figure until the decoder's
-                            worst figure for either code and mixed pairs
-                            replaces it
-ITERATION_CYCLES    80, 88  E(c), engine cycles of one iteration of code c,
-                            its block edges (80 for code 0, 88 for code 1)
-==================  ======  ====================================================
+==================  =================  ===========================================
+Parameter           Value              Meaning
+==================  =================  ===========================================
+CYCLES_PER_PERIOD   767, 1,023,        N(M), whole clk_dec cycles in a codeword
+                    1,535, 3,071       period of modulation M (256-QAM, 64-QAM,
+                                       16-QAM, QPSK) at the slow corner, section
+                                       8.6
+JOB_SWITCH_CYCLES   18                 J, engine cycles lost per attempt (section
+                                       7.6.2), the rate-5/6 figure until the
+                                       decoder's worst figure for either code and
+                                       mixed pairs replaces it
+ITERATION_CYCLES    80, 88             E(c), engine cycles of one iteration of
+                                       code c, its block edges (80 for code 0, 88
+                                       for code 1)
+TARGET_AGE_TICKS    4,800              largest age of a retry target at its event
+NEXT_AGE_TICKS      3,264              smallest age of a retry target at the
+                                       next event
+==================  =================  ===========================================
 
-The ledger processes one event per present codeword m, in sequence order,
-once the first decodes of m, m - 2 and m - 3 have finished. With f_m the
-iteration count of m's first decode and c_m its code, the event's credit is
-
-::
-
-   credit = N - J - f_m x E(c_m)
-
-and is spent as follows.
-
-1. If codeword m - 2 failed its first decode and has a retry source not yet
-   granted, the target is m - 2's next retry source.
-2. Otherwise, if codeword m - 3 failed its first decode and has a retry source
-   not yet granted, the target is m - 3's next retry source.
-3. Otherwise the credit is discarded.
-
-With c_t the code of the target source (section 8.4), the target is granted
+The interval between two codewords' last symbols is the later codeword's
+period, so the engine time that follows codeword m is the period of m + 1,
+which m's header announces. The ledger processes one event per codeword m
+with a first decode, in sequence order, once the first decodes of m and of
+every codeword that meets rules 1, 3 and 4 below have finished (m, m - 2 and
+m - 3 at 256-QAM, as before). With f_m the iteration count of
+m's first decode and c_m its code, the event's credit is
 
 ::
 
-   g = min(8, floor((credit - J) / E(c_t)))
+   credit = N(A_m) - J - f_m x E(c_m)
 
-iterations. A grant g of 0 or less is no grant: the credit is discarded, the
-target source stays ungranted, and m - 3 is not tried in place of m - 2.
+where A_m is the next_modulation of m's present copies, or the one with the
+shorter period when the two copies announce different modulations. The
+credit therefore never spends engine time that has already passed, as a
+fixed N of the longest period would after a change up from QPSK.
+
+The candidates are earlier codewords whose retry can still finish before
+their cutoff, chosen by their age rather than by their sequence distance.
+With RT(t) the reference time of codeword t (section 8.7), its age at the
+event of m is a(t) = RT(m) - RT(t), and its age at the next event is about
+a(t) + P(A_m). Codeword t is a candidate when all of the following hold:
+
+1. t is one of m - 2, m - 3, m - 1 and m,
+2. t failed its first decode and has a retry source not yet granted,
+3. a(t) <= TARGET_AGE_TICKS,
+4. a(t) + P(A_m) >= NEXT_AGE_TICKS.
+
+Times are in ticks, and a(t) is a signed 24-bit difference. The event spends
+its credit as follows.
+
+1. The first candidate in the order m - 2, m - 3, m - 1, m is the target,
+   with its next retry source (section 8.4). Without a candidate the credit
+   is discarded.
+2. With c_t the code of the target source, the target is granted
+
+   ::
+
+      g = min(8, floor((credit - J) / E(c_t)))
+
+   iterations, and the credit left is credit - J - g x E(c_t).
+3. The first candidate in the same order that still has a source left, the
+   target of step 2 included, is a second target, granted from the credit
+   left by the same formula. An event grants at most twice.
+
+A grant g of 0 or less is no grant: the credit left is discarded, the
+target source stays ungranted, and no later candidate is tried in its place.
 Equivalently, there is a grant exactly when credit - J >= E(c_t), and g is
 the largest k of 1 to 8 with k x E(c_t) <= credit - J. The arithmetic is
-signed, so a J larger than the credit also gives no grant. The grants for
-every iteration count of the first decode are listed below, with the credit
-left after J (credit - J = 731 - f_m x E(c_m)).
+signed, so a J larger than the credit also gives no grant.
+
+The candidates of every steady profile are listed below, from the ages of a
+stream of one period T at every codeword (a(m - k) = k x T).
+
+==========  ======  ============================  ===============================
+Modulation  T       Candidates, in order          Excluded
+==========  ======  ============================  ===============================
+256-QAM     1,152   m - 2, m - 3                  m - 1 and m, next age 2,304 and
+                                                  1,152
+64-QAM      1,536   m - 2, m - 3                  m - 1 and m, next age 3,072 and
+                                                  1,536
+16-QAM      2,304   m - 2, m - 1                  m - 3, age 6,912; m, next age
+                                                  2,304
+QPSK        4,608   m - 1, m                      m - 2 and m - 3, age 9,216 and
+                                                  13,824
+==========  ======  ============================  ===============================
+
+TARGET_AGE_TICKS lies 192 ticks above the age of m - 3 at 64-QAM, m - 2 at
+16-QAM and m - 1 at QPSK (4,608), and NEXT_AGE_TICKS halfway between the
+next ages of m - 1 at 64-QAM (3,072) and m - 2 at 256-QAM (3,456), so jitter
+of a few ticks in the reference times never moves a target. At 256-QAM the
+candidates, their order and the credit are those of release 1.2 (m - 2, then
+m - 3 only when m - 2 has no source left, and N = 767), and no second grant
+is possible, because the credit left after a grant is less than J + E(c)
+whatever the grant. The grants at 256-QAM for every iteration count of the
+first decode are listed below, with the credit left after J (credit - J =
+731 - f_m x E(c_m)).
 
 =====  ==========  =========  =========  ==========  =========  =========
 c_m    0                                 1
@@ -1865,17 +2037,47 @@ f_m    credit - J  g, c_t 0   g, c_t 1   credit - J  g, c_t 0   g, c_t 1
 8      91          1          1          27          0          0
 =====  ==========  =========  =========  ==========  =========  =========
 
-An event therefore commits at most N cycles of the engine: J + f_m x E(c_m)
-to its first decode and J + g x E(c_t) to its grant. A rate-3/4 first
-decode that runs eight iterations leaves 27 cycles after J, so it grants
-nothing, and a rate-5/6 one leaves 91, one iteration of either code.
+The grants of an event whose first decode ran eight iterations are listed
+below for every announced modulation. At 16-QAM and QPSK the second grant
+takes the second source of the first target, or the next candidate's first
+source when the first target has none left.
+
+==========  ====  ======  ==================  ==================
+A_m         N     c_m     g, c_t 0            g, c_t 1
+==========  ====  ======  ==================  ==================
+256-QAM     767   0       1                   1
+256-QAM     767   1       none                none
+64-QAM      1023  0       4                   3
+64-QAM      1023  1       3                   3
+16-QAM      1535  0       8, then 2           8, then 1
+16-QAM      1535  1       8, then 1           8
+QPSK        3071  0       8, then 8           8, then 8
+QPSK        3071  1       8, then 8           8, then 8
+==========  ====  ======  ==================  ==================
+
+An event therefore commits at most N(A_m) cycles of the engine: J + f_m x
+E(c_m) to its first decode and J + g x E(c_t) to each grant. It also commits
+at most 3 x (J + 8 x 88) = 2,166 cycles, a first decode and two grants. A
+rate-3/4 first decode that runs eight iterations under a 256-QAM
+announcement leaves 27 cycles after J, so it grants nothing, and a rate-5/6
+one leaves 91, one iteration of either code.
+
+An announcement proves wrong when codeword m + 1 has a shorter period than
+A_m, for example when a front-end misread the next_modulation field and the
+other copy was absent, so that the two announcements could not be compared.
+The event of m then commits up to min(N(A_m), 2,166) cycles into an interval
+of at least 767.85, an overdraw of at most 1,398 cycles (21.0 µs). Section
+8.6 bounds it against the first-decode and cutoff assertions. Two copies
+that announce different modulations are credited the shorter period, so a
+misread announcement overdraws only when its copy is alone or both copies
+carry the same wrong announcement.
 
 Both charges of J are needed. Without them a rate-3/4 first decode of four
 or five iterations grants a rate-5/6 source one iteration more than the
 table, and so does a rate-5/6 first decode of four to seven iterations for a
 rate-3/4 source. The ledger's state is the number of retry sources left, and
-their code, for codewords m - 2, m - 1 and m, so every stream of codewords
-whose copies agree is a walk through 125 states, and the heaviest one follows
+their code, for codewords m - 2, m - 1 and m, so every 256-QAM stream of
+codewords whose copies agree is a walk through 125 states, and the heaviest one follows
 from the graph's maximum mean cycle. With J charged it asks the engine for
 760 cycles per codeword, 7.85 below the shortest period. Without J the
 heaviest stream alternates a rate-5/6 codeword that fails every attempt with
@@ -1909,24 +2111,26 @@ attempt is aborted.
 
 clk_dec is 600 MHz / 9 = 66.67 MHz from the board reference. The slow corner
 has the front-end symbol clocks 100 ppm fast and the board reference 100 ppm
-slow, and then the shortest codeword period holds
+slow, and then a codeword period of P ticks holds
 
 ::
 
-   11.52 µs x 66.667 MHz x (1 - 100 ppm) / (1 + 100 ppm) = 767.85
+   P x 10 ns x 66.667 MHz x (1 - 100 ppm) / (1 + 100 ppm)
 
-clk_dec cycles, of which the ledger counts N = 767. The time base and clk_dec
-come from the same reference, so the cutoff lies 118 µs x 66.667 MHz =
-7,866.7 clk_dec cycles after RT(n) at every corner.
+clk_dec cycles, 767.85, 1,023.80, 1,535.69 and 3,071.39 for the four
+modulations, of which the ledger counts N(M) = 767, 1,023, 1,535 and 3,071.
+The time base and clk_dec come from the same reference, so the cutoff lies
+118 µs x 66.667 MHz = 7,866.7 clk_dec cycles after RT(n) at every corner.
 
-Every event commits at most N = 767 of the 767.85 cycles of a period
-(section 8.5), whatever the codes and iteration counts, so the ledger never
-asks the engine for more cycles than a period holds. The scheduler checks
-N - 2J >= 8 x 88 at elaboration, so that a first decode of either code and
-one job switch for each of two attempts fit a period.
+While the announcements are right, every event commits at most N(A_m) of
+the cycles of the interval that follows codeword m (section 8.5), whatever the
+codes, profiles and iteration counts, so the ledger never asks the engine for
+more cycles than an interval holds. The scheduler checks N(256-QAM) - 2J >=
+8 x 88 at elaboration, so that a first decode of either code and one job
+switch for each of two attempts fit the shortest period.
 
-The finish of a first decode is bounded as follows for a stream in which
-every first decode runs eight iterations, with any mix of codes. The engine
+The finish of a first decode is bounded as follows for a 256-QAM stream in
+which every first decode runs eight iterations, with any mix of codes. The engine
 takes jobs in queue order, two at a time, and while two are in flight every
 cycle is a read or a job switch, because every stall (10 to 12 cycles for
 either code) is covered by the other job's phase of 14 cycles or more. In
@@ -1960,6 +2164,56 @@ cutoff, so it gets its eight iterations for either code and any mix. The
 model's engine accounting gives at most 2,502 cycles after RT(n) for the same
 streams (runs/ledger, commit 2e32798).
 
+The same terms bound the other profiles, with the grants of an event from the
+table of section 8.5 and the number of events pending at the last instant
+with fewer than two jobs in flight. Those events belong to the job in flight
+and to the codewords whose first decodes passed it, which its in-flight time
+of at most 1,955 cycles and the readiness spread of 431 cover, so their
+number falls as the period grows. The bounds are listed below in clk_dec
+cycles for a stream of one modulation in which every first decode runs
+eight iterations.
+
+==========  =========  ===============  ===============  =========  ============
+Modulation  Readiness  Events pending,  Work ahead at    In flight  First decode
+                       grant cycles     readiness                   done
+==========  =========  ===============  ===============  =========  ============
+256-QAM     431        6, 106           1,789            1,955      4,175
+64-QAM      431        4, 338           2,505            1,955      4,891
+16-QAM      431        3, 836           3,661            1,955      6,047
+QPSK        431        2, 1,444         4,041            1,955      6,427
+==========  =========  ===============  ===============  =========  ============
+
+Every first decode of such a stream is therefore done at least 1,439 cycles
+(21.6 µs) before its cutoff. At a change of modulation every event is
+credited the interval that follows it, so the work ahead is that of the
+heavier of the two profiles, and the bound is the larger of their two rows.
+
+A codeword whose first copy differs from the announcement and has the
+shorter period waits up to P(E) - P(M1) ticks longer (section 8.2), at most
+768, 1,536 and 2,304 cycles for an announcement of 64-QAM, 16-QAM and QPSK.
+The engine keeps working on the queue meanwhile and the codewords behind it
+are held, so the work ahead stays within the row of the announced profile,
+and the first decode is done by 5,659, 7,583 and 8,731 cycles after RT(n).
+The last lies beyond the cutoff by 865 cycles with every term at its worst,
+a QPSK announcement whose right copy is absent, a 256-QAM copy first, every
+first decode at eight iterations and two full grants pending. The codeword
+then decodes a copy from the wrong constellation, which fails, and a first
+decode still running at its cutoff is aborted and counted (bit 0 of section
+8.22). The model's engine accounting shows that case with its measured work
+ahead (section 16.1).
+
+A wrong announcement adds its overdraw to the work ahead of the first
+decodes that follow. The overdraw is at most 2,166 cycles less the interval
+that the true period holds, 1,398, 1,142 and 630 cycles for a true period of
+256-QAM, 64-QAM and 16-QAM, and none at QPSK. With one such overdraw in
+flight the first decode is done by 5,573 cycles at 256-QAM, 6,033 at
+64-QAM and 6,677 at 16-QAM, within the cutoff. An overdraw
+drains at the rate at which the stream leaves the engine idle, so further
+wrong announcements before it has drained add to it. A front-end whose
+next_modulation is stuck while the other branch is dead makes every event of
+that branch overdraw, and the first decodes then miss their cutoffs, which
+bit 0 of section 8.22 reports.
+
 A grant is bounded for every stream as follows. Let s be the last instant
 before a grant of event m is taken at which the engine held fewer than two
 jobs. The launch register offers the queue's head to a free context after its
@@ -1976,31 +2230,36 @@ Work ahead of the grant             Bound in cycles               Reason
 Held back at s                      H                             the job in flight at s and the grants of
                                                                   events that wait for it, because events
                                                                   run in sequence order and each waits for
-                                                                  the first decodes of m, m - 2 and m - 3
-Codewords up to m ready after s     RT(m) - s + 431 + N           at most N each (section 8.5), one per
-                                                                  period after readiness of at most 431
-                                                                  cycles after RT
+                                                                  the first decodes of m and its candidates
+Codewords up to m ready after s     RT(m) - s + R + N(A_m)        at most the interval after each (section
+                                                                  8.5), after readiness of at most R cycles
+                                                                  after RT (431, or 2,736 for a codeword
+                                                                  that waits, section 8.2)
 First decodes after m ready before  0.94 x (lambda + 6)           J + 8 x 88 = 722 each, one per period
-the grant                                                         of 767.85 cycles
+the grant                                                         of at least 767.85 cycles
 ==================================  ============================  ==========================================
 
-The grant is therefore taken by RT(m) + max(lambda + 6, H + N + 431 + 0.94 x
-(lambda + 6)). It then holds a context for its own reads, a partner phase of
+The grant is therefore taken by RT(m) + max(lambda + 6, H + N(A_m) + R +
+0.94 x (lambda + 6)). A second grant of the same event is taken after the
+first, so its bound adds the first grant's J + g x E(c_t). A grant then holds a context for its own reads, a partner phase of
 at most 20 cycles after each of its phases, a job switch for each partner
 (one per four of its phases, and one more) and the tail of 39 cycles, which
 is 253 cycles for a grant of one rate-5/6 iteration and 1,955 for eight
-rate-3/4 iterations. The cutoff of m - 3 lies at least RT(m) + 5,562 away
-(three periods of at most 768.15 cycles). The same argument applied to a
-first decode gives lambda at most H' + 431 + 1,955 cycles, with H' the
-largest work held back ahead of a first decode up to m.
+rate-3/4 iterations. The cutoff of a target lies at least 11,800 -
+TARGET_AGE_TICKS = 7,000 ticks (4,666.7 cycles) after RT(m), and at 256-QAM,
+where the oldest target is m - 3, at least RT(m) + 5,562 (three periods of at
+most 768.15 cycles). The same argument applied to a first decode gives lambda
+at most H' + R + 1,955 cycles, with H' the largest work held back ahead of a
+first decode up to m.
 
-The job in flight at s and the grant of its own event take at most N
-together, so H is at most N while no later event waits for that job. Each
-later event that waits adds up to 658 cycles (a grant of eight rate-5/6
-iterations), and how many wait depends on the age of the job in flight,
-which depends in turn on the work ahead of it when it was ready. A bound of H
-from the ledger's invariant alone therefore feeds back on itself with a gain
-of 658 / 767.85 and lies far beyond the cutoff. fhledger checks every grant
+The job in flight at s and the grants of its own event take at most the
+interval after it, so H is at most N(A) while no later event waits for that
+job. Each later event that waits adds up to 658 cycles at 256-QAM (a grant of
+eight rate-5/6 iterations) and up to 1,444 at QPSK (two grants of eight
+rate-3/4 iterations), and how many wait depends on the age of the job in
+flight, which depends in turn on the work ahead of it when it was ready. A
+bound of H from the ledger's invariant alone therefore feeds back on itself
+with a gain of 658 / 767.85 at 256-QAM and lies far beyond the cutoff. fhledger checks every grant
 of its streams against the bound with H and lambda measured in the run, and
 no grant starts or finishes after it. With the measured H and lambda the
 bound finishes every grant before its cutoff, by 2,160 to 2,536 cycles on
@@ -2019,6 +2278,17 @@ cycles (39 µs, runs/ledger, commit 2e32798). What the invariant does bound
 for every stream is the load. No stream asks the engine for more than 760
 cycles per codeword (section 8.5), 7.85 below the shortest period, so no
 stream makes the backlog grow without limit.
+
+The same rests on fhledger for the other profiles and for changes of
+modulation. It runs, with every grant checked against its cutoff and against
+the bound above with H and lambda measured: a stream of every profile with
+every first decode failing, every first decode failing at 16-QAM and at QPSK,
+a run of QPSK followed by 256-QAM with every first decode failing, and a
+change of modulation at every codeword (runs/ledger). The target rule of
+release 1.2 (m - 2, then m - 3) planted on a QPSK stream with every first
+decode failing misses the cutoff of every grant: codeword m's retry is
+granted by event m + 2, which comes about 6,143 cycles after RT(m), so its
+grant ends past RT(m) + 7,866.7.
 
 A rate-5/6 first decode that runs eight iterations grants one rate-3/4
 iteration only while J is 19 or less, and one rate-5/6 iteration while J is
@@ -2089,7 +2359,13 @@ B only                 any              O_B is kept, B valid
 neither                --               empty frame, section 8.8
 =====================  ===============  ==============================================
 
-After the offsets are updated, RT(n) = stamp_A - O_A when A is present, and
+A codeword whose two copies have different modulations is applied as its
+decided copy alone (section 8.3), in the row A only or B only, and the other
+branch counts a miss. Its stamps end periods of different lengths, so their
+difference would load a wrong offset, and the copy of the decided modulation
+is the one whose stamp marks the codeword's last symbol.
+
+After the offsets are updated, RT(n) = stamp_A - O_A when A is applied, and
 stamp_B - O_B otherwise, rounded half up to a whole tick. A branch's offset
 becomes invalid when the branch misses eight codewords in a row, or when its
 receive domain is reset. A joining branch's offset is therefore loaded from
@@ -2102,10 +2378,29 @@ accumulate over reference changes.
 ---------------------------------
 
 A codeword absent on both branches is sent as a flagged empty frame at its
-predicted time, RT(k) = RT(j) + (k - j) x 1,152 ticks from the last codeword j
-with a reference time. An empty frame is decided when a later codeword shows
-the gap, or when RT(k) + 832 ticks pass with no copy of k or of a later
-codeword, and it is announced as given in section 8.14.
+predicted time. From the last codeword j with a reference time, each
+codeword adds its own period, P(E(k)) with the announcement E(k) of section
+8.2:
+
+::
+
+   RT(k) = RT(k - 1) + P(E(k)),   k = j + 1, j + 2, ...
+
+Codeword j + 1 therefore takes the period that j announced, and every later
+codeword of the gap the period of j's own decided modulation, because no
+announcement of theirs was seen. At 256-QAM throughout this is RT(j) + (k -
+j) x 1,152 ticks. An empty frame is decided when a later codeword shows the
+gap, or when RT(k) + 832 ticks pass with no copy of k or of a later
+codeword, at every modulation, and it is announced as given in section 8.14.
+
+A copy that arrives later than its predicted time, because its modulation
+changed while no announcement of it was seen, is at most 4,608 - 1,152 =
+3,456 ticks (34.56 µs) late. Its codeword may then have timed out, which puts
+the scheduler in its outage state, and the copy re-anchors the timeline as
+a returning codeword (section 8.13). Its held empty frame is discarded,
+because a frame with data of its own sequence number is decided first, well
+inside the hold until RT(k) + 11,800 ticks (section 8.14), so every codeword
+still gets exactly one frame.
 
 After an interval in which neither branch delivered, the first returning
 codeword's reference time comes from its own stamp, so the timeline is
@@ -2122,8 +2417,9 @@ DP16KD blocks used as 512 words of 72 bits (27 words per codeword, of which a
 rate-3/4 payload fills 24). The first decode's hard decisions are always
 written, and a retry's only when it succeeds and no earlier attempt in the
 order of section 8.5 succeeded. Each codeword's status is written into a
-status memory beside the payload. It carries the code of the attempt whose
-result is kept (section 8.15), which sets the length of the output frame.
+status memory beside the payload. It carries the decided modulation and the
+code of the attempt whose result is kept (section 8.15), which sets the
+length of the output frame.
 
 The scheduler announces each codeword to the output side at its readiness, in
 sequence order, with seq, RT and the empty flag. The output side reads the
@@ -2159,10 +2455,12 @@ Bits        Width   Field
 34          1       success
 35          1       empty
 36          4       iterations of the attempt whose result is sent
-40          4       code identifier of the attempt whose result is sent
-44          1       code mismatch, both copies present with different codes
-45          1       no evidence, the code of a mismatched codeword was decided
-                    without evidence (section 8.3)
+40          2       decided modulation M* (section 8.3)
+42          2       code identifier of the attempt whose result is sent
+44          1       profile mismatch, both copies present with different code
+                    identifiers or modulations
+45          1       no evidence, the profile of a mismatched codeword was
+                    decided without evidence (section 8.3)
 46          2       attempts run (first decode and retries, 0 to 3)
 48          P       payload, information bits 0 to P - 1
 48 + P      16      CRC-16 (section 3.3 polynomial) over bits 16 to 47 + P
@@ -2171,13 +2469,14 @@ Bits        Width   Field
 When no attempt has succeeded, the result sent is the first decode's, so the
 frame carries the first decode's code. Every attempt of a codeword decodes
 with the same code, so a mismatched codeword's frame carries its decided
-code whichever attempt is kept. Bit 45 is set only together with bit 44.
-An empty frame carries source 3, success 0, empty 1, zero iterations, code
-identifier 0, no mismatch, no evidence flag, zero attempts and a zero
-payload of 1,920 bits. A frame with data whose status
-shows zero attempts also carries a zero payload of its code's length
-(section 8.20). The first bit of a frame leaves the output pins at RT(n)
-plus 12,000 ticks for either code, within the tolerance of section 8.11.
+profile whichever attempt is kept. Bit 45 is set only together with bit 44.
+The payload length follows the code alone, so frames of every modulation
+with the same code have the same length. An empty frame carries source 3,
+success 0, empty 1, zero iterations, modulation 0, code identifier 0, no
+mismatch, no evidence flag, zero attempts and a zero payload of 1,920 bits.
+A frame with data whose status shows zero attempts also carries a zero
+payload of its code's length (section 8.20). The first bit of a frame leaves the output pins at RT(n)
+plus 12,000 ticks for every profile, within the tolerance of section 8.11.
 
 8.11 Output timing tolerance
 ----------------------------
@@ -2257,7 +2556,7 @@ n or a later sequence number. A descriptor with payload_ok clear is consumed
 at once and makes its branch known up to its own sequence number. The codeword
 is decided as data as soon as both branches are known, or at the decision time
 of section 8.2, whichever comes first. Both give the same copies, because a
-copy's presence depends on the stamps only.
+copy's presence depends on the stamps and modulations only.
 
 A codeword with no present copy is passed as a gap when both branches are
 known for it, or when a present copy of a later codeword on one branch has
@@ -2288,6 +2587,13 @@ At the decision time the scheduler uses every descriptor already at the FIFO
 outputs, so the whole descriptor path bound is left to the receive path and
 the crossing. Its own decision takes up to ten clk_dec cycles (150 ns) after
 the condition holds, which delays the first decode but changes no result.
+
+The announcement of section 8.2 is kept in two codeword-level registers:
+the next_modulation of the decided copy of the last codeword decided as data,
+valid for the sequence number after it, and that codeword's decided
+modulation, for every later codeword until the next codeword with data. Both
+are cleared by a reset of clk_dec and kept through gaps, timeouts, the
+outage state and a late return.
 
 The offsets of section 8.7 are held as 24-bit two's complement numbers, so
 the slew limit is 32 units of 1/256 tick.
@@ -2325,39 +2631,50 @@ number just before the far end delivers it.
 A codeword's table entry holds its whole sequence number. Grants are
 withdrawn from every entry when 16 or more sequence numbers have passed
 since the last codeword with data, by gaps or by timeouts, so that no entry
-can match m - 2 or m - 3 across a long outage and the sequence wrap.
+can match a candidate of section 8.5 across a long outage and the sequence
+wrap. Each entry also holds RT(t) for the ages of section 8.5.
 A first decode that is still queued at its cutoff is dropped and counts as
 eight failed iterations of its code for the ledger's event. A target whose
 grant comes out as 0 keeps its place, so a later event can still grant it.
 
-The status of each codeword is written when it is ready (source and code of
-the first decode, both flags below, success 0, iterations 0, attempts 0) and
+The status of each codeword is written when it is ready (source, modulation
+and code of the first decode, both flags below, success 0, iterations 0,
+attempts 0) and
 again when each attempt finishes. The flags are set at readiness from the
 decision of section 8.3 and never change afterwards. They are listed below
 with their bits in the output frame header (section 8.10).
 
-=============  ==========  ==================================================
-Flag           Header bit  Set when
-=============  ==========  ==================================================
-CODE_MISMATCH  44          both copies are present with different
-                           identifiers
-NO_EVIDENCE    45          CODE_MISMATCH is set and both copies are
-                           consistent, so c* is the last decided code, or
-                           A's identifier while that is unset
-=============  ==========  ==================================================
+================  ==========  ===============================================
+Flag              Header bit  Set when
+================  ==========  ===============================================
+PROFILE_MISMATCH  44          both copies are present with different
+                              identifiers or different modulations
+NO_EVIDENCE       45          PROFILE_MISMATCH is set and the profile was
+                              decided by a row without evidence of section
+                              8.3, from the last decided profile or from A
+                              while that is unset
+================  ==========  ===============================================
+
+PROFILE_MISMATCH is carried in the status field code_mismatch of
+frame_status_t, whose name predates the modulation.
 
 The attempts (0 to 3) are carried in header bits 46 and 47. The code in the
 status, and with it the output frame's code identifier and payload length,
 is that of the attempt whose result is kept, or of the first decode while no
-attempt has succeeded. Both are c*. The hard decisions of a job are written
+attempt has succeeded. Both are c*, and the modulation is M*. The hard decisions of a job are written
 only when that job's result is kept, and a later success of an earlier
 attempt overwrites them.
 
-On a codeword with CODE_MISMATCH exactly one branch's identifier differs from
-c*, and that branch is overruled. The scheduler counts overruled identifiers
-per branch at the decision, in the two 16-bit halves of OVERRULED_COUNT
-(branch A in bits 15:0, branch B in 31:16), each saturating at 0xFFFF. Any
-host write clears both halves, and so does a reset of clk_dec.
+A present copy whose identifier differs from c* is overruled in its code,
+and one whose modulation differs from M* is overruled in its modulation. On
+a codeword with PROFILE_MISMATCH exactly one copy is overruled, in its code,
+its modulation or both, and no other codeword has an overruled copy. The
+scheduler counts overruled
+copies per branch at the decision, identifiers in OVERRULED_COUNT and
+modulations in MOD_OVERRULED_COUNT, each in two 16-bit halves (branch A in
+bits 15:0, branch B in 31:16) saturating at 0xFFFF. A copy overruled in both
+counts in both registers. Any host write to a register clears both its
+halves, and so does a reset of clk_dec.
 
 8.16 Queues and the ready-queue bound
 -------------------------------------
@@ -2368,7 +2685,7 @@ sizes and the check that covers each bound.
 ======================  =====  ===========  ====================================
 Queue                   Depth  Bound        Check
 ======================  =====  ===========  ====================================
-Ready queue             --     2            assertion, error_flags bit 1
+Ready queue             --     6            assertion, error_flags bit 1
 Job queue               8      8            error_flags bit 2 when full
 Running slots           4      4            job_valid low while none is free
 Ledger queue            16     16           assertion, error_flags bit 3
@@ -2392,8 +2709,21 @@ first decode at eight failed iterations and every third codeword held for the
 whole window, both at rate 5/6 (case window_stress) and at rate 3/4 (case
 rate34_stress).
 
+A codeword that waits for a copy of the announced modulation (section 8.2)
+is ready up to 2,736 cycles after RT(n), and the codewords behind it are
+held until it is decided. At 256-QAM that releases it and up to three more
+first decodes at once, while both contexts may hold older work that they
+keep for up to 1,706 cycles. Within those 1,706 cycles at most two further
+codewords become ready, so at most six first decodes wait at once, and
+READY_QUEUE_BOUND is 6. The same release holds the job queue below its depth
+of 8: six first decodes and the one-iteration grants of the events that
+waited with them. Outside such a wait the bound of two above holds, and a
+ready-queue fill of three to six marks a codeword that waited.
+
 The announce FIFO holds at most the codewords between readiness and send
 time, 120 µs / 11.52 µs, so 11 frames with data plus one held empty frame.
+Longer periods and a wait for a copy only announce codewords later, so
+neither raises it.
 The cutoff queue holds a codeword from its creation, at most 4.3 µs before
 RT(n), to its cutoff 118 µs after RT(n), which is 122.3 µs or 10.6 periods,
 so at most 11 entries.
@@ -2665,21 +2995,22 @@ the done, or a few cycles after the cutoff. The fields are listed below.
 =================  ====  ====================================================
 Field              Bits  Value for a codeword with data
 =================  ====  ====================================================
-code               1     code identifier of the first decode's copy (0 rate
-                         5/6, 1 rate 3/4), which is the copy of the timeline
-                         reference branch when the identifiers differ
+code               1     decided code c* (0 rate 5/6, 1 rate 3/4), the code
+                         of every attempt (section 8.3)
+modulation         2     decided modulation M* (section 8.3)
 outcome            3     the kept attempt (0 first decode, 1 summed LLRs,
                          2 other branch), or 3 when no finished attempt has
                          succeeded
 decoded            1     1 when at least one attempt has finished
-iterations         8     sum of the iterations reported by the finished
+iterations         6     sum of the iterations reported by the finished
                          attempts up to and including the kept one, or by
-                         every finished attempt for outcome 3
-syndrome_a_valid   1     copy A present (section 8.2) and its code identifier
-                         equal to code
+                         every finished attempt for outcome 3, 0 to 24
+syndrome_a_valid   1     copy A present (section 8.2) with the decided
+                         profile, its code identifier equal to c* and its
+                         modulation equal to M*
 syndrome_a         10    syndrome_weight of copy A's descriptor, 0 when
                          syndrome_a_valid is 0
-syndrome_b_valid   1     copy B present and its code identifier equal to code
+syndrome_b_valid   1     copy B present with the decided profile
 syndrome_b         10    syndrome_weight of copy B's descriptor, 0 when
                          syndrome_b_valid is 0
 capture_dropped    1     1 when the outcome is 3 and both capture_enable and
@@ -2740,16 +3071,24 @@ first_source         1     branch of the first decode (0 A, 1 B)          FIRST_
 retries              2     retries finished by the cutoff, bit 0 summed   RETRIES
                            and bit 1 other branch
 reference_branch     1     0 when RT(n) came from copy A, 1 from copy B   REFERENCE_BRANCH
-code_mismatch        1     the codeword's code-mismatch status flag       CODE_MISMATCH
+code_mismatch        1     the codeword's profile-mismatch status flag    CODE_MISMATCH
 code_a               4     code identifier of copy A                      CODE_ID_A
 code_b               4     code identifier of copy B                      CODE_ID_B
 no_evidence          1     the codeword's no-evidence status flag         NO_EVIDENCE
-consistent_a         1     copy A consistent with its own code, 0 unless  CONSISTENT_A
-                           code_mismatch is set
-consistent_b         1     copy B consistent with its own code, 0 unless  CONSISTENT_B
-                           code_mismatch is set
-cleaner              1     branch of the cleaner copy (0 A, 1 B), 0       CLEANER
+consistent_a         1     copy A consistent with its own profile, 0      CONSISTENT_A
                            unless code_mismatch is set
+consistent_b         1     copy B consistent with its own profile, 0      CONSISTENT_B
+                           unless code_mismatch is set
+cleaner              1     branch of the cleaner copy (0 A, 1 B), 0       CLEANER
+                           unless the identifiers differ with equal
+                           modulations
+modulation_a         2     modulation of copy A                           MODULATION_A
+modulation_b         2     modulation of copy B                           MODULATION_B
+next_modulation_a    2     next_modulation of copy A                      NEXT_MODULATION_A
+next_modulation_b    2     next_modulation of copy B                      NEXT_MODULATION_B
+decided_modulation   2     decided modulation M*                          DECIDED_MODULATION
+modulation_mismatch  1     both copies present with different             MODULATION_MISMATCH
+                           modulations
 first_iterations     4     iterations of the first decode, 0 when it      FIRST_ITERATIONS
                            has not finished
 summed_iterations    4     iterations of the summed retry, 0 when it has  SUMMED_ITERATIONS
