@@ -16,6 +16,8 @@ import numpy as np
 
 QUALITY_SHIFT = 11
 QUALITY_BINS = 16
+MODULATIONS = 4
+MODULATION_NAMES = ("qam256", "qam64", "qam16", "qpsk")
 MAGNITUDE_MAX = 2304 * 15
 ENTRY_BITS = 10
 SUB_BINS = 4
@@ -253,6 +255,27 @@ def measured_counts(weights, measured, least):
     return counts
 
 
+def modulation_table(weights, folder, modulation, least):
+    # A modulation below 256-QAM is measured into fractions_<name>.csv. Until
+    # that file exists its entries are M + 1, and a bin without enough copies
+    # takes M + 1 too, because the check formula holds for 256-QAM only.
+    path = folder / f"fractions_{MODULATION_NAMES[modulation]}.csv"
+    unmeasured = {(code, qbin): ((0.0, 0.0), (0.0, 0.0), "unmeasured") for code in (0, 1)
+                  for qbin in range(QUALITY_BINS)}
+    if not path.exists():
+        return {key: (checks(weights, key[0]) + 1, source) for key, (_, _, source) in unmeasured.items()}
+    fine = read_measured(path, weights, "magnitude_sum_fine")
+    counts = dict(unmeasured)
+    for (code, qbin), value in measured_counts(weights, fine, least).items():
+        if value[2] == "measured":
+            counts[(code, qbin)] = value
+    table = thresholds(weights, {k: v for k, v in counts.items() if v[2] == "measured"})
+    for key, (_, _, source) in counts.items():
+        if source != "measured":
+            table[key] = (checks(weights, key[0]) + 1, source)
+    return table
+
+
 def separated(right, right_sd, other, other_sd):
     # midpoint at least two deviations from each mean
     gap = other - right
@@ -373,11 +396,14 @@ def banner(comment, name, description):
     return f"{rule}\n{comment} {name}\n{comment} {description}\n{rule}\n"
 
 
-def header_text(table, origin):
+def header_text(tables, origin):
     rows = []
     for code in (0, 1):
-        values = ", ".join(f"{table[(code, q)][0]:3d}" for q in range(QUALITY_BINS))
-        rows.append(f"    {{{values}}},")
+        rows.append("    {")
+        for modulation in range(MODULATIONS):
+            values = ", ".join(f"{tables[modulation][(code, q)][0]:3d}" for q in range(QUALITY_BINS))
+            rows.append(f"        {{{values}}},")
+        rows.append("    },")
     body = "\n".join(rows)
     return (
         banner("//", "evidence_table.h", f"Code evidence thresholds, {HEADER_NOTE}")
@@ -390,9 +416,10 @@ namespace fh::evidence {{
 
 constexpr int QUALITY_SHIFT = {QUALITY_SHIFT};
 constexpr int QUALITY_BINS = {QUALITY_BINS};
+constexpr int MODULATIONS = {MODULATIONS};
 
-// THRESHOLD[code][qbin], failed checks of the copy's own code
-constexpr int THRESHOLD[2][QUALITY_BINS] = {{
+// THRESHOLD[code][modulation][qbin], failed checks of the copy's own code
+constexpr int THRESHOLD[2][MODULATIONS][QUALITY_BINS] = {{
 {body}
 }};
 
@@ -401,8 +428,8 @@ inline int quality_bin(int magnitude_sum) {{
     return qbin < QUALITY_BINS - 1 ? qbin : QUALITY_BINS - 1;
 }}
 
-inline bool consistent(int code, int syndrome_weight, int magnitude_sum) {{
-    return syndrome_weight < THRESHOLD[code][quality_bin(magnitude_sum)];
+inline bool consistent(int code, int modulation, int syndrome_weight, int magnitude_sum) {{
+    return syndrome_weight < THRESHOLD[code][modulation][quality_bin(magnitude_sum)];
 }}
 
 }}  // namespace fh::evidence
@@ -410,11 +437,12 @@ inline bool consistent(int code, int syndrome_weight, int magnitude_sum) {{
     )
 
 
-def package_text(table, origin):
+def package_text(tables, origin):
     entries = []
     for code in (1, 0):
-        for qbin in reversed(range(QUALITY_BINS)):
-            entries.append(f"10'd{table[(code, qbin)][0]:<4d}")
+        for modulation in reversed(range(MODULATIONS)):
+            for qbin in reversed(range(QUALITY_BINS)):
+                entries.append(f"10'd{tables[modulation][(code, qbin)][0]:<4d}")
     lines = [", ".join(entries[i:i + 8]) for i in range(0, len(entries), 8)]
     body = ",\n    ".join(line.rstrip() for line in lines)
     return (
@@ -426,14 +454,15 @@ package evidence_pkg;
 
   localparam int QUALITY_SHIFT = {QUALITY_SHIFT};
   localparam int QUALITY_BINS = {QUALITY_BINS};
+  localparam int MODULATIONS = {MODULATIONS};
 
-  // threshold(code, qbin) at bits 10*(code*QUALITY_BINS + qbin), code 1 first
-  localparam logic [10*2*QUALITY_BINS-1:0] THRESHOLD_TABLE = {{
+  // threshold(code, modulation, qbin) at bits 10*{{code, modulation, qbin}}, code 1 first
+  localparam logic [10*2*MODULATIONS*QUALITY_BINS-1:0] THRESHOLD_TABLE = {{
     {body}
   }};
 
-  function automatic logic [9:0] threshold(input logic code, input logic [3:0] qbin);
-    return THRESHOLD_TABLE[10*{{code, qbin}} +: 10];
+  function automatic logic [9:0] threshold(input logic code, input logic [1:0] modulation, input logic [3:0] qbin);
+    return THRESHOLD_TABLE[10*{{code, modulation, qbin}} +: 10];
   endfunction
 
 endpackage
@@ -448,22 +477,25 @@ endpackage
 VALUES_BENCH = """module evidence_values;
   initial begin
     for (int code = 0; code < 2; code++)
-      for (int qbin = 0; qbin < evidence_pkg::QUALITY_BINS; qbin++)
-        $display("%0d %0d %0d", code, qbin, evidence_pkg::threshold(code[0], qbin[3:0]));
+      for (int modulation = 0; modulation < evidence_pkg::MODULATIONS; modulation++)
+        for (int qbin = 0; qbin < evidence_pkg::QUALITY_BINS; qbin++)
+          $display("%0d %0d %0d %0d", code, modulation, qbin,
+                   evidence_pkg::threshold(code[0], modulation[1:0], qbin[3:0]));
   end
 endmodule
 """
 
 
 def simulate(root, folder):
-    # every threshold(code, qbin) of the package under Icarus against THRESHOLD of the header
+    # every threshold(code, modulation, qbin) of the package under Icarus against THRESHOLD of the header
     text = (root / "model" / "src" / "evidence_table.h").read_text()
-    rows = re.search(r"THRESHOLD\[2\]\[QUALITY_BINS\] = \{(.*?)\};", text, re.S)
+    rows = re.search(r"THRESHOLD\[2\]\[MODULATIONS\]\[QUALITY_BINS\] = \{(.*?)\n\};", text, re.S)
     if not rows:
         raise EvidenceError("evidence_table.h: no THRESHOLD table")
-    header = [[int(v) for v in row.split(",") if v.strip()] for row in re.findall(r"\{([^{}]*)\}", rows.group(1))]
-    if len(header) != 2 or any(len(row) != QUALITY_BINS for row in header):
-        raise EvidenceError("evidence_table.h: THRESHOLD is not 2 by 16")
+    flat = [[int(v) for v in row.split(",") if v.strip()] for row in re.findall(r"\{([^{}]*)\}", rows.group(1))]
+    if len(flat) != 2 * MODULATIONS or any(len(row) != QUALITY_BINS for row in flat):
+        raise EvidenceError(f"evidence_table.h: THRESHOLD is not 2 by {MODULATIONS} by {QUALITY_BINS}")
+    header = {(c, m): flat[c * MODULATIONS + m] for c in (0, 1) for m in range(MODULATIONS)}
 
     folder.mkdir(parents=True, exist_ok=True)
     bench = folder / "evidence_values.sv"
@@ -475,14 +507,16 @@ def simulate(root, folder):
     seen = 0
     for line in result.stdout.splitlines():
         fields = line.split()
-        if len(fields) != 3 or not all(f.isdigit() for f in fields):
+        if len(fields) != 4 or not all(f.isdigit() for f in fields):
             raise EvidenceError(f"simulation: unparsed line {line!r}")
-        code, qbin, value = (int(f) for f in fields)
-        if header[code][qbin] != value:
-            raise EvidenceError(f"threshold({code}, {qbin}) is {value} in the package, {header[code][qbin]} in the header")
+        code, modulation, qbin, value = (int(f) for f in fields)
+        expected = header[(code, modulation)][qbin]
+        if expected != value:
+            raise EvidenceError(f"threshold({code}, {modulation}, {qbin}) is {value} in the package, "
+                                f"{expected} in the header")
         seen += 1
-    if seen != 2 * QUALITY_BINS:
-        raise EvidenceError(f"simulation printed {seen} thresholds, not {2 * QUALITY_BINS}")
+    if seen != 2 * MODULATIONS * QUALITY_BINS:
+        raise EvidenceError(f"simulation printed {seen} thresholds, not {2 * MODULATIONS * QUALITY_BINS}")
 
 
 def main():
@@ -507,7 +541,7 @@ def main():
         except (EvidenceError, OSError, subprocess.CalledProcessError) as error:
             print(f"gen_evidence.py: {error}", file=sys.stderr)
             return 1
-        print(f"gen_evidence.py: package and header agree on all {2 * QUALITY_BINS} thresholds")
+        print(f"gen_evidence.py: package and header agree on all {2 * MODULATIONS * QUALITY_BINS} thresholds")
         return 0
 
     fractions = args.fractions or root / "runs" / "evidence" / "fractions.csv"
@@ -524,6 +558,7 @@ def main():
             counts = measured_counts(weights, fine, args.least)
             origin = "From the measured fractions of runs/evidence/fractions.csv."
         table = thresholds(weights, counts)
+        tables = [table] + [modulation_table(weights, fractions.parent, m, args.least) for m in range(1, MODULATIONS)]
         if args.print:
             table_print(table, counts, formula)
         if args.report:
@@ -540,8 +575,8 @@ def main():
         return 0
 
     outputs = {
-        Path("model/src/evidence_table.h"): header_text(table, origin),
-        Path("rtl/sched/evidence_pkg.sv"): package_text(table, origin),
+        Path("model/src/evidence_table.h"): header_text(tables, origin),
+        Path("rtl/sched/evidence_pkg.sv"): package_text(tables, origin),
     }
     failed = False
     for relative, text in outputs.items():

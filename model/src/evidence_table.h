@@ -11,11 +11,22 @@ namespace fh::evidence {
 
 constexpr int QUALITY_SHIFT = 11;
 constexpr int QUALITY_BINS = 16;
+constexpr int MODULATIONS = 4;
 
-// THRESHOLD[code][qbin], failed checks of the copy's own code
-constexpr int THRESHOLD[2][QUALITY_BINS] = {
-    {385, 385, 385, 385, 385, 385, 385, 385, 385, 385, 385, 385, 385, 385, 385, 147},
-    {577, 577, 577, 577, 577, 577, 577, 577, 577, 577, 577, 577, 577, 577, 246, 203},
+// THRESHOLD[code][modulation][qbin], failed checks of the copy's own code
+constexpr int THRESHOLD[2][MODULATIONS][QUALITY_BINS] = {
+    {
+        {385, 385, 385, 385, 385, 385, 385, 385, 385, 385, 385, 385, 385, 385, 385, 147},
+        {385, 385, 385, 385, 385, 385, 385, 385, 385, 385, 385, 385, 385, 385, 385, 385},
+        {385, 385, 385, 385, 385, 385, 385, 385, 385, 385, 385, 385, 385, 385, 385, 385},
+        {385, 385, 385, 385, 385, 385, 385, 385, 385, 385, 385, 385, 385, 385, 385, 385},
+    },
+    {
+        {577, 577, 577, 577, 577, 577, 577, 577, 577, 577, 577, 577, 577, 577, 246, 203},
+        {577, 577, 577, 577, 577, 577, 577, 577, 577, 577, 577, 577, 577, 577, 577, 577},
+        {577, 577, 577, 577, 577, 577, 577, 577, 577, 577, 577, 577, 577, 577, 577, 577},
+        {577, 577, 577, 577, 577, 577, 577, 577, 577, 577, 577, 577, 577, 577, 577, 577},
+    },
 };
 
 inline int quality_bin(int magnitude_sum) {
@@ -23,8 +34,8 @@ inline int quality_bin(int magnitude_sum) {
     return qbin < QUALITY_BINS - 1 ? qbin : QUALITY_BINS - 1;
 }
 
-inline bool consistent(int code, int syndrome_weight, int magnitude_sum) {
-    return syndrome_weight < THRESHOLD[code][quality_bin(magnitude_sum)];
+inline bool consistent(int code, int modulation, int syndrome_weight, int magnitude_sum) {
+    return syndrome_weight < THRESHOLD[code][modulation][quality_bin(magnitude_sum)];
 }
 
 }  // namespace fh::evidence

@@ -26,6 +26,16 @@ int64_t time_difference(uint32_t a, uint32_t b) {
 
 int sequence_difference(uint16_t a, uint16_t b) { return int(int16_t(uint16_t(a - b))); }
 
+int period_ticks(int modulation) {
+    switch (modulation) {
+        case 0: return 1152;
+        case 1: return 1536;
+        case 2: return 2304;
+        case 3: return 4608;
+        default: throw std::invalid_argument("period_ticks: modulation " + std::to_string(modulation));
+    }
+}
+
 // ============================================================================
 // Slot counter
 // ============================================================================
@@ -112,6 +122,11 @@ std::optional<uint32_t> Timeline::update(bool present_a, uint32_t stamp_a, bool 
 // Copies and sources
 // ============================================================================
 
+int attempt_slot(int attempt, int source) {
+    if (attempt == 0) return 0;
+    return source == kSourceSummed ? 1 : 2;
+}
+
 int first_source(const Copies& copies, bool prefer_a) {
     if (copies.mismatch()) throw std::logic_error("first_source: the copies' code is not decided");
     if (copies.both()) return prefer_a ? kSourceA : kSourceB;
@@ -138,31 +153,59 @@ std::vector<RetrySource> retry_sources(const Copies& copies, int first) {
 CodeDecision CodeState::decide(const Copies& copies) {
     CodeDecision out;
     for (int b = 0; b < 2; ++b)
-        if (copies.present[b]) out.identifier[b] = copies.code[b];
-    out.code = copies.present[0] ? copies.code[0] : copies.code[1];
+        if (copies.present[b]) {
+            out.identifier[b] = copies.code[b];
+            out.copy_modulation[b] = copies.modulation[b];
+            out.announced[b] = copies.next_modulation[b];
+        }
+    const int only = copies.present[0] ? 0 : 1;
+    out.code = copies.code[only];
+    out.modulation = copies.modulation[only];
     if (!copies.mismatch()) return out;
 
     out.mismatch = true;
     for (int b = 0; b < 2; ++b)
-        out.consistent[b] = evidence::consistent(copies.code[b], copies.syndrome_weight[b], copies.magnitude_sum[b]);
+        out.consistent[b] = evidence::consistent(copies.code[b], copies.modulation[b], copies.syndrome_weight[b],
+                                                 copies.magnitude_sum[b]);
+    auto profile = [&](int b) { return Profile{copies.modulation[b], copies.code[b]}; };
 
-    // X by magnitude sum, A on a tie
-    const int x = copies.magnitude_sum[0] >= copies.magnitude_sum[1] ? 0 : 1;
-    const int y = 1 - x;
-    out.cleaner = x;
+    if (!copies.modulation_mismatch()) {
+        // X by magnitude sum, A on a tie
+        const int x = copies.magnitude_sum[0] >= copies.magnitude_sum[1] ? 0 : 1;
+        const int y = 1 - x;
+        out.cleaner = x;
 
-    if (out.consistent[x] && !out.consistent[y]) {
-        out.code = copies.code[x];
-        last_ = out.code;
-    } else if (!out.consistent[x]) {
-        out.code = copies.code[y];
-        last_ = out.code;
-    } else {
-        // An unset state takes A's identifier and stays unset.
-        out.no_evidence = true;
-        out.code = last_ ? *last_ : copies.code[0];
+        if (out.consistent[x] && !out.consistent[y]) {
+            out.code = copies.code[x];
+            last_ = profile(x);
+        } else if (!out.consistent[x]) {
+            out.code = copies.code[y];
+            last_ = profile(y);
+        } else {
+            // An unset state takes A's identifier and stays unset.
+            out.no_evidence = true;
+            out.code = last_ ? last_->code : copies.code[0];
+        }
+        out.overruled = copies.code[0] == out.code ? 1 : 0;
+        return out;
     }
-    out.overruled = copies.code[0] == out.code ? 1 : 0;
+
+    // modulations differ: a copy consistent alone decides, else the copy of
+    // the last decided profile, or A
+    out.modulation_mismatch = true;
+    int decided = 0;
+    if (out.consistent[0] != out.consistent[1]) {
+        decided = out.consistent[0] ? 0 : 1;
+        last_ = profile(decided);
+    } else {
+        out.no_evidence = true;
+        decided = last_ && *last_ == profile(1) ? 1 : 0;
+    }
+    out.decided = decided;
+    out.code = copies.code[decided];
+    out.modulation = copies.modulation[decided];
+    out.modulation_overruled = 1 - decided;
+    if (copies.code[1 - decided] != out.code) out.overruled = 1 - decided;
     return out;
 }
 
@@ -171,6 +214,26 @@ Copies decided_copies(const Copies& copies, int code) {
     for (int b = 0; b < 2; ++b)
         if (out.present[b]) out.code[b] = code;
     return out;
+}
+
+int decided_first_source(const Copies& copies, const CodeDecision& decision, bool prefer_a) {
+    if (decision.modulation_mismatch) return decision.decided == 0 ? kSourceA : kSourceB;
+    const bool a_first = copies.mismatch() ? decision.cleaner == 0 : prefer_a;
+    return first_source(decided_copies(copies, decision.code), a_first);
+}
+
+std::vector<RetrySource> decided_retry_sources(const Copies& copies, const CodeDecision& decision, int first) {
+    // Copies of different modulations are never summed.
+    if (decision.modulation_mismatch) return {{first == kSourceA ? kSourceB : kSourceA, decision.code}};
+    return retry_sources(decided_copies(copies, decision.code), first);
+}
+
+int credited_modulation(const Copies& copies) {
+    int out = -1;
+    for (int b = 0; b < 2; ++b)
+        if (copies.present[b] && (out < 0 || period_ticks(copies.next_modulation[b]) < period_ticks(out)))
+            out = copies.next_modulation[b];
+    return out < 0 ? 0 : out;
 }
 
 // ============================================================================
@@ -185,8 +248,8 @@ int iteration_cycles(int code) {
     }
 }
 
-int Ledger::credit(int first_iterations, int first_code) const {
-    return settings_.cycles_per_period - settings_.job_switch_cycles - first_iterations * iteration_cycles(first_code);
+int Ledger::credit(int first_iterations, int first_code, int announced) const {
+    return settings_.cycles(announced) - settings_.job_switch_cycles - first_iterations * iteration_cycles(first_code);
 }
 
 int Ledger::grant(int credit, int target_code) const {
@@ -201,28 +264,68 @@ Ledger::Pending* Ledger::find(int64_t index) {
     return nullptr;
 }
 
-void Ledger::first_decode(int64_t index, bool failed, const std::vector<RetrySource>& sources) {
-    if (failed && !sources.empty()) pending_.push_back({index, 0, sources});
+namespace {
+
+uint32_t nominal_reference(int64_t index) { return uint32_t((index * kPeriodTicks) & kTimeMask); }
+
+}  // namespace
+
+void Ledger::first_decode(int64_t index, bool failed, const std::vector<RetrySource>& sources,
+                          std::optional<uint32_t> reference) {
+    // Every first decode keeps its reference time for the ages of later events.
+    pending_.push_back({index, reference ? *reference : nominal_reference(index), 0,
+                        failed ? sources : std::vector<RetrySource>{}});
 }
 
-std::optional<Grant> Ledger::event(int64_t index, int first_iterations, int first_code) {
+std::vector<Grant> Ledger::events(int64_t index, int first_iterations, int first_code, int announced,
+                                  std::optional<uint32_t> reference) {
     pending_.erase(std::remove_if(pending_.begin(), pending_.end(),
                                   [&](const Pending& entry) { return entry.index < index - 3; }),
                    pending_.end());
+    const uint32_t now = reference ? *reference : nominal_reference(index);
+    const int next_period = period_ticks(announced);
+    auto in_reach = [&](const Pending& entry) {
+        const int64_t age = time_difference(now, entry.reference);
+        return age <= settings_.target_age_ticks && age + next_period >= settings_.next_age_ticks;
+    };
 
-    const int have = credit(first_iterations, first_code);
-    for (int64_t target : {index - 2, index - 3}) {
-        Pending* entry = find(target);
-        if (!entry || entry->granted >= int(entry->sources.size())) continue;
+    std::vector<int64_t> order{index - 2, index - 3, index - 1, index};
+    if (settings_.sequence_targets) order = {index - 2, index - 3};
+    waits_.assign(1, index);
+    for (int64_t t : order) {
+        const Pending* entry = find(t);
+        if (entry && t != index && (settings_.sequence_targets || in_reach(*entry))) waits_.push_back(t);
+    }
 
-        // No grant leaves the source pending, and m - 3 is not tried instead.
+    std::vector<Grant> out;
+    int have = credit(first_iterations, first_code, announced);
+    const int most = settings_.sequence_targets ? 1 : kGrantsPerEvent;
+    while (int(out.size()) < most) {
+        Pending* entry = nullptr;
+        for (int64_t t : order) {
+            Pending* here = find(t);
+            if (!here || here->granted >= int(here->sources.size())) continue;
+            if (!settings_.sequence_targets && !in_reach(*here)) continue;
+            entry = here;
+            break;
+        }
+        if (!entry) break;
+
+        // No grant leaves the source pending, and no later candidate is tried instead.
         const RetrySource& next = entry->sources[size_t(entry->granted)];
         const int limit = grant(have, next.code);
-        if (limit < 1) return std::nullopt;
+        if (limit < 1) break;
         ++entry->granted;
-        return Grant{target, entry->granted, limit, next.source, next.code};
+        out.push_back(Grant{entry->index, entry->granted, attempt_slot(1, next.source), limit, next.source, next.code});
+        have -= settings_.job_switch_cycles + limit * iteration_cycles(next.code);
     }
-    return std::nullopt;
+    return out;
+}
+
+std::optional<Grant> Ledger::event(int64_t index, int first_iterations, int first_code) {
+    const std::vector<Grant> grants = events(index, first_iterations, first_code);
+    if (grants.empty()) return std::nullopt;
+    return grants.front();
 }
 
 // ============================================================================
@@ -245,6 +348,10 @@ int frame_code(const Trace& trace, size_t n, int b) {
     const int code = trace.records.at(n).branch[b].code;
     return code < 0 ? trace.code : code;
 }
+
+int frame_modulation(const Trace& trace, size_t n, int b) { return trace.records.at(n).branch[b].modulation; }
+
+int frame_announcement(const Trace& trace, size_t n, int b) { return trace.records.at(n).branch[b].next_modulation; }
 
 DecodeResult model_decoder(const DecoderInput& channel, int limit, int code) {
     return decode(channel, limit, code);
@@ -412,8 +519,10 @@ EventLine codeword_event(const CodewordOutcome& here, const std::vector<DescLine
     }
     event.decoded = here.attempts.empty() ? 0 : 1;
     event.code = here.attempts.empty() ? here.code : here.attempts[0].code;
+    event.modulation = here.modulation;
     for (int b = 0; b < 2; ++b)
-        if (here.present[b] && here.desc[b] >= 0 && descs[size_t(here.desc[b])].code == event.code)
+        if (here.present[b] && here.desc[b] >= 0 && descs[size_t(here.desc[b])].code == event.code &&
+            here.decision.copy_modulation[b] == here.modulation)
             event.syndrome[b] = descs[size_t(here.desc[b])].syndrome_weight;
 
     int kept = -1;
@@ -548,6 +657,8 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
         expect.slot = slots[b].advance(line.seq);
         expect.weight = int(record.weight);
         expect.code = record.code;
+        expect.modulation = record.modulation;
+        expect.next_modulation = record.next_modulation;
         const bool exposed = frame_overlaps(plan.exposure[b], trace.pin_time_ns(n, b));
         if (!exposed) expect.payload_ok = record.status == FrameStatus::kOk;
         rankings[d] = rank_branch(channel(n, b), record.code);
@@ -563,18 +674,28 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
     }
 
     // ------------------------------------------------------------------------
-    // presence and the skew window, over the descriptors not lost
+    // presence and the skew window on start times, over the descriptors not
+    // lost; expected is the announcement, or -1 for the first copy's own
+    // modulation (specification 8.2)
     // ------------------------------------------------------------------------
-    auto presence = [&](int64_t n, bool& pa, bool& pb) {
+    auto presence_expected = [&](int64_t n, bool& pa, bool& pb, int expected) {
         const int da = copy[0][n], db = copy[1][n];
         pa = da >= 0 && !descs[da].removed && descs[da].line.payload_ok;
         pb = db >= 0 && !descs[db].removed && descs[db].line.payload_ok;
-        if (pa && pb) {
-            const int64_t d = time_difference(descs[db].line.stamp, descs[da].line.stamp);
-            if (d > kSkewWindowTicks) pb = false;
-            if (-d > kSkewWindowTicks) pa = false;
-        }
+        if (!pa || !pb) return;
+        const uint32_t stamp[2] = {descs[da].line.stamp, descs[db].line.stamp};
+        const int modulation[2] = {frame_modulation(trace, size_t(n), 0), frame_modulation(trace, size_t(n), 1)};
+        const int first = time_difference(stamp[1], stamp[0]) < 0 ? 1 : 0;
+        const int other = 1 - first;
+        const int announced = expected < 0 ? modulation[first] : expected;
+        const uint32_t start_first = uint32_t((stamp[first] - period_ticks(modulation[first])) & kTimeMask);
+        const uint32_t start_other = uint32_t((stamp[other] - period_ticks(modulation[other])) & kTimeMask);
+        const int64_t wait = std::max(period_ticks(modulation[first]), period_ticks(announced)) + kSkewWindowTicks;
+        if (std::abs(time_difference(start_other, start_first)) > kSkewWindowTicks ||
+            time_difference(stamp[other], start_first) > wait)
+            (other == 0 ? pa : pb) = false;
     };
+    auto presence = [&](int64_t n, bool& pa, bool& pb) { presence_expected(n, pa, pb, -1); };
     int64_t first = -1, last = -1;
     for (int64_t n = 0; n < count; ++n) {
         bool pa, pb;
@@ -606,6 +727,26 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
     int64_t last_data = -1;
     uint32_t last_reference = 0;
     int64_t last_reference_ns = 0;
+
+    // The announcement of section 8.2: the decided copy's next_modulation for
+    // the codeword after the last one with data, that codeword's own
+    // modulation for every later one, and the first copy's own modulation
+    // (-1) while there is none.
+    int announced_next = 0;
+    int last_modulation = -1;
+    auto expected_of = [&](int64_t k) {
+        if (last_data < 0) return -1;
+        return k == last_data + 1 ? announced_next : last_modulation;
+    };
+    // ticks from RT(last_data) to the predicted RT(k), each codeword adding its own period
+    auto predicted_ticks = [&](int64_t k) -> int64_t {
+        if (last_data < 0 || k <= last_data) return 0;
+        return period_ticks(announced_next) + (k - last_data - 1) * period_ticks(last_modulation);
+    };
+    auto predicted_reference = [&](int64_t k) {
+        return uint32_t((int64_t(last_reference) + predicted_ticks(k)) & kTimeMask);
+    };
+    auto predicted_ns = [&](int64_t k) { return last_reference_ns + 10 * predicted_ticks(k); };
     std::vector<int64_t> gap;
 
     out.codewords.resize(size_t(last - first + 1));
@@ -656,8 +797,8 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
         return best;
     };
     auto hole_time = [&](CodewordOutcome& hole, int64_t k) {
-        hole.reference_time = uint32_t((int64_t(last_reference) + (k - last_data) * kPeriodTicks) & kTimeMask);
-        hole.reference_ns = last_reference_ns + (k - last_data) * kPeriodNs;
+        hole.reference_time = predicted_reference(k);
+        hole.reference_ns = predicted_ns(k);
     };
 
     // earliest pop on each branch of any descriptor, and of a present one,
@@ -710,7 +851,7 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
     int64_t n = first;
     while (n <= last) {
         bool pa, pb;
-        presence(n, pa, pb);
+        presence_expected(n, pa, pb, expected_of(n));
 
         // --------------------------------------------------------------------
         // late return: the empty frames of the returning codewords were
@@ -723,7 +864,7 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
             // nothing is announced after a clk_dec reset
             for (int64_t t : plan.dec_resets)
                 if (t > last_reference_ns && t < until) until = t;
-            auto announced_ns = [&](int64_t k) { return last_reference_ns + (k - last_data) * kPeriodNs + kCutoffNs; };
+            auto announced_ns = [&](int64_t k) { return predicted_ns(k) + kCutoffNs; };
             int64_t latest = last_data;
             while (announced_ns(latest + 1) < until) ++latest;
             if (latest >= n) {
@@ -781,8 +922,7 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
                 // held empty frames at the reset
                 for (int64_t k : gap) {
                     CodewordOutcome& hole = outcome(k);
-                    hole.reference_time = uint32_t((int64_t(last_reference) + (k - last_data) * kPeriodTicks) & kTimeMask);
-                    hole.reference_ns = last_reference_ns + (k - last_data) * kPeriodNs;
+                    hole_time(hole, k);
                     if (!seen) hole.announce_ns = hole.cutoff_ns();
                     else if (announce_seen.count(hole.seq)) hole.announce_ns = announce_seen[hole.seq];
                     const bool announced = hole.announce_ns != kNoTime && hole.announce_ns < t;
@@ -887,6 +1027,7 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
                 code_state.unset();
                 outage_undecided = false;
                 last_data = -1;
+                last_modulation = -1;
                 segment_start = s0;
                 ++next_dec;
                 if (seen && next_dec < plan.dec_resets.size())
@@ -911,33 +1052,22 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
                 if (t > previous_pin[b] && t <= pin) timeline.invalidate(b);
             previous_pin[b] = pin;
         }
-
-        const std::optional<uint32_t> reference = timeline.update(pa, stamp[0], pb, stamp[1]);
-        if (!reference) {
+        if (!pa && !pb) {
+            timeline.update(false, 0, false, 0);
             gap.push_back(n);
             ++n;
             continue;
         }
-        here.empty = false;
-        here.reference_time = *reference;
-        here.reference_branch = pa ? 0 : 1;
-        here.reference_ns = trace.pin_time_ns(size_t(n), here.reference_branch) -
-                            10 * time_difference(stamp[here.reference_branch], *reference);
-        const int64_t decided_ns = decision_ns(n, pa, pb);
-        if (seen)
-            here.announce_ns = announce_seen.count(here.seq) ? announce_seen[here.seq] : kNoTime;
-        else
-            here.announce_ns = decided_ns;
 
         // A timeout in the gap, or on this codeword when its copies come late,
         // puts the scheduler in its outage state.
         if (last_data >= 0) {
             int outage = 0;
             for (int64_t k : gap) {
-                outage = std::max(outage, timeout_of(k, last_reference_ns + (k - last_data) * kPeriodNs));
+                outage = std::max(outage, timeout_of(k, predicted_ns(k)));
                 if (outage == 1) break;
             }
-            if (outage != 1) outage = std::max(outage, timeout_of(n, last_reference_ns + (n - last_data) * kPeriodNs));
+            if (outage != 1) outage = std::max(outage, timeout_of(n, predicted_ns(n)));
             if (outage == 1) {
                 code_state.unset();
                 outage_undecided = false;
@@ -946,11 +1076,50 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
             }
         }
 
+        // profile decision
+        Copies copies;
+        for (int b = 0; b < 2; ++b) {
+            copies.present[b] = here.present[b];
+            if (!here.present[b]) continue;
+            copies.code[b] = frame_code(trace, size_t(n), b);
+            copies.modulation[b] = frame_modulation(trace, size_t(n), b);
+            copies.next_modulation[b] = frame_announcement(trace, size_t(n), b);
+            copies.syndrome_weight[b] = rankings[size_t(copy[b][n])].syndrome_weight;
+            copies.magnitude_sum[b] = rankings[size_t(copy[b][n])].magnitude_sum;
+        }
+        const CodeState before = code_state;
+        here.decision = code_state.decide(copies);
+        here.mismatch = here.decision.mismatch;
+        here.modulation = here.decision.modulation;
+        if (here.decision.no_evidence && outage_undecided && before.last_profile()) {
+            CodeState unset;
+            const CodeDecision other = unset.decide(copies);
+            if (other.code != here.decision.code || other.modulation != here.decision.modulation)
+                out.errors.push_back("codeword " + std::to_string(here.seq) + " is decided without evidence after a "
+                                     "timeout within 0.5 us of its deadline, so whether the last decided profile "
+                                     "was unset is not decided");
+        }
+        if (here.mismatch && !here.decision.no_evidence) outage_undecided = false;
+
+        // timeline, a codeword of two modulations as its decided copy alone
+        bool apply[2] = {pa, pb};
+        if (here.decision.modulation_mismatch) apply[1 - here.decision.decided] = false;
+        const std::optional<uint32_t> reference = timeline.update(apply[0], stamp[0], apply[1], stamp[1]);
+        here.empty = false;
+        here.reference_time = *reference;
+        here.reference_branch = apply[0] ? 0 : 1;
+        here.reference_ns = trace.pin_time_ns(size_t(n), here.reference_branch) -
+                            10 * time_difference(stamp[here.reference_branch], *reference);
+        const int64_t decided_ns = decision_ns(n, pa, pb);
+        if (seen)
+            here.announce_ns = announce_seen.count(here.seq) ? announce_seen[here.seq] : kNoTime;
+        else
+            here.announce_ns = decided_ns;
+
         // empty frames of the gap behind this codeword
         for (int64_t k : gap) {
             CodewordOutcome& hole = outcome(k);
-            hole.reference_time = uint32_t((int64_t(last_reference) + (k - last_data) * kPeriodTicks) & kTimeMask);
-            hole.reference_ns = last_reference_ns + (k - last_data) * kPeriodNs;
+            hole_time(hole, k);
             hole.kept = time_difference(*reference, hole.reference_time) >= kFrameTicks + kFrameGapTicks;
             hole.long_gap = gap.size() >= size_t(kMissLimit);
             if (seen)
@@ -959,48 +1128,36 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
                 hole.announce_ns = std::min(hole.cutoff_ns(), decided_ns);
         }
         gap.clear();
-        last_data = n;
-        last_reference = *reference;
-        last_reference_ns = here.reference_ns;
-
-        // code decision
-        Copies copies;
-        for (int b = 0; b < 2; ++b) {
-            copies.present[b] = here.present[b];
-            if (!here.present[b]) continue;
-            copies.code[b] = frame_code(trace, size_t(n), b);
-            copies.syndrome_weight[b] = rankings[size_t(copy[b][n])].syndrome_weight;
-            copies.magnitude_sum[b] = rankings[size_t(copy[b][n])].magnitude_sum;
-        }
-        here.decision = code_state.decide(copies);
-        here.mismatch = here.decision.mismatch;
-        if (here.decision.no_evidence && outage_undecided && code_state.last() && *code_state.last() != copies.code[0])
-            out.errors.push_back("codeword " + std::to_string(here.seq) + " is decided without evidence after a "
-                                 "timeout within 0.5 us of its deadline, so whether the last decided code was "
-                                 "unset is not decided");
-        if (here.mismatch && !here.decision.no_evidence) outage_undecided = false;
 
         // first decode
-        const Copies decided = decided_copies(copies, here.decision.code);
-        const bool ranked = copies.mismatch() ? here.decision.cleaner == 0
-                                              : copies.both() && prefer_a(rankings[copy[0][n]], rankings[copy[1][n]]);
-        const int source = first_source(decided, ranked);
-        here.code = source_code(decided, source);
+        const bool ranked = copies.both() && !copies.mismatch() && prefer_a(rankings[copy[0][n]], rankings[copy[1][n]]);
+        const int source = decided_first_source(copies, here.decision, ranked);
+        here.code = here.decision.code;
         here.attempts.push_back(decode_source(n, source, kIterationLimit, here.code));
         const DecodeResult& result = here.attempts[0].result;
         here.attempts[0].done_ns =
             seen ? observed_done(n, 0) : decided_ns + kDecodeStartNs + kIterationNs * result.iterations;
-        ledger.first_decode(n, !result.converged, retry_sources(decided, source));
+        ledger.first_decode(n, !result.converged, decided_retry_sources(copies, here.decision, source), *reference);
+
+        // announcement of the next codeword, from the decided copy
+        last_data = n;
+        last_reference = *reference;
+        last_reference_ns = here.reference_ns;
+        announced_next = copies.next_modulation[source == kSourceB ? 1 : 0];
+        last_modulation = here.modulation;
 
         // ledger event of this codeword
-        if (const std::optional<Grant> grant = ledger.event(n, result.iterations, here.code)) {
-            CodewordOutcome& target = outcome(grant->index);
-            target.attempts.push_back(decode_source(grant->index, grant->source, grant->limit, grant->code));
+        const int first_iterations = result.iterations;
+        for (const Grant& grant : ledger.events(n, first_iterations, here.code, credited_modulation(copies), *reference)) {
+            CodewordOutcome& target = outcome(grant.index);
+            target.attempts.push_back(decode_source(grant.index, grant.source, grant.limit, grant.code));
             Attempt& retry = target.attempts.back();
+            retry.slot = grant.slot;
             retry.granted_at = n;
-            retry.done_ns = seen ? observed_done(grant->index, int(target.attempts.size()) - 1)
+            retry.done_ns = seen ? observed_done(grant.index, grant.slot)
                                  : here.attempts[0].done_ns + kDecodeStartNs + kIterationNs * retry.result.iterations;
         }
+        here.event_waits = ledger.waits();
         ++n;
     }
 
@@ -1048,7 +1205,7 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
         int sent = -1;
         for (size_t c = 0; c < counted.size(); ++c) {
             const Attempt& attempt = here.attempts[counted[c]];
-            out.jobs.push_back({here.seq, int(counted[c]), attempt.source, attempt.limit, attempt.result.iterations,
+            out.jobs.push_back({here.seq, attempt.slot, attempt.source, attempt.limit, attempt.result.iterations,
                                 attempt.result.converged, attempt.result.code});
             if (sent < 0 || (attempt.result.converged && !here.attempts[counted[size_t(sent)]].result.converged))
                 sent = int(c);
@@ -1059,6 +1216,7 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
             // (specification 8.20)
             frame.source = here.attempts[0].source;
             frame.code = here.attempts[0].code;
+            frame.modulation = here.modulation;
             frame.mismatch = here.mismatch;
             frame.no_evidence = here.decision.no_evidence;
         } else {
@@ -1066,6 +1224,7 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
             here.code = kept.code;
             frame.source = kept.source;
             frame.code = here.code;
+            frame.modulation = here.modulation;
             frame.success = kept.result.converged;
             frame.iterations = kept.result.iterations;
             frame.attempts = int(counted.size());
@@ -1167,7 +1326,9 @@ EngineAccount account_engine(const std::vector<AccountCodeword>& codewords, cons
     EngineAccount out;
     std::map<int64_t, size_t> first_job;
     std::map<int64_t, std::vector<size_t>> granted;
+    std::map<int64_t, const std::vector<int64_t>*> waits;
     std::vector<bool> released;
+    for (const AccountCodeword& here : codewords) waits[here.index] = &here.waits;
     for (const AccountCodeword& here : codewords)
         for (size_t a = 0; a < here.attempts.size(); ++a) {
             const AccountAttempt& attempt = here.attempts[a];
@@ -1189,7 +1350,7 @@ EngineAccount account_engine(const std::vector<AccountCodeword>& codewords, cons
     std::vector<AccountJob>& jobs = out.jobs;
     std::vector<bool> admitted(jobs.size(), false);
 
-    // events in sequence order, each after the first decodes of m, m - 2 and m - 3
+    // events in sequence order, each after the first decodes that it waits for
     auto next_event = first_job.begin();
     double last_event = 0.0;
     auto advance_events = [&] {
@@ -1197,7 +1358,9 @@ EngineAccount account_engine(const std::vector<AccountCodeword>& codewords, cons
             const int64_t m = next_event->first;
             double time = last_event;
             bool known = true;
-            for (int64_t k : {m, m - 2, m - 3}) {
+            std::vector<int64_t> wait{m, m - 2, m - 3};
+            if (!waits[m]->empty()) wait = *waits[m];
+            for (int64_t k : wait) {
                 const auto found = first_job.find(k);
                 if (found == first_job.end()) continue;
                 const double done = jobs[found->second].done;
@@ -1293,32 +1456,41 @@ std::vector<AccountCodeword> account_codewords(const Expectation& expect) {
         codeword.ready = double(here.announce_ns) * per_ns;
         for (const Attempt& attempt : here.attempts)
             codeword.attempts.push_back({attempt.code, attempt.result.iterations, attempt.granted_at});
+        codeword.waits = here.event_waits;
         out.push_back(codeword);
     }
     return out;
 }
+
+double corner_ticks(int period) { return period * (1 - 100e-6) / (1 + 100e-6); }
 
 std::vector<AccountCodeword> ledger_stream(const std::vector<StreamCodeword>& stream, const LedgerSettings& settings,
                                            double period) {
     std::vector<AccountCodeword> out(stream.size());
     Ledger ledger(settings);
     CodeState code_state;
+    double ticks = 0.0;
     for (size_t n = 0; n < stream.size(); ++n) {
         const StreamCodeword& here = stream[n];
         AccountCodeword& codeword = out[n];
+        const int modulation = here.copies.modulation[here.copies.present[0] ? 0 : 1];
+        if (n > 0) ticks += corner_ticks(period_ticks(modulation));
+        const uint32_t reference = uint32_t(int64_t(std::floor(ticks + 0.5)) & kTimeMask);
         codeword.index = int64_t(n);
-        codeword.reference = double(n) * period;
+        codeword.reference = ticks * period / corner_ticks(kPeriodTicks);
         codeword.ready = codeword.reference + here.ready_delay;
         const CodeDecision decision = code_state.decide(here.copies);
-        const Copies decided = decided_copies(here.copies, decision.code);
-        const int source = first_source(decided, !here.copies.mismatch() || decision.cleaner == 0);
-        if (source == kSourceNone) continue;
+        if (!here.copies.present[0] && !here.copies.present[1]) continue;
+        const int source = decided_first_source(here.copies, decision, true);
 
-        const int code = source_code(decided, source);
+        const int code = decision.code;
         codeword.attempts.push_back({code, here.first_iterations, -1});
-        ledger.first_decode(int64_t(n), !here.first_success, retry_sources(decided, source));
-        if (const std::optional<Grant> grant = ledger.event(int64_t(n), here.first_iterations, code))
-            out[size_t(grant->index)].attempts.push_back({grant->code, grant->limit, int64_t(n)});
+        ledger.first_decode(int64_t(n), !here.first_success, decided_retry_sources(here.copies, decision, source),
+                            reference);
+        for (const Grant& grant : ledger.events(int64_t(n), here.first_iterations, code,
+                                                credited_modulation(here.copies), reference))
+            out[size_t(grant.index)].attempts.push_back({grant.code, grant.limit, int64_t(n)});
+        codeword.waits = ledger.waits();
     }
     return out;
 }

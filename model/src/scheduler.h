@@ -21,7 +21,9 @@ namespace fh {
 constexpr int kBankSlots = 21;
 constexpr int64_t kTimeMask = (int64_t(1) << 24) - 1;
 constexpr int kPeriodTicks = 1152;
+constexpr int kModulations = 4;
 constexpr int kSkewWindowTicks = 400;
+constexpr int kDescriptorPathTicks = 32;
 constexpr int kFrameTicks = 496;
 constexpr int kFrameGapTicks = 16;
 constexpr int kOffsetFraction = 8;
@@ -32,6 +34,8 @@ constexpr int kMissLimit = 8;
 int64_t time_difference(uint32_t a, uint32_t b);
 // Signed difference a - b of two 16-bit sequence numbers
 int sequence_difference(uint16_t a, uint16_t b);
+// Codeword period of a modulation in ticks, 40 ticks per symbol
+int period_ticks(int modulation);
 
 // ----------------------------------------------------------------------------
 // Slot counter
@@ -53,7 +57,8 @@ class SlotCounter {
 
 class Timeline {
   public:
-    // Applies one codeword; returns RT when a copy is present
+    // Applies one codeword; returns RT when a copy is present. A codeword
+    // whose copies' modulations differ is applied as its decided copy alone.
     std::optional<uint32_t> update(bool present_a, uint32_t stamp_a, bool present_b, uint32_t stamp_b);
     void invalidate(int branch) { valid_[branch] = false; }
     void restart();
@@ -71,21 +76,27 @@ class Timeline {
 // Copies and sources
 // ----------------------------------------------------------------------------
 
-// The present copies of a codeword, each with its identifier and ranking
+// The present copies of a codeword, each with its profile and ranking
 struct Copies {
     bool present[2] = {false, false};
     int code[2] = {0, 0};
+    int modulation[2] = {0, 0};
+    int next_modulation[2] = {0, 0};
     int syndrome_weight[2] = {0, 0};
     int magnitude_sum[2] = {0, 0};
 
     bool both() const { return present[0] && present[1]; }
-    bool mismatch() const { return both() && code[0] != code[1]; }
+    bool modulation_mismatch() const { return both() && modulation[0] != modulation[1]; }
+    bool mismatch() const { return both() && (code[0] != code[1] || modulation[0] != modulation[1]); }
 };
 
 struct RetrySource {
     int source = kSourceNone;
     int code = 0;
 };
+
+// Job slot of an attempt: 0 the first decode, 1 the summed LLRs, 2 the other copy
+int attempt_slot(int attempt, int source);
 
 // First decode source of copies that agree; prefer_a is the ranking's choice
 int first_source(const Copies& copies, bool prefer_a);
@@ -98,30 +109,52 @@ std::vector<RetrySource> retry_sources(const Copies& copies, int first);
 // Code decision
 // ----------------------------------------------------------------------------
 
-struct CodeDecision {
-    int code = 0;  // c*
-    int identifier[2] = {0, 0};  // each present copy's identifier, 0 when absent
-    bool mismatch = false;
-    bool no_evidence = false;
-    bool consistent[2] = {false, false};  // mismatched codewords only
-    int cleaner = 0;  // branch of X, mismatched codewords only
-    int overruled = -1;  // branch whose identifier is not c*
+struct Profile {
+    int modulation = 0;
+    int code = 0;
+    bool operator==(const Profile& other) const { return modulation == other.modulation && code == other.code; }
 };
 
-// Last code decided on evidence, unset after power-up, a clk_dec reset and
-// the scheduler's entry into its outage state
+struct CodeDecision {
+    int code = 0;        // c*
+    int modulation = 0;  // M*
+    int identifier[2] = {0, 0};       // each present copy's identifier, 0 when absent
+    int copy_modulation[2] = {0, 0};  // each present copy's modulation, 0 when absent
+    int announced[2] = {0, 0};        // each present copy's next_modulation, 0 when absent
+    bool mismatch = false;             // profiles differ
+    bool modulation_mismatch = false;  // modulations differ
+    bool no_evidence = false;
+    bool consistent[2] = {false, false};  // mismatched codewords only
+    int cleaner = 0;  // branch of X, identifiers differing with equal modulations only
+    int decided = -1;  // branch of the decided copy, modulations differing only
+    int overruled = -1;  // branch whose identifier is not c*
+    int modulation_overruled = -1;  // branch whose modulation is not M*
+};
+
+// Last profile decided on evidence, unset after power-up, a clk_dec reset
+// and the scheduler's entry into its outage state
 class CodeState {
   public:
     CodeDecision decide(const Copies& copies);
     void unset() { last_.reset(); }
-    std::optional<int> last() const { return last_; }
+    std::optional<int> last() const { return last_ ? std::optional<int>(last_->code) : std::nullopt; }
+    std::optional<Profile> last_profile() const { return last_; }
 
   private:
-    std::optional<int> last_;
+    std::optional<Profile> last_;
 };
 
 // The copies as every attempt sees them, both naming the decided code
 Copies decided_copies(const Copies& copies, int code);
+
+// First decode source and retry sources of a decided codeword (sections 8.3
+// and 8.4); prefer_a is the ranking's choice for copies that agree
+int decided_first_source(const Copies& copies, const CodeDecision& decision, bool prefer_a);
+std::vector<RetrySource> decided_retry_sources(const Copies& copies, const CodeDecision& decision, int first);
+
+// Modulation whose period the ledger credits after a codeword, the shorter
+// when the present copies announce different ones
+int credited_modulation(const Copies& copies);
 
 // ----------------------------------------------------------------------------
 // Cycle ledger
@@ -129,18 +162,30 @@ Copies decided_copies(const Copies& copies, int code);
 
 constexpr int kCyclesPerPeriod = 767;
 constexpr int kJobSwitchCycles = 18;
+constexpr int kTargetAgeTicks = 4800;
+constexpr int kNextAgeTicks = 3264;
+constexpr int kGrantsPerEvent = 2;
 
 // Engine cycles of one iteration of a code, its block edges
 int iteration_cycles(int code);
 
 struct LedgerSettings {
-    int cycles_per_period = kCyclesPerPeriod;
+    int cycles_per_period = kCyclesPerPeriod;  // N of 256-QAM
+    int longer_cycles[kModulations - 1] = {1023, 1535, 3071};  // N of 64-QAM, 16-QAM and QPSK
     int job_switch_cycles = kJobSwitchCycles;
+    int target_age_ticks = kTargetAgeTicks;
+    int next_age_ticks = kNextAgeTicks;
+    // Targets of release 1.2, m - 2 then m - 3 with one grant and no age
+    // rule; only the planted ledger of fhledger sets it.
+    bool sequence_targets = false;
+
+    int cycles(int modulation) const { return modulation == 0 ? cycles_per_period : longer_cycles[modulation - 1]; }
 };
 
 struct Grant {
     int64_t index = 0;
-    int retry = 0;  // 1 or 2
+    int retry = 0;  // 1 or 2, the target's retry count
+    int slot = 0;   // job slot, 1 summed LLRs or 2 the other copy
     int limit = 0;
     int source = kSourceNone;
     int code = 0;
@@ -150,17 +195,26 @@ class Ledger {
   public:
     explicit Ledger(LedgerSettings settings = {}) : settings_(settings) {}
 
-    void first_decode(int64_t index, bool failed, const std::vector<RetrySource>& sources);
+    // RT(index) in ticks, index x 1,152 when not given
+    void first_decode(int64_t index, bool failed, const std::vector<RetrySource>& sources,
+                      std::optional<uint32_t> reference = std::nullopt);
+    // The event of codeword index, its grants in order
+    std::vector<Grant> events(int64_t index, int first_iterations, int first_code, int announced = 0,
+                              std::optional<uint32_t> reference = std::nullopt);
+    // The first grant of a 256-QAM event
     std::optional<Grant> event(int64_t index, int first_iterations, int first_code);
+    // Codewords whose first decodes the last event waited for
+    const std::vector<int64_t>& waits() const { return waits_; }
     void clear() { pending_.clear(); }
 
-    int credit(int first_iterations, int first_code) const;
+    int credit(int first_iterations, int first_code, int announced = 0) const;
     // Iterations that a credit grants a source of target_code, 0 or less for none
     int grant(int credit, int target_code) const;
 
   private:
     struct Pending {
         int64_t index;
+        uint32_t reference;
         int granted;
         std::vector<RetrySource> sources;
     };
@@ -168,6 +222,7 @@ class Ledger {
 
     LedgerSettings settings_;
     std::vector<Pending> pending_;
+    std::vector<int64_t> waits_;
 };
 
 // ----------------------------------------------------------------------------
@@ -196,6 +251,7 @@ struct SchedulerOptions {
 };
 
 struct Attempt {
+    int slot = 0;
     int source = kSourceNone;
     int code = 0;
     int limit = 0;
@@ -219,10 +275,12 @@ struct CodewordOutcome {
     bool long_gap = false;  // an empty frame in a gap of eight or more
     uint32_t reference_time = 0;
     std::vector<Attempt> attempts;
+    std::vector<int64_t> event_waits;  // first decodes that the ledger event waited for
     int sent = -1;  // attempt whose result is sent
-    bool mismatch = false;  // both copies present with different codes
+    bool mismatch = false;  // both copies present with different profiles
     CodeDecision decision;
     int code = 0;  // code of the sent attempt, or of the first decode
+    int modulation = 0;  // decided modulation
 
     // copies and timing
     int desc[2] = {-1, -1};  // index into Expectation::descs of each present copy
@@ -265,6 +323,9 @@ struct Expectation {
 
 // Code identifier of codeword n's frame on branch b
 int frame_code(const Trace& trace, size_t n, int b);
+// Modulation and announcement of codeword n's frame on branch b
+int frame_modulation(const Trace& trace, size_t n, int b);
+int frame_announcement(const Trace& trace, size_t n, int b);
 // The model's decoder for every code in the store
 DecodeResult model_decoder(const DecoderInput& channel, int limit, int code);
 
@@ -317,6 +378,9 @@ struct AccountCodeword {
     double reference = 0.0;  // RT(n)
     double ready = 0.0;
     std::vector<AccountAttempt> attempts;
+    // first decodes that the codeword's event waits for, m, m - 2 and m - 3
+    // when empty
+    std::vector<int64_t> waits;
 };
 
 struct AccountJob {
@@ -344,7 +408,8 @@ EngineAccount account_engine(const std::vector<AccountCodeword>& codewords, cons
 // at the slow corner; lost and empty codewords have none
 std::vector<AccountCodeword> account_codewords(const Expectation& expect);
 
-// A codeword of a synthetic stream, decided at codeword level only
+// A codeword of a synthetic stream, decided at codeword level only. Its
+// period is that of its copies' modulation, A's when A is present.
 struct StreamCodeword {
     Copies copies;
     int first_iterations = kIterationLimit;
@@ -352,8 +417,12 @@ struct StreamCodeword {
     double ready_delay = 0.0;  // RT(n) to readiness
 };
 
-// First decodes and grants of a stream with RT(n) = n periods, every retry
-// running to its limit and failing
+// Ticks of the time base in a codeword period of P ticks at the slow corner
+double corner_ticks(int period);
+
+// First decodes and grants of a stream in which each codeword's RT follows
+// the last by its own period (period is that of 256-QAM in cycles), every
+// retry running to its limit and failing
 std::vector<AccountCodeword> ledger_stream(const std::vector<StreamCodeword>& stream, const LedgerSettings& settings,
                                            double period);
 

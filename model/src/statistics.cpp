@@ -604,10 +604,13 @@ LineFile ideal_observation(const Trace& trace, const Expectation& expect) {
     }
     for (const JobLine& job : expect.jobs) {
         const CodewordOutcome* here = codeword_of(expect, job.seq);
-        if (!here || size_t(job.attempt) >= here->attempts.size()) continue;
+        if (!here) continue;
+        const auto attempt = std::find_if(here->attempts.begin(), here->attempts.end(),
+                                          [&](const Attempt& a) { return a.slot == job.attempt; });
+        if (attempt == here->attempts.end()) continue;
         TimedLine line;
         line.kind = "done";
-        line.time = here->attempts[size_t(job.attempt)].done_ns;
+        line.time = attempt->done_ns;
         line.seq = job.seq;
         line.value[0] = job.attempt;
         obs.timed.push_back(line);

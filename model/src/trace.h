@@ -19,6 +19,8 @@ enum class FrameStatus { kDead, kHeaderError, kOk, kPayloadError };
 struct BranchRecord {
     FrameStatus status = FrameStatus::kDead;
     int code = kRate56;  // code identifier in the frame header
+    int modulation = 0;       // header bits 1:0 as this front-end read them
+    int next_modulation = 0;  // header bits 3:2, the announcement
     unsigned weight = 0;
     std::vector<uint32_t> symbols;
 

@@ -25,7 +25,7 @@ constexpr int kChecks[2] = {384, 576};
 // Failed checks one either side of the threshold, so every row also tests
 // the strict comparison
 int weight(int code, int magnitude, bool consistent) {
-    const int limit = evidence::THRESHOLD[code][evidence::quality_bin(magnitude)];
+    const int limit = evidence::THRESHOLD[code][0][evidence::quality_bin(magnitude)];
     const int value = consistent ? limit - 1 : limit;
     CHECK(value >= 0 && value <= kChecks[code]);
     return value;
@@ -67,7 +67,7 @@ struct Reference {
         }
         out.mismatch = true;
         for (int branch = 0; branch < 2; ++branch)
-            out.consistent[branch] = evidence::consistent(copies.code[branch], copies.syndrome_weight[branch],
+            out.consistent[branch] = evidence::consistent(copies.code[branch], 0, copies.syndrome_weight[branch],
                                                           copies.magnitude_sum[branch]);
         const int x = copies.magnitude_sum[1] > copies.magnitude_sum[0] ? 1 : 0;
         const int y = 1 - x;
@@ -145,11 +145,11 @@ TEST(evidence_quality_bins) {
 TEST(evidence_threshold_is_strict) {
     for (int code = 0; code < 2; ++code)
         for (int bin = 0; bin < evidence::QUALITY_BINS; ++bin) {
-            const int limit = evidence::THRESHOLD[code][bin];
+            const int limit = evidence::THRESHOLD[code][0][bin];
             const int magnitude = bin << evidence::QUALITY_SHIFT;
             CHECK(limit >= 0 && limit < 1024);
-            if (limit > 0) CHECK(evidence::consistent(code, limit - 1, magnitude));
-            CHECK(!evidence::consistent(code, limit, magnitude));
+            if (limit > 0) CHECK(evidence::consistent(code, 0, limit - 1, magnitude));
+            CHECK(!evidence::consistent(code, 0, limit, magnitude));
         }
 }
 

@@ -540,12 +540,13 @@ TEST(decision_thresholds_by_quality_bin) {
     CHECK_EQ(evidence::quality_bin(2048), 1);
     CHECK_EQ(evidence::quality_bin(34560), evidence::QUALITY_BINS - 1);
     for (int code = 0; code < 2; ++code)
-        for (int bin = 0; bin < evidence::QUALITY_BINS; ++bin) {
-            const int threshold = evidence::THRESHOLD[code][bin];
-            CHECK(threshold > 0 && threshold < 1024);
-            CHECK(evidence::consistent(code, threshold - 1, bin << evidence::QUALITY_SHIFT));
-            CHECK(!evidence::consistent(code, threshold, bin << evidence::QUALITY_SHIFT));
-        }
+        for (int modulation = 0; modulation < evidence::MODULATIONS; ++modulation)
+            for (int bin = 0; bin < evidence::QUALITY_BINS; ++bin) {
+                const int threshold = evidence::THRESHOLD[code][modulation][bin];
+                CHECK(threshold > 0 && threshold < 1024);
+                CHECK(evidence::consistent(code, modulation, threshold - 1, bin << evidence::QUALITY_SHIFT));
+                CHECK(!evidence::consistent(code, modulation, threshold, bin << evidence::QUALITY_SHIFT));
+            }
 }
 
 TEST(scheduler_decided_code_attempts) {

@@ -9,17 +9,30 @@ package evidence_pkg;
 
   localparam int QUALITY_SHIFT = 11;
   localparam int QUALITY_BINS = 16;
+  localparam int MODULATIONS = 4;
 
-  // threshold(code, qbin) at bits 10*(code*QUALITY_BINS + qbin), code 1 first
-  localparam logic [10*2*QUALITY_BINS-1:0] THRESHOLD_TABLE = {
+  // threshold(code, modulation, qbin) at bits 10*{code, modulation, qbin}, code 1 first
+  localparam logic [10*2*MODULATIONS*QUALITY_BINS-1:0] THRESHOLD_TABLE = {
+    10'd577 , 10'd577 , 10'd577 , 10'd577 , 10'd577 , 10'd577 , 10'd577 , 10'd577,
+    10'd577 , 10'd577 , 10'd577 , 10'd577 , 10'd577 , 10'd577 , 10'd577 , 10'd577,
+    10'd577 , 10'd577 , 10'd577 , 10'd577 , 10'd577 , 10'd577 , 10'd577 , 10'd577,
+    10'd577 , 10'd577 , 10'd577 , 10'd577 , 10'd577 , 10'd577 , 10'd577 , 10'd577,
+    10'd577 , 10'd577 , 10'd577 , 10'd577 , 10'd577 , 10'd577 , 10'd577 , 10'd577,
+    10'd577 , 10'd577 , 10'd577 , 10'd577 , 10'd577 , 10'd577 , 10'd577 , 10'd577,
     10'd203 , 10'd246 , 10'd577 , 10'd577 , 10'd577 , 10'd577 , 10'd577 , 10'd577,
     10'd577 , 10'd577 , 10'd577 , 10'd577 , 10'd577 , 10'd577 , 10'd577 , 10'd577,
+    10'd385 , 10'd385 , 10'd385 , 10'd385 , 10'd385 , 10'd385 , 10'd385 , 10'd385,
+    10'd385 , 10'd385 , 10'd385 , 10'd385 , 10'd385 , 10'd385 , 10'd385 , 10'd385,
+    10'd385 , 10'd385 , 10'd385 , 10'd385 , 10'd385 , 10'd385 , 10'd385 , 10'd385,
+    10'd385 , 10'd385 , 10'd385 , 10'd385 , 10'd385 , 10'd385 , 10'd385 , 10'd385,
+    10'd385 , 10'd385 , 10'd385 , 10'd385 , 10'd385 , 10'd385 , 10'd385 , 10'd385,
+    10'd385 , 10'd385 , 10'd385 , 10'd385 , 10'd385 , 10'd385 , 10'd385 , 10'd385,
     10'd147 , 10'd385 , 10'd385 , 10'd385 , 10'd385 , 10'd385 , 10'd385 , 10'd385,
     10'd385 , 10'd385 , 10'd385 , 10'd385 , 10'd385 , 10'd385 , 10'd385 , 10'd385
   };
 
-  function automatic logic [9:0] threshold(input logic code, input logic [3:0] qbin);
-    return THRESHOLD_TABLE[10*{code, qbin} +: 10];
+  function automatic logic [9:0] threshold(input logic code, input logic [1:0] modulation, input logic [3:0] qbin);
+    return THRESHOLD_TABLE[10*{code, modulation, qbin} +: 10];
   endfunction
 
 endpackage

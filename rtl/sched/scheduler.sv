@@ -344,7 +344,7 @@ module scheduler
     scaled      = magnitude_sum >> evidence_pkg::QUALITY_SHIFT;
     quality_bin = (scaled > 16'(evidence_pkg::QUALITY_BINS - 1)) ? 4'(evidence_pkg::QUALITY_BINS - 1)
                                                                  : scaled[3:0];
-    return syndrome_weight < evidence_pkg::threshold(code, quality_bin);
+    return syndrome_weight < evidence_pkg::threshold(code, 2'd0, quality_bin);
   endfunction
 
   always_ff @(posedge clk_dec) begin
