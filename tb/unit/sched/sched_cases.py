@@ -65,7 +65,7 @@ def load_evidence(path=EVIDENCE_TABLE):
     bins = values["QUALITY_BINS"]
     # THRESHOLD[code][modulation][qbin], or THRESHOLD[code][qbin] of 256-QAM
     # alone with M + 1 at the other modulations
-    found = re.search(r"THRESHOLD\s*\[\s*2\s*\]\s*(\[\s*4\s*\]\s*)?\[\s*(\w+)\s*\]\s*=\s*\{(.*?)\};",
+    found = re.search(r"THRESHOLD\s*\[\s*2\s*\]\s*(\[\s*(?:4|MODULATIONS)\s*\]\s*)?\[\s*(\w+)\s*\]\s*=\s*\{(.*?)\};",
                       text, re.S)
     if not found or found.group(2) not in ("QUALITY_BINS", str(bins)):
         sys.exit(f"sched_cases.py: no THRESHOLD table of {bins} bins in {path}")
