@@ -285,6 +285,7 @@ module scheduler
   logic [23:0] predicted_time;
   logic        last_data_set;
   logic [15:0] last_data_seq;
+  logic [15:0] next_data_seq;
 
   // The announcement E(n): the decided copy's next_modulation for the
   // codeword after the last one with data, that codeword's own modulation
@@ -386,8 +387,17 @@ module scheduler
 
   // Ticks by which a first copy of this modulation waits beyond the skew
   // window for a copy of the announced modulation, P(E) - P(M) when positive.
+  // The table of the 16 pairs is written out so that no subtractor is built.
   function automatic logic [12:0] extra_wait(input logic [1:0] modulation, input logic [1:0] announced);
-    return (announced > modulation) ? mod_period_ticks(announced) - mod_period_ticks(modulation) : 13'd0;
+    case ({announced, modulation})
+      {MOD_QAM64, MOD_QAM256}: return 13'd384;
+      {MOD_QAM16, MOD_QAM256}: return 13'd1152;
+      {MOD_QPSK,  MOD_QAM256}: return 13'd3456;
+      {MOD_QAM16, MOD_QAM64}:  return 13'd768;
+      {MOD_QPSK,  MOD_QAM64}:  return 13'd3072;
+      {MOD_QPSK,  MOD_QAM16}:  return 13'd2304;
+      default:                 return 13'd0;
+    endcase
   endfunction
 
   // the announcement of a head's codeword, or its own modulation before
@@ -395,7 +405,7 @@ module scheduler
   function automatic logic [1:0] announcement(input logic [15:0] seq, input logic [1:0] modulation);
     if (!last_data_set)
       return modulation;
-    return (seq == last_data_seq + 16'd1) ? announced_modulation : unannounced_modulation;
+    return (seq == next_data_seq) ? announced_modulation : unannounced_modulation;
   endfunction
 
   always_ff @(posedge clk_dec) begin
@@ -1160,6 +1170,8 @@ module scheduler
   logic [1:0]  candidate_left [4];
   logic [1:0]  target;
   logic        target_found;
+  logic [1:0]  grant_target;
+  logic        grant_r34;
   logic        unused_ledger;
 
   function automatic logic [15:0] candidate_distance(input logic [1:0] number);
@@ -1213,7 +1225,7 @@ module scheduler
   always_ff @(posedge clk_dec) begin
     logic signed [12:0] step;
     logic               in_age;
-    step = remaining - 13'(iteration_cycles(candidate_r34[target]));
+    step = remaining - 13'(iteration_cycles(grant_r34));
     in_age = !(!read_age[23] && !below(read_age, 24'(TARGET_AGE_TICKS + 1)))
              && !($signed(read_age) < 24'(age_floor));
 
@@ -1237,7 +1249,9 @@ module scheduler
         end
 
       L_COST: begin
-        own_cost     <= 13'(own_iterations) * 13'(iteration_cycles(own_r34));
+        // f x E with E of 80 or 88, as shifts and adds
+        own_cost     <= {3'd0, own_iterations, 6'd0} + {5'd0, own_iterations, 4'd0}
+                        + (own_r34 ? {6'd0, own_iterations, 3'd0} : 13'd0);
         ledger_state <= L_CREDIT;
       end
 
@@ -1280,6 +1294,8 @@ module scheduler
 
       L_CHOOSE: begin
         grant_limit     <= 4'd0;
+        grant_target    <= target;
+        grant_r34       <= candidate_r34[target];
         ledger_read_seq <= event_seq - candidate_distance(target);
         if (target_found)
           ledger_state <= L_DIVIDE;
@@ -1300,7 +1316,7 @@ module scheduler
 
       L_GRANT:
         if (ledger_push) begin
-          candidate_left[target] <= candidate_left[target] - 2'd1;
+          candidate_left[grant_target] <= candidate_left[grant_target] - 2'd1;
           remaining              <= remaining - 13'(JOB_SWITCH_CYCLES);
           second_grant           <= 1'b1;
           if (second_grant)
@@ -1517,6 +1533,7 @@ module scheduler
           unannounced_modulation <= word_modulation;
           last_data_set     <= 1'b1;
           last_data_seq     <= word_seq;
+          next_data_seq     <= word_seq + 16'd1;
           passed_since_data <= '0;
           outage            <= 1'b0;
           word_job_pushed   <= 1'b0;
