@@ -94,6 +94,7 @@ module scheduler
   localparam int          GAP_TICKS   = 16;
   localparam logic [23:0] SKEW_LIMIT  = 24'(SKEW_WINDOW_TICKS);
   localparam logic [3:0]  FIRST_LIMIT = 4'd8;
+  localparam logic [23:0] READY_WAIT  = 24'(SKEW_WINDOW_TICKS + DESC_PATH_TICKS);
 
   // ages of a retry target at its event and at the next event
   localparam int TARGET_AGE_TICKS = 4800;
@@ -362,8 +363,10 @@ module scheduler
   logic [23:0] start_b;
   logic [12:0] late_limit_a;
   logic [12:0] late_limit_b;
-  logic [12:0] ready_ticks_a;
-  logic [12:0] ready_ticks_b;
+  logic [12:0] extra_a;
+  logic [12:0] extra_b;
+  logic [23:0] wait_from_a;
+  logic [23:0] wait_from_b;
   logic [23:0] start_difference;
   logic        a_within;
   logic        b_within;
@@ -411,8 +414,8 @@ module scheduler
   always_ff @(posedge clk_dec) begin
     logic [15:0] since_announced_a;
     logic [15:0] since_announced_b;
-    logic [12:0] extra_a;
-    logic [12:0] extra_b;
+    logic [12:0] extra_next_a;
+    logic [12:0] extra_next_b;
     consistent_a      <= consistent(head_a.code[0], head_a.modulation, head_a.syndrome_weight,
                                     head_a.magnitude_sum);
     consistent_b      <= consistent(head_b.code[0], head_b.modulation, head_b.syndrome_weight,
@@ -432,12 +435,12 @@ module scheduler
     stamp_difference  <= head_b.stamp - head_a.stamp;
     start_a           <= head_a.stamp - 24'(mod_period_ticks(head_a.modulation));
     start_b           <= head_b.stamp - 24'(mod_period_ticks(head_b.modulation));
-    extra_a            = extra_wait(head_a.modulation, announcement(head_a.seq, head_a.modulation));
-    extra_b            = extra_wait(head_b.modulation, announcement(head_b.seq, head_b.modulation));
-    late_limit_a      <= 13'(SKEW_WINDOW_TICKS) + extra_a;
-    late_limit_b      <= 13'(SKEW_WINDOW_TICKS) + extra_b;
-    ready_ticks_a     <= 13'(SKEW_WINDOW_TICKS + DESC_PATH_TICKS) + extra_a;
-    ready_ticks_b     <= 13'(SKEW_WINDOW_TICKS + DESC_PATH_TICKS) + extra_b;
+    extra_next_a       = extra_wait(head_a.modulation, announcement(head_a.seq, head_a.modulation));
+    extra_next_b       = extra_wait(head_b.modulation, announcement(head_b.seq, head_b.modulation));
+    extra_a           <= extra_next_a;
+    extra_b           <= extra_next_b;
+    late_limit_a      <= 13'(SKEW_WINDOW_TICKS) + extra_next_a;
+    late_limit_b      <= 13'(SKEW_WINDOW_TICKS) + extra_next_b;
     since_announced_a  = head_a.seq - announced_seq;
     since_announced_b  = head_b.seq - announced_seq;
     newer_a           <= !announced_live || (!since_announced_a[15] && since_announced_a != '0);
@@ -445,6 +448,8 @@ module scheduler
 
     // second stage
     start_difference  <= start_b - start_a;
+    wait_from_a       <= head_a.stamp + 24'(extra_a);
+    wait_from_b       <= head_b.stamp + 24'(extra_b);
     b_within          <= $signed(stamp_difference) <= $signed({11'd0, late_limit_a});
     a_within          <= $signed(stamp_difference) >= -$signed({11'd0, late_limit_b});
   end
@@ -480,6 +485,8 @@ module scheduler
   logic        use_b;
   logic        a_first;
   logic        waited_a;
+  logic [1:0]  moved_a;
+  logic [1:0]  moved_b;
   logic        waited_b;
   logic        timed_out;
   logic        rank_a_first;
@@ -1611,8 +1618,8 @@ module scheduler
   always_comb begin
     check_ticks = 24'(CUTOFF_TICKS);
     case (check)
-      CHECK_A:       begin check_since = head_a.stamp;   check_ticks = 24'(ready_ticks_a); end
-      CHECK_B:       begin check_since = head_b.stamp;   check_ticks = 24'(ready_ticks_b); end
+      CHECK_A:       begin check_since = wait_from_a;    check_ticks = READY_WAIT; end
+      CHECK_B:       begin check_since = wait_from_b;    check_ticks = READY_WAIT; end
       CHECK_TIMEOUT: begin check_since = predicted_time; check_ticks = 24'(EMPTY_TIMEOUT_TICKS); end
       CHECK_PENDING: check_since = pending_time;
       CHECK_LAUNCH:  check_since = launch_job.reference_time;
@@ -1633,12 +1640,17 @@ module scheduler
       check <= check_t'(check + 3'd1);
     scan_expired <= 1'b0;
 
-    if (desc_pop_a)
+    // A head's decision time is registered two cycles after the head or the
+    // announcement moves, so its flag is cleared for those cycles too.
+    moved_a <= {moved_a[0], desc_pop_a || create};
+    moved_b <= {moved_b[0], desc_pop_b || create};
+
+    if (desc_pop_a || create || |moved_a)
       waited_a <= 1'b0;
     else if (check == CHECK_A)
       waited_a <= check_passed;
 
-    if (desc_pop_b)
+    if (desc_pop_b || create || |moved_b)
       waited_b <= 1'b0;
     else if (check == CHECK_B)
       waited_b <= check_passed;
@@ -1674,6 +1686,8 @@ module scheduler
       scan_expired   <= 1'b0;
       waited_a       <= 1'b0;
       waited_b       <= 1'b0;
+      moved_a        <= '0;
+      moved_b        <= '0;
       timed_out      <= 1'b0;
       pending_due    <= 1'b0;
       launch_checked <= 1'b0;
