@@ -2495,26 +2495,34 @@ adds no step.
 
 The scheduler runs in clk_dec and decides codewords one at a time in
 sequence order. Each decision is taken from registered flags and only after
-two cycles in which nothing else changed, so every difference it uses is
-current. The blocks are listed below in the order in which a codeword passes
-through them.
+three cycles in which nothing else changed. The figures of the two heads are
+registered in two stages, the first holding each copy's start time, its
+consistency with its own profile, the ranking comparison and the wait beyond
+the window that its announcement asks for, and the second the difference of
+the two start times and the comparison of the stamps against that wait, so
+both stages are current when a decision is taken. The blocks are listed below
+in the order in which a codeword passes through them.
 
 =====================  =====================================================
 Block                  Function
 =====================  =====================================================
 Descriptor heads       one register per branch holding the next descriptor
                        not yet consumed
-Resolution             decides the head codeword as data, gap or timeout
-Timeline               applies section 8.7 with a single 24-bit adder in
-                       at most ten cycles and returns RT(n)
+Resolution             decides the head codeword as data, gap or timeout,
+                       and decides its profile (section 8.3)
+Timeline               applies section 8.7 to the applied copies with a
+                       single 24-bit adder in at most ten cycles and
+                       returns RT(n)
 Announcement           pushes held empty frames, then the codeword, and
-                       keeps the last sequence number announced
+                       keeps the last sequence number announced and the
+                       announcement E(n) of section 8.2
 Codeword table         16 entries at seq mod 16, in distributed RAM
 Job queue              first decodes at readiness, retries at their grant
 Launch register        holds the job offered to the decoder and checks its
                        cutoff
 Running slots          four jobs taken by the decoder, aborted at the cutoff
-Ledger                 events of section 8.5, one table read per cycle
+Ledger                 events of section 8.5, one table read per cycle and
+                       one subtraction per cycle
 Completion             result, status write and the hard-decision gate
 Deadline checker       one 24-bit time comparison per cycle, six deadlines
                        in turn
@@ -2524,16 +2532,32 @@ Finalization           one entry per cycle, the statistics event and the
                        capture offer (sections 8.23 and 8.24)
 =====================  =====================================================
 
-The cycle ledger of section 8.5 takes its grants from a table of 64 entries
-that is built at elaboration from CYCLES_PER_PERIOD, JOB_SWITCH_CYCLES and
-ITERATION_CYCLES, the scheduler's parameters. It is addressed by the code
-and iteration count of the event's first decode and by the code of the
-target's next source, so the ledger's arithmetic is one table look-up. An
-event reads the table entry of m, of m - 2 and of m - 3 in turn, keeps both
-grants of m's first decode (for either target code) and the code of each
-target's next source, and pushes the grant into the job queue after one
-decision cycle. A grant of zero returns the ledger to its idle state without
-a job. The scheduler stops
+The announcement is held as the next_modulation of the last codeword with
+data, the sequence number after it and that codeword's decided modulation,
+so the wait of a head beyond the skew window is a table of the 16 pairs of
+its own modulation and its announcement. A head's decision time, its stamp
+plus that wait, is registered two cycles after the head or the announcement
+moves, and its flag in the deadline checker is held clear for those cycles.
+
+The cycle ledger of section 8.5 works on one event at a time. An event
+reads the table entry of m, waits for its first decode and takes its code,
+iteration count, credited modulation A_m and RT(m). The credit less J,
+N(A_m) - 2 x JOB_SWITCH_CYCLES - f_m x E(c_m), is formed in two registered
+steps, with the product as shifts and adds of f_m. The event then reads the
+entries of m - 2, m - 3, m - 1 and m in turn, two cycles each, registering
+the entry's fields and its age in the first cycle and comparing the age
+with TARGET_AGE_TICKS and NEXT_AGE_TICKS - P(A_m) in the second. A live
+entry of the right age whose first decode has not finished is read again
+until it has. The first candidate with a source left is registered as the
+target, and its grant is counted out one iteration per cycle, each cycle
+subtracting E(c_t) from the remaining credit while it stays at zero or above
+and the count is below eight, so a grant takes at most eight cycles. A grant
+of zero returns the ledger to its idle state without a job. A grant is
+pushed into the job queue with the slot of section 8.4, J is taken from the
+remaining credit, and the first candidate that still has a source is
+granted in the same way once more. The per-modulation periods N(M) are the
+parameters CYCLES_PER_PERIOD (256-QAM), CYCLES_PER_PERIOD_QAM64,
+CYCLES_PER_PERIOD_QAM16 and CYCLES_PER_PERIOD_QPSK. The scheduler stops
 elaboration unless CYCLES_PER_PERIOD - 2 x JOB_SWITCH_CYCLES is at least
 8 x 88.
 
@@ -2818,7 +2842,8 @@ is far below that margin.
 ------------------
 
 A reset of clk_dec discards the scheduler's codewords in flight, its
-timeline, its ledger and its held empty frames. No descriptor, done or hard
+timeline, its ledger, its held empty frames, the announcement and the last
+decided profile. No descriptor, done or hard
 decision is taken while it lasts. The sequence number of the last frame
 announced is kept (section 8.13). Afterwards the first present copy newer
 than it sets the head, and a copy that is not newer, such as a late copy of
@@ -2828,8 +2853,9 @@ written in the cycle in which it is announced, so no announced frame reads
 the status of the codeword 16 sequence numbers earlier.
 
 A codeword announced before the reset whose attempts had not finished leaves
-with the status of its announcement: the source and code identifier of its
-first decode, its code-mismatch flag, success 0, iterations 0 and attempts 0. The framer sends a zero
+with the status of its announcement: the source of its first decode, its
+decided modulation and code, its profile-mismatch and no-evidence flags,
+success 0, iterations 0 and attempts 0. The framer sends a zero
 payload for every frame whose status shows attempts 0, because the buffer
 may still hold the payload of an older codeword. A frame whose kept attempt
 finished less than 2 µs before the reset has the status of that attempt, but
@@ -2856,7 +2882,7 @@ Port                   Dir  Bits   Meaning
 reset                  in   1      synchronous reset of clk_dec
 desc_valid_a, _b       in   1      descriptor FIFO not empty
 desc_pop_a, _b         out  1      descriptor taken (show-ahead FIFO)
-desc_data_a, _b        in   92     descriptor_t
+desc_data_a, _b        in   96     descriptor_t
 time_now               in   24     time base in clk_dec
 branch_alive_a, _b     in   1      branch clock present and out of reset
 payload_write_valid    out  1      one column of kept hard decisions
@@ -2873,6 +2899,10 @@ cutoff_miss_count      out  16     attempts aborted or dropped at the cutoff
 overruled_clear        in   1      one-cycle clear of both overruled counts
 overruled_count_a, _b  out  16     codewords whose identifier on that branch was
                                    overruled, saturating at 0xFFFF
+mod_overruled_clear    in   1      one-cycle clear of both modulation counts
+mod_overruled_count_a  out  16     codewords whose modulation on branch A was
+                                   overruled, saturating at 0xFFFF
+mod_overruled_count_b  out  16     the same for branch B
 error_flags            out  8      sticky until reset, section 8.22
 ready_queue_fill       out  4      first decodes waiting for the decoder
 stats_event_valid      out  1      push one statistics event, section 8.23
@@ -2880,7 +2910,7 @@ stats_event            out  36     stats_event_t
 capture_enable         in   1      CAPTURE_CONTROL.ENABLE, synchronized to clk_dec
 stage_busy             in   1      staging buffer busy, section 11.4
 capture_offer_valid    out  1      failed codeword offered for capture, section 8.24
-capture_offer          out  217    capture_offer_t
+capture_offer          out  228    capture_offer_t
 timeline_offset_a, _b  out  24     O_A and O_B, two's complement in 1/256 tick
 timeline_valid         out  2      offset-valid flags, bit 0 A and bit 1 B
 timeline_reference     out  1      branch of the last reference time (0 A, 1 B)
@@ -2888,15 +2918,17 @@ timeline_outage        out  1      outage state of section 8.13
 =====================  ===  =====  ==================================================
 
 The status word frame_status_t holds, from its most significant bit, source
-(2 bits), success, iterations (4), code (4), code_mismatch, no_evidence and
-attempts (2). Its low four bits are header bits 44 to 47 of the output frame.
+(2 bits), success, iterations (4), modulation (2), code (2), code_mismatch
+(the profile-mismatch flag), no_evidence and attempts (2). Its low eight bits
+are header bits 40 to 47 of the output frame.
 
-The overruled counts are updated when a mismatched codeword is decided as
-data. The branch whose identifier differs from the decided code has its
-count raised by one, so each mismatched codeword counts on exactly one
-branch. The counts are cleared by reset and by overruled_clear, which comes
-from a host write of OVERRULED_COUNT through toggle_sync (section 14). A
-clear and a count in the same cycle leave that branch at 1.
+The overruled counts are updated when a codeword whose copies have different
+profiles is decided as data (section 8.15). A branch whose identifier
+differs from c* has its identifier count raised by one, and a branch whose
+modulation differs from M* its modulation count. The counts are cleared by
+reset, by overruled_clear and by mod_overruled_clear, which come from host
+writes of OVERRULED_COUNT and MOD_OVERRULED_COUNT through toggle_sync
+(section 14). A clear and a count in the same cycle leave that branch at 1.
 
 The timeline outputs are registered copies taken when the timeline of
 section 8.7 finishes a codeword, except the valid flags, which also fall

@@ -73,7 +73,13 @@ name different codes. The decision area holds the code decision from both
 copies, and the overruled area the counts of overruled identifiers. Row M27
 left the table in release 1.2, because its line (attempt_code, the retry
 code of release 1.1's mismatch rule) was deleted; it had been invalid and
-M34 had replaced it. New ids follow the largest id in the table.
+M34 had replaced it. Row M33 left the table with adaptive modulation,
+because the grant table whose condition it changed was replaced by the
+ledger's count of one iteration per cycle (specification 8.12). Rows M35
+and M49 follow their rewritten lines with the same faults, the condition
+that counts a grant's iterations and the overruled count of a codeword
+whose profiles differ, and both were seen caught by sched-test after the
+rewrite. New ids follow the largest id in the table.
 
 ## 3. Drawing
 
