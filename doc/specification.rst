@@ -2571,6 +2571,30 @@ compares each of its six deadlines every six cycles (90 ns) and each running
 slot every 24 cycles (360 ns). These delays only postpone decisions that the
 ledger and the cutoffs already allow for.
 
+8.12.1 Out-of-context results
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scheduler was synthesized with Yosys (read_slang, synth_ecp5
+-nowidelut) and placed and routed out of context with nextpnr-ecp5 0.11.1
+at the aim of 88.9 MHz, a third above clk_dec, from commit 18bbec6
+(runs/ooc/modulation). The results are listed below.
+
+=====  ====  ==========  ===============================================
+Grade  Seed  clk_dec     Longest path
+=====  ====  ==========  ===============================================
+8      1     109.4 MHz   deadline checker into a flag register
+8      2     107.8 MHz   deadline checker into a flag register
+7      1     90.7 MHz    deadline checker, 3.12 ns logic, 7.91 ns routing
+7      2     100.8 MHz   deadline checker into a flag register
+=====  ====  ==========  ===============================================
+
+Synthesis gives 1,989 LUT4, 438 CCU2C, 118 TRELLIS_DPR16X4 and 1,702
+flip-flops, 295 LUT4 and 332 flip-flops more than the release 1.2
+scheduler with the same tools. Every new comparison and sum starts and ends
+at a register. The release 1.2 limit, the timeline's adder into the slew
+clamp and the step register's reset, is removed by clamping the registered
+difference a cycle later in the same number of steps.
+
 8.13 Resolution
 ---------------
 
