@@ -12,6 +12,8 @@ import subprocess
 import sys
 
 PERIOD     = 1152
+# codeword period of each modulation, 40 ticks per symbol
+PERIODS    = {0: 1152, 1: 1536, 2: 2304, 3: 4608}
 WINDOW     = 400
 LATENCY    = 12000
 FRAME      = 496
@@ -26,8 +28,10 @@ CUTOFF     = 11800
 NOISE      = 0x1000
 
 # cycle ledger: engine cycles per period, job switch and cycles per iteration
-CYCLES_PER_PERIOD = 767
+CYCLES_PER_PERIODS = {0: 767, 1: 1023, 2: 1535, 3: 3071}
 JOB_SWITCH_CYCLES = 18
+TARGET_AGE_TICKS  = 4800
+NEXT_AGE_TICKS    = 3264
 ITERATION_CYCLES  = {0: 80, 1: 88}
 COLUMNS           = {0: 20, 1: 18}
 
@@ -58,22 +62,35 @@ def load_evidence(path=EVIDENCE_TABLE):
         if not found:
             sys.exit(f"sched_cases.py: {name} not found in {path}")
         values[name] = int(found.group(1))
-    found = re.search(r"THRESHOLD\s*\[\s*2\s*\]\s*\[\s*(\w+)\s*\]\s*=\s*\{(.*?)\};", text, re.S)
-    if not found or found.group(1) not in ("QUALITY_BINS", str(values["QUALITY_BINS"])):
-        sys.exit(f"sched_cases.py: no THRESHOLD[2][QUALITY_BINS] table in {path}")
-    numbers = [int(number) for number in re.findall(r"\d+", found.group(2))]
     bins = values["QUALITY_BINS"]
-    if len(numbers) != 2 * bins:
-        sys.exit(f"sched_cases.py: {len(numbers)} thresholds in {path}, expected {2 * bins}")
-    return values["QUALITY_SHIFT"], bins, [numbers[:bins], numbers[bins:]]
+    # THRESHOLD[code][modulation][qbin], or THRESHOLD[code][qbin] of 256-QAM
+    # alone with M + 1 at the other modulations
+    found = re.search(r"THRESHOLD\s*\[\s*2\s*\]\s*(\[\s*(?:4|MODULATIONS)\s*\]\s*)?\[\s*(\w+)\s*\]\s*=\s*\{(.*?)\};",
+                      text, re.S)
+    if not found or found.group(2) not in ("QUALITY_BINS", str(bins)):
+        sys.exit(f"sched_cases.py: no THRESHOLD table of {bins} bins in {path}")
+    numbers = [int(number) for number in re.findall(r"\d+", found.group(3))]
+    modulations = 4 if found.group(1) else 1
+    if len(numbers) != 2 * modulations * bins:
+        sys.exit(f"sched_cases.py: {len(numbers)} thresholds in {path}, expected {2 * modulations * bins}")
+    table = {}
+    for code in (0, 1):
+        for modulation in range(4):
+            if modulation < modulations:
+                first = (code * modulations + modulation) * bins
+                table[(code, modulation)] = numbers[first:first + bins]
+            else:
+                table[(code, modulation)] = [CHECKS[code] + 1] * bins
+    return values["QUALITY_SHIFT"], bins, table
 
 
 QUALITY_SHIFT, QUALITY_BINS, THRESHOLD = load_evidence()
 
 
-def consistent(word, branch):
+def consistent(case, word, branch):
     quality_bin = min(QUALITY_BINS - 1, word.magnitude[branch] >> QUALITY_SHIFT)
-    return word.syndrome[branch] < THRESHOLD[word.code[branch]][quality_bin]
+    profile = (word.code[branch], case.read_modulation(word, branch))
+    return word.syndrome[branch] < THRESHOLD[profile][quality_bin]
 
 
 # ----------------------------------------------------------------------------
@@ -84,6 +101,12 @@ class Codeword:
         self.index = index
         self.seq = seq
         self.air = air
+        self.shift = 0
+        self.modulation = 0
+        # modulation each front-end reads and the announcement it copies,
+        # None for the air frame's own
+        self.read = [None, None]
+        self.announce = [None, None]
         self.copy = ["ok", "ok"]
         self.delay = [0, 0]
         self.syndrome = [0, 0]
@@ -117,11 +140,40 @@ class Case:
             air += PERIOD
 
     def shift_air(self, first_index, ticks):
-        for word in self.codewords[first_index:]:
-            word.air += ticks
+        self.codewords[first_index].shift += ticks
+        self.layout()
+
+    # last-symbol times of the air frames, each one period of its own
+    # modulation after the one before
+    def layout(self):
+        air = self.start_tick + 3000
+        for number, word in enumerate(self.codewords):
+            if number:
+                air += PERIODS[word.modulation]
+            air += word.shift
+            word.air = air
+
+    def set_modulations(self, modulations):
+        for word, modulation in zip(self.codewords, modulations):
+            word.modulation = modulation
+        self.layout()
+
+    def read_modulation(self, word, branch):
+        return word.modulation if word.read[branch] is None else word.read[branch]
+
+    def announced(self, word, branch):
+        if word.announce[branch] is not None:
+            return word.announce[branch]
+        following = word.index + 1
+        return self.codewords[following].modulation if following < len(self.codewords) else word.modulation
+
+    # a misread copy is a frame of its own modulation from the air frame's start
+    def start(self, word):
+        return word.air - PERIODS[word.modulation]
 
     def stamp(self, word, branch):
-        return word.air + self.latency[branch] + word.delay[branch]
+        return (self.start(word) + PERIODS[self.read_modulation(word, branch)] + self.latency[branch]
+                + word.delay[branch])
 
     # slots follow the receiver's modulo-21 counter over accepted frames
     def slots(self):
@@ -161,7 +213,8 @@ class Case:
                 ok = 1 if word.copy[branch] == "ok" else 0
                 events.append((at, f"desc {branch} {at:.1f} {word.seq} {slots[(word.index, branch)]} "
                                    f"{word.code[branch]} {ok} "
-                                   f"{stamp & TIME_MASK} {word.syndrome[branch]} {word.magnitude[branch]}"))
+                                   f"{stamp & TIME_MASK} {word.syndrome[branch]} {word.magnitude[branch]} "
+                                   f"{self.read_modulation(word, branch)} {self.announced(word, branch)}"))
             for source, converge in word.converge.items():
                 lines.append(f"outcome {word.seq} {source} {converge}")
         for branch, first, last in self.alive_low:
@@ -226,6 +279,7 @@ class Expectation:
         self.abandoned = set()
         self.coverage = set()
         self.overruled = [0, 0]
+        self.mod_overruled = [0, 0]
 
 
 def expect(case):
@@ -258,6 +312,7 @@ def expect(case):
         result.coverage |= part.coverage
         if last:
             result.overruled = part.overruled
+            result.mod_overruled = part.mod_overruled
     capture_schedule(case, result)
     return result
 
@@ -328,29 +383,60 @@ def capture_schedule(case, result):
 def expect_segment(case, words, trailing):
     result = Expectation()
     stamps = {(w.index, b): case.stamp(w, b) for w in words for b in (0, 1)}
+    modulation_of = {(w.index, b): case.read_modulation(w, b) for w in words for b in (0, 1)}
 
-    # copies present after the skew window
-    data = []
-    for word in words:
+    def start(word, branch):
+        return stamps[(word.index, branch)] - PERIODS[modulation_of[(word.index, branch)]]
+
+    # copies present: matched on start times, the other copy's stamp by the
+    # first copy's decision time
+    def presence(word, announced):
         present = [word.copy[b] == "ok" for b in (0, 1)]
         if all(present):
-            difference = stamps[(word.index, 1)] - stamps[(word.index, 0)]
-            if difference > WINDOW:
-                present[1] = False
-            elif difference < -WINDOW:
-                present[0] = False
-        if any(present):
-            data.append((word, present))
+            first = 0 if stamps[(word.index, 0)] <= stamps[(word.index, 1)] else 1
+            other = 1 - first
+            modulation = modulation_of[(word.index, first)]
+            if announced is None:
+                announced = modulation
+            extra = max(0, PERIODS[announced] - PERIODS[modulation])
+            if extra:
+                result.coverage.add("wait for the announced modulation")
+            late = stamps[(word.index, other)] - stamps[(word.index, first)]
+            if abs(start(word, other) - start(word, first)) > WINDOW or late > WINDOW + extra:
+                present[other] = False
+            elif late > WINDOW:
+                result.coverage.add("copy present after the window by its start time")
+        return present
 
-    # timeline
     offset = [0, 0]
     valid = [False, False]
     misses = [MISS_LIMIT, MISS_LIMIT]
     last_index = None
     reference = {}
     stale_until = None
-    kept = []
-    for word, present in data:
+    # announcement of the codeword after the last one with data, and that
+    # codeword's own modulation for the ones after
+    announced_next = None
+    last_modulation = None
+    decided = None
+    previous = None
+    data = []
+    info = {}
+
+    def announcement(index):
+        if last_index is None:
+            return None
+        return announced_next if index == last_index + 1 else last_modulation
+
+    # predicted reference time of a codeword after the last one with data
+    def predicted(index):
+        return (reference[last_index] + PERIODS[announced_next]
+                + (index - last_index - 1) * PERIODS[last_modulation])
+
+    for word in words:
+        present = presence(word, announcement(word.index))
+        if not any(present):
+            continue
         # A copy taken after its codeword's empty frame was announced, at the
         # predicted cutoff, is stale, and so is every copy up to the last
         # frame announced by then.
@@ -359,24 +445,102 @@ def expect_segment(case, words, trailing):
         if last_index is not None and word.index > last_index + 1 and stale_until is None:
             taken = min(stamps[(word.index, b)] for b in (0, 1) if present[b]) + RX_DELAY
             announced = last_index
-            while reference[last_index] + (announced + 1 - last_index) * PERIOD + CUTOFF < taken:
+            while predicted(announced + 1) + CUTOFF < taken:
                 announced += 1
             if announced >= word.index:
                 stale_until = announced
                 continue
-        kept.append((word, present))
+
+        # a timeout, which unsets the last decided profile, follows a
+        # codeword that a branch never delivered
+        if previous is not None and any(None in case.codewords[index].copy
+                                        for index in range(previous + 1, word.index)):
+            if decided is not None:
+                result.coverage.add("outage clears the last decided code")
+            decided = None
+        previous = word.index
+
+        # profile decision and first decode
+        codes = word.code
+        modulations = [modulation_of[(word.index, b)] for b in (0, 1)]
+        both = present[0] and present[1]
+        modulation_mismatch = both and modulations[0] != modulations[1]
+        code_mismatch = both and codes[0] != codes[1]
+        mismatch = modulation_mismatch or code_mismatch
+        fits = [False, False]
+        no_evidence = False
+        if mismatch:
+            fits = [consistent(case, word, b) for b in (0, 1)]
+        if modulation_mismatch:
+            profiles = [(modulations[b], codes[b]) for b in (0, 1)]
+            if fits[0] != fits[1]:
+                first = SOURCE_A if fits[0] else SOURCE_B
+                decided = profiles[first]
+                result.coverage.add("modulation decided on evidence")
+            else:
+                no_evidence = True
+                first = SOURCE_B if decided == profiles[1] and decided != profiles[0] else SOURCE_A
+                result.coverage.add("modulation without evidence, "
+                                    + ("last decided profile on B" if first == SOURCE_B else "A"))
+            code = codes[first]
+        elif code_mismatch:
+            first = SOURCE_A if word.magnitude[0] >= word.magnitude[1] else SOURCE_B
+            second = SOURCE_B if first == SOURCE_A else SOURCE_A
+            if word.magnitude[0] == word.magnitude[1]:
+                result.coverage.add("magnitude tie")
+            if fits[first] and not fits[second]:
+                code = codes[first]
+                result.coverage.add("evidence for the cleaner copy")
+            elif not fits[first]:
+                code = codes[second]
+                result.coverage.add("evidence against the cleaner copy")
+            else:
+                no_evidence = True
+                if decided is None:
+                    result.coverage.add("no evidence, unset")
+                elif decided[1] != codes[0]:
+                    result.coverage.add("no evidence, last decided code against A")
+                code = codes[0] if decided is None else decided[1]
+            if not no_evidence:
+                decided = (modulations[0], code)
+        elif both:
+            a_first = (word.syndrome[0] < word.syndrome[1]
+                       or (word.syndrome[0] == word.syndrome[1] and word.magnitude[0] >= word.magnitude[1]))
+            first = SOURCE_A if a_first else SOURCE_B
+            code = codes[first]
+        else:
+            first = SOURCE_A if present[0] else SOURCE_B
+            code = codes[first]
+        modulation = modulations[first]
+        other = SOURCE_B if first == SOURCE_A else SOURCE_A
+        if modulation_mismatch:
+            sources = [(2, other, code)]
+        elif both:
+            sources = [(1, SOURCE_SUMMED, code), (2, other, code)]
+        else:
+            sources = []
+        for branch in (0, 1):
+            if both and codes[branch] != code:
+                result.overruled[branch] += 1
+            if both and modulations[branch] != modulation:
+                result.mod_overruled[branch] += 1
+        announcements = [case.announced(word, b) for b in (0, 1) if present[b]]
+        # the decided copy alone for copies of different modulations
+        applied = [present[b] and not (modulation_mismatch and b != first) for b in (0, 1)]
+
+        # timeline
         skipped = 65535 if last_index is None else word.index - last_index - 1
         before = [min(MISS_LIMIT, misses[b] + skipped) for b in (0, 1)]
         usable = [valid[b] and before[b] < MISS_LIMIT for b in (0, 1)]
-        for branch, first, last in case.alive_low:
-            if first < word.index <= last + 1:
+        for branch, low_first, low_last in case.alive_low:
+            if low_first < word.index <= low_last + 1:
                 usable[branch] = False
         stamp_a = stamps[(word.index, 0)]
         stamp_b = stamps[(word.index, 1)]
         difference = (stamp_b - stamp_a) << FRACTION
         pull = False
         new_valid = list(usable)
-        if present[0] and present[1]:
+        if applied[0] and applied[1]:
             new_valid = [True, True]
             if usable[0] and usable[1]:
                 offset[1] = towards(offset[1], offset[0] + difference)
@@ -387,7 +551,7 @@ def expect_segment(case, words, trailing):
                 offset[0] = offset[1] - difference
             else:
                 offset = [0, difference]
-        elif present[0]:
+        elif applied[0]:
             new_valid[0] = True
             if usable[0]:
                 pull = True
@@ -399,82 +563,48 @@ def expect_segment(case, words, trailing):
             step = towards(offset[0], 0) - offset[0]
             offset = [offset[0] + step, offset[1] + step]
         valid = new_valid
-        for branch, first, last in case.alive_low:
-            if first < word.index <= last:
+        for branch, low_first, low_last in case.alive_low:
+            if low_first < word.index <= low_last:
                 valid[branch] = False
-        misses = [0 if present[b] else min(MISS_LIMIT, before[b] + 1) for b in (0, 1)]
-        branch = 0 if present[0] else 1
-        stamp = stamp_a if present[0] else stamp_b
+        misses = [0 if applied[b] else min(MISS_LIMIT, before[b] + 1) for b in (0, 1)]
+        branch = 0 if applied[0] else 1
+        stamp = stamp_a if applied[0] else stamp_b
         reference[word.index] = ((stamp << FRACTION) - offset[branch] + (1 << (FRACTION - 1))) >> FRACTION
         last_index = word.index
-    data = kept
+        announced_next = case.announced(word, first)
+        last_modulation = modulation
 
-    # a timeout, which unsets the last decided code, follows a codeword that
-    # a branch never delivered
-    data_indices = {word.index for word, _ in data}
-    timeouts = {word.index for word in words if word.index not in data_indices and None in word.copy}
+        data.append((word, present))
+        info[word.index] = dict(word=word, first=first, code=code, modulation=modulation, mismatch=mismatch,
+                                modulation_mismatch=modulation_mismatch, code_mismatch=code_mismatch,
+                                no_evidence=no_evidence, fits=fits, sources=sources,
+                                credit=min(announcements), reference_b=not applied[0],
+                                attempts=[decode(word, 0, first, code, 8)])
+        if modulation_mismatch:
+            result.coverage.add("modulation mismatch")
 
-    # first decodes and the ledger; an attempt is (kind, source, code, limit,
-    # iterations, success), kind 0 first decode, 1 summed LLRs, 2 other branch
-    info = {}
-    decided = None
-    previous = None
-    for word, present in data:
-        if previous is not None and any(previous < index < word.index for index in timeouts):
-            if decided is not None:
-                result.coverage.add("outage clears the last decided code")
-            decided = None
-        previous = word.index
-        mismatch = present[0] and present[1] and word.code[0] != word.code[1]
-        fits = [False, False]
-        no_evidence = False
-        if mismatch:
-            first = SOURCE_A if word.magnitude[0] >= word.magnitude[1] else SOURCE_B
-            second = SOURCE_B if first == SOURCE_A else SOURCE_A
-            fits = [consistent(word, b) for b in (0, 1)]
-            if word.magnitude[0] == word.magnitude[1]:
-                result.coverage.add("magnitude tie")
-            if fits[first] and not fits[second]:
-                decided = word.code[first]
-                result.coverage.add("evidence for the cleaner copy")
-            elif not fits[first]:
-                decided = word.code[second]
-                result.coverage.add("evidence against the cleaner copy")
-            else:
-                no_evidence = True
-                if decided is None:
-                    result.coverage.add("no evidence, unset")
-                elif decided != word.code[0]:
-                    result.coverage.add("no evidence, last decided code against A")
-            code = word.code[0] if decided is None else decided
-        elif present[0] and present[1]:
-            a_first = (word.syndrome[0] < word.syndrome[1]
-                       or (word.syndrome[0] == word.syndrome[1] and word.magnitude[0] >= word.magnitude[1]))
-            first = SOURCE_A if a_first else SOURCE_B
-        else:
-            first = SOURCE_A if present[0] else SOURCE_B
-        other = SOURCE_B if first == SOURCE_A else SOURCE_A
-        if not mismatch:
-            code = word.code[first]
-        if present[0] and present[1]:
-            sources = [(1, SOURCE_SUMMED, code), (2, other, code)]
-        else:
-            sources = []
-        if mismatch:
-            result.overruled[0 if word.code[0] != code else 1] += 1
-        info[word.index] = dict(word=word, first=first, code=code, mismatch=mismatch, no_evidence=no_evidence,
-                                fits=fits, sources=sources, attempts=[decode(word, 0, first, code, 8)])
-
-    for word, _ in data:
-        own = info[word.index]
+    # ledger: credit of the announced period, targets by age, up to two
+    # grants per event
+    order = list(info)
+    for index in order:
+        own = info[index]
         first_iterations = own["attempts"][0][4]
-        credit = CYCLES_PER_PERIOD - JOB_SWITCH_CYCLES - first_iterations * ITERATION_CYCLES[own["code"]]
-        for target in (word.index - 2, word.index - 3):
+        credit = CYCLES_PER_PERIODS[own["credit"]] - JOB_SWITCH_CYCLES - first_iterations * ITERATION_CYCLES[own["code"]]
+        candidates = []
+        for target in (index - 2, index - 3, index - 1, index):
             other = info.get(target)
             if other is None or other["attempts"][0][5] or not other["sources"]:
                 continue
+            age = reference[index] - reference[target]
+            if age > TARGET_AGE_TICKS or age + PERIODS[own["credit"]] < NEXT_AGE_TICKS:
+                continue
+            candidates.append(other)
+        remaining = credit - JOB_SWITCH_CYCLES
+        for grant_number in (1, 2):
+            other = next((candidate for candidate in candidates if candidate["sources"]), None)
+            if other is None:
+                break
             kind, source, code = other["sources"][0]
-            remaining = credit - JOB_SWITCH_CYCLES
             grant = min(8, remaining // ITERATION_CYCLES[code]) if remaining > 0 else 0
             if grant <= 0:
                 result.coverage.add(f"zero grant, rate {'3/4' if own['code'] else '5/6'} event, "
@@ -482,10 +612,15 @@ def expect_segment(case, words, trailing):
                 break
             other["sources"].pop(0)
             other["attempts"].append(decode(other["word"], kind, source, code, grant))
+            remaining -= grant * ITERATION_CYCLES[code] + JOB_SWITCH_CYCLES
             result.coverage.add(f"grant of {grant}, rate {'3/4' if code else '5/6'} target")
+            distance = index - other["word"].index
+            result.coverage.add(f"target m - {distance}" if distance else "target m")
+            if grant_number == 2:
+                result.coverage.add("second grant" + (" of the same codeword" if other is candidates[0] and
+                                                      len(other["attempts"]) == 3 else ""))
             if other["mismatch"]:
                 result.coverage.add("mismatch retry" if kind == 1 else "mismatch second retry")
-            break
 
     for index, own in info.items():
         for kind, source, code, limit, iterations, success in own["attempts"]:
@@ -501,8 +636,8 @@ def expect_segment(case, words, trailing):
         result.events[word.seq] = dict(
             index=word.index, outcome=3 if kept is None else attempts[kept][0], decoded=1,
             iterations=sum(attempt[4] for attempt in counted),
-            syndrome=[(1, word.syndrome[b]) if present[b] and word.code[b] == own["code"] else (0, 0)
-                      for b in (0, 1)],
+            syndrome=[(1, word.syndrome[b]) if present[b] and word.code[b] == own["code"]
+                      and modulation_of[(word.index, b)] == own["modulation"] else (0, 0) for b in (0, 1)],
             code=own["code"], dropped=None)
         if kept is None:
             result.failures.append(dict(seq=word.seq, cutoff=reference[word.index] + CUTOFF,
@@ -516,35 +651,40 @@ def expect_segment(case, words, trailing):
         payload = pattern_bits(word.seq, kept[1], kept[2])
         result.frames.append(dict(seq=word.seq, empty=0, source=kept[1], success=int(kept[5]),
                                   iterations=kept[4], attempts=len(own["attempts"]), code=kept[2],
-                                  mismatch=int(own["mismatch"]), no_evidence=int(own["no_evidence"]),
-                                  payload=bits_to_hex(payload), tick=(reference[word.index] + LATENCY) & TIME_MASK,
-                                  index=word.index))
+                                  modulation=own["modulation"], mismatch=int(own["mismatch"]),
+                                  no_evidence=int(own["no_evidence"]), payload=bits_to_hex(payload),
+                                  tick=(reference[word.index] + LATENCY) & TIME_MASK, index=word.index))
         result.announced.append((word.seq, reference[word.index] & TIME_MASK, 0))
         if kept[2] == 1:
             result.coverage.add("rate 3/4 frame")
         if own["mismatch"]:
             result.coverage.add("mismatch frame")
 
-    # empty frames between codewords with data, predicted from the last one
+    # Empty frames between codewords with data. The first takes the period
+    # that the last codeword with data announced, the rest that codeword's
+    # own modulation.
     horizon = case.end_tick() - 50
     data_indices = [word.index for word, _ in data]
     for position, index in enumerate(data_indices):
         following = data_indices[position + 1] if position + 1 < len(data_indices) else None
-        base = reference[index]
+        own = info[index]
         gap = index + 1
+        predicted_time = reference[index] + PERIODS[case.announced(own["word"], own["first"])]
         while (following is None and trailing) or (following is not None and gap < following):
-            predicted = base + (gap - index) * PERIOD
             if following is not None:
                 # an empty frame must end 16 ticks before the next data frame
-                if reference[following] - (predicted + FRAME + FRAME_GAP) < 0:
+                if reference[following] - (predicted_time + FRAME + FRAME_GAP) < 0:
                     break
-            elif predicted + LATENCY + FRAME > horizon:
+            elif predicted_time + LATENCY + FRAME > horizon:
                 break
             seq = (case.codewords[0].seq + gap) & SEQ_MASK
             result.frames.append(dict(seq=seq, empty=1, source=SOURCE_NONE, success=0, iterations=0,
-                                      attempts=0, code=0, mismatch=0, no_evidence=0, payload="0" * 480,
-                                      tick=(predicted + LATENCY) & TIME_MASK, index=gap))
+                                      attempts=0, code=0, modulation=0, mismatch=0, no_evidence=0,
+                                      payload="0" * 480, tick=(predicted_time + LATENCY) & TIME_MASK, index=gap))
+            if gap > index + 1 and own["modulation"] != case.announced(own["word"], own["first"]):
+                result.coverage.add("empty frame at the last data codeword's period")
             gap += 1
+            predicted_time += PERIODS[own["modulation"]]
     result.frames.sort(key=lambda frame: frame["index"])
     return result
 
@@ -560,7 +700,7 @@ def expected_record(case, word, present, own, reference_time, slots):
     header = [0] * 16
     header[0] = word.seq | own["code"] << 24
     header[2] = (int(present[0]) | int(present[1]) << 1 | int(own["first"] == SOURCE_B) << 2
-                 | int(1 in kinds) << 4 | int(2 in kinds) << 5 | 3 << 8 | int(not present[0]) << 16
+                 | int(1 in kinds) << 4 | int(2 in kinds) << 5 | 3 << 8 | int(own["reference_b"]) << 16
                  | int(own["mismatch"]) << 17)
     header[3] = iterations[0] | iterations[1] << 8 | iterations[2] << 16
     for branch in (0, 1):
@@ -571,7 +711,7 @@ def expected_record(case, word, present, own, reference_time, slots):
     header[9] = reference_time & TIME_MASK
     header[10] = (word.code[0] * present[0] | word.code[1] * present[1] << 4 | own["code"] << 8
                   | int(own["no_evidence"]) << 12 | int(own["fits"][0]) << 13 | int(own["fits"][1]) << 14
-                  | int(own["mismatch"] and own["first"] == SOURCE_B) << 15)
+                  | int(own["code_mismatch"] and not own["modulation_mismatch"] and own["first"] == SOURCE_B) << 15)
     body = []
     for branch in (0, 1):
         for column in range(24):
@@ -611,7 +751,8 @@ def set_evidence(case, word, codes, agrees, cleaner):
     rng = case.rng
 
     def limit(branch, magnitude):
-        return THRESHOLD[codes[branch]][min(QUALITY_BINS - 1, magnitude >> QUALITY_SHIFT)]
+        profile = (codes[branch], case.read_modulation(word, branch))
+        return THRESHOLD[profile][min(QUALITY_BINS - 1, magnitude >> QUALITY_SHIFT)]
 
     def possible(branch, magnitude):
         value = limit(branch, magnitude)
@@ -833,6 +974,116 @@ def build_cases():
     case.expect_coverage = ["zero grant, rate 3/4 event, rate 3/4 target", "rate 3/4 frame"]
     cases.append(case)
 
+    # A front-end misreads the modulation towards a higher one (a shorter
+    # period, so its copy ends first): the right copy of the announced
+    # modulation is still waited for and matched on its start time.
+    case = Case("misread_higher", 70, first_seq=20000, seed=61, latency=(20, 150))
+    random_outcomes(case, first_failure=0.4, summed_success=0.7)
+    case.set_modulations([1] * 35 + [2] * 35)
+    for word in case.codewords:
+        if word.index % 6 == 2:
+            word.read[1] = word.modulation - 1 - (word.index % 12 == 2 and word.modulation == 2)
+        elif word.index % 11 == 5:
+            word.read[0] = 0
+        if word.read != [None, None]:
+            word.converge[SOURCE_A if word.read[0] is not None else SOURCE_B] = 0
+    case.expect_coverage = ["wait for the announced modulation", "modulation mismatch",
+                            "modulation without evidence, A", "mismatch second retry"]
+    cases.append(case)
+
+    # ... and towards a lower one (a longer period, so its copy ends later):
+    # within the window on its stamp it is present, beyond it absent
+    case = Case("misread_lower", 70, first_seq=21000, seed=67, latency=(30, 20))
+    random_outcomes(case, first_failure=0.4, summed_success=0.7)
+    for word in case.codewords:
+        word.delay = [0, 0]
+        if word.index % 5 == 1:
+            word.read[word.index % 2] = 1
+        elif word.index % 7 == 3:
+            word.read[1] = 2
+        if word.read != [None, None]:
+            word.converge[SOURCE_A if word.read[0] is not None else SOURCE_B] = 0
+    for word in case.codewords[40:44]:
+        set_evidence(case, word, (0, 0), (False, True) if word.read[0] == 0 or word.read[0] is None else (True, False),
+                     case.rng.choice([0, 1]))
+    case.expect_coverage = ["modulation mismatch", "modulation decided on evidence",
+                            "modulation without evidence, A", "mismatch second retry"]
+    cases.append(case)
+
+    # each row of the modulation rule that the measured thresholds allow:
+    # only a 256-QAM copy can be refuted while the other modulations keep
+    # M + 1, so a codeword whose copies are both inconsistent cannot occur
+    case = Case("profile_rows", 60, first_seq=22000, seed=71)
+    random_outcomes(case, first_failure=0.35, summed_success=0.5)
+    case.set_modulations([1] * 60)
+    rows = [(1, (0, 0), (True, False)), (0, (0, 0), (True, True)), (0, (0, 0), (False, True)),
+            (1, (0, 0), (True, True)), (1, (0, 1), (True, True)), (0, (1, 1), (True, True)),
+            (1, (1, 0), (True, False)), (0, (0, 1), (True, True)), (1, (0, 0), (True, True))]
+    for number, (branch, codes, agrees) in enumerate(rows):
+        word = case.codewords[4 + 2 * number]
+        word.read[branch] = 0
+        set_evidence(case, word, codes, agrees, case.rng.choice([0, 1]))
+    for word in case.codewords[24:26]:
+        word.copy = ["ok", None] if word.index == 24 else [None, None]
+    for word in case.codewords[26:60]:
+        if case.rng.random() < 0.4:
+            branch = case.rng.randrange(2)
+            word.read[branch] = 0
+            codes = case.rng.choice([(0, 0), (1, 1), (0, 1), (1, 0)])
+            agrees = [True, True]
+            agrees[branch] = case.rng.random() < 0.5
+            set_evidence(case, word, codes, tuple(agrees), case.rng.choice([0, 1]))
+        elif case.rng.random() < 0.2:
+            set_evidence(case, word, case.rng.choice([(0, 1), (1, 0)]), (True, True), case.rng.choice([0, 1, None]))
+    case.expect_coverage = ["modulation decided on evidence", "modulation without evidence, A",
+                            "modulation without evidence, last decided profile on B",
+                            "outage clears the last decided code", "no evidence, last decided code against A",
+                            "mismatch second retry"]
+    cases.append(case)
+
+    # Every first decode fails at QPSK and at 16-QAM. Targets are taken by
+    # age (m - 1 and m at QPSK, m - 2 and m - 1 at 16-QAM), each event can
+    # fund a second grant, and every retry ends before its cutoff.
+    for name, modulation, seed in (("qpsk_all_fail", 3, 73), ("qam16_all_fail", 2, 79)):
+        case = Case(name, 40, first_seq=23000, seed=seed)
+        case.set_modulations([modulation] * 40)
+        for word in case.codewords:
+            word.converge = {SOURCE_A: 0, SOURCE_B: 0, SOURCE_SUMMED: case.rng.choice([0, 0, 3, 8])}
+            if word.index % 4 == 1:
+                word.converge[SOURCE_A if word.syndrome[0] > word.syndrome[1] else SOURCE_B] = 5
+            if word.index % 9 == 4:
+                word.code = [1, 1]
+        case.expect_coverage = ["second grant of the same codeword", "grant of 8, rate 5/6 target",
+                                "grant of 8, rate 3/4 target", "target m" if modulation == 3 else "target m - 1"]
+        cases.append(case)
+
+    # The far end steps from 256-QAM to QPSK and back. The first two QPSK
+    # codewords are lost on both branches, so the first empty frame takes the
+    # announced QPSK period and the second the 256-QAM period of the last
+    # codeword with data, and the next copy arrives 34.56 us after its
+    # prediction. The codeword that would announce the step back is lost too.
+    # Joint losses inside the QPSK run take the QPSK period.
+    case = Case("change_after_loss", 64, first_seq=65520, seed=83)
+    random_outcomes(case, first_failure=0.3)
+    case.set_modulations([0] * 21 + [3] * 29 + [0] * 14)
+    for index in (21, 22, 35, 36, 49):
+        case.codewords[index].copy = [None, None]
+    case.expect_coverage = ["empty frame at the last data codeword's period", "target m", "target m - 2"]
+    cases.append(case)
+
+    # a change at every codeword through all eight profiles, with copies of
+    # either branch lost now and then
+    case = Case("profile_cycle", 64, first_seq=24000, seed=89, latency=(20, 60))
+    random_outcomes(case, first_failure=0.4, summed_success=0.6)
+    cycle = [(0, 0), (1, 1), (3, 0), (2, 1), (0, 1), (3, 1), (1, 0), (2, 0)]
+    case.set_modulations([cycle[index % 8][0] for index in range(64)])
+    for word in case.codewords:
+        word.code = [cycle[word.index % 8][1]] * 2
+        if word.index % 13 == 6:
+            word.copy[word.index % 2] = None
+    case.expect_coverage = ["grant of 8, rate 5/6 target", "rate 3/4 frame", "target m - 1", "target m"]
+    cases.append(case)
+
     case = Case("cutoff_miss", 24, first_seq=300, seed=17)
     for word in case.codewords:
         word.converge = {SOURCE_A: 0, SOURCE_B: 0, SOURCE_SUMMED: 0}
@@ -859,12 +1110,12 @@ def parse_log(path):
                 seq, attempt, source, limit, iterations, success, aborted, code = map(int, fields[1:9])
                 log["jobs"].append((seq, attempt, source, limit, iterations, success, aborted, code))
             elif kind == "frame":
-                values = list(map(int, fields[1:11]))
-                seq, empty, source, success, iterations, attempts, code, mismatch, no_evidence, tick = values
+                values = list(map(int, fields[1:12]))
+                seq, empty, source, success, iterations, attempts, code, mismatch, no_evidence, tick, modulation = values
                 log["frames"].append(dict(seq=seq, empty=empty, source=source, success=success,
                                           iterations=iterations, attempts=attempts, code=code,
-                                          mismatch=mismatch, no_evidence=no_evidence, tick=tick,
-                                          sync=fields[11], payload=fields[12], crc=int(fields[13], 16)))
+                                          modulation=modulation, mismatch=mismatch, no_evidence=no_evidence,
+                                          tick=tick, sync=fields[12], payload=fields[13], crc=int(fields[14], 16)))
             elif kind == "announce":
                 log["announced"].append(tuple(map(int, fields[1:4])))
             elif kind == "dropped":
@@ -889,7 +1140,8 @@ def parse_log(path):
 def frame_crc(frame):
     header = [(frame["seq"] >> (15 - i)) & 1 for i in range(16)]
     fields = (frame["source"] << 14 | frame["success"] << 13 | frame["empty"] << 12 | frame["iterations"] << 8
-              | frame["code"] << 4 | frame["mismatch"] << 3 | frame["no_evidence"] << 2 | frame["attempts"])
+              | frame["modulation"] << 6 | frame["code"] << 4 | frame["mismatch"] << 3 | frame["no_evidence"] << 2
+              | frame["attempts"])
     header += [(fields >> (15 - i)) & 1 for i in range(16)]
     payload = []
     for digit in frame["payload"]:
@@ -915,6 +1167,9 @@ def compare(case, expected, log):
     overruled = [summary.get("overruled_a"), summary.get("overruled_b")]
     if overruled != expected.overruled:
         problems.append(f"overruled counts {overruled}, expected {expected.overruled}")
+    mod_overruled = [summary.get("mod_overruled_a"), summary.get("mod_overruled_b")]
+    if mod_overruled != expected.mod_overruled:
+        problems.append(f"modulation overruled counts {mod_overruled}, expected {expected.mod_overruled}")
     if case.expect_ready_peak is not None and summary["ready_peak"] > case.expect_ready_peak:
         problems.append(f"ready queue peak {summary['ready_peak']}, above {case.expect_ready_peak}")
     if log["late"]:
@@ -945,8 +1200,8 @@ def compare(case, expected, log):
     if len(got_frames) != len(want_frames):
         problems.append(f"{len(got_frames)} frames, expected {len(want_frames)}")
     for got, want in zip(got_frames, want_frames):
-        keys = ("seq", "empty", "source", "success", "iterations", "attempts", "code", "mismatch", "no_evidence",
-                "tick", "payload")
+        keys = ("seq", "empty", "source", "success", "iterations", "attempts", "code", "modulation", "mismatch",
+                "no_evidence", "tick", "payload")
         if want.get("partial"):
             keys = ("seq", "empty", "tick")
         for key in keys:
