@@ -34,8 +34,8 @@ struct DescLine {
     int magnitude_sum = 0;
     int weight = 0;
     int code = kRate56;  // code identifier of the link frame
-    int modulation = 0;       // header bits 1:0 of the link frame
-    int next_modulation = 0;  // header bits 3:2, the announcement
+    int modulation = 0;       // header bits 1:0
+    int next_modulation = 0;  // header bits 3:2
 };
 
 struct JobLine {
@@ -56,8 +56,9 @@ struct FrameLine {
     int iterations = 0;
     int attempts = 0;
     int code = kRate56;
-    bool mismatch = false;  // the copies named different codes
-    bool no_evidence = false;  // mismatched, and decided by the last decided code
+    int modulation = 0;
+    bool mismatch = false;  // the copies named different profiles
+    bool no_evidence = false;  // mismatched, and decided without evidence
     bool payload_checked = true;
     InfoBits payload{};
 };
@@ -70,6 +71,7 @@ struct EventLine {
     int syndrome[2] = {kNoSyndrome, kNoSyndrome};
     int capture_dropped = 0;
     int code = kRate56;  // code of the first decode
+    int modulation = 0;  // decided modulation
     int64_t time = kNoTime;
 };
 

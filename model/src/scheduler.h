@@ -12,6 +12,7 @@
 #include <vector>
 
 #include "decoder.h"
+#include "demapper.h"
 #include "lines.h"
 #include "ranking.h"
 #include "trace.h"
@@ -21,7 +22,6 @@ namespace fh {
 constexpr int kBankSlots = 21;
 constexpr int64_t kTimeMask = (int64_t(1) << 24) - 1;
 constexpr int kPeriodTicks = 1152;
-constexpr int kModulations = 4;
 constexpr int kSkewWindowTicks = 400;
 constexpr int kDescriptorPathTicks = 32;
 constexpr int kFrameTicks = 496;

@@ -115,12 +115,12 @@ std::vector<ModulationRun> modulation_runs(const std::string& text) {
     return out;
 }
 
-std::vector<Profile> profiles(const std::string& text) {
-    std::vector<Profile> out;
+std::vector<CycleProfile> profiles(const std::string& text) {
+    std::vector<CycleProfile> out;
     for (const auto& word : words(text)) {
         const size_t slash = word.find('/');
         if (slash == std::string::npos) throw std::invalid_argument("expected <modulation>/<code>: " + word);
-        Profile profile;
+        CycleProfile profile;
         profile.modulation = modulation_code(word.substr(0, slash));
         const int64_t code = to_int(word.substr(slash + 1));
         if (code != 0 && code != 1) throw std::invalid_argument("code must be 0 or 1: " + word);
@@ -345,7 +345,7 @@ void check(const Settings& s) {
 
 namespace {
 
-const Profile* cycle_entry(const Settings& s, int64_t n) {
+const CycleProfile* cycle_entry(const Settings& s, int64_t n) {
     if (s.profile_cycle.empty() || !s.profile_cycle_range || !s.profile_cycle_range->contains(n)) return nullptr;
     return &s.profile_cycle[size_t((n - s.profile_cycle_range->first) % int64_t(s.profile_cycle.size()))];
 }
@@ -354,7 +354,7 @@ const Profile* cycle_entry(const Settings& s, int64_t n) {
 
 int set_modulation(const Settings& s, int64_t n) {
     int modulation = s.modulation;
-    if (const Profile* entry = cycle_entry(s, n)) modulation = entry->modulation;
+    if (const CycleProfile* entry = cycle_entry(s, n)) modulation = entry->modulation;
     for (int m = 0; m < 4; ++m)
         for (const auto& range : s.modulation_ranges[m])
             if (range.contains(n)) modulation = m;
@@ -382,7 +382,7 @@ int adapt_step(const Settings& s, int last, double snr_db) {
 int codeword_code(const Settings& s, int64_t n) {
     int code = s.code;
     if (s.code_switch > 0) code = int((s.code + n / s.code_switch) % 2);
-    if (const Profile* entry = cycle_entry(s, n)) code = entry->code;
+    if (const CycleProfile* entry = cycle_entry(s, n)) code = entry->code;
     for (const auto& range : s.rate56)
         if (range.contains(n)) code = 0;
     for (const auto& range : s.rate34)

@@ -30,7 +30,7 @@ struct ModulationRun {
     int modulation = 0;
 };
 
-struct Profile {
+struct CycleProfile {
     int modulation = 0;
     int code = 0;
 };
@@ -79,7 +79,7 @@ struct Settings {
     std::vector<IndexRange> rate56, rate34;  // ranges set to one code after the switching
     int modulation = 0;  // of every codeword without a range or cycle
     std::vector<IndexRange> modulation_ranges[4];  // qam256, qam64, qam16, qpsk
-    std::vector<Profile> profile_cycle;
+    std::vector<CycleProfile> profile_cycle;
     std::optional<IndexRange> profile_cycle_range;
     bool adapt = false;
     double adapt_down_db[3] = {0.0, 0.0, 0.0};  // leave 256-QAM, 64-QAM, 16-QAM below
