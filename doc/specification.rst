@@ -225,31 +225,37 @@ order.
    from 0 to 124. At each step a lane is good when it matches the idle
    pattern exactly for 16 clock periods, and bad when another lane matched
    and it did not follow within eight periods. A step at which no lane
-   matches within 1,280 clock periods (longer than one codeword period, so
-   at least one idle gap is seen) is bad for every lane. Each lane's tap is
-   then chosen from its longest good run by the rule of section 3.6.2.
+   matches is bad for every lane after three timeouts of 1,280 clock
+   periods, which span the longest frame and the gap after it, or after
+   one timeout when the step before it was bad in the same way. Each lane's
+   tap is then chosen from its longest good run by the rule of section
+   3.6.2.
 2. Lane deskew and byte alignment. Each lane's bit stream is delayed by 0 to 7
    bit times so that all lanes show the pattern at the same phase and the
    pattern's first bit falls on a rising edge. The delays follow from each
    lane's pattern phase, because a lane to lane skew within one bit is
    assumed.
 3. Frame sync. The byte stream is searched for the sync word, and the header
-   CRC-8 is checked. The link is locked after the first good header. Four
-   header CRC failures in a row, or no sync word within 2,304 bytes, return the
-   receiver to eye training.
+   CRC-8 is checked. The link is locked after the first good header, and the
+   frame's length follows from the modulation in its header. Four header CRC
+   failures in a row, or no sync word within 8,192 bytes, return the
+   receiver to eye training. The hunt limit covers the longest period and a
+   frame, so that a header error at QPSK costs one codeword and not a
+   retraining.
 4. Frame acceptance. A frame is accepted when its header CRC is good, its code
    identifier is known, and its sequence number is newer than the last
    accepted one (a signed 16-bit difference from 1 to 32,767). The first frame
-   after lock, and any frame after 32 codeword periods (36,864 clock periods)
-   without an accepted frame, is accepted whatever its sequence number.
+   after lock, and any frame after 36,864 clock periods (32 codeword periods
+   at 256-QAM, 8 at QPSK) without an accepted frame, is accepted whatever its
+   sequence number.
    Payload bytes of an accepted frame are written to the bank as they arrive,
    and the payload CRC decides at the end of the frame whether the copy is
    usable.
 
 A returning branch is used again within the 1 ms rejoin limit, with the
-bound of 600 µs derived in section 3.6.2. Every accepted frame carries a
-last-symbol stamp taken from the time base (section 12.2) as given in section
-3.6.5.
+bounds of 760.5 µs at 256-QAM to 938.6 µs at QPSK derived in section 3.6.2.
+Every accepted frame carries a last-symbol stamp taken from the time base
+(section 12.2) as given in section 3.6.5.
 
 3.6.1 Receiver structure
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -258,10 +264,12 @@ Each branch is one rx_branch instance. Its four lanes pass through DELAYF and
 IDDRX1F cells clocked by the forwarded clock. The trainer owns the delay taps,
 the lane deskew and the byte alignment, and hands one byte per clock period to
 the framer. The framer finds frames, checks both CRCs, applies the acceptance
-rule, keeps the slot counter, and passes accepted symbols to the demapper. The
-demapper's LLRs go to the bank write side and to the ranking at the same time,
-and the framer pushes one descriptor per accepted frame into an eight-entry
-dual-clock FIFO read in clk_dec (section 3.6.6).
+rule, keeps the slot counter, and passes accepted symbols to the demapper,
+with the frame's noise weight and modulation at frame_begin. The regrouping
+stage gathers the demapper's LLRs into groups of eight (section 4.4), which
+go to the bank write side, the ranking and the LLR histograms at the same
+time, and the framer pushes one descriptor per accepted frame into an
+eight-entry dual-clock FIFO read in clk_dec (section 3.6.6).
 
 IDDRX1F output Q0 carries the rising-edge bit and Q1 the falling-edge bit that
 follows it, so Q0 is the earlier bit of a lane. The DELAYF cells keep their
@@ -283,15 +291,15 @@ Code  State             Cycles          Action
 ====  ================  ==============  ==========================================
 0     TRAIN_LOAD        4               LOADN low, every tap to 0
 1     TRAIN_SETTLE      16              history refilled at the new taps
-2     TRAIN_MEASURE     20 to 2,560     ends when the step is judged, see below
+2     TRAIN_MEASURE     20 to 3,840     ends when the step is judged, see below
 3     TRAIN_STEP        8               four MOVE pulses on every lane
 4     TRAIN_SCAN        34              longest good run of each lane
 5     CENTRE_LOAD       4               LOADN low
 6     CENTRE_MOVE       2 per tap       each lane pulses MOVE up to its own tap
 7     LOCK_SETTLE       16              history refilled at the chosen taps
-8     LOCK_WAIT         up to 2,560     all four lanes match in the same period
+8     LOCK_WAIT         up to 3,840     all four lanes match in the same period
 9     DESKEW_APPLY      1               bit delays applied
-10    VERIFY            up to 1,280     F0 FF 00 F0 seen at the aligner output
+10    VERIFY            up to 3,840     F0 FF 00 F0 seen at the aligner output
 11    ALIGNED           --              bytes handed to the framer
 ====  ================  ==============  ==========================================
 
@@ -303,8 +311,28 @@ is held for four more cycles and dropped when every lane judged good loses
 the pattern in that time, because the lanes see the end of a gap one or two
 cycles apart. When every matching lane loses the pattern before the result
 is kept, the gap has ended (or the clock has glitched), and the measurement
-starts again. Only a step at which no lane matches waits for the timeout of
-1,280 cycles, which is then bad for all lanes.
+starts again. Only a step at which no lane matches waits for a timeout of
+1,280 cycles.
+
+A 256-QAM or 64-QAM frame (874 or 1,162 bytes) ends within one timeout, but
+a 16-QAM or QPSK frame (1,738 or 3,466 bytes) can fill it, so a timeout
+alone does not show a closed eye. A step that times out with no lane
+matching is therefore left unjudged and measured again, and it is bad for
+all lanes only after its third timeout. The three timeouts (3,840 cycles)
+cover the longest frame, the jitter of its start and the 29 cycles of gap
+that a judgement needs. The steps at which no lane matches lie together,
+because each lane's bad window covers at most ten steps (section 3.7) and the
+sweep holds one window per lane at most. A step that follows such a bad step
+is therefore judged bad after one timeout. Such a step in a good region can
+only be one that meets a long frame right after the bad run, which happens
+at most once at 16-QAM and twice at QPSK, because the second and third steps
+end 2,608 and 3,912 cycles after the first began, past a 16-QAM and a QPSK
+frame with the 29 cycles of its gap. These steps extend
+the bad run by up to 200 ps on its far side, which moves a tap placed from
+that run away from the bad window, and leaves at least 1.8 ns (25 ps tap)
+and 1.4 ns (30 ps tap) to the next window a bit away. LOCK_WAIT and VERIFY
+also measure up to three timeouts before they give up on the pass, because
+both need an idle gap.
 
 A gap of 16 to about 24 idle bytes, which a far-end timing step can leave, is
 too short for any lane to match, although the pattern shows for a few
@@ -317,7 +345,7 @@ gap and a step in every lane's bad window cannot wait indefinitely. The tail
 of a normal gap in which a step starts is not taken for a short gap, because
 the gap began before the step. One lane is not enough, because random payload
 shows four good windows on a lane about once in 150 frames and would use up
-the step's restart. Both states then last up to 2,560 cycles.
+the step's restart. The restart adds at most one timeout to either state.
 
 The tap of each lane follows from its longest good run, of n steps starting
 at step s, as listed below. The centre of a run that reaches one end of the
@@ -351,58 +379,89 @@ every lane is delayed by one more bit, so that the pattern's first bit falls
 on a rising edge. This resolves lane to lane skew up to three bits either
 way, which covers the one-bit skew of section 3.1 plus the 3.1 ns tap range.
 
-The length of one pass is bounded as follows. A step at which no lane matches
-costs 1,304 cycles with its settling and stepping. Such a step needs every
-lane's bad window (section 3.7) to cover the same tap, and a window of at most
-0.77 ns holds at most eight sweep points at 100 ps, or ten at the 80 ps of a
-20 ps tap, so a pass has at most ten of them. Every other step needs 53 cycles
-of which at most 29 must lie in an idle gap. A codeword period of 1,152
-cycles holds an idle gap of at least 273 cycles (278 less the latency
-variation and the clock offsets of section 3.1), so at least five such steps
-are judged per period, and the frame that ends a gap costs at most one step's
-work. The 22 other steps of the worst case therefore take at most seven
-periods, five for the steps and one for each of the two runs of steps around
-the bad region, 8,064 cycles. With 4 cycles of TRAIN_LOAD, 34 of TRAIN_SCAN,
-254 to load and move the taps, 16 of LOCK_SETTLE and both timeouts of
-LOCK_WAIT and VERIFY, a pass takes at most 23,973 cycles, 240 µs. A far-end
-timing step can shorten one gap to 16 bytes (section 3.3). The step or the
-LOCK_WAIT that meets it starts its timer again when the gap ends and is
-decided in the next gap, so the short gap costs at most one more period
-(11.5 µs), which stays within the margin below. The bound takes no such
+The length of one pass is bounded as follows, in receive clock cycles, for
+a stream of one modulation M with frames of F bytes, periods of P bytes and
+gaps of G = P - F bytes. A step at which no lane matches costs 3,864 cycles
+when it opens the bad run and 1,304 cycles after that, with its settling and
+stepping. Such a step needs every lane's bad window (section 3.7) to cover
+the same tap, and a window of at most 0.77 ns holds at most eight sweep
+points at 100 ps, or ten at the 80 ps of a 20 ps tap, so the bad run costs at
+most 3,864 + 9 x 1,304 = 15,600 cycles. Every other step needs 53 cycles of
+which at most 29 must lie in an idle gap, so a gap of G - 5 cycles (less the
+latency variation and the clock offsets of section 3.1) judges at least
+s = floor((G - 34) / 53) + 1 steps, and the frame that ends a gap costs at
+most one step's work. The 22 other steps form two runs of r1 and r2 steps
+around the bad run. A run waits at most F + 128 cycles for its first gap
+(the frame, a judgement and the settling of the steps that meet the frame),
+and then needs ceil(r / s) gaps one period apart, the last of them at most G
+long. The two runs therefore take at most 2 (F + 128 + G) + (n - 2) P, where
+n is the largest ceil(r1 / s) + ceil(r2 / s) with r1 + r2 = 22. The figures
+are listed in the following table, with 4 cycles of TRAIN_LOAD, 34 of
+TRAIN_SCAN, 254 to load and move the taps, 16 of LOCK_SETTLE, one of
+DESKEW_APPLY and three timeouts each of LOCK_WAIT and VERIFY (7,680), which
+add 7,989 cycles to every pass.
+
+=========  =====  =====  =====  ==  ==  ==============  ============  ==========
+M          F      P      G      s   n   two runs        bad run       pass
+=========  =====  =====  =====  ==  ==  ==============  ============  ==========
+256-QAM    874    1,152  278    5   6   7,168           15,600        307.6 µs
+64-QAM     1,162  1,536  374    7   4   6,400           15,600        299.9 µs
+16-QAM     1,738  2,304  566    11  3   7,168           15,600        307.6 µs
+QPSK       3,466  4,608  1,142  21  2   9,472           15,600        330.6 µs
+changing   --     --     --     --  --  14,080          15,600        376.7 µs
+=========  =====  =====  =====  ==  ==  ==============  ============  ==========
+
+A stream that changes its modulation has gaps of every length. A gap begins
+one period of the frame before it after the previous gap began, and judges s
+steps of that frame's modulation, so whole gaps cost at most P / s = 230.4
+cycles per step (256-QAM's ratio, the largest). A run then takes at most
+F + 128 + G with the QPSK figures, plus 230.4 cycles for each of its other
+steps, 2 x 4,736 + 20 x 230.4 = 14,080 cycles for both runs, which is the
+last row. A far-end timing step can shorten one gap to 16 bytes (section
+3.3). The step or the LOCK_WAIT that meets it starts its timer again when the
+gap ends and is decided in the next gap, so the short gap costs at most one
+more timeout, which stays within the margin below. The bound takes no such
 restart for a step at which no lane matches. Random data shows four good
 windows on two lanes at once about once in 10^10 cycles, and a lane that
-samples in its bad window is assumed to do no better, which is not
-measured. Such a restart would add at most one period to its step. A short
-gap at a step where three lanes lie in their bad windows shows the pattern
-on one lane only and gives no restart, so the remaining lane can be judged
-bad at that step. The old
-sequencer, which waited for the timeout at every step with a bad lane, took
-up to 44,589 cycles (446 µs).
+samples in its bad window is assumed to do no better, which is not measured.
+Such a restart would add at most one timeout to its step. A short gap at a
+step where three lanes lie in their bad windows shows the pattern on one
+lane only and gives no restart, so the remaining lane can be judged bad at
+that step. The release-1.2 sequencer bounded a pass at 23,973 cycles
+(240 µs) for 256-QAM alone, and judged steps and lock waits that met a
+16-QAM or QPSK frame as a closed eye.
 
 A pass may fail while a returning clock glitches. A glitch slips every lane by
 one bit against the clock. One that comes after LOCK_WAIT leaves VERIFY
 without the idle cycle, so it times out, and one that comes after ALIGNED
-leaves the framer without a sync word, so it requests retraining after 2,304
-bytes (23 µs). A false sync word in payload data only
-restarts that count at the cost of a header failure, and the fourth failure
-retrains, so the framer finds a slipped link within 92.5 µs, less than one
-pass. The rejoin bound, from the clock's return to the push of the branch's
-first descriptor, is built up in the following table.
+leaves the framer without a sync word, so it requests retraining after 8,192
+bytes (81.9 µs). A glitch before LOCK_WAIT moves no eye against the clock,
+and the lane phases are taken after it. A false sync word in payload data
+only restarts the hunt count at the cost of a header failure, and the fourth
+failure retrains, so the framer finds a slipped link within
+3 x (8,191 + 8) + 8,192 = 32,789 cycles (327.9 µs). The pass running at the
+last glitch therefore fails within the larger of a pass and that time. The
+rejoin bound, from the clock's return to the push of the branch's first
+descriptor, is built up in the following table for each modulation. The
+last step waits at most a period for the next sync word and takes the frame
+and nine cycles of ranking and descriptor.
 
-=============================================  ========  =========  ===========
-Step                                           Bound     Old bound  Rule
-=============================================  ========  =========  ===========
-glitches, with the clock monitor's release     100 µs    100 µs     sections 3.1, 12.3
-pass running at the last glitch, which fails   240 µs    446 µs     above
-full pass on the clean clock                   240 µs    446 µs     above
-next sync word, frame and descriptor push      20.4 µs   20.4 µs    1,152 + 883 cycles
-total                                          600.4 µs  1,012 µs   limit 1 ms
-=============================================  ========  =========  ===========
+=============================================  ========  ========  ========  ========  ========  ===========
+Step                                           256-QAM   64-QAM    16-QAM    QPSK      changing  Rule
+=============================================  ========  ========  ========  ========  ========  ===========
+glitches, with the clock monitor's release     100 µs    100 µs    100 µs    100 µs    100 µs    sections 3.1, 12.3
+pass running at the last glitch, which fails   327.9 µs  327.9 µs  327.9 µs  330.6 µs  376.7 µs  above
+full pass on the clean clock                   307.6 µs  299.9 µs  307.6 µs  330.6 µs  376.7 µs  above
+next sync word, frame and descriptor push      20.4 µs   27.1 µs   40.5 µs   80.8 µs   80.8 µs   P + F + 9
+total                                          755.9 µs  754.9 µs  776.0 µs  842.0 µs  934.2 µs  limit 1 ms
+=============================================  ========  ========  ========  ========  ========  ===========
 
-The restructured sequencer leaves 400 µs of the 1 ms limit, where the old one
-exceeded it. A link whose clock keeps running while the front-end sends no
-frames retrains after every hunt timeout, and is used again within one pass,
-the hunt timeout and a frame after the frames return (283 µs).
+The bound at 256-QAM grows from the 600.4 µs of release 1.2, by the longer
+hunt limit and by the three timeouts of the first bad step, LOCK_WAIT and
+VERIFY, and every column stays within the 1 ms limit. A link whose clock
+keeps running while the front-end sends no frames retrains after every hunt
+timeout, and is used again within one pass, the hunt timeout and a frame
+after the frames return (409.9 µs at 256-QAM, 493.3 µs at QPSK).
 
 The unit testbench of rx_branch measured 37 µs to 88 µs from a domain reset
 or a loss of lock to the next lock, against 119 µs to 161 µs before the
@@ -452,10 +511,19 @@ State    Action
 =======  ===================================================================
 HUNT     search for 0x47, 0xB8 in consecutive bytes
 HEADER   bytes 2 to 7, header CRC-8 checked against byte 7
-PAYLOAD  bytes 8 to 873 of an accepted frame, symbols to the demapper;
+PAYLOAD  bytes 8 to 3S + 9 of an accepted frame, symbols to the demapper;
          byte 8 also carries the decision on the header
-SKIP     bytes 9 to 873 of a frame with a good header that is not accepted
+SKIP     bytes 9 to 3S + 9 of a frame with a good header that is not
+         accepted
 =======  ===================================================================
+
+The modulation and the announced modulation are taken from byte 4 with the
+code identifier, and the frame's last payload byte (3S + 7), first CRC byte
+and last byte are registered from the modulation at byte 5, so the parser
+compares its byte count with registers. A header that fails its CRC is left
+at byte 8, before any of them is used, so a corrupted modulation field never
+sets a frame length. The descriptor carries both fields, and the demapper and
+the regrouping take the modulation at frame_begin (section 4.4).
 
 The comparison of byte 7 with the header CRC and the acceptance rule are
 evaluated as byte 7 arrives and registered, and the parser enters PAYLOAD
@@ -473,8 +541,13 @@ nine LUT levels through them (runs/full/run5).
 
 A good header sets the lock and clears the failure count. A bad header adds
 one failure and returns to HUNT, and the fourth failure in a row requests
-retraining. HUNT requests retraining after 2,304 bytes without a sync word,
+retraining. HUNT requests retraining after 8,192 bytes without a sync word,
 counted from the end of the last frame or from the start of the hunt. The
+limit covers the longest period and a frame (4,608 + 3,466 = 8,074 bytes).
+A header error returns to HUNT at the header's byte 8, and the next frame
+starts at most a QPSK frame and a QPSK gap after this one (4,600 bytes from
+byte 8), so a header error costs one codeword at every modulation and does
+not retrain the link. The
 acceptance timer counts receive clock periods from the last acceptance and
 saturates at 36,864, so a frame is accepted on timeout when at least 36,865
 periods lie between its header CRC byte and that of the last accepted frame.
@@ -517,11 +590,13 @@ kept counter.
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The stamp reference point of a frame is the falling clock edge at the pins
-that launches the last bit of its last payload byte (frame byte 871). This
-instant is the frame's pin time. The framer samples the time base one cycle
-after byte 871 leaves the byte aligner and subtracts a compensation of 2
-ticks, which covers the register stages from the pins to the framer less the
-age of the synchronized time base.
+that launches the last bit of its last payload byte (frame byte 3S + 7, 871
+at 256-QAM and 3,463 at QPSK). This instant is the frame's pin time. The
+framer samples the time base one cycle after that byte leaves the byte
+aligner and subtracts a compensation of 2 ticks, which covers the register
+stages from the pins to the framer less the age of the synchronized time
+base. The compensation is the same at every modulation, because only the
+byte's position in the frame changes.
 
 The receive domain keeps the time base in Gray code, one register after its
 two-flip-flop synchronizer, which is the register that held the binary value
@@ -539,9 +614,9 @@ neighbours, hence two levels.
 ==================  ======================================  ========  ======
 Register            Contents                                Written   Levels
 ==================  ======================================  ========  ======
-frame_stamp         time base in Gray code                  byte 871  --
-stamp_span4         XOR of Gray bits i to i + 3             byte 872  2
-stamp_span16        XOR of Gray bits i to i + 15            byte 873  2
+frame_stamp         time base in Gray code                  3S + 7    --
+stamp_span4         XOR of Gray bits i to i + 3             3S + 8    2
+stamp_span16        XOR of Gray bits i to i + 15            3S + 9    2
 descriptor stamp    binary time base less the compensation  push      3
 ==================  ======================================  ========  ======
 
@@ -557,28 +632,31 @@ receive clock cycles unless marked.
 Step                                              Latency
 ================================================  ======================
 third byte of a symbol to symbol_valid            1
-symbol_valid to llr_valid (demapper)              7
+symbol_valid to the demapper's LLRs               7
+demapper's LLRs to llr_valid (regrouping)         1
 twelfth llr_valid of a column to the bank write   2
 last llr_valid of a codeword to rank_valid        9
 rank_valid to descriptor_push                     1
 descriptor_push to desc_valid                     1, then 2 to 3 clk_dec
-stamp to desc_valid                               at most 28 ticks
+stamp to desc_valid                               at most 30 ticks
 ================================================  ======================
 
-The ranking's nine cycles are counted from the RTL (section 6.1). The last
-figure is the rx_branch unit bench's measurement on both branches with
-clk_dec at 66.67 MHz, so the scheduler's descriptor path bound of 32 ticks
-(section 8.2) holds with four ticks to spare. The bench gave 27 ticks with
-clk_dec at 75 MHz, and the crossing's three clk_dec cycles account for the
-difference of 5 ns.
+The ranking's nine cycles are counted from the RTL (section 6.1). The
+latencies are the same at every modulation, because the codeword's last
+group is complete at its last symbol. The last figure is the rx_branch unit
+bench's measurement on both branches with clk_dec at 66.67 MHz, at every
+modulation, so the scheduler's descriptor path bound of 32 ticks (section
+8.2) holds with two ticks to spare. The regrouping added one tick to it.
 
 3.6.6 Descriptor FIFO
 ~~~~~~~~~~~~~~~~~~~~~
 
 The descriptor FIFO is an async_fifo of eight entries in distributed RAM,
-written in the receive clock and read in clk_dec. Accepted frames are at
-least 890 byte periods apart (874 bytes and 16 idle bytes), so descriptors
-are pushed at least 8.9 µs apart. The scheduler pops a descriptor whenever
+written in the receive clock and read in clk_dec. A descriptor is pushed
+after its frame's last byte, so two pushes are at least the later frame and
+16 idle bytes apart. That is 890 byte periods at 256-QAM and more at every
+other modulation, so descriptors are pushed at least 8.9 µs apart whatever
+the modulations of the two frames. The scheduler pops a descriptor whenever
 its head register for that branch is free, and frees the head when it decides
 the codeword, no later than 432 ticks after the codeword's first stamp
 (section 8.2) plus a few clk_dec cycles. A descriptor reaches clk_dec within

@@ -25,6 +25,7 @@ rtl/decoder/decoder_ram.sv
 rtl/decoder/decoder_rotator.sv
 rtl/decoder/ldpc_decoder.sv
 rtl/demap/soft_demapper.sv
+rtl/demap/llr_regroup.sv
 rtl/host/host_registers.sv
 rtl/host/qspi_target.sv
 rtl/host/snapshot_sync.sv

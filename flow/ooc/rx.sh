@@ -24,7 +24,7 @@ done
 # ----------------------------------------------------------------------------
 if [ "$step" != pnr ]; then
   mkdir -p "$synthdir/stub"
-  for top in link_rx soft_demapper softbit_bank branch_rank combiner rx_branch; do
+  for top in link_rx soft_demapper llr_regroup softbit_bank branch_rank combiner rx_branch; do
     TOP=$top OUTDIR=$synthdir yosys -q -l "$synthdir/$top.yosys.log" -c flow/ooc/rx.tcl
   done
   TOP=rx_branch STUB_IO=1 OUTDIR=$synthdir/stub yosys -q -l "$synthdir/stub/rx_branch.yosys.log" -c flow/ooc/rx.tcl
@@ -74,7 +74,7 @@ figures=$outdir/figures_grade$speed.txt
   echo "# ============================================================================"
   echo "# Yosys synth_ecp5 per unit, then nextpnr-ecp5 out of context, grade $speed,"
   echo "# seeds $seeds, rx_clk at $rx_mhz MHz and dec_clk at $dec_mhz MHz"
-  for top in link_rx soft_demapper softbit_bank branch_rank combiner rx_branch rx_read_path; do
+  for top in link_rx soft_demapper llr_regroup softbit_bank branch_rank combiner rx_branch rx_read_path; do
     file=$synthdir/$top.utilization.txt
     [ -f "$file" ] || { echo "rx.sh: no utilization for $top" >&2; exit 1; }
     awk -v top="$top" '

@@ -27,6 +27,7 @@ read_slang --top $top \
   rtl/link/link_framer.sv \
   rtl/link/link_rx.sv \
   rtl/demap/soft_demapper.sv \
+  rtl/demap/llr_regroup.sv \
   rtl/bank/softbit_bank.sv \
   rtl/bank/combiner.sv \
   rtl/rank/branch_rank.sv \

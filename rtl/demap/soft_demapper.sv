@@ -1,14 +1,17 @@
 // ============================================================================
 // soft_demapper.sv
-// 256-QAM max-log demapper with noise scaling
+// Square-QAM max-log demapper with noise scaling
 // ============================================================================
 
-module soft_demapper (
+module soft_demapper
+  import figurehead_pkg::*;
+(
   input  logic        clk,
   input  logic        reset,
 
   input  logic        weight_load,
   input  logic [15:0] weight_in,
+  input  logic [1:0]  modulation_in,
 
   input  logic        symbol_valid,
   input  logic [11:0] symbol_i,
@@ -27,15 +30,37 @@ module soft_demapper (
   typedef logic signed [13:0] distance_t;
 
   // --------------------------------------------------------------------------
+  // Boundaries of the frame's modulation
+  // --------------------------------------------------------------------------
+  // With H = 2^(k-1) A for k bits per axis, D1 = m - H and D2 = |m - H| - H/2.
+  // They are loaded with the weight, at frame_begin, and the previous frame's
+  // last symbol has left the first two stages by then.
+  logic [1:0] modulation;
+  distance_t  boundary;
+  distance_t  boundary_low;
+  distance_t  boundary_high;
+
+  always_ff @(posedge clk)
+    if (weight_load) begin
+      modulation    <= modulation_in;
+      boundary      <= distance_t'((1 << (mod_bits(modulation_in) / 2 - 1)) * A);
+      boundary_low  <= distance_t'((1 << (mod_bits(modulation_in) / 2 - 1)) * A / 2);
+      boundary_high <= distance_t'((1 << (mod_bits(modulation_in) / 2 - 1)) * A * 3 / 2);
+    end
+
+  // --------------------------------------------------------------------------
   // Distance terms
   // --------------------------------------------------------------------------
   // The nested magnitudes are unfolded over the four ranges of m = |y| that
   // the boundaries 4A, 8A and 12A cut, so that every term is one addition on
-  // m. The range is found from y beside m, and with D1 = m - 8A it gives
-  //   D2 = m - 12A        for m >= 8A, 4A - m below
+  // m. The range is found from y beside m, and with D1 = m - H it gives
+  //   D2 = m - 3H/2       for m >= H, H/2 - m below
   //   D3 = (4k + 2)A - m  in even range k, m - (4k + 2)A in odd range k
-  // which equal the nested form at every m, boundaries included.
+  // which equal the nested form at every m, boundaries included. H is 8A at
+  // 256-QAM, where m >= H is range 2 or 3, and 4A at 64-QAM, where it is
+  // any range but 0. D3 is used at 256-QAM alone.
   logic [1:0] stage_valid;
+  logic       upper_a [2];
 
   distance_t  d0_a    [2];
   distance_t  mag_a   [2];
@@ -75,12 +100,13 @@ module soft_demapper (
       mag_a[axis]   <= axis_sample[axis] < 0 ? -distance_t'(axis_sample[axis])
                                              : distance_t'(axis_sample[axis]);
       range_a[axis] <= range_of(axis_sample[axis]);
+      upper_a[axis] <= modulation == MOD_QAM256 ? range_of(axis_sample[axis]) >= 2'd2
+                                                : range_of(axis_sample[axis]) != 2'd0;
 
       if (stage_valid[0]) begin
         d0_b[axis] <= d0_a[axis];
-        d1_b[axis] <= mag_a[axis] - distance_t'(8 * A);
-        d2_b[axis] <= range_a[axis][1] ? mag_a[axis] - distance_t'(12 * A)
-                                       : distance_t'(4 * A) - mag_a[axis];
+        d1_b[axis] <= mag_a[axis] - boundary;
+        d2_b[axis] <= upper_a[axis] ? mag_a[axis] - boundary_high : boundary_low - mag_a[axis];
         d3_b[axis] <= range_a[axis][0] ? mag_a[axis] - centre : centre - mag_a[axis];
       end
     end

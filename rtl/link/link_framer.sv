@@ -19,6 +19,7 @@ module link_framer
 
   output logic        frame_begin,
   output logic [3:0]  frame_code,
+  output logic [1:0]  frame_modulation,
   output logic [4:0]  frame_slot,
   output logic [15:0] noise_weight,
   output logic        symbol_valid,
@@ -40,9 +41,7 @@ module link_framer
   localparam logic [7:0] SYNC_SECOND = 8'hB8;
 
   localparam int HEADER_CRC_INDEX  = 7;
-  localparam int PAYLOAD_LAST      = 871;
-  localparam int FRAME_LAST        = 873;
-  localparam int HUNT_LIMIT        = 2304;
+  localparam int HUNT_LIMIT        = 8192;
   localparam int HEADER_FAIL_LIMIT = 4;
   localparam int ACCEPT_TIMEOUT    = 36864;
 
@@ -82,11 +81,15 @@ module link_framer
 
   frame_state_t state;
 
-  logic [9:0]  byte_index;
+  logic [11:0] byte_index;
   logic [7:0]  previous_byte;
-  logic [11:0] hunt_count;
+  logic [12:0] hunt_count;
   logic [1:0]  header_failures;
   logic [7:0]  seq_high;
+  logic [1:0]  next_modulation;
+  logic [11:0] payload_last;
+  logic [11:0] crc_first;
+  logic [11:0] frame_last;
   logic [15:0] frame_seq;
   logic [7:0]  weight_high;
   logic [15:0] seq_difference;
@@ -157,10 +160,10 @@ module link_framer
             hunt_count <= hunt_count + 1'b1;
             if (sync_seen) begin
               hunt_count <= '0;
-              byte_index <= 10'd2;
+              byte_index <= 12'd2;
               header_crc <= 8'hFF;
               state      <= HEADER;
-            end else if (hunt_count == 12'(HUNT_LIMIT - 1)) begin
+            end else if (hunt_count == 13'(HUNT_LIMIT - 1)) begin
               retrain <= 1'b1;
               locked  <= 1'b0;
             end
@@ -170,17 +173,26 @@ module link_framer
             byte_index <= byte_index + 1'b1;
             header_crc <= crc8_next(header_crc, aligned_byte);
             case (byte_index)
-              10'd2: seq_high <= aligned_byte;
-              10'd3: begin
+              12'd2: seq_high <= aligned_byte;
+              12'd3: begin
                 frame_seq      <= {seq_high, aligned_byte};
                 seq_difference <= {seq_high, aligned_byte} - last_seq;
               end
-              10'd4: frame_code <= aligned_byte[7:4];
-              10'd5: weight_high <= aligned_byte;
-              10'd6: noise_weight <= {weight_high, aligned_byte};
+              12'd4: begin
+                frame_code       <= aligned_byte[7:4];
+                frame_modulation <= aligned_byte[1:0];
+                next_modulation  <= aligned_byte[3:2];
+              end
+              12'd5: begin
+                weight_high  <= aligned_byte;
+                payload_last <= 12'(3 * mod_symbols(frame_modulation) + 7);
+                crc_first    <= 12'(3 * mod_symbols(frame_modulation) + 8);
+                frame_last   <= 12'(3 * mod_symbols(frame_modulation) + 9);
+              end
+              12'd6: noise_weight <= {weight_high, aligned_byte};
               default: ;
             endcase
-            if (byte_index == 10'(HEADER_CRC_INDEX)) begin
+            if (byte_index == 12'(HEADER_CRC_INDEX)) begin
               header_good   <= header_crc == aligned_byte;
               accept_ready  <= code_known &&
                                (!locked || since_accept == 16'(ACCEPT_TIMEOUT) || seq_newer);
@@ -214,11 +226,11 @@ module link_framer
                   retrain <= 1'b1;
                   locked  <= 1'b0;
                 end
-                hunt_count <= 12'd1;
+                hunt_count <= 13'd1;
                 state      <= HUNT;
               end
             end
-            if (byte_index <= 10'(PAYLOAD_LAST)) begin
+            if (byte_index <= payload_last) begin
               payload_crc  <= crc16_next(payload_crc, aligned_byte);
               symbol_phase <= (symbol_phase == 2'd2) ? 2'd0 : symbol_phase + 1'b1;
               case (symbol_phase)
@@ -231,9 +243,9 @@ module link_framer
                 end
               endcase
             end
-            if (byte_index == 10'(PAYLOAD_LAST + 1))
+            if (byte_index == crc_first)
               crc_high_ok <= payload_crc[15:8] == aligned_byte;
-            if (byte_index == 10'(FRAME_LAST)) begin
+            if (byte_index == frame_last) begin
               previous_byte <= '0;
               state         <= HUNT;
             end
@@ -241,7 +253,7 @@ module link_framer
 
           SKIP: begin
             byte_index <= byte_index + 1'b1;
-            if (byte_index == 10'(FRAME_LAST)) begin
+            if (byte_index == frame_last) begin
               previous_byte <= '0;
               state         <= HUNT;
             end
@@ -258,7 +270,7 @@ module link_framer
   // It holds the time base in Gray code, which is decoded in the two cycles
   // up to the staging of the frame and the cycle after it.
   always_ff @(posedge clk)
-    if (aligned && state == PAYLOAD && byte_index == 10'(PAYLOAD_LAST))
+    if (aligned && state == PAYLOAD && byte_index == payload_last)
       frame_stamp <= time_gray;
 
   // Binary bit i is the XOR of Gray bits i and up. Each register holds the
@@ -303,7 +315,7 @@ module link_framer
       slot_pending <= 1'b0;
       frame_slot   <= '0;
     end else begin
-      if (state == HEADER && byte_index == 10'd4) begin
+      if (state == HEADER && byte_index == 12'd4) begin
         modulo_shift     <= seq_difference;
         modulo_remainder <= '0;
         modulo_count     <= '0;
@@ -347,6 +359,8 @@ module link_framer
   logic [15:0] staged_seq;
   logic [4:0]  staged_slot;
   logic [3:0]  staged_code;
+  logic [1:0]  staged_modulation;
+  logic [1:0]  staged_next_modulation;
   logic        staged_payload_ok;
   logic [23:0] staged_stamp;
   logic [23:0] stamp_span16;
@@ -377,16 +391,18 @@ module link_framer
   // The staged fields have no reset and are kept off the domain reset, which
   // is placed away from the framer. A value taken during a reset is written
   // again in the cycle that next sets descriptor_pending or rank_ready.
-  assign frame_staged = aligned && state == PAYLOAD && byte_index == 10'(FRAME_LAST);
+  assign frame_staged = aligned && state == PAYLOAD && byte_index == frame_last;
 
   always_ff @(posedge clk) begin
     if (frame_staged) begin
-      staged_seq          <= frame_seq;
-      staged_slot         <= frame_slot;
-      staged_code         <= frame_code;
-      staged_payload_ok   <= crc_high_ok && payload_crc[7:0] == aligned_byte;
-      stamp_span16        <= fold(stamp_span4, 4);
-      staged_noise_weight <= noise_weight;
+      staged_seq             <= frame_seq;
+      staged_slot            <= frame_slot;
+      staged_code            <= frame_code;
+      staged_modulation      <= frame_modulation;
+      staged_next_modulation <= next_modulation;
+      staged_payload_ok      <= crc_high_ok && payload_crc[7:0] == aligned_byte;
+      stamp_span16           <= fold(stamp_span4, 4);
+      staged_noise_weight    <= noise_weight;
     end
     if (rank_valid) begin
       ranked_syndrome_weight <= rank_syndrome_weight;
@@ -404,8 +420,8 @@ module link_framer
       descriptor.seq             <= staged_seq;
       descriptor.slot            <= staged_slot;
       descriptor.code            <= staged_code;
-      descriptor.modulation      <= MOD_QAM256;
-      descriptor.next_modulation <= MOD_QAM256;
+      descriptor.modulation      <= staged_modulation;
+      descriptor.next_modulation <= staged_next_modulation;
       descriptor.payload_ok      <= staged_payload_ok;
       descriptor.stamp           <= staged_stamp;
       descriptor.syndrome_weight <= rank_ready ? ranked_syndrome_weight : rank_syndrome_weight;

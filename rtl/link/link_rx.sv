@@ -17,6 +17,7 @@ module link_rx
 
   output logic        frame_begin,
   output logic [3:0]  frame_code,
+  output logic [1:0]  frame_modulation,
   output logic [4:0]  frame_slot,
   output logic [15:0] noise_weight,
   output logic        symbol_valid,
@@ -86,6 +87,7 @@ module link_rx
     .locked               (locked),
     .frame_begin          (frame_begin),
     .frame_code           (frame_code),
+    .frame_modulation     (frame_modulation),
     .frame_slot           (frame_slot),
     .noise_weight         (noise_weight),
     .symbol_valid         (symbol_valid),

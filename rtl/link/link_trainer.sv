@@ -27,6 +27,7 @@ module link_trainer (
   localparam int GRACE_CYCLES  = 8;
   localparam int GUARD_CYCLES  = 4;
   localparam int STEP_TIMEOUT  = 1280;
+  localparam int STEP_WINDOWS  = 3;
   localparam int SETTLE_CYCLES = 16;
   localparam int LAST_TAP      = 124;
 
@@ -136,6 +137,8 @@ module link_trainer (
   train_state_t state;
 
   logic [10:0] timer;
+  logic [1:0]  windows;
+  logic        after_bad;
   logic        timeout_armed;
   logic        step_timed_out;
   logic [3:0]  grace;
@@ -338,6 +341,8 @@ module link_trainer (
       passes      <= 4'd1;
       margin      <= '0;
       retimed     <= 1'b0;
+      windows     <= '0;
+      after_bad   <= 1'b0;
       delay_loadn <= 1'b0;
       delay_move  <= '0;
       aligned     <= 1'b0;
@@ -357,6 +362,7 @@ module link_trainer (
           delay_loadn <= 1'b0;
           delay_move  <= '0;
           step        <= '0;
+          after_bad   <= 1'b0;
           timer       <= timer + 1'b1;
           for (int lane = 0; lane < LANES; lane++) begin
             tap[lane]       <= '0;
@@ -374,6 +380,7 @@ module link_trainer (
           grace   <= '0;
           judging <= 1'b0;
           retimed <= 1'b0;
+          windows <= '0;
           if (timer[3:0] == 4'(SETTLE_CYCLES - 1)) begin
             timer <= '0;
             state <= TRAIN_MEASURE;
@@ -388,8 +395,18 @@ module link_trainer (
         // apart. A gap that ends before the decision starts the
         // measurement again. Without any match the step times out, all bad.
         // Results enter the map from the top, so step 0 ends in bit 0.
+        //
+        // A frame of 16-QAM or QPSK outlasts one timeout, so a step that
+        // times out is measured again until STEP_WINDOWS timeouts have
+        // passed, which spans the longest frame and the gap after it. Only
+        // the step that opens a run of bad steps pays for that: a step after
+        // a bad one times out once, because the bad steps of all four lanes
+        // lie together and a frame can at worst push the run's far edge out
+        // by two steps.
         TRAIN_MEASURE: begin
           timer <= timer + 1'b1;
+          if (|lane_good)
+            after_bad <= 1'b0;
           if (|lane_good && !judging)
             grace <= grace + 1'b1;
           if (judging)
@@ -407,12 +424,17 @@ module link_trainer (
             judged  <= lane_good;
             judging <= 1'b1;
             guard   <= '0;
+          end else if (!judging && !(|lane_good) && step_timed_out && !after_bad &&
+                       windows != 2'(STEP_WINDOWS - 1)) begin
+            timer   <= '0;
+            windows <= windows + 1'b1;
           end else if (judging && guard == 3'(GUARD_CYCLES - 1) ||
                        !judging && !(|lane_good) && step_timed_out) begin
             for (int lane = 0; lane < LANES; lane++)
               good_map[lane] <= {judging && judged[lane], good_map[lane][STEPS-1:1]};
-            timer   <= '0;
-            judging <= 1'b0;
+            after_bad <= !judging;
+            timer     <= '0;
+            judging   <= 1'b0;
             if (step == 5'(STEPS - 1))
               state <= TRAIN_SCAN;
             else
@@ -526,6 +548,7 @@ module link_trainer (
         LOCK_SETTLE: begin
           timer   <= timer + 1'b1;
           retimed <= 1'b0;
+          windows <= '0;
           if (timer[3:0] == 4'(SETTLE_CYCLES - 1)) begin
             timer <= '0;
             state <= LOCK_WAIT;
@@ -545,6 +568,9 @@ module link_trainer (
           end else if (short_gap_over) begin
             timer   <= '0;
             retimed <= 1'b1;
+          end else if (step_timed_out && windows != 2'(STEP_WINDOWS - 1)) begin
+            timer   <= '0;
+            windows <= windows + 1'b1;
           end else if (step_timed_out) begin
             timer  <= '0;
             passes <= passes + {3'b000, passes != 4'hF};
@@ -553,6 +579,7 @@ module link_trainer (
         end
 
         DESKEW_APPLY: begin
+          windows <= '0;
           if (skew_range_ok) begin
             for (int lane = 0; lane < LANES; lane++)
               lane_skew[lane] <= skew_next[lane][2:0];
@@ -570,6 +597,9 @@ module link_trainer (
             timer   <= '0;
             aligned <= 1'b1;
             state   <= ALIGNED;
+          end else if (step_timed_out && windows != 2'(STEP_WINDOWS - 1)) begin
+            timer   <= '0;
+            windows <= windows + 1'b1;
           end else if (step_timed_out) begin
             timer  <= '0;
             passes <= passes + {3'b000, passes != 4'hF};

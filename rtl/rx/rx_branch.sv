@@ -79,6 +79,7 @@ module rx_branch
   // --------------------------------------------------------------------------
   logic        frame_begin;
   logic [3:0]  frame_code;
+  logic [1:0]  frame_modulation;
   logic [4:0]  frame_slot;
   logic [15:0] noise_weight;
   logic        symbol_valid;
@@ -101,6 +102,7 @@ module rx_branch
     .training_status      (training_status),
     .frame_begin          (frame_begin),
     .frame_code           (frame_code),
+    .frame_modulation     (frame_modulation),
     .frame_slot           (frame_slot),
     .noise_weight         (noise_weight),
     .symbol_valid         (symbol_valid),
@@ -114,18 +116,35 @@ module rx_branch
   );
 
   // --------------------------------------------------------------------------
-  // Demapper, bank and ranking
+  // Demapper, regrouping, bank and ranking
   // --------------------------------------------------------------------------
+  logic        symbol_llr_valid;
+  logic [39:0] symbol_llr;
+
   soft_demapper demapper (
-    .clk          (rx_clk),
-    .reset        (rx_reset),
-    .weight_load  (frame_begin),
-    .weight_in    (noise_weight),
-    .symbol_valid (symbol_valid),
-    .symbol_i     (symbol_i),
-    .symbol_q     (symbol_q),
-    .llr_valid    (llr_valid),
-    .llr          (llr)
+    .clk           (rx_clk),
+    .reset         (rx_reset),
+    .weight_load   (frame_begin),
+    .weight_in     (noise_weight),
+    .modulation_in (frame_modulation),
+    .symbol_valid  (symbol_valid),
+    .symbol_i      (symbol_i),
+    .symbol_q      (symbol_q),
+    .llr_valid     (symbol_llr_valid),
+    .llr           (symbol_llr)
+  );
+
+  // every later stage takes groups of eight LLRs in codeword order, as it
+  // took one 256-QAM symbol
+  llr_regroup regroup (
+    .clk              (rx_clk),
+    .reset            (rx_reset),
+    .frame_begin      (frame_begin),
+    .frame_modulation (frame_modulation),
+    .symbol_valid     (symbol_llr_valid),
+    .symbol_llr       (symbol_llr),
+    .group_valid      (llr_valid),
+    .group_llr        (llr)
   );
 
   softbit_bank bank (

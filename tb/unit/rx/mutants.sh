@@ -20,7 +20,7 @@ demap_boundary|demap/soft_demapper.sv|distance_t'(14 * A)|distance_t'(14 * A + 1
 slot_wrap|link/link_framer.sv|slot_sum >= 6'(BANK_SLOTS)|slot_sum > 6'(BANK_SLOTS)
 seq_window|link/link_framer.sv|seq_difference != 16'd0 && !seq_difference[15]|seq_difference != 16'd0
 header_failures|link/link_framer.sv|header_failures == 2'(HEADER_FAIL_LIMIT - 1)|header_failures == 2'(HEADER_FAIL_LIMIT - 2)
-hunt_limit|link/link_framer.sv|HUNT_LIMIT        = 2304|HUNT_LIMIT        = 4000
+hunt_limit|link/link_framer.sv|HUNT_LIMIT        = 8192|HUNT_LIMIT        = 4000
 rank_rotation|rank/branch_rank.sv|{toggled[7:0], toggled[Z-1:8]}|{toggled[Z-9:0], toggled[Z-1:Z-8]}
 rank_code|rank/branch_rank.sv|rate_34 <= frame_code == CODE_R34;|rate_34 <= 1'b0;
 rank_code_timing|rank/branch_rank.sv|    else if (frame_begin)\n      rate_34|    else if (symbol_valid)\n      rate_34 <= ~rate_34;\n    else if (1'b0)\n      rate_34

@@ -12,7 +12,7 @@ RX_COMMON   := rtl/common/sync_bits.sv rtl/common/reset_sync.sv \
 RX_MODELS   := sim/primitives/DELAYF.sv sim/primitives/IDDRX1F.sv
 RX_RTL      := $(addprefix $(RX_RTL_ROOT)/, \
                link/link_lane.sv link/link_trainer.sv link/link_framer.sv link/link_rx.sv \
-               demap/soft_demapper.sv bank/softbit_bank.sv bank/combiner.sv \
+               demap/soft_demapper.sv demap/llr_regroup.sv bank/softbit_bank.sv bank/combiner.sv \
                rank/branch_rank.sv rx/rx_branch.sv)
 RX_BENCH    := tb/unit/rx/frontend_model.sv tb/unit/rx/tb_rx_branch.sv tb/unit/rx/tb_trainer_guard.sv
 
@@ -42,7 +42,7 @@ rx-unit:
 	  $(RX_RTL_ROOT)/link/link_trainer.sv tb/unit/rx/tb_trainer_guard.sv
 	timeout 120 $(RX_BUILD)/unit_guard/tb +verilator+seed+7 +verilator+rand+reset+2
 	$(RX_VERILATOR) --top-module tb_soft_demapper -Mdir $(RX_BUILD)/unit_demapper -o tb \
-	  $(RX_RTL_ROOT)/demap/soft_demapper.sv tb/unit/rx/tb_soft_demapper.sv
+	  rtl/common/figurehead_pkg.sv $(RX_RTL_ROOT)/demap/soft_demapper.sv tb/unit/rx/tb_soft_demapper.sv
 	timeout 120 $(RX_BUILD)/unit_demapper/tb +verilator+seed+7 +verilator+rand+reset+2
 	$(RX_VERILATOR) --top-module tb_rx_branch -Mdir $(RX_BUILD)/unit_branch -o tb \
 	  $(RX_PACKAGES) $(RX_COMMON) $(RX_MODELS) $(RX_RTL) $(RX_BENCH)

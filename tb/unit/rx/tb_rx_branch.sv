@@ -153,6 +153,9 @@ module tb_rx_branch;
   typedef struct {
     int     seq;
     int     code;
+    int     modulation;
+    int     next_modulation;
+    int     symbols;
     int     weight;
     bit     header_error;
     bit     payload_error;
@@ -160,7 +163,7 @@ module tb_rx_branch;
     longint t_first;
     longint t_last_symbol;
     longint t_end;
-    int     symbol [288];
+    int     symbol [1152];
     int     llr [2304];
     int     syndrome_weight;
     int     magnitude_sum;
@@ -186,13 +189,16 @@ module tb_rx_branch;
   // ==========================================================================
   // Reference arithmetic
   // ==========================================================================
-  function automatic int channel_llr(input int y, input int k, input int w);
+  // term k of an axis of 2^axis_bits-PAM, nested form
+  function automatic int channel_llr(input int y, input int k, input int w, input int axis_bits = 4);
     int     distance [4];
+    int     boundary;
     longint level;
+    boundary = 96 << (axis_bits - 1);
     distance[0] = -y;
-    distance[1] = (y < 0 ? -y : y) - 768;
-    distance[2] = (distance[1] < 0 ? -distance[1] : distance[1]) - 384;
-    distance[3] = (distance[2] < 0 ? -distance[2] : distance[2]) - 192;
+    distance[1] = (y < 0 ? -y : y) - boundary;
+    distance[2] = (distance[1] < 0 ? -distance[1] : distance[1]) - boundary / 2;
+    distance[3] = (distance[2] < 0 ? -distance[2] : distance[2]) - boundary / 4;
     level = (longint'(distance[k]) * longint'(w) + 64'sd32768) >>> 16;
     return level > 15 ? 15 : level < -15 ? -15 : int'(level);
   endfunction
@@ -214,17 +220,23 @@ module tb_rx_branch;
       end
   endtask
 
+  // Codeword bit j lies on symbol j / b, the first k bits of a symbol on
+  // the I axis and the rest on Q.
   task automatic reference_frame(inout frame_t f);
     bit hard [2304];
     int rows;
+    int axis_bits;
+    axis_bits = 4 - f.modulation;
     f.magnitude_sum = 0;
-    for (int s = 0; s < 288; s++)
-      for (int k = 0; k < 8; k++) begin
+    for (int s = 0; s < f.symbols; s++)
+      for (int k = 0; k < 2 * axis_bits; k++) begin
         int value;
-        value = channel_llr(sample_of(k < 4 ? (f.symbol[s] >> 12) & 12'hFFF : f.symbol[s] & 12'hFFF),
-                            k % 4, f.weight);
-        f.llr[8*s + k]  = value;
-        hard[8*s + k]   = value < 0;
+        int j;
+        j = 2 * axis_bits * s + k;
+        value = channel_llr(sample_of(k < axis_bits ? (f.symbol[s] >> 12) & 12'hFFF : f.symbol[s] & 12'hFFF),
+                            k % axis_bits, f.weight, axis_bits);
+        f.llr[j]  = value;
+        hard[j]   = value < 0;
         f.magnitude_sum += value < 0 ? -value : value;
       end
     f.syndrome_weight = 0;
@@ -261,7 +273,7 @@ module tb_rx_branch;
     return crc;
   endfunction
 
-  function automatic logic [15:0] payload_crc(input logic [7:0] bytes [864]);
+  function automatic logic [15:0] payload_crc(input logic [7:0] bytes [$]);
     logic [15:0] crc;
     crc = 16'hFFFF;
     foreach (bytes[n])
@@ -280,10 +292,27 @@ module tb_rx_branch;
   localparam int PERIOD_BYTES = 1152;
   localparam int FRAME_BYTES  = 874;
 
+  // link bytes per period and per frame of each modulation
+  function automatic int period_of(input int modulation);
+    return 4 * mod_symbols(2'(modulation));
+  endfunction
+
+  function automatic int frame_of(input int modulation);
+    return 3 * mod_symbols(2'(modulation)) + 10;
+  endfunction
+
   real        byte_period [2];
   real        next_time   [2];
   int         idle_phase  [2];
   logic [7:0] idle_bytes  [4] = '{8'hF0, 8'hFF, 8'h00, 8'hF0};
+
+  // Relock limits. At 256-QAM the measured spread is far below the limit.
+  // At 16-QAM and QPSK the limit is the specification's training pass bound
+  // of that modulation, a codeword period to the next header, and the reset
+  // hold.
+  localparam longint RELOCK_LIMIT       = 250_000_000;
+  localparam longint RELOCK_LIMIT_QAM16 = 331_700_000;
+  localparam longint RELOCK_LIMIT_QPSK  = 377_800_000;
 
   // reset request windows, and windows in which the link must lose lock
   longint reset_from  [2][$];
@@ -291,6 +320,7 @@ module tb_rx_branch;
   longint unlock_from [2][$];
   longint unlock_to   [2][$];
   int     unlock_seen [2][$];
+  longint unlock_limit [2][$];
 
   task automatic push_byte(input int branch, input logic [7:0] value);
     if (branch == 0) begin
@@ -328,13 +358,13 @@ module tb_rx_branch;
   localparam int DATA_ZERO   = 1;
   localparam int DATA_FLIPS  = 2;
 
-  function automatic int noisy_sample(input int level, input int sigma);
+  function automatic int noisy_sample(input int level, input int sigma, input int axis_bits = 4);
     int noise;
     int value;
     noise = 0;
     for (int n = 0; n < 4; n++)
       noise += int'($urandom_range(0, 2 * sigma)) - sigma;
-    value = (2 * level - 15) * 96 + noise;
+    value = (2 * level - ((1 << axis_bits) - 1)) * 96 + noise;
     if ($urandom_range(0, 99) == 0)
       value = $urandom_range(0, 1) == 1 ? 2047 : -2048;
     return value > 2047 ? 2047 : value < -2048 ? -2048 : value;
@@ -345,34 +375,47 @@ module tb_rx_branch;
     return int'($sqrt(192.0 * 65536.0 / real'(weight > 0 ? weight : 1)));
   endfunction
 
+  // A frame of S symbols is the sync word, the header, 3S symbol bytes and
+  // the payload CRC; period_bytes runs from its first byte to the next
+  // frame's.
   task automatic push_frame(input int branch, input int seq, input int code, input int weight,
                             input bit header_error, input bit payload_error,
                             input int data_kind, input int period_bytes,
-                            input int gap_after_byte, input longint gap_duration);
+                            input int gap_after_byte, input longint gap_duration,
+                            input int modulation = 0, input int next_modulation = 0);
     frame_t     f;
     logic [7:0] header [5];
-    logic [7:0] payload [864];
-    logic [7:0] frame_bytes [FRAME_BYTES];
+    logic [7:0] payload [$];
+    logic [7:0] frame_bytes [$];
     int         sigma;
+    int         axis_bits;
+    int         levels;
+    int         frame_length;
 
-    f.seq           = seq & 16'hFFFF;
-    f.code          = code;
-    f.weight        = weight;
-    f.header_error  = header_error;
-    f.payload_error = payload_error;
-    sigma           = sigma_of(weight);
+    f.seq             = seq & 16'hFFFF;
+    f.code            = code;
+    f.modulation      = modulation;
+    f.next_modulation = next_modulation;
+    f.symbols         = int'(mod_symbols(2'(modulation)));
+    f.weight          = weight;
+    f.header_error    = header_error;
+    f.payload_error   = payload_error;
+    sigma             = sigma_of(weight);
+    axis_bits         = 4 - modulation;
+    levels            = 1 << axis_bits;
+    frame_length      = 3 * f.symbols + 10;
 
-    for (int s = 0; s < 288; s++) begin
+    for (int s = 0; s < f.symbols; s++) begin
       int i;
       int q;
       if (data_kind == DATA_RANDOM) begin
-        i = noisy_sample(int'($urandom_range(0, 15)), sigma);
-        q = noisy_sample(int'($urandom_range(0, 15)), sigma);
+        i = noisy_sample(int'($urandom_range(0, levels - 1)), sigma, axis_bits);
+        q = noisy_sample(int'($urandom_range(0, levels - 1)), sigma, axis_bits);
       end else begin
-        i = -1440 + int'($urandom_range(0, 60)) - 30;
-        q = -1440 + int'($urandom_range(0, 60)) - 30;
+        i = -(levels - 1) * 96 + int'($urandom_range(0, 60)) - 30;
+        q = -(levels - 1) * 96 + int'($urandom_range(0, 60)) - 30;
         if (data_kind == DATA_FLIPS && s % 37 == 5)
-          i = 1440;
+          i = (levels - 1) * 96;
       end
       f.symbol[s] = ((i & 12'hFFF) << 12) | (q & 12'hFFF);
     end
@@ -380,34 +423,52 @@ module tb_rx_branch;
 
     header[0] = 8'(f.seq >> 8);
     header[1] = 8'(f.seq);
-    header[2] = {4'(code), 4'h0};
+    header[2] = {4'(code), 2'(next_modulation), 2'(modulation)};
     header[3] = 8'(weight >> 8);
     header[4] = 8'(weight);
-    for (int s = 0; s < 288; s++) begin
-      payload[3*s]     = 8'(f.symbol[s] >> 16);
-      payload[3*s + 1] = 8'(f.symbol[s] >> 8);
-      payload[3*s + 2] = 8'(f.symbol[s]);
+    for (int s = 0; s < f.symbols; s++) begin
+      payload.push_back(8'(f.symbol[s] >> 16));
+      payload.push_back(8'(f.symbol[s] >> 8));
+      payload.push_back(8'(f.symbol[s]));
     end
 
-    frame_bytes[0] = 8'h47;
-    frame_bytes[1] = 8'hB8;
-    for (int n = 0; n < 5; n++) frame_bytes[2 + n] = header[n];
-    frame_bytes[7] = header_crc(header) ^ (header_error ? 8'h01 : 8'h00);
-    for (int n = 0; n < 864; n++) frame_bytes[8 + n] = payload[n];
-    {frame_bytes[872], frame_bytes[873]} = payload_crc(payload) ^ (payload_error ? 16'h0100 : 16'h0000);
+    frame_bytes.push_back(8'h47);
+    frame_bytes.push_back(8'hB8);
+    for (int n = 0; n < 5; n++) frame_bytes.push_back(header[n]);
+    frame_bytes.push_back(header_crc(header) ^ (header_error ? 8'h01 : 8'h00));
+    foreach (payload[n]) frame_bytes.push_back(payload[n]);
+    begin
+      logic [15:0] crc;
+      crc = payload_crc(payload) ^ (payload_error ? 16'h0100 : 16'h0000);
+      frame_bytes.push_back(crc[15:8]);
+      frame_bytes.push_back(crc[7:0]);
+    end
 
     f.first_byte = byte_count(branch);
-    for (int n = 0; n < FRAME_BYTES; n++) begin
+    for (int n = 0; n < frame_length; n++) begin
       push_byte(branch, frame_bytes[n]);
       if (n == gap_after_byte)
         clock_gap(branch, gap_duration);
     end
     f.t_first       = time_of_byte(branch, f.first_byte);
-    f.t_last_symbol = time_of_byte(branch, f.first_byte + 871) +
+    f.t_last_symbol = time_of_byte(branch, f.first_byte + frame_length - 3) +
                       (branch == 0 ? frontend_a.half_period : frontend_b.half_period);
-    f.t_end         = time_of_byte(branch, f.first_byte + 873);
+    f.t_end         = time_of_byte(branch, f.first_byte + frame_length - 1);
     frames[branch].push_back(f);
-    push_idle(branch, period_bytes - FRAME_BYTES);
+    push_idle(branch, period_bytes - frame_length);
+  endtask
+
+  // A frame of the given modulation followed by the air gap before the next
+  // frame, whose modulation it announces: the next frame's period less its
+  // length, or the shortest gap of 16 bytes.
+  task automatic push_profile(input int branch, input int seq, input int code, input int modulation,
+                              input int next_modulation, input bit header_error = 1'b0,
+                              input bit short_gap = 1'b0);
+    int weights [5] = '{31457, 7864, 3495, 1258, 60000};
+    int gap;
+    gap = short_gap ? 16 : period_of(next_modulation) - frame_of(next_modulation);
+    push_frame(branch, seq, code, weights[$urandom_range(0, 4)], header_error, 1'b0, DATA_RANDOM,
+               frame_of(modulation) + gap, -1, 0, modulation, next_modulation);
   endtask
 
   task automatic push_normal(input int branch, input int seq);
@@ -493,12 +554,13 @@ module tb_rx_branch;
       seq++;
     end
 
-    // no frames for three periods, so the hunt times out
+    // no frames for eight periods, so the hunt of 8,192 bytes times out
     t = now_schedule(0);
-    push_idle(0, 3 * PERIOD_BYTES);
+    push_idle(0, 8 * PERIOD_BYTES);
     unlock_from[0].push_back(t);
     unlock_to[0].push_back(now_schedule(0));
     unlock_seen[0].push_back(0);
+    unlock_limit[0].push_back(RELOCK_LIMIT);
     seq += 3;
     for (int k = 0; k < 45; k++) begin
       push_normal(0, seq);
@@ -515,6 +577,7 @@ module tb_rx_branch;
     unlock_from[0].push_back(t);
     unlock_to[0].push_back(t + 7_000_000);
     unlock_seen[0].push_back(0);
+    unlock_limit[0].push_back(RELOCK_LIMIT);
     for (int k = 0; k < 45; k++) begin
       push_normal(0, seq);
       seq++;
@@ -541,6 +604,7 @@ module tb_rx_branch;
       unlock_from[0].push_back(t);
       unlock_to[0].push_back(t + 1_000_000);
       unlock_seen[0].push_back(0);
+      unlock_limit[0].push_back(RELOCK_LIMIT);
       for (int k = 0; k < 22; k++) begin
         int gap;
         if (pass == 8)
@@ -555,6 +619,37 @@ module tb_rx_branch;
         seq++;
       end
     end
+
+    // Header errors at QPSK: one alone, then three in a row. The next sync
+    // word lies about 4,600 bytes after each, inside the hunt limit, so the
+    // link must keep its lock.
+    push_profile(0, seq, 0, 0, 3);
+    seq++;
+    for (int k = 0; k < 10; k++) begin
+      push_profile(0, seq, k % 2, 3, 3, k == 2 || (k >= 5 && k <= 7));
+      seq++;
+    end
+
+    // Domain resets at QPSK and at 16-QAM, each followed by training through
+    // frames of that modulation. Steps and lock waits now meet frames longer
+    // than their timeout.
+    for (int pass = 0; pass < 6; pass++) begin
+      int modulation;
+      modulation = pass < 3 ? 3 : 2;
+      t = now_schedule(0) + (200 + 300 * pass) * 10000;
+      reset_from[0].push_back(t);
+      reset_to[0].push_back(t + 1_000_000);
+      unlock_from[0].push_back(t);
+      unlock_to[0].push_back(t + 1_000_000);
+      unlock_seen[0].push_back(0);
+      unlock_limit[0].push_back(modulation == 3 ? RELOCK_LIMIT_QPSK : RELOCK_LIMIT_QAM16);
+      for (int k = 0; k < (modulation == 3 ? 12 : 20); k++) begin
+        push_profile(0, seq, k % 3 == 2, modulation, pass == 2 && k == 11 ? 2 : modulation);
+        seq++;
+      end
+    end
+    push_profile(0, seq, 0, 2, 0);
+    seq++;
     seq_a = seq;
   endtask
 
@@ -584,6 +679,7 @@ module tb_rx_branch;
     unlock_from[1].push_back(t);
     unlock_to[1].push_back(t + 1_000_000);
     unlock_seen[1].push_back(0);
+    unlock_limit[1].push_back(RELOCK_LIMIT);
     for (int k = 0; k < 45; k++) begin
       push_normal(1, seq);
       seq++;
@@ -620,6 +716,17 @@ module tb_rx_branch;
       push_frame(1, seq, code, weights[$urandom_range(0, 4)], 1'b0, 1'b0, kind, FRAME_BYTES + gap, -1, 0);
       seq++;
     end
+
+    // A change of modulation at every frame, through every ordered pair of
+    // modulations, with both codes; the second time through every gap is the
+    // shortest, which brings a frame's modulation closest to the previous
+    // frame's last symbols.
+    for (int round = 0; round < 2; round++)
+      for (int k = 0; k < 16; k++) begin
+        int order [17] = '{0, 0, 1, 0, 2, 0, 3, 1, 1, 2, 1, 3, 2, 2, 3, 3, 0};
+        push_profile(1, seq, (k + round) % 2, order[k], order[k + 1], 1'b0, round == 1);
+        seq++;
+      end
     push_idle(1, PERIOD_BYTES);
     seq_b = seq;
   endtask
@@ -840,7 +947,7 @@ module tb_rx_branch;
     if (llr_spacing[branch] < 3)
       fail($sformatf("branch %0d llr_valid %0d cycles after the previous one", branch, llr_spacing[branch]));
     llr_spacing[branch] = 0;
-    if (llr_frame[branch] < 0 || llr_symbol[branch] >= 288) begin
+    if (llr_frame[branch] < 0 || llr_symbol[branch] >= SYMBOLS) begin
       fail($sformatf("branch %0d llr_valid outside an accepted frame", branch));
       return;
     end
@@ -913,6 +1020,28 @@ module tb_rx_branch;
     end
   end
 
+  // Timeouts of a training step or a lock wait that are measured again
+  // because a long frame outlasted them
+  int remeasured_steps [2];
+  int remeasured_waits [2];
+
+  for (genvar branch = 0; branch < 2; branch++) begin : remeasures
+    int windows_previous;
+    int windows_now;
+    int state_now;
+    always @(posedge rx_clk[branch]) begin
+      windows_now = branch == 0 ? int'(branch_a.link.trainer.windows) : int'(branch_b.link.trainer.windows);
+      state_now   = branch == 0 ? int'(branch_a.link.trainer.state) : int'(branch_b.link.trainer.state);
+      if (windows_now == windows_previous + 1) begin
+        if (state_now == 2)
+          remeasured_steps[branch]++;
+        else if (state_now == 8)
+          remeasured_waits[branch]++;
+      end
+      windows_previous = windows_now;
+    end
+  end
+
   // reset requests from the schedule
   for (genvar branch = 0; branch < 2; branch++) begin : resets
     initial begin
@@ -944,6 +1073,9 @@ module tb_rx_branch;
   int        descriptors_checked [2];
   int        rate_34_checked [2];
   int        code_switches [2];
+  int        modulation_checked [2][4];
+  int        modulation_switches [2];
+  int        previous_modulation [2] = '{-1, -1};
   int        previous_code [2] = '{-1, -1};
   int        rate_34_weight_max;
   int        path_max [2];
@@ -972,6 +1104,13 @@ module tb_rx_branch;
     if (previous_code[branch] >= 0 && previous_code[branch] != f.code)
       code_switches[branch]++;
     previous_code[branch] = f.code;
+    modulation_checked[branch][f.modulation]++;
+    if (previous_modulation[branch] >= 0 && previous_modulation[branch] != f.modulation)
+      modulation_switches[branch]++;
+    previous_modulation[branch] = f.modulation;
+    if (int'(d.modulation) != f.modulation || int'(d.next_modulation) != f.next_modulation)
+      fail($sformatf("branch %0d descriptor seq %0d modulation %0d next %0d, expected %0d next %0d", branch,
+                     d.seq, d.modulation, d.next_modulation, f.modulation, f.next_modulation));
     if (int'(d.seq) != f.seq || int'(d.slot) != e.slot || int'(d.code) != f.code ||
         d.payload_ok != e.payload_ok || int'(d.noise_weight) != f.weight ||
         int'(d.syndrome_weight) != f.syndrome_weight || int'(d.magnitude_sum) != f.magnitude_sum)
@@ -1154,8 +1293,6 @@ module tb_rx_branch;
   // ==========================================================================
   // Run
   // ==========================================================================
-  localparam longint RELOCK_LIMIT = 250_000_000;
-
   longint relock_max [2];
 
   initial begin
@@ -1201,6 +1338,7 @@ module tb_rx_branch;
       // pass and a codeword period, plus the longest reset hold here
       foreach (unlock_time[branch][n]) begin
         longint relock;
+        longint limit;
         relock = -1;
         foreach (lock_time[branch][m])
           if (relock < 0 && lock_time[branch][m] > unlock_time[branch][n])
@@ -1210,9 +1348,14 @@ module tb_rx_branch;
         if (relock >= 0)
           $display("NOTE branch %0d lock lost at %0d ns, regained %0d ns later", branch,
                    unlock_time[branch][n] / 1000, (relock - unlock_time[branch][n]) / 1000);
-        if (relock < 0 || relock - unlock_time[branch][n] > RELOCK_LIMIT)
+        limit = RELOCK_LIMIT;
+        foreach (unlock_from[branch][m])
+          if (unlock_time[branch][n] >= unlock_from[branch][m] &&
+              unlock_time[branch][n] <= unlock_to[branch][m] + 1_000_000)
+            limit = unlock_limit[branch][m];
+        if (relock < 0 || relock - unlock_time[branch][n] > limit)
           fail($sformatf("branch %0d: no lock within %0d us of the loss at %0t ps", branch,
-                         RELOCK_LIMIT / 1_000_000, unlock_time[branch][n]));
+                         limit / 1_000_000, unlock_time[branch][n]));
       end
       foreach (unlock_seen[branch][n])
         if (unlock_seen[branch][n] != 1)
@@ -1259,6 +1402,22 @@ module tb_rx_branch;
       fail("too few rate-3/4 descriptors or code switches");
     if (rate_34_weight_max <= 384)
       fail("no rate-3/4 syndrome weight above the rate-5/6 range");
+    for (int branch = 0; branch < 2; branch++)
+      $display("NOTE branch %0d descriptors by modulation: %0d 256-QAM, %0d 64-QAM, %0d 16-QAM, %0d QPSK, %0d changes",
+               branch, modulation_checked[branch][0], modulation_checked[branch][1], modulation_checked[branch][2],
+               modulation_checked[branch][3], modulation_switches[branch]);
+    $display("NOTE timeouts measured again: %0d in training steps and %0d in lock waits on A, %0d and %0d on B",
+             remeasured_steps[0], remeasured_waits[0], remeasured_steps[1], remeasured_waits[1]);
+    if (modulation_checked[0][2] < 40 || modulation_checked[0][3] < 30 || modulation_switches[1] < 20)
+      fail("too few 16-QAM or QPSK descriptors on A or modulation changes on B");
+    if (remeasured_steps[0] < 1)
+      fail("no training step on A met a frame longer than its timeout");
+    for (int modulation = 0; modulation < 4; modulation++)
+      if (modulation_checked[1][modulation] < 8)
+        fail($sformatf("branch 1: only %0d descriptors of modulation %0d", modulation_checked[1][modulation],
+                       modulation));
+    if (failure_count[0] < 8)
+      fail("too few header failures on A");
 
     if (errors == 0)
       $display("PASS tb_rx_branch");

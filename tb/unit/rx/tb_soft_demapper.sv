@@ -11,6 +11,7 @@ module tb_soft_demapper;
   logic        reset = 1'b1;
   logic        weight_load = 1'b0;
   logic [15:0] weight_in = '0;
+  logic [1:0]  modulation_in = '0;
   logic        symbol_valid = 1'b0;
   logic [11:0] symbol_i = '0;
   logic [11:0] symbol_q = '0;
@@ -49,17 +50,24 @@ module tb_soft_demapper;
   };
 
   // --------------------------------------------------------------------------
-  // Reference arithmetic for the random cases
+  // Reference arithmetic, nested form for k bits per axis
   // --------------------------------------------------------------------------
-  function automatic int reference_llr(input int y, input int k, input int w);
+  // Positions a modulation does not use are not compared.
+  localparam int UNUSED = 1000;
+
+  function automatic int reference_llr(input int y, input int term, input int w, input int modulation);
+    int     axis_bits;
     int     distance [4];
     longint product;
     longint level;
+    axis_bits = 4 - modulation;
+    if (term >= axis_bits)
+      return UNUSED;
     distance[0] = -y;
-    distance[1] = (y < 0 ? -y : y) - 768;
-    distance[2] = (distance[1] < 0 ? -distance[1] : distance[1]) - 384;
-    distance[3] = (distance[2] < 0 ? -distance[2] : distance[2]) - 192;
-    product = longint'(distance[k]) * longint'(w) + 64'sd32768;
+    distance[1] = (y < 0 ? -y : y) - (96 << (axis_bits - 1));
+    distance[2] = (distance[1] < 0 ? -distance[1] : distance[1]) - (96 << (axis_bits - 1) >> 1);
+    distance[3] = (distance[2] < 0 ? -distance[2] : distance[2]) - (96 << (axis_bits - 1) >> 2);
+    product = longint'(distance[term]) * longint'(w) + 64'sd32768;
     level = product >>> 16;
     if (level > 15) level = 15;
     if (level < -15) level = -15;
@@ -84,7 +92,7 @@ module tb_soft_demapper;
         end else begin
           int want;
           want = expected.pop_front();
-          if (got !== want) begin
+          if (want != UNUSED && got !== want) begin
             $display("ERROR LLR %0d of output %0d: got %0d, expected %0d", t, checked, got, want);
             errors++;
           end
@@ -93,12 +101,13 @@ module tb_soft_demapper;
       checked++;
     end
 
-  task automatic send(input int i, input int q, input int w, input int spacing);
-    if (w != int'(weight_in)) begin
+  task automatic send(input int i, input int q, input int w, input int spacing, input int modulation = 0);
+    if (w != int'(weight_in) || modulation != int'(modulation_in)) begin
       // the weight is loaded between symbols, as at a frame start
       repeat (12) @(posedge clk);
-      weight_in   <= 16'(w);
-      weight_load <= 1'b1;
+      weight_in     <= 16'(w);
+      modulation_in <= 2'(modulation);
+      weight_load   <= 1'b1;
       @(posedge clk);
       weight_load <= 1'b0;
     end
@@ -121,28 +130,32 @@ module tb_soft_demapper;
       send(hand_cases[n].i, hand_cases[n].q, hand_cases[n].w, 3);
     end
 
-    // every sample value on both axes, at two weights
-    for (int w = 0; w < 2; w++)
-      for (int y = -2048; y < 2048; y++) begin
-        int weight;
-        weight = w == 0 ? 65535 : 1111;
-        for (int k = 0; k < 4; k++) expected.push_back(reference_llr(y, k, weight));
-        for (int k = 0; k < 4; k++) expected.push_back(reference_llr(-1 - y, k, weight));
-        send(y, -1 - y, weight, 3);
-      end
+    // every sample value on both axes, at two weights, at every modulation
+    for (int modulation = 0; modulation < 4; modulation++)
+      for (int w = 0; w < 2; w++)
+        for (int y = -2048; y < 2048; y++) begin
+          int weight;
+          weight = w == 0 ? 65535 : 1111;
+          for (int k = 0; k < 4; k++) expected.push_back(reference_llr(y, k, weight, modulation));
+          for (int k = 0; k < 4; k++) expected.push_back(reference_llr(-1 - y, k, weight, modulation));
+          send(y, -1 - y, weight, 3, modulation);
+        end
 
-    // random samples at the full rate of one symbol every three cycles
+    // random samples at the full rate of one symbol every three cycles,
+    // the modulation changing with the weight
     for (int block = 0; block < 40; block++) begin
       int w;
+      int modulation;
       w = (block % 4 == 0) ? int'($urandom_range(0, 65535)) : int'($urandom_range(500, 40000));
+      modulation = block % 4 == 1 ? 0 : int'($urandom_range(0, 3));
       for (int n = 0; n < 50; n++) begin
         int i;
         int q;
         i = int'($urandom_range(0, 4095)) - 2048;
         q = int'($urandom_range(0, 4095)) - 2048;
-        for (int k = 0; k < 4; k++) expected.push_back(reference_llr(i, k, w));
-        for (int k = 0; k < 4; k++) expected.push_back(reference_llr(q, k, w));
-        send(i, q, w, 3);
+        for (int k = 0; k < 4; k++) expected.push_back(reference_llr(i, k, w, modulation));
+        for (int k = 0; k < 4; k++) expected.push_back(reference_llr(q, k, w, modulation));
+        send(i, q, w, 3, modulation);
       end
     end
 
@@ -151,8 +164,8 @@ module tb_soft_demapper;
       $display("ERROR %0d LLRs never produced", expected.size());
       errors++;
     end
-    if (checked != HAND_CASES + 8192 + 2000) begin
-      $display("ERROR %0d symbols checked, expected %0d", checked, HAND_CASES + 8192 + 2000);
+    if (checked != HAND_CASES + 4 * 8192 + 2000) begin
+      $display("ERROR %0d symbols checked, expected %0d", checked, HAND_CASES + 4 * 8192 + 2000);
       errors++;
     end
     if (errors == 0)
