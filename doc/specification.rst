@@ -463,9 +463,17 @@ keeps running while the front-end sends no frames retrains after every hunt
 timeout, and is used again within one pass, the hunt timeout and a frame
 after the frames return (409.9 µs at 256-QAM, 493.3 µs at QPSK).
 
-The unit testbench of rx_branch measured 37 µs to 88 µs from a domain reset
-or a loss of lock to the next lock, against 119 µs to 161 µs before the
-restructured sequencer, and fails on any relock slower than 250 µs. It also fails on a false bad step,
+The unit testbench of rx_branch measured 36 µs to 88 µs at 256-QAM from a
+domain reset or a loss of lock to the next lock, and fails on any relock
+slower than 250 µs there. Three domain resets during QPSK streams and three
+during 16-QAM streams relocked in 84 µs to 90 µs and 75 µs to 81 µs, against
+limits of 377.8 µs and 331.7 µs (the pass bound above, a period to the next
+header and the reset hold), and 18 training steps and 3 lock waits met a
+frame longer than their timeout and were measured again. With a single
+timeout per step (release 1.2) the same bench judged steps bad up to 2.4 ns
+from a lane's transition at QPSK and 16-QAM and trained lanes 700 ps to
+1,150 ps from a transition, failing both its sweep and its eye checks. The
+bench also fails on a false bad step,
 that is a step judged bad although its sampling point lies at least 0.2 ns
 from the lane's transition. Branch A trains at power-up through 30 frames
 only 30 idle bytes apart, where most steps must restart, and a first version
@@ -572,7 +580,8 @@ takes effect at the first edges after it returns.
 =================================  ================================================
 Logic                              Behaviour in reset
 =================================  ================================================
-trainer, framer, demapper, rank    return to their initial state, taps reloaded
+trainer, framer, demapper,         return to their initial state, taps reloaded,
+regrouping, rank                   no LLR held
 slot counter, last sequence        kept
 bank write                         no write in any reset cycle
 descriptor FIFO write side         no push accepted, pointers kept
@@ -690,9 +699,11 @@ receive clock.
 Port                Bits   Meaning
 ==================  =====  ===================================================
 rx_reset            1      the domain's synchronous reset, from reset_sync
-llr_valid           1      one symbol's eight LLRs, at most one cycle in three
-llr                 40     LLR k (0 to 7) in bits 5k + 4 to 5k, 5-bit two's
-                           complement, after noise scaling (section 4)
+llr_valid           1      one group of eight LLRs (section 4.4), at most one
+                           cycle in three
+llr                 40     LLR t (0 to 7) of group g, codeword bit 8g + t, in
+                           bits 5t + 4 to 5t, 5-bit two's complement, after
+                           noise scaling (section 4)
 desc_dropped        1      pulse, a descriptor was refused by a full FIFO
 desc_dropped_count  16     descriptors refused since the domain's reset,
                            saturating at 65,535
@@ -842,9 +853,10 @@ term as follows.
    L  = (P + 2^15) >> 16             (arithmetic shift, rounding half up)
    Lq = min(max(L, -15), 15)         (5-bit channel LLR)
 
-The products use MULT18X18D blocks, four per demapper. A symbol gives eight
-LLRs, and symbols arrive at most once every three receive clock periods, so
-the demapper produces 2.67 LLRs per period at the burst rate.
+The products use MULT18X18D blocks, four per demapper. A symbol gives b
+LLRs (8, 6, 4 or 2), and symbols arrive at most once every three receive
+clock periods, so the demapper produces at most 2.67 LLRs per period at the
+burst rate, at 256-QAM, and 2.0, 1.33 and 0.67 at the lower modulations.
 
 4.3 Demapper pipeline
 ---------------------
@@ -852,8 +864,7 @@ the demapper produces 2.67 LLRs per period at the burst rate.
 The nested magnitudes of section 4.1 are evaluated in two stages. The first
 stage forms the magnitude m of y, D0 and the range of m, found from y against
 the boundaries 4A, 8A and 12A. The second stage forms D1, D2 and D3 as one
-addition each on m, as listed in the following table. These equal the nested
-form at every m, and the unit test checks every 12-bit sample at two weights.
+addition each on m. At 256-QAM the terms are those of the following table.
 
 ===============  ========  =========  ==========
 Range of m       D1        D2         D3
@@ -864,12 +875,35 @@ below 4A         m - 8A    4A - m     2A - m
 12A and above    m - 8A    m - 12A    m - 14A
 ===============  ========  =========  ==========
 
+The lower modulations use the terms of the following table, with the
+boundary H = 2^(k-1) A of section 4.1 (4A at 64-QAM and 2A at 16-QAM).
+
+==========  =====  ================  ==========  ==========================
+Modulation  k      Range of m        D1          D2
+==========  =====  ================  ==========  ==========================
+64-QAM      3      below 4A          m - 4A      2A - m
+64-QAM      3      4A and above      m - 4A      m - 6A
+16-QAM      2      any               m - 2A      not used
+QPSK        1      any               not used    not used
+==========  =====  ================  ==========  ==========================
+
+The second stage therefore forms D1 = m - H and D2 = m - 3H/2 above H or
+H/2 - m below it, with H, H/2 and 3H/2 held in registers that are loaded
+with the noise weight at frame_begin. Above H is range 2 or 3 at 256-QAM and
+any range but 0 at 64-QAM, so the comparison adds no logic to the first
+stage. D3 keeps its 256-QAM form. These equal the nested form at every m, and
+the unit test checks every 12-bit sample at each k at two weights against
+the nested form computed in the testbench, on the positions that the
+modulation uses.
+
 The four MULT18X18D blocks take the I terms in one cycle and the Q terms in
 the next, with the distance sign-extended to 18 bits and W zero-extended. The
 product's bits 35 to 16 plus its bit 15 give the rounded LLR of section 4.2,
 and a last stage saturates it to -15 to +15. The demapper accepts a symbol in
-any cycle at least three cycles after the previous one, and W is loaded when
-the framer accepts a frame.
+any cycle at least three cycles after the previous one, and W and the
+modulation are loaded when the framer accepts a frame. Its output holds the
+I terms D0 to D3 in LLR positions 0 to 3 and the Q terms in positions 4 to
+7, of which a modulation uses the first k of each axis.
 
 4.4 Regrouping
 --------------
@@ -880,10 +914,38 @@ codeword bits 8g to 8g + 7 with bit 8g + t in LLR position t. A codeword
 gives 288 groups at every modulation, 12 per block column, and the ranking,
 the bank writer and the LLR histograms take one group as they took one
 256-QAM symbol before adaptive modulation. At 256-QAM every symbol is one
-group, at 64-QAM three symbols give four groups, at 16-QAM two symbols and
+group, at 64-QAM four symbols give three groups, at 16-QAM two symbols and
 at QPSK four symbols give one group. A group is complete at the symbol that
 supplies its last LLR, so groups arrive at most once every three receive
-cycles at every modulation.
+cycles at every modulation, one every 3, 4, 6 or 12 cycles on average.
+
+The stage (llr_regroup) takes the first k LLRs of each axis from the
+demapper's output, I before Q, and places them behind the LLRs it holds from
+earlier symbols. It holds at most six, because the count held is 0 at
+256-QAM, 0, 6, 4 and 2 in turn at 64-QAM, 0 and 4 at 16-QAM and 0, 2, 4 and 6
+at QPSK. When eight or more are present, the first eight are registered as
+the group with llr_valid, one cycle after the demapper's output, and the
+rest are held. A codeword of 2,304 bits leaves nothing held, and the count
+is also cleared at frame_begin and by the domain reset, so a frame cut by a
+retraining leaves nothing for the next one.
+
+The modulation is taken at frame_begin, as the ranking takes the code
+(section 6.1), by the demapper with the noise weight and by the regrouping
+stage. The previous frame's last symbol is registered as symbol_valid one
+cycle after its last payload byte, uses the modulation in the demapper's
+first two stages up to two cycles after that byte, and reaches the
+regrouping stage eight cycles after it. The framer accepts the next frame on
+its first payload byte, at least eleven bytes later (two CRC bytes and eight
+header bytes with no idle byte), frame_begin follows one cycle later, and
+the new modulation is in use from the thirteenth cycle. That leaves ten
+cycles of margin in the demapper and four in the regrouping stage with no
+idle bytes, and sixteen more with the sixteen idle bytes of the link
+contract (section 3.3). The new frame's first symbol is registered as
+symbol_valid three cycles after its first payload byte, fourteen cycles
+after the old last byte, so its first stage sees the new modulation with a
+cycle to spare. The rx_branch unit bench changes the modulation at every
+frame, with the shortest gap of 16 idle bytes among them, and checks every
+group against its reference.
 
 5. Soft-bit banks and combiner
 ==============================
@@ -921,12 +983,17 @@ are always addressed separately.
 5.3 Slot lifetime
 -----------------
 
-A slot is first written when the first symbol of its frame arrives, 8.7 µs
-before the last symbol, and is last read by the capture of a failed codeword
-after its decode cutoff, 118 µs after the last symbol plus up to 4 µs of
-inter-branch skew and the 5.6 µs of the staging load (section 10.3). That is
-136.3 µs, or 11.84 periods, so a slot must live 12 codewords and the 21-slot
-bank leaves nine codewords of margin.
+A slot is first written when the first group of its frame is complete,
+8.7 µs before the last symbol at 256-QAM and 34.6 µs at QPSK, and is last
+read by the capture of a failed codeword after its decode cutoff, 118 µs
+after the last symbol plus up to 4 µs of inter-branch skew and the 5.6 µs of
+the staging load (section 10.3). That is 136.3 µs, or 11.84 periods, at
+256-QAM, so a slot must live 12 codewords and the 21-slot bank leaves nine
+codewords of margin. At QPSK it is 162.2 µs, 3.52 periods. In time, the
+shortest reuse follows a run of any modulation with 256-QAM codewords: the
+codeword 21 later ends at least 21 x 11.52 = 241.9 µs after the slot's own
+last symbol and writes its first group 8.7 µs before that, 233.2 µs after
+it, which leaves 105.6 µs after the last read of 127.6 µs.
 
 5.4 Combiner
 ------------
@@ -940,10 +1007,11 @@ source the branch's 5-bit LLR is sign-extended to six bits.
 5.5 Bank write and read
 -----------------------
 
-The write side shifts each symbol's 40 bits into a 480-bit register from the
-top, so that after twelve symbols position j of the column lies in bits
+The write side shifts each group's 40 bits into a 480-bit register from the
+top, so that after twelve groups position j of the column lies in bits
 5j + 4 to 5j, and writes the word at slot x 24 + column in the next cycle.
-The column count restarts at every accepted frame.
+The column count restarts at every accepted frame. The bank sees 288 groups
+per codeword at every modulation.
 
 The read side adds slot x 24 + column in the cycle of bank_rd_en, reads the
 block RAM at the next edge and registers the word at the edge after. The
@@ -976,30 +1044,32 @@ different code identifiers the ranking is not used (section 8.3).
 6.1 Ranking pipeline
 --------------------
 
-Each of the six row blocks has a 96-bit parity register that rotates by
-eight positions per symbol. Bit t of a symbol in column c toggles position
-(t - SHIFT[r][c]) mod 96 of row r, where SHIFT is the shift table of the
-frame's code, because the rotation moves check (p + 8q) mod 96 to position p
-during the q-th symbol of a column. Twelve symbols make a whole turn, so
-after the last column position i holds check i. A rate-5/6 codeword feeds
-row blocks 0 to 3 only, and blocks 4 and 5 stay at zero. The registers are
-then counted in four cycles, three windows of eight positions per row per
-cycle, and cleared. The magnitude sum adds the eight magnitudes of each
-symbol.
+The ranking takes the groups of eight LLRs of section 4.4, so it works
+alike at every modulation. Each of the six row blocks has a 96-bit parity
+register that rotates by eight positions per group. Bit t of a group in
+column c toggles position (t - SHIFT[r][c]) mod 96 of row r, where SHIFT is
+the shift table of the frame's code, because the rotation moves check
+(p + 8q) mod 96 to position p during the q-th group of a column. Twelve
+groups make a whole turn, so after the last column position i holds check
+i. A rate-5/6 codeword feeds row blocks 0 to 3 only, and blocks 4 and 5 stay
+at zero. The registers are then counted in four cycles, three windows of
+eight positions per row per cycle, and cleared. The magnitude sum adds the
+eight magnitudes of each group.
 
 The code identifier is taken from the frame header when the framer accepts
 the frame (frame_begin), and is not carried with the symbols. The column
 select is held as one copy per code, with the other code's copy at zero, so
 each parity input is an OR of column-select and hard-decision terms of both
 shift tables and the code adds no logic level. The previous frame's last
-symbol updates the parity registers ten receive cycles after its last
-payload byte (symbol assembly, demapper, input register, decision stage).
-The framer accepts the next frame on its first payload byte, at least eleven
-bytes later, and the new code reaches the column selects two cycles after
-that, which leaves three cycles of margin with no idle bytes and nineteen
-with the sixteen idle bytes of the link contract (section 3.3). The new
-frame's first symbol arrives later still. A simulation assertion checks that
-every symbol of a codeword is ranked with one code.
+group updates the parity registers eleven receive cycles after its last
+payload byte (symbol assembly, demapper, regrouping, input register,
+decision stage). The framer accepts the next frame on its first payload
+byte, at least eleven bytes later, and the new code reaches the column
+selects two cycles after that, which leaves two cycles of margin with no
+idle bytes and eighteen with the sixteen idle bytes of the link contract
+(section 3.3). The regrouping stage took one cycle of the three that release
+1.2 left. The new frame's first group arrives later still. A simulation
+assertion checks that every group of a codeword is ranked with one code.
 
 The symbols are registered at the ranking's input, and the hard decisions
 and zero flags of each symbol are registered once more, with the parity

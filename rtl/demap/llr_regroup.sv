@@ -40,65 +40,99 @@ module llr_regroup
   // Symbol LLRs in codeword order
   // --------------------------------------------------------------------------
   // The demapper gives the I terms in positions 0 to 3 and the Q terms in
-  // 4 to 7, of which k each are used.
-  int unsigned axis_bits;
-  llr_t        symbol [8];
+  // 4 to 7, of which k each are used. Every selection below has constant
+  // indices, so it maps to small multiplexers.
+  llr_t       symbol [8];
+  logic [3:0] symbol_bits;
 
-  assign axis_bits = mod_bits(modulation) / 2;
-
-  always_comb
-    for (int t = 0; t < 8; t++) begin
-      if (t < int'(axis_bits))
-        symbol[t] = symbol_llr[5*t +: 5];
-      else if (t < 2 * int'(axis_bits))
-        symbol[t] = symbol_llr[5*(4 + t - int'(axis_bits)) +: 5];
-      else
-        symbol[t] = '0;
-    end
+  always_comb begin
+    for (int t = 0; t < 8; t++)
+      symbol[t] = '0;
+    case (modulation)
+      MOD_QAM256: begin
+        symbol_bits = 4'd8;
+        for (int t = 0; t < 8; t++)
+          symbol[t] = symbol_llr[5*t +: 5];
+      end
+      MOD_QAM64: begin
+        symbol_bits = 4'd6;
+        for (int t = 0; t < 3; t++) begin
+          symbol[t]     = symbol_llr[5*t +: 5];
+          symbol[3 + t] = symbol_llr[5*(4 + t) +: 5];
+        end
+      end
+      MOD_QAM16: begin
+        symbol_bits = 4'd4;
+        for (int t = 0; t < 2; t++) begin
+          symbol[t]     = symbol_llr[5*t +: 5];
+          symbol[2 + t] = symbol_llr[5*(4 + t) +: 5];
+        end
+      end
+      default: begin
+        symbol_bits = 4'd2;
+        symbol[0]   = symbol_llr[4:0];
+        symbol[1]   = symbol_llr[24:20];
+      end
+    endcase
+  end
 
   // --------------------------------------------------------------------------
   // Held LLRs and the group
   // --------------------------------------------------------------------------
+  // The count held is even, 0 to 6.
   logic [2:0] fill;
   llr_t       held [HELD];
   llr_t       combined [SPAN];
-  int         total;
+  logic [3:0] total;
+  logic       complete;
 
-  assign total = int'(fill) + 2 * int'(axis_bits);
+  assign total    = {1'b0, fill} + symbol_bits;
+  assign complete = total[3];
 
-  always_comb
-    for (int p = 0; p < SPAN; p++) begin
-      if (p < int'(fill))
-        combined[p] = p < HELD ? held[p] : '0;
-      else if (p - int'(fill) < 8)
-        combined[p] = symbol[p - int'(fill)];
-      else
-        combined[p] = '0;
-    end
+  always_comb begin
+    for (int p = 0; p < SPAN; p++)
+      combined[p] = '0;
+    case (fill[2:1])
+      2'd0:
+        for (int t = 0; t < 8; t++)
+          combined[t] = symbol[t];
+      2'd1: begin
+        for (int p = 0; p < 2; p++)
+          combined[p] = held[p];
+        for (int t = 0; t < 8; t++)
+          combined[2 + t] = symbol[t];
+      end
+      2'd2: begin
+        for (int p = 0; p < 4; p++)
+          combined[p] = held[p];
+        for (int t = 0; t < 8; t++)
+          combined[4 + t] = symbol[t];
+      end
+      default: begin
+        for (int p = 0; p < 6; p++)
+          combined[p] = held[p];
+        for (int t = 0; t < 8; t++)
+          combined[6 + t] = symbol[t];
+      end
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (reset || frame_begin) begin
       fill        <= '0;
       group_valid <= 1'b0;
     end else begin
-      group_valid <= 1'b0;
+      group_valid <= symbol_valid && complete;
       if (symbol_valid) begin
-        if (total >= 8) begin
-          group_valid <= 1'b1;
-          fill        <= 3'(total - 8);
-          for (int q = 0; q < HELD; q++)
-            held[q] <= combined[8 + q];
-        end else begin
-          fill <= 3'(total);
-          for (int q = 0; q < HELD; q++)
-            held[q] <= combined[q];
-        end
+        fill <= total[2:0];
+        for (int q = 0; q < HELD; q++)
+          held[q] <= complete ? combined[8 + q] : combined[q];
       end
     end
   end
 
   always_ff @(posedge clk)
-    if (symbol_valid && total >= 8)
+    if (symbol_valid && complete)
       for (int t = 0; t < 8; t++)
         group_llr[5*t +: 5] <= combined[t];
 

@@ -42,10 +42,15 @@ module soft_demapper
 
   always_ff @(posedge clk)
     if (weight_load) begin
-      modulation    <= modulation_in;
-      boundary      <= distance_t'((1 << (mod_bits(modulation_in) / 2 - 1)) * A);
-      boundary_low  <= distance_t'((1 << (mod_bits(modulation_in) / 2 - 1)) * A / 2);
-      boundary_high <= distance_t'((1 << (mod_bits(modulation_in) / 2 - 1)) * A * 3 / 2);
+      modulation <= modulation_in;
+      case (modulation_in)
+        MOD_QAM256: {boundary, boundary_low, boundary_high} <= {distance_t'(8 * A), distance_t'(4 * A),
+                                                                distance_t'(12 * A)};
+        MOD_QAM64:  {boundary, boundary_low, boundary_high} <= {distance_t'(4 * A), distance_t'(2 * A),
+                                                                distance_t'(6 * A)};
+        default:    {boundary, boundary_low, boundary_high} <= {distance_t'(2 * A), distance_t'(A),
+                                                                distance_t'(3 * A)};
+      endcase
     end
 
   // --------------------------------------------------------------------------

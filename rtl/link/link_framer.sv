@@ -184,10 +184,13 @@ module link_framer
                 next_modulation  <= aligned_byte[3:2];
               end
               12'd5: begin
-                weight_high  <= aligned_byte;
-                payload_last <= 12'(3 * mod_symbols(frame_modulation) + 7);
-                crc_first    <= 12'(3 * mod_symbols(frame_modulation) + 8);
-                frame_last   <= 12'(3 * mod_symbols(frame_modulation) + 9);
+                weight_high <= aligned_byte;
+                case (frame_modulation)
+                  MOD_QAM256: {payload_last, crc_first, frame_last} <= {12'd871, 12'd872, 12'd873};
+                  MOD_QAM64:  {payload_last, crc_first, frame_last} <= {12'd1159, 12'd1160, 12'd1161};
+                  MOD_QAM16:  {payload_last, crc_first, frame_last} <= {12'd1735, 12'd1736, 12'd1737};
+                  default:    {payload_last, crc_first, frame_last} <= {12'd3463, 12'd3464, 12'd3465};
+                endcase
               end
               12'd6: noise_weight <= {weight_high, aligned_byte};
               default: ;
