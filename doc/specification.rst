@@ -318,18 +318,19 @@ A 256-QAM or 64-QAM frame (874 or 1,162 bytes) ends within one timeout, but
 a 16-QAM or QPSK frame (1,738 or 3,466 bytes) can fill it, so a timeout
 alone does not show a closed eye. A step that times out with no lane
 matching is therefore left unjudged and measured again, and it is bad for
-all lanes only after its third timeout. The three timeouts (3,840 cycles)
-cover the longest frame, the jitter of its start and the 29 cycles of gap
-that a judgement needs. The steps at which no lane matches lie together,
-because each lane's bad window covers at most ten steps (section 3.7) and the
-sweep holds one window per lane at most. A step that follows such a bad step
-is therefore judged bad after one timeout. Such a step in a good region can
-only be one that meets a long frame right after the bad run, which happens
-at most once at 16-QAM and twice at QPSK, because the second and third steps
-end 2,608 and 3,912 cycles after the first began, past a 16-QAM and a QPSK
-frame with the 29 cycles of its gap. These steps extend
-the bad run by up to 200 ps on its far side, which moves a tap placed from
-that run away from the bad window, and leaves at least 1.8 ns (25 ps tap)
+all lanes after its third timeout. The three timeouts (3,840 cycles) cover
+the longest frame, the jitter of its start and the 29 cycles of gap that a
+judgement needs. A step that follows a step found bad in this way is judged
+after one timeout, unless a lane matches during it, because the steps at
+which no lane matches lie together: each lane's bad window covers at most
+ten steps (section 3.7), and the sweep holds at most one window per lane.
+Only the first step of a bad run therefore pays for the longest frame. A
+good step that meets a long frame right after the bad run is judged bad too.
+That happens at most once at 16-QAM and twice at QPSK, because the second
+and third such steps end 2,608 and 3,912 cycles after the first began, past
+a 16-QAM or QPSK frame and the 29 cycles of its gap. These steps extend the
+bad run by up to 200 ps on its far side, which moves a tap placed from that
+run away from the bad window, and leaves at least 1.8 ns (25 ps tap)
 and 1.4 ns (30 ps tap) to the next window a bit away. LOCK_WAIT and VERIFY
 also measure up to three timeouts before they give up on the pass, because
 both need an idle gap.
@@ -498,6 +499,18 @@ requires the first recorded step to show lanes 0 to 2 good, and it requires
 at least one trial in which every judged lane loses the pattern during the
 hold. With the hold cut to one cycle, lane 0 is recorded bad in the trial
 with a 32-cycle gap ending two cycles early.
+
+The same testbench then runs 32 whole passes in which no lane can see the
+pattern at ten consecutive steps (from step 2 or step 11), under frames of
+each modulation at four phases. It requires those ten steps bad on every
+lane, every other step good except at most one step after the run at 16-QAM
+and two at QPSK, and the pass aligned within the pass bound of its
+modulation. The passes aligned within 21,648, 22,704, 22,512 and 23,028
+cycles (256-QAM to QPSK), against bounds of 30,757, 29,989, 30,757 and
+33,061, and the run was extended by exactly two steps in each QPSK pass and
+by none at 16-QAM. With one timeout per step these passes judged good steps
+bad at 16-QAM and QPSK, and with three timeouts at every step they missed
+the bound on every modulation (about 40,000 cycles).
 
 The top-level trace rejoin_glitch returns branch A's clock after a 50 µs stop
 with 16 glitches over 105 µs, at the largest skews and jitter of section 3.1.
@@ -1091,74 +1104,61 @@ their sum and the totals.
 --------------------------
 
 The figures below come from Yosys 0.69 synth_ecp5 for each unit alone
-(runs/ooc/rx, RTL of commit a8bbc85). LUT4 counts the logic LUTs, and a CCU2C
-carry cell holds two more. The counts are per branch except for the
-combiner, which serves both branches.
+(flow/ooc/rx.sh, RTL of commit a2567bf). LUT4 counts the logic LUTs, a CCU2C
+carry cell holds two more, and the wide multiplexers (PFUMX, L6MUX21) are
+left out. The counts are per branch except for the combiner, which serves
+both branches.
 
 =============  =====  =====  =====  ===  ========  ======================
 Unit           LUT4   CCU2C  FF     EBR  MULT18    Estimate, both branches
 =============  =====  =====  =====  ===  ========  ======================
-link_rx        1,140  225    1,026  0    0         1,800 LUT, 2 EBR
-soft_demapper  218    196    489    0    4         2,800 LUT, 8 MULT18
+link_rx        1,210  231    1,168  0    0         1,800 LUT, 2 EBR
+soft_demapper  234    199    498    0    4         2,800 LUT, 8 MULT18
+llr_regroup    371    0      75     0    0         (with the demappers)
 softbit_bank   32     13     980    14   0         2,800 LUT, 28 EBR
-combiner       2      288    576    0    0         (with the banks)
-branch_rank    1,808  29     935    0    0         3,600 LUT
-rx_branch      3,229  472    3,556  14   4         --
+combiner       18     288    1,539  0    0         (with the banks)
+branch_rank    3,051  36     1,471  0    0         3,600 LUT
+rx_branch      4,671  484    4,316  14   4         --
 =============  =====  =====  =====  ===  ========  ======================
 
-Counting a CCU2C as two LUTs, both link receivers take 3,180 LUTs against the
-estimate of 1,800, and use no EBR, because the descriptor FIFO sits in 23
-distributed RAM cells per branch. The gap-aware training, the tap rule and
-the training status added 250 LUT4, 65 CCU2C and 91 flip-flops to each link
-receiver. Both demappers take 1,220 LUTs and 8 MULT18X18D, both banks with
-the combiner 694 LUTs and 28 EBR, and both rankings 3,732 LUTs. The whole
-receive path comes to about 8,800 LUTs against 11,000 estimated.
+Adaptive modulation added the following to each branch, against the same
+synthesis of the release-1.2 receive path (commit 6d8b6a1): 116 LUT4, 56
+PFUMX and 23 flip-flops to link_rx for the frame length, the wider byte and
+hunt counts and the fields of the descriptor, 16 LUT4 to the demapper for
+the boundaries of each modulation, and the regrouping stage with 371 LUT4,
+130 PFUMX and 50 L6MUX21. Synthesized whole, rx_branch grew from 4,490 to
+4,671 LUT4 and from 4,211 to 4,316 flip-flops, well inside the 600 LUT4 per
+branch that the change was estimated at. A first version took the frame
+length, the demapper's boundaries and the regrouping's positions from
+arithmetic on the modulation, which Yosys mapped to seven more MULT18X18D
+and a regrouping stage of 1,104 LUT4, so these are now written as tables of
+constants.
 
-Out-of-context place and route with nextpnr-ecp5 0.11.1 gave the maximum
-frequencies below, with rx_clk constrained at 133 MHz and clk_dec at 100 MHz,
-a third above the 100 MHz and 75 MHz targets, on both grades. The lane
-primitives are replaced by fabric registers for this run only, because an
-out-of-context netlist has no pads. The combiner has no register-to-register
-path of its own and is timed with both banks' read sides and a request
-register in front of it (rx_read_path).
+Out-of-context place and route with nextpnr-ecp5 0.11.1 (make ooc targets
+ooc-rx-8-aim and ooc-rx-7-aim, seeds 1 and 2) gave the maximum frequencies
+below, with rx_clk constrained at 133 MHz and clk_dec at 88.9 MHz, a third
+above the 100 MHz and 66.67 MHz targets, on both grades, on the RTL of
+commit a2567bf. The lane primitives are replaced by fabric registers for
+this run only, because an out-of-context netlist has no pads. The combiner
+has no register-to-register path of its own and is timed with both banks'
+read sides and a request register in front of it (rx_read_path). The last
+two columns give the release-1.2 figures of the same runs (commit f91d135,
+seed 1).
 
-=============  =======  ============================  ==========================
-Netlist        Clock    Grade 8, seeds 1 to 4 (MHz)   Grade 7, seeds 1 to 4 (MHz)
-=============  =======  ============================  ==========================
-rx_branch      rx_clk   160.6, 155.4, 157.5, 153.8    138.8, 138.3, 137.0, 135.1
-rx_branch      clk_dec  179.6, 180.9, 187.5, 179.5    159.5, 154.8, 161.7, 149.6
-rx_read_path   clk_dec  178.4, 160.6, 159.1, 144.0    141.2, 154.5, 151.5, 150.1
-=============  =======  ============================  ==========================
+=============  =======  ==============  ==============  ========  ========
+Netlist        Clock    Grade 8, seeds  Grade 7, seeds  1.2,      1.2,
+                        1 and 2 (MHz)   1 and 2 (MHz)   grade 8   grade 7
+=============  =======  ==============  ==============  ========  ========
+rx_branch      rx_clk   167.8, 164.5    149.4, 140.2    169.9     148.5
+rx_branch      clk_dec  182.8, 189.1    154.6, 160.7    172.7     141.8
+rx_read_path   clk_dec  154.4, 135.7    145.2, 132.1    154.4     145.2
+=============  =======  ==============  ==============  ========  ========
 
-The placed rx_branch uses 4,728 TRELLIS_COMB cells, 3,567 flip-flops, 14 EBR,
-4 MULT18X18D and 23 distributed RAM cells. After the four-cycle hold of
-section 3.6.2 only seed 1 was run again, at 147.2 MHz on grade 8 and
-127.4 MHz on grade 7 (below the 133 MHz aim, above the 100 MHz target), both
-limited by the demapper's multiplier path with 3.3 ns to 3.9 ns of routing.
-
-The six row blocks of the rate-3/4 ranking were synthesized and timed again
-on commit 9c7d410, seed 1 only (runs/rank). Their figures are given below
-against those of the release RTL.
-
-=====================================  ==============  ==============
-Figure                                 Release 1.0     Commit 9c7d410
-=====================================  ==============  ==============
-branch_rank LUT4                       1,808           3,051
-branch_rank CCU2C                      29              36
-branch_rank FF                         935             1,471
-rx_branch LUT4                         3,229           4,576
-rx_branch FF                           3,556           4,105
-rx_branch rx_clk, grade 8 (MHz)        149.7           151.6
-rx_branch rx_clk, grade 7 (MHz)        131.6           131.5
-branch_rank alone, clk, grade 8 (MHz)  not run         161.0
-branch_rank alone, clk, grade 7 (MHz)  not run         154.5
-=====================================  ==============  ==============
-
-Both rankings now take about 6,200 LUTs against the estimate of 3,600. The
-receive clock of rx_branch still misses the 133 MHz aim on grade 7 by the
-link trainer's margin arithmetic, and the ranking alone keeps 16 % above the
-aim there, with the column-select fan-out to the parity registers as its
-longest path.
+Every run meets its aim. The placed rx_branch uses 6,276 TRELLIS_COMB cells,
+4,327 flip-flops, 14 EBR, 4 MULT18X18D and 24 distributed RAM cells. The
+bank and combiner RTL did not change, and rx_read_path repeats its
+release-1.2 figures on seed 1. The runs at the targets and seeds 3 and 4
+were not made.
 
 7. Decoder
 ==========
