@@ -253,7 +253,8 @@ order.
    usable.
 
 A returning branch is used again within the 1 ms rejoin limit, with the
-bounds of 760.5 µs at 256-QAM to 938.6 µs at QPSK derived in section 3.6.2.
+bounds of 755.9 µs at 256-QAM, 842.0 µs at QPSK and 934.2 µs for a stream
+that changes its modulation derived in section 3.6.2.
 Every accepted frame carries a last-symbol stamp taken from the time base
 (section 12.2) as given in section 3.6.5.
 
