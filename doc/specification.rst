@@ -225,31 +225,38 @@ order.
    from 0 to 124. At each step a lane is good when it matches the idle
    pattern exactly for 16 clock periods, and bad when another lane matched
    and it did not follow within eight periods. A step at which no lane
-   matches within 1,280 clock periods (longer than one codeword period, so
-   at least one idle gap is seen) is bad for every lane. Each lane's tap is
-   then chosen from its longest good run by the rule of section 3.6.2.
+   matches is bad for every lane after three timeouts of 1,280 clock
+   periods, which span the longest frame and the gap after it, or after
+   one timeout when the step before it was bad in the same way. Each lane's
+   tap is then chosen from its longest good run by the rule of section
+   3.6.2.
 2. Lane deskew and byte alignment. Each lane's bit stream is delayed by 0 to 7
    bit times so that all lanes show the pattern at the same phase and the
    pattern's first bit falls on a rising edge. The delays follow from each
    lane's pattern phase, because a lane to lane skew within one bit is
    assumed.
 3. Frame sync. The byte stream is searched for the sync word, and the header
-   CRC-8 is checked. The link is locked after the first good header. Four
-   header CRC failures in a row, or no sync word within 2,304 bytes, return the
-   receiver to eye training.
+   CRC-8 is checked. The link is locked after the first good header, and the
+   frame's length follows from the modulation in its header. Four header CRC
+   failures in a row, or no sync word within 8,192 bytes, return the
+   receiver to eye training. The hunt limit covers the longest period and a
+   frame, so that a header error at QPSK costs one codeword and not a
+   retraining.
 4. Frame acceptance. A frame is accepted when its header CRC is good, its code
    identifier is known, and its sequence number is newer than the last
    accepted one (a signed 16-bit difference from 1 to 32,767). The first frame
-   after lock, and any frame after 32 codeword periods (36,864 clock periods)
-   without an accepted frame, is accepted whatever its sequence number.
+   after lock, and any frame after 36,864 clock periods (32 codeword periods
+   at 256-QAM, 8 at QPSK) without an accepted frame, is accepted whatever its
+   sequence number.
    Payload bytes of an accepted frame are written to the bank as they arrive,
    and the payload CRC decides at the end of the frame whether the copy is
    usable.
 
 A returning branch is used again within the 1 ms rejoin limit, with the
-bound of 600 µs derived in section 3.6.2. Every accepted frame carries a
-last-symbol stamp taken from the time base (section 12.2) as given in section
-3.6.5.
+bounds of 755.9 µs at 256-QAM, 842.0 µs at QPSK and 934.2 µs for a stream
+that changes its modulation derived in section 3.6.2.
+Every accepted frame carries a last-symbol stamp taken from the time base
+(section 12.2) as given in section 3.6.5.
 
 3.6.1 Receiver structure
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -258,10 +265,12 @@ Each branch is one rx_branch instance. Its four lanes pass through DELAYF and
 IDDRX1F cells clocked by the forwarded clock. The trainer owns the delay taps,
 the lane deskew and the byte alignment, and hands one byte per clock period to
 the framer. The framer finds frames, checks both CRCs, applies the acceptance
-rule, keeps the slot counter, and passes accepted symbols to the demapper. The
-demapper's LLRs go to the bank write side and to the ranking at the same time,
-and the framer pushes one descriptor per accepted frame into an eight-entry
-dual-clock FIFO read in clk_dec (section 3.6.6).
+rule, keeps the slot counter, and passes accepted symbols to the demapper,
+with the frame's noise weight and modulation at frame_begin. The regrouping
+stage gathers the demapper's LLRs into groups of eight (section 4.4), which
+go to the bank write side, the ranking and the LLR histograms at the same
+time, and the framer pushes one descriptor per accepted frame into an
+eight-entry dual-clock FIFO read in clk_dec (section 3.6.6).
 
 IDDRX1F output Q0 carries the rising-edge bit and Q1 the falling-edge bit that
 follows it, so Q0 is the earlier bit of a lane. The DELAYF cells keep their
@@ -283,15 +292,15 @@ Code  State             Cycles          Action
 ====  ================  ==============  ==========================================
 0     TRAIN_LOAD        4               LOADN low, every tap to 0
 1     TRAIN_SETTLE      16              history refilled at the new taps
-2     TRAIN_MEASURE     20 to 2,560     ends when the step is judged, see below
+2     TRAIN_MEASURE     20 to 3,840     ends when the step is judged, see below
 3     TRAIN_STEP        8               four MOVE pulses on every lane
 4     TRAIN_SCAN        34              longest good run of each lane
 5     CENTRE_LOAD       4               LOADN low
 6     CENTRE_MOVE       2 per tap       each lane pulses MOVE up to its own tap
 7     LOCK_SETTLE       16              history refilled at the chosen taps
-8     LOCK_WAIT         up to 2,560     all four lanes match in the same period
+8     LOCK_WAIT         up to 3,840     all four lanes match in the same period
 9     DESKEW_APPLY      1               bit delays applied
-10    VERIFY            up to 1,280     F0 FF 00 F0 seen at the aligner output
+10    VERIFY            up to 3,840     F0 FF 00 F0 seen at the aligner output
 11    ALIGNED           --              bytes handed to the framer
 ====  ================  ==============  ==========================================
 
@@ -303,8 +312,29 @@ is held for four more cycles and dropped when every lane judged good loses
 the pattern in that time, because the lanes see the end of a gap one or two
 cycles apart. When every matching lane loses the pattern before the result
 is kept, the gap has ended (or the clock has glitched), and the measurement
-starts again. Only a step at which no lane matches waits for the timeout of
-1,280 cycles, which is then bad for all lanes.
+starts again. Only a step at which no lane matches waits for a timeout of
+1,280 cycles.
+
+A 256-QAM or 64-QAM frame (874 or 1,162 bytes) ends within one timeout, but
+a 16-QAM or QPSK frame (1,738 or 3,466 bytes) can fill it, so a timeout
+alone does not show a closed eye. A step that times out with no lane
+matching is therefore left unjudged and measured again, and it is bad for
+all lanes after its third timeout. The three timeouts (3,840 cycles) cover
+the longest frame, the jitter of its start and the 29 cycles of gap that a
+judgement needs. A step that follows a step found bad in this way is judged
+after one timeout, unless a lane matches during it, because the steps at
+which no lane matches lie together: each lane's bad window covers at most
+ten steps (section 3.7), and the sweep holds at most one window per lane.
+Only the first step of a bad run therefore pays for the longest frame. A
+good step that meets a long frame right after the bad run is judged bad too.
+That happens at most once at 16-QAM and twice at QPSK, because the second
+and third such steps end 2,608 and 3,912 cycles after the first began, past
+a 16-QAM or QPSK frame and the 29 cycles of its gap. These steps extend the
+bad run by up to 200 ps on its far side, which moves a tap placed from that
+run away from the bad window, and leaves at least 1.8 ns (25 ps tap)
+and 1.4 ns (30 ps tap) to the next window a bit away. LOCK_WAIT and VERIFY
+also measure up to three timeouts before they give up on the pass, because
+both need an idle gap.
 
 A gap of 16 to about 24 idle bytes, which a far-end timing step can leave, is
 too short for any lane to match, although the pattern shows for a few
@@ -317,7 +347,7 @@ gap and a step in every lane's bad window cannot wait indefinitely. The tail
 of a normal gap in which a step starts is not taken for a short gap, because
 the gap began before the step. One lane is not enough, because random payload
 shows four good windows on a lane about once in 150 frames and would use up
-the step's restart. Both states then last up to 2,560 cycles.
+the step's restart. The restart adds at most one timeout to either state.
 
 The tap of each lane follows from its longest good run, of n steps starting
 at step s, as listed below. The centre of a run that reaches one end of the
@@ -351,62 +381,101 @@ every lane is delayed by one more bit, so that the pattern's first bit falls
 on a rising edge. This resolves lane to lane skew up to three bits either
 way, which covers the one-bit skew of section 3.1 plus the 3.1 ns tap range.
 
-The length of one pass is bounded as follows. A step at which no lane matches
-costs 1,304 cycles with its settling and stepping. Such a step needs every
-lane's bad window (section 3.7) to cover the same tap, and a window of at most
-0.77 ns holds at most eight sweep points at 100 ps, or ten at the 80 ps of a
-20 ps tap, so a pass has at most ten of them. Every other step needs 53 cycles
-of which at most 29 must lie in an idle gap. A codeword period of 1,152
-cycles holds an idle gap of at least 273 cycles (278 less the latency
-variation and the clock offsets of section 3.1), so at least five such steps
-are judged per period, and the frame that ends a gap costs at most one step's
-work. The 22 other steps of the worst case therefore take at most seven
-periods, five for the steps and one for each of the two runs of steps around
-the bad region, 8,064 cycles. With 4 cycles of TRAIN_LOAD, 34 of TRAIN_SCAN,
-254 to load and move the taps, 16 of LOCK_SETTLE and both timeouts of
-LOCK_WAIT and VERIFY, a pass takes at most 23,973 cycles, 240 µs. A far-end
-timing step can shorten one gap to 16 bytes (section 3.3). The step or the
-LOCK_WAIT that meets it starts its timer again when the gap ends and is
-decided in the next gap, so the short gap costs at most one more period
-(11.5 µs), which stays within the margin below. The bound takes no such
+The length of one pass is bounded as follows, in receive clock cycles, for
+a stream of one modulation M with frames of F bytes, periods of P bytes and
+gaps of G = P - F bytes. A step at which no lane matches costs 3,864 cycles
+when it opens the bad run and 1,304 cycles after that, with its settling and
+stepping. Such a step needs every lane's bad window (section 3.7) to cover
+the same tap, and a window of at most 0.77 ns holds at most eight sweep
+points at 100 ps, or ten at the 80 ps of a 20 ps tap, so the bad run costs at
+most 3,864 + 9 x 1,304 = 15,600 cycles. Every other step needs 53 cycles of
+which at most 29 must lie in an idle gap, so a gap of G - 5 cycles (less the
+latency variation and the clock offsets of section 3.1) judges at least
+s = floor((G - 34) / 53) + 1 steps, and the frame that ends a gap costs at
+most one step's work. The 22 other steps form two runs of r1 and r2 steps
+around the bad run. A run waits at most F + 128 cycles for its first gap
+(the frame, a judgement and the settling of the steps that meet the frame),
+and then needs ceil(r / s) gaps one period apart, the last of them at most G
+long. The two runs therefore take at most 2 (F + 128 + G) + (n - 2) P, where
+n is the largest ceil(r1 / s) + ceil(r2 / s) with r1 + r2 = 22. The figures
+are listed in the following table, with 4 cycles of TRAIN_LOAD, 34 of
+TRAIN_SCAN, 254 to load and move the taps, 16 of LOCK_SETTLE, one of
+DESKEW_APPLY and three timeouts each of LOCK_WAIT and VERIFY (7,680), which
+add 7,989 cycles to every pass.
+
+=========  =====  =====  =====  ==  ==  ==============  ============  ==========
+M          F      P      G      s   n   two runs        bad run       pass
+=========  =====  =====  =====  ==  ==  ==============  ============  ==========
+256-QAM    874    1,152  278    5   6   7,168           15,600        307.6 µs
+64-QAM     1,162  1,536  374    7   4   6,400           15,600        299.9 µs
+16-QAM     1,738  2,304  566    11  3   7,168           15,600        307.6 µs
+QPSK       3,466  4,608  1,142  21  2   9,472           15,600        330.6 µs
+changing   --     --     --     --  --  14,080          15,600        376.7 µs
+=========  =====  =====  =====  ==  ==  ==============  ============  ==========
+
+A stream that changes its modulation has gaps of every length. A gap begins
+one period of the frame before it after the previous gap began, and judges s
+steps of that frame's modulation, so whole gaps cost at most P / s = 230.4
+cycles per step (256-QAM's ratio, the largest). A run then takes at most
+F + 128 + G with the QPSK figures, plus 230.4 cycles for each of its other
+steps, 2 x 4,736 + 20 x 230.4 = 14,080 cycles for both runs, which is the
+last row. A far-end timing step can shorten one gap to 16 bytes (section
+3.3). The step or the LOCK_WAIT that meets it starts its timer again when the
+gap ends and is decided in the next gap, so the short gap costs at most one
+more timeout, which stays within the margin below. The bound takes no such
 restart for a step at which no lane matches. Random data shows four good
 windows on two lanes at once about once in 10^10 cycles, and a lane that
-samples in its bad window is assumed to do no better, which is not
-measured. Such a restart would add at most one period to its step. A short
-gap at a step where three lanes lie in their bad windows shows the pattern
-on one lane only and gives no restart, so the remaining lane can be judged
-bad at that step. The old
-sequencer, which waited for the timeout at every step with a bad lane, took
-up to 44,589 cycles (446 µs).
+samples in its bad window is assumed to do no better, which is not measured.
+Such a restart would add at most one timeout to its step. A short gap at a
+step where three lanes lie in their bad windows shows the pattern on one
+lane only and gives no restart, so the remaining lane can be judged bad at
+that step. The release-1.2 sequencer bounded a pass at 23,973 cycles
+(240 µs) for 256-QAM alone, and judged steps and lock waits that met a
+16-QAM or QPSK frame as a closed eye.
 
 A pass may fail while a returning clock glitches. A glitch slips every lane by
 one bit against the clock. One that comes after LOCK_WAIT leaves VERIFY
 without the idle cycle, so it times out, and one that comes after ALIGNED
-leaves the framer without a sync word, so it requests retraining after 2,304
-bytes (23 µs). A false sync word in payload data only
-restarts that count at the cost of a header failure, and the fourth failure
-retrains, so the framer finds a slipped link within 92.5 µs, less than one
-pass. The rejoin bound, from the clock's return to the push of the branch's
-first descriptor, is built up in the following table.
+leaves the framer without a sync word, so it requests retraining after 8,192
+bytes (81.9 µs). A glitch before LOCK_WAIT moves no eye against the clock,
+and the lane phases are taken after it. A false sync word in payload data
+only restarts the hunt count at the cost of a header failure, and the fourth
+failure retrains, so the framer finds a slipped link within
+3 x (8,191 + 8) + 8,192 = 32,789 cycles (327.9 µs). The pass running at the
+last glitch therefore fails within the larger of a pass and that time. The
+rejoin bound, from the clock's return to the push of the branch's first
+descriptor, is built up in the following table for each modulation. The
+last step waits at most a period for the next sync word and takes the frame
+and nine cycles of ranking and descriptor.
 
-=============================================  ========  =========  ===========
-Step                                           Bound     Old bound  Rule
-=============================================  ========  =========  ===========
-glitches, with the clock monitor's release     100 µs    100 µs     sections 3.1, 12.3
-pass running at the last glitch, which fails   240 µs    446 µs     above
-full pass on the clean clock                   240 µs    446 µs     above
-next sync word, frame and descriptor push      20.4 µs   20.4 µs    1,152 + 883 cycles
-total                                          600.4 µs  1,012 µs   limit 1 ms
-=============================================  ========  =========  ===========
+=============================================  ========  ========  ========  ========  ========  ===========
+Step                                           256-QAM   64-QAM    16-QAM    QPSK      changing  Rule
+=============================================  ========  ========  ========  ========  ========  ===========
+glitches, with the clock monitor's release     100 µs    100 µs    100 µs    100 µs    100 µs    sections 3.1, 12.3
+pass running at the last glitch, which fails   327.9 µs  327.9 µs  327.9 µs  330.6 µs  376.7 µs  above
+full pass on the clean clock                   307.6 µs  299.9 µs  307.6 µs  330.6 µs  376.7 µs  above
+next sync word, frame and descriptor push      20.4 µs   27.1 µs   40.5 µs   80.8 µs   80.8 µs   P + F + 9
+total                                          755.9 µs  754.9 µs  776.0 µs  842.0 µs  934.2 µs  limit 1 ms
+=============================================  ========  ========  ========  ========  ========  ===========
 
-The restructured sequencer leaves 400 µs of the 1 ms limit, where the old one
-exceeded it. A link whose clock keeps running while the front-end sends no
-frames retrains after every hunt timeout, and is used again within one pass,
-the hunt timeout and a frame after the frames return (283 µs).
+The bound at 256-QAM grows from the 600.4 µs of release 1.2, by the longer
+hunt limit and by the three timeouts of the first bad step, LOCK_WAIT and
+VERIFY, and every column stays within the 1 ms limit. A link whose clock
+keeps running while the front-end sends no frames retrains after every hunt
+timeout, and is used again within one pass, the hunt timeout and a frame
+after the frames return (409.9 µs at 256-QAM, 493.3 µs at QPSK).
 
-The unit testbench of rx_branch measured 37 µs to 88 µs from a domain reset
-or a loss of lock to the next lock, against 119 µs to 161 µs before the
-restructured sequencer, and fails on any relock slower than 250 µs. It also fails on a false bad step,
+The unit testbench of rx_branch measured 36 µs to 88 µs at 256-QAM from a
+domain reset or a loss of lock to the next lock, and fails on any relock
+slower than 250 µs there. Three domain resets during QPSK streams and three
+during 16-QAM streams relocked in 84 µs to 90 µs and 75 µs to 81 µs, against
+limits of 377.8 µs and 331.7 µs (the pass bound above, a period to the next
+header and the reset hold), and 18 training steps and 3 lock waits met a
+frame longer than their timeout and were measured again. With a single
+timeout per step (release 1.2) the same bench judged steps bad up to 2.4 ns
+from a lane's transition at QPSK and 16-QAM and trained lanes 700 ps to
+1,150 ps from a transition, failing both its sweep and its eye checks. The
+bench also fails on a false bad step,
 that is a step judged bad although its sampling point lies at least 0.2 ns
 from the lane's transition. Branch A trains at power-up through 30 frames
 only 30 idle bytes apart, where most steps must restart, and a first version
@@ -432,6 +501,18 @@ at least one trial in which every judged lane loses the pattern during the
 hold. With the hold cut to one cycle, lane 0 is recorded bad in the trial
 with a 32-cycle gap ending two cycles early.
 
+The same testbench then runs 32 whole passes in which no lane can see the
+pattern at ten consecutive steps (from step 2 or step 11), under frames of
+each modulation at four phases. It requires those ten steps bad on every
+lane, every other step good except at most one step after the run at 16-QAM
+and two at QPSK, and the pass aligned within the pass bound of its
+modulation. The passes aligned within 21,648, 22,704, 22,512 and 23,028
+cycles (256-QAM to QPSK), against bounds of 30,757, 29,989, 30,757 and
+33,061, and the run was extended by exactly two steps in each QPSK pass and
+by none at 16-QAM. With one timeout per step these passes judged good steps
+bad at 16-QAM and QPSK, and with three timeouts at every step they missed
+the bound on every modulation (about 40,000 cycles).
+
 The top-level trace rejoin_glitch returns branch A's clock after a 50 µs stop
 with 16 glitches over 105 µs, at the largest skews and jitter of section 3.1.
 The first pass aligns between glitches and is lost to the next one, the
@@ -452,10 +533,19 @@ State    Action
 =======  ===================================================================
 HUNT     search for 0x47, 0xB8 in consecutive bytes
 HEADER   bytes 2 to 7, header CRC-8 checked against byte 7
-PAYLOAD  bytes 8 to 873 of an accepted frame, symbols to the demapper;
+PAYLOAD  bytes 8 to 3S + 9 of an accepted frame, symbols to the demapper;
          byte 8 also carries the decision on the header
-SKIP     bytes 9 to 873 of a frame with a good header that is not accepted
+SKIP     bytes 9 to 3S + 9 of a frame with a good header that is not
+         accepted
 =======  ===================================================================
+
+The modulation and the announced modulation are taken from byte 4 with the
+code identifier, and the frame's last payload byte (3S + 7), first CRC byte
+and last byte are registered from the modulation at byte 5, so the parser
+compares its byte count with registers. A header that fails its CRC is left
+at byte 8, before any of them is used, so a corrupted modulation field never
+sets a frame length. The descriptor carries both fields, and the demapper and
+the regrouping take the modulation at frame_begin (section 4.4).
 
 The comparison of byte 7 with the header CRC and the acceptance rule are
 evaluated as byte 7 arrives and registered, and the parser enters PAYLOAD
@@ -473,8 +563,13 @@ nine LUT levels through them (runs/full/run5).
 
 A good header sets the lock and clears the failure count. A bad header adds
 one failure and returns to HUNT, and the fourth failure in a row requests
-retraining. HUNT requests retraining after 2,304 bytes without a sync word,
+retraining. HUNT requests retraining after 8,192 bytes without a sync word,
 counted from the end of the last frame or from the start of the hunt. The
+limit covers the longest period and a frame (4,608 + 3,466 = 8,074 bytes).
+A header error returns to HUNT at the header's byte 8, and the next frame
+starts at most a QPSK frame and a QPSK gap after this one (4,600 bytes from
+byte 8), so a header error costs one codeword at every modulation and does
+not retrain the link. The
 acceptance timer counts receive clock periods from the last acceptance and
 saturates at 36,864, so a frame is accepted on timeout when at least 36,865
 periods lie between its header CRC byte and that of the last accepted frame.
@@ -499,7 +594,8 @@ takes effect at the first edges after it returns.
 =================================  ================================================
 Logic                              Behaviour in reset
 =================================  ================================================
-trainer, framer, demapper, rank    return to their initial state, taps reloaded
+trainer, framer, demapper,         return to their initial state, taps reloaded,
+regrouping, rank                   no LLR held
 slot counter, last sequence        kept
 bank write                         no write in any reset cycle
 descriptor FIFO write side         no push accepted, pointers kept
@@ -517,11 +613,13 @@ kept counter.
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The stamp reference point of a frame is the falling clock edge at the pins
-that launches the last bit of its last payload byte (frame byte 871). This
-instant is the frame's pin time. The framer samples the time base one cycle
-after byte 871 leaves the byte aligner and subtracts a compensation of 2
-ticks, which covers the register stages from the pins to the framer less the
-age of the synchronized time base.
+that launches the last bit of its last payload byte (frame byte 3S + 7, 871
+at 256-QAM and 3,463 at QPSK). This instant is the frame's pin time. The
+framer samples the time base one cycle after that byte leaves the byte
+aligner and subtracts a compensation of 2 ticks, which covers the register
+stages from the pins to the framer less the age of the synchronized time
+base. The compensation is the same at every modulation, because only the
+byte's position in the frame changes.
 
 The receive domain keeps the time base in Gray code, one register after its
 two-flip-flop synchronizer, which is the register that held the binary value
@@ -539,9 +637,9 @@ neighbours, hence two levels.
 ==================  ======================================  ========  ======
 Register            Contents                                Written   Levels
 ==================  ======================================  ========  ======
-frame_stamp         time base in Gray code                  byte 871  --
-stamp_span4         XOR of Gray bits i to i + 3             byte 872  2
-stamp_span16        XOR of Gray bits i to i + 15            byte 873  2
+frame_stamp         time base in Gray code                  3S + 7    --
+stamp_span4         XOR of Gray bits i to i + 3             3S + 8    2
+stamp_span16        XOR of Gray bits i to i + 15            3S + 9    2
 descriptor stamp    binary time base less the compensation  push      3
 ==================  ======================================  ========  ======
 
@@ -557,28 +655,31 @@ receive clock cycles unless marked.
 Step                                              Latency
 ================================================  ======================
 third byte of a symbol to symbol_valid            1
-symbol_valid to llr_valid (demapper)              7
+symbol_valid to the demapper's LLRs               7
+demapper's LLRs to llr_valid (regrouping)         1
 twelfth llr_valid of a column to the bank write   2
 last llr_valid of a codeword to rank_valid        9
 rank_valid to descriptor_push                     1
 descriptor_push to desc_valid                     1, then 2 to 3 clk_dec
-stamp to desc_valid                               at most 28 ticks
+stamp to desc_valid                               at most 30 ticks
 ================================================  ======================
 
-The ranking's nine cycles are counted from the RTL (section 6.1). The last
-figure is the rx_branch unit bench's measurement on both branches with
-clk_dec at 66.67 MHz, so the scheduler's descriptor path bound of 32 ticks
-(section 8.2) holds with four ticks to spare. The bench gave 27 ticks with
-clk_dec at 75 MHz, and the crossing's three clk_dec cycles account for the
-difference of 5 ns.
+The ranking's nine cycles are counted from the RTL (section 6.1). The
+latencies are the same at every modulation, because the codeword's last
+group is complete at its last symbol. The last figure is the rx_branch unit
+bench's measurement on both branches with clk_dec at 66.67 MHz, at every
+modulation, so the scheduler's descriptor path bound of 32 ticks (section
+8.2) holds with two ticks to spare. The regrouping added one tick to it.
 
 3.6.6 Descriptor FIFO
 ~~~~~~~~~~~~~~~~~~~~~
 
 The descriptor FIFO is an async_fifo of eight entries in distributed RAM,
-written in the receive clock and read in clk_dec. Accepted frames are at
-least 890 byte periods apart (874 bytes and 16 idle bytes), so descriptors
-are pushed at least 8.9 µs apart. The scheduler pops a descriptor whenever
+written in the receive clock and read in clk_dec. A descriptor is pushed
+after its frame's last byte, so two pushes are at least the later frame and
+16 idle bytes apart. That is 890 byte periods at 256-QAM and more at every
+other modulation, so descriptors are pushed at least 8.9 µs apart whatever
+the modulations of the two frames. The scheduler pops a descriptor whenever
 its head register for that branch is free, and frees the head when it decides
 the codeword, no later than 432 ticks after the codeword's first stamp
 (section 8.2) plus a few clk_dec cycles. A descriptor reaches clk_dec within
@@ -612,9 +713,11 @@ receive clock.
 Port                Bits   Meaning
 ==================  =====  ===================================================
 rx_reset            1      the domain's synchronous reset, from reset_sync
-llr_valid           1      one symbol's eight LLRs, at most one cycle in three
-llr                 40     LLR k (0 to 7) in bits 5k + 4 to 5k, 5-bit two's
-                           complement, after noise scaling (section 4)
+llr_valid           1      one group of eight LLRs (section 4.4), at most one
+                           cycle in three
+llr                 40     LLR t (0 to 7) of group g, codeword bit 8g + t, in
+                           bits 5t + 4 to 5t, 5-bit two's complement, after
+                           noise scaling (section 4)
 desc_dropped        1      pulse, a descriptor was refused by a full FIFO
 desc_dropped_count  16     descriptors refused since the domain's reset,
                            saturating at 65,535
@@ -764,9 +867,10 @@ term as follows.
    L  = (P + 2^15) >> 16             (arithmetic shift, rounding half up)
    Lq = min(max(L, -15), 15)         (5-bit channel LLR)
 
-The products use MULT18X18D blocks, four per demapper. A symbol gives eight
-LLRs, and symbols arrive at most once every three receive clock periods, so
-the demapper produces 2.67 LLRs per period at the burst rate.
+The products use MULT18X18D blocks, four per demapper. A symbol gives b
+LLRs (8, 6, 4 or 2), and symbols arrive at most once every three receive
+clock periods, so the demapper produces at most 2.67 LLRs per period at the
+burst rate, at 256-QAM, and 2.0, 1.33 and 0.67 at the lower modulations.
 
 4.3 Demapper pipeline
 ---------------------
@@ -774,8 +878,7 @@ the demapper produces 2.67 LLRs per period at the burst rate.
 The nested magnitudes of section 4.1 are evaluated in two stages. The first
 stage forms the magnitude m of y, D0 and the range of m, found from y against
 the boundaries 4A, 8A and 12A. The second stage forms D1, D2 and D3 as one
-addition each on m, as listed in the following table. These equal the nested
-form at every m, and the unit test checks every 12-bit sample at two weights.
+addition each on m. At 256-QAM the terms are those of the following table.
 
 ===============  ========  =========  ==========
 Range of m       D1        D2         D3
@@ -786,12 +889,35 @@ below 4A         m - 8A    4A - m     2A - m
 12A and above    m - 8A    m - 12A    m - 14A
 ===============  ========  =========  ==========
 
+The lower modulations use the terms of the following table, with the
+boundary H = 2^(k-1) A of section 4.1 (4A at 64-QAM and 2A at 16-QAM).
+
+==========  =====  ================  ==========  ==========================
+Modulation  k      Range of m        D1          D2
+==========  =====  ================  ==========  ==========================
+64-QAM      3      below 4A          m - 4A      2A - m
+64-QAM      3      4A and above      m - 4A      m - 6A
+16-QAM      2      any               m - 2A      not used
+QPSK        1      any               not used    not used
+==========  =====  ================  ==========  ==========================
+
+The second stage therefore forms D1 = m - H and D2 = m - 3H/2 above H or
+H/2 - m below it, with H, H/2 and 3H/2 held in registers that are loaded
+with the noise weight at frame_begin. Above H is range 2 or 3 at 256-QAM and
+any range but 0 at 64-QAM, so the comparison adds no logic to the first
+stage. D3 keeps its 256-QAM form. These equal the nested form at every m, and
+the unit test checks every 12-bit sample at each k at two weights against
+the nested form computed in the testbench, on the positions that the
+modulation uses.
+
 The four MULT18X18D blocks take the I terms in one cycle and the Q terms in
 the next, with the distance sign-extended to 18 bits and W zero-extended. The
 product's bits 35 to 16 plus its bit 15 give the rounded LLR of section 4.2,
 and a last stage saturates it to -15 to +15. The demapper accepts a symbol in
-any cycle at least three cycles after the previous one, and W is loaded when
-the framer accepts a frame.
+any cycle at least three cycles after the previous one, and W and the
+modulation are loaded when the framer accepts a frame. Its output holds the
+I terms D0 to D3 in LLR positions 0 to 3 and the Q terms in positions 4 to
+7, of which a modulation uses the first k of each axis.
 
 4.4 Regrouping
 --------------
@@ -802,10 +928,38 @@ codeword bits 8g to 8g + 7 with bit 8g + t in LLR position t. A codeword
 gives 288 groups at every modulation, 12 per block column, and the ranking,
 the bank writer and the LLR histograms take one group as they took one
 256-QAM symbol before adaptive modulation. At 256-QAM every symbol is one
-group, at 64-QAM three symbols give four groups, at 16-QAM two symbols and
+group, at 64-QAM four symbols give three groups, at 16-QAM two symbols and
 at QPSK four symbols give one group. A group is complete at the symbol that
 supplies its last LLR, so groups arrive at most once every three receive
-cycles at every modulation.
+cycles at every modulation, one every 3, 4, 6 or 12 cycles on average.
+
+The stage (llr_regroup) takes the first k LLRs of each axis from the
+demapper's output, I before Q, and places them behind the LLRs it holds from
+earlier symbols. It holds at most six, because the count held is 0 at
+256-QAM, 0, 6, 4 and 2 in turn at 64-QAM, 0 and 4 at 16-QAM and 0, 2, 4 and 6
+at QPSK. When eight or more are present, the first eight are registered as
+the group with llr_valid, one cycle after the demapper's output, and the
+rest are held. A codeword of 2,304 bits leaves nothing held, and the count
+is also cleared at frame_begin and by the domain reset, so a frame cut by a
+retraining leaves nothing for the next one.
+
+The modulation is taken at frame_begin, as the ranking takes the code
+(section 6.1), by the demapper with the noise weight and by the regrouping
+stage. The previous frame's last symbol is registered as symbol_valid one
+cycle after its last payload byte, uses the modulation in the demapper's
+first two stages up to two cycles after that byte, and reaches the
+regrouping stage eight cycles after it. The framer accepts the next frame on
+its first payload byte, at least eleven bytes later (two CRC bytes and eight
+header bytes with no idle byte), frame_begin follows one cycle later, and
+the new modulation is in use from the thirteenth cycle. That leaves ten
+cycles of margin in the demapper and four in the regrouping stage with no
+idle bytes, and sixteen more with the sixteen idle bytes of the link
+contract (section 3.3). The new frame's first symbol is registered as
+symbol_valid three cycles after its first payload byte, fourteen cycles
+after the old last byte, so its first stage sees the new modulation with a
+cycle to spare. The rx_branch unit bench changes the modulation at every
+frame, with the shortest gap of 16 idle bytes among them, and checks every
+group against its reference.
 
 5. Soft-bit banks and combiner
 ==============================
@@ -843,12 +997,17 @@ are always addressed separately.
 5.3 Slot lifetime
 -----------------
 
-A slot is first written when the first symbol of its frame arrives, 8.7 µs
-before the last symbol, and is last read by the capture of a failed codeword
-after its decode cutoff, 118 µs after the last symbol plus up to 4 µs of
-inter-branch skew and the 5.6 µs of the staging load (section 10.3). That is
-136.3 µs, or 11.84 periods, so a slot must live 12 codewords and the 21-slot
-bank leaves nine codewords of margin.
+A slot is first written when the first group of its frame is complete,
+8.7 µs before the last symbol at 256-QAM and 34.6 µs at QPSK, and is last
+read by the capture of a failed codeword after its decode cutoff, 118 µs
+after the last symbol plus up to 4 µs of inter-branch skew and the 5.6 µs of
+the staging load (section 10.3). That is 136.3 µs, or 11.84 periods, at
+256-QAM, so a slot must live 12 codewords and the 21-slot bank leaves nine
+codewords of margin. At QPSK it is 162.2 µs, 3.52 periods. In time, the
+shortest reuse follows a run of any modulation with 256-QAM codewords: the
+codeword 21 later ends at least 21 x 11.52 = 241.9 µs after the slot's own
+last symbol and writes its first group 8.7 µs before that, 233.2 µs after
+it, which leaves 105.6 µs after the last read of 127.6 µs.
 
 5.4 Combiner
 ------------
@@ -862,10 +1021,11 @@ source the branch's 5-bit LLR is sign-extended to six bits.
 5.5 Bank write and read
 -----------------------
 
-The write side shifts each symbol's 40 bits into a 480-bit register from the
-top, so that after twelve symbols position j of the column lies in bits
+The write side shifts each group's 40 bits into a 480-bit register from the
+top, so that after twelve groups position j of the column lies in bits
 5j + 4 to 5j, and writes the word at slot x 24 + column in the next cycle.
-The column count restarts at every accepted frame.
+The column count restarts at every accepted frame. The bank sees 288 groups
+per codeword at every modulation.
 
 The read side adds slot x 24 + column in the cycle of bank_rd_en, reads the
 block RAM at the next edge and registers the word at the edge after. The
@@ -898,30 +1058,32 @@ different code identifiers the ranking is not used (section 8.3).
 6.1 Ranking pipeline
 --------------------
 
-Each of the six row blocks has a 96-bit parity register that rotates by
-eight positions per symbol. Bit t of a symbol in column c toggles position
-(t - SHIFT[r][c]) mod 96 of row r, where SHIFT is the shift table of the
-frame's code, because the rotation moves check (p + 8q) mod 96 to position p
-during the q-th symbol of a column. Twelve symbols make a whole turn, so
-after the last column position i holds check i. A rate-5/6 codeword feeds
-row blocks 0 to 3 only, and blocks 4 and 5 stay at zero. The registers are
-then counted in four cycles, three windows of eight positions per row per
-cycle, and cleared. The magnitude sum adds the eight magnitudes of each
-symbol.
+The ranking takes the groups of eight LLRs of section 4.4, so it works
+alike at every modulation. Each of the six row blocks has a 96-bit parity
+register that rotates by eight positions per group. Bit t of a group in
+column c toggles position (t - SHIFT[r][c]) mod 96 of row r, where SHIFT is
+the shift table of the frame's code, because the rotation moves check
+(p + 8q) mod 96 to position p during the q-th group of a column. Twelve
+groups make a whole turn, so after the last column position i holds check
+i. A rate-5/6 codeword feeds row blocks 0 to 3 only, and blocks 4 and 5 stay
+at zero. The registers are then counted in four cycles, three windows of
+eight positions per row per cycle, and cleared. The magnitude sum adds the
+eight magnitudes of each group.
 
 The code identifier is taken from the frame header when the framer accepts
 the frame (frame_begin), and is not carried with the symbols. The column
 select is held as one copy per code, with the other code's copy at zero, so
 each parity input is an OR of column-select and hard-decision terms of both
 shift tables and the code adds no logic level. The previous frame's last
-symbol updates the parity registers ten receive cycles after its last
-payload byte (symbol assembly, demapper, input register, decision stage).
-The framer accepts the next frame on its first payload byte, at least eleven
-bytes later, and the new code reaches the column selects two cycles after
-that, which leaves three cycles of margin with no idle bytes and nineteen
-with the sixteen idle bytes of the link contract (section 3.3). The new
-frame's first symbol arrives later still. A simulation assertion checks that
-every symbol of a codeword is ranked with one code.
+group updates the parity registers eleven receive cycles after its last
+payload byte (symbol assembly, demapper, regrouping, input register,
+decision stage). The framer accepts the next frame on its first payload
+byte, at least eleven bytes later, and the new code reaches the column
+selects two cycles after that, which leaves two cycles of margin with no
+idle bytes and eighteen with the sixteen idle bytes of the link contract
+(section 3.3). The regrouping stage took one cycle of the three that release
+1.2 left. The new frame's first group arrives later still. A simulation
+assertion checks that every group of a codeword is ranked with one code.
 
 The symbols are registered at the ranking's input, and the hard decisions
 and zero flags of each symbol are registered once more, with the parity
@@ -943,74 +1105,61 @@ their sum and the totals.
 --------------------------
 
 The figures below come from Yosys 0.69 synth_ecp5 for each unit alone
-(runs/ooc/rx, RTL of commit a8bbc85). LUT4 counts the logic LUTs, and a CCU2C
-carry cell holds two more. The counts are per branch except for the
-combiner, which serves both branches.
+(flow/ooc/rx.sh, RTL of commit a2567bf). LUT4 counts the logic LUTs, a CCU2C
+carry cell holds two more, and the wide multiplexers (PFUMX, L6MUX21) are
+left out. The counts are per branch except for the combiner, which serves
+both branches.
 
 =============  =====  =====  =====  ===  ========  ======================
 Unit           LUT4   CCU2C  FF     EBR  MULT18    Estimate, both branches
 =============  =====  =====  =====  ===  ========  ======================
-link_rx        1,140  225    1,026  0    0         1,800 LUT, 2 EBR
-soft_demapper  218    196    489    0    4         2,800 LUT, 8 MULT18
+link_rx        1,210  231    1,168  0    0         1,800 LUT, 2 EBR
+soft_demapper  234    199    498    0    4         2,800 LUT, 8 MULT18
+llr_regroup    371    0      75     0    0         (with the demappers)
 softbit_bank   32     13     980    14   0         2,800 LUT, 28 EBR
-combiner       2      288    576    0    0         (with the banks)
-branch_rank    1,808  29     935    0    0         3,600 LUT
-rx_branch      3,229  472    3,556  14   4         --
+combiner       18     288    1,539  0    0         (with the banks)
+branch_rank    3,051  36     1,471  0    0         3,600 LUT
+rx_branch      4,671  484    4,316  14   4         --
 =============  =====  =====  =====  ===  ========  ======================
 
-Counting a CCU2C as two LUTs, both link receivers take 3,180 LUTs against the
-estimate of 1,800, and use no EBR, because the descriptor FIFO sits in 23
-distributed RAM cells per branch. The gap-aware training, the tap rule and
-the training status added 250 LUT4, 65 CCU2C and 91 flip-flops to each link
-receiver. Both demappers take 1,220 LUTs and 8 MULT18X18D, both banks with
-the combiner 694 LUTs and 28 EBR, and both rankings 3,732 LUTs. The whole
-receive path comes to about 8,800 LUTs against 11,000 estimated.
+Adaptive modulation added the following to each branch, against the same
+synthesis of the release-1.2 receive path (commit 6d8b6a1): 116 LUT4, 56
+PFUMX and 23 flip-flops to link_rx for the frame length, the wider byte and
+hunt counts and the fields of the descriptor, 16 LUT4 to the demapper for
+the boundaries of each modulation, and the regrouping stage with 371 LUT4,
+130 PFUMX and 50 L6MUX21. Synthesized whole, rx_branch grew from 4,490 to
+4,671 LUT4 and from 4,211 to 4,316 flip-flops, well inside the 600 LUT4 per
+branch that the change was estimated at. A first version took the frame
+length, the demapper's boundaries and the regrouping's positions from
+arithmetic on the modulation, which Yosys mapped to seven more MULT18X18D
+and a regrouping stage of 1,104 LUT4, so these are now written as tables of
+constants.
 
-Out-of-context place and route with nextpnr-ecp5 0.11.1 gave the maximum
-frequencies below, with rx_clk constrained at 133 MHz and clk_dec at 100 MHz,
-a third above the 100 MHz and 75 MHz targets, on both grades. The lane
-primitives are replaced by fabric registers for this run only, because an
-out-of-context netlist has no pads. The combiner has no register-to-register
-path of its own and is timed with both banks' read sides and a request
-register in front of it (rx_read_path).
+Out-of-context place and route with nextpnr-ecp5 0.11.1 (make ooc targets
+ooc-rx-8-aim and ooc-rx-7-aim, seeds 1 and 2) gave the maximum frequencies
+below, with rx_clk constrained at 133 MHz and clk_dec at 88.9 MHz, a third
+above the 100 MHz and 66.67 MHz targets, on both grades, on the RTL of
+commit a2567bf. The lane primitives are replaced by fabric registers for
+this run only, because an out-of-context netlist has no pads. The combiner
+has no register-to-register path of its own and is timed with both banks'
+read sides and a request register in front of it (rx_read_path). The last
+two columns give the release-1.2 figures of the same runs (commit f91d135,
+seed 1).
 
-=============  =======  ============================  ==========================
-Netlist        Clock    Grade 8, seeds 1 to 4 (MHz)   Grade 7, seeds 1 to 4 (MHz)
-=============  =======  ============================  ==========================
-rx_branch      rx_clk   160.6, 155.4, 157.5, 153.8    138.8, 138.3, 137.0, 135.1
-rx_branch      clk_dec  179.6, 180.9, 187.5, 179.5    159.5, 154.8, 161.7, 149.6
-rx_read_path   clk_dec  178.4, 160.6, 159.1, 144.0    141.2, 154.5, 151.5, 150.1
-=============  =======  ============================  ==========================
+=============  =======  ==============  ==============  ========  ========
+Netlist        Clock    Grade 8, seeds  Grade 7, seeds  1.2,      1.2,
+                        1 and 2 (MHz)   1 and 2 (MHz)   grade 8   grade 7
+=============  =======  ==============  ==============  ========  ========
+rx_branch      rx_clk   167.8, 164.5    149.4, 140.2    169.9     148.5
+rx_branch      clk_dec  182.8, 189.1    154.6, 160.7    172.7     141.8
+rx_read_path   clk_dec  154.4, 135.7    145.2, 132.1    154.4     145.2
+=============  =======  ==============  ==============  ========  ========
 
-The placed rx_branch uses 4,728 TRELLIS_COMB cells, 3,567 flip-flops, 14 EBR,
-4 MULT18X18D and 23 distributed RAM cells. After the four-cycle hold of
-section 3.6.2 only seed 1 was run again, at 147.2 MHz on grade 8 and
-127.4 MHz on grade 7 (below the 133 MHz aim, above the 100 MHz target), both
-limited by the demapper's multiplier path with 3.3 ns to 3.9 ns of routing.
-
-The six row blocks of the rate-3/4 ranking were synthesized and timed again
-on commit 9c7d410, seed 1 only (runs/rank). Their figures are given below
-against those of the release RTL.
-
-=====================================  ==============  ==============
-Figure                                 Release 1.0     Commit 9c7d410
-=====================================  ==============  ==============
-branch_rank LUT4                       1,808           3,051
-branch_rank CCU2C                      29              36
-branch_rank FF                         935             1,471
-rx_branch LUT4                         3,229           4,576
-rx_branch FF                           3,556           4,105
-rx_branch rx_clk, grade 8 (MHz)        149.7           151.6
-rx_branch rx_clk, grade 7 (MHz)        131.6           131.5
-branch_rank alone, clk, grade 8 (MHz)  not run         161.0
-branch_rank alone, clk, grade 7 (MHz)  not run         154.5
-=====================================  ==============  ==============
-
-Both rankings now take about 6,200 LUTs against the estimate of 3,600. The
-receive clock of rx_branch still misses the 133 MHz aim on grade 7 by the
-link trainer's margin arithmetic, and the ranking alone keeps 16 % above the
-aim there, with the column-select fan-out to the parity registers as its
-longest path.
+Every run meets its aim. The placed rx_branch uses 6,276 TRELLIS_COMB cells,
+4,327 flip-flops, 14 EBR, 4 MULT18X18D and 24 distributed RAM cells. The
+bank and combiner RTL did not change, and rx_read_path repeats its
+release-1.2 figures on seed 1. The runs at the targets and seeds 3 and 4
+were not made.
 
 7. Decoder
 ==========
