@@ -48,6 +48,7 @@ rtl/stats/stats_codeword.sv
 rtl/stats/stats_dual_clock_fifo.sv
 rtl/stats/stats_flag_sync.sv
 rtl/stats/stats_llr_histogram.sv
+rtl/stats/stats_quality.sv
 rtl/stats/stats_window.sv
 rtl/stats/statistics.sv
 rtl/top/activity_divider.sv

@@ -204,6 +204,18 @@ module capture_stage
         header_data[14]   = record.consistent_b;
         header_data[15]   = record.cleaner;
       end
+      4'd11: begin
+        if (present_a) begin
+          header_data[1:0] = record.modulation_a;
+          header_data[5:4] = record.next_modulation_a;
+        end
+        if (present_b) begin
+          header_data[3:2] = record.modulation_b;
+          header_data[7:6] = record.next_modulation_b;
+        end
+        header_data[9:8] = record.decided_modulation;
+        header_data[10]  = record.modulation_mismatch;
+      end
       default: ;
     endcase
   end

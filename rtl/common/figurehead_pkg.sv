@@ -140,11 +140,13 @@ package figurehead_pkg;
   // ---------------------------------------------------------------------------
   // The event is 36 bits, one block RAM word of the statistics event FIFO,
   // so the code is its identifier's low bit: only 0 and 1 are accepted.
+  // Iterations are the sum of at most three attempts, 0 to 24.
   typedef struct packed {
     logic       code;
+    logic [1:0] modulation;
     logic [2:0] outcome;
     logic       decoded;
-    logic [7:0] iterations;
+    logic [5:0] iterations;
     logic       syndrome_a_valid;
     logic [9:0] syndrome_a;
     logic       syndrome_b_valid;
@@ -171,11 +173,20 @@ package figurehead_pkg;
   // ---------------------------------------------------------------------------
   // HyperRAM map, byte addresses
   // ---------------------------------------------------------------------------
-  localparam int HISTOGRAMS      = 5;
+  // Histogram 5 holds the per-profile totals: bin 4 x profile + kind, with
+  // profile {modulation, code} and the kinds below.
+  localparam int HISTOGRAMS      = 6;
+  localparam int PROFILE_TOTALS  = 5;
+  localparam int PROFILE_BINS    = 32;
   localparam int CAPTURE_RECORDS = 2048;
   localparam int RECORD_STRIDE   = 'hC00;
   localparam int RECORD_WORDS    = 736;
   localparam int TOTALS_BASE     = 'h600000;
   localparam int TOTALS_STRIDE   = 'h100;
+
+  localparam logic [1:0] PROFILE_DATA   = 2'd0;
+  localparam logic [1:0] PROFILE_FIRST  = 2'd1;
+  localparam logic [1:0] PROFILE_RETRY  = 2'd2;
+  localparam logic [1:0] PROFILE_LOSS   = 2'd3;
 
 endpackage

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module host_registers #(
-  parameter logic [31:0] VERSION = 32'h0001_0000
+  parameter logic [31:0] VERSION = 32'h0002_0000
 ) (
   input  logic        clk_sys,
   input  logic        sys_reset,
@@ -43,6 +43,9 @@ module host_registers #(
   input  logic [15:0] overruled_count_a,
   input  logic [15:0] overruled_count_b,
   output logic        overruled_clear,
+  input  logic [15:0] mod_overruled_count_a,
+  input  logic [15:0] mod_overruled_count_b,
+  output logic        mod_overruled_clear,
   input  logic [3:0]  ready_queue_fill,
   input  logic        output_overflow,
   input  logic        event_lost,
@@ -58,12 +61,18 @@ module host_registers #(
   input  logic [15:0] desc_dropped_count_a,
   input  logic        desc_dropped_a,
   input  logic        link_locked_a,
+  input  logic        frame_accepted_a,
+  input  logic [15:0] frame_weight_a,
+  input  logic [1:0]  frame_modulation_a,
 
   input  logic        clk_rx_b,
   input  logic [31:0] training_status_b,
   input  logic [15:0] desc_dropped_count_b,
   input  logic        desc_dropped_b,
-  input  logic        link_locked_b
+  input  logic        link_locked_b,
+  input  logic        frame_accepted_b,
+  input  logic [15:0] frame_weight_b,
+  input  logic [1:0]  frame_modulation_b
 );
 
   // ==========================================================================
@@ -90,6 +99,16 @@ module host_registers #(
   localparam logic [7:0] FRAME_COUNT       = 8'h58;
   localparam logic [7:0] EMPTY_DROP_COUNT  = 8'h5C;
   localparam logic [7:0] OVERRULED_COUNT   = 8'h60;
+  localparam logic [7:0] MOD_OVERRULED     = 8'h64;
+  localparam logic [7:0] QUALITY_CONTROL   = 8'h68;
+  localparam logic [7:0] QUALITY_WINDOWS   = 8'h6C;
+  localparam logic [7:0] QUALITY_A_W       = 8'h70;
+  localparam logic [7:0] QUALITY_A_MIX     = 8'h74;
+  localparam logic [7:0] QUALITY_B_W       = 8'h78;
+  localparam logic [7:0] QUALITY_B_MIX     = 8'h7C;
+
+  localparam logic [3:0] QUALITY_LOG2_RESET = 4'd6;
+  localparam logic [3:0] QUALITY_LOG2_MAX   = 4'd12;
 
   localparam logic [31:0] DEVICE_ID = 32'h4648_4C44;
 
@@ -103,6 +122,8 @@ module host_registers #(
     logic [15:0] cutoff_miss_count;
     logic [15:0] overruled_b;
     logic [15:0] overruled_a;
+    logic [15:0] mod_overruled_b;
+    logic [15:0] mod_overruled_a;
     logic [3:0]  ready_queue_fill;
     logic        output_overflow;
     logic        event_lost;
@@ -118,6 +139,10 @@ module host_registers #(
     logic [31:0] training;
     logic [15:0] dropped_count;
     logic        locked;
+    logic [15:0] quality_windows;
+    logic [15:0] quality_mean;
+    logic [15:0] quality_minimum;
+    logic [31:0] quality_mix;
   } rx_status_t;
 
   dec_status_t dec_status;
@@ -129,16 +154,63 @@ module host_registers #(
   snapshot_sync #(.WIDTH($bits(dec_status_t))) dec_snapshot (
     .source_clk         (clk_dec),
     .source_data        ({scheduler_errors, cutoff_miss_count, overruled_count_b, overruled_count_a,
-                          ready_queue_fill, output_overflow, event_lost, timeline_offset_a, timeline_offset_b, timeline_valid_a,
+                          mod_overruled_count_b, mod_overruled_count_a, ready_queue_fill, output_overflow, event_lost, timeline_offset_a, timeline_offset_b, timeline_valid_a,
                           timeline_valid_b, timeline_reference, timeline_outage}),
     .destination_clk    (clk_sys),
     .destination_data   (dec_status),
     .destination_update (dec_update)
   );
 
+  // quality windows, n sent to each receive domain
+  logic [3:0]  quality_log2;
+  logic [3:0]  quality_log2_a;
+  logic [3:0]  quality_log2_b;
+  logic [79:0] quality_a;
+  logic [79:0] quality_b;
+
+  snapshot_sync #(.WIDTH(4)) quality_log2_to_a (
+    .source_clk         (clk_sys),
+    .source_data        (quality_log2),
+    .destination_clk    (clk_rx_a),
+    .destination_data   (quality_log2_a),
+    .destination_update ()
+  );
+
+  snapshot_sync #(.WIDTH(4)) quality_log2_to_b (
+    .source_clk         (clk_sys),
+    .source_data        (quality_log2),
+    .destination_clk    (clk_rx_b),
+    .destination_data   (quality_log2_b),
+    .destination_update ()
+  );
+
+  stats_quality quality_window_a (
+    .clk_rx           (clk_rx_a),
+    .window_log2      (quality_log2_a),
+    .frame_valid      (frame_accepted_a),
+    .frame_weight     (frame_weight_a),
+    .frame_modulation (frame_modulation_a),
+    .report_windows   (quality_a[79:64]),
+    .report_mean      (quality_a[63:48]),
+    .report_minimum   (quality_a[47:32]),
+    .report_mix       (quality_a[31:0])
+  );
+
+  stats_quality quality_window_b (
+    .clk_rx           (clk_rx_b),
+    .window_log2      (quality_log2_b),
+    .frame_valid      (frame_accepted_b),
+    .frame_weight     (frame_weight_b),
+    .frame_modulation (frame_modulation_b),
+    .report_windows   (quality_b[79:64]),
+    .report_mean      (quality_b[63:48]),
+    .report_minimum   (quality_b[47:32]),
+    .report_mix       (quality_b[31:0])
+  );
+
   snapshot_sync #(.WIDTH($bits(rx_status_t))) rx_a_snapshot (
     .source_clk         (clk_rx_a),
-    .source_data        ({training_status_a, desc_dropped_count_a, link_locked_a}),
+    .source_data        ({training_status_a, desc_dropped_count_a, link_locked_a, quality_a}),
     .destination_clk    (clk_sys),
     .destination_data   (rx_status_a),
     .destination_update ()
@@ -146,7 +218,7 @@ module host_registers #(
 
   snapshot_sync #(.WIDTH($bits(rx_status_t))) rx_b_snapshot (
     .source_clk         (clk_rx_b),
-    .source_data        ({training_status_b, desc_dropped_count_b, link_locked_b}),
+    .source_data        ({training_status_b, desc_dropped_count_b, link_locked_b, quality_b}),
     .destination_clk    (clk_sys),
     .destination_data   (rx_status_b),
     .destination_update ()
@@ -231,6 +303,7 @@ module host_registers #(
       reset_pulse      <= '0;
       frame_count      <= '0;
       empty_drop_count <= '0;
+      quality_log2     <= QUALITY_LOG2_RESET;
     end else begin
       reset_pulse <= '0;
 
@@ -249,6 +322,9 @@ module host_registers #(
         frame_count <= {31'd0, frame_started};
       else if (frame_started)
         frame_count <= frame_count + 32'd1;
+
+      if (write_strobe && offset == QUALITY_CONTROL)
+        quality_log2 <= reg_write_data[3:0] > QUALITY_LOG2_MAX ? QUALITY_LOG2_MAX : reg_write_data[3:0];
 
       if (write_strobe && offset == EMPTY_DROP_COUNT)
         empty_drop_count <= {31'd0, empty_dropped};
@@ -269,13 +345,20 @@ module host_registers #(
     .destination_event (overruled_clear)
   );
 
+  toggle_sync mod_overruled_clear_to_dec (
+    .source_clk        (clk_sys),
+    .source_event      (write_strobe && offset == MOD_OVERRULED),
+    .destination_clk   (clk_dec),
+    .destination_event (mod_overruled_clear)
+  );
+
   // ==========================================================================
   // Read data
   // ==========================================================================
   // The offset is decoded into a registered one-hot select, and the data are
   // an AND-OR of it in the next cycle. This takes about half the LUTs of a
   // registered case statement, which Yosys builds as a mux tree.
-  localparam int READABLE = 21;
+  localparam int READABLE = 28;
 
   // Both lists run from the highest offset down, so entry k of one matches
   // entry k of the other. The offsets are a constant net rather than a
@@ -285,7 +368,8 @@ module host_registers #(
   logic [READABLE-1:0][31:0] read_values;
 
   assign read_offsets = {
-    OVERRULED_COUNT, EMPTY_DROP_COUNT, FRAME_COUNT, READY_QUEUE, DESCRIPTOR_DROPS, OUTPUT_STATUS,
+    QUALITY_B_MIX, QUALITY_B_W, QUALITY_A_MIX, QUALITY_A_W, QUALITY_WINDOWS, QUALITY_CONTROL,
+    MOD_OVERRULED, OVERRULED_COUNT, EMPTY_DROP_COUNT, FRAME_COUNT, READY_QUEUE, DESCRIPTOR_DROPS, OUTPUT_STATUS,
     LATE_COUNT, CUTOFF_MISS_COUNT, SCHEDULER_ERRORS, TIMELINE_STATUS, BRANCH_OFFSET_B,
     BRANCH_OFFSET_A, TRAINING_B, TRAINING_A, RESET_REQUEST, IRQ_MASK,
     IRQ_STATUS, TIME_NOW, STATUS, VERSION_REGISTER, ID
@@ -297,6 +381,13 @@ module host_registers #(
                             offset == read_offsets[index];
 
   assign read_values = {
+    rx_status_b.quality_mix,
+    {rx_status_b.quality_minimum, rx_status_b.quality_mean},
+    rx_status_a.quality_mix,
+    {rx_status_a.quality_minimum, rx_status_a.quality_mean},
+    {rx_status_b.quality_windows, rx_status_a.quality_windows},
+    {28'd0, quality_log2},
+    {dec_status.mod_overruled_b, dec_status.mod_overruled_a},
     {dec_status.overruled_b, dec_status.overruled_a},
     empty_drop_count,
     frame_count,

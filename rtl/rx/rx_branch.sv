@@ -22,6 +22,8 @@ module rx_branch
   output logic                      desc_dropped,
   output logic [15:0]               desc_dropped_count,
   output logic [31:0]               training_status,
+  output logic                      frame_accepted,
+  output descriptor_t               frame_descriptor,
 
   input  logic                      dec_clk,
   input  logic                      dec_reset,
@@ -181,6 +183,10 @@ module rx_branch
   );
 
   assign desc_data = descriptor_t'(desc_bits);
+
+  // every accepted frame, for the quality report
+  assign frame_accepted   = descriptor_push;
+  assign frame_descriptor = descriptor;
 
   // descriptors refused by a full FIFO
   always_ff @(posedge rx_clk) begin

@@ -1539,7 +1539,7 @@ module scheduler
   copy_t      final_copy_a;
   copy_t      final_copy_b;
   logic [1:0] final_kept;
-  logic [7:0] final_iterations;
+  logic [5:0] final_iterations;
   logic       unused_modulation;
 
   // modulation fields, used once the scheduler decides profiles
@@ -1566,9 +1566,9 @@ module scheduler
       final_kept = 2'd2;
     else
       final_kept = 2'd3;
-    final_iterations = 8'(final_result.first_iterations)
-                       + (final_kept != 2'd0 ? 8'(final_result.summed_iterations) : 8'd0)
-                       + (final_kept[1] ? 8'(final_result.other_iterations) : 8'd0);
+    final_iterations = 6'(final_result.first_iterations)
+                       + (final_kept != 2'd0 ? 6'(final_result.summed_iterations) : 6'd0)
+                       + (final_kept[1] ? 6'(final_result.other_iterations) : 6'd0);
     final_failed = final_kept == 2'd3;
   end
 
@@ -1578,6 +1578,7 @@ module scheduler
   assign capture_offer_valid = final_valid && final_at_cutoff && final_failed && !reset;
 
   always_comb begin
+    capture_offer                   = '0;
     capture_offer.seq               = final_static.seq;
     capture_offer.code              = final_static.code;
     capture_offer.present           = {final_copy_b.present, final_copy_a.present};

@@ -57,10 +57,14 @@ module statistics
     $error("statistics: totals map does not allow the concatenated address");
   end
 
+  // Histograms 0 to 4 have a window. The profile totals (histogram 5) have
+  // none, and their offset and shift read as zero.
+  localparam int WINDOWED = 5;
+
   // Tables are packed, histogram 0 in the low bits, because Icarus takes no
   // unpacked array parameter.
-  localparam logic [4*HISTOGRAMS-1:0] RESET_SHIFTS = {4'd3, 4'd0, 4'd0, 4'd0, 4'd0};
-  localparam logic [8*HISTOGRAMS-1:0] BIN_COUNTS   = {8'd64, 8'd8, 8'd16, 8'd16, 8'd16};
+  localparam logic [4*WINDOWED-1:0]   RESET_SHIFTS = {4'd3, 4'd0, 4'd0, 4'd0, 4'd0};
+  localparam logic [8*HISTOGRAMS-1:0] BIN_COUNTS   = {8'(PROFILE_BINS), 8'd64, 8'd8, 8'd16, 8'd16, 8'd16};
 
   localparam logic [7:0] CONTROL_OFFSET     = 8'h80;
   localparam logic [7:0] STATUS_OFFSET      = 8'h84;
@@ -69,12 +73,12 @@ module statistics
   // ===========================================================================
   // Registers
   // ===========================================================================
-  logic [15:0] offset [HISTOGRAMS];
-  logic [3:0]  shift  [HISTOGRAMS];
+  logic [15:0] offset [WINDOWED];
+  logic [3:0]  shift  [WINDOWED];
   logic        enable;
   logic [3:0]  code_select;
-  logic [4:0]  total_saturated;
-  logic [4:0]  bin_overflow;
+  logic [5:0]  total_saturated;
+  logic [5:0]  bin_overflow;
   logic [1:0]  rx_reset_loss;
   logic        drain_busy;
 
@@ -82,8 +86,8 @@ module statistics
   logic [7:0]  register_offset;
   logic        write_hit;
   logic        drain_write;
-  logic [4:0]  saturated_set;
-  logic [4:0]  overflow_set;
+  logic [5:0]  saturated_set;
+  logic [5:0]  overflow_set;
   logic [1:0]  loss_set;
   logic [1:0]  window_write;
 
@@ -97,8 +101,8 @@ module statistics
   logic        bus_read;
   logic [5:0]  read_word;
 
-  logic [4:0] saturated_set_before;
-  logic [4:0] overflow_set_before;
+  logic [5:0] saturated_set_before;
+  logic [5:0] overflow_set_before;
   logic [1:0] loss_set_before;
 
   // The strobes are decoded for this block and the address and data load
@@ -139,7 +143,7 @@ module statistics
 
   always_ff @(posedge clk_sys) begin
     if (sys_reset) begin
-      for (int histogram = 0; histogram < HISTOGRAMS; histogram++) begin
+      for (int histogram = 0; histogram < WINDOWED; histogram++) begin
         offset[histogram] <= '0;
         shift[histogram]  <= RESET_SHIFTS[4*histogram +: 4];
       end
@@ -150,7 +154,7 @@ module statistics
       rx_reset_loss   <= '0;
     end else begin
       if (write_hit) begin
-        for (int histogram = 0; histogram < HISTOGRAMS; histogram++) begin
+        for (int histogram = 0; histogram < WINDOWED; histogram++) begin
           if (write_offset == 8'(16 * histogram))
             offset[histogram] <= bus_data[15:0];
           if (write_offset == 8'(16 * histogram + 4))
@@ -166,8 +170,8 @@ module statistics
       // acts a cycle after its bus strobe, so a set of the strobe's own cycle
       // is applied again with it.
       if (write_hit && write_offset == STATUS_OFFSET) begin
-        total_saturated <= (total_saturated & ~bus_data[12:8]) | saturated_set | saturated_set_before;
-        bin_overflow    <= (bin_overflow & ~bus_data[20:16]) | overflow_set | overflow_set_before;
+        total_saturated <= (total_saturated & ~bus_data[13:8]) | saturated_set | saturated_set_before;
+        bin_overflow    <= (bin_overflow & ~bus_data[21:16]) | overflow_set | overflow_set_before;
         rx_reset_loss   <= (rx_reset_loss & ~bus_data[25:24]) | loss_set | loss_set_before;
       end else begin
         total_saturated <= total_saturated | saturated_set;
@@ -180,20 +184,21 @@ module statistics
   always_ff @(posedge clk_sys) begin
     reg_read_data <= '0;
     if (bus_read) begin
-      for (int histogram = 0; histogram < HISTOGRAMS; histogram++) begin
+      for (int histogram = 0; histogram < WINDOWED; histogram++) begin
         if (register_offset == 8'(16 * histogram))
           reg_read_data <= {16'd0, offset[histogram]};
         if (register_offset == 8'(16 * histogram + 4))
           reg_read_data <= {28'd0, shift[histogram]};
+      end
+      for (int histogram = 0; histogram < HISTOGRAMS; histogram++)
         if (register_offset == 8'(16 * histogram + 8))
           reg_read_data <= {24'd0, BIN_COUNTS[8*histogram +: 8]};
-      end
       if (register_offset == CONTROL_OFFSET)
         reg_read_data <= {31'd0, enable};
       if (register_offset == CODE_SELECT_OFFSET)
         reg_read_data <= {28'd0, code_select};
       if (register_offset == STATUS_OFFSET)
-        reg_read_data <= {6'd0, rx_reset_loss, 3'd0, bin_overflow, 3'd0, total_saturated,
+        reg_read_data <= {6'd0, rx_reset_loss, 2'd0, bin_overflow, 2'd0, total_saturated,
                           7'd0, drain_busy};
     end
   end
@@ -201,7 +206,7 @@ module statistics
   assign irq_saturated = (|total_saturated) || (|bin_overflow);
 
   logic unused_write_bits;
-  assign unused_write_bits = ^{bus_data[31:26], bus_data[23:21]};
+  assign unused_write_bits = ^{bus_data[31:26], bus_data[23:22]};
 
   // ===========================================================================
   // Window requests to the receive domains
@@ -347,7 +352,7 @@ module statistics
   logic                            queue_valid;
   logic [CODEWORD_ENTRY_WIDTH-1:0] queue_entry;
   logic                            queue_pop;
-  logic [2:0]                      codeword_overflow;
+  logic [3:0]                      codeword_overflow;
   logic                            codeword_drain_start;
   logic                            codeword_sweeping;
 

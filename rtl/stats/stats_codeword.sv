@@ -29,12 +29,13 @@ module stats_codeword
   output logic [ENTRY_WIDTH-1:0] queue_entry,
   input  logic                   queue_pop,
 
-  output logic [2:0]             overflow
+  output logic [3:0]             overflow
 );
 
-  // bins of histograms 4, 2 and 3 in one RAM, at 0, 64 and 80, so that
-  // every address is a concatenation
-  localparam int         BINS        = 88;
+  // bins of histograms 4, 2, 3 and 5 in one RAM, at 0, 64, 80 and 96, so
+  // that every address is a concatenation; 88 to 95 stay empty
+  localparam int         BINS        = 128;
+  localparam int         SLOTS       = 6;
   localparam int         QUEUE_LOG2  = 4;
   localparam int         TAKE_GAP    = 5;
   localparam logic [1:0] INCREMENT   = 2'd0;
@@ -60,8 +61,9 @@ module stats_codeword
   // ===========================================================================
   // Events to increments
   // ===========================================================================
-  // One event gives up to four increments: outcome, iterations when decoded,
-  // and the syndrome weight of each copy present. Iterations and syndrome
+  // One event gives up to six increments: outcome, iterations when decoded,
+  // the syndrome weight of each copy present, and for a codeword with data
+  // its profile's data count and outcome count. Iterations and syndrome
   // weights count only for the selected code. The FIFO's head is registered
   // before the windows, because the block RAM output is slow.
   logic         held_valid;
@@ -71,15 +73,27 @@ module stats_codeword
   logic [2:0] outcome_bin;
   logic [5:0] syndrome_bin_a;
   logic [5:0] syndrome_bin_b;
-  logic [3:0] pending;
-  logic [6:0] pending_index [4];
-  logic       issue_increment;
-  logic [1:0] increment_slot;
-  logic       code_selected;
+  logic [SLOTS-1:0] pending;
+  logic [6:0]       pending_index [SLOTS];
+  logic             issue_increment;
+  logic [2:0]       increment_slot;
+  logic             code_selected;
+  logic             with_data;
+  logic [2:0]       profile;
+  logic [1:0]       profile_kind;
 
   assign code_selected = code_select == {3'b000, held_event.code};
+  assign with_data     = held_event.outcome != OUTCOME_EMPTY;
+  assign profile       = {held_event.modulation, held_event.code};
 
-  stats_window #(.VALUE_BITS(8), .BINS(16)) iteration_window (
+  always_comb
+    case (held_event.outcome)
+      OUTCOME_FIRST:                profile_kind = PROFILE_FIRST;
+      OUTCOME_SUMMED, OUTCOME_OTHER: profile_kind = PROFILE_RETRY;
+      default:                      profile_kind = PROFILE_LOSS;
+    endcase
+
+  stats_window #(.VALUE_BITS(6), .BINS(16)) iteration_window (
     .value  (held_event.iterations),
     .offset (offset[0]),
     .shift  (shift[0]),
@@ -123,10 +137,10 @@ module stats_codeword
   end
 
   always_comb begin
-    increment_slot = 2'd0;
-    for (int slot = 3; slot >= 0; slot--)
+    increment_slot = 3'd0;
+    for (int slot = SLOTS - 1; slot >= 0; slot--)
       if (pending[slot])
-        increment_slot = 2'(slot);
+        increment_slot = 3'(slot);
   end
 
   assign issue_increment = pending != '0 && !sys_reset && !clearing;
@@ -135,9 +149,10 @@ module stats_codeword
     if (sys_reset)
       pending <= '0;
     else if (held_consume)
-      pending <= enable ? {held_event.syndrome_b_valid && code_selected,
+      pending <= enable ? {with_data, with_data,
+                           held_event.syndrome_b_valid && code_selected,
                            held_event.syndrome_a_valid && code_selected,
-                           held_event.decoded && code_selected, 1'b1} : 4'd0;
+                           held_event.decoded && code_selected, 1'b1} : '0;
     else if (issue_increment)
       pending[increment_slot] <= 1'b0;
 
@@ -146,6 +161,8 @@ module stats_codeword
       pending_index[1] <= {3'b100, iteration_bin};
       pending_index[2] <= {1'b0, syndrome_bin_a};
       pending_index[3] <= {1'b0, syndrome_bin_b};
+      pending_index[4] <= {2'b11, profile, PROFILE_DATA};
+      pending_index[5] <= {2'b11, profile, profile_kind};
     end
 
     capture_dropped_busy <= held_consume && held_event.capture_dropped && !sys_reset;
@@ -200,10 +217,12 @@ module stats_codeword
 
   // The overflowing bin is the one the U stage held, which flush_bin shows.
   always_comb begin
-    overflow = 3'd0;
+    overflow = 4'd0;
     if (bin_overflow) begin
       if (!flush_bin[6])
         overflow[2] = 1'b1;
+      else if (flush_bin[5])
+        overflow[3] = 1'b1;
       else if (!flush_bin[4])
         overflow[0] = 1'b1;
       else
@@ -310,6 +329,9 @@ module stats_codeword
     if (!flush_bin[6]) begin
       flush_histogram     = 3'd4;
       flush_histogram_bin = flush_bin[5:0];
+    end else if (flush_bin[5]) begin
+      flush_histogram     = 3'(PROFILE_TOTALS);
+      flush_histogram_bin = {1'b0, flush_bin[4:0]};
     end else if (!flush_bin[4]) begin
       flush_histogram     = 3'd2;
       flush_histogram_bin = {2'd0, flush_bin[3:0]};

@@ -116,6 +116,12 @@ module figurehead_top
   logic [15:0]               desc_dropped_count_b;
   logic [31:0]               training_status_a;
   logic [31:0]               training_status_b;
+  logic                      frame_accepted_a;
+  logic                      frame_accepted_b;
+  /* verilator lint_off UNUSEDSIGNAL */
+  descriptor_t               frame_descriptor_a;
+  descriptor_t               frame_descriptor_b;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   rx_branch #(.BRANCH(0)) branch_a (
     .rx_clk           (rxa_clk_p),
@@ -130,6 +136,8 @@ module figurehead_top
     .desc_dropped     (desc_dropped_a),
     .desc_dropped_count (desc_dropped_count_a),
     .training_status  (training_status_a),
+    .frame_accepted   (frame_accepted_a),
+    .frame_descriptor (frame_descriptor_a),
     .dec_clk          (clk_dec),
     .dec_reset        (dec_reset),
     .bank_rd_en       (bank_a_rd_en),
@@ -154,6 +162,8 @@ module figurehead_top
     .desc_dropped     (desc_dropped_b),
     .desc_dropped_count (desc_dropped_count_b),
     .training_status  (training_status_b),
+    .frame_accepted   (frame_accepted_b),
+    .frame_descriptor (frame_descriptor_b),
     .dec_clk          (clk_dec),
     .dec_reset        (dec_reset),
     .bank_rd_en       (bank_b_rd_en),
@@ -615,6 +625,17 @@ module figurehead_top
     .reg_read_data  (reg_read_data)
   );
 
+  // Modulation overrule counts, kept by the scheduler. They read as zero
+  // until its ports are connected here.
+  logic [15:0] mod_overruled_count_a;
+  logic [15:0] mod_overruled_count_b;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        mod_overruled_clear;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign mod_overruled_count_a = '0;
+  assign mod_overruled_count_b = '0;
+
   host_registers host (
     .clk_sys              (clk_sys),
     .sys_reset            (sys_reset),
@@ -647,6 +668,9 @@ module figurehead_top
     .overruled_count_a    (overruled_count_a),
     .overruled_count_b    (overruled_count_b),
     .overruled_clear      (overruled_clear),
+    .mod_overruled_count_a (mod_overruled_count_a),
+    .mod_overruled_count_b (mod_overruled_count_b),
+    .mod_overruled_clear  (mod_overruled_clear),
     .ready_queue_fill     (ready_queue_fill),
     .output_overflow      (output_overflow),
     .event_lost           (event_lost),
@@ -661,11 +685,17 @@ module figurehead_top
     .desc_dropped_count_a (desc_dropped_count_a),
     .desc_dropped_a       (desc_dropped_a),
     .link_locked_a        (link_locked_a),
+    .frame_accepted_a     (frame_accepted_a),
+    .frame_weight_a       (frame_descriptor_a.noise_weight),
+    .frame_modulation_a   (frame_descriptor_a.modulation),
     .clk_rx_b             (rxb_clk_p),
     .training_status_b    (training_status_b),
     .desc_dropped_count_b (desc_dropped_count_b),
     .desc_dropped_b       (desc_dropped_b),
-    .link_locked_b        (link_locked_b)
+    .link_locked_b        (link_locked_b),
+    .frame_accepted_b     (frame_accepted_b),
+    .frame_weight_b       (frame_descriptor_b.noise_weight),
+    .frame_modulation_b   (frame_descriptor_b.modulation)
   );
 
 endmodule

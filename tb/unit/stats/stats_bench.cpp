@@ -34,9 +34,10 @@ int Window::bin(int value) const {
 
 uint64_t Event::pack() const {
   uint64_t word = uint64_t(code & 1);
+  word = (word << 2) | uint64_t(modulation & 3);
   word = (word << 3) | uint64_t(outcome & 7);
   word = (word << 1) | uint64_t(decoded);
-  word = (word << 8) | uint64_t(iterations & 0xFF);
+  word = (word << 6) | uint64_t(iterations & 0x3F);
   word = (word << 1) | uint64_t(syndrome_a_valid);
   word = (word << 10) | uint64_t(syndrome_a & 0x3FF);
   word = (word << 1) | uint64_t(syndrome_b_valid);
@@ -47,6 +48,14 @@ uint64_t Event::pack() const {
 
 Counts::Counts() {
   for (int h = 0; h < kHistograms; ++h) value[h].assign(kBins[h], 0);
+}
+
+void count_profile(const Event& event, Counts& counts, int sign) {
+  if (event.outcome == 4) return;
+  int profile = 2 * (event.modulation & 3) + (event.code & 1);
+  int kind = event.outcome == 0 ? 1 : event.outcome <= 2 ? 2 : 3;
+  counts.value[kProfile][size_t(4 * profile)] += uint64_t(sign);
+  counts.value[kProfile][size_t(4 * profile + kind)] += uint64_t(sign);
 }
 
 uint64_t Counts::sum(int h) const {
@@ -334,6 +343,7 @@ void Bench::reset_dec(int cycles) {
 void Bench::count_event(const Event& event, Counts& counts, int sign) {
   bool selected = code_select == uint32_t(event.code & 1);
   counts.value[kOutcome][window[kOutcome].bin(event.outcome)] += sign;
+  count_profile(event, counts, sign);
   if (!selected) return;
   if (event.decoded) counts.value[kIterations][window[kIterations].bin(event.iterations)] += sign;
   if (event.syndrome_a_valid) counts.value[kSyndrome][window[kSyndrome].bin(event.syndrome_a)] += sign;
@@ -618,6 +628,7 @@ Counts Bench::settled_events() const {
   for (const auto& entry : recent_events_) {
     const Event& event = entry.second;
     --counts.value[kOutcome][window[kOutcome].bin(event.outcome)];
+    count_profile(event, counts, -1);
     if (code_select != uint32_t(event.code & 1)) continue;
     if (event.decoded) --counts.value[kIterations][window[kIterations].bin(event.iterations)];
     if (event.syndrome_a_valid) --counts.value[kSyndrome][window[kSyndrome].bin(event.syndrome_a)];

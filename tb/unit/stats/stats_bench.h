@@ -29,14 +29,16 @@ namespace stats_tb {
 constexpr int kBinWidth = BIN_WIDTH;
 constexpr uint32_t kHalfScale = 1u << (kBinWidth - 1);
 constexpr uint32_t kBinMax = (1u << kBinWidth) - 1;
-constexpr int kHistograms = 5;
-constexpr int kBins[kHistograms] = {16, 16, 16, 8, 64};
-constexpr int kResetShift[kHistograms] = {0, 0, 0, 0, 3};
+constexpr int kHistograms = 6;
+constexpr int kWindowed = 5;
+constexpr int kBins[kHistograms] = {16, 16, 16, 8, 64, 32};
+constexpr int kResetShift[kHistograms] = {0, 0, 0, 0, 3, 0};
 constexpr int kLlrA = 0;
 constexpr int kLlrB = 1;
 constexpr int kIterations = 2;
 constexpr int kOutcome = 3;
 constexpr int kSyndrome = 4;
+constexpr int kProfile = 5;
 
 constexpr uint32_t kTotalsBase = 0x600000;
 constexpr uint32_t kTotalsStride = 0x100;
@@ -72,6 +74,7 @@ struct Symbol {
 
 struct Event {
   int code = 0;
+  int modulation = 0;
   int outcome = 0;
   bool decoded = true;
   int iterations = 8;
@@ -89,6 +92,10 @@ struct Counts {
   Counts();
   uint64_t sum(int h) const;
 };
+
+// Profile totals of one event: bin 4 x {modulation, code} + kind, with the
+// data count in kind 0 and first decode, retry or loss in kinds 1 to 3
+void count_profile(const Event& event, Counts& counts, int sign);
 
 // ----------------------------------------------------------------------------
 // clocks

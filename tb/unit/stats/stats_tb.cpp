@@ -57,8 +57,10 @@ Symbol symbol_random(int gap) {
 Event event_random(int gap) {
   Event event;
   event.outcome = random_int(0, 4);
+  event.code = random_int(0, 1);
+  event.modulation = event.outcome == 4 ? 0 : random_int(0, 3);
   event.decoded = event.outcome != 4 && random_int(0, 9) != 0;
-  event.iterations = event.decoded ? random_int(1, 26) : 0;
+  event.iterations = event.decoded ? random_int(1, 24) : 0;
   event.syndrome_a_valid = random_int(0, 3) != 0;
   event.syndrome_a = random_int(0, 511);
   event.syndrome_b_valid = random_int(0, 3) != 0;
@@ -125,13 +127,17 @@ void case_registers(Bench& bench) {
     uint32_t offset = bench.reg_read(hist_offset(h));
     uint32_t shift = bench.reg_read(hist_shift(h));
     uint32_t bins = bench.reg_read(hist_bins(h));
-    bench.check(offset == 0xFFFF, "HIST_OFFSET(%d) reads 0x%08X after writing all ones", h, offset);
-    bench.check(shift == 0xF, "HIST_SHIFT(%d) reads 0x%08X after writing all ones", h, shift);
+    // the profile totals have no window
+    uint32_t offset_ones = h < kWindowed ? 0xFFFF : 0;
+    uint32_t shift_ones = h < kWindowed ? 0xF : 0;
+    bench.check(offset == offset_ones, "HIST_OFFSET(%d) reads 0x%08X after writing all ones", h, offset);
+    bench.check(shift == shift_ones, "HIST_SHIFT(%d) reads 0x%08X after writing all ones", h, shift);
     bench.check(bins == uint32_t(kBins[h]), "HIST_BINS(%d) changed by a write to 0x%08X", h, bins);
+    if (h == kProfile) continue;
     bench.reg_write(hist_offset(h), 0x1230 + h);
     bench.check(bench.reg_read(hist_offset(h)) == uint32_t(0x1230 + h), "HIST_OFFSET(%d) read back", h);
   }
-  for (int h = 0; h < kHistograms; ++h) {
+  for (int h = 0; h < kWindowed; ++h) {
     bench.reg_write(hist_offset(h), 0);
     bench.reg_write(hist_shift(h), uint32_t(kResetShift[h]));
   }
@@ -150,7 +156,7 @@ void case_registers(Bench& bench) {
   bench.reg_write(kStatsCodeSelect, 0);
 
   // addresses that are not the block's, or not listed in it
-  std::vector<uint16_t> unlisted = {0x10C, 0x11C, 0x12C, 0x13C, 0x14C, 0x150, 0x154, 0x158, 0x160,
+  std::vector<uint16_t> unlisted = {0x10C, 0x11C, 0x12C, 0x13C, 0x14C, 0x15C, 0x160,
                                     0x170, 0x17C, 0x18C, 0x000, 0x004, 0x0FC, 0x190, 0x194,
                                     0x1BC, 0x1C0, 0x200, 0x2FC, 0x300, 0xFFFC};
   for (uint16_t address : unlisted) {
@@ -465,7 +471,7 @@ void burst(Bench& bench, const char* label, uint64_t symbols, double rx_ppm, dou
   }
   bench.send_events(events);
   wait_quiet(bench, 100000.0);
-  bench.check_status(label, 0, 0x001F1F00);
+  bench.check_status(label, 0, 0x003F3F00);
   for (const RmwRecord& record : bench.rmws)
     if (record.histogram <= kLlrB)
       bench.check(record.addend <= kHalfScale + uint32_t(kTakeWaitPs / 15000.0) + 2,
@@ -551,7 +557,14 @@ void case_bin_flush_threshold(Bench& bench) {
   for (const RmwRecord& record : bench.rmws)
     if (record.histogram == kOutcome && record.bin == 2 && record.addend == kHalfScale) found = true;
   bench.check(found, "outcome bin 2 not flushed at half scale");
-  bench.check(bench.rmw_count() == 2, "%llu RMWs, expected 2", (unsigned long long)bench.rmw_count());
+  // profile 0 counts each event with data and each retry success
+  for (int bin : {0, 2}) {
+    found = false;
+    for (const RmwRecord& record : bench.rmws)
+      if (record.histogram == kProfile && record.bin == bin && record.addend == kHalfScale) found = true;
+    bench.check(found, "profile bin %d not flushed at half scale", bin);
+  }
+  bench.check(bench.rmw_count() == 4, "%llu RMWs, expected 4", (unsigned long long)bench.rmw_count());
 
   bench.drain();
   bench.check_totals("bin flush at threshold");
@@ -565,20 +578,20 @@ void case_total_saturation(Bench& bench) {
   bench.send_symbols(0, probe_symbols(5, kHalfScale, 8));
   wait_quiet(bench);
   wait_flushes(bench);
-  bench.check_status("total below its limit", 0, 0x001F1F00);
+  bench.check_status("total below its limit", 0, 0x003F3F00);
   bench.check(!bench.irq(), "irq_saturated set below the limit");
 
   bench.send_symbols(0, probe_symbols(5, kHalfScale, 8));
   wait_quiet(bench);
   wait_flushes(bench);
   bench.check(bench.totals[kLlrA][5] == 0xFFFFFFFFu, "total not held at 2^32 - 1");
-  bench.check_status("total saturated", total_saturated(kLlrA), 0x001F1F00);
-  bench.check_status("second read has no side effect", total_saturated(kLlrA), 0x001F1F00);
+  bench.check_status("total saturated", total_saturated(kLlrA), 0x003F3F00);
+  bench.check_status("second read has no side effect", total_saturated(kLlrA), 0x003F3F00);
   bench.check(bench.irq(), "irq_saturated clear with TOTAL_SATURATED(0) set");
   bench.reg_write(kStatsStatus, 0);
-  bench.check_status("write of zero", total_saturated(kLlrA), 0x001F1F00);
+  bench.check_status("write of zero", total_saturated(kLlrA), 0x003F3F00);
   bench.reg_write(kStatsStatus, total_saturated(kLlrA));
-  bench.check_status("W1C of TOTAL_SATURATED(0)", 0, 0x001F1F00);
+  bench.check_status("W1C of TOTAL_SATURATED(0)", 0, 0x003F3F00);
   bench.run_sys(2);
   bench.check(!bench.irq(), "irq_saturated set after the clear");
 
@@ -589,9 +602,9 @@ void case_total_saturation(Bench& bench) {
   bench.send_symbols(1, probe_symbols(3, kHalfScale, 8));
   wait_quiet(bench);
   wait_flushes(bench);
-  bench.check_status("W1C in the cycle of the saturating RMW", total_saturated(kLlrB), 0x001F1F00);
+  bench.check_status("W1C in the cycle of the saturating RMW", total_saturated(kLlrB), 0x003F3F00);
   bench.reg_write(kStatsStatus, total_saturated(kLlrB));
-  bench.check_status("W1C of TOTAL_SATURATED(1)", 0, 0x001F1F00);
+  bench.check_status("W1C of TOTAL_SATURATED(1)", 0, 0x003F3F00);
 
   // a codeword total
   bench.totals[kIterations][8] = 0xFFFFFFF0u;
@@ -608,10 +621,35 @@ void case_total_saturation(Bench& bench) {
   bench.send_events(events);
   wait_quiet(bench);
   wait_flushes(bench);
-  bench.check_status("codeword total saturated", total_saturated(kIterations), 0x001F1F00);
+  bench.check_status("codeword total saturated", total_saturated(kIterations), 0x003F3F00);
   bench.check(bench.irq(), "irq_saturated clear with TOTAL_SATURATED(2) set");
-  bench.reg_write(kStatsStatus, 0x001F1F00);
-  bench.check_status("all cleared", 0, 0x001F1F00);
+  bench.reg_write(kStatsStatus, 0x003F3F00);
+  bench.check_status("all cleared", 0, 0x003F3F00);
+
+  // the loss total of profile 7 (QPSK, rate 3/4)
+  bench.totals[kProfile][31] = 0xFFFFFFF0u;
+  bench.event_sent.value[kProfile][31] += 0xFFFFFFF0u;
+  events.clear();
+  for (uint32_t i = 0; i < kHalfScale; ++i) {
+    Event event;
+    event.code = 1;
+    event.modulation = 3;
+    event.outcome = 3;
+    event.iterations = 24;
+    event.syndrome_a = int(i % 64) * 8;
+    event.syndrome_b_valid = false;
+    events.push_back(event);
+  }
+  bench.send_events(events);
+  wait_quiet(bench);
+  wait_flushes(bench);
+  bench.check_status("profile total saturated", total_saturated(kProfile), 0x003F3F00);
+  bench.check(bench.totals[kProfile][31] == 0xFFFFFFFFu, "profile 7 loss total 0x%08X, expected the limit",
+              unsigned(bench.totals[kProfile][31]));
+  bench.check(bench.totals[kProfile][28] == kHalfScale, "profile 7 data total %u, expected %u",
+              unsigned(bench.totals[kProfile][28]), kHalfScale);
+  bench.reg_write(kStatsStatus, 0x003F3F00);
+  bench.check_status("profile flag cleared", 0, 0x003F3F00);
 }
 
 // A bin that cannot be taken saturates and flags it
@@ -623,10 +661,10 @@ void case_bin_overflow(Bench& bench) {
     return symbol_all(i < 140 * block ? 3 + int(i / block) % 12 : 1, 2);
   }));
   wait_quiet(bench, 50000.0);
-  bench.check_status("bin held at its limit", bin_overflow(kLlrB), 0x001F1F00);
+  bench.check_status("bin held at its limit", bin_overflow(kLlrB), 0x003F3F00);
   bench.check(bench.irq(), "irq_saturated clear with BIN_OVERFLOW(1) set");
   bench.reg_write(kStatsStatus, bin_overflow(kLlrB));
-  bench.check_status("W1C of BIN_OVERFLOW(1)", 0, 0x001F1F00);
+  bench.check_status("W1C of BIN_OVERFLOW(1)", 0, 0x003F3F00);
   bench.run_sys(2);
   bench.check(!bench.irq(), "irq_saturated set after the clear");
   bench.service = Service::kFixed;
@@ -716,7 +754,7 @@ void case_rx_reset_sweep(Bench& bench) {
   bench.reset_rx(0, 40);
   wait_quiet(bench, 50000.0);
   wait_flushes(bench);
-  bench.check_status("stats_rx_reset_sweep", rx_reset_loss(0), rx_reset_loss(0) | rx_reset_loss(1) | 0x001F1F00);
+  bench.check_status("stats_rx_reset_sweep", rx_reset_loss(0), rx_reset_loss(0) | rx_reset_loss(1) | 0x003F3F00);
   bench.drain();
   bench.check_totals("stats_rx_reset_sweep", 1u << kLlrA, kBinMax);
 
@@ -768,6 +806,7 @@ void case_event_fifo_full(Bench& bench) {
   for (int i = 0; i < 1200; ++i) {
     Event event;
     event.outcome = i % 5;
+    event.modulation = (i / 5) % 4;
     event.iterations = i % 16;
     event.syndrome_a = (i % 64) * 8;
     event.syndrome_b = ((i + 32) % 64) * 8;
@@ -803,6 +842,7 @@ void case_event_fifo_full(Bench& bench) {
     ++first.value[kIterations][bench.window[kIterations].bin(event.iterations)];
     ++first.value[kSyndrome][bench.window[kSyndrome].bin(event.syndrome_a)];
     ++first.value[kSyndrome][bench.window[kSyndrome].bin(event.syndrome_b)];
+    count_profile(event, first, 1);
   }
   int order = 0;
   for (int h = kIterations; h < kHistograms; ++h)
@@ -926,7 +966,7 @@ void case_sys_reset(Bench& bench) {
   wait_quiet(bench, 50000.0);
   bench.run_until([&] { return bench.rmw_idle(); }, 2000.0);
   wait_flushes(bench);
-  bench.check_status("clk_sys reset", 0, 0x001F1F00);
+  bench.check_status("clk_sys reset", 0, 0x003F3F00);
   bench.drain(3000.0);
   bench.check_totals("clk_sys reset", (1u << kLlrA) | (1u << kLlrB), 2 * kBinMax);
 }
@@ -1019,7 +1059,7 @@ void case_rx_reset_while_stopped(Bench& bench) {
   bench.check(done, "DRAIN_BUSY still set 200 us after clk_rx_b returned with its reset");
   wait_quiet(bench, 50000.0);
   wait_flushes(bench);
-  bench.check_status("stats_rx_reset_while_stopped", rx_reset_loss(1), rx_reset_loss(0) | rx_reset_loss(1) | 0x001F1F00);
+  bench.check_status("stats_rx_reset_while_stopped", rx_reset_loss(1), rx_reset_loss(0) | rx_reset_loss(1) | 0x003F3F00);
   bench.drain();
   bench.check_totals("stats_rx_reset_while_stopped", 1u << kLlrB, 16);
 }
@@ -1050,7 +1090,7 @@ void case_queued_sweeps(Bench& bench) {
     bench.run_us(10.0);
   }
   bench.check(bench.rmw_count() == 0, "RMW accepted while the port was stalled");
-  bench.check_status("nine sweeps queued", rx_reset_loss(0), rx_reset_loss(0) | 0x001F1F00);
+  bench.check_status("nine sweeps queued", rx_reset_loss(0), rx_reset_loss(0) | 0x003F3F00);
 
   bench.service = Service::kFixed;
   bench.service_cycles = 20;
@@ -1064,7 +1104,7 @@ void case_queued_sweeps(Bench& bench) {
               "flushes of 2 and 4 events: %d and %d, expected 512 and 64", amounts[2], amounts[4]);
   bench.drain();
   bench.check_totals("stats_queued_sweeps");
-  bench.check_status("stats_queued_sweeps", 0, 0x001F1F00);
+  bench.check_status("stats_queued_sweeps", 0, 0x003F3F00);
 }
 
 // ----------------------------------------------------------------------------
