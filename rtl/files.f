@@ -27,6 +27,7 @@ rtl/decoder/ldpc_decoder.sv
 rtl/demap/soft_demapper.sv
 rtl/host/host_registers.sv
 rtl/host/qspi_target.sv
+rtl/host/quality_window.sv
 rtl/host/snapshot_sync.sv
 rtl/hyperram/capture_writer.sv
 rtl/hyperram/hyperram_bus.sv
@@ -48,7 +49,6 @@ rtl/stats/stats_codeword.sv
 rtl/stats/stats_dual_clock_fifo.sv
 rtl/stats/stats_flag_sync.sv
 rtl/stats/stats_llr_histogram.sv
-rtl/stats/stats_quality.sv
 rtl/stats/stats_window.sv
 rtl/stats/statistics.sv
 rtl/top/activity_divider.sv

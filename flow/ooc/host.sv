@@ -29,6 +29,9 @@ module host_ooc (
   input  logic        clk_dec,
   input  logic [7:0]  scheduler_errors,
   input  logic [15:0] cutoff_miss_count,
+  input  logic [31:0] overruled_counts,
+  input  logic [31:0] mod_overruled_counts,
+  output logic [1:0]  overruled_clears,
   input  logic [3:0]  ready_queue_fill,
   input  logic [1:0]  output_errors,
   input  logic [47:0] timeline_offsets,
@@ -39,12 +42,16 @@ module host_ooc (
   input  logic [15:0] desc_dropped_count_a,
   input  logic        desc_dropped_a,
   input  logic        link_locked_a,
+  input  logic        frame_accepted_a,
+  input  logic [17:0] frame_fields_a,
 
   input  logic        clk_rx_b,
   input  logic [31:0] training_status_b,
   input  logic [15:0] desc_dropped_count_b,
   input  logic        desc_dropped_b,
-  input  logic        link_locked_b
+  input  logic        link_locked_b,
+  input  logic        frame_accepted_b,
+  input  logic [17:0] frame_fields_b
 );
 
   logic        irq_active;
@@ -101,6 +108,12 @@ module host_ooc (
     .clk_dec              (clk_dec),
     .scheduler_errors     (scheduler_errors),
     .cutoff_miss_count    (cutoff_miss_count),
+    .overruled_count_a    (overruled_counts[15:0]),
+    .overruled_count_b    (overruled_counts[31:16]),
+    .overruled_clear      (overruled_clears[0]),
+    .mod_overruled_count_a (mod_overruled_counts[15:0]),
+    .mod_overruled_count_b (mod_overruled_counts[31:16]),
+    .mod_overruled_clear  (overruled_clears[1]),
     .ready_queue_fill     (ready_queue_fill),
     .output_overflow      (output_errors[0]),
     .event_lost           (output_errors[1]),
@@ -115,11 +128,17 @@ module host_ooc (
     .desc_dropped_count_a (desc_dropped_count_a),
     .desc_dropped_a       (desc_dropped_a),
     .link_locked_a        (link_locked_a),
+    .frame_accepted_a     (frame_accepted_a),
+    .frame_weight_a       (frame_fields_a[15:0]),
+    .frame_modulation_a   (frame_fields_a[17:16]),
     .clk_rx_b             (clk_rx_b),
     .training_status_b    (training_status_b),
     .desc_dropped_count_b (desc_dropped_count_b),
     .desc_dropped_b       (desc_dropped_b),
-    .link_locked_b        (link_locked_b)
+    .link_locked_b        (link_locked_b),
+    .frame_accepted_b     (frame_accepted_b),
+    .frame_weight_b       (frame_fields_b[15:0]),
+    .frame_modulation_b   (frame_fields_b[17:16])
   );
 
 endmodule
@@ -223,6 +242,12 @@ module host_pads (
     .clk_dec              (clk_dec),
     .scheduler_errors     (8'd0),
     .cutoff_miss_count    (16'd0),
+    .overruled_count_a    (16'd0),
+    .overruled_count_b    (16'd0),
+    .overruled_clear      (),
+    .mod_overruled_count_a (16'd0),
+    .mod_overruled_count_b (16'd0),
+    .mod_overruled_clear  (),
     .ready_queue_fill     (4'd0),
     .output_overflow      (1'b0),
     .event_lost           (1'b0),
@@ -237,11 +262,17 @@ module host_pads (
     .desc_dropped_count_a (16'd0),
     .desc_dropped_a       (1'b0),
     .link_locked_a        (1'b0),
+    .frame_accepted_a     (1'b0),
+    .frame_weight_a       (16'd0),
+    .frame_modulation_a   (2'd0),
     .clk_rx_b             (clk_dec),
     .training_status_b    (32'd0),
     .desc_dropped_count_b (16'd0),
     .desc_dropped_b       (1'b0),
-    .link_locked_b        (1'b0)
+    .link_locked_b        (1'b0),
+    .frame_accepted_b     (1'b0),
+    .frame_weight_b       (16'd0),
+    .frame_modulation_b   (2'd0)
   );
 
 endmodule

@@ -24,6 +24,7 @@ read_slang --top $top $cell_library \
   rtl/top/clock_monitor.sv \
   rtl/top/clock_reset.sv \
   rtl/host/snapshot_sync.sv \
+  rtl/host/quality_window.sv \
   rtl/host/qspi_target.sv \
   rtl/host/host_registers.sv \
   flow/ooc/host.sv

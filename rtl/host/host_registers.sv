@@ -184,7 +184,7 @@ module host_registers #(
     .destination_update ()
   );
 
-  stats_quality quality_window_a (
+  quality_window quality_window_a (
     .clk_rx           (clk_rx_a),
     .window_log2      (quality_log2_a),
     .frame_valid      (frame_accepted_a),
@@ -196,7 +196,7 @@ module host_registers #(
     .report_mix       (quality_a[31:0])
   );
 
-  stats_quality quality_window_b (
+  quality_window quality_window_b (
     .clk_rx           (clk_rx_b),
     .window_log2      (quality_log2_b),
     .frame_valid      (frame_accepted_b),

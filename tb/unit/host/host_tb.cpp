@@ -50,6 +50,12 @@ constexpr uint16_t kReadyQueue = 0x054;
 constexpr uint16_t kFrameCount = 0x058;
 constexpr uint16_t kEmptyDropCount = 0x05C;
 constexpr uint16_t kOverruledCount = 0x060;
+constexpr uint16_t kModOverruledCount = 0x064;
+constexpr uint16_t kQualityControl = 0x068;
+constexpr uint16_t kQualityWindows = 0x06C;
+constexpr uint16_t kQualityW[2] = {0x070, 0x078};
+constexpr uint16_t kQualityMix[2] = {0x074, 0x07C};
+constexpr uint32_t kQualityLog2Reset = 6;
 
 // IRQ_STATUS bits
 constexpr int kIrqSchedulerError = 0;
@@ -68,7 +74,7 @@ constexpr uint32_t kIrqAll = 0xFFF;
 constexpr uint32_t kCopyAgePs = 120000;
 
 constexpr uint32_t kDeviceId = 0x46484C44;
-constexpr uint32_t kVersionValue = 0x00010000;
+constexpr uint32_t kVersionValue = 0x00020000;
 constexpr int kResetHoldCycles = 100;
 
 
@@ -138,6 +144,14 @@ class Bench {
     top->cutoff_miss_count = 0;
     top->overruled_count_a = 0;
     top->overruled_count_b = 0;
+    top->mod_overruled_count_a = 0;
+    top->mod_overruled_count_b = 0;
+    top->frame_accepted_a = 0;
+    top->frame_weight_a = 0;
+    top->frame_modulation_a = 0;
+    top->frame_accepted_b = 0;
+    top->frame_weight_b = 0;
+    top->frame_modulation_b = 0;
     top->ready_queue_fill = 0;
     top->output_overflow = 0;
     top->event_lost = 0;
@@ -230,8 +244,14 @@ class Bench {
     if (sys_rose) sys_edge();
     if (dec_rose && on_dec_edge) on_dec_edge();
     if (dec_rose) drive(pulse_dec, dec_pulsed_, [&] {});
-    if (rx_rose[0]) drive(pulse_rx_a, rx_a_pulsed_, [&] { top->desc_dropped_a = 0; });
-    if (rx_rose[1]) drive(pulse_rx_b, rx_b_pulsed_, [&] { top->desc_dropped_b = 0; });
+    if (rx_rose[0]) drive(pulse_rx_a, rx_a_pulsed_, [&] {
+      top->desc_dropped_a = 0;
+      top->frame_accepted_a = 0;
+    });
+    if (rx_rose[1]) drive(pulse_rx_b, rx_b_pulsed_, [&] {
+      top->desc_dropped_b = 0;
+      top->frame_accepted_b = 0;
+    });
     top->eval();
     observe_target();
     apply_pins();
@@ -625,6 +645,10 @@ void case_device_registers(Bench& bench) {
       {kOutputStatus, 0, false, 0},        {kDescriptorDrops, 0, false, 0},
       {kReadyQueue, 0, false, 0},          {kFrameCount, 0, false, 0},
       {kEmptyDropCount, 0, false, 0},      {kOverruledCount, 0, false, 0},
+      {kModOverruledCount, 0, false, 0},   {kQualityControl, kQualityLog2Reset, true, 12},
+      {kQualityWindows, 0, false, 0},      {kQualityW[0], 0, false, 0},
+      {kQualityMix[0], 0, false, 0},       {kQualityW[1], 0, false, 0},
+      {kQualityMix[1], 0, false, 0},
   };
   for (const Expected& entry : table) {
     uint32_t value = bench.registers.read(entry.address);
@@ -634,14 +658,15 @@ void case_device_registers(Bench& bench) {
   // read-only registers ignore writes; RESET_REQUEST and the counters are left out
   for (const Expected& entry : table) {
     if (entry.address == kResetRequest || entry.address == kIrqStatus || entry.address == kFrameCount ||
-        entry.address == kEmptyDropCount || entry.address == kOverruledCount)
+        entry.address == kEmptyDropCount || entry.address == kOverruledCount ||
+        entry.address == kModOverruledCount)
       continue;
     bench.registers.write(entry.address, 0xFFFFFFFF);
     uint32_t value = bench.registers.read(entry.address);
     uint32_t expected = entry.writable ? entry.write_mask : entry.value;
     bench.check(value == expected, "register 0x%03X reads 0x%08X after a write of all ones, expected 0x%08X",
                 entry.address, value, expected);
-    if (entry.writable) bench.registers.write(entry.address, 0);
+    if (entry.writable) bench.registers.write(entry.address, entry.value);
   }
 
   // TIME_NOW runs at 100 MHz
@@ -655,7 +680,7 @@ void case_device_registers(Bench& bench) {
               ticks, expected_ticks);
 
   // addresses with no register
-  for (uint16_t address : {0x01C, 0x028, 0x02C, 0x03C, 0x064, 0x068, 0x080, 0x0FC, 0x300, 0x1000, 0x8000, 0xFFFC}) {
+  for (uint16_t address : {0x01C, 0x028, 0x02C, 0x03C, 0x080, 0x084, 0x0FC, 0x300, 0x1000, 0x8000, 0xFFFC}) {
     bench.registers.write(address, 0xFFFFFFFF);
     uint32_t value = bench.registers.read(address);
     bench.check(value == 0, "unlisted address 0x%04X reads 0x%08X", address, value);
@@ -773,6 +798,201 @@ void case_overruled_count(Bench& bench) {
   bench.run_us(1.0);
   bench.check(pulses == 3, "%d clear pulses in clk_dec after three writes, expected 3", pulses);
   bench.on_dec_edge = nullptr;
+  check_driver(bench);
+}
+
+// The modulation overrule counts follow the same rules, with a clear of
+// their own that the code overrule counts never see.
+void case_mod_overruled_count(Bench& bench) {
+  Vtb_host& top = *bench.top;
+  top.overruled_count_a = 0x0101;
+  top.overruled_count_b = 0x0202;
+  top.mod_overruled_count_a = 0xFFFF;
+  top.mod_overruled_count_b = 0x4321;
+  int pulses = 0, code_pulses = 0;
+  bench.on_dec_edge = [&] {
+    if (bench.top->overruled_clear) {
+      ++code_pulses;
+      bench.top->overruled_count_a = 0;
+      bench.top->overruled_count_b = 0;
+    }
+    if (!bench.top->mod_overruled_clear) return;
+    ++pulses;
+    bench.top->mod_overruled_count_a = 0;
+    bench.top->mod_overruled_count_b = 0;
+  };
+  bench.run_us(1.0);
+  uint32_t value = bench.registers.read(kModOverruledCount);
+  bench.check(value == 0x4321FFFF, "MOD_OVERRULED_COUNT reads 0x%08X, expected 0x4321FFFF", value);
+
+  bench.registers.write(kOverruledCount, 0);
+  bench.registers.read(kModOverruledCount);
+  bench.run_us(1.0);
+  bench.check(pulses == 0, "%d modulation clear pulses after a write to OVERRULED_COUNT", pulses);
+  bench.check(code_pulses == 1, "%d code clear pulses after a write to OVERRULED_COUNT, expected 1", code_pulses);
+
+  bench.registers.write(kModOverruledCount, 0xFFFFFFFF);
+  bench.run_us(1.0);
+  bench.check(pulses == 1, "%d clear pulses in clk_dec after one write, expected 1", pulses);
+  bench.check(code_pulses == 1, "a write to MOD_OVERRULED_COUNT cleared OVERRULED_COUNT");
+  value = bench.registers.read(kModOverruledCount);
+  bench.check(value == 0, "MOD_OVERRULED_COUNT reads 0x%08X after a write, expected 0", value);
+  value = bench.registers.read(kOverruledCount);
+  bench.check(value == 0, "OVERRULED_COUNT reads 0x%08X, expected 0 since its own clear", value);
+
+  bench.registers.write(kModOverruledCount, 0);
+  bench.registers.write(kModOverruledCount, 0);
+  bench.run_us(1.0);
+  bench.check(pulses == 3, "%d clear pulses in clk_dec after three writes, expected 3", pulses);
+  bench.on_dec_edge = nullptr;
+  check_driver(bench);
+}
+
+// ----------------------------------------------------------------------------
+// quality report
+// ----------------------------------------------------------------------------
+struct QualityFrame {
+  uint16_t weight;
+  int modulation;
+};
+
+struct QualityReport {
+  uint32_t windows = 0;
+  uint32_t w = 0;
+  uint32_t mix = 0;
+};
+
+// The report of one window of 2^n frames
+QualityReport quality_of(const std::vector<QualityFrame>& frames, int n, uint32_t windows) {
+  QualityReport report;
+  uint64_t sum = 0;
+  uint32_t minimum = 0xFFFF;
+  uint32_t counts[4] = {0, 0, 0, 0};
+  for (const QualityFrame& frame : frames) {
+    sum += frame.weight;
+    minimum = std::min<uint32_t>(minimum, frame.weight);
+    ++counts[frame.modulation];
+  }
+  int shift = n > 7 ? n - 7 : 0;
+  report.windows = windows;
+  report.w = uint32_t(sum >> n) | minimum << 16;
+  for (int m = 0; m < 4; ++m) report.mix |= (counts[m] >> shift) << (8 * m);
+  return report;
+}
+
+// Frames of one branch, a few receive cycles apart
+void send_quality_frames(Bench& bench, int branch, const std::vector<QualityFrame>& frames) {
+  for (const QualityFrame& frame : frames) {
+    auto& pulses = branch ? bench.pulse_rx_b : bench.pulse_rx_a;
+    pulses.push_back([&bench, branch, frame] {
+      if (branch) {
+        bench.top->frame_accepted_b = 1;
+        bench.top->frame_weight_b = frame.weight;
+        bench.top->frame_modulation_b = uint8_t(frame.modulation);
+      } else {
+        bench.top->frame_accepted_a = 1;
+        bench.top->frame_weight_a = frame.weight;
+        bench.top->frame_modulation_a = uint8_t(frame.modulation);
+      }
+    });
+    bench.run_until([&] { return pulses.empty(); }, 5.0);
+    bench.run_sys(3 + bench.sys_cycles() % 5);
+  }
+  bench.run_us(1.0);
+}
+
+void check_quality(Bench& bench, int branch, const QualityReport& expected, const char* label) {
+  uint32_t windows = bench.registers.read(kQualityWindows) >> (16 * branch) & 0xFFFF;
+  uint32_t w = bench.registers.read(kQualityW[branch]);
+  uint32_t mix = bench.registers.read(kQualityMix[branch]);
+  bench.check(windows == expected.windows, "%s: branch %c windows %u, expected %u", label, "AB"[branch], windows,
+              expected.windows);
+  bench.check(w == expected.w, "%s: QUALITY_%c_W 0x%08X, expected 0x%08X", label, "AB"[branch], w, expected.w);
+  bench.check(mix == expected.mix, "%s: QUALITY_%c_MIX 0x%08X, expected 0x%08X", label, "AB"[branch], mix,
+              expected.mix);
+}
+
+std::vector<QualityFrame> quality_random(size_t count) {
+  std::vector<QualityFrame> frames;
+  for (size_t i = 0; i < count; ++i)
+    frames.push_back({uint16_t(std::rand() & 0xFFFF), std::rand() % 4});
+  return frames;
+}
+
+// Windows at n = 2, the mean's truncation, the minimum at either end, a
+// window left open, and branch B kept apart from branch A
+void case_quality_window(Bench& bench) {
+  std::srand(7);
+  bench.registers.write(kQualityControl, 2);
+  bench.run_us(1.0);
+  bench.check(bench.registers.read(kQualityControl) == 2, "QUALITY_CONTROL read back");
+
+  std::vector<QualityFrame> first = {{1000, 0}, {1003, 1}, {65535, 3}, {7, 3}};
+  send_quality_frames(bench, 0, first);
+  check_quality(bench, 0, quality_of(first, 2, 1), "first window of A");
+  check_quality(bench, 1, QualityReport{}, "branch B without frames");
+
+  std::vector<QualityFrame> second = {{0, 2}, {1, 2}, {2, 2}, {65535, 2}};
+  send_quality_frames(bench, 0, second);
+  check_quality(bench, 0, quality_of(second, 2, 2), "second window of A");
+
+  // three frames leave the report as it was
+  std::vector<QualityFrame> open = {{500, 1}, {501, 1}, {502, 1}};
+  send_quality_frames(bench, 0, open);
+  check_quality(bench, 0, quality_of(second, 2, 2), "window of A still open");
+  std::vector<QualityFrame> last = {{503, 0}};
+  send_quality_frames(bench, 0, last);
+  open.push_back(last[0]);
+  check_quality(bench, 0, quality_of(open, 2, 3), "third window of A");
+
+  std::vector<QualityFrame> b = quality_random(4);
+  send_quality_frames(bench, 1, b);
+  check_quality(bench, 1, quality_of(b, 2, 1), "first window of B");
+  check_quality(bench, 0, quality_of(open, 2, 3), "A after frames of B");
+  check_driver(bench);
+}
+
+// A change of n restarts the window, so the frames before it are not
+// counted; n above 12 is stored as 12, and the mix is scaled above n = 7.
+void case_quality_sizes(Bench& bench) {
+  std::srand(11);
+  uint32_t windows = 0;
+  bench.registers.write(kQualityControl, 3);
+  bench.run_us(1.0);
+  send_quality_frames(bench, 0, quality_random(5));
+  bench.registers.write(kQualityControl, 1);
+  bench.run_us(1.0);
+  std::vector<QualityFrame> pair = quality_random(2);
+  send_quality_frames(bench, 0, pair);
+  check_quality(bench, 0, quality_of(pair, 1, ++windows), "window of two after a change from n = 3");
+
+  bench.registers.write(kQualityControl, 0);
+  bench.run_us(1.0);
+  for (int i = 0; i < 3; ++i) {
+    std::vector<QualityFrame> one = quality_random(1);
+    send_quality_frames(bench, 0, one);
+    check_quality(bench, 0, quality_of(one, 0, ++windows), "window of one frame");
+  }
+
+  bench.registers.write(kQualityControl, 0xF);
+  bench.check(bench.registers.read(kQualityControl) == 12, "QUALITY_CONTROL of 15 reads %u, expected 12",
+              bench.registers.read(kQualityControl));
+
+  bench.registers.write(kQualityControl, 9);
+  bench.run_us(1.0);
+  std::vector<QualityFrame> large;
+  for (int i = 0; i < 512; ++i) large.push_back({uint16_t(40000 + (i * 37) % 997), i % 7 == 0 ? 3 : i % 3});
+  send_quality_frames(bench, 0, large);
+  check_quality(bench, 0, quality_of(large, 9, ++windows), "window of 512 frames");
+
+  // a clk_sys reset returns n to its reset value and keeps the report
+  bench.registers.write(kResetRequest, 0x8);
+  bench.run_us(3.0);
+  bench.check(bench.registers.read(kQualityControl) == kQualityLog2Reset, "QUALITY_CONTROL after a clk_sys reset");
+  check_quality(bench, 0, quality_of(large, 9, windows), "report after a clk_sys reset");
+  std::vector<QualityFrame> reset_window = quality_random(64);
+  send_quality_frames(bench, 0, reset_window);
+  check_quality(bench, 0, quality_of(reset_window, 6, ++windows), "window at the reset value");
   check_driver(bench);
 }
 
@@ -1121,6 +1341,9 @@ const Case kCases[] = {
     {"device_registers", case_device_registers},
     {"status_and_copies", case_status_and_copies},
     {"overruled_count", case_overruled_count},
+    {"mod_overruled_count", case_mod_overruled_count},
+    {"quality_window", case_quality_window},
+    {"quality_sizes", case_quality_sizes},
     {"irq_sources", case_irq_sources},
     {"same_cycle", case_same_cycle},
     {"reset_request_rules", case_reset_request_rules},

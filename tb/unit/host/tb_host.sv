@@ -47,6 +47,9 @@ module tb_host (
   input  logic [15:0] overruled_count_a,
   input  logic [15:0] overruled_count_b,
   output logic        overruled_clear,
+  input  logic [15:0] mod_overruled_count_a,
+  input  logic [15:0] mod_overruled_count_b,
+  output logic        mod_overruled_clear,
   input  logic [3:0]  ready_queue_fill,
   input  logic        output_overflow,
   input  logic        event_lost,
@@ -61,11 +64,17 @@ module tb_host (
   input  logic [15:0] desc_dropped_count_a,
   input  logic        desc_dropped_a,
   input  logic        link_locked_a,
+  input  logic        frame_accepted_a,
+  input  logic [15:0] frame_weight_a,
+  input  logic [1:0]  frame_modulation_a,
 
   input  logic [31:0] training_status_b,
   input  logic [15:0] desc_dropped_count_b,
   input  logic        desc_dropped_b,
-  input  logic        link_locked_b
+  input  logic        link_locked_b,
+  input  logic        frame_accepted_b,
+  input  logic [15:0] frame_weight_b,
+  input  logic [1:0]  frame_modulation_b
 );
 
   logic [31:0] reg_read_data;
@@ -196,6 +205,9 @@ module tb_host (
     .overruled_count_a    (overruled_count_a),
     .overruled_count_b    (overruled_count_b),
     .overruled_clear      (overruled_clear),
+    .mod_overruled_count_a (mod_overruled_count_a),
+    .mod_overruled_count_b (mod_overruled_count_b),
+    .mod_overruled_clear  (mod_overruled_clear),
     .ready_queue_fill     (ready_queue_fill),
     .output_overflow      (output_overflow),
     .event_lost           (event_lost),
@@ -210,11 +222,17 @@ module tb_host (
     .desc_dropped_count_a (desc_dropped_count_a),
     .desc_dropped_a       (desc_dropped_a),
     .link_locked_a        (link_locked_a),
+    .frame_accepted_a     (frame_accepted_a),
+    .frame_weight_a       (frame_weight_a),
+    .frame_modulation_a   (frame_modulation_a),
     .clk_rx_b             (clk_rx_b),
     .training_status_b    (training_status_b),
     .desc_dropped_count_b (desc_dropped_count_b),
     .desc_dropped_b       (desc_dropped_b),
-    .link_locked_b        (link_locked_b)
+    .link_locked_b        (link_locked_b),
+    .frame_accepted_b     (frame_accepted_b),
+    .frame_weight_b       (frame_weight_b),
+    .frame_modulation_b   (frame_modulation_b)
   );
 
 endmodule

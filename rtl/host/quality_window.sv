@@ -1,12 +1,12 @@
 // ============================================================================
-// stats_quality.sv
+// quality_window.sv
 // Noise weight and modulation mix per window
 // ============================================================================
 
 // No register here has a reset. A window runs on through a reset of its
 // receive domain, which only stops the frames, so the report never depends
 // on where a reset fell. The power-up values are those of configuration.
-module stats_quality (
+module quality_window (
   input  logic        clk_rx,
 
   input  logic [3:0]  window_log2,
