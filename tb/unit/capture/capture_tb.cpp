@@ -48,6 +48,8 @@ struct Offer {
   uint32_t seq = 0, code = 0, present = 3, first_source = 0, retries = 0, reference_branch = 0;
   uint32_t code_mismatch = 0;
   uint32_t code_a = 0, code_b = 0, no_evidence = 0, consistent_a = 0, consistent_b = 0, cleaner = 0;
+  uint32_t modulation_a = 0, modulation_b = 0, next_a = 0, next_b = 0, decided_modulation = 0;
+  uint32_t modulation_mismatch = 0;
   uint32_t first_iterations = 0, summed_iterations = 0, other_iterations = 0;
   uint32_t syndrome_a = 0, magnitude_a = 0, syndrome_b = 0, magnitude_b = 0;
   uint32_t noise_a = 0, noise_b = 0, stamp_a = 0, stamp_b = 0, reference_time = 0;
@@ -173,6 +175,12 @@ class Bench {
     o.consistent_a = random_() & 1;
     o.consistent_b = random_() & 1;
     o.cleaner = random_() & 1;
+    o.modulation_a = random_() & 3;
+    o.modulation_b = random_() & 3;
+    o.next_a = random_() & 3;
+    o.next_b = random_() & 3;
+    o.decided_modulation = random_() & 3;
+    o.modulation_mismatch = random_() & 1;
     return o;
   }
 
@@ -190,6 +198,9 @@ class Bench {
     words[9] = o.reference_time;
     words[10] = (o.present & 1 ? o.code_a : 0) | (o.present & 2 ? o.code_b << 4 : 0) | (o.code << 8) |
                 (o.no_evidence << 12) | (o.consistent_a << 13) | (o.consistent_b << 14) | (o.cleaner << 15);
+    words[11] = (o.present & 1 ? o.modulation_a | o.next_a << 4 : 0) |
+                (o.present & 2 ? o.modulation_b << 2 | o.next_b << 6 : 0) | o.decided_modulation << 8 |
+                o.modulation_mismatch << 10;
     for (int branch = 0; branch < 2; ++branch) {
       if (!(o.present >> branch & 1)) continue;
       uint32_t slot = branch ? o.slot_b : o.slot_a;
@@ -293,6 +304,12 @@ class Bench {
       dut->offer_consistent_a = o.consistent_a;
       dut->offer_consistent_b = o.consistent_b;
       dut->offer_cleaner = o.cleaner;
+      dut->offer_modulation_a = o.modulation_a;
+      dut->offer_modulation_b = o.modulation_b;
+      dut->offer_next_modulation_a = o.next_a;
+      dut->offer_next_modulation_b = o.next_b;
+      dut->offer_decided_modulation = o.decided_modulation;
+      dut->offer_modulation_mismatch = o.modulation_mismatch;
       dut->offer_first_iterations = o.first_iterations;
       dut->offer_summed_iterations = o.summed_iterations;
       dut->offer_other_iterations = o.other_iterations;

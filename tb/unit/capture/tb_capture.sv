@@ -24,6 +24,12 @@ module tb_capture
   input  logic                      offer_consistent_a,
   input  logic                      offer_consistent_b,
   input  logic                      offer_cleaner,
+  input  logic [1:0]                offer_modulation_a,
+  input  logic [1:0]                offer_modulation_b,
+  input  logic [1:0]                offer_next_modulation_a,
+  input  logic [1:0]                offer_next_modulation_b,
+  input  logic [1:0]                offer_decided_modulation,
+  input  logic                      offer_modulation_mismatch,
   input  logic [3:0]                offer_first_iterations,
   input  logic [3:0]                offer_summed_iterations,
   input  logic [3:0]                offer_other_iterations,
@@ -76,6 +82,12 @@ module tb_capture
     offer.consistent_a      = offer_consistent_a;
     offer.consistent_b      = offer_consistent_b;
     offer.cleaner           = offer_cleaner;
+    offer.modulation_a      = offer_modulation_a;
+    offer.modulation_b      = offer_modulation_b;
+    offer.next_modulation_a = offer_next_modulation_a;
+    offer.next_modulation_b = offer_next_modulation_b;
+    offer.decided_modulation  = offer_decided_modulation;
+    offer.modulation_mismatch = offer_modulation_mismatch;
     offer.first_iterations  = offer_first_iterations;
     offer.summed_iterations = offer_summed_iterations;
     offer.other_iterations  = offer_other_iterations;
