@@ -250,7 +250,7 @@ LineFile read_lines(std::istream& in, const std::string& where) {
             line.seq = uint16_t(v[0]);
             if (ok) file.llr_frames.push_back(line);
         } else if (key == "total") {
-            ok = read_int(fields, 0, 4, v[0]) && read_int(fields, 0, 63, v[1]) &&
+            ok = read_int(fields, 0, 5, v[0]) && read_int(fields, 0, 63, v[1]) &&
                  read_int(fields, 0, 0xFFFFFFFFLL, v[2]) && at_end(fields);
             if (ok) file.totals.push_back({int(v[0]), int(v[1]), int64_t(v[2])});
         } else if (key == "register") {

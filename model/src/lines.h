@@ -34,6 +34,8 @@ struct DescLine {
     int magnitude_sum = 0;
     int weight = 0;
     int code = kRate56;  // code identifier of the link frame
+    int modulation = 0;  // modulation of this codeword and the announced next one
+    int next_modulation = 0;
 };
 
 struct JobLine {

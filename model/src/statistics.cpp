@@ -93,9 +93,16 @@ struct EventState {
     }
 };
 
-void add_event(Totals& totals, const EventLine& event, const EventState& state, int sign) {
+void add_event(Totals& totals, const EventLine& event, int modulation, const EventState& state, int sign) {
     if (!state.counted) return;
     totals[3][size_t(histogram_bin(3, event.outcome, state.window[3]))] += sign;
+
+    // every codeword with data counts in its profile, whatever the selection
+    if (event.outcome != 4) {
+        const int kind = event.outcome == 0 ? kProfileFirst : event.outcome <= 2 ? kProfileRetry : kProfileLoss;
+        totals[kProfileTotals][size_t(profile_bin(modulation, event.code, kProfileData))] += sign;
+        totals[kProfileTotals][size_t(profile_bin(modulation, event.code, kind))] += sign;
+    }
 
     // only the selected code's events reach the iteration and syndrome bins
     if (event.code != state.select) return;
@@ -105,6 +112,28 @@ void add_event(Totals& totals, const EventLine& event, const EventState& state, 
 }
 
 }  // namespace
+
+int profile_bin(int modulation, int code, int kind) { return 4 * (2 * (modulation & 3) + (code & 1)) + kind; }
+
+QualityReport quality_report(const std::vector<std::pair<int, int>>& frames, int log2) {
+    QualityReport report;
+    const size_t size = size_t(1) << log2;
+    report.windows = int64_t(frames.size() / size);
+    if (report.windows == 0) return report;
+    const size_t first = (frames.size() / size - 1) * size;
+    int64_t sum = 0, minimum = 0xFFFF;
+    int64_t counts[4] = {0, 0, 0, 0};
+    for (size_t k = first; k < first + size; ++k) {
+        sum += frames[k].first;
+        minimum = std::min<int64_t>(minimum, frames[k].first);
+        ++counts[frames[k].second & 3];
+    }
+    const int shift = std::max(0, log2 - kQualityMixLog2);
+    report.windows &= 0xFFFF;
+    report.w = (sum >> log2) | minimum << 16;
+    for (int m = 0; m < 4; ++m) report.mix |= (counts[m] >> shift) << (8 * m);
+    return report;
+}
 
 int histogram_bin(int histogram, int value, const Window& window) {
     const int64_t difference = int64_t(value) - int64_t(window.offset);
@@ -217,6 +246,17 @@ std::vector<uint32_t> capture_record(const Trace& trace, const Expectation& expe
     if (decision.mismatch)
         words[10] |= uint32_t(decision.no_evidence) << 12 | uint32_t(decision.consistent[0]) << 13 |
                      uint32_t(decision.consistent[1]) << 14 | uint32_t(decision.cleaner) << 15;
+
+    // modulations and announcements of the present copies, and the decided profile's
+    int modulation[2] = {-1, -1};
+    for (int b = 0; b < 2; ++b) {
+        if (!here.present[b] || here.desc[b] < 0) continue;
+        const DescLine& desc = expect.descs[size_t(here.desc[b])];
+        modulation[b] = desc.modulation & 3;
+        words[11] |= uint32_t(modulation[b]) << (2 * b) | uint32_t(desc.next_modulation & 3) << (4 + 2 * b);
+    }
+    words[11] |= uint32_t(here.modulation & 3) << 8;
+    if (modulation[0] >= 0 && modulation[1] >= 0 && modulation[0] != modulation[1]) words[11] |= 1u << 10;
     return words;
 }
 
@@ -365,6 +405,10 @@ StatisticsExpectation expect_statistics(const Trace& trace, const Expectation& e
     // ------------------------------------------------------------------------
     std::map<uint16_t, const EventLine*> expected_event;
     for (const EventLine& event : expect.events) expected_event.emplace(event.seq, &event);
+    auto modulation_of = [&](uint16_t seq) {
+        const CodewordOutcome* here = codeword_of(expect, seq);
+        return here ? here->modulation : 0;
+    };
     // The offset of a window is written up to 1 us before its shift, so an
     // event binned between the two writes sees the new offset and old shift.
     auto state_at = [&](int64_t time, bool offset_ahead) {
@@ -395,7 +439,7 @@ StatisticsExpectation expect_statistics(const Trace& trace, const Expectation& e
                     alternatives.push_back(state);
             }
         if (alternatives.size() == 1)
-            add_event(totals, *found->second, alternatives[0], 1);
+            add_event(totals, *found->second, modulation_of(seen.seq), alternatives[0], 1);
         else
             open.push_back({found->second, alternatives});
     }
@@ -419,7 +463,7 @@ StatisticsExpectation expect_statistics(const Trace& trace, const Expectation& e
     for (uint64_t combination = 0; combination < combinations && !seen_total.empty(); ++combination) {
         Totals trial = totals;
         for (size_t k = 0; k < open.size(); ++k)
-            add_event(trial, *open[k].event, open[k].alternatives[pick(combination, k)], 1);
+            add_event(trial, *open[k].event, modulation_of(open[k].event->seq), open[k].alternatives[pick(combination, k)], 1);
         bool equal = true;
         for (int h = 2; h < kHistograms && equal; ++h)
             for (int bin = 0; bin < kHistogramBins[h] && equal; ++bin) {
@@ -433,7 +477,7 @@ StatisticsExpectation expect_statistics(const Trace& trace, const Expectation& e
     }
     for (size_t k = 0; k < open.size(); ++k) {
         const size_t choice = pick(chosen, k);
-        add_event(totals, *open[k].event, open[k].alternatives[choice], 1);
+        add_event(totals, *open[k].event, modulation_of(open[k].event->seq), open[k].alternatives[choice], 1);
         out.notes.push_back("event " + std::to_string(open[k].event->seq) + " is open and taken with alternative " +
                             std::to_string(choice + 1) + " of " + std::to_string(open[k].alternatives.size()));
     }
@@ -454,6 +498,7 @@ StatisticsExpectation expect_statistics(const Trace& trace, const Expectation& e
     int64_t status = 0;
     for (int b = 0; b < 2; ++b)
         if (!branch_resets(trace, resets, b).empty()) status |= int64_t(1) << (24 + b);
+    out.registers.push_back({"VERSION", kVersion});
     out.registers.push_back({"STATS_CONTROL", 1});
     out.registers.push_back({"STATS_STATUS", status});
     out.registers.push_back({"STATS_CODE_SELECT", windows.select_at(end)});
@@ -492,6 +537,40 @@ StatisticsExpectation expect_statistics(const Trace& trace, const Expectation& e
     out.registers.push_back({"OVERRULED_COUNT", overruled_known ? overruled_value : kUnchecked});
     out.notes.push_back("identifiers overruled over the run: A " + std::to_string(total[0]) + ", B " +
                         std::to_string(total[1]));
+
+    // Overruled modulations follow the same rules, with their own field.
+    int64_t mod_overruled[2] = {0, 0}, mod_total[2] = {0, 0};
+    bool mod_known = true;
+    for (const CodewordOutcome& here : expect.codewords) {
+        if (here.lost || here.empty || here.mod_overruled < 0) continue;
+        const int b = here.mod_overruled;
+        ++mod_total[b];
+        const int64_t cleared = here.dec_reset_ns != kNoTime && here.dec_reset_ns < readout ? here.dec_reset_ns : last_dec;
+        if (here.announce_ns == kNoTime)
+            mod_known = false;
+        else if (cleared == kNoTime || here.announce_ns >= cleared + kBoundaryNs)
+            ++mod_overruled[b];
+        else if (here.announce_ns >= cleared - kBoundaryNs)
+            mod_known = false;
+    }
+    const int64_t mod_value = std::min<int64_t>(mod_overruled[0], 0xFFFF) | std::min<int64_t>(mod_overruled[1], 0xFFFF) << 16;
+    out.registers.push_back({"MOD_OVERRULED_COUNT", mod_known ? mod_value : kUnchecked});
+    out.notes.push_back("modulations overruled over the run: A " + std::to_string(mod_total[0]) + ", B " +
+                        std::to_string(mod_total[1]));
+
+    // Quality windows count every accepted frame of a branch from power-up,
+    // because no reset clears them, and QUALITY_CONTROL keeps its reset value.
+    std::vector<std::pair<int, int>> accepted[2];
+    for (const DescLine& desc : expect.descs) accepted[desc.branch & 1].push_back({desc.weight & 0xFFFF, desc.modulation});
+    const QualityReport quality[2] = {quality_report(accepted[0], kQualityLog2), quality_report(accepted[1], kQualityLog2)};
+    out.registers.push_back({"QUALITY_CONTROL", kQualityLog2});
+    out.registers.push_back({"QUALITY_WINDOWS", quality[0].windows | quality[1].windows << 16});
+    out.registers.push_back({"QUALITY_A_W", quality[0].w});
+    out.registers.push_back({"QUALITY_A_MIX", quality[0].mix});
+    out.registers.push_back({"QUALITY_B_W", quality[1].w});
+    out.registers.push_back({"QUALITY_B_MIX", quality[1].mix});
+    out.notes.push_back("accepted frames: A " + std::to_string(accepted[0].size()) + ", B " +
+                        std::to_string(accepted[1].size()));
 
     // ------------------------------------------------------------------------
     // capture records of failed codewords

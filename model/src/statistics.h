@@ -15,9 +15,11 @@
 
 namespace fh {
 
-constexpr int kHistograms = 5;
-constexpr int kHistogramBins[kHistograms] = {16, 16, 16, 8, 64};
-constexpr int kResetShift[kHistograms] = {0, 0, 0, 0, 3};
+constexpr int kHistograms = 6;
+constexpr int kWindowed = 5;  // histograms with an offset and a shift
+constexpr int kProfileTotals = 5;
+constexpr int kHistogramBins[kHistograms] = {16, 16, 16, 8, 64, 32};
+constexpr int kResetShift[kHistograms] = {0, 0, 0, 0, 3, 0};
 constexpr int kLlrCopies = 4;
 constexpr int64_t kHalfScale = int64_t(1) << 17;
 constexpr int64_t kLossPerReset = 24;
@@ -26,6 +28,21 @@ constexpr uint64_t kMaxCombinations = 4096;
 constexpr int64_t kOffsetLeadNs = 1000;
 constexpr int kCaptureRing = 2048;
 constexpr int kRecordMismatchBit = 17;  // CODE_MISMATCH in record word 2
+constexpr int kVersion = 0x00020000;
+constexpr int kQualityLog2 = 6;  // QUALITY_CONTROL after reset
+constexpr int kQualityMixLog2 = 7;
+
+// Profile total bins: 4 x (2 x modulation + code) + kind
+enum ProfileKind { kProfileData = 0, kProfileFirst = 1, kProfileRetry = 2, kProfileLoss = 3 };
+int profile_bin(int modulation, int code, int kind);
+
+// The quality report of one branch after its accepted frames (W, modulation)
+struct QualityReport {
+    int64_t windows = 0;
+    int64_t w = 0;    // QUALITY_x_W: [15:0] mean, [31:16] minimum
+    int64_t mix = 0;  // QUALITY_x_MIX: four 8-bit counts, 256-QAM in [7:0]
+};
+QualityReport quality_report(const std::vector<std::pair<int, int>>& frames, int log2);
 
 struct Window {
     int offset = 0;

@@ -4,6 +4,7 @@
 // ============================================================================
 
 #include <algorithm>
+#include <map>
 #include <sstream>
 
 #include "generator.h"
@@ -196,6 +197,9 @@ TEST(statistics_open_event_takes_the_observed_side) {
         for (int bin = 0; bin < kHistogramBins[h]; ++bin) seen.totals.push_back({h, bin, 0});
     for (auto& line : seen.totals)
         if (line.histogram == 2 && line.bin == 8) line.value = 1;
+    // a loss of profile 0 in its data and loss bins
+    for (int bin = 0; bin < kHistogramBins[kProfileTotals]; ++bin)
+        seen.totals.push_back({kProfileTotals, bin, bin == 0 || bin == 3 ? 1 : 0});
     s = expect_statistics(trace, expect, seen);
     CHECK_EQ(total(s, 3, 0), 1);
     CHECK_EQ(total(s, 3, 3), 0);
@@ -217,6 +221,8 @@ TEST(statistics_offset_written_before_the_shift) {
     for (int bin = 0; bin < 8; ++bin) seen.totals.push_back({3, bin, bin == 1 ? 1 : 0});
     for (int h : {2, 4})
         for (int bin = 0; bin < kHistogramBins[h]; ++bin) seen.totals.push_back({h, bin, h == 2 && bin == 8 ? 1 : 0});
+    for (int bin = 0; bin < kHistogramBins[kProfileTotals]; ++bin)
+        seen.totals.push_back({kProfileTotals, bin, bin == 0 || bin == 3 ? 1 : 0});
     StatisticsExpectation s = expect_statistics(trace, expect, seen);
     CHECK_EQ(total(s, 3, 1), 1);
     CHECK_EQ(total(s, 3, 3), 0);
@@ -500,4 +506,125 @@ TEST(statistics_capture_record_code_fields) {
     here.attempts[0].code = kRate34;
     here.code = kRate56;
     CHECK_EQ((capture_record(trace, expect, here)[0] >> 24) & 0xF, 1u);
+}
+
+TEST(statistics_profile_totals) {
+    Trace trace;
+    Expectation expect;
+    LineFile seen;
+    seen.timed.push_back(timed("ready", 1));
+    // seq, code, modulation, outcome
+    const int events[][4] = {{1, 0, 0, 0}, {2, 1, 3, 3}, {3, 1, 3, 1}, {4, 0, 2, 2},
+                             {5, 0, 0, 4}, {6, 1, 1, 0}, {7, 0, 2, 3}};
+    for (const auto& e : events) {
+        EventLine line = event_line(uint16_t(e[0]), e[3], 3, 1000 * e[0]);
+        line.code = e[1];
+        seen.events.push_back(line);
+        line.time = kNoTime;
+        expect.events.push_back(line);
+        CodewordOutcome here;
+        here.seq = uint16_t(e[0]);
+        here.empty = e[3] == 4;
+        here.modulation = e[2];
+        expect.codewords.push_back(here);
+    }
+    StatisticsExpectation s = expect_statistics(trace, expect, seen);
+    CHECK(s.errors.empty());
+    CHECK_EQ(profile_bin(3, 1, kProfileLoss), 31);
+    CHECK_EQ(profile_bin(2, 0, kProfileData), 16);
+    CHECK_EQ(total(s, kProfileTotals, profile_bin(0, 0, kProfileData)), 1);
+    CHECK_EQ(total(s, kProfileTotals, profile_bin(0, 0, kProfileFirst)), 1);
+    CHECK_EQ(total(s, kProfileTotals, profile_bin(3, 1, kProfileData)), 2);
+    CHECK_EQ(total(s, kProfileTotals, profile_bin(3, 1, kProfileLoss)), 1);
+    CHECK_EQ(total(s, kProfileTotals, profile_bin(3, 1, kProfileRetry)), 1);
+    CHECK_EQ(total(s, kProfileTotals, profile_bin(2, 0, kProfileData)), 2);
+    CHECK_EQ(total(s, kProfileTotals, profile_bin(2, 0, kProfileRetry)), 1);
+    CHECK_EQ(total(s, kProfileTotals, profile_bin(2, 0, kProfileLoss)), 1);
+    CHECK_EQ(total(s, kProfileTotals, profile_bin(1, 1, kProfileFirst)), 1);
+    int64_t data = 0, outcomes = 0;
+    for (int bin = 0; bin < kHistogramBins[kProfileTotals]; ++bin)
+        (bin % 4 == kProfileData ? data : outcomes) += total(s, kProfileTotals, bin);
+    CHECK_EQ(data, 6);
+    CHECK_EQ(outcomes, 6);
+
+    // the profile totals have no window, and a clk_sys reset clears them
+    for (const auto& line : s.registers)
+        if (line.name == "HIST_BINS(5)") CHECK_EQ(line.value, int64_t(32));
+    expect.resets.push_back({3500, "sys"});
+    s = expect_statistics(trace, expect, seen);
+    CHECK_EQ(total(s, kProfileTotals, profile_bin(3, 1, kProfileData)), 0);
+    CHECK_EQ(total(s, kProfileTotals, profile_bin(2, 0, kProfileData)), 2);
+}
+
+TEST(statistics_quality_report) {
+    std::vector<std::pair<int, int>> frames;
+    CHECK_EQ(quality_report(frames, 6).windows, int64_t(0));
+    for (int k = 0; k < 63; ++k) frames.push_back({1000 + k, k % 4});
+    QualityReport report = quality_report(frames, 6);
+    CHECK_EQ(report.windows, int64_t(0));
+    CHECK_EQ(report.w, int64_t(0));
+
+    // the last complete window counts, a partial one after it does not
+    frames.push_back({5, 3});
+    for (int k = 0; k < 64; ++k) frames.push_back({20000 + 3 * k, k < 60 ? 1 : 2});
+    for (int k = 0; k < 10; ++k) frames.push_back({1, 0});
+    report = quality_report(frames, 6);
+    CHECK_EQ(report.windows, int64_t(2));
+    const int64_t sum = 64 * 20000 + 3 * (63 * 64 / 2);
+    CHECK_EQ(report.w, (sum >> 6) | int64_t(20000) << 16);
+    CHECK_EQ(report.mix, int64_t(60) << 8 | int64_t(4) << 16);
+
+    // above n = 7 the counts are in units of 2^(n - 7)
+    std::vector<std::pair<int, int>> large;
+    for (int k = 0; k < 4096; ++k) large.push_back({65535, k < 4000 ? 3 : 0});
+    report = quality_report(large, 12);
+    CHECK_EQ(report.windows, int64_t(1));
+    CHECK_EQ(report.w, int64_t(0xFFFFFFFF));
+    CHECK_EQ(report.mix, int64_t(96 >> 5) | int64_t(4000 >> 5) << 24);
+
+    // the registers come from every descriptor of a branch in order
+    Trace trace;
+    Expectation expect;
+    LineFile seen;
+    seen.timed.push_back(timed("ready", 1));
+    for (int k = 0; k < 70; ++k) {
+        DescLine desc;
+        desc.branch = 1;
+        desc.weight = 100 + k;
+        desc.modulation = k % 2;
+        expect.descs.push_back(desc);
+    }
+    StatisticsExpectation s = expect_statistics(trace, expect, seen);
+    std::map<std::string, int64_t> registers;
+    for (const auto& line : s.registers) registers[line.name] = line.value;
+    CHECK_EQ(registers["QUALITY_CONTROL"], int64_t(kQualityLog2));
+    CHECK_EQ(registers["QUALITY_WINDOWS"], int64_t(1) << 16);
+    CHECK_EQ(registers["QUALITY_A_W"], int64_t(0));
+    CHECK_EQ(registers["QUALITY_B_W"], int64_t((64 * 100 + 63 * 64 / 2) >> 6) | int64_t(100) << 16);
+    CHECK_EQ(registers["QUALITY_B_MIX"], int64_t(32) | int64_t(32) << 8);
+    CHECK_EQ(registers["VERSION"], int64_t(0x00020000));
+    CHECK_EQ(registers["MOD_OVERRULED_COUNT"], int64_t(0));
+}
+
+TEST(statistics_capture_record_modulation_word) {
+    Settings settings = small_settings(12);
+    settings.branch[1].dead = {{5, 5}};
+    Trace trace = generate_trace(settings, "unit");
+    Expectation expect = run_scheduler(trace, ideal_descriptors(trace), {});
+    CodewordOutcome both = expect.codewords[4];
+    CodewordOutcome single = expect.codewords[5];
+    CHECK_EQ(capture_record(trace, expect, both)[11], 0u);
+
+    expect.descs[size_t(both.desc[0])].modulation = 2;
+    expect.descs[size_t(both.desc[0])].next_modulation = 3;
+    expect.descs[size_t(both.desc[1])].modulation = 1;
+    expect.descs[size_t(both.desc[1])].next_modulation = 2;
+    both.modulation = 2;
+    CHECK_EQ(capture_record(trace, expect, both)[11], 2u | 1u << 2 | 3u << 4 | 2u << 6 | 2u << 8 | 1u << 10);
+
+    // an absent copy leaves its fields zero, and one copy is no mismatch
+    expect.descs[size_t(single.desc[0])].modulation = 3;
+    expect.descs[size_t(single.desc[0])].next_modulation = 1;
+    single.modulation = 3;
+    CHECK_EQ(capture_record(trace, expect, single)[11], 3u | 1u << 4 | 3u << 8);
 }

@@ -47,7 +47,7 @@ constexpr uint32_t kRecordWords  = 736;
 constexpr uint32_t kRecordBytes  = kRecordWords * 4;
 constexpr uint32_t kHeaderBytes  = 64;
 constexpr uint32_t kTotalsBase   = 0x600000;
-constexpr uint32_t kTotalsBytes  = 0x500;
+constexpr uint32_t kTotalsBytes  = 0x600;
 constexpr uint32_t kHostRegion   = 0x700000;
 constexpr uint32_t kValid        = 1u << 31;
 
