@@ -147,10 +147,11 @@ Bits        Width   Field
 34          1       success
 35          1       empty
 36          4       iterations of the attempt whose result is sent
-40          4       code identifier (0 rate 5/6, 1 rate 3/4)
-44          1       code mismatch, 1 when the two copies carried different
-                    code identifiers
-45          1       no evidence, 1 when a mismatched codeword's code was
+40          2       modulation (0 256-QAM, 1 64-QAM, 2 16-QAM, 3 QPSK)
+42          2       code identifier (0 rate 5/6, 1 rate 3/4)
+44          1       profile mismatch, 1 when the two copies carried different
+                    code identifiers or modulations
+45          1       no evidence, 1 when a mismatched codeword's profile was
                     decided without evidence
 46          2       attempts run, first decode and retries (0 to 3)
 48          P       payload, information bits 0 to P - 1
@@ -161,7 +162,10 @@ Bits        Width   Field
 The payload length and frame length of each code are given below. The code
 identifier and the payload length follow the attempt whose result is sent,
 which is the first decode's when no attempt succeeded, so the network FPGA
-takes the frame length from bits 40 to 43.
+takes the frame length from bits 42 and 43. The modulation in bits 40 and
+41 is that of the decided profile and does not change the frame. A
+256-QAM frame is the same as before adaptive modulation, when bits 40 to
+43 held a 4-bit code identifier.
 
 =====  =========  ============  ===========  ===================  ==============
 Code   Rate       Payload bits  CRC bits     Frame bits           Time on pairs
@@ -170,9 +174,11 @@ Code   Rate       Payload bits  CRC bits     Frame bits           Time on pairs
 1      3/4        1,728         1,776-1,791  1,792                4.48 µs
 =====  =========  ============  ===========  ===================  ==============
 
-The first bit of a frame of either code leaves at RT + 120 µs (section 4.2).
-An empty frame is a rate-5/6 frame of 1,984 bits with source 3, empty 1 and
-every other header field and the payload zero.
+The first bit of a frame of either code leaves at RT + 120 µs (section 4.2)
+at every modulation, so a lower modulation only widens the gaps between
+frames. An empty frame is a rate-5/6 frame of 1,984 bits with source 3,
+empty 1 and every other header field, modulation 0 included, and the
+payload zero.
 
 The code identifier in a frame's header is that of the result it carries,
 and it sets the frame's length: 1,984 bits with 1,920 payload bits for
@@ -181,14 +187,13 @@ code 0 (rate 5/6), and 1,792 bits with 1,728 payload bits for code 1
 the same time for either code. Bits 46 and 47 give the number of attempts.
 
 Header bit 44 is set when the codeword's two copies carried different code
-identifiers. The image then decides one code from both copies (specification
-section 8.3) and decodes every attempt with it, so the frame's code is one
-of the two identifiers and its length follows that code. Bit 45 is set when
-both copies were consistent with their own identifiers, so that neither gave
-evidence, and the code was taken from the last codeword decided with
-evidence, or from copy A when there was none since the last clk_dec reset
-or outage. Bit 45 is never set
-without bit 44.
+identifiers or different modulations. The image then decides one profile
+from both copies (specification section 8.3) and decodes every attempt with
+its code, so the frame's modulation and code are those of one of the two
+copies and its length follows that code. Bit 45 is set when neither copy
+gave evidence, and the profile was taken from the last codeword decided
+with evidence, or from copy A when there was none since the last clk_dec
+reset or outage. Bit 45 is never set without bit 44.
 
 The forwarded clock runs at 100 MHz on clk_sys90, so each rising edge of
 txo_clk_p lies 2.5 ns into the bit launched on it (specification section
@@ -295,7 +300,7 @@ The device block is listed below. Offsets are byte addresses.
 Offset  Register              Access  Reset       Fields
 ======  ====================  ======  ==========  ==================================================
 0x000   ID                    RO      0x46484C44  [31:0] device identifier
-0x004   VERSION               RO      0x00010000  [31:16] register map revision 1, [15:0] zero
+0x004   VERSION               RO      0x00020000  [31:16] register map revision 2, [15:0] zero
 0x008   STATUS                RO      see text    [0] PLL_LOST, [1] ALIVE_A, [2] ALIVE_B,
                                                   [3] LINK_LOCKED_A, [4] LINK_LOCKED_B,
                                                   [5] HRAM_READY, [6] STATS_SATURATED
@@ -326,6 +331,21 @@ Offset  Register              Access  Reset       Fields
 0x060   OVERRULED_COUNT       RW      0           [15:0] branch A, [31:16] branch B, mismatched
                                                   codewords whose identifier on that branch
                                                   was overruled, saturating, write clears both
+0x064   MOD_OVERRULED_COUNT   RW      0           [15:0] branch A, [31:16] branch B, codewords
+                                                  whose copy on that branch carried a modulation
+                                                  other than the decided one, saturating, write
+                                                  clears both
+0x068   QUALITY_CONTROL       RW      0x6         [3:0] N, quality window of 2^N accepted
+                                                  frames, 0 to 12; a write above 12 stores 12
+0x06C   QUALITY_WINDOWS       RO      0           [15:0] branch A, [31:16] branch B, quality
+                                                  windows closed, wrapping
+0x070   QUALITY_A_W           RO      0           [15:0] mean W, [31:16] minimum W of branch
+                                                  A's last closed window
+0x074   QUALITY_A_MIX         RO      0           [7:0] 256-QAM, [15:8] 64-QAM, [23:16]
+                                                  16-QAM, [31:24] QPSK frames of that window,
+                                                  each shifted right by N - 7 when N is above 7
+0x078   QUALITY_B_W           RO      0           as QUALITY_A_W, branch B
+0x07C   QUALITY_B_MIX         RO      0           as QUALITY_A_MIX, branch B
 ======  ====================  ======  ==========  ==================================================
 
 The fields whose meaning is not evident from the table are given below.
@@ -357,8 +377,10 @@ clock first runs, and 0x00000010 (state 0, pass 1) while the branch's
 domain is in reset.
 
 TRAINING, BRANCH_OFFSET, TIMELINE_STATUS, SCHEDULER_ERRORS,
-CUTOFF_MISS_COUNT, OUTPUT_STATUS, DESCRIPTOR_DROPS, READY_QUEUE and
-OVERRULED_COUNT are copies of values held in clk_dec or a receive domain.
+CUTOFF_MISS_COUNT, OUTPUT_STATUS, DESCRIPTOR_DROPS, READY_QUEUE,
+OVERRULED_COUNT, MOD_OVERRULED_COUNT, QUALITY_WINDOWS and the QUALITY_x_W
+and QUALITY_x_MIX registers are copies of values held in clk_dec or a
+receive domain.
 While its clock runs, a copy is at most 120 ns older than the value that it
 shows, and while the clock is stopped it keeps its last value. A counter
 among them restarts from zero with a reset of its own domain. LATE_COUNT
@@ -371,6 +393,27 @@ mismatched codewords until a half saturates at 0xFFFF. A write of any value
 clears both halves. The clear reaches clk_dec within 70 ns of the write on
 the register bus, and the copy then follows within 120 ns, so a read in a
 later QSPI transaction returns the counts made since the clear.
+
+MOD_OVERRULED_COUNT follows the same rules with a clear of its own. Every
+codeword whose two copies carried different modulations raises the half
+of the branch whose modulation differs from the decided profile's, when
+the codeword is decided, so the sum of both halves is the number of such
+codewords until a half saturates. A write of either count clears that
+count only.
+
+Each branch's quality report is formed in its receive domain from the
+header of every accepted frame, that is every frame whose descriptor is
+pushed, whatever its payload CRC (specification section 9.8). When the
+2^N-th frame of a window arrives, the branch's QUALITY_x_W and
+QUALITY_x_MIX take that window's figures and its half of QUALITY_WINDOWS
+advances, so a host that polls QUALITY_WINDOWS sees each new report. The
+mean is the sum of W shifted right by N, and the four mix fields hold the
+window's frames at each modulation, exact up to N = 7 and in units of
+2^(N - 7) frames above it, truncated. The report of a branch reads 0 until
+its first window closes. A write of QUALITY_CONTROL that changes N
+restarts both windows from the next frame, and a reset of clk_sys restores
+N = 6, which restarts them only if N was another value. The windows and reports have no reset, so a reset of a
+receive domain, whose frames stop, leaves its window running.
 
 5.3 Interrupts
 --------------
@@ -431,26 +474,28 @@ write, and reads RESET_REQUEST bit 3 as 0.
 
 The statistics registers are listed below. Their fields and effects are
 defined in specification section 9.2, and h is the histogram index of
-specification section 9.1 (0 to 4).
+specification section 9.1 (0 to 5).
 
 ==================  ==================  ======  ========  ==============================================
 Address             Register            Access  Reset     Fields
 ==================  ==================  ======  ========  ==============================================
-0x100 + 0x10 x h    HIST_OFFSET(h)      RW      0         [15:0] offset
-0x104 + 0x10 x h    HIST_SHIFT(h)       RW      table     [3:0] shift
+0x100 + 0x10 x h    HIST_OFFSET(h)      RW      0         [15:0] offset; reads 0 for h = 5
+0x104 + 0x10 x h    HIST_SHIFT(h)       RW      table     [3:0] shift; reads 0 for h = 5
 0x108 + 0x10 x h    HIST_BINS(h)        RO      table     [7:0] number of bins
 0x180               STATS_CONTROL       RW      0x1       [0] ENABLE, [1] DRAIN (write 1 to start,
                                                           reads 0)
 0x184               STATS_STATUS        RO/W1C  0         [0] DRAIN_BUSY (RO),
-                                                          [12:8] TOTAL_SATURATED(h) (W1C),
-                                                          [20:16] BIN_OVERFLOW(h) (W1C),
+                                                          [13:8] TOTAL_SATURATED(h) (W1C),
+                                                          [21:16] BIN_OVERFLOW(h) (W1C),
                                                           [25:24] RX_RESET_LOSS(A, B) (W1C)
 0x188               STATS_CODE_SELECT   RW      0         [3:0] CODE, code identifier counted by the
                                                           iteration and syndrome-weight histograms
 ==================  ==================  ======  ========  ==============================================
 
 The reset values marked "table" are the bin count and reset shift of each
-histogram in specification section 9.1.
+histogram in specification section 9.1. Histogram 5 holds the per-profile
+totals, which have no window, so HIST_OFFSET(5) and HIST_SHIFT(5) read 0
+and ignore writes, and HIST_BINS(5) reads 32.
 
 The iteration and syndrome-weight histograms count only the codewords whose
 first decode used the code identifier in STATS_CODE_SELECT.CODE (0 rate 5/6,
@@ -460,6 +505,11 @@ second copy of a codeword whose identifiers differ is counted in no syndrome
 histogram. At the reset shift the syndrome window holds the rate-5/6 range,
 and rate-3/4 weights of 504 or more share its last bin. A HIST_SHIFT(4) of 4
 covers the rate-3/4 range of 0 to 576 (specification section 9.1).
+
+The per-profile totals count every codeword with data, whatever
+STATS_CODE_SELECT, in the profile of its decided modulation and code:
+once as a codeword with data, and once as a first-decode success, a retry
+success or a loss by its outcome. Empty frames count in none of them.
 
 5.6 Capture and HyperRAM access block
 -------------------------------------
@@ -509,10 +559,23 @@ present with different code identifiers. Word 10 then holds both
 identifiers, the decided code, the evidence flags and the cleaner copy's
 branch, which was the first decode's (FIRST_SOURCE). SYNDROME_WEIGHT_A and
 SYNDROME_WEIGHT_B (bits 9:0 of words 4 and 5) are counted over each copy's
-own code, 0 to 384 at rate 5/6 and 0 to 576 at rate 3/4. A record
+own code, 0 to 384 at rate 5/6 and 0 to 576 at rate 3/4. Word 11 holds
+each present copy's modulation and announced next modulation, the decided
+modulation and MODULATION_MISMATCH (bit 10), set when both copies were
+present with different modulations. A record
 is complete once CAPTURE_WRITE_INDEX has passed it, and the host releases it
 by advancing CAPTURE_READ_INDEX. The LLR totals must be read and cleared at
 least every 20 s for exact counts (specification section 9.5).
+
+The per-profile totals are the 32 words from 0x600500, four per profile
+in the order codewords with data, first-decode successes, retry successes
+and losses, at 0x600500 + 0x20 x M + 0x10 x C + 4 x K for modulation M,
+code C and kind K. The host reads all of them with one block read: it
+writes 0x600500 to HRAM_ADDRESS and 32 to HRAM_LENGTH, writes 4 to
+HRAM_COMMAND, waits for BUSY to clear and reads HRAM_BUFFER(0) to
+HRAM_BUFFER(31) (0x200 to 0x27C). Command 3 reads and clears one of them
+without losing a flush. A profile total saturates after 13.7 hours at
+256-QAM (specification section 9.5).
 
 After a reset of clk_sys the controller clears every record header and every
 total before it serves any request, and HRAM_COMMAND.BUSY stays set until it
@@ -693,6 +756,18 @@ mismatched codeword decided in     counts after it, so its half reads 1. A codew
 the same clk_dec cycle             decided up to 70 ns after the write on the
                                    register bus may be cleared with the earlier counts
                                    or counted after the clear.
+Clear of MOD_OVERRULED_COUNT and   As for OVERRULED_COUNT, with its own clear.            this document,
+a codeword of two modulations                                                             order free
+decided in the same clk_dec cycle
+Write of QUALITY_CONTROL and       A frame in the receive cycle in which the new N        9.8, order
+frames in flight                   arrives is not counted. Frames before it belong to     free
+                                   the dropped window and frames after it to the new
+                                   one, so a frame within about 150 ns of the write on
+                                   the register bus may fall in neither.
+Reads of a branch's quality        The three come from one copy of the branch's report,   9.8, this
+registers and its window closing   but separate reads can straddle a close. A host that   document
+                                   reads QUALITY_WINDOWS before and after the other two
+                                   and finds its half unchanged has a consistent report.
 Host clear of an IRQ_STATUS bit    The bit stays set, and irq_n stays low when the bit    this document
 and its event in the same cycle    is enabled in IRQ_MASK, so the host sees the new
                                    event.

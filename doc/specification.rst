@@ -2122,8 +2122,9 @@ DP16KD blocks used as 512 words of 72 bits (27 words per codeword, of which a
 rate-3/4 payload fills 24). The first decode's hard decisions are always
 written, and a retry's only when it succeeds and no earlier attempt in the
 order of section 8.5 succeeded. Each codeword's status is written into a
-status memory beside the payload. It carries the code of the attempt whose
-result is kept (section 8.15), which sets the length of the output frame.
+status memory beside the payload. It carries the profile of the attempt
+whose result is kept (section 8.15), a modulation and a code, and the code
+sets the length of the output frame.
 
 The scheduler announces each codeword to the output side at its readiness, in
 sequence order, with seq, RT and the empty flag. The output side reads the
@@ -2139,7 +2140,8 @@ and lane 1 bit 4k + 1 on the rising edge, lane 0 bit 4k + 2 and lane 1 bit
 4k + 3 on the falling edge. Fields are sent MSB first. Between frames both
 lanes send 0. The payload holds the information bits of the code in the
 frame's code identifier, which is the code of the result sent, so the frame
-length follows that code as listed below.
+length follows that code as listed below. The modulation does not change
+the frame, because the output link carries payload only.
 
 ====  ===================  ============  ==========  ==========  ============
 Code  Information columns  Payload bits  Frame bits  Frame time  Payload rate
@@ -2159,10 +2161,12 @@ Bits        Width   Field
 34          1       success
 35          1       empty
 36          4       iterations of the attempt whose result is sent
-40          4       code identifier of the attempt whose result is sent
-44          1       code mismatch, both copies present with different codes
-45          1       no evidence, the code of a mismatched codeword was decided
-                    without evidence (section 8.3)
+40          2       modulation of the decided profile (section 2.1)
+42          2       code identifier of the attempt whose result is sent
+44          1       profile mismatch, both copies present with different code
+                    identifiers or modulations
+45          1       no evidence, the profile of a mismatched codeword was
+                    decided without evidence (section 8.3)
 46          2       attempts run (first decode and retries, 0 to 3)
 48          P       payload, information bits 0 to P - 1
 48 + P      16      CRC-16 (section 3.3 polynomial) over bits 16 to 47 + P
@@ -2172,7 +2176,9 @@ When no attempt has succeeded, the result sent is the first decode's, so the
 frame carries the first decode's code. Every attempt of a codeword decodes
 with the same code, so a mismatched codeword's frame carries its decided
 code whichever attempt is kept. Bit 45 is set only together with bit 44.
-An empty frame carries source 3, success 0, empty 1, zero iterations, code
+Before adaptive modulation bits 40 to 43 held a 4-bit code identifier, and
+a 256-QAM frame is bit for bit the same as then. An empty frame carries
+source 3, success 0, empty 1, zero iterations, modulation 0, code
 identifier 0, no mismatch, no evidence flag, zero attempts and a zero
 payload of 1,920 bits. A frame with data whose status
 shows zero attempts also carries a zero payload of its code's length
@@ -2429,7 +2435,8 @@ D0 = 1 and D1 = 0, so each rising edge of txo_clk lies 2.5 ns into the bit
 driven from D0, at the centre of the data eye.
 
 The header load also sets the frame's length from the status read: a frame
-with data whose code identifier is 1 ends after 448 nibbles, with its CRC
+with data whose code identifier (status bits 1:0, header bits 42 and 43)
+is 1 ends after 448 nibbles, with its CRC
 from nibble 444, and reads payload words 0 to 23. Every other frame,
 empty frames included, ends after 496 nibbles.
 
@@ -2668,13 +2675,14 @@ Field              Bits  Value for a codeword with data
 code               1     code identifier of the first decode's copy (0 rate
                          5/6, 1 rate 3/4), which is the copy of the timeline
                          reference branch when the identifiers differ
+modulation         2     modulation of the decided profile (section 2.1)
 outcome            3     the kept attempt (0 first decode, 1 summed LLRs,
                          2 other branch), or 3 when no finished attempt has
                          succeeded
 decoded            1     1 when at least one attempt has finished
-iterations         8     sum of the iterations reported by the finished
+iterations         6     sum of the iterations reported by the finished
                          attempts up to and including the kept one, or by
-                         every finished attempt for outcome 3
+                         every finished attempt for outcome 3 (0 to 24)
 syndrome_a_valid   1     copy A present (section 8.2) and its code identifier
                          equal to code
 syndrome_a         10    syndrome_weight of copy A's descriptor, 0 when
@@ -2750,6 +2758,13 @@ consistent_b         1     copy B consistent with its own code, 0 unless  CONSIS
                            code_mismatch is set
 cleaner              1     branch of the cleaner copy (0 A, 1 B), 0       CLEANER
                            unless code_mismatch is set
+modulation_a         2     modulation of copy A                           MODULATION_A
+modulation_b         2     modulation of copy B                           MODULATION_B
+next_modulation_a    2     announcement in copy A                         NEXT_MODULATION_A
+next_modulation_b    2     announcement in copy B                         NEXT_MODULATION_B
+decided_modulation   2     modulation of the decided profile              DECIDED_MODULATION
+modulation_mismatch  1     both copies present with different             MODULATION_MISMATCH
+                           modulations
 first_iterations     4     iterations of the first decode, 0 when it      FIRST_ITERATIONS
                            has not finished
 summed_iterations    4     iterations of the summed retry, 0 when it has  SUMMED_ITERATIONS
@@ -2833,7 +2848,7 @@ clk_sys. All flushes and every HyperRAM access run in clk_sys.
 9.1 Histograms
 --------------
 
-The five histograms are listed below. An LLR magnitude is the absolute value
+The six histograms are listed below. An LLR magnitude is the absolute value
 of a 5-bit channel LLR after noise scaling (0 to 15). The syndrome weight is
 taken once per received copy of a codeword, from the branch ranking over
 the copy's own code (0 to 384 at rate 5/6, 0 to 576 at rate 3/4).
@@ -2843,13 +2858,14 @@ Index  Histogram           Domain      Value bits   Bins  Reset shift
 =====  ==================  ==========  ===========  ====  =============
 0      LLR magnitude, A    clk_rx_a    4            16    0
 1      LLR magnitude, B    clk_rx_b    4            16    0
-2      Iterations          clk_sys     8            16    0
+2      Iterations          clk_sys     6            16    0
 3      Outcome             clk_sys     3            8     0
 4      Syndrome weight     clk_sys     10           64    3
+5      Profile totals      clk_sys     5            32    no window
 =====  ==================  ==========  ===========  ====  =============
 
 The iteration value is the total number of iterations spent on a decoded
-codeword, first decode and retries together. The outcome codes are given in
+codeword, first decode and retries together, at most 24. The outcome codes are given in
 the following table, and every codeword announced to the output side produces
 exactly one outcome event. Section 8.23 gives the exact rule for every field
 of the event and the moment at which it is pushed.
@@ -2864,7 +2880,24 @@ Code  Outcome
 4     Empty frame, missing on both branches
 ====  ==========================================
 
-Each histogram chooses its window with an offset and a shift::
+Histogram 5 keeps four counts for each of the eight profiles of section
+2.1, taken from the event's code and modulation, which are those of the
+decided profile. Its bin is 4 × (2M + C) + K for modulation M, code C and
+the kind K below, so a profile's four counts are consecutive. Every event
+of a codeword with data counts once in kind 0 and once in the kind of its
+outcome, and an empty frame's event counts in neither, so kind 0 equals
+the sum of kinds 1 to 3.
+
+====  ==========================  ===============
+Kind  Count                       Outcome counted
+====  ==========================  ===============
+0     codewords with data         0 to 3
+1     first-decode successes      0
+2     retry successes             1 and 2
+3     losses                      3
+====  ==========================  ===============
+
+Each of histograms 0 to 4 chooses its window with an offset and a shift::
 
     bin = clamp((value - offset) >> shift, 0, bins - 1)
 
@@ -2882,9 +2915,9 @@ only when, in addition, the copy's valid bit is set. The scheduler sets a
 copy's valid bit only for a present copy whose own code identifier is the
 event's code, so when the two copies of a codeword carry different
 identifiers, the copy that was not used for the first decode is counted in
-no syndrome histogram. The outcome histogram counts every event whatever
-its code. A CODE other than 0 or 1 counts no iterations and no syndrome
-weights.
+no syndrome histogram. The outcome histogram and the profile totals count
+every event whatever its code. A CODE other than 0 or 1 counts no
+iterations and no syndrome weights.
 Window changes reach the receive domains by request and acknowledge and do not
 clear the bins. A drain followed by a read-and-clear of the totals should
 therefore come before a window change when clean counts are needed.
@@ -2908,12 +2941,17 @@ magnitudes of a symbol are registered, and copy k receives LLRs k and k + 4 in
 the two cycles that follow. Symbols arrive at most every third rx cycle, so
 every copy has one event-free cycle in every three. The four copies of a
 branch add into the same 16 totals. The codeword histograms share one bin RAM
-of 88 bins in clk_sys, fed from the statistics event FIFO (one entry per
-codeword, up to four increments). The syndrome bins lie at RAM addresses 0 to
-63, the iteration bins at 64 to 79 and the outcome bins at 80 to 87.
+of 128 bins in clk_sys, fed from the statistics event FIFO (one entry per
+codeword, up to six increments). The syndrome bins lie at RAM addresses 0 to
+63, the iteration bins at 64 to 79, the outcome bins at 80 to 87 and the
+profile totals at 96 to 127, so that every address is a concatenation of
+the histogram's prefix and its bin. Addresses 88 to 95 are never
+incremented.
 
 Statistics use 12 EBR: eight LLR bin copies, the codeword bin RAM, the two
-LLR flush FIFOs and the statistics event FIFO. The read data of an EBR leaves
+LLR flush FIFOs and the statistics event FIFO. The profile totals add 32
+bins to the codeword bin RAM, whose 128 bins of 18 bits still fit one EBR,
+so the count is that of release 1.2. The read data of an EBR leaves
 the block 4.26 ns after the clock (grade 8), which left no time in one cycle
 for the increment and the write back, so every bin RAM's read data is
 registered once more before stage U (section 9.3).
@@ -2933,13 +2971,16 @@ Offset              Register            Access  Reset     Fields
 0x008 + 0x10 × h    HIST_BINS(h)        RO      see 9.1   [7:0] number of bins
 0x080               STATS_CONTROL       RW      0x1       [0] ENABLE, [1] DRAIN (write 1 to start)
 0x084               STATS_STATUS        RO/W1C  0         [0] DRAIN_BUSY (RO)
-                                                          [12:8] TOTAL_SATURATED(h) (W1C)
-                                                          [20:16] BIN_OVERFLOW(h) (W1C)
+                                                          [13:8] TOTAL_SATURATED(h) (W1C)
+                                                          [21:16] BIN_OVERFLOW(h) (W1C)
                                                           [25:24] RX_RESET_LOSS(A, B) (W1C)
 0x088               STATS_CODE_SELECT   RW      0         [3:0] CODE, the code identifier whose
                                                           events the iteration and syndrome-weight
                                                           histograms count
 ==================  ==================  ======  ========  ==========================================
+
+HIST_OFFSET(5) and HIST_SHIFT(5) read as 0 and ignore writes, because the
+profile totals have no window, and HIST_BINS(5) reads 32.
 
 DRAIN reads as 0. A write of STATS_CONTROL sets ENABLE from bit 0 in the same
 write, so the host writes 0x3 to drain while counting. A drain takes every bin
@@ -3024,7 +3065,7 @@ open.
 * Drain takes run bin by bin over the copies (bin 0 of copies 0 to 3, then
   bin 1), so consecutive takes fall on different copies.
 
-The codeword bin RAM is one EBR of 88 bins with the same pipeline, except
+The codeword bin RAM is one EBR of 128 bins with the same pipeline, except
 that its request set is registered once more after stage U. A flag is then
 set two cycles after the U stage of the increment that reaches 2^17, and a
 take of the bin in the cycle after that increment still clears it, because
@@ -3034,11 +3075,14 @@ selection, out of one clk_sys cycle (grade 7 of run 12).
 Increments have priority over takes, and a take issues at least six cycles
 after the previous one, which is the time its request flag takes to clear and
 pass the two registered steps that find the lowest requested bin. After a
-clk_sys reset the 88 bins are cleared by one write each, and events wait in
+clk_sys reset the 128 bins are cleared by one write each, and events wait in
 the statistics event FIFO until the clear is done. A statistics event gives
 its increments one per cycle, in the order outcome, iterations (when decoded
-is 1) and the syndrome weight of copy A and copy B (when their valid bits are
-set).
+is 1), the syndrome weight of copy A and copy B (when their valid bits are
+set), and, for a codeword with data, its profile's kind 0 and the kind of
+its outcome. Takes issue only between events, and at one event per
+codeword period (1,152 clk_sys cycles or more) an event leaves at least
+1,145 cycles free.
 
 The model of section 10.9 checks this pipeline with its four stages, both
 bypass registers, the registered requests and the registered FIFO credit.
@@ -3107,7 +3151,10 @@ it or reads and clears it. An LLR total that receives every event of its
 branch (200.0 million per second, 2,304 per codeword) saturates after 21.5 s,
 so the host must read and clear the LLR totals at least every 20 s for exact
 counts. A codeword total reaches its limit after 6.9 hours at two events per
-codeword.
+codeword (a syndrome bin fed by both copies). A profile total receives at
+most one event per codeword, so at 256-QAM, 86,806 codewords per second, it
+saturates after 13.7 hours, at 64-QAM after 18.3 hours, at 16-QAM after
+27.5 hours and at QPSK after 55.0 hours.
 
 9.6 Saturation and flush service
 --------------------------------
@@ -3166,7 +3213,21 @@ until the port returns. The saturation of a waiting bin is not run.
 
 A total lags its bin by up to 2.66 ms of flush service. The codeword
 histograms receive at most two events per codeword in one bin, which gives
-0.75 s to saturate against a take wait of 88 × 20.0 µs = 1.76 ms.
+0.75 s to saturate against a take wait of 120 × 20.0 µs = 2.40 ms, with
+every bin in use requesting at once. The figures of the profile totals at
+full load (256-QAM, every first decode passing) are listed below.
+
+=========================================  ==============  =====================================
+Quantity                                   Value           Derivation
+=========================================  ==============  =====================================
+Bins                                       32              8 profiles × 4 kinds
+Block RAM                                  none added      bins 96 to 127 of the codeword bin RAM
+Events per bin, most                       86,806 /s       one per codeword, kinds 0 and 1
+Flush request interval of one bin          1.51 s          2^17 / 86,806
+RMWs for the profile totals                1.32 /s         two bins at 0.66 /s
+Time from request to saturation of a bin   1.51 s          131,071 / 86,806, against 2.40 ms
+Time for a 32-bit total to saturate        13.7 hours      2^32 / 86,806
+=========================================  ==============  =====================================
 
 9.7 Resets
 ----------
@@ -3201,6 +3262,45 @@ clk_sys         The codeword bins clear (section 9.3), and the flush, the drain
                 hram_ready is high.
 ==============  ==================================================================
 
+9.8 Quality report
+------------------
+
+Each branch reports the quality of its link for the board controller's
+adaptation loop. A window of 2^n accepted frames (n from QUALITY_CONTROL,
+0 to 12, reset value 6) is kept in the branch's receive domain by
+quality_window, from the noise weight W and the modulation M in the header
+of every frame whose descriptor rx_branch pushes, whatever its payload
+CRC. When the window's last frame arrives the report is loaded with the
+values below, and the next window starts empty. The report crosses to
+clk_sys with the branch's training status (section 11.6), so it is read at
+most 120 ns after it changed while the clock runs.
+
+==============  =====  ==========================================================
+Field           Bits   Value
+==============  =====  ==========================================================
+windows         16     windows closed since configuration, wrapping
+mean W          16     sum of W over the window, shifted right by n (truncated)
+minimum W       16     least W of the window
+mix, M = 0..3   4 × 8  frames of modulation M in the window, shifted right by
+                       n - 7 when n is above 7
+==============  =====  ==========================================================
+
+The mix is exact up to n = 7 (128 frames), and above that it counts in
+units of 2^(n - 7) frames, truncated, so four fields of 8 bits hold it at
+every n. A window of 2^12 frames lasts 47.2 ms at 256-QAM and 189 ms at
+QPSK. The sum needs 28 bits (4,096 × 65,535).
+
+No register of the window has a reset. A reset of the receive domain stops
+its frames but leaves the window running, so frames before and after the
+reset share a window and the report never depends on where the reset fell.
+A reset of clk_sys returns n to 6 and keeps the reports. n reaches the
+receive domain by a snapshot crossing, and a change of n restarts the
+window, so the frames of the open window are dropped and the next report
+covers 2^n frames from the change. A frame in the receive cycle in which
+the new n arrives, or in which a window closes, is not counted. Frames are
+at least 874 bytes apart, so the second case cannot arise, and the first
+makes the frames around a write of QUALITY_CONTROL order free.
+
 10. HyperRAM controller and capture
 ===================================
 
@@ -3218,14 +3318,31 @@ below.
 Byte address           Size              Contents
 =====================  ================  ===================================================
 0x000000 to 0x5FFFFF   6 MiB             2,048 capture records, record n at n × 0xC00
-0x600000 to 0x6004FF   1,280 bytes       totals, histogram h at 0x600000 + 0x100 × h
-0x600500 to 0x7FFFFF   2,095,872 bytes   not used by the image, free for host access
+0x600000 to 0x6005FF   1,536 bytes       totals, histogram h at 0x600000 + 0x100 × h
+0x600600 to 0x7FFFFF   2,095,616 bytes   not used by the image, free for host access
 =====================  ================  ===================================================
 
 Within a histogram the total of bin b is the 32-bit word at
 0x600000 + 0x100 × h + 4 × b. Words are little-endian. The totals of the
-five histograms therefore occupy 64, 64, 64, 32 and 256 bytes, and the rest of
-each 256-byte window is not written.
+six histograms therefore occupy 64, 64, 64, 32, 256 and 128 bytes, and the
+rest of each 256-byte window is not written. The profile totals of
+modulation M and code C lie at 0x600500 + 0x20 × M + 0x10 × C, four words
+in the order of the kinds of section 9.1, as listed below. The host reads
+them with one block read of 32 words (section 10.6).
+
+==========  ===========  ===========  =================  ===============  ===========
+Modulation  Code         Data         First-decode       Retry            Losses
+                                      successes          successes
+==========  ===========  ===========  =================  ===============  ===========
+256-QAM     0, rate 5/6  0x600500     0x600504           0x600508         0x60050C
+256-QAM     1, rate 3/4  0x600510     0x600514           0x600518         0x60051C
+64-QAM      0, rate 5/6  0x600520     0x600524           0x600528         0x60052C
+64-QAM      1, rate 3/4  0x600530     0x600534           0x600538         0x60053C
+16-QAM      0, rate 5/6  0x600540     0x600544           0x600548         0x60054C
+16-QAM      1, rate 3/4  0x600550     0x600554           0x600558         0x60055C
+QPSK        0, rate 5/6  0x600560     0x600564           0x600568         0x60056C
+QPSK        1, rate 3/4  0x600570     0x600574           0x600578         0x60057C
+==========  ===========  ===========  =================  ===============  ===========
 
 10.2 Capture record
 -------------------
@@ -3281,13 +3398,21 @@ Word   Bits     Field                        Contents
 10     13       CONSISTENT_A                 copy A consistent with its own code
 10     14       CONSISTENT_B                 copy B consistent with its own code
 10     15       CLEANER                      branch of the cleaner copy (0 A, 1 B)
-11-15           reserved                     zero
+11     1:0      MODULATION_A                 modulation of copy A
+11     3:2      MODULATION_B                 modulation of copy B
+11     5:4      NEXT_MODULATION_A            announcement of the next modulation in copy A
+11     7:6      NEXT_MODULATION_B            announcement of the next modulation in copy B
+11     9:8      DECIDED_MODULATION           modulation of the decided profile
+11     10       MODULATION_MISMATCH          1 when both copies were present with
+                                             different modulations
+12-15           reserved                     zero
 =====  =======  ===========================  ==============================================
 
-Words 0 and 2 to 10 are filled from the capture offer of section 8.24, where
+Words 0 and 2 to 11 are filled from the capture offer of section 8.24, where
 each field's exact value is defined, and every bit not listed is zero. The
 fields of a branch whose copy was absent (its syndrome weight, magnitude sum,
-noise weight, last-symbol time and code identifier) are zero. Bits 12 to 15
+noise weight, last-symbol time, code identifier, modulation and
+announcement) are zero. Bits 12 to 15
 of word 10 are set only in a record with CODE_MISMATCH set, and a record
 whose copies agree holds the common code in CODE_ID_A, CODE_ID_B (of the
 present copies) and DECIDED_CODE. The loader writes VALID and
@@ -3648,8 +3773,8 @@ minimum. The part is then reset, so the power-up delay of 150 µs (15,000
 cycles) is waited again from the rise of RESET# after every clk_sys reset,
 and the HyperRAM device model of the testbenches expects that wait. The
 controller then clears every total and header word 0 of every record. The
-totals are cleared by five 64-word bursts and the headers by 2,048 word
-writes, which take 83,380 cycles (0.83 ms) in all. The controller is ready
+totals are cleared by six 64-word bursts and the headers by 2,048 word
+writes, which take 83,671 cycles (0.84 ms) in all. The controller is ready
 0.98 ms after the release, and only then does it accept statistics requests
 and host commands. HRAM_COMMAND.BUSY is set and capture_enable is low until
 then.
@@ -4053,7 +4178,7 @@ Port                   Dir  Bits   Clock       Meaning
 =====================  ===  =====  ==========  ==========================================
 dec_reset              in   1      clk_dec     abandons a load in progress
 capture_offer_valid    in   1      clk_dec     offer from the scheduler, section 8.24
-capture_offer          in   205    clk_dec     capture_offer_t
+capture_offer          in   216    clk_dec     capture_offer_t
 capture_enable         in   1      clk_dec     CAPTURE_CONTROL.ENABLE, synchronized
 stage_busy             out  1      clk_dec     a load or a handover is in progress
 capture_rd_request     out  1      clk_dec     to the combiner's capture port
@@ -4243,6 +4368,12 @@ late_count               in   16    clk_sys
 clk_dec                  in   1
 scheduler_errors         in   8     clk_dec    error_flags of the scheduler
 cutoff_miss_count        in   16    clk_dec
+overruled_count_a, _b    in   16    clk_dec    OVERRULED_COUNT halves, kept by the
+                                               scheduler
+overruled_clear          out  1     clk_dec    pulse, a write of OVERRULED_COUNT
+mod_overruled_count_a,   in   16    clk_dec    MOD_OVERRULED_COUNT halves, kept by the
+_b                                             scheduler
+mod_overruled_clear      out  1     clk_dec    pulse, a write of MOD_OVERRULED_COUNT
 ready_queue_fill         in   4     clk_dec
 output_overflow          in   1     clk_dec    from the output buffer
 event_lost               in   1     clk_dec    from the statistics
@@ -4255,16 +4386,22 @@ training_status_a        in   32    clk_rx_a   from rx_branch A
 desc_dropped_count_a     in   16    clk_rx_a
 desc_dropped_a           in   1     clk_rx_a   pulse
 link_locked_a            in   1     clk_rx_a
+frame_accepted_a         in   1     clk_rx_a   pulse, rx_branch A pushes a descriptor
+frame_weight_a           in   16    clk_rx_a   W of that frame
+frame_modulation_a       in   2     clk_rx_a   modulation M of that frame
 clk_rx_b, ..._b          in         clk_rx_b   the same for branch B
 =======================  ===  ====  =========  ===========================================
 
 A snapshot crossing copies a word from its source clock into a held
 register when a request toggle arrives, and toggles an acknowledge, which
-loads the copy in clk_sys and starts the next request at once. No register
+loads the copy in its destination clock and starts the next request at
+once. No register
 of the crossing has a reset, so the request and acknowledge stay paired
 across a reset of either side, and a stopped source leaves the last copy in
 place. The held word is stable for the two synchronizer cycles before it is
-loaded, so its routed delay is bounded by one clk_sys period.
+loaded, so its routed delay is bounded by one period of the destination
+clock. QUALITY_CONTROL.N reaches each receive domain by the same crossing in
+the other direction (section 9.8).
 
 clock_reset gains the ports below. A request holds that domain's reset
 request for 100 clk_sys cycles, and the hold counters are cleared by the

@@ -168,7 +168,7 @@ module host_registers #(
   logic [79:0] quality_a;
   logic [79:0] quality_b;
 
-  snapshot_sync #(.WIDTH(4)) quality_log2_to_a (
+  snapshot_sync #(.WIDTH(4)) quality_log2_a_snapshot (
     .source_clk         (clk_sys),
     .source_data        (quality_log2),
     .destination_clk    (clk_rx_a),
@@ -176,7 +176,7 @@ module host_registers #(
     .destination_update ()
   );
 
-  snapshot_sync #(.WIDTH(4)) quality_log2_to_b (
+  snapshot_sync #(.WIDTH(4)) quality_log2_b_snapshot (
     .source_clk         (clk_sys),
     .source_data        (quality_log2),
     .destination_clk    (clk_rx_b),

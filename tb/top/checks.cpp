@@ -440,8 +440,8 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
         if (frame.mismatch || frame.code != expected)
           code_rule = format(", expected code %d mismatch 0", expected);
       }
-    } else if (frame.empty && (frame.code != 0 || frame.mismatch)) {
-      code_rule = ", expected code 0 mismatch 0";
+    } else if (frame.empty && (frame.code != 0 || frame.modulation != 0 || frame.mismatch)) {
+      code_rule = ", expected modulation 0 code 0 mismatch 0";
     }
     ok = ok && code_rule.empty();
 
@@ -457,10 +457,10 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
       ok = ok && frame.source != 3 && !frame.success && frame.iterations == 0 && zero;
     }
     if (ok) ++integrity.passed;
-    else fail(integrity, where + format(": crc %s, %s edge, code %d mismatch %d no_evidence %d, empty %d source %d "
-                                        "success %d iterations %d attempts %d",
+    else fail(integrity, where + format(": crc %s, %s edge, modulation %d code %d mismatch %d no_evidence %d, empty %d "
+                                        "source %d success %d iterations %d attempts %d",
                                         frame.crc_ok ? "good" : "bad", frame.starts_on_rising ? "rising" : "falling",
-                                        frame.code, int(frame.mismatch), int(frame.no_evidence), frame.empty, frame.source,
+                                        frame.modulation, frame.code, int(frame.mismatch), int(frame.no_evidence), frame.empty, frame.source,
                                         frame.success, frame.iterations, frame.attempts) + code_rule);
   }
   for (size_t i = 1; i < frames.size(); ++i) {

@@ -46,6 +46,7 @@ constexpr int64_t kResetReleaseMarginPs = 200000;
 constexpr uint16_t kRegisterStatus         = 0x008;
 constexpr uint16_t kRegisterResetRequest   = 0x018;
 constexpr uint16_t kRegisterOverruledCount = 0x060;
+constexpr uint16_t kRegisterModOverruledCount = 0x064;
 constexpr uint16_t kRegisterHistOffset     = 0x100;
 constexpr uint16_t kRegisterHistShift      = 0x104;
 constexpr uint16_t kRegisterStatsControl   = 0x180;
@@ -486,6 +487,8 @@ int main(int argc, char** argv) {
     char text[16];
     std::snprintf(text, sizeof text, "0x%08X", overruled_count);
     readout_lines.push_back(std::string("register OVERRULED_COUNT ") + text);
+    std::snprintf(text, sizeof text, "0x%08X", read_register(kRegisterModOverruledCount));
+    readout_lines.push_back(std::string("register MOD_OVERRULED_COUNT ") + text);
   }
 
   // A clk_dec reset first, so that no statistics event arises during the
@@ -511,8 +514,8 @@ int main(int argc, char** argv) {
       return read_registers(kHramBuffer, words);
     };
 
-    static const int kBins[5] = {16, 16, 16, 8, 64};
-    for (int h = 0; h < 5 && !finished; ++h) {
+    static const int kBins[6] = {16, 16, 16, 8, 64, 32};
+    for (int h = 0; h < 6 && !finished; ++h) {
       std::vector<uint32_t> totals = block_read(0x600000u + 0x100u * uint32_t(h), kBins[h]);
       for (int b = 0; b < kBins[h]; ++b)
         readout_lines.push_back("total " + std::to_string(h) + " " + std::to_string(b) + " " +
@@ -524,12 +527,19 @@ int main(int argc, char** argv) {
       uint16_t address;
     };
     std::vector<Named> registers;
-    for (int h = 0; h < 5; ++h) {
+    for (int h = 0; h < 6; ++h) {
       std::string index = "(" + std::to_string(h) + ")";
       registers.push_back({"HIST_OFFSET" + index, uint16_t(kRegisterHistOffset + 0x10 * h)});
       registers.push_back({"HIST_SHIFT" + index, uint16_t(kRegisterHistShift + 0x10 * h)});
       registers.push_back({"HIST_BINS" + index, uint16_t(kRegisterHistShift + 4 + 0x10 * h)});
     }
+    registers.push_back({"VERSION", 0x004});
+    registers.push_back({"QUALITY_CONTROL", 0x068});
+    registers.push_back({"QUALITY_WINDOWS", 0x06C});
+    registers.push_back({"QUALITY_A_W", 0x070});
+    registers.push_back({"QUALITY_A_MIX", 0x074});
+    registers.push_back({"QUALITY_B_W", 0x078});
+    registers.push_back({"QUALITY_B_MIX", 0x07C});
     registers.push_back({"STATS_CONTROL", kRegisterStatsControl});
     registers.push_back({"STATS_STATUS", kRegisterStatsStatus});
     registers.push_back({"STATS_CODE_SELECT", kRegisterCodeSelect});
