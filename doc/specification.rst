@@ -3270,8 +3270,11 @@ adaptation loop. A window of 2^n accepted frames (n from QUALITY_CONTROL,
 0 to 12, reset value 6) is kept in the branch's receive domain by
 quality_window, from the noise weight W and the modulation M in the header
 of every frame whose descriptor rx_branch pushes, whatever its payload
-CRC. When the window's last frame arrives the report is loaded with the
-values below, and the next window starts empty. The report crosses to
+CRC. After the window's last frame the window is divided, by shifting the
+sum right one bit per receive cycle for n cycles and the mix counts for the
+first n - 7 of them, which needs no barrel shifter. The report is then
+loaded with the values below, n + 2 receive cycles after the last frame,
+and the next window starts empty. The report crosses to
 clk_sys with the branch's training status (section 11.6), so it is read at
 most 120 ns after it changed while the clock runs.
 
@@ -3297,9 +3300,10 @@ A reset of clk_sys returns n to 6 and keeps the reports. n reaches the
 receive domain by a snapshot crossing, and a change of n restarts the
 window, so the frames of the open window are dropped and the next report
 covers 2^n frames from the change. A frame in the receive cycle in which
-the new n arrives, or in which a window closes, is not counted. Frames are
-at least 874 bytes apart, so the second case cannot arise, and the first
-makes the frames around a write of QUALITY_CONTROL order free.
+the new n arrives, or in the n + 1 cycles in which a window is divided, is
+not counted. Frames are at least 874 receive cycles apart and n + 1 is at
+most 13, so the second case cannot arise, and the first makes the frames
+around a write of QUALITY_CONTROL order free.
 
 10. HyperRAM controller and capture
 ===================================

@@ -20,9 +20,9 @@ module quality_window (
   output logic [31:0] report_mix
 );
 
-  localparam int MAX_LOG2  = 12;
-  localparam int MIX_LOG2  = 7;
-  localparam int SUM_BITS  = 16 + MAX_LOG2;
+  localparam int MAX_LOG2 = 12;
+  localparam int MIX_LOG2 = 7;
+  localparam int SUM_BITS = 16 + MAX_LOG2;
 
   // ==========================================================================
   // Input registers
@@ -43,17 +43,20 @@ module quality_window (
   // ==========================================================================
   // Window
   // ==========================================================================
-  logic [SUM_BITS-1:0] sum          = '0;
-  logic [15:0]         minimum      = '0;
+  // A closed window is divided by shifting its sum right one bit per cycle,
+  // n cycles in all, and the mix counts in the first n - 7 of them. Frames
+  // are hundreds of cycles apart, so this costs no frame and saves the
+  // barrel shifters.
+  logic [SUM_BITS-1:0] sum       = '0;
+  logic [15:0]         minimum   = '0;
   logic [12:0]         mix [4];
-  logic [12:0]         remaining    = '0;
-  logic                first        = 1'b1;
-  logic                closing      = 1'b0;
+  logic [12:0]         remaining = '0;
+  logic                first     = 1'b1;
+  logic                dividing  = 1'b0;
+  logic [3:0]          steps     = '0;
   logic                restart;
-  logic [3:0]          mix_shift;
 
-  assign restart   = log2_seen != log2_used;
-  assign mix_shift = log2_used > 4'(MIX_LOG2) ? log2_used - 4'(MIX_LOG2) : 4'd0;
+  assign restart = log2_seen != log2_used;
 
   initial begin
     for (int index = 0; index < 4; index++)
@@ -64,37 +67,43 @@ module quality_window (
     report_mix     = '0;
   end
 
-  // A frame in the cycle of a restart or a close is not counted. Frames are
-  // hundreds of cycles apart, so only a restart can meet one.
+  // A frame that arrives while a window is divided, or in the cycle of a
+  // restart, is not counted. Only a restart can meet a frame.
   always_ff @(posedge clk_rx) begin
-    closing <= 1'b0;
-
-    if (restart || closing) begin
+    if (restart || (dividing && steps == '0)) begin
       log2_used <= log2_seen;
       remaining <= 13'((1 << log2_seen) - 1);
       sum       <= '0;
       first     <= 1'b1;
+      dividing  <= 1'b0;
       for (int index = 0; index < 4; index++)
         mix[index] <= '0;
+    end else if (dividing) begin
+      steps <= steps - 4'd1;
+      sum   <= sum >> 1;
+      if (steps > 4'(MIX_LOG2))
+        for (int index = 0; index < 4; index++)
+          mix[index] <= mix[index] >> 1;
     end else if (frame_held) begin
       sum     <= sum + SUM_BITS'(weight_held);
       first   <= 1'b0;
       if (first || weight_held < minimum)
         minimum <= weight_held;
       mix[modulation_held] <= mix[modulation_held] + 13'd1;
-      if (remaining == '0)
-        closing <= 1'b1;
-      else
+      if (remaining == '0) begin
+        dividing <= 1'b1;
+        steps    <= log2_used;
+      end else
         remaining <= remaining - 13'd1;
     end
 
-    // report of the window just closed
-    if (closing && !restart) begin
+    // report of the window just divided
+    if (dividing && steps == '0 && !restart) begin
       report_windows <= report_windows + 16'd1;
-      report_mean    <= 16'(sum >> log2_used);
+      report_mean    <= sum[15:0];
       report_minimum <= minimum;
       for (int index = 0; index < 4; index++)
-        report_mix[8*index +: 8] <= 8'(mix[index] >> mix_shift);
+        report_mix[8*index +: 8] <= mix[index][7:0];
     end
   end
 
