@@ -5037,12 +5037,16 @@ staging              handed over by two toggles, each      periods after the las
                                                            (14.1)
 dec and rx to sys,   snapshot_sync, request and            data word within one clk_sys    none, the copy is refreshed after either reset, and
 status snapshots     acknowledge toggles through two       period (10 ns), held from the   a stopped rx clock leaves the last copy
-                     flip-flops, data word held            request to the acknowledge
+and quality reports  flip-flops, data word held            request to the acknowledge
 rx to sys,           toggle_sync, one toggle through two   one clk_sys period              an rx reset loses a pulse in flight
 descriptor drops     flip-flops
 sys to dec,          toggle_sync, one toggle through two   one clk_dec period              a pulse in flight at a dec reset meets counts that
-OVERRULED_COUNT      flip-flops                                                            the reset clears, and a sys reset leaves the toggle
-clear                                                                                      as it is, so it makes no pulse
+OVERRULED_COUNT and  flip-flops each                                                       the reset clears, and a sys reset leaves the toggle
+MOD_OVERRULED_COUNT                                                                        as it is, so it makes no pulse
+clears
+sys to rx, quality   snapshot_sync per branch, as the      data word within one rx period  none, the window in the rx domain has no reset and
+window size          status snapshots in the other         (10 ns), held from the request  a sys reset sends N = 6 again (section 9.8)
+                     direction                             to the acknowledge
 sys to dec, capture  sync_bits, two flip-flops             one clk_dec period              level, sampled again after either reset
 enable
 board to sys, QSPI   two flip-flops on SCLK, CS_N and IO,  not timed, asynchronous pins    sys reset makes the target wait for CS_N high
