@@ -3080,9 +3080,9 @@ the statistics event FIFO until the clear is done. A statistics event gives
 its increments one per cycle, in the order outcome, iterations (when decoded
 is 1), the syndrome weight of copy A and copy B (when their valid bits are
 set), and, for a codeword with data, its profile's kind 0 and the kind of
-its outcome. Takes issue only between events, and at one event per
-codeword period (1,152 clk_sys cycles or more) an event leaves at least
-1,145 cycles free.
+its outcome. Takes issue only in cycles without an increment, and an
+event's six increments take six of the 1,152 or more clk_sys cycles of a
+codeword period, so the take wait of section 9.6 is unchanged.
 
 The model of section 10.9 checks this pipeline with its four stages, both
 bypass registers, the registered requests and the registered FIFO credit.
@@ -5278,17 +5278,19 @@ llrframe    per frame whose LLRs reach the llr_a or llr_b port of the
             statistics unit, with the sequence number of the frame's header,
             the number of LLRs and the times of the first and last llr_valid
 total       per bin of every histogram, the total of section 10.1 in decimal
-register    per register of sections 9.2 and 10.6 and for OVERRULED_COUNT,
-            named as there with its index in parentheses (HIST_SHIFT(4)),
-            the value as 0x and eight hexadecimal digits
+register    per register of sections 9.2 and 10.6, for OVERRULED_COUNT,
+            MOD_OVERRULED_COUNT, VERSION, QUALITY_CONTROL, QUALITY_WINDOWS and
+            the QUALITY_x_W and QUALITY_x_MIX registers, named as there with
+            its index in parentheses (HIST_SHIFT(4)), the value as 0x and
+            eight hexadecimal digits
 record      per capture slot from 0 to CAPTURE_WRITE_INDEX - 1, the 736
             words of section 10.2 as 5,888 hexadecimal digits, word 0 first
             and each word most significant digit first
 ==========  ===================================================================
 
-At the end of the run the testbench reads OVERRULED_COUNT, which a clk_dec
-reset clears, and then requests a reset of clk_dec, so that no
-further statistics event arises, waits until STATUS shows hram_ready, writes
+At the end of the run the testbench reads OVERRULED_COUNT and
+MOD_OVERRULED_COUNT, which a clk_dec reset clears, and then requests a
+reset of clk_dec, so that no further statistics event arises, waits until STATUS shows hram_ready, writes
 DRAIN, waits until DRAIN_BUSY clears, and then reads the totals, the
 registers and the records. The reset and the drain of the readout are logged
 like any others.
@@ -5969,7 +5971,7 @@ Register                   Expected value
 =========================  ====================================================
 HIST_OFFSET(h),            the window of h at the end of the run
 HIST_SHIFT(h)
-HIST_BINS(h)               16, 16, 16, 8 and 64
+HIST_BINS(h)               16, 16, 16, 8, 64 and 32
 STATS_CONTROL              0x00000001
 STATS_CODE_SELECT          the code of the last select line after the last
                            clk_sys reset, 0 without one
@@ -5980,7 +5982,18 @@ OVERRULED_COUNT            the overruled identifiers of each branch decided
                            after the last clk_dec reset line ahead of the
                            readout line (section 8.15), ``*`` when one was
                            decided within 0.5 µs of it
+MOD_OVERRULED_COUNT        as OVERRULED_COUNT, for the copies whose
+                           modulation differs from the decided profile's
+VERSION                    0x00020000
+QUALITY_CONTROL            0x00000006
+QUALITY_WINDOWS,           section 9.8 at n = 6 over every expected
+QUALITY_x_W,               descriptor of the branch in order, from power-up,
+QUALITY_x_MIX              because no reset clears the windows
 =========================  ====================================================
+
+The profile totals (histogram 5) follow the outcome histogram's rules for
+clk_sys resets and open events, with each event counted in the profile of
+its code and of the model's decided modulation.
 
 The expectation file also states the count over the whole run in a comment
 line.
@@ -5996,7 +6009,9 @@ copies, FIRST_SOURCE and RETRIES from the attempts, OUTCOME 3,
 REFERENCE_BRANCH 0 when branch A is present, the iteration fields of the
 attempts, the ranking figures, noise weights and stamps of the present
 copies, REFERENCE_TIME = RT(n), the identifiers and the decision in word 10,
-and the channel LLRs of the present copies. CODE_ID and DECIDED_CODE are c*,
+the modulations and announcements of the present copies' descriptors, the
+decided modulation and their mismatch in word 11, and the channel LLRs of
+the present copies. CODE_ID and DECIDED_CODE are c*,
 and FIRST_SOURCE is the branch of X on a codeword whose identifiers differ.
 Every field of an absent copy is zero, and words 11 to 15 are zero.
 
