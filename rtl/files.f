@@ -28,6 +28,7 @@ rtl/demap/soft_demapper.sv
 rtl/demap/llr_regroup.sv
 rtl/host/host_registers.sv
 rtl/host/qspi_target.sv
+rtl/host/quality_window.sv
 rtl/host/snapshot_sync.sv
 rtl/hyperram/capture_writer.sv
 rtl/hyperram/hyperram_bus.sv

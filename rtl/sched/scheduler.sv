@@ -1803,7 +1803,7 @@ module scheduler
   copy_t      final_copy_a;
   copy_t      final_copy_b;
   logic [1:0] final_kept;
-  logic [7:0] final_iterations;
+  logic [5:0] final_iterations;
   logic       final_failed;
   logic       unused_final;
 
@@ -1811,8 +1811,7 @@ module scheduler
   assign final_result    = result_memory[final_index];
   assign final_copy_a    = copy_a_memory[final_index];
   assign final_copy_b    = copy_b_memory[final_index];
-  assign unused_final    = ^{final_static.credit_modulation, final_static.retries, final_copy_a.next_modulation,
-                             final_copy_b.next_modulation, final_result.attempts, final_result.source, final_result.success,
+  assign unused_final    = ^{final_static.credit_modulation, final_static.retries, final_result.attempts, final_result.source, final_result.success,
                              final_result.iterations, final_result.code};
 
   // kept attempt, 3 for none; iterations up to and including it
@@ -1825,9 +1824,9 @@ module scheduler
       final_kept = 2'd2;
     else
       final_kept = 2'd3;
-    final_iterations = 8'(final_result.first_iterations)
-                       + (final_kept != 2'd0 ? 8'(final_result.summed_iterations) : 8'd0)
-                       + (final_kept[1] ? 8'(final_result.other_iterations) : 8'd0);
+    final_iterations = 6'(final_result.first_iterations)
+                       + (final_kept != 2'd0 ? 6'(final_result.summed_iterations) : 6'd0)
+                       + (final_kept[1] ? 6'(final_result.other_iterations) : 6'd0);
     final_failed = final_kept == 2'd3;
   end
 
@@ -1837,6 +1836,7 @@ module scheduler
   assign capture_offer_valid = final_valid && final_at_cutoff && final_failed && !reset;
 
   always_comb begin
+    capture_offer                   = '0;
     capture_offer.seq               = final_static.seq;
     capture_offer.code              = final_static.code;
     capture_offer.present           = {final_copy_b.present, final_copy_a.present};
@@ -1864,6 +1864,13 @@ module scheduler
     capture_offer.reference_time    = final_time;
     capture_offer.slot_a            = final_copy_a.slot;
     capture_offer.slot_b            = final_copy_b.slot;
+    capture_offer.modulation_a        = final_copy_a.present ? final_copy_a.modulation : 2'd0;
+    capture_offer.modulation_b        = final_copy_b.present ? final_copy_b.modulation : 2'd0;
+    capture_offer.next_modulation_a   = final_copy_a.present ? final_copy_a.next_modulation : 2'd0;
+    capture_offer.next_modulation_b   = final_copy_b.present ? final_copy_b.next_modulation : 2'd0;
+    capture_offer.decided_modulation  = final_static.modulation;
+    capture_offer.modulation_mismatch = final_copy_a.present && final_copy_b.present
+                                        && final_copy_a.modulation != final_copy_b.modulation;
   end
 
   // ---------------------------------------------------------------------------
@@ -1898,6 +1905,7 @@ module scheduler
       stats_event.code             <= final_static.code[0];
       stats_event.outcome          <= final_failed ? OUTCOME_FAILED : {1'b0, final_kept};
       stats_event.decoded          <= |final_result.finished_mask;
+      stats_event.modulation       <= final_static.modulation;
       stats_event.iterations       <= final_iterations;
       stats_event.syndrome_a_valid <= counted_a;
       stats_event.syndrome_a       <= counted_a ? final_copy_a.syndrome_weight : 10'd0;
