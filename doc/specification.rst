@@ -1939,7 +1939,7 @@ JOB_SWITCH_CYCLES   18                 J, engine cycles lost per attempt (sectio
 ITERATION_CYCLES    80, 88             E(c), engine cycles of one iteration of
                                        code c, its block edges (80 for code 0, 88
                                        for code 1)
-TARGET_AGE_TICKS    4,800              largest age of a retry target at its event
+TARGET_AGE_TICKS    4,032              largest age of a retry target at its event
 NEXT_AGE_TICKS      3,264              smallest age of a retry target at the
                                        next event
 ==================  =================  ===========================================
@@ -1967,7 +1967,7 @@ With RT(t) the reference time of codeword t (section 8.7), its age at the
 event of m is a(t) = RT(m) - RT(t), and its age at the next event is about
 a(t) + P(A_m). Codeword t is a candidate when all of the following hold:
 
-1. t is one of m - 2, m - 3, m - 1 and m,
+1. t is one of m - 3, m - 2, m - 1 and m,
 2. t failed its first decode and has a retry source not yet granted,
 3. a(t) <= TARGET_AGE_TICKS,
 4. a(t) + P(A_m) >= NEXT_AGE_TICKS.
@@ -2003,18 +2003,26 @@ Modulation  T       Candidates, in order          Excluded
 ==========  ======  ============================  ===============================
 256-QAM     1,152   m - 2, m - 3                  m - 1 and m, next age 2,304 and
                                                   1,152
-64-QAM      1,536   m - 2, m - 3                  m - 1 and m, next age 3,072 and
-                                                  1,536
-16-QAM      2,304   m - 2, m - 1                  m - 3, age 6,912; m, next age
+64-QAM      1,536   m - 2                         m - 3, age 4,608; m - 1 and m,
+                                                  next age 3,072 and 1,536
+16-QAM      2,304   m - 1                         m - 2, age 4,608; m, next age
                                                   2,304
-QPSK        4,608   m - 1, m                      m - 2 and m - 3, age 9,216 and
-                                                  13,824
+QPSK        4,608   m                             m - 1, age 4,608
 ==========  ======  ============================  ===============================
 
-TARGET_AGE_TICKS lies 192 ticks above the age of m - 3 at 64-QAM, m - 2 at
-16-QAM and m - 1 at QPSK (4,608), and NEXT_AGE_TICKS halfway between the
-next ages of m - 1 at 64-QAM (3,072) and m - 2 at 256-QAM (3,456), so jitter
-of a few ticks in the reference times never moves a target. At 256-QAM the
+TARGET_AGE_TICKS lies halfway between the age of m - 3 at 256-QAM (3,456)
+and the age of one QPSK period, two 16-QAM periods or three 64-QAM periods
+(4,608), and NEXT_AGE_TICKS halfway between the next ages of m - 1 at 64-QAM
+(3,072) and m - 2 at 256-QAM (3,456), so jitter of a few ticks in the
+reference times never moves a target. A target of age 4,608 leaves 4,795
+cycles from RT(m) to its cutoff, which a 16-QAM stream of random codes with
+every first decode failing does not hold: with TARGET_AGE_TICKS at 4,800 the
+engine accounting of section 16.1 finished seven of its grants up to 114
+cycles after their cutoffs (runs/ledger). At 4,032 the oldest target leaves
+at least 5,178.7 cycles. Each failed codeword then gets its grants from one
+event, that of m + 2 at 256-QAM and 64-QAM, of m + 1 at 16-QAM and its own
+at QPSK, and at 256-QAM the event of m + 3 grants its second source when the
+event of m + 2 had none left for m + 1. At 256-QAM the
 candidates, their order and the credit are those of release 1.2 (m - 2, then
 m - 3 only when m - 2 has no source left, and N = 767), and no second grant
 is possible, because the credit left after a grant is less than J + E(c)
@@ -2039,8 +2047,7 @@ f_m    credit - J  g, c_t 0   g, c_t 1   credit - J  g, c_t 0   g, c_t 1
 
 The grants of an event whose first decode ran eight iterations are listed
 below for every announced modulation. At 16-QAM and QPSK the second grant
-takes the second source of the first target, or the next candidate's first
-source when the first target has none left.
+takes the second source of the first target.
 
 ==========  ====  ======  ==================  ==================
 A_m         N     c_m     g, c_t 0            g, c_t 1
@@ -2246,7 +2253,7 @@ at most 20 cycles after each of its phases, a job switch for each partner
 (one per four of its phases, and one more) and the tail of 39 cycles, which
 is 253 cycles for a grant of one rate-5/6 iteration and 1,955 for eight
 rate-3/4 iterations. The cutoff of a target lies at least 11,800 -
-TARGET_AGE_TICKS = 7,000 ticks (4,666.7 cycles) after RT(m), and at 256-QAM,
+TARGET_AGE_TICKS = 7,768 ticks (5,178.7 cycles) after RT(m), and at 256-QAM,
 where the oldest target is m - 3, at least RT(m) + 5,562 (three periods of at
 most 768.15 cycles). The same argument applied to a first decode gives lambda
 at most H' + R + 1,955 cycles, with H' the largest work held back ahead of a

@@ -1537,4 +1537,15 @@ std::vector<StreamCodeword> random_stream(int count, uint32_t seed) {
     return out;
 }
 
+std::vector<StreamCodeword> profile_stream(const std::vector<int>& modulations, StreamCodes codes, StreamReady ready,
+                                           uint32_t seed) {
+    std::vector<StreamCodeword> out = failing_stream(int(modulations.size()), codes, ready, seed);
+    for (size_t n = 0; n < out.size(); ++n)
+        for (int b = 0; b < 2; ++b) {
+            out[n].copies.modulation[b] = modulations[n];
+            out[n].copies.next_modulation[b] = modulations[std::min(n + 1, out.size() - 1)];
+        }
+    return out;
+}
+
 }  // namespace fh

@@ -162,7 +162,7 @@ int credited_modulation(const Copies& copies);
 
 constexpr int kCyclesPerPeriod = 767;
 constexpr int kJobSwitchCycles = 18;
-constexpr int kTargetAgeTicks = 4800;
+constexpr int kTargetAgeTicks = 4032;
 constexpr int kNextAgeTicks = 3264;
 constexpr int kGrantsPerEvent = 2;
 
@@ -437,5 +437,9 @@ enum class StreamReady { kLatest, kAlternate, kRandom };
 std::vector<StreamCodeword> failing_stream(int count, StreamCodes codes, StreamReady ready, uint32_t seed);
 // Copies, codes, mismatches, iteration counts and successes drawn per codeword
 std::vector<StreamCodeword> random_stream(int count, uint32_t seed);
+// A failing stream whose codeword n has both copies at modulations[n], each
+// announcing the modulation of n + 1
+std::vector<StreamCodeword> profile_stream(const std::vector<int>& modulations, StreamCodes codes, StreamReady ready,
+                                           uint32_t seed);
 
 }  // namespace fh

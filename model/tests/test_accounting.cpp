@@ -129,3 +129,42 @@ TEST(accounting_stuck_identifier_on_a) {
         }
     }
 }
+
+// ============================================================================
+// Periods of every modulation
+// ============================================================================
+
+TEST(accounting_every_profile_every_first_decode_fails) {
+    for (int modulation = 0; modulation < kModulations; ++modulation)
+        for (StreamCodes codes : {StreamCodes::kRate34, StreamCodes::kAlternate, StreamCodes::kRandom}) {
+            const std::vector<int> modulations(400, modulation);
+            const Figures figures = run(profile_stream(modulations, codes, StreamReady::kLatest, 14));
+            CHECK(figures.account.misses.empty());
+            CHECK(figures.first_latest < slow_corner_timing().cutoff);
+            if (modulation >= 2) CHECK(figures.grants > 0);
+        }
+}
+
+TEST(accounting_qpsk_with_release_1_2_targets_misses) {
+    // m - 2 at QPSK is 92 us old at its event, so its grant ends past the cutoff
+    LedgerSettings settings;
+    settings.sequence_targets = true;
+    const std::vector<int> modulations(100, 3);
+    const Figures figures = run(profile_stream(modulations, StreamCodes::kAlternate, StreamReady::kLatest, 15), settings);
+    CHECK(figures.grants > 0);
+    CHECK(!figures.account.misses.empty());
+    CHECK(figures.retry_margin < 0.0);
+}
+
+TEST(accounting_changes_of_modulation) {
+    // a QPSK run followed by 256-QAM, and a change at every codeword
+    std::vector<int> run_then_fast(300, 0);
+    for (size_t n = 0; n < 100; ++n) run_then_fast[n] = 3;
+    std::vector<int> every(400);
+    for (size_t n = 0; n < every.size(); ++n) every[n] = int((n * 3 + n / 4) % 4);
+    for (const auto& modulations : {run_then_fast, every}) {
+        const Figures figures = run(profile_stream(modulations, StreamCodes::kRandom, StreamReady::kRandom, 16));
+        CHECK(figures.account.misses.empty());
+        CHECK(figures.grants > 0);
+    }
+}

@@ -233,3 +233,125 @@ TEST(ledger_mismatch_takes_the_decided_code) {
     const auto next = ledger.event(3, 1, 0);  // m - 2 before 0's second source
     CHECK(next && next->index == 1);
 }
+
+// ============================================================================
+// Credit by period and targets by age
+// ============================================================================
+
+namespace {
+
+// First decodes of codewords 0 to last, each failing with both copies, one
+// period of the modulation apart
+Ledger failing_run(int modulation, int64_t last, LedgerSettings settings = {}) {
+    Ledger ledger(settings);
+    for (int64_t n = 0; n <= last; ++n)
+        ledger.first_decode(n, true, both(0), uint32_t(n * period_ticks(modulation)));
+    return ledger;
+}
+
+std::vector<Grant> event_at(Ledger& ledger, int modulation, int64_t m, int iterations) {
+    return ledger.events(m, iterations, 0, modulation, uint32_t(m * period_ticks(modulation)));
+}
+
+}  // namespace
+
+TEST(ledger_credit_by_announced_period) {
+    const Ledger ledger;
+    const int cycles[4] = {767, 1023, 1535, 3071};
+    for (int modulation = 0; modulation < kModulations; ++modulation)
+        for (int code : {0, 1})
+            CHECK_EQ(ledger.credit(8, code, modulation), cycles[modulation] - 18 - 8 * iteration_cycles(code));
+    CHECK_EQ(ledger.credit(3, 1), ledger.credit(3, 1, 0));
+
+    // the shorter period when the copies' announcements differ
+    Copies copies;
+    copies.present[0] = copies.present[1] = true;
+    copies.next_modulation[0] = 3;
+    copies.next_modulation[1] = 1;
+    CHECK_EQ(credited_modulation(copies), 1);
+    copies.present[1] = false;
+    CHECK_EQ(credited_modulation(copies), 3);
+}
+
+TEST(ledger_targets_at_qpsk) {
+    // m alone, both of its sources from one event; m - 1 is 4,608 ticks old
+    Ledger ledger = failing_run(3, 11);
+    const auto grants = event_at(ledger, 3, 10, 8);
+    CHECK_EQ(grants.size(), size_t(2));
+    CHECK(grants[0].index == 10 && grants[0].slot == 1 && grants[0].limit == 8);
+    CHECK(grants[1].index == 10 && grants[1].slot == 2 && grants[1].limit == 8);
+    CHECK(ledger.waits() == std::vector<int64_t>({10}));
+    const auto next = event_at(ledger, 3, 11, 8);
+    CHECK(next.size() == 2 && next[0].index == 11 && next[1].index == 11);
+}
+
+TEST(ledger_targets_at_16qam_and_64qam) {
+    // 16-QAM: m - 1 alone (m - 2 is too old, m too young), a grant of eight
+    // and a second of two from the credit left
+    Ledger ledger = failing_run(2, 10);
+    auto grants = event_at(ledger, 2, 10, 8);
+    CHECK(grants.size() == 2 && grants[0].index == 9 && grants[0].limit == 8);
+    CHECK(grants[1].index == 9 && grants[1].slot == 2 && grants[1].limit == 2);
+    CHECK(ledger.waits() == std::vector<int64_t>({10, 9}));
+
+    // 64-QAM: m - 2 alone; a first decode of one iteration leaves a second
+    // grant of three
+    Ledger qam64 = failing_run(1, 10);
+    grants = event_at(qam64, 1, 10, 1);
+    CHECK(grants.size() == 2 && grants[0].index == 8 && grants[0].limit == 8);
+    CHECK(grants[1].index == 8 && grants[1].limit == 3);
+    grants = event_at(qam64, 1, 11, 8);
+    CHECK(grants.size() == 1 && grants[0].index == 9 && grants[0].limit == 4);
+    CHECK(qam64.waits() == std::vector<int64_t>({11, 9}));
+}
+
+TEST(ledger_256qam_keeps_release_1_2_targets) {
+    // m - 1 and m are never targets, and no event grants twice
+    for (int f = 0; f <= 8; ++f) {
+        Ledger ledger = failing_run(0, 10);
+        const auto grants = event_at(ledger, 0, 10, f);
+        CHECK(grants.size() <= 1);
+        for (const Grant& grant : grants) CHECK_EQ(grant.index, 8);
+        CHECK(ledger.waits() == std::vector<int64_t>({10, 8, 7}));
+    }
+    // ages a few ticks off their nominal values keep the targets
+    Ledger ledger;
+    ledger.first_decode(7, true, both(0), 7 * 1152 + 3);
+    ledger.first_decode(8, false, both(0), 8 * 1152 - 2);
+    ledger.first_decode(9, true, both(0), 9 * 1152 + 4);
+    ledger.first_decode(10, true, both(0), 10 * 1152 - 3);
+    auto grants = ledger.events(10, 2, 0, 0, 10 * 1152 - 3);
+    CHECK(grants.size() == 1 && grants[0].index == 7);
+}
+
+TEST(ledger_change_of_modulation) {
+    // the last 256-QAM codeword announces QPSK: its event is credited 3,071
+    // cycles and may reach m - 1 and m, whose next age is 4,608 or more
+    Ledger ledger;
+    for (int64_t n = 0; n <= 10; ++n) ledger.first_decode(n, n >= 9, both(0), uint32_t(n * 1152));
+    const auto grants = ledger.events(10, 8, 0, 3, 10 * 1152);
+    CHECK(grants.size() == 2 && grants[0].index == 9 && grants[0].limit == 8 && grants[1].index == 9);
+
+    // QPSK to 256-QAM: the event of the last QPSK codeword is credited 767
+    // cycles and grants its own codeword one iteration; the QPSK codeword
+    // before it, 4,608 ticks old, is no target of it or of later events
+    Ledger up;
+    up.first_decode(0, true, both(0), 0);
+    up.first_decode(1, true, both(0), 4608);
+    const auto own = up.events(1, 8, 0, 0, 4608);
+    CHECK(own.empty());
+    CHECK_EQ(up.credit(8, 0, 0), 109);
+    up.first_decode(2, false, both(0), 4608 + 1152);
+    up.first_decode(3, false, both(0), 4608 + 2304);
+    const auto later = up.events(3, 1, 0, 0, 4608 + 2304);
+    CHECK(later.size() == 1 && later[0].index == 1 && later[0].limit == 8);
+}
+
+TEST(ledger_release_1_2_targets_at_qpsk) {
+    // the planted rule of fhledger: m - 2, then m - 3, whatever their age
+    LedgerSettings settings;
+    settings.sequence_targets = true;
+    Ledger ledger = failing_run(3, 10, settings);
+    const auto grants = event_at(ledger, 3, 10, 8);
+    CHECK(grants.size() == 1 && grants[0].index == 8 && grants[0].limit == 8);
+}

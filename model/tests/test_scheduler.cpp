@@ -783,3 +783,165 @@ TEST(scheduler_capture_word_10) {
     agree.desc[0] = -1;
     CHECK_EQ(capture_record(trace, e, agree)[10], 0x110u);
 }
+
+// ============================================================================
+// Adaptive modulation
+// ============================================================================
+
+namespace {
+
+// Both copies of codeword n at modulations[n], announcing n + 1's, with the
+// air times spaced by each codeword's own period
+void set_modulations(Trace& trace, const std::vector<int>& modulations) {
+    int64_t t = trace.records[0].t_air_ns;
+    for (size_t n = 0; n < trace.records.size(); ++n) {
+        if (n > 0) t += 10 * period_ticks(modulations[n]);
+        trace.records[n].t_air_ns = t;
+        for (int b = 0; b < 2; ++b) {
+            trace.records[n].branch[b].modulation = modulations[n];
+            trace.records[n].branch[b].next_modulation = modulations[std::min(n + 1, modulations.size() - 1)];
+        }
+    }
+}
+
+// Branch b's front-end reads codeword n as the given modulation: its frame
+// starts with the air frame and ends after its own period
+void misread(Trace& trace, std::vector<DescLine>& descs, int n, int b, int modulation) {
+    BranchRecord& record = trace.records[size_t(n)].branch[b];
+    const int shift = period_ticks(modulation) - period_ticks(record.modulation);
+    record.modulation = modulation;
+    for (auto& d : descs)
+        if (d.branch == b && d.seq == trace.records[size_t(n)].seq) {
+            d.stamp = uint32_t((int64_t(d.stamp) + shift) & kTimeMask);
+            d.modulation = modulation;
+        }
+}
+
+Copies profiles(int modulation_a, int code_a, int weight_a, int modulation_b, int code_b, int weight_b) {
+    Copies copies;
+    copies.present[0] = copies.present[1] = true;
+    copies.modulation[0] = modulation_a;
+    copies.modulation[1] = modulation_b;
+    copies.code[0] = code_a;
+    copies.code[1] = code_b;
+    copies.syndrome_weight[0] = weight_a;
+    copies.syndrome_weight[1] = weight_b;
+    copies.magnitude_sum[0] = copies.magnitude_sum[1] = 32000;
+    return copies;
+}
+
+}  // namespace
+
+TEST(profile_decision_copy_consistent_alone) {
+    // a 256-QAM copy that fails 300 checks in bin 15 is refuted, and the
+    // 64-QAM copy, consistent at M + 1, decides with evidence
+    CodeState state;
+    CodeDecision d = state.decide(profiles(0, 0, 300, 1, 0, 300));
+    CHECK(d.mismatch && d.modulation_mismatch && !d.no_evidence);
+    CHECK_EQ(d.decided, 1);
+    CHECK(d.modulation == 1 && d.code == 0);
+    CHECK(d.modulation_overruled == 0 && d.overruled == -1);
+    CHECK(state.last_profile() && *state.last_profile() == (Profile{1, 0}));
+
+    d = state.decide(profiles(1, 1, 300, 0, 0, 300));
+    CHECK(!d.no_evidence && d.decided == 0 && d.modulation == 1 && d.code == 1);
+    CHECK(d.modulation_overruled == 1 && d.overruled == 1);
+    CHECK(*state.last_profile() == (Profile{1, 1}));
+}
+
+TEST(profile_decision_without_evidence) {
+    CodeState state;
+    // unset: A's profile, and the register stays unset
+    CodeDecision d = state.decide(profiles(2, 0, 10, 1, 0, 10));
+    CHECK(d.no_evidence && d.decided == 0 && d.modulation == 2);
+    CHECK(!state.last_profile());
+
+    // the copy whose profile equals the last decided one
+    state.decide(profiles(0, 0, 300, 1, 0, 300));
+    d = state.decide(profiles(2, 0, 10, 1, 0, 10));
+    CHECK(d.no_evidence && d.decided == 1 && d.modulation == 1 && d.modulation_overruled == 0);
+    // a copy consistent alone decides again
+    d = state.decide(profiles(0, 0, 300, 1, 0, 10));
+    CHECK(!d.no_evidence && d.decided == 1);
+    d = state.decide(profiles(2, 1, 10, 3, 0, 10));
+    CHECK(d.no_evidence && d.decided == 0);
+    CHECK(*state.last_profile() == (Profile{1, 0}));
+
+    // equal modulations without evidence take the last profile's code
+    d = state.decide(profiles(2, 1, 10, 2, 0, 10));
+    CHECK(d.no_evidence && !d.modulation_mismatch && d.code == 0 && d.modulation == 2 && d.overruled == 0);
+}
+
+TEST(scheduler_misread_modulation_matched_on_start_time) {
+    // 16-QAM stream; B reads codeword 5 as 256-QAM, so its stamp comes 1,152
+    // ticks early. Matched on start times the copies stay together, A's
+    // right copy is decided without evidence, RT comes from A, and B is the
+    // only retry, in slot 2.
+    Trace trace = generate_trace(clean_settings(12), "unit");
+    set_modulations(trace, std::vector<int>(12, 2));
+    spoil(trace, 5, 0, 11);
+    std::vector<DescLine> descs = ideal_descriptors(trace);
+    misread(trace, descs, 5, 1, 0);
+    const Expectation e = run_scheduler(trace, descs, {});
+    const CodewordOutcome& here = e.codewords[5];
+    CHECK(here.present[0] && here.present[1]);
+    CHECK(here.decision.modulation_mismatch && here.decision.no_evidence && here.decision.decided == 0);
+    CHECK(here.modulation == 2 && here.decision.modulation_overruled == 1 && here.decision.overruled == -1);
+    CHECK_EQ(here.reference_branch, 0);
+    CHECK_EQ(time_difference(here.reference_time, e.codewords[4].reference_time), 2304);
+    const auto jobs = jobs_of(e, 1005);
+    CHECK(jobs.size() == 2 && jobs[0].source == kSourceA && jobs[1].attempt == 2 && jobs[1].source == kSourceB);
+    const FrameLine* f = frame_of(e, 1005);
+    CHECK(f && f->mismatch && f->no_evidence && f->modulation == 2 && f->source == kSourceB && f->success);
+    // B's copy is overruled, so the event carries no syndrome of it
+    for (const EventLine& event : e.events)
+        if (event.seq == 1005) CHECK(event.outcome == 2 && event.modulation == 2 && event.syndrome[1] == kNoSyndrome);
+    // the codewords after it keep their timeline
+    CHECK_EQ(time_difference(e.codewords[6].reference_time, here.reference_time), 2304);
+}
+
+TEST(scheduler_misread_to_a_longer_period_is_absent) {
+    // 256-QAM stream; B reads codeword 5 as QPSK and ends 3,456 ticks late
+    Trace trace = generate_trace(clean_settings(12), "unit");
+    set_modulations(trace, std::vector<int>(12, 0));
+    std::vector<DescLine> descs = ideal_descriptors(trace);
+    misread(trace, descs, 5, 1, 3);
+    const Expectation e = run_scheduler(trace, descs, {});
+    CHECK(e.codewords[5].present[0] && !e.codewords[5].present[1]);
+    CHECK(!e.codewords[5].mismatch && e.codewords[5].modulation == 0);
+}
+
+TEST(scheduler_announcement_after_a_gap) {
+    // codeword 4 announces 64-QAM, 5 is lost on both branches, and 6 on
+    // arrives at 64-QAM: 5 is predicted at RT(4) + 1,536, the codewords after
+    // it at the last data codeword's own period
+    Settings s = clean_settings(12);
+    s.branch[0].dead = {{5, 5}};
+    s.branch[1].dead = {{5, 5}};
+    Trace trace = generate_trace(s, "unit");
+    std::vector<int> modulations(12, 1);
+    for (int n = 0; n <= 4; ++n) modulations[size_t(n)] = 0;
+    set_modulations(trace, modulations);
+    const Expectation e = run_scheduler(trace, ideal_descriptors(trace), {});
+    const CodewordOutcome& hole = e.codewords[5];
+    CHECK(hole.empty && hole.kept);
+    CHECK_EQ(time_difference(hole.reference_time, e.codewords[4].reference_time), 1536);
+    CHECK(e.codewords[6].present[0] && e.codewords[6].present[1] && !e.codewords[6].mismatch);
+    CHECK_EQ(time_difference(e.codewords[6].reference_time, hole.reference_time), 1536);
+    const FrameLine* f = frame_of(e, 1006);
+    CHECK(f && f->modulation == 1 && !f->mismatch);
+}
+
+TEST(scheduler_two_codeword_loss_predicted_by_last_period) {
+    // QPSK throughout, 5 and 6 lost on both branches: both empty frames are
+    // kept, 4,608 ticks apart (an unannounced codeword takes the last period)
+    Settings s = clean_settings(12);
+    s.branch[0].dead = {{5, 6}};
+    s.branch[1].dead = {{5, 6}};
+    Trace trace = generate_trace(s, "unit");
+    set_modulations(trace, std::vector<int>(12, 3));
+    const Expectation e = run_scheduler(trace, ideal_descriptors(trace), {});
+    CHECK(e.codewords[5].empty && e.codewords[5].kept && e.codewords[6].empty && e.codewords[6].kept);
+    CHECK_EQ(time_difference(e.codewords[6].reference_time, e.codewords[5].reference_time), 4608);
+    CHECK_EQ(time_difference(e.codewords[7].reference_time, e.codewords[6].reference_time), 4608);
+}
