@@ -2069,15 +2069,29 @@ rate-3/4 first decode that runs eight iterations under a 256-QAM
 announcement leaves 27 cycles after J, so it grants nothing, and a rate-5/6
 one leaves 91, one iteration of either code.
 
-An announcement proves wrong when codeword m + 1 has a shorter period than
-A_m, for example when a front-end misread the next_modulation field and the
-other copy was absent, so that the two announcements could not be compared.
-The event of m then commits up to min(N(A_m), 2,166) cycles into an interval
-of at least 767.85, an overdraw of at most 1,398 cycles (21.0 µs). Section
-8.6 bounds it against the first-decode and cutoff assertions. Two copies
-that announce different modulations are credited the shorter period, so a
-misread announcement overdraws only when its copy is alone or both copies
-carry the same wrong announcement.
+An announcement proves wrong when codeword m + 1 is decided with a modulation
+whose period is shorter than A_m, for example when a front-end misread the
+next_modulation field and the other copy was absent, or both copies carry
+the same wrong announcement. The event of m has then committed up to
+min(N(A_m), 2,166) cycles into an interval of at least 767.85, an overdraw
+of at most 1,398 cycles (21.0 µs). The ledger repays it from the events that
+follow. At the event of m + 1, before its credit is formed, the difference
+N(A_m) - N(M*) of the two periods is added to a debt register, M* being
+m + 1's decided modulation, and every event subtracts the debt from its
+credit:
+
+::
+
+   credit = N(A_m) - J - f_m x E(c_m) - debt
+
+When that credit is negative the event grants nothing and the debt becomes
+-credit, and otherwise the debt becomes 0. The difference is added only when
+m + 1 follows m directly, so a wrong announcement before a codeword absent
+on both branches is not repaid. An announcement that proves too short adds
+nothing. The debt is 0 after a reset of clk_dec and whenever the ledger's
+grants are withdrawn (section 8.15). While the announcements are right the
+debt stays 0, so the rule changes no grant of a stream without a wrong
+announcement.
 
 Both charges of J are needed. Without them a rate-3/4 first decode of four
 or five iterations grants a rate-5/6 source one iteration more than the
@@ -2214,12 +2228,14 @@ decodes that follow. The overdraw is at most 2,166 cycles less the interval
 that the true period holds, 1,398, 1,142 and 630 cycles for a true period of
 256-QAM, 64-QAM and 16-QAM, and none at QPSK. With one such overdraw in
 flight the first decode is done by 5,573 cycles at 256-QAM, 6,033 at
-64-QAM and 6,677 at 16-QAM, within the cutoff. An overdraw
-drains at the rate at which the stream leaves the engine idle, so further
-wrong announcements before it has drained add to it. A front-end whose
-next_modulation is stuck while the other branch is dead makes every event of
-that branch overdraw, and the first decodes then miss their cutoffs, which
-bit 0 of section 8.22 reports.
+64-QAM and 6,677 at 16-QAM, within the cutoff. The debt of section 8.5 holds
+the events that follow to the true periods until the overdraw is repaid, so
+a further wrong announcement finds at most the one before it unpaid, and a
+copy whose next_modulation is stuck at a wrong value overdraws once and then
+is held to the true period at every event. Without the debt, a 256-QAM
+stream with every first decode failing and both copies announcing QPSK at
+every twentieth codeword builds a backlog without limit in the engine
+accounting, and its first decodes miss their cutoffs.
 
 A grant is bounded for every stream as follows. Let s be the last instant
 before a grant of event m is taken at which the engine held fewer than two
@@ -2639,7 +2655,8 @@ A codeword's table entry holds its whole sequence number. Grants are
 withdrawn from every entry when 16 or more sequence numbers have passed
 since the last codeword with data, by gaps or by timeouts, so that no entry
 can match a candidate of section 8.5 across a long outage and the sequence
-wrap. Each entry also holds RT(t) for the ages of section 8.5.
+wrap, and the ledger's debt is cleared with them. Each entry also holds RT(t)
+and the credited announcement A_t for the ages and the debt of section 8.5.
 A first decode that is still queued at its cutoff is dropped and counts as
 eight failed iterations of its code for the ledger's event. A target whose
 grant comes out as 0 keeps its place, so a later event can still grant it.

@@ -66,6 +66,10 @@ $(MODEL_TEST_BIN): $(MODEL_TEST_SRC) $(wildcard $(MODEL_TESTS)/*.h) $(MODEL_LIB)
 model-test: $(MODEL_TEST_BIN) $(MODEL_BINS) traces
 	$(MODEL_TEST_BIN)
 	$(MODEL_BUILD)/bin/fhledger --codewords 1500
+	if $(MODEL_BUILD)/bin/fhledger --codewords 300 --release-1-2-targets > $(MODEL_BUILD)/ledger_release_targets.txt; then \
+	  echo "fhledger: the release-1.2 targets met every QPSK cutoff"; exit 1; \
+	fi
+	grep -q "after its cutoff" $(MODEL_BUILD)/ledger_release_targets.txt
 	$(MODEL_BUILD)/bin/fhledger $(CI_CASES:%=--trace $(TRACE_BUILD)/%.trace)
 	ROOT=$(ROOT) $(MODEL_TESTS)/selfcheck.sh
 	python3 $(ROOT)/tools/gen_code.py --check $(MODEL_SRC)/code_r56.h $(MODEL_SRC)/code_r34.h

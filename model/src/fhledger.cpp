@@ -3,9 +3,11 @@
 // Cycle ledger grants and worst-case stream timing
 // ============================================================================
 
+#include <algorithm>
 #include <cstdio>
 #include <limits>
 #include <map>
+#include <random>
 #include <stdexcept>
 #include <string>
 
@@ -17,6 +19,7 @@ namespace {
 struct Row {
     std::string name;
     std::vector<fh::StreamCodeword> stream;
+    fh::LedgerSettings settings;
 };
 
 // ============================================================================
@@ -188,11 +191,12 @@ struct BoundCheck {
     double margin = 1e18;     // least cutoff less the bound's finish
 };
 
-// Each grant's start against RT(m) + max(lambda + 6, H + N + 431 +
+// Each grant's start against RT(m) + max(lambda + 6, H + N(A_m) - W + R +
 // 0.94 (lambda + 6)), with H taken from the run: the whole work of the job in
-// flight at s and of every grant whose event waited past s.
+// flight at s and of every grant whose event waited past s. W is the grant's
+// own work, which lies inside the interval that its event is credited.
 BoundCheck check_grant_bound(const std::vector<fh::AccountCodeword>& codewords, const fh::EngineAccount& account,
-                             const fh::EngineTiming& timing, int cycles_per_period) {
+                             const fh::EngineTiming& timing, const fh::LedgerSettings& settings, double ready_bound) {
     constexpr double kFirstDecodeWork = 722.0;
     BoundCheck out;
     const auto& jobs = account.jobs;
@@ -215,7 +219,8 @@ BoundCheck check_grant_bound(const std::vector<fh::AccountCodeword>& codewords, 
     for (size_t g = 0; g < jobs.size(); ++g) {
         if (jobs[g].attempt == 0) continue;
         const fh::AccountJob& grant = jobs[g];
-        const double reference = by_index.at(event[g])->reference;
+        const fh::AccountCodeword& owner = *by_index.at(event[g]);
+        const double reference = owner.reference;
         const double lag = grant.release - timing.event - reference;
 
         // Jobs more than 64 jobs away lie far outside the grant's queue.
@@ -242,7 +247,7 @@ BoundCheck check_grant_bound(const std::vector<fh::AccountCodeword>& codewords, 
             if (flying || waited) held += work[k];
         }
         const double start = reference + std::max(lag + timing.event,
-                                                  held + cycles_per_period + fh::kLatestReadyCycles +
+                                                  held + settings.cycles(owner.credited) - work[g] + ready_bound +
                                                       kFirstDecodeWork / timing.period * (lag + timing.event));
         // A partner phase of at most 20 cycles after each of the grant's
         // phases, and a job switch for each partner, one per four phases.
@@ -255,6 +260,33 @@ BoundCheck check_grant_bound(const std::vector<fh::AccountCodeword>& codewords, 
         out.margin = std::min(out.margin, grant.cutoff - (start + flight));
     }
     return out;
+}
+
+// Both copies of every period-th codeword announce QPSK, which never comes
+std::vector<fh::StreamCodeword> wrong_announcements(std::vector<fh::StreamCodeword> stream, int period) {
+    for (size_t n = 0; n < stream.size(); n += size_t(period))
+        stream[n].copies.next_modulation[0] = stream[n].copies.next_modulation[1] = 3;
+    return stream;
+}
+
+// Every period-th codeword has only a copy misread as 256-QAM, which waits
+// for the announced copy (specification 8.2) and holds the codewords behind it
+std::vector<fh::StreamCodeword> misread_alone(std::vector<fh::StreamCodeword> stream, int period) {
+    const double cycles_per_tick = 600e6 / 9 * 10e-9;
+    for (size_t n = size_t(period); n < stream.size(); n += size_t(period)) {
+        fh::StreamCodeword& here = stream[n];
+        const int announced = stream[n - 1].copies.next_modulation[0];
+        here.copies.present[1] = false;
+        here.copies.modulation[0] = 0;
+        here.ready_delay += (fh::period_ticks(announced) - fh::period_ticks(0)) * cycles_per_tick;
+        double behind = 0.0;
+        for (size_t k = n + 1; k < stream.size(); ++k) {
+            behind += fh::corner_ticks(fh::period_ticks(stream[k].copies.modulation[0])) * cycles_per_tick;
+            if (behind >= here.ready_delay) break;
+            stream[k].ready_delay = std::max(stream[k].ready_delay, here.ready_delay - behind);
+        }
+    }
+    return stream;
 }
 
 std::vector<fh::StreamCodeword> periodic_stream(const std::vector<Position>& period, int count) {
@@ -280,6 +312,7 @@ int main(int argc, char** argv) {
     int search = 0;
     std::vector<std::string> traces;
     std::vector<Position> pattern;
+    bool release_targets = false;
     try {
         for (int a = 1; a < argc; ++a) {
             const std::string arg = argv[a];
@@ -297,6 +330,9 @@ int main(int argc, char** argv) {
                 search = std::stoi(argv[++a]);
             } else if (arg == "--pattern" && a + 1 < argc) {
                 pattern.push_back(parse_position(argv[++a]));
+            } else if (arg == "--release-1-2-targets") {
+                release_targets = true;
+                settings.sequence_targets = true;
             } else {
                 throw std::invalid_argument("unknown argument " + arg);
             }
@@ -306,7 +342,8 @@ int main(int argc, char** argv) {
         std::fprintf(stderr, "fhledger: %s\n", error.what());
         std::fprintf(stderr,
                      "usage: fhledger [--job-switch J] [--engine-job-switch J] [--cycles-per-period N] [--codewords N]\n"
-                     "                [--trace T]... [--search PERIOD] [--pattern POSITION]...\n");
+                     "                [--trace T]... [--search PERIOD] [--pattern POSITION]...\n"
+                     "                [--release-1-2-targets]\n");
         return 2;
     }
     // The engine pays its own job switch, which is the ledger's unless a
@@ -408,31 +445,80 @@ int main(int argc, char** argv) {
     using fh::StreamCodes;
     using fh::StreamReady;
     const char* ready_names[3] = {"latest", "alternate", "random"};
+    const char* modulation_names[fh::kModulations] = {"256-QAM", "64-QAM", "16-QAM", "QPSK"};
     std::vector<Row> rows;
     const std::pair<StreamCodes, const char*> code_names[4] = {{StreamCodes::kRate34, "rate 3/4, f = 8"},
                                                                {StreamCodes::kAlternate, "alternate, all fail"},
                                                                {StreamCodes::kRuns, "runs of 3, all fail"},
                                                                {StreamCodes::kRandom, "random, all fail"}};
-    for (const auto& [codes, name] : code_names)
-        for (int ready = 0; ready < 3; ++ready)
-            rows.push_back({std::string(name) + ", " + ready_names[ready],
-                            fh::failing_stream(count, codes, StreamReady(ready), 12)});
-    for (uint32_t seed = 1; seed <= 6; ++seed)
-        rows.push_back({"random stream, seed " + std::to_string(seed), fh::random_stream(count, seed)});
+    if (!release_targets) {
+        for (const auto& [codes, name] : code_names)
+            for (int ready = 0; ready < 3; ++ready)
+                rows.push_back({std::string(name) + ", " + ready_names[ready],
+                                fh::failing_stream(count, codes, StreamReady(ready), 12), settings});
+        for (uint32_t seed = 1; seed <= 6; ++seed)
+            rows.push_back({"random stream, seed " + std::to_string(seed), fh::random_stream(count, seed), settings});
+    }
 
-    std::printf("\n%-36s %6s %6s %8s %8s %8s %8s %5s %6s\n", "stream", "jobs", "grants", "m-3", "first", "first",
+    // every profile with every first decode failing, and changes of modulation
+    const int profile_count = std::max(120, count / 3);
+    for (int modulation = release_targets ? fh::kModulations - 1 : 1; modulation < fh::kModulations; ++modulation)
+        for (const auto& [codes, name] : code_names)
+            for (int ready : {0, 2})
+                rows.push_back({std::string(modulation_names[modulation]) + ", " + name + ", " + ready_names[ready],
+                                fh::profile_stream(std::vector<int>(size_t(profile_count), modulation), codes,
+                                                   StreamReady(ready), 17),
+                                settings});
+    if (!release_targets) {
+        std::vector<int> qpsk_then_fast(size_t(profile_count), 0);
+        std::vector<int> every(size_t(profile_count), 0);
+        std::vector<int> drawn(size_t(profile_count), 0);
+        std::mt19937 random(18);
+        for (size_t n = 0; n < every.size(); ++n) {
+            if (n < every.size() / 3) qpsk_then_fast[n] = 3;
+            every[n] = int(n % 4);
+            drawn[n] = int(random() % 4);
+        }
+        for (const auto& [codes, name] : code_names)
+            for (int ready : {0, 2}) {
+                const std::string tail = std::string(", ") + name + ", " + ready_names[ready];
+                rows.push_back({"QPSK then 256-QAM" + tail,
+                                fh::profile_stream(qpsk_then_fast, codes, StreamReady(ready), 19), settings});
+                rows.push_back({"change every codeword" + tail,
+                                fh::profile_stream(every, codes, StreamReady(ready), 20), settings});
+                rows.push_back({"drawn modulations" + tail,
+                                fh::profile_stream(drawn, codes, StreamReady(ready), 21), settings});
+            }
+
+        // announcements that prove wrong, and copies that wait for the announced one
+        for (const auto& [codes, name] : code_names) {
+            const auto fast = fh::profile_stream(std::vector<int>(size_t(profile_count), 0), codes,
+                                                 StreamReady::kLatest, 22);
+            rows.push_back({std::string("QPSK announced every 20th, ") + name, wrong_announcements(fast, 20), settings});
+            rows.push_back({std::string("QPSK announced every time, ") + name, wrong_announcements(fast, 1), settings});
+            for (int modulation : {1, 2, 3}) {
+                const auto slow = fh::profile_stream(std::vector<int>(size_t(profile_count), modulation), codes,
+                                                     StreamReady::kLatest, 23);
+                rows.push_back({std::string(modulation_names[modulation]) + ", lone misread every 20th, " + name,
+                                misread_alone(slow, 20), settings});
+            }
+        }
+    }
+
+    std::printf("\n%-48s %6s %6s %8s %8s %8s %8s %5s %6s\n", "stream", "jobs", "grants", "m-3", "first", "first",
                 "grant", "queue", "misses");
-    std::printf("%-36s %6s %6s %8s %8s %8s %8s %5s %6s\n", "", "", "", "grants", "latest", "margin", "margin", "", "");
+    std::printf("%-48s %6s %6s %8s %8s %8s %8s %5s %6s\n", "", "", "", "grants", "latest", "margin", "margin", "", "");
     int misses = 0;
     std::vector<BoundCheck> bounds;
     for (const Row& row : rows) {
-        const auto codewords = fh::ledger_stream(row.stream, settings, timing.period);
+        const auto codewords = fh::ledger_stream(row.stream, row.settings, timing.period);
         const fh::EngineAccount account = fh::account_engine(codewords, timing);
         int grants = 0, far = 0;
-        double first_latest = 0.0, first_margin = 1e9, grant_margin = 1e9;
+        double first_latest = 0.0, first_margin = 1e9, grant_margin = 1e9, ready_bound = fh::kLatestReadyCycles;
         for (const auto& here : codewords)
             for (const auto& attempt : here.attempts)
                 if (attempt.granted_at >= 0) far += attempt.granted_at - here.index == 3;
+        for (const auto& here : codewords) ready_bound = std::max(ready_bound, here.ready - here.reference);
         for (const fh::AccountJob& job : account.jobs) {
             if (job.attempt == 0) {
                 first_latest = std::max(first_latest, job.done - (job.cutoff - timing.cutoff));
@@ -443,26 +529,28 @@ int main(int argc, char** argv) {
             }
         }
         misses += int(account.misses.size());
-        std::printf("%-36s %6zu %6d %8d %8.0f %8.0f ", row.name.c_str(), account.jobs.size(), grants, far,
+        std::printf("%-48s %6zu %6d %8d %8.0f %8.0f ", row.name.c_str(), account.jobs.size(), grants, far,
                     first_latest, first_margin);
         if (grants)
             std::printf("%8.0f", grant_margin);
         else
             std::printf("%8s", "-");
         std::printf(" %5zu %6zu\n", account.longest_queue, account.misses.size());
-        for (const std::string& miss : account.misses) std::printf("  miss: %s\n", miss.c_str());
-        bounds.push_back(check_grant_bound(codewords, account, timing, settings.cycles_per_period));
+        for (size_t k = 0; k < account.misses.size() && k < 5; ++k)
+            std::printf("  miss: %s\n", account.misses[k].c_str());
+        if (account.misses.size() > 5) std::printf("  and %zu more misses\n", account.misses.size() - 5);
+        bounds.push_back(check_grant_bound(codewords, account, timing, row.settings, ready_bound));
     }
     std::printf("\n%d misses\n", misses);
 
     // grant bound
-    std::printf("\n%-36s %6s %10s %8s %8s %8s\n", "stream", "grants", "violations", "H", "lambda", "bound");
-    std::printf("%-36s %6s %10s %8s %8s %8s\n", "", "", "", "largest", "largest", "margin");
+    std::printf("\n%-48s %6s %10s %8s %8s %8s\n", "stream", "grants", "violations", "H", "lambda", "bound");
+    std::printf("%-48s %6s %10s %8s %8s %8s\n", "", "", "", "largest", "largest", "margin");
     int violations = 0;
     for (size_t r = 0; r < rows.size(); ++r) {
         const BoundCheck& b = bounds[r];
         violations += b.violations;
-        std::printf("%-36s %6d %10d ", rows[r].name.c_str(), b.grants, b.violations);
+        std::printf("%-48s %6d %10d ", rows[r].name.c_str(), b.grants, b.violations);
         if (b.grants)
             std::printf("%8.0f %8.0f %8.0f\n", b.held_back, b.event_lag, b.margin);
         else

@@ -278,7 +278,15 @@ void Ledger::first_decode(int64_t index, bool failed, const std::vector<RetrySou
 }
 
 std::vector<Grant> Ledger::events(int64_t index, int first_iterations, int first_code, int announced,
-                                  std::optional<uint32_t> reference) {
+                                  std::optional<uint32_t> reference, int modulation) {
+    // An announcement that proved too long is repaid from the credits that
+    // follow; the debt goes with the grants after 16 sequence numbers without data.
+    if (previous_event_ >= 0 && previous_event_ == index - 1)
+        debt_ += std::max(0, settings_.cycles(previous_announced_) - settings_.cycles(modulation));
+    if (previous_event_ >= 0 && index - previous_event_ > 16) debt_ = 0;
+    previous_event_ = index;
+    previous_announced_ = announced;
+
     pending_.erase(std::remove_if(pending_.begin(), pending_.end(),
                                   [&](const Pending& entry) { return entry.index < index - 3; }),
                    pending_.end());
@@ -298,7 +306,8 @@ std::vector<Grant> Ledger::events(int64_t index, int first_iterations, int first
     }
 
     std::vector<Grant> out;
-    int have = credit(first_iterations, first_code, announced);
+    int have = credit(first_iterations, first_code, announced) - debt_;
+    debt_ = std::max(0, -have);
     const int most = settings_.sequence_targets ? 1 : kGrantsPerEvent;
     while (int(out.size()) < most) {
         Pending* entry = nullptr;
@@ -1148,7 +1157,8 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
 
         // ledger event of this codeword
         const int first_iterations = result.iterations;
-        for (const Grant& grant : ledger.events(n, first_iterations, here.code, credited_modulation(copies), *reference)) {
+        for (const Grant& grant :
+             ledger.events(n, first_iterations, here.code, credited_modulation(copies), *reference, here.modulation)) {
             CodewordOutcome& target = outcome(grant.index);
             target.attempts.push_back(decode_source(grant.index, grant.source, grant.limit, grant.code));
             Attempt& retry = target.attempts.back();
@@ -1158,6 +1168,7 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
                                  : here.attempts[0].done_ns + kDecodeStartNs + kIterationNs * retry.result.iterations;
         }
         here.event_waits = ledger.waits();
+        here.credited = credited_modulation(copies);
         ++n;
     }
 
@@ -1457,6 +1468,7 @@ std::vector<AccountCodeword> account_codewords(const Expectation& expect) {
         for (const Attempt& attempt : here.attempts)
             codeword.attempts.push_back({attempt.code, attempt.result.iterations, attempt.granted_at});
         codeword.waits = here.event_waits;
+        codeword.credited = here.credited;
         out.push_back(codeword);
     }
     return out;
@@ -1488,9 +1500,10 @@ std::vector<AccountCodeword> ledger_stream(const std::vector<StreamCodeword>& st
         ledger.first_decode(int64_t(n), !here.first_success, decided_retry_sources(here.copies, decision, source),
                             reference);
         for (const Grant& grant : ledger.events(int64_t(n), here.first_iterations, code,
-                                                credited_modulation(here.copies), reference))
+                                                credited_modulation(here.copies), reference, decision.modulation))
             out[size_t(grant.index)].attempts.push_back({grant.code, grant.limit, int64_t(n)});
         codeword.waits = ledger.waits();
+        codeword.credited = credited_modulation(here.copies);
     }
     return out;
 }

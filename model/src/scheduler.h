@@ -198,14 +198,21 @@ class Ledger {
     // RT(index) in ticks, index x 1,152 when not given
     void first_decode(int64_t index, bool failed, const std::vector<RetrySource>& sources,
                       std::optional<uint32_t> reference = std::nullopt);
-    // The event of codeword index, its grants in order
+    // The event of codeword index, its grants in order; modulation is the
+    // codeword's decided one, which settles the previous event's announcement
     std::vector<Grant> events(int64_t index, int first_iterations, int first_code, int announced = 0,
-                              std::optional<uint32_t> reference = std::nullopt);
+                              std::optional<uint32_t> reference = std::nullopt, int modulation = 0);
     // The first grant of a 256-QAM event
     std::optional<Grant> event(int64_t index, int first_iterations, int first_code);
     // Codewords whose first decodes the last event waited for
     const std::vector<int64_t>& waits() const { return waits_; }
-    void clear() { pending_.clear(); }
+    // Cycles that earlier events committed beyond the periods that followed
+    int debt() const { return debt_; }
+    void clear() {
+        pending_.clear();
+        debt_ = 0;
+        previous_event_ = -1;
+    }
 
     int credit(int first_iterations, int first_code, int announced = 0) const;
     // Iterations that a credit grants a source of target_code, 0 or less for none
@@ -223,6 +230,9 @@ class Ledger {
     LedgerSettings settings_;
     std::vector<Pending> pending_;
     std::vector<int64_t> waits_;
+    int debt_ = 0;
+    int64_t previous_event_ = -1;
+    int previous_announced_ = 0;
 };
 
 // ----------------------------------------------------------------------------
@@ -276,6 +286,7 @@ struct CodewordOutcome {
     uint32_t reference_time = 0;
     std::vector<Attempt> attempts;
     std::vector<int64_t> event_waits;  // first decodes that the ledger event waited for
+    int credited = 0;  // modulation whose period the ledger event was credited
     int sent = -1;  // attempt whose result is sent
     bool mismatch = false;  // both copies present with different profiles
     CodeDecision decision;
@@ -381,6 +392,7 @@ struct AccountCodeword {
     // first decodes that the codeword's event waits for, m, m - 2 and m - 3
     // when empty
     std::vector<int64_t> waits;
+    int credited = 0;  // modulation whose period the event is credited
 };
 
 struct AccountJob {

@@ -250,7 +250,7 @@ Ledger failing_run(int modulation, int64_t last, LedgerSettings settings = {}) {
 }
 
 std::vector<Grant> event_at(Ledger& ledger, int modulation, int64_t m, int iterations) {
-    return ledger.events(m, iterations, 0, modulation, uint32_t(m * period_ticks(modulation)));
+    return ledger.events(m, iterations, 0, modulation, uint32_t(m * period_ticks(modulation)), modulation);
 }
 
 }  // namespace
@@ -354,4 +354,26 @@ TEST(ledger_release_1_2_targets_at_qpsk) {
     Ledger ledger = failing_run(3, 10, settings);
     const auto grants = event_at(ledger, 3, 10, 8);
     CHECK(grants.size() == 1 && grants[0].index == 8 && grants[0].limit == 8);
+}
+
+TEST(ledger_repays_a_wrong_announcement) {
+    // codeword 10 announces QPSK, but 11 arrives at 256-QAM: the 2,304 cycles
+    // credited beyond its period are repaid by the events that follow
+    Ledger ledger = failing_run(0, 13);
+    for (int64_t m = 2; m <= 9; ++m) ledger.events(m, 8, 0, 0, uint32_t(m * 1152), 0);
+    const auto overdrawn = ledger.events(10, 8, 0, 3, 10 * 1152, 0);
+    CHECK(overdrawn.size() == 2 && overdrawn[0].limit == 8 && overdrawn[1].limit == 8);
+    CHECK_EQ(ledger.debt(), 0);
+    CHECK(ledger.events(11, 8, 0, 0, 11 * 1152, 0).empty());
+    CHECK_EQ(ledger.debt(), 3071 - 767 - 109);
+    CHECK(ledger.events(12, 8, 0, 0, 12 * 1152, 0).empty());
+    CHECK_EQ(ledger.debt(), 3071 - 767 - 2 * 109);
+
+    // an announcement that comes true leaves no debt
+    Ledger right = failing_run(0, 12);
+    right.events(10, 8, 0, 3, 10 * 1152, 0);
+    right.events(11, 8, 0, 3, 10 * 1152 + 4608, 3);
+    CHECK_EQ(right.debt(), 0);
+    right.clear();
+    CHECK_EQ(right.debt(), 0);
 }
