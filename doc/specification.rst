@@ -2254,17 +2254,18 @@ Held back at s                      H                             the job in fli
                                                                   events that wait for it, because events
                                                                   run in sequence order and each waits for
                                                                   the first decodes of m and its candidates
-Codewords up to m ready after s     RT(m) - s + R + N(A_m)        at most the interval after each (section
+Codewords up to m ready after s     RT(m) - s + R + N(A_m) - W    at most the interval after each (section
                                                                   8.5), after readiness of at most R cycles
                                                                   after RT (431, or 2,736 for a codeword
-                                                                  that waits, section 8.2)
+                                                                  that waits, section 8.2), less the
+                                                                  grant's own work W
 First decodes after m ready before  0.94 x (lambda + 6)           J + 8 x 88 = 722 each, one per period
 the grant                                                         of at least 767.85 cycles
 ==================================  ============================  ==========================================
 
-The grant is therefore taken by RT(m) + max(lambda + 6, H + N(A_m) + R +
-0.94 x (lambda + 6)). A second grant of the same event is taken after the
-first, so its bound adds the first grant's J + g x E(c_t). A grant then holds a context for its own reads, a partner phase of
+The grant is therefore taken by RT(m) + max(lambda + 6, H + N(A_m) - W + R
++ 0.94 x (lambda + 6)). Both grants of an event lie inside the interval
+credited to it, so a second grant needs no term of its own. A grant then holds a context for its own reads, a partner phase of
 at most 20 cycles after each of its phases, a job switch for each partner
 (one per four of its phases, and one more) and the tail of 39 cycles, which
 is 253 cycles for a grant of one rate-5/6 iteration and 1,955 for eight
@@ -2303,15 +2304,24 @@ cycles per codeword (section 8.5), 7.85 below the shortest period, so no
 stream makes the backlog grow without limit.
 
 The same rests on fhledger for the other profiles and for changes of
-modulation. It runs, with every grant checked against its cutoff and against
-the bound above with H and lambda measured: a stream of every profile with
-every first decode failing, every first decode failing at 16-QAM and at QPSK,
-a run of QPSK followed by 256-QAM with every first decode failing, and a
-change of modulation at every codeword (runs/ledger). The target rule of
-release 1.2 (m - 2, then m - 3) planted on a QPSK stream with every first
-decode failing misses the cutoff of every grant: codeword m's retry is
-granted by event m + 2, which comes about 6,143 cycles after RT(m), so its
-grant ends past RT(m) + 7,866.7.
+modulation (runs/ledger, commit c8c1d11). It runs streams with every first
+decode failing at each modulation, a run of QPSK followed by 256-QAM, a
+change of modulation at every codeword, modulations drawn per codeword,
+QPSK announced on a 256-QAM stream at every twentieth and at every
+codeword, and a lone copy misread as 256-QAM at every twentieth codeword of
+a 64-QAM, 16-QAM or QPSK stream. No attempt misses its cutoff and no grant
+starts or finishes after the bound above with H and lambda measured. The
+least grant margin is 2,377 cycles (35.7 µs) for a stream of one modulation,
+869 cycles (13.0 µs) with modulations drawn per codeword, and 1,114 cycles
+(16.7 µs) with the lone misread copies, and the latest first decode is done
+4,278 cycles after RT(n). The bound itself finishes every grant before its
+cutoff only at 256-QAM, 64-QAM and QPSK and for QPSK followed by 256-QAM. At
+16-QAM and across changes its term of a whole credited interval lies up to
+3,194 cycles beyond the cutoff, so there the grants' margins rest on the
+accounting alone. The target rule of release 1.2 (m - 2, then m - 3)
+planted on a QPSK stream with every first decode failing misses the cutoff
+of every grant: codeword m's retry is granted by event m + 2, which comes
+about 6,143 cycles after RT(m), so its grant ends past RT(m) + 7,866.7.
 
 A rate-5/6 first decode that runs eight iterations grants one rate-3/4
 iteration only while J is 19 or less, and one rate-5/6 iteration while J is
@@ -5585,13 +5595,17 @@ fhledger     Prints the ledger's grant table and runs the worst-case and
              model's decisions on a trace, ``--pattern P`` one periodic
              stream, and ``--search L`` the heaviest streams of section 8.5.
              ``--engine-job-switch J`` gives the engine a job switch other
-             than the ledger's. It exits non-zero when any attempt misses its
-             cutoff or any grant goes beyond the bound, and ``make
-             model-test`` runs it on the streams and on the CI traces.
+             than the ledger's, and ``--release-1-2-targets`` runs the QPSK
+             streams with the targets of release 1.2. It exits non-zero
+             when any attempt misses its cutoff or any grant goes beyond
+             the bound, and ``make model-test`` runs it on the streams and
+             on the CI traces and requires the release-1.2 targets to miss.
 ===========  ==============================================================
 
 The engine accounting runs codeword-level decisions on a two-job engine at
-the slow corner of section 8.6, in clk_dec cycles. Jobs leave the job queue
+the slow corner of section 8.6, in clk_dec cycles. Each codeword's RT follows
+the last by its own period, and its event waits for the first decodes that
+the ledger names (section 8.5). Jobs leave the job queue
 in the order in which they entered it, first decodes at readiness and
 retries 6 cycles after their event. Each attempt charges J at its start and
 then one phase per layer of its code's row weight. A layer waits 14 cycles

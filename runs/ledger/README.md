@@ -180,7 +180,89 @@ there, and the payload half of the assertion has not been seen to fail. The
 default plant, with the abort in place, shows that even a retry 0.5 µs late
 writes nothing after the framer's read.
 
-## 9. Not covered
+## 9. Adaptive modulation
+
+From commit c8c1d11 the ledger is credited the announced period of the
+codeword after each event (767, 1,023, 1,535 or 3,071 cycles), chooses its
+targets by age (specification 8.5), may grant twice per event, and repays
+an announcement that proved too long from the credits that follow. The
+streams of sections 2 and 7 are unchanged by this, byte for byte in
+fhledger's output at commit ad314c6 against 6d8b6a1. fhledger then runs,
+with 500 codewords per stream and both copies of every codeword present,
+every first decode failing at eight iterations, each with the codes of
+section 2 (rate 3/4, alternating, runs of three, random) and readiness at
+its latest or drawn:
+
+- a stream of each modulation below 256-QAM,
+- a third of the stream at QPSK, then 256-QAM,
+- the modulation changing at every codeword (256-QAM, 64-QAM, 16-QAM, QPSK
+  in turn) or drawn per codeword,
+- 256-QAM with both copies announcing QPSK at every twentieth codeword, or
+  at every codeword,
+- 64-QAM, 16-QAM and QPSK with a lone copy misread as 256-QAM at every
+  twentieth codeword, ready up to 2,304 cycles late because it waits for
+  the announced copy, with the codewords behind it held.
+
+The results of `fhledger --codewords 1500` at commit c8c1d11 are listed
+below, one row per group of streams. Latest and margins are in clk_dec
+cycles after RT(n) and before the cutoff; the bound's margin is the cutoff
+less the finish of the bound of specification 8.6 with H and the lag
+measured.
+
+| Streams | Rows | Grants per stream | First decode latest | Least grant margin | Queue | Misses | Beyond the bound | Largest H | Largest lag | Bound's margin |
+|---------|-----:|------------------:|--------------------:|-------------------:|------:|-------:|-----------------:|----------:|------------:|---------------:|
+| 256-QAM, sections 2 and 7 | 18 | 0 to 1,053 | 2,502 | 2,557 | 2 | 0 | 0 | 1,448 | 2,325 | 957 to 2,634 |
+| 64-QAM | 8 | 498 | 2,607 | 2,591 | 2 | 0 | 0 | 1,342 | 2,607 | 341 to 1,335 |
+| 16-QAM | 8 | 499 to 998 | 2,657 | 2,377 | 3 | 0 | 0 | 2,314 | 2,657 | -1,013 to 616 |
+| QPSK | 8 | 1,000 | 1,850 | 4,518 | 1 | 0 | 0 | 722 | 1,850 | 664 to 677 |
+| QPSK then 256-QAM | 8 | 330 to 497 | 2,502 | 3,323 | 2 | 0 | 0 | 870 | 2,039 | 664 to 669 |
+| change every codeword | 8 | 377 to 467 | 2,174 | 1,646 | 2 | 0 | 0 | 2,136 | 2,174 | -2,990 to -1,924 |
+| drawn modulations | 8 | 425 to 559 | 2,988 | 869 | 3 | 0 | 0 | 2,272 | 2,907 | -3,194 to -2,186 |
+| QPSK announced every 20th | 4 | 50 | 3,735 | 1,459 | 3 | 0 | 0 | 2,166 | 2,440 | -2,871 to -986 |
+| QPSK announced every time | 4 | 2 to 252 | 3,408 | 1,380 | 4 | 0 | 0 | 2,200 | 3,207 | -2,547 to -75 |
+| lone misread every 20th | 12 | 450 to 952 | 4,278 | 1,114 | 3 | 0 | 0 | 2,314 | 3,148 | -1,865 to 948 |
+
+No attempt misses its cutoff and no grant starts or finishes after the
+bound. The bound's margin is positive for every stream at 256-QAM, 64-QAM
+and QPSK and for QPSK followed by 256-QAM, and negative at 16-QAM and for
+every stream with changes or wrong announcements. There the bound, with its
+term of a whole credited interval, does not show the grants finishing before
+their cutoffs, and their margins rest on the accounting alone. The bound's
+term for the grant's own event is now the interval less the grant's own
+work, which lies inside it, so the 256-QAM margins are larger than those of
+section 7.
+
+Two runs shaped the rules. With TARGET_AGE_TICKS at 4,800, so that m - 2 at
+16-QAM (4,608 ticks old) was a target, the 16-QAM stream of random codes
+missed 7 cutoffs by up to 114 cycles; at 4,032 its least grant margin is
+2,454 cycles. Without the debt, the 256-QAM stream with QPSK announced at
+every twentieth codeword missed 697 cutoffs (alternating codes) and the one
+announced at every codeword 1,783, with first decodes done up to 397,359
+cycles after RT(n), because each wrong announcement overdraws up to 1,398
+cycles and the stream leaves about 29 cycles per codeword to drain it.
+
+The rule of release 1.2 (targets m - 2 and then m - 3 by sequence distance,
+one grant per event) was planted with `fhledger --release-1-2-targets`,
+which runs the eight QPSK streams with it. Every grant missed its cutoff,
+3,984 in all, and fhledger exited with status 1:
+
+    QPSK, alternate, all fail, latest          998    498        0     1850     6016    -1551     0    498
+      miss: codeword 0 attempt 1 done 975.437990 cycles after its cutoff
+      miss: codeword 1 attempt 1 done 1551.437990 cycles after its cutoff
+
+Event m + 2 runs about 6,143 cycles after RT(m) at QPSK, so a grant of m
+ends past RT(m) + 7,866.7 whatever its size. `make model-test` runs this
+plant and fails unless it misses.
+
+The streams take the copies' modulations as right except where a row says
+otherwise, and every retry runs to its limit and fails. The lone misread
+copies have no retry source, so they add readiness but no grant. No stream
+has a misread copy together with the announced one (the profile decision of
+specification 8.3 makes it a codeword whose only retry is the other copy),
+and the accounting has not been compared with an RTL scheduler that
+implements these rules.
+
+## 10. Not covered
 
 No closed form finishes every grant before its cutoff (specification 8.6),
 so the grant margins still rest on these streams. The accounting has not
