@@ -5447,17 +5447,19 @@ Four line kinds appear in both files.
 
 ::
 
-   desc     <A|B> <seq> <slot> <code> <payload_ok> <stamp> <syndrome_weight> <magnitude_sum> <W>
+   desc     <A|B> <seq> <slot> <code> <payload_ok> <stamp> <syndrome_weight> <magnitude_sum> <W> <modulation> <next_modulation>
    job      <seq> <attempt 0..2> <source> <limit> <iterations> <success> <code>
-   frame    <seq> <empty> <source> <success> <iterations> <attempts> <code> <mismatch> <no_evidence> <payload hex>
+   frame    <seq> <empty> <source> <success> <iterations> <attempts> <code> <mismatch> <no_evidence> <payload hex> <modulation>
    event    <seq> <outcome> <decoded> <iterations> <syndrome A> <syndrome B> <capture_dropped> <code> <time>
 
 The attempt of a job line is its slot: 0 the first decode, 1 the retry from
 the summed LLRs and 2 the retry from the other copy, for every codeword. The code of a desc
 line is the code identifier of the link frame, that of a job line the
 decoder's job_code, and that of an event line the code of the
-codeword's first decode. The code, mismatch, no_evidence and attempts of a frame line
-are header bits 40 to 43, 44, 45 and 46 to 47 (section 8.10), and its payload holds
+codeword's first decode. The modulation, code, mismatch, no_evidence and attempts of a
+frame line are header bits 40 to 41, 42 to 43, 44, 45 and 46 to 47 (section 8.10).
+The modulation and next_modulation of a desc line are the descriptor's, and a
+reader takes a desc or frame line without them as modulation 0. The payload holds
 the information bits of that code, 480 hexadecimal digits at rate 5/6 and
 432 at rate 3/4. Syndrome weights lie in 0 to 576. An event line holds the
 fields of one statistics event (stats_event_t). A syndrome weight whose valid

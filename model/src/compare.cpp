@@ -52,7 +52,7 @@ int payload_differences(const FrameLine& a, const FrameLine& b) {
 
 bool is_blank_empty(const FrameLine& frame) {
     if (frame.source != kSourceNone || frame.success || frame.iterations != 0 || frame.attempts != 0 ||
-        frame.code != kRate56 || frame.mismatch || frame.no_evidence)
+        frame.code != kRate56 || frame.modulation != 0 || frame.mismatch || frame.no_evidence)
         return false;
     for (auto bit : frame.payload)
         if (bit) return false;
@@ -97,6 +97,8 @@ CompareReport compare(const LineFile& observed, const LineFile& expected) {
         std::vector<std::string> diffs;
         compare_field(diffs, "slot", seen.slot, expect.slot);
         compare_field(diffs, "code", seen.code, expect.code);
+        compare_field(diffs, "modulation", seen.modulation, expect.modulation);
+        compare_field(diffs, "next_modulation", seen.next_modulation, expect.next_modulation);
         compare_field(diffs, "payload_ok", seen.payload_ok, expect.payload_ok);
         compare_field(diffs, "stamp", seen.stamp, expect.stamp);
         compare_field(diffs, "syndrome_weight", seen.syndrome_weight, expect.syndrome_weight);
@@ -192,6 +194,7 @@ CompareReport compare(const LineFile& observed, const LineFile& expected) {
         compare_field(diffs, "iterations", seen.iterations, expect.iterations);
         compare_field(diffs, "attempts", seen.attempts, expect.attempts);
         compare_field(diffs, "code", seen.code, expect.code);
+        compare_field(diffs, "modulation", seen.modulation, expect.modulation);
         compare_field(diffs, "mismatch", seen.mismatch, expect.mismatch);
         compare_field(diffs, "no_evidence", seen.no_evidence, expect.no_evidence);
         const int bits = expect.payload_checked ? payload_differences(seen, expect) : 0;

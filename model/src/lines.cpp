@@ -107,6 +107,11 @@ bool at_end(std::istream& in) {
     return !(in >> rest);
 }
 
+bool at_end_peek(std::istream& in) {
+    in >> std::ws;
+    return in.peek() == std::char_traits<char>::eof();
+}
+
 std::string figure(long long value) { return value == kUnchecked ? "*" : std::to_string(value); }
 
 std::string time_text(int64_t time) { return time == kNoTime ? "*" : std::to_string(time); }
@@ -158,11 +163,17 @@ LineFile read_lines(std::istream& in, const std::string& where) {
                  read_figure(fields, 20, line.slot) && read_int(fields, 0, kCodes - 1, v[3]) &&
                  read_int(fields, 0, 1, v[1]) && read_int(fields, 0, (1 << 24) - 1, v[2]) &&
                  read_figure(fields, kMaxChecks, line.syndrome_weight) &&
-                 read_figure(fields, 65535, line.magnitude_sum) && read_figure(fields, 65535, line.weight) &&
-                 at_end(fields);
+                 read_figure(fields, 65535, line.magnitude_sum) && read_figure(fields, 65535, line.weight);
+            // the modulation and the announcement follow, written by every
+            // writer since adaptive modulation and 0 when a line lacks them
+            if (ok && !at_end_peek(fields))
+                ok = read_int(fields, 0, 3, v[4]) && read_int(fields, 0, 3, v[5]);
+            ok = ok && at_end(fields);
             if (ok) {
                 line.seq = uint16_t(v[0]);
                 line.code = int(v[3]);
+                line.modulation = int(v[4]);
+                line.next_modulation = int(v[5]);
                 line.payload_ok = v[1] != 0;
                 line.stamp = uint32_t(v[2]);
                 file.descs.push_back(line);
@@ -179,7 +190,10 @@ LineFile read_lines(std::istream& in, const std::string& where) {
             ok = read_int(fields, 0, 65535, v[0]) && read_int(fields, 0, 1, v[1]) && read_int(fields, 0, 3, v[2]) &&
                  read_int(fields, 0, 1, v[3]) && read_int(fields, 0, 15, v[4]) && read_int(fields, 0, 3, v[5]) &&
                  read_int(fields, 0, kCodes - 1, v[6]) && read_int(fields, 0, 1, v[7]) && read_int(fields, 0, 1, v[8]) &&
-                 bool(fields >> payload) && at_end(fields);
+                 bool(fields >> payload);
+            long long modulation = 0;
+            if (ok && !at_end_peek(fields)) ok = read_int(fields, 0, 3, modulation);
+            ok = ok && at_end(fields);
             if (ok && payload == "*") {
                 line.payload_checked = false;
             } else if (ok) {
@@ -199,6 +213,7 @@ LineFile read_lines(std::istream& in, const std::string& where) {
                 line.code = int(v[6]);
                 line.mismatch = v[7] != 0;
                 line.no_evidence = v[8] != 0;
+                line.modulation = int(modulation);
                 file.frames.push_back(line);
             }
         } else if (key == "event") {
@@ -307,7 +322,8 @@ std::string format(const DescLine& line) {
     std::ostringstream out;
     out << "desc " << (line.branch == 0 ? 'A' : 'B') << ' ' << line.seq << ' ' << figure(line.slot) << ' '
         << line.code << ' ' << int(line.payload_ok) << ' ' << line.stamp << ' ' << figure(line.syndrome_weight) << ' '
-        << figure(line.magnitude_sum) << ' ' << figure(line.weight);
+        << figure(line.magnitude_sum) << ' ' << figure(line.weight) << ' ' << line.modulation << ' '
+        << line.next_modulation;
     return out.str();
 }
 
@@ -322,7 +338,8 @@ std::string format(const FrameLine& line) {
     std::ostringstream out;
     out << "frame " << line.seq << ' ' << int(line.empty) << ' ' << line.source << ' ' << int(line.success) << ' '
         << line.iterations << ' ' << line.attempts << ' ' << line.code << ' ' << int(line.mismatch) << ' '
-        << int(line.no_evidence) << ' ' << (line.payload_checked ? info_to_hex(line.payload.data(), info_bits(line.code)) : std::string("*"));
+        << int(line.no_evidence) << ' ' << (line.payload_checked ? info_to_hex(line.payload.data(), info_bits(line.code)) : std::string("*"))
+        << ' ' << line.modulation;
     return out.str();
 }
 

@@ -321,3 +321,29 @@ TEST(compare_capture_records) {
                              event(23, 3, "1", 4000) + event(24, 3, "0", 5000);
     CHECK(compare(parse(registers(2, 3) + record_line(0, 20) + record_line(1, 23) + both), parse(expect)).failed >= 1);
 }
+
+TEST(compare_modulation_fields) {
+    // a desc line's modulation and announcement and a frame line's
+    // modulation are compared; a line without them reads as 256-QAM
+    const std::string expect = std::string(kExpected) + data_frames();
+    const std::string base = "desc A 10 3 0 1 5000 12 30000 8000\ndesc B 10 4 0 1 5100 99 1234 8000\n"
+                             "job 11 1 2 7 2 1 0\njob 10 0 0 8 3 1 0\njob 11 0 1 8 8 0 0\n" + data_frames();
+    CHECK_EQ(compare(parse(base), parse(expect)).failed, 0);
+    for (const char* fields : {" 2 0", " 0 3", " 0 0"}) {
+        std::string seen = base;
+        seen.insert(seen.find("\ndesc B"), fields);
+        CHECK_EQ(compare(parse(seen), parse(expect)).failed, std::string(fields) == " 0 0" ? 0 : 1);
+    }
+
+    FrameLine line;
+    line.seq = 13;
+    line.success = true;
+    line.iterations = 1;
+    line.attempts = 1;
+    line.modulation = 3;
+    const LineFile read = parse(format(line) + "\n");
+    CHECK(read.errors.empty() && read.frames.size() == 1 && read.frames[0].modulation == 3);
+    std::string seen = base;
+    seen.insert(seen.find('\n', seen.find("frame 13")), " 3");
+    CHECK_EQ(compare(parse(seen), parse(expect)).failed, 1);
+}

@@ -162,7 +162,14 @@ TEST(frame_line_payload_by_code) {
     frame.payload[0] = 1;
     frame.payload[1727] = 1;
     const std::string text = format(frame);
-    CHECK_EQ(text.size() - text.rfind(' ') - 1, size_t(432));
+    // the payload is the field before the modulation
+    auto payload_digits = [](const std::string& line) {
+        std::istringstream words(line);
+        std::string word;
+        for (int k = 0; k < 11; ++k) words >> word;
+        return word.size();
+    };
+    CHECK_EQ(payload_digits(text), size_t(432));
     std::istringstream in(text + "\n");
     const LineFile file = read_lines(in, "text");
     CHECK(file.errors.empty());
@@ -178,7 +185,7 @@ TEST(frame_line_payload_by_code) {
     CHECK(again.errors.empty() && again.frames.size() == 1 && again.frames[0].no_evidence);
 
     frame.code = kRate56;
-    CHECK_EQ(format(frame).size() - format(frame).rfind(' ') - 1, size_t(480));
+    CHECK_EQ(payload_digits(format(frame)), size_t(480));
 
     // the payload length must follow the code
     std::istringstream wrong("frame 3 0 0 1 2 1 1 0 0 " + std::string(480, '0') + "\n");

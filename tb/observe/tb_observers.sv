@@ -32,14 +32,16 @@ module tb_desc_observer
 );
 
   import "DPI-C" function void tb_desc_push(input string path, input int seq, input int slot, input int code,
+                                            input int modulation, input int next_modulation,
                                             input int payload_ok, input int stamp, input int syndrome_weight,
                                             input int magnitude_sum, input int noise_weight);
 
   // One push per accepted frame, so its rising edge marks every descriptor.
   always @(posedge descriptor_push)
     tb_desc_push($sformatf("%m"), int'(descriptor.seq), int'(descriptor.slot), int'(descriptor.code),
-                 int'(descriptor.payload_ok), int'(descriptor.stamp), int'(descriptor.syndrome_weight),
-                 int'(descriptor.magnitude_sum), int'(descriptor.noise_weight));
+                 int'(descriptor.modulation), int'(descriptor.next_modulation), int'(descriptor.payload_ok),
+                 int'(descriptor.stamp), int'(descriptor.syndrome_weight), int'(descriptor.magnitude_sum),
+                 int'(descriptor.noise_weight));
 
 endmodule
 

@@ -42,7 +42,7 @@ def descriptor_rate(path):
     for line in open(path):
         if line.startswith("desc "):
             fields = line.split()
-            if len(fields) != 10:
+            if len(fields) != 12:
                 fail(f"{path}: unparsed line: {line.strip()}")
             stamps[fields[1]].append(int(fields[6]))
     rates = {}
@@ -61,7 +61,7 @@ def data_frames_by_code(path):
     for line in open(path):
         if line.startswith("frame "):
             fields = line.split()
-            if len(fields) != 11:
+            if len(fields) != 12:
                 fail(f"{path}: unparsed line: {line.strip()[:80]}")
             if fields[2] == "0":
                 code = int(fields[7])

@@ -72,14 +72,16 @@ extern "C" void tb_time_mark(int value) {
   g_observations.marks.push_back({tb::now_ps(), uint32_t(value + 1) & 0xffffff});
 }
 
-extern "C" void tb_desc_push(const char* path, int seq, int slot, int code, int payload_ok, int stamp,
-                             int syndrome_weight, int magnitude_sum, int noise_weight) {
+extern "C" void tb_desc_push(const char* path, int seq, int slot, int code, int modulation, int next_modulation,
+                             int payload_ok, int stamp, int syndrome_weight, int magnitude_sum, int noise_weight) {
   tb::DescEvent event;
   event.time_ps = tb::now_ps();
   event.branch = tb::branch_of(path);
   event.seq = uint16_t(seq);
   event.slot = slot;
   event.code = code;
+  event.modulation = modulation;
+  event.next_modulation = next_modulation;
   event.payload_ok = payload_ok != 0;
   event.stamp = uint32_t(stamp) & 0xffffff;
   event.syndrome_weight = syndrome_weight;

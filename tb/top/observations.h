@@ -19,6 +19,8 @@ struct DescEvent {
   uint16_t seq = 0;
   int slot = 0;
   int code = 0;
+  int modulation = 0;
+  int next_modulation = 0;
   bool payload_ok = false;
   uint32_t stamp = 0;
   int syndrome_weight = 0;

@@ -124,7 +124,7 @@ void write_observations(const std::string& path, const Observations& obs, const 
     if (desc.time_ps <= until_ps)
       out << "desc " << (desc.branch == 1 ? 'B' : 'A') << ' ' << desc.seq << ' ' << desc.slot << ' ' << desc.code
         << ' ' << int(desc.payload_ok) << ' ' << desc.stamp << ' ' << desc.syndrome_weight << ' ' << desc.magnitude_sum << ' '
-        << desc.noise_weight << '\n';
+        << desc.noise_weight << ' ' << desc.modulation << ' ' << desc.next_modulation << '\n';
   for (const JobEvent& job : obs.jobs)
     if (job.done_ps >= 0 && job.done_ps <= until_ps)
       out << "job " << job.seq << ' ' << job.attempt << ' ' << job.source << ' ' << job.limit << ' ' << job.iterations
@@ -155,8 +155,9 @@ void write_observations(const std::string& path, const Observations& obs, const 
   for (const OutputFrame& frame : output.frames)
     if (frame.first_bit_ps <= until_ps && frame.crc_ok)
       out << "frame " << frame.seq << ' ' << int(frame.empty) << ' ' << frame.source << ' ' << int(frame.success) << ' '
-        << frame.iterations << ' ' << frame.attempts << ' ' << frame.code << ' ' << int(frame.mismatch) << ' '
-        << int(frame.no_evidence) << ' ' << bits_to_hex(frame.payload.data(), frame.payload_bits) << '\n';
+        << frame.iterations << ' ' << frame.attempts << ' ' << (frame.code & 3) << ' ' << int(frame.mismatch) << ' '
+        << int(frame.no_evidence) << ' ' << bits_to_hex(frame.payload.data(), frame.payload_bits) << ' '
+        << (frame.code >> 2) << '\n';
 }
 
 }  // namespace
