@@ -5630,6 +5630,16 @@ Code decision              section 8.3, each row of the rule, A as the cleaner
                            copy on a tie, the unset state after power-up, a
                            clk_dec reset and a timeout, and OVERRULED_COUNT,
                            whatever the order in which the descriptors arrive
+Profile decision           section 8.3, a copy consistent alone deciding two
+                           modulations, the last decided profile or A without
+                           evidence, the other copy as the only retry in slot 2
+Matching on start times    section 8.2, a copy misread towards a higher
+                           modulation kept, one towards a longer period absent
+Targets by age             section 8.5, the candidates of every profile, two
+                           grants per event, release 1.2's targets at 256-QAM
+                           and the debt of an announcement that proved too long
+Predicted period           section 8.8, the announced period after the last
+                           codeword with data and its own period after that
 Reference time rounding    section 8.7, floor(x + 1/2)
 Empty frame timing         section 8.8
 Empty frame fields         section 8.10
@@ -5667,7 +5677,8 @@ after the event. Because the offset table reads a branch's flag only when that
 branch delivers, this gives the same reference times as an immediate
 invalidation.
 
-The code of each copy is the code identifier of its frame in the trace. The
+The code, modulation and next_modulation of each copy are those of its frame
+in the trace, as the branch's front-end read them. The
 decided code, the first decode, the retry sources and the grants follow
 sections 8.3 to 8.5 from the copies' presence, stamps, codes and ranking
 figures and from the iteration counts of the attempts, with codewords taken
