@@ -1959,7 +1959,9 @@ m's first decode and c_m its code, the event's credit is
 where A_m is the next_modulation of m's present copies, or the one with the
 shorter period when the two copies announce different modulations. The
 credit therefore never spends engine time that has already passed, as a
-fixed N of the longest period would after a change up from QPSK.
+fixed N of the longest period would after a change up from QPSK. An
+announcement that proves too long leaves a debt, which later credits repay
+as given below.
 
 The candidates are earlier codewords whose retry can still finish before
 their cutoff, chosen by their age rather than by their sequence distance.
