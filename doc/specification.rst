@@ -2088,7 +2088,7 @@ JOB_SWITCH_CYCLES   18                 J, engine cycles lost per attempt (sectio
 ITERATION_CYCLES    80, 88             E(c), engine cycles of one iteration of
                                        code c, its block edges (80 for code 0, 88
                                        for code 1)
-TARGET_AGE_TICKS    4,800              largest age of a retry target at its event
+TARGET_AGE_TICKS    4,032              largest age of a retry target at its event
 NEXT_AGE_TICKS      3,264              smallest age of a retry target at the
                                        next event
 ==================  =================  ===========================================
@@ -2108,7 +2108,9 @@ m's first decode and c_m its code, the event's credit is
 where A_m is the next_modulation of m's present copies, or the one with the
 shorter period when the two copies announce different modulations. The
 credit therefore never spends engine time that has already passed, as a
-fixed N of the longest period would after a change up from QPSK.
+fixed N of the longest period would after a change up from QPSK. An
+announcement that proves too long leaves a debt, which later credits repay
+as given below.
 
 The candidates are earlier codewords whose retry can still finish before
 their cutoff, chosen by their age rather than by their sequence distance.
@@ -2116,7 +2118,7 @@ With RT(t) the reference time of codeword t (section 8.7), its age at the
 event of m is a(t) = RT(m) - RT(t), and its age at the next event is about
 a(t) + P(A_m). Codeword t is a candidate when all of the following hold:
 
-1. t is one of m - 2, m - 3, m - 1 and m,
+1. t is one of m - 3, m - 2, m - 1 and m,
 2. t failed its first decode and has a retry source not yet granted,
 3. a(t) <= TARGET_AGE_TICKS,
 4. a(t) + P(A_m) >= NEXT_AGE_TICKS.
@@ -2152,18 +2154,26 @@ Modulation  T       Candidates, in order          Excluded
 ==========  ======  ============================  ===============================
 256-QAM     1,152   m - 2, m - 3                  m - 1 and m, next age 2,304 and
                                                   1,152
-64-QAM      1,536   m - 2, m - 3                  m - 1 and m, next age 3,072 and
-                                                  1,536
-16-QAM      2,304   m - 2, m - 1                  m - 3, age 6,912; m, next age
+64-QAM      1,536   m - 2                         m - 3, age 4,608; m - 1 and m,
+                                                  next age 3,072 and 1,536
+16-QAM      2,304   m - 1                         m - 2, age 4,608; m, next age
                                                   2,304
-QPSK        4,608   m - 1, m                      m - 2 and m - 3, age 9,216 and
-                                                  13,824
+QPSK        4,608   m                             m - 1, age 4,608
 ==========  ======  ============================  ===============================
 
-TARGET_AGE_TICKS lies 192 ticks above the age of m - 3 at 64-QAM, m - 2 at
-16-QAM and m - 1 at QPSK (4,608), and NEXT_AGE_TICKS halfway between the
-next ages of m - 1 at 64-QAM (3,072) and m - 2 at 256-QAM (3,456), so jitter
-of a few ticks in the reference times never moves a target. At 256-QAM the
+TARGET_AGE_TICKS lies halfway between the age of m - 3 at 256-QAM (3,456)
+and the age of one QPSK period, two 16-QAM periods or three 64-QAM periods
+(4,608), and NEXT_AGE_TICKS halfway between the next ages of m - 1 at 64-QAM
+(3,072) and m - 2 at 256-QAM (3,456), so jitter of a few ticks in the
+reference times never moves a target. A target of age 4,608 leaves 4,795
+cycles from RT(m) to its cutoff, which a 16-QAM stream of random codes with
+every first decode failing does not hold: with TARGET_AGE_TICKS at 4,800 the
+engine accounting of section 16.1 finished seven of its grants up to 114
+cycles after their cutoffs (runs/ledger). At 4,032 the oldest target leaves
+at least 5,178.7 cycles. Each failed codeword then gets its grants from one
+event, that of m + 2 at 256-QAM and 64-QAM, of m + 1 at 16-QAM and its own
+at QPSK, and at 256-QAM the event of m + 3 grants its second source when the
+event of m + 2 had none left for m + 1. At 256-QAM the
 candidates, their order and the credit are those of release 1.2 (m - 2, then
 m - 3 only when m - 2 has no source left, and N = 767), and no second grant
 is possible, because the credit left after a grant is less than J + E(c)
@@ -2188,8 +2198,7 @@ f_m    credit - J  g, c_t 0   g, c_t 1   credit - J  g, c_t 0   g, c_t 1
 
 The grants of an event whose first decode ran eight iterations are listed
 below for every announced modulation. At 16-QAM and QPSK the second grant
-takes the second source of the first target, or the next candidate's first
-source when the first target has none left.
+takes the second source of the first target.
 
 ==========  ====  ======  ==================  ==================
 A_m         N     c_m     g, c_t 0            g, c_t 1
@@ -2211,15 +2220,29 @@ rate-3/4 first decode that runs eight iterations under a 256-QAM
 announcement leaves 27 cycles after J, so it grants nothing, and a rate-5/6
 one leaves 91, one iteration of either code.
 
-An announcement proves wrong when codeword m + 1 has a shorter period than
-A_m, for example when a front-end misread the next_modulation field and the
-other copy was absent, so that the two announcements could not be compared.
-The event of m then commits up to min(N(A_m), 2,166) cycles into an interval
-of at least 767.85, an overdraw of at most 1,398 cycles (21.0 µs). Section
-8.6 bounds it against the first-decode and cutoff assertions. Two copies
-that announce different modulations are credited the shorter period, so a
-misread announcement overdraws only when its copy is alone or both copies
-carry the same wrong announcement.
+An announcement proves wrong when codeword m + 1 is decided with a modulation
+whose period is shorter than A_m, for example when a front-end misread the
+next_modulation field and the other copy was absent, or both copies carry
+the same wrong announcement. The event of m has then committed up to
+min(N(A_m), 2,166) cycles into an interval of at least 767.85, an overdraw
+of at most 1,398 cycles (21.0 µs). The ledger repays it from the events that
+follow. At the event of m + 1, before its credit is formed, the difference
+N(A_m) - N(M*) of the two periods is added to a debt register, M* being
+m + 1's decided modulation, and every event subtracts the debt from its
+credit:
+
+::
+
+   credit = N(A_m) - J - f_m x E(c_m) - debt
+
+When that credit is negative the event grants nothing and the debt becomes
+-credit, and otherwise the debt becomes 0. The difference is added only when
+m + 1 follows m directly, so a wrong announcement before a codeword absent
+on both branches is not repaid. An announcement that proves too short adds
+nothing. The debt is 0 after a reset of clk_dec and whenever the ledger's
+grants are withdrawn (section 8.15). While the announcements are right the
+debt stays 0, so the rule changes no grant of a stream without a wrong
+announcement.
 
 Both charges of J are needed. Without them a rate-3/4 first decode of four
 or five iterations grants a rate-5/6 source one iteration more than the
@@ -2356,12 +2379,14 @@ decodes that follow. The overdraw is at most 2,166 cycles less the interval
 that the true period holds, 1,398, 1,142 and 630 cycles for a true period of
 256-QAM, 64-QAM and 16-QAM, and none at QPSK. With one such overdraw in
 flight the first decode is done by 5,573 cycles at 256-QAM, 6,033 at
-64-QAM and 6,677 at 16-QAM, within the cutoff. An overdraw
-drains at the rate at which the stream leaves the engine idle, so further
-wrong announcements before it has drained add to it. A front-end whose
-next_modulation is stuck while the other branch is dead makes every event of
-that branch overdraw, and the first decodes then miss their cutoffs, which
-bit 0 of section 8.22 reports.
+64-QAM and 6,677 at 16-QAM, within the cutoff. The debt of section 8.5 holds
+the events that follow to the true periods until the overdraw is repaid, so
+a further wrong announcement finds at most the one before it unpaid, and a
+copy whose next_modulation is stuck at a wrong value overdraws once and then
+is held to the true period at every event. Without the debt, a 256-QAM
+stream with every first decode failing and both copies announcing QPSK at
+every twentieth codeword builds a backlog without limit in the engine
+accounting, and its first decodes miss their cutoffs.
 
 A grant is bounded for every stream as follows. Let s be the last instant
 before a grant of event m is taken at which the engine held fewer than two
@@ -2380,22 +2405,23 @@ Held back at s                      H                             the job in fli
                                                                   events that wait for it, because events
                                                                   run in sequence order and each waits for
                                                                   the first decodes of m and its candidates
-Codewords up to m ready after s     RT(m) - s + R + N(A_m)        at most the interval after each (section
+Codewords up to m ready after s     RT(m) - s + R + N(A_m) - W    at most the interval after each (section
                                                                   8.5), after readiness of at most R cycles
                                                                   after RT (431, or 2,736 for a codeword
-                                                                  that waits, section 8.2)
+                                                                  that waits, section 8.2), less the
+                                                                  grant's own work W
 First decodes after m ready before  0.94 x (lambda + 6)           J + 8 x 88 = 722 each, one per period
 the grant                                                         of at least 767.85 cycles
 ==================================  ============================  ==========================================
 
-The grant is therefore taken by RT(m) + max(lambda + 6, H + N(A_m) + R +
-0.94 x (lambda + 6)). A second grant of the same event is taken after the
-first, so its bound adds the first grant's J + g x E(c_t). A grant then holds a context for its own reads, a partner phase of
+The grant is therefore taken by RT(m) + max(lambda + 6, H + N(A_m) - W + R
++ 0.94 x (lambda + 6)). Both grants of an event lie inside the interval
+credited to it, so a second grant needs no term of its own. A grant then holds a context for its own reads, a partner phase of
 at most 20 cycles after each of its phases, a job switch for each partner
 (one per four of its phases, and one more) and the tail of 39 cycles, which
 is 253 cycles for a grant of one rate-5/6 iteration and 1,955 for eight
 rate-3/4 iterations. The cutoff of a target lies at least 11,800 -
-TARGET_AGE_TICKS = 7,000 ticks (4,666.7 cycles) after RT(m), and at 256-QAM,
+TARGET_AGE_TICKS = 7,768 ticks (5,178.7 cycles) after RT(m), and at 256-QAM,
 where the oldest target is m - 3, at least RT(m) + 5,562 (three periods of at
 most 768.15 cycles). The same argument applied to a first decode gives lambda
 at most H' + R + 1,955 cycles, with H' the largest work held back ahead of a
@@ -2429,15 +2455,24 @@ cycles per codeword (section 8.5), 7.85 below the shortest period, so no
 stream makes the backlog grow without limit.
 
 The same rests on fhledger for the other profiles and for changes of
-modulation. It runs, with every grant checked against its cutoff and against
-the bound above with H and lambda measured: a stream of every profile with
-every first decode failing, every first decode failing at 16-QAM and at QPSK,
-a run of QPSK followed by 256-QAM with every first decode failing, and a
-change of modulation at every codeword (runs/ledger). The target rule of
-release 1.2 (m - 2, then m - 3) planted on a QPSK stream with every first
-decode failing misses the cutoff of every grant: codeword m's retry is
-granted by event m + 2, which comes about 6,143 cycles after RT(m), so its
-grant ends past RT(m) + 7,866.7.
+modulation (runs/ledger, commit c8c1d11). It runs streams with every first
+decode failing at each modulation, a run of QPSK followed by 256-QAM, a
+change of modulation at every codeword, modulations drawn per codeword,
+QPSK announced on a 256-QAM stream at every twentieth and at every
+codeword, and a lone copy misread as 256-QAM at every twentieth codeword of
+a 64-QAM, 16-QAM or QPSK stream. No attempt misses its cutoff and no grant
+starts or finishes after the bound above with H and lambda measured. The
+least grant margin is 2,377 cycles (35.7 µs) for a stream of one modulation,
+869 cycles (13.0 µs) with modulations drawn per codeword, and 1,114 cycles
+(16.7 µs) with the lone misread copies, and the latest first decode is done
+4,278 cycles after RT(n). The bound itself finishes every grant before its
+cutoff only at 256-QAM, 64-QAM and QPSK and for QPSK followed by 256-QAM. At
+16-QAM and across changes its term of a whole credited interval lies up to
+3,194 cycles beyond the cutoff, so there the grants' margins rest on the
+accounting alone. The target rule of release 1.2 (m - 2, then m - 3)
+planted on a QPSK stream with every first decode failing misses the cutoff
+of every grant: codeword m's retry is granted by event m + 2, which comes
+about 6,143 cycles after RT(m), so its grant ends past RT(m) + 7,866.7.
 
 A rate-5/6 first decode that runs eight iterations grants one rate-3/4
 iteration only while J is 19 or less, and one rate-5/6 iteration while J is
@@ -2830,7 +2865,8 @@ A codeword's table entry holds its whole sequence number. Grants are
 withdrawn from every entry when 16 or more sequence numbers have passed
 since the last codeword with data, by gaps or by timeouts, so that no entry
 can match a candidate of section 8.5 across a long outage and the sequence
-wrap. Each entry also holds RT(t) for the ages of section 8.5.
+wrap, and the ledger's debt is cleared with them. Each entry also holds RT(t)
+and the credited announcement A_t for the ages and the debt of section 8.5.
 A first decode that is still queued at its cutoff is dropped and counts as
 eight failed iterations of its code for the ledger's event. A target whose
 grant comes out as 0 keeps its place, so a later event can still grant it.
@@ -5765,17 +5801,19 @@ Four line kinds appear in both files.
 
 ::
 
-   desc     <A|B> <seq> <slot> <code> <payload_ok> <stamp> <syndrome_weight> <magnitude_sum> <W>
+   desc     <A|B> <seq> <slot> <code> <payload_ok> <stamp> <syndrome_weight> <magnitude_sum> <W> <modulation> <next_modulation>
    job      <seq> <attempt 0..2> <source> <limit> <iterations> <success> <code>
-   frame    <seq> <empty> <source> <success> <iterations> <attempts> <code> <mismatch> <no_evidence> <payload hex>
+   frame    <seq> <empty> <source> <success> <iterations> <attempts> <code> <mismatch> <no_evidence> <payload hex> <modulation>
    event    <seq> <outcome> <decoded> <iterations> <syndrome A> <syndrome B> <capture_dropped> <code> <time>
 
 The attempt of a job line is its slot: 0 the first decode, 1 the retry from
 the summed LLRs and 2 the retry from the other copy, for every codeword. The code of a desc
 line is the code identifier of the link frame, that of a job line the
 decoder's job_code, and that of an event line the code of the
-codeword's first decode. The code, mismatch, no_evidence and attempts of a frame line
-are header bits 40 to 43, 44, 45 and 46 to 47 (section 8.10), and its payload holds
+codeword's first decode. The modulation, code, mismatch, no_evidence and attempts of a
+frame line are header bits 40 to 41, 42 to 43, 44, 45 and 46 to 47 (section 8.10).
+The modulation and next_modulation of a desc line are the descriptor's, and a
+reader takes a desc or frame line without them as modulation 0. The payload holds
 the information bits of that code, 480 hexadecimal digits at rate 5/6 and
 432 at rate 3/4. Syndrome weights lie in 0 to 576. An event line holds the
 fields of one statistics event (stats_event_t). A syndrome weight whose valid
@@ -5918,13 +5956,17 @@ fhledger     Prints the ledger's grant table and runs the worst-case and
              model's decisions on a trace, ``--pattern P`` one periodic
              stream, and ``--search L`` the heaviest streams of section 8.5.
              ``--engine-job-switch J`` gives the engine a job switch other
-             than the ledger's. It exits non-zero when any attempt misses its
-             cutoff or any grant goes beyond the bound, and ``make
-             model-test`` runs it on the streams and on the CI traces.
+             than the ledger's, and ``--release-1-2-targets`` runs the QPSK
+             streams with the targets of release 1.2. It exits non-zero
+             when any attempt misses its cutoff or any grant goes beyond
+             the bound, and ``make model-test`` runs it on the streams and
+             on the CI traces and requires the release-1.2 targets to miss.
 ===========  ==============================================================
 
 The engine accounting runs codeword-level decisions on a two-job engine at
-the slow corner of section 8.6, in clk_dec cycles. Jobs leave the job queue
+the slow corner of section 8.6, in clk_dec cycles. Each codeword's RT follows
+the last by its own period, and its event waits for the first decodes that
+the ledger names (section 8.5). Jobs leave the job queue
 in the order in which they entered it, first decodes at readiness and
 retries 6 cycles after their event. Each attempt charges J at its start and
 then one phase per layer of its code's row weight. A layer waits 14 cycles
@@ -5952,6 +5994,16 @@ Code decision              section 8.3, each row of the rule, A as the cleaner
                            copy on a tie, the unset state after power-up, a
                            clk_dec reset and a timeout, and OVERRULED_COUNT,
                            whatever the order in which the descriptors arrive
+Profile decision           section 8.3, a copy consistent alone deciding two
+                           modulations, the last decided profile or A without
+                           evidence, the other copy as the only retry in slot 2
+Matching on start times    section 8.2, a copy misread towards a higher
+                           modulation kept, one towards a longer period absent
+Targets by age             section 8.5, the candidates of every profile, two
+                           grants per event, release 1.2's targets at 256-QAM
+                           and the debt of an announcement that proved too long
+Predicted period           section 8.8, the announced period after the last
+                           codeword with data and its own period after that
 Reference time rounding    section 8.7, floor(x + 1/2)
 Empty frame timing         section 8.8
 Empty frame fields         section 8.10
@@ -5989,7 +6041,8 @@ after the event. Because the offset table reads a branch's flag only when that
 branch delivers, this gives the same reference times as an immediate
 invalidation.
 
-The code of each copy is the code identifier of its frame in the trace. The
+The code, modulation and next_modulation of each copy are those of its frame
+in the trace, as the branch's front-end read them. The
 decided code, the first decode, the retry sources and the grants follow
 sections 8.3 to 8.5 from the copies' presence, stamps, codes and ranking
 figures and from the iteration counts of the attempts, with codewords taken

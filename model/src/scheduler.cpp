@@ -278,7 +278,15 @@ void Ledger::first_decode(int64_t index, bool failed, const std::vector<RetrySou
 }
 
 std::vector<Grant> Ledger::events(int64_t index, int first_iterations, int first_code, int announced,
-                                  std::optional<uint32_t> reference) {
+                                  std::optional<uint32_t> reference, int modulation) {
+    // An announcement that proved too long is repaid from the credits that
+    // follow; the debt goes with the grants after 16 sequence numbers without data.
+    if (previous_event_ >= 0 && previous_event_ == index - 1)
+        debt_ += std::max(0, settings_.cycles(previous_announced_) - settings_.cycles(modulation));
+    if (previous_event_ >= 0 && index - previous_event_ > 16) debt_ = 0;
+    previous_event_ = index;
+    previous_announced_ = announced;
+
     pending_.erase(std::remove_if(pending_.begin(), pending_.end(),
                                   [&](const Pending& entry) { return entry.index < index - 3; }),
                    pending_.end());
@@ -298,7 +306,8 @@ std::vector<Grant> Ledger::events(int64_t index, int first_iterations, int first
     }
 
     std::vector<Grant> out;
-    int have = credit(first_iterations, first_code, announced);
+    int have = credit(first_iterations, first_code, announced) - debt_;
+    debt_ = std::max(0, -have);
     const int most = settings_.sequence_targets ? 1 : kGrantsPerEvent;
     while (int(out.size()) < most) {
         Pending* entry = nullptr;
@@ -1150,7 +1159,8 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
 
         // ledger event of this codeword
         const int first_iterations = result.iterations;
-        for (const Grant& grant : ledger.events(n, first_iterations, here.code, credited_modulation(copies), *reference)) {
+        for (const Grant& grant :
+             ledger.events(n, first_iterations, here.code, credited_modulation(copies), *reference, here.modulation)) {
             CodewordOutcome& target = outcome(grant.index);
             target.attempts.push_back(decode_source(grant.index, grant.source, grant.limit, grant.code));
             Attempt& retry = target.attempts.back();
@@ -1160,6 +1170,7 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
                                  : here.attempts[0].done_ns + kDecodeStartNs + kIterationNs * retry.result.iterations;
         }
         here.event_waits = ledger.waits();
+        here.credited = credited_modulation(copies);
         ++n;
     }
 
@@ -1459,6 +1470,7 @@ std::vector<AccountCodeword> account_codewords(const Expectation& expect) {
         for (const Attempt& attempt : here.attempts)
             codeword.attempts.push_back({attempt.code, attempt.result.iterations, attempt.granted_at});
         codeword.waits = here.event_waits;
+        codeword.credited = here.credited;
         out.push_back(codeword);
     }
     return out;
@@ -1490,9 +1502,10 @@ std::vector<AccountCodeword> ledger_stream(const std::vector<StreamCodeword>& st
         ledger.first_decode(int64_t(n), !here.first_success, decided_retry_sources(here.copies, decision, source),
                             reference);
         for (const Grant& grant : ledger.events(int64_t(n), here.first_iterations, code,
-                                                credited_modulation(here.copies), reference))
+                                                credited_modulation(here.copies), reference, decision.modulation))
             out[size_t(grant.index)].attempts.push_back({grant.code, grant.limit, int64_t(n)});
         codeword.waits = ledger.waits();
+        codeword.credited = credited_modulation(here.copies);
     }
     return out;
 }
@@ -1536,6 +1549,17 @@ std::vector<StreamCodeword> random_stream(int count, uint32_t seed) {
             here.copies.syndrome_weight[b] = int(figures() % uint32_t(here.copies.code[b] ? 577 : 385));
         }
     }
+    return out;
+}
+
+std::vector<StreamCodeword> profile_stream(const std::vector<int>& modulations, StreamCodes codes, StreamReady ready,
+                                           uint32_t seed) {
+    std::vector<StreamCodeword> out = failing_stream(int(modulations.size()), codes, ready, seed);
+    for (size_t n = 0; n < out.size(); ++n)
+        for (int b = 0; b < 2; ++b) {
+            out[n].copies.modulation[b] = modulations[n];
+            out[n].copies.next_modulation[b] = modulations[std::min(n + 1, out.size() - 1)];
+        }
     return out;
 }
 
