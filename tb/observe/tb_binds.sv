@@ -45,9 +45,9 @@ bind link_framer tb_frame_observer tb_frame (
   .frame_seq   (frame_seq)
 );
 
-bind soft_demapper tb_llr_observer tb_llr (
+bind llr_regroup tb_llr_observer tb_llr (
   .clk       (clk),
-  .llr_valid (llr_valid)
+  .llr_valid (group_valid)
 );
 
 bind scheduler tb_sched_observer tb_sched (
