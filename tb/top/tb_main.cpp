@@ -21,7 +21,9 @@
 #include "irq_check.h"
 #include "irq_pin.h"
 #include "irq_reset.h"
+#include "link_checks.h"
 #include "qspi_host.h"
+#include "retry_checks.h"
 #include "observations.h"
 #include "output_monitor.h"
 #include "pin_sources.h"
@@ -607,6 +609,8 @@ int main(int argc, char** argv) {
   std::vector<CheckResult> results = run_checks(run, table);
   const char* irq_plant = context->commandArgsPlusMatch("irq_plant=");
   results.push_back(check_irq(g_irq, now, irq_plant && *irq_plant ? irq_plant + std::strlen("+irq_plant=") : ""));
+  for (const CheckResult& check : check_link(run, g_release)) results.push_back(check);
+  if (std::strlen(context->commandArgsPlusMatch("rescued")) > 0) results.push_back(check_rescued(run));
   if (table) std::fclose(table);
 
   CheckResult model{"model expectation and comparison"};
