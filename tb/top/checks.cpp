@@ -22,8 +22,8 @@ constexpr int64_t kOutputTolPs       = 50000;
 constexpr int64_t kRejoinLimitPs     = 1000000000;
 constexpr int64_t kTailPs            = 200000000;
 constexpr int     kStampTolTicks     = 1;
-constexpr int     kPeriodTicks       = 1152;
 constexpr int     kSkewWindowTicks   = 400;
+constexpr int     kDescriptorTicks   = 32;
 constexpr int     kCutoffMarginTicks = 200;
 constexpr int     kFrameTicks        = 496;
 constexpr int     kFrameGapTicks     = 16;
@@ -47,6 +47,8 @@ std::string format(const char* pattern, ...) {
 }
 
 double ns(double ps) { return ps / 1000.0; }
+
+int period_ticks(int modulation) { return int(period_ns(modulation) / 10); }
 
 // ----------------------------------------------------------------------------
 // time base seen through the observer's marks
@@ -111,6 +113,8 @@ class TimeBase {
 // ----------------------------------------------------------------------------
 struct TimelinePoint {
   bool present[2] = {false, false};
+  bool applied[2] = {false, false};  // the decided copy alone when the modulations differ
+  int period = 1152;                 // P(E(n)), ticks
   std::optional<int64_t> reference;  // unwrapped ticks
   bool settled_on_a = false;
   bool anchored = false;
@@ -147,6 +151,7 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
   CheckResult first_decodes{"every first decode runs eight iterations unless it converges"};
   CheckResult retries{"every granted retry runs and is done by RT + 11,800 ticks"};
   CheckResult rejoin{"branch rejoin within 1 ms of its clock restarting"};
+  CheckResult changes{"first bit at RT + 12,000 ticks at every change of modulation, within 50 ns"};
 
   auto fail = [](CheckResult& check, const std::string& message) {
     ++check.failed;
@@ -334,6 +339,8 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
     size_t next_invalidation = 0;
     size_t next_dec_invalidation = 0;
     std::optional<int64_t> difference;
+    std::optional<int> announcement;     // E of the next codeword
+    std::optional<int> last_modulation;  // decided modulation of the last codeword with data
     for (size_t n = *first_record; n < count; ++n) {
       const CodewordRecord& record = trace.records[n];
       int64_t nominal_ps = (record.t_air_ns + std::min(trace.latency_ns[0], trace.latency_ns[1])) * 1000;
@@ -345,6 +352,8 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
       while (next_dec_invalidation < dec_invalidations.size() && dec_invalidations[next_dec_invalidation] < decided_ps) {
         valid[0] = valid[1] = false;
         offset[0] = offset[1] = 0;
+        announcement.reset();
+        last_modulation.reset();
         ++next_dec_invalidation;
       }
 
@@ -357,14 +366,49 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
           timing.messages.push_back(format("seq %u: branch %c's copy lost with a clk_dec reset", record.seq, "AB"[b]));
         }
       }
-      if (copy[0] && copy[1]) {
-        int64_t difference = stamp[1][n] - stamp[0][n];
-        if (difference > kSkewWindowTicks) copy[1] = false;
-        if (-difference > kSkewWindowTicks) copy[0] = false;
-      }
+      // Copies are matched on their start times, stamp less their own period,
+      // and a first copy that disagrees with the announcement waits for the
+      // longer of the two periods.
+      const int modulation[2] = {record.branch[0].modulation, record.branch[1].modulation};
       TimelinePoint& point = line[n];
+      point.period = period_ticks(announcement.value_or(record.modulation));
+      if (copy[0] && copy[1]) {
+        int first = stamp[1][n] < stamp[0][n] ? 1 : 0;
+        int other = 1 - first;
+        int64_t start_first = stamp[first][n] - period_ticks(modulation[first]);
+        int64_t start_other = stamp[other][n] - period_ticks(modulation[other]);
+        int expected = announcement.value_or(modulation[first]);
+        int64_t decision = start_first + std::max(period_ticks(modulation[first]), period_ticks(expected)) +
+                           kSkewWindowTicks + kDescriptorTicks;
+        if (std::llabs(start_other - start_first) > kSkewWindowTicks || stamp[other][n] > decision - kDescriptorTicks)
+          copy[other] = false;
+      }
       point.present[0] = copy[0];
       point.present[1] = copy[1];
+
+      // Of two copies of different modulations the decided one, which the
+      // frame names, is applied alone and the other branch counts a miss.
+      if (copy[0] && copy[1] && modulation[0] != modulation[1]) {
+        int decided = 0;
+        for (size_t index : frames_of[n])
+          if (!frames[index].empty && frames[index].modulation == modulation[1]) decided = 1;
+        copy[1 - decided] = false;
+      }
+      point.applied[0] = copy[0];
+      point.applied[1] = copy[1];
+      if (copy[0] || copy[1]) {
+        int decided = copy[0] ? 0 : 1;
+        int first_decode = decided;
+        for (const JobEvent& job : obs.jobs)
+          if (copy[0] && copy[1] && job.seq == record.seq && job.attempt == 0 && job.source < 2) {
+            first_decode = job.source;
+            break;
+          }
+        announcement = record.branch[first_decode].next_modulation;
+        last_modulation = modulation[decided];
+      } else if (last_modulation) {
+        announcement = last_modulation;
+      }
       point.anchored = !valid[0] && !valid[1];
 
       int64_t& oa = offset[0];
@@ -431,17 +475,21 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
       const CodewordRecord& record = trace.records[found->second];
       const TimelinePoint& point = line[found->second];
       int code_a = record.branch[0].code, code_b = record.branch[1].code;
-      bool mismatch = point.present[0] && point.present[1] && code_a != code_b;
+      int mod_a = record.branch[0].modulation, mod_b = record.branch[1].modulation;
+      bool mismatch = point.present[0] && point.present[1] && (code_a != code_b || mod_a != mod_b);
+      bool profile_a = frame.code == code_a && frame.modulation == mod_a;
+      bool profile_b = frame.code == code_b && frame.modulation == mod_b;
       if (mismatch) {
-        if (!frame.mismatch || (frame.code != code_a && frame.code != code_b))
-          code_rule = format(", expected code %d or %d mismatch 1", code_a, code_b);
+        if (!frame.mismatch || (!profile_a && !profile_b))
+          code_rule = format(", expected profile %d/%d or %d/%d mismatch 1", mod_a, code_a, mod_b, code_b);
       } else {
-        int expected = point.present[0] ? code_a : code_b;
-        if (frame.mismatch || frame.code != expected)
-          code_rule = format(", expected code %d mismatch 0", expected);
+        bool reference_a = point.present[0];
+        if (frame.mismatch || !(reference_a ? profile_a : profile_b))
+          code_rule = format(", expected profile %d/%d mismatch 0", reference_a ? mod_a : mod_b,
+                             reference_a ? code_a : code_b);
       }
-    } else if (frame.empty && (frame.code != 0 || frame.mismatch)) {
-      code_rule = ", expected code 0 mismatch 0";
+    } else if (frame.empty && (frame.code != 0 || frame.modulation != 0 || frame.mismatch)) {
+      code_rule = ", expected profile 0/0 mismatch 0";
     }
     ok = ok && code_rule.empty();
 
@@ -457,10 +505,10 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
       ok = ok && frame.source != 3 && !frame.success && frame.iterations == 0 && zero;
     }
     if (ok) ++integrity.passed;
-    else fail(integrity, where + format(": crc %s, %s edge, code %d mismatch %d no_evidence %d, empty %d source %d "
-                                        "success %d iterations %d attempts %d",
+    else fail(integrity, where + format(": crc %s, %s edge, profile %d/%d mismatch %d no_evidence %d, empty %d "
+                                        "source %d success %d iterations %d attempts %d",
                                         frame.crc_ok ? "good" : "bad", frame.starts_on_rising ? "rising" : "falling",
-                                        frame.code, int(frame.mismatch), int(frame.no_evidence), frame.empty, frame.source,
+                                        frame.modulation, frame.code, int(frame.mismatch), int(frame.no_evidence), frame.empty, frame.source,
                                         frame.success, frame.iterations, frame.attempts) + code_rule);
   }
   for (size_t i = 1; i < frames.size(); ++i) {
@@ -518,6 +566,13 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
 
   std::optional<size_t> last_data;
   std::vector<const OutputFrame*> data_frame(count, nullptr);
+
+  // From the last data frame each codeword adds its own predicted period.
+  auto predicted_ticks = [&](size_t from, size_t to) {
+    int64_t ticks = 0;
+    for (size_t k = from + 1; k <= to; ++k) ticks += line[k].period;
+    return ticks;
+  };
   for (size_t n = 0; n < count; ++n)
     for (size_t index : frames_of[n])
       if (!frames[index].empty) data_frame[n] = &frames[index];
@@ -554,7 +609,7 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
     if (any_copy && last_data && time_base.usable()) {
       const OutputFrame& base = *data_frame[*last_data];
       double tick = time_base.tick_ps(double(base.first_bit_ps));
-      late_predicted = double(base.first_bit_ps) + double(n - *last_data) * kPeriodTicks * tick;
+      late_predicted = double(base.first_bit_ps) + double(predicted_ticks(*last_data, n)) * tick;
       double pin = INFINITY;
       for (int b = 0; b < 2; ++b)
         if (point.present[b]) pin = std::min(pin, (*run.sent[b])[n].pin_time_ps);
@@ -580,7 +635,7 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
     if (!any_copy && last_data && time_base.usable()) {
       const OutputFrame& base = *data_frame[*last_data];
       double tick = time_base.tick_ps(double(base.first_bit_ps));
-      double predicted = double(base.first_bit_ps) + double(n - *last_data) * kPeriodTicks * tick;
+      double predicted = double(base.first_bit_ps) + double(predicted_ticks(*last_data, n)) * tick;
       const OutputFrame* next = nullptr;
       for (size_t m = n + 1; m < count && !next; ++m) next = data_frame[m];
       bool must_drop = false, may_drop = false;
@@ -644,10 +699,24 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
       fail(timing, where + ": no rule applies to this frame's timing");
     }
     if (ok) ++timing.passed;
+
+    // The frame of a codeword whose modulation differs from the one before
+    // leaves at its own reference time, whichever copy carries the timeline.
+    bool change = n > 0 && record.modulation != trace.records[n - 1].modulation;
+    if (change && !reset_affected[n]) {
+      if (std::isnan(error_reference))
+        fail(changes, where + ": change of modulation without a reference time");
+      else if (std::fabs(error_reference) <= kOutputTolPs)
+        ++changes.passed;
+      else
+        fail(changes, where + format(": change of modulation %d to %d, first bit %.1f ns from RT + 12,000 ticks",
+                                     trace.records[n - 1].modulation, record.modulation, ns(error_reference)));
+    }
     if (timing_table)
-      std::fprintf(timing_table, "%5u %14.3f %14.3f %9.3f %9.3f %-7s %c%c %s\n", record.seq, ns(frame.first_bit_ps),
-                   ns(pin_a), ns(error_pin), ns(error_reference), rule.c_str(), point.present[0] ? 'A' : '-',
-                   point.present[1] ? 'B' : '-', ok ? "ok" : "FAIL");
+      std::fprintf(timing_table, "%5u %14.3f %14.3f %9.3f %9.3f %-7s %c%c %s %d/%d %s\n", record.seq,
+                   ns(frame.first_bit_ps), ns(pin_a), ns(error_pin), ns(error_reference), rule.c_str(),
+                   point.present[0] ? 'A' : '-', point.present[1] ? 'B' : '-', ok ? "ok" : "FAIL", frame.modulation,
+                   frame.code, change ? "change" : "-");
     last_data = n;
   }
 
@@ -805,8 +874,11 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
   if (pin_low <= pin_high)
     timing.messages.insert(timing.messages.begin(), format("settled on branch A: %.1f to %.1f ns", ns(pin_low),
                                                            ns(pin_high)));
+  bool any_change = false;
+  for (size_t n = 1; n < count; ++n) any_change |= trace.records[n].modulation != trace.records[n - 1].modulation;
+  if (any_change && !changes.passed && !changes.failed) fail(changes, "the trace changes modulation, but no change left a data frame");
   return {setup, stamps, payload, integrity, overruled, coverage, timing, empties, aborts, cutoff, first_decodes,
-          retries, rejoin};
+          retries, rejoin, changes};
 }
 
 }  // namespace tb

@@ -17,8 +17,7 @@ namespace {
 constexpr uint16_t kRegisterHramCommand = 0x1BC;
 constexpr int kHoldCycles = 4;  // HOLD_CYCLES of every reset_sync in the image
 constexpr int64_t kEdgeLimitPs = 5000000;
-constexpr int64_t kFrameSpanPs = 10000000;  // a frame of 874 bytes and the descriptor path
-constexpr int kFrameGapCycles = 278;        // idle bytes between frames at the link's own spacing
+constexpr int64_t kFrameSpanPs = 36000000;  // a QPSK frame of 3,466 bytes and the descriptor path
 const char* const kDomainNames[4] = {"rx_a", "rx_b", "dec", "sys"};
 
 int domain_of(const std::string& path) {
@@ -235,8 +234,16 @@ CheckResult FirstCycleCases::check(const Observations& obs) const {
     std::string where = "sync word starting " + std::to_string(sync->cycle - 1) + " cycles after training, " +
                         ns(train_ps) + " after the release";
     // The trainer aligns only after a run of idle bytes, so the first sync
-    // word lies one frame gap later at most.
-    if (sync->cycle < 1 || sync->cycle > kFrameGapCycles)
+    // word lies one frame gap later at most, 278 bytes at 256-QAM and
+    // 1,142 at QPSK.
+    int gap_cycles = 1152 - 874;
+    if (first && trace)
+      for (const CodewordRecord& record : trace->records)
+        if (record.seq == first->seq) {
+          int modulation = record.branch[branch].modulation;
+          gap_cycles = int(period_ns(modulation) / 10) - frame_bytes(modulation);
+        }
+    if (sync->cycle < 1 || sync->cycle > gap_cycles)
       fail(name + ": first " + where + ", beyond the frame gap");
     if (!first || first->time_ps - sync->time_ps > kFrameSpanPs) {
       fail(name + ": the frame of the first " + where + " gave no descriptor");

@@ -73,6 +73,8 @@ class FirstCycleCases {
   void after_request(int domain, int64_t request_ps, QspiHost& qspi, HostHooks& host);
   CheckResult check(const Observations& obs) const;
 
+  const Trace* trace = nullptr;  // gives the modulation of the first frame after training
+
  private:
   struct Case {
     int domain = -1;

@@ -29,9 +29,7 @@ std::string at(double ps) {
 }
 
 double frame_ps(const CodewordRecord& record, int branch) {
-  (void)record;
-  (void)branch;
-  return kFrameBytes * kBytePs;
+  return frame_bytes(record.branch[branch].modulation) * kBytePs;
 }
 
 // something that makes a branch train again

@@ -56,8 +56,8 @@ void OutputMonitor::take_bits(bool rising, int bit0, int bit1) {
   if (in_frame_) {
     bits_.push_back(uint8_t(bit0));
     bits_.push_back(uint8_t(bit1));
-    // the code identifier in bits 40 to 43 sets the length
-    if (int(bits_.size()) == kOutputHeaderBits) frame_bits_ = output_frame_bits(field(bits_, 40, 4));
+    // the code identifier in bits 42 and 43 sets the length
+    if (int(bits_.size()) == kOutputHeaderBits) frame_bits_ = output_frame_bits(field(bits_, 42, 2));
     if (frame_bits_ && int(bits_.size()) >= frame_bits_) finish_frame();
     return;
   }
@@ -83,7 +83,8 @@ void OutputMonitor::finish_frame() {
   current_.success = field(bits_, 34, 1);
   current_.empty = field(bits_, 35, 1);
   current_.iterations = field(bits_, 36, 4);
-  current_.code = field(bits_, 40, 4);
+  current_.modulation = field(bits_, 40, 2);
+  current_.code = field(bits_, 42, 2);
   current_.mismatch = field(bits_, 44, 1);
   current_.no_evidence = field(bits_, 45, 1);
   current_.attempts = field(bits_, 46, 2);

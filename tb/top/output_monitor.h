@@ -25,7 +25,8 @@ struct OutputFrame {
   bool success = false;
   bool empty = false;
   int iterations = 0;
-  int code = 0;
+  int modulation = 0;  // header bits 40 and 41
+  int code = 0;        // header bits 42 and 43
   bool mismatch = false;
   bool no_evidence = false;
   int attempts = 0;

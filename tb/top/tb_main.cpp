@@ -157,7 +157,7 @@ void write_observations(const std::string& path, const Observations& obs, const 
   for (const OutputFrame& frame : output.frames)
     if (frame.first_bit_ps <= until_ps && frame.crc_ok)
       out << "frame " << frame.seq << ' ' << int(frame.empty) << ' ' << frame.source << ' ' << int(frame.success) << ' '
-        << frame.iterations << ' ' << frame.attempts << ' ' << frame.code << ' ' << int(frame.mismatch) << ' '
+        << frame.iterations << ' ' << frame.attempts << ' ' << (frame.modulation << 2 | frame.code) << ' ' << int(frame.mismatch) << ' '
         << int(frame.no_evidence) << ' ' << bits_to_hex(frame.payload.data(), frame.payload_bits) << '\n';
 }
 
@@ -605,7 +605,7 @@ int main(int argc, char** argv) {
   run.overruled_count = overruled_count;
   std::string table_path = options.directory + "/timing.txt";
   FILE* table = std::fopen(table_path.c_str(), "w");
-  if (table) std::fprintf(table, "#  seq   first bit ns  A pin time ns  error ns  vs RT ns rule   copies\n");
+  if (table) std::fprintf(table, "#  seq   first bit ns  A pin time ns  error ns  vs RT ns rule   copies result profile change\n");
   std::vector<CheckResult> results = run_checks(run, table);
   const char* irq_plant = context->commandArgsPlusMatch("irq_plant=");
   results.push_back(check_irq(g_irq, now, irq_plant && *irq_plant ? irq_plant + std::strlen("+irq_plant=") : ""));
@@ -626,6 +626,7 @@ int main(int argc, char** argv) {
       model.messages.push_back("exit status " + std::to_string(status));
     }
   }
+  release_cases.trace = &trace;
   if (first_cycle) results.push_back(release_cases.check(obs));
   if (std::strlen(context->commandArgsPlusMatch("capture_edges")) > 0) results.push_back(check_capture_edges(obs));
   if (std::strlen(context->commandArgsPlusMatch("announce_reset")) > 0)
