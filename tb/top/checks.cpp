@@ -489,7 +489,7 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
                              reference_a ? code_a : code_b);
       }
     } else if (frame.empty && (frame.code != 0 || frame.modulation != 0 || frame.mismatch)) {
-      code_rule = ", expected profile 0/0 mismatch 0";
+      code_rule = ", expected modulation 0 code 0 mismatch 0";
     }
     ok = ok && code_rule.empty();
 
@@ -505,7 +505,7 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
       ok = ok && frame.source != 3 && !frame.success && frame.iterations == 0 && zero;
     }
     if (ok) ++integrity.passed;
-    else fail(integrity, where + format(": crc %s, %s edge, profile %d/%d mismatch %d no_evidence %d, empty %d "
+    else fail(integrity, where + format(": crc %s, %s edge, modulation %d code %d mismatch %d no_evidence %d, empty %d "
                                         "source %d success %d iterations %d attempts %d",
                                         frame.crc_ok ? "good" : "bad", frame.starts_on_rising ? "rising" : "falling",
                                         frame.modulation, frame.code, int(frame.mismatch), int(frame.no_evidence), frame.empty, frame.source,

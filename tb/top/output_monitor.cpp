@@ -56,7 +56,8 @@ void OutputMonitor::take_bits(bool rising, int bit0, int bit1) {
   if (in_frame_) {
     bits_.push_back(uint8_t(bit0));
     bits_.push_back(uint8_t(bit1));
-    // the code identifier in bits 42 and 43 sets the length
+    // the code identifier in bits 42 and 43 sets the length, whatever the
+    // modulation in bits 40 and 41
     if (int(bits_.size()) == kOutputHeaderBits) frame_bits_ = output_frame_bits(field(bits_, 42, 2));
     if (frame_bits_ && int(bits_.size()) >= frame_bits_) finish_frame();
     return;

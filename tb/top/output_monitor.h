@@ -25,9 +25,9 @@ struct OutputFrame {
   bool success = false;
   bool empty = false;
   int iterations = 0;
-  int modulation = 0;  // header bits 40 and 41
-  int code = 0;        // header bits 42 and 43
-  bool mismatch = false;
+  int modulation = 0;
+  int code = 0;
+  bool mismatch = false;  // profile mismatch
   bool no_evidence = false;
   int attempts = 0;
   int payload_bits = 0;
