@@ -700,9 +700,10 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
     }
     if (ok) ++timing.passed;
 
-    // The frame of a codeword whose modulation differs from the one before
-    // leaves at its own reference time, whichever copy carries the timeline.
-    bool change = n > 0 && record.modulation != trace.records[n - 1].modulation;
+    // The first data frame after a change of modulation, lost codewords
+    // between them included, leaves at its own reference time, whichever
+    // copy carries the timeline.
+    bool change = last_data && record.modulation != trace.records[*last_data].modulation;
     if (change && !reset_affected[n]) {
       if (std::isnan(error_reference))
         fail(changes, where + ": change of modulation without a reference time");
@@ -710,7 +711,7 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
         ++changes.passed;
       else
         fail(changes, where + format(": change of modulation %d to %d, first bit %.1f ns from RT + 12,000 ticks",
-                                     trace.records[n - 1].modulation, record.modulation, ns(error_reference)));
+                                     trace.records[*last_data].modulation, record.modulation, ns(error_reference)));
     }
     if (timing_table)
       std::fprintf(timing_table, "%5u %14.3f %14.3f %9.3f %9.3f %-7s %c%c %s %d/%d %s\n", record.seq,
