@@ -5748,6 +5748,41 @@ worst_r34         100        rate 3/4 at the slow corner, every first decode
                              failing, B 2 µs behind A and three codewords late
 worst_mixed       100        as worst_r34 with the code changing every two
                              codewords, rate 5/6 alone over 40 to 79
+profile_steps     44         two codewords of each profile down from 256-QAM
+                             rate 5/6 to QPSK rate 3/4 and back, then 256-QAM
+                             to QPSK and back directly, twice
+profile_cycle     40         a profile change at every codeword over 4 to 35
+                             through all eight, Rayleigh fading, the
+                             sequence wrapping at 26
+adapt_fade        56         both branches 14 dB down over 12 to 39 in
+                             Rayleigh fading, the far end adapting (down at
+                             24, 17, 10 dB, up at 27, 20, 13 dB)
+misread_mod       40         single frames read at a higher (16, 18, 31 on A,
+                             11, 20, 28 on B) and a lower modulation (8, 34 on
+                             A, 4 on B), several at a change, a wrong
+                             announcement on B at 25
+stuck_mod         40         A stuck at a higher modulation over 6 to 13 and
+                             21 to 25, B at a lower one over 14 to 18 and 29
+                             to 31
+joint_loss        40         both copies lost of 6 to 7 (256-QAM), 17 to 18
+                             (QPSK) and of 12 and 28, the first codewords of
+                             announced changes
+loss_change       28         both copies lost of the two codewords after an
+                             announced change, to QPSK at 8 and to 256-QAM
+                             at 20
+outage_mod        134        1 ms lost on both branches at 256-QAM (87
+                             codewords, far end 7 µs early) and at QPSK (22,
+                             far end 20 µs late), clocks at +/-100 ppm
+rejoin_mod        68         B dead across a change at 6, B's clock stopped
+                             at 16-QAM and A's at QPSK, header errors on B at
+                             QPSK alone and three in a row
+reset_change      48         rx_a, rx_b, dec and sys reset at the first
+                             codeword of a new modulation, with +first_cycle
+retry_rescue      40         every first decode failing at 16-QAM (10 dB) and
+                             QPSK (3.5 dB), the summed retries rescuing, with
+                             +rescued
+worst_qpsk        46         every first decode failing at 256-QAM in pairs of
+                             each code after runs of QPSK, slow corner
 ================  =========  =======================================================
 
 Every trace above is listed in tests/cases/ci_traces.txt and run by the
@@ -5760,7 +5795,11 @@ codewords), and worst_r34_long and worst_mixed_long (the worst-case traces
 over 800 codewords). stuck_a_long (1,200 codewords), stuck_b_long and
 stuck_words_long (1,000 each) repeat the stuck-identifier traces in fading,
 with the code changing every nine or 13 codewords, clk_dec resets and
-outages.
+outages. profile_cycle_long (1,200 codewords), adapt_long (3,000),
+misread_long (1,000), loss_long (900), rescue_long (604), worst_qpsk_long
+(800) and events_mod_long (1,200) repeat the adaptive-modulation traces at
+length, events_mod_long with every domain reset, clock stops and header
+errors under modulation changes.
 
 16.5 Code
 ---------
@@ -6204,6 +6243,22 @@ irq_n                      the pin, with the board pull-up on its output enable,
                            takes only levels that IRQ_STATUS & IRQ_MASK had in    cycles
                            the two cycles before, and every level held two
                            cycles; irq_n asserted at least once in the run
+change of modulation       first bit less (RT + 12,000 ticks) of the first data   +/-50 ns
+                           frame after a change of the far end's modulation,
+                           RT from the observed stamps; fails when the trace
+                           changes modulation and no such frame is checked
+retraining                 a new alignment of a branch only after a reset of its  none
+                           domain or of clk_sys, a stop, start or glitch of its
+                           clock, four header errors in a row, or an idle link
+                           of 8,192 bytes (2,304 when a frame was not sent)
+frames while locked        every whole frame with a good header and no glitch     none
+                           gives a descriptor unless it meets a training
+                           interval, from such a cause or from power-up to the
+                           next alignment
+rescue                     with +rescued, every failed first decode leaves as a   none
+                           data frame with success from a retry done 2 µs
+                           before its first bit, and at least one first decode
+                           fails
 model comparison           fhmodel and fhcompare both exit with zero              none
 =========================  =====================================================  ===============
 
@@ -6367,6 +6422,41 @@ mixed_long          fading_long with the code changing every seven          --  
 worst_r34_long      worst_r34 over 800 codewords                            R20       tb-long
 worst_mixed_long    worst_mixed over 800 codewords, with 200 of rate 5/6    R20, R22  tb-long
                     alone
+profile_steps       every profile in turn and back, and 256-QAM to QPSK     --        tb-short
+                    and back directly
+profile_cycle       a profile change at every codeword through all eight    --        tb-short
+adapt_fade          a joint fade with the far end stepping down and back    --        tb-short
+                    up by the generator's rule
+misread_mod         single frames misread towards a higher and a lower      R29       tb-short
+                    modulation on either branch, at changes too
+stuck_mod           runs of a stuck modulation, higher and lower, on        R29       tb-short
+                    either branch
+joint_loss          two-codeword joint losses at 256-QAM and QPSK and the   R32       tb-short
+                    first codeword of an announced change lost, one empty
+                    frame per codeword
+loss_change         both codewords after an announced change lost, both     R32       tb-short
+                    ways
+outage_mod          1 ms joint outages at 256-QAM and at QPSK               R32       tb-short
+rejoin_mod          a dead link at a change, rejoins at 16-QAM and QPSK,    R31       tb-short
+                    header errors at QPSK without a retraining
+reset_change        each domain reset alone at a change, first-cycle        R6        tb-short
+                    accesses
+retry_rescue        every first decode failing at 16-QAM and QPSK, every    R28       tb-short
+                    retry rescued before its cutoff
+worst_qpsk          every first decode failing at 256-QAM after QPSK, slow  R20, R28  tb-short
+                    corner
+profile_cycle_long  profile_cycle over 1,200 codewords in Rician fading,    --        tb-long
+                    drift and CRC errors, payload rate of every profile
+adapt_long          adaptation through joint fades over 3,000 codewords,    --        tb-long
+                    payload rate of every profile and latency at every
+                    change
+misread_long        misread and stuck modulations over 1,000 codewords      R29       tb-long
+loss_long           joint losses of two codewords and 1 ms at every         R32       tb-long
+                    modulation and after changes both ways
+rescue_long         retry_rescue over 604 codewords at the slow corner      R28       tb-long
+worst_qpsk_long     worst_qpsk over 800 codewords                           R20, R28  tb-long
+events_mod_long     resets, clock stops, a dead link and header errors      R6, R31   tb-long
+                    under modulation changes
 planted ledger      the ledger's J or N or the first-decode limit planted   R20       tb-plant-ledger
                     in copies of the scheduler and the model, run on
                     worst_mixed; passes only when the first-decode or
