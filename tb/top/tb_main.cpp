@@ -21,7 +21,9 @@
 #include "irq_check.h"
 #include "irq_pin.h"
 #include "irq_reset.h"
+#include "link_checks.h"
 #include "qspi_host.h"
+#include "retry_checks.h"
 #include "observations.h"
 #include "output_monitor.h"
 #include "pin_sources.h"
@@ -614,10 +616,12 @@ int main(int argc, char** argv) {
   run.overruled_count = overruled_count;
   std::string table_path = options.directory + "/timing.txt";
   FILE* table = std::fopen(table_path.c_str(), "w");
-  if (table) std::fprintf(table, "#  seq   first bit ns  A pin time ns  error ns  vs RT ns rule   copies\n");
+  if (table) std::fprintf(table, "#  seq   first bit ns  A pin time ns  error ns  vs RT ns rule   copies result profile change\n");
   std::vector<CheckResult> results = run_checks(run, table);
   const char* irq_plant = context->commandArgsPlusMatch("irq_plant=");
   results.push_back(check_irq(g_irq, now, irq_plant && *irq_plant ? irq_plant + std::strlen("+irq_plant=") : ""));
+  for (const CheckResult& check : check_link(run, g_release)) results.push_back(check);
+  if (std::strlen(context->commandArgsPlusMatch("rescued")) > 0) results.push_back(check_rescued(run));
   if (table) std::fclose(table);
 
   CheckResult model{"model expectation and comparison"};
@@ -633,6 +637,7 @@ int main(int argc, char** argv) {
       model.messages.push_back("exit status " + std::to_string(status));
     }
   }
+  release_cases.trace = &trace;
   if (first_cycle) results.push_back(release_cases.check(obs));
   if (std::strlen(context->commandArgsPlusMatch("capture_edges")) > 0) results.push_back(check_capture_edges(obs));
   if (std::strlen(context->commandArgsPlusMatch("announce_reset")) > 0)
