@@ -158,9 +158,9 @@ void write_observations(const std::string& path, const Observations& obs, const 
   for (const OutputFrame& frame : output.frames)
     if (frame.first_bit_ps <= until_ps && frame.crc_ok)
       out << "frame " << frame.seq << ' ' << int(frame.empty) << ' ' << frame.source << ' ' << int(frame.success) << ' '
-        << frame.iterations << ' ' << frame.attempts << ' ' << (frame.code & 3) << ' ' << int(frame.mismatch) << ' '
+        << frame.iterations << ' ' << frame.attempts << ' ' << frame.code << ' ' << int(frame.mismatch) << ' '
         << int(frame.no_evidence) << ' ' << bits_to_hex(frame.payload.data(), frame.payload_bits) << ' '
-        << (frame.code >> 2) << '\n';
+        << frame.modulation << '\n';
 }
 
 }  // namespace
