@@ -23,7 +23,10 @@ plan's cycle ledger, mismatch rule, stall check and memory layout for two
 codes. Rows R25 to R27 come from the review of the code decision of release
 1.2, which read its first form, a direct comparison of the two copies'
 failed-check fractions, against the requirements, the plan and the built
-specification. A row's coverage names
+specification. Rows R28 to R32 come from the review of adaptive
+modulation, which read the plan's profiles, frame timing, ledger, trainer
+and timeline at every modulation and at changes between them. A row's
+coverage names
 tests as they exist, and a row stays open until its test exists and passes.
 
 The table gives each finding's failing case, severity, fix and coverage.
@@ -329,3 +332,80 @@ The table gives each finding's failing case, severity, fix and coverage.
      - fhevidence's measurement (runs/evidence, `make evidence`) beside the
        formula for every bin; `make evidence-check` regenerates the table
        from the committed fractions in CI
+   * - R28
+     - At QPSK every retry granted by the sequence-distance rule ends past
+       its cutoff. QPSK, rate 5/6, every first decode failing: codeword m's
+       retry is granted by event m + 2, about 7,207 to 7,608 clk_dec cycles
+       after RT(m), and its eight iterations end at RT(m) + 8,230 to 8,631
+       against the cutoff at RT(m) + 7,867.
+     - high
+     - Retry targets are chosen by age, the oldest failed codeword whose
+       time before its cutoff still holds a full grant (m - 2 or m - 3 at
+       256-QAM and 64-QAM, m - 1 or m at QPSK), one event may fund a
+       second grant, and the event's credit is the period that follows
+       codeword m (specification 8.5, 8.6).
+     - fhledger streams of every profile with every first decode failing,
+       and the release-1.2 target rule planted on a QPSK stream, which
+       misses the cutoff of every grant (runs/ledger); scheduler bench
+       cases qpsk_all_fail and qam16_all_fail; top-level traces
+       retry_rescue (every failed first decode rescued before its cutoff,
+       option +rescued) and worst_qpsk in CI, rescue_long and
+       worst_qpsk_long in tb-long
+   * - R29
+     - A misread modulation moves the copy's last-symbol stamp beyond the
+       skew window. Far end at 16-QAM, B reads 64-QAM: B's stamp falls 768
+       ticks before A's, beyond the 400-tick window, so B's copy is the
+       first and A's right copy is treated as absent.
+     - high
+     - Copies are matched and the skew window applied on start times
+       (stamp less the copy's own period); a first copy that differs from
+       the announcement and has the shorter period waits for a copy of the
+       announced modulation; RT comes from the decided copy and a
+       mismatched codeword stays out of the offset tracking; copies of
+       different modulations are never summed (specification 8.2, 8.3,
+       8.7).
+     - scheduler bench cases misread_higher, misread_lower and
+       profile_rows; model tests of matching on start time; top-level
+       traces misread_mod and stuck_mod (towards a higher and a lower
+       modulation on either branch) in CI, misread_long in tb-long
+   * - R30
+     - The ranking turns its parity registers eight positions per symbol.
+       At 64-QAM a column is 16 symbols of six bits, and at 16-QAM and QPSK
+       bit 4q + t is counted as 8q + t, so a clean copy fails about half
+       the checks and a stuck identifier can no longer be refuted.
+     - high
+     - A regrouping stage after the demapper gives every later stage groups
+       of eight LLRs in codeword order, 288 per codeword at every
+       modulation (specification 4.4).
+     - rx bench cases at every modulation; the model comparison of every
+       descriptor's syndrome weight and magnitude sum on profile_steps,
+       profile_cycle and adapt_fade in CI; runs/evidence per modulation
+   * - R31
+     - The trainer's timeouts of 1,280 cycles span one 256-QAM frame, and
+       the hunt limit of 2,304 bytes is shorter than a QPSK frame. At
+       16-QAM about three steps per sweep are judged bad inside the eye,
+       and at QPSK every header error retrains the branch.
+     - medium
+     - A training step or lock wait that meets a frame is left unjudged and
+       measured again, the hunt limit is 8,192 bytes, and the pass, the
+       slip detection and the rejoin bound are derived at every modulation
+       (specification 3.6.2, 3.6.3).
+     - tb_trainer_guard passes under frames of every modulation; rx bench
+       relock cases at 16-QAM and QPSK; top-level trace rejoin_mod (B
+       rejoins at 16-QAM, A at QPSK, header errors at QPSK) with the
+       testbench's retraining check, which fails on release 1.2's hunt
+       limit
+   * - R32
+     - Timing out an unannounced codeword at the QPSK period loses empty
+       frames. At 256-QAM with k and k + 1 missing on both branches, k + 1
+       predicted at RT(k) + 4,608 breaks the spacing rule and is dropped, so
+       a 1 ms joint outage announces 22 empty frames for 87 codewords.
+     - medium
+     - An unannounced codeword is predicted with the period of the last
+       codeword with data, and a later copy is placed by the outage state's
+       re-anchor (specification 8.8, 8.13).
+     - scheduler bench case change_after_loss; top-level traces joint_loss
+       and outage_mod in CI with the testbench's check of one empty frame
+       per missing codeword; loss_change and loss_long, where two
+       codewords lost after an announced change to a higher modulation
+       still lose an empty frame (a known issue)

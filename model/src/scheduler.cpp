@@ -740,19 +740,14 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
     int64_t last_reference_ns = 0;
 
     // The announcement of section 8.2: the decided copy's next_modulation for
-    // the codeword after the last one with data, that codeword's own
-    // modulation for every later one, and the first copy's own modulation
-    // (-1) while there is none.
+    // every codeword after the last one with data, and the first copy's own
+    // modulation (-1) while there is none.
     int announced_next = 0;
-    int last_modulation = -1;
-    auto expected_of = [&](int64_t k) {
-        if (last_data < 0) return -1;
-        return k == last_data + 1 ? announced_next : last_modulation;
-    };
+    auto expected_of = [&]() { return last_data < 0 ? -1 : announced_next; };
     // ticks from RT(last_data) to the predicted RT(k), each codeword adding its own period
     auto predicted_ticks = [&](int64_t k) -> int64_t {
         if (last_data < 0 || k <= last_data) return 0;
-        return period_ticks(announced_next) + (k - last_data - 1) * period_ticks(last_modulation);
+        return (k - last_data) * period_ticks(announced_next);
     };
     auto predicted_reference = [&](int64_t k) {
         return uint32_t((int64_t(last_reference) + predicted_ticks(k)) & kTimeMask);
@@ -862,7 +857,7 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
     int64_t n = first;
     while (n <= last) {
         bool pa, pb;
-        presence_expected(n, pa, pb, expected_of(n));
+        presence_expected(n, pa, pb, expected_of());
 
         // --------------------------------------------------------------------
         // late return: the empty frames of the returning codewords were
@@ -1038,7 +1033,6 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
                 code_state.unset();
                 outage_undecided = false;
                 last_data = -1;
-                last_modulation = -1;
                 segment_start = s0;
                 ++next_dec;
                 if (seen && next_dec < plan.dec_resets.size())
@@ -1155,7 +1149,6 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
         last_reference = *reference;
         last_reference_ns = here.reference_ns;
         announced_next = copies.next_modulation[source == kSourceB ? 1 : 0];
-        last_modulation = here.modulation;
 
         // ledger event of this codeword
         const int first_iterations = result.iterations;

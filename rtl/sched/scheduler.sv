@@ -1537,7 +1537,7 @@ module scheduler
           head_seq          <= word_seq + 16'd1;
           predicted_time    <= word_time + 24'(mod_period_ticks(word_next_modulation));
           announced_modulation   <= word_next_modulation;
-          unannounced_modulation <= word_modulation;
+          unannounced_modulation <= word_next_modulation;
           last_data_set     <= 1'b1;
           last_data_seq     <= word_seq;
           next_data_seq     <= word_seq + 16'd1;
