@@ -1760,12 +1760,15 @@ decided copy (section 8.7), and the announcement of codeword n + 1 is the
 decided copy's next_modulation (section 8.2). A copy whose modulation is not
 M* is overruled (section 8.15).
 
-Until THRESHOLD is measured for a modulation, its entries are M + 1, so every
-copy of that modulation is consistent. A codeword whose modulations differ
-then carries evidence only when the 256-QAM copy is refuted, and otherwise
-takes the copy of the last decided profile. In a run of codewords whose
-announced modulation changes, a copy misread at the old modulation then wins
-over the right copy until a codeword with evidence sets the register.
+A copy carries evidence only in the quality bins of its profile that
+separate the fractions (section 8.3.1), the top two or three bins of each
+modulation. Below them every copy is consistent, and a codeword whose
+modulations differ takes the copy of the last decided profile. In a run of
+codewords whose announced modulation changes, a copy misread at the old
+modulation then wins over the right copy until a codeword with evidence
+sets the register. The thresholds were measured with copies of the other
+code, and a copy demapped with the wrong constellation is taken to fail
+about half the checks like them, which was not measured.
 
 The decision is taken when the codeword is decided as data (section 8.13),
 from the fields of both descriptors (payload_ok, stamp, code, modulation,
@@ -1784,16 +1787,23 @@ measured fractions in runs/evidence, and written into
 model/src/evidence_table.h for the model and into the package evidence_pkg
 (rtl/sched/evidence_pkg.sv) for the scheduler, whose function
 threshold(code, modulation, qbin) reads entry {code, modulation, qbin}. The
-generated 256-QAM values are listed below, from the measurement at commit
-9d4d508. The rows of the other modulations are M + 1 in every bin until
-their fractions are measured.
+generated values are listed below, the 256-QAM rows from the measurement at
+commit 9d4d508 and the others from the measurement of runs/evidence at each
+modulation's SNR grid. A row whose fractions are not measured is M + 1 in
+every bin.
 
-========  ===================  ============================================
-Code      Bins 0 to 13         Bins 14 and 15
-========  ===================  ============================================
-0 (5/6)   385                  385, 147
-1 (3/4)   577                  246, 203
-========  ===================  ============================================
+==========  ========  ==============  ===================
+Modulation  Code      Bins 0 to 12    Bins 13, 14 and 15
+==========  ========  ==============  ===================
+256-QAM     0 (5/6)   385             385, 385, 147
+256-QAM     1 (3/4)   577             577, 246, 203
+64-QAM      0 (5/6)   385             385, 178, 146
+64-QAM      1 (3/4)   577             278, 242, 202
+16-QAM      0 (5/6)   385             385, 174, 143
+16-QAM      1 (3/4)   577             271, 238, 199
+QPSK        0 (5/6)   385             385, 171, 143
+QPSK        1 (3/4)   577             266, 233, 198
+==========  ========  ==============  ===================
 
 An entry of M + 1 (385 and 577, one more than the 384 and 576 checks of
 the two codes) makes every copy of that bin consistent, and the largest

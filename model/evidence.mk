@@ -8,7 +8,7 @@ EVIDENCE_BUILD  := $(MODEL_BUILD)/evidence
 EVIDENCE_PKG    := $(ROOT)/rtl/sched/evidence_pkg.sv
 EVIDENCE_CHUNKS ?= 50
 
-.PHONY: evidence evidence-check
+.PHONY: evidence evidence-modulations evidence-check
 
 # ----------------------------------------------------------------------------
 # check of the committed table
@@ -42,4 +42,22 @@ evidence: $(MODEL_BUILD)/bin/fhevidence
 	    --chunks $(EVIDENCE_CHUNKS)
 	python3 $(ROOT)/tools/gen_evidence.py --root $(ROOT)
 	python3 $(ROOT)/tools/gen_evidence.py --root $(ROOT) --print --report > $(EVIDENCE_RUNS)/report.txt
+	$(evidence_check)
+
+# ----------------------------------------------------------------------------
+# the other modulations, each on its own SNR grid (needs the generator's
+# modulation key), outside CI (about seven minutes each on one core)
+# ----------------------------------------------------------------------------
+EVIDENCE_SNRS_1 ?= 12 14 16 18 20 22 24 26 28 30 32
+EVIDENCE_SNRS_2 ?= 6 8 10 12 14 16 18 20 22 24 26
+EVIDENCE_SNRS_3 ?= 0 2 4 6 8 10 12 14 16 18 20
+
+evidence-modulations: $(MODEL_BUILD)/bin/fhevidence
+	@mkdir -p $(EVIDENCE_RUNS)
+	for m in 1 2 3; do \
+	  case $$m in 1) snrs="$(EVIDENCE_SNRS_1)";; 2) snrs="$(EVIDENCE_SNRS_2)";; 3) snrs="$(EVIDENCE_SNRS_3)";; esac; \
+	  $(MODEL_BUILD)/bin/fhevidence --settings $(CASES)/fer_long.cfg --out $(EVIDENCE_RUNS) \
+	      --chunks $(EVIDENCE_CHUNKS) --snrs "$$snrs" --modulation $$m || exit 1; \
+	done
+	python3 $(ROOT)/tools/gen_evidence.py --root $(ROOT)
 	$(evidence_check)

@@ -276,6 +276,27 @@ def modulation_table(weights, folder, modulation, least):
     return table
 
 
+def modulation_report(weights, tables, folder):
+    # bins of the other modulations that carry evidence, with their misjudged shares
+    print("| Modulation | Code | Bin | T | Right copies | Right judged inconsistent | Other copies | Other judged consistent |")
+    print("|------------|------|-----|---|--------------|---------------------------|--------------|-------------------------|")
+    for modulation in range(1, MODULATIONS):
+        path = folder / f"histograms_{MODULATION_NAMES[modulation]}.csv"
+        histograms = read_histograms(path) if path.exists() else {}
+        for code in (0, 1):
+            for qbin in range(QUALITY_BINS):
+                threshold = tables[modulation][(code, qbin)][0]
+                if threshold > checks(weights, code):
+                    continue
+                cells = []
+                for right in (True, False):
+                    histogram = histograms.get(("magnitude_sum", code, right, qbin), {})
+                    total = sum(histogram.values())
+                    wrong = misjudged(histogram, threshold, right)
+                    cells += [f"{total}", f"{wrong / total:.2e}" if total else "no data"]
+                print(f"| {MODULATION_NAMES[modulation]} | {code} | {qbin} | {threshold} | " + " | ".join(cells) + " |")
+
+
 def separated(right, right_sd, other, other_sd):
     # midpoint at least two deviations from each mean
     gap = other - right
@@ -568,6 +589,8 @@ def main():
             table_report(table, histograms)
             print()
             figure_report(histograms, read_edges(fractions))
+            print()
+            modulation_report(weights, tables, fractions.parent)
     except (EvidenceError, OSError, AttributeError) as error:
         print(f"gen_evidence.py: {error}", file=sys.stderr)
         return 1

@@ -47,7 +47,7 @@ struct Accumulator {
 
 int usage() {
     std::cerr << "usage: fhevidence --settings CFG --out FOLDER [--snrs \"18 20 ...\"] [--chunks N] "
-                 "[--codewords N]\n";
+                 "[--codewords N] [--modulation M]\n";
     return 2;
 }
 
@@ -88,7 +88,7 @@ int bin_of(const Figure& figure, int64_t value) {
 
 int main(int argc, char** argv) {
     std::string settings_path, out_folder, snr_text = "18 20 22 24 26 28 30 32 34 36 38";
-    int chunks = 10, codewords = 2000;
+    int chunks = 10, codewords = 2000, modulation = 0;
     for (int a = 1; a < argc; ++a) {
         const std::string arg = argv[a];
         if (arg == "--settings" && a + 1 < argc)
@@ -101,10 +101,14 @@ int main(int argc, char** argv) {
             chunks = std::atoi(argv[++a]);
         else if (arg == "--codewords" && a + 1 < argc)
             codewords = std::atoi(argv[++a]);
+        else if (arg == "--modulation" && a + 1 < argc)
+            modulation = std::atoi(argv[++a]);
         else
             return usage();
     }
-    if (settings_path.empty() || out_folder.empty() || chunks < 1 || codewords < 1) return usage();
+    if (settings_path.empty() || out_folder.empty() || chunks < 1 || codewords < 1 || modulation < 0 ||
+        modulation >= fh::kModulations)
+        return usage();
 
     std::vector<Copy> copies;
     try {
@@ -112,10 +116,11 @@ int main(int argc, char** argv) {
         for (int code = 0; code < fh::kCodes; ++code)
             for (int snr : numbers(snr_text))
                 for (int chunk = 1; chunk <= chunks; ++chunk) {
-                    const std::vector<std::string> overrides{
+                    std::vector<std::string> overrides{
                         "code=" + std::to_string(code), "snr_db=" + std::to_string(snr),
                         "seed=" + std::to_string(snr * 1000 + chunk), "codewords=" + std::to_string(codewords),
                         "name=evidence"};
+                    if (modulation) overrides.push_back("modulation=" + std::to_string(modulation));
                     const fh::Settings settings = fh::read_settings(settings_path, overrides);
                     const fh::Trace trace = fh::generate_trace(settings, settings_path);
                     for (size_t n = 0; n < trace.records.size(); ++n)
@@ -188,16 +193,18 @@ int main(int argc, char** argv) {
             }
         }
 
-    // fractions and histograms
-    const std::string fractions_path = out_folder + "/fractions.csv";
-    const std::string histograms_path = out_folder + "/histograms.csv";
+    // fractions and histograms, of 256-QAM or of another modulation
+    const char* names[fh::kModulations] = {"", "_qam64", "_qam16", "_qpsk"};
+    const std::string fractions_path = out_folder + "/fractions" + names[modulation] + ".csv";
+    const std::string histograms_path = out_folder + "/histograms" + names[modulation] + ".csv";
     std::ofstream fractions(fractions_path), histograms(histograms_path);
     if (!fractions || !histograms) {
         std::cerr << "fhevidence: cannot write into " << out_folder << '\n';
         return 1;
     }
     std::ostringstream note;
-    note << "# written by fhevidence from " << settings_path << ", SNRs " << snr_text << " dB, " << chunks
+    note << "# written by fhevidence from " << settings_path << ", modulation " << modulation << ", SNRs " << snr_text
+         << " dB, " << chunks
          << " chunks of " << codewords << " codewords per code and SNR, " << copies.size() << " copies";
     fractions << note.str() << '\n';
     histograms << note.str() << '\n';

@@ -826,7 +826,9 @@ Copies profiles(int modulation_a, int code_a, int weight_a, int modulation_b, in
     copies.code[1] = code_b;
     copies.syndrome_weight[0] = weight_a;
     copies.syndrome_weight[1] = weight_b;
-    copies.magnitude_sum[0] = copies.magnitude_sum[1] = 32000;
+    // 256-QAM copies in bin 15, where a weight of 300 is refuted, and the
+    // others in bin 0, where every copy is consistent
+    for (int b = 0; b < 2; ++b) copies.magnitude_sum[b] = copies.modulation[b] == 0 ? 32000 : 1000;
     return copies;
 }
 

@@ -157,12 +157,49 @@ rate-5/6 copies, those near 25 dB at the lower edge of the bin. The worst
 quarter holds the threshold at that edge. The formula table also used
 bins 10 to 13, whose fractions overlap by a third or more.
 
+## Other modulations
+
+The table has a row per profile (specification 8.3.1), because the relation
+between a copy's magnitude sum and its fractions depends on the
+constellation. The 64-QAM, 16-QAM and QPSK rows were measured with the same
+fhevidence and `--modulation 1`, `2` and `3`, which generates every
+codeword at that modulation, on the SNR grids of the FER sweep at each
+modulation (12 to 32, 6 to 26 and 0 to 20 dB in steps of 2 dB), 50 chunks per
+point and both codes, 4,400,000 copies each. The generator and the
+demapper of every modulation were those of commit 7c3da90, with the model's
+trace_llr passing each frame's modulation to the demapper. The three runs
+took about 8 minutes side by side and wrote fractions_qam64.csv,
+fractions_qam16.csv and fractions_qpsk.csv with their histograms;
+`make evidence-modulations` repeats them once the generator takes the
+modulation key.
+
+The thresholds follow the rule of the 256-QAM rows, and the bins that carry
+evidence are listed below with their misjudged shares from the histograms
+(report.txt).
+
+| Modulation | Code | Bin | T | Right judged inconsistent | Other judged consistent |
+|------------|------|-----|---|---------------------------|-------------------------|
+| 64-QAM | 0 | 14, 15 | 178, 146 | 4.1e-03, 3.0e-05 | 4.9e-04, 0 |
+| 64-QAM | 1 | 13, 14, 15 | 278, 242, 202 | 4.4e-03, 1.8e-04, 8.6e-07 | 3.1e-04, 0, 0 |
+| 16-QAM | 0 | 14, 15 | 174, 143 | 5.4e-03, 1.8e-05 | 3.2e-04, 0 |
+| 16-QAM | 1 | 13, 14, 15 | 271, 238, 199 | 3.3e-03, 1.6e-04, 0 | 1.3e-04, 0, 0 |
+| QPSK | 0 | 14, 15 | 171, 143 | 2.0e-03, 6.8e-06 | 7.7e-05, 0 |
+| QPSK | 1 | 13, 14, 15 | 266, 233, 198 | 1.9e-03, 9.0e-05, 0 | 1.5e-05, 0, 0 |
+
+A lower modulation carries evidence from a lower bin than 256-QAM, because
+its LLRs saturate sooner, and every row has a few copies of the other code
+judged consistent in its lowest separating bin, which the 256-QAM rows do
+not. The "other" word is a copy of the right constellation under the other
+code. A copy demapped with the wrong constellation, which the decision of
+two modulations judges, was not measured; that it fails about half the
+checks, like a wrong code, is assumed.
+
 ## Checks
 
 `make evidence-check` regenerates both outputs from the committed CSV and
 compares them with the committed files, lints the package with Verilator,
-and compares every `threshold(code, qbin)` of the package under Icarus with
-the header. It also edits a copy of the header and requires the comparison
+and compares every `threshold(code, modulation, qbin)` of the package under
+Icarus with the header (128 entries). It also edits a copy of the header and requires the comparison
 to reject it. The check was seen to fail once on an edited table in the
 tree (rate-5/6 bin 0 changed from 385 to 384):
 
