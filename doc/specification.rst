@@ -1766,16 +1766,21 @@ Codeword n - 1                        E(n)
 ====================================  =========================================
 decided as data                       next_modulation of the copy of n - 1
                                       that took its first decode (section 8.3)
-absent on both branches (a gap or a   decided modulation of the last codeword
-timeout, section 8.13)                with data
+absent on both branches (a gap or a   E(n - 1), so the announcement of the
+timeout, section 8.13)                last codeword with data
 none with data since power-up or      modulation of n's first copy
 the last reset of clk_dec
 ====================================  =========================================
 
 E(n) also sets the predicted period of codeword n (section 8.8). After a gap
 of several codewords every codeword of the gap and the one after it take the
-last codeword with data's own modulation, because no announcement of theirs
-was seen.
+last announcement seen, because the far end changes modulation only where
+it has announced it. The plan predicted the codewords after the first of a
+gap with the last data codeword's own modulation instead. When codeword m
+announces a shorter period and m + 1 and m + 2 are lost on both branches,
+that rule predicts m + 2 one period difference late, its empty frame breaks
+the spacing rule of section 8.8 against m + 3 and is dropped (trace
+loss_change), so the built design carries the announcement.
 
 Readiness lies at most 632 ticks after RT(n) when the first copy's modulation
 is the announcement or has the longer period (copy B alone with its offset at
@@ -2580,9 +2585,8 @@ codeword adds its own period, P(E(k)) with the announcement E(k) of section
 
    RT(k) = RT(k - 1) + P(E(k)),   k = j + 1, j + 2, ...
 
-Codeword j + 1 therefore takes the period that j announced, and every later
-codeword of the gap the period of j's own decided modulation, because no
-announcement of theirs was seen. At 256-QAM throughout this is RT(j) + (k -
+Codeword j + 1 and every later codeword of the gap therefore take the
+period that j announced, because no announcement of theirs was seen. At 256-QAM throughout this is RT(j) + (k -
 j) x 1,152 ticks. An empty frame is decided when a later codeword shows the
 gap, or when RT(k) + 832 ticks pass with no copy of k or of a later
 codeword, at every modulation, and it is announced as given in section 8.14.

@@ -797,6 +797,7 @@ void set_modulations(Trace& trace, const std::vector<int>& modulations) {
     for (size_t n = 0; n < trace.records.size(); ++n) {
         if (n > 0) t += 10 * period_ticks(modulations[n]);
         trace.records[n].t_air_ns = t;
+        trace.records[n].modulation = modulations[n];
         for (int b = 0; b < 2; ++b) {
             trace.records[n].branch[b].modulation = modulations[n];
             trace.records[n].branch[b].next_modulation = modulations[std::min(n + 1, modulations.size() - 1)];
@@ -915,8 +916,8 @@ TEST(scheduler_misread_to_a_longer_period_is_absent) {
 
 TEST(scheduler_announcement_after_a_gap) {
     // codeword 4 announces 64-QAM, 5 is lost on both branches, and 6 on
-    // arrives at 64-QAM: 5 is predicted at RT(4) + 1,536, the codewords after
-    // it at the last data codeword's own period
+    // arrives at 64-QAM: 5 is predicted at RT(4) + 1,536, and every codeword
+    // after it at the period of that announcement
     Settings s = clean_settings(12);
     s.branch[0].dead = {{5, 5}};
     s.branch[1].dead = {{5, 5}};
