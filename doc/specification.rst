@@ -238,8 +238,8 @@ order.
 3. Frame sync. The byte stream is searched for the sync word, and the header
    CRC-8 is checked. The link is locked after the first good header, and the
    frame's length follows from the modulation in its header. Four header CRC
-   failures in a row, or no sync word within 8,192 bytes, return the
-   receiver to eye training. The hunt limit covers the longest period and a
+   failures in a row, or 8,192 bytes with neither a sync word nor the idle
+   cycle, return the receiver to eye training. The hunt limit covers the longest period and a
    frame, so that a header error at QPSK costs one codeword and not a
    retraining.
 4. Frame acceptance. A frame is accepted when its header CRC is good, its code
@@ -436,8 +436,9 @@ that step. The release-1.2 sequencer bounded a pass at 23,973 cycles
 A pass may fail while a returning clock glitches. A glitch slips every lane by
 one bit against the clock. One that comes after LOCK_WAIT leaves VERIFY
 without the idle cycle, so it times out, and one that comes after ALIGNED
-leaves the framer without a sync word, so it requests retraining after 8,192
-bytes (81.9 µs). A glitch before LOCK_WAIT moves no eye against the clock,
+leaves the framer without a sync word and without the idle cycle, so it
+requests retraining after 8,192 bytes (81.9 µs). A slip of two bits on every
+lane delays the byte stream by a whole byte and breaks no alignment. A glitch before LOCK_WAIT moves no eye against the clock,
 and the lane phases are taken after it. A false sync word in payload data
 only restarts the hunt count at the cost of a header failure, and the fourth
 failure retrains, so the framer finds a slipped link within
@@ -461,9 +462,8 @@ total                                          755.9 µs  754.9 µs  776.0 µs  
 The bound at 256-QAM grows from the 600.4 µs of release 1.2, by the longer
 hunt limit and by the three timeouts of the first bad step, LOCK_WAIT and
 VERIFY, and every column stays within the 1 ms limit. A link whose clock
-keeps running while the front-end sends no frames retrains after every hunt
-timeout, and is used again within one pass, the hunt timeout and a frame
-after the frames return (409.9 µs at 256-QAM, 493.3 µs at QPSK).
+keeps running while the front-end sends idle bytes and no frames stays
+locked, and is used again from the first frame that returns.
 
 The unit testbench of rx_branch measured 36 µs to 88 µs at 256-QAM from a
 domain reset or a loss of lock to the next lock, and fails on any relock
@@ -564,8 +564,12 @@ nine LUT levels through them (runs/full/run5).
 A good header sets the lock and clears the failure count. A bad header adds
 one failure and returns to HUNT, and the fourth failure in a row requests
 retraining. HUNT requests retraining after 8,192 bytes without a sync word,
-counted from the end of the last frame or from the start of the hunt. The
+counted from the end of the last frame, from the start of the hunt or from
+the last idle cycle (F0 FF 00 F0) seen whole at the aligner output. The
 limit covers the longest period and a frame (4,608 + 3,466 = 8,074 bytes).
+The idle cycle shows that the byte alignment holds, so a link whose
+front-end sends idle bytes and no frames stays locked and takes the first
+frame that returns, where release 1.2 retrained it after every hunt timeout.
 A header error returns to HUNT at the header's byte 8, and the next frame
 starts at most a QPSK frame and a QPSK gap after this one (4,600 bytes from
 byte 8), so a header error costs one codeword at every modulation and does
@@ -605,9 +609,11 @@ activity toggle                    keeps toggling, it has no reset
 time base synchronizer             keeps running, it has no reset
 =================================  ================================================
 
-A frame cut by the reset gives no descriptor. The first frame after the new
-lock is accepted whatever its sequence number, and its slot follows from the
-kept counter.
+A frame cut by the reset gives no descriptor. A push that the framer
+registered in the cycle before the reset rose is refused by the FIFO and is
+also removed from descriptor_push, so no descriptor is seen pushed in a
+reset cycle. The first frame after the new lock is accepted whatever its
+sequence number, and its slot follows from the kept counter.
 
 3.6.5 Latency and stamp
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -658,18 +664,20 @@ third byte of a symbol to symbol_valid            1
 symbol_valid to the demapper's LLRs               7
 demapper's LLRs to llr_valid (regrouping)         1
 twelfth llr_valid of a column to the bank write   2
-last llr_valid of a codeword to rank_valid        9
+last llr_valid of a codeword to rank_valid        8
 rank_valid to descriptor_push                     1
 descriptor_push to desc_valid                     1, then 2 to 3 clk_dec
-stamp to desc_valid                               at most 30 ticks
+stamp to desc_valid                               at most 29 ticks
 ================================================  ======================
 
-The ranking's nine cycles are counted from the RTL (section 6.1). The
+The ranking's cycles are counted from the RTL (section 6.1). It takes each
+group from the regrouping stage a cycle ahead of llr_valid, into its own
+input register, so the regrouping adds no cycle to the descriptor. The
 latencies are the same at every modulation, because the codeword's last
 group is complete at its last symbol. The last figure is the rx_branch unit
 bench's measurement on both branches with clk_dec at 66.67 MHz, at every
 modulation, so the scheduler's descriptor path bound of 32 ticks (section
-8.2) holds with two ticks to spare. The regrouping added one tick to it.
+8.2) holds with three ticks to spare.
 
 3.6.6 Descriptor FIFO
 ~~~~~~~~~~~~~~~~~~~~~
@@ -939,7 +947,8 @@ earlier symbols. It holds at most six, because the count held is 0 at
 256-QAM, 0, 6, 4 and 2 in turn at 64-QAM, 0 and 4 at 16-QAM and 0, 2, 4 and 6
 at QPSK. When eight or more are present, the first eight are registered as
 the group with llr_valid, one cycle after the demapper's output, and the
-rest are held. A codeword of 2,304 bits leaves nothing held, and the count
+rest are held. The ranking takes the same selection a cycle earlier into
+its own input register (section 6.1). A codeword of 2,304 bits leaves nothing held, and the count
 is also cleared at frame_begin and by the domain reset, so a frame cut by a
 retraining leaves nothing for the next one.
 
@@ -1074,15 +1083,16 @@ The code identifier is taken from the frame header when the framer accepts
 the frame (frame_begin), and is not carried with the symbols. The column
 select is held as one copy per code, with the other code's copy at zero, so
 each parity input is an OR of column-select and hard-decision terms of both
-shift tables and the code adds no logic level. The previous frame's last
-group updates the parity registers eleven receive cycles after its last
-payload byte (symbol assembly, demapper, regrouping, input register,
-decision stage). The framer accepts the next frame on its first payload
-byte, at least eleven bytes later, and the new code reaches the column
-selects two cycles after that, which leaves two cycles of margin with no
-idle bytes and eighteen with the sixteen idle bytes of the link contract
-(section 3.3). The regrouping stage took one cycle of the three that release
-1.2 left. The new frame's first group arrives later still. A simulation
+shift tables and the code adds no logic level. The ranking's input register
+takes each group from the regrouping stage's selection, in the cycle in
+which the stage registers it for the bank. The previous frame's last group
+therefore updates the parity registers ten receive cycles after its last
+payload byte (symbol assembly, demapper, input register, decision stage),
+as before the regrouping. The framer accepts the next frame on its first
+payload byte, at least eleven bytes later, and the new code reaches the
+column selects two cycles after that, which leaves three cycles of margin
+with no idle bytes and nineteen with the sixteen idle bytes of the link
+contract (section 3.3). The new frame's first group arrives later still. A simulation
 assertion checks that every group of a codeword is ranked with one code.
 
 The symbols are registered at the ranking's input, and the hard decisions

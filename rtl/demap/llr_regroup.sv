@@ -16,7 +16,11 @@ module llr_regroup
   input  logic [39:0] symbol_llr,
 
   output logic        group_valid,
-  output logic [39:0] group_llr
+  output logic [39:0] group_llr,
+
+  // the group a cycle ahead, for a consumer that registers its input
+  output logic        group_ahead_valid,
+  output logic [39:0] group_ahead_llr
 );
 
   localparam int HELD = 6;
@@ -131,9 +135,14 @@ module llr_regroup
     end
   end
 
+  assign group_ahead_valid = !reset && !frame_begin && symbol_valid && complete;
+
+  always_comb
+    for (int t = 0; t < 8; t++)
+      group_ahead_llr[5*t +: 5] = combined[t];
+
   always_ff @(posedge clk)
     if (symbol_valid && complete)
-      for (int t = 0; t < 8; t++)
-        group_llr[5*t +: 5] <= combined[t];
+      group_llr <= group_ahead_llr;
 
 endmodule

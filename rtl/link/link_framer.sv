@@ -121,6 +121,17 @@ module link_framer
   logic check_pending;
 
   assign sync_seen   = previous_byte == SYNC_FIRST && aligned_byte == SYNC_SECOND;
+
+  // The idle cycle seen whole shows that the alignment holds, so it restarts
+  // the hunt. A link that carries no frames then stays locked instead of
+  // retraining every 8,192 bytes, and takes the first frame that returns.
+  logic [23:0] recent_bytes;
+  logic        idle_cycle;
+
+  always_ff @(posedge clk) begin
+    recent_bytes <= {recent_bytes[15:0], aligned_byte};
+    idle_cycle   <= {recent_bytes, aligned_byte} == 32'hF0FF_00F0;
+  end
   assign code_known  = frame_code == CODE_R56 || frame_code == CODE_R34;
   assign seq_newer   = seq_difference != 16'd0 && !seq_difference[15];
 
@@ -163,6 +174,8 @@ module link_framer
               byte_index <= 12'd2;
               header_crc <= 8'hFF;
               state      <= HEADER;
+            end else if (idle_cycle) begin
+              hunt_count <= '0;
             end else if (hunt_count == 13'(HUNT_LIMIT - 1)) begin
               retrain <= 1'b1;
               locked  <= 1'b0;

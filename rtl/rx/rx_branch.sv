@@ -88,6 +88,7 @@ module rx_branch
   logic        rank_valid;
   logic [9:0]  syndrome_weight;
   logic [15:0] magnitude_sum;
+  logic        framer_push;
   logic        descriptor_push;
   descriptor_t descriptor;
 
@@ -111,7 +112,7 @@ module rx_branch
     .rank_valid           (rank_valid),
     .rank_syndrome_weight (syndrome_weight),
     .rank_magnitude_sum   (magnitude_sum),
-    .descriptor_push      (descriptor_push),
+    .descriptor_push      (framer_push),
     .descriptor           (descriptor)
   );
 
@@ -134,17 +135,24 @@ module rx_branch
     .llr           (symbol_llr)
   );
 
-  // every later stage takes groups of eight LLRs in codeword order, as it
-  // took one 256-QAM symbol
+  // Every later stage takes groups of eight LLRs in codeword order, as it
+  // took one 256-QAM symbol. The ranking registers its input, so it takes the
+  // group a cycle ahead, which keeps the descriptor push where it was before
+  // the regrouping.
+  logic        group_ahead_valid;
+  logic [39:0] group_ahead_llr;
+
   llr_regroup regroup (
-    .clk              (rx_clk),
-    .reset            (rx_reset),
-    .frame_begin      (frame_begin),
-    .frame_modulation (frame_modulation),
-    .symbol_valid     (symbol_llr_valid),
-    .symbol_llr       (symbol_llr),
-    .group_valid      (llr_valid),
-    .group_llr        (llr)
+    .clk               (rx_clk),
+    .reset             (rx_reset),
+    .frame_begin       (frame_begin),
+    .frame_modulation  (frame_modulation),
+    .symbol_valid      (symbol_llr_valid),
+    .symbol_llr        (symbol_llr),
+    .group_valid       (llr_valid),
+    .group_llr         (llr),
+    .group_ahead_valid (group_ahead_valid),
+    .group_ahead_llr   (group_ahead_llr)
   );
 
   softbit_bank bank (
@@ -166,8 +174,8 @@ module rx_branch
     .reset           (rx_reset),
     .frame_begin     (frame_begin),
     .frame_code      (frame_code),
-    .symbol_valid    (llr_valid),
-    .symbol_llr      (llr),
+    .symbol_valid    (group_ahead_valid),
+    .symbol_llr      (group_ahead_llr),
     .rank_valid      (rank_valid),
     .syndrome_weight (syndrome_weight),
     .magnitude_sum   (magnitude_sum)
@@ -176,6 +184,10 @@ module rx_branch
   // --------------------------------------------------------------------------
   // Descriptor crossing to clk_dec
   // --------------------------------------------------------------------------
+  // A push registered in the cycle before the reset rises is refused by the
+  // FIFO, so it is dropped here too and never counts as a descriptor.
+  assign descriptor_push = framer_push && !rx_reset;
+
   logic [DESCRIPTOR_BITS-1:0] desc_bits;
   logic                       desc_full;
 

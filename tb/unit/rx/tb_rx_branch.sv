@@ -554,9 +554,13 @@ module tb_rx_branch;
       seq++;
     end
 
-    // no frames for eight periods, so the hunt of 8,192 bytes times out
+    // eight periods of bytes that hold neither a sync word nor the idle
+    // cycle, as a slipped alignment gives, so the hunt of 8,192 bytes times
+    // out; idle bytes alone no longer do
     t = now_schedule(0);
-    push_idle(0, 8 * PERIOD_BYTES);
+    for (int n = 0; n < 8 * PERIOD_BYTES; n++)
+      push_byte(0, 8'($urandom_range(8'h80, 8'hEF)));
+    push_idle(0, 32);
     unlock_from[0].push_back(t);
     unlock_to[0].push_back(now_schedule(0));
     unlock_seen[0].push_back(0);
