@@ -465,7 +465,7 @@ VERIFY, and every column stays within the 1 ms limit. A link whose clock
 keeps running while the front-end sends idle bytes and no frames stays
 locked, and is used again from the first frame that returns.
 
-The unit testbench of rx_branch measured 36 µs to 88 µs at 256-QAM from a
+The unit testbench of rx_branch measured 76 µs to 92 µs at 256-QAM from a
 domain reset or a loss of lock to the next lock, and fails on any relock
 slower than 250 µs there. Three domain resets during QPSK streams and three
 during 16-QAM streams relocked in 84 µs to 90 µs and 75 µs to 81 µs, against
@@ -1115,7 +1115,7 @@ their sum and the totals.
 --------------------------
 
 The figures below come from Yosys 0.69 synth_ecp5 for each unit alone
-(flow/ooc/rx.sh, RTL of commit a2567bf). LUT4 counts the logic LUTs, a CCU2C
+(flow/ooc/rx.sh, RTL of commit 441a6a8). LUT4 counts the logic LUTs, a CCU2C
 carry cell holds two more, and the wide multiplexers (PFUMX, L6MUX21) are
 left out. The counts are per branch except for the combiner, which serves
 both branches.
@@ -1123,23 +1123,23 @@ both branches.
 =============  =====  =====  =====  ===  ========  ======================
 Unit           LUT4   CCU2C  FF     EBR  MULT18    Estimate, both branches
 =============  =====  =====  =====  ===  ========  ======================
-link_rx        1,210  231    1,168  0    0         1,800 LUT, 2 EBR
+link_rx        1,202  231    1,177  0    0         1,800 LUT, 2 EBR
 soft_demapper  234    199    498    0    4         2,800 LUT, 8 MULT18
-llr_regroup    371    0      75     0    0         (with the demappers)
+llr_regroup    370    0      75     0    0         (with the demappers)
 softbit_bank   32     13     980    14   0         2,800 LUT, 28 EBR
 combiner       18     288    1,539  0    0         (with the banks)
 branch_rank    3,051  36     1,471  0    0         3,600 LUT
-rx_branch      4,671  484    4,316  14   4         --
+rx_branch      4,751  485    4,325  14   4         --
 =============  =====  =====  =====  ===  ========  ======================
 
 Adaptive modulation added the following to each branch, against the same
-synthesis of the release-1.2 receive path (commit 6d8b6a1): 116 LUT4, 56
-PFUMX and 23 flip-flops to link_rx for the frame length, the wider byte and
-hunt counts and the fields of the descriptor, 16 LUT4 to the demapper for
-the boundaries of each modulation, and the regrouping stage with 371 LUT4,
-130 PFUMX and 50 L6MUX21. Synthesized whole, rx_branch grew from 4,490 to
-4,671 LUT4 and from 4,211 to 4,316 flip-flops, well inside the 600 LUT4 per
-branch that the change was estimated at. A first version took the frame
+synthesis of the release-1.2 receive path (commit 6d8b6a1): 108 LUT4, 48
+PFUMX and 32 flip-flops to link_rx for the frame length, the wider byte and
+hunt counts, the idle cycle of the hunt and the fields of the descriptor, 16
+LUT4 to the demapper for the boundaries of each modulation, and the
+regrouping stage with 370 LUT4, 131 PFUMX and 51 L6MUX21. Synthesized whole,
+rx_branch grew from 4,490 to 4,751 LUT4 and from 4,211 to 4,325 flip-flops,
+inside the 600 LUT4 per branch that the change was estimated at. A first version took the frame
 length, the demapper's boundaries and the regrouping's positions from
 arithmetic on the modulation, which Yosys mapped to seven more MULT18X18D
 and a regrouping stage of 1,104 LUT4, so these are now written as tables of
@@ -1149,7 +1149,7 @@ Out-of-context place and route with nextpnr-ecp5 0.11.1 (make ooc targets
 ooc-rx-8-aim and ooc-rx-7-aim, seeds 1 and 2) gave the maximum frequencies
 below, with rx_clk constrained at 133 MHz and clk_dec at 88.9 MHz, a third
 above the 100 MHz and 66.67 MHz targets, on both grades, on the RTL of
-commit a2567bf. The lane primitives are replaced by fabric registers for
+commit 441a6a8. The lane primitives are replaced by fabric registers for
 this run only, because an out-of-context netlist has no pads. The combiner
 has no register-to-register path of its own and is timed with both banks'
 read sides and a request register in front of it (rx_read_path). The last
@@ -1160,13 +1160,13 @@ seed 1).
 Netlist        Clock    Grade 8, seeds  Grade 7, seeds  1.2,      1.2,
                         1 and 2 (MHz)   1 and 2 (MHz)   grade 8   grade 7
 =============  =======  ==============  ==============  ========  ========
-rx_branch      rx_clk   167.8, 164.5    149.4, 140.2    169.9     148.5
-rx_branch      clk_dec  182.8, 189.1    154.6, 160.7    172.7     141.8
+rx_branch      rx_clk   168.5, 166.6    149.8, 147.5    169.9     148.5
+rx_branch      clk_dec  190.4, 184.8    153.3, 156.7    172.7     141.8
 rx_read_path   clk_dec  154.4, 135.7    145.2, 132.1    154.4     145.2
 =============  =======  ==============  ==============  ========  ========
 
-Every run meets its aim. The placed rx_branch uses 6,276 TRELLIS_COMB cells,
-4,327 flip-flops, 14 EBR, 4 MULT18X18D and 24 distributed RAM cells. The
+Every run meets its aim. The placed rx_branch uses 6,267 TRELLIS_COMB cells,
+4,336 flip-flops, 14 EBR, 4 MULT18X18D and 24 distributed RAM cells. The
 bank and combiner RTL did not change, and rx_read_path repeats its
 release-1.2 figures on seed 1. The runs at the targets and seeds 3 and 4
 were not made.
