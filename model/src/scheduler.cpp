@@ -381,6 +381,7 @@ constexpr int64_t kMonitorNs = 2560;
 constexpr int64_t kSysCutNs = 5060;
 constexpr int64_t kSysLateNs = 1100;
 constexpr int64_t kReadyBoundNs = 5000;
+constexpr int64_t kDescriptorPathNs = 320;
 constexpr int64_t kTrailingEmpties = 64;
 constexpr int64_t kTrailingMost = 4096;
 
@@ -461,9 +462,9 @@ EventPlan plan_events(const Trace& trace, const std::vector<DomainReset>& resets
     return plan;
 }
 
-bool frame_overlaps(const std::vector<Interval>& intervals, int64_t pin_ns) {
+bool frame_overlaps(const std::vector<Interval>& intervals, int64_t pin_ns, int64_t after_ns = 100) {
     for (const auto& interval : intervals)
-        if (interval.overlaps(pin_ns - kFrameNs - 200, pin_ns + 100)) return true;
+        if (interval.overlaps(pin_ns - kFrameNs - 200, pin_ns + after_ns)) return true;
     return false;
 }
 
@@ -483,8 +484,10 @@ std::vector<DomainReset> domain_resets(const Trace& trace, const LineFile* obser
 }
 
 bool frame_exposed(const Trace& trace, const std::vector<DomainReset>& resets, size_t n, int b) {
+    // A reset up to the descriptor push refuses the push of a frame whose
+    // LLRs are already written, so the window reaches the descriptor path bound.
     const EventPlan plan = plan_events(trace, resets);
-    return frame_overlaps(plan.exposure[b], trace.pin_time_ns(n, b));
+    return frame_overlaps(plan.exposure[b], trace.pin_time_ns(n, b), kDescriptorPathNs);
 }
 
 std::vector<DescLine> ideal_descriptors(const Trace& trace) {

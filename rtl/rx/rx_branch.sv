@@ -203,8 +203,8 @@ module rx_branch
 
   assign desc_data = descriptor_t'(desc_bits);
 
-  // every accepted frame, for the quality report
-  assign frame_accepted   = descriptor_push;
+  // every frame that the FIFO accepts, for the quality report
+  assign frame_accepted   = descriptor_push && !rx_reset;
   assign frame_descriptor = descriptor;
 
   // descriptors refused by a full FIFO

@@ -13,6 +13,8 @@ bind clock_reset tb_time_observer tb_time (
 );
 
 bind rx_branch tb_desc_observer tb_desc (
+  .clk             (rx_clk),
+  .reset           (rx_reset),
   .descriptor_push (descriptor_push),
   .descriptor      (descriptor)
 );

@@ -27,6 +27,8 @@ endmodule
 module tb_desc_observer
   import figurehead_pkg::*;
 (
+  input logic        clk,
+  input logic        reset,
   input logic        descriptor_push,
   input descriptor_t descriptor
 );
@@ -36,12 +38,13 @@ module tb_desc_observer
                                             input int payload_ok, input int stamp, input int syndrome_weight,
                                             input int magnitude_sum, input int noise_weight);
 
-  // One push per accepted frame, so its rising edge marks every descriptor.
-  always @(posedge descriptor_push)
-    tb_desc_push($sformatf("%m"), int'(descriptor.seq), int'(descriptor.slot), int'(descriptor.code),
-                 int'(descriptor.modulation), int'(descriptor.next_modulation), int'(descriptor.payload_ok),
-                 int'(descriptor.stamp), int'(descriptor.syndrome_weight), int'(descriptor.magnitude_sum),
-                 int'(descriptor.noise_weight));
+  // A push in a reset cycle is refused by the FIFO, so it is not a descriptor.
+  always @(posedge clk)
+    if (descriptor_push && !reset)
+      tb_desc_push($sformatf("%m"), int'(descriptor.seq), int'(descriptor.slot), int'(descriptor.code),
+                   int'(descriptor.modulation), int'(descriptor.next_modulation), int'(descriptor.payload_ok),
+                   int'(descriptor.stamp), int'(descriptor.syndrome_weight), int'(descriptor.magnitude_sum),
+                   int'(descriptor.noise_weight));
 
 endmodule
 
