@@ -130,7 +130,7 @@ plant code_switch "weight of the overruled copy" awk '/^event 741 / { $7 = 310 }
 # late copies of announced codewords
 plant late_return "empty frame of a late return missing" awk '/^frame 20024 1 / { next } { print }'
 plant late_return "late copy sent with data" awk '/^frame 20025 / { line = $0; $2 = 20024; print; $0 = line } { print }'
-plant_model dec_late "restart on an announced codeword" awk '/^announce [0-9]+ 64025 0/ { $3 = 64024 } { print }'
+plant_model dec_late "restart on an announced codeword" awk '/^announce [0-9]+ 64028 0/ { $3 = 64027 } { print }'
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
