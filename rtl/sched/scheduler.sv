@@ -97,7 +97,7 @@ module scheduler
   localparam logic [23:0] READY_WAIT  = 24'(SKEW_WINDOW_TICKS + DESC_PATH_TICKS);
 
   // ages of a retry target at its event and at the next event
-  localparam int TARGET_AGE_TICKS = 4800;
+  localparam int TARGET_AGE_TICKS = 4032;
   localparam int NEXT_AGE_TICKS   = 3264;
 
   localparam int ERROR_CUTOFF      = 0;
@@ -143,6 +143,8 @@ module scheduler
     logic       consistent_a;
     logic       consistent_b;
     logic       cleaner_b;
+    logic       follows_data;
+    logic       after_jump;
   } static_t;
 
   typedef struct packed {
@@ -227,6 +229,20 @@ module scheduler
 
   // at most 16 sequence numbers one period of a modulation apart, for
   // predicted times
+  // N(A) - N(M) of an announcement A that proved too long for the decided
+  // modulation M, as a table of the 16 pairs with no subtractor
+  function automatic logic [11:0] overstated(input logic [1:0] announced, input logic [1:0] modulation);
+    case ({announced, modulation})
+      {MOD_QAM64, MOD_QAM256}: return 12'(CYCLES_PER_PERIOD_QAM64 - CYCLES_PER_PERIOD);
+      {MOD_QAM16, MOD_QAM256}: return 12'(CYCLES_PER_PERIOD_QAM16 - CYCLES_PER_PERIOD);
+      {MOD_QPSK,  MOD_QAM256}: return 12'(CYCLES_PER_PERIOD_QPSK - CYCLES_PER_PERIOD);
+      {MOD_QAM16, MOD_QAM64}:  return 12'(CYCLES_PER_PERIOD_QAM16 - CYCLES_PER_PERIOD_QAM64);
+      {MOD_QPSK,  MOD_QAM64}:  return 12'(CYCLES_PER_PERIOD_QPSK - CYCLES_PER_PERIOD_QAM64);
+      {MOD_QPSK,  MOD_QAM16}:  return 12'(CYCLES_PER_PERIOD_QPSK - CYCLES_PER_PERIOD_QAM16);
+      default:                 return 12'd0;
+    endcase
+  endfunction
+
   function automatic logic [23:0] periods(input logic [4:0] count, input logic [1:0] modulation);
     case (modulation)
       MOD_QAM256: return 24'({count, 10'd0}) + 24'({count, 7'd0});
@@ -874,10 +890,12 @@ module scheduler
   logic [15:0] data_gap;
   logic [3:0]  unused_data_gap;
   logic        long_jump;
+  logic        data_follows;
 
   assign data_gap        = word_seq - last_data_seq - 16'd1;
   assign unused_data_gap = data_gap[3:0];
   assign long_jump       = !last_data_set || |data_gap[15:4] || passed_since_data[4];
+  assign data_follows    = !long_jump && word_seq == next_data_seq;
 
   // ===========================================================================
   // Completion of an attempt
@@ -898,7 +916,8 @@ module scheduler
   assign done_static         = static_memory[done_index];
   assign done_result         = result_memory[done_index];
   assign unused_done_static  = ^{done_static.consistent_a, done_static.consistent_b, done_static.credit_modulation,
-                                 done_static.reference_b, done_static.cleaner_b};
+                                 done_static.reference_b, done_static.cleaner_b, done_static.follows_data,
+                                 done_static.after_jump};
   assign done_known          = done_valid && !reset && done_attempt != 2'd3 && entry_valid[done_index]
                                && done_static.seq[5:0] == done_tag[5:0];
   assign done_clean          = done_success && !done_aborted;
@@ -1139,7 +1158,7 @@ module scheduler
   // counted out one iteration per cycle, so every subtraction and comparison
   // starts from a register.
   typedef enum logic [3:0] {
-    L_IDLE, L_OWN, L_COST, L_CREDIT, L_READ, L_JUDGE, L_CHOOSE, L_DIVIDE, L_GRANT
+    L_IDLE, L_OWN, L_COST, L_CREDIT, L_REPAY, L_READ, L_JUDGE, L_CHOOSE, L_DIVIDE, L_GRANT
   } ledger_state_t;
   ledger_state_t ledger_state;
 
@@ -1161,6 +1180,16 @@ module scheduler
   logic               ledger_live;
   logic               ledger_orphan;
   logic [3:0]         grant_limit;
+
+  // Debt of announcements that proved too long. It never exceeds the largest
+  // N(A) - N(M), 2,304 cycles, because every event repays at least
+  // N(M) - J - 8 x 88 of it.
+  logic [11:0]        debt;
+  logic [11:0]        debt_due;
+  logic [11:0]        debt_increment;
+  logic [1:0]         previous_announced;
+  logic               event_follows;
+  logic               event_after_jump;
   logic               second_grant;
 
   // candidate being read, in the order m - 2, m - 3, m - 1, m
@@ -1197,7 +1226,7 @@ module scheduler
   assign ledger_placement = placement_memory[ledger_index];
   assign ledger_match     = entry_valid[ledger_index] && ledger_static.seq == ledger_read_seq;
   assign ledger_live      = ledger_match && entry_grantable[ledger_index];
-  assign unused_ledger    = ^{ledger_static.code_mismatch, ledger_static.no_evidence, ledger_static.modulation,
+  assign unused_ledger    = ^{ledger_static.code_mismatch, ledger_static.no_evidence,
                               ledger_static.consistent_a, ledger_static.consistent_b, ledger_static.reference_b,
                               ledger_static.cleaner_b};
   assign ledger_orphan    = ledger_state == L_OWN && !ledger_match;
@@ -1231,8 +1260,10 @@ module scheduler
 
   always_ff @(posedge clk_dec) begin
     logic signed [12:0] step;
+    logic signed [12:0] overdraw;
     logic               in_age;
     step = remaining - 13'(iteration_cycles(grant_r34));
+    overdraw = -13'(JOB_SWITCH_CYCLES) - remaining;
     in_age = !(!read_age[23] && !below(read_age, 24'(TARGET_AGE_TICKS + 1)))
              && !($signed(read_age) < 24'(age_floor));
 
@@ -1248,17 +1279,27 @@ module scheduler
         if (ledger_orphan)
           ledger_state <= L_IDLE;
         else if (ledger_first.done) begin
-          own_r34          <= ledger_static.code == CODE_R34;
-          own_iterations   <= ledger_first.iterations;
-          event_modulation <= ledger_static.credit_modulation;
-          event_time       <= ledger_placement.reference_time;
-          ledger_state     <= L_COST;
+          own_r34            <= ledger_static.code == CODE_R34;
+          own_iterations     <= ledger_first.iterations;
+          event_modulation   <= ledger_static.credit_modulation;
+          event_time         <= ledger_placement.reference_time;
+          event_follows      <= ledger_static.follows_data;
+          event_after_jump   <= ledger_static.after_jump;
+          debt_increment     <= overstated(previous_announced, ledger_static.modulation);
+          previous_announced <= ledger_static.credit_modulation;
+          ledger_state       <= L_COST;
         end
 
       L_COST: begin
         // f x E with E of 80 or 88, as shifts and adds
         own_cost     <= {3'd0, own_iterations, 6'd0} + {5'd0, own_iterations, 4'd0}
                         + (own_r34 ? {6'd0, own_iterations, 3'd0} : 13'd0);
+        if (event_after_jump)
+          debt_due <= '0;
+        else if (event_follows)
+          debt_due <= debt + debt_increment;
+        else
+          debt_due <= debt;
         ledger_state <= L_CREDIT;
       end
 
@@ -1270,10 +1311,19 @@ module scheduler
         candidate_valid <= '0;
         second_grant    <= 1'b0;
         ledger_read_seq <= event_seq - candidate_distance(2'd0);
-        ledger_state    <= L_READ;
+        ledger_state    <= L_REPAY;
       end
 
+      L_REPAY: begin
+        remaining    <= remaining - $signed({1'b0, debt_due});
+        ledger_state <= L_READ;
+      end
+
+      // The debt left is what the credit could not cover, -(remaining + J).
+      // Nothing changes the remaining credit before the first grant, so the
+      // repeated reads of the candidates rewrite the same value.
       L_READ: begin
+        debt         <= overdraw[12] ? 12'd0 : overdraw[11:0];
         read_live    <= ledger_live;
         read_done    <= ledger_first.done;
         read_failed  <= ledger_first.done && !ledger_first.success;
@@ -1334,8 +1384,10 @@ module scheduler
 
       default: ledger_state <= L_IDLE;
     endcase
-    if (reset)
+    if (reset) begin
       ledger_state <= L_IDLE;
+      debt         <= '0;
+    end
   end
 
   // ===========================================================================
@@ -1361,6 +1413,8 @@ module scheduler
     create_static.consistent_a      = word_consistent_a;
     create_static.consistent_b      = word_consistent_b;
     create_static.cleaner_b         = word_cleaner_b;
+    create_static.follows_data      = data_follows;
+    create_static.after_jump        = long_jump;
     create_placement.reference_time = word_time;
     create_placement.slot_a         = word_slot_a;
     create_placement.slot_b         = word_slot_b;
@@ -1811,7 +1865,8 @@ module scheduler
   assign final_result    = result_memory[final_index];
   assign final_copy_a    = copy_a_memory[final_index];
   assign final_copy_b    = copy_b_memory[final_index];
-  assign unused_final    = ^{final_static.credit_modulation, final_static.retries, final_result.attempts, final_result.source, final_result.success,
+  assign unused_final    = ^{final_static.credit_modulation, final_static.retries, final_static.follows_data,
+                             final_static.after_jump, final_result.attempts, final_result.source, final_result.success,
                              final_result.iterations, final_result.code};
 
   // kept attempt, 3 for none; iterations up to and including it

@@ -30,7 +30,7 @@ NOISE      = 0x1000
 # cycle ledger: engine cycles per period, job switch and cycles per iteration
 CYCLES_PER_PERIODS = {0: 767, 1: 1023, 2: 1535, 3: 3071}
 JOB_SWITCH_CYCLES = 18
-TARGET_AGE_TICKS  = 4800
+TARGET_AGE_TICKS  = 4032
 NEXT_AGE_TICKS    = 3264
 ITERATION_CYCLES  = {0: 80, 1: 88}
 COLUMNS           = {0: 20, 1: 18}
@@ -583,20 +583,42 @@ def expect_segment(case, words, trailing):
         if modulation_mismatch:
             result.coverage.add("modulation mismatch")
 
-    # ledger: credit of the announced period, targets by age, up to two
-    # grants per event
+    # ledger: credit of the announced period less the debt of announcements
+    # that proved too long, targets by age, up to two grants per event
     order = list(info)
+    debt = 0
+    previous = None
     for index in order:
         own = info[index]
+        if previous is not None and index == previous + 1:
+            overstated = CYCLES_PER_PERIODS[info[previous]["credit"]] - CYCLES_PER_PERIODS[own["modulation"]]
+            if overstated > 0:
+                debt += overstated
+                result.coverage.add("debt of a wrong announcement")
+        if previous is not None and index - previous > 16:
+            if debt:
+                result.coverage.add("debt cleared after a long gap")
+            debt = 0
+        previous = index
         first_iterations = own["attempts"][0][4]
-        credit = CYCLES_PER_PERIODS[own["credit"]] - JOB_SWITCH_CYCLES - first_iterations * ITERATION_CYCLES[own["code"]]
+        credit = (CYCLES_PER_PERIODS[own["credit"]] - JOB_SWITCH_CYCLES
+                  - first_iterations * ITERATION_CYCLES[own["code"]] - debt)
+        if debt and credit < 0:
+            result.coverage.add("debt carried to the next event")
+        elif debt:
+            result.coverage.add("debt repaid")
+        debt = max(0, -credit)
         candidates = []
         for target in (index - 2, index - 3, index - 1, index):
             other = info.get(target)
             if other is None or other["attempts"][0][5] or not other["sources"]:
                 continue
             age = reference[index] - reference[target]
-            if age > TARGET_AGE_TICKS or age + PERIODS[own["credit"]] < NEXT_AGE_TICKS:
+            if age > TARGET_AGE_TICKS:
+                if age <= 4800:
+                    result.coverage.add("target beyond the age limit")
+                continue
+            if age + PERIODS[own["credit"]] < NEXT_AGE_TICKS:
                 continue
             candidates.append(other)
         remaining = credit - JOB_SWITCH_CYCLES
@@ -712,6 +734,11 @@ def expected_record(case, word, present, own, reference_time, slots):
     header[10] = (word.code[0] * present[0] | word.code[1] * present[1] << 4 | own["code"] << 8
                   | int(own["no_evidence"]) << 12 | int(own["fits"][0]) << 13 | int(own["fits"][1]) << 14
                   | int(own["code_mismatch"] and not own["modulation_mismatch"] and own["first"] == SOURCE_B) << 15)
+    for branch in (0, 1):
+        if present[branch]:
+            header[11] |= (case.read_modulation(word, branch) << (2 * branch)
+                           | case.announced(word, branch) << (4 + 2 * branch))
+    header[11] |= own["modulation"] << 8 | int(own["modulation_mismatch"]) << 10
     body = []
     for branch in (0, 1):
         for column in range(24):
@@ -1042,8 +1069,8 @@ def build_cases():
     cases.append(case)
 
     # Every first decode fails at QPSK and at 16-QAM. Targets are taken by
-    # age (m - 1 and m at QPSK, m - 2 and m - 1 at 16-QAM), each event can
-    # fund a second grant, and every retry ends before its cutoff.
+    # age (m at QPSK, m - 1 at 16-QAM), each event can fund a second grant,
+    # and every retry ends before its cutoff.
     for name, modulation, seed in (("qpsk_all_fail", 3, 73), ("qam16_all_fail", 2, 79)):
         case = Case(name, 40, first_seq=23000, seed=seed)
         case.set_modulations([modulation] * 40)
@@ -1082,6 +1109,29 @@ def build_cases():
         if word.index % 13 == 6:
             word.copy[word.index % 2] = None
     case.expect_coverage = ["grant of 8, rate 5/6 target", "rate 3/4 frame", "target m - 1", "target m"]
+    cases.append(case)
+
+    # At 64-QAM m - 3 and at 16-QAM m - 2 are 4,608 ticks old at the event,
+    # beyond the target age, so a failed codeword whose m - 2 event had no
+    # credit left for it is never retried.
+    case = Case("age_limit", 70, first_seq=25000, seed=97)
+    random_outcomes(case, first_failure=0.6, summed_success=0.5)
+    case.set_modulations([1] * 40 + [2] * 30)
+    case.expect_coverage = ["target beyond the age limit", "target m - 2", "target m - 1"]
+    cases.append(case)
+
+    # Both copies announce QPSK before 256-QAM codewords, then a lone copy
+    # announces 16-QAM. The overstated credit is repaid by the events after
+    # it, and a wrong announcement before a joint loss leaves no debt.
+    case = Case("wrong_announcement", 80, first_seq=26000, seed=101)
+    random_outcomes(case, first_failure=0.6, summed_success=0.5)
+    for index in (8, 30):
+        case.codewords[index].announce = [3, 3]
+    case.codewords[50].announce = [2, None]
+    case.codewords[50].copy[1] = None
+    case.codewords[66].announce = [1, 1]
+    case.codewords[67].copy = [None, None]
+    case.expect_coverage = ["debt of a wrong announcement", "debt carried to the next event", "debt repaid"]
     cases.append(case)
 
     case = Case("cutoff_miss", 24, first_seq=300, seed=17)
