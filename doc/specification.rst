@@ -2726,9 +2726,18 @@ moves, and its flag in the deadline checker is held clear for those cycles.
 
 The cycle ledger of section 8.5 works on one event at a time. An event
 reads the table entry of m, waits for its first decode and takes its code,
-iteration count, credited modulation A_m and RT(m). The credit less J,
-N(A_m) - 2 x JOB_SWITCH_CYCLES - f_m x E(c_m), is formed in two registered
-steps, with the product as shifts and adds of f_m. The event then reads the
+iteration count, credited modulation A_m and RT(m). It also registers
+N(A) - N(M*) from a table of the 16 pairs of the previous event's credited
+modulation A and m's decided modulation M*, so no subtractor is built. In
+the next step, which forms the product f_m x E(c_m) as shifts and adds, the
+debt of section 8.5 is raised by that difference, cleared or kept, by the
+two flags of m's entry (section 8.15). The credit less J and the debt,
+N(A_m) - 2 x JOB_SWITCH_CYCLES - f_m x E(c_m) - debt, is then formed in two
+more registered steps. While the candidates are read and before any grant,
+the debt left is registered from the remaining credit r as -(r + J) when
+that is positive, and as 0 otherwise. The debt is held in 12 bits. It never
+exceeds the largest N(A) - N(M*), 2,304 cycles, because every event with a
+debt repays at least N(M*) - J - 8 x 88 of it. The event then reads the
 entries of m - 2, m - 3, m - 1 and m in turn, two cycles each, registering
 the entry's fields and its age in the first cycle and comparing the age
 with TARGET_AGE_TICKS and NEXT_AGE_TICKS - P(A_m) in the second. A live
@@ -2866,7 +2875,12 @@ withdrawn from every entry when 16 or more sequence numbers have passed
 since the last codeword with data, by gaps or by timeouts, so that no entry
 can match a candidate of section 8.5 across a long outage and the sequence
 wrap, and the ledger's debt is cleared with them. Each entry also holds RT(t)
-and the credited announcement A_t for the ages and the debt of section 8.5.
+and the credited announcement A_t for the ages and the debt of section 8.5,
+and two flags set when it is created: that the codeword directly follows the
+last codeword with data, and that the grants were withdrawn. The event of
+the entry raises the debt only with the first flag and clears it with the
+second. Earlier events can still be waiting in the ledger queue when a later
+codeword is created, so the debt is never cleared at the withdrawal itself.
 A first decode that is still queued at its cutoff is dropped and counts as
 eight failed iterations of its code for the ledger's event. A target whose
 grant comes out as 0 keeps its place, so a later event can still grant it.
@@ -7207,8 +7221,10 @@ planted ledger      the ledger's J or N or the first-decode limit planted   R20 
                     retry check fails
 scheduler unit      the code decision's three rows, magnitude ties, the     R25, R26  sched-test
                     last decided code against A's identifier, its unset
-                    state after a clk_dec reset and an outage, record word
-                    10 and the overruled counts
+                    state after a clk_dec reset and an outage, record
+                    words 10 and 11, the overruled counts, the target age
+                    limit at 64-QAM and 16-QAM, and the ledger's debt
+                    after wrong announcements, a lone copy's among them
 model unit          the code decision in the model at each threshold        R25, R26  model-test
                     boundary, a sweep of 50,000 random copy pairs against
                     the rule, and the unset state at power-up, after a
