@@ -2770,24 +2770,27 @@ ledger and the cutoffs already allow for.
 
 The scheduler was synthesized with Yosys (read_slang, synth_ecp5
 -nowidelut) and placed and routed out of context with nextpnr-ecp5 0.11.1
-at the aim of 88.9 MHz, a third above clk_dec, from commit 18bbec6
+at the aim of 88.9 MHz, a third above clk_dec, from commit 808dd37
 (runs/ooc/modulation). The results are listed below.
 
 =====  ====  ==========  ===============================================
 Grade  Seed  clk_dec     Longest path
 =====  ====  ==========  ===============================================
-8      1     109.4 MHz   deadline checker into a flag register
-8      2     107.8 MHz   deadline checker into a flag register
-7      1     90.7 MHz    deadline checker, 3.12 ns logic, 7.91 ns routing
-7      2     100.8 MHz   deadline checker into a flag register
+8      1     109.9 MHz   deadline checker into a flag register
+8      2     110.8 MHz   start-time difference into act_code
+7      1     100.5 MHz   deadline checker, 2.61 ns logic, 6.90 ns routing
+7      2     99.8 MHz    start-time difference into act_code, 2.10 ns
+                         logic, 7.47 ns routing
 =====  ====  ==========  ===============================================
 
-Synthesis gives 1,989 LUT4, 438 CCU2C, 118 TRELLIS_DPR16X4 and 1,702
-flip-flops, 295 LUT4 and 332 flip-flops more than the release 1.2
-scheduler with the same tools. Every new comparison and sum starts and ends
-at a register. The release 1.2 limit, the timeline's adder into the slew
-clamp and the step register's reset, is removed by clamping the registered
-difference a cycle later in the same number of steps.
+Synthesis gives 2,086 LUT4, 452 CCU2C, 117 TRELLIS_DPR16X4 and 1,737
+flip-flops, 392 LUT4 and 367 flip-flops more than the release 1.2
+scheduler with the same tools. The ledger's debt accounts for 97 LUT4 and
+35 flip-flops of that. Every new comparison and sum starts and ends at a
+register, and no longest path runs through the ledger. The release 1.2
+limit, the timeline's adder into the slew clamp and the step register's
+reset, is removed by clamping the registered difference a cycle later in
+the same number of steps.
 
 8.13 Resolution
 ---------------
