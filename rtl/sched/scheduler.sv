@@ -227,8 +227,6 @@ module scheduler
     return !elapsed[23] && !below(elapsed, ticks);
   endfunction
 
-  // at most 16 sequence numbers one period of a modulation apart, for
-  // predicted times
   // N(A) - N(M) of an announcement A that proved too long for the decided
   // modulation M, as a table of the 16 pairs with no subtractor
   function automatic logic [11:0] overstated(input logic [1:0] announced, input logic [1:0] modulation);
@@ -243,6 +241,8 @@ module scheduler
     endcase
   endfunction
 
+  // at most 16 sequence numbers one period of a modulation apart, for
+  // predicted times
   function automatic logic [23:0] periods(input logic [4:0] count, input logic [1:0] modulation);
     case (modulation)
       MOD_QAM256: return 24'({count, 10'd0}) + 24'({count, 7'd0});
@@ -1180,6 +1180,7 @@ module scheduler
   logic               ledger_live;
   logic               ledger_orphan;
   logic [3:0]         grant_limit;
+  logic               second_grant;
 
   // Debt of announcements that proved too long. It never exceeds the largest
   // N(A) - N(M), 2,304 cycles, because every event repays at least
@@ -1190,7 +1191,6 @@ module scheduler
   logic [1:0]         previous_announced;
   logic               event_follows;
   logic               event_after_jump;
-  logic               second_grant;
 
   // candidate being read, in the order m - 2, m - 3, m - 1, m
   logic [1:0]  candidate;
