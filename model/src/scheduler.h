@@ -292,7 +292,6 @@ struct CodewordOutcome {
     CodeDecision decision;
     int code = 0;  // code of the sent attempt, or of the first decode
     int modulation = 0;  // modulation of the decided profile
-    int mod_overruled = -1;  // branch whose copy's modulation was overruled, -1 for none
 
     // copies and timing
     int desc[2] = {-1, -1};  // index into Expectation::descs of each present copy

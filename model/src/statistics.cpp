@@ -542,8 +542,8 @@ StatisticsExpectation expect_statistics(const Trace& trace, const Expectation& e
     int64_t mod_overruled[2] = {0, 0}, mod_total[2] = {0, 0};
     bool mod_known = true;
     for (const CodewordOutcome& here : expect.codewords) {
-        if (here.lost || here.empty || here.mod_overruled < 0) continue;
-        const int b = here.mod_overruled;
+        if (here.lost || here.empty || here.decision.modulation_overruled < 0) continue;
+        const int b = here.decision.modulation_overruled;
         ++mod_total[b];
         const int64_t cleared = here.dec_reset_ns != kNoTime && here.dec_reset_ns < readout ? here.dec_reset_ns : last_dec;
         if (here.announce_ns == kNoTime)
