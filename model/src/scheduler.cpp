@@ -374,7 +374,8 @@ ChannelLlr trace_llr(const Trace& trace, size_t n, int b) {
 
 namespace {
 
-constexpr int64_t kFrameNs = 8740;
+// link frame of a modulation, 3S + 10 bytes of 10 ns
+constexpr int64_t frame_ns(int modulation) { return 10 * (3 * int64_t(modulation_symbols(modulation)) + 10); }
 constexpr int64_t kPeriodNs = 11520;
 constexpr int64_t kClockDeadNs = 1000;
 constexpr int64_t kMonitorNs = 2560;
@@ -462,9 +463,9 @@ EventPlan plan_events(const Trace& trace, const std::vector<DomainReset>& resets
     return plan;
 }
 
-bool frame_overlaps(const std::vector<Interval>& intervals, int64_t pin_ns, int64_t after_ns = 100) {
+bool frame_overlaps(const std::vector<Interval>& intervals, int64_t pin_ns, int modulation, int64_t after_ns = 100) {
     for (const auto& interval : intervals)
-        if (interval.overlaps(pin_ns - kFrameNs - 200, pin_ns + after_ns)) return true;
+        if (interval.overlaps(pin_ns - frame_ns(modulation) - 200, pin_ns + after_ns)) return true;
     return false;
 }
 
@@ -487,7 +488,8 @@ bool frame_exposed(const Trace& trace, const std::vector<DomainReset>& resets, s
     // A reset up to the descriptor push refuses the push of a frame whose
     // LLRs are already written, so the window reaches the descriptor path bound.
     const EventPlan plan = plan_events(trace, resets);
-    return frame_overlaps(plan.exposure[b], trace.pin_time_ns(n, b), kDescriptorPathNs);
+    return frame_overlaps(plan.exposure[b], trace.pin_time_ns(n, b), trace.records[n].branch[b].modulation,
+                          kDescriptorPathNs);
 }
 
 std::vector<DescLine> ideal_descriptors(const Trace& trace) {
@@ -498,7 +500,7 @@ std::vector<DescLine> ideal_descriptors(const Trace& trace) {
             const BranchRecord& record = trace.records[n].branch[b];
             if (!record.sent()) continue;
             const int64_t pin = trace.pin_time_ns(n, b);
-            if (frame_overlaps(plan.loss[b], pin)) continue;
+            if (frame_overlaps(plan.loss[b], pin, record.modulation)) continue;
             DescLine line;
             line.branch = b;
             line.seq = trace.records[n].seq;
@@ -673,7 +675,7 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
         expect.code = record.code;
         expect.modulation = record.modulation;
         expect.next_modulation = record.next_modulation;
-        const bool exposed = frame_overlaps(plan.exposure[b], trace.pin_time_ns(n, b));
+        const bool exposed = frame_overlaps(plan.exposure[b], trace.pin_time_ns(n, b), record.modulation);
         if (!exposed) expect.payload_ok = record.status == FrameStatus::kOk;
         rankings[d] = rank_branch(channel(n, b), record.code);
         if (exposed && !line.payload_ok) {

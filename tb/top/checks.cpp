@@ -21,6 +21,7 @@ constexpr int64_t kLatencyPs         = 120000000;
 constexpr int64_t kOutputTolPs       = 50000;
 constexpr int64_t kRejoinLimitPs     = 1000000000;
 constexpr int64_t kTailPs            = 200000000;
+constexpr int64_t kReadoutPs         = 1000000;  // done to the last hard-decision column
 constexpr int     kStampTolTicks     = 1;
 constexpr int     kSkewWindowTicks   = 400;
 constexpr int     kDescriptorTicks   = 32;
@@ -340,7 +341,6 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
     size_t next_dec_invalidation = 0;
     std::optional<int64_t> difference;
     std::optional<int> announcement;     // E of the next codeword
-    std::optional<int> last_modulation;  // decided modulation of the last codeword with data
     for (size_t n = *first_record; n < count; ++n) {
       const CodewordRecord& record = trace.records[n];
       int64_t nominal_ps = (record.t_air_ns + std::min(trace.latency_ns[0], trace.latency_ns[1])) * 1000;
@@ -353,7 +353,6 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
         valid[0] = valid[1] = false;
         offset[0] = offset[1] = 0;
         announcement.reset();
-        last_modulation.reset();
         ++next_dec_invalidation;
       }
 
@@ -404,10 +403,8 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
             first_decode = job.source;
             break;
           }
+        // a codeword absent on both branches keeps the last announcement
         announcement = record.branch[first_decode].next_modulation;
-        last_modulation = modulation[decided];
-      } else if (last_modulation) {
-        announcement = last_modulation;
       }
       point.anchored = !valid[0] && !valid[1];
 
@@ -738,7 +735,14 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
       continue;
     }
     int columns = job.code == 1 ? 18 : 20;
+    // A clk_dec reset within the readout after done cuts the columns short
+    bool readout_cut = false;
+    for (const ResetPulse& pulse : obs.resets)
+      readout_cut |= pulse.bit == 2 && pulse.start_ps >= job.done_ps && pulse.start_ps < job.done_ps + kReadoutPs;
     if (job.aborted) fail(aborts, where + format(": aborted at %.3f ns", ns(job.done_ps)));
+    else if (job.hd_columns < columns && readout_cut)
+      aborts.messages.push_back(where + format(": %d hard-decision columns, readout cut by a clk_dec reset",
+                                               job.hd_columns));
     else if (job.hd_columns != columns)
       fail(aborts, where + format(": %d hard-decision columns for code %d", job.hd_columns, job.code));
     else ++aborts.passed;

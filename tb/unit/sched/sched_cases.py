@@ -414,10 +414,8 @@ def expect_segment(case, words, trailing):
     last_index = None
     reference = {}
     stale_until = None
-    # announcement of the codeword after the last one with data, and that
-    # codeword's own modulation for the ones after
+    # announcement of the last codeword with data, kept through a gap
     announced_next = None
-    last_modulation = None
     decided = None
     previous = None
     data = []
@@ -426,12 +424,11 @@ def expect_segment(case, words, trailing):
     def announcement(index):
         if last_index is None:
             return None
-        return announced_next if index == last_index + 1 else last_modulation
+        return announced_next
 
     # predicted reference time of a codeword after the last one with data
     def predicted(index):
-        return (reference[last_index] + PERIODS[announced_next]
-                + (index - last_index - 1) * PERIODS[last_modulation])
+        return reference[last_index] + (index - last_index) * PERIODS[announced_next]
 
     for word in words:
         present = presence(word, announcement(word.index))
@@ -572,7 +569,6 @@ def expect_segment(case, words, trailing):
         reference[word.index] = ((stamp << FRACTION) - offset[branch] + (1 << (FRACTION - 1))) >> FRACTION
         last_index = word.index
         announced_next = case.announced(word, first)
-        last_modulation = modulation
 
         data.append((word, present))
         info[word.index] = dict(word=word, first=first, code=code, modulation=modulation, mismatch=mismatch,
@@ -704,9 +700,9 @@ def expect_segment(case, words, trailing):
                                       attempts=0, code=0, modulation=0, mismatch=0, no_evidence=0,
                                       payload="0" * 480, tick=(predicted_time + LATENCY) & TIME_MASK, index=gap))
             if gap > index + 1 and own["modulation"] != case.announced(own["word"], own["first"]):
-                result.coverage.add("empty frame at the last data codeword's period")
+                result.coverage.add("empty frame at the last announcement's period")
             gap += 1
-            predicted_time += PERIODS[own["modulation"]]
+            predicted_time += PERIODS[case.announced(own["word"], own["first"])]
     result.frames.sort(key=lambda frame: frame["index"])
     return result
 
@@ -1095,7 +1091,7 @@ def build_cases():
     case.set_modulations([0] * 21 + [3] * 29 + [0] * 14)
     for index in (21, 22, 35, 36, 49):
         case.codewords[index].copy = [None, None]
-    case.expect_coverage = ["empty frame at the last data codeword's period", "target m", "target m - 2"]
+    case.expect_coverage = ["empty frame at the last announcement's period", "target m", "target m - 2"]
     cases.append(case)
 
     # a change at every codeword through all eight profiles, with copies of
