@@ -138,6 +138,10 @@ AREAS = {
     "rate_34": area_naming(r"\bcode_r34_pkg\b"),
     "decision": area_naming(r"\b(consistent\w*|cleaner\w*|decided_\w+|\w*no_evidence|mismatch_code|quality_bin|evidence)\b"),
     "overruled": area_naming(r"\b\w*overruled\w*\b"),
+    "modulation": area_naming(r"\b(modulation\w*|MOD_\w+)\b"),
+    "start": area_naming(r"\b(start_(a|b|difference)|waited\w*|wait_from_\w+|extra_wait|waits?)\b"),
+    "target": area_naming(r"\b(\w*credit\w*|\w*target\w*|\w+_age|age_floor|ages?|\w*debt\w*)\b"),
+    "profile": area_naming(r"\b(\w*profile\w*|decided_modulation)\b"),
 }
 
 # Each target names the check that must catch a fault planted in it, and
@@ -160,6 +164,11 @@ TARGETS = [
     ("rtl/sched/scheduler.sv", RTL_OPERATORS, "make -s sched-test", "decision"),
     ("rtl/sched/evidence_pkg.sv", RTL_OPERATORS, "make -s sched-test", ""),
     ("rtl/sched/scheduler.sv", RTL_OPERATORS, "make -s sched-test", "overruled"),
+    ("rtl/demap/soft_demapper.sv", RTL_OPERATORS, "make -s rx-unit", "modulation"),
+    ("rtl/demap/llr_regroup.sv", RTL_OPERATORS, "make -s rx-unit", ""),
+    ("rtl/sched/scheduler.sv", RTL_OPERATORS, "make -s sched-test", "start"),
+    ("rtl/sched/scheduler.sv", RTL_OPERATORS, "make -s sched-test", "target"),
+    ("rtl/sched/scheduler.sv", RTL_OPERATORS, "make -s sched-test", "profile"),
 ]
 
 FIELDS = ["id", "file", "line", "operator", "original", "mutated", "check", "status", "area", "replaces", "ci"]
