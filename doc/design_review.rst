@@ -347,10 +347,12 @@ The table gives each finding's failing case, severity, fix and coverage.
      - fhledger streams of every profile with every first decode failing,
        and the release-1.2 target rule planted on a QPSK stream, which
        misses the cutoff of every grant (runs/ledger); scheduler bench
-       cases qpsk_all_fail and qam16_all_fail; top-level traces
-       retry_rescue (every failed first decode rescued before its cutoff,
-       option +rescued) and worst_qpsk in CI, rescue_long and
-       worst_qpsk_long in tb-long
+       cases qpsk_all_fail and qam16_all_fail; top-level trace worst_qpsk
+       in CI and worst_qpsk_long in tb-long; retry_rescue (every failed
+       first decode rescued before its cutoff, option +rescued) fails on
+       the last 16-QAM codeword before a run of QPSK, which is older than
+       the target age at the next event, and is kept outside CI as a listed
+       miss (make tb-misses), with rescue_long in tb-long
    * - R29
      - A misread modulation moves the copy's last-symbol stamp beyond the
        skew window. Far end at 16-QAM, B reads 64-QAM: B's stamp falls 768

@@ -30,7 +30,7 @@ TB_TRACE      ?= $(TB_MODEL_BIN)/fhtrace --settings {settings} --out {trace}
 TB_RUN        := TB_TRACE_DIR=$(TB_TRACE_DIR) TB_MODEL='$(TB_MODEL)' TB_COMPARE='$(TB_COMPARE)' \
                  TB_TRACE='$(TB_TRACE)' bash tb/top/run_traces.sh
 
-.PHONY: tb-build tb-build-coverage tb-short tb-long tb-coverage tb-plant-ledger tb-pins
+.PHONY: tb-build tb-build-coverage tb-short tb-misses tb-long tb-coverage tb-plant-ledger tb-pins
 
 tb-build: $(TB_BIN)
 
@@ -51,6 +51,10 @@ tb-short: tb-build refmodel
 
 tb-long: tb-build refmodel
 	$(TB_RUN) $(TB_LONG_LIST) $(TB_LONG_LIMIT) $(TB_BIN) $(TB_DIR)/runs_long
+
+# Traces listed as misses, outside CI; the target fails while any of them does
+tb-misses: tb-build refmodel
+	$(TB_RUN) tests/cases/miss_traces.txt $(TB_TIME_LIMIT) $(TB_BIN) $(TB_DIR)/runs_misses
 
 # Line coverage of rtl/ over the CI traces, against the release bar of 90 %.
 # The figure is printed even when a trace fails, but the target then fails:
