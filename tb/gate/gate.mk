@@ -5,7 +5,7 @@
 
 GATE_DIR           ?= build/gate
 GATE_CASE          ?= clean
-GATE_CASES_ALL     := clean resets fading code_switch
+GATE_CASES_ALL     := clean resets fading code_switch profile_cycle
 GATE_FRAMES        ?= 0
 GATE_RTL_LIMIT     ?= 300
 GATE_NETLIST_LIMIT ?= 900
