@@ -224,9 +224,10 @@ One branch loses codewords, its link     Every codeword is sent from the other b
 or its clock (dead after 1 µs without    no step in the frame timing.
 an edge)
 The lost branch returns                  Its first complete codeword after training, frame
-                                         sync and acceptance is used, at most 600 µs
-                                         after its clock returns (specification section
-                                         3.6.2).
+                                         sync and acceptance is used, at most 756 µs
+                                         at 256-QAM, 842 µs at QPSK and 934 µs on a
+                                         stream that changes modulation after its clock
+                                         returns (specification section 3.6.2).
 A codeword is missing on both branches   An empty frame is sent at the predicted time, with
                                          the fields of specification section 8.10.
 Both branches stay dead                  Empty frames continue on the predicted timeline.

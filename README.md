@@ -299,8 +299,10 @@ Weaknesses and assumptions:
     sampling point after training (0.25 ns) and the front-end skews are
     assumed. With a 20 ps tap the worst margin after drift is 0.526 ns at
     grade 7.
-14. The rejoin bound of 600.4 µs after a glitching return rests on an assumed
-    100 µs glitch window. The trace rejoin_damaged sends branch A's frames
+14. The rejoin bound after a glitching return, 755.9 µs at 256-QAM, 842.0 µs
+    at QPSK and 934.2 µs on a stream that changes modulation (specification
+    3.6.2), rests on an assumed 100 µs glitch window and on at most ten
+    training steps at which no lane can see the pattern. The trace rejoin_damaged sends branch A's frames
     through its glitches and rejoins in 119.4 µs, but none of those damaged
     frames reached a descriptor, and the one damaged frame that did (on
     branch B) makes the model widen B's LLR totals instead of checking them.
