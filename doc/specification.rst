@@ -6720,6 +6720,58 @@ writes the SNR of 1 % FER per profile and column, and it checks the
 rate-3/4 curve against the rate-5/6 curve at every modulation. The sweep
 holds 20,350 chunks, about 3.4 times the sweep above.
 
+The full sweep has not been run. A reduced sweep of 15 chunks per point
+(30,000 codewords) and 5 chunk seeds for the other streams was run at commit
+0aebdea (``make fer CHUNKS=15 STREAM_CHUNKS=5``, 18 min on four jobs,
+runs/fer/fer_table.rst), so its crossings rest on about a tenth of the
+errors of the table above and are good to a few tenths of a dB. The SNR of
+1 % FER per profile is listed below.
+
+==========  ======  =============  ===========  ============
+Modulation  Code    Better-ranked  Summed LLRs  Retry policy
+==========  ======  =============  ===========  ============
+256-QAM     5/6     32.3 dB        30.9 dB      31.1 dB
+256-QAM     3/4     30.4 dB        29.1 dB      29.4 dB
+64-QAM      5/6     26.9 dB        25.5 dB      25.6 dB
+64-QAM      3/4     25.4 dB        24.1 dB      24.2 dB
+16-QAM      5/6     21.4 dB        20.1 dB      20.2 dB
+16-QAM      3/4     20.1 dB        18.7 dB      18.8 dB
+QPSK        5/6     14.9 dB        13.3 dB      13.4 dB
+QPSK        3/4     13.7 dB        12.5 dB      12.6 dB
+==========  ======  =============  ===========  ============
+
+Each step of modulation moves the crossing by 5.5, 5.4 and 6.8 dB at rate
+5/6, close to the 6 dB of a square constellation with twice the levels per
+axis at equal Es/N0. The 256-QAM figures agree with the full sweep at
+0397b43 within 0.2 dB. At 1 % FER the stream with A's modulation misread on
+every codeword is not reached within any grid, with a floor of 2.7e-2
+(rate 5/6) and 1.7e-2 (rate 3/4) at 38 dB on 256-QAM. Each misread copy is
+consistent with its own profile in every bin below the separating ones, so
+the codeword takes the last decided profile or A's, which is the misread
+copy while no evidence has been seen (README known issues).
+
+The board controller steps the far end's modulation from the quality report
+of section 9. The switching points below come from the retry-policy column
+above with a margin of 1 dB below each step and a hysteresis of 2 dB, and
+they are given in the sweep's mean SNR, so the controller must map them to
+its own quality figure (the mean and minimum of W).
+
+==========  ========================  ========================
+Code        Step down below (dB)      Step back up above (dB)
+==========  ========================  ========================
+rate 5/6    256 to 64-QAM at 32.1,    64 to 256-QAM at 34.1,
+            64 to 16-QAM at 26.6,     16 to 64-QAM at 28.6,
+            16-QAM to QPSK at 21.2    QPSK to 16-QAM at 23.2
+rate 3/4    256 to 64-QAM at 30.4,    64 to 256-QAM at 32.4,
+            64 to 16-QAM at 25.2,     16 to 64-QAM at 27.2,
+            16-QAM to QPSK at 19.8    QPSK to 16-QAM at 21.8
+==========  ========================  ========================
+
+Below 14.4 dB (rate 5/6) or 13.6 dB (rate 3/4) QPSK itself passes 1 % FER.
+The margin and hysteresis are the project's choice, not measured against a
+fade rate; the sweep's block fading with a coherence of two codewords is
+faster than the seconds-long joint fades that the adaptation serves.
+
 16.7 Statistics and capture expectation
 ---------------------------------------
 

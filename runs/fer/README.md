@@ -25,6 +25,28 @@ paired reference column and print the losses with two decimals:
     python3 model/fer/fer_table.py --summaries <export>/build/model/fer --seconds 2913 \
         --commit 0397b43 --mixed-run 3 --out runs/fer/fer_table.rst
 
+## Reduced sweep at every modulation
+
+fer_table.rst now holds a reduced sweep of every modulation and both codes,
+run from a fresh clone of commit 0aebdea with its own build folder:
+
+    make fer CHUNKS=15 STREAM_CHUNKS=5
+
+with the default of four jobs. It took 18 min 1 s of wall time and 67 min
+of CPU time beside a full-size run and the long traces. Each point holds
+30,000 codewords (a tenth of the full sweep) and each further stream
+10,000, so the crossings are good to a few tenths of a dB. The full sweep
+of 150 chunks per point (`make fer` with its defaults, about 2.7 hours on
+four jobs) was not run. The 256-QAM crossings agree with the sweep below
+within 0.2 dB, and the 1 % crossings of every profile are in the
+specification, section 16.6, with the switching points derived from them.
+The stream with A's modulation misread on every codeword does not reach
+1 % FER in any grid (known issues of the README). fer_table.py's check that
+rate 3/4 lies below rate 5/6 held at every modulation, SNR and column.
+
+The sections below describe the 256-QAM sweep at 0397b43, whose table the
+reduced sweep replaced.
+
 ## Settings
 
 The base settings are tests/cases/fer_long.cfg, with code=0 or code=1 set per
