@@ -290,6 +290,10 @@ module host_registers #(
   logic [IRQ_BITS-1:0] irq_mask;
   logic [31:0]         frame_count;
   logic [31:0]         empty_drop_count;
+  logic                frame_count_clear;
+  logic                empty_drop_clear;
+  logic                frame_started_held;
+  logic                empty_dropped_held;
 
   assign offset       = reg_address[7:0];
   assign write_strobe = reg_write && reg_address[15:8] == 8'h00;
@@ -318,19 +322,30 @@ module host_registers #(
       if (write_strobe && offset == RESET_REQUEST)
         reset_pulse <= reg_write_data[3:0];
 
-      if (write_strobe && offset == FRAME_COUNT)
-        frame_count <= {31'd0, frame_started};
+      if (frame_count_clear)
+        frame_count <= 32'(frame_started_held) + 32'(frame_started);
       else if (frame_started)
         frame_count <= frame_count + 32'd1;
 
       if (write_strobe && offset == QUALITY_CONTROL)
         quality_log2 <= reg_write_data[3:0] > QUALITY_LOG2_MAX ? QUALITY_LOG2_MAX : reg_write_data[3:0];
 
-      if (write_strobe && offset == EMPTY_DROP_COUNT)
-        empty_drop_count <= {31'd0, empty_dropped};
+      if (empty_drop_clear)
+        empty_drop_count <= 32'(empty_dropped_held) + 32'(empty_dropped);
       else if (empty_dropped && empty_drop_count != '1)
         empty_drop_count <= empty_drop_count + 32'd1;
     end
+  end
+
+  // The write-clears of the two frame counters act a cycle after the write,
+  // and keep the event of the write cycle. Their decode had shared LUTs with
+  // the statistics unit's address compare across the die, into the counters'
+  // reset inputs (run 24, grade 7 seed 1).
+  always_ff @(posedge clk_sys) begin
+    frame_count_clear  <= write_strobe && offset == FRAME_COUNT && !sys_reset;
+    empty_drop_clear   <= write_strobe && offset == EMPTY_DROP_COUNT && !sys_reset;
+    frame_started_held <= frame_started;
+    empty_dropped_held <= empty_dropped;
   end
 
   always_ff @(posedge clk_sys)
