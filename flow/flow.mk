@@ -104,9 +104,10 @@ ooc:
 # ----------------------------------------------------------------------------
 # planted faults, each must be caught by its check
 # ----------------------------------------------------------------------------
+# Three rows at a time keep the group within the simulation group's time.
 .PHONY: mutants
 mutants:
-	python3 tools/mutants.py run
+	python3 tools/mutants.py run --jobs 3
 
 # ----------------------------------------------------------------------------
 # utilization of each unit, from a synthesis that keeps the hierarchy

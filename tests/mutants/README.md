@@ -64,8 +64,18 @@ table at its last commit.
 | rtl/sched/scheduler.sv | decision: consistent*, cleaner*, decided_*, *no_evidence, mismatch_code, quality_bin, evidence | sched-test | M46 | |
 | rtl/sched/evidence_pkg.sv | whole file | sched-test | M47 | |
 | rtl/sched/scheduler.sv | overruled: any name containing overruled | sched-test | M49 | |
+| rtl/demap/soft_demapper.sv | modulation: modulation*, MOD_* | rx-unit | M57 | |
+| rtl/demap/llr_regroup.sv | whole file | rx-unit | M58 | |
+| rtl/sched/scheduler.sv | start: start_a, start_b, start_difference, waited*, wait_from_*, extra_wait, wait, waits | sched-test | M61 | |
+| rtl/sched/scheduler.sv | target: any name containing credit, target or debt, *_age, age_floor, age, ages | sched-test | M63 | M54 |
+| rtl/sched/scheduler.sv | profile: any name containing profile, decided_modulation | sched-test | M55 | |
 
-The rate_34 area holds the decoder code store's selects between the two
+The last five targets were added for adaptive modulation: the demapper's
+modulation select, the regrouping stage, the scheduler's matching on start
+times, its ledger credit, debt and target choice by age, and its profile
+decision. The ledger area's M56 (the QPSK credit with three job switches
+instead of two) is missed by sched-test and kept live outside CI, because
+no bench case makes the QPSK credit the limit of a grant. The rate_34 area holds the decoder code store's selects between the two
 code packages. The ledger area holds the scheduler's capacity check and its
 grant table, the elaboration-time form of min(8, floor((credit - J) / E)).
 The mismatch area holds the code-mismatch test of a codeword whose copies
@@ -219,6 +229,7 @@ check.
 | M38 | capture_writer's stride check with && instead of \|\| | identical capture_writer netlist; the check is elaboration-time only and neither of its conditions holds |
 | M41 | decoder code store's column count with the codes swapped | identical decoder_code_store netlist; both codes have 24 columns |
 | M43 | the code store's geometry check with && for its first \|\| | identical decoder_code_store netlist; the check is elaboration-time only |
+| M50 | the capacity check at <= instead of < | identical scheduler netlist; N - 2J = 731 lies above 8 x 88 = 704, so neither form fires |
 
 ## 7. CI set
 
@@ -238,7 +249,20 @@ caught each of them (15 passed, 0 failed) in 14 min 29 s, with the baseline
 checks and synthesis included, on the shared machine. The simulation and
 implementation groups of `make test` were not run with it.
 
+Release 1.3 adds the five caught rows M55, M57, M58, M61 and M63 to the
+CI set, and `make mutants` plants three rows at a time to keep the group
+near the others' time.
+
 ## 8. Misses and earlier findings
+
+M54 (the ledger's age_floor widened to 14 bits) and M56 (the QPSK credit
+less three job switches instead of two) are live rows that sched-test
+misses. M54's scheduler netlist differs from the unmodified one, but no
+bench case brings the floor near 2^12, so the widening changes no decision
+that the bench sees; whether it can change one was not shown. M56 lowers
+the QPSK credit by 18 cycles, and every QPSK grant of the bench is capped
+at eight iterations before that credit binds. Both stay outside CI.
+
 
 M37 (capture_stage, read_beyond set at > instead of >= STAGE_WORDS) is a
 live row that capture-unit misses. Its capture_stage netlist differs, and
@@ -284,3 +308,30 @@ output, so any change of the LPF fails it. A constraint row is packed, not
 placed or routed. The build step takes the check's compile commands from
 make's dry run, so a check that compiles outside make (the pin plan
 checker) has no build step of its own.
+
+## 10. Rows of release 1.3
+
+Rows M50 to M63 were drawn with `tools/mutants.py draw`, `redraw` and one
+`draw --extra --target scheduler.sv:target`, each draw committed before its
+rows ran, and run with `tools/mutants.py run --rows` on the integration
+commits before the release. Row M33 left the table because its line, the
+ledger's elaboration-time grant table, was deleted when the ledger began
+counting its grants in steps.
+
+| Row | Target | Operator | Listed | CI | Replaces | Outcome | Failing check or step | s |
+|---|---|---|---|---|---|---|---|---|
+| M50 | scheduler (ledger) | compare | equivalent |  | M26 | missed | check passed; the scheduler's netlist is identical, the capacity check never fires at either comparison | 101 |
+| M51 | soft_demapper (modulation) | constant | invalid | yes |  | invalid | lint: WIDTHTRUNC | 30 |
+| M52 | llr_regroup | constant | invalid | yes |  | invalid | lint: WIDTHEXPAND | 29 |
+| M53 | scheduler (start) | constant | invalid | yes |  | invalid | lint: WIDTHTRUNC | 31 |
+| M54 | scheduler (target) | constant | live | no |  | missed | check passed; the widened age_floor gives a different netlist | 102 |
+| M55 | scheduler (profile) | equality | live | yes |  | caught | sched-test: misread_lower | 102 |
+| M56 | scheduler (ledger) | constant | live | no | M50 | missed | check passed | 112 |
+| M57 | soft_demapper (modulation) | constant | live | yes | M51 | caught | rx-unit: tb_soft_demapper, 7,544 errors | 173 |
+| M58 | llr_regroup | compare | live | yes | M52 | caught | rx-unit (the first matching line is a note) | 190 |
+| M59 | scheduler (start) | constant | invalid |  | M53 | invalid | lint: WIDTHEXPAND | 32 |
+| M60 | scheduler (target) | constant | invalid |  |  | invalid | lint: WIDTHTRUNC | 33 |
+| M61 | scheduler (start) | bit_literal | live | yes | M59 | caught | sched-test: nominal | 85 |
+| M62 | scheduler (target) | constant | invalid |  | M60 | invalid | lint: WIDTHTRUNC | 28 |
+| M63 | scheduler (target) | logic | live | yes | M62 | caught | sched-test: nominal | 89 |
+
