@@ -7,7 +7,7 @@
 import argparse
 import sys
 
-# frame bits by the code identifier in header bits 40 to 43
+# frame bits by the code identifier in header bits 42 and 43
 FRAME_BITS = {0: 1984, 1: 1792}
 
 
@@ -35,7 +35,7 @@ class RunFile:
             try:
                 if words[0] == "frame" and len(words) == 6:
                     bits = words[5]
-                    code = (int(bits, 16) >> (len(bits) * 4 - 44)) & 0xF if len(bits) >= 11 else -1
+                    code = (int(bits, 16) >> (len(bits) * 4 - 44)) & 0x3 if len(bits) >= 11 else -1
                     if len(bits) != FRAME_BITS.get(code, 1984) // 4:
                         raise ValueError
                     self.frames.append({"index": int(words[1]), "first_bit_ps": int(words[2]),
