@@ -33,3 +33,5 @@ critical path excerpts, a picture of the placement and a short record.
 | run21 | 0a0396c | framer's drop-rule split and the output region without the framer's drop pulses: clk_sys missed on all eight runs (88.0 to 100.0), the statistics codeword logic placed across the die from its reset copy; region restored |
 | run22 | f91d135 | release 1.2: every clock met on all eight runs, grade 7 clk_sys 104.8 to 114.3, the committed grade-7 seed 7.6 % or more on every clock; floorplan, crossings and budgets pass on all eight |
 | run23 | 2a2dd78 | adaptive modulation, first integration: every clock met on all eight runs, the committed grade-7 seed 11.6 % or more on every clock, grade 7 seed 2 clk_sys 100.2; floorplan, 73 crossings and budgets pass on all eight |
+| run24 | 5debf98 | grade 7 seed 1 missed clk_sys (99.4) on the register decode shared with the statistics unit into FRAME_COUNT's reset; release bar not met on grade 7; fixed in 11c5824 |
+| run25 | 11c5824 | release 1.3: every clock met on all eight runs, the committed grade-7 seed 11.2 % or more on every clock; floorplan, 73 crossings and budgets pass on all eight |
