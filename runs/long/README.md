@@ -1,5 +1,51 @@
 # Full-length runs
 
+## Release 1.3
+
+`make tb-long TB_JOBS=5` ran from a fresh clone of commit 5debf98 in 21 min
+16 s, beside a full-size run and the netlist smoke run. Its RTL differs
+from the release (11c5824) only in the host registers' write-clears of
+FRAME_COUNT and EMPTY_DROP_COUNT, which no long trace writes, and its
+testbench from the release's only in the readout-cut excuse of the job
+check and the netlist comparison's frame length. Sixteen of the seventeen
+long traces passed every check and matched the model bit for bit. rescue_long
+failed its rescue check on 6 of 597 failed first decodes, each the last
+16-QAM codeword before a run of QPSK, which the target age of 4,032 ticks
+leaves without a full retry (README known issues); its model comparison
+passed. tb/top/long_report.py wrote report_1_3.md from the run folders;
+its rates and latencies are summarized below.
+
+Every profile carries its nominal payload rate within 0.05 Mb/s where its
+frames follow one another (report_1_3.md, second table): 166.67 and 150.00,
+125.00 and 112.50, 83.33 and 75.00, 41.67 and 37.50 Mb/s at rates 5/6 and
+3/4 from 256-QAM to QPSK on adapt_long, events_mod_long and
+profile_cycle_long. Where misread copies were decided (misread_long) the
+rates of 64-QAM and 16-QAM at rate 5/6 fall to 124.13 and 83.15 Mb/s. Every
+frame after a change of modulation left 0.0 ns from RT + 120 µs, and
+against branch A's pin time between -12.5 and +16.9 ns where that rule
+applies (third table). The least margins of a first decode and of a retry
+to their cutoffs are listed below.
+
+| Trace | First decode | Retry |
+|---|---|---|
+| adapt_long | 94.4 µs | 36.1 µs |
+| events_mod_long | 95.5 µs | 60.8 µs |
+| loss_long | 99.8 µs | 60.6 µs |
+| misread_long | 89.7 µs | 60.2 µs |
+| profile_cycle_long | 96.6 µs | 66.9 µs |
+| rescue_long | 96.5 µs | 59.0 µs |
+| worst_qpsk_long | 92.1 µs | 51.8 µs |
+| worst_mixed_long | 92.1 µs | 69.5 µs |
+| worst_r34_long | 94.0 µs | no retry |
+| job_switch_long | 97.0 µs | 57.6 µs |
+| mixed_long | 92.4 µs | 54.1 µs |
+| stuck_a_long, stuck_b_long, stuck_words_long | 94.3, 90.5, 95.3 µs | 56.5, 56.5, 56.8 µs |
+| fading_long, rate34_long, events_long | 94.2, 94.3, 95.1 µs | 57.3, 57.0, 59.8 µs |
+
+The ten traces of release 1.2 keep their frame counts and rates; their
+descriptor counts and pin-rule figures changed where the link now stays
+locked through idle gaps (events_long, stuck_a_long, stuck_words_long).
+
 ## Release 1.2
 
 `make tb-long` ran from a fresh clone of commit 0a0396c, whose RTL, model and
