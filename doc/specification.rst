@@ -5559,14 +5559,22 @@ spread over x = 17 to 79 and y = 15 to 81, and its longest clk_sys path had
 13.8.1 Placement of the release run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The placement of the release run on grade 8, seed 1 (run 22, commit
-f91d135, runs/full/run22) is shown in the figure below.
+The routed figures of the interface budgets in sections 8.25, 10.11 and
+12.5 are those of run 22, the release 1.2 run. Run 25, the release 1.3 run,
+was read by the same flow/budgets.py on every seed of both grades with no
+problem and a least margin of 0.450 ns, as in run 22, and its figures
+differ from run 22's by at most 0.9 ns of the CS_N synchronizer route and
+0.5 ns of the QSPI release margin (runs/full/run25/budgets.md), which the
+text was not rewritten for.
+
+The placement of the release run on grade 8, seed 1 (run 25, commit
+11c5824, runs/full/run25) is shown in the figure below.
 flow/placement_png.py draws it from nextpnr-ecp5's placed netlist: each
 tile takes the colour of the unit that owns most of its cells, by
 top-level instance name as the legend gives, and the three regions of the
 table above are outlined and named.
 
-.. figure:: ../runs/full/run22/placement.png
+.. figure:: ../runs/full/run25/placement.png
    :alt: Placement of the release run, grade 8, seed 1, coloured by unit
 
    Placement of the release run on grade 8, seed 1, with the placement
