@@ -663,3 +663,15 @@ Weaknesses and assumptions:
 54. Out of context, the host registers' write-clear change of 11c5824 was
     not run again (runs/ooc/profiles is of the earlier host block), and the
     scheduler was run on seeds 1 and 2 only (runs/ooc/modulation, 808dd37).
+55. Not every result target ran from a fresh clone of the release commit.
+    `make full`, coverage, the netlist smoke run, the four-state run and CI
+    did (11c5824 and 68c23bb); `make tb-long` ran at 5debf98, whose RTL
+    differs only in the two write-clears of 11c5824; the reduced FER sweep
+    ran at 0aebdea (the model's FER path is unchanged since); `make
+    evidence-modulations` and fhledger ran on the scheduler model's
+    commits (runs/evidence, runs/ledger); the planted-fault rows of release
+    1.3 ran on integration commits and only the CI set ran at 68c23bb, so
+    `tools/mutants.py run --all` was not run on the release; `make model`
+    (Murphi) and `make ooc` as a whole were not run. The specification's
+    routed budget figures are run 22's, with run 25's differences stated
+    in section 13.8.1.
