@@ -70,7 +70,7 @@ Changes from release 1.2:
 | Unit benches | receive path with every modulation (demapper terms of every 12-bit sample at each k and two weights, changes at every frame, QPSK header errors, relocks at QPSK and 16-QAM), trainer guard under frames of every modulation; scheduler 30 of 30 (misread_higher, misread_lower, profile_rows, qpsk_all_fail, qam16_all_fail, change_after_loss, profile_cycle, age_limit, wrong_announcement); statistics 25 of 25 and 9 of 9; host 22 of 22; capture 29; HyperRAM 197 | `make unit-test` on 11c5824 |
 | Ledger | fhledger with variable periods on every profile, QPSK then 256-QAM, a change at every codeword, drawn modulations, wrong announcements and lone misread copies: no cutoff missed and no grant after its bound; the release-1.2 target rule planted on QPSK streams misses all 3,984 grants, up to 1,551 cycles late (model-test requires that failure) | runs/ledger section 9 |
 | Thresholds per modulation | THRESHOLD(code, modulation, qbin) generated from 4.4 million measured copies per modulation; the separating bins are the top two or three of each profile | `make evidence-modulations`, runs/evidence |
-| Full-length runs | 16 of 17 long traces bit-exact and passing: every profile at its nominal payload rate within 0.05 Mb/s (166.67 and 150.00, 125.00 and 112.50, 83.33 and 75.00, 41.67 and 37.50 Mb/s), every frame after a change of modulation at RT + 120 µs, least first-decode margin 89.7 µs and least retry margin 36.1 µs | `make tb-long` at 5debf98, runs/long |
+| Full-length runs | 17 of 17 long traces bit-exact with the model and 16 passing every check (rescue_long misses 6 of 597 rescues, known issue 47): every profile at its nominal payload rate within 0.05 Mb/s (166.67 and 150.00, 125.00 and 112.50, 83.33 and 75.00, 41.67 and 37.50 Mb/s), every frame after a change of modulation at RT + 120 µs, least first-decode margin 89.7 µs and least retry margin 36.1 µs | `make tb-long` at 5debf98, runs/long |
 | Frame error rates | reduced sweep of every profile (30,000 codewords per point): 1 % FER after retries at 31.1, 25.6, 20.2 and 13.4 dB at rate 5/6 and 29.4, 24.2, 18.8 and 12.6 dB at rate 3/4 from 256-QAM to QPSK; switching points with 2 dB of hysteresis in specification 16.6 | `make fer CHUNKS=15 STREAM_CHUNKS=5` at 0aebdea, runs/fer |
 | Out-of-context timing | every changed unit meets its targets and its aims a third above them on grades 8 and 7, seeds 1 and 2: rx_branch rx_clk 147.5 MHz at grade 7 (aim 133), the scheduler 99.8 (aim 88.9), statistics 141.8 and host 137.9 on the receive clocks | specification 6.2 (441a6a8), runs/ooc/modulation (808dd37), runs/ooc/profiles (a466c4b) |
 | Planted faults | new targets for the demapper's modulation select, the regrouping, the start-time matching, the ledger's credit and targets and the profile decision, each with a caught row in CI (M55, M57, M58, M61, M63); M50 equivalent, M54 and M56 missed and kept outside CI | `tools/mutants.py run --rows` on the integration commits, tests/mutants/README.md section 10; `make mutants` in CI at 68c23bb |
