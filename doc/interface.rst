@@ -337,7 +337,9 @@ Offset  Register              Access  Reset       Fields
                                                   other than the decided one, saturating, write
                                                   clears both
 0x068   QUALITY_CONTROL       RW      0x6         [3:0] N, quality window of 2^N accepted
-                                                  frames, 0 to 12; a write above 12 stores 12
+                                                  frames, 0 to 12; a write whose bits 3:0
+                                                  exceed 12 stores 12, and bits 31:4 of a
+                                                  write are ignored
 0x06C   QUALITY_WINDOWS       RO      0           [15:0] branch A, [31:16] branch B, quality
                                                   windows closed, wrapping
 0x070   QUALITY_A_W           RO      0           [15:0] mean W, [31:16] minimum W of branch
@@ -387,10 +389,12 @@ shows, and while the clock is stopped it keeps its last value. A counter
 among them restarts from zero with a reset of its own domain. LATE_COUNT
 restarts with a reset of clk_sys.
 
-Every mismatched codeword raises exactly one half of OVERRULED_COUNT, that
-of the branch whose identifier differs from the decided code, when the
-codeword is decided. The sum of both halves is therefore the number of
-mismatched codewords until a half saturates at 0xFFFF. A write of any value
+Every codeword whose copies carried different code identifiers raises
+exactly one half of OVERRULED_COUNT, that of the branch whose identifier
+differs from the decided code, when the codeword is decided. A codeword
+whose copies differ in modulation alone raises neither half. The sum of
+both halves is therefore the number of such codewords until a half
+saturates at 0xFFFF. A write of any value
 clears both halves. The clear reaches clk_dec within 70 ns of the write on
 the register bus, and the copy then follows within 120 ns, so a read in a
 later QSPI transaction returns the counts made since the clear.
@@ -538,7 +542,8 @@ Address             Register               Access  Reset     Fields
                                                              [9] OVERRUN (W1C)
 0x1C0               HRAM_LENGTH            RW      1         [6:0] words of a block read, 1 to 64;
                                                              a write of 0 stores 1, above 64
-                                                             stores 64
+                                                             stores 64; the clamp takes the
+                                                             whole written value
 0x200 + 4 x k       HRAM_BUFFER(k)         RO      0         [31:0] word k of the last block read,
                                                              k = 0 to 63
 ==================  =====================  ======  ========  ==============================================
@@ -556,7 +561,7 @@ command at a time. The layout of the capture records and the 32-bit
 histogram totals is given in specification sections 10.1 and 10.2. A record
 header's CODE_ID (word 0, bits 27:24) is the code with which every attempt
 ran, and its CODE_MISMATCH bit (word 2, bit 17) is set when both copies were
-present with different code identifiers. Word 10 then holds both
+present with different code identifiers or modulations. Word 10 then holds both
 identifiers, the decided code, the evidence flags and the cleaner copy's
 branch, which was the first decode's (FIRST_SOURCE). SYNDROME_WEIGHT_A and
 SYNDROME_WEIGHT_B (bits 9:0 of words 4 and 5) are counted over each copy's

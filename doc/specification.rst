@@ -1274,7 +1274,9 @@ k, as converged, when during that iteration every check's inputs Q_j (as
 read, before the update) were all non-zero with hard decisions of even parity,
 and no update changed the hard decision of a posterior. A zero posterior is
 treated as undecided, so an all-zero input never converges on the all-zero
-codeword. The hard decisions were then constant for the
+codeword. A zero posterior fails the non-zero condition of its checks, and
+its hard decision is 0, so an update changes a hard decision only when the
+sign changes. The hard decisions were then constant for the
 whole iteration and satisfy every check. A decode that has not converged
 after its iteration limit stops as failed. The iteration count reported is the
 number of iterations run, 1 to the limit, and the decoded bits are the hard
@@ -2839,7 +2841,8 @@ newer than the last frame announced, re-anchors the head on it. Its branch
 delivered it after the predicted timeline had already timed it out, which
 happens when the board oscillator runs fast against the far end. A copy
 that is not newer than the last frame announced is stale, and section 8.14
-gives its outcome. Outside the outage state a copy behind the head is
+gives its outcome. A codeword decided as data also ends the outage state,
+and so does a reset of clk_dec. Outside the outage state a copy behind the head is
 discarded. Before the first codeword with data, and after a reset of
 clk_dec, the first present copy newer than the last frame announced sets
 the head.
@@ -2859,8 +2862,8 @@ the condition holds, which delays the first decode but changes no result.
 
 The announcement of section 8.2 is kept in two codeword-level registers:
 the next_modulation of the decided copy of the last codeword decided as data,
-valid for the sequence number after it, and that codeword's decided
-modulation, for every later codeword until the next codeword with data. Both
+valid for the sequence number after it, and that codeword's announcement,
+for every later codeword until the next codeword with data. Both
 are cleared by a reset of clk_dec and kept through gaps, timeouts, the
 outage state and a late return.
 
@@ -3989,7 +3992,7 @@ Word   Bits     Field                        Contents
 2      10:8     OUTCOME                      section 9.1, always 3
 2      16       REFERENCE_BRANCH             reference branch of the output timeline
 2      17       CODE_MISMATCH                1 when both copies were present with
-                                             different code identifiers
+                                             different code identifiers or modulations
 3      7:0      FIRST_ITERATIONS             iterations of the first decode
 3      15:8     SUMMED_ITERATIONS            iterations of the retry from the summed LLRs
 3      23:16    OTHER_ITERATIONS             iterations of the retry from the other branch
@@ -4329,7 +4332,8 @@ The rules below complete the table.
 * Commands 1 and 3 put their word in HRAM_READ_DATA. Command 4 reads
   HRAM_LENGTH words from HRAM_ADDRESS into HRAM_BUFFER(0) upward in one
   transaction and leaves HRAM_READ_DATA unchanged. A write of 0 to
-  HRAM_LENGTH stores 1, and a value above 64 stores 64.
+  HRAM_LENGTH stores 1, and a value above 64 stores 64; the clamp takes the
+  whole written value.
 * BUSY is set from the write of a command until it completes, and while the
   controller is not ready. A command written while BUSY is set is ignored
   and sets OVERRUN. A write with a code of 0 or 5 to 7 starts nothing.
