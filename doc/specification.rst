@@ -5123,16 +5123,22 @@ reset of at least five cycles. Every request is formed in clk_sys, and
 the board inputs enter clk_sys through board_synchronizer, a two flip-flop
 synchronizer of reset_n and the PLL's LOCK output. The global request is
 reset_n low or LOCK low, and each RESET_REQUEST bit adds a request of
-100 clk_sys cycles (1 µs) for its domain alone. The synchronizers are
-listed in the following table.
+100 clk_sys cycles (1 µs) for its domain alone. A request must last until
+an edge of its destination clock has sampled it. A board reset or lock loss
+taken on one clk_sys edge gives a global request of 10 ns, which falls
+between two clk_dec edges when it starts on an edge that both clocks share
+(every 30 ns), so the clk_dec request holds the global request for three
+more clk_sys cycles (40 ns in all). The receive requests come from sys_reset,
+which is at least five clk_sys cycles long. The synchronizers are listed in
+the following table.
 
 =========  ============================  ==========================================  ======================
 Domain     Reset (instance)              Request                                     Request register
 =========  ============================  ==========================================  ======================
 clk_sys    sys_reset                     global request or RESET_REQUEST bit 3       none, sys_reset_sync
            (clocks.sys_reset_sync)                                                   takes it directly
-clk_dec    dec_reset                     global request or RESET_REQUEST bit 2       clocks.dec_request,
-           (clocks.dec_reset_sync)                                                   clk_sys
+clk_dec    dec_reset                     global request held for three more clk_sys  clocks.dec_request,
+           (clocks.dec_reset_sync)       cycles, or RESET_REQUEST bit 2              clk_sys
 clk_rx_a   branch_a.rx_reset             sys_reset, clock monitor A not alive, or    clocks.rx_a_request,
            (rx_reset_synchronizer        RESET_REQUEST bit 0                         clk_sys, set at
            in branch_a)                                                              configuration

@@ -256,9 +256,19 @@ module clock_reset (
   assign rx_a_reset_request = rx_a_request;
   assign rx_b_reset_request = rx_b_request;
 
-  logic dec_request;
-  always_ff @(posedge clk_sys)
-    dec_request <= global_request || host_request[2];
+  // A board reset or lock loss taken on one clk_sys edge is a 10 ns pulse,
+  // which can fall between two clk_dec edges, so it is held for three more
+  // clk_sys cycles, 40 ns in all, which at least two clk_dec edges sample.
+  logic [1:0] global_hold = '0;
+  logic       dec_request;
+
+  always_ff @(posedge clk_sys) begin
+    if (global_request)
+      global_hold <= 2'd3;
+    else if (global_hold != '0)
+      global_hold <= global_hold - 2'd1;
+    dec_request <= global_request || global_hold != '0 || host_request[2];
+  end
 
   reset_sync #(.HOLD_CYCLES(4)) dec_reset_sync (
     .clk           (clk_dec),
