@@ -35,7 +35,7 @@ test:
 	tools/run_test.sh "$(MAKE)"
 	@echo "test: all stages passed"
 
-test-serial: lint model-test evidence-check unit-test tb-short synth pack check-pins bram-halves mutants
+test-serial: lint model-test evidence-check unit-test tb-short crossings-test synth pack check-pins bram-halves mutants
 	@echo "test: all stages passed"
 
 # ----------------------------------------------------------------------------

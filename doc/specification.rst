@@ -5618,9 +5618,10 @@ rx to dec,           dual-clock DP16KD x36 per branch      read at least three c
 soft-bit bank                                              periods after the write, once   the contents are kept
                                                            its descriptor has crossed
                                                            (14.1)
-rx to dec,           async_fifo, Gray pointers, depth 8,   pointer bits within one         rx reset gates pushes, dec reset stops pops, and
-descriptors          LUT RAM                               clk_dec period (15.0 ns), data  the pointers are kept
-                                                           within one (14.1)
+rx to dec,           async_fifo, Gray pointers, depth 8,   pointer bits within one rx      rx reset gates pushes, dec reset stops pops, and
+descriptors          LUT RAM                               period (10 ns) both ways, data  the pointers are kept
+                                                           within one clk_dec period
+                                                           (14.1)
 sys to rx and dec,   gray_time_sync, Gray counter through  within one tick (10 ns), so a   never reset
 time base            two flip-flops                        sample is off by at most one
                                                            tick
@@ -5654,9 +5655,9 @@ rx to sys,           stats_flag_sync, one toggle through   one clk_sys period   
 statistics flags     two flip-flops, moved at most every                                   reset is cleared with the register
                      eight source cycles
 dec to sys,          stats_dual_clock_fifo, Gray           pointer bits within one         dec reset gates pushes, sys reset stops pops, and
-statistics events    pointers, one EBR                     destination period (10 ns),     the pointers are kept
-                                                           entry read three after its
-                                                           write (14.1)
+statistics events    pointers, one EBR                     clk_sys period (10 ns) both     the pointers are kept
+                                                           ways, entry read three after
+                                                           its write (14.1)
 dec to sys, capture  dual-clock EBR holding one record,    read at least three clk_sys     dec reset abandons a load before its handover, and
 staging              handed over by two toggles, each      periods after the last write,   sys reset frees the buffer (section 10.3)
                      through two flip-flops                once the handover has crossed
@@ -5750,7 +5751,18 @@ whose structure is listed in section 14.1. The input registers in the I/O
 cells of SCLK and IO, which nextpnr's report does not list, are found in the
 routed netlist, and each must feed exactly one flip-flop, the second stage.
 The memories are found in the routed netlist, and each is matched to its
-structure by the RTL file of its parent instance. A crossing over its
+structure by the RTL file of its parent instance. A synchronizer is bounded
+by its destination period, and the first stage of a Gray-coded bus (the
+time base, and the pointers of async_fifo and stats_dual_clock_fifo in
+either direction) by the shorter of its source and destination periods.
+Such a bus moves one step every source cycle, and a sample stays within one
+step only while the delays of its bits differ by less than a source period.
+The script knows these buses by their synchronizer instances
+(gray_synchronizer in gray_time_sync, time_synchronizer in rx_branch, and
+read_pointer_synchronizer and write_pointer_synchronizer in the two FIFOs).
+`make crossings-test`, in CI, feeds it crafted reports in tests/cases, of
+which a time-base bit at 12.40 ns and pointer bits at 10.90 and 11.20 ns into
+clk_dec must fail and bits below 10 ns must pass. A crossing over its
 bound, a memory of another structure and a path that the script cannot
 follow fail the run. The presets are bounded by the release budget of
 section 12.5, which flow/budgets.py checks.

@@ -16,9 +16,9 @@ from routed_timing import CellTiming, DelayFile, RoutedNetlist, fail  # noqa: E4
 
 TOOL = "crossings"
 
-# Destination periods of the specification's clocks in ns. clk_sys90 is
-# tested first, because its name contains clk_sys; the receive clocks carry
-# their pin names in the full image and their port names out of context.
+# Periods of the specification's clocks in ns. clk_sys90 is tested first,
+# because its name contains clk_sys; the receive clocks carry their pin names
+# in the full image and their port names out of context.
 CLOCKS = [("clk_sys90", r"clk_sys90", 10.0), ("clk_dec", r"clk_dec", 15.0),
           ("clk_sys", r"clk_sys(?!90)", 10.0), ("rxa_clk_p", r"rxa_clk_p|clk_rx_a", 10.0),
           ("rxb_clk_p", r"rxb_clk_p|clk_rx_b", 10.0)]
@@ -30,6 +30,12 @@ BOARD_INPUT = "<async>"
 # ----------------------------------------------------------------------------
 # A synchronized crossing must settle within one destination period.
 SYNCHRONIZER = re.compile(r"\.stage1_TRELLIS_FF")
+# A Gray-coded bus moves one step every source cycle, and a sample stays
+# within one step only while its bits' delays differ by less than a source
+# period, so its bound is the shorter of the two periods. These buses are the
+# synchronizers of gray_time_sync and rx_branch (time base) and of async_fifo
+# and stats_dual_clock_fifo (pointers, either direction).
+GRAY_SYNCHRONIZER = re.compile(r"\.(gray|time|read_pointer|write_pointer)_synchronizer\.stage1_TRELLIS_FF")
 # Words taken by request and acknowledge are held in their source register
 # from the request until the acknowledge has crossed back, so they too must
 # only settle within one destination period.
@@ -309,6 +315,11 @@ def main():
                                 "so a glitch can be synchronized")
             if bound is None and SYNCHRONIZER.search(cell):
                 problems.append(f"{net['net']} into {cell}: no period for {destination}")
+            elif bound is not None and GRAY_SYNCHRONIZER.search(cell):
+                if source not in period:
+                    problems.append(f"{net['net']} into {cell}: no period for {source}, the Gray bus source")
+                else:
+                    bound = min(bound, period[source])
             groups[(source, destination, instance)].append((delay, bound))
             if bound is not None and delay > bound:
                 problems.append(f"{net['net']} into {cell}: {delay:.2f} ns exceeds {bound:.2f} ns")

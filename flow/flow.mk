@@ -42,6 +42,13 @@ check-pins: synth
 	python3 tools/pinplan.py netlist --netlist $(NETLIST)
 
 # ----------------------------------------------------------------------------
+# crossing check on crafted routed reports
+# ----------------------------------------------------------------------------
+.PHONY: crossings-test
+crossings-test:
+	python3 tests/cases/crossings/gray_bounds.py $(SYNTH_DIR)/crossings_test
+
+# ----------------------------------------------------------------------------
 # full-size place and route, grades 8 and 7 on four seeds each
 # ----------------------------------------------------------------------------
 # The report reads every routed run, so the stages run in order even under

@@ -20,7 +20,7 @@ rm -f "$log_dir"/*.log "$log_dir"/*.status
 
 declare -A stages=(
   [simulation]="lint model-test evidence-check unit-test tb-short"
-  [implementation]="synth pack check-pins bram-halves"
+  [implementation]="crossings-test synth pack check-pins bram-halves"
   [mutants]="mutants"
 )
 
