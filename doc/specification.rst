@@ -690,7 +690,9 @@ other modulation, so descriptors are pushed at least 8.9 µs apart whatever
 the modulations of the two frames. The scheduler pops a descriptor whenever
 its head register for that branch is free, and frees the head when it decides
 the codeword, no later than 432 ticks after the codeword's first stamp
-(section 8.2) plus a few clk_dec cycles. A descriptor reaches clk_dec within
+(section 8.2) plus a few clk_dec cycles. A jump of the sequence number, of
+any length up to the 32,767 that section 3.6 accepts, is passed as one gap
+in one decision (section 8.13), so it adds only a few cycles. A descriptor reaches clk_dec within
 32 ticks of its stamp, so it has left the FIFO about 4.4 µs after its stamp
 at the latest, well before the next push. The FIFO therefore holds no other
 descriptor when one is pushed. A simulation assertion in rx_branch (under
@@ -1922,9 +1924,11 @@ no                   no                   as the row above                no
 The decided copy is the copy whose profile was decided. It takes the first
 decode with its own code, and the other copy is the only retry, decoded with
 c* (section 8.4). The two copies are never summed. RT(n) comes from the
-decided copy (section 8.7), and the announcement of codeword n + 1 is the
-decided copy's next_modulation (section 8.2). A copy whose modulation is not
-M* is overruled (section 8.15).
+decided copy when the decision had evidence, and otherwise from the copy of
+the shorter period, whichever copy is decided or succeeds (section 8.7).
+The announcement of codeword n + 1 is the decided copy's next_modulation
+(section 8.2). A copy whose modulation is not M* is overruled (section
+8.15).
 
 A copy carries evidence only in the quality bins of its profile that
 separate the fractions (section 8.3.1), the top two or three bins of each
@@ -2570,11 +2574,35 @@ B only                 any              O_B is kept, B valid
 neither                --               empty frame, section 8.8
 =====================  ===============  ==============================================
 
-A codeword whose two copies have different modulations is applied as its
-decided copy alone (section 8.3), in the row A only or B only, and the other
-branch counts a miss. Its stamps end periods of different lengths, so their
-difference would load a wrong offset, and the copy of the decided modulation
-is the one whose stamp marks the codeword's last symbol.
+A codeword whose two copies have different modulations is applied as one
+copy alone, in the row A only or B only, and the other branch counts a miss.
+Its stamps end periods of different lengths, so their difference would load
+a wrong offset. Both copies start with the air frame, and only the copy read
+at the air frame's modulation ends with its last symbol. When the decision
+had evidence (section 8.3) that is the decided copy, which is applied. A
+decision without evidence may have taken the misread copy, so the copy of
+the shorter period is applied instead. Its stamp is the earlier of the two
+possible last symbols, so the frame never leaves late, its cutoff is the
+earlier one, and a misread copy of a longer period never moves the frame
+into the next codeword's place.
+
+The frame of such a codeword n is announced with its period difference
+P(M_long) - P(M_short), and the framer sends it at RT(n) plus that
+difference when codeword n + 1 shows that the longer period was right.
+Every copy starts with its air frame, whatever modulation its front-end
+read, and air frames follow each other without a break, so codeword n + 1
+starts where n ended. The scheduler takes the start time of n + 1 as RT(n + 1)
+less the period of its applied copy, and marks the announcement of n + 1
+when that start lies at least half the difference after RT(n). The framer
+then moves n's launch by the difference if the marked announcement is in
+its FIFO before n's launch (section 8.18). A codeword of the 256-QAM stream
+reaches readiness within 4,088 ticks of its reference time, so n + 1 is
+announced long before n's launch unless n + 1 waits for a copy of an
+announced QPSK. When n + 1 has no present copy, or is announced too late,
+n leaves at the shorter period, up to 3,456 ticks (34.56 µs) early if its
+air frame had the longer one. The frame's time follows the air frame, not
+the decode, so it is the same whichever copy was decoded first or
+succeeded.
 
 After the offsets are updated, RT(n) = stamp_A - O_A when A is applied, and
 stamp_B - O_B otherwise, rounded half up to a whole tick. A branch's offset
@@ -2622,7 +2650,7 @@ frame is dropped.
 8.9 Output buffer and status
 ----------------------------
 
-The output buffer holds 16 codewords of payload, at index seq mod 16, in two
+The output buffer holds 16 codewords of payload, at the codeword's local index (section 8.15), in two
 DP16KD blocks used as 512 words of 72 bits (27 words per codeword, of which a
 rate-3/4 payload fills 24). The first decode's hard decisions are always
 written, and a retry's only when it succeeds and no earlier attempt in the
@@ -2632,7 +2660,8 @@ code of the attempt whose result is kept (section 8.15), which sets the
 length of the output frame.
 
 The scheduler announces each codeword to the output side at its readiness, in
-sequence order, with seq, RT and the empty flag. The output side reads the
+sequence order, with seq, RT and the empty flag, and with the two fields of
+the period choice of section 8.7 (section 8.18). The output side reads the
 status and payload at the send time, 2 µs after the cutoff, when both are
 stable (section 8.19).
 
@@ -2727,7 +2756,7 @@ Timeline               applies section 8.7 to the applied copies with a
 Announcement           pushes held empty frames, then the codeword, and
                        keeps the last sequence number announced and the
                        announcement E(n) of section 8.2
-Codeword table         16 entries at seq mod 16, in distributed RAM
+Codeword table         16 entries at local index, in distributed RAM
 Job queue              first decodes at readiness, retries at their grant
 Launch register        holds the job offered to the decoder and checks its
                        cutoff
@@ -2832,16 +2861,23 @@ copy's presence depends on the stamps and modulations only.
 A codeword with no present copy is passed as a gap when both branches are
 known for it, or when a present copy of a later codeword on one branch has
 reached its own decision time while the other branch is not known. Its copies
-would have arrived by then. Longer gaps are passed 16 sequence numbers per
-decision. Only when neither branch shows a later copy does the timeout of
+would have arrived by then. A gap of any length is passed in one decision,
+up to the present copy or one past the last sequence number delivered, so a
+jump of the far end's numbering by up to 32,767 holds the head for a few
+cycles only. The held empty frames of such a gap are one range (section
+8.14), and those that a codeword with data follows too closely are
+discarded. Only when neither branch shows a later copy does the timeout of
 section 8.8 apply, and a timeout sets the outage state.
 
 In the outage state a present copy behind the head sequence number, but
 newer than the last frame announced, re-anchors the head on it. Its branch
 delivered it after the predicted timeline had already timed it out, which
 happens when the board oscillator runs fast against the far end. A copy
-that is not newer than the last frame announced is stale, and section 8.14
-gives its outcome. A codeword decided as data also ends the outage state,
+that is not newer than the last frame announced but is newer than the last
+codeword decided as data is stale, and section 8.14 gives its outcome. A
+copy of the last codeword with data or of an earlier one is the late copy
+of a codeword already decided, for instance one whose front-end read a
+longer modulation, and is discarded like any copy behind the head. A codeword decided as data also ends the outage state,
 and so does a reset of clk_dec. Outside the outage state a copy behind the head is
 discarded. Before the first codeword with data, and after a reset of
 clk_dec, the first present copy newer than the last frame announced sets
@@ -2885,7 +2921,14 @@ in the order received.
 
 A far end that returns more than about 118 µs behind the predicted timeline
 delivers copies whose empty frames have already been pushed at their cutoffs.
-Such a copy is stale. The first stale copy in the outage state discards every
+Such a copy is stale: newer than the last codeword decided as data, and not
+newer than the last frame announced. A copy of the last codeword with data,
+or an earlier one, arrives late because its front-end read a longer
+modulation, not because the far end is behind, and is discarded without
+touching the held frames or the outage state. Without that distinction, a
+copy misread as QPSK that arrives after the next two codewords have timed
+out discarded their held empty frames, and the gap left no frame at all.
+The first stale copy in the outage state discards every
 held empty frame, leaves the outage state and clears the head, and no
 timeout is taken until the head is set again. Every copy that is not newer
 than the last frame announced is discarded, and the first present copy newer
@@ -2900,7 +2943,24 @@ number just before the far end delivers it.
 8.15 Table, ledger and grants
 -----------------------------
 
-A codeword's table entry holds its whole sequence number. Grants are
+Table entries, job tags and output buffer slots are addressed by a local
+sequence number, the sequence number less a local offset, of which the entry
+index is bits 3:0 and the job tag bits 5:0. The offset is zero after a reset
+of clk_dec, and a gap of 16 or more sequence numbers passed in one decision
+(section 8.13) adds its length less one, so the local number moves on by one.
+Such a gap is a jump of the far end's numbering while the codewords before it
+are still in flight, and without the offset a codeword after a jump of J with
+J mod 16 from 6 to 15 or 0 took the entry and buffer slot of one of the ten
+or so codewords awaiting their frames, whose payload it then replaced. Real
+outages pass one sequence number per timeout, so the local number follows
+the sequence number. A jump of 6 to 15 sequence numbers still lands on the
+slot of a codeword in flight. The announcement of a frame with data carries
+its local index for the framer's reads. The offsets of section 8.7 count a
+miss per sequence number passed, except those of such a gap, in which no
+codeword was missed.
+
+A codeword's table entry holds its whole sequence number and its local one,
+and the ledger and the done path match entries on the local one. Grants are
 withdrawn from every entry when 16 or more sequence numbers have passed
 since the last codeword with data, by gaps or by timeouts, so that no entry
 can match a candidate of section 8.5 across a long outage and the sequence
@@ -3053,6 +3113,17 @@ ticks after it (section 8.8). A frame whose launch time has passed when the
 framer takes it is dropped and counted in late_count. Both are errors in
 normal operation.
 
+An announcement with data carries a period difference (defer_ticks) when
+the codeword's copies named two modulations without evidence, and the
+following announcement carries defer_previous when its start time showed
+the longer period (section 8.7). While such a frame waits for its launch,
+a next announcement in the FIFO with defer_previous set and the next
+sequence number moves the launch time and the frame's reference time on by
+the difference, once. The flag is registered from the FIFO head, which only
+the framer's own pop moves, and the move takes precedence over the launch
+compare, so an announcement that is in the FIFO one cycle before the launch
+moves it.
+
 Both distances of the drop rule are registered differences, and each is
 compared in the next cycle. The distance to the last frame with data is
 taken in the cycle in which the framer takes the frame and compared in the
@@ -3141,11 +3212,11 @@ desc_data_a, _b        in   96     descriptor_t
 time_now               in   24     time base in clk_dec
 branch_alive_a, _b     in   1      branch clock present and out of reset
 payload_write_valid    out  1      one column of kept hard decisions
-payload_write_index    out  4      seq mod 16
+payload_write_index    out  4      local index
 payload_write_column   out  5      column 0 to 19, or 0 to 17 at rate 3/4
 payload_write_bits     out  96     bit j is position j of the column
 status_write_enable    out  1      status write
-status_write_index     out  4      seq mod 16
+status_write_index     out  4      local index
 status_write_data      out  15     frame_status_t
 announce_push          out  1      write into the announce FIFO, only when not full
 announce_data          out  41     announce_t
@@ -3200,11 +3271,11 @@ payload_write_*        in          clk_dec     as the scheduler's outputs
 status_write_*         in          clk_dec     as the scheduler's outputs
 overflow               out  1      clk_dec     column queue overflow, sticky
 payload_read_enable    in   1      clk_sys     read, data one cycle later
-payload_read_index     in   4      clk_sys     seq mod 16
+payload_read_index     in   4      clk_sys     local index
 payload_read_word      in   5      clk_sys     word 0 to 26
 payload_read_data      out  72     clk_sys     word as in section 8.17
 status_read_enable     in   1      clk_sys     read, data one cycle later
-status_read_index      in   4      clk_sys     seq mod 16
+status_read_index      in   4      clk_sys     local index
 status_read_data       out  15     clk_sys     frame_status_t
 =====================  ===  =====  ==========  ======================================
 

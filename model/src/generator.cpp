@@ -307,7 +307,7 @@ Trace generate_trace(const Settings& s, const std::string& source) {
 
     for (size_t n = 0; n < count; ++n) {
         TraceCodeword record;
-        record.seq = uint16_t(s.first_seq + int(n));
+        record.seq = codeword_seq(s, int64_t(n));
         record.t_air_ns = t_air[n];
         record.code = codeword_code(s, int64_t(n));
         record.modulation = modulation[n];

@@ -598,7 +598,18 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
         return false;
     };
 
-    auto index_of = [&](uint16_t seq) { return int64_t(uint16_t(seq - uint16_t(trace.first_seq))); };
+    auto index_of = [&](uint16_t seq) { return trace.index_of(seq); };
+
+    // The ledger counts sequence numbers, which a far end's jump moves on
+    // without codewords, so it takes each record's unwrapped number.
+    std::vector<int64_t> unwrapped(size_t(count), 0);
+    std::map<int64_t, int64_t> record_at;
+    for (int64_t n = 0; n < count; ++n) {
+        if (n > 0)
+            unwrapped[size_t(n)] =
+                unwrapped[size_t(n - 1)] + sequence_difference(trace.records[n].seq, trace.records[n - 1].seq);
+        record_at[unwrapped[size_t(n)]] = n;
+    }
 
     // ------------------------------------------------------------------------
     // observed timing
@@ -622,10 +633,12 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
     for (const DescLine& line : observed) {
         const int b = line.branch;
         int64_t n;
-        if (previous[b] < 0)
+        if (previous[b] < 0) {
             n = index_of(line.seq);
-        else
-            n = previous[b] + sequence_difference(line.seq, trace.records[previous[b]].seq);
+        } else {
+            n = trace.index_of(line.seq, previous[b] + 1);
+            if (n >= count) n = previous[b] + sequence_difference(line.seq, trace.records[previous[b]].seq);
+        }
         if (n < 0 || n >= count || trace.records[n].seq != line.seq)
             throw std::runtime_error("desc " + format(line) + ": sequence number not in the trace");
         if (previous[b] >= 0 && n <= previous[b])
@@ -1111,9 +1124,16 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
         }
         if (here.mismatch && !here.decision.no_evidence) outage_undecided = false;
 
-        // timeline, a codeword of two modulations as its decided copy alone
+        // timeline, a codeword of two modulations as one copy alone: the
+        // decided copy with evidence, the copy of the shorter period without
         bool apply[2] = {pa, pb};
-        if (here.decision.modulation_mismatch) apply[1 - here.decision.decided] = false;
+        if (here.decision.modulation_mismatch) {
+            const int shorter = copies.modulation[0] < copies.modulation[1] ? 0 : 1;
+            apply[1 - (here.decision.no_evidence ? shorter : here.decision.decided)] = false;
+            if (here.decision.no_evidence)
+                here.defer_ticks = period_ticks(copies.modulation[1 - shorter]) - period_ticks(copies.modulation[shorter]);
+        }
+        here.applied_modulation = copies.modulation[apply[0] ? 0 : 1];
         const std::optional<uint32_t> reference = timeline.update(apply[0], stamp[0], apply[1], stamp[1]);
         here.empty = false;
         here.reference_time = *reference;
@@ -1125,6 +1145,18 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
             here.announce_ns = announce_seen.count(here.seq) ? announce_seen[here.seq] : kNoTime;
         else
             here.announce_ns = decided_ns;
+
+        // The framer sends the last codeword at its longer period when this
+        // one, announced before that launch, starts at that period's end.
+        if (last_data >= 0 && outcome(last_data).defer_ticks > 0 &&
+            uint16_t(outcome(last_data).seq + 1) == here.seq) {
+            CodewordOutcome& previous = outcome(last_data);
+            const int64_t start = time_difference(
+                uint32_t((*reference - period_ticks(here.applied_modulation)) & kTimeMask), previous.reference_time);
+            if (start >= previous.defer_ticks / 2 && here.announce_ns != kNoTime &&
+                here.announce_ns < previous.launch_ns())
+                previous.deferred_ns = 10 * int64_t(previous.defer_ticks);
+        }
 
         // empty frames of the gap behind this codeword
         for (int64_t k : gap) {
@@ -1147,7 +1179,8 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
         const DecodeResult& result = here.attempts[0].result;
         here.attempts[0].done_ns =
             seen ? observed_done(n, 0) : decided_ns + kDecodeStartNs + kIterationNs * result.iterations;
-        ledger.first_decode(n, !result.converged, decided_retry_sources(copies, here.decision, source), *reference);
+        ledger.first_decode(unwrapped[size_t(n)], !result.converged, decided_retry_sources(copies, here.decision, source),
+                            *reference);
 
         // announcement of the next codeword, from the decided copy
         last_data = n;
@@ -1158,16 +1191,19 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
         // ledger event of this codeword
         const int first_iterations = result.iterations;
         for (const Grant& grant :
-             ledger.events(n, first_iterations, here.code, credited_modulation(copies), *reference, here.modulation)) {
-            CodewordOutcome& target = outcome(grant.index);
-            target.attempts.push_back(decode_source(grant.index, grant.source, grant.limit, grant.code));
+             ledger.events(unwrapped[size_t(n)], first_iterations, here.code, credited_modulation(copies), *reference,
+                           here.modulation)) {
+            const int64_t target_index = record_at.at(grant.index);
+            CodewordOutcome& target = outcome(target_index);
+            target.attempts.push_back(decode_source(target_index, grant.source, grant.limit, grant.code));
             Attempt& retry = target.attempts.back();
             retry.slot = grant.slot;
             retry.granted_at = n;
-            retry.done_ns = seen ? observed_done(grant.index, grant.slot)
+            retry.done_ns = seen ? observed_done(target_index, grant.slot)
                                  : here.attempts[0].done_ns + kDecodeStartNs + kIterationNs * retry.result.iterations;
         }
-        here.event_waits = ledger.waits();
+        here.event_waits.clear();
+        for (int64_t wait : ledger.waits()) here.event_waits.push_back(record_at.at(wait));
         here.credited = credited_modulation(copies);
         ++n;
     }

@@ -292,6 +292,9 @@ struct CodewordOutcome {
     CodeDecision decision;
     int code = 0;  // code of the sent attempt, or of the first decode
     int modulation = 0;  // modulation of the decided profile
+    int applied_modulation = 0;  // modulation of the copy that set RT
+    int defer_ticks = 0;  // period difference of copies of two modulations without evidence
+    int64_t deferred_ns = 0;  // launch moved to the longer period by the next frame's start
 
     // copies and timing
     int desc[2] = {-1, -1};  // index into Expectation::descs of each present copy
@@ -305,7 +308,7 @@ struct CodewordOutcome {
     int64_t event_ns = kNoTime;
 
     int64_t cutoff_ns() const { return reference_ns + kCutoffNs; }
-    int64_t launch_ns() const { return reference_ns + kLaunchNs; }
+    int64_t launch_ns() const { return reference_ns + kLaunchNs + deferred_ns; }
 };
 
 // A descriptor as the model sees it, with its codeword and nominal times

@@ -115,6 +115,26 @@ std::vector<ModulationRun> modulation_runs(const std::string& text) {
     return out;
 }
 
+// entries <codeword>:<step>
+std::vector<SequenceJump> sequence_jumps(const std::string& text) {
+    std::vector<SequenceJump> out;
+    for (const auto& word : words(text)) {
+        const size_t colon = word.find(':');
+        if (colon == std::string::npos) throw std::invalid_argument("expected <codeword>:<step>: " + word);
+        SequenceJump jump;
+        jump.codeword = to_int(word.substr(0, colon));
+        const int64_t step = to_int(word.substr(colon + 1));
+        if (jump.codeword < 1) throw std::invalid_argument("seq_jump codeword must be 1 or later: " + word);
+        if (step < 2 || step > 32767) throw std::invalid_argument("seq_jump step must lie in 2..32767: " + word);
+        jump.step = int(step);
+        for (const auto& other : out)
+            if (other.codeword == jump.codeword) throw std::invalid_argument("seq_jump names a codeword twice: " + word);
+        out.push_back(jump);
+    }
+    if (out.empty()) throw std::invalid_argument("seq_jump needs at least one entry");
+    return out;
+}
+
 std::vector<CycleProfile> profiles(const std::string& text) {
     std::vector<CycleProfile> out;
     for (const auto& word : words(text)) {
@@ -282,6 +302,7 @@ void apply(Settings& s, const std::string& key, const std::string& value) {
     else if (key == "seed") s.seed = uint64_t(to_int(value));
     else if (key == "codewords") s.codewords = int(to_int(value));
     else if (key == "first_seq") s.first_seq = int(to_int(value));
+    else if (key == "seq_jump") s.seq_jumps = sequence_jumps(value);
     else if (key == "code") s.code = int(to_int(value));
     else if (key == "code_switch") s.code_switch = int(to_int(value));
     else if (key == "rate56") s.rate56 = ranges(value);
@@ -316,6 +337,8 @@ void check(const Settings& s) {
     if (s.name.empty()) throw std::invalid_argument("name is missing");
     if (s.codewords < 1) throw std::invalid_argument("codewords must be positive");
     if (s.first_seq < 0 || s.first_seq > 65535) throw std::invalid_argument("first_seq out of range");
+    for (const auto& jump : s.seq_jumps)
+        if (jump.codeword >= s.codewords) throw std::invalid_argument("seq_jump refers to codeword past the end");
     if (s.code != 0 && s.code != 1) throw std::invalid_argument("code must be 0 (rate 5/6) or 1 (rate 3/4)");
     if (s.code_switch < 0) throw std::invalid_argument("code_switch must not be negative");
     for (const auto& a : s.rate56)
@@ -351,6 +374,13 @@ const CycleProfile* cycle_entry(const Settings& s, int64_t n) {
 }
 
 }  // namespace
+
+uint16_t codeword_seq(const Settings& s, int64_t n) {
+    int64_t seq = s.first_seq + n;
+    for (const auto& jump : s.seq_jumps)
+        if (jump.codeword <= n) seq += jump.step - 1;
+    return uint16_t(seq & 0xFFFF);
+}
 
 int set_modulation(const Settings& s, int64_t n) {
     int modulation = s.modulation;

@@ -30,6 +30,13 @@ struct ModulationRun {
     int modulation = 0;
 };
 
+// Far-end numbering step: codeword `codeword` takes the number of the one
+// before it plus step, and the later codewords follow on
+struct SequenceJump {
+    int64_t codeword = 0;
+    int step = 0;
+};
+
 struct CycleProfile {
     int modulation = 0;
     int code = 0;
@@ -74,6 +81,7 @@ struct Settings {
     uint64_t seed = 1;
     int codewords = 48;
     int first_seq = 0;
+    std::vector<SequenceJump> seq_jumps;
     int code = 0;         // code of codeword 0, and of every codeword without a switch
     int code_switch = 0;  // codewords between code changes, 0 for none
     std::vector<IndexRange> rate56, rate34;  // ranges set to one code after the switching
@@ -113,6 +121,9 @@ Settings read_settings(const std::string& path, const std::vector<std::string>& 
 // Code of codeword n, and the identifier that branch b's frame carries
 int codeword_code(const Settings& settings, int64_t n);
 int branch_code(const Settings& settings, int64_t n, int b);
+
+// Sequence number of codeword n, first_seq and every jump up to n applied
+uint16_t codeword_seq(const Settings& settings, int64_t n);
 
 // Modulation of codeword n from the modulation keys, without adaptation
 int set_modulation(const Settings& settings, int64_t n);

@@ -269,7 +269,7 @@ StatisticsExpectation expect_statistics(const Trace& trace, const Expectation& e
     const std::vector<DomainReset>& resets = expect.resets;
     const WindowPlan windows(observed, resets);
     const int64_t last_sys = last_reset(resets, "sys");
-    auto index_of = [&](uint16_t seq) { return int64_t(uint16_t(seq - uint16_t(trace.first_seq))); };
+    auto index_of = [&](uint16_t seq) { return trace.index_of(seq); };
 
     // ------------------------------------------------------------------------
     // llrframe lines

@@ -290,8 +290,14 @@ Trace read_trace(std::istream& in, const std::string& where) {
     if (size_t(trace.codewords) != trace.records.size())
         fail(where, line, "codewords says " + std::to_string(trace.codewords) + ", file has " +
                               std::to_string(trace.records.size()));
-    for (size_t n = 0; n < trace.records.size(); ++n)
-        if (trace.records[n].seq != uint16_t(trace.first_seq + n)) fail(where, line, "cw records out of sequence");
+    // Numbers rise by 1 from record to record, or jump by up to 32,767 where
+    // the far end skipped some (seq_jump).
+    for (size_t n = 0; n < trace.records.size(); ++n) {
+        const uint16_t seq = trace.records[n].seq;
+        const int step = n == 0 ? 0 : uint16_t(seq - trace.records[n - 1].seq);
+        if (n == 0 ? seq != uint16_t(trace.first_seq) : step < 1 || step > 32767)
+            fail(where, line, "cw records out of sequence");
+    }
     return trace;
 }
 

@@ -5,6 +5,7 @@
 
 #pragma once
 
+#include <algorithm>
 #include <cstdint>
 #include <iosfwd>
 #include <string>
@@ -71,6 +72,17 @@ struct Trace {
         const TraceCodeword& record = records[n];
         return record.t_air_ns + latency_ns[b] + modulation_period_ns(record.branch[b].modulation) -
                modulation_period_ns(record.modulation);
+    }
+
+    // Index of the first record at or after from with this sequence number,
+    // the record count when there is none. Numbers follow each other unless
+    // the far end jumps, so the offset from first_seq is tried first.
+    int64_t index_of(uint16_t seq, int64_t from = 0) const {
+        const int64_t guess = int64_t(uint16_t(seq - uint16_t(first_seq)));
+        if (guess >= from && guess < int64_t(records.size()) && records[size_t(guess)].seq == seq) return guess;
+        for (int64_t n = std::max<int64_t>(from, 0); n < int64_t(records.size()); ++n)
+            if (records[size_t(n)].seq == seq) return n;
+        return int64_t(records.size());
     }
 };
 

@@ -878,8 +878,9 @@ TEST(profile_decision_without_evidence) {
 TEST(scheduler_misread_modulation_matched_on_start_time) {
     // 16-QAM stream; B reads codeword 5 as 256-QAM, so its stamp comes 1,152
     // ticks early. Matched on start times the copies stay together, A's
-    // right copy is decided without evidence, RT comes from A, and B is the
-    // only retry, in slot 2.
+    // right copy is decided without evidence, and B is the only retry, in
+    // slot 2. RT comes from B's shorter period, and codeword 6, which starts
+    // where A's period ends, moves the launch to A's end.
     Trace trace = generate_trace(clean_settings(12), "unit");
     set_modulations(trace, std::vector<int>(12, 2));
     spoil(trace, 5, 0, 11);
@@ -890,8 +891,11 @@ TEST(scheduler_misread_modulation_matched_on_start_time) {
     CHECK(here.present[0] && here.present[1]);
     CHECK(here.decision.modulation_mismatch && here.decision.no_evidence && here.decision.decided == 0);
     CHECK(here.modulation == 2 && here.decision.modulation_overruled == 1 && here.decision.overruled == -1);
-    CHECK_EQ(here.reference_branch, 0);
-    CHECK_EQ(time_difference(here.reference_time, e.codewords[4].reference_time), 2304);
+    CHECK_EQ(here.reference_branch, 1);
+    CHECK_EQ(time_difference(here.reference_time, e.codewords[4].reference_time), 1152);
+    CHECK_EQ(here.defer_ticks, 1152);
+    CHECK_EQ(here.deferred_ns, 11520);
+    CHECK_EQ(here.launch_ns(), e.codewords[4].launch_ns() + 23040);
     const auto jobs = jobs_of(e, 1005);
     CHECK(jobs.size() == 2 && jobs[0].source == kSourceA && jobs[1].attempt == 2 && jobs[1].source == kSourceB);
     const FrameLine* f = frame_of(e, 1005);
@@ -900,7 +904,34 @@ TEST(scheduler_misread_modulation_matched_on_start_time) {
     for (const EventLine& event : e.events)
         if (event.seq == 1005) CHECK(event.outcome == 2 && event.modulation == 2 && event.syndrome[1] == kNoSyndrome);
     // the codewords after it keep their timeline
-    CHECK_EQ(time_difference(e.codewords[6].reference_time, here.reference_time), 2304);
+    CHECK_EQ(time_difference(e.codewords[6].reference_time, here.reference_time), 3456);
+    CHECK_EQ(e.codewords[6].deferred_ns, 0);
+}
+
+TEST(scheduler_misread_longer_without_evidence_never_delays) {
+    // 256-QAM stream; both copies of 4 announce 16-QAM, and A reads codeword
+    // 5 as 16-QAM, ending 1,152 ticks late. Without evidence A's copy of the
+    // announced modulation is decided, but RT comes from B's shorter period,
+    // and codeword 6, which B delivers where B's period ends, leaves the
+    // launch there.
+    Trace trace = generate_trace(clean_settings(12), "unit");
+    set_modulations(trace, std::vector<int>(12, 0));
+    for (int b = 0; b < 2; ++b) {
+        trace.records[4].branch[b].next_modulation = 2;
+        spoil(trace, 5, b, 21 + uint64_t(b));
+    }
+    std::vector<DescLine> descs = ideal_descriptors(trace);
+    misread(trace, descs, 5, 0, 2);
+    trace.records[5].branch[0].symbols.resize(576, pack_symbol(0, 0));
+    const Expectation e = run_scheduler(trace, descs, {});
+    const CodewordOutcome& here = e.codewords[5];
+    CHECK(here.present[0] && here.present[1]);
+    CHECK(here.decision.modulation_mismatch && here.decision.no_evidence);
+    CHECK_EQ(here.reference_branch, 1);
+    CHECK_EQ(time_difference(here.reference_time, e.codewords[4].reference_time), 1152);
+    CHECK_EQ(here.defer_ticks, 1152);
+    CHECK_EQ(here.deferred_ns, 0);
+    CHECK_EQ(time_difference(e.codewords[6].reference_time, here.reference_time), 1152);
 }
 
 TEST(scheduler_misread_to_a_longer_period_is_absent) {

@@ -111,10 +111,17 @@ package figurehead_pkg;
   // ---------------------------------------------------------------------------
   // announcement of one output frame, dec to sys
   // ---------------------------------------------------------------------------
+  // A frame with data reads its payload and status at its local index. A
+  // frame decided from copies of two modulations without evidence carries
+  // the period difference by which it may be sent later, and the next frame
+  // says whether its start time calls for that.
   typedef struct packed {
     logic [15:0] seq;
     logic [23:0] reference_time;
     logic        empty;
+    logic [3:0]  index;
+    logic [11:0] defer_ticks;
+    logic        defer_previous;
   } announce_t;
 
   localparam int ANNOUNCE_BITS = $bits(announce_t);

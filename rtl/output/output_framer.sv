@@ -107,6 +107,7 @@ module output_framer
   // one that ended less than GAP_TICKS before it would start.
   logic [23:0] before_next;
   logic        next_empty;
+  logic        next_defers;
   logic [23:0] after_last;
   logic        near_last_data;
 
@@ -126,7 +127,17 @@ module output_framer
                                      : below(after_last, 24'(FRAME_TICKS + GAP_TICKS));
     before_next    <= announce_data.reference_time - frame.reference_time;
     next_empty     <= announce_data.empty;
+    next_defers    <= announce_valid && !announce_data.empty && announce_data.defer_previous
+                      && announce_data.seq == frame.seq + 16'd1;
   end
+
+  // A frame of two possible periods is sent at the later time when the
+  // next frame, queued before the launch, shows that its air frame started
+  // there. The flag is registered from a head that only an F_IDLE pop moves.
+  logic defer_now;
+  logic unused_defer_previous;
+  assign defer_now             = frame.defer_ticks != '0 && next_defers;
+  assign unused_defer_previous = frame.defer_previous;
 
   assign drop_empty = frame.empty
                       && ((last_data_known && near_last_data)
@@ -173,10 +184,10 @@ module output_framer
                             && word_count < word_limit));
 
   assign payload_read_enable = word_due && !frame.empty;
-  assign payload_read_index  = frame.seq[3:0];
+  assign payload_read_index  = frame.index;
   assign payload_read_word   = word_count;
   assign status_read_enable  = state == F_STATUS && !frame.empty;
-  assign status_read_index   = frame.seq[3:0];
+  assign status_read_index   = frame.index;
 
   always_ff @(posedge clk_sys) begin
     frame_started <= 1'b0;
@@ -205,7 +216,11 @@ module output_framer
       end
 
       F_WAIT:
-        if (drop_empty) begin
+        if (defer_now) begin
+          launch_time          <= launch_time + 24'(frame.defer_ticks);
+          frame.reference_time <= frame.reference_time + 24'(frame.defer_ticks);
+          frame.defer_ticks    <= '0;
+        end else if (drop_empty) begin
           empty_dropped <= 1'b1;
           frame_held    <= 1'b0;
           state         <= F_IDLE;

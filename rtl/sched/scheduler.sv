@@ -132,6 +132,7 @@ module scheduler
   // written once per codeword; every attempt decodes with its code
   typedef struct packed {
     logic [15:0] seq;
+    logic [15:0] local_seq;
     logic [1:0] first_source;
     logic [3:0] code;
     logic [1:0] modulation;
@@ -243,7 +244,7 @@ module scheduler
 
   // at most 16 sequence numbers one period of a modulation apart, for
   // predicted times
-  function automatic logic [23:0] periods(input logic [4:0] count, input logic [1:0] modulation);
+  function automatic logic [23:0] periods(input logic [15:0] count, input logic [1:0] modulation);
     case (modulation)
       MOD_QAM256: return 24'({count, 10'd0}) + 24'({count, 7'd0});
       MOD_QAM64:  return 24'({count, 10'd0}) + 24'({count, 9'd0});
@@ -304,9 +305,9 @@ module scheduler
   logic [15:0] last_data_seq;
   logic [15:0] next_data_seq;
 
-  // The announcement E(n): the decided copy's next_modulation for the
-  // codeword after the last one with data, that codeword's own modulation
-  // for every later one.
+  // The announcement E(n): the decided copy's next_modulation, for the
+  // codeword after the last one with data and for every later one until
+  // the next codeword with data.
   logic [1:0]  announced_modulation;
   logic [1:0]  unannounced_modulation;
   logic        seen_a;
@@ -329,12 +330,23 @@ module scheduler
 
   // codeword being processed
   logic [15:0] word_seq;
+  logic [15:0] word_local_seq;
+
+  // Table entries, job tags and output buffer slots follow a local sequence
+  // number, the sequence number less local_offset. A gap of 16 or more passed
+  // in one decision moves it on by one only, because a jump of the far end's
+  // numbering would otherwise put a new codeword on the entry and buffer
+  // slot of one still in flight.
+  logic [15:0] local_offset;
   logic [4:0]  word_slot_a;
   logic [4:0]  word_slot_b;
   logic [3:0]  word_code;
   logic [1:0]  word_modulation;
   logic [1:0]  word_next_modulation;
   logic [1:0]  word_credit_modulation;
+  logic [1:0]  word_applied_modulation;
+  logic [11:0] word_defer_ticks;
+  logic [23:0] word_start;
   logic [1:0]  word_retries;
   logic        word_reference_b;
   logic        word_mismatch;
@@ -369,6 +381,8 @@ module scheduler
   // cycles, so both stages are current when it is taken.
   logic        newer_a;
   logic        newer_b;
+  logic        after_data_a;
+  logic        after_data_b;
   logic        consistent_a;
   logic        consistent_b;
   logic        cleaner_a;
@@ -430,6 +444,8 @@ module scheduler
   always_ff @(posedge clk_dec) begin
     logic [15:0] since_announced_a;
     logic [15:0] since_announced_b;
+    logic [15:0] since_data_a;
+    logic [15:0] since_data_b;
     logic [12:0] extra_next_a;
     logic [12:0] extra_next_b;
     consistent_a      <= consistent(head_a.code[0], head_a.modulation, head_a.syndrome_weight,
@@ -461,6 +477,10 @@ module scheduler
     since_announced_b  = head_b.seq - announced_seq;
     newer_a           <= !announced_live || (!since_announced_a[15] && since_announced_a != '0);
     newer_b           <= !announced_live || (!since_announced_b[15] && since_announced_b != '0);
+    since_data_a       = head_a.seq - last_data_seq;
+    since_data_b       = head_b.seq - last_data_seq;
+    after_data_a      <= !last_data_set || (!since_data_a[15] && since_data_a != '0);
+    after_data_b      <= !last_data_set || (!since_data_b[15] && since_data_b != '0);
 
     // second stage
     start_difference  <= start_b - start_a;
@@ -471,7 +491,9 @@ module scheduler
   end
 
   // A present copy dropped in the outage state is behind the head and not
-  // newer than the last announcement, so its empty frame has been sent.
+  // newer than the last announcement, so its empty frame has been sent. A
+  // copy of the last codeword with data or an earlier one is only a late
+  // copy of a codeword already decided, not a far end that returns behind.
   logic stale_a;
   logic stale_b;
 
@@ -483,8 +505,8 @@ module scheduler
                && (!head_set || (outage && offset_seq_b[15]));
     drop_a   = held_a && !anchor_a && (!head_set || offset_seq_a[15] || !head_a.payload_ok);
     drop_b   = held_b && !anchor_b && (!head_set || offset_seq_b[15] || !head_b.payload_ok);
-    stale_a  = drop_a && head_set && outage && head_a.payload_ok;
-    stale_b  = drop_b && head_set && outage && head_b.payload_ok;
+    stale_a  = drop_a && head_set && outage && head_a.payload_ok && after_data_a;
+    stale_b  = drop_b && head_set && outage && head_b.payload_ok && after_data_b;
 
     now_a    = held_a && head_set && head_a.payload_ok && offset_seq_a == '0;
     now_b    = held_b && head_set && head_b.payload_ok && offset_seq_b == '0;
@@ -586,23 +608,14 @@ module scheduler
   logic        decide_data;
   logic        decide_gap;
   logic        decide_timeout;
-  logic [4:0]  decide_length;
-
-  // A gap is passed at most 16 sequence numbers per decision.
-  function automatic logic [4:0] capped(input logic [15:0] length);
-    return (|length[15:4]) ? 5'd16 : {1'b0, length[3:0]};
-  endfunction
+  logic [15:0] decide_length;
 
   always_comb begin
-    logic       settled;
-    logic [4:0] clear_a;
-    logic [4:0] clear_b;
-    clear_a = later_a ? capped(offset_seq_a) : capped(seen_ahead_a) + 5'd1;
-    clear_b = later_b ? capped(offset_seq_b) : capped(seen_ahead_b) + 5'd1;
-    if (clear_a > 5'd16)
-      clear_a = 5'd16;
-    if (clear_b > 5'd16)
-      clear_b = 5'd16;
+    logic        settled;
+    logic [15:0] clear_a;
+    logic [15:0] clear_b;
+    clear_a = later_a ? offset_seq_a : seen_ahead_a + 16'd1;
+    clear_b = later_b ? offset_seq_b : seen_ahead_b + 16'd1;
     settled = state == S_SCAN && head_set
               && (held_a || !desc_valid_a) && (held_b || !desc_valid_b)
               && !anchor_a && !anchor_b && !drop_a && !drop_b;
@@ -614,7 +627,7 @@ module scheduler
     decide_data     = 1'b0;
     decide_gap      = 1'b0;
     decide_timeout  = 1'b0;
-    decide_length   = 5'd1;
+    decide_length   = 16'd1;
     if (settled) begin
       if (use_a || use_b)
         decide_data = (known_a && known_b) || (a_first ? waited_a : waited_b);
@@ -623,10 +636,10 @@ module scheduler
         decide_length = (clear_a < clear_b) ? clear_a : clear_b;
       end else if (later_a && waited_a && !known_b) begin
         decide_gap    = 1'b1;
-        decide_length = capped(offset_seq_a);
+        decide_length = offset_seq_a;
       end else if (later_b && waited_b && !known_a) begin
         decide_gap    = 1'b1;
-        decide_length = capped(offset_seq_b);
+        decide_length = offset_seq_b;
       end else if (!later_a && !later_b && last_data_set && timed_out)
         decide_timeout = 1'b1;
     end
@@ -666,10 +679,17 @@ module scheduler
   logic        act_cleaner_b;
   logic        act_take_a;
   logic        act_take_b;
-  logic [4:0]  act_length;
+  logic [15:0] act_length;
+  logic [1:0]  act_applied_modulation;
+  logic [11:0] act_defer_ticks;
   logic [23:0] predicted_step;
   logic        predicted_later;
   logic [15:0] act_skipped;
+
+  // Sequence numbers passed since the last codeword with data in gaps of 16
+  // or more in one decision. Such a gap is a jump of the far end's numbering,
+  // in which no codeword was missed, so the offsets' miss count leaves it out.
+  logic [15:0] jumped_since_data;
   logic        quiet;
 
   always_ff @(posedge clk_dec) begin
@@ -697,8 +717,21 @@ module scheduler
     act_next_modulation <= rank_a_first ? head_a.next_modulation : head_b.next_modulation;
     act_mod_overruled_a <= modulation_mismatch && !rank_a_first;
     act_mod_overruled_b <= modulation_mismatch && rank_a_first;
-    act_apply_a      <= use_a && !(modulation_mismatch && !rank_a_first);
-    act_apply_b      <= use_b && !(modulation_mismatch && rank_a_first);
+    // Without evidence either copy of two modulations may be the misread
+    // one. The timeline takes the copy of the shorter period, whose stamp
+    // never lies after the codeword's last symbol, and the frame carries
+    // the period difference for the framer.
+    act_apply_a      <= use_a && !(modulation_mismatch
+                                   && (evidence ? !rank_a_first : head_a.modulation > head_b.modulation));
+    act_apply_b      <= use_b && !(modulation_mismatch
+                                   && (evidence ? rank_a_first : head_b.modulation > head_a.modulation));
+    act_applied_modulation <= (use_a && !(modulation_mismatch
+                                          && (evidence ? !rank_a_first : head_a.modulation > head_b.modulation)))
+                              ? head_a.modulation : head_b.modulation;
+    act_defer_ticks  <= (modulation_mismatch && !evidence)
+                        ? 12'(extra_wait(head_a.modulation, head_b.modulation)
+                              | extra_wait(head_b.modulation, head_a.modulation))
+                        : 12'd0;
     act_retries      <= !(use_a && use_b) ? 2'd0 : modulation_mismatch ? 2'd1 : 2'd2;
     act_credit_modulation <= !use_b ? head_a.next_modulation
                              : !use_a ? head_b.next_modulation
@@ -707,7 +740,7 @@ module scheduler
     act_take_a       <= held_a && offset_seq_a == '0;
     act_take_b       <= held_b && offset_seq_b == '0;
     act_length       <= decide_length;
-    act_skipped      <= last_data_set ? head_seq - last_data_seq - 16'd1 : 16'hFFFF;
+    act_skipped      <= last_data_set ? head_seq - last_data_seq - 16'd1 - jumped_since_data : 16'hFFFF;
     was_quiet        <= quiet && !reset;
     was_quiet_twice  <= quiet && was_quiet && !reset;
     fresh            <= quiet && was_quiet_twice && !reset;
@@ -842,11 +875,30 @@ module scheduler
   // so a frame announced before a clk_dec reset never reads an older status.
   assign push_data    = !announce_full && !reset && state == S_ANNOUNCE && !done_valid;
 
+  // The codeword after one decided from two modulations without evidence
+  // starts where that codeword's air frame ended, so its start time tells
+  // the framer which of the two periods was right. Both steps are
+  // registered in S_FLUSH, which lasts at least two cycles.
+  logic [23:0] previous_time;
+  logic [11:0] previous_defer;
+  logic [23:0] defer_difference;
+  logic        defer_previous;
+
+  always_ff @(posedge clk_dec) begin
+    defer_difference <= word_start - previous_time;
+    defer_previous   <= last_data_set && word_seq == next_data_seq && previous_defer != '0
+                        && !defer_difference[23]
+                        && defer_difference[22:0] >= {12'd0, previous_defer[11:1]};
+  end
+
   assign announce_push = push_pending || push_data;
   always_comb begin
     announce_data.seq            = push_data ? word_seq : pending_seq;
     announce_data.reference_time = push_data ? word_time : pending_time;
     announce_data.empty          = !push_data;
+    announce_data.index          = word_local_seq[3:0];
+    announce_data.defer_ticks    = push_data ? word_defer_ticks : 12'd0;
+    announce_data.defer_previous = push_data && defer_previous;
   end
 
   // ---------------------------------------------------------------------------
@@ -880,7 +932,7 @@ module scheduler
   logic [3:0] create_index;
   logic       create;
 
-  assign create_index = word_seq[3:0];
+  assign create_index = word_local_seq[3:0];
 
   // Entries hold whole sequence numbers, so only 16 or more sequence numbers
   // passed since the last codeword with data, by gaps or by timeouts across
@@ -915,11 +967,11 @@ module scheduler
   assign done_attempt        = done_tag[7:6];
   assign done_static         = static_memory[done_index];
   assign done_result         = result_memory[done_index];
-  assign unused_done_static  = ^{done_static.consistent_a, done_static.consistent_b, done_static.credit_modulation,
+  assign unused_done_static  = ^{done_static.seq, done_static.consistent_a, done_static.consistent_b, done_static.credit_modulation,
                                  done_static.reference_b, done_static.cleaner_b, done_static.follows_data,
                                  done_static.after_jump};
   assign done_known          = done_valid && !reset && done_attempt != 2'd3 && entry_valid[done_index]
-                               && done_static.seq[5:0] == done_tag[5:0];
+                               && done_static.local_seq[5:0] == done_tag[5:0];
   assign done_clean          = done_success && !done_aborted;
 
   always_comb begin
@@ -996,7 +1048,7 @@ module scheduler
   job_t                    first_job;
 
   always_comb begin
-    first_job.tag            = {2'd0, word_seq[5:0]};
+    first_job.tag            = {2'd0, word_local_seq[5:0]};
     first_job.source         = word_source;
     first_job.slot_a         = word_slot_a;
     first_job.slot_b         = word_slot_b;
@@ -1143,7 +1195,7 @@ module scheduler
     .clk       (clk_dec),
     .reset     (reset),
     .push      (create),
-    .push_data (word_seq),
+    .push_data (word_local_seq),
     .pop       (ledger_pop),
     .head      (ledger_seq),
     .not_empty (ledger_not_empty),
@@ -1224,9 +1276,9 @@ module scheduler
   assign ledger_first     = first_memory[ledger_index];
   assign ledger_grants    = grants_memory[ledger_index];
   assign ledger_placement = placement_memory[ledger_index];
-  assign ledger_match     = entry_valid[ledger_index] && ledger_static.seq == ledger_read_seq;
+  assign ledger_match     = entry_valid[ledger_index] && ledger_static.local_seq == ledger_read_seq;
   assign ledger_live      = ledger_match && entry_grantable[ledger_index];
-  assign unused_ledger    = ^{ledger_static.code_mismatch, ledger_static.no_evidence,
+  assign unused_ledger    = ^{ledger_static.seq, ledger_static.code_mismatch, ledger_static.no_evidence,
                               ledger_static.consistent_a, ledger_static.consistent_b, ledger_static.reference_b,
                               ledger_static.cleaner_b};
   assign ledger_orphan    = ledger_state == L_OWN && !ledger_match;
@@ -1402,6 +1454,7 @@ module scheduler
 
   always_comb begin
     create_static.seq               = word_seq;
+    create_static.local_seq         = word_local_seq;
     create_static.first_source      = word_source;
     create_static.code              = word_code;
     create_static.modulation        = word_modulation;
@@ -1527,9 +1580,11 @@ module scheduler
   always_ff @(posedge clk_dec) begin
     logic [15:0] pending_added;
     logic        pending_taken;
+    logic [16:0] passed_sum;
 
     pending_added = '0;
     pending_taken = push_pending;
+    passed_sum    = 17'(passed_since_data) + 17'(act_length);
 
     case (state)
       S_SCAN: begin
@@ -1538,6 +1593,7 @@ module scheduler
           head_seq <= act_anchor_a ? head_a.seq : head_b.seq;
         end else if (do_data) begin
           word_seq    <= head_seq;
+          word_local_seq <= head_seq - local_offset;
           word_slot_a <= head_a.slot;
           word_slot_b <= head_b.slot;
           word_source       <= act_rank_a ? SOURCE_A : SOURCE_B;
@@ -1545,6 +1601,8 @@ module scheduler
           word_modulation      <= act_modulation;
           word_next_modulation <= act_next_modulation;
           word_credit_modulation <= act_credit_modulation;
+          word_applied_modulation <= act_applied_modulation;
+          word_defer_ticks  <= act_defer_ticks;
           word_retries      <= act_retries;
           word_reference_b  <= !act_apply_a;
           word_mismatch     <= act_mismatch;
@@ -1557,20 +1615,24 @@ module scheduler
           head_set <= 1'b0;
           outage   <= 1'b0;
         end else if (do_empty) begin
-          pending_added   = {11'd0, act_length};
-          head_seq        <= head_seq + {11'd0, act_length};
+          pending_added   = act_length;
+          head_seq        <= head_seq + act_length;
           predicted_step  <= periods(act_length, unannounced_modulation);
           predicted_later <= 1'b1;
-          if (!passed_since_data[4])
-            passed_since_data <= passed_since_data + act_length;
+          passed_since_data <= |passed_sum[16:4] ? 5'd16 : passed_sum[4:0];
           if (act_timeout)
             outage <= 1'b1;
+          if (|act_length[15:4]) begin
+            local_offset      <= local_offset + act_length - 16'd1;
+            jumped_since_data <= jumped_since_data + act_length;
+          end
         end
       end
 
       S_TIMELINE:
         if (timeline_done) begin
           word_time   <= timeline_time;
+          word_start  <= timeline_time - 24'(mod_period_ticks(word_applied_modulation));
           flush_phase <= 1'b0;
           state       <= S_FLUSH;
         end
@@ -1590,12 +1652,15 @@ module scheduler
         if (create) begin
           head_seq          <= word_seq + 16'd1;
           predicted_time    <= word_time + 24'(mod_period_ticks(word_next_modulation));
+          previous_time     <= word_time;
+          previous_defer    <= word_defer_ticks;
           announced_modulation   <= word_next_modulation;
           unannounced_modulation <= word_next_modulation;
           last_data_set     <= 1'b1;
           last_data_seq     <= word_seq;
           next_data_seq     <= word_seq + 16'd1;
           passed_since_data <= '0;
+          jumped_since_data <= '0;
           outage            <= 1'b0;
           word_job_pushed   <= 1'b0;
           state             <= S_DISPATCH;
@@ -1651,6 +1716,8 @@ module scheduler
       seen_b        <= 1'b0;
       pending_count   <= '0;
       predicted_later <= 1'b0;
+      local_offset    <= '0;
+      jumped_since_data <= '0;
     end
   end
 
@@ -1758,12 +1825,15 @@ module scheduler
   copy_t copy_a_memory [ENTRIES];
   copy_t copy_b_memory [ENTRIES];
 
+  logic [3:0] copy_index;
+  assign copy_index = head_seq[3:0] - local_offset[3:0];
+
   always_ff @(posedge clk_dec)
     if (do_data) begin
-      copy_a_memory[head_seq[3:0]] <= {act_use_a, head_a.code, head_a.modulation, head_a.next_modulation,
+      copy_a_memory[copy_index] <= {act_use_a, head_a.code, head_a.modulation, head_a.next_modulation,
                                        head_a.slot, head_a.syndrome_weight, head_a.magnitude_sum,
                                        head_a.noise_weight, head_a.stamp};
-      copy_b_memory[head_seq[3:0]] <= {act_use_b, head_b.code, head_b.modulation, head_b.next_modulation,
+      copy_b_memory[copy_index] <= {act_use_b, head_b.code, head_b.modulation, head_b.next_modulation,
                                        head_b.slot, head_b.syndrome_weight, head_b.magnitude_sum,
                                        head_b.noise_weight, head_b.stamp};
     end
@@ -1865,7 +1935,7 @@ module scheduler
   assign final_result    = result_memory[final_index];
   assign final_copy_a    = copy_a_memory[final_index];
   assign final_copy_b    = copy_b_memory[final_index];
-  assign unused_final    = ^{final_static.credit_modulation, final_static.retries, final_static.follows_data,
+  assign unused_final    = ^{final_static.local_seq, final_static.credit_modulation, final_static.retries, final_static.follows_data,
                              final_static.after_jump, final_result.attempts, final_result.source, final_result.success,
                              final_result.iterations, final_result.code};
 

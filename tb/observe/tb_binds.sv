@@ -66,7 +66,10 @@ bind scheduler tb_sched_observer tb_sched (
   .stats_event_valid (stats_event_valid),
   .stats_event       (stats_event),
   .launch_drop       (launch_drop),
-  .launch_tag        (launch_job.tag)
+  .launch_tag        (launch_job.tag),
+  .create            (create),
+  .create_index      (create_index),
+  .create_seq        (word_seq)
 );
 
 bind hyperram_controller tb_ready_observer tb_ready (

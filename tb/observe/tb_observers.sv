@@ -143,7 +143,10 @@ module tb_sched_observer
   input logic         stats_event_valid,
   input stats_event_t stats_event,
   input logic         launch_drop,
-  input logic [7:0]   launch_tag
+  input logic [7:0]   launch_tag,
+  input logic         create,
+  input logic [3:0]   create_index,
+  input logic [15:0]  create_seq
 );
 
   import "DPI-C" function void tb_sched_reset();
@@ -151,6 +154,7 @@ module tb_sched_observer
   import "DPI-C" function void tb_sched_announce(input int seq, input int empty);
   import "DPI-C" function void tb_sched_final(input int seq);
   import "DPI-C" function void tb_sched_drop(input int tag);
+  import "DPI-C" function void tb_sched_create(input int index, input int seq);
   import "DPI-C" function void tb_sched_event(input int outcome, input int decoded, input int iterations,
                                               input int syndrome_a, input int syndrome_b,
                                               input int capture_dropped, input int code);
@@ -169,6 +173,7 @@ module tb_sched_observer
     if (announce_push) tb_sched_announce(int'(announce_data.seq), int'(announce_data.empty));
     if (final_valid && !reset) tb_sched_final(int'(final_seq));
     if (launch_drop && !reset) tb_sched_drop(int'(launch_tag));
+    if (create && !reset) tb_sched_create(int'(create_index), int'(create_seq));
   end
 
 endmodule

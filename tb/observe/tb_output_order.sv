@@ -62,7 +62,7 @@ bind figurehead_top tb_output_order_observer tb_output_order (
   .clk_dec            (clk_dec),
   .clk_sys            (clk_sys),
   .announce           (scheduler.push_data),
-  .announce_index     (scheduler.word_seq[3:0]),
+  .announce_index     (scheduler.word_local_seq[3:0]),
   .status_write       (status_write_enable),
   .status_write_index (status_write_index),
   .array_write        (payload_buffer.array_write),

@@ -35,6 +35,7 @@ constexpr int64_t kFrameEndPs        = 5000000;
 constexpr int64_t kResetSettlePs     = 2000000;
 constexpr int64_t kSkewBoundPs       = 2000000;
 constexpr int64_t kLateMarginPs      = 1000000;
+constexpr int64_t kDeferMarginPs     = 1000000;  // next frame's announcement against a launch
 constexpr int64_t kDecisionSpreadPs  = 50000000;
 
 std::string format(const char* pattern, ...) __attribute__((format(printf, 1, 2)));
@@ -114,7 +115,11 @@ class TimeBase {
 // ----------------------------------------------------------------------------
 struct TimelinePoint {
   bool present[2] = {false, false};
-  bool applied[2] = {false, false};  // the decided copy alone when the modulations differ
+  bool applied[2] = {false, false};  // one copy alone when the modulations differ
+  int defer = 0;                     // period difference of copies of two modulations without evidence, ticks
+  int applied_modulation = 0;        // modulation of the copy that set RT
+  std::optional<int64_t> deferred;   // ticks the frame leaves after RT, when decided
+  bool defer_either = false;         // the next frame reached the framer too near the launch to decide
   int period = 1152;                 // P(E(n)), ticks
   std::optional<int64_t> reference;  // unwrapped ticks
   bool settled_on_a = false;
@@ -153,6 +158,7 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
   CheckResult retries{"every granted retry runs and is done by RT + 11,800 ticks"};
   CheckResult rejoin{"branch rejoin within 1 ms of its clock restarting"};
   CheckResult changes{"first bit at RT + 12,000 ticks at every change of modulation, within 50 ns"};
+  CheckResult air{"a frame of copies of two modulations at its air frame's last symbol + 120 us, within 50 ns"};
 
   auto fail = [](CheckResult& check, const std::string& message) {
     ++check.failed;
@@ -385,14 +391,23 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
       point.present[0] = copy[0];
       point.present[1] = copy[1];
 
-      // Of two copies of different modulations the decided one, which the
-      // frame names, is applied alone and the other branch counts a miss.
+      // Of two copies of different modulations one is applied alone and the
+      // other branch counts a miss: the decided copy, which the frame names,
+      // when the decision had evidence, and the copy of the shorter period
+      // when it had none.
       if (copy[0] && copy[1] && modulation[0] != modulation[1]) {
         int decided = 0;
+        bool no_evidence = false;
         for (size_t index : frames_of[n])
-          if (!frames[index].empty && frames[index].modulation == modulation[1]) decided = 1;
-        copy[1 - decided] = false;
+          if (!frames[index].empty) {
+            decided = frames[index].modulation == modulation[1] ? 1 : 0;
+            no_evidence = frames[index].no_evidence;
+          }
+        int kept = no_evidence ? (modulation[0] < modulation[1] ? 0 : 1) : decided;
+        if (no_evidence) point.defer = std::abs(period_ticks(modulation[1]) - period_ticks(modulation[0]));
+        copy[1 - kept] = false;
       }
+      point.applied_modulation = modulation[copy[0] ? 0 : 1];
       point.applied[0] = copy[0];
       point.applied[1] = copy[1];
       if (copy[0] || copy[1]) {
@@ -449,6 +464,27 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
       point.offset_a = oa;
       point.settled_on_a = copy[0] && std::llabs(oa) <= kSettledOffset;
     }
+  }
+
+  // A frame of two possible periods leaves at the longer one when the next
+  // codeword, queued at the framer before the launch, starts at its end
+  // (specification 8.18).
+  for (size_t n = 0; n + 1 < count; ++n) {
+    TimelinePoint& point = line[n];
+    if (!point.reference) continue;
+    point.deferred = 0;
+    if (!point.defer) continue;
+    const TimelinePoint& next = line[n + 1];
+    const uint16_t next_seq = trace.records[n + 1].seq;
+    auto announced = announced_ps.find(next_seq);
+    if (!next.reference || announced == announced_ps.end() || !time_base.usable() ||
+        uint16_t(trace.records[n].seq + 1) != next_seq)
+      continue;
+    const int64_t start = *next.reference - period_ticks(next.applied_modulation) - *point.reference;
+    if (start < point.defer / 2) continue;
+    const double launch = time_base.time_at(double(*point.reference + 12000));
+    if (double(announced->second) < launch - kDeferMarginPs) point.deferred = point.defer;
+    else if (double(announced->second) < launch + kDeferMarginPs) point.defer_either = true;
   }
 
   // ---------------------------------------------------------------------------
@@ -657,14 +693,24 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
 
     if (!data_frame[n]) continue;
 
-    // output timing
+    // output timing, with a frame of two possible periods at the period
+    // that the next codeword decided; near the launch either is accepted
     const OutputFrame& frame = *data_frame[n];
     const SentFrame& sent_a = (*run.sent[0])[n];
+    double tick_ps = time_base.usable() ? time_base.tick_ps(double(frame.first_bit_ps)) : 10000.0;
+    auto deferral_of = [&](const TimelinePoint& at, double error) {
+      if (!at.defer_either) return double(at.deferred.value_or(0)) * tick_ps;
+      double later = double(at.defer) * tick_ps;
+      return std::fabs(error - later) < std::fabs(error) ? later : 0.0;
+    };
     double pin_a = sent_a.sent ? sent_a.pin_time_ps : double(record.t_air_ns + trace.latency_ns[0]) * 1000;
     double error_pin = double(frame.first_bit_ps) - (pin_a + kLatencyPs);
+    error_pin -= deferral_of(point, error_pin);
     double error_reference = NAN;
-    if (point.reference && time_base.usable())
+    if (point.reference && time_base.usable()) {
       error_reference = double(frame.first_bit_ps) - time_base.time_at(double(*point.reference + 12000));
+      error_reference -= deferral_of(point, error_reference);
+    }
     std::string rule;
     bool ok = true;
     if (point.settled_on_a) {
@@ -688,6 +734,9 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
       double tick = time_base.tick_ps(double(frame.first_bit_ps));
       double expected = double(*point.reference - *line[*last_data].reference) * tick;
       double spacing = double(frame.first_bit_ps - previous.first_bit_ps);
+      spacing -= deferral_of(point, spacing - expected);
+      spacing += deferral_of(line[*last_data], double(previous.first_bit_ps) -
+                                                   time_base.time_at(double(*line[*last_data].reference + 12000)));
       ok = std::fabs(spacing - expected) <= kOutputTolPs;
       if (!ok) fail(timing, where + format(": spacing %.1f ns, stamps give %.1f ns", ns(spacing), ns(expected)));
     } else {
@@ -696,6 +745,30 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
       fail(timing, where + ": no rule applies to this frame's timing");
     }
     if (ok) ++timing.passed;
+
+    // A frame whose copies carried two modulations leaves at its own air
+    // frame's last symbol, whichever copy was decided or succeeded: the
+    // applied copy's start time plus the air frame's period. Without a next
+    // codeword at the framer by the launch its period is not known, and the
+    // frame leaves at the shorter one (not checked, listed).
+    if (point.present[0] && point.present[1] && record.branch[0].modulation != record.branch[1].modulation &&
+        point.reference && time_base.usable() && !reset_affected[n]) {
+      const int64_t air_reference =
+          *point.reference + period_ticks(record.modulation) - period_ticks(point.applied_modulation);
+      double error_air = double(frame.first_bit_ps) - time_base.time_at(double(air_reference + 12000));
+      bool next_known = point.defer == 0 || point.deferred.value_or(0) != 0 || point.defer_either;
+      if (!next_known && air_reference != *point.reference) {
+        air.messages.push_back(where + format(": next codeword not at the framer by the launch, frame %.1f ns "
+                                              "from its air frame's last symbol + 120 us, not checked",
+                                              ns(error_air)));
+      } else if (std::fabs(error_air) <= kOutputTolPs) {
+        ++air.passed;
+      } else {
+        fail(air, where + format(": copies of modulations %d and %d (air %d), first bit %.1f ns from the air "
+                                 "frame's last symbol + 120 us", record.branch[0].modulation,
+                                 record.branch[1].modulation, record.modulation, ns(error_air)));
+      }
+    }
 
     // The first data frame after a change of modulation, lost codewords
     // between them included, leaves at its own reference time, whichever
@@ -883,7 +956,7 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
   for (size_t n = 1; n < count; ++n) any_change |= trace.records[n].modulation != trace.records[n - 1].modulation;
   if (any_change && !changes.passed && !changes.failed) fail(changes, "the trace changes modulation, but no change left a data frame");
   return {setup, stamps, payload, integrity, overruled, coverage, timing, empties, aborts, cutoff, first_decodes,
-          retries, rejoin, changes};
+          retries, rejoin, changes, air};
 }
 
 }  // namespace tb

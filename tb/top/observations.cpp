@@ -54,6 +54,14 @@ int extend_seq(int tag_seq) {
   return (base + ((tag_seq - base) & 63)) & 0xffff;
 }
 
+// A job's tag holds its table entry's index, which follows the sequence
+// number less the scheduler's local offset, so the number comes from the
+// entry's creation.
+int job_seq(int tag) {
+  int entry = g_observations.entry_seq[tag & 15];
+  return entry >= 0 ? entry : extend_seq(tag & 63);
+}
+
 }  // namespace
 
 }  // namespace tb
@@ -163,12 +171,14 @@ extern "C" void tb_sched_announce(int seq, int empty) {
 
 extern "C" void tb_sched_final(int seq) { g_observations.final_seqs.push_back(seq); }
 
+extern "C" void tb_sched_create(int index, int seq) { g_observations.entry_seq[index & 15] = seq; }
+
 extern "C" void tb_sched_drop(int tag) {
   tb::DroppedJob job;
   job.time_ps = tb::now_ps();
   job.tag = tag;
   job.attempt = (tag >> 6) & 3;
-  job.seq = uint16_t(tb::extend_seq(tag & 63));
+  job.seq = uint16_t(tb::job_seq(tag));
   g_observations.dropped_jobs.push_back(job);
 }
 
@@ -213,7 +223,7 @@ extern "C" void tb_job_accept(int tag, int source, int slot_a, int slot_b, int l
   job.code = code;
   job.accept_ps = tb::now_ps();
   job.attempt = (tag >> 6) & 3;
-  job.seq = uint16_t(tb::extend_seq(tag & 63));
+  job.seq = uint16_t(tb::job_seq(tag));
   if (g_observations.open_jobs.count(tag))
     g_observations.errors.push_back("job tag " + std::to_string(tag) + " accepted while still in flight");
   g_observations.open_jobs[tag] = g_observations.jobs.size();

@@ -118,6 +118,7 @@ struct Observations {
   std::vector<std::string> errors;
   std::string branch_key[2];
   int latest_seq = -1;
+  int entry_seq[16] = {-1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1};  // by table index
   int64_t abort_count = 0;
 };
 

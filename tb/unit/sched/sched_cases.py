@@ -522,8 +522,14 @@ def expect_segment(case, words, trailing):
             if both and modulations[branch] != modulation:
                 result.mod_overruled[branch] += 1
         announcements = [case.announced(word, b) for b in (0, 1) if present[b]]
-        # the decided copy alone for copies of different modulations
-        applied = [present[b] and not (modulation_mismatch and b != first) for b in (0, 1)]
+        # One copy alone for copies of different modulations: the decided
+        # copy with evidence, the copy of the shorter period without.
+        timeline_copy = first
+        defer = 0
+        if modulation_mismatch and no_evidence:
+            timeline_copy = 0 if modulations[0] < modulations[1] else 1
+            defer = abs(PERIODS[modulations[1]] - PERIODS[modulations[0]])
+        applied = [present[b] and not (modulation_mismatch and b != timeline_copy) for b in (0, 1)]
 
         # timeline
         skipped = 65535 if last_index is None else word.index - last_index - 1
@@ -575,6 +581,7 @@ def expect_segment(case, words, trailing):
                                 modulation_mismatch=modulation_mismatch, code_mismatch=code_mismatch,
                                 no_evidence=no_evidence, fits=fits, sources=sources,
                                 credit=min(announcements), reference_b=not applied[0],
+                                defer=defer, applied_modulation=modulations[0 if applied[0] else 1],
                                 attempts=[decode(word, 0, first, code, 8)])
         if modulation_mismatch:
             result.coverage.add("modulation mismatch")
@@ -662,16 +669,28 @@ def expect_segment(case, words, trailing):
                                         record=expected_record(case, word, present, own, reference[word.index],
                                                                slots)))
 
-    # frames with data, carrying the code and length of the result sent
+    # frames with data, carrying the code and length of the result sent; a
+    # frame of two possible periods leaves at the longer one when the next
+    # codeword starts at its end
     for word, _ in data:
         own = info[word.index]
+        deferred = 0
+        following = info.get(word.index + 1)
+        if own["defer"] and following is not None:
+            start = reference[word.index + 1] - PERIODS[following["applied_modulation"]]
+            if start - reference[word.index] >= own["defer"] // 2:
+                deferred = own["defer"]
+                result.coverage.add("frame sent at the longer period")
+            else:
+                result.coverage.add("frame kept at the shorter period")
         kept = next((a for a in own["attempts"] if a[5]), own["attempts"][0])
         payload = pattern_bits(word.seq, kept[1], kept[2])
         result.frames.append(dict(seq=word.seq, empty=0, source=kept[1], success=int(kept[5]),
                                   iterations=kept[4], attempts=len(own["attempts"]), code=kept[2],
                                   modulation=own["modulation"], mismatch=int(own["mismatch"]),
                                   no_evidence=int(own["no_evidence"]), payload=bits_to_hex(payload),
-                                  tick=(reference[word.index] + LATENCY) & TIME_MASK, index=word.index))
+                                  tick=(reference[word.index] + deferred + LATENCY) & TIME_MASK,
+                                  index=word.index))
         result.announced.append((word.seq, reference[word.index] & TIME_MASK, 0))
         if kept[2] == 1:
             result.coverage.add("rate 3/4 frame")
@@ -1011,7 +1030,8 @@ def build_cases():
         if word.read != [None, None]:
             word.converge[SOURCE_A if word.read[0] is not None else SOURCE_B] = 0
     case.expect_coverage = ["wait for the announced modulation", "modulation mismatch",
-                            "modulation without evidence, A", "mismatch second retry"]
+                            "modulation without evidence, A", "mismatch second retry",
+                            "frame sent at the longer period"]
     cases.append(case)
 
     # ... and towards a lower one (a longer period, so its copy ends later):
@@ -1030,7 +1050,8 @@ def build_cases():
         set_evidence(case, word, (0, 0), (False, True) if word.read[0] == 0 or word.read[0] is None else (True, False),
                      case.rng.choice([0, 1]))
     case.expect_coverage = ["modulation mismatch", "modulation decided on evidence",
-                            "modulation without evidence, A", "mismatch second retry"]
+                            "modulation without evidence, A", "mismatch second retry",
+                            "frame kept at the shorter period"]
     cases.append(case)
 
     # each row of the modulation rule that the measured thresholds allow:
