@@ -705,7 +705,7 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
     };
     double pin_a = sent_a.sent ? sent_a.pin_time_ps : double(record.t_air_ns + trace.latency_ns[0]) * 1000;
     double error_pin = double(frame.first_bit_ps) - (pin_a + kLatencyPs);
-    error_pin -= deferral_of(point, error_pin);
+    if (point.applied[0]) error_pin -= deferral_of(point, error_pin);
     double error_reference = NAN;
     if (point.reference && time_base.usable()) {
       error_reference = double(frame.first_bit_ps) - time_base.time_at(double(*point.reference + 12000));
@@ -763,6 +763,8 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
                                               ns(error_air)));
       } else if (std::fabs(error_air) <= kOutputTolPs) {
         ++air.passed;
+        if (point.deferred.value_or(0) != 0)
+          air.messages.push_back(where + ": sent at the longer period, which the next codeword's start showed");
       } else {
         fail(air, where + format(": copies of modulations %d and %d (air %d), first bit %.1f ns from the air "
                                  "frame's last symbol + 120 us", record.branch[0].modulation,
