@@ -142,6 +142,9 @@ AREAS = {
     "start": area_naming(r"\b(start_(a|b|difference)|waited\w*|wait_from_\w+|extra_wait|waits?)\b"),
     "target": area_naming(r"\b(\w*credit\w*|\w*target\w*|\w+_age|age_floor|ages?|\w*debt\w*)\b"),
     "profile": area_naming(r"\b(\w*profile\w*|decided_modulation)\b"),
+    "defer": area_naming(r"\b\w*defer\w*\b"),
+    "local": area_naming(r"\b(local_\w+|\w+_local_seq|jumped_since_data|copy_index)\b"),
+    "stale": area_naming(r"\b(stale_\w+|after_data_\w+|since_data_\w+)\b"),
 }
 
 # Each target names the check that must catch a fault planted in it, and
@@ -169,6 +172,10 @@ TARGETS = [
     ("rtl/sched/scheduler.sv", RTL_OPERATORS, "make -s sched-test", "start"),
     ("rtl/sched/scheduler.sv", RTL_OPERATORS, "make -s sched-test", "target"),
     ("rtl/sched/scheduler.sv", RTL_OPERATORS, "make -s sched-test", "profile"),
+    ("rtl/output/output_framer.sv", RTL_OPERATORS, "make -s sched-test", "defer"),
+    ("rtl/sched/scheduler.sv", RTL_OPERATORS, "make -s sched-test", "defer"),
+    ("rtl/sched/scheduler.sv", RTL_OPERATORS, "make -s tb-short TB_CI_LIST=tests/cases/mutant_traces.txt", "local"),
+    ("rtl/sched/scheduler.sv", RTL_OPERATORS, "make -s tb-short TB_CI_LIST=tests/cases/mutant_traces.txt", "stale"),
 ]
 
 FIELDS = ["id", "file", "line", "operator", "original", "mutated", "check", "status", "area", "replaces", "ci"]
@@ -312,7 +319,7 @@ def step(command, tree, log, limit):
 # ----------------------------------------------------------------------------
 # The compile and lint commands of a check are taken from make's dry run, so
 # that they follow the makefiles. Running the benches is left to the check.
-BUILD_TOOLS = ("mkdir", "verilator", "iverilog", "g++", "yosys")
+BUILD_TOOLS = ("mkdir", "verilator", "iverilog", "g++", "ar", "yosys")
 LINT = "make -s lint"
 NEXTPNR = "nextpnr-ecp5 --85k --package CABGA554 --speed 8 --pack-only"
 

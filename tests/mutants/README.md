@@ -69,6 +69,10 @@ table at its last commit.
 | rtl/sched/scheduler.sv | start: start_a, start_b, start_difference, waited*, wait_from_*, extra_wait, wait, waits | sched-test | M61 | |
 | rtl/sched/scheduler.sv | target: any name containing credit, target or debt, *_age, age_floor, age, ages | sched-test | M63 | M54 |
 | rtl/sched/scheduler.sv | profile: any name containing profile, decided_modulation | sched-test | M55 | |
+| rtl/output/output_framer.sv | defer: any name containing defer | sched-test | | M64 |
+| rtl/sched/scheduler.sv | defer: any name containing defer | sched-test | | M68 |
+| rtl/sched/scheduler.sv | local: local_*, *_local_seq, jumped_since_data, copy_index | tb-short on tests/cases/mutant_traces.txt | | M69 |
+| rtl/sched/scheduler.sv | stale: stale_*, after_data_*, since_data_* | tb-short on tests/cases/mutant_traces.txt | | M67 |
 
 The last five targets were added for adaptive modulation: the demapper's
 modulation select, the regrouping stage, the scheduler's matching on start
@@ -335,3 +339,31 @@ counting its grants in steps.
 | M62 | scheduler (target) | constant | invalid |  | M60 | invalid | lint: WIDTHTRUNC | 28 |
 | M63 | scheduler (target) | logic | live | yes | M62 | caught | sched-test: nominal | 89 |
 
+## 11. Rows of release 1.3.1
+
+Four targets were added with the mend of release 1.3's faults: the
+framer's move of a frame to the longer period and the scheduler's mark
+that calls for it, the local sequence number of table entries, job tags
+and buffer slots, and the stale-copy rule. The local and stale areas are
+checked by the top-level traces seq_jump and misread_gap
+(tests/cases/mutant_traces.txt), because the scheduler bench has no jump
+of 16 or more and no late copy inside a gap. Their rows were drawn with
+`tools/mutants.py draw --target "defer|local|stale" --outside-ci` and one
+`redraw --outside-ci`, and run with `tools/mutants.py run --rows ...
+--live` on 1710855. Unlike the rows before them, the draws were not
+committed before their rows ran; the table was staged and read by the
+runner from the work tree, and it is committed as drawn. They are kept
+outside CI, which stays within its twenty minutes with the 23 rows of
+section 7; a tb-short row takes about three minutes. The first run of M67
+stopped at the build step, because the runner's list of build tools left
+out ar, which the model library needs; ar was added and the row run
+again.
+
+| Row | Target | Operator | Listed | CI | Replaces | Outcome | Failing check or step | s |
+|---|---|---|---|---|---|---|---|---|
+| M64 | output_framer (defer) | logic | live | no |  | caught | sched-test: misread_lower | 107 |
+| M65 | scheduler (defer) | constant | invalid | no |  | invalid | lint: WIDTHEXPAND | 35 |
+| M66 | scheduler (local) | constant | invalid | no |  | invalid | lint: WIDTHTRUNC | 35 |
+| M67 | scheduler (stale) | logic | live | no |  | caught | tb-short: misread_gap | 178 |
+| M68 | scheduler (defer) | equality | live | no | M65 | caught | sched-test: misread_higher | 106 |
+| M69 | scheduler (local) | logic | live | no | M66 | caught | tb-short: seq_jump | 167 |
