@@ -5641,21 +5641,21 @@ spread over x = 17 to 79 and y = 15 to 81, and its longest clk_sys path had
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The routed figures of the interface budgets in sections 8.25, 10.11 and
-12.5 are those of run 22, the release 1.2 run. Run 25, the release 1.3 run,
-was read by the same flow/budgets.py on every seed of both grades with no
-problem and a least margin of 0.450 ns, as in run 22, and its figures
-differ from run 22's by at most 0.9 ns of the CS_N synchronizer route and
-0.5 ns of the QSPI release margin (runs/full/run25/budgets.md), which the
-text was not rewritten for.
+12.5 are those of run 22, the release 1.2 run. Run 26, the release run of
+commit 5691336, was read by the same flow/budgets.py on every seed of both
+grades with no problem and a least margin of 0.450 ns, as in runs 22 and
+25. Its CS_N synchronizer routes span 3.76 to 5.38 ns (3.78 to 4.67 ns in
+run 25) and its least QSPI release margin is 3.79 ns (4.27 ns in run 25),
+in runs/full/run26/budgets.md, which the text was not rewritten for.
 
-The placement of the release run on grade 8, seed 1 (run 25, commit
-11c5824, runs/full/run25) is shown in the figure below.
+The placement of the release run on grade 8, seed 1 (run 26, commit
+5691336, runs/full/run26) is shown in the figure below.
 flow/placement_png.py draws it from nextpnr-ecp5's placed netlist: each
 tile takes the colour of the unit that owns most of its cells, by
 top-level instance name as the legend gives, and the three regions of the
 table above are outlined and named.
 
-.. figure:: ../runs/full/run25/placement.png
+.. figure:: ../runs/full/run26/placement.png
    :alt: Placement of the release run, grade 8, seed 1, coloured by unit
 
    Placement of the release run on grade 8, seed 1, with the placement
@@ -5670,8 +5670,8 @@ HyperRAM controller is placed along the bottom edge right of centre,
 towards the bank-4 balls, and the host registers and the statistics drain
 lie above the scheduler, just right of the output region. Other logic
 (olive) is mostly the I/O cells at the die's edges. The picture was drawn
-by the run itself, whose figures on this grade and seed are 89.9 (clk_dec),
-128.0 (clk_sys), 134.2 (clk_rx_a) and 138.4 MHz (clk_rx_b).
+by the run itself, whose figures on this grade and seed are 93.8 (clk_dec),
+112.2 (clk_sys), 137.0 (clk_rx_a) and 139.9 MHz (clk_rx_b).
 
 14. Clock crossings
 ===================

@@ -29,20 +29,32 @@ their coverage in doc/design_review.rst. Run records are under runs/.
 
 ## Status
 
-Release 1.3 adds adaptive modulation: the far end chooses 256-QAM, 64-QAM,
-16-QAM or QPSK for every codeword, with either code, and the image decodes
-each profile hitlessly with every data frame 120 µs after its codeword's
-last symbol. Its RTL, constraints and flow are those of commit 11c5824, and
-the release run is run 25 (`make full RUN=run25`, fresh clone of 11c5824,
-build/ on an empty folder). Later commits change no RTL or constraints,
-and of the flow only the planted-fault target of flow/flow.mk, which now
-runs three rows at a time. The simulation results below were made on
-11c5824 or, where a row names an earlier commit, on integration commits
-whose RTL differs from it only as that row says. CI ran from a fresh clone
-of 68c23bb with an empty HOME. Every figure below names its run or
-target.
+Release 1.3.1 mends four faults of release 1.3 and changes nothing else:
+the frame time of a codeword whose copies name different modulations and
+carry no evidence, long forward jumps of the far end's sequence number, a
+late misread copy inside a short gap, and a one-cycle board reset or lock
+loss that clk_dec could miss. The routed crossing check was tightened with
+it. Its RTL, constraints and flow are those of commit 5691336, and the
+release run is run 26 (`make full RUN=run26`, fresh clone of 5691336,
+build/ on an empty folder). Later commits change only the testbench
+(1710855 adds the trace misread_short and lists the frames that the
+air-frame check finds moved), the planted-fault runner and table (da065a1,
+rows outside CI), records and documents. CI ran from a fresh
+clone of 1710855 with an empty HOME. Every figure below names its run or
+target, and the tests that show each fault before and after the mend are
+in runs/release_1_3_faults.
 
-Changes from release 1.2:
+Changes from release 1.3:
+
+| Area | Release 1.3 (11c5824) | Release 1.3.1 (5691336) |
+|---|---|---|
+| Timeline of copies of two modulations | RT from the decided copy, which without evidence could be the misread one (a frame up to 34.56 µs late, and the next codeword's frame lost) | the decided copy when the decision had evidence, otherwise the copy of the shorter period; the framer moves the frame to the longer period when the next codeword's start shows it (specification 8.7, 8.18) |
+| Gaps of sequence numbers | passed 16 per decision, so a jump of 10,000 or more stalled the scheduler | any length in one decision; table entries, job tags and output buffer slots follow a local sequence number that a gap of 16 or more moves on by one, and such a gap counts no missed codewords for the offsets (8.13, 8.15) |
+| Stale copies in the outage state | every copy not newer than the last frame announced, which let a late misread copy discard a gap's empty frames | only copies newer than the last codeword decided as data (8.13, 8.14) |
+| clk_dec reset request | the global request alone, 10 ns when taken on one clk_sys edge | held three more clk_sys cycles, 40 ns (12.3.1) |
+| Routed crossing check | every synchronizer within its destination period (15 ns into clk_dec) | Gray-coded buses within the shorter of their source and destination periods (14.2) |
+
+Release 1.3 added adaptive modulation to release 1.2:
 
 | Area | Release 1.2 (f91d135) | Release 1.3 (11c5824) |
 |---|---|---|
@@ -60,24 +72,24 @@ Changes from release 1.2:
 
 | Item | Result | Run |
 |---|---|---|
-| Full size, grade 8 | every clock met on all four seeds: clk_dec 92.9 to 94.0 MHz (66.67 required), clk_sys 124.2 to 130.1, clk_rx_a 132.5 to 141.4, clk_rx_b 129.0 to 134.6 (100 required); no hold violation reported; ecppack packs; floorplan check passes | runs/full/run25 |
-| Full size, grade 7 | every clock met on all four seeds: clk_dec 77.5 to 80.6, clk_sys 105.9 to 111.2, clk_rx_a 118.3 to 120.9, clk_rx_b 114.1 to 118.0; the committed seed 1 keeps 16.2 % on clk_dec, 11.2 % on clk_sys, 19.9 % on clk_rx_a and 14.1 % on clk_rx_b, so both aims hold (every clock on every seed, 3 % on the committed seed); no hold violation; ecppack packs; floorplan check passes on all four | runs/full/run25 |
-| Release bar | committed seed and at least one other clean on each grade, all four seeds reported, no allow-fail option: met on both grades with all four seeds clean (flow/full_report.py); run 24 had missed it on grade 7 and its cause is fixed | runs/full/run25/figures.md, runs/full/run24 |
-| Clock crossings, routed | every seed of both grades: 73 synchronized crossings (the quality windows' snapshots and size crossings and the MOD_OVERRULED_COUNT clear are new) and 12 dual-clock memory data paths, none over its bound | runs/full/run25/crossings*.md |
-| Interface budgets from the routed image | every seed of both grades, least margin 0.450 ns | runs/full/run25/budgets.md |
-| Utilization, grade 8 seed 1 | 50,922 TRELLIS_COMB (48,539 at release 1.2), 32,973 FF, 99 EBR, 8 MULT18X18D, against estimates of 45,900 LUT4, 110 EBR and 8 MULT18; per unit in units.md: adaptive modulation added about 2,380 TRELLIS_COMB against an estimate of 3,400 LUT4 | runs/full/run25 |
-| Top-level testbench against the model | 40 of 40 CI traces bit-exact on every decoded bit, iteration count, source, code, modulation, mismatch and no-evidence flag and status, the statistics totals (per-profile totals included), capture records (word 11 included) and registers read over QSPI (MOD_OVERRULED_COUNT and the quality windows included); the eleven new traces step through all eight profiles, change profile at every codeword, adapt through a joint fade, misread and stick at a wrong modulation on either branch towards higher and lower modulations, lose codewords after an announced change, lose two codewords and 1 ms jointly at 256-QAM and QPSK, rejoin at 16-QAM and QPSK with header errors at QPSK, reset each domain at a change with first-cycle accesses, and fail every first decode at 256-QAM after QPSK; new checks: no retraining without a cause, a descriptor for every whole frame, exactly one empty frame per missing codeword at its predicted time, 120 µs at every change of modulation | `make tb-short` on 11c5824; CI at 68c23bb |
-| Unit benches | receive path with every modulation (demapper terms of every 12-bit sample at each k and two weights, changes at every frame, QPSK header errors, relocks at QPSK and 16-QAM), trainer guard under frames of every modulation; scheduler 30 of 30 (misread_higher, misread_lower, profile_rows, qpsk_all_fail, qam16_all_fail, change_after_loss, profile_cycle, age_limit, wrong_announcement); statistics 25 of 25 and 9 of 9; host 22 of 22; capture 29; HyperRAM 197 | `make unit-test` on 11c5824 |
-| Ledger | fhledger with variable periods on every profile, QPSK then 256-QAM, a change at every codeword, drawn modulations, wrong announcements and lone misread copies: no cutoff missed and no grant after its bound; the release-1.2 target rule planted on QPSK streams misses all 3,984 grants, up to 1,551 cycles late (model-test requires that failure) | runs/ledger section 9 |
+| Full size, grade 8 | every clock met on all four seeds: clk_dec 87.9 to 93.8 MHz (66.67 required), clk_sys 112.2 to 118.8, clk_rx_a 133.9 to 146.7, clk_rx_b 115.8 to 139.9 (100 required); no hold violation reported; ecppack packs; floorplan check passes | runs/full/run26 |
+| Full size, grade 7 | every clock met on all four seeds: clk_dec 76.5 to 82.8, clk_sys 100.1 to 111.6, clk_rx_a 115.4 to 122.3, clk_rx_b 110.4 to 123.0; the committed seed 1 keeps 14.8 % on clk_dec, 4.9 % on clk_sys, 15.4 % on clk_rx_a and 11.0 % on clk_rx_b, so both aims hold (every clock on every seed, 3 % on the committed seed); seed 2 keeps 0.1 % on clk_sys; no hold violation; ecppack packs; floorplan check passes on all four | runs/full/run26 |
+| Release bar | committed seed and at least one other clean on each grade, all four seeds reported, no allow-fail option: met on both grades with all four seeds clean (flow/full_report.py) | runs/full/run26/figures.md |
+| Clock crossings, routed | every seed of both grades: 73 synchronized crossings and 12 dual-clock memory data paths, none over its bound, with Gray-coded buses held to the shorter of their two periods (10 ns); the check refuses crafted reports with a time-base bit at 12.40 ns and pointer bits at 10.90 and 11.20 ns into clk_dec, which the previous check passed | runs/full/run26/crossings*.md; `make crossings-test` in CI |
+| Interface budgets from the routed image | every seed of both grades, least margin 0.450 ns | runs/full/run26/budgets.md |
+| Utilization, grade 8 seed 1 | 51,539 TRELLIS_COMB (50,922 at release 1.3), 33,138 FF, 99 EBR, 8 MULT18X18D, against estimates of 45,900 LUT4, 110 EBR and 8 MULT18; per unit in units.md | runs/full/run26 |
+| Top-level testbench against the model | 45 of 45 CI traces bit-exact on every decoded bit, iteration count, source, code, modulation, mismatch and no-evidence flag and status, the statistics totals, capture records and registers read over QSPI; the five new traces misread a copy without evidence towards a longer period (misread_blind), under a wrong announcement (misread_announced) and towards a shorter one (misread_short), jump the sequence number by 10,000, 16,000, 24,000 and 32,767 (seq_jump), and misread a copy as QPSK before a three-codeword gap (misread_gap); new check: every frame of copies of two modulations at its air frame's last symbol + 120 µs | CI at 1710855 |
+| Unit benches | all pass: receive path, decoder, scheduler 30 of 30 (misread_higher now moves frames to the longer period and misread_lower keeps them at the shorter), statistics, host, capture, HyperRAM, and the new reset bench, 6 of 6 (a one-cycle board reset and lock loss at each phase of clk_sys against clk_dec reach every domain) | `make unit-test` at 5691336; CI at 1710855 |
+| Ledger | fhledger with variable periods on every profile, QPSK then 256-QAM, a change at every codeword, drawn modulations, wrong announcements and lone misread copies: no cutoff missed and no grant after its bound; the release-1.2 target rule planted on QPSK streams misses all 3,984 grants, up to 1,551 cycles late (model-test requires that failure) | runs/ledger section 9 (release 1.3 model) |
 | Thresholds per modulation | THRESHOLD(code, modulation, qbin) generated from 4.4 million measured copies per modulation; the separating bins are the top two or three of each profile | `make evidence-modulations`, runs/evidence |
-| Full-length runs | 17 of 17 long traces bit-exact with the model and 16 passing every check (rescue_long misses 6 of 597 rescues, known issue 47): every profile at its nominal payload rate within 0.05 Mb/s (166.67 and 150.00, 125.00 and 112.50, 83.33 and 75.00, 41.67 and 37.50 Mb/s), every frame after a change of modulation at RT + 120 µs, least first-decode margin 89.7 µs and least retry margin 36.1 µs | `make tb-long` at 5debf98, runs/long |
+| Full-length runs | 17 of 17 long traces bit-exact with the model and 16 passing every check (rescue_long misses 6 of 597 rescues, known issue 47): every profile at its nominal payload rate within 0.05 Mb/s (166.67 and 150.00, 125.00 and 112.50, 83.33 and 75.00, 41.67 and 37.50 Mb/s), every frame after a change of modulation at RT + 120 µs, all 115 frames of copies of two modulations in misread_long at their air frames' last symbols + 120 µs, least first-decode margin 89.3 µs and least retry margin 36.1 µs | `make tb-long` from a fresh clone of 5691336, runs/long |
 | Frame error rates | reduced sweep of every profile (30,000 codewords per point): 1 % FER after retries at 31.1, 25.6, 20.2 and 13.4 dB at rate 5/6 and 29.4, 24.2, 18.8 and 12.6 dB at rate 3/4 from 256-QAM to QPSK; switching points with 2 dB of hysteresis in specification 16.6 | `make fer CHUNKS=15 STREAM_CHUNKS=5` at 0aebdea, runs/fer |
-| Out-of-context timing | every changed unit meets its targets and its aims a third above them on grades 8 and 7, seeds 1 and 2: rx_branch rx_clk 147.5 MHz at grade 7 (aim 133), the scheduler 99.8 (aim 88.9), statistics 141.8 and host 137.9 on the receive clocks | specification 6.2 (441a6a8), runs/ooc/modulation (808dd37), runs/ooc/profiles (a466c4b) |
-| Planted faults | new targets for the demapper's modulation select, the regrouping, the start-time matching, the ledger's credit and targets and the profile decision, each with a caught row in CI (M55, M57, M58, M61, M63); M50 equivalent, M54 and M56 missed and kept outside CI | `tools/mutants.py run --rows` on the integration commits, tests/mutants/README.md section 10; `make mutants` in CI at 68c23bb |
-| Line coverage of rtl/ over the CI traces | 92.8 % (3,825 of 4,120 lines, bar 90 %), 40 of 40 traces passing; llr_regroup 100 %, soft_demapper 96.5 %, quality_window 96.3 %, link_framer 95.2 %, scheduler 93.4 % | `make tb-coverage` from a fresh clone of 68c23bb |
-| Smoke test on the synthesized netlist | clean, resets, fading, code_switch and profile_cycle (a change of profile at every codeword) on the release netlist equal to the RTL in every frame, host access, output pin, IRQ_N change and HyperRAM transaction: 371 passed, 0 failed; the first run at b57f21c failed its comparison on profile_cycle, whose frames the comparison script still sized by a 4-bit code field (fixed in the script) | `make gate-smoke-all` from a fresh clone of 68c23bb |
-| Four-state run (Icarus) | no unknown control output in 5,500 clk_sys cycles after power-up | `make four-state` from a fresh clone of 68c23bb |
-| CI time | 890 s (14.8 minutes) from a fresh clone with an empty HOME, aim 20 minutes: simulation 440 s, implementation 184 s and planted faults 890 s (23 of 23 rows caught, three at a time) side by side, on a machine shared with the netlist smoke run and coverage | `bash .ci/run` at 68c23bb |
+| Out-of-context timing | every changed unit meets its targets and its aims a third above them on grades 8 and 7, seeds 1 and 2: the scheduler 95.3 and 99.9 MHz at grade 7 (aim 88.9), the output path 152.0 on clk_sys (aim 133); rx_branch rx_clk 147.5 at grade 7 (aim 133), statistics 141.8 and host 137.9 on the receive clocks | runs/ooc/timeline (5691336), specification 6.2 (441a6a8), runs/ooc/modulation (808dd37), runs/ooc/profiles (a466c4b) |
+| Planted faults | 23 of 23 CI rows caught; new rows for the framer's period move, the deferral mark, the local sequence number and the stale-copy rule, outside CI: M64, M67, M68 and M69 caught, M65 and M66 invalid and replaced | `make mutants` in CI at 1710855; `tools/mutants.py run --rows`, tests/mutants/README.md section 11 |
+| Line coverage of rtl/ over the CI traces | 92.9 % (3,862 of 4,158 lines, bar 90 %), 44 of 44 traces passing (misread_short came later); scheduler 94.0 %, output_framer 88.5 %, clock_reset 97.7 % | `make tb-coverage` from a fresh clone of 5691336, runs/full/run26/signoff.md |
+| Smoke test on the synthesized netlist | clean, resets, fading, code_switch and profile_cycle on the release netlist equal to the RTL in every frame, host access, output pin, IRQ_N change and HyperRAM transaction: 371 passed, 0 failed | `make gate-smoke-all` from a fresh clone of 5691336, runs/full/run26/signoff.md |
+| Four-state run (Icarus) | no unknown control output in 5,500 clk_sys cycles after power-up | `make four-state` from a fresh clone of 5691336, runs/full/run26/signoff.md |
+| CI time | 1,176 s (19.6 minutes) from a fresh clone with an empty HOME, aim 20 minutes: simulation 644 s, implementation 287 s and planted faults 1,175 s (23 of 23 rows caught, three at a time) side by side, on a machine shared with the long traces and the netlist smoke run | `bash .ci/run` at 1710855, runs/full/run26/signoff.md |
 
 ### Open
 
@@ -88,15 +100,23 @@ Changes from release 1.2:
 - A codeword whose copies name different modulations without evidence
   takes the last decided profile or A's copy, not the announced
   modulation, so a front-end that misreads every codeword keeps the FER
-  above 1 % at every SNR of the sweep (known issue 46).
+  above 1 % at every SNR of the sweep (known issue 46). Its frame time
+  no longer follows that decision, but when the next codeword is missing
+  a frame whose air frame had the longer period leaves up to 34.56 µs
+  early (known issue 56).
+- A jump of the far end's sequence number by 6 to 15 with no break in
+  the air still lands the next codeword on the output buffer slot of one
+  in flight (known issue 57); jumps of 16 to 32,767 are handled.
 - The grant bound of specification 8.6 does not close at 16-QAM and across
   changes of modulation; those margins rest on fhledger's engine
   accounting (known issue 48). The job switch charge J is still not shown
   needed by a failing RTL run (known issue 3).
 - The full FER sweep (150 chunks per point, about 2.7 hours) was not run;
   the figures come from a sweep of a tenth of its size.
-- The Murphi models were not run for this release; the HyperRAM ordering
-  and the bin pipeline that they model did not change.
+- The Murphi models were not run for release 1.3 or 1.3.1; the HyperRAM
+  ordering and the bin pipeline that they model did not change.
+- Grade 7 seed 2 keeps only 0.1 % on clk_sys (run 26); the committed seed
+  keeps 4.9 %.
 
 ## Use
 
@@ -108,9 +128,10 @@ It runs three groups side by side (tools/run_test.sh), which share no
 build folder: the simulation group lints the RTL, runs the model's unit
 tests, checks the threshold table against its measured fractions, runs the
 primitive models' tests and the unit benches of the receive
-path, decoder, scheduler, statistics, HyperRAM controller, capture staging
-and host registers (four at a time), and the top-level testbench on the CI
+path, decoder, scheduler, statistics, HyperRAM controller, capture staging,
+host registers and reset logic (four at a time), and the top-level testbench on the CI
 traces (TB_JOBS at a time, 4 by default); the implementation group
+runs the crossing check on the crafted reports of tests/cases/crossings,
 synthesizes the whole image, packs it with the constraints, checks the
 pin plan against the netlist and runs the block RAM halves check; the third plants the faults of
 tests/mutants/table.csv. Each group's log is printed at the end with its
@@ -131,6 +152,8 @@ the same stages in one make call. Other targets:
 | `make evidence` | the failed-check fractions of both codes measured by the model (runs/evidence) and the threshold table generated from them; `make evidence-check`, in CI, regenerates the table from the committed fractions and compares |
 | `make tb-plant-ledger` | the ledger's period, job switch or first-decode limit, or a late abort (PLANT_ABORT_LATE_TICKS), planted in copies of the scheduler and the model, run on worst_mixed, where the testbench's assertions must fail |
 | `make model` | the two Murphi models with their planted faults (needs the rumur package) |
+| `make reset-unit` | the reset logic with the PLL model: a one-cycle board reset and lock loss at each phase of clk_sys against clk_dec must reset every domain for at least five of its cycles (in unit-test) |
+| `make crossings-test` | flow/crossings.py on the crafted routed reports of tests/cases/crossings, which must refuse Gray bits over 10 ns into clk_dec (in make test) |
 | `make bram-halves` | an inferred 512 x 36 memory and decoder_ram packed by nextpnr, their DP16KD cells simulated against the RTL (known issue 11); `make bram-halves-plant` checks that planted pin exchanges are seen |
 | `make results` | every result above from committed files |
 
@@ -147,10 +170,10 @@ document "figurehead-ldpc interface", both under doc/.
 |---|---|---|
 | Pin and bank plan | specification, sections 13.1 to 13.7; constraints/figurehead.lpf | banks with their supply and free balls, the ball, standard and settings of every port, the placement rules, clock inputs and PLL parameters; both generated by tools/pinplan.py from the Trellis I/O database and checked against the netlist by `make check-pins` |
 | Clock and reset plan | specification, section 12 | clocks, PLL settings (with section 13.6), time base, reset synchronizers, release order after reset, reset of one domain alone, QSPI timing budget |
-| Floorplan | specification, section 13.8; runs/full/run25/placement.png | placement regions with their cells and clocks, the release run's placement with a legend, drawn by flow/placement_png.py |
+| Floorplan | specification, section 13.8; runs/full/run26/placement.png | placement regions with their cells and clocks, the release run's placement with a legend, drawn by flow/placement_png.py |
 | Ports and registers | interface document | ports, start-up, links, register map, QSPI protocol and timing, outcome of requests that meet |
-| Routed clock crossings | runs/full/run25/crossings*.md | every crossing of the release run (all four seeds of grades 8 and 7) with its routed delay against its bound, written by flow/crossings.py |
-| Interface budgets | runs/full/run25/budgets.md; specification 8.25 and 10.11 | output link and HyperRAM margins from the release run's routed image, written by flow/budgets.py |
+| Routed clock crossings | runs/full/run26/crossings*.md | every crossing of the release run (all four seeds of grades 8 and 7) with its routed delay against its bound, written by flow/crossings.py |
+| Interface budgets | runs/full/run26/budgets.md; specification 8.25 and 10.11 | output link and HyperRAM margins from the release run's routed image, written by flow/budgets.py |
 | Out-of-context timing | runs/ooc/README.md | every unit on both grades at its target clocks and at the aims, written by flow/ooc/ooc_summary.py |
 
 ## Known issues
@@ -357,7 +380,9 @@ Weaknesses and assumptions:
     grade 8, 5.05 ns at grade 7, assumed), because the Trellis database gives
     none. A block RAM with one clock unconnected is taken as single-clock
     (the decoder's code-store ROMs). The receive clocks are taken at their
-    10 ns period.
+    10 ns period. Gray-coded buses are known by their synchronizer
+    instances' names (specification 14.2), so a new Gray bus with another
+    synchronizer name would be held to its destination period only.
 18. HyperRAM: the part's figures (latency code 6 with fixed double latency,
     CS# limits, power-up and reset recovery of 150 µs) are assumed and the
     part's configuration registers are never written. Reads are sampled at a
@@ -595,7 +620,8 @@ Weaknesses and assumptions:
     at 38 dB on 256-QAM (runs/fer). The traces misread_mod and stuck_mod
     pass bit-exact with the model, which makes the same decisions. Using the
     announcement as the tie-break of the no-evidence row was found by this
-    sweep and not built. The thresholds of 64-QAM, 16-QAM and QPSK were
+    sweep and not built. The frame time of such a codeword no longer
+    follows this decision (item 56). The thresholds of 64-QAM, 16-QAM and QPSK were
     measured with other-code copies, not with copies demapped in the wrong
     constellation, and their lowest separating bins judge up to 4.9e-4 of
     other-code copies consistent (runs/evidence).
@@ -662,16 +688,46 @@ Weaknesses and assumptions:
     kept live outside CI (tests/mutants/README.md sections 8 and 10).
 54. Out of context, the host registers' write-clear change of 11c5824 was
     not run again (runs/ooc/profiles is of the earlier host block), and the
-    scheduler was run on seeds 1 and 2 only (runs/ooc/modulation, 808dd37).
+    scheduler and output path of 5691336 were run on seeds 1 and 2 only
+    (runs/ooc/timeline). The reset logic's change of 5691336 has no
+    out-of-context run of its own; it is timed in run 26 only.
 55. Not every result target ran from a fresh clone of the release commit.
-    `make full`, coverage, the netlist smoke run, the four-state run and CI
-    did (11c5824 and 68c23bb); `make tb-long` ran at 5debf98, whose RTL
-    differs only in the two write-clears of 11c5824; the reduced FER sweep
-    ran at 0aebdea (the model's FER path is unchanged since); `make
-    evidence-modulations` and fhledger ran on the scheduler model's
-    commits (runs/evidence, runs/ledger); the planted-fault rows of release
-    1.3 ran on integration commits and only the CI set ran at 68c23bb, so
-    `tools/mutants.py run --all` was not run on the release; `make model`
-    (Murphi) and `make ooc` as a whole were not run. The specification's
-    routed budget figures are run 22's, with run 25's differences stated
-    in section 13.8.1.
+    `make full` (run 26), coverage (over the 44 CI traces of that commit),
+    the netlist smoke run, the four-state run and `make tb-long` did
+    (5691336), and CI ran from a fresh clone of 1710855, whose RTL,
+    constraints and flow are 5691336's. The reduced FER sweep ran at
+    0aebdea; the decision and the model's FER path are unchanged since, and
+    the FER does not depend on frame times. `make evidence-modulations` and
+    fhledger ran on the scheduler model of release 1.3 (runs/evidence,
+    runs/ledger), before the timeline took the shorter period's copy for
+    codewords decided without evidence, which moves their cutoffs earlier;
+    fhledger's streams were not run again, though model-test runs it on
+    every CI trace. The planted-fault rows of release 1.3 ran on
+    integration commits, the CI set at 1710855 and the four new rows by
+    themselves, so `tools/mutants.py run --all` was not run on the release.
+    `make model` (Murphi) and `make ooc` as a whole were not run. The
+    specification's routed budget figures are run 22's, with run 26's
+    differences stated in section 13.8.1.
+56. A codeword whose copies name different modulations and carry no
+    evidence is timed from the copy of the shorter period, and its frame
+    moves to the longer period only when the next codeword has a present
+    copy whose start shows it and whose announcement reaches the framer
+    before the launch (specification 8.7). When the next codeword is
+    missing on both branches, or waits for a copy of an announced QPSK past
+    the launch, a frame whose air frame had the longer period leaves up to
+    3,456 ticks (34.56 µs) early; the air-frame check lists such frames as
+    not checked, and none occurred in the CI or long traces. A decision
+    with evidence that picks the misread copy (at the rates of specification
+    8.3.1) still times the frame from it. The cutoff of such a codeword is
+    the shorter period's, so its attempts have up to 34.56 µs less time than
+    its frame allows.
+57. A jump of the far end's sequence number by 6 to 15 with no break in the
+    air timeline still puts the codeword after it on the table entry and
+    output buffer slot of a codeword in flight, whose payload it then
+    replaces, because only gaps of 16 or more move the local index on by
+    one (specification 8.15; found by reasoning, no trace). A gap of 16 or
+    more passed in one decision counts no missed codewords for the offsets,
+    which is right for a jump; a real outage is passed one sequence number
+    per timeout and is not affected. The testbench maps a job's tag to its
+    sequence number through the table entry created for it, and falls back
+    to the newest descriptor's number only before the first entry.

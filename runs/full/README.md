@@ -35,3 +35,4 @@ critical path excerpts, a picture of the placement and a short record.
 | run23 | 2a2dd78 | adaptive modulation, first integration: every clock met on all eight runs, the committed grade-7 seed 11.6 % or more on every clock, grade 7 seed 2 clk_sys 100.2; floorplan, 73 crossings and budgets pass on all eight |
 | run24 | 5debf98 | grade 7 seed 1 missed clk_sys (99.4) on the register decode shared with the statistics unit into FRAME_COUNT's reset; release bar not met on grade 7; fixed in 11c5824 |
 | run25 | 11c5824 | release 1.3: every clock met on all eight runs, the committed grade-7 seed 11.2 % or more on every clock; floorplan, 73 crossings and budgets pass on all eight |
+| run26 | 5691336 | release run after the mend of four release-1.3 faults: every clock met on all eight runs, the committed grade-7 seed 4.9 % or more on every clock, grade 7 seed 2 clk_sys 100.1; floorplan, 73 crossings under the Gray-bus bound and budgets pass on all eight |

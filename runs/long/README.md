@@ -1,5 +1,41 @@
 # Full-length runs
 
+## Release 1.3.1
+
+`make tb-long TB_JOBS=4` ran from a fresh clone of commit 5691336, the
+release RTL, in 48 min 30 s, beside run 26, coverage, the netlist smoke
+run and CI. Sixteen of the seventeen long traces passed every check and
+all seventeen matched the model bit for bit. rescue_long again failed its
+rescue check on 6 of 597 failed first decodes, the last 16-QAM codewords
+before runs of QPSK (README known issues). tb/top/long_report.py wrote
+report_1_3_1.md from the run folders.
+
+Every profile carries its nominal payload rate within 0.05 Mb/s where its
+frames follow one another (second table of report_1_3_1.md), as in release
+1.3. misread_long, whose misread copies decided without evidence are now
+timed from the shorter period, passes the air-frame check on all 115 of its
+frames of copies of two modulations, none left unchecked; 493 of its frames
+follow the pin rule (53 in release 1.3, where the misread copy set the
+timeline more often) and 504 the spacing rule. Every frame after a change
+of modulation left within 0.001 ns of RT + 120 µs. The least margins to the
+cutoffs are listed below.
+
+| Trace | First decode | Retry |
+|---|---|---|
+| adapt_long | 94.6 µs | 36.1 µs |
+| events_mod_long | 95.5 µs | 60.8 µs |
+| loss_long | 99.8 µs | 60.7 µs |
+| misread_long | 89.3 µs | 60.2 µs |
+| profile_cycle_long | 96.6 µs | 66.9 µs |
+| rescue_long | 96.5 µs | 58.9 µs |
+| worst_qpsk_long | 92.1 µs | 51.8 µs |
+| worst_mixed_long | 92.1 µs | 69.5 µs |
+| worst_r34_long | 94.0 µs | no retry |
+| job_switch_long | 97.0 µs | 57.6 µs |
+| mixed_long | 92.3 µs | 54.1 µs |
+| stuck_a_long, stuck_b_long, stuck_words_long | 94.3, 90.5, 95.3 µs | 56.5, 56.6, 56.8 µs |
+| fading_long, rate34_long, events_long | 94.5, 94.3, 95.1 µs | 57.1, 57.0, 60.0 µs |
+
 ## Release 1.3
 
 `make tb-long TB_JOBS=5` ran from a fresh clone of commit 5debf98 in 21 min
