@@ -2925,10 +2925,8 @@ Such a copy is stale: newer than the last codeword decided as data, and not
 newer than the last frame announced. A copy of the last codeword with data,
 or an earlier one, arrives late because its front-end read a longer
 modulation, not because the far end is behind, and is discarded without
-touching the held frames or the outage state. Without that distinction, a
-copy misread as QPSK that arrives after the next two codewords have timed
-out discarded their held empty frames, and the gap left no frame at all.
-The first stale copy in the outage state discards every
+touching the held frames or the outage state, so the empty frames of a gap
+behind it are still sent. The first stale copy in the outage state discards every
 held empty frame, leaves the outage state and clears the head, and no
 timeout is taken until the head is set again. Every copy that is not newer
 than the last frame announced is discarded, and the first present copy newer
@@ -2948,13 +2946,12 @@ sequence number, the sequence number less a local offset, of which the entry
 index is bits 3:0 and the job tag bits 5:0. The offset is zero after a reset
 of clk_dec, and a gap of 16 or more sequence numbers passed in one decision
 (section 8.13) adds its length less one, so the local number moves on by one.
-Such a gap is a jump of the far end's numbering while the codewords before it
-are still in flight, and without the offset a codeword after a jump of J with
-J mod 16 from 6 to 15 or 0 took the entry and buffer slot of one of the ten
-or so codewords awaiting their frames, whose payload it then replaced. Real
-outages pass one sequence number per timeout, so the local number follows
-the sequence number. A jump of 6 to 15 sequence numbers still lands on the
-slot of a codeword in flight. The announcement of a frame with data carries
+Such a gap is a jump of the far end's numbering while the ten or so
+codewords before it still await their frames, and the offset keeps the
+codeword after the jump off their entries and buffer slots. Real outages
+pass one sequence number per timeout, so the local number follows the
+sequence number. A jump of 6 to 15 sequence numbers is passed as a gap of
+that length and lands on the slot of a codeword in flight. The announcement of a frame with data carries
 its local index for the framer's reads. The offsets of section 8.7 count a
 miss per sequence number passed, except those of such a gap, in which no
 codeword was missed.
