@@ -87,7 +87,7 @@ Release 1.3 added adaptive modulation to release 1.2:
 | Out-of-context timing | every changed unit meets its targets and its aims a third above them on grades 8 and 7, seeds 1 and 2: the scheduler 95.3 and 99.9 MHz at grade 7 (aim 88.9), the output path 152.0 on clk_sys (aim 133); rx_branch rx_clk 147.5 at grade 7 (aim 133), statistics 141.8 and host 137.9 on the receive clocks | runs/ooc/timeline (5691336), specification 6.2 (441a6a8), runs/ooc/modulation (808dd37), runs/ooc/profiles (a466c4b) |
 | Planted faults | 23 of 23 CI rows caught; new rows for the framer's period move, the deferral mark, the local sequence number and the stale-copy rule, outside CI: M64, M67, M68 and M69 caught, M65 and M66 invalid and replaced | `make mutants` in CI at 1710855; `tools/mutants.py run --rows`, tests/mutants/README.md section 11 |
 | Line coverage of rtl/ over the CI traces | 92.9 % (3,862 of 4,158 lines, bar 90 %), 44 of 44 traces passing (misread_short came later); scheduler 94.0 %, output_framer 88.5 %, clock_reset 97.7 % | `make tb-coverage` from a fresh clone of 5691336, runs/full/run26/signoff.md |
-| Smoke test on the synthesized netlist | clean, resets, fading, code_switch and profile_cycle on the release netlist equal to the RTL in every frame, host access, output pin, IRQ_N change and HyperRAM transaction: 371 passed, 0 failed | `make gate-smoke-all` from a fresh clone of 5691336, runs/full/run26/signoff.md |
+| Smoke test on the synthesized netlist | clean, resets, fading, code_switch and profile_cycle on the release netlist equal to the RTL in every frame, host access, output pin, IRQ_N change and HyperRAM transaction: 371 passed, 0 failed; misread_short, seq_jump and misread_gap on the netlist as well, 208 passed, 0 failed | `make gate-smoke-all` from a fresh clone of 5691336, runs/full/run26/signoff.md |
 | Four-state run (Icarus) | no unknown control output in 5,500 clk_sys cycles after power-up | `make four-state` from a fresh clone of 5691336, runs/full/run26/signoff.md |
 | CI time | 1,176 s (19.6 minutes) from a fresh clone with an empty HOME, aim 20 minutes: simulation 644 s, implementation 287 s and planted faults 1,175 s (23 of 23 rows caught, three at a time) side by side, on a machine shared with the long traces and the netlist smoke run | `bash .ci/run` at 1710855, runs/full/run26/signoff.md |
 

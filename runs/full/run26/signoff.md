@@ -111,3 +111,25 @@ beside the long traces and the end of the netlist smoke run. It passed in
 
 The simulation group ran 45 of 45 CI traces, and the planted-fault group
 caught 23 of 23 rows in 1,174 s.
+
+## Netlist smoke test of the new traces
+
+`make gate-smoke GATE_CASE="misread_short seq_jump misread_gap"` ran
+from a fresh clone of 8ee65f3, whose RTL is 5691336's, so that the
+framer's period move, the local sequence number and the stale-copy rule
+were compared on the synthesized netlist against the RTL too. These traces
+are not in `make gate-smoke-all`.
+
+| Trace | Comparison | Checks of the trace |
+|---|---|---|
+| misread_short | 53 passed, 0 failed | 62 passed, 0 failed |
+| seq_jump | 74 passed, 0 failed | 83 passed, 0 failed |
+| misread_gap | 54 passed, 0 failed | 63 passed, 0 failed |
+
+Total: 208 passed, 0 failed.
+
+## Listed miss
+
+`make tb-misses` on 8ee65f3 still fails retry_rescue on codewords 16315 and
+16335, the last 16-QAM codewords before runs of QPSK (README known issue
+47), as on release 1.3.
