@@ -89,7 +89,7 @@ Release 1.3 added adaptive modulation to release 1.2:
 | Line coverage of rtl/ over the CI traces | 92.9 % (3,862 of 4,158 lines, bar 90 %), 44 of 44 traces passing (misread_short came later); scheduler 94.0 %, output_framer 88.5 %, clock_reset 97.7 % | `make tb-coverage` from a fresh clone of 5691336, runs/full/run26/signoff.md |
 | Smoke test on the synthesized netlist | clean, resets, fading, code_switch and profile_cycle on the release netlist equal to the RTL in every frame, host access, output pin, IRQ_N change and HyperRAM transaction: 371 passed, 0 failed; misread_short, seq_jump and misread_gap on the netlist as well, 208 passed, 0 failed | `make gate-smoke-all` from a fresh clone of 5691336, runs/full/run26/signoff.md |
 | Four-state run (Icarus) | no unknown control output in 5,500 clk_sys cycles after power-up | `make four-state` from a fresh clone of 5691336, runs/full/run26/signoff.md |
-| CI time | 1,176 s (19.6 minutes) from a fresh clone with an empty HOME, aim 20 minutes: simulation 644 s, implementation 287 s and planted faults 1,175 s (23 of 23 rows caught, three at a time) side by side, on a machine shared with the long traces and the netlist smoke run | `bash .ci/run` at 1710855, runs/full/run26/signoff.md |
+| CI time | 1,176 s (19.6 minutes) from a fresh clone with an empty HOME, aim 20 minutes: simulation 644 s, implementation 287 s and planted faults 1,175 s (23 of 23 rows caught, three at a time) side by side, on a machine shared with the long traces and the netlist smoke run; again at 2c7c0ea, with the runner's change of da065a1, in 1,098 s on an idle machine | `bash .ci/run` at 1710855 and 2c7c0ea, runs/full/run26/signoff.md |
 
 ### Open
 

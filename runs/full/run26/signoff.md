@@ -133,3 +133,8 @@ Total: 208 passed, 0 failed.
 `make tb-misses` on 8ee65f3 still fails retry_rescue on codewords 16315 and
 16335, the last 16-QAM codewords before runs of QPSK (README known issue
 47), as on release 1.3.
+
+A second fresh clone, of 2c7c0ea (the planted-fault runner's change of
+da065a1 and the records), ran `bash .ci/run` the same way on an otherwise
+idle machine and passed in 1,098 s, the planted-fault group being the
+longest at 1,098 s.
