@@ -208,11 +208,12 @@ the pins is stated in specification section 8.11. While branch A delivers
 and its offset has settled, the first bit lies 120 µs after branch A's pin
 time within +/-50 ns. In every other case consecutive frames are spaced by
 their stamp difference within 50 ns, so a change of branch adds no step.
-When the two copies of a codeword name different modulations, the frame
-follows the copy whose pin time is the codeword's last symbol: the decided
-copy when the decision had evidence, and otherwise the later of the two
-possible times when the next codeword's start shows it, or the earlier one
-when the next codeword is missing (specification section 8.7).
+When the two copies of a codeword name different modulations, with or
+without evidence, the frame leaves at the end of the period that the next
+codeword with data shows, because that codeword starts where the air frame
+ended. When no codeword with data is announced before the earlier of the two
+possible launch times, the frame leaves at the earlier one (specification
+section 8.7).
 The 12,000 ticks are counted on the board reference, so an error of the
 reference oscillator adds 1.2 ns per 10 ppm to the absolute latency.
 

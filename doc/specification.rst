@@ -1923,9 +1923,9 @@ no                   no                   as the row above                no
 
 The decided copy is the copy whose profile was decided. It takes the first
 decode with its own code, and the other copy is the only retry, decoded with
-c* (section 8.4). The two copies are never summed. RT(n) comes from the
-decided copy when the decision had evidence, and otherwise from the copy of
-the shorter period, whichever copy is decided or succeeds (section 8.7).
+c* (section 8.4). The two copies are never summed. RT(n) comes from the copy
+of the shorter period, whichever copy is decided or succeeds and with or
+without evidence (section 8.7).
 The announcement of codeword n + 1 is the decided copy's next_modulation
 (section 8.2). A copy whose modulation is not M* is overruled (section
 8.15).
@@ -2578,31 +2578,40 @@ A codeword whose two copies have different modulations is applied as one
 copy alone, in the row A only or B only, and the other branch counts a miss.
 Its stamps end periods of different lengths, so their difference would load
 a wrong offset. Both copies start with the air frame, and only the copy read
-at the air frame's modulation ends with its last symbol. When the decision
-had evidence (section 8.3) that is the decided copy, which is applied. A
-decision without evidence may have taken the misread copy, so the copy of
-the shorter period is applied instead. Its stamp is the earlier of the two
-possible last symbols, so the frame never leaves late, its cutoff is the
-earlier one, and a misread copy of a longer period never moves the frame
-into the next codeword's place.
+at the air frame's modulation ends with its last symbol. Neither the
+decision nor its evidence shows which copy that is, because a misread copy
+can be consistent with its own profile while the right copy is not (section
+8.3.1). The copy of the shorter period is therefore applied, with or without
+evidence. Its stamp is the earlier of the two possible last symbols, so the
+codeword's cutoff is the earlier one and a misread copy of a longer period
+never moves the frame into the next codeword's place.
 
 The frame of such a codeword n is announced with its period difference
-P(M_long) - P(M_short), and the framer sends it at RT(n) plus that
-difference when codeword n + 1 shows that the longer period was right.
-Every copy starts with its air frame, whatever modulation its front-end
-read, and air frames follow each other without a break, so codeword n + 1
-starts where n ended. The scheduler takes the start time of n + 1 as RT(n + 1)
-less the period of its applied copy, and marks the announcement of n + 1
-when that start lies at least half the difference after RT(n). The framer
-then moves n's launch by the difference if the marked announcement is in
+P(M_long) - P(M_short), and leaves at RT(n) plus that difference when a
+later codeword shows that the longer period was right. Every copy starts
+with its air frame, whatever modulation its front-end read, and air frames
+follow each other without a break. The next codeword with data, n + k,
+therefore starts where n ended plus the periods of the k - 1 codewords
+between, which are the announced periods of section 8.8. With S(n + k) its
+RT less the period of its applied copy, the longer period is shown when
+
+::
+
+   S(n + k) - (RT(n) + (k - 1) x P(E(n + 1))) >= (P(M_long) - P(M_short)) / 2
+
+where k counts sequence numbers. The held empty frames of the codewords
+between then move on by the difference with n, and the first frame
+announced after n, empty or with data, carries a mark of the longer period.
+The framer moves n's launch by the difference when that announcement is in
 its FIFO before n's launch (section 8.18). A codeword of the 256-QAM stream
-reaches readiness within 4,088 ticks of its reference time, so n + 1 is
-announced long before n's launch unless n + 1 waits for a copy of an
-announced QPSK. When n + 1 has no present copy, or is announced too late,
-n leaves at the shorter period, up to 3,456 ticks (34.56 µs) early if its
-air frame had the longer one. The frame's time follows the air frame, not
-the decode, so it is the same whichever copy was decoded first or
-succeeded.
+reaches readiness within 4,088 ticks of its reference time, so the next
+codeword with data is announced before n's launch unless about ten
+codewords are missing on both branches (two at QPSK), or it waits for a
+copy of an announced QPSK. In those cases, and after a jump of the far
+end's numbering directly behind n, n leaves at the shorter period, up to
+3,456 ticks (34.56 µs) early if its air frame had the longer one. The
+frame's time follows the air frame, not the decode, so it is the same
+whichever copy was decoded first or succeeded.
 
 After the offsets are updated, RT(n) = stamp_A - O_A when A is applied, and
 stamp_B - O_B otherwise, rounded half up to a whole tick. A branch's offset
@@ -2630,6 +2639,9 @@ period that j announced, because no announcement of theirs was seen. At 256-QAM 
 j) x 1,152 ticks. An empty frame is decided when a later codeword shows the
 gap, or when RT(k) + 832 ticks pass with no copy of k or of a later
 codeword, at every modulation, and it is announced as given in section 8.14.
+While the last codeword with data is one of two possible periods (section
+8.7) and no frame has been announced after it, the timeout waits its period
+difference longer, because RT(k) is then predicted from the shorter period.
 
 A copy that arrives later than its predicted time, because its modulation
 changed while no announcement of it was seen, is at most 4,608 - 1,152 =
@@ -2660,8 +2672,8 @@ code of the attempt whose result is kept (section 8.15), which sets the
 length of the output frame.
 
 The scheduler announces each codeword to the output side at its readiness, in
-sequence order, with seq, RT and the empty flag, and with the two fields of
-the period choice of section 8.7 (section 8.18). The output side reads the
+sequence order, with seq, RT and the empty flag, and with the period difference and the mark of section 8.7
+(section 8.18). The output side reads the
 status and payload at the send time, 2 µs after the cutoff, when both are
 stable (section 8.19).
 
@@ -2716,7 +2728,9 @@ success 0, empty 1, zero iterations, modulation 0, code identifier 0, no
 mismatch, no evidence flag, zero attempts and a zero payload of 1,920 bits.
 A frame with data whose status shows zero attempts also carries a zero
 payload of its code's length (section 8.20). The first bit of a frame leaves the output pins at RT(n)
-plus 12,000 ticks for every profile, within the tolerance of section 8.11.
+plus 12,000 ticks for every profile, within the tolerance of section 8.11,
+and a frame of two possible periods that a later codeword shows at the
+longer one leaves the period difference later (section 8.7).
 
 8.11 Output timing tolerance
 ----------------------------
@@ -2944,17 +2958,22 @@ number just before the far end delivers it.
 Table entries, job tags and output buffer slots are addressed by a local
 sequence number, the sequence number less a local offset, of which the entry
 index is bits 3:0 and the job tag bits 5:0. The offset is zero after a reset
-of clk_dec, and a gap of 16 or more sequence numbers passed in one decision
-(section 8.13) adds its length less one, so the local number moves on by one.
-Such a gap is a jump of the far end's numbering while the ten or so
-codewords before it still await their frames, and the offset keeps the
-codeword after the jump off their entries and buffer slots. Real outages
-pass one sequence number per timeout, so the local number follows the
-sequence number. A jump of 6 to 15 sequence numbers is passed as a gap of
-that length and lands on the slot of a codeword in flight. The announcement of a frame with data carries
-its local index for the framer's reads. The offsets of section 8.7 count a
-miss per sequence number passed, except those of such a gap, in which no
-codeword was missed.
+of clk_dec. Every held empty frame before a codeword with data that the
+codeword's frame discards (section 8.14) raises it by one, so the local
+number counts the frames announced, with data or empty. A jump of the far
+end's numbering by J is passed as a gap of J sequence numbers whose empty
+frames all lie in the next codeword's place, so the codeword after the jump
+takes the next local number, while the ten or so codewords before it still
+await their frames on their own entries and buffer slots. Empty frames
+that are sent keep the local number in step with the sequence number, and
+every frame occupies at least 1,152 ticks of the timeline, so the 16 entries
+cover the 12,432 ticks from creation to send time at any jump. The
+announcement of a frame with data carries its local index for the framer's
+reads, and the ledger's candidates m - 3 to m of section 8.5 are local
+numbers. The offsets of section 8.7 count a miss per sequence number passed,
+except those of a gap of 16 or more passed in one decision, which can only
+be a jump because real losses pass one sequence number per timeout. A jump
+of 8 to 15 therefore reloads both offsets as after eight misses.
 
 A codeword's table entry holds its whole sequence number and its local one,
 and the ledger and the done path match entries on the local one. Grants are
@@ -3111,12 +3130,12 @@ framer takes it is dropped and counted in late_count. Both are errors in
 normal operation.
 
 An announcement with data carries a period difference (defer_ticks) when
-the codeword's copies named two modulations without evidence, and the
-following announcement carries defer_previous when its start time showed
-the longer period (section 8.7). While such a frame waits for its launch,
-a next announcement in the FIFO with defer_previous set and the next
-sequence number moves the launch time and the frame's reference time on by
-the difference, once. The flag is registered from the FIFO head, which only
+the codeword's copies named two modulations, and the first announcement
+after it, empty or with data, carries defer_previous when the next codeword
+with data showed the longer period (section 8.7). While such a frame waits
+for its launch, a next announcement in the FIFO with defer_previous set
+moves the launch time and the frame's reference time on by the difference,
+once. The flag is registered from the FIFO head, which only
 the framer's own pop moves, and the move takes precedence over the launch
 compare, so an announcement that is in the FIFO one cycle before the launch
 moves it.

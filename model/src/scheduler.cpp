@@ -278,12 +278,15 @@ void Ledger::first_decode(int64_t index, bool failed, const std::vector<RetrySou
 }
 
 std::vector<Grant> Ledger::events(int64_t index, int first_iterations, int first_code, int announced,
-                                  std::optional<uint32_t> reference, int modulation) {
+                                  std::optional<uint32_t> reference, int modulation, std::optional<bool> follows,
+                                  std::optional<bool> jumped) {
     // An announcement that proved too long is repaid from the credits that
     // follow; the debt goes with the grants after 16 sequence numbers without data.
-    if (previous_event_ >= 0 && previous_event_ == index - 1)
+    const bool next = follows ? *follows : previous_event_ >= 0 && previous_event_ == index - 1;
+    const bool far = jumped ? *jumped : previous_event_ >= 0 && index - previous_event_ > 16;
+    if (previous_event_ >= 0 && next)
         debt_ += std::max(0, settings_.cycles(previous_announced_) - settings_.cycles(modulation));
-    if (previous_event_ >= 0 && index - previous_event_ > 16) debt_ = 0;
+    if (previous_event_ >= 0 && far) debt_ = 0;
     previous_event_ = index;
     previous_announced_ = announced;
 
@@ -600,16 +603,12 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
 
     auto index_of = [&](uint16_t seq) { return trace.index_of(seq); };
 
-    // The ledger counts sequence numbers, which a far end's jump moves on
-    // without codewords, so it takes each record's unwrapped number.
-    std::vector<int64_t> unwrapped(size_t(count), 0);
+    // The ledger's candidates follow the local number of specification 8.15,
+    // which counts the frames announced: one per codeword with data and one per
+    // empty frame kept, so a jump of the far end's numbering moves it by one.
+    // Its debt and withdrawal follow sequence numbers.
     std::map<int64_t, int64_t> record_at;
-    for (int64_t n = 0; n < count; ++n) {
-        if (n > 0)
-            unwrapped[size_t(n)] =
-                unwrapped[size_t(n - 1)] + sequence_difference(trace.records[n].seq, trace.records[n - 1].seq);
-        record_at[unwrapped[size_t(n)]] = n;
-    }
+    int64_t local_number = 0;
 
     // ------------------------------------------------------------------------
     // observed timing
@@ -754,6 +753,7 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
     const Decoder decoder = options.decoder ? options.decoder : model_decoder;
     int64_t previous_pin[2] = {std::numeric_limits<int64_t>::min(), std::numeric_limits<int64_t>::min()};
     int64_t last_data = -1;
+    bool resolve_open = false;  // the last codeword with data is of two possible periods, no frame announced since
     uint32_t last_reference = 0;
     int64_t last_reference_ns = 0;
 
@@ -915,6 +915,7 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
                 }
                 out.exact.push_back({trace.records[gap.front()].seq, trace.records[latest].seq});
                 gap.clear();
+                resolve_open = false;
                 code_state.unset();
                 outage_undecided = false;
                 returned = latest;
@@ -1051,6 +1052,7 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
                 code_state.unset();
                 outage_undecided = false;
                 last_data = -1;
+                resolve_open = false;
                 segment_start = s0;
                 ++next_dec;
                 if (seen && next_dec < plan.dec_resets.size())
@@ -1085,12 +1087,14 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
         // A timeout in the gap, or on this codeword when its copies come late,
         // puts the scheduler in its outage state.
         if (last_data >= 0) {
+            // after a codeword of two possible periods the timeout waits the difference longer
+            const int64_t wait_ns = resolve_open ? 10 * int64_t(outcome(last_data).defer_ticks) : 0;
             int outage = 0;
             for (int64_t k : gap) {
-                outage = std::max(outage, timeout_of(k, predicted_ns(k)));
+                outage = std::max(outage, timeout_of(k, predicted_ns(k) + wait_ns));
                 if (outage == 1) break;
             }
-            if (outage != 1) outage = std::max(outage, timeout_of(n, predicted_ns(n)));
+            if (outage != 1) outage = std::max(outage, timeout_of(n, predicted_ns(n) + wait_ns));
             if (outage == 1) {
                 code_state.unset();
                 outage_undecided = false;
@@ -1124,14 +1128,21 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
         }
         if (here.mismatch && !here.decision.no_evidence) outage_undecided = false;
 
-        // timeline, a codeword of two modulations as one copy alone: the
-        // decided copy with evidence, the copy of the shorter period without
+        // Sequence numbers passed without a codeword, a jump of the far end's
+        // numbering, count misses like missing codewords unless 16 or more
+        // passed at once (specification 8.15).
+        const int64_t passed = last_data >= 0 ? sequence_difference(here.seq, outcome(last_data).seq) : 0;
+        const int64_t skipped = passed - (n - last_data);
+        if (last_data >= 0 && skipped > 0 && passed - 1 < 16)
+            for (int64_t k = 0; k < skipped; ++k) timeline.update(false, 0, false, 0);
+
+        // timeline, a codeword of two modulations as one copy alone, the copy
+        // of the shorter period, with or without evidence
         bool apply[2] = {pa, pb};
         if (here.decision.modulation_mismatch) {
             const int shorter = copies.modulation[0] < copies.modulation[1] ? 0 : 1;
-            apply[1 - (here.decision.no_evidence ? shorter : here.decision.decided)] = false;
-            if (here.decision.no_evidence)
-                here.defer_ticks = period_ticks(copies.modulation[1 - shorter]) - period_ticks(copies.modulation[shorter]);
+            apply[1 - shorter] = false;
+            here.defer_ticks = period_ticks(copies.modulation[1 - shorter]) - period_ticks(copies.modulation[shorter]);
         }
         here.applied_modulation = copies.modulation[apply[0] ? 0 : 1];
         const std::optional<uint32_t> reference = timeline.update(apply[0], stamp[0], apply[1], stamp[1]);
@@ -1146,30 +1157,54 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
         else
             here.announce_ns = decided_ns;
 
-        // The framer sends the last codeword at its longer period when this
-        // one, announced before that launch, starts at that period's end.
-        if (last_data >= 0 && outcome(last_data).defer_ticks > 0 &&
-            uint16_t(outcome(last_data).seq + 1) == here.seq) {
-            CodewordOutcome& previous = outcome(last_data);
-            const int64_t start = time_difference(
-                uint32_t((*reference - period_ticks(here.applied_modulation)) & kTimeMask), previous.reference_time);
-            if (start >= previous.defer_ticks / 2 && here.announce_ns != kNoTime &&
-                here.announce_ns < previous.launch_ns())
-                previous.deferred_ns = 10 * int64_t(previous.defer_ticks);
+        // The last codeword with data, of two possible periods and with no
+        // frame announced since, ended where this one starts less the
+        // announced periods of the sequence numbers between. At the longer
+        // period the empty frames between move with it, and the framer sends
+        // it there when the first frame announced after it is queued before
+        // its launch.
+        bool longer = false;
+        if (resolve_open && last_data >= 0) {
+            const CodewordOutcome& previous = outcome(last_data);
+            const uint32_t boundary =
+                uint32_t((int64_t(previous.reference_time) + (passed - 1) * period_ticks(announced_next)) & kTimeMask);
+            const int64_t start =
+                time_difference(uint32_t((*reference - period_ticks(here.applied_modulation)) & kTimeMask), boundary);
+            longer = start >= previous.defer_ticks / 2;
+            for (int64_t k : gap)
+                if (predicted_ns(k) + kCutoffNs < decided_ns) resolve_open = false;
+            if (!resolve_open) longer = false;
         }
+        const int64_t moved = longer ? outcome(last_data).defer_ticks : 0;
 
         // empty frames of the gap behind this codeword
+        int64_t first_announce = kNoTime;
+        int64_t discarded = 0;
         for (int64_t k : gap) {
             CodewordOutcome& hole = outcome(k);
             hole_time(hole, k);
+            hole.reference_time = uint32_t((int64_t(hole.reference_time) + moved) & kTimeMask);
+            hole.reference_ns += 10 * moved;
             hole.kept = time_difference(*reference, hole.reference_time) >= kFrameTicks + kFrameGapTicks;
             hole.long_gap = gap.size() >= size_t(kMissLimit);
             if (seen)
                 hole.announce_ns = announce_seen.count(hole.seq) ? announce_seen[hole.seq] : kNoTime;
             else if (hole.kept)
                 hole.announce_ns = std::min(hole.cutoff_ns(), decided_ns);
+            if (hole.kept && first_announce == kNoTime) first_announce = hole.announce_ns;
+            if (!hole.kept) ++discarded;
         }
+        if (first_announce == kNoTime) first_announce = here.announce_ns;
+        if (longer && first_announce != kNoTime && first_announce < outcome(last_data).launch_ns())
+            outcome(last_data).deferred_ns = 10 * moved;
         gap.clear();
+
+        // local number
+        const bool follows = last_data >= 0 && passed == 1;
+        const bool jumped = last_data >= 0 && passed > 16;
+        local_number = last_data >= 0 ? local_number + (n - last_data) - discarded : local_number + 17;
+        record_at[local_number] = n;
+        if (jumped) ledger.withdraw();
 
         // first decode
         const bool ranked = copies.both() && !copies.mismatch() && prefer_a(rankings[copy[0][n]], rankings[copy[1][n]]);
@@ -1179,10 +1214,11 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
         const DecodeResult& result = here.attempts[0].result;
         here.attempts[0].done_ns =
             seen ? observed_done(n, 0) : decided_ns + kDecodeStartNs + kIterationNs * result.iterations;
-        ledger.first_decode(unwrapped[size_t(n)], !result.converged, decided_retry_sources(copies, here.decision, source),
+        ledger.first_decode(local_number, !result.converged, decided_retry_sources(copies, here.decision, source),
                             *reference);
 
         // announcement of the next codeword, from the decided copy
+        resolve_open = here.defer_ticks > 0;
         last_data = n;
         last_reference = *reference;
         last_reference_ns = here.reference_ns;
@@ -1191,8 +1227,8 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
         // ledger event of this codeword
         const int first_iterations = result.iterations;
         for (const Grant& grant :
-             ledger.events(unwrapped[size_t(n)], first_iterations, here.code, credited_modulation(copies), *reference,
-                           here.modulation)) {
+             ledger.events(local_number, first_iterations, here.code, credited_modulation(copies), *reference,
+                           here.modulation, follows, jumped)) {
             const int64_t target_index = record_at.at(grant.index);
             CodewordOutcome& target = outcome(target_index);
             target.attempts.push_back(decode_source(target_index, grant.source, grant.limit, grant.code));

@@ -200,8 +200,16 @@ class Ledger {
                       std::optional<uint32_t> reference = std::nullopt);
     // The event of codeword index, its grants in order; modulation is the
     // codeword's decided one, which settles the previous event's announcement
+    // follows and jumped, when given, say from sequence numbers that the
+    // codeword directly follows the last one with data and that 16 or more
+    // passed since it; otherwise index distances decide both
     std::vector<Grant> events(int64_t index, int first_iterations, int first_code, int announced = 0,
-                              std::optional<uint32_t> reference = std::nullopt, int modulation = 0);
+                              std::optional<uint32_t> reference = std::nullopt, int modulation = 0,
+                              std::optional<bool> follows = std::nullopt, std::optional<bool> jumped = std::nullopt);
+    // Every pending source loses its grants
+    void withdraw() {
+        for (auto& entry : pending_) entry.granted = int(entry.sources.size());
+    }
     // The first grant of a 256-QAM event
     std::optional<Grant> event(int64_t index, int first_iterations, int first_code);
     // Codewords whose first decodes the last event waited for
@@ -293,7 +301,7 @@ struct CodewordOutcome {
     int code = 0;  // code of the sent attempt, or of the first decode
     int modulation = 0;  // modulation of the decided profile
     int applied_modulation = 0;  // modulation of the copy that set RT
-    int defer_ticks = 0;  // period difference of copies of two modulations without evidence
+    int defer_ticks = 0;  // period difference of copies of two modulations
     int64_t deferred_ns = 0;  // launch moved to the longer period by the next frame's start
 
     // copies and timing

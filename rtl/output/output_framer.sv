@@ -127,13 +127,14 @@ module output_framer
                                      : below(after_last, 24'(FRAME_TICKS + GAP_TICKS));
     before_next    <= announce_data.reference_time - frame.reference_time;
     next_empty     <= announce_data.empty;
-    next_defers    <= announce_valid && !announce_data.empty && announce_data.defer_previous
-                      && announce_data.seq == frame.seq + 16'd1;
+    next_defers    <= announce_valid && announce_data.defer_previous;
   end
 
   // A frame of two possible periods is sent at the later time when the
-  // next frame, queued before the launch, shows that its air frame started
-  // there. The flag is registered from a head that only an F_IDLE pop moves.
+  // next announcement, queued before the launch, carries the mark of the
+  // longer period. The scheduler sets the mark only on the first
+  // announcement after such a frame. The flag is registered from a head that
+  // only an F_IDLE pop moves.
   logic defer_now;
   logic unused_defer_previous;
   assign defer_now             = frame.defer_ticks != '0 && next_defers;

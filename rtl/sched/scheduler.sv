@@ -293,7 +293,7 @@ module scheduler
   // Resolution state
   // ===========================================================================
   typedef enum logic [2:0] {
-    S_SCAN, S_TIMELINE, S_FLUSH, S_ANNOUNCE, S_CREATE, S_DISPATCH
+    S_SCAN, S_TIMELINE, S_RESOLVE, S_FLUSH, S_LOCAL, S_ANNOUNCE, S_CREATE, S_DISPATCH
   } state_t;
   state_t state;
 
@@ -333,10 +333,11 @@ module scheduler
   logic [15:0] word_local_seq;
 
   // Table entries, job tags and output buffer slots follow a local sequence
-  // number, the sequence number less local_offset. A gap of 16 or more passed
-  // in one decision moves it on by one only, because a jump of the far end's
-  // numbering would otherwise put a new codeword on the entry and buffer
-  // slot of one still in flight.
+  // number, the sequence number less local_offset. Every held empty frame that
+  // a codeword with data discards ahead of it raises the offset by one, so the
+  // local number counts frames sent. A jump of the far end's numbering would
+  // otherwise put the codeword after it on the entry and buffer slot of one
+  // still in flight.
   logic [15:0] local_offset;
   logic [4:0]  word_slot_a;
   logic [4:0]  word_slot_b;
@@ -717,18 +718,15 @@ module scheduler
     act_next_modulation <= rank_a_first ? head_a.next_modulation : head_b.next_modulation;
     act_mod_overruled_a <= modulation_mismatch && !rank_a_first;
     act_mod_overruled_b <= modulation_mismatch && rank_a_first;
-    // Without evidence either copy of two modulations may be the misread
-    // one. The timeline takes the copy of the shorter period, whose stamp
-    // never lies after the codeword's last symbol, and the frame carries
-    // the period difference for the framer.
-    act_apply_a      <= use_a && !(modulation_mismatch
-                                   && (evidence ? !rank_a_first : head_a.modulation > head_b.modulation));
-    act_apply_b      <= use_b && !(modulation_mismatch
-                                   && (evidence ? rank_a_first : head_b.modulation > head_a.modulation));
-    act_applied_modulation <= (use_a && !(modulation_mismatch
-                                          && (evidence ? !rank_a_first : head_a.modulation > head_b.modulation)))
+    // Either copy of two modulations may be the misread one, with or without
+    // evidence, because a misread copy can still be consistent. The timeline
+    // takes the copy of the shorter period, whose stamp never lies after the
+    // codeword's last symbol, and the frame carries the period difference.
+    act_apply_a      <= use_a && !(modulation_mismatch && head_a.modulation > head_b.modulation);
+    act_apply_b      <= use_b && !(modulation_mismatch && head_b.modulation > head_a.modulation);
+    act_applied_modulation <= (use_a && !(modulation_mismatch && head_a.modulation > head_b.modulation))
                               ? head_a.modulation : head_b.modulation;
-    act_defer_ticks  <= (modulation_mismatch && !evidence)
+    act_defer_ticks  <= modulation_mismatch
                         ? 12'(extra_wait(head_a.modulation, head_b.modulation)
                               | extra_wait(head_b.modulation, head_a.modulation))
                         : 12'd0;
@@ -855,6 +853,8 @@ module scheduler
   logic        pending_due;
   logic        pending_behind;
   logic        flush_stop;
+  logic [15:0] flush_ahead;
+  logic [15:0] flush_discard;
   logic        flush_phase;
   logic        push_data;
 
@@ -864,7 +864,10 @@ module scheduler
     // framer in time order.
     flush_stop <= !pending_behind
                   || waited(pending_time + 24'(FRAME_TICKS + GAP_TICKS), word_time, 24'd1);
+    flush_discard <= (pending_count < flush_ahead) ? pending_count : flush_ahead;
   end
+
+  assign flush_ahead = word_seq - pending_seq;
 
   assign pending_behind = $signed(16'(pending_seq - word_seq)) < 16'sd0;
 
@@ -875,21 +878,29 @@ module scheduler
   // so a frame announced before a clk_dec reset never reads an older status.
   assign push_data    = !announce_full && !reset && state == S_ANNOUNCE && !done_valid;
 
-  // The codeword after one decided from two modulations without evidence
-  // starts where that codeword's air frame ended, so its start time tells
-  // the framer which of the two periods was right. Both steps are
-  // registered in S_FLUSH, which lasts at least two cycles.
-  logic [23:0] previous_time;
+  // The next codeword with data after one of two possible periods starts
+  // where that codeword's air frame ended plus the announced periods of the
+  // sequence numbers between, which the predicted time of the head already
+  // holds. Its start time therefore shows which period was right. Every step
+  // is registered, and S_RESOLVE waits for them before the held empty frames
+  // are moved and pushed.
   logic [11:0] previous_defer;
+  logic        resolve_open;
+  logic [23:0] defer_boundary;
   logic [23:0] defer_difference;
+  logic        defer_longer;
+  logic [1:0]  resolve_step;
   logic        defer_previous;
 
   always_ff @(posedge clk_dec) begin
-    defer_difference <= word_start - previous_time;
-    defer_previous   <= last_data_set && word_seq == next_data_seq && previous_defer != '0
-                        && !defer_difference[23]
-                        && defer_difference[22:0] >= {12'd0, previous_defer[11:1]};
+    defer_boundary   <= predicted_time - 24'(mod_period_ticks(unannounced_modulation));
+    defer_difference <= word_start - defer_boundary;
+    defer_longer     <= !defer_difference[23] && defer_difference[22:0] >= {12'd0, previous_defer[11:1]};
   end
+
+  // Only the first frame announced after such a codeword carries the result,
+  // and only while its data decision is under way.
+  assign defer_previous = resolve_open && defer_longer && (state == S_FLUSH || state == S_ANNOUNCE);
 
   assign announce_push = push_pending || push_data;
   always_comb begin
@@ -898,7 +909,7 @@ module scheduler
     announce_data.empty          = !push_data;
     announce_data.index          = word_local_seq[3:0];
     announce_data.defer_ticks    = push_data ? word_defer_ticks : 12'd0;
-    announce_data.defer_previous = push_data && defer_previous;
+    announce_data.defer_previous = defer_previous;
   end
 
   // ---------------------------------------------------------------------------
@@ -1593,7 +1604,6 @@ module scheduler
           head_seq <= act_anchor_a ? head_a.seq : head_b.seq;
         end else if (do_data) begin
           word_seq    <= head_seq;
-          word_local_seq <= head_seq - local_offset;
           word_slot_a <= head_a.slot;
           word_slot_b <= head_b.slot;
           word_source       <= act_rank_a ? SOURCE_A : SOURCE_B;
@@ -1622,26 +1632,41 @@ module scheduler
           passed_since_data <= |passed_sum[16:4] ? 5'd16 : passed_sum[4:0];
           if (act_timeout)
             outage <= 1'b1;
-          if (|act_length[15:4]) begin
-            local_offset      <= local_offset + act_length - 16'd1;
+          if (|act_length[15:4])
             jumped_since_data <= jumped_since_data + act_length;
-          end
         end
       end
 
       S_TIMELINE:
         if (timeline_done) begin
-          word_time   <= timeline_time;
-          word_start  <= timeline_time - 24'(mod_period_ticks(word_applied_modulation));
+          word_time    <= timeline_time;
+          word_start   <= timeline_time - 24'(mod_period_ticks(word_applied_modulation));
+          resolve_step <= '0;
+          state        <= S_RESOLVE;
+        end
+
+      // The held empty frames behind a codeword of the longer period move with it.
+      S_RESOLVE: begin
+        resolve_step <= resolve_step + 2'd1;
+        if (resolve_step == 2'd2) begin
           flush_phase <= 1'b0;
           state       <= S_FLUSH;
         end
+      end
 
       // one cycle to compare, one to push
       S_FLUSH: begin
         flush_phase <= !flush_phase;
-        if (flush_phase && (pending_count == '0 || flush_stop))
-          state <= S_ANNOUNCE;
+        if (flush_phase && (pending_count == '0 || flush_stop)) begin
+          if (pending_count != '0 && pending_behind)
+            local_offset <= local_offset + flush_discard;
+          state <= S_LOCAL;
+        end
+      end
+
+      S_LOCAL: begin
+        word_local_seq <= word_seq - local_offset;
+        state          <= S_ANNOUNCE;
       end
 
       S_ANNOUNCE:
@@ -1652,7 +1677,6 @@ module scheduler
         if (create) begin
           head_seq          <= word_seq + 16'd1;
           predicted_time    <= word_time + 24'(mod_period_ticks(word_next_modulation));
-          previous_time     <= word_time;
           previous_defer    <= word_defer_ticks;
           announced_modulation   <= word_next_modulation;
           unannounced_modulation <= word_next_modulation;
@@ -1685,6 +1709,8 @@ module scheduler
     // held empty frames, as one range of sequence numbers
     if ((state == S_FLUSH && flush_phase && flush_stop && pending_count != '0) || do_return)
       pending_count <= '0;
+    else if (state == S_RESOLVE && resolve_step == 2'd2 && resolve_open && defer_longer)
+      pending_time <= pending_time + 24'(previous_defer);
     else begin
       if (pending_count == '0 || (pending_taken && pending_count == 16'd1)) begin
         pending_seq  <= head_seq;
@@ -1721,6 +1747,16 @@ module scheduler
     end
   end
 
+  // the codeword of two possible periods whose next frame is not yet announced
+  always_ff @(posedge clk_dec) begin
+    if (state == S_CREATE && create)
+      resolve_open <= word_defer_ticks != '0;
+    else if (announce_push || do_anchor || do_return)
+      resolve_open <= 1'b0;
+    if (reset)
+      resolve_open <= 1'b0;
+  end
+
   // ===========================================================================
   // Deadlines, one compared per cycle
   // ===========================================================================
@@ -1733,6 +1769,13 @@ module scheduler
   logic [23:0] check_since;
   logic [23:0] check_ticks;
   logic        check_passed;
+  logic [23:0] timeout_ticks;
+
+  // The codewords after one of two possible periods are predicted from the
+  // shorter one, so their timeout waits the difference longer.
+  always_ff @(posedge clk_dec)
+    timeout_ticks <= 24'(EMPTY_TIMEOUT_TICKS) + (resolve_open ? 24'(previous_defer) : 24'd0);
+
   logic        predicted_moves;
   logic        pending_moves;
 
@@ -1741,7 +1784,7 @@ module scheduler
     case (check)
       CHECK_A:       begin check_since = wait_from_a;    check_ticks = READY_WAIT; end
       CHECK_B:       begin check_since = wait_from_b;    check_ticks = READY_WAIT; end
-      CHECK_TIMEOUT: begin check_since = predicted_time; check_ticks = 24'(EMPTY_TIMEOUT_TICKS); end
+      CHECK_TIMEOUT: begin check_since = predicted_time; check_ticks = timeout_ticks; end
       CHECK_PENDING: check_since = pending_time;
       CHECK_LAUNCH:  check_since = launch_job.reference_time;
       default:       check_since = running_time[scan_index];
@@ -1819,24 +1862,30 @@ module scheduler
   // ===========================================================================
   // Copies of each codeword, for the statistics event and capture
   // ===========================================================================
-  // Written when the codeword is decided, because the heads move on before
-  // its entry is created. The entry's previous codeword is past its cutoff.
+  // Taken when the codeword is decided, because the heads move on before its
+  // entry is created, and written with the entry, whose local index is known
+  // only after the flush. The entry's previous codeword is past its cutoff.
   // An absent copy keeps its descriptor's fields, which the loader zeroes.
   copy_t copy_a_memory [ENTRIES];
   copy_t copy_b_memory [ENTRIES];
 
-  logic [3:0] copy_index;
-  assign copy_index = head_seq[3:0] - local_offset[3:0];
+  copy_t word_copy_a;
+  copy_t word_copy_b;
 
-  always_ff @(posedge clk_dec)
+  always_ff @(posedge clk_dec) begin
     if (do_data) begin
-      copy_a_memory[copy_index] <= {act_use_a, head_a.code, head_a.modulation, head_a.next_modulation,
-                                       head_a.slot, head_a.syndrome_weight, head_a.magnitude_sum,
-                                       head_a.noise_weight, head_a.stamp};
-      copy_b_memory[copy_index] <= {act_use_b, head_b.code, head_b.modulation, head_b.next_modulation,
-                                       head_b.slot, head_b.syndrome_weight, head_b.magnitude_sum,
-                                       head_b.noise_weight, head_b.stamp};
+      word_copy_a <= {act_use_a, head_a.code, head_a.modulation, head_a.next_modulation,
+                      head_a.slot, head_a.syndrome_weight, head_a.magnitude_sum,
+                      head_a.noise_weight, head_a.stamp};
+      word_copy_b <= {act_use_b, head_b.code, head_b.modulation, head_b.next_modulation,
+                      head_b.slot, head_b.syndrome_weight, head_b.magnitude_sum,
+                      head_b.noise_weight, head_b.stamp};
     end
+    if (create) begin
+      copy_a_memory[create_index] <= word_copy_a;
+      copy_b_memory[create_index] <= word_copy_b;
+    end
+  end
 
   // ===========================================================================
   // Final result of each codeword

@@ -324,6 +324,10 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
   for (const TimedEvent& event : obs.timed)
     if (event.kind == "announce" && event.value == 0 && !announced_ps.count(event.seq))
       announced_ps[event.seq] = event.time_ps;
+  std::unordered_map<int, int64_t> announced_any_ps;
+  for (const TimedEvent& event : obs.timed)
+    if (event.kind == "announce" && !announced_any_ps.count(event.seq))
+      announced_any_ps[event.seq] = event.time_ps;
 
   // A copy popped before a clk_dec reset whose codeword was not announced
   // before it is lost with the scheduler's state.
@@ -391,20 +395,12 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
       point.present[0] = copy[0];
       point.present[1] = copy[1];
 
-      // Of two copies of different modulations one is applied alone and the
-      // other branch counts a miss: the decided copy, which the frame names,
-      // when the decision had evidence, and the copy of the shorter period
-      // when it had none.
+      // Of two copies of different modulations the copy of the shorter
+      // period is applied alone, with or without evidence, and the other
+      // branch counts a miss.
       if (copy[0] && copy[1] && modulation[0] != modulation[1]) {
-        int decided = 0;
-        bool no_evidence = false;
-        for (size_t index : frames_of[n])
-          if (!frames[index].empty) {
-            decided = frames[index].modulation == modulation[1] ? 1 : 0;
-            no_evidence = frames[index].no_evidence;
-          }
-        int kept = no_evidence ? (modulation[0] < modulation[1] ? 0 : 1) : decided;
-        if (no_evidence) point.defer = std::abs(period_ticks(modulation[1]) - period_ticks(modulation[0]));
+        int kept = modulation[0] < modulation[1] ? 0 : 1;
+        point.defer = std::abs(period_ticks(modulation[1]) - period_ticks(modulation[0]));
         copy[1 - kept] = false;
       }
       point.applied_modulation = modulation[copy[0] ? 0 : 1];
@@ -453,8 +449,14 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
       } else if (copy[1]) {
         valid[1] = true;
       }
+      // sequence numbers that a jump of fewer than 16 passed count as misses
+      int skipped = 0;
+      if (n > *first_record) {
+        int passed = int(uint16_t(record.seq - trace.records[n - 1].seq));
+        if (passed > 1 && passed < 17) skipped = passed - 1;
+      }
       for (int b = 0; b < 2; ++b) {
-        misses[b] = copy[b] ? 0 : misses[b] + 1;
+        misses[b] = copy[b] ? 0 : misses[b] + skipped + 1;
         if (misses[b] >= kMissLimit) valid[b] = false;
       }
       if (copy[0]) point.reference = round_ticks(stamp[0][n] * 256 - oa);
@@ -467,24 +469,34 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
   }
 
   // A frame of two possible periods leaves at the longer one when the next
-  // codeword, queued at the framer before the launch, starts at its end
-  // (specification 8.18).
+  // codeword with data starts at its end plus the predicted periods of the
+  // codewords between, and the first frame announced after it, empty or with
+  // data, is queued at the framer before the launch (specification 8.7).
   for (size_t n = 0; n + 1 < count; ++n) {
     TimelinePoint& point = line[n];
     if (!point.reference) continue;
     point.deferred = 0;
     if (!point.defer) continue;
-    const TimelinePoint& next = line[n + 1];
-    const uint16_t next_seq = trace.records[n + 1].seq;
-    auto announced = announced_ps.find(next_seq);
-    if (!next.reference || announced == announced_ps.end() || !time_base.usable() ||
-        uint16_t(trace.records[n].seq + 1) != next_seq)
-      continue;
-    const int64_t start = *next.reference - period_ticks(next.applied_modulation) - *point.reference;
+    size_t m = n + 1;
+    while (m < count && !line[m].reference) ++m;
+    if (m >= count || !time_base.usable()) continue;
+    const TimelinePoint& next = line[m];
+    const int64_t passed = int64_t(uint16_t(trace.records[m].seq - trace.records[n].seq));
+    const int64_t boundary = *point.reference + (passed - 1) * next.period;
+    const int64_t start = *next.reference - period_ticks(next.applied_modulation) - boundary;
     if (start < point.defer / 2) continue;
+    std::optional<double> first;
+    for (size_t k = n + 1; k <= m; ++k) {
+      auto announced = announced_any_ps.find(trace.records[k].seq);
+      if (announced != announced_any_ps.end()) {
+        first = double(announced->second);
+        break;
+      }
+    }
+    if (!first) continue;
     const double launch = time_base.time_at(double(*point.reference + 12000));
-    if (double(announced->second) < launch - kDeferMarginPs) point.deferred = point.defer;
-    else if (double(announced->second) < launch + kDeferMarginPs) point.defer_either = true;
+    if (*first < launch - kDeferMarginPs) point.deferred = point.defer;
+    else if (*first < launch + kDeferMarginPs) point.defer_either = true;
   }
 
   // ---------------------------------------------------------------------------

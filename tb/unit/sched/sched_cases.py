@@ -522,11 +522,11 @@ def expect_segment(case, words, trailing):
             if both and modulations[branch] != modulation:
                 result.mod_overruled[branch] += 1
         announcements = [case.announced(word, b) for b in (0, 1) if present[b]]
-        # One copy alone for copies of different modulations: the decided
-        # copy with evidence, the copy of the shorter period without.
+        # One copy alone for copies of different modulations, the copy of the
+        # shorter period, with or without evidence.
         timeline_copy = first
         defer = 0
-        if modulation_mismatch and no_evidence:
+        if modulation_mismatch:
             timeline_copy = 0 if modulations[0] < modulations[1] else 1
             defer = abs(PERIODS[modulations[1]] - PERIODS[modulations[0]])
         applied = [present[b] and not (modulation_mismatch and b != timeline_copy) for b in (0, 1)]
@@ -671,18 +671,27 @@ def expect_segment(case, words, trailing):
 
     # frames with data, carrying the code and length of the result sent; a
     # frame of two possible periods leaves at the longer one when the next
-    # codeword starts at its end
+    # codeword with data starts at its end plus the announced periods between
+    deferrals = {}
+    data_order = [word.index for word, _ in data]
     for word, _ in data:
         own = info[word.index]
         deferred = 0
-        following = info.get(word.index + 1)
-        if own["defer"] and following is not None:
-            start = reference[word.index + 1] - PERIODS[following["applied_modulation"]]
-            if start - reference[word.index] >= own["defer"] // 2:
+        position = data_order.index(word.index)
+        following_index = data_order[position + 1] if position + 1 < len(data_order) else None
+        if own["defer"] and following_index is not None:
+            following = info[following_index]
+            start = reference[following_index] - PERIODS[following["applied_modulation"]]
+            boundary = reference[word.index] + (following_index - word.index - 1) * \
+                PERIODS[case.announced(own["word"], own["first"])]
+            if start - boundary >= own["defer"] // 2:
                 deferred = own["defer"]
                 result.coverage.add("frame sent at the longer period")
+                if following_index > word.index + 1:
+                    result.coverage.add("longer period shown across a gap")
             else:
                 result.coverage.add("frame kept at the shorter period")
+        deferrals[word.index] = deferred
         kept = next((a for a in own["attempts"] if a[5]), own["attempts"][0])
         payload = pattern_bits(word.seq, kept[1], kept[2])
         result.frames.append(dict(seq=word.seq, empty=0, source=kept[1], success=int(kept[5]),
@@ -706,7 +715,7 @@ def expect_segment(case, words, trailing):
         following = data_indices[position + 1] if position + 1 < len(data_indices) else None
         own = info[index]
         gap = index + 1
-        predicted_time = reference[index] + PERIODS[case.announced(own["word"], own["first"])]
+        predicted_time = reference[index] + deferrals[index] + PERIODS[case.announced(own["word"], own["first"])]
         while (following is None and trailing) or (following is not None and gap < following):
             if following is not None:
                 # an empty frame must end 16 ticks before the next data frame

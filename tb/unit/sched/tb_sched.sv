@@ -631,8 +631,9 @@ module tb_sched;
     if (announce_push && !announce_full) begin
       $fdisplay(log_file, "announce %0d %0d %0d %0d", announce_write.seq,
                 announce_write.reference_time, announce_write.empty, time_dec);
+      // job tags follow the local sequence number
       if (!announce_write.empty)
-        sequence_of_tag[announce_write.seq[5:0]] <= announce_write.seq;
+        sequence_of_tag[dut_scheduler.word_local_seq[5:0]] <= announce_write.seq;
     end
     if (job_valid && job_ready) begin
       launched_source[job_tag] <= job_source;
