@@ -2971,9 +2971,11 @@ cover the 12,432 ticks from creation to send time at any jump. The
 announcement of a frame with data carries its local index for the framer's
 reads, and the ledger's candidates m - 3 to m of section 8.5 are local
 numbers. The offsets of section 8.7 count a miss per sequence number passed,
-except those of a gap of 16 or more passed in one decision, which can only
-be a jump because real losses pass one sequence number per timeout. A jump
-of 8 to 15 therefore reloads both offsets as after eight misses.
+except those of a gap of eight or more passed in one decision. Such a gap is
+taken as a jump, because a loss on both branches is passed one sequence
+number per timeout, and counted it would reload both offsets and step the
+timeline. A jump of up to seven is counted, which invalidates an offset only
+together with earlier misses of its branch.
 
 A codeword's table entry holds its whole sequence number and its local one,
 and the ledger and the done path match entries on the local one. Grants are
@@ -6509,6 +6511,13 @@ stuck_mod_a/b                     ``a-b:M, ...``, the same over a run, where
 wrong_announce_a/b                ``n:M, ...``, that branch's frame of codeword
                                   n announces M for the next codeword, which
                                   must differ from the far end's announcement
+misread_valid_a/b                 ranges of misread codewords whose frame on
+                                  that branch carries the codeword modulated
+                                  at the modulation read
+sign_errors_a/b                   ``n:K, ...``, that branch's frame of codeword
+                                  n has both axes of K symbols negated (K from
+                                  1 to the frame's symbols), the symbols drawn
+                                  from a stream of their own
 ================================  ===============================================
 
 The far end's adaptation follows the rule below. T is its last decision,
@@ -6536,7 +6545,10 @@ starts with the air frame. It carries the first S(M_b) samples of the air
 frame. When M_b is the lower modulation, the frame holds more symbols than
 the air frame, and the front-end sends the sample 0 on both axes for the
 symbols it never received. Its pin time moves by P(M_b) - P(M), earlier for
-a higher and later for a lower modulation. A front-end that reads a lower
+a higher and later for a lower modulation. With misread_valid the frame
+carries the codeword modulated at M_b instead, as if the far end had sent
+it so, and a clean copy then demaps into the transmitted codeword and is
+consistent with its profile (section 8.3.1). A front-end that reads a lower
 modulation is still collecting symbols when the following air frames start,
 so the generator writes that branch dead for every codeword whose air frame
 starts before its own frame ends (with 100 ns allowed for the far-end
@@ -6547,6 +6559,13 @@ leaves a misread frame at snr_db. Afterwards the generator checks that
 consecutive frames of one branch leave at least 16 idle bytes on the link
 (pin times at least 30 S + 260 ns apart, S of the later frame) and fails
 otherwise.
+
+A negated symbol of sign_errors moves each axis to its mirror level, which
+under the Gray map of section 3.4 changes bit b0 of each axis only. Every
+LLR keeps its magnitude, so the copy keeps its magnitude sum and quality
+bin while its syndrome weight rises. The key is applied to the frame as
+sent, after the target_iterations search, and a frame with no symbols
+(dead or with a header error) fails the generator.
 
 An example of a settings file that steps the far end down through a joint
 fade and up again, with one misread and one wrong announcement, is given

@@ -35,7 +35,8 @@ enum Stream {
     kStreamFrames = 6,
     kStreamEstimate = 8,
     kStreamWords = 10,
-    kStreamLongNoise = 12
+    kStreamLongNoise = 12,
+    kStreamSigns = 14
 };
 
 Random stream(uint64_t seed, int purpose, int branch) {
@@ -48,6 +49,18 @@ bool in_ranges(const std::vector<IndexRange>& list, int64_t n) {
     for (const auto& range : list)
         if (range.contains(n)) return true;
     return false;
+}
+
+// Negates both axes of `count` distinct symbols. Under the Gray map that
+// flips bit b0 of each axis and keeps every LLR magnitude.
+void invert_signs(std::vector<uint32_t>& symbols, int count, Random& random) {
+    std::vector<size_t> order(symbols.size());
+    for (size_t k = 0; k < order.size(); ++k) order[k] = k;
+    for (size_t k = 0; k < size_t(count); ++k) {
+        std::swap(order[k], order[k + random.next() % (order.size() - k)]);
+        uint32_t& symbol = symbols[order[k]];
+        symbol = pack_symbol(std::min(-symbol_i(symbol), kSampleMax), std::min(-symbol_q(symbol), kSampleMax));
+    }
 }
 
 // All-zero and low-weight codewords overwrite the bits already drawn, and
@@ -303,6 +316,7 @@ Trace generate_trace(const Settings& s, const std::string& source) {
     Random noise[2] = {stream(s.seed, kStreamNoise, 0), stream(s.seed, kStreamNoise, 1)};
     Random long_noise[2] = {stream(s.seed, kStreamLongNoise, 0), stream(s.seed, kStreamLongNoise, 1)};
     Random estimate[2] = {stream(s.seed, kStreamEstimate, 0), stream(s.seed, kStreamEstimate, 1)};
+    Random signs[2] = {stream(s.seed, kStreamSigns, 0), stream(s.seed, kStreamSigns, 1)};
     std::optional<int64_t> busy_until[2];
 
     for (size_t n = 0; n < count; ++n) {
@@ -355,12 +369,16 @@ Trace generate_trace(const Settings& s, const std::string& source) {
             std::vector<double> draws(2 * size_t(kMaxSymbols));
             for (size_t k = 0; k < draws.size(); ++k)
                 draws[k] = k < 2 * size_t(kSymbols) ? noise[b].normal() : long_noise[b].normal();
+            // A misreading front-end sends its own count of symbols from the
+            // start of the air frame, and zero samples for those it never
+            // received. A valid misread carries the codeword at the
+            // modulation read instead.
+            const bool valid_misread = in_ranges(branch.misread_valid, int64_t(n));
+            if (valid_misread && out.modulation == record.modulation)
+                throw std::runtime_error("misread_valid names codeword " + std::to_string(n) + ", which branch " +
+                                         (b ? "B" : "A") + " reads at its own modulation");
             auto transmit = [&](double noise_power) {
-                out.symbols = modulate(word, record.modulation, draws, noise_power);
-
-                // A misreading front-end sends its own count of symbols from
-                // the start of the air frame, and zero samples for those it
-                // never received.
+                out.symbols = modulate(word, valid_misread ? out.modulation : record.modulation, draws, noise_power);
                 out.symbols.resize(size_t(modulation_symbols(out.modulation)), pack_symbol(0, 0));
             };
             transmit(sigma2_eff);
@@ -395,6 +413,17 @@ Trace generate_trace(const Settings& s, const std::string& source) {
                 out.symbols.clear();
             } else {
                 out.status = perr ? FrameStatus::kPayloadError : FrameStatus::kOk;
+            }
+            for (const auto& entry : branch.sign_errors) {
+                if (entry.codeword != int64_t(n)) continue;
+                if (out.symbols.empty())
+                    throw std::runtime_error("sign_errors of codeword " + std::to_string(n) + " on branch " +
+                                             (b ? "B" : "A") + ", which sends no symbols of it");
+                if (size_t(entry.count) > out.symbols.size())
+                    throw std::runtime_error("sign_errors of codeword " + std::to_string(n) + " on branch " +
+                                             (b ? "B" : "A") + " exceed its " + std::to_string(out.symbols.size()) +
+                                             " symbols");
+                invert_signs(out.symbols, entry.count, signs[b]);
             }
             if (!out.sent()) out.code = record.code;
             if (out.status == FrameStatus::kDead) out.modulation = out.next_modulation = record.modulation;

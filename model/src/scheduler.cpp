@@ -1129,11 +1129,11 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
         if (here.mismatch && !here.decision.no_evidence) outage_undecided = false;
 
         // Sequence numbers passed without a codeword, a jump of the far end's
-        // numbering, count misses like missing codewords unless 16 or more
+        // numbering, count misses like missing codewords unless eight or more
         // passed at once (specification 8.15).
         const int64_t passed = last_data >= 0 ? sequence_difference(here.seq, outcome(last_data).seq) : 0;
         const int64_t skipped = passed - (n - last_data);
-        if (last_data >= 0 && skipped > 0 && passed - 1 < 16)
+        if (last_data >= 0 && skipped > 0 && skipped < 8)
             for (int64_t k = 0; k < skipped; ++k) timeline.update(false, 0, false, 0);
 
         // timeline, a codeword of two modulations as one copy alone, the copy

@@ -135,6 +135,28 @@ std::vector<SequenceJump> sequence_jumps(const std::string& text) {
     return out;
 }
 
+// entries <codeword>:<count>
+std::vector<SignErrors> sign_error_list(const std::string& text) {
+    std::vector<SignErrors> out;
+    for (const auto& word : words(text)) {
+        const size_t colon = word.find(':');
+        if (colon == std::string::npos) throw std::invalid_argument("expected <codeword>:<count>: " + word);
+        SignErrors entry;
+        entry.codeword = to_int(word.substr(0, colon));
+        const int64_t count = to_int(word.substr(colon + 1));
+        if (entry.codeword < 0) throw std::invalid_argument("sign_errors codeword must not be negative: " + word);
+        if (count < 1 || count > kMaxSymbols)
+            throw std::invalid_argument("sign_errors count must lie in 1.." + std::to_string(kMaxSymbols) + ": " + word);
+        entry.count = int(count);
+        for (const auto& other : out)
+            if (other.codeword == entry.codeword)
+                throw std::invalid_argument("sign_errors names a codeword twice: " + word);
+        out.push_back(entry);
+    }
+    if (out.empty()) throw std::invalid_argument("sign_errors needs at least one entry");
+    return out;
+}
+
 std::vector<CycleProfile> profiles(const std::string& text) {
     std::vector<CycleProfile> out;
     for (const auto& word : words(text)) {
@@ -189,6 +211,8 @@ bool apply_identifier_key(BranchSetting& b, const std::string& base, const std::
     if (base == "misread") b.misread = modulation_runs(value);
     else if (base == "stuck_mod") b.stuck_mod = modulation_runs(value);
     else if (base == "wrong_announce") b.wrong_announce = modulation_runs(value);
+    else if (base == "misread_valid") b.misread_valid = ranges(value);
+    else if (base == "sign_errors") b.sign_errors = sign_error_list(value);
     else if (base == "stuck56") b.stuck56 = ranges(value);
     else if (base == "stuck34") b.stuck34 = ranges(value);
     else if (base == "fade_db") b.fade_db = to_double(value);
@@ -261,6 +285,31 @@ void check_modulation_keys(const Settings& s) {
             throw std::invalid_argument("misread and stuck_mod ranges of a branch overlap");
         if (overlap_within(run_ranges(b.wrong_announce)))
             throw std::invalid_argument("wrong_announce ranges of a branch overlap");
+    }
+}
+
+// misread_valid names misread frames, sign_errors codewords of the trace
+void check_frame_keys(const Settings& s) {
+    for (int b = 0; b < 2; ++b) {
+        const BranchSetting& branch = s.branch[b];
+        const std::string name = b ? "_b" : "_a";
+        if (overlap_within(branch.misread_valid))
+            throw std::invalid_argument("misread_valid" + name + " ranges overlap");
+        for (const auto& range : branch.misread_valid) {
+            if (range.last >= s.codewords)
+                throw std::invalid_argument("misread_valid" + name + " refers to codeword past the end");
+            for (int64_t n = range.first; n <= range.last; ++n) {
+                bool misread = false;
+                for (const auto& run : branch.misread) misread = misread || run.range.contains(n);
+                for (const auto& run : branch.stuck_mod) misread = misread || run.range.contains(n);
+                if (!misread)
+                    throw std::invalid_argument("misread_valid" + name + " codeword " + std::to_string(n) +
+                                                " has no misread or stuck_mod entry");
+            }
+        }
+        for (const auto& entry : branch.sign_errors)
+            if (entry.codeword >= s.codewords)
+                throw std::invalid_argument("sign_errors" + name + " refers to codeword past the end");
     }
 }
 
@@ -360,6 +409,7 @@ void check(const Settings& s) {
         throw std::invalid_argument("deep_fade_probability out of range");
     check_identifier_keys(s);
     check_modulation_keys(s);
+    check_frame_keys(s);
     for (int target : s.target_iterations)
         if (target < 0 || target > 8) throw std::invalid_argument("target_iterations must lie in 0..8");
 }

@@ -37,6 +37,12 @@ struct SequenceJump {
     int step = 0;
 };
 
+// Symbols of one frame whose I and Q samples are both negated
+struct SignErrors {
+    int64_t codeword = 0;
+    int count = 0;
+};
+
 struct CycleProfile {
     int modulation = 0;
     int code = 0;
@@ -68,6 +74,8 @@ struct BranchSetting {
     std::vector<ModulationRun> misread;         // header read as another modulation
     std::vector<ModulationRun> stuck_mod;       // the same over a run, silent where it matches
     std::vector<ModulationRun> wrong_announce;  // announcement replaced
+    std::vector<IndexRange> misread_valid;      // misread frames modulated at the modulation read
+    std::vector<SignErrors> sign_errors;
     std::vector<GlitchSetting> glitches;
     std::vector<int64_t> header_errors, payload_errors;
     double header_error_probability = 0.0;

@@ -687,9 +687,10 @@ module scheduler
   logic        predicted_later;
   logic [15:0] act_skipped;
 
-  // Sequence numbers passed since the last codeword with data in gaps of 16
+  // Sequence numbers passed since the last codeword with data in gaps of 8
   // or more in one decision. Such a gap is a jump of the far end's numbering,
   // in which no codeword was missed, so the offsets' miss count leaves it out.
+  // Counted, it would reload both offsets and step the timeline.
   logic [15:0] jumped_since_data;
   logic        quiet;
 
@@ -1632,7 +1633,7 @@ module scheduler
           passed_since_data <= |passed_sum[16:4] ? 5'd16 : passed_sum[4:0];
           if (act_timeout)
             outage <= 1'b1;
-          if (|act_length[15:4])
+          if (|act_length[15:3])
             jumped_since_data <= jumped_since_data + act_length;
         end
       end

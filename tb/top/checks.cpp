@@ -449,11 +449,11 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
       } else if (copy[1]) {
         valid[1] = true;
       }
-      // sequence numbers that a jump of fewer than 16 passed count as misses
+      // sequence numbers that a jump of fewer than eight passed count as misses
       int skipped = 0;
       if (n > *first_record) {
         int passed = int(uint16_t(record.seq - trace.records[n - 1].seq));
-        if (passed > 1 && passed < 17) skipped = passed - 1;
+        if (passed > 1 && passed < 9) skipped = passed - 1;
       }
       for (int b = 0; b < 2; ++b) {
         misses[b] = copy[b] ? 0 : misses[b] + skipped + 1;
