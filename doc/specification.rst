@@ -2861,6 +2861,12 @@ limit, the timeline's adder into the slew clamp and the step register's
 reset, is removed by clamping the registered difference a cycle later in
 the same number of steps.
 
+The scheduler of commit f61b3f8, with the resolution of section 8.7 and the
+local number of section 8.15, keeps 90.2 and 89.1 MHz at grade 7 on seeds 1
+and 2 (runs/ooc/two_periods). On both seeds the longest path is the
+deadline checker's compare into waited_a or waited_b, 3.2 ns of logic and
+7.9 ns of routing.
+
 8.13 Resolution
 ---------------
 
@@ -5659,21 +5665,22 @@ spread over x = 17 to 79 and y = 15 to 81, and its longest clk_sys path had
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The routed figures of the interface budgets in sections 8.25, 10.11 and
-12.5 are those of run 22, the release 1.2 run. Run 26, the release run of
-commit 5691336, was read by the same flow/budgets.py on every seed of both
+12.5 are those of run 22, the release 1.2 run. Run 27, the release run of
+commit f61b3f8, was read by the same flow/budgets.py on every seed of both
 grades with no problem and a least margin of 0.450 ns, as in runs 22 and
-25. Its CS_N synchronizer routes span 3.76 to 5.38 ns (3.78 to 4.67 ns in
-run 25) and its least QSPI release margin is 3.79 ns (4.27 ns in run 25),
-in runs/full/run26/budgets.md, which the text was not rewritten for.
+26. Its CS_N synchronizer routes span 4.18 to 5.96 ns (3.76 to 5.38 ns in
+run 26), and the CS_N fall needed before the first SCLK rise is 17.19 ns at
+grade 7 (16.61 ns in run 26), in runs/full/run27/budgets.md, which the text
+was not rewritten for.
 
-The placement of the release run on grade 8, seed 1 (run 26, commit
-5691336, runs/full/run26) is shown in the figure below.
+The placement of the release run on grade 8, seed 1 (run 27, commit
+f61b3f8, runs/full/run27) is shown in the figure below.
 flow/placement_png.py draws it from nextpnr-ecp5's placed netlist: each
 tile takes the colour of the unit that owns most of its cells, by
 top-level instance name as the legend gives, and the three regions of the
 table above are outlined and named.
 
-.. figure:: ../runs/full/run26/placement.png
+.. figure:: ../runs/full/run27/placement.png
    :alt: Placement of the release run, grade 8, seed 1, coloured by unit
 
    Placement of the release run on grade 8, seed 1, with the placement
@@ -5683,13 +5690,13 @@ The decoder fills the upper half and the centre of the die around the
 combiner. Each branch region holds its branch and its statistics
 histogram, with decoder cells placed between them, because a region binds
 only the cells that it lists. The output region holds the framer and the
-payload buffer, and the scheduler lies below and to the right of it. The
-HyperRAM controller is placed along the bottom edge right of centre,
-towards the bank-4 balls, and the host registers and the statistics drain
-lie above the scheduler, just right of the output region. Other logic
-(olive) is mostly the I/O cells at the die's edges. The picture was drawn
-by the run itself, whose figures on this grade and seed are 93.8 (clk_dec),
-112.2 (clk_sys), 137.0 (clk_rx_a) and 139.9 MHz (clk_rx_b).
+payload buffer, and the scheduler lies along the bottom edge to the right
+of it. The HyperRAM controller is placed at the right edge in the lower
+half, towards the bank-4 balls, and the host registers lie above the
+scheduler, just right of the output region. Other logic (olive) is mostly
+the I/O cells at the die's edges. The picture was drawn by the run itself,
+whose figures on this grade and seed are 93.7 (clk_dec), 113.6 (clk_sys),
+134.9 (clk_rx_a) and 119.6 MHz (clk_rx_b).
 
 14. Clock crossings
 ===================
@@ -6592,106 +6599,125 @@ below.
 The CI traces are listed below. Each runs in expect mode in the top-level
 testbench, and ``make traces`` writes them to build/traces/.
 
-================  =========  =======================================================
-Trace             Codewords  Content
-================  =========  =======================================================
-clean             40         both branches clean
-fading            56         Rayleigh fading, failed first decodes, retries
-dead_a            48         A dead for 12 codewords, then its clock stops for 5 µs
-crc               44         header and payload CRC errors, both branches at once
-wrap              50         sequence wrap with failures and a gap just before it
-drift             48         opposite clock drift, reference frames dropped
-resets            60         rx_a, rx_b, sys and dec reset alone in mid-traffic
-outage            48         both links dead for 14 codewords, far end returns
-                             7 µs early
-late_return       40         both links dead for 14 codewords, far end returns
-                             125 µs late, after the empty frame of its first
-                             codeword was announced
-dec_late          40         as late_return, with a clk_dec reset between that
-                             announcement and the first late copy
-capture           56         starts after the HyperRAM is ready, six failures in a
-                             row, then one in four, windows set at the start and
-                             changed in a 14-codeword outage, a drain
-reset_edges       158        accesses at the release of two dec, one rx_a, one rx_b
-                             and two sys resets, a capture load cut by a dec reset
-capture_resets    222        capture offers inside and just after clk_sys resets,
-                             at a clk_dec reset and at a record hand-over
-rejoin_glitch     60         A's clock stops and returns glitching at the edge of
-                             the front-end contract
-rejoin_damaged    60         A's clock stops for 50 µs and returns with 16
-                             glitches over 105 µs while A sends every frame, each
-                             crossing a glitch; two glitches on locked B cut the
-                             payload of one frame
-code_switch       60         the code changes every five codewords, codewords 30
-                             to 37 at rate 3/4, B's frames of 41 to 43 name the
-                             other code with A dead at 43, and STATS_CODE_SELECT
-                             set to rate 3/4 at codeword 20
-switch_fast       64         the code changes every three codewords, and at every
-                             codeword from 40 to 47
-switch_fade       60         A in a deep fade over 20 to 29 and B over 23 to 26,
-                             the code changing at 24, 27 and 28
-switch_outage     76         both links dead over 16 to 29 with the code changing
-                             at 22, the far end 5 µs late, A's clock stopped for
-                             30 µs at the change back at 46
-switch_dec_reset  64         the code changes every six codewords, clk_dec resets
-                             at the changes at 30 and 36
-wrong_identifier  72         A names the other code over 12 to 27 and B over 40 to
-                             55, A dead over 18 to 21 and 46 to 49
-stuck_a           112        A names rate 3/4 over 6 to 55 and rate 5/6 over
-                             60 to 107, B 8 dB down over 14 to 25 and 68 to
-                             79, A 20 dB down over 30 to 37 and 84 to 89, A
-                             dead over 42 to 45 and 92 to 94, rate 3/4 over
-                             52 to 99
-stuck_b           96         B names rate 3/4 over 4 to 45 and rate 5/6 over
-                             48 to 81 in Rician fading, A 8 dB down over 10
-                             to 21 and 52 to 61, B 20 dB down over 26 to 31,
-                             A dead over 34 to 37 and 64 to 66, rate 3/4 over
-                             40 to 69, the sequence wrapping at 56
-stuck_words       112        all-zero and low-weight codewords with A naming
-                             rate 3/4 after evidence for rate 5/6, and with
-                             B naming rate 3/4 after a clk_dec reset at 48 and
-                             after an outage over 78 to 91 that follow
-                             evidence for rate 3/4
-worst_r34         100        rate 3/4 at the slow corner, every first decode
-                             failing, B 2 µs behind A and three codewords late
-worst_mixed       100        as worst_r34 with the code changing every two
-                             codewords, rate 5/6 alone over 40 to 79
-profile_steps     44         two codewords of each profile down from 256-QAM
-                             rate 5/6 to QPSK rate 3/4 and back, then 256-QAM
-                             to QPSK and back directly, twice
-profile_cycle     40         a profile change at every codeword over 4 to 35
-                             through all eight, Rayleigh fading, the
-                             sequence wrapping at 26
-adapt_fade        56         both branches 14 dB down over 12 to 39 in
-                             Rayleigh fading, the far end adapting (down at
-                             24, 17, 10 dB, up at 27, 20, 13 dB)
-misread_mod       40         single frames read at a higher (16, 18, 31 on A,
-                             11, 20, 28 on B) and a lower modulation (8, 34 on
-                             A, 4 on B), several at a change, a wrong
-                             announcement on B at 25
-stuck_mod         40         A stuck at a higher modulation over 6 to 13 and
-                             21 to 25, B at a lower one over 14 to 18 and 29
-                             to 31
-joint_loss        40         both copies lost of 6 to 7 (256-QAM), 17 to 18
-                             (QPSK) and of 12 and 28, the first codewords of
-                             announced changes
-loss_change       28         both copies lost of the two codewords after an
-                             announced change, to QPSK at 8 and to 256-QAM
-                             at 20
-outage_mod        134        1 ms lost on both branches at 256-QAM (87
-                             codewords, far end 7 µs early) and at QPSK (22,
-                             far end 20 µs late), clocks at +/-100 ppm
-rejoin_mod        68         B dead across a change at 6, B's clock stopped
-                             at 16-QAM and A's at QPSK, header errors on B at
-                             QPSK alone and three in a row
-reset_change      48         rx_a, rx_b, dec and sys reset at the first
-                             codeword of a new modulation, with +first_cycle
-retry_rescue      40         every first decode failing at 16-QAM (10 dB) and
-                             QPSK (3.5 dB), the summed retries rescuing, with
-                             +rescued
-worst_qpsk        46         every first decode failing at 256-QAM in pairs of
-                             each code after runs of QPSK, slow corner
-================  =========  =======================================================
+======================  =========  =======================================================
+Trace                   Codewords  Content
+======================  =========  =======================================================
+clean                   40         both branches clean
+fading                  56         Rayleigh fading, failed first decodes, retries
+dead_a                  48         A dead for 12 codewords, then its clock stops for 5 µs
+crc                     44         header and payload CRC errors, both branches at once
+wrap                    50         sequence wrap with failures and a gap just before it
+drift                   48         opposite clock drift, reference frames dropped
+resets                  60         rx_a, rx_b, sys and dec reset alone in mid-traffic
+outage                  48         both links dead for 14 codewords, far end returns
+                                   7 µs early
+late_return             40         both links dead for 14 codewords, far end returns
+                                   125 µs late, after the empty frame of its first
+                                   codeword was announced
+dec_late                40         as late_return, with a clk_dec reset between that
+                                   announcement and the first late copy
+capture                 56         starts after the HyperRAM is ready, six failures in a
+                                   row, then one in four, windows set at the start and
+                                   changed in a 14-codeword outage, a drain
+reset_edges             158        accesses at the release of two dec, one rx_a, one rx_b
+                                   and two sys resets, a capture load cut by a dec reset
+capture_resets          222        capture offers inside and just after clk_sys resets,
+                                   at a clk_dec reset and at a record hand-over
+rejoin_glitch           60         A's clock stops and returns glitching at the edge of
+                                   the front-end contract
+rejoin_damaged          60         A's clock stops for 50 µs and returns with 16
+                                   glitches over 105 µs while A sends every frame, each
+                                   crossing a glitch; two glitches on locked B cut the
+                                   payload of one frame
+code_switch             60         the code changes every five codewords, codewords 30
+                                   to 37 at rate 3/4, B's frames of 41 to 43 name the
+                                   other code with A dead at 43, and STATS_CODE_SELECT
+                                   set to rate 3/4 at codeword 20
+switch_fast             64         the code changes every three codewords, and at every
+                                   codeword from 40 to 47
+switch_fade             60         A in a deep fade over 20 to 29 and B over 23 to 26,
+                                   the code changing at 24, 27 and 28
+switch_outage           76         both links dead over 16 to 29 with the code changing
+                                   at 22, the far end 5 µs late, A's clock stopped for
+                                   30 µs at the change back at 46
+switch_dec_reset        64         the code changes every six codewords, clk_dec resets
+                                   at the changes at 30 and 36
+wrong_identifier        72         A names the other code over 12 to 27 and B over 40 to
+                                   55, A dead over 18 to 21 and 46 to 49
+stuck_a                 112        A names rate 3/4 over 6 to 55 and rate 5/6 over
+                                   60 to 107, B 8 dB down over 14 to 25 and 68 to
+                                   79, A 20 dB down over 30 to 37 and 84 to 89, A
+                                   dead over 42 to 45 and 92 to 94, rate 3/4 over
+                                   52 to 99
+stuck_b                 96         B names rate 3/4 over 4 to 45 and rate 5/6 over
+                                   48 to 81 in Rician fading, A 8 dB down over 10
+                                   to 21 and 52 to 61, B 20 dB down over 26 to 31,
+                                   A dead over 34 to 37 and 64 to 66, rate 3/4 over
+                                   40 to 69, the sequence wrapping at 56
+stuck_words             112        all-zero and low-weight codewords with A naming
+                                   rate 3/4 after evidence for rate 5/6, and with
+                                   B naming rate 3/4 after a clk_dec reset at 48 and
+                                   after an outage over 78 to 91 that follow
+                                   evidence for rate 3/4
+worst_r34               100        rate 3/4 at the slow corner, every first decode
+                                   failing, B 2 µs behind A and three codewords late
+worst_mixed             100        as worst_r34 with the code changing every two
+                                   codewords, rate 5/6 alone over 40 to 79
+profile_steps           44         two codewords of each profile down from 256-QAM
+                                   rate 5/6 to QPSK rate 3/4 and back, then 256-QAM
+                                   to QPSK and back directly, twice
+profile_cycle           40         a profile change at every codeword over 4 to 35
+                                   through all eight, Rayleigh fading, the
+                                   sequence wrapping at 26
+adapt_fade              56         both branches 14 dB down over 12 to 39 in
+                                   Rayleigh fading, the far end adapting (down at
+                                   24, 17, 10 dB, up at 27, 20, 13 dB)
+misread_mod             40         single frames read at a higher (16, 18, 31 on A,
+                                   11, 20, 28 on B) and a lower modulation (8, 34 on
+                                   A, 4 on B), several at a change, a wrong
+                                   announcement on B at 25
+stuck_mod               40         A stuck at a higher modulation over 6 to 13 and
+                                   21 to 25, B at a lower one over 14 to 18 and 29
+                                   to 31
+joint_loss              40         both copies lost of 6 to 7 (256-QAM), 17 to 18
+                                   (QPSK) and of 12 and 28, the first codewords of
+                                   announced changes
+loss_change             28         both copies lost of the two codewords after an
+                                   announced change, to QPSK at 8 and to 256-QAM
+                                   at 20
+outage_mod              134        1 ms lost on both branches at 256-QAM (87
+                                   codewords, far end 7 µs early) and at QPSK (22,
+                                   far end 20 µs late), clocks at +/-100 ppm
+rejoin_mod              68         B dead across a change at 6, B's clock stopped
+                                   at 16-QAM and A's at QPSK, header errors on B at
+                                   QPSK alone and three in a row
+reset_change            48         rx_a, rx_b, dec and sys reset at the first
+                                   codeword of a new modulation, with +first_cycle
+retry_rescue            40         every first decode failing at 16-QAM (10 dB) and
+                                   QPSK (3.5 dB), the summed retries rescuing, with
+                                   +rescued
+worst_qpsk              46         every first decode failing at 256-QAM in pairs of
+                                   each code after runs of QPSK, slow corner
+misread_blind           40         A reads 20 as 64-QAM (a longer period), both
+                                   copies below the separating bins
+misread_announced       40         as misread_blind at 16-QAM under a wrong
+                                   announcement
+misread_short           40         B reads 20 of a 64-QAM stream as 256-QAM, the
+                                   frame moved to the longer period by 21
+seq_jump                60         jumps of 10,000, 16,000, 24,000 and 32,767
+misread_gap             40         a late misread QPSK copy before a three-codeword
+                                   gap
+misread_next_missing    56         a longer-period air frame at 8, 16, 24, 32, 40 and
+                                   48 read by A at each shorter period (by B in
+                                   misread_next_missing_b, 56 codewords),
+                                   no evidence, the next codeword lost on both
+                                   branches
+misread_consistent      40         A's misread copy of 12 (16-QAM) and 28 (64-QAM)
+                                   consistent in bin 15, B's right copy with 128
+                                   sign errors, a wrong announcement for 12
+seq_jump_short          156        jumps of 5 to 15 every 13 codewords, the code
+                                   changing at each
+======================  =========  =======================================================
 
 Every trace above is listed in tests/cases/ci_traces.txt and run by the
 top-level testbench in CI.
