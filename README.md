@@ -29,22 +29,25 @@ their coverage in doc/design_review.rst. Run records are under runs/.
 
 ## Status
 
-Release 1.3.1 mends four faults of release 1.3 and changes nothing else:
-the frame time of a codeword whose copies name different modulations and
-carry no evidence, long forward jumps of the far end's sequence number, a
-late misread copy inside a short gap, and a one-cycle board reset or lock
-loss that clk_dec could miss. The routed crossing check was tightened with
-it. Its RTL, constraints and flow are those of commit 5691336, and the
-release run is run 26 (`make full RUN=run26`, fresh clone of 5691336,
-build/ on an empty folder). Later commits change only the testbench
-(1710855 adds the trace misread_short and lists the frames that the
-air-frame check finds moved), the planted-fault runner and table (da065a1,
-rows outside CI), records and documents. CI ran from a fresh
-clone of 1710855 with an empty HOME. Every figure below names its run or
-target, and the tests that show each fault before and after the mend are
-in runs/release_1_3_faults.
+Release 1.3.2 mends two faults of release 1.3.1 and changes nothing else:
+the frame time of a codeword whose copies name different modulations, and
+forward jumps of the far end's sequence number by 6 to 15. Its RTL,
+constraints and flow are those of commit f61b3f8, and the release run is
+run 27 (`make full RUN=run27`, fresh clone of f61b3f8, build/ on an empty
+folder). Later commits change only records and documents. CI ran from a
+fresh clone of f61b3f8 with an empty HOME. Every figure below names its run
+or target, and the tests that show each fault before and after the mend
+are in runs/release_1_3_1_faults.
 
-Changes from release 1.3:
+Changes from release 1.3.1:
+
+| Area | Release 1.3.1 (5691336) | Release 1.3.2 (f61b3f8) |
+|---|---|---|
+| Timeline of copies of two modulations | the decided copy when the decision had evidence, which can be a consistent misread copy (a frame 11.52 µs late and the next frame lost); otherwise the copy of the shorter period, moved to the longer one only when codeword n + 1 had data | the copy of the shorter period with or without evidence; the next codeword with data, across any gap, shows the period from its start less the announced periods between; the held empty frames between move with it, and the first announcement after the codeword carries the mark for the framer; the timeout after such a codeword waits the period difference longer (specification 8.7, 8.8, 8.18) |
+| Local sequence number | moved on by one only by a gap of 16 or more, so a jump of 6 to 15 landed on the slot of a codeword in flight | counts the frames announced: every held empty frame that a codeword with data discards raises the local offset; the ledger's candidates follow it (8.15) |
+| Offsets' miss count | gaps of 16 or more in one decision counted no miss | gaps of eight or more, so a jump of 8 to 15 no longer reloads both offsets and steps the timeline (8.15) |
+
+Release 1.3.1 mended four faults of release 1.3:
 
 | Area | Release 1.3 (11c5824) | Release 1.3.1 (5691336) |
 |---|---|---|
@@ -72,24 +75,24 @@ Release 1.3 added adaptive modulation to release 1.2:
 
 | Item | Result | Run |
 |---|---|---|
-| Full size, grade 8 | every clock met on all four seeds: clk_dec 87.9 to 93.8 MHz (66.67 required), clk_sys 112.2 to 118.8, clk_rx_a 133.9 to 146.7, clk_rx_b 115.8 to 139.9 (100 required); no hold violation reported; ecppack packs; floorplan check passes | runs/full/run26 |
-| Full size, grade 7 | every clock met on all four seeds: clk_dec 76.5 to 82.8, clk_sys 100.1 to 111.6, clk_rx_a 115.4 to 122.3, clk_rx_b 110.4 to 123.0; the committed seed 1 keeps 14.8 % on clk_dec, 4.9 % on clk_sys, 15.4 % on clk_rx_a and 11.0 % on clk_rx_b, so both aims hold (every clock on every seed, 3 % on the committed seed); seed 2 keeps 0.1 % on clk_sys; no hold violation; ecppack packs; floorplan check passes on all four | runs/full/run26 |
-| Release bar | committed seed and at least one other clean on each grade, all four seeds reported, no allow-fail option: met on both grades with all four seeds clean (flow/full_report.py) | runs/full/run26/figures.md |
-| Clock crossings, routed | every seed of both grades: 73 synchronized crossings and 12 dual-clock memory data paths, none over its bound, with Gray-coded buses held to the shorter of their two periods (10 ns); the check refuses crafted reports with a time-base bit at 12.40 ns and pointer bits at 10.90 and 11.20 ns into clk_dec, which the previous check passed | runs/full/run26/crossings*.md; `make crossings-test` in CI |
-| Interface budgets from the routed image | every seed of both grades, least margin 0.450 ns | runs/full/run26/budgets.md |
-| Utilization, grade 8 seed 1 | 51,539 TRELLIS_COMB (50,922 at release 1.3), 33,138 FF, 99 EBR, 8 MULT18X18D, against estimates of 45,900 LUT4, 110 EBR and 8 MULT18; per unit in units.md | runs/full/run26 |
-| Top-level testbench against the model | 45 of 45 CI traces bit-exact on every decoded bit, iteration count, source, code, modulation, mismatch and no-evidence flag and status, the statistics totals, capture records and registers read over QSPI; the five new traces misread a copy without evidence towards a longer period (misread_blind), under a wrong announcement (misread_announced) and towards a shorter one (misread_short), jump the sequence number by 10,000, 16,000, 24,000 and 32,767 (seq_jump), and misread a copy as QPSK before a three-codeword gap (misread_gap); new check: every frame of copies of two modulations at its air frame's last symbol + 120 µs | CI at 1710855 |
-| Unit benches | all pass: receive path, decoder, scheduler 30 of 30 (misread_higher now moves frames to the longer period and misread_lower keeps them at the shorter), statistics, host, capture, HyperRAM, and the new reset bench, 6 of 6 (a one-cycle board reset and lock loss at each phase of clk_sys against clk_dec reach every domain) | `make unit-test` at 5691336; CI at 1710855 |
+| Full size, grade 8 | every clock met on all four seeds: clk_dec 87.7 to 94.8 MHz (66.67 required), clk_sys 113.6 to 124.5, clk_rx_a 133.0 to 142.7, clk_rx_b 119.6 to 132.7 (100 required); no hold violation reported; ecppack packs; floorplan check passes | runs/full/run27 |
+| Full size, grade 7 | every clock met on seeds 1 to 3: clk_dec 76.3 to 78.2, clk_sys 103.8 to 107.8, clk_rx_a 117.6 to 119.7, clk_rx_b 108.4 to 110.5; the committed seed 1 keeps 17.2 % on clk_dec, 3.8 % on clk_sys, 17.6 % on clk_rx_a and 10.5 % on clk_rx_b (aim 3 % met); seed 4 misses clk_sys at 98.7 MHz (see Open); no hold violation; ecppack packs; floorplan check passes on all four | runs/full/run27 |
+| Release bar | committed seed and at least one other clean on each grade, all four seeds reported, no allow-fail option: met on both grades, grade 8 with four clean seeds and grade 7 with three (flow/full_report.py) | runs/full/run27/figures.md |
+| Clock crossings, routed | every seed of both grades: 73 synchronized crossings and 12 dual-clock memory data paths, none over its bound, with Gray-coded buses held to the shorter of their two periods | runs/full/run27/crossings*.md; `make crossings-test` in CI |
+| Interface budgets from the routed image | every seed of both grades, least margin 0.450 ns | runs/full/run27/budgets.md |
+| Utilization, grade 8 seed 1 | 51,598 TRELLIS_COMB (51,539 at release 1.3.1), 33,325 FF, 99 EBR, 8 MULT18X18D, against estimates of 45,900 LUT4, 110 EBR and 8 MULT18; per unit in units.md | runs/full/run27 |
+| Top-level testbench against the model | 49 of 49 CI traces bit-exact on every decoded bit, iteration count, source, code, modulation, mismatch and no-evidence flag and status, the statistics totals, capture records and registers read over QSPI; the four new traces misread a longer-period air frame at each of the six shorter periods with the next codeword lost (misread_next_missing on A, misread_next_missing_b on B), decide a consistent misread copy on evidence under a wrong and a right announcement (misread_consistent), and jump the sequence number by 5 to 15 with the code changing at each jump (seq_jump_short); every frame of copies of two modulations leaves at its air frame's last symbol + 120 µs, and the air-frame check now resolves the period across a gap | CI at f61b3f8 |
+| Unit benches | all pass: receive path, decoder, scheduler 30 of 30 (misread_higher now takes the shorter copy with evidence too, and the bench maps job tags by the local number), statistics, host, capture, HyperRAM and reset | `make unit-test` in CI at f61b3f8 |
 | Ledger | fhledger with variable periods on every profile, QPSK then 256-QAM, a change at every codeword, drawn modulations, wrong announcements and lone misread copies: no cutoff missed and no grant after its bound; the release-1.2 target rule planted on QPSK streams misses all 3,984 grants, up to 1,551 cycles late (model-test requires that failure) | runs/ledger section 9 (release 1.3 model) |
 | Thresholds per modulation | THRESHOLD(code, modulation, qbin) generated from 4.4 million measured copies per modulation; the separating bins are the top two or three of each profile | `make evidence-modulations`, runs/evidence |
-| Full-length runs | 17 of 17 long traces bit-exact with the model and 16 passing every check (rescue_long misses 6 of 597 rescues, known issue 47): every profile at its nominal payload rate within 0.05 Mb/s (166.67 and 150.00, 125.00 and 112.50, 83.33 and 75.00, 41.67 and 37.50 Mb/s), every frame after a change of modulation at RT + 120 µs, all 115 frames of copies of two modulations in misread_long at their air frames' last symbols + 120 µs, least first-decode margin 89.3 µs and least retry margin 36.1 µs | `make tb-long` from a fresh clone of 5691336, runs/long |
+| Full-length runs | 17 of 17 long traces bit-exact with the model and 16 passing every check (rescue_long misses 6 of 597 rescues, known issue 47): every profile at its nominal payload rate within 0.05 Mb/s, every frame after a change of modulation at RT + 120 µs, all 115 frames of copies of two modulations in misread_long at their air frames' last symbols + 120 µs, least first-decode margin 89.7 µs and least retry margin 36.0 µs | `make tb-long` from a fresh clone of f61b3f8, runs/long |
 | Frame error rates | reduced sweep of every profile (30,000 codewords per point): 1 % FER after retries at 31.1, 25.6, 20.2 and 13.4 dB at rate 5/6 and 29.4, 24.2, 18.8 and 12.6 dB at rate 3/4 from 256-QAM to QPSK; switching points with 2 dB of hysteresis in specification 16.6 | `make fer CHUNKS=15 STREAM_CHUNKS=5` at 0aebdea, runs/fer |
-| Out-of-context timing | every changed unit meets its targets and its aims a third above them on grades 8 and 7, seeds 1 and 2: the scheduler 95.3 and 99.9 MHz at grade 7 (aim 88.9), the output path 152.0 on clk_sys (aim 133); rx_branch rx_clk 147.5 at grade 7 (aim 133), statistics 141.8 and host 137.9 on the receive clocks | runs/ooc/timeline (5691336), specification 6.2 (441a6a8), runs/ooc/modulation (808dd37), runs/ooc/profiles (a466c4b) |
-| Planted faults | 23 of 23 CI rows caught; new rows for the framer's period move, the deferral mark, the local sequence number and the stale-copy rule, outside CI: M64, M67, M68 and M69 caught, M65 and M66 invalid and replaced | `make mutants` in CI at 1710855; `tools/mutants.py run --rows`, tests/mutants/README.md section 11 |
-| Line coverage of rtl/ over the CI traces | 92.9 % (3,862 of 4,158 lines, bar 90 %), 44 of 44 traces passing (misread_short came later); scheduler 94.0 %, output_framer 88.5 %, clock_reset 97.7 % | `make tb-coverage` from a fresh clone of 5691336, runs/full/run26/signoff.md |
-| Smoke test on the synthesized netlist | clean, resets, fading, code_switch and profile_cycle on the release netlist equal to the RTL in every frame, host access, output pin, IRQ_N change and HyperRAM transaction: 371 passed, 0 failed; misread_short, seq_jump and misread_gap on the netlist as well, 208 passed, 0 failed | `make gate-smoke-all` from a fresh clone of 5691336, runs/full/run26/signoff.md |
-| Four-state run (Icarus) | no unknown control output in 5,500 clk_sys cycles after power-up | `make four-state` from a fresh clone of 5691336, runs/full/run26/signoff.md |
-| CI time | 1,176 s (19.6 minutes) from a fresh clone with an empty HOME, aim 20 minutes: simulation 644 s, implementation 287 s and planted faults 1,175 s (23 of 23 rows caught, three at a time) side by side, on a machine shared with the long traces and the netlist smoke run; again at 2c7c0ea, with the runner's change of da065a1, in 1,098 s on an idle machine | `bash .ci/run` at 1710855 and 2c7c0ea, runs/full/run26/signoff.md |
+| Out-of-context timing | the scheduler and output path of f61b3f8 meet their targets and aims on grades 8 and 7, seeds 1 and 2: the scheduler 90.2 and 89.1 MHz at grade 7 (aim 88.9), the output path 141.6 and 145.7 on clk_sys (aim 133); rx_branch rx_clk 147.5 at grade 7 (aim 133), statistics 141.8 and host 137.9 on the receive clocks | runs/ooc/two_periods (f61b3f8), runs/ooc/timeline (5691336), specification 6.2 (441a6a8), runs/ooc/modulation (808dd37), runs/ooc/profiles (a466c4b) |
+| Planted faults | 23 of 23 CI rows caught; the rows of the framer's mark and the resolution compare, rewritten to the mended lines, caught outside CI (M64, M68) | `make mutants` in CI at f61b3f8; `tools/mutants.py run --rows "M64\|M68" --live`, tests/mutants/README.md section 12 |
+| Line coverage of rtl/ over the CI traces | 93.0 % (3,887 of 4,179 lines, bar 90 %), 49 of 49 traces passing; scheduler 94.1 %, output_framer 91.7 % | `make tb-coverage` from a fresh clone of f61b3f8, runs/full/run27/signoff.md |
+| Smoke test on the synthesized netlist | clean, resets, fading, code_switch and profile_cycle on the release netlist equal to the RTL in every frame, host access, output pin, IRQ_N change and HyperRAM transaction: 371 passed, 0 failed; misread_consistent, seq_jump_short and misread_next_missing on the netlist as well, 319 passed, 0 failed | `make gate-smoke-all` from a fresh clone of f61b3f8, runs/full/run27/signoff.md |
+| Four-state run (Icarus) | no unknown control output in 5,500 clk_sys cycles after power-up | `make four-state` from a fresh clone of f61b3f8, runs/full/run27/signoff.md |
+| CI time | 1,023 s (17.1 minutes) from a fresh clone with an empty HOME, aim 20 minutes: simulation 524 s (49 of 49 traces in 259 s), implementation 214 s and planted faults 1,023 s side by side, while the release run's eight place-and-route runs shared the machine | `bash .ci/run` at f61b3f8, runs/full/run27/signoff.md |
 
 ### Open
 
@@ -100,23 +103,25 @@ Release 1.3 added adaptive modulation to release 1.2:
 - A codeword whose copies name different modulations without evidence
   takes the last decided profile or A's copy, not the announced
   modulation, so a front-end that misreads every codeword keeps the FER
-  above 1 % at every SNR of the sweep (known issue 46). Its frame time
-  no longer follows that decision, but when the next codeword is missing
-  a frame whose air frame had the longer period leaves up to 34.56 µs
-  early (known issue 56).
-- A jump of the far end's sequence number by 6 to 15 with no break in
-  the air still lands the next codeword on the output buffer slot of one
-  in flight (known issue 57); jumps of 16 to 32,767 are handled.
+  above 1 % at every SNR of the sweep (known issue 46). With the last
+  decided profile unset, such a decision on A's copy misread towards a
+  shorter period also raises the ledger's debt, and B's clean copy gets no
+  retry before its cutoff (trace misread_rescue, a listed miss outside CI,
+  known issue 57).
+- A frame of two possible periods leaves at the shorter one when no
+  codeword with data is announced before that launch time, up to 34.56 µs
+  early if its air frame had the longer period (known issue 56).
+- Grade 7 seed 4 misses clk_sys at 98.7 MHz in run 27, on the statistics
+  unit's codeword-bin request chain, which did not change; the committed
+  seed and seeds 2 and 3 meet every clock.
 - The grant bound of specification 8.6 does not close at 16-QAM and across
   changes of modulation; those margins rest on fhledger's engine
   accounting (known issue 48). The job switch charge J is still not shown
   needed by a failing RTL run (known issue 3).
 - The full FER sweep (150 chunks per point, about 2.7 hours) was not run;
   the figures come from a sweep of a tenth of its size.
-- The Murphi models were not run for release 1.3 or 1.3.1; the HyperRAM
+- The Murphi models were not run for releases 1.3 to 1.3.2; the HyperRAM
   ordering and the bin pipeline that they model did not change.
-- Grade 7 seed 2 keeps only 0.1 % on clk_sys (run 26); the committed seed
-  keeps 4.9 %.
 
 ## Use
 
@@ -143,7 +148,7 @@ the same stages in one make call. Other targets:
 | `make full RUN=name` | synthesis, nextpnr-ecp5 on grades 8 and 7, seeds 1 to 4 each, with the placement regions of flow/floorplan.py, ecppack and the regions' check on each, a hierarchical synthesis for the per-unit figures, the routed crossings and interface budgets of all four seeds on both grades, and the figures in runs/full/name; fails unless the release bar holds (the committed seed and one other clean on each grade) and every crossing and budget check passes |
 | `make ooc` | every unit out of context on grades 8 and 7 at its target clocks and at the aims a third above them, each stage rerun only when its inputs change; table in runs/ooc/README.md |
 | `make tb-long` | the full-length traces; tb/top/long_report.py turns them into rates and output timing |
-| `make tb-misses` | the traces of tests/cases/miss_traces.txt, which fail on the present design and stay outside CI (known issue 47) |
+| `make tb-misses` | the traces of tests/cases/miss_traces.txt, which fail on the present design and stay outside CI (known issues 47 and 57) |
 | `make tb-coverage` | line coverage over the CI traces; fails if a trace fails or runs out of time |
 | `make gate-smoke-all` | clean, resets, fading and code_switch on the synthesized netlist against the RTL (18 minutes with the netlist build at 0a0396c, on a shared machine) |
 | `make gate-fault` | a planted netlist fault that the smoke run must catch |
@@ -170,10 +175,10 @@ document "figurehead-ldpc interface", both under doc/.
 |---|---|---|
 | Pin and bank plan | specification, sections 13.1 to 13.7; constraints/figurehead.lpf | banks with their supply and free balls, the ball, standard and settings of every port, the placement rules, clock inputs and PLL parameters; both generated by tools/pinplan.py from the Trellis I/O database and checked against the netlist by `make check-pins` |
 | Clock and reset plan | specification, section 12 | clocks, PLL settings (with section 13.6), time base, reset synchronizers, release order after reset, reset of one domain alone, QSPI timing budget |
-| Floorplan | specification, section 13.8; runs/full/run26/placement.png | placement regions with their cells and clocks, the release run's placement with a legend, drawn by flow/placement_png.py |
+| Floorplan | specification, section 13.8; runs/full/run27/placement.png | placement regions with their cells and clocks, the release run's placement with a legend, drawn by flow/placement_png.py |
 | Ports and registers | interface document | ports, start-up, links, register map, QSPI protocol and timing, outcome of requests that meet |
-| Routed clock crossings | runs/full/run26/crossings*.md | every crossing of the release run (all four seeds of grades 8 and 7) with its routed delay against its bound, written by flow/crossings.py |
-| Interface budgets | runs/full/run26/budgets.md; specification 8.25 and 10.11 | output link and HyperRAM margins from the release run's routed image, written by flow/budgets.py |
+| Routed clock crossings | runs/full/run27/crossings*.md | every crossing of the release run (all four seeds of grades 8 and 7) with its routed delay against its bound, written by flow/crossings.py |
+| Interface budgets | runs/full/run27/budgets.md; specification 8.25 and 10.11 | output link and HyperRAM margins from the release run's routed image, written by flow/budgets.py |
 | Out-of-context timing | runs/ooc/README.md | every unit on both grades at its target clocks and at the aims, written by flow/ooc/ooc_summary.py |
 
 ## Known issues
@@ -688,46 +693,55 @@ Weaknesses and assumptions:
     kept live outside CI (tests/mutants/README.md sections 8 and 10).
 54. Out of context, the host registers' write-clear change of 11c5824 was
     not run again (runs/ooc/profiles is of the earlier host block), and the
-    scheduler and output path of 5691336 were run on seeds 1 and 2 only
-    (runs/ooc/timeline). The reset logic's change of 5691336 has no
-    out-of-context run of its own; it is timed in run 26 only.
+    scheduler and output path of f61b3f8 were run on seeds 1 and 2 only
+    (runs/ooc/two_periods). The reset logic's change of 5691336 has no
+    out-of-context run of its own; it is timed in runs 26 and 27 only.
 55. Not every result target ran from a fresh clone of the release commit.
-    `make full` (run 26), coverage (over the 44 CI traces of that commit),
-    the netlist smoke run, the four-state run and `make tb-long` did
-    (5691336), and CI ran from a fresh clone of 1710855, whose RTL,
-    constraints and flow are 5691336's. The reduced FER sweep ran at
-    0aebdea; the decision and the model's FER path are unchanged since, and
-    the FER does not depend on frame times. `make evidence-modulations` and
-    fhledger ran on the scheduler model of release 1.3 (runs/evidence,
-    runs/ledger), before the timeline took the shorter period's copy for
-    codewords decided without evidence, which moves their cutoffs earlier;
-    fhledger's streams were not run again, though model-test runs it on
-    every CI trace. The planted-fault rows of release 1.3 ran on
-    integration commits, the CI set at 1710855 and the four new rows by
-    themselves, so `tools/mutants.py run --all` was not run on the release.
-    `make model` (Murphi) and `make ooc` as a whole were not run. The
-    specification's routed budget figures are run 22's, with run 26's
-    differences stated in section 13.8.1.
-56. A codeword whose copies name different modulations and carry no
-    evidence is timed from the copy of the shorter period, and its frame
-    moves to the longer period only when the next codeword has a present
-    copy whose start shows it and whose announcement reaches the framer
-    before the launch (specification 8.7). When the next codeword is
-    missing on both branches, or waits for a copy of an announced QPSK past
-    the launch, a frame whose air frame had the longer period leaves up to
-    3,456 ticks (34.56 µs) early; the air-frame check lists such frames as
-    not checked, and none occurred in the CI or long traces. A decision
-    with evidence that picks the misread copy (at the rates of specification
-    8.3.1) still times the frame from it. The cutoff of such a codeword is
-    the shorter period's, so its attempts have up to 34.56 µs less time than
-    its frame allows.
-57. A jump of the far end's sequence number by 6 to 15 with no break in the
-    air timeline still puts the codeword after it on the table entry and
-    output buffer slot of a codeword in flight, whose payload it then
-    replaces, because only gaps of 16 or more move the local index on by
-    one (specification 8.15; found by reasoning, no trace). A gap of 16 or
-    more passed in one decision counts no missed codewords for the offsets,
-    which is right for a jump; a real outage is passed one sequence number
-    per timeout and is not affected. The testbench maps a job's tag to its
-    sequence number through the table entry created for it, and falls back
-    to the newest descriptor's number only before the first entry.
+    `make full` (run 27), CI, coverage (over the 49 CI traces), the netlist
+    smoke run, the four-state run and `make tb-long` did (f61b3f8). The
+    reduced FER sweep ran at 0aebdea; the decision and the model's FER path
+    are unchanged since, and the FER does not depend on frame times. `make
+    evidence-modulations` and fhledger's streams ran on the scheduler model
+    of release 1.3 (runs/evidence, runs/ledger), before the timeline took
+    the shorter period's copy for codewords of two modulations, which moves
+    their cutoffs earlier, and before the ledger's candidates followed the
+    local number; model-test runs fhledger on every CI trace. The planted
+    rows M64 and M68 (the framer's mark, the resolution compare) were
+    rewritten to the mended lines and run alone, and
+    `tools/mutants.py run --all` was not run on the release. `make model`
+    (Murphi) and `make ooc` as a whole were not run; the scheduler and
+    output path ran alone (runs/ooc/two_periods). The specification's routed
+    budget figures are run 22's, with run 26's differences stated in
+    section 13.8.1; run 27's budgets keep the same least margin.
+56. A codeword whose copies name different modulations is timed from the
+    copy of the shorter period, and its frame moves to the longer period
+    when the next codeword with data shows it and the first frame
+    announced after the codeword reaches the framer before the launch
+    (specification 8.7). When about ten codewords are missing on both
+    branches at 256-QAM (two at QPSK), or the next codeword waits for a copy
+    of an announced QPSK past the launch, a frame whose air frame had the
+    longer period leaves up to 3,456 ticks (34.56 µs) early; the air-frame
+    check lists such frames as not checked, and none occurred in the CI
+    traces. The same holds after a jump of the far end's numbering directly
+    behind such a codeword, because the resolution counts the jumped
+    sequence numbers as codewords (found by reasoning, no trace). The
+    cutoff of such a codeword is the shorter period's, so its attempts have
+    up to 34.56 µs less time than its frame allows.
+57. With the last decided profile unset, a codeword whose copies name
+    different modulations and carry no evidence takes A's copy; when A
+    misread the header towards a shorter period, the ledger's debt rises by
+    the announced period's cycles less the misread one's, and the next
+    event's credit no longer reaches B's clean copy, which is then never
+    retried (misread_rescue, a listed miss: four of six failed first
+    decodes not rescued). The frame times are right. Found by a trace
+    written for the frame-time fault; not mended, because the debt rule
+    takes the decided modulation as the air frame's.
+58. A jump of the far end's numbering by 2 to 7 counts a miss per skipped
+    sequence number for the offsets, and a gap of eight or more passed in
+    one decision counts none, also when it was a real loss whose timeouts
+    did not come first, for instance after an announcement of a longer
+    period than was sent (found by reasoning). Such a loss keeps both
+    offsets valid where eight misses would reload them. The model's unit
+    tests have no case for the generator keys misread_valid and
+    sign_errors, which are covered only by the traces that use them and by
+    refusals seen once by hand.

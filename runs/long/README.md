@@ -1,5 +1,42 @@
 # Full-length runs
 
+## Release 1.3.2
+
+`make tb-long TB_JOBS=8` ran in the fresh clone of commit f61b3f8 that CI
+had used, the release RTL, in about 33 minutes, beside the end of run 27,
+coverage and the netlist smoke run. Sixteen of the seventeen long traces
+passed every check and all seventeen matched the model bit for bit.
+rescue_long again failed its rescue check on 6 of 597 failed first
+decodes, the last 16-QAM codewords before runs of QPSK (README known
+issues). tb/top/long_report.py wrote report_1_3_2.md from the run folders.
+
+Every profile carries its nominal payload rate within 0.05 Mb/s where its
+frames follow one another (second table of report_1_3_2.md). misread_long
+passes the air-frame check on all 115 of its frames of copies of two
+modulations, none left unchecked. Now that the copy of the shorter period
+is applied with evidence too, branch A counts a miss on more of its
+misread codewords, its offset is reloaded from B's more often and slews
+back to zero afterwards, so 18 of its frames follow the pin rule (493 in
+release 1.3.1) and 979 the spacing rule, all within 50 ns. Every frame after
+a change of modulation left within 0.001 ns of RT + 120 µs. The least
+margins to the cutoffs are listed below.
+
+| Trace | First decode | Retry |
+|---|---|---|
+| adapt_long | 94.5 µs | 36.0 µs |
+| events_mod_long | 95.5 µs | 60.8 µs |
+| loss_long | 99.8 µs | 60.6 µs |
+| misread_long | 89.7 µs | 60.1 µs |
+| profile_cycle_long | 96.6 µs | 66.9 µs |
+| rescue_long | 96.5 µs | 58.9 µs |
+| worst_qpsk_long | 92.1 µs | 51.8 µs |
+| worst_mixed_long | 92.1 µs | 69.4 µs |
+| worst_r34_long | 93.9 µs | no retry |
+| job_switch_long | 97.1 µs | 57.6 µs |
+| mixed_long | 92.3 µs | 54.1 µs |
+| stuck_a_long, stuck_b_long, stuck_words_long | 94.2, 90.4, 95.3 µs | 56.4, 56.5, 56.8 µs |
+| fading_long, rate34_long, events_long | 94.1, 94.2, 95.1 µs | 57.0, 56.9, 59.9 µs |
+
 ## Release 1.3.1
 
 `make tb-long TB_JOBS=4` ran from a fresh clone of commit 5691336, the

@@ -367,3 +367,24 @@ again.
 | M67 | scheduler (stale) | logic | live | no |  | caught | tb-short: misread_gap | 178 |
 | M68 | scheduler (defer) | equality | live | no | M65 | caught | sched-test: misread_higher | 106 |
 | M69 | scheduler (local) | logic | live | no | M66 | caught | tb-short: seq_jump | 167 |
+
+## 12. Rows of release 1.3.2
+
+The mend of release 1.3.1's faults rewrote the lines of M64 (the framer's
+registered mark, which no longer compares the next sequence number) and
+M68 (the scheduler's mark, now the resolution compare defer_longer). Both
+rows were rewritten to the same kind of fault on the new lines, the
+framer's `&&` to `||` and the compare's `&&` to `||`, and run with
+`tools/mutants.py run --rows "M64|M68" --live --jobs 2` on f61b3f8 plus the
+uncommitted records of this section.
+
+| Row | Target | Operator | Listed | CI | Replaces | Outcome | Failing check or step | s |
+|---|---|---|---|---|---|---|---|---|
+| M64 | output_framer (defer) | logic | live | no |  | caught | sched-test: misread_lower | 115 |
+| M68 | scheduler (defer) | logic | live | no | M65 | caught | sched-test: misread_lower | 114 |
+
+The rows of section 11 were otherwise not run again. No row was drawn for
+the flush's discard count or the longer timeout; seq_jump_short and the
+scheduler bench's misread_higher fail without them, as runs/release_1_3_1_faults
+records, but not as planted rows.
+
