@@ -1014,7 +1014,10 @@ read by the capture of a failed codeword after its decode cutoff, 118 µs
 after the last symbol plus up to 4 µs of inter-branch skew and the 5.6 µs of
 the staging load (section 10.3). That is 136.3 µs, or 11.84 periods, at
 256-QAM, so a slot must live 12 codewords and the 21-slot bank leaves nine
-codewords of margin. At QPSK it is 162.2 µs, 3.52 periods. In time, the
+codewords of margin while the numbering has no jump. A jump of the far
+end's numbering advances the slot counter without air frames, so a slot
+of a codeword before the jump can come back after fewer than 12 (README
+known issues). At QPSK it is 162.2 µs, 3.52 periods. In time, the
 shortest reuse follows a run of any modulation with 256-QAM codewords: the
 codeword 21 later ends at least 21 x 11.52 = 241.9 µs after the slot's own
 last symbol and writes its first group 8.7 µs before that, 233.2 µs after
@@ -2590,26 +2593,34 @@ The frame of such a codeword n is announced with its period difference
 P(M_long) - P(M_short), and leaves at RT(n) plus that difference when a
 later codeword shows that the longer period was right. Every copy starts
 with its air frame, whatever modulation its front-end read, and air frames
-follow each other without a break. The next codeword with data, n + k,
-therefore starts where n ended plus the periods of the k - 1 codewords
-between, which are the announced periods of section 8.8. With S(n + k) its
-RT less the period of its applied copy, the longer period is shown when
+follow each other without a break. The next codeword with data therefore
+starts where n ended plus the periods of the air frames between, which are
+those of the codewords lost on both branches. Each of these is passed by a
+timeout at the announced period of section 8.8, while the sequence numbers
+of a jump of the far end's numbering are passed in one decision (section
+8.13) and had no air frame. With S its RT less the period of its applied
+copy and t the number of sequence numbers passed by timeouts since n, the
+longer period is shown when
 
 ::
 
-   S(n + k) - (RT(n) + (k - 1) x P(E(n + 1))) >= (P(M_long) - P(M_short)) / 2
+   S - (RT(n) + t x P(E(n + 1))) >= (P(M_long) - P(M_short)) / 2
 
-where k counts sequence numbers. The held empty frames of the codewords
-between then move on by the difference with n, and the first frame
+A jump directly behind n, or behind codewords lost after n, therefore
+leaves the boundary at the end of the last air frame. While the
+announcement E(n + 1) is right, each air frame lost on both branches is
+passed by exactly one timeout. A wrong one makes t differ from the air
+frames lost, because the timeouts then follow the announced periods. The held empty frames of
+the sequence numbers between then move on by the difference with n, and
+the first frame
 announced after n, empty or with data, carries a mark of the longer period.
 The framer moves n's launch by the difference when that announcement is in
 its FIFO before n's launch (section 8.18). A codeword of the 256-QAM stream
 reaches readiness within 4,088 ticks of its reference time, so the next
 codeword with data is announced before n's launch unless about ten
 codewords are missing on both branches (two at QPSK), or it waits for a
-copy of an announced QPSK. In those cases, and after a jump of the far
-end's numbering directly behind n, n leaves at the shorter period, up to
-3,456 ticks (34.56 µs) early if its air frame had the longer one. The
+copy of an announced QPSK. In those cases n leaves at the shorter period,
+up to 3,456 ticks (34.56 µs) early if its air frame had the longer one. The
 frame's time follows the air frame, not the decode, so it is the same
 whichever copy was decoded first or succeeded.
 
@@ -2642,6 +2653,10 @@ codeword, at every modulation, and it is announced as given in section 8.14.
 While the last codeword with data is one of two possible periods (section
 8.7) and no frame has been announced after it, the timeout waits its period
 difference longer, because RT(k) is then predicted from the shorter period.
+The longer wait is registered a cycle after the codeword's table entry is
+created, so the timeout flag is held clear for that cycle. Without it, a
+codeword whose decision waited for its longer copy could time out its
+successor at the shorter period.
 
 A copy that arrives later than its predicted time, because its modulation
 changed while no announcement of it was seen, is at most 4,608 - 1,152 =
@@ -6717,6 +6732,11 @@ misread_consistent      40         A's misread copy of 12 (16-QAM) and 28 (64-QA
                                    sign errors, a wrong announcement for 12
 seq_jump_short          156        jumps of 5 to 15 every 13 codewords, the code
                                    changing at each
+misread_jump            108        a longer-period air frame at 10, 22, 34, 46, 58, 71,
+                                   83 and 96 read at a shorter period by A or B (all
+                                   six pairs), no evidence, the next air frame's
+                                   number jumping by 2, 3, 9, 17 or 1,000, at 59 and
+                                   84 after a codeword lost on both branches
 ======================  =========  =======================================================
 
 Every trace above is listed in tests/cases/ci_traces.txt and run by the

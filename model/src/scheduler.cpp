@@ -1159,15 +1159,27 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
 
         // The last codeword with data, of two possible periods and with no
         // frame announced since, ended where this one starts less the
-        // announced periods of the sequence numbers between. At the longer
-        // period the empty frames between move with it, and the framer sends
-        // it there when the first frame announced after it is queued before
-        // its launch.
+        // announced periods of the codewords between that were passed by
+        // timeouts, the air frames lost on both branches. The sequence
+        // numbers of a jump are passed in one decision and had no air frame.
+        // At the longer period the empty frames between move with it, and
+        // the framer sends it there when the first frame announced after it
+        // is queued before its launch.
         bool longer = false;
         if (resolve_open && last_data >= 0) {
             const CodewordOutcome& previous = outcome(last_data);
+            const int64_t wait_ns = 10 * int64_t(previous.defer_ticks);
+            int64_t timeouts = 0;
+            for (int64_t k : gap) {
+                const int timed_out = timeout_of(k, predicted_ns(k) + wait_ns);
+                if (timed_out == 2)
+                    out.errors.push_back("codeword " + std::to_string(outcome(k).seq) +
+                                         " behind a codeword of two possible periods times out within 0.5 us of "
+                                         "the next copy, so whether it moves the period boundary is not decided");
+                if (timed_out == 1) ++timeouts;
+            }
             const uint32_t boundary =
-                uint32_t((int64_t(previous.reference_time) + (passed - 1) * period_ticks(announced_next)) & kTimeMask);
+                uint32_t((int64_t(previous.reference_time) + timeouts * period_ticks(announced_next)) & kTimeMask);
             const int64_t start =
                 time_difference(uint32_t((*reference - period_ticks(here.applied_modulation)) & kTimeMask), boundary);
             longer = start >= previous.defer_ticks / 2;

@@ -880,11 +880,14 @@ module scheduler
   assign push_data    = !announce_full && !reset && state == S_ANNOUNCE && !done_valid;
 
   // The next codeword with data after one of two possible periods starts
-  // where that codeword's air frame ended plus the announced periods of the
-  // sequence numbers between, which the predicted time of the head already
-  // holds. Its start time therefore shows which period was right. Every step
-  // is registered, and S_RESOLVE waits for them before the held empty frames
-  // are moved and pushed.
+  // where that codeword's air frame ended plus the periods of the air frames
+  // between. Those are the codewords lost on both branches, each passed by a
+  // timeout at its announced period; the sequence numbers of a gap passed in
+  // one decision, a jump of the far end's numbering, had none. The boundary
+  // therefore starts at the codeword's RT and moves on only by timeouts, and
+  // the next start time shows which period was right. Every step is
+  // registered, and S_RESOLVE waits for them before the held empty frames are
+  // moved and pushed.
   logic [11:0] previous_defer;
   logic        resolve_open;
   logic [23:0] defer_boundary;
@@ -894,7 +897,6 @@ module scheduler
   logic        defer_previous;
 
   always_ff @(posedge clk_dec) begin
-    defer_boundary   <= predicted_time - 24'(mod_period_ticks(unannounced_modulation));
     defer_difference <= word_start - defer_boundary;
     defer_longer     <= !defer_difference[23] && defer_difference[22:0] >= {12'd0, previous_defer[11:1]};
   end
@@ -1631,8 +1633,10 @@ module scheduler
           predicted_step  <= periods(act_length, unannounced_modulation);
           predicted_later <= 1'b1;
           passed_since_data <= |passed_sum[16:4] ? 5'd16 : passed_sum[4:0];
-          if (act_timeout)
-            outage <= 1'b1;
+          if (act_timeout) begin
+            outage         <= 1'b1;
+            defer_boundary <= defer_boundary + 24'(mod_period_ticks(unannounced_modulation));
+          end
           if (|act_length[15:3])
             jumped_since_data <= jumped_since_data + act_length;
         end
@@ -1678,6 +1682,7 @@ module scheduler
         if (create) begin
           head_seq          <= word_seq + 16'd1;
           predicted_time    <= word_time + 24'(mod_period_ticks(word_next_modulation));
+          defer_boundary    <= word_time;
           previous_defer    <= word_defer_ticks;
           announced_modulation   <= word_next_modulation;
           unannounced_modulation <= word_next_modulation;
@@ -1779,6 +1784,7 @@ module scheduler
 
   logic        predicted_moves;
   logic        pending_moves;
+  logic        created;
 
   always_comb begin
     check_ticks = 24'(CUTOFF_TICKS);
@@ -1820,7 +1826,9 @@ module scheduler
     else if (check == CHECK_B)
       waited_b <= check_passed;
 
-    if (predicted_moves)
+    // timeout_ticks follows the new codeword a cycle after its creation
+    created <= create;
+    if (predicted_moves || created)
       timed_out <= 1'b0;
     else if (check == CHECK_TIMEOUT)
       timed_out <= check_passed;
@@ -1854,6 +1862,7 @@ module scheduler
       moved_a        <= '0;
       moved_b        <= '0;
       timed_out      <= 1'b0;
+      created        <= 1'b0;
       pending_due    <= 1'b0;
       launch_checked <= 1'b0;
       launch_expired <= 1'b0;

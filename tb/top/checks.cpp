@@ -470,8 +470,10 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
 
   // A frame of two possible periods leaves at the longer one when the next
   // codeword with data starts at its end plus the predicted periods of the
-  // codewords between, and the first frame announced after it, empty or with
-  // data, is queued at the framer before the launch (specification 8.7).
+  // air frames between, and the first frame announced after it, empty or with
+  // data, is queued at the framer before the launch (specification 8.7). The
+  // sequence numbers of a jump had no air frame, so only the trace's records
+  // between count.
   for (size_t n = 0; n + 1 < count; ++n) {
     TimelinePoint& point = line[n];
     if (!point.reference) continue;
@@ -481,8 +483,7 @@ std::vector<CheckResult> run_checks(const RunRecord& run, FILE* timing_table) {
     while (m < count && !line[m].reference) ++m;
     if (m >= count || !time_base.usable()) continue;
     const TimelinePoint& next = line[m];
-    const int64_t passed = int64_t(uint16_t(trace.records[m].seq - trace.records[n].seq));
-    const int64_t boundary = *point.reference + (passed - 1) * next.period;
+    const int64_t boundary = *point.reference + int64_t(m - n - 1) * next.period;
     const int64_t start = *next.reference - period_ticks(next.applied_modulation) - boundary;
     if (start < point.defer / 2) continue;
     std::optional<double> first;
