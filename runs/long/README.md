@@ -1,5 +1,19 @@
 # Full-length runs
 
+## Release 1.3.3
+
+`make tb-long TB_JOBS=6` ran in the fresh clone of commit ba450be that CI
+had used, the release RTL, beside coverage, the netlist smoke runs and the
+scheduler's out-of-context runs. Sixteen of the seventeen long traces
+passed every check and all seventeen matched the model bit for bit.
+rescue_long again failed its rescue check on 6 of 597 failed first
+decodes (README known issues). tb/top/long_report.py wrote
+report_1_3_3.md from the run folders, and its tables are identical to
+those of report_1_3_2.md, because no long trace has a jump behind a
+codeword of two modulations. misread_long passes the air-frame check on
+all 115 of its frames of copies of two modulations, and the least margins
+to the cutoffs are those of release 1.3.2 below.
+
 ## Release 1.3.2
 
 `make tb-long TB_JOBS=8` ran in the fresh clone of commit f61b3f8 that CI

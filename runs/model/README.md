@@ -170,3 +170,13 @@ Debian's packages) passed in 138 s, beside other runs: hyperram_msgs,
 bin_pipeline and bin_pipeline_set_stage found no error (563,120 states for
 bin_pipeline, 674,265 for bin_pipeline_set_stage), and every planted fault
 of the table was caught.
+
+## Release 1.3.3
+
+`make model` in the fresh clone of commit ba450be used by run 28 (Rumur
+v2025.02.02-1 from Debian's packages, installed with apt-get) passed
+beside the long traces: hyperram_msgs (87,828 states), bin_pipeline
+(563,120) and bin_pipeline_set_stage (674,265) found no error, and all
+13 planted faults of formal/murphi/planted were caught.
+The modelled HyperRAM ordering and bin pipeline have not changed since
+release 1.0.
