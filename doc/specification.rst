@@ -2876,11 +2876,12 @@ limit, the timeline's adder into the slew clamp and the step register's
 reset, is removed by clamping the registered difference a cycle later in
 the same number of steps.
 
-The scheduler of commit f61b3f8, with the resolution of section 8.7 and the
-local number of section 8.15, keeps 90.2 and 89.1 MHz at grade 7 on seeds 1
-and 2 (runs/ooc/two_periods). On both seeds the longest path is the
-deadline checker's compare into waited_a or waited_b, 3.2 ns of logic and
-7.9 ns of routing.
+The scheduler of commit ba450be, with the resolution of section 8.7 and the
+local number of section 8.15, keeps 92.0 and 90.2 MHz at grade 7 on seeds 1
+and 2 (runs/ooc/period_boundary). The longest paths are the deadline
+checker's compare into waited_a on seed 1 (3.1 ns of logic, 7.8 ns of
+routing) and a running slot's cutoff compare into launch_expired on seed 2
+(3.3 ns, 7.8 ns).
 
 8.13 Resolution
 ---------------
@@ -5680,22 +5681,22 @@ spread over x = 17 to 79 and y = 15 to 81, and its longest clk_sys path had
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The routed figures of the interface budgets in sections 8.25, 10.11 and
-12.5 are those of run 22, the release 1.2 run. Run 27, the release run of
-commit f61b3f8, was read by the same flow/budgets.py on every seed of both
-grades with no problem and a least margin of 0.450 ns, as in runs 22 and
-26. Its CS_N synchronizer routes span 4.18 to 5.96 ns (3.76 to 5.38 ns in
-run 26), and the CS_N fall needed before the first SCLK rise is 17.19 ns at
-grade 7 (16.61 ns in run 26), in runs/full/run27/budgets.md, which the text
-was not rewritten for.
+12.5 are those of run 22, the release 1.2 run. Run 28, the release run of
+commit ba450be, was read by the same flow/budgets.py on every seed of both
+grades with no problem and a least margin of 0.450 ns, as in runs 22, 26
+and 27. Its CS_N synchronizer routes span 4.12 to 5.48 ns (4.18 to 5.96 ns
+in run 27), and the CS_N fall needed before the first SCLK rise is 16.71 ns
+at grade 7 (17.19 ns in run 27), in runs/full/run28/budgets.md, which the
+text was not rewritten for.
 
-The placement of the release run on grade 8, seed 1 (run 27, commit
-f61b3f8, runs/full/run27) is shown in the figure below.
+The placement of the release run on grade 8, seed 1 (run 28, commit
+ba450be, runs/full/run28) is shown in the figure below.
 flow/placement_png.py draws it from nextpnr-ecp5's placed netlist: each
 tile takes the colour of the unit that owns most of its cells, by
 top-level instance name as the legend gives, and the three regions of the
 table above are outlined and named.
 
-.. figure:: ../runs/full/run27/placement.png
+.. figure:: ../runs/full/run28/placement.png
    :alt: Placement of the release run, grade 8, seed 1, coloured by unit
 
    Placement of the release run on grade 8, seed 1, with the placement
@@ -5710,8 +5711,8 @@ of it. The HyperRAM controller is placed at the right edge in the lower
 half, towards the bank-4 balls, and the host registers lie above the
 scheduler, just right of the output region. Other logic (olive) is mostly
 the I/O cells at the die's edges. The picture was drawn by the run itself,
-whose figures on this grade and seed are 93.7 (clk_dec), 113.6 (clk_sys),
-134.9 (clk_rx_a) and 119.6 MHz (clk_rx_b).
+whose figures on this grade and seed are 90.0 (clk_dec), 122.7 (clk_sys),
+143.6 (clk_rx_a) and 129.6 MHz (clk_rx_b).
 
 14. Clock crossings
 ===================
