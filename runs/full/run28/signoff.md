@@ -11,9 +11,11 @@ The figures are copied from the runs' logs, which are not kept.
 ## CI
 
 `bash .ci/run` with HOME on an empty folder passed in 1,217 s (20.3
-minutes), beside the eight place-and-route runs of run 28, so the aim of
-20 minutes was missed by 17 s. The stage times printed by
-tools/run_test.sh were:
+minutes), beside the eight place-and-route runs of run 28, 17 s over the
+aim of 20 minutes. A second fresh clone, of commit 3f0e64c, which changes
+only records and documents after ba450be, passed `bash .ci/run` in 942 s
+(15.7 minutes) with no other run on the machine. The stage times of the
+first run, printed by tools/run_test.sh, were:
 
     run_test: group implementation ended in 265 s
     run_test: group mutants ended in 1216 s
