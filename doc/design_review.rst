@@ -47,9 +47,10 @@ The table gives each finding's failing case, severity, fix and coverage.
        while 252 may still be retried or captured. With 12 bits two
        consecutive codewords share a slot.
      - high
-     - Modulo-21 slot counter per branch advanced by the modular sequence
-       difference (specification 5.2).
-     - model test slot_counter_wraps_with_gaps; rx unit bench tb_rx_branch (slot counter across the wrap); top-level trace wrap (first_seq 65,515) compared with the model
+     - Modulo-21 slot counter per branch advanced by one per accepted frame,
+       whatever its sequence number, and returned to the last descriptor's
+       slot by a receive-domain reset (specification 5.2).
+     - model test slot_counter_one_per_descriptor; rx unit bench tb_rx_branch (slot counter across the wrap and through resets); top-level traces wrap (first_seq 65,515) and capture_jump (failed codewords captured before jumps of 12 to 1,000) compared with the model
    * - R2
      - A reference-branch switch used the new branch's raw stamps, so the
        output stepped by the inter-branch offset (123 µs, or 8.5 µs frame

@@ -578,14 +578,11 @@ acceptance timer counts receive clock periods from the last acceptance and
 saturates at 36,864, so a frame is accepted on timeout when at least 36,865
 periods lie between its header CRC byte and that of the last accepted frame.
 
-The slot counter of section 5.2 is updated in two steps. The sequence
-difference is taken when byte 3 arrives and reduced modulo 21 one bit per
-cycle over the next 16 cycles. When the frame has been accepted, the new slot
-and the frame's sequence number are written together at byte 21, more than
-300 ns before the first bank word is written. The slot, the last accepted
-sequence number and the power-up flag of the first acceptance have no reset,
-so a reset between acceptance and byte 21 leaves the slot and the sequence
-number unchanged.
+The slot counter of section 5.2 and the last accepted sequence number are
+written in the cycle after the acceptance, long before the first bank word
+of the frame. The counter also keeps the slot of the last descriptor pushed,
+which a reset of the receive domain loads back. None of these registers has
+a reset of its own.
 
 3.6.4 Receive domain reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -600,7 +597,8 @@ Logic                              Behaviour in reset
 =================================  ================================================
 trainer, framer, demapper,         return to their initial state, taps reloaded,
 regrouping, rank                   no LLR held
-slot counter, last sequence        kept
+slot counter                       back to the last descriptor's slot
+last sequence                      kept
 bank write                         no write in any reset cycle
 descriptor FIFO write side         no push accepted, pointers kept
 desc_dropped_count                 cleared
@@ -988,22 +986,25 @@ read side on clk_dec.
 ----------------
 
 Each branch keeps its own modulo-21 slot counter in its receive domain. The
-first accepted frame of a branch after power-up takes slot 0. Every later
-accepted frame advances the slot by the modular sequence difference to the
-previous accepted frame, reduced modulo 21.
+first accepted frame of a branch after power-up takes slot 0, and every later
+accepted frame takes the next slot, whatever its sequence number.
 
 ::
 
-   delta = (seq - seq_previous) mod 2^16
-   slot  = (slot_previous + delta mod 21) mod 21
+   slot = (slot_previous + 1) mod 21
 
-A slot is therefore reused only when the far-end numbering has advanced by a
-multiple of 21 codewords, across the sequence wrap too. The slot counter and
-the last accepted sequence number are kept through a reset of the receive
-domain, so a domain reset never moves the counter onto a live slot. The two
-branches' counters are independent and can differ for the same sequence
-number, so every descriptor carries its own branch's slot and the two banks
-are always addressed separately.
+Rule 4 of section 3.6 accepts each air frame at most once, and a branch
+delivers them in air order, so a slot is written again only by the 21st
+frame accepted after it, at least 21 air frames later. A jump of the far
+end's numbering therefore moves no slot. A frame cut by a reset of the
+receive domain gives no descriptor, and nothing reads its slot, so the reset
+returns the counter to the slot of the last descriptor pushed, or to its
+power-up state when there is none. The next frame then takes the cut
+frame's slot. The counter and the last accepted sequence number are kept
+through the reset otherwise. The two branches' counters are independent and
+differ for the same sequence number after a frame that only one branch
+accepted, so every descriptor carries its own branch's slot and the two
+banks are always addressed separately.
 
 5.3 Slot lifetime
 -----------------
@@ -1013,15 +1014,13 @@ A slot is first written when the first group of its frame is complete,
 read by the capture of a failed codeword after its decode cutoff, 118 µs
 after the last symbol plus up to 4 µs of inter-branch skew and the 5.6 µs of
 the staging load (section 10.3). That is 136.3 µs, or 11.84 periods, at
-256-QAM, so a slot must live 12 codewords and the 21-slot bank leaves nine
-codewords of margin while the numbering has no jump. A jump of the far
-end's numbering advances the slot counter without air frames, so a slot
-of a codeword before the jump can come back after fewer than 12 (README
-known issues). At QPSK it is 162.2 µs, 3.52 periods. In time, the
-shortest reuse follows a run of any modulation with 256-QAM codewords: the
-codeword 21 later ends at least 21 x 11.52 = 241.9 µs after the slot's own
-last symbol and writes its first group 8.7 µs before that, 233.2 µs after
-it, which leaves 105.6 µs after the last read of 127.6 µs.
+256-QAM, so a slot must live 12 air frames, and the 21-slot bank leaves nine
+of margin. At QPSK it is 162.2 µs, 3.52 periods. In time, the shortest reuse
+follows a run of any modulation with 256-QAM air frames: the frame accepted
+21 frames later ends at least 21 x 11.52 = 241.9 µs after the slot's own last
+symbol and writes its first group 8.7 µs before that, 233.2 µs after it,
+which leaves 105.6 µs after the last read of 127.6 µs. Frames lost on a
+branch, jumps of the numbering and receive-domain resets only lengthen this.
 
 5.4 Combiner
 ------------
@@ -5218,8 +5217,9 @@ without an edge and then holds that receive domain in reset until the clock
 has shown 256 clean edges. A domain whose clock has stopped is frozen, and the
 other domains ignore its outputs through the status of its clock monitor.
 
-The pointers of every dual-clock FIFO, the bank slot counters and the time
-base are kept out of one-sided resets. Writes into a crossing are gated while
+The pointers of every dual-clock FIFO and the time base are kept out of
+one-sided resets, and a bank slot counter only returns to its last
+descriptor's slot (section 5.2). Writes into a crossing are gated while
 the writing domain is in reset, and no port accepts a transfer while the
 logic behind it is in reset.
 
@@ -5311,8 +5311,8 @@ reset ends are listed in section 17.4.
 Domain     Effect of its reset alone
 =========  =================================================================
 clk_rx_a   Branch A's receiver restarts as given in section 3.6.4, and the
-           bank contents, the slot counter and the descriptor FIFO pointers
-           are kept. The scheduler sees branch A as absent, drops its
+           bank contents and the descriptor FIFO pointers are kept, and the
+           slot counter returns to the last descriptor's slot. The scheduler sees branch A as absent, drops its
            offset-valid flag, and decodes from branch B. Branch A is used
            again from its first complete codeword after training, frame
            sync and acceptance. The statistics lose the events of the
@@ -6209,8 +6209,8 @@ fails unless a unit test catches every one. It runs outside CI.
 
 The model maps each descriptor to its trace codeword by the signed 16-bit
 sequence difference to the previous descriptor of the same branch. The slot of
-a descriptor comes from the model's own slot counter over the observed
-sequence numbers. The expected payload_ok is the trace's frame status, except
+a descriptor comes from the model's own slot counter, one slot per observed
+descriptor of the branch. The expected payload_ok is the trace's frame status, except
 for a frame that overlaps a clock or reset event, where the observed value is
 copied and, when it is 0, the ranking figures are written as ``*`` and not
 compared. The stamp is always copied.
@@ -6738,6 +6738,9 @@ misread_jump            108        a longer-period air frame at 10, 22, 34, 46, 
                                    six pairs), no evidence, the next air frame's
                                    number jumping by 2, 3, 9, 17 or 1,000, at 59 and
                                    84 after a codeword lost on both branches
+capture_jump            137        seven failed codewords captured, each followed by
+                                   0 to 2 clean codewords and a jump of 12, 15, 17,
+                                   20, 21, 34 or 1,000, rate 3/4 around three of them
 ======================  =========  =======================================================
 
 Every trace above is listed in tests/cases/ci_traces.txt and run by the
@@ -7359,6 +7362,8 @@ crc                 header and payload CRC errors on both branches          --  
 drift               opposite clock drift, dropped reference-branch frames   R2        tb-short
 fading              Rayleigh fading, failed first decodes and retries       --        tb-short
 wrap                sequence wrap with failing codewords just before it     R1        tb-short
+capture_jump        failed codewords captured ahead of jumps of the far     R1        tb-short
+                    end's numbering by 12 to 1,000
 dead_a              branch A dead, its clock stopped mid-codeword for       R4        tb-short
                     5 µs, then returning
 outage              both links dead, far-end timing step, clocks at         R3        tb-short

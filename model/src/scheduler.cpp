@@ -40,16 +40,9 @@ int period_ticks(int modulation) {
 // Slot counter
 // ============================================================================
 
-int SlotCounter::advance(uint16_t seq) {
-    if (!started_) {
-        started_ = true;
-        previous_ = seq;
-        slot_ = 0;
-        return slot_;
-    }
-    const int delta = uint16_t(seq - previous_);
-    slot_ = (slot_ + delta % kBankSlots) % kBankSlots;
-    previous_ = seq;
+int SlotCounter::advance() {
+    slot_ = started_ ? (slot_ + 1) % kBankSlots : 0;
+    started_ = true;
     return slot_;
 }
 
@@ -682,7 +675,7 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
         const int b = line.branch;
         const BranchRecord& record = trace.records[n].branch[b];
         DescLine expect = line;
-        expect.slot = slots[b].advance(line.seq);
+        expect.slot = slots[b].advance();
         expect.weight = int(record.weight);
         expect.code = record.code;
         expect.modulation = record.modulation;

@@ -43,11 +43,10 @@ int period_ticks(int modulation);
 
 class SlotCounter {
   public:
-    int advance(uint16_t seq);
+    int advance();
 
   private:
     bool started_ = false;
-    uint16_t previous_ = 0;
     int slot_ = 0;
 };
 

@@ -170,9 +170,10 @@ TEST(scheduler_slots_and_payload_ok) {
     s.branch[1].payload_errors = {3};
     const Trace trace = generate_trace(s, "unit");
     const Expectation e = run_scheduler(trace, ideal_descriptors(trace), {});
+    // one slot per descriptor, so A's lost frame takes none
     for (const auto& d : e.descs) {
         const int n = uint16_t(d.seq - 65530);
-        CHECK_EQ(d.slot, n % 21);
+        CHECK_EQ(d.slot, (d.branch == 0 && n > 2 ? n - 1 : n) % 21);
         CHECK_EQ(d.payload_ok, !(d.branch == 1 && n == 3));
     }
     // the perr copy is not ranked or decoded, and its figures are still checked

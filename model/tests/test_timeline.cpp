@@ -165,22 +165,8 @@ TEST(timeline_nominated_branch_pull) {
     CHECK(std::llabs(timeline.offset(0)) < 2 * kTick);
 }
 
-TEST(slot_counter_wraps_with_gaps) {
+TEST(slot_counter_one_per_descriptor) {
     SlotCounter counter;
-    CHECK_EQ(counter.advance(65530), 0);
-    CHECK_EQ(counter.advance(65535), 5);
-    CHECK_EQ(counter.advance(0), 6);
-    // gaps of 2^k codewords: 2^k mod 21 is 1, 2, 4, 8, 16 or 11
-    uint16_t seq = 0;
-    int slot = 6;
-    for (int k = 0; k < 16; ++k) {
-        seq = uint16_t(seq + (1u << k));
-        slot = (slot + int((1u << k) % 21)) % 21;
-        CHECK_EQ(counter.advance(seq), slot);
-    }
-    // across the wrap the slot follows the true codeword count
-    SlotCounter wrap;
-    wrap.advance(65500);
-    CHECK_EQ(wrap.advance(uint16_t(65500 + 42)), 0);
-    CHECK_EQ(wrap.advance(uint16_t(65500 + 50)), 8);
+    CHECK_EQ(counter.advance(), 0);
+    for (int k = 1; k < 3 * kBankSlots; ++k) CHECK_EQ(counter.advance(), k % kBankSlots);
 }

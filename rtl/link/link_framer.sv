@@ -66,12 +66,12 @@ module link_framer
   // --------------------------------------------------------------------------
   logic [15:0] last_seq;
   logic [4:0]  last_slot;
-  logic        ever_accepted;
+  logic        slot_valid;
 
   initial begin
-    last_seq      = '0;
-    last_slot     = '0;
-    ever_accepted = 1'b0;
+    last_seq   = '0;
+    last_slot  = '0;
+    slot_valid = 1'b0;
   end
 
   // --------------------------------------------------------------------------
@@ -307,60 +307,44 @@ module link_framer
   // --------------------------------------------------------------------------
   // Slot counter
   // --------------------------------------------------------------------------
-  // The sequence difference is reduced modulo 21 one bit per cycle from the
-  // cycle after the sequence number is complete, and the result is ready
-  // well before the first bank word of the frame is written.
-  logic [15:0] modulo_shift;
-  logic [4:0]  modulo_remainder;
-  logic [4:0]  modulo_count;
-  logic        modulo_busy;
-  logic        slot_pending;
-  logic [5:0]  remainder_doubled;
-  logic [5:0]  slot_sum;
-  logic [4:0]  slot_next;
+  // The slot moves on by one per accepted frame, whatever its sequence
+  // number, so a slot is written again only 21 air frames later. A reset
+  // returns the counter to the slot of the last descriptor pushed, because a
+  // frame cut by the reset leaves no codeword behind in its slot.
+  logic [4:0] slot_next;
+  logic [4:0] pushed_slot;
+  logic       pushed_valid;
 
-  assign remainder_doubled = {modulo_remainder, modulo_shift[15]};
-  assign slot_sum          = {1'b0, last_slot} + {1'b0, modulo_remainder};
-  assign slot_next         = !ever_accepted            ? 5'd0 :
-                             slot_sum >= 6'(BANK_SLOTS) ? 5'(slot_sum - 6'(BANK_SLOTS)) :
-                                                          slot_sum[4:0];
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      modulo_busy  <= 1'b0;
-      slot_pending <= 1'b0;
-      frame_slot   <= '0;
-    end else begin
-      if (state == HEADER && byte_index == 12'd4) begin
-        modulo_shift     <= seq_difference;
-        modulo_remainder <= '0;
-        modulo_count     <= '0;
-        modulo_busy      <= 1'b1;
-      end else if (modulo_busy) begin
-        modulo_shift     <= {modulo_shift[14:0], 1'b0};
-        modulo_remainder <= remainder_doubled >= 6'(BANK_SLOTS) ? 5'(remainder_doubled - 6'(BANK_SLOTS))
-                                                                 : remainder_doubled[4:0];
-        modulo_count     <= modulo_count + 1'b1;
-        if (modulo_count == 5'd15)
-          modulo_busy <= 1'b0;
-      end
-
-      if (frame_begin)
-        slot_pending <= 1'b1;
-      else if (slot_pending && !modulo_busy) begin
-        slot_pending <= 1'b0;
-        frame_slot   <= slot_next;
-      end
-    end
+  initial begin
+    pushed_slot  = '0;
+    pushed_valid = 1'b0;
   end
 
-  // sequence number and slot move together, so a reset between acceptance
-  // and the slot update leaves both unchanged
+  assign slot_next = !slot_valid                      ? 5'd0 :
+                     last_slot == 5'(BANK_SLOTS - 1) ? 5'd0 :
+                                                       last_slot + 5'd1;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      frame_slot <= '0;
+    else if (frame_begin)
+      frame_slot <= slot_next;
+  end
+
   always_ff @(posedge clk)
-    if (!reset && slot_pending && !modulo_busy) begin
-      last_seq      <= frame_seq;
-      last_slot     <= slot_next;
-      ever_accepted <= 1'b1;
+    if (reset) begin
+      last_slot  <= pushed_slot;
+      slot_valid <= pushed_valid;
+    end else if (frame_begin) begin
+      last_seq   <= frame_seq;
+      last_slot  <= slot_next;
+      slot_valid <= 1'b1;
+    end
+
+  always_ff @(posedge clk)
+    if (descriptor_push && !reset) begin
+      pushed_slot  <= descriptor.slot;
+      pushed_valid <= 1'b1;
     end
 
   // --------------------------------------------------------------------------

@@ -528,7 +528,7 @@ module tb_rx_branch;
     // acceptance cases
     push_frame(0, seq, 0, 7864, 1'b1, 1'b0, DATA_RANDOM, PERIOD_BYTES, -1, 0);   // header CRC error
     seq++;
-    push_normal(0, seq);                                                          // slot advances by 2
+    push_normal(0, seq);                                                          // slot advances by 1
     seq++;
     push_frame(0, seq, 0, 7864, 1'b0, 1'b1, DATA_RANDOM, PERIOD_BYTES, -1, 0);   // payload CRC error
     push_normal(0, seq);                                                          // repeated sequence
@@ -742,6 +742,8 @@ module tb_rx_branch;
   bit     model_ever_accepted [2];
   int     model_last_seq      [2];
   int     model_last_slot     [2];
+  bit     model_pushed_valid  [2];
+  int     model_pushed_slot   [2];
   int     model_failures      [2];
   longint model_accept_index  [2];
   int     next_frame          [2];
@@ -797,7 +799,7 @@ module tb_rx_branch;
     if (accept) begin
       expected_t e;
       int slot;
-      slot = !model_ever_accepted[branch] ? 0 : (model_last_slot[branch] + difference % 21) % 21;
+      slot = !model_ever_accepted[branch] ? 0 : (model_last_slot[branch] + 1) % 21;
       if (model_locked[branch] && !newer)
         timeout_accepts[branch]++;
       if (!model_locked[branch])
@@ -826,6 +828,14 @@ module tb_rx_branch;
       $display("NOTE %0t ps: branch %0d frame seq %0d cut by reset", $time, branch,
                frames[branch][expected[branch][$].frame].seq);
       void'(expected[branch].pop_back());
+    end
+    // the slot counter returns to the last descriptor's slot
+    if (expected[branch].size() > 0) begin
+      model_last_slot[branch]     = expected[branch][$].slot;
+      model_ever_accepted[branch] = 1'b1;
+    end else begin
+      model_last_slot[branch]     = model_pushed_slot[branch];
+      model_ever_accepted[branch] = model_pushed_valid[branch];
     end
   endtask
 
@@ -1100,6 +1110,8 @@ module tb_rx_branch;
     end
     e = expected[branch].pop_front();
     f = frames[branch][e.frame];
+    model_pushed_slot[branch]  = e.slot;
+    model_pushed_valid[branch] = 1'b1;
     if (f.code == 1) begin
       rate_34_checked[branch]++;
       if (f.syndrome_weight > rate_34_weight_max)
