@@ -2592,26 +2592,39 @@ The frame of such a codeword n is announced with its period difference
 P(M_long) - P(M_short), and leaves at RT(n) plus that difference when a
 later codeword shows that the longer period was right. Every copy starts
 with its air frame, whatever modulation its front-end read, and air frames
-follow each other without a break. The next codeword with data therefore
-starts where n ended plus the periods of the air frames between, which are
-those of the codewords lost on both branches. Each of these is passed by a
-timeout at the announced period of section 8.8, while the sequence numbers
-of a jump of the far end's numbering are passed in one decision (section
-8.13) and had no air frame. With S its RT less the period of its applied
-copy and t the number of sequence numbers passed by timeouts since n, the
-longer period is shown when
+follow each other without a break. The next codeword with data, m,
+therefore starts where n ended plus the periods of the air frames between,
+which are those of the codewords lost on both branches. A lost codeword is
+passed by a timeout (section 8.8) or, when m's copy comes first, in one
+decision with m's gap, and the sequence numbers of a jump of the far end's
+numbering are passed the same way but had no air frame (section 8.13).
+Neither the timeouts nor the numbers passed therefore give the count, and
+it is read from m's start time S, its RT less the period of its applied
+copy. With P = P(E(n + 1)) and D = P(M_long) - P(M_short), the readings are
 
 ::
 
-   S - (RT(n) + t x P(E(n + 1))) >= (P(M_long) - P(M_short)) / 2
+   S = RT(n) + L x P + d x D,   L = 0, 1, ..., min(m - n - 1, 31),   d = 0 or 1
 
-A jump directly behind n, or behind codewords lost after n, therefore
-leaves the boundary at the end of the last air frame. While the
-announcement E(n + 1) is right, each air frame lost on both branches is
-passed by exactly one timeout. A wrong one makes t differ from the air
-frames lost, because the timeouts then follow the announced periods. The held empty frames of
-the sequence numbers between then move on by the difference with n, and
-the first frame
+with L the air frames lost between and d = 1 for the longer period, and
+the reading nearest S is taken. The readings are at least 384 ticks apart
+unless two of them coincide, which happens when D is a whole number j of
+periods P, because (L, 1) and (L + j, 0) then give the same start. Only the
+announcement E(n) tells those two apart, and the longer period is taken when
+E(n) is M_long, the reading with more lost air frames otherwise. For
+example, a 16-QAM air frame read as 256-QAM by one front-end and followed by
+a jump of 2 ends where a 256-QAM air frame read as 16-QAM and followed by
+one lost 256-QAM codeword would, and E(n) = 16-QAM gives the first reading.
+The rule assumes every lost air frame at the announced period, so a wrong
+announcement E(n + 1), or a lost air frame that changed the modulation, can
+make a wrong reading the nearest. The scheduler tries one value of L per
+clk_dec cycle, so codeword m is announced and dispatched up to 35 cycles
+(0.53 µs) later than other codewords, within the margins of section 8.6. A
+copy of m that re-anchors the timeline after timeouts of its own or later
+numbers (section 8.8) resolves n in the same way.
+
+When the longer period is taken, the held empty frames of the sequence
+numbers between move on by the difference with n, and the first frame
 announced after n, empty or with data, carries a mark of the longer period.
 The framer moves n's launch by the difference when that announcement is in
 its FIFO before n's launch (section 8.18). A codeword of the 256-QAM stream
@@ -2661,7 +2674,10 @@ A copy that arrives later than its predicted time, because its modulation
 changed while no announcement of it was seen, is at most 4,608 - 1,152 =
 3,456 ticks (34.56 µs) late. Its codeword may then have timed out, which puts
 the scheduler in its outage state, and the copy re-anchors the timeline as
-a returning codeword (section 8.13). Its held empty frame is discarded,
+a returning codeword (section 8.13). When the last codeword with data is
+one of two possible periods, the copy still resolves it (section 8.7), and
+the timeouts of its own and later numbers count no air frame. Its held
+empty frame is discarded,
 because a frame with data of its own sequence number is decided first, well
 inside the hold until RT(k) + 11,800 ticks (section 8.14), so every codeword
 still gets exactly one frame.
@@ -6738,6 +6754,14 @@ misread_jump            108        a longer-period air frame at 10, 22, 34, 46, 
                                    six pairs), no evidence, the next air frame's
                                    number jumping by 2, 3, 9, 17 or 1,000, at 59 and
                                    84 after a codeword lost on both branches
+misread_loss            114        a 256-QAM air frame at 10, 23, 36, 49, 62, 75, 88
+                                   and 101 read as 64-QAM by A or B, with and
+                                   without evidence, the next one or two codewords
+                                   lost on both branches
+misread_loss_change     116        a 64-QAM air frame at 10, 24, 36, 50, 62, 76, 88
+                                   and 102 read as 256-QAM by A or B, with and
+                                   without evidence, the next codeword lost on both
+                                   branches and announcing a run of 16-QAM or QPSK
 capture_jump            137        seven failed codewords captured, each followed by
                                    0 to 2 clean codewords and a jump of 12, 15, 17,
                                    20, 21, 34 or 1,000, rate 3/4 around three of them

@@ -391,6 +391,9 @@ constexpr int64_t kDecResetAfterLineNs = 200;
 // timeout of an empty frame, RT(k) + 832 ticks
 constexpr int64_t kEmptyTimeoutNs = 8320;
 
+// lost air frames that the period resolution tries at most
+constexpr int64_t kResolveSteps = 31;
+
 // Nominal times of a standalone run
 constexpr int64_t kPushNs = 300;
 constexpr int64_t kBothKnownNs = 500;
@@ -1136,6 +1139,9 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
             const int shorter = copies.modulation[0] < copies.modulation[1] ? 0 : 1;
             apply[1 - shorter] = false;
             here.defer_ticks = period_ticks(copies.modulation[1 - shorter]) - period_ticks(copies.modulation[shorter]);
+            const int first_copy = time_difference(stamp[1], stamp[0]) < 0 ? 1 : 0;
+            const int announced = expected_of() < 0 ? copies.modulation[first_copy] : expected_of();
+            here.long_announced = announced == copies.modulation[1 - shorter];
         }
         here.applied_modulation = copies.modulation[apply[0] ? 0 : 1];
         const std::optional<uint32_t> reference = timeline.update(apply[0], stamp[0], apply[1], stamp[1]);
@@ -1152,30 +1158,29 @@ Expectation run_scheduler(const Trace& trace, const std::vector<DescLine>& obser
 
         // The last codeword with data, of two possible periods and with no
         // frame announced since, ended where this one starts less the
-        // announced periods of the codewords between that were passed by
-        // timeouts, the air frames lost on both branches. The sequence
-        // numbers of a jump are passed in one decision and had no air frame.
-        // At the longer period the empty frames between move with it, and
-        // the framer sends it there when the first frame announced after it
-        // is queued before its launch.
+        // announced periods of the air frames between, those of the codewords
+        // lost on both branches, whether a timeout or this copy passed them.
+        // The numbers of a jump had no air frame. Of the readings with 0 to
+        // passed - 1 lost air frames, at either period, the nearest to the
+        // start is taken; equal distances go to the longer period when its
+        // own announcement named it, otherwise to more losses. At the longer
+        // period the empty frames between move with it, and the framer sends
+        // it there when the first frame announced after it is queued before
+        // its launch.
         bool longer = false;
         if (resolve_open && last_data >= 0) {
             const CodewordOutcome& previous = outcome(last_data);
-            const int64_t wait_ns = 10 * int64_t(previous.defer_ticks);
-            int64_t timeouts = 0;
-            for (int64_t k : gap) {
-                const int timed_out = timeout_of(k, predicted_ns(k) + wait_ns);
-                if (timed_out == 2)
-                    out.errors.push_back("codeword " + std::to_string(outcome(k).seq) +
-                                         " behind a codeword of two possible periods times out within 0.5 us of "
-                                         "the next copy, so whether it moves the period boundary is not decided");
-                if (timed_out == 1) ++timeouts;
-            }
-            const uint32_t boundary =
-                uint32_t((int64_t(previous.reference_time) + timeouts * period_ticks(announced_next)) & kTimeMask);
             const int64_t start =
-                time_difference(uint32_t((*reference - period_ticks(here.applied_modulation)) & kTimeMask), boundary);
-            longer = start >= previous.defer_ticks / 2;
+                time_difference(uint32_t((*reference - period_ticks(here.applied_modulation)) & kTimeMask),
+                                previous.reference_time);
+            const int64_t period = period_ticks(announced_next);
+            const int64_t most = std::min<int64_t>(passed - 1, kResolveSteps);
+            int64_t shorter = INT64_MAX, longer_distance = INT64_MAX;
+            for (int64_t lost = 0; lost <= most; ++lost) {
+                shorter = std::min(shorter, int64_t(std::llabs(start - lost * period)));
+                longer_distance = std::min(longer_distance, int64_t(std::llabs(start - lost * period - previous.defer_ticks)));
+            }
+            longer = longer_distance < shorter || (longer_distance == shorter && previous.long_announced);
             for (int64_t k : gap)
                 if (predicted_ns(k) + kCutoffNs < decided_ns) resolve_open = false;
             if (!resolve_open) longer = false;

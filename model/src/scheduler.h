@@ -301,6 +301,7 @@ struct CodewordOutcome {
     int modulation = 0;  // modulation of the decided profile
     int applied_modulation = 0;  // modulation of the copy that set RT
     int defer_ticks = 0;  // period difference of copies of two modulations
+    bool long_announced = false;  // its announcement named the longer of the two
     int64_t deferred_ns = 0;  // launch moved to the longer period by the next frame's start
 
     // copies and timing

@@ -347,6 +347,7 @@ module scheduler
   logic [1:0]  word_credit_modulation;
   logic [1:0]  word_applied_modulation;
   logic [11:0] word_defer_ticks;
+  logic        word_long_announced;
   logic [23:0] word_start;
   logic [1:0]  word_retries;
   logic        word_reference_b;
@@ -683,6 +684,7 @@ module scheduler
   logic [15:0] act_length;
   logic [1:0]  act_applied_modulation;
   logic [11:0] act_defer_ticks;
+  logic        act_long_announced;
   logic [23:0] predicted_step;
   logic        predicted_later;
   logic [15:0] act_skipped;
@@ -731,6 +733,9 @@ module scheduler
                         ? 12'(extra_wait(head_a.modulation, head_b.modulation)
                               | extra_wait(head_b.modulation, head_a.modulation))
                         : 12'd0;
+    act_long_announced <= modulation_mismatch
+                          && announcement(head_seq, a_first ? head_a.modulation : head_b.modulation)
+                             == ((head_a.modulation > head_b.modulation) ? head_a.modulation : head_b.modulation);
     act_retries      <= !(use_a && use_b) ? 2'd0 : modulation_mismatch ? 2'd1 : 2'd2;
     act_credit_modulation <= !use_b ? head_a.next_modulation
                              : !use_a ? head_b.next_modulation
@@ -881,25 +886,34 @@ module scheduler
 
   // The next codeword with data after one of two possible periods starts
   // where that codeword's air frame ended plus the periods of the air frames
-  // between. Those are the codewords lost on both branches, each passed by a
-  // timeout at its announced period; the sequence numbers of a gap passed in
-  // one decision, a jump of the far end's numbering, had none. The boundary
-  // therefore starts at the codeword's RT and moves on only by timeouts, and
-  // the next start time shows which period was right. Every step is
-  // registered, and S_RESOLVE waits for them before the held empty frames are
-  // moved and pushed.
-  logic [11:0] previous_defer;
-  logic        resolve_open;
-  logic [23:0] defer_boundary;
-  logic [23:0] defer_difference;
-  logic        defer_longer;
-  logic [1:0]  resolve_step;
-  logic        defer_previous;
+  // between, those of the codewords lost on both branches. A timeout or the
+  // next copy may pass a lost codeword, and the numbers of a jump had no air
+  // frame, so the count is read from the start time. Of the readings with 0
+  // to m - n - 1 lost air frames at the announced period, at either period
+  // of n, the one nearest the start is taken. The loop steps one announced
+  // period per cycle, and the residual at the longer period is kept where
+  // its own nearest count is reached.
+  localparam logic [2:0] R_LOAD = 3'd0, R_CLAMP = 3'd1, R_STEP = 3'd2, R_MAGNITUDE = 3'd3,
+                         R_COMPARE = 3'd4, R_MOVE = 3'd5;
 
-  always_ff @(posedge clk_dec) begin
-    defer_difference <= word_start - defer_boundary;
-    defer_longer     <= !defer_difference[23] && defer_difference[22:0] >= {12'd0, previous_defer[11:1]};
-  end
+  logic [11:0]        previous_defer;
+  logic               previous_long_announced;
+  logic               resolve_open;
+  logic [23:0]        resolve_reference;
+  logic [2:0]         resolve_phase;
+  logic [23:0]        resolve_difference;
+  logic signed [17:0] resolve_excess;
+  logic signed [17:0] resolve_half;
+  logic signed [17:0] resolve_half_defer;
+  logic [12:0]        resolve_period;
+  logic [4:0]         resolve_left;
+  logic               resolve_longer_kept;
+  logic signed [17:0] residual_shorter;
+  logic signed [17:0] residual_longer;
+  logic [17:0]        distance_shorter;
+  logic [17:0]        distance_longer;
+  logic               defer_longer;
+  logic               defer_previous;
 
   // Only the first frame announced after such a codeword carries the result,
   // and only while its data decision is under way.
@@ -1616,6 +1630,7 @@ module scheduler
           word_credit_modulation <= act_credit_modulation;
           word_applied_modulation <= act_applied_modulation;
           word_defer_ticks  <= act_defer_ticks;
+          word_long_announced <= act_long_announced;
           word_retries      <= act_retries;
           word_reference_b  <= !act_apply_a;
           word_mismatch     <= act_mismatch;
@@ -1633,10 +1648,8 @@ module scheduler
           predicted_step  <= periods(act_length, unannounced_modulation);
           predicted_later <= 1'b1;
           passed_since_data <= |passed_sum[16:4] ? 5'd16 : passed_sum[4:0];
-          if (act_timeout) begin
-            outage         <= 1'b1;
-            defer_boundary <= defer_boundary + 24'(mod_period_ticks(unannounced_modulation));
-          end
+          if (act_timeout)
+            outage <= 1'b1;
           if (|act_length[15:3])
             jumped_since_data <= jumped_since_data + act_length;
         end
@@ -1644,19 +1657,76 @@ module scheduler
 
       S_TIMELINE:
         if (timeline_done) begin
-          word_time    <= timeline_time;
-          word_start   <= timeline_time - 24'(mod_period_ticks(word_applied_modulation));
-          resolve_step <= '0;
-          state        <= S_RESOLVE;
+          word_time     <= timeline_time;
+          word_start    <= timeline_time - 24'(mod_period_ticks(word_applied_modulation));
+          resolve_phase <= R_LOAD;
+          defer_longer  <= 1'b0;
+          state         <= S_RESOLVE;
         end
 
-      // The held empty frames behind a codeword of the longer period move with it.
+      // period of the last codeword with data
       S_RESOLVE: begin
-        resolve_step <= resolve_step + 2'd1;
-        if (resolve_step == 2'd2) begin
-          flush_phase <= 1'b0;
-          state       <= S_FLUSH;
-        end
+        case (resolve_phase)
+          R_LOAD: begin
+            resolve_difference <= word_start - resolve_reference;
+            resolve_left       <= |data_gap[15:5] ? 5'd31 : data_gap[4:0];
+            resolve_period     <= mod_period_ticks(unannounced_modulation);
+            resolve_phase      <= R_CLAMP;
+          end
+
+          R_CLAMP: begin
+            if (!resolve_difference[23] && |resolve_difference[22:16])
+              resolve_excess <= 18'sd65535;
+            else if (resolve_difference[23] && !(&resolve_difference[22:16]))
+              resolve_excess <= -18'sd65535;
+            else
+              resolve_excess <= 18'(signed'(resolve_difference[16:0]));
+            resolve_half        <= 18'(resolve_period[12:1]);
+            resolve_half_defer  <= 18'(resolve_period[12:1]) + 18'(previous_defer);
+            resolve_longer_kept <= 1'b0;
+            if (resolve_open)
+              resolve_phase <= R_STEP;
+            else begin
+              flush_phase <= 1'b0;
+              state       <= S_FLUSH;
+            end
+          end
+
+          // one announced period per cycle while it brings the start nearer
+          R_STEP: begin
+            if (!resolve_longer_kept && (resolve_excess <= resolve_half_defer || resolve_left == '0)) begin
+              residual_longer     <= resolve_excess - 18'(previous_defer);
+              resolve_longer_kept <= 1'b1;
+            end
+            if (resolve_excess > resolve_half && resolve_left != '0) begin
+              resolve_excess <= resolve_excess - 18'(resolve_period);
+              resolve_left   <= resolve_left - 5'd1;
+            end else begin
+              residual_shorter <= resolve_excess;
+              resolve_phase    <= R_MAGNITUDE;
+            end
+          end
+
+          R_MAGNITUDE: begin
+            distance_shorter <= residual_shorter[17] ? 18'(-residual_shorter) : 18'(residual_shorter);
+            distance_longer  <= residual_longer[17] ? 18'(-residual_longer) : 18'(residual_longer);
+            resolve_phase    <= R_COMPARE;
+          end
+
+          // Equal distances come from a period difference of whole announced
+          // periods. The announcement of n decides them when it names the
+          // longer period, and otherwise the reading with more losses stands.
+          R_COMPARE: begin
+            defer_longer  <= distance_longer < distance_shorter || (distance_longer == distance_shorter && previous_long_announced);
+            resolve_phase <= R_MOVE;
+          end
+
+          // the held empty frames behind a codeword of the longer period move with it
+          default: begin
+            flush_phase <= 1'b0;
+            state       <= S_FLUSH;
+          end
+        endcase
       end
 
       // one cycle to compare, one to push
@@ -1682,8 +1752,9 @@ module scheduler
         if (create) begin
           head_seq          <= word_seq + 16'd1;
           predicted_time    <= word_time + 24'(mod_period_ticks(word_next_modulation));
-          defer_boundary    <= word_time;
+          resolve_reference <= word_time;
           previous_defer    <= word_defer_ticks;
+          previous_long_announced <= word_long_announced;
           announced_modulation   <= word_next_modulation;
           unannounced_modulation <= word_next_modulation;
           last_data_set     <= 1'b1;
@@ -1715,7 +1786,7 @@ module scheduler
     // held empty frames, as one range of sequence numbers
     if ((state == S_FLUSH && flush_phase && flush_stop && pending_count != '0) || do_return)
       pending_count <= '0;
-    else if (state == S_RESOLVE && resolve_step == 2'd2 && resolve_open && defer_longer)
+    else if (state == S_RESOLVE && resolve_phase == R_MOVE && resolve_open && defer_longer)
       pending_time <= pending_time + 24'(previous_defer);
     else begin
       if (pending_count == '0 || (pending_taken && pending_count == 16'd1)) begin
@@ -1757,7 +1828,7 @@ module scheduler
   always_ff @(posedge clk_dec) begin
     if (state == S_CREATE && create)
       resolve_open <= word_defer_ticks != '0;
-    else if (announce_push || do_anchor || do_return)
+    else if (announce_push || do_return)
       resolve_open <= 1'b0;
     if (reset)
       resolve_open <= 1'b0;

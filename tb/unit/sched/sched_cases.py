@@ -175,19 +175,15 @@ class Case:
         return (self.start(word) + PERIODS[self.read_modulation(word, branch)] + self.latency[branch]
                 + word.delay[branch])
 
-    # slots follow the receiver's modulo-21 counter over accepted frames
+    # slots follow the receiver's modulo-21 counter, one per accepted frame
     def slots(self):
         result = {}
         for branch in (0, 1):
-            slot, previous = None, None
+            slot = None
             for word in self.codewords:
                 if word.copy[branch] is None:
                     continue
-                if slot is None:
-                    slot = 0
-                else:
-                    slot = (slot + ((word.seq - previous) & SEQ_MASK) % 21) % 21
-                previous = word.seq
+                slot = 0 if slot is None else (slot + 1) % 21
                 result[(word.index, branch)] = slot
         return result
 
@@ -526,9 +522,14 @@ def expect_segment(case, words, trailing):
         # shorter period, with or without evidence.
         timeline_copy = first
         defer = 0
+        long_announced = False
         if modulation_mismatch:
             timeline_copy = 0 if modulations[0] < modulations[1] else 1
             defer = abs(PERIODS[modulations[1]] - PERIODS[modulations[0]])
+            own_announcement = announcement(word.index)
+            if own_announcement is None:
+                own_announcement = modulations[0 if stamps[(word.index, 0)] <= stamps[(word.index, 1)] else 1]
+            long_announced = own_announcement == max(modulations)
         applied = [present[b] and not (modulation_mismatch and b != timeline_copy) for b in (0, 1)]
 
         # timeline
@@ -581,7 +582,8 @@ def expect_segment(case, words, trailing):
                                 modulation_mismatch=modulation_mismatch, code_mismatch=code_mismatch,
                                 no_evidence=no_evidence, fits=fits, sources=sources,
                                 credit=min(announcements), reference_b=not applied[0],
-                                defer=defer, applied_modulation=modulations[0 if applied[0] else 1],
+                                defer=defer, long_announced=long_announced,
+                                applied_modulation=modulations[0 if applied[0] else 1],
                                 attempts=[decode(word, 0, first, code, 8)])
         if modulation_mismatch:
             result.coverage.add("modulation mismatch")
@@ -670,8 +672,10 @@ def expect_segment(case, words, trailing):
                                                                slots)))
 
     # frames with data, carrying the code and length of the result sent; a
-    # frame of two possible periods leaves at the longer one when the next
-    # codeword with data starts at its end plus the announced periods between
+    # frame of two possible periods leaves at the longer one when the reading
+    # nearest the next start, with 0 to all of the codewords between lost at
+    # the announced period, is the longer one, and on a tie when its own
+    # announcement named the longer modulation
     deferrals = {}
     data_order = [word.index for word, _ in data]
     for word, _ in data:
@@ -681,10 +685,14 @@ def expect_segment(case, words, trailing):
         following_index = data_order[position + 1] if position + 1 < len(data_order) else None
         if own["defer"] and following_index is not None:
             following = info[following_index]
-            start = reference[following_index] - PERIODS[following["applied_modulation"]]
-            boundary = reference[word.index] + (following_index - word.index - 1) * \
-                PERIODS[case.announced(own["word"], own["first"])]
-            if start - boundary >= own["defer"] // 2:
+            start = reference[following_index] - PERIODS[following["applied_modulation"]] - reference[word.index]
+            period = PERIODS[case.announced(own["word"], own["first"])]
+            readings = range(min(following_index - word.index - 1, 31) + 1)
+            shorter = min(abs(start - lost * period) for lost in readings)
+            longer = min(abs(start - lost * period - own["defer"]) for lost in readings)
+            if longer == shorter:
+                result.coverage.add("equal readings")
+            if longer < shorter or (longer == shorter and own["long_announced"]):
                 deferred = own["defer"]
                 result.coverage.add("frame sent at the longer period")
                 if following_index > word.index + 1:
@@ -1158,6 +1166,18 @@ def build_cases():
     case.codewords[66].announce = [1, 1]
     case.codewords[67].copy = [None, None]
     case.expect_coverage = ["debt of a wrong announcement", "debt carried to the next event", "debt repaid"]
+    cases.append(case)
+
+    # A wrong announcement of 64-QAM for a 256-QAM air frame that one
+    # front-end reads as 64-QAM: the next codeword's start shows the shorter
+    # period although the announcement named the longer one.
+    case = Case("misread_announced_long", 40, first_seq=26500, seed=103)
+    random_outcomes(case, first_failure=0.3, summed_success=0.6)
+    for index, branch in ((10, 0), (24, 1)):
+        case.codewords[index - 1].announce = [1, 1]
+        case.codewords[index].read[branch] = 1
+        case.codewords[index].converge[SOURCE_A if branch == 0 else SOURCE_B] = 0
+    case.expect_coverage = ["modulation mismatch", "frame kept at the shorter period"]
     cases.append(case)
 
     case = Case("cutoff_miss", 24, first_seq=300, seed=17)
