@@ -211,9 +211,11 @@ their stamp difference within 50 ns, so a change of branch adds no step.
 When the two copies of a codeword name different modulations, with or
 without evidence, the frame leaves at the end of the period that the next
 codeword with data shows, because that codeword starts where the air frame
-ended. When no codeword with data is announced before the earlier of the two
-possible launch times, the frame leaves at the earlier one (specification
-section 8.7).
+ended, after the air frames of any codewords lost on both branches. When no
+codeword with data is announced before the earlier of the two possible
+launch times, the frame leaves at the earlier one. Specification section 8.7
+gives the rule, and the reading taken when a loss and a jump of the far
+end's numbering give the same start.
 The 12,000 ticks are counted on the board reference, so an error of the
 reference oscillator adds 1.2 ns per 10 ppm to the absolute latency.
 

@@ -388,3 +388,29 @@ the flush's discard count or the longer timeout; seq_jump_short and the
 scheduler bench's misread_higher fail without them, as runs/release_1_3_1_faults
 records, but not as planted rows.
 
+
+## 13. Rows of release 1.3.4
+
+The resolution of a codeword of two possible periods now takes the
+reading nearest the next start, and the compare of M68 became the choice
+between the two nearest distances. M68 was rewritten to the same kind of
+fault on the new line, the tie term's `&&` to `||`, so that the
+announcement alone takes the longer period. M65 (the width of
+previous_defer) follows its line, whose spacing changed. Both were run
+with `tools/mutants.py run --rows "^M6[58]$" --all` on the tree that
+became 64d908a, before the bench case below was added, and M68 again
+with it, on 64d908a's tree.
+
+| Row | Target | Operator | Listed | CI | Replaces | Outcome | Failing check or step | s |
+|---|---|---|---|---|---|---|---|---|
+| M65 | scheduler (defer) | constant | invalid | no |  | invalid | lint: WIDTHEXPAND | 31 |
+| M68 | scheduler (defer) | logic | live | no | M65 | missed, then caught | sched-test: misread_announced_long | 107 |
+
+The first run of M68 was missed: no case of the scheduler bench had an
+announcement that named the longer period while the shorter one was
+right. The bench's misread_announced_long gives such a case (a wrong
+64-QAM announcement for a 256-QAM air frame that A or B reads as 64-QAM),
+and the second run caught the row with both of its frames 384 ticks late.
+The slot counter of the receive framer has no planted row; the receive
+unit bench fails with the counter's return at a reset removed (branch 1
+descriptor seq 15 slot 2, expected 1), run by hand on a scratch copy.
