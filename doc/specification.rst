@@ -2891,12 +2891,12 @@ limit, the timeline's adder into the slew clamp and the step register's
 reset, is removed by clamping the registered difference a cycle later in
 the same number of steps.
 
-The scheduler of commit ba450be, with the resolution of section 8.7 and the
-local number of section 8.15, keeps 92.0 and 90.2 MHz at grade 7 on seeds 1
-and 2 (runs/ooc/period_boundary). The longest paths are the deadline
-checker's compare into waited_a on seed 1 (3.1 ns of logic, 7.8 ns of
+The scheduler of commit 64d908a, with the resolution of section 8.7 and the
+local number of section 8.15, keeps 97.3 and 98.4 MHz at grade 7 on seeds 1
+and 2 (runs/ooc/period_reading). The longest paths are the deadline
+checker's compare into timed_out on seed 1 (2.9 ns of logic, 7.3 ns of
 routing) and a running slot's cutoff compare into launch_expired on seed 2
-(3.3 ns, 7.8 ns).
+(3.1 ns, 7.0 ns).
 
 8.13 Resolution
 ---------------
