@@ -134,8 +134,10 @@ module hyperram_bus (
   // A transaction is done in the cycle in which CS# rises at the pad, so
   // everything that done sets changes after the rise, or when a read's last
   // byte is in, if that is later. GAP lasts at least three cycles, so CS#
-  // stays high for at least 50 ns.
-  assign done = state == GAP && gap_count != 2'd0 && receive_finished && !done_given && !reset;
+  // stays high for at least 50 ns. The reset is left out of done, so that
+  // it meets the controller's completion logic only at its registers. Every
+  // user of done is held in the same reset.
+  assign done = state == GAP && gap_count != 2'd0 && receive_finished && !done_given;
 
   // ===========================================================================
   // Phase flags

@@ -615,9 +615,9 @@ module hyperram_controller
 
   always_ff @(posedge clk_sys) begin
     sweep_finished    <= 1'b0;
-    rmw_done          <= stats_complete;
-    rmw_saturated     <= stats_complete && write_phase && rmw_clipped;
-    hram_command_done <= host_complete;
+    rmw_done          <= stats_complete && !sys_reset;
+    rmw_saturated     <= stats_complete && write_phase && rmw_clipped && !sys_reset;
+    hram_command_done <= host_complete && !sys_reset;
 
     if (sys_reset) begin
       owner          <= OWNER_NONE;
