@@ -5697,22 +5697,21 @@ spread over x = 17 to 79 and y = 15 to 81, and its longest clk_sys path had
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The routed figures of the interface budgets in sections 8.25, 10.11 and
-12.5 are those of run 22, the release 1.2 run. Run 28, the release run of
-commit ba450be, was read by the same flow/budgets.py on every seed of both
-grades with no problem and a least margin of 0.450 ns, as in runs 22, 26
-and 27. Its CS_N synchronizer routes span 4.12 to 5.48 ns (4.18 to 5.96 ns
-in run 27), and the CS_N fall needed before the first SCLK rise is 16.71 ns
-at grade 7 (17.19 ns in run 27), in runs/full/run28/budgets.md, which the
-text was not rewritten for.
+12.5 are those of run 22, the release 1.2 run. Run 30, the release run of
+commit 7c7740d, was read by the same flow/budgets.py on every seed of both
+grades with no problem and a least margin of 0.450 ns, as in runs 22 and
+28. Its CS_N synchronizer routes span 4.15 to 5.07 ns, and the CS_N fall
+needed before the first SCLK rise is 16.31 ns at grade 7, in
+runs/full/run30/budgets.md, which the text was not rewritten for.
 
-The placement of the release run on grade 8, seed 1 (run 28, commit
-ba450be, runs/full/run28) is shown in the figure below.
+The placement of the release run on grade 8, seed 1 (run 30, commit
+7c7740d, runs/full/run30) is shown in the figure below.
 flow/placement_png.py draws it from nextpnr-ecp5's placed netlist: each
 tile takes the colour of the unit that owns most of its cells, by
 top-level instance name as the legend gives, and the three regions of the
 table above are outlined and named.
 
-.. figure:: ../runs/full/run28/placement.png
+.. figure:: ../runs/full/run30/placement.png
    :alt: Placement of the release run, grade 8, seed 1, coloured by unit
 
    Placement of the release run on grade 8, seed 1, with the placement
@@ -5727,8 +5726,8 @@ of it. The HyperRAM controller is placed at the right edge in the lower
 half, towards the bank-4 balls, and the host registers lie above the
 scheduler, just right of the output region. Other logic (olive) is mostly
 the I/O cells at the die's edges. The picture was drawn by the run itself,
-whose figures on this grade and seed are 90.0 (clk_dec), 122.7 (clk_sys),
-143.6 (clk_rx_a) and 129.6 MHz (clk_rx_b).
+whose figures on this grade and seed are 91.8 (clk_dec), 108.4 (clk_sys),
+131.1 (clk_rx_a) and 132.3 MHz (clk_rx_b).
 
 14. Clock crossings
 ===================

@@ -29,17 +29,28 @@ their coverage in doc/design_review.rst. Run records are under runs/.
 
 ## Status
 
-Release 1.3.3 mends one fault of release 1.3.2 and changes nothing else:
-the frame time of a codeword whose copies name different modulations when
-a jump of the far end's numbering follows it. Its RTL, constraints and
-flow are those of commit ba450be, and the release run is run 28 (`make
-full RUN=run28`, fresh clone of ba450be, build/ on an empty folder). Later
-commits change only records and documents. CI ran from a fresh clone of
-ba450be with an empty HOME. Every figure below names its run or target,
-and the tests that show the fault before and after the mend are in
-runs/release_1_3_2_faults.
+Release 1.3.4 mends two faults of release 1.3.3 and changes nothing else:
+the soft bits captured for a failed codeword before a jump of the far
+end's numbering, and the frame time of a codeword whose copies name
+different modulations when a codeword lost on both branches follows it.
+Its RTL, constraints and flow are those of commit 7c7740d, and the release
+run is run 30 (`make full RUN=run30`, fresh clone of 7c7740d, build/ on an
+empty folder). Run 29, of the mends alone (64d908a), missed clk_sys on
+grade 7; 7c7740d takes the reset out of the HyperRAM bus's done, which was
+that path (runs/full/run29). Later commits change only records and
+documents. Every figure below names its run or target, and the tests that
+show the faults before and after the mend are in
+runs/release_1_3_3_faults.
 
-Changes from release 1.3.2:
+Changes from release 1.3.3:
+
+| Area | Release 1.3.3 (ba450be) | Release 1.3.4 (7c7740d) |
+|---|---|---|
+| Bank slot counter | moved on by the sequence difference modulo 21, so after a jump a codeword with no air frame behind it could take a slot still to be captured or retried (all 7 records of capture_jump held another codeword's soft bits) | one slot per accepted frame, so a slot lives 21 air frames whatever the numbering does; a receive-domain reset returns it to the last descriptor's slot (specification 5.2, 5.3) |
+| Period of a codeword of two possible periods | the boundary moved on by the timeouts taken, so a lost codeword passed by the next copy counted no air frame (misread_loss, 8 frames 3.84 µs late), the timeouts of a late copy of a changed modulation counted air frames that were not lost, and its re-anchor dropped the resolution (misread_loss_change, 8 frames 3.84 µs early) | the next start alone decides: the nearest of the readings with 0 to m - n - 1 lost air frames at either period, ties by the announcement of n; a re-anchor keeps the resolution (8.7, 8.8) |
+| HyperRAM bus done | gated by the reset, which ran through the controller's completion logic | free of the reset; the completion pulses registered outside the reset branches take it at their inputs (run 29, 7c7740d) |
+
+Release 1.3.3 mended one fault of release 1.3.2 (runs/release_1_3_2_faults):
 
 | Area | Release 1.3.2 (f61b3f8) | Release 1.3.3 (ba450be) |
 |---|---|---|
@@ -82,25 +93,25 @@ Release 1.3 added adaptive modulation to release 1.2:
 
 | Item | Result | Run |
 |---|---|---|
-| Full size, grade 8 | every clock met on all four seeds: clk_dec 86.5 to 94.5 MHz (66.67 required), clk_sys 116.7 to 126.0, clk_rx_a 128.6 to 143.6, clk_rx_b 124.4 to 141.7 (100 required); no hold violation reported; ecppack packs; floorplan check passes | runs/full/run28 |
-| Full size, grade 7 | every clock met on all four seeds: clk_dec 75.2 to 81.0, clk_sys 101.2 to 110.7, clk_rx_a 111.4 to 119.2, clk_rx_b 109.4 to 115.5; the committed seed 1 keeps 21.2 % on clk_dec, 4.8 % on clk_sys, 19.2 % on clk_rx_a and 10.0 % on clk_rx_b (aim 3 % met); seed 4 keeps 1.2 % on clk_sys; no hold violation; ecppack packs; floorplan check passes on all four | runs/full/run28 |
-| Release bar | committed seed and at least one other clean on each grade, all four seeds reported, no allow-fail option: met on both grades with four clean seeds each (flow/full_report.py) | runs/full/run28/figures.md |
-| Clock crossings, routed | every seed of both grades: 73 synchronized crossings and 12 dual-clock memory data paths, none over its bound, with Gray-coded buses held to the shorter of their two periods | runs/full/run28/crossings*.md; `make crossings-test` in CI |
-| Interface budgets from the routed image | every seed of both grades, least margin 0.450 ns | runs/full/run28/budgets.md |
-| Utilization, grade 8 seed 1 | 51,608 TRELLIS_COMB (51,598 at release 1.3.2), 33,326 FF, 99 EBR, 8 MULT18X18D, against estimates of 45,900 LUT4, 110 EBR and 8 MULT18; per unit in units.md | runs/full/run28 |
-| Top-level testbench against the model | 50 of 50 CI traces bit-exact on every decoded bit, iteration count, source, code, modulation, mismatch and no-evidence flag and status, the statistics totals, capture records and registers read over QSPI; the new trace misread_jump misreads eight longer-period air frames (all six pairs, on A and on B) with the next air frame's number jumping by 2, 3, 9, 17 or 1,000, twice after a codeword lost on both branches; every frame of copies of two modulations leaves at its air frame's last symbol + 120 µs | CI at ba450be |
-| Unit benches | all pass: receive path, decoder, scheduler 30 of 30, statistics, host, capture, HyperRAM and reset | `make unit-test` in CI at ba450be |
+| Full size, grade 8 | every clock met on all four seeds: clk_dec 87.7 to 93.0 MHz (66.67 required), clk_sys 108.3 to 130.0, clk_rx_a 128.3 to 137.7, clk_rx_b 119.5 to 132.3 (100 required); no hold violation reported; ecppack packs; floorplan check passes | runs/full/run30 |
+| Full size, grade 7 | every clock met on all four seeds: clk_dec 73.4 to 80.8, clk_sys 102.4 to 112.9, clk_rx_a 117.5 to 122.9, clk_rx_b 105.2 to 114.8; the committed seed 1 keeps 16.8 % on clk_dec, 6.3 % on clk_sys, 22.9 % on clk_rx_a and 13.6 % on clk_rx_b (aim 3 % met); seed 2 keeps 2.4 % on clk_sys; no hold violation; ecppack packs; floorplan check passes on all four | runs/full/run30 |
+| Release bar | committed seed and at least one other clean on each grade, all four seeds reported, no allow-fail option: met on both grades with four clean seeds each (flow/full_report.py) | runs/full/run30/figures.md |
+| Clock crossings, routed | every seed of both grades: 73 synchronized crossings and 12 dual-clock memory data paths, none over its bound, with Gray-coded buses held to the shorter of their two periods | runs/full/run30/crossings*.md; `make crossings-test` in CI |
+| Interface budgets from the routed image | every seed of both grades, least margin 0.450 ns | runs/full/run30/budgets.md |
+| Utilization, grade 8 seed 1 | 51,728 TRELLIS_COMB (51,608 at release 1.3.3), 33,407 FF, 99 EBR, 8 MULT18X18D, against estimates of 45,900 LUT4, 110 EBR and 8 MULT18; per unit in units.md | runs/full/run30 |
+| Top-level testbench against the model | 53 of 53 CI traces bit-exact on every decoded bit, iteration count, source, code, modulation, mismatch and no-evidence flag and status, the statistics totals, capture records and registers read over QSPI; the new traces capture seven failed codewords before jumps of 12 to 1,000 (capture_jump, every record its own soft bits) and misread 16 air frames before one or two codewords lost on both branches, A and B, with and without evidence, the next run 256-QAM, 16-QAM or QPSK (misread_loss, misread_loss_change); every frame of copies of two modulations leaves at its air frame's last symbol + 120 µs | CI at 7c7740d |
+| Unit benches | all pass: receive path (slot counter through resets), decoder, scheduler 31 of 31, statistics, host, capture, HyperRAM and reset | `make unit-test` in CI at 7c7740d |
 | Ledger | fhledger with variable periods on every profile, QPSK then 256-QAM, a change at every codeword, drawn modulations, wrong announcements and lone misread copies: no cutoff missed and no grant after its bound; the release-1.2 target rule planted on QPSK streams misses all 3,984 grants, up to 1,551 cycles late (model-test requires that failure) | runs/ledger section 9 (release 1.3 model) |
 | Thresholds per modulation | THRESHOLD(code, modulation, qbin) generated from 4.4 million measured copies per modulation; the separating bins are the top two or three of each profile | `make evidence-modulations`, runs/evidence |
-| Full-length runs | 17 of 17 long traces bit-exact with the model and 16 passing every check (rescue_long misses 6 of 597 rescues, known issue 47): every profile at its nominal payload rate within 0.05 Mb/s, every frame after a change of modulation at RT + 120 µs, all 115 frames of copies of two modulations in misread_long at their air frames' last symbols + 120 µs, least first-decode margin 89.7 µs and least retry margin 36.0 µs | `make tb-long` from a fresh clone of ba450be, runs/long |
+| Full-length runs | 17 of 17 long traces bit-exact with the model and 16 passing every check (rescue_long misses 6 of 597 rescues, known issue 47): every profile at its nominal payload rate within 0.05 Mb/s, every frame after a change of modulation at RT + 120 µs, all 115 frames of copies of two modulations in misread_long at their air frames' last symbols + 120 µs, least first-decode margin 89.7 µs and least retry margin 36.0 µs | `make tb-long` from a fresh clone of 7c7740d, runs/long |
 | Frame error rates | reduced sweep of every profile (30,000 codewords per point): 1 % FER after retries at 31.1, 25.6, 20.2 and 13.4 dB at rate 5/6 and 29.4, 24.2, 18.8 and 12.6 dB at rate 3/4 from 256-QAM to QPSK; switching points with 2 dB of hysteresis in specification 16.6 | `make fer CHUNKS=15 STREAM_CHUNKS=5` at 0aebdea, runs/fer |
-| Out-of-context timing | the scheduler and output path of ba450be meet their targets and aims on grades 8 and 7, seeds 1 and 2: the scheduler 92.0 and 90.2 MHz at grade 7 (aim 88.9), the output path 141.6 and 145.7 on clk_sys (aim 133); rx_branch rx_clk 147.5 at grade 7 (aim 133), statistics 141.8 and host 137.9 on the receive clocks | runs/ooc/period_boundary (ba450be), runs/ooc/timeline (5691336), specification 6.2 (441a6a8), runs/ooc/modulation (808dd37), runs/ooc/profiles (a466c4b) |
-| Planted faults | 23 of 23 CI rows caught; the rows of the framer's mark and the resolution compare, rewritten to the lines of release 1.3.2, caught outside CI at f61b3f8 (M64, M68) | `make mutants` in CI at ba450be; `tools/mutants.py run --rows "M64\|M68" --live`, tests/mutants/README.md section 12 |
-| Line coverage of rtl/ over the CI traces | 93.0 % (3,890 of 4,182 lines, bar 90 %), 50 of 50 traces passing; scheduler 94.1 %, output_framer 91.7 % | `make tb-coverage` from a fresh clone of ba450be, runs/full/run28/signoff.md |
-| Smoke test on the synthesized netlist | clean, resets, fading, code_switch and profile_cycle on the release netlist equal to the RTL in every frame, host access, output pin, IRQ_N change and HyperRAM transaction: 371 passed, 0 failed; misread_jump, misread_consistent and seq_jump_short on the netlist as well, 371 passed, 0 failed | `make gate-smoke-all` from a fresh clone of ba450be, runs/full/run28/signoff.md |
-| Four-state run (Icarus) | no unknown control output in 5,500 clk_sys cycles after power-up | `make four-state` from a fresh clone of ba450be, runs/full/run28/signoff.md |
-| Murphi models | hyperram_msgs, bin_pipeline and bin_pipeline_set_stage with no error found, 13 of 13 planted faults caught | `make model` from a fresh clone of ba450be, runs/model |
-| CI | passes from a fresh clone with an empty HOME: 1,217 s (20.3 minutes) at ba450be, beside the release run's eight place-and-route runs (simulation 647 s with 50 of 50 traces in 298 s, implementation 265 s and planted faults 1,216 s side by side), and 942 s (15.7 minutes) at 3f0e64c, whose tests and sources are those of ba450be, with the machine otherwise idle; aim 20 minutes | `bash .ci/run`, runs/full/run28/signoff.md |
+| Out-of-context timing | the scheduler, output path and receive path of 64d908a and the HyperRAM controller of 7c7740d meet their targets and aims on grades 8 and 7, seeds 1 and 2: the scheduler 97.3 and 98.4 MHz at grade 7 (aim 88.9), the output path 141.6 and 145.7 on clk_sys (aim 133), rx_branch rx_clk 142.6 and 142.8 (aim 133), the HyperRAM controller 149.9 and 144.2 on clk_sys (aim 133); statistics 141.8 and host 137.9 on the receive clocks | runs/ooc/period_reading and runs/ooc/slot_counter (64d908a), runs/ooc/hram_done (7c7740d), runs/ooc/timeline (5691336), runs/ooc/modulation (808dd37), runs/ooc/profiles (a466c4b) |
+| Planted faults | 23 of 23 CI rows caught; the resolution compare's row, rewritten to the new tie term, caught outside CI by the scheduler bench's misread_announced_long after a first run missed it (M68) | `make mutants` in CI at 7c7740d; `tools/mutants.py run --rows "^M6[58]$" --all`, tests/mutants/README.md section 13 |
+| Line coverage of rtl/ over the CI traces | 93.0 % (3,918 of 4,211 lines, bar 90 %), 53 of 53 traces passing; scheduler 94.2 %, link_framer 95.0 %, output_framer 91.7 % | `make tb-coverage` from a fresh clone of 7c7740d, runs/full/run30/signoff.md |
+| Smoke test on the synthesized netlist | clean, resets, fading, code_switch and profile_cycle on the release netlist equal to the RTL in every frame, host access, output pin, IRQ_N change and HyperRAM transaction: 371 passed, 0 failed; capture_jump, misread_loss, misread_loss_change and misread_jump on the netlist as well, 567 passed, 0 failed | `make gate-smoke-all` and `make gate-smoke GATE_CASE=...` from a fresh clone of 7c7740d, runs/full/run30/signoff.md |
+| Four-state run (Icarus) | no unknown control output in 5,500 clk_sys cycles after power-up | `make four-state` from a fresh clone of 7c7740d, runs/full/run30/signoff.md |
+| Murphi models | hyperram_msgs, bin_pipeline and bin_pipeline_set_stage with no error found, 13 of 13 planted faults caught | `make model` from a fresh clone of 7c7740d, runs/full/run30/signoff.md |
+| CI | passes from a fresh clone with an empty HOME: 1,032 s (17.2 minutes) at ec29dd9, whose tests and sources are those of 7c7740d, beside the long traces and the netlist smoke runs (simulation 529 s with 53 of 53 traces in 260 s, implementation 227 s and planted faults 1,032 s side by side); aim 20 minutes | `bash .ci/run`, runs/full/run30/signoff.md |
 
 ### Open
 
@@ -118,12 +129,9 @@ Release 1.3 added adaptive modulation to release 1.2:
   known issue 57).
 - A frame of two possible periods leaves at the shorter one when no
   codeword with data is announced before that launch time, up to 34.56 µs
-  early if its air frame had the longer period (known issue 56).
-- Bank slots follow the sequence number modulo 21, so after a jump of the
-  far end's numbering a slot can be rewritten fewer than 12 codewords
-  after its own. A failed codeword captured within about eleven codewords
-  before such a jump then holds a later codeword's soft bits
-  (capture_jump, a listed miss outside CI, known issue 59).
+  early if its air frame had the longer period, and it can take the wrong
+  period when a codeword lost after it was announced wrong or changed the
+  modulation (known issue 56).
 - The grant bound of specification 8.6 does not close at 16-QAM and across
   changes of modulation; those margins rest on fhledger's engine
   accounting (known issue 48). The job switch charge J is still not shown
@@ -156,7 +164,7 @@ the same stages in one make call. Other targets:
 | `make full RUN=name` | synthesis, nextpnr-ecp5 on grades 8 and 7, seeds 1 to 4 each, with the placement regions of flow/floorplan.py, ecppack and the regions' check on each, a hierarchical synthesis for the per-unit figures, the routed crossings and interface budgets of all four seeds on both grades, and the figures in runs/full/name; fails unless the release bar holds (the committed seed and one other clean on each grade) and every crossing and budget check passes |
 | `make ooc` | every unit out of context on grades 8 and 7 at its target clocks and at the aims a third above them, each stage rerun only when its inputs change; table in runs/ooc/README.md |
 | `make tb-long` | the full-length traces; tb/top/long_report.py turns them into rates and output timing |
-| `make tb-misses` | the traces of tests/cases/miss_traces.txt, which fail on the present design and stay outside CI (known issues 47, 57 and 59) |
+| `make tb-misses` | the traces of tests/cases/miss_traces.txt, which fail on the present design and stay outside CI (known issues 47 and 57) |
 | `make tb-coverage` | line coverage over the CI traces; fails if a trace fails or runs out of time |
 | `make gate-smoke-all` | clean, resets, fading and code_switch on the synthesized netlist against the RTL (18 minutes with the netlist build at 0a0396c, on a shared machine) |
 | `make gate-fault` | a planted netlist fault that the smoke run must catch |
@@ -183,10 +191,10 @@ document "figurehead-ldpc interface", both under doc/.
 |---|---|---|
 | Pin and bank plan | specification, sections 13.1 to 13.7; constraints/figurehead.lpf | banks with their supply and free balls, the ball, standard and settings of every port, the placement rules, clock inputs and PLL parameters; both generated by tools/pinplan.py from the Trellis I/O database and checked against the netlist by `make check-pins` |
 | Clock and reset plan | specification, section 12 | clocks, PLL settings (with section 13.6), time base, reset synchronizers, release order after reset, reset of one domain alone, QSPI timing budget |
-| Floorplan | specification, section 13.8; runs/full/run28/placement.png | placement regions with their cells and clocks, the release run's placement with a legend, drawn by flow/placement_png.py |
+| Floorplan | specification, section 13.8; runs/full/run30/placement.png | placement regions with their cells and clocks, the release run's placement with a legend, drawn by flow/placement_png.py |
 | Ports and registers | interface document | ports, start-up, links, register map, QSPI protocol and timing, outcome of requests that meet |
-| Routed clock crossings | runs/full/run28/crossings*.md | every crossing of the release run (all four seeds of grades 8 and 7) with its routed delay against its bound, written by flow/crossings.py |
-| Interface budgets | runs/full/run28/budgets.md; specification 8.25 and 10.11 | output link and HyperRAM margins from the release run's routed image, written by flow/budgets.py |
+| Routed clock crossings | runs/full/run30/crossings*.md | every crossing of the release run (all four seeds of grades 8 and 7) with its routed delay against its bound, written by flow/crossings.py |
+| Interface budgets | runs/full/run30/budgets.md; specification 8.25 and 10.11 | output link and HyperRAM margins from the release run's routed image, written by flow/budgets.py |
 | Out-of-context timing | runs/ooc/README.md | every unit on both grades at its target clocks and at the aims, written by flow/ooc/ooc_summary.py |
 
 ## Known issues
@@ -206,7 +214,10 @@ Targets missed or not yet shown:
    clock on all eight runs and the committed grade-7 seed keeps 7.6 % or
    more on every clock, but grade-7 results still move with the netlist and
    the placement regions: run 21, with the output region changed, missed
-   clk_sys on all eight runs (runs/full/run21). Every statistics path of run 17 is fixed at its
+   clk_sys on all eight runs (runs/full/run21), and run 29 (64d908a), whose
+   RTL changes touched no clk_sys logic, missed clk_sys on grade 7 seeds 1
+   and 2 through the HyperRAM reset copy, fixed at X72/Y84, and the bus's
+   done gate, which 7c7740d removed (runs/full/run29). Every statistics path of run 17 is fixed at its
    cause (specification 9.3, 9.4): the drain launch is a register per
    branch whose states clear only by sys_reset, the flush engine's pops come
    from their own registers, the bin copies' take flags are registered and
@@ -701,28 +712,30 @@ Weaknesses and assumptions:
     kept live outside CI (tests/mutants/README.md sections 8 and 10).
 54. Out of context, the host registers' write-clear change of 11c5824 was
     not run again (runs/ooc/profiles is of the earlier host block), and the
-    scheduler and output path of ba450be were run on seeds 1 and 2 only
-    (runs/ooc/period_boundary). The reset logic's change of 5691336 has no
-    out-of-context run of its own; it is timed in runs 26 to 28 only.
+    scheduler, output path and receive path of 64d908a and the HyperRAM
+    controller of 7c7740d were run on seeds 1 and 2 only, in the working
+    checkout rather than a fresh clone (runs/ooc/period_reading,
+    runs/ooc/slot_counter, runs/ooc/hram_done). Specification 6.2 keeps the
+    receive path's figures of 441a6a8. The reset logic's change of 5691336
+    has no out-of-context run of its own; it is timed in runs 26 to 30 only.
 55. Not every result target ran from a fresh clone of the release commit.
-    `make full` (run 28), CI, coverage (over the 50 CI traces), the netlist
-    smoke run, the four-state run, `make tb-long`, `make tb-misses` and the
-    scheduler's out-of-context runs did (ba450be). The
-    reduced FER sweep ran at 0aebdea; the decision and the model's FER path
-    are unchanged since, and the FER does not depend on frame times. `make
+    `make full` (run 30), CI, coverage (over the 53 CI traces), the netlist
+    smoke runs, the four-state run, `make tb-long`, `make tb-misses` and
+    `make model` (Murphi) did (7c7740d). The reduced FER sweep ran at
+    0aebdea; the decision and the model's FER path are unchanged since, and
+    the FER does not depend on frame times or bank slots. `make
     evidence-modulations` and fhledger's streams ran on the scheduler model
     of release 1.3 (runs/evidence, runs/ledger), before the timeline took
     the shorter period's copy for codewords of two modulations, which moves
     their cutoffs earlier, and before the ledger's candidates followed the
     local number; model-test runs fhledger on every CI trace. The planted
-    rows M64 and M68 (the framer's mark, the resolution compare) were
-    rewritten to the lines of f61b3f8 and run alone there, no row plants a
-    fault in the boundary register or the timeout flag's clear, and
-    `tools/mutants.py run --all` was not run on the release. `make model`
-    (Murphi) passed at ba450be (runs/model). `make ooc` as a whole was not
-    run; the scheduler and
-    output path ran alone (runs/ooc/period_boundary). The specification's routed budget figures are run 22's, with run 28's
-    differences stated in section 13.8.1.
+    rows M65 and M68 were run alone on the tree of 64d908a, no row plants
+    a fault in the slot counter (its reset return was planted by hand, see
+    tests/mutants/README.md section 13) or in the resolution loop's other
+    lines, and `tools/mutants.py run --all` was not run on the release.
+    `make ooc` as a whole was not run. The specification's routed budget
+    figures are run 22's, with run 30's differences stated in section
+    13.8.1.
 56. A codeword whose copies name different modulations is timed from the
     copy of the shorter period, and its frame moves to the longer period
     when the next codeword with data shows it and the first frame
@@ -732,13 +745,14 @@ Weaknesses and assumptions:
     of an announced QPSK past the launch, a frame whose air frame had the
     longer period leaves up to 3,456 ticks (34.56 µs) early; the air-frame
     check lists such frames as not checked, and none occurred in the CI
-    traces. The resolution counts the periods of the timeouts since the
-    codeword, which are the air frames lost on both branches while their
-    announcement is right. After a wrong announcement for such a lost
-    codeword the timeouts follow the announced periods, not the air frames,
-    and the period can come out wrong (found by reasoning, no trace). The
-    cutoff of such a codeword is the shorter period's, so its attempts have
-    up to 34.56 µs less time than its frame allows.
+    traces. The next start is read against every lost air frame at the
+    announced period, so a wrong announcement for a lost codeword, or a
+    lost air frame of another modulation, can make the wrong reading the
+    nearest, and where a loss and a jump give the same start only the
+    announcement of the codeword decides (found by reasoning; misread_jump
+    covers such ties with a right announcement, none covers them with a
+    wrong one). The cutoff of such a codeword is the shorter period's, so
+    its attempts have up to 34.56 µs less time than its frame allows.
 57. With the last decided profile unset, a codeword whose copies name
     different modulations and carry no evidence takes A's copy; when A
     misread the header towards a shorter period, the ledger's debt rises by
@@ -757,19 +771,3 @@ Weaknesses and assumptions:
     tests have no case for the generator keys misread_valid and
     sign_errors, which are covered only by the traces that use them and by
     refusals seen once by hand.
-59. Bank slots follow the sequence number modulo 21 (specification 5.2),
-    which assumes that the numbering advances by one per air frame. After a
-    jump of the far end's numbering, the slot of a codeword up to about
-    eleven codewords before the jump can be written by a codeword after it
-    before the capture of a failed codeword reads it at its cutoff. In
-    capture_jump (a listed miss), the failed codeword 32717 before a jump
-    of 17 is captured with 717 of its 736 record words from the fifth
-    codeword after the jump; the frames and the statistics are right. A
-    retry still queued from before such a jump can read rewritten soft bits
-    in the same way (found by reasoning, no trace; grants are withdrawn
-    when 16 or more sequence numbers pass). A clean stream with jumps of
-    21, 42, 20 and 19 (a scratch trace, not committed) passed, because its
-    first decodes read their slots in time and nothing was retried or
-    captured. Found by a trace written for the frame time of release
-    1.3.3; not mended, because the slot rule of the receive path needs a
-    change of its own.

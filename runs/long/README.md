@@ -1,5 +1,22 @@
 # Full-length runs
 
+## Release 1.3.4
+
+`make tb-long TB_JOBS=4` ran from a fresh clone of commit 7c7740d, the
+release RTL, beside run 30, coverage, the netlist smoke runs and CI.
+Sixteen of the seventeen long traces passed every check and all seventeen
+matched the model bit for bit. rescue_long again failed its rescue check on
+6 of 597 failed first decodes (README known issues). tb/top/long_report.py
+wrote report_1_3_4.md from the run folders, and its tables are identical
+to those of report_1_3_3.md. misread_long passes the air-frame check on all
+115 of its frames of copies of two modulations. The least margins to the
+cutoffs moved by up to 0.4 µs against release 1.3.2's table below:
+adapt_long 94.4 µs (first decode), job_switch_long 96.9 µs, stuck_a_long
+94.3 µs, rate34_long 57.2 µs (retry) and worst_mixed_long 69.8 µs (retry);
+every other figure is unchanged. A codeword without a resolution now
+spends two cycles in S_RESOLVE instead of three, which would move its
+first decode; the moves were not traced to it.
+
 ## Release 1.3.3
 
 `make tb-long TB_JOBS=6` ran in the fresh clone of commit ba450be that CI
