@@ -29,15 +29,15 @@ their coverage in doc/design_review.rst. Run records are under runs/.
 
 ## Status
 
-Release 1.3.4 mends two faults of release 1.3.3 and changes nothing else:
-the soft bits captured for a failed codeword before a jump of the far
-end's numbering, and the frame time of a codeword whose copies name
-different modulations when a codeword lost on both branches follows it.
-Its RTL, constraints and flow are those of commit 7c7740d, and the release
-run is run 30 (`make full RUN=run30`, fresh clone of 7c7740d, build/ on an
-empty folder). Run 29, of the mends alone (64d908a), missed clk_sys on
-grade 7; 7c7740d takes the reset out of the HyperRAM bus's done, which was
-that path (runs/full/run29). Later commits change only records and
+Release 1.3.4 mends two faults of release 1.3.3: the soft bits captured
+for a failed codeword before a jump of the far end's numbering, and the
+frame time of a codeword whose copies name different modulations when a
+codeword lost on both branches follows it. It also takes the reset out of
+the HyperRAM bus's done, which limited clk_sys on grade 7, and changes
+nothing else. Its RTL, constraints and flow are those of commit 7c7740d,
+and the release run is run 30 (`make full RUN=run30`, fresh clone of
+7c7740d, build/ on an empty folder). Run 29, of the mends alone (64d908a),
+missed clk_sys on grade 7 on that path (runs/full/run29). Later commits change only records and
 documents. Every figure below names its run or target, and the tests that
 show the faults before and after the mend are in
 runs/release_1_3_3_faults.
